@@ -1,0 +1,1360 @@
+.. ============================================================================
+.. specification.rst — payload router specification
+.. ============================================================================
+
+==============================
+Payload Router Specification
+==============================
+
+.. contents::
+   :depth: 2
+
+1 Design
+========
+
+The payload router forwards packets from four uplink ports to sixteen
+downlink beams in a regenerative multibeam payload. One SystemVerilog source
+builds two images for the LFE5U-85F-7BG554, selected by the top-level parameter
+``VARIANT``. The access router (``VARIANT = 0``) looks up IPv4 and IPv6 routes,
+pushes a mesh label and polices terminals. The transit router
+(``VARIANT = 1``) swaps or pops labels and polices label paths. Both images
+share one shell, which contains the link ports, the SRAM controller, the
+register bus, clocking and resets, and is placed in fixed regions of one
+floorplan.
+
+Each uplink port receives CRC-32 framed packets from one demodulator board.
+The four ports are merged round-robin, a whole packet at a time, into one
+64-bit stream at 100 MHz. The stream is parsed as IPv4, IPv6 or MPLS, looked
+up, policed, rewritten and offered to a queue. Admitted packets are stored in
+two external 36-Mbit ZBT SRAMs that act as one 72-bit memory. Each downlink
+port serves the four beams of one modulator board, and within a beam the
+strict class is served ahead of the weighted classes.
+
+1.1 Variants
+------------
+
+The two variants differ in the items listed in the following table.
+
+=========================  ===============================  ================================
+Item                       Access (``VARIANT = 0``)         Transit (``VARIANT = 1``)
+=========================  ===============================  ================================
+Classes per beam           4 (class 0 strict, 1 to 3 DRR)   8 (class 0 strict, 1 to 7 DRR)
+Queues                     64                               128
+Queue index                {beam[3:0], 0, class[1:0]}       {beam[3:0], class[2:0]}
+Policers                   4,096, index = next hop          2,048, index from label entry
+IPv4 / IPv6 prefixes       8,192 / 2,048                    none, unlabeled IP is a miss
+Label table                8,192 entries                    32,768 entries
+Next hops                  4,096                            none
+Mesh label push            at the downlink rewrite          none
+Buffer descriptor          4 bytes                          2 bytes (MPLS) or 4 bytes
+=========================  ===============================  ================================
+
+Beam *b* (0 to 15) belongs to downlink port b[3:2] and is beam b[1:0] of that
+port. Packets of 1 to 1,600 bytes are accepted from the uplinks. The access
+push makes output packets of up to 1,604 bytes. Both variants index queues
+with class[2:0], so the fifth access class planned after the first release
+needs no new index.
+
+1.2 Units
+---------
+
+The design is divided into the units below. Each unit's registers, latencies
+and internal structure are given in its own chapter under ``doc/units/``.
+
+====================================  =====  ================  ==============================
+Unit                                  Count  Module            Clocks
+====================================  =====  ================  ==============================
+Uplink receiver, deframer, CRC        4      ``uplink``        ``rx_sclk[i]``, ``core_clk``
+Ingress merge, parser, exceptions     1      ``ingress``       ``core_clk``
+Lookup                                1      ``lookup``        ``core_clk``
+Policers                              1      ``policer``       ``core_clk``
+Queue manager, WRED, free list        1      ``qm``            ``core_clk``
+SRAM controller                       1      ``sram_ctrl``     ``sram_clk``, ``core_clk``
+Downlink scheduler, rewrite, framer   4      ``downlink``      ``core_clk``, ``tx_sclk``
+Register bus, scrub, statistics       1      ``host``          ``core_clk``
+====================================  =====  ================  ==============================
+
+The hierarchy is ``router_top`` (pads, PLLs, resets) above ``router_core``,
+which holds the instances ``u_uplink``, ``u_ingress``, ``u_lookup``,
+``u_policer``, ``u_qm``, ``u_sram``, ``u_downlink`` and ``u_host``.
+
+1.3 Unit Interfaces
+-------------------
+
+Inside ``core_clk`` every packet bus carries ``pkt_word_t`` = {sop, eop,
+nbytes[2:0], data[63:0]}, with a valid and ready pair. A transfer happens on
+valid and ready. Byte 0 of a word is in data[63:56], and nbytes gives the
+valid bytes of the last word, 0 meaning 8. The interfaces between units are
+listed in the following table, and their exact ports are those of the
+module declarations in ``rtl/``.
+
+==========================  ==============================================================
+Interface                   Content
+==========================  ==============================================================
+Uplink FIFO word, 72 bits   Header word first, written last at commit: length[10:0],
+                            proto[17:16], beam field[19:18], flags[71:64] = 0x80. Data
+                            words: 8 bytes and flags {0, eop, 000, nbytes[2:0]}.
+Uplink to ingress           ``frm_valid``, ``frm_ready``, ``frm_word`` per port, committed
+                            frames only, and ``frm_avail`` while a committed frame waits.
+Ingress to lookup           At most one request every 4 cycles, {kind[1:0], key[127:0]},
+                            kind 0 IPv4, 1 IPv6, 2 label. Answers in order after the fixed
+                            latency LK_LATENCY (at most 48): {hit, ecc_err, action[1:0],
+                            nh[11:0], beam[3:0], label[19:0], policer[11:0]}.
+Ingress to policer          At most one request every 4 cycles, {index[11:0],
+                            length[10:0], time[31:0]}. Answers in order after PL_LATENCY
+                            (at most 16): {color[1:0], ecc_err}.
+Ingress to queue manager    Packet words with ``enq_meta`` on the first word: queue[6:0],
+                            color[1:0], length[10:0] as stored, nh[11:0], proto[1:0], push,
+                            host, seq[31:0].
+Queue manager to downlink   ``elig_valid``, ``elig_queue`` (one per cycle at most) and
+                            ``flush_valid``, ``flush_queue``. Per port ``deq_valid``,
+                            ``deq_ready``, ``deq_queue`` from the scheduler, and the packet
+                            words back with ``deq_meta`` {queue, length, nh, proto, push,
+                            desc_err} on the first word.
+Downlink to lookup          NEXTHOP reads for the push, one per cycle, fixed latency.
+Queue manager to SRAM       Ordered burst commands {write, addr[19:0], words_m1[5:0]},
+                            each within one page, with write data and read data FIFOs.
+Register bus                ``reg_req`` for one cycle, ``reg_we``, ``reg_index[3:0]``,
+                            ``reg_addr[15:0]``, ``reg_wdata[31:0]``. The unit answers with
+                            ``reg_ack`` for one cycle within 16 cycles and ``reg_rdata``.
+==========================  ==============================================================
+
+A free-running 32-bit counter ``core_time`` in the shell counts ``core_clk``
+cycles from ``core_rst`` and is the time base of the ingress, the policer, the
+queue manager, the schedulers and every observation event. ``scrub_tick``
+comes from the shell (section 11.2).
+
+1.4 Reference Documents
+-----------------------
+
+The techniques below follow published designs of the same kind.
+
+* "Research on a Special-Purpose High-Performance Packet Forwarding Engine and
+  Its Key Technologies", master's thesis, Xidian University. Chapter 3 (system
+  design) describes one processing channel for IPv4, IPv6 and MPLS headers,
+  as in section 5. Chapter 4 describes TCAM-based route lookup for the three
+  protocols, which section 6 replaces by a sorted interval table in block RAM.
+  Chapter 5 describes QoS forwarding with a whole-packet round-robin merge of
+  the input ports, classification and hierarchical output scheduling, as in
+  sections 5.1, 5.4 and 10.
+* "ATM line card, packet buffer controller and table-driven CRC-32 for a core
+  router", master's thesis, National University of Defense Technology. Its
+  chapter on the packet buffer controller describes queue chains in an
+  external buffer, and its chapter on the table-driven CRC-32 describes the
+  byte-wise CRC used by the framers.
+
+2 Rates
+=======
+
+2.1 Uplink
+----------
+
+Each port carries two lanes at 560 Mb/s. Nine-bit symbols striped over the two
+lanes give 2 × 560 / 9 = 124.4 M symbols/s, or 995.6 Mb/s of bytes. A frame of
+*L* packet bytes takes *L* + 6 symbols (start, CRC, end), so a 48-byte packet
+takes 54 symbols and a port carries 124.4 / 54 = 2.305 Mpps, or 885 Mb/s of
+48-byte packets. The sent-count message of 4 symbols after every 16 frames
+lowers this to 880.9 Mb/s, which is 10.1 % above the required 800 Mb/s.
+
+An odd symbol count is padded to the next pair. With the padding and the
+sent-count messages, a port carries 800 Mb/s of packets of every length from
+30 bytes up. Shorter packets are carried at the full symbol rate, which is
+less than 800 Mb/s of packet bytes.
+
+2.2 Merge and Header Pipeline
+-----------------------------
+
+Four ports at 800 Mb/s give 3.2 Gb/s, or 8.33 Mpps of 48-byte packets. The
+merged stream moves 64 bits per ``core_clk`` cycle, 6.4 Gb/s. A 48-byte packet
+takes its header word and six data words, so 8.33 Mpps uses 58.3 % of the
+stream. The header pipeline takes one packet every four cycles, 25 Mpps, which
+is three times the load. Four ports at the full symbol rate deliver more than
+25 Mpps only for packets of 12 bytes or less, which back up into the uplink
+FIFOs and are held back by credit.
+
+2.3 Downlink
+------------
+
+An access downlink sends a 48-byte packet as 52 bytes after the push, which
+is a frame of 58 symbols. A port therefore sends 124.4 / 58 = 2.146 Mpps, or
+2.136 Mpps after the sent-count messages, against the 2.083 Mpps that 800 Mb/s
+of 48-byte packets make. The margin is 2.5 %. With padding, an access
+downlink carries 800 Mb/s of input packets of every length from 46 bytes up.
+A transit downlink does not grow the packet and has the uplink figures of
+section 2.1. A downlink port receives traffic from all four uplinks, so the
+queues of section 8 absorb any excess.
+
+3 Links
+=======
+
+Uplinks and downlinks use the same link format. The demodulator is the
+sender on an uplink and the router is the sender on a downlink.
+
+3.1 Lanes and Symbols
+---------------------
+
+Each port has two data lanes at 560 Mb/s DDR and a forwarded 280 MHz clock.
+The transmitter sends data edge aligned and the receiver centres it with an
+input delay (DELAYG). The I/O cells (IDDRX2F, ODDRX2F) pass four bits per lane
+per 140 MHz SCLK cycle, Q0 or D0 first on the wire. A symbol is nine bits
+{k, byte[7:0]}, k first, sent on one lane. Symbols go in pairs, even symbols on
+lane 0 and odd symbols on lane 1, sent at the same time.
+
+The control symbols (k = 1) are listed in the following table. Any other value
+with k = 1 is a code error.
+
+==========  =======================================  ====================================
+Symbol      Value                                    Use
+==========  =======================================  ====================================
+K_IDLE      0x100                                    Fill between frames
+K_SOF       0x140 | {beam[1:0], proto[1:0]}          Start of frame, uplinks send beam 0
+K_EOF       0x160                                    End of frame, after the CRC
+K_ABORT     0x170                                    Abandons the frame in progress
+K_SYNC      0x180 | beam[1:0]                        Starts a sent-count message
+K_ALIGN     0x1C0                                    Lane pairing marker, both lanes
+K_TRAIN     0x1F0                                    Training pattern
+==========  =======================================  ====================================
+
+Protocol codes are 0 for IPv4, 1 for IPv6, 2 for MPLS and 3 reserved. A frame
+with code 3 is passed on by the receiver and punted by the ingress as
+MALFORMED.
+
+3.2 Training and Alignment
+--------------------------
+
+After a reset or a clock return the sender transmits (K_TRAIN, K_TRAIN) pairs.
+Each receiver lane searches the nine bit offsets and locks when 32 consecutive
+symbols equal K_TRAIN. The receiver then reports ``locked`` on its credit line.
+The sender answers with at least 16 (K_ALIGN, K_ALIGN) pairs, and the receiver
+pairs its two lane FIFOs on K_ALIGN. The port is up when both lanes are locked
+and paired. Outside frames the sender repeats one (K_ALIGN, K_ALIGN) pair every
+4,096 symbol pairs.
+
+The receiver drops back to training on 8 code errors in 256 symbols, or on a
+K_TRAIN after pairing, and discards a frame in progress. K_TRAIN while locked
+but not yet paired is expected and keeps the receiver locked.
+
+3.3 Frames
+----------
+
+A frame is K_SOF(beam, proto), the packet bytes as data symbols, the CRC-32 in
+four data symbols and K_EOF. A frame with an odd symbol count is followed by
+K_IDLE in the same pair, and a frame can start in either lane position.
+
+The CRC is the IEEE 802.3 CRC-32 (reflected polynomial 0xEDB88320, initial
+value 0xFFFFFFFF, final XOR 0xFFFFFFFF) over the byte 0x40 | beam << 2 | proto
+followed by the packet bytes. It is sent least significant byte first.
+
+The receiver discards a frame on a CRC error, a code error, K_ABORT, K_SOF
+inside a frame, any control symbol inside a frame other than K_EOF (K_IDLE
+included), a length of 0 or above 1,600 bytes, or FIFO overflow. A discarded
+frame never becomes visible to the core.
+
+3.4 Credit and Sent-Count Repair
+--------------------------------
+
+Credit is counted with 16-bit cumulative counts that wrap. The sender keeps
+``sent`` and the receiver returns ``freed``, so a lost credit message delays
+credit and never creates it. The units and limits of the two directions are
+given in the following table.
+
+================  ===================================  ==================================
+Item              Uplink                               Downlink, per beam
+================  ===================================  ==================================
+Credit unit       One 8-byte FIFO word                 One byte
+Charge of *L*     1 + ceil(*L* / 8) words              Output length in bytes
+Receiver buffer   512 words (4.5 KB, 2 EBR)            8,192 bytes in the modulator
+Sending rule      (sent − freed) mod 2^16 + c ≤ 512    avail[b] ≥ 2,048 (section 10)
+================  ===================================  ==================================
+
+For the downlink, avail[b] = 8,192 − ((sent[b] − freed[b]) mod 2^16).
+Because no output packet is longer than 1,604 bytes, a beam is never charged
+past its buffer.
+
+A frame can be lost or damaged after the sender has charged it. The receiver
+cannot know the charge of a damaged frame, so it frees only the words of
+frames that it commits and that then leave its FIFO, and frees nothing for a
+discarded frame. The credit that a discarded frame leaves behind is restored by
+the sent-count message. Between frames the sender transmits K_SYNC(beam),
+count[15:8], count[7:0] and a CRC-8 (polynomial 0x07, initial value 0, over the
+low byte of K_SYNC and the two count bytes, MSB first). The count is the
+sender's ``sent`` for that beam and covers every frame sent before the
+message. On a good message the receiver sets ``freed := count − occupancy``,
+where occupancy is what it holds of committed frames for that beam, after
+discarding a frame that the message cut. A message with a bad CRC-8 is
+ignored. The sender transmits a sent-count message at least once every 256
+symbol pairs while idle and after at most 16 frames, rotating through the
+beams on a downlink.
+
+Whenever the receiver restarts its credit (after its reset, a loss of lock, or
+K_TRAIN after pairing) it sets ``freed := −occupancy`` and not zero, because
+committed frames may still wait in the FIFO for the core. The sender restarts
+with ``sent := 0`` whenever it retrains. Section 14 gives the failing case for
+a restart at zero.
+
+3.5 Credit Line
+---------------
+
+Each port has one LVDS pair in the reverse direction. It carries a Manchester
+code (IEEE 802.3 convention, 0 is high to low at mid-bit) at 17.5 Mb/s, which
+is the port SCLK divided by 8. The far end oversamples it with its own 140 MHz
+SCLK, eight samples per bit, and tolerates ±1 % rate difference. Messages of
+40 bits are sent back to back, MSB first, as listed in the following table.
+
+=========  ======  =========================================================
+Field      Bits    Content
+=========  ======  =========================================================
+sync       8       0xB5
+type       4       1 = CREDIT, 2 = STATUS
+index      4       CREDIT: beam 0 to 3, STATUS: 0
+value      16      CREDIT: cumulative freed, STATUS: [0] locked, [1] ready
+crc8       8       Polynomial 0x07, initial 0, over type, index and value
+=========  ======  =========================================================
+
+The receiver slides a 40-bit window over the decoded bits and accepts a
+message when the sync byte matches and the CRC-8 checks. The uplink receiver
+sends STATUS and CREDIT alternately. The modulator sends STATUS and then
+CREDIT for beams 0 to 3, five messages in rotation. ``locked`` means both lanes
+have found their symbol boundaries, and ``ready`` means the lanes are paired
+and the logic behind the port is out of reset. The sender starts no frame
+while the last STATUS it accepted has ``ready`` = 0. A line with no transition
+for 64 samples (8 bit times) means the far end has lost its clock.
+
+Every time the sender retrains it ignores the credit line for a hold-off of
+four message times (160 bit times, 9.14 µs, 1,280 SCLK cycles) and then leaves
+training on the first STATUS with ``locked`` = 1 and ``ready`` = 0. A message
+that was in progress when the far receiver saw the new training ends within
+0.26 µs (32 symbols) plus two message times, 4.83 µs, so the hold-off has a
+margin of 1.9. Without it, a STATUS and a CREDIT from before the retrain are
+taken as current (section 14.1).
+
+3.6 Port Down and Rejoin
+------------------------
+
+A ``core_clk`` monitor counts toggles of each forwarded uplink clock through a
+toggle synchronizer. No toggle for 256 core cycles takes the port down. The
+port's ``rx_rst[i]`` is held and its uncommitted frame is discarded. The core
+side finishes the frame already granted to the merge and discards the other
+committed frames. When toggles resume the reset is held for 1,024 more core
+cycles, CLKDIVF is realigned and the port trains. Credit restarts at minus the
+words still held, which covers a granted frame that is still being read. A downlink port goes down when its credit line falls silent. It sends
+K_TRAIN while down and comes up on a toggling credit line, a STATUS with
+``locked`` = 1 and the first CREDIT for each beam.
+
+The rejoin after the clock returns is bounded in the following table. Figures
+of the far end are marked as assumed, because the demodulator and modulator
+follow this same specification.
+
+=============================================  ================  =========================
+Step                                           Uplink            Downlink
+=============================================  ================  =========================
+Reset hold after toggles resume                10.24 µs          not applicable
+Lane lock, nine offsets of 32 symbols          4.7 µs            4.7 µs (assumed)
+STATUS to the sender, two messages             4.6 µs            4.6 µs (assumed)
+Sender hold-off (runs from its retrain)        9.1 µs (assumed)  9.1 µs
+16 K_ALIGN pairs                               0.3 µs            0.3 µs
+First CREDIT for every beam                    4.6 µs            11.4 µs (assumed)
+Total                                          33.5 µs           30.1 µs
+=============================================  ================  =========================
+
+Both totals are below the 1 ms limit by a factor of about 30.
+
+3.7 Credit Loop Size
+--------------------
+
+A freed count reaches the sender within one message period and one message
+time. For an uplink this is 4.57 + 2.29 = 6.86 µs, in which a sender at the
+full symbol rate can use 207 words with 1-byte frames or 110 words with 48-byte
+frames. A frame starts only when its whole charge fits, so full rate needs
+the loop plus one largest frame, 207 + 201 = 408 words, and the FIFO holds 512.
+For a downlink beam a CREDIT comes every five messages, so the loop is
+11.43 + 2.29 = 13.7 µs, or 1,706 bytes at the full symbol rate. The beam stops
+at avail < 2,048, which leaves 6,144 bytes of window, 3.6 times the loop.
+
+4 Clocks, Crossings and Resets
+==============================
+
+4.1 Clocks
+----------
+
+The design runs on the clocks listed in the following table.
+
+==========================  ============  ==========================================
+Clock                       Frequency     Source
+==========================  ============  ==========================================
+``core_clk``                100 MHz       PLL UR, 25 MHz reference, VCO 800 MHz / 8
+``sram_clk``                133.33 MHz    PLL UR, VCO 800 MHz / 6
+``rx_eclk[i]``              280 MHz       Forwarded clock pin, ECLKSYNCB
+``rx_sclk[i]``              140 MHz       CLKDIVF ÷ 2 of ``rx_eclk[i]``
+``tx_eclk``                 280 MHz       PLL UL, 40 MHz reference, ECLKSYNCB per bank
+``tx_sclk``                 140 MHz       PLL UL, phase aligned with ``tx_eclk``
+Host SCK                    ≤ 12.5 MHz    Host, sampled in ``core_clk``, not a clock
+==========================  ============  ==========================================
+
+``core_clk`` and ``sram_clk`` come from one PLL but every path between them
+crosses through a FIFO and is treated as asynchronous. The ECLK to SCLK phase
+of the downlink ODDRX2F cells is an assumed figure of the transmit timing
+budget.
+
+4.2 Clock Crossings
+-------------------
+
+Every crossing is listed in the following table. The bound is the largest
+routed delay allowed from the source register to the first destination
+register, and for a Gray pointer or a held bus also the largest skew between
+its bits. It is one period of the destination clock for every crossing, which
+is stricter than a held bus needs.
+
+===  ========================  ========================  ================================  =========
+No.  From                      To                        Signal and synchronizer           Bound
+===  ========================  ========================  ================================  =========
+1    ``rx_sclk[i]``            ``core_clk``              Frame count, 10-bit Gray,         10.0 ns
+                                                         two registers
+2    ``rx_sclk[i]``            ``core_clk``              Frame lengths, 4 × 11 bits,       10.0 ns
+                                                         held, read after the count
+3    ``rx_sclk[i]``            ``core_clk``              Frame words in EBR, read only     10.0 ns
+                                                         after the count
+4    ``core_clk``              ``rx_sclk[i]``            Reader freed pointer and frame    7.14 ns
+                                                         count, Gray, two registers
+5    ``rx_sclk[i]``            ``core_clk``              Writer ready, two registers       10.0 ns
+                                                         and a 16-cycle settle
+6    ``rx_sclk[i]``            ``core_clk``              Lane and pairing status,          10.0 ns
+                                                         level, two registers
+7    ``rx_sclk[i]``            ``core_clk``              Clock activity toggle, two        10.0 ns
+                                                         registers
+8    ``core_clk``,             the other                 Counter snapshot request and      7.14 ns,
+     ``rx_sclk[i]``                                      acknowledge toggles, snapshot     10.0 ns
+                                                         held
+9    ``core_clk``              ``rx_sclk[i]``            Port hold (``rx_rst[i]``),        7.14 ns
+                                                         ``sync_reset``
+10   ``core_clk``              I/O cells                 ECLKSYNCB stop, CLKDIVF reset,    none
+                                                         static while the port is held
+11   ``core_clk``              ``sram_clk``              Command and write-data FIFO       7.50 ns
+                                                         write pointers, Gray
+12   ``sram_clk``              ``core_clk``              Their read pointers, Gray         10.0 ns
+13   ``sram_clk``              ``core_clk``              Read-data FIFO write pointer,     10.0 ns
+                                                         Gray
+14   ``core_clk``              ``sram_clk``              Read-data FIFO read pointer,      7.50 ns
+                                                         Gray
+15   ``core_clk``,             the other                 FIFO side ready flags,            7.50 ns,
+     ``sram_clk``                                        ``sync_bit``                      10.0 ns
+16   ``core_clk``              ``tx_sclk``               Packet and record FIFO write      7.14 ns
+                                                         pointers, Gray, per port
+17   ``tx_sclk``               ``core_clk``              Packet and record FIFO read       10.0 ns
+                                                         pointers, Gray, per port
+18   ``core_clk``,             the other                 Packet and record FIFO ready      7.14 ns,
+     ``tx_sclk``                                         flags, ``sync_bit``               10.0 ns
+19   ``tx_sclk``               ``core_clk``              Credit update toggle, beam and    10.0 ns
+                                                         value held for a message
+20   ``tx_sclk``               ``core_clk``              Port status, 5 bits, level,       10.0 ns
+                                                         two registers
+21   Credit pad                ``rx_sclk[i]``,           Manchester line, two registers    7.14 ns
+                               ``tx_sclk``
+22   Host pads                 ``core_clk``              SCK, CS_N, MOSI, two registers    10.0 ns
+23   ``reset_n``, CONTROL      every domain              Reset release, ``sync_reset``     period of
+                                                                                           the domain
+===  ========================  ========================  ================================  =========
+
+Crossing 10 drives the clock cells only while the port is held in reset and
+is not timed. The uplink and downlink chapters describe crossings 1 to 10 and
+16 to 21 in detail.
+
+4.3 Pointers Across a One-Sided Reset
+-------------------------------------
+
+No reset that covers only one side of a crossing clears a FIFO pointer.
+Pointers are cleared only by ``clear``, the power-on reset of both sides. The
+side that keeps running discards what it holds for the other side. The side
+that restarts copies the far side's synchronized pointer before its reset is
+released, while a synchronized ready flag holds the far side still, and waits
+15 cycles for the far pointer to settle. The shared ``async_fifo`` cell
+implements this rule, and the uplink commit FIFO follows the same rule.
+
+4.4 Domain Resets
+-----------------
+
+Each domain has its own reset, asserted asynchronously and released
+synchronously. What a reset of one domain alone does is given in the following
+table.
+
+=====================  ==============================================================
+Reset                  Effect when asserted alone
+=====================  ==============================================================
+``clear``              Power-on reset of every domain, including CDC pointers.
+``core_rst``           Merge, ingress, lookup and policer pipelines, queue manager
+                       state, schedulers, host and ``core_time`` restart. Table RAM
+                       contents are kept. Every uplink and downlink port goes down
+                       and rejoins as in section 3.6, so credit restarts at both
+                       ends of every link and the framers' sent counts restart
+                       with the schedulers' counts. Committed uplink frames are
+                       discarded. The downlink packet FIFOs are discarded by their
+                       ``tx_sclk`` side, and a frame in progress ends with K_ABORT.
+                       The SRAM command FIFOs are discarded by the SRAM side.
+``sram_rst``           The SRAM controller drops its pending commands and reads.
+                       The queue manager cancels outstanding reads, ends the
+                       packets being sent to the downlinks with an abort, flushes
+                       every queue and holds ``enq_ready`` low until the SRAM side
+                       is back and every flush has taken effect.
+``rx_rst[i]``          Uplink *i* alone retrains and discards its uncommitted frame
+                       and the committed frames not yet granted to the merge.
+                       Credit restarts at minus its occupancy. Other ports are not
+                       disturbed.
+``tx_rst``             All four framers and credit receivers restart. Every port
+                       goes down and its queues are flushed. The PLL and the
+                       ECLKSYNC cells keep running.
+``tx_port_rst[p]``     Downlink *p* alone sends K_TRAIN, its credit state restarts
+                       and the queue manager flushes its queues and drops new
+                       arrivals for its beams (reason DOWN). The other three ports
+                       carry on undisturbed.
+=====================  ==============================================================
+
+4.5 Transfers During Reset
+--------------------------
+
+No port accepts a transfer while the logic behind it is in reset. The rules
+are listed in the following table.
+
+=============================  ==============================================================
+Interface                      Rule
+=============================  ==============================================================
+Uplink data link               STATUS ``ready`` = 0 while ``rx_rst[i]`` or ``core_rst`` is
+                               asserted or the FIFO far side is not ready. The sender starts
+                               no frame. A frame that still arrives is discarded as overflow.
+Uplink frame FIFO, core side   ``frm_valid`` = 0 until the read side has copied the write
+                               pointer and the far side is ready.
+Ingress to queue manager       ``enq_ready`` = 0 during ``sram_rst`` and its flushes.
+Queue manager to SRAM          Command FIFO reports full while the SRAM side is down.
+Downlink, core side            No dequeue for the beams of a port that is down.
+Register bus                   Every unit acknowledges within 16 cycles in any reset state
+                               of ``sram_clk``, ``rx_sclk`` or ``tx_sclk``, from core-side
+                               copies of the other domain's registers.
+Host SPI                       A frame that overlaps ``core_rst`` is ignored.
+=============================  ==============================================================
+
+5 Ingress
+=========
+
+5.1 Merge
+---------
+
+The merge grants the next port, round-robin from the last granted port plus
+one, among ports whose committed frame was visible in an earlier cycle. It
+takes the whole packet before it grants again. The grant stamps the packet
+with a sequence number and with ``time`` = ``core_time`` at the grant.
+
+5.2 Checks and Precedence
+-------------------------
+
+Each packet is checked in the order below, and the first check that applies
+decides. Reason codes are those of section 12.4.
+
+======  ========================================================================
+Proto   Checks, in order
+======  ========================================================================
+IPv4    *L* < 20, version ≠ 4, IHL < 5, total length ≠ *L*, bad header
+        checksum: MALFORMED. IHL > 5: OPTIONS. TTL ≤ 1: EXPIRED. Access:
+        lookup miss or invalid next hop: ROUTE_MISS. Transit: ROUTE_MISS.
+IPv6    *L* < 40, version ≠ 6, payload length + 40 ≠ *L*: MALFORMED. Next
+        header 0: OPTIONS. Hop limit ≤ 1: EXPIRED. Lookup as IPv4.
+MPLS    *L* < 4: MALFORMED. Label < 16: LABEL_RESERVED. Label ≥ table size:
+        LABEL_RANGE. TTL ≤ 1: EXPIRED. Invalid entry: LABEL_MISS.
+Code 3  MALFORMED.
+======  ========================================================================
+
+A pop with S = 1 exposes the inner packet, which must be IPv4 or IPv6 by its
+first nibble and passes that protocol's MALFORMED, OPTIONS and EXPIRED checks.
+An uncorrectable table error drops the packet with reason TABLE_ERROR, counted
+and not punted. Punted packets are not policed. A red packet is dropped with
+reason POLICED.
+
+5.3 Rewrite
+-----------
+
+The rewrites that keep the packet size are applied to the stream before
+buffering. The TTL or hop limit is decremented. The IPv4 checksum is patched
+as in RFC 1624 equation 3, with m = {TTL, protocol} and m′ = {TTL − 1,
+protocol}: sum = (~HC & 0xFFFF) + (~m & 0xFFFF) + m′, the carries are folded
+twice and HC′ = ~sum & 0xFFFF. A swap replaces the label and decrements its
+TTL, keeping TC and S. A pop with S = 0 gives the new top label the outer TTL
+minus one. A pop with S = 1 decrements the inner TTL or hop limit, with the
+IPv4 checksum patched.
+
+In the access router an IP hit goes to queue {nh.beam, class} with push = 1
+and policer = nh. A label swap takes its label and beam from the next hop with
+push = 0, and a pop takes the beam from the next hop. In the transit router a
+swap or pop takes beam, policer and out label from the label entry, and push
+is 0.
+
+5.4 Class
+---------
+
+The class of an IPv4 or IPv6 packet is DSCP_MAP[DSCP] (TOS or traffic class
+bits [7:2]). The class of an MPLS packet is TC_MAP[TC] of the label as
+received. The access router uses the map value modulo 4.
+
+5.5 Punt FIFO and Host Injection
+--------------------------------
+
+Options, expired packets, misses, reserved labels and malformed packets are
+punted to the host through a FIFO that the host reads over SPI. A punt record
+is a header word {reason[31:28], port[27:26], proto[25:24], length[10:0]}
+followed by ceil(*L* / 4) words of packet bytes, big-endian. Punts pass a token
+bucket counted in packets (PUNT_RATE packets per 2^16 cycles, depth
+PUNT_BURST). A punt that finds the bucket empty or the FIFO full is dropped
+with reason PUNT_FULL.
+
+The host can send a packet into any queue. It writes INJ_META0 {queue, proto,
+push, length} and INJ_META1 {nh}, pushes the packet four bytes at a time into
+INJ_DATA and writes INJ_GO. An injected packet skips WRED but still updates the
+average and is subject to tail drop.
+
+6 Lookup
+========
+
+6.1 Sorted Interval Table
+-------------------------
+
+The access router keeps each address family as a sorted table of interval
+starts. Every prefix covers one address range, and the starts of all ranges
+and the addresses just after their ends cut the address space into intervals
+with one longest-prefix result each. Entry *e* holds {key[31:0], result[12:0]}
+with result = {valid, nh[11:0]}. A lookup returns the result of the largest
+*e* with key[e] ≤ address, or the DEFAULT result when there is none. Unused
+tail entries repeat the last real entry, and equal keys carry equal results.
+
+The leaf array holds eight entries per word, {entry7, ..., entry0} with entry
+= {result[12:0], key[31:0]}, 45 bits (141 bits for IPv6). A heap of separators
+above it selects the leaf word with one read per level. The IPv4 table has
+2,048 leaf words and 2,047 separators in 11 levels, and the IPv6 table has 512
+leaf words and 511 separators in 9 levels. Separator *n* at depth *d* is the
+key of entry 0 of leaf word m · 2^(11−d) + 2^(10−d), with m = n − 2^d. The walk
+is n := 2n + (address ≥ sep[n]) eleven times, and the leaf word is n − 2,048.
+In the leaf word the largest *i* with key ≤ address is taken. If there is
+none, the result is DEFAULT for word 0 and the result of entry 0 otherwise,
+which the update order of section 6.5 keeps correct.
+
+6.2 Why the Size is Fixed by the Prefix Count
+---------------------------------------------
+
+Each prefix adds at most two interval starts, its first address and the
+address after its last. 8,192 IPv4 prefixes therefore make at most 16,384
+starts besides 0, and 2,048 IPv6 prefixes at most 4,096, whatever their
+lengths and nesting. The table is sized to these counts and every legal table
+fits.
+
+A trie with one level per RAM bank fails this test, because the capacity of
+each bank is fixed while a legal table can put its whole fan-out on any one
+level. Two cases show it.
+
+* Nested prefixes. Take the chain 1/1, 01/2, 001/3, up to 0^(k−1)1/k, and then
+  4,096 prefixes of length k + 12 under 0^k. Every prefix of the chain holds a
+  node on its own level, so path compression cannot lift the 4,096-way fan-out
+  toward the root, and level k + 12 must hold 4,096 leaves and level k + 11
+  2,048 nodes. Because k can be anything from 0 to 20, every bank from level
+  12 to level 32 must hold 4,096 entries. The banks then need at least
+  21 × 4,096 + 4,095 = 90,111 node slots, against the 16,383 that the largest
+  binary trie of 8,192 prefixes needs. With the chain above about 8,192
+  prefixes of length k + 13, every bank from level 13 to level 32 must hold
+  about 8,192 slots, 163,840 in all. At 48 bits per slot with check bits that
+  is 7.9 Mbit, or 427 EBR, more than the 208 of the device.
+* 8,192 /32 routes that differ in their top 13 bits. A fixed-stride trie
+  stores a separate path below bit 13 for every route and needs about 321 EBR.
+  The interval table stores the 16,384 starts of these routes, exactly its
+  capacity.
+
+6.3 EBR Count
+-------------
+
+The EBR count follows from the table sizes and the SECDED check bits, as
+given in the following table. The top separator levels are kept in flip-flops
+and LUT RAM, as described in the lookup unit chapter.
+
+==========================  =============  ==============  ===============  =====
+Store                       Words          Data bits       With SECDED      EBR
+==========================  =============  ==============  ===============  =====
+IPv4 leaf                   2,048          360             370              42
+IPv4 separators, levels     2,032          32              39               7
+4 to 10
+IPv6 leaf                   512            1,128           1,140            32
+IPv6 separators, levels     480            128             137              4
+5 to 8
+LABEL_A                     8,192          14              20               10
+NEXTHOP (two ports)         4,096          25              31               8
+Access total                                                                103
+LABEL_B                     32,768         38              45               80
+==========================  =============  ==============  ===============  =====
+
+The IPv4 leaf store is 2,048 × 370 = 757,760 bits in 2,048 × 9 blocks,
+ceil(370 / 9) = 42 EBR. LABEL_B is 45 bits wide, five 2,048 × 9 blocks across
+and sixteen deep, 80 EBR. The estimate of 64 EBR for the lookup in the
+requirements does not hold for the access router. The device has 208 EBR and the other
+units of the access image are estimated at 80, so 183 are used.
+
+6.4 Labels and Next Hops
+------------------------
+
+The access label table LABEL_A has 8,192 entries of {action (0 SWAP, 1 POP),
+valid, nh[11:0]}, indexed by the label. NEXTHOP has 4,096 entries of {valid,
+beam[3:0], label[19:0]} and a second read port for the downlink push. The
+transit table LABEL_B has 32,768 entries of {valid, action[1:0], beam[3:0],
+policer[10:0], label[19:0]}. Labels 0 to 15 are reserved and never looked up.
+
+6.5 Hitless Update
+------------------
+
+A host write changes one table word at once. Writes to the lookup tables are
+spaced at least 64 core cycles apart (TBL_STATUS.busy stays set), and every
+lookup reads each word at most once in its walk of at most 48 cycles, so a
+lookup sees the tables either before or after any one write. The table
+compiler orders its writes so that every intermediate image answers every
+address with its old or its new route. An insert shifts entries toward the
+tail one at a time, the moved entry first duplicating its neighbour so that
+the table stays sorted. A separator is rewritten right after the leaf word it
+names. Results are rewritten in place.
+
+7 Policer
+=========
+
+Each policer is a colour-blind two-rate three-colour marker (RFC 2698) with
+two token buckets. The time base is a tick of 1,024 core cycles, now =
+time[31:10] (22 bits). Tokens are counted in 1/64 byte. The profile table
+POL_CFG holds 256 entries of {pbs[63:48], cbs[47:32], pir[31:16], cir[15:0]},
+rates in 1/64 byte per tick and bursts in bytes. Profile 0 means not policed.
+The state table POL_STATE holds, per policer, {profile[71:64], ts[63:44],
+tp[43:22], tc[21:0]}.
+
+For a packet of *L* bytes at time ``now`` the policer computes, with exact
+integers and saturation:
+
+.. code-block:: text
+
+   if profile = 0: colour = GREEN, state unchanged
+   dt   = min((now − ts) mod 2^20, 2^18 − 1)
+   tc'  = min(tc + cir·dt, cbs·64)
+   tp'  = min(tp + pir·dt, pbs·64)
+   need = L·64
+   if   tp' < need: colour = RED
+   elif tc' < need: colour = YELLOW, tp' −= need
+   else:            colour = GREEN,  tp' −= need, tc' −= need
+   store {profile, ts = now mod 2^20, tp', tc'}
+
+A packet on the same index as the one before sees that packet's result through
+forwarding. Host writes and scrub write-backs are operations of the policer
+pipeline. The scrub re-stamps a word whose dt has reached 2^18 − 1 by applying
+the refill with *L* = 0, so ts never aliases. The host must keep cbs·64 ≤
+cir·(2^18 − 1) and pbs·64 ≤ pir·(2^18 − 1), which means every bucket refills
+within 2.68 s. This is a configuration rule and is not enforced.
+
+8 Packet Buffer
+===============
+
+8.1 Organization
+----------------
+
+The two SRAMs run in lockstep as 1,048,576 words of 72 bits, nine bytes per
+word, byte 0 in bits [71:64]. The buffer is divided into 16,384 pages of 64
+words. Each queue is a chain of pages, and records are packed byte by byte
+along the chain, so no word is wasted between records. A record is a
+descriptor followed by the packet. The queue manager keeps each queue's partly
+filled tail word and partly read head word on chip, so every SRAM word is
+written once and read once. The next-page pointers of all chains, the free
+chain included, are kept in one link table of 16,384 entries of 14 bits plus
+6 check bits (20 EBR).
+
+8.2 Records and Descriptors
+---------------------------
+
+The descriptor tells the downlink what the record holds. Its formats are given
+in the following table. Descriptors carry SECDED and are stored big-endian.
+
+=====================  ======  =======================================================
+Descriptor             Bytes   Content
+=====================  ======  =======================================================
+Access                 4       SECDED(26) over {proto[25:24], push[23], nh[22:11],
+                               length[10:0]}
+Transit, MPLS          2       SECDED(11) over d = length, d < 0x7F0
+Transit, other         4       D1 = SECDED(11) over 0x7F0 | proto, then D2 =
+                               SECDED(11) over length
+=====================  ======  =======================================================
+
+A dequeue never reads past the queue's on-chip byte count. An uncorrectable
+descriptor gives ``desc_err`` to the downlink with no data words, flushes that
+queue alone and is counted.
+
+8.3 Command Order
+-----------------
+
+The queue manager sends burst commands, each within one page, through a single
+ordered command FIFO into ``sram_clk``. Write data goes through a parallel
+FIFO and read data returns through a third. A write burst is queued only when
+all its data is in the write-data FIFO, and a packet becomes eligible for
+dequeue only after its last write burst is queued. The single order then
+guarantees that a packet is never read before its own words are written.
+
+8.4 Admission
+-------------
+
+The queue manager decides admission when it takes the first word of a packet.
+The first rule that applies decides, in the order below.
+
+======  ==============================================  ==========
+Order   Condition                                       Result
+======  ==============================================  ==========
+1       The queue's beam is on a down port              DROP_DOWN
+2       free_pages < free_reserve + 5                   DROP_FREE
+3       depth[q] + record bytes > limit[q]              DROP_LIMIT
+4       WRED drops (not for host packets, section 9)    DROP_WRED
+5       None of the above                               ADMIT
+======  ==============================================  ==========
+
+depth[q] counts the bytes of admitted records not yet dequeued, descriptors
+included. A dropped packet's words are still taken from the stream and
+discarded. The five pages of rule 2 exceed the three new pages that the
+largest record (1,604 bytes) can need.
+
+8.5 SRAM Load and Holding Time
+------------------------------
+
+A record of *L* bytes takes (*L* + *d*) / 9 words, with *d* the descriptor
+size, and is written once and read once. At 800 Mb/s per port the SRAM load is
+2 · (*L* + *d*) / 9 · 4 · 10^8 / (8 *L*) / 133.33 MHz, or 0.6667 · (*L* + *d*)
+/ *L*. The load therefore falls with packet size, and its worst point is the
+shortest packet that the links can still carry at 800 Mb/s (section 2.1),
+26 bytes. The holding time is the usable buffer divided by 400 MB/s, scaled by
+*L* / (*L* + *d*). The usable buffer leaves out two partly used pages for each
+of the 128 queue indexes, 256 pages or 1.6 %, which gives 16,128 pages of
+576 bytes, 9,289,728 bytes. The raw buffer would hold 23.6 ms.
+
+The figures per variant are given in the following table. The transit figures
+assume MPLS records (*d* = 2), because a pop to IP shortens the packet by the
+4 bytes its descriptor adds.
+
+=======================  ============  ============  ============  ============
+Packet length            Access load   Access hold   Transit load  Transit hold
+=======================  ============  ============  ============  ============
+26 bytes (worst)         76.9 %        20.13 ms      71.8 %        21.57 ms
+48 bytes                 72.2 %        21.44 ms      69.4 %        22.30 ms
+1,500 bytes              66.8 %        23.16 ms      66.8 %        23.19 ms
+=======================  ============  ============  ============  ============
+
+ZBT SRAM needs no turnaround cycle, so the controller must sustain each load
+in the table. At 48 bytes the transit buffer meets the 22 ms requirement and
+the access buffer does not. The access buffer reaches 22 ms from 72-byte
+packets and the transit buffer from 36-byte packets. The access shortfall is
+an open target (section 16). Counting only the 64 queues of the access router
+(128 pages) raises its 48-byte figure to 21.61 ms, still short.
+
+8.6 Flush and SRAM-Domain Reset
+-------------------------------
+
+A downlink port that goes down has its queues flushed, and later arrivals for
+its beams are dropped and counted (reason DOWN) until it is up again, so its
+backlog cannot take buffer from the other ports. A flush is an operation of
+the queue manager pipeline. The queue is marked down, the write and read
+bursts already under way on it finish or abort at their boundaries, a write
+stops taking pages, and only then is the chain spliced onto the free chain and
+the depth set to 0.
+
+On a reset of the SRAM domain alone the queue manager cancels outstanding
+reads, aborts the packets it is sending to the downlinks, flushes every queue
+and holds ``enq_ready`` low until the SRAM side is back and every flush has
+taken effect. Without this rule the packets counted in the queues would be
+read from words that were never written, and the downlink would send the
+stale bytes with a good CRC.
+
+All queue-state operations (admission, dequeue done, page allocation, page
+free and flush) are serialized one per cycle in a single pipeline. Queue state
+and the free-chain registers are forwarded from the write stage to the read
+stage, and so are link-table writes to a link-table read of the same entry
+(section 14.2).
+
+9 WRED
+======
+
+WRED keeps a per-queue average depth ``avg`` (32 bits, bytes in 24.8 fixed
+point) and decides at every arrival, dropped arrivals and host packets
+included:
+
+.. code-block:: text
+
+   if depth[q] = 0 and avg ≠ 0:
+       idle = (time − t_empty[q]) mod 2^32
+       avg  = avg >> min(idle >> idle_shift, 31)
+   avg = avg + ((depth[q] << 8) − avg) >>> w       # w = weight of the class, 1 to 15
+   a   = avg >> 8
+   if   a <  min_th: pass
+   elif a >= max_th: drop
+   else:
+       p = min(0xFFFF, ((a − min_th) · slope) >> 8)
+       draw r; drop if r < p
+
+The shift >>> is arithmetic with the result rounded toward minus infinity.
+t_empty[q] is the time of the dequeue-done event that made depth[q] zero, and
+``idle_shift`` is a global register. A profile per class and colour gives
+min_th[23:0], max_th[23:0] and slope[15:0]. Updating the average on dropped
+arrivals and decaying it over idle time keep a drained queue from dropping
+everything that follows (review finding 7).
+
+The random number comes from a 32-bit Fibonacci LFSR with polynomial x^32 +
+x^22 + x^2 + x + 1. One step computes b = s[31] ^ s[21] ^ s[1] ^ s[0] and
+s = {s[30:0], b}. A draw is 16 steps, and r = s[15:0] after the sixteenth step.
+A draw happens only when the decision reaches the probability branch. The
+state is never zero, and its seed register resets to 0xACE1_2345.
+
+10 Scheduling and Downlink Rewrite
+==================================
+
+Each downlink port keeps an eligible count E[q] per queue, which rises by one
+on each eligibility event, falls by one on each of its own decisions and goes
+to zero on a flush. A beam is eligible when its port is up, one of its queues
+has E > 0 and avail[b] ≥ 2,048. The port makes its next decision only after the
+length of the previous packet has arrived:
+
+.. code-block:: text
+
+   b = first eligible beam after last_beam[p], cyclic;  last_beam[p] = b
+   if E[{b,0}] > 0: class 0
+   else:
+       c = cur[b]
+       if E[{b,c}] > 0 and D[b][c] > 0: class c
+       else:
+           if E[{b,c}] = 0: D[b][c] = 0
+           c = next class after c, cyclic over 1..K−1, with E > 0
+           D[b][c] += quantum[c];  cur[b] = c
+   on length L (stored length + 4 if push):
+       sent[b] += L;  if class ≠ 0: D[b][class] −= L
+
+quantum[c] is a 16-bit register in bytes, and values below 2,048 act as 2,048.
+D is 18 bits signed. At reset cur[b] = 1, D = 0 and last_beam[p] = 3.
+
+The access rewrite inserts {label[19:0] from NEXTHOP[nh], TC = class, S = 1,
+TTL = 255} before the packet, and the frame's protocol becomes MPLS. The IPv4
+header checksum is checked on the way out. A bad checksum, an uncorrectable
+descriptor or an uncorrectable next-hop read ends the frame with K_ABORT and is
+counted. The framer computes the CRC-32 of section 3.3.
+
+11 Protection
+=============
+
+11.1 SECDED Code
+----------------
+
+Every table, policer, queue-state, link-table and descriptor word carries a
+SECDED code. For *k* data bits there are *r* Hamming check bits with 2^r ≥
+*k* + *r* + 1, plus an overall parity bit. In codeword positions 1 to *k* + *r*
+check bit *j* sits at position 2^j and the data bits fill the other positions
+in ascending order. c[j] is the XOR of the data bits whose position has bit
+*j* set, and p is the XOR of all data and check bits. The stored word is {p,
+c[r−1:0], d[k−1:0]}. On decoding, s is the recomputed check bits XOR the
+stored ones and e is the XOR of all stored bits. The outcomes are listed in
+the following table.
+
+=====  ===========  ==================================================
+e      s            Outcome
+=====  ===========  ==================================================
+0      0            Clean
+1      0            Parity bit in error, corrected
+1      2^j          Check bit *j* in error, corrected
+1      other        Data bit at position s corrected, uncorrectable if
+                    s > *k* + *r*
+0      ≠ 0          Double error, uncorrectable
+=====  ===========  ==================================================
+
+Packet payload in the SRAM carries no check bits, because all 72 bits hold
+packet data (section 16).
+
+11.2 Scrub
+----------
+
+The shell sends ``scrub_tick``, one ``core_clk`` pulse every SCRUB_PERIOD
+cycles (reset value 1,024, 10.24 µs). On each tick every RAM owner reads its
+next word through its own pipeline, writes back corrected data on a single
+error, and counts corrected and uncorrectable errors in 16-bit saturating
+counters per RAM, cleared when read. A sweep of a RAM of *N* words therefore
+takes *N* × SCRUB_PERIOD × 10 ns. The sweep times at the reset value are given
+in the following table.
+
+======================  ========  ==============  =============================
+RAM                     Words     Sweep time      Largest SCRUB_PERIOD for 1 s
+======================  ========  ==============  =============================
+LABEL_B (transit)       32,768    0.336 s         3,051
+Link table              16,384    0.168 s         6,103
+LABEL_A                 8,192     0.084 s         12,207
+NEXTHOP, POL_STATE      4,096     0.042 s         24,414
+IPv4 leaf, separators   2,048     0.021 s         48,828
+======================  ========  ==============  =============================
+
+Every protected on-chip word is visited at least once per second while
+SCRUB_PERIOD ≤ 3,051 in the transit router and ≤ 6,103 in the access router.
+The reset value meets both with a margin of 2.98 on the transit router. The
+scrub takes one RAM slot every 1,024 cycles, which does not affect the lookup
+rate. Descriptors in the external SRAM are checked when they are read and are
+not scrubbed (section 16).
+
+12 Host Access
+==============
+
+12.1 Register Map
+-----------------
+
+Address bits [31:16] select the unit, as listed in the following table, and
+bits [15:0] are the byte offset inside it. The registers of each unit are
+tabled in its chapter under ``doc/units/``.
+
+===============  =====================================================================
+addr[31:16]      Unit
+===============  =====================================================================
+0x0000           Shell: ID (0x5052_0001), VARIANT, CONTROL, IRQ_STATUS, IRQ_MASK,
+                 SCRUB_PERIOD, port status, ``core_time``
+0x0010 + i       Uplink *i*: status and counters
+0x0020 + p       Downlink *p*: status, counters, quantum per class, credit state
+0x0030           Ingress: DSCP_MAP, TC_MAP, punt FIFO, injection, counters
+0x0040           Lookup: tables 0x01 to 0x31
+0x0050           Policer: tables 0x41 and 0x42, counters
+0x0060           Queue manager: limits, WRED profiles and weights, idle_shift,
+                 free_reserve, LFSR seed, counters
+0x0070           SRAM controller: status and counters
+===============  =====================================================================
+
+An unknown address reads 0xDEAD_BEEF and ignores a write, with the access
+acknowledged. An access that no unit answers within 32 cycles returns
+0xDEAD_BEEF.
+
+12.2 SPI Frame
+--------------
+
+The host reaches the register bus through an SPI slave in mode 0, MSB first,
+with SCK at most 12.5 MHz. The slave samples SCK, CS_N and MOSI in
+``core_clk``. The frames are listed in the following table.
+
+======  =====================================================================  ======
+Frame   Content after CS_N falls                                               Bits
+======  =====================================================================  ======
+Write   0x02, address[31:0], data[31:0]                                        72
+Read    0x0B, address[31:0], 8 dummy bits, data[31:0] on MISO                  80
+======  =====================================================================  ======
+
+MISO changes after falling SCK edges, and the first data bit is driven after
+the falling edge that ends the last dummy bit. CS_N high ends a frame. A write
+frame of any length other than 72 bits is ignored. A read is issued on the
+register bus as soon as its 40th bit is in, so a read frame cut short after
+that still has the side effects of the read (a clear-on-read counter is
+cleared, a PUNT_DATA word is taken).
+
+The eight dummy bits are sized to the slowest register read. The falling edge
+that ends the last dummy bit comes 8.5 bit times after the rising edge that
+samples the last address bit, 680 ns or 68 core cycles at 12.5 MHz. The read
+takes at most 38 cycles (2 to see the edge, 1 to decode, 1 to issue, 32 until
+the bus timeout answers and 2 to load the shift register), which leaves 30
+cycles spare. MISO changes 10 to 20 ns after a falling SCK edge plus an
+assumed 8 ns of pad and routing delay, so the host, which samples 40 ns after
+that edge, has at least 12 ns of setup time. The shell chapter gives the
+cycle-level timing.
+
+12.3 Table Window
+-----------------
+
+Every unit that owns tables has the same window at the start of its address
+range, as given in the following table. Counters kept in RAM (per queue, per
+policer) are read through the same window with table numbers of their own.
+
+=================  ============  ======================================================
+Offset             Name          Function
+=================  ============  ======================================================
+0x0000             TBL_SEL       Table number
+0x0004             TBL_INDEX     Entry index
+0x0008             TBL_CMD       1 = write the entry from DATA, 2 = read it into DATA
+0x000C             TBL_STATUS    [0] busy, [1] read uncorrectable, [2] read corrected
+0x0100 + 4·k       TBL_DATA[k]   Entry bits [32k+31:32k], k = 0 to 35
+0x0200 onward      \-            Unit registers
+=================  ============  ======================================================
+
+The table numbers are given in the following table.
+
+========  ============  ==========  ===============  ===============================
+TBL_SEL   Table         Unit        Entries          Data bits
+========  ============  ==========  ===============  ===============================
+0x01      V4_LEAF       Lookup      2,048            360
+0x02      V4_NODE       Lookup      2,047            32
+0x03      V4_DEFAULT    Lookup      1                13
+0x11      V6_LEAF       Lookup      512              1,128
+0x12      V6_NODE       Lookup      511              128
+0x13      V6_DEFAULT    Lookup      1                13
+0x21      LABEL_A       Lookup      8,192            14
+0x22      NEXTHOP       Lookup      4,096            25
+0x31      LABEL_B       Lookup      32,768           38
+0x41      POL_CFG       Policer     256              64
+0x42      POL_STATE     Policer     4,096 / 2,048    72
+========  ============  ==========  ===============  ===============================
+
+12.4 Reason Codes
+-----------------
+
+The reason codes used in punt records, decisions and counters are listed in
+the following table.
+
+=====  ==================  =========================================
+Code   Name                Cause
+=====  ==================  =========================================
+0      NONE                Forwarded
+1      OPTIONS             IPv4 IHL > 5, IPv6 next header 0
+2      EXPIRED             TTL or hop limit ≤ 1
+3      ROUTE_MISS          No route or invalid next hop
+4      LABEL_MISS          Invalid label entry
+5      LABEL_RESERVED      Label < 16
+6      LABEL_RANGE         Label ≥ table size
+7      MALFORMED           Failed a format check
+8      TABLE_ERROR         Uncorrectable table word, dropped
+9      POLICED             Red, dropped
+10     PUNT_FULL           Punt rate or FIFO limit, dropped
+=====  ==================  =========================================
+
+13 Statistics Counters
+======================
+
+The counters are grouped by unit as listed in the following table. Their
+widths, addresses and clearing rules are given with each unit's registers,
+except the SECDED counters, which are 16 bits, saturate and clear on read in
+every unit.
+
+=================  ================================================================
+Unit               Counts
+=================  ================================================================
+Uplink, per port   Good frames, CRC errors, code errors, aborts, oversize frames,
+                   overflow discards, sent-count repairs
+Ingress            Packets per reason code, punts dropped by the rate limit
+Policer            Packets per colour
+Queue manager      Per queue through the table window: admitted and dropped by
+                   reason, packets and bytes. Descriptor errors and flushes.
+Downlink, per      Frames sent per beam, aborts by cause, port down events
+port
+SRAM controller    Commands, reads, writes
+Every RAM owner    SECDED corrected and uncorrectable, per RAM
+=================  ================================================================
+
+14 Model Checking
+=================
+
+Two Murphi models are checked by ``make model`` with Rumur. Each is run as
+written and must pass within 300 s, and each broken variant listed below must
+fail on an error of its own, so the target also shows that the checks can
+catch a fault. Broken variants run on one thread, so their first error is the
+same on every run. The figures of the last run are kept in the run record for
+Murphi.
+
+14.1 Credit Link Model
+----------------------
+
+``model/murphi/credit_link.m`` models one sender and one receiver of the credit
+protocol of section 3.4 with training (K_TRAIN, K_ALIGN), frames, sent-count
+messages, STATUS and CREDIT on the credit line, and the core draining the
+FIFO. Every message on either wire can be lost or damaged, and either side can
+reset or lose lock at any time, as can the core side. A message that a state
+does not expect is an error, in particular a frame that does not fit the FIFO
+and a CREDIT that claims more than was sent. The invariants are that the FIFO never overflows and the sender never
+believes it has more credit than the FIFO. Liveness is checked as full credit
+returning from every reachable state once faults stop.
+
+The model leaves out the beam dimension (one beam), the bit-level lane search,
+and real time. It uses a FIFO of 3 units, charges of 1 and 2 units and counts
+modulo 8, which keeps the same wrap arithmetic as the 16-bit counts. The
+hold-off of section 3.5 is a timing rule, which the model states as a guard:
+the hold-off ends only after the receiver has seen the new training and no
+older message is still in flight.
+
+The model fixed three rules. The broken variants show each failing case.
+
+===================  ===========================================================  ============
+Switch               Failing case found                                           Result
+===================  ===========================================================  ============
+``BROKEN_RESTART``   The sender resets just after a frame. The receiver commits   Credit beyond
+                     the frame, sees the new training and restarts its freed      sent count
+                     count at zero with the frame still in its FIFO. The frame
+                     then leaves the FIFO, and the sender, restarted at zero,
+                     receives credit for a frame it never sent.
+``NO_HOLDOFF``       The sender resets while a frame is on the wire and takes a   Credit beyond
+                     STATUS from before the reset as permission to run. The       sent count
+                     old frame is accepted, and its freeing returns as credit
+                     that the new count never spent.
+``NO_KSYNC``         A damaged frame leaks its charge and nothing repairs it,     Liveness
+                     so full credit never returns once faults stop.               violated
+===================  ===========================================================  ============
+
+14.2 Page-Chain Model
+---------------------
+
+``model/murphi/page_chain.m`` models the queue manager's page-chain pipeline
+cycle by cycle with 2 queues, 4 pages of 2 words and records of 1 or 2 words,
+so a record can span two pages. One writer (the ingress stream) admits records
+and writes one-word bursts, asking for a page when its tail page is full. One
+reader per queue reads one-word bursts and asks to free its head page when the
+page is spent. Ports go down and come up at any time. Page allocation, page
+free and flush are operations of a two-stage pipeline, reading in R and
+writing in W, one entering per cycle in any order. Queue state and the
+free-chain registers are forwarded from W to R. The link table is an EBR,
+read in R and written in W. The SRAM is a tag per word, undefined while its
+page is free.
+
+The checks are that every page is on exactly one chain (the free chain or a
+queue) and each chain ends at its tail register, that no burst touches a page
+its queue does not own, that every word read carries the tag of the record
+expected next, and that the queues drain.
+
+The model leaves out descriptors, depth and WRED, the command FIFOs (writes
+and reads take effect at once, in order), bursts longer than a word, more
+than one record in writing and one eligible per queue, and pipelines deeper
+than two stages. A deeper pipeline must forward from every stage between its
+read and its write.
+
+The model fixed two rules, shown by its broken variants in the following
+table.
+
+===================  ===========================================================  ============
+Switch               Failing case found                                           Result
+===================  ===========================================================  ============
+``NO_LINK_BYPASS``   The free chain holds one page. A page free enters the        Read of an
+                     pipeline, and in the next cycle an allocation reads the      undefined
+                     link of that last free page, which the free is writing in    link entry
+                     W. Without the bypass it takes the stale link as the new
+                     free head, and a page is lost or given out twice.
+``FLUSH_NO_WAIT``    A flush enters while the writer is filling a page of the     Write to a page
+                     queue. The page goes to the free chain and the writer,       its queue does
+                     still holding its own copy of the tail, keeps writing into   not own
+                     it.
+===================  ===========================================================  ============
+
+14.3 Decisions
+--------------
+
+The following choices were made while writing the models and are part of this
+specification.
+
+* A discarded frame frees nothing, and the sent-count message restores its
+  credit (section 3.4). The receiver's own count of a damaged frame can exceed
+  the sender's charge by one word, when an end symbol is corrupted into data
+  and the next symbol ends the frame.
+* Credit restarts at minus the occupancy, not at zero (section 3.4). An
+  uplink that discards its committed frames on a restart still holds the
+  frame being read by the merge, so its occupancy is not always zero.
+* The sender holds off the credit line after every retrain and leaves training
+  only on STATUS with ``locked`` = 1 and ``ready`` = 0 (section 3.5).
+* In the model a queue emptied by a flush holds no page and its next record
+  allocates one, while a queue drained by dequeues keeps its tail page. A
+  design that gives a flushed queue a fresh page at once is the same for page
+  ownership, provided that the allocation is an operation of the same
+  pipeline.
+* A reader frees its head page only when the page is spent and the next record
+  is eligible, so the head page is never the tail page when it is freed.
+* Pages are allocated when the writer reaches the end of its tail page. The
+  admission reserve guarantees that the free chain is not empty then.
+* The link-table read takes the data of a link-table write in the stage ahead
+  when the entries match (section 8.6).
+
+15 Test Plan
+============
+
+The testbench cases below cover the review findings and the model
+counterexamples. Their stimulus and checks are specified in the testbench
+chapter (``doc/tb.rst``). A case marked *planned* is not yet written.
+
+.. list-table:: Testbench cases from the review and the models
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Case
+     - Stimulus and check
+     - Source
+   * - ``push_budget``
+     - Access, 48-byte packets on four uplinks at 800 Mb/s each. Every output
+       frame carries 52 bytes and no queue drops.
+     - Review 1, planned
+   * - ``full_48b``, ``full_worst``
+     - Full-rate runs at 48 and 26 bytes per variant. Throughput, drops and
+       latency per port against section 2 and section 8.5.
+     - Review 1, planned
+   * - ``desc_upset_single``, ``desc_upset_double``
+     - Flip one and two bits of a stored descriptor. One is corrected, two
+       give ``desc_err``, a flush of that queue alone and a count.
+     - Review 2, planned
+   * - ``uplink_clock_stop``
+     - Stop one uplink clock mid-frame and restart it. No damaged packet is
+       forwarded, the port rejoins within 1 ms, and a frame is accepted in the
+       first cycle the port allows.
+     - Review 3, planned
+   * - ``reset_<domain>_alone``
+     - Reset each domain alone in mid-traffic, then access its ports and
+       registers in the first cycle after release. Outcomes as in section 4.4.
+     - Review 3 and 14, planned
+   * - ``modulator_loss_long_write``
+     - Drop a modulator clock while a 1,500-byte packet for it is being
+       written. The flush waits, no page is lost and other ports continue.
+     - Review 4, model ``FLUSH_NO_WAIT``, planned
+   * - ``modulator_silent_one``
+     - Silence one credit line while the other three downlinks run at full
+       rate. They are not disturbed.
+     - Review 5, planned
+   * - ``read_before_write``
+     - Empty queue, idle port with credit, one 1,500-byte packet. No read
+       burst is queued before the packet's last write burst.
+     - Review 6, planned
+   * - ``wred_drain_return``
+     - Congest a queue, drain it and send again. Drops match the model.
+     - Review 7, planned
+   * - ``strict_weighted_merge``
+     - Backlogged strict and weighted classes on one beam with four ports
+       contending at the merge. Every choice matches the model.
+     - Review 8, planned
+   * - ``spi_slowest_read``
+     - Read the slowest register at 12.5 MHz with setup and hold checked on
+       MISO.
+     - Review 9, planned
+   * - ``uplink_crc_errors``, ``ksync_loss``
+     - Damaged frames and lost sent-count messages at the highest credit use.
+       Credit returns to the full FIFO after each repair.
+     - Review 12, model ``NO_KSYNC``, planned
+   * - ``uplink_restart_backlog``
+     - Hold the queue manager back so committed frames wait in an uplink FIFO,
+       then force the receiver out of lock. No overflow discard follows and
+       credit returns to 512 words.
+     - Model ``BROKEN_RESTART``, planned
+   * - ``downlink_retrain_holdoff``
+     - The modulator model drops lock for one STATUS while a frame is on the
+       wire. The downlink ignores the credit line for the hold-off, and the
+       beam buffer never overflows.
+     - Model ``NO_HOLDOFF``, planned
+   * - ``qm_free_alloc_last_page``
+     - Bring the free chain down to one page, then free a page and allocate
+       in consecutive cycles. Page ownership is checked after the run.
+     - Model ``NO_LINK_BYPASS``, planned
+   * - ``proto_push_mix``
+     - IPv4, IPv6 and MPLS through both variants, with and without push. The
+       output protocol and push follow the descriptor.
+     - Review 15, planned
+
+16 Open Targets, Conflicts and Listed Weaknesses
+================================================
+
+The items below are known and accepted for the first release. No target is
+eased.
+
+* The access buffer holds 21.44 ms of 48-byte traffic against the 22 ms of
+  the requirements (section 8.5). It reaches 22 ms from 72-byte packets. This
+  is an open target.
+* At 26-byte packets both variants hold less than 22 ms (20.13 ms and
+  21.57 ms). The requirement states its rates for 48-byte packets, so this is
+  recorded and not a target.
+* The requirements estimate 64 EBR for the lookup. The access tables need 103
+  EBR (section 6.3). The external figure, 208 EBR for the device, is kept, and
+  the access image fits it.
+* The requirements estimate about 135 SRAM pins within 259 I/O. The two SRAMs
+  use 2 × 61 = 122 pins, and the design uses 194 I/O in all (64 LVDS pins,
+  122 SRAM pins, 4 SPI pins, ``irq_n``, ``reset_n`` and two reference clocks).
+* The requirements place the SRAMs on the top and bottom edges. The bottom
+  edge of the CABGA554 package has 14 user I/O, so SRAM B uses banks 3 and 4
+  at the lower right corner, as recorded in the pin plan.
+* Packet payload in the SRAM has no check bits. An upset corrupts one packet,
+  which the downlink sends with a good CRC unless the IPv4 header checksum
+  fails.
+* Descriptors in the SRAM are checked when read but not scrubbed. A record
+  whose beam gets no credit for more than a second can collect a double
+  error, which flushes that queue.

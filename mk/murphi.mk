@@ -1,0 +1,25 @@
+# ============================================================================
+# murphi.mk — protocol and pipeline model checks
+# ============================================================================
+
+MURPHI_DIR   := model/murphi
+MURPHI_BUILD := $(BUILD)/spec/murphi
+MURPHI_CHECK := bash $(MURPHI_DIR)/check.sh
+
+.PHONY: model model-credit model-page-chain
+
+model: model-credit model-page-chain
+
+# Each model passes as written and fails on every broken variant
+model-credit:
+	@command -v rumur >/dev/null || { echo "missing tool: rumur"; exit 1; }
+	$(MURPHI_CHECK) pass $(MURPHI_DIR)/credit_link.m $(MURPHI_BUILD)
+	$(MURPHI_CHECK) fail $(MURPHI_DIR)/credit_link.m $(MURPHI_BUILD) -DBROKEN_RESTART
+	$(MURPHI_CHECK) fail $(MURPHI_DIR)/credit_link.m $(MURPHI_BUILD) -DNO_HOLDOFF
+	$(MURPHI_CHECK) fail $(MURPHI_DIR)/credit_link.m $(MURPHI_BUILD) -DNO_KSYNC
+
+model-page-chain:
+	@command -v rumur >/dev/null || { echo "missing tool: rumur"; exit 1; }
+	$(MURPHI_CHECK) pass $(MURPHI_DIR)/page_chain.m $(MURPHI_BUILD)
+	$(MURPHI_CHECK) fail $(MURPHI_DIR)/page_chain.m $(MURPHI_BUILD) -DNO_LINK_BYPASS
+	$(MURPHI_CHECK) fail $(MURPHI_DIR)/page_chain.m $(MURPHI_BUILD) -DFLUSH_NO_WAIT

@@ -1,0 +1,72 @@
+# Murphi model runs
+
+`make model` with Rumur 2025.02.02 (Debian package `rumur`), verifiers compiled
+with `cc -std=c11 -O2 -mcx16` and run with a 300 s limit. The
+target passes only if both models pass and every broken variant fails on an
+error of its own.
+
+## Final run
+
+| Model and switch | Expected | Verdict | States | Rules fired | Time |
+|---|---|---|---|---|---|
+| credit_link | pass | no error, liveness proved | 194,576 | 1,190,810 | 2.2 s |
+| credit_link -DBROKEN_RESTART | fail | credit beyond sent count | 40,691 | 210,889 | 0.2 s |
+| credit_link -DNO_HOLDOFF | fail | credit beyond sent count | 37,980 | 175,936 | 0.3 s |
+| credit_link -DNO_KSYNC | fail | liveness "full credit returns" violated | 106,014 | 632,411 | 2.2 s |
+| page_chain | pass | no error, liveness proved | 3,916,032 | 11,111,232 | 53.8 s |
+| page_chain -DNO_LINK_BYPASS | fail | read of undefined link entry | 79,016 | 195,740 | 0.9 s |
+| page_chain -DFLUSH_NO_WAIT | fail | write to a page its queue does not own | 1,159 | 2,666 | 0.0 s |
+
+Broken variants run on one thread so that the first error, and the trace
+described in the specification, is the same on every run. With three threads
+the first error of `FLUSH_NO_WAIT` was sometimes a stale word read instead.
+
+`MURPHI_TIMEOUT=5 make model-page-chain` stops with "did not finish in 5 s"
+and exit status 2, and a broken variant run with the expectation `pass` fails,
+so the target does fail on a model that errs or does not finish.
+
+## Credit link model
+
+The model was written with the restart at minus the occupancy, the hold-off
+and the sent-count messages in place, and each is kept as a switch that
+removes it. All three switched-off variants fail. A receiver that restarts
+credit at zero while a committed frame waits is credited for a frame the
+sender never sent. A sender without the hold-off takes a STATUS from before
+its reset as current. Without sent-count messages a damaged frame leaks credit
+for good, which the liveness check reports once faults stop.
+
+The first runs failed on the model itself. Rumur picked an unsigned value
+type, so the modular difference was rewritten to avoid a negative
+intermediate. The first hold-off ended as soon as the receiver had left its
+running state, and the checker found a sender that left training before
+sending any K_TRAIN while an old K_ALIGN and frame were still on the data
+link. The hold-off now ends only after the receiver has seen training sent
+after the retrain, which is what the 9.14 µs hold-off guarantees in time.
+
+An earlier version of the liveness check passed with sent-count messages
+removed, because the recovery path could use a reset to restore credit. A
+ghost flag now stops all faults before recovery is judged.
+
+## Page-chain model
+
+The first two attempts (4 pages, records of up to 3 words, two eligible
+records per queue) failed the 300 s limit. With a word tag and an index per
+SRAM word the search passed 57 million states, and with the tag alone it
+reached about 31 million states but did not finish the liveness proof. The model was cut to
+records of 1 or 2 words with one record eligible and one in writing per queue,
+which still lets a record span two pages. That version finishes in under a
+minute. A run of the cut model found a flush issued twice because its request
+stayed set until the flush took effect, which was a fault of the model and
+was fixed there.
+
+With only the forwarding first specified (queue state and free-chain
+registers), a page free followed in the next cycle by an allocation, with one
+page left on the free chain, read a stale link entry. The link-table bypass
+is now part of the specification. A flush that does not wait for the writer
+lets the writer fill a page that is already free.
+
+## Not run
+
+The models do not cover descriptors, WRED, the SRAM command FIFOs, bursts
+longer than one word, more than two queues or pipelines deeper than two
+stages. The specification lists these limits in its model checking section.
