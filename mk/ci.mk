@@ -11,6 +11,7 @@ tools-check:
 ci: tools-check
 	$(MAKE) lint
 	$(MAKE) model-test
+	$(MAKE) unit-test
 	$(MAKE) test
 	$(MAKE) synth VARIANT=access
 	$(MAKE) pack VARIANT=access

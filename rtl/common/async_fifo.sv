@@ -40,6 +40,9 @@ module async_fifo #(
 
   logic [WIDTH-1:0] storage [0:(1 << ADDR_W) - 1];
 
+  logic [ADDR_W:0] rd_bin, rd_gray;
+  logic            rd_ready;
+
   // --------------------------------------------------------------------------
   // Write side
   // --------------------------------------------------------------------------
@@ -97,16 +100,14 @@ module async_fifo #(
   always_ff @(posedge wr_clk)
     if (wr_usable && wr_en && !wr_full) storage[wr_bin[ADDR_W-1:0]] <= wr_data;
 
-  assign wr_level = wr_bin - rd_bin_at_wr;
+  assign wr_level = wr_usable ? wr_bin - rd_bin_at_wr : '0;
   assign wr_full  = !wr_usable ? !wr_ready
                   : (wr_gray == {~rd_gray_at_wr[ADDR_W:ADDR_W-1], rd_gray_at_wr[ADDR_W-2:0]});
 
   // --------------------------------------------------------------------------
   // Read side
   // --------------------------------------------------------------------------
-  logic [ADDR_W:0] rd_bin, rd_gray;
   logic [ADDR_W:0] wr_gray_at_rd, wr_bin_at_rd;
-  logic            rd_ready;
   logic            wr_ready_at_rd;
   logic [3:0]      rd_settle;
   logic [3:0]      rd_far_settle;

@@ -49,7 +49,9 @@ module secded_dec #(
   end
 
   // a syndrome past the last position is a multiple error
-  assign corrected     = overall && (syndrome <= R'(K + R));
-  assign uncorrectable = (!overall && syndrome != '0) || (overall && syndrome > R'(K + R));
+  logic beyond;
+  assign beyond        = 32'(syndrome) > K + R;
+  assign corrected     = overall && !beyond;
+  assign uncorrectable = (!overall && syndrome != '0) || (overall && beyond);
 
 endmodule

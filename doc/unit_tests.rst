@@ -1,0 +1,261 @@
+.. ============================================================================
+.. unit_tests.rst — unit testbenches of the shared and link cells
+.. ============================================================================
+
+==================
+Cell Unit Tests
+==================
+
+1 Design
+========
+
+Five self-checking testbenches in ``tests/unit/`` exercise the shared cells
+and the link coding cells on their own, so that a fault in one of them shows
+up in seconds rather than in a top-level run. Each testbench is written from
+the Payload Router Specification and knows nothing of the cell's internals,
+except that the FIFO test reads the two binary pointers of ``async_fifo`` to
+show that a domain reset never clears them.
+
+``make unit-test`` runs ``tests/unit/run_unit_tests.py``, which builds each
+testbench into ``build/unit/<test>/``, runs it and prints one line per test
+and a closing line ``N passed, N failed``. At most three tests build or run at
+once, and each Verilator build uses one job. A test passes only when the
+simulator exits with status 0, the log holds no line starting with ``ERROR``
+and the log holds the line ``TEST PASSED``. A missing tool or source file, a
+failed build, a build over 120 s or a run over 60 s is a failure, and the
+target then exits non-zero. ``make lint-unit``, which ``make lint`` includes,
+lints every testbench with Verilator.
+
+The tests and their times on the shared machine are listed below. The times
+are from one ``make unit-test`` run with three jobs, 46.5 s in all.
+
+===============  ==================================  =========  =========  =======
+Test             Cells                               Simulator  Build, s   Run, s
+===============  ==================================  =========  =========  =======
+secded           ``secded_enc``, ``secded_dec``      Verilator  45.1       1.3
+async_fifo       ``async_fifo``, ``sync_bit``        Verilator  19.2       0.1
+sync_cells       ``sync_pulse``, ``sync_reset``      Icarus     0.0        0.2
+link_crc         ``link_crc32``, ``link_crc8``       Icarus     0.1        3.7
+link_manchester  ``link_manchester_tx``, ``_rx``     Icarus     0.1        3.8
+===============  ==================================  =========  =========  =======
+
+The SECDED build raises Verilator's loop unrolling limit. With the default
+limit the cells evaluate their position function on every input change, and
+the run takes 86 s instead of 1 s. The FIFO test runs in Verilator because
+Icarus rejects ``async_fifo.sv``, which uses ``rd_gray`` and ``rd_ready``
+before their declarations.
+
+2 SECDED Codec
+==============
+
+The code is the one of the Payload Router Specification, section 11.1. For k
+data bits there are r Hamming check bits with 2^r ≥ k + r + 1, and check bit
+j sits at codeword position 2^j. The data bits fill the other positions in
+ascending order, so d[0] is at position 3 and d[4] at position 9. The stored
+word is {p, c[r-1:0], d[k-1:0]}, where p is the parity of all data and check
+bits. A single flipped bit anywhere, the parity bit included, must be
+corrected and flagged as corrected. Two flipped bits must be flagged as
+uncorrectable and never as corrected.
+
+The testbench builds its own reference codeword position by position and
+compares every encoded word with it. Each word is then decoded clean, with
+every single bit flipped, and with pairs of bits flipped. The sizes and word
+counts are listed below. Every pair is tried for the all-zero word and for
+the first random word. Every other word gets 16 (all ones and walking one) or
+32 (random) random pairs.
+
+=====  ======  ============  ========  ==============
+k      r       Stored bits   Words     Double errors
+=====  ======  ============  ========  ==============
+11     4       16            77        2,448
+13     5       19            79        2,582
+26     5       32            92        3,440
+32     6       39            98        4,026
+39     6       46            105       4,726
+141    8       150           207       26,638
+=====  ======  ============  ========  ==============
+
+Two words for k = 11 are also checked against values encoded by hand. Data
+0x001 puts a one at position 3, which sets c[0] and c[1], so the word is
+0x9801. Data 0x002 puts a one at position 5, which sets c[0] and c[2], so the
+word is 0xA802.
+
+3 Restartable FIFO
+==================
+
+The FIFO follows section 4.3 of the Payload Router Specification. A pointer is
+cleared only by ``clear``. The side that keeps running discards, and the side
+that restarts copies the far pointer while a synchronized ready flag holds the
+far side still. No port accepts a transfer while its side is in reset.
+
+The testbench drives a 32-word, 40-bit instance (``ADDR_W = 5``), so the
+pointers wrap every few hundred words. Every accepted word carries its
+sequence number and a check byte. The writer keeps ``wr_en`` asserted through
+each of its resets and the reader keeps ``rd_en`` asserted through each of
+its own, so there is an access in the first cycle after every reset. Resets
+are asserted at random times and released on a clock edge.
+
+The phases are listed below.
+
+=====================  =====================================  ==============
+Phase                  Clocks                                 Amount
+=====================  =====================================  ==============
+Traffic                100 MHz write, 133.33 MHz read         3,000 words
+Traffic                140 MHz write, 100 MHz read, ±1 %      3,000 words
+                       drift on each
+Full, then empty       as above                               32 words
+Write reset alone      as above                               8 resets
+Read reset alone       as above                               8 resets
+Short resets           as above, 1 to 4 cycles                8 resets
+Both sides             as above                               3 resets
+``clear``              as above, with both domain resets      1
+=====================  =====================================  ==============
+
+The reader checks the following on every word and cycle:
+
+* A word is never corrupt, never older than or equal to the last word read,
+  and never one that was not accepted.
+* A word may be skipped only if it was accepted before the latest reset
+  ended. After a restart only words accepted after that reset can appear.
+* The writer reports full while its side is in reset, and the reader offers
+  nothing while its own side is in reset.
+* ``wr_level`` never exceeds 32 while the writer is usable. It reads 32 when
+  full and 0 when empty, and exactly 32 words are accepted from empty with
+  the reader stopped.
+* During a one-sided or two-sided reset neither binary pointer becomes zero
+  and the pointer of the side in reset does not move. The test starts each
+  reset with both pointers away from zero.
+* Traffic resumes within 2,000 read cycles of every reset, and at the end
+  every word accepted after the last reset is read.
+
+Note that the simulation has no metastability, so a pointer that jumps by
+several Gray steps does no visible harm here. The pointer rule is therefore
+checked on the pointers themselves.
+
+4 Synchronizers
+===============
+
+``sync_pulse`` must deliver one destination pulse, one cycle wide, for every
+source pulse when the pulses are spaced by at least three destination cycles.
+The testbench sends 500 pulses in each of three clock pairs: 100 MHz into
+133.33 MHz, 140 MHz into 100 MHz with ±1 % drift on each, and 100 MHz into
+140 MHz with drift. Every pulse must arrive within four destination cycles,
+and the counts must match.
+
+``sync_reset`` must assert its output as soon as its input rises, with or
+without a clock, and release it on a rising clock edge. The testbench runs
+20 resets of random width and one with the clock stopped, on a 3-stage and a
+2-stage instance. The output must be high 1 ps after the input rises, and
+must fall in the time step of exactly the third (or second) rising edge after
+the input falls.
+
+5 Link CRCs
+===========
+
+The frame CRC is the one of the Payload Router Specification, section 3.3. It
+is the IEEE 802.3 CRC-32 over the start-of-frame byte (0x40 | beam << 2 |
+proto) and the packet bytes, and it is sent least significant byte first.
+``link_crc32`` is one byte step of the register. The testbench presets the
+register to ones, steps through the bytes and complements the result. The
+checks are listed below.
+
+=============================================  ==============================
+Input                                          Expected
+=============================================  ==============================
+ASCII "123456789"                              0xCBF43926
+Byte 0x40, then ASCII "123456789"              0x50CD425E
+Every byte from 16 random registers            bit-serial reference
+80 frames of 1 to 1,600 bytes, random beam     bit-serial reference
+and protocol
+The same frames followed by their CRC bytes    register 0xDEBB20E3
+The same, with one bit flipped                 any other register value
+=============================================  ==============================
+
+``link_crc8`` computes the CRC-8 of sections 3.4 and 3.5 (polynomial 0x07,
+initial 0, most significant bit first) over three bytes. The expected values
+below were found by long division by x^8 + x^2 + x + 1. A further 5,000
+inputs, walking ones first, are compared with a bit-serial reference.
+
+==================  ==============================================  =======
+Bytes               Message                                          CRC-8
+==================  ==============================================  =======
+80 12 34            ``K_SYNC`` of beam 0, count 0x1234               0xFA
+10 02 00            CREDIT, beam 0, freed 0x0200                     0x88
+20 00 03            STATUS, locked and ready                         0x4A
+==================  ==============================================  =======
+
+6 Credit Line
+=============
+
+The credit line follows section 3.5 of the Payload Router Specification.
+Messages of 40 bits (0xB5, type, index, value, CRC-8) are sent back to back,
+most significant bit first, at 140 MHz / 8. A zero is high then low, and a one
+is low then high. A receiver oversamples with its own 140 MHz clock and must
+tolerate ±1 %. No transition for 64 samples means the far end is lost.
+
+The sender under test takes 158 messages and each reference coder sends 156.
+The message list contains every type and includes values that hold the sync byte, but no
+two neighbouring messages form a false sync window with a correct CRC. The
+paths checked are listed below.
+
+===================================================  ============================
+Path                                                 Check
+===================================================  ============================
+Sender line, sampled at the sender clock             Every bit period is a valid
+                                                     Manchester symbol of the
+                                                     stated polarity, and every
+                                                     message decodes in order
+Sender into a receiver 1 % slow                      Messages in order, none lost
+Sender into a receiver 1 % fast                      after the first
+Reference coder 1 % slow into a 140 MHz receiver    Same
+Reference coder 1 % fast into the same receiver      Same
+Sender line cut and restored                         ``active`` falls 64 to 76
+                                                     samples after the last edge
+                                                     and returns, and messages
+                                                     resume
+===================================================  ============================
+
+7 Fault Detection
+=================
+
+Each test was run once against broken copies of its cells, made in
+``build/unit/mutants/`` and not kept in the repository. The link cells were
+broken by wrapping the original module, so their internals were not read.
+Every copy failed its test, with the first error shown below.
+
+========================  =================================================  ==========================================
+Test                      Planted fault                                      First error
+========================  =================================================  ==========================================
+secded                    Parity omits the data bits                         K=11 data 001 encoded 1801, expected 9801
+secded                    Decoder flips the wrong data bit                   K=11 single error not corrected
+secded                    ``corrected`` set for any nonzero syndrome         K=11 double error not flagged
+async_fifo                Write reset clears the write pointer               pointer cleared by a domain reset
+async_fifo                Read reset clears the read pointer                 pointer cleared by a domain reset
+async_fifo                Reader ignores the writer's ready flag             wr_level 63 above depth, words lost
+async_fifo                Full compare of a binary pointer on Gray code      wr_level 33 above depth
+async_fifo                Writer not full while in reset                     writer not full while its side is in reset
+sync_cells                Reset asserted on the clock only                   reset not asserted at once
+sync_cells                Reset released one stage early                     3-stage release after 2 edges
+sync_cells                Pulse only on a rising toggle                      pulse later than four cycles
+link_crc                  One CRC bit flipped for byte 0x37                  CRC-32 of "123456789" is 5e701d84
+link_crc                  Data byte bit-reversed                             CRC-32 of "123456789" is 1898913f
+link_crc                  First CRC-8 byte complemented                      CRC-8 of 80 12 34 is d1, expected fa
+link_manchester           Sender line inverted                               0 frames decoded from the sender line
+link_manchester           One value bit flipped in STATUS messages           message 2 0 0002, expected number 1
+link_manchester           ``active`` held 40 cycles longer                   silence flagged after 104 samples
+========================  =================================================  ==========================================
+
+8 Limits
+========
+
+The following are not covered by these tests:
+
+* The FIFO is tested at one size (32 words of 40 bits). The 512-word and
+  other instances are covered only by the top-level testbench.
+* A SECDED syndrome beyond k + r with odd parity needs three or more flipped
+  bits, and is not checked.
+* Metastability is not modelled, so the tests show ordering and protocol, not
+  synchronizer resolution.
+* ``sync_pulse`` after a reset of one side alone is not checked.
+* The random seed is fixed, so every run repeats the same cases. The FIFO test
+  also passed with 60 other Verilator seeds and random initial values.

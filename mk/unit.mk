@@ -1,0 +1,27 @@
+# ============================================================================
+# unit.mk — unit testbenches of the shared and link cells
+# ============================================================================
+
+UNITTEST_BUILD := $(BUILD)/unit
+
+.PHONY: unit-test lint-unit
+lint: lint-unit
+
+unit-test:
+	python3 tests/unit/run_unit_tests.py --build $(UNITTEST_BUILD) --jobs 3
+
+# Testbench delays are variables, and the shared cells have their own lint.
+UNITTEST_LINT  := --lint-only --timing --timescale 1ns/1ps -Wno-ZERODLY -Wno-SYMRSVDWORD -Wno-CMPCONST
+
+lint-unit:
+	verilator $(UNITTEST_LINT) --top-module tb_secded rtl/common/router_pkg.sv \
+	  rtl/common/secded_enc.sv rtl/common/secded_dec.sv tests/unit/tb_secded.sv
+	verilator $(UNITTEST_LINT) --top-module tb_async_fifo rtl/common/sync_bit.sv \
+	  rtl/common/async_fifo.sv tests/unit/tb_async_fifo.sv
+	verilator $(UNITTEST_LINT) --top-module tb_sync_cells rtl/common/sync_bit.sv \
+	  rtl/common/sync_pulse.sv rtl/common/sync_reset.sv tests/unit/tb_sync_cells.sv
+	verilator $(UNITTEST_LINT) --top-module tb_link_crc rtl/uplink/link_crc32.sv \
+	  rtl/uplink/link_crc8.sv tests/unit/tb_link_crc.sv
+	verilator $(UNITTEST_LINT) --top-module tb_link_manchester rtl/common/router_pkg.sv \
+	  rtl/common/sync_bit.sv rtl/uplink/link_crc8.sv rtl/uplink/link_manchester_tx.sv \
+	  rtl/uplink/link_manchester_rx.sv tests/unit/tb_link_manchester.sv
