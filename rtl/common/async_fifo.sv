@@ -66,8 +66,11 @@ module async_fifo #(
   assign rd_bin_at_wr = to_binary(rd_gray_at_wr);
 
   // restart: load from the reader while it holds still, unless it is down too
-  always_ff @(posedge wr_clk or posedge wr_rst or posedge clear)
-    if (clear || wr_rst) begin
+  logic wr_side_rst;
+  assign wr_side_rst = clear | wr_rst;
+
+  always_ff @(posedge wr_clk or posedge wr_side_rst)
+    if (wr_side_rst) begin
       wr_ready  <= 1'b0;
       wr_settle <= '0;
     end else if (!wr_ready) begin
@@ -122,8 +125,11 @@ module async_fifo #(
 
   assign wr_bin_at_rd = to_binary(wr_gray_at_rd);
 
-  always_ff @(posedge rd_clk or posedge rd_rst or posedge clear)
-    if (clear || rd_rst) begin
+  logic rd_side_rst;
+  assign rd_side_rst = clear | rd_rst;
+
+  always_ff @(posedge rd_clk or posedge rd_side_rst)
+    if (rd_side_rst) begin
       rd_ready  <= 1'b0;
       rd_settle <= '0;
     end else if (!rd_ready) begin
@@ -155,8 +161,8 @@ module async_fifo #(
 
   always_ff @(posedge rd_clk) rd_data <= storage[rd_bin[ADDR_W-1:0]];
 
-  always_ff @(posedge rd_clk or posedge rd_rst or posedge clear)
-    if (clear || rd_rst) rd_valid <= 1'b0;
+  always_ff @(posedge rd_clk or posedge rd_side_rst)
+    if (rd_side_rst) rd_valid <= 1'b0;
     else                 rd_valid <= rd_en && !rd_empty;
 
 endmodule
