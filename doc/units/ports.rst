@@ -1,0 +1,423 @@
+.. ============================================================================
+.. ports.rst — uplink and downlink link port units
+.. ============================================================================
+
+============================
+Link Ports: Uplink, Downlink
+============================
+
+1 Design
+========
+
+The ``uplink`` unit receives four demodulator links and the ``downlink`` unit
+drives four modulator links. Both directions use the same link format, so one
+CRC-32 step (``link_crc32``), one CRC-8 (``link_crc8``) and one Manchester
+coder pair (``link_manchester_tx``, ``link_manchester_rx``) serve both units.
+Each port carries two data lanes at 560 Mb/s and a forwarded 280 MHz clock.
+The I/O cells turn each lane into 4 bits per 140 MHz SCLK cycle, so a lane
+carries one 9-bit symbol every 2.25 SCLK cycles and a port carries
+124.4 Msymbols/s. A 48-byte packet takes 54 symbols, which gives 2.30 Mpps
+or 885 Mb/s of packets per port. With the 4-byte label push the access
+downlink still carries 2.15 Mpps against the 2.08 Mpps that 800 Mb/s of
+48-byte packets make.
+
+Each unit holds four identical ports. A port's receive or transmit logic runs
+on its SCLK and its scheduling and buffering logic on ``core_clk``.
+
+2 Uplink Receive Path
+=====================
+
+2.1 I/O Cells and Lane Alignment
+--------------------------------
+
+The forwarded clock passes through ``ECLKSYNCB`` and a divide-by-two
+``CLKDIVF`` to give the port's ``rx_eclk`` and ``rx_sclk``. Each data pin
+passes through a ``DELAYG`` in ``ECLK_ALIGNED`` mode, which centres the
+edge-aligned data on ECLK, and an ``IDDRX2F`` that delivers bits Q0 (first on
+the wire) to Q3 every SCLK cycle.
+
+A lane searches all nine bit phases at once. It locks at the phase where the
+9-bit window has matched ``K_TRAIN`` for 32 consecutive symbols. After lock
+it delivers one symbol at that phase and counts code errors over fixed
+windows of 256 symbols. Eight code errors in a window unlock the lane.
+
+Each lane feeds an eight-symbol skew FIFO. When both lanes are locked, the
+pairing logic drops symbols from each FIFO until both heads hold
+``K_ALIGN`` and then pops them together. From then on it pops one symbol from
+each lane as a pair. A ``K_ALIGN`` on only one lane restarts the pairing, and
+a ``K_TRAIN`` on either lane after pairing unlocks both lanes, because it means
+the far end has restarted training. A skew of up to eight symbols (72 bits)
+between the lanes is absorbed.
+
+2.2 Deframer
+------------
+
+Pairs are split into one symbol per clock, lane 0 first, and decoded in order.
+``K_SOF`` opens a frame and starts the CRC over its low byte. Data symbols
+pass through a four-byte delay line, so the four CRC bytes never reach the
+buffer, and the remaining bytes are packed into 8-byte words. ``K_EOF``
+checks the residue of the CRC register (``0xDEBB20E3``) and the packet length.
+A frame is discarded for any of the reasons in the table below, and a
+discarded frame never becomes visible to the core.
+
+The discard reasons and the counters they increment are listed below.
+
+==========================================================  =============
+Cause                                                       Counter
+==========================================================  =============
+CRC residue wrong at ``K_EOF``                              CRC_ERRORS
+``K_ABORT`` inside a frame                                  ABORTS
+Length above 1,600 bytes                                    OVERSIZE
+No buffer space for a word                                  OVERFLOW
+Length 0, ``K_SOF``, ``K_SYNC``, ``K_IDLE``, ``K_ALIGN``,   CODE_ERRORS
+``K_TRAIN`` or an unknown control symbol inside a frame,
+loss of lane pairing during a frame
+==========================================================  =============
+
+A ``K_SYNC`` outside a frame starts a sent-count message. A ``K_SYNC`` inside
+a frame first discards the frame. A control symbol in place of a message byte
+abandons the message and is decoded normally.
+
+2.3 Frame Buffer
+----------------
+
+The buffer holds 512 words of 72 bits in two EBR, written in ``rx_sclk`` and
+read in ``core_clk``. At ``K_SOF`` one word is reserved for the header. Data
+words follow, and the header is written last, one clock after the final data
+word. A clock later the frame count is incremented in Gray code. The core side
+sees only this count, so a frame is visible only when every word of it has
+been written. A discarded frame returns its words by moving the write pointer
+back to the commit point.
+
+The core-side reader shows each new frame on ``obs_visible`` and
+``obs_visible_len``, raises ``frm_avail`` in the same cycle and streams the
+frame on ``frm_valid``, ``frm_ready`` and ``frm_word``, header word first. The
+header gives the number of data words, so the reader needs no empty check.
+
+2.4 Credit and Sent-Count Repair
+--------------------------------
+
+The receiver returns ``freed`` on its credit line. ``freed`` advances by the
+cost of a frame when the reader has read its last word, and by the cost
+``1 + ceil(L/8)`` of a discarded frame, where L is the number of packet bytes
+received. The reader releases freed space one word per clock, so the Gray
+pointer that carries it into ``rx_sclk`` never changes by more than one step.
+
+On a ``K_SYNC`` with a correct CRC-8, ``freed`` is set to the message count
+minus the words of committed frames not yet read. SYNC_REPAIRS counts the
+messages that changed ``freed``.
+
+The credit line carries STATUS and CREDIT messages alternately. STATUS value
+bit 0 (locked) is set when both lanes are bit-locked, and bit 1 (ready) when
+the lanes are paired and the buffer writer is running. Note that locked cannot
+wait for pairing, because the far end sends ``K_ALIGN`` only after it has
+seen locked. One message takes 320 SCLK cycles (2.29 µs), so ``freed`` reaches
+the far end every 4.57 µs. In that time the link delivers at most 570 bytes,
+well inside the 4,096-byte buffer.
+
+3 Uplink Port State
+===================
+
+3.1 Clock Monitor
+-----------------
+
+A toggle flop on ``rx_sclk`` is sampled in ``core_clk`` through a two-flop
+synchronizer. When no toggle has been seen for 256 core cycles (2.56 µs), the
+port goes down: ``rx_rst`` is asserted, the frame in progress is lost with
+its uncommitted words, and CLOCK_LOSSES is incremented.
+
+3.2 Down, Rejoin and Up
+-----------------------
+
+While the port is not up, the reader finishes every frame it has already
+shown to the merge, because the merge may have granted it. It then skips the
+remaining committed frames by their headers and parks. A parked reader holds
+its read pointer, freed pointer and frame count still.
+
+The rejoin sequence is shown in the table below, with the time of each step
+at the nominal clocks.
+
+====  ==============================================================  ==========
+Step  Action                                                          Time
+====  ==============================================================  ==========
+1     Clock toggles seen again for 32 consecutive core cycles          0.32 µs
+2     Port held 1,024 core cycles. ECLKSYNCB is stopped at cycle 512   10.24 µs
+      and CLKDIVF is reset at cycles 514 to 517, so SCLK restarts on
+      a known ECLK phase
+3     Reader parked, ``rx_rst`` released                               0.03 µs
+4     Writer loads its pointers and frame count from the reader for    0.11 µs
+      16 SCLK cycles, then reports ready
+5     Core waits 16 cycles after seeing ready, then the port is up     0.19 µs
+6     Lanes lock on 32 ``K_TRAIN`` symbols                             0.51 µs
+7     STATUS locked reaches the far end within two messages            4.57 µs
+8     Far end sends 16 ``K_ALIGN`` pairs, lanes pair                   0.26 µs
+====  ==============================================================  ==========
+
+The sum is 16.2 µs, against the 1 ms limit of the specification. Credit
+restarts from ``freed = 0`` and the far end restarts ``sent`` at zero when it
+sees the credit line go silent.
+
+``port_up`` is asserted when the monitor is up and the lanes are paired.
+
+4 Downlink Transmit Path
+========================
+
+4.1 Scheduler
+-------------
+
+Each port schedules its four beams (``4p`` to ``4p+3``) in ``core_clk``.
+E counts per queue rise on ``elig_valid`` for the port's queues, fall on each decision and
+clear on ``flush_valid``. A beam is eligible when the port is up, one of its
+queues has E above zero and its available credit
+
+  avail = 8,192 - ((sent - freed) mod 2^16)
+
+is at least 2,048 bytes. The next beam after ``last_beam`` that is eligible is
+served. Class 0 goes first. Otherwise deficit round robin runs over classes 1
+to K-1 with post-charging, 18-bit signed deficits and the quantum registers,
+where a quantum below 2,048 acts as 2,048. The next decision waits until the
+sop word of the previous packet has arrived, and then ``sent`` and the deficit
+are charged with the output length (stored length plus 4 with a push). A
+packet with ``desc_err`` is charged nothing, because its length cannot be
+trusted.
+
+The decision reads one registered flag per queue (E above zero, deficit
+above zero) and one per beam (credit available). The E flags are exact in
+every cycle. The credit and deficit flags follow their values one cycle later,
+so no decision is taken in the cycle after a charge, a credit update, a port
+state change or the application of a decision. The decrement of E and the
+deficit refill are applied one cycle after the decision, which is always
+before the next one.
+
+Because at most 6,144 bytes are in flight when a beam is chosen and a packet
+is at most 1,604 bytes long, a beam never holds more than 7,748 bytes of the
+modulator's 8,192.
+
+4.2 Rewrite
+-----------
+
+The rewrite stage takes the sop word with its metadata. For an access push it
+first reads the next hop's label through the shared ``nh_rd`` port, which
+grants the four ports round robin, one read per cycle. It then streams the
+packet into the port's packet FIFO and sums the IPv4 header (IHL words) on
+the way. A record follows the last word in a small record FIFO, so the framer
+finds every packet whole. The frame is aborted when the header sum is not
+0xFFFF, the IHL is below 5, the next-hop read returned an uncorrectable error
+or the record carries ``desc_err``.
+
+The packet FIFO holds 512 words of 68 bits in two EBR, which covers the
+largest packet of 201 words twice. The record FIFO holds 16 records of
+41 bits in distributed RAM.
+
+4.3 Framer and Gearbox
+----------------------
+
+The framer runs on ``tx_sclk`` and makes one symbol per clock into a
+four-symbol queue, against the 8/9 symbol per clock that the gearbox takes.
+After reset it sends ``K_TRAIN`` until the modulator reports locked, then
+16 ``K_ALIGN`` pairs. Between frames it sends a ``K_ALIGN`` pair every
+4,096 pairs, a ``K_SYNC`` for the next beam in rotation after 16 frames or
+256 idle symbols, and ``K_IDLE`` otherwise.
+
+A frame is ``K_SOF``, the four label bytes for a push (label, class as TC,
+S = 1, TTL = 255), the packet bytes, the CRC-32 least significant byte first
+and ``K_EOF``. The CRC register takes each byte one clock after it is sent,
+so one clock without a symbol precedes the CRC bytes. A push frame carries
+protocol MPLS. A frame that ends on lane 0
+is followed by ``K_IDLE`` on lane 1. An aborted frame is sent as ``K_SOF``
+and ``K_ABORT``, and its words are drained from the FIFO. The framer keeps
+its own ``sent`` per beam for ``K_SYNC``, charged at ``K_SOF`` with the same
+length as the core side.
+
+The gearbox loads a symbol pair whenever fewer than 4 bits remain and hands
+4 bits per lane per clock to an ``ODDRX2F``. The clock lane's ``ODDRX2F``
+sends 1010, so the forwarded clock is edge aligned with the data.
+
+4.4 Credit Receiver and Port State
+----------------------------------
+
+The credit line is sampled in ``tx_sclk`` through a two-flop synchronizer. A
+mid-bit edge is taken when at least six samples have passed since the last
+one, so the decoder falls into bit phase within a few bits and tolerates the
+±1 % clock difference. A message is accepted when a 40-bit window holds the
+sync byte and a correct CRC-8.
+
+The port states are listed below.
+
+==========  ================  ==================================================
+State       ``tx_port_rst``   Leaves when
+==========  ================  ==================================================
+DOWN        asserted          the line has toggled for 64 clocks
+TRAINING    released          STATUS locked and one CREDIT are received (to UP)
+                              or the line falls silent (to DOWN)
+UP          released          the line falls silent for 64 samples, or STATUS
+                              reports locked = 0 (to DOWN)
+==========  ================  ==================================================
+
+``tx_port_rst[p]`` resets only port p's framer, record and word prefetch and
+the read side of its two FIFOs. The gearbox and output cells stay on
+``tx_rst``, so the port keeps sending ``K_TRAIN`` and the other three ports
+are not disturbed. ``port_down[p]`` follows the UP state in ``core_clk``.
+While a port is down, its scheduler drops any dequeue request it holds and
+keeps ``sent`` at zero, ``freed`` is cleared once, and the rewrite stage
+consumes packets without writing them.
+
+5 Clock Domain Crossings
+========================
+
+Every crossing of the two units is listed below. The two-flop synchronizers
+are ``sync_bit`` cells marked ``async_reg``.
+
+======================================  ===========  ==================================
+Signal                                  Direction    Synchronizer
+======================================  ===========  ==================================
+Uplink frame count, 10-bit Gray         rx → core    two-flop, one step per frame
+Uplink frame buffer words               rx → core    EBR, read only after the count
+Uplink frame lengths, 4 × 11 bits       rx → core    held registers, read after count
+Uplink reader freed pointer, Gray       core → rx    two-flop, one step per clock
+Uplink reader frame count, Gray         core → rx    two-flop, one step per clock
+Uplink writer ready                     rx → core    two-flop, then 16-cycle settle
+Uplink lane and pairing status          rx → core    two-flop, level
+Uplink SCLK activity toggle             rx → core    two-flop, toggle
+Uplink counter snapshot request, ack    both         two-flop toggle handshake
+Uplink counter snapshot, 7 × 32 bits    rx → core    held until the next request
+Uplink ``hold``                         core → rx    ``sync_reset``, 3 flops
+Uplink ECLKSYNCB STOP, CLKDIVF RST      core → I/O   none, used only while held
+Downlink packet FIFO pointers, Gray     both         two-flop, restartable FIFO
+Downlink record FIFO pointers, Gray     both         two-flop, restartable FIFO
+Downlink credit update toggle           tx → core    two-flop, toggle
+Downlink credit beam and value          tx → core    held for a whole message
+Downlink port status, 5 bits            tx → core    two-flop, level
+Credit line inputs                      pin → SCLK   two-flop
+======================================  ===========  ==================================
+
+6 Resets
+========
+
+Each domain can be reset alone with the results listed below. No port accepts
+a transfer while the logic behind it is in reset.
+
+==================  =============================================================
+Reset               Effect
+==================  =============================================================
+``core_rst``        All uplink monitors go down and hold their ports, the readers
+                    park and discard committed frames, and credit restarts at
+                    zero through the rejoin sequence. Downlink schedulers clear
+                    E, deficits, ``cur`` (1), ``last_beam`` (3), ``sent``,
+                    ``freed``, quantum registers and counters. The downlink
+                    FIFO writers reload from their readers, so unread packets
+                    are dropped and a frame in progress ends in ``K_ABORT``.
+``rx_rst[i]``       Made by port i's monitor only. The frame in progress is lost.
+                    The writer reloads its pointers from the parked reader.
+``tx_rst``          All four downlink ports go down. The output cells are held,
+                    then send ``K_TRAIN``. The FIFO readers restart and drop
+                    their contents.
+``tx_port_rst[p]``  Port p only, as in section 4.4.
+``clear``           Power-on reset of everything, and the only reset that
+                    clears a FIFO pointer or the uplink counters.
+==================  =============================================================
+
+7 Registers
+===========
+
+The uplink port i answers at unit 0x0010 + i and the downlink port p at unit
+0x0020 + p. ``reg_index[1:0]`` selects the port. Every read is acknowledged
+in the next cycle, and an unknown offset reads 0xDEADBEEF.
+
+The uplink registers are read only and are listed below.
+
+======  ==============  =========================================================
+Offset  Name            Content
+======  ==============  =========================================================
+0x0200  STATUS          [0] clock present, [1] lane 0 locked, [2] lane 1 locked,
+                        [3] paired, [4] writer ready, [5] monitor up
+0x0204  FRAMES_GOOD     frames committed
+0x0208  CRC_ERRORS      frames discarded for a CRC error
+0x020C  CODE_ERRORS     frames discarded for a code error
+0x0210  ABORTS          frames ended by ``K_ABORT``
+0x0214  OVERSIZE        frames longer than 1,600 bytes
+0x0218  OVERFLOW        frames without buffer space
+0x021C  SYNC_REPAIRS    sent-count messages that changed ``freed``
+0x0220  CLOCK_LOSSES    clock losses seen by the monitor
+======  ==============  =========================================================
+
+The receive counters are copied into ``core_clk`` by a continuous handshake,
+so a read returns a value at most about 100 ns old. While the port's clock is
+stopped the last copy is returned.
+
+The downlink registers are listed below. QUANTUM is read and write, the others
+are read only.
+
+=============  ============  ========================================================
+Offset         Name          Content
+=============  ============  ========================================================
+0x0200         STATUS        [0] up, [1] credit line active, [2] far end locked,
+                             [3] CREDIT received, [4] framer training
+0x0204         PACKETS       packets queued for sending without abort
+0x0208         ABORTS        packets aborted (header sum, next-hop error, desc_err)
+0x020C         PORT_DOWNS    transitions to down
+0x0210         CREDIT_MSGS   CREDIT messages received
+0x0220 + 4c    QUANTUM[c]    [15:0] quantum of class c in bytes, reset 0
+0x0240 + 4b    CREDIT[b]     [31:16] ``sent``, [15:0] ``freed`` of beam 4p + b
+=============  ============  ========================================================
+
+8 Observation Signals
+=====================
+
+The observation signals are one-cycle pulses in ``core_clk`` in the units' top
+modules. Each is registered, so a decision reported at cycle t has seen every
+event reported before cycle t and none reported at t.
+
+=============================================  =======================================
+Signal                                         Meaning
+=============================================  =======================================
+``obs_visible[i]``, ``obs_visible_len[i]``     frame became visible, its length
+``obs_elig[p]``, ``obs_elig_queue[p]``         E of the queue incremented
+``obs_credit[p]``, ``obs_credit_beam[p]``,     ``freed`` of the beam updated
+``obs_credit_freed[p]``
+``obs_sched[p]``, ``obs_sched_queue[p]``       scheduler decision
+``obs_port_up[p]``, ``obs_port_down[p]``       port state change
+=============================================  =======================================
+
+9 Implementation
+================
+
+9.1 Out-of-Context Runs
+-----------------------
+
+Each unit is synthesized with ``synth_ecp5 -nowidelut`` and placed and routed
+out of context with ``nextpnr-ecp5 --85k --package CABGA554 --speed 7
+--out-of-context --placer static`` on seed 1, with every clock at four thirds
+of its frequency: ``core_clk`` at 133.3 MHz and every port SCLK at 186.7 MHz
+(``make ports-ooc``). An out-of-context run has no package pins, and nextpnr
+places ``IDDRX2F`` and ``ODDRX2F`` only next to a pin. For these runs the I/O
+cells are replaced by stand-ins that keep their SCLK registers, and the
+forwarded clock pin is timed as the port SCLK. The I/O cells themselves are
+timed only in the full-chip run.
+
+The results of the runs are listed below. Both units miss both targets.
+
+================  ==========  =========  ====  ===============  ===============
+Unit              LUT+carry   FF         EBR   core_clk Fmax    SCLK Fmax
+================  ==========  =========  ====  ===============  ===============
+uplink            9,621       7,462      8     118.6 MHz        109.8 MHz
+downlink access   17,404      7,542      8     90.5 MHz         102.4 MHz
+downlink transit  26,071      10,392     8     67.1 MHz         129.9 MHz
+================  ==========  =========  ====  ===============  ===============
+
+9.2 Open Timing Paths
+---------------------
+
+The worst uplink SCLK paths run from the pairing and writer state through the
+frame start and discard decode to the clock enables of the word assembly and
+pointer registers. Their delay is more than two thirds routing, so the next
+step is to register the decoded symbol class and duplicate the start and
+discard enables. The worst uplink ``core_clk`` path is the reader's skip and
+park decode into the buffer read enable.
+
+The worst downlink ``core_clk`` path is the scheduler decision from the
+registered queue flags through the beam and class choice to ``deq_queue``
+(11.1 ns with four classes, 14.9 ns with eight). The worst ``tx_sclk`` path runs from the record and word prefetch
+through the symbol choice to the delayed CRC byte register. Both need one
+more register stage, which moves the decision and the symbol choice by one
+clock without changing their order.

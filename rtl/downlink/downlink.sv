@@ -1,0 +1,344 @@
+// ============================================================================
+// downlink.sv — four downlink ports, label read arbiter and registers
+// ============================================================================
+
+module downlink #(
+  parameter int VARIANT = 0
+) (
+  input  logic                  clear,
+  input  logic                  core_clk,
+  input  logic                  core_rst,
+  input  logic [31:0]           core_time,
+  input  logic [3:0]            tx_eclk,
+  input  logic                  tx_sclk,
+  input  logic                  tx_rst,
+  output logic [3:0]            pad_clk,
+  output logic [3:0]            pad_data0,
+  output logic [3:0]            pad_data1,
+  input  logic [3:0]            pad_credit,
+  input  logic                  elig_valid,
+  input  logic [6:0]            elig_queue,
+  input  logic                  flush_valid,
+  input  logic [6:0]            flush_queue,
+  output logic [3:0]            deq_valid,
+  input  logic [3:0]            deq_ready,
+  output logic [6:0]            deq_queue [4],
+  input  logic [3:0]            dq_valid,
+  output logic [3:0]            dq_ready,
+  input  router_pkg::pkt_word_t dq_word [4],
+  input  router_pkg::deq_meta_t dq_meta [4],
+  output logic [3:0]            port_down,
+  output logic                  nh_rd_valid,
+  output logic [11:0]           nh_rd_index,
+  output logic [1:0]            nh_rd_tag,
+  input  logic                  nh_rd_done,
+  input  logic [1:0]            nh_rd_done_tag,
+  input  logic [19:0]           nh_rd_label,
+  input  logic                  nh_rd_err,
+  input  logic                  reg_req,
+  input  logic                  reg_we,
+  input  logic [3:0]            reg_index,
+  input  logic [15:0]           reg_addr,
+  input  logic [31:0]           reg_wdata,
+  output logic                  reg_ack,
+  output logic [31:0]           reg_rdata
+);
+
+  import router_pkg::*;
+
+  localparam int K = classes(VARIANT);
+
+  // observation points, read by the testbench through the hierarchy
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]  obs_elig;
+  logic [6:0]  obs_elig_queue [0:3];
+  logic [3:0]  obs_credit;
+  logic [1:0]  obs_credit_beam [0:3];
+  logic [15:0] obs_credit_freed [0:3];
+  logic [3:0]  obs_sched;
+  logic [6:0]  obs_sched_queue [0:3];
+  logic [3:0]  obs_port_up;
+  logic [3:0]  obs_port_down;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [3:0]  nh_req, nh_grant;
+  logic [11:0] nh_index [4];
+  logic [15:0] quantum [4][8];
+  logic [15:0] sent [4][4];
+  logic [15:0] freed [4][4];
+  logic [4:0]  status [4];
+  logic [31:0] packets [4], aborts [4], port_downs [4], credit_msgs [4];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+
+    // ========================================================================
+    // tx_sclk side
+    // ========================================================================
+    logic        tx_port_rst;
+    logic        data_rd_en, data_rd_valid, data_rd_empty;
+    logic [67:0] data_rd_data;
+    logic        meta_rd_en, meta_rd_valid, meta_rd_empty;
+    logic [40:0] meta_rd_data;
+    logic        credit_toggle;
+    logic [1:0]  credit_beam_tx;
+    logic [15:0] credit_value_tx;
+    logic [4:0]  status_tx;
+
+    downlink_tx u_tx (
+      .tx_sclk       (tx_sclk),
+      .tx_eclk       (tx_eclk[p]),
+      .tx_rst        (tx_rst),
+      .pad_clk       (pad_clk[p]),
+      .pad_data0     (pad_data0[p]),
+      .pad_data1     (pad_data1[p]),
+      .pad_credit    (pad_credit[p]),
+      .tx_port_rst   (tx_port_rst),
+      .data_rd_en    (data_rd_en),
+      .data_rd_data  (data_rd_data),
+      .data_rd_valid (data_rd_valid),
+      .data_rd_empty (data_rd_empty),
+      .meta_rd_en    (meta_rd_en),
+      .meta_rd_data  (meta_rd_data),
+      .meta_rd_valid (meta_rd_valid),
+      .meta_rd_empty (meta_rd_empty),
+      .credit_toggle (credit_toggle),
+      .credit_beam   (credit_beam_tx),
+      .credit_value  (credit_value_tx),
+      .status        (status_tx)
+    );
+
+    // ========================================================================
+    // Crossings
+    // ========================================================================
+    logic        data_we, data_full, data_far_down;
+    logic [67:0] data_word;
+    logic        meta_we, meta_full, meta_far_down;
+    logic [40:0] meta_word;
+
+    // a writer restart shows as an empty FIFO, which the framer handles
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [9:0]  data_level;
+    logic [4:0]  meta_level;
+    logic        data_writer_down, meta_writer_down;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // store and forward, 512 words covers the largest frame with room to spare
+    downlink_fifo #(.WIDTH (68), .ADDR_W (9)) u_data_fifo (
+      .clear       (clear),
+      .wr_clk      (core_clk),
+      .wr_rst      (core_rst),
+      .wr_en       (data_we),
+      .wr_data     (data_word),
+      .wr_full     (data_full),
+      .wr_far_down (data_far_down),
+      .wr_level    (data_level),
+      .rd_clk      (tx_sclk),
+      .rd_rst      (tx_port_rst),
+      .rd_en       (data_rd_en),
+      .rd_data     (data_rd_data),
+      .rd_valid    (data_rd_valid),
+      .rd_empty    (data_rd_empty),
+      .rd_far_down (data_writer_down)
+    );
+
+    downlink_fifo #(.WIDTH (41), .ADDR_W (4)) u_meta_fifo (
+      .clear       (clear),
+      .wr_clk      (core_clk),
+      .wr_rst      (core_rst),
+      .wr_en       (meta_we),
+      .wr_data     (meta_word),
+      .wr_full     (meta_full),
+      .wr_far_down (meta_far_down),
+      .wr_level    (meta_level),
+      .rd_clk      (tx_sclk),
+      .rd_rst      (tx_port_rst),
+      .rd_en       (meta_rd_en),
+      .rd_data     (meta_rd_data),
+      .rd_valid    (meta_rd_valid),
+      .rd_empty    (meta_rd_empty),
+      .rd_far_down (meta_writer_down)
+    );
+
+    logic [4:0] status_core;
+    logic       credit_seen_toggle, credit_prev;
+    logic       credit_valid;
+    logic       port_up, port_up_prev;
+
+    sync_bit #(.WIDTH (5)) u_status_sync (.clk (core_clk), .rst (core_rst), .d (status_tx), .q (status_core));
+    sync_bit u_credit_sync (.clk (core_clk), .rst (core_rst), .d (credit_toggle), .q (credit_seen_toggle));
+
+    // the value register is held for a whole message, so it is sampled directly
+    assign credit_valid = credit_seen_toggle != credit_prev;
+    assign port_up      = status_core[0];
+
+    always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst) begin
+        credit_prev         <= 1'b0;
+        port_up_prev        <= 1'b0;
+        obs_credit[p]       <= 1'b0;
+        obs_credit_beam[p]  <= '0;
+        obs_credit_freed[p] <= '0;
+        obs_port_up[p]      <= 1'b0;
+        obs_port_down[p]    <= 1'b0;
+      end else begin
+        credit_prev         <= credit_seen_toggle;
+        port_up_prev        <= port_up;
+        obs_credit[p]       <= credit_valid;
+        obs_credit_beam[p]  <= credit_beam_tx;
+        obs_credit_freed[p] <= credit_value_tx;
+        obs_port_up[p]      <= port_up && !port_up_prev;
+        obs_port_down[p]    <= !port_up && port_up_prev;
+      end
+
+    assign port_down[p] = !port_up_prev;
+    assign status[p]    = status_core;
+
+    // ========================================================================
+    // Core side
+    // ========================================================================
+    logic        sop_seen, sop_charge;
+    logic [11:0] sop_length;
+    logic        count_packet, count_abort;
+
+    downlink_sched #(.VARIANT (VARIANT), .PORT (p)) u_sched (
+      .core_clk        (core_clk),
+      .core_rst        (core_rst),
+      .port_up         (port_up_prev),
+      .elig_valid      (elig_valid),
+      .elig_queue      (elig_queue),
+      .flush_valid     (flush_valid),
+      .flush_queue     (flush_queue),
+      .deq_valid       (deq_valid[p]),
+      .deq_ready       (deq_ready[p]),
+      .deq_queue       (deq_queue[p]),
+      .sop_seen        (sop_seen),
+      .sop_charge      (sop_charge),
+      .sop_length      (sop_length),
+      .credit_valid    (credit_valid),
+      .credit_beam     (credit_beam_tx),
+      .credit_freed    (credit_value_tx),
+      .quantum         (quantum[p]),
+      .sent            (sent[p]),
+      .freed           (freed[p]),
+      .obs_elig        (obs_elig[p]),
+      .obs_elig_queue  (obs_elig_queue[p]),
+      .obs_sched       (obs_sched[p]),
+      .obs_sched_queue (obs_sched_queue[p])
+    );
+
+    downlink_rewrite #(.VARIANT (VARIANT)) u_rewrite (
+      .core_clk      (core_clk),
+      .core_rst      (core_rst),
+      .port_up       (port_up_prev),
+      .dq_valid      (dq_valid[p]),
+      .dq_ready      (dq_ready[p]),
+      .dq_word       (dq_word[p]),
+      .dq_meta       (dq_meta[p]),
+      .nh_req        (nh_req[p]),
+      .nh_index      (nh_index[p]),
+      .nh_grant      (nh_grant[p]),
+      .nh_done       (nh_rd_done && nh_rd_done_tag == 2'(p)),
+      .nh_label      (nh_rd_label),
+      .nh_err        (nh_rd_err),
+      .sop_seen      (sop_seen),
+      .sop_charge    (sop_charge),
+      .sop_length    (sop_length),
+      .data_we       (data_we),
+      .data_word     (data_word),
+      .data_full     (data_full),
+      .data_far_down (data_far_down),
+      .meta_we       (meta_we),
+      .meta_word     (meta_word),
+      .meta_full     (meta_full),
+      .meta_far_down (meta_far_down),
+      .count_packet  (count_packet),
+      .count_abort   (count_abort)
+    );
+
+    always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst) begin
+        packets[p]     <= '0;
+        aborts[p]      <= '0;
+        port_downs[p]  <= '0;
+        credit_msgs[p] <= '0;
+      end else begin
+        if (count_packet)     packets[p]     <= packets[p] + 32'd1;
+        if (count_abort)      aborts[p]      <= aborts[p] + 32'd1;
+        if (obs_port_down[p]) port_downs[p]  <= port_downs[p] + 32'd1;
+        if (obs_credit[p])    credit_msgs[p] <= credit_msgs[p] + 32'd1;
+      end
+  end
+
+  // ==========================================================================
+  // Next-hop label reads, round robin over the ports
+  // ==========================================================================
+  logic [1:0] nh_last;
+  logic [1:0] nh_pick;
+  logic       nh_any;
+
+  always_comb begin
+    nh_any  = |nh_req;
+    nh_pick = nh_last;
+    for (int step = 4; step >= 1; step--)
+      if (nh_req[2'(nh_last + 2'(step))]) nh_pick = 2'(nh_last + 2'(step));
+    nh_grant = '0;
+    nh_grant[nh_pick] = nh_any;
+  end
+
+  assign nh_rd_valid = nh_any;
+  assign nh_rd_index = nh_index[nh_pick];
+  assign nh_rd_tag   = nh_pick;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)    nh_last <= 2'd3;
+    else if (nh_any) nh_last <= nh_pick;
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  localparam logic [15:0] REG_STATUS      = 16'h0200;
+  localparam logic [15:0] REG_PACKETS     = 16'h0204;
+  localparam logic [15:0] REG_ABORTS      = 16'h0208;
+  localparam logic [15:0] REG_PORT_DOWNS  = 16'h020C;
+  localparam logic [15:0] REG_CREDIT_MSGS = 16'h0210;
+  localparam logic [15:0] REG_QUANTUM     = 16'h0220;
+  localparam logic [15:0] REG_CREDIT      = 16'h0240;
+
+  logic [1:0] port;
+  logic       port_ok;
+  assign port    = reg_index[1:0];
+  assign port_ok = reg_index[3:2] == 2'b00;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      reg_ack   <= 1'b0;
+      reg_rdata <= '0;
+      for (int p = 0; p < 4; p++)
+        for (int c = 0; c < 8; c++) quantum[p][c] <= '0;
+    end else begin
+      reg_ack   <= reg_req;
+      reg_rdata <= REG_UNKNOWN;
+      if (reg_req && port_ok) begin
+        case (reg_addr)
+          REG_STATUS:      reg_rdata <= {27'd0, status[port]};
+          REG_PACKETS:     reg_rdata <= packets[port];
+          REG_ABORTS:      reg_rdata <= aborts[port];
+          REG_PORT_DOWNS:  reg_rdata <= port_downs[port];
+          REG_CREDIT_MSGS: reg_rdata <= credit_msgs[port];
+          default: ;
+        endcase
+        for (int c = 0; c < K; c++)
+          if (reg_addr == REG_QUANTUM + 16'(4 * c)) begin
+            reg_rdata <= {16'd0, quantum[port][c]};
+            if (reg_we) quantum[port][c] <= reg_wdata[15:0];
+          end
+        for (int b = 0; b < 4; b++)
+          if (reg_addr == REG_CREDIT + 16'(4 * b))
+            reg_rdata <= {sent[port][b], freed[port][b]};
+      end
+    end
+
+  logic unused;
+  assign unused = ^{core_time, reg_wdata[31:16]};
+
+endmodule

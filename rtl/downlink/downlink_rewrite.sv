@@ -1,0 +1,170 @@
+// ============================================================================
+// downlink_rewrite.sv — label read, header check and packet FIFO fill
+// ============================================================================
+
+module downlink_rewrite #(
+  parameter int VARIANT = 0
+) (
+  input  logic                  core_clk,
+  input  logic                  core_rst,
+  input  logic                  port_up,
+
+  input  logic                  dq_valid,
+  output logic                  dq_ready,
+  input  router_pkg::pkt_word_t dq_word,
+  input  router_pkg::deq_meta_t dq_meta,
+
+  // next-hop label read, one outstanding
+  output logic                  nh_req,
+  output logic [11:0]           nh_index,
+  input  logic                  nh_grant,
+  input  logic                  nh_done,
+  input  logic [19:0]           nh_label,
+  input  logic                  nh_err,
+
+  // to the scheduler
+  output logic                  sop_seen,
+  output logic                  sop_charge,
+  output logic [11:0]           sop_length,
+
+  // packet and record FIFOs, core side
+  output logic                  data_we,
+  output logic [67:0]           data_word,
+  input  logic                  data_full,
+  input  logic                  data_far_down,
+  output logic                  meta_we,
+  output logic [40:0]           meta_word,
+  input  logic                  meta_full,
+  input  logic                  meta_far_down,
+
+  output logic                  count_packet,
+  output logic                  count_abort
+);
+
+  import router_pkg::*;
+
+  typedef enum logic [2:0] {IDLE, LABEL_REQ, LABEL_WAIT, STREAM, SUM, FOLD, RECORD} state_t;
+
+  state_t      state;
+  deq_meta_t   meta;
+  logic        drop;
+  logic        abort;
+  logic [19:0] label;
+  logic [3:0]  word_index;
+  logic [5:0]  header_bytes;
+  logic [18:0] lane_sum [4];
+  logic [20:0] total;
+  logic [16:0] folded;
+
+  logic take, far_down, push_now, drop_now;
+  assign take     = dq_valid && dq_ready;
+  assign far_down = data_far_down || meta_far_down;
+  assign push_now = VARIANT == ACCESS && dq_meta.push && !dq_meta.desc_err;
+
+  logic push;
+  assign push = VARIANT == ACCESS && meta.push && !meta.desc_err;
+  assign drop_now = dq_word.sop ? (!port_up || far_down) : (drop || far_down);
+
+  assign dq_ready = state == STREAM && !data_full && !meta_full;
+  assign nh_req   = state == LABEL_REQ;
+  assign nh_index = meta.nh;
+
+  // ==========================================================================
+  // IPv4 header sum over the first IHL words
+  // ==========================================================================
+  // Each 16-bit lane of the word keeps its own sum, and the lanes are added
+  // and folded in three steps after the last word to keep carry chains short.
+  logic [15:0] half [4];
+  logic [5:0]  ihl_bytes;
+  always_comb begin
+    ihl_bytes = dq_word.sop ? {dq_word.data[59:56], 2'b00} : header_bytes;
+    for (int h = 0; h < 4; h++)
+      half[h] = (word_index < 4'd8 && {word_index[2:0], 3'(2 * h)} < ihl_bytes)
+              ? dq_word.data[63 - 16 * h -: 16] : 16'd0;
+  end
+
+  logic [15:0] checksum;
+  logic        header_bad;
+  assign checksum   = folded[15:0] + 16'(folded[16]);
+  assign header_bad = meta.proto == PROTO_IPV4
+                   && (checksum != 16'hFFFF || header_bytes < 6'd20
+                       || meta.length < 11'(header_bytes));
+
+  // ==========================================================================
+  // Packet flow
+  // ==========================================================================
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      state        <= IDLE;
+      meta         <= '0;
+      drop         <= 1'b0;
+      abort        <= 1'b0;
+      label        <= '0;
+      word_index   <= '0;
+      header_bytes <= '0;
+      total        <= '0;
+      folded       <= '0;
+      for (int h = 0; h < 4; h++) lane_sum[h] <= '0;
+      sop_seen     <= 1'b0;
+      sop_charge   <= 1'b0;
+      sop_length   <= '0;
+      count_packet <= 1'b0;
+      count_abort  <= 1'b0;
+    end else begin
+      sop_seen     <= 1'b0;
+      count_packet <= 1'b0;
+      count_abort  <= 1'b0;
+
+      case (state)
+        IDLE:
+          if (dq_valid && dq_word.sop) begin
+            meta       <= dq_meta;
+            abort      <= dq_meta.desc_err;
+            label      <= '0;
+            word_index <= '0;
+            sop_seen   <= 1'b1;
+            sop_charge <= !dq_meta.desc_err;
+            sop_length <= 12'(dq_meta.length) + (push_now ? 12'd4 : 12'd0);
+            state      <= push_now ? LABEL_REQ : STREAM;
+          end
+        LABEL_REQ:
+          if (nh_grant) state <= LABEL_WAIT;
+        LABEL_WAIT:
+          if (nh_done) begin
+            label <= nh_label;
+            if (nh_err) abort <= 1'b1;
+            state <= STREAM;
+          end
+        STREAM:
+          if (take) begin
+            drop       <= drop_now;
+            for (int h = 0; h < 4; h++)
+              lane_sum[h] <= (dq_word.sop ? 19'd0 : lane_sum[h]) + 19'(half[h]);
+            word_index <= (word_index == 4'hF) ? word_index : word_index + 4'd1;
+            if (dq_word.sop) header_bytes <= ihl_bytes;
+            if (dq_word.eop) state <= SUM;
+          end
+        SUM: begin
+          total <= 21'(lane_sum[0] + lane_sum[1]) + 21'(lane_sum[2] + lane_sum[3]);
+          state <= FOLD;
+        end
+        FOLD: begin
+          folded <= 17'(total[15:0]) + 17'(total[20:16]);
+          state  <= RECORD;
+        end
+        default: begin
+          state        <= IDLE;
+          count_packet <= !drop && !far_down && !abort && !header_bad;
+          count_abort  <= !drop && !far_down && (abort || header_bad);
+        end
+      endcase
+    end
+
+  // the record goes in after the last word, so the reader finds the packet whole
+  assign data_we   = take && !drop_now && !meta.desc_err;
+  assign data_word = {dq_word.eop, dq_word.nbytes, dq_word.data};
+  assign meta_we   = state == RECORD && !drop && !far_down;
+  assign meta_word = {abort || header_bad, meta.desc_err, meta.queue[4:3], meta.proto, push,
+                      label, meta.queue[2:0], meta.length};
+
+endmodule

@@ -1,0 +1,489 @@
+// ============================================================================
+// downlink_tx.sv — per-port framer, gearbox, output cells and credit receiver
+// ============================================================================
+
+module downlink_tx (
+  input  logic        tx_sclk,
+  input  logic        tx_eclk,
+  input  logic        tx_rst,
+
+  output logic        pad_clk,
+  output logic        pad_data0,
+  output logic        pad_data1,
+  input  logic        pad_credit,
+
+  output logic        tx_port_rst,
+
+  // packet and record FIFOs, tx_sclk side
+  output logic        data_rd_en,
+  input  logic [67:0] data_rd_data,
+  input  logic        data_rd_valid,
+  input  logic        data_rd_empty,
+  output logic        meta_rd_en,
+  input  logic [40:0] meta_rd_data,
+  input  logic        meta_rd_valid,
+  input  logic        meta_rd_empty,
+
+  // credit updates, held until the next message
+  output logic        credit_toggle,
+  output logic [1:0]  credit_beam,
+  output logic [15:0] credit_value,
+
+  output logic [4:0]  status
+);
+
+  import router_pkg::*;
+
+  // ==========================================================================
+  // Credit line and port state
+  // ==========================================================================
+  logic        msg_valid;
+  logic [3:0]  msg_type, msg_index;
+  logic [15:0] msg_value;
+  logic        line_active;
+
+  link_manchester_rx u_credit (
+    .clk       (tx_sclk),
+    .rst       (tx_rst),
+    .line      (pad_credit),
+    .msg_valid (msg_valid),
+    .msg_type  (msg_type),
+    .msg_index (msg_index),
+    .msg_value (msg_value),
+    .active    (line_active)
+  );
+
+  typedef enum logic [1:0] {DOWN, TRAINING, UP} port_state_t;
+
+  localparam int RETURN_TIME = 64;
+
+  port_state_t state;
+  logic [6:0]  active_time;
+  logic        far_locked, credit_seen;
+  logic        status_msg, credit_msg;
+
+  assign status_msg = msg_valid && msg_type == MSG_STATUS && msg_index == 4'd0;
+  assign credit_msg = msg_valid && msg_type == MSG_CREDIT && msg_index < 4'd4;
+
+  // one port falls back to training without touching the shared clock
+  always_ff @(posedge tx_sclk or posedge tx_rst)
+    if (tx_rst) begin
+      state         <= DOWN;
+      tx_port_rst   <= 1'b1;
+      active_time   <= '0;
+      far_locked    <= 1'b0;
+      credit_seen   <= 1'b0;
+      credit_toggle <= 1'b0;
+      credit_beam   <= '0;
+      credit_value  <= '0;
+    end else begin
+      if (!line_active)                       active_time <= '0;
+      else if (active_time != 7'(RETURN_TIME)) active_time <= active_time + 7'd1;
+
+      if (state != DOWN && status_msg) far_locked  <= msg_value[0];
+      if (state != DOWN && credit_msg) credit_seen <= 1'b1;
+
+      if (state != DOWN && credit_msg) begin
+        credit_toggle <= ~credit_toggle;
+        credit_beam   <= msg_index[1:0];
+        credit_value  <= msg_value;
+      end
+
+      case (state)
+        DOWN: begin
+          tx_port_rst <= 1'b1;
+          far_locked  <= 1'b0;
+          credit_seen <= 1'b0;
+          if (active_time == 7'(RETURN_TIME)) begin
+            state       <= TRAINING;
+            tx_port_rst <= 1'b0;
+          end
+        end
+        TRAINING:
+          if (!line_active) state <= DOWN;
+          else if (far_locked && credit_seen) state <= UP;
+        default:
+          if (!line_active || (status_msg && !msg_value[0])) begin
+            state       <= DOWN;
+            tx_port_rst <= 1'b1;
+          end
+      endcase
+    end
+
+  // ==========================================================================
+  // FIFO prefetch
+  // ==========================================================================
+  logic [40:0] record;
+  logic        record_ready, record_pending, record_take;
+  logic [67:0] words [2];
+  logic [1:0]  word_count;
+  logic        word_pending, word_take;
+
+  assign meta_rd_en = !record_ready && !record_pending && !meta_rd_empty;
+  assign data_rd_en = 2'(word_count) + 2'(word_pending) < 2'd2 && !data_rd_empty;
+
+  always_ff @(posedge tx_sclk or posedge tx_port_rst)
+    if (tx_port_rst) begin
+      record         <= '0;
+      record_ready   <= 1'b0;
+      record_pending <= 1'b0;
+      word_count     <= '0;
+      word_pending   <= 1'b0;
+      words[0]       <= '0;
+      words[1]       <= '0;
+    end else begin
+      record_pending <= meta_rd_en;
+      if (meta_rd_valid) begin
+        record       <= meta_rd_data;
+        record_ready <= 1'b1;
+      end else if (record_take) begin
+        record_ready <= 1'b0;
+      end
+
+      word_pending <= data_rd_en;
+      if (word_take) begin
+        words[0] <= words[1];
+        if (data_rd_valid) begin
+          if (word_count == 2'd2) words[1] <= data_rd_data;
+          else                    words[0] <= data_rd_data;
+        end
+        word_count <= word_count - 2'd1 + 2'(data_rd_valid);
+      end else if (data_rd_valid) begin
+        words[word_count[0]] <= data_rd_data;
+        word_count <= word_count + 2'd1;
+      end
+    end
+
+  // record fields
+  logic        rec_abort, rec_nodata, rec_push;
+  logic [1:0]  rec_beam, rec_proto;
+  logic [19:0] rec_label;
+  logic [2:0]  rec_class;
+  logic [10:0] rec_length;
+  assign {rec_abort, rec_nodata, rec_beam, rec_proto, rec_push, rec_label, rec_class, rec_length}
+         = record;
+
+  // ==========================================================================
+  // Framer, one symbol per clock into the pair queue
+  // ==========================================================================
+  typedef enum logic [2:0] {TRAIN, ALIGN, IDLE, FRAME, SYNC, DRAIN} framer_t;
+  typedef enum logic [2:0] {PART_LABEL, PART_DATA, PART_GAP, PART_CRC, PART_END} part_t;
+
+  localparam int ALIGN_PAIRS   = 16;
+  localparam int ALIGN_PERIOD  = 4096;
+  localparam int SYNC_FRAMES   = 16;
+  localparam int SYNC_IDLE     = 256;
+
+  framer_t     framer;
+  part_t       part;
+  logic [5:0]  align_left;
+  logic [1:0]  part_index;
+  logic [2:0]  byte_index;
+  logic [31:0] crc;
+  logic        odd;
+  logic        pad;
+  logic [12:0] pairs_since_align;
+  logic [4:0]  frames_since_sync;
+  logic [8:0]  idle_since_sync;
+  logic [1:0]  sync_beam;
+  logic [15:0] sync_count;
+  logic [15:0] sent [4];
+
+  logic [8:0]  queue [4];
+  logic [2:0]  queue_count;
+  logic [1:0]  queue_wr, queue_rd;
+  logic        pair_take;
+
+  logic       emit;
+  logic [8:0] emit_sym;
+  logic       room;
+  assign room = queue_count < 3'd4;
+
+  // current data byte
+  logic [67:0] word;
+  logic [7:0]  data_byte;
+  logic        last_in_word, word_eop, word_ready;
+  assign word         = words[0];
+  assign word_ready   = word_count != 0;
+  assign word_eop     = word[67];
+  assign data_byte    = word[63 - 8 * byte_index -: 8];
+  assign last_in_word = byte_index == 3'd7 || (word_eop && byte_index == word[66:64] - 3'd1);
+
+  logic [7:0]  label_byte;
+  logic [31:0] label_word;
+  logic [31:0] crc_out;
+  logic [7:0]  crc_byte;
+  logic [7:0]  sof_byte;
+  logic [7:0]  sync_crc;
+  logic [31:0] crc_next;
+  logic        align_due, sync_due, frame_ready;
+
+  assign label_word  = {rec_label, rec_class, 1'b1, 8'hFF};
+  assign label_byte  = label_word[31 - 8 * part_index -: 8];
+  assign crc_out     = ~crc;
+  assign crc_byte    = crc_out[8 * part_index +: 8];
+  assign sof_byte    = {K_SOF[7:4], rec_beam, rec_push ? PROTO_MPLS : rec_proto};
+  assign align_due   = pairs_since_align >= 13'(ALIGN_PERIOD);
+  assign sync_due    = frames_since_sync >= 5'(SYNC_FRAMES) || idle_since_sync >= 9'(SYNC_IDLE);
+  assign frame_ready = record_ready && (rec_nodata || rec_abort || word_ready);
+
+  link_crc8 u_sync_crc (.data ({K_SYNC[7:2], sync_beam, sync_count}), .crc (sync_crc));
+
+  // The CRC takes each byte a clock after it is sent, which keeps the byte
+  // select out of the CRC path. One idle clock before the CRC bytes covers it.
+  logic [7:0] crc_data, crc_byte_sent;
+  logic       crc_feed, crc_first, crc_feed_sent, crc_first_sent;
+  link_crc32 u_crc (
+    .crc_in  (crc_first_sent ? 32'hFFFF_FFFF : crc),
+    .data    (crc_byte_sent),
+    .crc_out (crc_next)
+  );
+
+  always_comb begin
+    emit        = 1'b0;
+    emit_sym    = K_IDLE;
+    crc_data    = data_byte;
+    crc_feed    = 1'b0;
+    crc_first   = 1'b0;
+    record_take = 1'b0;
+    word_take   = 1'b0;
+    if (room)
+      case (framer)
+        TRAIN: begin
+          emit     = 1'b1;
+          emit_sym = K_TRAIN;
+        end
+        ALIGN: begin
+          emit     = 1'b1;
+          emit_sym = K_ALIGN;
+        end
+        IDLE: begin
+          emit = 1'b1;
+          if (pad)                        emit_sym = K_IDLE;
+          else if (align_due && !odd)     emit_sym = K_ALIGN;
+          else if (align_due)             emit_sym = K_IDLE;
+          else if (sync_due)              emit_sym = {K_SYNC[8:2], sync_beam};
+          else if (frame_ready) begin
+            emit_sym  = {1'b1, sof_byte};
+            crc_data  = sof_byte;
+            crc_feed  = 1'b1;
+            crc_first = 1'b1;
+          end
+        end
+        FRAME: begin
+          emit = 1'b1;
+          case (part)
+            PART_LABEL: begin
+              emit_sym = {1'b0, label_byte};
+              crc_data = label_byte;
+              crc_feed = 1'b1;
+            end
+            PART_DATA:
+              if (word_ready) begin
+                emit_sym  = {1'b0, data_byte};
+                word_take = last_in_word;
+                crc_feed  = 1'b1;
+              end else begin
+                emit_sym    = K_ABORT;
+                record_take = 1'b1;
+              end
+            PART_GAP:
+              emit = 1'b0;
+            PART_CRC:
+              emit_sym = {1'b0, crc_byte};
+            default: begin
+              emit_sym    = (rec_abort || rec_nodata) ? K_ABORT : K_EOF;
+              record_take = !(rec_abort && !rec_nodata);
+            end
+          endcase
+        end
+        SYNC: begin
+          emit     = 1'b1;
+          emit_sym = {1'b0, (part_index == 2'd1) ? sync_count[15:8]
+                          : (part_index == 2'd2) ? sync_count[7:0] : sync_crc};
+        end
+        default: begin
+          emit        = 1'b1;
+          emit_sym    = K_IDLE;
+          word_take   = word_ready;
+          record_take = word_ready && word_eop;
+        end
+      endcase
+  end
+
+  always_ff @(posedge tx_sclk or posedge tx_port_rst)
+    if (tx_port_rst) begin
+      framer            <= TRAIN;
+      part              <= PART_LABEL;
+      align_left        <= '0;
+      part_index        <= '0;
+      byte_index        <= '0;
+      crc               <= '1;
+      crc_feed_sent     <= 1'b0;
+      crc_first_sent    <= 1'b0;
+      crc_byte_sent     <= '0;
+      odd               <= 1'b0;
+      pad               <= 1'b0;
+      pairs_since_align <= '0;
+      frames_since_sync <= '0;
+      idle_since_sync   <= '0;
+      sync_beam         <= '0;
+      sync_count        <= '0;
+      for (int b = 0; b < 4; b++) sent[b] <= '0;
+    end else begin
+      if (emit) odd <= ~odd;
+
+      crc_feed_sent  <= emit && crc_feed;
+      crc_first_sent <= emit && crc_first;
+      crc_byte_sent  <= crc_data;
+      if (crc_feed_sent) crc <= crc_next;
+      if (framer == FRAME && part == PART_GAP) part <= PART_CRC;
+      if (pair_take && pairs_since_align != 13'h1FFF) pairs_since_align <= pairs_since_align + 13'd1;
+
+      if (emit)
+        case (framer)
+          TRAIN:
+            if (far_locked && odd) begin
+              framer     <= ALIGN;
+              align_left <= 6'(2 * ALIGN_PAIRS - 1);
+            end
+          ALIGN: begin
+            align_left <= align_left - 6'd1;
+            if (align_left == 6'd0) begin
+              framer            <= IDLE;
+              pairs_since_align <= '0;
+            end
+          end
+          IDLE:
+            if (pad) begin
+              pad <= 1'b0;
+            end else if (align_due && !odd) begin
+              framer     <= ALIGN;
+              align_left <= 6'd0;
+            end else if (align_due) begin
+              framer <= IDLE;
+            end else if (sync_due) begin
+              framer     <= SYNC;
+              part_index <= 2'd1;
+              sync_count <= sent[sync_beam];
+            end else if (frame_ready) begin
+              framer      <= FRAME;
+              part        <= (rec_abort || rec_nodata) ? PART_END : rec_push ? PART_LABEL : PART_DATA;
+              part_index  <= '0;
+              byte_index  <= '0;
+              if (!rec_nodata) sent[rec_beam] <= sent[rec_beam] + 16'(rec_length) + (rec_push ? 16'd4 : 16'd0);
+              if (frames_since_sync != 5'(SYNC_FRAMES)) frames_since_sync <= frames_since_sync + 5'd1;
+            end else if (idle_since_sync != 9'h1FF) begin
+              idle_since_sync <= idle_since_sync + 9'd1;
+            end
+          FRAME:
+            case (part)
+              PART_LABEL: begin
+                part_index <= part_index + 2'd1;
+                if (part_index == 2'd3) part <= PART_DATA;
+              end
+              PART_DATA:
+                if (!word_ready) begin
+                  framer <= IDLE;
+                end else begin
+                  byte_index <= last_in_word ? 3'd0 : byte_index + 3'd1;
+                  if (last_in_word && word_eop) begin
+                    part       <= PART_GAP;
+                    part_index <= '0;
+                  end
+                end
+              PART_CRC: begin
+                part_index <= part_index + 2'd1;
+                if (part_index == 2'd3) part <= PART_END;
+              end
+              default: begin
+                framer <= (rec_abort && !rec_nodata) ? DRAIN : IDLE;
+                pad    <= !odd;
+              end
+            endcase
+          SYNC: begin
+            part_index <= part_index + 2'd1;
+            if (part_index == 2'd3) begin
+              framer            <= IDLE;
+              sync_beam         <= sync_beam + 2'd1;
+              frames_since_sync <= '0;
+              idle_since_sync   <= '0;
+            end
+          end
+          default:
+            if (word_take && word_eop) framer <= IDLE;
+        endcase
+    end
+
+  // ==========================================================================
+  // Pair queue and 9-to-4 gearbox
+  // ==========================================================================
+  always_ff @(posedge tx_sclk or posedge tx_port_rst)
+    if (tx_port_rst) begin
+      queue_count <= '0;
+      queue_wr    <= '0;
+      queue_rd    <= '0;
+    end else begin
+      if (emit) queue_wr <= queue_wr + 2'd1;
+      if (pair_take && queue_count >= 3'd2) queue_rd <= queue_rd + 2'd2;
+      queue_count <= queue_count + 3'(emit) - ((pair_take && queue_count >= 3'd2) ? 3'd2 : 3'd0);
+    end
+
+  always_ff @(posedge tx_sclk) if (emit) queue[queue_wr] <= emit_sym;
+
+  logic [8:0]  pair [2];
+  logic [11:0] lane_bits [2];
+  logic [11:0] lane_loaded [2];
+  logic [3:0]  fill;
+  logic [3:0]  lane_out [2];
+
+  // an empty queue means the port is held, so training goes out
+  always_comb begin
+    pair_take = fill < 4'd4;
+    if (queue_count >= 3'd2) begin
+      pair[0] = queue[queue_rd];
+      pair[1] = queue[queue_rd + 2'd1];
+    end else begin
+      pair[0] = (framer == TRAIN) ? K_TRAIN : K_IDLE;
+      pair[1] = (framer == TRAIN) ? K_TRAIN : K_IDLE;
+    end
+    for (int l = 0; l < 2; l++)
+      lane_loaded[l] = pair_take ? lane_bits[l] | (12'(pair[l]) << (4'd3 - fill)) : lane_bits[l];
+  end
+
+  always_ff @(posedge tx_sclk or posedge tx_rst)
+    if (tx_rst) begin
+      fill <= '0;
+      for (int l = 0; l < 2; l++) begin
+        lane_bits[l] <= '0;
+        lane_out[l]  <= '0;
+      end
+    end else begin
+      fill <= (pair_take ? fill + 4'd9 : fill) - 4'd4;
+      for (int l = 0; l < 2; l++) begin
+        lane_bits[l] <= {lane_loaded[l][7:0], 4'd0};
+        lane_out[l]  <= lane_loaded[l][11:8];
+      end
+    end
+
+  // ==========================================================================
+  // Output cells
+  // ==========================================================================
+  ODDRX2F u_oddr_clk (
+    .SCLK (tx_sclk), .ECLK (tx_eclk), .RST (tx_rst),
+    .D3 (1'b0), .D2 (1'b1), .D1 (1'b0), .D0 (1'b1), .Q (pad_clk)
+  );
+  ODDRX2F u_oddr_data0 (
+    .SCLK (tx_sclk), .ECLK (tx_eclk), .RST (tx_rst),
+    .D3 (lane_out[0][0]), .D2 (lane_out[0][1]), .D1 (lane_out[0][2]), .D0 (lane_out[0][3]),
+    .Q (pad_data0)
+  );
+  ODDRX2F u_oddr_data1 (
+    .SCLK (tx_sclk), .ECLK (tx_eclk), .RST (tx_rst),
+    .D3 (lane_out[1][0]), .D2 (lane_out[1][1]), .D1 (lane_out[1][2]), .D0 (lane_out[1][3]),
+    .Q (pad_data1)
+  );
+
+  assign status = {framer == TRAIN, credit_seen, far_locked, line_active, state == UP};
+
+endmodule

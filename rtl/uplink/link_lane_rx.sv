@@ -1,0 +1,111 @@
+// ============================================================================
+// link_lane_rx.sv — lane bit alignment and 9-bit symbol extraction
+// ============================================================================
+
+module link_lane_rx (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic [3:0] bits,        // bits[0] first on the wire
+  input  logic       retrain,
+  output logic       sym_valid,
+  output logic [8:0] sym,
+  output logic       locked
+);
+
+  import router_pkg::*;
+
+  localparam int LOCK_RUN   = 32;
+  localparam int ERR_WINDOW = 256;
+  localparam int ERR_LIMIT  = 8;
+
+  // Bit phases are one-hot over the nine positions of a symbol, so every
+  // phase test is a single bit and no modulo arithmetic is built.
+  function automatic int phase_of(input int p, input int j);
+    return (p + 9 - j) % 9;
+  endfunction
+
+  logic [7:0]  history;
+  logic [11:0] history_next;
+  logic [8:0]  window [4];
+  logic [8:0]  position;
+  logic [8:0]  lock_phase;
+  logic [5:0]  run [9];
+  logic [7:0]  seen;
+  logic [3:0]  errors;
+
+  assign history_next = {history, bits[0], bits[1], bits[2], bits[3]};
+
+  // window ending at new bit j
+  always_comb
+    for (int j = 0; j < 4; j++) window[j] = history_next[11-j -: 9];
+
+  // new bit j sits at phase p when position holds bit p - j
+  logic [8:0] at_phase [4];
+  always_comb
+    for (int j = 0; j < 4; j++)
+      for (int p = 0; p < 9; p++) at_phase[j][p] = position[phase_of(p, j)];
+
+  // symbol at the locked phase, at most one per clock
+  logic       hit;
+  logic [8:0] hit_sym;
+  always_comb begin
+    hit     = 1'b0;
+    hit_sym = '0;
+    for (int j = 0; j < 4; j++)
+      if (|(at_phase[j] & lock_phase)) begin
+        hit     = 1'b1;
+        hit_sym = window[j];
+      end
+  end
+
+  function automatic logic code_ok(input logic [8:0] s);
+    return !s[8] || s == K_IDLE || s[8:4] == K_SOF[8:4] || s == K_EOF || s == K_ABORT
+        || s[8:2] == K_SYNC[8:2] || s == K_ALIGN || s == K_TRAIN;
+  endfunction
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      history    <= '0;
+      position   <= 9'b0_0000_0001;
+      lock_phase <= '0;
+      locked     <= 1'b0;
+      seen       <= '0;
+      errors     <= '0;
+      sym_valid  <= 1'b0;
+      sym        <= '0;
+      for (int p = 0; p < 9; p++) run[p] <= '0;
+    end else begin
+      history   <= history_next[7:0];
+      position  <= {position[4:0], position[8:5]};
+      sym_valid <= 1'b0;
+
+      // training search over all nine bit phases
+      if (!locked) begin
+        for (int p = 0; p < 9; p++)
+          for (int j = 0; j < 4; j++)
+            if (at_phase[j][p]) begin
+              if (window[j] != K_TRAIN)            run[p] <= '0;
+              else if (run[p] != 6'(LOCK_RUN))     run[p] <= run[p] + 6'd1;
+            end
+        for (int p = 0; p < 9; p++)
+          if (run[p] == 6'(LOCK_RUN)) begin
+            locked     <= 1'b1;
+            lock_phase <= 9'(1) << p;
+          end
+        seen   <= '0;
+        errors <= '0;
+      end else if (retrain || errors == 4'(ERR_LIMIT)) begin
+        locked <= 1'b0;
+        for (int p = 0; p < 9; p++) run[p] <= '0;
+      end else if (hit) begin
+        sym_valid <= 1'b1;
+        sym       <= hit_sym;
+
+        // code error rate over a fixed window
+        seen <= seen + 8'd1;
+        if (seen == 8'(ERR_WINDOW - 1)) errors <= code_ok(hit_sym) ? 4'd0 : 4'd1;
+        else if (!code_ok(hit_sym))     errors <= errors + 4'd1;
+      end
+    end
+
+endmodule

@@ -1,0 +1,359 @@
+// ============================================================================
+// uplink_port.sv — one uplink port with its frame buffer and monitor
+// ============================================================================
+
+module uplink_port (
+  input  logic                 clear,
+  input  logic                 core_clk,
+  input  logic                 core_rst,
+
+  input  logic                 pad_clk,
+  input  logic                 pad_data0,
+  input  logic                 pad_data1,
+  output logic                 pad_credit,
+
+  output logic                 frm_avail,
+  output logic                 frm_valid,
+  input  logic                 frm_ready,
+  output router_pkg::rx_word_t frm_word,
+  output logic                 port_up,
+
+  output logic                 obs_visible,
+  output logic [10:0]          obs_visible_len,
+
+  output logic [5:0]           status,
+  output logic [31:0]          counts [8]
+);
+
+  import router_pkg::*;
+
+  localparam int LOSS_TIME    = 256;
+  localparam int HOLD_TIME    = 1024;
+  localparam int PRESENT_GAP  = 32;
+  localparam int SETTLE       = 15;
+
+  function automatic logic [9:0] gray10(input logic [9:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [9:0] binary10(input logic [9:0] g);
+    logic [9:0] b;
+    b[9] = g[9];
+    for (int i = 8; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  // ==========================================================================
+  // Receive domain
+  // ==========================================================================
+  logic        hold, eclk_stop, div_rst;
+  logic        rx_sclk, clock_toggle;
+  logic        buf_we;
+  logic [8:0]  buf_addr;
+  logic [71:0] buf_data;
+  logic        len_we;
+  logic [1:0]  len_index;
+  logic [10:0] len_data;
+  logic [9:0]  frames_gray;
+  logic        writer_ready;
+  logic [9:0]  reader_gray, reader_frames_gray;
+  logic [3:0]  rx_status;
+  logic        snap_req, snap_ack;
+  logic [31:0] snap [7];
+
+  uplink_rx u_rx (
+    .clear              (clear),
+    .pad_clk            (pad_clk),
+    .pad_data0          (pad_data0),
+    .pad_data1          (pad_data1),
+    .pad_credit         (pad_credit),
+    .hold               (hold),
+    .eclk_stop          (eclk_stop),
+    .div_rst            (div_rst),
+    .rx_sclk            (rx_sclk),
+    .clock_toggle       (clock_toggle),
+    .buf_we             (buf_we),
+    .buf_addr           (buf_addr),
+    .buf_data           (buf_data),
+    .len_we             (len_we),
+    .len_index          (len_index),
+    .len_data           (len_data),
+    .frames_gray        (frames_gray),
+    .writer_ready       (writer_ready),
+    .reader_gray        (reader_gray),
+    .reader_frames_gray (reader_frames_gray),
+    .status             (rx_status),
+    .snap_req           (snap_req),
+    .snap_ack           (snap_ack),
+    .snap               (snap)
+  );
+
+  // frame buffer, 512 x 72, written in rx_sclk and read in core_clk
+  logic [71:0] buffer [512];
+  logic [10:0] lengths [4];
+  logic [8:0]  read_addr;
+  logic        read_en;
+  logic [71:0] read_data;
+
+  always_ff @(posedge rx_sclk) if (buf_we) buffer[buf_addr] <= buf_data;
+  always_ff @(posedge rx_sclk) if (len_we) lengths[len_index] <= len_data;
+  always_ff @(posedge core_clk) if (read_en) read_data <= buffer[read_addr];
+
+  // second read stage, taken by the EBR output register where it fits
+  logic [71:0] read_held;
+  always_ff @(posedge core_clk) read_held <= read_data;
+
+  // ==========================================================================
+  // Crossings into core_clk
+  // ==========================================================================
+  logic [9:0] frames_seen;
+  logic       toggle_seen, writer_seen, snap_ack_seen;
+  logic [3:0] rx_status_seen;
+
+  sync_bit #(.WIDTH (10)) u_frames_sync  (.clk (core_clk), .rst (clear), .d (frames_gray),  .q (frames_seen));
+  sync_bit #(.WIDTH (4))  u_status_sync  (.clk (core_clk), .rst (core_rst), .d (rx_status), .q (rx_status_seen));
+  sync_bit u_toggle_sync (.clk (core_clk), .rst (core_rst), .d (clock_toggle), .q (toggle_seen));
+  sync_bit u_writer_sync (.clk (core_clk), .rst (core_rst), .d (writer_ready), .q (writer_seen));
+  sync_bit u_ack_sync    (.clk (core_clk), .rst (clear),    .d (snap_ack),     .q (snap_ack_seen));
+
+  // the count is converted to binary in its own register stage
+  logic [9:0] frames_ptr;
+  always_ff @(posedge core_clk or posedge clear)
+    if (clear) frames_ptr <= '0;
+    else       frames_ptr <= binary10(frames_seen);
+
+  // ==========================================================================
+  // Clock monitor
+  // ==========================================================================
+  typedef enum logic [1:0] {DOWN, WAIT_CLOCK, START, UP} port_state_t;
+
+  port_state_t state;
+  logic        toggle_prev;
+  logic [8:0]  quiet;
+  logic [10:0] active;
+  logic [3:0]  start_settle;
+  logic        parked, parked_held;
+  logic [31:0] clock_losses;
+  logic        lost;
+
+  assign lost = quiet == 9'(LOSS_TIME);
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      state        <= DOWN;
+      toggle_prev  <= 1'b0;
+      quiet        <= 9'(LOSS_TIME);
+      active       <= '0;
+      start_settle <= '0;
+      hold         <= 1'b1;
+      eclk_stop    <= 1'b0;
+      div_rst      <= 1'b0;
+      parked_held  <= 1'b0;
+    end else begin
+      parked_held <= parked;
+      toggle_prev <= toggle_seen;
+      if (toggle_seen != toggle_prev) quiet <= '0;
+      else if (!lost)                 quiet <= quiet + 9'd1;
+
+      case (state)
+        DOWN: begin
+          hold      <= 1'b1;
+          active    <= '0;
+          eclk_stop <= 1'b0;
+          div_rst   <= 1'b0;
+          if (quiet < 9'(PRESENT_GAP)) state <= WAIT_CLOCK;
+        end
+        // Hold the port while the returning clock proves steady, and restart
+        // the divider halfway so SCLK takes a known phase of ECLK.
+        WAIT_CLOCK: begin
+          if (quiet >= 9'(PRESENT_GAP)) begin
+            state <= DOWN;
+          end else begin
+            if (active != 11'(HOLD_TIME)) active <= active + 11'd1;
+            eclk_stop <= active >= 11'd512 && active < 11'd520;
+            div_rst   <= active >= 11'd514 && active < 11'd518;
+            if (active == 11'(HOLD_TIME) && parked_held) begin
+              state        <= START;
+              hold         <= 1'b0;
+              start_settle <= '0;
+            end
+          end
+        end
+        START: begin
+          if (lost) begin
+            state <= DOWN;
+            hold  <= 1'b1;
+          end else if (writer_seen) begin
+            start_settle <= start_settle + 4'd1;
+            if (start_settle == 4'(SETTLE)) state <= UP;
+          end
+        end
+        default: begin
+          if (lost) begin
+            state <= DOWN;
+            hold  <= 1'b1;
+          end
+        end
+      endcase
+    end
+
+  always_ff @(posedge core_clk or posedge clear)
+    if (clear)                                      clock_losses <= '0;
+    else if (state == UP && lost) clock_losses <= clock_losses + 32'd1;
+
+  // ==========================================================================
+  // Reader
+  // ==========================================================================
+  // Pointers take no core_rst. When the port is not up the reader finishes
+  // the frames already shown to the merge, skips the rest by their headers
+  // and parks, and the restarting writer copies its pointers.
+  logic        run;
+  logic [9:0]  read_ptr, freed_target, freed_ptr, frames_shown, frames_started;
+  logic        in_frame, header_wait, header_read, skipping;
+  logic        header_stage;
+  logic        forget, rewind;
+  logic [9:0]  frames_done;
+  logic [8:0]  words_left;
+  logic [2:0]  out_count;
+  logic        inflight, inflight_stage;
+  rx_word_t    out_fifo [4];
+  logic [1:0]  out_wr, out_rd;
+
+  assign run = state == UP;
+
+  logic       room, issue, issue_header, issue_skip, pop, show, drained;
+  logic [9:0] frames_shown_next, frames_started_next;
+  logic [9:0] data_words;
+
+  assign room         = out_count < 3'd2;
+  assign drained      = !in_frame && !header_wait && (forget || frames_started == frames_shown);
+  assign issue_header = !forget && !in_frame && !header_wait && frames_started != frames_shown && room;
+  assign issue_skip   = !run && !rewind && drained && frames_shown != frames_ptr;
+  assign issue        = issue_header || issue_skip || (in_frame && words_left != 0 && room);
+  assign pop          = frm_valid && frm_ready;
+  assign show         = run && frames_shown != frames_ptr;
+  assign data_words   = 10'((11'(read_held[10:0]) + 11'd7) >> 3);
+
+  assign read_en   = issue;
+  assign read_addr = read_ptr[8:0];
+
+  // after core_rst the merge has forgotten what it was shown, so skip it all
+  always_comb begin
+    frames_shown_next   = frames_shown;
+    frames_started_next = (forget && !in_frame && !header_wait) ? frames_shown : frames_started;
+    if (issue_header || issue_skip) frames_started_next = frames_started_next + 10'd1;
+    if (show || issue_skip)         frames_shown_next   = frames_shown + 10'd1;
+  end
+
+  always_ff @(posedge core_clk or posedge clear)
+    if (clear) begin
+      read_ptr       <= '0;
+      freed_target   <= '0;
+      freed_ptr      <= '0;
+      frames_shown   <= '0;
+      frames_started <= '0;
+      frames_done    <= '0;
+    end else if (rewind) begin
+      // back to the end of the last frame read in full
+      read_ptr       <= freed_target;
+      frames_shown   <= frames_done;
+      frames_started <= frames_done;
+    end else begin
+      frames_shown   <= frames_shown_next;
+      frames_started <= frames_started_next;
+      if ((header_read && skipping) || (issue && in_frame && words_left == 9'd1))
+        frames_done <= frames_done + 10'd1;
+      if (header_read && skipping) begin
+        read_ptr     <= read_ptr + data_words;
+        freed_target <= read_ptr + data_words;
+      end else if (issue) begin
+        read_ptr <= read_ptr + 10'd1;
+        if (in_frame && words_left == 9'd1) freed_target <= read_ptr + 10'd1;
+      end
+
+      // released one word per clock for the Gray crossing
+      if (freed_ptr != freed_target) freed_ptr <= freed_ptr + 10'd1;
+    end
+
+  assign reader_gray        = gray10(freed_ptr);
+  assign reader_frames_gray = gray10(frames_shown);
+  assign parked = !run && drained && frames_shown == frames_ptr
+               && freed_target == read_ptr && freed_ptr == freed_target;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      forget          <= 1'b1;
+      rewind          <= 1'b1;
+      in_frame        <= 1'b0;
+      header_wait     <= 1'b0;
+      header_read     <= 1'b0;
+      header_stage    <= 1'b0;
+      skipping        <= 1'b0;
+      words_left      <= '0;
+      inflight        <= 1'b0;
+      inflight_stage  <= 1'b0;
+      out_count       <= '0;
+      out_wr          <= '0;
+      out_rd          <= '0;
+      obs_visible     <= 1'b0;
+      obs_visible_len <= '0;
+    end else begin
+      rewind <= 1'b0;
+      if (parked) forget <= 1'b0;
+      header_stage   <= issue_header || issue_skip;
+      header_read    <= header_stage;
+      inflight_stage <= issue && !issue_skip;
+      inflight       <= inflight_stage;
+      if (issue_header || issue_skip) begin
+        header_wait <= 1'b1;
+        skipping    <= issue_skip;
+      end
+
+      // header back: the length gives the data word count
+      if (header_read) begin
+        header_wait <= 1'b0;
+        in_frame    <= !skipping && data_words != 0;
+        words_left  <= 9'(data_words);
+      end else if (issue && in_frame) begin
+        words_left <= words_left - 9'd1;
+        if (words_left == 9'd1) in_frame <= 1'b0;
+      end
+
+      if (inflight) begin
+        out_fifo[out_wr] <= read_held;
+        out_wr           <= out_wr + 2'd1;
+      end
+      if (pop) out_rd <= out_rd + 2'd1;
+      out_count <= out_count + 3'(inflight) - 3'(pop);
+
+      obs_visible     <= show;
+      obs_visible_len <= show ? lengths[frames_shown[1:0]] : '0;
+    end
+
+  assign frm_avail = !forget && frames_shown != frames_started;
+  assign frm_valid = out_count != 0;
+  assign frm_word  = out_fifo[out_rd];
+
+  // ==========================================================================
+  // Counter snapshots
+  // ==========================================================================
+  logic [31:0] shadow [7];
+
+  always_ff @(posedge core_clk or posedge clear)
+    if (clear) begin
+      snap_req <= 1'b0;
+      for (int c = 0; c < 7; c++) shadow[c] <= '0;
+    end else if (snap_ack_seen == snap_req) begin
+      shadow   <= snap;
+      snap_req <= ~snap_req;
+    end
+
+  always_comb begin
+    for (int c = 0; c < 7; c++) counts[c] = shadow[c];
+    counts[7] = clock_losses;
+  end
+
+  assign port_up = run && rx_status_seen[2];
+  assign status  = {run, rx_status_seen[3], rx_status_seen[2], rx_status_seen[1:0], quiet < 9'(PRESENT_GAP)};
+
+endmodule

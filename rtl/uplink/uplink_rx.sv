@@ -1,0 +1,600 @@
+// ============================================================================
+// uplink_rx.sv — uplink lane alignment, deframing and CRC check
+// ============================================================================
+
+module uplink_rx (
+  input  logic        clear,
+  input  logic        pad_clk,
+  input  logic        pad_data0,
+  input  logic        pad_data1,
+  output logic        pad_credit,
+
+  // controls from the core_clk monitor
+  input  logic        hold,
+  input  logic        eclk_stop,
+  input  logic        div_rst,
+
+  // port clock and reset
+  output logic        rx_sclk,
+  output logic        clock_toggle,
+
+  // frame buffer write side
+  output logic        buf_we,
+  output logic [8:0]  buf_addr,
+  output logic [71:0] buf_data,
+  output logic        len_we,
+  output logic [1:0]  len_index,
+  output logic [10:0] len_data,
+  output logic [9:0]  frames_gray,
+  output logic        writer_ready,
+  input  logic [9:0]  reader_gray,
+  input  logic [9:0]  reader_frames_gray,
+
+  // status and counters
+  output logic [3:0]  status,
+  input  logic        snap_req,
+  output logic        snap_ack,
+  output logic [31:0] snap [7]
+);
+
+  import router_pkg::*;
+
+  localparam int SETTLE = 15;
+
+  function automatic logic [9:0] to_gray_rx(input logic [9:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [9:0] to_binary_rx(input logic [9:0] g);
+    logic [9:0] b;
+    b[9] = g[9];
+    for (int i = 8; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  // ==========================================================================
+  // I/O cells
+  // ==========================================================================
+  logic       rx_eclk;
+  logic       rx_rst;
+  logic       data0_delayed, data1_delayed;
+  logic [3:0] lane_bits [2];
+
+  ECLKSYNCB u_eclksync (.ECLKI (pad_clk), .STOP (eclk_stop), .ECLKO (rx_eclk));
+
+  CLKDIVF #(.DIV ("2.0")) u_clkdiv (
+    .CLKI (rx_eclk), .RST (div_rst), .ALIGNWD (1'b0), .CDIVX (rx_sclk)
+  );
+
+  // the aligned-mode delay centres edge-aligned data on ECLK
+  DELAYG #(.DEL_MODE ("ECLK_ALIGNED")) u_delay0 (.A (pad_data0), .Z (data0_delayed));
+  DELAYG #(.DEL_MODE ("ECLK_ALIGNED")) u_delay1 (.A (pad_data1), .Z (data1_delayed));
+
+  IDDRX2F u_iddr0 (
+    .D (data0_delayed), .SCLK (rx_sclk), .ECLK (rx_eclk), .RST (rx_rst), .ALIGNWD (1'b0),
+    .Q3 (lane_bits[0][3]), .Q2 (lane_bits[0][2]), .Q1 (lane_bits[0][1]), .Q0 (lane_bits[0][0])
+  );
+  IDDRX2F u_iddr1 (
+    .D (data1_delayed), .SCLK (rx_sclk), .ECLK (rx_eclk), .RST (rx_rst), .ALIGNWD (1'b0),
+    .Q3 (lane_bits[1][3]), .Q2 (lane_bits[1][2]), .Q1 (lane_bits[1][1]), .Q0 (lane_bits[1][0])
+  );
+
+  // ==========================================================================
+  // Clocking and reset
+  // ==========================================================================
+  sync_reset u_rst (.clk (rx_sclk), .rst_in (hold || clear), .rst_out (rx_rst));
+
+  // kept out of rx_rst so the monitor sees the clock while the port is held
+  always_ff @(posedge rx_sclk or posedge clear)
+    if (clear) clock_toggle <= 1'b0;
+    else       clock_toggle <= ~clock_toggle;
+
+  // ==========================================================================
+  // Lanes and pairing
+  // ==========================================================================
+  logic       retrain, retrain_held;
+  logic [1:0] lane_valid, lane_locked;
+  logic [8:0] lane_sym [2];
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    link_lane_rx u_lane (
+      .clk       (rx_sclk),
+      .rst       (rx_rst),
+      .bits      (lane_bits[l]),
+      .retrain   (retrain_held),
+      .sym_valid (lane_valid[l]),
+      .sym       (lane_sym[l]),
+      .locked    (lane_locked[l])
+    );
+  end
+
+  // lane skew FIFOs, eight symbols each
+  logic [8:0] skew_mem [2][8];
+  logic [1:0] skew_kind [2][8];
+  logic [3:0] skew_wr [2], skew_rd [2];
+  logic [1:0] skew_empty, skew_full, skew_pop;
+  logic [8:0] head [2];
+  logic [1:0] head_kind [2];
+  logic       paired, pair_gap, pair_valid;
+  logic [8:0] pair_sym [2];
+
+  always_comb
+    for (int l = 0; l < 2; l++) begin
+      skew_empty[l] = skew_wr[l] == skew_rd[l];
+      skew_full[l]  = skew_wr[l] == {~skew_rd[l][3], skew_rd[l][2:0]};
+      head[l]       = skew_mem[l][skew_rd[l][2:0]];
+      head_kind[l]  = skew_kind[l][skew_rd[l][2:0]];
+    end
+
+  // pairing on K_ALIGN, at most one pair every other clock
+  logic both_locked, heads_ready, align0, align1;
+  assign both_locked = &lane_locked;
+  assign heads_ready = !skew_empty[0] && !skew_empty[1];
+  assign align0      = head_kind[0][0];
+  assign align1      = head_kind[1][0];
+
+  always_comb begin
+    skew_pop   = 2'b00;
+    pair_valid = 1'b0;
+    retrain    = 1'b0;
+    if (both_locked && !paired) begin
+      skew_pop[0] = !skew_empty[0] && !align0;
+      skew_pop[1] = !skew_empty[1] && !align1;
+      if (heads_ready && align0 && align1) skew_pop = 2'b11;
+    end else if (both_locked && heads_ready && !pair_gap) begin
+      if (head_kind[0][1] || head_kind[1][1]) retrain = 1'b1;
+      else if (align0 == align1) begin
+        skew_pop   = 2'b11;
+        pair_valid = !align0;
+      end
+    end
+  end
+
+  assign pair_sym[0] = head[0];
+  assign pair_sym[1] = head[1];
+
+  always_ff @(posedge rx_sclk or posedge rx_rst)
+    if (rx_rst) begin
+      paired       <= 1'b0;
+      pair_gap     <= 1'b0;
+      retrain_held <= 1'b0;
+      for (int l = 0; l < 2; l++) begin
+        skew_wr[l] <= '0;
+        skew_rd[l] <= '0;
+      end
+    end else begin
+      pair_gap     <= skew_pop == 2'b11;
+      retrain_held <= retrain;
+      if (!both_locked || retrain || |skew_full) begin
+        paired <= 1'b0;
+        for (int l = 0; l < 2; l++) skew_rd[l] <= skew_wr[l];
+      end else begin
+        if (!paired && heads_ready && align0 && align1) paired <= 1'b1;
+        else if (paired && heads_ready && !pair_gap && align0 != align1) paired <= 1'b0;
+        for (int l = 0; l < 2; l++) begin
+          if (skew_pop[l]) skew_rd[l] <= skew_rd[l] + 4'd1;
+          if (lane_valid[l]) skew_wr[l] <= skew_wr[l] + 4'd1;
+        end
+      end
+    end
+
+  // K_ALIGN and K_TRAIN are marked on the way in, so the heads need no compare
+  always_ff @(posedge rx_sclk)
+    for (int l = 0; l < 2; l++)
+      if (lane_valid[l]) begin
+        skew_mem[l][skew_wr[l][2:0]]  <= lane_sym[l];
+        skew_kind[l][skew_wr[l][2:0]] <= {lane_sym[l] == K_TRAIN, lane_sym[l] == K_ALIGN};
+      end
+
+  // pairs to one symbol per clock, lane 0 first
+  logic       sym_valid, second_valid;
+  logic [8:0] sym, second;
+
+  always_ff @(posedge rx_sclk or posedge rx_rst)
+    if (rx_rst) begin
+      sym_valid    <= 1'b0;
+      second_valid <= 1'b0;
+      sym          <= '0;
+      second       <= '0;
+    end else if (pair_valid) begin
+      sym_valid    <= 1'b1;
+      sym          <= pair_sym[0];
+      second_valid <= 1'b1;
+      second       <= pair_sym[1];
+    end else begin
+      sym_valid    <= second_valid;
+      sym          <= second;
+      second_valid <= 1'b0;
+    end
+
+  // ==========================================================================
+  // Deframer
+  // ==========================================================================
+  typedef enum logic [1:0] {OUTSIDE, IN_FRAME, IN_SYNC} mode_t;
+
+  localparam logic [2:0] BAD_NONE     = 3'd0;
+  localparam logic [2:0] BAD_CRC      = 3'd1;
+  localparam logic [2:0] BAD_CODE     = 3'd2;
+  localparam logic [2:0] BAD_ABORT    = 3'd3;
+  localparam logic [2:0] BAD_OVERSIZE = 3'd4;
+  localparam logic [2:0] BAD_OVERFLOW = 3'd5;
+
+  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
+
+  mode_t       mode;
+  logic [1:0]  sync_step;
+  logic [7:0]  sync_byte;
+  logic [15:0] sync_count;
+  logic [10:0] packet_bytes;
+  logic [8:0]  cost;
+  logic [31:0] crc;
+  logic [31:0] delay_line;
+  logic [2:0]  delay_count;
+  logic [63:0] word;
+  logic [3:0]  word_count;
+  logic [2:0]  bad;
+  logic [3:0]  sof_byte;
+  logic        header_pending;
+  logic [10:0] header_length;
+
+  // pointers, never cleared by rx_rst
+  logic [9:0]  write_ptr, commit_ptr, frames;
+  logic [8:0]  header_ptr;
+  logic [9:0]  reader_ptr, reader_bin, reader_used, reader_frames;
+  logic        full, commit_full;
+  logic [4:0]  settle;
+  logic [15:0] freed;
+
+  sync_bit #(.WIDTH (10)) u_reader_sync (
+    .clk (rx_sclk), .rst (clear), .d (reader_gray), .q (reader_ptr)
+  );
+  sync_bit #(.WIDTH (10)) u_reader_frames_sync (
+    .clk (rx_sclk), .rst (clear), .d (reader_frames_gray), .q (reader_frames)
+  );
+
+  // symbol classes
+  logic is_data, is_sof, is_eof, is_abort, is_sync;
+  assign is_data  = !sym[8];
+  assign is_sof   = sym[8:4] == K_SOF[8:4];
+  assign is_eof   = sym == K_EOF;
+  assign is_abort = sym == K_ABORT;
+  assign is_sync  = sym[8:2] == K_SYNC[8:2];
+
+  // byte step and message check
+  logic [31:0] crc_step;
+  logic [7:0]  sync_crc;
+  link_crc32 u_crc32 (.crc_in (crc), .data (sym[7:0]), .crc_out (crc_step));
+  link_crc8  u_crc8  (.data ({sync_byte, sync_count}), .crc (sync_crc));
+
+  logic [31:0] crc_from_init;
+  link_crc32 u_crc_init (.crc_in (32'hFFFF_FFFF), .data (sym[7:0]), .crc_out (crc_from_init));
+
+  // fill levels are kept in registers, so a space check is one bit
+  logic space, space_at_commit;
+  assign space           = !full;
+  assign space_at_commit = !commit_full;
+
+  mode_t mode_now;
+  assign mode_now = (mode == IN_SYNC && !is_data) ? OUTSIDE : mode;
+
+  logic        discard, start;
+  logic [2:0]  discard_reason;
+  logic        store_byte;
+  logic [7:0]  store_value;
+  logic        good_eof;
+  logic        sync_done;
+
+  always_comb begin
+    discard        = 1'b0;
+    discard_reason = BAD_NONE;
+    start          = 1'b0;
+    store_byte     = 1'b0;
+    store_value    = delay_line[31:24];
+    good_eof       = 1'b0;
+    sync_done      = 1'b0;
+    if (mode == IN_FRAME && !paired) begin
+      discard        = 1'b1;
+      discard_reason = BAD_CODE;
+    end else if (sym_valid && writer_ready) begin
+      case (mode_now)
+        IN_FRAME:
+          if (is_data) begin
+            store_byte = delay_count == 3'd4;
+          end else if (is_eof) begin
+            if (bad != BAD_NONE)              discard_reason = bad;
+            else if (packet_bytes == 11'd0)   discard_reason = BAD_CODE;
+            else if (crc != CRC_RESIDUE)      discard_reason = BAD_CRC;
+            good_eof = discard_reason == BAD_NONE;
+            discard  = !good_eof;
+          end else begin
+            discard        = 1'b1;
+            discard_reason = is_abort ? BAD_ABORT : BAD_CODE;
+            start          = is_sof;
+          end
+        IN_SYNC:
+          sync_done = sync_step == 2'd3;
+        default:
+          start = is_sof;
+      endcase
+    end
+  end
+
+  logic store_word;
+  assign store_word = store_byte && bad == BAD_NONE && packet_bytes < 11'(MTU_IN)
+                   && word_count == 4'd8 && space;
+
+  // Credit bookkeeping runs a clock behind the symbols. Each term is taken
+  // from a register, so no carry chain follows another.
+  logic        sync_good, sync_applied, discarded;
+  logic [2:0]  discarded_reason;
+  logic        committed;
+  logic [8:0]  discarded_cost;
+  logic [9:0]  occupancy, reader_step;
+  logic [15:0] freed_step, freed_expected;
+  assign sync_good   = sync_done && sync_crc == sym[7:0];
+  assign occupancy   = commit_ptr - reader_bin;
+  assign reader_step = reader_bin - reader_used;
+  assign freed_step  = freed + 16'(reader_step) + (discarded ? 16'(discarded_cost) : 16'd0);
+
+  always_ff @(posedge rx_sclk or posedge rx_rst)
+    if (rx_rst) begin
+      mode             <= OUTSIDE;
+      sync_step        <= '0;
+      sync_byte        <= '0;
+      sync_count       <= '0;
+      packet_bytes     <= '0;
+      cost             <= '0;
+      crc              <= '1;
+      delay_line       <= '0;
+      delay_count      <= '0;
+      word             <= '0;
+      word_count       <= '0;
+      bad              <= BAD_NONE;
+      sof_byte         <= '0;
+      header_pending   <= 1'b0;
+      header_length    <= '0;
+      settle           <= '0;
+      writer_ready     <= 1'b0;
+      freed            <= '0;
+      freed_expected   <= '0;
+      sync_applied     <= 1'b0;
+      discarded        <= 1'b0;
+      discarded_reason <= BAD_NONE;
+      discarded_cost   <= '0;
+      committed        <= 1'b0;
+      buf_we           <= 1'b0;
+      buf_addr         <= '0;
+      buf_data         <= '0;
+      len_we           <= 1'b0;
+      len_index        <= '0;
+      len_data         <= '0;
+    end else begin
+      buf_we <= 1'b0;
+      len_we <= 1'b0;
+
+      // restart: pointers come from the parked reader for SETTLE clocks
+      if (!writer_ready) begin
+        settle <= settle + 5'd1;
+        if (settle == 5'(SETTLE)) writer_ready <= 1'b1;
+      end
+
+      // credit return
+      discarded        <= discard;
+      discarded_reason <= discard_reason;
+      discarded_cost   <= cost;
+      committed        <= good_eof;
+      sync_applied     <= sync_good && writer_ready;
+      freed_expected   <= freed_step;
+      if (!writer_ready)  freed <= '0;
+      else if (sync_good) freed <= sync_count - 16'(occupancy);
+      else                freed <= freed_step;
+
+      // header slot written last, then the frame is committed
+      if (header_pending) begin
+        header_pending <= 1'b0;
+        buf_we         <= 1'b1;
+        buf_addr       <= header_ptr;
+        buf_data       <= {RX_FLAG_HEADER, 44'd0, sof_byte, 5'd0, header_length};
+        len_we         <= 1'b1;
+        len_index      <= frames[1:0];
+        len_data       <= header_length;
+      end
+
+      if (discard) mode <= OUTSIDE;
+
+      if (start) begin
+        mode         <= IN_FRAME;
+        sof_byte     <= sym[3:0];
+        crc          <= crc_from_init;
+        packet_bytes <= '0;
+        cost         <= 9'd1;
+        delay_count  <= '0;
+        word_count   <= '0;
+        bad          <= (discard ? space_at_commit : space) ? BAD_NONE : BAD_OVERFLOW;
+      end else if (sym_valid && mode_now == IN_FRAME && is_data && !discard) begin
+        crc        <= crc_step;
+        delay_line <= {delay_line[23:0], sym[7:0]};
+        if (delay_count != 3'd4) delay_count <= delay_count + 3'd1;
+        if (store_byte && packet_bytes != 11'h7FF) begin
+          packet_bytes <= packet_bytes + 11'd1;
+          if (packet_bytes[2:0] == 3'd0 && cost != 9'h1FF) cost <= cost + 9'd1;
+        end
+      end else if (good_eof) begin
+        mode           <= OUTSIDE;
+        buf_we         <= 1'b1;
+        buf_addr       <= write_ptr[8:0];
+        buf_data       <= {1'b0, 1'b1, 3'b000, word_count[2:0], word};
+        header_pending <= 1'b1;
+        header_length  <= packet_bytes;
+      end
+
+      // packet bytes leave the delay line once the CRC can no longer claim them
+      if (store_byte && bad == BAD_NONE) begin
+        if (packet_bytes >= 11'(MTU_IN)) begin
+          bad <= BAD_OVERSIZE;
+        end else if (word_count == 4'd8) begin
+          if (!space) begin
+            bad <= BAD_OVERFLOW;
+          end else begin
+            buf_we     <= 1'b1;
+            buf_addr   <= write_ptr[8:0];
+            buf_data   <= {8'h00, word};
+            word       <= {store_value, 56'd0};
+            word_count <= 4'd1;
+          end
+        end else begin
+          word[63 - 8 * word_count[2:0] -: 8] <= store_value;
+          word_count <= word_count + 4'd1;
+        end
+      end
+
+      // sent-count message
+      if (sym_valid && writer_ready && mode_now != IN_SYNC && is_sync) begin
+        mode      <= IN_SYNC;
+        sync_step <= 2'd1;
+        sync_byte <= sym[7:0];
+      end else if (sym_valid && writer_ready && mode_now == IN_SYNC) begin
+        sync_step <= sync_step + 2'd1;
+        if (sync_step == 2'd1) sync_count[15:8] <= sym[7:0];
+        if (sync_step == 2'd2) sync_count[7:0]  <= sym[7:0];
+        if (sync_done) mode <= OUTSIDE;
+      end
+    end
+
+  // ==========================================================================
+  // Pointers
+  // ==========================================================================
+  // Pointers take no rx_rst. A restarted writer reloads them from the parked
+  // reader, so a runt edge on a failing clock can never expose a stale word.
+  logic       commit_pending;
+  logic [9:0] write_next;
+
+  // the fill test of every candidate pointer runs beside the symbol decode
+  logic full_write, full_write_step, full_commit, full_commit_step, full_next;
+  assign full_write       = 10'(write_ptr - reader_bin) >= 10'd512;
+  assign full_write_step  = 10'(write_ptr + 10'd1 - reader_bin) >= 10'd512;
+  assign full_commit      = 10'(commit_ptr - reader_bin) >= 10'd512;
+  assign full_commit_step = 10'(commit_ptr + 10'd1 - reader_bin) >= 10'd512;
+
+  always_comb begin
+    write_next = write_ptr;
+    full_next  = full_write;
+    if (start && discard) begin
+      write_next = space_at_commit ? commit_ptr + 10'd1 : commit_ptr;
+      full_next  = space_at_commit ? full_commit_step : full_commit;
+    end else if (start) begin
+      write_next = space ? write_ptr + 10'd1 : write_ptr;
+      full_next  = space ? full_write_step : full_write;
+    end else if (discard) begin
+      write_next = commit_ptr;
+      full_next  = full_commit;
+    end else if (store_word || good_eof) begin
+      write_next = write_ptr + 10'd1;
+      full_next  = full_write_step;
+    end
+  end
+
+  always_ff @(posedge rx_sclk or posedge clear)
+    if (clear) begin
+      write_ptr      <= '0;
+      commit_ptr     <= '0;
+      header_ptr     <= '0;
+      frames         <= '0;
+      frames_gray    <= '0;
+      reader_bin     <= '0;
+      reader_used    <= '0;
+      full           <= 1'b0;
+      commit_full    <= 1'b0;
+      commit_pending <= 1'b0;
+    end else if (!writer_ready) begin
+      commit_pending <= 1'b0;
+      reader_bin     <= to_binary_rx(reader_ptr);
+      write_ptr      <= reader_bin;
+      commit_ptr     <= reader_bin;
+      frames         <= to_binary_rx(reader_frames);
+      frames_gray    <= reader_frames;
+      reader_used    <= reader_bin;
+      full           <= 1'b0;
+      commit_full    <= 1'b0;
+    end else begin
+      reader_bin   <= to_binary_rx(reader_ptr);
+      reader_used  <= reader_bin;
+      write_ptr    <= write_next;
+      full         <= full_next;
+      commit_full  <= 10'(commit_ptr - reader_bin) >= 10'd512;
+
+      if (start) header_ptr <= (discard ? commit_ptr[8:0] : write_ptr[8:0]);
+
+      if (header_pending) begin
+        commit_ptr     <= write_ptr;
+        commit_pending <= 1'b1;
+      end
+
+      // the count moves a clock after the header write, one step per frame
+      if (commit_pending) begin
+        commit_pending <= 1'b0;
+        frames         <= frames + 10'd1;
+        frames_gray    <= to_gray_rx(frames + 10'd1);
+      end
+    end
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  logic [31:0] counts [7];
+  logic        repair;
+  assign repair = sync_applied && freed != freed_expected;
+
+  // cleared only at power-on, so they survive a lost clock
+  always_ff @(posedge rx_sclk or posedge clear)
+    if (clear) begin
+      for (int c = 0; c < 7; c++) counts[c] <= '0;
+    end else if (writer_ready) begin
+      if (committed)                                     counts[0] <= counts[0] + 32'd1;
+      if (discarded && discarded_reason == BAD_CRC)      counts[1] <= counts[1] + 32'd1;
+      if (discarded && discarded_reason == BAD_CODE)     counts[2] <= counts[2] + 32'd1;
+      if (discarded && discarded_reason == BAD_ABORT)    counts[3] <= counts[3] + 32'd1;
+      if (discarded && discarded_reason == BAD_OVERSIZE) counts[4] <= counts[4] + 32'd1;
+      if (discarded && discarded_reason == BAD_OVERFLOW) counts[5] <= counts[5] + 32'd1;
+      if (repair)                                        counts[6] <= counts[6] + 32'd1;
+    end
+
+  // snapshot on request from core_clk, held until the next request
+  logic snap_req_seen;
+  sync_bit u_snap_sync (.clk (rx_sclk), .rst (clear), .d (snap_req), .q (snap_req_seen));
+
+  always_ff @(posedge rx_sclk or posedge clear)
+    if (clear) begin
+      snap_ack <= 1'b0;
+      for (int c = 0; c < 7; c++) snap[c] <= '0;
+    end else if (snap_req_seen != snap_ack) begin
+      snap_ack <= snap_req_seen;
+      snap     <= counts;
+    end
+
+  // ==========================================================================
+  // Credit line and status
+  // ==========================================================================
+  logic        send_credit;
+  logic        msg_take;
+  logic        lanes_locked, port_ready;
+  assign lanes_locked = both_locked;
+  assign port_ready   = paired && writer_ready;
+
+  always_ff @(posedge rx_sclk or posedge rx_rst)
+    if (rx_rst)        send_credit <= 1'b0;
+    else if (msg_take) send_credit <= ~send_credit;
+
+  link_manchester_tx u_credit (
+    .clk       (rx_sclk),
+    .rst       (rx_rst),
+    .msg_type  (send_credit ? MSG_CREDIT : MSG_STATUS),
+    .msg_index (4'd0),
+    .msg_value (send_credit ? freed : {14'd0, port_ready, lanes_locked}),
+    .msg_take  (msg_take),
+    .line      (pad_credit)
+  );
+
+  assign status = {writer_ready, paired, lane_locked};
+
+endmodule
