@@ -1,0 +1,864 @@
+// ============================================================================
+// lookup.sv — route, label and next-hop lookup with table window
+// ============================================================================
+
+module lookup #(
+  parameter int VARIANT = 0
+) (
+  input  logic                 core_clk,
+  input  logic                 core_rst,
+
+  input  logic                 lk_req_valid,
+  input  router_pkg::lk_req_t  lk_req,
+  output logic                 lk_res_valid,
+  output router_pkg::lk_res_t  lk_res,
+
+  input  logic                 nh_rd_valid,
+  input  logic [11:0]          nh_rd_index,
+  input  logic [1:0]           nh_rd_tag,
+  output logic                 nh_rd_done,
+  output logic [1:0]           nh_rd_done_tag,
+  output logic [19:0]          nh_rd_label,
+  output logic                 nh_rd_err,
+
+  input  logic                 scrub_tick,
+
+  input  logic                 reg_req,
+  input  logic                 reg_we,
+  input  logic [3:0]           reg_index,
+  input  logic [15:0]          reg_addr,
+  input  logic [31:0]          reg_wdata,
+  output logic                 reg_ack,
+  output logic [31:0]          reg_rdata
+);
+
+  import router_pkg::*;
+
+  localparam bit IS_ACCESS = (VARIANT == ACCESS);
+
+  // response computed this many cycles after the aligned start
+  localparam int RESULT_AT     = IS_ACCESS ? 40 : 4;
+  localparam int LK_LATENCY    = RESULT_AT + 5;
+  localparam int NH_RD_LATENCY = 3;
+
+  localparam int STORES     = IS_ACCESS ? 11 : 1;
+  localparam int SLOTS      = IS_ACCESS ? 16 : 2;
+  localparam int STORE_W    = $clog2(SLOTS);
+  localparam int DATA_WORDS = IS_ACCESS ? TBL_WORDS : 2;
+  localparam int DATA_BITS  = 32 * DATA_WORDS;
+  localparam int DATA_W     = $clog2(DATA_WORDS);
+  localparam int WRITE_GAP  = 64;
+
+  // store numbers, also the counter register order
+  localparam int S_V4_LEAF  = 0;
+  localparam int S_V4_FF    = 1;
+  localparam int S_V4_UPPER = 2;
+  localparam int S_V4_LOWER = 3;
+  localparam int S_V6_LEAF  = 4;
+  localparam int S_V6_FF    = 5;
+  localparam int S_V6_L3    = 6;
+  localparam int S_V6_L4    = 7;
+  localparam int S_V6_LOWER = 8;
+  localparam int S_LABEL_A  = 9;
+  localparam int S_NEXTHOP  = 10;
+  localparam int S_LABEL_B  = 0;
+
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  kind;
+    logic [1:0]  wait_cycles;
+    logic        label_ok;
+    logic        route_valid;
+    logic        route_error;
+    logic        pop;
+    logic [11:0] nh;
+  } track_t;
+
+  // ===========================================================================
+  // Request alignment
+  // ===========================================================================
+  // Every request starts on a cycle with phase 0, so each RAM port sees each
+  // walk level in its own fixed slot of four. The output stage adds back the
+  // cycles spent waiting here, which keeps the latency fixed.
+  logic [1:0] phase;
+  logic       entry_valid;
+  lk_req_t    entry;
+  logic [1:0] entry_wait;
+  logic       launch;
+
+  assign launch = entry_valid && phase == 2'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      phase       <= '0;
+      entry_valid <= 1'b0;
+      entry_wait  <= '0;
+    end else begin
+      phase <= phase + 1'b1;
+      if (lk_req_valid) begin
+        entry_valid <= 1'b1;
+        entry_wait  <= '0;
+      end else if (launch) begin
+        entry_valid <= 1'b0;
+      end else if (entry_valid) begin
+        entry_wait <= entry_wait + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lk_req_valid) entry <= lk_req;
+  end
+
+  // ===========================================================================
+  // Table window
+  // ===========================================================================
+  logic [7:0]           table_select;
+  logic [31:0]          table_index;
+  logic [31:0]          data_word [DATA_WORDS];
+  logic [DATA_BITS-1:0] data_flat;
+  logic                 busy;
+  logic                 status_uncorrectable;
+  logic                 status_corrected;
+  logic [6:0]           gap_count;
+  logic                 window_write;
+  logic                 command;
+  logic                 command_write;
+  logic                 target_valid;
+  logic                 target_default;
+  logic [$clog2(SLOTS)-1:0] target_store;
+  logic [14:0]          target_index;
+  logic [$clog2(SLOTS)-1:0] active_store;
+  logic                 active_write;
+
+  logic [SLOTS-1:0]     host_start;
+  logic [SLOTS-1:0]     host_done;
+  logic [DATA_BITS-1:0] host_read_data [SLOTS];
+  logic [SLOTS-1:0]     host_corrected;
+  logic [SLOTS-1:0]     host_uncorrectable;
+  logic [STORES-1:0]    counter_clear;
+  logic [31:0]          counters [SLOTS];
+
+  logic [12:0]          v4_default;
+  logic [12:0]          v6_default;
+
+  // spare slots keep the store number a plain four-bit index
+  for (genvar s = STORES; s < SLOTS; s++) begin : g_spare
+    assign host_done[s]          = 1'b0;
+    assign host_read_data[s]     = '0;
+    assign host_corrected[s]     = 1'b0;
+    assign host_uncorrectable[s] = 1'b0;
+    assign counters[s]           = '0;
+  end
+
+  for (genvar k = 0; k < DATA_WORDS; k++) begin : g_flat
+    assign data_flat[32*k +: 32] = data_word[k];
+  end
+
+  // table id and index to store and local address
+  always_comb begin
+    target_valid   = 1'b0;
+    target_default = 1'b0;
+    target_store   = '0;
+    target_index   = table_index[14:0];
+    if (IS_ACCESS) begin
+      case (table_select)
+        TID_V4_LEAF: begin
+          target_valid = table_index < 32'd2048;
+          target_store = STORE_W'(S_V4_LEAF);
+        end
+        TID_V4_NODE: begin
+          target_valid = table_index != 32'd0 && table_index < 32'd2048;
+          if (table_index < 32'd16)       target_store = STORE_W'(S_V4_FF);
+          else if (table_index < 32'd256) target_store = STORE_W'(S_V4_UPPER);
+          else                            target_store = STORE_W'(S_V4_LOWER);
+        end
+        TID_V6_LEAF: begin
+          target_valid = table_index < 32'd512;
+          target_store = STORE_W'(S_V6_LEAF);
+        end
+        TID_V6_NODE: begin
+          target_valid = table_index != 32'd0 && table_index < 32'd512;
+          if (table_index < 32'd8) begin
+            target_store = STORE_W'(S_V6_FF);
+          end else if (table_index < 32'd16) begin
+            target_store = STORE_W'(S_V6_L3);
+            target_index = 15'(table_index[2:0]);
+          end else if (table_index < 32'd32) begin
+            target_store = STORE_W'(S_V6_L4);
+            target_index = 15'(table_index[3:0]);
+          end else begin
+            target_store = STORE_W'(S_V6_LOWER);
+          end
+        end
+        TID_V4_DEFAULT, TID_V6_DEFAULT: begin
+          target_valid   = table_index == 32'd0;
+          target_default = 1'b1;
+        end
+        TID_LABEL_A: begin
+          target_valid = table_index < 32'd8192;
+          target_store = STORE_W'(S_LABEL_A);
+        end
+        TID_NEXTHOP: begin
+          target_valid = table_index < 32'd4096;
+          target_store = STORE_W'(S_NEXTHOP);
+        end
+        default: ;
+      endcase
+    end else begin
+      target_valid = table_select == TID_LABEL_B && table_index < 32'd32768;
+      target_store = STORE_W'(S_LABEL_B);
+    end
+  end
+
+  assign window_write  = reg_req && reg_we;
+  assign command       = window_write && reg_addr == TBL_CMD && !busy
+                         && (reg_wdata == 32'd1 || reg_wdata == 32'd2) && target_valid;
+  assign command_write = reg_wdata == 32'd1;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      table_select         <= '0;
+      table_index          <= '0;
+      busy                 <= 1'b0;
+      status_uncorrectable <= 1'b0;
+      status_corrected     <= 1'b0;
+      gap_count            <= '0;
+      active_store         <= '0;
+      active_write         <= 1'b0;
+      host_start           <= '0;
+      v4_default           <= '0;
+      v6_default           <= '0;
+      for (int k = 0; k < DATA_WORDS; k++) data_word[k] <= '0;
+    end else begin
+      host_start <= '0;
+
+      // registers are frozen while a command runs
+      if (window_write && !busy) begin
+        if (reg_addr == TBL_SEL)   table_select <= reg_wdata[7:0];
+        if (reg_addr == TBL_INDEX) table_index  <= reg_wdata;
+        for (int k = 0; k < DATA_WORDS; k++)
+          if (reg_addr == TBL_DATA + 16'(4 * k)) data_word[k] <= reg_wdata;
+      end
+
+      if (command) begin
+        status_uncorrectable <= 1'b0;
+        status_corrected     <= 1'b0;
+        if (target_default) begin
+          if (command_write) begin
+            if (table_select == TID_V4_DEFAULT) v4_default <= data_word[0][12:0];
+            else                                v6_default <= data_word[0][12:0];
+            busy      <= 1'b1;
+            gap_count <= 7'(WRITE_GAP);
+          end else begin
+            data_word[0] <= {19'd0, table_select == TID_V4_DEFAULT ? v4_default : v6_default};
+            for (int k = 1; k < DATA_WORDS; k++) data_word[k] <= '0;
+          end
+        end else begin
+          busy         <= 1'b1;
+          active_store <= target_store;
+          active_write <= command_write;
+          host_start[target_store] <= 1'b1;
+        end
+      end
+
+      if (busy && gap_count != '0) begin
+        gap_count <= gap_count - 1'b1;
+        if (gap_count == 7'd1) busy <= 1'b0;
+      end
+
+      if (busy && host_done[active_store]) begin
+        if (active_write) begin
+          gap_count <= 7'(WRITE_GAP);
+        end else begin
+          busy                 <= 1'b0;
+          status_uncorrectable <= host_uncorrectable[active_store];
+          status_corrected     <= host_corrected[active_store];
+          for (int k = 0; k < DATA_WORDS; k++) data_word[k] <= host_read_data[active_store][32*k +: 32];
+        end
+      end
+    end
+  end
+
+  // register reads, selected by index rather than by a chain of compares
+  logic [31:0] read_value;
+  logic [5:0]  read_word;
+
+  assign read_word = reg_addr[7:2];
+
+  always_comb begin
+    read_value = REG_UNKNOWN;
+    if (reg_addr == TBL_SEL)         read_value = {24'd0, table_select};
+    else if (reg_addr == TBL_INDEX)  read_value = table_index;
+    else if (reg_addr == TBL_CMD)    read_value = '0;
+    else if (reg_addr == TBL_STATUS) read_value = {29'd0, status_corrected, status_uncorrectable, busy};
+    else if (reg_addr[15:8] == 8'h01 && reg_addr[1:0] == 2'd0 && read_word < 6'(TBL_WORDS))
+      read_value = (read_word < 6'(DATA_WORDS)) ? data_word[read_word[DATA_W-1:0]] : '0;
+    else if (reg_addr[15:8] == 8'h02 && reg_addr[1:0] == 2'd0 && read_word < 6'(STORES))
+      read_value = counters[read_word[STORE_W-1:0]];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      reg_ack   <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack   <= reg_req;
+      reg_rdata <= reg_we ? REG_UNKNOWN : read_value;
+    end
+  end
+
+  for (genvar s = 0; s < STORES; s++) begin : g_clear
+    assign counter_clear[s] = reg_req && !reg_we && reg_addr == 16'h0200 + 16'(4 * s);
+  end
+
+  // ===========================================================================
+  // Track of every request, one entry per cycle of the walk
+  // ===========================================================================
+  track_t track [0:RESULT_AT];
+  lk_res_t result;
+  logic    result_valid;
+
+  always_comb begin
+    track[0]             = '0;
+    track[0].valid       = launch;
+    track[0].kind        = entry.kind;
+    track[0].wait_cycles = entry_wait;
+    track[0].label_ok    = entry.key[19:0] >= 20'd16
+                           && (IS_ACCESS ? entry.key[19:13] == '0 : entry.key[19:15] == '0);
+  end
+
+  // ===========================================================================
+  // Access variant
+  // ===========================================================================
+  if (IS_ACCESS) begin : g_access
+
+    // walk timing: first cycle of each level, counted from the aligned start
+    localparam int V4_FIRST = 2;
+    localparam int V4_STEP  = 3;
+    localparam int V4_LEAF  = V4_FIRST + 7 * V4_STEP;
+    localparam int V6_L3    = 2;
+    localparam int V6_L4    = 6;
+    localparam int V6_FIRST = 10;
+    localparam int V6_STEP  = 5;
+    localparam int V6_LEAF  = V6_FIRST + 4 * V6_STEP;
+    localparam int LABEL_AT = 4;
+    localparam int NH_AT    = 37;
+
+    logic [RESULT_AT:0] v4;
+    logic [RESULT_AT:0] v6;
+    logic [RESULT_AT:0] mpls;
+
+    for (genvar t = 0; t <= RESULT_AT; t++) begin : g_kind
+      assign v4[t]   = track[t].valid && track[t].kind == KIND_IPV4;
+      assign v6[t]   = track[t].valid && track[t].kind == KIND_IPV6;
+      assign mpls[t] = track[t].valid && track[t].kind == KIND_MPLS;
+    end
+
+    // -------------------------------------------------------------------------
+    // Stores
+    // -------------------------------------------------------------------------
+    logic [31:0]   v4_separator [1:15];
+    logic [15:1]   v4_separator_error;
+    logic [127:0]  v6_separator [1:7];
+    logic [7:1]    v6_separator_error;
+
+
+    logic [7:0]    v4_upper_address;
+    logic [10:0]   v4_lower_address, v4_leaf_address;
+    logic [31:0]   v4_upper_data,  v4_lower_data;
+    logic          v4_upper_error, v4_lower_error, v4_leaf_error;
+    logic [359:0]  v4_leaf_data;
+
+
+    logic [2:0]    v6_l3_address;
+    logic [3:0]    v6_l4_address;
+    logic [8:0]    v6_lower_address, v6_leaf_address;
+    logic [127:0]  v6_l3_data, v6_l4_data, v6_lower_data;
+    logic          v6_l3_error, v6_l4_error, v6_lower_error, v6_leaf_error;
+    logic [1127:0] v6_leaf_data;
+
+    logic [13:0]   label_data;
+    logic          label_error;
+    logic [24:0]   nh_data;
+    logic          nh_error;
+    logic [24:0]   nh_second_data;
+    logic          nh_second_error;
+
+    lookup_ffnodes #(.COUNT(15), .WIDTH(32)) u_v4_ff (
+      .clk (core_clk), .rst (core_rst),
+      .separator (v4_separator), .separator_error (v4_separator_error),
+      .host_start (host_start[S_V4_FF]), .host_write (active_write),
+      .host_index (target_index[3:0]), .host_data (data_flat[31:0]),
+      .host_done (host_done[S_V4_FF]), .host_read_data (host_read_data[S_V4_FF][31:0]),
+      .host_corrected (host_corrected[S_V4_FF]), .host_uncorrectable (host_uncorrectable[S_V4_FF]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_FF]), .counters (counters[S_V4_FF])
+    );
+
+    lookup_table #(.DEPTH(256), .WIDTH(32), .DECODE(0)) u_v4_upper (
+      .clk (core_clk), .rst (core_rst),
+      .lookup_next (v4[1] | v4[4] | v4[7] | v4[10]), .lookup_address (v4_upper_address),
+      .lookup_data (v4_upper_data), .lookup_error (v4_upper_error),
+      .second_address ('0), .second_data (), .second_error (),
+      .host_start (host_start[S_V4_UPPER]), .host_write (active_write),
+      .host_index (target_index[7:0]), .host_data (data_flat[31:0]),
+      .host_done (host_done[S_V4_UPPER]), .host_read_data (host_read_data[S_V4_UPPER][31:0]),
+      .host_corrected (host_corrected[S_V4_UPPER]), .host_uncorrectable (host_uncorrectable[S_V4_UPPER]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_UPPER]), .counters (counters[S_V4_UPPER])
+    );
+
+    lookup_table #(.DEPTH(2048), .WIDTH(32), .DECODE(0)) u_v4_lower (
+      .clk (core_clk), .rst (core_rst),
+      .lookup_next (v4[13] | v4[16] | v4[19]), .lookup_address (v4_lower_address),
+      .lookup_data (v4_lower_data), .lookup_error (v4_lower_error),
+      .second_address ('0), .second_data (), .second_error (),
+      .host_start (host_start[S_V4_LOWER]), .host_write (active_write),
+      .host_index (target_index[10:0]), .host_data (data_flat[31:0]),
+      .host_done (host_done[S_V4_LOWER]), .host_read_data (host_read_data[S_V4_LOWER][31:0]),
+      .host_corrected (host_corrected[S_V4_LOWER]), .host_uncorrectable (host_uncorrectable[S_V4_LOWER]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_LOWER]), .counters (counters[S_V4_LOWER])
+    );
+
+    lookup_table #(.DEPTH(2048), .WIDTH(360), .DECODE(2)) u_v4_leaf (
+      .clk (core_clk), .rst (core_rst),
+      .lookup_next (v4[V4_LEAF - 1]), .lookup_address (v4_leaf_address),
+      .lookup_data (v4_leaf_data), .lookup_error (v4_leaf_error),
+      .second_address ('0), .second_data (), .second_error (),
+      .host_start (host_start[S_V4_LEAF]), .host_write (active_write),
+      .host_index (target_index[10:0]), .host_data (data_flat[359:0]),
+      .host_done (host_done[S_V4_LEAF]), .host_read_data (host_read_data[S_V4_LEAF][359:0]),
+      .host_corrected (host_corrected[S_V4_LEAF]), .host_uncorrectable (host_uncorrectable[S_V4_LEAF]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_LEAF]), .counters (counters[S_V4_LEAF])
+    );
+
+    lookup_ffnodes #(.COUNT(7), .WIDTH(128)) u_v6_ff (
+      .clk (core_clk), .rst (core_rst),
+      .separator (v6_separator), .separator_error (v6_separator_error),
+      .host_start (host_start[S_V6_FF]), .host_write (active_write),
+      .host_index (target_index[2:0]), .host_data (data_flat[127:0]),
+      .host_done (host_done[S_V6_FF]), .host_read_data (host_read_data[S_V6_FF][127:0]),
+      .host_corrected (host_corrected[S_V6_FF]), .host_uncorrectable (host_uncorrectable[S_V6_FF]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_FF]), .counters (counters[S_V6_FF])
+    );
+
+    lookup_table #(.DEPTH(8), .WIDTH(128), .DECODE(1)) u_v6_l3 (
+      .clk (core_clk), .rst (core_rst),
+      .lookup_next (v6[V6_L3 - 1]), .lookup_address (v6_l3_address),
+      .lookup_data (v6_l3_data), .lookup_error (v6_l3_error),
+      .second_address ('0), .second_data (), .second_error (),
+      .host_start (host_start[S_V6_L3]), .host_write (active_write),
+      .host_index (target_index[2:0]), .host_data (data_flat[127:0]),
+      .host_done (host_done[S_V6_L3]), .host_read_data (host_read_data[S_V6_L3][127:0]),
+      .host_corrected (host_corrected[S_V6_L3]), .host_uncorrectable (host_uncorrectable[S_V6_L3]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_L3]), .counters (counters[S_V6_L3])
+    );
+
+    lookup_table #(.DEPTH(16), .WIDTH(128), .DECODE(1)) u_v6_l4 (
+      .clk (core_clk), .rst (core_rst),
+      .lookup_next (v6[V6_L4 - 1]), .lookup_address (v6_l4_address),
+      .lookup_data (v6_l4_data), .lookup_error (v6_l4_error),
+      .second_address ('0), .second_data (), .second_error (),
+      .host_start (host_start[S_V6_L4]), .host_write (active_write),
+      .host_index (target_index[3:0]), .host_data (data_flat[127:0]),
+      .host_done (host_done[S_V6_L4]), .host_read_data (host_read_data[S_V6_L4][127:0]),
+      .host_corrected (host_corrected[S_V6_L4]), .host_uncorrectable (host_uncorrectable[S_V6_L4]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_L4]), .counters (counters[S_V6_L4])
+    );
+
+    lookup_table #(.DEPTH(512), .WIDTH(128), .DECODE(2)) u_v6_lower (
+      .clk (core_clk), .rst (core_rst),
+      .lookup_next (v6[9] | v6[14] | v6[19] | v6[24]), .lookup_address (v6_lower_address),
+      .lookup_data (v6_lower_data), .lookup_error (v6_lower_error),
+      .second_address ('0), .second_data (), .second_error (),
+      .host_start (host_start[S_V6_LOWER]), .host_write (active_write),
+      .host_index (target_index[8:0]), .host_data (data_flat[127:0]),
+      .host_done (host_done[S_V6_LOWER]), .host_read_data (host_read_data[S_V6_LOWER][127:0]),
+      .host_corrected (host_corrected[S_V6_LOWER]), .host_uncorrectable (host_uncorrectable[S_V6_LOWER]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_LOWER]), .counters (counters[S_V6_LOWER])
+    );
+
+    lookup_table #(.DEPTH(512), .WIDTH(1128), .DECODE(2)) u_v6_leaf (
+      .clk (core_clk), .rst (core_rst),
+      .lookup_next (v6[V6_LEAF - 1]), .lookup_address (v6_leaf_address),
+      .lookup_data (v6_leaf_data), .lookup_error (v6_leaf_error),
+      .second_address ('0), .second_data (), .second_error (),
+      .host_start (host_start[S_V6_LEAF]), .host_write (active_write),
+      .host_index (target_index[8:0]), .host_data (data_flat[1127:0]),
+      .host_done (host_done[S_V6_LEAF]), .host_read_data (host_read_data[S_V6_LEAF][1127:0]),
+      .host_corrected (host_corrected[S_V6_LEAF]), .host_uncorrectable (host_uncorrectable[S_V6_LEAF]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_LEAF]), .counters (counters[S_V6_LEAF])
+    );
+
+    lookup_table #(.DEPTH(8192), .WIDTH(14), .DECODE(1)) u_label (
+      .clk (core_clk), .rst (core_rst),
+      .lookup_next (phase == 2'd3), .lookup_address (entry.key[12:0]),
+      .lookup_data (label_data), .lookup_error (label_error),
+      .second_address ('0), .second_data (), .second_error (),
+      .host_start (host_start[S_LABEL_A]), .host_write (active_write),
+      .host_index (target_index[12:0]), .host_data (data_flat[13:0]),
+      .host_done (host_done[S_LABEL_A]), .host_read_data (host_read_data[S_LABEL_A][13:0]),
+      .host_corrected (host_corrected[S_LABEL_A]), .host_uncorrectable (host_uncorrectable[S_LABEL_A]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_LABEL_A]), .counters (counters[S_LABEL_A])
+    );
+
+    lookup_table #(.DEPTH(4096), .WIDTH(25), .DECODE(1), .SECOND_PORT(1)) u_nexthop (
+      .clk (core_clk), .rst (core_rst),
+      .lookup_next (track[NH_AT - 1].valid && track[NH_AT - 1].route_valid), .lookup_address (track[NH_AT].nh),
+      .lookup_data (nh_data), .lookup_error (nh_error),
+      .second_address (nh_rd_index), .second_data (nh_second_data), .second_error (nh_second_error),
+      .host_start (host_start[S_NEXTHOP]), .host_write (active_write),
+      .host_index (target_index[11:0]), .host_data (data_flat[24:0]),
+      .host_done (host_done[S_NEXTHOP]), .host_read_data (host_read_data[S_NEXTHOP][24:0]),
+      .host_corrected (host_corrected[S_NEXTHOP]), .host_uncorrectable (host_uncorrectable[S_NEXTHOP]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_NEXTHOP]), .counters (counters[S_NEXTHOP])
+    );
+
+    assign host_read_data[S_V4_FF][DATA_BITS-1:32]     = '0;
+    assign host_read_data[S_V4_UPPER][DATA_BITS-1:32]  = '0;
+    assign host_read_data[S_V4_LOWER][DATA_BITS-1:32]  = '0;
+    assign host_read_data[S_V4_LEAF][DATA_BITS-1:360]  = '0;
+    assign host_read_data[S_V6_FF][DATA_BITS-1:128]    = '0;
+    assign host_read_data[S_V6_L3][DATA_BITS-1:128]    = '0;
+    assign host_read_data[S_V6_L4][DATA_BITS-1:128]    = '0;
+    assign host_read_data[S_V6_LOWER][DATA_BITS-1:128] = '0;
+    assign host_read_data[S_V6_LEAF][DATA_BITS-1:1128] = '0;
+    assign host_read_data[S_LABEL_A][DATA_BITS-1:14]   = '0;
+    assign host_read_data[S_NEXTHOP][DATA_BITS-1:25]   = '0;
+
+    // -------------------------------------------------------------------------
+    // IPv4 walk: levels 0 to 3 in flip-flops, 4 to 7 upper, 8 to 10 lower
+    // -------------------------------------------------------------------------
+    logic [31:0] v4_top_key;
+    logic [15:1] v4_top_ge;
+    logic [11:0] v4_n   [4:11];
+    logic [31:0] v4_key [4:11];
+    logic        v4_err [4:11];
+    logic [11:0] v4_top_n;
+    logic        v4_top_err;
+
+    always_ff @(posedge core_clk) begin
+      if (v4[0]) begin
+        v4_top_key <= entry.key[31:0];
+        for (int n = 1; n <= 15; n++) v4_top_ge[n] <= entry.key[31:0] >= v4_separator[n];
+      end
+    end
+
+    always_comb begin
+      v4_top_n   = 12'd1;
+      v4_top_err = 1'b0;
+      for (int d = 0; d < 4; d++) begin
+        v4_top_err = v4_top_err | v4_separator_error[v4_top_n[3:0]];
+        v4_top_n   = {v4_top_n[10:0], v4_top_ge[v4_top_n[3:0]]};
+      end
+    end
+
+    always_comb begin
+      v4_upper_address = '0;
+      for (int d = 4; d <= 7; d++)
+        if (v4[V4_FIRST + V4_STEP * (d - 4)]) v4_upper_address = v4_n[d][7:0];
+      v4_lower_address = '0;
+      for (int d = 8; d <= 10; d++)
+        if (v4[V4_FIRST + V4_STEP * (d - 4)]) v4_lower_address = v4_n[d][10:0];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (v4[1]) begin
+        v4_n[4]   <= v4_top_n;
+        v4_key[4] <= v4_top_key;
+        v4_err[4] <= v4_top_err;
+      end
+      for (int d = 4; d <= 10; d++) begin
+        if (v4[V4_FIRST + V4_STEP * (d - 4) + 2]) begin
+          v4_n[d + 1]   <= {v4_n[d][10:0], v4_key[d] >= (d <= 7 ? v4_upper_data : v4_lower_data)};
+          v4_key[d + 1] <= v4_key[d];
+          v4_err[d + 1] <= v4_err[d] | (d <= 7 ? v4_upper_error : v4_lower_error);
+        end
+      end
+    end
+
+    // IPv4 leaf: read, hold, compare, select
+    logic [31:0]  v4_hold_key;
+    logic         v4_hold_err;
+    logic         v4_hold_first;
+    logic [7:0]   v4_ge;
+    logic [12:0]  v4_results [8];
+    logic         v4_leaf_err_q;
+    logic         v4_first_q;
+    logic [12:0]  v4_route;
+
+    assign v4_leaf_address = v4_n[11][10:0];
+
+    always_ff @(posedge core_clk) begin
+      if (v4[V4_LEAF + 3]) begin
+        v4_hold_key   <= v4_key[11];
+        v4_hold_err   <= v4_err[11];
+        v4_hold_first <= v4_n[11][10:0] == '0;
+      end
+      if (v4[V4_LEAF + 4]) begin
+        for (int i = 0; i < 8; i++) begin
+          v4_ge[i]      <= v4_hold_key >= v4_leaf_data[45 * i +: 32];
+          v4_results[i] <= v4_leaf_data[45 * i + 32 +: 13];
+        end
+        v4_leaf_err_q <= v4_hold_err | v4_leaf_error;
+        v4_first_q    <= v4_hold_first;
+      end
+    end
+
+    always_comb begin
+      v4_route = v4_first_q ? v4_default : v4_results[0];
+      for (int i = 0; i < 8; i++)
+        if (v4_ge[i]) v4_route = v4_results[i];
+    end
+
+    // -------------------------------------------------------------------------
+    // IPv6 walk: levels 0 to 2 in flip-flops, 3 and 4 in LUT RAM, 5 to 8 lower
+    // -------------------------------------------------------------------------
+    logic [127:0] v6_top_key;
+    logic [7:1]   v6_top_ge;
+    logic [11:0]  v6_top_n;
+    logic         v6_top_err;
+    logic [11:0]  v6_n   [3:9];
+    logic [127:0] v6_key [3:9];
+    logic         v6_err [3:9];
+    logic [11:0]  v6_hold_n   [5:9];
+    logic [127:0] v6_hold_key [5:9];
+    logic         v6_hold_err [5:9];
+
+    always_ff @(posedge core_clk) begin
+      if (v6[0]) begin
+        v6_top_key <= entry.key;
+        for (int n = 1; n <= 7; n++) v6_top_ge[n] <= entry.key >= v6_separator[n];
+      end
+    end
+
+    always_comb begin
+      v6_top_n   = 12'd1;
+      v6_top_err = 1'b0;
+      for (int d = 0; d < 3; d++) begin
+        v6_top_err = v6_top_err | v6_separator_error[v6_top_n[2:0]];
+        v6_top_n   = {v6_top_n[10:0], v6_top_ge[v6_top_n[2:0]]};
+      end
+    end
+
+    assign v6_l3_address = v6_n[3][2:0];
+    assign v6_l4_address = v6_n[4][3:0];
+
+    always_comb begin
+      v6_lower_address = '0;
+      for (int d = 5; d <= 8; d++)
+        if (v6[V6_FIRST + V6_STEP * (d - 5)]) v6_lower_address = v6_n[d][8:0];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (v6[1]) begin
+        v6_n[3]   <= v6_top_n;
+        v6_key[3] <= v6_top_key;
+        v6_err[3] <= v6_top_err;
+      end
+      if (v6[V6_L3 + 3]) begin
+        v6_n[4]   <= {v6_n[3][10:0], v6_key[3] >= v6_l3_data};
+        v6_key[4] <= v6_key[3];
+        v6_err[4] <= v6_err[3] | v6_l3_error;
+      end
+      if (v6[V6_L4 + 3]) begin
+        v6_n[5]   <= {v6_n[4][10:0], v6_key[4] >= v6_l4_data};
+        v6_key[5] <= v6_key[4];
+        v6_err[5] <= v6_err[4] | v6_l4_error;
+      end
+
+      // A level spans five cycles and requests come four apart, so each
+      // level copies its request aside before the next one arrives.
+      for (int d = 5; d <= 9; d++) begin
+        if (v6[V6_FIRST + V6_STEP * (d - 5) + 3]) begin
+          v6_hold_n[d]   <= v6_n[d];
+          v6_hold_key[d] <= v6_key[d];
+          v6_hold_err[d] <= v6_err[d];
+        end
+      end
+      for (int d = 5; d <= 8; d++) begin
+        if (v6[V6_FIRST + V6_STEP * (d - 5) + 4]) begin
+          v6_n[d + 1]   <= {v6_hold_n[d][10:0], v6_hold_key[d] >= v6_lower_data};
+          v6_key[d + 1] <= v6_hold_key[d];
+          v6_err[d + 1] <= v6_hold_err[d] | v6_lower_error;
+        end
+      end
+    end
+
+    // IPv6 leaf
+    logic [7:0]  v6_ge;
+    logic [12:0] v6_results [8];
+    logic        v6_leaf_err_q;
+    logic        v6_first_q;
+    logic [12:0] v6_route;
+
+    assign v6_leaf_address = v6_n[9][8:0];
+
+    always_ff @(posedge core_clk) begin
+      if (v6[V6_LEAF + 4]) begin
+        for (int i = 0; i < 8; i++) begin
+          v6_ge[i]      <= v6_hold_key[9] >= v6_leaf_data[141 * i +: 128];
+          v6_results[i] <= v6_leaf_data[141 * i + 128 +: 13];
+        end
+        v6_leaf_err_q <= v6_hold_err[9] | v6_leaf_error;
+        v6_first_q    <= v6_hold_n[9][8:0] == '0;
+      end
+    end
+
+    always_comb begin
+      v6_route = v6_first_q ? v6_default : v6_results[0];
+      for (int i = 0; i < 8; i++)
+        if (v6_ge[i]) v6_route = v6_results[i];
+    end
+
+    // -------------------------------------------------------------------------
+    // Track line with route results merged in
+    // -------------------------------------------------------------------------
+    always_ff @(posedge core_clk) begin
+      for (int t = 1; t <= RESULT_AT; t++) track[t] <= track[t - 1];
+
+      if (mpls[LABEL_AT - 1]) begin
+        track[LABEL_AT].route_valid <= track[LABEL_AT - 1].label_ok && label_data[12] && !label_error;
+        track[LABEL_AT].route_error <= track[LABEL_AT - 1].label_ok && label_error;
+        track[LABEL_AT].pop         <= label_data[13];
+        track[LABEL_AT].nh          <= label_data[11:0];
+      end
+      if (v4[V4_LEAF + 5]) begin
+        track[V4_LEAF + 6].route_valid <= v4_route[12] && !v4_leaf_err_q;
+        track[V4_LEAF + 6].route_error <= v4_leaf_err_q;
+        track[V4_LEAF + 6].nh          <= v4_route[11:0];
+      end
+      if (v6[V6_LEAF + 5]) begin
+        track[V6_LEAF + 6].route_valid <= v6_route[12] && !v6_leaf_err_q;
+        track[V6_LEAF + 6].route_error <= v6_leaf_err_q;
+        track[V6_LEAF + 6].nh          <= v6_route[11:0];
+      end
+
+      if (core_rst)
+        for (int t = 1; t <= RESULT_AT; t++) track[t].valid <= 1'b0;
+    end
+
+    // -------------------------------------------------------------------------
+    // Next hop and response
+    // -------------------------------------------------------------------------
+    always_comb begin
+      result         = '0;
+      result_valid   = track[RESULT_AT].valid;
+      result.ecc_err = track[RESULT_AT].route_error || (track[RESULT_AT].route_valid && nh_error);
+      if (track[RESULT_AT].route_valid && !nh_error && nh_data[24]) begin
+        result.hit     = 1'b1;
+        result.nh      = track[RESULT_AT].nh;
+        result.policer = track[RESULT_AT].nh;
+        result.beam    = nh_data[23:20];
+        if (track[RESULT_AT].kind == KIND_MPLS) begin
+          result.action = track[RESULT_AT].pop ? ACT_POP : ACT_SWAP;
+          result.label  = track[RESULT_AT].pop ? 20'd0 : nh_data[19:0];
+        end else begin
+          result.action = ACT_FWD_IP;
+          result.label  = nh_data[19:0];
+        end
+      end
+    end
+
+    // downlink next-hop port
+    logic [NH_RD_LATENCY-1:0] nh_rd_pipe;
+    logic [1:0]               nh_rd_tags [NH_RD_LATENCY];
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) nh_rd_pipe <= '0;
+      else          nh_rd_pipe <= {nh_rd_pipe[NH_RD_LATENCY-2:0], nh_rd_valid};
+      nh_rd_tags[0] <= nh_rd_tag;
+      for (int i = 1; i < NH_RD_LATENCY; i++) nh_rd_tags[i] <= nh_rd_tags[i - 1];
+    end
+
+    assign nh_rd_done     = nh_rd_pipe[NH_RD_LATENCY-1];
+    assign nh_rd_done_tag = nh_rd_tags[NH_RD_LATENCY-1];
+    assign nh_rd_label    = nh_second_data[19:0];
+    assign nh_rd_err      = nh_second_error;
+
+  // ===========================================================================
+  // Transit variant
+  // ===========================================================================
+  end else begin : g_transit
+
+    logic [37:0] label_data;
+    logic        label_error;
+
+    lookup_table #(.DEPTH(32768), .WIDTH(38), .DECODE(1), .BANKS(16)) u_label (
+      .clk (core_clk), .rst (core_rst),
+      .lookup_next (phase == 2'd3), .lookup_address (entry.key[14:0]),
+      .lookup_data (label_data), .lookup_error (label_error),
+      .second_address ('0), .second_data (), .second_error (),
+      .host_start (host_start[S_LABEL_B]), .host_write (active_write),
+      .host_index (target_index), .host_data (data_flat[37:0]),
+      .host_done (host_done[S_LABEL_B]), .host_read_data (host_read_data[S_LABEL_B][37:0]),
+      .host_corrected (host_corrected[S_LABEL_B]), .host_uncorrectable (host_uncorrectable[S_LABEL_B]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_LABEL_B]), .counters (counters[S_LABEL_B])
+    );
+
+    assign host_read_data[S_LABEL_B][DATA_BITS-1:38] = '0;
+
+    always_ff @(posedge core_clk) begin
+      for (int t = 1; t <= RESULT_AT; t++) track[t] <= track[t - 1];
+      if (core_rst)
+        for (int t = 1; t <= RESULT_AT; t++) track[t].valid <= 1'b0;
+    end
+
+    logic used;
+    assign used = track[RESULT_AT].kind == KIND_MPLS && track[RESULT_AT].label_ok;
+
+    always_comb begin
+      result         = '0;
+      result_valid   = track[RESULT_AT].valid;
+      result.ecc_err = used && label_error;
+      if (used && !label_error && label_data[37] && !label_data[36]) begin
+        result.hit     = 1'b1;
+        result.action  = label_data[35] ? ACT_POP : ACT_SWAP;
+        result.beam    = label_data[34:31];
+        result.policer = {1'b0, label_data[30:20]};
+        result.label   = label_data[19:0];
+      end
+    end
+
+    // no next-hop table: reads complete with a zero label
+    logic [NH_RD_LATENCY-1:0] nh_rd_pipe;
+    logic [1:0]               nh_rd_tags [NH_RD_LATENCY];
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) nh_rd_pipe <= '0;
+      else          nh_rd_pipe <= {nh_rd_pipe[NH_RD_LATENCY-2:0], nh_rd_valid};
+      nh_rd_tags[0] <= nh_rd_tag;
+      for (int i = 1; i < NH_RD_LATENCY; i++) nh_rd_tags[i] <= nh_rd_tags[i - 1];
+    end
+
+    assign nh_rd_done     = nh_rd_pipe[NH_RD_LATENCY-1];
+    assign nh_rd_done_tag = nh_rd_tags[NH_RD_LATENCY-1];
+    assign nh_rd_label    = '0;
+    assign nh_rd_err      = 1'b0;
+  end
+
+  // ===========================================================================
+  // Output realignment
+  // ===========================================================================
+  logic    out_valid [4];
+  lk_res_t out_result [4];
+  logic [1:0] out_slot;
+
+  assign out_slot = 2'd3 - track[RESULT_AT].wait_cycles;
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      out_valid[i]  <= (i < 3) ? out_valid[i + 1]  : 1'b0;
+      out_result[i] <= (i < 3) ? out_result[i + 1] : '0;
+      if (result_valid && out_slot == 2'(i)) begin
+        out_valid[i]  <= 1'b1;
+        out_result[i] <= result;
+      end
+    end
+    if (core_rst)
+      for (int i = 0; i < 4; i++) out_valid[i] <= 1'b0;
+  end
+
+  assign lk_res_valid = out_valid[0];
+  assign lk_res       = out_result[0];
+
+endmodule

@@ -1,0 +1,49 @@
+// ============================================================================
+// lookup.vlt — Verilator lint waivers for the lookup and policer
+// ============================================================================
+`verilator_config
+
+// Shared package constants serve the other units.
+lint_off -rule UNUSEDPARAM -file "*/router_pkg.sv"
+
+// Single-port tables leave the second read port of lookup_table open.
+lint_off -rule PINCONNECTEMPTY -file "*/lookup.sv"
+
+// reg_index selects a port in multi-port units and is zero here.
+lint_off -rule UNUSEDSIGNAL -file "*/lookup.sv" -match "*'reg_index'*"
+lint_off -rule UNUSEDSIGNAL -file "*/policer.sv" -match "*'reg_index'*"
+
+// LK_LATENCY and PL_LATENCY are read by the parent through the hierarchy.
+lint_off -rule UNUSEDPARAM -file "*/lookup.sv" -match "*'LK_LATENCY'*"
+lint_off -rule UNUSEDPARAM -file "*/policer.sv" -match "*'PL_LATENCY'*"
+
+// The window holds 36 data words, wider than the widest entry.
+lint_off -rule UNUSEDSIGNAL -file "*/lookup.sv" -match "*'data_flat'*"
+
+// The local index is 15 bits for the transit label table.
+lint_off -rule UNUSEDSIGNAL -file "*/lookup.sv" -match "*'target_index'*"
+
+// The downlink port returns only the mesh label of a next hop.
+lint_off -rule UNUSEDSIGNAL -file "*/lookup.sv" -match "*'nh_second_data'*"
+
+// The downlink port of lookup_table exists only for the next-hop table,
+// and the downlink needs only the uncorrectable flag.
+lint_off -rule UNUSEDSIGNAL -file "*/lookup_table.sv" -match "*'second_address'*"
+lint_off -rule UNUSEDSIGNAL -file "*/lookup_table.sv" -match "*'second_corrected'*"
+
+// The decoder without register stages has no use for its clock, and the
+// split decoder takes only the check bits of the re-encoded word.
+lint_off -rule UNUSEDSIGNAL -file "*/lookup_decode.sv" -match "*'clk'*"
+lint_off -rule UNUSEDSIGNAL -file "*/lookup_decode.sv" -match "*'recoded'*"
+
+// The transit router has no next-hop table.
+lint_off -rule UNUSEDSIGNAL -file "*/lookup.sv" -match "*'nh_rd_index'*"
+
+// Field name in the shared package, harmless for a lint-only run.
+lint_off -rule SYMRSVDWORD -file "*/router_pkg.sv"
+
+// The policer tick is core_time[31:10] and only its low 20 bits are kept.
+lint_off -rule UNUSEDSIGNAL -file "*/policer.sv" -match "*'core_time'*"
+
+// A policer table word is 72 bits, so the third data word holds 8.
+lint_off -rule UNUSEDSIGNAL -file "*/policer.sv" -match "*'data_word'*"

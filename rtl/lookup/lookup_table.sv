@@ -1,0 +1,249 @@
+// ============================================================================
+// lookup_table.sv — protected table RAM with host access and scrub
+// ============================================================================
+
+module lookup_table #(
+  parameter int DEPTH       = 2048,
+  parameter int WIDTH       = 32,
+  parameter int DECODE      = 1,
+  parameter int SECOND_PORT = 0,
+  parameter int BANKS       = 1,
+  parameter int ADDR_W      = $clog2(DEPTH),
+  parameter int CODE_W      = WIDTH + router_pkg::secded_checks(WIDTH)
+) (
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              lookup_next,
+  input  logic [ADDR_W-1:0] lookup_address,
+  output logic [WIDTH-1:0]  lookup_data,
+  output logic              lookup_error,
+
+  input  logic [ADDR_W-1:0] second_address,
+  output logic [WIDTH-1:0]  second_data,
+  output logic              second_error,
+
+  input  logic              host_start,
+  input  logic              host_write,
+  input  logic [ADDR_W-1:0] host_index,
+  input  logic [WIDTH-1:0]  host_data,
+  output logic              host_done,
+  output logic [WIDTH-1:0]  host_read_data,
+  output logic              host_corrected,
+  output logic              host_uncorrectable,
+
+  input  logic              scrub_tick,
+  input  logic              counter_clear,
+  output logic [31:0]       counters
+);
+
+  localparam int READ_DELAY = 2 + DECODE + (BANKS > 1 ? 1 : 0);
+  localparam int PORTS      = (SECOND_PORT != 0) ? 2 : 1;
+
+  typedef enum logic [1:0] {IDLE, READ, WAIT, WRITE} maint_state_t;
+
+  maint_state_t       state;
+  logic               op_host;
+  logic               host_pending;
+  logic               host_is_write;
+  logic               scrub_pending;
+  logic [ADDR_W-1:0]  maint_address;
+  logic [ADDR_W-1:0]  scrub_address;
+  logic [WIDTH-1:0]   maint_data;
+  logic [READ_DELAY-1:0] issued;
+  logic               read_go;
+  logic               write_go;
+  logic               maint_read;
+  logic               maint_write;
+  logic [ADDR_W-1:0]  write_address;
+  logic               captured;
+  logic               decoded_corrected;
+  logic [15:0]        corrected_count;
+  logic [15:0]        uncorrectable_count;
+  logic               count_corrected;
+  logic               count_uncorrectable;
+
+  logic [CODE_W-1:0]  encoded;
+  logic [CODE_W-1:0]  write_code;
+  logic [ADDR_W-1:0]  read_address [PORTS];
+  logic [CODE_W-1:0]  read_code    [PORTS];
+  logic [CODE_W-1:0]  raw;
+
+  // ---------------------------------------------------------------------------
+  // Storage
+  // ---------------------------------------------------------------------------
+  // Maintenance takes the port one cycle after deciding, in a cycle that
+  // lookup_next has shown free, so the block's address select, write enable
+  // and write data all come straight from registers.
+  assign read_go  = (state == READ)  && !lookup_next;
+  assign write_go = (state == WRITE) && !lookup_next;
+
+  lookup_encode #(.K(WIDTH)) u_enc (
+    .data (maint_data),
+    .code (encoded)
+  );
+
+  always_ff @(posedge clk) begin
+    maint_read    <= read_go && !rst;
+    maint_write   <= write_go && !rst;
+    write_address <= maint_address;
+    write_code    <= encoded;
+  end
+
+  assign read_address[0] = maint_read ? maint_address : lookup_address;
+
+  lookup_ram #(
+    .DEPTH      (DEPTH),
+    .WIDTH      (CODE_W),
+    .READ_PORTS (PORTS),
+    .BANKS      (BANKS)
+  ) u_ram (
+    .clk           (clk),
+    .write_enable  (maint_write),
+    .write_address (write_address),
+    .write_data    (write_code),
+    .read_address  (read_address),
+    .read_data     (read_code)
+  );
+
+  always_ff @(posedge clk) raw <= read_code[0];
+
+  lookup_decode #(.K(WIDTH), .STAGES(DECODE)) u_dec (
+    .clk           (clk),
+    .code          (raw),
+    .data          (lookup_data),
+    .corrected     (decoded_corrected),
+    .uncorrectable (lookup_error)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Second read port
+  // ---------------------------------------------------------------------------
+  if (SECOND_PORT != 0) begin : g_second
+    logic              collide;
+    logic [CODE_W-1:0] collide_code;
+    logic [CODE_W-1:0] second_raw;
+    logic              second_corrected;
+
+    assign read_address[1] = second_address;
+
+    // The block returns undefined data when its other port writes the same
+    // word, so the written codeword is substituted.
+    always_ff @(posedge clk) begin
+      collide      <= maint_write && (write_address == second_address);
+      collide_code <= write_code;
+      second_raw   <= collide ? collide_code : read_code[1];
+    end
+
+    lookup_decode #(.K(WIDTH), .STAGES(1)) u_dec_second (
+      .clk           (clk),
+      .code          (second_raw),
+      .data          (second_data),
+      .corrected     (second_corrected),
+      .uncorrectable (second_error)
+    );
+  end else begin : g_no_second
+    assign second_data  = '0;
+    assign second_error = 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Host access and scrub
+  // ---------------------------------------------------------------------------
+  assign captured = (state == WAIT) && issued[READ_DELAY-1];
+
+  always_ff @(posedge clk) begin
+    if (rst) issued <= '0;
+    else     issued <= {issued[READ_DELAY-2:0], maint_read};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state         <= IDLE;
+      op_host       <= 1'b0;
+      host_pending  <= 1'b0;
+      host_is_write <= 1'b0;
+      scrub_pending <= 1'b0;
+      scrub_address <= '0;
+      host_done     <= 1'b0;
+    end else begin
+      host_done <= 1'b0;
+
+      if (host_start) begin
+        host_pending  <= 1'b1;
+        host_is_write <= host_write;
+      end
+      if (scrub_tick) scrub_pending <= 1'b1;
+
+      case (state)
+        IDLE: begin
+          if (host_pending) begin
+            host_pending  <= 1'b0;
+            op_host       <= 1'b1;
+            maint_address <= host_index;
+            maint_data    <= host_data;
+            state         <= host_is_write ? WRITE : READ;
+          end else if (scrub_pending) begin
+            scrub_pending <= 1'b0;
+            op_host       <= 1'b0;
+            maint_address <= scrub_address;
+            state         <= READ;
+          end
+        end
+
+        READ: if (read_go) state <= WAIT;
+
+        WAIT: if (captured) begin
+          if (op_host) begin
+            host_done <= 1'b1;
+            state     <= IDLE;
+          end else if (decoded_corrected) begin
+            maint_data <= lookup_data;
+            state      <= WRITE;
+          end else begin
+            scrub_address <= (scrub_address == ADDR_W'(DEPTH - 1)) ? '0 : scrub_address + 1'b1;
+            state         <= IDLE;
+          end
+        end
+
+        WRITE: if (write_go) begin
+          if (op_host) host_done <= 1'b1;
+          else scrub_address <= (scrub_address == ADDR_W'(DEPTH - 1)) ? '0 : scrub_address + 1'b1;
+          state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (captured && op_host) begin
+      host_read_data     <= lookup_data;
+      host_corrected     <= decoded_corrected;
+      host_uncorrectable <= lookup_error;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Error counters
+  // ---------------------------------------------------------------------------
+  assign count_corrected     = captured && !op_host && decoded_corrected;
+  assign count_uncorrectable = captured && !op_host && lookup_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corrected_count     <= '0;
+      uncorrectable_count <= '0;
+    end else if (counter_clear) begin
+      corrected_count     <= 16'(count_corrected);
+      uncorrectable_count <= 16'(count_uncorrectable);
+    end else begin
+      if (count_corrected && corrected_count != '1)         corrected_count     <= corrected_count + 1'b1;
+      if (count_uncorrectable && uncorrectable_count != '1) uncorrectable_count <= uncorrectable_count + 1'b1;
+    end
+  end
+
+  assign counters = {uncorrectable_count, corrected_count};
+
+endmodule
