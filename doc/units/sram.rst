@@ -1,0 +1,265 @@
+.. ============================================================================
+.. sram.rst — ZBT SRAM controller unit
+.. ============================================================================
+
+===============
+SRAM Controller
+===============
+
+1 Design
+========
+
+The ``sram_ctrl`` unit runs the two 36-Mbit ZBT SRAMs in lockstep as one
+72-bit word at 133.33 MHz. Both parts get the same address and control on
+their own pins, SRAM A carries bits [71:36] and SRAM B bits [35:0]. The queue
+manager writes commands and write data into two clock-crossing FIFOs in
+``core_clk``, and reads the returned words from a third. The SRAM side takes
+one command word per cycle, so an address reaches the pads every cycle that
+has work, and read data comes back in command order.
+
+The parts are taken to be pipelined ZBT (no-bus-latency) SRAMs, with ADV/LD#
+tied so that every cycle loads an address. An address registered at SRAM
+clock edge K is written with the data sampled at edge K + 2, and a read at K
+gives data that the controller samples at edge K + 2. This is the behaviour
+described for the pipelined device in the application note "A Comparison of
+Zero Bus Turn-around (ZBT) SRAMs and Late Write SRAMs", which states that
+read data is sampled on the third clock and write data is also sampled on
+the third clock. The controller therefore presents write data two cycles
+after the write address.
+
+2 Ports
+=======
+
+The ports are listed in the following table. The core side is described in
+the queue manager document.
+
+===================  =====  ======  =================================================
+Port                 Dir    Width   Description
+===================  =====  ======  =================================================
+clear                in     1       Power-on reset of the FIFO pointers
+core_clk, core_rst   in     1       Core clock and its reset
+sram_clk, sram_rst   in     1       SRAM clock, 133.33 MHz, and its reset
+sram_cmd_*           \-     \-      Command FIFO write side
+sram_wr_*            \-     \-      Write-data FIFO write side
+sram_rd_valid/data   out    1/72    Read-data FIFO output, one word per cycle
+sram_up              out    1       All three FIFOs usable from the core side
+sram_a_addr          out    20      SRAM A address
+sram_a_dq            inout  36      SRAM A data, word bits [71:36]
+sram_a_clk           out    1       SRAM A clock, inverted ``sram_clk``
+sram_a_ce_n          out    1       SRAM A chip enable
+sram_a_we_n          out    1       SRAM A write enable
+sram_a_oe_n          out    1       SRAM A output enable, low outside reset
+sram_a_fb            in     1       Clock feedback, not used (section 6)
+sram_b_*             \-     \-      The same for SRAM B, word bits [35:0]
+reg_*                \-     \-      Register bus slave, unit 0x0070
+===================  =====  ======  =================================================
+
+3 Clock Crossing
+================
+
+The three FIFOs are instances of the restartable Gray-pointer FIFO, listed in
+the following table.
+
+=============  ==========  ======  =====  ===========================================
+FIFO           Direction   Width   Depth  Storage
+=============  ==========  ======  =====  ===========================================
+Command        core→sram   27      32     Distributed RAM
+Write data     core→sram   72      512    2 EBR
+Read data      sram→core   72      512    2 EBR
+=============  ==========  ======  =====  ===========================================
+
+The core side pops read data every cycle that the FIFO is not empty. The SRAM
+side issues a read only while the read-data FIFO, as seen two cycles late,
+holds fewer than 488 words with the reads in flight counted, so the FIFO never
+fills. A write is issued only when its data word is in the write-data FIFO.
+The queue manager pushes a burst's data before its command, so a write that
+waits is only the pointer synchronizer catching up.
+
+A reset of either domain follows the FIFO's restart rule. While the SRAM side
+is down, ``sram_cmd_ready`` and ``sram_wr_ready`` are low and ``sram_up`` is
+low, and the queue manager treats this as the SRAM-domain reset.
+
+4 Command Sequencing
+====================
+
+Each cycle the SRAM side issues one word of the current command or nothing.
+A command whose last word is issued is replaced in the next cycle by the one
+already popped, so back-to-back bursts leave no gap. A read that follows a
+write waits one cycle, so that the pads release DQ before the SRAMs drive it
+(section 5.4). A write after a read needs no gap.
+
+The pipeline of one access is given in the following table, for an access
+issued in cycle *a* of ``sram_clk``.
+
+=========  ========================================================================
+Cycle      Action
+=========  ========================================================================
+a          Issue: command word chosen, write data popped from its FIFO
+a + 1      Address, CE# and WE# in the output registers of the I/O cells
+a + 1.5    SRAM clock edge K (the forwarded clock is inverted)
+a + 2      Write data in a fabric stage
+a + 3      Write data in the output registers, drivers on (SRAM edge K + 2)
+a + 4      Read data captured in the input registers of the I/O cells
+=========  ========================================================================
+
+With one idle cycle per write-to-read turn, a 48-byte access record costs at
+most 13.56 of the 16 cycles of its packet period, as derived in the queue
+manager document, so the load of 72.2 % is sustained.
+
+5 I/O Timing Budget
+===================
+
+5.1 Assumptions
+---------------
+
+The budget uses the figures in the following table. Every figure marked
+*assumed* must be replaced by the board and SRAM data when they are fixed.
+
+==========  ======================================================  ========  ========
+Symbol      Meaning                                                 Value     Status
+==========  ======================================================  ========  ========
+T           ``sram_clk`` period                                     7.50 ns   design
+tCO         I/O-cell register clock to pad, max / min               3.5/2.5   assumed
+tSKEW       Spread of tCO between clock, address and data pins      0.5 ns    assumed
+tOE         Fabric flop to pad driver on or off, max                5.0 ns    assumed
+tPCB        Board trace, each way, matched for all SRAM pins        0.5 ns    assumed
+tS, tH      SRAM setup and hold                                     1.5, 0.5  assumed
+tCD         SRAM clock to data valid, max                           3.8 ns    assumed
+tDOH        SRAM data hold after clock, min                         1.5 ns    assumed
+tCLZ        SRAM clock to output on, min                            1.0 ns    assumed
+tCHZ        SRAM clock to output off, max                           3.0 ns    assumed
+tSU, tHD    FPGA input register setup and hold                      0, 0.5    assumed
+==========  ======================================================  ========  ========
+
+The SRAM clock leaves through a DDR output cell that drives 0 in the first
+half of the cycle and 1 in the second, so the SRAMs see their rising edge T/2
+after the edge that launched the address, with the same cell delay on both.
+
+5.2 Address, Control and Write Data
+-----------------------------------
+
+Address and control change tCO after an edge and are sampled T/2 later. Write
+data is launched two cycles after its address from the same kind of cell and
+is sampled at edge K + 2, T/2 after its launch.
+
+================================  =========================  =========
+Check                             Arithmetic                 Margin
+================================  =========================  =========
+Setup of address and data         T/2 − tSKEW − tS           1.75 ns
+Hold of address and data          T/2 − tSKEW − tH           2.75 ns
+Setup of the first word after     T/2 + tCO,min + tPCB −     −0.25 ns
+a read or an idle cycle (drivers  (tOE + tPCB) − tS
+turned on by the fabric flop)
+================================  =========================  =========
+
+The first word of a write after a read or an idle cycle fails setup by
+0.25 ns with the assumed tOE, because the drivers are switched by a fabric
+flop rather than an I/O-cell register. This is an open item of the budget.
+Placing the enable flops next to the pads must bring tOE under 4.75 ns, or
+the write must start one cycle after its drivers are turned on.
+
+5.3 Read Data
+-------------
+
+Data of a read at edge K is valid at the FPGA pins from K + 1 + tCD to
+K + 2 + tDOH, both seen through two traces and the clock output delay. It is
+captured at the launch edge plus three cycles.
+
+================================  ==================================  ========
+Check                             Arithmetic                          Margin
+================================  ==================================  ========
+Setup at the capture edge         T − (T/2 + tCO + 2 tPCB + tCD −     2.95 ns
+                                  T) − tSU
+Hold at the capture edge          T/2 + tCO,min + 2 tPCB + tDOH −     0.75 ns
+                                  T − tHD
+================================  ==================================  ========
+
+The hold margin depends on the minimum output delay of the clock pin, which
+varies with the board and the corner. It is the first figure to confirm.
+
+5.4 Bus Turnaround
+------------------
+
+A write followed by a read would turn the SRAM drivers on at K + 2 + tCLZ,
+0.25 ns after the next FPGA edge, while the pads drive until tOE after that
+edge, an overlap of 5.25 ns. The controller therefore leaves one cycle idle
+before such a read, which gives the SRAM turn-on T + 0.25 ns − tOE − tPCB =
+2.25 ns after the pads release.
+
+A read followed by a write needs the SRAM to release DQ, at the latest
+K + 2 + tCHZ, before the pads drive the write data. The SRAM releases at the
+launch edge + 3 cycles + 3.25 ns and the pads turn on at the same edge +
+tCO,min + tPCB = 3.0 ns, so the two drivers can overlap by 0.25 ns when every
+figure sits at its worst corner together. This overlap is within the assumed
+tolerances and is an open item of the budget. A second idle cycle on this
+turn would remove it and raise the worst access load to 97 %.
+
+6 Clock Feedback
+================
+
+The feedback inputs ``sram_a_fb`` and ``sram_b_fb`` are not used. Read data
+is captured by ``sram_clk`` at a fixed cycle, and the budget above leaves
+2.95 ns of setup and 0.75 ns of hold. A capture clock from the feedback pin
+would follow the board delay, but it would add a third clock domain and
+another crossing inside the read path. If the board delays shrink the hold
+margin, the feedback clock is the planned fallback, with the capture cycle
+moved by the ``CAPTURE`` parameter.
+
+7 I/O Cells
+===========
+
+Address, control and write data leave through ODDRX1F cells with both halves
+tied together, which act as SDR output registers in the I/O logic. Read data
+enters through IDDRX1F cells, of which the rising-edge output is used. Each
+data pin uses a BB buffer whose tristate control comes from a fabric flop,
+because no SDR tristate register is used. The forwarded clocks use an ODDRX1F
+each. Whether nextpnr places every one of these cells in the I/O logic of the
+pin plan is shown only by the pinned top-level run.
+
+8 Registers
+===========
+
+The registers of unit 0x0070 are listed in the following table. The counters
+are kept in ``core_clk`` and wrap.
+
+==========  ==============  =====================================================
+Offset      Name            Content
+==========  ==============  =====================================================
+0x0200      STATUS          [0] SRAM side up in the previous cycle, [1] now
+0x0204      WRITE_BURSTS    Write commands accepted
+0x0208      READ_BURSTS     Read commands accepted
+0x020C      WRITE_WORDS     Write-data words accepted
+0x0210      READ_WORDS      Read-data words returned
+0x0214      RESTARTS        [15:0] times the SRAM side went down
+==========  ==============  =====================================================
+
+Writes are ignored, and every other address reads 0xDEADBEEF.
+
+9 Resources and Timing
+======================
+
+The unit's resources after ``yosys synth_ecp5 -nowidelut`` are given in the
+following table. The restartable FIFO triggers its resets on two events and
+tests them with one condition, which ``read_slang`` does not elaborate, so
+``make synth-qm`` fails on this unit. The figures below come from the same
+commands on a netlist in which the FIFO's two reset inputs were first merged
+into one signal.
+
+=========  ======  =========  ======  ========  ========
+LUT4       FF      DP16KD     MULT18  ODDRX1F   IDDRX1F
+=========  ======  =========  ======  ========  ========
+562        598     4          0       120       72
+=========  ======  =========  ======  ========  ========
+
+The out-of-context run cannot place I/O cells, so it uses a netlist with plain
+registers and the tristates turned into logic. With ``core_clk`` at 133.3 MHz
+and ``sram_clk`` at 177.8 MHz, nextpnr-ecp5 (static placer, seed 1) reached
+142.7 MHz on ``sram_clk`` and 130.3 MHz on ``core_clk``, so neither meets its
+four-thirds target, while both exceed their operating frequency. The
+``sram_clk`` path runs from the write-data FIFO's empty flag through the issue
+decision to the control registers.
+
+A scratch simulation with a ZBT model of the timing in section 4 moved about
+7,000 words each way without an error in both variants, together with the
+queue manager, and recovered from a reset of the SRAM domain alone in
+mid-traffic.

@@ -1,0 +1,1269 @@
+// ============================================================================
+// qm.sv — queue manager, packet buffer control and WRED
+// ============================================================================
+
+module qm #(
+  parameter int VARIANT = 0
+) (
+  input  logic        clear,
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic [31:0] core_time,
+
+  input  logic        enq_valid,
+  output logic        enq_ready,
+  input  router_pkg::pkt_word_t enq_word,
+  input  router_pkg::enq_meta_t enq_meta,
+
+  output logic        elig_valid,
+  output logic [6:0]  elig_queue,
+  output logic        flush_valid,
+  output logic [6:0]  flush_queue,
+
+  input  logic [3:0]  deq_valid,
+  output logic [3:0]  deq_ready,
+  input  logic [6:0]  deq_queue [4],
+  output logic [3:0]  dq_valid,
+  input  logic [3:0]  dq_ready,
+  output router_pkg::pkt_word_t dq_word [4],
+  output router_pkg::deq_meta_t dq_meta [4],
+
+  input  logic [3:0]  port_down,
+
+  output logic        sram_cmd_valid,
+  input  logic        sram_cmd_ready,
+  output logic        sram_cmd_write,
+  output logic [19:0] sram_cmd_addr,
+  output logic [5:0]  sram_cmd_words_m1,
+  output logic        sram_wr_valid,
+  input  logic        sram_wr_ready,
+  output logic [71:0] sram_wr_data,
+  input  logic        sram_rd_valid,
+  input  logic [71:0] sram_rd_data,
+  input  logic        sram_up,
+
+  input  logic        scrub_tick,
+
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [3:0]  reg_index,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata
+);
+
+  import router_pkg::*;
+
+  localparam int QUEUES = 128;
+
+  localparam logic [2:0] OP_ADMIT = 3'd0;
+  localparam logic [2:0] OP_FLUSH = 3'd3;
+  localparam logic [2:0] OP_RESET = 3'd4;
+  localparam logic [2:0] OP_LIMIT = 3'd5;
+  localparam logic [2:0] OP_READ  = 3'd6;
+  localparam logic [2:0] OP_SCRUB = 3'd7;
+
+  localparam logic [2:0] CL_ADMIT = 3'd0;
+  localparam logic [2:0] CL_FLUSH = 3'd5;
+  localparam logic [2:0] CL_MAINT = 3'd6;
+
+  localparam logic [7:0] TID_QCOUNT = 8'h61;
+  localparam logic [7:0] TID_QLIMIT = 8'h62;
+  localparam logic [7:0] TID_QSTATE = 8'h63;
+  localparam logic [7:0] TID_LINK   = 8'h64;
+  localparam logic [7:0] TID_HEAD   = 8'h65;
+  localparam logic [7:0] TID_TAIL   = 8'h66;
+
+  logic rst;
+  assign rst = core_rst;
+
+  // clear only resets clock-crossing pointers, and the unit has none
+  logic unused_inputs;
+  assign unused_inputs = ^{clear, reg_index, meta_a.nh, meta_a.push, tail_rvalid[6], head_rvalid[5]};
+
+  // ==========================================================================
+  // Configuration registers
+  // ==========================================================================
+  logic [14:0] free_reserve;
+  logic [4:0]  idle_shift;
+  logic [31:0] weights;
+  logic [63:0] profile [16];
+  logic        lfsr_load;
+  logic [31:0] lfsr_seed;
+  logic [31:0] lfsr_state;
+  logic [14:0] free_acct;
+
+  // ==========================================================================
+  // Init and SRAM-loss control
+  // ==========================================================================
+  typedef enum logic [2:0] {I_WAIT_SRAM, I_LINK, I_QUEUES, I_FINISH, I_READY} init_state_t;
+
+  init_state_t init_state;
+  logic        powered;
+  logic        ready;
+  logic        cancel;
+  logic [7:0]  init_queue;
+  logic [1:0]  init_step;
+  logic        link_init_start, link_init_busy;
+  logic        free_load;
+
+  assign ready = init_state == I_READY;
+  assign cancel = !ready;
+
+  // per-client request bundles filled in further down
+  logic        maint_op_req;
+  logic [2:0]  maint_op_kind;
+  logic [6:0]  maint_op_queue;
+  logic [23:0] maint_op_value;
+  logic        maint_op_gnt;
+  logic        init_head_req, init_tail_req;
+  logic        init_head_gnt, init_tail_gnt;
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) begin
+      init_state      <= I_WAIT_SRAM;
+      powered         <= 1'b0;
+      init_queue      <= '0;
+      init_step       <= '0;
+      link_init_start <= 1'b0;
+      free_load       <= 1'b0;
+    end else begin
+      link_init_start <= 1'b0;
+      free_load       <= 1'b0;
+      case (init_state)
+        I_WAIT_SRAM:
+          if (sram_up) begin
+            link_init_start <= 1'b1;
+            free_load       <= 1'b1;
+            init_queue      <= '0;
+            init_step       <= '0;
+            init_state      <= I_LINK;
+          end
+        I_LINK:
+          init_state <= I_QUEUES;
+        I_QUEUES: begin
+          case (init_step)
+            2'd0: if (maint_op_gnt)  init_step <= 2'd1;
+            2'd1: if (init_head_gnt) init_step <= 2'd2;
+            default:
+              if (init_tail_gnt) begin
+                init_step  <= 2'd0;
+                init_queue <= init_queue + 8'd1;
+                if (init_queue == 8'(QUEUES - 1)) init_state <= I_FINISH;
+              end
+          endcase
+          if (!sram_up) init_state <= I_WAIT_SRAM;
+        end
+        I_FINISH:
+          if (!link_init_busy) begin
+            powered    <= 1'b1;
+            init_state <= I_READY;
+          end
+        default:
+          if (!sram_up) init_state <= I_WAIT_SRAM;
+      endcase
+    end
+
+  assign init_head_req = init_state == I_QUEUES && init_step == 2'd1;
+  assign init_tail_req = init_state == I_QUEUES && init_step == 2'd2;
+
+  // ==========================================================================
+  // Admission front end
+  // ==========================================================================
+  logic        meta_a_full, meta_a_empty, meta_b_full, meta_b_empty;
+  logic        data_full, data_empty;
+  enq_meta_t   meta_a, meta_b;
+  pkt_word_t   data_head;
+  logic        meta_a_pop, meta_b_pop, data_pop;
+  logic        dec_full, dec_empty, dec_admit, dec_pop;
+  logic        accept;
+  logic        in_packet;
+  logic        discard_input;
+
+  // A packet cut by an SRAM loss is dropped. Its remaining words are taken
+  // only once the queues are back, so enq_ready stays low during the reset.
+  assign enq_ready = ready && (discard_input || (!meta_a_full && !meta_b_full && !data_full));
+  assign accept    = enq_valid && enq_ready && !discard_input;
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) begin
+      in_packet     <= 1'b0;
+      discard_input <= 1'b0;
+    end else begin
+      if (enq_valid && enq_ready) in_packet <= !enq_word.eop;
+      if (cancel && (in_packet || (enq_valid && enq_ready && !enq_word.eop)))
+        discard_input <= 1'b1;
+      else if (discard_input && enq_valid && enq_word.eop)
+        discard_input <= 1'b0;
+    end
+
+  qm_fifo #(.WIDTH($bits(enq_meta_t)), .DEPTH(16)) u_meta_a (
+    .clk (core_clk), .rst (rst), .flush (cancel),
+    .push (accept && enq_word.sop), .push_data (enq_meta), .full (meta_a_full),
+    .pop (meta_a_pop), .pop_data (meta_a), .empty (meta_a_empty)
+  );
+  qm_fifo #(.WIDTH($bits(enq_meta_t)), .DEPTH(16)) u_meta_b (
+    .clk (core_clk), .rst (rst), .flush (cancel),
+    .push (accept && enq_word.sop), .push_data (enq_meta), .full (meta_b_full),
+    .pop (meta_b_pop), .pop_data (meta_b), .empty (meta_b_empty)
+  );
+  qm_fifo #(.WIDTH($bits(pkt_word_t)), .DEPTH(32)) u_data (
+    .clk (core_clk), .rst (rst), .flush (cancel),
+    .push (accept), .push_data (enq_word), .full (data_full),
+    .pop (data_pop), .pop_data (data_head), .empty (data_empty)
+  );
+
+  // record size as stored: packet plus descriptor
+  logic [11:0] admit_bytes;
+  always_comb
+    if (VARIANT == ACCESS || meta_a.proto != PROTO_MPLS) admit_bytes = 12'(meta_a.length) + 12'd4;
+    else                                                 admit_bytes = 12'(meta_a.length) + 12'd2;
+
+  // ==========================================================================
+  // Queue-state pipeline and its clients
+  // ==========================================================================
+  logic        op_valid, op_ready;
+  logic [2:0]  op_kind, op_client;
+  logic [6:0]  op_queue;
+  logic [11:0] op_bytes;
+  logic [10:0] op_length;
+  logic [1:0]  op_color;
+  logic        op_host;
+  logic [31:0] op_seq;
+  logic [23:0] op_value;
+
+  logic        res_valid;
+  logic [2:0]  res_client;
+  logic [2:0]  res_code;
+  logic        res_ok;
+  logic [14:0] res_owned;
+  logic [136:0] res_state;
+
+  logic [3:0]  rd_op_req;
+  logic [2:0]  rd_op_kind  [4];
+  logic [6:0]  rd_op_queue [4];
+  logic [11:0] rd_op_bytes [4];
+  logic [3:0]  rd_op_gnt;
+
+  logic        flush_op_req, flush_op_gnt;
+  logic [6:0]  flush_op_queue;
+
+  logic [127:0] queue_blocked;
+  logic        admit_req;
+  logic [15:0] admitted_count;
+
+  assign admit_req = ready && !meta_a_empty && !dec_full;
+
+  // fixed order: flush, readers, admission, maintenance
+  always_comb begin
+    op_valid     = 1'b0;
+    op_kind      = OP_ADMIT;
+    op_client    = CL_ADMIT;
+    op_queue     = meta_a.queue;
+    op_bytes     = admit_bytes;
+    op_length    = meta_a.length;
+    op_color     = meta_a.color;
+    op_host      = meta_a.host;
+    op_seq       = meta_a.seq;
+    op_value     = '0;
+    rd_op_gnt    = '0;
+    flush_op_gnt = 1'b0;
+    maint_op_gnt = 1'b0;
+    meta_a_pop   = 1'b0;
+    if (flush_op_req) begin
+      op_valid  = 1'b1;
+      op_kind   = OP_FLUSH;
+      op_client = CL_FLUSH;
+      op_queue  = flush_op_queue;
+      flush_op_gnt = op_ready;
+    end else if (rd_op_req != '0) begin
+      for (int p = 3; p >= 0; p--)
+        if (rd_op_req[p]) begin
+          op_kind   = rd_op_kind[p];
+          op_client = 3'(p + 1);
+          op_queue  = rd_op_queue[p];
+          op_bytes  = rd_op_bytes[p];
+        end
+      op_valid = 1'b1;
+      for (int p = 3; p >= 0; p--)
+        if (rd_op_req[p] && op_client == 3'(p + 1)) rd_op_gnt[p] = op_ready;
+    end else if (admit_req) begin
+      op_valid   = 1'b1;
+      meta_a_pop = op_ready;
+    end else if (maint_op_req) begin
+      op_valid  = 1'b1;
+      op_kind   = maint_op_kind;
+      op_client = CL_MAINT;
+      op_queue  = maint_op_queue;
+      op_value  = maint_op_value;
+      maint_op_gnt = op_ready;
+    end
+  end
+
+  logic        cnt_valid;
+  logic [9:0]  cnt_index;
+  logic [10:0] cnt_length;
+  logic        state_corr, state_uncorr;
+  logic        obs_flush_int;
+  logic [6:0]  obs_flush_queue_int;
+
+  logic        obs_enq;
+  logic [6:0]  obs_enq_queue;
+  logic [2:0]  obs_enq_result;
+  logic [31:0] obs_enq_seq;
+  logic        obs_deq_done;
+  logic [6:0]  obs_deq_queue;
+  logic [11:0] obs_deq_bytes;
+  logic        obs_page_free;
+  logic [1:0]  obs_page_free_count;
+  logic        obs_flush;
+  logic [6:0]  obs_flush_queue;
+
+  qm_state u_state (
+    .clk             (core_clk),
+    .rst             (rst),
+    .core_time       (core_time),
+    .op_valid        (op_valid),
+    .op_ready        (op_ready),
+    .op_kind         (op_kind),
+    .op_client       (op_client),
+    .op_queue        (op_queue),
+    .op_bytes        (op_bytes),
+    .op_length       (op_length),
+    .op_color        (op_color),
+    .op_host         (op_host),
+    .op_seq          (op_seq),
+    .op_value        (op_value),
+    .port_down       (port_down),
+    .queue_blocked   (queue_blocked),
+    .weights         (weights),
+    .idle_shift      (idle_shift),
+    .free_reserve    (free_reserve),
+    .profile         (profile),
+    .lfsr_load       (lfsr_load),
+    .lfsr_seed       (lfsr_seed),
+    .lfsr_state      (lfsr_state),
+    .free_load       (free_load),
+    .free_load_value (15'(PAGES - QUEUES)),
+    .free_acct       (free_acct),
+    .res_valid       (res_valid),
+    .res_client      (res_client),
+    .res_code        (res_code),
+    .res_ok          (res_ok),
+    .res_owned       (res_owned),
+    .res_state       (res_state),
+    .cnt_valid       (cnt_valid),
+    .cnt_index       (cnt_index),
+    .cnt_length      (cnt_length),
+    .ecc_corrected   (state_corr),
+    .ecc_uncorrectable (state_uncorr),
+    .obs_enq         (obs_enq),
+    .obs_enq_queue   (obs_enq_queue),
+    .obs_enq_result  (obs_enq_result),
+    .obs_enq_seq     (obs_enq_seq),
+    .obs_deq_done    (obs_deq_done),
+    .obs_deq_queue   (obs_deq_queue),
+    .obs_deq_bytes   (obs_deq_bytes),
+    .obs_page_free   (obs_page_free),
+    .obs_page_free_count (obs_page_free_count),
+    .obs_flush       (obs_flush_int),
+    .obs_flush_queue (obs_flush_queue_int)
+  );
+
+  assign obs_flush       = obs_flush_int;
+  assign obs_flush_queue = obs_flush_queue_int;
+  assign flush_valid     = obs_flush_int;
+  assign flush_queue     = obs_flush_queue_int;
+
+  // decisions return in issue order
+  qm_fifo #(.WIDTH(1), .DEPTH(16)) u_decision (
+    .clk (core_clk), .rst (rst), .flush (cancel),
+    .push (res_valid && res_client == CL_ADMIT && ready),
+    .push_data (res_code == ENQ_ADMIT), .full (dec_full),
+    .pop (dec_pop), .pop_data (dec_admit), .empty (dec_empty)
+  );
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst)                                                        admitted_count <= '0;
+    else if (res_valid && res_client == CL_ADMIT && res_code == ENQ_ADMIT) admitted_count <= admitted_count + 16'd1;
+
+  // ==========================================================================
+  // Forwarding admitted packets to the packer
+  // ==========================================================================
+  logic forward_active, forward_keep;
+  logic pk_in_valid, pk_in_ready;
+
+  assign dec_pop    = !data_empty && data_head.sop && !forward_active && !dec_empty && !meta_b_empty && !cancel;
+  assign meta_b_pop = dec_pop;
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) begin
+      forward_active <= 1'b0;
+      forward_keep   <= 1'b0;
+    end else if (cancel) begin
+      forward_active <= 1'b0;
+    end else begin
+      if (dec_pop) begin
+        forward_active <= 1'b1;
+        forward_keep   <= dec_admit;
+      end else if (data_pop && data_head.eop) begin
+        forward_active <= 1'b0;
+      end
+    end
+
+  enq_meta_t meta_hold;
+  always_ff @(posedge core_clk)
+    if (dec_pop) meta_hold <= meta_b;
+
+  assign pk_in_valid = forward_active && forward_keep && !data_empty;
+  assign data_pop    = forward_active && !data_empty && (forward_keep ? pk_in_ready : 1'b1);
+
+  // ==========================================================================
+  // Link table
+  // ==========================================================================
+  logic [1:0]  alloc_req, alloc_gnt;
+  logic [13:0] alloc_page;
+  logic        set_req, set_gnt;
+  logic [13:0] set_page, set_next;
+  logic [3:0]  free_req, free_gnt;
+  logic [13:0] free_page [4];
+  logic        splice_req, splice_gnt;
+  logic [13:0] splice_head, splice_tail;
+  logic [14:0] splice_pages;
+  logic [3:0]  next_req, next_gnt, next_done;
+  logic [13:0] next_page [4];
+  logic [13:0] next_value;
+  logic        next_error;
+  logic        link_host_req, link_host_done, link_host_error;
+  logic [13:0] link_host_page, link_host_value;
+  logic        link_corr, link_uncorr;
+  logic [14:0] link_free_count;
+
+  qm_link #(.QUEUES(QUEUES)) u_link (
+    .clk          (core_clk),
+    .rst          (rst),
+    .init_start   (link_init_start),
+    .init_busy    (link_init_busy),
+    .alloc_req    (alloc_req),
+    .alloc_gnt    (alloc_gnt),
+    .alloc_page   (alloc_page),
+    .set_req      (set_req),
+    .set_page     (set_page),
+    .set_next     (set_next),
+    .set_gnt      (set_gnt),
+    .free_req     (free_req),
+    .free_page    (free_page),
+    .free_gnt     (free_gnt),
+    .splice_req   (splice_req),
+    .splice_head  (splice_head),
+    .splice_tail  (splice_tail),
+    .splice_pages (splice_pages),
+    .splice_gnt   (splice_gnt),
+    .next_req     (next_req),
+    .next_page    (next_page),
+    .next_gnt     (next_gnt),
+    .next_done    (next_done),
+    .next_value   (next_value),
+    .next_error   (next_error),
+    .host_req     (link_host_req),
+    .host_page    (link_host_page),
+    .host_done    (link_host_done),
+    .host_value   (link_host_value),
+    .host_error   (link_host_error),
+    .scrub_tick   (scrub_tick),
+    .ecc_corrected     (link_corr),
+    .ecc_uncorrectable (link_uncorr),
+    .free_count   (link_free_count)
+  );
+
+  // ==========================================================================
+  // Head and tail RAMs
+  // ==========================================================================
+  // tail clients: 0 packer, 1-4 readers, 5 flush, 6 init, 7 host
+  // head clients: 0-3 readers, 4 flush, 5 init, 6 host
+  logic [7:0]  tail_req, tail_we, tail_gnt, tail_rvalid;
+  logic [6:0]  tail_addr  [8];
+  logic [87:0] tail_wdata [8];
+  logic [87:0] tail_rdata;
+  logic [6:0]  head_req, head_we, head_gnt, head_rvalid;
+  logic [6:0]  head_addr  [7];
+  logic [97:0] head_wdata [7];
+  logic [97:0] head_rdata;
+  logic        tail_corr, tail_uncorr, head_corr, head_uncorr;
+
+  qm_shared_ram #(.WIDTH(88), .CLIENTS(8)) u_tail (
+    .clk (core_clk), .rst (rst),
+    .req (tail_req), .we (tail_we), .addr (tail_addr), .wdata (tail_wdata),
+    .gnt (tail_gnt), .rvalid (tail_rvalid), .rdata (tail_rdata),
+    .scrub_tick (scrub_tick), .ecc_corrected (tail_corr), .ecc_uncorrectable (tail_uncorr)
+  );
+
+  qm_shared_ram #(.WIDTH(98), .CLIENTS(7)) u_head (
+    .clk (core_clk), .rst (rst),
+    .req (head_req), .we (head_we), .addr (head_addr), .wdata (head_wdata),
+    .gnt (head_gnt), .rvalid (head_rvalid), .rdata (head_rdata),
+    .scrub_tick (scrub_tick), .ecc_corrected (head_corr), .ecc_uncorrectable (head_uncorr)
+  );
+
+  assign tail_req[6]   = init_tail_req;
+  assign tail_we[6]    = 1'b1;
+  assign tail_addr[6]  = init_queue[6:0];
+  assign tail_wdata[6] = {init_queue[6:0] == '0 ? 14'd0 : 14'(init_queue[6:0]), 74'd0};
+  assign init_tail_gnt = tail_gnt[6];
+
+  assign head_req[5]   = init_head_req;
+  assign head_we[5]    = 1'b1;
+  assign head_addr[5]  = init_queue[6:0];
+  assign head_wdata[5] = {14'(init_queue[6:0]), 84'd0};
+  assign init_head_gnt = head_gnt[5];
+
+  // ==========================================================================
+  // Packer
+  // ==========================================================================
+  logic        pk_cmd_req, pk_cmd_gnt;
+  logic [19:0] pk_cmd_addr;
+  logic [5:0]  pk_cmd_words_m1;
+  logic        pk_active, pk_done;
+  logic [6:0]  pk_active_queue;
+  logic [15:0] packed_count;
+
+  qm_packer #(.VARIANT(VARIANT)) u_packer (
+    .clk          (core_clk),
+    .rst          (rst),
+    .cancel        (cancel),
+    .in_valid     (pk_in_valid),
+    .in_ready     (pk_in_ready),
+    .in_word      (data_head),
+    .in_meta      (meta_hold),
+    .tail_req     (tail_req[0]),
+    .tail_we      (tail_we[0]),
+    .tail_addr    (tail_addr[0]),
+    .tail_wdata   (tail_wdata[0]),
+    .tail_gnt     (tail_gnt[0]),
+    .tail_rvalid  (tail_rvalid[0]),
+    .tail_rdata   (tail_rdata),
+    .tail_flushed (obs_flush_int),
+    .tail_flushed_queue (obs_flush_queue_int),
+    .alloc_req    (alloc_req[0]),
+    .alloc_gnt    (alloc_gnt[0]),
+    .alloc_page   (alloc_page),
+    .set_req      (set_req),
+    .set_page     (set_page),
+    .set_next     (set_next),
+    .set_gnt      (set_gnt),
+    .cmd_req      (pk_cmd_req),
+    .cmd_addr     (pk_cmd_addr),
+    .cmd_words_m1 (pk_cmd_words_m1),
+    .cmd_gnt      (pk_cmd_gnt),
+    .wr_valid     (sram_wr_valid),
+    .wr_data      (sram_wr_data),
+    .wr_ready     (sram_wr_ready),
+    .elig_valid   (elig_valid),
+    .elig_queue   (elig_queue),
+    .active       (pk_active),
+    .active_queue (pk_active_queue),
+    .done         (pk_done)
+  );
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst)          packed_count <= '0;
+    else if (cancel)   packed_count <= admitted_count;
+    else if (pk_done) packed_count <= packed_count + 16'd1;
+
+  // ==========================================================================
+  // Readers
+  // ==========================================================================
+  logic [3:0]  rd_cmd_req, rd_cmd_gnt;
+  logic [19:0] rd_cmd_addr [4];
+  logic [5:0]  rd_cmd_words_m1 [4];
+  logic [3:0]  rd_word_valid;
+  logic [3:0]  rd_holding;
+  logic [6:0]  rd_holding_queue [4];
+  logic [3:0]  rd_flush_req, rd_flush_ack;
+  logic [6:0]  rd_flush_queue [4];
+  logic [3:0]  desc_corr, desc_uncorr;
+
+  for (genvar p = 0; p < 4; p++) begin : g_reader
+    qm_reader #(.VARIANT(VARIANT)) u_reader (
+      .clk           (core_clk),
+      .rst           (rst),
+      .cancel         (cancel || port_down[p]),
+      .enable        (ready),
+      .deq_valid     (deq_valid[p]),
+      .deq_ready     (deq_ready[p]),
+      .deq_queue     (deq_queue[p]),
+      .dq_valid      (dq_valid[p]),
+      .dq_ready      (dq_ready[p]),
+      .dq_word       (dq_word[p]),
+      .dq_meta       (dq_meta[p]),
+      .queue_blocked (queue_blocked),
+      .holding       (rd_holding[p]),
+      .holding_queue (rd_holding_queue[p]),
+      .head_req      (head_req[p]),
+      .head_we       (head_we[p]),
+      .head_addr     (head_addr[p]),
+      .head_wdata    (head_wdata[p]),
+      .head_gnt      (head_gnt[p]),
+      .head_rvalid   (head_rvalid[p]),
+      .head_rdata    (head_rdata),
+      .tail_req      (tail_req[p + 1]),
+      .tail_addr     (tail_addr[p + 1]),
+      .tail_gnt      (tail_gnt[p + 1]),
+      .tail_rvalid   (tail_rvalid[p + 1]),
+      .tail_rdata    (tail_rdata),
+      .next_req      (next_req[p]),
+      .next_page     (next_page[p]),
+      .next_gnt      (next_gnt[p]),
+      .next_done     (next_done[p]),
+      .next_value    (next_value),
+      .next_error    (next_error),
+      .free_req      (free_req[p]),
+      .free_page     (free_page[p]),
+      .free_gnt      (free_gnt[p]),
+      .op_req        (rd_op_req[p]),
+      .op_kind       (rd_op_kind[p]),
+      .op_queue      (rd_op_queue[p]),
+      .op_bytes      (rd_op_bytes[p]),
+      .op_gnt        (rd_op_gnt[p]),
+      .res_valid     (res_valid && res_client == 3'(p + 1)),
+      .res_ok        (res_ok),
+      .cmd_req       (rd_cmd_req[p]),
+      .cmd_addr      (rd_cmd_addr[p]),
+      .cmd_words_m1  (rd_cmd_words_m1[p]),
+      .cmd_gnt       (rd_cmd_gnt[p]),
+      .word_valid    (rd_word_valid[p]),
+      .word_data     (sram_rd_data),
+      .flush_req     (rd_flush_req[p]),
+      .flush_queue   (rd_flush_queue[p]),
+      .flush_ack     (rd_flush_ack[p]),
+      .desc_corrected     (desc_corr[p]),
+      .desc_uncorrectable (desc_uncorr[p])
+    );
+    assign tail_we[p + 1]    = 1'b0;
+    assign tail_wdata[p + 1] = '0;
+  end
+
+  // ==========================================================================
+  // SRAM command stream and read return
+  // ==========================================================================
+  logic        tag_full, tag_empty, tag_pop;
+  logic [7:0]  tag_head;
+  logic [5:0]  tag_count;
+  logic [1:0]  rr_reader;
+  logic [1:0]  rd_pick;
+  logic        rd_any;
+
+  always_comb begin
+    rd_any  = 1'b0;
+    rd_pick = rr_reader;
+    for (int k = 3; k >= 0; k--)
+      if (rd_cmd_req[2'(rr_reader + 2'(k))]) begin
+        rd_any  = 1'b1;
+        rd_pick = 2'(rr_reader + 2'(k));
+      end
+  end
+
+  always_comb begin
+    pk_cmd_gnt        = 1'b0;
+    rd_cmd_gnt        = '0;
+    sram_cmd_valid    = 1'b0;
+    sram_cmd_write    = 1'b1;
+    sram_cmd_addr     = pk_cmd_addr;
+    sram_cmd_words_m1 = pk_cmd_words_m1;
+    if (!cancel && pk_cmd_req) begin
+      sram_cmd_valid = 1'b1;
+      pk_cmd_gnt     = sram_cmd_ready;
+    end else if (!cancel && rd_any && !tag_full) begin
+      sram_cmd_valid     = 1'b1;
+      sram_cmd_write     = 1'b0;
+      sram_cmd_addr      = rd_cmd_addr[rd_pick];
+      sram_cmd_words_m1  = rd_cmd_words_m1[rd_pick];
+      rd_cmd_gnt[rd_pick] = sram_cmd_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst)                  rr_reader <= '0;
+    else if (rd_cmd_gnt != '0) rr_reader <= rd_pick + 2'd1;
+
+  qm_fifo #(.WIDTH(8), .DEPTH(64)) u_tags (
+    .clk (core_clk), .rst (rst), .flush (cancel),
+    .push (rd_cmd_gnt != '0), .push_data ({rd_pick, sram_cmd_words_m1}), .full (tag_full),
+    .pop (tag_pop), .pop_data (tag_head), .empty (tag_empty)
+  );
+
+  // read data goes to the port at the head of the tag queue
+  assign tag_pop = sram_rd_valid && !tag_empty && tag_count == tag_head[5:0];
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst)          tag_count <= '0;
+    else if (cancel)   tag_count <= '0;
+    else if (tag_pop) tag_count <= '0;
+    else if (sram_rd_valid && !tag_empty) tag_count <= tag_count + 6'd1;
+
+  always_comb begin
+    rd_word_valid = '0;
+    if (sram_rd_valid && !tag_empty && !cancel) rd_word_valid[tag_head[7:6]] = 1'b1;
+  end
+
+  // ==========================================================================
+  // Flush control
+  // ==========================================================================
+  typedef enum logic [3:0] {
+    F_IDLE, F_SETTLE, F_WAIT, F_OP, F_RESULT, F_HEAD, F_TAIL, F_SPLICE, F_ALLOC,
+    F_WRITE_HEAD, F_WRITE_TAIL
+  } flush_state_t;
+
+  flush_state_t flush_state;
+  logic [127:0] flush_pending;
+  logic [6:0]   flush_q;
+  logic [3:0]   settle;
+  logic [15:0]  flush_target;
+  logic [3:0]   port_down_q;
+  logic [13:0]  flush_head_page, flush_tail_page;
+  logic [14:0]  flush_owned;
+  logic [13:0]  flush_new_page;
+  logic         flush_rd_pending;
+  logic [6:0]   pending_first;
+  logic         pending_any;
+
+  // Pending flushes are found one group of 16 queues per cycle, which keeps
+  // a 128-way priority chain out of the cycle.
+  logic [2:0]  scan_group;
+  logic [15:0] group_bits;
+  assign group_bits = flush_pending[{scan_group, 4'd0} +: 16];
+
+  always_comb begin
+    pending_any   = group_bits != '0;
+    pending_first = {scan_group, 4'd0};
+    for (int k = 15; k >= 0; k--)
+      if (group_bits[k]) pending_first = {scan_group, 4'(k)};
+  end
+
+  logic flush_port_busy;
+  assign flush_port_busy = rd_holding[flush_q[6:5]] && rd_holding_queue[flush_q[6:5]] == flush_q;
+
+  assign flush_op_req   = flush_state == F_OP;
+  assign flush_op_queue = flush_q;
+
+  assign head_req[4]   = (flush_state == F_HEAD && !flush_rd_pending) || flush_state == F_WRITE_HEAD;
+  assign head_we[4]    = flush_state == F_WRITE_HEAD;
+  assign head_addr[4]  = flush_q;
+  assign head_wdata[4] = {flush_new_page, 84'd0};
+  assign tail_req[5]   = (flush_state == F_TAIL && !flush_rd_pending) || flush_state == F_WRITE_TAIL;
+  assign tail_we[5]    = flush_state == F_WRITE_TAIL;
+  assign tail_addr[5]  = flush_q;
+  assign tail_wdata[5] = {flush_new_page, 74'd0};
+
+  assign splice_req   = flush_state == F_SPLICE;
+  assign splice_head  = flush_head_page;
+  assign splice_tail  = flush_tail_page;
+  assign splice_pages = flush_owned;
+  assign alloc_req[1] = flush_state == F_ALLOC;
+
+  // a reader is released once the flush it asked for has finished
+  logic [3:0] rd_flush_seen;
+  always_comb
+    for (int p = 0; p < 4; p++)
+      rd_flush_ack[p] = rd_flush_req[p] && rd_flush_seen[p] && !flush_pending[rd_flush_queue[p]];
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) begin
+      flush_state      <= F_IDLE;
+      flush_pending    <= '0;
+      queue_blocked    <= '0;
+      flush_q          <= '0;
+      settle           <= '0;
+      flush_target     <= '0;
+      port_down_q      <= '0;
+      flush_head_page  <= '0;
+      flush_tail_page  <= '0;
+      flush_owned      <= '0;
+      flush_new_page   <= '0;
+      flush_rd_pending <= 1'b0;
+      rd_flush_seen    <= '0;
+      scan_group       <= '0;
+    end else if (cancel) begin
+      rd_flush_seen <= '0;
+      flush_state   <= F_IDLE;
+      flush_pending <= '0;
+      queue_blocked <= '0;
+      port_down_q   <= port_down;
+    end else begin
+      port_down_q <= port_down;
+
+      // requests: a port going down, or a reader that met a bad descriptor
+      for (int p = 0; p < 4; p++)
+        if (port_down[p] && !port_down_q[p])
+          for (int b = 0; b < 4; b++)
+            for (int c = 0; c < 8; c++)
+              if (VARIANT != ACCESS || c < 4) flush_pending[{2'(p), 2'(b), 3'(c)}] <= 1'b1;
+      for (int p = 0; p < 4; p++)
+        if (rd_flush_req[p] && !rd_flush_seen[p]) begin
+          flush_pending[rd_flush_queue[p]] <= 1'b1;
+          rd_flush_seen[p]                 <= 1'b1;
+        end else if (rd_flush_ack[p]) begin
+          rd_flush_seen[p] <= 1'b0;
+        end
+
+      case (flush_state)
+        F_IDLE:
+          if (!pending_any) begin
+            scan_group <= scan_group + 3'd1;
+          end else begin
+            flush_q                      <= pending_first;
+            queue_blocked[pending_first] <= 1'b1;
+            settle                       <= '0;
+            flush_state                  <= F_SETTLE;
+          end
+
+        // admissions already in the state pipeline land before the count is taken
+        F_SETTLE: begin
+          settle <= settle + 4'd1;
+          if (settle == 4'd10) begin
+            flush_target <= admitted_count;
+            flush_state  <= F_WAIT;
+          end
+        end
+
+        F_WAIT:
+          if ($signed(packed_count - flush_target) >= 0
+              && !(pk_active && pk_active_queue == flush_q) && !flush_port_busy)
+            flush_state <= F_OP;
+
+        F_OP:
+          if (flush_op_gnt) flush_state <= F_RESULT;
+
+        F_RESULT:
+          if (res_valid && res_client == CL_FLUSH) begin
+            flush_owned <= res_owned;
+            flush_state <= F_HEAD;
+          end
+
+        F_HEAD: begin
+          if (head_gnt[4]) flush_rd_pending <= 1'b1;
+          if (head_rvalid[4]) begin
+            flush_rd_pending <= 1'b0;
+            flush_head_page  <= head_rdata[97:84];
+            flush_state      <= F_TAIL;
+          end
+        end
+
+        F_TAIL: begin
+          if (tail_gnt[5]) flush_rd_pending <= 1'b1;
+          if (tail_rvalid[5]) begin
+            flush_rd_pending <= 1'b0;
+            flush_tail_page  <= tail_rdata[87:74];
+            flush_state      <= F_SPLICE;
+          end
+        end
+
+        F_SPLICE:
+          if (splice_gnt) flush_state <= F_ALLOC;
+
+        F_ALLOC:
+          if (alloc_gnt[1]) begin
+            flush_new_page <= alloc_page;
+            flush_state    <= F_WRITE_HEAD;
+          end
+
+        F_WRITE_HEAD:
+          if (head_gnt[4]) flush_state <= F_WRITE_TAIL;
+
+        F_WRITE_TAIL:
+          if (tail_gnt[5]) begin
+            flush_pending[flush_q] <= 1'b0;
+            queue_blocked[flush_q] <= 1'b0;
+            flush_state            <= F_IDLE;
+          end
+
+        default: flush_state <= F_IDLE;
+      endcase
+    end
+
+  // ==========================================================================
+  // Per-queue counters
+  // ==========================================================================
+  // Counter words are {bytes[31:0], packets[31:0]} indexed by {queue, result}.
+  // Updates forward from the two write stages so a run of arrivals to one
+  // queue counts every packet.
+  logic        cnt_host_req, cnt_host_we, cnt_host_done;
+  logic [9:0]  cnt_host_index;
+  logic [63:0] cnt_host_wdata, cnt_host_rdata;
+  logic        cnt_host_err;
+  logic        cnt_scrub_pending;
+  logic [9:0]  cnt_scrub_index;
+
+  logic        c1_valid, c1_host, c1_we, c1_scrub;
+  logic [9:0]  c1_index;
+  logic [10:0] c1_length;
+  logic [63:0] c1_wdata;
+  logic        c2_valid, c3_valid;
+  logic [9:0]  c2_index, c3_index;
+  logic [63:0] c2_data, c3_data;
+  logic [63:0] cnt_rdata, c1_current, c1_new;
+  logic        cnt_corr, cnt_uncorr;
+  logic        c0_valid, c0_host, c0_scrub;
+  logic [9:0]  c0_index;
+  logic        count_corr, count_uncorr;
+
+  always_comb begin
+    c0_valid = 1'b0;
+    c0_host  = 1'b0;
+    c0_scrub = 1'b0;
+    c0_index = cnt_index;
+    if (cnt_valid) begin
+      c0_valid = 1'b1;
+    end else if (cnt_host_req) begin
+      c0_valid = 1'b1;
+      c0_host  = 1'b1;
+      c0_index = cnt_host_index;
+    end else if (cnt_scrub_pending) begin
+      c0_valid = 1'b1;
+      c0_scrub = 1'b1;
+      c0_index = cnt_scrub_index;
+    end
+  end
+
+  qm_ecc_ram #(.WIDTH(64), .DEPTH(1024)) u_counts (
+    .clk              (core_clk),
+    .wr_en            (c2_valid),
+    .wr_addr          (c2_index),
+    .wr_data          (c2_data),
+    .rd_en            (c0_valid),
+    .rd_addr          (c0_index),
+    .rd_data          (cnt_rdata),
+    .rd_corrected     (cnt_corr),
+    .rd_uncorrectable (cnt_uncorr)
+  );
+
+  always_comb begin
+    if (c2_valid && c2_index == c1_index)      c1_current = c2_data;
+    else if (c3_valid && c3_index == c1_index) c1_current = c3_data;
+    else                                       c1_current = cnt_rdata;
+    if (c1_host && c1_we)   c1_new = c1_wdata;
+    else if (c1_host || c1_scrub) c1_new = c1_current;
+    else c1_new = {c1_current[63:32] + 32'(c1_length), c1_current[31:0] + 32'd1};
+  end
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) begin
+      c1_valid <= 1'b0;
+      c1_host  <= 1'b0;
+      c1_we    <= 1'b0;
+      c1_scrub <= 1'b0;
+      c1_index <= '0;
+      c1_length <= '0;
+      c1_wdata <= '0;
+      c2_valid <= 1'b0;
+      c2_index <= '0;
+      c2_data  <= '0;
+      c3_valid <= 1'b0;
+      c3_index <= '0;
+      c3_data  <= '0;
+      cnt_host_done  <= 1'b0;
+      cnt_host_rdata <= '0;
+      cnt_host_err   <= 1'b0;
+      cnt_scrub_pending <= 1'b0;
+      cnt_scrub_index   <= '0;
+      count_corr   <= 1'b0;
+      count_uncorr <= 1'b0;
+    end else begin
+      c1_valid  <= c0_valid;
+      c1_host   <= c0_host;
+      c1_we     <= c0_host && cnt_host_we;
+      c1_scrub  <= c0_scrub;
+      c1_index  <= c0_index;
+      c1_length <= cnt_length;
+      c1_wdata  <= cnt_host_wdata;
+      // a host read leaves the word as it is, so it is written back unchanged
+      c2_valid  <= c1_valid;
+      c2_index  <= c1_index;
+      c2_data   <= c1_new;
+      c3_valid  <= c2_valid;
+      c3_index  <= c2_index;
+      c3_data   <= c2_data;
+
+      cnt_host_done <= c1_valid && c1_host;
+      if (c1_valid && c1_host) begin
+        cnt_host_rdata <= c1_current;
+        cnt_host_err   <= cnt_uncorr;
+      end
+
+      if (scrub_tick) cnt_scrub_pending <= 1'b1;
+      if (c0_scrub) begin
+        cnt_scrub_pending <= 1'b0;
+        cnt_scrub_index   <= cnt_scrub_index + 10'd1;
+      end
+
+      count_corr   <= c1_valid && cnt_corr && !(c2_valid && c2_index == c1_index)
+                      && !(c3_valid && c3_index == c1_index);
+      count_uncorr <= c1_valid && cnt_uncorr && !(c2_valid && c2_index == c1_index)
+                      && !(c3_valid && c3_index == c1_index);
+    end
+
+  // ==========================================================================
+  // Register bus and table window
+  // ==========================================================================
+  logic [7:0]  tbl_sel;
+  logic [13:0] tbl_index;
+  logic        tbl_busy, tbl_error, tbl_corrected;
+  logic [31:0] tbl_data [4];
+  logic [15:0] link_ecc_corr, link_ecc_uncorr, state_ecc_corr, state_ecc_uncorr;
+  logic [15:0] head_ecc_corr, head_ecc_uncorr, tail_ecc_corr, tail_ecc_uncorr;
+  logic [15:0] cnt_ecc_corr, cnt_ecc_uncorr, desc_ecc_corr, desc_ecc_uncorr;
+  logic        maint_host_req;
+  logic [2:0]  maint_host_kind;
+  logic        head_host_pending, tail_host_pending;
+
+  function automatic logic [15:0] sat_inc(input logic [15:0] v, input logic inc);
+    return (inc && v != 16'hFFFF) ? v + 16'd1 : v;
+  endfunction
+
+  // host maintenance operations share the state pipeline with init and scrub
+  logic        state_scrub_pending;
+  logic [6:0]  state_scrub_queue;
+  always_comb begin
+    maint_op_req   = 1'b0;
+    maint_op_kind  = OP_SCRUB;
+    maint_op_queue = state_scrub_queue;
+    maint_op_value = tbl_data[0][23:0];
+    if (init_state == I_QUEUES && init_step == 2'd0) begin
+      maint_op_req   = 1'b1;
+      maint_op_kind  = powered ? OP_FLUSH : OP_RESET;
+      maint_op_queue = init_queue[6:0];
+      maint_op_value = 24'd1;
+    end else if (maint_host_req) begin
+      maint_op_req   = 1'b1;
+      maint_op_kind  = maint_host_kind;
+      maint_op_queue = tbl_index[6:0];
+    end else if (state_scrub_pending && ready) begin
+      maint_op_req   = 1'b1;
+    end
+  end
+
+  logic host_hit_state;
+  assign host_hit_state = maint_host_req && maint_op_gnt && !(init_state == I_QUEUES && init_step == 2'd0);
+
+  assign tail_req[7]   = tail_host_pending;
+  assign tail_we[7]    = 1'b0;
+  assign tail_addr[7]  = tbl_index[6:0];
+  assign tail_wdata[7] = '0;
+  assign head_req[6]   = head_host_pending;
+  assign head_we[6]    = 1'b0;
+  assign head_addr[6]  = tbl_index[6:0];
+  assign head_wdata[6] = '0;
+
+  assign link_host_page = tbl_index;
+
+  logic        maint_wait_result;
+  logic [31:0] reg_read_value;
+
+  always_comb begin
+    reg_read_value = REG_UNKNOWN;
+    case (reg_addr)
+      TBL_SEL:    reg_read_value = {24'd0, tbl_sel};
+      TBL_INDEX:  reg_read_value = {18'd0, tbl_index};
+      TBL_CMD:    reg_read_value = 32'd0;
+      TBL_STATUS: reg_read_value = {29'd0, tbl_corrected, tbl_error, tbl_busy};
+      16'h0200:   reg_read_value = {28'd0, link_init_busy, flush_state != F_IDLE, sram_up, ready};
+      16'h0204:   reg_read_value = {17'd0, free_acct};
+      16'h0208:   reg_read_value = {17'd0, free_reserve};
+      16'h020C:   reg_read_value = {27'd0, idle_shift};
+      16'h0210:   reg_read_value = weights;
+      16'h0214:   reg_read_value = lfsr_state;
+      16'h0218:   reg_read_value = {link_ecc_uncorr, link_ecc_corr};
+      16'h021C:   reg_read_value = {state_ecc_uncorr, state_ecc_corr};
+      16'h0220:   reg_read_value = {head_ecc_uncorr, head_ecc_corr};
+      16'h0224:   reg_read_value = {tail_ecc_uncorr, tail_ecc_corr};
+      16'h0228:   reg_read_value = {cnt_ecc_uncorr, cnt_ecc_corr};
+      16'h022C:   reg_read_value = {desc_ecc_uncorr, desc_ecc_corr};
+      16'h0230:   reg_read_value = {17'd0, link_free_count};
+      default:
+        if (reg_addr[15:8] == 8'h01 && reg_addr[7:4] == 4'd0)
+          reg_read_value = tbl_data[reg_addr[3:2]];
+        else if (reg_addr[15:8] == 8'h01 && reg_addr[7:2] < 6'd36)
+          reg_read_value = 32'd0;
+        else if (reg_addr[15:8] == 8'h03 && reg_addr[3:2] != 2'd3)
+          case (reg_addr[3:2])
+            2'd0:    reg_read_value = {8'd0, profile[reg_addr[7:4]][23:0]};
+            2'd1:    reg_read_value = {8'd0, profile[reg_addr[7:4]][47:24]};
+            default: reg_read_value = {16'd0, profile[reg_addr[7:4]][63:48]};
+          endcase
+    endcase
+  end
+
+  logic clear_on_read;
+  assign clear_on_read = reg_req && !reg_we && reg_addr >= 16'h0218 && reg_addr <= 16'h022C;
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) begin
+      reg_ack      <= 1'b0;
+      reg_rdata    <= '0;
+      free_reserve <= 15'd64;
+      idle_shift   <= 5'd10;
+      weights      <= 32'h9999_9999;
+      lfsr_load    <= 1'b0;
+      lfsr_seed    <= 32'hACE1_2345;
+      for (int p = 0; p < 16; p++) profile[p] <= {16'd0, 24'hFF_FFFF, 24'hFF_FFFF};
+      tbl_sel        <= '0;
+      tbl_index      <= '0;
+      tbl_busy       <= 1'b0;
+      tbl_error      <= 1'b0;
+      tbl_corrected  <= 1'b0;
+      for (int k = 0; k < 4; k++) tbl_data[k] <= '0;
+      maint_host_req <= 1'b0;
+      maint_host_kind <= OP_READ;
+      maint_wait_result <= 1'b0;
+      cnt_host_req   <= 1'b0;
+      cnt_host_we    <= 1'b0;
+      cnt_host_index <= '0;
+      cnt_host_wdata <= '0;
+      link_host_req  <= 1'b0;
+      head_host_pending <= 1'b0;
+      tail_host_pending <= 1'b0;
+      state_scrub_pending <= 1'b0;
+      state_scrub_queue   <= '0;
+      {link_ecc_corr, link_ecc_uncorr, state_ecc_corr, state_ecc_uncorr} <= '0;
+      {head_ecc_corr, head_ecc_uncorr, tail_ecc_corr, tail_ecc_uncorr} <= '0;
+      {cnt_ecc_corr, cnt_ecc_uncorr, desc_ecc_corr, desc_ecc_uncorr} <= '0;
+    end else begin
+      reg_ack       <= reg_req;
+      reg_rdata     <= reg_read_value;
+      lfsr_load     <= 1'b0;
+      link_host_req <= 1'b0;
+      if (cnt_host_req && !cnt_valid) cnt_host_req <= 1'b0;
+
+      // register writes
+      if (reg_req && reg_we) begin
+        case (reg_addr)
+          TBL_SEL:   tbl_sel   <= reg_wdata[7:0];
+          TBL_INDEX: tbl_index <= reg_wdata[13:0];
+          TBL_CMD:
+            if (!tbl_busy && (reg_wdata[1:0] == 2'd1 || reg_wdata[1:0] == 2'd2)) begin
+              tbl_busy      <= 1'b1;
+              tbl_error     <= 1'b0;
+              tbl_corrected <= 1'b0;
+              case (tbl_sel)
+                TID_QCOUNT: begin
+                  cnt_host_req   <= 1'b1;
+                  cnt_host_we    <= reg_wdata[1:0] == 2'd1;
+                  cnt_host_index <= tbl_index[9:0];
+                  cnt_host_wdata <= {tbl_data[1], tbl_data[0]};
+                end
+                TID_QLIMIT, TID_QSTATE: begin
+                  maint_host_req  <= 1'b1;
+                  maint_host_kind <= (reg_wdata[1:0] == 2'd1 && tbl_sel == TID_QLIMIT) ? OP_LIMIT : OP_READ;
+                end
+                TID_LINK: link_host_req     <= reg_wdata[1:0] == 2'd2;
+                TID_HEAD: head_host_pending <= reg_wdata[1:0] == 2'd2;
+                TID_TAIL: tail_host_pending <= reg_wdata[1:0] == 2'd2;
+                default:  tbl_busy <= 1'b0;
+              endcase
+              if (reg_wdata[1:0] == 2'd1 && (tbl_sel == TID_LINK || tbl_sel == TID_HEAD
+                                             || tbl_sel == TID_TAIL))
+                tbl_busy <= 1'b0;
+            end
+          16'h0208: free_reserve <= reg_wdata[14:0];
+          16'h020C: idle_shift   <= reg_wdata[4:0];
+          16'h0210: weights      <= reg_wdata;
+          16'h0214: begin
+            lfsr_seed <= reg_wdata;
+            lfsr_load <= 1'b1;
+          end
+          default:
+            if (reg_addr[15:8] == 8'h01 && reg_addr[7:4] == 4'd0)
+              tbl_data[reg_addr[3:2]] <= reg_wdata;
+            else if (reg_addr[15:8] == 8'h03)
+              case (reg_addr[3:2])
+                2'd0: profile[reg_addr[7:4]][23:0]  <= reg_wdata[23:0];
+                2'd1: profile[reg_addr[7:4]][47:24] <= reg_wdata[23:0];
+                2'd2: profile[reg_addr[7:4]][63:48] <= reg_wdata[15:0];
+                default: ;
+              endcase
+        endcase
+      end
+
+      // table completions
+      if (host_hit_state) begin
+        maint_host_req    <= 1'b0;
+        maint_wait_result <= 1'b1;
+      end
+      if (maint_wait_result && res_valid && res_client == CL_MAINT) begin
+        maint_wait_result <= 1'b0;
+        tbl_busy    <= 1'b0;
+        tbl_data[0] <= (tbl_sel == TID_QLIMIT) ? {8'd0, res_state[136:113]} : {8'd0, res_state[23:0]};
+        tbl_data[1] <= res_state[55:24];
+        tbl_data[2] <= res_state[87:56];
+        tbl_data[3] <= {1'b0, res_state[112:98], 6'd0, res_state[97:88]};
+      end
+      if (cnt_host_done) begin
+        tbl_busy    <= 1'b0;
+        tbl_error   <= cnt_host_err;
+        tbl_data[0] <= cnt_host_rdata[31:0];
+        tbl_data[1] <= cnt_host_rdata[63:32];
+      end
+      if (link_host_done) begin
+        tbl_busy    <= 1'b0;
+        tbl_error   <= link_host_error;
+        tbl_data[0] <= {18'd0, link_host_value};
+      end
+      if (head_gnt[6]) head_host_pending <= 1'b0;
+      if (tail_gnt[7]) tail_host_pending <= 1'b0;
+      if (head_rvalid[6]) begin
+        tbl_busy    <= 1'b0;
+        tbl_data[0] <= head_rdata[31:0];
+        tbl_data[1] <= head_rdata[63:32];
+        tbl_data[2] <= {24'd0, head_rdata[71:64]};
+        tbl_data[3] <= {6'd0, head_rdata[97:72]};
+      end
+      if (tail_rvalid[7]) begin
+        tbl_busy    <= 1'b0;
+        tbl_data[0] <= tail_rdata[31:0];
+        tbl_data[1] <= tail_rdata[63:32];
+        tbl_data[2] <= {8'd0, tail_rdata[87:64]};
+        tbl_data[3] <= '0;
+      end
+
+      // state RAM scrub runs as a pipeline operation
+      if (scrub_tick) state_scrub_pending <= 1'b1;
+      if (maint_op_gnt && !host_hit_state && maint_op_kind == OP_SCRUB) begin
+        state_scrub_pending <= 1'b0;
+        state_scrub_queue   <= state_scrub_queue + 7'd1;
+      end
+
+      // error counters, cleared when read
+      if (clear_on_read && reg_addr == 16'h0218) {link_ecc_uncorr, link_ecc_corr} <= '0;
+      else begin
+        link_ecc_corr   <= sat_inc(link_ecc_corr, link_corr);
+        link_ecc_uncorr <= sat_inc(link_ecc_uncorr, link_uncorr);
+      end
+      if (clear_on_read && reg_addr == 16'h021C) {state_ecc_uncorr, state_ecc_corr} <= '0;
+      else begin
+        state_ecc_corr   <= sat_inc(state_ecc_corr, state_corr);
+        state_ecc_uncorr <= sat_inc(state_ecc_uncorr, state_uncorr);
+      end
+      if (clear_on_read && reg_addr == 16'h0220) {head_ecc_uncorr, head_ecc_corr} <= '0;
+      else begin
+        head_ecc_corr   <= sat_inc(head_ecc_corr, head_corr);
+        head_ecc_uncorr <= sat_inc(head_ecc_uncorr, head_uncorr);
+      end
+      if (clear_on_read && reg_addr == 16'h0224) {tail_ecc_uncorr, tail_ecc_corr} <= '0;
+      else begin
+        tail_ecc_corr   <= sat_inc(tail_ecc_corr, tail_corr);
+        tail_ecc_uncorr <= sat_inc(tail_ecc_uncorr, tail_uncorr);
+      end
+      if (clear_on_read && reg_addr == 16'h0228) {cnt_ecc_uncorr, cnt_ecc_corr} <= '0;
+      else begin
+        cnt_ecc_corr   <= sat_inc(cnt_ecc_corr, count_corr);
+        cnt_ecc_uncorr <= sat_inc(cnt_ecc_uncorr, count_uncorr);
+      end
+      if (clear_on_read && reg_addr == 16'h022C) {desc_ecc_uncorr, desc_ecc_corr} <= '0;
+      else begin
+        desc_ecc_corr   <= sat_inc(desc_ecc_corr, desc_corr != '0);
+        desc_ecc_uncorr <= sat_inc(desc_ecc_uncorr, desc_uncorr != '0);
+      end
+    end
+
+endmodule

@@ -1,0 +1,344 @@
+// ============================================================================
+// qm_link.sv — page link table and free chain
+// ============================================================================
+
+module qm_link #(
+  parameter int QUEUES = 128
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // initialization
+  input  logic        init_start,
+  output logic        init_busy,
+
+  // page allocation, 0 = packer, 1 = flush
+  input  logic [1:0]  alloc_req,
+  output logic [1:0]  alloc_gnt,
+  output logic [13:0] alloc_page,
+
+  // packer link write
+  input  logic        set_req,
+  input  logic [13:0] set_page,
+  input  logic [13:0] set_next,
+  output logic        set_gnt,
+
+  // single page return from the readers
+  input  logic [3:0]  free_req,
+  input  logic [13:0] free_page [4],
+  output logic [3:0]  free_gnt,
+
+  // whole chain return from a flush
+  input  logic        splice_req,
+  input  logic [13:0] splice_head,
+  input  logic [13:0] splice_tail,
+  input  logic [14:0] splice_pages,
+  output logic        splice_gnt,
+
+  // next page lookup for the readers
+  input  logic [3:0]  next_req,
+  input  logic [13:0] next_page [4],
+  output logic [3:0]  next_gnt,
+  output logic [3:0]  next_done,
+  output logic [13:0] next_value,
+  output logic        next_error,
+
+  // host read
+  input  logic        host_req,
+  input  logic [13:0] host_page,
+  output logic        host_done,
+  output logic [13:0] host_value,
+  output logic        host_error,
+
+  input  logic        scrub_tick,
+  output logic        ecc_corrected,
+  output logic        ecc_uncorrectable,
+  output logic [14:0] free_count
+);
+
+  localparam int PAGES = router_pkg::PAGES;
+
+  // --------------------------------------------------------------------------
+  // Link RAM
+  // --------------------------------------------------------------------------
+  logic        ram_we;
+  logic [13:0] ram_waddr, ram_wdata;
+  logic        ram_re;
+  logic [13:0] ram_raddr;
+  logic [13:0] ram_rdata;
+  logic        ram_corr, ram_uncorr;
+
+  qm_ecc_ram #(.WIDTH(14), .DEPTH(PAGES)) u_ram (
+    .clk              (clk),
+    .wr_en            (ram_we),
+    .wr_addr          (ram_waddr),
+    .wr_data          (ram_wdata),
+    .rd_en            (ram_re),
+    .rd_addr          (ram_raddr),
+    .rd_data          (ram_rdata),
+    .rd_corrected     (ram_corr),
+    .rd_uncorrectable (ram_uncorr)
+  );
+
+  // --------------------------------------------------------------------------
+  // Free chain registers
+  // --------------------------------------------------------------------------
+  logic [13:0] head, tail, next;
+  logic        next_valid;
+  logic [14:0] count;
+  logic        init_run;
+  logic [13:0] init_page;
+
+  assign init_busy  = init_run;
+  assign free_count = count;
+  assign alloc_page = head;
+
+  // --------------------------------------------------------------------------
+  // Write-class arbitration, one chain operation per cycle
+  // --------------------------------------------------------------------------
+  logic        scrub_wb_req;
+  logic        scrub_wb_gnt;
+  logic [13:0] scrub_addr;
+  logic [13:0] scrub_data;
+  logic        alloc_ok;
+  logic [1:0]  free_sel;
+  logic        free_any;
+
+  assign alloc_ok = (count == 15'd1) || (count > 15'd1 && next_valid);
+
+  always_comb begin
+    free_sel = 2'd0;
+    free_any = 1'b0;
+    for (int i = 3; i >= 0; i--)
+      if (free_req[i]) begin
+        free_sel = 2'(i);
+        free_any = 1'b1;
+      end
+  end
+
+  logic refill_pending;
+
+  always_comb begin
+    alloc_gnt  = '0;
+    set_gnt    = 1'b0;
+    free_gnt   = '0;
+    splice_gnt = 1'b0;
+    scrub_wb_gnt = 1'b0;
+    ram_we     = 1'b0;
+    ram_waddr  = tail;
+    ram_wdata  = '0;
+    if (init_run) begin
+      ram_we    = 1'b1;
+      ram_waddr = init_page;
+      ram_wdata = init_page + 14'd1;
+    end else if (splice_req) begin
+      splice_gnt = 1'b1;
+      ram_we     = count != '0;
+      ram_wdata  = splice_head;
+    end else if (free_any) begin
+      free_gnt[free_sel] = 1'b1;
+      ram_we     = count != '0;
+      ram_wdata  = free_page[free_sel];
+    end else if (alloc_req[1] && alloc_ok && !refill_pending) begin
+      alloc_gnt[1] = 1'b1;
+    end else if (alloc_req[0] && alloc_ok && !refill_pending) begin
+      alloc_gnt[0] = 1'b1;
+    end else if (set_req) begin
+      set_gnt   = 1'b1;
+      ram_we    = 1'b1;
+      ram_waddr = set_page;
+      ram_wdata = set_next;
+    end else if (scrub_wb_req) begin
+      scrub_wb_gnt = 1'b1;
+      ram_we    = 1'b1;
+      ram_waddr = scrub_addr;
+      ram_wdata = scrub_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Chain state
+  // --------------------------------------------------------------------------
+  logic        refill_done;
+  logic [13:0] refill_value;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      head       <= '0;
+      tail       <= '0;
+      next       <= '0;
+      next_valid <= 1'b0;
+      count      <= '0;
+      init_run   <= 1'b0;
+      init_page  <= '0;
+    end else if (init_start) begin
+      init_run   <= 1'b1;
+      init_page  <= 14'(QUEUES);
+      head       <= 14'(QUEUES);
+      tail       <= 14'(PAGES - 1);
+      next       <= 14'(QUEUES + 1);
+      next_valid <= 1'b1;
+      count      <= 15'(PAGES - QUEUES);
+    end else if (init_run) begin
+      init_page <= init_page + 14'd1;
+      if (init_page == 14'(PAGES - 1)) init_run <= 1'b0;
+    end else begin
+      if (refill_done) begin
+        next       <= refill_value;
+        next_valid <= 1'b1;
+      end
+
+      if (splice_gnt) begin
+        if (count == '0) begin
+          head       <= splice_head;
+          next_valid <= 1'b0;
+        end else if (count == 15'd1) begin
+          next       <= splice_head;
+          next_valid <= 1'b1;
+        end
+        tail  <= splice_tail;
+        count <= count + splice_pages;
+      end else if (free_any) begin
+        if (count == '0) begin
+          head       <= free_page[free_sel];
+          next_valid <= 1'b0;
+        end else if (count == 15'd1) begin
+          next       <= free_page[free_sel];
+          next_valid <= 1'b1;
+        end
+        tail  <= free_page[free_sel];
+        count <= count + 15'd1;
+      end else if (alloc_gnt != '0) begin
+        head       <= next;
+        next_valid <= 1'b0;
+        count      <= count - 15'd1;
+      end
+    end
+
+  // --------------------------------------------------------------------------
+  // Read port: refill, reader lookups, scrub, host
+  // --------------------------------------------------------------------------
+  typedef enum logic [2:0] {RD_NONE, RD_REFILL, RD_NEXT, RD_SCRUB, RD_HOST} rd_kind_t;
+
+  rd_kind_t    rd_kind, rd_kind_q;
+  logic [1:0]  rd_client, rd_client_q;
+  logic        scrub_pending, scrub_read_q;
+  logic [13:0] scrub_next;
+  logic        host_pending;
+  logic [13:0] host_page_q;
+
+  always_comb begin
+    rd_kind   = RD_NONE;
+    rd_client = 2'd0;
+    ram_re    = 1'b0;
+    ram_raddr = head;
+    next_gnt  = '0;
+    if (init_run || init_start) begin
+      rd_kind = RD_NONE;
+    end else if (count > 15'd1 && !next_valid && !refill_pending) begin
+      rd_kind   = RD_REFILL;
+      ram_re    = 1'b1;
+      ram_raddr = head;
+    end else if (next_req != '0) begin
+      rd_kind = RD_NEXT;
+      ram_re  = 1'b1;
+      for (int i = 3; i >= 0; i--)
+        if (next_req[i]) rd_client = 2'(i);
+      next_gnt[rd_client] = 1'b1;
+      ram_raddr = next_page[rd_client];
+    end else if (scrub_pending && !scrub_wb_req && !scrub_read_q) begin
+      rd_kind   = RD_SCRUB;
+      ram_re    = 1'b1;
+      ram_raddr = scrub_next;
+    end else if (host_pending) begin
+      rd_kind   = RD_HOST;
+      ram_re    = 1'b1;
+      ram_raddr = host_page_q;
+    end
+  end
+
+  // A refill that meets an allocation would return a stale link, so
+  // allocation waits while the refill read is in flight.
+  assign refill_pending = rd_kind_q == RD_REFILL;
+  assign refill_done    = rd_kind_q == RD_REFILL;
+  assign refill_value   = ram_rdata;
+
+  logic scrub_dirty;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rd_kind_q     <= RD_NONE;
+      rd_client_q   <= '0;
+      scrub_pending <= 1'b0;
+      scrub_read_q  <= 1'b0;
+      scrub_next    <= '0;
+      scrub_addr    <= '0;
+      scrub_data    <= '0;
+      scrub_wb_req  <= 1'b0;
+      scrub_dirty   <= 1'b0;
+      host_pending  <= 1'b0;
+      host_page_q   <= '0;
+      next_done     <= '0;
+      next_value    <= '0;
+      next_error    <= 1'b0;
+      host_done     <= 1'b0;
+      host_value    <= '0;
+      host_error    <= 1'b0;
+      ecc_corrected     <= 1'b0;
+      ecc_uncorrectable <= 1'b0;
+    end else begin
+      rd_kind_q   <= rd_kind;
+      rd_client_q <= rd_client;
+
+      if (scrub_tick) scrub_pending <= 1'b1;
+      if (host_req) begin
+        host_pending <= 1'b1;
+        host_page_q  <= host_page;
+      end
+
+      next_done         <= '0;
+      host_done         <= 1'b0;
+      ecc_corrected     <= 1'b0;
+      ecc_uncorrectable <= 1'b0;
+
+      if (rd_kind == RD_SCRUB) begin
+        scrub_pending <= 1'b0;
+        scrub_read_q  <= 1'b1;
+        scrub_addr    <= scrub_next;
+        scrub_dirty   <= ram_we && ram_waddr == scrub_next;
+      end else if (ram_we && ram_waddr == scrub_addr) begin
+        scrub_dirty <= 1'b1;
+      end
+      if (rd_kind == RD_HOST) host_pending <= 1'b0;
+
+      case (rd_kind_q)
+        RD_NEXT: begin
+          next_done[rd_client_q] <= 1'b1;
+          next_value <= ram_rdata;
+          next_error <= ram_uncorr;
+        end
+        RD_SCRUB: begin
+          scrub_read_q <= 1'b0;
+          scrub_next   <= scrub_next + 14'd1;
+          scrub_data   <= ram_rdata;
+          scrub_wb_req <= ram_corr && !scrub_dirty && !(ram_we && ram_waddr == scrub_addr);
+        end
+        RD_HOST: begin
+          host_done  <= 1'b1;
+          host_value <= ram_rdata;
+          host_error <= ram_uncorr;
+        end
+        default: ;
+      endcase
+
+      if (rd_kind_q != RD_NONE) begin
+        ecc_corrected     <= ram_corr;
+        ecc_uncorrectable <= ram_uncorr;
+      end
+
+      // a newer write to the same word cancels the write-back
+      if (scrub_wb_req && (scrub_wb_gnt || (ram_we && ram_waddr == scrub_addr)))
+        scrub_wb_req <= 1'b0;
+    end
+
+endmodule

@@ -1,0 +1,649 @@
+// ============================================================================
+// qm_reader.sv — per-port record dequeue and unpacking
+// ============================================================================
+
+module qm_reader #(
+  parameter int VARIANT = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        cancel,
+  input  logic        enable,
+
+  input  logic        deq_valid,
+  output logic        deq_ready,
+  input  logic [6:0]  deq_queue,
+
+  output logic        dq_valid,
+  input  logic        dq_ready,
+  output router_pkg::pkt_word_t dq_word,
+  output router_pkg::deq_meta_t dq_meta,
+
+  input  logic [127:0] queue_blocked,
+  output logic        holding,
+  output logic [6:0]  holding_queue,
+
+  // head RAM client
+  output logic        head_req,
+  output logic        head_we,
+  output logic [6:0]  head_addr,
+  output logic [97:0] head_wdata,
+  input  logic        head_gnt,
+  input  logic        head_rvalid,
+  input  logic [97:0] head_rdata,
+
+  // tail RAM client
+  output logic        tail_req,
+  output logic [6:0]  tail_addr,
+  input  logic        tail_gnt,
+  input  logic        tail_rvalid,
+  input  logic [87:0] tail_rdata,
+
+  // link table
+  output logic        next_req,
+  output logic [13:0] next_page,
+  input  logic        next_gnt,
+  input  logic        next_done,
+  input  logic [13:0] next_value,
+  input  logic        next_error,
+  output logic        free_req,
+  output logic [13:0] free_page,
+  input  logic        free_gnt,
+
+  // queue-state operations
+  output logic        op_req,
+  output logic [2:0]  op_kind,
+  output logic [6:0]  op_queue,
+  output logic [11:0] op_bytes,
+  input  logic        op_gnt,
+  input  logic        res_valid,
+  input  logic        res_ok,
+
+  // SRAM reads
+  output logic        cmd_req,
+  output logic [19:0] cmd_addr,
+  output logic [5:0]  cmd_words_m1,
+  input  logic        cmd_gnt,
+  input  logic        word_valid,
+  input  logic [71:0] word_data,
+
+  // flush after an uncorrectable descriptor
+  output logic        flush_req,
+  output logic [6:0]  flush_queue,
+  input  logic        flush_ack,
+
+  output logic        desc_corrected,
+  output logic        desc_uncorrectable
+);
+
+  import router_pkg::*;
+
+  localparam logic [2:0] OP_DEQ  = 3'd1;
+  localparam logic [2:0] OP_FREE = 3'd2;
+  localparam int FIFO_DEPTH = 16;
+  localparam int BUF = 32;
+
+  typedef enum logic [4:0] {
+    R_IDLE, R_BLOCKED, R_HEAD, R_SETUP, R_FETCH, R_NEXT, R_FREE, R_FREE_OP, R_HEAD_PAGE,
+    R_TAIL_WORD, R_DESC, R_DEQ_PREP, R_DEQ_OP, R_DEQ_RES, R_DRAIN, R_PREP_HEAD, R_WRITE_HEAD,
+    R_ERROR, R_ERROR_DRAIN, R_FLUSH, R_MARK
+  } state_t;
+
+  state_t state;
+  state_t after_fetch;
+
+  logic [6:0]  queue;
+  logic [13:0] fpage;
+  logic [6:0]  fword;
+  logic [3:0]  skip;
+  logic        head_loaded, tail_loaded;
+  logic [13:0] tpage;
+  logic [5:0]  tword;
+  logic [3:0]  tfill;
+  logic [63:0] tdata;
+  logic [13:0] hpage;
+  logic [6:0]  hword;
+  logic        hvalid;
+  logic [71:0] hdata;
+
+  logic [11:0] covered;
+  logic [11:0] need_end;
+  logic [4:0]  outstanding;
+  logic        last_local;
+
+  // --------------------------------------------------------------------------
+  // Word FIFO
+  // --------------------------------------------------------------------------
+  logic [71:0] fifo_mem [FIFO_DEPTH];
+  logic [3:0]  fifo_wptr, fifo_rptr;
+  logic [4:0]  fifo_count;
+  logic        fifo_push, fifo_pop;
+  logic [71:0] fifo_in;
+  logic        local_push;
+  logic [71:0] local_word;
+  logic [4:0]  space;
+
+  assign fifo_push = word_valid || local_push;
+  assign fifo_in   = word_valid ? word_data : local_word;
+  assign space     = 5'(FIFO_DEPTH) - fifo_count - outstanding;
+
+  always_ff @(posedge clk)
+    if (fifo_push) fifo_mem[fifo_wptr] <= fifo_in;
+
+  // --------------------------------------------------------------------------
+  // Unpacking buffer
+  // --------------------------------------------------------------------------
+  // The unpacking buffer is a ring, so bytes are written and read at
+  // register-held pointers and the two sides do not form one long path.
+  logic [7:0]  ring [BUF];
+  logic [4:0]  ring_rd, ring_wr;
+  logic [5:0]  ucount;
+  logic        first_word;
+  logic [71:0] last_word;
+  logic [3:0]  remove;
+  logic [3:0]  append_bytes;
+  logic [71:0] pop_word;
+  logic [3:0]  pop_skip;
+  logic        body;
+  logic [10:0] remaining;
+  logic        sop_pending;
+  logic        out_take;
+  logic [3:0]  out_bytes;
+  logic        desc_take;
+  logic [2:0]  desc_size;
+  logic        desc_step;
+  logic [7:0]  ubuf [8];
+
+  assign pop_word = fifo_mem[fifo_rptr];
+  assign pop_skip = first_word ? skip : 4'd0;
+
+  always_comb
+    for (int n = 0; n < 8; n++) ubuf[n] = ring[5'(ring_rd + 5'(n))];
+
+  always_comb begin
+    out_bytes    = (remaining >= 11'd8) ? 4'd8 : remaining[3:0];
+    out_take     = body && remaining != '0 && 6'(out_bytes) <= ucount && (!dq_valid || dq_ready);
+    remove       = out_take ? out_bytes : (desc_take ? 4'(desc_size) : 4'd0);
+    fifo_pop     = fifo_count != '0 && ucount <= 6'(BUF - 9) && state != R_ERROR_DRAIN;
+    append_bytes = fifo_pop ? 4'd9 - pop_skip : 4'd0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Descriptor decode
+  // --------------------------------------------------------------------------
+  logic [25:0] access_data;
+  logic        access_corr, access_uncorr;
+  logic [10:0] first_data, second_data;
+  logic        first_corr, first_uncorr, second_corr, second_uncorr;
+
+  secded_dec #(.K(26)) u_dec_access (
+    .code ({ubuf[0], ubuf[1], ubuf[2], ubuf[3]}),
+    .data (access_data), .corrected (access_corr), .uncorrectable (access_uncorr)
+  );
+  secded_dec #(.K(11)) u_dec_first (
+    .code ({ubuf[0], ubuf[1]}),
+    .data (first_data), .corrected (first_corr), .uncorrectable (first_uncorr)
+  );
+  secded_dec #(.K(11)) u_dec_second (
+    .code ({ubuf[2], ubuf[3]}),
+    .data (second_data), .corrected (second_corr), .uncorrectable (second_uncorr)
+  );
+
+  logic [10:0] length;
+  logic [1:0]  proto;
+  logic        push;
+  logic [11:0] nh;
+
+  // --------------------------------------------------------------------------
+  // Fetch planning
+  // --------------------------------------------------------------------------
+  logic [11:0] gap;
+  logic [4:0]  words_left;
+  logic [13:0] gap_sum, gap_words;
+  logic [6:0]  page_left;
+  logic [6:0]  to_tail;
+  logic        at_tail;
+  logic [6:0]  burst;
+
+  always_comb begin
+    gap        = (need_end > covered) ? need_end - covered : 12'd0;
+    // ceil(gap / 9) as (gap + 8) * 57 / 512, exact below 136, and 16 words
+    // are the most a burst can take
+    gap_sum    = 14'(gap[7:0]) + 14'd8;
+    gap_words  = (gap_sum << 5) + (gap_sum << 4) + (gap_sum << 3) + gap_sum;
+    words_left = (gap > 12'd135) ? 5'd16 : 5'(gap_words >> 9);
+    page_left = 7'd64 - fword;
+    at_tail   = fpage == tpage && fword == {1'b0, tword};
+    to_tail   = (fpage == tpage && {1'b0, tword} > fword) ? {1'b0, tword} - fword : 7'd64;
+    burst     = 7'(words_left);
+    if (page_left < burst) burst = page_left;
+    if (to_tail < burst)   burst = to_tail;
+    if (7'(space) < burst) burst = 7'(space);
+  end
+
+  // requests leave from registers to keep the arbiters off the planning logic
+  logic        cmd_pending;
+  logic [6:0]  burst_q;
+  logic [19:0] cmd_addr_q;
+  logic [11:0] op_bytes_q;
+  logic [97:0] head_wdata_q;
+
+  assign cmd_req      = cmd_pending;
+  assign cmd_addr     = cmd_addr_q;
+  assign cmd_words_m1 = 6'(burst_q - 7'd1);
+
+  // --------------------------------------------------------------------------
+  // Client requests
+  // --------------------------------------------------------------------------
+  logic head_pending, tail_pending;
+
+  assign head_req   = (state == R_HEAD && !head_loaded && !head_pending)
+                   || state == R_HEAD_PAGE || state == R_WRITE_HEAD;
+  assign head_we    = state == R_HEAD_PAGE || state == R_WRITE_HEAD;
+  assign head_addr  = queue;
+  assign tail_req   = state == R_HEAD && !tail_loaded && !tail_pending;
+  assign tail_addr  = queue;
+
+  logic [11:0] leftover;
+  assign leftover = covered - need_end;
+
+  assign head_wdata = head_wdata_q;
+
+  logic next_pending;
+  assign next_req  = state == R_NEXT && !next_pending;
+  assign next_page = fpage;
+  logic [13:0] old_page;
+  assign free_req  = state == R_FREE;
+  assign free_page = old_page;
+
+  assign op_req   = state == R_FREE_OP || state == R_DEQ_OP;
+  assign op_kind  = (state == R_FREE_OP) ? OP_FREE : OP_DEQ;
+  assign op_queue = queue;
+  assign op_bytes = op_bytes_q;
+
+  assign flush_req   = state == R_FLUSH;
+  assign flush_queue = queue;
+
+  assign deq_ready     = state == R_IDLE && enable && !cancel;
+  assign holding       = state != R_IDLE && state != R_BLOCKED && state != R_MARK && state != R_FLUSH;
+  assign holding_queue = queue;
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+  logic        mark_send;
+  pkt_word_t   out_word;
+
+  always_comb begin
+    out_word        = '0;
+    out_word.sop    = sop_pending;
+    out_word.eop    = remaining <= 11'd8;
+    out_word.nbytes = (remaining >= 11'd8) ? 3'd0 : remaining[2:0];
+    for (int i = 0; i < 8; i++)
+      if (4'(i) < out_bytes) out_word.data[63 - 8*i -: 8] = ubuf[i];
+  end
+
+  assign mark_send = state == R_MARK && (!dq_valid || dq_ready);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      dq_valid <= 1'b0;
+      dq_word  <= '0;
+      dq_meta  <= '0;
+    end else if (cancel) begin
+      dq_valid <= 1'b0;
+    end else begin
+      if (dq_valid && dq_ready) dq_valid <= 1'b0;
+      if (out_take) begin
+        dq_valid <= 1'b1;
+        dq_word  <= out_word;
+        if (sop_pending) begin
+          dq_meta          <= '0;
+          dq_meta.queue    <= queue;
+          dq_meta.length   <= length;
+          dq_meta.nh       <= nh;
+          dq_meta.proto    <= proto;
+          dq_meta.push     <= push;
+        end
+      end else if (mark_send) begin
+        dq_valid         <= 1'b1;
+        dq_word          <= '0;
+        dq_word.sop      <= 1'b1;
+        dq_word.eop      <= 1'b1;
+        dq_meta          <= '0;
+        dq_meta.queue    <= queue;
+        dq_meta.desc_err <= 1'b1;
+      end
+    end
+
+  // --------------------------------------------------------------------------
+  // Sequencer
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state        <= R_IDLE;
+      after_fetch  <= R_DESC;
+      queue        <= '0;
+      fpage        <= '0;
+      fword        <= '0;
+      skip         <= '0;
+      head_loaded  <= 1'b0;
+      tail_loaded  <= 1'b0;
+      head_pending <= 1'b0;
+      tail_pending <= 1'b0;
+      next_pending <= 1'b0;
+      cmd_pending  <= 1'b0;
+      burst_q      <= '0;
+      cmd_addr_q   <= '0;
+      op_bytes_q   <= '0;
+      head_wdata_q <= '0;
+      tpage        <= '0;
+      tword        <= '0;
+      tfill        <= '0;
+      tdata        <= '0;
+      hpage        <= '0;
+      hword        <= '0;
+      hvalid       <= 1'b0;
+      hdata        <= '0;
+      covered      <= '0;
+      need_end     <= '0;
+      outstanding  <= '0;
+      last_local   <= 1'b0;
+      old_page     <= '0;
+      fifo_wptr    <= '0;
+      fifo_rptr    <= '0;
+      fifo_count   <= '0;
+      local_push   <= 1'b0;
+      local_word   <= '0;
+      ucount       <= '0;
+      first_word   <= 1'b0;
+      last_word    <= '0;
+      body         <= 1'b0;
+      remaining    <= '0;
+      sop_pending  <= 1'b0;
+      desc_take    <= 1'b0;
+      desc_size    <= '0;
+      desc_step    <= 1'b0;
+      length       <= '0;
+      proto        <= '0;
+      push         <= 1'b0;
+      nh           <= '0;
+      desc_corrected     <= 1'b0;
+      desc_uncorrectable <= 1'b0;
+      for (int j = 0; j < BUF; j++) ring[j] <= '0;
+      ring_rd      <= '0;
+      ring_wr      <= '0;
+    end else if (cancel) begin
+      state        <= R_IDLE;
+      ring_rd      <= '0;
+      ring_wr      <= '0;
+      outstanding  <= '0;
+      fifo_wptr    <= '0;
+      fifo_rptr    <= '0;
+      fifo_count   <= '0;
+      ucount       <= '0;
+      body         <= 1'b0;
+      local_push   <= 1'b0;
+      desc_take    <= 1'b0;
+      head_pending <= 1'b0;
+      tail_pending <= 1'b0;
+      next_pending <= 1'b0;
+      cmd_pending  <= 1'b0;
+    end else begin
+      local_push         <= 1'b0;
+      desc_take          <= 1'b0;
+      desc_corrected     <= 1'b0;
+      desc_uncorrectable <= 1'b0;
+
+      // word FIFO and unpacking buffer
+      if (fifo_push) fifo_wptr <= fifo_wptr + 4'd1;
+      if (fifo_pop) begin
+        fifo_rptr  <= fifo_rptr + 4'd1;
+        first_word <= 1'b0;
+        last_word  <= pop_word;
+      end
+      fifo_count <= fifo_count + 5'(fifo_push) - 5'(fifo_pop);
+      if (word_valid) outstanding <= outstanding - 5'd1 + ((cmd_gnt && cmd_req) ? 5'(burst_q) : 5'd0);
+      else if (cmd_gnt && cmd_req) outstanding <= outstanding + 5'(burst_q);
+      for (int j = 0; j < BUF; j++) begin
+        logic [4:0] offset;
+        offset = 5'(j) - ring_wr;
+        if (fifo_pop && {1'b0, offset} < {2'b00, append_bytes})
+          ring[j] <= pop_word[71 - 8*(int'(offset) + int'(pop_skip)) -: 8];
+      end
+      ring_wr <= ring_wr + 5'(append_bytes);
+      ring_rd <= ring_rd + 5'(remove);
+      ucount  <= ucount + 6'(append_bytes) - 6'(remove);
+      if (out_take) begin
+        remaining   <= remaining - 11'(out_bytes);
+        sop_pending <= 1'b0;
+      end
+
+      case (state)
+        R_IDLE:
+          if (deq_valid && deq_ready) begin
+            queue       <= deq_queue;
+            head_loaded <= 1'b0;
+            tail_loaded <= 1'b0;
+            state       <= queue_blocked[deq_queue] ? R_BLOCKED : R_HEAD;
+          end
+
+        R_BLOCKED:
+          if (!queue_blocked[queue]) state <= R_MARK;
+
+        R_MARK:
+          if (mark_send) state <= R_IDLE;
+
+        R_HEAD: begin
+          if (head_gnt && head_req) head_pending <= 1'b1;
+          if (tail_gnt && tail_req) tail_pending <= 1'b1;
+          if (head_rvalid) begin
+            head_pending <= 1'b0;
+            head_loaded  <= 1'b1;
+            hpage  <= head_rdata[97:84];
+            hword  <= head_rdata[83:77];
+            skip   <= head_rdata[76:73];
+            hvalid <= head_rdata[72];
+            hdata  <= head_rdata[71:0];
+          end
+          if (tail_rvalid) begin
+            tail_pending <= 1'b0;
+            tail_loaded  <= 1'b1;
+            tpage <= tail_rdata[87:74];
+            tword <= tail_rdata[73:68];
+            tfill <= tail_rdata[67:64];
+            tdata <= tail_rdata[63:0];
+          end
+          if (head_loaded && tail_loaded) state <= R_SETUP;
+        end
+
+        R_SETUP: begin
+          fpage      <= hpage;
+          first_word <= 1'b1;
+          ucount     <= '0;
+          ring_rd    <= '0;
+          ring_wr    <= '0;
+          body       <= 1'b0;
+          last_local <= 1'b0;
+          desc_step  <= 1'b0;
+          need_end   <= 12'(skip) + ((VARIANT == ACCESS) ? 12'd4 : 12'd2);
+          if (hvalid) begin
+            local_push <= 1'b1;
+            local_word <= hdata;
+            fword      <= hword + 7'd1;
+            covered    <= 12'd9;
+          end else begin
+            fword      <= hword;
+            covered    <= '0;
+          end
+          after_fetch <= R_DESC;
+          state       <= R_FETCH;
+        end
+
+        R_FETCH:
+          if (cmd_pending) begin
+            if (cmd_gnt) begin
+              cmd_pending <= 1'b0;
+              fword       <= fword + burst_q;
+              covered     <= covered + {2'b00, burst_q, 3'b000} + 12'(burst_q);
+            end
+          end else if (gap == '0) begin
+            state <= after_fetch;
+          end else if (fword == 7'd64) begin
+            state <= R_NEXT;
+          end else if (at_tail) begin
+            state <= R_TAIL_WORD;
+          end else if (burst != '0) begin
+            cmd_pending <= 1'b1;
+            burst_q     <= burst;
+            cmd_addr_q  <= {fpage, fword[5:0]};
+          end
+
+        R_TAIL_WORD:
+          // local words go in order behind every read already issued
+          if (outstanding == '0 && space != '0 && !word_valid) begin
+            if (words_left != 5'd1 || gap > 12'(tfill)) begin
+              state <= R_ERROR;
+            end else begin
+              local_push <= 1'b1;
+              local_word <= {tdata, 8'h00};
+              last_local <= 1'b1;
+              fword      <= fword + 7'd1;
+              covered    <= covered + 12'd9;
+              state      <= R_FETCH;
+            end
+          end
+
+        R_NEXT: begin
+          if (next_gnt && next_req) next_pending <= 1'b1;
+          if (next_done) begin
+            next_pending <= 1'b0;
+            if (next_error) begin
+              state <= R_ERROR;
+            end else begin
+              old_page <= fpage;
+              fpage    <= next_value;
+              fword    <= '0;
+              state    <= R_FREE;
+            end
+          end
+        end
+
+        R_FREE:      if (free_gnt) state <= R_FREE_OP;
+        R_FREE_OP:   if (op_gnt) begin
+          head_wdata_q <= {fpage, 7'd0, 4'd0, 1'b0, 72'd0};
+          state        <= R_HEAD_PAGE;
+        end
+        R_HEAD_PAGE: if (head_gnt) state <= R_FETCH;
+
+        R_DESC:
+          if (ucount >= (((VARIANT == ACCESS) || desc_step) ? 6'd4 : 6'd2)) begin
+            if (VARIANT == ACCESS) begin
+              desc_corrected     <= access_corr;
+              desc_uncorrectable <= access_uncorr;
+              length    <= access_data[10:0];
+              nh        <= access_data[22:11];
+              push      <= access_data[23];
+              proto     <= access_data[25:24];
+              desc_take <= 1'b1;
+              desc_size <= 3'd4;
+              need_end  <= need_end + 12'(access_data[10:0]);
+              state     <= (access_uncorr || access_data[10:0] == '0
+                            || access_data[10:0] > 11'(MTU_IN)) ? R_ERROR : R_DEQ_PREP;
+            end else if (!desc_step) begin
+              desc_corrected     <= first_corr;
+              desc_uncorrectable <= first_uncorr;
+              push <= 1'b0;
+              nh   <= '0;
+              if (first_uncorr) begin
+                state <= R_ERROR;
+              end else if (first_data[10:4] == 7'h7F) begin
+                if (first_data[3:2] != 2'b00) state <= R_ERROR;
+                proto       <= first_data[1:0];
+                desc_step   <= 1'b1;
+                need_end    <= need_end + 12'd2;
+                after_fetch <= R_DESC;
+                state       <= R_FETCH;
+              end else begin
+                proto     <= PROTO_MPLS;
+                length    <= first_data;
+                desc_take <= 1'b1;
+                desc_size <= 3'd2;
+                  need_end  <= need_end + 12'(first_data);
+                state     <= (first_data == '0 || first_data > 11'(MTU_IN)) ? R_ERROR : R_DEQ_PREP;
+              end
+            end else begin
+              desc_corrected     <= second_corr;
+              desc_uncorrectable <= second_uncorr;
+              length    <= second_data;
+              desc_take <= 1'b1;
+              desc_size <= 3'd4;
+              need_end  <= need_end + 12'(second_data);
+              state     <= (second_uncorr || second_data == '0 || second_data > 11'(MTU_IN))
+                           ? R_ERROR : R_DEQ_PREP;
+            end
+          end
+
+        R_DEQ_PREP: begin
+          op_bytes_q <= need_end - 12'(skip);
+          state      <= R_DEQ_OP;
+        end
+
+        R_DEQ_OP:
+          if (op_gnt) state <= R_DEQ_RES;
+
+        R_DEQ_RES:
+          if (res_valid) begin
+            if (!res_ok) begin
+              state <= R_ERROR;
+            end else begin
+              body        <= 1'b1;
+              remaining   <= length;
+              sop_pending <= 1'b1;
+              after_fetch <= R_DRAIN;
+              state       <= R_FETCH;
+            end
+          end
+
+        R_DRAIN:
+          if (remaining == '0 && !(dq_valid && !dq_ready) && fifo_count == '0 && outstanding == '0) begin
+            body  <= 1'b0;
+            state <= R_PREP_HEAD;
+          end
+
+        R_PREP_HEAD: begin
+          if (leftover == '0)
+            head_wdata_q <= {fpage, fword, 4'd0, 1'b0, 72'd0};
+          else
+            head_wdata_q <= {fpage, fword - 7'd1, 4'(12'd9 - leftover), !last_local, last_word};
+          state <= R_WRITE_HEAD;
+        end
+
+        R_WRITE_HEAD:
+          if (head_gnt) begin
+            ucount <= '0;
+            state  <= R_IDLE;
+          end
+
+        R_ERROR: begin
+          body  <= 1'b0;
+          state <= R_ERROR_DRAIN;
+        end
+
+        R_ERROR_DRAIN:
+          // discard reads still in flight before handing the queue to the flush
+          if (outstanding == '0) begin
+            fifo_rptr  <= fifo_wptr + (fifo_push ? 4'd1 : 4'd0);
+            fifo_count <= '0;
+            ucount     <= '0;
+            state      <= R_FLUSH;
+          end
+
+        R_FLUSH:
+          if (flush_ack) state <= R_MARK;
+
+        default: state <= R_IDLE;
+      endcase
+    end
+
+endmodule

@@ -1,0 +1,308 @@
+// ============================================================================
+// sram_ctrl.sv — lockstep ZBT SRAM pair controller and clock crossing
+// ============================================================================
+
+module sram_ctrl #(
+  parameter int CAPTURE = 3
+) (
+  input  logic        clear,
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        sram_clk,
+  input  logic        sram_rst,
+
+  input  logic        sram_cmd_valid,
+  output logic        sram_cmd_ready,
+  input  logic        sram_cmd_write,
+  input  logic [19:0] sram_cmd_addr,
+  input  logic [5:0]  sram_cmd_words_m1,
+  input  logic        sram_wr_valid,
+  output logic        sram_wr_ready,
+  input  logic [71:0] sram_wr_data,
+  output logic        sram_rd_valid,
+  output logic [71:0] sram_rd_data,
+  output logic        sram_up,
+
+  output logic [19:0] sram_a_addr,
+  output logic [19:0] sram_b_addr,
+  inout  wire  [35:0] sram_a_dq,
+  inout  wire  [35:0] sram_b_dq,
+  output logic        sram_a_clk,
+  output logic        sram_a_ce_n,
+  output logic        sram_a_we_n,
+  output logic        sram_a_oe_n,
+  output logic        sram_b_clk,
+  output logic        sram_b_ce_n,
+  output logic        sram_b_we_n,
+  output logic        sram_b_oe_n,
+  input  logic        sram_a_fb,
+  input  logic        sram_b_fb,
+
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [3:0]  reg_index,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata
+);
+
+  // ==========================================================================
+  // Clock crossing FIFOs
+  // ==========================================================================
+  logic        cmd_full, cmd_far_down;
+  logic        cmd_rd_en, cmd_rd_valid, cmd_empty, cmd_rd_far_down;
+  logic [26:0] cmd_rd_data;
+  logic        wd_full, wd_far_down;
+  logic        wd_rd_en, wd_rd_valid, wd_empty, wd_rd_far_down;
+  logic [71:0] wd_rd_data;
+  logic        rdf_wr_en, rdf_full, rdf_far_down;
+  logic [9:0]  rdf_level;
+  logic [71:0] rdf_wr_data;
+  logic        rdf_empty, rdf_rd_far_down;
+  logic [5:0]  cmd_level_unused;
+  logic [9:0]  wd_level_unused;
+
+  async_fifo #(.WIDTH(27), .ADDR_W(5)) u_cmd (
+    .clear       (clear),
+    .wr_clk      (core_clk),
+    .wr_rst      (core_rst),
+    .wr_en       (sram_cmd_valid && sram_cmd_ready),
+    .wr_data     ({sram_cmd_write, sram_cmd_addr, sram_cmd_words_m1}),
+    .wr_full     (cmd_full),
+    .wr_far_down (cmd_far_down),
+    .wr_level    (cmd_level_unused),
+    .rd_clk      (sram_clk),
+    .rd_rst      (sram_rst),
+    .rd_en       (cmd_rd_en),
+    .rd_data     (cmd_rd_data),
+    .rd_valid    (cmd_rd_valid),
+    .rd_empty    (cmd_empty),
+    .rd_far_down (cmd_rd_far_down)
+  );
+
+  async_fifo #(.WIDTH(72), .ADDR_W(9)) u_write_data (
+    .clear       (clear),
+    .wr_clk      (core_clk),
+    .wr_rst      (core_rst),
+    .wr_en       (sram_wr_valid && sram_wr_ready),
+    .wr_data     (sram_wr_data),
+    .wr_full     (wd_full),
+    .wr_far_down (wd_far_down),
+    .wr_level    (wd_level_unused),
+    .rd_clk      (sram_clk),
+    .rd_rst      (sram_rst),
+    .rd_en       (wd_rd_en),
+    .rd_data     (wd_rd_data),
+    .rd_valid    (wd_rd_valid),
+    .rd_empty    (wd_empty),
+    .rd_far_down (wd_rd_far_down)
+  );
+
+  async_fifo #(.WIDTH(72), .ADDR_W(9)) u_read_data (
+    .clear       (clear),
+    .wr_clk      (sram_clk),
+    .wr_rst      (sram_rst),
+    .wr_en       (rdf_wr_en),
+    .wr_data     (rdf_wr_data),
+    .wr_full     (rdf_full),
+    .wr_far_down (rdf_far_down),
+    .wr_level    (rdf_level),
+    .rd_clk      (core_clk),
+    .rd_rst      (core_rst),
+    .rd_en       (!rdf_empty),
+    .rd_data     (sram_rd_data),
+    .rd_valid    (sram_rd_valid),
+    .rd_empty    (rdf_empty),
+    .rd_far_down (rdf_rd_far_down)
+  );
+
+  // The queue manager drains read data every cycle, so the core side never
+  // holds it back.
+  assign sram_cmd_ready = !cmd_full && !cmd_far_down;
+  assign sram_wr_ready  = !wd_full && !wd_far_down;
+  assign sram_up        = !cmd_far_down && !wd_far_down && !rdf_rd_far_down;
+
+  // ==========================================================================
+  // Command sequencing (sram_clk)
+  // ==========================================================================
+  logic        cur_valid, cur_write;
+  logic [19:0] cur_addr;
+  logic [5:0]  cur_left;
+  logic        eff_valid, eff_write;
+  logic [19:0] eff_addr;
+  logic [5:0]  eff_left;
+  logic        issue, issue_write, issue_read;
+  logic        last_write;
+  logic [3:0]  inflight;
+  logic        sram_usable;
+  logic        read_room;
+
+  // Room in the read-data FIFO is judged a cycle late, from a level that
+  // leaves space for every read that can be in flight meanwhile.
+  logic [9:0] rdf_level_q;
+  always_ff @(posedge sram_clk or posedge sram_rst)
+    if (sram_rst) begin
+      rdf_level_q <= '0;
+      read_room   <= 1'b0;
+    end else begin
+      rdf_level_q <= rdf_level;
+      read_room   <= 11'(rdf_level_q) + 11'(inflight) < 11'd488;
+    end
+
+  assign sram_usable = !cmd_rd_far_down && !wd_rd_far_down && !rdf_far_down;
+
+  always_comb begin
+    if (cmd_rd_valid) begin
+      eff_valid = 1'b1;
+      eff_write = cmd_rd_data[26];
+      eff_addr  = cmd_rd_data[25:6];
+      eff_left  = cmd_rd_data[5:0];
+    end else begin
+      eff_valid = cur_valid;
+      eff_write = cur_write;
+      eff_addr  = cur_addr;
+      eff_left  = cur_left;
+    end
+
+    // A read right after a write waits one cycle so the pads release DQ
+    // before the SRAM drives it.
+    issue_write = eff_valid && eff_write && !wd_empty;
+    issue_read  = eff_valid && !eff_write && !last_write && read_room;
+    issue       = sram_usable && (issue_write || issue_read);
+
+    cmd_rd_en = sram_usable && !cmd_empty && !cmd_rd_valid
+                && (!eff_valid || (issue && eff_left == '0));
+    wd_rd_en  = sram_usable && issue && eff_write;
+  end
+
+  always_ff @(posedge sram_clk or posedge sram_rst)
+    if (sram_rst) begin
+      cur_valid  <= 1'b0;
+      cur_write  <= 1'b0;
+      cur_addr   <= '0;
+      cur_left   <= '0;
+      last_write <= 1'b0;
+    end else begin
+      last_write <= issue && eff_write;
+      if (issue) begin
+        cur_valid <= eff_left != '0;
+        cur_write <= eff_write;
+        cur_addr  <= eff_addr + 20'd1;
+        cur_left  <= eff_left - 6'd1;
+      end else if (cmd_rd_valid) begin
+        cur_valid <= 1'b1;
+        cur_write <= eff_write;
+        cur_addr  <= eff_addr;
+        cur_left  <= eff_left;
+      end
+    end
+
+  // ==========================================================================
+  // Pad pipeline
+  // ==========================================================================
+  // cycle a: issue; a+1: address on the pads; a+3: write data on the pads;
+  // read data is captured in the input cells at the edge that starts cycle
+  // a+1+CAPTURE.
+  logic        addr_ce_n, addr_we_n;
+  logic [19:0] addr_next;
+  logic [71:0] write_stage;
+  logic        write_stage_valid;
+  logic        dq_drive;
+  logic [CAPTURE:0] read_pipe;
+  logic [71:0] dq_captured;
+  logic        oe_n_next;
+
+  assign addr_ce_n = !issue;
+  assign addr_we_n = !(issue && eff_write);
+  assign addr_next = eff_addr;
+  assign oe_n_next = 1'b0;
+
+  sram_oreg #(.WIDTH(20)) u_a_addr (.clk(sram_clk), .rst(sram_rst), .d(addr_next), .q(sram_a_addr));
+  sram_oreg #(.WIDTH(20)) u_b_addr (.clk(sram_clk), .rst(sram_rst), .d(addr_next), .q(sram_b_addr));
+
+  // control pins come out of reset deselected
+  logic [2:0] a_ctrl_n, b_ctrl_n;
+  sram_oreg #(.WIDTH(3)) u_a_ctrl (.clk(sram_clk), .rst(sram_rst),
+    .d(~{addr_ce_n, addr_we_n, oe_n_next}), .q(a_ctrl_n));
+  sram_oreg #(.WIDTH(3)) u_b_ctrl (.clk(sram_clk), .rst(sram_rst),
+    .d(~{addr_ce_n, addr_we_n, oe_n_next}), .q(b_ctrl_n));
+  assign {sram_a_ce_n, sram_a_we_n, sram_a_oe_n} = ~a_ctrl_n;
+  assign {sram_b_ce_n, sram_b_we_n, sram_b_oe_n} = ~b_ctrl_n;
+
+  sram_clkout u_a_clk (.clk(sram_clk), .rst(sram_rst), .q(sram_a_clk));
+  sram_clkout u_b_clk (.clk(sram_clk), .rst(sram_rst), .q(sram_b_clk));
+
+  always_ff @(posedge sram_clk or posedge sram_rst)
+    if (sram_rst) begin
+      write_stage       <= '0;
+      write_stage_valid <= 1'b0;
+      dq_drive          <= 1'b0;
+      read_pipe         <= '0;
+      inflight          <= '0;
+    end else begin
+      write_stage       <= wd_rd_data;
+      write_stage_valid <= wd_rd_valid;
+      dq_drive          <= write_stage_valid;
+      read_pipe         <= {read_pipe[CAPTURE-1:0], issue && !eff_write};
+      inflight          <= inflight + 4'(issue && !eff_write) - 4'(read_pipe[CAPTURE]);
+    end
+
+  sram_dq_pad #(.WIDTH(36)) u_a_dq (
+    .clk (sram_clk), .rst (sram_rst), .out_data (write_stage[71:36]), .drive (dq_drive),
+    .in_data (dq_captured[71:36]), .pad (sram_a_dq)
+  );
+  sram_dq_pad #(.WIDTH(36)) u_b_dq (
+    .clk (sram_clk), .rst (sram_rst), .out_data (write_stage[35:0]), .drive (dq_drive),
+    .in_data (dq_captured[35:0]), .pad (sram_b_dq)
+  );
+
+  assign rdf_wr_en   = read_pipe[CAPTURE];
+  assign rdf_wr_data = dq_captured;
+
+  // Read data is captured with the internal clock, so the feedback clocks
+  // are not used. The budget in the unit documentation shows the margin.
+  logic unused_inputs;
+  assign unused_inputs = ^{sram_a_fb, sram_b_fb, reg_we, reg_index, reg_wdata, cmd_level_unused,
+                           wd_level_unused, rdf_full, cmd_rd_far_down};
+
+  // ==========================================================================
+  // Status and counters (core_clk)
+  // ==========================================================================
+  logic [31:0] write_bursts, read_bursts, write_words, read_words;
+  logic [15:0] restarts;
+  logic        up_q;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      write_bursts <= '0;
+      read_bursts  <= '0;
+      write_words  <= '0;
+      read_words   <= '0;
+      restarts     <= '0;
+      up_q         <= 1'b0;
+      reg_ack      <= 1'b0;
+      reg_rdata    <= '0;
+    end else begin
+      up_q <= sram_up;
+      if (up_q && !sram_up) restarts <= restarts + 16'd1;
+      if (sram_cmd_valid && sram_cmd_ready) begin
+        if (sram_cmd_write) write_bursts <= write_bursts + 32'd1;
+        else                read_bursts  <= read_bursts + 32'd1;
+      end
+      if (sram_wr_valid && sram_wr_ready) write_words <= write_words + 32'd1;
+      if (sram_rd_valid)                  read_words  <= read_words + 32'd1;
+
+      reg_ack <= reg_req;
+      case (reg_addr)
+        16'h0200: reg_rdata <= {30'd0, sram_up, up_q};
+        16'h0204: reg_rdata <= write_bursts;
+        16'h0208: reg_rdata <= read_bursts;
+        16'h020C: reg_rdata <= write_words;
+        16'h0210: reg_rdata <= read_words;
+        16'h0214: reg_rdata <= {16'd0, restarts};
+        default:  reg_rdata <= router_pkg::REG_UNKNOWN;
+      endcase
+    end
+
+endmodule
