@@ -27,6 +27,8 @@ inline void wred_update_average(WredQueue& queue, uint32_t depth, uint32_t time,
     if (shift > 31) shift = 31;
     queue.average >>= shift;
   }
+  // an arrival dropped at an empty queue leaves it empty: decay restarts here
+  if (depth == 0) queue.empty_since = time;
   int64_t difference = ((int64_t)depth << 8) - (int64_t)queue.average;
   queue.average = (uint32_t)((int64_t)queue.average + (difference >> weight));
 }

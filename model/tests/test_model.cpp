@@ -95,6 +95,17 @@ MODEL_TEST(wred_hand_cases)
   queue.empty_since = 0;
   wred_update_average(queue, 0, 0, 2, 10);
   EXPECT(queue.average == 5, "floored average %u", queue.average);
+
+  // a dropped arrival at an empty queue restarts the idle time, so a second
+  // arrival 1,023 cycles later sees no further halving
+  queue.average     = 64000;
+  queue.empty_since = 0;
+  wred_update_average(queue, 0, 2048, 15, 10);
+  uint32_t after_first = queue.average;
+  wred_update_average(queue, 0, 2048 + 1023, 15, 10);
+  EXPECT(queue.empty_since == 2048 + 1023, "idle start %u not restarted", queue.empty_since);
+  EXPECT(queue.average >= after_first - (after_first >> 15) - 1,
+         "average %u halved again after %u", queue.average, after_first);
   return true;
 }
 
