@@ -709,8 +709,10 @@ lookup sees the tables either before or after any one write. The table
 compiler orders its writes so that every intermediate image answers every
 address with its old or its new route. An insert shifts entries toward the
 tail one at a time, the moved entry first duplicating its neighbour so that
-the table stays sorted. A separator is rewritten right after the leaf word it
-names. Results are rewritten in place.
+the table stays sorted. When the first key of a leaf word rises, its
+separator is rewritten before the leaf word, and when it falls, after it.
+Otherwise an address between the two keys would walk to a word that holds no
+key at or below it. Results are rewritten in place.
 
 7 Policer
 =========
@@ -880,6 +882,8 @@ included:
    if depth[q] = 0 and avg ≠ 0:
        idle = (time − t_empty[q]) mod 2^32
        avg  = avg >> min(idle >> idle_shift, 31)
+   if depth[q] = 0:
+       t_empty[q] = time
    avg = avg + ((depth[q] << 8) − avg) >>> w       # w = weight of the class, 1 to 15
    a   = avg >> 8
    if   a <  min_th: pass
@@ -889,8 +893,10 @@ included:
        draw r; drop if r < p
 
 The shift >>> is arithmetic with the result rounded toward minus infinity.
-t_empty[q] is the time of the dequeue-done event that made depth[q] zero, and
-``idle_shift`` is a global register. A profile per class and colour gives
+t_empty[q] is the time of the dequeue-done event that made depth[q] zero, or
+of the last arrival that found the queue empty, so an arrival that is dropped at
+an empty queue restarts the idle time and the same idle period never decays the
+average twice. ``idle_shift`` is a global register. A profile per class and colour gives
 min_th[23:0], max_th[23:0] and slope[15:0]. Updating the average on dropped
 arrivals and decaying it over idle time keep a drained queue from dropping
 everything that follows (review finding 7).
