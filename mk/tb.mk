@@ -1,0 +1,108 @@
+# ============================================================================
+# tb.mk — top-level testbench build and case runs
+# ============================================================================
+
+TB_DIR      := $(BUILD)/tb
+TB_JOBS     ?= 4
+TB_VARIANTS ?= access transit
+TB_CASES    ?= tests/cases/ci.list
+TB_FULL     ?= tests/cases/full.list
+
+TB_SOURCES  := tb/tb_pkg.sv tb/demod_tx.sv tb/mod_rx.sv tb/zbt_sram.sv tb/spi_host.sv \
+               tb/tb_top.sv
+TB_MODEL_SRC = $(sort $(wildcard model/src/*.cpp)) $(wildcard model/dpi/router_model_dpi.cpp)
+TB_PACKAGES  = rtl/common/router_pkg.sv \
+               $(filter-out rtl/common/router_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
+TB_RTL       = $(TB_PACKAGES) \
+               $(filter-out $(TB_PACKAGES),$(sort $(RTL_COMMON) $(wildcard rtl/*/*.sv))) \
+               $(sort $(wildcard sim/primitives/*.v))
+
+# the design is linted elsewhere, so its style warnings are not repeated here
+TB_VFLAGS   := --timing --cc --exe --build -j 3 --top-module tb_top \
+               --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+               -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+               -CFLAGS -O1 -CFLAGS -std=c++17 -Itb -Imodel/dpi
+
+variant_number = $(if $(filter transit,$(1)),1,0)
+
+.PHONY: tb-build test test-full tb-selftest-build tb-fourstate tb-netlist
+
+# a failed build leaves no stamp, so the runner fails every case of it; a
+# model that does not build leaves a testbench whose cases fail on that
+tb-build:
+	@for variant in $(TB_VARIANTS); do \
+	  rm -f $(TB_DIR)/$$variant/built; \
+	  mkdir -p $(TB_DIR)/$$variant; \
+	  python3 tb/obs_probe.py rtl $(TB_DIR)/$$variant/tb_obs.svh; \
+	  number=$$( [ $$variant = transit ] && echo 1 || echo 0 ); \
+	  verilator $(TB_VFLAGS) -GVARIANT=$$number +define+TB_MODEL \
+	    -I$(TB_DIR)/$$variant -Mdir $(TB_DIR)/$$variant/obj -o tb_$$variant \
+	    $(TB_RTL) $(TB_SOURCES) tb/tb_main.cpp $(abspath $(TB_MODEL_SRC)) \
+	    > $(TB_DIR)/$$variant/build.log 2>&1 \
+	  || { echo "tb-build: $$variant with the model failed, building without it"; \
+	       grep -m 5 -i 'error' $(TB_DIR)/$$variant/build.log; \
+	       verilator $(TB_VFLAGS) -GVARIANT=$$number \
+	         -I$(TB_DIR)/$$variant -Mdir $(TB_DIR)/$$variant/obj_plain -o tb_$$variant \
+	         $(TB_RTL) $(TB_SOURCES) tb/tb_main.cpp \
+	         > $(TB_DIR)/$$variant/build_plain.log 2>&1 \
+	       && mkdir -p $(TB_DIR)/$$variant/obj \
+	       && cp $(TB_DIR)/$$variant/obj_plain/tb_$$variant $(TB_DIR)/$$variant/obj/; } \
+	  && touch $(TB_DIR)/$$variant/built \
+	  || { echo "tb-build: $$variant failed, see $(TB_DIR)/$$variant/build_plain.log"; \
+	       grep -m 5 '%Error' $(TB_DIR)/$$variant/build_plain.log; }; \
+	done
+
+test:
+	-@$(MAKE) --no-print-directory tb-build tb-selftest-build
+	python3 tb/run_cases.py --build $(TB_DIR) --jobs $(TB_JOBS) $(TB_CASES)
+
+test-full:
+	-@$(MAKE) --no-print-directory tb-build
+	python3 tb/run_cases.py --build $(TB_DIR) --jobs 3 --report $(TB_DIR)/full_report.txt $(TB_FULL)
+
+# the link models looped into each other; the case list runs it with and
+# without a planted CRC error
+tb-selftest-build:
+	@mkdir -p $(TB_DIR)/selftest
+	@rm -f $(TB_DIR)/selftest/built
+	verilator --binary --timing -j 3 --top-module link_selftest --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-ZERODLY -Mdir $(TB_DIR)/selftest/obj -o link_selftest \
+	  rtl/common/router_pkg.sv tb/tb_pkg.sv tb/demod_tx.sv tb/mod_rx.sv tb/link_selftest.sv \
+	  > $(TB_DIR)/selftest/build.log 2>&1 && touch $(TB_DIR)/selftest/built
+
+# Icarus cannot read the SystemVerilog sources, so Yosys elaborates them into
+# plain Verilog first; no optimization or mapping is applied
+TB_RTL_ONLY = $(filter-out sim/primitives/%,$(TB_RTL))
+YOSYS_SHARE ?= $(shell yosys-config --datdir 2>/dev/null)
+
+tb-fourstate:
+	@mkdir -p $(TB_DIR)/fourstate
+	@for variant in $(TB_VARIANTS); do \
+	  number=$$( [ $$variant = transit ] && echo 1 || echo 0 ); \
+	  yosys -q -l $(TB_DIR)/fourstate/yosys_$$variant.log -p "read_slang --compat vcs \
+	    --unroll-limit 100000 --empty-blackboxes -G VARIANT=$$number --top router_top \
+	    $(YOSYS_SHARE)/ecp5/cells_bb.v $(TB_RTL_ONLY); proc; opt_clean; \
+	    write_verilog -noattr $(TB_DIR)/fourstate/router_top_$$variant.v" || exit 1; \
+	  iverilog -g2012 -o $(TB_DIR)/fourstate/sim_$$variant -s tb_fourstate -P tb_fourstate.VARIANT=$$number \
+	    $(TB_DIR)/fourstate/router_top_$$variant.v $(sort $(wildcard sim/primitives/*.v)) \
+	    tb/tb_fourstate.sv || exit 1; \
+	  vvp -n $(TB_DIR)/fourstate/sim_$$variant | tee $(TB_DIR)/fourstate/run_$$variant.log; \
+	  grep -q '^PASS fourstate' $(TB_DIR)/fourstate/run_$$variant.log || exit 1; \
+	done
+
+# smoke case on the synthesized netlist, which has no observation signals, so
+# only the link-level checks apply; the flow must have written the netlist
+TB_NETLIST_VARIANT ?= access
+TB_NETLIST = $(BUILD)/flow/$(TB_NETLIST_VARIANT)/router_top_synth.v
+
+tb-netlist:
+	@test -f $(TB_NETLIST) || { echo "FAIL netlist smoke: $(TB_NETLIST) missing, run make synth VARIANT=$(TB_NETLIST_VARIANT)"; exit 1; }
+	@mkdir -p $(TB_DIR)/netlist
+	@echo "// netlist: no observation signals" > $(TB_DIR)/netlist/tb_obs.svh
+	verilator $(TB_VFLAGS) -GVARIANT=$(call variant_number,$(TB_NETLIST_VARIANT)) +define+TB_NETLIST \
+	  -I$(TB_DIR)/netlist -Mdir $(TB_DIR)/netlist/obj -o tb_netlist \
+	  $(YOSYS_SHARE)/ecp5/cells_sim.v $(TB_NETLIST) $(sort $(wildcard sim/primitives/*.v)) \
+	  $(TB_SOURCES) tb/tb_main.cpp > $(TB_DIR)/netlist/build.log 2>&1 \
+	  || { echo "FAIL netlist smoke: build failed, see $(TB_DIR)/netlist/build.log"; exit 1; }
+	cd $(TB_DIR)/netlist && ./obj/tb_netlist +case=smoke +limit_us=1500 | tee run.log
+	@grep -q '^PASS smoke' $(TB_DIR)/netlist/run.log

@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_cases.py — runs testbench cases in parallel and tallies verdicts
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+VERDICT = re.compile(r"^(PASS|FAIL) (\S+): (.*)$")
+
+
+def read_list(path):
+    cases = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        if len(fields) < 2 or fields[0] not in ("access", "transit", "selftest"):
+            sys.exit(f"{path}:{number}: expected '<access|transit|selftest> <case> [key=value ...]'")
+        options = dict(field.split("=", 1) for field in fields[2:])
+        cases.append((fields[0], fields[1], options))
+    return cases
+
+
+def run_one(build, variant, name, options, log_dir):
+    binary = build / variant / "obj" / f"tb_{variant}"
+    if variant == "selftest":
+        binary = build / "selftest" / "obj" / name
+    # a planted fault passes only when the testbench reports it
+    wanted = options.pop("expect", "PASS")
+    label = f"{variant}/{name}" + ("" if wanted == "PASS" else f" ({wanted} wanted)")
+    if not (build / variant / "built").exists() or not binary.exists():
+        return label, False, f"testbench for {variant} did not build", 0.0, ""
+    limit_us = options.get("limit_us", "2000")
+    wall = float(options.get("wall_s", "900"))
+    command = [str(binary), f"+case={name}", f"+seed={options.get('seed', '1')}",
+               f"+limit_us={limit_us}"]
+    command += [f"+{key}={value}" for key, value in options.items()
+                if key not in ("seed", "limit_us", "wall_s")]
+    log = log_dir / f"{variant}_{name}{'' if wanted == 'PASS' else '_' + wanted}.log"
+    start = time.monotonic()
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=wall,
+                                cwd=build / variant)
+        output = result.stdout + result.stderr
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) \
+            else (expired.stdout or "")
+        log.write_text(output)
+        return label, False, f"no verdict within {wall:.0f} s of wall time", time.monotonic() - start, ""
+    elapsed = time.monotonic() - start
+    log.write_text(output)
+    verdicts = [VERDICT.match(line) for line in output.splitlines()]
+    verdicts = [match for match in verdicts if match and match.group(2) == name]
+    report = "\n".join(line for line in output.splitlines() if line.startswith("REPORT "))
+    if not verdicts:
+        tail = output.strip().splitlines()[-1:] or ["no output"]
+        return label, False, f"no verdict (exit {result.returncode}): {tail[0]}", elapsed, report
+    passed = verdicts[-1].group(1) == wanted and result.returncode == 0
+    return label, passed, verdicts[-1].group(3), elapsed, report
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--report")
+    parser.add_argument("list")
+    args = parser.parse_args()
+
+    build = pathlib.Path(args.build).resolve()
+    log_dir = build / "logs"
+    log_dir.mkdir(parents=True, exist_ok=True)
+    cases = read_list(args.list)
+    if not cases:
+        sys.exit(f"{args.list}: no cases")
+
+    results = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_one, build, variant, name, options, log_dir)
+                   for variant, name, options in cases]
+        for future in futures:
+            label, passed, reason, elapsed, report = future.result()
+            print(f"{'PASS' if passed else 'FAIL'} {label}: {reason} [{elapsed:.0f} s]", flush=True)
+            results.append((label, passed, report))
+
+    if args.report:
+        with open(args.report, "w") as out:
+            for label, passed, report in results:
+                out.write(f"{label} {'PASS' if passed else 'FAIL'}\n{report}\n")
+
+    passed = sum(1 for _, ok, _ in results if ok)
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
