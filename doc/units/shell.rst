@@ -1,0 +1,358 @@
+.. ============================================================================
+.. shell.rst — clocking, resets, host interface and implementation flow
+.. ============================================================================
+
+======================
+Router Shell Datasheet
+======================
+
+1 Design
+========
+
+The shell is the part of the router that both images share unchanged. It holds
+the top level ``router_top`` with its two PLLs, the transmit edge clocks and the
+domain reset generators, and the unit ``host`` inside ``router_core`` with the
+SPI slave, the register bus master, the shell registers, the time base
+(``core_time``), the scrub tick and the interrupt output. The link ports and
+the SRAM controller belong to the shell floorplan but are described in their
+own datasheets.
+
+``router_core`` instantiates the units below and wires them as the interface
+specification states.
+
+==============  =========  =======================================
+Instance        Module     Clock domains
+==============  =========  =======================================
+``u_uplink``    uplink     ``rx_sclk[i]``, ``core_clk``
+``u_ingress``   ingress    ``core_clk``
+``u_lookup``    lookup     ``core_clk``
+``u_policer``   policer    ``core_clk``
+``u_qm``        qm         ``core_clk``
+``u_sram``      sram_ctrl  ``core_clk``, ``sram_clk``
+``u_downlink``  downlink   ``core_clk``, ``tx_sclk``, ``tx_eclk``
+``u_host``      host       ``core_clk``
+==============  =========  =======================================
+
+2 Clocks
+========
+
+2.1 Clock Plan
+--------------
+
+The clocks generated or distributed by the shell are listed below.
+
+================  ==========  ============================  =================================
+Clock             Frequency   Source                        Users
+================  ==========  ============================  =================================
+``core_clk``      100 MHz     PLL UR CLKOP                  Core pipeline, register bus, host
+``sram_clk``      133.33 MHz  PLL UR CLKOS                  SRAM controller and both SRAMs
+``tx_eclk[0]``    280 MHz     PLL UL CLKOP, bridge, bank 7  Downlink 0 ODDRX2F cells
+``tx_eclk[3:1]``  280 MHz     PLL UL CLKOP, bank 6          Downlinks 1 to 3 ODDRX2F cells
+``tx_sclk``       140 MHz     PLL UL CLKOS                  Downlink framers, ODDRX2F SCLK
+``rx_eclk[i]``    280 MHz     ``up_clk[i]``, ECLKSYNCB      Uplink ``i`` IDDRX2F cells
+``rx_sclk[i]``    140 MHz     CLKDIVF of ``rx_eclk[i]``     Uplink ``i`` receiver
+================  ==========  ============================  =================================
+
+The host SPI clock is never used as a clock. It is sampled eight times per bit
+in ``core_clk``.
+
+2.2 PLL Settings
+----------------
+
+Both PLLs use internal feedback from CLKOP (``FEEDBK_PATH = INT_OP``), so the
+output divider of CLKOP sits in the loop. CPHASE is set to DIV - 1 on every
+output, which gives zero phase, so the outputs of one PLL rise together.
+
+=====================  =================  =================
+Setting                PLL UR (core)      PLL UL (transmit)
+=====================  =================  =================
+Reference              25 MHz             40 MHz
+CLKI_DIV               1                  1
+CLKFB_DIV              4                  7
+CLKOP_DIV, CPHASE      8, 7               2, 1
+CLKOS_DIV, CPHASE      6, 5               4, 3
+Phase detector         25 MHz             40 MHz
+VCO                    800 MHz            560 MHz
+CLKOP                  100 MHz            280 MHz
+CLKOS                  133.33 MHz         140 MHz
+=====================  =================  =================
+
+The core PLL locks CLKOP to 25 MHz x 4 = 100 MHz, so its VCO runs at
+100 MHz x 8 = 800 MHz and CLKOS at 800 / 6 = 133.33 MHz. The transmit PLL
+locks CLKOP to 40 MHz x 7 = 280 MHz, so its VCO runs at 280 x 2 = 560 MHz and
+CLKOS at 560 / 4 = 140 MHz. Both VCOs lie inside the 400 to 800 MHz range, the
+core PLL at its upper end. CLKOS2 and CLKOS3 of the core PLL are free for an
+SRAM capture phase.
+
+2.3 Edge Clocks
+---------------
+
+Each downlink ODDRX2F takes ECLK from an ECLKSYNCB fed by the transmit PLL
+CLKOP and SCLK from its CLKOS. Both PLL outputs leave the same VCO with zero
+phase, so every rising edge of ``tx_sclk`` coincides with a rising edge of
+``tx_eclk``. This alignment is an assumed figure of the transmit timing budget
+because nextpnr does not analyse the ECLK to SCLK transfer inside the I/O
+logic. Bank 6 has one ECLKSYNCB for downlinks 1 to 3 and bank 7 one for
+downlink 0. ``STOP`` is tied low on both, so the transmit edge clocks never
+stop while a single downlink is down.
+
+The uplink receivers take the other edge clock of their bank. The two CLKDIVF
+of the left side are fed by ECLK0 and ECLK1 respectively, so uplink 0 (bank 7)
+and uplink 1 (bank 6) must use different ECLK indices. The nextpnr packer hands
+out ECLK indices in the order in which it meets the I/O cells, and without help
+gives both left-side receivers ECLK1. The bank 7 transmit edge clock is
+therefore routed through the left ECLKBRIDGECS, which makes the packer place
+it on ECLK1, and leaves ECLK0 and CLKDIV0 to uplink 0. The bridge's CLK1 input
+shares its routing wire with the ECLKSYNC1 input of bank 6, which uplink 1
+uses, so CLK1 is tied to the ``up_clk[1]`` pad net. SEL is tied low. The
+edge clock use that results is given below.
+
+====  ==========================  ==========================
+Bank  ECLK0                       ECLK1
+====  ==========================  ==========================
+7     Uplink 0 receive            Downlink 0 transmit
+6     Downlinks 1 to 3 transmit   Uplink 1 receive
+2     Uplink 2 receive            Uplink 3 receive
+====  ==========================  ==========================
+
+Note that this placement still depends on the packer meeting the bank 6
+transmit cells before the uplink 1 receive cells, which holds while the uplink
+data inputs pass through DELAYG. ``make pack`` fails at once if it changes.
+
+3 Resets
+========
+
+3.1 Reset Domains
+-----------------
+
+Every domain reset is asserted asynchronously and released after three edges
+of its own clock (``sync_reset``). The domains and their sources are listed
+below.
+
+==================  ===========  ==================================================
+Reset               Clock        Asserted by
+==================  ===========  ==================================================
+``clear``           core_clk     ``reset_n`` low, or PLL UR not locked
+``core_rst``        core_clk     ``clear``, or CONTROL.CORE_RESET
+``sram_rst``        sram_clk     ``clear``, or CONTROL.SRAM_RESET
+``tx_rst``          tx_sclk      ``clear``, CONTROL.TX_RESET, or PLL UL not locked
+``rx_rst[i]``       rx_sclk[i]   Uplink clock monitor (ports datasheet)
+``tx_port_rst[p]``  tx_sclk      Downlink credit-line monitor (ports datasheet)
+==================  ===========  ==================================================
+
+A host-requested reset holds its domain for 64 ``core_clk`` cycles (640 ns)
+and is then released by the domain's own synchronizer. The stretch counters
+are cleared only by ``clear``, so a core reset requested over SPI runs its full
+length although it resets the host unit itself.
+
+3.2 Reset of One Domain Alone
+-----------------------------
+
+``clear`` is the power-on reset of everything, including the pointers of every
+clock-crossing FIFO. No other reset clears a FIFO pointer. The side of a FIFO
+that is still running discards, and the restarted side loads the far pointer
+before its reset is released.
+
+A reset of ``core_rst`` alone returns every ``core_clk`` register to its reset
+value. In the shell this clears ``core_time`` and the scrub counter, restores
+SCRUB_PERIOD to 1,024 and IRQ_MASK to 0, and drops any SPI frame in progress.
+The SPI slave ignores SCK while ``core_rst`` is asserted and starts again with
+the next falling edge of ``spi_cs_n``, so no register access is accepted while
+the bus behind it is in reset. The units describe what their own ``core_clk``
+state does.
+
+A reset of ``sram_rst`` alone stops the SRAM interface. The queue manager
+cancels outstanding reads, flushes every queue and admits packets again only
+after the SRAM domain is back, as its datasheet states. The shell registers
+and the other domains carry on.
+
+A reset of ``tx_rst`` alone restarts all four downlink transmitters. Each port
+sends training symbols again and rejoins through lane training and credit
+start. The transmit edge clocks keep running. A loss of lock of the transmit
+PLL has the same effect for as long as it lasts.
+
+4 Host Interface
+================
+
+4.1 SPI Frame
+-------------
+
+The SPI slave works in mode 0, most significant bit first, with SCK at
+12.5 MHz or less. A frame starts with ``spi_cs_n`` falling and ends with it
+rising. Its fields are given below.
+
+=======  ===============================  ===========================================
+Bits     Write frame (72 bits)            Read frame (80 bits)
+=======  ===============================  ===========================================
+0-7      Command 0x02                     Command 0x0B
+8-39     Address [31:0]                   Address [31:0]
+40-47    Data [31:24]                     Eight dummy bits
+48-79    Data [23:0] (to bit 71)          Read data [31:0] on ``spi_miso``
+=======  ===============================  ===========================================
+
+A write is performed when ``spi_cs_n`` rises after exactly 72 bits. A write
+frame of any other length is ignored. A read is issued on the register bus as
+soon as the 40th bit is in, whatever length the frame then has. ``spi_miso``
+changes only after falling SCK edges. The first data bit is driven after the
+falling edge that ends the last dummy bit, and ``spi_miso`` is low outside the
+data bits.
+
+4.2 SPI Timing
+--------------
+
+SCK, ``spi_cs_n`` and ``spi_mosi`` pass through a two-stage synchronizer in
+``core_clk``. An edge of SCK is seen 10 to 20 ns after it occurs, and MOSI is
+sampled on the same cycle, so MOSI must be stable from 20 ns before to 20 ns
+after each rising SCK edge. The next MISO bit bypasses the output register on
+the cycle that sees the falling edge, so MISO changes 10 to 20 ns after the
+falling edge, plus the pad and routing delays (8 ns assumed). At 12.5 MHz the
+host samples 40 ns after the falling edge, which leaves at least 12 ns of setup
+time.
+
+The eight dummy bits cover the slowest read. After the last address bit has
+been sampled, the access takes at most 2 cycles to be seen, 1 to be decoded,
+1 to issue the request, 32 until the timeout answers it and 2 to load the
+shift register, 38 cycles or 380 ns in all. The first data bit leaves after the
+falling edge that ends the last dummy bit, 680 ns after the last address bit
+was sampled at 12.5 MHz, so 300 ns are spare.
+
+4.3 Register Bus
+----------------
+
+The register bus master decodes the unit from address bits [31:16] and drives
+the signals below.
+
+================  ======  ===========================================================
+Signal            Dir     Description
+================  ======  ===========================================================
+``reg_req[7:1]``  out     One-cycle request to unit 1 to 7
+``reg_we``        out     Write when high
+``reg_index``     out     Address [19:16], the port number of an uplink or downlink
+``reg_addr``      out     Address [15:0], byte offset
+``reg_wdata``     out     Write data
+``reg_ack[7:1]``  in      One-cycle answer of each unit
+``reg_rdata``     in      Read data of each unit, valid with its ``reg_ack``
+================  ======  ===========================================================
+
+The unit numbers are uplink 1 (0x0010 to 0x0013), downlink 2 (0x0020 to
+0x0023), ingress 3, lookup 4, policer 5, queue manager 6 and SRAM controller 7.
+Unit 0 is the shell itself and answers on the same cycle. Any other value of
+address [31:16] reads 0xDEAD_BEEF and ignores writes without a request. A unit
+that gives no ``reg_ack`` within 32 cycles reads 0xDEAD_BEEF, and a write to it
+is lost.
+
+5 Shell Registers
+=================
+
+The shell registers sit at address 0x0000_0000 and are listed below. Unused
+offsets read 0xDEAD_BEEF.
+
+======  ================  ======  ===========  ================================================
+Offset  Name              Access  Reset        Description
+======  ================  ======  ===========  ================================================
+0x00    ID                RO      0x5052_0001  Router identifier
+0x04    VARIANT           RO      0 or 1       0 access, 1 transit
+0x08    CONTROL           W, RO   0            [0] CORE_RESET, [1] SRAM_RESET, [2] TX_RESET.
+                                               Writing 1 starts a 64-cycle reset of that
+                                               domain. Reads show the resets in progress.
+0x0C    IRQ_STATUS        RO/W1C  0            [0] punt pending (level), [4:1] uplink state
+                                               changed, [8:5] downlink state changed
+0x10    IRQ_MASK          RW      0            Enables per IRQ_STATUS bit
+0x14    SCRUB_PERIOD      RW      1,024        Cycles per scrub tick, 0 stops the tick. A
+                                               write restarts the count.
+0x18    PORT_STATUS       RO      --           [3:0] uplink up, [7:4] downlink up, [8] PLL UL
+                                               locked
+0x1C    CORE_TIME         RO      0            ``core_time``
+0x20    SCRATCH           RW      0            Free for the host
+======  ================  ======  ===========  ================================================
+
+``irq_n`` is low while any IRQ_STATUS bit with its mask bit set is 1. Bit 0
+follows the ingress punt FIFO and cannot be cleared by a write.
+
+6 Floorplan
+===========
+
+The pre-place script ``flow/floorplan.py`` holds the shell logic in the regions
+below, in tile coordinates (X 0 to 126, Y 0 to 95). It assigns logic cells by
+their hierarchical names and leaves block RAM and multipliers free. Cells that
+the packer keeps together (a LUT and its flip-flop, a carry chain, a LUT RAM)
+are given one region, that of most of their named members, because a group
+split across regions has no legal site. The core logic is not constrained and
+fills the rest of the die.
+
+===================  ==============================  =========================================
+Region               Tiles (X, Y)                    Logic
+===================  ==============================  =========================================
+shell_left           1-28, 1-94                      Uplinks 0 and 1, all downlinks
+shell_upper_right    96-125, 1-45                    Uplinks 2 and 3, host
+shell_sram           29-95, 1-10 and 96-125, 70-94   SRAM controller
+===================  ==============================  =========================================
+
+The script stops the run when a region matches no cell, because an empty
+region means that the netlist no longer matches the floorplan.
+
+7 Implementation Flow
+=====================
+
+The flow targets are listed below. Each stage hashes the content of its inputs
+and runs again only when that hash changes.
+
+==================================  ========================================================
+Target                              Action
+==================================  ========================================================
+``make lint``                       Verilator ``-Wall`` on the whole design, both variants
+``make synth VARIANT=v``            Yosys ``read_slang`` and ``synth_ecp5 -nowidelut``
+``make pack VARIANT=v``             nextpnr ``--pack-only`` with the LPF
+``make pnr VARIANT=v SEED=n``       Static placer, floorplan, report, placed PNG
+``make bit VARIANT=v SEED=n``       ecppack of the routed design
+``make ooc UNIT=u VARIANT=v``       One unit out of context, clocks at four thirds
+``make pins`` / ``pins-check``      Regenerate or check the LPF and pin tables
+``make flow-selftest``              Show that both checkers reject bad input
+==================================  ========================================================
+
+``PLACER`` selects the nextpnr placer and is ``static`` by default. The same
+script checks after routing that every shell cell lies inside its region. The
+outputs of variant ``v`` sit in ``build/flow/v/`` (``router_top_synth.json``
+and ``router_top_synth.v``). No run uses ``--timing-allow-fail`` or
+``--lpf-allow-unconstrained``. ``flow/report.py`` reads the nextpnr report and
+log, prints the Fmax of every clock against its target and the LUT4, FF, EBR,
+MULT18 and I/O use, and fails on a missed clock or on any missing section.
+nextpnr-ecp5 does not analyse hold time, so hold is reported as unchecked.
+
+8 Verification Status
+=====================
+
+The results below were obtained on the access variant. Where a run needed a
+change to a file outside the shell, the change is named, and the unchanged
+file fails as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Result
+   * - Edge clock test design: PLL-driven ODDRX2F on bank 6 and 7 A sites, four IDDRX2F receivers with CLKDIVF on PCLK pins of banks 2, 6 and 7
+     - Routes and packs to a bitstream with the bridge. Without it, packing fails with "failed to route bank 7 ECLK1 to CLKDIV1".
+   * - Host unit out of context, ``core_clk`` at 133.33 MHz
+     - 152.7 MHz (seed 1), 753 LUT4, 447 FF.
+   * - SPI frames, timeout, unknown units, IRQ and scrub tick in a unit simulation (not committed)
+     - Passed. MISO changes 15 ns after the falling SCK edge.
+   * - Domain resets and an SPI read through ``router_top`` with the PLL model (not committed)
+     - Passed. A requested SRAM or core reset holds only its own domain, for 660 and 670 ns.
+   * - Whole-design lint, both variants
+     - Clean.
+   * - Synthesis of the whole design
+     - Fails in async_fifo.sv (reset condition not matched to the event list). With that reset written as one signal: 67,910 LUT4, 52,973 FF, 183 DP16KD, 4 MULT18X18D.
+   * - Pack with the LPF
+     - Fails while the SRAM control outputs are inverted after their ODDRX1F. Without the inversion it passes, with 162 of 365 TRELLIS_IO and the edge clocks of section 2.3.
+   * - Logic fit
+     - TRELLIS_COMB 92,514 of 83,640 (110 %), so no full-chip place and route can succeed yet.
+   * - Floorplan on a 49,219-cell netlist (uplink, ingress and lookup, stand-ins for the other units)
+     - Not met. Static placer: strict legalisation did not finish within 25 minutes, without and with the grouping of section 6 (20 minutes). HeAP placer: no legal site for a LUT whose flip-flop had no region, which led to the grouping.
+   * - Pin rule check against seven bad assignments
+     - All rejected.
+   * - Report parser and input hash self-tests
+     - All bad inputs rejected.
+   * - Hold timing
+     - Not analysed by nextpnr-ecp5, unchecked.

@@ -1,0 +1,15 @@
+// ============================================================================
+// lint.vlt — Verilator waivers for the whole-design lint
+// ============================================================================
+
+`verilator_config
+
+// shared package, each unit uses only part of it
+lint_off -rule UNUSEDPARAM -file "*rtl/common/router_pkg.sv"
+lint_off -rule SYMRSVDWORD -file "*rtl/common/router_pkg.sv"
+
+// behavioural primitive models are testbench code, not synthesized
+lint_off -file "*sim/primitives/*"
+
+// the primitive models carry a time unit, the RTL none
+lint_off -rule TIMESCALEMOD
