@@ -15,3 +15,11 @@ ci: tools-check
 	$(MAKE) test
 	$(MAKE) synth VARIANT=access
 	$(MAKE) pack VARIANT=access
+	$(MAKE) mutants
+
+# ----------------------------------------------------------------------------
+# Planted faults: every live row of tests/mutations.tsv must be caught
+# ----------------------------------------------------------------------------
+.PHONY: mutants
+mutants:
+	python3 scripts/mutants.py run

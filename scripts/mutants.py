@@ -47,7 +47,7 @@ def _negate_if(text):
 
 
 def _halve_frequency(text):
-    match = re.search(r"(FREQUENCY\s+(?:PORT|NET)\s+\"[^\"]+\"\s+)([0-9.]+)(\s*MHz)", text)
+    match = re.search(r"(FREQUENCY\s+(?:PORT|NET)\s+\"[^\"]+\"\s+)([0-9.]+)(\s*MHz)", text, re.IGNORECASE)
     if not match:
         return None
     value = float(match.group(2)) / 2
