@@ -15,8 +15,10 @@ through the plan, and the plan was changed as stated. No requirement was eased.
 Findings 12 to 15 come from a second reading of the corrected plan. Section
 numbers in the fix column refer to the specification.
 
-A test or run marked *planned* does not exist yet. Testbench case names are
-those of the test plan in section 15 of the specification.
+Testbench case names are those of ``tests/cases/ci.list`` and
+``tests/cases/full.list``. A case marked *failing* exists and fails in the
+latest run, a test marked *not yet written* does not exist, and both are
+listed in the Payload Router Known Issues.
 
 2 Findings
 ==========
@@ -43,8 +45,9 @@ severity, the fix and the test or run that covers the fix.
        in the record, and records are packed byte by byte. The load is 69.4 %
        (transit) and 72.2 % (access) at 48 bytes. The access holding time of
        21.4 ms stays an open target (section 8.5).
-     - Full-rate runs ``full_48b`` and ``full_worst`` per variant (planned).
-       Testbench case ``push_budget`` (planned).
+     - ``label_budget`` (failing, see known issues). ``full_rate size=48`` per variant (not yet
+       run) and at 26 bytes (not yet written). Buffer arithmetic in
+       specification section 8.5.
    * - 2
      - The buffer record descriptor had no check bits. One upset turned a
        length of 48 into 560, the reader ran 57 words past the record,
@@ -53,8 +56,7 @@ severity, the fix and the test or run that covers the fix.
      - The descriptor carries SECDED, a dequeue never reads past the queue's
        on-chip byte count, and an uncorrectable descriptor flushes that queue
        alone (section 8.2).
-     - Testbench cases ``desc_upset_single`` and ``desc_upset_double``
-       (planned).
+     - ``desc_upset_single`` and ``desc_upset_double`` (failing, see known issues).
    * - 3
      - A one-sided reset cleared a Gray FIFO pointer. An uplink clock died
        mid-frame, seven Gray bits changed at once, ``core_clk`` sampled 511
@@ -64,17 +66,18 @@ severity, the fix and the test or run that covers the fix.
      - No one-sided reset clears a pointer. The running side discards, and
        the restarted side copies the far pointer before its release while a
        synchronized flag holds the far side (section 4.3).
-     - Testbench cases ``uplink_clock_stop`` and ``reset_sram_alone``, each
-       with an access in the first cycle after release (planned).
+     - ``uplink_clock_stop`` and ``reset_sram`` (failing, see known issues). The access in the
+       first cycle after release is not yet written.
    * - 4
      - A flush spliced a down port's queue onto the free chain while a packet
        still being written crossed a page and rewrote the tail link, cutting
        the free chain.
      - Serious
      - The flush is an operation of the queue manager pipeline and waits
-       until the bursts under way have finished or aborted (section 8.6).
-     - Murphi model ``page_chain.m`` (run, see section 14). Testbench case
-       ``modulator_loss_long_write`` (planned).
+       until the packets admitted to the queue are written and no read is
+       under way on it (section 8.6).
+     - ``page_chain.m`` with ``FLUSH_NO_WAIT`` fails as it must (run).
+       ``modulator_loss_long_write`` (not yet written).
    * - 5
      - The four downlinks share ``tx_sclk`` and one ECLKSYNC, so holding the
        port's whole domain in reset on one modulator clock loss cut frames on
@@ -82,7 +85,7 @@ severity, the fix and the test or run that covers the fix.
      - Serious
      - Each downlink has its own reset inside ``tx_sclk`` and sends training
        symbols while down. The shared clock never stops (section 4.4).
-     - Testbench case ``modulator_silent_one`` (planned).
+     - ``modulator_silent`` (failing, see known issues).
    * - 6
      - A 1,500-byte packet became eligible at admission, and its first read
        burst entered the ordered command FIFO about 27 cycles before its first
@@ -91,8 +94,7 @@ severity, the fix and the test or run that covers the fix.
      - A write burst is queued only when all its data is present, and a
        packet becomes eligible only after its last write burst is queued
        (section 8.3).
-     - Murphi model ``page_chain.m`` (run). Testbench case
-       ``read_before_write`` (planned).
+     - ``page_chain.m`` (run, passes). ``read_before_write`` (failing, see known issues).
    * - 7
      - With weight 2\ :sup:`-9` and the average above the maximum threshold,
        a drained queue force-dropped 114 arrivals, and if only admitted
@@ -100,8 +102,8 @@ severity, the fix and the test or run that covers the fix.
      - Serious
      - Every arrival updates the average, drops included, and the average
        decays by the idle time once the queue has been empty (section 9).
-     - Testbench case ``wred_drain_return`` (planned). Model unit test of
-       WRED decisions (planned).
+     - ``wred_congestion`` and ``wred_after_drain`` (failing, see known issues). Model unit test
+       ``wred_hand_cases`` (passes).
    * - 8
      - An RTL fault served a weighted class ahead of a backlogged strict
        class. The reference model, fed the RTL's dequeue order, predicted the
@@ -109,7 +111,8 @@ severity, the fix and the test or run that covers the fix.
      - Serious
      - The model makes every merge and scheduling choice from timing events
        alone, and the testbench compares each choice.
-     - Testbench case ``strict_weighted_merge`` (planned).
+     - ``strict_weighted`` (failing, see known issues). The merge and schedule choices are
+       compared with the model in every case.
    * - 9
      - With SCK at 25 MHz sampled at 100 MHz, MISO reached the host 2 ns
        late, and a read of an ECC-protected register needed 43.8 ns against
@@ -117,14 +120,14 @@ severity, the fix and the test or run that covers the fix.
      - Serious
      - SCK is at most 12.5 MHz and a read frame carries dummy bits sized to
        the slowest register read (section 12.2).
-     - Testbench case ``spi_slowest_read`` (planned).
+     - ``spi_slowest`` (passes).
    * - 10
      - 8,192 /32 routes that differ in their top 13 bits need about 321 EBR
        in a fixed-stride trie, more than the device holds.
      - Serious
      - The lookup became a sorted interval table whose size is set by the
        prefix count (finding 13, section 6.2).
-     - Model unit test ``compiler_v4_distinct_32`` (planned).
+     - Model unit test ``compiler_v4_host_routes_top13_bits`` (passes).
    * - 11
      - SRAM B needs 20 address, 36 data, 5 control pins and a feedback input,
        62 in all, which is every pin of banks 3 and 4, and bank 4 has no
@@ -132,7 +135,8 @@ severity, the fix and the test or run that covers the fix.
      - Minor
      - ADV/LD# is tied on the board, giving 61 of 62, and the feedback input
        sits on a bank 3 PCLK pin.
-     - Pin generator rule check, ``make pack`` (planned).
+     - ``make pins-check``, which rejects seven bad assignments (passes).
+       ``make pack`` fails for another reason (see known issues).
    * - 12
      - A damaged frame is discarded by the receiver after the sender charged
        its full cost, and a lost credit message is harmless only while the
@@ -143,8 +147,8 @@ severity, the fix and the test or run that covers the fix.
      - The sender repeats its cumulative sent count in a K_SYNC message, and
        the receiver sets its freed count to that count less its own
        occupancy (section 3.4).
-     - Murphi model ``credit_link.m`` (run, broken variant fails). Testbench
-       cases ``uplink_crc_errors`` and ``ksync_loss`` (planned).
+     - ``credit_link.m`` with ``NO_KSYNC`` fails as it must (run).
+       ``crc_cut`` (failing, see known issues).
    * - 13
      - One trie level per RAM bank fixes the capacity of each level, while a
        legal table can put its whole fan-out on any level. A chain of nested
@@ -154,8 +158,8 @@ severity, the fix and the test or run that covers the fix.
      - Serious
      - The IPv4 and IPv6 tables are sorted interval tables of 16,384 and
        4,096 entries, sized by the prefix count alone (section 6.2).
-     - Model unit tests ``compiler_nested`` and ``compiler_v4_distinct_32``
-       (planned).
+     - Model unit tests ``compiler_v4_nested_chain`` and
+       ``compiler_v4_host_routes_top13_bits`` (pass).
    * - 14
      - A reset of the SRAM domain alone dropped the queued commands, but the
        queue manager still counted the packets. Their records were later read
@@ -165,8 +169,8 @@ severity, the fix and the test or run that covers the fix.
      - On an SRAM-domain reset the queue manager cancels outstanding reads,
        aborts frames in progress, flushes every queue and admits nothing until
        the SRAM domain is back (section 8.6).
-     - Testbench case ``reset_sram_alone`` (planned). Murphi model
-       ``page_chain.m`` covers the flush rule (run).
+     - ``reset_sram`` (failing, see known issues). ``page_chain.m`` covers the flush rule (run,
+       passes).
    * - 15
      - The buffer record held only the length, so the downlink framer could
        not set the protocol field of the outgoing start symbol or tell whether
@@ -175,7 +179,7 @@ severity, the fix and the test or run that covers the fix.
      - The descriptor carries the protocol, the push flag and the next hop
        (access) or an extended form for non-MPLS records (transit)
        (section 8.2).
-     - Testbench case ``proto_push_mix`` (planned).
+     - ``ipv4_mix``, ``ipv6_mix`` and ``mpls_mix`` (failing, see known issues).
 
 3 Later Changes
 ===============
@@ -199,8 +203,8 @@ the units, listed in the following table. None changes a port.
        a frame it never sent.
      - Serious
      - Credit restarts at minus the occupancy (section 3.4).
-     - ``credit_link.m`` with ``BROKEN_RESTART`` fails (run). Testbench case
-       ``uplink_restart_backlog`` (planned).
+     - ``credit_link.m`` with ``BROKEN_RESTART`` fails as it must (run).
+       ``uplink_restart_backlog`` (not yet written).
    * - 17
      - A sender reset while a frame was on the wire, then took a STATUS sent
        before the reset as permission to run. The old frame was accepted and
@@ -208,8 +212,8 @@ the units, listed in the following table. None changes a port.
      - Serious
      - After every retrain the sender ignores the credit line for four message
        times and leaves training only on locked and not ready (section 3.5).
-     - ``credit_link.m`` with ``NO_HOLDOFF`` fails (run). Testbench case
-       ``downlink_retrain_holdoff`` (planned).
+     - ``credit_link.m`` with ``NO_HOLDOFF`` fails as it must (run).
+       ``downlink_retrain_holdoff`` (not yet written).
    * - 18
      - A corrupted end symbol followed by K_IDLE made the receiver count one
        word more for a discarded frame than the sender charged, creating a
@@ -217,14 +221,14 @@ the units, listed in the following table. None changes a port.
      - Minor
      - A discarded frame frees nothing, and the sent-count message restores
        the credit (section 3.4).
-     - ``credit_link.m`` (run). Testbench case ``uplink_crc_errors``
-       (planned).
+     - ``credit_link.m`` (run, passes). ``crc_cut`` (failing, see known issues).
    * - 19
      - With one page on the free chain, a page free followed in the next cycle
        by an allocation read the stale link of the last free page, losing a
        page or giving one out twice.
      - Serious
      - The link-table read takes the write in the stage ahead when the
-       entries match (section 8.6).
-     - ``page_chain.m`` with ``NO_LINK_BYPASS`` fails (run). Testbench case
-       ``qm_free_alloc_last_page`` (planned).
+       entries match. The queue manager keeps the entry after the free
+       chain's head in a register that a free loads directly (section 8.6).
+     - ``page_chain.m`` with ``NO_LINK_BYPASS`` fails as it must (run).
+       ``qm_free_alloc_last_page`` (not yet written).

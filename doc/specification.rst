@@ -96,13 +96,14 @@ Uplink FIFO word, 72 bits   Header word first, written last at commit: length[10
                             words: 8 bytes and flags {0, eop, 000, nbytes[2:0]}.
 Uplink to ingress           ``frm_valid``, ``frm_ready``, ``frm_word`` per port, committed
                             frames only, and ``frm_avail`` while a committed frame waits.
-Ingress to lookup           At most one request every 4 cycles, {kind[1:0], key[127:0]},
-                            kind 0 IPv4, 1 IPv6, 2 label. Answers in order after the fixed
-                            latency LK_LATENCY (at most 48): {hit, ecc_err, action[1:0],
+Ingress to lookup           One request per packet, at most one every 4 cycles,
+                            {kind[1:0], key[127:0]}, kind 0 IPv4, 1 IPv6, 2 label. Answers
+                            in order after the fixed latency LK_LATENCY (at most 48, built
+                            as 47 access and 10 transit): {hit, ecc_err, action[1:0],
                             nh[11:0], beam[3:0], label[19:0], policer[11:0]}.
 Ingress to policer          At most one request every 4 cycles, {index[11:0],
-                            length[10:0], time[31:0]}. Answers in order after PL_LATENCY
-                            (at most 16): {color[1:0], ecc_err}.
+                            length[10:0] as received, time[31:0]}. Answers in order after
+                            PL_LATENCY (at most 16, built as 16): {color[1:0], ecc_err}.
 Ingress to queue manager    Packet words with ``enq_meta`` on the first word: queue[6:0],
                             color[1:0], length[10:0] as stored, nh[11:0], proto[1:0], push,
                             host, seq[31:0].
@@ -111,9 +112,12 @@ Queue manager to downlink   ``elig_valid``, ``elig_queue`` (one per cycle at mos
                             ``deq_ready``, ``deq_queue`` from the scheduler, and the packet
                             words back with ``deq_meta`` {queue, length, nh, proto, push,
                             desc_err} on the first word.
-Downlink to lookup          NEXTHOP reads for the push, one per cycle, fixed latency.
+Downlink to lookup          NEXTHOP reads for the push, one per cycle, answered after
+                            3 cycles with {label[19:0], error}.
 Queue manager to SRAM       Ordered burst commands {write, addr[19:0], words_m1[5:0]},
-                            each within one page, with write data and read data FIFOs.
+                            each within one page, with write data and read data FIFOs
+                            and ``sram_up`` while all three are usable from
+                            ``core_clk``.
 Register bus                ``reg_req`` for one cycle, ``reg_we``, ``reg_index[3:0]``,
                             ``reg_addr[15:0]``, ``reg_wdata[31:0]``. The unit answers with
                             ``reg_ack`` for one cycle within 16 cycles and ``reg_rdata``.
@@ -334,12 +338,17 @@ taken as current (section 14.1).
 A ``core_clk`` monitor counts toggles of each forwarded uplink clock through a
 toggle synchronizer. No toggle for 256 core cycles takes the port down. The
 port's ``rx_rst[i]`` is held and its uncommitted frame is discarded. The core
-side finishes the frame already granted to the merge and discards the other
-committed frames. When toggles resume the reset is held for 1,024 more core
-cycles, CLKDIVF is realigned and the port trains. Credit restarts at minus the
-words still held, which covers a granted frame that is still being read. A downlink port goes down when its credit line falls silent. It sends
-K_TRAIN while down and comes up on a toggling credit line, a STATUS with
-``locked`` = 1 and the first CREDIT for each beam.
+side delivers every frame that it has already shown to the merge
+(``obs_visible``), because the merge may have granted it in the same cycle,
+and discards the committed frames not yet shown. When toggles resume the
+reset is held for 1,024 more core cycles, CLKDIVF is realigned and the port
+trains. Credit restarts at minus the words still held, which covers a frame
+that is still being read.
+
+A downlink port goes down when its credit line falls silent, and also on a
+STATUS with ``locked`` = 0 while it is up. It sends K_TRAIN while down and
+comes up on a toggling credit line, a STATUS with ``locked`` = 1 and the first
+CREDIT for each beam.
 
 The rejoin after the clock returns is bounded in the following table. Figures
 of the far end are marked as assumed, because the demodulator and modulator
@@ -474,8 +483,11 @@ implements this rule, and the uplink commit FIFO follows the same rule.
 -----------------
 
 Each domain has its own reset, asserted asynchronously and released
-synchronously. What a reset of one domain alone does is given in the following
-table.
+synchronously. ``clear`` follows ``reset_n`` and the lock of the core PLL, and
+``tx_rst`` also follows the lock of the transmit PLL. The host can reset
+``core_clk``, ``sram_clk`` or ``tx_sclk`` alone for 64 ``core_clk`` cycles
+through the shell's CONTROL register. What a reset of one domain alone does is
+given in the following table.
 
 =====================  ==============================================================
 Reset                  Effect when asserted alone
@@ -489,14 +501,17 @@ Reset                  Effect when asserted alone
                        with the schedulers' counts. Committed uplink frames are
                        discarded. The downlink packet FIFOs are discarded by their
                        ``tx_sclk`` side, and a frame in progress ends with K_ABORT.
-                       The SRAM command FIFOs are discarded by the SRAM side.
+                       The SRAM command FIFOs are discarded by the SRAM side. The
+                       queue manager rewrites the link table (16,384 cycles) and
+                       gives every queue one page before it admits again.
 ``sram_rst``           The SRAM controller drops its pending commands and reads.
                        The queue manager cancels outstanding reads, ends the
                        packets being sent to the downlinks with an abort, flushes
                        every queue and holds ``enq_ready`` low until the SRAM side
-                       is back and every flush has taken effect.
+                       is back, the link table is rewritten and every flush has
+                       taken effect.
 ``rx_rst[i]``          Uplink *i* alone retrains and discards its uncommitted frame
-                       and the committed frames not yet granted to the merge.
+                       and the committed frames not yet shown to the merge.
                        Credit restarts at minus its occupancy. Other ports are not
                        disturbed.
 ``tx_rst``             All four framers and credit receivers restart. Every port
@@ -538,9 +553,13 @@ Host SPI                       A frame that overlaps ``core_rst`` is ignored.
 ---------
 
 The merge grants the next port, round-robin from the last granted port plus
-one, among ports whose committed frame was visible in an earlier cycle. It
-takes the whole packet before it grants again. The grant stamps the packet
-with a sequence number and with ``time`` = ``core_time`` at the grant.
+one, among ports whose committed frame was visible in an earlier cycle. The
+last granted port is 3 after reset, so the first grant goes to the first
+ready port from port 0. The merge takes the whole packet before it grants
+again, grants at most once every 4 cycles, and holds back while 32 packets
+are between grant and output or 6 between grant and lookup request. The
+grant stamps the packet with a sequence number, counted from 0 after reset,
+and with ``time`` = ``core_time`` at the grant.
 
 5.2 Checks and Precedence
 -------------------------
@@ -551,21 +570,35 @@ decides. Reason codes are those of section 12.4.
 ======  ========================================================================
 Proto   Checks, in order
 ======  ========================================================================
-IPv4    *L* < 20, version ≠ 4, IHL < 5, total length ≠ *L*, bad header
-        checksum: MALFORMED. IHL > 5: OPTIONS. TTL ≤ 1: EXPIRED. Access:
-        lookup miss or invalid next hop: ROUTE_MISS. Transit: ROUTE_MISS.
+IPv4    *L* < 20, version ≠ 4, IHL < 5, total length ≠ *L*, IHL · 4 > *L*,
+        bad header checksum: MALFORMED. IHL > 5: OPTIONS. TTL ≤ 1: EXPIRED.
+        Access: lookup miss or invalid next hop: ROUTE_MISS. Transit:
+        ROUTE_MISS.
 IPv6    *L* < 40, version ≠ 6, payload length + 40 ≠ *L*: MALFORMED. Next
         header 0: OPTIONS. Hop limit ≤ 1: EXPIRED. Lookup as IPv4.
 MPLS    *L* < 4: MALFORMED. Label < 16: LABEL_RESERVED. Label ≥ table size:
-        LABEL_RANGE. TTL ≤ 1: EXPIRED. Invalid entry: LABEL_MISS.
+        LABEL_RANGE. TTL ≤ 1: EXPIRED. Invalid entry, or a transit entry with
+        action 2 or 3: LABEL_MISS. Pop with S = 0 and *L* < 8: MALFORMED.
 Code 3  MALFORMED.
 ======  ========================================================================
 
 A pop with S = 1 exposes the inner packet, which must be IPv4 or IPv6 by its
-first nibble and passes that protocol's MALFORMED, OPTIONS and EXPIRED checks.
-An uncorrectable table error drops the packet with reason TABLE_ERROR, counted
-and not punted. Punted packets are not policed. A red packet is dropped with
-reason POLICED.
+first nibble and passes that protocol's MALFORMED, OPTIONS and EXPIRED checks
+on *L* − 4 bytes. An uncorrectable lookup error takes the place of the miss
+check of its protocol, after EXPIRED, so a malformed or expired packet is
+still punted when its lookup failed. It drops the packet with reason
+TABLE_ERROR, counted and not punted. Punted packets are not policed. An
+uncorrectable policer error is taken ahead of the colour and also gives
+TABLE_ERROR, and a red packet is dropped with reason POLICED.
+
+Every packet makes exactly one lookup request, including a packet already
+marked by an earlier check, whose result is then ignored. A packet of
+protocol code 3 sends kind 0 with a zero key. The policer request carries the
+length as received, before a pop. A punted or dropped packet is reported with
+queue 0, next hop 0, push 0, colour 0 (2 for POLICED), and the length and
+protocol as received. A forwarded packet reports the length and protocol as
+stored, which are those of the inner packet after a pop, and next hop 0 in
+the transit router.
 
 5.3 Rewrite
 -----------
@@ -596,17 +629,32 @@ received. The access router uses the map value modulo 4.
 --------------------------------
 
 Options, expired packets, misses, reserved labels and malformed packets are
-punted to the host through a FIFO that the host reads over SPI. A punt record
-is a header word {reason[31:28], port[27:26], proto[25:24], length[10:0]}
-followed by ceil(*L* / 4) words of packet bytes, big-endian. Punts pass a token
-bucket counted in packets (PUNT_RATE packets per 2^16 cycles, depth
-PUNT_BURST). A punt that finds the bucket empty or the FIFO full is dropped
-with reason PUNT_FULL.
+punted to the host through a FIFO of 1,024 words of 32 bits that the host
+reads over SPI. A punt record is a header word {reason[31:28], port[27:26],
+proto[25:24], length[10:0]} followed by ceil(*L* / 4) words of the packet
+bytes as received, big-endian, with the last word padded with zeros. The host
+sees a record only after its last word is written.
+
+Punts pass a token bucket *B*, counted in 1/65,536 packet and full after
+reset. With T(t) = 1 in a cycle whose decision takes a token, it is
+updated every cycle as
+
+.. code-block:: text
+
+   B(t + 1) = min(PUNT_BURST · 65,536, B(t) + PUNT_RATE) − T(t) · 65,536
+
+A punt is accepted at its decision cycle *t* only when B(t) ≥ 65,536,
+PUNT_BURST ≠ 0 and the FIFO has room for the whole record. Otherwise it is
+dropped with reason PUNT_LIMIT. PUNT_RATE resets to 64 (packets per 2^16
+cycles) and PUNT_BURST to 16.
 
 The host can send a packet into any queue. It writes INJ_META0 {queue, proto,
 push, length} and INJ_META1 {nh}, pushes the packet four bytes at a time into
-INJ_DATA and writes INJ_GO. An injected packet skips WRED but still updates the
-average and is subject to tail drop.
+INJ_DATA and writes INJ_GO. INJ_GO is refused when the length is 0 or above
+1,600, or when fewer than ceil(length / 4) words were written since INJ_META0.
+An injected packet carries ``host`` = 1, colour 0 and sequence number
+0xFFFF_FFFF, goes to the queue manager at the next packet boundary, skips
+WRED but still updates the average, and is subject to tail drop.
 
 6 Lookup
 ========
@@ -619,8 +667,10 @@ starts. Every prefix covers one address range, and the starts of all ranges
 and the addresses just after their ends cut the address space into intervals
 with one longest-prefix result each. Entry *e* holds {key[31:0], result[12:0]}
 with result = {valid, nh[11:0]}. A lookup returns the result of the largest
-*e* with key[e] ≤ address, or the DEFAULT result when there is none. Unused
-tail entries repeat the last real entry, and equal keys carry equal results.
+*e* with key[e] ≤ address, or the DEFAULT result when there is none. An
+unused entry repeats the key and result of the entry before it, so equal keys
+always carry equal results. The table compiler spreads the unused entries
+evenly through the table, which leaves a spare entry near any later insert.
 
 The leaf array holds eight entries per word, {entry7, ..., entry0} with entry
 = {result[12:0], key[31:0]}, 45 bits (141 bits for IPv6). A heap of separators
@@ -666,29 +716,48 @@ level. Two cases show it.
 -------------
 
 The EBR count follows from the table sizes and the SECDED check bits, as
-given in the following table. The top separator levels are kept in flip-flops
-and LUT RAM, as described in the lookup unit chapter.
+given in the following table. Each separator is one SECDED word. A leaf word
+is protected in check groups, two IPv4 entries (90 data bits) or one IPv6
+entry (141 data bits) per group, so that each group is decoded beside the
+blocks that hold it. The top separator levels are kept in flip-flops and LUT
+RAM. The lookup unit chapter gives the block shapes.
 
-==========================  =============  ==============  ===============  =====
-Store                       Words          Data bits       With SECDED      EBR
-==========================  =============  ==============  ===============  =====
-IPv4 leaf                   2,048          360             370              42
-IPv4 separators, levels     2,032          32              39               7
-4 to 10
-IPv6 leaf                   512            1,128           1,140            32
-IPv6 separators, levels     480            128             137              4
-5 to 8
-LABEL_A                     8,192          14              20               10
-NEXTHOP (two ports)         4,096          25              31               8
-Access total                                                                103
-LABEL_B                     32,768         38              45               80
-==========================  =============  ==============  ===============  =====
+================================  ======  ==========  ============  =====
+Store                             Words   Data bits   Code bits     EBR
+================================  ======  ==========  ============  =====
+IPv4 separators, levels 4 to 10   2,032   32          39            5
+IPv4 leaf                         2,048   360         392 (4 × 98)  44
+IPv6 separators, levels 6 to 8    448     128         137           4
+IPv6 leaf                         512     1,128       1,200         34
+                                                      (8 × 150)
+LABEL_A                           8,192   14          20            10
+NEXTHOP (two ports)               4,096   25          31            8
+Access total                                                        105
+LABEL_B                           32,768  38          45            80
+================================  ======  ==========  ============  =====
 
-The IPv4 leaf store is 2,048 × 370 = 757,760 bits in 2,048 × 9 blocks,
-ceil(370 / 9) = 42 EBR. LABEL_B is 45 bits wide, five 2,048 × 9 blocks across
-and sixteen deep, 80 EBR. The estimate of 64 EBR for the lookup in the
-requirements does not hold for the access router. The device has 208 EBR and the other
-units of the access image are estimated at 80, so 183 are used.
+The IPv4 leaf store is 2,048 × 392 bits in 2,048 × 9 blocks, ceil(392 / 9) =
+44 EBR. LABEL_B is 45 bits wide, five 2,048 × 9 blocks across and sixteen
+deep, 80 EBR. The EBR of every unit are given in the following table.
+
+==========================  ======  ========
+Unit                        Access  Transit
+==========================  ======  ========
+Uplink, four ports          8       8
+Ingress                     5       5
+Lookup                      105     80
+Policer                     20      11
+Queue manager               35      35
+SRAM controller             4       4
+Downlink, four ports        8       8
+Total                       185     151
+==========================  ======  ========
+
+Both images fit the 208 EBR of the device. The requirements estimate 64 EBR
+for the lookup and 144 for the access image, which the tables of the access
+router exceed. The policer needs 20 and 11 blocks against the estimated 16
+and 8, because 4,096 state words of 80 bits are 327,680 bits and one block
+holds 18,432.
 
 6.4 Labels and Next Hops
 ------------------------
@@ -697,7 +766,25 @@ The access label table LABEL_A has 8,192 entries of {action (0 SWAP, 1 POP),
 valid, nh[11:0]}, indexed by the label. NEXTHOP has 4,096 entries of {valid,
 beam[3:0], label[19:0]} and a second read port for the downlink push. The
 transit table LABEL_B has 32,768 entries of {valid, action[1:0], beam[3:0],
-policer[10:0], label[19:0]}. Labels 0 to 15 are reserved and never looked up.
+policer[10:0], label[19:0]}, and an entry whose action is 2 or 3 is treated
+as invalid. Labels 0 to 15 are reserved and never looked up.
+
+The response fields for a hit are given in the following table. A miss, an
+invalid next hop and an uncorrectable error in any word that the request read
+give ``hit`` = 0, and ``ecc_err`` = 1 clears every other field.
+
+==========  ==================  ==================  ==================  ==================
+Field       IP route (access)   Label SWAP (A)      Label POP (A)       Label (transit)
+==========  ==================  ==================  ==================  ==================
+action      FWD_IP              SWAP                POP                 SWAP or POP
+nh          route next hop      entry next hop      entry next hop      0
+beam        next hop beam       next hop beam       next hop beam       entry beam
+label       next hop label      next hop label      0                   entry label
+policer     nh                  nh                  nh                  entry policer
+==========  ==================  ==================  ==================  ==================
+
+V4_DEFAULT and V6_DEFAULT are plain registers without check bits
+(section 16).
 
 6.5 Hitless Update
 ------------------
@@ -739,6 +826,12 @@ integers and saturation:
    elif tc' < need: colour = YELLOW, tp' −= need
    else:            colour = GREEN,  tp' −= need, tc' −= need
    store {profile, ts = now mod 2^20, tp', tc'}
+
+A red packet still stores the refilled buckets and the new time stamp. The
+transit router takes the index modulo 2,048, ignoring bit 11. An
+uncorrectable state word, or an uncorrectable profile word under a non-zero
+profile, gives red with ``ecc_err`` set and leaves the state word unwritten,
+and the ingress drops the packet as TABLE_ERROR.
 
 A packet on the same index as the one before sees that packet's result through
 forwarding. Host writes and scrub write-backs are operations of the policer
@@ -810,9 +903,18 @@ Order   Condition                                       Result
 ======  ==============================================  ==========
 
 depth[q] counts the bytes of admitted records not yet dequeued, descriptors
-included. A dropped packet's words are still taken from the stream and
-discarded. The five pages of rule 2 exceed the three new pages that the
-largest record (1,604 bytes) can need.
+included. Rule 1 also applies to a queue that is being flushed after a
+descriptor error. A dropped packet's words are still taken from the stream and
+discarded.
+
+free_pages is an account kept in the queue-state pipeline and does not depend
+on how far the writes have got. Every queue index owns one page from reset,
+so 16,256 pages are free after reset. Pages are allocated when the writer
+fills word 63 of a page, even when the record ends there, so a record of *R*
+bytes allocates exactly (tail_pos + *R*) div 576 pages, with tail_pos =
+9 · word + fill of the queue's tail, and an admission subtracts that count.
+Page frees and flushes add their pages back. The five pages of rule 2 exceed
+the three new pages that the largest record (1,604 bytes) can need.
 
 8.5 SRAM Load and Holding Time
 ------------------------------
@@ -846,16 +948,24 @@ packets and the transit buffer from 36-byte packets. The access shortfall is
 an open target (section 16). Counting only the 64 queues of the access router
 (128 pages) raises its 48-byte figure to 21.61 ms, still short.
 
+The controller as built leaves one idle cycle before a read that follows a
+write, because its output enables come from fabric flops, and with two such
+turns per record the access load at 26 bytes reaches 100 %. This is listed in
+the Payload Router Known Issues.
+
 8.6 Flush and SRAM-Domain Reset
 -------------------------------
 
 A downlink port that goes down has its queues flushed, and later arrivals for
 its beams are dropped and counted (reason DOWN) until it is up again, so its
 backlog cannot take buffer from the other ports. A flush is an operation of
-the queue manager pipeline. The queue is marked down, the write and read
-bursts already under way on it finish or abort at their boundaries, a write
-stops taking pages, and only then is the chain spliced onto the free chain and
-the depth set to 0.
+the queue manager pipeline, taken one queue at a time. The queue is marked
+down, so new arrivals for it drop as DOWN. The packets already admitted to it
+are written to their end, a read under way on it stops (port down) or has
+already ended (descriptor error), and only then is the flush operation
+issued, the depth set to 0 and the chain spliced onto the free chain. A
+dequeue request that meets a queue being flushed waits for the flush and is
+answered with a ``desc_err`` word, because the queue is then empty.
 
 On a reset of the SRAM domain alone the queue manager cancels outstanding
 reads, aborts the packets it is sending to the downlinks, flushes every queue
@@ -864,11 +974,23 @@ taken effect. Without this rule the packets counted in the queues would be
 read from words that were never written, and the downlink would send the
 stale bytes with a good CRC.
 
-All queue-state operations (admission, dequeue done, page allocation, page
-free and flush) are serialized one per cycle in a single pipeline. Queue state
-and the free-chain registers are forwarded from the write stage to the read
-stage, and so are link-table writes to a link-table read of the same entry
-(section 14.2).
+The queue-state operations (admission, dequeue done, page-free accounting,
+flush, limit writes, host reads and scrub) are serialized one per cycle in a
+single pipeline. An operation on a queue enters at most every fourth cycle,
+and the state written for it is forwarded to the next operation on the same
+queue, so one queue takes the admission, dequeue done and share of page frees
+of a 48-byte packet in 8.4 cycles against the 12 cycles of 8.33 Mpps. The
+chain operations (page allocation, page free and the splice of a flushed
+chain) are serialized one per cycle at the link table, which keeps the free
+chain's head, the entry after it, its tail and its count in registers. A free
+that finds one page on the free chain loads the freed page straight into the
+register of the entry after the head, which is the link-table bypass of
+section 14.2.
+
+A flush sets t_empty[q] to the time of the flush. The queue keeps one page,
+so a flush returns every other page of its chain at once. ``obs_flush``
+reports it, and ``obs_page_free`` reports only the single pages that readers
+free, with a count of 1.
 
 9 WRED
 ======
@@ -894,18 +1016,23 @@ included:
 
 The shift >>> is arithmetic with the result rounded toward minus infinity.
 t_empty[q] is the time of the dequeue-done event that made depth[q] zero, or
-of the last arrival that found the queue empty, so an arrival that is dropped at
-an empty queue restarts the idle time and the same idle period never decays the
-average twice. ``idle_shift`` is a global register. A profile per class and colour gives
-min_th[23:0], max_th[23:0] and slope[15:0]. Updating the average on dropped
-arrivals and decaying it over idle time keep a drained queue from dropping
-everything that follows (review finding 7).
+of the last arrival that found the queue empty, so an arrival that is dropped
+at an empty queue restarts the idle time and the same idle period never decays
+the average twice. ``time`` is ``core_time`` of the cycle in which the
+operation's observation event is reported. ``idle_shift`` is a global register
+(reset 10), and w is a register per class (reset 9). A profile per class *c*
+and colour *k*, numbered p = 2c + k, gives min_th[23:0], max_th[23:0] (both
+reset 0xFF_FFFF, so WRED never drops until it is set) and slope[15:0].
+Updating the average on dropped arrivals and decaying it over idle time keep a
+drained queue from dropping everything that follows (review finding 7).
 
 The random number comes from a 32-bit Fibonacci LFSR with polynomial x^32 +
 x^22 + x^2 + x + 1. One step computes b = s[31] ^ s[21] ^ s[1] ^ s[0] and
 s = {s[30:0], b}. A draw is 16 steps, and r = s[15:0] after the sixteenth step.
-A draw happens only when the decision reaches the probability branch. The
-state is never zero, and its seed register resets to 0xACE1_2345.
+A draw happens only when the decision reaches the probability branch, so a
+drop by an earlier rule, a host packet or an average outside the thresholds
+leaves the LFSR unchanged. The state is never zero. Its seed register resets
+to 0xACE1_2345, and a write of 0 loads 0xACE1_2345.
 
 10 Scheduling and Downlink Rewrite
 ==================================
@@ -930,8 +1057,19 @@ length of the previous packet has arrived:
    on length L (stored length + 4 if push):
        sent[b] += L;  if class ≠ 0: D[b][class] −= L
 
-quantum[c] is a 16-bit register in bytes, and values below 2,048 act as 2,048.
-D is 18 bits signed. At reset cur[b] = 1, D = 0 and last_beam[p] = 3.
+quantum[c] is a 16-bit register in bytes (reset 0), and values below 2,048
+act as 2,048. D is 18 bits signed. At ``core_rst`` cur[b] = 1, D = 0 and
+last_beam[p] = 3, and no other reset changes them. Note that the first
+weighted decision of a beam after reset passes over class 1, whose deficit is
+not yet positive, and serves the next class with E > 0.
+
+A packet that arrives with ``desc_err`` is charged nothing, because its length
+cannot be trusted. A frame aborted for a bad checksum or a next-hop error is
+charged in full, and the sent-count message restores the credit at the
+modulator. A port that goes down withdraws a dequeue request that it holds,
+sets ``sent`` and ``freed`` of its beams to zero and takes no decision until
+it is up again. Credit updates that arrive while it is down still update
+``freed``.
 
 The access rewrite inserts {label[19:0] from NEXTHOP[nh], TC = class, S = 1,
 TTL = 255} before the packet, and the frame's protocol becomes MPLS. The IPv4
@@ -945,8 +1083,9 @@ counted. The framer computes the CRC-32 of section 3.3.
 11.1 SECDED Code
 ----------------
 
-Every table, policer, queue-state, link-table and descriptor word carries a
-SECDED code. For *k* data bits there are *r* Hamming check bits with 2^r ≥
+Every table, policer, queue-state, link-table and descriptor word held in
+RAM carries a SECDED code, and a lookup leaf word carries one per check group
+(section 6.3). Values held in flip-flops carry none (section 16). For *k* data bits there are *r* Hamming check bits with 2^r ≥
 *k* + *r* + 1, plus an overall parity bit. In codeword positions 1 to *k* + *r*
 check bit *j* sits at position 2^j and the data bits fill the other positions
 in ascending order. c[j] is the XOR of the data bits whose position has bit
@@ -973,10 +1112,13 @@ packet data (section 16).
 ----------
 
 The shell sends ``scrub_tick``, one ``core_clk`` pulse every SCRUB_PERIOD
-cycles (reset value 1,024, 10.24 µs). On each tick every RAM owner reads its
+cycles (reset value 1,024, 10.24 µs). A write of SCRUB_PERIOD restarts the
+count, and a value of 0 stops the tick. On each tick every RAM owner reads its
 next word through its own pipeline, writes back corrected data on a single
-error, and counts corrected and uncorrectable errors in 16-bit saturating
-counters per RAM, cleared when read. A sweep of a RAM of *N* words therefore
+error, and counts corrected and uncorrectable words in 16-bit saturating
+counters per RAM, cleared when read. In the lookup and the policer the
+counters hold the scrub's findings only, and the queue manager also counts the
+descriptors that its readers decode. A sweep of a RAM of *N* words therefore
 takes *N* × SCRUB_PERIOD × 10 ns. The sweep times at the reset value are given
 in the following table.
 
@@ -991,7 +1133,8 @@ IPv4 leaf, separators   2,048     0.021 s         48,828
 ======================  ========  ==============  =============================
 
 Every protected on-chip word is visited at least once per second while
-SCRUB_PERIOD ≤ 3,051 in the transit router and ≤ 6,103 in the access router.
+SCRUB_PERIOD is not 0 and at most 3,051 in the transit router and 6,103 in the
+access router.
 The reset value meets both with a margin of 2.98 on the transit router. The
 scrub takes one RAM slot every 1,024 cycles, which does not affect the lookup
 rate. Descriptors in the external SRAM are checked when they are read and are
@@ -1004,8 +1147,9 @@ not scrubbed (section 16).
 -----------------
 
 Address bits [31:16] select the unit, as listed in the following table, and
-bits [15:0] are the byte offset inside it. The registers of each unit are
-tabled in its chapter under ``doc/units/``.
+bits [15:0] are the byte offset inside it. The registers of every unit, with
+their offsets, reset values and access, are listed in the Payload Router
+Interface.
 
 ===============  =====================================================================
 addr[31:16]      Unit
@@ -1061,8 +1205,8 @@ cycle-level timing.
 -----------------
 
 Every unit that owns tables has the same window at the start of its address
-range, as given in the following table. Counters kept in RAM (per queue, per
-policer) are read through the same window with table numbers of their own.
+range, as given in the following table. Counters kept in RAM (per queue) are
+read through the same window with table numbers of their own.
 
 =================  ============  ======================================================
 Offset             Name          Function
@@ -1075,23 +1219,33 @@ Offset             Name          Function
 0x0200 onward      \-            Unit registers
 =================  ============  ======================================================
 
-The table numbers are given in the following table.
+The table numbers are given in the following table. A command is ignored
+while TBL_STATUS.busy is set, for an unknown table number and for an index
+out of range, and TBL_SEL, TBL_INDEX and TBL_DATA ignore writes while busy is
+set. The queue manager's tables 0x63 to 0x66 are read only.
 
-========  ============  ==========  ===============  ===============================
-TBL_SEL   Table         Unit        Entries          Data bits
-========  ============  ==========  ===============  ===============================
-0x01      V4_LEAF       Lookup      2,048            360
-0x02      V4_NODE       Lookup      2,047            32
-0x03      V4_DEFAULT    Lookup      1                13
-0x11      V6_LEAF       Lookup      512              1,128
-0x12      V6_NODE       Lookup      511              128
-0x13      V6_DEFAULT    Lookup      1                13
-0x21      LABEL_A       Lookup      8,192            14
-0x22      NEXTHOP       Lookup      4,096            25
-0x31      LABEL_B       Lookup      32,768           38
-0x41      POL_CFG       Policer     256              64
-0x42      POL_STATE     Policer     4,096 / 2,048    72
-========  ============  ==========  ===============  ===============================
+========  ============  ===============  ===============  ===================================
+TBL_SEL   Table         Unit             Entries          Data bits
+========  ============  ===============  ===============  ===================================
+0x01      V4_LEAF       Lookup           2,048            360
+0x02      V4_NODE       Lookup           2,047            32
+0x03      V4_DEFAULT    Lookup           1                13
+0x11      V6_LEAF       Lookup           512              1,128
+0x12      V6_NODE       Lookup           511              128
+0x13      V6_DEFAULT    Lookup           1                13
+0x21      LABEL_A       Lookup           8,192            14
+0x22      NEXTHOP       Lookup           4,096            25
+0x31      LABEL_B       Lookup           32,768           38
+0x41      POL_CFG       Policer          256              64
+0x42      POL_STATE     Policer          4,096 / 2,048    72
+0x61      QCOUNT        Queue manager    1,024            64, packets and bytes per queue
+                                                          and admission result
+0x62      QLIMIT        Queue manager    128              24, reset 0x10_0000
+0x63      QSTATE        Queue manager    128              depth, avg, t_empty, tail
+0x64      LINK          Queue manager    16,384           14, next page
+0x65      HEAD          Queue manager    128              98, raw head entry
+0x66      TAIL          Queue manager    128              88, raw tail entry
+========  ============  ===============  ===============  ===================================
 
 12.4 Reason Codes
 -----------------
@@ -1112,31 +1266,35 @@ Code   Name                Cause
 7      MALFORMED           Failed a format check
 8      TABLE_ERROR         Uncorrectable table word, dropped
 9      POLICED             Red, dropped
-10     PUNT_FULL           Punt rate or FIFO limit, dropped
+10     PUNT_LIMIT          Punt rate or FIFO limit, dropped
 =====  ==================  =========================================
 
 13 Statistics Counters
 ======================
 
 The counters are grouped by unit as listed in the following table. Their
-widths, addresses and clearing rules are given with each unit's registers,
-except the SECDED counters, which are 16 bits, saturate and clear on read in
-every unit.
+addresses are given in the Payload Router Interface. The SECDED counters are
+16 bits, saturate and clear on read in every unit.
 
-=================  ================================================================
-Unit               Counts
-=================  ================================================================
-Uplink, per port   Good frames, CRC errors, code errors, aborts, oversize frames,
-                   overflow discards, sent-count repairs
-Ingress            Packets per reason code, punts dropped by the rate limit
-Policer            Packets per colour
-Queue manager      Per queue through the table window: admitted and dropped by
-                   reason, packets and bytes. Descriptor errors and flushes.
-Downlink, per      Frames sent per beam, aborts by cause, port down events
-port
-SRAM controller    Commands, reads, writes
-Every RAM owner    SECDED corrected and uncorrectable, per RAM
-=================  ================================================================
+===================  ===========================================  ===============================
+Unit                 Counts                                       Width and clearing
+===================  ===========================================  ===============================
+Uplink, each port    Frames committed, CRC errors, code errors,   32 bits, wrap, cleared only by
+                     aborts, oversize frames, overflow discards,  ``clear``
+                     sent-count repairs, clock losses
+Ingress              Forwarded packets, packets per reason code   32 bits, wrap, not cleared on
+                     1 to 10, injected packets                    read
+Policer              Packets per colour, packets with             32 bits, saturate, clear on
+                     ``ecc_err``                                  read
+Queue manager        Packets and bytes per queue and admission    32 bits, wrap, written through
+                     result, through the table window             the window
+Downlink, each port  Packets sent without abort, aborts, port     32 bits, wrap
+                     down events, CREDIT messages
+SRAM controller      Write and read bursts, write and read        32 bits, wrap (restarts
+                     words, SRAM-side restarts                    16 bits)
+Every RAM owner      SECDED corrected and uncorrectable, per RAM  16 bits each, saturate, clear
+                                                                  on read
+===================  ===========================================  ===============================
 
 14 Model Checking
 =================
@@ -1192,7 +1350,8 @@ Switch               Failing case found                                         
 ``model/murphi/page_chain.m`` models the queue manager's page-chain pipeline
 cycle by cycle with 2 queues, 4 pages of 2 words and records of 1 or 2 words,
 so a record can span two pages. One writer (the ingress stream) admits records
-and writes one-word bursts, asking for a page when its tail page is full. One
+and writes one-word bursts, asking for a page when its tail page is full. A
+record admitted before its port went down is written to its end. One
 reader per queue reads one-word bursts and asks to free its head page when the
 page is spent. Ports go down and come up at any time. Page allocation, page
 free and flush are operations of a two-stage pipeline, reading in R and
@@ -1210,7 +1369,10 @@ The model leaves out descriptors, depth and WRED, the command FIFOs (writes
 and reads take effect at once, in order), bursts longer than a word, more
 than one record in writing and one eligible per queue, and pipelines deeper
 than two stages. A deeper pipeline must forward from every stage between its
-read and its write.
+read and its write. The queue manager splits the model's pipeline in two:
+queue depth and page accounting in the queue-state pipeline, and the chains
+in the link-table operations. The model's R and W stages stand for the
+latter, which is where page ownership is decided.
 
 The model fixed two rules, shown by its broken variants in the following
 table.
@@ -1247,21 +1409,29 @@ specification.
 * In the model a queue emptied by a flush holds no page and its next record
   allocates one, while a queue drained by dequeues keeps its tail page. A
   design that gives a flushed queue a fresh page at once is the same for page
-  ownership, provided that the allocation is an operation of the same
-  pipeline.
+  ownership, provided that the allocation is serialized with the other chain
+  operations. The queue manager does this.
 * A reader frees its head page only when the page is spent and the next record
   is eligible, so the head page is never the tail page when it is freed.
 * Pages are allocated when the writer reaches the end of its tail page. The
   admission reserve guarantees that the free chain is not empty then.
+* A record admitted before its port went down is written to its end, pages
+  included, and the flush waits for it. Admission has already charged its
+  pages to the free-page account, so a write cut short would leave the
+  account and the chain apart.
 * The link-table read takes the data of a link-table write in the stage ahead
-  when the entries match (section 8.6).
+  when the entries match. The queue manager meets this by keeping the entry
+  after the free chain's head in a register that a free loads directly when
+  the chain holds one page (section 8.6).
 
 15 Test Plan
 ============
 
 The testbench cases below cover the review findings and the model
-counterexamples. Their stimulus and checks are specified in the testbench
-chapter (``doc/tb.rst``). A case marked *planned* is not yet written.
+counterexamples. Their stimulus and checks are given in the testbench chapter,
+and the cases run by CI are listed in ``tests/cases/ci.list``. The status of
+each case is kept in the Payload Router Known Issues, which also lists the
+cases not yet written.
 
 .. list-table:: Testbench cases from the review and the models
    :header-rows: 1
@@ -1270,78 +1440,86 @@ chapter (``doc/tb.rst``). A case marked *planned* is not yet written.
    * - Case
      - Stimulus and check
      - Source
-   * - ``push_budget``
-     - Access, 48-byte packets on four uplinks at 800 Mb/s each. Every output
-       frame carries 52 bytes and no queue drops.
-     - Review 1, planned
-   * - ``full_48b``, ``full_worst``
-     - Full-rate runs at 48 and 26 bytes per variant. Throughput, drops and
-       latency per port against section 2 and section 8.5.
-     - Review 1, planned
+   * - ``label_budget``
+     - Access, 120 48-byte packets per port, one downlink each. Every
+       downlink carries at least 2.0 Mpps of 52-byte frames.
+     - Review 1
+   * - ``full_rate``, ``size=48``
+     - Full-rate runs of both variants at 48 bytes for 1 ms. Throughput,
+       drops and latency per port against sections 2 and 8.5.
+     - Review 1
+   * - ``full_rate``, ``size=26``
+     - The same at 26 bytes, the worst size of section 8.5. Not yet written.
+     - Review 1
    * - ``desc_upset_single``, ``desc_upset_double``
      - Flip one and two bits of a stored descriptor. One is corrected, two
        give ``desc_err``, a flush of that queue alone and a count.
-     - Review 2, planned
+     - Review 2
    * - ``uplink_clock_stop``
-     - Stop one uplink clock mid-frame and restart it. No damaged packet is
-       forwarded, the port rejoins within 1 ms, and a frame is accepted in the
-       first cycle the port allows.
-     - Review 3, planned
-   * - ``reset_<domain>_alone``
-     - Reset each domain alone in mid-traffic, then access its ports and
-       registers in the first cycle after release. Outcomes as in section 4.4.
-     - Review 3 and 14, planned
+     - Stop one uplink clock mid-frame for 30 µs and restart it. No damaged
+       packet is forwarded and the port rejoins within 1 ms.
+     - Review 3
+   * - ``reset_core``, ``reset_sram``, ``reset_tx``
+     - Reset each domain alone in mid-traffic, then send traffic that must
+       all pass. Outcomes as in section 4.4. A transfer in the first cycle
+       after release is not yet part of these cases.
+     - Review 3 and 14
    * - ``modulator_loss_long_write``
      - Drop a modulator clock while a 1,500-byte packet for it is being
        written. The flush waits, no page is lost and other ports continue.
-     - Review 4, model ``FLUSH_NO_WAIT``, planned
-   * - ``modulator_silent_one``
-     - Silence one credit line while the other three downlinks run at full
-       rate. They are not disturbed.
-     - Review 5, planned
+       Not yet written.
+     - Review 4, model ``FLUSH_NO_WAIT``
+   * - ``modulator_silent``
+     - Silence one credit line while the other three downlinks run. They
+       carry on with no error, and the port forwards again after it returns.
+     - Review 5
    * - ``read_before_write``
-     - Empty queue, idle port with credit, one 1,500-byte packet. No read
-       burst is queued before the packet's last write burst.
-     - Review 6, planned
-   * - ``wred_drain_return``
-     - Congest a queue, drain it and send again. Drops match the model.
-     - Review 7, planned
-   * - ``strict_weighted_merge``
+     - Empty queue, idle port with credit, one 1,500-byte packet. No word is
+       read before it is written.
+     - Review 6
+   * - ``wred_congestion``, ``wred_after_drain``
+     - Congest a queue past its WRED thresholds, drain it and send again.
+       Drops match the model and none follows the drain.
+     - Review 7
+   * - ``strict_weighted``
      - Backlogged strict and weighted classes on one beam with four ports
        contending at the merge. Every choice matches the model.
-     - Review 8, planned
-   * - ``spi_slowest_read``
-     - Read the slowest register at 12.5 MHz with setup and hold checked on
-       MISO.
-     - Review 9, planned
-   * - ``uplink_crc_errors``, ``ksync_loss``
-     - Damaged frames and lost sent-count messages at the highest credit use.
-       Credit returns to the full FIFO after each repair.
-     - Review 12, model ``NO_KSYNC``, planned
+     - Review 8
+   * - ``spi_slowest``
+     - Unknown addresses in and outside every unit at 12.5 MHz with setup
+       and hold checked on MISO, a table window round trip and a short frame.
+     - Review 9
+   * - ``crc_cut``
+     - Damaged and cut frames, aborts, code errors and lost sent-count
+       messages on every port. No damaged frame is forwarded and every good
+       one is.
+     - Review 12 and 18, model ``NO_KSYNC``
    * - ``uplink_restart_backlog``
      - Hold the queue manager back so committed frames wait in an uplink FIFO,
        then force the receiver out of lock. No overflow discard follows and
-       credit returns to 512 words.
-     - Model ``BROKEN_RESTART``, planned
+       credit returns to 512 words. Not yet written.
+     - Model ``BROKEN_RESTART``
    * - ``downlink_retrain_holdoff``
      - The modulator model drops lock for one STATUS while a frame is on the
        wire. The downlink ignores the credit line for the hold-off, and the
-       beam buffer never overflows.
-     - Model ``NO_HOLDOFF``, planned
+       beam buffer never overflows. Not yet written.
+     - Model ``NO_HOLDOFF``
    * - ``qm_free_alloc_last_page``
      - Bring the free chain down to one page, then free a page and allocate
-       in consecutive cycles. Page ownership is checked after the run.
-     - Model ``NO_LINK_BYPASS``, planned
-   * - ``proto_push_mix``
+       in consecutive cycles. Page ownership is checked after the run. Not
+       yet written.
+     - Model ``NO_LINK_BYPASS``
+   * - ``ipv4_mix``, ``ipv6_mix``, ``mpls_mix``
      - IPv4, IPv6 and MPLS through both variants, with and without push. The
        output protocol and push follow the descriptor.
-     - Review 15, planned
+     - Review 15
 
 16 Open Targets, Conflicts and Listed Weaknesses
 ================================================
 
 The items below are known and accepted for the first release. No target is
-eased.
+eased. The missed targets, failing tests and parts not yet built of the
+current design are listed in the Payload Router Known Issues.
 
 * The access buffer holds 21.44 ms of 48-byte traffic against the 22 ms of
   the requirements (section 8.5). It reaches 22 ms from 72-byte packets. This
@@ -1349,9 +1527,9 @@ eased.
 * At 26-byte packets both variants hold less than 22 ms (20.13 ms and
   21.57 ms). The requirement states its rates for 48-byte packets, so this is
   recorded and not a target.
-* The requirements estimate 64 EBR for the lookup. The access tables need 103
-  EBR (section 6.3). The external figure, 208 EBR for the device, is kept, and
-  the access image fits it.
+* The requirements estimate 64 EBR for the lookup and 144 for the access
+  image. The access tables need 105 EBR and the image 185 (section 6.3). The
+  external figure, 208 EBR for the device, is kept, and both images fit it.
 * The requirements estimate about 135 SRAM pins within 259 I/O. The two SRAMs
   use 2 × 61 = 122 pins, and the design uses 194 I/O in all (64 LVDS pins,
   122 SRAM pins, 4 SPI pins, ``irq_n``, ``reset_n`` and two reference clocks).
@@ -1364,3 +1542,11 @@ eased.
 * Descriptors in the SRAM are checked when read but not scrubbed. A record
   whose beam gets no credit for more than a second can collect a double
   error, which flushes that queue.
+* Values held in flip-flops carry no check bits: V4_DEFAULT and V6_DEFAULT,
+  the DSCP and TC class maps, the WRED profiles and weights, the quanta and
+  every unit register. An upset in one of them lasts until the host writes
+  it again.
+* The SRAM clock feedback inputs are placed but not used. Read data is
+  captured by ``sram_clk`` at a fixed cycle, with 2.95 ns of setup and
+  0.75 ns of hold margin on assumed board and SRAM figures (SRAM controller
+  chapter, section 5).

@@ -377,8 +377,10 @@ ruleset q : queue_t; n : len_t do
   end;
 end;
 
+-- A record admitted before its port went down is written to its end, pages
+-- included, because admission has already charged its pages.
 rule "writer needs a page"
-  w_busy & !w_req & !w_wait & !down[w_q]
+  w_busy & !w_req & !w_wait
   & (!w_page.valid | w_off = PAGE_WORDS)
 ==>
 begin
@@ -388,9 +390,6 @@ end;
 
 rule "write burst"
   w_busy & !w_wait
-#ifndef FLUSH_NO_WAIT
-  & !down[w_q]
-#endif
   & w_page.valid & w_off < PAGE_WORDS
 ==>
 begin
@@ -412,21 +411,6 @@ begin
   else
     w_idx := w_idx + 1;
   end;
-end;
-
--- A write to a down queue stops at the next burst boundary.
-rule "writer aborts record"
-  w_busy & !w_wait & down[w_q]
-==>
-begin
-  wr_id[w_q] := (wr_id[w_q] + 1) % IDS;
-  w_busy := false;
-  w_req  := false;
-  undefine w_q;
-  undefine w_len;
-  undefine w_idx;
-  w_page := nil_ptr();
-  undefine w_off;
 end;
 
 -- ----------------------------------------------------------------------------

@@ -7,15 +7,19 @@ error of its own.
 
 ## Final run
 
+The page-chain figures are from the run after the flush rule changed so that a
+record admitted before its port went down is written to its end before the
+flush; the earlier run of the first rule gave 3,916,032 states in 53.8 s.
+
 | Model and switch | Expected | Verdict | States | Rules fired | Time |
 |---|---|---|---|---|---|
 | credit_link | pass | no error, liveness proved | 194,576 | 1,190,810 | 2.2 s |
 | credit_link -DBROKEN_RESTART | fail | credit beyond sent count | 40,691 | 210,889 | 0.2 s |
 | credit_link -DNO_HOLDOFF | fail | credit beyond sent count | 37,980 | 175,936 | 0.3 s |
 | credit_link -DNO_KSYNC | fail | liveness "full credit returns" violated | 106,014 | 632,411 | 2.2 s |
-| page_chain | pass | no error, liveness proved | 3,916,032 | 11,111,232 | 53.8 s |
-| page_chain -DNO_LINK_BYPASS | fail | read of undefined link entry | 79,016 | 195,740 | 0.9 s |
-| page_chain -DFLUSH_NO_WAIT | fail | write to a page its queue does not own | 1,159 | 2,666 | 0.0 s |
+| page_chain | pass | no error, liveness proved | 2,340,096 | 7,014,720 | 41.9 s |
+| page_chain -DNO_LINK_BYPASS | fail | read of undefined link entry | 33,697 | 88,558 | 0.5 s |
+| page_chain -DFLUSH_NO_WAIT | fail | write to a page its queue does not own | 765 | 1,875 | 0.0 s |
 
 Broken variants run on one thread so that the first error, and the trace
 described in the specification, is the same on every run. With three threads
