@@ -16,7 +16,6 @@ UPLINK_RTL   := $(PORTS_LINK) \
                 rtl/uplink/uplink.sv
 
 DOWNLINK_RTL := $(PORTS_LINK) \
-                rtl/downlink/downlink_fifo.sv \
                 rtl/downlink/downlink_sched.sv \
                 rtl/downlink/downlink_rewrite.sv \
                 rtl/downlink/downlink_tx.sv \
@@ -112,12 +111,13 @@ $(PORTS_BUILD)/ooc_clocks.py:
 	  '    if net in ctx.nets:' \
 	  '        ctx.addClock(net, 186.7)' > $@
 
-$(PORTS_BUILD)/%_ooc.log: $(PORTS_BUILD)/%_ooc.json $(PORTS_BUILD)/ooc_clocks.py
+# one log per seed, SEED=2 make ports-ooc for the second seed
+$(PORTS_BUILD)/%_ooc_s$(SEED).log: $(PORTS_BUILD)/%_ooc.json $(PORTS_BUILD)/ooc_clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-	  --threads 2 --seed 1 --json $< --pre-pack $(PORTS_BUILD)/ooc_clocks.py \
-	  --report $(PORTS_BUILD)/$*_ooc_report.json --log $@
+	  --threads 1 --seed $(SEED) --json $< --pre-pack $(PORTS_BUILD)/ooc_clocks.py \
+	  --report $(PORTS_BUILD)/$*_ooc_s$(SEED)_report.json --log $@
 
 .PHONY: ports-ooc
 ooc: ports-ooc
-ports-ooc: $(PORTS_BUILD)/uplink_ooc.log $(PORTS_BUILD)/downlink_access_ooc.log \
-           $(PORTS_BUILD)/downlink_transit_ooc.log
+ports-ooc: $(PORTS_BUILD)/uplink_ooc_s$(SEED).log $(PORTS_BUILD)/downlink_access_ooc_s$(SEED).log \
+           $(PORTS_BUILD)/downlink_transit_ooc_s$(SEED).log

@@ -36,10 +36,13 @@ passes through a ``DELAYG`` in ``ECLK_ALIGNED`` mode, which centres the
 edge-aligned data on ECLK, and an ``IDDRX2F`` that delivers bits Q0 (first on
 the wire) to Q3 every SCLK cycle.
 
-A lane searches all nine bit phases at once. It locks at the phase where the
-9-bit window has matched ``K_TRAIN`` for 32 consecutive symbols. After lock
-it delivers one symbol at that phase and counts code errors over fixed
-windows of 256 symbols. Eight code errors in a window unlock the lane.
+A lane searches the nine bit phases one at a time. A symbol other than
+``K_TRAIN`` at the trial phase slips the phase by one bit, and no rotation of
+``K_TRAIN`` equals ``K_TRAIN``, so the search reaches the right phase within
+nine symbols. The lane locks when 32 consecutive symbols at that phase equal
+``K_TRAIN``. After lock it delivers one symbol at that phase and counts code
+errors over fixed windows of 256 symbols. Eight code errors in a window unlock
+the lane.
 
 Each lane feeds an eight-symbol skew FIFO. When both lanes are locked, the
 pairing logic drops symbols from each FIFO until both heads hold
@@ -52,11 +55,17 @@ between the lanes is absorbed.
 2.2 Deframer
 ------------
 
+Each symbol is classed (data, ``K_SOF``, ``K_EOF``, ``K_ABORT``, ``K_SYNC``,
+``K_ALIGN``, ``K_TRAIN``) as it enters the skew FIFO, and the class bits travel
+with it, so neither the pairing nor the deframer compares symbol values.
 Pairs are split into one symbol per clock, lane 0 first, and decoded in order.
 ``K_SOF`` opens a frame and starts the CRC over its low byte. Data symbols
 pass through a four-byte delay line, so the four CRC bytes never reach the
 buffer, and the remaining bytes are packed into 8-byte words. ``K_EOF``
-checks the residue of the CRC register (``0xDEBB20E3``) and the packet length.
+writes the last word and the verdict follows a clock later, when the compare
+of the CRC register with the residue (``0xDEBB20E3``) has been registered. A
+new frame can start in that clock, so the end pointer, length and header slot
+of the finished frame are held for the verdict.
 A frame is discarded for any of the reasons in the table below, and a
 discarded frame never becomes visible to the core.
 
@@ -83,7 +92,7 @@ abandons the message and is decoded normally.
 
 The buffer holds 512 words of 72 bits in two EBR, written in ``rx_sclk`` and
 read in ``core_clk``. At ``K_SOF`` one word is reserved for the header. Data
-words follow, and the header is written last, one clock after the final data
+words follow, and the header is written last, two clocks after the final data
 word. A clock later the frame count is incremented in Gray code. The core side
 sees only this count, so a frame is visible only when every word of it has
 been written. A discarded frame returns its words by moving the write pointer
@@ -98,20 +107,27 @@ header gives the number of data words, so the reader needs no empty check.
 --------------------------------
 
 The receiver returns ``freed`` on its credit line. ``freed`` advances by the
-cost of a frame when the reader has read its last word, and by the cost
-``1 + ceil(L/8)`` of a discarded frame, where L is the number of packet bytes
-received. The reader releases freed space one word per clock, so the Gray
-pointer that carries it into ``rx_sclk`` never changes by more than one step.
+cost of a committed frame as the reader releases its words, one word per
+clock, so the Gray pointer that carries it into ``rx_sclk`` never changes by
+more than one step. A discarded frame frees nothing, because the receiver
+cannot know what the sender charged for it.
 
 On a ``K_SYNC`` with a correct CRC-8, ``freed`` is set to the message count
-minus the words of committed frames not yet read. SYNC_REPAIRS counts the
-messages that changed ``freed``.
+minus the words of committed frames not yet read, which restores the charge of
+every discarded or lost frame. SYNC_REPAIRS counts the messages that changed
+``freed``.
 
-The credit line carries STATUS and CREDIT messages alternately. STATUS value
-bit 0 (locked) is set when both lanes are bit-locked, and bit 1 (ready) when
-the lanes are paired and the buffer writer is running. Note that locked cannot
-wait for pairing, because the far end sends ``K_ALIGN`` only after it has
-seen locked. One message takes 320 SCLK cycles (2.29 µs), so ``freed`` reaches
+Credit restarts while the writer is in reset, while either lane is unlocked
+and on a ``K_TRAIN`` after pairing. ``freed`` is then held at minus the words
+of committed frames still in the buffer, so the frames that still leave the
+buffer after the restart are not credited twice.
+
+The credit line carries STATUS and CREDIT messages alternately, and STATUS
+alone while the lanes are not both locked, so no CREDIT from a restarted count
+reaches a sender that has not yet retrained. STATUS value bit 0 (locked) is
+set when both lanes are bit-locked, and bit 1 (ready) when the lanes are
+paired and the buffer writer is running. Note that locked cannot wait for
+pairing, because the far end sends ``K_ALIGN`` only after it has seen locked. One message takes 320 SCLK cycles (2.29 µs), so ``freed`` reaches
 the far end every 4.57 µs. In that time the link delivers at most 570 bytes,
 well inside the 4,096-byte buffer.
 
@@ -131,8 +147,12 @@ its uncommitted words, and CLOCK_LOSSES is incremented.
 
 While the port is not up, the reader finishes every frame it has already
 shown to the merge, because the merge may have granted it. It then skips the
-remaining committed frames by their headers and parks. A parked reader holds
-its read pointer, freed pointer and frame count still.
+committed frames by their headers, up to the frame count it saw while the
+port was up, and parks. The count is frozen at that point because a held
+writer copies the reader's own count, which the reader must not chase. A
+parked reader holds its read pointer, freed pointer and frame count still.
+The reader's count comparisons are registered from the next counts, and a new
+frame is shown one clock after its count arrives.
 
 The rejoin sequence is shown in the table below, with the time of each step
 at the nominal clocks.
@@ -153,9 +173,10 @@ Step  Action                                                          Time
 8     Far end sends 16 ``K_ALIGN`` pairs, lanes pair                   0.26 µs
 ====  ==============================================================  ==========
 
-The sum is 16.2 µs, against the 1 ms limit of the specification. Credit
-restarts from ``freed = 0`` and the far end restarts ``sent`` at zero when it
-sees the credit line go silent.
+The sum is 16.2 µs, against the 1 ms limit of the specification, before the
+sender's hold-off of 9.1 µs. Credit restarts from minus the occupancy, which
+is zero here because the reader has parked, and the far end restarts ``sent``
+at zero when it sees the credit line go silent.
 
 ``port_up`` is asserted when the monitor is up and the lanes are paired.
 
@@ -181,13 +202,29 @@ are charged with the output length (stored length plus 4 with a push). A
 packet with ``desc_err`` is charged nothing, because its length cannot be
 trusted.
 
-The decision reads one registered flag per queue (E above zero, deficit
-above zero) and one per beam (credit available). The E flags are exact in
-every cycle. The credit and deficit flags follow their values one cycle later,
-so no decision is taken in the cycle after a charge, a credit update, a port
-state change or the application of a decision. The decrement of E and the
-deficit refill are applied one cycle after the decision, which is always
-before the next one.
+The decision takes two clocks. The first stage reads one registered flag
+per queue (E above zero, deficit above zero) and one per beam (credit
+available), and registers the next beam and, for every beam, its class. The
+second stage issues that choice only if no first-stage input changed in the
+clock between, which makes it the choice that the flags of the second clock
+give. An eligibility event changes an input only when its queue was empty.
+Credit updates, charges and port state changes reach the flags a clock late
+and hold the second stage for two clocks. The decrement of E and the deficit
+refill are applied one clock after the decision, always before the next one.
+
+The eligibility and flush events of the queue manager are registered once at
+the unit boundary, so E moves one clock after the event, and ``obs_elig``
+reports that clock. The E counts (22 bits) are kept in distributed RAM with
+one write per clock, beside a register flag per queue for E above zero. An
+eligibility event takes the write port. The decrement after a decision is
+held in a register and written in the next free clock, or merged into a later
+eligibility event of the same queue, and no decision is taken while it is
+held. A flush clears the flag and marks the RAM word as zero.
+
+The deficits are kept in distributed RAM, one word per queue, because only the
+port's own refill and charge touch them, one access per clock. A deficit set
+to zero is marked in a flag register and the RAM word is ignored until it is
+next written. The charge waits for a clock in which no refill is written.
 
 Because at most 6,144 bytes are in flight when a beam is chosen and a packet
 is at most 1,604 bytes long, a beam never holds more than 7,748 bytes of the
@@ -207,13 +244,18 @@ or the record carries ``desc_err``.
 
 The packet FIFO holds 512 words of 68 bits in two EBR, which covers the
 largest packet of 201 words twice. The record FIFO holds 16 records of
-41 bits in distributed RAM.
+41 bits in distributed RAM. Both are instances of the shared restartable
+``async_fifo``.
 
 4.3 Framer and Gearbox
 ----------------------
 
 The framer runs on ``tx_sclk`` and makes one symbol per clock into a
-four-symbol queue, against the 8/9 symbol per clock that the gearbox takes.
+six-symbol queue, against the 8/9 symbol per clock that the gearbox takes.
+Each symbol is staged in a register before it is written to the queue, and
+the queue level counts the staged symbol. The packet word, the label and the
+last three CRC bytes are shift registers that move one byte out per symbol, so
+the symbol choice selects among a few registered bytes.
 After reset it sends ``K_TRAIN`` until the modulator reports locked, then
 16 ``K_ALIGN`` pairs. Between frames it sends a ``K_ALIGN`` pair every
 4,096 pairs, a ``K_SYNC`` for the next beam in rotation after 16 frames or
@@ -221,7 +263,8 @@ After reset it sends ``K_TRAIN`` until the modulator reports locked, then
 
 A frame is ``K_SOF``, the four label bytes for a push (label, class as TC,
 S = 1, TTL = 255), the packet bytes, the CRC-32 least significant byte first
-and ``K_EOF``. The CRC register takes each byte one clock after it is sent,
+and ``K_EOF``. No frame starts while the last STATUS accepted from the
+modulator has ready = 0. The CRC register takes each byte one clock after it is sent,
 so one clock without a symbol precedes the CRC bytes. A push frame carries
 protocol MPLS. A frame that ends on lane 0
 is followed by ``K_IDLE`` on lane 1. An aborted frame is sent as ``K_SOF``
@@ -247,12 +290,23 @@ The port states are listed below.
 ==========  ================  ==================================================
 State       ``tx_port_rst``   Leaves when
 ==========  ================  ==================================================
-DOWN        asserted          the line has toggled for 64 clocks
-TRAINING    released          STATUS locked and one CREDIT are received (to UP)
-                              or the line falls silent (to DOWN)
-UP          released          the line falls silent for 64 samples, or STATUS
-                              reports locked = 0 (to DOWN)
+DOWN        asserted          the line has toggled for 64 clocks and
+                              ``core_rst`` is released (to TRAINING)
+TRAINING    released          after the hold-off, a STATUS with locked = 1 and
+                              ready = 0 (to RUNNING), or silence (to DOWN)
+RUNNING     released          a CREDIT has been received for every beam (to UP)
+UP          released          in RUNNING and UP, silence for 64 samples or a
+                              STATUS with locked = 0 (to DOWN)
 ==========  ================  ==================================================
+
+Every retrain passes through DOWN. TRAINING ignores the credit line for a
+hold-off of 1,280 SCLK cycles (four message times), so a STATUS or CREDIT sent
+before the modulator saw the new training is never taken as current. Credit
+and STATUS messages are acted on only in RUNNING and UP. ``core_rst``,
+synchronized into ``tx_sclk``, forces every port to DOWN, so the framer's sent
+counts restart together with the schedulers'. The core side raises
+``port_up`` one clock after the synchronized state, so the last CREDIT has
+landed in ``freed`` when the first decision is taken.
 
 ``tx_port_rst[p]`` resets only port p's framer, record and word prefetch and
 the read side of its two FIFOs. The gearbox and output cells stay on
@@ -302,11 +356,12 @@ Reset               Effect
 ==================  =============================================================
 ``core_rst``        All uplink monitors go down and hold their ports, the readers
                     park and discard committed frames, and credit restarts at
-                    zero through the rejoin sequence. Downlink schedulers clear
-                    E, deficits, ``cur`` (1), ``last_beam`` (3), ``sent``,
-                    ``freed``, quantum registers and counters. The downlink
-                    FIFO writers reload from their readers, so unread packets
-                    are dropped and a frame in progress ends in ``K_ABORT``.
+                    minus the occupancy through the rejoin sequence. Every
+                    downlink port goes down and retrains. Downlink schedulers
+                    clear E, deficits, ``cur`` (1), ``last_beam`` (3),
+                    ``sent``, ``freed``, quantum registers and counters. Both
+                    sides of the downlink FIFOs restart, so unread packets are
+                    dropped and a frame in progress ends in ``K_ABORT``.
 ``rx_rst[i]``       Made by port i's monitor only. The frame in progress is lost.
                     The writer reloads its pointers from the parked reader.
 ``tx_rst``          All four downlink ports go down. The output cells are held,
@@ -340,6 +395,9 @@ Offset  Name            Content
 0x021C  SYNC_REPAIRS    sent-count messages that changed ``freed``
 0x0220  CLOCK_LOSSES    clock losses seen by the monitor
 ======  ==============  =========================================================
+
+FRAMES_GOOD counts in 32 bits and wraps. The other counters are 16 bits wide
+and stop at 0xFFFF, and their upper 16 bits read zero.
 
 The receive counters are copied into ``core_clk`` by a continuous handshake,
 so a read returns a value at most about 100 ns old. While the port's clock is
@@ -387,37 +445,55 @@ Signal                                         Meaning
 
 Each unit is synthesized with ``synth_ecp5 -nowidelut`` and placed and routed
 out of context with ``nextpnr-ecp5 --85k --package CABGA554 --speed 7
---out-of-context --placer static`` on seed 1, with every clock at four thirds
-of its frequency: ``core_clk`` at 133.3 MHz and every port SCLK at 186.7 MHz
-(``make ports-ooc``). An out-of-context run has no package pins, and nextpnr
-places ``IDDRX2F`` and ``ODDRX2F`` only next to a pin. For these runs the I/O
-cells are replaced by stand-ins that keep their SCLK registers, and the
-forwarded clock pin is timed as the port SCLK. The I/O cells themselves are
-timed only in the full-chip run.
+--out-of-context --placer static``, with every clock at four thirds of its
+frequency: ``core_clk`` at 133.3 MHz and every port SCLK at 186.7 MHz
+(``make ports-ooc SEED=n``). An out-of-context run has no package pins, and
+nextpnr places ``IDDRX2F`` and ``ODDRX2F`` only next to a pin. For these runs
+the I/O cells are replaced by stand-ins that keep their SCLK registers, and
+the forwarded clock pin is timed as the port SCLK. The I/O cells themselves
+are timed only in the full-chip run.
 
-The results of the runs are listed below. Both units miss both targets.
+The resources of each unit with the real I/O cells (``make ports-synth``) are
+listed below. The distributed RAM cells (DPR16X4) occupy slice LUTs that the
+LUT4 column does not include.
 
-================  ==========  =========  ====  ===============  ===============
-Unit              LUT+carry   FF         EBR   core_clk Fmax    SCLK Fmax
-================  ==========  =========  ====  ===============  ===============
-uplink            9,621       7,462      8     118.6 MHz        109.8 MHz
-downlink access   17,404      7,542      8     90.5 MHz         102.4 MHz
-downlink transit  26,071      10,392     8     67.1 MHz         129.9 MHz
-================  ==========  =========  ====  ===============  ===============
+================  ======  ======  =====  =======  ===  ======  ==========
+Unit              Budget  LUT4    CCU2C  DPR16X4  EBR  FF      First round
+================  ======  ======  =====  =======  ===  ======  ==========
+uplink            6,000   5,540   976    104      8    5,510   8,875
+downlink access   10,000  9,197   1,220  168      8    6,273   11,520
+downlink transit  12,000  10,842  1,200  232      8    6,451   17,106
+================  ======  ======  =====  =======  ===  ======  ==========
+
+The uplink saving comes from the one-phase-at-a-time lane search, the skew
+FIFOs in distributed RAM and 16-bit error counters. The downlink saving comes from the eligible
+counts, deficits and quantum registers in distributed RAM.
+
+The maximum frequencies on seeds 1 and 2 are listed below. Neither unit meets
+its targets on either seed.
+
+================  ======================  ======================
+Unit              ``core_clk`` (133.3)    Port SCLK (186.7)
+================  ======================  ======================
+uplink            123.7 / 126.3 MHz       109.8 / 117.6 MHz
+downlink access   100.0 / 98.1 MHz        114.8 / 100.7 MHz
+downlink transit  88.0 / 87.7 MHz         124.5 / 120.3 MHz
+================  ======================  ======================
 
 9.2 Open Timing Paths
 ---------------------
 
-The worst uplink SCLK paths run from the pairing and writer state through the
-frame start and discard decode to the clock enables of the word assembly and
-pointer registers. Their delay is more than two thirds routing, so the next
-step is to register the decoded symbol class and duplicate the start and
-discard enables. The worst uplink ``core_clk`` path is the reader's skip and
-park decode into the buffer read enable.
+Every worst path has four to ten logic levels and more than two thirds of its
+delay in routing, so each needs one more register stage or a shorter decode.
 
-The worst downlink ``core_clk`` path is the scheduler decision from the
-registered queue flags through the beam and class choice to ``deq_queue``
-(11.1 ns with four classes, 14.9 ns with eight). The worst ``tx_sclk`` path runs from the record and word prefetch
-through the symbol choice to the delayed CRC byte register. Both need one
-more register stage, which moves the decision and the symbol choice by one
-clock without changing their order.
+The worst uplink SCLK paths run from the synchronized reader pointer and the
+pairing state through the end-of-frame space test into the writer pointers,
+or from the skew FIFO pointers through the pairing decode into the skew write
+pointers. The worst uplink ``core_clk`` path runs from the park decode into
+the frame-available flag and the read enable. The SCLK figure is the lowest
+of the four ports.
+
+The worst downlink ``core_clk`` path is the eligible-count update, which reads
+the distributed RAM, adds one and selects the write data in one clock. The
+worst ``tx_sclk`` path runs from the framer state through the symbol choice
+and the word take into the packet FIFO read enable.

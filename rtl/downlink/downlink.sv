@@ -62,8 +62,27 @@ module downlink #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [3:0]  nh_req, nh_grant;
+
+  // queue manager events, registered once for all four schedulers
+  logic       elig_seen, flush_seen;
+  logic [6:0] elig_seen_queue, flush_seen_queue;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      elig_seen        <= 1'b0;
+      flush_seen       <= 1'b0;
+      elig_seen_queue  <= '0;
+      flush_seen_queue <= '0;
+    end else begin
+      elig_seen        <= elig_valid;
+      flush_seen       <= flush_valid;
+      elig_seen_queue  <= elig_queue;
+      flush_seen_queue <= flush_queue;
+    end
   logic [11:0] nh_index [4];
-  logic [15:0] quantum [4][8];
+  logic [3:0]  quantum_we;
+  logic [2:0]  quantum_index;
+  logic [15:0] quantum_read [4];
   logic [15:0] sent [4][4];
   logic [15:0] freed [4][4];
   logic [4:0]  status [4];
@@ -88,6 +107,7 @@ module downlink #(
       .tx_sclk       (tx_sclk),
       .tx_eclk       (tx_eclk[p]),
       .tx_rst        (tx_rst),
+      .core_rst      (core_rst),
       .pad_clk       (pad_clk[p]),
       .pad_data0     (pad_data0[p]),
       .pad_data1     (pad_data1[p]),
@@ -117,13 +137,30 @@ module downlink #(
 
     // a writer restart shows as an empty FIFO, which the framer handles
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [9:0]  data_level;
-    logic [4:0]  meta_level;
     logic        data_writer_down, meta_writer_down;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic [9:0]  data_level;
+    logic [4:0]  meta_level;
+
+    // Space and far-side state reach the rewrite through registers. A clock
+    // of lag is covered by two words of margin, and a write that meets a
+    // far-side restart is dropped inside the FIFO.
+    logic data_room, meta_room, data_far_held, meta_far_held;
+    always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst) begin
+        data_room     <= 1'b0;
+        meta_room     <= 1'b0;
+        data_far_held <= 1'b1;
+        meta_far_held <= 1'b1;
+      end else begin
+        data_room     <= !data_full && data_level < 10'd510;
+        meta_room     <= !meta_full && meta_level < 5'd14;
+        data_far_held <= data_far_down;
+        meta_far_held <= meta_far_down;
+      end
 
     // store and forward, 512 words covers the largest frame with room to spare
-    downlink_fifo #(.WIDTH (68), .ADDR_W (9)) u_data_fifo (
+    async_fifo #(.WIDTH (68), .ADDR_W (9)) u_data_fifo (
       .clear       (clear),
       .wr_clk      (core_clk),
       .wr_rst      (core_rst),
@@ -141,7 +178,7 @@ module downlink #(
       .rd_far_down (data_writer_down)
     );
 
-    downlink_fifo #(.WIDTH (41), .ADDR_W (4)) u_meta_fifo (
+    async_fifo #(.WIDTH (41), .ADDR_W (4)) u_meta_fifo (
       .clear       (clear),
       .wr_clk      (core_clk),
       .wr_rst      (core_rst),
@@ -162,18 +199,20 @@ module downlink #(
     logic [4:0] status_core;
     logic       credit_seen_toggle, credit_prev;
     logic       credit_valid;
-    logic       port_up, port_up_prev;
+    logic       port_up, port_up_early, port_up_prev;
 
     sync_bit #(.WIDTH (5)) u_status_sync (.clk (core_clk), .rst (core_rst), .d (status_tx), .q (status_core));
     sync_bit u_credit_sync (.clk (core_clk), .rst (core_rst), .d (credit_toggle), .q (credit_seen_toggle));
 
-    // the value register is held for a whole message, so it is sampled directly
+    // The value register is held for a whole message, so it is sampled
+    // directly. The port comes up a clock late to let the last CREDIT land.
     assign credit_valid = credit_seen_toggle != credit_prev;
     assign port_up      = status_core[0];
 
     always_ff @(posedge core_clk or posedge core_rst)
       if (core_rst) begin
         credit_prev         <= 1'b0;
+        port_up_early       <= 1'b0;
         port_up_prev        <= 1'b0;
         obs_credit[p]       <= 1'b0;
         obs_credit_beam[p]  <= '0;
@@ -182,11 +221,12 @@ module downlink #(
         obs_port_down[p]    <= 1'b0;
       end else begin
         credit_prev         <= credit_seen_toggle;
-        port_up_prev        <= port_up;
+        port_up_early       <= port_up;
+        port_up_prev        <= port_up && port_up_early;
         obs_credit[p]       <= credit_valid;
         obs_credit_beam[p]  <= credit_beam_tx;
         obs_credit_freed[p] <= credit_value_tx;
-        obs_port_up[p]      <= port_up && !port_up_prev;
+        obs_port_up[p]      <= port_up && port_up_early && !port_up_prev;
         obs_port_down[p]    <= !port_up && port_up_prev;
       end
 
@@ -200,14 +240,30 @@ module downlink #(
     logic [11:0] sop_length;
     logic        count_packet, count_abort;
 
+    // Quantum registers in distributed RAM, one read port for the scheduler
+    // and one for the host. A class not written since core_rst reads zero.
+    logic [15:0] quantum_ram [8];
+    logic [7:0]  quantum_set;
+    logic [2:0]  quantum_class;
+    logic [15:0] quantum_value;
+
+    always_ff @(posedge core_clk) if (quantum_we[p]) quantum_ram[quantum_index] <= reg_wdata[15:0];
+
+    always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst)          quantum_set <= '0;
+      else if (quantum_we[p]) quantum_set[quantum_index] <= 1'b1;
+
+    assign quantum_value   = quantum_set[quantum_class] ? quantum_ram[quantum_class] : 16'd0;
+    assign quantum_read[p] = quantum_set[quantum_index] ? quantum_ram[quantum_index] : 16'd0;
+
     downlink_sched #(.VARIANT (VARIANT), .PORT (p)) u_sched (
       .core_clk        (core_clk),
       .core_rst        (core_rst),
       .port_up         (port_up_prev),
-      .elig_valid      (elig_valid),
-      .elig_queue      (elig_queue),
-      .flush_valid     (flush_valid),
-      .flush_queue     (flush_queue),
+      .elig_valid      (elig_seen),
+      .elig_queue      (elig_seen_queue),
+      .flush_valid     (flush_seen),
+      .flush_queue     (flush_seen_queue),
       .deq_valid       (deq_valid[p]),
       .deq_ready       (deq_ready[p]),
       .deq_queue       (deq_queue[p]),
@@ -217,7 +273,8 @@ module downlink #(
       .credit_valid    (credit_valid),
       .credit_beam     (credit_beam_tx),
       .credit_freed    (credit_value_tx),
-      .quantum         (quantum[p]),
+      .quantum_class   (quantum_class),
+      .quantum_value   (quantum_value),
       .sent            (sent[p]),
       .freed           (freed[p]),
       .obs_elig        (obs_elig[p]),
@@ -245,12 +302,12 @@ module downlink #(
       .sop_length    (sop_length),
       .data_we       (data_we),
       .data_word     (data_word),
-      .data_full     (data_full),
-      .data_far_down (data_far_down),
+      .data_full     (!data_room),
+      .data_far_down (data_far_held),
       .meta_we       (meta_we),
       .meta_word     (meta_word),
-      .meta_full     (meta_full),
-      .meta_far_down (meta_far_down),
+      .meta_full     (!meta_room),
+      .meta_far_down (meta_far_held),
       .count_packet  (count_packet),
       .count_abort   (count_abort)
     );
@@ -305,16 +362,22 @@ module downlink #(
   localparam logic [15:0] REG_CREDIT      = 16'h0240;
 
   logic [1:0] port;
-  logic       port_ok;
-  assign port    = reg_index[1:0];
-  assign port_ok = reg_index[3:2] == 2'b00;
+  logic       port_ok, quantum_hit;
+  assign port          = reg_index[1:0];
+  assign port_ok       = reg_index[3:2] == 2'b00;
+  assign quantum_index = reg_addr[4:2];
+  assign quantum_hit   = reg_addr[15:5] == REG_QUANTUM[15:5] && reg_addr[1:0] == 2'b00
+                      && int'(reg_addr[4:2]) < K;
+
+  always_comb begin
+    quantum_we = '0;
+    quantum_we[port] = reg_req && reg_we && port_ok && quantum_hit;
+  end
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
-      for (int p = 0; p < 4; p++)
-        for (int c = 0; c < 8; c++) quantum[p][c] <= '0;
     end else begin
       reg_ack   <= reg_req;
       reg_rdata <= REG_UNKNOWN;
@@ -327,11 +390,7 @@ module downlink #(
           REG_CREDIT_MSGS: reg_rdata <= credit_msgs[port];
           default: ;
         endcase
-        for (int c = 0; c < K; c++)
-          if (reg_addr == REG_QUANTUM + 16'(4 * c)) begin
-            reg_rdata <= {16'd0, quantum[port][c]};
-            if (reg_we) quantum[port][c] <= reg_wdata[15:0];
-          end
+        if (quantum_hit) reg_rdata <= {16'd0, quantum_read[port]};
         for (int b = 0; b < 4; b++)
           if (reg_addr == REG_CREDIT + 16'(4 * b))
             reg_rdata <= {sent[port][b], freed[port][b]};

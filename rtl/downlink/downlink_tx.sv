@@ -6,6 +6,7 @@ module downlink_tx (
   input  logic        tx_sclk,
   input  logic        tx_eclk,
   input  logic        tx_rst,
+  input  logic        core_rst,
 
   output logic        pad_clk,
   output logic        pad_data0,
@@ -53,37 +54,56 @@ module downlink_tx (
     .active    (line_active)
   );
 
-  typedef enum logic [1:0] {DOWN, TRAINING, UP} port_state_t;
+  typedef enum logic [1:0] {DOWN, TRAINING, RUNNING, UP} port_state_t;
 
   localparam int RETURN_TIME = 64;
+  localparam int HOLD_OFF    = 1280;
+
+  // a core reset takes the port down, so both sent counts restart together
+  logic core_hold;
+  sync_reset u_core_hold (.clk (tx_sclk), .rst_in (core_rst), .rst_out (core_hold));
 
   port_state_t state;
   logic [6:0]  active_time;
-  logic        far_locked, credit_seen;
-  logic        status_msg, credit_msg;
+  logic [10:0] hold_time;
+  logic        held_off;
+  logic        far_locked, far_ready;
+  logic [3:0]  credit_seen;
+  logic        status_msg, credit_msg, listening;
 
   assign status_msg = msg_valid && msg_type == MSG_STATUS && msg_index == 4'd0;
   assign credit_msg = msg_valid && msg_type == MSG_CREDIT && msg_index < 4'd4;
+  assign held_off   = hold_time != 11'(HOLD_OFF);
+  assign listening  = state == RUNNING || state == UP;
 
-  // one port falls back to training without touching the shared clock
+  // Messages are ignored for four message times after every retrain, so a
+  // STATUS or CREDIT sent before the far end saw the new training is never
+  // taken as current. Training ends only on locked = 1 with ready = 0.
   always_ff @(posedge tx_sclk or posedge tx_rst)
     if (tx_rst) begin
       state         <= DOWN;
       tx_port_rst   <= 1'b1;
       active_time   <= '0;
+      hold_time     <= '0;
       far_locked    <= 1'b0;
-      credit_seen   <= 1'b0;
+      far_ready     <= 1'b0;
+      credit_seen   <= '0;
       credit_toggle <= 1'b0;
       credit_beam   <= '0;
       credit_value  <= '0;
     end else begin
-      if (!line_active)                       active_time <= '0;
+      if (!line_active)                        active_time <= '0;
       else if (active_time != 7'(RETURN_TIME)) active_time <= active_time + 7'd1;
 
-      if (state != DOWN && status_msg) far_locked  <= msg_value[0];
-      if (state != DOWN && credit_msg) credit_seen <= 1'b1;
+      if (state == TRAINING && held_off) hold_time <= hold_time + 11'd1;
 
-      if (state != DOWN && credit_msg) begin
+      if (listening && status_msg) begin
+        far_locked <= msg_value[0];
+        far_ready  <= msg_value[1];
+      end
+
+      if (listening && credit_msg) begin
+        credit_seen[msg_index[1:0]] <= 1'b1;
         credit_toggle <= ~credit_toggle;
         credit_beam   <= msg_index[1:0];
         credit_value  <= msg_value;
@@ -92,22 +112,36 @@ module downlink_tx (
       case (state)
         DOWN: begin
           tx_port_rst <= 1'b1;
+          hold_time   <= '0;
           far_locked  <= 1'b0;
-          credit_seen <= 1'b0;
-          if (active_time == 7'(RETURN_TIME)) begin
+          far_ready   <= 1'b0;
+          credit_seen <= '0;
+          if (active_time == 7'(RETURN_TIME) && !core_hold) begin
             state       <= TRAINING;
             tx_port_rst <= 1'b0;
           end
         end
         TRAINING:
-          if (!line_active) state <= DOWN;
-          else if (far_locked && credit_seen) state <= UP;
+          if (!line_active) begin
+            state       <= DOWN;
+            tx_port_rst <= 1'b1;
+          end else if (!held_off && status_msg && msg_value[1:0] == 2'b01) begin
+            state      <= RUNNING;
+            far_locked <= 1'b1;
+          end
         default:
           if (!line_active || (status_msg && !msg_value[0])) begin
             state       <= DOWN;
             tx_port_rst <= 1'b1;
+          end else if (state == RUNNING && &credit_seen) begin
+            state <= UP;
           end
       endcase
+
+      if (core_hold) begin
+        state       <= DOWN;
+        tx_port_rst <= 1'b1;
+      end
     end
 
   // ==========================================================================
@@ -116,8 +150,13 @@ module downlink_tx (
   logic [40:0] record;
   logic        record_ready, record_pending, record_take;
   logic [67:0] words [2];
+  logic [67:0] head_word;
   logic [1:0]  word_count;
+  logic        word_head, word_tail;
   logic        word_pending, word_take;
+
+  // two-word ring, so taking a word moves a pointer and no data
+  assign head_word = words[word_head];
 
   assign meta_rd_en = !record_ready && !record_pending && !meta_rd_empty;
   assign data_rd_en = 2'(word_count) + 2'(word_pending) < 2'd2 && !data_rd_empty;
@@ -129,6 +168,8 @@ module downlink_tx (
       record_pending <= 1'b0;
       word_count     <= '0;
       word_pending   <= 1'b0;
+      word_head      <= 1'b0;
+      word_tail      <= 1'b0;
       words[0]       <= '0;
       words[1]       <= '0;
     end else begin
@@ -141,17 +182,12 @@ module downlink_tx (
       end
 
       word_pending <= data_rd_en;
-      if (word_take) begin
-        words[0] <= words[1];
-        if (data_rd_valid) begin
-          if (word_count == 2'd2) words[1] <= data_rd_data;
-          else                    words[0] <= data_rd_data;
-        end
-        word_count <= word_count - 2'd1 + 2'(data_rd_valid);
-      end else if (data_rd_valid) begin
-        words[word_count[0]] <= data_rd_data;
-        word_count <= word_count + 2'd1;
+      if (data_rd_valid) begin
+        words[word_tail] <= data_rd_data;
+        word_tail        <= ~word_tail;
       end
+      if (word_take) word_head <= ~word_head;
+      word_count <= word_count + 2'(data_rd_valid) - 2'(word_take);
     end
 
   // record fields
@@ -178,7 +214,6 @@ module downlink_tx (
   part_t       part;
   logic [5:0]  align_left;
   logic [1:0]  part_index;
-  logic [2:0]  byte_index;
   logic [31:0] crc;
   logic        odd;
   logic        pad;
@@ -187,52 +222,50 @@ module downlink_tx (
   logic [8:0]  idle_since_sync;
   logic [1:0]  sync_beam;
   logic [15:0] sync_count;
+  logic [7:0]  sync_crc, sync_crc_held;
   logic [15:0] sent [4];
 
-  logic [8:0]  queue [4];
-  logic [2:0]  queue_count;
-  logic [1:0]  queue_wr, queue_rd;
-  logic        pair_take;
+  // Byte sources are shift registers, so the symbol choice never indexes a
+  // word. The packet word, the label and the CRC tail each shift a byte out.
+  logic [63:0] current;
+  logic [3:0]  current_left;
+  logic        current_eop;
+  logic [31:0] label_shift;
+  logic [23:0] crc_tail;
+
+  logic [8:0]  queue [8];
+  logic [3:0]  queue_count, level;
+  logic [2:0]  queue_wr, queue_rd;
+  logic        pair_take, pair_pop;
 
   logic       emit;
   logic [8:0] emit_sym;
   logic       room;
-  assign room = queue_count < 3'd4;
+  assign room = level < 4'd6;
 
-  // current data byte
-  logic [67:0] word;
-  logic [7:0]  data_byte;
-  logic        last_in_word, word_eop, word_ready;
-  assign word         = words[0];
-  assign word_ready   = word_count != 0;
-  assign word_eop     = word[67];
-  assign data_byte    = word[63 - 8 * byte_index -: 8];
-  assign last_in_word = byte_index == 3'd7 || (word_eop && byte_index == word[66:64] - 3'd1);
+  logic       word_ready, current_ready, current_last;
+  logic [3:0] word_bytes;
+  assign word_ready    = word_count != 0;
+  assign word_bytes    = (head_word[67] && head_word[66:64] != 3'd0) ? {1'b0, head_word[66:64]} : 4'd8;
+  assign current_ready = current_left != 4'd0;
+  assign current_last  = current_left == 4'd1;
 
-  logic [7:0]  label_byte;
-  logic [31:0] label_word;
-  logic [31:0] crc_out;
-  logic [7:0]  crc_byte;
-  logic [7:0]  sof_byte;
-  logic [7:0]  sync_crc;
-  logic [31:0] crc_next;
-  logic        align_due, sync_due, frame_ready;
-
-  assign label_word  = {rec_label, rec_class, 1'b1, 8'hFF};
-  assign label_byte  = label_word[31 - 8 * part_index -: 8];
-  assign crc_out     = ~crc;
-  assign crc_byte    = crc_out[8 * part_index +: 8];
+  logic [7:0]  sof_byte, crc_byte;
+  logic        align_due, sync_due, frame_ready, data_frame;
   assign sof_byte    = {K_SOF[7:4], rec_beam, rec_push ? PROTO_MPLS : rec_proto};
+  assign crc_byte    = (part_index == 2'd0) ? ~crc[7:0] : crc_tail[7:0];
   assign align_due   = pairs_since_align >= 13'(ALIGN_PERIOD);
   assign sync_due    = frames_since_sync >= 5'(SYNC_FRAMES) || idle_since_sync >= 9'(SYNC_IDLE);
-  assign frame_ready = record_ready && (rec_nodata || rec_abort || word_ready);
+  assign data_frame  = !rec_nodata && !rec_abort;
+  assign frame_ready = far_ready && record_ready && (!data_frame || word_ready);
 
   link_crc8 u_sync_crc (.data ({K_SYNC[7:2], sync_beam, sync_count}), .crc (sync_crc));
 
   // The CRC takes each byte a clock after it is sent, which keeps the byte
   // select out of the CRC path. One idle clock before the CRC bytes covers it.
-  logic [7:0] crc_data, crc_byte_sent;
-  logic       crc_feed, crc_first, crc_feed_sent, crc_first_sent;
+  logic [7:0]  crc_data, crc_byte_sent;
+  logic        crc_feed, crc_first, crc_feed_sent, crc_first_sent;
+  logic [31:0] crc_next;
   link_crc32 u_crc (
     .crc_in  (crc_first_sent ? 32'hFFFF_FFFF : crc),
     .data    (crc_byte_sent),
@@ -242,7 +275,7 @@ module downlink_tx (
   always_comb begin
     emit        = 1'b0;
     emit_sym    = K_IDLE;
-    crc_data    = data_byte;
+    crc_data    = current[63:56];
     crc_feed    = 1'b0;
     crc_first   = 1'b0;
     record_take = 1'b0;
@@ -268,20 +301,21 @@ module downlink_tx (
             crc_data  = sof_byte;
             crc_feed  = 1'b1;
             crc_first = 1'b1;
+            word_take = data_frame;
           end
         end
         FRAME: begin
           emit = 1'b1;
           case (part)
             PART_LABEL: begin
-              emit_sym = {1'b0, label_byte};
-              crc_data = label_byte;
+              emit_sym = {1'b0, label_shift[31:24]};
+              crc_data = label_shift[31:24];
               crc_feed = 1'b1;
             end
             PART_DATA:
-              if (word_ready) begin
-                emit_sym  = {1'b0, data_byte};
-                word_take = last_in_word;
+              if (current_ready) begin
+                emit_sym  = {1'b0, current[63:56]};
+                word_take = current_last && !current_eop && word_ready;
                 crc_feed  = 1'b1;
               end else begin
                 emit_sym    = K_ABORT;
@@ -292,7 +326,7 @@ module downlink_tx (
             PART_CRC:
               emit_sym = {1'b0, crc_byte};
             default: begin
-              emit_sym    = (rec_abort || rec_nodata) ? K_ABORT : K_EOF;
+              emit_sym    = data_frame ? K_EOF : K_ABORT;
               record_take = !(rec_abort && !rec_nodata);
             end
           endcase
@@ -300,13 +334,13 @@ module downlink_tx (
         SYNC: begin
           emit     = 1'b1;
           emit_sym = {1'b0, (part_index == 2'd1) ? sync_count[15:8]
-                          : (part_index == 2'd2) ? sync_count[7:0] : sync_crc};
+                          : (part_index == 2'd2) ? sync_count[7:0] : sync_crc_held};
         end
         default: begin
           emit        = 1'b1;
           emit_sym    = K_IDLE;
           word_take   = word_ready;
-          record_take = word_ready && word_eop;
+          record_take = word_ready && head_word[67];
         end
       endcase
   end
@@ -317,11 +351,11 @@ module downlink_tx (
       part              <= PART_LABEL;
       align_left        <= '0;
       part_index        <= '0;
-      byte_index        <= '0;
       crc               <= '1;
       crc_feed_sent     <= 1'b0;
       crc_first_sent    <= 1'b0;
       crc_byte_sent     <= '0;
+      crc_tail          <= '0;
       odd               <= 1'b0;
       pad               <= 1'b0;
       pairs_since_align <= '0;
@@ -329,6 +363,11 @@ module downlink_tx (
       idle_since_sync   <= '0;
       sync_beam         <= '0;
       sync_count        <= '0;
+      sync_crc_held     <= '0;
+      current           <= '0;
+      current_left      <= '0;
+      current_eop       <= 1'b0;
+      label_shift       <= '0;
       for (int b = 0; b < 4; b++) sent[b] <= '0;
     end else begin
       if (emit) odd <= ~odd;
@@ -336,14 +375,25 @@ module downlink_tx (
       crc_feed_sent  <= emit && crc_feed;
       crc_first_sent <= emit && crc_first;
       crc_byte_sent  <= crc_data;
+      sync_crc_held  <= sync_crc;
       if (crc_feed_sent) crc <= crc_next;
       if (framer == FRAME && part == PART_GAP) part <= PART_CRC;
       if (pair_take && pairs_since_align != 13'h1FFF) pairs_since_align <= pairs_since_align + 13'd1;
 
+      // packet word, loaded whole and shifted a byte per symbol
+      if (emit && word_take && framer != DRAIN) begin
+        current      <= head_word[63:0];
+        current_left <= word_bytes;
+        current_eop  <= head_word[67];
+      end else if (emit && framer == FRAME && part == PART_DATA && current_ready) begin
+        current      <= {current[55:0], 8'd0};
+        current_left <= current_left - 4'd1;
+      end
+
       if (emit)
         case (framer)
           TRAIN:
-            if (far_locked && odd) begin
+            if (listening && odd) begin
               framer     <= ALIGN;
               align_left <= 6'(2 * ALIGN_PAIRS - 1);
             end
@@ -368,9 +418,9 @@ module downlink_tx (
               sync_count <= sent[sync_beam];
             end else if (frame_ready) begin
               framer      <= FRAME;
-              part        <= (rec_abort || rec_nodata) ? PART_END : rec_push ? PART_LABEL : PART_DATA;
+              part        <= !data_frame ? PART_END : rec_push ? PART_LABEL : PART_DATA;
               part_index  <= '0;
-              byte_index  <= '0;
+              label_shift <= {rec_label, rec_class, 1'b1, 8'hFF};
               if (!rec_nodata) sent[rec_beam] <= sent[rec_beam] + 16'(rec_length) + (rec_push ? 16'd4 : 16'd0);
               if (frames_since_sync != 5'(SYNC_FRAMES)) frames_since_sync <= frames_since_sync + 5'd1;
             end else if (idle_since_sync != 9'h1FF) begin
@@ -379,21 +429,21 @@ module downlink_tx (
           FRAME:
             case (part)
               PART_LABEL: begin
-                part_index <= part_index + 2'd1;
+                part_index  <= part_index + 2'd1;
+                label_shift <= {label_shift[23:0], 8'd0};
                 if (part_index == 2'd3) part <= PART_DATA;
               end
               PART_DATA:
-                if (!word_ready) begin
+                if (!current_ready) begin
                   framer <= IDLE;
-                end else begin
-                  byte_index <= last_in_word ? 3'd0 : byte_index + 3'd1;
-                  if (last_in_word && word_eop) begin
-                    part       <= PART_GAP;
-                    part_index <= '0;
-                  end
+                end else if (current_last && current_eop) begin
+                  part       <= PART_GAP;
+                  part_index <= '0;
                 end
               PART_CRC: begin
                 part_index <= part_index + 2'd1;
+                if (part_index == 2'd0) crc_tail <= ~crc[31:8];
+                else                    crc_tail <= {8'd0, crc_tail[23:8]};
                 if (part_index == 2'd3) part <= PART_END;
               end
               default: begin
@@ -411,25 +461,39 @@ module downlink_tx (
             end
           end
           default:
-            if (word_take && word_eop) framer <= IDLE;
+            if (word_take && head_word[67]) framer <= IDLE;
         endcase
     end
 
   // ==========================================================================
   // Pair queue and 9-to-4 gearbox
   // ==========================================================================
+  // A symbol is staged in a register before the queue, which takes the RAM
+  // write out of the symbol choice. The level counts the staged symbol, and
+  // six places cover the two clocks from choice to read.
+  logic       staged;
+  logic [8:0] staged_sym;
+
+  assign pair_pop = pair_take && queue_count >= 4'd2;
+
   always_ff @(posedge tx_sclk or posedge tx_port_rst)
     if (tx_port_rst) begin
+      staged      <= 1'b0;
+      staged_sym  <= K_IDLE;
       queue_count <= '0;
+      level       <= '0;
       queue_wr    <= '0;
       queue_rd    <= '0;
     end else begin
-      if (emit) queue_wr <= queue_wr + 2'd1;
-      if (pair_take && queue_count >= 3'd2) queue_rd <= queue_rd + 2'd2;
-      queue_count <= queue_count + 3'(emit) - ((pair_take && queue_count >= 3'd2) ? 3'd2 : 3'd0);
+      staged     <= emit;
+      staged_sym <= emit_sym;
+      if (staged)   queue_wr <= queue_wr + 3'd1;
+      if (pair_pop) queue_rd <= queue_rd + 3'd2;
+      queue_count <= queue_count + 4'(staged) - (pair_pop ? 4'd2 : 4'd0);
+      level       <= level + 4'(emit) - (pair_pop ? 4'd2 : 4'd0);
     end
 
-  always_ff @(posedge tx_sclk) if (emit) queue[queue_wr] <= emit_sym;
+  always_ff @(posedge tx_sclk) if (staged) queue[queue_wr] <= staged_sym;
 
   logic [8:0]  pair [2];
   logic [11:0] lane_bits [2];
@@ -440,9 +504,9 @@ module downlink_tx (
   // an empty queue means the port is held, so training goes out
   always_comb begin
     pair_take = fill < 4'd4;
-    if (queue_count >= 3'd2) begin
+    if (queue_count >= 4'd2) begin
       pair[0] = queue[queue_rd];
-      pair[1] = queue[queue_rd + 2'd1];
+      pair[1] = queue[queue_rd + 3'd1];
     end else begin
       pair[0] = (framer == TRAIN) ? K_TRAIN : K_IDLE;
       pair[1] = (framer == TRAIN) ? K_TRAIN : K_IDLE;
@@ -484,6 +548,6 @@ module downlink_tx (
     .Q (pad_data1)
   );
 
-  assign status = {framer == TRAIN, credit_seen, far_locked, line_active, state == UP};
+  assign status = {framer == TRAIN, &credit_seen, far_locked, line_active, state == UP};
 
 endmodule

@@ -29,7 +29,7 @@ module link_lane_rx (
   logic [8:0]  window [4];
   logic [8:0]  position;
   logic [8:0]  lock_phase;
-  logic [5:0]  run [9];
+  logic [4:0]  run;
   logic [7:0]  seen;
   logic [3:0]  errors;
 
@@ -67,36 +67,37 @@ module link_lane_rx (
     if (rst) begin
       history    <= '0;
       position   <= 9'b0_0000_0001;
-      lock_phase <= '0;
+      lock_phase <= 9'b0_0000_0001;
       locked     <= 1'b0;
       seen       <= '0;
       errors     <= '0;
       sym_valid  <= 1'b0;
       sym        <= '0;
-      for (int p = 0; p < 9; p++) run[p] <= '0;
+      run        <= '0;
     end else begin
       history   <= history_next[7:0];
       position  <= {position[4:0], position[8:5]};
       sym_valid <= 1'b0;
 
-      // training search over all nine bit phases
+      // Training search, one bit phase at a time. A symbol other than
+      // K_TRAIN slips the phase by one bit, and no rotation of K_TRAIN
+      // equals K_TRAIN, so the search settles within nine symbols.
       if (!locked) begin
-        for (int p = 0; p < 9; p++)
-          for (int j = 0; j < 4; j++)
-            if (at_phase[j][p]) begin
-              if (window[j] != K_TRAIN)            run[p] <= '0;
-              else if (run[p] != 6'(LOCK_RUN))     run[p] <= run[p] + 6'd1;
-            end
-        for (int p = 0; p < 9; p++)
-          if (run[p] == 6'(LOCK_RUN)) begin
-            locked     <= 1'b1;
-            lock_phase <= 9'(1) << p;
+        if (hit) begin
+          if (hit_sym != K_TRAIN) begin
+            run        <= '0;
+            lock_phase <= {lock_phase[7:0], lock_phase[8]};
+          end else if (run == 5'(LOCK_RUN - 1)) begin
+            locked <= 1'b1;
+          end else begin
+            run <= run + 5'd1;
           end
+        end
         seen   <= '0;
         errors <= '0;
       end else if (retrain || errors == 4'(ERR_LIMIT)) begin
         locked <= 1'b0;
-        for (int p = 0; p < 9; p++) run[p] <= '0;
+        run    <= '0;
       end else if (hit) begin
         sym_valid <= 1'b1;
         sym       <= hit_sym;

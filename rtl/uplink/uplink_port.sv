@@ -198,8 +198,9 @@ module uplink_port (
     end
 
   always_ff @(posedge core_clk or posedge clear)
-    if (clear)                                      clock_losses <= '0;
-    else if (state == UP && lost) clock_losses <= clock_losses + 32'd1;
+    if (clear) clock_losses <= '0;
+    else if (state == UP && lost && clock_losses[15:0] != 16'hFFFF)
+      clock_losses <= {16'd0, clock_losses[15:0] + 16'd1};
 
   // ==========================================================================
   // Reader
@@ -222,16 +223,22 @@ module uplink_port (
   assign run = state == UP;
 
   logic       room, issue, issue_header, issue_skip, pop, show, drained;
+  logic [9:0] skip_target;
   logic [9:0] frames_shown_next, frames_started_next;
   logic [9:0] data_words;
 
+  // Count comparisons are registered from the next counts. The new-frame
+  // flag compares with the count of the previous clock, which only delays
+  // a frame by one clock, because the count only rises while the port runs.
+  logic unshown, unstarted, skip_left;
+
   assign room         = out_count < 3'd2;
-  assign drained      = !in_frame && !header_wait && (forget || frames_started == frames_shown);
-  assign issue_header = !forget && !in_frame && !header_wait && frames_started != frames_shown && room;
-  assign issue_skip   = !run && !rewind && drained && frames_shown != frames_ptr;
-  assign issue        = issue_header || issue_skip || (in_frame && words_left != 0 && room);
+  assign drained      = !in_frame && !header_wait && (forget || !unstarted);
+  assign issue_header = !forget && !in_frame && !header_wait && unstarted && room;
+  assign issue_skip   = !run && !rewind && drained && skip_left;
+  assign issue        = issue_header || issue_skip || (in_frame && room);
   assign pop          = frm_valid && frm_ready;
-  assign show         = run && frames_shown != frames_ptr;
+  assign show         = run && unshown;
   assign data_words   = 10'((11'(read_held[10:0]) + 11'd7) >> 3);
 
   assign read_en   = issue;
@@ -240,9 +247,8 @@ module uplink_port (
   // after core_rst the merge has forgotten what it was shown, so skip it all
   always_comb begin
     frames_shown_next   = frames_shown;
-    frames_started_next = (forget && !in_frame && !header_wait) ? frames_shown : frames_started;
-    if (issue_header || issue_skip) frames_started_next = frames_started_next + 10'd1;
-    if (show || issue_skip)         frames_shown_next   = frames_shown + 10'd1;
+    frames_started_next = started_up ? started_step : started_base;
+    if (shown_up) frames_shown_next = shown_step;
   end
 
   always_ff @(posedge core_clk or posedge clear)
@@ -277,8 +283,54 @@ module uplink_port (
 
   assign reader_gray        = gray10(freed_ptr);
   assign reader_frames_gray = gray10(frames_shown);
-  assign parked = !run && drained && frames_shown == frames_ptr
+  assign parked = !run && drained && !skip_left
                && freed_target == read_ptr && freed_ptr == freed_target;
+
+  // The frames to skip are those committed when the port went down. A held
+  // writer copies the reader's own count, which must not be chased.
+  // Each comparison is made for both outcomes of the step decisions, which
+  // arrive late, and the step decisions only select the result.
+  logic [9:0] target_after, started_base, shown_step, started_step;
+  logic       shown_up, started_up;
+  assign target_after = run ? frames_ptr : skip_target;
+  assign started_base = (forget && !in_frame && !header_wait) ? frames_shown : frames_started;
+  assign shown_step   = frames_shown + 10'd1;
+  assign started_step = started_base + 10'd1;
+  assign shown_up     = show || issue_skip;
+  assign started_up   = issue_header || issue_skip;
+
+  logic unshown_same, unshown_step, skip_same, skip_step;
+  logic unstarted_same, unstarted_started, unstarted_shown;
+  assign unshown_same      = frames_ptr != frames_shown;
+  assign unshown_step      = frames_ptr != shown_step;
+  assign skip_same         = target_after != frames_shown;
+  assign skip_step         = target_after != shown_step;
+  assign unstarted_same    = started_base != frames_shown;
+  assign unstarted_started = started_step != frames_shown;
+  assign unstarted_shown   = started_base != shown_step;
+
+  always_ff @(posedge core_clk or posedge clear)
+    if (clear) begin
+      skip_target <= '0;
+      unshown     <= 1'b0;
+      unstarted   <= 1'b0;
+      skip_left   <= 1'b0;
+    end else begin
+      skip_target <= target_after;
+      if (rewind) begin
+        unshown   <= frames_ptr != frames_done;
+        unstarted <= 1'b0;
+        skip_left <= target_after != frames_done;
+      end else begin
+        unshown   <= shown_up ? unshown_step : unshown_same;
+        skip_left <= shown_up ? skip_step : skip_same;
+        case ({started_up, shown_up})
+          2'b10:   unstarted <= unstarted_started;
+          2'b01:   unstarted <= unstarted_shown;
+          default: unstarted <= unstarted_same;
+        endcase
+      end
+    end
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -319,10 +371,7 @@ module uplink_port (
         if (words_left == 9'd1) in_frame <= 1'b0;
       end
 
-      if (inflight) begin
-        out_fifo[out_wr] <= read_held;
-        out_wr           <= out_wr + 2'd1;
-      end
+      if (inflight) out_wr <= out_wr + 2'd1;
       if (pop) out_rd <= out_rd + 2'd1;
       out_count <= out_count + 3'(inflight) - 3'(pop);
 
@@ -330,9 +379,11 @@ module uplink_port (
       obs_visible_len <= show ? lengths[frames_shown[1:0]] : '0;
     end
 
-  assign frm_avail = !forget && frames_shown != frames_started;
+  assign frm_avail = !forget && unstarted;
   assign frm_valid = out_count != 0;
   assign frm_word  = out_fifo[out_rd];
+
+  always_ff @(posedge core_clk) if (inflight) out_fifo[out_wr] <= read_held;
 
   // ==========================================================================
   // Counter snapshots

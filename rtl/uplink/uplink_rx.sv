@@ -109,12 +109,13 @@ module uplink_rx (
   end
 
   // lane skew FIFOs, eight symbols each
-  logic [8:0] skew_mem [2][8];
-  logic [1:0] skew_kind [2][8];
+  // one distributed RAM per lane, symbol and class bits side by side
+  logic [15:0] skew_lane0 [8];
+  logic [15:0] skew_lane1 [8];
   logic [3:0] skew_wr [2], skew_rd [2];
   logic [1:0] skew_empty, skew_full, skew_pop;
   logic [8:0] head [2];
-  logic [1:0] head_kind [2];
+  logic [6:0] head_kind [2];
   logic       paired, pair_gap, pair_valid;
   logic [8:0] pair_sym [2];
 
@@ -122,8 +123,7 @@ module uplink_rx (
     for (int l = 0; l < 2; l++) begin
       skew_empty[l] = skew_wr[l] == skew_rd[l];
       skew_full[l]  = skew_wr[l] == {~skew_rd[l][3], skew_rd[l][2:0]};
-      head[l]       = skew_mem[l][skew_rd[l][2:0]];
-      head_kind[l]  = skew_kind[l][skew_rd[l][2:0]];
+      {head_kind[l], head[l]} = (l == 0) ? skew_lane0[skew_rd[0][2:0]] : skew_lane1[skew_rd[1][2:0]];
     end
 
   // pairing on K_ALIGN, at most one pair every other clock
@@ -178,17 +178,20 @@ module uplink_rx (
       end
     end
 
-  // K_ALIGN and K_TRAIN are marked on the way in, so the heads need no compare
-  always_ff @(posedge rx_sclk)
-    for (int l = 0; l < 2; l++)
-      if (lane_valid[l]) begin
-        skew_mem[l][skew_wr[l][2:0]]  <= lane_sym[l];
-        skew_kind[l][skew_wr[l][2:0]] <= {lane_sym[l] == K_TRAIN, lane_sym[l] == K_ALIGN};
-      end
+  // Symbols are classed on the way in, so neither the pairing nor the
+  // deframer decodes a symbol value
+  function automatic logic [6:0] kind_of(input logic [8:0] s);
+    return {s[8:2] == K_SYNC[8:2], s == K_ABORT, s == K_EOF, s[8:4] == K_SOF[8:4], !s[8],
+            s == K_TRAIN, s == K_ALIGN};
+  endfunction
+
+  always_ff @(posedge rx_sclk) if (lane_valid[0]) skew_lane0[skew_wr[0][2:0]] <= {kind_of(lane_sym[0]), lane_sym[0]};
+  always_ff @(posedge rx_sclk) if (lane_valid[1]) skew_lane1[skew_wr[1][2:0]] <= {kind_of(lane_sym[1]), lane_sym[1]};
 
   // pairs to one symbol per clock, lane 0 first
   logic       sym_valid, second_valid;
-  logic [8:0] sym, second;
+  logic [7:0] sym, second;
+  logic [4:0] sym_kind, second_kind;
 
   always_ff @(posedge rx_sclk or posedge rx_rst)
     if (rx_rst) begin
@@ -196,14 +199,19 @@ module uplink_rx (
       second_valid <= 1'b0;
       sym          <= '0;
       second       <= '0;
+      sym_kind     <= '0;
+      second_kind  <= '0;
     end else if (pair_valid) begin
       sym_valid    <= 1'b1;
-      sym          <= pair_sym[0];
+      sym          <= pair_sym[0][7:0];
+      sym_kind     <= head_kind[0][6:2];
       second_valid <= 1'b1;
-      second       <= pair_sym[1];
+      second       <= pair_sym[1][7:0];
+      second_kind  <= head_kind[1][6:2];
     end else begin
       sym_valid    <= second_valid;
       sym          <= second;
+      sym_kind     <= second_kind;
       second_valid <= 1'b0;
     end
 
@@ -226,7 +234,6 @@ module uplink_rx (
   logic [7:0]  sync_byte;
   logic [15:0] sync_count;
   logic [10:0] packet_bytes;
-  logic [8:0]  cost;
   logic [31:0] crc;
   logic [31:0] delay_line;
   logic [2:0]  delay_count;
@@ -236,6 +243,12 @@ module uplink_rx (
   logic [3:0]  sof_byte;
   logic        header_pending;
   logic [10:0] header_length;
+  logic [3:0]  header_sof;
+  logic [8:0]  header_slot;
+  logic        below_mtu, no_bytes, crc_match;
+  logic        eof_pending, eof_ok;
+  logic [2:0]  eof_reason;
+  logic [9:0]  end_ptr;
 
   // pointers, never cleared by rx_rst
   logic [9:0]  write_ptr, commit_ptr, frames;
@@ -254,11 +267,7 @@ module uplink_rx (
 
   // symbol classes
   logic is_data, is_sof, is_eof, is_abort, is_sync;
-  assign is_data  = !sym[8];
-  assign is_sof   = sym[8:4] == K_SOF[8:4];
-  assign is_eof   = sym == K_EOF;
-  assign is_abort = sym == K_ABORT;
-  assign is_sync  = sym[8:2] == K_SYNC[8:2];
+  assign {is_sync, is_abort, is_eof, is_sof, is_data} = sym_kind;
 
   // byte step and message check
   logic [31:0] crc_step;
@@ -277,20 +286,27 @@ module uplink_rx (
   mode_t mode_now;
   assign mode_now = (mode == IN_SYNC && !is_data) ? OUTSIDE : mode;
 
+  // The verdict on a frame is taken a clock after its K_EOF, when the CRC
+  // compare has had a register stage of its own. The next frame can start in
+  // that clock, so the end pointer and header fields are held for it.
   logic        discard, start;
   logic [2:0]  discard_reason;
   logic        store_byte;
   logic [7:0]  store_value;
-  logic        good_eof;
+  logic        eof_now, eof_fit, last_word, good_eof;
   logic        sync_done;
 
+  assign eof_fit   = bad == BAD_NONE && !no_bytes && space;
+  assign last_word = eof_now && eof_fit;
+  assign good_eof  = eof_pending && eof_ok && crc_match;
+
   always_comb begin
-    discard        = 1'b0;
-    discard_reason = BAD_NONE;
+    discard        = eof_pending && !(eof_ok && crc_match);
+    discard_reason = eof_ok ? BAD_CRC : eof_reason;
     start          = 1'b0;
     store_byte     = 1'b0;
     store_value    = delay_line[31:24];
-    good_eof       = 1'b0;
+    eof_now        = 1'b0;
     sync_done      = 1'b0;
     if (mode == IN_FRAME && !paired) begin
       discard        = 1'b1;
@@ -301,11 +317,7 @@ module uplink_rx (
           if (is_data) begin
             store_byte = delay_count == 3'd4;
           end else if (is_eof) begin
-            if (bad != BAD_NONE)              discard_reason = bad;
-            else if (packet_bytes == 11'd0)   discard_reason = BAD_CODE;
-            else if (crc != CRC_RESIDUE)      discard_reason = BAD_CRC;
-            good_eof = discard_reason == BAD_NONE;
-            discard  = !good_eof;
+            eof_now = 1'b1;
           end else begin
             discard        = 1'b1;
             discard_reason = is_abort ? BAD_ABORT : BAD_CODE;
@@ -320,21 +332,29 @@ module uplink_rx (
   end
 
   logic store_word;
-  assign store_word = store_byte && bad == BAD_NONE && packet_bytes < 11'(MTU_IN)
-                   && word_count == 4'd8 && space;
+  assign store_word = store_byte && bad == BAD_NONE && below_mtu && word_count == 4'd8 && space;
 
-  // Credit bookkeeping runs a clock behind the symbols. Each term is taken
-  // from a register, so no carry chain follows another.
+  // Only words that the reader releases return credit. A discarded frame
+  // frees nothing, and the next good sent-count message repairs its charge.
   logic        sync_good, sync_applied, discarded;
   logic [2:0]  discarded_reason;
   logic        committed;
-  logic [8:0]  discarded_cost;
+  logic        credit_restart;
   logic [9:0]  occupancy, reader_step;
   logic [15:0] freed_step, freed_expected;
+
+  // Reader steps are registered before they are added, so freed trails the
+  // reader by two clocks. The message and restart values are registered
+  // against the reader position of that same clock and applied a clock
+  // after the event, which keeps one adder on every path into freed.
+  logic [9:0]  step_held;
+  logic [15:0] sync_base, restart_base, freed_base;
+  logic        sync_apply, restart_apply;
   assign sync_good   = sync_done && sync_crc == sym[7:0];
-  assign occupancy   = commit_ptr - reader_bin;
+  assign occupancy   = commit_ptr - reader_used;
   assign reader_step = reader_bin - reader_used;
-  assign freed_step  = freed + 16'(reader_step) + (discarded ? 16'(discarded_cost) : 16'd0);
+  assign freed_base  = restart_apply ? restart_base : sync_apply ? sync_base : freed;
+  assign freed_step  = freed_base + 16'(step_held);
 
   always_ff @(posedge rx_sclk or posedge rx_rst)
     if (rx_rst) begin
@@ -343,7 +363,6 @@ module uplink_rx (
       sync_byte        <= '0;
       sync_count       <= '0;
       packet_bytes     <= '0;
-      cost             <= '0;
       crc              <= '1;
       delay_line       <= '0;
       delay_count      <= '0;
@@ -353,14 +372,27 @@ module uplink_rx (
       sof_byte         <= '0;
       header_pending   <= 1'b0;
       header_length    <= '0;
+      header_sof       <= '0;
+      header_slot      <= '0;
+      below_mtu        <= 1'b1;
+      no_bytes         <= 1'b1;
+      crc_match        <= 1'b0;
+      eof_pending      <= 1'b0;
+      eof_ok           <= 1'b0;
+      eof_reason       <= BAD_NONE;
+      end_ptr          <= '0;
       settle           <= '0;
       writer_ready     <= 1'b0;
       freed            <= '0;
       freed_expected   <= '0;
       sync_applied     <= 1'b0;
+      step_held        <= '0;
+      sync_base        <= '0;
+      restart_base     <= '0;
+      sync_apply       <= 1'b0;
+      restart_apply    <= 1'b1;
       discarded        <= 1'b0;
       discarded_reason <= BAD_NONE;
-      discarded_cost   <= '0;
       committed        <= 1'b0;
       buf_we           <= 1'b0;
       buf_addr         <= '0;
@@ -381,20 +413,22 @@ module uplink_rx (
       // credit return
       discarded        <= discard;
       discarded_reason <= discard_reason;
-      discarded_cost   <= cost;
       committed        <= good_eof;
-      sync_applied     <= sync_good && writer_ready;
-      freed_expected   <= freed_step;
-      if (!writer_ready)  freed <= '0;
-      else if (sync_good) freed <= sync_count - 16'(occupancy);
-      else                freed <= freed_step;
+      // committed frames still held count against the restarted credit
+      step_held      <= reader_step;
+      sync_base      <= sync_count - 16'(occupancy);
+      restart_base   <= -16'(occupancy);
+      sync_apply     <= sync_good && writer_ready;
+      restart_apply  <= credit_restart;
+      sync_applied   <= sync_apply && !restart_apply;
+      freed_expected <= freed + 16'(step_held);
+      freed          <= freed_step;
 
       // header slot written last, then the frame is committed
       if (header_pending) begin
-        header_pending <= 1'b0;
         buf_we         <= 1'b1;
-        buf_addr       <= header_ptr;
-        buf_data       <= {RX_FLAG_HEADER, 44'd0, sof_byte, 5'd0, header_length};
+        buf_addr       <= header_slot;
+        buf_data       <= {RX_FLAG_HEADER, 44'd0, header_sof, 5'd0, header_length};
         len_we         <= 1'b1;
         len_index      <= frames[1:0];
         len_data       <= header_length;
@@ -402,35 +436,47 @@ module uplink_rx (
 
       if (discard) mode <= OUTSIDE;
 
+      crc_match      <= crc == CRC_RESIDUE;
+      eof_pending    <= eof_now;
+      header_pending <= good_eof;
+
       if (start) begin
         mode         <= IN_FRAME;
         sof_byte     <= sym[3:0];
         crc          <= crc_from_init;
         packet_bytes <= '0;
-        cost         <= 9'd1;
         delay_count  <= '0;
         word_count   <= '0;
         bad          <= (discard ? space_at_commit : space) ? BAD_NONE : BAD_OVERFLOW;
+        below_mtu    <= 1'b1;
+        no_bytes     <= 1'b1;
       end else if (sym_valid && mode_now == IN_FRAME && is_data && !discard) begin
         crc        <= crc_step;
         delay_line <= {delay_line[23:0], sym[7:0]};
         if (delay_count != 3'd4) delay_count <= delay_count + 3'd1;
         if (store_byte && packet_bytes != 11'h7FF) begin
           packet_bytes <= packet_bytes + 11'd1;
-          if (packet_bytes[2:0] == 3'd0 && cost != 9'h1FF) cost <= cost + 9'd1;
+          below_mtu    <= packet_bytes != 11'(MTU_IN - 1);
+          no_bytes     <= 1'b0;
         end
-      end else if (good_eof) begin
-        mode           <= OUTSIDE;
-        buf_we         <= 1'b1;
-        buf_addr       <= write_ptr[8:0];
-        buf_data       <= {1'b0, 1'b1, 3'b000, word_count[2:0], word};
-        header_pending <= 1'b1;
-        header_length  <= packet_bytes;
+      end else if (eof_now) begin
+        mode          <= OUTSIDE;
+        eof_ok        <= eof_fit;
+        eof_reason    <= bad != BAD_NONE ? bad : no_bytes ? BAD_CODE : BAD_OVERFLOW;
+        end_ptr       <= write_ptr + 10'd1;
+        header_length <= packet_bytes;
+        header_sof    <= sof_byte;
+        header_slot   <= header_ptr;
+        if (eof_fit) begin
+          buf_we   <= 1'b1;
+          buf_addr <= write_ptr[8:0];
+          buf_data <= {1'b0, 1'b1, 3'b000, word_count[2:0], word};
+        end
       end
 
       // packet bytes leave the delay line once the CRC can no longer claim them
       if (store_byte && bad == BAD_NONE) begin
-        if (packet_bytes >= 11'(MTU_IN)) begin
+        if (!below_mtu) begin
           bad <= BAD_OVERSIZE;
         end else if (word_count == 4'd8) begin
           if (!space) begin
@@ -488,7 +534,7 @@ module uplink_rx (
     end else if (discard) begin
       write_next = commit_ptr;
       full_next  = full_commit;
-    end else if (store_word || good_eof) begin
+    end else if (store_word || last_word) begin
       write_next = write_ptr + 10'd1;
       full_next  = full_write_step;
     end
@@ -521,14 +567,12 @@ module uplink_rx (
       reader_used  <= reader_bin;
       write_ptr    <= write_next;
       full         <= full_next;
-      commit_full  <= 10'(commit_ptr - reader_bin) >= 10'd512;
+      commit_full  <= 10'((good_eof ? end_ptr : commit_ptr) - reader_bin) >= 10'd512;
 
       if (start) header_ptr <= (discard ? commit_ptr[8:0] : write_ptr[8:0]);
 
-      if (header_pending) begin
-        commit_ptr     <= write_ptr;
-        commit_pending <= 1'b1;
-      end
+      if (good_eof)       commit_ptr     <= end_ptr;
+      if (header_pending) commit_pending <= 1'b1;
 
       // the count moves a clock after the header write, one step per frame
       if (commit_pending) begin
@@ -542,21 +586,32 @@ module uplink_rx (
   // Counters
   // ==========================================================================
   logic [31:0] counts [7];
+  logic [6:0]  count_up;
   logic        repair;
   assign repair = sync_applied && freed != freed_expected;
 
-  // cleared only at power-on, so they survive a lost clock
+  // one registered enable per counter keeps the decode off the clock enables
+  always_ff @(posedge rx_sclk or posedge clear)
+    if (clear) count_up <= '0;
+    else begin
+      count_up[0] <= writer_ready && committed;
+      count_up[1] <= writer_ready && discarded && discarded_reason == BAD_CRC;
+      count_up[2] <= writer_ready && discarded && discarded_reason == BAD_CODE;
+      count_up[3] <= writer_ready && discarded && discarded_reason == BAD_ABORT;
+      count_up[4] <= writer_ready && discarded && discarded_reason == BAD_OVERSIZE;
+      count_up[5] <= writer_ready && discarded && discarded_reason == BAD_OVERFLOW;
+      count_up[6] <= writer_ready && repair;
+    end
+
+  // Cleared only at power-on, so they survive a lost clock. Good frames
+  // count in 32 bits, the error counters saturate at 16 bits.
   always_ff @(posedge rx_sclk or posedge clear)
     if (clear) begin
       for (int c = 0; c < 7; c++) counts[c] <= '0;
-    end else if (writer_ready) begin
-      if (committed)                                     counts[0] <= counts[0] + 32'd1;
-      if (discarded && discarded_reason == BAD_CRC)      counts[1] <= counts[1] + 32'd1;
-      if (discarded && discarded_reason == BAD_CODE)     counts[2] <= counts[2] + 32'd1;
-      if (discarded && discarded_reason == BAD_ABORT)    counts[3] <= counts[3] + 32'd1;
-      if (discarded && discarded_reason == BAD_OVERSIZE) counts[4] <= counts[4] + 32'd1;
-      if (discarded && discarded_reason == BAD_OVERFLOW) counts[5] <= counts[5] + 32'd1;
-      if (repair)                                        counts[6] <= counts[6] + 32'd1;
+    end else begin
+      if (count_up[0]) counts[0] <= counts[0] + 32'd1;
+      for (int c = 1; c < 7; c++)
+        if (count_up[c] && counts[c][15:0] != 16'hFFFF) counts[c] <= {16'd0, counts[c][15:0] + 16'd1};
     end
 
   // snapshot on request from core_clk, held until the next request
@@ -578,8 +633,9 @@ module uplink_rx (
   logic        send_credit;
   logic        msg_take;
   logic        lanes_locked, port_ready;
-  assign lanes_locked = both_locked;
-  assign port_ready   = paired && writer_ready;
+  assign lanes_locked   = both_locked;
+  assign port_ready     = paired && writer_ready;
+  assign credit_restart = !writer_ready || !both_locked || retrain_held;
 
   always_ff @(posedge rx_sclk or posedge rx_rst)
     if (rx_rst)        send_credit <= 1'b0;
@@ -588,9 +644,9 @@ module uplink_rx (
   link_manchester_tx u_credit (
     .clk       (rx_sclk),
     .rst       (rx_rst),
-    .msg_type  (send_credit ? MSG_CREDIT : MSG_STATUS),
+    .msg_type  (send_credit && lanes_locked ? MSG_CREDIT : MSG_STATUS),
     .msg_index (4'd0),
-    .msg_value (send_credit ? freed : {14'd0, port_ready, lanes_locked}),
+    .msg_value (send_credit && lanes_locked ? freed : {14'd0, port_ready, lanes_locked}),
     .msg_take  (msg_take),
     .line      (pad_credit)
   );
