@@ -23,7 +23,6 @@ SRAM_COMMON := rtl/common/router_pkg.sv rtl/common/sync_bit.sv rtl/common/async_
 
 # the SECDED position functions unroll past the default limit on wide words
 QM_SLANG := read_slang --unroll-limit=1000000
-QM_PNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed 1
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -55,10 +54,14 @@ $(QM_BUILD)/sram_ctrl.json: $(SRAM_COMMON) $(SRAM_RTL)
 # ----------------------------------------------------------------------------
 # Out-of-context timing at four thirds of each clock
 # ----------------------------------------------------------------------------
-# The I/O cells cannot be placed out of context, so the timing netlist of the
-# SRAM controller uses plain registers and turns the data tristates into logic.
+# Each seed runs as its own single-thread nextpnr process, so the seeds of
+# one unit can run side by side under make -j.
+QM_SEEDS ?= 1 2
+QM_PNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --threads 1
+
 .PHONY: ooc-qm
-ooc-qm: $(QM_BUILD)/qm_v0_ooc.log $(QM_BUILD)/qm_v1_ooc.log $(QM_BUILD)/sram_ctrl_ooc.log
+ooc-qm: $(foreach s,$(QM_SEEDS),$(QM_BUILD)/qm_v0_s$(s).log $(QM_BUILD)/qm_v1_s$(s).log \
+          $(QM_BUILD)/sram_ctrl_s$(s).log)
 
 $(QM_BUILD)/clocks_qm.py:
 	mkdir -p $(QM_BUILD)
@@ -69,16 +72,22 @@ $(QM_BUILD)/clocks_sram.py:
 	echo 'ctx.addClock("core_clk", 133.3)' > $@
 	echo 'ctx.addClock("sram_clk", 177.8)' >> $@
 
-$(QM_BUILD)/qm_v%_ooc.log: $(QM_BUILD)/qm_v%.json $(QM_BUILD)/clocks_qm.py
-	$(QM_PNR) --threads 3 --json $< --pre-pack $(QM_BUILD)/clocks_qm.py \
-	  --report $(QM_BUILD)/qm_v$*_timing.json --log $@
+$(QM_BUILD)/qm_v0_s%.log: $(QM_BUILD)/qm_v0.json $(QM_BUILD)/clocks_qm.py
+	timeout 2400 $(QM_PNR) --seed $* --json $< --pre-pack $(QM_BUILD)/clocks_qm.py \
+	  --report $(QM_BUILD)/qm_v0_s$*_timing.json --log $@
 
+$(QM_BUILD)/qm_v1_s%.log: $(QM_BUILD)/qm_v1.json $(QM_BUILD)/clocks_qm.py
+	timeout 2400 $(QM_PNR) --seed $* --json $< --pre-pack $(QM_BUILD)/clocks_qm.py \
+	  --report $(QM_BUILD)/qm_v1_s$*_timing.json --log $@
+
+# The I/O cells cannot be placed out of context, so the timing netlist of the
+# SRAM controller uses plain registers and turns the data tristates into logic.
 $(QM_BUILD)/sram_ctrl_ooc.json: $(SRAM_COMMON) $(SRAM_RTL)
 	mkdir -p $(QM_BUILD)
 	yosys -q -l $(QM_BUILD)/synth_sram_ooc.log -p "$(QM_SLANG) -U SYNTHESIS $(SRAM_COMMON) $(SRAM_RTL) --top sram_ctrl; \
 	  hierarchy -top sram_ctrl; proc; flatten; tribuf -formal; \
 	  synth_ecp5 -nowidelut -top sram_ctrl -json $@"
 
-$(QM_BUILD)/sram_ctrl_ooc.log: $(QM_BUILD)/sram_ctrl_ooc.json $(QM_BUILD)/clocks_sram.py
-	$(QM_PNR) --json $< --pre-pack $(QM_BUILD)/clocks_sram.py \
-	  --report $(QM_BUILD)/sram_ctrl_timing.json --log $@
+$(QM_BUILD)/sram_ctrl_s%.log: $(QM_BUILD)/sram_ctrl_ooc.json $(QM_BUILD)/clocks_sram.py
+	timeout 2400 $(QM_PNR) --seed $* --json $< --pre-pack $(QM_BUILD)/clocks_sram.py \
+	  --report $(QM_BUILD)/sram_ctrl_s$*_timing.json --log $@

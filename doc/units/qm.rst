@@ -83,12 +83,12 @@ The queue manager drives the core side of the three clock-crossing FIFOs in
 Signal               Dir    Width   Description
 ===================  =====  ======  =================================================
 sram_cmd_valid       out    1       Command offered
-sram_cmd_ready       in     1       Command FIFO not full and its far side up
+sram_cmd_ready       in     1       Command FIFO has room and its far side up
 sram_cmd_write       out    1       1 = write burst, 0 = read burst
 sram_cmd_addr        out    20      {page[13:0], word[5:0]} of the first word
 sram_cmd_words_m1    out    6       Burst length minus one, within one page
 sram_wr_valid        out    1       Write-data word offered
-sram_wr_ready        in     1       Write-data FIFO not full and its far side up
+sram_wr_ready        in     1       Write-data FIFO has room and its far side up
 sram_wr_data         out    72      Nine packet bytes, byte 0 in [71:64]
 sram_rd_valid        in     1       Read-data word, one cycle, never held back
 sram_rd_data         in     72      Read data in command order
@@ -136,48 +136,68 @@ The buffer holds 2^20 words of 9 bytes, 9,437,184 bytes. With up to two
 partly used pages per queue index, 256 pages are lost, which leaves 16,128
 pages or 9,289,728 bytes. At 400 MB/s a record of L packet bytes and d
 descriptor bytes uses (L + d) / L of the rate, which gives the holding times
-and SRAM loads in the following table (133.33 MHz, one word per cycle, each
-word written once and read once, 8.33 Mpps at 48 bytes).
+in the following table.
 
-==============  ==========  ===========  ===========  ============
-Variant         Record (B)  Words/pkt    SRAM load    Holding time
-==============  ==========  ===========  ===========  ============
-Access, 48 B    52          5.78 x 2     72.2 %       21.44 ms
-Transit, 48 B   50          5.56 x 2     69.4 %       22.30 ms
-==============  ==========  ===========  ===========  ============
+==============  ==========  ===========  ============
+Variant         Record (B)  Words/pkt    Holding time
+==============  ==========  ===========  ============
+Access, 48 B    52          5.78 x 2     21.44 ms
+Transit, 48 B   50          5.56 x 2     22.30 ms
+==============  ==========  ===========  ============
 
-The load is 2 · 8.33 · 10^6 · (L + d) / 9 / 133.33 · 10^6. For access at 48
-bytes, 2 · 8.33 · 5.78 = 96.3 M words/s against 133.33 M cycles/s.
+The SRAM controller leaves one cycle idle where a read follows a write
+(section 5.4 of the SRAM controller document). Every read burst of a record
+can follow a write, and a record is read in one burst for its descriptor and
+bursts of at most 16 words for the rest, so a record of L bytes costs
+2 (L + d) / 9 words and up to 1 + ceil(ceil(L / 9) / 16) idle cycles. At
+3.2 Gb/s a packet of L bytes arrives every L / 3 cycles of the 133.33 MHz
+SRAM clock. The worst-case load at each packet size is given in the
+following table (d = 4 for access and for transit packets other than MPLS,
+d = 2 for transit MPLS).
 
-The controller adds one idle cycle where a read follows a write (section 4
-of the SRAM controller document). A record causes at most two such turns
-(descriptor read and body read), so the worst access case at 48 bytes takes
-11.56 + 2 = 13.56 of the 16 cycles that one packet period holds at
-133.33 MHz, a load of 84.7 %.
+=========  =============  ==========  ==========  =============  ==========
+Packet     Idle cycles    Access      Access      Transit MPLS   Margin,
+(bytes)    per record     no idle     worst       worst          access
+=========  =============  ==========  ==========  =============  ==========
+20         2              80.0 %      110.0 %     103.3 %        −10.0 %
+40         2              73.3 %      88.3 %      85.0 %         11.7 %
+48         2              72.2 %      84.7 %      81.9 %         15.3 %
+64         2              70.8 %      80.2 %      78.1 %         19.8 %
+128        2              68.8 %      73.4 %      72.4 %         26.6 %
+256        3              67.7 %      71.2 %      70.7 %         28.8 %
+512        5              67.2 %      70.1 %      69.9 %         29.9 %
+1,024      9              66.9 %      69.6 %      69.4 %         30.4 %
+1,600      13             66.8 %      69.3 %      69.2 %         30.7 %
+=========  =============  ==========  ==========  =============  ==========
+
+For access at 48 bytes the worst case is 11.56 + 2 = 13.56 of 16 cycles.
+A burst also ends at a page boundary, which adds on average (L + d) / 576
+idle cycles per record and raises the 48-byte figure to 85.3 %.
+Access packets shorter than 26 bytes would exceed the SRAM cycles at the
+full 3.2 Gb/s. The unit is sized for the 8.33 Mpps of 48-byte packets, and
+the packer's own rate (below) is the tighter limit for short packets.
 
 The core-side rates are given in the following table, as measured in the
-scratch simulation of section 12 at 100 MHz.
+scratch simulation of section 12 at 100 MHz. Packets are offered back to
+back, and the measured port is always ready.
 
-=================================  ==============  ===============================
-Path                               Measured        Requirement
-=================================  ==============  ===============================
-Enqueue, 48-byte packets, three    12.8 cycles     12 cycles (8.33 Mpps), not met
-queues in turn
-Dequeue, one port, 48-byte         43 cycles       48 cycles (2.08 Mpps per port)
-packets, access
-Dequeue, one port, 48-byte         41 cycles       48 cycles
-packets, transit
-=================================  ==============  ===============================
+====================================  ============  ============  =============
+Path                                  Access        Transit       Requirement
+====================================  ============  ============  =============
+Enqueue, 48-byte packets, one queue   10.05 cycles  10.05 cycles  12 cycles
+Enqueue, 48-byte packets, each to a   10.03 cycles  10.02 cycles  12 cycles
+different queue than the last
+Dequeue, one port, 48-byte packets    39.7 cycles   37.0 cycles   46 cycles
+====================================  ============  ============  =============
 
-The enqueue rate is not met. The packer spends about five cycles per packet
-outside the data words, mostly reading the next queue's tail and queuing the
-last burst, and a packet to the queue it has just written skips the tail
-read. Reading the next packet's tail while the current one is packed is the
-planned fix. The dequeue figures leave a margin of 10 % to 15 %, because a
-reader handles one record at a time with two SRAM round trips. Overlapping
-the next record's head read with the current body is the planned
-improvement. The stimulus sends one idle cycle after each packet and decides
-the next dequeue of a port only after the previous packet's last word.
+Enqueue leaves 16 % margin. The next packet's tail is read while the current
+packet is packed, so a change of queue costs no cycle, and the last write
+burst and the tail write are queued in the same cycle. The dequeue figure
+of 39.7 cycles covers 52-byte access records and leaves 14 % against the 46
+cycles that 2.15 Mpps per port needs. The body of a record is fetched while
+the state pipeline checks the dequeue-done length, and the words go out
+once the result is back. Each read burst waits one cycle for its registered
+fetch plan, which costs about 2.5 cycles per record.
 
 6 Queue-State Pipeline
 ======================
@@ -192,8 +212,8 @@ pipeline.
 Stage   Work
 ======  ==================================================================
 S0      Arbitration, state RAM read
-S1      SECDED decode, forward of the last write
-S1b     Idle time and decay shift
+S1      SECDED decode, forward from S5 and S6
+S1b     Idle time and decay shift, forward from S5
 S2      Idle decay and average update
 S3      Thresholds, limit check, page count of the record
 S4      Drop probability (2 MULT18X18D), LFSR draw, decision, new state
@@ -201,14 +221,12 @@ S5      State RAM write, results, observation pulses, counter update
 ======  ==================================================================
 
 An operation on a queue does not enter while another operation on the same
-queue is in S1 to S4. The value written in S5 is forwarded to S1 of the next
-operation on the queue, so a queue takes one operation every sixth cycle and
-other queues fill the slots in between. One queue therefore accepts an
-admission and a dequeue done every 12 cycles, which equals the period of
-48-byte packets at 8.33 Mpps, with no margin when all traffic goes to one
-queue. Page frees of that queue take further slots, so this worst case is not
-met. The sources are served in this order: flush, readers,
-admission, host and init, scrub.
+queue is in S1, S1b or S2. The state written in S5 is forwarded to S1b of an
+operation four cycles behind, to S1 of one five cycles behind, and from the
+stage after S5 to S1 of one six cycles behind. One queue therefore takes an
+operation every fourth cycle, so an admission, a dequeue done and a page free
+of one queue need 8.4 cycles per 48-byte packet against 12. The sources are
+served in this order: flush, readers, admission, host and init, scrub.
 
 Events are stamped with ``core_time`` of the cycle in which the observation
 pulse is seen, and that time is used for the idle decay and for t_empty.
@@ -224,7 +242,10 @@ will allocate, page frees and flushes add theirs. It does not depend on how
 far the packer has got.
 
 The average is updated at every arrival, dropped ones included, with the
-formula and LFSR of the specification. The profile is chosen by class and
+formula and LFSR of the specification. When an arrival finds the queue empty
+with a non-zero average, the idle decay is applied and t_empty is set to the
+arrival's time stamp, whatever the decision. An empty queue whose arrivals
+are dropped therefore decays each idle interval once. The profile is chosen by class and
 colour (index {class, colour[0]}), and the weight by class. A draw of 16 LFSR
 steps happens exactly when the decision reaches the probability test, so a
 drop by an earlier rule, a host packet or an average outside the thresholds
@@ -238,11 +259,16 @@ and fetches the words that hold the descriptor. Words before the tail word are
 read from the SRAM. The tail word itself is taken from the tail copy, after
 every read already issued has returned, so the word order is kept. A decoded
 descriptor gives the record length R, and the reader sends dequeue done with
-R. The pipeline checks R against the queue's depth. A length of 0, above
-1,600, an uncorrectable descriptor or a record longer than the depth is a
-descriptor error. Otherwise the reader fetches the rest of the record,
-streams it to the port with ``deq_meta`` on the first word, and writes the new
-head.
+R. While the pipeline checks R against the queue's depth, the reader fetches
+the rest of the record into its 16-word buffer. A length of 0, above 1,600,
+an uncorrectable descriptor or a record longer than the depth is a
+descriptor error. Otherwise the reader streams the record to the port with
+``deq_meta`` on the first word, and writes the new head.
+
+Bytes are unpacked through a window of two SRAM words and a byte offset into
+the older one. An output word takes eight bytes at the offset, a descriptor
+takes two or four, and the older word is dropped once its ninth byte is
+used. The offset of a new record starts at the head's stored offset.
 
 On a descriptor error the reader waits for its outstanding reads, asks for a
 flush of the queue, and after the flush sends one word with sop = eop = 1 and
@@ -259,12 +285,22 @@ one queue at a time:
 2. After 10 cycles, when admissions already in the pipeline have landed, the
    count of admitted packets is taken, and the flush waits until the packer
    has finished every one of them and no reader holds the queue.
-3. A flush operation in the state pipeline sets depth, tail_pos and owned,
-   adds owned - 1 pages to the free account and pulses ``obs_flush`` and
-   ``flush_valid``.
+3. A flush operation in the state pipeline sets depth and tail_pos to 0 and
+   owned to 1, adds owned − 1 pages to the free account and pulses
+   ``obs_flush`` and ``flush_valid``.
 4. The whole chain, head page to tail page, is spliced onto the free chain, a
    new page is taken for the queue, and head and tail are written.
 5. The block is lifted.
+
+The page count seen by a reference model follows three rules. A dequeue
+frees one page at a time, each shown by ``obs_page_free`` with a count of 1.
+A flush returns owned − 1 pages at once, in the cycle of its ``obs_flush``
+pulse, where owned is the number of pages in the queue's chain (1 for an
+empty queue, plus the pages that admissions allocated, minus the pages
+freed by dequeues). No ``obs_page_free`` pulse is given for them. After an
+SRAM-domain reset the free account is loaded with 16,256 before the 128
+``obs_flush`` pulses of the re-initialization, and those flushes add
+nothing.
 
 A reader of a port that goes down stops at once and drops the reads still
 coming back. A reader that receives a request for a blocked queue waits for
@@ -277,8 +313,13 @@ packer and the readers stop, the admission FIFOs are emptied, and
 rewritten (16,384 cycles), every queue is given its own page again, a flush
 operation per queue pulses ``flush_valid``, and the free account is loaded
 with 16,256. A packet cut at the input is then read to its end and dropped.
-A packet cut on a ``dq`` port is not completed: ``dq_valid`` falls and no
-further word of it is sent.
+A dequeue in progress on a ``dq`` port, whether its request was only
+accepted or some of its words were sent, ends with one word with sop = eop =
+1, ``desc_err`` = 1 and no data, offered after the word already held on the
+port. The downlink then aborts the frame with K_ABORT. ``dq_valid`` never
+falls without a transfer, except on a port that is itself down, whose
+downlink is in reset. The reader takes no new request before that word is
+taken.
 
 10 Meetings on One Queue or Word
 ================================
@@ -306,6 +347,12 @@ Scrub and a client write to one word   The scrub write-back is dropped if a clie
                                        the word between the scrub read and its write
 Scrub of the state RAM                 An operation of the pipeline, never out of order
 Host limit write and an admission      Serialized in the pipeline
+Host state read and a scrub operation  The host result is matched by its own client
+                                       number, never by a scrub result
+Tail prefetch and a flush of the next  The flush waits for the prefetched packet, which
+packet's queue                         was admitted before the queue was blocked
+Client write and a read of the same    Every per-queue RAM writes one cycle late and
+RAM word in the next cycle             passes the written data to such a read
 =====================================  ===================================================
 
 11 Registers and Tables
@@ -361,48 +408,72 @@ the full 400 MB/s.
 The unit was synthesized with ``yosys synth_ecp5 -nowidelut``, the commands
 of ``make synth-qm``, with the results in the following table.
 
-=========  ========  ======  =========  ======
-Variant    LUT4      FF      DP16KD     MULT18
-=========  ========  ======  =========  ======
-Access     23,568    9,448   35         2
-Transit    23,790    9,339   35         2
-=========  ========  ======  =========  ======
+=========  ========  ======  =========  ======  ===========
+Variant    LUT4      FF      DP16KD     MULT18  DPR16X4
+=========  ========  ======  =========  ======  ===========
+Access     18,545    10,153  35         2       132
+Transit    18,860    10,044  35         2       129
+=========  ========  ======  =========  ======  ===========
 
 The block RAMs are the link table (20), the state RAM (5), the head RAM (3),
-the tail RAM (3) and the counter RAM (4). The logic is well above the 7,000
-and 9,000 LUT estimates. The largest items are the four readers' 32-byte
-unpacking rings with their 32-way read multiplexers, the packer's ring, and
-the SECDED codecs of the 98-bit to 137-bit queue words.
+the tail RAM (3) and the counter RAM (4). The unit is above its 12,000-LUT
+ceiling in both variants. A hierarchical run of an intermediate revision
+gave about 1,600 LUT4 for each of the four readers, 6,000 for the control in
+``qm`` itself (flush control, counters, registers, table window and
+arbitration), 2,400 for the state pipeline and 1,600 for the two arbitrated
+head and tail RAMs. The two-word unpacking window cut each reader from 3,050
+to 1,600 LUT4 and the packer's accumulator replaced its 32-byte ring. The
+four readers still hold their own sequencers, planning logic and 72-bit
+head, tail and window registers. A single reader engine that serves the
+four ports in turn, with that state in distributed RAM, is the change that
+the ceiling needs, and it is not made.
 
-Out-of-context place and route (nextpnr-ecp5 with the static placer, seed 1,
-``core_clk`` constrained to 133.3 MHz) does not meet timing, with the results
-in the following table. The first result led to the group scan of pending
-flushes and the byte rings, the second to the separate idle-time stage of the
-state pipeline.
+Out-of-context place and route uses nextpnr-ecp5 with the static placer,
+one thread per seed and ``core_clk`` constrained to 133.3 MHz. The unit does
+not meet timing on any seed. The results are given in the following table.
 
-============================================  ===========  ===========
-Revision                                      Access       Transit
-============================================  ===========  ===========
-First complete unit                           33.3 MHz     not run
-Byte rings, flush scan, registered requests   42.3 MHz     41.8 MHz
-Idle-time stage S1b                           44.9 MHz     not run
-============================================  ===========  ===========
+===============================================  ==========  ==========  ==========  ==========
+Revision                                         Access s1   Access s2   Transit s1  Transit s2
+===============================================  ==========  ==========  ==========  ==========
+First round, byte rings                          44.9 MHz    not run     41.8 MHz    not run
+Window unpacking, interlock of four cycles       46.00 MHz   47.27 MHz   46.83 MHz   48.32 MHz
+Final: tail prefetch, late RAM writes, fetch     49.99 MHz   48.54 MHz   51.06 MHz   49.87 MHz
+plan registers, single blocked queue
+===============================================  ==========  ==========  ==========  ==========
 
-The unit does not yet reach its own 100 MHz clock. The worst path left runs
-from the head of the admission data FIFO through the packer's early tail
-request and the tail-RAM arbiter to the block RAM address, with 4.0 ns of
-logic and 18.3 ns of routing. Registering the requests in front of every
-arbitrated RAM port is the next step, followed by the same check of the
-state pipeline stages.
+The unit reaches about half of its 100 MHz operating clock. Three path
+families remain at the top. In S4 of the state pipeline the drop
+probability leaves the multiplier, is compared with the draw and selects
+the new state in one cycle (7.69 ns of logic, 12.32 ns of routing). The
+counter RAM's read data (5.05 ns from the block RAM clock) passes the
+SECDED decoder, the forward multiplexer and the 64-bit adders in one cycle
+(9.15 ns of logic, 10.43 ns of routing). In an intermediate run a reader's
+output handshake reached the state pipeline's request arbitration. Each
+needs a further register stage: the decision split from the new-state
+selection, the block RAM output registers with one more forward stage, and
+requests that leave every reader from registers.
 
 A scratch testbench, not part of the repository, drove ``qm`` and
-``sram_ctrl`` with a pipelined ZBT model in both variants. It checked packet
-order and contents over 60 random packets on 44 queues, 40 records of 900 to
-1,600 bytes on one queue across pages with the free count restored, a WRED
-sequence of 16 arrivals against a hand computation (three random drops), a
-port going down during a 1,600-byte write with other ports unaffected, a
-single and a double bit error in stored descriptors, and a reset of the SRAM
-domain alone with packets queued and one being written (128 flushes, free
-count restored, traffic resumed). Scrub steps ran every 37 cycles throughout.
-Every check passed in both variants. The host tables, scrub correction of an
-injected error and a reset while a port is sending were not simulated.
+``sram_ctrl`` with a pipelined ZBT model in both variants. It checked:
+
+* packet order and contents over 60 random packets on 44 queues
+* 40 records of 900 to 1,600 bytes on one queue across pages, with the free
+  count and the link table's free count restored
+* a WRED sequence of 16 arrivals against a hand computation (three drops)
+* a port going down during a 1,600-byte write, with other ports unaffected
+* a single and a double bit error in stored descriptors
+* the rates of section 5, with every packet delivered and checked
+* a reset of the SRAM domain alone with packets queued and one being
+  written (128 flushes, free count restored, traffic resumed)
+* a reset of the SRAM domain alone while port 0 is inside a 1,600-byte
+  packet, with one ``desc_err`` word closing it and the port forwarding
+  again afterwards
+* ``dq_valid`` never falling without a transfer on a port that is up
+* the idle decay of an empty queue whose arrivals are dropped, read back
+  through the QSTATE table after each arrival
+
+Scrub steps ran every 37 cycles throughout. Every check passed in both
+variants. The check of the SRAM-reset abort and the check of the idle decay
+were each seen to fail on a copy of the RTL with the change removed. The
+host tables other than QSTATE and QLIMIT, scrub correction of an injected
+error and a reset of the core domain alone were not simulated.

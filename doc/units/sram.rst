@@ -75,18 +75,31 @@ fills. A write is issued only when its data word is in the write-data FIFO.
 The queue manager pushes a burst's data before its command, so a write that
 waits is only the pointer synchronizer catching up.
 
+``sram_cmd_ready`` and ``sram_wr_ready`` come from registers and fall two
+entries before the FIFO is full, which covers the push that can land while
+they are updated. Their level inputs read 0 while either side restarts, so
+the registers also test the far-side flag.
+
 A reset of either domain follows the FIFO's restart rule. While the SRAM side
 is down, ``sram_cmd_ready`` and ``sram_wr_ready`` are low and ``sram_up`` is
-low, and the queue manager treats this as the SRAM-domain reset.
+low, and the queue manager treats this as the SRAM-domain reset. When the
+far side of any FIFO restarts, the SRAM side drops the command and the write
+data it holds, because they belong to the queue manager's previous run.
 
 4 Command Sequencing
 ====================
 
 Each cycle the SRAM side issues one word of the current command or nothing.
-A command whose last word is issued is replaced in the next cycle by the one
-already popped, so back-to-back bursts leave no gap. A read that follows a
-write waits one cycle, so that the pads release DQ before the SRAMs drive it
-(section 5.4). A write after a read needs no gap.
+A command whose last word is issued is replaced in the next cycle by the
+head of a four-entry command queue, or by the FIFO output when the queue is
+empty, so back-to-back bursts leave no gap. The queue is filled ahead of
+need, so the FIFO's read enable does not depend on the issue decision. Write
+data is moved
+from the write-data FIFO into a four-word buffer ahead of need, and a write
+is issued when the buffer holds a word, so the issue decision does not wait
+for the FIFO's pointer compare. A read that follows a write waits one cycle,
+so that the pads release DQ before the SRAMs drive it (section 5.4). A write
+after a read needs no gap.
 
 The pipeline of one access is given in the following table, for an access
 issued in cycle *a* of ``sram_clk``.
@@ -94,8 +107,9 @@ issued in cycle *a* of ``sram_clk``.
 =========  ========================================================================
 Cycle      Action
 =========  ========================================================================
-a          Issue: command word chosen, write data popped from its FIFO
-a + 1      Address, CE# and WE# in the output registers of the I/O cells
+a          Issue: command word chosen, write data taken from the buffer
+a + 1      Address, CE# and WE# in the output registers of the I/O cells,
+           write data in a fabric stage
 a + 1.5    SRAM clock edge K (the forwarded clock is inverted)
 a + 2      Write data in a fabric stage
 a + 3      Write data in the output registers, drivers on (SRAM edge K + 2)
@@ -103,8 +117,9 @@ a + 4      Read data captured in the input registers of the I/O cells
 =========  ========================================================================
 
 With one idle cycle per write-to-read turn, a 48-byte access record costs at
-most 13.56 of the 16 cycles of its packet period, as derived in the queue
-manager document, so the load of 72.2 % is sustained.
+most 13.56 of the 16 cycles of its packet period. The load at every packet
+size is tabulated in the queue manager document (84.7 % at 48 bytes, 15.3 %
+margin).
 
 5 I/O Timing Budget
 ===================
@@ -180,19 +195,46 @@ varies with the board and the corner. It is the first figure to confirm.
 5.4 Bus Turnaround
 ------------------
 
-A write followed by a read would turn the SRAM drivers on at K + 2 + tCLZ,
-0.25 ns after the next FPGA edge, while the pads drive until tOE after that
-edge, an overlap of 5.25 ns. The controller therefore leaves one cycle idle
-before such a read, which gives the SRAM turn-on T + 0.25 ns − tOE − tPCB =
-2.25 ns after the pads release.
+For a write at SRAM edge K followed by a read at K + 1, the write data must
+stay on DQ until K + 2 + tH and the SRAMs turn their drivers on from K + 2 +
+tCLZ. The pads must therefore release DQ inside a window from 0.5 ns to
+1.0 ns after the SRAM edge, 0.5 ns wide. The figures of that window are
+given in the following table, times at the SRAM pins and after edge K + 2.
 
-A read followed by a write needs the SRAM to release DQ, at the latest
-K + 2 + tCHZ, before the pads drive the write data. The SRAM releases at the
+==================================  ============================  ===========
+Release launched by                 Release time                  Result
+==================================  ============================  ===========
+Fabric flop, next rising edge       T/2 + tOE − tCO(clk)          5.25 to
+                                                                  6.25 ns, late
+I/O-cell register, next rising      T/2 ± tSKEW                   3.25 to
+edge                                                              4.25 ns, late
+I/O-cell register, falling edge     0 ± tSKEW                     −0.5 to
+                                                                  0.5 ns, hold
+                                                                  fails
+==================================  ============================  ===========
+
+No edge of ``sram_clk`` places the release inside the window with the
+assumed spread of 0.5 ns, because the window is no wider than the spread.
+A release clock delayed by about 0.75 ns from its own PLL output would fit
+it, but it adds a phase to the clock plan that the shell does not have. The
+controller therefore keeps one idle cycle before a read that follows a
+write. The SRAM then turns on at T + 0.25 ns − tOE − tPCB = 2.25 ns after
+the pads release with the fabric-flop enable.
+
+A read followed by a write needs the SRAMs to release DQ, at the latest
+K + 2 + tCHZ, before the pads drive the write data. The SRAMs release at the
 launch edge + 3 cycles + 3.25 ns and the pads turn on at the same edge +
 tCO,min + tPCB = 3.0 ns, so the two drivers can overlap by 0.25 ns when every
 figure sits at its worst corner together. This overlap is within the assumed
-tolerances and is an open item of the budget. A second idle cycle on this
-turn would remove it and raise the worst access load to 97 %.
+tolerances and stays an open item of the budget. A second idle cycle on
+this turn would remove it and raise the worst access load at 48 bytes to
+97 %.
+
+The setup item of section 5.2 is met by an enable register in the I/O cell
+(tOE = tCO, 3.5 ns max), which nextpnr can place as the cell's tristate
+register, with a margin of T/2 + tCO,min − tCO,max − tS = 1.25 ns. That
+placement is shown only by the pinned top-level run, so the pads keep the
+fabric enable until that run confirms it, and the item stays open.
 
 6 Clock Feedback
 ================
@@ -238,28 +280,40 @@ Writes are ignored, and every other address reads 0xDEADBEEF.
 9 Resources and Timing
 ======================
 
-The unit's resources after ``yosys synth_ecp5 -nowidelut`` are given in the
-following table. The restartable FIFO triggers its resets on two events and
-tests them with one condition, which ``read_slang`` does not elaborate, so
-``make synth-qm`` fails on this unit. The figures below come from the same
-commands on a netlist in which the FIFO's two reset inputs were first merged
-into one signal.
+The unit's resources after ``yosys synth_ecp5 -nowidelut`` (``make
+synth-qm``) are given in the following table.
 
-=========  ======  =========  ======  ========  ========
-LUT4       FF      DP16KD     MULT18  ODDRX1F   IDDRX1F
-=========  ======  =========  ======  ========  ========
-562        598     4          0       120       72
-=========  ======  =========  ======  ========  ========
+=========  ======  =========  ======  ========  ========  ========
+LUT4       FF      DP16KD     MULT18  DPR16X4   ODDRX1F   IDDRX1F
+=========  ======  =========  ======  ========  ========  ========
+669        703     4          0       39        120       72
+=========  ======  =========  ======  ========  ========  ========
 
-The out-of-context run cannot place I/O cells, so it uses a netlist with plain
-registers and the tristates turned into logic. With ``core_clk`` at 133.3 MHz
-and ``sram_clk`` at 177.8 MHz, nextpnr-ecp5 (static placer, seed 1) reached
-142.7 MHz on ``sram_clk`` and 130.3 MHz on ``core_clk``, so neither meets its
-four-thirds target, while both exceed their operating frequency. The
-``sram_clk`` path runs from the write-data FIFO's empty flag through the issue
-decision to the control registers.
+The out-of-context run cannot place I/O cells, so it uses a netlist with
+plain registers and the tristates turned into logic. It is placed and routed
+by nextpnr-ecp5 with the static placer and one thread per seed, with
+``core_clk`` at 133.3 MHz and ``sram_clk`` at 177.8 MHz. The results are
+given in the following table.
+
+=====================================  ==========  ==========  ==========  ==========
+Revision                               sram s1     sram s2     core s1     core s2
+=====================================  ==========  ==========  ==========  ==========
+First round                            142.7 MHz   not run     130.3 MHz   not run
+Write-data buffer, registered ready    144.07 MHz  148.50 MHz  118.41 MHz  137.85 MHz
+Final: command queue, registered       145.39 MHz  153.78 MHz  142.86 MHz  158.60 MHz
+levels
+=====================================  ==========  ==========  ==========  ==========
+
+``core_clk`` now meets its four-thirds target on both seeds, because the
+ready outputs come from registers fed by registered FIFO levels.
+``sram_clk`` exceeds its 133.33 MHz operating clock on both seeds but misses
+the 177.8 MHz target. The worst path runs from the command queue's head
+through the choice of the issued word and the issue decision to the
+current-command registers, where the next address is formed by a 20-bit
+increment (2.55 ns of logic, 3.96 to 4.33 ns of routing). Forming the next
+address of the queued commands ahead of their use is the next step.
 
 A scratch simulation with a ZBT model of the timing in section 4 moved about
-7,000 words each way without an error in both variants, together with the
-queue manager, and recovered from a reset of the SRAM domain alone in
+13,000 words each way without an error in both variants, together with the
+queue manager, and recovered from two resets of the SRAM domain alone in
 mid-traffic.

@@ -67,6 +67,7 @@ module qm #(
   localparam logic [2:0] CL_ADMIT = 3'd0;
   localparam logic [2:0] CL_FLUSH = 3'd5;
   localparam logic [2:0] CL_MAINT = 3'd6;
+  localparam logic [2:0] CL_HOST  = 3'd7;
 
   localparam logic [7:0] TID_QCOUNT = 8'h61;
   localparam logic [7:0] TID_QLIMIT = 8'h62;
@@ -77,10 +78,6 @@ module qm #(
 
   logic rst;
   assign rst = core_rst;
-
-  // clear only resets clock-crossing pointers, and the unit has none
-  logic unused_inputs;
-  assign unused_inputs = ^{clear, reg_index, meta_a.nh, meta_a.push, tail_rvalid[6], head_rvalid[5]};
 
   // ==========================================================================
   // Configuration registers
@@ -114,6 +111,7 @@ module qm #(
   // per-client request bundles filled in further down
   logic        maint_op_req;
   logic [2:0]  maint_op_kind;
+  logic [2:0]  maint_op_client;
   logic [6:0]  maint_op_queue;
   logic [23:0] maint_op_value;
   logic        maint_op_gnt;
@@ -249,7 +247,8 @@ module qm #(
   logic        flush_op_req, flush_op_gnt;
   logic [6:0]  flush_op_queue;
 
-  logic [127:0] queue_blocked;
+  logic        blocked_valid;
+  logic [6:0]  blocked_queue;
   logic        admit_req;
   logic [15:0] admitted_count;
 
@@ -294,7 +293,7 @@ module qm #(
     end else if (maint_op_req) begin
       op_valid  = 1'b1;
       op_kind   = maint_op_kind;
-      op_client = CL_MAINT;
+      op_client = maint_op_client;
       op_queue  = maint_op_queue;
       op_value  = maint_op_value;
       maint_op_gnt = op_ready;
@@ -336,7 +335,8 @@ module qm #(
     .op_seq          (op_seq),
     .op_value        (op_value),
     .port_down       (port_down),
-    .queue_blocked   (queue_blocked),
+    .blocked_valid   (blocked_valid),
+    .blocked_queue   (blocked_queue),
     .weights         (weights),
     .idle_shift      (idle_shift),
     .free_reserve    (free_reserve),
@@ -394,7 +394,9 @@ module qm #(
   logic forward_active, forward_keep;
   logic pk_in_valid, pk_in_ready;
 
-  assign dec_pop    = !data_empty && data_head.sop && !forward_active && !dec_empty && !meta_b_empty && !cancel;
+  // the next decision is taken in the cycle that passes the previous eop
+  assign dec_pop    = !dec_empty && !meta_b_empty && !cancel
+                      && (forward_active ? data_pop && data_head.eop : !data_empty && data_head.sop);
   assign meta_b_pop = dec_pop;
 
   always_ff @(posedge core_clk or posedge rst)
@@ -413,8 +415,13 @@ module qm #(
     end
 
   enq_meta_t meta_hold;
+  logic      meta_hold_new;
   always_ff @(posedge core_clk)
     if (dec_pop) meta_hold <= meta_b;
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) meta_hold_new <= 1'b0;
+    else     meta_hold_new <= dec_pop && dec_admit;
 
   assign pk_in_valid = forward_active && forward_keep && !data_empty;
   assign data_pop    = forward_active && !data_empty && (forward_keep ? pk_in_ready : 1'b1);
@@ -536,6 +543,7 @@ module qm #(
     .in_ready     (pk_in_ready),
     .in_word      (data_head),
     .in_meta      (meta_hold),
+    .in_meta_new  (meta_hold_new),
     .tail_req     (tail_req[0]),
     .tail_we      (tail_we[0]),
     .tail_addr    (tail_addr[0]),
@@ -588,7 +596,8 @@ module qm #(
     qm_reader #(.VARIANT(VARIANT)) u_reader (
       .clk           (core_clk),
       .rst           (rst),
-      .cancel         (cancel || port_down[p]),
+      .lost          (cancel),
+      .port_reset    (port_down[p]),
       .enable        (ready),
       .deq_valid     (deq_valid[p]),
       .deq_ready     (deq_ready[p]),
@@ -597,7 +606,8 @@ module qm #(
       .dq_ready      (dq_ready[p]),
       .dq_word       (dq_word[p]),
       .dq_meta       (dq_meta[p]),
-      .queue_blocked (queue_blocked),
+      .blocked_valid (blocked_valid),
+      .blocked_queue (blocked_queue),
       .holding       (rd_holding[p]),
       .holding_queue (rd_holding_queue[p]),
       .head_req      (head_req[p]),
@@ -741,6 +751,10 @@ module qm #(
       if (group_bits[k]) pending_first = {scan_group, 4'(k)};
   end
 
+  // one queue at a time is blocked, the one being flushed
+  assign blocked_valid = flush_state != F_IDLE;
+  assign blocked_queue = flush_q;
+
   logic flush_port_busy;
   assign flush_port_busy = rd_holding[flush_q[6:5]] && rd_holding_queue[flush_q[6:5]] == flush_q;
 
@@ -772,7 +786,6 @@ module qm #(
     if (rst) begin
       flush_state      <= F_IDLE;
       flush_pending    <= '0;
-      queue_blocked    <= '0;
       flush_q          <= '0;
       settle           <= '0;
       flush_target     <= '0;
@@ -788,7 +801,6 @@ module qm #(
       rd_flush_seen <= '0;
       flush_state   <= F_IDLE;
       flush_pending <= '0;
-      queue_blocked <= '0;
       port_down_q   <= port_down;
     end else begin
       port_down_q <= port_down;
@@ -813,7 +825,6 @@ module qm #(
             scan_group <= scan_group + 3'd1;
           end else begin
             flush_q                      <= pending_first;
-            queue_blocked[pending_first] <= 1'b1;
             settle                       <= '0;
             flush_state                  <= F_SETTLE;
           end
@@ -874,7 +885,6 @@ module qm #(
         F_WRITE_TAIL:
           if (tail_gnt[5]) begin
             flush_pending[flush_q] <= 1'b0;
-            queue_blocked[flush_q] <= 1'b0;
             flush_state            <= F_IDLE;
           end
 
@@ -1026,6 +1036,7 @@ module qm #(
   logic [6:0]  state_scrub_queue;
   always_comb begin
     maint_op_req   = 1'b0;
+    maint_op_client = CL_MAINT;
     maint_op_kind  = OP_SCRUB;
     maint_op_queue = state_scrub_queue;
     maint_op_value = tbl_data[0][23:0];
@@ -1037,6 +1048,7 @@ module qm #(
     end else if (maint_host_req) begin
       maint_op_req   = 1'b1;
       maint_op_kind  = maint_host_kind;
+      maint_op_client = CL_HOST;
       maint_op_queue = tbl_index[6:0];
     end else if (state_scrub_pending && ready) begin
       maint_op_req   = 1'b1;
@@ -1190,7 +1202,7 @@ module qm #(
         maint_host_req    <= 1'b0;
         maint_wait_result <= 1'b1;
       end
-      if (maint_wait_result && res_valid && res_client == CL_MAINT) begin
+      if (maint_wait_result && res_valid && res_client == CL_HOST) begin
         maint_wait_result <= 1'b0;
         tbl_busy    <= 1'b0;
         tbl_data[0] <= (tbl_sel == TID_QLIMIT) ? {8'd0, res_state[136:113]} : {8'd0, res_state[23:0]};
@@ -1265,5 +1277,9 @@ module qm #(
         desc_ecc_uncorr <= sat_inc(desc_ecc_uncorr, desc_uncorr != '0);
       end
     end
+
+  // clear only resets clock-crossing pointers, and the unit has none
+  logic unused_inputs;
+  assign unused_inputs = ^{clear, reg_index, meta_a.nh, meta_a.push, tail_rvalid[6], head_rvalid[5]};
 
 endmodule

@@ -24,20 +24,45 @@ module qm_ecc_ram #(
   logic [WIDTH+CHECKS-1:0] storage [0:DEPTH-1];
   logic [WIDTH+CHECKS-1:0] wr_code;
   logic [WIDTH+CHECKS-1:0] rd_code;
+  logic [WIDTH-1:0]        rd_decoded;
+  logic                    rd_corr, rd_uncorr;
 
-  secded_enc #(.K(WIDTH)) u_enc (.data(wr_data), .code(wr_code));
+  // The write is registered ahead of the encoder to keep the encoder off
+  // the client arbitration path. A read in the cycle of the late write
+  // takes the written data, so the RAM behaves as if written on time.
+  logic              write_late;
+  logic [ADDR_W-1:0] write_late_addr;
+  logic [WIDTH-1:0]  write_late_data;
+  logic              read_hit;
+  logic [WIDTH-1:0]  read_hit_data;
+
+  always_ff @(posedge clk) begin
+    write_late      <= wr_en;
+    write_late_addr <= wr_addr;
+    write_late_data <= wr_data;
+  end
+
+  secded_enc #(.K(WIDTH)) u_enc (.data(write_late_data), .code(wr_code));
 
   always_ff @(posedge clk)
-    if (wr_en) storage[wr_addr] <= wr_code;
+    if (write_late) storage[write_late_addr] <= wr_code;
 
   always_ff @(posedge clk)
-    if (rd_en) rd_code <= storage[rd_addr];
+    if (rd_en) begin
+      rd_code       <= storage[rd_addr];
+      read_hit      <= write_late && write_late_addr == rd_addr;
+      read_hit_data <= write_late_data;
+    end
 
   secded_dec #(.K(WIDTH)) u_dec (
     .code          (rd_code),
-    .data          (rd_data),
-    .corrected     (rd_corrected),
-    .uncorrectable (rd_uncorrectable)
+    .data          (rd_decoded),
+    .corrected     (rd_corr),
+    .uncorrectable (rd_uncorr)
   );
+
+  assign rd_data          = read_hit ? read_hit_data : rd_decoded;
+  assign rd_corrected     = !read_hit && rd_corr;
+  assign rd_uncorrectable = !read_hit && rd_uncorr;
 
 endmodule

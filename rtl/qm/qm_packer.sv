@@ -13,6 +13,7 @@ module qm_packer #(
   output logic        in_ready,
   input  router_pkg::pkt_word_t in_word,
   input  router_pkg::enq_meta_t in_meta,
+  input  logic        in_meta_new,
 
   // tail RAM client
   output logic        tail_req,
@@ -52,10 +53,10 @@ module qm_packer #(
 
   import router_pkg::*;
 
-  localparam int ACC = 32;
+  localparam int ACC = 17;
 
   typedef enum logic [3:0] {
-    P_IDLE, P_TAIL, P_RUN, P_CMD, P_ALLOC, P_LINK, P_END_CMD, P_END_TAIL
+    P_IDLE, P_TAIL, P_RUN, P_CMD, P_ALLOC, P_LINK, P_END
   } state_t;
 
   state_t state;
@@ -105,15 +106,16 @@ module qm_packer #(
   logic        last_valid;
   logic [6:0]  last_queue;
 
-  // Bytes wait in a ring, written and read at register-held pointers.
-  logic [7:0]  ring [ACC];
-  logic [4:0]  ring_rd, ring_wr;
-  logic [5:0]  count;
+  // Bytes wait front-aligned in an accumulator. A word leaves from bytes 0
+  // to 8, and new bytes land right behind the ones that stay.
+  logic [7:0]  acc [ACC];
+  logic [4:0]  count;
+  logic [4:0]  kept;
   logic        in_done;
   logic [7:0]  view [9];
 
   always_comb
-    for (int i = 0; i < 9; i++) view[i] = ring[5'(ring_rd + 5'(i))];
+    for (int i = 0; i < 9; i++) view[i] = acc[i];
 
   // --------------------------------------------------------------------------
   // Accumulator step
@@ -125,12 +127,15 @@ module qm_packer #(
   logic [63:0] append_data;
 
   assign take_bytes = (in_word.nbytes == 3'd0) ? 4'd8 : {1'b0, in_word.nbytes};
-  assign bypass     = state == P_IDLE && in_valid && in_word.sop && last_valid
+  // In P_IDLE the word offered is always a first word, so the tail read
+  // does not wait for the data FIFO's output.
+  assign bypass     = state == P_IDLE && in_valid && last_valid
                       && last_queue == in_meta.queue && !(tail_flushed && tail_flushed_queue == last_queue);
 
   always_comb begin
-    emit = (state == P_RUN) && count >= 6'd9 && wr_ready;
-    take = (state == P_RUN) && !in_done && in_valid && count <= 6'(ACC - 8);
+    emit = (state == P_RUN) && count >= 5'd9 && wr_ready;
+    kept = emit ? count - 5'd9 : count;
+    take = (state == P_RUN) && !in_done && in_valid && kept <= 5'(ACC - 8);
     if (bypass) begin
       append_bytes = 4'(desc_len);
       append_data  = {desc_bytes, 32'd0};
@@ -150,26 +155,52 @@ module qm_packer #(
   // Control
   // --------------------------------------------------------------------------
   logic unused_meta;
-  assign unused_meta = ^{in_meta.color, in_meta.host, in_meta.seq};
+  assign unused_meta = ^{in_meta.color, in_meta.host, in_meta.seq, in_word.sop};
 
   logic word_last;
   assign word_last = word == 6'd63;
 
-  assign tail_addr  = (state == P_IDLE) ? in_meta.queue : queue;
+  // Tail prefetch: the next packet's tail is read while the current one is
+  // packed. The next packet is always for another queue here, and a flush
+  // of its queue waits for it, so the copy stays current.
+  typedef enum logic [1:0] {PF_NONE, PF_WAIT, PF_HAVE} prefetch_t;
+
+  prefetch_t   prefetch;
+  logic        meta_fresh;
+  logic        prefetch_req;
+  logic [87:0] prefetch_data;
+  logic        tail_load;
+  logic [87:0] tail_word;
+
+  assign prefetch_req = (meta_fresh || in_meta_new) && prefetch == PF_NONE && in_meta.queue != queue
+                        && (state == P_RUN || state == P_CMD || state == P_ALLOC || state == P_LINK);
+
+  assign tail_addr  = (state == P_IDLE || prefetch_req) ? in_meta.queue : queue;
   assign tail_wdata = {page, word, 4'(count), view[0], view[1], view[2], view[3],
                        view[4], view[5], view[6], view[7]};
   logic tail_rd_pending;
 
   logic tail_early;
-  assign tail_early = state == P_IDLE && in_valid && in_word.sop && !bypass;
-  assign tail_req   = (state == P_TAIL && !tail_rd_pending) || tail_early || state == P_END_TAIL;
-  assign tail_we    = state == P_END_TAIL;
+  assign tail_early = state == P_IDLE && in_valid && !bypass && prefetch == PF_NONE;
+  assign tail_load  = (state == P_TAIL && tail_rvalid)
+                   || (state == P_IDLE && in_valid && !bypass
+                       && (prefetch == PF_HAVE || (prefetch == PF_WAIT && tail_rvalid)));
+  assign tail_word  = (state == P_IDLE && prefetch == PF_HAVE) ? prefetch_data : tail_rdata;
+  // the last burst and the tail write go out together
+  logic end_cmd_done, end_tail_done;
+  logic end_cmd_ok, end_tail_ok;
+  assign end_cmd_ok  = end_cmd_done || burst_len == '0 || cmd_gnt;
+  assign end_tail_ok = end_tail_done || tail_gnt;
+
+  assign tail_req   = (state == P_TAIL && !tail_rd_pending) || tail_early || prefetch_req
+                   || (state == P_END && !end_tail_done);
+  assign tail_we    = state == P_END;
 
   assign alloc_req    = state == P_ALLOC;
   assign set_req      = state == P_LINK;
   assign set_page     = page;
   assign set_next     = new_page;
-  assign cmd_req      = state == P_CMD || (state == P_END_CMD && burst_len != '0);
+  assign cmd_req      = state == P_CMD || (state == P_END && burst_len != '0 && !end_cmd_done);
   assign cmd_addr     = {burst_page, burst_word};
   assign cmd_words_m1 = 6'(burst_len - 7'd1);
 
@@ -194,39 +225,53 @@ module qm_packer #(
       elig_queue <= '0;
       done       <= 1'b0;
       tail_rd_pending <= 1'b0;
-      for (int j = 0; j < ACC; j++) ring[j] <= '0;
-      ring_rd    <= '0;
-      ring_wr    <= '0;
+      end_cmd_done    <= 1'b0;
+      end_tail_done   <= 1'b0;
+      prefetch        <= PF_NONE;
+      prefetch_data   <= '0;
+      meta_fresh      <= 1'b0;
+      for (int j = 0; j < ACC; j++) acc[j] <= '0;
     end else if (cancel) begin
       state      <= P_IDLE;
       last_valid <= 1'b0;
       elig_valid <= 1'b0;
       done       <= 1'b0;
       tail_rd_pending <= 1'b0;
+      prefetch   <= PF_NONE;
+      meta_fresh <= 1'b0;
     end else begin
+      if (in_meta_new) meta_fresh <= 1'b1;
+      if (prefetch_req && tail_gnt) prefetch <= PF_WAIT;
+      if (prefetch == PF_WAIT && tail_rvalid) begin
+        prefetch      <= PF_HAVE;
+        prefetch_data <= tail_rdata;
+      end
+
       elig_valid <= 1'b0;
       done       <= 1'b0;
       if (tail_flushed && tail_flushed_queue == last_queue) last_valid <= 1'b0;
 
       for (int j = 0; j < ACC; j++) begin
-        logic [4:0] offset;
-        offset = 5'(j) - ring_wr;
-        if ({1'b0, offset} < {2'b00, append_bytes})
-          ring[j] <= append_data[63 - 8*int'(offset[2:0]) -: 8];
+        logic [4:0] slot;
+        slot = 5'(j) - kept;
+        if (5'(j) >= kept && slot < 5'(append_bytes))
+          acc[j] <= append_data[63 - 8*int'(slot[2:0]) -: 8];
+        else if (emit)
+          acc[j] <= (j + 9 < ACC) ? acc[(j + 9) % ACC] : 8'h00;
       end
-      ring_wr <= ring_wr + 5'(append_bytes);
-      ring_rd <= ring_rd + (emit ? 5'd9 : 5'd0);
-      count   <= count + 6'(append_bytes) - (emit ? 6'd9 : 6'd0);
+      count <= kept + 5'(append_bytes);
 
       case (state)
         P_IDLE:
-          if (in_valid && in_word.sop) begin
+          if (in_valid && (prefetch != PF_WAIT || tail_rvalid)) begin
             queue      <= in_meta.queue[6:0];
             in_done    <= 1'b0;
             burst_page <= page;
             burst_word <= word;
             burst_len  <= '0;
-            state      <= bypass ? P_RUN : P_TAIL;
+            meta_fresh <= 1'b0;
+            prefetch   <= PF_NONE;
+            state      <= (bypass || tail_load) ? P_RUN : P_TAIL;
             if (tail_early && tail_gnt) tail_rd_pending <= 1'b1;
           end
 
@@ -234,18 +279,7 @@ module qm_packer #(
           if (tail_gnt) tail_rd_pending <= 1'b1;
           if (tail_rvalid) begin
             tail_rd_pending <= 1'b0;
-            page  <= tail_rdata[87:74];
-            word  <= tail_rdata[73:68];
-            burst_page <= tail_rdata[87:74];
-            burst_word <= tail_rdata[73:68];
-            burst_len  <= '0;
-            for (int i = 0; i < 8; i++) ring[i] <= tail_rdata[63 - 8*i -: 8];
-            for (int i = 0; i < 4; i++)
-              if (3'(i) < desc_len) ring[5'(tail_rdata[67:64]) + 5'(i)] <= desc_bytes[31 - 8*i -: 8];
-            ring_rd <= '0;
-            ring_wr <= 5'(tail_rdata[67:64]) + 5'(desc_len);
-            count   <= 6'(tail_rdata[67:64]) + 6'(desc_len);
-            state   <= P_RUN;
+            state           <= P_RUN;
           end
         end
 
@@ -255,8 +289,10 @@ module qm_packer #(
             word      <= word + 6'd1;
             burst_len <= burst_len + 7'd1;
             if (word_last) state <= P_CMD;
-          end else if (in_done && count < 6'd9) begin
-            state <= P_END_CMD;
+          end else if (in_done && count < 5'd9) begin
+            end_cmd_done  <= 1'b0;
+            end_tail_done <= 1'b0;
+            state         <= P_END;
           end
         end
 
@@ -279,11 +315,10 @@ module qm_packer #(
             state      <= P_RUN;
           end
 
-        P_END_CMD:
-          if (burst_len == '0 || cmd_gnt) state <= P_END_TAIL;
-
-        P_END_TAIL:
-          if (tail_gnt) begin
+        P_END: begin
+          if (cmd_gnt && cmd_req) end_cmd_done <= 1'b1;
+          if (tail_gnt)           end_tail_done <= 1'b1;
+          if (end_cmd_ok && end_tail_ok) begin
             elig_valid <= 1'b1;
             elig_queue <= queue;
             done       <= 1'b1;
@@ -291,9 +326,25 @@ module qm_packer #(
             last_queue <= queue;
             state      <= P_IDLE;
           end
+        end
 
         default: state <= P_IDLE;
       endcase
+
+      // a loaded tail overrides the register moves of P_IDLE
+      if (tail_load) begin
+        page       <= tail_word[87:74];
+        word       <= tail_word[73:68];
+        burst_page <= tail_word[87:74];
+        burst_word <= tail_word[73:68];
+        for (int j = 0; j < 12; j++) begin
+          logic [3:0] slot;
+          slot = 4'(j) - tail_word[67:64];
+          if (4'(j) < tail_word[67:64])  acc[j] <= (j < 8) ? tail_word[63 - 8*(j % 8) -: 8] : 8'h00;
+          else if (slot < 4'(desc_len))  acc[j] <= desc_bytes[31 - 8*int'(slot[1:0]) -: 8];
+        end
+        count <= 5'(tail_word[67:64]) + 5'(desc_len);
+      end
     end
 
 endmodule

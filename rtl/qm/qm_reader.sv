@@ -7,7 +7,8 @@ module qm_reader #(
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic        cancel,
+  input  logic        lost,
+  input  logic        port_reset,
   input  logic        enable,
 
   input  logic        deq_valid,
@@ -19,7 +20,8 @@ module qm_reader #(
   output router_pkg::pkt_word_t dq_word,
   output router_pkg::deq_meta_t dq_meta,
 
-  input  logic [127:0] queue_blocked,
+  input  logic        blocked_valid,
+  input  logic [6:0]  blocked_queue,
   output logic        holding,
   output logic [6:0]  holding_queue,
 
@@ -81,7 +83,6 @@ module qm_reader #(
   localparam logic [2:0] OP_DEQ  = 3'd1;
   localparam logic [2:0] OP_FREE = 3'd2;
   localparam int FIFO_DEPTH = 16;
-  localparam int BUF = 32;
 
   typedef enum logic [4:0] {
     R_IDLE, R_BLOCKED, R_HEAD, R_SETUP, R_FETCH, R_NEXT, R_FREE, R_FREE_OP, R_HEAD_PAGE,
@@ -91,6 +92,10 @@ module qm_reader #(
 
   state_t state;
   state_t after_fetch;
+
+  logic cancel;
+  logic abort_pending;
+  assign cancel = lost || port_reset;
 
   logic [6:0]  queue;
   logic [13:0] fpage;
@@ -110,6 +115,8 @@ module qm_reader #(
   logic [11:0] need_end;
   logic [4:0]  outstanding;
   logic        last_local;
+  logic [1:0]  results_due;
+  logic        result_ok;
 
   // --------------------------------------------------------------------------
   // Word FIFO
@@ -131,19 +138,21 @@ module qm_reader #(
     if (fifo_push) fifo_mem[fifo_wptr] <= fifo_in;
 
   // --------------------------------------------------------------------------
-  // Unpacking buffer
+  // Unpacking window
   // --------------------------------------------------------------------------
-  // The unpacking buffer is a ring, so bytes are written and read at
-  // register-held pointers and the two sides do not form one long path.
-  logic [7:0]  ring [BUF];
-  logic [4:0]  ring_rd, ring_wr;
-  logic [5:0]  ucount;
-  logic        first_word;
+  // Two SRAM words and a byte offset into the older one. Output bytes are
+  // taken at the offset, and the older word retires once all nine of its
+  // bytes are used.
+  logic [71:0] window [2];
+  logic [1:0]  window_words;
+  logic [3:0]  offset;
+  logic [4:0]  avail;
+  logic [4:0]  offset_sum;
+  logic        retire;
+  logic [1:0]  words_kept;
   logic [71:0] last_word;
   logic [3:0]  remove;
-  logic [3:0]  append_bytes;
   logic [71:0] pop_word;
-  logic [3:0]  pop_skip;
   logic        body;
   logic [10:0] remaining;
   logic        sop_pending;
@@ -153,19 +162,26 @@ module qm_reader #(
   logic [2:0]  desc_size;
   logic        desc_step;
   logic [7:0]  ubuf [8];
+  logic [143:0] window_bits;
+  logic [63:0] window_view;
 
-  assign pop_word = fifo_mem[fifo_rptr];
-  assign pop_skip = first_word ? skip : 4'd0;
+  assign pop_word    = fifo_mem[fifo_rptr];
+  assign window_bits = {window[0], window[1]};
+  assign window_view = window_bits[143 - 8*offset -: 64];
+  assign avail       = (window_words == 2'd0) ? 5'd0
+                     : ((window_words == 2'd2) ? 5'd18 : 5'd9) - 5'(offset);
 
   always_comb
-    for (int n = 0; n < 8; n++) ubuf[n] = ring[5'(ring_rd + 5'(n))];
+    for (int n = 0; n < 8; n++) ubuf[n] = window_view[63 - 8*n -: 8];
 
   always_comb begin
-    out_bytes    = (remaining >= 11'd8) ? 4'd8 : remaining[3:0];
-    out_take     = body && remaining != '0 && 6'(out_bytes) <= ucount && (!dq_valid || dq_ready);
-    remove       = out_take ? out_bytes : (desc_take ? 4'(desc_size) : 4'd0);
-    fifo_pop     = fifo_count != '0 && ucount <= 6'(BUF - 9) && state != R_ERROR_DRAIN;
-    append_bytes = fifo_pop ? 4'd9 - pop_skip : 4'd0;
+    out_bytes  = (remaining >= 11'd8) ? 4'd8 : remaining[3:0];
+    out_take   = body && !lost && remaining != '0 && 5'(out_bytes) <= avail && (!dq_valid || dq_ready);
+    remove     = out_take ? out_bytes : (desc_take ? 4'(desc_size) : 4'd0);
+    offset_sum = 5'(offset) + 5'(remove);
+    retire     = offset_sum >= 5'd9;
+    words_kept = window_words - 2'(retire);
+    fifo_pop   = fifo_count != '0 && words_kept != 2'd2 && state != R_ERROR_DRAIN;
   end
 
   // --------------------------------------------------------------------------
@@ -221,6 +237,13 @@ module qm_reader #(
     if (7'(space) < burst) burst = 7'(space);
   end
 
+  // The plan is registered and used only after a quiet cycle, so the
+  // division and the minimum chain are off the sequencer's own paths.
+  logic        plan_ok;
+  logic        plan_gap_zero, plan_space_zero, plan_page_end, plan_at_tail;
+  logic        plan_tail_fits;
+  logic [6:0]  plan_burst;
+
   // requests leave from registers to keep the arbiters off the planning logic
   logic        cmd_pending;
   logic [6:0]  burst_q;
@@ -264,7 +287,7 @@ module qm_reader #(
   assign flush_req   = state == R_FLUSH;
   assign flush_queue = queue;
 
-  assign deq_ready     = state == R_IDLE && enable && !cancel;
+  assign deq_ready     = state == R_IDLE && enable && !cancel && !abort_pending;
   assign holding       = state != R_IDLE && state != R_BLOCKED && state != R_MARK && state != R_FLUSH;
   assign holding_queue = queue;
 
@@ -273,6 +296,8 @@ module qm_reader #(
   // --------------------------------------------------------------------------
   logic        mark_send;
   pkt_word_t   out_word;
+  logic        owed;
+  logic        abort_send;
 
   always_comb begin
     out_word        = '0;
@@ -283,20 +308,41 @@ module qm_reader #(
       if (4'(i) < out_bytes) out_word.data[63 - 8*i -: 8] = ubuf[i];
   end
 
-  assign mark_send = state == R_MARK && (!dq_valid || dq_ready);
+  assign mark_send  = state == R_MARK && !lost && (!dq_valid || dq_ready);
+  assign abort_send = abort_pending && (!dq_valid || dq_ready);
 
+  // A dequeue cut by an SRAM loss still ends on the port with a desc_err
+  // word, so the downlink aborts the frame instead of waiting for its end.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      dq_valid <= 1'b0;
-      dq_word  <= '0;
-      dq_meta  <= '0;
-    end else if (cancel) begin
-      dq_valid <= 1'b0;
+      dq_valid      <= 1'b0;
+      dq_word       <= '0;
+      dq_meta       <= '0;
+      owed          <= 1'b0;
+      abort_pending <= 1'b0;
+    end else if (port_reset) begin
+      dq_valid      <= 1'b0;
+      owed          <= 1'b0;
+      abort_pending <= 1'b0;
     end else begin
       if (dq_valid && dq_ready) dq_valid <= 1'b0;
-      if (out_take) begin
+      if (deq_valid && deq_ready) owed <= 1'b1;
+      if (lost && owed && !abort_pending) abort_pending <= 1'b1;
+
+      if (abort_send) begin
+        abort_pending    <= 1'b0;
+        owed             <= 1'b0;
+        dq_valid         <= 1'b1;
+        dq_word          <= '0;
+        dq_word.sop      <= 1'b1;
+        dq_word.eop      <= 1'b1;
+        dq_meta          <= '0;
+        dq_meta.queue    <= queue;
+        dq_meta.desc_err <= 1'b1;
+      end else if (out_take) begin
         dq_valid <= 1'b1;
         dq_word  <= out_word;
+        if (out_word.eop) owed <= 1'b0;
         if (sop_pending) begin
           dq_meta          <= '0;
           dq_meta.queue    <= queue;
@@ -306,6 +352,7 @@ module qm_reader #(
           dq_meta.push     <= push;
         end
       end else if (mark_send) begin
+        owed             <= 1'b0;
         dq_valid         <= 1'b1;
         dq_word          <= '0;
         dq_word.sop      <= 1'b1;
@@ -355,8 +402,10 @@ module qm_reader #(
       fifo_count   <= '0;
       local_push   <= 1'b0;
       local_word   <= '0;
-      ucount       <= '0;
-      first_word   <= 1'b0;
+      window[0]    <= '0;
+      window[1]    <= '0;
+      window_words <= '0;
+      offset       <= '0;
       last_word    <= '0;
       body         <= 1'b0;
       remaining    <= '0;
@@ -370,18 +419,24 @@ module qm_reader #(
       nh           <= '0;
       desc_corrected     <= 1'b0;
       desc_uncorrectable <= 1'b0;
-      for (int j = 0; j < BUF; j++) ring[j] <= '0;
-      ring_rd      <= '0;
-      ring_wr      <= '0;
+      results_due        <= '0;
+      result_ok          <= 1'b0;
+      plan_ok            <= 1'b0;
+      plan_gap_zero      <= 1'b0;
+      plan_space_zero    <= 1'b0;
+      plan_page_end      <= 1'b0;
+      plan_at_tail       <= 1'b0;
+      plan_burst         <= '0;
+      plan_tail_fits     <= 1'b0;
     end else if (cancel) begin
+      results_due  <= results_due + 2'(op_req && op_gnt) - 2'(res_valid);
       state        <= R_IDLE;
-      ring_rd      <= '0;
-      ring_wr      <= '0;
       outstanding  <= '0;
       fifo_wptr    <= '0;
       fifo_rptr    <= '0;
       fifo_count   <= '0;
-      ucount       <= '0;
+      window_words <= '0;
+      offset       <= '0;
       body         <= 1'b0;
       local_push   <= 1'b0;
       desc_take    <= 1'b0;
@@ -392,28 +447,32 @@ module qm_reader #(
     end else begin
       local_push         <= 1'b0;
       desc_take          <= 1'b0;
+
+      plan_ok         <= state == R_FETCH && !cmd_pending && !local_push;
+      plan_gap_zero   <= gap == '0;
+      plan_space_zero <= space == '0;
+      plan_page_end   <= fword == 7'd64;
+      plan_at_tail    <= at_tail;
+      plan_burst      <= burst;
+      plan_tail_fits  <= words_left == 5'd1 && gap <= 12'(tfill);
+      results_due <= results_due + 2'(op_req && op_gnt) - 2'(res_valid);
+      if (res_valid && !res_ok) result_ok <= 1'b0;
       desc_corrected     <= 1'b0;
       desc_uncorrectable <= 1'b0;
 
-      // word FIFO and unpacking buffer
+      // word FIFO and unpacking window
       if (fifo_push) fifo_wptr <= fifo_wptr + 4'd1;
       if (fifo_pop) begin
-        fifo_rptr  <= fifo_rptr + 4'd1;
-        first_word <= 1'b0;
-        last_word  <= pop_word;
+        fifo_rptr <= fifo_rptr + 4'd1;
+        last_word <= pop_word;
       end
       fifo_count <= fifo_count + 5'(fifo_push) - 5'(fifo_pop);
       if (word_valid) outstanding <= outstanding - 5'd1 + ((cmd_gnt && cmd_req) ? 5'(burst_q) : 5'd0);
       else if (cmd_gnt && cmd_req) outstanding <= outstanding + 5'(burst_q);
-      for (int j = 0; j < BUF; j++) begin
-        logic [4:0] offset;
-        offset = 5'(j) - ring_wr;
-        if (fifo_pop && {1'b0, offset} < {2'b00, append_bytes})
-          ring[j] <= pop_word[71 - 8*(int'(offset) + int'(pop_skip)) -: 8];
-      end
-      ring_wr <= ring_wr + 5'(append_bytes);
-      ring_rd <= ring_rd + 5'(remove);
-      ucount  <= ucount + 6'(append_bytes) - 6'(remove);
+      if (retire) window[0] <= window[1];
+      if (fifo_pop) window[words_kept[0]] <= pop_word;
+      window_words <= words_kept + 2'(fifo_pop);
+      offset       <= retire ? 4'(offset_sum - 5'd9) : offset_sum[3:0];
       if (out_take) begin
         remaining   <= remaining - 11'(out_bytes);
         sop_pending <= 1'b0;
@@ -425,11 +484,11 @@ module qm_reader #(
             queue       <= deq_queue;
             head_loaded <= 1'b0;
             tail_loaded <= 1'b0;
-            state       <= queue_blocked[deq_queue] ? R_BLOCKED : R_HEAD;
+            state       <= (blocked_valid && blocked_queue == deq_queue) ? R_BLOCKED : R_HEAD;
           end
 
         R_BLOCKED:
-          if (!queue_blocked[queue]) state <= R_MARK;
+          if (!(blocked_valid && blocked_queue == queue)) state <= R_MARK;
 
         R_MARK:
           if (mark_send) state <= R_IDLE;
@@ -458,12 +517,10 @@ module qm_reader #(
         end
 
         R_SETUP: begin
-          fpage      <= hpage;
-          first_word <= 1'b1;
-          ucount     <= '0;
-          ring_rd    <= '0;
-          ring_wr    <= '0;
-          body       <= 1'b0;
+          fpage        <= hpage;
+          window_words <= '0;
+          offset       <= skip;
+          body         <= 1'b0;
           last_local <= 1'b0;
           desc_step  <= 1'b0;
           need_end   <= 12'(skip) + ((VARIANT == ACCESS) ? 12'd4 : 12'd2);
@@ -487,22 +544,26 @@ module qm_reader #(
               fword       <= fword + burst_q;
               covered     <= covered + {2'b00, burst_q, 3'b000} + 12'(burst_q);
             end
-          end else if (gap == '0) begin
+          end else if (!plan_ok) begin
+            state <= R_FETCH;
+          end else if (plan_gap_zero) begin
             state <= after_fetch;
-          end else if (fword == 7'd64) begin
+          end else if (after_fetch == R_DEQ_RES && plan_space_zero) begin
+            state <= R_DEQ_RES;
+          end else if (plan_page_end) begin
             state <= R_NEXT;
-          end else if (at_tail) begin
+          end else if (plan_at_tail) begin
             state <= R_TAIL_WORD;
-          end else if (burst != '0) begin
+          end else if (plan_burst != '0) begin
             cmd_pending <= 1'b1;
-            burst_q     <= burst;
+            burst_q     <= plan_burst;
             cmd_addr_q  <= {fpage, fword[5:0]};
           end
 
         R_TAIL_WORD:
           // local words go in order behind every read already issued
           if (outstanding == '0 && space != '0 && !word_valid) begin
-            if (words_left != 5'd1 || gap > 12'(tfill)) begin
+            if (!plan_tail_fits) begin
               state <= R_ERROR;
             end else begin
               local_push <= 1'b1;
@@ -537,7 +598,7 @@ module qm_reader #(
         R_HEAD_PAGE: if (head_gnt) state <= R_FETCH;
 
         R_DESC:
-          if (ucount >= (((VARIANT == ACCESS) || desc_step) ? 6'd4 : 6'd2)) begin
+          if (avail >= (((VARIANT == ACCESS) || desc_step) ? 5'd4 : 5'd2)) begin
             if (VARIANT == ACCESS) begin
               desc_corrected     <= access_corr;
               desc_uncorrectable <= access_uncorr;
@@ -589,12 +650,17 @@ module qm_reader #(
           state      <= R_DEQ_OP;
         end
 
+        // the body is fetched while the state pipeline checks the depth
         R_DEQ_OP:
-          if (op_gnt) state <= R_DEQ_RES;
+          if (op_gnt) begin
+            result_ok   <= 1'b1;
+            after_fetch <= R_DEQ_RES;
+            state       <= R_FETCH;
+          end
 
         R_DEQ_RES:
-          if (res_valid) begin
-            if (!res_ok) begin
+          if (results_due == '0 && !(op_req && op_gnt)) begin
+            if (!result_ok) begin
               state <= R_ERROR;
             end else begin
               body        <= 1'b1;
@@ -621,8 +687,9 @@ module qm_reader #(
 
         R_WRITE_HEAD:
           if (head_gnt) begin
-            ucount <= '0;
-            state  <= R_IDLE;
+            window_words <= '0;
+            offset       <= '0;
+            state        <= R_IDLE;
           end
 
         R_ERROR: begin
@@ -634,9 +701,10 @@ module qm_reader #(
           // discard reads still in flight before handing the queue to the flush
           if (outstanding == '0) begin
             fifo_rptr  <= fifo_wptr + (fifo_push ? 4'd1 : 4'd0);
-            fifo_count <= '0;
-            ucount     <= '0;
-            state      <= R_FLUSH;
+            fifo_count   <= '0;
+            window_words <= '0;
+            offset       <= '0;
+            state        <= R_FLUSH;
           end
 
         R_FLUSH:

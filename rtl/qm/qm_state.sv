@@ -22,7 +22,8 @@ module qm_state #(
   input  logic [23:0] op_value,
 
   input  logic [3:0]  port_down,
-  input  logic [127:0] queue_blocked,
+  input  logic        blocked_valid,
+  input  logic [6:0]  blocked_queue,
   input  logic [31:0] weights,
   input  logic [4:0]  idle_shift,
   input  logic [14:0] free_reserve,
@@ -103,11 +104,11 @@ module qm_state #(
   // --------------------------------------------------------------------------
   // Issue and interlock
   // --------------------------------------------------------------------------
-  // A queue has one operation in the compute stages at a time. The write
-  // stage and the stage after it forward their state instead.
+  // An operation may follow another on its queue four cycles behind. Its
+  // state is then taken from the write register at S1b, one cycle later
+  // from the write register at S1, or from the stage after it.
   assign op_ready = !((s1.valid && s1.queue_id == op_queue) || (s1b.valid && s1b.queue_id == op_queue) ||
-                      (s2.valid && s2.queue_id == op_queue) ||
-                      (s3.valid && s3.queue_id == op_queue) || (s4.valid && s4.queue_id == op_queue));
+                      (s2.valid && s2.queue_id == op_queue));
 
   op_t s0;
   always_comb begin
@@ -153,12 +154,16 @@ module qm_state #(
   qstate_t     last_state;
   qstate_t     st1;
 
-  assign st1 = (last_we && last_queue == s1.queue_id) ? last_state : ram_rdata;
+  logic        fwd_write1, fwd_last1;
+
+  assign fwd_write1 = ram_we && ram_waddr == s1.queue_id;
+  assign fwd_last1  = last_we && last_queue == s1.queue_id;
+  assign st1 = fwd_write1 ? ram_wdata : fwd_last1 ? last_state : ram_rdata;
 
   // --------------------------------------------------------------------------
   // S1b: idle time and decay shift
   // --------------------------------------------------------------------------
-  qstate_t     st1b;
+  qstate_t     st1b_held, st1b;
   logic [31:0] time1b;
   logic [31:0] idle1b;
   logic [4:0]  decay_shift1b;
@@ -172,6 +177,8 @@ module qm_state #(
   // idle >> idle_shift exceeds 31 exactly when a bit at or above
   // idle_shift + 5 is set, so the clamp needs no full shift
   always_ff @(posedge clk) idle_high_mask <= ~((32'd1 << (6'(idle_shift) + 6'd5)) - 32'd1);
+
+  assign st1b = (ram_we && ram_waddr == s1b.queue_id) ? ram_wdata : st1b_held;
 
   always_comb begin
     idle1b        = time1b - st1b.t_empty;
@@ -187,12 +194,14 @@ module qm_state #(
   logic        fwd_hit2;
   logic        ecc_corr2, ecc_uncorr2;
   logic [31:0] avg_decayed2, avg_new2;
+  logic        decay2;
   logic signed [32:0] avg_delta2;
   logic [3:0]  weight2;
 
   always_comb begin
     weight2      = weights[4*s2.queue_id[2:0] +: 4];
-    avg_decayed2 = (st2.depth == '0 && st2.avg != '0) ? st2.avg >> decay_shift2 : st2.avg;
+    decay2       = st2.depth == '0 && st2.avg != '0;
+    avg_decayed2 = decay2 ? st2.avg >> decay_shift2 : st2.avg;
     avg_delta2   = $signed({1'b0, st2.depth, 8'd0}) - $signed({1'b0, avg_decayed2});
     avg_new2     = avg_decayed2 + 32'(avg_delta2 >>> weight2);
   end
@@ -211,6 +220,7 @@ module qm_state #(
   logic [1:0]  pages3;
   logic [9:0]  pos_next3;
   logic        down3, limit3, below3, above3;
+  logic        decay3;
 
   always_comb begin
     level3     = avg3[31:8];
@@ -219,7 +229,7 @@ module qm_state #(
     max_th3    = profile3[47:24];
     below3     = level3 < min_th3;
     above3     = level3 >= max_th3;
-    down3      = port_down[s3.queue_id[6:5]] || queue_blocked[s3.queue_id];
+    down3      = port_down[s3.queue_id[6:5]] || (blocked_valid && blocked_queue == s3.queue_id);
     depth_sum3 = {1'b0, st3.depth} + 25'(s3.bytes);
     limit3     = depth_sum3 > {1'b0, st3.limit};
     pos_sum3   = 12'(st3.tail_pos) + s3.bytes;
@@ -247,6 +257,7 @@ module qm_state #(
   logic [23:0] over4;
   logic [15:0] slope4;
   logic        down4, limit4, below4, above4;
+  logic        decay4;
   logic [1:0]  pages4;
   logic [9:0]  pos_next4;
   logic [39:0] product4;
@@ -294,6 +305,8 @@ module qm_state #(
     case (s4.kind)
       OP_ADMIT: begin
         st_new4.avg = avg4;
+        // the idle time just applied must not decay the average again
+        if (decay4) st_new4.t_empty = time4;
         if (code4 == ENQ_ADMIT) begin
           st_new4.depth    = st4.depth + 24'(s4.bytes);
           st_new4.tail_pos = pos_next4;
@@ -348,25 +361,27 @@ module qm_state #(
     end
 
   always_ff @(posedge clk) begin
-    st1b         <= st1;
-    fwd_hit1b    <= last_we && last_queue == s1.queue_id;
+    st1b_held    <= st1;
+    fwd_hit1b    <= fwd_write1 || fwd_last1;
     ecc_corr1b   <= ram_corr;
     ecc_uncorr1b <= ram_uncorr;
 
     st2          <= st1b;
     decay_shift2 <= decay_shift1b;
     time2        <= time1b;
-    fwd_hit2     <= fwd_hit1b;
+    fwd_hit2     <= fwd_hit1b || (ram_we && ram_waddr == s1b.queue_id);
     ecc_corr2    <= ecc_corr1b;
     ecc_uncorr2  <= ecc_uncorr1b;
 
     st3   <= st2;
     time3 <= time2;
     avg3  <= avg_new2;
+    decay3 <= decay2;
 
     st4       <= st3;
     time4     <= time3;
     avg4      <= avg3;
+    decay4    <= decay3;
     over4     <= level3 - min_th3;
     slope4    <= profile3[63:48];
     down4     <= down3;

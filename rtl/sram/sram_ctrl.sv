@@ -60,8 +60,8 @@ module sram_ctrl #(
   logic [9:0]  rdf_level;
   logic [71:0] rdf_wr_data;
   logic        rdf_empty, rdf_rd_far_down;
-  logic [5:0]  cmd_level_unused;
-  logic [9:0]  wd_level_unused;
+  logic [5:0]  cmd_level;
+  logic [9:0]  wd_level;
 
   async_fifo #(.WIDTH(27), .ADDR_W(5)) u_cmd (
     .clear       (clear),
@@ -71,7 +71,7 @@ module sram_ctrl #(
     .wr_data     ({sram_cmd_write, sram_cmd_addr, sram_cmd_words_m1}),
     .wr_full     (cmd_full),
     .wr_far_down (cmd_far_down),
-    .wr_level    (cmd_level_unused),
+    .wr_level    (cmd_level),
     .rd_clk      (sram_clk),
     .rd_rst      (sram_rst),
     .rd_en       (cmd_rd_en),
@@ -89,7 +89,7 @@ module sram_ctrl #(
     .wr_data     (sram_wr_data),
     .wr_full     (wd_full),
     .wr_far_down (wd_far_down),
-    .wr_level    (wd_level_unused),
+    .wr_level    (wd_level),
     .rd_clk      (sram_clk),
     .rd_rst      (sram_rst),
     .rd_en       (wd_rd_en),
@@ -119,9 +119,24 @@ module sram_ctrl #(
 
   // The queue manager drains read data every cycle, so the core side never
   // holds it back.
-  assign sram_cmd_ready = !cmd_full && !cmd_far_down;
-  assign sram_wr_ready  = !wd_full && !wd_far_down;
-  assign sram_up        = !cmd_far_down && !wd_far_down && !rdf_rd_far_down;
+  assign sram_up = !cmd_far_down && !wd_far_down && !rdf_rd_far_down;
+
+  // Ready comes from a register fed by a registered level, so it stops
+  // three entries short of full to cover the pushes that land meanwhile.
+  logic [5:0] cmd_level_q;
+  logic [9:0] wd_level_q;
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      cmd_level_q    <= '0;
+      wd_level_q     <= '0;
+      sram_cmd_ready <= 1'b0;
+      sram_wr_ready  <= 1'b0;
+    end else begin
+      cmd_level_q    <= cmd_level;
+      wd_level_q     <= wd_level;
+      sram_cmd_ready <= !cmd_full && !cmd_far_down && cmd_level_q < 6'd29;
+      sram_wr_ready  <= !wd_full && !wd_far_down && wd_level_q < 10'd509;
+    end
 
   // ==========================================================================
   // Command sequencing (sram_clk)
@@ -138,6 +153,15 @@ module sram_ctrl #(
   logic        sram_usable;
   logic        read_room;
 
+  // Write data waits in a four-word buffer, so the issue decision looks at
+  // a local count rather than the FIFO's pointer compare.
+  logic [71:0] wbuf [4];
+  logic [1:0]  wbuf_head, wbuf_tail;
+  logic [2:0]  wbuf_count;
+  logic [71:0] wbuf_out;
+  logic        wbuf_out_valid;
+  logic        wbuf_pop;
+
   // Room in the read-data FIFO is judged a cycle late, from a level that
   // leaves space for every read that can be in flight meanwhile.
   logic [9:0] rdf_level_q;
@@ -150,31 +174,92 @@ module sram_ctrl #(
       read_room   <= 11'(rdf_level_q) + 11'(inflight) < 11'd488;
     end
 
-  assign sram_usable = !cmd_rd_far_down && !wd_rd_far_down && !rdf_far_down;
+  always_ff @(posedge sram_clk or posedge sram_rst)
+    if (sram_rst) sram_usable <= 1'b0;
+    else          sram_usable <= !cmd_rd_far_down && !wd_rd_far_down && !rdf_far_down;
+
+  // Commands wait in a four-entry queue filled ahead of need, so the FIFO's
+  // read enable does not depend on the issue decision.
+  logic [26:0] cmdq [4];
+  logic [1:0]  cmdq_head, cmdq_tail;
+  logic [2:0]  cmdq_count;
+  logic        cmdq_pop;
+
+  // The word issued comes from the current command, else from the head of
+  // the queue, else straight from the FIFO output.
+  logic        take_queue, take_fifo;
+  logic [26:0] next_cmd;
 
   always_comb begin
-    if (cmd_rd_valid) begin
+    take_queue = !cur_valid && cmdq_count != '0;
+    take_fifo  = !cur_valid && cmdq_count == '0 && cmd_rd_valid;
+    next_cmd   = take_queue ? cmdq[cmdq_head] : cmd_rd_data;
+    if (cur_valid) begin
       eff_valid = 1'b1;
-      eff_write = cmd_rd_data[26];
-      eff_addr  = cmd_rd_data[25:6];
-      eff_left  = cmd_rd_data[5:0];
-    end else begin
-      eff_valid = cur_valid;
       eff_write = cur_write;
       eff_addr  = cur_addr;
       eff_left  = cur_left;
+    end else begin
+      eff_valid = take_queue || take_fifo;
+      eff_write = next_cmd[26];
+      eff_addr  = next_cmd[25:6];
+      eff_left  = next_cmd[5:0];
     end
 
     // A read right after a write waits one cycle so the pads release DQ
     // before the SRAM drives it.
-    issue_write = eff_valid && eff_write && !wd_empty;
+    issue_write = eff_valid && eff_write && wbuf_count != '0;
     issue_read  = eff_valid && !eff_write && !last_write && read_room;
     issue       = sram_usable && (issue_write || issue_read);
 
-    cmd_rd_en = sram_usable && !cmd_empty && !cmd_rd_valid
-                && (!eff_valid || (issue && eff_left == '0));
-    wd_rd_en  = sram_usable && issue && eff_write;
+    cmdq_pop  = take_queue;
+    cmd_rd_en = sram_usable && !cmd_empty && cmdq_count + 3'(cmd_rd_valid) < 3'd3;
+    wbuf_pop  = issue && eff_write;
+    wd_rd_en  = sram_usable && !wd_empty && 3'(wbuf_count) + 3'(wd_rd_valid) < 3'd4;
   end
+
+  always_ff @(posedge sram_clk)
+    if (wd_rd_valid) wbuf[wbuf_tail] <= wd_rd_data;
+
+  // A restart of the far side drops the command and data in hand, which
+  // belong to the old run of the queue manager.
+
+  always_ff @(posedge sram_clk or posedge sram_rst)
+    if (sram_rst) begin
+      wbuf_head      <= '0;
+      wbuf_tail      <= '0;
+      wbuf_count     <= '0;
+      wbuf_out       <= '0;
+      wbuf_out_valid <= 1'b0;
+    end else begin
+      wbuf_out       <= wbuf[wbuf_head];
+      wbuf_out_valid <= wbuf_pop;
+      if (!sram_usable) begin
+        wbuf_head  <= wbuf_tail;
+        wbuf_count <= '0;
+      end else begin
+        if (wd_rd_valid) wbuf_tail <= wbuf_tail + 2'd1;
+        if (wbuf_pop)    wbuf_head <= wbuf_head + 2'd1;
+        wbuf_count <= wbuf_count + 3'(wd_rd_valid) - 3'(wbuf_pop);
+      end
+    end
+
+  always_ff @(posedge sram_clk)
+    if (cmd_rd_valid && !take_fifo) cmdq[cmdq_tail] <= cmd_rd_data;
+
+  always_ff @(posedge sram_clk or posedge sram_rst)
+    if (sram_rst) begin
+      cmdq_head  <= '0;
+      cmdq_tail  <= '0;
+      cmdq_count <= '0;
+    end else if (!sram_usable) begin
+      cmdq_head  <= cmdq_tail;
+      cmdq_count <= '0;
+    end else begin
+      if (cmd_rd_valid && !take_fifo) cmdq_tail <= cmdq_tail + 2'd1;
+      if (cmdq_pop)                   cmdq_head <= cmdq_head + 2'd1;
+      cmdq_count <= cmdq_count + 3'(cmd_rd_valid && !take_fifo) - 3'(cmdq_pop);
+    end
 
   always_ff @(posedge sram_clk or posedge sram_rst)
     if (sram_rst) begin
@@ -185,12 +270,14 @@ module sram_ctrl #(
       last_write <= 1'b0;
     end else begin
       last_write <= issue && eff_write;
-      if (issue) begin
+      if (!sram_usable) begin
+        cur_valid <= 1'b0;
+      end else if (issue) begin
         cur_valid <= eff_left != '0;
         cur_write <= eff_write;
         cur_addr  <= eff_addr + 20'd1;
         cur_left  <= eff_left - 6'd1;
-      end else if (cmd_rd_valid) begin
+      end else if (eff_valid) begin
         cur_valid <= 1'b1;
         cur_write <= eff_write;
         cur_addr  <= eff_addr;
@@ -241,8 +328,8 @@ module sram_ctrl #(
       read_pipe         <= '0;
       inflight          <= '0;
     end else begin
-      write_stage       <= wd_rd_data;
-      write_stage_valid <= wd_rd_valid;
+      write_stage       <= wbuf_out;
+      write_stage_valid <= wbuf_out_valid;
       dq_drive          <= write_stage_valid;
       read_pipe         <= {read_pipe[CAPTURE-1:0], issue && !eff_write};
       inflight          <= inflight + 4'(issue && !eff_write) - 4'(read_pipe[CAPTURE]);
@@ -263,8 +350,7 @@ module sram_ctrl #(
   // Read data is captured with the internal clock, so the feedback clocks
   // are not used. The budget in the unit documentation shows the margin.
   logic unused_inputs;
-  assign unused_inputs = ^{sram_a_fb, sram_b_fb, reg_we, reg_index, reg_wdata, cmd_level_unused,
-                           wd_level_unused, rdf_full, cmd_rd_far_down};
+  assign unused_inputs = ^{sram_a_fb, sram_b_fb, reg_we, reg_index, reg_wdata, rdf_full};
 
   // ==========================================================================
   // Status and counters (core_clk)
