@@ -5,11 +5,15 @@
 LOOKUP_BUILD   := $(BUILD)/lookup
 LOOKUP_WAIVERS := rtl/lookup/lookup.vlt
 LOOKUP_CODEC   := rtl/common/router_pkg.sv \
+                  rtl/common/secded_enc.sv \
+                  rtl/common/secded_dec.sv \
                   rtl/lookup/lookup_ram.sv \
-                  rtl/lookup/lookup_encode.sv \
-                  rtl/lookup/lookup_decode.sv
+                  rtl/lookup/lookup_check.sv
 LOOKUP_RTL     := $(LOOKUP_CODEC) \
+                  rtl/lookup/lookup_dp16kd.sv \
+                  rtl/lookup/lookup_bram.sv \
                   rtl/lookup/lookup_table.sv \
+                  rtl/lookup/lookup_leaf.sv \
                   rtl/lookup/lookup_ffnodes.sv \
                   rtl/lookup/lookup.sv
 POLICER_RTL    := $(LOOKUP_CODEC) rtl/policer/policer.sv
@@ -36,11 +40,11 @@ EBR_policer_v1 := 11
 
 $(LOOKUP_BUILD)/lookup_v%.json: $(LOOKUP_RTL)
 	mkdir -p $(LOOKUP_BUILD)
-	yosys -q -l $(LOOKUP_BUILD)/lookup_v$*.log -p "read_slang -G VARIANT=$* $(LOOKUP_RTL) --top lookup; synth_ecp5 -top lookup -nowidelut -json $@; tee -o $(LOOKUP_BUILD)/lookup_v$*.stat stat"
+	yosys -q -l $(LOOKUP_BUILD)/lookup_v$*.log -p "read_slang -D SYNTHESIS --empty-blackboxes -G VARIANT=$* $(LOOKUP_RTL) --top lookup; synth_ecp5 -top lookup -nowidelut -json $@; tee -o $(LOOKUP_BUILD)/lookup_v$*.stat stat"
 
 $(LOOKUP_BUILD)/policer_v%.json: $(POLICER_RTL)
 	mkdir -p $(LOOKUP_BUILD)
-	yosys -q -l $(LOOKUP_BUILD)/policer_v$*.log -p "read_slang -G VARIANT=$* $(POLICER_RTL) --top policer; synth_ecp5 -top policer -nowidelut -json $@; tee -o $(LOOKUP_BUILD)/policer_v$*.stat stat"
+	yosys -q -l $(LOOKUP_BUILD)/policer_v$*.log -p "read_slang -D SYNTHESIS -G VARIANT=$* $(POLICER_RTL) --top policer; synth_ecp5 -top policer -nowidelut -json $@; tee -o $(LOOKUP_BUILD)/policer_v$*.stat stat"
 
 # A missing count is a failure, never a zero.
 $(LOOKUP_BUILD)/%.ebr: $(LOOKUP_BUILD)/%.json
@@ -58,12 +62,13 @@ synth-lookup: $(foreach unit,lookup_v0 lookup_v1 policer_v0 policer_v1,$(LOOKUP_
 # Out-of-context timing at four thirds of core_clk, seeds side by side
 # ----------------------------------------------------------------------------
 OOC_MHZ      := 133.33
-LOOKUP_SEEDS ?= 1 2 3 4
+OOC_LIMIT    := 40m
+LOOKUP_SEEDS ?= 1 2
 
 $(LOOKUP_BUILD)/ooc/%.fmax:
 	mkdir -p $(LOOKUP_BUILD)/ooc
 	unit=$$(echo $* | sed 's/_s[0-9]*$$//'); seed=$$(echo $* | sed 's/.*_s//'); \
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	timeout $(OOC_LIMIT) nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
 	  --freq $(OOC_MHZ) --seed $$seed --threads 1 --json $(LOOKUP_BUILD)/$$unit.json \
 	  --report $(LOOKUP_BUILD)/ooc/$*.json -l $(LOOKUP_BUILD)/ooc/$*.log > /dev/null; \
 	status=$$?; \
@@ -74,4 +79,4 @@ $(LOOKUP_BUILD)/ooc/%.fmax:
 .PHONY: ooc-lookup
 ooc: ooc-lookup
 ooc-lookup: synth-lookup
-	$(MAKE) -j3 $(foreach unit,lookup_v0 lookup_v1 policer_v0 policer_v1,$(foreach seed,$(LOOKUP_SEEDS),$(LOOKUP_BUILD)/ooc/$(unit)_s$(seed).fmax))
+	$(MAKE) -j4 $(foreach unit,lookup_v0 lookup_v1 policer_v0 policer_v1,$(foreach seed,$(LOOKUP_SEEDS),$(LOOKUP_BUILD)/ooc/$(unit)_s$(seed).fmax))

@@ -14,18 +14,19 @@ fixed latency. The access router searches the IPv4 and IPv6 sorted interval
 tables and the 8,192-entry label table, then reads the next hop of the result.
 The transit router reads the 32,768-entry label table only. Every table word
 carries SECDED check bits, single errors are corrected in the read path, and
-each RAM has its own scrub walker and error counters.
+each store has its own scrub walker and error counters.
 
 An interval table is a binary search tree of separators over leaf words of
 eight sorted entries. The walk compares the key with one separator per level
 (``n = 2n + (key >= sep[n])``), reads the leaf word that the last level names
 and picks the largest entry whose key is not above the search key. The
-sentences below give the cycle of every read, so that each RAM port is shared
-without arbitration.
+logical tables, their host layouts and the walk are those of the
+specification. Only the physical storage and the grouping of check bits are
+chosen here.
 
 Every request starts its walk on a cycle whose two-bit phase counter is zero.
 A port therefore sees each walk level in one fixed slot of every four cycles,
-and two levels of the same store never collide when their start cycles differ
+and two levels on one port never collide when their start cycles differ
 modulo four. A request waits up to three cycles for phase zero, and the output
 stage holds the response for three cycles less the wait, which makes the
 latency fixed.
@@ -52,7 +53,7 @@ nh_rd_done         out    1       Read result, exactly 3 cycles after nh_rd_vali
 nh_rd_done_tag     out    2       Tag of the read
 nh_rd_label        out    20      Mesh label of the next hop
 nh_rd_err          out    1       Uncorrectable error in the next-hop word
-scrub_tick         in     1       One scrub step for every RAM
+scrub_tick         in     1       One scrub step for every store
 reg_*              \-     \-      Register bus slave, unit 0x0040
 =================  =====  ======  ===================================================
 
@@ -65,87 +66,147 @@ given in the following table.
 ==============  ======  =======  ==============================================
 Constant        Access  Transit  Meaning
 ==============  ======  =======  ==============================================
-LK_LATENCY      45      9        lk_req_valid to lk_res_valid, cycles
+LK_LATENCY      47      10       lk_req_valid to lk_res_valid, cycles
 NH_RD_LATENCY   3       3        nh_rd_valid to nh_rd_done, cycles
 ==============  ======  =======  ==============================================
 
-The access response is computed 40 cycles after the walk starts. The start is
+The access response is computed 42 cycles after the walk starts. The start is
 1 to 4 cycles after the request, and the output stage adds 3 to 0 cycles, so
-the total is 45 in every case.
+the total is 47 in every case. The transit response is computed 5 cycles after
+the start, which gives 10.
 
 The access walk schedule is given in the following table. Start cycles count
 from the phase-zero cycle in which the walk starts, and the slot is the start
 cycle modulo four.
 
-=========================  ==========================  ======================  =============
-Step                       Store                       Start cycle             Slot
-=========================  ==========================  ======================  =============
-IPv4 levels 0 to 3         Flip-flops, 15 separators   0                       \-
-IPv4 levels 4 to 7         Upper store, 2 EBR          2, 5, 8, 11             2, 1, 0, 3
-IPv4 levels 8 to 10        Lower store, 5 EBR          14, 17, 20              2, 1, 0
-IPv4 leaf word             Leaf store, 42 EBR          23                      3
-IPv6 levels 0 to 2         Flip-flops, 7 separators    0                       \-
-IPv6 level 3               LUT RAM, 8 separators       2                       2
-IPv6 level 4               LUT RAM, 16 separators      6                       2
-IPv6 levels 5 to 8         Lower store, 4 EBR          10, 15, 20, 25          2, 3, 0, 1
-IPv6 leaf word             Leaf store, 32 EBR          30                      2
-Label entry (MPLS)         LABEL_A, 10 EBR             0                       0
-Next hop                   NEXTHOP port A, 8 EBR       37                      1
-Response                   \-                          40                      \-
-=========================  ==========================  ======================  =============
+=======================  ==============================  ========================  =============
+Step                     Store                           Start cycle               Slot
+=======================  ==============================  ========================  =============
+IPv4 levels 0 and 1      IPv4 top, LUT RAM port A        0, 2                      0, 2
+IPv4 levels 2 and 3      IPv4 top, LUT RAM port B        4, 6                      0, 2
+IPv4 levels 4 to 7       IPv4 nodes, port B, 5 EBR       8, 11, 14, 17             0, 3, 2, 1
+IPv4 levels 8 to 10      IPv4 nodes, port A              20, 23, 26                0, 3, 2
+IPv4 leaf word           IPv4 leaf, 44 EBR               29                        1
+IPv6 level 0             Flip-flops, 1 separator         0                         \-
+IPv6 levels 1 and 2      IPv6 top, LUT RAM               1, 4                      1, 0
+IPv6 levels 3 to 5       One LUT RAM each                7, 10, 13                 3, 2, 1
+IPv6 levels 6 to 8       IPv6 nodes, 4 EBR               16, 21, 26                0, 1, 2
+IPv6 leaf word           IPv6 leaf, 34 EBR               31                        3
+Label entry (MPLS)       LABEL_A, 10 EBR                 34                        2
+Next hop                 NEXTHOP port A, 8 EBR           39                        3
+Response                 \-                              42                        \-
+=======================  ==============================  ========================  =============
 
-An IPv4 level takes three cycles: the address is presented, the word is
-registered, and the decode and 32-bit compare form the next address. An IPv6
-level takes five, because the 137-bit word is decoded in two register stages
-before the 128-bit compare. A five-cycle step moves the slot by one, so four
-IPv6 levels share one port. IPv6 levels 5 to 8 hold each request in a second
-register set for the last cycle, because the next request reaches the same
-level four cycles later. The route results of all three kinds meet in one
-track line, so every request reads the next hop in slot 1 of its cycle 37.
+An IPv4 top level takes two cycles: the LUT RAM word is registered, then
+decoded and compared. An IPv4 node level takes three, with one more register
+after the block. An IPv6 LUT RAM level takes three, because the 137-bit word is
+decoded into a register before the 128-bit compare. An IPv6 node level takes
+five: the block word is registered, the syndrome is registered, the corrected
+word is registered and then compared. A five-cycle step moves the slot by
+one, so the three node levels share one port, and each copies its request
+aside for the last cycle because the next request reaches the same level
+four cycles later. The route results of all three kinds meet in one track
+line, so every request reads the next hop in slot 3 of its cycle 39. The
+label entry is read late, in cycle 34, so that its result joins the track
+line where the IPv6 route does and is not carried through 34 stages.
 
-The transit router reads LABEL_B in cycle 0 and answers in cycle 4. LABEL_B
-is built as 16 banks of 2,048 words, and each bank's output is registered
-before the 16-way bank select. The block clock-to-out of about 5 ns leaves too
-little of a 7.5 ns cycle for the select, and Yosys does not map the block's own
-output register.
+The search keys wait in a ring of 16 words of LUT RAM, written when a walk
+starts, one word per four-cycle frame. A request started in frame *f* is in
+frame *f* + *c*/4 at its cycle *c*, so each reader knows how many frames back
+its key lies. Every IPv6 compare after level 0 and the label read load the key
+into one of three port registers in the cycle before they use it, which
+replaces a 128-bit register per walk level. The readers and their ports are
+given in the following table.
+
+======  =============================================  ==============================
+Port    Reads (cycle of the read)                      Frames back by phase 0, 1, 2, 3
+======  =============================================  ==============================
+0       IPv6 levels 1 to 4 (2, 5, 8, 11)               2, 1, 0, 2
+1       IPv6 levels 5 to 8 (14, 19, 24, 29)            6, 7, 3, 4
+2       Label address (33), IPv6 leaf compare (34)     8, 8, 8, 8
+======  =============================================  ==============================
+
+The IPv4 keys, 32 bits wide, still move through one register per level.
+
+The leaf stores are read through the block output register, so a leaf word
+reaches its check groups four cycles after its address, decoded and
+registered. The IPv4 entry compares are registered in the next cycle. The
+IPv6 keys are compared in two 64-bit halves whose results are combined a
+cycle later. IPv4 routes join the track line in cycle 35 and IPv6 routes in
+cycle 38.
+
+The transit router reads LABEL_B in cycle 0 and answers in cycle 5. LABEL_B
+is built as 16 banks of 2,048 words, each bank's output is registered before
+the 16-way bank select, and the 45-bit word is decoded with its syndrome
+registered, which is one cycle more than the first version.
 
 4 Storage
 =========
 
 Word widths follow from the SECDED code of the specification, where ``k``
 data bits need ``r`` Hamming bits with ``2^r >= k + r + 1`` plus one overall
-parity bit. Each store is mapped by Yosys onto DP16KD blocks in the shape that
-needs the fewest, as the following table shows.
+parity bit. The leaf words are not protected as one word. Each IPv4 pair of
+entries (90 bits) and each IPv6 entry (141 bits) is one check group, so that
+the decoder and the key compares of an entry sit beside the blocks that hold
+it, and only a compare bit, a 13-bit result and an error bit per entry leave
+the group. A word-wide decoder gathers the whole word from every block of the
+row into one place, which the first version could not route. The group sizes
+are the smallest that fit the EBR budget, as the following table shows.
 
-==================  ======  ======  ======  ===================  ======  ======
-Store               Words   Data    Code    Block shape          Blocks  Budget
-==================  ======  ======  ======  ===================  ======  ======
-IPv4 leaf           2,048   360     370     2,048 x 9, 42 wide   42      \-
-IPv4 upper nodes    256     32      39      512 x 36, 2 wide     2       \-
-IPv4 lower nodes    2,048   32      39      2,048 x 9, 5 wide    5       \-
-IPv4 total                                                       49      50
-IPv6 leaf           512     1,128   1,140   512 x 36, 32 wide    32      \-
-IPv6 lower nodes    512     128     137     512 x 36, 4 wide     4       \-
-IPv6 total                                                       36      38
-LABEL_A             8,192   14      20      8,192 x 2, 10 wide   10      10
-NEXTHOP             4,096   25      31      4,096 x 4, 8 wide    8       8
-Access total                                                     103     106
-LABEL_B             32,768  38      45      2,048 x 9, 5 x 16    80      80
-==================  ======  ======  ======  ===================  ======  ======
+================  ========  ==========  ==============  ======  ======
+Leaf              Group     Group code  Word code bits  Blocks  Budget
+================  ========  ==========  ==============  ======  ======
+IPv4, per entry   45        52          416             47      \-
+IPv4, per pair    90        98          392             44      45
+IPv6, per entry   141       150         1,200           34      34
+================  ========  ==========  ==============  ======  ======
 
-The separators of the top levels are kept out of block RAM for two reasons.
-Latency allows no more than about seven three-cycle or four five-cycle levels
-after the first compare, and one port has only four slots. IPv4 levels 0 to 3
-(15 words of 39 bits) and IPv6 levels 0 to 2 (7 words of 137 bits) are held in
-flip-flops, each with its own decoder whose registered output is compared in
-cycle 0. IPv6 levels 3 and 4 (24 words) are held in LUT RAM, 70 DPR16X4 cells.
-The leaf words are protected as whole words, because one decoder per word
-costs fewer block RAM columns than one per entry (IPv4: 42 blocks against 47).
+The IPv4 leaf is built from 2,048 x 9 blocks, and per entry it would need 47
+blocks, which with the 5 node blocks exceeds the IPv4 budget of 50. The IPv6
+leaf is built from 512 x 36 blocks. Both leaves read through port A with the
+output register enabled (``REGMODE = OUTREG``) and are written through the
+other port. The blocks are instantiated directly, because Yosys maps no
+output register. Simulation uses a behavioural model of the same latency.
+
+The stores and their block counts are given in the following table.
+
+==================  ======  ======  ======  ====================  ======  ======
+Store               Words   Data    Code    Form                  Blocks  Budget
+==================  ======  ======  ======  ====================  ======  ======
+IPv4 top            16      32      39      LUT RAM, 2 read ports 0       \-
+IPv4 nodes          2,048   32      39      2,048 x 9, 5 wide     5       \-
+IPv4 leaf           2,048   360     392     2,048 x 9, 44 wide    44      \-
+IPv4 total                                                        49      50
+IPv6 level 0        1       128     137     Flip-flops            0       \-
+IPv6 top            8       128     137     LUT RAM               0       \-
+IPv6 levels 3 to 5  8, 16,  128     137     LUT RAM, one each     0       \-
+                    32
+IPv6 nodes          512     128     137     512 x 36, 4 wide      4       \-
+IPv6 leaf           512     1,128   1,200   512 x 36, 34 wide     34      \-
+IPv6 total                                                        38      38
+LABEL_A             8,192   14      20      8,192 x 2, 10 wide    10      10
+NEXTHOP             4,096   25      31      4,096 x 4, 8 wide     8       8
+Access total                                                      105     106
+LABEL_B             32,768  38      45      2,048 x 9, 5 x 16     80      80
+==================  ======  ======  ======  ====================  ======  ======
+
+The IPv4 node store holds levels 4 to 10 at their heap indices 16 to 2,047.
+Levels 4 to 7 read port B in all four slots and levels 8 to 10 read port A,
+whose fourth slot is left to host access and the scrub. The top separator
+levels of both trees are kept in LUT RAM with one decoder per read port, in
+place of a decoder per separator, and IPv6 level 0 stays in flip-flops
+because it is compared in the start cycle.
 
 A host access or scrub step decides one cycle ahead that the port is free,
 from the registered state of the walk, and then drives the port from
-registers, so the block address select, write enable and write data never
-depend on logic of the same cycle.
+registers. A host read leaves its decoded word in the store's write register,
+which holds it until the next maintenance operation, and the window copies it
+from there into TBL_DATA. A scrub write-back in a node store takes the
+corrected data into the same register and encodes it a cycle later, so no
+path runs a decoder into an encoder. A leaf store encodes the decoded word of
+every scrub read and writes it only when a group was corrected. The leaf stores register the address once more at the blocks,
+and write a cycle after the read port last held a lookup address, so a write
+never meets a lookup read of the same word.
 
 NEXTHOP is a true dual-port RAM. Port A serves the walk, host access and the
 scrub, and port B serves the downlinks. The other stores use one write port
@@ -154,30 +215,27 @@ and one read port.
 5 Error Protection
 ==================
 
-Every word is written with its check bits and decoded on every read. The
-unit's encoder and decoder implement the code of the specification with
-check masks computed once per width, because the per-bit position search of
-the shared codec makes elaboration of the 360-bit and 1,128-bit leaf words
-take minutes. The two were compared bit for bit in simulation. A single
-error is corrected in the read path and the response is exact. A double error
-in any word that a request reads (separators on its path, leaf word, label
+Every word is written with its check bits and decoded on every read, with the
+shared SECDED encoder and decoder. A single error is corrected in the read
+path and the response is exact. A double error in any word or group that a
+request reads (separators on its path, any group of its leaf word, label
 entry, next hop) sets ``ecc_err``, and the response then has ``hit`` cleared
 and every other field zero. The word in RAM is not rewritten by a lookup.
 
 Each store has a scrub walker that steps once per ``scrub_tick``. A step reads
-the next word in a free slot, writes the re-encoded word back on a single
-error and counts the result. The flip-flop separators are checked from their
-decoders in the same way. The largest store, LABEL_B, has 32,768 words, so at
-the reset SCRUB_PERIOD of 1,024 cycles every word is visited within 0.34 s.
-A tick that arrives while the previous step is still waiting is merged with
-it.
+the next word in a free slot, writes the re-encoded word back when it was
+corrected and none of its groups was uncorrectable, and counts the result. A
+leaf word is counted once, however many of its groups were corrected. The
+largest store, LABEL_B, has 32,768 words, so at the reset SCRUB_PERIOD of
+1,024 cycles every word is visited within 0.34 s. A tick that arrives while
+the previous step is still waiting is merged with it.
 
-The IPv4 upper node store and the IPv6 lower node store have no slot reserved
-for maintenance, because their four levels take all four. A host access or
-scrub step on them waits for a slot whose level is idle. Such a slot is free
-whenever the request in that level is of another kind or absent. The uplinks
-deliver at most 8.33 Mpps, one request in 12 cycles, so back-to-back requests
-last only as long as the ingress backlog and the wait is bounded by it.
+Every store leaves at least one slot in four to maintenance, so a host
+access or scrub step waits at most three cycles for its port. The busiest
+stores are the IPv4 node store and the IPv6 node store, with three of four
+slots used by the walk, and the IPv4 top store with two. Measured under
+back-to-back IPv4 and IPv6 requests, a host read of a node took at most 12
+cycles from TBL_CMD to the clearing of busy.
 
 6 Table Window
 ==============
@@ -192,19 +250,20 @@ The tables and their index ranges are given in the following table. Node
 indices use the heap numbering of the specification, and the unit routes each
 node to the store that holds its level.
 
-=======  ============  ===========  ===========  ========================================
+=======  ============  ===========  ===========  ==============================================
 Id       Table         Index        Data bits    Store
-=======  ============  ===========  ===========  ========================================
+=======  ============  ===========  ===========  ==============================================
 0x01     V4_LEAF       0..2,047     360          IPv4 leaf
-0x02     V4_NODE       1..2,047     32           1..15 flip-flops, 16..255 upper, 256..2,047 lower
+0x02     V4_NODE       1..2,047     32           1..15 IPv4 top, 16..2,047 IPv4 nodes
 0x03     V4_DEFAULT    0            13           Register
 0x11     V6_LEAF       0..511       1,128        IPv6 leaf
-0x12     V6_NODE       1..511       128          1..7 flip-flops, 8..15 and 16..31 LUT RAM, 32..511 lower
+0x12     V6_NODE       1..511       128          1 flip-flops, 2..7 IPv6 top, 8..63 levels 3
+                                                 to 5, 64..511 IPv6 nodes
 0x13     V6_DEFAULT    0            13           Register
 0x21     LABEL_A       0..8,191     14           Label table
 0x22     NEXTHOP       0..4,095     25           Next-hop table
 0x31     LABEL_B       0..32,767    38           Label table (transit only)
-=======  ============  ===========  ===========  ========================================
+=======  ============  ===========  ===========  ==============================================
 
 A write sets busy until 64 cycles after the word is written, which keeps
 consecutive table writes at least 64 cycles apart. A read clears busy when
@@ -219,14 +278,15 @@ TBL_DATA[1], and the other data words read as zero.
 A table write changes one word in one cycle, in a slot that no lookup uses at
 that cycle. A lookup that reads the word before that cycle sees the old word,
 and one that reads it later sees the new word. A walk reads each word at most
-once and reads its last word 37 cycles after it starts, so with writes at
+once and reads its last word 39 cycles after it starts, so with writes at
 least 64 cycles apart a lookup sees at most one write. The table compiler's
 write order then gives it either the old or the new route.
 
-A write to a flip-flop separator takes effect in the decoded copy one cycle
-later, so a walk that starts in that cycle compares against the old value. A
-downlink read of a next hop in the cycle that the host writes the same word
-returns the new word.
+A write to an IPv4 top separator on port A while port B reads the same word
+returns the written word to port B. A write to the IPv6 level-0 separator
+takes effect in its decoded copy one cycle later, so a walk that starts in
+that cycle compares against the old value. A downlink read of a next hop in
+the cycle that the host writes the same word returns the new word.
 
 8 Registers
 ===========
@@ -245,15 +305,16 @@ Offset      Name                     Access  Description
 0x0100+4k   TBL_DATA[k]              RW      Entry bits 32k+31 to 32k, k = 0..35
 0x0200      ECC_V4_LEAF              RC      IPv4 leaf (access), LABEL_B (transit)
 0x0204      ECC_V4_TOP               RC      IPv4 levels 0 to 3
-0x0208      ECC_V4_UPPER             RC      IPv4 levels 4 to 7
-0x020C      ECC_V4_LOWER             RC      IPv4 levels 8 to 10
+0x0208      ECC_V4_NODES             RC      IPv4 levels 4 to 10
+0x020C      ECC_V6_L5                RC      IPv6 level 5
 0x0210      ECC_V6_LEAF              RC      IPv6 leaf
-0x0214      ECC_V6_TOP               RC      IPv6 levels 0 to 2
+0x0214      ECC_V6_TOP               RC      IPv6 level 0
 0x0218      ECC_V6_L3                RC      IPv6 level 3
 0x021C      ECC_V6_L4                RC      IPv6 level 4
-0x0220      ECC_V6_LOWER             RC      IPv6 levels 5 to 8
+0x0220      ECC_V6_NODES             RC      IPv6 levels 6 to 8
 0x0224      ECC_LABEL_A              RC      LABEL_A
 0x0228      ECC_NEXTHOP              RC      NEXTHOP
+0x022C      ECC_V6_L12               RC      IPv6 levels 1 and 2
 ==========  =======================  ======  ===============================
 
 Other addresses read 0xDEAD_BEEF.
@@ -283,58 +344,84 @@ A transit entry whose action field holds 2 or 3 is treated as invalid.
 Lint with ``verilator --lint-only -Wall`` passes for both variants, with the
 waivers and their reasons in ``rtl/lookup/lookup.vlt``. ``make lint-lookup``
 runs it, and ``make synth-lookup`` synthesizes both units and fails when a
-block RAM count exceeds its budget or is missing from the report.
+block RAM count exceeds its budget or is missing from the report. Synthesis
+defines ``SYNTHESIS`` and reads the block RAM declaration in
+``lookup_dp16kd.sv``, so that the leaf stores use the block output register.
+Without the define the behavioural leaf model is mapped by Yosys, with the
+same latency and a fabric output register.
 
 Yosys ``synth_ecp5 -nowidelut`` gives the counts in the following table.
 
 =========  ======  ======  ======  ===========  =====
 Variant    EBR     LUT4    FF      DPR16X4      CCU2C
 =========  ======  ======  ======  ===========  =====
-Access     103     19,143  20,605  70           2,147
-Transit    80      1,323   1,397   0            49
+Access     105     17,222  9,928   291          1,519
+Transit    80      1,338   1,376   0            49
 =========  ======  ======  ======  ===========  =====
 
-The access LUT count is above the 12,000 of the planning estimate. The
-largest parts are the decoders and encoders of the wide leaf words (the
-1,128-bit decoder alone takes 2,383 LUT4), the flip-flop separator decoders
-and the parallel 128-bit compares.
+The access unit meets the EBR budget and the budget of 10,000 flip-flops. It
+does not meet the 12,000 LUT4 of the planning estimate. The check logic
+alone takes most of it: the eight 141-bit IPv6 entry decoders take about 320
+LUT4 each and their encoders about 150 each, the four IPv4 pair decoders and
+encoders about 1,300 together, and every LUT RAM and node level one 137-bit
+decoder and encoder pair. The compares of 128-bit keys add 1,519 carry cells.
 
-The unit was placed and routed out of context with ``nextpnr-ecp5 --85k
---package CABGA554 --speed 7 --out-of-context --placer static`` and core_clk
-constrained to 133.33 MHz, with seeds run side by side. The results are given
-in the following table.
+The unit was placed and routed out of context with ``make ooc-lookup``,
+which runs ``nextpnr-ecp5 --85k --package CABGA554 --speed 7
+--out-of-context --placer static --threads 1`` with core_clk constrained to
+133.33 MHz, seeds 1 and 2 side by side and a limit of 40 minutes per run. The
+access results of each step are given in the following table.
 
-=========  ======  =================  =================================================
-Variant    Seed    Fmax after route   Note
-=========  ======  =================  =================================================
-Transit    1       145.05 MHz         Meets 133.33 MHz
-Transit    2       136.93 MHz         Meets 133.33 MHz
-Access     1, 2    not routed         Stopped at the 50-minute limit, congested
-=========  ======  =================  =================================================
+=====================================================  ======  ======  ===========  ===========
+Version                                                LUT4    FF      Seed 1       Seed 2
+=====================================================  ======  ======  ===========  ===========
+Whole-word check bits (first version)                  19,143  20,605  not routed   not routed
+Check group per entry or pair, block output register   16,937  11,944  56.57 MHz    62.72 MHz
+LUT RAM top levels, key ring, window capture           16,778  9,996   69.08 MHz    68.19 MHz
+Write-back load enables from registers                 18,755  9,928   76.32 MHz    stopped
+Final, host read data held in the write register       17,222  9,928   unfinished   83.39 MHz
+=====================================================  ======  ======  ===========  ===========
 
-The transit figures rose from 96.0 MHz in three steps. The 16-way bank select
-after the block clock-to-out was moved behind a register (121.2 MHz), the
-maintenance codeword was registered (117.4 MHz, the next path being the write
-enable), and maintenance was made to drive the ports from registers decided a
-cycle ahead (145.1 MHz). The access runs were placed with an estimated Fmax of 43.6 to
-43.8 MHz and were stopped at the 50-minute limit while routing, seed 1 (the
-default router) with 12,253 arcs left and seed 2 (router2) with about 22,000
-overused wires, so their limiting path is not known. The register read
-multiplexer, a 47-deep priority chain in the first version, was replaced by
-an indexed select before the runs above. The access placement estimate
-remains far below target, and the wide leaf decoders, which gather 370 and
-1,140 bits from block RAMs spread along whole rows, are the likely cause.
-Pipelining their syndrome trees by block group is the planned next step and
-costs up to three cycles, which LK_LATENCY can absorb.
+Seed 2 of the fourth version was stopped during placement to free a slot
+for the final version. The first version was placed with an estimated 43.6
+MHz and did not finish routing within 50 minutes. With the leaf words split into check groups the
+design routes in about 20 minutes. The paths that then limited it were
+control paths that fan out across the leaf rows rather than the leaf data
+paths: the window's capture enable, driven by the done flag of a distant
+store through the store select into 1,152 register enables (15.1 ns of
+routing), and the load enable of the 1,200-bit write register of the IPv6
+leaf, driven by the OR of the group error flags (11.7 ns of routing). Both
+now come from registers. The next path, seen on the previous version, runs
+from TBL_INDEX through the table range decode and the command decode into
+the load enables of TBL_DATA (13.1 ns, of which 10.8 ns is routing). The
+planned fix registers the decoded command, which delays busy by one cycle and
+is invisible to the host, because register requests are many cycles apart.
+The final version is limited by the same path on seed 2 (12.0 ns, of which
+8.9 ns is routing), and its seed 1 had not finished routing when this table
+was written. The access unit does not meet 133.33 MHz out of context in this
+version.
 
-Unit simulations in Verilator with hand-built tables covered 3,000 random
-lookups per variant against a plain search of the same entries, single and
-double errors in leaf, node, flip-flop and label words, scrub write-back and
-counters, and the next-hop port at one read per cycle while the host wrote
-the same word. A copy with the leaf compare changed from ``>=`` to ``>``
-failed them. A separate simulation compared the unit's encoder and decoder
-with the shared SECDED codec for 14 to 128 data bits, every single-bit error
-and one double error per position, and a copy with the range check off by one
-failed it. These simulations are not part of the repository. The committed
-testbench, the four-state run and a netlist simulation have not been run on
-this unit.
+The transit results are given in the following table.
+
+=========================================  ===========  ===========
+Version                                    Seed 1       Seed 2
+=========================================  ===========  ===========
+First version                              145.05 MHz   136.93 MHz
+Shared codec, one decode stage             127.63 MHz   135.54 MHz
+Syndrome registered (LK_LATENCY 10)        133.96 MHz   129.05 MHz
+Write-back source select from a register   141.32 MHz   137.87 MHz
+Final                                      148.96 MHz   139.76 MHz
+=========================================  ===========  ===========
+
+Unit simulations in Verilator with hand-built tables covered about 3,700
+random lookups per variant against a plain search of the same entries,
+single and double errors in IPv4 pair groups, IPv6 entry groups, node,
+LUT RAM and label words, scrub write-back and counters, and the next-hop port
+at one read per cycle while the host wrote the same word. Host reads of the
+IPv4 and IPv6 node stores under back-to-back lookups of one kind, which take
+every walk slot of the store, completed within 12 and 14 cycles. Two planted
+faults were run against the same simulation. An IPv4 leaf compare changed
+from ``>=`` to ``>`` gave 141 errors, and the free slot of the IPv4 node store
+taken by the walk held a host read past the 400-cycle limit. These
+simulations are not part of the repository. The committed testbench, the
+four-state run and a netlist simulation have not been run on this unit.

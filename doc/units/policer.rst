@@ -77,14 +77,16 @@ phase-zero cycle in which the operation starts.
 Cycle   Step
 ======  ==============================================================
 0       State RAM read
-3       State decoded, profile taken from the operations at cycles 7 and 11
+2       State syndrome and overall parity registered with the raw word
+3       State corrected, profile taken from the operations at cycles 7 and 11
 4       Profile RAM read, or a host profile write
 6       Source of the state chosen from the operations at cycles 10 and 14,
         elapsed time registered
 7       Profile decoded, state taken from the chosen source
 8       Operands registered, dt clamped to 2^18 - 1
 9       cir * dt and pir * dt registered (two MULT18X18D), room below each
-        burst size registered
+        burst size registered, write decision and stamp of the operation
+        registered for the forward choice at cycle 6
 10      Buckets refilled and clamped, the clamp compared beside the add
 11      Colour and new state registered, state RAM written, response formed,
         profile scrub write-back
@@ -103,6 +105,13 @@ and 14, and is registered with the elapsed time, so the index compare, the
 subtraction and the clamp fall in separate cycles. The result of the
 operation just ahead is registered in its cycle 11, which is this operation's
 cycle 7, so the loop needs no stall.
+
+The state word is decoded in two halves of the shared decoder. Cycle 2
+registers the syndrome, and cycle 3 decodes a codeword with zero data and
+that syndrome, which leaves only the position match in the cycle of the
+profile forward. Whether the operation in cycle 10 writes, and which stamp it
+stores, are computed in its cycle 9 from the same inputs as the colour logic,
+so the forward choice at cycle 6 starts from registers.
 
 5 Storage
 =========
@@ -204,36 +213,33 @@ products mapped onto MULT18X18D.
 =========  ====  =====  =====  ==========  =====
 Variant    EBR   LUT4   FF     MULT18X18D  CCU2C
 =========  ====  =====  =====  ==========  =====
-Access     20    2,091  2,636  2           267
-Transit    11    1,999  2,618  2           267
+Access     20    2,274  2,664  2           267
+Transit    11    2,098  2,646  2           267
 =========  ====  =====  =====  ==========  =====
 
-The unit was placed and routed out of context with ``nextpnr-ecp5 --85k
---package CABGA554 --speed 7 --out-of-context --placer static`` and core_clk
-constrained to 133.33 MHz, with seeds run side by side. The results after
+The unit was placed and routed out of context with ``make ooc-lookup``, which
+runs ``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context
+--placer static --threads 1`` with core_clk constrained to 133.33 MHz, seeds 1
+and 2 side by side and a limit of 40 minutes per run. The results after
 routing are given in the following table. Hold time is not reported by this
 flow.
 
-=========  ==============  ==============  ===============================
+=========  ==============  ==============  ========================================
 Variant    Seed 1          Seed 2          Limiting path
-=========  ==============  ==============  ===============================
-Access     127.06 MHz      124.75 MHz      State decode, cycle 6 forward
-Transit    133.78 MHz      131.77 MHz      State decode
-=========  ==============  ==============  ===============================
+=========  ==============  ==============  ========================================
+Access     123.29 MHz      137.40 MHz      Seed 1: state encoder to the block write data
+Transit    141.78 MHz      134.64 MHz      \-
+=========  ==============  ==============  ========================================
 
-Only transit seed 1 meets 133.33 MHz. The first version reached 89.0 and
-88.0 MHz (access). The steps that followed were: the forwarding choice and
-the elapsed time registered at cycle 6 (102.2 MHz), the profile codewords
-kept in registers (107.6 MHz), the forwarded stamp taken without the colour
-logic, the clamp compared beside the add, the profile scrub write-back moved
-to cycle 11 and the decoder range check built as a table (127.9 MHz), and the
-state read address taken from registers. The remaining paths are the one-cycle
-decode of the 80-bit state word (7.9 ns, of which 1.6 ns is the route from
-the block output register) and the cycle-6 choice, which still waits for the
-write decision of the operation in cycle 10. Splitting the state decode needs
-one more cycle before the profile forward at cycle 3, which moves the whole
-schedule and PL_LATENCY to 17, beyond the limit of 16, so it has not been
-done.
+Both variants meet 133.33 MHz on at least one seed, and PL_LATENCY stays at
+16. Before this version the access unit reached 127.06 and 124.75 MHz, limited
+by the one-cycle decode of the 80-bit state word and by the cycle-6 forward
+choice waiting for the write decision of the operation in cycle 10. The
+decode was split and the write decision moved to cycle 9, as described in
+section 4. The access seed 1 path now runs from the registered new state
+through the 72-bit encoder to the data input of a state block (8.1 ns, of
+which 6.2 ns is routing), and is the next item to move when the policer is
+placed with the rest of the core.
 
 A Verilator unit simulation, not part of the repository, compared 6,000
 packets per variant with a bit-exact model of the update rule replayed in the
@@ -241,6 +247,6 @@ order the pipeline started its operations. Most packets were back to back on
 five policers, with host state writes and scrub steps in between, and a time
 jump made the scrub re-stamp stale words. Single and double errors in state
 and profile words were checked for the response, the write-back and the
-counters. With either bucket forward removed the same simulation fails. The
-committed testbench, the four-state run and a netlist simulation have not
-been run on this unit.
+counters. It passes on this version. With either bucket forward removed the
+same simulation failed in the first version. The committed testbench, the
+four-state run and a netlist simulation have not been run on this unit.

@@ -14,44 +14,57 @@ module secded_dec #(
 
   localparam int R = C - 1;
 
-  function automatic int position(input int index);
-    int pos, seen;
-    pos  = 0;
-    seen = -1;
-    while (seen < index) begin
-      pos++;
-      if ((pos & (pos - 1)) != 0) seen++;
+  typedef logic [K-1:0][R-1:0] position_t;
+  typedef logic [(1 << R) - 1:0] range_t;
+
+  function automatic position_t data_positions();
+    position_t positions;
+    int        position;
+    position = 0;
+    for (int i = 0; i < K; i++) begin
+      position++;
+      while ((position & (position - 1)) == 0) position++;
+      positions[i] = R'(position);
     end
-    return pos;
+    return positions;
   endfunction
 
-  logic [K-1:0] stored_data;
-  logic [R-1:0] stored_checks;
-  logic [R-1:0] syndrome;
-  logic         overall;
+  // Syndromes that name a bit of the word, held as a table so that the range
+  // check maps to a small LUT function rather than a carry chain.
+  function automatic range_t word_positions();
+    range_t in_word;
+    for (int v = 0; v < (1 << R); v++) in_word[v] = v <= K + R;
+    return in_word;
+  endfunction
 
-  assign stored_data   = code[K-1:0];
-  assign stored_checks = code[K+R-1:K];
+  localparam position_t POSITIONS = data_positions();
+  localparam range_t    IN_WORD   = word_positions();
 
-  always_comb begin
-    syndrome = stored_checks;
-    for (int j = 0; j < R; j++)
-      for (int i = 0; i < K; i++)
-        if (((position(i) >> j) & 1) != 0) syndrome[j] = syndrome[j] ^ stored_data[i];
-    overall = ^code;
+  logic [K+C-1:0] recoded;
+  logic [R-1:0]   syndrome;
+  logic           overall;
+  logic [K-1:0]   error_pattern;
+
+  // syndrome
+  secded_enc #(.K(K), .C(C)) u_enc (
+    .data (code[K-1:0]),
+    .code (recoded)
+  );
+
+  assign syndrome = code[K+R-1:K] ^ recoded[K+R-1:K];
+  assign overall  = ^code;
+
+  // correction
+  for (genvar i = 0; i < K; i++) begin : g_fix
+    assign error_pattern[i] = overall && syndrome == POSITIONS[i];
   end
 
-  // flip the data bit that the syndrome names
-  always_comb begin
-    data = stored_data;
-    for (int i = 0; i < K; i++)
-      if (overall && syndrome == R'(position(i))) data[i] = ~stored_data[i];
-  end
+  assign data          = code[K-1:0] ^ error_pattern;
+  assign corrected     = overall && IN_WORD[syndrome];
+  assign uncorrectable = (!overall && syndrome != '0) || (overall && !IN_WORD[syndrome]);
 
-  // a syndrome past the last position is a multiple error
-  logic beyond;
-  assign beyond        = 32'(syndrome) > K + R;
-  assign corrected     = overall && !beyond;
-  assign uncorrectable = (!overall && syndrome != '0) || (overall && beyond);
+  // only the check bits of the re-encoded word are used
+  logic unused;
+  assign unused = ^{recoded[K+C-1], recoded[K-1:0]};
 
 endmodule

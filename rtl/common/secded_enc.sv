@@ -12,29 +12,29 @@ module secded_enc #(
 
   localparam int R = C - 1;
 
-  // data bit to codeword position
-  function automatic int position(input int index);
-    int pos, seen;
-    pos  = 0;
-    seen = -1;
-    while (seen < index) begin
-      pos++;
-      if ((pos & (pos - 1)) != 0) seen++;
+  typedef logic [R-1:0][K-1:0] mask_t;
+
+  // data bit i sits at the i-th codeword position that is not a power of two
+  function automatic mask_t check_masks();
+    mask_t masks;
+    int    position;
+    position = 0;
+    for (int i = 0; i < K; i++) begin
+      position++;
+      while ((position & (position - 1)) == 0) position++;
+      for (int j = 0; j < R; j++) masks[j][i] = ((position >> j) & 1) != 0;
     end
-    return pos;
+    return masks;
   endfunction
 
-  logic [R-1:0] checks;
-  logic         parity;
+  localparam mask_t MASKS = check_masks();
 
-  always_comb begin
-    checks = '0;
-    for (int j = 0; j < R; j++)
-      for (int i = 0; i < K; i++)
-        if (((position(i) >> j) & 1) != 0) checks[j] = checks[j] ^ data[i];
-    parity = ^{checks, data};
+  logic [R-1:0] checks;
+
+  for (genvar j = 0; j < R; j++) begin : g_check
+    assign checks[j] = ^(data & MASKS[j]);
   end
 
-  assign code = {parity, checks, data};
+  assign code = {^{checks, data}, checks, data};
 
 endmodule

@@ -37,11 +37,11 @@ module lookup #(
   localparam bit IS_ACCESS = (VARIANT == ACCESS);
 
   // response computed this many cycles after the aligned start
-  localparam int RESULT_AT     = IS_ACCESS ? 40 : 4;
+  localparam int RESULT_AT     = IS_ACCESS ? 42 : 5;
   localparam int LK_LATENCY    = RESULT_AT + 5;
   localparam int NH_RD_LATENCY = 3;
 
-  localparam int STORES     = IS_ACCESS ? 11 : 1;
+  localparam int STORES     = IS_ACCESS ? 12 : 1;
   localparam int SLOTS      = IS_ACCESS ? 16 : 2;
   localparam int STORE_W    = $clog2(SLOTS);
   localparam int DATA_WORDS = IS_ACCESS ? TBL_WORDS : 2;
@@ -52,8 +52,8 @@ module lookup #(
   // store numbers, also the counter register order
   localparam int S_V4_LEAF  = 0;
   localparam int S_V4_FF    = 1;
-  localparam int S_V4_UPPER = 2;
-  localparam int S_V4_LOWER = 3;
+  localparam int S_V4_NODES = 2;
+  localparam int S_V6_L5    = 3;
   localparam int S_V6_LEAF  = 4;
   localparam int S_V6_FF    = 5;
   localparam int S_V6_L3    = 6;
@@ -61,6 +61,7 @@ module lookup #(
   localparam int S_V6_LOWER = 8;
   localparam int S_LABEL_A  = 9;
   localparam int S_NEXTHOP  = 10;
+  localparam int S_V6_L12   = 11;
   localparam int S_LABEL_B  = 0;
 
   typedef struct packed {
@@ -118,6 +119,7 @@ module lookup #(
   logic [31:0]          data_word [DATA_WORDS];
   logic [DATA_BITS-1:0] data_flat;
   logic                 busy;
+  logic                 tracking;
   logic                 status_uncorrectable;
   logic                 status_corrected;
   logic [6:0]           gap_count;
@@ -169,9 +171,7 @@ module lookup #(
         end
         TID_V4_NODE: begin
           target_valid = table_index != 32'd0 && table_index < 32'd2048;
-          if (table_index < 32'd16)       target_store = STORE_W'(S_V4_FF);
-          else if (table_index < 32'd256) target_store = STORE_W'(S_V4_UPPER);
-          else                            target_store = STORE_W'(S_V4_LOWER);
+          target_store = (table_index < 32'd16) ? STORE_W'(S_V4_FF) : STORE_W'(S_V4_NODES);
         end
         TID_V6_LEAF: begin
           target_valid = table_index < 32'd512;
@@ -179,14 +179,20 @@ module lookup #(
         end
         TID_V6_NODE: begin
           target_valid = table_index != 32'd0 && table_index < 32'd512;
-          if (table_index < 32'd8) begin
+          if (table_index < 32'd2) begin
             target_store = STORE_W'(S_V6_FF);
+          end else if (table_index < 32'd8) begin
+            target_store = STORE_W'(S_V6_L12);
+            target_index = 15'(table_index[2:0]);
           end else if (table_index < 32'd16) begin
             target_store = STORE_W'(S_V6_L3);
             target_index = 15'(table_index[2:0]);
           end else if (table_index < 32'd32) begin
             target_store = STORE_W'(S_V6_L4);
             target_index = 15'(table_index[3:0]);
+          end else if (table_index < 32'd64) begin
+            target_store = STORE_W'(S_V6_L5);
+            target_index = 15'(table_index[4:0]);
           end else begin
             target_store = STORE_W'(S_V6_LOWER);
           end
@@ -221,6 +227,7 @@ module lookup #(
       table_select         <= '0;
       table_index          <= '0;
       busy                 <= 1'b0;
+      tracking             <= 1'b0;
       status_uncorrectable <= 1'b0;
       status_corrected     <= 1'b0;
       gap_count            <= '0;
@@ -256,6 +263,7 @@ module lookup #(
           end
         end else begin
           busy         <= 1'b1;
+          tracking     <= !command_write;
           active_store <= target_store;
           active_write <= command_write;
           host_start[target_store] <= 1'b1;
@@ -267,14 +275,22 @@ module lookup #(
         if (gap_count == 7'd1) busy <= 1'b0;
       end
 
+      // While a read runs, TBL_DATA and the status follow the store's read
+      // data in every cycle and stop with the cycle of host_done. The load
+      // enable is then one register rather than the done flag of a distant
+      // store.
+      if (tracking) begin
+        status_uncorrectable <= host_uncorrectable[active_store];
+        status_corrected     <= host_corrected[active_store];
+        for (int k = 0; k < DATA_WORDS; k++) data_word[k] <= host_read_data[active_store][32*k +: 32];
+      end
+
       if (busy && host_done[active_store]) begin
         if (active_write) begin
           gap_count <= 7'(WRITE_GAP);
         end else begin
-          busy                 <= 1'b0;
-          status_uncorrectable <= host_uncorrectable[active_store];
-          status_corrected     <= host_corrected[active_store];
-          for (int k = 0; k < DATA_WORDS; k++) data_word[k] <= host_read_data[active_store][32*k +: 32];
+          busy     <= 1'b0;
+          tracking <= 1'b0;
         end
       end
     end
@@ -334,16 +350,17 @@ module lookup #(
   if (IS_ACCESS) begin : g_access
 
     // walk timing: first cycle of each level, counted from the aligned start
-    localparam int V4_FIRST = 2;
+    localparam int V4_FIRST = 8;
     localparam int V4_STEP  = 3;
     localparam int V4_LEAF  = V4_FIRST + 7 * V4_STEP;
-    localparam int V6_L3    = 2;
-    localparam int V6_L4    = 6;
-    localparam int V6_FIRST = 10;
+    localparam int V6_L3    = 7;
+    localparam int V6_L4    = 10;
+    localparam int V6_L5    = 13;
+    localparam int V6_FIRST = 16;
     localparam int V6_STEP  = 5;
-    localparam int V6_LEAF  = V6_FIRST + 4 * V6_STEP;
-    localparam int LABEL_AT = 4;
-    localparam int NH_AT    = 37;
+    localparam int V6_LEAF  = V6_FIRST + 3 * V6_STEP;
+    localparam int LABEL_AT = 38;
+    localparam int NH_AT    = 39;
 
     logic [RESULT_AT:0] v4;
     logic [RESULT_AT:0] v6;
@@ -358,25 +375,33 @@ module lookup #(
     // -------------------------------------------------------------------------
     // Stores
     // -------------------------------------------------------------------------
-    logic [31:0]   v4_separator [1:15];
-    logic [15:1]   v4_separator_error;
-    logic [127:0]  v6_separator [1:7];
-    logic [7:1]    v6_separator_error;
+    logic [3:0]    v4_top_address_a, v4_top_address_b;
+    logic [31:0]   v4_top_data_a, v4_top_data_b;
+    logic          v4_top_error_a, v4_top_error_b;
+    logic [127:0]  v6_separator [1:1];
+    logic [1:1]    v6_separator_error;
+    logic [2:0]    v6_l12_address;
+    logic [127:0]  v6_l12_data;
+    logic          v6_l12_error;
 
 
     logic [7:0]    v4_upper_address;
     logic [10:0]   v4_lower_address, v4_leaf_address;
     logic [31:0]   v4_upper_data,  v4_lower_data;
     logic          v4_upper_error, v4_lower_error, v4_leaf_error;
-    logic [359:0]  v4_leaf_data;
-
+    logic [31:0]   v4_hold_key;
+    logic [7:0]    v4_leaf_ge;
+    logic [12:0]   v4_leaf_result [8];
 
     logic [2:0]    v6_l3_address;
     logic [3:0]    v6_l4_address;
+    logic [4:0]    v6_l5_address;
     logic [8:0]    v6_lower_address, v6_leaf_address;
-    logic [127:0]  v6_l3_data, v6_l4_data, v6_lower_data;
-    logic          v6_l3_error, v6_l4_error, v6_lower_error, v6_leaf_error;
-    logic [1127:0] v6_leaf_data;
+    logic [127:0]  v6_l3_data, v6_l4_data, v6_l5_data, v6_lower_data;
+    logic          v6_l3_error, v6_l4_error, v6_l5_error, v6_lower_error, v6_leaf_error;
+    logic [127:0]  ring_key [3];
+    logic [7:0]    v6_leaf_ge;
+    logic [12:0]   v6_leaf_result [8];
 
     logic [13:0]   label_data;
     logic          label_error;
@@ -385,9 +410,13 @@ module lookup #(
     logic [24:0]   nh_second_data;
     logic          nh_second_error;
 
-    lookup_ffnodes #(.COUNT(15), .WIDTH(32)) u_v4_ff (
+    // Levels 0 and 1 read port A in the even cycles and levels 2 and 3 read
+    // port B, so maintenance on port A waits for an odd cycle only.
+    lookup_table #(.DEPTH(16), .WIDTH(32), .DECODE(0), .SECOND_PORT(1), .RAW_REG(0)) u_v4_top (
       .clk (core_clk), .rst (core_rst),
-      .separator (v4_separator), .separator_error (v4_separator_error),
+      .lookup_next (phase[0]), .lookup_address (v4_top_address_a),
+      .lookup_data (v4_top_data_a), .lookup_error (v4_top_error_a),
+      .second_address (v4_top_address_b), .second_data (v4_top_data_b), .second_error (v4_top_error_b),
       .host_start (host_start[S_V4_FF]), .host_write (active_write),
       .host_index (target_index[3:0]), .host_data (data_flat[31:0]),
       .host_done (host_done[S_V4_FF]), .host_read_data (host_read_data[S_V4_FF][31:0]),
@@ -395,35 +424,24 @@ module lookup #(
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_FF]), .counters (counters[S_V4_FF])
     );
 
-    lookup_table #(.DEPTH(256), .WIDTH(32), .DECODE(0)) u_v4_upper (
+    // Levels 8 to 10 and maintenance share port A, and levels 4 to 7 take
+    // every slot of port B, so maintenance never waits for an idle level.
+    lookup_table #(.DEPTH(2048), .WIDTH(32), .DECODE(0), .SECOND_PORT(1)) u_v4_nodes (
       .clk (core_clk), .rst (core_rst),
-      .lookup_next (v4[1] | v4[4] | v4[7] | v4[10]), .lookup_address (v4_upper_address),
-      .lookup_data (v4_upper_data), .lookup_error (v4_upper_error),
-      .second_address ('0), .second_data (), .second_error (),
-      .host_start (host_start[S_V4_UPPER]), .host_write (active_write),
-      .host_index (target_index[7:0]), .host_data (data_flat[31:0]),
-      .host_done (host_done[S_V4_UPPER]), .host_read_data (host_read_data[S_V4_UPPER][31:0]),
-      .host_corrected (host_corrected[S_V4_UPPER]), .host_uncorrectable (host_uncorrectable[S_V4_UPPER]),
-      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_UPPER]), .counters (counters[S_V4_UPPER])
-    );
-
-    lookup_table #(.DEPTH(2048), .WIDTH(32), .DECODE(0)) u_v4_lower (
-      .clk (core_clk), .rst (core_rst),
-      .lookup_next (v4[13] | v4[16] | v4[19]), .lookup_address (v4_lower_address),
+      .lookup_next (v4[V4_FIRST + 11] | v4[V4_FIRST + 14] | v4[V4_FIRST + 17]), .lookup_address (v4_lower_address),
       .lookup_data (v4_lower_data), .lookup_error (v4_lower_error),
-      .second_address ('0), .second_data (), .second_error (),
-      .host_start (host_start[S_V4_LOWER]), .host_write (active_write),
+      .second_address ({3'd0, v4_upper_address}), .second_data (v4_upper_data), .second_error (v4_upper_error),
+      .host_start (host_start[S_V4_NODES]), .host_write (active_write),
       .host_index (target_index[10:0]), .host_data (data_flat[31:0]),
-      .host_done (host_done[S_V4_LOWER]), .host_read_data (host_read_data[S_V4_LOWER][31:0]),
-      .host_corrected (host_corrected[S_V4_LOWER]), .host_uncorrectable (host_uncorrectable[S_V4_LOWER]),
-      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_LOWER]), .counters (counters[S_V4_LOWER])
+      .host_done (host_done[S_V4_NODES]), .host_read_data (host_read_data[S_V4_NODES][31:0]),
+      .host_corrected (host_corrected[S_V4_NODES]), .host_uncorrectable (host_uncorrectable[S_V4_NODES]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_NODES]), .counters (counters[S_V4_NODES])
     );
 
-    lookup_table #(.DEPTH(2048), .WIDTH(360), .DECODE(2)) u_v4_leaf (
+    lookup_leaf #(.DEPTH(2048), .KEY_W(32), .GROUP(2)) u_v4_leaf (
       .clk (core_clk), .rst (core_rst),
-      .lookup_next (v4[V4_LEAF - 1]), .lookup_address (v4_leaf_address),
-      .lookup_data (v4_leaf_data), .lookup_error (v4_leaf_error),
-      .second_address ('0), .second_data (), .second_error (),
+      .lookup_next (v4[V4_LEAF - 1]), .lookup_address (v4_leaf_address), .lookup_key (v4_hold_key),
+      .lookup_ge (v4_leaf_ge), .lookup_result (v4_leaf_result), .lookup_error (v4_leaf_error),
       .host_start (host_start[S_V4_LEAF]), .host_write (active_write),
       .host_index (target_index[10:0]), .host_data (data_flat[359:0]),
       .host_done (host_done[S_V4_LEAF]), .host_read_data (host_read_data[S_V4_LEAF][359:0]),
@@ -431,17 +449,30 @@ module lookup #(
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_LEAF]), .counters (counters[S_V4_LEAF])
     );
 
-    lookup_ffnodes #(.COUNT(7), .WIDTH(128)) u_v6_ff (
+    lookup_ffnodes #(.COUNT(1), .WIDTH(128)) u_v6_ff (
       .clk (core_clk), .rst (core_rst),
       .separator (v6_separator), .separator_error (v6_separator_error),
       .host_start (host_start[S_V6_FF]), .host_write (active_write),
-      .host_index (target_index[2:0]), .host_data (data_flat[127:0]),
+      .host_index (target_index[0]), .host_data (data_flat[127:0]),
       .host_done (host_done[S_V6_FF]), .host_read_data (host_read_data[S_V6_FF][127:0]),
       .host_corrected (host_corrected[S_V6_FF]), .host_uncorrectable (host_uncorrectable[S_V6_FF]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_FF]), .counters (counters[S_V6_FF])
     );
 
-    lookup_table #(.DEPTH(8), .WIDTH(128), .DECODE(1)) u_v6_l3 (
+    // levels 1 and 2 read in cycles 1 and 4, maintenance in the other two
+    lookup_table #(.DEPTH(8), .WIDTH(128), .DECODE(1), .RAW_REG(0)) u_v6_l12 (
+      .clk (core_clk), .rst (core_rst),
+      .lookup_next (phase == 2'd3 || phase == 2'd0), .lookup_address (v6_l12_address),
+      .lookup_data (v6_l12_data), .lookup_error (v6_l12_error),
+      .second_address ('0), .second_data (), .second_error (),
+      .host_start (host_start[S_V6_L12]), .host_write (active_write),
+      .host_index (target_index[2:0]), .host_data (data_flat[127:0]),
+      .host_done (host_done[S_V6_L12]), .host_read_data (host_read_data[S_V6_L12][127:0]),
+      .host_corrected (host_corrected[S_V6_L12]), .host_uncorrectable (host_uncorrectable[S_V6_L12]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_L12]), .counters (counters[S_V6_L12])
+    );
+
+    lookup_table #(.DEPTH(8), .WIDTH(128), .DECODE(1), .RAW_REG(0)) u_v6_l3 (
       .clk (core_clk), .rst (core_rst),
       .lookup_next (v6[V6_L3 - 1]), .lookup_address (v6_l3_address),
       .lookup_data (v6_l3_data), .lookup_error (v6_l3_error),
@@ -453,7 +484,7 @@ module lookup #(
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_L3]), .counters (counters[S_V6_L3])
     );
 
-    lookup_table #(.DEPTH(16), .WIDTH(128), .DECODE(1)) u_v6_l4 (
+    lookup_table #(.DEPTH(16), .WIDTH(128), .DECODE(1), .RAW_REG(0)) u_v6_l4 (
       .clk (core_clk), .rst (core_rst),
       .lookup_next (v6[V6_L4 - 1]), .lookup_address (v6_l4_address),
       .lookup_data (v6_l4_data), .lookup_error (v6_l4_error),
@@ -465,9 +496,22 @@ module lookup #(
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_L4]), .counters (counters[S_V6_L4])
     );
 
+    lookup_table #(.DEPTH(32), .WIDTH(128), .DECODE(1), .RAW_REG(0)) u_v6_l5 (
+      .clk (core_clk), .rst (core_rst),
+      .lookup_next (v6[V6_L5 - 1]), .lookup_address (v6_l5_address),
+      .lookup_data (v6_l5_data), .lookup_error (v6_l5_error),
+      .second_address ('0), .second_data (), .second_error (),
+      .host_start (host_start[S_V6_L5]), .host_write (active_write),
+      .host_index (target_index[4:0]), .host_data (data_flat[127:0]),
+      .host_done (host_done[S_V6_L5]), .host_read_data (host_read_data[S_V6_L5][127:0]),
+      .host_corrected (host_corrected[S_V6_L5]), .host_uncorrectable (host_uncorrectable[S_V6_L5]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_L5]), .counters (counters[S_V6_L5])
+    );
+
+    // three levels leave one slot in four to maintenance
     lookup_table #(.DEPTH(512), .WIDTH(128), .DECODE(2)) u_v6_lower (
       .clk (core_clk), .rst (core_rst),
-      .lookup_next (v6[9] | v6[14] | v6[19] | v6[24]), .lookup_address (v6_lower_address),
+      .lookup_next (v6[V6_FIRST - 1] | v6[V6_FIRST + 4] | v6[V6_FIRST + 9]), .lookup_address (v6_lower_address),
       .lookup_data (v6_lower_data), .lookup_error (v6_lower_error),
       .second_address ('0), .second_data (), .second_error (),
       .host_start (host_start[S_V6_LOWER]), .host_write (active_write),
@@ -477,11 +521,10 @@ module lookup #(
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_LOWER]), .counters (counters[S_V6_LOWER])
     );
 
-    lookup_table #(.DEPTH(512), .WIDTH(1128), .DECODE(2)) u_v6_leaf (
+    lookup_leaf #(.DEPTH(512), .KEY_W(128), .GROUP(1)) u_v6_leaf (
       .clk (core_clk), .rst (core_rst),
-      .lookup_next (v6[V6_LEAF - 1]), .lookup_address (v6_leaf_address),
-      .lookup_data (v6_leaf_data), .lookup_error (v6_leaf_error),
-      .second_address ('0), .second_data (), .second_error (),
+      .lookup_next (v6[V6_LEAF - 1]), .lookup_address (v6_leaf_address), .lookup_key (ring_key[2]),
+      .lookup_ge (v6_leaf_ge), .lookup_result (v6_leaf_result), .lookup_error (v6_leaf_error),
       .host_start (host_start[S_V6_LEAF]), .host_write (active_write),
       .host_index (target_index[8:0]), .host_data (data_flat[1127:0]),
       .host_done (host_done[S_V6_LEAF]), .host_read_data (host_read_data[S_V6_LEAF][1127:0]),
@@ -491,7 +534,7 @@ module lookup #(
 
     lookup_table #(.DEPTH(8192), .WIDTH(14), .DECODE(1)) u_label (
       .clk (core_clk), .rst (core_rst),
-      .lookup_next (phase == 2'd3), .lookup_address (entry.key[12:0]),
+      .lookup_next (phase == 2'd1), .lookup_address (ring_key[2][12:0]),
       .lookup_data (label_data), .lookup_error (label_error),
       .second_address ('0), .second_data (), .second_error (),
       .host_start (host_start[S_LABEL_A]), .host_write (active_write),
@@ -514,8 +557,9 @@ module lookup #(
     );
 
     assign host_read_data[S_V4_FF][DATA_BITS-1:32]     = '0;
-    assign host_read_data[S_V4_UPPER][DATA_BITS-1:32]  = '0;
-    assign host_read_data[S_V4_LOWER][DATA_BITS-1:32]  = '0;
+    assign host_read_data[S_V4_NODES][DATA_BITS-1:32]  = '0;
+    assign host_read_data[S_V6_L5][DATA_BITS-1:128]    = '0;
+    assign host_read_data[S_V6_L12][DATA_BITS-1:128]   = '0;
     assign host_read_data[S_V4_LEAF][DATA_BITS-1:360]  = '0;
     assign host_read_data[S_V6_FF][DATA_BITS-1:128]    = '0;
     assign host_read_data[S_V6_L3][DATA_BITS-1:128]    = '0;
@@ -526,29 +570,33 @@ module lookup #(
     assign host_read_data[S_NEXTHOP][DATA_BITS-1:25]   = '0;
 
     // -------------------------------------------------------------------------
-    // IPv4 walk: levels 0 to 3 in flip-flops, 4 to 7 upper, 8 to 10 lower
+    // IPv4 walk: levels 0 to 3 in LUT RAM, 4 to 10 in the node store
     // -------------------------------------------------------------------------
-    logic [31:0] v4_top_key;
-    logic [15:1] v4_top_ge;
+    logic [31:0] v4_top_key [2];
+    logic [3:0]  v4_top_n   [1:3];
+    logic        v4_top_err [1:3];
     logic [11:0] v4_n   [4:11];
     logic [31:0] v4_key [4:11];
     logic        v4_err [4:11];
-    logic [11:0] v4_top_n;
-    logic        v4_top_err;
+
+    assign v4_top_address_a = v4[2] ? v4_top_n[1] : 4'd1;
+    assign v4_top_address_b = v4[6] ? v4_top_n[3] : v4_top_n[2];
 
     always_ff @(posedge core_clk) begin
-      if (v4[0]) begin
-        v4_top_key <= entry.key[31:0];
-        for (int n = 1; n <= 15; n++) v4_top_ge[n] <= entry.key[31:0] >= v4_separator[n];
-      end
-    end
+      if (v4[0]) v4_top_key[0] <= entry.key[31:0];
+      if (v4[3]) v4_top_key[1] <= v4_top_key[0];
 
-    always_comb begin
-      v4_top_n   = 12'd1;
-      v4_top_err = 1'b0;
-      for (int d = 0; d < 4; d++) begin
-        v4_top_err = v4_top_err | v4_separator_error[v4_top_n[3:0]];
-        v4_top_n   = {v4_top_n[10:0], v4_top_ge[v4_top_n[3:0]]};
+      if (v4[1]) begin
+        v4_top_n[1]   <= {3'b001, v4_top_key[0] >= v4_top_data_a};
+        v4_top_err[1] <= v4_top_error_a;
+      end
+      if (v4[3]) begin
+        v4_top_n[2]   <= {v4_top_n[1][2:0], v4_top_key[0] >= v4_top_data_a};
+        v4_top_err[2] <= v4_top_err[1] | v4_top_error_a;
+      end
+      if (v4[5]) begin
+        v4_top_n[3]   <= {v4_top_n[2][2:0], v4_top_key[1] >= v4_top_data_b};
+        v4_top_err[3] <= v4_top_err[2] | v4_top_error_b;
       end
     end
 
@@ -562,10 +610,10 @@ module lookup #(
     end
 
     always_ff @(posedge core_clk) begin
-      if (v4[1]) begin
-        v4_n[4]   <= v4_top_n;
-        v4_key[4] <= v4_top_key;
-        v4_err[4] <= v4_top_err;
+      if (v4[7]) begin
+        v4_n[4]   <= {8'd1, v4_top_n[3][2:0], v4_top_key[1] >= v4_top_data_b};
+        v4_key[4] <= v4_top_key[1];
+        v4_err[4] <= v4_top_err[3] | v4_top_error_b;
       end
       for (int d = 4; d <= 10; d++) begin
         if (v4[V4_FIRST + V4_STEP * (d - 4) + 2]) begin
@@ -576,12 +624,10 @@ module lookup #(
       end
     end
 
-    // IPv4 leaf: read, hold, compare, select
-    logic [31:0]  v4_hold_key;
+    // IPv4 leaf: the leaf store compares every entry and returns the results
     logic         v4_hold_err;
     logic         v4_hold_first;
-    logic [7:0]   v4_ge;
-    logic [12:0]  v4_results [8];
+    logic         v4_path_err_q;
     logic         v4_leaf_err_q;
     logic         v4_first_q;
     logic [12:0]  v4_route;
@@ -595,98 +641,115 @@ module lookup #(
         v4_hold_first <= v4_n[11][10:0] == '0;
       end
       if (v4[V4_LEAF + 4]) begin
-        for (int i = 0; i < 8; i++) begin
-          v4_ge[i]      <= v4_hold_key >= v4_leaf_data[45 * i +: 32];
-          v4_results[i] <= v4_leaf_data[45 * i + 32 +: 13];
-        end
-        v4_leaf_err_q <= v4_hold_err | v4_leaf_error;
+        v4_path_err_q <= v4_hold_err;
         v4_first_q    <= v4_hold_first;
       end
     end
 
+    assign v4_leaf_err_q = v4_path_err_q | v4_leaf_error;
+
     always_comb begin
-      v4_route = v4_first_q ? v4_default : v4_results[0];
+      v4_route = v4_first_q ? v4_default : v4_leaf_result[0];
       for (int i = 0; i < 8; i++)
-        if (v4_ge[i]) v4_route = v4_results[i];
+        if (v4_leaf_ge[i]) v4_route = v4_leaf_result[i];
     end
 
     // -------------------------------------------------------------------------
-    // IPv6 walk: levels 0 to 2 in flip-flops, 3 and 4 in LUT RAM, 5 to 8 lower
+    // Key ring
     // -------------------------------------------------------------------------
-    logic [127:0] v6_top_key;
-    logic [7:1]   v6_top_ge;
-    logic [11:0]  v6_top_n;
+    // Keys wait in LUT RAM, one word per four-cycle frame, rather than in a
+    // register per walk level. A request started in frame f is in frame
+    // f + c/4 at its cycle c, and each IPv6 compare and the label read take
+    // the key from a port register loaded one cycle ahead. Three ports cover
+    // the phases, as given in the table of the unit chapter.
+    typedef logic [2:0][3:0][3:0] ring_back_t;
+
+    // frames back, by port and phase of the read cycle
+    localparam ring_back_t RING_BACK = '{
+      '{4'd8, 4'd8, 4'd8, 4'd8},
+      '{4'd4, 4'd3, 4'd7, 4'd6},
+      '{4'd2, 4'd0, 4'd1, 4'd2}
+    };
+
+    logic [3:0]   frame;
+    logic [127:0] key_ring [16];
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst)           frame <= '0;
+      else if (phase == 2'd3) frame <= frame + 1'b1;
+      if (launch) key_ring[frame] <= entry.key;
+      for (int p = 0; p < 3; p++) ring_key[p] <= key_ring[frame - RING_BACK[p][phase]];
+    end
+
+    // -------------------------------------------------------------------------
+    // IPv6 walk: level 0 in flip-flops, 1 to 5 in LUT RAM, 6 to 8 lower
+    // -------------------------------------------------------------------------
+    logic         v6_top_ge;
     logic         v6_top_err;
-    logic [11:0]  v6_n   [3:9];
-    logic [127:0] v6_key [3:9];
-    logic         v6_err [3:9];
-    logic [11:0]  v6_hold_n   [5:9];
-    logic [127:0] v6_hold_key [5:9];
-    logic         v6_hold_err [5:9];
+    logic [11:0]  v6_n   [2:9];
+    logic         v6_err [2:9];
+    logic [11:0]  v6_hold_n   [6:9];
+    logic         v6_hold_err [6:9];
 
     always_ff @(posedge core_clk) begin
       if (v6[0]) begin
-        v6_top_key <= entry.key;
-        for (int n = 1; n <= 7; n++) v6_top_ge[n] <= entry.key >= v6_separator[n];
+        v6_top_ge  <= entry.key >= v6_separator[1];
+        v6_top_err <= v6_separator_error[1];
       end
     end
 
-    always_comb begin
-      v6_top_n   = 12'd1;
-      v6_top_err = 1'b0;
-      for (int d = 0; d < 3; d++) begin
-        v6_top_err = v6_top_err | v6_separator_error[v6_top_n[2:0]];
-        v6_top_n   = {v6_top_n[10:0], v6_top_ge[v6_top_n[2:0]]};
-      end
-    end
-
-    assign v6_l3_address = v6_n[3][2:0];
-    assign v6_l4_address = v6_n[4][3:0];
+    assign v6_l12_address = v6[1] ? {2'b01, v6_top_ge} : v6_n[2][2:0];
+    assign v6_l3_address  = v6_n[3][2:0];
+    assign v6_l4_address  = v6_n[4][3:0];
+    assign v6_l5_address  = v6_n[5][4:0];
 
     always_comb begin
       v6_lower_address = '0;
-      for (int d = 5; d <= 8; d++)
-        if (v6[V6_FIRST + V6_STEP * (d - 5)]) v6_lower_address = v6_n[d][8:0];
+      for (int d = 6; d <= 8; d++)
+        if (v6[V6_FIRST + V6_STEP * (d - 6)]) v6_lower_address = v6_n[d][8:0];
     end
 
+    // Each LUT RAM level takes three cycles: read, decode, compare.
     always_ff @(posedge core_clk) begin
-      if (v6[1]) begin
-        v6_n[3]   <= v6_top_n;
-        v6_key[3] <= v6_top_key;
-        v6_err[3] <= v6_top_err;
+      if (v6[3]) begin
+        v6_n[2]   <= {10'd1, v6_top_ge, ring_key[0] >= v6_l12_data};
+        v6_err[2] <= v6_top_err | v6_l12_error;
       end
-      if (v6[V6_L3 + 3]) begin
-        v6_n[4]   <= {v6_n[3][10:0], v6_key[3] >= v6_l3_data};
-        v6_key[4] <= v6_key[3];
+      if (v6[6]) begin
+        v6_n[3]   <= {v6_n[2][10:0], ring_key[0] >= v6_l12_data};
+        v6_err[3] <= v6_err[2] | v6_l12_error;
+      end
+      if (v6[V6_L3 + 2]) begin
+        v6_n[4]   <= {v6_n[3][10:0], ring_key[0] >= v6_l3_data};
         v6_err[4] <= v6_err[3] | v6_l3_error;
       end
-      if (v6[V6_L4 + 3]) begin
-        v6_n[5]   <= {v6_n[4][10:0], v6_key[4] >= v6_l4_data};
-        v6_key[5] <= v6_key[4];
+      if (v6[V6_L4 + 2]) begin
+        v6_n[5]   <= {v6_n[4][10:0], ring_key[0] >= v6_l4_data};
         v6_err[5] <= v6_err[4] | v6_l4_error;
+      end
+      if (v6[V6_L5 + 2]) begin
+        v6_n[6]   <= {v6_n[5][10:0], ring_key[1] >= v6_l5_data};
+        v6_err[6] <= v6_err[5] | v6_l5_error;
       end
 
       // A level spans five cycles and requests come four apart, so each
       // level copies its request aside before the next one arrives.
-      for (int d = 5; d <= 9; d++) begin
-        if (v6[V6_FIRST + V6_STEP * (d - 5) + 3]) begin
+      for (int d = 6; d <= 9; d++) begin
+        if (v6[V6_FIRST + V6_STEP * (d - 6) + 3]) begin
           v6_hold_n[d]   <= v6_n[d];
-          v6_hold_key[d] <= v6_key[d];
           v6_hold_err[d] <= v6_err[d];
         end
       end
-      for (int d = 5; d <= 8; d++) begin
-        if (v6[V6_FIRST + V6_STEP * (d - 5) + 4]) begin
-          v6_n[d + 1]   <= {v6_hold_n[d][10:0], v6_hold_key[d] >= v6_lower_data};
-          v6_key[d + 1] <= v6_hold_key[d];
+      for (int d = 6; d <= 8; d++) begin
+        if (v6[V6_FIRST + V6_STEP * (d - 6) + 4]) begin
+          v6_n[d + 1]   <= {v6_hold_n[d][10:0], ring_key[1] >= v6_lower_data};
           v6_err[d + 1] <= v6_hold_err[d] | v6_lower_error;
         end
       end
     end
 
-    // IPv6 leaf
-    logic [7:0]  v6_ge;
-    logic [12:0] v6_results [8];
+    // IPv6 leaf: the split compare returns one cycle later than IPv4
+    logic        v6_path_err_q;
     logic        v6_leaf_err_q;
     logic        v6_first_q;
     logic [12:0] v6_route;
@@ -694,20 +757,18 @@ module lookup #(
     assign v6_leaf_address = v6_n[9][8:0];
 
     always_ff @(posedge core_clk) begin
-      if (v6[V6_LEAF + 4]) begin
-        for (int i = 0; i < 8; i++) begin
-          v6_ge[i]      <= v6_hold_key[9] >= v6_leaf_data[141 * i +: 128];
-          v6_results[i] <= v6_leaf_data[141 * i + 128 +: 13];
-        end
-        v6_leaf_err_q <= v6_hold_err[9] | v6_leaf_error;
+      if (v6[V6_LEAF + 5]) begin
+        v6_path_err_q <= v6_hold_err[9];
         v6_first_q    <= v6_hold_n[9][8:0] == '0;
       end
     end
 
+    assign v6_leaf_err_q = v6_path_err_q | v6_leaf_error;
+
     always_comb begin
-      v6_route = v6_first_q ? v6_default : v6_results[0];
+      v6_route = v6_first_q ? v6_default : v6_leaf_result[0];
       for (int i = 0; i < 8; i++)
-        if (v6_ge[i]) v6_route = v6_results[i];
+        if (v6_leaf_ge[i]) v6_route = v6_leaf_result[i];
     end
 
     // -------------------------------------------------------------------------
@@ -727,10 +788,10 @@ module lookup #(
         track[V4_LEAF + 6].route_error <= v4_leaf_err_q;
         track[V4_LEAF + 6].nh          <= v4_route[11:0];
       end
-      if (v6[V6_LEAF + 5]) begin
-        track[V6_LEAF + 6].route_valid <= v6_route[12] && !v6_leaf_err_q;
-        track[V6_LEAF + 6].route_error <= v6_leaf_err_q;
-        track[V6_LEAF + 6].nh          <= v6_route[11:0];
+      if (v6[V6_LEAF + 6]) begin
+        track[V6_LEAF + 7].route_valid <= v6_route[12] && !v6_leaf_err_q;
+        track[V6_LEAF + 7].route_error <= v6_leaf_err_q;
+        track[V6_LEAF + 7].nh          <= v6_route[11:0];
       end
 
       if (core_rst)
@@ -783,7 +844,7 @@ module lookup #(
     logic [37:0] label_data;
     logic        label_error;
 
-    lookup_table #(.DEPTH(32768), .WIDTH(38), .DECODE(1), .BANKS(16)) u_label (
+    lookup_table #(.DEPTH(32768), .WIDTH(38), .DECODE(2), .BANKS(16)) u_label (
       .clk (core_clk), .rst (core_rst),
       .lookup_next (phase == 2'd3), .lookup_address (entry.key[14:0]),
       .lookup_data (label_data), .lookup_error (label_error),

@@ -31,10 +31,8 @@ lint_off -rule UNUSEDSIGNAL -file "*/lookup.sv" -match "*'nh_second_data'*"
 lint_off -rule UNUSEDSIGNAL -file "*/lookup_table.sv" -match "*'second_address'*"
 lint_off -rule UNUSEDSIGNAL -file "*/lookup_table.sv" -match "*'second_corrected'*"
 
-// The decoder without register stages has no use for its clock, and the
-// split decoder takes only the check bits of the re-encoded word.
-lint_off -rule UNUSEDSIGNAL -file "*/lookup_decode.sv" -match "*'clk'*"
-lint_off -rule UNUSEDSIGNAL -file "*/lookup_decode.sv" -match "*'recoded'*"
+// The decoder without register stages has no use for its clock.
+lint_off -rule UNUSEDSIGNAL -file "*/lookup_check.sv" -match "*'clk'*"
 
 // The transit router has no next-hop table.
 lint_off -rule UNUSEDSIGNAL -file "*/lookup.sv" -match "*'nh_rd_index'*"

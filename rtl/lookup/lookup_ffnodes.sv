@@ -51,7 +51,7 @@ module lookup_ffnodes #(
   // ---------------------------------------------------------------------------
   initial for (int n = 1; n <= COUNT; n++) code[n] = '0;
 
-  lookup_encode #(.K(WIDTH)) u_enc (
+  secded_enc #(.K(WIDTH)) u_enc (
     .data (write_data),
     .code (write_code)
   );
@@ -63,7 +63,7 @@ module lookup_ffnodes #(
   // Every separator is decoded on every cycle, so the walk reads corrected
   // values one cycle after any write.
   for (genvar n = 1; n <= COUNT; n++) begin : g_node
-    lookup_decode #(.K(WIDTH), .STAGES(1)) u_dec (
+    lookup_check #(.K(WIDTH)) u_dec (
       .clk           (clk),
       .code          (code[n]),
       .data          (separator[n]),
@@ -129,13 +129,11 @@ module lookup_ffnodes #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (host_wait) begin
-      host_read_data     <= separator[host_index];
-      host_corrected     <= corrected[host_index];
-      host_uncorrectable <= separator_error[host_index];
-    end
-  end
+  // The decoded copy holds its value through the cycle of host_done, because
+  // a scrub write-back waits for the host operation to end.
+  assign host_read_data     = separator[host_index];
+  assign host_corrected     = corrected[host_index];
+  assign host_uncorrectable = separator_error[host_index];
 
   // ---------------------------------------------------------------------------
   // Error counters

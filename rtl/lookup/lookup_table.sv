@@ -8,6 +8,7 @@ module lookup_table #(
   parameter int DECODE      = 1,
   parameter int SECOND_PORT = 0,
   parameter int BANKS       = 1,
+  parameter bit RAW_REG     = 1,
   parameter int ADDR_W      = $clog2(DEPTH),
   parameter int CODE_W      = WIDTH + router_pkg::secded_checks(WIDTH)
 ) (
@@ -37,10 +38,10 @@ module lookup_table #(
   output logic [31:0]       counters
 );
 
-  localparam int READ_DELAY = 2 + DECODE + (BANKS > 1 ? 1 : 0);
+  localparam int READ_DELAY = (RAW_REG ? 2 : 1) + DECODE + (BANKS > 1 ? 1 : 0);
   localparam int PORTS      = (SECOND_PORT != 0) ? 2 : 1;
 
-  typedef enum logic [1:0] {IDLE, READ, WAIT, WRITE} maint_state_t;
+  typedef enum logic [2:0] {IDLE, READ, WAIT, FIX, WRITE} maint_state_t;
 
   maint_state_t       state;
   logic               op_host;
@@ -49,7 +50,7 @@ module lookup_table #(
   logic               scrub_pending;
   logic [ADDR_W-1:0]  maint_address;
   logic [ADDR_W-1:0]  scrub_address;
-  logic [WIDTH-1:0]   maint_data;
+  logic [WIDTH-1:0]   encode_source;
   logic [READ_DELAY-1:0] issued;
   logic               read_go;
   logic               write_go;
@@ -78,8 +79,14 @@ module lookup_table #(
   assign read_go  = (state == READ)  && !lookup_next;
   assign write_go = (state == WRITE) && !lookup_next;
 
-  lookup_encode #(.K(WIDTH)) u_enc (
-    .data (maint_data),
+  // A host write encodes the window data in every cycle of its WRITE state.
+  // A scrub write-back first takes the corrected data into write_code and
+  // encodes it there a cycle later, so neither path runs a decoder into an
+  // encoder.
+  assign encode_source = op_host ? host_data : write_code[WIDTH-1:0];
+
+  secded_enc #(.K(WIDTH)) u_enc (
+    .data (encode_source),
     .code (encoded)
   );
 
@@ -87,7 +94,9 @@ module lookup_table #(
     maint_read    <= read_go && !rst;
     maint_write   <= write_go && !rst;
     write_address <= maint_address;
-    write_code    <= encoded;
+    if (state == WRITE && op_host) write_code                    <= encoded;
+    else if (state == FIX)         write_code[CODE_W-1:WIDTH]     <= encoded[CODE_W-1:WIDTH];
+    else if (captured)             write_code[WIDTH-1:0]          <= lookup_data;
   end
 
   assign read_address[0] = maint_read ? maint_address : lookup_address;
@@ -106,9 +115,14 @@ module lookup_table #(
     .read_data     (read_code)
   );
 
-  always_ff @(posedge clk) raw <= read_code[0];
+  // LUT RAM reads need no second register after the read register
+  if (RAW_REG) begin : g_raw
+    always_ff @(posedge clk) raw <= read_code[0];
+  end else begin : g_no_raw
+    assign raw = read_code[0];
+  end
 
-  lookup_decode #(.K(WIDTH), .STAGES(DECODE)) u_dec (
+  lookup_check #(.K(WIDTH), .SYNDROME_REG(DECODE >= 2), .DATA_REG(DECODE >= 1)) u_dec (
     .clk           (clk),
     .code          (raw),
     .data          (lookup_data),
@@ -121,21 +135,23 @@ module lookup_table #(
   // ---------------------------------------------------------------------------
   if (SECOND_PORT != 0) begin : g_second
     logic              collide;
-    logic [CODE_W-1:0] collide_code;
     logic [CODE_W-1:0] second_raw;
     logic              second_corrected;
 
     assign read_address[1] = second_address;
 
     // The block returns undefined data when its other port writes the same
-    // word, so the written codeword is substituted.
-    always_ff @(posedge clk) begin
-      collide      <= maint_write && (write_address == second_address);
-      collide_code <= write_code;
-      second_raw   <= collide ? collide_code : read_code[1];
+    // word, so the written codeword is substituted. It stays in write_code
+    // until the next maintenance operation.
+    always_ff @(posedge clk) collide <= maint_write && (write_address == second_address);
+
+    if (RAW_REG) begin : g_second_raw
+      always_ff @(posedge clk) second_raw <= collide ? write_code : read_code[1];
+    end else begin : g_second_direct
+      assign second_raw = collide ? write_code : read_code[1];
     end
 
-    lookup_decode #(.K(WIDTH), .STAGES(1)) u_dec_second (
+    lookup_check #(.K(WIDTH), .SYNDROME_REG(DECODE >= 2), .DATA_REG(DECODE >= 1)) u_dec_second (
       .clk           (clk),
       .code          (second_raw),
       .data          (second_data),
@@ -154,7 +170,7 @@ module lookup_table #(
 
   always_ff @(posedge clk) begin
     if (rst) issued <= '0;
-    else     issued <= {issued[READ_DELAY-2:0], maint_read};
+    else     issued <= READ_DELAY'({issued, maint_read});
   end
 
   always_ff @(posedge clk) begin
@@ -165,9 +181,7 @@ module lookup_table #(
       host_is_write <= 1'b0;
       scrub_pending <= 1'b0;
       scrub_address <= '0;
-      host_done     <= 1'b0;
     end else begin
-      host_done <= 1'b0;
 
       if (host_start) begin
         host_pending  <= 1'b1;
@@ -181,7 +195,6 @@ module lookup_table #(
             host_pending  <= 1'b0;
             op_host       <= 1'b1;
             maint_address <= host_index;
-            maint_data    <= host_data;
             state         <= host_is_write ? WRITE : READ;
           end else if (scrub_pending) begin
             scrub_pending <= 1'b0;
@@ -195,20 +208,19 @@ module lookup_table #(
 
         WAIT: if (captured) begin
           if (op_host) begin
-            host_done <= 1'b1;
-            state     <= IDLE;
+            state <= IDLE;
           end else if (decoded_corrected) begin
-            maint_data <= lookup_data;
-            state      <= WRITE;
+            state <= FIX;
           end else begin
             scrub_address <= (scrub_address == ADDR_W'(DEPTH - 1)) ? '0 : scrub_address + 1'b1;
             state         <= IDLE;
           end
         end
 
+        FIX: state <= WRITE;
+
         WRITE: if (write_go) begin
-          if (op_host) host_done <= 1'b1;
-          else scrub_address <= (scrub_address == ADDR_W'(DEPTH - 1)) ? '0 : scrub_address + 1'b1;
+          if (!op_host) scrub_address <= (scrub_address == ADDR_W'(DEPTH - 1)) ? '0 : scrub_address + 1'b1;
           state <= IDLE;
         end
 
@@ -217,13 +229,17 @@ module lookup_table #(
     end
   end
 
+  // A host read leaves its word in write_code, which holds it until the
+  // next maintenance operation, so the window can take it a cycle later.
   always_ff @(posedge clk) begin
+    host_done <= ((captured && op_host) || (write_go && op_host)) && !rst;
     if (captured && op_host) begin
-      host_read_data     <= lookup_data;
       host_corrected     <= decoded_corrected;
       host_uncorrectable <= lookup_error;
     end
   end
+
+  assign host_read_data = write_code[WIDTH-1:0];
 
   // ---------------------------------------------------------------------------
   // Error counters

@@ -261,7 +261,7 @@ module policer #(
 
   always_ff @(posedge core_clk) state_raw <= state_read_code[0];
 
-  lookup_decode #(.K(STATE_W), .STAGES(1)) u_state_dec (
+  lookup_check #(.K(STATE_W), .SYNDROME_REG(1), .DATA_REG(0)) u_state_dec (
     .clk           (core_clk),
     .code          (state_raw),
     .data          (state_ram),
@@ -269,7 +269,7 @@ module policer #(
     .uncorrectable (state_ram_uncorrectable)
   );
 
-  lookup_encode #(.K(STATE_W)) u_state_enc (
+  secded_enc #(.K(STATE_W)) u_state_enc (
     .data (state_write_data),
     .code (state_write_code)
   );
@@ -356,12 +356,12 @@ module policer #(
   logic                     scrub_config_fix [8:11];
   logic [CONFIG_CODE_W-1:0] scrub_config_hold;
 
-  lookup_encode #(.K(CONFIG_W)) u_host_config_enc (
+  secded_enc #(.K(CONFIG_W)) u_host_config_enc (
     .data (data_flat[63:0]),
     .code (host_config_encoded)
   );
 
-  lookup_encode #(.K(CONFIG_W)) u_scrub_config_enc (
+  secded_enc #(.K(CONFIG_W)) u_scrub_config_enc (
     .data (config_ram),
     .code (scrub_config_code)
   );
@@ -393,7 +393,7 @@ module policer #(
 
   always_ff @(posedge core_clk) config_raw <= config_read_code[0];
 
-  lookup_decode #(.K(CONFIG_W), .STAGES(1)) u_config_dec (
+  lookup_check #(.K(CONFIG_W)) u_config_dec (
     .clk           (core_clk),
     .code          (config_raw),
     .data          (config_ram),
@@ -423,8 +423,9 @@ module policer #(
   state_t      current;
 
   logic [19:0] near_ts;
+  logic        writes_early;
 
-  assign near_6       = stateful[6] && stateful[10] && op[6].index == op[10].index && writes_10;
+  assign near_6       = stateful[6] && stateful[10] && op[6].index == op[10].index && writes_early;
   assign far_6        = stateful[6] && stateful[14] && op[6].index == op[14].index && writes[14];
   assign elapsed_ram  = op[6].now - state_q[6].ts;
   assign elapsed_near = op[6].now - near_ts;
@@ -507,11 +508,28 @@ module policer #(
     config_bad_10 <= config_bad_9;
   end
 
-  // stamp that the t10 operation will store when it writes
-  always_comb begin
-    near_ts = op[10].now;
-    if (op[10].kind == OP_STATE_WRITE) near_ts = data_flat[63:44];
-    if (op[10].kind == OP_SCRUB_STATE && !(profile[10] != 8'd0 && stale_10)) near_ts = state_10.ts;
+  // Whether the t10 operation writes, and the stamp it stores, are decided
+  // at t9 from the same inputs, so the t6 forward choice starts from
+  // registers rather than from the colour logic.
+  logic error_9;
+  logic policed_9;
+
+  assign policed_9 = profile[9] != 8'd0;
+  assign error_9   = !state_ok[9] || (policed_9 && config_bad_9);
+
+  always_ff @(posedge core_clk) begin
+    near_ts <= op[9].now;
+    if (op[9].kind == OP_STATE_WRITE) near_ts <= data_flat[63:44];
+    if (op[9].kind == OP_SCRUB_STATE && !(policed_9 && stale_9)) near_ts <= state_9.ts;
+
+    case (op[9].kind)
+      OP_PACKET:      writes_early <= op[9].valid && !error_9 && policed_9;
+      OP_STATE_WRITE: writes_early <= op[9].valid;
+      OP_SCRUB_STATE: writes_early <= op[9].valid && !error_9
+                                      && ((policed_9 && stale_9) || (state_cor[9] && !state_fwd[9]));
+      default:        writes_early <= 1'b0;
+    endcase
+    if (core_rst) writes_early <= 1'b0;
   end
 
   // ===========================================================================
