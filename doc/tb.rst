@@ -38,13 +38,24 @@ Model               Behaviour
 ``zbt_sram``        Two of them, 1M x 36 each. An address and command every
                     cycle, write data two edges after its address, read data
                     driven 3.8 ns after the next edge and held 1.5 ns past
-                    the one after. Bits of a stored word can be flipped.
+                    the one after, both seen at the FPGA pins 4.5 ns later
+                    (board delays below). Bits of a stored word can be
+                    flipped.
 ``spi_host``        Mode 0 at 12.5 MHz. Register write, read and a frame one
                     bit short. Table window writes and reads.
 ==================  ===========================================================
 
 The SRAM feedback inputs return the SRAM clock over a 1.2 ns trace. The
 reference clocks run at 25 MHz (+20 ppm) and 40 MHz (−30 ppm).
+
+The primitive models switch with no delay, so the SRAM models add the board
+delays of the SRAM controller's I/O timing budget. Clock, address, control and
+write data reach the SRAM 4.0 ns after the FPGA edge (I/O-cell clock to pad of
+3.5 ns and a 0.5 ns trace), and read data returns over another 0.5 ns trace.
+Because the outbound paths are matched, the models sample them at the FPGA
+pins and move only the returning data by the whole 4.5 ns. A read issued in
+``sram_clk`` cycle *a* is then valid at the FPGA pins from 2.61 to 3.30 cycles
+after the address leaves at *a* + 1, around the capture edge at *a* + 4.
 
 2 Checks
 ========
@@ -75,6 +86,17 @@ demodulator sent. This ties each merge sequence number to one packet, so the
 decision and admission of every packet can be compared with what the case
 expects.
 
+A packet that a case expects to be punted may instead be dropped with reason
+PUNT_FULL or PUNT_RATE, because the punt FIFO and its rate limit decide that.
+The reference model checks the choice exactly. The ``exceptions`` case raises
+the punt rate and burst for its first part and accepts no such drop there.
+
+After a core reset the merge starts again at sequence 0 and ``core_time`` 0,
+and the uplinks skip the frames committed before it, so the next visible
+frame of each port may pass over any number of frames sent earlier. The
+model then restarts with its table contents kept, as the table RAMs keep
+theirs.
+
 2.3 Reference model
 -------------------
 
@@ -101,11 +123,20 @@ commands every cycle, and count reads of words never written.
 3 Cases
 =======
 
-The CI set is listed in ``tests/cases/ci.list`` and run by ``make test`` on
-four cores. Each case prints ``PASS`` or ``FAIL`` with a reason, and the
-runner closes with ``N passed, N failed`` and a non-zero exit on any failure.
-A case with no verdict, a crash, a run past its time limit or a testbench
-that did not build counts as failed.
+The CI set is listed in ``tests/cases/ci.list`` and run by ``make test``.
+CI has the machine to itself, so both variants build at once on six cores
+each (``TB_BUILD_JOBS``) and the cases run twelve at a time (``TB_JOBS``).
+Each case prints ``PASS`` or ``FAIL`` with a reason, and the runner closes
+with ``N passed, N failed``, then the number of known misses, and a non-zero
+exit on any failure. A case with no verdict, a crash, a run past its time
+limit or a testbench that did not build counts as failed.
+
+A case that fails on a known fault of a unit is listed in
+``tests/cases/known_misses.txt`` with the unit and a one-line reason. The
+runner reports it as ``MISS`` and does not count it as failed. A listed case
+that passes is reported as an unexpected pass and counted as failed, and so
+is a listed case that is not in the case list, so the list follows the
+faults it names.
 
 The cases are listed below.
 
@@ -181,15 +212,21 @@ and uplink FIFO words per byte.
 =============================
 
 Icarus cannot read the SystemVerilog sources, so ``make tb-fourstate`` has
-Yosys elaborate them into plain Verilog (``proc`` only, no optimization or
-mapping) and runs that in Icarus with the primitive models. Every control
+Yosys elaborate them into plain Verilog (``proc``, and ``bwmuxmap`` for the
+bit-wise multiplexers that the Verilog writer cannot print, with no
+optimization or technology mapping) and runs that in Icarus with the
+primitive models. The I/O buffer declarations of the flow stand in for BB
+during elaboration, and the block RAM model is cut out of the Yosys cell
+library, whose other cells would clash with the primitive models. The
+elaborated netlist has its variant built in. Every control
 output (IRQ_N, MISO, the SRAM address and controls, the credit and downlink
 LVDS outputs) is sampled at 40 MHz from 10 us after reset to 40 us and must
 never be unknown. The SRAM data buses are pulled low in this run.
 
 ``make tb-netlist`` builds the testbench around the netlist that the flow
-writes (``router_top_synth.v``) with the Yosys cell models and runs the
-``smoke`` case. A netlist has no observation signals, so only the link-level
+writes (``router_top_synth.v`` in the folder of the synthesis profile,
+``fast`` unless ``TB_NETLIST_PROFILE`` names another) with the Yosys cell
+models and runs the ``smoke`` case. A netlist has no observation signals, so only the link-level
 checks apply. Both targets fail when their input cannot be made, for example
 when the sources do not elaborate in Yosys or the netlist is missing.
 
@@ -198,5 +235,5 @@ when the sources do not elaborate in Yosys or the netlist is missing.
 
 TABLE_ERROR cannot be caused from the pins, because the table window adds
 check bits on every write, so no case reaches it. Setup and hold on the SRAM
-and LVDS pins are left to static timing, because the primitive models have no
-delays.
+and LVDS pins are left to static timing. The SRAM models place the read data
+with the budget's nominal board delays but do not vary them over the corners.

@@ -3,10 +3,14 @@
 # ============================================================================
 
 TB_DIR      := $(BUILD)/tb
-TB_JOBS     ?= 4
+TB_JOBS     ?= 12
 TB_VARIANTS ?= access transit
 TB_CASES    ?= tests/cases/ci.list
+TB_MISSES   ?= tests/cases/known_misses.txt
 TB_FULL     ?= tests/cases/full.list
+
+# CI has the machine to itself: both variants build at once, six cores each
+TB_BUILD_JOBS ?= 6
 
 TB_SOURCES  := tb/tb_pkg.sv tb/demod_tx.sv tb/mod_rx.sv tb/zbt_sram.sv tb/spi_host.sv \
                tb/tb_top.sv
@@ -18,7 +22,7 @@ TB_RTL       = $(TB_PACKAGES) \
                $(sort $(wildcard sim/primitives/*.v))
 
 # the design is linted elsewhere, so its style warnings are not repeated here
-TB_VFLAGS   := --timing --cc --exe --build -j 3 --top-module tb_top \
+TB_VFLAGS    = --timing --cc --exe --build -j $(TB_BUILD_JOBS) --output-split 20000 --top-module tb_top \
                --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
                -CFLAGS -O1 -CFLAGS -std=c++17 -Itb -Imodel/dpi
@@ -30,7 +34,7 @@ variant_number = $(if $(filter transit,$(1)),1,0)
 # a failed build leaves no stamp, so the runner fails every case of it; a
 # model that does not build leaves a testbench whose cases fail on that
 tb-build:
-	@for variant in $(TB_VARIANTS); do \
+	@for variant in $(TB_VARIANTS); do ( \
 	  rm -f $(TB_DIR)/$$variant/built; \
 	  mkdir -p $(TB_DIR)/$$variant; \
 	  python3 tb/obs_probe.py rtl $(TB_DIR)/$$variant/tb_obs.svh; \
@@ -49,12 +53,12 @@ tb-build:
 	       && cp $(TB_DIR)/$$variant/obj_plain/tb_$$variant $(TB_DIR)/$$variant/obj/; } \
 	  && touch $(TB_DIR)/$$variant/built \
 	  || { echo "tb-build: $$variant failed, see $(TB_DIR)/$$variant/build_plain.log"; \
-	       grep -m 5 '%Error' $(TB_DIR)/$$variant/build_plain.log; }; \
-	done
+	       grep -m 5 '%Error' $(TB_DIR)/$$variant/build_plain.log; } ) & \
+	done; wait
 
 test:
 	-@$(MAKE) --no-print-directory tb-build tb-selftest-build
-	python3 tb/run_cases.py --build $(TB_DIR) --jobs $(TB_JOBS) $(TB_CASES)
+	python3 tb/run_cases.py --build $(TB_DIR) --jobs $(TB_JOBS) --misses $(TB_MISSES) $(TB_CASES)
 
 test-full:
 	-@$(MAKE) --no-print-directory tb-build
@@ -65,13 +69,16 @@ test-full:
 tb-selftest-build:
 	@mkdir -p $(TB_DIR)/selftest
 	@rm -f $(TB_DIR)/selftest/built
-	verilator --binary --timing -j 3 --top-module link_selftest --timescale 1ns/1ps \
+	verilator --binary --timing -j $(TB_BUILD_JOBS) --top-module link_selftest --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-ZERODLY -Mdir $(TB_DIR)/selftest/obj -o link_selftest \
 	  rtl/common/router_pkg.sv tb/tb_pkg.sv tb/demod_tx.sv tb/mod_rx.sv tb/link_selftest.sv \
 	  > $(TB_DIR)/selftest/build.log 2>&1 && touch $(TB_DIR)/selftest/built
 
 # Icarus cannot read the SystemVerilog sources, so Yosys elaborates them into
-# plain Verilog first; no optimization or mapping is applied
+# plain Verilog first; no optimization or mapping is applied. The flow's I/O
+# buffer declarations stand in for the techmap-only BB, and the block RAM
+# model is cut out of the Yosys cell library, whose other cells would clash
+# with the primitive models
 TB_RTL_ONLY = $(filter-out sim/primitives/%,$(TB_RTL))
 YOSYS_SHARE ?= $(shell yosys-config --datdir 2>/dev/null)
 
@@ -81,11 +88,13 @@ tb-fourstate:
 	  number=$$( [ $$variant = transit ] && echo 1 || echo 0 ); \
 	  yosys -q -l $(TB_DIR)/fourstate/yosys_$$variant.log -p "read_slang --compat vcs \
 	    --unroll-limit 100000 --empty-blackboxes -G VARIANT=$$number --top router_top \
-	    $(YOSYS_SHARE)/ecp5/cells_bb.v $(TB_RTL_ONLY); proc; opt_clean; \
+	    $(YOSYS_SHARE)/ecp5/cells_bb.v flow/io_cells.v $(TB_RTL_ONLY); proc; bwmuxmap; opt_clean; \
 	    write_verilog -noattr $(TB_DIR)/fourstate/router_top_$$variant.v" || exit 1; \
+	  sed -n '/^module DP16KD/,/^endmodule/p' $(YOSYS_SHARE)/ecp5/cells_sim.v > $(TB_DIR)/fourstate/dp16kd_sim.v; \
+	  grep -q '^endmodule' $(TB_DIR)/fourstate/dp16kd_sim.v || { echo "FAIL fourstate: no DP16KD model in the Yosys cell library"; exit 1; }; \
 	  iverilog -g2012 -o $(TB_DIR)/fourstate/sim_$$variant -s tb_fourstate -P tb_fourstate.VARIANT=$$number \
 	    $(TB_DIR)/fourstate/router_top_$$variant.v $(sort $(wildcard sim/primitives/*.v)) \
-	    tb/tb_fourstate.sv || exit 1; \
+	    $(TB_DIR)/fourstate/dp16kd_sim.v tb/tb_fourstate.sv || exit 1; \
 	  vvp -n $(TB_DIR)/fourstate/sim_$$variant | tee $(TB_DIR)/fourstate/run_$$variant.log; \
 	  grep -q '^PASS fourstate' $(TB_DIR)/fourstate/run_$$variant.log || exit 1; \
 	done
@@ -93,16 +102,17 @@ tb-fourstate:
 # smoke case on the synthesized netlist, which has no observation signals, so
 # only the link-level checks apply; the flow must have written the netlist
 TB_NETLIST_VARIANT ?= access
-TB_NETLIST = $(BUILD)/flow/$(TB_NETLIST_VARIANT)/router_top_synth.v
+TB_NETLIST_PROFILE ?= fast
+TB_NETLIST ?= $(BUILD)/flow/$(TB_NETLIST_VARIANT)/$(TB_NETLIST_PROFILE)/router_top_synth.v
 
 tb-netlist:
-	@test -f $(TB_NETLIST) || { echo "FAIL netlist smoke: $(TB_NETLIST) missing, run make synth VARIANT=$(TB_NETLIST_VARIANT)"; exit 1; }
+	@test -f $(TB_NETLIST) || { echo "FAIL netlist smoke: $(TB_NETLIST) missing, run make flow-synth VARIANT=$(TB_NETLIST_VARIANT)"; exit 1; }
 	@mkdir -p $(TB_DIR)/netlist
 	@echo "// netlist: no observation signals" > $(TB_DIR)/netlist/tb_obs.svh
 	verilator $(TB_VFLAGS) -GVARIANT=$(call variant_number,$(TB_NETLIST_VARIANT)) +define+TB_NETLIST \
-	  -I$(TB_DIR)/netlist -Mdir $(TB_DIR)/netlist/obj -o tb_netlist \
-	  $(YOSYS_SHARE)/ecp5/cells_sim.v $(TB_NETLIST) $(sort $(wildcard sim/primitives/*.v)) \
-	  $(TB_SOURCES) tb/tb_main.cpp > $(TB_DIR)/netlist/build.log 2>&1 \
+	  -I$(TB_DIR)/netlist -I$(YOSYS_SHARE)/ecp5 -Mdir $(TB_DIR)/netlist/obj -o tb_netlist \
+	  $(YOSYS_SHARE)/ecp5/cells_sim.v $(TB_NETLIST) $(filter-out sim/primitives/BB.v,$(sort $(wildcard sim/primitives/*.v))) \
+	  rtl/common/router_pkg.sv $(TB_SOURCES) tb/tb_main.cpp > $(TB_DIR)/netlist/build.log 2>&1 \
 	  || { echo "FAIL netlist smoke: build failed, see $(TB_DIR)/netlist/build.log"; exit 1; }
 	cd $(TB_DIR)/netlist && ./obj/tb_netlist +case=smoke +limit_us=1500 | tee run.log
 	@grep -q '^PASS smoke' $(TB_DIR)/netlist/run.log

@@ -83,8 +83,9 @@ module mod_rx #(
 
   function automatic void code_error();
     int recent;
+    // counted here and judged at the end, since a reset of the transmit side
+    // legitimately cuts the symbol stream
     mod_code_errors[PORT]++;
-    tb_error($sformatf("downlink %0d code error", PORT));
     code_window.push_back(int'(symbol_count));
     recent = 0;
     foreach (code_window[i]) if (symbol_count - code_window[i] < 256) recent++;

@@ -28,6 +28,21 @@ def read_list(path):
     return cases
 
 
+def read_misses(path):
+    misses = {}
+    if path is None:
+        return misses
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split(None, 3)
+        if len(fields) < 4 or fields[0] not in ("access", "transit", "selftest"):
+            sys.exit(f"{path}:{number}: expected '<access|transit|selftest> <case> <unit> <reason>'")
+        misses[(fields[0], fields[1])] = (fields[2], fields[3])
+    return misses
+
+
 def run_one(build, variant, name, options, log_dir):
     binary = build / variant / "obj" / f"tb_{variant}"
     if variant == "selftest":
@@ -71,6 +86,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--report")
+    parser.add_argument("--misses", help="known misses: listed failures are not counted")
     parser.add_argument("list")
     args = parser.parse_args()
 
@@ -80,24 +96,44 @@ def main():
     cases = read_list(args.list)
     if not cases:
         sys.exit(f"{args.list}: no cases")
+    misses = read_misses(args.misses)
 
+    # A listed case that fails is a known miss. A listed case that passes
+    # fails the run, so the list never outlives the fault it names.
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_one, build, variant, name, options, log_dir)
+        futures = [(variant, name, pool.submit(run_one, build, variant, name, options, log_dir))
                    for variant, name, options in cases]
-        for future in futures:
+        for variant, name, future in futures:
             label, passed, reason, elapsed, report = future.result()
-            print(f"{'PASS' if passed else 'FAIL'} {label}: {reason} [{elapsed:.0f} s]", flush=True)
-            results.append((label, passed, report))
+            miss = misses.get((variant, name))
+            if miss and not passed:
+                verdict = "MISS"
+                reason = f"known miss ({miss[0]}: {miss[1]}); {reason}"
+            elif miss:
+                verdict = "FAIL"
+                reason = f"unexpected pass, remove it from the known misses; {reason}"
+                passed = False
+            else:
+                verdict = "PASS" if passed else "FAIL"
+            print(f"{verdict} {label}: {reason} [{elapsed:.0f} s]", flush=True)
+            results.append((label, verdict, report))
 
     if args.report:
         with open(args.report, "w") as out:
-            for label, passed, report in results:
-                out.write(f"{label} {'PASS' if passed else 'FAIL'}\n{report}\n")
+            for label, verdict, report in results:
+                out.write(f"{label} {verdict}\n{report}\n")
 
-    passed = sum(1 for _, ok, _ in results if ok)
-    failed = len(results) - passed
+    listed = {(variant, name) for variant, name, _ in cases}
+    for variant, name in sorted(set(misses) - listed):
+        print(f"FAIL {variant}/{name}: listed as a known miss but not in {args.list}")
+        results.append((f"{variant}/{name}", "FAIL", ""))
+
+    passed = sum(1 for _, verdict, _ in results if verdict == "PASS")
+    known = sum(1 for _, verdict, _ in results if verdict == "MISS")
+    failed = len(results) - passed - known
     print(f"{passed} passed, {failed} failed")
+    print(f"{known} known misses")
     return 1 if failed else 0
 
 

@@ -173,20 +173,26 @@
     reg_w({U_INGRESS, REG_PUNT_RATE}, 32'd65535);
     reg_w({U_INGRESS, REG_PUNT_BURST}, 32'd64);
 
-    // reasons 1 to 7 on every port
+    // reasons 1 to 7 on every port, all within the raised punt budget
     for (int reason = 1; reason <= 7; reason++)
-      for (int port = 0; port < 4; port++) send(exception_packet(port, reason));
+      for (int port = 0; port < 4; port++) begin
+        p = exception_packet(port, reason);
+        p.punt_may_drop = 0;
+        send(p);
+      end
     // reserved protocol code from the link
     p = make_ipv4(0, seq_next[0]++, 64, 32'h0A00_0001, 0, 64, case_tag);
     p.proto = PROTO_RSVD;
     p.expect_action = 1;
     p.expect_reason = 7;
+    p.punt_may_drop = 0;
     send(p);
     // too short for its header
     p = make_ipv4(1, seq_next[1]++, 24, 32'h0A00_0001, 0, 64, case_tag);
     p.bytes = p.bytes[0:15];
     p.expect_action = 1;
     p.expect_reason = 7;
+    p.punt_may_drop = 0;
     send(p);
     drain(150.0);
 
@@ -222,7 +228,7 @@
     reg_w({U_INGRESS, REG_PUNT_BURST}, 32'd1);
     for (int i = 0; i < 4; i++) begin
       p = exception_packet(0, 3);
-      p.expect_action = -1;
+      p.punt_may_drop = 1;
       send(p);
     end
     drain(60.0);
@@ -380,28 +386,32 @@
     return (order == 0) ? {a, b} : {b, a};
   endfunction
 
-  // locate the first byte of a stored packet by its tail tag, or return -1
+  // Locate the first byte of a stored packet, or return -1. The queue
+  // manager keeps a queue's last partial word on chip, so the tail tag of the
+  // newest packet may not be in the SRAMs yet. The search therefore matches
+  // the addresses and the start of the payload, which no rewrite touches.
   static function automatic longint find_record(tb_packet p);
-    byte unsigned tag[8];
-    for (int i = 0; i < 8; i++) tag[i] = p.bytes[p.length() - 8 + i];
+    localparam int SPAN = 24;
+    byte unsigned pattern[SPAN];
+    int           from;
+    from = (p.proto == PROTO_MPLS) ? 16 : 12;
+    for (int i = 0; i < SPAN; i++) pattern[i] = p.bytes[from + i];
     foreach (u_sram_a.written[address])
       for (int order = 0; order < 2; order++) begin
         for (int start = 0; start < 9; start++) begin
           bit hit;
           hit = 1;
-          for (int i = 0; i < 8 && hit; i++) begin
+          for (int i = 0; i < SPAN && hit; i++) begin
             int byte_index, word;
             logic [71:0] value;
             byte_index = start + i;
             word = address + byte_index / 9;
             value = buffer_word(word, order);
-            if (value[71 - 8 * (byte_index % 9) -: 8] != tag[i]) hit = 0;
+            if (value[71 - 8 * (byte_index % 9) -: 8] != pattern[i]) hit = 0;
           end
           if (hit) begin
-            longint end_byte;
-            end_byte    = longint'(address) * 9 + start + 7;
             found_order = order;
-            return end_byte - p.length() + 1;
+            return longint'(address) * 9 + start - from;
           end
         end
       end
@@ -448,6 +458,11 @@
     end
     mod_drain_mbps[0] = 800.0;
     drain(150.0);
+    // nothing is expected out after a double error, so wait for the reader to
+    // reach the record instead
+    if (flips > 1)
+      for (int waited = 0; waited < 150 && ev_flush.size() == 0 && missing_observation == ""; waited++)
+        #1us;
     if (flips > 1) begin
       if (marker.delivered > 0) tb_error("packet with a double-error descriptor was forwarded");
       if (ev_flush.size() == 0 && missing_observation == "")
@@ -538,6 +553,8 @@
     background_traffic(20);
     #15us;
     check_merge_order = 0;
+    // a frame in progress at the reset ends with K_ABORT
+    allow_downlink_aborts = 1;
 `ifdef TB_HAVE_INGRESS
     // every unit takes core_rst from the shell
     force dut.u_core.u_ingress.core_rst = 1'b1;
@@ -565,8 +582,7 @@
 `endif
     // a register access in the first cycles after the release
     reg_expect({U_SHELL, REG_ID}, 32'h5052_0001, "shell ID after core reset");
-    // tables are cleared with the core, so they are written again
-    write_routes(0);
+    // the table RAMs keep their contents, so the routes are not written again
     after_reset_traffic();
     drain(300.0);
     pass_note = "core reset alone: no damaged frame, traffic after it forwarded";
@@ -577,6 +593,8 @@
     write_routes(0);
     background_traffic(20);
     #20us;
+    // packets being sent at the reset end with K_ABORT
+    allow_downlink_aborts = 1;
 `ifdef TB_HAVE_SRAM_CTRL
     `TB_HOLD_RESET(dut.u_core.u_sram.sram_rst, dut.u_core.u_sram.sram_clk, 2000.0)
 `else
@@ -656,7 +674,7 @@
       end
     drain(150.0);
     for (int i = 0; i < 4; i++)
-      if (i != 2 && mod_cut_frames[i] + mod_aborts[i] + mod_crc_errors[i] > 0)
+      if (i != 2 && mod_cut_frames[i] + mod_aborts[i] + mod_crc_errors[i] + mod_code_errors[i] > 0)
         tb_error($sformatf("downlink %0d disturbed while downlink 2 was down", i));
     expect_no_downlink_errors = 0;
     mod_silent[2] = 0;
@@ -717,10 +735,15 @@
     write_routes(0);
     wred_profile();
     congest_beam0(60);
-    dropped = count_results(4);
-    if (dropped == 0) tb_error("no WRED drop during congestion");
     mod_drain_mbps[0] = 800.0;
     drain(200.0);
+    drain_admitted(400.0);
+    // the beam's credit returns only as the modulator empties its buffer
+    for (int waited = 0; waited < 200 && mod_occupancy[0] > 0; waited++) #1us;
+    if (mod_occupancy[0] > 0) tb_error("beam 0 buffer of the modulator still not empty");
+    // counted only now, since the last congestion packets are admitted late
+    dropped = count_results(4);
+    if (dropped == 0) tb_error("no WRED drop during congestion");
     #30us;
     // the average decays over the idle time, so nothing more is dropped
     for (int n = 0; n < 12; n++) begin

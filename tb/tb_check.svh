@@ -5,6 +5,7 @@
   string pass_note = "all checks passed";
   bit    check_merge_order = 1;
   bit    expect_no_downlink_errors = 1;
+  bit    allow_downlink_aborts = 0;
   int    frames_checked;
   int    lost_at_port_loss;
 
@@ -32,10 +33,13 @@
       return;
     end
     if (skipped > 0) begin
-      if (tx_line_losses[e.port] == 0)
+      if (merge_reset_skip[e.port])
+        lost_at_port_loss += skipped;
+      else if (tx_line_losses[e.port] == 0)
         tb_error($sformatf("uplink %0d never made %0d good frames visible", e.port, skipped));
       else lost_at_port_loss += skipped;
     end
+    merge_reset_skip[e.port] = 0;
     pending_merge[e.port].push_back(good_frames[e.port].pop_front());
   endfunction
 
@@ -76,13 +80,21 @@
     end else tb_error($sformatf("merge granted port %0d with no visible frame", e.port));
   endfunction
 
-  // after a core reset the merge starts over
+  // After a core reset the merge starts over from sequence 0 and core_time 0,
+  // and the uplinks skip every frame committed before it, so the next
+  // visible frame of each port may pass over any number of sent frames.
+  bit merge_reset_skip[4];
+
   function automatic void merge_restart();
-    merge_last = -1;
+    merge_last     = -1;
+    merge_last_seq = -1;
+    by_seq.delete();
     for (int i = 0; i < 4; i++) begin
       merge_visible_cycle[i].delete();
       pending_merge[i].delete();
+      merge_reset_skip[i] = 1;
     end
+    model_restart();
   endfunction
 
   // --------------------------------------------------------------------------
@@ -98,6 +110,11 @@
     p.dec_action = int'(e.dec.action);
     p.dec_reason = int'(e.dec.reason);
     p.dec_queue  = int'(e.dec.queue);
+
+    // The punt FIFO and its rate limit decide whether a punt is kept, and the
+    // model checks that choice exactly, so only the reason is checked here.
+    if (p.expect_action == 1 && p.punt_may_drop && p.dec_action == 2 && p.dec_reason == 10) return;
+
     if (p.expect_action >= 0 && p.expect_action != p.dec_action)
       tb_error($sformatf("port %0d packet %0d: action %0d, expected %0d (reason %0d)",
                          p.port, p.seq, p.dec_action, p.expect_action, p.dec_reason));
@@ -265,9 +282,9 @@
     if (missing > 0) tb_error($sformatf("%0d expected packets never left a downlink", missing));
     if (expect_no_downlink_errors)
       for (int i = 0; i < 4; i++)
-        if (mod_cut_frames[i] + mod_aborts[i] > 0)
-          tb_error($sformatf("downlink %0d sent %0d cut and %0d aborted frames", i,
-                             mod_cut_frames[i], mod_aborts[i]));
+        if (mod_cut_frames[i] + (allow_downlink_aborts ? 0 : mod_aborts[i]) + mod_code_errors[i] > 0)
+          tb_error($sformatf("downlink %0d sent %0d cut and %0d aborted frames and %0d code errors", i,
+                             mod_cut_frames[i], mod_aborts[i], mod_code_errors[i]));
     if (u_spi.timing_errors > 0)
       tb_error($sformatf("%0d SPI MISO timing violations", u_spi.timing_errors));
     model_final();

@@ -27,7 +27,8 @@ module tb_fourstate;
   pulldown pull_a [35:0] (sram_a_dq);
   pulldown pull_b [35:0] (sram_b_dq);
 
-  router_top #(.VARIANT(VARIANT)) dut (
+  // the elaborated netlist has its variant built in
+  router_top dut (
     .refclk_core (refclk_core), .refclk_tx (refclk_tx), .reset_n (reset_n),
     .up_clk (up_clk), .up_data0 (up_data0), .up_data1 (up_data1), .up_credit (up_credit),
     .dn_clk (dn_clk), .dn_data0 (dn_data0), .dn_data1 (dn_data1), .dn_credit (dn_credit),

@@ -28,9 +28,9 @@
     tb_error($sformatf("model: %s: %s", what, rm_message()));
   endfunction
 
-  // after a domain reset the model starts again from the tables written after it
+  // a core reset restarts everything in the model but the table RAMs
   function automatic void model_restart();
-    void'(rm_init(VARIANT));
+    void'(rm_core_reset());
   endfunction
 
   function automatic void model_host(host_access_t access, int cycle);

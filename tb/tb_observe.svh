@@ -35,6 +35,9 @@
   int        core_cycle;
   bit        core_in_reset;
 
+  // downlink port state as the router reports it
+  bit        dn_port_up[4];
+
   // a unit whose signals are not in the design cannot be observed, so the
   // cases that need it fail with this text
   string     missing_observation;
@@ -163,8 +166,8 @@
       EV_VISIBLE:   begin ev_visible.push_back(e);   observe_visible(e);  model_visible(e);  end
       EV_ELIG:      begin ev_elig.push_back(e);      model_elig(e);                          end
       EV_CREDIT:    begin ev_credit.push_back(e);    model_credit(e);                        end
-      EV_PORT_UP:   begin ev_port.push_back(e);      model_port(e, 1);                       end
-      EV_PORT_DOWN: begin ev_port.push_back(e);      model_port(e, 0);                       end
+      EV_PORT_UP:   begin ev_port.push_back(e);      model_port(e, 1); dn_port_up[e.port] = 1; end
+      EV_PORT_DOWN: begin ev_port.push_back(e);      model_port(e, 0); dn_port_up[e.port] = 0; end
       EV_DEQ:       begin ev_deq.push_back(e);       model_deq(e);                           end
       EV_PAGE_FREE: begin ev_page_free.push_back(e); model_page_free(e);                     end
       EV_FLUSH:     begin ev_flush.push_back(e);     model_flush(e);                         end

@@ -97,6 +97,7 @@ package tb_pkg;
     int              expect_queue;
     int              expect_label;
     bit              allow_drop;
+    bit              punt_may_drop;   // a punt may meet a full FIFO or the rate limit
     longint          merge_seq;
     int              dec_action;
     int              dec_reason;
@@ -116,6 +117,7 @@ package tb_pkg;
       expect_queue   = -1;
       expect_label   = -1;
       allow_drop     = 0;
+      punt_may_drop  = 1;
       merge_seq      = -1;
       dec_action     = -1;
       dec_reason     = -1;

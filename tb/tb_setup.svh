@@ -53,6 +53,10 @@
       for (int i = 0; i < 4; i++) begin
         if (!mod_silent[i] && !mod_paired[i]) up = 0;
         if (!tx_stop[i] && !(tx_far_locked[i] && tx_lock_ps[i] != 0)) up = 0;
+`ifdef TB_OBS_DOWNLINK
+        // the router drops arrivals for a port until it has a credit message
+        if (!mod_silent[i] && !dn_port_up[i]) up = 0;
+`endif
       end
       if (up) return;
       if ($realtime - start > limit_us * 1000.0) begin
@@ -229,6 +233,28 @@
 
   // wait until every packet handed to the demodulators is on the wire and
   // every expected one has left a downlink, or the time runs out
+  // wait until every admitted packet has left, dropped ones aside
+  static task automatic drain_admitted(input real limit_us);
+    real start;
+    bit  done;
+    start = $realtime;
+    forever begin
+      done = 1;
+      foreach (sent_by_tag[key])
+        if (sent_by_tag[key].expect_forward && sent_by_tag[key].enq_result == 0
+            && sent_by_tag[key].delivered == 0) begin
+          done = 0;
+          break;
+        end
+      if (done) break;
+      if ($realtime - start > limit_us * 1000.0) begin
+        tb_error($sformatf("admitted packets still queued %0.0f us after the drain began", limit_us));
+        break;
+      end
+      #1us;
+    end
+  endtask
+
   static task automatic drain(input real limit_us);
     real start;
     bit  done;

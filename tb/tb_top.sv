@@ -30,7 +30,12 @@ module tb_top;
   logic        sram_b_clk, sram_b_ce_n, sram_b_we_n, sram_b_oe_n, sram_b_fb;
   logic        spi_sck, spi_cs_n, spi_mosi, spi_miso, irq_n;
 
+  // a synthesized netlist has its variant built in
+`ifdef TB_NETLIST
+  router_top dut (
+`else
   router_top #(.VARIANT(VARIANT)) dut (
+`endif
     .refclk_core (refclk_core),
     .refclk_tx   (refclk_tx),
     .reset_n     (reset_n),

@@ -5,8 +5,10 @@
 `timescale 1ns / 1ps
 
 module zbt_sram #(
-  parameter real T_CO = 3.8,   // clock to data out (ns), assumed part figure
-  parameter real T_OH = 1.5    // data out hold after the clock (ns)
+  parameter real T_CO   = 3.8,   // clock to data out (ns), assumed part figure
+  parameter real T_OH   = 1.5,   // data out hold after the clock (ns)
+  parameter real T_TO   = 4.0,   // FPGA output register to SRAM pin (ns)
+  parameter real T_BACK = 0.5    // SRAM pin to FPGA pin (ns)
 ) (
   input  logic        clk,
   input  logic [19:0] addr,
@@ -30,7 +32,6 @@ module zbt_sram #(
   int          reads;
   int          unwritten_reads;
   bit          written[int];
-  int          drive_token;
 
   assign dq = (out_enable && !oe_n) ? out_data : 36'hz;
 
@@ -41,7 +42,6 @@ module zbt_sram #(
     writes       = 0;
     reads        = 0;
     unwritten_reads = 0;
-    drive_token  = 0;
   end
 
   always @(posedge clk) begin
@@ -68,32 +68,35 @@ module zbt_sram #(
     stage1_write = !we_n;
     stage1_addr  = addr;
 
-    // read data is driven after the edge that follows its address
-    drive_token++;
+    // Read data is driven after the edge that follows its address. Address,
+    // clock and write data reach the SRAM over matched paths, so they are
+    // sampled here at the FPGA pins, and only the returning data is moved by
+    // the whole board delay. Every edge schedules its own change with the
+    // same offsets, so the changes land in edge order.
     if (read_now) begin
       reads++;
       if (!written.exists(int'(read_addr))) unwritten_reads++;
       fork
-        drive_read(read_addr, drive_token);
+        drive_read(read_addr);
       join_none
-    end else if (out_enable) begin
+    end else begin
       fork
-        release_bus(drive_token);
+        release_bus();
       join_none
     end
   end
 
-  task automatic drive_read(input logic [19:0] address, input int token);
-    #(T_CO);
-    if (token == drive_token) begin
-      out_data   = mem[address];
-      out_enable = 1;
-    end
+  task automatic drive_read(input logic [19:0] address);
+    logic [35:0] word;
+    word = mem[address];
+    #(T_TO + T_CO + T_BACK);
+    out_data   = word;
+    out_enable = 1;
   endtask
 
-  task automatic release_bus(input int token);
-    #(T_OH);
-    if (token == drive_token) out_enable = 0;
+  task automatic release_bus();
+    #(T_TO + T_OH + T_BACK);
+    out_enable = 0;
   endtask
 
   // --------------------------------------------------------------------------

@@ -73,6 +73,12 @@ int rm_init(int variant)
   return 0;
 }
 
+int rm_core_reset(void)
+{
+  model().core_reset();
+  return 0;
+}
+
 void rm_reg_write(long long cycle, int address, int data)
 {
   model().reg_write((uint64_t)cycle, (uint32_t)address, (uint32_t)data);

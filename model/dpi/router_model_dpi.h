@@ -9,6 +9,7 @@
 // | Function          | Arguments (SV types)                                        | Returns                      |
 // |-------------------|-------------------------------------------------------------|------------------------------|
 // | rm_init           | int variant (0 access, 1 transit)                           | 0                            |
+// | rm_core_reset     | none                                                        | 0                            |
 // | rm_reg_write      | longint cycle, int address, int data                        | none                         |
 // | rm_reg_read       | longint cycle, int address, output int expected             | 1 if the model knows the reg |
 // | rm_table_write    | longint cycle, int table, int index, input int words[36]    | none                         |
@@ -43,6 +44,7 @@ extern "C" {
 #endif
 
 int         rm_init(int variant);
+int         rm_core_reset(void);
 void        rm_reg_write(long long cycle, int address, int data);
 int         rm_reg_read(long long cycle, int address, int* expected);
 void        rm_table_write(long long cycle, int table, int index, const int* words);

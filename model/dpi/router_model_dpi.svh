@@ -3,6 +3,7 @@
 // ============================================================================
 
 import "DPI-C" function int    rm_init(int variant);
+import "DPI-C" function int    rm_core_reset();
 import "DPI-C" function void   rm_reg_write(longint cycle, int address, int data);
 import "DPI-C" function int    rm_reg_read(longint cycle, int address, output int expected);
 import "DPI-C" function void   rm_table_write(longint cycle, int table_id, int index, input int words[36]);

@@ -110,6 +110,13 @@ void RouterModel::reset()
   }
 }
 
+void RouterModel::core_reset()
+{
+  TableStore kept = store_;
+  reset();
+  store_ = kept;
+}
+
 bool RouterModel::fail(const std::string& text)
 {
   message_ = text;
@@ -649,8 +656,9 @@ bool RouterModel::dequeue_done(uint64_t cycle, int queue, int bytes, int* expect
 
   int pages = (state.head_pos + packet.record_bytes) / PAGE_BYTES;
   state.head_pos = (state.head_pos + packet.record_bytes) % PAGE_BYTES;
-  state.owned -= pages;
-  pages_pending_ += (uint32_t)pages;
+  state.owned -= pages - state.early_due;
+  pages_pending_ += (uint32_t)(pages - state.early_due);
+  state.early_due = 0;
   state.depth -= (uint32_t)packet.record_bytes;
   if (state.depth == 0) state.wred.empty_since = (uint32_t)cycle;
 
@@ -674,6 +682,7 @@ bool RouterModel::flush(uint64_t cycle, int queue)
   Queue& state = queues_[queue & 127];
   if (state.owned > 1) free_pages_ += (uint32_t)(state.owned - 1);
   state.owned = 1;
+  state.early_due = 0;
   state.records.clear();
   state.eligible_count = state.scheduled_count = 0;
   state.depth = 0;
@@ -764,7 +773,18 @@ bool RouterModel::schedule(uint64_t cycle, int port, int queue, int* expected_qu
   *expected_queue = q;
   eligible_[q]--;
   Queue& state = queues_[q];
+  bool at_head = state.scheduled_count == 0;
   const Stored& packet = state.records[state.scheduled_count++];
+
+  // A descriptor that reaches the end of the head page spends that page
+  // before its length is known, so the reader may free it ahead of the
+  // dequeue done.
+  int descriptor = packet.record_bytes - (int)packet.bytes.size();
+  if (at_head && state.head_pos + descriptor >= PAGE_BYTES) {
+    state.early_due = 1;
+    state.owned--;
+    pages_pending_++;
+  }
 
   int length = (int)packet.bytes.size() + (packet.push ? 4 : 0);
   sent_[beam] = (uint16_t)(sent_[beam] + length);

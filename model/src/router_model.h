@@ -71,6 +71,7 @@ class RouterModel {
 public:
   explicit RouterModel(int variant);
   void reset();
+  void core_reset();   // core_rst alone: table RAM contents are kept
 
   // host accesses, with the addresses and data words written over SPI
   void reg_write(uint64_t cycle, uint32_t address, uint32_t data);
@@ -130,6 +131,7 @@ private:
     int      tail_pos = 0;          // byte offsets within the tail and head pages
     int      head_pos = 0;
     int      owned    = 1;          // every queue keeps its tail page
+    int      early_due = 0;         // head page spent by the descriptor alone
     WredQueue wred;
   };
 

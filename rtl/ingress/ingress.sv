@@ -71,7 +71,8 @@ module ingress
   // --------------------------------------------------------------------------
   // Merge arbiter
   // --------------------------------------------------------------------------
-  logic [3:0]  avail_seen, eligible;
+  logic [3:0]  held_seen, avail_last, eligible, holding, fetching, fetch_start, header_ahead, reading;
+  logic [3:0]  taking_header, header_taken;
   logic        busy, expect_header;
   logic [1:0]  current_port, last_port, next_port;
   logic [1:0]  grant_gap;
@@ -86,7 +87,25 @@ module ingress
   assign port_word = frm_word[current_port];
   assign take      = busy && frm_valid[current_port] && frm_ready[current_port];
   assign take_eop  = take && !expect_header && port_word.flags[6];
-  assign eligible  = avail_seen & frm_avail;
+
+  // A frame is held while frm_avail is high, while its header waits untaken
+  // at the head, and while a prefetched header is on its way there, which
+  // shows as frm_avail falling with no header taken. frm_avail is not
+  // counted in the cycle that takes a header, as it may still stand for that
+  // frame. A port under read shows its own words, which only delays its next
+  // grant, because it is then last in round-robin order.
+  always_comb
+    for (int p = 0; p < 4; p++) begin
+      reading[p]       = busy && current_port == 2'(p);
+      taking_header[p] = take && expect_header && reading[p];
+      header_ahead[p]  = frm_valid[p] && frm_word[p].flags[7] && !reading[p];
+      fetch_start[p]   = avail_last[p] && !frm_avail[p] && !(reading[p] && expect_header)
+                         && !header_taken[p];
+      holding[p]       = (frm_avail[p] && !taking_header[p]) || header_ahead[p] || fetching[p]
+                         || fetch_start[p];
+    end
+
+  assign eligible = held_seen;
 
   always_comb begin
     next_port = last_port;
@@ -108,7 +127,10 @@ module ingress
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      avail_seen    <= '0;
+      held_seen     <= '0;
+      avail_last    <= '0;
+      header_taken  <= '0;
+      fetching      <= '0;
       busy          <= 1'b0;
       expect_header <= 1'b0;
       current_port  <= 2'd0;
@@ -118,7 +140,17 @@ module ingress
       inflight      <= '0;
       pre_lookup    <= '0;
     end else begin
-      avail_seen <= frm_avail;
+      held_seen    <= holding;
+      avail_last   <= frm_avail;
+      header_taken <= taking_header;
+
+      // prefetch seen: set on a falling frm_avail, cleared once the header
+      // shows or the port's granted frame is still waiting for its header
+      for (int p = 0; p < 4; p++)
+        if ((reading[p] && expect_header) || header_ahead[p])
+          fetching[p] <= 1'b0;
+        else if (fetch_start[p])
+          fetching[p] <= 1'b1;
 
       if (grant) begin
         busy          <= 1'b1;
@@ -416,9 +448,15 @@ module ingress
   end
 
 `ifndef SYNTHESIS
-  // Protocol checks
+  // Protocol checks, off from the moment core_rst is asserted, because the
+  // lookup clears its output one clock later than this unit
+  logic checks_on;
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) checks_on <= 1'b0;
+    else          checks_on <= 1'b1;
+
   always_ff @(posedge core_clk)
-    if (lk_res_valid && !looked_valid)
+    if (checks_on && lk_res_valid && !looked_valid)
       $error("ingress: lookup result with no request outstanding");
 `endif
 
