@@ -2,24 +2,40 @@
 # ci.mk — the checks that every landing runs
 # ============================================================================
 
-.PHONY: ci tools-check
+.PHONY: ci ci-checks ci-implement tools-check mutants
 tools-check:
 	@for tool in yosys nextpnr-ecp5 ecppack verilator iverilog g++ python3; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
+# Synthesis and pack run beside the simulations, because one is single
+# threaded and the other takes the remaining cores.
 ci: tools-check
-	$(MAKE) lint
+	@mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory ci-implement > $(BUILD)/ci/implement.log 2>&1 & \
+	implement=$$!; \
+	$(MAKE) --no-print-directory ci-checks; checks=$$?; \
+	wait $$implement; implemented=$$?; \
+	echo "---- synthesis and pack (log $(BUILD)/ci/implement.log)"; \
+	tail -n 25 $(BUILD)/ci/implement.log; \
+	[ $$implemented -eq 0 ] || echo "synthesis or pack FAILED"; \
+	[ $$checks -eq 0 ] || echo "checks FAILED"; \
+	[ $$checks -eq 0 ] && [ $$implemented -eq 0 ]
+
+ci-checks:
+	$(MAKE) flow-lint
+	$(MAKE) pins-check
 	$(MAKE) model-test
 	$(MAKE) unit-test
 	$(MAKE) test
-	$(MAKE) synth VARIANT=access
-	$(MAKE) pack VARIANT=access
 	$(MAKE) mutants
+
+ci-implement:
+	$(MAKE) flow-synth VARIANT=access
+	$(MAKE) flow-pack VARIANT=access
 
 # ----------------------------------------------------------------------------
 # Planted faults: every live row of tests/mutations.tsv must be caught
 # ----------------------------------------------------------------------------
-.PHONY: mutants
 mutants:
 	python3 scripts/mutants.py run
