@@ -71,6 +71,38 @@ module router_core #(
   logic [7:1]  reg_ack;
   logic [31:0] reg_rdata [1:7];
 
+  logic [7:1]  bus_req;
+  logic        bus_we    [1:7];
+  logic [3:0]  bus_index [1:7];
+  logic [15:0] bus_addr  [1:7];
+  logic [31:0] bus_wdata [1:7];
+  logic [7:1]  bus_ack;
+  logic [31:0] bus_rdata [1:7];
+
+  // The host sits in one corner and the units span the die, so each unit
+  // gets its own two register stages each way. Units answer within 16
+  // cycles and the host waits 32, which leaves room for the four added.
+  for (genvar u = 1; u <= 7; u++) begin : g_bus
+    reg_slice u_slice (
+      .clk        (core_clk),
+      .rst        (core_rst),
+      .host_req   (reg_req[u]),
+      .host_we    (reg_we),
+      .host_index (reg_index),
+      .host_addr  (reg_addr),
+      .host_wdata (reg_wdata),
+      .host_ack   (reg_ack[u]),
+      .host_rdata (reg_rdata[u]),
+      .unit_req   (bus_req[u]),
+      .unit_we    (bus_we[u]),
+      .unit_index (bus_index[u]),
+      .unit_addr  (bus_addr[u]),
+      .unit_wdata (bus_wdata[u]),
+      .unit_ack   (bus_ack[u]),
+      .unit_rdata (bus_rdata[u])
+    );
+  end
+
   logic [31:0] core_time;
   logic        scrub_tick;
   logic        punt_pending;
@@ -98,13 +130,13 @@ module router_core #(
     .frm_ready  (frm_ready),
     .frm_word   (frm_word),
     .port_up    (port_up),
-    .reg_req    (reg_req[BUS_UP]),
-    .reg_we     (reg_we),
-    .reg_index  (reg_index),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack[BUS_UP]),
-    .reg_rdata  (reg_rdata[BUS_UP])
+    .reg_req    (bus_req[BUS_UP]),
+    .reg_we     (bus_we[BUS_UP]),
+    .reg_index  (bus_index[BUS_UP]),
+    .reg_addr   (bus_addr[BUS_UP]),
+    .reg_wdata  (bus_wdata[BUS_UP]),
+    .reg_ack    (bus_ack[BUS_UP]),
+    .reg_rdata  (bus_rdata[BUS_UP])
   );
 
   // --------------------------------------------------------------------------
@@ -155,13 +187,13 @@ module router_core #(
     .enq_meta      (enq_meta),
     .punt_pending  (punt_pending),
     .scrub_tick    (scrub_tick),
-    .reg_req       (reg_req[BUS_ING]),
-    .reg_we        (reg_we),
-    .reg_index     (reg_index),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
-    .reg_ack       (reg_ack[BUS_ING]),
-    .reg_rdata     (reg_rdata[BUS_ING])
+    .reg_req       (bus_req[BUS_ING]),
+    .reg_we        (bus_we[BUS_ING]),
+    .reg_index     (bus_index[BUS_ING]),
+    .reg_addr      (bus_addr[BUS_ING]),
+    .reg_wdata     (bus_wdata[BUS_ING]),
+    .reg_ack       (bus_ack[BUS_ING]),
+    .reg_rdata     (bus_rdata[BUS_ING])
   );
 
   lookup #(
@@ -181,13 +213,13 @@ module router_core #(
     .nh_rd_label    (nh_rd_label),
     .nh_rd_err      (nh_rd_err),
     .scrub_tick     (scrub_tick),
-    .reg_req        (reg_req[BUS_LK]),
-    .reg_we         (reg_we),
-    .reg_index      (reg_index),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack[BUS_LK]),
-    .reg_rdata      (reg_rdata[BUS_LK])
+    .reg_req        (bus_req[BUS_LK]),
+    .reg_we         (bus_we[BUS_LK]),
+    .reg_index      (bus_index[BUS_LK]),
+    .reg_addr       (bus_addr[BUS_LK]),
+    .reg_wdata      (bus_wdata[BUS_LK]),
+    .reg_ack        (bus_ack[BUS_LK]),
+    .reg_rdata      (bus_rdata[BUS_LK])
   );
 
   policer #(
@@ -201,13 +233,13 @@ module router_core #(
     .pol_res_valid (pol_res_valid),
     .pol_res       (pol_res),
     .scrub_tick    (scrub_tick),
-    .reg_req       (reg_req[BUS_POL]),
-    .reg_we        (reg_we),
-    .reg_index     (reg_index),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
-    .reg_ack       (reg_ack[BUS_POL]),
-    .reg_rdata     (reg_rdata[BUS_POL])
+    .reg_req       (bus_req[BUS_POL]),
+    .reg_we        (bus_we[BUS_POL]),
+    .reg_index     (bus_index[BUS_POL]),
+    .reg_addr      (bus_addr[BUS_POL]),
+    .reg_wdata     (bus_wdata[BUS_POL]),
+    .reg_ack       (bus_ack[BUS_POL]),
+    .reg_rdata     (bus_rdata[BUS_POL])
   );
 
   // --------------------------------------------------------------------------
@@ -272,13 +304,13 @@ module router_core #(
     .sram_rd_data      (sram_rd_data),
     .sram_up           (sram_up),
     .scrub_tick        (scrub_tick),
-    .reg_req           (reg_req[BUS_QM]),
-    .reg_we            (reg_we),
-    .reg_index         (reg_index),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
-    .reg_ack           (reg_ack[BUS_QM]),
-    .reg_rdata         (reg_rdata[BUS_QM])
+    .reg_req           (bus_req[BUS_QM]),
+    .reg_we            (bus_we[BUS_QM]),
+    .reg_index         (bus_index[BUS_QM]),
+    .reg_addr          (bus_addr[BUS_QM]),
+    .reg_wdata         (bus_wdata[BUS_QM]),
+    .reg_ack           (bus_ack[BUS_QM]),
+    .reg_rdata         (bus_rdata[BUS_QM])
   );
 
   sram_ctrl u_sram (
@@ -312,13 +344,13 @@ module router_core #(
     .sram_b_oe_n       (sram_b_oe_n),
     .sram_a_fb         (sram_a_fb),
     .sram_b_fb         (sram_b_fb),
-    .reg_req           (reg_req[BUS_SRAM]),
-    .reg_we            (reg_we),
-    .reg_index         (reg_index),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
-    .reg_ack           (reg_ack[BUS_SRAM]),
-    .reg_rdata         (reg_rdata[BUS_SRAM])
+    .reg_req           (bus_req[BUS_SRAM]),
+    .reg_we            (bus_we[BUS_SRAM]),
+    .reg_index         (bus_index[BUS_SRAM]),
+    .reg_addr          (bus_addr[BUS_SRAM]),
+    .reg_wdata         (bus_wdata[BUS_SRAM]),
+    .reg_ack           (bus_ack[BUS_SRAM]),
+    .reg_rdata         (bus_rdata[BUS_SRAM])
   );
 
   // --------------------------------------------------------------------------
@@ -357,13 +389,13 @@ module router_core #(
     .nh_rd_done_tag (nh_rd_done_tag),
     .nh_rd_label    (nh_rd_label),
     .nh_rd_err      (nh_rd_err),
-    .reg_req        (reg_req[BUS_DN]),
-    .reg_we         (reg_we),
-    .reg_index      (reg_index),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack[BUS_DN]),
-    .reg_rdata      (reg_rdata[BUS_DN])
+    .reg_req        (bus_req[BUS_DN]),
+    .reg_we         (bus_we[BUS_DN]),
+    .reg_index      (bus_index[BUS_DN]),
+    .reg_addr       (bus_addr[BUS_DN]),
+    .reg_wdata      (bus_wdata[BUS_DN]),
+    .reg_ack        (bus_ack[BUS_DN]),
+    .reg_rdata      (bus_rdata[BUS_DN])
   );
 
   // --------------------------------------------------------------------------
