@@ -42,7 +42,10 @@ A lane searches the nine bit phases one at a time. A symbol other than
 nine symbols. The lane locks when 32 consecutive symbols at that phase equal
 ``K_TRAIN``. After lock it delivers one symbol at that phase and counts code
 errors over fixed windows of 256 symbols. Eight code errors in a window unlock
-the lane.
+the lane. The symbol at the trial phase is registered before it is judged, so
+a phase slip takes effect one clock late. No symbol is missed by this, because
+two symbols of one lane are always at least two clocks apart and a slip moves
+the next one a further bit away.
 
 Each lane feeds an eight-symbol skew FIFO. When both lanes are locked, the
 pairing logic drops symbols from each FIFO until both heads hold
@@ -102,6 +105,10 @@ The core-side reader shows each new frame on ``obs_visible`` and
 ``obs_visible_len``, raises ``frm_avail`` in the same cycle and streams the
 frame on ``frm_valid``, ``frm_ready`` and ``frm_word``, header word first. The
 header gives the number of data words, so the reader needs no empty check.
+The reader fetches the next header while the merge still reads the previous
+frame, and ``frm_avail`` stays high until every shown header has been taken
+(``frm_valid`` and ``frm_ready`` on a header word). It is low in the cycle
+after the last shown header is taken.
 
 2.4 Credit and Sent-Count Repair
 --------------------------------
@@ -214,12 +221,18 @@ refill are applied one clock after the decision, always before the next one.
 
 The eligibility and flush events of the queue manager are registered once at
 the unit boundary, so E moves one clock after the event, and ``obs_elig``
-reports that clock. The E counts (22 bits) are kept in distributed RAM with
-one write per clock, beside a register flag per queue for E above zero. An
-eligibility event takes the write port. The decrement after a decision is
-held in a register and written in the next free clock, or merged into a later
-eligibility event of the same queue, and no decision is taken while it is
-held. A flush clears the flag and marks the RAM word as zero.
+reports that clock. The E counts (22 bits) are kept in distributed RAM beside
+a register flag per queue for E above zero. An update takes two clocks. The
+word is read and registered in the first, and stepped and written back in the
+second. An update of the same queue in the next clock takes the stepped value
+from the write stage instead of the RAM. An eligibility event sets its flag in
+the first clock and has priority for the RAM. The decrement after a decision
+waits for a clock without an eligibility event, or is merged into an
+eligibility event of the same queue, and sets its flag from the write stage.
+No decision is taken while a decrement waits or is in the write stage, nor in
+the clock after its flag is set. A flush clears the flag and marks the RAM
+word as zero, and it wins over an update of the same queue in the same
+clock.
 
 The deficits are kept in distributed RAM, one word per queue, because only the
 port's own refill and charge touch them, one access per clock. A deficit set
@@ -245,7 +258,9 @@ or the record carries ``desc_err``.
 The packet FIFO holds 512 words of 68 bits in two EBR, which covers the
 largest packet of 201 words twice. The record FIFO holds 16 records of
 41 bits in distributed RAM. Both are instances of the shared restartable
-``async_fifo``.
+``async_fifo``. The rewrite stage sees each FIFO level through two
+registers and writes only while the level two clocks earlier was below 509
+words or 13 records, so the two writes that the lag allows still fit.
 
 4.3 Framer and Gearbox
 ----------------------
@@ -255,7 +270,9 @@ six-symbol queue, against the 8/9 symbol per clock that the gearbox takes.
 Each symbol is staged in a register before it is written to the queue, and
 the queue level counts the staged symbol. The packet word, the label and the
 last three CRC bytes are shift registers that move one byte out per symbol, so
-the symbol choice selects among a few registered bytes.
+the symbol choice selects among a few registered bytes. The take of the next
+packet word enables the load of all 64 bits of the word register, so it is
+formed directly from state registers and kept apart from the symbol choice.
 After reset it sends ``K_TRAIN`` until the modulator reports locked, then
 16 ``K_ALIGN`` pairs. Between frames it sends a ``K_ALIGN`` pair every
 4,096 pairs, a ``K_SYNC`` for the next beam in rotation after 16 frames or
@@ -273,7 +290,11 @@ its own ``sent`` per beam for ``K_SYNC``, charged at ``K_SOF`` with the same
 length as the core side.
 
 The gearbox loads a symbol pair whenever fewer than 4 bits remain and hands
-4 bits per lane per clock to an ``ODDRX2F``. The clock lane's ``ODDRX2F``
+4 bits per lane per clock to an ``ODDRX2F``. It notes whether the pairs it has
+sent leave a frame open. A port reset clears the pair queue, so when the queue
+is empty while a frame is open the gearbox sends one (``K_ABORT``,
+``K_IDLE``) pair before the first ``K_TRAIN`` pair, and no frame is cut by
+training. The clock lane's ``ODDRX2F``
 sends 1010, so the forwarded clock is edge aligned with the data.
 
 4.4 Credit Receiver and Port State
@@ -457,43 +478,47 @@ The resources of each unit with the real I/O cells (``make ports-synth``) are
 listed below. The distributed RAM cells (DPR16X4) occupy slice LUTs that the
 LUT4 column does not include.
 
-================  ======  ======  =====  =======  ===  ======  ==========
-Unit              Budget  LUT4    CCU2C  DPR16X4  EBR  FF      First round
-================  ======  ======  =====  =======  ===  ======  ==========
-uplink            6,000   5,540   976    104      8    5,510   8,875
-downlink access   10,000  9,197   1,220  168      8    6,273   11,520
-downlink transit  12,000  10,842  1,200  232      8    6,451   17,106
-================  ======  ======  =====  =======  ===  ======  ==========
+================  ======  ======  =====  =======  ===  ======
+Unit              Budget  LUT4    CCU2C  DPR16X4  EBR  FF
+================  ======  ======  =====  =======  ===  ======
+uplink            6,000   5,415   976    104      8    5,590
+downlink access   10,000  9,282   1,218  144      8    6,529
+downlink transit  12,000  10,992  1,194  184      8    6,712
+================  ======  ======  =====  =======  ===  ======
 
-The uplink saving comes from the one-phase-at-a-time lane search, the skew
-FIFOs in distributed RAM and 16-bit error counters. The downlink saving comes from the eligible
-counts, deficits and quantum registers in distributed RAM.
+The LUT counts come from the one-phase-at-a-time lane search, the skew FIFOs
+in distributed RAM, 16-bit error counters, and the eligible counts, deficits
+and quantum registers of the downlink in distributed RAM.
 
-The maximum frequencies on seeds 1 and 2 are listed below. Neither unit meets
-its targets on either seed.
+The maximum frequencies on seeds 1 and 2 are listed below. The uplink meets
+its ``core_clk`` target on both seeds. No port SCLK target is met, and the
+downlink misses its ``core_clk`` target.
 
 ================  ======================  ======================
 Unit              ``core_clk`` (133.3)    Port SCLK (186.7)
 ================  ======================  ======================
-uplink            123.7 / 126.3 MHz       109.8 / 117.6 MHz
-downlink access   100.0 / 98.1 MHz        114.8 / 100.7 MHz
-downlink transit  88.0 / 87.7 MHz         124.5 / 120.3 MHz
+uplink            142.5 / 147.7 MHz       134.1 / 145.1 MHz
+downlink access   118.1 / 113.4 MHz       104.7 / 117.7 MHz
+downlink transit  113.2 / 121.1 MHz       125.2 / 110.0 MHz
 ================  ======================  ======================
 
 9.2 Open Timing Paths
 ---------------------
 
-Every worst path has four to ten logic levels and more than two thirds of its
-delay in routing, so each needs one more register stage or a shorter decode.
+Every worst path has six to ten logic levels and more than half of its delay
+in routing. The uplink SCLK figure is the lowest of the four ports.
 
-The worst uplink SCLK paths run from the synchronized reader pointer and the
-pairing state through the end-of-frame space test into the writer pointers,
-or from the skew FIFO pointers through the pairing decode into the skew write
-pointers. The worst uplink ``core_clk`` path runs from the park decode into
-the frame-available flag and the read enable. The SCLK figure is the lowest
-of the four ports.
+The worst uplink SCLK paths run from the pairing state and the symbol class
+registers through the deframer decode into the clock enables of the frame
+registers (CRC, byte count, word) and the buffer write enable. The end of
+frame space test, the buffer write data and the skew write pointers are off
+these paths. Closing SCLK needs the decode split from the frame registers
+by one more stage, with the symbol classes registered already qualified.
 
-The worst downlink ``core_clk`` path is the eligible-count update, which reads
-the distributed RAM, adds one and selects the write data in one clock. The
-worst ``tx_sclk`` path runs from the framer state through the symbol choice
-and the word take into the packet FIFO read enable.
+The worst downlink ``core_clk`` paths are the first stages of the eligible
+count and deficit updates, from the registered event or decision through the
+slot choice and the RAM read into the write stage. The step and write-back
+take a clock of their own. The worst ``tx_sclk`` path runs from the framer
+state through the symbol choice into the word take, which loads the 64-bit
+word register and the prefetch ring. Closing it needs the take decided a word
+ahead from registered conditions.

@@ -130,33 +130,43 @@ module downlink #(
     // ========================================================================
     // Crossings
     // ========================================================================
-    logic        data_we, data_full, data_far_down;
+    logic        data_we, data_far_down;
     logic [67:0] data_word;
-    logic        meta_we, meta_full, meta_far_down;
+    logic        meta_we, meta_far_down;
     logic [40:0] meta_word;
 
-    // a writer restart shows as an empty FIFO, which the framer handles
+    // A writer restart shows as an empty FIFO, which the framer handles. The
+    // full flags are implied by the level tests below.
     /* verilator lint_off UNUSEDSIGNAL */
     logic        data_writer_down, meta_writer_down;
+    logic        data_full, meta_full;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [9:0]  data_level;
     logic [4:0]  meta_level;
 
-    // Space and far-side state reach the rewrite through registers. A clock
-    // of lag is covered by two words of margin, and a write that meets a
-    // far-side restart is dropped inside the FIFO.
-    logic data_room, meta_room, data_far_held, meta_far_held;
+    // Space and far-side state reach the rewrite through registers. The level
+    // is registered once more before its test, because it comes from the
+    // pointer decode inside the FIFO. The two clocks of lag are covered by
+    // three places of margin (509 of 512 words, 13 of 16 records), and a
+    // write that meets a far-side restart is dropped inside the FIFO.
+    logic       data_room, meta_room, data_far_held, meta_far_held;
+    logic [9:0] data_level_held;
+    logic [4:0] meta_level_held;
     always_ff @(posedge core_clk or posedge core_rst)
       if (core_rst) begin
-        data_room     <= 1'b0;
-        meta_room     <= 1'b0;
-        data_far_held <= 1'b1;
-        meta_far_held <= 1'b1;
+        data_level_held <= '1;
+        meta_level_held <= '1;
+        data_room       <= 1'b0;
+        meta_room       <= 1'b0;
+        data_far_held   <= 1'b1;
+        meta_far_held   <= 1'b1;
       end else begin
-        data_room     <= !data_full && data_level < 10'd510;
-        meta_room     <= !meta_full && meta_level < 5'd14;
-        data_far_held <= data_far_down;
-        meta_far_held <= meta_far_down;
+        data_level_held <= data_level;
+        meta_level_held <= meta_level;
+        data_room       <= data_level_held < 10'd509;
+        meta_room       <= meta_level_held < 5'd13;
+        data_far_held   <= data_far_down;
+        meta_far_held   <= meta_far_down;
       end
 
     // store and forward, 512 words covers the largest frame with room to spare
@@ -240,20 +250,28 @@ module downlink #(
     logic [11:0] sop_length;
     logic        count_packet, count_abort;
 
-    // Quantum registers in distributed RAM, one read port for the scheduler
-    // and one for the host. A class not written since core_rst reads zero.
+    // Quantum registers in distributed RAM, one copy for the host as written
+    // and one for the scheduler already raised to the 2,048-byte floor, which
+    // keeps the compare out of the decision. A class not written since
+    // core_rst reads zero and schedules with the floor.
     logic [15:0] quantum_ram [8];
+    logic [15:0] quantum_floor_ram [8];
     logic [7:0]  quantum_set;
     logic [2:0]  quantum_class;
     logic [15:0] quantum_value;
 
     always_ff @(posedge core_clk) if (quantum_we[p]) quantum_ram[quantum_index] <= reg_wdata[15:0];
+    always_ff @(posedge core_clk)
+      if (quantum_we[p])
+        quantum_floor_ram[quantum_index] <= (reg_wdata[15:0] < 16'(BEAM_MIN_AVAIL)) ? 16'(BEAM_MIN_AVAIL)
+                                                                                  : reg_wdata[15:0];
 
     always_ff @(posedge core_clk or posedge core_rst)
       if (core_rst)          quantum_set <= '0;
       else if (quantum_we[p]) quantum_set[quantum_index] <= 1'b1;
 
-    assign quantum_value   = quantum_set[quantum_class] ? quantum_ram[quantum_class] : 16'd0;
+    assign quantum_value   = quantum_set[quantum_class] ? quantum_floor_ram[quantum_class]
+                                                        : 16'(BEAM_MIN_AVAIL);
     assign quantum_read[p] = quantum_set[quantum_index] ? quantum_ram[quantum_index] : 16'd0;
 
     downlink_sched #(.VARIANT (VARIANT), .PORT (p)) u_sched (

@@ -55,10 +55,10 @@ module downlink_sched #(
   // ==========================================================================
   // Eligible counts
   // ==========================================================================
-  // Counts sit in distributed RAM with one write per clock, and the flags
-  // E > 0 are kept exact in registers. A decrement is held in a register and
-  // written in the next clock that no eligibility event takes, or merged into
-  // a later event on its own queue. A flushed entry is marked in a flag
+  // Counts sit in distributed RAM and are updated over two clocks: the word
+  // is read and registered, then stepped and written back. A second event on
+  // the same queue takes the stepped value from the write stage. The flags
+  // E > 0 are kept exact in registers. A flushed entry is marked in a flag
   // register and its RAM word is ignored until rewritten.
   logic [21:0]  count_ram [Q];
   logic [Q-1:0] waiting, flushed;
@@ -67,58 +67,70 @@ module downlink_sched #(
   logic [2:0]   apply_class;
 
   logic elig_mine, flush_mine;
-  logic [QW-1:0] elig_index, flush_index, apply_index;
+  logic [QW-1:0] elig_index, flush_index, apply_index, dec_index;
   assign elig_mine   = elig_valid  && elig_queue[6:5]  == 2'(PORT) && (K == 8 || !elig_queue[2]);
   assign flush_mine  = flush_valid && flush_queue[6:5] == 2'(PORT) && (K == 8 || !flush_queue[2]);
   assign elig_index  = index_of(elig_queue[4:3], elig_queue[2:0]);
   assign flush_index = index_of(flush_queue[4:3], flush_queue[2:0]);
   assign apply_index = index_of(apply_beam, apply_class);
 
-  logic [21:0] count_elig, count_apply;
-  assign count_elig  = count_ram[elig_index];
-  assign count_apply = count_ram[apply_index];
+  // the decided queue holds still until the next decision, which waits for
+  // the decrement
+  assign dec_index = apply_index;
 
-  logic        dec_pending, apply_live, apply_dec;
-  logic        elig_write, elig_merge, elig_apply, flush_apply, dec_write;
-  logic [21:0] count_new, count_held;
+  // decrement of the decided queue, waiting for a free clock
+  logic        dec_pending, dec_want, apply_live;
+  logic        elig_write, elig_merge, dec_flush, dec_take;
+  assign apply_live = apply && !flushed[apply_index];
+  assign dec_want   = apply_live || dec_pending;
 
-  // a flush wins over an eligibility event in the same clock
-  assign elig_write  = elig_mine && !(flush_mine && flush_index == elig_index);
-  assign elig_apply  = elig_write && elig_index == apply_index;
-  assign flush_apply = flush_mine && flush_index == apply_index;
-  assign apply_live  = apply && !flushed[apply_index];
-  assign elig_merge  = elig_apply && (apply_live || dec_pending);
-  assign apply_dec   = apply_live && !flush_apply && !elig_apply;
-  assign dec_write   = dec_pending && !flush_apply && !elig_apply && !elig_write;
+  // a flush wins over an eligibility event or a decrement in the same clock
+  assign elig_write = elig_mine && !(flush_mine && flush_index == elig_index);
+  assign dec_flush  = flush_mine && flush_index == dec_index;
+  assign elig_merge = elig_write && dec_want && elig_index == dec_index;
+  assign dec_take   = dec_want && !dec_flush && !elig_write;
 
-  always_comb
-    if (elig_merge)       count_new = count_elig;
-    else if (elig_write)  count_new = (flushed[elig_index] ? 22'd0 : count_elig) + 22'd1;
-    else                  count_new = count_held - 22'd1;
+  // write stage
+  logic          step_valid, step_down;
+  logic [QW-1:0] step_index;
+  logic [21:0]   step_base, step_value;
+  assign step_value = step_down ? step_base - 22'd1 : step_base + 22'd1;
 
-  always_ff @(posedge core_clk)
-    if (elig_write || dec_write) count_ram[elig_write ? elig_index : apply_index] <= count_new;
+  // both candidate words are formed before the slot is decided
+  logic          read_valid;
+  logic [QW-1:0] read_index;
+  logic [21:0]   base_elig, base_dec, read_base;
+  assign base_elig  = (step_valid && step_index == elig_index) ? step_value
+                    : flushed[elig_index] ? 22'd0 : count_ram[elig_index];
+  assign base_dec   = (step_valid && step_index == dec_index) ? step_value
+                    : flushed[dec_index] ? 22'd0 : count_ram[dec_index];
+  assign read_valid = (elig_write && !elig_merge) || dec_take;
+  assign read_index = elig_write ? elig_index : dec_index;
+  assign read_base  = elig_write ? base_elig : base_dec;
+
+  always_ff @(posedge core_clk) if (step_valid) count_ram[step_index] <= step_value;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       waiting     <= '0;
       flushed     <= '1;
       dec_pending <= 1'b0;
-      count_held  <= '0;
+      step_valid  <= 1'b0;
+      step_down   <= 1'b0;
+      step_index  <= '0;
+      step_base   <= '0;
     end else begin
-      // decrement of the decided queue, flag exact in the clock after the decision
-      if (apply_dec) begin
-        waiting[apply_index] <= count_apply != 22'd1;
-        count_held           <= count_apply;
-        dec_pending          <= 1'b1;
-      end else if (dec_pending && (dec_write || elig_apply || flush_apply)) begin
-        dec_pending <= 1'b0;
-      end
+      step_valid <= read_valid;
+      step_down  <= !elig_write;
+      step_index <= read_index;
+      step_base  <= read_base;
 
-      if (elig_write) begin
-        waiting[elig_index] <= 1'b1;
-        flushed[elig_index] <= 1'b0;
-      end
+      dec_pending <= dec_want && !dec_take && !elig_merge && !dec_flush;
+
+      // the decremented flag lands from the write stage, later events win
+      if (step_valid && step_down) waiting[step_index] <= step_base != 22'd1;
+      if (read_valid) flushed[read_index] <= 1'b0;
+      if (elig_write) waiting[elig_index] <= 1'b1;
       if (flush_mine) begin
         waiting[flush_index] <= 1'b0;
         flushed[flush_index] <= 1'b1;
@@ -135,14 +147,19 @@ module downlink_sched #(
   logic [Q-1:0] zeroed, positive;
   logic [2:0]   current [4];
 
+  // An access is read and registered in one clock and stepped and written
+  // in the next. An access of the same queue in the next clock takes the
+  // stepped value from the write stage.
   logic          deficit_we;
   logic [QW-1:0] deficit_addr;
-  deficit_t      deficit_read, deficit_now, deficit_new;
+  deficit_t      deficit_amount;
 
-  assign deficit_read = deficit_ram[deficit_addr];
-  assign deficit_now  = zeroed[deficit_addr] ? '0 : deficit_read;
+  logic          step_we;
+  logic [QW-1:0] step_addr;
+  deficit_t      step_old, step_amount, step_new;
+  assign step_new = step_old + step_amount;
 
-  always_ff @(posedge core_clk) if (deficit_we) deficit_ram[deficit_addr] <= deficit_new;
+  always_ff @(posedge core_clk) if (step_we) deficit_ram[step_addr] <= step_new;
 
   // ==========================================================================
   // Decision, two stages
@@ -210,12 +227,14 @@ module downlink_sched #(
   logic [2:0] stage_current [4];
 
   // events that change a first-stage input, and the two-clock hold
-  logic disturb, disturb_late, disturb_held, late_held, late_held2, was_up;
-  assign disturb      = (elig_mine && !waiting[elig_index]) || flush_mine || apply;
+  logic disturb, disturb_late, disturb_held, late_held, late_held2, late_held3, was_up;
+  assign disturb      = (elig_mine && !waiting[elig_index]) || flush_mine || apply
+                     || (step_valid && step_down);
   assign disturb_late = credit_valid || (port_up != was_up) || (charge_pending && !apply);
 
   logic decide;
-  assign decide = stage_any && !busy && !dec_pending && !late_held && !late_held2 && !disturb_held;
+  assign decide = stage_any && !busy && !dec_pending && !(step_valid && step_down)
+               && !late_held && !late_held2 && !late_held3 && !disturb_held;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -230,6 +249,7 @@ module downlink_sched #(
       disturb_held <= 1'b1;
       late_held    <= 1'b1;
       late_held2   <= 1'b1;
+      late_held3   <= 1'b1;
       was_up       <= 1'b0;
     end else begin
       stage_any    <= pick_any && !busy && !decide;
@@ -243,6 +263,7 @@ module downlink_sched #(
       disturb_held <= disturb;
       late_held    <= disturb_late;
       late_held2   <= late_held;
+      late_held3   <= late_held2;
       was_up       <= port_up;
     end
 
@@ -256,13 +277,15 @@ module downlink_sched #(
   logic [QW-1:0] zero_index;
   assign zero_index = index_of(apply_beam, apply_current);
 
-  // the quantum is read at the decision and held for the refill
+  // The quantum is read at the decision and held for the refill. It comes
+  // already raised to the 2,048-byte floor.
   logic [15:0] quantum_now, quantum_held;
   assign quantum_class = stage_class[stage_beam];
-  assign quantum_now   = (quantum_value < 16'(BEAM_MIN_AVAIL)) ? 16'(BEAM_MIN_AVAIL) : quantum_value;
+  assign quantum_now   = quantum_value;
 
-  // The sign test of a written deficit is registered and applied a clock
-  // later. Both writers hold the decision for at least that long.
+  // The sign test of a written deficit is registered and lands two clocks
+  // after the access. A charge holds the decision for three clocks, and a
+  // refill is always followed by a charge.
   logic          positive_we;
   logic [QW-1:0] positive_index;
   deficit_t      positive_value;
@@ -270,14 +293,23 @@ module downlink_sched #(
   logic charge_now;
   assign charge_now = charge_pending && !apply;
 
+  // both candidate words are formed before the access is chosen
+  logic [QW-1:0] charge_index;
+  deficit_t      old_refill, old_charge;
+  assign charge_index = index_of(pending_beam, pending_class);
+  assign old_refill   = (step_we && step_addr == apply_index) ? step_new
+                      : zeroed[apply_index] ? '0 : deficit_ram[apply_index];
+  assign old_charge   = (step_we && step_addr == charge_index) ? step_new
+                      : zeroed[charge_index] ? '0 : deficit_ram[charge_index];
+
   always_comb begin
-    deficit_we   = 1'b0;
-    deficit_addr = index_of(pending_beam, pending_class);
-    deficit_new  = deficit_now - deficit_t'(sop_length_held);
+    deficit_we     = 1'b0;
+    deficit_addr   = charge_index;
+    deficit_amount = -deficit_t'(sop_length_held);
     if (apply) begin
-      deficit_addr = apply_index;
-      deficit_new  = deficit_now + deficit_t'(quantum_held);
-      deficit_we   = apply_refill;
+      deficit_addr   = apply_index;
+      deficit_amount = deficit_t'(quantum_held);
+      deficit_we     = apply_refill;
     end else if (charge_now) begin
       deficit_we = sop_charge_held && pending_class != 3'd0;
     end
@@ -296,6 +328,10 @@ module downlink_sched #(
       positive_we     <= 1'b0;
       positive_index  <= '0;
       positive_value  <= '0;
+      step_we         <= 1'b0;
+      step_addr       <= '0;
+      step_old        <= '0;
+      step_amount     <= '0;
       credit_ok       <= '0;
       last_beam       <= 2'd3;
       busy            <= 1'b0;
@@ -322,8 +358,15 @@ module downlink_sched #(
       obs_elig_queue <= elig_queue;
       obs_sched      <= 1'b0;
       apply          <= 1'b0;
-      positive_we    <= 1'b0;
       if (positive_we) positive[positive_index] <= positive_value > 0;
+
+      step_we        <= deficit_we;
+      step_addr      <= deficit_addr;
+      step_old       <= apply ? old_refill : old_charge;
+      step_amount    <= deficit_amount;
+      positive_we    <= step_we;
+      positive_index <= step_addr;
+      positive_value <= step_new;
 
       for (int b = 0; b < 4; b++)
         credit_ok[b] <= 16'(sent[b] - freed[b]) <= 16'(BEAM_BUFFER - BEAM_MIN_AVAIL);
@@ -350,9 +393,6 @@ module downlink_sched #(
       if (apply && apply_refill) begin
         current[apply_beam] <= apply_class;
         zeroed[apply_index] <= 1'b0;
-        positive_we         <= 1'b1;
-        positive_index      <= apply_index;
-        positive_value      <= deficit_new;
       end
       if (apply && apply_zero) begin
         zeroed[zero_index]   <= 1'b1;
@@ -377,10 +417,7 @@ module downlink_sched #(
         if (sop_charge_held) begin
           sent[pending_beam] <= sent[pending_beam] + 16'(sop_length_held);
           if (pending_class != 3'd0) begin
-            zeroed[index_of(pending_beam, pending_class)] <= 1'b0;
-            positive_we    <= 1'b1;
-            positive_index <= index_of(pending_beam, pending_class);
-            positive_value <= deficit_new;
+            zeroed[charge_index] <= 1'b0;
           end
         end
       end

@@ -272,6 +272,15 @@ module downlink_tx (
     .crc_out (crc_next)
   );
 
+  // The word take drives the load enable of the whole packet word, so it is
+  // formed flat from registers and kept apart from the symbol choice.
+  logic take_start, take_next, take_drain, load_word;
+  assign take_start = framer == IDLE && !pad && !align_due && !sync_due && frame_ready && data_frame;
+  assign take_next  = framer == FRAME && part == PART_DATA && current_last && !current_eop && word_ready;
+  assign take_drain = framer == DRAIN && word_ready;
+  assign load_word  = room && (take_start || take_next);
+  assign word_take  = load_word || (room && take_drain);
+
   always_comb begin
     emit        = 1'b0;
     emit_sym    = K_IDLE;
@@ -279,7 +288,6 @@ module downlink_tx (
     crc_feed    = 1'b0;
     crc_first   = 1'b0;
     record_take = 1'b0;
-    word_take   = 1'b0;
     if (room)
       case (framer)
         TRAIN: begin
@@ -301,7 +309,6 @@ module downlink_tx (
             crc_data  = sof_byte;
             crc_feed  = 1'b1;
             crc_first = 1'b1;
-            word_take = data_frame;
           end
         end
         FRAME: begin
@@ -315,7 +322,6 @@ module downlink_tx (
             PART_DATA:
               if (current_ready) begin
                 emit_sym  = {1'b0, current[63:56]};
-                word_take = current_last && !current_eop && word_ready;
                 crc_feed  = 1'b1;
               end else begin
                 emit_sym    = K_ABORT;
@@ -339,7 +345,6 @@ module downlink_tx (
         default: begin
           emit        = 1'b1;
           emit_sym    = K_IDLE;
-          word_take   = word_ready;
           record_take = word_ready && head_word[67];
         end
       endcase
@@ -381,11 +386,11 @@ module downlink_tx (
       if (pair_take && pairs_since_align != 13'h1FFF) pairs_since_align <= pairs_since_align + 13'd1;
 
       // packet word, loaded whole and shifted a byte per symbol
-      if (emit && word_take && framer != DRAIN) begin
+      if (load_word) begin
         current      <= head_word[63:0];
         current_left <= word_bytes;
         current_eop  <= head_word[67];
-      end else if (emit && framer == FRAME && part == PART_DATA && current_ready) begin
+      end else if (room && framer == FRAME && part == PART_DATA && current_ready) begin
         current      <= {current[55:0], 8'd0};
         current_left <= current_left - 4'd1;
       end
@@ -501,29 +506,45 @@ module downlink_tx (
   logic [3:0]  fill;
   logic [3:0]  lane_out [2];
 
-  // an empty queue means the port is held, so training goes out
+  // An empty queue means the port is held, so training goes out. A frame
+  // still open on the wire when its port is reset is first closed with a
+  // K_ABORT pair, because the queue that held its end is cleared.
+  logic frame_open, frame_open_next;
+
+  function automatic logic open_after(input logic open, input logic [8:0] symbol);
+    if (symbol[8:4] == K_SOF[8:4])                 return 1'b1;
+    else if (symbol == K_EOF || symbol == K_ABORT) return 1'b0;
+    else                                           return open;
+  endfunction
+
   always_comb begin
     pair_take = fill < 4'd4;
     if (queue_count >= 4'd2) begin
       pair[0] = queue[queue_rd];
       pair[1] = queue[queue_rd + 3'd1];
+    end else if (frame_open) begin
+      pair[0] = K_ABORT;
+      pair[1] = K_IDLE;
     end else begin
       pair[0] = (framer == TRAIN) ? K_TRAIN : K_IDLE;
       pair[1] = (framer == TRAIN) ? K_TRAIN : K_IDLE;
     end
+    frame_open_next = open_after(open_after(frame_open, pair[0]), pair[1]);
     for (int l = 0; l < 2; l++)
       lane_loaded[l] = pair_take ? lane_bits[l] | (12'(pair[l]) << (4'd3 - fill)) : lane_bits[l];
   end
 
   always_ff @(posedge tx_sclk or posedge tx_rst)
     if (tx_rst) begin
-      fill <= '0;
+      fill       <= '0;
+      frame_open <= 1'b0;
       for (int l = 0; l < 2; l++) begin
         lane_bits[l] <= '0;
         lane_out[l]  <= '0;
       end
     end else begin
       fill <= (pair_take ? fill + 4'd9 : fill) - 4'd4;
+      if (pair_take) frame_open <= frame_open_next;
       for (int l = 0; l < 2; l++) begin
         lane_bits[l] <= {lane_loaded[l][7:0], 4'd0};
         lane_out[l]  <= lane_loaded[l][11:8];

@@ -46,17 +46,31 @@ module link_lane_rx (
       for (int p = 0; p < 9; p++) at_phase[j][p] = position[phase_of(p, j)];
 
   // symbol at the locked phase, at most one per clock
-  logic       hit;
-  logic [8:0] hit_sym;
+  logic       hit_now;
+  logic [8:0] hit_sym_now;
   always_comb begin
-    hit     = 1'b0;
-    hit_sym = '0;
+    hit_now     = 1'b0;
+    hit_sym_now = '0;
     for (int j = 0; j < 4; j++)
       if (|(at_phase[j] & lock_phase)) begin
-        hit     = 1'b1;
-        hit_sym = window[j];
+        hit_now     = 1'b1;
+        hit_sym_now = window[j];
       end
   end
+
+  // The symbol is registered before it is judged, so a phase slip lands a
+  // clock late. That is safe because two symbols are always at least two
+  // clocks apart, and a slip moves the next one a further bit away.
+  logic       hit;
+  logic [8:0] hit_sym;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      hit     <= 1'b0;
+      hit_sym <= '0;
+    end else begin
+      hit     <= hit_now;
+      hit_sym <= hit_sym_now;
+    end
 
   function automatic logic code_ok(input logic [8:0] s);
     return !s[8] || s == K_IDLE || s[8:4] == K_SOF[8:4] || s == K_EOF || s == K_ABORT

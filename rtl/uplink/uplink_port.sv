@@ -209,13 +209,13 @@ module uplink_port (
   // the frames already shown to the merge, skips the rest by their headers
   // and parks, and the restarting writer copies its pointers.
   logic        run;
-  logic [9:0]  read_ptr, freed_target, freed_ptr, frames_shown, frames_started;
+  logic [9:0]  read_ptr, freed_target, freed_ptr, frames_shown, frames_waiting;
   logic        in_frame, header_wait, header_read, skipping;
   logic        header_stage;
   logic        forget, rewind;
   logic [9:0]  frames_done;
   logic [8:0]  words_left;
-  logic [2:0]  out_count;
+  logic [2:0]  out_count, headers_out;
   logic        inflight, inflight_stage;
   rx_word_t    out_fifo [4];
   logic [1:0]  out_wr, out_rd;
@@ -224,7 +224,7 @@ module uplink_port (
 
   logic       room, issue, issue_header, issue_skip, pop, show, drained;
   logic [9:0] skip_target;
-  logic [9:0] frames_shown_next, frames_started_next;
+  logic [9:0] frames_shown_next;
   logic [9:0] data_words;
 
   // Count comparisons are registered from the next counts. The new-frame
@@ -244,12 +244,7 @@ module uplink_port (
   assign read_en   = issue;
   assign read_addr = read_ptr[8:0];
 
-  // after core_rst the merge has forgotten what it was shown, so skip it all
-  always_comb begin
-    frames_shown_next   = frames_shown;
-    frames_started_next = started_up ? started_step : started_base;
-    if (shown_up) frames_shown_next = shown_step;
-  end
+  assign frames_shown_next = shown_up ? shown_step : frames_shown;
 
   always_ff @(posedge core_clk or posedge clear)
     if (clear) begin
@@ -257,16 +252,20 @@ module uplink_port (
       freed_target   <= '0;
       freed_ptr      <= '0;
       frames_shown   <= '0;
-      frames_started <= '0;
+      frames_waiting <= '0;
       frames_done    <= '0;
     end else if (rewind) begin
       // back to the end of the last frame read in full
       read_ptr       <= freed_target;
       frames_shown   <= frames_done;
-      frames_started <= frames_done;
+      frames_waiting <= '0;
     end else begin
-      frames_shown   <= frames_shown_next;
-      frames_started <= frames_started_next;
+      frames_shown <= frames_shown_next;
+      case ({show, issue_header})
+        2'b10:   frames_waiting <= waiting_base + 10'd1;
+        2'b01:   frames_waiting <= waiting_base - 10'd1;
+        default: frames_waiting <= waiting_base;
+      endcase
       if ((header_read && skipping) || (issue && in_frame && words_left == 9'd1))
         frames_done <= frames_done + 10'd1;
       if (header_read && skipping) begin
@@ -290,24 +289,24 @@ module uplink_port (
   // writer copies the reader's own count, which must not be chased.
   // Each comparison is made for both outcomes of the step decisions, which
   // arrive late, and the step decisions only select the result.
-  logic [9:0] target_after, started_base, shown_step, started_step;
-  logic       shown_up, started_up;
-  assign target_after = run ? frames_ptr : skip_target;
-  assign started_base = (forget && !in_frame && !header_wait) ? frames_shown : frames_started;
-  assign shown_step   = frames_shown + 10'd1;
-  assign started_step = started_base + 10'd1;
-  assign shown_up     = show || issue_skip;
-  assign started_up   = issue_header || issue_skip;
+  logic [9:0] target_after, shown_step, waiting_base;
+  logic       shown_up, waiting_clear;
+  assign target_after  = run ? frames_ptr : skip_target;
+  assign shown_step    = frames_shown + 10'd1;
+  assign shown_up      = show || issue_skip;
+
+  // after core_rst the merge has forgotten what it was shown, so skip it all
+  assign waiting_clear = forget && !in_frame && !header_wait;
+  assign waiting_base  = waiting_clear ? 10'd0 : frames_waiting;
 
   logic unshown_same, unshown_step, skip_same, skip_step;
-  logic unstarted_same, unstarted_started, unstarted_shown;
-  assign unshown_same      = frames_ptr != frames_shown;
-  assign unshown_step      = frames_ptr != shown_step;
-  assign skip_same         = target_after != frames_shown;
-  assign skip_step         = target_after != shown_step;
-  assign unstarted_same    = started_base != frames_shown;
-  assign unstarted_started = started_step != frames_shown;
-  assign unstarted_shown   = started_base != shown_step;
+  logic waiting_many, waiting_any;
+  assign unshown_same = frames_ptr != frames_shown;
+  assign unshown_step = frames_ptr != shown_step;
+  assign skip_same    = target_after != frames_shown;
+  assign skip_step    = target_after != shown_step;
+  assign waiting_any  = !waiting_clear && frames_waiting != 10'd0;
+  assign waiting_many = !waiting_clear && frames_waiting > 10'd1;
 
   always_ff @(posedge core_clk or posedge clear)
     if (clear) begin
@@ -324,10 +323,10 @@ module uplink_port (
       end else begin
         unshown   <= shown_up ? unshown_step : unshown_same;
         skip_left <= shown_up ? skip_step : skip_same;
-        case ({started_up, shown_up})
-          2'b10:   unstarted <= unstarted_started;
-          2'b01:   unstarted <= unstarted_shown;
-          default: unstarted <= unstarted_same;
+        case ({show, issue_header})
+          2'b10:   unstarted <= 1'b1;
+          2'b01:   unstarted <= waiting_many;
+          default: unstarted <= waiting_any;
         endcase
       end
     end
@@ -345,6 +344,7 @@ module uplink_port (
       inflight        <= 1'b0;
       inflight_stage  <= 1'b0;
       out_count       <= '0;
+      headers_out     <= '0;
       out_wr          <= '0;
       out_rd          <= '0;
       obs_visible     <= 1'b0;
@@ -373,13 +373,16 @@ module uplink_port (
 
       if (inflight) out_wr <= out_wr + 2'd1;
       if (pop) out_rd <= out_rd + 2'd1;
-      out_count <= out_count + 3'(inflight) - 3'(pop);
+      out_count   <= out_count + 3'(inflight) - 3'(pop);
+      headers_out <= headers_out + 3'(issue_header) - 3'(pop && frm_word.flags[7]);
 
       obs_visible     <= show;
       obs_visible_len <= show ? lengths[frames_shown[1:0]] : '0;
     end
 
-  assign frm_avail = !forget && unstarted;
+  // A prefetched header still counts as waiting until the merge takes it,
+  // because the merge decides eligibility on frm_avail alone.
+  assign frm_avail = !forget && (unstarted || headers_out != 3'd0);
   assign frm_valid = out_count != 0;
   assign frm_word  = out_fifo[out_rd];
 

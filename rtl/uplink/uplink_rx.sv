@@ -165,16 +165,21 @@ module uplink_rx (
     end else begin
       pair_gap     <= skew_pop == 2'b11;
       retrain_held <= retrain;
+
+      // The write side never waits for the pairing decode. A symbol written
+      // in the clock of a restart stays behind and is dropped or paired as
+      // if it had arrived a clock later.
+      for (int l = 0; l < 2; l++)
+        if (lane_valid[l]) skew_wr[l] <= skew_wr[l] + 4'd1;
+
       if (!both_locked || retrain || |skew_full) begin
         paired <= 1'b0;
         for (int l = 0; l < 2; l++) skew_rd[l] <= skew_wr[l];
       end else begin
         if (!paired && heads_ready && align0 && align1) paired <= 1'b1;
         else if (paired && heads_ready && !pair_gap && align0 != align1) paired <= 1'b0;
-        for (int l = 0; l < 2; l++) begin
+        for (int l = 0; l < 2; l++)
           if (skew_pop[l]) skew_rd[l] <= skew_rd[l] + 4'd1;
-          if (lane_valid[l]) skew_wr[l] <= skew_wr[l] + 4'd1;
-        end
       end
     end
 
@@ -401,7 +406,6 @@ module uplink_rx (
       len_index        <= '0;
       len_data         <= '0;
     end else begin
-      buf_we <= 1'b0;
       len_we <= 1'b0;
 
       // restart: pointers come from the parked reader for SETTLE clocks
@@ -424,11 +428,14 @@ module uplink_rx (
       freed_expected <= freed + 16'(step_held);
       freed          <= freed_step;
 
-      // header slot written last, then the frame is committed
+      // Header slot written last, then the frame is committed. The write data
+      // and address are chosen from registers alone, and only the enable
+      // waits for the symbol decode.
+      buf_we   <= header_pending || last_word || store_word;
+      buf_addr <= header_pending ? header_slot : write_ptr[8:0];
+      buf_data <= header_pending ? {RX_FLAG_HEADER, 44'd0, header_sof, 5'd0, header_length}
+                                 : {1'b0, is_eof, 3'b000, is_eof ? word_count[2:0] : 3'b000, word};
       if (header_pending) begin
-        buf_we         <= 1'b1;
-        buf_addr       <= header_slot;
-        buf_data       <= {RX_FLAG_HEADER, 44'd0, header_sof, 5'd0, header_length};
         len_we         <= 1'b1;
         len_index      <= frames[1:0];
         len_data       <= header_length;
@@ -467,11 +474,6 @@ module uplink_rx (
         header_length <= packet_bytes;
         header_sof    <= sof_byte;
         header_slot   <= header_ptr;
-        if (eof_fit) begin
-          buf_we   <= 1'b1;
-          buf_addr <= write_ptr[8:0];
-          buf_data <= {1'b0, 1'b1, 3'b000, word_count[2:0], word};
-        end
       end
 
       // packet bytes leave the delay line once the CRC can no longer claim them
@@ -482,9 +484,6 @@ module uplink_rx (
           if (!space) begin
             bad <= BAD_OVERFLOW;
           end else begin
-            buf_we     <= 1'b1;
-            buf_addr   <= write_ptr[8:0];
-            buf_data   <= {8'h00, word};
             word       <= {store_value, 56'd0};
             word_count <= 4'd1;
           end
@@ -515,12 +514,20 @@ module uplink_rx (
   logic       commit_pending;
   logic [9:0] write_next;
 
-  // the fill test of every candidate pointer runs beside the symbol decode
-  logic full_write, full_write_step, full_commit, full_commit_step, full_next;
-  assign full_write       = 10'(write_ptr - reader_bin) >= 10'd512;
-  assign full_write_step  = 10'(write_ptr + 10'd1 - reader_bin) >= 10'd512;
-  assign full_commit      = 10'(commit_ptr - reader_bin) >= 10'd512;
-  assign full_commit_step = 10'(commit_ptr + 10'd1 - reader_bin) >= 10'd512;
+  // The fill test of every candidate pointer runs beside the symbol decode.
+  // The fill never exceeds 512 words, so a pointer one word on is full
+  // exactly when the fill is already 511 or more, and one subtractor serves
+  // both tests.
+  logic       full_write, full_write_step, full_commit, full_commit_step, full_next;
+  logic       full_end;
+  logic [9:0] write_fill, commit_fill;
+  assign write_fill       = write_ptr - reader_bin;
+  assign commit_fill      = commit_ptr - reader_bin;
+  assign full_write       = write_fill[9];
+  assign full_write_step  = write_fill[9] || &write_fill[8:0];
+  assign full_commit      = commit_fill[9];
+  assign full_commit_step = commit_fill[9] || &commit_fill[8:0];
+  assign full_end         = 10'(end_ptr - reader_bin) >= 10'd512;
 
   always_comb begin
     write_next = write_ptr;
@@ -567,7 +574,7 @@ module uplink_rx (
       reader_used  <= reader_bin;
       write_ptr    <= write_next;
       full         <= full_next;
-      commit_full  <= 10'((good_eof ? end_ptr : commit_ptr) - reader_bin) >= 10'd512;
+      commit_full  <= good_eof ? full_end : full_commit;
 
       if (start) header_ptr <= (discard ? commit_ptr[8:0] : write_ptr[8:0]);
 
