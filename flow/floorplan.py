@@ -3,6 +3,8 @@
 # ============================================================================
 # Used both before placement and after routing. `ctx` comes from nextpnr.
 
+import json
+import os
 import re
 
 # ----------------------------------------------------------------------------
@@ -24,6 +26,13 @@ OWNERS = [
 ]
 
 LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE"}
+
+# flow/region_test.py swaps in its own regions and owners
+if os.environ.get("FLOORPLAN_FILE"):
+    with open(os.environ["FLOORPLAN_FILE"]) as handle:
+        override = json.load(handle)
+    REGIONS = {name: [tuple(box) for box in boxes] for name, boxes in override["regions"].items()}
+    OWNERS = [tuple(owner) for owner in override["owners"]]
 
 # ----------------------------------------------------------------------------
 # Cell ownership
@@ -67,7 +76,8 @@ def assignment():
             if user.cell is None or user.cell.type not in LOGIC_TYPES:
                 continue
             carried = net.driver.port in ("FCO", "OFX") or user.port in ("FCI", "FXA", "FXB")
-            paired = user.cell.type == "TRELLIS_FF" and user.port in ("DI", "M")
+            # M is the fabric bypass into a flip-flop, which ties it to no LUT
+            paired = user.cell.type == "TRELLIS_FF" and user.port == "DI"
             lutram = "TRELLIS_RAMW" in (driver.type, user.cell.type)
             if carried or paired or lutram:
                 join(driver.name, user.cell.name)
@@ -120,12 +130,21 @@ if not placed:
     if empty:
         raise RuntimeError("floorplan: no cells matched region(s) " + ", ".join(empty))
 else:
+    bels = {}
+    for name, cell in ctx.cells:
+        if cell.type in LOGIC_TYPES:
+            bels[name] = cell.bel
     outside = {region: 0 for region in REGIONS}
     checked = 0
+    strays = []
     for name, region in assignment().items():
         checked += 1
-        if not inside(region, ctx.getBelLocation(ctx.cells[name].bel)):
+        loc = ctx.getBelLocation(bels[name])
+        if not inside(region, loc):
             outside[region] += 1
+            strays.append(f"{name} at X{loc.x}/Y{loc.y}")
     print(f"floorplan check: {checked} shell cells, outside their region: {outside}")
+    for stray in strays[:10]:
+        print(f"floorplan check: outside: {stray}")
     if checked == 0 or any(outside.values()):
         raise RuntimeError("floorplan check failed")

@@ -7,14 +7,25 @@ yosys -import
 set top     $::env(FLOW_TOP)
 set variant $::env(FLOW_VARIANT)
 set out     $::env(FLOW_OUT)
+set profile full
+if {[info exists ::env(FLOW_PROFILE)]} { set profile $::env(FLOW_PROFILE) }
 
 # The primitive and I/O buffer declarations are read as empty modules and
 # kept as black boxes. The unroll limit covers the SECDED position search,
 # which unrolls once per data and check bit. The vcs compatibility mode
 # accepts signals used before their declaration, as async_fifo.sv does.
-yosys read_slang --compat vcs --unroll-limit 100000 --empty-blackboxes \
+# SYNTHESIS selects the I/O register and block RAM instances in the units.
+yosys read_slang -D SYNTHESIS --compat vcs --unroll-limit 100000 --empty-blackboxes \
     -G VARIANT=$variant --top $top \
     $::env(YOSYS_DATDIR)/ecp5/cells_bb.v flow/io_cells.v {*}$::env(FLOW_SOURCES)
+
+# The fast profile drops the choice computation (&dch) from the ABC9
+# script. Mapping, packing and every check downstream stay the same.
+switch $profile {
+    full    {}
+    fast    { scratchpad -set abc9.script {+&scorr;&sweep;&dc2;&ps;&if,-W,300,-v;&mfs} }
+    default { error "synth.tcl: unknown profile $profile" }
+}
 
 synth_ecp5 -nowidelut -top $top -json $out.json
 tee -q -o $out.stat.txt stat

@@ -9,6 +9,11 @@ RTL_PACKAGES := rtl/common/router_pkg.sv $(filter-out rtl/common/router_pkg.sv,$
 RTL_FILES    := $(RTL_PACKAGES) \
                 $(filter-out $(RTL_PACKAGES),$(sort $(RTL_COMMON) $(wildcard rtl/*/*.sv)))
 PRIMITIVES   := $(sort $(wildcard sim/primitives/*.v))
+
+# RTL_PATCH names replacement files for a trial run. Each one takes the place
+# of the design file with its name, and the run record lists it.
+RTL_PATCH    ?=
+FLOW_SOURCES  = $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(RTL_PATCH)),$(file)))
 LINT_CONFIG  := flow/lint.vlt $(sort $(wildcard rtl/*/*.vlt))
 
 VARIANT_VALUE = $(if $(filter access,$(VARIANT)),0,$(if $(filter transit,$(VARIANT)),1,$(error VARIANT must be access or transit)))
@@ -20,7 +25,7 @@ STAMP        := python3 flow/stamp.py
 YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 
 .PHONY: lint flow-lint pins pins-check synth flow-synth pack flow-pack pnr flow-pnr ooc flow-ooc \
-        bit flow-selftest
+        bit flow-selftest flow-record-synth flow-region-test
 
 # Other makefiles add their unit targets to lint, synth and ooc, so every
 # stage here has its own flow-* target that runs it alone.
@@ -52,61 +57,131 @@ pins-check:
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/io_cells.v
+# CI synthesizes with the fast ABC9 script. Place and route, the release and
+# every run record use the full script. Each profile has its own folder.
+SYNTH_PROFILE ?= fast
+SYNTH_DIR      = $(FLOW_DIR)/$(SYNTH_PROFILE)
+SYNTH_INPUTS   = $(FLOW_SOURCES) flow/synth.tcl flow/io_cells.v
 
 flow-synth:
-	@mkdir -p $(FLOW_DIR)
-	@if $(STAMP) check $(FLOW_DIR)/synth.stamp --text "$(VARIANT_VALUE)" -- $(SYNTH_INPUTS); then \
-	  echo "synth $(VARIANT): inputs unchanged, $(FLOW_DIR)/router_top_synth.json kept"; \
+	@mkdir -p $(SYNTH_DIR)
+	@if $(STAMP) check $(SYNTH_DIR)/synth.stamp --text "$(VARIANT_VALUE) $(SYNTH_PROFILE)" -- $(SYNTH_INPUTS); then \
+	  echo "synth $(VARIANT) $(SYNTH_PROFILE): inputs unchanged, $(SYNTH_DIR)/router_top_synth.json kept"; \
 	else \
-	  FLOW_TOP=router_top FLOW_VARIANT=$(VARIANT_VALUE) FLOW_OUT=$(FLOW_DIR)/router_top_synth \
-	  FLOW_SOURCES="$(RTL_FILES)" YOSYS_DATDIR=$(YOSYS_DATDIR) \
-	    yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl && \
-	  $(STAMP) write $(FLOW_DIR)/synth.stamp --text "$(VARIANT_VALUE)" -- $(SYNTH_INPUTS) && \
-	  cat $(FLOW_DIR)/router_top_synth.stat.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|cells$$"; \
+	  rm -f $(SYNTH_DIR)/synth.stamp $(SYNTH_DIR)/synth.seconds $(SYNTH_DIR)/pack.log \
+	    $(SYNTH_DIR)/router_top_synth.stat.txt; \
+	  $(STAMP) write $(SYNTH_DIR)/synth.stamp.new --text "$(VARIANT_VALUE) $(SYNTH_PROFILE)" -- $(SYNTH_INPUTS); \
+	  start=$$(date +%s); \
+	  FLOW_TOP=router_top FLOW_VARIANT=$(VARIANT_VALUE) FLOW_PROFILE=$(SYNTH_PROFILE) \
+	  FLOW_OUT=$(SYNTH_DIR)/router_top_synth FLOW_SOURCES="$(FLOW_SOURCES)" YOSYS_DATDIR=$(YOSYS_DATDIR) \
+	    yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl || exit 1; \
+	  echo "$$(( $$(date +%s) - start ))" > $(SYNTH_DIR)/synth.seconds; \
+	  mv $(SYNTH_DIR)/synth.stamp.new $(SYNTH_DIR)/synth.stamp; \
+	  grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C" $(SYNTH_DIR)/router_top_synth.stat.txt; \
+	  echo "synth $(VARIANT) $(SYNTH_PROFILE): $$(cat $(SYNTH_DIR)/synth.seconds) s"; \
 	fi
 
 # ----------------------------------------------------------------------------
 # Pack with the pin file
 # ----------------------------------------------------------------------------
+# A design over the device fails here, and the packer's utilization is kept.
 flow-pack: flow-synth
-	@if $(STAMP) check $(FLOW_DIR)/pack.stamp -- $(FLOW_DIR)/router_top_synth.json $(LPF); then \
-	  echo "pack $(VARIANT): inputs unchanged"; \
+	@if $(STAMP) check $(SYNTH_DIR)/pack.stamp -- $(SYNTH_DIR)/router_top_synth.json $(LPF); then \
+	  echo "pack $(VARIANT) $(SYNTH_PROFILE): inputs unchanged"; \
 	else \
-	  nextpnr-ecp5 $(DEVICE_FLAGS) --json $(FLOW_DIR)/router_top_synth.json --lpf $(LPF) \
-	    --pack-only --log $(FLOW_DIR)/pack.log -q && \
-	  $(STAMP) write $(FLOW_DIR)/pack.stamp -- $(FLOW_DIR)/router_top_synth.json $(LPF) && \
+	  rm -f $(SYNTH_DIR)/pack.stamp; \
+	  nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SYNTH_DIR)/router_top_synth.json --lpf $(LPF) \
+	    --pack-only --log $(SYNTH_DIR)/pack.log -q; status=$$?; \
+	  python3 flow/report.py --pack $(SYNTH_DIR)/pack.log --variant $(VARIANT) \
+	    > $(SYNTH_DIR)/pack_summary.txt; fit=$$?; \
+	  cat $(SYNTH_DIR)/pack_summary.txt; \
+	  [ $$status -eq 0 ] || { echo "pack $(VARIANT): nextpnr failed, see $(SYNTH_DIR)/pack.log"; exit 1; }; \
+	  [ $$fit -eq 0 ] || { echo "pack $(VARIANT): the design does not fit the device"; exit 1; }; \
+	  $(STAMP) write $(SYNTH_DIR)/pack.stamp -- $(SYNTH_DIR)/router_top_synth.json $(LPF); \
 	  echo "pack $(VARIANT): passed"; \
 	fi
 
 # ----------------------------------------------------------------------------
-# Place and route with the shell floorplan
+# Place and route
 # ----------------------------------------------------------------------------
-PNR_OUT    = $(FLOW_DIR)/seed$(SEED)
-PNR_INPUTS = $(FLOW_DIR)/router_top_synth.json $(LPF) flow/floorplan.py
-PLACER    ?= static
+# Regions stay off by default. The static placer ignores them until its final
+# legalisation, which can leave held cells outside, so FLOORPLAN=1 needs heap.
+FLOORPLAN   ?= 0
+PLACER      ?= static
+PNR_ROUTER  ?= router2
+PNR_LIMIT   ?= 5400
+PNR_THREADS ?= 3
+PNR_OUT      = $(FLOW_DIR)/pnr-s$(SEED)-$(PLACER)-fp$(FLOORPLAN)
+PNR_JSON     = $(FLOW_DIR)/full/router_top_synth.json
+PNR_INPUTS   = $(PNR_JSON) $(LPF) flow/floorplan.py
+PNR_REGIONS  = $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py --post-route flow/floorplan.py)
+RUN_RECORDS ?= runs
+RECORD       = python3 flow/run_record.py --variant $(VARIANT) --synth $(FLOW_DIR)/full --runs $(RUN_RECORDS) \
+               --patch "$(RTL_PATCH)" --note "$(RUN_NOTE)"
 
-flow-pnr: flow-synth
-	@if $(STAMP) check $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER)" -- $(PNR_INPUTS); then \
-	  echo "pnr $(VARIANT) seed $(SEED): inputs unchanged"; \
+flow-pnr:
+	@[ "$(FLOORPLAN)" != 1 ] || [ "$(PLACER)" = heap ] || \
+	  { echo "pnr: FLOORPLAN=1 needs PLACER=heap, the static placer does not keep cells in their regions"; exit 1; }
+	@$(MAKE) --no-print-directory flow-pack SYNTH_PROFILE=full || \
+	  { $(RECORD) --seed none; exit 1; }
+	@if $(STAMP) check $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN)" -- $(PNR_INPUTS); then \
+	  echo "pnr $(VARIANT) seed $(SEED): inputs unchanged, $(PNR_OUT) kept"; \
 	else \
-	  mkdir -p $(PNR_OUT) && \
-	  nextpnr-ecp5 $(DEVICE_FLAGS) --json $(FLOW_DIR)/router_top_synth.json --lpf $(LPF) \
-	    --pre-place flow/floorplan.py --post-route flow/floorplan.py \
-	    --placer $(PLACER) --seed $(SEED) --threads 3 \
-	    --report $(PNR_OUT)/report.json --placed-svg $(PNR_OUT)/placed.svg \
-	    --textcfg $(PNR_OUT)/router_top.config --log $(PNR_OUT)/pnr.log -q && \
-	  $(STAMP) write $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER)" -- $(PNR_INPUTS); \
+	  rm -rf $(PNR_OUT) && mkdir -p $(PNR_OUT) && \
+	  cp $(FLOW_DIR)/full/router_top_synth.stat.txt $(FLOW_DIR)/full/synth.seconds \
+	    $(FLOW_DIR)/full/synth.stamp $(PNR_OUT)/ && \
+	  echo "pnr $(VARIANT) seed $(SEED) $(PLACER) floorplan $(FLOORPLAN): limit $(PNR_LIMIT) s, log $(PNR_OUT)/pnr.log"; \
+	  start=$$(date +%s); \
+	  timeout --kill-after=60 $(PNR_LIMIT) \
+	    nextpnr-ecp5 $(DEVICE_FLAGS) --json $(PNR_JSON) --lpf $(LPF) $(PNR_REGIONS) \
+	      --placer $(PLACER) --router $(PNR_ROUTER) --seed $(SEED) --threads $(PNR_THREADS) \
+	      --report $(PNR_OUT)/report.json --placed-svg $(PNR_OUT)/placed.svg \
+	      --textcfg $(PNR_OUT)/router_top.config --log $(PNR_OUT)/pnr.log -q \
+	      > $(PNR_OUT)/pnr.out 2>&1; \
+	  status=$$?; \
+	  echo "$$status $$(( $$(date +%s) - start ))" > $(PNR_OUT)/pnr.status; \
+	  if [ -s $(PNR_OUT)/placed.svg ]; then \
+	    python3 flow/svg_png.py $(PNR_OUT)/placed.svg $(PNR_OUT)/placed.png 480; \
+	  fi; \
+	  $(RECORD) --pnr $(PNR_OUT) --seed $(SEED) --placer $(PLACER) --router $(PNR_ROUTER) \
+	    --floorplan $(FLOORPLAN) --limit $(PNR_LIMIT); \
+	  [ $$status -ne 0 ] || \
+	    $(STAMP) write $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN)" -- $(PNR_INPUTS); \
 	fi
-	set -o pipefail; python3 flow/report.py $(PNR_OUT)/report.json $(PNR_OUT)/pnr.log \
+	@set -o pipefail; python3 flow/report.py $(PNR_OUT)/report.json $(PNR_OUT)/pnr.log \
 	  --variant $(VARIANT) | tee $(PNR_OUT)/summary.txt
-	python3 flow/svg_png.py $(PNR_OUT)/placed.svg $(PNR_OUT)/placed.png 800
+
+# A record of the last full synthesis and pack, for a run that stopped there
+flow-record-synth:
+	$(RECORD) --seed none
 
 # ----------------------------------------------------------------------------
 # Bitstream
 # ----------------------------------------------------------------------------
 bit: flow-pnr
 	ecppack --input $(PNR_OUT)/router_top.config --bit $(PNR_OUT)/router_top.bit
+
+# ----------------------------------------------------------------------------
+# Release: both variants, the committed seed and three others
+# ----------------------------------------------------------------------------
+# Four nextpnr processes run side by side, one thread each. The release
+# passes when the committed seed and at least one other seed meet timing.
+COMMITTED_SEED := 1
+RELEASE_SEEDS  := $(COMMITTED_SEED) 2 3 4
+RELEASE_RUNS   := $(foreach variant,access transit,$(foreach seed,$(RELEASE_SEEDS),release-pnr-$(variant)-$(seed)))
+
+.PHONY: release $(RELEASE_RUNS)
+release:
+	$(MAKE) flow-pack VARIANT=access SYNTH_PROFILE=full
+	$(MAKE) flow-pack VARIANT=transit SYNTH_PROFILE=full
+	-$(MAKE) -j4 -k $(RELEASE_RUNS)
+	python3 flow/release_check.py --committed $(COMMITTED_SEED) \
+	  $(foreach variant,access transit,$(foreach seed,$(RELEASE_SEEDS),$(BUILD)/flow/$(variant)/pnr-s$(seed)-static-fp0))
+	$(MAKE) bit VARIANT=access SEED=$(COMMITTED_SEED)
+	$(MAKE) bit VARIANT=transit SEED=$(COMMITTED_SEED)
+
+$(RELEASE_RUNS): release-pnr-%:
+	$(MAKE) flow-pnr VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) PNR_THREADS=1
 
 # ----------------------------------------------------------------------------
 # One unit out of context, clocks at four thirds
@@ -132,4 +207,5 @@ flow-ooc:
 flow-selftest:
 	python3 flow/stamp.py --self-test
 	python3 flow/report.py --self-test
+	python3 flow/release_check.py --self-test
 	python3 scripts/gen_pins.py --check --self-test

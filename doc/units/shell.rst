@@ -289,42 +289,110 @@ shell_sram           29-95, 1-10 and 96-125, 70-94   SRAM controller
 ===================  ==============================  =========================================
 
 The script stops the run when a region matches no cell, because an empty
-region means that the netlist no longer matches the floorplan.
+region means that the netlist no longer matches the floorplan. After routing
+the same script checks that every shell cell lies inside its region.
+
+The regions are off by default (``FLOORPLAN=0``) and need the HeAP placer
+(``PLACER=heap``). On the generated test of ``flow/region_test.py`` the static
+placer left one held cell outside its region, which the check after routing
+reports, while the HeAP placer kept every held cell inside. The test also
+shows that assignment by name over-fills a region. A quarter of the test
+blocks put 51 % of the logic cells into the strip, because a LUT is named
+after one of its nets, which for logic shared between blocks is often that of
+the lowest-numbered block. The same over-fill is the likely reason why the
+static placer did not finish legalising a 49,219-cell netlist in 25 minutes,
+with 15,491 cells held in the upper right region. Assignment by source
+hierarchy is needed before the regions can be used.
 
 7 Implementation Flow
 =====================
 
+7.1 Targets
+-----------
+
 The flow targets are listed below. Each stage hashes the content of its inputs
 and runs again only when that hash changes.
 
-==================================  ========================================================
-Target                              Action
-==================================  ========================================================
-``make lint``                       Verilator ``-Wall`` on the whole design, both variants
-``make synth VARIANT=v``            Yosys ``read_slang`` and ``synth_ecp5 -nowidelut``
-``make pack VARIANT=v``             nextpnr ``--pack-only`` with the LPF
-``make pnr VARIANT=v SEED=n``       Static placer, floorplan, report, placed PNG
-``make bit VARIANT=v SEED=n``       ecppack of the routed design
-``make ooc UNIT=u VARIANT=v``       One unit out of context, clocks at four thirds
-``make pins`` / ``pins-check``      Regenerate or check the LPF and pin tables
-``make flow-selftest``              Show that both checkers reject bad input
-==================================  ========================================================
+========================================  ==========================================================
+Target                                    Action
+========================================  ==========================================================
+``make lint``                             Verilator ``-Wall`` on the whole design, both variants
+``make flow-synth VARIANT=v``             Yosys ``read_slang`` and ``synth_ecp5 -nowidelut``
+``make flow-pack VARIANT=v``              nextpnr ``--pack-only`` with the LPF, fails over the device
+``make pnr VARIANT=v SEED=n``             Full synthesis, pack, place and route, report, run record
+``make bit VARIANT=v SEED=n``             ecppack of the routed design
+``make release``                          Both variants, four seeds each, report, bitstreams
+``make flow-record-synth VARIANT=v``      Run record of the last full synthesis and pack
+``make ooc UNIT=u VARIANT=v``             One unit out of context, clocks at four thirds
+``make pins`` / ``pins-check``            Regenerate or check the LPF and pin tables
+``make flow-selftest``                    Show that the checkers reject bad input
+``python3 flow/region_test.py``           Placer legalisation with and without regions
+========================================  ==========================================================
 
-``PLACER`` selects the nextpnr placer and is ``static`` by default. The same
-script checks after routing that every shell cell lies inside its region. The
-outputs of variant ``v`` sit in ``build/flow/v/`` (``router_top_synth.json``
-and ``router_top_synth.v``). No run uses ``--timing-allow-fail`` or
-``--lpf-allow-unconstrained``. ``flow/report.py`` reads the nextpnr report and
-log, prints the Fmax of every clock against its target and the LUT4, FF, EBR,
-MULT18 and I/O use, and fails on a missed clock or on any missing section.
-nextpnr-ecp5 does not analyse hold time, so hold is reported as unchecked.
+The CI targets are ``flow-synth`` and ``flow-pack``. The plain ``synth`` and
+``pack`` targets also run the unit syntheses of the other makefiles.
+
+7.2 Settings
+------------
+
+The variables of the flow are given below with their defaults.
+
+==================  ========  =================================================================
+Variable            Default   Meaning
+==================  ========  =================================================================
+``VARIANT``         access    ``access`` or ``transit``
+``SYNTH_PROFILE``   fast      ABC9 script of ``flow-synth``, ``fast`` or ``full``
+``SEED``            1         nextpnr seed, the committed seed of the release is 1
+``PLACER``          static    ``static`` or ``heap``
+``FLOORPLAN``       0         1 applies the shell regions and needs ``PLACER=heap``
+``PNR_LIMIT``       5400      Wall-clock limit of nextpnr in seconds
+``PNR_THREADS``     3         nextpnr threads, 1 for each of the four release runs
+``RTL_PATCH``       (none)    Replacement design files for a trial run, named in its record
+``RUN_NOTE``        (none)    Paragraph added to the run record
+==================  ========  =================================================================
+
+Place and route, the release and every run record use the full ABC9 script.
+A run that reaches the limit is stopped, its log is kept and its run record
+says so. No run uses ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``.
+``flow/report.py`` reads the nextpnr report and log, prints the Fmax of every
+clock against its target and the LUT4, FF, EBR, MULT18 and I/O use, and fails
+on a missed clock, an unrouted design, a hold violation or any missing section.
+nextpnr reports hold violations when it finds them, but it takes the skew of
+ECP5 global clock nets as zero, so a run without them does not prove hold.
+The release passes when the committed seed and at least one of the other three
+seeds meet every clock in both variants.
+
+7.3 Synthesis for CI
+--------------------
+
+CI synthesizes with the ``fast`` profile, which drops the choice computation
+(``&dch``) from the ABC9 script. The access variant of the tree was measured
+with both profiles, three syntheses side by side on a loaded machine.
+
+========  =======  ============  =====  ======  =====  ===========
+Variant   Profile  Wall clock    ABC9   LUT4    CCU2C  Peak memory
+========  =======  ============  =====  ======  =====  ===========
+access    full     12 min 54 s   192 s  56,453  6,270  2.48 GB
+access    fast     12 min 10 s   140 s  56,766  6,272  2.43 GB
+transit   full     9 min 23 s    98 s   42,724  4,682  1.89 GB
+========  =======  ============  =====  ======  =====  ===========
+
+The fast script saves about a quarter of the ABC9 time and 44 s of the whole,
+and maps 0.6 % more LUT4. The check is not weakened, because the cells, pins
+and edge clocks that the packer checks are the same, and the larger LUT count
+can only make the fit check fail earlier. The rest of the time goes to the
+generic passes (``opt_expr`` and ``opt_clean`` 205 s, ``memory_libmap`` 62 s,
+``techmap`` 60 s), which no option of ``synth_ecp5`` removes. The option
+``-noabc9`` no longer exists in this Yosys: ``synth_ecp5`` accepts it and still
+runs ABC9, which was shown on a small design. A synthesis of either variant
+and its pack take well under 20 minutes.
 
 8 Verification Status
 =====================
 
-The results below were obtained on the access variant. Where a run needed a
-change to a file outside the shell, the change is named, and the unchanged
-file fails as stated.
+The results below were obtained on the access variant unless a row names
+transit. Where a run needed a change to a file outside the shell, the change is
+named, and the unchanged file fails as stated.
 
 .. list-table::
    :header-rows: 1
@@ -341,18 +409,22 @@ file fails as stated.
    * - Domain resets and an SPI read through ``router_top`` with the PLL model (not committed)
      - Passed. A requested SRAM or core reset holds only its own domain, for 660 and 670 ns.
    * - Whole-design lint, both variants
-     - Clean.
-   * - Synthesis of the whole design
-     - Fails in async_fifo.sv (reset condition not matched to the event list). With that reset written as one signal: 67,910 LUT4, 52,973 FF, 183 DP16KD, 4 MULT18X18D.
+     - Clean (``make flow-lint``, Verilator 5.046).
+   * - Synthesis of the whole design, full ABC9 script
+     - Access 56,072 LUT4, 5,967 CCU2C, 40,130 FF, 185 DP16KD, 4 MULT18X18D in 943 s. Transit 41,901 LUT4, 4,562 CCU2C, 30,783 FF, 151 DP16KD, 4 MULT18X18D in 603 s.
    * - Pack with the LPF
-     - Fails while the SRAM control outputs are inverted after their ODDRX1F. Without the inversion it passes, with 162 of 365 TRELLIS_IO and the edge clocks of section 2.3.
-   * - Logic fit
-     - TRELLIS_COMB 92,514 of 83,640 (110 %), so no full-chip place and route can succeed yet.
-   * - Floorplan on a 49,219-cell netlist (uplink, ingress and lookup, stand-ins for the other units)
-     - Not met. Static placer: strict legalisation did not finish within 25 minutes, without and with the grouping of section 6 (20 minutes). HeAP placer: no legal site for a LUT whose flip-flop had no region, which led to the grouping.
+     - Fails in both variants while the SRAM control outputs are inverted after their ODDRX1F. With a trial copy of ``sram_ctrl.sv`` that drives them straight from the cell, both pack with 162 of 365 TRELLIS_IO. TRELLIS_COMB is 77,030 (92.1 %) in access and 58,239 (69.6 %) in transit.
+   * - Full-chip place and route, transit, seed 1, static placer, router2, regions off
+     - Placed and routed in 1,557 s on one thread. Timing fails on every clock: ``core_clk`` 38.67 MHz, ``sram_clk`` 106.22 MHz, ``tx_sclk`` 67.76 MHz, ``rx_sclk`` 74.28 to 77.48 MHz. The worst ``core_clk`` path runs from the register-bus address in the host to the downlink register decode, 2.54 ns of logic and 23.32 ns of routing. An earlier run with router1 cleared about 100 arcs per 1,000 iterations and was stopped, so router2 is the default.
+   * - Full-chip place and route, access, seed 1
+     - Stopped by the 2,400 s limit in the simulated-annealing refinement on one thread, at 92.1 % TRELLIS_COMB. The log was kept and the run recorded. Not routed.
+   * - Wall-clock limit
+     - A run with ``PNR_LIMIT=40`` was stopped by the limit, kept its log, wrote a record saying so and failed the target.
+   * - Floorplan regions
+     - Not used on the full chip. On the generated test the static placer left one held cell outside its region and the HeAP placer none. Assignment by name over-fills the regions (section 6).
    * - Pin rule check against seven bad assignments
      - All rejected.
-   * - Report parser and input hash self-tests
-     - All bad inputs rejected.
+   * - Report parser, input hash and release rule self-tests
+     - All bad inputs rejected (``make flow-selftest``).
    * - Hold timing
-     - Not analysed by nextpnr-ecp5, unchecked.
+     - The routed transit log holds no hold violation. nextpnr takes the skew of ECP5 global clock nets as zero, so hold is not proven.

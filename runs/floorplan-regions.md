@@ -1,0 +1,59 @@
+# Floorplan Regions and the Static Placer
+
+Written by hand. In the first round the static placer did not finish strict
+legalisation of a 49,219-cell netlist within 25 minutes with the shell regions
+on (25,659 cells held), and the HeAP placer stopped with no legal site for a
+LUT whose flip-flop had no region. The regions were therefore switched off by
+default (`FLOORPLAN=0`), and `FLOORPLAN=1` now requires `PLACER=heap`.
+
+## Test
+
+`flow/region_test.py` generates 64 independent blocks (5,953 LUT4 and 6,144
+flip-flops after synthesis), holds blocks 0 to 15 in a strip at the left edge
+through `flow/floorplan.py`, and places each case out of context with one
+thread and seed 1. The results are below.
+
+| Case | Strip | Result | Time | Held cells | Outside after routing |
+|---|---|---|---:|---:|---:|
+| static, no regions | none | finished | 149 s | 0 | - |
+| static, regions | x 1-12 | legalised at once, routed | 265 s | 8,469 | 1 |
+| static, regions, `DI` joins only | x 1-12 | legalised at once, routed | 265 s | 8,469 | 1 |
+| static, regions | x 1-3 | spreading did not converge, stopped by hand | about 360 s | 8,469 | - |
+| HeAP, no regions | none | finished | 204 s | 0 | - |
+| HeAP, regions, 4 blocks | x 1-12 | finished | 10 s | 213 | 0 |
+| HeAP, regions, 64 blocks | x 1-12 | routed | 432 s | 8,469 | not checked |
+
+The first HeAP run with 64 blocks and the first static run with regions ended
+in an error of the check after routing, which read cells by name from a map
+that the nextpnr Python binding does not index that way. The check now builds
+its own table and reports the cells it finds outside. The 64-block HeAP case
+was not repeated for lack of time.
+
+## Findings
+
+The static placer legalised the held cells of the 12-tile strip at once, so
+the distance from the die centre to a region is not what stopped the first
+round. It did leave one held cell outside its region, which the check after
+routing caught, so the static placer is not used with regions.
+
+A quarter of the blocks put 8,469 of the 16,635 logic cells (51 %) into the
+strip. By name, 5,521 of the 13,342 block cells of the synthesized netlist
+match blocks 0 to 15 (41 %), because ABC9 and `autoname` name a LUT after one
+of the nets that it drives or reads, which for a shared XOR tree is often the
+lowest-numbered block. The packer then splits each carry cell into two logic
+cells and the grouping adds the partners of every held cell. Removing the
+flip-flop bypass input `M` from the grouping did not change the count. With
+the 3-tile strip the held cells exceed its 2,256 LUT sites and the static
+placer kept spreading at 30 % overlap instead of stopping with an error.
+
+The likely cause of the first-round stall is the same over-fill. The upper
+right region held 15,491 cells in 30 by 45 tiles (10,800 LUT sites), far more
+than uplinks 2 and 3 and the host contain. This was not shown on the full
+netlist, because no netlist with the real shell fitted the device until this
+round. The next step is to assign cells by their source hierarchy rather than
+by name, and to run `make pnr FLOORPLAN=1 PLACER=heap` on a netlist that fits.
+
+## Not Checked
+
+Regions were off in every full-chip run of this round. The floorplan has not
+been shown to hold either variant.
