@@ -214,9 +214,11 @@ Stage   Work
 S0      Arbitration, state RAM read
 S1      SECDED decode, forward from S5 and S6
 S1b     Idle time and decay shift, forward from S5
-S2      Idle decay and average update
-S3      Thresholds, limit check, page count of the record
-S4      Drop probability (2 MULT18X18D), LFSR draw, decision, new state
+S2      Idle decay and average update, distance above min_th
+S3      Thresholds, limit check, page count, product of distance and
+        slope (2 MULT18X18D)
+S4      Drop probability from the registered product, LFSR draw,
+        decision, new state
 S5      State RAM write, results, observation pulses, counter update
 ======  ==================================================================
 
@@ -236,7 +238,16 @@ pulse is seen, and that time is used for the idle decay and for t_empty.
 
 Admission applies the rules of the specification in order: DOWN, FREE, LIMIT,
 WRED, ADMIT. DOWN covers a port that is down and a queue that is being
-flushed after a descriptor error. The free-page count used by rule 2 is an
+flushed after a descriptor error. A port can come up again before the
+flushes of its queues have all run. From the cycle after a port goes down
+until its last flush has taken effect, an arrival for that port therefore
+waits at the head of the admission FIFO, and later arrivals wait behind it.
+It is then decided by the rules above, so it is dropped as DOWN if the port
+is still down, and it is never dropped as DOWN on a port that is up nor
+admitted into a chain that is about to be freed. The wait lasts for one
+flush operation per queue of the port.
+
+The free-page count used by rule 2 is an
 account kept in the pipeline: an admission subtracts the pages that its record
 will allocate, page frees and flushes add theirs. It does not depend on how
 far the packer has got.
@@ -307,6 +318,12 @@ coming back. A reader that receives a request for a blocked queue waits for
 the flush and answers with the ``desc_err`` word, because the queue is then
 empty.
 
+A request that a downlink still holds when the SRAM side comes back was
+decided before the flush of its queue, so the reader answers it with the
+``desc_err`` word at once and reads nothing. Reading the emptied queue would
+find no valid descriptor and start a second flush, and the arrivals that meet
+that flush would be dropped as DOWN on a port that is up.
+
 When the SRAM side goes down (``sram_up`` = 0), or after ``core_rst``, the
 packer and the readers stop, the admission FIFOs are emptied, and
 ``enq_ready`` stays low. When the SRAM side is back, the link table is
@@ -336,10 +353,14 @@ Dequeue reaches the tail word while    The reader uses the stored tail copy, whi
 the packer appends to the queue        every eligible byte. The packer writes the word
                                        later, and the reader's next record reads it
 Dequeue of a queue being flushed       Waits for the flush, then returns ``desc_err``
+Dequeue request held across an SRAM-   Answered with ``desc_err`` when the SRAM side is
+domain reset                           back, with no read and no further flush
 Flush while the packer writes the      The flush waits for the end of the packet, whose
 queue                                  ``elig_valid`` comes first, then empties the queue
 Flush while a reader holds the queue   Port down: the reader aborts first. Descriptor
                                        error: the reader asked for the flush itself
+Arrival for a port whose flushes are   Waits until the port's last flush has taken
+still pending                          effect, then is decided by the rules of section 7
 Page free and allocation of one page   A freed page is appended to the free chain after
                                        its last read command is queued, and any later
                                        write to it is queued after that command
@@ -400,7 +421,10 @@ Id      Name        Index         Data
 ======  ==========  ============  ==================================================
 
 The 32-bit counters wrap. The byte counter of one queue wraps after 10.7 s at
-the full 400 MB/s.
+the full 400 MB/s. A counter update registers the decoded word before its
+adders and forwards from the three write stages that its read can miss, so
+an admission, a host access and a scrub of one word in consecutive cycles
+are all kept.
 
 12 Resources and Verification
 =============================
@@ -411,8 +435,8 @@ of ``make synth-qm``, with the results in the following table.
 =========  ========  ======  =========  ======  ===========
 Variant    LUT4      FF      DP16KD     MULT18  DPR16X4
 =========  ========  ======  =========  ======  ===========
-Access     18,545    10,153  35         2       132
-Transit    18,860    10,044  35         2       129
+Access     18,758    10,424  35         2       132
+Transit    19,055    10,315  35         2       129
 =========  ========  ======  =========  ======  ===========
 
 The block RAMs are the link table (20), the state RAM (5), the head RAM (3),
@@ -437,21 +461,29 @@ Revision                                         Access s1   Access s2   Transit
 ===============================================  ==========  ==========  ==========  ==========
 First round, byte rings                          44.9 MHz    not run     41.8 MHz    not run
 Window unpacking, interlock of four cycles       46.00 MHz   47.27 MHz   46.83 MHz   48.32 MHz
-Final: tail prefetch, late RAM writes, fetch     49.99 MHz   48.54 MHz   51.06 MHz   49.87 MHz
-plan registers, single blocked queue
+Tail prefetch, late RAM writes, fetch plan       49.99 MHz   48.54 MHz   51.06 MHz   49.87 MHz
+registers, single blocked queue
+Registered WRED product, counter read stage,     52.76 MHz   51.26 MHz   51.26 MHz   52.53 MHz
+held request and port hold
 ===============================================  ==========  ==========  ==========  ==========
 
-The unit reaches about half of its 100 MHz operating clock. Three path
-families remain at the top. In S4 of the state pipeline the drop
-probability leaves the multiplier, is compared with the draw and selects
-the new state in one cycle (7.69 ns of logic, 12.32 ns of routing). The
-counter RAM's read data (5.05 ns from the block RAM clock) passes the
-SECDED decoder, the forward multiplexer and the 64-bit adders in one cycle
-(9.15 ns of logic, 10.43 ns of routing). In an intermediate run a reader's
-output handshake reached the state pipeline's request arbitration. Each
-needs a further register stage: the decision split from the new-state
-selection, the block RAM output registers with one more forward stage, and
-requests that leave every reader from registers.
+The unit reaches about half of its 100 MHz operating clock. The product of
+the distance above min_th and the slope is now formed in S3 from registers
+and registered into S4, where only the clamp, the compare with the draw and
+the new-state selection remain. The counter RAM's decoded word is registered
+before the 32-bit adders. Neither path family is at the top any more. The
+worst paths of the last runs are the following: the fetch plan of a reader
+(at_tail through the gap, word count and burst minimum to plan_burst, 7.29 ns
+of logic and 11.67 ns of routing), the state RAM read through the SECDED
+decoder and the forward multiplexer into S1b (8.18 ns and 11.33 ns), and
+control paths from the admission handshake or a reader's output handshake
+to the write ports of the head RAM and the link table (3.6 to 3.8 ns of
+logic, 15.3 to 15.9 ns of routing). Each needs one more register stage: the
+gap and word count registered a cycle ahead of the plan, the state RAM
+output registered before its decoder with one more forward stage, and RAM
+write requests taken from registers. The routing share shows that the
+unit's placement spreads across the die, which a single reader engine would
+also reduce.
 
 A scratch testbench, not part of the repository, drove ``qm`` and
 ``sram_ctrl`` with a pipelined ZBT model in both variants. It checked:
@@ -471,9 +503,22 @@ A scratch testbench, not part of the repository, drove ``qm`` and
 * ``dq_valid`` never falling without a transfer on a port that is up
 * the idle decay of an empty queue whose arrivals are dropped, read back
   through the QSTATE table after each arrival
+* a reset of the SRAM domain alone for 270 SRAM cycles while every port
+  reads and arrivals continue, with every later packet delivered intact
+* a dequeue request held across a reset of the SRAM domain, answered with
+  one ``desc_err`` word, with no further flush and every later arrival to
+  that queue admitted and delivered
+* the QCOUNT packet and byte counts of 40 counter words against the
+  admissions seen
+* a port that is up again 20 cycles after going down, with four arrivals
+  for a queue flushed late in the sequence admitted and delivered
 
 Scrub steps ran every 37 cycles throughout. Every check passed in both
-variants. The check of the SRAM-reset abort and the check of the idle decay
-were each seen to fail on a copy of the RTL with the change removed. The
+variants. The check of the SRAM-reset abort, the check of the idle decay and
+the check of the held request and the check of the early return were each
+seen to fail on a copy of the RTL
+with the change removed. The counter check passed on a copy without the
+third forward stage, because one queue's admissions are at least four cycles
+apart, so that stage is not exercised. The
 host tables other than QSTATE and QLIMIT, scrub correction of an injected
 error and a reset of the core domain alone were not simulated.

@@ -48,7 +48,7 @@ sram_a_dq            inout  36      SRAM A data, word bits [71:36]
 sram_a_clk           out    1       SRAM A clock, inverted ``sram_clk``
 sram_a_ce_n          out    1       SRAM A chip enable
 sram_a_we_n          out    1       SRAM A write enable
-sram_a_oe_n          out    1       SRAM A output enable, low outside reset
+sram_a_oe_n          out    1       SRAM A output enable, low while the FIFOs are usable
 sram_a_fb            in     1       Clock feedback, not used (section 6)
 sram_b_*             \-     \-      The same for SRAM B, word bits [35:0]
 reg_*                \-     \-      Register bus slave, unit 0x0070
@@ -232,9 +232,14 @@ this turn would remove it and raise the worst access load at 48 bytes to
 
 The setup item of section 5.2 is met by an enable register in the I/O cell
 (tOE = tCO, 3.5 ns max), which nextpnr can place as the cell's tristate
-register, with a margin of T/2 + tCO,min − tCO,max − tS = 1.25 ns. That
-placement is shown only by the pinned top-level run, so the pads keep the
-fabric enable until that run confirms it, and the item stays open.
+register, with a margin of T/2 + tCO,min − tCO,max − tS = 1.25 ns. nextpnr
+packs a flop that carries the ``syn_useioff`` attribute and drives only the
+buffer's T input into that register, and the preset output flop (OFS1P3BX)
+is the cell that provides it. The synthesis flow of the top level declares
+no SDR I/O flop to its SystemVerilog reader, so an instance of OFS1P3BX does
+not elaborate there, and the pads keep the fabric enable. The item stays
+open until the flow declares the SDR I/O flops (OFS1P3BX, OFS1P3DX,
+IFS1P3DX) beside its other I/O cells.
 
 6 Clock Feedback
 ================
@@ -251,7 +256,12 @@ moved by the ``CAPTURE`` parameter.
 ===========
 
 Address, control and write data leave through ODDRX1F cells with both halves
-tied together, which act as SDR output registers in the I/O logic. Read data
+tied together, which act as SDR output registers in the I/O logic. The cell
+output drives its pin with no gate between, because nextpnr accepts no other
+load on an ODDRX1F output. The cell only clears, so the three active-low
+controls use cells without a reset. They follow their inputs, which the
+fabric holds high (deselected) while ``sram_rst`` is asserted, and they are
+high from the first ``sram_clk`` edge of the reset on. Read data
 enters through IDDRX1F cells, of which the rising-edge output is used. Each
 data pin uses a BB buffer whose tristate control comes from a fabric flop,
 because no SDR tristate register is used. The forwarded clocks use an ODDRX1F
@@ -286,7 +296,7 @@ synth-qm``) are given in the following table.
 =========  ======  =========  ======  ========  ========  ========
 LUT4       FF      DP16KD     MULT18  DPR16X4   ODDRX1F   IDDRX1F
 =========  ======  =========  ======  ========  ========  ========
-669        703     4          0       39        120       72
+665        776     4          0       39        120       72
 =========  ======  =========  ======  ========  ========  ========
 
 The out-of-context run cannot place I/O cells, so it uses a netlist with
@@ -300,20 +310,30 @@ Revision                               sram s1     sram s2     core s1     core 
 =====================================  ==========  ==========  ==========  ==========
 First round                            142.7 MHz   not run     130.3 MHz   not run
 Write-data buffer, registered ready    144.07 MHz  148.50 MHz  118.41 MHz  137.85 MHz
-Final: command queue, registered       145.39 MHz  153.78 MHz  142.86 MHz  158.60 MHz
-levels
+Command queue, registered levels       145.39 MHz  153.78 MHz  142.86 MHz  158.60 MHz
+Offset-only increment, write-data      159.26 MHz  164.23 MHz  155.50 MHz  157.88 MHz
+stage, idle address driven to zero
 =====================================  ==========  ==========  ==========  ==========
 
 ``core_clk`` now meets its four-thirds target on both seeds, because the
 ready outputs come from registers fed by registered FIFO levels.
 ``sram_clk`` exceeds its 133.33 MHz operating clock on both seeds but misses
-the 177.8 MHz target. The worst path runs from the command queue's head
-through the choice of the issued word and the issue decision to the
-current-command registers, where the next address is formed by a 20-bit
-increment (2.55 ns of logic, 3.96 to 4.33 ns of routing). Forming the next
-address of the queued commands ahead of their use is the next step.
+the 177.8 MHz target. A burst never crosses its 64-word page, so the next
+address of a burst increments only the 6-bit word offset. The write-data
+FIFO's block RAM output is registered once before the write buffer, because
+its clock-to-out (5.05 ns) alone bounded the clock at 158 MHz. The write
+buffer keeps room for the word in that stage, so it still takes one word
+per cycle. Two paths now share the top. One runs from the command queue's head through
+the choice of the issued word to the current-command registers (2.11 ns of
+logic, 4.17 ns of routing, seed 1). The other is the block RAM's own
+clock-to-out into the new stage register (5.05 ns plus 1.04 ns of routing,
+seed 2), which bounds ``sram_clk`` near 164 MHz until the clock-crossing
+FIFO uses the block RAM's output register. A registered copy of the queue's
+head entry is the next step for the first.
 
 A scratch simulation with a ZBT model of the timing in section 4 moved about
-13,000 words each way without an error in both variants, together with the
-queue manager, and recovered from two resets of the SRAM domain alone in
-mid-traffic.
+14,000 words each way without an error in both variants, together with the
+queue manager, and recovered from four resets of the SRAM domain alone in
+mid-traffic, one of them held for 270 SRAM cycles while every port read.
+Whether the pinned top level still packs with these I/O cells is checked by
+``make flow-pack`` of the flow, not by this unit's targets.

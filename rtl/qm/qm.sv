@@ -252,7 +252,11 @@ module qm #(
   logic        admit_req;
   logic [15:0] admitted_count;
 
-  assign admit_req = ready && !meta_a_empty && !dec_full;
+  // A port that is up again before the flushes of its queues have run must
+  // not admit into a queue that is still to be flushed, so an arrival for a
+  // port waits while that port's flushes run.
+  logic        admit_hold;
+  assign admit_req = ready && !meta_a_empty && !dec_full && !admit_hold;
 
   // fixed order: flush, readers, admission, maintenance
   always_comb begin
@@ -755,6 +759,18 @@ module qm #(
   assign blocked_valid = flush_state != F_IDLE;
   assign blocked_queue = flush_q;
 
+  // ports whose down flushes have not all run
+  logic [3:0] port_flushing;
+  logic [3:0] port_pending;
+  always_comb
+    for (int p = 0; p < 4; p++)
+      port_pending[p] = flush_pending[32*p +: 32] != '0;
+
+  // The hold covers the whole port from the cycle after it goes down, so it
+  // is a register selected by two bits of the queue and keeps the pending
+  // vector out of the admission request.
+  assign admit_hold = port_flushing[meta_a.queue[6:5]];
+
   logic flush_port_busy;
   assign flush_port_busy = rd_holding[flush_q[6:5]] && rd_holding_queue[flush_q[6:5]] == flush_q;
 
@@ -797,13 +813,18 @@ module qm #(
       flush_rd_pending <= 1'b0;
       rd_flush_seen    <= '0;
       scan_group       <= '0;
+      port_flushing    <= '0;
     end else if (cancel) begin
       rd_flush_seen <= '0;
       flush_state   <= F_IDLE;
       flush_pending <= '0;
       port_down_q   <= port_down;
+      port_flushing <= '0;
     end else begin
       port_down_q <= port_down;
+      for (int p = 0; p < 4; p++)
+        if (port_down[p] && !port_down_q[p]) port_flushing[p] <= 1'b1;
+        else if (!port_pending[p] && !(blocked_valid && flush_q[6:5] == 2'(p))) port_flushing[p] <= 1'b0;
 
       // requests: a port going down, or a reader that met a bad descriptor
       for (int p = 0; p < 4; p++)
@@ -896,8 +917,8 @@ module qm #(
   // Per-queue counters
   // ==========================================================================
   // Counter words are {bytes[31:0], packets[31:0]} indexed by {queue, result}.
-  // Updates forward from the two write stages so a run of arrivals to one
-  // queue counts every packet.
+  // The decoded word is registered before the adders, so an update forwards
+  // from the three write stages that its read can miss.
   logic        cnt_host_req, cnt_host_we, cnt_host_done;
   logic [9:0]  cnt_host_index;
   logic [63:0] cnt_host_wdata, cnt_host_rdata;
@@ -909,10 +930,15 @@ module qm #(
   logic [9:0]  c1_index;
   logic [10:0] c1_length;
   logic [63:0] c1_wdata;
-  logic        c2_valid, c3_valid;
-  logic [9:0]  c2_index, c3_index;
-  logic [63:0] c2_data, c3_data;
-  logic [63:0] cnt_rdata, c1_current, c1_new;
+  logic        cr_valid, cr_host, cr_we, cr_scrub, cr_corr, cr_uncorr;
+  logic [9:0]  cr_index;
+  logic [10:0] cr_length;
+  logic [63:0] cr_wdata, cr_data;
+  logic        c2_valid, c3_valid, c4_valid;
+  logic [9:0]  c2_index, c3_index, c4_index;
+  logic [63:0] c2_data, c3_data, c4_data;
+  logic [63:0] cnt_rdata, cr_current, cr_new;
+  logic        cr_forward;
   logic        cnt_corr, cnt_uncorr;
   logic        c0_valid, c0_host, c0_scrub;
   logic [9:0]  c0_index;
@@ -949,12 +975,17 @@ module qm #(
   );
 
   always_comb begin
-    if (c2_valid && c2_index == c1_index)      c1_current = c2_data;
-    else if (c3_valid && c3_index == c1_index) c1_current = c3_data;
-    else                                       c1_current = cnt_rdata;
-    if (c1_host && c1_we)   c1_new = c1_wdata;
-    else if (c1_host || c1_scrub) c1_new = c1_current;
-    else c1_new = {c1_current[63:32] + 32'(c1_length), c1_current[31:0] + 32'd1};
+    cr_forward = 1'b1;
+    if (c2_valid && c2_index == cr_index)      cr_current = c2_data;
+    else if (c3_valid && c3_index == cr_index) cr_current = c3_data;
+    else if (c4_valid && c4_index == cr_index) cr_current = c4_data;
+    else begin
+      cr_current = cr_data;
+      cr_forward = 1'b0;
+    end
+    if (cr_host && cr_we)         cr_new = cr_wdata;
+    else if (cr_host || cr_scrub) cr_new = cr_current;
+    else cr_new = {cr_current[63:32] + 32'(cr_length), cr_current[31:0] + 32'd1};
   end
 
   always_ff @(posedge core_clk or posedge rst)
@@ -966,12 +997,25 @@ module qm #(
       c1_index <= '0;
       c1_length <= '0;
       c1_wdata <= '0;
+      cr_valid  <= 1'b0;
+      cr_host   <= 1'b0;
+      cr_we     <= 1'b0;
+      cr_scrub  <= 1'b0;
+      cr_corr   <= 1'b0;
+      cr_uncorr <= 1'b0;
+      cr_index  <= '0;
+      cr_length <= '0;
+      cr_wdata  <= '0;
+      cr_data   <= '0;
       c2_valid <= 1'b0;
       c2_index <= '0;
       c2_data  <= '0;
       c3_valid <= 1'b0;
       c3_index <= '0;
       c3_data  <= '0;
+      c4_valid <= 1'b0;
+      c4_index <= '0;
+      c4_data  <= '0;
       cnt_host_done  <= 1'b0;
       cnt_host_rdata <= '0;
       cnt_host_err   <= 1'b0;
@@ -987,18 +1031,32 @@ module qm #(
       c1_index  <= c0_index;
       c1_length <= cnt_length;
       c1_wdata  <= cnt_host_wdata;
+      cr_valid  <= c1_valid;
+      cr_host   <= c1_host;
+      cr_we     <= c1_we;
+      cr_scrub  <= c1_scrub;
+      cr_corr   <= cnt_corr;
+      cr_uncorr <= cnt_uncorr;
+      cr_index  <= c1_index;
+      cr_length <= c1_length;
+      cr_wdata  <= c1_wdata;
+      cr_data   <= cnt_rdata;
+
       // a host read leaves the word as it is, so it is written back unchanged
-      c2_valid  <= c1_valid;
-      c2_index  <= c1_index;
-      c2_data   <= c1_new;
+      c2_valid  <= cr_valid;
+      c2_index  <= cr_index;
+      c2_data   <= cr_new;
       c3_valid  <= c2_valid;
       c3_index  <= c2_index;
       c3_data   <= c2_data;
+      c4_valid  <= c3_valid;
+      c4_index  <= c3_index;
+      c4_data   <= c3_data;
 
-      cnt_host_done <= c1_valid && c1_host;
-      if (c1_valid && c1_host) begin
-        cnt_host_rdata <= c1_current;
-        cnt_host_err   <= cnt_uncorr;
+      cnt_host_done <= cr_valid && cr_host;
+      if (cr_valid && cr_host) begin
+        cnt_host_rdata <= cr_current;
+        cnt_host_err   <= cr_uncorr;
       end
 
       if (scrub_tick) cnt_scrub_pending <= 1'b1;
@@ -1007,10 +1065,8 @@ module qm #(
         cnt_scrub_index   <= cnt_scrub_index + 10'd1;
       end
 
-      count_corr   <= c1_valid && cnt_corr && !(c2_valid && c2_index == c1_index)
-                      && !(c3_valid && c3_index == c1_index);
-      count_uncorr <= c1_valid && cnt_uncorr && !(c2_valid && c2_index == c1_index)
-                      && !(c3_valid && c3_index == c1_index);
+      count_corr   <= cr_valid && cr_corr && !cr_forward;
+      count_uncorr <= cr_valid && cr_uncorr && !cr_forward;
     end
 
   // ==========================================================================

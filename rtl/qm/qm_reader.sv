@@ -97,6 +97,17 @@ module qm_reader #(
   logic abort_pending;
   assign cancel = lost || port_reset;
 
+  // A request still held when the SRAM side returns was decided before the
+  // flush of its queue, so it is answered with a desc_err word and never
+  // reads the emptied queue. Reading it would find no descriptor and flush
+  // the queue a second time, dropping new arrivals as DOWN.
+  logic stale_request;
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                        stale_request <= 1'b0;
+    else if (port_reset)            stale_request <= 1'b0;
+    else if (lost)                  stale_request <= deq_valid;
+    else if (deq_valid && deq_ready) stale_request <= 1'b0;
+
   logic [6:0]  queue;
   logic [13:0] fpage;
   logic [6:0]  fword;
@@ -484,7 +495,9 @@ module qm_reader #(
             queue       <= deq_queue;
             head_loaded <= 1'b0;
             tail_loaded <= 1'b0;
-            state       <= (blocked_valid && blocked_queue == deq_queue) ? R_BLOCKED : R_HEAD;
+            if (stale_request)                                   state <= R_MARK;
+            else if (blocked_valid && blocked_queue == deq_queue) state <= R_BLOCKED;
+            else                                                 state <= R_HEAD;
           end
 
         R_BLOCKED:

@@ -197,6 +197,8 @@ module qm_state #(
   logic        decay2;
   logic signed [32:0] avg_delta2;
   logic [3:0]  weight2;
+  logic [63:0] profile2;
+  logic signed [24:0] over2;
 
   always_comb begin
     weight2      = weights[4*s2.queue_id[2:0] +: 4];
@@ -204,6 +206,8 @@ module qm_state #(
     avg_decayed2 = decay2 ? st2.avg >> decay_shift2 : st2.avg;
     avg_delta2   = $signed({1'b0, st2.depth, 8'd0}) - $signed({1'b0, avg_decayed2});
     avg_new2     = avg_decayed2 + 32'(avg_delta2 >>> weight2);
+    profile2     = profile[{s2.queue_id[2:0], s2.color[0]}];
+    over2        = $signed({1'b0, avg_new2[31:8]}) - $signed({1'b0, profile2[23:0]});
   end
 
   // --------------------------------------------------------------------------
@@ -214,7 +218,10 @@ module qm_state #(
   logic [31:0] avg3;
   logic [23:0] level3;
   logic [63:0] profile3;
-  logic [23:0] min_th3, max_th3;
+  logic [23:0] max_th3;
+  logic signed [24:0] over3;
+  logic [15:0] slope3;
+  logic [39:0] product3;
   logic [24:0] depth_sum3;
   logic [11:0] pos_sum3;
   logic [1:0]  pages3;
@@ -225,9 +232,9 @@ module qm_state #(
   always_comb begin
     level3     = avg3[31:8];
     profile3   = profile[{s3.queue_id[2:0], s3.color[0]}];
-    min_th3    = profile3[23:0];
     max_th3    = profile3[47:24];
-    below3     = level3 < min_th3;
+    below3     = over3 < 0;
+    product3   = 40'(over3[23:0]) * 40'(slope3);
     above3     = level3 >= max_th3;
     down3      = port_down[s3.queue_id[6:5]] || (blocked_valid && blocked_queue == s3.queue_id);
     depth_sum3 = {1'b0, st3.depth} + 25'(s3.bytes);
@@ -254,8 +261,6 @@ module qm_state #(
   qstate_t     st4;
   logic [31:0] time4;
   logic [31:0] avg4;
-  logic [23:0] over4;
-  logic [15:0] slope4;
   logic        down4, limit4, below4, above4;
   logic        decay4;
   logic [1:0]  pages4;
@@ -279,7 +284,6 @@ module qm_state #(
   endfunction
 
   always_comb begin
-    product4   = 40'(over4) * 40'(slope4);
     prob4      = (product4[39:8] > 32'h0000_FFFF) ? 16'hFFFF : product4[23:8];
     free_low4  = {1'b0, free_acct} < {1'b0, free_reserve} + 16'd5;
     lfsr_next4 = lfsr_steps(lfsr_state);
@@ -377,13 +381,14 @@ module qm_state #(
     time3 <= time2;
     avg3  <= avg_new2;
     decay3 <= decay2;
+    over3  <= over2;
+    slope3 <= profile2[63:48];
 
     st4       <= st3;
     time4     <= time3;
     avg4      <= avg3;
     decay4    <= decay3;
-    over4     <= level3 - min_th3;
-    slope4    <= profile3[63:48];
+    product4  <= product3;
     down4     <= down3;
     limit4    <= limit3;
     below4    <= below3;
@@ -396,7 +401,7 @@ module qm_state #(
   // Write-back, results and global counters
   // --------------------------------------------------------------------------
   logic unused_bits;
-  assign unused_bits = ^{product4[7:0], free_gain4[15], s4.color};
+  assign unused_bits = ^{product4[7:0], free_gain4[15], s4.color, profile3[23:0], profile3[63:48], profile2[47:24]};
 
   logic write4;
   assign write4 = s4.valid && s4.kind != OP_READ && !(s4.kind == OP_DEQ && !ok4);

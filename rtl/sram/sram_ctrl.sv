@@ -161,6 +161,8 @@ module sram_ctrl #(
   logic [71:0] wbuf_out;
   logic        wbuf_out_valid;
   logic        wbuf_pop;
+  logic        wd_stage_valid;
+  logic [71:0] wd_stage_data;
 
   // Room in the read-data FIFO is judged a cycle late, from a level that
   // leaves space for every read that can be in flight meanwhile.
@@ -215,11 +217,18 @@ module sram_ctrl #(
     cmdq_pop  = take_queue;
     cmd_rd_en = sram_usable && !cmd_empty && cmdq_count + 3'(cmd_rd_valid) < 3'd3;
     wbuf_pop  = issue && eff_write;
-    wd_rd_en  = sram_usable && !wd_empty && 3'(wbuf_count) + 3'(wd_rd_valid) < 3'd4;
+    wd_rd_en  = sram_usable && !wd_empty && 3'(wbuf_count) + 3'(wd_rd_valid) + 3'(wd_stage_valid) < 3'd4;
   end
 
+  // The FIFO's block RAM output is registered once before the write buffer,
+  // because its clock-to-out alone takes most of the cycle.
+  always_ff @(posedge sram_clk or posedge sram_rst)
+    if (sram_rst) wd_stage_valid <= 1'b0;
+    else          wd_stage_valid <= wd_rd_valid && sram_usable;
+  always_ff @(posedge sram_clk) wd_stage_data <= wd_rd_data;
+
   always_ff @(posedge sram_clk)
-    if (wd_rd_valid) wbuf[wbuf_tail] <= wd_rd_data;
+    if (wd_stage_valid) wbuf[wbuf_tail] <= wd_stage_data;
 
   // A restart of the far side drops the command and data in hand, which
   // belong to the old run of the queue manager.
@@ -238,9 +247,9 @@ module sram_ctrl #(
         wbuf_head  <= wbuf_tail;
         wbuf_count <= '0;
       end else begin
-        if (wd_rd_valid) wbuf_tail <= wbuf_tail + 2'd1;
+        if (wd_stage_valid) wbuf_tail <= wbuf_tail + 2'd1;
         if (wbuf_pop)    wbuf_head <= wbuf_head + 2'd1;
-        wbuf_count <= wbuf_count + 3'(wd_rd_valid) - 3'(wbuf_pop);
+        wbuf_count <= wbuf_count + 3'(wd_stage_valid) - 3'(wbuf_pop);
       end
     end
 
@@ -273,9 +282,10 @@ module sram_ctrl #(
       if (!sram_usable) begin
         cur_valid <= 1'b0;
       end else if (issue) begin
+        // a burst never crosses its 64-word page, so only the word offset counts
         cur_valid <= eff_left != '0;
         cur_write <= eff_write;
-        cur_addr  <= eff_addr + 20'd1;
+        cur_addr  <= {eff_addr[19:6], eff_addr[5:0] + 6'd1};
         cur_left  <= eff_left - 6'd1;
       end else if (eff_valid) begin
         cur_valid <= 1'b1;
@@ -295,27 +305,25 @@ module sram_ctrl #(
   logic [19:0] addr_next;
   logic [71:0] write_stage;
   logic        write_stage_valid;
-  logic        dq_drive;
   logic [CAPTURE:0] read_pipe;
   logic [71:0] dq_captured;
   logic        oe_n_next;
 
   assign addr_ce_n = !issue;
   assign addr_we_n = !(issue && eff_write);
-  assign addr_next = eff_addr;
-  assign oe_n_next = 1'b0;
+  // Without a command the FIFO output holds a word that was never written,
+  // so the pins are driven to zero rather than follow it.
+  assign addr_next = eff_valid ? eff_addr : '0;
+  assign oe_n_next = !sram_usable;
 
   sram_oreg #(.WIDTH(20)) u_a_addr (.clk(sram_clk), .rst(sram_rst), .d(addr_next), .q(sram_a_addr));
   sram_oreg #(.WIDTH(20)) u_b_addr (.clk(sram_clk), .rst(sram_rst), .d(addr_next), .q(sram_b_addr));
 
   // control pins come out of reset deselected
-  logic [2:0] a_ctrl_n, b_ctrl_n;
-  sram_oreg #(.WIDTH(3)) u_a_ctrl (.clk(sram_clk), .rst(sram_rst),
-    .d(~{addr_ce_n, addr_we_n, oe_n_next}), .q(a_ctrl_n));
-  sram_oreg #(.WIDTH(3)) u_b_ctrl (.clk(sram_clk), .rst(sram_rst),
-    .d(~{addr_ce_n, addr_we_n, oe_n_next}), .q(b_ctrl_n));
-  assign {sram_a_ce_n, sram_a_we_n, sram_a_oe_n} = ~a_ctrl_n;
-  assign {sram_b_ce_n, sram_b_we_n, sram_b_oe_n} = ~b_ctrl_n;
+  sram_oreg #(.WIDTH(3), .USE_RESET(1'b0)) u_a_ctrl (.clk(sram_clk), .rst(sram_rst),
+    .d({addr_ce_n, addr_we_n, oe_n_next}), .q({sram_a_ce_n, sram_a_we_n, sram_a_oe_n}));
+  sram_oreg #(.WIDTH(3), .USE_RESET(1'b0)) u_b_ctrl (.clk(sram_clk), .rst(sram_rst),
+    .d({addr_ce_n, addr_we_n, oe_n_next}), .q({sram_b_ce_n, sram_b_we_n, sram_b_oe_n}));
 
   sram_clkout u_a_clk (.clk(sram_clk), .rst(sram_rst), .q(sram_a_clk));
   sram_clkout u_b_clk (.clk(sram_clk), .rst(sram_rst), .q(sram_b_clk));
@@ -324,23 +332,21 @@ module sram_ctrl #(
     if (sram_rst) begin
       write_stage       <= '0;
       write_stage_valid <= 1'b0;
-      dq_drive          <= 1'b0;
       read_pipe         <= '0;
       inflight          <= '0;
     end else begin
       write_stage       <= wbuf_out;
       write_stage_valid <= wbuf_out_valid;
-      dq_drive          <= write_stage_valid;
       read_pipe         <= {read_pipe[CAPTURE-1:0], issue && !eff_write};
       inflight          <= inflight + 4'(issue && !eff_write) - 4'(read_pipe[CAPTURE]);
     end
 
   sram_dq_pad #(.WIDTH(36)) u_a_dq (
-    .clk (sram_clk), .rst (sram_rst), .out_data (write_stage[71:36]), .drive (dq_drive),
+    .clk (sram_clk), .rst (sram_rst), .out_data (write_stage[71:36]), .drive_next (write_stage_valid),
     .in_data (dq_captured[71:36]), .pad (sram_a_dq)
   );
   sram_dq_pad #(.WIDTH(36)) u_b_dq (
-    .clk (sram_clk), .rst (sram_rst), .out_data (write_stage[35:0]), .drive (dq_drive),
+    .clk (sram_clk), .rst (sram_rst), .out_data (write_stage[35:0]), .drive_next (write_stage_valid),
     .in_data (dq_captured[35:0]), .pad (sram_b_dq)
   );
 

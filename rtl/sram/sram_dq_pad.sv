@@ -8,14 +8,21 @@ module sram_dq_pad #(
   input  logic             clk,
   input  logic             rst,
   input  logic [WIDTH-1:0] out_data,
-  input  logic             drive,
+  input  logic             drive_next,
   output logic [WIDTH-1:0] in_data,
   inout  wire  [WIDTH-1:0] pad
 );
 
+  // output enable
+  logic drive;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) drive <= 1'b0;
+    else     drive <= drive_next;
+
 `ifdef SYNTHESIS
   // Both DDR halves carry the same bit, so the cells act as SDR registers
-  // in the I/O logic. The tristate control comes from a fabric flop.
+  // in the I/O logic. The enable stays a fabric flop, because the flow's
+  // cell library declares no SDR I/O flop that could hold the T input.
   logic [WIDTH-1:0] out_q, pad_in, in_falling;
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
     ODDRX1F u_oddr (.D0(out_data[i]), .D1(out_data[i]), .SCLK(clk), .RST(rst), .Q(out_q[i]));
