@@ -46,6 +46,10 @@ $(LOOKUP_BUILD)/policer_v%.json: $(POLICER_RTL)
 	mkdir -p $(LOOKUP_BUILD)
 	yosys -q -l $(LOOKUP_BUILD)/policer_v$*.log -p "read_slang -D SYNTHESIS -G VARIANT=$* $(POLICER_RTL) --top policer; synth_ecp5 -top policer -nowidelut -json $@; tee -o $(LOOKUP_BUILD)/policer_v$*.stat stat"
 
+# The netlists feed the timing runs, so make must not delete them as
+# intermediate files of the block RAM check.
+.SECONDARY: $(foreach unit,lookup_v0 lookup_v1 policer_v0 policer_v1,$(LOOKUP_BUILD)/$(unit).json)
+
 # A missing count is a failure, never a zero.
 $(LOOKUP_BUILD)/%.ebr: $(LOOKUP_BUILD)/%.json
 	@count=$$(awk '/DP16KD/ {n = $$1} END {print n}' $(LOOKUP_BUILD)/$*.stat); \
@@ -62,7 +66,7 @@ synth-lookup: $(foreach unit,lookup_v0 lookup_v1 policer_v0 policer_v1,$(LOOKUP_
 # Out-of-context timing at four thirds of core_clk, seeds side by side
 # ----------------------------------------------------------------------------
 OOC_MHZ      := 133.33
-OOC_LIMIT    := 40m
+OOC_LIMIT    := 30m
 LOOKUP_SEEDS ?= 1 2
 
 $(LOOKUP_BUILD)/ooc/%.fmax:
@@ -72,7 +76,11 @@ $(LOOKUP_BUILD)/ooc/%.fmax:
 	  --freq $(OOC_MHZ) --seed $$seed --threads 1 --json $(LOOKUP_BUILD)/$$unit.json \
 	  --report $(LOOKUP_BUILD)/ooc/$*.json -l $(LOOKUP_BUILD)/ooc/$*.log > /dev/null; \
 	status=$$?; \
-	grep -o 'Max frequency for clock .*' $(LOOKUP_BUILD)/ooc/$*.log | tail -n 1 > $@; \
+	if grep -q 'Routing complete' $(LOOKUP_BUILD)/ooc/$*.log; then \
+	  grep -o 'Max frequency for clock .*' $(LOOKUP_BUILD)/ooc/$*.log | tail -n 1 > $@; \
+	else \
+	  echo "not routed, nextpnr exit status $$status" > $@; \
+	fi; \
 	cat $@; \
 	[ -s $@ ] && [ $$status -eq 0 ]
 

@@ -203,8 +203,11 @@ registers. A host read leaves its decoded word in the store's write register,
 which holds it until the next maintenance operation, and the window copies it
 from there into TBL_DATA. A scrub write-back in a node store takes the
 corrected data into the same register and encodes it a cycle later, so no
-path runs a decoder into an encoder. A leaf store encodes the decoded word of
-every scrub read and writes it only when a group was corrected. The leaf stores register the address once more at the blocks,
+path runs a decoder into an encoder. A leaf store works the same way. The
+data part of its write register takes the window data of a host write or the
+decoded word of a maintenance read, its check bits are encoded from that
+register a cycle later, and a scrub word is written back only when a group
+was corrected. The leaf stores register the address once more at the blocks,
 and write a cycle after the read port last held a lookup address, so a write
 never meets a lookup read of the same word.
 
@@ -245,6 +248,14 @@ The host reaches every table through the window of the specification at unit
 TBL_DATA, and STATUS.busy is set while it runs. TBL_SEL, TBL_INDEX and
 TBL_DATA ignore writes while busy is set. A command is ignored while busy, for
 an unknown table and for an index out of range.
+
+The table and index are decoded into a store and a local address in a
+register, and a write of TBL_CMD is registered before it is checked against
+that decode. A command therefore starts one cycle after its register request,
+and busy is set one cycle later than the request. Because the register bus
+acknowledges a request one cycle after it, a STATUS read that follows the
+acknowledge already sees busy. The window registers ignore writes in the
+cycle between the request and the start.
 
 The tables and their index ranges are given in the following table. Node
 indices use the heap numbering of the specification, and the unit routes each
@@ -355,8 +366,8 @@ Yosys ``synth_ecp5 -nowidelut`` gives the counts in the following table.
 =========  ======  ======  ======  ===========  =====
 Variant    EBR     LUT4    FF      DPR16X4      CCU2C
 =========  ======  ======  ======  ===========  =====
-Access     105     17,222  9,928   291          1,519
-Transit    80      1,338   1,376   0            49
+Access     105     17,319  9,951   291          1,519
+Transit    80      1,393   1,394   0            49
 =========  ======  ======  ======  ===========  =====
 
 The access unit meets the EBR budget and the budget of 10,000 flip-flops. It
@@ -366,10 +377,18 @@ LUT4 each and their encoders about 150 each, the four IPv4 pair decoders and
 encoders about 1,300 together, and every LUT RAM and node level one 137-bit
 decoder and encoder pair. The compares of 128-bit keys add 1,519 carry cells.
 
+Every leaf and table store already has one encoder, which serves both host
+writes and scrub write-backs. Correcting only the entry that the walk selects
+was considered and not adopted. The select depends on the compare of every
+key in the leaf word, so a single error in a key that is compared before
+correction can pick the wrong entry, and the response would then not be
+corrected on the fly. Only the 13-bit result fields could be corrected after
+the select, which would save about a tenth of each entry decoder.
+
 The unit was placed and routed out of context with ``make ooc-lookup``,
 which runs ``nextpnr-ecp5 --85k --package CABGA554 --speed 7
 --out-of-context --placer static --threads 1`` with core_clk constrained to
-133.33 MHz, seeds 1 and 2 side by side and a limit of 40 minutes per run. The
+133.33 MHz, seeds 1 and 2 side by side and a limit of 30 minutes per run. The
 access results of each step are given in the following table.
 
 =====================================================  ======  ======  ===========  ===========
@@ -379,27 +398,44 @@ Whole-word check bits (first version)                  19,143  20,605  not route
 Check group per entry or pair, block output register   16,937  11,944  56.57 MHz    62.72 MHz
 LUT RAM top levels, key ring, window capture           16,778  9,996   69.08 MHz    68.19 MHz
 Write-back load enables from registers                 18,755  9,928   76.32 MHz    stopped
-Final, host read data held in the write register       17,222  9,928   unfinished   83.39 MHz
+Host read data held in the write register             17,222  9,928   80.07 MHz    83.39 MHz
+Table command registered, leaf check bits from FFs     17,319  9,951   81.02 MHz    not routed
 =====================================================  ======  ======  ===========  ===========
 
 Seed 2 of the fourth version was stopped during placement to free a slot
-for the final version. The first version was placed with an estimated 43.6
-MHz and did not finish routing within 50 minutes. With the leaf words split into check groups the
-design routes in about 20 minutes. The paths that then limited it were
-control paths that fan out across the leaf rows rather than the leaf data
-paths: the window's capture enable, driven by the done flag of a distant
-store through the store select into 1,152 register enables (15.1 ns of
-routing), and the load enable of the 1,200-bit write register of the IPv6
-leaf, driven by the OR of the group error flags (11.7 ns of routing). Both
-now come from registers. The next path, seen on the previous version, runs
-from TBL_INDEX through the table range decode and the command decode into
-the load enables of TBL_DATA (13.1 ns, of which 10.8 ns is routing). The
-planned fix registers the decoded command, which delays busy by one cycle and
-is invisible to the host, because register requests are many cycles apart.
-The final version is limited by the same path on seed 2 (12.0 ns, of which
-8.9 ns is routing), and its seed 1 had not finished routing when this table
-was written. The access unit does not meet 133.33 MHz out of context in this
-version.
+for the next version. The first version was placed with an estimated 43.6 MHz
+and did not finish routing within 50 minutes. With the leaf words split into
+check groups the design routes in about 20 minutes. The paths that then
+limited it were control paths that fan out across the leaf rows: the
+window's capture enable, driven by the done flag of a distant store through
+the store select into 1,152 register enables (15.1 ns of routing), and the
+load enable of the 1,200-bit write register of the IPv6 leaf (11.7 ns of
+routing). Both were moved onto registers.
+
+The fifth version was limited on seed 2 by a path from TBL_INDEX through the
+table range decode and the command decode into the load enables of TBL_DATA
+(12.0 ns, of which 8.9 ns is routing), and on seed 1 by the host and scrub
+write path of the IPv6 leaf, from the state register through the source
+select of 1,128 bits and the entry encoders into the write register (12.5
+ns). In the final version the decoded table and the command are registered
+(section 6), and the leaf encoders work from the data part of the write
+register alone (section 4). The shared encoder also forms its overall parity
+as one flat XOR of the data bits, in place of a second tree behind the check
+bits, which gives the same code. The rewritten encoder was compared with the
+previous one on every unit vector and 2,000 random words at nine widths from
+11 to 282 bits, with no difference, and the comparison failed on a planted
+inversion of the parity bit.
+
+Neither path limits seed 1 of the final version, which is limited by the
+IPv4 leaf decode (12.3 ns). The read data leave a block at the far
+end of the leaf row and reach the decoder of group 0 after 3.7 ns of
+routing, and the syndrome and the correction then take nine LUT levels in
+the same cycle. The next step registers the syndrome with the raw group, as
+the IPv6 node store and LABEL_B already do, which adds one cycle to the leaf
+read and takes LK_LATENCY to 48. Seed 2 of the final version was placed
+with an estimated 73.01 MHz and still had 9,910 overused wires when the
+30-minute limit stopped its routing, so it has no routed figure. The access unit does not meet
+133.33 MHz out of context in this version.
 
 The transit results are given in the following table.
 
@@ -410,7 +446,8 @@ First version                              145.05 MHz   136.93 MHz
 Shared codec, one decode stage             127.63 MHz   135.54 MHz
 Syndrome registered (LK_LATENCY 10)        133.96 MHz   129.05 MHz
 Write-back source select from a register   141.32 MHz   137.87 MHz
-Final                                      148.96 MHz   139.76 MHz
+Host read data held in the write register  148.96 MHz   139.76 MHz
+Table command registered                   144.28 MHz   146.82 MHz
 =========================================  ===========  ===========
 
 Unit simulations in Verilator with hand-built tables covered about 3,700
@@ -422,6 +459,8 @@ IPv4 and IPv6 node stores under back-to-back lookups of one kind, which take
 every walk slot of the store, completed within 12 and 14 cycles. Two planted
 faults were run against the same simulation. An IPv4 leaf compare changed
 from ``>=`` to ``>`` gave 141 errors, and the free slot of the IPv4 node store
-taken by the walk held a host read past the 400-cycle limit. These
+taken by the walk held a host read past the 400-cycle limit. The
+simulations pass on the final version, with 3,675 access and 3,002 transit
+responses checked. These
 simulations are not part of the repository. The committed testbench, the
 four-state run and a netlist simulation have not been run on this unit.

@@ -213,33 +213,33 @@ products mapped onto MULT18X18D.
 =========  ====  =====  =====  ==========  =====
 Variant    EBR   LUT4   FF     MULT18X18D  CCU2C
 =========  ====  =====  =====  ==========  =====
-Access     20    2,274  2,664  2           267
-Transit    11    2,098  2,646  2           267
+Access     20    2,194  2,664  2           267
+Transit    11    2,121  2,646  2           267
 =========  ====  =====  =====  ==========  =====
 
 The unit was placed and routed out of context with ``make ooc-lookup``, which
 runs ``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context
 --placer static --threads 1`` with core_clk constrained to 133.33 MHz, seeds 1
-and 2 side by side and a limit of 40 minutes per run. The results after
+and 2 side by side and a limit of 30 minutes per run. The results after
 routing are given in the following table. Hold time is not reported by this
 flow.
 
-=========  ==============  ==============  ========================================
-Variant    Seed 1          Seed 2          Limiting path
-=========  ==============  ==============  ========================================
-Access     123.29 MHz      137.40 MHz      Seed 1: state encoder to the block write data
-Transit    141.78 MHz      134.64 MHz      \-
-=========  ==============  ==============  ========================================
+=========  ==============  ==============
+Variant    Seed 1          Seed 2
+=========  ==============  ==============
+Access     142.96 MHz      135.14 MHz
+Transit    140.83 MHz      142.65 MHz
+=========  ==============  ==============
 
-Both variants meet 133.33 MHz on at least one seed, and PL_LATENCY stays at
-16. Before this version the access unit reached 127.06 and 124.75 MHz, limited
-by the one-cycle decode of the 80-bit state word and by the cycle-6 forward
-choice waiting for the write decision of the operation in cycle 10. The
-decode was split and the write decision moved to cycle 9, as described in
-section 4. The access seed 1 path now runs from the registered new state
-through the 72-bit encoder to the data input of a state block (8.1 ns, of
-which 6.2 ns is routing), and is the next item to move when the policer is
-placed with the rest of the core.
+Both variants meet 133.33 MHz on both seeds, and PL_LATENCY stays at 16.
+The previous version reached 123.29 and 137.40 MHz on the access unit. Its
+seed 1 path ran from the registered new state through the 72-bit encoder to
+the data input of a state block (8.1 ns, of which 6.2 ns was routing). The
+encoder formed the overall parity as the XOR of the data and the finished
+check bits, so that bit came two LUT levels after the others. The shared
+encoder now folds the parity onto the data bits whose position holds an even
+number of ones, which gives the same code from one flat XOR tree. The
+pipeline itself is unchanged.
 
 A Verilator unit simulation, not part of the repository, compared 6,000
 packets per variant with a bit-exact model of the update rule replayed in the

@@ -125,10 +125,15 @@ module lookup #(
   logic [6:0]           gap_count;
   logic                 window_write;
   logic                 command;
+  logic                 command_pending;
   logic                 command_write;
+  logic                 decode_valid;
+  logic                 decode_default;
+  logic [STORE_W-1:0]   decode_store;
+  logic [14:0]          decode_index;
   logic                 target_valid;
   logic                 target_default;
-  logic [$clog2(SLOTS)-1:0] target_store;
+  logic [STORE_W-1:0]   target_store;
   logic [14:0]          target_index;
   logic [$clog2(SLOTS)-1:0] active_store;
   logic                 active_write;
@@ -159,68 +164,86 @@ module lookup #(
 
   // table id and index to store and local address
   always_comb begin
-    target_valid   = 1'b0;
-    target_default = 1'b0;
-    target_store   = '0;
-    target_index   = table_index[14:0];
+    decode_valid   = 1'b0;
+    decode_default = 1'b0;
+    decode_store   = '0;
+    decode_index   = table_index[14:0];
     if (IS_ACCESS) begin
       case (table_select)
         TID_V4_LEAF: begin
-          target_valid = table_index < 32'd2048;
-          target_store = STORE_W'(S_V4_LEAF);
+          decode_valid = table_index < 32'd2048;
+          decode_store = STORE_W'(S_V4_LEAF);
         end
         TID_V4_NODE: begin
-          target_valid = table_index != 32'd0 && table_index < 32'd2048;
-          target_store = (table_index < 32'd16) ? STORE_W'(S_V4_FF) : STORE_W'(S_V4_NODES);
+          decode_valid = table_index != 32'd0 && table_index < 32'd2048;
+          decode_store = (table_index < 32'd16) ? STORE_W'(S_V4_FF) : STORE_W'(S_V4_NODES);
         end
         TID_V6_LEAF: begin
-          target_valid = table_index < 32'd512;
-          target_store = STORE_W'(S_V6_LEAF);
+          decode_valid = table_index < 32'd512;
+          decode_store = STORE_W'(S_V6_LEAF);
         end
         TID_V6_NODE: begin
-          target_valid = table_index != 32'd0 && table_index < 32'd512;
+          decode_valid = table_index != 32'd0 && table_index < 32'd512;
           if (table_index < 32'd2) begin
-            target_store = STORE_W'(S_V6_FF);
+            decode_store = STORE_W'(S_V6_FF);
           end else if (table_index < 32'd8) begin
-            target_store = STORE_W'(S_V6_L12);
-            target_index = 15'(table_index[2:0]);
+            decode_store = STORE_W'(S_V6_L12);
+            decode_index = 15'(table_index[2:0]);
           end else if (table_index < 32'd16) begin
-            target_store = STORE_W'(S_V6_L3);
-            target_index = 15'(table_index[2:0]);
+            decode_store = STORE_W'(S_V6_L3);
+            decode_index = 15'(table_index[2:0]);
           end else if (table_index < 32'd32) begin
-            target_store = STORE_W'(S_V6_L4);
-            target_index = 15'(table_index[3:0]);
+            decode_store = STORE_W'(S_V6_L4);
+            decode_index = 15'(table_index[3:0]);
           end else if (table_index < 32'd64) begin
-            target_store = STORE_W'(S_V6_L5);
-            target_index = 15'(table_index[4:0]);
+            decode_store = STORE_W'(S_V6_L5);
+            decode_index = 15'(table_index[4:0]);
           end else begin
-            target_store = STORE_W'(S_V6_LOWER);
+            decode_store = STORE_W'(S_V6_LOWER);
           end
         end
         TID_V4_DEFAULT, TID_V6_DEFAULT: begin
-          target_valid   = table_index == 32'd0;
-          target_default = 1'b1;
+          decode_valid   = table_index == 32'd0;
+          decode_default = 1'b1;
         end
         TID_LABEL_A: begin
-          target_valid = table_index < 32'd8192;
-          target_store = STORE_W'(S_LABEL_A);
+          decode_valid = table_index < 32'd8192;
+          decode_store = STORE_W'(S_LABEL_A);
         end
         TID_NEXTHOP: begin
-          target_valid = table_index < 32'd4096;
-          target_store = STORE_W'(S_NEXTHOP);
+          decode_valid = table_index < 32'd4096;
+          decode_store = STORE_W'(S_NEXTHOP);
         end
         default: ;
       endcase
     end else begin
-      target_valid = table_select == TID_LABEL_B && table_index < 32'd32768;
-      target_store = STORE_W'(S_LABEL_B);
+      decode_valid = table_select == TID_LABEL_B && table_index < 32'd32768;
+      decode_store = STORE_W'(S_LABEL_B);
     end
   end
 
-  assign window_write  = reg_req && reg_we;
-  assign command       = window_write && reg_addr == TBL_CMD && !busy
-                         && (reg_wdata == 32'd1 || reg_wdata == 32'd2) && target_valid;
-  assign command_write = reg_wdata == 32'd1;
+  // Decoded target and command are registered, so a command runs one cycle
+  // after its register write. The window stays frozen for that cycle too.
+  always_ff @(posedge core_clk) begin
+    target_valid   <= decode_valid;
+    target_default <= decode_default;
+    target_store   <= decode_store;
+    target_index   <= decode_index;
+  end
+
+  assign window_write = reg_req && reg_we;
+  assign command      = command_pending && target_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      command_pending <= 1'b0;
+      command_write   <= 1'b0;
+    end else begin
+      command_pending <= window_write && reg_addr == TBL_CMD && !busy && !command_pending
+                         && (reg_wdata == 32'd1 || reg_wdata == 32'd2);
+      command_write   <= reg_wdata == 32'd1;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -241,7 +264,7 @@ module lookup #(
       host_start <= '0;
 
       // registers are frozen while a command runs
-      if (window_write && !busy) begin
+      if (window_write && !busy && !command_pending) begin
         if (reg_addr == TBL_SEL)   table_select <= reg_wdata[7:0];
         if (reg_addr == TBL_INDEX) table_index  <= reg_wdata;
         for (int k = 0; k < DATA_WORDS; k++)

@@ -168,14 +168,31 @@ module lookup_leaf #(
   assign word_uncorrectable = |uncorrectable_q;
   assign word_corrected     = |corrected_q && !word_uncorrectable;
 
-  // A host write encodes the window data in every cycle of its WRITE state.
-  // Every maintenance read encodes its decoded word, a host read returns the
-  // data part, and a scrub read writes it back only when a group was
-  // corrected. The load enable and the source select come from registers.
-  assign encode_source = (state == WRITE && op_host) ? host_data : decoded_q;
+  // The data part of write_code loads first, from the window for a host
+  // write or from the decoded word after a read. The encoder then works from
+  // that register alone, and its check bits load a cycle later, before the
+  // write reaches the block. A host read returns the data part.
+  logic encode_load;
 
-  always_ff @(posedge clk) begin
-    if ((state == WRITE && op_host) || captured) write_code <= encoded;
+  always_ff @(posedge clk) encode_load <= ((state == WRITE && op_host) || captured) && !rst;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_write
+    localparam int BASE = GROUP_CODE_W * g;
+
+    assign encode_source[GROUP_W*g +: GROUP_W] = write_code[BASE +: GROUP_W];
+
+    // the encoder passes the data through, and only its check bits are used
+    logic unused;
+    assign unused = ^encoded[BASE +: GROUP_W];
+
+    always_ff @(posedge clk) begin
+      if (state == WRITE && op_host)
+        write_code[BASE +: GROUP_W] <= host_data[GROUP_W*g +: GROUP_W];
+      else if (captured)
+        write_code[BASE +: GROUP_W] <= decoded_q[GROUP_W*g +: GROUP_W];
+      if (encode_load)
+        write_code[BASE + GROUP_W +: GROUP_CODE_W - GROUP_W] <= encoded[BASE + GROUP_W +: GROUP_CODE_W - GROUP_W];
+    end
   end
 
   always_ff @(posedge clk) begin
