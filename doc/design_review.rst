@@ -16,9 +16,9 @@ Findings 12 to 15 come from a second reading of the corrected plan. Section
 numbers in the fix column refer to the specification.
 
 Testbench case names are those of ``tests/cases/ci.list`` and
-``tests/cases/full.list``. A case marked *failing* exists and fails in the
-latest run, a test marked *not yet written* does not exist, and both are
-listed in the Payload Router Known Issues.
+``tests/cases/full.list``. A case marked *passing* passed in the latest run of
+the CI set, in which all 35 cases passed. A run marked *not yet run* and a
+test marked *not yet written* are listed in the Payload Router Known Issues.
 
 2 Findings
 ==========
@@ -45,7 +45,7 @@ severity, the fix and the test or run that covers the fix.
        in the record, and records are packed byte by byte. The load is 69.4 %
        (transit) and 72.2 % (access) at 48 bytes. The access holding time of
        21.4 ms stays an open target (section 8.5).
-     - ``label_budget`` (failing, see known issues). ``full_rate size=48`` per variant (not yet
+     - ``label_budget`` (passing). ``full_rate size=48`` per variant (not yet
        run) and at 26 bytes (not yet written). Buffer arithmetic in
        specification section 8.5.
    * - 2
@@ -56,7 +56,7 @@ severity, the fix and the test or run that covers the fix.
      - The descriptor carries SECDED, a dequeue never reads past the queue's
        on-chip byte count, and an uncorrectable descriptor flushes that queue
        alone (section 8.2).
-     - ``desc_upset_single`` and ``desc_upset_double`` (failing, see known issues).
+     - ``desc_upset_single`` and ``desc_upset_double`` (passing).
    * - 3
      - A one-sided reset cleared a Gray FIFO pointer. An uplink clock died
        mid-frame, seven Gray bits changed at once, ``core_clk`` sampled 511
@@ -66,7 +66,7 @@ severity, the fix and the test or run that covers the fix.
      - No one-sided reset clears a pointer. The running side discards, and
        the restarted side copies the far pointer before its release while a
        synchronized flag holds the far side (section 4.3).
-     - ``uplink_clock_stop`` and ``reset_sram`` (failing, see known issues). The access in the
+     - ``uplink_clock_stop`` and ``reset_sram`` (passing). The access in the
        first cycle after release is not yet written.
    * - 4
      - A flush spliced a down port's queue onto the free chain while a packet
@@ -85,7 +85,7 @@ severity, the fix and the test or run that covers the fix.
      - Serious
      - Each downlink has its own reset inside ``tx_sclk`` and sends training
        symbols while down. The shared clock never stops (section 4.4).
-     - ``modulator_silent`` (failing, see known issues).
+     - ``modulator_silent`` (passing).
    * - 6
      - A 1,500-byte packet became eligible at admission, and its first read
        burst entered the ordered command FIFO about 27 cycles before its first
@@ -94,7 +94,7 @@ severity, the fix and the test or run that covers the fix.
      - A write burst is queued only when all its data is present, and a
        packet becomes eligible only after its last write burst is queued
        (section 8.3).
-     - ``page_chain.m`` (run, passes). ``read_before_write`` (failing, see known issues).
+     - ``page_chain.m`` (run, passes). ``read_before_write`` (passing).
    * - 7
      - With weight 2\ :sup:`-9` and the average above the maximum threshold,
        a drained queue force-dropped 114 arrivals, and if only admitted
@@ -102,7 +102,7 @@ severity, the fix and the test or run that covers the fix.
      - Serious
      - Every arrival updates the average, drops included, and the average
        decays by the idle time once the queue has been empty (section 9).
-     - ``wred_congestion`` and ``wred_after_drain`` (failing, see known issues). Model unit test
+     - ``wred_congestion`` and ``wred_after_drain`` (passing). Model unit test
        ``wred_hand_cases`` (passes).
    * - 8
      - An RTL fault served a weighted class ahead of a backlogged strict
@@ -111,7 +111,7 @@ severity, the fix and the test or run that covers the fix.
      - Serious
      - The model makes every merge and scheduling choice from timing events
        alone, and the testbench compares each choice.
-     - ``strict_weighted`` (failing, see known issues). The merge and schedule choices are
+     - ``strict_weighted`` (passing). The merge and schedule choices are
        compared with the model in every case.
    * - 9
      - With SCK at 25 MHz sampled at 100 MHz, MISO reached the host 2 ns
@@ -120,7 +120,7 @@ severity, the fix and the test or run that covers the fix.
      - Serious
      - SCK is at most 12.5 MHz and a read frame carries dummy bits sized to
        the slowest register read (section 12.2).
-     - ``spi_slowest`` (passes).
+     - ``spi_slowest`` (passing).
    * - 10
      - 8,192 /32 routes that differ in their top 13 bits need about 321 EBR
        in a fixed-stride trie, more than the device holds.
@@ -136,7 +136,7 @@ severity, the fix and the test or run that covers the fix.
      - ADV/LD# is tied on the board, giving 61 of 62, and the feedback input
        sits on a bank 3 PCLK pin.
      - ``make pins-check``, which rejects seven bad assignments (passes).
-       ``make pack`` fails for another reason (see known issues).
+       Both variants packed with the pin file in the full-chip trial runs.
    * - 12
      - A damaged frame is discarded by the receiver after the sender charged
        its full cost, and a lost credit message is harmless only while the
@@ -148,7 +148,7 @@ severity, the fix and the test or run that covers the fix.
        the receiver sets its freed count to that count less its own
        occupancy (section 3.4).
      - ``credit_link.m`` with ``NO_KSYNC`` fails as it must (run).
-       ``crc_cut`` (failing, see known issues).
+       ``crc_cut`` (passing).
    * - 13
      - One trie level per RAM bank fixes the capacity of each level, while a
        legal table can put its whole fan-out on any level. A chain of nested
@@ -169,7 +169,7 @@ severity, the fix and the test or run that covers the fix.
      - On an SRAM-domain reset the queue manager cancels outstanding reads,
        aborts frames in progress, flushes every queue and admits nothing until
        the SRAM domain is back (section 8.6).
-     - ``reset_sram`` (failing, see known issues). ``page_chain.m`` covers the flush rule (run,
+     - ``reset_sram`` (passing). ``page_chain.m`` covers the flush rule (run,
        passes).
    * - 15
      - The buffer record held only the length, so the downlink framer could
@@ -179,7 +179,7 @@ severity, the fix and the test or run that covers the fix.
      - The descriptor carries the protocol, the push flag and the next hop
        (access) or an extended form for non-MPLS records (transit)
        (section 8.2).
-     - ``ipv4_mix``, ``ipv6_mix`` and ``mpls_mix`` (failing, see known issues).
+     - ``ipv4_mix``, ``ipv6_mix`` and ``mpls_mix`` (passing).
 
 3 Later Changes
 ===============
@@ -221,7 +221,7 @@ the units, listed in the following table. None changes a port.
      - Minor
      - A discarded frame frees nothing, and the sent-count message restores
        the credit (section 3.4).
-     - ``credit_link.m`` (run, passes). ``crc_cut`` (failing, see known issues).
+     - ``credit_link.m`` (run, passes). ``crc_cut`` (passing).
    * - 19
      - With one page on the free chain, a page free followed in the next cycle
        by an allocation read the stale link of the last free page, losing a

@@ -60,21 +60,20 @@ enables, byte writes) are tied on the board.
 The outputs while the domain behind them is in reset are listed in the
 following table.
 
-=========================  ================  ==============================================
-Output                     Reset             Level or pattern
-=========================  ================  ==============================================
-``up_credit[i]``           ``rx_rst[i]``     No transitions, which the demodulator takes
-                                             as a lost clock
-``dn_clk``, ``dn_data*``   ``tx_rst``        Held, then K_TRAIN pairs once released
-``dn_clk``, ``dn_data*``   port *p* down     K_TRAIN pairs on port *p*, other ports
-                                             unchanged
-``sram_*_ce_n``,           ``sram_rst``      High, so both SRAMs are deselected and
-``sram_*_we_n``,                             undriven
-``sram_*_oe_n``
-``sram_*_dq``              ``sram_rst``      Not driven
-``spi_miso``               ``core_rst``      Low
-``irq_n``                  ``core_rst``      High
-=========================  ================  ==============================================
+=================================================  ================  ==============================================
+Output                                             Reset             Level or pattern
+=================================================  ================  ==============================================
+``up_credit[i]``                                   ``rx_rst[i]``     No transitions, which the demodulator takes
+                                                                     as a lost clock
+``dn_clk``, ``dn_data*``                           ``tx_rst``        Held, then K_TRAIN pairs once released
+``dn_clk``, ``dn_data*``                           port *p* down     K_TRAIN pairs on port *p*, other ports
+                                                                     unchanged
+``sram_*_ce_n``, ``sram_*_we_n``, ``sram_*_oe_n``  ``sram_rst``      High, so both SRAMs are deselected and
+                                                                     undriven
+``sram_*_dq``                                      ``sram_rst``      Not driven
+``spi_miso``                                       ``core_rst``      Low
+``irq_n``                                          ``core_rst``      High
+=================================================  ================  ==============================================
 
 3 Link Ports
 ============
@@ -517,9 +516,22 @@ correct and the reference model must accept both. A cycle *t* is that of
    * - Dequeue request for a queue being flushed
      - The request waits for the flush and is answered with one word carrying
        ``desc_err``, because the queue is then empty.
+   * - Dequeue request held by a downlink across an SRAM-domain reset
+     - The request was decided before the re-initialization flushed its
+       queue. It is answered at once with one ``desc_err`` word, with no read
+       and no further flush.
    * - Port down and an admission for one of its beams
      - An admission that sees ``port_down`` gives DROP_DOWN. Packets admitted
-       before it are flushed.
+       before it are flushed. From the cycle after the port goes down until
+       the last flush of its queues has taken effect, an arrival for the port
+       waits at the head of the admission FIFO, with later arrivals behind it.
+       It is then decided normally, so it gives DROP_DOWN only if the port is
+       still down. Its ``obs_enq`` then comes later, never with another
+       result.
+   * - Port up again before the flushes of its queues have run
+     - Arrivals for the port wait as above and are admitted after the last
+       flush, into the fresh chain. None is dropped as DOWN and none is
+       admitted into a chain that is then freed.
    * - Two or more uplinks ready at the merge in the same cycle
      - The grant goes to the first ready port after the last granted port, in
        cyclic order. A port is ready when ``frm_avail`` was high in the cycle

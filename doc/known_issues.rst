@@ -9,196 +9,181 @@ Payload Router Known Issues
 1 State of the Design
 =====================
 
-Every unit of both variants exists as RTL, and the first round of unit runs
-has been made. No unit yet meets all of its targets, the
-access image does not fit the device, and most testbench cases fail. The
-figures below come from the runs listed in the following table, and each
-item names the run that shows it. The units are being reworked, so an item is
-removed or its figure replaced when a later run of the same kind supersedes
-it.
+Both variants are complete as RTL and pass the top-level CI set. The transit
+image has been placed and routed once and misses every clock. The access
+image fits the device but has not yet routed. Several units still miss their
+out-of-context clock targets, and the queue manager does not reach the
+100 MHz operating clock even alone. Each item below names the run that shows
+it, and an item is removed or its figure replaced when a later run of the same
+kind supersedes it.
 
-==============================  ===============================================================
-Run                             Commands and conditions
-==============================  ===============================================================
-First-round out-of-context run  ``synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 --85k
-                                --package CABGA554 --speed 7 --out-of-context --placer
-                                static`` of one unit, on seed 1 unless stated, every clock
-                                at four thirds of its frequency (``core_clk`` 133.33 MHz,
-                                ``sram_clk`` 177.78 MHz, port SCLK 186.67 MHz), I/O cells
-                                replaced by registers
-First-round unit synthesis      ``synth_ecp5 -nowidelut`` of one unit, LUT4 count
-Whole-design synthesis          ``make synth VARIANT=access``, first round, with the
-                                ``async_fifo`` reset written as one signal
-First-round case run            ``make test`` on the first-round RTL, the 35 cases of
-                                ``tests/cases/ci.list``, 3 passed and 32 failed
-==============================  ===============================================================
+The runs that the items refer to are listed in the following table.
 
-The checks that passed in their last runs are ``make model`` (both Murphi
-models pass and every broken variant fails), ``make model-test`` (26
-passed), ``make unit-test`` (5 passed), ``make lint`` on both variants (shell
-chapter, section 8), and the cases ``link_selftest`` (clean and with a
-planted CRC error) and ``spi_slowest``.
+===============================  ==============================================================
+Run                              Commands and conditions
+===============================  ==============================================================
+Out-of-context run               ``synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 --85k
+                                 --package CABGA554 --speed 7 --out-of-context --placer
+                                 static`` of one unit on seeds 1 and 2, one thread each,
+                                 every clock at four thirds of its frequency (``core_clk``
+                                 133.33 MHz, ``sram_clk`` 177.78 MHz, port SCLK
+                                 186.67 MHz), link I/O cells replaced by registers
+Transit full-chip run            ``make pnr VARIANT=transit SEED=1 PLACER=static
+                                 PNR_ROUTER=router2 FLOORPLAN=0``, full ABC9 script,
+                                 trial copy of ``sram_ctrl.sv``, routed in 1,557 s
+Access full-chip run             ``make pnr VARIANT=access SEED=1 PLACER=static
+                                 PNR_ROUTER=router2 FLOORPLAN=0 PNR_LIMIT=2400``, full ABC9
+                                 script, trial copy of ``sram_ctrl.sv``, stopped in placement
+CI case run                      ``make test``, the 35 cases of ``tests/cases/ci.list``
+Four-state run                   ``make tb-fourstate TB_VARIANTS=access``
+Floorplan region test            ``python3 flow/region_test.py``, 64 generated blocks, 16 of
+                                 them held in a strip at the left edge
+===============================  ==============================================================
+
+The checks that passed in their last runs are listed in the following table.
+
+===========================  ==================================================================
+Check                        Result
+===========================  ==================================================================
+``make test``                35 passed, 0 failed, 0 known misses (the known-miss list is empty)
+``make model-test``          29 passed
+``make unit-test``           5 passed
+``make model``               Both Murphi models pass and every broken variant fails
+``make tb-fourstate``        Access, 1,200 samples of 80 control outputs, none unknown
+===========================  ==================================================================
 
 2 Issues
 ========
 
-The issues are listed below. Each starts with its kind: a missed target, a
-failing test, or a part not yet built.
+The issues are listed below. Each starts with its kind, which is a missed
+target, a failing test or a part not yet built.
 
-#. **Target: uplink** ``core_clk``. 118.6 MHz against 133.33 MHz.
-   The reader's skip and park decode feeds the buffer read enable in one
-   cycle. First-round out-of-context run.
+#. **Target: full-chip timing.** The transit image routed on seed 1 with
+   every clock below its target, as the following table shows. The worst
+   ``core_clk`` path ran from the host's register-bus address register to
+   the downlink register decode, 2.54 ns of logic and 23.32 ns of routing.
+   The register bus has since been given two register stages each way per
+   unit, and no full-chip run has been made with that change. The access
+   image fits at 77,030 TRELLIS_COMB (92.1 %) and 185 of 208 EBR, but it was
+   stopped at its 2,400 s limit during placement and has not yet routed.
+   Both runs used a trial copy of ``sram_ctrl.sv`` that drives the SRAM
+   controls straight from their ODDRX1F cells, which the committed file now
+   does as well. No seed other than 1 has been run, no bitstream has been
+   packed, the clock-crossing delays have not been bounded after routing
+   and the I/O cells have not been timed. Transit and access full-chip runs.
 
-#. **Target: uplink** ``rx_sclk``. 109.8 MHz against 186.67 MHz. The
-   pairing and writer state reach the word-assembly and pointer enables
-   through the frame start and discard decode, with more than two thirds of
-   the delay in routing. First-round out-of-context run.
+   =================================  ==========  ==========
+   Clock                              Target MHz  Fmax MHz
+   =================================  ==========  ==========
+   ``core_clk``                       100.00      38.67
+   ``sram_clk``                       133.33      106.22
+   ``tx_sclk``                        140.02      67.76
+   ``rx_sclk``, uplinks 0 to 3        140.02      74.28 to 77.48
+   =================================  ==========  ==========
 
-#. **Target: downlink** ``core_clk``, **access**. 90.5 MHz against
-   133.33 MHz. The scheduler decision runs from the queue flags through the
-   beam and class choice to ``deq_queue`` in one cycle (11.1 ns).
-   First-round out-of-context run.
+#. **Target: hold timing.** nextpnr reported no hold violation on the routed
+   transit image, but it takes the skew of ECP5 global clock nets as zero,
+   so hold is not proven on any run. Hold was not analysed out of context.
+   Transit full-chip run.
 
-#. **Target: downlink** ``tx_sclk``, **access**. 102.4 MHz against
-   186.67 MHz. The record and word prefetch drives the symbol choice and the
-   delayed CRC byte register in one cycle. First-round out-of-context run.
+#. **Target: queue manager** ``core_clk``. 52.76 MHz (access, seed 1) and
+   52.53 MHz (transit, seed 2) against 133.33 MHz, about half of the 100 MHz
+   operating clock. The worst paths are a reader's fetch plan (7.29 ns of
+   logic, 11.67 ns of routing), the state RAM read through its SECDED
+   decoder and forward multiplexer, and the control paths into the write
+   ports of the head RAM and the link table, which are mostly routing.
+   Out-of-context run.
 
-#. **Target: downlink** ``core_clk``, **transit**. 67.1 MHz against
-   133.33 MHz. The same scheduler path as the access variant with eight
-   classes (14.9 ns). First-round out-of-context run.
+#. **Target: queue manager size.** 18,758 LUT4 (access) and 19,055 LUT4
+   (transit) against estimates of 7,000 and 9,000. Each of the four readers
+   keeps its own sequencer, planning logic and wide registers. A single
+   reader engine serving the four ports in turn is the change that the size
+   needs, and it has not been made. Out-of-context run.
 
-#. **Target: downlink** ``tx_sclk``, **transit**. 129.9 MHz against
-   186.67 MHz. The same framer path as the access variant. First-round
-   out-of-context run.
+#. **Target: lookup** ``core_clk``, **access**. 83.4 MHz on seed 2 against
+   133.33 MHz. Seed 1 did not route in 40 minutes. The limiting path runs
+   from the table-window command decode to the data load enables. The
+   unit takes 17,222 LUT4 and 105 EBR against estimates of 12,000 and 64.
+   The transit lookup meets its target (149.0 MHz). Out-of-context run.
 
-#. **Target: lookup** ``core_clk``, **access**. The run did not route. The
-   placer estimated 43.6 MHz against 133.33 MHz. That version decoded each
-   leaf word whole, gathered from every block of its row. The check groups
-   of two IPv4 entries or one IPv6 entry beside their blocks, which the
-   lookup chapter describes, replace it and have not yet been run.
-   First-round out-of-context run. The transit lookup reached 145.0 MHz and
-   meets its target.
+#. **Target: downlink** ``core_clk``. 118.1 / 113.4 MHz (access) and
+   113.2 / 121.1 MHz (transit) on seeds 1 / 2 against 133.33 MHz. The
+   limiting path is the scheduler's slot choice with its RAM read.
+   Out-of-context run.
 
-#. **Target: policer** ``core_clk``, **access**. 127.1 MHz against
-   133.33 MHz (124.8 MHz on seed 2). The one-cycle decode of the 80-bit
-   state word and the forwarding choice of cycle 6 limit it. Splitting the
-   decode moves PL_LATENCY to 17, above its limit of 16. First-round
-   out-of-context run. The transit policer reached 133.8 MHz on
-   seed 1 and 131.8 MHz on seed 2.
+#. **Target: downlink** ``tx_sclk``. 104.7 / 117.7 MHz (access) and
+   125.2 / 110.0 MHz (transit) on seeds 1 / 2 against 186.67 MHz. The
+   limiting path is the framer's word take. Out-of-context run.
 
-#. **Target: ingress** ``core_clk``. The access ingress reached 135.3,
-   130.8 and 134.4 MHz on seeds 1 to 3, and the transit ingress 132.5, 135.2
-   and 137.8 MHz, against 133.33 MHz. Each variant misses on one seed, the
-   transit variant on seed 1. The failing paths run through the punt room
-   check and the token bucket. First-round out-of-context run.
+#. **Target: uplink** ``rx_sclk``. 134.1 / 145.1 MHz on seeds 1 / 2 for the
+   worst port against 186.67 MHz. The deframer decode feeds the CRC clock
+   enables. The uplink ``core_clk`` side meets its target. Out-of-context run.
 
-#. **Target: queue manager** ``core_clk``. 44.9 MHz (access) against
-   133.33 MHz, and below the 100 MHz operating clock. The transit variant
-   reached 41.8 MHz one revision earlier. The worst path runs from the head
-   of the admission data FIFO through the packer's tail request and the
-   tail-RAM arbiter to the block RAM address, 4.0 ns of logic and 18.3 ns of
-   routing. First-round out-of-context run.
+#. **Target: SRAM controller** ``sram_clk``. 159.26 / 164.23 MHz on seeds
+   1 / 2 against 177.78 MHz. One path runs from the command queue head
+   through the choice of the issued word to the current-command registers,
+   and the other is the 5.05 ns clock-to-out of the write-data FIFO's block
+   RAM. The ``core_clk`` side meets its target. Out-of-context run.
 
-#. **Target: SRAM controller** ``sram_clk``. 142.7 MHz against 177.78 MHz.
-   The path runs from the write-data FIFO empty flag through the issue
-   decision to the control registers. First-round out-of-context run.
+#. **Target: SRAM load without a turnaround cycle.** The controller keeps
+   one idle cycle on each write-to-read turn, and a record of *L* bytes can
+   cause 1 + ceil(ceil(*L* / 9) / 16) such turns. The access load at
+   48 bytes rises from 72.2 % to 84.7 %. At 26 bytes it rises from 76.9 % to
+   100 % (8.67 cycles in each 8.67-cycle packet period), and the transit
+   load from 71.8 % to 94.9 %, so the access buffer has no margin at
+   26 bytes. The idle cycle is kept because no edge of ``sram_clk`` releases
+   the data pads inside the 0.5 ns turnaround window. Arithmetic of the
+   queue manager chapter, section 5, and SRAM controller chapter, section 5.4.
 
-#. **Target: SRAM controller** ``core_clk``. 130.3 MHz against
-   133.33 MHz. First-round out-of-context run.
-
-#. **Target: logic fits the device.** The access image takes 67,910 LUT4,
-   which pack into 92,514 TRELLIS_COMB, 110 % of the 83,640 of the device, so
-   no full-chip place and route has been run. The requirements estimate
-   about 50,000 LUTs. The units over their estimates are listed in the
-   following table, access and transit figures separated by a slash
-   (first-round unit synthesis, the four ports of a unit together).
-
-   ==================  ===============  ===================
-   Unit                LUT4             Estimate
-   ==================  ===============  ===================
-   Uplink              8,875            6,000
-   Downlink            11,520 / 17,106  10,000 / 12,000
-   Lookup, access      19,143           12,000
-   Queue manager       23,568           7,000 / 9,000
-   ==================  ===============  ===================
-
-   The policer (2,091), the ingress (about 3,200), the SRAM controller (562)
-   and the host unit (753) are below their estimates. The transit image has
-   not been synthesized as a whole.
-
-#. **Target: SRAM load without a turnaround cycle.** The controller leaves
-   one idle cycle before a read that follows a write, and a record of *L*
-   bytes can cause 1 + ceil(ceil(*L* / 9) / 16) such turns. At 48 bytes the
-   access load rises from 72.2 % to 84.7 %. At 26 bytes it rises from
-   76.9 % to 100.0 % (8.67 cycles in each 8.67-cycle packet period), and the
-   transit load from 71.8 % to 94.9 %, so the access buffer has no margin at
-   26 bytes. The specification requires each load of its section 8.5 to be
-   sustained without a turnaround cycle. Arithmetic of the queue manager
-   chapter, section 5.
-
-#. **Target: SRAM I/O budget, write after read.** With the assumed output
-   enable delay of 5.0 ns the first write word after a read or an idle cycle
-   misses setup by 0.25 ns, and on a read followed by a write the SRAM and
-   FPGA drivers can overlap by 0.25 ns. The enable flops are fabric flops.
-   Budget of the SRAM controller chapter, section 5, on assumed figures.
+#. **Target: SRAM I/O budget, write setup.** The first write word after a
+   read or an idle cycle misses setup by 0.25 ns with the assumed output
+   enable delay of 5.0 ns, because the output-enable register sits in the
+   fabric. An enable register in the I/O cell would give 1.25 ns of margin,
+   but the flow declares no preset SDR I/O flop (OFS1P3BX), so that cell does
+   not elaborate. The 0.25 ns driver overlap on a read followed by a write
+   also stays open. Budget of the SRAM controller chapter, section 5, on
+   assumed figures.
 
 #. **Target: SECDED counters of the queue manager.** A read of LINK_ECC,
    STATE_ECC, HEAD_ECC, TAIL_ECC, COUNT_ECC or DESC_ECC clears the counter in
    the cycle of the read without counting an error found in that cycle, so
    the error appears neither in the value read nor afterwards. The
-   specification requires it to appear in one of them, as the lookup and the
-   policer do. Register decode of the queue manager.
+   specification requires it to appear in one of them. Register decode of
+   the queue manager.
 
 #. **Target: access buffer holding time.** The access buffer holds
-   21.44 ms of 48-byte traffic against the 22 ms of the requirements, because
-   each record carries a 4-byte descriptor. It reaches 22 ms from 72-byte
-   packets. Arithmetic of specification section 8.5.
+   21.44 ms of 48-byte traffic against the 22 ms of the requirements,
+   because each record carries a 4-byte descriptor. It reaches 22 ms from
+   72-byte packets. Arithmetic of specification section 8.5.
 
-#. **Target: hold timing.** nextpnr-ecp5 does not analyse hold time, so
-   hold is unchecked on every run, out of context and full chip, and the
-   release check of hold cannot pass. Shell chapter, section 7.
+#. **Target: access image size.** The access image synthesizes to 56,072
+   LUT4 with the full ABC9 script against the requirements' figure of
+   about 50,000 LUTs. The queue manager and the access lookup account for the
+   excess. The transit image takes 41,901 LUT4. Access full-chip run.
 
-#. **Test: merge order.** The cases ``ipv4_mix`` (both variants),
-   ``mpls_mix`` (both), ``stall_credit`` (both), ``crc_cut`` (both),
-   ``exceptions`` (both), ``b2b_queue`` (both), ``label_budget``,
-   ``reset_core``, ``reset_sram``, ``reset_tx``, ``uplink_clock_stop`` (both),
-   ``modulator_silent`` (both), ``wred_congestion``, ``wred_after_drain``
-   (access) and ``desc_upset_double`` (transit) fail on their first grant.
-   The grants do not follow round robin over the frames that
-   ``obs_visible`` reported, for example "merge granted port 3 at cycle
-   24960 after port 0, round robin gives 1", and some frames are never
-   granted. Whether the uplink's ``frm_avail`` or the merge is at fault has
-   not been isolated. First-round case run.
+#. **Not built: floorplan regions.** Regions were off in every full-chip
+   run. Cells are assigned to a region by name, and because a LUT is named
+   after one of its nets the regions are over-filled. In the generated test
+   a quarter of the blocks put 51 % of the logic cells into their strip.
+   Assigning cells by source
+   hierarchy is the open fix. The floorplan has not been shown to hold
+   either variant. Floorplan region test.
 
-#. **Test: admission result DOWN.** The cases ``ipv6_mix``, ``b2b_policer``
-   (both variants), ``desc_upset_single``, ``desc_upset_double`` (access),
-   ``wred_after_drain`` (transit) and ``strict_weighted`` (both) fail because
-   the queue manager drops a packet as DOWN where the model admits it, for
-   example "port 2 packet 0 refused with result 1 on queue 0". The cause has
-   not been isolated. First-round case run.
+#. **Not built: full-rate runs.** ``make test-full`` has not been run, so
+   the stated rates are not shown. ``tests/cases/full.list`` holds 48-byte
+   runs of both variants and a 49-byte access run. The worst size is
+   26 bytes (specification section 8.5), and no 26-byte run is listed.
 
-#. **Test:** ``read_before_write``. The 1,500-byte packet never leaves its
-   downlink ("1 expected packets never left a downlink"). First-round case
-   run.
+#. **Not built: line coverage.** The line coverage of the RTL has not been
+   measured, against the 90 % of the release.
 
-#. **Not built: full-chip place and route.** No variant has been placed and
-   routed as a whole, so no clock has a full-chip figure, no seed has been
-   run, the I/O cells have not been timed, the clock-crossing delays have
-   not been bounded after routing, the floorplan has not been shown to hold
-   both variants and no bitstream has been packed. The logic does not fit
-   (issue above), and on a 49,219-cell partial netlist the static placer did
-   not finish strict legalisation within 25 minutes. Shell chapter,
-   section 8.
+#. **Not built: netlist smoke test.** A simulation model of the
+   unregistered MULT18X18D has been added, which was the reason the
+   testbench did not build around the netlist. ``make tb-netlist`` has not
+   been run since, so the smoke test has no result.
 
-#. **Not built: packing with the pin file.** ``make pack`` fails while the
-   SRAM control outputs are inverted after their ODDRX1F cells. Shell
-   chapter, section 8.
-
-#. **Not built: full-rate runs at the worst size.** ``tests/cases/full.list``
-   holds 48-byte runs of both variants and a 49-byte access run, and none of
-   them has been run. The worst size is 26 bytes (specification section
-   8.5), which also takes more core bus and uplink FIFO words per byte
-   (5 in 26) than 49 bytes (8 in 49). No 26-byte run is listed.
+#. **Not built: four-state run of the transit variant.** The access run
+   passed. The transit variant has not been run.
 
 #. **Not built: model counterexample cases.** The testbench cases
    ``uplink_restart_backlog`` (``BROKEN_RESTART``),
@@ -217,13 +202,14 @@ failing test, or a part not yet built.
    pins, and the TABLE_ERROR decision, its counter and the scrub correction
    of an injected error are not exercised. Testbench chapter, section 6.
 
-#. **Not built: line coverage.** No target measures the line coverage of
-   the testbench, against the 90 % of the release.
-
-#. **Not built: four-state and netlist runs.** ``make tb-fourstate`` has not
-   passed (its last run stopped in Yosys elaboration on the BB buffer of the
-   SRAM data pads), and ``make tb-netlist`` has not run because no netlist
-   of the whole design has been written.
-
 #. **Not built: transit image in CI.** ``make ci`` synthesizes and packs the
    access variant only.
+
+#. **Not built: CI synthesis with the release script.** CI synthesizes with
+   the ABC9 script without ``&dch``, which maps 0.6 % more LUT4 than the full
+   script of place and route and the release. The fit check of CI therefore
+   runs on a netlist that differs from the one the release places. Shell
+   chapter, section 7.3.
+
+#. **Not built: fifth access class.** The fifth class per beam that follows
+   the first release has not been started.

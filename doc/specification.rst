@@ -904,7 +904,8 @@ Order   Condition                                       Result
 
 depth[q] counts the bytes of admitted records not yet dequeued, descriptors
 included. Rule 1 also applies to a queue that is being flushed after a
-descriptor error. A dropped packet's words are still taken from the stream and
+descriptor error. An arrival for a port whose flushes have not all run waits
+before the rules are applied (section 8.6). A dropped packet's words are still taken from the stream and
 discarded.
 
 free_pages is an account kept in the queue-state pipeline and does not depend
@@ -942,16 +943,16 @@ Packet length            Access load   Access hold   Transit load  Transit hold
 =======================  ============  ============  ============  ============
 
 ZBT SRAM needs no turnaround cycle, so the controller must sustain each load
-in the table. At 48 bytes the transit buffer meets the 22 ms requirement and
+in the table without one. At 48 bytes the transit buffer meets the 22 ms requirement and
 the access buffer does not. The access buffer reaches 22 ms from 72-byte
 packets and the transit buffer from 36-byte packets. The access shortfall is
 an open target (section 16). Counting only the 64 queues of the access router
 (128 pages) raises its 48-byte figure to 21.61 ms, still short.
 
-The controller as built leaves one idle cycle before a read that follows a
-write, because its output enables come from fabric flops, and with two such
-turns per record the access load at 26 bytes reaches 100 %. This is listed in
-the Payload Router Known Issues.
+The controller as built does not meet this requirement. It keeps one idle
+cycle on each write-to-read turn, which raises the access load to 84.7 % at
+48 bytes and 100 % at 26 bytes. The Payload Router Known Issues list this
+with its arithmetic.
 
 8.6 Flush and SRAM-Domain Reset
 -------------------------------
@@ -966,6 +967,17 @@ already ended (descriptor error), and only then is the flush operation
 issued, the depth set to 0 and the chain spliced onto the free chain. A
 dequeue request that meets a queue being flushed waits for the flush and is
 answered with a ``desc_err`` word, because the queue is then empty.
+
+A port can come up again before the flushes of its queues have all run.
+From the cycle after a port goes down until its last flush has taken effect,
+an arrival for that port waits at the head of the admission FIFO, and later
+arrivals wait behind it. It is then decided by the rules of section 8.4, so
+it drops as DOWN only if the port is still down, and it is never admitted
+into a chain that is about to be freed. Its ``obs_enq`` comes later than it
+would otherwise, never with a different result. A dequeue request that a
+downlink still holds when the SRAM side comes back was decided before the
+flush of its queue, and it is answered at once with a ``desc_err`` word and
+no read.
 
 On a reset of the SRAM domain alone the queue manager cancels outstanding
 reads, aborts the packets it is sending to the downlinks, flushes every queue

@@ -138,7 +138,8 @@ that passes is reported as an unexpected pass and counted as failed, and so
 is a listed case that is not in the case list, so the list follows the
 faults it names.
 
-The cases are listed below.
+The latest run of the set gave 35 passed and 0 failed, with no known
+misses. The cases are listed below.
 
 =====================  =========================================================
 Case                   Stimulus and pass condition
@@ -194,9 +195,11 @@ The link models are also checked against each other (``link_selftest``), once
 clean and once with one planted CRC error, which must fail.
 
 A domain reset is applied by forcing the reset input of every unit in that
-domain and releasing it on a clock edge of the domain, because the shell has
-no register that resets one domain alone. An uplink domain reset comes from
-stopping its clock, and a downlink port reset from a silent credit line.
+domain and releasing it on a clock edge of the domain, so that the case sets
+its length and its release edge. The shell's CONTROL register also resets one
+domain alone, for a fixed 64 cycles, but no case uses it. An uplink domain
+reset comes from stopping its clock, and a downlink port reset from a silent
+credit line.
 
 4 Full-Rate Runs
 ================
@@ -206,7 +209,7 @@ packets of one size at 800 Mb/s for 1 ms to its own downlink, and each run
 reports throughput, drops and mean and largest latency per port. The sizes are
 48 bytes (8.33 Mpps in all) in both variants and 49 bytes in the access
 variant, which is one byte past a 64-bit word and so takes the most core bus
-and uplink FIFO words per byte.
+and uplink FIFO words per byte. None of these runs has been made yet.
 
 5 Four-State and Netlist Runs
 =============================
@@ -229,6 +232,13 @@ writes (``router_top_synth.v`` in the folder of the synthesis profile,
 models and runs the ``smoke`` case. A netlist has no observation signals, so only the link-level
 checks apply. Both targets fail when their input cannot be made, for example
 when the sources do not elaborate in Yosys or the netlist is missing.
+
+The four-state run of the access variant passed with 1,200 samples of 80
+control outputs and none unknown. The transit variant has not been run. The
+netlist run has no result yet. The synthesized netlist instantiates
+MULT18X18D with every register off, which the Yosys cell models do not
+cover, so a model of that mode was added to the primitive models, and the
+netlist testbench has not been built since.
 
 6 Not Covered
 =============

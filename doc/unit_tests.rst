@@ -159,17 +159,16 @@ proto) and the packet bytes, and it is sent least significant byte first.
 register to ones, steps through the bytes and complements the result. The
 checks are listed below.
 
-=============================================  ==============================
-Input                                          Expected
-=============================================  ==============================
-ASCII "123456789"                              0xCBF43926
-Byte 0x40, then ASCII "123456789"              0x50CD425E
-Every byte from 16 random registers            bit-serial reference
-80 frames of 1 to 1,600 bytes, random beam     bit-serial reference
-and protocol
-The same frames followed by their CRC bytes    register 0xDEBB20E3
-The same, with one bit flipped                 any other register value
-=============================================  ==============================
+=======================================================  ==============================
+Input                                                    Expected
+=======================================================  ==============================
+ASCII "123456789"                                        0xCBF43926
+Byte 0x40, then ASCII "123456789"                        0x50CD425E
+Every byte from 16 random registers                      bit-serial reference
+80 frames of 1 to 1,600 bytes, random beam and protocol  bit-serial reference
+The same frames followed by their CRC bytes              register 0xDEBB20E3
+The same, with one bit flipped                           any other register value
+=======================================================  ==============================
 
 ``link_crc8`` computes the CRC-8 of sections 3.4 and 3.5 (polynomial 0x07,
 initial 0, most significant bit first) over three bytes. The expected values
@@ -206,8 +205,9 @@ Sender line, sampled at the sender clock             Every bit period is a valid
                                                      stated polarity, and every
                                                      message decodes in order
 Sender into a receiver 1 % slow                      Messages in order, none lost
-Sender into a receiver 1 % fast                      after the first
-Reference coder 1 % slow into a 140 MHz receiver    Same
+                                                     after the first
+Sender into a receiver 1 % fast                      Same
+Reference coder 1 % slow into a 140 MHz receiver     Same
 Reference coder 1 % fast into the same receiver      Same
 Sender line cut and restored                         ``active`` falls 64 to 76
                                                      samples after the last edge

@@ -173,7 +173,7 @@ The stores and their block counts are given in the following table.
 ==================  ======  ======  ======  ====================  ======  ======
 Store               Words   Data    Code    Form                  Blocks  Budget
 ==================  ======  ======  ======  ====================  ======  ======
-IPv4 top            16      32      39      LUT RAM, 2 read ports 0       \-
+IPv4 top            16      32      39      LUT RAM, 2 ports      0       \-
 IPv4 nodes          2,048   32      39      2,048 x 9, 5 wide     5       \-
 IPv4 leaf           2,048   360     392     2,048 x 9, 44 wide    44      \-
 IPv4 total                                                        49      50
@@ -398,7 +398,7 @@ Whole-word check bits (first version)                  19,143  20,605  not route
 Check group per entry or pair, block output register   16,937  11,944  56.57 MHz    62.72 MHz
 LUT RAM top levels, key ring, window capture           16,778  9,996   69.08 MHz    68.19 MHz
 Write-back load enables from registers                 18,755  9,928   76.32 MHz    stopped
-Host read data held in the write register             17,222  9,928   80.07 MHz    83.39 MHz
+Host read data held in the write register              17,222  9,928   80.07 MHz    83.39 MHz
 Table command registered, leaf check bits from FFs     17,319  9,951   81.02 MHz    not routed
 =====================================================  ======  ======  ===========  ===========
 

@@ -88,7 +88,7 @@ Update                                            Routes       Writes
 ================================================  ===========  ==========
 40 changes to a table of 300 IPv4 prefixes        300          about 195
 Every /32 of a full table moved by one address    8,192        8,190
-20 removals and 20 additions, random table       8,192        11,782
+20 removals and 20 additions, random table        8,192        11,782
 ================================================  ===========  ==========
 
 Writes are spaced 64 cycles apart, so the last update takes about 7.5 ms. An
@@ -136,32 +136,32 @@ not positive, and serves class 2.
 The model mirrors the registers below, at byte offsets within their units.
 Writes to other addresses are ignored, and reads of them are not predicted.
 
-=====================  ==========================  =======  =================  ===========
-Unit                   Register                    Offset   Bits               Reset
-=====================  ==========================  =======  =================  ===========
-shell (0x0000)         ID                          0x000    31:0               0x5052_0001
-shell                  VARIANT                     0x004    0                  variant
-lookup, policer        TBL_SEL, TBL_INDEX, TBL_CMD 0x000    table window       0
-lookup, policer        TBL_DATA[k], k = 0..35      0x100    31:0               0
-ingress (0x0030)       DSCP_MAP, 8 words           0x200    8 fields of 4      0
-ingress                TC_MAP                      0x220    8 fields of 4      0
-ingress                PUNT_DATA                   0x234    31:0               0
-ingress                PUNT_RATE                   0x238    15:0               64
-ingress                PUNT_BURST                  0x23C    7:0                16
-ingress                INJ_META0                   0x240    see below          0
-ingress                INJ_META1                   0x244    11:0 (nh)          0
-ingress                INJ_DATA                    0x248    31:0               none
-ingress                INJ_GO                      0x24C    none               none
-qm (0x0060)            FREE_RESERVE                0x208    14:0               64
-qm                     IDLE_SHIFT                  0x20C    4:0                10
-qm                     WEIGHTS                     0x210    8 fields of 4      0x9999_9999
-qm                     LFSR_SEED                   0x214    31:0               0xACE1_2345
-qm                     MIN_TH[p]                   0x300    23:0               0xFF_FFFF
-qm                     MAX_TH[p]                   0x304    23:0               0xFF_FFFF
-qm                     SLOPE[p]                    0x308    15:0               0
-qm                     table 0x62 (queue limit)    window   DATA[0] 23:0       0x10_0000
-downlink (0x0020 + p)  QUANTUM[c]                  0x220    15:0               0
-=====================  ==========================  =======  =================  ===========
+=====================  ============================  =======  =================  ===========
+Unit                   Register                      Offset   Bits               Reset
+=====================  ============================  =======  =================  ===========
+shell (0x0000)         ID                            0x000    31:0               0x5052_0001
+shell                  VARIANT                       0x004    0                  variant
+lookup, policer        TBL_SEL, TBL_INDEX, TBL_CMD   0x000    table window       0
+lookup, policer        TBL_DATA[k], k = 0..35        0x100    31:0               0
+ingress (0x0030)       DSCP_MAP, 8 words             0x200    8 fields of 4      0
+ingress                TC_MAP                        0x220    8 fields of 4      0
+ingress                PUNT_DATA                     0x234    31:0               0
+ingress                PUNT_RATE                     0x238    15:0               64
+ingress                PUNT_BURST                    0x23C    7:0                16
+ingress                INJ_META0                     0x240    see below          0
+ingress                INJ_META1                     0x244    11:0 (nh)          0
+ingress                INJ_DATA                      0x248    31:0               none
+ingress                INJ_GO                        0x24C    none               none
+qm (0x0060)            FREE_RESERVE                  0x208    14:0               64
+qm                     IDLE_SHIFT                    0x20C    4:0                10
+qm                     WEIGHTS                       0x210    8 fields of 4      0x9999_9999
+qm                     LFSR_SEED                     0x214    31:0               0xACE1_2345
+qm                     MIN_TH[p]                     0x300    23:0               0xFF_FFFF
+qm                     MAX_TH[p]                     0x304    23:0               0xFF_FFFF
+qm                     SLOPE[p]                      0x308    15:0               0
+qm                     table 0x62 (queue limit)      window   DATA[0] 23:0       0x10_0000
+downlink (0x0020 + p)  QUANTUM[c]                    0x220    15:0               0
+=====================  ============================  =======  =================  ===========
 
 A field of 4 bits holds one map entry or weight in its low bits, entry i of a
 word at bits 4i + 3 to 4i. DSCP d sits in word d / 8. The WRED profiles step
@@ -178,33 +178,33 @@ The C functions below are declared in ``router_model_dpi.h`` and imported by
 equals the model's choice and 0 otherwise. The model always goes on with its
 own choice, and ``rm_message`` gives the reason for the last difference.
 
-=================  =========================================================  ============================
-Function           Arguments                                                  Returns
-=================  =========================================================  ============================
-rm_init            variant (0 access, 1 transit)                              0
-rm_reg_write       cycle, address, data                                       none
-rm_reg_read        cycle, address, expected (out)                             1 if the register is modelled
-rm_table_write     cycle, table, index, words[36]                             none
-rm_mark_bad        table, index                                               none
-rm_compile         route file                                                 writes, or -1
-rm_update          route file                                                 writes, or -1
-rm_write_get       n, table (out), index (out), words[36] (out)               1 if n is valid
-rm_uplink_frame    port, proto, length, bytes[1600]                           none
-rm_visible         cycle, port, length                                        match
-rm_grant           cycle, port, seq, expected port and seq (out)              match
-rm_decision        cycle, seen[9], expected[9] (out)                          match
-rm_enqueue         cycle, queue, result, seq, expected queue and result (out) match
-rm_eligible        cycle, queue                                               match
-rm_schedule        cycle, port, queue, expected queue (out)                   match
-rm_dequeue_done    cycle, queue, bytes, expected bytes (out)                  match
-rm_page_free       cycle, count                                               match
-rm_flush           cycle, queue                                               match
-rm_credit          cycle, port, beam, freed                                   none
-rm_port_up         cycle, port                                                none
-rm_port_down       cycle, port                                                none
-rm_output_frame    port, beam, proto, length, crc, bytes[1604] (all out)      1 if a frame was due
-rm_message         none                                                       text of the last difference
-=================  =========================================================  ============================
+=================  ===========================================================  ============================
+Function           Arguments                                                    Returns
+=================  ===========================================================  ============================
+rm_init            variant (0 access, 1 transit)                                0
+rm_reg_write       cycle, address, data                                         none
+rm_reg_read        cycle, address, expected (out)                               1 if the register is modelled
+rm_table_write     cycle, table, index, words[36]                               none
+rm_mark_bad        table, index                                                 none
+rm_compile         route file                                                   writes, or -1
+rm_update          route file                                                   writes, or -1
+rm_write_get       n, table (out), index (out), words[36] (out)                 1 if n is valid
+rm_uplink_frame    port, proto, length, bytes[1600]                             none
+rm_visible         cycle, port, length                                          match
+rm_grant           cycle, port, seq, expected port and seq (out)                match
+rm_decision        cycle, seen[9], expected[9] (out)                            match
+rm_enqueue         cycle, queue, result, seq, expected queue and result (out)   match
+rm_eligible        cycle, queue                                                 match
+rm_schedule        cycle, port, queue, expected queue (out)                     match
+rm_dequeue_done    cycle, queue, bytes, expected bytes (out)                    match
+rm_page_free       cycle, count                                                 match
+rm_flush           cycle, queue                                                 match
+rm_credit          cycle, port, beam, freed                                     none
+rm_port_up         cycle, port                                                  none
+rm_port_down       cycle, port                                                  none
+rm_output_frame    port, beam, proto, length, crc, bytes[1604] (all out)        1 if a frame was due
+rm_message         none                                                         text of the last difference
+=================  ===========================================================  ============================
 
 The decision fields are, in order: action, reason, queue, color, nh, proto,
 push, length and seq. For a punt or a drop only action, reason and seq are
@@ -264,10 +264,11 @@ entries, which are written ahead of the route images:
 - ``nexthop <index> <beam> <label>`` for NEXTHOP;
 - ``label <label> swap|pop <nh>`` for LABEL_A;
 - ``label <label> swap|pop <beam> <policer> <out label>`` for LABEL_B.
- ``router_model trace <file>`` replays
-a trace and prints the model's choice for each event. A line may end with the
-values seen on the RTL, in the order of the API arguments, and a difference is
-printed as a mismatch. The exit code is 1 if any line differed.
+
+``router_model trace <file>`` replays a trace and prints the model's choice
+for each event. A line may end with the values seen on the RTL, in the order
+of the API arguments, and a difference is printed as a mismatch. The exit code
+is 1 if any line differed.
 
 The trace commands are ``variant``, ``routes``, ``update``, ``reg``, ``read``,
 ``table``, ``frame``, ``visible``, ``grant``, ``decision``, ``enqueue``,

@@ -74,17 +74,17 @@ discarded frame never becomes visible to the core.
 
 The discard reasons and the counters they increment are listed below.
 
-==========================================================  =============
-Cause                                                       Counter
-==========================================================  =============
-CRC residue wrong at ``K_EOF``                              CRC_ERRORS
-``K_ABORT`` inside a frame                                  ABORTS
-Length above 1,600 bytes                                    OVERSIZE
-No buffer space for a word                                  OVERFLOW
-Length 0, ``K_SOF``, ``K_SYNC``, ``K_IDLE``, ``K_ALIGN``,   CODE_ERRORS
-``K_TRAIN`` or an unknown control symbol inside a frame,
-loss of lane pairing during a frame
-==========================================================  =============
+=============  ==========================================================
+Counter        Cause
+=============  ==========================================================
+CRC_ERRORS     CRC residue wrong at ``K_EOF``
+ABORTS         ``K_ABORT`` inside a frame
+OVERSIZE       Length above 1,600 bytes
+OVERFLOW       No buffer space for a word
+CODE_ERRORS    Length 0, ``K_SOF``, ``K_SYNC``, ``K_IDLE``, ``K_ALIGN``,
+               ``K_TRAIN`` or an unknown control symbol inside a frame,
+               loss of lane pairing during a frame
+=============  ==========================================================
 
 A ``K_SYNC`` outside a frame starts a sent-count message. A ``K_SYNC`` inside
 a frame first discards the frame. A control symbol in place of a message byte
@@ -447,16 +447,15 @@ The observation signals are one-cycle pulses in ``core_clk`` in the units' top
 modules. Each is registered, so a decision reported at cycle t has seen every
 event reported before cycle t and none reported at t.
 
-=============================================  =======================================
-Signal                                         Meaning
-=============================================  =======================================
-``obs_visible[i]``, ``obs_visible_len[i]``     frame became visible, its length
-``obs_elig[p]``, ``obs_elig_queue[p]``         E of the queue incremented
-``obs_credit[p]``, ``obs_credit_beam[p]``,     ``freed`` of the beam updated
-``obs_credit_freed[p]``
-``obs_sched[p]``, ``obs_sched_queue[p]``       scheduler decision
-``obs_port_up[p]``, ``obs_port_down[p]``       port state change
-=============================================  =======================================
+==================================================================  =======================================
+Signal                                                              Meaning
+==================================================================  =======================================
+``obs_visible[i]``, ``obs_visible_len[i]``                          frame became visible, its length
+``obs_elig[p]``, ``obs_elig_queue[p]``                              E of the queue incremented
+``obs_credit[p]``, ``obs_credit_beam[p]``, ``obs_credit_freed[p]``  ``freed`` of the beam updated
+``obs_sched[p]``, ``obs_sched_queue[p]``                            scheduler decision
+``obs_port_up[p]``, ``obs_port_down[p]``                            port state change
+==================================================================  =======================================
 
 9 Implementation
 ================

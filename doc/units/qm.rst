@@ -181,14 +181,13 @@ The core-side rates are given in the following table, as measured in the
 scratch simulation of section 12 at 100 MHz. Packets are offered back to
 back, and the measured port is always ready.
 
-====================================  ============  ============  =============
-Path                                  Access        Transit       Requirement
-====================================  ============  ============  =============
-Enqueue, 48-byte packets, one queue   10.05 cycles  10.05 cycles  12 cycles
-Enqueue, 48-byte packets, each to a   10.03 cycles  10.02 cycles  12 cycles
-different queue than the last
-Dequeue, one port, 48-byte packets    39.7 cycles   37.0 cycles   46 cycles
-====================================  ============  ============  =============
+=================================================================  ============  ============  =============
+Path                                                               Access        Transit       Requirement
+=================================================================  ============  ============  =============
+Enqueue, 48-byte packets, one queue                                10.05 cycles  10.05 cycles  12 cycles
+Enqueue, 48-byte packets, each to a different queue than the last  10.03 cycles  10.02 cycles  12 cycles
+Dequeue, one port, 48-byte packets                                 39.7 cycles   37.0 cycles   46 cycles
+=================================================================  ============  ============  =============
 
 Enqueue leaves 16 % margin. The next packet's tail is read while the current
 packet is packed, so a change of queue costs no cycle, and the last write
@@ -456,16 +455,14 @@ Out-of-context place and route uses nextpnr-ecp5 with the static placer,
 one thread per seed and ``core_clk`` constrained to 133.3 MHz. The unit does
 not meet timing on any seed. The results are given in the following table.
 
-===============================================  ==========  ==========  ==========  ==========
-Revision                                         Access s1   Access s2   Transit s1  Transit s2
-===============================================  ==========  ==========  ==========  ==========
-First round, byte rings                          44.9 MHz    not run     41.8 MHz    not run
-Window unpacking, interlock of four cycles       46.00 MHz   47.27 MHz   46.83 MHz   48.32 MHz
-Tail prefetch, late RAM writes, fetch plan       49.99 MHz   48.54 MHz   51.06 MHz   49.87 MHz
-registers, single blocked queue
-Registered WRED product, counter read stage,     52.76 MHz   51.26 MHz   51.26 MHz   52.53 MHz
-held request and port hold
-===============================================  ==========  ==========  ==========  ==========
+==========================================================================  ==========  ==========  ==========  ==========
+Revision                                                                    Access s1   Access s2   Transit s1  Transit s2
+==========================================================================  ==========  ==========  ==========  ==========
+First round, byte rings                                                     44.9 MHz    not run     41.8 MHz    not run
+Window unpacking, interlock of four cycles                                  46.00 MHz   47.27 MHz   46.83 MHz   48.32 MHz
+Tail prefetch, late RAM writes, fetch plan registers, single blocked queue  49.99 MHz   48.54 MHz   51.06 MHz   49.87 MHz
+Registered WRED product, counter read stage, held request and port hold     52.76 MHz   51.26 MHz   51.26 MHz   52.53 MHz
+==========================================================================  ==========  ==========  ==========  ==========
 
 The unit reaches about half of its 100 MHz operating clock. The product of
 the distance above min_th and the slope is now formed in S3 from registers

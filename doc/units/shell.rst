@@ -236,6 +236,12 @@ Signal            Dir     Description
 
 The unit numbers are uplink 1 (0x0010 to 0x0013), downlink 2 (0x0020 to
 0x0023), ingress 3, lookup 4, policer 5, queue manager 6 and SRAM controller 7.
+Each unit sits behind its own two register stages toward it and two back
+(``reg_slice``), so an access takes four cycles more than the unit's own
+answer. The stages are there because the first routed transit image was
+limited by the host's address register driving every unit's decode across
+the die (2.54 ns of logic, 23.32 ns of routing). A unit answers within 16
+cycles, so 32 cycles cover the round trip.
 Unit 0 is the shell itself and answers on the same cycle. Any other value of
 address [31:16] reads 0xDEAD_BEEF and ignores writes without a request. A unit
 that gives no ``reg_ack`` within 32 cycles reads 0xDEAD_BEEF, and a write to it
@@ -413,9 +419,9 @@ named, and the unchanged file fails as stated.
    * - Synthesis of the whole design, full ABC9 script
      - Access 56,072 LUT4, 5,967 CCU2C, 40,130 FF, 185 DP16KD, 4 MULT18X18D in 943 s. Transit 41,901 LUT4, 4,562 CCU2C, 30,783 FF, 151 DP16KD, 4 MULT18X18D in 603 s.
    * - Pack with the LPF
-     - Fails in both variants while the SRAM control outputs are inverted after their ODDRX1F. With a trial copy of ``sram_ctrl.sv`` that drives them straight from the cell, both pack with 162 of 365 TRELLIS_IO. TRELLIS_COMB is 77,030 (92.1 %) in access and 58,239 (69.6 %) in transit.
+     - Both variants pack with 162 of 365 TRELLIS_IO, with a trial copy of ``sram_ctrl.sv`` that drives the SRAM controls straight from their ODDRX1F cells. TRELLIS_COMB is 77,030 (92.1 %) in access and 58,239 (69.6 %) in transit. The committed controller now drives them the same way, and no pack of it has been recorded yet. The earlier file, which inverted them after the cell, failed to pack.
    * - Full-chip place and route, transit, seed 1, static placer, router2, regions off
-     - Placed and routed in 1,557 s on one thread. Timing fails on every clock: ``core_clk`` 38.67 MHz, ``sram_clk`` 106.22 MHz, ``tx_sclk`` 67.76 MHz, ``rx_sclk`` 74.28 to 77.48 MHz. The worst ``core_clk`` path runs from the register-bus address in the host to the downlink register decode, 2.54 ns of logic and 23.32 ns of routing. An earlier run with router1 cleared about 100 arcs per 1,000 iterations and was stopped, so router2 is the default.
+     - Placed and routed in 1,557 s on one thread. Timing fails on every clock: ``core_clk`` 38.67 MHz, ``sram_clk`` 106.22 MHz, ``tx_sclk`` 67.76 MHz, ``rx_sclk`` 74.28 to 77.48 MHz. The worst ``core_clk`` path ran from the register-bus address in the host to the downlink register decode, 2.54 ns of logic and 23.32 ns of routing, before the register stages of section 4.3 were added. No full-chip run has been routed since. An earlier run with router1 cleared about 100 arcs per 1,000 iterations and was stopped, so router2 is the default.
    * - Full-chip place and route, access, seed 1
      - Stopped by the 2,400 s limit in the simulated-annealing refinement on one thread, at 92.1 % TRELLIS_COMB. The log was kept and the run recorded. Not routed.
    * - Wall-clock limit

@@ -157,15 +157,14 @@ Address and control change tCO after an edge and are sampled T/2 later. Write
 data is launched two cycles after its address from the same kind of cell and
 is sampled at edge K + 2, T/2 after its launch.
 
-================================  =========================  =========
-Check                             Arithmetic                 Margin
-================================  =========================  =========
-Setup of address and data         T/2 − tSKEW − tS           1.75 ns
-Hold of address and data          T/2 − tSKEW − tH           2.75 ns
-Setup of the first word after     T/2 + tCO,min + tPCB −     −0.25 ns
-a read or an idle cycle (drivers  (tOE + tPCB) − tS
-turned on by the fabric flop)
-================================  =========================  =========
+=====================================  =========================  =========
+Check                                  Arithmetic                 Margin
+=====================================  =========================  =========
+Setup of address and data              T/2 − tSKEW − tS           1.75 ns
+Hold of address and data               T/2 − tSKEW − tH           2.75 ns
+First word after a read or idle        T/2 + tCO,min + tPCB −     −0.25 ns
+                                       (tOE + tPCB) − tS
+=====================================  =========================  =========
 
 The first word of a write after a read or an idle cycle fails setup by
 0.25 ns with the assumed tOE, because the drivers are switched by a fabric
@@ -201,17 +200,17 @@ tCLZ. The pads must therefore release DQ inside a window from 0.5 ns to
 1.0 ns after the SRAM edge, 0.5 ns wide. The figures of that window are
 given in the following table, times at the SRAM pins and after edge K + 2.
 
-==================================  ============================  ===========
-Release launched by                 Release time                  Result
-==================================  ============================  ===========
-Fabric flop, next rising edge       T/2 + tOE − tCO(clk)          5.25 to
-                                                                  6.25 ns, late
-I/O-cell register, next rising      T/2 ± tSKEW                   3.25 to
-edge                                                              4.25 ns, late
-I/O-cell register, falling edge     0 ± tSKEW                     −0.5 to
-                                                                  0.5 ns, hold
-                                                                  fails
-==================================  ============================  ===========
+===================================  ============================  =============
+Release launched by                  Release time                  Result
+===================================  ============================  =============
+Fabric flop, next rising edge        T/2 + tOE − tCO(clk)          5.25 to
+                                                                   6.25 ns, late
+I/O-cell register, next rising edge  T/2 ± tSKEW                   3.25 to
+                                                                   4.25 ns, late
+I/O-cell register, falling edge      0 ± tSKEW                     −0.5 to
+                                                                   0.5 ns, hold
+                                                                   fails
+===================================  ============================  =============
 
 No edge of ``sram_clk`` places the release inside the window with the
 assumed spread of 0.5 ns, because the window is no wider than the spread.
@@ -305,15 +304,14 @@ by nextpnr-ecp5 with the static placer and one thread per seed, with
 ``core_clk`` at 133.3 MHz and ``sram_clk`` at 177.8 MHz. The results are
 given in the following table.
 
-=====================================  ==========  ==========  ==========  ==========
-Revision                               sram s1     sram s2     core s1     core s2
-=====================================  ==========  ==========  ==========  ==========
-First round                            142.7 MHz   not run     130.3 MHz   not run
-Write-data buffer, registered ready    144.07 MHz  148.50 MHz  118.41 MHz  137.85 MHz
-Command queue, registered levels       145.39 MHz  153.78 MHz  142.86 MHz  158.60 MHz
-Offset-only increment, write-data      159.26 MHz  164.23 MHz  155.50 MHz  157.88 MHz
-stage, idle address driven to zero
-=====================================  ==========  ==========  ==========  ==========
+====================================================================  ==========  ==========  ==========  ==========
+Revision                                                              sram s1     sram s2     core s1     core s2
+====================================================================  ==========  ==========  ==========  ==========
+First round                                                           142.7 MHz   not run     130.3 MHz   not run
+Write-data buffer, registered ready                                   144.07 MHz  148.50 MHz  118.41 MHz  137.85 MHz
+Command queue, registered levels                                      145.39 MHz  153.78 MHz  142.86 MHz  158.60 MHz
+Offset-only increment, write-data stage, idle address driven to zero  159.26 MHz  164.23 MHz  155.50 MHz  157.88 MHz
+====================================================================  ==========  ==========  ==========  ==========
 
 ``core_clk`` now meets its four-thirds target on both seeds, because the
 ready outputs come from registers fed by registered FIFO levels.

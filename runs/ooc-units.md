@@ -33,14 +33,14 @@ every clock.
 | downlink (4 ports) | transit | tx_sclk | 186.7 | 125.2 / 110.0 | fail |
 | ingress | access | core_clk | 133.3 | 135.3 / 130.8 / 134.4 | pass |
 | ingress | transit | core_clk | 133.3 | 132.5 / 135.2 / 137.8 | pass |
-| lookup | access | core_clk | 133.3 | not routed in 40 min / 83.4 | fail |
-| lookup | transit | core_clk | 133.3 | 149.0 / 139.8 | pass |
-| policer | access | core_clk | 133.3 | 123.3 / 137.4 | pass |
-| policer | transit | core_clk | 133.3 | 141.8 / 134.6 | pass |
-| qm | access | core_clk | 133.3 | 50.0 / 48.5 | fail |
-| qm | transit | core_clk | 133.3 | 51.1 / 49.9 | fail |
-| sram_ctrl | both | sram_clk | 177.8 | 145.4 / 153.8 | fail |
-| sram_ctrl | both | core_clk | 133.3 | 142.9 / 158.6 | pass |
+| lookup | access | core_clk | 133.3 | 81.0 / not routed in 30 min | fail |
+| lookup | transit | core_clk | 133.3 | 144.3 / 146.8 | pass |
+| policer | access | core_clk | 133.3 | 143.0 / 135.1 | pass |
+| policer | transit | core_clk | 133.3 | 140.8 / 142.7 | pass |
+| qm | access | core_clk | 133.3 | 52.8 / 51.3 | fail |
+| qm | transit | core_clk | 133.3 | 51.3 / 52.5 | fail |
+| sram_ctrl | both | sram_clk | 177.8 | 159.3 / 164.2 | fail |
+| sram_ctrl | both | core_clk | 133.3 | 155.5 / 157.9 | pass |
 | host | both | core_clk | 133.3 | 152.7 | pass |
 
 The resources of the same netlists (`synth_ecp5 -nowidelut`) are given below.
@@ -51,13 +51,13 @@ The resources of the same netlists (`synth_ecp5 -nowidelut`) are given below.
 | downlink (4 ports) | access | 9,282 | 6,273 | 8 | 0 | 10,000 |
 | downlink (4 ports) | transit | 10,992 | 6,451 | 8 | 0 | 12,000 |
 | ingress | access | 3,178 | 4,589 | 5 | 0 | 5,000 |
-| lookup | access | 17,222 | 9,928 | 105 | 0 | 12,000 |
-| lookup | transit | 1,338 | 1,376 | 80 | 0 | 8,000 |
-| policer | access | 2,274 | 2,664 | 20 | 2 | 3,500 |
-| policer | transit | 2,098 | 2,646 | 11 | 2 | 2,500 |
-| qm | access | 18,545 | 10,153 | 35 | 2 | 7,000 |
-| qm | transit | 18,860 | 10,044 | 35 | 2 | 9,000 |
-| sram_ctrl | both | 669 | 703 | 4 | 0 | 2,500 |
+| lookup | access | 17,319 | 9,951 | 105 | 0 | 12,000 |
+| lookup | transit | 1,393 | 1,394 | 80 | 0 | 8,000 |
+| policer | access | 2,194 | 2,664 | 20 | 2 | 3,500 |
+| policer | transit | 2,121 | 2,646 | 11 | 2 | 2,500 |
+| qm | access | 18,758 | 10,424 | 35 | 2 | 7,000 |
+| qm | transit | 19,055 | 10,315 | 35 | 2 | 9,000 |
+| sram_ctrl | both | 665 | 776 | 4 | 0 | 2,500 |
 | host | both | 753 | 447 | 0 | 0 | 4,000 |
 
 ## 2 History
@@ -68,18 +68,20 @@ the change removed.
 
 | Unit | First | Latest | Cause removed |
 |---|---:|---:|---|
-| lookup access | did not route | 83.4 | one SECDED decoder over a whole 1,140-bit leaf word; 45-stage key register chain |
-| lookup transit | 96.0 | 149.0 | bank select after unregistered block outputs |
-| policer access | 89.0 | 137.4 | state decode and forward choice in one cycle |
-| qm access | 33.3 | 50.0 | byte rings per reader; six-cycle same-queue interlock |
+| lookup access | did not route | 83.4 (81.0 after the last change) | one SECDED decoder over a whole 1,140-bit leaf word; 45-stage key register chain |
+| lookup transit | 96.0 | 146.8 | bank select after unregistered block outputs |
+| policer access | 89.0 | 143.0 | state decode and forward choice in one cycle |
+| qm access | 33.3 | 52.8 | byte rings per reader; six-cycle same-queue interlock |
 | uplink | 118.6 | 147.7 | frame start/discard decode; space test into the pointers |
 | downlink access | 90.5 | 118.1 | eligible-count and deficit update in one cycle |
 
 ## 3 Open
 
-The limiting paths still open are the queue manager's WRED product into the
-state select and its counter adders, the access lookup's table-window command
-decode into the data load enables, the downlink's slot choice with its RAM read
-and the framer's word take, the uplink deframer decode into the CRC clock
-enables, and the SRAM controller's command issue into the address increment.
-Hold was not analysed out of context.
+The limiting paths still open are the queue manager's reader fetch plan and
+its state-RAM decode into the first state stage (the WRED product and counter
+adds are registered now), the access lookup's IPv4 leaf decode in the cycle
+after the block output, the downlink's slot choice with its RAM read and the
+framer's word take, the uplink deframer decode into the CRC clock enables, and
+the SRAM controller's command-queue head together with the block RAM
+clock-to-out of the shared FIFO, which caps sram_clk near 164 MHz. Hold was
+not analysed out of context.
