@@ -20,6 +20,8 @@ ci: tools-check
 	tail -n 25 $(BUILD)/ci/implement.log; \
 	[ $$implemented -eq 0 ] || echo "synthesis or pack FAILED"; \
 	[ $$checks -eq 0 ] || echo "checks FAILED"; \
+	echo "---- top-level testbench (log $(BUILD)/ci/test.log)"; \
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/ci/test.log | tail -n 1; \
 	[ $$checks -eq 0 ] && [ $$implemented -eq 0 ]
 
 ci-checks:
@@ -27,7 +29,7 @@ ci-checks:
 	$(MAKE) pins-check
 	$(MAKE) model-test
 	$(MAKE) unit-test
-	$(MAKE) test
+	set -o pipefail; $(MAKE) test 2>&1 | tee $(BUILD)/ci/test.log
 	$(MAKE) mutants
 
 ci-implement:

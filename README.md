@@ -66,6 +66,41 @@ The other targets are listed below.
 
 ## 3 Status
 
-The figures in this section come from commit `(see below)`.
+The figures below come from commit `d61b232` and the runs recorded under
+`runs/`. Every open item, with its reason and the run that shows it, is in
+`doc/known_issues.rst`.
 
-Status is being filled in by the runs of this landing.
+### 3.1 Met
+
+| Check | Result |
+|---|---|
+| Lint, both variants (`make flow-lint`) | clean |
+| Pin file against its generator and bank rules (`make pins-check`) | passes, 7 bad plans rejected |
+| Reference model and table compiler (`make model-test`) | 29 passed, 0 failed, full-size adversarial tables checked against a plain longest-prefix search |
+| Shared cells (`make unit-test`) | 5 passed, 0 failed |
+| Top-level testbench, CI set (`make test`) | 35 passed, 0 failed, 0 known misses, both variants |
+| Planted faults (`make mutants`) | 3 of 3 caught |
+| Murphi models (`make model`) | both pass, every broken variant fails (`runs/murphi.md`) |
+| Four-state run after reset, access | no unknown value on 80 control outputs |
+| Both images synthesize and pack with every port on its pin | access 56k LUT4, 185 EBR; transit 42k LUT4, 151 EBR |
+| Transit image places and routes on the device | routed in 1,557 s at 69.6 % of the logic cells, with a trial copy of the SRAM controller whose control outputs leave their output registers directly, as the committed one now does (`runs/2026-12-21-1318-transit-s1.md`) |
+| Out-of-context timing at four thirds of the clock | ingress, policers, transit lookup, host, uplink and SRAM controller core sides (`runs/ooc-units.md`) |
+
+### 3.2 Open
+
+| Target | State |
+|---|---|
+| Every clock of the full chip | not met: transit core_clk 38.7 MHz before the register bus was pipelined; the access image fits (92 % of the logic cells) but has not routed |
+| Queue manager | 52.8 MHz out of context against 133.3, 18.8k LUT4 against 7,000 |
+| Access lookup | 81.0 MHz out of context against 133.3, 17.3k LUT4 against 12,000 |
+| Downlink, uplink and SRAM clocks | port SCLKs 134 MHz (uplink) and 118 MHz (downlink) against 186.7; sram_clk 164 MHz against 177.8 |
+| SRAM load without a turnaround cycle | the controller keeps one idle cycle per write-to-read turn |
+| Access buffer holding time | 21.44 ms of 48-byte traffic against 22 ms |
+| Hold | not proven: nextpnr takes global clock skew as zero |
+| Full-rate runs, line coverage, netlist smoke test, floorplan regions | not run |
+| Fifth access class | not started |
+
+CI (`.ci/run`) took 14 min 55 s in a fresh clone with an empty HOME on the
+build machine: synthesis of the access image (14 min 25 s) runs beside the
+lint, unit tests, testbench and planted-fault checks, which take about 10
+minutes together.
