@@ -17,7 +17,7 @@ numbers in the fix column refer to the specification.
 
 Testbench case names are those of ``tests/cases/ci.list`` and
 ``tests/cases/full.list``. A case marked *passing* passed in the latest run of
-the CI set, in which all 35 cases passed. A run marked *not yet run* and a
+the CI set, in which all 37 cases passed. A run marked *not yet run* and a
 test marked *not yet written* are listed in the Payload Router Known Issues.
 
 2 Findings
@@ -179,7 +179,10 @@ severity, the fix and the test or run that covers the fix.
      - The descriptor carries the protocol, the push flag and the next hop
        (access) or an extended form for non-MPLS records (transit)
        (section 8.2).
-     - ``ipv4_mix``, ``ipv6_mix`` and ``mpls_mix`` (passing).
+     - ``label_like_ipv4`` (passing): the transit image swaps to out label
+       0x45000, whose record starts like an IPv4 header, and the access image
+       pops a label for delivery, which must not be pushed. ``ipv4_mix``,
+       ``ipv6_mix`` and ``mpls_mix`` (passing).
 
 3 Later Changes
 ===============

@@ -34,7 +34,7 @@ Transit full-chip run            ``make pnr VARIANT=transit SEED=1 PLACER=static
 Access full-chip run             ``make pnr VARIANT=access SEED=1 PLACER=static
                                  PNR_ROUTER=router2 FLOORPLAN=0 PNR_LIMIT=2400``, full ABC9
                                  script, trial copy of ``sram_ctrl.sv``, stopped in placement
-CI case run                      ``make test``, the 35 cases of ``tests/cases/ci.list``
+CI case run                      ``make test``, the 37 cases of ``tests/cases/ci.list``
 Four-state run                   ``make tb-fourstate TB_VARIANTS=access``
 Floorplan region test            ``python3 flow/region_test.py``, 64 generated blocks, 16 of
                                  them held in a strip at the left edge
@@ -45,7 +45,7 @@ The checks that passed in their last runs are listed in the following table.
 ===========================  ==================================================================
 Check                        Result
 ===========================  ==================================================================
-``make test``                35 passed, 0 failed, 0 known misses (the known-miss list is empty)
+``make test``                37 passed, 0 failed, 0 known misses (the known-miss list is empty)
 ``make model-test``          29 passed
 ``make unit-test``           5 passed
 ``make model``               Both Murphi models pass and every broken variant fails

@@ -138,7 +138,7 @@ that passes is reported as an unexpected pass and counted as failed, and so
 is a listed case that is not in the case list, so the list follows the
 faults it names.
 
-The latest run of the set gave 35 passed and 0 failed, with no known
+The latest run of the set gave 37 passed and 0 failed, with no known
 misses. The cases are listed below.
 
 =====================  =========================================================
@@ -148,6 +148,10 @@ Case                   Stimulus and pass condition
                        and one miss per port
 ``ipv6_mix``           80 IPv6 packets (access only)
 ``mpls_mix``           96 packets of IPv4 and labelled traffic, swap and pop
+``label_like_ipv4``    48 labelled packets; transit swaps them to out label
+                       0x45000, so each record starts like an IPv4 header, and
+                       access pops them for delivery; none is aborted, the
+                       swap keeps its label and the pop is not pushed
 ``stall_credit``       48 packets of 200 to 400 bytes into beam 0, drained at
                        400 Mb/s, behind full-rate traffic to other beams; no
                        beam buffer holds more than 8,192 bytes

@@ -89,6 +89,43 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // Out label whose first byte reads as an IPv4 header
+  // --------------------------------------------------------------------------
+  // Transit swaps label 104 to 0x45000, so the record starts 0x45 0x00 like an
+  // IPv4 header; the framer must go by the descriptor, not the first nibble.
+  // The access image checks the same rule on a pop, which must not push.
+  static task automatic case_label_like_ipv4();
+    bring_up();
+    write_routes(0);
+    if (VARIANT == 1) begin
+      logic [37:0] entry;
+      logic [31:0] words[$];
+      entry = {1'b1, 2'd0, 4'(BEAM_OF_NH[1]), 11'd1, 20'h45000};
+      words = '{entry[31:0], {26'h0, entry[37:32]}};
+      u_spi.table_write(U_LOOKUP, TID_LABEL_B, 104, words);
+      u_spi.table_sync(U_LOOKUP);
+    end
+    for (int n = 0; n < 12; n++)
+      for (int port = 0; port < 4; port++) begin
+        tb_packet p;
+        if (VARIANT == 1) begin
+          p = make_mpls(port, seq_next[port]++, pick(48, 300), 104, 0, 64,
+                        {8'd10, 8'd0, 8'd1, 8'(port)}, 64, case_tag);
+          p.expect_action  = 0;
+          p.expect_forward = 1;
+          p.dest_beam      = BEAM_OF_NH[1];
+          p.expect_label   = 32'h45000;
+          p.expect_queue   = 8 * p.dest_beam;
+        end else begin
+          p = mpls_label(port, 101, pick(48, 300));
+        end
+        send(p);
+      end
+    drain(300.0);
+    pass_note = $sformatf("%0d frames out intact, none aborted", frames_checked);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Stalls and credit starvation
   // --------------------------------------------------------------------------
   static task automatic case_stall_credit();
@@ -900,6 +937,7 @@
       "strict_weighted":    case_strict_weighted();
       "full_rate":          case_full_rate();
       "modulator_silent":   case_modulator_silent();
+      "label_like_ipv4":    case_label_like_ipv4();
       default: tb_error($sformatf("no case named %s", name));
     endcase
   endtask

@@ -78,7 +78,7 @@ The figures below come from commit `d61b232` and the runs recorded under
 | Pin file against its generator and bank rules (`make pins-check`) | passes, 7 bad plans rejected |
 | Reference model and table compiler (`make model-test`) | 29 passed, 0 failed, full-size adversarial tables checked against a plain longest-prefix search |
 | Shared cells (`make unit-test`) | 5 passed, 0 failed |
-| Top-level testbench, CI set (`make test`) | 35 passed, 0 failed, 0 known misses, both variants |
+| Top-level testbench, CI set (`make test`) | 37 passed, 0 failed, 0 known misses, both variants |
 | Planted faults (`make mutants`) | 3 of 3 caught |
 | Murphi models (`make model`) | both pass, every broken variant fails (`runs/murphi.md`) |
 | Four-state run after reset, access | no unknown value on 80 control outputs |
