@@ -58,28 +58,28 @@ Check                        Result
 The issues are listed below. Each starts with its kind, which is a missed
 target, a failing test or a part not yet built.
 
-#. **Target: full-chip timing.** The transit image routed on seed 1 with
-   every clock below its target, as the following table shows. The worst
-   ``core_clk`` path ran from the host's register-bus address register to
-   the downlink register decode, 2.54 ns of logic and 23.32 ns of routing.
-   The register bus has since been given two register stages each way per
-   unit, and no full-chip run has been made with that change. The access
-   image fits at 77,030 TRELLIS_COMB (92.1 %) and 185 of 208 EBR, but it was
-   stopped at its 2,400 s limit during placement and has not yet routed.
-   Both runs used a trial copy of ``sram_ctrl.sv`` that drives the SRAM
-   controls straight from their ODDRX1F cells, which the committed file now
-   does as well. No seed other than 1 has been run, no bitstream has been
-   packed, the clock-crossing delays have not been bounded after routing
-   and the I/O cells have not been timed. Transit and access full-chip runs.
+#. **Target: full-chip timing.** The transit image routed on seed 1 three
+   times, with every clock below its target, as the following table shows
+   (records ``runs/2026-12-21-1318-transit-s1.md``, ``…-1417-…`` and
+   ``…-1452-…``). The first run was limited by the host's register-bus
+   address register driving every unit's decode (2.54 ns of logic, 23.32 ns
+   of routing), which two register stages per unit removed; the second by
+   the queue manager's WRED product path, which commit 2625ef6 registered.
+   The third run is of commit 76394ed as committed. The access image fits at
+   77,409 TRELLIS_COMB (92.6 %) and 185 of 208 EBR, but in an hour the router
+   still had about 29,500 overused wires (``runs/2026-12-21-1455-access-s1.md``),
+   so it has not routed. No seed other than 1 has been run, no bitstream has
+   been packed, the clock-crossing delays have not been bounded after routing
+   and the I/O cells have not been timed.
 
-   =================================  ==========  ==========
-   Clock                              Target MHz  Fmax MHz
-   =================================  ==========  ==========
-   ``core_clk``                       100.00      38.67
-   ``sram_clk``                       133.33      106.22
-   ``tx_sclk``                        140.02      67.76
-   ``rx_sclk``, uplinks 0 to 3        140.02      74.28 to 77.48
-   =================================  ==========  ==========
+   =============================  ==========  =======  =======  =======
+   Clock                          Target MHz  Run 1    Run 2    Run 3
+   =============================  ==========  =======  =======  =======
+   ``core_clk``                   100.00      38.67    41.95    45.84
+   ``sram_clk``                   133.33      106.22   74.25    84.36
+   ``tx_sclk``                    140.02      67.76    71.96    88.44
+   ``rx_sclk``, worst uplink      140.02      74.28    93.47    85.79
+   =============================  ==========  =======  =======  =======
 
 #. **Target: hold timing.** nextpnr reported no hold violation on the routed
    transit image, but it takes the skew of ECP5 global clock nets as zero,

@@ -66,7 +66,7 @@ The other targets are listed below.
 
 ## 3 Status
 
-The figures below come from commit `d61b232` and the runs recorded under
+The figures below come from commit `76394ed` and the runs recorded under
 `runs/`. Every open item, with its reason and the run that shows it, is in
 `doc/known_issues.rst`.
 
@@ -83,14 +83,14 @@ The figures below come from commit `d61b232` and the runs recorded under
 | Murphi models (`make model`) | both pass, every broken variant fails (`runs/murphi.md`) |
 | Four-state run after reset, access | no unknown value on 80 control outputs |
 | Both images synthesize and pack with every port on its pin | access 56k LUT4, 185 EBR; transit 42k LUT4, 151 EBR |
-| Transit image places and routes on the device | routed in 1,557 s at 69.6 % of the logic cells, with a trial copy of the SRAM controller whose control outputs leave their output registers directly, as the committed one now does (`runs/2026-12-21-1318-transit-s1.md`) |
+| Transit image places and routes on the device | the committed tree routed at 69.3 % of the logic cells (`runs/2026-12-21-1452-transit-s1.md`) |
 | Out-of-context timing at four thirds of the clock | ingress, policers, transit lookup, host, uplink and SRAM controller core sides (`runs/ooc-units.md`) |
 
 ### 3.2 Open
 
 | Target | State |
 |---|---|
-| Every clock of the full chip | not met: transit core_clk 38.7 MHz before the register bus was pipelined; the access image fits (92 % of the logic cells) but has not routed |
+| Every clock of the full chip | not met: the committed transit image routes with core_clk 45.8 MHz against 100 (`runs/2026-12-21-1452-transit-s1.md`); the access image fits (92.6 % of the logic cells) but had about 29,500 overused wires after an hour of routing (`runs/2026-12-21-1455-access-s1.md`) |
 | Queue manager | 52.8 MHz out of context against 133.3, 18.8k LUT4 against 7,000 |
 | Access lookup | 81.0 MHz out of context against 133.3, 17.3k LUT4 against 12,000 |
 | Downlink, uplink and SRAM clocks | port SCLKs 134 MHz (uplink) and 118 MHz (downlink) against 186.7; sram_clk 164 MHz against 177.8 |
