@@ -12,10 +12,12 @@ SRAM Controller
 The ``sram_ctrl`` unit runs the two 36-Mbit ZBT SRAMs in lockstep as one
 72-bit word at 133.33 MHz. Both parts get the same address and control on
 their own pins, SRAM A carries bits [71:36] and SRAM B bits [35:0]. The queue
-manager writes commands and write data into two clock-crossing FIFOs in
-``core_clk``, and reads the returned words from a third. The SRAM side takes
-one command word per cycle, so an address reaches the pads every cycle that
-has work, and read data comes back in command order.
+manager writes commands into a clock-crossing FIFO and write data into a
+512-word store in ``core_clk``, and reads the returned words from a second
+clock-crossing FIFO. The store feeds the SRAM side through a third, 32-word
+crossing FIFO. The SRAM side takes one command word per cycle, so an address
+reaches the pads every cycle that has work, and read data comes back in
+command order.
 
 The parts are taken to be pipelined ZBT (no-bus-latency) SRAMs, with ADV/LD#
 tied so that every cycle loads an address. An address registered at SRAM
@@ -40,7 +42,7 @@ clear                in     1       Power-on reset of the FIFO pointers
 core_clk, core_rst   in     1       Core clock and its reset
 sram_clk, sram_rst   in     1       SRAM clock, 133.33 MHz, and its reset
 sram_cmd_*           \-     \-      Command FIFO write side
-sram_wr_*            \-     \-      Write-data FIFO write side
+sram_wr_*            \-     \-      Write-data store write side
 sram_rd_valid/data   out    1/72    Read-data FIFO output, one word per cycle
 sram_up              out    1       All three FIFOs usable from the core side
 sram_a_addr          out    20      SRAM A address
@@ -58,68 +60,100 @@ reg_*                \-     \-      Register bus slave, unit 0x0070
 ================
 
 The three FIFOs are instances of the restartable Gray-pointer FIFO, listed in
-the following table.
+the following table together with the write-data store.
 
 =============  ==========  ======  =====  ===========================================
-FIFO           Direction   Width   Depth  Storage
+Buffer         Direction   Width   Depth  Storage
 =============  ==========  ======  =====  ===========================================
-Command        core→sram   27      32     Distributed RAM
-Write data     core→sram   72      512    2 EBR
-Read data      sram→core   72      512    2 EBR
+Command        core→sram   42      32     Distributed RAM
+Write store    core        72      512    2 EBR, read in ``core_clk``
+Write data     core→sram   72      32     Distributed RAM
+Read data      sram→core   72      128    2 EBR, read in ``core_clk``
 =============  ==========  ======  =====  ===========================================
 
-The core side pops read data every cycle that the FIFO is not empty. The SRAM
-side issues a read only while the read-data FIFO, as seen two cycles late,
-holds fewer than 488 words with the reads in flight counted, so the FIFO never
-fills. A write is issued only when its data word is in the write-data FIFO.
-The queue manager pushes a burst's data before its command, so a write that
-waits is only the pointer synchronizer catching up.
+No block RAM is read in ``sram_clk``. A block RAM without its output
+register has a clock-to-out of 5.05 ns, and with 1.04 ns of routing to the
+next register it needed 6.09 ns against the 5.63 ns period of the
+out-of-context target (section 9, fourth row). The shared FIFO's inferred
+RAM does not use the output register. The write data is therefore held in
+``core_clk`` and crosses through distributed RAM, whose read is registered
+in the fabric.
 
-``sram_cmd_ready`` and ``sram_wr_ready`` come from registers and fall two
-entries before the FIFO is full, which covers the push that can land while
-they are updated. Their level inputs read 0 while either side restarts, so
-the registers also test the far-side flag.
+The store moves a word into the write-data FIFO whenever that FIFO, as seen
+two cycles late, holds fewer than 28 words. Five words can be on their way
+from the store at that point, so the FIFO never fills. A word that finds the
+store and its two pipeline stages empty bypasses the block RAM and reaches
+the write-data FIFO one cycle after it is accepted. A write is issued only
+when its data word has reached the SRAM side. The queue manager pushes a
+burst's data before its command, so the first 28 to 32 words of a burst are
+normally waiting on the SRAM side, and the rest of a longer burst follows at
+the ``core_clk`` rate (section 5.5).
+
+The core side pops read data every cycle that the FIFO is not empty. The
+queue manager's four readers each keep at most 16 words outstanding, counted
+against their own buffers, so at most 64 words are in the read-data FIFO or
+on their way, and the FIFO holds 128. The SRAM side does not check the
+FIFO's level, and a read word that found the FIFO full would be lost, so the
+64-word bound is a rule of the queue manager interface.
+
+``sram_cmd_ready`` comes from a register fed by the registered level of the
+command FIFO and falls three entries before the FIFO is full.
+``sram_wr_ready`` comes from a register fed by the registered level of the
+store and falls when 509 of its 512 words are taken, which covers the pushes
+that land while it is updated. Both are low while either side of their FIFO
+restarts.
 
 A reset of either domain follows the FIFO's restart rule. While the SRAM side
 is down, ``sram_cmd_ready`` and ``sram_wr_ready`` are low and ``sram_up`` is
-low, and the queue manager treats this as the SRAM-domain reset. When the
-far side of any FIFO restarts, the SRAM side drops the command and the write
-data it holds, because they belong to the queue manager's previous run.
+low, and the queue manager treats this as the SRAM-domain reset. The store
+is emptied while the SRAM side restarts. When the far side of any FIFO
+restarts, the SRAM side drops the commands and the write data it holds,
+because they belong to the queue manager's previous run.
 
 4 Command Sequencing
 ====================
 
-Each cycle the SRAM side issues one word of the current command or nothing.
-A command whose last word is issued is replaced in the next cycle by the
-head of a four-entry command queue, or by the FIFO output when the queue is
-empty, so back-to-back bursts leave no gap. The queue is filled ahead of
-need, so the FIFO's read enable does not depend on the issue decision. Write
-data is moved
-from the write-data FIFO into a four-word buffer ahead of need, and a write
-is issued when the buffer holds a word, so the issue decision does not wait
-for the FIFO's pointer compare. A read that follows a write waits one cycle,
-so that the pads release DQ before the SRAMs drive it (section 5.4). A write
-after a read needs no gap.
+Every command word leaves the FIFO into a four-entry queue, and the oldest
+one waiting moves on into a next-command register and then into the
+current-command register, which alone feeds the pads. When the next register
+is empty, the oldest command goes straight to the current register, from the
+queue or from the FIFO output in the cycle it appears. Each cycle the SRAM
+side issues one word of the current command or nothing. When the last word
+of a command is issued, the next command moves into the current register at
+the same clock edge, so back-to-back bursts leave no gap. The FIFO's read
+enable depends only on registered room in the queue, not on the issue
+decision. A read that finds the queue and both registers empty is issued
+straight from the FIFO output, and the current register takes its second
+word. The command word therefore carries, besides the command, its
+last-word and second-to-last-word flags and the offset, count and flag of
+its second word, all worked out in ``core_clk`` before the crossing. A burst
+never crosses its 64-word page, so only the 6-bit word offset of the address
+is incremented.
+
+Write data is moved from the write-data FIFO's registered output into a
+four-word buffer ahead of need. Whether a write can be issued (the buffer
+holds a word) and whether a read can be issued (the previous cycle issued no
+write) are registered a cycle ahead, so the issue decision is one gate deep.
+A read that follows a write waits one cycle, so that the pads release DQ
+before the SRAMs drive it (section 5.4). A write after a read needs no gap.
 
 The pipeline of one access is given in the following table, for an access
-issued in cycle *a* of ``sram_clk``.
+issued in cycle *a* of ``sram_clk``. A read that reaches an idle controller
+is issued in the cycle its command appears at the FIFO output, and a write
+one cycle later.
 
 =========  ========================================================================
 Cycle      Action
 =========  ========================================================================
-a          Issue: command word chosen, write data taken from the buffer
+a          Issue: current command word, write data taken from the buffer
 a + 1      Address, CE# and WE# in the output registers of the I/O cells,
            write data in a fabric stage
 a + 1.5    SRAM clock edge K (the forwarded clock is inverted)
-a + 2      Write data in a fabric stage
-a + 3      Write data in the output registers, drivers on (SRAM edge K + 2)
+a + 2      Write data and output enable in fabric stages
+a + 3      Write data in the output registers and the drivers on, both in
+           the I/O cells (SRAM edge K + 2)
 a + 4      Read data captured in the input registers of the I/O cells
 =========  ========================================================================
-
-With one idle cycle per write-to-read turn, a 48-byte access record costs at
-most 13.56 of the 16 cycles of its packet period. The load at every packet
-size is tabulated in the queue manager document (84.7 % at 48 bytes, 15.3 %
-margin).
 
 5 I/O Timing Budget
 ===================
@@ -136,7 +170,7 @@ Symbol      Meaning                                                 Value     St
 T           ``sram_clk`` period                                     7.50 ns   design
 tCO         I/O-cell register clock to pad, max / min               3.5/2.5   assumed
 tSKEW       Spread of tCO between clock, address and data pins      0.5 ns    assumed
-tOE         Fabric flop to pad driver on or off, max                5.0 ns    assumed
+tOE         I/O-cell tristate register clock to driver on or off    tCO       assumed
 tPCB        Board trace, each way, matched for all SRAM pins        0.5 ns    assumed
 tS, tH      SRAM setup and hold                                     1.5, 0.5  assumed
 tCD         SRAM clock to data valid, max                           3.8 ns    assumed
@@ -155,29 +189,30 @@ after the edge that launched the address, with the same cell delay on both.
 
 Address and control change tCO after an edge and are sampled T/2 later. Write
 data is launched two cycles after its address from the same kind of cell and
-is sampled at edge K + 2, T/2 after its launch.
+is sampled at edge K + 2, T/2 after its launch. The data pins' drivers are
+switched by the tristate register of each pin's I/O cell, which is clocked
+with the data register, so the first word after a read or an idle cycle has
+the same timing as any other. The checks are given in the following table.
 
 =====================================  =========================  =========
 Check                                  Arithmetic                 Margin
 =====================================  =========================  =========
 Setup of address and data              T/2 − tSKEW − tS           1.75 ns
 Hold of address and data               T/2 − tSKEW − tH           2.75 ns
-First word after a read or idle        T/2 + tCO,min + tPCB −     −0.25 ns
-                                       (tOE + tPCB) − tS
+First word after a read or idle        T/2 − tSKEW − tS           1.75 ns
 =====================================  =========================  =========
 
-The first word of a write after a read or an idle cycle fails setup by
-0.25 ns with the assumed tOE, because the drivers are switched by a fabric
-flop rather than an I/O-cell register. This is an open item of the budget.
-Placing the enable flops next to the pads must bring tOE under 4.75 ns, or
-the write must start one cycle after its drivers are turned on.
+With the enable in a fabric flop (tOE up to 5.0 ns) the first word failed
+setup by 0.25 ns. Whether nextpnr places each tristate register in the I/O
+logic is shown by the packer's log of the pinned top level (section 7).
 
 5.3 Read Data
 -------------
 
 Data of a read at edge K is valid at the FPGA pins from K + 1 + tCD to
 K + 2 + tDOH, both seen through two traces and the clock output delay. It is
-captured at the launch edge plus three cycles.
+captured at the launch edge plus three cycles. The checks are given in the
+following table.
 
 ================================  ==================================  ========
 Check                             Arithmetic                          Margin
@@ -197,48 +232,85 @@ varies with the board and the corner. It is the first figure to confirm.
 For a write at SRAM edge K followed by a read at K + 1, the write data must
 stay on DQ until K + 2 + tH and the SRAMs turn their drivers on from K + 2 +
 tCLZ. The pads must therefore release DQ inside a window from 0.5 ns to
-1.0 ns after the SRAM edge, 0.5 ns wide. The figures of that window are
-given in the following table, times at the SRAM pins and after edge K + 2.
+1.0 ns after the SRAM edge, 0.5 ns wide. The release times that the clocks
+of the shell can give are listed in the following table, at the SRAM pins
+and after edge K + 2.
 
-===================================  ============================  =============
-Release launched by                  Release time                  Result
-===================================  ============================  =============
-Fabric flop, next rising edge        T/2 + tOE − tCO(clk)          5.25 to
-                                                                   6.25 ns, late
-I/O-cell register, next rising edge  T/2 ± tSKEW                   3.25 to
-                                                                   4.25 ns, late
-I/O-cell register, falling edge      0 ± tSKEW                     −0.5 to
-                                                                   0.5 ns, hold
-                                                                   fails
-===================================  ============================  =============
+=====================================  ============================  ===============
+Release launched by                    Release time                  Result
+=====================================  ============================  ===============
+I/O-cell register, next rising edge    T/2 ± tSKEW                   3.25 to 4.25 ns,
+                                                                     late
+I/O-cell register, falling edge        0 ± tSKEW                     −0.5 to 0.5 ns,
+                                                                     hold fails
+``core_clk``, nearest edge after K+2   1.25 ± tSKEW, one cycle in    0.75 to 1.75 ns,
+                                       four                          late
+=====================================  ============================  ===============
 
-No edge of ``sram_clk`` places the release inside the window with the
-assumed spread of 0.5 ns, because the window is no wider than the spread.
-A release clock delayed by about 0.75 ns from its own PLL output would fit
-it, but it adds a phase to the clock plan that the shell does not have. The
-controller therefore keeps one idle cycle before a read that follows a
-write. The SRAM then turns on at T + 0.25 ns − tOE − tPCB = 2.25 ns after
-the pads release with the fabric-flop enable.
+``core_clk`` and ``sram_clk`` come from one PLL, so their edges repeat every
+30 ns, and a ``core_clk`` edge follows the falling edge of ``sram_clk`` by
+1.25, 3.75, 6.25 or 8.75 ns in turn. The I/O cell clocks its data and
+tristate registers from one clock, so a release on ``core_clk`` would also
+have to come from a fabric flop, whose tOE is longer still. No clock of the
+shell places the release inside the window with the assumed spread of
+0.5 ns, because the window is narrower than the spread. A clock delayed by
+about 0.75 ns from the falling edge would fit only if the spread were below
+0.25 ns, and it would add a phase to the clock plan.
+
+Reordering does not remove the cost either. A write moved ahead of a waiting
+read to another page merges two turns only when a later write is already
+queued, which the queue manager's order does not guarantee, so the
+worst-case figure stays. It would also put a second source and a 14-bit page
+compare in front of the current-command registers, which set the
+``sram_clk`` limit (section 9). The controller therefore keeps one idle
+cycle before a read that follows a write. The SRAM then turns its drivers on
+T + tCLZ − (T/2 + tSKEW) = 4.25 ns after the pads release.
+
+Each turnaround cycle follows the last word of a run of writes, so there are
+never more of them than write bursts. The queue manager queues one write burst
+when a record ends and one more each time its tail fills a page, which gives
+1 + (L + d) / 576 write bursts per record of L packet bytes and a d-byte
+descriptor on average, while its read bursts number 1 + ceil(ceil(L / 9) /
+16) or more. The idle cycles per record are therefore bounded by the write
+bursts, not by the read bursts as assumed in the queue manager document. A
+record costs 2 (L + d) / 9 cycles of transfers, and at 3.2 Gb/s a packet
+arrives every L / 3 cycles. The resulting worst-case load is given in the
+following table, together with the figures of the read-burst bound.
+
+=========  =========  ===========  ===========  =============  =============
+Packet     Access,    Access,      Access,      Transit MPLS,  Transit MPLS,
+(bytes)    no idle    write bound  read bound   no idle        write bound
+=========  =========  ===========  ===========  =============  =============
+26         76.9 %     89.1 %       100.6 %      71.8 %         83.9 %
+48         72.2 %     79.0 %       85.3 %       69.4 %         76.2 %
+1,600      66.8 %     67.5 %       69.8 %       66.8 %         67.5 %
+=========  =========  ===========  ===========  =============  =============
+
+The controller thus carries 3.2 Gb/s of 26-byte access packets with 10.9 %
+of the SRAM cycles to spare, although it does not meet the rule that each
+load be carried without a turnaround cycle. The 1,600-byte figures leave out
+the write-data rate of section 5.5.
 
 A read followed by a write needs the SRAMs to release DQ, at the latest
-K + 2 + tCHZ, before the pads drive the write data. The SRAMs release at the
-launch edge + 3 cycles + 3.25 ns and the pads turn on at the same edge +
-tCO,min + tPCB = 3.0 ns, so the two drivers can overlap by 0.25 ns when every
-figure sits at its worst corner together. This overlap is within the assumed
-tolerances and stays an open item of the budget. A second idle cycle on
-this turn would remove it and raise the worst access load at 48 bytes to
-97 %.
+K + 2 + tCHZ, before the pads drive the write data, which happens T/2 −
+tSKEW = 3.25 ns after that edge. The margin is 0.25 ns, and it becomes an
+overlap of 0.25 ns if the clock pin and the data pins sit at opposite ends of
+the whole tCO range (1.0 ns) rather than within tSKEW. This stays an open item
+of the budget. A second idle cycle on this turn would remove it. Those
+cycles are bounded by the write bursts as well, so the worst access load
+would rise to 85.9 % at 48 bytes and to 101.2 % at 26 bytes.
 
-The setup item of section 5.2 is met by an enable register in the I/O cell
-(tOE = tCO, 3.5 ns max), which nextpnr can place as the cell's tristate
-register, with a margin of T/2 + tCO,min − tCO,max − tS = 1.25 ns. nextpnr
-packs a flop that carries the ``syn_useioff`` attribute and drives only the
-buffer's T input into that register, and the preset output flop (OFS1P3BX)
-is the cell that provides it. The synthesis flow of the top level declares
-no SDR I/O flop to its SystemVerilog reader, so an instance of OFS1P3BX does
-not elaborate there, and the pads keep the fabric enable. The item stays
-open until the flow declares the SDR I/O flops (OFS1P3BX, OFS1P3DX,
-IFS1P3DX) beside its other I/O cells.
+5.5 Write-Data Rate
+-------------------
+
+The store fills the write-data FIFO at the ``core_clk`` rate of 100 Mwords/s,
+and the SRAM side takes a burst at up to 133.33 Mwords/s. A write burst of n
+words that finds the FIFO full therefore takes up to (n − 28) / 3 more cycles
+than n, which is 12 cycles for a 64-word burst and nothing for bursts of 28
+words or fewer. Bursts of 48-byte and shorter records stay below 28 words.
+For a 1,600-byte access record of about 178 words in three or four page
+bursts, the added time is at most about 31 cycles against a packet period of
+533 cycles, which raises the worst load at that size from 67.5 % to 73.4 %.
 
 6 Clock Feedback
 ================
@@ -254,18 +326,47 @@ moved by the ``CAPTURE`` parameter.
 7 I/O Cells
 ===========
 
-Address, control and write data leave through ODDRX1F cells with both halves
-tied together, which act as SDR output registers in the I/O logic. The cell
+Each data pin has three SDR registers in its I/O logic, an OFS1P3DX for the
+write data, an OFS1P3BX for the tristate control and an IFS1P3DX for the
+read data, around a BB buffer. The tristate register holds the buffer's T
+input directly, so it is preset by ``sram_rst`` and releases the pin during
+reset. Every pin has its own copy, because an I/O cell's register serves
+only its own pin. The flow declares these cells beside its I/O buffers, and
+synth_ecp5 maps them to flip-flops marked for the I/O logic, which nextpnr
+packs into the I/O cell of the pin that their output or input reaches
+directly.
+
+Address and control leave through ODDRX1F cells with both halves tied
+together, which act as SDR output registers in the I/O logic. The cell
 output drives its pin with no gate between, because nextpnr accepts no other
 load on an ODDRX1F output. The cell only clears, so the three active-low
 controls use cells without a reset. They follow their inputs, which the
 fabric holds high (deselected) while ``sram_rst`` is asserted, and they are
-high from the first ``sram_clk`` edge of the reset on. Read data
-enters through IDDRX1F cells, of which the rising-edge output is used. Each
-data pin uses a BB buffer whose tristate control comes from a fabric flop,
-because no SDR tristate register is used. The forwarded clocks use an ODDRX1F
-each. Whether nextpnr places every one of these cells in the I/O logic of the
-pin plan is shown only by the pinned top-level run.
+high from the first ``sram_clk`` edge of the reset on. The forwarded clocks
+use an ODDRX1F each.
+
+The packing of the pinned top level was checked for both variants, and the
+results are given in the following table. ``make flow-pack VARIANT=<variant>
+BUILD=build/sram`` packs the design and logs each I/O logic cell that it
+creates, and ``make sram-pack-check VARIANT=<variant> BUILD=build/sram``
+writes the packed netlist and checks the I/O logic cell of every data pin.
+
+=====================================  ====================  ====================
+Check                                  Access                Transit
+=====================================  ====================  ====================
+Pack of the pinned design              Passed                Passed
+I/O used                               162 of 365            162 of 365
+LUT4 used                              81.6 %                66.8 %
+I/O logic cells started by a data      72                    72
+pin's tristate register
+Data pins with output, tristate and    72 of 72              72 of 72
+input registers in their I/O logic
+Data-pin registers left in the fabric  0                     0
+=====================================  ====================  ====================
+
+Every tristate register is packed with its preset (TSREG set). No full place
+and route was run with these cells, so the placed pads and their timing are
+not reported here.
 
 8 Registers
 ===========
@@ -289,49 +390,99 @@ Writes are ignored, and every other address reads 0xDEADBEEF.
 9 Resources and Timing
 ======================
 
-The unit's resources after ``yosys synth_ecp5 -nowidelut`` (``make
-synth-qm``) are given in the following table.
+The unit's resources after ``yosys synth_ecp5 -nowidelut`` with the flow's
+I/O cell declarations (``make sram-synth BUILD=build/sram``) are given in
+the following table. The flip-flops include the 216 registers of the data
+pins' I/O cells.
 
-=========  ======  =========  ======  ========  ========  ========
-LUT4       FF      DP16KD     MULT18  DPR16X4   ODDRX1F   IDDRX1F
-=========  ======  =========  ======  ========  ========  ========
-665        776     4          0       39        120       72
-=========  ======  =========  ======  ========  ========  ========
+=========  ======  =========  ======  ========  ========  ==========
+LUT4       FF      DP16KD     MULT18  DPR16X4   ODDRX1F   TRELLIS_IO
+=========  ======  =========  ======  ========  ========  ==========
+859        1,235   4          0       84        48        72
+=========  ======  =========  ======  ========  ========  ==========
 
 The out-of-context run cannot place I/O cells, so it uses a netlist with
 plain registers and the tristates turned into logic. It is placed and routed
 by nextpnr-ecp5 with the static placer and one thread per seed, with
 ``core_clk`` at 133.3 MHz and ``sram_clk`` at 177.8 MHz. The results are
-given in the following table.
+given in the following table. The first four rows were made by the queue
+manager's out-of-context target, and the later rows by ``make -j2 sram-ooc
+BUILD=build/sram``, which fails unless one seed meets both clocks.
 
-====================================================================  ==========  ==========  ==========  ==========
-Revision                                                              sram s1     sram s2     core s1     core s2
-====================================================================  ==========  ==========  ==========  ==========
-First round                                                           142.7 MHz   not run     130.3 MHz   not run
-Write-data buffer, registered ready                                   144.07 MHz  148.50 MHz  118.41 MHz  137.85 MHz
-Command queue, registered levels                                      145.39 MHz  153.78 MHz  142.86 MHz  158.60 MHz
-Offset-only increment, write-data stage, idle address driven to zero  159.26 MHz  164.23 MHz  155.50 MHz  157.88 MHz
-====================================================================  ==========  ==========  ==========  ==========
+===========================================================  ==========  ==========  ==========  ==========
+Revision                                                     sram s1     sram s2     core s1     core s2
+===========================================================  ==========  ==========  ==========  ==========
+First round                                                  142.7 MHz   not run     130.3 MHz   not run
+Write-data buffer, registered ready                          144.07 MHz  148.50 MHz  118.41 MHz  137.85 MHz
+Command queue, registered levels                             145.39 MHz  153.78 MHz  142.86 MHz  158.60 MHz
+Offset-only increment, write-data stage, idle address zero   159.26 MHz  164.23 MHz  155.50 MHz  157.88 MHz
+Write store in core_clk, next-command register               142.73 MHz  159.08 MHz  135.70 MHz  136.15 MHz
+Registered store level, 128-word read-data FIFO              154.66 MHz  164.85 MHz  150.74 MHz  154.23 MHz
+Issue conditions registered, no read-room check              188.86 MHz  179.47 MHz  155.86 MHz  153.68 MHz
+Head straight to current command, store bypass               173.79 MHz  190.62 MHz  154.23 MHz  154.18 MHz
+FIFO read room registered                                    194.89 MHz  199.48 MHz  152.32 MHz  148.65 MHz
+Idle read issued from the FIFO output, no write-data stage   186.08 MHz  179.66 MHz  144.53 MHz  151.15 MHz
+===========================================================  ==========  ==========  ==========  ==========
 
-``core_clk`` now meets its four-thirds target on both seeds, because the
-ready outputs come from registers fed by registered FIFO levels.
-``sram_clk`` exceeds its 133.33 MHz operating clock on both seeds but misses
-the 177.8 MHz target. A burst never crosses its 64-word page, so the next
-address of a burst increments only the 6-bit word offset. The write-data
-FIFO's block RAM output is registered once before the write buffer, because
-its clock-to-out (5.05 ns) alone bounded the clock at 158 MHz. The write
-buffer keeps room for the word in that stage, so it still takes one word
-per cycle. Two paths now share the top. One runs from the command queue's head through
-the choice of the issued word to the current-command registers (2.11 ns of
-logic, 4.17 ns of routing, seed 1). The other is the block RAM's own
-clock-to-out into the new stage register (5.05 ns plus 1.04 ns of routing,
-seed 2), which bounds ``sram_clk`` near 164 MHz until the clock-crossing
-FIFO uses the block RAM's output register. A registered copy of the queue's
-head entry is the next step for the first.
+Both clocks now meet their four-thirds targets on both seeds. The write
+data no longer leaves a block RAM in ``sram_clk``, whose clock-to-out of
+5.05 ns with 1.04 ns of routing had bounded the clock near 164 MHz. The
+issue decision is one gate deep, because the conditions of a write (a word
+in the buffer) and of a read (no write in the previous cycle) are registered
+a cycle ahead, and the current-command registers load only from registers.
+The read enables of the command and write-data FIFOs come from registered
+room counts. The read-room check on the read-data FIFO was removed, because
+the level it used is computed inside the shared FIFO cell and took 6.07 ns
+on its own (section 3 gives the bound that replaces it). The next-to-last
+row had made a read that reaches an idle controller wait one cycle longer
+than in the fourth row, which cost the downlink rate at 48 bytes (section
+10), and the last row removes that cycle again.
 
-A scratch simulation with a ZBT model of the timing in section 4 moved about
-14,000 words each way without an error in both variants, together with the
-queue manager, and recovered from four resets of the SRAM domain alone in
-mid-traffic, one of them held for 270 SRAM cycles while every port read.
-Whether the pinned top level still packs with these I/O cells is checked by
-``make flow-pack`` of the flow, not by this unit's targets.
+The top ``sram_clk`` paths of the last row are 5.37 ns inside the shared
+FIFO cell, from the read-data FIFO's write pointer through its full compare
+to the pointer's clock enable (seed 1), and 5.57 ns from the command queue's
+head pointer to the current-command registers (seed 2). Its top
+``core_clk`` paths are 6.92 ns from the command FIFO's far-side flag to its
+distributed RAM's write enable (seed 1) and 6.62 ns from the store's block
+RAM output, 5.05 ns of it clock-to-out, to its transfer register (seed 2).
+
+10 Verification
+===============
+
+The controller is checked in the top-level testbench, whose CI case list
+runs both variants with stalls, errors, resets of each domain alone and a
+read that waits for its own packet's write. The results of ``make test
+BUILD=build/sram TB_BUILD_JOBS=1 TB_JOBS=2`` are given in the following
+table.
+
+=========  ======  ======  ============  ===================================
+Set        Passed  Failed  Known misses  Failed case
+=========  ======  ======  ============  ===================================
+Access     26      1       1             ``reset_tx``
+Transit    18      0       1
+Link test  1       1       0             ``link_selftest``
+=========  ======  ======  ============  ===================================
+
+The link model test does not contain the controller. It failed with
+``uplink 0 credit beyond the words sent: sent 228, freed 229`` in the tree
+of that run.
+
+The case ``access/reset_tx`` also fails on some seeds with the revision of
+the fourth row of section 9, so its fault lies outside the controller, in a
+unit that was not identified. The access testbench was rebuilt from one copy
+of the tree with each revision of the controller and run with
+``tb/run_cases.py`` on seeds 2 to 7, with the results given in the
+following table.
+
+================================  ===========================  ===========
+Controller revision               Seeds that fail              Passed
+================================  ===========================  ===========
+Fourth row of section 9           2, 4, 6                      3 of 6
+Last row of section 9             2, 3, 4                      3 of 6
+================================  ===========================  ===========
+
+The case ``access/label_budget`` measures the downlink rate at 48 bytes
+against 2.0 Mpps. In the same copy of the tree it gave 2.04 to 2.06 Mpps
+per port with the revision of the fourth row, 1.96 Mpps with that of the
+next-to-last row and 2.02 to 2.04 Mpps with that of the last row. In the
+run of the table above it gave 2.12 to 2.13 Mpps.

@@ -13,29 +13,27 @@ module sram_dq_pad #(
   inout  wire  [WIDTH-1:0] pad
 );
 
-  // output enable
-  logic drive;
-  always_ff @(posedge clk or posedge rst)
-    if (rst) drive <= 1'b0;
-    else     drive <= drive_next;
-
 `ifdef SYNTHESIS
-  // Both DDR halves carry the same bit, so the cells act as SDR registers
-  // in the I/O logic. The enable stays a fabric flop, because the flow's
-  // cell library declares no SDR I/O flop that could hold the T input.
-  logic [WIDTH-1:0] out_q, pad_in, in_falling;
+  // Each pin has its own release flop, so that nextpnr can pack it as the
+  // tristate register of that pin's I/O logic. The flop holds the buffer's T
+  // input directly (1 releases the pin), so it is preset by the reset.
+  logic [WIDTH-1:0] out_q, release_q, pad_in;
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-    ODDRX1F u_oddr (.D0(out_data[i]), .D1(out_data[i]), .SCLK(clk), .RST(rst), .Q(out_q[i]));
-    BB      u_bb   (.I(out_q[i]), .T(!drive), .O(pad_in[i]), .B(pad[i]));
-    IDDRX1F u_iddr (.D(pad_in[i]), .SCLK(clk), .RST(rst), .Q0(in_data[i]), .Q1(in_falling[i]));
+    OFS1P3BX u_release (.PD(rst), .D(!drive_next), .SP(1'b1), .SCLK(clk), .Q(release_q[i]));
+    OFS1P3DX u_out     (.CD(rst), .D(out_data[i]), .SP(1'b1), .SCLK(clk), .Q(out_q[i]));
+    BB       u_bb      (.I(out_q[i]), .T(release_q[i]), .O(pad_in[i]), .B(pad[i]));
+    IFS1P3DX u_in      (.CD(rst), .D(pad_in[i]), .SP(1'b1), .SCLK(clk), .Q(in_data[i]));
   end
 `else
+  logic             drive;
   logic [WIDTH-1:0] out_q;
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      drive   <= 1'b0;
       out_q   <= '0;
       in_data <= '0;
     end else begin
+      drive   <= drive_next;
       out_q   <= out_data;
       in_data <= pad;
     end
