@@ -195,7 +195,7 @@ Shell            0x0000        0 cycles                  Shell, section 5
 Uplink *i*       0x0010 + i    1 cycle                   Link ports, section 7
 Downlink *p*     0x0020 + p    1 cycle                   Link ports, section 7
 Ingress          0x0030        4 cycles                  Ingress, section 11
-Lookup           0x0040        1 cycle                   Lookup, section 8
+Lookup           0x0040        2 cycles                  Lookup, section 8
 Policer          0x0050        1 cycle                   Policer, section 8
 Queue manager    0x0060        1 cycle                   Queue manager, section 11
 SRAM controller  0x0070        1 cycle                   SRAM controller, section 8
@@ -309,8 +309,10 @@ Offset             Name          Access  Reset        Content
 Besides its table window (tables 0x01 to 0x31), the lookup has twelve SECDED
 counters at 0x0200 + 4n (n = 0 to 11), each RC with reset 0, holding the
 corrected count in [15:0] and the uncorrectable count in [31:16] of one store.
-The lookup chapter names the store of each offset. In the transit router
-0x0200 counts LABEL_B. The policer registers are listed in the following
+The lookup chapter names the store of each offset. Offsets 0x020C, 0x0214
+and 0x021C belong to no store and read as 0, and each leaf count includes
+both rows of a leaf word. In the transit
+router 0x0200 counts LABEL_B. The policer registers are listed in the following
 table, besides its table window (tables 0x41 and 0x42, TBL_DATA[0] to [2]).
 
 =================  ============  ======  ======  =============================================

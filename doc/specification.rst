@@ -99,7 +99,7 @@ Uplink to ingress           ``frm_valid``, ``frm_ready``, ``frm_word`` per port,
 Ingress to lookup           One request per packet, at most one every 4 cycles,
                             {kind[1:0], key[127:0]}, kind 0 IPv4, 1 IPv6, 2 label. Answers
                             in order after the fixed latency LK_LATENCY (at most 48, built
-                            as 47 access and 10 transit): {hit, ecc_err, action[1:0],
+                            as 48 access and 10 transit): {hit, ecc_err, action[1:0],
                             nh[11:0], beam[3:0], label[19:0], policer[11:0]}.
 Ingress to policer          At most one request every 4 cycles, {index[11:0],
                             length[10:0] as received, time[31:0]}. Answers in order after
@@ -726,18 +726,19 @@ RAM. The lookup unit chapter gives the block shapes.
 Store                             Words   Data bits   Code bits     EBR
 ================================  ======  ==========  ============  =====
 IPv4 separators, levels 4 to 10   2,032   32          39            5
-IPv4 leaf                         2,048   360         392 (4 × 98)  44
+IPv4 leaf                         4,096   180         196 (2 × 98)  49
 IPv6 separators, levels 6 to 8    448     128         137           4
-IPv6 leaf                         512     1,128       1,200         34
-                                                      (8 × 150)
+IPv6 leaf                         1,024   564         600           34
+                                                      (4 × 150)
 LABEL_A                           8,192   14          20            10
 NEXTHOP (two ports)               4,096   25          31            8
-Access total                                                        105
+Access total                                                        110
 LABEL_B                           32,768  38          45            80
 ================================  ======  ==========  ============  =====
 
-The IPv4 leaf store is 2,048 × 392 bits in 2,048 × 9 blocks, ceil(392 / 9) =
-44 EBR. LABEL_B is 45 bits wide, five 2,048 × 9 blocks across and sixteen
+The IPv4 leaf store holds each leaf word as two rows of four entries, read
+in consecutive cycles, and is 4,096 × 196 bits in 4,096 × 4 blocks,
+ceil(196 / 4) = 49 EBR. LABEL_B is 45 bits wide, five 2,048 × 9 blocks across and sixteen
 deep, 80 EBR. The EBR of every unit are given in the following table.
 
 ==========================  ======  ========
@@ -745,12 +746,12 @@ Unit                        Access  Transit
 ==========================  ======  ========
 Uplink, four ports          8       8
 Ingress                     5       5
-Lookup                      105     80
+Lookup                      110     80
 Policer                     20      11
 Queue manager               35      35
 SRAM controller             4       4
 Downlink, four ports        8       8
-Total                       185     151
+Total                       190     151
 ==========================  ======  ========
 
 Both images fit the 208 EBR of the device. The requirements estimate 64 EBR
@@ -950,8 +951,10 @@ an open target (section 16). Counting only the 64 queues of the access router
 (128 pages) raises its 48-byte figure to 21.61 ms, still short.
 
 The controller as built does not meet this requirement. It keeps one idle
-cycle on each write-to-read turn, which raises the access load to 84.7 % at
-48 bytes and 100 % at 26 bytes. The Payload Router Known Issues list this
+cycle on each write-to-read turn. Every such turn ends a run of writes, and
+a record is written in 1 + (*L* + *d*) / 576 bursts on average, so the access
+load rises to 79.0 % at 48 bytes and 89.1 % at 26 bytes, and the transit
+MPLS load to 76.2 % and 83.9 %. The Payload Router Known Issues list this
 with its arithmetic.
 
 8.6 Flush and SRAM-Domain Reset

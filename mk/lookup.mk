@@ -14,7 +14,6 @@ LOOKUP_RTL     := $(LOOKUP_CODEC) \
                   rtl/lookup/lookup_bram.sv \
                   rtl/lookup/lookup_table.sv \
                   rtl/lookup/lookup_leaf.sv \
-                  rtl/lookup/lookup_ffnodes.sv \
                   rtl/lookup/lookup.sv
 POLICER_RTL    := $(LOOKUP_CODEC) rtl/policer/policer.sv
 
@@ -33,7 +32,7 @@ lint-lookup:
 # Synthesis, with the block RAM count held to each unit's budget
 # ----------------------------------------------------------------------------
 # budgets in EBR: lookup access and transit, policer access and transit
-EBR_lookup_v0  := 106
+EBR_lookup_v0  := 110
 EBR_lookup_v1  := 80
 EBR_policer_v0 := 20
 EBR_policer_v1 := 11

@@ -66,14 +66,15 @@ given in the following table.
 ==============  ======  =======  ==============================================
 Constant        Access  Transit  Meaning
 ==============  ======  =======  ==============================================
-LK_LATENCY      47      10       lk_req_valid to lk_res_valid, cycles
+LK_LATENCY      48      10       lk_req_valid to lk_res_valid, cycles
 NH_RD_LATENCY   3       3        nh_rd_valid to nh_rd_done, cycles
 ==============  ======  =======  ==============================================
 
-The access response is computed 42 cycles after the walk starts. The start is
+The access response is computed 43 cycles after the walk starts. The start is
 1 to 4 cycles after the request, and the output stage adds 3 to 0 cycles, so
-the total is 47 in every case. The transit response is computed 5 cycles after
-the start, which gives 10.
+the total is 48 in every case, the largest latency that the unit boundary
+allows.
+The transit response is computed 5 cycles after the start, which gives 10.
 
 The access walk schedule is given in the following table. Start cycles count
 from the phase-zero cycle in which the walk starts, and the slot is the start
@@ -86,15 +87,16 @@ IPv4 levels 0 and 1      IPv4 top, LUT RAM port A        0, 2                   
 IPv4 levels 2 and 3      IPv4 top, LUT RAM port B        4, 6                      0, 2
 IPv4 levels 4 to 7       IPv4 nodes, port B, 5 EBR       8, 11, 14, 17             0, 3, 2, 1
 IPv4 levels 8 to 10      IPv4 nodes, port A              20, 23, 26                0, 3, 2
-IPv4 leaf word           IPv4 leaf, 44 EBR               29                        1
-IPv6 level 0             Flip-flops, 1 separator         0                         \-
+IPv4 leaf rows 0 and 1   IPv4 leaf, 49 EBR               29, 30                    1, 2
+IPv6 level 0             Root register                   0                         \-
+IPv6 root reload         IPv6 top, LUT RAM               every frame               2
 IPv6 levels 1 and 2      IPv6 top, LUT RAM               1, 4                      1, 0
-IPv6 levels 3 to 5       One LUT RAM each                7, 10, 13                 3, 2, 1
+IPv6 levels 3 to 5       IPv6 middle, LUT RAM            7, 10, 13                 3, 2, 1
 IPv6 levels 6 to 8       IPv6 nodes, 4 EBR               16, 21, 26                0, 1, 2
-IPv6 leaf word           IPv6 leaf, 34 EBR               31                        3
+IPv6 leaf rows 0 and 1   IPv6 leaf, 34 EBR               31, 32                    3, 0
 Label entry (MPLS)       LABEL_A, 10 EBR                 34                        2
-Next hop                 NEXTHOP port A, 8 EBR           39                        3
-Response                 \-                              42                        \-
+Next hop                 NEXTHOP port A, 8 EBR           40                        0
+Response                 \-                              43                        \-
 =======================  ==============================  ========================  =============
 
 An IPv4 top level takes two cycles: the LUT RAM word is registered, then
@@ -106,9 +108,14 @@ word is registered and then compared. A five-cycle step moves the slot by
 one, so the three node levels share one port, and each copies its request
 aside for the last cycle because the next request reaches the same level
 four cycles later. The route results of all three kinds meet in one track
-line, so every request reads the next hop in slot 3 of its cycle 39. The
+line, so every request reads the next hop in slot 0 of its cycle 40. The
 label entry is read late, in cycle 34, so that its result joins the track
-line where the IPv6 route does and is not carried through 34 stages.
+line near the IPv6 route and is not carried through 34 stages.
+
+The IPv6 root (node 1) is compared with the key in the start cycle, before
+any read of the walk could return. Its decoded word is therefore held in a
+register, which is reloaded from slot 2 of the IPv6 top store in every
+frame. A write or scrub of node 1 reaches the register within six cycles.
 
 The search keys wait in a ring of 16 words of LUT RAM, written when a walk
 starts, one word per four-cycle frame. A request started in frame *f* is in
@@ -123,22 +130,26 @@ Port    Reads (cycle of the read)                      Frames back by phase 0, 1
 ======  =============================================  ==============================
 0       IPv6 levels 1 to 4 (2, 5, 8, 11)               2, 1, 0, 2
 1       IPv6 levels 5 to 8 (14, 19, 24, 29)            6, 7, 3, 4
-2       Label address (33), IPv6 leaf compare (34)     8, 8, 8, 8
+2       Label address (33), IPv6 leaf key (35)         8, 8, 8, 8
 ======  =============================================  ==============================
 
-The IPv4 keys, 32 bits wide, still move through one register per level.
+The IPv4 keys, 32 bits wide, still move through one register per level, and
+each leaf store holds the key it compares from the cycle before its first
+row is decoded.
 
-The leaf stores are read through the block output register, so a leaf word
-reaches its check groups four cycles after its address, decoded and
-registered. The IPv4 entry compares are registered in the next cycle. The
-IPv6 keys are compared in two 64-bit halves whose results are combined a
-cycle later. IPv4 routes join the track line in cycle 35 and IPv6 routes in
-cycle 38.
+The leaf stores are read through the block output register. Each leaf word is
+kept as two rows that are read in consecutive cycles. A row reaches its
+check groups three cycles after its address, the syndrome is registered with
+the raw row, and the corrected row is registered two cycles later. The IPv4
+entry compares of each row are registered in the next cycle, and IPv4 routes
+join the track line in cycle 37. The IPv6 keys are compared in two 64-bit
+halves that are registered for each row and combined in the route select, so
+IPv6 routes join the track line in cycle 39.
 
 The transit router reads LABEL_B in cycle 0 and answers in cycle 5. LABEL_B
 is built as 16 banks of 2,048 words, each bank's output is registered before
 the 16-way bank select, and the 45-bit word is decoded with its syndrome
-registered, which is one cycle more than the first version.
+registered.
 
 4 Storage
 =========
@@ -149,67 +160,82 @@ parity bit. The leaf words are not protected as one word. Each IPv4 pair of
 entries (90 bits) and each IPv6 entry (141 bits) is one check group, so that
 the decoder and the key compares of an entry sit beside the blocks that hold
 it, and only a compare bit, a 13-bit result and an error bit per entry leave
-the group. A word-wide decoder gathers the whole word from every block of the
-row into one place, which the first version could not route. The group sizes
-are the smallest that fit the EBR budget, as the following table shows.
+the group. The group sizes are the smallest that fit the EBR budget, as the
+following table shows.
 
-================  ========  ==========  ==============  ======  ======
-Leaf              Group     Group code  Word code bits  Blocks  Budget
-================  ========  ==========  ==============  ======  ======
-IPv4, per entry   45        52          416             47      \-
-IPv4, per pair    90        98          392             44      45
-IPv6, per entry   141       150         1,200           34      34
-================  ========  ==========  ==============  ======  ======
+================  ========  ==========  ==============  ====================  ======
+Leaf              Group     Group code  Row code bits   Form                  Blocks
+================  ========  ==========  ==============  ====================  ======
+IPv4, per entry   45        52          208             4,096 x 4             52
+IPv4, per pair    90        98          196             4,096 x 4             49
+IPv6, per entry   141       150         600             1,024 x 18            34
+================  ========  ==========  ==============  ====================  ======
 
-The IPv4 leaf is built from 2,048 x 9 blocks, and per entry it would need 47
-blocks, which with the 5 node blocks exceeds the IPv4 budget of 50. The IPv6
-leaf is built from 512 x 36 blocks. Both leaves read through port A with the
-output register enabled (``REGMODE = OUTREG``) and are written through the
-other port. The blocks are instantiated directly, because Yosys maps no
-output register. Simulation uses a behavioural model of the same latency.
+A leaf word is kept as two rows of four entries, and a lookup reads both rows
+through the same port in consecutive cycles. Four entry compares and the
+decoders of one row therefore serve the eight entries of a word, where a
+word-wide row needs twice as many. The IPv4 leaf takes 49 blocks in this form
+against 44 for one row of 392 bits in 2,048 x 9 blocks, and the five blocks
+buy about 650 LUT4 of decoders, encoders and compares. The IPv6 leaf takes
+34 blocks in either form. Both leaves read through port A with the output
+register enabled (``REGMODE = OUTREG``) and are written through port B. The
+blocks are instantiated directly, because Yosys maps no output register.
+Simulation uses a behavioural model of the same latency.
 
-The stores and their block counts are given in the following table.
+The stores and their block counts are given in the following table. The
+synthesis target fails when the access unit takes more than 110 blocks or
+the transit unit more than 80.
 
-==================  ======  ======  ======  ====================  ======  ======
-Store               Words   Data    Code    Form                  Blocks  Budget
-==================  ======  ======  ======  ====================  ======  ======
-IPv4 top            16      32      39      LUT RAM, 2 ports      0       \-
-IPv4 nodes          2,048   32      39      2,048 x 9, 5 wide     5       \-
-IPv4 leaf           2,048   360     392     2,048 x 9, 44 wide    44      \-
-IPv4 total                                                        49      50
-IPv6 level 0        1       128     137     Flip-flops            0       \-
-IPv6 top            8       128     137     LUT RAM               0       \-
-IPv6 levels 3 to 5  8, 16,  128     137     LUT RAM, one each     0       \-
-                    32
-IPv6 nodes          512     128     137     512 x 36, 4 wide      4       \-
-IPv6 leaf           512     1,128   1,200   512 x 36, 34 wide     34      \-
-IPv6 total                                                        38      38
-LABEL_A             8,192   14      20      8,192 x 2, 10 wide    10      10
-NEXTHOP             4,096   25      31      4,096 x 4, 8 wide     8       8
-Access total                                                      105     106
-LABEL_B             32,768  38      45      2,048 x 9, 5 x 16     80      80
-==================  ======  ======  ======  ====================  ======  ======
+==================  ======  ======  ======  ====================  ======
+Store               Words   Data    Code    Form                  Blocks
+==================  ======  ======  ======  ====================  ======
+IPv4 top            16      32      39      LUT RAM, 2 ports      0
+IPv4 nodes          2,048   32      39      2,048 x 9, 5 wide     5
+IPv4 leaf           4,096   180     196     4,096 x 4, 49 wide    49
+                    rows
+IPv4 total                                                        54
+IPv6 top            8       128     137     LUT RAM               0
+IPv6 middle         64      128     137     LUT RAM               0
+IPv6 nodes          512     128     137     512 x 36, 4 wide      4
+IPv6 leaf           1,024   564     600     1,024 x 18, 34 wide   34
+                    rows
+IPv6 total                                                        38
+LABEL_A             8,192   14      20      8,192 x 2, 10 wide    10
+NEXTHOP             4,096   25      31      4,096 x 4, 8 wide     8
+Access total                                                      110
+LABEL_B             32,768  38      45      2,048 x 9, 5 x 16     80
+==================  ======  ======  ======  ====================  ======
+
+The access image takes 185 + 5 = 190 of the 208 blocks of the device with
+this lookup.
 
 The IPv4 node store holds levels 4 to 10 at their heap indices 16 to 2,047.
 Levels 4 to 7 read port B in all four slots and levels 8 to 10 read port A,
-whose fourth slot is left to host access and the scrub. The top separator
-levels of both trees are kept in LUT RAM with one decoder per read port, in
-place of a decoder per separator, and IPv6 level 0 stays in flip-flops
-because it is compared in the start cycle.
+whose fourth slot is left to host access and the scrub. The IPv6 top store
+holds nodes 1 to 7 and the IPv6 middle store nodes 8 to 63, each at its heap
+index. Each store has one decoder per read port, shared by the levels that
+read it in different slots. Tables of 64 words or less are held in LUT RAM,
+because a block read would feed the decoder from its clock-to-out.
 
 A host access or scrub step decides one cycle ahead that the port is free,
 from the registered state of the walk, and then drives the port from
 registers. A host read leaves its decoded word in the store's write register,
 which holds it until the next maintenance operation, and the window copies it
-from there into TBL_DATA. A scrub write-back in a node store takes the
-corrected data into the same register and encodes it a cycle later, so no
-path runs a decoder into an encoder. A leaf store works the same way. The
-data part of its write register takes the window data of a host write or the
-decoded word of a maintenance read, its check bits are encoded from that
-register a cycle later, and a scrub word is written back only when a group
-was corrected. The leaf stores register the address once more at the blocks,
-and write a cycle after the read port last held a lookup address, so a write
-never meets a lookup read of the same word.
+from there into TBL_DATA. The decoders also return the corrected check bits,
+so a scrub write-back in a node or table store writes the corrected codeword
+without encoding it again. The check bits of a host write come from one
+encoder per table width in the window, shared by every store of that width.
+
+A leaf store encodes every write from the data part of its write register,
+which takes the window data of a host write or the decoded row of a
+maintenance read, and its check bits are loaded a cycle later. A scrub row
+is written back only when a group was corrected. The leaf stores register
+the address once more at the blocks, and write a cycle after the read port
+last held a lookup address, so a write never meets a lookup read of the
+same row. A host write of a leaf word encodes row 1 first and sets it aside,
+then encodes row 0 and writes both in one cycle, row 0 through port B and
+row 1 through port A. A lookup therefore never sees one row of the old word
+with one of the new.
 
 NEXTHOP is a true dual-port RAM. Port A serves the walk, host access and the
 scrub, and port B serves the downlinks. The other stores use one write port
@@ -226,19 +252,21 @@ entry, next hop) sets ``ecc_err``, and the response then has ``hit`` cleared
 and every other field zero. The word in RAM is not rewritten by a lookup.
 
 Each store has a scrub walker that steps once per ``scrub_tick``. A step reads
-the next word in a free slot, writes the re-encoded word back when it was
+the next word in a free slot, writes the corrected word back when it was
 corrected and none of its groups was uncorrectable, and counts the result. A
-leaf word is counted once, however many of its groups were corrected. The
-largest store, LABEL_B, has 32,768 words, so at the reset SCRUB_PERIOD of
-1,024 cycles every word is visited within 0.34 s. A tick that arrives while
-the previous step is still waiting is merged with it.
+leaf row is counted once, however many of its groups were corrected, so a
+leaf word counts in two steps. The largest store, LABEL_B, has 32,768
+words, so at the reset SCRUB_PERIOD of 1,024 cycles every word is visited
+within 0.34 s. A tick that arrives while the previous step is still waiting
+is merged with it.
 
 Every store leaves at least one slot in four to maintenance, so a host
 access or scrub step waits at most three cycles for its port. The busiest
-stores are the IPv4 node store and the IPv6 node store, with three of four
-slots used by the walk, and the IPv4 top store with two. Measured under
-back-to-back IPv4 and IPv6 requests, a host read of a node took at most 12
-cycles from TBL_CMD to the clearing of busy.
+stores are the IPv4 node store, the IPv6 node store, the IPv6 top store and
+the IPv6 middle store, with three of four slots used by the walk, and the
+IPv4 top store and both leaves with two. Measured under back-to-back IPv4
+and IPv6 requests, a host read of a node took at most 12 cycles from TBL_CMD
+to the clearing of busy.
 
 6 Table Window
 ==============
@@ -252,10 +280,14 @@ an unknown table and for an index out of range.
 The table and index are decoded into a store and a local address in a
 register, and a write of TBL_CMD is registered before it is checked against
 that decode. A command therefore starts one cycle after its register request,
-and busy is set one cycle later than the request. Because the register bus
-acknowledges a request one cycle after it, a STATUS read that follows the
-acknowledge already sees busy. The window registers ignore writes in the
-cycle between the request and the start.
+and busy is set one cycle later than the request. The unit acknowledges a
+register request two cycles after it, so a STATUS read that follows the
+acknowledge already sees busy. A read selects among eight data words in the
+request cycle and among the groups of eight in the next, because the data
+words lie beside the stores across the die. Every value is sampled in the
+request cycle, so a counter read returns the count before it is cleared. The
+window registers ignore writes in the cycle between the request and the
+start.
 
 The tables and their index ranges are given in the following table. Node
 indices use the heap numbering of the specification, and the unit routes each
@@ -268,8 +300,8 @@ Id       Table         Index        Data bits    Store
 0x02     V4_NODE       1..2,047     32           1..15 IPv4 top, 16..2,047 IPv4 nodes
 0x03     V4_DEFAULT    0            13           Register
 0x11     V6_LEAF       0..511       1,128        IPv6 leaf
-0x12     V6_NODE       1..511       128          1 flip-flops, 2..7 IPv6 top, 8..63 levels 3
-                                                 to 5, 64..511 IPv6 nodes
+0x12     V6_NODE       1..511       128          1..7 IPv6 top, 8..63 IPv6 middle, 64..511
+                                                 IPv6 nodes
 0x13     V6_DEFAULT    0            13           Register
 0x21     LABEL_A       0..8,191     14           Label table
 0x22     NEXTHOP       0..4,095     25           Next-hop table
@@ -289,15 +321,17 @@ TBL_DATA[1], and the other data words read as zero.
 A table write changes one word in one cycle, in a slot that no lookup uses at
 that cycle. A lookup that reads the word before that cycle sees the old word,
 and one that reads it later sees the new word. A walk reads each word at most
-once and reads its last word 39 cycles after it starts, so with writes at
+once and reads its last word 40 cycles after it starts, so with writes at
 least 64 cycles apart a lookup sees at most one write. The table compiler's
-write order then gives it either the old or the new route.
+write order then gives it either the old or the new route. The two rows of
+an IPv6 leaf word are written in the same cycle (section 4).
 
 A write to an IPv4 top separator on port A while port B reads the same word
-returns the written word to port B. A write to the IPv6 level-0 separator
-takes effect in its decoded copy one cycle later, so a walk that starts in
-that cycle compares against the old value. A downlink read of a next hop in
-the cycle that the host writes the same word returns the new word.
+returns the written word to port B. A write to the IPv6 root reaches the
+root register at the next reload in slot 2, up to six cycles later, and a
+walk that starts before then compares against the old value. A downlink read
+of a next hop in the cycle that the host writes the same word returns the
+new word.
 
 8 Registers
 ===========
@@ -314,21 +348,23 @@ Offset      Name                     Access  Description
 0x0008      TBL_CMD                  W       1 write, 2 read, reads as 0
 0x000C      TBL_STATUS               R       [0] busy, [1] uncorrectable, [2] corrected
 0x0100+4k   TBL_DATA[k]              RW      Entry bits 32k+31 to 32k, k = 0..35
-0x0200      ECC_V4_LEAF              RC      IPv4 leaf (access), LABEL_B (transit)
+0x0200      ECC_V4_LEAF              RC      IPv4 leaf, one count per row (access), LABEL_B (transit)
 0x0204      ECC_V4_TOP               RC      IPv4 levels 0 to 3
 0x0208      ECC_V4_NODES             RC      IPv4 levels 4 to 10
-0x020C      ECC_V6_L5                RC      IPv6 level 5
-0x0210      ECC_V6_LEAF              RC      IPv6 leaf
-0x0214      ECC_V6_TOP               RC      IPv6 level 0
-0x0218      ECC_V6_L3                RC      IPv6 level 3
-0x021C      ECC_V6_L4                RC      IPv6 level 4
+0x020C      \-                       RC      Reads as 0
+0x0210      ECC_V6_LEAF              RC      IPv6 leaf, one count per row
+0x0214      \-                       RC      Reads as 0
+0x0218      ECC_V6_L3                RC      IPv6 levels 3 to 5
+0x021C      \-                       RC      Reads as 0
 0x0220      ECC_V6_NODES             RC      IPv6 levels 6 to 8
 0x0224      ECC_LABEL_A              RC      LABEL_A
 0x0228      ECC_NEXTHOP              RC      NEXTHOP
-0x022C      ECC_V6_L12               RC      IPv6 levels 1 and 2
+0x022C      ECC_V6_L12               RC      IPv6 levels 0 to 2
 ==========  =======================  ======  ===============================
 
-Other addresses read 0xDEAD_BEEF.
+The offsets that read as 0 belonged to IPv6 stores that are now part of the
+top and middle stores, and they are kept so that the other offsets do not
+move. Other addresses read 0xDEAD_BEEF.
 
 9 Responses
 ===========
@@ -361,106 +397,95 @@ defines ``SYNTHESIS`` and reads the block RAM declaration in
 Without the define the behavioural leaf model is mapped by Yosys, with the
 same latency and a fabric output register.
 
-Yosys ``synth_ecp5 -nowidelut`` gives the counts in the following table.
+Yosys ``synth_ecp5 -nowidelut`` (``make synth-lookup``) gives the counts in
+the following table.
 
 =========  ======  ======  ======  ===========  =====
 Variant    EBR     LUT4    FF      DPR16X4      CCU2C
 =========  ======  ======  ======  ===========  =====
-Access     105     17,319  9,951   291          1,519
-Transit    80      1,393   1,394   0            49
+Access     110     11,615  10,047  291          1,081
+Transit    80      1,360   1,474   0            52
 =========  ======  ======  ======  ===========  =====
 
-The access unit meets the EBR budget and the budget of 10,000 flip-flops. It
-does not meet the 12,000 LUT4 of the planning estimate. The check logic
-alone takes most of it: the eight 141-bit IPv6 entry decoders take about 320
-LUT4 each and their encoders about 150 each, the four IPv4 pair decoders and
-encoders about 1,300 together, and every LUT RAM and node level one 137-bit
-decoder and encoder pair. The compares of 128-bit keys add 1,519 carry cells.
+The access unit meets the 12,000 LUT of the requirements. The steps that
+brought it there from 17,319 LUT4 are given in the following table, each
+measured with the same command. The third step also registers the syndrome
+in both leaves and lets a scrub write back the corrected check bits.
 
-Every leaf and table store already has one encoder, which serves both host
-writes and scrub write-backs. Correcting only the entry that the walk selects
-was considered and not adopted. The select depends on the compare of every
-key in the leaf word, so a single error in a key that is compared before
-correction can pick the wrong entry, and the response would then not be
-corrected on the fly. Only the 13-bit result fields could be corrected after
-the select, which would save about a tenth of each entry decoder.
+=======================================================  ======  ======  ===
+Step                                                     LUT4    FF      EBR
+=======================================================  ======  ======  ===
+Previous version                                         17,319  9,951   105
+IPv6 levels 3 to 5 in one store, root read from the top  15,142  8,848   105
+IPv6 leaf in two rows, shared host-write encoders        12,478  9,455   105
+Both rows of an IPv6 leaf word written in one cycle      12,473  10,059  105
+IPv4 leaf in two rows                                    11,742  9,849   110
+Register read in two stages                              11,615  10,047  110
+=======================================================  ======  ======  ===
+
+Synthesized alone before these steps, the IPv6 leaf took 5,418 LUT4 (eight
+141-bit entry decoders, eight encoders and eight 128-bit compares) and the
+IPv4 leaf 1,724. Each IPv6 separator store had its own decoder, encoder and
+128-bit compare: the levels 1 and 2 store took 746 LUT4, the level-5 store
+873, the node store 764 and the flip-flop root 608, and the level-3 and
+level-4 stores were of the same form. Each separator store and each leaf row
+now has one decoder per read port and one compare per entry of a row, used
+in turn by the levels or rows that read it.
 
 The unit was placed and routed out of context with ``make ooc-lookup``,
 which runs ``nextpnr-ecp5 --85k --package CABGA554 --speed 7
 --out-of-context --placer static --threads 1`` with core_clk constrained to
-133.33 MHz, seeds 1 and 2 side by side and a limit of 30 minutes per run. The
-access results of each step are given in the following table.
+133.33 MHz and a limit of 30 minutes per run. The access results are given
+in the following table.
 
-=====================================================  ======  ======  ===========  ===========
-Version                                                LUT4    FF      Seed 1       Seed 2
-=====================================================  ======  ======  ===========  ===========
-Whole-word check bits (first version)                  19,143  20,605  not routed   not routed
-Check group per entry or pair, block output register   16,937  11,944  56.57 MHz    62.72 MHz
-LUT RAM top levels, key ring, window capture           16,778  9,996   69.08 MHz    68.19 MHz
-Write-back load enables from registers                 18,755  9,928   76.32 MHz    stopped
-Host read data held in the write register              17,222  9,928   80.07 MHz    83.39 MHz
-Table command registered, leaf check bits from FFs     17,319  9,951   81.02 MHz    not routed
-=====================================================  ======  ======  ===========  ===========
+=======================================================  ======  ======  ===========  ===========
+Version                                                  LUT4    FF      Seed 1       Seed 2
+=======================================================  ======  ======  ===========  ===========
+Previous version                                         17,319  9,951   81.02 MHz    not routed
+IPv6 leaf in two rows, shared encoders, pair write       12,473  10,059  89.65 MHz    stopped
+IPv4 leaf in two rows, register read in two stages       11,615  10,047  87.60 MHz    93.55 MHz
+=======================================================  ======  ======  ===========  ===========
 
-Seed 2 of the fourth version was stopped during placement to free a slot
-for the next version. The first version was placed with an estimated 43.6 MHz
-and did not finish routing within 50 minutes. With the leaf words split into
-check groups the design routes in about 20 minutes. The paths that then
-limited it were control paths that fan out across the leaf rows: the
-window's capture enable, driven by the done flag of a distant store through
-the store select into 1,152 register enables (15.1 ns of routing), and the
-load enable of the 1,200-bit write register of the IPv6 leaf (11.7 ns of
-routing). Both were moved onto registers.
+The transit unit of this version routes at 139.61 MHz on seed 1 and
+151.81 MHz on seed 2.
 
-The fifth version was limited on seed 2 by a path from TBL_INDEX through the
-table range decode and the command decode into the load enables of TBL_DATA
-(12.0 ns, of which 8.9 ns is routing), and on seed 1 by the host and scrub
-write path of the IPv6 leaf, from the state register through the source
-select of 1,128 bits and the entry encoders into the write register (12.5
-ns). In the final version the decoded table and the command are registered
-(section 6), and the leaf encoders work from the data part of the write
-register alone (section 4). The shared encoder also forms its overall parity
-as one flat XOR of the data bits, in place of a second tree behind the check
-bits, which gives the same code. The rewritten encoder was compared with the
-previous one on every unit vector and 2,000 random words at nine widths from
-11 to 282 bits, with no difference, and the comparison failed on a planted
-inversion of the parity bit.
+Seed 2 of the second version was ended from outside the run during
+placement, and its restart was stopped to free a core for the testbench set.
+Seed 1 of that version was limited by the register read path, from a
+TBL_DATA word through the 36-way word select into ``reg_rdata`` (11.15 ns, of
+which 8.82 ns is routing), because the data words lie beside the stores
+across the die. The read is now taken in two stages (section 6).
 
-Neither path limits seed 1 of the final version, which is limited by the
-IPv4 leaf decode (12.3 ns). The read data leave a block at the far
-end of the leaf row and reach the decoder of group 0 after 3.7 ns of
-routing, and the syndrome and the correction then take nine LUT levels in
-the same cycle. The next step registers the syndrome with the raw group, as
-the IPv6 node store and LABEL_B already do, which adds one cycle to the leaf
-read and takes LK_LATENCY to 48. Seed 2 of the final version was placed
-with an estimated 73.01 MHz and still had 9,910 overused wires when the
-30-minute limit stopped its routing, so it has no routed figure. The access unit does not meet
-133.33 MHz out of context in this version.
+Seed 1 of this version is limited by an IPv4 top level, from the collision
+register of the second port through the substitution select, the decoder
+without a register and the 32-bit compare into the node register (11.42 ns,
+of which 8.65 ns is routing). Seed 2 is limited by the IPv6 middle store,
+from its LUT RAM read register through the decoder into the corrected word
+register (10.69 ns, of which 8.36 ns is routing). On seed 1 about 2,800
+endpoints have negative slack, most of them between 0.2 and 2.3 ns, so
+133.33 MHz needs more than the next single fix. The access unit does not meet 133.33 MHz out of context in this
+version. The next steps are to keep the 15 IPv4 top separators as decoded
+register copies, refreshed from the LUT RAM in the way of the IPv6 root, so
+that levels 0 to 3 compare from registers, to register the syndrome of the
+IPv6 middle store, and to register the route select of each leaf before it
+joins the track line.
 
-The transit results are given in the following table.
+Unit simulations in Verilator with hand-built tables, outside the
+repository, covered about 3,000 random lookups per variant against a plain
+search of the same entries, single and double errors in leaf groups, node,
+root, LUT RAM and label words (a parity bit and a check bit among them),
+scrub write-back and counters, host reads of every store kind, and the
+next-hop port at one read per cycle while the host wrote the same word. A
+directed case rewrote an IPv6 leaf word 16 times between two versions while
+600 lookups of one address ran back to back, and checked every answer
+against the two versions. It failed with 8 errors on the version that wrote
+the two rows at different cycles, and passes on this one. A planted fault
+that loaded row 1 compares with the row 0 timing gave 764 errors, and one
+that reread the IPv6 root from address 0 gave 1,617. The simulations pass on
+this version with 4,583 access and 3,002 transit responses checked.
 
-=========================================  ===========  ===========
-Version                                    Seed 1       Seed 2
-=========================================  ===========  ===========
-First version                              145.05 MHz   136.93 MHz
-Shared codec, one decode stage             127.63 MHz   135.54 MHz
-Syndrome registered (LK_LATENCY 10)        133.96 MHz   129.05 MHz
-Write-back source select from a register   141.32 MHz   137.87 MHz
-Host read data held in the write register  148.96 MHz   139.76 MHz
-Table command registered                   144.28 MHz   146.82 MHz
-=========================================  ===========  ===========
-
-Unit simulations in Verilator with hand-built tables covered about 3,700
-random lookups per variant against a plain search of the same entries,
-single and double errors in IPv4 pair groups, IPv6 entry groups, node,
-LUT RAM and label words, scrub write-back and counters, and the next-hop port
-at one read per cycle while the host wrote the same word. Host reads of the
-IPv4 and IPv6 node stores under back-to-back lookups of one kind, which take
-every walk slot of the store, completed within 12 and 14 cycles. Two planted
-faults were run against the same simulation. An IPv4 leaf compare changed
-from ``>=`` to ``>`` gave 141 errors, and the free slot of the IPv4 node store
-taken by the walk held a host read past the 400-cycle limit. The
-simulations pass on the final version, with 3,675 access and 3,002 transit
-responses checked. These
-simulations are not part of the repository. The committed testbench, the
-four-state run and a netlist simulation have not been run on this unit.
+The top-level testbench set (``make test``) passes on this version for both
+variants except two cases that do not depend on this unit: the link model
+self-test, which contains no lookup, and the access ``reset_tx`` case, which
+failed in the same way with the previous lookup. The four-state run and the netlist simulation have not been run on
+this unit.

@@ -37,7 +37,7 @@ module lookup #(
   localparam bit IS_ACCESS = (VARIANT == ACCESS);
 
   // response computed this many cycles after the aligned start
-  localparam int RESULT_AT     = IS_ACCESS ? 42 : 5;
+  localparam int RESULT_AT     = IS_ACCESS ? 43 : 5;
   localparam int LK_LATENCY    = RESULT_AT + 5;
   localparam int NH_RD_LATENCY = 3;
 
@@ -46,23 +46,22 @@ module lookup #(
   localparam int STORE_W    = $clog2(SLOTS);
   localparam int DATA_WORDS = IS_ACCESS ? TBL_WORDS : 2;
   localparam int DATA_BITS  = 32 * DATA_WORDS;
-  localparam int DATA_W     = $clog2(DATA_WORDS);
   localparam int WRITE_GAP  = 64;
 
   // store numbers, also the counter register order
   localparam int S_V4_LEAF  = 0;
   localparam int S_V4_FF    = 1;
   localparam int S_V4_NODES = 2;
-  localparam int S_V6_L5    = 3;
   localparam int S_V6_LEAF  = 4;
-  localparam int S_V6_FF    = 5;
-  localparam int S_V6_L3    = 6;
-  localparam int S_V6_L4    = 7;
+  localparam int S_V6_MID   = 6;
   localparam int S_V6_LOWER = 8;
   localparam int S_LABEL_A  = 9;
   localparam int S_NEXTHOP  = 10;
   localparam int S_V6_L12   = 11;
   localparam int S_LABEL_B  = 0;
+
+  // counter offsets of stores since merged into others
+  localparam logic [SLOTS-1:0] RETIRED = IS_ACCESS ? SLOTS'('b0000_0000_1010_1000) : '0;
 
   typedef struct packed {
     logic        valid;
@@ -150,12 +149,14 @@ module lookup #(
   logic [12:0]          v6_default;
 
   // spare slots keep the store number a plain four-bit index
-  for (genvar s = STORES; s < SLOTS; s++) begin : g_spare
-    assign host_done[s]          = 1'b0;
-    assign host_read_data[s]     = '0;
-    assign host_corrected[s]     = 1'b0;
-    assign host_uncorrectable[s] = 1'b0;
-    assign counters[s]           = '0;
+  for (genvar s = 0; s < SLOTS; s++) begin : g_spare
+    if (s >= STORES || RETIRED[s]) begin : g_zero
+      assign host_done[s]          = 1'b0;
+      assign host_read_data[s]     = '0;
+      assign host_corrected[s]     = 1'b0;
+      assign host_uncorrectable[s] = 1'b0;
+      assign counters[s]           = '0;
+    end
   end
 
   for (genvar k = 0; k < DATA_WORDS; k++) begin : g_flat
@@ -184,20 +185,12 @@ module lookup #(
         end
         TID_V6_NODE: begin
           decode_valid = table_index != 32'd0 && table_index < 32'd512;
-          if (table_index < 32'd2) begin
-            decode_store = STORE_W'(S_V6_FF);
-          end else if (table_index < 32'd8) begin
+          if (table_index < 32'd8) begin
             decode_store = STORE_W'(S_V6_L12);
             decode_index = 15'(table_index[2:0]);
-          end else if (table_index < 32'd16) begin
-            decode_store = STORE_W'(S_V6_L3);
-            decode_index = 15'(table_index[2:0]);
-          end else if (table_index < 32'd32) begin
-            decode_store = STORE_W'(S_V6_L4);
-            decode_index = 15'(table_index[3:0]);
           end else if (table_index < 32'd64) begin
-            decode_store = STORE_W'(S_V6_L5);
-            decode_index = 15'(table_index[4:0]);
+            decode_store = STORE_W'(S_V6_MID);
+            decode_index = 15'(table_index[5:0]);
           end else begin
             decode_store = STORE_W'(S_V6_LOWER);
           end
@@ -322,8 +315,10 @@ module lookup #(
   // register reads, selected by index rather than by a chain of compares
   logic [31:0] read_value;
   logic [5:0]  read_word;
+  logic        read_data;
 
   assign read_word = reg_addr[7:2];
+  assign read_data = reg_addr[15:8] == 8'h01 && reg_addr[1:0] == 2'd0 && read_word < 6'(DATA_WORDS);
 
   always_comb begin
     read_value = REG_UNKNOWN;
@@ -332,18 +327,48 @@ module lookup #(
     else if (reg_addr == TBL_CMD)    read_value = '0;
     else if (reg_addr == TBL_STATUS) read_value = {29'd0, status_corrected, status_uncorrectable, busy};
     else if (reg_addr[15:8] == 8'h01 && reg_addr[1:0] == 2'd0 && read_word < 6'(TBL_WORDS))
-      read_value = (read_word < 6'(DATA_WORDS)) ? data_word[read_word[DATA_W-1:0]] : '0;
+      read_value = '0;
     else if (reg_addr[15:8] == 8'h02 && reg_addr[1:0] == 2'd0 && read_word < 6'(STORES))
       read_value = counters[read_word[STORE_W-1:0]];
   end
 
+  // The data words lie beside the stores across the die, so a read selects
+  // among eight of them in the request cycle and among the groups a cycle
+  // later, and the acknowledge follows two cycles after the request. Every
+  // value is sampled in the request cycle, before a read clears a counter.
+  localparam int READ_GROUPS = (DATA_WORDS + 7) / 8;
+  localparam int READ_GROUP_W = $clog2(READ_GROUPS + 1);
+
+  logic [31:0] group_value [READ_GROUPS];
+  logic [31:0] other_value;
+  logic        read_stage;
+  logic        read_stage_write;
+  logic        read_stage_data;
+  logic [READ_GROUP_W-1:0] read_group;
+
+  always_ff @(posedge core_clk) begin
+    for (int g = 0; g < READ_GROUPS; g++) begin
+      group_value[g] <= '0;
+      for (int i = 0; i < 8; i++)
+        if (8 * g + i < DATA_WORDS && read_word[2:0] == 3'(i)) group_value[g] <= data_word[8 * g + i];
+    end
+    other_value      <= read_value;
+    read_stage_write <= reg_we;
+    read_stage_data  <= read_data;
+    read_group       <= read_word[3 +: READ_GROUP_W];
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
+      read_stage <= 1'b0;
+      reg_ack    <= 1'b0;
+      reg_rdata  <= '0;
     end else begin
-      reg_ack   <= reg_req;
-      reg_rdata <= reg_we ? REG_UNKNOWN : read_value;
+      read_stage <= reg_req;
+      reg_ack    <= read_stage;
+      if (read_stage_write)     reg_rdata <= REG_UNKNOWN;
+      else if (read_stage_data) reg_rdata <= group_value[read_group];
+      else                      reg_rdata <= other_value;
     end
   end
 
@@ -383,7 +408,7 @@ module lookup #(
     localparam int V6_STEP  = 5;
     localparam int V6_LEAF  = V6_FIRST + 3 * V6_STEP;
     localparam int LABEL_AT = 38;
-    localparam int NH_AT    = 39;
+    localparam int NH_AT    = 40;
 
     logic [RESULT_AT:0] v4;
     logic [RESULT_AT:0] v6;
@@ -401,8 +426,6 @@ module lookup #(
     logic [3:0]    v4_top_address_a, v4_top_address_b;
     logic [31:0]   v4_top_data_a, v4_top_data_b;
     logic          v4_top_error_a, v4_top_error_b;
-    logic [127:0]  v6_separator [1:1];
-    logic [1:1]    v6_separator_error;
     logic [2:0]    v6_l12_address;
     logic [127:0]  v6_l12_data;
     logic          v6_l12_error;
@@ -416,12 +439,10 @@ module lookup #(
     logic [7:0]    v4_leaf_ge;
     logic [12:0]   v4_leaf_result [8];
 
-    logic [2:0]    v6_l3_address;
-    logic [3:0]    v6_l4_address;
-    logic [4:0]    v6_l5_address;
+    logic [5:0]    v6_mid_address;
     logic [8:0]    v6_lower_address, v6_leaf_address;
-    logic [127:0]  v6_l3_data, v6_l4_data, v6_l5_data, v6_lower_data;
-    logic          v6_l3_error, v6_l4_error, v6_l5_error, v6_lower_error, v6_leaf_error;
+    logic [127:0]  v6_mid_data, v6_lower_data;
+    logic          v6_mid_error, v6_lower_error, v6_leaf_error;
     logic [127:0]  ring_key [3];
     logic [7:0]    v6_leaf_ge;
     logic [12:0]   v6_leaf_result [8];
@@ -433,6 +454,17 @@ module lookup #(
     logic [24:0]   nh_second_data;
     logic          nh_second_error;
 
+    // host write check bits, one encoder for every table width
+    logic [38:0]  v4_node_code;
+    logic [136:0] v6_node_code;
+    logic [19:0]  label_code;
+    logic [30:0]  nh_code;
+
+    secded_enc #(.K(32))  u_v4_node_enc (.data (data_flat[31:0]),  .code (v4_node_code));
+    secded_enc #(.K(128)) u_v6_node_enc (.data (data_flat[127:0]), .code (v6_node_code));
+    secded_enc #(.K(14))  u_label_enc   (.data (data_flat[13:0]),  .code (label_code));
+    secded_enc #(.K(25))  u_nh_enc      (.data (data_flat[24:0]),  .code (nh_code));
+
     // Levels 0 and 1 read port A in the even cycles and levels 2 and 3 read
     // port B, so maintenance on port A waits for an odd cycle only.
     lookup_table #(.DEPTH(16), .WIDTH(32), .DECODE(0), .SECOND_PORT(1), .RAW_REG(0)) u_v4_top (
@@ -441,7 +473,7 @@ module lookup #(
       .lookup_data (v4_top_data_a), .lookup_error (v4_top_error_a),
       .second_address (v4_top_address_b), .second_data (v4_top_data_b), .second_error (v4_top_error_b),
       .host_start (host_start[S_V4_FF]), .host_write (active_write),
-      .host_index (target_index[3:0]), .host_data (data_flat[31:0]),
+      .host_index (target_index[3:0]), .host_data (data_flat[31:0]), .host_checks (v4_node_code[38:32]),
       .host_done (host_done[S_V4_FF]), .host_read_data (host_read_data[S_V4_FF][31:0]),
       .host_corrected (host_corrected[S_V4_FF]), .host_uncorrectable (host_uncorrectable[S_V4_FF]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_FF]), .counters (counters[S_V4_FF])
@@ -455,13 +487,13 @@ module lookup #(
       .lookup_data (v4_lower_data), .lookup_error (v4_lower_error),
       .second_address ({3'd0, v4_upper_address}), .second_data (v4_upper_data), .second_error (v4_upper_error),
       .host_start (host_start[S_V4_NODES]), .host_write (active_write),
-      .host_index (target_index[10:0]), .host_data (data_flat[31:0]),
+      .host_index (target_index[10:0]), .host_data (data_flat[31:0]), .host_checks (v4_node_code[38:32]),
       .host_done (host_done[S_V4_NODES]), .host_read_data (host_read_data[S_V4_NODES][31:0]),
       .host_corrected (host_corrected[S_V4_NODES]), .host_uncorrectable (host_uncorrectable[S_V4_NODES]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_NODES]), .counters (counters[S_V4_NODES])
     );
 
-    lookup_leaf #(.DEPTH(2048), .KEY_W(32), .GROUP(2)) u_v4_leaf (
+    lookup_leaf #(.DEPTH(2048), .KEY_W(32), .GROUP(2), .ROWS(2)) u_v4_leaf (
       .clk (core_clk), .rst (core_rst),
       .lookup_next (v4[V4_LEAF - 1]), .lookup_address (v4_leaf_address), .lookup_key (v4_hold_key),
       .lookup_ge (v4_leaf_ge), .lookup_result (v4_leaf_result), .lookup_error (v4_leaf_error),
@@ -472,63 +504,32 @@ module lookup #(
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_LEAF]), .counters (counters[S_V4_LEAF])
     );
 
-    lookup_ffnodes #(.COUNT(1), .WIDTH(128)) u_v6_ff (
-      .clk (core_clk), .rst (core_rst),
-      .separator (v6_separator), .separator_error (v6_separator_error),
-      .host_start (host_start[S_V6_FF]), .host_write (active_write),
-      .host_index (target_index[0]), .host_data (data_flat[127:0]),
-      .host_done (host_done[S_V6_FF]), .host_read_data (host_read_data[S_V6_FF][127:0]),
-      .host_corrected (host_corrected[S_V6_FF]), .host_uncorrectable (host_uncorrectable[S_V6_FF]),
-      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_FF]), .counters (counters[S_V6_FF])
-    );
-
-    // levels 1 and 2 read in cycles 1 and 4, maintenance in the other two
+    // Levels 1 and 2 read in slots 1 and 0. Slot 2 rereads the root, node
+    // 1 at address 1, for the level-0 compare of later requests, and slot 3
+    // is left to maintenance.
     lookup_table #(.DEPTH(8), .WIDTH(128), .DECODE(1), .RAW_REG(0)) u_v6_l12 (
       .clk (core_clk), .rst (core_rst),
-      .lookup_next (phase == 2'd3 || phase == 2'd0), .lookup_address (v6_l12_address),
+      .lookup_next (phase != 2'd2), .lookup_address (v6_l12_address),
       .lookup_data (v6_l12_data), .lookup_error (v6_l12_error),
       .second_address ('0), .second_data (), .second_error (),
       .host_start (host_start[S_V6_L12]), .host_write (active_write),
-      .host_index (target_index[2:0]), .host_data (data_flat[127:0]),
+      .host_index (target_index[2:0]), .host_data (data_flat[127:0]), .host_checks (v6_node_code[136:128]),
       .host_done (host_done[S_V6_L12]), .host_read_data (host_read_data[S_V6_L12][127:0]),
       .host_corrected (host_corrected[S_V6_L12]), .host_uncorrectable (host_uncorrectable[S_V6_L12]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_L12]), .counters (counters[S_V6_L12])
     );
 
-    lookup_table #(.DEPTH(8), .WIDTH(128), .DECODE(1), .RAW_REG(0)) u_v6_l3 (
+    // levels 3 to 5 at their heap index, in slots 3, 2 and 1
+    lookup_table #(.DEPTH(64), .WIDTH(128), .DECODE(1), .RAW_REG(0)) u_v6_mid (
       .clk (core_clk), .rst (core_rst),
-      .lookup_next (v6[V6_L3 - 1]), .lookup_address (v6_l3_address),
-      .lookup_data (v6_l3_data), .lookup_error (v6_l3_error),
+      .lookup_next (v6[V6_L3 - 1] | v6[V6_L4 - 1] | v6[V6_L5 - 1]), .lookup_address (v6_mid_address),
+      .lookup_data (v6_mid_data), .lookup_error (v6_mid_error),
       .second_address ('0), .second_data (), .second_error (),
-      .host_start (host_start[S_V6_L3]), .host_write (active_write),
-      .host_index (target_index[2:0]), .host_data (data_flat[127:0]),
-      .host_done (host_done[S_V6_L3]), .host_read_data (host_read_data[S_V6_L3][127:0]),
-      .host_corrected (host_corrected[S_V6_L3]), .host_uncorrectable (host_uncorrectable[S_V6_L3]),
-      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_L3]), .counters (counters[S_V6_L3])
-    );
-
-    lookup_table #(.DEPTH(16), .WIDTH(128), .DECODE(1), .RAW_REG(0)) u_v6_l4 (
-      .clk (core_clk), .rst (core_rst),
-      .lookup_next (v6[V6_L4 - 1]), .lookup_address (v6_l4_address),
-      .lookup_data (v6_l4_data), .lookup_error (v6_l4_error),
-      .second_address ('0), .second_data (), .second_error (),
-      .host_start (host_start[S_V6_L4]), .host_write (active_write),
-      .host_index (target_index[3:0]), .host_data (data_flat[127:0]),
-      .host_done (host_done[S_V6_L4]), .host_read_data (host_read_data[S_V6_L4][127:0]),
-      .host_corrected (host_corrected[S_V6_L4]), .host_uncorrectable (host_uncorrectable[S_V6_L4]),
-      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_L4]), .counters (counters[S_V6_L4])
-    );
-
-    lookup_table #(.DEPTH(32), .WIDTH(128), .DECODE(1), .RAW_REG(0)) u_v6_l5 (
-      .clk (core_clk), .rst (core_rst),
-      .lookup_next (v6[V6_L5 - 1]), .lookup_address (v6_l5_address),
-      .lookup_data (v6_l5_data), .lookup_error (v6_l5_error),
-      .second_address ('0), .second_data (), .second_error (),
-      .host_start (host_start[S_V6_L5]), .host_write (active_write),
-      .host_index (target_index[4:0]), .host_data (data_flat[127:0]),
-      .host_done (host_done[S_V6_L5]), .host_read_data (host_read_data[S_V6_L5][127:0]),
-      .host_corrected (host_corrected[S_V6_L5]), .host_uncorrectable (host_uncorrectable[S_V6_L5]),
-      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_L5]), .counters (counters[S_V6_L5])
+      .host_start (host_start[S_V6_MID]), .host_write (active_write),
+      .host_index (target_index[5:0]), .host_data (data_flat[127:0]), .host_checks (v6_node_code[136:128]),
+      .host_done (host_done[S_V6_MID]), .host_read_data (host_read_data[S_V6_MID][127:0]),
+      .host_corrected (host_corrected[S_V6_MID]), .host_uncorrectable (host_uncorrectable[S_V6_MID]),
+      .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_MID]), .counters (counters[S_V6_MID])
     );
 
     // three levels leave one slot in four to maintenance
@@ -538,13 +539,13 @@ module lookup #(
       .lookup_data (v6_lower_data), .lookup_error (v6_lower_error),
       .second_address ('0), .second_data (), .second_error (),
       .host_start (host_start[S_V6_LOWER]), .host_write (active_write),
-      .host_index (target_index[8:0]), .host_data (data_flat[127:0]),
+      .host_index (target_index[8:0]), .host_data (data_flat[127:0]), .host_checks (v6_node_code[136:128]),
       .host_done (host_done[S_V6_LOWER]), .host_read_data (host_read_data[S_V6_LOWER][127:0]),
       .host_corrected (host_corrected[S_V6_LOWER]), .host_uncorrectable (host_uncorrectable[S_V6_LOWER]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_LOWER]), .counters (counters[S_V6_LOWER])
     );
 
-    lookup_leaf #(.DEPTH(512), .KEY_W(128), .GROUP(1)) u_v6_leaf (
+    lookup_leaf #(.DEPTH(512), .KEY_W(128), .GROUP(1), .ROWS(2)) u_v6_leaf (
       .clk (core_clk), .rst (core_rst),
       .lookup_next (v6[V6_LEAF - 1]), .lookup_address (v6_leaf_address), .lookup_key (ring_key[2]),
       .lookup_ge (v6_leaf_ge), .lookup_result (v6_leaf_result), .lookup_error (v6_leaf_error),
@@ -561,7 +562,7 @@ module lookup #(
       .lookup_data (label_data), .lookup_error (label_error),
       .second_address ('0), .second_data (), .second_error (),
       .host_start (host_start[S_LABEL_A]), .host_write (active_write),
-      .host_index (target_index[12:0]), .host_data (data_flat[13:0]),
+      .host_index (target_index[12:0]), .host_data (data_flat[13:0]), .host_checks (label_code[19:14]),
       .host_done (host_done[S_LABEL_A]), .host_read_data (host_read_data[S_LABEL_A][13:0]),
       .host_corrected (host_corrected[S_LABEL_A]), .host_uncorrectable (host_uncorrectable[S_LABEL_A]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_LABEL_A]), .counters (counters[S_LABEL_A])
@@ -573,7 +574,7 @@ module lookup #(
       .lookup_data (nh_data), .lookup_error (nh_error),
       .second_address (nh_rd_index), .second_data (nh_second_data), .second_error (nh_second_error),
       .host_start (host_start[S_NEXTHOP]), .host_write (active_write),
-      .host_index (target_index[11:0]), .host_data (data_flat[24:0]),
+      .host_index (target_index[11:0]), .host_data (data_flat[24:0]), .host_checks (nh_code[30:25]),
       .host_done (host_done[S_NEXTHOP]), .host_read_data (host_read_data[S_NEXTHOP][24:0]),
       .host_corrected (host_corrected[S_NEXTHOP]), .host_uncorrectable (host_uncorrectable[S_NEXTHOP]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_NEXTHOP]), .counters (counters[S_NEXTHOP])
@@ -581,12 +582,9 @@ module lookup #(
 
     assign host_read_data[S_V4_FF][DATA_BITS-1:32]     = '0;
     assign host_read_data[S_V4_NODES][DATA_BITS-1:32]  = '0;
-    assign host_read_data[S_V6_L5][DATA_BITS-1:128]    = '0;
     assign host_read_data[S_V6_L12][DATA_BITS-1:128]   = '0;
     assign host_read_data[S_V4_LEAF][DATA_BITS-1:360]  = '0;
-    assign host_read_data[S_V6_FF][DATA_BITS-1:128]    = '0;
-    assign host_read_data[S_V6_L3][DATA_BITS-1:128]    = '0;
-    assign host_read_data[S_V6_L4][DATA_BITS-1:128]    = '0;
+    assign host_read_data[S_V6_MID][DATA_BITS-1:128]   = '0;
     assign host_read_data[S_V6_LOWER][DATA_BITS-1:128] = '0;
     assign host_read_data[S_V6_LEAF][DATA_BITS-1:1128] = '0;
     assign host_read_data[S_LABEL_A][DATA_BITS-1:14]   = '0;
@@ -663,7 +661,7 @@ module lookup #(
         v4_hold_err   <= v4_err[11];
         v4_hold_first <= v4_n[11][10:0] == '0;
       end
-      if (v4[V4_LEAF + 4]) begin
+      if (v4[V4_LEAF + 6]) begin
         v4_path_err_q <= v4_hold_err;
         v4_first_q    <= v4_hold_first;
       end
@@ -705,8 +703,10 @@ module lookup #(
     end
 
     // -------------------------------------------------------------------------
-    // IPv6 walk: level 0 in flip-flops, 1 to 5 in LUT RAM, 6 to 8 lower
+    // IPv6 walk: levels 0 to 5 in LUT RAM, 6 to 8 lower
     // -------------------------------------------------------------------------
+    logic [127:0] v6_root;
+    logic         v6_root_err;
     logic         v6_top_ge;
     logic         v6_top_err;
     logic [11:0]  v6_n   [2:9];
@@ -714,17 +714,27 @@ module lookup #(
     logic [11:0]  v6_hold_n   [6:9];
     logic         v6_hold_err [6:9];
 
+    // The root copy is refreshed every frame from the slot-2 read, so a
+    // host write or scrub of node 1 reaches the level-0 compare within
+    // six cycles, and each request still sees one version of the root.
     always_ff @(posedge core_clk) begin
+      if (phase == 2'd0) begin
+        v6_root     <= v6_l12_data;
+        v6_root_err <= v6_l12_error;
+      end
       if (v6[0]) begin
-        v6_top_ge  <= entry.key >= v6_separator[1];
-        v6_top_err <= v6_separator_error[1];
+        v6_top_ge  <= entry.key >= v6_root;
+        v6_top_err <= v6_root_err;
       end
     end
 
-    assign v6_l12_address = v6[1] ? {2'b01, v6_top_ge} : v6_n[2][2:0];
-    assign v6_l3_address  = v6_n[3][2:0];
-    assign v6_l4_address  = v6_n[4][3:0];
-    assign v6_l5_address  = v6_n[5][4:0];
+    assign v6_l12_address = (phase == 2'd2) ? 3'd1 : v6[1] ? {2'b01, v6_top_ge} : v6_n[2][2:0];
+
+    always_comb begin
+      v6_mid_address = v6_n[5][5:0];
+      if (v6[V6_L3])      v6_mid_address = v6_n[3][5:0];
+      else if (v6[V6_L4]) v6_mid_address = v6_n[4][5:0];
+    end
 
     always_comb begin
       v6_lower_address = '0;
@@ -743,16 +753,16 @@ module lookup #(
         v6_err[3] <= v6_err[2] | v6_l12_error;
       end
       if (v6[V6_L3 + 2]) begin
-        v6_n[4]   <= {v6_n[3][10:0], ring_key[0] >= v6_l3_data};
-        v6_err[4] <= v6_err[3] | v6_l3_error;
+        v6_n[4]   <= {v6_n[3][10:0], ring_key[0] >= v6_mid_data};
+        v6_err[4] <= v6_err[3] | v6_mid_error;
       end
       if (v6[V6_L4 + 2]) begin
-        v6_n[5]   <= {v6_n[4][10:0], ring_key[0] >= v6_l4_data};
-        v6_err[5] <= v6_err[4] | v6_l4_error;
+        v6_n[5]   <= {v6_n[4][10:0], ring_key[0] >= v6_mid_data};
+        v6_err[5] <= v6_err[4] | v6_mid_error;
       end
       if (v6[V6_L5 + 2]) begin
-        v6_n[6]   <= {v6_n[5][10:0], ring_key[1] >= v6_l5_data};
-        v6_err[6] <= v6_err[5] | v6_l5_error;
+        v6_n[6]   <= {v6_n[5][10:0], ring_key[1] >= v6_mid_data};
+        v6_err[6] <= v6_err[5] | v6_mid_error;
       end
 
       // A level spans five cycles and requests come four apart, so each
@@ -771,7 +781,7 @@ module lookup #(
       end
     end
 
-    // IPv6 leaf: the split compare returns one cycle later than IPv4
+    // IPv6 leaf: the compare halves are combined in the route select
     logic        v6_path_err_q;
     logic        v6_leaf_err_q;
     logic        v6_first_q;
@@ -780,7 +790,7 @@ module lookup #(
     assign v6_leaf_address = v6_n[9][8:0];
 
     always_ff @(posedge core_clk) begin
-      if (v6[V6_LEAF + 5]) begin
+      if (v6[V6_LEAF + 6]) begin
         v6_path_err_q <= v6_hold_err[9];
         v6_first_q    <= v6_hold_n[9][8:0] == '0;
       end
@@ -806,15 +816,15 @@ module lookup #(
         track[LABEL_AT].pop         <= label_data[13];
         track[LABEL_AT].nh          <= label_data[11:0];
       end
-      if (v4[V4_LEAF + 5]) begin
-        track[V4_LEAF + 6].route_valid <= v4_route[12] && !v4_leaf_err_q;
-        track[V4_LEAF + 6].route_error <= v4_leaf_err_q;
-        track[V4_LEAF + 6].nh          <= v4_route[11:0];
+      if (v4[V4_LEAF + 7]) begin
+        track[V4_LEAF + 8].route_valid <= v4_route[12] && !v4_leaf_err_q;
+        track[V4_LEAF + 8].route_error <= v4_leaf_err_q;
+        track[V4_LEAF + 8].nh          <= v4_route[11:0];
       end
-      if (v6[V6_LEAF + 6]) begin
-        track[V6_LEAF + 7].route_valid <= v6_route[12] && !v6_leaf_err_q;
-        track[V6_LEAF + 7].route_error <= v6_leaf_err_q;
-        track[V6_LEAF + 7].nh          <= v6_route[11:0];
+      if (v6[V6_LEAF + 7]) begin
+        track[V6_LEAF + 8].route_valid <= v6_route[12] && !v6_leaf_err_q;
+        track[V6_LEAF + 8].route_error <= v6_leaf_err_q;
+        track[V6_LEAF + 8].nh          <= v6_route[11:0];
       end
 
       if (core_rst)
@@ -866,6 +876,9 @@ module lookup #(
 
     logic [37:0] label_data;
     logic        label_error;
+    logic [44:0] label_code;
+
+    secded_enc #(.K(38)) u_label_enc (.data (data_flat[37:0]), .code (label_code));
 
     lookup_table #(.DEPTH(32768), .WIDTH(38), .DECODE(2), .BANKS(16)) u_label (
       .clk (core_clk), .rst (core_rst),
@@ -873,7 +886,7 @@ module lookup #(
       .lookup_data (label_data), .lookup_error (label_error),
       .second_address ('0), .second_data (), .second_error (),
       .host_start (host_start[S_LABEL_B]), .host_write (active_write),
-      .host_index (target_index), .host_data (data_flat[37:0]),
+      .host_index (target_index), .host_data (data_flat[37:0]), .host_checks (label_code[44:38]),
       .host_done (host_done[S_LABEL_B]), .host_read_data (host_read_data[S_LABEL_B][37:0]),
       .host_corrected (host_corrected[S_LABEL_B]), .host_uncorrectable (host_uncorrectable[S_LABEL_B]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_LABEL_B]), .counters (counters[S_LABEL_B])

@@ -30,6 +30,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/lookup.sv" -match "*'nh_second_data'*"
 // and the downlink needs only the uncorrectable flag.
 lint_off -rule UNUSEDSIGNAL -file "*/lookup_table.sv" -match "*'second_address'*"
 lint_off -rule UNUSEDSIGNAL -file "*/lookup_table.sv" -match "*'second_corrected'*"
+lint_off -rule UNUSEDSIGNAL -file "*/lookup_table.sv" -match "*'second_checks'*"
 
 // The decoder without register stages has no use for its clock.
 lint_off -rule UNUSEDSIGNAL -file "*/lookup_check.sv" -match "*'clk'*"
@@ -45,3 +46,9 @@ lint_off -rule UNUSEDSIGNAL -file "*/policer.sv" -match "*'core_time'*"
 
 // A policer table word is 72 bits, so the third data word holds 8.
 lint_off -rule UNUSEDSIGNAL -file "*/policer.sv" -match "*'data_word'*"
+
+// Only the check bits of the shared host-write encoders are used.
+lint_off -rule UNUSEDSIGNAL -file "*/lookup.sv" -match "*_code'*"
+
+// The policer does not write back from its decoders.
+lint_off -rule PINMISSING -file "*/policer.sv" -match "*'checks'*"

@@ -11,70 +11,77 @@ module lookup_check #(
   input  logic           clk,
   input  logic [K+C-1:0] code,
   output logic [K-1:0]   data,
+  output logic [C-1:0]   checks,
   output logic           corrected,
   output logic           uncorrectable
 );
 
   localparam int R = C - 1;
 
-  logic [K-1:0]   data_out;
+  logic [K+C-1:0] recoded;
+  logic [K-1:0]   stored_data;
+  logic [C-1:0]   stored_checks;
+  logic [R-1:0]   syndrome;
+  logic           overall;
+  logic [K-1:0]   error_pattern;
   logic           corrected_out;
   logic           uncorrectable_out;
 
+  // syndrome
+  secded_enc #(.K(K), .C(C)) u_enc (
+    .data (code[K-1:0]),
+    .code (recoded)
+  );
+
   if (SYNDROME_REG) begin : g_split
-    // The syndrome and overall parity are registered with the data. The
-    // second cycle decodes a codeword with zero data and the registered
-    // syndrome as its check bits, which the shared decoder reduces to the
-    // position match alone, and its data output is then the error pattern.
-    logic [K+C-1:0] recoded;
-    logic [K-1:0]   stored_data;
-    logic [R-1:0]   syndrome;
-    logic           overall;
-    logic [K-1:0]   error_pattern;
-
-    secded_enc #(.K(K), .C(C)) u_enc (
-      .data (code[K-1:0]),
-      .code (recoded)
-    );
-
+    // The syndrome and overall parity are registered with the stored word.
     always_ff @(posedge clk) begin
-      stored_data <= code[K-1:0];
-      syndrome    <= code[K+R-1:K] ^ recoded[K+R-1:K];
-      overall     <= ^code;
+      stored_data   <= code[K-1:0];
+      stored_checks <= code[K+C-1:K];
+      syndrome      <= code[K+R-1:K] ^ recoded[K+R-1:K];
+      overall       <= ^code;
     end
-
-    secded_dec #(.K(K), .C(C)) u_dec (
-      .code          ({overall ^ (^syndrome), syndrome, K'(0)}),
-      .data          (error_pattern),
-      .corrected     (corrected_out),
-      .uncorrectable (uncorrectable_out)
-    );
-
-    assign data_out = stored_data ^ error_pattern;
-
-    logic unused;
-    assign unused = ^{recoded[K+C-1], recoded[K-1:0]};
-
   end else begin : g_joined
-    secded_dec #(.K(K), .C(C)) u_dec (
-      .code          (code),
-      .data          (data_out),
-      .corrected     (corrected_out),
-      .uncorrectable (uncorrectable_out)
-    );
+    assign stored_data   = code[K-1:0];
+    assign stored_checks = code[K+C-1:K];
+    assign syndrome      = code[K+R-1:K] ^ recoded[K+R-1:K];
+    assign overall       = ^code;
   end
+
+  // The shared decoder sees a codeword with zero data and the syndrome as
+  // its check bits, which reduces it to the position match alone, and its
+  // data output is then the error pattern.
+  secded_dec #(.K(K), .C(C)) u_dec (
+    .code          ({overall ^ (^syndrome), syndrome, K'(0)}),
+    .data          (error_pattern),
+    .corrected     (corrected_out),
+    .uncorrectable (uncorrectable_out)
+  );
+
+  // A single error in a check bit has a power of two as its syndrome, and
+  // one in the parity bit a zero syndrome. The corrected check bits let a
+  // scrub write back the word without encoding it again.
+  logic [C-1:0] check_fix;
+
+  assign check_fix = overall ? {syndrome == '0, ((syndrome & (syndrome - 1'b1)) == '0) ? syndrome : R'(0)} : '0;
 
   // output stage
   if (DATA_REG) begin : g_reg
     always_ff @(posedge clk) begin
-      data          <= data_out;
+      data          <= stored_data ^ error_pattern;
+      checks        <= stored_checks ^ check_fix;
       corrected     <= corrected_out;
       uncorrectable <= uncorrectable_out;
     end
   end else begin : g_comb
-    assign data          = data_out;
+    assign data          = stored_data ^ error_pattern;
+    assign checks        = stored_checks ^ check_fix;
     assign corrected     = corrected_out;
     assign uncorrectable = uncorrectable_out;
   end
+
+  // only the check bits of the re-encoded word are used
+  logic unused;
+  assign unused = ^{recoded[K+C-1], recoded[K-1:0]};
 
 endmodule

@@ -49,7 +49,19 @@ module lookup_ram #(
 
     assign read_data[0] = bank_hold[bank_select[1]];
 
-  end else if (READ_PORTS == 1) begin : g_simple
+  end else if (READ_PORTS == 1 && DEPTH <= 64) begin : g_simple
+    // Small tables are held in LUT RAM, which Yosys would otherwise put in
+    // a block from 64 words up. A block read here would feed the decoder
+    // straight from its clock-to-out.
+    (* no_rw_check, ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (write_enable) memory[write_address] <= write_data;
+    end
+
+    always_ff @(posedge clk) read_data[0] <= memory[read_address[0]];
+
+  end else if (READ_PORTS == 1) begin : g_block
     (* no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
 
     always_ff @(posedge clk) begin

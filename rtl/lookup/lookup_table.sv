@@ -28,6 +28,7 @@ module lookup_table #(
   input  logic              host_write,
   input  logic [ADDR_W-1:0] host_index,
   input  logic [WIDTH-1:0]  host_data,
+  input  logic [CODE_W-WIDTH-1:0] host_checks,
   output logic              host_done,
   output logic [WIDTH-1:0]  host_read_data,
   output logic              host_corrected,
@@ -41,7 +42,7 @@ module lookup_table #(
   localparam int READ_DELAY = (RAW_REG ? 2 : 1) + DECODE + (BANKS > 1 ? 1 : 0);
   localparam int PORTS      = (SECOND_PORT != 0) ? 2 : 1;
 
-  typedef enum logic [2:0] {IDLE, READ, WAIT, FIX, WRITE} maint_state_t;
+  typedef enum logic [1:0] {IDLE, READ, WAIT, WRITE} maint_state_t;
 
   maint_state_t       state;
   logic               op_host;
@@ -50,7 +51,6 @@ module lookup_table #(
   logic               scrub_pending;
   logic [ADDR_W-1:0]  maint_address;
   logic [ADDR_W-1:0]  scrub_address;
-  logic [WIDTH-1:0]   encode_source;
   logic [READ_DELAY-1:0] issued;
   logic               read_go;
   logic               write_go;
@@ -59,12 +59,12 @@ module lookup_table #(
   logic [ADDR_W-1:0]  write_address;
   logic               captured;
   logic               decoded_corrected;
+  logic [CODE_W-WIDTH-1:0] decoded_checks;
   logic [15:0]        corrected_count;
   logic [15:0]        uncorrectable_count;
   logic               count_corrected;
   logic               count_uncorrectable;
 
-  logic [CODE_W-1:0]  encoded;
   logic [CODE_W-1:0]  write_code;
   logic [ADDR_W-1:0]  read_address [PORTS];
   logic [CODE_W-1:0]  read_code    [PORTS];
@@ -79,24 +79,15 @@ module lookup_table #(
   assign read_go  = (state == READ)  && !lookup_next;
   assign write_go = (state == WRITE) && !lookup_next;
 
-  // A host write encodes the window data in every cycle of its WRITE state.
-  // A scrub write-back first takes the corrected data into write_code and
-  // encodes it there a cycle later, so neither path runs a decoder into an
-  // encoder.
-  assign encode_source = op_host ? host_data : write_code[WIDTH-1:0];
-
-  secded_enc #(.K(WIDTH)) u_enc (
-    .data (encode_source),
-    .code (encoded)
-  );
-
+  // A host write takes the window data with check bits encoded once for
+  // every store of its width. A read takes the corrected word, check bits
+  // included, so a scrub writes it back without encoding it again.
   always_ff @(posedge clk) begin
     maint_read    <= read_go && !rst;
     maint_write   <= write_go && !rst;
     write_address <= maint_address;
-    if (state == WRITE && op_host) write_code                    <= encoded;
-    else if (state == FIX)         write_code[CODE_W-1:WIDTH]     <= encoded[CODE_W-1:WIDTH];
-    else if (captured)             write_code[WIDTH-1:0]          <= lookup_data;
+    if (state == WRITE && op_host) write_code <= {host_checks, host_data};
+    else if (captured)             write_code <= {decoded_checks, lookup_data};
   end
 
   assign read_address[0] = maint_read ? maint_address : lookup_address;
@@ -126,6 +117,7 @@ module lookup_table #(
     .clk           (clk),
     .code          (raw),
     .data          (lookup_data),
+    .checks        (decoded_checks),
     .corrected     (decoded_corrected),
     .uncorrectable (lookup_error)
   );
@@ -137,6 +129,7 @@ module lookup_table #(
     logic              collide;
     logic [CODE_W-1:0] second_raw;
     logic              second_corrected;
+    logic [CODE_W-WIDTH-1:0] second_checks;
 
     assign read_address[1] = second_address;
 
@@ -155,6 +148,7 @@ module lookup_table #(
       .clk           (clk),
       .code          (second_raw),
       .data          (second_data),
+      .checks        (second_checks),
       .corrected     (second_corrected),
       .uncorrectable (second_error)
     );
@@ -210,14 +204,12 @@ module lookup_table #(
           if (op_host) begin
             state <= IDLE;
           end else if (decoded_corrected) begin
-            state <= FIX;
+            state <= WRITE;
           end else begin
             scrub_address <= (scrub_address == ADDR_W'(DEPTH - 1)) ? '0 : scrub_address + 1'b1;
             state         <= IDLE;
           end
         end
-
-        FIX: state <= WRITE;
 
         WRITE: if (write_go) begin
           if (!op_host) scrub_address <= (scrub_address == ADDR_W'(DEPTH - 1)) ? '0 : scrub_address + 1'b1;
