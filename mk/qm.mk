@@ -73,11 +73,11 @@ $(QM_BUILD)/clocks_sram.py:
 	echo 'ctx.addClock("sram_clk", 177.8)' >> $@
 
 $(QM_BUILD)/qm_v0_s%.log: $(QM_BUILD)/qm_v0.json $(QM_BUILD)/clocks_qm.py
-	timeout 2400 $(QM_PNR) --seed $* --json $< --pre-pack $(QM_BUILD)/clocks_qm.py \
+	timeout 1800 $(QM_PNR) --seed $* --json $< --pre-pack $(QM_BUILD)/clocks_qm.py \
 	  --report $(QM_BUILD)/qm_v0_s$*_timing.json --log $@
 
 $(QM_BUILD)/qm_v1_s%.log: $(QM_BUILD)/qm_v1.json $(QM_BUILD)/clocks_qm.py
-	timeout 2400 $(QM_PNR) --seed $* --json $< --pre-pack $(QM_BUILD)/clocks_qm.py \
+	timeout 1800 $(QM_PNR) --seed $* --json $< --pre-pack $(QM_BUILD)/clocks_qm.py \
 	  --report $(QM_BUILD)/qm_v1_s$*_timing.json --log $@
 
 # The I/O cells cannot be placed out of context, so the timing netlist of the
@@ -89,5 +89,5 @@ $(QM_BUILD)/sram_ctrl_ooc.json: $(SRAM_COMMON) $(SRAM_RTL)
 	  synth_ecp5 -nowidelut -top sram_ctrl -json $@"
 
 $(QM_BUILD)/sram_ctrl_s%.log: $(QM_BUILD)/sram_ctrl_ooc.json $(QM_BUILD)/clocks_sram.py
-	timeout 2400 $(QM_PNR) --seed $* --json $< --pre-pack $(QM_BUILD)/clocks_sram.py \
+	timeout 1800 $(QM_PNR) --seed $* --json $< --pre-pack $(QM_BUILD)/clocks_sram.py \
 	  --report $(QM_BUILD)/sram_ctrl_s$*_timing.json --log $@

@@ -207,6 +207,12 @@ avg[31:0], t_empty[31:0], tail_pos[9:0], owned[14:0] and limit[23:0], 137
 bits under SECDED. The global free-page count is a register of the same
 pipeline.
 
+The 16 WRED profiles are held in distributed RAM, with one copy read at S2
+(min_th and slope) and one at S3 (max_th). The RAM has no reset, so a bit per
+field and profile records a write since ``core_rst``, and an unwritten field
+reads as its reset value. The register read-back of section 11 uses a third
+copy built the same way.
+
 ======  ==================================================================
 Stage   Work
 ======  ==================================================================
@@ -288,8 +294,10 @@ flush of the queue, and after the flush sends one word with sop = eop = 1 and
 ==================
 
 A flush empties one queue. It is requested when a port goes down (every queue
-of the port) or by a reader after a descriptor error. The flush control takes
-one queue at a time:
+of the port) or by a reader after a descriptor error. One reader request is
+taken into the pending set per cycle, the lowest port first, and a reader is
+released when a flush of its own queue finishes after its request was taken.
+The flush control takes one queue at a time:
 
 1. The queue is blocked, so new arrivals drop as DOWN.
 2. After 10 cycles, when admissions already in the pipeline have landed, the
@@ -371,8 +379,10 @@ Host state read and a scrub operation  The host result is matched by its own cli
                                        number, never by a scrub result
 Tail prefetch and a flush of the next  The flush waits for the prefetched packet, which
 packet's queue                         was admitted before the queue was blocked
-Client write and a read of the same    Every per-queue RAM writes one cycle late and
-RAM word in the next cycle             passes the written data to such a read
+Client write and a read of the same    Every per-queue RAM writes one cycle late. The
+RAM word in the next cycle             state and counter RAMs pass the written data to
+                                       such a read. The head and tail RAMs hold the
+                                       read, scrub reads included, for one cycle
 =====================================  ===================================================
 
 11 Registers and Tables
@@ -428,32 +438,88 @@ are all kept.
 12 Resources and Verification
 =============================
 
-The unit was synthesized with ``yosys synth_ecp5 -nowidelut``, the commands
-of ``make synth-qm``, with the results in the following table.
+12.1 Logic
+----------
+
+The unit was synthesized with ``make synth-qm`` (``yosys synth_ecp5
+-nowidelut``, flattened), with the results in the following table.
 
 =========  ========  ======  =========  ======  ===========
 Variant    LUT4      FF      DP16KD     MULT18  DPR16X4
 =========  ========  ======  =========  ======  ===========
-Access     18,758    10,424  35         2       132
-Transit    19,055    10,315  35         2       129
+Access     14,266    9,044   35         2       164
+Transit    14,602    8,935   35         2       161
 =========  ========  ======  =========  ======  ===========
 
 The block RAMs are the link table (20), the state RAM (5), the head RAM (3),
-the tail RAM (3) and the counter RAM (4). The unit is above its 12,000-LUT
-ceiling in both variants. A hierarchical run of an intermediate revision
-gave about 1,600 LUT4 for each of the four readers, 6,000 for the control in
-``qm`` itself (flush control, counters, registers, table window and
-arbitration), 2,400 for the state pipeline and 1,600 for the two arbitrated
-head and tail RAMs. The two-word unpacking window cut each reader from 3,050
-to 1,600 LUT4 and the packer's accumulator replaced its 32-byte ring. The
-four readers still hold their own sequencers, planning logic and 72-bit
-head, tail and window registers. A single reader engine that serves the
-four ports in turn, with that state in distributed RAM, is the change that
-the ceiling needs, and it is not made.
+the tail RAM (3) and the counter RAM (4). The unit remains above the 7,000
+(access) and 9,000 (transit) LUTs of the requirements.
+
+The share of each block was taken from a hierarchy-preserving run of the
+access variant before the last change below (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``),
+given in the following table. Constants do not cross the block boundaries
+in such a run, so its total of 16,054 LUT4 is above the flattened figure, and
+the arbitrated head and tail RAMs are overstated most.
+
+==================================  ===============
+Block                               LUT4
+==================================  ===============
+``qm_reader``, each of four         1,291 to 1,298
+``qm`` itself                       2,770
+``qm_state`` with its RAM           2,563
+``qm_shared_ram``, head             1,497
+``qm_shared_ram``, tail             1,465
+``qm_packer``                       1,184
+``qm_link`` with its RAM            654
+Counter RAM                         505
+FIFOs                               245
+==================================  ===============
+
+The figures include each block's SECDED encoders and decoders. The changes
+of this revision and their effect on the flattened count are given in the
+following table.
+
+===========================================================  ==========  ==========
+Change                                                       Access      Transit
+===========================================================  ==========  ==========
+Previous revision                                            18,758      19,055
+Profiles in RAM, flush requests, head write, window shifter  14,388      14,627
+Binary-step shifters for the idle decay and weight in S2     14,306      14,625
+Head and tail RAMs without a read bypass                     14,243      14,584
+Head word field zeroed as before where no word is kept       14,266      14,602
+===========================================================  ==========  ==========
+
+The second row holds four changes: the WRED profiles in distributed RAM,
+one reader flush request per cycle, the reader's head write taken from
+last_word, and a four-step window shifter. The profiles were 1,024
+flip-flops read through three 16-way multiplexers (S2, S3 and the register
+read-back). In distributed RAM each read port is its own RAM copy, 32
+DPR16X4 cells in all, and the bits that mark a written field keep the reset
+values. The pending-flush vector was indexed by every reader, once to set a
+bit and once through a 128-way multiplexer to release the reader, about 940
+LUT4 by a run without that logic. A single decoder now sets the vector, and
+a reader is released by comparing its queue with the queue of each flush
+that finishes. The reader's window view was an indexed part-select with a
+4-bit offset, which maps as a 16-way multiplexer per bit. The offset never
+exceeds 8, and the four-step shifter cut a reader alone from 1,486 to 1,323
+LUT4.
+
+The four readers are now the largest part. Each holds its own sequencer,
+fetch planning, unpacking window, output register and descriptor decoders.
+A single reader engine that serves the ports in turn, with its per-port
+state in distributed RAM, is still the change that the requirements need,
+and it is not made. At 2.15 Mpps per port the four ports make 8.6 M records
+per second, or 11.6 cycles of a 100 MHz engine per record, while the present
+sequencer passes through about 13 states per record. Such an engine must
+therefore fold states as well as share registers.
+
+12.2 Timing
+-----------
 
 Out-of-context place and route uses nextpnr-ecp5 with the static placer,
-one thread per seed and ``core_clk`` constrained to 133.3 MHz. The unit does
-not meet timing on any seed. The results are given in the following table.
+one thread per seed and ``core_clk`` constrained to 133.3 MHz (``make
+ooc-qm``). The unit does not meet timing on any seed. The results are given
+in the following table.
 
 ==========================================================================  ==========  ==========  ==========  ==========
 Revision                                                                    Access s1   Access s2   Transit s1  Transit s2
@@ -462,28 +528,49 @@ First round, byte rings                                                     44.9
 Window unpacking, interlock of four cycles                                  46.00 MHz   47.27 MHz   46.83 MHz   48.32 MHz
 Tail prefetch, late RAM writes, fetch plan registers, single blocked queue  49.99 MHz   48.54 MHz   51.06 MHz   49.87 MHz
 Registered WRED product, counter read stage, held request and port hold     52.76 MHz   51.26 MHz   51.26 MHz   52.53 MHz
+Profiles in distributed RAM, flush requests, window shifter                 53.86 MHz   not run     52.95 MHz   not run
+Binary-step shifters, head and tail RAMs without read bypass                49.32 MHz   49.59 MHz   50.82 MHz   48.89 MHz
+Head word field zeroed as before                                            49.12 MHz   49.96 MHz   48.32 MHz   48.63 MHz
 ==========================================================================  ==========  ==========  ==========  ==========
 
-The unit reaches about half of its 100 MHz operating clock. The product of
-the distance above min_th and the slope is now formed in S3 from registers
-and registered into S4, where only the clamp, the compare with the draw and
-the new-state selection remain. The counter RAM's decoded word is registered
-before the 32-bit adders. Neither path family is at the top any more. The
-worst paths of the last runs are the following: the fetch plan of a reader
-(at_tail through the gap, word count and burst minimum to plan_burst, 7.29 ns
-of logic and 11.67 ns of routing), the state RAM read through the SECDED
-decoder and the forward multiplexer into S1b (8.18 ns and 11.33 ns), and
-control paths from the admission handshake or a reader's output handshake
-to the write ports of the head RAM and the link table (3.6 to 3.8 ns of
-logic, 15.3 to 15.9 ns of routing). Each needs one more register stage: the
-gap and word count registered a cycle ahead of the plan, the state RAM
-output registered before its decoder with one more forward stage, and RAM
-write requests taken from registers. The routing share shows that the
-unit's placement spreads across the die, which a single reader engine would
-also reduce.
+The unit reaches about half of its 100 MHz operating clock. In six of the
+eight runs of the last two rows the worst path is the fetch plan of a
+reader, from the gap through the word count and the burst minimum to
+plan_burst, with 6.89 to 7.29 ns of logic. Its routing grew from 11.3 ns to
+between 12.5 and 13.7 ns, which accounts for the lower figures, since its
+logic did not change. In the other two runs the worst path is the S2
+average update of the state pipeline (decay shift, weight shift and the
+distance above min_th, 6.68 ns of logic and 13.68 ns of routing) or the
+admission request from the metadata FIFO through the state pipeline's
+issue interlock (4.41 ns and 16.28 ns). In earlier runs the state RAM read
+through the SECDED decoder and the forward multiplexer into S1b (8.18 ns of
+logic and 11.33 ns of routing) and control paths from a reader's output
+handshake to the write ports of the head RAM and the link table were of
+similar length. Each of these paths needs one more register stage: the gap
+and word count registered a cycle ahead of the plan, the state RAM output
+registered before its decoder with one more forward stage, and RAM write
+requests taken from registers. A registered plan costs one more cycle per
+read burst, about 2.5 cycles per record, which the dequeue margin of
+section 5 can take. None of these stages is made in this revision. The
+routing share shows that the placement spreads across the die, which a
+single reader engine would also reduce.
 
-A scratch testbench, not part of the repository, drove ``qm`` and
-``sram_ctrl`` with a pipelined ZBT model in both variants. It checked:
+12.3 Verification
+-----------------
+
+This revision was checked with the top-level testbench (``make test``, both
+variants), where all 49 cases of the CI list passed. No case forces two
+readers to ask for a flush in the same cycle or a head or tail read to be
+held behind a write, and whether the traffic of the case list reached those
+paths was not checked. A SAT proof in Yosys (``sat -prove``), not part of the repository,
+showed the four-step window shifter equal to the indexed part-select for
+every offset up to 8, and the binary-step shifts of S2 equal to the plain
+shifts for every input. The same proof failed on a copy with one shifter
+step taken from the wrong slice.
+
+The previous revisions were also checked with a scratch testbench, not part
+of the repository, that drove ``qm`` and ``sram_ctrl`` with a pipelined ZBT
+model in both variants. It was not rerun for this revision. It checked:
 
 * packet order and contents over 60 random packets on 44 queues
 * 40 records of 900 to 1,600 bytes on one queue across pages, with the free

@@ -85,7 +85,9 @@ module qm #(
   logic [14:0] free_reserve;
   logic [4:0]  idle_shift;
   logic [31:0] weights;
-  logic [63:0] profile [16];
+  logic [2:0]  profile_we;
+  logic [3:0]  profile_index;
+  logic [23:0] profile_wdata;
   logic        lfsr_load;
   logic [31:0] lfsr_seed;
   logic [31:0] lfsr_state;
@@ -344,7 +346,9 @@ module qm #(
     .weights         (weights),
     .idle_shift      (idle_shift),
     .free_reserve    (free_reserve),
-    .profile         (profile),
+    .profile_we      (profile_we),
+    .profile_index   (profile_index),
+    .profile_wdata   (profile_wdata),
     .lfsr_load       (lfsr_load),
     .lfsr_seed       (lfsr_seed),
     .lfsr_state      (lfsr_state),
@@ -792,11 +796,30 @@ module qm #(
   assign splice_pages = flush_owned;
   assign alloc_req[1] = flush_state == F_ALLOC;
 
-  // a reader is released once the flush it asked for has finished
-  logic [3:0] rd_flush_seen;
-  always_comb
+  // A reader is released once the flush it asked for has finished. The
+  // finish is matched against each reader's own queue, so the pending vector
+  // is never indexed by a reader, and only one new request enters per cycle
+  // to keep a single decoder in front of the vector.
+  logic [3:0] rd_flush_seen, rd_flush_done;
+  logic       rd_flush_new;
+  logic [1:0] rd_flush_pick;
+  logic [6:0] rd_flush_new_queue;
+  logic       flush_finish;
+
+  always_comb begin
+    rd_flush_new  = 1'b0;
+    rd_flush_pick = 2'd0;
+    for (int p = 3; p >= 0; p--)
+      if (rd_flush_req[p] && !rd_flush_seen[p]) begin
+        rd_flush_new  = 1'b1;
+        rd_flush_pick = 2'(p);
+      end
+    rd_flush_new_queue = rd_flush_queue[rd_flush_pick];
     for (int p = 0; p < 4; p++)
-      rd_flush_ack[p] = rd_flush_req[p] && rd_flush_seen[p] && !flush_pending[rd_flush_queue[p]];
+      rd_flush_ack[p] = rd_flush_req[p] && rd_flush_seen[p] && rd_flush_done[p];
+  end
+
+  assign flush_finish = flush_state == F_WRITE_TAIL && tail_gnt[5];
 
   always_ff @(posedge core_clk or posedge rst)
     if (rst) begin
@@ -812,10 +835,12 @@ module qm #(
       flush_new_page   <= '0;
       flush_rd_pending <= 1'b0;
       rd_flush_seen    <= '0;
+      rd_flush_done    <= '0;
       scan_group       <= '0;
       port_flushing    <= '0;
     end else if (cancel) begin
       rd_flush_seen <= '0;
+      rd_flush_done <= '0;
       flush_state   <= F_IDLE;
       flush_pending <= '0;
       port_down_q   <= port_down;
@@ -832,12 +857,17 @@ module qm #(
           for (int b = 0; b < 4; b++)
             for (int c = 0; c < 8; c++)
               if (VARIANT != ACCESS || c < 4) flush_pending[{2'(p), 2'(b), 3'(c)}] <= 1'b1;
+      if (rd_flush_new) begin
+        flush_pending[rd_flush_new_queue] <= 1'b1;
+        rd_flush_seen[rd_flush_pick]      <= 1'b1;
+      end
       for (int p = 0; p < 4; p++)
-        if (rd_flush_req[p] && !rd_flush_seen[p]) begin
-          flush_pending[rd_flush_queue[p]] <= 1'b1;
-          rd_flush_seen[p]                 <= 1'b1;
-        end else if (rd_flush_ack[p]) begin
+        if (rd_flush_ack[p]) begin
           rd_flush_seen[p] <= 1'b0;
+          rd_flush_done[p] <= 1'b0;
+        end else if (flush_finish && rd_flush_queue[p] == flush_q
+                     && (rd_flush_seen[p] || (rd_flush_new && rd_flush_pick == 2'(p)))) begin
+          rd_flush_done[p] <= 1'b1;
         end
 
       case (flush_state)
@@ -1125,6 +1155,43 @@ module qm #(
 
   assign link_host_page = tbl_index;
 
+  // WRED profile writes and the read-back copy
+  always_comb begin
+    profile_we    = '0;
+    profile_index = reg_addr[7:4];
+    profile_wdata = reg_wdata[23:0];
+    if (reg_req && reg_we && reg_addr[15:8] == 8'h03 && reg_addr[3:2] != 2'd3)
+      profile_we[reg_addr[3:2]] = 1'b1;
+  end
+
+  logic [23:0] min_copy   [16];
+  logic [23:0] max_copy   [16];
+  logic [15:0] slope_copy [16];
+  logic [15:0] min_set, max_set, slope_set;
+  logic [23:0] min_read, max_read;
+  logic [15:0] slope_read;
+
+  always_ff @(posedge core_clk) begin
+    if (profile_we[0]) min_copy[profile_index]   <= profile_wdata;
+    if (profile_we[1]) max_copy[profile_index]   <= profile_wdata;
+    if (profile_we[2]) slope_copy[profile_index] <= profile_wdata[15:0];
+  end
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) begin
+      min_set   <= '0;
+      max_set   <= '0;
+      slope_set <= '0;
+    end else begin
+      if (profile_we[0]) min_set[profile_index]   <= 1'b1;
+      if (profile_we[1]) max_set[profile_index]   <= 1'b1;
+      if (profile_we[2]) slope_set[profile_index] <= 1'b1;
+    end
+
+  assign min_read   = min_set[reg_addr[7:4]] ? min_copy[reg_addr[7:4]] : 24'hFF_FFFF;
+  assign max_read   = max_set[reg_addr[7:4]] ? max_copy[reg_addr[7:4]] : 24'hFF_FFFF;
+  assign slope_read = slope_set[reg_addr[7:4]] ? slope_copy[reg_addr[7:4]] : 16'd0;
+
   logic        maint_wait_result;
   logic [31:0] reg_read_value;
 
@@ -1155,9 +1222,9 @@ module qm #(
           reg_read_value = 32'd0;
         else if (reg_addr[15:8] == 8'h03 && reg_addr[3:2] != 2'd3)
           case (reg_addr[3:2])
-            2'd0:    reg_read_value = {8'd0, profile[reg_addr[7:4]][23:0]};
-            2'd1:    reg_read_value = {8'd0, profile[reg_addr[7:4]][47:24]};
-            default: reg_read_value = {16'd0, profile[reg_addr[7:4]][63:48]};
+            2'd0:    reg_read_value = {8'd0, min_read};
+            2'd1:    reg_read_value = {8'd0, max_read};
+            default: reg_read_value = {16'd0, slope_read};
           endcase
     endcase
   end
@@ -1174,7 +1241,6 @@ module qm #(
       weights      <= 32'h9999_9999;
       lfsr_load    <= 1'b0;
       lfsr_seed    <= 32'hACE1_2345;
-      for (int p = 0; p < 16; p++) profile[p] <= {16'd0, 24'hFF_FFFF, 24'hFF_FFFF};
       tbl_sel        <= '0;
       tbl_index      <= '0;
       tbl_busy       <= 1'b0;
@@ -1243,13 +1309,6 @@ module qm #(
           default:
             if (reg_addr[15:8] == 8'h01 && reg_addr[7:4] == 4'd0)
               tbl_data[reg_addr[3:2]] <= reg_wdata;
-            else if (reg_addr[15:8] == 8'h03)
-              case (reg_addr[3:2])
-                2'd0: profile[reg_addr[7:4]][23:0]  <= reg_wdata[23:0];
-                2'd1: profile[reg_addr[7:4]][47:24] <= reg_wdata[23:0];
-                2'd2: profile[reg_addr[7:4]][63:48] <= reg_wdata[15:0];
-                default: ;
-              endcase
         endcase
       end
 

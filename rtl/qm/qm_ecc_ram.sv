@@ -6,7 +6,8 @@ module qm_ecc_ram #(
   parameter int WIDTH  = 32,
   parameter int DEPTH  = 128,
   parameter int ADDR_W = $clog2(DEPTH),
-  parameter int CHECKS = router_pkg::secded_checks(WIDTH)
+  parameter int CHECKS = router_pkg::secded_checks(WIDTH),
+  parameter bit BYPASS = 1'b1
 ) (
   input  logic              clk,
 
@@ -61,8 +62,18 @@ module qm_ecc_ram #(
     .uncorrectable (rd_uncorr)
   );
 
-  assign rd_data          = read_hit ? read_hit_data : rd_decoded;
-  assign rd_corrected     = !read_hit && rd_corr;
-  assign rd_uncorrectable = !read_hit && rd_uncorr;
+  // Without the bypass the owner must never read a word in the cycle after
+  // writing it.
+  if (BYPASS) begin : g_bypass
+    assign rd_data          = read_hit ? read_hit_data : rd_decoded;
+    assign rd_corrected     = !read_hit && rd_corr;
+    assign rd_uncorrectable = !read_hit && rd_uncorr;
+  end else begin : g_direct
+    logic unused_hit;
+    assign unused_hit       = ^{read_hit, read_hit_data};
+    assign rd_data          = rd_decoded;
+    assign rd_corrected     = rd_corr;
+    assign rd_uncorrectable = rd_uncorr;
+  end
 
 endmodule

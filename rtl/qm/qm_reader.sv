@@ -178,7 +178,18 @@ module qm_reader #(
 
   assign pop_word    = fifo_mem[fifo_rptr];
   assign window_bits = {window[0], window[1]};
-  assign window_view = window_bits[143 - 8*offset -: 64];
+
+  // The offset never exceeds 8, so the view is taken in four binary steps
+  // (8, 4, 2, 1 bytes) on shrinking slices. A plain indexed part-select
+  // maps as a 16-way multiplexer per bit, about half as large again.
+  logic [119:0] shift_eight;
+  logic [87:0]  shift_four;
+  logic [71:0]  shift_two;
+
+  assign shift_eight = offset[3] ? {window_bits[79:0], 40'd0} : window_bits[143:24];
+  assign shift_four  = offset[2] ? shift_eight[87:0]  : shift_eight[119:32];
+  assign shift_two   = offset[1] ? shift_four[71:0]   : shift_four[87:16];
+  assign window_view = offset[0] ? shift_two[63:0]    : shift_two[71:8];
   assign avail       = (window_words == 2'd0) ? 5'd0
                      : ((window_words == 2'd2) ? 5'd18 : 5'd9) - 5'(offset);
 
@@ -260,7 +271,8 @@ module qm_reader #(
   logic [6:0]  burst_q;
   logic [19:0] cmd_addr_q;
   logic [11:0] op_bytes_q;
-  logic [97:0] head_wdata_q;
+  logic [25:0] head_wdata_q;
+  logic        head_keep;
 
   assign cmd_req      = cmd_pending;
   assign cmd_addr     = cmd_addr_q;
@@ -281,7 +293,9 @@ module qm_reader #(
   logic [11:0] leftover;
   assign leftover = covered - need_end;
 
-  assign head_wdata = head_wdata_q;
+  // The head word field takes last_word as it stands, which does not move
+  // between the drain and the head write.
+  assign head_wdata = {head_wdata_q, last_word & {72{head_keep}}};
 
   logic next_pending;
   assign next_req  = state == R_NEXT && !next_pending;
@@ -395,6 +409,7 @@ module qm_reader #(
       cmd_addr_q   <= '0;
       op_bytes_q   <= '0;
       head_wdata_q <= '0;
+      head_keep    <= 1'b0;
       tpage        <= '0;
       tword        <= '0;
       tfill        <= '0;
@@ -605,7 +620,8 @@ module qm_reader #(
 
         R_FREE:      if (free_gnt) state <= R_FREE_OP;
         R_FREE_OP:   if (op_gnt) begin
-          head_wdata_q <= {fpage, 7'd0, 4'd0, 1'b0, 72'd0};
+          head_wdata_q <= {fpage, 7'd0, 4'd0, 1'b0};
+          head_keep    <= 1'b0;
           state        <= R_HEAD_PAGE;
         end
         R_HEAD_PAGE: if (head_gnt) state <= R_FETCH;
@@ -691,10 +707,11 @@ module qm_reader #(
           end
 
         R_PREP_HEAD: begin
+          head_keep <= leftover != '0;
           if (leftover == '0)
-            head_wdata_q <= {fpage, fword, 4'd0, 1'b0, 72'd0};
+            head_wdata_q <= {fpage, fword, 4'd0, 1'b0};
           else
-            head_wdata_q <= {fpage, fword - 7'd1, 4'(12'd9 - leftover), !last_local, last_word};
+            head_wdata_q <= {fpage, fword - 7'd1, 4'(12'd9 - leftover), !last_local};
           state <= R_WRITE_HEAD;
         end
 

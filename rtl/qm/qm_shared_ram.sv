@@ -27,7 +27,7 @@ module qm_shared_ram #(
   logic [WIDTH-1:0] ram_wdata, ram_rdata;
   logic             ram_corr, ram_uncorr;
 
-  qm_ecc_ram #(.WIDTH(WIDTH), .DEPTH(128)) u_ram (
+  qm_ecc_ram #(.WIDTH(WIDTH), .DEPTH(128), .BYPASS(1'b0)) u_ram (
     .clk              (clk),
     .wr_en            (ram_we),
     .wr_addr          (ram_waddr),
@@ -50,18 +50,29 @@ module qm_shared_ram #(
   logic [CLIENTS-1:0] read_q;
   logic             scrub_read_q;
 
+  // The RAM writes a cycle late and has no read bypass, so a read of the
+  // word written in the previous cycle waits one cycle.
+  logic               last_we;
+  logic [6:0]         last_waddr;
+  logic [CLIENTS-1:0] eligible;
+
   always_comb begin
+    for (int i = 0; i < CLIENTS; i++)
+      eligible[i] = req[i] && (we[i] || !(last_we && addr[i] == last_waddr));
+
     gnt         = '0;
     scrub_read  = 1'b0;
     scrub_write = 1'b0;
     for (int i = CLIENTS - 1; i >= 0; i--)
-      if (req[i]) begin
+      if (eligible[i]) begin
         gnt    = '0;
         gnt[i] = 1'b1;
       end
-    if (req == '0) begin
-      if (scrub_wb)                          scrub_write = 1'b1;
-      else if (scrub_pending && !scrub_wait) scrub_read  = 1'b1;
+    if (eligible == '0) begin
+      if (scrub_wb)
+        scrub_write = 1'b1;
+      else if (scrub_pending && !scrub_wait && !(last_we && scrub_addr == last_waddr))
+        scrub_read  = 1'b1;
     end
 
     ram_we    = 1'b0;
@@ -86,6 +97,8 @@ module qm_shared_ram #(
   // --------------------------------------------------------------------------
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      last_we       <= 1'b0;
+      last_waddr    <= '0;
       read_q        <= '0;
       scrub_read_q  <= 1'b0;
       rvalid        <= '0;
@@ -99,6 +112,8 @@ module qm_shared_ram #(
       ecc_corrected     <= 1'b0;
       ecc_uncorrectable <= 1'b0;
     end else begin
+      last_we      <= ram_we;
+      last_waddr   <= ram_waddr;
       read_q       <= gnt & ~we;
       scrub_read_q <= scrub_read;
       rvalid       <= read_q;

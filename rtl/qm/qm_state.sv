@@ -27,7 +27,9 @@ module qm_state #(
   input  logic [31:0] weights,
   input  logic [4:0]  idle_shift,
   input  logic [14:0] free_reserve,
-  input  logic [63:0] profile [16],
+  input  logic [2:0]  profile_we,
+  input  logic [3:0]  profile_index,
+  input  logic [23:0] profile_wdata,
   input  logic        lfsr_load,
   input  logic [31:0] lfsr_seed,
   output logic [31:0] lfsr_state,
@@ -147,6 +149,34 @@ module qm_state #(
   );
 
   // --------------------------------------------------------------------------
+  // WRED profiles
+  // --------------------------------------------------------------------------
+  // The profile fields sit in distributed RAM, min_th and slope read at S2
+  // and max_th at S3. The RAM has no reset, so a field not written since
+  // reset reads as its reset value (thresholds all ones, slope 0).
+  logic [23:0] min_ram   [16];
+  logic [23:0] max_ram   [16];
+  logic [15:0] slope_ram [16];
+  logic [15:0] min_set, max_set, slope_set;
+
+  always_ff @(posedge clk) begin
+    if (profile_we[0]) min_ram[profile_index]   <= profile_wdata;
+    if (profile_we[1]) max_ram[profile_index]   <= profile_wdata;
+    if (profile_we[2]) slope_ram[profile_index] <= profile_wdata[15:0];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      min_set   <= '0;
+      max_set   <= '0;
+      slope_set <= '0;
+    end else begin
+      if (profile_we[0]) min_set[profile_index]   <= 1'b1;
+      if (profile_we[1]) max_set[profile_index]   <= 1'b1;
+      if (profile_we[2]) slope_set[profile_index] <= 1'b1;
+    end
+
+  // --------------------------------------------------------------------------
   // S1: decode and forward
   // --------------------------------------------------------------------------
   logic        last_we;
@@ -197,17 +227,40 @@ module qm_state #(
   logic        decay2;
   logic signed [32:0] avg_delta2;
   logic [3:0]  weight2;
-  logic [63:0] profile2;
+  logic [3:0]  profile2;
+  logic [23:0] min_th2;
+  logic [15:0] slope2;
   logic signed [24:0] over2;
+
+  // Both shifts are written as binary steps. A plain variable shift of the
+  // average came out twice as large after mapping.
+  function automatic logic [31:0] shift_right(input logic [31:0] value, input logic [4:0] amount);
+    logic [31:0] v;
+    v = value;
+    for (int k = 0; k < 5; k++)
+      if (amount[k]) v = v >> (1 << k);
+    return v;
+  endfunction
+
+  function automatic logic signed [32:0] shift_signed(input logic signed [32:0] value,
+                                                      input logic [3:0] amount);
+    logic signed [32:0] v;
+    v = value;
+    for (int k = 0; k < 4; k++)
+      if (amount[k]) v = v >>> (1 << k);
+    return v;
+  endfunction
 
   always_comb begin
     weight2      = weights[4*s2.queue_id[2:0] +: 4];
     decay2       = st2.depth == '0 && st2.avg != '0;
-    avg_decayed2 = decay2 ? st2.avg >> decay_shift2 : st2.avg;
+    avg_decayed2 = shift_right(st2.avg, decay2 ? decay_shift2 : 5'd0);
     avg_delta2   = $signed({1'b0, st2.depth, 8'd0}) - $signed({1'b0, avg_decayed2});
-    avg_new2     = avg_decayed2 + 32'(avg_delta2 >>> weight2);
-    profile2     = profile[{s2.queue_id[2:0], s2.color[0]}];
-    over2        = $signed({1'b0, avg_new2[31:8]}) - $signed({1'b0, profile2[23:0]});
+    avg_new2     = avg_decayed2 + 32'(shift_signed(avg_delta2, weight2));
+    profile2     = {s2.queue_id[2:0], s2.color[0]};
+    min_th2      = min_set[profile2] ? min_ram[profile2] : 24'hFF_FFFF;
+    slope2       = slope_set[profile2] ? slope_ram[profile2] : 16'd0;
+    over2        = $signed({1'b0, avg_new2[31:8]}) - $signed({1'b0, min_th2});
   end
 
   // --------------------------------------------------------------------------
@@ -217,7 +270,7 @@ module qm_state #(
   logic [31:0] time3;
   logic [31:0] avg3;
   logic [23:0] level3;
-  logic [63:0] profile3;
+  logic [3:0]  profile3;
   logic [23:0] max_th3;
   logic signed [24:0] over3;
   logic [15:0] slope3;
@@ -231,8 +284,8 @@ module qm_state #(
 
   always_comb begin
     level3     = avg3[31:8];
-    profile3   = profile[{s3.queue_id[2:0], s3.color[0]}];
-    max_th3    = profile3[47:24];
+    profile3   = {s3.queue_id[2:0], s3.color[0]};
+    max_th3    = max_set[profile3] ? max_ram[profile3] : 24'hFF_FFFF;
     below3     = over3 < 0;
     product3   = 40'(over3[23:0]) * 40'(slope3);
     above3     = level3 >= max_th3;
@@ -382,7 +435,7 @@ module qm_state #(
     avg3  <= avg_new2;
     decay3 <= decay2;
     over3  <= over2;
-    slope3 <= profile2[63:48];
+    slope3 <= slope2;
 
     st4       <= st3;
     time4     <= time3;
@@ -401,7 +454,7 @@ module qm_state #(
   // Write-back, results and global counters
   // --------------------------------------------------------------------------
   logic unused_bits;
-  assign unused_bits = ^{product4[7:0], free_gain4[15], s4.color, profile3[23:0], profile3[63:48], profile2[47:24]};
+  assign unused_bits = ^{product4[7:0], free_gain4[15], s4.color};
 
   logic write4;
   assign write4 = s4.valid && s4.kind != OP_READ && !(s4.kind == OP_DEQ && !ok4);
