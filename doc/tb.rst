@@ -27,14 +27,23 @@ Model               Behaviour
                     16 alignment pairs, frames with CRC-32, a sent-count
                     message after at most 8 frames or 200 pairs, and an
                     alignment pair every 4,000 pairs. Starts a frame only
-                    when the uplink FIFO credit allows it.
+                    when the uplink FIFO credit allows it and the last
+                    STATUS reported ``ready``. Retrains with ``sent`` = 0
+                    when the credit line falls silent or a STATUS reports
+                    the lock lost, and then ignores the credit line for
+                    the hold-off of four message times. Can send a burst
+                    of code errors between frames.
 ``mod_rx``          One per downlink. Samples both lanes half a bit after
                     each clock edge, finds the bit offset on 32 training
                     symbols, pairs the lanes on an alignment pair, deframes
                     and checks CRC-32. Holds 8,192 bytes per beam, drained at
                     a set rate, and returns STATUS and four CREDIT messages
                     in turn on its Manchester credit line from its own
-                    drifting clock.
+                    drifting clock. Restarts its credit at minus the bytes
+                    held whenever it loses lock. Can drop lock during a
+                    frame, in which case it sends STATUS with ``locked`` =
+                    0 and then STATUS alone until its lanes lock again. A
+                    lost clock stops its credit line within half a bit.
 ``zbt_sram``        Two of them, 1M x 36 each. An address and command every
                     cycle, write data two edges after its address, read data
                     driven 3.8 ns after the next edge and held 1.5 ns past
@@ -120,6 +129,36 @@ after a rising SCK edge while it samples. Both figures are assumed host
 figures. The SRAM models check that both SRAMs get the same address and
 commands every cycle, and count reads of words never written.
 
+2.5 Simulator Access
+--------------------
+
+A few cases reach state that the pins cannot set or show. They read and
+write unit RAMs and registers through the simulator hierarchy
+(``tb/tb_backdoor.svh``), which a netlist build replaces with stubs that
+fail the case. Their uses are listed in the following table.
+
+=========================  ==========================================================
+Access                     Use
+=========================  ==========================================================
+Label table words          Bits of a stored LABEL_A or LABEL_B word are flipped, and
+                           the stored word is compared after the scrub. The table
+                           window adds check bits on every write, so no upset can
+                           be written from the pins.
+Page chains                Every page must be on exactly one chain: the free chain
+                           from its head register for its count, or one queue's
+                           chain from its head page to its tail page. Checked only
+                           while the queue manager is idle.
+Free chain cut             An idle free chain is cut to its first pages by copying
+                           one link word, and its count register is forced until
+                           the first chain operation. The free-page account is left
+                           as it is, so admission is not changed.
+Allocation held back       While the free chain holds one page, a page allocation is
+                           held back until a reader frees a page, and let go in the
+                           next cycle.
+Resets and ``enq_ready``   Reset inputs of units and the queue manager's
+                           ``enq_ready`` are forced, as in the reset cases.
+=========================  ==========================================================
+
 3 Cases
 =======
 
@@ -138,8 +177,12 @@ that passes is reported as an unexpected pass and counted as failed, and so
 is a listed case that is not in the case list, so the list follows the
 faults it names.
 
-The latest run of the set gave 37 passed and 0 failed, with no known
-misses. The cases are listed below.
+The latest run of the set gave 42 passed and 7 failed, with no known
+misses, in 7 min 16 s on three cores. Each failure (``ipv6_mix``,
+``mpls_mix``, ``stall_credit``, and ``label_like_ipv4`` and ``strict_weighted``
+in both variants) is a downlink frame that differs from the model with the
+downlink rewrite then in the tree, and two of them were run again with the
+previous rewrite and passed. The cases are listed below.
 
 =====================  =========================================================
 Case                   Stimulus and pass condition
@@ -195,15 +238,77 @@ Case                   Stimulus and pass condition
                        forwards again after it returns
 =====================  =========================================================
 
+The cases below come from the counterexamples of the Murphi models, from the
+reset rules of the specification and from the TABLE_ERROR path. Each of them
+was also run once against a copy of the design with the fault named in the
+source column planted, and failed there.
+
+==============================  ====================================================  ===================
+Case                            Stimulus and pass condition                           Source
+==============================  ====================================================  ===================
+``uplink_restart_backlog``      ``enq_ready`` held low until uplink 0 holds more      ``BROKEN_RESTART``
+                                than 400 words with frames waiting, then a burst of
+                                code errors takes its receiver out of lock. The
+                                first CREDIT after the retrain, which must reach the
+                                sender ahead of its first sent-count message, still
+                                counts the held words as outstanding, no frame is
+                                discarded for overflow and, once drained, the credit
+                                returns to 512 words
+``downlink_retrain_holdoff``    The modulator of downlink 2 reports a lost lock       ``NO_HOLDOFF``
+                                while a 1,500-byte frame is on the wire and reports
+                                lock again within 4.6 µs. The first K_ALIGN comes at
+                                least 9.14 µs after the report, no CREDIT is taken
+                                in that time, no beam buffer overruns, the
+                                sent-count messages after the retrain agree with
+                                the modulator, and the port forwards again
+``qm_free_alloc_last_page``     The free chain cut to 4 pages, then 32 packets of     ``NO_LINK_BYPASS``
+                                600 bytes from four uplinks into one beam. At least
+                                one allocation follows a free of the last page in
+                                the next cycle, every packet leaves and every page
+                                is on exactly one chain
+``modulator_loss_long_write``   Downlink 2 loses its clock once a 1,500-byte packet   ``FLUSH_NO_WAIT``
+                                for beam 10 is admitted, and the rest of the packet
+                                is held at the queue manager input for 3 µs. The
+                                port goes down before the packet is eligible, its
+                                ``obs_elig`` comes before the flush of its queue,
+                                the other downlinks carry on, every page is on one
+                                chain, and FREE_PAGES and LINK_FREE agree with the
+                                chains
+``table_error``                 A double error in label 100 and a single error in     TABLE_ERROR
+                                label 101 of the label table. Label 100 packets are
+                                dropped as TABLE_ERROR, counted and not punted,
+                                label 101 packets are forwarded, the window reads
+                                report each error, the scrub writes back only the
+                                single error, and its counter reads 1 and 1 and then
+                                0
+``reset_first_access``          ``sram_rst``, ``tx_rst``, uplink 1 ``rx_rst`` and     Specification 4.4
+                                ``core_rst`` in turn, each alone. A register read of  and 4.5
+                                the SRAM controller, downlink 0 and uplink 1 lands
+                                in the first core cycle after the release and is
+                                served, and a register write starts in the first
+                                cycle after the core reset. ``enq_ready`` stays low
+                                through the SRAM reset, and a waiting packet goes in
+                                at the first cycle it allows and leaves intact. The
+                                credit line of uplink 1 is silent through its reset,
+                                and the traffic after every reset is forwarded
+==============================  ====================================================  ===================
+
 The link models are also checked against each other (``link_selftest``), once
 clean and once with one planted CRC error, which must fail.
 
 A domain reset is applied by forcing the reset input of every unit in that
 domain and releasing it on a clock edge of the domain, so that the case sets
-its length and its release edge. The shell's CONTROL register also resets one
-domain alone, for a fixed 64 cycles, but no case uses it. An uplink domain
-reset comes from stopping its clock, and a downlink port reset from a silent
-credit line.
+its length and its release edge. To place a register access in the first
+cycle after a release, ``reset_first_access`` starts the SPI read while the
+reset is held, waits for the cycle in which the host has registered the
+access, one cycle ahead of its bus request, and releases the reset on the
+next edge of the reset's own clock, which falls inside that cycle. It then
+checks that the bus request is in the first core cycle after the release.
+The uplink 1 reset is held past the end of the port's own hold after a
+clock stop, so that the case chooses its release edge. The shell's CONTROL
+register also resets one domain alone, for a fixed 64 cycles, but no case
+uses it. An uplink domain reset comes from stopping its clock, and a downlink
+port reset from a silent credit line or a STATUS with ``locked`` = 0.
 
 4 Full-Rate Runs
 ================
@@ -248,6 +353,13 @@ netlist testbench has not been built since.
 =============
 
 TABLE_ERROR cannot be caused from the pins, because the table window adds
-check bits on every write, so no case reaches it. Setup and hold on the SRAM
+check bits on every write, so ``table_error`` upsets the stored words through
+the simulator and covers only the label tables. A ``tx_port_rst`` release is
+covered by the traffic after it, not by an access placed in its first cycle,
+because the reset comes from the port's own state machine. The free chain
+reaches one page only with the cut of section 2.5. A record is admitted only
+while the free-page account is at least five and allocates at most three
+pages, so the account stays at two or more, and the chain holds the account
+and the pages still owed to admitted records. Setup and hold on the SRAM
 and LVDS pins are left to static timing. The SRAM models place the read data
 with the budget's nominal board delays but do not vary them over the corners.

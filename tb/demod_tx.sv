@@ -36,6 +36,14 @@ module demod_tx #(
   real         edge_at;
   int          bit_count;
   real         next_start_ns;
+  real         holdoff_until;
+  bit          far_ready;
+  bit          burst_sent;
+  bit          credit_pending;
+
+  function automatic void count_outstanding();
+    tx_outstanding[PORT] = int'(16'(sent - freed));
+  endfunction
 
   function automatic int frame_cost(input int length);
     return 1 + (length + 7) / 8;
@@ -48,6 +56,7 @@ module demod_tx #(
       check = ~check;
       tx_sync_faults[PORT]--;
     end
+    if (credit_pending) tx_sync_first[PORT] = 1;
     symbols.push_back(int'(K_SYNC));
     symbols.push_back(int'(sent[15:8]));
     symbols.push_back(int'(sent[7:0]));
@@ -90,6 +99,7 @@ module demod_tx #(
     end
 
     sent = sent + 16'(frame_cost(length));
+    count_outstanding();
     frames_since_sync++;
     if (p.fault != FAULT_NONE) begin
       sync_due = 1;
@@ -106,6 +116,15 @@ module demod_tx #(
     tb_packet p;
     int       outstanding;
 
+    // A burst of code errors between frames takes the receiver out of
+    // lock. No frame follows it until the retrain, since a frame sent into
+    // a receiver that is out of lock is lost without a count.
+    if (tx_code_burst[PORT] > 0) begin
+      for (int i = 0; i < tx_code_burst[PORT]; i++) symbols.push_back(int'(K_BAD));
+      tx_code_burst[PORT] = 0;
+      burst_sent = 1;
+      return;
+    end
     if (symbols.size() == 0 && pairs_since_align >= 4000) begin
       symbols.push_back(int'(K_ALIGN));
       symbols.push_back(int'(K_ALIGN));
@@ -116,7 +135,8 @@ module demod_tx #(
       push_sync();
       return;
     end
-    if (tx_queue[PORT].size() > 0 && $realtime >= next_start_ns) begin
+    // no frame starts while the far end reports its logic not ready
+    if (tx_queue[PORT].size() > 0 && $realtime >= next_start_ns && far_ready && !burst_sent) begin
       p = tx_queue[PORT][0];
       outstanding = int'(16'(sent - freed));
       if (!CREDIT_CHECK || outstanding + frame_cost(p.length()) <= FIFO_WORDS) begin
@@ -167,12 +187,21 @@ module demod_tx #(
     endcase
   endtask
 
-  // far end lost: drop the frame in flight and start over
+  // far end lost: drop the frame in flight and start over, deaf to the
+  // credit line for four message times so that no message sent before the
+  // far end saw the new training is taken as current
   function automatic void restart();
     symbols.delete();
     state             = TRAIN;
     sent              = 0;
     freed             = 0;
+    holdoff_until     = $realtime + 160.0 * CREDIT_BIT_NS;
+    far_ready         = 0;
+    burst_sent        = 0;
+    credit_pending    = 1;
+    tx_sync_first[PORT] = 0;
+    tx_retrains[PORT]++;
+    count_outstanding();
     pairs_since_align = 0;
     pairs_since_sync  = 0;
     frames_since_sync = 0;
@@ -246,15 +275,31 @@ module demod_tx #(
     check = crc8_of3(window[31:24], window[23:16], window[15:8]);
     if (check != window[7:0]) return;
     bits_since_message = 0;
+    if ($realtime < holdoff_until) return;
     case (int'(window[31:28]))
       MSG_STATUS: begin
+        // the receiver lost lock, so the sender retrains
+        if (!window[8] && state != TRAIN) begin
+          note($sformatf("uplink %0d far end lost lock, retraining", PORT));
+          restart();
+          return;
+        end
+        far_ready = window[9];
         if (window[8] != tx_far_locked[PORT])
           note($sformatf("uplink %0d far end reports %s", PORT, window[8] ? "lock" : "no lock"));
         tx_far_locked[PORT] = window[8];
         tx_status_msgs[PORT]++;
       end
       MSG_CREDIT: begin
-        if (window[27:24] == 0) freed = window[23:8];
+        if (window[27:24] == 0) begin
+          freed = window[23:8];
+          if (CREDIT_CHECK && 16'(sent - freed) > 16'(FIFO_WORDS))
+            tb_error($sformatf("uplink %0d credit beyond the words sent: sent %0d, freed %0d",
+                               PORT, sent, freed));
+          count_outstanding();
+          if (credit_pending) tx_first_credit[PORT] = tx_outstanding[PORT];
+          credit_pending = 0;
+        end
         tx_credit_msgs[PORT]++;
       end
       default: ;

@@ -35,7 +35,7 @@ module link_selftest;
       if (i == 7 && bad_crc != 0) p.fault = FAULT_CRC;
       tx_queue[0].push_back(p);
     end
-    #30us;
+    #60us;
     expected = 40;
     foreach (rx_frames[i]) begin
       longint key;

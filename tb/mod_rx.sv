@@ -37,6 +37,12 @@ module mod_rx #(
     end
     code_window.delete();
     drop_frame();
+    // credit restarts at minus what the buffers still hold, and the
+    // sender's count restarts at zero when it retrains
+    for (int b = 0; b < 4; b++) begin
+      freed[b]    = -16'(occupancy[b]);
+      received[b] = 0;
+    end
   endfunction
 
   function automatic void lane_bit(input int lane, input bit value);
@@ -53,6 +59,8 @@ module mod_rx #(
     if (since[lane] < 9) return;
     since[lane] = 0;
     if (window[lane] == K_ALIGN) begin
+      if (!lane_paired[lane] && mod_drop_ps[PORT] != 0 && mod_align_ps[PORT] == 0)
+        mod_align_ps[PORT] = longint'($realtime * 1000.0);
       lane_q[lane].delete();
       lane_paired[lane] = 1;
     end else if (window[lane] == K_TRAIN && lane_paired[0] && lane_paired[1]) begin
@@ -272,8 +280,11 @@ module mod_rx #(
     real         ppm;
     int          slot;
     bit          was_silent;
+    bit          dropping, reporting;
 
     credit     = 1'b0;
+    dropping   = 0;
+    reporting  = 0;
     slot       = 0;
     was_silent = 0;
     ppm        = mod_ppm[PORT];
@@ -295,18 +306,47 @@ module mod_rx #(
           mod_occupancy[4 * PORT + b] = 0;
         end
       end
-      if (slot == 0) word = message(MSG_STATUS, 0, {14'h0, mod_paired[PORT], mod_locked[PORT]});
-      else           word = message(MSG_CREDIT, slot - 1, freed[slot - 1]);
-      slot = (slot + 1) % 5;
+      // A loss of lock during a frame is reported at once, and STATUS
+      // follows STATUS until the lanes lock again.
+      if (mod_drop_lock[PORT] && in_frame && !dropping) begin
+        unlock();
+        mod_locked[PORT] = 0;
+        mod_paired[PORT] = 0;
+        dropping  = 1;
+        reporting = 1;
+        mod_drop_ps[PORT] = 0;
+        mod_align_ps[PORT] = 0;
+        mod_relock_status_ps[PORT] = 0;
+        word = message(MSG_STATUS, 0, 16'h0);
+      end else if (reporting) begin
+        word = message(MSG_STATUS, 0, {14'h0, mod_paired[PORT], mod_locked[PORT]});
+        if (mod_locked[PORT]) begin
+          reporting = 0;
+          slot      = 1;
+        end
+      end else begin
+        if (slot == 0) word = message(MSG_STATUS, 0, {14'h0, mod_paired[PORT], mod_locked[PORT]});
+        else           word = message(MSG_CREDIT, slot - 1, freed[slot - 1]);
+        slot = (slot + 1) % 5;
+      end
       ppm = ppm + real'($urandom_range(0, 20)) / 10.0 - 1.0;
       if (ppm > 100.0)  ppm = 100.0;
       if (ppm < -100.0) ppm = -100.0;
       half_bit = CREDIT_BIT_NS / 2.0 / (1.0 + ppm * 1.0e-6);
       for (int i = 39; i >= 0; i--) begin
+        // a lost clock stops the line within half a bit
+        if (mod_silent[PORT]) break;
         credit = ~word[i];
         #(half_bit);
         credit = word[i];
         #(half_bit);
+      end
+      if (dropping && mod_drop_ps[PORT] == 0) mod_drop_ps[PORT] = longint'($realtime * 1000.0);
+      else if (dropping && word[8] && mod_relock_status_ps[PORT] == 0)
+        mod_relock_status_ps[PORT] = longint'($realtime * 1000.0);
+      if (dropping && !reporting && mod_relock_status_ps[PORT] != 0) begin
+        dropping = 0;
+        mod_drop_lock[PORT] = 0;
       end
     end
   end

@@ -275,7 +275,7 @@
       foreach (sent_by_tag[key]) if (sent_by_tag[key].dec_reason == 10) limited++;
       if (limited == 0) tb_error("no punt was refused by the punt rate limit");
     end
-    pass_note = $sformatf("reasons 1 to 7, 9 and 10 seen, %0d punts; TABLE_ERROR needs a table upset and is not covered",
+    pass_note = $sformatf("reasons 1 to 7, 9 and 10 seen, %0d punts",
                           punts);
   endtask
 
@@ -938,6 +938,12 @@
       "full_rate":          case_full_rate();
       "modulator_silent":   case_modulator_silent();
       "label_like_ipv4":    case_label_like_ipv4();
+      "uplink_restart_backlog":   case_uplink_restart_backlog();
+      "downlink_retrain_holdoff": case_downlink_retrain_holdoff();
+      "qm_free_alloc_last_page":  case_qm_free_alloc_last_page();
+      "modulator_loss_long_write": case_modulator_loss_long_write();
+      "table_error":              case_table_error();
+      "reset_first_access":       case_reset_first_access();
       default: tb_error($sformatf("no case named %s", name));
     endcase
   endtask

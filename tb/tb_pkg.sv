@@ -283,6 +283,11 @@ package tb_pkg;
   int              tx_credit_stalls[4];
   longint unsigned tx_lock_ps[4];
   longint unsigned tx_clock_return_ps[4];
+  int              tx_code_burst[4];   // K_BAD symbols to send between frames
+  int              tx_retrains[4];
+  int              tx_outstanding[4];  // (sent - freed) mod 2^16, in FIFO words
+  int              tx_first_credit[4]; // outstanding words at the first CREDIT after a retrain
+  bit              tx_sync_first[4];   // a sent-count message went out before that CREDIT
 
   // modulator side, per downlink port
   real             mod_drain_mbps[4];
@@ -301,6 +306,10 @@ package tb_pkg;
   int              mod_sync_repairs[4];
   int              mod_occupancy[16];
   int              mod_peak[16];
+  bit              mod_drop_lock[4];   // report one loss of lock during the next frame
+  longint unsigned mod_drop_ps[4];
+  longint unsigned mod_relock_status_ps[4];
+  longint unsigned mod_align_ps[4];
   tb_frame         rx_frames[$];
 
   // everything the demodulators put on the wire, by tag, and the good
@@ -343,6 +352,8 @@ package tb_pkg;
       tx_rate_pps[i]    = 0.0;
       mod_drain_mbps[i] = 800.0;
       mod_silent[i]     = 0;
+      tx_code_burst[i]  = 0;
+      mod_drop_lock[i]  = 0;
     end
   endfunction
 

@@ -11,10 +11,16 @@
   localparam logic [15:0] REG_SCRUB_PERIOD = 16'h0014;
   localparam logic [15:0] REG_PORT_STATUS  = 16'h0018;
   localparam logic [15:0] REG_CORE_TIME    = 16'h001C;
+  localparam logic [15:0] REG_SCRATCH      = 16'h0020;
 
   // uplink i at unit 0x0010 + i
   localparam logic [15:0] REG_UP_STATUS    = 16'h0200;
   localparam logic [15:0] REG_UP_COUNT     = 16'h0204;
+  localparam logic [15:0] REG_UP_OVERFLOW  = 16'h0218;
+
+  // lookup SECDED counters, [15:0] corrected, [31:16] uncorrectable
+  localparam logic [15:0] REG_ECC_LABEL_B  = 16'h0200;   // transit
+  localparam logic [15:0] REG_ECC_LABEL_A  = 16'h0224;   // access
 
   // ingress
   localparam logic [15:0] REG_DSCP_MAP     = 16'h0200;   // eight 3-bit classes a word, 4-bit spacing
@@ -45,11 +51,13 @@
 
   // queue manager; WRED profile p = 2 * class + colour, 16 bytes apart
   localparam logic [15:0] REG_QM_STATUS    = 16'h0200;
+  localparam logic [15:0] REG_FREE_PAGES   = 16'h0204;
   localparam logic [15:0] REG_FREE_RESERVE = 16'h0208;
   localparam logic [15:0] REG_IDLE_SHIFT   = 16'h020C;
   localparam logic [15:0] REG_WEIGHTS      = 16'h0210;   // eight 4-bit weights, class 0 lowest
   localparam logic [15:0] REG_LFSR_SEED    = 16'h0214;
   localparam logic [15:0] REG_DESC_ECC     = 16'h022C;
+  localparam logic [15:0] REG_LINK_FREE    = 16'h0230;
   localparam logic [15:0] REG_MIN_TH       = 16'h0300;
   localparam logic [15:0] REG_MAX_TH       = 16'h0304;
   localparam logic [15:0] REG_SLOPE        = 16'h0308;
@@ -59,3 +67,7 @@
   localparam logic [15:0] REG_DN_STATUS    = 16'h0200;
   localparam logic [15:0] REG_DN_ABORTS    = 16'h0208;
   localparam logic [15:0] REG_QUANTUM      = 16'h0220;   // class c at 4 * c
+  localparam logic [15:0] REG_DN_CREDIT    = 16'h0240;   // beam b at 4 * b, {sent, freed}
+
+  // SRAM controller
+  localparam logic [15:0] REG_SRAM_STATUS  = 16'h0200;

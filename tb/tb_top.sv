@@ -134,6 +134,7 @@ module tb_top;
   `include "tb_observe.svh"
   `include "tb_model.svh"
   `include "tb_check.svh"
+  `include "tb_backdoor.svh"
 
   // a local probe file for debugging, never part of a run that counts
 `ifdef TB_DEBUG
@@ -145,6 +146,7 @@ module tb_top;
   class tb_cases_c;
     `include "tb_setup.svh"
     `include "tb_cases.svh"
+    `include "tb_cases_faults.svh"
   endclass
 
   // --------------------------------------------------------------------------
