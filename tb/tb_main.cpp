@@ -6,6 +6,12 @@
 
 #include <verilated.h>
 
+#ifdef TB_COVERAGE
+#include <string>
+#include <unistd.h>
+#include <verilated_cov.h>
+#endif
+
 #include "Vtb_top.h"
 
 int main(int argc, char** argv) {
@@ -19,6 +25,14 @@ int main(int argc, char** argv) {
         if (!top->eventsPending()) break;
         context->time(top->nextTimeSlot());
     }
+
+#ifdef TB_COVERAGE
+    // cases of one variant run side by side in one folder, so each writes
+    // its own data file named by case and process
+    std::string name = context->commandArgsPlusMatch("case=");
+    name = name.empty() ? "smoke" : name.substr(6);
+    context->coveragep()->write(("coverage_" + name + "_" + std::to_string(getpid()) + ".dat").c_str());
+#endif
 
     // a testbench that runs out of events has hung, so it has no verdict
     if (!context->gotFinish()) {
