@@ -1,0 +1,103 @@
+# Line Coverage of the CI Set
+
+Written by hand. `make coverage` builds the top-level testbench of both
+variants with Verilator line coverage (`--coverage-line`, no toggle
+coverage) in `build/coverage/`, runs every case of the CI list except the
+link self-test, merges the data with `verilator_coverage` and counts the
+lines of the files under `rtl/` that carry a coverage point. A line counts as
+covered when any case executed it at least once. `tb/` and `sim/primitives/`
+are not counted. The target fails when the figure is below 90 % and when it
+cannot be made, for example when a variant wrote no coverage data or the
+merged file has a line that does not parse.
+
+## 1 Result
+
+Two runs were made. The first was on commit 5eda54c with no file under `rtl/`
+or `tb/` modified, using `make coverage BUILD=build/measure
+COV_BUILD_JOBS=1` (cases three at a time). The second used the same command
+on the work tree at that commit about an hour later, when 17 files under
+`rtl/` and several testbench files had been changed and the CI list had grown
+to 47 cases. Its build read the copy of `rtl/` taken at its start. The
+figures of both runs are listed below.
+
+| Figure | Commit 5eda54c | Work tree |
+|---|---:|---:|
+| Cases passed, failed, known misses | 35, 0, 0 | 44, 1, 2 |
+| Data files merged | 35 | 47 |
+| RTL lines with a coverage point | 4,806 | 4,888 |
+| Lines covered | 4,435 | 4,579 |
+| Line coverage | 92.28 % | 93.68 % |
+| Target | 90 % | 90 % |
+| Wall clock | 7 min 40 s | 12 min 28 s |
+
+The failed case of the second run was `access/reset_tx` (6 expected packets
+never left a downlink), on design files then under change. Its coverage data
+was merged with the rest.
+
+Both figures meet the target. The ten files with the lowest coverage on
+commit 5eda54c are listed below, with what their uncovered lines do. On the
+work tree `lookup_ffnodes.sv` had been removed, `host.sv` rose to 94.7 % and
+`qm_link.sv` to 89.1 %, and `policer.sv` (90.8 %) and `lookup_leaf.sv`
+(91.7 %) entered the ten lowest.
+
+| File | Lines | Covered | Coverage | Uncovered lines |
+|---|---:|---:|---:|---|
+| `rtl/common/secded_dec.sv` | 13 | 0 | 0.0 % | Constant function that builds the check masks, run only at elaboration |
+| `rtl/common/secded_enc.sv` | 14 | 0 | 0.0 % | The same constant function in the encoder |
+| `rtl/lookup/lookup_ffnodes.sv` | 49 | 35 | 71.4 % | Host table window on the flop-held trie nodes, scrub write-back after a corrected error, counter clear on read |
+| `rtl/ingress/ingress_output.sv` | 193 | 155 | 80.3 % | Host injection states (`INJ_READ_HIGH` to `INJ_SEND`), the IPv6 pop rewrite, a pop whose packet ends in its first word |
+| `rtl/qm/qm_link.sv` | 175 | 150 | 85.7 % | Scrub write-back of a corrected link word, host reads of the link table, a splice or free onto an empty or one-page free chain |
+| `rtl/qm/qm.sv` | 530 | 460 | 86.8 % | Table window on the queue counters, limits, state, link, head and tail tables, the LFSR seed, ECC counter and free-reserve registers |
+| `rtl/shell/host.sv` | 150 | 131 | 87.3 % | Register-bus time-out, the IRQ mask, scrub period, port status, core time and scratch registers, a scrub period of zero |
+| `rtl/shell/router_top.sv` | 9 | 8 | 88.9 % | The domain reset started from the CONTROL register |
+| `rtl/qm/qm_shared_ram.sv` | 65 | 58 | 89.2 % | Scrub write-back after a corrected error |
+| `rtl/lookup/lookup.sv` | 307 | 275 | 89.6 % | Table window decode of the IPv4 and IPv6 node tables and the default routes |
+
+Most uncovered lines belong to host access paths that no case uses (table
+reads, injection, several shell registers) and to scrub write-backs, which
+need a single-bit upset in a table RAM. The SECDED mask functions are counted
+as uncovered because Verilator places a coverage point in a constant function
+that never runs in simulation. They were kept in the figure, so it is a lower
+bound.
+
+Verilator places line coverage points in procedural code only, so
+continuous assignments are not in the figure. Six design files carry no
+coverage point at all. `router_pkg.sv`, `ingress_pkg.sv` and `router_core.sv`
+hold only declarations and connections, `sram_clkout.sv` has only continuous
+assignments in simulation, `lookup_dp16kd.sv` only declares the block RAM cell
+for synthesis, and `sync_pulse.sv` is instantiated nowhere.
+
+## 2 Parser Check
+
+`make coverage-parser-check` runs first in `make coverage`. It feeds the
+report script five inputs from `tests/cases/coverage/` and one missing file.
+Data cut inside its last record, data with no design file and a missing file
+must end with exit status 2, data at 66.67 % must be reported with its figure
+and exit status 1, and data at exactly 90 % must pass. The check was seen to
+fail on two planted faults in copies of the script.
+
+| Script | Result |
+|---|---|
+| `tb/coverage_report.py` | PASS coverage parser: 5 inputs |
+| Copy that skips lines it cannot parse | FAIL coverage parser: cut data was accepted |
+| Copy that counts lines with no hit as covered | FAIL coverage parser: 66.67% was not reported as below target |
+
+## 3 Failure and Fix
+
+The first run on commit 5eda54c ended in its annotation step, after the
+cases had passed and the data had been merged:
+
+```
+%Error: Can't read annotation file: rtl/lookup/lookup_ffnodes.sv
+```
+
+The file had been removed from the work tree between the build and the
+merge. The build now reads a copy of `rtl/` taken when the target starts, and
+the report script writes the annotated sources (`build/coverage/annotated/`)
+from that copy. The figure of that run was taken from its merged data with
+`tb/coverage_report.py`, and the second run went through the whole target.
+
+## 4 Not Run
+
+The full-rate list (`tests/cases/full.list`) was not run with coverage.
+Toggle, branch and expression coverage were not measured.

@@ -1,0 +1,79 @@
+# Four-State Runs After Reset
+
+Written by hand. `make tb-fourstate` elaborates `router_top` of one variant
+with Yosys into plain Verilog and runs it in Icarus Verilog 13.0 with the
+primitive models. Every control output (80 bits) is sampled at 40 MHz from
+10 us after reset to 40 us, and the run fails on any sample with an unknown
+bit. Both variants were run on commit 5eda54c with no design file modified,
+and again on the work tree at that commit, in which several files of the
+lookup, queue manager and SRAM controller had been changed. Each run took
+3 to 5 minutes.
+
+## 1 Results
+
+The runs are listed below. The block RAM column says which model of DP16KD the
+run used. The first three access runs took the Yosys declaration, which has no
+body, so the outputs of the block RAMs that the access lookup instantiates (78
+at the commit, 83 on the work tree) were left floating. Those runs are kept
+for the record, and the last two access runs with the model in
+`sim/primitives/DP16KD.v` replace them. The elaborated transit design
+instantiates no DP16KD.
+
+| Variant | Sources | Block RAM | Samples | Unknown | Verdict |
+|---|---|---|---:|---:|---|
+| transit | commit 5eda54c | none | 1,200 | 0 | pass |
+| access | commit 5eda54c | empty declaration | 1,200 | 0 | pass |
+| access | work tree | empty declaration | 1,200 | 0 | pass |
+| transit | work tree | none | 1,200 | 0 | pass |
+| access | commit 5eda54c | `sim/primitives/DP16KD.v` | 1,200 | 0 | pass |
+| access | work tree | `sim/primitives/DP16KD.v` | 1,200 | 0 | pass |
+
+The commands were `make tb-fourstate TB_VARIANTS=<variant> BUILD=build/measure`
+on the work tree, and the same with `TB_RTL_DIR` set to a copy of `rtl/` at
+commit 5eda54c for the committed sources. Each passing run ends with this
+line:
+
+```
+PASS fourstate: 1200 samples of 80 control outputs, none unknown from 10 us after reset
+```
+
+No unknown control output was seen in either variant, so no cause had to be
+traced.
+
+## 2 Failure and Fix
+
+The first access run on the work tree did not compile in Icarus:
+
+```
+router_top_access.v:138178: error: Unknown module type: IFS1P3DX
+router_top_access.v:138185: error: Unknown module type: OFS1P3DX
+router_top_access.v:138192: error: Unknown module type: OFS1P3BX
+```
+
+The SRAM data pads had moved from DDR cells to the I/O register flops, which
+the Yosys cell library models through its fabric flop `TRELLIS_FF`, and the
+target took only the block RAM declaration from that library. The target now
+takes `TRELLIS_FF` and the eight `IFS1P3*` and `OFS1P3*` flops from the
+library, and fails with a message if any of these nine models is missing.
+Every work-tree run above used the new flops (216 instances each).
+
+The netlist smoke run later showed that the block RAM taken from the library
+is only a declaration with ports and parameters, so the target now reads the
+block RAM model of the primitive models instead. The model starts with
+zeroed contents, as the device does after configuration with a zero INITVAL.
+
+## 3 Check of the Check
+
+A copy of the elaborated transit design with `irq_n` driven unknown was run
+through the same testbench:
+
+```
+12238000 unknown: irq_n x miso 0 up_credit 0000 dn_clk 0000 dn_data 0000/0000 sram_a 00000 0110 sram_b 00000 0110
+FAIL fourstate: 1200 samples with an unknown control output
+```
+
+## 4 Not Covered
+
+The SRAM data buses are pulled low in these runs, so an unknown that reaches
+the core only through read data would not show. Outputs are checked only
+between 10 us and 40 us after reset, and no traffic is sent.

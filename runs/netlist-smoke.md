@@ -1,0 +1,110 @@
+# Smoke Case on the Synthesized Netlist
+
+Written by hand. The access variant of commit 5eda54c, with no design file
+modified, was synthesized with the fast profile and the `smoke` case was run
+on the netlist in Verilator 5.046. The case writes the routes and labels over
+SPI, sends 16 IPv4 and labelled packets of 48 to 200 bytes, four through each
+uplink, and passes when every packet leaves its downlink intact. A netlist has no
+observation signals, so only the link-level checks apply.
+
+## 1 Synthesis
+
+`make flow-synth VARIANT=access BUILD=build/measure` ran for 802 s. The
+synthesis script already writes the Verilog netlist beside the JSON
+(`router_top_synth.v`, 1,298,884 lines), so nothing was added to the flow.
+The cell counts are listed below.
+
+| Cell | Count |
+|---|---:|
+| LUT4 | 56,893 |
+| TRELLIS_FF | 41,442 |
+| CCU2C | 5,958 |
+| TRELLIS_DPR16X4 | 954 |
+| DP16KD | 185 |
+| MULT18X18D | 4 |
+| TRELLIS_IO | 72 |
+
+## 2 Testbench Build
+
+`make tb-netlist BUILD=build/measure TB_BUILD_JOBS=3` did not build on the
+work tree of that moment, because two testbench files then being written
+waited on the core clock macro, which a netlist build does not define:
+
+```
+%Error: tb/tb_cases_faults.svh:6:30: Define or directive not defined: '`TB_CORE_CLK'
+```
+
+The testbench was therefore built from the files of commit 5eda54c, with the
+Verilator command of the target. The next build stopped on the 72 SRAM data
+buffers:
+
+```
+%Error-UNSUPPORTED: router_top_synth.v:1116590:6: Unsupported: tristate in top-level IO: 'T'
+```
+
+The Yosys model of `TRELLIS_IO` compares its T input with z, so Verilator
+takes T for a tristate net and rejects it. A model of the cell without that
+comparison was added to the primitive models (`sim/primitives/TRELLIS_IO.v`),
+and the target now reads the primitive models ahead of the Yosys cell
+library, because Verilator keeps the first declaration of a module. The build
+then passed in 29 min on three cores (Verilator walltime 1,741 s, 4.7 GB).
+
+## 3 Result
+
+The first run, `./obj/tb_netlist +case=smoke +limit_us=1500` in the build
+folder as the target runs it, failed after 2 min 58 s:
+
+```
+19501000 NOTE links up
+244861000 NOTE routes written
+  missing: port 0 packet 0 (138 bytes, decision -1/-1, admission -1)
+447861000 ERROR 16 expected packets never left a downlink
+FAIL smoke: 16 expected packets never left a downlink (1 errors)
+```
+
+Lane training, the credit lines and the SPI register accesses worked, and no
+packet came out. The cause was in the simulation, not in the netlist. The
+DP16KD of the Yosys cell library is a declaration with ports and parameters
+and no body, so all 185 block RAMs of the netlist read as zero, the 78 that
+the lookup instantiates and the 107 that synthesis inferred. A model of the cell was added to the
+primitive models (`sim/primitives/DP16KD.v`) for the widths, register and
+write modes that occur in both variants: 1, 2, 4, 9, 18 and 36 bits, the
+output register, and the byte enables of the 18-bit and 36-bit modes. It
+stops the simulation on a nonzero INITVAL or on ports of different width,
+which it does not model. Because the model comes first on the command line,
+Verilator keeps it and drops the empty declaration.
+
+The model was first checked in the RTL testbench with `SYNTHESIS` defined,
+so that the lookup instantiates its 78 block RAMs directly (`smoke`,
+`ipv4_mix`, `ipv6_mix`, `mpls_mix` and `exceptions` of the access variant all
+passed against the reference model).
+
+The testbench was then built again with the same command, in 25 min, and
+the case passed in 1 min 22 s:
+
+```
+19501000 NOTE links up
+244861000 NOTE routes written
+PASS smoke: 16 frames out intact (netlist: link-level checks only)
+```
+
+The runs are compared below.
+
+| Run | Testbench files | Block RAM model | Frames out | Verdict |
+|---|---|---|---:|---|
+| 1 | commit 5eda54c | Yosys declaration, no body | 0 of 16 | fail |
+| 2 | commit 5eda54c | `sim/primitives/DP16KD.v` | 16 of 16 | pass |
+| 3 | work tree, through `make tb-netlist` | `sim/primitives/DP16KD.v` | 16 of 16 | pass |
+
+Finally `make tb-netlist BUILD=build/measure TB_BUILD_JOBS=3` was run on the
+work tree, whose testbench files had by then been changed to build without
+the core clock macro. It built the testbench around the same netlist, ran the
+case and passed with the same line, in 26 min in all.
+
+## 4 Not Covered
+
+Only the access variant and only the `smoke` case were run on the netlist.
+The netlist has no timing, so the run shows that synthesis kept the logic,
+not that the design meets timing. The netlist was made from commit 5eda54c
+with no design file modified, so design changes made after it are not
+covered.
