@@ -246,14 +246,24 @@ modulator's 8,192.
 4.2 Rewrite
 -----------
 
-The rewrite stage takes the sop word with its metadata. For an access push it
-first reads the next hop's label through the shared ``nh_rd`` port, which
-grants the four ports round robin, one read per cycle. It then streams the
-packet into the port's packet FIFO and sums the IPv4 header (IHL words) on
-the way. A record follows the last word in a small record FIFO, so the framer
-finds every packet whole. The frame is aborted when the header sum is not
-0xFFFF, the IHL is below 5, the next-hop read returned an uncorrectable error
-or the record carries ``desc_err``.
+The rewrite stage takes the sop word with its metadata in the clock in which
+it is presented, and streams the packet into the port's packet FIFO one word
+per clock, summing the IPv4 header (IHL words) on the way. For an access push
+the next hop's label is read through the shared ``nh_rd`` port at the same
+time, and the four ports are granted round robin, one read per cycle. A
+record follows the last word in a small record FIFO, so the framer finds
+every packet whole. Only the record waits for the label, because the queue
+manager's reader takes the port's next dequeue only after the last word of
+the current packet has left it, and a stream held for the label read would
+add the read latency to every packet. The frame is aborted when the header
+sum is not 0xFFFF, the IHL is below 5, the next-hop read returned an
+uncorrectable error or the record carries ``desc_err``.
+
+A port that goes down stops its reader in mid-packet, so the rewrite gives
+up the rest of that packet and writes no record. A start word inside a
+packet is the reader's abort after an SRAM loss. It is written as the
+packet's last word, and the record marks the frame as aborted, so the
+framer drains the words behind a ``K_ABORT``.
 
 The packet FIFO holds 512 words of 68 bits in two EBR, which covers the
 largest packet of 201 words twice. The record FIFO holds 16 records of
@@ -267,6 +277,13 @@ words or 13 records, so the two writes that the lag allows still fit.
 
 The framer runs on ``tx_sclk`` and makes one symbol per clock into a
 six-symbol queue, against the 8/9 symbol per clock that the gearbox takes.
+A record is released at its frame's ``K_SOF``, and the frame keeps the two
+flags (aborted, no data) that it needs at its end, so the next record is read
+during the frame. A frame can then start in the clock after the ``K_EOF`` of
+the last one when its first word is already in the prefetch ring. A record
+read after each frame would take two to three clocks and can put one idle
+pair on the wire per frame, which at 48 bytes costs 3.4 % of the access
+downlink's rate against a margin of 2.5 %.
 Each symbol is staged in a register before it is written to the queue, and
 the queue level counts the staged symbol. The packet word, the label and the
 last three CRC bytes are shift registers that move one byte out per symbol, so
@@ -481,8 +498,8 @@ LUT4 column does not include.
 Unit              Budget  LUT4    CCU2C  DPR16X4  EBR  FF
 ================  ======  ======  =====  =======  ===  ======
 uplink            6,000   5,415   976    104      8    5,590
-downlink access   10,000  9,282   1,218  144      8    6,529
-downlink transit  12,000  10,992  1,194  184      8    6,712
+downlink access   10,000  9,347   1,218  144      8    6,545
+downlink transit  12,000  11,038  1,194  184      8    6,773
 ================  ======  ======  =====  =======  ===  ======
 
 The LUT counts come from the one-phase-at-a-time lane search, the skew FIFOs
@@ -497,8 +514,8 @@ downlink misses its ``core_clk`` target.
 Unit              ``core_clk`` (133.3)    Port SCLK (186.7)
 ================  ======================  ======================
 uplink            142.5 / 147.7 MHz       134.1 / 145.1 MHz
-downlink access   118.1 / 113.4 MHz       104.7 / 117.7 MHz
-downlink transit  113.2 / 121.1 MHz       125.2 / 110.0 MHz
+downlink access   121.9 / 123.2 MHz       102.5 / 120.8 MHz
+downlink transit  112.9 / 119.4 MHz       119.5 / 120.0 MHz
 ================  ======================  ======================
 
 9.2 Open Timing Paths

@@ -43,9 +43,10 @@ module downlink_rewrite #(
 
   import router_pkg::*;
 
-  typedef enum logic [2:0] {IDLE, LABEL_REQ, LABEL_WAIT, STREAM, SUM, FOLD, RECORD} state_t;
+  typedef enum logic [2:0] {IDLE, STREAM, SUM, FOLD, RECORD} state_t;
 
   state_t      state;
+  logic        label_req, label_wait, begun;
   deq_meta_t   meta;
   logic        drop;
   logic        abort;
@@ -65,8 +66,10 @@ module downlink_rewrite #(
   assign push = VARIANT == ACCESS && meta.push && !meta.desc_err;
   assign drop_now = dq_word.sop ? (!port_up || far_down) : (drop || far_down);
 
-  assign dq_ready = state == STREAM && !data_full && !meta_full;
-  assign nh_req   = state == LABEL_REQ;
+  // A start word is taken in the clock it is seen, so the reader can load
+  // the next word at once.
+  assign dq_ready = (state == STREAM || (state == IDLE && dq_word.sop)) && !data_full && !meta_full;
+  assign nh_req   = label_req;
   assign nh_index = meta.nh;
 
   // ==========================================================================
@@ -76,19 +79,21 @@ module downlink_rewrite #(
   // and folded in three steps after the last word to keep carry chains short.
   logic [15:0] half [4];
   logic [5:0]  ihl_bytes;
+  logic [3:0]  word_at;
   always_comb begin
     ihl_bytes = dq_word.sop ? {dq_word.data[59:56], 2'b00} : header_bytes;
+    word_at   = dq_word.sop ? 4'd0 : word_index;
     for (int h = 0; h < 4; h++)
-      half[h] = (word_index < 4'd8 && {word_index[2:0], 3'(2 * h)} < ihl_bytes)
+      half[h] = (word_at < 4'd8 && {word_at[2:0], 3'(2 * h)} < ihl_bytes)
               ? dq_word.data[63 - 16 * h -: 16] : 16'd0;
   end
 
+  // the length tests are registered with the lane sum, which keeps their
+  // carry chain off the record write
   logic [15:0] checksum;
-  logic        header_bad;
+  logic        header_bad, length_bad;
   assign checksum   = folded[15:0] + 16'(folded[16]);
-  assign header_bad = meta.proto == PROTO_IPV4
-                   && (checksum != 16'hFFFF || header_bytes < 6'd20
-                       || meta.length < 11'(header_bytes));
+  assign header_bad = meta.proto == PROTO_IPV4 && (checksum != 16'hFFFF || length_bad);
 
   // ==========================================================================
   // Packet flow
@@ -100,10 +105,14 @@ module downlink_rewrite #(
       drop         <= 1'b0;
       abort        <= 1'b0;
       label        <= '0;
+      label_req    <= 1'b0;
+      label_wait   <= 1'b0;
+      begun        <= 1'b0;
       word_index   <= '0;
       header_bytes <= '0;
       total        <= '0;
       folded       <= '0;
+      length_bad   <= 1'b0;
       for (int h = 0; h < 4; h++) lane_sum[h] <= '0;
       sop_seen     <= 1'b0;
       sop_charge   <= 1'b0;
@@ -115,55 +124,76 @@ module downlink_rewrite #(
       count_packet <= 1'b0;
       count_abort  <= 1'b0;
 
+      // The label read runs beside the packet words and only the record
+      // waits for it. Holding the words back for it would keep the queue
+      // manager's reader from its next dequeue for the whole read.
+      if (label_req && nh_grant) begin
+        label_req  <= 1'b0;
+        label_wait <= 1'b1;
+      end
+      if (label_wait && nh_done) begin
+        label_wait <= 1'b0;
+        label      <= nh_label;
+        if (nh_err) abort <= 1'b1;
+      end
+
+      // packet words
+      if (take) begin
+        drop       <= drop_now;
+        for (int h = 0; h < 4; h++)
+          lane_sum[h] <= (dq_word.sop ? 19'd0 : lane_sum[h]) + 19'(half[h]);
+        word_index <= (word_at == 4'hF) ? word_at : word_at + 4'd1;
+        if (dq_word.sop) header_bytes <= ihl_bytes;
+      end
+
       case (state)
         IDLE:
           if (dq_valid && dq_word.sop) begin
             meta       <= dq_meta;
             abort      <= dq_meta.desc_err;
             label      <= '0;
-            word_index <= '0;
+            label_req  <= push_now;
+            begun      <= take;
             sop_seen   <= 1'b1;
             sop_charge <= !dq_meta.desc_err;
             sop_length <= 12'(dq_meta.length) + (push_now ? 12'd4 : 12'd0);
-            state      <= push_now ? LABEL_REQ : STREAM;
+            state      <= (take && dq_word.eop) ? SUM : STREAM;
           end
-        LABEL_REQ:
-          if (nh_grant) state <= LABEL_WAIT;
-        LABEL_WAIT:
-          if (nh_done) begin
-            label <= nh_label;
-            if (nh_err) abort <= 1'b1;
-            state <= STREAM;
-          end
+        // A port that goes down stops its reader in mid-packet, so the rest
+        // of the packet is given up without a record. A start word inside a
+        // packet is the reader's abort after an SRAM loss, and it ends the
+        // cut packet as an aborted frame.
         STREAM:
-          if (take) begin
-            drop       <= drop_now;
-            for (int h = 0; h < 4; h++)
-              lane_sum[h] <= (dq_word.sop ? 19'd0 : lane_sum[h]) + 19'(half[h]);
-            word_index <= (word_index == 4'hF) ? word_index : word_index + 4'd1;
-            if (dq_word.sop) header_bytes <= ihl_bytes;
+          if (!port_up) begin
+            drop  <= 1'b1;
+            state <= RECORD;
+          end else if (take) begin
+            begun <= 1'b1;
+            if (dq_word.sop && begun) abort <= 1'b1;
             if (dq_word.eop) state <= SUM;
           end
         SUM: begin
-          total <= 21'(lane_sum[0] + lane_sum[1]) + 21'(lane_sum[2] + lane_sum[3]);
-          state <= FOLD;
+          total      <= 21'(lane_sum[0] + lane_sum[1]) + 21'(lane_sum[2] + lane_sum[3]);
+          length_bad <= header_bytes < 6'd20 || meta.length < 11'(header_bytes);
+          state      <= FOLD;
         end
         FOLD: begin
           folded <= 17'(total[15:0]) + 17'(total[20:16]);
           state  <= RECORD;
         end
-        default: begin
-          state        <= IDLE;
-          count_packet <= !drop && !far_down && !abort && !header_bad;
-          count_abort  <= !drop && !far_down && (abort || header_bad);
-        end
+        default:
+          if (!label_req && !label_wait) begin
+            state        <= IDLE;
+            count_packet <= !drop && !far_down && !abort && !header_bad;
+            count_abort  <= !drop && !far_down && (abort || header_bad);
+          end
       endcase
     end
 
   // the record goes in after the last word, so the reader finds the packet whole
-  assign data_we   = take && !drop_now && !meta.desc_err;
+  assign data_we   = take && !drop_now && !(state == IDLE ? dq_meta.desc_err : meta.desc_err);
   assign data_word = {dq_word.eop, dq_word.nbytes, dq_word.data};
-  assign meta_we   = state == RECORD && !drop && !far_down;
+  assign meta_we   = state == RECORD && !label_req && !label_wait && !drop && !far_down;
   assign meta_word = {abort || header_bad, meta.desc_err, meta.queue[4:3], meta.proto, push,
                       label, meta.queue[2:0], meta.length};
 

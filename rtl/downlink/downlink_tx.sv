@@ -158,6 +158,9 @@ module downlink_tx (
   // two-word ring, so taking a word moves a pointer and no data
   assign head_word = words[word_head];
 
+  // A record is released at its K_SOF and the frame keeps the two flags it
+  // needs later, so the next record is read during the frame and can start
+  // right after the K_EOF.
   assign meta_rd_en = !record_ready && !record_pending && !meta_rd_empty;
   assign data_rd_en = 2'(word_count) + 2'(word_pending) < 2'd2 && !data_rd_empty;
 
@@ -252,11 +255,13 @@ module downlink_tx (
 
   logic [7:0]  sof_byte, crc_byte;
   logic        align_due, sync_due, frame_ready, data_frame;
+  logic        frame_abort, frame_nodata, frame_data;
   assign sof_byte    = {K_SOF[7:4], rec_beam, rec_push ? PROTO_MPLS : rec_proto};
   assign crc_byte    = (part_index == 2'd0) ? ~crc[7:0] : crc_tail[7:0];
   assign align_due   = pairs_since_align >= 13'(ALIGN_PERIOD);
   assign sync_due    = frames_since_sync >= 5'(SYNC_FRAMES) || idle_since_sync >= 9'(SYNC_IDLE);
   assign data_frame  = !rec_nodata && !rec_abort;
+  assign frame_data  = !frame_nodata && !frame_abort;
   assign frame_ready = far_ready && record_ready && (!data_frame || word_ready);
 
   link_crc8 u_sync_crc (.data ({K_SYNC[7:2], sync_beam, sync_count}), .crc (sync_crc));
@@ -305,10 +310,11 @@ module downlink_tx (
           else if (align_due)             emit_sym = K_IDLE;
           else if (sync_due)              emit_sym = {K_SYNC[8:2], sync_beam};
           else if (frame_ready) begin
-            emit_sym  = {1'b1, sof_byte};
-            crc_data  = sof_byte;
-            crc_feed  = 1'b1;
-            crc_first = 1'b1;
+            emit_sym    = {1'b1, sof_byte};
+            crc_data    = sof_byte;
+            crc_feed    = 1'b1;
+            crc_first   = 1'b1;
+            record_take = 1'b1;
           end
         end
         FRAME: begin
@@ -324,17 +330,14 @@ module downlink_tx (
                 emit_sym  = {1'b0, current[63:56]};
                 crc_feed  = 1'b1;
               end else begin
-                emit_sym    = K_ABORT;
-                record_take = 1'b1;
+                emit_sym = K_ABORT;
               end
             PART_GAP:
               emit = 1'b0;
             PART_CRC:
               emit_sym = {1'b0, crc_byte};
-            default: begin
-              emit_sym    = data_frame ? K_EOF : K_ABORT;
-              record_take = !(rec_abort && !rec_nodata);
-            end
+            default:
+              emit_sym = frame_data ? K_EOF : K_ABORT;
           endcase
         end
         SYNC: begin
@@ -343,9 +346,8 @@ module downlink_tx (
                           : (part_index == 2'd2) ? sync_count[7:0] : sync_crc_held};
         end
         default: begin
-          emit        = 1'b1;
-          emit_sym    = K_IDLE;
-          record_take = word_ready && head_word[67];
+          emit     = 1'b1;
+          emit_sym = K_IDLE;
         end
       endcase
   end
@@ -373,6 +375,8 @@ module downlink_tx (
       current_left      <= '0;
       current_eop       <= 1'b0;
       label_shift       <= '0;
+      frame_abort       <= 1'b0;
+      frame_nodata      <= 1'b0;
       for (int b = 0; b < 4; b++) sent[b] <= '0;
     end else begin
       if (emit) odd <= ~odd;
@@ -426,6 +430,8 @@ module downlink_tx (
               part        <= !data_frame ? PART_END : rec_push ? PART_LABEL : PART_DATA;
               part_index  <= '0;
               label_shift <= {rec_label, rec_class, 1'b1, 8'hFF};
+              frame_abort  <= rec_abort;
+              frame_nodata <= rec_nodata;
               if (!rec_nodata) sent[rec_beam] <= sent[rec_beam] + 16'(rec_length) + (rec_push ? 16'd4 : 16'd0);
               if (frames_since_sync != 5'(SYNC_FRAMES)) frames_since_sync <= frames_since_sync + 5'd1;
             end else if (idle_since_sync != 9'h1FF) begin
@@ -452,7 +458,7 @@ module downlink_tx (
                 if (part_index == 2'd3) part <= PART_END;
               end
               default: begin
-                framer <= (rec_abort && !rec_nodata) ? DRAIN : IDLE;
+                framer <= (frame_abort && !frame_nodata) ? DRAIN : IDLE;
                 pad    <= !odd;
               end
             endcase
