@@ -1445,8 +1445,7 @@ specification.
 The testbench cases below cover the review findings and the model
 counterexamples. Their stimulus and checks are given in the testbench chapter,
 and the cases run by CI are listed in ``tests/cases/ci.list``. The status of
-each case is kept in the Payload Router Known Issues, which also lists the
-cases not yet written.
+each case is kept in the Payload Router Known Issues.
 
 .. list-table:: Testbench cases from the review and the models
    :header-rows: 1
@@ -1464,7 +1463,7 @@ cases not yet written.
        drops and latency per port against sections 2 and 8.5.
      - Review 1
    * - ``full_rate``, ``size=26``
-     - The same at 26 bytes, the worst size of section 8.5. Not yet written.
+     - The same at 26 bytes, the worst size of section 8.5.
      - Review 1
    * - ``desc_upset_single``, ``desc_upset_double``
      - Flip one and two bits of a stored descriptor. One is corrected, two
@@ -1477,12 +1476,11 @@ cases not yet written.
    * - ``reset_core``, ``reset_sram``, ``reset_tx``
      - Reset each domain alone in mid-traffic, then send traffic that must
        all pass. Outcomes as in section 4.4. A transfer in the first cycle
-       after release is not yet part of these cases.
+       after release is covered by ``reset_first_access``.
      - Review 3 and 14
    * - ``modulator_loss_long_write``
      - Drop a modulator clock while a 1,500-byte packet for it is being
        written. The flush waits, no page is lost and other ports continue.
-       Not yet written.
      - Review 4, model ``FLUSH_NO_WAIT``
    * - ``modulator_silent``
      - Silence one credit line while the other three downlinks run. They
@@ -1512,17 +1510,16 @@ cases not yet written.
    * - ``uplink_restart_backlog``
      - Hold the queue manager back so committed frames wait in an uplink FIFO,
        then force the receiver out of lock. No overflow discard follows and
-       credit returns to 512 words. Not yet written.
+       credit returns to 512 words.
      - Model ``BROKEN_RESTART``
    * - ``downlink_retrain_holdoff``
      - The modulator model drops lock for one STATUS while a frame is on the
        wire. The downlink ignores the credit line for the hold-off, and the
-       beam buffer never overflows. Not yet written.
+       beam buffer never overflows.
      - Model ``NO_HOLDOFF``
    * - ``qm_free_alloc_last_page``
      - Bring the free chain down to one page, then free a page and allocate
-       in consecutive cycles. Page ownership is checked after the run. Not
-       yet written.
+       in consecutive cycles. Page ownership is checked after the run.
      - Model ``NO_LINK_BYPASS``
    * - ``ipv4_mix``, ``ipv6_mix``, ``mpls_mix``
      - IPv4, IPv6 and MPLS through both variants, with and without push. The

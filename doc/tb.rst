@@ -328,9 +328,12 @@ Yosys elaborate them into plain Verilog (``proc``, and ``bwmuxmap`` for the
 bit-wise multiplexers that the Verilog writer cannot print, with no
 optimization or technology mapping) and runs that in Icarus with the
 primitive models. The I/O buffer declarations of the flow stand in for BB
-during elaboration, and the block RAM model is cut out of the Yosys cell
-library, whose other cells would clash with the primitive models. The
-elaborated netlist has its variant built in. Every control
+during elaboration. The fabric flop and the SDR I/O flops of the SRAM pads
+(``IFS1P3DX``, ``OFS1P3DX``, ``OFS1P3BX``) are taken from the Yosys cell
+library, and the block RAM from ``sim/primitives/DP16KD.v``, because the
+library declares DP16KD without a body. ``read_slang`` defines ``SYNTHESIS``,
+so the run simulates the primitive branches of the RTL. The elaborated
+netlist has its variant built in. Every control
 output (IRQ_N, MISO, the SRAM address and controls, the credit and downlink
 LVDS outputs) is sampled at 40 MHz from 10 us after reset to 40 us and must
 never be unknown. The SRAM data buses are pulled low in this run.
@@ -342,12 +345,19 @@ models and runs the ``smoke`` case. A netlist has no observation signals, so onl
 checks apply. Both targets fail when their input cannot be made, for example
 when the sources do not elaborate in Yosys or the netlist is missing.
 
-The four-state run of the access variant passed with 1,200 samples of 80
-control outputs and none unknown. The transit variant has not been run. The
-netlist run has no result yet. The synthesized netlist instantiates
-MULT18X18D with every register off, which the Yosys cell models do not
-cover, so a model of that mode was added to the primitive models, and the
-netlist testbench has not been built since.
+Both variants pass the four-state run with 1,200 samples of 80 control
+outputs and none unknown, and the smoke case passes on the synthesized access
+netlist with all 16 frames intact (``runs/fourstate.md``,
+``runs/netlist-smoke.md``). The netlist testbench reads the primitive models
+before the Yosys library, because Verilator keeps the first declaration of a
+cell, and uses ``sim/primitives/TRELLIS_IO.v`` for the I/O buffer, whose
+library model Verilator rejects at the top level. The transit netlist has not
+been simulated.
+
+Line coverage is measured by ``make coverage``, which builds both variants
+with ``--coverage-line``, runs the CI set and counts the lines under ``rtl/``
+(``runs/coverage.md``). The target fails below 90 % and when the figure
+cannot be made.
 
 6 Not Covered
 =============

@@ -856,6 +856,8 @@
   // --------------------------------------------------------------------------
   // Full rate: every uplink at 800 Mb/s of one packet size for a while
   // --------------------------------------------------------------------------
+  localparam int FULL_RATE_TAIL_US = 10;
+
   static task automatic case_full_rate();
     int     size, run_us;
     longint first_ps[4], last_ps[4];
@@ -867,6 +869,10 @@
     write_routes(0);
     for (int port = 0; port < 4; port++) begin
       tx_rate_pps[port] = 800.0e6 / (8.0 * real'(size));
+      // The access push makes 800 Mb/s of input more than 800 Mb/s of
+      // output, so the modulator drains at the link's byte rate and only the
+      // router limits the run.
+      mod_drain_mbps[port] = 2.0 * 560.0 / 9.0 * 8.0;
       count[port] = 0; sent_count[port] = 0; first_ps[port] = 0; last_ps[port] = 0;
       latency_sum[port] = 0.0; latency_max[port] = 0.0;
     end
@@ -879,6 +885,8 @@
         send(p);
       end
     drain(real'(run_us) + 200.0);
+    // packets still in the router when the last one has left its uplink
+    drain_admitted(real'(FULL_RATE_TAIL_US));
     foreach (sent_by_tag[key]) begin
       tb_packet p;
       real      latency;

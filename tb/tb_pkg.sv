@@ -142,6 +142,19 @@ package tb_pkg;
       bytes[n-2] = seq[15:8];
       bytes[n-1] = seq[7:0];
     endfunction
+
+    // six tail bytes for a packet whose payload cannot hold the eight above:
+    // short magic, port, sequence
+    function void put_short_tag();
+      int n;
+      n = bytes.size();
+      bytes[n-6] = 8'hA6;
+      bytes[n-5] = 8'(port);
+      bytes[n-4] = seq[31:24];
+      bytes[n-3] = seq[23:16];
+      bytes[n-2] = seq[15:8];
+      bytes[n-1] = seq[7:0];
+    endfunction
   endclass
 
   // --------------------------------------------------------------------------
@@ -159,8 +172,10 @@ package tb_pkg;
   function automatic longint tag_of(input byte unsigned b[$]);
     int n;
     n = b.size();
-    if (n < 8 || b[n-8] != 8'hC3 || b[n-7] != 8'h5A) return -1;
-    return {24'h0, b[n-6], b[n-4], b[n-3], b[n-2], b[n-1]};
+    if (n >= 8 && b[n-8] == 8'hC3 && b[n-7] == 8'h5A)
+      return {24'h0, b[n-6], b[n-4], b[n-3], b[n-2], b[n-1]};
+    if (n >= 6 && b[n-6] == 8'hA6) return {24'h0, b[n-5], b[n-4], b[n-3], b[n-2], b[n-1]};
+    return -1;
   endfunction
 
   function automatic longint tag_key(input int port, input int seq);
@@ -217,7 +232,9 @@ package tb_pkg;
     p.seq = seq;
     for (int i = 0; i < length; i++) p.bytes.push_back(8'h00);
     fill_payload(p.bytes, 20, seq + port * 7919);
-    p.put_tag(case_tag);
+    // the long tag would overlap the header, which is written last
+    if (length - 20 >= 8) p.put_tag(case_tag);
+    else if (length - 20 >= 6) p.put_short_tag();
     build_ipv4(p.bytes, 0, length, dst, dscp, ttl, 5);
     return p;
   endfunction
