@@ -1,0 +1,214 @@
+# Full-Rate Runs at 48 and 26 Bytes
+
+Written by hand. These runs measure the forwarding path at 800 Mb/s per
+uplink, with uplink p feeding downlink p on one beam, for 1 ms of traffic.
+
+## 1 Runs
+
+The runs used the steps of `make test-full`, the testbench build and then
+the case runner, with a list file holding one line per variant and size
+(`full_rate size=48 run_us=1000 limit_us=3000`). The 26-byte run had a list
+of its own, because both access runs write the same log name.
+
+```
+make tb-build BUILD=build/rate/final TB_BUILD_JOBS=1
+python3 tb/run_cases.py --build build/rate/final/tb --jobs 2 --report <report> <list>
+```
+
+The figures before are those of the committed design and testbench, run
+with the same options.
+
+The runs were made in a private copy of commit 5eda54c, so the work in
+progress of other units was not included. The copies differ from the commit
+as given in the following table.
+
+| Run | Files changed from commit 5eda54c |
+|---|---|
+| Before | none |
+| Testbench only | `tb/tb_pkg.sv`, `tb/tb_cases.svh` (section 3.1) |
+| After | the same, and `rtl/downlink/downlink_rewrite.sv`, `rtl/downlink/downlink_tx.sv` |
+
+The testbench changes were committed afterwards (bf5c492).
+
+## 2 Results
+
+The 48-byte access results are given in the following table. Latency runs
+from the start of a packet's frame on its uplink to the end of its frame on
+the downlink.
+
+| Run | Port | Sent | Delivered | Dropped | Mpps | Latency mean / max (µs) | Verdict |
+|---|---|---:|---:|---:|---:|---|---|
+| Before | 0 | 2,083 | 2,012 | 71 | 2.014 | 11.78 / 36.50 | fail |
+| Before | 1 | 2,083 | 2,012 | 71 | 2.013 | 11.91 / 36.35 | |
+| Before | 2 | 2,083 | 2,013 | 70 | 2.014 | 12.18 / 36.16 | |
+| Before | 3 | 2,083 | 2,011 | 72 | 2.013 | 13.62 / 36.70 | |
+| Testbench only | 0 | 2,083 | 2,081 | 2 | 2.060 | 8.26 / 14.43 | fail |
+| Testbench only | 1 | 2,083 | 2,077 | 6 | 2.056 | 8.69 / 16.03 | |
+| Testbench only | 2 | 2,083 | 2,075 | 8 | 2.053 | 9.25 / 17.40 | |
+| Testbench only | 3 | 2,083 | 2,064 | 19 | 2.044 | 12.13 / 22.37 | |
+| After | 0 | 2,083 | 2,083 | 0 | 2.082 | 3.61 / 3.88 | pass |
+| After | 1 | 2,083 | 2,083 | 0 | 2.082 | 3.34 / 3.74 | |
+| After | 2 | 2,083 | 2,083 | 0 | 2.082 | 3.43 / 3.71 | |
+| After | 3 | 2,083 | 2,083 | 0 | 2.082 | 3.54 / 3.77 | |
+
+The 48-byte transit results are given in the following table.
+
+| Run | Port | Sent | Delivered | Dropped | Mpps | Latency mean / max (µs) | Verdict |
+|---|---|---:|---:|---:|---:|---|---|
+| Before | 0 | 2,083 | 2,082 | 1 | 2.128 | 6.67 / 24.14 | fail |
+| Before | 1 | 2,083 | 2,082 | 1 | 2.128 | 6.75 / 24.23 | |
+| Before | 2 | 2,083 | 1,933 | 150 | 1.976 | 50.46 / 74.37 | |
+| Before | 3 | 2,083 | 2,082 | 1 | 2.129 | 6.92 / 24.46 | |
+| After | 0 | 2,083 | 2,083 | 0 | 2.128 | 5.37 / 24.14 | fail |
+| After | 1 | 2,083 | 2,083 | 0 | 2.128 | 5.43 / 24.22 | |
+| After | 2 | 2,083 | 1,981 | 102 | 2.003 | 44.77 / 63.18 | |
+| After | 3 | 2,083 | 2,083 | 0 | 2.129 | 5.60 / 24.44 | |
+
+The 26-byte access results are given in the following table. Before the
+testbench change this run stopped at once with 201 errors of the form
+"downlink 0 beam 0: 30-byte frame that no demodulator sent".
+
+| Run | Port | Sent | Delivered | Dropped | Mpps | Latency mean / max (µs) | Verdict |
+|---|---|---:|---:|---:|---:|---|---|
+| After | 0 | 3,846 | 2,645 | 1,201 | 2.325 | 197.4 / 373.3 | fail |
+| After | 1 | 3,846 | 2,636 | 1,210 | 2.317 | 198.7 / 375.9 | |
+| After | 2 | 3,846 | 2,632 | 1,214 | 2.313 | 199.3 / 377.0 | |
+| After | 3 | 3,846 | 2,625 | 1,221 | 2.308 | 200.0 / 379.1 | |
+
+## 3 Causes and Fixes
+
+### 3.1 Testbench
+
+Three faults of the testbench kept the case from measuring the router.
+
+1. The modulator model drained each beam at 800 Mb/s of frame bytes. The
+   access push turns 800 Mb/s of 48-byte packets into 866.7 Mb/s of 52-byte
+   frames, so the beam filled and credit held any design to
+   800 / 866.7 × 2.083 = 1.923 Mpps. In the run before, the beam peaked at
+   4,838 of its 8,192 bytes. The case now drains at the link's
+   byte rate, 2 × 560 / 9 × 8 = 995.6 Mb/s.
+2. The case ended 2 µs after the last packet left its uplink, because its
+   packets may be dropped and the drain does not wait for them. The router's
+   own transit time at 48 bytes is 3.1 to 3.9 µs, so the last packet of
+   every port counted as dropped (transit ports 0, 1 and 3, sequence 2082).
+   The case now waits at most 10 µs more for admitted packets and fails if
+   any is left. The committed downlink, which falls 1 to 2 % behind in
+   the access run, still fails on this check.
+3. The 8-byte tag that names a packet was written before the IPv4 header,
+   which overwrote it for packets shorter than 28 bytes. Such packets now
+   carry a 6-byte tag after the header.
+
+### 3.2 Downlink
+
+The queue manager's reader takes the next dequeue of a port only after the
+last word of the current packet has left it, so every clock that the
+downlink holds a word adds to the reader's loop of about 46 clocks, against
+48 clocks per packet at 2.083 Mpps. Two stalls were removed from
+`downlink_rewrite.sv`.
+
+* The access push read the next hop's label before it took the packet
+  words, which held the stream for 4 to 5 clocks per packet. The label is
+  now read beside the words, and only the record waits for it.
+* The sop word waited one clock in the idle state before it was taken. It
+  is now taken in the clock in which it is presented.
+
+The framer in `downlink_tx.sv` read the next record only after the
+`K_EOF` of the last frame, which takes two to three clocks and put idle
+symbols between frames when the port was backlogged. It now releases the
+record at `K_SOF` and keeps the two flags that the frame end needs, so the
+next record is read during the frame. In the run before, the framer sent
+58 symbols per 52-byte frame and a sent-count message at least every
+16 frames, as the specification's frame format gives, so the shortfall was
+in the gaps between frames. In the CI case `label_budget`, which backlogs
+each access downlink with 120 packets, the carried rate rose from 2.05 to
+2.12 to 2.13 Mpps with the three changes, against the 2.136 Mpps of the
+specification.
+
+Two faults were found on the way and fixed. A port that went down while
+the rewrite was inside a packet left it waiting for an end word that never
+came, and the scheduler of that port then waited forever (CI case
+`reset_tx` with the changed timing). The rest of the packet is now given up
+without a record. A start word inside a packet, which the reader sends
+after an SRAM loss, now ends the cut packet as an aborted frame.
+
+### 3.3 Transit Port 2
+
+Transit port 2 stays behind in both runs. Its queue backs up in the first
+microseconds, as every port's does (24 µs on the first packets), and a
+backlogged queue reads every descriptor from the SRAM instead of from the
+on-chip tail word. The reader then needs 48.9 clocks per record, at most
+2.045 Mpps, so the backlog never drains. The cause is in the queue manager
+and is not changed here. A run with seed 2 gave the same result
+(2.001 Mpps on port 2).
+
+### 3.4 Access at 26 Bytes
+
+The access variant cannot carry 26-byte packets at 800 Mb/s on one
+downlink. A 30-byte frame is 36 symbols, so with the sent-count messages a
+downlink carries 62.22 / 18.125 = 3.433 Mpps against the 3.846 Mpps offered,
+10.7 % short. The specification's downlink rate section gives 46 bytes as the
+shortest access packet carried at full rate, while its SRAM load section
+takes 26 bytes as the worst size that the links carry. The run carried
+2.31 to 2.33 Mpps, below even the link limit, because the reader needs
+41.5 clocks per record.
+
+## 4 Unit Timing and CI
+
+The changed downlink was placed and routed out of context with
+`make ports-ooc` (nextpnr, one thread, two runs side by side). Its maximum
+frequencies in MHz are compared with the committed unit in the following
+table, seed by seed. The committed figures of seed 2 are those of the
+out-of-context record, and seed 1 was rerun here with the same result.
+
+| Unit | Clock | Target | Committed | Changed |
+|---|---|---:|---|---|
+| downlink access | core_clk | 133.3 | 118.1 / 113.4 | 121.9 / 123.2 |
+| downlink access | tx_sclk | 186.7 | 104.7 / 117.7 | 102.5 / 120.8 |
+| downlink transit | core_clk | 133.3 | 113.2 / 121.1 / 119.9 / 119.2 | 112.9 / 119.4 / 116.8 / 116.8 |
+| downlink transit | tx_sclk | 186.7 | 125.2 / 110.0 / 113.3 / 114.4 | 119.5 / 120.0 / 107.3 / 119.7 |
+
+Both variants miss both targets, as before. The worst paths are the same
+ones (the eligible-count update of the scheduler and the framer's word
+take), and their logic is unchanged. The transit `core_clk` mean over four
+seeds is 116.5 MHz against 118.4 MHz, inside a seed spread of 6 to 8 MHz.
+The unit grew by 65 LUT4 and 16 FF (access) and 46 LUT4 and 61 FF
+(transit). A first version of the framer that kept a second record register
+added 3.4 % more cells and lowered the transit figures by about 5 MHz on
+three seeds, and it was replaced by the release of the record at `K_SOF`.
+
+On the changed tree with the committed testbench, `make test` passed all
+37 cases of both variants, and `make flow-lint` and `make ports-lint` passed.
+
+## 5 Run of Commit 64f02b5
+
+`make test-full` was run on commit 64f02b5 with the testbench of bf5c492,
+which holds the changes above together with the reworked queue manager,
+access lookup and SRAM controller, and the committed full-rate list
+(48 bytes in both variants, 49 and 26 bytes in access). The transit run at
+26 bytes is not listed, because a 26-byte MPLS packet keeps 2 payload bytes,
+which cannot hold the testbench's tag. The per-port figures are given in the
+following table.
+
+| Variant | Size | Port | Sent | Delivered | Dropped | Mpps | Latency mean / max (µs) |
+|---|---:|---|---:|---:|---:|---:|---|
+| access | 48 | 0 / 1 / 2 / 3 | 2,083 each | 2,083 each | 0 | 2.082 | 3.37 to 3.64 / 3.92 |
+| access | 49 | 0 / 1 / 2 / 3 | 2,041 each | 2,041 each | 0 | 2.040 | 3.51 to 3.78 / 4.13 |
+| transit | 48 | 0, 1, 3 | 2,083 each | 2,083 each | 0 | 2.128 to 2.129 | 5.39 to 5.63 / 24.46 |
+| transit | 48 | 2 | 2,083 | 1,950 | 133 | 1.972 | 52.09 / 77.92 |
+| access | 26 | 0 / 1 / 2 / 3 | 3,846 each | 2,573 to 2,585 | 1,261 to 1,273 | 2.262 to 2.272 | 205.7 to 207.6 / 394.6 |
+
+The access runs at 48 and 49 bytes pass. The transit run fails on port 2 for
+the cause of section 3.3, and the access run at 26 bytes fails for the cause
+of section 3.4.
+
+```
+PASS access/full_rate: 48-byte packets at 800 Mb/s per uplink forwarded without loss [75 s]
+FAIL transit/full_rate: admitted packets still queued 10 us after the drain began (3 errors) [66 s]
+PASS access/full_rate: 49-byte packets at 800 Mb/s per uplink forwarded without loss [81 s]
+FAIL access/full_rate: admitted packets still queued 10 us after the drain began (9 errors) [81 s]
+```
+
+## 6 Not Run
+
+No full-rate run of the transit variant at 26 bytes was made. The runs
+above take about a minute each, so the rates hold over 1 ms only.
