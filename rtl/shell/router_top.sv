@@ -174,6 +174,7 @@ module router_top #(
   logic       clear;
   logic       core_rst;
   logic       sram_rst;
+  logic [1:0] sram_pad_rst;
   logic       tx_rst;
   logic [2:0] domain_reset_start;
   logic [2:0] domain_reset_busy;
@@ -211,6 +212,19 @@ module router_top #(
     .rst_out (sram_rst)
   );
 
+  // The pad registers of each SRAM sit on their own edge of the die, far
+  // from the controller, so each edge releases them from its own copy of
+  // the synchronizer. The copies may release one cycle apart, which is
+  // harmless because the controller issues nothing until its FIFO flags
+  // report the far side up, several cycles after its own release.
+  for (genvar side = 0; side < 2; side++) begin : g_sram_pad_rst
+    sync_reset u_sync (
+      .clk     (sram_clk),
+      .rst_in  (clear || domain_reset_busy[1]),
+      .rst_out (sram_pad_rst[side])
+    );
+  end
+
   sync_reset u_tx_rst (
     .clk     (tx_sclk),
     .rst_in  (clear || domain_reset_busy[2] || !tx_pll_locked),
@@ -235,6 +249,7 @@ module router_top #(
     .core_rst           (core_rst),
     .sram_clk           (sram_clk),
     .sram_rst           (sram_rst),
+    .sram_pad_rst       (sram_pad_rst),
     .tx_eclk            ({tx_eclk_bank6, tx_eclk_bank6, tx_eclk_bank6, tx_eclk_bank7}),
     .tx_sclk            (tx_sclk),
     .tx_rst             (tx_rst),

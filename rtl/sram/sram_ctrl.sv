@@ -10,6 +10,7 @@ module sram_ctrl #(
   input  logic        core_rst,
   input  logic        sram_clk,
   input  logic        sram_rst,
+  input  logic [1:0]  sram_pad_rst,
 
   input  logic        sram_cmd_valid,
   output logic        sram_cmd_ready,
@@ -420,17 +421,17 @@ module sram_ctrl #(
   assign addr_next = cur_valid || issue_fifo ? issue_addr : '0;
   assign oe_n_next = !sram_usable;
 
-  sram_oreg #(.WIDTH(20)) u_a_addr (.clk(sram_clk), .rst(sram_rst), .d(addr_next), .q(sram_a_addr));
-  sram_oreg #(.WIDTH(20)) u_b_addr (.clk(sram_clk), .rst(sram_rst), .d(addr_next), .q(sram_b_addr));
+  sram_oreg #(.WIDTH(20)) u_a_addr (.clk(sram_clk), .rst(sram_pad_rst[0]), .d(addr_next), .q(sram_a_addr));
+  sram_oreg #(.WIDTH(20)) u_b_addr (.clk(sram_clk), .rst(sram_pad_rst[1]), .d(addr_next), .q(sram_b_addr));
 
   // control pins come out of reset deselected
-  sram_oreg #(.WIDTH(3), .USE_RESET(1'b0)) u_a_ctrl (.clk(sram_clk), .rst(sram_rst),
+  sram_oreg #(.WIDTH(3), .USE_RESET(1'b0)) u_a_ctrl (.clk(sram_clk), .rst(sram_pad_rst[0]),
     .d({addr_ce_n, addr_we_n, oe_n_next}), .q({sram_a_ce_n, sram_a_we_n, sram_a_oe_n}));
-  sram_oreg #(.WIDTH(3), .USE_RESET(1'b0)) u_b_ctrl (.clk(sram_clk), .rst(sram_rst),
+  sram_oreg #(.WIDTH(3), .USE_RESET(1'b0)) u_b_ctrl (.clk(sram_clk), .rst(sram_pad_rst[1]),
     .d({addr_ce_n, addr_we_n, oe_n_next}), .q({sram_b_ce_n, sram_b_we_n, sram_b_oe_n}));
 
-  sram_clkout u_a_clk (.clk(sram_clk), .rst(sram_rst), .q(sram_a_clk));
-  sram_clkout u_b_clk (.clk(sram_clk), .rst(sram_rst), .q(sram_b_clk));
+  sram_clkout u_a_clk (.clk(sram_clk), .rst(sram_pad_rst[0]), .q(sram_a_clk));
+  sram_clkout u_b_clk (.clk(sram_clk), .rst(sram_pad_rst[1]), .q(sram_b_clk));
 
   always_ff @(posedge sram_clk or posedge sram_rst)
     if (sram_rst) begin
@@ -444,11 +445,11 @@ module sram_ctrl #(
     end
 
   sram_dq_pad #(.WIDTH(36)) u_a_dq (
-    .clk (sram_clk), .rst (sram_rst), .out_data (write_stage[71:36]), .drive_next (write_stage_valid),
+    .clk (sram_clk), .rst (sram_pad_rst[0]), .out_data (write_stage[71:36]), .drive_next (write_stage_valid),
     .in_data (dq_captured[71:36]), .pad (sram_a_dq)
   );
   sram_dq_pad #(.WIDTH(36)) u_b_dq (
-    .clk (sram_clk), .rst (sram_rst), .out_data (write_stage[35:0]), .drive_next (write_stage_valid),
+    .clk (sram_clk), .rst (sram_pad_rst[1]), .out_data (write_stage[35:0]), .drive_next (write_stage_valid),
     .in_data (dq_captured[35:0]), .pad (sram_b_dq)
   );
 
