@@ -107,6 +107,7 @@ def main():
     parser.add_argument("--router", default="router2")
     parser.add_argument("--floorplan", default="0")
     parser.add_argument("--limit", default="")
+    parser.add_argument("--flags", default="", help="extra nextpnr options")
     parser.add_argument("--note", default="", help="paragraph on cause and fix")
     parser.add_argument("--patch", default="", help="replacement design files of a trial run")
     parser.add_argument("--runs", default="runs", help="folder of the run records")
@@ -135,7 +136,8 @@ def main():
         state, seconds, (clocks, usage), log = pnr_outcome(pathlib.Path(args.pnr), args.limit)
         title = f"Place and Route, {args.variant.capitalize()} Variant, Seed {args.seed}"
         command = (f"make pnr VARIANT={args.variant} SEED={args.seed} PLACER={args.placer} "
-                   f"PNR_ROUTER={args.router} FLOORPLAN={args.floorplan} PNR_LIMIT={args.limit}")
+                   f"PNR_ROUTER={args.router} FLOORPLAN={args.floorplan} PNR_LIMIT={args.limit}"
+                   + (f" PNR_FLAGS='{args.flags}'" if args.flags else ""))
         regions = "on" if args.floorplan == "1" else "off"
         body.append(f"nextpnr-ecp5 ran with the {args.placer} placer, {args.router} and floorplan regions {regions}. "
                     f"Result: {state}" + (f", after {seconds} s." if seconds is not None else "."))

@@ -111,6 +111,7 @@ PLACER      ?= static
 PNR_ROUTER  ?= router2
 PNR_LIMIT   ?= 5400
 PNR_THREADS ?= 3
+PNR_FLAGS   ?=
 PNR_OUT      = $(FLOW_DIR)/pnr-s$(SEED)-$(PLACER)-fp$(FLOORPLAN)
 PNR_JSON     = $(FLOW_DIR)/full/router_top_synth.json
 PNR_INPUTS   = $(PNR_JSON) $(LPF) flow/floorplan.py
@@ -124,7 +125,7 @@ flow-pnr:
 	  { echo "pnr: FLOORPLAN=1 needs PLACER=heap, the static placer does not keep cells in their regions"; exit 1; }
 	@$(MAKE) --no-print-directory flow-pack SYNTH_PROFILE=full || \
 	  { $(RECORD) --seed none; exit 1; }
-	@if $(STAMP) check $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN)" -- $(PNR_INPUTS); then \
+	@if $(STAMP) check $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(PNR_FLAGS)" -- $(PNR_INPUTS); then \
 	  echo "pnr $(VARIANT) seed $(SEED): inputs unchanged, $(PNR_OUT) kept"; \
 	else \
 	  rm -rf $(PNR_OUT) && mkdir -p $(PNR_OUT) && \
@@ -134,7 +135,7 @@ flow-pnr:
 	  start=$$(date +%s); \
 	  timeout --kill-after=60 $(PNR_LIMIT) \
 	    nextpnr-ecp5 $(DEVICE_FLAGS) --json $(PNR_JSON) --lpf $(LPF) $(PNR_REGIONS) \
-	      --placer $(PLACER) --router $(PNR_ROUTER) --seed $(SEED) --threads $(PNR_THREADS) \
+	      --placer $(PLACER) --router $(PNR_ROUTER) --seed $(SEED) --threads $(PNR_THREADS) $(PNR_FLAGS) \
 	      --report $(PNR_OUT)/report.json --placed-svg $(PNR_OUT)/placed.svg \
 	      --textcfg $(PNR_OUT)/router_top.config --log $(PNR_OUT)/pnr.log -q \
 	      > $(PNR_OUT)/pnr.out 2>&1; \
@@ -144,9 +145,9 @@ flow-pnr:
 	    python3 flow/svg_png.py $(PNR_OUT)/placed.svg $(PNR_OUT)/placed.png 480; \
 	  fi; \
 	  $(RECORD) --pnr $(PNR_OUT) --seed $(SEED) --placer $(PLACER) --router $(PNR_ROUTER) \
-	    --floorplan $(FLOORPLAN) --limit $(PNR_LIMIT); \
+	    --floorplan $(FLOORPLAN) --limit $(PNR_LIMIT) --flags "$(PNR_FLAGS)"; \
 	  [ $$status -ne 0 ] || \
-	    $(STAMP) write $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN)" -- $(PNR_INPUTS); \
+	    $(STAMP) write $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(PNR_FLAGS)" -- $(PNR_INPUTS); \
 	fi
 	@set -o pipefail; python3 flow/report.py $(PNR_OUT)/report.json $(PNR_OUT)/pnr.log \
 	  --variant $(VARIANT) | tee $(PNR_OUT)/summary.txt
