@@ -129,16 +129,17 @@ Every domain reset is asserted asynchronously and released after three edges
 of its own clock (``sync_reset``). The domains and their sources are listed
 below.
 
-==================  ===========  ==================================================
-Reset               Clock        Asserted by
-==================  ===========  ==================================================
-``clear``           core_clk     ``reset_n`` low, or PLL UR not locked
-``core_rst``        core_clk     ``clear``, or CONTROL.CORE_RESET
-``sram_rst``        sram_clk     ``clear``, or CONTROL.SRAM_RESET
-``tx_rst``          tx_sclk      ``clear``, CONTROL.TX_RESET, or PLL UL not locked
-``rx_rst[i]``       rx_sclk[i]   Uplink clock monitor (ports datasheet)
-``tx_port_rst[p]``  tx_sclk      Downlink credit-line monitor (ports datasheet)
-==================  ===========  ==================================================
+====================  ===========  ==================================================
+Reset                 Clock        Asserted by
+====================  ===========  ==================================================
+``clear``             core_clk     ``reset_n`` low, or PLL UR not locked
+``core_rst``          core_clk     ``clear``, or CONTROL.CORE_RESET
+``sram_rst``          sram_clk     ``clear``, or CONTROL.SRAM_RESET
+``sram_pad_rst[s]``   sram_clk     The same request, for the pad registers of SRAM *s*
+``tx_rst``            tx_sclk      ``clear``, CONTROL.TX_RESET, or PLL UL not locked
+``rx_rst[i]``         rx_sclk[i]   Uplink clock monitor (ports datasheet)
+``tx_port_rst[p]``    tx_sclk      Downlink credit-line monitor (ports datasheet)
+====================  ===========  ==================================================
 
 A host-requested reset holds its domain for 64 ``core_clk`` cycles (640 ns)
 and is then released by the domain's own synchronizer. The stretch counters

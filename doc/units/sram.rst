@@ -41,6 +41,7 @@ Port                 Dir    Width   Description
 clear                in     1       Power-on reset of the FIFO pointers
 core_clk, core_rst   in     1       Core clock and its reset
 sram_clk, sram_rst   in     1       SRAM clock, 133.33 MHz, and its reset
+sram_pad_rst         in     2       Reset of the pad registers of SRAM A and B
 sram_cmd_*           \-     \-      Command FIFO write side
 sram_wr_*            \-     \-      Write-data store write side
 sram_rd_valid/data   out    1/72    Read-data FIFO output, one word per cycle
