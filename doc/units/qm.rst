@@ -189,25 +189,42 @@ Enqueue, 48-byte packets, each to a different queue than the last  10.03 cycles 
 Dequeue, one port, 48-byte packets                                 39.7 cycles   37.0 cycles   46 cycles
 =================================================================  ============  ============  =============
 
+These figures were measured before the fetch plan and the state pipeline
+were given the register stages of section 12.2, and they were not measured
+again. The full-rate run of section 12.3 covers the dequeue rate of this
+revision at 48 bytes.
+
 Enqueue leaves 16 % margin. The next packet's tail is read while the current
 packet is packed, so a change of queue costs no cycle, and the last write
 burst and the tail write are queued in the same cycle. The dequeue figure
 of 39.7 cycles covers 52-byte access records and leaves 14 % against the 46
 cycles that 2.15 Mpps per port needs. The body of a record is fetched while
 the state pipeline checks the dequeue-done length, and the words go out
-once the result is back. Each read burst waits one cycle for its registered
-fetch plan, which costs about 2.5 cycles per record.
+once the result is back.
+
+The reader's fetch plan (the burst length and the choice between a burst, a
+page change, the tail word and the next state) takes two register stages.
+The first holds the byte gap to the end of what is needed and the least of
+the page, tail and buffer limits, and the second holds the burst length. A
+plan is used only after two cycles in which no input of it was written, and
+every state that writes one is counted as writing in every cycle it is
+held. Buffer space can only grow while a plan waits, so a plan may be short
+but never too long. A read burst therefore waits two cycles for its plan
+instead of one, while a return to the fetch state after the descriptor
+check, the dequeue result or a page change no longer waits. A record read
+in two bursts keeps its cycle count, and a transit record with a
+four-byte descriptor takes one cycle more.
 
 6 Queue-State Pipeline
 ======================
 
-Every queue-state operation passes through one pipeline of seven stages, one
+Every queue-state operation passes through one pipeline of ten stages, one
 operation entering per cycle. The state word of a queue holds depth[23:0],
 avg[31:0], t_empty[31:0], tail_pos[9:0], owned[14:0] and limit[23:0], 137
 bits under SECDED. The global free-page count is a register of the same
 pipeline.
 
-The 16 WRED profiles are held in distributed RAM, with one copy read at S2
+The 16 WRED profiles are held in distributed RAM, with one copy read at S2a
 (min_th and slope) and one at S3 (max_th). The RAM has no reset, so a bit per
 field and profile records a write since ``core_rst``, and an unwritten field
 reads as its reset value. The register read-back of section 11 uses a third
@@ -217,9 +234,13 @@ copy built the same way.
 Stage   Work
 ======  ==================================================================
 S0      Arbitration, state RAM read
-S1      SECDED decode, forward from S5 and S6
-S1b     Idle time and decay shift, forward from S5
-S2      Idle decay and average update, distance above min_th
+S1      Block RAM output register
+S1d     SECDED decode
+S1a     Forward from S5, S6, S7 and S8
+S1b     Idle time and decay shift, forward from S5, t_empty from S4
+S2a     Idle decay, distance of the depth and of min_th from the average,
+        forward from S5
+S2b     Weighted step added to the average and to its distance from min_th
 S3      Thresholds, limit check, page count, product of distance and
         slope (2 MULT18X18D)
 S4      Drop probability from the registered product, LFSR draw,
@@ -228,12 +249,38 @@ S5      State RAM write, results, observation pulses, counter update
 ======  ==================================================================
 
 An operation on a queue does not enter while another operation on the same
-queue is in S1, S1b or S2. The state written in S5 is forwarded to S1b of an
-operation four cycles behind, to S1 of one five cycles behind, and from the
-stage after S5 to S1 of one six cycles behind. One queue therefore takes an
-operation every fourth cycle, so an admission, a dequeue done and a page free
-of one queue need 8.4 cycles per 48-byte packet against 12. The sources are
-served in this order: flush, readers, admission, host and init, scrub.
+queue is in S1, S1d or S1a, so the next one can follow four cycles behind.
+That operation reaches S1b while the earlier one is in S4. Its idle time
+needs t_empty at S1b, so t_empty is taken from S4, where it is selected from
+flags registered in S3 and does not wait for the decision. The rest of its
+state is taken from the write register at S2a. An operation five cycles
+behind takes its state from the write register at S1b, and those six to
+nine cycles behind take it at S1a from S5 to S8 (S6 to S8 are copies of the
+write register). From ten cycles on, the state RAM returns the written
+word. One queue therefore takes an operation every fourth cycle, so an
+admission, a dequeue done and a page free of one queue need 8.4 cycles per
+48-byte packet against 12. The sources are served in this
+order: flush, readers, admission, host and init, scrub.
+
+The distance above min_th is carried through S2a and S2b as the decayed
+average less min_th in the same 24.8 fixed point. S2b adds the weighted
+step to both sums side by side, and flooring the second by 2^8 gives
+exactly avg[31:8] - min_th of the specification.
+
+The admission request at the head of the metadata FIFO is copied into a
+register before it meets the issue interlock. The register is loaded only
+when it is empty, so one admission can issue every second cycle, against at
+most one packet every four cycles from the header pipeline. A reader sees
+its grant one cycle after its request is taken, from a register, and its
+request is masked in that cycle. The result of a reader's operation
+therefore returns nine cycles after the request is taken instead of six,
+while the body of the record is still being read.
+
+The block RAM output of the state RAM and of the link table is registered
+before its SECDED decoder, because the RAM's clock-to-output of about
+5.1 ns alone takes two thirds of the 7.5 ns cycle at 133.3 MHz. Reads of
+both therefore take two cycles. A refill of the free chain's entry after
+its head holds off page allocation for both cycles.
 
 Events are stamped with ``core_time`` of the cycle in which the observation
 pulse is seen, and that time is used for the idle decay and for t_empty.
@@ -447,8 +494,8 @@ The unit was synthesized with ``make synth-qm`` (``yosys synth_ecp5
 =========  ========  ======  =========  ======  ===========
 Variant    LUT4      FF      DP16KD     MULT18  DPR16X4
 =========  ========  ======  =========  ======  ===========
-Access     14,266    9,044   35         2       164
-Transit    14,602    8,935   35         2       161
+Access     14,792    10,374  35         2       164
+Transit    15,217    10,266  35         2       161
 =========  ========  ======  =========  ======  ===========
 
 The block RAMs are the link table (20), the state RAM (5), the head RAM (3),
@@ -456,7 +503,7 @@ the tail RAM (3) and the counter RAM (4). The unit remains above the 7,000
 (access) and 9,000 (transit) LUTs of the requirements.
 
 The share of each block was taken from a hierarchy-preserving run of the
-access variant before the last change below (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``),
+access variant before the last four changes below (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``),
 given in the following table. Constants do not cross the block boundaries
 in such a run, so its total of 16,054 LUT4 is above the flattened figure, and
 the arbitrated head and tail RAMs are overstated most.
@@ -487,6 +534,9 @@ Profiles in RAM, flush requests, head write, window shifter  14,388      14,627
 Binary-step shifters for the idle decay and weight in S2     14,306      14,625
 Head and tail RAMs without a read bypass                     14,243      14,584
 Head word field zeroed as before where no word is kept       14,266      14,602
+Fetch plan in two register stages                            14,340      14,613
+State decode stage, S2 split, registered admission request   14,802      15,104
+Block RAM output registers, registered reader grants         14,792      15,217
 ===========================================================  ==========  ==========
 
 The second row holds four changes: the WRED profiles in distributed RAM,
@@ -504,6 +554,11 @@ that finishes. The reader's window view was an indexed part-select with a
 exceeds 8, and the four-step shifter cut a reader alone from 1,486 to 1,323
 LUT4.
 
+The last three rows add the register stages of section 12.2. They cost 526
+LUT4 and 1,330 flip-flops in the access variant and 615 LUT4 and 1,331
+flip-flops in the transit variant, mostly in the forward multiplexers and
+the extra state words of the queue-state pipeline.
+
 The four readers are now the largest part. Each holds its own sequencer,
 fetch planning, unpacking window, output register and descriptor decoders.
 A single reader engine that serves the ports in turn, with its per-port
@@ -518,8 +573,9 @@ therefore fold states as well as share registers.
 
 Out-of-context place and route uses nextpnr-ecp5 with the static placer,
 one thread per seed and ``core_clk`` constrained to 133.3 MHz (``make
-ooc-qm``). The unit does not meet timing on any seed. The results are given
-in the following table.
+ooc-qm``, one seed of one variant with ``make build/qm/qm_v0_s1.log``). The
+unit does not meet timing on any seed. The results are given in the
+following table.
 
 ==========================================================================  ==========  ==========  ==========  ==========
 Revision                                                                    Access s1   Access s2   Transit s1  Transit s2
@@ -531,38 +587,110 @@ Registered WRED product, counter read stage, held request and port hold     52.7
 Profiles in distributed RAM, flush requests, window shifter                 53.86 MHz   not run     52.95 MHz   not run
 Binary-step shifters, head and tail RAMs without read bypass                49.32 MHz   49.59 MHz   50.82 MHz   48.89 MHz
 Head word field zeroed as before                                            49.12 MHz   49.96 MHz   48.32 MHz   48.63 MHz
+Fetch plan in two register stages                                           50.97 MHz   52.24 MHz   51.49 MHz   not run
+State decode stage, S2 split, registered admission request                  58.36 MHz   60.19 MHz   61.11 MHz   59.64 MHz
+Block RAM output registers, registered reader grants                        60.22 MHz   61.04 MHz   62.62 MHz   62.77 MHz
 ==========================================================================  ==========  ==========  ==========  ==========
 
-The unit reaches about half of its 100 MHz operating clock. In six of the
-eight runs of the last two rows the worst path is the fetch plan of a
-reader, from the gap through the word count and the burst minimum to
-plan_burst, with 6.89 to 7.29 ns of logic. Its routing grew from 11.3 ns to
-between 12.5 and 13.7 ns, which accounts for the lower figures, since its
-logic did not change. In the other two runs the worst path is the S2
-average update of the state pipeline (decay shift, weight shift and the
-distance above min_th, 6.68 ns of logic and 13.68 ns of routing) or the
-admission request from the metadata FIFO through the state pipeline's
-issue interlock (4.41 ns and 16.28 ns). In earlier runs the state RAM read
-through the SECDED decoder and the forward multiplexer into S1b (8.18 ns of
-logic and 11.33 ns of routing) and control paths from a reader's output
-handshake to the write ports of the head RAM and the link table were of
-similar length. Each of these paths needs one more register stage: the gap
-and word count registered a cycle ahead of the plan, the state RAM output
-registered before its decoder with one more forward stage, and RAM write
-requests taken from registers. A registered plan costs one more cycle per
-read burst, about 2.5 cycles per record, which the dequeue margin of
-section 5 can take. None of these stages is made in this revision. The
-routing share shows that the placement spreads across the die, which a
-single reader engine would also reduce.
+The last three rows took one path at a time, and the worst path of each of
+their runs is given in the following table. Logic includes the clock-to-output of the
+source.
+
+====================  ===========  ==========================================  =======  =======
+Revision              Run          Worst path                                  Logic    Routing
+====================  ===========  ==========================================  =======  =======
+Two-stage plan        Access s1    S2 average update, st2 to below3            6.25 ns  13.34 ns
+Two-stage plan        Access s2    S2 average update, st2 to below3            6.58 ns  12.51 ns
+Two-stage plan        Transit s1   S2 average update, st2 to below3            6.73 ns  12.63 ns
+S2 split              Access s1    State RAM output through its decoder        7.78 ns  9.38 ns
+S2 split              Access s2    Link table output through its decoder       7.78 ns  8.86 ns
+S2 split              Transit s1   Reader request through the interlock to     3.40 ns  13.00 ns
+                                   the reader's own enables
+S2 split              Transit s2   State RAM output through its decoder        7.37 ns  9.41 ns
+RAM registers         Access s1    Packer tail request through the tail RAM    3.40 ns  13.25 ns
+                                   arbiter to its write registers
+RAM registers         Access s2    Reader request through the interlock to     3.49 ns  12.91 ns
+                                   the state RAM read enable
+RAM registers         Transit s1   Reader request through the interlock to     3.19 ns  12.79 ns
+                                   the state RAM read enable
+RAM registers         Transit s2   Reader request through the interlock to     3.19 ns  12.75 ns
+                                   the state RAM read enable
+====================  ===========  ==========================================  =======  =======
+
+The fetch plan was split into a stage for the gap and the limits and one
+for the burst, and the burst is taken from a thermometer of 16 comparisons
+instead of a division by 9 and a chain of minimums. The state pipeline then
+took the lead with its S2 average update, which was split in two with the
+distance above min_th carried alongside (section 6). The same step gave the
+state RAM a decode stage of its own and registered the admission request,
+the two paths that had been of similar length in earlier runs. The block
+RAM clock-to-output of 5.05 ns then made the RAM outputs through their
+decoders the worst paths, and registering them left control paths whose
+delay is mostly routing.
+
+The remaining worst paths cross the unit. A request starts in a reader or
+in the packer, passes an arbiter and ends on the enables of a RAM's
+registers, with 12.7 to 13.3 ns of routing against 3.2 to 3.5 ns of logic.
+The next changes are therefore a state RAM read that does not wait for the
+interlock (its data is used only by a valid operation), requests to the
+head and tail RAM arbiters taken from registers, and a placement that keeps
+the readers near the state pipeline, which a single reader engine would
+also give. None of them is made in this revision, and the unit reaches
+about 60 % of its 100 MHz operating clock.
 
 12.3 Verification
 -----------------
 
-This revision was checked with the top-level testbench (``make test``, both
-variants), where all 49 cases of the CI list passed. No case forces two
+Each of the three timing steps of this revision was checked with the
+top-level testbench (``make test``, both variants), with the sources of the
+other units as they stood at the time of each run. After the second and
+the third step all 49 cases of the CI list passed. After the first step
+46 passed, and the three others failed only because three cases listed as
+known misses of the downlink (``reset_tx`` and ``downlink_retrain_holdoff``)
+passed. The two access cases gave the same result with the previous queue
+manager, and the transit case was not rerun with it. No case forces two
 readers to ask for a flush in the same cycle or a head or tail read to be
-held behind a write, and whether the traffic of the case list reached those
-paths was not checked. A SAT proof in Yosys (``sat -prove``), not part of the repository,
+held behind a write. Whether the traffic of the case list reached those
+paths, and whether it placed two operations on one queue at each distance
+from four to nine cycles, which selects each forward source of section 6,
+was not checked.
+
+The access full-rate case (``make test-full TB_VARIANTS=access`` with a
+list holding ``access full_rate size=48 run_us=1000 limit_us=3000``, so
+48-byte packets at 8.33 Mpps over four ports for 1 ms) was run on this
+revision and on the previous queue manager, with the same sources of the
+other units. The per-port results are
+given in the following table.
+
+====  ===============  =========  =====  =================  ================
+Port  Queue manager    Delivered  Mpps   Latency mean (µs)  Latency max (µs)
+====  ===============  =========  =====  =================  ================
+0     This revision    2,083      2.082  3.74               4.33
+0     Previous         2,083      2.082  3.64               3.92
+1     This revision    2,083      2.082  3.47               3.90
+1     Previous         2,083      2.082  3.37               3.77
+2     This revision    2,083      2.082  3.56               3.94
+2     Previous         2,083      2.082  3.47               3.86
+3     This revision    2,083      2.082  3.67               3.95
+3     Previous         2,083      2.082  3.58               3.92
+====  ===============  =========  =====  =================  ================
+
+Each port was sent 2,083 packets and delivered all of them with both queue
+managers, so the longer pipelines cost no throughput at this rate. The mean
+latency rose by 0.09 to 0.10 µs, about ten ``core_clk`` cycles, and the
+maximum by 0.03 to 0.41 µs. The transit variant and the other sizes of the
+full-rate list were not run.
+
+Two properties of the new logic were checked by a script, not part of the
+repository. The thermometer burst equals the minimum of the word count
+ceil(gap / 9), clamped to 16, and the limit, for every 12-bit gap and every
+limit up to 16. The distance carried through S2b equals
+avg[31:8] - min_th of the specification in 25 bits, over 200,000 random
+and boundary values of the average, depth, weight and min_th. The script
+reported mismatches on copies with a step of 10 bytes in the thermometer
+and with an offset in the distance.
+
+An earlier SAT proof in Yosys (``sat -prove``), not part of the repository,
 showed the four-step window shifter equal to the indexed part-select for
 every offset up to 8, and the binary-step shifts of S2 equal to the plain
 shifts for every input. The same proof failed on a copy with one shifter

@@ -214,11 +214,41 @@ module qm #(
     .pop (data_pop), .pop_data (data_head), .empty (data_empty)
   );
 
-  // record size as stored: packet plus descriptor
+  // --------------------------------------------------------------------------
+  // Admission request register
+  // --------------------------------------------------------------------------
+  // The head of the metadata FIFO is copied into a register before it meets
+  // the issue interlock of the state pipeline. The register is loaded only
+  // when it is empty, so the FIFO pop never waits on the interlock, and one
+  // admission can issue every second cycle.
+  logic        admit_valid;
+  logic        admit_taken;
+  logic [6:0]  admit_queue;
   logic [11:0] admit_bytes;
-  always_comb
-    if (VARIANT == ACCESS || meta_a.proto != PROTO_MPLS) admit_bytes = 12'(meta_a.length) + 12'd4;
-    else                                                 admit_bytes = 12'(meta_a.length) + 12'd2;
+  logic [10:0] admit_length;
+  logic [1:0]  admit_color;
+  logic        admit_host;
+  logic [31:0] admit_seq;
+
+  assign meta_a_pop = !admit_valid && !meta_a_empty;
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst)                  admit_valid <= 1'b0;
+    else if (cancel)          admit_valid <= 1'b0;
+    else if (meta_a_pop)      admit_valid <= 1'b1;
+    else if (admit_taken)     admit_valid <= 1'b0;
+
+  // record size as stored: packet plus descriptor
+  always_ff @(posedge core_clk)
+    if (meta_a_pop) begin
+      admit_queue  <= meta_a.queue;
+      admit_length <= meta_a.length;
+      admit_color  <= meta_a.color;
+      admit_host   <= meta_a.host;
+      admit_seq    <= meta_a.seq;
+      if (VARIANT == ACCESS || meta_a.proto != PROTO_MPLS) admit_bytes <= 12'(meta_a.length) + 12'd4;
+      else                                                 admit_bytes <= 12'(meta_a.length) + 12'd2;
+    end
 
   // ==========================================================================
   // Queue-state pipeline and its clients
@@ -245,6 +275,7 @@ module qm #(
   logic [6:0]  rd_op_queue [4];
   logic [11:0] rd_op_bytes [4];
   logic [3:0]  rd_op_gnt;
+  logic [3:0]  rd_op_taken, rd_op_open;
 
   logic        flush_op_req, flush_op_gnt;
   logic [6:0]  flush_op_queue;
@@ -258,33 +289,42 @@ module qm #(
   // not admit into a queue that is still to be flushed, so an arrival for a
   // port waits while that port's flushes run.
   logic        admit_hold;
-  assign admit_req = ready && !meta_a_empty && !dec_full && !admit_hold;
+  assign admit_req = ready && admit_valid && !dec_full && !admit_hold;
+
+  // A reader sees its grant one cycle late, from a register, to keep the
+  // issue interlock off the readers' state logic. Its request is still
+  // raised in that cycle and is masked, so it is never taken twice.
+  assign rd_op_open = rd_op_req & ~rd_op_gnt;
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) rd_op_gnt <= '0;
+    else     rd_op_gnt <= rd_op_taken;
 
   // fixed order: flush, readers, admission, maintenance
   always_comb begin
     op_valid     = 1'b0;
     op_kind      = OP_ADMIT;
     op_client    = CL_ADMIT;
-    op_queue     = meta_a.queue;
+    op_queue     = admit_queue;
     op_bytes     = admit_bytes;
-    op_length    = meta_a.length;
-    op_color     = meta_a.color;
-    op_host      = meta_a.host;
-    op_seq       = meta_a.seq;
+    op_length    = admit_length;
+    op_color     = admit_color;
+    op_host      = admit_host;
+    op_seq       = admit_seq;
     op_value     = '0;
-    rd_op_gnt    = '0;
+    rd_op_taken  = '0;
     flush_op_gnt = 1'b0;
     maint_op_gnt = 1'b0;
-    meta_a_pop   = 1'b0;
+    admit_taken  = 1'b0;
     if (flush_op_req) begin
       op_valid  = 1'b1;
       op_kind   = OP_FLUSH;
       op_client = CL_FLUSH;
       op_queue  = flush_op_queue;
       flush_op_gnt = op_ready;
-    end else if (rd_op_req != '0) begin
+    end else if (rd_op_open != '0) begin
       for (int p = 3; p >= 0; p--)
-        if (rd_op_req[p]) begin
+        if (rd_op_open[p]) begin
           op_kind   = rd_op_kind[p];
           op_client = 3'(p + 1);
           op_queue  = rd_op_queue[p];
@@ -292,10 +332,10 @@ module qm #(
         end
       op_valid = 1'b1;
       for (int p = 3; p >= 0; p--)
-        if (rd_op_req[p] && op_client == 3'(p + 1)) rd_op_gnt[p] = op_ready;
+        if (rd_op_open[p] && op_client == 3'(p + 1)) rd_op_taken[p] = op_ready;
     end else if (admit_req) begin
       op_valid   = 1'b1;
-      meta_a_pop = op_ready;
+      admit_taken = op_ready;
     end else if (maint_op_req) begin
       op_valid  = 1'b1;
       op_kind   = maint_op_kind;
@@ -773,7 +813,7 @@ module qm #(
   // The hold covers the whole port from the cycle after it goes down, so it
   // is a register selected by two bits of the queue and keeps the pending
   // vector out of the admission request.
-  assign admit_hold = port_flushing[meta_a.queue[6:5]];
+  assign admit_hold = port_flushing[admit_queue[6:5]];
 
   logic flush_port_busy;
   assign flush_port_busy = rd_holding[flush_q[6:5]] && rd_holding_queue[flush_q[6:5]] == flush_q;

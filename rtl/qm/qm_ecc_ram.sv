@@ -7,7 +7,8 @@ module qm_ecc_ram #(
   parameter int DEPTH  = 128,
   parameter int ADDR_W = $clog2(DEPTH),
   parameter int CHECKS = router_pkg::secded_checks(WIDTH),
-  parameter bit BYPASS = 1'b1
+  parameter bit BYPASS = 1'b1,
+  parameter bit READ_REG = 1'b0
 ) (
   input  logic              clk,
 
@@ -55,8 +56,27 @@ module qm_ecc_ram #(
       read_hit_data <= write_late_data;
     end
 
+  // With READ_REG the block RAM output is registered once more before the
+  // decoder, because the RAM's clock-to-output alone takes two thirds of a
+  // cycle at 133 MHz. A read then returns its data two cycles after rd_en.
+  logic [WIDTH+CHECKS-1:0] dec_code;
+  logic                    dec_hit;
+  logic [WIDTH-1:0]        dec_hit_data;
+
+  if (READ_REG) begin : g_read_reg
+    always_ff @(posedge clk) begin
+      dec_code     <= rd_code;
+      dec_hit      <= read_hit;
+      dec_hit_data <= read_hit_data;
+    end
+  end else begin : g_read_direct
+    assign dec_code     = rd_code;
+    assign dec_hit      = read_hit;
+    assign dec_hit_data = read_hit_data;
+  end
+
   secded_dec #(.K(WIDTH)) u_dec (
-    .code          (rd_code),
+    .code          (dec_code),
     .data          (rd_decoded),
     .corrected     (rd_corr),
     .uncorrectable (rd_uncorr)
@@ -65,12 +85,12 @@ module qm_ecc_ram #(
   // Without the bypass the owner must never read a word in the cycle after
   // writing it.
   if (BYPASS) begin : g_bypass
-    assign rd_data          = read_hit ? read_hit_data : rd_decoded;
-    assign rd_corrected     = !read_hit && rd_corr;
-    assign rd_uncorrectable = !read_hit && rd_uncorr;
+    assign rd_data          = dec_hit ? dec_hit_data : rd_decoded;
+    assign rd_corrected     = !dec_hit && rd_corr;
+    assign rd_uncorrectable = !dec_hit && rd_uncorr;
   end else begin : g_direct
     logic unused_hit;
-    assign unused_hit       = ^{read_hit, read_hit_data};
+    assign unused_hit       = ^{dec_hit, dec_hit_data};
     assign rd_data          = rd_decoded;
     assign rd_corrected     = rd_corr;
     assign rd_uncorrectable = rd_uncorr;

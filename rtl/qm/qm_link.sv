@@ -68,7 +68,7 @@ module qm_link #(
   logic [13:0] ram_rdata;
   logic        ram_corr, ram_uncorr;
 
-  qm_ecc_ram #(.WIDTH(14), .DEPTH(PAGES)) u_ram (
+  qm_ecc_ram #(.WIDTH(14), .DEPTH(PAGES), .READ_REG(1'b1)) u_ram (
     .clk              (clk),
     .wr_en            (ram_we),
     .wr_addr          (ram_waddr),
@@ -220,8 +220,8 @@ module qm_link #(
   // --------------------------------------------------------------------------
   typedef enum logic [2:0] {RD_NONE, RD_REFILL, RD_NEXT, RD_SCRUB, RD_HOST} rd_kind_t;
 
-  rd_kind_t    rd_kind, rd_kind_q;
-  logic [1:0]  rd_client, rd_client_q;
+  rd_kind_t    rd_kind, rd_kind_q, rd_kind_q2;
+  logic [1:0]  rd_client, rd_client_q, rd_client_q2;
   logic        scrub_pending, scrub_read_q;
   logic [13:0] scrub_next;
   logic        host_pending;
@@ -258,9 +258,9 @@ module qm_link #(
   end
 
   // A refill that meets an allocation would return a stale link, so
-  // allocation waits while the refill read is in flight.
-  assign refill_pending = rd_kind_q == RD_REFILL;
-  assign refill_done    = rd_kind_q == RD_REFILL;
+  // allocation waits for the two cycles of the refill read.
+  assign refill_pending = rd_kind_q == RD_REFILL || rd_kind_q2 == RD_REFILL;
+  assign refill_done    = rd_kind_q2 == RD_REFILL;
   assign refill_value   = ram_rdata;
 
   logic scrub_dirty;
@@ -268,7 +268,9 @@ module qm_link #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rd_kind_q     <= RD_NONE;
+      rd_kind_q2    <= RD_NONE;
       rd_client_q   <= '0;
+      rd_client_q2  <= '0;
       scrub_pending <= 1'b0;
       scrub_read_q  <= 1'b0;
       scrub_next    <= '0;
@@ -287,8 +289,10 @@ module qm_link #(
       ecc_corrected     <= 1'b0;
       ecc_uncorrectable <= 1'b0;
     end else begin
-      rd_kind_q   <= rd_kind;
-      rd_client_q <= rd_client;
+      rd_kind_q    <= rd_kind;
+      rd_kind_q2   <= rd_kind_q;
+      rd_client_q  <= rd_client;
+      rd_client_q2 <= rd_client_q;
 
       if (scrub_tick) scrub_pending <= 1'b1;
       if (host_req) begin
@@ -311,9 +315,9 @@ module qm_link #(
       end
       if (rd_kind == RD_HOST) host_pending <= 1'b0;
 
-      case (rd_kind_q)
+      case (rd_kind_q2)
         RD_NEXT: begin
-          next_done[rd_client_q] <= 1'b1;
+          next_done[rd_client_q2] <= 1'b1;
           next_value <= ram_rdata;
           next_error <= ram_uncorr;
         end
@@ -331,7 +335,7 @@ module qm_link #(
         default: ;
       endcase
 
-      if (rd_kind_q != RD_NONE) begin
+      if (rd_kind_q2 != RD_NONE) begin
         ecc_corrected     <= ram_corr;
         ecc_uncorrectable <= ram_uncorr;
       end

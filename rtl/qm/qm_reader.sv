@@ -235,32 +235,41 @@ module qm_reader #(
   // --------------------------------------------------------------------------
   // Fetch planning
   // --------------------------------------------------------------------------
-  logic [11:0] gap;
-  logic [4:0]  words_left;
-  logic [13:0] gap_sum, gap_words;
-  logic [6:0]  page_left;
-  logic [6:0]  to_tail;
+  // The plan takes two register stages. The first holds the byte gap and
+  // the least of the page, tail and buffer limits, the second the burst.
+  // A burst of k words or more is possible exactly when the gap exceeds
+  // 9 (k - 1) bytes and the limit is at least k, and a burst never
+  // exceeds 16 words because the buffer holds 16.
+  logic [6:0]  reach_end;
+  logic [4:0]  space_limit;
   logic        at_tail;
-  logic [6:0]  burst;
+  logic        plan_changed, plan_changed_q;
+
+  logic [11:0] gap_a;
+  logic [4:0]  limit_a;
+  logic        at_tail_a, page_end_a, space_zero_a;
+  logic [15:0] gap_above, burst_reach;
+  logic [4:0]  burst_b;
 
   always_comb begin
-    gap        = (need_end > covered) ? need_end - covered : 12'd0;
-    // ceil(gap / 9) as (gap + 8) * 57 / 512, exact below 136, and 16 words
-    // are the most a burst can take
-    gap_sum    = 14'(gap[7:0]) + 14'd8;
-    gap_words  = (gap_sum << 5) + (gap_sum << 4) + (gap_sum << 3) + gap_sum;
-    words_left = (gap > 12'd135) ? 5'd16 : 5'(gap_words >> 9);
-    page_left = 7'd64 - fword;
-    at_tail   = fpage == tpage && fword == {1'b0, tword};
-    to_tail   = (fpage == tpage && {1'b0, tword} > fword) ? {1'b0, tword} - fword : 7'd64;
-    burst     = 7'(words_left);
-    if (page_left < burst) burst = page_left;
-    if (to_tail < burst)   burst = to_tail;
-    if (7'(space) < burst) burst = 7'(space);
+    at_tail     = fpage == tpage && fword == {1'b0, tword};
+    reach_end   = (fpage == tpage && {1'b0, tword} > fword) ? {1'b0, tword} : 7'd64;
+    space_limit = (7'(space) < reach_end - fword) ? space : 5'(reach_end - fword);
   end
 
-  // The plan is registered and used only after a quiet cycle, so the
-  // division and the minimum chain are off the sequencer's own paths.
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      gap_above[k]   = gap_a > 12'(9 * k);
+      burst_reach[k] = gap_above[k] && limit_a > 5'(k);
+    end
+    burst_b = '0;
+    for (int b = 0; b < 4; b++)
+      for (int j = 0; j < (16 >> (b + 1)); j++)
+        if (burst_reach[j * (2 << b) + (1 << b) - 1] && !burst_reach[(j + 1) * (2 << b) - 1])
+          burst_b[b] = 1'b1;
+    burst_b[4] = burst_reach[15];
+  end
+
   logic        plan_ok;
   logic        plan_gap_zero, plan_space_zero, plan_page_end, plan_at_tail;
   logic        plan_tail_fits;
@@ -273,6 +282,11 @@ module qm_reader #(
   logic [11:0] op_bytes_q;
   logic [25:0] head_wdata_q;
   logic        head_keep;
+
+  // Every write of a plan input is listed here. A plan is used only after
+  // two cycles without one, and the buffer space can only have grown since.
+  assign plan_changed = cmd_pending || local_push || state == R_HEAD || state == R_SETUP
+                     || state == R_DESC || state == R_NEXT || state == R_TAIL_WORD;
 
   assign cmd_req      = cmd_pending;
   assign cmd_addr     = cmd_addr_q;
@@ -447,6 +461,12 @@ module qm_reader #(
       desc_uncorrectable <= 1'b0;
       results_due        <= '0;
       result_ok          <= 1'b0;
+      gap_a              <= '0;
+      limit_a            <= '0;
+      at_tail_a          <= 1'b0;
+      page_end_a         <= 1'b0;
+      space_zero_a       <= 1'b0;
+      plan_changed_q     <= 1'b1;
       plan_ok            <= 1'b0;
       plan_gap_zero      <= 1'b0;
       plan_space_zero    <= 1'b0;
@@ -455,7 +475,7 @@ module qm_reader #(
       plan_burst         <= '0;
       plan_tail_fits     <= 1'b0;
     end else if (cancel) begin
-      results_due  <= results_due + 2'(op_req && op_gnt) - 2'(res_valid);
+      results_due  <= results_due + 2'(op_gnt) - 2'(res_valid);
       state        <= R_IDLE;
       outstanding  <= '0;
       fifo_wptr    <= '0;
@@ -470,18 +490,27 @@ module qm_reader #(
       tail_pending <= 1'b0;
       next_pending <= 1'b0;
       cmd_pending  <= 1'b0;
+      plan_changed_q <= 1'b1;
+      plan_ok      <= 1'b0;
     end else begin
       local_push         <= 1'b0;
       desc_take          <= 1'b0;
 
-      plan_ok         <= state == R_FETCH && !cmd_pending && !local_push;
-      plan_gap_zero   <= gap == '0;
-      plan_space_zero <= space == '0;
-      plan_page_end   <= fword == 7'd64;
-      plan_at_tail    <= at_tail;
-      plan_burst      <= burst;
-      plan_tail_fits  <= words_left == 5'd1 && gap <= 12'(tfill);
-      results_due <= results_due + 2'(op_req && op_gnt) - 2'(res_valid);
+      // fetch plan
+      gap_a           <= (need_end > covered) ? need_end - covered : '0;
+      limit_a         <= space_limit;
+      at_tail_a       <= at_tail;
+      page_end_a      <= fword == 7'd64;
+      space_zero_a    <= space == '0;
+      plan_changed_q  <= plan_changed;
+      plan_ok         <= !plan_changed && !plan_changed_q;
+      plan_gap_zero   <= gap_a == '0;
+      plan_space_zero <= space_zero_a;
+      plan_page_end   <= page_end_a;
+      plan_at_tail    <= at_tail_a;
+      plan_burst      <= 7'(burst_b);
+      plan_tail_fits  <= gap_above[0] && !gap_above[1] && gap_a <= 12'(tfill);
+      results_due <= results_due + 2'(op_gnt) - 2'(res_valid);
       if (res_valid && !res_ok) result_ok <= 1'b0;
       desc_corrected     <= 1'b0;
       desc_uncorrectable <= 1'b0;
@@ -688,7 +717,7 @@ module qm_reader #(
           end
 
         R_DEQ_RES:
-          if (results_due == '0 && !(op_req && op_gnt)) begin
+          if (results_due == '0 && !op_gnt) begin
             if (!result_ok) begin
               state <= R_ERROR;
             end else begin

@@ -101,16 +101,17 @@ module qm_state #(
     logic [23:0] value;
   } op_t;
 
-  op_t s1, s1b, s2, s3, s4;
+  op_t s1, s1d, s1a, s1b, s2a, s2b, s3, s4;
 
   // --------------------------------------------------------------------------
   // Issue and interlock
   // --------------------------------------------------------------------------
   // An operation may follow another on its queue four cycles behind. Its
-  // state is then taken from the write register at S1b, one cycle later
-  // from the write register at S1, or from the stage after it.
-  assign op_ready = !((s1.valid && s1.queue_id == op_queue) || (s1b.valid && s1b.queue_id == op_queue) ||
-                      (s2.valid && s2.queue_id == op_queue));
+  // state is then taken from S4 and S5 at S1b and S2a, and for longer
+  // distances from the write register or one of the three stages after it
+  // at S1a.
+  assign op_ready = !((s1.valid && s1.queue_id == op_queue) || (s1d.valid && s1d.queue_id == op_queue) ||
+                      (s1a.valid && s1a.queue_id == op_queue));
 
   op_t s0;
   always_comb begin
@@ -136,7 +137,7 @@ module qm_state #(
   qstate_t     ram_rdata;
   logic        ram_corr, ram_uncorr;
 
-  qm_ecc_ram #(.WIDTH(QSTATE_W), .DEPTH(128)) u_ram (
+  qm_ecc_ram #(.WIDTH(QSTATE_W), .DEPTH(128), .READ_REG(1'b1)) u_ram (
     .clk              (clk),
     .wr_en            (ram_we),
     .wr_addr          (ram_waddr),
@@ -177,18 +178,22 @@ module qm_state #(
     end
 
   // --------------------------------------------------------------------------
-  // S1: decode and forward
+  // S1: RAM output register, S1d: decode, S1a: forward
   // --------------------------------------------------------------------------
-  logic        last_we;
-  logic [6:0]  last_queue;
-  qstate_t     last_state;
-  qstate_t     st1;
+  logic        last_we, prev_we, prev2_we;
+  logic [6:0]  last_queue, prev_queue, prev2_queue;
+  qstate_t     last_state, prev_state, prev2_state;
+  qstate_t     st1_decoded, st1a;
+  logic        ecc_corr1a, ecc_uncorr1a;
 
-  logic        fwd_write1, fwd_last1;
+  logic        fwd_write1a, fwd_last1a, fwd_prev1a, fwd_prev2_1a;
 
-  assign fwd_write1 = ram_we && ram_waddr == s1.queue_id;
-  assign fwd_last1  = last_we && last_queue == s1.queue_id;
-  assign st1 = fwd_write1 ? ram_wdata : fwd_last1 ? last_state : ram_rdata;
+  assign fwd_write1a  = ram_we && ram_waddr == s1a.queue_id;
+  assign fwd_last1a   = last_we && last_queue == s1a.queue_id;
+  assign fwd_prev1a   = prev_we && prev_queue == s1a.queue_id;
+  assign fwd_prev2_1a = prev2_we && prev2_queue == s1a.queue_id;
+  assign st1a = fwd_write1a ? ram_wdata : fwd_last1a ? last_state : fwd_prev1a ? prev_state
+              : fwd_prev2_1a ? prev2_state : st1_decoded;
 
   // --------------------------------------------------------------------------
   // S1b: idle time and decay shift
@@ -196,41 +201,52 @@ module qm_state #(
   qstate_t     st1b_held, st1b;
   logic [31:0] time1b;
   logic [31:0] idle1b;
+  logic [31:0] t_empty1b;
   logic [4:0]  decay_shift1b;
+  logic        decay1b;
   logic [31:0] idle_high_mask;
   logic        fwd_hit1b;
+  logic        fwd_late1b;
   logic        ecc_corr1b, ecc_uncorr1b;
+  logic [31:0] t_empty_next4;
 
   // events are stamped with the cycle in which the observation pulse is seen
-  assign time1b = core_time + 32'd4;
+  assign time1b = core_time + 32'd5;
 
   // idle >> idle_shift exceeds 31 exactly when a bit at or above
   // idle_shift + 5 is set, so the clamp needs no full shift
   always_ff @(posedge clk) idle_high_mask <= ~((32'd1 << (6'(idle_shift) + 6'd5)) - 32'd1);
 
-  assign st1b = (ram_we && ram_waddr == s1b.queue_id) ? ram_wdata : st1b_held;
+  // An operation four cycles behind another on its queue is at S1b while
+  // the earlier one is at S4. Its t_empty is then taken from S4, and the
+  // rest of its state from the write register at S2a.
+  assign st1b       = (ram_we && ram_waddr == s1b.queue_id) ? ram_wdata : st1b_held;
+  assign fwd_late1b = s4.valid && s4.queue_id == s1b.queue_id;
+  assign t_empty1b  = fwd_late1b ? t_empty_next4 : st1b.t_empty;
 
   always_comb begin
-    idle1b        = time1b - st1b.t_empty;
+    idle1b        = time1b - t_empty1b;
     decay_shift1b = ((idle1b & idle_high_mask) != '0) ? 5'd31 : 5'(idle1b >> idle_shift);
+    decay1b       = st1b.depth == '0 && st1b.avg != '0;
   end
 
   // --------------------------------------------------------------------------
-  // S2: idle decay and average update
+  // S2a: idle decay and distance to the depth
   // --------------------------------------------------------------------------
-  qstate_t     st2;
-  logic [4:0]  decay_shift2;
-  logic [31:0] time2;
-  logic        fwd_hit2;
-  logic        ecc_corr2, ecc_uncorr2;
-  logic [31:0] avg_decayed2, avg_new2;
-  logic        decay2;
-  logic signed [32:0] avg_delta2;
-  logic [3:0]  weight2;
-  logic [3:0]  profile2;
-  logic [23:0] min_th2;
-  logic [15:0] slope2;
-  logic signed [24:0] over2;
+  qstate_t     st2a_held, st2a;
+  logic [4:0]  decay_shift2a;
+  logic [31:0] time2a;
+  logic        fwd_hit2a, fwd_late2a;
+  logic        ecc_corr2a, ecc_uncorr2a;
+  logic        decay_held2a, decay2a;
+  logic        ram_decay;
+  logic [31:0] avg_decayed2a;
+  logic signed [32:0] avg_delta2a;
+  logic signed [33:0] min_base2a;
+  logic [3:0]  weight2a;
+  logic [3:0]  profile2a;
+  logic [23:0] min_th2a;
+  logic [15:0] slope2a;
 
   // Both shifts are written as binary steps. A plain variable shift of the
   // average came out twice as large after mapping.
@@ -251,16 +267,42 @@ module qm_state #(
     return v;
   endfunction
 
+  assign st2a    = (fwd_late2a && ram_we) ? ram_wdata : st2a_held;
+  assign decay2a = (fwd_late2a && ram_we) ? ram_decay : decay_held2a;
+
+  // The distance above min_th is carried as the decayed average less
+  // min_th in the same fixed point, so S2b adds the weighted step to both
+  // sums side by side. Flooring the sum by 2^8 then gives exactly
+  // avg[31:8] - min_th.
   always_comb begin
-    weight2      = weights[4*s2.queue_id[2:0] +: 4];
-    decay2       = st2.depth == '0 && st2.avg != '0;
-    avg_decayed2 = shift_right(st2.avg, decay2 ? decay_shift2 : 5'd0);
-    avg_delta2   = $signed({1'b0, st2.depth, 8'd0}) - $signed({1'b0, avg_decayed2});
-    avg_new2     = avg_decayed2 + 32'(shift_signed(avg_delta2, weight2));
-    profile2     = {s2.queue_id[2:0], s2.color[0]};
-    min_th2      = min_set[profile2] ? min_ram[profile2] : 24'hFF_FFFF;
-    slope2       = slope_set[profile2] ? slope_ram[profile2] : 16'd0;
-    over2        = $signed({1'b0, avg_new2[31:8]}) - $signed({1'b0, min_th2});
+    weight2a      = weights[4*s2a.queue_id[2:0] +: 4];
+    avg_decayed2a = shift_right(st2a.avg, decay2a ? decay_shift2a : 5'd0);
+    avg_delta2a   = $signed({1'b0, st2a.depth, 8'd0}) - $signed({1'b0, avg_decayed2a});
+    profile2a     = {s2a.queue_id[2:0], s2a.color[0]};
+    min_th2a      = min_set[profile2a] ? min_ram[profile2a] : 24'hFF_FFFF;
+    slope2a       = slope_set[profile2a] ? slope_ram[profile2a] : 16'd0;
+    min_base2a    = $signed({2'b00, avg_decayed2a}) - $signed({2'b00, min_th2a, 8'd0});
+  end
+
+  // --------------------------------------------------------------------------
+  // S2b: average update
+  // --------------------------------------------------------------------------
+  qstate_t     st2b;
+  logic [31:0] time2b;
+  logic        decay2b;
+  logic [31:0] avg_decayed2b, avg_new2b;
+  logic signed [32:0] avg_delta2b, avg_step2b;
+  logic signed [33:0] min_base2b;
+  logic signed [34:0] over_sum2b;
+  logic [3:0]  weight2b;
+  logic [15:0] slope2b;
+  logic signed [24:0] over2b;
+
+  always_comb begin
+    avg_step2b = shift_signed(avg_delta2b, weight2b);
+    avg_new2b  = avg_decayed2b + 32'(avg_step2b);
+    over_sum2b = 35'(min_base2b) + 35'(avg_step2b);
+    over2b     = 25'(over_sum2b >>> 8);
   end
 
   // --------------------------------------------------------------------------
@@ -281,6 +323,7 @@ module qm_state #(
   logic [9:0]  pos_next3;
   logic        down3, limit3, below3, above3;
   logic        decay3;
+  logic        t_set3, t_zero3;
 
   always_comb begin
     level3     = avg3[31:8];
@@ -290,6 +333,9 @@ module qm_state #(
     product3   = 40'(over3[23:0]) * 40'(slope3);
     above3     = level3 >= max_th3;
     down3      = port_down[s3.queue_id[6:5]] || (blocked_valid && blocked_queue == s3.queue_id);
+    t_set3     = (s3.kind == OP_ADMIT && decay3) || s3.kind == OP_FLUSH
+              || (s3.kind == OP_DEQ && st3.depth == 24'(s3.bytes));
+    t_zero3    = s3.kind == OP_RESET;
     depth_sum3 = {1'b0, st3.depth} + 25'(s3.bytes);
     limit3     = depth_sum3 > {1'b0, st3.limit};
     pos_sum3   = 12'(st3.tail_pos) + s3.bytes;
@@ -316,6 +362,7 @@ module qm_state #(
   logic [31:0] avg4;
   logic        down4, limit4, below4, above4;
   logic        decay4;
+  logic        t_set4, t_zero4;
   logic [1:0]  pages4;
   logic [9:0]  pos_next4;
   logic [39:0] product4;
@@ -355,6 +402,8 @@ module qm_state #(
       end
       if (wred_drop4) code4 = ENQ_WRED;
     end
+
+    t_empty_next4 = t_zero4 ? '0 : (t_set4 ? time4 : st4.t_empty);
 
     st_new4    = st4;
     ok4        = 1'b1;
@@ -405,37 +454,58 @@ module qm_state #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       s1 <= '0;
+      s1d <= '0;
+      s1a <= '0;
       s1b <= '0;
-      s2 <= '0;
+      s2a <= '0;
+      s2b <= '0;
       s3 <= '0;
       s4 <= '0;
     end else begin
       s1 <= s0;
-      s1b <= s1;
-      s2 <= s1b;
-      s3 <= s2;
+      s1d <= s1;
+      s1a <= s1d;
+      s1b <= s1a;
+      s2a <= s1b;
+      s2b <= s2a;
+      s3 <= s2b;
       s4 <= s3;
     end
 
   always_ff @(posedge clk) begin
-    st1b_held    <= st1;
-    fwd_hit1b    <= fwd_write1 || fwd_last1;
-    ecc_corr1b   <= ram_corr;
-    ecc_uncorr1b <= ram_uncorr;
+    st1_decoded  <= ram_rdata;
+    ecc_corr1a   <= ram_corr;
+    ecc_uncorr1a <= ram_uncorr;
 
-    st2          <= st1b;
-    decay_shift2 <= decay_shift1b;
-    time2        <= time1b;
-    fwd_hit2     <= fwd_hit1b || (ram_we && ram_waddr == s1b.queue_id);
-    ecc_corr2    <= ecc_corr1b;
-    ecc_uncorr2  <= ecc_uncorr1b;
+    st1b_held    <= st1a;
+    fwd_hit1b    <= fwd_write1a || fwd_last1a || fwd_prev1a || fwd_prev2_1a;
+    ecc_corr1b   <= ecc_corr1a;
+    ecc_uncorr1b <= ecc_uncorr1a;
 
-    st3   <= st2;
-    time3 <= time2;
-    avg3  <= avg_new2;
-    decay3 <= decay2;
-    over3  <= over2;
-    slope3 <= slope2;
+    st2a_held     <= st1b;
+    decay_held2a  <= decay1b;
+    decay_shift2a <= decay_shift1b;
+    time2a        <= time1b;
+    fwd_late2a    <= fwd_late1b;
+    fwd_hit2a     <= fwd_hit1b || (ram_we && ram_waddr == s1b.queue_id);
+    ecc_corr2a    <= ecc_corr1b;
+    ecc_uncorr2a  <= ecc_uncorr1b;
+
+    st2b          <= st2a;
+    time2b        <= time2a;
+    decay2b       <= decay2a;
+    avg_decayed2b <= avg_decayed2a;
+    avg_delta2b   <= avg_delta2a;
+    min_base2b    <= min_base2a;
+    weight2b      <= weight2a;
+    slope2b       <= slope2a;
+
+    st3    <= st2b;
+    time3  <= time2b;
+    avg3   <= avg_new2b;
+    decay3 <= decay2b;
+    over3  <= over2b;
+    slope3 <= slope2b;
 
     st4       <= st3;
     time4     <= time3;
@@ -448,6 +518,8 @@ module qm_state #(
     above4    <= above3;
     pages4    <= pages3;
     pos_next4 <= pos_next3;
+    t_set4    <= t_set3;
+    t_zero4   <= t_zero3;
   end
 
   // --------------------------------------------------------------------------
@@ -464,9 +536,16 @@ module qm_state #(
       ram_we     <= 1'b0;
       ram_waddr  <= '0;
       ram_wdata  <= '0;
+      ram_decay  <= 1'b0;
       last_we    <= 1'b0;
       last_queue <= '0;
       last_state <= '0;
+      prev_we    <= 1'b0;
+      prev_queue <= '0;
+      prev_state <= '0;
+      prev2_we    <= 1'b0;
+      prev2_queue <= '0;
+      prev2_state <= '0;
       lfsr_state <= 32'hACE1_2345;
       free_acct  <= '0;
       res_valid  <= 1'b0;
@@ -495,9 +574,16 @@ module qm_state #(
       ram_we     <= write4;
       ram_waddr  <= s4.queue_id;
       ram_wdata  <= st_new4;
+      ram_decay  <= st_new4.depth == '0 && st_new4.avg != '0;
       last_we    <= ram_we;
       last_queue <= ram_waddr;
       last_state <= ram_wdata;
+      prev_we    <= last_we;
+      prev_queue <= last_queue;
+      prev_state <= last_state;
+      prev2_we    <= prev_we;
+      prev2_queue <= prev_queue;
+      prev2_state <= prev_state;
 
       if (lfsr_load)                       lfsr_state <= (lfsr_seed == '0) ? 32'hACE1_2345 : lfsr_seed;
       else if (s4.valid && s4.kind == OP_ADMIT && draw4) lfsr_state <= lfsr_next4;
@@ -520,8 +606,8 @@ module qm_state #(
       cnt_index  <= {s4.queue_id, code4};
       cnt_length <= s4.length;
 
-      ecc_corrected     <= s2.valid && ecc_corr2 && !fwd_hit2;
-      ecc_uncorrectable <= s2.valid && ecc_uncorr2 && !fwd_hit2;
+      ecc_corrected     <= s2a.valid && ecc_corr2a && !fwd_hit2a && !(fwd_late2a && ram_we);
+      ecc_uncorrectable <= s2a.valid && ecc_uncorr2a && !fwd_hit2a && !(fwd_late2a && ram_we);
 
       obs_enq        <= s4.valid && s4.kind == OP_ADMIT;
       obs_enq_queue  <= s4.queue_id;
