@@ -220,9 +220,11 @@ and hold the second stage for two clocks. The decrement of E and the deficit
 refill are applied one clock after the decision, always before the next one.
 
 The eligibility and flush events of the queue manager are registered once at
-the unit boundary, so E moves one clock after the event, and ``obs_elig``
-reports that clock. The E counts (22 bits) are kept in distributed RAM beside
-a register flag per queue for E above zero. An update takes two clocks. The
+the unit boundary with their port already decoded and with a flag for an
+eligibility and a flush of the same queue in the same clock, so E moves one
+clock after the event, and ``obs_elig`` reports that clock. The E counts
+(22 bits) are kept in distributed RAM beside a register flag per queue for E
+above zero. An update takes two clocks. The
 word is read and registered in the first, and stepped and written back in the
 second. An update of the same queue in the next clock takes the stepped value
 from the write stage instead of the RAM. An eligibility event sets its flag in
@@ -289,7 +291,9 @@ the queue level counts the staged symbol. The packet word, the label and the
 last three CRC bytes are shift registers that move one byte out per symbol, so
 the symbol choice selects among a few registered bytes. The take of the next
 packet word enables the load of all 64 bits of the word register, so it is
-formed directly from state registers and kept apart from the symbol choice.
+kept apart from the symbol choice and formed from flags that are decided a
+clock ahead: queue room (registered from the next level), a record with data
+waiting, and the last byte of a word that does not end the packet.
 After reset it sends ``K_TRAIN`` until the modulator reports locked, then
 16 ``K_ALIGN`` pairs. Between frames it sends a ``K_ALIGN`` pair every
 4,096 pairs, a ``K_SYNC`` for the next beam in rotation after 16 frames or
@@ -328,8 +332,9 @@ The port states are listed below.
 ==========  ================  ==================================================
 State       ``tx_port_rst``   Leaves when
 ==========  ================  ==================================================
-DOWN        asserted          the line has toggled for 64 clocks and
-                              ``core_rst`` is released (to TRAINING)
+DOWN        asserted          the line has toggled for 64 clocks,
+                              ``core_rst`` is released and the core side
+                              reports the port down (to TRAINING)
 TRAINING    released          after the hold-off, a STATUS with locked = 1 and
                               ready = 0 (to RUNNING), or silence (to DOWN)
 RUNNING     released          a CREDIT has been received for every beam (to UP)
@@ -337,7 +342,14 @@ UP          released          in RUNNING and UP, silence for 64 samples or a
                               STATUS with locked = 0 (to DOWN)
 ==========  ================  ==================================================
 
-Every retrain passes through DOWN. TRAINING ignores the credit line for a
+Every retrain passes through DOWN. A STATUS with locked = 0 arrives while
+the line is still toggling, so DOWN is held until ``port_down[p]``,
+synchronized back into ``tx_sclk``, shows that the core side has seen the
+port go down. By then the queue manager's reader has stopped and the rewrite
+stage drops every word and record, so nothing of a packet decided before the
+down reaches the FIFOs after their read sides restart. Without this hold the
+reset lasted one clock and the FIFOs relied on their own 16-clock restart to
+outlast the core side's reaction. TRAINING ignores the credit line for a
 hold-off of 1,280 SCLK cycles (four message times), so a STATUS or CREDIT sent
 before the modulator saw the new training is never taken as current. Credit
 and STATUS messages are acted on only in RUNNING and UP. ``core_rst``,
@@ -380,6 +392,7 @@ Downlink record FIFO pointers, Gray     both         two-flop, restartable FIFO
 Downlink credit update toggle           tx → core    two-flop, toggle
 Downlink credit beam and value          tx → core    held for a whole message
 Downlink port status, 5 bits            tx → core    two-flop, level
+Downlink ``port_down`` acknowledge      core → tx    two-flop, level
 Credit line inputs                      pin → SCLK   two-flop
 ======================================  ===========  ==================================
 
@@ -498,43 +511,72 @@ LUT4 column does not include.
 Unit              Budget  LUT4    CCU2C  DPR16X4  EBR  FF
 ================  ======  ======  =====  =======  ===  ======
 uplink            6,000   5,415   976    104      8    5,590
-downlink access   10,000  9,347   1,218  144      8    6,545
-downlink transit  12,000  11,038  1,194  184      8    6,773
+downlink access   10,000  9,563   1,218  144      8    6,568
+downlink transit  12,000  11,351  1,194  184      8    6,795
 ================  ======  ======  =====  =======  ===  ======
 
 The LUT counts come from the one-phase-at-a-time lane search, the skew FIFOs
 in distributed RAM, 16-bit error counters, and the eligible counts, deficits
 and quantum registers of the downlink in distributed RAM.
 
-The maximum frequencies on seeds 1 and 2 are listed below. The uplink meets
-its ``core_clk`` target on both seeds. No port SCLK target is met, and the
-downlink misses its ``core_clk`` target.
+The maximum frequencies on seeds 1 and 2 are listed below (``make -j3
+ports-ooc SEED=1``, then ``SEED=2``). The uplink meets its ``core_clk``
+target on both seeds. No port SCLK target is met, and the downlink misses
+its ``core_clk`` target.
 
 ================  ======================  ======================
 Unit              ``core_clk`` (133.3)    Port SCLK (186.7)
 ================  ======================  ======================
 uplink            142.5 / 147.7 MHz       134.1 / 145.1 MHz
-downlink access   121.9 / 123.2 MHz       102.5 / 120.8 MHz
-downlink transit  112.9 / 119.4 MHz       119.5 / 120.0 MHz
+downlink access   123.4 / 114.7 MHz       128.6 / 116.9 MHz
+downlink transit  107.5 / 113.0 MHz       129.5 / 99.7 MHz
 ================  ======================  ======================
+
+The downlink figures before the word take and the event decode of sections
+4.1 and 4.3 were reworked are compared below. Both columns use the same
+sources otherwise. The transit unit had only its first seed run before the
+change.
+
+================  ==========  ==================  ==================
+Unit              Clock       Before (s1 / s2)    After (s1 / s2)
+================  ==========  ==================  ==================
+downlink access   tx_sclk     104.7 / 104.6 MHz   128.6 / 116.9 MHz
+downlink access   core_clk    120.6 / 122.0 MHz   123.4 / 114.7 MHz
+downlink transit  tx_sclk     131.5 / not run     129.5 / 99.7 MHz
+downlink transit  core_clk    114.7 / not run     107.5 / 113.0 MHz
+================  ==========  ==================  ==================
+
+Seed to seed the figures move by up to 30 %, so only the access
+``tx_sclk`` gain is larger than the spread. The rework keeps the link format
+and the frame and symbol counts. The access full-rate case at 48 bytes
+(``access full_rate size=48 run_us=1000`` through ``make test-full``)
+carries 2,083 of 2,083 packets on every port at 2.082 Mpps with it.
 
 9.2 Open Timing Paths
 ---------------------
 
-Every worst path has six to ten logic levels and more than half of its delay
+Every worst path has six to nine logic levels and more than half of its delay
 in routing. The uplink SCLK figure is the lowest of the four ports.
 
 The worst uplink SCLK paths run from the pairing state and the symbol class
 registers through the deframer decode into the clock enables of the frame
-registers (CRC, byte count, word) and the buffer write enable. The end of
-frame space test, the buffer write data and the skew write pointers are off
-these paths. Closing SCLK needs the decode split from the frame registers
-by one more stage, with the symbol classes registered already qualified.
+registers (CRC, byte count, word) and the buffer write enable. Registering the
+class bits already qualified by a valid symbol and a running writer was tried
+and left the decode on the worst path (141.4 / 131.7 MHz), so it was not
+kept. Closing SCLK needs the decode split from the frame registers by one
+more stage.
 
-The worst downlink ``core_clk`` paths are the first stages of the eligible
-count and deficit updates, from the registered event or decision through the
-slot choice and the RAM read into the write stage. The step and write-back
-take a clock of their own. The worst ``tx_sclk`` path runs from the framer
-state through the symbol choice into the word take, which loads the 64-bit
-word register and the prefetch ring. Closing it needs the take decided a word
-ahead from registered conditions.
+The word take of the framer now has six logic levels instead of nine, but
+its load enable drives the 64-bit word register and the prefetch ring, and
+the routing of that enable takes 4 to 5.7 ns of the path. Closing
+``tx_sclk`` needs the take itself registered a word ahead, so that the load
+enable leaves a flop. In transit the next level of the pair queue is on the
+worst path of seed 1.
+
+On ``core_clk`` the worst downlink paths are the read of the eligible count
+RAM at the event's queue, through the flush flag and the write-stage bypass
+into the write stage (access, seed 2), the level of the packet FIFO through
+its Gray decode into the registered level (access, seed 1) and the rewrite's
+take into the packet FIFO write pointer (transit, seed 1). The first needs the
+RAM read moved into the event register stage. The other two end inside the
+shared restartable FIFO.

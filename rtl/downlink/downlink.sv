@@ -63,21 +63,27 @@ module downlink #(
 
   logic [3:0]  nh_req, nh_grant;
 
-  // queue manager events, registered once for all four schedulers
-  logic       elig_seen, flush_seen;
-  logic [6:0] elig_seen_queue, flush_seen_queue;
+  // queue manager events, registered once with their port decoded
+  logic [3:0] elig_seen, flush_seen;
+  logic       elig_flushed;
+  logic [6:0] elig_seen_queue;
+  logic [4:0] flush_seen_queue;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      elig_seen        <= 1'b0;
-      flush_seen       <= 1'b0;
+      elig_seen        <= '0;
+      flush_seen       <= '0;
+      elig_flushed     <= 1'b0;
       elig_seen_queue  <= '0;
       flush_seen_queue <= '0;
     end else begin
-      elig_seen        <= elig_valid;
-      flush_seen       <= flush_valid;
+      for (int p = 0; p < PORTS; p++) begin
+        elig_seen[p]  <= elig_valid  && elig_queue[6:5]  == 2'(p) && (K == 8 || !elig_queue[2]);
+        flush_seen[p] <= flush_valid && flush_queue[6:5] == 2'(p) && (K == 8 || !flush_queue[2]);
+      end
+      elig_flushed     <= elig_valid && flush_valid && elig_queue == flush_queue;
       elig_seen_queue  <= elig_queue;
-      flush_seen_queue <= flush_queue;
+      flush_seen_queue <= flush_queue[4:0];
     end
   logic [11:0] nh_index [4];
   logic [3:0]  quantum_we;
@@ -108,6 +114,7 @@ module downlink #(
       .tx_eclk       (tx_eclk[p]),
       .tx_rst        (tx_rst),
       .core_rst      (core_rst),
+      .core_down     (port_down[p]),
       .pad_clk       (pad_clk[p]),
       .pad_data0     (pad_data0[p]),
       .pad_data1     (pad_data1[p]),
@@ -278,10 +285,11 @@ module downlink #(
       .core_clk        (core_clk),
       .core_rst        (core_rst),
       .port_up         (port_up_prev),
-      .elig_valid      (elig_seen),
+      .elig_valid      (elig_seen[p]),
       .elig_queue      (elig_seen_queue),
-      .flush_valid     (flush_seen),
+      .flush_valid     (flush_seen[p]),
       .flush_queue     (flush_seen_queue),
+      .elig_flushed    (elig_flushed),
       .deq_valid       (deq_valid[p]),
       .deq_ready       (deq_ready[p]),
       .deq_queue       (deq_queue[p]),

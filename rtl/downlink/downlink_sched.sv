@@ -10,10 +10,12 @@ module downlink_sched #(
   input  logic        core_rst,
   input  logic        port_up,
 
+  // events already filtered to this port, registered
   input  logic        elig_valid,
   input  logic [6:0]  elig_queue,
   input  logic        flush_valid,
-  input  logic [6:0]  flush_queue,
+  input  logic [4:0]  flush_queue,
+  input  logic        elig_flushed,
 
   output logic        deq_valid,
   input  logic        deq_ready,
@@ -68,8 +70,8 @@ module downlink_sched #(
 
   logic elig_mine, flush_mine;
   logic [QW-1:0] elig_index, flush_index, apply_index, dec_index;
-  assign elig_mine   = elig_valid  && elig_queue[6:5]  == 2'(PORT) && (K == 8 || !elig_queue[2]);
-  assign flush_mine  = flush_valid && flush_queue[6:5] == 2'(PORT) && (K == 8 || !flush_queue[2]);
+  assign elig_mine   = elig_valid;
+  assign flush_mine  = flush_valid;
   assign elig_index  = index_of(elig_queue[4:3], elig_queue[2:0]);
   assign flush_index = index_of(flush_queue[4:3], flush_queue[2:0]);
   assign apply_index = index_of(apply_beam, apply_class);
@@ -85,7 +87,7 @@ module downlink_sched #(
   assign dec_want   = apply_live || dec_pending;
 
   // a flush wins over an eligibility event or a decrement in the same clock
-  assign elig_write = elig_mine && !(flush_mine && flush_index == elig_index);
+  assign elig_write = elig_mine && !elig_flushed;
   assign dec_flush  = flush_mine && flush_index == dec_index;
   assign elig_merge = elig_write && dec_want && elig_index == dec_index;
   assign dec_take   = dec_want && !dec_flush && !elig_write;

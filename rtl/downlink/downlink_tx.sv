@@ -7,6 +7,7 @@ module downlink_tx (
   input  logic        tx_eclk,
   input  logic        tx_rst,
   input  logic        core_rst,
+  input  logic        core_down,
 
   output logic        pad_clk,
   output logic        pad_data0,
@@ -63,6 +64,12 @@ module downlink_tx (
   logic core_hold;
   sync_reset u_core_hold (.clk (tx_sclk), .rst_in (core_rst), .rst_out (core_hold));
 
+  // The port stays in DOWN until the core side reports it down. Only then
+  // have the queue manager's reader and the rewrite stopped, so no word or
+  // record of a packet decided before the down reaches the restarted FIFOs.
+  logic core_down_seen;
+  sync_bit #(.INIT (1'b1)) u_core_down (.clk (tx_sclk), .rst (tx_rst), .d (core_down), .q (core_down_seen));
+
   port_state_t state;
   logic [6:0]  active_time;
   logic [10:0] hold_time;
@@ -116,7 +123,7 @@ module downlink_tx (
           far_locked  <= 1'b0;
           far_ready   <= 1'b0;
           credit_seen <= '0;
-          if (active_time == 7'(RETURN_TIME) && !core_hold) begin
+          if (active_time == 7'(RETURN_TIME) && !core_hold && core_down_seen) begin
             state       <= TRAINING;
             tx_port_rst <= 1'b0;
           end
@@ -149,6 +156,7 @@ module downlink_tx (
   // ==========================================================================
   logic [40:0] record;
   logic        record_ready, record_pending, record_take;
+  logic        record_data;
   logic [67:0] words [2];
   logic [67:0] head_word;
   logic [1:0]  word_count;
@@ -168,6 +176,7 @@ module downlink_tx (
     if (tx_port_rst) begin
       record         <= '0;
       record_ready   <= 1'b0;
+      record_data    <= 1'b0;
       record_pending <= 1'b0;
       word_count     <= '0;
       word_pending   <= 1'b0;
@@ -180,8 +189,10 @@ module downlink_tx (
       if (meta_rd_valid) begin
         record       <= meta_rd_data;
         record_ready <= 1'b1;
+        record_data  <= !meta_rd_data[40] && !meta_rd_data[39];
       end else if (record_take) begin
         record_ready <= 1'b0;
+        record_data  <= 1'b0;
       end
 
       word_pending <= data_rd_en;
@@ -244,9 +255,9 @@ module downlink_tx (
   logic       emit;
   logic [8:0] emit_sym;
   logic       room;
-  assign room = level < 4'd6;
+  logic [3:0] level_next;
 
-  logic       word_ready, current_ready, current_last;
+  logic       word_ready, current_ready, current_last, data_last;
   logic [3:0] word_bytes;
   assign word_ready    = word_count != 0;
   assign word_bytes    = (head_word[67] && head_word[66:64] != 3'd0) ? {1'b0, head_word[66:64]} : 4'd8;
@@ -278,10 +289,12 @@ module downlink_tx (
   );
 
   // The word take drives the load enable of the whole packet word, so it is
-  // formed flat from registers and kept apart from the symbol choice.
+  // formed flat from flags that were decided a clock ahead (room, a record
+  // with data, the last byte of a word that is not the end) and kept apart
+  // from the symbol choice.
   logic take_start, take_next, take_drain, load_word;
-  assign take_start = framer == IDLE && !pad && !align_due && !sync_due && frame_ready && data_frame;
-  assign take_next  = framer == FRAME && part == PART_DATA && current_last && !current_eop && word_ready;
+  assign take_start = framer == IDLE && !pad && !align_due && !sync_due && far_ready && record_data && word_ready;
+  assign take_next  = framer == FRAME && part == PART_DATA && data_last && word_ready;
   assign take_drain = framer == DRAIN && word_ready;
   assign load_word  = room && (take_start || take_next);
   assign word_take  = load_word || (room && take_drain);
@@ -374,6 +387,7 @@ module downlink_tx (
       current           <= '0;
       current_left      <= '0;
       current_eop       <= 1'b0;
+      data_last         <= 1'b0;
       label_shift       <= '0;
       frame_abort       <= 1'b0;
       frame_nodata      <= 1'b0;
@@ -394,9 +408,11 @@ module downlink_tx (
         current      <= head_word[63:0];
         current_left <= word_bytes;
         current_eop  <= head_word[67];
+        data_last    <= word_bytes == 4'd1 && !head_word[67];
       end else if (room && framer == FRAME && part == PART_DATA && current_ready) begin
         current      <= {current[55:0], 8'd0};
         current_left <= current_left - 4'd1;
+        data_last    <= current_left == 4'd2 && !current_eop;
       end
 
       if (emit)
@@ -485,14 +501,17 @@ module downlink_tx (
   logic       staged;
   logic [8:0] staged_sym;
 
-  assign pair_pop = pair_take && queue_count >= 4'd2;
+  assign pair_pop   = pair_take && queue_count >= 4'd2;
+  assign level_next = level + 4'(emit) - (pair_pop ? 4'd2 : 4'd0);
 
+  // room is registered from the next level, so it leaves a flop
   always_ff @(posedge tx_sclk or posedge tx_port_rst)
     if (tx_port_rst) begin
       staged      <= 1'b0;
       staged_sym  <= K_IDLE;
       queue_count <= '0;
       level       <= '0;
+      room        <= 1'b1;
       queue_wr    <= '0;
       queue_rd    <= '0;
     end else begin
@@ -501,7 +520,8 @@ module downlink_tx (
       if (staged)   queue_wr <= queue_wr + 3'd1;
       if (pair_pop) queue_rd <= queue_rd + 3'd2;
       queue_count <= queue_count + 4'(staged) - (pair_pop ? 4'd2 : 4'd0);
-      level       <= level + 4'(emit) - (pair_pop ? 4'd2 : 4'd0);
+      level       <= level_next;
+      room        <= level_next < 4'd6;
     end
 
   always_ff @(posedge tx_sclk) if (staged) queue[queue_wr] <= staged_sym;
