@@ -99,9 +99,11 @@ Next hop                 NEXTHOP port A, 8 EBR           40                     
 Response                 \-                              43                        \-
 =======================  ==============================  ========================  =============
 
-An IPv4 top level takes two cycles: the LUT RAM word is registered, then
-decoded and compared. An IPv4 node level takes three, with one more register
-after the block. An IPv6 LUT RAM level takes three, because the 137-bit word is
+An IPv4 top level takes two cycles. The LUT RAM is read without a register
+and the syndrome of the word is registered, and the next cycle corrects the
+word and compares it. The read address is selected by the phase alone from
+registered node numbers, so it is one LUT deep. An IPv4 node level takes three
+cycles: the block word is registered, then decoded and compared. An IPv6 LUT RAM level takes three, because the 137-bit word is
 decoded into a register before the 128-bit compare. An IPv6 node level takes
 five: the block word is registered, the syndrome is registered, the corrected
 word is registered and then compared. A five-cycle step moves the slot by
@@ -141,10 +143,12 @@ The leaf stores are read through the block output register. Each leaf word is
 kept as two rows that are read in consecutive cycles. A row reaches its
 check groups three cycles after its address, the syndrome is registered with
 the raw row, and the corrected row is registered two cycles later. The IPv4
-entry compares of each row are registered in the next cycle, and IPv4 routes
-join the track line in cycle 37. The IPv6 keys are compared in two 64-bit
-halves that are registered for each row and combined in the route select, so
-IPv6 routes join the track line in cycle 39.
+entry compares of each row are registered in the next cycle. The IPv6 keys
+are compared in two 64-bit halves that are registered for each row and
+combined in the route select. The route of row 0 is selected into a register
+while row 1 is compared, and the last cycle chooses between it and the four
+entries of row 1. IPv4 routes join the track line in cycle 37 and IPv6 routes
+in cycle 39.
 
 The transit router reads LABEL_B in cycle 0 and answers in cycle 5. LABEL_B
 is built as 16 banks of 2,048 words, each bank's output is registered before
@@ -245,8 +249,14 @@ and one read port.
 ==================
 
 Every word is written with its check bits and decoded on every read, with the
-shared SECDED encoder and decoder. A single error is corrected in the read
-path and the response is exact. A double error in any word or group that a
+shared SECDED encoder and the decoder of the unit, ``lookup_check``. The
+decoder has the function of the shared decoder but computes the correction
+directly from the syndrome and the overall parity, and finds a power-of-two
+syndrome by compares rather than by a subtraction. The shared decoder
+recomputes the overall parity from a codeword built of the syndrome, which
+put one more LUT level behind every read, and the subtraction put a carry
+chain behind the corrected check bits. The policer uses the same decoder.
+A single error is corrected in the read path and the response is exact. A double error in any word or group that a
 request reads (separators on its path, any group of its leaf word, label
 entry, next hop) sets ``ecc_err``, and the response then has ``hit`` cleared
 and every other field zero. The word in RAM is not rewritten by a lookup.
@@ -326,8 +336,9 @@ least 64 cycles apart a lookup sees at most one write. The table compiler's
 write order then gives it either the old or the new route. The two rows of
 an IPv6 leaf word are written in the same cycle (section 4).
 
-A write to an IPv4 top separator on port A while port B reads the same word
-returns the written word to port B. A write to the IPv6 root reaches the
+The IPv4 top store is read without a register, so a lookup read in the
+cycle of a write to the same word returns the old word and a read in the
+next cycle the new one. A write to the IPv6 root reaches the
 root register at the next reload in slot 2, up to six cycles later, and a
 walk that starts before then compares against the old value. A downlink read
 of a next hop in the cycle that the host writes the same word returns the
@@ -403,8 +414,8 @@ the following table.
 =========  ======  ======  ======  ===========  =====
 Variant    EBR     LUT4    FF      DPR16X4      CCU2C
 =========  ======  ======  ======  ===========  =====
-Access     110     11,615  10,047  291          1,081
-Transit    80      1,360   1,474   0            52
+Access     110     11,606  10,079  291          1,059
+Transit    80      1,344   1,474   0            49
 =========  ======  ======  ======  ===========  =====
 
 The access unit meets the 12,000 LUT of the requirements. The steps that
@@ -421,6 +432,8 @@ IPv6 leaf in two rows, shared host-write encoders        12,478  9,455   105
 Both rows of an IPv6 leaf word written in one cycle      12,473  10,059  105
 IPv4 leaf in two rows                                    11,742  9,849   110
 Register read in two stages                              11,615  10,047  110
+Direct correction, IPv4 top syndrome registered, route   11,606  10,079  110
+select in two parts
 =======================================================  ======  ======  ===
 
 Synthesized alone before these steps, the IPv6 leaf took 5,418 LUT4 (eight
@@ -444,10 +457,14 @@ Version                                                  LUT4    FF      Seed 1 
 Previous version                                         17,319  9,951   81.02 MHz    not routed
 IPv6 leaf in two rows, shared encoders, pair write       12,473  10,059  89.65 MHz    stopped
 IPv4 leaf in two rows, register read in two stages       11,615  10,047  87.60 MHz    93.55 MHz
+Direct correction, IPv4 top syndrome registered, route   11,606  10,079  96.74 MHz    96.61 MHz
+select in two parts
+Decoder with kept XOR trees (not kept)                   11,661  10,079  86.72 MHz    stopped
 =======================================================  ======  ======  ===========  ===========
 
-The transit unit of this version routes at 139.61 MHz on seed 1 and
-151.81 MHz on seed 2.
+The transit unit was not placed again in this version. In the IPv4 leaf
+version it routed at 139.61 MHz on seed 1 and 151.81 MHz on seed 2, and its
+logic has changed since only in the decoder.
 
 Seed 2 of the second version was ended from outside the run during
 placement, and its restart was stopped to free a core for the testbench set.
@@ -456,19 +473,46 @@ TBL_DATA word through the 36-way word select into ``reg_rdata`` (11.15 ns, of
 which 8.82 ns is routing), because the data words lie beside the stores
 across the die. The read is now taken in two stages (section 6).
 
-Seed 1 of this version is limited by an IPv4 top level, from the collision
-register of the second port through the substitution select, the decoder
-without a register and the 32-bit compare into the node register (11.42 ns,
-of which 8.65 ns is routing). Seed 2 is limited by the IPv6 middle store,
-from its LUT RAM read register through the decoder into the corrected word
-register (10.69 ns, of which 8.36 ns is routing). On seed 1 about 2,800
-endpoints have negative slack, most of them between 0.2 and 2.3 ns, so
-133.33 MHz needs more than the next single fix. The access unit does not meet 133.33 MHz out of context in this
-version. The next steps are to keep the 15 IPv4 top separators as decoded
-register copies, refreshed from the LUT RAM in the way of the IPv6 root, so
-that levels 0 to 3 compare from registers, to register the syndrome of the
-IPv6 middle store, and to register the route select of each leaf before it
-joins the track line.
+Seed 1 of the third version was limited by an IPv4 top level, from the
+collision register of the second port through the substitution select, the
+decoder and the 32-bit compare into the node register (11.42 ns, of which
+8.65 ns is routing). Seed 2 was limited by the IPv6 middle store, from its
+LUT RAM read register through the decoder into the corrected word register
+(10.69 ns, of which 8.36 ns is routing). About 2,800 endpoints had negative
+slack on seed 1.
+
+The fourth version, the current one, reads the IPv4 top store without a
+register and registers its syndrome, which takes the substitution select and
+most of the decoder out of the compare cycle, and it computes the correction
+directly (section 5). Seed 1 is limited by the IPv6 top store, from its LUT
+RAM read register through the decoder into the corrected word register
+(10.34 ns, of which 8.42 ns is routing, eight LUT levels). Seed 2 is limited
+by the overall parity of an IPv6 leaf check group, whose 150 bits come from
+nine blocks across the die (10.35 ns, of which 8.04 ns is routing). Between
+about 700 and 1,000 endpoints have negative slack on seed 1 and between
+about 1,100 and 1,400 on seed 2.
+
+The fifth version built every syndrome bit and the overall parity as a
+balanced tree of four-input XORs kept as separate nets, with the syndrome
+predecoded in three groups, which brings a 137-bit correction from eight to
+seven LUT levels in the netlist. It routed worse: seed 1 gave 86.72 MHz,
+limited by the same IPv6 leaf group (11.53 ns, with two routing hops of
+2.83 ns and 2.50 ns inside the tree), and seed 2 still had about 13,500
+overused wires after 20 minutes and was stopped. It was not kept.
+
+The access unit does not meet 133.33 MHz out of context. The remaining
+limits are structural. An IPv4 node level has three cycles, in which the
+block word is registered and then decoded and compared in one cycle, five
+LUT levels and a 16-cell carry chain. An IPv6 LUT RAM level has three
+cycles, with a 137-bit decode and a 128-bit compare in consecutive cycles,
+and an IPv6 leaf group gathers its 150 bits from nine blocks. A register
+after every syndrome would need one more cycle per level, seven for IPv4 and
+five for IPv6, and the IPv6 walk has no spare cycle within the latency of
+48. The next steps are to compare the key with the 31 separators of IPv4
+levels 0 to 4 in parallel from register copies, which frees six cycles for
+four-cycle node levels, to keep the IPv6 leaf groups within fewer block
+columns, and to register the decoder outputs that host access and the scrub
+take from the node stores.
 
 Unit simulations in Verilator with hand-built tables, outside the
 repository, covered about 3,000 random lookups per variant against a plain
@@ -484,8 +528,16 @@ that loaded row 1 compares with the row 0 timing gave 764 errors, and one
 that reread the IPv6 root from address 0 gave 1,617. The simulations pass on
 this version with 4,583 access and 3,002 transit responses checked.
 
+The decoder of section 5 was checked against the previous one, which used
+the shared decoder. Yosys ``sat`` proves the two equal for 14, 25, 32 and 38
+data bits. For 72, 90, 128 and 141 data bits a Verilator simulation compared
+them on 200 encoded words per width, each with every single error, 200
+random double errors and 50 random words, and found no difference. A planted
+fault in the corrected parity bit made the proof fail at 32 data bits. The
+policer, which uses the same decoder, takes 2,220 LUT4 (access) and 2,173
+(transit) against 2,218 and 2,141 before, with unchanged EBR, and was not
+placed again.
+
 The top-level testbench set (``make test``) passes on this version for both
-variants except two cases that do not depend on this unit: the link model
-self-test, which contains no lookup, and the access ``reset_tx`` case, which
-failed in the same way with the previous lookup. The four-state run and the netlist simulation have not been run on
-this unit.
+variants, 49 cases with no known misses. The four-state run and the netlist
+simulation have not been run on this unit.

@@ -466,8 +466,10 @@ module lookup #(
     secded_enc #(.K(25))  u_nh_enc      (.data (data_flat[24:0]),  .code (nh_code));
 
     // Levels 0 and 1 read port A in the even cycles and levels 2 and 3 read
-    // port B, so maintenance on port A waits for an odd cycle only.
-    lookup_table #(.DEPTH(16), .WIDTH(32), .DECODE(0), .SECOND_PORT(1), .RAW_REG(0)) u_v4_top (
+    // port B, so maintenance on port A waits for an odd cycle only. The LUT
+    // RAM is read without a register and its syndrome is registered, so the
+    // compare cycle holds only the correction.
+    lookup_table #(.DEPTH(16), .WIDTH(32), .DECODE(3), .SECOND_PORT(1), .RAW_REG(0), .ASYNC_READ(1)) u_v4_top (
       .clk (core_clk), .rst (core_rst),
       .lookup_next (phase[0]), .lookup_address (v4_top_address_a),
       .lookup_data (v4_top_data_a), .lookup_error (v4_top_error_a),
@@ -600,8 +602,11 @@ module lookup #(
     logic [31:0] v4_key [4:11];
     logic        v4_err [4:11];
 
-    assign v4_top_address_a = v4[2] ? v4_top_n[1] : 4'd1;
-    assign v4_top_address_b = v4[6] ? v4_top_n[3] : v4_top_n[2];
+    // Each port serves two levels in the even cycles, and the phase alone
+    // tells them apart, which keeps the unregistered read address one LUT
+    // deep. The odd cycles belong to maintenance.
+    assign v4_top_address_a = phase[1] ? v4_top_n[1] : 4'd1;
+    assign v4_top_address_b = phase[1] ? v4_top_n[3] : v4_top_n[2];
 
     always_ff @(posedge core_clk) begin
       if (v4[0]) v4_top_key[0] <= entry.key[31:0];
@@ -650,7 +655,6 @@ module lookup #(
     logic         v4_hold_first;
     logic         v4_path_err_q;
     logic         v4_leaf_err_q;
-    logic         v4_first_q;
     logic [12:0]  v4_route;
 
     assign v4_leaf_address = v4_n[11][10:0];
@@ -663,15 +667,26 @@ module lookup #(
       end
       if (v4[V4_LEAF + 6]) begin
         v4_path_err_q <= v4_hold_err;
-        v4_first_q    <= v4_hold_first;
       end
     end
 
     assign v4_leaf_err_q = v4_path_err_q | v4_leaf_error;
 
+    // Row 0 is selected a cycle before row 1 arrives, so the last cycle
+    // picks among four entries only.
+    logic [12:0] v4_row_route;
+
+    always_ff @(posedge core_clk) begin
+      if (v4[V4_LEAF + 6]) begin
+        v4_row_route <= v4_hold_first ? v4_default : v4_leaf_result[0];
+        for (int i = 0; i < 4; i++)
+          if (v4_leaf_ge[i]) v4_row_route <= v4_leaf_result[i];
+      end
+    end
+
     always_comb begin
-      v4_route = v4_first_q ? v4_default : v4_leaf_result[0];
-      for (int i = 0; i < 8; i++)
+      v4_route = v4_row_route;
+      for (int i = 4; i < 8; i++)
         if (v4_leaf_ge[i]) v4_route = v4_leaf_result[i];
     end
 
@@ -784,7 +799,6 @@ module lookup #(
     // IPv6 leaf: the compare halves are combined in the route select
     logic        v6_path_err_q;
     logic        v6_leaf_err_q;
-    logic        v6_first_q;
     logic [12:0] v6_route;
 
     assign v6_leaf_address = v6_n[9][8:0];
@@ -792,15 +806,24 @@ module lookup #(
     always_ff @(posedge core_clk) begin
       if (v6[V6_LEAF + 6]) begin
         v6_path_err_q <= v6_hold_err[9];
-        v6_first_q    <= v6_hold_n[9][8:0] == '0;
       end
     end
 
     assign v6_leaf_err_q = v6_path_err_q | v6_leaf_error;
 
+    logic [12:0] v6_row_route;
+
+    always_ff @(posedge core_clk) begin
+      if (v6[V6_LEAF + 6]) begin
+        v6_row_route <= v6_hold_n[9][8:0] == '0 ? v6_default : v6_leaf_result[0];
+        for (int i = 0; i < 4; i++)
+          if (v6_leaf_ge[i]) v6_row_route <= v6_leaf_result[i];
+      end
+    end
+
     always_comb begin
-      v6_route = v6_first_q ? v6_default : v6_leaf_result[0];
-      for (int i = 0; i < 8; i++)
+      v6_route = v6_row_route;
+      for (int i = 4; i < 8; i++)
         if (v6_leaf_ge[i]) v6_route = v6_leaf_result[i];
     end
 

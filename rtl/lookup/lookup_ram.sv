@@ -7,6 +7,7 @@ module lookup_ram #(
   parameter int WIDTH      = 39,
   parameter int READ_PORTS = 1,
   parameter int BANKS      = 1,
+  parameter bit ASYNC_READ = 0,
   parameter int ADDR_W     = $clog2(DEPTH)
 ) (
   input  logic              clk,
@@ -48,6 +49,19 @@ module lookup_ram #(
     end
 
     assign read_data[0] = bank_hold[bank_select[1]];
+
+  end else if (ASYNC_READ) begin : g_async
+    // LUT RAM read without a register, for a caller that registers the
+    // syndrome instead. A read in the cycle of a write returns the old word.
+    (* no_rw_check, ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (write_enable) memory[write_address] <= write_data;
+    end
+
+    for (genvar p = 0; p < READ_PORTS; p++) begin : g_port
+      assign read_data[p] = memory[read_address[p]];
+    end
 
   end else if (READ_PORTS == 1 && DEPTH <= 64) begin : g_simple
     // Small tables are held in LUT RAM, which Yosys would otherwise put in

@@ -9,6 +9,7 @@ module lookup_table #(
   parameter int SECOND_PORT = 0,
   parameter int BANKS       = 1,
   parameter bit RAW_REG     = 1,
+  parameter bit ASYNC_READ  = 0,
   parameter int ADDR_W      = $clog2(DEPTH),
   parameter int CODE_W      = WIDTH + router_pkg::secded_checks(WIDTH)
 ) (
@@ -39,7 +40,11 @@ module lookup_table #(
   output logic [31:0]       counters
 );
 
-  localparam int READ_DELAY = (RAW_REG ? 2 : 1) + DECODE + (BANKS > 1 ? 1 : 0);
+  // DECODE 3 registers the syndrome and corrects without a data register
+  localparam bit SYNDROME_REG = DECODE >= 2;
+  localparam bit DATA_REG     = DECODE == 1 || DECODE == 2;
+  localparam int READ_DELAY   = (ASYNC_READ ? 0 : 1) + (RAW_REG ? 1 : 0) + SYNDROME_REG + DATA_REG
+                                + (BANKS > 1 ? 1 : 0);
   localparam int PORTS      = (SECOND_PORT != 0) ? 2 : 1;
 
   typedef enum logic [1:0] {IDLE, READ, WAIT, WRITE} maint_state_t;
@@ -96,7 +101,8 @@ module lookup_table #(
     .DEPTH      (DEPTH),
     .WIDTH      (CODE_W),
     .READ_PORTS (PORTS),
-    .BANKS      (BANKS)
+    .BANKS      (BANKS),
+    .ASYNC_READ (ASYNC_READ)
   ) u_ram (
     .clk           (clk),
     .write_enable  (maint_write),
@@ -113,7 +119,7 @@ module lookup_table #(
     assign raw = read_code[0];
   end
 
-  lookup_check #(.K(WIDTH), .SYNDROME_REG(DECODE >= 2), .DATA_REG(DECODE >= 1)) u_dec (
+  lookup_check #(.K(WIDTH), .SYNDROME_REG(SYNDROME_REG), .DATA_REG(DATA_REG)) u_dec (
     .clk           (clk),
     .code          (raw),
     .data          (lookup_data),
@@ -126,25 +132,31 @@ module lookup_table #(
   // Second read port
   // ---------------------------------------------------------------------------
   if (SECOND_PORT != 0) begin : g_second
-    logic              collide;
     logic [CODE_W-1:0] second_raw;
     logic              second_corrected;
     logic [CODE_W-WIDTH-1:0] second_checks;
 
     assign read_address[1] = second_address;
 
-    // The block returns undefined data when its other port writes the same
-    // word, so the written codeword is substituted. It stays in write_code
-    // until the next maintenance operation.
-    always_ff @(posedge clk) collide <= maint_write && (write_address == second_address);
+    if (ASYNC_READ) begin : g_second_async
+      // an unregistered LUT RAM read returns the old word in a write cycle
+      assign second_raw = read_code[1];
+    end else begin : g_second_sync
+      // The block returns undefined data when its other port writes the
+      // same word, so the written codeword is substituted. It stays in
+      // write_code until the next maintenance operation.
+      logic collide;
 
-    if (RAW_REG) begin : g_second_raw
-      always_ff @(posedge clk) second_raw <= collide ? write_code : read_code[1];
-    end else begin : g_second_direct
-      assign second_raw = collide ? write_code : read_code[1];
+      always_ff @(posedge clk) collide <= maint_write && (write_address == second_address);
+
+      if (RAW_REG) begin : g_raw
+        always_ff @(posedge clk) second_raw <= collide ? write_code : read_code[1];
+      end else begin : g_direct
+        assign second_raw = collide ? write_code : read_code[1];
+      end
     end
 
-    lookup_check #(.K(WIDTH), .SYNDROME_REG(DECODE >= 2), .DATA_REG(DECODE >= 1)) u_dec_second (
+    lookup_check #(.K(WIDTH), .SYNDROME_REG(SYNDROME_REG), .DATA_REG(DATA_REG)) u_dec_second (
       .clk           (clk),
       .code          (second_raw),
       .data          (second_data),
