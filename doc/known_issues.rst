@@ -10,12 +10,12 @@ Payload Router Known Issues
 =====================
 
 Both variants are complete as RTL and pass the top-level CI set. The transit
-image has been placed and routed once and misses every clock. The access
-image fits the device but has not yet routed. Several units still miss their
-out-of-context clock targets, and the queue manager does not reach the
-100 MHz operating clock even alone. Each item below names the run that shows
-it, and an item is removed or its figure replaced when a later run of the same
-kind supersedes it.
+image routes and misses every clock. The access image fits the device at
+80 % of its logic cells but has not routed, because the router does not
+converge. Several units still miss their out-of-context clock targets, and
+the queue manager does not reach the 100 MHz operating clock even alone.
+Each item below names the run that shows it, and an item is removed or its
+figure replaced when a later run of the same kind supersedes it.
 
 The runs that the items refer to are listed in the following table.
 
@@ -28,14 +28,16 @@ Out-of-context run               ``synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 
                                  every clock at four thirds of its frequency (``core_clk``
                                  133.33 MHz, ``sram_clk`` 177.78 MHz, port SCLK
                                  186.67 MHz), link I/O cells replaced by registers
-Transit full-chip run            ``make pnr VARIANT=transit SEED=1 PLACER=static
-                                 PNR_ROUTER=router2 FLOORPLAN=0``, full ABC9 script,
-                                 trial copy of ``sram_ctrl.sv``, routed in 1,557 s
-Access full-chip run             ``make pnr VARIANT=access SEED=1 PLACER=static
-                                 PNR_ROUTER=router2 FLOORPLAN=0 PNR_LIMIT=2400``, full ABC9
-                                 script, trial copy of ``sram_ctrl.sv``, stopped in placement
-CI case run                      ``make test``, the 37 cases of ``tests/cases/ci.list``
-Four-state run                   ``make tb-fourstate TB_VARIANTS=access``
+Transit full-chip run            ``make pnr VARIANT=transit SEED=1``, static placer,
+                                 router2, regions off, full ABC9 script
+                                 (``runs/2026-12-21-1816-transit-s1.md``)
+Access full-chip runs            ``make pnr VARIANT=access SEED=1`` and ``SEED=2``, the same
+                                 settings (``runs/2026-12-21-1700-access-s1.md``,
+                                 ``…-1725-access-s2.md``, ``…-1816-access-s1.md``)
+CI case run                      ``make test``, the 49 cases of ``tests/cases/ci.list``
+Full-rate runs                   ``make test-full``, ``tests/cases/full.list``
+                                 (``runs/full-rate.md``)
+Coverage run                     ``make coverage`` (``runs/coverage.md``)
 Floorplan region test            ``python3 flow/region_test.py``, 64 generated blocks, 16 of
                                  them held in a strip at the left edge
 ===============================  ==============================================================
@@ -45,104 +47,138 @@ The checks that passed in their last runs are listed in the following table.
 ===========================  ==================================================================
 Check                        Result
 ===========================  ==================================================================
-``make test``                37 passed, 0 failed, 0 known misses (the known-miss list is empty)
+``make test``                49 passed, 0 failed, 0 known misses (the known-miss list is empty)
 ``make model-test``          29 passed
 ``make unit-test``           5 passed
 ``make model``               Both Murphi models pass and every broken variant fails
-``make tb-fourstate``        Access, 1,200 samples of 80 control outputs, none unknown
+``make tb-fourstate``        Both variants, 1,200 samples of 80 control outputs, none unknown
+``make coverage``            92.28 % of RTL lines on 5eda54c, 93.68 % on the reworked tree
+``make tb-netlist``          Smoke case passes on the synthesized access netlist
+``make test-full``           Access at 48 and 49 bytes, every packet delivered at 800 Mb/s
 ===========================  ==================================================================
 
 2 Issues
 ========
 
 The issues are listed below. Each starts with its kind, which is a missed
-target, a failing test or a part not yet built.
+target, a failing test, a part not yet built or a listed weakness.
 
-#. **Target: full-chip timing.** The transit image routed on seed 1 three
+#. **Target: access image routing.** The access image of commit 5eda54c
+   (92.3 % of the logic cells) did not route on seeds 1 and 2: router2's
+   overused wires fell to about 22,700 and then rose every iteration, and
+   router1 cleared about 500 of 324,000 arcs per 1,000 iterations. The image
+   with the reduced queue manager and access lookup (80.4 %) behaved the
+   same way, with a minimum of 20,436 overused wires at iteration 8. The
+   transit image of the same tree (65.4 %) routes in 91 iterations.
+   Congestion maps of a saved placement of commit 14d0f21
+   (``runs/2026-12-21-1845-access-s1.md``) put the overuse in the lower
+   right corner of the die, where 84.7 % of the cells belong to the access
+   lookup and its nets carry about two thirds of the overuse: the IPv6 leaf's
+   entry groups and decoders and the table window's controls and write data,
+   which reach every block of the leaf. The alternate router2 weights and
+   the heap placer did no better. The fix lies in the lookup's structure
+   (table-window controls and write data registered near each group of
+   blocks, leaf rows registered at the block outputs, a floorplan region
+   for the lookup), and none of it has been made. Best figure: 20,436
+   overused wires.
+
+#. **Target: full-chip timing.** The transit image routed on seed 1 four
    times, with every clock below its target, as the following table shows
-   (records ``runs/2026-12-21-1318-transit-s1.md``, ``…-1417-…`` and
-   ``…-1452-…``). The first run was limited by the host's register-bus
-   address register driving every unit's decode (2.54 ns of logic, 23.32 ns
-   of routing), which two register stages per unit removed; the second by
-   the queue manager's WRED product path, which commit 2625ef6 registered.
-   The third run is of commit 76394ed as committed. The access image fits at
-   77,409 TRELLIS_COMB (92.6 %) and 185 of 208 EBR, but in an hour the router
-   still had about 29,500 overused wires (``runs/2026-12-21-1455-access-s1.md``),
-   so it has not routed. No seed other than 1 has been run, no bitstream has
-   been packed, the clock-crossing delays have not been bounded after routing
-   and the I/O cells have not been timed.
+   (records ``runs/2026-12-21-1318-transit-s1.md``, ``…-1417-…``,
+   ``…-1452-…`` and ``…-1816-…``). In run 4 the ``sram_clk`` limit was the
+   reset net of the SRAM pad registers, 14.64 ns from the die centre to the
+   top edge, which commit b428cd9 splits into one synchronizer per SRAM edge
+   (not yet run on the full chip). The ``tx_sclk`` limit runs inside one
+   downlink port whose cells spread across half the die, because the
+   floorplan regions are off (see below). The ``core_clk`` limit runs from a
+   queue-manager reader through the state pipeline's client choice into the
+   link table. No seed other than 1 has been run, no bitstream has been
+   packed, the clock-crossing delays have not been bounded after routing and
+   the I/O cells have not been timed.
 
-   =============================  ==========  =======  =======  =======
-   Clock                          Target MHz  Run 1    Run 2    Run 3
-   =============================  ==========  =======  =======  =======
-   ``core_clk``                   100.00      38.67    41.95    45.84
-   ``sram_clk``                   133.33      106.22   74.25    84.36
-   ``tx_sclk``                    140.02      67.76    71.96    88.44
-   ``rx_sclk``, worst uplink      140.02      74.28    93.47    85.79
-   =============================  ==========  =======  =======  =======
+   =============================  ==========  =======  =======  =======  =======
+   Clock                          Target MHz  Run 1    Run 2    Run 3    Run 4
+   =============================  ==========  =======  =======  =======  =======
+   ``core_clk``                   100.00      38.67    41.95    45.84    46.35
+   ``sram_clk``                   133.33      106.22   74.25    84.36    65.81
+   ``tx_sclk``                    140.02      67.76    71.96    88.44    71.40
+   ``rx_sclk``, worst uplink      140.02      74.28    93.47    85.79    97.59
+   =============================  ==========  =======  =======  =======  =======
 
 #. **Target: hold timing.** nextpnr reported no hold violation on the routed
    transit image, but it takes the skew of ECP5 global clock nets as zero,
    so hold is not proven on any run. Hold was not analysed out of context.
    Transit full-chip run.
 
-#. **Target: queue manager** ``core_clk``. 52.76 MHz (access, seed 1) and
-   52.53 MHz (transit, seed 2) against 133.33 MHz, about half of the 100 MHz
-   operating clock. The worst paths are a reader's fetch plan (7.29 ns of
-   logic, 11.67 ns of routing), the state RAM read through its SECDED
-   decoder and forward multiplexer, and the control paths into the write
-   ports of the head RAM and the link table, which are mostly routing.
-   Out-of-context run.
+#. **Target: queue manager** ``core_clk``. 60.22 / 61.04 MHz (access) and
+   62.62 / 62.77 MHz (transit) on seeds 1 / 2 against 133.33 MHz, below the
+   100 MHz operating clock. After the fetch plan, the state-RAM decode and
+   the S2 update were registered, the worst paths are control paths into
+   the RAM arbiters (a reader's request through the state pipeline's
+   interlock to the state RAM read enable, the packer's tail request through
+   the tail RAM arbiter), with 3.2 to 3.5 ns of logic and 12.7 to 13.3 ns of
+   routing. Out-of-context run.
 
-#. **Target: queue manager size.** 18,758 LUT4 (access) and 19,055 LUT4
-   (transit) against estimates of 7,000 and 9,000. Each of the four readers
-   keeps its own sequencer, planning logic and wide registers. A single
-   reader engine serving the four ports in turn is the change that the size
-   needs, and it has not been made. Out-of-context run.
+#. **Target: queue manager size.** 14,792 LUT4 (access) and 15,217 LUT4
+   (transit) against the requirements' 7,000 and 9,000. The four readers
+   take about 1,290 LUT4 each. One reader engine serving the four ports in
+   turn is the change the size needs; it must fold the reader's states,
+   since one engine at 100 MHz has 11.6 cycles per record at 8.6 M records/s,
+   and it has not been made. Out-of-context run.
 
-#. **Target: lookup** ``core_clk``, **access**. 83.4 MHz on seed 2 against
-   133.33 MHz. Seed 1 did not route in 40 minutes. The limiting path runs
-   from the table-window command decode to the data load enables. The
-   unit takes 17,222 LUT4 and 105 EBR against estimates of 12,000 and 64.
-   The transit lookup meets its target (149.0 MHz). Out-of-context run.
+#. **Failing test: transit full rate, port 2.** The reader takes a port's
+   next dequeue only when it is idle, and once a queue is backlogged every
+   descriptor comes from the SRAM, so it needs 48.9 clocks per record, at
+   most 2.045 Mpps against the 2.083 Mpps of 800 Mb/s of 48-byte packets.
+   Transit port 2, whose queue backs up in the first microseconds, never
+   drains and loses 204 packets of 2,083 (133 before the fetch plan was
+   registered, which added a cycle to a transit record). Full-rate runs.
 
-#. **Target: downlink** ``core_clk``. 118.1 / 113.4 MHz (access) and
-   113.2 / 121.1 MHz (transit) on seeds 1 / 2 against 133.33 MHz. The
-   limiting path is the scheduler's slot choice with its RAM read.
-   Out-of-context run.
+#. **Target: lookup** ``core_clk``, **access**. 96.74 / 96.61 MHz on seeds
+   1 / 2 against 133.33 MHz. The limiting paths are the IPv6 top store's
+   decode into its corrected-word register and the overall parity of an
+   IPv6 leaf check group, whose bits come from nine blocks. The unit takes
+   11,606 LUT4 and 110 EBR against estimates of 12,000 and 64 (the EBR
+   figure is recorded in specification section 16). The transit lookup meets
+   its target (139.6 / 151.8 MHz). Out-of-context run.
 
-#. **Target: downlink** ``tx_sclk``. 104.7 / 117.7 MHz (access) and
-   125.2 / 110.0 MHz (transit) on seeds 1 / 2 against 186.67 MHz. The
-   limiting path is the framer's word take. Out-of-context run.
+#. **Target: downlink** ``core_clk``. 123.4 / 114.7 MHz (access) and
+   107.5 / 113.0 MHz (transit) on seeds 1 / 2 against 133.33 MHz. The
+   limiting paths are the scheduler's count-RAM read through the flush flag,
+   the packet FIFO level decode inside the shared FIFO cell, and the
+   rewrite's take into the FIFO write enable. Out-of-context run.
+
+#. **Target: downlink** ``tx_sclk``. 128.6 / 116.9 MHz (access) and
+   129.5 / 99.7 MHz (transit) against 186.67 MHz. The framer's word take
+   now has six logic levels, and routing its load enable to the 64-bit word
+   register takes 4 to 5.7 ns. Out-of-context run.
 
 #. **Target: uplink** ``rx_sclk``. 134.1 / 145.1 MHz on seeds 1 / 2 for the
    worst port against 186.67 MHz. The deframer decode feeds the CRC clock
    enables. The uplink ``core_clk`` side meets its target. Out-of-context run.
 
-#. **Target: SRAM controller** ``sram_clk``. 159.26 / 164.23 MHz on seeds
-   1 / 2 against 177.78 MHz. One path runs from the command queue head
-   through the choice of the issued word to the current-command registers,
-   and the other is the 5.05 ns clock-to-out of the write-data FIFO's block
-   RAM. The ``core_clk`` side meets its target. Out-of-context run.
-
 #. **Target: SRAM load without a turnaround cycle.** The controller keeps
-   one idle cycle on each write-to-read turn, and a record of *L* bytes can
-   cause 1 + ceil(ceil(*L* / 9) / 16) such turns. The access load at
-   48 bytes rises from 72.2 % to 84.7 %. At 26 bytes it rises from 76.9 % to
-   100 % (8.67 cycles in each 8.67-cycle packet period), and the transit
-   load from 71.8 % to 94.9 %, so the access buffer has no margin at
-   26 bytes. The idle cycle is kept because no edge of ``sram_clk`` releases
-   the data pads inside the 0.5 ns turnaround window. Arithmetic of the
-   queue manager chapter, section 5, and SRAM controller chapter, section 5.4.
+   one idle cycle on each write-to-read turn, because no edge of
+   ``sram_clk`` releases the data pads inside the 0.5 ns window of the
+   turnaround. Every such turn ends a run of writes, so the access load rises
+   to 79.0 % at 48 bytes and 89.1 % at 26 bytes, and the transit MPLS load to
+   76.2 % and 83.9 %. The rule that each load be carried without a
+   turnaround cycle is not met. SRAM controller chapter, section 5.4.
 
-#. **Target: SRAM I/O budget, write setup.** The first write word after a
-   read or an idle cycle misses setup by 0.25 ns with the assumed output
-   enable delay of 5.0 ns, because the output-enable register sits in the
-   fabric. An enable register in the I/O cell would give 1.25 ns of margin,
-   but the flow declares no preset SDR I/O flop (OFS1P3BX), so that cell does
-   not elaborate. The 0.25 ns driver overlap on a read followed by a write
-   also stays open. Budget of the SRAM controller chapter, section 5, on
-   assumed figures.
+#. **Target: SRAM I/O budget, read followed by write.** The SRAMs and the
+   pads can overlap by 0.25 ns on a read followed by a write when the clock
+   pin and the data pins sit at opposite ends of the tCO range. A second idle
+   cycle on this turn would remove it and raise the 26-byte access load to
+   101.2 %. The write-setup item is closed by the tristate register in the
+   I/O cell (1.75 ns margin, on assumed figures). SRAM controller chapter,
+   section 5.4.
+
+#. **Weakness: SRAM read-data FIFO depth.** The read-data FIFO holds 128
+   words and no longer checks its room, which relies on the queue manager's
+   readers keeping at most 64 words outstanding (four readers, 16 each). No
+   assertion checks that bound. A write burst longer than 28 words can also
+   stall for up to 12 cycles at 100 MHz, which takes the worst 1,600-byte
+   load to 73.4 %. SRAM controller chapter, section 5.5.
 
 #. **Target: SECDED counters of the queue manager.** A read of LINK_ECC,
    STATE_ECC, HEAD_ECC, TAIL_ECC, COUNT_ECC or DESC_ECC clears the counter in
@@ -156,51 +192,43 @@ target, a failing test or a part not yet built.
    because each record carries a 4-byte descriptor. It reaches 22 ms from
    72-byte packets. Arithmetic of specification section 8.5.
 
-#. **Target: access image size.** The access image synthesizes to 56,072
-   LUT4 with the full ABC9 script against the requirements' figure of
-   about 50,000 LUTs. The queue manager and the access lookup account for the
-   excess. The transit image takes 41,901 LUT4. Access full-chip run.
+#. **Failing test: access full rate at 26 bytes.** The access downlink
+   cannot carry 26-byte packets at 800 Mb/s. A 30-byte frame is 36 symbols,
+   so a downlink carries 62.22 / 18.125 = 3.433 Mpps against the 3.846 Mpps
+   offered, 10.7 % short, and the run delivered 2.22 to 2.23 Mpps per port
+   because the queue manager's reader also needs 41.5 clocks per record.
+   The specification's downlink section gives 46 bytes as the shortest
+   access packet carried at full rate, while its SRAM load section takes
+   26 bytes as the worst size carried, which contradict each other. The
+   external figure, 800 Mb/s per port, is kept. Full-rate runs.
+
+#. **Not built: transit full-rate run at 26 bytes.** A 26-byte MPLS packet
+   keeps 2 payload bytes, which cannot hold the testbench's tag, so no such
+   run is listed. Full-rate runs.
 
 #. **Not built: floorplan regions.** Regions were off in every full-chip
    run. Cells are assigned to a region by name, and because a LUT is named
    after one of its nets the regions are over-filled. In the generated test
    a quarter of the blocks put 51 % of the logic cells into their strip.
-   Assigning cells by source
-   hierarchy is the open fix. The floorplan has not been shown to hold
-   either variant. Floorplan region test.
+   Assigning cells by source hierarchy is the open fix. Without regions the
+   logic of one downlink port spreads across half the die in the transit
+   run. Floorplan region test.
 
-#. **Not built: full-rate runs.** ``make test-full`` has not been run, so
-   the stated rates are not shown. ``tests/cases/full.list`` holds 48-byte
-   runs of both variants and a 49-byte access run. The worst size is
-   26 bytes (specification section 8.5), and no 26-byte run is listed.
+#. **Not built: transit netlist smoke test.** The smoke case has run on the
+   synthesized access netlist only. Coverage run and ``runs/netlist-smoke.md``.
 
-#. **Not built: line coverage.** The line coverage of the RTL has not been
-   measured, against the 90 % of the release.
+#. **Weakness: line coverage.** The SECDED mask functions are counted as
+   uncovered lines because they run only at elaboration, so the figure is a
+   lower bound. The uncovered lines are mostly host access paths that no case
+   uses and scrub write-backs. Toggle coverage has not been measured.
+   Coverage run.
 
-#. **Not built: netlist smoke test.** A simulation model of the
-   unregistered MULT18X18D has been added, which was the reason the
-   testbench did not build around the netlist. ``make tb-netlist`` has not
-   been run since, so the smoke test has no result.
-
-#. **Not built: four-state run of the transit variant.** The access run
-   passed. The transit variant has not been run.
-
-#. **Not built: model counterexample cases.** The testbench cases
-   ``uplink_restart_backlog`` (``BROKEN_RESTART``),
-   ``downlink_retrain_holdoff`` (``NO_HOLDOFF``), ``qm_free_alloc_last_page``
-   (``NO_LINK_BYPASS``) and ``modulator_loss_long_write`` (``FLUSH_NO_WAIT``)
-   are specified in section 15 of the specification and not written.
-
-#. **Not built: access in the first cycle after a reset.** ``reset_core``
-   reads a register over SPI after the release, which completes several
-   microseconds later, and ``reset_sram`` and ``reset_tx`` restart traffic
-   with no transfer timed to the release. No case transfers on a port or
-   register in the first cycle that the reset allows.
-
-#. **Not built: TABLE_ERROR path.** The table window adds check bits on
-   every write, so no case can reach an uncorrectable table word from the
-   pins, and the TABLE_ERROR decision, its counter and the scrub correction
-   of an injected error are not exercised. Testbench chapter, section 6.
+#. **Weakness: TABLE_ERROR and first-cycle coverage.** The table window adds
+   check bits on every write, so ``table_error`` upsets stored words through
+   the simulator, and only in the label tables; policer ECC errors are not
+   covered. No access is placed in the first cycle after a ``tx_port_rst``
+   release, because that reset comes from the port's own state machine.
+   Testbench chapter, section 6.
 
 #. **Not built: transit image in CI.** ``make ci`` synthesizes and packs the
    access variant only.
@@ -210,6 +238,13 @@ target, a failing test or a part not yet built.
    script of place and route and the release. The fit check of CI therefore
    runs on a netlist that differs from the one the release places. Shell
    chapter, section 7.3.
+
+#. **Weakness: repeated logic.** The host and scrub maintenance sequencer
+   stands twice, in ``lookup_leaf.sv`` and ``lookup_table.sv``; the request
+   phase logic of ``lookup.sv`` and ``policer.sv`` is the same four-phase
+   launch; and the WRED profile store with its written-since-reset bits
+   stands in both ``qm.sv`` (register reads) and ``qm_state.sv`` (the
+   pipeline's read port). Each could be one parameterized cell.
 
 #. **Not built: fifth access class.** The fifth class per beam that follows
    the first release has not been started.

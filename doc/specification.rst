@@ -457,6 +457,8 @@ No.  From                      To                        Signal and synchronizer
                                                          value held for a message
 20   ``tx_sclk``               ``core_clk``              Port status, 5 bits, level,       10.0 ns
                                                          two registers
+20a  ``core_clk``              ``tx_sclk``               Port down acknowledge per port,   7.14 ns
+                                                         level, ``sync_bit``
 21   Credit pad                ``rx_sclk[i]``,           Manchester line, two registers    7.14 ns
                                ``tx_sclk``
 22   Host pads                 ``core_clk``              SCK, CS_N, MOSI, two registers    10.0 ns
@@ -1540,7 +1542,7 @@ current design are listed in the Payload Router Known Issues.
   21.57 ms). The requirement states its rates for 48-byte packets, so this is
   recorded and not a target.
 * The requirements estimate 64 EBR for the lookup and 144 for the access
-  image. The access tables need 105 EBR and the image 185 (section 6.3). The
+  image. The access tables need 110 EBR and the image 190 (section 6.3). The
   external figure, 208 EBR for the device, is kept, and both images fit it.
 * The requirements estimate about 135 SRAM pins within 259 I/O. The two SRAMs
   use 2 × 61 = 122 pins, and the design uses 194 I/O in all (64 LVDS pins,

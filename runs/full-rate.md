@@ -208,7 +208,29 @@ PASS access/full_rate: 49-byte packets at 800 Mb/s per uplink forwarded without 
 FAIL access/full_rate: admitted packets still queued 10 us after the drain began (9 errors) [81 s]
 ```
 
-## 6 Not Run
+## 6 Run of Commit daa7158
+
+The same command was run on commit daa7158, which adds the registered fetch
+plan and RAM outputs of the queue manager, the downlink hold and framer
+changes and the lookup's decode changes. The results are given in the
+following table.
+
+| Variant | Size | Port | Sent | Delivered | Dropped | Mpps | Latency mean / max (µs) |
+|---|---:|---|---:|---:|---:|---:|---|
+| access | 48 | 0 / 1 / 2 / 3 | 2,083 each | 2,083 each | 0 | 2.082 | 3.47 to 3.74 / 4.33 |
+| access | 49 | 0 / 1 / 2 / 3 | 2,041 each | 2,041 each | 0 | 2.038 to 2.040 | 3.62 to 3.91 / 4.25 |
+| transit | 48 | 0, 1, 3 | 2,083 each | 2,083 each | 0 | 2.128 to 2.129 | 5.46 to 5.70 / 24.48 |
+| transit | 48 | 2 | 2,083 | 1,879 | 204 | 1.900 | 69.55 / 111.51 |
+| access | 26 | 0 / 1 / 2 / 3 | 3,846 each | 2,519 to 2,535 | 1,311 to 1,327 | 2.215 to 2.228 | 213.4 to 216.0 / 410.5 |
+
+The access runs at 48 and 49 bytes still pass, with about 0.1 µs more
+latency. Transit port 2 loses more than before (204 packets against 133),
+because the registered fetch plan adds a cycle to a transit record with a
+4-byte descriptor, which lengthens the reader's loop once the queue is
+backlogged. The access run at 26 bytes falls from 2.27 to 2.22 Mpps for the
+same reason.
+
+## 7 Not Run
 
 No full-rate run of the transit variant at 26 bytes was made. The runs
 above take about a minute each, so the rates hold over 1 ms only.

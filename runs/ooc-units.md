@@ -27,20 +27,20 @@ every clock.
 |---|---|---|---:|---|---|
 | uplink (4 ports) | both | core_clk | 133.3 | 142.5 / 147.7 | pass |
 | uplink (4 ports) | both | rx_sclk, worst port | 186.7 | 134.1 / 145.1 | fail |
-| downlink (4 ports) | access | core_clk | 133.3 | 118.1 / 113.4 | fail |
-| downlink (4 ports) | access | tx_sclk | 186.7 | 104.7 / 117.7 | fail |
-| downlink (4 ports) | transit | core_clk | 133.3 | 113.2 / 121.1 | fail |
-| downlink (4 ports) | transit | tx_sclk | 186.7 | 125.2 / 110.0 | fail |
+| downlink (4 ports) | access | core_clk | 133.3 | 123.4 / 114.7 | fail |
+| downlink (4 ports) | access | tx_sclk | 186.7 | 128.6 / 116.9 | fail |
+| downlink (4 ports) | transit | core_clk | 133.3 | 107.5 / 113.0 | fail |
+| downlink (4 ports) | transit | tx_sclk | 186.7 | 129.5 / 99.7 | fail |
 | ingress | access | core_clk | 133.3 | 135.3 / 130.8 / 134.4 | pass |
 | ingress | transit | core_clk | 133.3 | 132.5 / 135.2 / 137.8 | pass |
-| lookup | access | core_clk | 133.3 | 81.0 / not routed in 30 min | fail |
-| lookup | transit | core_clk | 133.3 | 144.3 / 146.8 | pass |
+| lookup | access | core_clk | 133.3 | 96.7 / 96.6 | fail |
+| lookup | transit | core_clk | 133.3 | 139.6 / 151.8 | pass |
 | policer | access | core_clk | 133.3 | 143.0 / 135.1 | pass |
 | policer | transit | core_clk | 133.3 | 140.8 / 142.7 | pass |
-| qm | access | core_clk | 133.3 | 52.8 / 51.3 | fail |
-| qm | transit | core_clk | 133.3 | 51.3 / 52.5 | fail |
-| sram_ctrl | both | sram_clk | 177.8 | 159.3 / 164.2 | fail |
-| sram_ctrl | both | core_clk | 133.3 | 155.5 / 157.9 | pass |
+| qm | access | core_clk | 133.3 | 60.2 / 61.0 | fail |
+| qm | transit | core_clk | 133.3 | 62.6 / 62.8 | fail |
+| sram_ctrl | both | sram_clk | 177.8 | 186.1 / 179.7 | pass |
+| sram_ctrl | both | core_clk | 133.3 | 144.5 / 151.2 | pass |
 | host | both | core_clk | 133.3 | 152.7 | pass |
 
 The resources of the same netlists (`synth_ecp5 -nowidelut`) are given below.
@@ -48,16 +48,16 @@ The resources of the same netlists (`synth_ecp5 -nowidelut`) are given below.
 | Unit | Variant | LUT4 | FF | EBR | MULT18 | Estimate (LUT4) |
 |---|---|---:|---:|---:|---:|---:|
 | uplink (4 ports) | both | 5,415 | 5,510 | 8 | 0 | 6,000 |
-| downlink (4 ports) | access | 9,282 | 6,273 | 8 | 0 | 10,000 |
-| downlink (4 ports) | transit | 10,992 | 6,451 | 8 | 0 | 12,000 |
+| downlink (4 ports) | access | 9,563 | not read | 8 | 0 | 10,000 |
+| downlink (4 ports) | transit | 11,351 | not read | 8 | 0 | 12,000 |
 | ingress | access | 3,178 | 4,589 | 5 | 0 | 5,000 |
-| lookup | access | 17,319 | 9,951 | 105 | 0 | 12,000 |
-| lookup | transit | 1,393 | 1,394 | 80 | 0 | 8,000 |
-| policer | access | 2,194 | 2,664 | 20 | 2 | 3,500 |
-| policer | transit | 2,121 | 2,646 | 11 | 2 | 2,500 |
-| qm | access | 18,758 | 10,424 | 35 | 2 | 7,000 |
-| qm | transit | 19,055 | 10,315 | 35 | 2 | 9,000 |
-| sram_ctrl | both | 665 | 776 | 4 | 0 | 2,500 |
+| lookup | access | 11,606 | 10,079 | 110 | 0 | 12,000 |
+| lookup | transit | 1,344 | 1,474 | 80 | 0 | 8,000 |
+| policer | access | 2,220 | not read | 20 | 2 | 3,500 |
+| policer | transit | 2,173 | not read | 11 | 2 | 2,500 |
+| qm | access | 14,792 | 10,374 | 35 | 2 | 7,000 |
+| qm | transit | 15,217 | 10,266 | 35 | 2 | 9,000 |
+| sram_ctrl | both | 859 | 1,235 | 4 | 0 | 2,500 |
 | host | both | 753 | 447 | 0 | 0 | 4,000 |
 
 ## 2 History
@@ -68,20 +68,27 @@ the change removed.
 
 | Unit | First | Latest | Cause removed |
 |---|---:|---:|---|
-| lookup access | did not route | 83.4 (81.0 after the last change) | one SECDED decoder over a whole 1,140-bit leaf word; 45-stage key register chain |
+| lookup access | did not route | 96.7 | one SECDED decoder over a whole 1,140-bit leaf word; 45-stage key register chain; leaf words read as two rows; IPv4 top syndrome registered; leaf route select split |
 | lookup transit | 96.0 | 146.8 | bank select after unregistered block outputs |
 | policer access | 89.0 | 143.0 | state decode and forward choice in one cycle |
-| qm access | 33.3 | 52.8 | byte rings per reader; six-cycle same-queue interlock |
+| qm access | 33.3 | 61.0 | byte rings per reader; six-cycle same-queue interlock; fetch plan in two register stages; state and link RAM outputs registered before their decoders; S2 split |
 | uplink | 118.6 | 147.7 | frame start/discard decode; space test into the pointers |
-| downlink access | 90.5 | 118.1 | eligible-count and deficit update in one cycle |
+| sram_ctrl sram_clk | 145.4 | 186.1 | command issue decided a cycle ahead; write data out of block RAM in sram_clk |
+| downlink access | 90.5 | 123.4 | eligible-count and deficit update in one cycle; scheduler events decoded per port a cycle ahead |
 
 ## 3 Open
 
-The limiting paths still open are the queue manager's reader fetch plan and
-its state-RAM decode into the first state stage (the WRED product and counter
-adds are registered now), the access lookup's IPv4 leaf decode in the cycle
-after the block output, the downlink's slot choice with its RAM read and the
-framer's word take, the uplink deframer decode into the CRC clock enables, and
-the SRAM controller's command-queue head together with the block RAM
-clock-to-out of the shared FIFO, which caps sram_clk near 164 MHz. Hold was
-not analysed out of context.
+The limiting paths still open are the queue manager's control paths into its
+RAM arbiters (a reader's request through the state pipeline's interlock to
+the state RAM read enable, and the packer's tail request through the tail
+RAM arbiter, 3.2 to 3.5 ns of logic against 12.7 to 13.3 ns of routing),
+the access lookup's IPv6 top-store decode and the parity of an IPv6 leaf
+check group whose bits come from nine blocks, the downlink's count-RAM read
+through the flush flag and the framer's load enable to its word register,
+and the uplink deframer decode into the CRC clock enables. The SRAM
+controller's worst sram_clk path is now the level and flag compare inside
+the shared FIFO cell. The figures of the SRAM controller were taken before
+its pads got their own reset synchronizers, and those of the policers
+before the lookup's shared SECDED check cell changed; neither was rerun.
+Hold was not analysed out of context. The units' own datasheets give the
+commands and every seed.
