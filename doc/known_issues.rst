@@ -30,7 +30,7 @@ Out-of-context run               ``synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 
                                  186.67 MHz), link I/O cells replaced by registers
 Transit full-chip run            ``make pnr VARIANT=transit SEED=1``, static placer,
                                  router2, regions off, full ABC9 script
-                                 (``runs/2026-12-21-1816-transit-s1.md``)
+                                 (``runs/2026-12-21-1939-transit-s1.md``)
 Access full-chip runs            ``make pnr VARIANT=access SEED=1`` and ``SEED=2``, the same
                                  settings (``runs/2026-12-21-1700-access-s1.md``,
                                  ``…-1725-access-s2.md``, ``…-1816-access-s1.md``)
@@ -82,28 +82,30 @@ target, a failing test, a part not yet built or a listed weakness.
    for the lookup), and none of it has been made. Best figure: 20,436
    overused wires.
 
-#. **Target: full-chip timing.** The transit image routed on seed 1 four
+#. **Target: full-chip timing.** The transit image routed on seed 1 five
    times, with every clock below its target, as the following table shows
    (records ``runs/2026-12-21-1318-transit-s1.md``, ``…-1417-…``,
-   ``…-1452-…`` and ``…-1816-…``). In run 4 the ``sram_clk`` limit was the
-   reset net of the SRAM pad registers, 14.64 ns from the die centre to the
-   top edge, which commit b428cd9 splits into one synchronizer per SRAM edge
-   (not yet run on the full chip). The ``tx_sclk`` limit runs inside one
-   downlink port whose cells spread across half the die, because the
-   floorplan regions are off (see below). The ``core_clk`` limit runs from a
-   queue-manager reader through the state pipeline's client choice into the
-   link table. No seed other than 1 has been run, no bitstream has been
+   ``…-1452-…``, ``…-1816-…`` and ``…-1939-…``). In run 4 the ``sram_clk``
+   limit was the reset net of the SRAM pad registers, 14.64 ns from the die
+   centre to the top edge, which commit b428cd9 split into one synchronizer
+   per SRAM edge; in run 5 it is the SRAM A address, 6.24 ns from the
+   controller to the top-edge pads. The ``tx_sclk`` limit of run 4 ran inside
+   one downlink port whose cells spread across half the die, because the
+   floorplan regions are off (see below). The ``core_clk`` limit of run 5
+   runs from a queue-manager reader through the admission data FIFO and the
+   state pipeline's client choice to the state RAM's output register
+   (21.3 ns, 18.4 ns of it routing). No seed other than 1 has been run, no bitstream has been
    packed, the clock-crossing delays have not been bounded after routing and
    the I/O cells have not been timed.
 
-   =============================  ==========  =======  =======  =======  =======
-   Clock                          Target MHz  Run 1    Run 2    Run 3    Run 4
-   =============================  ==========  =======  =======  =======  =======
-   ``core_clk``                   100.00      38.67    41.95    45.84    46.35
-   ``sram_clk``                   133.33      106.22   74.25    84.36    65.81
-   ``tx_sclk``                    140.02      67.76    71.96    88.44    71.40
-   ``rx_sclk``, worst uplink      140.02      74.28    93.47    85.79    97.59
-   =============================  ==========  =======  =======  =======  =======
+   =============================  ==========  =======  =======  =======  =======  =======
+   Clock                          Target MHz  Run 1    Run 2    Run 3    Run 4    Run 5
+   =============================  ==========  =======  =======  =======  =======  =======
+   ``core_clk``                   100.00      38.67    41.95    45.84    46.35    46.89
+   ``sram_clk``                   133.33      106.22   74.25    84.36    65.81    91.92
+   ``tx_sclk``                    140.02      67.76    71.96    88.44    71.40    84.40
+   ``rx_sclk``, worst uplink      140.02      74.28    93.47    85.79    97.59    85.84
+   =============================  ==========  =======  =======  =======  =======  =======
 
 #. **Target: hold timing.** nextpnr reported no hold violation on the routed
    transit image, but it takes the skew of ECP5 global clock nets as zero,

@@ -619,8 +619,8 @@ RAM registers         Transit s2   Reader request through the interlock to     3
 
 The fetch plan was split into a stage for the gap and the limits and one
 for the burst, and the burst is taken from a thermometer of 16 comparisons
-instead of a division by 9 and a chain of minimums. The state pipeline then
-took the lead with its S2 average update, which was split in two with the
+instead of a division by 9 and a chain of minimums. The state pipeline's S2
+average update then became the worst path, which was split in two with the
 distance above min_th carried alongside (section 6). The same step gave the
 state RAM a decode stage of its own and registered the admission request,
 the two paths that had been of similar length in earlier runs. The block
