@@ -55,6 +55,9 @@ The other targets are listed below.
 | `make unit-test` | Unit tests of the shared cells |
 | `make test` | Top-level testbench, CI set |
 | `make test-full` | Full-rate runs (outside CI) |
+| `make coverage` | Line coverage of the CI set (outside CI) |
+| `make tb-fourstate` | Four-state run after reset in Icarus (outside CI) |
+| `make tb-netlist` | Smoke case on the synthesized netlist (outside CI) |
 | `make model` | Murphi models of the credit link and the page chain (outside CI) |
 | `make synth VARIANT=access\|transit` | Synthesis of one image |
 | `make pack VARIANT=…` | Pack with the pin file |
@@ -66,7 +69,7 @@ The other targets are listed below.
 
 ## 3 Status
 
-The figures below come from commit `76394ed` and the runs recorded under
+The figures below come from commit `daa7158` and the runs recorded under
 `runs/`. Every open item, with its reason and the run that shows it, is in
 `doc/known_issues.rst`.
 
@@ -78,29 +81,34 @@ The figures below come from commit `76394ed` and the runs recorded under
 | Pin file against its generator and bank rules (`make pins-check`) | passes, 7 bad plans rejected |
 | Reference model and table compiler (`make model-test`) | 29 passed, 0 failed, full-size adversarial tables checked against a plain longest-prefix search |
 | Shared cells (`make unit-test`) | 5 passed, 0 failed |
-| Top-level testbench, CI set (`make test`) | 37 passed, 0 failed, 0 known misses, both variants |
+| Top-level testbench, CI set (`make test`) | 49 passed, 0 failed, 0 known misses, both variants |
 | Planted faults (`make mutants`) | 3 of 3 caught |
 | Murphi models (`make model`) | both pass, every broken variant fails (`runs/murphi.md`) |
-| Four-state run after reset, access | no unknown value on 80 control outputs |
-| Both images synthesize and pack with every port on its pin | access 56k LUT4, 185 EBR; transit 42k LUT4, 151 EBR |
-| Transit image places and routes on the device | the committed tree routed at 69.3 % of the logic cells (`runs/2026-12-21-1452-transit-s1.md`) |
-| Out-of-context timing at four thirds of the clock | ingress, policers, transit lookup, host, uplink and SRAM controller core sides (`runs/ooc-units.md`) |
+| Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs (`runs/fourstate.md`) |
+| Line coverage of the CI set (`make coverage`) | 93.68 % of RTL lines against 90 % (`runs/coverage.md`) |
+| Smoke case on the synthesized netlist (`make tb-netlist`) | access passes (`runs/netlist-smoke.md`) |
+| Full-rate runs (`make test-full`) | access at 48 and 49 bytes: every packet delivered at 2.082 and 2.040 Mpps per port (`runs/full-rate.md`) |
+| Both images synthesize and pack with every port on its pin | access 48,041 LUT4 with CI's script (46,809 with the full script at 14d0f21), 190 EBR, 82.6 % of the logic cells; transit 39,420 LUT4, 151 EBR, 67.7 % |
+| Transit image places and routes on the device | routed in 59 router2 iterations (`runs/2026-12-21-1939-transit-s1.md`) |
+| Out-of-context timing at four thirds of the clock | ingress, policers, transit lookup, host, uplink core side, SRAM controller both clocks (`runs/ooc-units.md`) |
 
 ### 3.2 Open
 
 | Target | State |
 |---|---|
-| Every clock of the full chip | not met: the committed transit image routes with core_clk 45.8 MHz against 100 (`runs/2026-12-21-1452-transit-s1.md`); the access image fits (92.6 % of the logic cells) but had about 29,500 overused wires after an hour of routing (`runs/2026-12-21-1455-access-s1.md`) |
-| Queue manager | 52.8 MHz out of context against 133.3, 18.8k LUT4 against 7,000 |
-| Access lookup | 81.0 MHz out of context against 133.3, 17.3k LUT4 against 12,000 |
-| Downlink, uplink and SRAM clocks | port SCLKs 134 MHz (uplink) and 118 MHz (downlink) against 186.7; sram_clk 164 MHz against 177.8 |
-| SRAM load without a turnaround cycle | the controller keeps one idle cycle per write-to-read turn |
+| Access image routing | not met: router2 does not converge on the access image (best 20,436 overused wires); the overuse sits in the die corner that holds the access lookup (`runs/2026-12-21-1845-access-s1.md`) |
+| Every clock of the full chip | not met: the transit image routes with core_clk 46.9 MHz against 100, sram_clk 91.9 against 133.3, tx_sclk 84.4 and the worst rx_sclk 85.8 against 140.0 (`runs/2026-12-21-1939-transit-s1.md`) |
+| Queue manager | 61.0 MHz out of context against 133.3, 14.8k LUT4 against 7,000 (access) |
+| Access lookup | 96.7 MHz out of context against 133.3, 11.6k LUT4 within 12,000 |
+| Downlink and uplink clocks | port SCLKs 145 MHz (uplink) and 129 MHz (downlink) against 186.7; downlink core_clk 123 MHz against 133.3 |
+| Transit full rate | port 2 falls behind: the queue manager's reader needs 48.9 clocks per record once descriptors come from the SRAM |
+| Access full rate at 26 bytes | the downlink carries 3.433 Mpps of 30-byte frames against 3.846 offered, by the specification's own arithmetic |
+| SRAM load without a turnaround cycle | the controller keeps one idle cycle per write-to-read turn (89.1 % load at 26 bytes) |
 | Access buffer holding time | 21.44 ms of 48-byte traffic against 22 ms |
 | Hold | not proven: nextpnr takes global clock skew as zero |
-| Full-rate runs, line coverage, netlist smoke test, floorplan regions | not run |
+| Floorplan regions | not used: assigning cells by name over-fills the regions |
 | Fifth access class | not started |
 
-CI (`.ci/run`) took 14 min 55 s in a fresh clone with an empty HOME on the
-build machine: synthesis of the access image (14 min 25 s) runs beside the
-lint, unit tests, testbench and planted-fault checks, which take about 10
-minutes together.
+CI (`.ci/run`) took 11 min 20 s at commit d92ca25 in a fresh clone with an empty HOME on the
+build machine: synthesis of the access image runs beside the lint, unit
+tests, testbench and planted-fault checks.
