@@ -18,3 +18,9 @@ Other records in this folder are written by hand and say so.
 | `synthesis-options.md` | Synthesis options measured for CI |
 | `floorplan-regions.md` | Floorplan regions with the static and HeAP placers |
 | `router-choice.md` | Router1 against router2 on the full chip |
+| `ooc-units.md` | Out-of-context timing and size of every unit |
+| `full-rate.md` | Full-rate testbench runs, throughput, drops and latency per port |
+| `coverage.md` | Line coverage of the CI set |
+| `fourstate.md` | Four-state runs after reset |
+| `netlist-smoke.md` | Smoke case on the synthesized netlist |
+| `2026-12-21-1845-access-s1.md` | Router2 congestion maps of the access image, with `flow/heatmap_png.py` |
