@@ -10,6 +10,7 @@ export TMPDIR ?= /tmp
 
 RTL_COMMON := rtl/common/router_pkg.sv \
               rtl/common/secded_enc.sv \
+              rtl/common/secded_correct.sv \
               rtl/common/secded_dec.sv \
               rtl/common/sync_bit.sv \
               rtl/common/sync_reset.sv \

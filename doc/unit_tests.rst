@@ -32,7 +32,8 @@ are from one ``make unit-test`` run with three jobs, 46.5 s in all.
 ===============  ==================================  =========  =========  =======
 Test             Cells                               Simulator  Build, s   Run, s
 ===============  ==================================  =========  =========  =======
-secded           ``secded_enc``, ``secded_dec``      Verilator  45.1       1.3
+secded           ``secded_enc``, ``secded_dec``,     Verilator  45.1       1.3
+                 ``secded_correct``
 async_fifo       ``async_fifo``, ``sync_bit``        Verilator  19.2       0.1
 sync_cells       ``sync_pulse``, ``sync_reset``      Icarus     0.0        0.2
 link_crc         ``link_crc32``, ``link_crc8``       Icarus     0.1        3.7

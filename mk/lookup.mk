@@ -6,6 +6,7 @@ LOOKUP_BUILD   := $(BUILD)/lookup
 LOOKUP_WAIVERS := rtl/lookup/lookup.vlt
 LOOKUP_CODEC   := rtl/common/router_pkg.sv \
                   rtl/common/secded_enc.sv \
+                  rtl/common/secded_correct.sv \
                   rtl/common/secded_dec.sv \
                   rtl/lookup/lookup_ram.sv \
                   rtl/lookup/lookup_check.sv

@@ -15,7 +15,7 @@ UNITTEST_LINT  := --lint-only --timing --timescale 1ns/1ps -Wno-ZERODLY -Wno-SYM
 
 lint-unit:
 	verilator $(UNITTEST_LINT) --top-module tb_secded rtl/common/router_pkg.sv \
-	  rtl/common/secded_enc.sv rtl/common/secded_dec.sv tests/unit/tb_secded.sv
+	  rtl/common/secded_enc.sv rtl/common/secded_correct.sv rtl/common/secded_dec.sv tests/unit/tb_secded.sv
 	verilator $(UNITTEST_LINT) --top-module tb_async_fifo rtl/common/sync_bit.sv \
 	  rtl/common/async_fifo.sv tests/unit/tb_async_fifo.sv
 	verilator $(UNITTEST_LINT) --top-module tb_sync_cells rtl/common/sync_bit.sv \

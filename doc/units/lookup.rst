@@ -250,12 +250,11 @@ and one read port.
 
 Every word is written with its check bits and decoded on every read, with the
 shared SECDED encoder and the decoder of the unit, ``lookup_check``. The
-decoder has the function of the shared decoder but computes the correction
-directly from the syndrome and the overall parity, and finds a power-of-two
-syndrome by compares rather than by a subtraction. The shared decoder
-recomputes the overall parity from a codeword built of the syndrome, which
-put one more LUT level behind every read, and the subtraction put a carry
-chain behind the corrected check bits. The policer uses the same decoder.
+decoder has the function of the shared decoder and takes its correction from
+the same shared cell, ``secded_correct``, so that the syndrome and the overall
+parity can be registered between the two. It also corrects the check bits,
+finding a power-of-two syndrome by compares rather than by a subtraction,
+which would put a carry chain behind them. The policer uses the same decoder.
 A single error is corrected in the read path and the response is exact. A double error in any word or group that a
 request reads (separators on its path, any group of its leaf word, label
 entry, next hop) sets ``ecc_err``, and the response then has ``hit`` cleared

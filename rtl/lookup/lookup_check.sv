@@ -48,40 +48,15 @@ module lookup_check #(
     assign overall       = ^code;
   end
 
-  // Correction is written out here rather than taken from secded_dec,
-  // because that decoder recomputes the overall parity from its codeword
-  // and the extra XOR levels sat on the critical path of every store. The
-  // function is the same.
-  typedef logic [K-1:0][R-1:0]  position_t;
-  typedef logic [(1 << R) - 1:0] range_t;
-
-  function automatic position_t data_positions();
-    position_t positions;
-    int        position;
-    position = 0;
-    for (int i = 0; i < K; i++) begin
-      position++;
-      while ((position & (position - 1)) == 0) position++;
-      positions[i] = R'(position);
-    end
-    return positions;
-  endfunction
-
-  function automatic range_t word_positions();
-    range_t in_word;
-    for (int v = 0; v < (1 << R); v++) in_word[v] = v <= K + R;
-    return in_word;
-  endfunction
-
-  localparam position_t POSITIONS = data_positions();
-  localparam range_t    IN_WORD   = word_positions();
-
-  for (genvar i = 0; i < K; i++) begin : g_fix
-    assign error_pattern[i] = overall && syndrome == POSITIONS[i];
-  end
-
-  assign corrected_out     = overall && IN_WORD[syndrome];
-  assign uncorrectable_out = (!overall && syndrome != '0) || (overall && !IN_WORD[syndrome]);
+  // Correction comes from the syndrome and parity, which may be registered
+  // above, so the shared correction cell is used rather than secded_dec.
+  secded_correct #(.K(K), .C(C)) u_correct (
+    .syndrome      (syndrome),
+    .overall       (overall),
+    .error_pattern (error_pattern),
+    .corrected     (corrected_out),
+    .uncorrectable (uncorrectable_out)
+  );
 
   // A single error in a check bit has a power of two as its syndrome, and
   // one in the parity bit a zero syndrome. The corrected check bits let a

@@ -17,7 +17,8 @@ UPLINK = "rtl/uplink"
 # name, simulator, top module, design sources
 TESTS = [
     ("secded", "verilator", "tb_secded",
-     [f"{COMMON}/router_pkg.sv", f"{COMMON}/secded_enc.sv", f"{COMMON}/secded_dec.sv"]),
+     [f"{COMMON}/router_pkg.sv", f"{COMMON}/secded_enc.sv", f"{COMMON}/secded_correct.sv",
+      f"{COMMON}/secded_dec.sv"]),
     ("async_fifo", "verilator", "tb_async_fifo",
      [f"{COMMON}/sync_bit.sv", f"{COMMON}/async_fifo.sv"]),
     ("sync_cells", "iverilog", "tb_sync_cells",
