@@ -8,6 +8,7 @@ QM_RTL := rtl/qm/qm_ecc_ram.sv \
           rtl/qm/qm_fifo.sv \
           rtl/qm/qm_shared_ram.sv \
           rtl/qm/qm_link.sv \
+          rtl/qm/qm_profile_ram.sv \
           rtl/qm/qm_state.sv \
           rtl/qm/qm_packer.sv \
           rtl/qm/qm_reader.sv \
@@ -18,7 +19,7 @@ SRAM_RTL := rtl/sram/sram_oreg.sv \
             rtl/sram/sram_clkout.sv \
             rtl/sram/sram_ctrl.sv
 
-QM_COMMON   := rtl/common/router_pkg.sv rtl/common/secded_enc.sv rtl/common/secded_dec.sv
+QM_COMMON   := rtl/common/router_pkg.sv rtl/common/secded_enc.sv rtl/common/secded_correct.sv rtl/common/secded_dec.sv
 SRAM_COMMON := rtl/common/router_pkg.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv
 
 # the SECDED position functions unroll past the default limit on wide words

@@ -228,7 +228,8 @@ The 16 WRED profiles are held in distributed RAM, with one copy read at S2a
 (min_th and slope) and one at S3 (max_th). The RAM has no reset, so a bit per
 field and profile records a write since ``core_rst``, and an unwritten field
 reads as its reset value. The register read-back of section 11 uses a third
-copy built the same way.
+copy. Both the pipeline's copies and the read-back's are instances of
+``qm_profile_ram``.
 
 ======  ==================================================================
 Stage   Work

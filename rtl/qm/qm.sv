@@ -1204,33 +1204,22 @@ module qm #(
       profile_we[reg_addr[3:2]] = 1'b1;
   end
 
-  logic [23:0] min_copy   [16];
-  logic [23:0] max_copy   [16];
-  logic [15:0] slope_copy [16];
-  logic [15:0] min_set, max_set, slope_set;
   logic [23:0] min_read, max_read;
   logic [15:0] slope_read;
 
-  always_ff @(posedge core_clk) begin
-    if (profile_we[0]) min_copy[profile_index]   <= profile_wdata;
-    if (profile_we[1]) max_copy[profile_index]   <= profile_wdata;
-    if (profile_we[2]) slope_copy[profile_index] <= profile_wdata[15:0];
-  end
-
-  always_ff @(posedge core_clk or posedge rst)
-    if (rst) begin
-      min_set   <= '0;
-      max_set   <= '0;
-      slope_set <= '0;
-    end else begin
-      if (profile_we[0]) min_set[profile_index]   <= 1'b1;
-      if (profile_we[1]) max_set[profile_index]   <= 1'b1;
-      if (profile_we[2]) slope_set[profile_index] <= 1'b1;
-    end
-
-  assign min_read   = min_set[reg_addr[7:4]] ? min_copy[reg_addr[7:4]] : 24'hFF_FFFF;
-  assign max_read   = max_set[reg_addr[7:4]] ? max_copy[reg_addr[7:4]] : 24'hFF_FFFF;
-  assign slope_read = slope_set[reg_addr[7:4]] ? slope_copy[reg_addr[7:4]] : 16'd0;
+  qm_profile_ram u_profile_copy (
+    .clk          (core_clk),
+    .rst          (rst),
+    .write_enable (profile_we),
+    .write_index  (profile_index),
+    .write_data   (profile_wdata),
+    .min_index    (reg_addr[7:4]),
+    .max_index    (reg_addr[7:4]),
+    .slope_index  (reg_addr[7:4]),
+    .min_th       (min_read),
+    .max_th       (max_read),
+    .slope        (slope_read)
+  );
 
   logic        maint_wait_result;
   logic [31:0] reg_read_value;

@@ -153,29 +153,9 @@ module qm_state #(
   // WRED profiles
   // --------------------------------------------------------------------------
   // The profile fields sit in distributed RAM, min_th and slope read at S2
-  // and max_th at S3. The RAM has no reset, so a field not written since
-  // reset reads as its reset value (thresholds all ones, slope 0).
-  logic [23:0] min_ram   [16];
-  logic [23:0] max_ram   [16];
-  logic [15:0] slope_ram [16];
-  logic [15:0] min_set, max_set, slope_set;
-
-  always_ff @(posedge clk) begin
-    if (profile_we[0]) min_ram[profile_index]   <= profile_wdata;
-    if (profile_we[1]) max_ram[profile_index]   <= profile_wdata;
-    if (profile_we[2]) slope_ram[profile_index] <= profile_wdata[15:0];
-  end
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      min_set   <= '0;
-      max_set   <= '0;
-      slope_set <= '0;
-    end else begin
-      if (profile_we[0]) min_set[profile_index]   <= 1'b1;
-      if (profile_we[1]) max_set[profile_index]   <= 1'b1;
-      if (profile_we[2]) slope_set[profile_index] <= 1'b1;
-    end
+  // and max_th at S3.
+  logic [23:0] min_th_ram, max_th_ram;
+  logic [15:0] slope_ram;
 
   // --------------------------------------------------------------------------
   // S1: RAM output register, S1d: decode, S1a: forward
@@ -279,8 +259,8 @@ module qm_state #(
     avg_decayed2a = shift_right(st2a.avg, decay2a ? decay_shift2a : 5'd0);
     avg_delta2a   = $signed({1'b0, st2a.depth, 8'd0}) - $signed({1'b0, avg_decayed2a});
     profile2a     = {s2a.queue_id[2:0], s2a.color[0]};
-    min_th2a      = min_set[profile2a] ? min_ram[profile2a] : 24'hFF_FFFF;
-    slope2a       = slope_set[profile2a] ? slope_ram[profile2a] : 16'd0;
+    min_th2a      = min_th_ram;
+    slope2a       = slope_ram;
     min_base2a    = $signed({2'b00, avg_decayed2a}) - $signed({2'b00, min_th2a, 8'd0});
   end
 
@@ -325,10 +305,24 @@ module qm_state #(
   logic        decay3;
   logic        t_set3, t_zero3;
 
+  qm_profile_ram u_profile (
+    .clk          (clk),
+    .rst          (rst),
+    .write_enable (profile_we),
+    .write_index  (profile_index),
+    .write_data   (profile_wdata),
+    .min_index    (profile2a),
+    .max_index    (profile3),
+    .slope_index  (profile2a),
+    .min_th       (min_th_ram),
+    .max_th       (max_th_ram),
+    .slope        (slope_ram)
+  );
+
   always_comb begin
     level3     = avg3[31:8];
     profile3   = {s3.queue_id[2:0], s3.color[0]};
-    max_th3    = max_set[profile3] ? max_ram[profile3] : 24'hFF_FFFF;
+    max_th3    = max_th_ram;
     below3     = over3 < 0;
     product3   = 40'(over3[23:0]) * 40'(slope3);
     above3     = level3 >= max_th3;
