@@ -242,11 +242,10 @@ target, a failing test, a part not yet built or a listed weakness.
    chapter, section 7.3.
 
 #. **Weakness: repeated logic.** The host and scrub maintenance sequencer
-   stands twice, in ``lookup_leaf.sv`` and ``lookup_table.sv``; the request
-   phase logic of ``lookup.sv`` and ``policer.sv`` is the same four-phase
-   launch; and the WRED profile store with its written-since-reset bits
-   stands in both ``qm.sv`` (register reads) and ``qm_state.sv`` (the
-   pipeline's read port). Each could be one parameterized cell.
+   stands twice, in ``lookup_leaf.sv`` and ``lookup_table.sv``, differing
+   in the write-back state and the corrected flag, and the request phase
+   logic of ``lookup.sv`` and ``policer.sv`` is the same four-phase launch.
+   Each could be one parameterized cell.
 
 #. **Not built: fifth access class.** The fifth class per beam that follows
    the first release has not been started.
