@@ -69,8 +69,10 @@ def assignment():
         parent[find(first)] = find(second)
 
     for _, net in ctx.nets:
+        # The packer's constant drivers are logic cells too, and joining
+        # through them would put every LUT RAM into one group.
         driver = net.driver.cell
-        if driver is None or driver.type not in LOGIC_TYPES:
+        if driver is None or driver.type not in LOGIC_TYPES or driver.name.startswith("$PACKER"):
             continue
         for user in net.users:
             if user.cell is None or user.cell.type not in LOGIC_TYPES:

@@ -15,9 +15,14 @@ if {[info exists ::env(FLOW_PROFILE)]} { set profile $::env(FLOW_PROFILE) }
 # which unrolls once per data and check bit. The vcs compatibility mode
 # accepts signals used before their declaration, as async_fifo.sv does.
 # SYNTHESIS selects the I/O register and block RAM instances in the units.
-yosys read_slang -D SYNTHESIS --compat vcs --unroll-limit 100000 --empty-blackboxes \
+set keep {}
+if {[info exists ::env(FLOW_KEEP)]} { set keep $::env(FLOW_KEEP) }
+set hierarchy {}
+if {$keep ne {}} { set hierarchy --keep-hierarchy }
+yosys read_slang -D SYNTHESIS --compat vcs --unroll-limit 100000 --empty-blackboxes {*}$hierarchy \
     -G VARIANT=$variant --top $top \
     $::env(YOSYS_DATDIR)/ecp5/cells_bb.v flow/io_cells.v {*}$::env(FLOW_SOURCES)
+foreach unit $keep { yosys setattr -mod -set keep_hierarchy 1 "$unit\$*" }
 
 # The fast profile drops the choice computation (&dch) from the ABC9
 # script. Mapping, packing and every check downstream stay the same.

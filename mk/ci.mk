@@ -2,7 +2,7 @@
 # ci.mk — the checks that every landing runs
 # ============================================================================
 
-.PHONY: ci ci-checks ci-implement tools-check mutants
+.PHONY: ci ci-checks ci-implement ci-implement-access ci-implement-transit tools-check mutants
 tools-check:
 	@for tool in yosys nextpnr-ecp5 ecppack verilator iverilog g++ python3; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
@@ -32,9 +32,13 @@ ci-checks:
 	set -o pipefail; $(MAKE) test 2>&1 | tee $(BUILD)/ci/test.log
 	$(MAKE) mutants
 
+# both variants side by side, each synthesis on one core
 ci-implement:
-	$(MAKE) flow-synth VARIANT=access
-	$(MAKE) flow-pack VARIANT=access
+	$(MAKE) -j2 ci-implement-access ci-implement-transit
+
+ci-implement-access ci-implement-transit: ci-implement-%:
+	$(MAKE) flow-synth VARIANT=$*
+	$(MAKE) flow-pack VARIANT=$*
 
 # ----------------------------------------------------------------------------
 # Planted faults: every live row of tests/mutations.tsv must be caught

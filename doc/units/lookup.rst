@@ -226,20 +226,29 @@ from the registered state of the walk, and then drives the port from
 registers. A host read leaves its decoded word in the store's write register,
 which holds it until the next maintenance operation, and the window copies it
 from there into TBL_DATA. The decoders also return the corrected check bits,
-so a scrub write-back in a node or table store writes the corrected codeword
-without encoding it again. The check bits of a host write come from one
-encoder per table width in the window, shared by every store of that width.
+so a scrub write-back writes the corrected codeword without encoding it again.
+The check bits of a host write come from one encoder per table width in the
+window, shared by every store of that width and registered beside it. Every
+store registers the command, index, data and check bits at its own inputs,
+with the command as load enable, so that the window's registers drive only
+these input registers and never the logic of a store.
 
-A leaf store encodes every write from the data part of its write register,
-which takes the window data of a host write or the decoded row of a
-maintenance read, and its check bits are loaded a cycle later. A scrub row
-is written back only when a group was corrected. The leaf stores register
-the address once more at the blocks, and write a cycle after the read port
-last held a lookup address, so a write never meets a lookup read of the
-same row. A host write of a leaf word encodes row 1 first and sets it aside,
-then encodes row 0 and writes both in one cycle, row 0 through port B and
-row 1 through port A. A lookup therefore never sees one row of the old word
-with one of the new.
+Each leaf store holds one leaf word in a word buffer of 32-bit words, 12 for
+IPv4 and 36 for IPv6, which is the only data register of its host and scrub
+paths. The window fills it for a host write and empties it after a host read,
+one word per cycle (section 6). A host read loads row 0 into the low half and
+row 1, with the bits above the table width cleared, into the high half. A
+host write encodes row 1 from the high half and then row 0 from the low half
+into two sets of check-bit registers, and writes both rows in one cycle, row
+0 through port B and row 1 through port A, with the data bits taken straight
+from the buffer. A lookup therefore never sees one row of the old word with
+one of the new. A scrub step that finds a corrected row loads the row and
+the decoder's corrected check bits into the low half and writes them back
+through port B. The buffer belongs to the host from the start of a host
+operation until its last word has passed, and to the scrub otherwise. The
+leaf stores register the address once more at the blocks, and write a cycle
+after the read port last held a lookup address, so a write never meets a
+lookup read of the same row.
 
 NEXTHOP is a true dual-port RAM. Port A serves the walk, host access and the
 scrub, and port B serves the downlinks. The other stores use one write port
@@ -273,9 +282,8 @@ Every store leaves at least one slot in four to maintenance, so a host
 access or scrub step waits at most three cycles for its port. The busiest
 stores are the IPv4 node store, the IPv6 node store, the IPv6 top store and
 the IPv6 middle store, with three of four slots used by the walk, and the
-IPv4 top store and both leaves with two. Measured under back-to-back IPv4
-and IPv6 requests, a host read of a node took at most 12 cycles from TBL_CMD
-to the clearing of busy.
+IPv4 top store and both leaves with two. Section 6 gives the time that busy
+stays set for each kind of command.
 
 6 Table Window
 ==============
@@ -291,12 +299,30 @@ register, and a write of TBL_CMD is registered before it is checked against
 that decode. A command therefore starts one cycle after its register request,
 and busy is set one cycle later than the request. The unit acknowledges a
 register request two cycles after it, so a STATUS read that follows the
-acknowledge already sees busy. A read selects among eight data words in the
-request cycle and among the groups of eight in the next, because the data
-words lie beside the stores across the die. Every value is sampled in the
-request cycle, so a counter read returns the count before it is cleared. The
-window registers ignore writes in the cycle between the request and the
-start.
+acknowledge already sees busy. Every value is sampled in the request cycle,
+so a counter read returns the count before it is cleared. The window
+registers ignore writes in the cycle between the request and the start.
+
+TBL_DATA[0] to TBL_DATA[3] are registers beside the near stores, which are
+every store other than the two leaves, none wider than 128 bits. They reach
+the near stores in parallel, and a near store's read word is copied back into
+them. TBL_DATA[4] to TBL_DATA[35] serve only the leaves and are held in LUT
+RAM at address *k* mod 32. Each of these words has a flag that a reset or a
+read of a narrower table clears, and a word whose flag is clear reads as
+zero. One read port serves both the register read and the leaf stream, so a
+TBL_DATA read while busy is set returns no defined value.
+
+A leaf word passes between the window and the leaf store as a stream of
+32-bit words, which replaces the 1,128-bit paths in both directions. The
+window sends index *j* with word *j* from registers in 36 consecutive
+cycles, and the leaf registers both beside its blocks and takes the words
+below its width, 12 for IPv4 and 36 for IPv6. For a read, the leaf returns
+word *j* three cycles after the window's count passes *j*, zero above its
+width, and the window writes it back into TBL_DATA[*j*]. The leaf's done
+flag carries the handshake. For a write it is raised once when the buffer is
+free for the stream and again when both rows have reached the blocks, and
+for a read when both rows are in the buffer. The table window therefore
+never stalls a lookup, and every transfer is covered by busy.
 
 The tables and their index ranges are given in the following table. Node
 indices use the heap numbering of the specification, and the unit routes each
@@ -323,6 +349,20 @@ TBL_DATA holds the decoded word, zero-extended, and STATUS reports whether the
 word needed correction or was uncorrectable. The DEFAULT results are plain
 registers without check bits. The transit window holds TBL_DATA[0] and
 TBL_DATA[1], and the other data words read as zero.
+
+The time that busy stays set was measured in the unit simulation under
+back-to-back IPv4 or IPv6 requests and is given in the following table. A
+leaf write ends while the stream of an IPv4 word is still running, because
+the leaf takes only 12 of the 36 words.
+
+=================================  ==============
+Command                            Busy, cycles
+=================================  ==============
+Near store read                    8 to 12
+Leaf read                          57 to 59
+IPv4 leaf write                    87
+IPv6 leaf write                    111
+=================================  ==============
 
 7 Host Writes Meeting Lookups
 =============================
@@ -413,14 +453,19 @@ the following table.
 =========  ======  ======  ======  ===========  =====
 Variant    EBR     LUT4    FF      DPR16X4      CCU2C
 =========  ======  ======  ======  ===========  =====
-Access     110     11,606  10,079  291          1,059
-Transit    80      1,344   1,474   0            49
+Access     110     10,718  9,251   307          1,062
+Transit    80      1,367   1,544   0            49
 =========  ======  ======  ======  ===========  =====
 
 The access unit meets the 12,000 LUT of the requirements. The steps that
 brought it there from 17,319 LUT4 are given in the following table, each
 measured with the same command. The third step also registers the syndrome
-in both leaves and lets a scrub write back the corrected check bits.
+in both leaves and lets a scrub write back the corrected check bits. The
+steps from the word stream on cut the wires of the table window. The word
+stream alone adds one LUT per buffer bit for the read load, and the next but
+one step recovers it by making the word buffer the only data register of the
+leaf's host and scrub paths and by moving TBL_DATA[4] to TBL_DATA[35] into
+LUT RAM (16 DPR16X4 cells).
 
 =======================================================  ======  ======  ===
 Step                                                     LUT4    FF      EBR
@@ -433,6 +478,11 @@ IPv4 leaf in two rows                                    11,742  9,849   110
 Register read in two stages                              11,615  10,047  110
 Direct correction, IPv4 top syndrome registered, route   11,606  10,079  110
 select in two parts
+Table window to the leaves as a word stream              12,732  10,984  110
+Window command and data registered at every store        12,742  11,648  110
+Word buffer as the leaf's only data register, far        10,769  9,237   110
+window words in LUT RAM
+DEFAULT select registered                                10,718  9,251   110
 =======================================================  ======  ======  ===
 
 Synthesized alone before these steps, the IPv6 leaf took 5,418 LUT4 (eight
@@ -459,11 +509,17 @@ IPv4 leaf in two rows, register read in two stages       11,615  10,047  87.60 M
 Direct correction, IPv4 top syndrome registered, route   11,606  10,079  96.74 MHz    96.61 MHz
 select in two parts
 Decoder with kept XOR trees (not kept)                   11,661  10,079  86.72 MHz    stopped
+Table window to the leaves as a word stream              12,732  10,984  107.55 MHz   102.32 MHz
+Window command and data registered at every store        12,742  11,648  100.92 MHz   99.00 MHz
+Word buffer as the leaf's only data register, far        10,769  9,237   105.55 MHz   104.07 MHz
+window words in LUT RAM
+DEFAULT select registered                                10,718  9,251   105.79 MHz   107.19 MHz
 =======================================================  ======  ======  ===========  ===========
 
-The transit unit was not placed again in this version. In the IPv4 leaf
-version it routed at 139.61 MHz on seed 1 and 151.81 MHz on seed 2, and its
-logic has changed since only in the decoder.
+The transit unit of the word-buffer version routed at 144.40 MHz on seed 1
+and 150.08 MHz on seed 2. Seed 1 is limited by the clock-to-out of a LABEL_B
+block into its bank register (6.93 ns, of which 5.05 ns is the block) and
+seed 2 by the bank select into the raw word register (6.66 ns).
 
 Seed 2 of the second version was ended from outside the run during
 placement, and its restart was stopped to free a core for the testbench set.
@@ -480,10 +536,10 @@ LUT RAM read register through the decoder into the corrected word register
 (10.69 ns, of which 8.36 ns is routing). About 2,800 endpoints had negative
 slack on seed 1.
 
-The fourth version, the current one, reads the IPv4 top store without a
-register and registers its syndrome, which takes the substitution select and
-most of the decoder out of the compare cycle, and it computes the correction
-directly (section 5). Seed 1 is limited by the IPv6 top store, from its LUT
+The fourth version reads the IPv4 top store without a register and
+registers its syndrome, which takes the substitution select and most of the
+decoder out of the compare cycle, and it computes the correction directly
+(section 5). Seed 1 is limited by the IPv6 top store, from its LUT
 RAM read register through the decoder into the corrected word register
 (10.34 ns, of which 8.42 ns is routing, eight LUT levels). Seed 2 is limited
 by the overall parity of an IPv6 leaf check group, whose 150 bits come from
@@ -498,6 +554,43 @@ seven LUT levels in the netlist. It routed worse: seed 1 gave 86.72 MHz,
 limited by the same IPv6 leaf group (11.53 ns, with two routing hops of
 2.83 ns and 2.50 ns inside the tree), and seed 2 still had about 13,500
 overused wires after 20 minutes and was stopped. It was not kept.
+
+The versions from the word stream on cut the wire demand of the table
+window, whose 1,128-bit data paths and command nets reached every store and
+every block column of the leaves. The word stream shortened the placed wire
+length and the routing effort, as the following table shows for the same
+runs. The placer's wire length is its last estimate, and the router count is
+the number of its iterations up to a legal routing.
+
+=======================================================  =================  =================
+Version                                                  Wire length        Router iterations
+                                                         seed 1 / seed 2    seed 1 / seed 2
+=======================================================  =================  =================
+Direct correction, IPv4 top syndrome registered, route   163,678 / 165,922  210,234 / 204,506
+select in two parts
+Table window to the leaves as a word stream              137,186 / 134,491  154,218 / 137,142
+Window command and data registered at every store        140,819 / 135,919  132,292 / 121,345
+Word buffer as the leaf's only data register, far        147,707 / 121,441  152,330 / 109,737
+window words in LUT RAM
+DEFAULT select registered                                143,129 / 147,620  151,959 / 133,545
+=======================================================  =================  =================
+
+With the word stream alone, seed 1 was limited by window data word 0
+through the shared 128-bit host-write encoder into the write register of the
+IPv6 top store (9.30 ns, of which 7.38 ns is routing), and seed 2 by the
+IPv4 node store decode into its error counter (9.77 ns). Registering the
+check bits beside the encoders and the window's outputs at every store
+removed the window from the critical paths, and both seeds of the next
+version are limited by the IPv6 middle store, from its LUT RAM read
+register through the decoder into the corrected word register (9.91 ns and
+10.10 ns, of which about 8 ns is routing). The word-buffer version was
+limited on seed 1 by TBL_SEL through the DEFAULT decode into TBL_DATA[0]
+(9.47 ns, of which 7.35 ns is routing) and on seed 2 by the read address of
+the IPv6 middle store (9.61 ns). With the DEFAULT select registered, the
+current version is limited on both seeds by a leaf check group, from a block
+output into the syndrome register of group 0, in the IPv4 leaf on seed 1
+(9.45 ns, of which 7.20 ns is routing) and in the IPv6 leaf on seed 2
+(9.33 ns, of which 7.02 ns is routing).
 
 The access unit does not meet 133.33 MHz out of context. The remaining
 limits are structural. An IPv4 node level has three cycles, in which the
@@ -525,7 +618,17 @@ against the two versions. It failed with 8 errors on the version that wrote
 the two rows at different cycles, and passes on this one. A planted fault
 that loaded row 1 compares with the row 0 timing gave 764 errors, and one
 that reread the IPv6 root from address 0 gave 1,617. The simulations pass on
-this version with 4,583 access and 3,002 transit responses checked.
+this version with 4,634 access and 3,002 transit responses checked.
+
+For the word stream the simulations also read both leaves with all 36 data
+words, and read a separator and a label entry after a leaf word, and check
+that every word above the table width reads as zero. A version that stored
+every streamed word through the narrow top word failed the IPv4 leaf
+readback, and a planted fault that dropped the far-word flags failed the
+zero checks after a separator and a label read. Both DEFAULT results are
+read back after a leaf word, and a planted fault that returned the IPv6
+DEFAULT for both failed that check. Host reads of nodes and leaves under
+back-to-back requests give the busy times of section 6.
 
 The decoder of section 5 was checked against the previous one, which used
 the shared decoder. Yosys ``sat`` proves the two equal for 14, 25, 32 and 38
@@ -535,8 +638,12 @@ random double errors and 50 random words, and found no difference. A planted
 fault in the corrected parity bit made the proof fail at 32 data bits. The
 policer, which uses the same decoder, takes 2,220 LUT4 (access) and 2,173
 (transit) against 2,218 and 2,141 before, with unchanged EBR, and was not
-placed again.
+placed again. With the shared correction cell of the current sources,
+``make synth-lookup`` gives 2,348 and 2,091 LUT4 for the policer, with 20
+and 11 EBR.
 
 The top-level testbench set (``make test``) passes on this version for both
 variants, 49 cases with no known misses. The four-state run and the netlist
-simulation have not been run on this unit.
+simulation have not been run on this unit, the policer was not placed
+again, and the whole access image has not been placed and routed with this
+version of the unit.

@@ -45,7 +45,8 @@ module lookup #(
   localparam int SLOTS      = IS_ACCESS ? 16 : 2;
   localparam int STORE_W    = $clog2(SLOTS);
   localparam int DATA_WORDS = IS_ACCESS ? TBL_WORDS : 2;
-  localparam int DATA_BITS  = 32 * DATA_WORDS;
+  localparam int NEAR_WORDS = IS_ACCESS ? 4 : 2;
+  localparam int NEAR_BITS  = 32 * NEAR_WORDS;
   localparam int WRITE_GAP  = 64;
 
   // store numbers, also the counter register order
@@ -115,31 +116,36 @@ module lookup #(
   // ===========================================================================
   logic [7:0]           table_select;
   logic [31:0]          table_index;
-  logic [31:0]          data_word [DATA_WORDS];
-  logic [DATA_BITS-1:0] data_flat;
+  logic [31:0]          data_word [NEAR_WORDS];
+  logic [NEAR_BITS-1:0] data_flat;
   logic                 busy;
   logic                 tracking;
   logic                 status_uncorrectable;
   logic                 status_corrected;
   logic [6:0]           gap_count;
   logic                 window_write;
+  logic                 accept;
   logic                 command;
   logic                 command_pending;
   logic                 command_write;
   logic                 decode_valid;
   logic                 decode_default;
+  logic [1:0]           decode_leaf;
   logic [STORE_W-1:0]   decode_store;
   logic [14:0]          decode_index;
   logic                 target_valid;
   logic                 target_default;
+  logic [1:0]           target_leaf;
   logic [STORE_W-1:0]   target_store;
   logic [14:0]          target_index;
-  logic [$clog2(SLOTS)-1:0] active_store;
+  logic [STORE_W-1:0]   active_store;
   logic                 active_write;
+  logic [1:0]           active_leaf;
+  logic                 leaf_streamed;
 
   logic [SLOTS-1:0]     host_start;
   logic [SLOTS-1:0]     host_done;
-  logic [DATA_BITS-1:0] host_read_data [SLOTS];
+  logic [NEAR_BITS-1:0] host_read_data [SLOTS];
   logic [SLOTS-1:0]     host_corrected;
   logic [SLOTS-1:0]     host_uncorrectable;
   logic [STORES-1:0]    counter_clear;
@@ -147,6 +153,8 @@ module lookup #(
 
   logic [12:0]          v4_default;
   logic [12:0]          v6_default;
+  logic                 select_v4_default;
+  logic [12:0]          default_value;
 
   // spare slots keep the store number a plain four-bit index
   for (genvar s = 0; s < SLOTS; s++) begin : g_spare
@@ -159,7 +167,7 @@ module lookup #(
     end
   end
 
-  for (genvar k = 0; k < DATA_WORDS; k++) begin : g_flat
+  for (genvar k = 0; k < NEAR_WORDS; k++) begin : g_flat
     assign data_flat[32*k +: 32] = data_word[k];
   end
 
@@ -167,12 +175,14 @@ module lookup #(
   always_comb begin
     decode_valid   = 1'b0;
     decode_default = 1'b0;
+    decode_leaf    = '0;
     decode_store   = '0;
     decode_index   = table_index[14:0];
     if (IS_ACCESS) begin
       case (table_select)
         TID_V4_LEAF: begin
           decode_valid = table_index < 32'd2048;
+          decode_leaf  = 2'b01;
           decode_store = STORE_W'(S_V4_LEAF);
         end
         TID_V4_NODE: begin
@@ -181,6 +191,7 @@ module lookup #(
         end
         TID_V6_LEAF: begin
           decode_valid = table_index < 32'd512;
+          decode_leaf  = 2'b10;
           decode_store = STORE_W'(S_V6_LEAF);
         end
         TID_V6_NODE: begin
@@ -220,6 +231,7 @@ module lookup #(
   always_ff @(posedge core_clk) begin
     target_valid   <= decode_valid;
     target_default <= decode_default;
+    target_leaf    <= decode_leaf;
     target_store   <= decode_store;
     target_index   <= decode_index;
   end
@@ -238,6 +250,75 @@ module lookup #(
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Far data words
+  // ---------------------------------------------------------------------------
+  // TBL_DATA words 4 to 35 serve only the leaves and are held in LUT RAM at
+  // address k mod 32, beside a flag per word that is cleared by a reset or a
+  // read of a narrower table, so an unwritten word reads as zero. One read
+  // port serves the register read and the leaf stream, so a TBL_DATA read
+  // while busy is set returns no defined value.
+  logic [31:0] far_data;
+  logic        far_write;
+  logic [4:0]  far_write_address;
+  logic [31:0] far_write_data;
+  logic [4:0]  far_read_address;
+  logic        far_clear;
+
+  // Leaf word stream. The leaves take TBL_DATA as a stream of 32-bit words
+  // rather than in parallel, so no wide bus crosses the die. A leaf command
+  // starts the stream when the leaf signals done for the first time. For a
+  // write the window sends word j with index j, and the second done marks
+  // the write. For a read the leaf returns word j three cycles after the
+  // count passes j, and the window writes it back in place.
+  logic        stream_run;
+  logic [5:0]  stream_count;
+  logic        stream_read;
+  logic [1:0]  stream_target;
+  logic [1:0]  stream_leaf;
+  logic [5:0]  stream_index;
+  logic [31:0] stream_word;
+  logic        stream_sent;
+  logic [1:0]  return_valid;
+  logic [5:0]  return_index [2];
+  logic [31:0] stream_return [2];
+  logic [31:0] returned;
+
+  assign returned = stream_return[0] | stream_return[1];
+  assign accept   = window_write && !busy && !command_pending;
+
+  if (DATA_WORDS > NEAR_WORDS) begin : g_far
+    (* ram_style = "distributed" *) logic [31:0] far_memory [32];
+    logic [31:0] far_valid;
+
+    assign far_write = return_valid[1] ? return_index[1] >= 6'(NEAR_WORDS)
+                                       : accept && reg_addr[15:8] == 8'h01 && reg_addr[1:0] == 2'd0
+                                         && reg_addr[7:2] >= 6'(NEAR_WORDS) && reg_addr[7:2] < 6'(DATA_WORDS);
+    assign far_write_address = return_valid[1] ? return_index[1][4:0] : reg_addr[6:2];
+    assign far_write_data    = return_valid[1] ? returned : reg_wdata;
+    assign far_read_address  = busy ? stream_count[4:0] : reg_addr[6:2];
+
+    always_ff @(posedge core_clk) begin
+      if (far_write) far_memory[far_write_address] <= far_write_data;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst || far_clear)  far_valid <= '0;
+      else if (far_write)         far_valid[far_write_address] <= 1'b1;
+    end
+
+    assign far_data = far_valid[far_read_address] ? far_memory[far_read_address] : '0;
+  end else begin : g_no_far
+    assign far_write         = 1'b0;
+    assign far_write_address = '0;
+    assign far_write_data    = '0;
+    assign far_read_address  = '0;
+    assign far_data          = '0;
+
+    logic unused;
+    assign unused = ^{far_write, far_write_address, far_write_data, far_read_address, far_clear};
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       table_select         <= '0;
@@ -249,18 +330,24 @@ module lookup #(
       gap_count            <= '0;
       active_store         <= '0;
       active_write         <= 1'b0;
+      active_leaf          <= '0;
+      leaf_streamed        <= 1'b0;
       host_start           <= '0;
+      stream_run           <= 1'b0;
+      stream_count         <= '0;
+      stream_read          <= 1'b0;
+      stream_target        <= '0;
       v4_default           <= '0;
       v6_default           <= '0;
-      for (int k = 0; k < DATA_WORDS; k++) data_word[k] <= '0;
+      for (int k = 0; k < NEAR_WORDS; k++) data_word[k] <= '0;
     end else begin
       host_start <= '0;
 
       // registers are frozen while a command runs
-      if (window_write && !busy && !command_pending) begin
+      if (accept) begin
         if (reg_addr == TBL_SEL)   table_select <= reg_wdata[7:0];
         if (reg_addr == TBL_INDEX) table_index  <= reg_wdata;
-        for (int k = 0; k < DATA_WORDS; k++)
+        for (int k = 0; k < NEAR_WORDS; k++)
           if (reg_addr == TBL_DATA + 16'(4 * k)) data_word[k] <= reg_wdata;
       end
 
@@ -269,19 +356,21 @@ module lookup #(
         status_corrected     <= 1'b0;
         if (target_default) begin
           if (command_write) begin
-            if (table_select == TID_V4_DEFAULT) v4_default <= data_word[0][12:0];
-            else                                v6_default <= data_word[0][12:0];
+            if (select_v4_default) v4_default <= data_word[0][12:0];
+            else                   v6_default <= data_word[0][12:0];
             busy      <= 1'b1;
             gap_count <= 7'(WRITE_GAP);
           end else begin
-            data_word[0] <= {19'd0, table_select == TID_V4_DEFAULT ? v4_default : v6_default};
-            for (int k = 1; k < DATA_WORDS; k++) data_word[k] <= '0;
+            data_word[0] <= {19'd0, default_value};
+            for (int k = 1; k < NEAR_WORDS; k++) data_word[k] <= '0;
           end
         end else begin
-          busy         <= 1'b1;
-          tracking     <= !command_write;
-          active_store <= target_store;
-          active_write <= command_write;
+          busy          <= 1'b1;
+          tracking      <= !command_write && target_leaf == '0;
+          active_store  <= target_store;
+          active_write  <= command_write;
+          active_leaf   <= target_leaf;
+          leaf_streamed <= 1'b0;
           host_start[target_store] <= 1'b1;
         end
       end
@@ -291,25 +380,74 @@ module lookup #(
         if (gap_count == 7'd1) busy <= 1'b0;
       end
 
-      // While a read runs, TBL_DATA and the status follow the store's read
-      // data in every cycle and stop with the cycle of host_done. The load
-      // enable is then one register rather than the done flag of a distant
-      // store.
+      // While a read of a near store runs, the near data words and the
+      // status follow the store's read data in every cycle and stop with the
+      // cycle of host_done. The load enable is then one register rather than
+      // the done flag of a distant store.
       if (tracking) begin
         status_uncorrectable <= host_uncorrectable[active_store];
         status_corrected     <= host_corrected[active_store];
-        for (int k = 0; k < DATA_WORDS; k++) data_word[k] <= host_read_data[active_store][32*k +: 32];
+        for (int k = 0; k < NEAR_WORDS; k++) data_word[k] <= host_read_data[active_store][32*k +: 32];
       end
 
       if (busy && host_done[active_store]) begin
-        if (active_write) begin
+        if (active_leaf != '0 && !leaf_streamed) begin
+          leaf_streamed <= 1'b1;
+          stream_run    <= 1'b1;
+          stream_count  <= '0;
+          stream_read   <= !active_write;
+          stream_target <= active_leaf;
+          if (!active_write) begin
+            status_uncorrectable <= host_uncorrectable[active_store];
+            status_corrected     <= host_corrected[active_store];
+          end
+        end else if (active_write) begin
           gap_count <= 7'(WRITE_GAP);
         end else begin
           busy     <= 1'b0;
           tracking <= 1'b0;
         end
       end
+
+      if (stream_run) begin
+        stream_count <= stream_count + 1'b1;
+        if (stream_count == 6'(DATA_WORDS - 1)) stream_run <= 1'b0;
+      end
+
+      // returned words
+      if (return_valid[1])
+        for (int k = 0; k < NEAR_WORDS; k++)
+          if (return_index[1] == 6'(k)) data_word[k] <= returned;
+
+      if (return_valid[1] && !return_valid[0]) busy <= 1'b0;
     end
+  end
+
+  assign far_clear = command && !command_write && target_leaf == '0;
+
+  // The DEFAULT select is registered like the decoded target, because
+  // TBL_SEL lies far from the data words.
+  always_ff @(posedge core_clk) begin
+    select_v4_default <= table_select == TID_V4_DEFAULT;
+    default_value     <= table_select == TID_V4_DEFAULT ? v4_default : v6_default;
+  end
+
+  // The stream leaves the window from registers, and the return index
+  // follows the leaf's two register stages.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      stream_leaf  <= '0;
+      stream_sent  <= 1'b0;
+      return_valid <= '0;
+    end else begin
+      stream_leaf  <= stream_run ? stream_target : '0;
+      stream_sent  <= stream_run && stream_read;
+      return_valid <= {return_valid[0], stream_sent};
+    end
+    stream_index    <= stream_count;
+    stream_word     <= stream_count < 6'(NEAR_WORDS) ? data_word[stream_count[$clog2(NEAR_WORDS)-1:0]] : far_data;
+    return_index[0] <= stream_index;
+    return_index[1] <= return_index[0];
   end
 
   // register reads, selected by index rather than by a chain of compares
@@ -332,30 +470,23 @@ module lookup #(
       read_value = counters[read_word[STORE_W-1:0]];
   end
 
-  // The data words lie beside the stores across the die, so a read selects
-  // among eight of them in the request cycle and among the groups a cycle
-  // later, and the acknowledge follows two cycles after the request. Every
-  // value is sampled in the request cycle, before a read clears a counter.
-  localparam int READ_GROUPS = (DATA_WORDS + 7) / 8;
-  localparam int READ_GROUP_W = $clog2(READ_GROUPS + 1);
-
-  logic [31:0] group_value [READ_GROUPS];
+  // Every value is sampled in the request cycle, before a read clears a
+  // counter, and the acknowledge follows two cycles after the request.
+  logic [31:0] near_value;
+  logic [31:0] far_value;
   logic [31:0] other_value;
   logic        read_stage;
   logic        read_stage_write;
   logic        read_stage_data;
-  logic [READ_GROUP_W-1:0] read_group;
+  logic        read_stage_near;
 
   always_ff @(posedge core_clk) begin
-    for (int g = 0; g < READ_GROUPS; g++) begin
-      group_value[g] <= '0;
-      for (int i = 0; i < 8; i++)
-        if (8 * g + i < DATA_WORDS && read_word[2:0] == 3'(i)) group_value[g] <= data_word[8 * g + i];
-    end
+    near_value       <= data_word[read_word[$clog2(NEAR_WORDS)-1:0]];
+    far_value        <= far_data;
     other_value      <= read_value;
     read_stage_write <= reg_we;
     read_stage_data  <= read_data;
-    read_group       <= read_word[3 +: READ_GROUP_W];
+    read_stage_near  <= read_word < 6'(NEAR_WORDS);
   end
 
   always_ff @(posedge core_clk) begin
@@ -367,7 +498,7 @@ module lookup #(
       read_stage <= reg_req;
       reg_ack    <= read_stage;
       if (read_stage_write)     reg_rdata <= REG_UNKNOWN;
-      else if (read_stage_data) reg_rdata <= group_value[read_group];
+      else if (read_stage_data) reg_rdata <= read_stage_near ? near_value : far_value;
       else                      reg_rdata <= other_value;
     end
   end
@@ -454,16 +585,29 @@ module lookup #(
     logic [24:0]   nh_second_data;
     logic          nh_second_error;
 
-    // host write check bits, one encoder for every table width
+    // Host write check bits, one encoder for every table width. The check
+    // bits are registered beside the encoders, because the data words are
+    // held for several cycles before a store takes them.
     logic [38:0]  v4_node_code;
     logic [136:0] v6_node_code;
     logic [19:0]  label_code;
     logic [30:0]  nh_code;
+    logic [6:0]   v4_node_checks;
+    logic [8:0]   v6_node_checks;
+    logic [5:0]   label_checks;
+    logic [5:0]   nh_checks;
 
     secded_enc #(.K(32))  u_v4_node_enc (.data (data_flat[31:0]),  .code (v4_node_code));
     secded_enc #(.K(128)) u_v6_node_enc (.data (data_flat[127:0]), .code (v6_node_code));
     secded_enc #(.K(14))  u_label_enc   (.data (data_flat[13:0]),  .code (label_code));
     secded_enc #(.K(25))  u_nh_enc      (.data (data_flat[24:0]),  .code (nh_code));
+
+    always_ff @(posedge core_clk) begin
+      v4_node_checks <= v4_node_code[38:32];
+      v6_node_checks <= v6_node_code[136:128];
+      label_checks   <= label_code[19:14];
+      nh_checks      <= nh_code[30:25];
+    end
 
     // Levels 0 and 1 read port A in the even cycles and levels 2 and 3 read
     // port B, so maintenance on port A waits for an odd cycle only. The LUT
@@ -475,7 +619,7 @@ module lookup #(
       .lookup_data (v4_top_data_a), .lookup_error (v4_top_error_a),
       .second_address (v4_top_address_b), .second_data (v4_top_data_b), .second_error (v4_top_error_b),
       .host_start (host_start[S_V4_FF]), .host_write (active_write),
-      .host_index (target_index[3:0]), .host_data (data_flat[31:0]), .host_checks (v4_node_code[38:32]),
+      .host_index (target_index[3:0]), .host_data (data_flat[31:0]), .host_checks (v4_node_checks),
       .host_done (host_done[S_V4_FF]), .host_read_data (host_read_data[S_V4_FF][31:0]),
       .host_corrected (host_corrected[S_V4_FF]), .host_uncorrectable (host_uncorrectable[S_V4_FF]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_FF]), .counters (counters[S_V4_FF])
@@ -489,20 +633,22 @@ module lookup #(
       .lookup_data (v4_lower_data), .lookup_error (v4_lower_error),
       .second_address ({3'd0, v4_upper_address}), .second_data (v4_upper_data), .second_error (v4_upper_error),
       .host_start (host_start[S_V4_NODES]), .host_write (active_write),
-      .host_index (target_index[10:0]), .host_data (data_flat[31:0]), .host_checks (v4_node_code[38:32]),
+      .host_index (target_index[10:0]), .host_data (data_flat[31:0]), .host_checks (v4_node_checks),
       .host_done (host_done[S_V4_NODES]), .host_read_data (host_read_data[S_V4_NODES][31:0]),
       .host_corrected (host_corrected[S_V4_NODES]), .host_uncorrectable (host_uncorrectable[S_V4_NODES]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_NODES]), .counters (counters[S_V4_NODES])
     );
 
-    lookup_leaf #(.DEPTH(2048), .KEY_W(32), .GROUP(2), .ROWS(2)) u_v4_leaf (
+    lookup_leaf #(.DEPTH(2048), .KEY_W(32), .GROUP(2)) u_v4_leaf (
       .clk (core_clk), .rst (core_rst),
       .lookup_next (v4[V4_LEAF - 1]), .lookup_address (v4_leaf_address), .lookup_key (v4_hold_key),
       .lookup_ge (v4_leaf_ge), .lookup_result (v4_leaf_result), .lookup_error (v4_leaf_error),
       .host_start (host_start[S_V4_LEAF]), .host_write (active_write),
-      .host_index (target_index[10:0]), .host_data (data_flat[359:0]),
-      .host_done (host_done[S_V4_LEAF]), .host_read_data (host_read_data[S_V4_LEAF][359:0]),
+      .host_index (target_index[10:0]),
+      .host_done (host_done[S_V4_LEAF]),
       .host_corrected (host_corrected[S_V4_LEAF]), .host_uncorrectable (host_uncorrectable[S_V4_LEAF]),
+      .stream_valid (stream_leaf[0]), .stream_index (stream_index), .stream_data (stream_word),
+      .stream_return (stream_return[0]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_LEAF]), .counters (counters[S_V4_LEAF])
     );
 
@@ -515,7 +661,7 @@ module lookup #(
       .lookup_data (v6_l12_data), .lookup_error (v6_l12_error),
       .second_address ('0), .second_data (), .second_error (),
       .host_start (host_start[S_V6_L12]), .host_write (active_write),
-      .host_index (target_index[2:0]), .host_data (data_flat[127:0]), .host_checks (v6_node_code[136:128]),
+      .host_index (target_index[2:0]), .host_data (data_flat[127:0]), .host_checks (v6_node_checks),
       .host_done (host_done[S_V6_L12]), .host_read_data (host_read_data[S_V6_L12][127:0]),
       .host_corrected (host_corrected[S_V6_L12]), .host_uncorrectable (host_uncorrectable[S_V6_L12]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_L12]), .counters (counters[S_V6_L12])
@@ -528,7 +674,7 @@ module lookup #(
       .lookup_data (v6_mid_data), .lookup_error (v6_mid_error),
       .second_address ('0), .second_data (), .second_error (),
       .host_start (host_start[S_V6_MID]), .host_write (active_write),
-      .host_index (target_index[5:0]), .host_data (data_flat[127:0]), .host_checks (v6_node_code[136:128]),
+      .host_index (target_index[5:0]), .host_data (data_flat[127:0]), .host_checks (v6_node_checks),
       .host_done (host_done[S_V6_MID]), .host_read_data (host_read_data[S_V6_MID][127:0]),
       .host_corrected (host_corrected[S_V6_MID]), .host_uncorrectable (host_uncorrectable[S_V6_MID]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_MID]), .counters (counters[S_V6_MID])
@@ -541,20 +687,22 @@ module lookup #(
       .lookup_data (v6_lower_data), .lookup_error (v6_lower_error),
       .second_address ('0), .second_data (), .second_error (),
       .host_start (host_start[S_V6_LOWER]), .host_write (active_write),
-      .host_index (target_index[8:0]), .host_data (data_flat[127:0]), .host_checks (v6_node_code[136:128]),
+      .host_index (target_index[8:0]), .host_data (data_flat[127:0]), .host_checks (v6_node_checks),
       .host_done (host_done[S_V6_LOWER]), .host_read_data (host_read_data[S_V6_LOWER][127:0]),
       .host_corrected (host_corrected[S_V6_LOWER]), .host_uncorrectable (host_uncorrectable[S_V6_LOWER]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_LOWER]), .counters (counters[S_V6_LOWER])
     );
 
-    lookup_leaf #(.DEPTH(512), .KEY_W(128), .GROUP(1), .ROWS(2)) u_v6_leaf (
+    lookup_leaf #(.DEPTH(512), .KEY_W(128), .GROUP(1)) u_v6_leaf (
       .clk (core_clk), .rst (core_rst),
       .lookup_next (v6[V6_LEAF - 1]), .lookup_address (v6_leaf_address), .lookup_key (ring_key[2]),
       .lookup_ge (v6_leaf_ge), .lookup_result (v6_leaf_result), .lookup_error (v6_leaf_error),
       .host_start (host_start[S_V6_LEAF]), .host_write (active_write),
-      .host_index (target_index[8:0]), .host_data (data_flat[1127:0]),
-      .host_done (host_done[S_V6_LEAF]), .host_read_data (host_read_data[S_V6_LEAF][1127:0]),
+      .host_index (target_index[8:0]),
+      .host_done (host_done[S_V6_LEAF]),
       .host_corrected (host_corrected[S_V6_LEAF]), .host_uncorrectable (host_uncorrectable[S_V6_LEAF]),
+      .stream_valid (stream_leaf[1]), .stream_index (stream_index), .stream_data (stream_word),
+      .stream_return (stream_return[1]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_LEAF]), .counters (counters[S_V6_LEAF])
     );
 
@@ -564,7 +712,7 @@ module lookup #(
       .lookup_data (label_data), .lookup_error (label_error),
       .second_address ('0), .second_data (), .second_error (),
       .host_start (host_start[S_LABEL_A]), .host_write (active_write),
-      .host_index (target_index[12:0]), .host_data (data_flat[13:0]), .host_checks (label_code[19:14]),
+      .host_index (target_index[12:0]), .host_data (data_flat[13:0]), .host_checks (label_checks),
       .host_done (host_done[S_LABEL_A]), .host_read_data (host_read_data[S_LABEL_A][13:0]),
       .host_corrected (host_corrected[S_LABEL_A]), .host_uncorrectable (host_uncorrectable[S_LABEL_A]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_LABEL_A]), .counters (counters[S_LABEL_A])
@@ -576,21 +724,18 @@ module lookup #(
       .lookup_data (nh_data), .lookup_error (nh_error),
       .second_address (nh_rd_index), .second_data (nh_second_data), .second_error (nh_second_error),
       .host_start (host_start[S_NEXTHOP]), .host_write (active_write),
-      .host_index (target_index[11:0]), .host_data (data_flat[24:0]), .host_checks (nh_code[30:25]),
+      .host_index (target_index[11:0]), .host_data (data_flat[24:0]), .host_checks (nh_checks),
       .host_done (host_done[S_NEXTHOP]), .host_read_data (host_read_data[S_NEXTHOP][24:0]),
       .host_corrected (host_corrected[S_NEXTHOP]), .host_uncorrectable (host_uncorrectable[S_NEXTHOP]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_NEXTHOP]), .counters (counters[S_NEXTHOP])
     );
 
-    assign host_read_data[S_V4_FF][DATA_BITS-1:32]     = '0;
-    assign host_read_data[S_V4_NODES][DATA_BITS-1:32]  = '0;
-    assign host_read_data[S_V6_L12][DATA_BITS-1:128]   = '0;
-    assign host_read_data[S_V4_LEAF][DATA_BITS-1:360]  = '0;
-    assign host_read_data[S_V6_MID][DATA_BITS-1:128]   = '0;
-    assign host_read_data[S_V6_LOWER][DATA_BITS-1:128] = '0;
-    assign host_read_data[S_V6_LEAF][DATA_BITS-1:1128] = '0;
-    assign host_read_data[S_LABEL_A][DATA_BITS-1:14]   = '0;
-    assign host_read_data[S_NEXTHOP][DATA_BITS-1:25]   = '0;
+    assign host_read_data[S_V4_FF][NEAR_BITS-1:32]     = '0;
+    assign host_read_data[S_V4_NODES][NEAR_BITS-1:32]  = '0;
+    assign host_read_data[S_LABEL_A][NEAR_BITS-1:14]   = '0;
+    assign host_read_data[S_NEXTHOP][NEAR_BITS-1:25]   = '0;
+    assign host_read_data[S_V4_LEAF]                   = '0;
+    assign host_read_data[S_V6_LEAF]                   = '0;
 
     // -------------------------------------------------------------------------
     // IPv4 walk: levels 0 to 3 in LUT RAM, 4 to 10 in the node store
@@ -901,7 +1046,11 @@ module lookup #(
     logic        label_error;
     logic [44:0] label_code;
 
+    logic [6:0]  label_checks;
+
     secded_enc #(.K(38)) u_label_enc (.data (data_flat[37:0]), .code (label_code));
+
+    always_ff @(posedge core_clk) label_checks <= label_code[44:38];
 
     lookup_table #(.DEPTH(32768), .WIDTH(38), .DECODE(2), .BANKS(16)) u_label (
       .clk (core_clk), .rst (core_rst),
@@ -909,13 +1058,20 @@ module lookup #(
       .lookup_data (label_data), .lookup_error (label_error),
       .second_address ('0), .second_data (), .second_error (),
       .host_start (host_start[S_LABEL_B]), .host_write (active_write),
-      .host_index (target_index), .host_data (data_flat[37:0]), .host_checks (label_code[44:38]),
+      .host_index (target_index), .host_data (data_flat[37:0]), .host_checks (label_checks),
       .host_done (host_done[S_LABEL_B]), .host_read_data (host_read_data[S_LABEL_B][37:0]),
       .host_corrected (host_corrected[S_LABEL_B]), .host_uncorrectable (host_uncorrectable[S_LABEL_B]),
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_LABEL_B]), .counters (counters[S_LABEL_B])
     );
 
-    assign host_read_data[S_LABEL_B][DATA_BITS-1:38] = '0;
+    assign host_read_data[S_LABEL_B][NEAR_BITS-1:38] = '0;
+
+    // no leaf stores
+    assign stream_return[0] = '0;
+    assign stream_return[1] = '0;
+
+    logic unused_stream;
+    assign unused_stream = ^{stream_leaf, stream_word};
 
     always_ff @(posedge core_clk) begin
       for (int t = 1; t <= RESULT_AT; t++) track[t] <= track[t - 1];

@@ -17,7 +17,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/policer.sv" -match "*'reg_index'*"
 lint_off -rule UNUSEDPARAM -file "*/lookup.sv" -match "*'LK_LATENCY'*"
 lint_off -rule UNUSEDPARAM -file "*/policer.sv" -match "*'PL_LATENCY'*"
 
-// The window holds 36 data words, wider than the widest entry.
+// The transit window's two near data words are wider than LABEL_B.
 lint_off -rule UNUSEDSIGNAL -file "*/lookup.sv" -match "*'data_flat'*"
 
 // The local index is 15 bits for the transit label table.

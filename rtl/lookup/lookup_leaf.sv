@@ -6,7 +6,6 @@ module lookup_leaf #(
   parameter int DEPTH   = 2048,
   parameter int KEY_W   = 32,
   parameter int GROUP   = 2,
-  parameter int ROWS    = 1,
   parameter int ADDR_W  = $clog2(DEPTH),
   parameter int ENTRY_W = KEY_W + 13,
   parameter int WIDTH   = 8 * ENTRY_W
@@ -24,30 +23,34 @@ module lookup_leaf #(
   input  logic              host_start,
   input  logic              host_write,
   input  logic [ADDR_W-1:0] host_index,
-  input  logic [WIDTH-1:0]  host_data,
   output logic              host_done,
-  output logic [WIDTH-1:0]  host_read_data,
   output logic              host_corrected,
   output logic              host_uncorrectable,
+
+  input  logic              stream_valid,
+  input  logic [5:0]        stream_index,
+  input  logic [31:0]       stream_data,
+  output logic [31:0]       stream_return,
 
   input  logic              scrub_tick,
   input  logic              counter_clear,
   output logic [31:0]       counters
 );
 
-  localparam int PER_ROW      = 8 / ROWS;
-  localparam int GROUPS       = PER_ROW / GROUP;
+  localparam int GROUPS       = 4 / GROUP;
   localparam int GROUP_W      = GROUP * ENTRY_W;
-  localparam int GROUP_CODE_W = GROUP_W + router_pkg::secded_checks(GROUP_W);
-  localparam int ROW_W        = PER_ROW * ENTRY_W;
+  localparam int CHECK_W      = router_pkg::secded_checks(GROUP_W);
+  localparam int GROUP_CODE_W = GROUP_W + CHECK_W;
+  localparam int ROW_W        = 4 * ENTRY_W;
   localparam int CODE_W       = GROUPS * GROUP_CODE_W;
-  localparam int ROW_BITS     = (ROWS > 1) ? 1 : 0;
-  localparam int RA_W         = ADDR_W + ROW_BITS;
+  localparam int RA_W         = ADDR_W + 1;
   localparam bit SPLIT        = KEY_W > 64;
   localparam int HALF         = KEY_W / 2;
   localparam int READ_DELAY   = 5;
+  localparam int WORDS        = (WIDTH + 31) / 32;
+  localparam int PAD          = 32 * WORDS - WIDTH;
 
-  typedef enum logic [2:0] {IDLE, READ, WAIT, WRITE, STAGE, HOLD} maint_state_t;
+  typedef enum logic [2:0] {IDLE, READ, WAIT, FILL, ENCODE_HIGH, ENCODE_LOW, WRITE, DRAIN} maint_state_t;
 
   maint_state_t          state;
   logic                  op_host;
@@ -65,7 +68,6 @@ module lookup_leaf #(
   logic                  maint_read;
   logic                  maint_write;
   logic                  pair_write;
-  logic                  last_row;
   logic                  captured;
   logic                  row_corrected;
   logic                  row_uncorrectable;
@@ -77,13 +79,40 @@ module lookup_leaf #(
   logic [RA_W-1:0]       write_address;
   logic [CODE_W-1:0]     write_code;
   logic [CODE_W-1:0]     pair_code;
-  logic [CODE_W-1:0]     encoded;
+
+  logic                  start_local;
+  logic                  write_local;
+  logic [ADDR_W-1:0]     index_local;
+  logic                  stream_take;
+  logic                  stream_last;
+  logic [31:0]           stream_word;
+  logic [32*WORDS-1:0]   buffer;
+  logic                  encode_high;
   logic [ROW_W-1:0]      encode_source;
+  logic [GROUPS-1:0][CHECK_W-1:0] encoded_checks;
+  logic [GROUPS-1:0][CHECK_W-1:0] low_checks;
+  logic [GROUPS-1:0][CHECK_W-1:0] high_checks;
 
   logic [ROW_W-1:0]      decoded;
   logic [GROUPS-1:0]     group_corrected;
   logic [GROUPS-1:0]     group_uncorrectable;
-  logic [GROUPS-1:0][GROUP_CODE_W-GROUP_W-1:0] group_checks;
+  logic [GROUPS-1:0][CHECK_W-1:0] group_checks;
+
+  // ---------------------------------------------------------------------------
+  // Window inputs
+  // ---------------------------------------------------------------------------
+  // The command and the stream are registered here, beside the blocks, so
+  // that no window flip-flop drives the leaf's logic directly.
+  always_ff @(posedge clk) begin
+    start_local <= host_start && !rst;
+    if (host_start) begin
+      write_local <= host_write;
+      index_local <= host_index;
+    end
+    stream_take <= stream_valid && stream_index < 6'(WORDS) && !rst;
+    stream_last <= stream_valid && stream_index == 6'(WORDS - 1) && !rst;
+    stream_word <= stream_data;
+  end
 
   // ---------------------------------------------------------------------------
   // Row addresses
@@ -99,20 +128,9 @@ module lookup_leaf #(
     else     reading <= {reading[5:0], lookup_next};
   end
 
-  if (ROWS > 1) begin : g_two_rows
-    assign maint_address = {maint_word, maint_row};
-    assign lookup_row    = {lookup_address, reading[1]};
-    assign port_free     = !lookup_next && !reading[0];
-    assign last_row      = maint_row;
-  end else begin : g_one_row
-    assign maint_address = maint_word;
-    assign lookup_row    = lookup_address;
-    assign port_free     = !lookup_next;
-    assign last_row      = 1'b1;
-
-    logic unused;
-    assign unused = maint_row;
-  end
+  assign maint_address = {maint_word, maint_row};
+  assign lookup_row    = {lookup_address, reading[1]};
+  assign port_free     = !lookup_next && !reading[0];
 
   // ---------------------------------------------------------------------------
   // Storage
@@ -122,20 +140,28 @@ module lookup_leaf #(
   // every block column starts from a flip-flop, and a write reaches the
   // block a cycle later still, when the read port holds no lookup address.
   assign read_go  = (state == READ)  && port_free;
-  assign write_go = (state == WRITE) && port_free && !(op_host && maint_row);
+  assign write_go = (state == WRITE) && port_free;
 
   always_ff @(posedge clk) begin
     maint_read    <= read_go && !rst;
     maint_write   <= write_go && !rst;
     write_enable  <= maint_write && !rst;
-    pair_write    <= maint_write && op_host && ROWS > 1 && !rst;
+    pair_write    <= maint_write && op_host && !rst;
     write_address <= maint_address;
     if (maint_read)       port_address <= maint_address;
-    else if (maint_write) port_address <= maint_address | RA_W'(ROWS > 1);
+    else if (maint_write) port_address <= maint_address | RA_W'(1);
     else                  port_address <= lookup_row;
   end
 
-  lookup_bram #(.DEPTH(DEPTH * ROWS), .WIDTH(CODE_W)) u_ram (
+  // Both rows are written from the word buffer, row 0 through port B with
+  // its check bits in low_checks and row 1 through port A with high_checks.
+  // A scrub writes its corrected row through port B from the same place.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_code
+    assign write_code[GROUP_CODE_W*g +: GROUP_CODE_W] = {low_checks[g], buffer[GROUP_W*g +: GROUP_W]};
+    assign pair_code[GROUP_CODE_W*g +: GROUP_CODE_W]  = {high_checks[g], buffer[ROW_W + GROUP_W*g +: GROUP_W]};
+  end
+
+  lookup_bram #(.DEPTH(DEPTH * 2), .WIDTH(CODE_W)) u_ram (
     .clk             (clk),
     .write_enable    (write_enable),
     .write_address   (write_address),
@@ -151,11 +177,23 @@ module lookup_leaf #(
   // ---------------------------------------------------------------------------
   // The syndrome is registered with the raw group, because the block output
   // of the far end of a row leaves no time for the whole decode in one cycle.
+  // The decoders also return the corrected check bits for a scrub write-back,
+  // so the encoders serve host writes only.
+  assign encode_source = encode_high ? buffer[ROW_W +: ROW_W] : buffer[ROW_W-1:0];
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [GROUP_CODE_W-1:0] encoded;
+
     secded_enc #(.K(GROUP_W)) u_enc (
       .data (encode_source[GROUP_W*g +: GROUP_W]),
-      .code (encoded[GROUP_CODE_W*g +: GROUP_CODE_W])
+      .code (encoded)
     );
+
+    assign encoded_checks[g] = encoded[GROUP_CODE_W-1:GROUP_W];
+
+    // the encoder passes the data through
+    logic unused;
+    assign unused = ^encoded[GROUP_W-1:0];
 
     lookup_check #(.K(GROUP_W), .SYNDROME_REG(1), .DATA_REG(1)) u_dec (
       .clk           (clk),
@@ -166,10 +204,6 @@ module lookup_leaf #(
       .uncorrectable (group_uncorrectable[g])
     );
   end
-
-  // a scrub write-back encodes the corrected row again
-  logic unused_checks;
-  assign unused_checks = ^group_checks;
 
   // ---------------------------------------------------------------------------
   // Entry compares
@@ -188,16 +222,16 @@ module lookup_leaf #(
     logic [7:0]  upper_greater;
     logic [7:0]  upper_equal;
     logic [7:0]  lower_ge;
-    logic [ROWS-1:0] row_error;
+    logic [1:0]  row_error;
 
     always_ff @(posedge clk) begin
-      for (int r = 0; r < ROWS; r++) begin
+      for (int r = 0; r < 2; r++) begin
         if (reading[5 + r]) begin
-          for (int i = 0; i < PER_ROW; i++) begin
-            upper_greater[PER_ROW*r + i] <= key_hold[KEY_W-1:HALF] > decoded[ENTRY_W*i + HALF +: HALF];
-            upper_equal[PER_ROW*r + i]   <= key_hold[KEY_W-1:HALF] == decoded[ENTRY_W*i + HALF +: HALF];
-            lower_ge[PER_ROW*r + i]      <= key_hold[HALF-1:0] >= decoded[ENTRY_W*i +: HALF];
-            lookup_result[PER_ROW*r + i] <= decoded[ENTRY_W*i + KEY_W +: 13];
+          for (int i = 0; i < 4; i++) begin
+            upper_greater[4*r + i] <= key_hold[KEY_W-1:HALF] > decoded[ENTRY_W*i + HALF +: HALF];
+            upper_equal[4*r + i]   <= key_hold[KEY_W-1:HALF] == decoded[ENTRY_W*i + HALF +: HALF];
+            lower_ge[4*r + i]      <= key_hold[HALF-1:0] >= decoded[ENTRY_W*i +: HALF];
+            lookup_result[4*r + i] <= decoded[ENTRY_W*i + KEY_W +: 13];
           end
           row_error[r] <= |group_uncorrectable;
         end
@@ -208,14 +242,14 @@ module lookup_leaf #(
     assign lookup_error = |row_error;
 
   end else begin : g_single
-    logic [ROWS-1:0] row_error;
+    logic [1:0]  row_error;
 
     always_ff @(posedge clk) begin
-      for (int r = 0; r < ROWS; r++) begin
+      for (int r = 0; r < 2; r++) begin
         if (reading[5 + r]) begin
-          for (int i = 0; i < PER_ROW; i++) begin
-            lookup_ge[PER_ROW*r + i]     <= key_hold >= decoded[ENTRY_W*i +: KEY_W];
-            lookup_result[PER_ROW*r + i] <= decoded[ENTRY_W*i + KEY_W +: 13];
+          for (int i = 0; i < 4; i++) begin
+            lookup_ge[4*r + i]     <= key_hold >= decoded[ENTRY_W*i +: KEY_W];
+            lookup_result[4*r + i] <= decoded[ENTRY_W*i + KEY_W +: 13];
           end
           row_error[r] <= |group_uncorrectable;
         end
@@ -228,47 +262,13 @@ module lookup_leaf #(
   // ---------------------------------------------------------------------------
   // Host access and scrub
   // ---------------------------------------------------------------------------
+  // The word buffer belongs to the host from the start of a host operation
+  // to the end of its stream, and to the scrub otherwise. A host write waits
+  // in FILL for the window's stream, and a host read stays in DRAIN until
+  // its last word has left, so a scrub never meets a stream.
   assign captured          = (state == WAIT) && issued[READ_DELAY-1];
   assign row_uncorrectable = |group_uncorrectable;
   assign row_corrected     = |group_corrected && !row_uncorrectable;
-
-  // The data part of write_code loads first, from the window for a host
-  // write or from the decoded row after a read. The encoders then work from
-  // that register alone, and the check bits load a cycle later, before the
-  // write reaches the block.
-  logic             encode_load;
-  logic [ROW_W-1:0] host_row;
-
-  always_ff @(posedge clk) encode_load <= ((state == WRITE && op_host) || captured) && !rst;
-
-  if (ROWS > 1) begin : g_pair
-    always_ff @(posedge clk) begin
-      if (state == HOLD) pair_code <= write_code;
-    end
-  end else begin : g_no_pair
-    assign pair_code = '0;
-  end
-
-  assign host_row = host_data[ROW_W * 32'(maint_row && ROWS > 1) +: ROW_W];
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_write
-    localparam int BASE = GROUP_CODE_W * g;
-
-    assign encode_source[GROUP_W*g +: GROUP_W] = write_code[BASE +: GROUP_W];
-
-    // the encoder passes the data through, and only its check bits are used
-    logic unused;
-    assign unused = ^encoded[BASE +: GROUP_W];
-
-    always_ff @(posedge clk) begin
-      if (state == WRITE && op_host)
-        write_code[BASE +: GROUP_W] <= host_row[GROUP_W*g +: GROUP_W];
-      else if (captured)
-        write_code[BASE +: GROUP_W] <= decoded[GROUP_W*g +: GROUP_W];
-      if (encode_load)
-        write_code[BASE + GROUP_W +: GROUP_CODE_W - GROUP_W] <= encoded[BASE + GROUP_W +: GROUP_CODE_W - GROUP_W];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) issued <= '0;
@@ -285,9 +285,9 @@ module lookup_leaf #(
       scrub_address <= '0;
       maint_row     <= 1'b0;
     end else begin
-      if (host_start) begin
+      if (start_local) begin
         host_pending  <= 1'b1;
-        host_is_write <= host_write;
+        host_is_write <= write_local;
       end
       if (scrub_tick) scrub_pending <= 1'b1;
 
@@ -296,14 +296,14 @@ module lookup_leaf #(
           if (host_pending) begin
             host_pending <= 1'b0;
             op_host      <= 1'b1;
-            maint_word   <= host_index;
-            maint_row    <= host_is_write && ROWS > 1;
-            state        <= host_is_write ? WRITE : READ;
+            maint_word   <= index_local;
+            maint_row    <= 1'b0;
+            state        <= host_is_write ? FILL : READ;
           end else if (scrub_pending) begin
             scrub_pending <= 1'b0;
             op_host       <= 1'b0;
-            maint_word    <= scrub_address[RA_W-1 -: ADDR_W];
-            maint_row     <= (ROWS > 1) && scrub_address[0];
+            maint_word    <= scrub_address[RA_W-1:1];
+            maint_row     <= scrub_address[0];
             state         <= READ;
           end
         end
@@ -313,64 +313,69 @@ module lookup_leaf #(
         WAIT: if (captured) begin
           if (op_host) begin
             maint_row <= 1'b1;
-            state     <= last_row ? IDLE : READ;
+            state     <= maint_row ? DRAIN : READ;
           end else if (row_corrected) begin
             state <= WRITE;
           end else begin
-            scrub_address <= (scrub_address == RA_W'(DEPTH * ROWS - 1)) ? '0 : scrub_address + 1'b1;
+            scrub_address <= (scrub_address == RA_W'(2 * DEPTH - 1)) ? '0 : scrub_address + 1'b1;
             state         <= IDLE;
           end
         end
 
-        // row 1 of a host write is encoded first and set aside
-        WRITE: begin
-          if (op_host && maint_row) begin
-            state <= STAGE;
-          end else if (write_go) begin
-            if (!op_host) scrub_address <= (scrub_address == RA_W'(DEPTH * ROWS - 1)) ? '0 : scrub_address + 1'b1;
-            state <= IDLE;
-          end
+        FILL: if (stream_last) state <= ENCODE_HIGH;
+
+        ENCODE_HIGH: state <= ENCODE_LOW;
+
+        ENCODE_LOW: state <= WRITE;
+
+        WRITE: if (write_go) begin
+          if (!op_host) scrub_address <= (scrub_address == RA_W'(2 * DEPTH - 1)) ? '0 : scrub_address + 1'b1;
+          state <= IDLE;
         end
 
-        STAGE: state <= HOLD;
-
-        HOLD: begin
-          maint_row <= 1'b0;
-          state     <= WRITE;
-        end
+        DRAIN: if (stream_last) state <= IDLE;
 
         default: state <= IDLE;
       endcase
     end
   end
 
-  // A host read leaves its last row in write_code and any earlier row in
-  // row_hold, which keep them until the next maintenance operation. A host
-  // write finishes when its final write reaches the block.
+  // check bits of a host write, row 1 first, or of a corrected scrub row
   always_ff @(posedge clk) begin
-    host_done <= ((captured && op_host && last_row) || (maint_write && op_host && !maint_row)) && !rst;
+    encode_high <= state == FILL && stream_last;
+    if (state == ENCODE_HIGH)           high_checks <= encoded_checks;
+    if (state == ENCODE_LOW)            low_checks  <= encoded_checks;
+    else if (captured && !op_host)      low_checks  <= group_checks;
+  end
+
+  // The done flag marks the buffer ready for a write stream, the last row of
+  // a read in the buffer, or the write of both rows.
+  always_ff @(posedge clk) begin
+    host_done <= ((state == IDLE && host_pending && host_is_write)
+                  || (captured && op_host && maint_row)
+                  || (maint_write && op_host)) && !rst;
     if (captured && op_host) begin
       host_corrected     <= (maint_row && host_corrected) || row_corrected;
       host_uncorrectable <= (maint_row && host_uncorrectable) || row_uncorrectable;
     end
   end
 
-  logic [ROW_W-1:0] row_data;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_read
-    assign row_data[GROUP_W*g +: GROUP_W] = write_code[GROUP_CODE_W*g +: GROUP_W];
-  end
-
-  if (ROWS > 1) begin : g_hold
-    logic [ROW_W-1:0] row_hold;
-
-    always_ff @(posedge clk) begin
-      if (captured && op_host && !maint_row) row_hold <= decoded;
+  // ---------------------------------------------------------------------------
+  // Word buffer
+  // ---------------------------------------------------------------------------
+  // The window passes a leaf word in 32-bit words, word 0 first, and the
+  // buffer shifts one word down for each word below its width, so a write
+  // leaves word j in word j of the buffer. A read loads the decoded rows
+  // and returns word j one cycle after the window sends index j. The bits
+  // above the width are cleared with row 1, so they read as zero.
+  always_ff @(posedge clk) begin
+    if (stream_take) begin
+      buffer <= {stream_word, buffer[32*WORDS-1:32]};
+    end else if (captured) begin
+      if (op_host && maint_row) buffer[32*WORDS-1:ROW_W] <= {PAD'(0), decoded};
+      else                      buffer[ROW_W-1:0]        <= decoded;
     end
-
-    assign host_read_data = {row_data, row_hold};
-  end else begin : g_direct
-    assign host_read_data = row_data;
+    stream_return <= stream_take ? buffer[31:0] : '0;
   end
 
   // ---------------------------------------------------------------------------

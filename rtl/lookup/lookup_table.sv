@@ -75,6 +75,28 @@ module lookup_table #(
   logic [CODE_W-1:0]  read_code    [PORTS];
   logic [CODE_W-1:0]  raw;
 
+  logic               start_local;
+  logic               write_local;
+  logic [ADDR_W-1:0]  index_local;
+  logic [WIDTH-1:0]   data_local;
+  logic [CODE_W-WIDTH-1:0] checks_local;
+
+  // ---------------------------------------------------------------------------
+  // Window inputs
+  // ---------------------------------------------------------------------------
+  // The window's command, index and data are registered here, at each
+  // store, so that no window flip-flop drives every store. The load enable
+  // keeps stores of the same width from being merged into one register.
+  always_ff @(posedge clk) begin
+    start_local <= host_start && !rst;
+    if (host_start) begin
+      write_local  <= host_write;
+      index_local  <= host_index;
+      data_local   <= host_data;
+      checks_local <= host_checks;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Storage
   // ---------------------------------------------------------------------------
@@ -91,7 +113,7 @@ module lookup_table #(
     maint_read    <= read_go && !rst;
     maint_write   <= write_go && !rst;
     write_address <= maint_address;
-    if (state == WRITE && op_host) write_code <= {host_checks, host_data};
+    if (state == WRITE && op_host) write_code <= {checks_local, data_local};
     else if (captured)             write_code <= {decoded_checks, lookup_data};
   end
 
@@ -189,9 +211,9 @@ module lookup_table #(
       scrub_address <= '0;
     end else begin
 
-      if (host_start) begin
+      if (start_local) begin
         host_pending  <= 1'b1;
-        host_is_write <= host_write;
+        host_is_write <= write_local;
       end
       if (scrub_tick) scrub_pending <= 1'b1;
 
@@ -200,7 +222,7 @@ module lookup_table #(
           if (host_pending) begin
             host_pending  <= 1'b0;
             op_host       <= 1'b1;
-            maint_address <= host_index;
+            maint_address <= index_local;
             state         <= host_is_write ? WRITE : READ;
           end else if (scrub_pending) begin
             scrub_pending <= 1'b0;

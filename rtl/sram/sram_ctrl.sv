@@ -153,6 +153,13 @@ module sram_ctrl #(
     .rd_far_down (rdf_rd_far_down)
   );
 
+`ifndef SYNTHESIS
+  // the bound on outstanding reads is the only guard of this FIFO
+  always_ff @(posedge sram_clk)
+    if (rdf_wr_en && rdf_full)
+      $error("sram_ctrl: read data with the read-data FIFO full");
+`endif
+
   // The queue manager drains read data every cycle, so the core side never
   // holds it back.
   assign sram_up = !cmd_far_down && !wd_far_down && !rdf_rd_far_down;
