@@ -54,7 +54,8 @@ Check                        Result
 ``make tb-fourstate``        Both variants, 1,200 samples of 80 control outputs, none unknown
 ``make coverage``            92.28 % of RTL lines on 5eda54c, 93.68 % on the reworked tree
 ``make tb-netlist``          Smoke case passes on the synthesized access netlist
-``make test-full``           Access at 48 and 49 bytes, every packet delivered at 800 Mb/s
+``make test-full``           Both variants at 48 bytes and access at 49 bytes, every packet
+                             delivered at 800 Mb/s
 ===========================  ==================================================================
 
 2 Issues
@@ -112,35 +113,42 @@ target, a failing test, a part not yet built or a listed weakness.
    so hold is not proven on any run. Hold was not analysed out of context.
    Transit full-chip run.
 
-#. **Target: queue manager** ``core_clk``. 60.22 / 61.04 MHz (access) and
-   62.62 / 62.77 MHz (transit) on seeds 1 / 2 against 133.33 MHz, below the
-   100 MHz operating clock. After the fetch plan, the state-RAM decode and
-   the S2 update were registered, the worst paths are control paths into
-   the RAM arbiters (a reader's request through the state pipeline's
-   interlock to the state RAM read enable, the packer's tail request through
-   the tail RAM arbiter), with 3.2 to 3.5 ns of logic and 12.7 to 13.3 ns of
-   routing. Out-of-context run.
+#. **Target: queue manager** ``core_clk``. 62.32 / 60.74 MHz (access) and
+   61.57 / 63.22 MHz (transit) on seeds 1 / 2 against 133.33 MHz, below the
+   100 MHz operating clock. The counter RAM's block output through its
+   SECDED decoder (7.5 to 7.75 ns of logic) limits three of the four runs;
+   an output register with one more forward stage is the next step. The
+   other paths are control paths into the RAM arbiters, mostly routing.
+   Out-of-context run.
 
-#. **Target: queue manager size.** 14,792 LUT4 (access) and 15,217 LUT4
+#. **Target: queue manager size.** 15,286 LUT4 (access) and 15,380 LUT4
    (transit) against the requirements' 7,000 and 9,000. The four readers
-   take about 1,290 LUT4 each. One reader engine serving the four ports in
+   take about 1,535 LUT4 each, 36 % of the unit, and the SECDED encoders and
+   decoders 15 %. Chaining records of one queue added 130 to 160 LUT4 per
+   reader. One reader engine serving the four ports in
    turn is the change the size needs; it must fold the reader's states,
    since one engine at 100 MHz has 11.6 cycles per record at 8.6 M records/s,
    and it has not been made. Out-of-context run.
 
-#. **Failing test: transit full rate, port 2.** The reader takes a port's
-   next dequeue only when it is idle, and once a queue is backlogged every
-   descriptor comes from the SRAM, so it needs 48.9 clocks per record, at
-   most 2.045 Mpps against the 2.083 Mpps of 800 Mb/s of 48-byte packets.
-   Transit port 2, whose queue backs up in the first microseconds, never
-   drains and loses 204 packets of 2,083 (133 before the fetch plan was
-   registered, which added a cycle to a transit record). Full-rate runs.
+#. **Weakness: head entry after a read-ahead.** The reader now reads four
+   bytes past a record and continues with the next record of the same queue
+   from its window. No CI case reads back a head entry written after such a
+   read-ahead once the port has served another queue, so a wrong head index
+   passed every case. A simulation cross-check outside the repository
+   compared 1,475 head writes in 47 cases (162 with a read-ahead word) with
+   the addresses of their words and found no mismatch, and it failed on a
+   faulty copy. A testbench case for this sequence is needed.
 
-#. **Target: lookup** ``core_clk``, **access**. 96.74 / 96.61 MHz on seeds
-   1 / 2 against 133.33 MHz. The limiting paths are the IPv6 top store's
-   decode into its corrected-word register and the overall parity of an
-   IPv6 leaf check group, whose bits come from nine blocks. The unit takes
-   11,606 LUT4 and 110 EBR against estimates of 12,000 and 64 (the EBR
+#. **Weakness: descriptor reserved bits.** A transit D1 whose reserved bits
+   [3:2] are set now ends the record with an error, as intended (the check
+   had been overridden by the next state assignment). No case drives such a
+   descriptor.
+
+#. **Target: lookup** ``core_clk``, **access**. 105.79 / 107.19 MHz on seeds
+   1 / 2 against 133.33 MHz. The limiting paths run from a leaf's block
+   output into its group-0 syndrome register (9.3 to 9.5 ns, 7.0 to 7.2 ns
+   of it routing), in the IPv4 leaf on seed 1 and the IPv6 leaf on seed 2.
+   The unit takes 10,718 LUT4 and 110 EBR against estimates of 12,000 and 64 (the EBR
    figure is recorded in specification section 16). The transit lookup meets
    its target (139.6 / 151.8 MHz). Out-of-context run.
 
@@ -177,8 +185,10 @@ target, a failing test, a part not yet built or a listed weakness.
 
 #. **Weakness: SRAM read-data FIFO depth.** The read-data FIFO holds 128
    words and no longer checks its room, which relies on the queue manager's
-   readers keeping at most 64 words outstanding (four readers, 16 each). No
-   assertion checks that bound. A write burst longer than 28 words can also
+   readers keeping at most 64 words outstanding (four readers, 16 each). A
+   simulation assertion stops the run if read data meets a full FIFO (it
+   fired with an 8-word FIFO and is silent in the CI set), but no proof
+   covers the bound. A write burst longer than 28 words can also
    stall for up to 12 cycles at 100 MHz, which takes the worst 1,600-byte
    load to 73.4 %. SRAM controller chapter, section 5.5.
 
@@ -197,8 +207,8 @@ target, a failing test, a part not yet built or a listed weakness.
 #. **Failing test: access full rate at 26 bytes.** The access downlink
    cannot carry 26-byte packets at 800 Mb/s. A 30-byte frame is 36 symbols,
    so a downlink carries 62.22 / 18.125 = 3.433 Mpps against the 3.846 Mpps
-   offered, 10.7 % short, and the run delivered 2.22 to 2.23 Mpps per port
-   because the queue manager's reader also needs 41.5 clocks per record.
+   offered, 10.7 % short. With the chained reader the run delivers
+   3.34 Mpps per port, near that limit.
    The specification's downlink section gives 46 bytes as the shortest
    access packet carried at full rate, while its SRAM load section takes
    26 bytes as the worst size carried, which contradict each other. The
@@ -231,9 +241,6 @@ target, a failing test, a part not yet built or a listed weakness.
    covered. No access is placed in the first cycle after a ``tx_port_rst``
    release, because that reset comes from the port's own state machine.
    Testbench chapter, section 6.
-
-#. **Not built: transit image in CI.** ``make ci`` synthesizes and packs the
-   access variant only.
 
 #. **Not built: CI synthesis with the release script.** CI synthesizes with
    the ABC9 script without ``&dch``, which maps 0.6 % more LUT4 than the full

@@ -122,7 +122,8 @@ therefore (tail_pos + R) div 576, with tail_pos = 9 · word + fill, and the
 admission stage uses exactly this figure. A reader frees a page when it needs
 the first word of the next page, after the read of word 63 is queued.
 
-Every SRAM word is written once and read once. A word is written when its
+Every SRAM word is written once, and read once unless the port moves to
+another queue after a read-ahead (section 8). A word is written when its
 ninth byte arrives. A reader takes the last bytes of a record from a copy of
 the tail word when the record ends in it, and keeps only the offset, so the
 word is read from the SRAM once it has been written by a later record. A word
@@ -172,7 +173,12 @@ Packet     Idle cycles    Access      Access      Transit MPLS   Margin,
 
 For access at 48 bytes the worst case is 11.56 + 2 = 13.56 of 16 cycles.
 A burst also ends at a page boundary, which adds on average (L + d) / 576
-idle cycles per record and raises the 48-byte figure to 85.3 %.
+idle cycles per record and raises the 48-byte figure to 85.3 %. The
+read-ahead of section 8 reads at most one word again per record, and only
+when the port's next request is for another queue. If every record were
+followed by such a request, the 48-byte access figure would rise to
+14.56 of 16 cycles, or 91.0 %. A chained record whose descriptor is already
+in the window needs no descriptor burst and so saves an idle cycle.
 Access packets shorter than 26 bytes would exceed the SRAM cycles at the
 full 3.2 Gb/s. The unit is sized for the 8.33 Mpps of 48-byte packets, and
 the packer's own rate (below) is the tighter limit for short packets.
@@ -193,6 +199,10 @@ These figures were measured before the fetch plan and the state pipeline
 were given the register stages of section 12.2, and they were not measured
 again. The full-rate run of section 12.3 covers the dequeue rate of this
 revision at 48 bytes.
+
+The dequeue row was measured before the read-ahead and chaining of
+section 8. With them, a backlogged port of the transit full-rate case takes
+37.6 to 38.8 cycles per record (section 12.3).
 
 Enqueue leaves 16 % margin. The next packet's tail is read while the current
 packet is packed, so a change of queue costs no cycle, and the last write
@@ -257,8 +267,10 @@ flags registered in S3 and does not wait for the decision. The rest of its
 state is taken from the write register at S2a. An operation five cycles
 behind takes its state from the write register at S1b, and those six to
 nine cycles behind take it at S1a from S5 to S8 (S6 to S8 are copies of the
-write register). From ten cycles on, the state RAM returns the written
-word. One queue therefore takes an operation every fourth cycle, so an
+write register). Because two operations on one queue are at least four
+cycles apart, at most one of S5 to S8 matches, and the four sources and the
+RAM word are combined by an OR of one-hot selects. From ten cycles on, the
+state RAM returns the written word. One queue therefore takes an operation every fourth cycle, so an
 admission, a dequeue done and a page free of one queue need 8.4 cycles per
 48-byte packet against 12. The sources are served in this
 order: flush, readers, admission, host and init, scrub.
@@ -273,7 +285,9 @@ register before it meets the issue interlock. The register is loaded only
 when it is empty, so one admission can issue every second cycle, against at
 most one packet every four cycles from the header pipeline. A reader sees
 its grant one cycle after its request is taken, from a register, and its
-request is masked in that cycle. The result of a reader's operation
+request is masked in that cycle. The request itself comes from a register
+that is set on entry to the two request states, so the reader's state
+decode is not on the interlock path. The result of a reader's operation
 therefore returns nine cycles after the request is taken instead of six,
 while the body of the record is still being read.
 
@@ -328,6 +342,30 @@ the rest of the record into its 16-word buffer. A length of 0, above 1,600,
 an uncorrectable descriptor or a record longer than the depth is a
 descriptor error. Otherwise the reader streams the record to the port with
 ``deq_meta`` on the first word, and writes the new head.
+
+Once the length is known, the fetch runs four bytes past the end of the
+record, so that the next record's descriptor is usually on hand. These bytes
+are read only from words ahead of the tail word on the current page, which
+are always in the SRAM, and the read-ahead never takes a page change or the
+tail word.
+
+A request for the queue just read is chained to the record before it. It is
+taken once the last word of that record has been loaded into the output
+register, or later while the reader is idle, provided no flush of the queue
+has started since the head was written. The chained record starts where the
+previous one ends in the unpacking window, so the head and tail reads are
+left out. Only the tail is read again, in the background, because the new
+record may end past the reader's copy. Until that copy is back the reader
+fetches only words ahead of the old tail word, which is safe because the
+tail only moves forward. No request is chained after a record that ended in
+the tail word, for a blocked queue, or for a request held across an SRAM
+loss.
+
+The head is written when a record is not followed at once by a chained
+one. It is the oldest word in the window with its offset, and a word read
+ahead past it is dropped and read again by the next record of the queue.
+The time of one backlogged record falls from about 53 to about 38 cycles,
+mostly because the descriptor no longer waits for its own SRAM read.
 
 Bytes are unpacked through a window of two SRAM words and a byte offset into
 the older one. An output word takes eight bytes at the offset, a descriptor
@@ -408,6 +446,12 @@ Dequeue reaches the tail word while    The reader uses the stored tail copy, whi
 the packer appends to the queue        every eligible byte. The packer writes the word
                                        later, and the reader's next record reads it
 Dequeue of a queue being flushed       Waits for the flush, then returns ``desc_err``
+Request for the queue just read        Chained. The head entry keeps the earlier head
+                                       until the chain ends, and a flush of the queue
+                                       waits, because the reader still holds it
+Flush between a head write and a       The flush blocks the queue, which ends the
+request for the same queue             chain. The request is then served from the head
+                                       entry, or waits for the flush
 Dequeue request held across an SRAM-   Answered with ``desc_err`` when the SRAM side is
 domain reset                           back, with no read and no further flush
 Flush while the packer writes the      The flush waits for the end of the packet, whose
@@ -495,37 +539,43 @@ The unit was synthesized with ``make synth-qm`` (``yosys synth_ecp5
 =========  ========  ======  =========  ======  ===========
 Variant    LUT4      FF      DP16KD     MULT18  DPR16X4
 =========  ========  ======  =========  ======  ===========
-Access     14,792    10,374  35         2       164
-Transit    15,217    10,266  35         2       161
+Access     15,286    10,126  35         2       164
+Transit    15,380    10,018  35         2       161
 =========  ========  ======  =========  ======  ===========
 
 The block RAMs are the link table (20), the state RAM (5), the head RAM (3),
 the tail RAM (3) and the counter RAM (4). The unit remains above the 7,000
 (access) and 9,000 (transit) LUTs of the requirements.
 
-The share of each block was taken from a hierarchy-preserving run of the
-access variant before the last four changes below (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``),
-given in the following table. Constants do not cross the block boundaries
-in such a run, so its total of 16,054 LUT4 is above the flattened figure, and
-the arbitrated head and tail RAMs are overstated most.
+The share of each block was taken from hierarchy-preserving runs of the
+access variant (``read_slang --keep-hierarchy``, ``synth_ecp5
+-noflatten``), before and after the last two changes below, given in the
+following table. Constants do not cross the block boundaries in such a
+run, so its totals of 16,784 and 17,190 LUT4 are above the flattened
+figures. One ABC9 call of each run stopped on an internal assertion, and
+the netlists hold no unmapped gates afterwards.
 
-==================================  ===============
-Block                               LUT4
-==================================  ===============
-``qm_reader``, each of four         1,291 to 1,298
-``qm`` itself                       2,770
-``qm_state`` with its RAM           2,563
-``qm_shared_ram``, head             1,497
-``qm_shared_ram``, tail             1,465
-``qm_packer``                       1,184
-``qm_link`` with its RAM            654
-Counter RAM                         505
-FIFOs                               245
-==================================  ===============
+==================================  ===============  ===============
+Block                               Before           After
+==================================  ===============  ===============
+``qm_reader``, each of four         1,373 to 1,378   1,534 to 1,542
+``qm`` itself                       2,643            2,643
+``qm_state`` with its RAM           2,806            2,798
+``qm_shared_ram``, head             1,495            1,395
+``qm_shared_ram``, tail             1,450            1,309
+``qm_packer``                       1,169            1,177
+``qm_link`` with its RAM            675              675
+Counter RAM                         492              492
+WRED profile RAMs, two copies       312              312
+FIFOs                               245              245
+==================================  ===============  ===============
 
-The figures include each block's SECDED encoders and decoders. The changes
-of this revision and their effect on the flattened count are given in the
-following table.
+The figures include each block's SECDED encoders and decoders, which come
+to 2,499 LUT4 in both runs, 15 % of the total. The state RAM's 137-bit
+word alone takes 673 of them. The four readers hold 36 % of the unit.
+
+The changes of the unit and their effect on the flattened count are given
+in the following table.
 
 ===========================================================  ==========  ==========
 Change                                                       Access      Transit
@@ -538,6 +588,8 @@ Head word field zeroed as before where no word is kept       14,266      14,602
 Fetch plan in two register stages                            14,340      14,613
 State decode stage, S2 split, registered admission request   14,802      15,104
 Block RAM output registers, registered reader grants         14,792      15,217
+Chained dequeue, read-ahead, head taken from the window      15,486      15,677
+One-hot selects, one transit decoder, registered request     15,286      15,380
 ===========================================================  ==========  ==========
 
 The second row holds four changes: the WRED profiles in distributed RAM,
@@ -555,10 +607,21 @@ that finishes. The reader's window view was an indexed part-select with a
 exceeds 8, and the four-step shifter cut a reader alone from 1,486 to 1,323
 LUT4.
 
-The last three rows add the register stages of section 12.2. They cost 526
-LUT4 and 1,330 flip-flops in the access variant and 615 LUT4 and 1,331
-flip-flops in the transit variant, mostly in the forward multiplexers and
-the extra state words of the queue-state pipeline.
+The three rows before the last two add the register stages of section
+12.2. They cost 526 LUT4 and 1,330 flip-flops in the access variant and 615
+LUT4 and 1,331 flip-flops in the transit variant, mostly in the forward
+multiplexers and the extra state words of the queue-state pipeline.
+
+The chained dequeue of section 8 costs 130 to 160 LUT4 per reader, spread
+over the chain and resume tests, the rebase of the byte counts, the
+read-ahead in the fetch plan and the tail refresh. The last row wins part of
+it back. The state pipeline's forward at S1a and the client fields of the
+head and tail RAMs were priority chains of 2-to-1 multiplexers, although at
+most one of their selects can be true, and they are now an OR of one-hot
+selects. The transit reader checks D1 and D2 in different cycles and now
+uses one decoder for both, and the fetch gap and the test for the end of
+the record come from one signed difference. Net of the two rows, the unit
+grew by 494 LUT4 (access) and 163 LUT4 (transit).
 
 The four readers are now the largest part. Each holds its own sequencer,
 fetch planning, unpacking window, output register and descriptor decoders.
@@ -566,7 +629,8 @@ A single reader engine that serves the ports in turn, with its per-port
 state in distributed RAM, is still the change that the requirements need,
 and it is not made. At 2.15 Mpps per port the four ports make 8.6 M records
 per second, or 11.6 cycles of a 100 MHz engine per record, while the present
-sequencer passes through about 13 states per record. Such an engine must
+sequencer passes through about 13 states per record, or 7 when the record
+is chained. Such an engine must
 therefore fold states as well as share registers.
 
 12.2 Timing
@@ -591,11 +655,12 @@ Head word field zeroed as before                                            49.1
 Fetch plan in two register stages                                           50.97 MHz   52.24 MHz   51.49 MHz   not run
 State decode stage, S2 split, registered admission request                  58.36 MHz   60.19 MHz   61.11 MHz   59.64 MHz
 Block RAM output registers, registered reader grants                        60.22 MHz   61.04 MHz   62.62 MHz   62.77 MHz
+Chained dequeue, read-ahead, head taken from the window                     60.43 MHz   61.17 MHz   59.39 MHz   59.60 MHz
+One-hot selects, registered reader request, scrub decision a cycle later    62.32 MHz   60.74 MHz   61.57 MHz   63.22 MHz
 ==========================================================================  ==========  ==========  ==========  ==========
 
-The last three rows took one path at a time, and the worst path of each of
-their runs is given in the following table. Logic includes the clock-to-output of the
-source.
+The worst path of each run of the last five rows is given in the following
+table. Logic includes the clock-to-output of the source.
 
 ====================  ===========  ==========================================  =======  =======
 Revision              Run          Worst path                                  Logic    Routing
@@ -616,6 +681,19 @@ RAM registers         Transit s1   Reader request through the interlock to     3
                                    the state RAM read enable
 RAM registers         Transit s2   Reader request through the interlock to     3.19 ns  12.75 ns
                                    the state RAM read enable
+Chained dequeue       Access s1    Head RAM output through its decoder to      7.33 ns  9.21 ns
+                                   the scrub control
+Chained dequeue       Access s2    Same as access s1                           7.35 ns  9.00 ns
+Chained dequeue       Transit s1   Counter RAM output through its decoder to   7.75 ns  9.09 ns
+                                   the counter forward
+Chained dequeue       Transit s2   Reader request through the interlock to     3.58 ns  13.20 ns
+                                   the state RAM read enable
+One-hot selects       Access s1    Counter RAM output through its decoder to   7.75 ns  8.30 ns
+                                   the counter forward
+One-hot selects       Access s2    Same as access s1                           7.75 ns  8.71 ns
+One-hot selects       Transit s1   Reader fetch plan, space limit through      6.08 ns  10.16 ns
+                                   three carry chains
+One-hot selects       Transit s2   Same as access s1                           7.54 ns  8.28 ns
 ====================  ===========  ==========================================  =======  =======
 
 The fetch plan was split into a stage for the gap and the limits and one
@@ -629,20 +707,99 @@ RAM clock-to-output of 5.05 ns then made the RAM outputs through their
 decoders the worst paths, and registering them left control paths whose
 delay is mostly routing.
 
-The remaining worst paths cross the unit. A request starts in a reader or
-in the packer, passes an arbiter and ends on the enables of a RAM's
-registers, with 12.7 to 13.3 ns of routing against 3.2 to 3.5 ns of logic.
-The next changes are therefore a state RAM read that does not wait for the
-interlock (its data is used only by a valid operation), requests to the
-head and tail RAM arbiters taken from registers, and a placement that keeps
-the readers near the state pipeline, which a single reader engine would
-also give. None of them is made in this revision, and the unit reaches
-about 60 % of its 100 MHz operating clock.
+In the block RAM register runs, the worst paths crossed the unit. A request
+started in a reader or in the packer, passed an arbiter and ended on the
+enables of a RAM's registers, with 12.7 to 13.3 ns of routing against 3.2 to
+3.5 ns of logic.
+
+The chained dequeue changed no logic on those paths, but its first runs
+placed differently and the transit variant lost about 3 MHz, on the counter
+RAM path and on the reader request path. In the next step the reader's
+request leaves from a register, which takes the reader's state decode off
+the interlock, and the head and tail RAMs decide a scrub write-back one
+cycle after the read, which takes their outputs and decoders off the scrub
+control. The counter RAM output through its decoder then limits three of
+four runs, with 7.5 to 7.8 ns of logic of which 5.05 ns is the block RAM's
+clock-to-output. It needs the output register that the state RAM and the
+link table have, and one more forward stage in the counter update. That
+change, a state RAM read that does not wait for the interlock and requests
+to the head and tail RAM arbiters taken from registers are not made, and
+the unit reaches about 61 % of its 100 MHz operating clock.
 
 12.3 Verification
 -----------------
 
-Each of the three timing steps of this revision was checked with the
+Both steps of the chained dequeue were checked with the top-level
+testbench (``make test``, both variants) on a copy of the tree with the
+sources of the other units as they stood at the time, and all 49 cases of
+the CI list passed after each step.
+
+The full-rate cases (``make test-full`` with a list holding ``transit
+full_rate size=48 run_us=1000 limit_us=3000`` and the same line for
+access) were run with the previous queue manager and with this one, with
+the same sources of the other units. Each port was sent 2,083 packets, and
+the per-port results are given in the following table.
+
+=======  ====  ========  =========  =====  =================  ================
+Variant  Port  Reader    Delivered  Mpps   Latency mean (µs)  Latency max (µs)
+=======  ====  ========  =========  =====  =================  ================
+Transit  0     Previous  2,083      2.128  5.46               24.17
+Transit  0     Chained   2,083      2.128  5.42               24.17
+Transit  1     Previous  2,083      2.128  5.52               24.27
+Transit  1     Chained   2,083      2.129  5.47               24.27
+Transit  2     Previous  1,879      1.900  69.55              111.51
+Transit  2     Chained   2,083      2.128  4.60               24.56
+Transit  3     Previous  2,083      2.129  5.70               24.48
+Transit  3     Chained   2,083      2.129  5.64               24.49
+Access   0     Previous  2,083      2.082  3.74               4.33
+Access   0     Chained   2,083      2.082  3.64               3.99
+Access   1     Previous  2,083      2.082  3.47               3.90
+Access   1     Chained   2,083      2.082  3.42               3.69
+Access   2     Previous  2,083      2.082  3.56               3.94
+Access   2     Chained   2,083      2.082  3.51               3.85
+Access   3     Previous  2,083      2.082  3.67               3.95
+Access   3     Chained   2,083      2.082  3.60               3.92
+=======  ====  ========  =========  =====  =================  ================
+
+The transit case failed with the previous reader, because port 2 stayed
+backlogged and 204 admitted packets were still queued at the end. With the
+chained reader it passes, and port 2 drains its early backlog faster than
+the other ports. The access case passes with both.
+
+The access lines of the full-rate list at 49 and 26 bytes were run in the
+same way. At 49 bytes both readers deliver 2,041 of 2,041 packets per port
+(2.038 to 2.040 Mpps). At 26 bytes the previous reader carried 2.215 to
+2.228 Mpps per port and the chained one 3.337 to 3.338 Mpps, against
+3.846 Mpps offered, and the case fails with both (1,311 to 1,327 and 49 to
+50 packets per port not delivered). The second figure is close to the 3.433 Mpps
+that a downlink can carry at this size, so the reader is no longer the
+limit there.
+
+The reader's loop was measured in the transit case with a copy of the
+reader that prints its state changes, which is not part of the repository.
+With the previous reader port 2 took 52.6 cycles per record over 1,878
+records that never reached the tail word, the scheduler's own seven cycles
+from the first word of a record to its next request included. With the
+chained reader the three longest backlogged runs of port 2 (11 to 16
+records) took 37.6 to 38.8 cycles per record, against the 48 that
+2.083 Mpps needs. A chained record whose descriptor is already in the
+window takes 23 to 38 cycles, a page change about 75. In the access case
+no queue stays backlogged for more than six records.
+
+The head write was cross-checked by another copy of the reader, also
+outside the repository, which tags every word of its buffer and window with
+the SRAM address it was read from and compares each head entry with the tag
+and offset of the oldest window word. Over the 47 top-level cases of the CI
+list it checked 1,475 head writes, 162 of them with a read-ahead word in the
+window, with no mismatch. On a copy that wrote the head word index as the
+last word read less one, it failed in all four cases run. The CI cases
+themselves passed on that faulty copy, because none of them reads such a
+head entry back after the port has served another queue. No case of the
+list covers that sequence.
+
+The checks below belong to the previous revision and were not repeated.
+
+Each of the three timing steps of the previous revision was checked with the
 top-level testbench (``make test``, both variants), with the sources of the
 other units as they stood at the time of each run. After the second and
 the third step all 49 cases of the CI list passed. After the first step
@@ -658,22 +815,22 @@ was not checked.
 
 The access full-rate case (``make test-full TB_VARIANTS=access`` with a
 list holding ``access full_rate size=48 run_us=1000 limit_us=3000``, so
-48-byte packets at 8.33 Mpps over four ports for 1 ms) was run on this
-revision and on the previous queue manager, with the same sources of the
-other units. The per-port results are
+48-byte packets at 8.33 Mpps over four ports for 1 ms) was run on that
+revision and on the one before it, with the same sources of the other
+units. The per-port results are
 given in the following table.
 
 ====  ===============  =========  =====  =================  ================
 Port  Queue manager    Delivered  Mpps   Latency mean (µs)  Latency max (µs)
 ====  ===============  =========  =====  =================  ================
-0     This revision    2,083      2.082  3.74               4.33
-0     Previous         2,083      2.082  3.64               3.92
-1     This revision    2,083      2.082  3.47               3.90
-1     Previous         2,083      2.082  3.37               3.77
-2     This revision    2,083      2.082  3.56               3.94
-2     Previous         2,083      2.082  3.47               3.86
-3     This revision    2,083      2.082  3.67               3.95
-3     Previous         2,083      2.082  3.58               3.92
+0     Registered RAMs  2,083      2.082  3.74               4.33
+0     Earlier          2,083      2.082  3.64               3.92
+1     Registered RAMs  2,083      2.082  3.47               3.90
+1     Earlier          2,083      2.082  3.37               3.77
+2     Registered RAMs  2,083      2.082  3.56               3.94
+2     Earlier          2,083      2.082  3.47               3.86
+3     Registered RAMs  2,083      2.082  3.67               3.95
+3     Earlier          2,083      2.082  3.58               3.92
 ====  ===============  =========  =====  =================  ================
 
 Each port was sent 2,083 packets and delivered all of them with both queue
@@ -699,7 +856,7 @@ step taken from the wrong slice.
 
 The previous revisions were also checked with a scratch testbench, not part
 of the repository, that drove ``qm`` and ``sram_ctrl`` with a pipelined ZBT
-model in both variants. It was not rerun for this revision. It checked:
+model in both variants. It was not rerun for the last two revisions. It checked:
 
 * packet order and contents over 60 random packets on 44 queues
 * 40 records of 900 to 1,600 bytes on one queue across pages, with the free

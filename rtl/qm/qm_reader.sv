@@ -113,6 +113,11 @@ module qm_reader #(
   logic [6:0]  fword;
   logic [3:0]  skip;
   logic        head_loaded, tail_loaded;
+  logic        tail_refresh;
+  logic        desc_in_window;
+  logic        resume_valid;
+  logic        resume, chain;
+  logic        look_ahead;
   logic [13:0] tpage;
   logic [5:0]  tword;
   logic [3:0]  tfill;
@@ -161,7 +166,6 @@ module qm_reader #(
   logic [4:0]  offset_sum;
   logic        retire;
   logic [1:0]  words_kept;
-  logic [71:0] last_word;
   logic [3:0]  remove;
   logic [71:0] pop_word;
   logic        body;
@@ -211,20 +215,18 @@ module qm_reader #(
   // --------------------------------------------------------------------------
   logic [25:0] access_data;
   logic        access_corr, access_uncorr;
-  logic [10:0] first_data, second_data;
-  logic        first_corr, first_uncorr, second_corr, second_uncorr;
+  logic [10:0] transit_data;
+  logic        transit_corr, transit_uncorr;
 
   secded_dec #(.K(26)) u_dec_access (
     .code ({ubuf[0], ubuf[1], ubuf[2], ubuf[3]}),
     .data (access_data), .corrected (access_corr), .uncorrectable (access_uncorr)
   );
-  secded_dec #(.K(11)) u_dec_first (
-    .code ({ubuf[0], ubuf[1]}),
-    .data (first_data), .corrected (first_corr), .uncorrectable (first_uncorr)
-  );
-  secded_dec #(.K(11)) u_dec_second (
-    .code ({ubuf[2], ubuf[3]}),
-    .data (second_data), .corrected (second_corr), .uncorrectable (second_uncorr)
+
+  // the two transit descriptor words are never checked in one cycle
+  secded_dec #(.K(11)) u_dec_transit (
+    .code (desc_step ? {ubuf[2], ubuf[3]} : {ubuf[0], ubuf[1]}),
+    .data (transit_data), .corrected (transit_corr), .uncorrectable (transit_uncorr)
   );
 
   logic [10:0] length;
@@ -245,11 +247,23 @@ module qm_reader #(
   logic        at_tail;
   logic        plan_changed, plan_changed_q;
 
+  logic [12:0] spare, ahead_gap;
   logic [11:0] gap_a;
+  logic        hard_zero_a;
   logic [4:0]  limit_a;
   logic        at_tail_a, page_end_a, space_zero_a;
   logic [15:0] gap_above, burst_reach;
   logic [4:0]  burst_b;
+
+  // Once the length is known the fetch runs four bytes past the record, so
+  // the next record's descriptor is on hand when the port asks for the same
+  // queue again. These bytes are read only from words ahead of the tail
+  // word on the current page, which are always in the SRAM. spare counts
+  // the bytes fetched past need_end and is negative while some are missing.
+  logic ahead, ahead_a;
+  assign ahead     = look_ahead && !last_local;
+  assign spare     = {1'b0, covered} - {1'b0, need_end};
+  assign ahead_gap = {10'd0, ahead, 2'b00} - spare;
 
   always_comb begin
     at_tail     = fpage == tpage && fword == {1'b0, tword};
@@ -273,6 +287,7 @@ module qm_reader #(
   logic        plan_ok;
   logic        plan_gap_zero, plan_space_zero, plan_page_end, plan_at_tail;
   logic        plan_tail_fits;
+  logic        plan_hard_zero;
   logic [6:0]  plan_burst;
 
   // requests leave from registers to keep the arbiters off the planning logic
@@ -286,7 +301,8 @@ module qm_reader #(
   // Every write of a plan input is listed here. A plan is used only after
   // two cycles without one, and the buffer space can only have grown since.
   assign plan_changed = cmd_pending || local_push || state == R_HEAD || state == R_SETUP
-                     || state == R_DESC || state == R_NEXT || state == R_TAIL_WORD;
+                     || state == R_DESC || state == R_NEXT || state == R_TAIL_WORD
+                     || state == R_DRAIN || state == R_IDLE || tail_rvalid;
 
   assign cmd_req      = cmd_pending;
   assign cmd_addr     = cmd_addr_q;
@@ -301,15 +317,15 @@ module qm_reader #(
                    || state == R_HEAD_PAGE || state == R_WRITE_HEAD;
   assign head_we    = state == R_HEAD_PAGE || state == R_WRITE_HEAD;
   assign head_addr  = queue;
-  assign tail_req   = state == R_HEAD && !tail_loaded && !tail_pending;
+  assign tail_req   = ((state == R_HEAD && !tail_loaded) || tail_refresh) && !tail_pending;
   assign tail_addr  = queue;
 
   logic [11:0] leftover;
-  assign leftover = covered - need_end;
+  assign leftover = spare[11:0];
 
-  // The head word field takes last_word as it stands, which does not move
-  // between the drain and the head write.
-  assign head_wdata = {head_wdata_q, last_word & {72{head_keep}}};
+  // The head word field takes the oldest window word as it stands, which
+  // does not move between the drain and the head write.
+  assign head_wdata = {head_wdata_q, window[0] & {72{head_keep}}};
 
   logic next_pending;
   assign next_req  = state == R_NEXT && !next_pending;
@@ -318,15 +334,26 @@ module qm_reader #(
   assign free_req  = state == R_FREE;
   assign free_page = old_page;
 
-  assign op_req   = state == R_FREE_OP || state == R_DEQ_OP;
-  assign op_kind  = (state == R_FREE_OP) ? OP_FREE : OP_DEQ;
+  // the operation request leaves from a register set on entry to the two
+  // request states, to keep the reader's state decode off the interlock
+  logic op_pending, op_free;
+  assign op_req   = op_pending;
+  assign op_kind  = op_free ? OP_FREE : OP_DEQ;
   assign op_queue = queue;
   assign op_bytes = op_bytes_q;
 
   assign flush_req   = state == R_FLUSH;
   assign flush_queue = queue;
 
-  assign deq_ready     = state == R_IDLE && enable && !cancel && !abort_pending;
+  // A request for the queue just read continues from the window, without
+  // the head and tail reads, once the last word of the record has been
+  // taken, or later while idle if no flush of the queue has been seen. Only
+  // the tail is read again, because the next record may end past the copy.
+  assign resume = tail_loaded && !last_local && !stale_request && deq_queue == queue
+               && !(blocked_valid && blocked_queue == queue);
+  assign chain  = resume && ((state == R_DRAIN && remaining == '0) || (state == R_IDLE && resume_valid));
+
+  assign deq_ready     = (state == R_IDLE || chain) && enable && !cancel && !abort_pending;
   assign holding       = state != R_IDLE && state != R_BLOCKED && state != R_MARK && state != R_FLUSH;
   assign holding_queue = queue;
 
@@ -417,8 +444,14 @@ module qm_reader #(
       tail_loaded  <= 1'b0;
       head_pending <= 1'b0;
       tail_pending <= 1'b0;
+      tail_refresh <= 1'b0;
+      desc_in_window <= 1'b0;
+      resume_valid <= 1'b0;
+      look_ahead   <= 1'b0;
       next_pending <= 1'b0;
       cmd_pending  <= 1'b0;
+      op_pending   <= 1'b0;
+      op_free      <= 1'b0;
       burst_q      <= '0;
       cmd_addr_q   <= '0;
       op_bytes_q   <= '0;
@@ -446,7 +479,6 @@ module qm_reader #(
       window[1]    <= '0;
       window_words <= '0;
       offset       <= '0;
-      last_word    <= '0;
       body         <= 1'b0;
       remaining    <= '0;
       sop_pending  <= 1'b0;
@@ -462,6 +494,9 @@ module qm_reader #(
       results_due        <= '0;
       result_ok          <= 1'b0;
       gap_a              <= '0;
+      hard_zero_a        <= 1'b1;
+      ahead_a            <= 1'b0;
+      plan_hard_zero     <= 1'b1;
       limit_a            <= '0;
       at_tail_a          <= 1'b0;
       page_end_a         <= 1'b0;
@@ -488,8 +523,11 @@ module qm_reader #(
       desc_take    <= 1'b0;
       head_pending <= 1'b0;
       tail_pending <= 1'b0;
+      tail_refresh <= 1'b0;
+      resume_valid <= 1'b0;
       next_pending <= 1'b0;
       cmd_pending  <= 1'b0;
+      op_pending   <= 1'b0;
       plan_changed_q <= 1'b1;
       plan_ok      <= 1'b0;
     end else begin
@@ -497,7 +535,9 @@ module qm_reader #(
       desc_take          <= 1'b0;
 
       // fetch plan
-      gap_a           <= (need_end > covered) ? need_end - covered : '0;
+      gap_a           <= ahead_gap[12] ? '0 : ahead_gap[11:0];
+      hard_zero_a     <= !spare[12];
+      ahead_a         <= ahead;
       limit_a         <= space_limit;
       at_tail_a       <= at_tail;
       page_end_a      <= fword == 7'd64;
@@ -509,18 +549,36 @@ module qm_reader #(
       plan_page_end   <= page_end_a;
       plan_at_tail    <= at_tail_a;
       plan_burst      <= 7'(burst_b);
-      plan_tail_fits  <= gap_above[0] && !gap_above[1] && gap_a <= 12'(tfill);
+      plan_hard_zero  <= hard_zero_a;
+      plan_tail_fits  <= ahead_a ? gap_a > 12'd4 && gap_a <= 12'(tfill) + 12'd4
+                                : gap_above[0] && !gap_above[1] && gap_a <= 12'(tfill);
       results_due <= results_due + 2'(op_gnt) - 2'(res_valid);
       if (res_valid && !res_ok) result_ok <= 1'b0;
+      desc_in_window <= leftover >= ((VARIANT == ACCESS) ? 12'd4 : 12'd2);
+      if (state == R_WRITE_HEAD && head_gnt)                            resume_valid <= 1'b1;
+      else if (state != R_IDLE || (blocked_valid && blocked_queue == queue)) resume_valid <= 1'b0;
+
+      // tail refresh of a chained record
+      if (tail_refresh) begin
+        if (tail_gnt) begin
+          tail_refresh <= 1'b0;
+          tail_pending <= 1'b1;
+        end
+      end
+      if (tail_pending && tail_rvalid && state != R_HEAD) begin
+        tail_pending <= 1'b0;
+        tail_loaded  <= 1'b1;
+        tpage <= tail_rdata[87:74];
+        tword <= tail_rdata[73:68];
+        tfill <= tail_rdata[67:64];
+        tdata <= tail_rdata[63:0];
+      end
       desc_corrected     <= 1'b0;
       desc_uncorrectable <= 1'b0;
 
       // word FIFO and unpacking window
       if (fifo_push) fifo_wptr <= fifo_wptr + 4'd1;
-      if (fifo_pop) begin
-        fifo_rptr <= fifo_rptr + 4'd1;
-        last_word <= pop_word;
-      end
+      if (fifo_pop) fifo_rptr <= fifo_rptr + 4'd1;
       fifo_count <= fifo_count + 5'(fifo_push) - 5'(fifo_pop);
       if (word_valid) outstanding <= outstanding - 5'd1 + ((cmd_gnt && cmd_req) ? 5'(burst_q) : 5'd0);
       else if (cmd_gnt && cmd_req) outstanding <= outstanding + 5'(burst_q);
@@ -580,6 +638,7 @@ module qm_reader #(
           body         <= 1'b0;
           last_local <= 1'b0;
           desc_step  <= 1'b0;
+          look_ahead <= 1'b0;
           need_end   <= 12'(skip) + ((VARIANT == ACCESS) ? 12'd4 : 12'd2);
           if (hvalid) begin
             local_push <= 1'b1;
@@ -608,13 +667,16 @@ module qm_reader #(
           end else if (after_fetch == R_DEQ_RES && plan_space_zero) begin
             state <= R_DEQ_RES;
           end else if (plan_page_end) begin
-            state <= R_NEXT;
+            state <= plan_hard_zero ? after_fetch : R_NEXT;
           end else if (plan_at_tail) begin
-            state <= R_TAIL_WORD;
+            if (plan_hard_zero)   state <= after_fetch;
+            else if (tail_loaded) state <= R_TAIL_WORD;
           end else if (plan_burst != '0) begin
             cmd_pending <= 1'b1;
             burst_q     <= plan_burst;
             cmd_addr_q  <= {fpage, fword[5:0]};
+          end else if (plan_hard_zero) begin
+            state <= after_fetch;
           end
 
         R_TAIL_WORD:
@@ -647,8 +709,13 @@ module qm_reader #(
           end
         end
 
-        R_FREE:      if (free_gnt) state <= R_FREE_OP;
+        R_FREE:      if (free_gnt) begin
+          op_pending <= 1'b1;
+          op_free    <= 1'b1;
+          state      <= R_FREE_OP;
+        end
         R_FREE_OP:   if (op_gnt) begin
+          op_pending   <= 1'b0;
           head_wdata_q <= {fpage, 7'd0, 4'd0, 1'b0};
           head_keep    <= 1'b0;
           state        <= R_HEAD_PAGE;
@@ -667,50 +734,56 @@ module qm_reader #(
               desc_take <= 1'b1;
               desc_size <= 3'd4;
               need_end  <= need_end + 12'(access_data[10:0]);
+              look_ahead <= 1'b1;
               state     <= (access_uncorr || access_data[10:0] == '0
                             || access_data[10:0] > 11'(MTU_IN)) ? R_ERROR : R_DEQ_PREP;
             end else if (!desc_step) begin
-              desc_corrected     <= first_corr;
-              desc_uncorrectable <= first_uncorr;
+              desc_corrected     <= transit_corr;
+              desc_uncorrectable <= transit_uncorr;
               push <= 1'b0;
               nh   <= '0;
-              if (first_uncorr) begin
+              if (transit_uncorr) begin
                 state <= R_ERROR;
-              end else if (first_data[10:4] == 7'h7F) begin
-                if (first_data[3:2] != 2'b00) state <= R_ERROR;
-                proto       <= first_data[1:0];
+              end else if (transit_data[10:4] == 7'h7F) begin
+                proto       <= transit_data[1:0];
                 desc_step   <= 1'b1;
                 need_end    <= need_end + 12'd2;
                 after_fetch <= R_DESC;
-                state       <= R_FETCH;
+                state       <= (transit_data[3:2] != 2'b00) ? R_ERROR
+                             : (avail >= 5'd4) ? R_DESC : R_FETCH;
               end else begin
                 proto     <= PROTO_MPLS;
-                length    <= first_data;
+                length    <= transit_data;
                 desc_take <= 1'b1;
                 desc_size <= 3'd2;
-                  need_end  <= need_end + 12'(first_data);
-                state     <= (first_data == '0 || first_data > 11'(MTU_IN)) ? R_ERROR : R_DEQ_PREP;
+                need_end  <= need_end + 12'(transit_data);
+                look_ahead <= 1'b1;
+                state     <= (transit_data == '0 || transit_data > 11'(MTU_IN)) ? R_ERROR : R_DEQ_PREP;
               end
             end else begin
-              desc_corrected     <= second_corr;
-              desc_uncorrectable <= second_uncorr;
-              length    <= second_data;
+              desc_corrected     <= transit_corr;
+              desc_uncorrectable <= transit_uncorr;
+              length    <= transit_data;
               desc_take <= 1'b1;
               desc_size <= 3'd4;
-              need_end  <= need_end + 12'(second_data);
-              state     <= (second_uncorr || second_data == '0 || second_data > 11'(MTU_IN))
+              need_end  <= need_end + 12'(transit_data);
+              look_ahead <= 1'b1;
+              state     <= (transit_uncorr || transit_data == '0 || transit_data > 11'(MTU_IN))
                            ? R_ERROR : R_DEQ_PREP;
             end
           end
 
         R_DEQ_PREP: begin
           op_bytes_q <= need_end - 12'(skip);
+          op_pending <= 1'b1;
+          op_free    <= 1'b0;
           state      <= R_DEQ_OP;
         end
 
         // the body is fetched while the state pipeline checks the depth
         R_DEQ_OP:
           if (op_gnt) begin
+            op_pending  <= 1'b0;
             result_ok   <= 1'b1;
             after_fetch <= R_DEQ_RES;
             state       <= R_FETCH;
@@ -730,26 +803,26 @@ module qm_reader #(
           end
 
         R_DRAIN:
-          if (remaining == '0 && !(dq_valid && !dq_ready) && fifo_count == '0 && outstanding == '0) begin
+          if (remaining == '0 && !(dq_valid && !dq_ready) && fifo_count == '0 && outstanding == '0
+              && tail_loaded) begin
             body  <= 1'b0;
             state <= R_PREP_HEAD;
           end
 
+        // The head is the oldest window word at the current offset. Words
+        // past it were read ahead and are read again by the next record.
         R_PREP_HEAD: begin
-          head_keep <= leftover != '0;
-          if (leftover == '0)
+          head_keep <= window_words != '0;
+          if (window_words == '0)
             head_wdata_q <= {fpage, fword, 4'd0, 1'b0};
           else
-            head_wdata_q <= {fpage, fword - 7'd1, 4'(12'd9 - leftover), !last_local};
+            head_wdata_q <= {fpage, fword - 7'(window_words), offset,
+                             !(last_local && window_words == 2'd1)};
           state <= R_WRITE_HEAD;
         end
 
         R_WRITE_HEAD:
-          if (head_gnt) begin
-            window_words <= '0;
-            offset       <= '0;
-            state        <= R_IDLE;
-          end
+          if (head_gnt) state <= R_IDLE;
 
         R_ERROR: begin
           body  <= 1'b0;
@@ -758,7 +831,7 @@ module qm_reader #(
 
         R_ERROR_DRAIN:
           // discard reads still in flight before handing the queue to the flush
-          if (outstanding == '0) begin
+          if (outstanding == '0 && tail_loaded) begin
             fifo_rptr  <= fifo_wptr + (fifo_push ? 4'd1 : 4'd0);
             fifo_count   <= '0;
             window_words <= '0;
@@ -771,6 +844,21 @@ module qm_reader #(
 
         default: state <= R_IDLE;
       endcase
+
+      // next record of the same queue, with the byte counts rebased on the
+      // end of the record just sent
+      if (deq_valid && deq_ready && chain) begin
+        body         <= 1'b0;
+        skip         <= '0;
+        covered      <= leftover;
+        need_end     <= (VARIANT == ACCESS) ? 12'd4 : 12'd2;
+        desc_step    <= 1'b0;
+        look_ahead   <= 1'b0;
+        tail_loaded  <= 1'b0;
+        tail_refresh <= 1'b1;
+        after_fetch  <= R_DESC;
+        state        <= desc_in_window ? R_DESC : R_FETCH;
+      end
     end
 
 endmodule

@@ -49,6 +49,7 @@ module qm_shared_ram #(
   logic             scrub_read, scrub_write;
   logic [CLIENTS-1:0] read_q;
   logic             scrub_read_q;
+  logic             scrub_check, scrub_corr;
 
   // The RAM writes a cycle late and has no read bypass, so a read of the
   // word written in the previous cycle waits one cycle.
@@ -75,21 +76,16 @@ module qm_shared_ram #(
         scrub_read  = 1'b1;
     end
 
-    ram_we    = 1'b0;
-    ram_re    = 1'b0;
-    ram_waddr = scrub_addr;
-    ram_raddr = scrub_addr;
-    ram_wdata = scrub_data;
-    for (int i = 0; i < CLIENTS; i++)
-      if (gnt[i]) begin
-        ram_we    = we[i];
-        ram_re    = !we[i];
-        ram_waddr = addr[i];
-        ram_raddr = addr[i];
-        ram_wdata = wdata[i];
-      end
-    if (scrub_write) ram_we = 1'b1;
-    if (scrub_read)  ram_re = 1'b1;
+    // the grant is one-hot, so the client fields are ORed
+    ram_we    = scrub_write || (gnt & we) != '0;
+    ram_re    = scrub_read || (gnt & ~we) != '0;
+    ram_waddr = (gnt == '0) ? scrub_addr : '0;
+    ram_wdata = (gnt == '0) ? scrub_data : '0;
+    for (int i = 0; i < CLIENTS; i++) begin
+      ram_waddr = ram_waddr | (addr[i] & {7{gnt[i]}});
+      ram_wdata = ram_wdata | (wdata[i] & {WIDTH{gnt[i]}});
+    end
+    ram_raddr = ram_waddr;
   end
 
   // --------------------------------------------------------------------------
@@ -101,6 +97,8 @@ module qm_shared_ram #(
       last_waddr    <= '0;
       read_q        <= '0;
       scrub_read_q  <= 1'b0;
+      scrub_check   <= 1'b0;
+      scrub_corr    <= 1'b0;
       rvalid        <= '0;
       rdata         <= '0;
       scrub_pending <= 1'b0;
@@ -132,11 +130,18 @@ module qm_shared_ram #(
         scrub_dirty <= 1'b1;
       end
 
-      // a client write to the word since the read cancels the write-back
+      // The write-back is decided one cycle after the read returns, to keep
+      // the RAM output and its decoder off the scrub control. A client write
+      // to the word since the read cancels the write-back.
+      scrub_check <= scrub_read_q;
       if (scrub_read_q) begin
-        scrub_wait <= 1'b0;
         scrub_data <= ram_rdata;
-        if (ram_corr && !scrub_dirty && !(ram_we && ram_waddr == scrub_addr))
+        scrub_corr <= ram_corr;
+      end
+
+      if (scrub_check) begin
+        scrub_wait <= 1'b0;
+        if (scrub_corr && !scrub_dirty && !(ram_we && ram_waddr == scrub_addr))
           scrub_wb <= 1'b1;
         else
           scrub_addr <= scrub_addr + 7'd1;

@@ -172,8 +172,11 @@ module qm_state #(
   assign fwd_last1a   = last_we && last_queue == s1a.queue_id;
   assign fwd_prev1a   = prev_we && prev_queue == s1a.queue_id;
   assign fwd_prev2_1a = prev2_we && prev2_queue == s1a.queue_id;
-  assign st1a = fwd_write1a ? ram_wdata : fwd_last1a ? last_state : fwd_prev1a ? prev_state
-              : fwd_prev2_1a ? prev2_state : st1_decoded;
+  // One queue's operations are at least four cycles apart, so at most one
+  // of the four write stages matches and the sources are simply ORed.
+  assign st1a = ({QSTATE_W{fwd_write1a}} & ram_wdata) | ({QSTATE_W{fwd_last1a}} & last_state)
+              | ({QSTATE_W{fwd_prev1a}} & prev_state) | ({QSTATE_W{fwd_prev2_1a}} & prev2_state)
+              | ({QSTATE_W{!(fwd_write1a || fwd_last1a || fwd_prev1a || fwd_prev2_1a)}} & st1_decoded);
 
   // --------------------------------------------------------------------------
   // S1b: idle time and decay shift

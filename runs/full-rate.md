@@ -139,7 +139,7 @@ backlogged queue reads every descriptor from the SRAM instead of from the
 on-chip tail word. The reader then needs 48.9 clocks per record, at most
 2.045 Mpps, so the backlog never drains. The cause is in the queue manager
 and is not changed here. A run with seed 2 gave the same result
-(2.001 Mpps on port 2).
+(2.001 Mpps on port 2). Section 7 gives the fix.
 
 ### 3.4 Access at 26 Bytes
 
@@ -230,7 +230,29 @@ because the registered fetch plan adds a cycle to a transit record with a
 backlogged. The access run at 26 bytes falls from 2.27 to 2.22 Mpps for the
 same reason.
 
-## 7 Not Run
+## 7 Run with the Chained Reader
+
+The queue manager's reader now continues with the next record of the same
+queue from its unpacking window and reads four bytes past each record, so a
+backlogged port needs 37.6 to 38.8 clocks per record instead of 52.6
+(measured with a trace copy of the reader that is not in the repository).
+The runs used the list lines `transit full_rate size=48 run_us=1000
+limit_us=3000 wall_s=3000` and the same for access, with the other units as
+they stood before commit ba01434. Transit port 2 now delivers 2,083 of 2,083
+packets at 2.128 Mpps (latency mean 4.60 µs, max 24.56 µs) against 1,879
+before, and every other port of both variants delivers 2,083 of 2,083 as
+before. Access at 26 bytes rises from 2.22 to 3.34 Mpps per port, near the
+3.433 Mpps downlink limit of section 3.4, and still fails.
+
+| Run | Port | Delivered before | Delivered after | Mpps after | Latency mean / max after (µs) |
+|---|---|---:|---:|---:|---|
+| Transit 48 B | 0 | 2,083 | 2,083 | 2.128 | 5.42 / 24.17 |
+| Transit 48 B | 1 | 2,083 | 2,083 | 2.129 | 5.47 / 24.27 |
+| Transit 48 B | 2 | 1,879 | 2,083 | 2.128 | 4.60 / 24.56 |
+| Transit 48 B | 3 | 2,083 | 2,083 | 2.129 | 5.64 / 24.49 |
+| Access 48 B | 0 to 3 | 2,083 | 2,083 | 2.082 | 3.42 to 3.64 / 3.69 to 3.99 |
+
+## 8 Not Run
 
 No full-rate run of the transit variant at 26 bytes was made. The runs
 above take about a minute each, so the rates hold over 1 ms only.
