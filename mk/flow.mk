@@ -62,17 +62,19 @@ pins-check:
 SYNTH_PROFILE ?= fast
 SYNTH_DIR      = $(FLOW_DIR)/$(SYNTH_PROFILE)
 SYNTH_INPUTS   = $(FLOW_SOURCES) flow/synth.tcl flow/io_cells.v
+# units kept as their own hierarchy, so floorplan regions can select them
+SYNTH_KEEP    ?=
 
 flow-synth:
 	@mkdir -p $(SYNTH_DIR)
-	@if $(STAMP) check $(SYNTH_DIR)/synth.stamp --text "$(VARIANT_VALUE) $(SYNTH_PROFILE)" -- $(SYNTH_INPUTS); then \
+	@if $(STAMP) check $(SYNTH_DIR)/synth.stamp --text "$(VARIANT_VALUE) $(SYNTH_PROFILE) $(SYNTH_KEEP)" -- $(SYNTH_INPUTS); then \
 	  echo "synth $(VARIANT) $(SYNTH_PROFILE): inputs unchanged, $(SYNTH_DIR)/router_top_synth.json kept"; \
 	else \
 	  rm -f $(SYNTH_DIR)/synth.stamp $(SYNTH_DIR)/synth.seconds $(SYNTH_DIR)/pack.log \
 	    $(SYNTH_DIR)/router_top_synth.stat.txt; \
-	  $(STAMP) write $(SYNTH_DIR)/synth.stamp.new --text "$(VARIANT_VALUE) $(SYNTH_PROFILE)" -- $(SYNTH_INPUTS); \
+	  $(STAMP) write $(SYNTH_DIR)/synth.stamp.new --text "$(VARIANT_VALUE) $(SYNTH_PROFILE) $(SYNTH_KEEP)" -- $(SYNTH_INPUTS); \
 	  start=$$(date +%s); \
-	  FLOW_TOP=router_top FLOW_VARIANT=$(VARIANT_VALUE) FLOW_PROFILE=$(SYNTH_PROFILE) \
+	  FLOW_TOP=router_top FLOW_VARIANT=$(VARIANT_VALUE) FLOW_PROFILE=$(SYNTH_PROFILE) FLOW_KEEP="$(SYNTH_KEEP)" \
 	  FLOW_OUT=$(SYNTH_DIR)/router_top_synth FLOW_SOURCES="$(FLOW_SOURCES)" YOSYS_DATDIR=$(YOSYS_DATDIR) \
 	    yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl || exit 1; \
 	  echo "$$(( $$(date +%s) - start ))" > $(SYNTH_DIR)/synth.seconds; \
@@ -114,8 +116,13 @@ PNR_THREADS ?= 3
 PNR_FLAGS   ?=
 PNR_OUT      = $(FLOW_DIR)/pnr-s$(SEED)-$(PLACER)-fp$(FLOORPLAN)
 PNR_JSON     = $(FLOW_DIR)/full/router_top_synth.json
-PNR_INPUTS   = $(PNR_JSON) $(LPF) flow/floorplan.py
-PNR_REGIONS  = $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py --post-route flow/floorplan.py)
+# A variant with a file constraints/ebr_<variant>.txt has block RAMs locked
+# to EBR rows before placement, unless the floorplan regions take the
+# pre-place script.
+EBR_SPEC    ?= $(wildcard constraints/ebr_$(VARIANT).txt)
+PNR_INPUTS   = $(PNR_JSON) $(LPF) flow/floorplan.py flow/ebr_rows.py $(EBR_SPEC)
+PNR_REGIONS  = $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py --post-route flow/floorplan.py,\
+                 $(if $(EBR_SPEC),--pre-place flow/ebr_rows.py))
 RUN_RECORDS ?= runs
 RECORD       = python3 flow/run_record.py --variant $(VARIANT) --synth $(FLOW_DIR)/full --runs $(RUN_RECORDS) \
                --patch "$(RTL_PATCH)" --note "$(RUN_NOTE)"
@@ -125,7 +132,7 @@ flow-pnr:
 	  { echo "pnr: FLOORPLAN=1 needs PLACER=heap, the static placer does not keep cells in their regions"; exit 1; }
 	@$(MAKE) --no-print-directory flow-pack SYNTH_PROFILE=full || \
 	  { $(RECORD) --seed none; exit 1; }
-	@if $(STAMP) check $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(PNR_FLAGS)" -- $(PNR_INPUTS); then \
+	@if $(STAMP) check $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(EBR_SPEC) $(PNR_FLAGS)" -- $(PNR_INPUTS); then \
 	  echo "pnr $(VARIANT) seed $(SEED): inputs unchanged, $(PNR_OUT) kept"; \
 	else \
 	  rm -rf $(PNR_OUT) && mkdir -p $(PNR_OUT) && \
@@ -134,7 +141,7 @@ flow-pnr:
 	  echo "pnr $(VARIANT) seed $(SEED) $(PLACER) floorplan $(FLOORPLAN): limit $(PNR_LIMIT) s, log $(PNR_OUT)/pnr.log"; \
 	  start=$$(date +%s); \
 	  timeout --kill-after=60 $(PNR_LIMIT) \
-	    nextpnr-ecp5 $(DEVICE_FLAGS) --json $(PNR_JSON) --lpf $(LPF) $(PNR_REGIONS) \
+	    env EBR_SPEC=$(EBR_SPEC) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(PNR_JSON) --lpf $(LPF) $(PNR_REGIONS) \
 	      --placer $(PLACER) --router $(PNR_ROUTER) --seed $(SEED) --threads $(PNR_THREADS) $(PNR_FLAGS) \
 	      --report $(PNR_OUT)/report.json --placed-svg $(PNR_OUT)/placed.svg \
 	      --textcfg $(PNR_OUT)/router_top.config --log $(PNR_OUT)/pnr.log -q \
@@ -147,7 +154,7 @@ flow-pnr:
 	  $(RECORD) --pnr $(PNR_OUT) --seed $(SEED) --placer $(PLACER) --router $(PNR_ROUTER) \
 	    --floorplan $(FLOORPLAN) --limit $(PNR_LIMIT) --flags "$(PNR_FLAGS)"; \
 	  [ $$status -ne 0 ] || \
-	    $(STAMP) write $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(PNR_FLAGS)" -- $(PNR_INPUTS); \
+	    $(STAMP) write $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(EBR_SPEC) $(PNR_FLAGS)" -- $(PNR_INPUTS); \
 	fi
 	@set -o pipefail; python3 flow/report.py $(PNR_OUT)/report.json $(PNR_OUT)/pnr.log \
 	  --variant $(VARIANT) | tee $(PNR_OUT)/summary.txt

@@ -122,22 +122,28 @@ frame. A write or scrub of node 1 reaches the register within six cycles.
 The search keys wait in a ring of 16 words of LUT RAM, written when a walk
 starts, one word per four-cycle frame. A request started in frame *f* is in
 frame *f* + *c*/4 at its cycle *c*, so each reader knows how many frames back
-its key lies. Every IPv6 compare after level 0 and the label read load the key
-into one of three port registers in the cycle before they use it, which
-replaces a 128-bit register per walk level. The readers and their ports are
-given in the following table.
+its key lies. Every IPv6 compare after level 0, the label read and the IPv4
+leaf load the key into one of three port registers in the cycle before they
+use it, which replaces a 128-bit register per walk level. IPv4 levels 4 to
+10 read a second ring of 16 words of 32 bits through two more ports, one for
+levels 4 to 7 and one for levels 8 to 10. The levels of each group compare
+in different slots, so each group has one 32-bit compare. The readers and
+their ports are given in the following table.
 
 ======  =============================================  ==============================
 Port    Reads (cycle of the read)                      Frames back by phase 0, 1, 2, 3
 ======  =============================================  ==============================
 0       IPv6 levels 1 to 4 (2, 5, 8, 11)               2, 1, 0, 2
 1       IPv6 levels 5 to 8 (14, 19, 24, 29)            6, 7, 3, 4
-2       Label address (33), IPv6 leaf key (35)         8, 8, 8, 8
+2       Label address (33), IPv4 leaf key (32), IPv6   8, 8, 8, 8
+        leaf key (35)
+IPv4 0  IPv4 levels 4 to 7 (9, 12, 15, 18)             3, 2, 4, 3
+IPv4 1  IPv4 levels 8 to 10 (21, 24, 27)               6, 5, \-, 6
 ======  =============================================  ==============================
 
-The IPv4 keys, 32 bits wide, still move through one register per level, and
-each leaf store holds the key it compares from the cycle before its first
-row is decoded.
+IPv4 levels 0 to 3 still pass the key through two registers. Each leaf
+store holds the key it compares from the cycle before its first row is
+decoded.
 
 The leaf stores are read through the block output register. Each leaf word is
 kept as two rows that are read in consecutive cycles. A row reaches its
@@ -453,7 +459,7 @@ the following table.
 =========  ======  ======  ======  ===========  =====
 Variant    EBR     LUT4    FF      DPR16X4      CCU2C
 =========  ======  ======  ======  ===========  =====
-Access     110     10,718  9,251   307          1,062
+Access     110     10,734  9,027   323          982
 Transit    80      1,367   1,544   0            49
 =========  ======  ======  ======  ===========  =====
 
@@ -483,6 +489,7 @@ Window command and data registered at every store        12,742  11,648  110
 Word buffer as the leaf's only data register, far        10,769  9,237   110
 window words in LUT RAM
 DEFAULT select registered                                10,718  9,251   110
+IPv4 levels 4 to 10 keyed from a 32-bit ring             10,734  9,027   110
 =======================================================  ======  ======  ===
 
 Synthesized alone before these steps, the IPv6 leaf took 5,418 LUT4 (eight
@@ -514,6 +521,7 @@ Window command and data registered at every store        12,742  11,648  100.92 
 Word buffer as the leaf's only data register, far        10,769  9,237   105.55 MHz   104.07 MHz
 window words in LUT RAM
 DEFAULT select registered                                10,718  9,251   105.79 MHz   107.19 MHz
+IPv4 levels 4 to 10 keyed from a 32-bit ring             10,734  9,027   107.75 MHz   not run
 =======================================================  ======  ======  ===========  ===========
 
 The transit unit of the word-buffer version routed at 144.40 MHz on seed 1
@@ -573,6 +581,7 @@ Window command and data registered at every store        140,819 / 135,919  132,
 Word buffer as the leaf's only data register, far        147,707 / 121,441  152,330 / 109,737
 window words in LUT RAM
 DEFAULT select registered                                143,129 / 147,620  151,959 / 133,545
+IPv4 levels 4 to 10 keyed from a 32-bit ring             135,888 / not run  119,860 / not run
 =======================================================  =================  =================
 
 With the word stream alone, seed 1 was limited by window data word 0
@@ -590,7 +599,64 @@ the IPv6 middle store (9.61 ns). With the DEFAULT select registered, the
 current version is limited on both seeds by a leaf check group, from a block
 output into the syndrome register of group 0, in the IPv4 leaf on seed 1
 (9.45 ns, of which 7.20 ns is routing) and in the IPv6 leaf on seed 2
-(9.33 ns, of which 7.02 ns is routing).
+(9.33 ns, of which 7.02 ns is routing). With the IPv4 keys taken from the
+ring, seed 1 is limited by the IPv4 node store, from its raw word register
+through the decoder and the shared compare of levels 8 to 10 into the node
+register (9.28 ns, of which 6.18 ns is routing). Seed 2 was not run.
+
+The full access image did not route with the first of these versions,
+because the lookup needs more wires per cell than the rest of the chip. The
+unit is therefore also placed and routed alone at the density of the full
+image, in a region of columns 56 to 125 and rows 60 to 94 that it fills to
+about 80 % of the logic sites, with the following command.
+
+``FLOORPLAN_FILE=<region> nextpnr-ecp5 --85k --package CABGA554 --speed 7
+--out-of-context --placer heap --router router2 --freq 100 --seed 1
+--threads 2 --pre-place flow/floorplan.py --router2-heatmap <dir>/heat``
+
+The count of overused wires after each router2 iteration is taken from the
+log, and a run that stops falling and rises again does not route. The
+results are given in the following table, with the lowest count and its
+iteration.
+
+=======================================================  ======  ===========  ============  ==========
+Version                                                  LUT4    Iteration 8  Iteration 10  Lowest
+=======================================================  ======  ===========  ============  ==========
+DEFAULT select registered                                10,718  4,144        3,593         3,005 (17)
+Leaf window data tied off (a bound, not a design)        8,662   2,997        2,489         1,716 (22)
+IPv4 levels 4 to 10 keyed from a 32-bit ring             10,734  4,228        3,363         1,766 (19)
+Leaf rows on word boundaries (not kept)                  9,488   13,420       \-            13,357 (7)
+Leaf rows on word boundaries with the IPv4 ring (not     9,434   4,938        4,570         3,901 (16)
+kept)
+Leaf keys straight from the ring ports (not kept)        10,730  4,526        3,974         3,727 (12)
+=======================================================  ======  ===========  ============  ==========
+
+Every run rises again after its lowest count, so none has routed. With the
+IPv4 keys from the ring, the node, key and error registers of the IPv4 walk,
+which came fourth among the signal groups at iteration 10, leave the 40
+largest groups, and the lowest count falls to that of the bound. At
+iteration 10 the IPv6 leaf holds the largest groups, its word buffer (608
+overused wires), block outputs (439), decoded rows (385), check groups (356),
+key register (318) and encoders (209), followed by the far window write data
+(312).
+
+The version with leaf rows on word boundaries gave each row 18 words of the
+IPv6 buffer (6 for IPv4) and realigned row 1 by 20 bits at the stream. The
+encoders then read the high half alone, decoded rows entered the high half
+only, and a host read shifted row 0 down before reading row 1, which adds 18
+cycles to an IPv6 leaf read. It saved 1,230 LUT4. Alone, its placement
+stopped at a legal wire length of 344,957 against 217,502 for the DEFAULT
+version, and with the IPv4 ring its IPv6 word buffer rose from 447 to 842
+overused wires at iteration 10, so it was not kept. Each figure comes from
+one seed, and a group can move by a factor of two between netlists from
+placement alone (the far window write data went from 164 to 487 with the
+window unchanged), so differences of a few hundred wires are within that
+spread.
+
+A version that fed both leaves' compares straight from ring port registers,
+without the leaf's key register, only moved the demand. The key register
+left the groups at iteration 10, and the ring port group rose from 196 to
+723 overused wires, so it was not kept either.
 
 The access unit does not meet 133.33 MHz out of context. The remaining
 limits are structural. An IPv4 node level has three cycles, in which the
@@ -618,7 +684,9 @@ against the two versions. It failed with 8 errors on the version that wrote
 the two rows at different cycles, and passes on this one. A planted fault
 that loaded row 1 compares with the row 0 timing gave 764 errors, and one
 that reread the IPv6 root from address 0 gave 1,617. The simulations pass on
-this version with 4,634 access and 3,002 transit responses checked.
+this version with 4,634 access and 3,002 transit responses checked. A
+planted fault that read the key of IPv4 levels 4 to 7 one frame off gave 29
+errors.
 
 For the word stream the simulations also read both leaves with all 36 data
 words, and read a separator and a label entry after a leaf word, and check

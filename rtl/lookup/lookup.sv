@@ -566,7 +566,6 @@ module lookup #(
     logic [10:0]   v4_lower_address, v4_leaf_address;
     logic [31:0]   v4_upper_data,  v4_lower_data;
     logic          v4_upper_error, v4_lower_error, v4_leaf_error;
-    logic [31:0]   v4_hold_key;
     logic [7:0]    v4_leaf_ge;
     logic [12:0]   v4_leaf_result [8];
 
@@ -641,7 +640,7 @@ module lookup #(
 
     lookup_leaf #(.DEPTH(2048), .KEY_W(32), .GROUP(2)) u_v4_leaf (
       .clk (core_clk), .rst (core_rst),
-      .lookup_next (v4[V4_LEAF - 1]), .lookup_address (v4_leaf_address), .lookup_key (v4_hold_key),
+      .lookup_next (v4[V4_LEAF - 1]), .lookup_address (v4_leaf_address), .lookup_key (ring_key[2][31:0]),
       .lookup_ge (v4_leaf_ge), .lookup_result (v4_leaf_result), .lookup_error (v4_leaf_error),
       .host_start (host_start[S_V4_LEAF]), .host_write (active_write),
       .host_index (target_index[10:0]),
@@ -744,8 +743,8 @@ module lookup #(
     logic [3:0]  v4_top_n   [1:3];
     logic        v4_top_err [1:3];
     logic [11:0] v4_n   [4:11];
-    logic [31:0] v4_key [4:11];
     logic        v4_err [4:11];
+    logic [31:0] v4_ring_key [2];
 
     // Each port serves two levels in the even cycles, and the phase alone
     // tells them apart, which keeps the unregistered read address one LUT
@@ -780,16 +779,22 @@ module lookup #(
         if (v4[V4_FIRST + V4_STEP * (d - 4)]) v4_lower_address = v4_n[d][10:0];
     end
 
+    // Levels 4 to 7 compare in distinct phases, and so do levels 8 to 10,
+    // so one key port and one compare serve each group.
+    logic v4_upper_ge;
+    logic v4_lower_ge;
+
+    assign v4_upper_ge = v4_ring_key[0] >= v4_upper_data;
+    assign v4_lower_ge = v4_ring_key[1] >= v4_lower_data;
+
     always_ff @(posedge core_clk) begin
       if (v4[7]) begin
         v4_n[4]   <= {8'd1, v4_top_n[3][2:0], v4_top_key[1] >= v4_top_data_b};
-        v4_key[4] <= v4_top_key[1];
         v4_err[4] <= v4_top_err[3] | v4_top_error_b;
       end
       for (int d = 4; d <= 10; d++) begin
         if (v4[V4_FIRST + V4_STEP * (d - 4) + 2]) begin
-          v4_n[d + 1]   <= {v4_n[d][10:0], v4_key[d] >= (d <= 7 ? v4_upper_data : v4_lower_data)};
-          v4_key[d + 1] <= v4_key[d];
+          v4_n[d + 1]   <= {v4_n[d][10:0], d <= 7 ? v4_upper_ge : v4_lower_ge};
           v4_err[d + 1] <= v4_err[d] | (d <= 7 ? v4_upper_error : v4_lower_error);
         end
       end
@@ -806,7 +811,6 @@ module lookup #(
 
     always_ff @(posedge core_clk) begin
       if (v4[V4_LEAF + 3]) begin
-        v4_hold_key   <= v4_key[11];
         v4_hold_err   <= v4_err[11];
         v4_hold_first <= v4_n[11][10:0] == '0;
       end
@@ -860,6 +864,23 @@ module lookup #(
       else if (phase == 2'd3) frame <= frame + 1'b1;
       if (launch) key_ring[frame] <= entry.key;
       for (int p = 0; p < 3; p++) ring_key[p] <= key_ring[frame - RING_BACK[p][phase]];
+    end
+
+    // IPv4 keys for levels 4 to 7 and 8 to 10, from a 32-bit copy of the
+    // ring. The IPv4 leaf takes its key from port 2 of the full ring.
+    typedef logic [1:0][3:0][3:0] v4_back_t;
+
+    // frames back, by port and phase of the read cycle
+    localparam v4_back_t V4_BACK = '{
+      '{4'd6, 4'd6, 4'd5, 4'd6},
+      '{4'd3, 4'd4, 4'd2, 4'd3}
+    };
+
+    logic [31:0] v4_key_ring [16];
+
+    always_ff @(posedge core_clk) begin
+      if (launch) v4_key_ring[frame] <= entry.key[31:0];
+      for (int p = 0; p < 2; p++) v4_ring_key[p] <= v4_key_ring[frame - V4_BACK[p][phase]];
     end
 
     // -------------------------------------------------------------------------
