@@ -11,7 +11,7 @@ Payload Router Known Issues
 
 Both variants are complete as RTL and pass the top-level CI set. The transit
 image routes and misses every clock. The access image fits the device at
-80 % of its logic cells but has not routed, because the router does not
+82 % of its logic cells but has not routed, because the router does not
 converge. Several units still miss their out-of-context clock targets, and
 the queue manager does not reach the 100 MHz operating clock even alone.
 Each item below names the run that shows it, and an item is removed or its
@@ -33,7 +33,9 @@ Transit full-chip run            ``make pnr VARIANT=transit SEED=1``, static pla
                                  (``runs/2026-12-21-1939-transit-s1.md``)
 Access full-chip runs            ``make pnr VARIANT=access SEED=1`` and ``SEED=2``, the same
                                  settings (``runs/2026-12-21-1700-access-s1.md``,
-                                 ``…-1725-access-s2.md``, ``…-1816-access-s1.md``)
+                                 ``…-1725-access-s2.md``, ``…-1816-access-s1.md``,
+                                 ``…-2314-access-s1.md``), and the trials of
+                                 ``runs/2026-12-21-2330-access-routing.md``
 CI case run                      ``make test``, the 49 cases of ``tests/cases/ci.list``
 Full-rate runs                   ``make test-full``, ``tests/cases/full.list``
                                  (``runs/full-rate.md``)
@@ -64,26 +66,23 @@ Check                        Result
 The issues are listed below. Each starts with its kind, which is a missed
 target, a failing test, a part not yet built or a listed weakness.
 
-#. **Target: access image routing.** The access image of commit 5eda54c
-   (92.3 % of the logic cells) did not route on seeds 1 and 2: router2's
-   overused wires fell to about 22,700 and then rose every iteration, and
-   router1 cleared about 500 of 324,000 arcs per 1,000 iterations. The image
-   with the reduced queue manager and access lookup (80.4 %) behaved the
-   same way, with a minimum of 20,436 overused wires at iteration 8. The
-   transit image of the same tree (65.4 %) routes in 91 iterations.
-   Congestion maps of a saved placement of commit 14d0f21
-   (``runs/2026-12-21-1845-access-s1.md``) put the overuse in the lower
-   right corner of the die, where 84.7 % of the cells belong to the access
-   lookup and its nets carry about two thirds of the overuse: the IPv6 leaf's
-   entry groups and decoders and the table window's controls and write data,
-   which reach every block of the leaf. The alternate router2 weights and
-   the heap placer did no better. The fix lies in the lookup's structure
-   (table-window controls and write data registered near each group of
-   blocks, leaf rows registered at the block outputs, a floorplan region
-   for the lookup), and none of it has been made. Best figure: 20,436
-   overused wires.
+#. **Target: access image routing.** The access image places but has not
+   routed: router2's overused wires fall to a minimum and then rise every
+   iteration. The lookup's wire demand per cell is the cause, and a run of
+   the lookup alone, held at the full chip's density in one corner,
+   reproduces it. Three changes each cut the overuse and none made it
+   converge (``runs/2026-12-21-2330-access-routing.md``). The table window
+   now streams TBL_DATA to the leaves and registers its controls at each
+   store, which took the committed image from 20,436 to 9,307 overused
+   wires. A floorplan region for the lookup at 60 % density, with the rest
+   of the design outside it, gave more overuse than no region. Locking the
+   leaves' block RAMs to EBR rows 46, 70 and 82, so that they no longer
+   share the two lowest rows, took the minimum to 2,267 (iteration 18 on
+   the netlist of ebf562a), with the lookup still carrying 83 % of it. The
+   alternate router2 weights, the heap placer and router1 did no better in
+   earlier runs. Best figure: 2,267 overused wires.
 
-#. **Target: full-chip timing.** The transit image routed on seed 1 five
+#. **Target: full-chip timing.** The transit image routed on seed 1 six
    times, with every clock below its target, as the following table shows
    (records ``runs/2026-12-21-1318-transit-s1.md``, ``…-1417-…``,
    ``…-1452-…``, ``…-1816-…`` and ``…-1939-…``). In run 4 the ``sram_clk``
@@ -97,16 +96,19 @@ target, a failing test, a part not yet built or a listed weakness.
    state pipeline's client choice to the state RAM's output register
    (21.3 ns, 18.4 ns of it routing). No seed other than 1 has been run, no bitstream has been
    packed, the clock-crossing delays have not been bounded after routing and
-   the I/O cells have not been timed.
+   the I/O cells have not been timed. Run 6 (``…-2308-transit-s1.md``, commit
+   ebf562a with the chained queue-manager reader) raised ``core_clk`` to
+   56.62 MHz, while ``sram_clk`` and the worst ``rx_sclk`` fell with the
+   placement.
 
-   =============================  ==========  =======  =======  =======  =======  =======
-   Clock                          Target MHz  Run 1    Run 2    Run 3    Run 4    Run 5
-   =============================  ==========  =======  =======  =======  =======  =======
-   ``core_clk``                   100.00      38.67    41.95    45.84    46.35    46.89
-   ``sram_clk``                   133.33      106.22   74.25    84.36    65.81    91.92
-   ``tx_sclk``                    140.02      67.76    71.96    88.44    71.40    84.40
-   ``rx_sclk``, worst uplink      140.02      74.28    93.47    85.79    97.59    85.84
-   =============================  ==========  =======  =======  =======  =======  =======
+   =============================  ==========  =======  =======  =======  =======  =======  =======
+   Clock                          Target MHz  Run 1    Run 2    Run 3    Run 4    Run 5    Run 6
+   =============================  ==========  =======  =======  =======  =======  =======  =======
+   ``core_clk``                   100.00      38.67    41.95    45.84    46.35    46.89    56.62
+   ``sram_clk``                   133.33      106.22   74.25    84.36    65.81    91.92    80.79
+   ``tx_sclk``                    140.02      67.76    71.96    88.44    71.40    84.40    87.78
+   ``rx_sclk``, worst uplink      140.02      74.28    93.47    85.79    97.59    85.84    77.56
+   =============================  ==========  =======  =======  =======  =======  =======  =======
 
 #. **Target: hold timing.** nextpnr reported no hold violation on the routed
    transit image, but it takes the skew of ECP5 global clock nets as zero,
@@ -144,11 +146,13 @@ target, a failing test, a part not yet built or a listed weakness.
    had been overridden by the next state assignment). No case drives such a
    descriptor.
 
-#. **Target: lookup** ``core_clk``, **access**. 105.79 / 107.19 MHz on seeds
-   1 / 2 against 133.33 MHz. The limiting paths run from a leaf's block
-   output into its group-0 syndrome register (9.3 to 9.5 ns, 7.0 to 7.2 ns
-   of it routing), in the IPv4 leaf on seed 1 and the IPv6 leaf on seed 2.
-   The unit takes 10,718 LUT4 and 110 EBR against estimates of 12,000 and 64 (the EBR
+#. **Target: lookup** ``core_clk``, **access**. 107.75 MHz on seed 1
+   against 133.33 MHz (seed 2 not run since the IPv4 walk change). The
+   limiting path runs from the IPv4 node store's word through its decoder
+   and the shared compare of levels 8 to 10 into the node register
+   (9.28 ns, 6.18 ns of it routing); before that change both seeds were
+   limited by a leaf's block output into its group-0 syndrome register.
+   The unit takes 10,734 LUT4 and 110 EBR against estimates of 12,000 and 64 (the EBR
    figure is recorded in specification section 16). The transit lookup meets
    its target (139.6 / 151.8 MHz). Out-of-context run.
 
@@ -218,13 +222,16 @@ target, a failing test, a part not yet built or a listed weakness.
    keeps 2 payload bytes, which cannot hold the testbench's tag, so no such
    run is listed. Full-rate runs.
 
-#. **Not built: floorplan regions.** Regions were off in every full-chip
-   run. Cells are assigned to a region by name, and because a LUT is named
-   after one of its nets the regions are over-filled. In the generated test
-   a quarter of the blocks put 51 % of the logic cells into their strip.
-   Assigning cells by source hierarchy is the open fix. Without regions the
-   logic of one downlink port spreads across half the die in the transit
-   run. Floorplan region test.
+#. **Not built: floorplan regions.** Regions were off in every committed
+   full-chip run. Cells can now be assigned by hierarchy (``SYNTH_KEEP``
+   keeps a unit's module through synthesis, so every cell of it carries the
+   instance path), and the assignment no longer joins cells through the
+   packer's constant drivers, which had put every LUT RAM into one group and
+   over-filled the regions. A region for the access lookup gave more
+   routing overuse than none, and HeAP found no legal site in the rest of
+   the die at 83 %. Without regions the logic of one downlink port spreads
+   across half the die in the transit run. Floorplan region test and
+   ``runs/2026-12-21-2330-access-routing.md``.
 
 #. **Not built: transit netlist smoke test.** The smoke case has run on the
    synthesized access netlist only. Coverage run and ``runs/netlist-smoke.md``.
@@ -252,7 +259,9 @@ target, a failing test, a part not yet built or a listed weakness.
    stands twice, in ``lookup_leaf.sv`` and ``lookup_table.sv``, differing
    in the write-back state and the corrected flag, and the request phase
    logic of ``lookup.sv`` and ``policer.sv`` is the same four-phase launch.
-   Each could be one parameterized cell.
+   Each could be one parameterized cell. The queue-manager reader loads a
+   tail entry with the same six lines in its head read and in the background
+   refresh of a chained record.
 
 #. **Not built: fifth access class.** The fifth class per beam that follows
    the first release has not been started.

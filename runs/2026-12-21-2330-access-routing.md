@@ -1,0 +1,74 @@
+# Access Routing: Table Window, Region and EBR Rows
+
+Written by hand. These runs looked for a way to make router2 converge on the
+access image. Each full-chip run used `nextpnr-ecp5 --85k --package CABGA554
+--speed 7`, the static placer, router2, seed 1 and three threads (two for the
+EBR-row trials), on a netlist from the full ABC9 script, with
+`--router2-heatmap` for the congestion maps. The overuse figures are
+router2's count of overused wires.
+
+## 1 Lookup Proxy
+
+A run of the lookup alone shows the same fault within minutes. The lookup
+is synthesized out of context and held by `flow/floorplan.py` in a box at
+the lower right of the die that gives its logic cells the full chip's
+density (x 56 to 125, y 60 to 94, about 80 %), then placed with HeAP and
+routed with router2. The results are given in the following table.
+
+| Lookup | LUT4 | Box | Iteration 8 | Lowest | Outcome |
+|---|---:|---|---:|---|---|
+| Commit 4bc58c3 | 11,604 | 80 % | 15,458 | 14,893 (7) | diverges |
+| Commit 4bc58c3 | 11,604 | 58 % | 7,407 | 7,407 (8) | diverges |
+| Leaf window data tied off (a bound, not a design) | 8,662 | 80 % | 2,997 | 1,716 (22) | diverges |
+| Commit ba01434 (TBL_DATA streamed to the leaves) | 10,718 | 80 % | 4,144 | 3,005 (17) | diverges |
+| Commit 1df7f78 (IPv4 keys from the key ring) | 10,734 | 80 % | 4,228 | 1,766 (19) | diverges |
+
+In the first row the table window's nets (the 1,128-bit write data and
+read-back of the leaves, the TBL_DATA select) carried 38 % of the overuse
+and the IPv6 leaf 26 %.
+
+## 2 Full Chip
+
+The full-chip runs are given in the following table.
+
+| Run | Netlist | Placement | Lowest overuse (iteration) | Outcome |
+|---|---|---|---|---|
+| `2026-12-21-1845-access-s1.md` | 14d0f21 | free | 20,436 (8) | diverges |
+| A | 4bc58c3, leaf window data tied off, 44,411 LUT4 | free | 12,042 (10) | diverges |
+| B | A, lookup in a region at 60 % and the rest outside it | static placer, regions | 14,826 (8) | stopped at 9 |
+| C | ebf562a, 46,911 LUT4, 81.6 % (`2026-12-21-2314-access-s1.md`) | free | 9,307 (12) | diverges, stopped at 19 |
+| D | C | IPv6 leaf in EBR row 46, IPv4 leaf in row 70 | 4,508 (14) | diverges |
+| E | C | as D, and the lookup's other 27 blocks spread along row 82 | 7,861 (15) | stopped while falling slowly |
+| F | C | as D, with the IPv4 leaf's second check group in row 82 | 2,267 (18) | diverges |
+
+Run B first failed in HeAP, which found no legal site for a LUT RAM cell:
+`flow/floorplan.py` joined every LUT RAM into one group through the
+packer's constant driver, so the group's vote put the lookup's LUT RAMs
+outside its region. The script now skips the constant drivers. HeAP then
+found no legal site for a downlink cell in the rest of the die at 83 %, and
+the static placer with the regions gave more overuse than no regions.
+
+Without constraints the placer puts both leaf stores in the two lowest EBR
+rows, so their block outputs, decoders and buffers share the lower left
+of the die with the rest of the lookup. Run C's map (iteration 12) shows
+it. The lookup carried 64 % of the overuse, the IPv6 leaf alone 35 %, and
+the queue manager's readers 25 %.
+
+![Congestion of run C at iteration 12](2026-12-21-2314-access-s1-congestion.png)
+
+Locking the leaves' blocks to rows 46, 70 and 82 (run F) cut the lowest
+overuse by three quarters. The lookup still carries 83 % of what is left,
+led by the IPv4 leaf's buffer and block outputs and the table window's
+TBL_DATA words, in the lower middle of the die (map at iteration 18).
+
+![Congestion of run F at iteration 18](2026-12-21-2330-access-ebr-rows-congestion.png)
+
+Layout F is committed as `constraints/ebr_access.txt` and applied by
+`flow/ebr_rows.py` in every access run of `make pnr`.
+
+## 3 Not Checked
+
+Every run is one seed. Runs A, B, D, E and F were made outside `make pnr` on
+copies of the tree, so they have no run record of their own, and their
+timing after placement is not given. The proxy's group figures move by a
+few hundred wires between placements of the same netlist.
