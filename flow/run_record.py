@@ -52,9 +52,13 @@ def pnr_outcome(folder, limit):
     clocks, usage = None, None
     if code in (124, 137):
         state = f"stopped at the wall-clock limit of {limit} s"
+    elif code in (130, 143):
+        state = f"stopped by a signal, exit status {code}"
     elif code != 0:
+        # the scripts' own progress lines in pnr.out are not errors
         errors = [line for line in log.splitlines() if line.startswith("ERROR")]
-        errors = errors or read(folder / "pnr.out").strip().splitlines()[-1:]
+        errors = errors or [line for line in read(folder / "pnr.out").strip().splitlines()
+                            if re.search(r"error|Error|Traceback", line)][-1:]
         state = "failed: " + (errors[0] if errors else f"exit status {code}")
     if (folder / "report.json").is_file() and code not in (124, 137):
         try:

@@ -40,6 +40,9 @@ The full-chip runs are given in the following table.
 | D | C | IPv6 leaf in EBR row 46, IPv4 leaf in row 70 | 4,508 (14) | diverges |
 | E | C | as D, and the lookup's other 27 blocks spread along row 82 | 7,861 (15) | stopped while falling slowly |
 | F | C | as D, with the IPv4 leaf's second check group in row 82 | 2,267 (18) | diverges |
+| G | 1df7f78, 46,888 LUT4, 81.5 % (`2026-12-22-0018-access-s1.md`) | as F | 2,971 (18) | diverges, stopped at 21 |
+| G2 | G, seed 2 | as F | 5,722 (13) | diverges, stopped at 17 |
+| H | G | as F, with the IPv6 leaf's groups 2 and 3 in row 22 | 270 (31) | diverges, 1,104 at 67, stopped |
 
 Run B first failed in HeAP, which found no legal site for a LUT RAM cell:
 `flow/floorplan.py` joined every LUT RAM into one group through the
@@ -63,12 +66,16 @@ TBL_DATA words, in the lower middle of the die (map at iteration 18).
 
 ![Congestion of run F at iteration 18](2026-12-21-2330-access-ebr-rows-congestion.png)
 
-Layout F is committed as `constraints/ebr_access.txt` and applied by
+Splitting the IPv6 leaf as well, so that each leaf's two halves sit in two
+rows and the four rows each hold one half (run H), took the minimum to 270
+overused wires at iteration 31, after which router2 again rose slowly.
+Layout H is committed as `constraints/ebr_access.txt` and applied by
 `flow/ebr_rows.py` in every access run of `make pnr`.
 
 ## 3 Not Checked
 
-Every run is one seed. Runs A, B, D, E and F were made outside `make pnr` on
+Runs A, B, D, E, F, G2 and H were made outside `make pnr` on
 copies of the tree, so they have no run record of their own, and their
-timing after placement is not given. The proxy's group figures move by a
+timing after placement is not given. Every layout but G was run on one
+seed only. The proxy's group figures move by a
 few hundred wires between placements of the same netlist.
