@@ -76,11 +76,13 @@ target, a failing test, a part not yet built or a listed weakness.
    store, which took the committed image from 20,436 to 9,307 overused
    wires. A floorplan region for the lookup at 60 % density, with the rest
    of the design outside it, gave more overuse than no region. Locking the
-   leaves' block RAMs to EBR rows 46, 70 and 82, so that they no longer
-   share the two lowest rows, took the minimum to 2,267 (iteration 18 on
-   the netlist of ebf562a), with the lookup still carrying 83 % of it. The
-   alternate router2 weights, the heap placer and router1 did no better in
-   earlier runs. Best figure: 2,267 overused wires.
+   leaves' block RAMs to EBR rows, each leaf split over two rows so that the
+   four rows hold one half each, took the minimum to between 63 and 2,215
+   on the netlist of 1df7f78, depending on the placement (63 at iteration
+   91 in the best run, whose last overuse sat in the IPv6 leaf's half in
+   row 46). No run has converged. The alternate router2 weights,
+   timing-driven routing turned off, the heap placer and router1 did no
+   better. Best figure: 63 overused wires.
 
 #. **Target: full-chip timing.** The transit image routed on seed 1 six
    times, with every clock below its target, as the following table shows

@@ -43,6 +43,11 @@ The full-chip runs are given in the following table.
 | G | 1df7f78, 46,888 LUT4, 81.5 % (`2026-12-22-0018-access-s1.md`) | as F | 2,971 (18) | diverges, stopped at 21 |
 | G2 | G, seed 2 | as F | 5,722 (13) | diverges, stopped at 17 |
 | H | G | as F, with the IPv6 leaf's groups 2 and 3 in row 22 | 270 (31) | diverges, 1,104 at 67, stopped |
+| H2 | G, seed 2 | as H | 2,215 (19) | stopped at 19 while falling |
+| H3, H4 | G, seeds 3 and 4 | as H | 1,303 (21), 1,287 (42) | diverge |
+| H5 | G, seed 1, `--router2-alt-weights` | as H | 5,579 (24) | stopped while falling slowly |
+| J | G, a second placement with H's settings, saved and routed alone | as H | 63 (91) | diverges, 2,261 at 146, stopped |
+| J2 | J's placement, routed with timing-driven routing off (`--no-tmdriv`) | as H | 166 (about 45) | stopped while oscillating |
 
 Run B first failed in HeAP, which found no legal site for a LUT RAM cell:
 `flow/floorplan.py` joined every LUT RAM into one group through the
@@ -69,6 +74,12 @@ TBL_DATA words, in the lower middle of the die (map at iteration 18).
 Splitting the IPv6 leaf as well, so that each leaf's two halves sit in two
 rows and the four rows each hold one half (run H), took the minimum to 270
 overused wires at iteration 31, after which router2 again rose slowly.
+Run J placed the same netlist again with the same seed and settings, wrote
+the placement and routed it alone; the static placer gave a different
+placement, and router2 reached 63 overused wires at iteration 91 before it
+rose again. Routing it with four threads and with one gave the same iterations.
+The last overuse sat in the IPv6 leaf's lower half in row 46 (its buffer,
+decoded rows, key and group-0 decoder) and in the ingress beside it.
 Layout H is committed as `constraints/ebr_access.txt` and applied by
 `flow/ebr_rows.py` in every access run of `make pnr`.
 
