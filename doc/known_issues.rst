@@ -77,12 +77,13 @@ target, a failing test, a part not yet built or a listed weakness.
    wires. A floorplan region for the lookup at 60 % density, with the rest
    of the design outside it, gave more overuse than no region. Locking the
    leaves' block RAMs to EBR rows, each leaf split over two rows so that the
-   four rows hold one half each, took the minimum to between 63 and 2,215
-   on the netlist of 1df7f78, depending on the placement (63 at iteration
-   91 in the best run, whose last overuse sat in the IPv6 leaf's half in
-   row 46). No run has converged. The alternate router2 weights,
+   four rows hold one half each, took the minimum to between 34 and 2,215
+   on the netlist of 1df7f78, depending on the seed and placement (34 at
+   iteration 100 on seed 5, 63 at iteration 91 on a placement of seed 1,
+   the last overuse in the IPv6 leaf's half in row 46). No run has
+   converged. The alternate router2 weights,
    timing-driven routing turned off, the heap placer and router1 did no
-   better. Best figure: 63 overused wires.
+   better. Best figure: 34 overused wires.
 
 #. **Target: full-chip timing.** The transit image routed on seed 1 six
    times, with every clock below its target, as the following table shows

@@ -96,7 +96,7 @@ reason and the run that shows it, is in `doc/known_issues.rst`.
 
 | Target | State |
 |---|---|
-| Access image routing | not met: router2 does not converge; best 63 overused wires with the leaves' block RAMs split over the four EBR rows, against 20,436 before this round (`runs/2026-12-21-2330-access-routing.md`) |
+| Access image routing | not met: router2 does not converge; best 34 overused wires (seed 5) with the leaves' block RAMs split over the four EBR rows, against 20,436 before this round (`runs/2026-12-21-2330-access-routing.md`) |
 | Every clock of the full chip | not met: the transit image routes with core_clk 56.6 MHz against 100, sram_clk 80.8 against 133.3, tx_sclk 87.8 and the worst rx_sclk 77.6 against 140.0 (`runs/2026-12-21-2308-transit-s1.md`) |
 | Queue manager | 62.3 / 60.7 MHz out of context against 133.3, 15.3k LUT4 against 7,000 (access) |
 | Access lookup | 107.8 MHz out of context against 133.3, 10.7k LUT4 within 12,000 |

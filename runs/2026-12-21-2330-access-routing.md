@@ -47,7 +47,9 @@ The full-chip runs are given in the following table.
 | H3, H4 | G, seeds 3 and 4 | as H | 1,303 (21), 1,287 (42) | diverge |
 | H5 | G, seed 1, `--router2-alt-weights` | as H | 5,579 (24) | stopped while falling slowly |
 | J | G, a second placement with H's settings, saved and routed alone | as H | 63 (91) | diverges, 2,261 at 146, stopped |
-| J2 | J's placement, routed with timing-driven routing off (`--no-tmdriv`) | as H | 166 (about 45) | stopped while oscillating |
+| J2 | J's placement, routed with timing-driven routing off (`--no-tmdriv`) | as H | 166 (about 45) | diverges, 4,285 at 84 |
+| L | G, seeds 5, 6 and 7 | as H | 34 (100), 1,105 (28), 1,555 (26) | diverge, seed 5 at 404 by 150 |
+| K | G | as H, with the IPv6 leaf's halves moved apart, row 46 at the left third and row 22 at the right third (a copy of `flow/ebr_rows.py` with those two modes) | 818 (32) | diverges |
 
 Run B first failed in HeAP, which found no legal site for a LUT RAM cell:
 `flow/floorplan.py` joined every LUT RAM into one group through the
@@ -79,14 +81,21 @@ the placement and routed it alone; the static placer gave a different
 placement, and router2 reached 63 overused wires at iteration 91 before it
 rose again. Routing it with four threads and with one gave the same iterations.
 The last overuse sat in the IPv6 leaf's lower half in row 46 (its buffer,
-decoded rows, key and group-0 decoder) and in the ingress beside it.
+decoded rows, key and group-0 decoder) and in the ingress beside it. Seed 5
+came closest, with 34 overused wires at iteration 100, 40 of whose 68
+overuse units were on the IPv6 leaf's nets (map below), before router2 rose
+again.
+
+![Congestion of seed 5 at iteration 100](2026-12-22-0130-access-s5-congestion.png)
 Layout H is committed as `constraints/ebr_access.txt` and applied by
 `flow/ebr_rows.py` in every access run of `make pnr`.
 
 ## 3 Not Checked
 
-Runs A, B, D, E, F, G2 and H were made outside `make pnr` on
+Every run but C and G was made outside `make pnr`, with its nextpnr options, on
 copies of the tree, so they have no run record of their own, and their
-timing after placement is not given. Every layout but G was run on one
-seed only. The proxy's group figures move by a
-few hundred wires between placements of the same netlist.
+timing after placement is not given. Layouts other than F and H were run
+on one seed only. The runs used two or three threads each, several side by
+side. The proxy's group figures move by a few hundred wires between
+placements of the same netlist, and the full-chip minimum moved from 34 to
+2,215 between seeds of one layout.

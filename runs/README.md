@@ -25,3 +25,4 @@ Other records in this folder are written by hand and say so.
 | `netlist-smoke.md` | Smoke case on the synthesized netlist |
 | `2026-12-21-1845-access-s1.md` | Router2 congestion maps of the access image, with `flow/heatmap_png.py` |
 | `2026-12-21-2330-access-routing.md` | Lookup congestion proxy, regions and EBR rows for the access image |
+| `2026-12-22-0018-access-s1.md` | Access image of 1df7f78 with the leaves in three EBR rows (stopped, diverging) |
