@@ -109,5 +109,5 @@ reason and the run that shows it, is in `doc/known_issues.rst`.
 | Fifth access class | not started |
 
 CI (`.ci/run`) runs the lint, unit tests, testbench and planted-fault checks
-beside the synthesis and pack of both images. It passed at commit 1df7f78 in
-9 min 49 s in a fresh clone with an empty HOME on the build machine.
+beside the synthesis and pack of both images. It passed at commit 857d103 in
+10 min 7 s in a fresh clone with an empty HOME on the build machine.
