@@ -48,7 +48,7 @@ The full-chip runs are given in the following table.
 | H5 | G, seed 1, `--router2-alt-weights` | as H | 5,579 (24) | stopped while falling slowly |
 | J | G, a second placement with H's settings, saved and routed alone | as H | 63 (91) | diverges, 2,261 at 146, stopped |
 | J2 | J's placement, routed with timing-driven routing off (`--no-tmdriv`) | as H | 166 (about 45) | diverges, 4,285 at 84 |
-| L | G, seeds 5 to 10 | as H | 34 (100), 1,105 (28), 1,555 (26), 1,591 (22), 456 (31), 127 (about 60) | diverge, seed 5 at 404 by 150 |
+| L | G, seeds 5 to 10 | as H | 34 (100), 1,105 (28), 1,555 (26), 1,591 (22), 456 (31), 127 (42) | diverge, seed 5 at 404 by 150 |
 | K | G | as H, with the IPv6 leaf's halves moved apart, row 46 at the left third and row 22 at the right third (a copy of `flow/ebr_rows.py` with those two modes) | 818 (32) | diverges |
 
 Run B first failed in HeAP, which found no legal site for a LUT RAM cell:
