@@ -262,9 +262,7 @@ target, a failing test, a part not yet built or a listed weakness.
    stands twice, in ``lookup_leaf.sv`` and ``lookup_table.sv``, differing
    in the write-back state and the corrected flag, and the request phase
    logic of ``lookup.sv`` and ``policer.sv`` is the same four-phase launch.
-   Each could be one parameterized cell. The queue-manager reader loads a
-   tail entry with the same six lines in its head read and in the background
-   refresh of a chained record.
+   Each could be one parameterized cell.
 
 #. **Not built: fifth access class.** The fifth class per beam that follows
    the first release has not been started.

@@ -565,14 +565,6 @@ module qm_reader #(
           tail_pending <= 1'b1;
         end
       end
-      if (tail_pending && tail_rvalid && state != R_HEAD) begin
-        tail_pending <= 1'b0;
-        tail_loaded  <= 1'b1;
-        tpage <= tail_rdata[87:74];
-        tword <= tail_rdata[73:68];
-        tfill <= tail_rdata[67:64];
-        tdata <= tail_rdata[63:0];
-      end
       desc_corrected     <= 1'b0;
       desc_uncorrectable <= 1'b0;
 
@@ -619,14 +611,6 @@ module qm_reader #(
             skip   <= head_rdata[76:73];
             hvalid <= head_rdata[72];
             hdata  <= head_rdata[71:0];
-          end
-          if (tail_rvalid) begin
-            tail_pending <= 1'b0;
-            tail_loaded  <= 1'b1;
-            tpage <= tail_rdata[87:74];
-            tword <= tail_rdata[73:68];
-            tfill <= tail_rdata[67:64];
-            tdata <= tail_rdata[63:0];
           end
           if (head_loaded && tail_loaded) state <= R_SETUP;
         end
@@ -844,6 +828,17 @@ module qm_reader #(
 
         default: state <= R_IDLE;
       endcase
+
+      // A tail entry, for R_HEAD or for the refresh of a chained record. It
+      // follows the state case, as the R_HEAD copy of it once did.
+      if (tail_rvalid && (tail_pending || state == R_HEAD)) begin
+        tail_pending <= 1'b0;
+        tail_loaded  <= 1'b1;
+        tpage <= tail_rdata[87:74];
+        tword <= tail_rdata[73:68];
+        tfill <= tail_rdata[67:64];
+        tdata <= tail_rdata[63:0];
+      end
 
       // next record of the same queue, with the byte counts rebased on the
       // end of the record just sent

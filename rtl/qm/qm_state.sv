@@ -178,6 +178,12 @@ module qm_state #(
               | ({QSTATE_W{fwd_prev1a}} & prev_state) | ({QSTATE_W{fwd_prev2_1a}} & prev2_state)
               | ({QSTATE_W{!(fwd_write1a || fwd_last1a || fwd_prev1a || fwd_prev2_1a)}} & st1_decoded);
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!$onehot0({fwd_write1a, fwd_last1a, fwd_prev1a, fwd_prev2_1a}))
+      $error("qm_state: more than one write stage forwards to S1a");
+`endif
+
   // --------------------------------------------------------------------------
   // S1b: idle time and decay shift
   // --------------------------------------------------------------------------
