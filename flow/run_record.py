@@ -112,6 +112,7 @@ def main():
     parser.add_argument("--floorplan", default="0")
     parser.add_argument("--limit", default="")
     parser.add_argument("--flags", default="", help="extra nextpnr options")
+    parser.add_argument("--settings", default="", help="nextpnr settings added to the netlist")
     parser.add_argument("--note", default="", help="paragraph on cause and fix")
     parser.add_argument("--patch", default="", help="replacement design files of a trial run")
     parser.add_argument("--runs", default="runs", help="folder of the run records")
@@ -141,10 +142,12 @@ def main():
         title = f"Place and Route, {args.variant.capitalize()} Variant, Seed {args.seed}"
         command = (f"make pnr VARIANT={args.variant} SEED={args.seed} PLACER={args.placer} "
                    f"PNR_ROUTER={args.router} FLOORPLAN={args.floorplan} PNR_LIMIT={args.limit}"
-                   + (f" PNR_FLAGS='{args.flags}'" if args.flags else ""))
+                   + (f" PNR_FLAGS='{args.flags}'" if args.flags else "")
+                   + f" PNR_SETTINGS='{args.settings}'")
         regions = "on" if args.floorplan == "1" else "off"
         body.append(f"nextpnr-ecp5 ran with the {args.placer} placer, {args.router} and floorplan regions {regions}. "
-                    f"Result: {state}" + (f", after {seconds} s." if seconds is not None else "."))
+                    + (f"Settings added to the netlist: {', '.join(args.settings.split())}. " if args.settings.split() else "")
+                    + f"Result: {state}" + (f", after {seconds} s." if seconds is not None else "."))
     else:
         title = f"Synthesis and Pack, {args.variant.capitalize()} Variant"
         command = f"make flow-pack VARIANT={args.variant} SYNTH_PROFILE={synth.name}"

@@ -27,6 +27,7 @@ ci: tools-check
 ci-checks:
 	$(MAKE) flow-lint
 	$(MAKE) pins-check
+	$(MAKE) flow-selftest
 	$(MAKE) model-test
 	$(MAKE) unit-test
 	set -o pipefail; $(MAKE) test 2>&1 | tee $(BUILD)/ci/test.log

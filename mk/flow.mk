@@ -114,13 +114,19 @@ PNR_ROUTER  ?= router2
 PNR_LIMIT   ?= 5400
 PNR_THREADS ?= 3
 PNR_FLAGS   ?=
+# nextpnr settings that have no command-line option, added to a copy of the
+# netlist by flow/pnr_settings.py. router2 searches each net only within its
+# bounding box and this margin, 3 tiles by default; with the access image's
+# congestion around the leaf stores the nets there need room to go round it.
+PNR_SETTINGS ?= router2/bbMargin/x=6 router2/bbMargin/y=6
 PNR_OUT      = $(FLOW_DIR)/pnr-s$(SEED)-$(PLACER)-fp$(FLOORPLAN)
 PNR_JSON     = $(FLOW_DIR)/full/router_top_synth.json
+PNR_NETLIST  = $(if $(strip $(PNR_SETTINGS)),$(PNR_OUT)/netlist.json,$(PNR_JSON))
 # A variant with a file constraints/ebr_<variant>.txt has block RAMs locked
 # to EBR rows before placement, unless the floorplan regions take the
 # pre-place script.
 EBR_SPEC    ?= $(wildcard constraints/ebr_$(VARIANT).txt)
-PNR_INPUTS   = $(PNR_JSON) $(LPF) flow/floorplan.py flow/ebr_rows.py $(EBR_SPEC)
+PNR_INPUTS   = $(PNR_JSON) $(LPF) flow/floorplan.py flow/ebr_rows.py flow/pnr_settings.py $(EBR_SPEC)
 PNR_REGIONS  = $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py --post-route flow/floorplan.py,\
                  $(if $(EBR_SPEC),--pre-place flow/ebr_rows.py))
 RUN_RECORDS ?= runs
@@ -132,16 +138,17 @@ flow-pnr:
 	  { echo "pnr: FLOORPLAN=1 needs PLACER=heap, the static placer does not keep cells in their regions"; exit 1; }
 	@$(MAKE) --no-print-directory flow-pack SYNTH_PROFILE=full || \
 	  { $(RECORD) --seed none; exit 1; }
-	@if $(STAMP) check $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(EBR_SPEC) $(PNR_FLAGS)" -- $(PNR_INPUTS); then \
+	@if $(STAMP) check $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(EBR_SPEC) $(PNR_FLAGS) $(PNR_SETTINGS)" -- $(PNR_INPUTS); then \
 	  echo "pnr $(VARIANT) seed $(SEED): inputs unchanged, $(PNR_OUT) kept"; \
 	else \
 	  rm -rf $(PNR_OUT) && mkdir -p $(PNR_OUT) && \
 	  cp $(FLOW_DIR)/full/router_top_synth.stat.txt $(FLOW_DIR)/full/synth.seconds \
 	    $(FLOW_DIR)/full/synth.stamp $(PNR_OUT)/ && \
+	  { [ -z "$(strip $(PNR_SETTINGS))" ] || python3 flow/pnr_settings.py $(PNR_JSON) $(PNR_NETLIST) $(PNR_SETTINGS); } && \
 	  echo "pnr $(VARIANT) seed $(SEED) $(PLACER) floorplan $(FLOORPLAN): limit $(PNR_LIMIT) s, log $(PNR_OUT)/pnr.log"; \
 	  start=$$(date +%s); \
 	  timeout --kill-after=60 $(PNR_LIMIT) \
-	    env EBR_SPEC=$(EBR_SPEC) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(PNR_JSON) --lpf $(LPF) $(PNR_REGIONS) \
+	    env EBR_SPEC=$(EBR_SPEC) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(PNR_NETLIST) --lpf $(LPF) $(PNR_REGIONS) \
 	      --placer $(PLACER) --router $(PNR_ROUTER) --seed $(SEED) --threads $(PNR_THREADS) $(PNR_FLAGS) \
 	      --report $(PNR_OUT)/report.json --placed-svg $(PNR_OUT)/placed.svg \
 	      --textcfg $(PNR_OUT)/router_top.config --log $(PNR_OUT)/pnr.log -q \
@@ -152,9 +159,10 @@ flow-pnr:
 	    python3 flow/svg_png.py $(PNR_OUT)/placed.svg $(PNR_OUT)/placed.png 480; \
 	  fi; \
 	  $(RECORD) --pnr $(PNR_OUT) --seed $(SEED) --placer $(PLACER) --router $(PNR_ROUTER) \
-	    --floorplan $(FLOORPLAN) --limit $(PNR_LIMIT) --flags "$(PNR_FLAGS)"; \
+	    --floorplan $(FLOORPLAN) --limit $(PNR_LIMIT) --flags "$(PNR_FLAGS)" --settings "$(PNR_SETTINGS)"; \
+	  rm -f $(PNR_OUT)/netlist.json; \
 	  [ $$status -ne 0 ] || \
-	    $(STAMP) write $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(EBR_SPEC) $(PNR_FLAGS)" -- $(PNR_INPUTS); \
+	    $(STAMP) write $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(EBR_SPEC) $(PNR_FLAGS) $(PNR_SETTINGS)" -- $(PNR_INPUTS); \
 	fi
 	@set -o pipefail; python3 flow/report.py $(PNR_OUT)/report.json $(PNR_OUT)/pnr.log \
 	  --variant $(VARIANT) | tee $(PNR_OUT)/summary.txt
@@ -214,6 +222,7 @@ flow-ooc:
 # ----------------------------------------------------------------------------
 flow-selftest:
 	python3 flow/stamp.py --self-test
+	python3 flow/pnr_settings.py --self-test
 	python3 flow/report.py --self-test
 	python3 flow/release_check.py --self-test
 	python3 scripts/gen_pins.py --check --self-test
