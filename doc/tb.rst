@@ -157,6 +157,11 @@ Allocation held back       While the free chain holds one page, a page allocatio
                            next cycle.
 Resets and ``enq_ready``   Reset inputs of units and the queue manager's
                            ``enq_ready`` are forced, as in the reset cases.
+Head entries of reader 0   The head RAM writes and reads of the downlink 0 reader
+                           and its read bursts are watched. Each valid entry is
+                           compared with the SRAM word it names, and the entries
+                           written after a read-ahead and read back are counted
+                           by offset.
 =========================  ==========================================================
 
 3 Cases
@@ -177,12 +182,10 @@ that passes is reported as an unexpected pass and counted as failed, and so
 is a listed case that is not in the case list, so the list follows the
 faults it names.
 
-The latest run of the set gave 42 passed and 7 failed, with no known
-misses, in 7 min 16 s on three cores. Each failure (``ipv6_mix``,
-``mpls_mix``, ``stall_credit``, and ``label_like_ipv4`` and ``strict_weighted``
-in both variants) is a downlink frame that differs from the model with the
-downlink rewrite then in the tree, and two of them were run again with the
-previous rewrite and passed. The cases are listed below.
+The latest run of the set, with both variants built on two jobs each and
+three cases at a time, gave 52 passed and 0 failed, with one known miss
+(``transit_d1_reserved_count``), in 6 min 20 s including the build. The
+cases are listed below.
 
 =====================  =========================================================
 Case                   Stimulus and pass condition
@@ -239,9 +242,10 @@ Case                   Stimulus and pass condition
 =====================  =========================================================
 
 The cases below come from the counterexamples of the Murphi models, from the
-reset rules of the specification and from the TABLE_ERROR path. Each of them
-was also run once against a copy of the design with the fault named in the
-source column planted, and failed there.
+reset rules of the specification, from the TABLE_ERROR path and from two
+listed weaknesses of the queue manager. Each of them, except
+``transit_d1_reserved_count``, was also run once against a copy of the design
+with the fault named in the source column planted, and failed there.
 
 ==============================  ====================================================  ===================
 Case                            Stimulus and pass condition                           Source
@@ -291,7 +295,61 @@ Case                            Stimulus and pass condition                     
                                 at the first cycle it allows and leaves intact. The
                                 credit line of uplink 1 is silent through its reset,
                                 and the traffic after every reset is forwarded
+``head_after_read_ahead``       Route 1 moves to beam 1, so downlink 0 turns between  ``HEAD_WORD``,
+                                queues 0 and 8 on every packet. 27 records per queue  ``HEAD_OFFSET``
+                                come from four uplinks, sized so that the head
+                                offset steps by 4 and 5 bytes. Every packet leaves
+                                intact and in order per queue, every valid head
+                                entry holds the SRAM word it names, and at every
+                                offset 0 to 8 a head entry written after a
+                                read-ahead is read back by the next record of its
+                                queue, once at least with the word after the head
+                                read ahead and dropped
+``transit_d1_reserved``         Transit. Labels 100 and 101 pop like 102, so          ``D1_UNCHECKED``
+                                downlinks 0 to 2 each hold one IPv4 record behind
+                                7,000 bytes on its beam. Its D1 is rewritten in the
+                                SRAM models with reserved bits [3:2] of 1, 2 and 3
+                                and matching check bits. No such record is
+                                forwarded, its queue is flushed, its downlink sends
+                                K_SOF and K_ABORT and counts one abort, no
+                                sent-count repair follows, and later traffic on
+                                every beam is forwarded
+``transit_d1_reserved_count``   The same, and DESC_ECC then reads 3 uncorrectable     Queue Manager
+                                and 0 corrected, as the Queue Manager chapter gives   chapter, section 8
+                                for a descriptor error
 ==============================  ====================================================  ===================
+
+The planted faults of the queue-manager cases are listed in the following
+table. Each was made in ``qm_reader.sv`` of a copy of ``rtl/`` outside the
+repository and built with ``make tb-build TB_RTL_DIR=<copy>``, and the case
+was run on it with seed 1. On the committed RTL both cases pass in every
+variant that runs them, with seeds 1 to 3.
+
+================  ==========================================  =======  ======  ============================================
+Fault             Change                                      Variant  Errors  First errors
+================  ==========================================  =======  ======  ============================================
+``HEAD_WORD``     The head word index is written as the last  Access   37      Head entries at offsets 6 and 7 name the
+                  word fetched, one word late whenever a                       word after the one they hold, and a dequeue
+                  read-ahead word is in the window                             gives 67 bytes where the model gives 220
+``HEAD_WORD``     The same                                    Transit  30      A head entry at offset 8 names the wrong
+                                                                               word, and a dequeue gives 1,284 bytes
+                                                                               against 67
+``HEAD_OFFSET``   The head offset is written one byte high    Access   9       A dequeue gives 73 bytes against 220, and
+                  whenever a read-ahead word is in the                         later arrivals are dropped as DOWN behind
+                  window                                                       the flush that follows
+``HEAD_OFFSET``   The same                                    Transit  31      A head entry with offset 9, then arrivals
+                                                                               dropped as DOWN
+``D1_UNCHECKED``  The D1 reserved-bit test is removed, so     Transit  12      All three records are forwarded, with no
+                  such a D1 is read as an extended                             flush and no abort
+                  descriptor
+================  ==========================================  =======  ======  ============================================
+
+The other 47 cases of the CI list, the link self-test aside, all pass on the
+``HEAD_WORD`` and ``HEAD_OFFSET`` copies, so only ``head_after_read_ahead``
+catches those faults. The
+coverage count of that case was checked on a copy of the testbench whose
+records are all multiples of 9 bytes, where it failed with 8 of 9 offsets
+uncovered and no dropped word.
 
 The link models are also checked against each other (``link_selftest``), once
 clean and once with one planted CRC error, which must fail.
@@ -373,3 +431,9 @@ pages, so the account stays at two or more, and the chain holds the account
 and the pages still owed to admitted records. Setup and hold on the SRAM
 and LVDS pins are left to static timing. The SRAM models place the read data
 with the budget's nominal board delays but do not vary them over the corners.
+
+The reference model charges a record that ends with ``desc_err`` to its
+beam, while the router charges nothing, so ``transit_d1_reserved`` holds
+each beam only once and keeps the traffic after it well inside the beam's
+credit. A second hold of the same beam gave schedule mismatches against the
+model from the first decision that met the credit limit.

@@ -952,6 +952,9 @@
       "modulator_loss_long_write": case_modulator_loss_long_write();
       "table_error":              case_table_error();
       "reset_first_access":       case_reset_first_access();
+      "head_after_read_ahead":    case_head_after_read_ahead();
+      "transit_d1_reserved":      case_transit_d1_reserved();
+      "transit_d1_reserved_count": case_transit_d1_reserved_count();
       default: tb_error($sformatf("no case named %s", name));
     endcase
   endtask

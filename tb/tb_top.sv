@@ -147,6 +147,7 @@ module tb_top;
     `include "tb_setup.svh"
     `include "tb_cases.svh"
     `include "tb_cases_faults.svh"
+    `include "tb_cases_records.svh"
   endclass
 
   // --------------------------------------------------------------------------
