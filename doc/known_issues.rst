@@ -36,7 +36,7 @@ Access full-chip runs            ``make pnr VARIANT=access SEED=1`` and ``SEED=2
                                  ``…-1725-access-s2.md``, ``…-1816-access-s1.md``,
                                  ``…-2314-access-s1.md``), and the trials of
                                  ``runs/2026-12-21-2330-access-routing.md``
-CI case run                      ``make test``, the 49 cases of ``tests/cases/ci.list``
+CI case run                      ``make test``, the 53 cases of ``tests/cases/ci.list``
 Full-rate runs                   ``make test-full``, ``tests/cases/full.list``
                                  (``runs/full-rate.md``)
 Coverage run                     ``make coverage`` (``runs/coverage.md``)
@@ -49,7 +49,7 @@ The checks that passed in their last runs are listed in the following table.
 ===========================  ==================================================================
 Check                        Result
 ===========================  ==================================================================
-``make test``                49 passed, 0 failed, 0 known misses (the known-miss list is empty)
+``make test``                53 passed, 0 failed, 0 known misses (the known-miss list is empty)
 ``make model-test``          29 passed
 ``make unit-test``           5 passed
 ``make model``               Both Murphi models pass and every broken variant fails
@@ -135,19 +135,14 @@ target, a failing test, a part not yet built or a listed weakness.
    since one engine at 100 MHz has 11.6 cycles per record at 8.6 M records/s,
    and it has not been made. Out-of-context run.
 
-#. **Weakness: head entry after a read-ahead.** The reader now reads four
-   bytes past a record and continues with the next record of the same queue
-   from its window. No CI case reads back a head entry written after such a
-   read-ahead once the port has served another queue, so a wrong head index
-   passed every case. A simulation cross-check outside the repository
-   compared 1,475 head writes in 47 cases (162 with a read-ahead word) with
-   the addresses of their words and found no mismatch, and it failed on a
-   faulty copy. A testbench case for this sequence is needed.
-
-#. **Weakness: descriptor reserved bits.** A transit D1 whose reserved bits
-   [3:2] are set now ends the record with an error, as intended (the check
-   had been overridden by the next state assignment). No case drives such a
-   descriptor.
+#. **Weakness: reference model charge after a descriptor error.** The
+   model charges a record's length to its beam's sent count and deficit
+   when the record is scheduled, and its flush does not take the charge
+   back when the record ends with ``desc_err``, although the specification
+   charges such a packet nothing and the scheduler charges at the start of
+   the frame. A second descriptor error on one beam therefore leaves the
+   model short of credit. The case ``transit_d1_reserved`` holds each beam
+   only once to stay clear of it. CI case run.
 
 #. **Target: lookup** ``core_clk``, **access**. 107.75 MHz on seed 1
    against 133.33 MHz (seed 2 not run since the IPv4 walk change). The

@@ -183,8 +183,7 @@ is a listed case that is not in the case list, so the list follows the
 faults it names.
 
 The latest run of the set, with both variants built on two jobs each and
-three cases at a time, gave 52 passed and 0 failed, with one known miss
-(``transit_d1_reserved_count``), in 6 min 20 s including the build. The
+three cases at a time, gave 53 passed, 0 failed and no known miss. The
 cases are listed below.
 
 =====================  =========================================================
@@ -246,6 +245,9 @@ reset rules of the specification, from the TABLE_ERROR path and from two
 listed weaknesses of the queue manager. Each of them, except
 ``transit_d1_reserved_count``, was also run once against a copy of the design
 with the fault named in the source column planted, and failed there.
+``transit_d1_reserved_count`` failed on the reader as first committed, which
+counted only uncorrectable code words in DESC_ECC, and passes since the reader
+counts every descriptor error.
 
 ==============================  ====================================================  ===================
 Case                            Stimulus and pass condition                           Source

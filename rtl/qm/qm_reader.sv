@@ -229,6 +229,15 @@ module qm_reader #(
     .data (transit_data), .corrected (transit_corr), .uncorrectable (transit_uncorr)
   );
 
+  // a descriptor error is any word the record cannot follow, and DESC_ECC
+  // counts every one of them, not only the uncorrectable code words
+  logic access_bad, transit_bad, transit_length_bad;
+
+  assign access_bad         = access_uncorr || access_data[10:0] == '0 || access_data[10:0] > 11'(MTU_IN);
+  assign transit_length_bad = transit_uncorr || transit_data == '0 || transit_data > 11'(MTU_IN);
+  assign transit_bad        = (transit_data[10:4] == 7'h7F && !desc_step)
+                              ? transit_uncorr || transit_data[3:2] != 2'b00 : transit_length_bad;
+
   logic [10:0] length;
   logic [1:0]  proto;
   logic        push;
@@ -710,7 +719,7 @@ module qm_reader #(
           if (avail >= (((VARIANT == ACCESS) || desc_step) ? 5'd4 : 5'd2)) begin
             if (VARIANT == ACCESS) begin
               desc_corrected     <= access_corr;
-              desc_uncorrectable <= access_uncorr;
+              desc_uncorrectable <= access_bad;
               length    <= access_data[10:0];
               nh        <= access_data[22:11];
               push      <= access_data[23];
@@ -719,11 +728,10 @@ module qm_reader #(
               desc_size <= 3'd4;
               need_end  <= need_end + 12'(access_data[10:0]);
               look_ahead <= 1'b1;
-              state     <= (access_uncorr || access_data[10:0] == '0
-                            || access_data[10:0] > 11'(MTU_IN)) ? R_ERROR : R_DEQ_PREP;
+              state     <= access_bad ? R_ERROR : R_DEQ_PREP;
             end else if (!desc_step) begin
               desc_corrected     <= transit_corr;
-              desc_uncorrectable <= transit_uncorr;
+              desc_uncorrectable <= transit_bad;
               push <= 1'b0;
               nh   <= '0;
               if (transit_uncorr) begin
@@ -733,8 +741,7 @@ module qm_reader #(
                 desc_step   <= 1'b1;
                 need_end    <= need_end + 12'd2;
                 after_fetch <= R_DESC;
-                state       <= (transit_data[3:2] != 2'b00) ? R_ERROR
-                             : (avail >= 5'd4) ? R_DESC : R_FETCH;
+                state       <= transit_bad ? R_ERROR : (avail >= 5'd4) ? R_DESC : R_FETCH;
               end else begin
                 proto     <= PROTO_MPLS;
                 length    <= transit_data;
@@ -742,18 +749,17 @@ module qm_reader #(
                 desc_size <= 3'd2;
                 need_end  <= need_end + 12'(transit_data);
                 look_ahead <= 1'b1;
-                state     <= (transit_data == '0 || transit_data > 11'(MTU_IN)) ? R_ERROR : R_DEQ_PREP;
+                state     <= transit_bad ? R_ERROR : R_DEQ_PREP;
               end
             end else begin
               desc_corrected     <= transit_corr;
-              desc_uncorrectable <= transit_uncorr;
+              desc_uncorrectable <= transit_bad;
               length    <= transit_data;
               desc_take <= 1'b1;
               desc_size <= 3'd4;
               need_end  <= need_end + 12'(transit_data);
               look_ahead <= 1'b1;
-              state     <= (transit_uncorr || transit_data == '0 || transit_data > 11'(MTU_IN))
-                           ? R_ERROR : R_DEQ_PREP;
+              state     <= transit_bad ? R_ERROR : R_DEQ_PREP;
             end
           end
 
