@@ -85,7 +85,7 @@ $(QM_BUILD)/qm_v1_s%.log: $(QM_BUILD)/qm_v1.json $(QM_BUILD)/clocks_qm.py
 # SRAM controller uses plain registers and turns the data tristates into logic.
 $(QM_BUILD)/sram_ctrl_ooc.json: $(SRAM_COMMON) $(SRAM_RTL)
 	mkdir -p $(QM_BUILD)
-	yosys -q -l $(QM_BUILD)/synth_sram_ooc.log -p "$(QM_SLANG) -U SYNTHESIS $(SRAM_COMMON) $(SRAM_RTL) --top sram_ctrl; \
+	yosys -q -l $(QM_BUILD)/synth_sram_ooc.log -p "$(QM_SLANG) -U SYNTHESIS -D NO_SIM_CHECKS $(SRAM_COMMON) $(SRAM_RTL) --top sram_ctrl; \
 	  hierarchy -top sram_ctrl; proc; flatten; tribuf -formal; \
 	  synth_ecp5 -nowidelut -top sram_ctrl -json $@"
 

@@ -37,7 +37,7 @@ sram-ooc-synth: $(SRAM_BUILD)/ooc/sram_ctrl.json
 
 $(SRAM_BUILD)/ooc/sram_ctrl.json: $(SRAM_UNIT_COMMON) $(SRAM_UNIT_RTL)
 	mkdir -p $(SRAM_BUILD)/ooc
-	yosys -q -l $(SRAM_BUILD)/ooc/synth.log -p "read_slang -U SYNTHESIS $(SRAM_UNIT_COMMON) $(SRAM_UNIT_RTL) --top sram_ctrl; \
+	yosys -q -l $(SRAM_BUILD)/ooc/synth.log -p "read_slang -U SYNTHESIS -D NO_SIM_CHECKS $(SRAM_UNIT_COMMON) $(SRAM_UNIT_RTL) --top sram_ctrl; \
 	  hierarchy -top sram_ctrl; proc; flatten; tribuf -formal; \
 	  synth_ecp5 -nowidelut -top sram_ctrl -json $@; tee -o $(SRAM_BUILD)/ooc/sram_ctrl_stat.txt stat"
 

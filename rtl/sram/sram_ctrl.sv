@@ -153,11 +153,15 @@ module sram_ctrl #(
     .rd_far_down (rdf_rd_far_down)
   );
 
+  // The timing netlist is read without SYNTHESIS to get plain registers in
+  // place of the I/O cells, and NO_SIM_CHECKS keeps this check out of it.
 `ifndef SYNTHESIS
+`ifndef NO_SIM_CHECKS
   // the bound on outstanding reads is the only guard of this FIFO
   always_ff @(posedge sram_clk)
     if (rdf_wr_en && rdf_full)
       $error("sram_ctrl: read data with the read-data FIFO full");
+`endif
 `endif
 
   // The queue manager drains read data every cycle, so the core side never
