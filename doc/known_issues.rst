@@ -54,7 +54,7 @@ Check                        Result
 ``make unit-test``           5 passed
 ``make model``               Both Murphi models pass and every broken variant fails
 ``make tb-fourstate``        Both variants, 1,200 samples of 80 control outputs, none unknown
-``make coverage``            92.28 % of RTL lines on 5eda54c, 93.68 % on the reworked tree
+``make coverage``            93.86 % of RTL lines on 48fd5a5
 ``make tb-netlist``          Smoke case passes on the synthesized access netlist
 ``make test-full``           Both variants at 48 bytes and access at 49 bytes, every packet
                              delivered at 800 Mb/s
@@ -144,8 +144,8 @@ target, a failing test, a part not yet built or a listed weakness.
    model short of credit. The case ``transit_d1_reserved`` holds each beam
    only once to stay clear of it. CI case run.
 
-#. **Target: lookup** ``core_clk``, **access**. 107.75 MHz on seed 1
-   against 133.33 MHz (seed 2 not run since the IPv4 walk change). The
+#. **Target: lookup** ``core_clk``, **access**. 107.75 / 106.13 MHz on
+   seeds 1 / 2 against 133.33 MHz (seed 2 at commit 60495d7). The
    limiting path runs from the IPv4 node store's word through its decoder
    and the shared compare of levels 8 to 10 into the node register
    (9.28 ns, 6.18 ns of it routing); before that change both seeds were

@@ -12,33 +12,55 @@ merged file has a line that does not parse.
 
 ## 1 Result
 
-Two runs were made. The first was on commit 5eda54c with no file under `rtl/`
-or `tb/` modified, using `make coverage BUILD=build/measure
+Four runs were made. The first was on commit 5eda54c with no file under
+`rtl/` or `tb/` modified, using `make coverage BUILD=build/measure
 COV_BUILD_JOBS=1` (cases three at a time). The second used the same command
 on the work tree at that commit about an hour later, when 17 files under
 `rtl/` and several testbench files had been changed and the CI list had grown
-to 47 cases. Its build read the copy of `rtl/` taken at its start. The
-figures of both runs are listed below.
+to 47 cases. Its build read the copy of `rtl/` taken at its start. The third
+ran on commit 60495d7 in a fresh clone, using `make coverage
+BUILD=build/s5measure/clean COV_BUILD_JOBS=1`, over the 47 cases of the CI
+list without the link self-test. The fourth ran on commit 48fd5a5 in a fresh
+clone, using `make coverage BUILD=build/s5measure/h2 COV_BUILD_JOBS=1
+COV_JOBS=2` (cases two at a time), over 51 cases. The figures of the four
+runs are listed below.
 
-| Figure | Commit 5eda54c | Work tree |
-|---|---:|---:|
-| Cases passed, failed, known misses | 35, 0, 0 | 44, 1, 2 |
-| Data files merged | 35 | 47 |
-| RTL lines with a coverage point | 4,806 | 4,888 |
-| Lines covered | 4,435 | 4,579 |
-| Line coverage | 92.28 % | 93.68 % |
-| Target | 90 % | 90 % |
-| Wall clock | 7 min 40 s | 12 min 28 s |
+| Figure | Commit 5eda54c | Work tree | Commit 60495d7 | Commit 48fd5a5 |
+|---|---:|---:|---:|---:|
+| Cases passed, failed, known misses | 35, 0, 0 | 44, 1, 2 | 47, 0, 0 | 51, 0, 0 |
+| Data files merged | 35 | 47 | 47 | 51 |
+| RTL lines with a coverage point | 4,806 | 4,888 | 5,117 | 5,115 |
+| Lines covered | 4,435 | 4,579 | 4,798 | 4,801 |
+| Line coverage | 92.28 % | 93.68 % | 93.77 % | 93.86 % |
+| Target | 90 % | 90 % | 90 % | 90 % |
+| Wall clock | 7 min 40 s | 12 min 28 s | 6 min 14 s | 10 min 47 s |
 
 The failed case of the second run was `access/reset_tx` (6 expected packets
 never left a downlink), on design files then under change. Its coverage data
-was merged with the rest.
+was merged with the rest. The third and fourth runs ended with
 
-Both figures meet the target. The ten files with the lowest coverage on
-commit 5eda54c are listed below, with what their uncovered lines do. On the
-work tree `lookup_ffnodes.sv` had been removed, `host.sv` rose to 94.7 % and
+```
+PASS coverage: 93.77% of 5117 RTL lines covered (4798 lines), target 90%
+PASS coverage: 93.86% of 5115 RTL lines covered (4801 lines), target 90%
+```
+
+A run of the same target started a few minutes earlier in the working
+tree took the design files of 60495d7 unchanged, but testbench files and a
+case list that were then being changed (51 cases, with
+`transit/transit_d1_reserved_count` as a known miss). It reached 93.86 %
+(4,803 lines) and is not counted as a figure of the commit.
+
+Every figure meets the target, and the latest is 93.86 % on 48fd5a5, against
+93.68 % before these runs. The ten files with the lowest coverage on commit
+5eda54c are listed below, with what their uncovered lines do. On the work tree
+`lookup_ffnodes.sv` had been removed, `host.sv` rose to 94.7 % and
 `qm_link.sv` to 89.1 %, and `policer.sv` (90.8 %) and `lookup_leaf.sv`
-(91.7 %) entered the ten lowest.
+(91.7 %) entered the ten lowest. On 60495d7 the ten lowest are
+`secded_correct.sv` and `secded_enc.sv` (0.0 %), `ingress_output.sv`
+(80.3 %), `qm.sv` (87.9 %), `qm_shared_ram.sv` and `router_top.sv`
+(88.9 %), `qm_link.sv` (89.4 %), `policer.sv` (90.8 %), `lookup_leaf.sv`
+(91.4 %) and `ingress.sv` (92.4 %), and the same ten on 48fd5a5. Their
+uncovered lines were not traced again.
 
 | File | Lines | Covered | Coverage | Uncovered lines |
 |---|---:|---:|---:|---|
@@ -58,14 +80,17 @@ reads, injection, several shell registers) and to scrub write-backs, which
 need a single-bit upset in a table RAM. The SECDED mask functions are counted
 as uncovered because Verilator places a coverage point in a constant function
 that never runs in simulation. They were kept in the figure, so it is a lower
-bound.
+bound. On 60495d7 the decoder's mask functions sit in `secded_correct.sv`,
+which takes over the 0.0 % of `secded_dec.sv`.
 
 Verilator places line coverage points in procedural code only, so
 continuous assignments are not in the figure. Six design files carry no
 coverage point at all. `router_pkg.sv`, `ingress_pkg.sv` and `router_core.sv`
 hold only declarations and connections, `sram_clkout.sv` has only continuous
 assignments in simulation, `lookup_dp16kd.sv` only declares the block RAM cell
-for synthesis, and `sync_pulse.sv` is instantiated nowhere.
+for synthesis, and `sync_pulse.sv` is instantiated nowhere. On 60495d7
+`secded_dec.sv` joins them, because it now holds only instances and
+continuous assignments.
 
 ## 2 Parser Check
 
@@ -74,7 +99,8 @@ report script five inputs from `tests/cases/coverage/` and one missing file.
 Data cut inside its last record, data with no design file and a missing file
 must end with exit status 2, data at 66.67 % must be reported with its figure
 and exit status 1, and data at exactly 90 % must pass. The check was seen to
-fail on two planted faults in copies of the script.
+fail on two planted faults in copies of the script, and it passed again at
+the start of the run on 60495d7.
 
 | Script | Result |
 |---|---|

@@ -7,7 +7,9 @@ primitive models. Every control output (80 bits) is sampled at 40 MHz from
 bit. Both variants were run on commit 5eda54c with no design file modified,
 and again on the work tree at that commit, in which several files of the
 lookup, queue manager and SRAM controller had been changed. Each run took
-3 to 5 minutes.
+3 to 5 minutes. Both variants were run again on commit 60495d7 with no file
+modified, in 6 min 41 s for the two, and on commit 48fd5a5 in a fresh clone,
+in 2 min 50 s.
 
 ## 1 Results
 
@@ -15,7 +17,7 @@ The runs are listed below. The block RAM column says which model of DP16KD the
 run used. The first three access runs took the Yosys declaration, which has no
 body, so the outputs of the block RAMs that the access lookup instantiates (78
 at the commit, 83 on the work tree) were left floating. Those runs are kept
-for the record, and the last two access runs with the model in
+for the record, and the later access runs with the model in
 `sim/primitives/DP16KD.v` replace them. The elaborated transit design
 instantiates no DP16KD.
 
@@ -27,18 +29,27 @@ instantiates no DP16KD.
 | transit | work tree | none | 1,200 | 0 | pass |
 | access | commit 5eda54c | `sim/primitives/DP16KD.v` | 1,200 | 0 | pass |
 | access | work tree | `sim/primitives/DP16KD.v` | 1,200 | 0 | pass |
+| access | commit 60495d7 | `sim/primitives/DP16KD.v` | 1,200 | 0 | pass |
+| transit | commit 60495d7 | none | 1,200 | 0 | pass |
+| access | commit 48fd5a5 | `sim/primitives/DP16KD.v` | 1,200 | 0 | pass |
+| transit | commit 48fd5a5 | none | 1,200 | 0 | pass |
 
 The commands were `make tb-fourstate TB_VARIANTS=<variant> BUILD=build/measure`
 on the work tree, and the same with `TB_RTL_DIR` set to a copy of `rtl/` at
-commit 5eda54c for the committed sources. Each passing run ends with this
-line:
+commit 5eda54c for the committed sources. The runs of 60495d7 used
+`make tb-fourstate BUILD=build/s5measure`, which runs both variants in turn,
+and those of 48fd5a5 the same with `BUILD=build/s5measure/h2`. At both
+commits the elaborated access design holds 83 DP16KD and the transit design
+none, and each holds 216 I/O register flops. Each passing run ends
+with this line:
 
 ```
 PASS fourstate: 1200 samples of 80 control outputs, none unknown from 10 us after reset
 ```
 
 No unknown control output was seen in either variant, so no cause had to be
-traced.
+traced. The figure of 60495d7 and 48fd5a5 is that of the work tree before
+them, 0 unknown samples of 1,200 per variant.
 
 ## 2 Failure and Fix
 
@@ -71,6 +82,8 @@ through the same testbench:
 12238000 unknown: irq_n x miso 0 up_credit 0000 dn_clk 0000 dn_data 0000/0000 sram_a 00000 0110 sram_b 00000 0110
 FAIL fourstate: 1200 samples with an unknown control output
 ```
+
+This check was not repeated at 60495d7 or 48fd5a5.
 
 ## 4 Not Covered
 

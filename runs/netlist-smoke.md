@@ -5,24 +5,34 @@ modified, was synthesized with the fast profile and the `smoke` case was run
 on the netlist in Verilator 5.046. The case writes the routes and labels over
 SPI, sends 16 IPv4 and labelled packets of 48 to 200 bytes, four through each
 uplink, and passes when every packet leaves its downlink intact. A netlist has no
-observation signals, so only the link-level checks apply.
+observation signals, so only the link-level checks apply. The case was run
+again on the access netlists of commits 60495d7 and 48fd5a5, made with the
+full script.
 
 ## 1 Synthesis
 
 `make flow-synth VARIANT=access BUILD=build/measure` ran for 802 s. The
 synthesis script already writes the Verilog netlist beside the JSON
 (`router_top_synth.v`, 1,298,884 lines), so nothing was added to the flow.
-The cell counts are listed below.
 
-| Cell | Count |
-|---|---:|
-| LUT4 | 56,893 |
-| TRELLIS_FF | 41,442 |
-| CCU2C | 5,958 |
-| TRELLIS_DPR16X4 | 954 |
-| DP16KD | 185 |
-| MULT18X18D | 4 |
-| TRELLIS_IO | 72 |
+The netlist of 60495d7 came from `make flow-synth VARIANT=access
+SYNTH_PROFILE=full` (608 s, 1,181,637 lines), run in a build folder of its
+own. Its input stamp was checked with `flow/stamp.py check` against the design
+files and flow scripts of 60495d7 and matched, so it was not synthesized
+again. The netlist of 48fd5a5 was synthesized in a fresh clone with
+`make flow-synth VARIANT=access SYNTH_PROFILE=full BUILD=build/s5measure/h2`
+(592 s, 1,180,067 lines). The cell counts of the three netlists are listed
+below.
+
+| Cell | 5eda54c, fast | 60495d7, full | 48fd5a5, full |
+|---|---:|---:|---:|
+| LUT4 | 56,893 | 46,570 | 46,444 |
+| TRELLIS_FF | 41,442 | 40,720 | 40,720 |
+| CCU2C | 5,958 | 5,756 | 5,750 |
+| TRELLIS_DPR16X4 | 954 | 1,063 | 1,063 |
+| DP16KD | 185 | 190 | 190 |
+| MULT18X18D | 4 | 4 | 4 |
+| TRELLIS_IO | 72 | 72 | 72 |
 
 ## 2 Testbench Build
 
@@ -95,16 +105,35 @@ The runs are compared below.
 | 1 | commit 5eda54c | Yosys declaration, no body | 0 of 16 | fail |
 | 2 | commit 5eda54c | `sim/primitives/DP16KD.v` | 16 of 16 | pass |
 | 3 | work tree, through `make tb-netlist` | `sim/primitives/DP16KD.v` | 16 of 16 | pass |
+| 4 | commit 60495d7, through `make tb-netlist` | `sim/primitives/DP16KD.v` | 16 of 16 | pass |
+| 5 | commit 48fd5a5, through `make tb-netlist` | `sim/primitives/DP16KD.v` | 16 of 16 | pass |
 
 Finally `make tb-netlist BUILD=build/measure TB_BUILD_JOBS=3` was run on the
 work tree, whose testbench files had by then been changed to build without
 the core clock macro. It built the testbench around the same netlist, ran the
 case and passed with the same line, in 26 min in all.
 
+Run 4 used the netlist of 60495d7 with
+
+```
+make tb-netlist BUILD=build/s5measure TB_BUILD_JOBS=2 \
+  TB_NETLIST=build/s5measure/netlist-input/router_top_synth.v
+```
+
+where the `.v` file is a copy of the flow's output, so that a later
+synthesis in its own folder could not change it under the build. The build
+took 25 min 13 s on two cores (Verilator walltime 1,513 s, 4.2 GB), and the
+case passed in 1 min 25 s with the same line as run 3. Run 5 used
+`make tb-netlist BUILD=build/s5measure/h2 TB_BUILD_JOBS=3
+TB_NETLIST_PROFILE=full` in the clone of 48fd5a5. Its build took 17 min 21 s
+on three cores (Verilator walltime 1,041 s, 4.4 GB), and the case passed in
+41 s with the same line. The result is unchanged, 16 of 16 frames out before
+and after.
+
 ## 4 Not Covered
 
 Only the access variant and only the `smoke` case were run on the netlist.
-The netlist has no timing, so the run shows that synthesis kept the logic,
-not that the design meets timing. The netlist was made from commit 5eda54c
-with no design file modified, so design changes made after it are not
-covered.
+The transit netlist was not built or run. The netlist has no timing, so the
+run shows that synthesis kept the logic, not that the design meets timing.
+The last netlist was made from commit 48fd5a5 with no file modified, so
+design changes made after it are not covered.
