@@ -113,6 +113,7 @@ def main():
     parser.add_argument("--limit", default="")
     parser.add_argument("--flags", default="", help="extra nextpnr options")
     parser.add_argument("--settings", default="", help="nextpnr settings added to the netlist")
+    parser.add_argument("--threads", default="1", help="nextpnr threads")
     parser.add_argument("--note", default="", help="paragraph on cause and fix")
     parser.add_argument("--patch", default="", help="replacement design files of a trial run")
     parser.add_argument("--runs", default="runs", help="folder of the run records")
@@ -141,7 +142,8 @@ def main():
         state, seconds, (clocks, usage), log = pnr_outcome(pathlib.Path(args.pnr), args.limit)
         title = f"Place and Route, {args.variant.capitalize()} Variant, Seed {args.seed}"
         command = (f"make pnr VARIANT={args.variant} SEED={args.seed} PLACER={args.placer} "
-                   f"PNR_ROUTER={args.router} FLOORPLAN={args.floorplan} PNR_LIMIT={args.limit}"
+                   f"PNR_ROUTER={args.router} FLOORPLAN={args.floorplan} PNR_LIMIT={args.limit} "
+                   f"PNR_THREADS={args.threads}"
                    + (f" PNR_FLAGS='{args.flags}'" if args.flags else "")
                    + f" PNR_SETTINGS='{args.settings}'")
         regions = "on" if args.floorplan == "1" else "off"

@@ -112,7 +112,9 @@ FLOORPLAN   ?= 0
 PLACER      ?= static
 PNR_ROUTER  ?= router2
 PNR_LIMIT   ?= 5400
-PNR_THREADS ?= 3
+# One thread keeps a run reproducible: with more, the static placer's result
+# changes from run to run for the same netlist and seed.
+PNR_THREADS ?= 1
 PNR_FLAGS   ?=
 # nextpnr settings that have no command-line option, added to a copy of the
 # netlist by flow/pnr_settings.py. router2 searches each net only within its
@@ -138,7 +140,7 @@ flow-pnr:
 	  { echo "pnr: FLOORPLAN=1 needs PLACER=heap, the static placer does not keep cells in their regions"; exit 1; }
 	@$(MAKE) --no-print-directory flow-pack SYNTH_PROFILE=full || \
 	  { $(RECORD) --seed none; exit 1; }
-	@if $(STAMP) check $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(EBR_SPEC) $(PNR_FLAGS) $(PNR_SETTINGS)" -- $(PNR_INPUTS); then \
+	@if $(STAMP) check $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(EBR_SPEC) $(PNR_FLAGS) $(PNR_SETTINGS) $(PNR_THREADS)" -- $(PNR_INPUTS); then \
 	  echo "pnr $(VARIANT) seed $(SEED): inputs unchanged, $(PNR_OUT) kept"; \
 	else \
 	  rm -rf $(PNR_OUT) && mkdir -p $(PNR_OUT) && \
@@ -159,10 +161,10 @@ flow-pnr:
 	    python3 flow/svg_png.py $(PNR_OUT)/placed.svg $(PNR_OUT)/placed.png 480; \
 	  fi; \
 	  $(RECORD) --pnr $(PNR_OUT) --seed $(SEED) --placer $(PLACER) --router $(PNR_ROUTER) \
-	    --floorplan $(FLOORPLAN) --limit $(PNR_LIMIT) --flags "$(PNR_FLAGS)" --settings "$(PNR_SETTINGS)"; \
+	    --floorplan $(FLOORPLAN) --limit $(PNR_LIMIT) --flags "$(PNR_FLAGS)" --settings "$(PNR_SETTINGS)" --threads $(PNR_THREADS); \
 	  rm -f $(PNR_OUT)/netlist.json; \
 	  [ $$status -ne 0 ] || \
-	    $(STAMP) write $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(EBR_SPEC) $(PNR_FLAGS) $(PNR_SETTINGS)" -- $(PNR_INPUTS); \
+	    $(STAMP) write $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(EBR_SPEC) $(PNR_FLAGS) $(PNR_SETTINGS) $(PNR_THREADS)" -- $(PNR_INPUTS); \
 	fi
 	@set -o pipefail; python3 flow/report.py $(PNR_OUT)/report.json $(PNR_OUT)/pnr.log \
 	  --variant $(VARIANT) | tee $(PNR_OUT)/summary.txt
