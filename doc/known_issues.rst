@@ -9,13 +9,13 @@ Payload Router Known Issues
 1 State of the Design
 =====================
 
-Both variants are complete as RTL and pass the top-level CI set. The transit
-image routes and misses every clock. The access image fits the device at
-82 % of its logic cells but has not routed, because the router does not
-converge. Several units still miss their out-of-context clock targets, and
-the queue manager does not reach the 100 MHz operating clock even alone.
-Each item below names the run that shows it, and an item is removed or its
-figure replaced when a later run of the same kind supersedes it.
+Both variants are complete as RTL and pass the top-level CI set. Both
+images place and route on the device and miss every clock. The access image
+fits at 81 % of its logic cells and routes on some placements only. Several
+units still miss their out-of-context clock targets, and the queue manager
+does not reach the 100 MHz operating clock even alone. Each item below names
+the run that shows it, and an item is removed or its figure replaced when a
+later run of the same kind supersedes it.
 
 The runs that the items refer to are listed in the following table.
 
@@ -30,11 +30,11 @@ Out-of-context run               ``synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 
                                  186.67 MHz), link I/O cells replaced by registers
 Transit full-chip run            ``make pnr VARIANT=transit SEED=1``, static placer,
                                  router2, regions off, full ABC9 script
-                                 (``runs/2026-12-21-1939-transit-s1.md``)
-Access full-chip runs            ``make pnr VARIANT=access SEED=1`` and ``SEED=2``, the same
-                                 settings (``runs/2026-12-21-1700-access-s1.md``,
-                                 ``…-1725-access-s2.md``, ``…-1816-access-s1.md``,
-                                 ``…-2314-access-s1.md``), and the trials of
+                                 (``runs/2026-12-22-0417-transit-s1.md``)
+Access full-chip runs            ``make pnr VARIANT=access SEED=n``, the same settings,
+                                 one thread, router2 search box widened by six tiles
+                                 (``runs/2026-12-22-0511-access-s14.md``,
+                                 ``…-0513-access-s18.md``), and the trials of
                                  ``runs/2026-12-21-2330-access-routing.md``
 CI case run                      ``make test``, the 53 cases of ``tests/cases/ci.list``
 Full-rate runs                   ``make test-full``, ``tests/cases/full.list``
@@ -66,57 +66,51 @@ Check                        Result
 The issues are listed below. Each starts with its kind, which is a missed
 target, a failing test, a part not yet built or a listed weakness.
 
-#. **Target: access image routing.** The access image places but has not
-   routed: router2's overused wires fall to a minimum and then rise every
-   iteration. The lookup's wire demand per cell is the cause, and a run of
-   the lookup alone, held at the full chip's density in one corner,
-   reproduces it. Three changes each cut the overuse and none made it
-   converge (``runs/2026-12-21-2330-access-routing.md``). The table window
-   now streams TBL_DATA to the leaves and registers its controls at each
-   store, which took the committed image from 20,436 to 9,307 overused
-   wires. A floorplan region for the lookup at 60 % density, with the rest
-   of the design outside it, gave more overuse than no region. Locking the
-   leaves' block RAMs to EBR rows, each leaf split over two rows so that the
-   four rows hold one half each, took the minimum to between 34 and 2,215
-   on the netlist of 1df7f78, depending on the seed and placement (34 at
-   iteration 100 on seed 5, 63 at iteration 91 on a placement of seed 1,
-   the last overuse in the IPv6 leaf's half in row 46). No run has
-   converged. The alternate router2 weights,
-   timing-driven routing turned off, the heap placer and router1 did no
-   better. Best figure: 34 overused wires.
+#. **Weakness: access routing margin.** The access image routes on seeds 14
+   and 18 of the netlist of 48fd5a5, and eight other seeds of it diverge,
+   with router2's search box widened by six tiles. With the default three
+   tiles no placement of the earlier netlists routed (best 34 overused
+   wires). The lookup's IPv6 leaf, whose 1,128-bit word buffer, decoders
+   and encoder inputs sit beside its block RAMs in row 46, is where the last
+   overused wires gather on every seed
+   (``runs/2026-12-21-2330-access-routing.md``). A change anywhere in the
+   netlist moves the placement, so a routed seed is not kept across
+   changes, and every change to the access netlist needs several seeds.
+   Access full-chip runs.
 
-#. **Target: full-chip timing.** The transit image routed on seed 1 six
-   times, with every clock below its target, as the following table shows
-   (records ``runs/2026-12-21-1318-transit-s1.md``, ``…-1417-…``,
-   ``…-1452-…``, ``…-1816-…`` and ``…-1939-…``). In run 4 the ``sram_clk``
-   limit was the reset net of the SRAM pad registers, 14.64 ns from the die
-   centre to the top edge, which commit b428cd9 split into one synchronizer
-   per SRAM edge; in run 5 it is the SRAM A address, 6.24 ns from the
-   controller to the top-edge pads. The ``tx_sclk`` limit of run 4 ran inside
-   one downlink port whose cells spread across half the die, because the
-   floorplan regions are off (see below). The ``core_clk`` limit of run 5
-   runs from a queue-manager reader through the admission data FIFO and the
-   state pipeline's client choice to the state RAM's output register
-   (21.3 ns, 18.4 ns of it routing). No seed other than 1 has been run, no bitstream has been
-   packed, the clock-crossing delays have not been bounded after routing and
-   the I/O cells have not been timed. Run 6 (``…-2308-transit-s1.md``, commit
-   ebf562a with the chained queue-manager reader) raised ``core_clk`` to
-   56.62 MHz, while ``sram_clk`` and the worst ``rx_sclk`` fell with the
-   placement.
+#. **Target: full-chip timing.** Both images route with every clock below
+   its target. The access image (seed 14 at 48fd5a5) is limited in
+   ``core_clk`` by a queue-manager path from the pending dequeue flag
+   through the tail RAM's client choice to the head RAM's output register
+   (18.91 ns, 16.17 ns of it routing), in ``sram_clk`` by the write-buffer
+   valid flag driving the tristate input of an SRAM A data pad across the
+   die (10.08 ns of routing), in ``tx_sclk`` by downlink 0's framer load
+   enable and in the worst ``rx_sclk`` by uplink 3's deframer. Earlier
+   transit runs were limited by the SRAM pad reset net (split into one
+   synchronizer per SRAM edge in b428cd9), the SRAM A address and a
+   downlink port spread across half the die, because the floorplan regions
+   are off (see below). Both images were run on other seeds only to find a
+   routed access placement, the clock-crossing delays have not been bounded
+   after routing and the I/O cells have not been timed. A bitstream was
+   packed from the routed access image and not kept. The figures of the
+   recorded runs are given in the following table (transit runs 1 to 6 at
+   ``runs/2026-12-21-1318-transit-s1.md``, ``…-1417-…``, ``…-1452-…``,
+   ``…-1816-…``, ``…-1939-…`` and ``…-2308-…``, run 7 at
+   ``runs/2026-12-22-0417-transit-s1.md`` with the wider router search box).
 
-   =============================  ==========  =======  =======  =======  =======  =======  =======
-   Clock                          Target MHz  Run 1    Run 2    Run 3    Run 4    Run 5    Run 6
-   =============================  ==========  =======  =======  =======  =======  =======  =======
-   ``core_clk``                   100.00      38.67    41.95    45.84    46.35    46.89    56.62
-   ``sram_clk``                   133.33      106.22   74.25    84.36    65.81    91.92    80.79
-   ``tx_sclk``                    140.02      67.76    71.96    88.44    71.40    84.40    87.78
-   ``rx_sclk``, worst uplink      140.02      74.28    93.47    85.79    97.59    85.84    77.56
-   =============================  ==========  =======  =======  =======  =======  =======  =======
+   =============================  ==========  =======  =======  =======  =======  =======  =======  =======  =======
+   Clock                          Target MHz  T1       T2       T3       T4       T5       T6       T7       Access
+   =============================  ==========  =======  =======  =======  =======  =======  =======  =======  =======
+   ``core_clk``                   100.00      38.67    41.95    45.84    46.35    46.89    56.62    50.01    52.87
+   ``sram_clk``                   133.33      106.22   74.25    84.36    65.81    91.92    80.79    92.60    92.17
+   ``tx_sclk``                    140.02      67.76    71.96    88.44    71.40    84.40    87.78    93.89    80.42
+   ``rx_sclk``, worst uplink      140.02      74.28    93.47    85.79    97.59    85.84    77.56    78.48    90.77
+   =============================  ==========  =======  =======  =======  =======  =======  =======  =======  =======
 
-#. **Target: hold timing.** nextpnr reported no hold violation on the routed
-   transit image, but it takes the skew of ECP5 global clock nets as zero,
+#. **Target: hold timing.** nextpnr reported no hold violation on either
+   routed image, but it takes the skew of ECP5 global clock nets as zero,
    so hold is not proven on any run. Hold was not analysed out of context.
-   Transit full-chip run.
+   Transit and access full-chip runs.
 
 #. **Target: queue manager** ``core_clk``. 62.32 / 60.74 MHz (access) and
    61.57 / 63.22 MHz (transit) on seeds 1 / 2 against 133.33 MHz, below the

@@ -711,7 +711,8 @@ placed again. With the shared correction cell of the current sources,
 and 11 EBR.
 
 The top-level testbench set (``make test``) passes on this version for both
-variants, 49 cases with no known misses. The four-state run and the netlist
-simulation have not been run on this unit, the policer was not placed
-again, and the whole access image has not been placed and routed with this
-version of the unit.
+variants, 49 cases with no known misses at the time (53 now). The four-state run and the netlist
+simulation have not been run on this unit alone. The policer was placed again
+at commit 60495d7 (``runs/ooc-units.md``), and the whole access image with this
+version of the unit routed on seeds 14 and 18 at commit 48fd5a5
+(``runs/2026-12-22-0511-access-s14.md``).

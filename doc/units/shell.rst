@@ -423,8 +423,8 @@ named, and the unchanged file fails as stated.
      - Both variants pack with 162 of 365 TRELLIS_IO, with a trial copy of ``sram_ctrl.sv`` that drives the SRAM controls straight from their ODDRX1F cells. TRELLIS_COMB is 77,030 (92.1 %) in access and 58,239 (69.6 %) in transit. The committed controller now drives them the same way, and no pack of it has been recorded yet. The earlier file, which inverted them after the cell, failed to pack.
    * - Full-chip place and route, transit, seed 1, static placer, router2, regions off
      - Placed and routed in 1,557 s on one thread. Timing fails on every clock: ``core_clk`` 38.67 MHz, ``sram_clk`` 106.22 MHz, ``tx_sclk`` 67.76 MHz, ``rx_sclk`` 74.28 to 77.48 MHz. The worst ``core_clk`` path ran from the register-bus address in the host to the downlink register decode, 2.54 ns of logic and 23.32 ns of routing, before the register stages of section 4.3 were added. No full-chip run has been routed since. An earlier run with router1 cleared about 100 arcs per 1,000 iterations and was stopped, so router2 is the default.
-   * - Full-chip place and route, access, seed 1
-     - Stopped by the 2,400 s limit in the simulated-annealing refinement on one thread, at 92.1 % TRELLIS_COMB. The log was kept and the run recorded. Not routed.
+   * - Full-chip place and route, access
+     - The first run stopped at its 2,400 s limit in the simulated-annealing refinement at 92.1 % TRELLIS_COMB. At commit 48fd5a5 (80.9 %) seeds 14 and 18 route on one thread with router2's search box widened by six tiles, and eight other seeds diverge. Every clock fails (``runs/2026-12-22-0511-access-s14.md``). ecppack accepts the routed configuration.
    * - Wall-clock limit
      - A run with ``PNR_LIMIT=40`` was stopped by the limit, kept its log, wrote a record saying so and failed the target.
    * - Floorplan regions

@@ -61,7 +61,7 @@ The other targets are listed below.
 | `make model` | Murphi models of the credit link and the page chain (outside CI) |
 | `make synth VARIANT=access\|transit` | Synthesis of one image |
 | `make pack VARIANT=…` | Pack with the pin file |
-| `make pnr VARIANT=… SEED=n` | Place and route one image and seed |
+| `make pnr VARIANT=… SEED=n` | Place and route one image and seed, on one thread so that the seed reproduces |
 | `make release` | Both images on four seeds, reports, bitstreams, run records |
 | `make mutants` | Planted-fault check |
 
@@ -69,9 +69,12 @@ The other targets are listed below.
 
 ## 3 Status
 
-The figures below come from commit `1df7f78` and the runs recorded under
-`runs/`, where a figure names an earlier commit. Every open item, with its
-reason and the run that shows it, is in `doc/known_issues.rst`.
+The figures below come from commit `48fd5a5` and the runs recorded under
+`runs/`, where a figure names another commit. The commits after it change
+documents, run records and the flow's defaults, and one simulation-only
+check of the SRAM controller, so the access netlist is the same. Every open
+item, with its reason and the run that shows it, is in
+`doc/known_issues.rst`.
 
 ### 3.1 Met
 
@@ -81,25 +84,26 @@ reason and the run that shows it, is in `doc/known_issues.rst`.
 | Pin file against its generator and bank rules (`make pins-check`) | passes, 7 bad plans rejected |
 | Reference model and table compiler (`make model-test`) | 29 passed, 0 failed, full-size adversarial tables checked against a plain longest-prefix search |
 | Shared cells (`make unit-test`) | 5 passed, 0 failed |
-| Top-level testbench, CI set (`make test`) | 49 passed, 0 failed, 0 known misses, both variants |
+| Top-level testbench, CI set (`make test`) | 53 passed, 0 failed, 0 known misses, both variants |
 | Planted faults (`make mutants`) | 3 of 3 caught |
 | Murphi models (`make model`) | both pass, every broken variant fails (`runs/murphi.md`) |
-| Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs, at commit 4bc58c3 (`runs/fourstate.md`) |
-| Line coverage of the CI set (`make coverage`) | 93.68 % of RTL lines against 90 %, at commit 4bc58c3 (`runs/coverage.md`) |
-| Smoke case on the synthesized netlist (`make tb-netlist`) | access passes, at commit 4bc58c3 (`runs/netlist-smoke.md`) |
+| Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs (`runs/fourstate.md`) |
+| Line coverage of the CI set (`make coverage`) | 93.86 % of RTL lines against 90 % (`runs/coverage.md`) |
+| Smoke case on the synthesized netlist (`make tb-netlist`) | access passes (`runs/netlist-smoke.md`) |
 | Full-rate runs (`make test-full`) | both variants at 48 bytes and access at 49 bytes: every packet delivered at 800 Mb/s per port (`runs/full-rate.md`, section 7) |
-| Both images synthesize and pack with every port on its pin | access 46,888 LUT4 (full script), 190 EBR, 81.5 % of the logic cells; transit 68.1 % at ebf562a |
-| Transit image places and routes on the device | routed at ebf562a (`runs/2026-12-21-2308-transit-s1.md`) |
+| Both images synthesize and pack with every port on its pin | access 46,444 LUT4 (full script), 190 EBR, 80.9 % of the logic cells; transit 67.6 % at 60495d7 |
+| Access image places and routes on the device | `make pnr VARIANT=access SEED=14` routed (`runs/2026-12-22-0511-access-s14.md`), seed 18 as well; eight other seeds did not converge (`runs/2026-12-21-2330-access-routing.md`, section 3) |
+| Transit image places and routes on the device | routed at 60495d7 (`runs/2026-12-22-0417-transit-s1.md`) |
 | Out-of-context timing at four thirds of the clock | ingress, policers, transit lookup, host, uplink core side, SRAM controller both clocks (`runs/ooc-units.md`) |
 
 ### 3.2 Open
 
 | Target | State |
 |---|---|
-| Access image routing | not met: router2 does not converge; best 34 overused wires (seed 5) with the leaves' block RAMs split over the four EBR rows, against 20,436 before this round (`runs/2026-12-21-2330-access-routing.md`) |
-| Every clock of the full chip | not met: the transit image routes with core_clk 56.6 MHz against 100, sram_clk 80.8 against 133.3, tx_sclk 87.8 and the worst rx_sclk 77.6 against 140.0 (`runs/2026-12-21-2308-transit-s1.md`) |
+| Every clock of the full chip | not met: access seed 14 routes with core_clk 52.9 MHz against 100, sram_clk 92.2 against 133.3, tx_sclk 80.4 and the worst rx_sclk 90.8 against 140.0; transit at 60495d7 with 50.0, 92.6, 93.9 and 78.5 MHz |
+| Access routing margin | two of ten placements of the access netlist route, with router2's search box widened to six tiles; the others diverge, so a change to the netlist must be placed on several seeds |
 | Queue manager | 62.3 / 60.7 MHz out of context against 133.3, 15.3k LUT4 against 7,000 (access) |
-| Access lookup | 107.8 MHz out of context against 133.3, 10.7k LUT4 within 12,000 |
+| Access lookup | 107.8 / 106.1 MHz out of context against 133.3, 10.7k LUT4 within 12,000 |
 | Downlink and uplink clocks | port SCLKs 145 MHz (uplink) and 129 MHz (downlink) against 186.7; downlink core_clk 123 MHz against 133.3 |
 | Access full rate at 26 bytes | the downlink carries 3.433 Mpps of 30-byte frames against 3.846 offered, by the specification's own arithmetic; the run reaches 3.34 Mpps |
 | SRAM load without a turnaround cycle | the controller keeps one idle cycle per write-to-read turn (89.1 % load at 26 bytes) |

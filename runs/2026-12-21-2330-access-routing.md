@@ -90,7 +90,43 @@ again.
 Layout H is committed as `constraints/ebr_access.txt` and applied by
 `flow/ebr_rows.py` in every access run of `make pnr`.
 
-## 3 Not Checked
+## 3 Router Search Box
+
+router2 routes each net only inside the bounding box of its pins widened by
+a margin, three tiles unless the netlist's settings say otherwise. In the
+runs above the last overused wires sat in a few tiles around the IPv6 leaf
+in row 46, and the same few nets took turns on them until the history cost
+drove them into longer detours and the count rose again. A wider box lets
+those nets leave the crowded tiles. The margin has no command-line option,
+so `flow/pnr_settings.py` now adds it to a copy of the netlist, and `make
+pnr` uses six tiles (`PNR_SETTINGS`). The runs are given in the following
+table. Runs M and M2 reloaded placement J and routed it alone, with three
+threads.
+
+| Run | Netlist | Placement | Margin | Lowest overuse (iteration) | Outcome |
+|---|---|---|---:|---|---|
+| J | 1df7f78 | J | 3 | 63 (91) | diverges |
+| M | 1df7f78 | J | 6 | 0 (129) | routed in 700 s |
+| M2 | 1df7f78 | J, clocks added by a pre-route script | 6 | 0 (115) | routed in 658 s |
+| M3 | 1df7f78 | J | 12 | 12 (103) | stopped at 104 while between 12 and 26 |
+| N | 60495d7, seeds 1 to 3, three threads | new | 6 | 283 (40), 1,222 (22), 2,846 (18) | diverge |
+| N2 | 60495d7, seeds 4 to 9, one thread | new | 6 | 251, 1,998, 13 (115), 1,017, 3 (131), 124 | diverge; seed 8 stayed between 3 and 45 from iteration 100 to 260 |
+| P | 48fd5a5, seeds 10 to 19, one thread | new | 6 | 125, 11,155, 166, 2,278, 0, 1,090, 64, 1, 0, 164 | seeds 14 and 18 routed (`2026-12-22-0511-access-s14.md`, `…-0513-access-s18.md`); the others diverged or were stopped |
+
+Run M2 had no clock constraints from the packer, because the reloaded
+netlist skips packing, so a pre-route script gave each clock its target;
+its figures were `core_clk` 45.21 MHz, `sram_clk` 93.99, `tx_sclk` 70.42
+and the worst `rx_sclk` 75.30 MHz. The margin of six brought two of the
+nineteen placements of the later netlists to a legal route, against none of
+the placements of section 2, which all had a margin of three. The outcome still depends on
+the placement, and a change anywhere in the netlist can move it.
+
+On one thread the static placer is repeatable: a second placement of seed
+10 gave the same wirelength at both legalisations and at every refinement
+step. With three threads it is not (runs J and H above). `make pnr`
+therefore runs on one thread unless `PNR_THREADS` says otherwise.
+
+## 4 Not Checked
 
 Every run but C and G was made outside `make pnr`, with its nextpnr options, on
 copies of the tree, so they have no run record of their own, and their
@@ -99,3 +135,9 @@ on one seed only. The runs used two or three threads each, several side by
 side. The proxy's group figures move by a few hundred wires between
 placements of the same netlist, and the full-chip minimum moved from 34 to
 2,215 between seeds of one layout.
+
+Runs M, M2 and M3 were made outside `make pnr` and have no record of their
+own. The runs of N, N2 and P that diverged were stopped by hand, which also
+stopped their record script, so only the two routed seeds have records; the
+minima above come from their logs. No placement of N or N2 was routed again
+with a wider margin.
