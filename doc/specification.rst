@@ -1527,6 +1527,15 @@ each case is kept in the Payload Router Known Issues.
      - IPv4, IPv6 and MPLS through both variants, with and without push. The
        output protocol and push follow the descriptor.
      - Review 15
+   * - ``head_after_read_ahead``
+     - One downlink turns between two backlogged queues, so every record
+       ends with a head write, at every head offset. Each head entry holds
+       the SRAM word it names and every frame matches the model.
+     - Reader read-ahead
+   * - ``transit_d1_reserved``, ``transit_d1_reserved_count``
+     - A stored transit D1 with reserved bits set and matching check bits.
+       The record ends with ``desc_err`` and a flush, and DESC_ECC counts it.
+     - Descriptor check
 
 16 Open Targets, Conflicts and Listed Weaknesses
 ================================================

@@ -92,7 +92,7 @@ item, with its reason and the run that shows it, is in
 | Smoke case on the synthesized netlist (`make tb-netlist`) | access passes (`runs/netlist-smoke.md`) |
 | Full-rate runs (`make test-full`) | both variants at 48 bytes and access at 49 bytes: every packet delivered at 800 Mb/s per port (`runs/full-rate.md`, section 7) |
 | Both images synthesize and pack with every port on its pin | access 46,444 LUT4 (full script), 190 EBR, 80.9 % of the logic cells; transit 67.6 % at 60495d7 |
-| Access image places and routes on the device | `make pnr VARIANT=access SEED=14` routed (`runs/2026-12-22-0511-access-s14.md`), seed 18 as well; eight other seeds did not converge (`runs/2026-12-21-2330-access-routing.md`, section 3) |
+| Access image places and routes on the device | `make pnr VARIANT=access SEED=14` routed (`runs/2026-12-22-0511-access-s14.md`), seed 18 as well; eight other seeds did not converge (`runs/2026-12-21-2330-access-routing.md`, section 3). A second run of seed 14 from a fresh checkout of c2eeaf4 gave the same routed configuration (`runs/2026-12-22-0600-access-s14.md`) |
 | Transit image places and routes on the device | routed at 60495d7 (`runs/2026-12-22-0417-transit-s1.md`) |
 | Out-of-context timing at four thirds of the clock | ingress, policers, transit lookup, host, uplink core side, SRAM controller both clocks (`runs/ooc-units.md`) |
 
@@ -113,5 +113,5 @@ item, with its reason and the run that shows it, is in
 | Fifth access class | not started |
 
 CI (`.ci/run`) runs the lint, unit tests, testbench and planted-fault checks
-beside the synthesis and pack of both images. It passed at commit 857d103 in
-10 min 7 s in a fresh clone with an empty HOME on the build machine.
+beside the synthesis and pack of both images. It passed at commit 13646cd in
+10 min 20 s in a fresh clone with an empty HOME on the build machine.
