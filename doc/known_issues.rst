@@ -67,7 +67,7 @@ The issues are listed below. Each starts with its kind, which is a missed
 target, a failing test, a part not yet built or a listed weakness.
 
 #. **Weakness: access routing margin.** The access image routes on seeds 14
-   and 18 of the netlist of 48fd5a5, and eight other seeds of it diverge,
+   and 18 of the netlist of 48fd5a5, and sixteen other seeds of it diverge,
    with router2's search box widened by six tiles. With the default three
    tiles no placement of the earlier netlists routed (best 34 overused
    wires). The lookup's IPv6 leaf, whose 1,128-bit word buffer, decoders

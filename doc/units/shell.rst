@@ -424,7 +424,7 @@ named, and the unchanged file fails as stated.
    * - Full-chip place and route, transit, seed 1, static placer, router2, regions off
      - Placed and routed in 1,557 s on one thread. Timing fails on every clock: ``core_clk`` 38.67 MHz, ``sram_clk`` 106.22 MHz, ``tx_sclk`` 67.76 MHz, ``rx_sclk`` 74.28 to 77.48 MHz. The worst ``core_clk`` path ran from the register-bus address in the host to the downlink register decode, 2.54 ns of logic and 23.32 ns of routing, before the register stages of section 4.3 were added. No full-chip run has been routed since. An earlier run with router1 cleared about 100 arcs per 1,000 iterations and was stopped, so router2 is the default.
    * - Full-chip place and route, access
-     - The first run stopped at its 2,400 s limit in the simulated-annealing refinement at 92.1 % TRELLIS_COMB. At commit 48fd5a5 (80.9 %) seeds 14 and 18 route on one thread with router2's search box widened by six tiles, and eight other seeds diverge. Every clock fails (``runs/2026-12-22-0511-access-s14.md``). ecppack accepts the routed configuration.
+     - The first run stopped at its 2,400 s limit in the simulated-annealing refinement at 92.1 % TRELLIS_COMB. At commit 48fd5a5 (80.9 %) seeds 14 and 18 route on one thread with router2's search box widened by six tiles, and sixteen other seeds diverge. Every clock fails (``runs/2026-12-22-0511-access-s14.md``). ecppack accepts the routed configuration.
    * - Wall-clock limit
      - A run with ``PNR_LIMIT=40`` was stopped by the limit, kept its log, wrote a record saying so and failed the target.
    * - Floorplan regions

@@ -92,7 +92,7 @@ item, with its reason and the run that shows it, is in
 | Smoke case on the synthesized netlist (`make tb-netlist`) | access passes (`runs/netlist-smoke.md`) |
 | Full-rate runs (`make test-full`) | both variants at 48 bytes and access at 49 bytes: every packet delivered at 800 Mb/s per port (`runs/full-rate.md`, section 7) |
 | Both images synthesize and pack with every port on its pin | access 46,444 LUT4 (full script), 190 EBR, 80.9 % of the logic cells; transit 67.6 % at 60495d7 |
-| Access image places and routes on the device | `make pnr VARIANT=access SEED=14` routed (`runs/2026-12-22-0511-access-s14.md`), seed 18 as well; eight other seeds did not converge (`runs/2026-12-21-2330-access-routing.md`, section 3). A second run of seed 14 from a fresh checkout of c2eeaf4 gave the same routed configuration (`runs/2026-12-22-0600-access-s14.md`) |
+| Access image places and routes on the device | `make pnr VARIANT=access SEED=14` routed (`runs/2026-12-22-0511-access-s14.md`), seed 18 as well; sixteen other seeds did not converge (`runs/2026-12-21-2330-access-routing.md`, section 3). A second run of seed 14 from a fresh checkout of c2eeaf4 gave the same routed configuration (`runs/2026-12-22-0600-access-s14.md`) |
 | Transit image places and routes on the device | routed at 60495d7 (`runs/2026-12-22-0417-transit-s1.md`) |
 | Out-of-context timing at four thirds of the clock | ingress, policers, transit lookup, host, uplink core side, SRAM controller both clocks (`runs/ooc-units.md`) |
 
@@ -101,7 +101,7 @@ item, with its reason and the run that shows it, is in
 | Target | State |
 |---|---|
 | Every clock of the full chip | not met: access seed 14 routes with core_clk 52.9 MHz against 100, sram_clk 92.2 against 133.3, tx_sclk 80.4 and the worst rx_sclk 90.8 against 140.0; transit at 60495d7 with 50.0, 92.6, 93.9 and 78.5 MHz |
-| Access routing margin | two of ten placements of the access netlist route, with router2's search box widened to six tiles; the others diverge, so a change to the netlist must be placed on several seeds |
+| Access routing margin | two of eighteen placements of the access netlist route, with router2's search box widened to six tiles; the others diverge, so a change to the netlist must be placed on several seeds |
 | Queue manager | 62.3 / 60.7 MHz out of context against 133.3, 15.3k LUT4 against 7,000 (access) |
 | Access lookup | 107.8 / 106.1 MHz out of context against 133.3, 10.7k LUT4 within 12,000 |
 | Downlink and uplink clocks | port SCLKs 145 MHz (uplink) and 129 MHz (downlink) against 186.7; downlink core_clk 123 MHz against 133.3 |

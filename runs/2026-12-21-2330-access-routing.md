@@ -112,12 +112,13 @@ threads.
 | N | 60495d7, seeds 1 to 3, three threads | new | 6 | 283 (40), 1,222 (22), 2,846 (18) | diverge |
 | N2 | 60495d7, seeds 4 to 9, one thread | new | 6 | 251, 1,998, 13 (115), 1,017, 3 (131), 124 | diverge; seed 8 stayed between 3 and 45 from iteration 100 to 260 |
 | P | 48fd5a5, seeds 10 to 19, one thread | new | 6 | 125, 11,155, 166, 2,278, 0, 1,090, 64, 1, 0, 164 | seeds 14 and 18 routed (`2026-12-22-0511-access-s14.md`, `…-0513-access-s18.md`); the others diverged or were stopped |
+| P2 | 48fd5a5, seeds 20 to 27, one thread | new | 6 | 443, 36 (154), 7,653, 1,249, 2,855, 1,154, 1,383, 406 | diverge |
 
 Run M2 had no clock constraints from the packer, because the reloaded
 netlist skips packing, so a pre-route script gave each clock its target;
 its figures were `core_clk` 45.21 MHz, `sram_clk` 93.99, `tx_sclk` 70.42
 and the worst `rx_sclk` 75.30 MHz. The margin of six brought two of the
-nineteen placements of the later netlists to a legal route, against none of
+twenty-seven placements of the later netlists to a legal route, against none of
 the placements of section 2, which all had a margin of three. The outcome still depends on
 the placement, and a change anywhere in the netlist can move it.
 
@@ -137,7 +138,7 @@ placements of the same netlist, and the full-chip minimum moved from 34 to
 2,215 between seeds of one layout.
 
 Runs M, M2 and M3 were made outside `make pnr` and have no record of their
-own. The runs of N, N2 and P that diverged were stopped by hand, which also
+own. The runs of N, N2, P and P2 that diverged were stopped by hand, which also
 stopped their record script, so only the two routed seeds have records; the
 minima above come from their logs. No placement of N or N2 was routed again
 with a wider margin.

@@ -89,9 +89,9 @@ Added by hand. This is the first routed access image. The record script of
 this commit did not yet print the thread count; the run used one thread. The
 static placer's refinement took 730 s and router2 reached a legal route at
 its 153rd iteration after 949 s, with each net's search box widened by six
-tiles (`runs/2026-12-21-2330-access-routing.md`, section 4). Seed 18 of the
-same netlist also routed (`2026-12-22-0513-access-s18.md`), and eight other
-seeds of it did not. `ecppack` turned the routed configuration into a
+tiles (`runs/2026-12-21-2330-access-routing.md`, section 3). Seed 18 of the
+same netlist also routed (`2026-12-22-0513-access-s18.md`), and sixteen other
+seeds of it (10 to 27) did not. `ecppack` turned the routed configuration into a
 2.37 MB bitstream, which is not kept.
 
 Every clock misses its target, and routing takes most of each limiting path:
