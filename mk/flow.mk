@@ -128,6 +128,8 @@ PNR_NETLIST  = $(if $(strip $(PNR_SETTINGS)),$(PNR_OUT)/netlist.json,$(PNR_JSON)
 # to EBR rows before placement, unless the floorplan regions take the
 # pre-place script.
 EBR_SPEC    ?= $(wildcard constraints/ebr_$(VARIANT).txt)
+# every setting that changes the result, so that a change reruns the stage
+PNR_STAMP_TEXT = $(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(EBR_SPEC) $(PNR_FLAGS) $(PNR_SETTINGS) $(PNR_THREADS)
 PNR_INPUTS   = $(PNR_JSON) $(LPF) flow/floorplan.py flow/ebr_rows.py flow/pnr_settings.py $(EBR_SPEC)
 PNR_REGIONS  = $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py --post-route flow/floorplan.py,\
                  $(if $(EBR_SPEC),--pre-place flow/ebr_rows.py))
@@ -140,7 +142,7 @@ flow-pnr:
 	  { echo "pnr: FLOORPLAN=1 needs PLACER=heap, the static placer does not keep cells in their regions"; exit 1; }
 	@$(MAKE) --no-print-directory flow-pack SYNTH_PROFILE=full || \
 	  { $(RECORD) --seed none; exit 1; }
-	@if $(STAMP) check $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(EBR_SPEC) $(PNR_FLAGS) $(PNR_SETTINGS) $(PNR_THREADS)" -- $(PNR_INPUTS); then \
+	@if $(STAMP) check $(PNR_OUT)/pnr.stamp --text "$(PNR_STAMP_TEXT)" -- $(PNR_INPUTS); then \
 	  echo "pnr $(VARIANT) seed $(SEED): inputs unchanged, $(PNR_OUT) kept"; \
 	else \
 	  rm -rf $(PNR_OUT) && mkdir -p $(PNR_OUT) && \
@@ -164,7 +166,7 @@ flow-pnr:
 	    --floorplan $(FLOORPLAN) --limit $(PNR_LIMIT) --flags "$(PNR_FLAGS)" --settings "$(PNR_SETTINGS)" --threads $(PNR_THREADS); \
 	  rm -f $(PNR_OUT)/netlist.json; \
 	  [ $$status -ne 0 ] || \
-	    $(STAMP) write $(PNR_OUT)/pnr.stamp --text "$(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(EBR_SPEC) $(PNR_FLAGS) $(PNR_SETTINGS) $(PNR_THREADS)" -- $(PNR_INPUTS); \
+	    $(STAMP) write $(PNR_OUT)/pnr.stamp --text "$(PNR_STAMP_TEXT)" -- $(PNR_INPUTS); \
 	fi
 	@set -o pipefail; python3 flow/report.py $(PNR_OUT)/report.json $(PNR_OUT)/pnr.log \
 	  --variant $(VARIANT) | tee $(PNR_OUT)/summary.txt

@@ -186,6 +186,13 @@
   // second fill of the beam would meet the credit limit earlier there.
   localparam int RESERVED_PORTS = 3;
 
+  static function automatic int flushes_of(input int queue);
+    int count;
+    count = 0;
+    foreach (ev_flush[i]) if (ev_flush[i].queue == queue) count++;
+    return count;
+  endfunction
+
   static task automatic descriptor_reserved(input bit count_check);
     tb_packet    marker[RESERVED_PORTS];
     longint      at;
@@ -246,28 +253,20 @@
       write_buffer_byte(at, marked[15:8]);
       write_buffer_byte(at + 1, marked[7:0]);
       note($sformatf("queue %0d marker D1 %04h written as %04h (reserved bits %0d)", marker_queue[p], d1, marked, p + 1));
-      flushes_before[p] = 0;
-      foreach (ev_flush[i]) if (ev_flush[i].queue == marker_queue[p]) flushes_before[p]++;
+      flushes_before[p] = flushes_of(marker_queue[p]);
     end
 
     for (int p = 0; p < RESERVED_PORTS; p++) mod_drain_mbps[p] = 800.0;
     for (int waited = 0; waited < 150; waited++) begin
       flushed = 0;
-      for (int p = 0; p < RESERVED_PORTS; p++) begin
-        int count;
-        count = 0;
-        foreach (ev_flush[i]) if (ev_flush[i].queue == marker_queue[p]) count++;
-        if (count > flushes_before[p]) flushed++;
-      end
+      for (int p = 0; p < RESERVED_PORTS; p++)
+        if (flushes_of(marker_queue[p]) > flushes_before[p]) flushed++;
       if (flushed == RESERVED_PORTS) break;
       #1us;
     end
     #5us;
     for (int p = 0; p < RESERVED_PORTS; p++) begin
-      int count;
-      count = 0;
-      foreach (ev_flush[i]) if (ev_flush[i].queue == marker_queue[p]) count++;
-      if (count == flushes_before[p])
+      if (flushes_of(marker_queue[p]) == flushes_before[p])
         tb_error($sformatf("queue %0d not flushed after D1 reserved bits %0d", marker_queue[p], p + 1));
       if (marker[p].delivered > 0)
         tb_error($sformatf("record with D1 reserved bits %0d was forwarded on beam %0d", p + 1, marker[p].dest_beam));
