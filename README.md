@@ -113,5 +113,5 @@ item, with its reason and the run that shows it, is in
 | Fifth access class | not started |
 
 CI (`.ci/run`) runs the lint, unit tests, testbench and planted-fault checks
-beside the synthesis and pack of both images. It passed at commit 6af290c in
-11 min 5 s in a fresh clone with an empty HOME on the build machine.
+beside the synthesis and pack of both images. It passed at commit 92215b0 in
+12 min 13 s in a fresh clone with an empty HOME on the build machine.
