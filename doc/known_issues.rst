@@ -129,14 +129,17 @@ target, a failing test, a part not yet built or a listed weakness.
    since one engine at 100 MHz has 11.6 cycles per record at 8.6 M records/s,
    and it has not been made. Out-of-context run.
 
-#. **Weakness: reference model charge after a descriptor error.** The
-   model charges a record's length to its beam's sent count and deficit
-   when the record is scheduled, and its flush does not take the charge
-   back when the record ends with ``desc_err``, although the specification
-   charges such a packet nothing and the scheduler charges at the start of
-   the frame. A second descriptor error on one beam therefore leaves the
-   model short of credit. The case ``transit_d1_reserved`` holds each beam
-   only once to stay clear of it. CI case run.
+#. **Weakness: start-word view of the reference model.** The model charges
+   a decision at once and takes the charge back when the start word carries
+   ``desc_err``, or when the port goes down before the start word. It reads
+   the start word from ``sop_seen`` and ``sop_charge`` inside the downlink,
+   which are not observation signals of the interface specification. A
+   start word left over from before a port went down and came up again,
+   arriving after a new decision, would close that decision's charge. No
+   case reaches this. The deficit part of the take-back is checked by the
+   model unit test ``scheduler_descriptor_error_uncharged`` only, because no
+   CI case serves a ``desc_err`` record whose deficit lies between 0 and its
+   length and then finds its class eligible again.
 
 #. **Target: lookup** ``core_clk``, **access**. 107.75 / 106.13 MHz on
    seeds 1 / 2 against 133.33 MHz (seed 2 at commit 60495d7). The

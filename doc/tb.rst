@@ -112,11 +112,16 @@ theirs.
 Every event goes to the reference model through its DPI functions in the
 order that the model requires: grants, decisions, admissions and schedule
 decisions first, then visible, eligible, credit, dequeue, page-free, flush and
-port events, then host register accesses. A host access is stamped with the
+port events, then the start words taken by each downlink's rewrite stage, then
+host register accesses. A host access is stamped with the
 cycle of its last SCK rising edge, which is the earliest cycle at which it can
 take effect. Each output frame is compared byte for byte with the next frame
 that the model scheduled on that port. After a flush or a port going down,
-frames that the model scheduled but the router cut are passed over.
+frames that the model scheduled but the router cut are passed over. A start
+word that carries ``desc_err``, or a port that goes down before its start
+word, takes the decision's charge back in the model, and the model drops that
+record's frame, because the scheduler charges a record only at a clean start
+word.
 
 A build whose model does not compile still runs, and every case of it fails
 with the reason that the model comparison was not made.
@@ -433,9 +438,3 @@ pages, so the account stays at two or more, and the chain holds the account
 and the pages still owed to admitted records. Setup and hold on the SRAM
 and LVDS pins are left to static timing. The SRAM models place the read data
 with the budget's nominal board delays but do not vary them over the corners.
-
-The reference model charges a record that ends with ``desc_err`` to its
-beam, while the router charges nothing, so ``transit_d1_reserved`` holds
-each beam only once and keeps the traffic after it well inside the beam's
-credit. A second hold of the same beam gave schedule mismatches against the
-model from the first decision that met the credit limit.

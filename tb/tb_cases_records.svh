@@ -181,9 +181,7 @@
   // length. Each marker's D1 gets reserved bits [3:2] of 1, 2 or 3 with
   // matching check bits while its beam is held.
   //
-  // Each beam is held only once, because the reference model charges a
-  // scheduled record to its beam even when it ends with desc_err, and a
-  // second fill of the beam would meet the credit limit earlier there.
+  // one held beam on each of three downlinks
   localparam int RESERVED_PORTS = 3;
 
   static function automatic int flushes_of(input int queue);

@@ -94,6 +94,10 @@
     rm_credit(longint'(e.cycle), e.port, e.queue, e.value);
   endfunction
 
+  function automatic void model_frame_start(obs_event_t e);
+    rm_frame_start(longint'(e.cycle), e.port, e.value);
+  endfunction
+
   function automatic void model_port(obs_event_t e, bit up);
     if (up) rm_port_up(longint'(e.cycle), e.port);
     else begin
@@ -151,6 +155,7 @@
   function automatic void model_sched(obs_event_t e);     endfunction
   function automatic void model_elig(obs_event_t e);      endfunction
   function automatic void model_credit(obs_event_t e);    endfunction
+  function automatic void model_frame_start(obs_event_t e); endfunction
   function automatic void model_port(obs_event_t e, bit up); endfunction
   function automatic void model_deq(obs_event_t e);       endfunction
   function automatic void model_page_free(obs_event_t e); endfunction

@@ -13,7 +13,7 @@
 
   localparam int EV_GRANT = 0, EV_DECISION = 1, EV_ENQ = 2, EV_SCHED = 3, EV_VISIBLE = 4,
                  EV_ELIG = 5, EV_CREDIT = 6, EV_PORT_UP = 7, EV_PORT_DOWN = 8, EV_DEQ = 9,
-                 EV_PAGE_FREE = 10, EV_FLUSH = 11;
+                 EV_PAGE_FREE = 10, EV_FLUSH = 11, EV_FRAME_START = 12;
 
   // every event as it happened
   obs_event_t ev_visible[$];
@@ -27,6 +27,7 @@
   obs_event_t ev_credit[$];
   obs_event_t ev_port[$];
   obs_event_t ev_page_free[$];
+  obs_event_t ev_frame_start[$];
 
   // packet identity per merge sequence number
   tb_packet  by_seq[longint];
@@ -57,6 +58,15 @@
     missing_observation = {missing_observation, " downlink"};
 `endif
   end
+
+`ifdef TB_OBS_DOWNLINK
+  // start words taken by the rewrite stages, and whether each is charged
+  logic [3:0] frame_start, frame_charged;
+  for (genvar p = 0; p < 4; p++) begin : g_frame_start
+    assign frame_start[p]   = dut.u_core.u_downlink.g_port[p].sop_seen;
+    assign frame_charged[p] = dut.u_core.u_downlink.g_port[p].sop_charge;
+  end
+`endif
 
 `ifdef TB_CORE_CLK
   // events of one cycle go to the checks in the model's order: choices
@@ -132,6 +142,13 @@
       if (dut.u_core.u_downlink.obs_port_down[p]) begin
         others.push_back(e); other_kinds.push_back(EV_PORT_DOWN);
       end
+
+      // A start word in the cycle that the port goes down is not charged, so
+      // the port event goes first.
+      if (frame_start[p]) begin
+        e.value = int'(frame_charged[p]);
+        others.push_back(e); other_kinds.push_back(EV_FRAME_START);
+      end
     end
     e.port = 0;
 `endif
@@ -159,18 +176,19 @@
 
   function automatic void take_event(input int kind, input obs_event_t e);
     case (kind)
-      EV_GRANT:     begin ev_grant.push_back(e);     observe_grant(e);    model_grant(e);    end
-      EV_DECISION:  begin ev_decision.push_back(e);  observe_decision(e); model_decision(e); end
-      EV_ENQ:       begin ev_enq.push_back(e);       observe_enq(e);      model_enq(e);      end
-      EV_SCHED:     begin ev_sched.push_back(e);     model_sched(e);                         end
-      EV_VISIBLE:   begin ev_visible.push_back(e);   observe_visible(e);  model_visible(e);  end
-      EV_ELIG:      begin ev_elig.push_back(e);      model_elig(e);                          end
-      EV_CREDIT:    begin ev_credit.push_back(e);    model_credit(e);                        end
-      EV_PORT_UP:   begin ev_port.push_back(e);      model_port(e, 1); dn_port_up[e.port] = 1; end
-      EV_PORT_DOWN: begin ev_port.push_back(e);      model_port(e, 0); dn_port_up[e.port] = 0; end
-      EV_DEQ:       begin ev_deq.push_back(e);       model_deq(e);                           end
-      EV_PAGE_FREE: begin ev_page_free.push_back(e); model_page_free(e);                     end
-      EV_FLUSH:     begin ev_flush.push_back(e);     model_flush(e);                         end
+      EV_GRANT:       begin ev_grant.push_back(e);       observe_grant(e);    model_grant(e);         end
+      EV_DECISION:    begin ev_decision.push_back(e);    observe_decision(e); model_decision(e);      end
+      EV_ENQ:         begin ev_enq.push_back(e);         observe_enq(e);      model_enq(e);           end
+      EV_SCHED:       begin ev_sched.push_back(e);       model_sched(e);                              end
+      EV_VISIBLE:     begin ev_visible.push_back(e);     observe_visible(e);  model_visible(e);       end
+      EV_ELIG:        begin ev_elig.push_back(e);        model_elig(e);                               end
+      EV_CREDIT:      begin ev_credit.push_back(e);      model_credit(e);                             end
+      EV_PORT_UP:     begin ev_port.push_back(e);        model_port(e, 1);    dn_port_up[e.port] = 1; end
+      EV_PORT_DOWN:   begin ev_port.push_back(e);        model_port(e, 0);    dn_port_up[e.port] = 0; end
+      EV_DEQ:         begin ev_deq.push_back(e);         model_deq(e);                                end
+      EV_PAGE_FREE:   begin ev_page_free.push_back(e);   model_page_free(e);                          end
+      EV_FLUSH:       begin ev_flush.push_back(e);       model_flush(e);                              end
+      EV_FRAME_START: begin ev_frame_start.push_back(e); model_frame_start(e);                        end
       default: ;
     endcase
   endfunction

@@ -124,6 +124,13 @@ exists.
 - ``obs_deq_bytes`` is the record size (descriptor and packet).
 - A downlink port that goes down clears ``sent`` and ``freed`` of its four
   beams. Credit events that arrive while it is down still update ``freed``.
+- A decision charges its packet's length to ``sent`` and to the class deficit
+  at once, and the charge stays open until the rewrite stage takes the
+  packet's start word. A start word with ``desc_err`` takes the charge back,
+  because the scheduler charges only at the start word and never charges a
+  ``desc_err`` record. A port that goes down before the start word takes it
+  back too, because the scheduler then stops waiting for the length. The
+  refill of the decision is kept in both cases.
 - The push label is read from NEXTHOP when the scheduler decides.
 
 With every queue at deficit 0 and the current class at 1 after reset, the
@@ -199,6 +206,7 @@ rm_schedule        cycle, port, queue, expected queue (out)                     
 rm_dequeue_done    cycle, queue, bytes, expected bytes (out)                    match
 rm_page_free       cycle, count                                                 match
 rm_flush           cycle, queue                                                 match
+rm_frame_start     cycle, port, charged (0 for ``desc_err``)                    none
 rm_credit          cycle, port, beam, freed                                     none
 rm_port_up         cycle, port                                                  none
 rm_port_down       cycle, port                                                  none
@@ -222,8 +230,12 @@ enqueue, schedule) sees every event of cycles before t and none of cycle t, so
 the testbench passes the events of one cycle in this order:
 
 1. grants, decisions, enqueues and schedule decisions;
-2. visible, eligible, credit, dequeue done, page free, flush and port events;
+2. visible, eligible, credit, port events, start words, dequeue done, page
+   free and flush;
 3. register writes and reads.
+
+A start word in the cycle that its port goes down is not charged by the
+scheduler, so the port event of that cycle is passed first.
 
 The table below gives what each event does in the model.
 
@@ -245,11 +257,20 @@ enqueue          The oldest forwarded packet, or the oldest host packet when
 eligible         E[q] rises by one. The queue must hold an admitted record not
                  yet made eligible.
 schedule         The port's decision by strict priority and deficit round robin.
-                 The packet's length is charged at once, and its output frame
-                 is queued for the port.
+                 The packet's length is charged at once and held open, and its
+                 output frame is queued for the port.
+start word       The rewrite stage took the start word of the port's last
+                 decision. The testbench reads ``sop_seen`` and ``sop_charge``
+                 of ``u_downlink.g_port[p]``, which are not among the
+                 observation signals. When ``sop_charge`` is 0 the open charge
+                 is taken back and the decision's output frame is removed,
+                 otherwise the charge is closed. A start word with no open
+                 charge does nothing.
 dequeue done     The head record leaves its queue, its record size is compared.
 page free        The count may not exceed the pages that are due.
 flush            The queue is emptied, E[q] is cleared and its pages are due.
+port down        ``sent`` and ``freed`` of the port's beams are cleared, and an
+                 open charge is taken back as for ``desc_err``.
 ===============  ===============================================================
 
 7 Command-Line Driver
@@ -274,6 +295,7 @@ The trace commands are ``variant``, ``routes``, ``update``, ``reg``, ``read``,
 ``table``, ``frame``, ``visible``, ``grant``, ``decision``, ``enqueue``,
 ``eligible``, ``schedule``, ``done``, ``free``, ``flush``, ``credit``, ``up``,
 ``down`` and ``output``. The traces in ``tests/cases/model`` show each one.
+A trace has no start-word command, so every decision in it stays charged.
 
 8 Tests
 =======
@@ -312,6 +334,11 @@ Ingress                                Each access reason, label swap and pop, p
 Queue manager                          Limit, reserve and down results, page accounting
 Scheduler                              Strict class then deficit order on one beam, beam
                                        round robin and credit
+Scheduler charge                       A ``desc_err`` start word restores the deficit and
+                                       sent count, and the next four decisions follow the
+                                       restored deficit. A charged start word closes the
+                                       charge, and a port going down before the start word
+                                       restores it
 Route files                            Next-hop and label entries at their field limits
 Checkers                               A misplaced leaf word, a wrong separator, a plain
                                        rewrite and a trace with a wrong class are caught
@@ -330,6 +357,8 @@ means or not at all:
 - timing of any kind, including pipeline latencies, stalls and SRAM bursts;
 - SECDED check bits in the table RAMs, scrub, corrected-error counters and
   statistics counters;
-- descriptor errors and the frames cut by a flush or a port going down, whose
+- descriptor contents and their errors, which the model learns only from the
+  start word of the record;
+- frames cut by a flush, or by a port going down after their start word, whose
   expected output frames stay in the port's list for the testbench to discard;
 - the table window's busy bit and its 64-cycle spacing.

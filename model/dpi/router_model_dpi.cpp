@@ -164,6 +164,11 @@ int rm_page_free(long long cycle, int count) { return result(model().page_free((
 
 int rm_flush(long long cycle, int queue) { return result(model().flush((uint64_t)cycle, queue)); }
 
+void rm_frame_start(long long cycle, int port, int charged)
+{
+  model().frame_start((uint64_t)cycle, port, charged != 0);
+}
+
 void rm_credit(long long cycle, int port, int beam, int freed) { model().credit((uint64_t)cycle, port, beam, freed); }
 
 void rm_port_up(long long cycle, int port) { model().port_up((uint64_t)cycle, port); }

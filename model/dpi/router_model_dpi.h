@@ -27,6 +27,7 @@
 // | rm_dequeue_done   | longint cycle, int queue, int bytes, output int bytes       | match                        |
 // | rm_page_free      | longint cycle, int count                                    | match                        |
 // | rm_flush          | longint cycle, int queue                                    | match                        |
+// | rm_frame_start    | longint cycle, int port, int charged                        | none                         |
 // | rm_credit         | longint cycle, int port, int beam, int freed                | none                         |
 // | rm_port_up        | longint cycle, int port                                     | none                         |
 // | rm_port_down      | longint cycle, int port                                     | none                         |
@@ -62,6 +63,7 @@ int         rm_schedule(long long cycle, int port, int queue, int* expected_queu
 int         rm_dequeue_done(long long cycle, int queue, int bytes, int* expected_bytes);
 int         rm_page_free(long long cycle, int count);
 int         rm_flush(long long cycle, int queue);
+void        rm_frame_start(long long cycle, int port, int charged);
 void        rm_credit(long long cycle, int port, int beam, int freed);
 void        rm_port_up(long long cycle, int port);
 void        rm_port_down(long long cycle, int port);

@@ -23,6 +23,7 @@ import "DPI-C" function int    rm_schedule(longint cycle, int port, int queue_id
 import "DPI-C" function int    rm_dequeue_done(longint cycle, int queue_id, int bytes, output int expected_bytes);
 import "DPI-C" function int    rm_page_free(longint cycle, int count);
 import "DPI-C" function int    rm_flush(longint cycle, int queue_id);
+import "DPI-C" function void   rm_frame_start(longint cycle, int port, int charged);
 import "DPI-C" function void   rm_credit(longint cycle, int port, int beam, int freed);
 import "DPI-C" function void   rm_port_up(longint cycle, int port);
 import "DPI-C" function void   rm_port_down(longint cycle, int port);

@@ -101,6 +101,7 @@ void RouterModel::reset()
     last_beam_[p] = 3;
     for (uint32_t& value : quantum_[p]) value = 0;
     output_[p].clear();
+    charge_[p] = Charge();
   }
   for (int& value : eligible_) value = 0;
   for (int b = 0; b < 16; ++b) {
@@ -720,6 +721,10 @@ void RouterModel::port_up(uint64_t cycle, int port)
 void RouterModel::port_down(uint64_t cycle, int port)
 {
   (void)cycle;
+  // A decision whose start word was not taken before the port went down is
+  // never charged, because the scheduler drops its wait for the length.
+  if (charge_[port & 3].open) uncharge(port & 3);
+
   // credit restarts from zero, and credit seen while down still counts
   port_up_[port & 3] = false;
   for (int b = 0; b < 4; ++b) sent_[(port & 3) * 4 + b] = freed_[(port & 3) * 4 + b] = 0;
@@ -787,6 +792,7 @@ bool RouterModel::schedule(uint64_t cycle, int port, int queue, int* expected_qu
   }
 
   int length = (int)packet.bytes.size() + (packet.push ? 4 : 0);
+  charge_[port] = {true, beam, klass, length, deficit_[beam][klass], packet.seq};
   sent_[beam] = (uint16_t)(sent_[beam] + length);
   if (klass != 0) {
     int32_t value = deficit_[beam][klass] - length;
@@ -815,6 +821,30 @@ bool RouterModel::schedule(uint64_t cycle, int port, int queue, int* expected_qu
 
   if (q != queue) return fail(format("schedule at %lld port %lld: expected queue %lld, seen %lld", (long long)cycle, port, q, queue));
   return true;
+}
+
+// The charge is made at the decision and taken back when the start word
+// carries desc_err, so the next decision of the port sees the same deficit
+// and sent count as the scheduler, which charges only at the start word.
+void RouterModel::frame_start(uint64_t cycle, int port, bool charged)
+{
+  (void)cycle;
+  port &= 3;
+  if (!charge_[port].open) return;
+  if (charged) charge_[port].open = false;
+  else uncharge(port);
+}
+
+void RouterModel::uncharge(int port)
+{
+  Charge& charge = charge_[port];
+  charge.open = false;
+  deficit_[charge.beam][charge.klass] = charge.deficit;
+  sent_[charge.beam] = (uint16_t)(sent_[charge.beam] - charge.length);
+
+  // the frame of an uncharged record is never sent
+  std::deque<OutputFrame>& frames = output_[port];
+  if (!frames.empty() && frames.back().seq == charge.seq && frames.back().beam == (charge.beam & 3)) frames.pop_back();
 }
 
 bool RouterModel::next_output(int port, OutputFrame* frame)

@@ -94,6 +94,7 @@ public:
   bool dequeue_done(uint64_t cycle, int queue, int bytes, int* expected_bytes);
   bool page_free(uint64_t cycle, int count);
   bool flush(uint64_t cycle, int queue);
+  void frame_start(uint64_t cycle, int port, bool charged);
   void credit(uint64_t cycle, int port, int beam, int freed);
   void port_up(uint64_t cycle, int port);
   void port_down(uint64_t cycle, int port);
@@ -103,6 +104,8 @@ public:
   const std::string& message() const { return message_; }
   uint32_t           free_pages() const { return free_pages_; }
   uint32_t           depth(int queue) const { return queues_[queue].depth; }
+  int32_t            deficit(int beam, int klass) const { return deficit_[beam & 15][klass & 7]; }
+  uint16_t           sent(int beam) const { return sent_[beam & 15]; }
 
 private:
   struct Frame {
@@ -135,6 +138,16 @@ private:
     WredQueue wred;
   };
 
+  // a port's last decision until the rewrite takes its start word
+  struct Charge {
+    bool     open    = false;
+    int      beam    = 0;
+    int      klass   = 0;
+    int      length  = 0;
+    int32_t  deficit = 0;           // before the charge
+    uint32_t seq     = 0;
+  };
+
   struct TableLog {
     uint64_t cycle;
     int      table;
@@ -151,6 +164,7 @@ private:
   void    window_write(uint32_t unit, uint32_t offset, uint32_t data, uint64_t cycle);
   int     record_bytes(int proto, int length) const;
   int     beam_port(int queue) const { return (queue >> 3) >> 2; }
+  void    uncharge(int port);
   bool    fail(const std::string& text);
 
   int         variant_;
@@ -199,6 +213,7 @@ private:
   int32_t  deficit_[16][8];
   uint32_t quantum_[4][8];
   uint16_t sent_[16], freed_[16];
+  Charge   charge_[4];
   std::deque<OutputFrame> output_[4];
 };
 

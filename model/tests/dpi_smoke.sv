@@ -44,6 +44,7 @@ module dpi_smoke;
     if (rm_enqueue(70, 24, 0, 0, queue_id, result) != 1 || queue_id != 24 || result != 0) errors++;
     if (rm_eligible(80, 24) != 1) errors++;
     if (rm_schedule(90, 0, 24, queue_id) != 1 || queue_id != 24) errors++;
+    rm_frame_start(92, 0, 1);
     if (rm_dequeue_done(95, 24, 52, bytes) != 1 || bytes != 52) errors++;
     // 52 bytes leave the first page unfinished, so no page is due
     if (rm_page_free(99, 1) != 0) errors++;

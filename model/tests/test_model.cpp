@@ -428,3 +428,65 @@ MODEL_TEST(scheduler_beams_and_credit)
          "output frame");
   return true;
 }
+
+MODEL_TEST(scheduler_descriptor_error_uncharged)
+{
+  RouterModel model(TRANSIT);
+  int expected_queue, result;
+  auto load = [&](int queue, int count) {
+    for (int n = 0; n < count; ++n) {
+      inject(model, 1, queue, 1000);
+      model.enqueue(2, queue, 0, HOST_SEQ, &expected_queue, &result);
+      model.eligible(3, queue);
+    }
+  };
+  load(2, 6);
+  load(1, 2);
+
+  // class 2 takes the first refill, and its first record ends with desc_err
+  EXPECT(model.schedule(10, 0, 2, &expected_queue), "%s", model.message().c_str());
+  EXPECT(model.deficit(0, 2) == 1048 && model.sent(0) == 1000, "charged at the decision: deficit %d sent %u",
+         model.deficit(0, 2), model.sent(0));
+  model.frame_start(12, 0, false);
+  EXPECT(model.deficit(0, 2) == 2048 && model.sent(0) == 0, "after desc_err: deficit %d sent %u",
+         model.deficit(0, 2), model.sent(0));
+  OutputFrame frame;
+  EXPECT(!model.next_output(0, &frame), "frame of the desc_err record still expected");
+
+  // a second start word of the same decision changes nothing
+  model.frame_start(13, 0, false);
+  EXPECT(model.deficit(0, 2) == 2048 && model.sent(0) == 0, "uncharged twice: deficit %d", model.deficit(0, 2));
+
+  // the refill is kept, so class 2 is served three more times before class 1
+  const int order[] = {2, 2, 2, 1};
+  for (int n = 0; n < 4; ++n) {
+    model.schedule(20 + 4 * n, 0, order[n], &expected_queue);
+    EXPECT(expected_queue == order[n], "decision %d: class %d, expected %d", n, expected_queue, order[n]);
+    model.frame_start(22 + 4 * n, 0, true);
+  }
+  EXPECT(model.deficit(0, 2) == -952 && model.deficit(0, 1) == 1048 && model.sent(0) == 4000,
+         "deficits %d %d sent %u", model.deficit(0, 2), model.deficit(0, 1), model.sent(0));
+  int frames = 0;
+  while (model.next_output(0, &frame)) frames++;
+  EXPECT(frames == 4, "%d frames expected after four charged decisions", frames);
+
+  // a charged start word closes the decision, so a stray one cannot undo it
+  model.frame_start(50, 0, false);
+  EXPECT(model.deficit(0, 1) == 1048 && model.sent(0) == 4000, "a closed charge was taken back");
+
+  // strict class: only the sent count is charged and restored
+  load(0, 1);
+  EXPECT(model.schedule(60, 0, 0, &expected_queue), "%s", model.message().c_str());
+  model.frame_start(62, 0, false);
+  EXPECT(model.sent(0) == 4000 && model.deficit(0, 0) == 0, "class 0 after desc_err: sent %u", model.sent(0));
+
+  // a port that goes down before the start word charges nothing
+  EXPECT(model.schedule(70, 0, 1, &expected_queue), "%s", model.message().c_str());
+  EXPECT(model.deficit(0, 1) == 48, "class 1 deficit %d", model.deficit(0, 1));
+  model.port_down(72, 0);
+  model.frame_start(73, 0, true);
+  EXPECT(model.deficit(0, 1) == 1048 && model.sent(0) == 0, "after port down: deficit %d sent %u",
+         model.deficit(0, 1), model.sent(0));
+  EXPECT(!model.next_output(0, &frame), "frame of the withdrawn decision still expected");
+  return true;
+}
