@@ -92,6 +92,26 @@ def excerpt(log, count=12):
     return lines
 
 
+def signoff_results(folder):
+    # the hold and crossing checks that make pnr ran on the routed SDF
+    lines = []
+    for name, title, table in (("hold", "Hold check", 1), ("cdc", "Clock-crossing check", 0)):
+        status = read(folder / f"{name}.status").strip()
+        text = read(folder / f"{name}.txt").rstrip()
+        if not status:
+            lines += ["", f"{title}: not run."]
+            continue
+        verdict = {"0": "passed", "1": "FAILED"}.get(status, f"could not run, exit status {status}")
+        blocks = text.split("\n\n")
+        shown = blocks[table] if status in ("0", "1") and len(blocks) > table else text
+        lines += ["", f"{title} (`{name}.txt` in the run's folder): {verdict}.", "", "```"]
+        lines += shown.splitlines()[:40] + ["```"]
+        unlisted = [line for line in text.splitlines() if "outside every listed crossing" in line]
+        if unlisted:
+            lines += ["", unlisted[0].rstrip(":") + ", as listed in `cdc.txt`."]
+    return lines
+
+
 def previous(variant, stem):
     records = sorted(path for path in RUNS.glob(f"*-{variant}-*.md") if path.stem != stem)
     for path in reversed(records):
@@ -196,6 +216,8 @@ def main():
         lines += [f"| `{name}` | {target:.2f} | {achieved:.2f} | {'pass' if achieved >= target else 'FAIL'} |"
                   for name, achieved, target in clocks]
         lines += ["", "nextpnr reported no hold violation. It takes the skew of global clock nets as zero."]
+    if args.pnr:
+        lines += ["", "## Hold and Clock Crossings"] + signoff_results(pathlib.Path(args.pnr))
 
     before_name, before = previous(args.variant, stem)
     if before:

@@ -53,6 +53,7 @@ pins:
 
 pins-check:
 	python3 scripts/gen_pins.py --check --self-test
+	$(MAKE) --no-print-directory flow-signoff-selftest
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -134,6 +135,13 @@ PNR_INPUTS   = $(PNR_JSON) $(LPF) flow/floorplan.py flow/ebr_rows.py flow/pnr_se
 PNR_REGIONS  = $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py --post-route flow/floorplan.py,\
                  $(if $(EBR_SPEC),--pre-place flow/ebr_rows.py))
 RUN_RECORDS ?= runs
+# Hold and crossing checks on the routed SDF. Each writes its report and exit
+# status into the run's folder, where the run record and the release read
+# them. The netlist gives the crossing check its register names.
+SIGNOFF_CHECKS = python3 flow/hold_check.py $(PNR_OUT)/routed.sdf $(PNR_OUT)/report.json \
+                   > $(PNR_OUT)/hold.txt 2>&1; echo $$? > $(PNR_OUT)/hold.status; \
+                 python3 flow/cdc_check.py $(PNR_OUT)/routed.sdf $(PNR_OUT)/report.json $(PNR_JSON) \
+                   > $(PNR_OUT)/cdc.txt 2>&1; echo $$? > $(PNR_OUT)/cdc.status
 RECORD       = python3 flow/run_record.py --variant $(VARIANT) --synth $(FLOW_DIR)/full --runs $(RUN_RECORDS) \
                --patch "$(RTL_PATCH)" --note "$(RUN_NOTE)"
 
@@ -154,7 +162,7 @@ flow-pnr:
 	  timeout --kill-after=60 $(PNR_LIMIT) \
 	    env EBR_SPEC=$(EBR_SPEC) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(PNR_NETLIST) --lpf $(LPF) $(PNR_REGIONS) \
 	      --placer $(PLACER) --router $(PNR_ROUTER) --seed $(SEED) --threads $(PNR_THREADS) $(PNR_FLAGS) \
-	      --report $(PNR_OUT)/report.json --placed-svg $(PNR_OUT)/placed.svg \
+	      --report $(PNR_OUT)/report.json --placed-svg $(PNR_OUT)/placed.svg --sdf $(PNR_OUT)/routed.sdf \
 	      --textcfg $(PNR_OUT)/router_top.config --log $(PNR_OUT)/pnr.log -q \
 	      > $(PNR_OUT)/pnr.out 2>&1; \
 	  status=$$?; \
@@ -162,6 +170,7 @@ flow-pnr:
 	  if [ -s $(PNR_OUT)/placed.svg ]; then \
 	    python3 flow/svg_png.py $(PNR_OUT)/placed.svg $(PNR_OUT)/placed.png 480; \
 	  fi; \
+	  $(SIGNOFF_CHECKS); \
 	  $(RECORD) --pnr $(PNR_OUT) --seed $(SEED) --placer $(PLACER) --router $(PNR_ROUTER) \
 	    --floorplan $(FLOORPLAN) --limit $(PNR_LIMIT) --flags "$(PNR_FLAGS)" --settings "$(PNR_SETTINGS)" --threads $(PNR_THREADS); \
 	  rm -f $(PNR_OUT)/netlist.json; \
@@ -174,6 +183,42 @@ flow-pnr:
 # A record of the last full synthesis and pack, for a run that stopped there
 flow-record-synth:
 	$(RECORD) --seed none
+
+# ----------------------------------------------------------------------------
+# Hold and clock-crossing checks of a routed run
+# ----------------------------------------------------------------------------
+# Reruns both checks on the folder of an earlier make pnr. A run routed
+# elsewhere with --write can be checked by naming its netlist in ROUTED, from
+# which nextpnr writes the SDF again without placing or routing.
+ROUTED ?=
+
+.PHONY: signoff flow-signoff-selftest
+signoff:
+	@[ -s $(PNR_OUT)/report.json ] || { echo "signoff: no routed run in $(PNR_OUT)"; exit 1; }
+	@cmp -s $(PNR_OUT)/synth.stamp $(FLOW_DIR)/full/synth.stamp || \
+	  { echo "signoff: $(PNR_JSON) is not the netlist that $(PNR_OUT) placed"; exit 1; }
+	@if [ -n "$(ROUTED)" ]; then \
+	  nextpnr-ecp5 $(DEVICE_FLAGS) --json $(ROUTED) --lpf $(LPF) --no-pack --no-place --no-route \
+	    --sdf $(PNR_OUT)/routed.sdf --log $(PNR_OUT)/sdf.log -q || exit 1; \
+	fi
+	@$(SIGNOFF_CHECKS); \
+	cat $(PNR_OUT)/hold.txt $(PNR_OUT)/cdc.txt; \
+	[ "$$(cat $(PNR_OUT)/hold.status) $$(cat $(PNR_OUT)/cdc.status)" = "0 0" ] || \
+	  { echo "signoff $(VARIANT) seed $(SEED): hold status $$(cat $(PNR_OUT)/hold.status), crossing status $$(cat $(PNR_OUT)/cdc.status)"; exit 1; }
+
+# Both checks on a small routed design, once on good input and then on bad
+SIGNOFF_CASE := tests/cases/flow
+SIGNOFF_TEST  = $(BUILD)/flow/signoff-selftest
+
+flow-signoff-selftest:
+	@mkdir -p $(SIGNOFF_TEST)
+	yosys -q -p "read_verilog $(SIGNOFF_CASE)/signoff_pair.v; synth_ecp5 -top signoff_pair -json $(SIGNOFF_TEST)/pair.json"
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SIGNOFF_TEST)/pair.json --lpf $(SIGNOFF_CASE)/signoff_pair.lpf \
+	  --placer static --seed 1 --threads 1 --sdf $(SIGNOFF_TEST)/pair.sdf --report $(SIGNOFF_TEST)/report.json \
+	  --log $(SIGNOFF_TEST)/pnr.log -q
+	python3 flow/hold_check.py --self-test $(SIGNOFF_TEST)/pair.sdf $(SIGNOFF_TEST)/report.json
+	python3 flow/cdc_check.py --self-test $(SIGNOFF_TEST)/pair.sdf $(SIGNOFF_TEST)/report.json $(SIGNOFF_TEST)/pair.json \
+	  --spec $(SIGNOFF_CASE)/signoff_pair_crossings.rst --rules $(SIGNOFF_CASE)/signoff_pair_crossings.tsv
 
 # ----------------------------------------------------------------------------
 # Bitstream
