@@ -12,13 +12,16 @@ Payload Router Plan Review Results
 The plan for the payload router was reviewed before any design work, against
 the requirements only. Each finding below was shown on a concrete case worked
 through the plan, and the plan was changed as stated. No requirement was eased.
-Findings 12 to 15 come from a second reading of the corrected plan. Section
+Findings 12 to 15 come from a second reading of the corrected plan, and
+findings 20 to 27 from the review of the changes made for closure. Section
 numbers in the fix column refer to the specification.
 
 Testbench case names are those of ``tests/cases/ci.list`` and
 ``tests/cases/full.list``. A case marked *passing* passed in the latest run of
-the CI set, in which all 37 cases passed. A run marked *not yet run* and a
-test marked *not yet written* are listed in the Payload Router Known Issues.
+the CI set, in which 65 cases passed and 4 were known misses. A case marked
+*known miss* is listed in ``tests/cases/known_misses.txt`` with its reason. A
+run marked *not yet run* and a test marked *not yet written* are listed in the
+Payload Router Known Issues.
 
 2 Findings
 ==========
@@ -57,6 +60,9 @@ severity, the fix and the test or run that covers the fix.
        on-chip byte count, and an uncorrectable descriptor flushes that queue
        alone (section 8.2).
      - ``desc_upset_single`` and ``desc_upset_double`` (passing).
+       ``engine_desc_err_streams`` (passing): one error while three ports
+       stream. ``engine_desc_err_repeat`` (known miss, the model charges a
+       ``desc_err`` record): six errors on one beam.
    * - 3
      - A one-sided reset cleared a Gray FIFO pointer. An uplink clock died
        mid-frame, seven Gray bits changed at once, ``core_clk`` sampled 511
@@ -235,3 +241,128 @@ the units, listed in the following table. None changes a port.
        chain's head in a register that a free loads directly (section 8.6).
      - ``page_chain.m`` with ``NO_LINK_BYPASS`` fails as it must (run).
        ``qm_free_alloc_last_page`` (not yet written).
+
+4 Closure Changes
+=================
+
+For closure the SRAM controller was split into a core part and pad slices
+with a fixed number of added register stages, the four per-port readers were
+replaced by one dequeue engine, and the floorplan gained fill and spacing
+rules. The changed plan was reviewed in the same way, against the budgets,
+and the engine's record rate was worked out again. The findings are listed in
+the following table. The testbench cases named in it were written from the
+specification and run against the four per-port readers, which the engine
+replaces, in both variants.
+
+.. list-table:: Closure review findings
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 20
+     - Every region filled to 70 % caps the image at 58,548 logic cells. The
+       access image uses 67,665 today, about 63,000 with one dequeue engine
+       and about 65,600 with the fifth class, so the 75 % image limit could
+       never apply.
+     - Serious
+     - Only the shell regions are sized to about 70 % from measured counts.
+       The core region's fill is derived from them, and each image is brought
+       to at most about 75 % with the fifth class's growth reserved.
+     - Region fill table of the floorplan document. Utilization of the
+       full-chip runs of both images (not yet run).
+   * - 21
+     - Enqueue reads count[q] = 104 at edge 0 and dequeue reads 104 at edge 1.
+       Enqueue writes 156 at edge 3 and dequeue 52 at edge 4, against a true
+       104, so a record is stranded, or in the reverse order a stale
+       descriptor is sent again. One 4-cycle window per client gives only
+       8.33 M records/s.
+     - Serious
+     - A word that two clients read and later write is split by owner or
+       forwarded to every client while its write is in flight. Scrub and host
+       write-backs use the owner's slot. The specification derives the slot
+       frame and its rates.
+     - ``engine_enq_deq_offsets`` (passing): arrivals at every offset 0 to 15
+       from a dequeue request of the same queue, then the queue's depth
+       reads 0 and every page is on one chain. The Murphi model of the
+       engine's slots (not yet run).
+   * - 22
+     - 26-byte transit packets at 800 Mb/s on four ports make 15.4 M
+       records/s, 6.5 ``core_clk`` cycles per record, not the 11.6 cycles
+       that 8.6 M records/s gives, so an engine that handles one record at a
+       time falls behind.
+     - Serious
+     - The engine overlaps the records of different ports, and the slot
+       frame covers 15.4 M enqueues and dequeues per second.
+     - Full-rate runs at each variant's shortest packet: ``full_rate
+       size=26`` (access) and ``engine_rate_26`` (transit). Both fail with
+       the four readers (3.34 and 3.42 to 3.46 Mpps per port against
+       3.85 Mpps offered).
+   * - 23
+     - With the SRAM core right of centre, the right slice of SRAM A needs no
+       extra stage and the left slice one, so DQ[17:0] and their tristate
+       controls arrive a cycle after the address. Every write corrupts the
+       left 18 bits, and the left half drives into read data at each
+       write-to-read turn.
+     - Serious
+     - Every pin of both SRAMs is the same number of stages from the core
+       part, outbound and on return, set by the farthest slice and padded on
+       the nearer ones.
+     - Every testbench case, because the SRAM models sample each pin of both
+       chips at their own clock edge (not yet run on the split controller).
+       ``engine_sram_stages_max`` at the longest pad slices (known miss,
+       waiting for the SRAM model option).
+   * - 24
+     - A lookup level in EBR row 22 feeding one in row 70 or 82, or the left
+       end of row 46 feeding the right end of row 70, got one 10 ns cycle,
+       though the route from the die centre to the top edge alone takes
+       10 ns.
+     - Serious
+     - Consecutive levels sit in adjacent rows within one column band where
+       they can, and each hop gets one route cycle per third of the die
+       crossed, listed in the EBR table.
+     - Out-of-context lookup run with the floorplan's row assignment and the
+       full-chip runs of both images (not yet run).
+   * - 25
+     - Downlink 0 is backlogged with 1,500-byte records of 12.1 µs each on
+       its link. With its frame FIFO full, each of its records at the head of
+       the shared read path holds it for up to 12 µs, so ports 1 to 3, which
+       need a 48-byte record every 0.48 µs, get one every 12 µs. A lost
+       modulator clock on port 0 leaves its words in the path and stops all
+       four ports.
+     - Serious
+     - A read is issued only when the destination port's transmit buffer has
+       room for all of its words, and words for a port that has gone down are
+       discarded.
+     - ``engine_long_slow_port`` and ``engine_long_port_lost`` (passing):
+       ports 1 to 3 keep 2.042 Mpps of 48-byte packets beside the backlog,
+       first held by credit, then sent at the link rate with a full frame
+       FIFO, and with that port's modulator clock lost mid-record.
+       ``engine_port_down_mid_record`` (passing).
+   * - 26
+     - The next read of a queue waits for the last one's descriptor. The
+       round trip with the pad slices is at least about 15 ``core_clk``
+       cycles, and a 64-word write burst queued ahead adds 48 more, while a
+       port sending 48-byte access records from one queue needs one every
+       48 cycles with 3.2 % headroom.
+     - Serious
+     - The specification bounds one chain link, the round trip plus the
+       longest wait behind queued writes, within the shortest record's send
+       time and caps the write burst length to fit.
+     - ``engine_rate_chain`` in both variants (full-rate list, passes with
+       the four readers: 2.068 and 2.116 Mpps on the 48-byte port, every
+       packet delivered).
+   * - 27
+     - A route of about 112 tiles from the SRAM core to the left half of
+       SRAM A, split once, gives two hops of about 7.75 ns against the
+       7.5 ns ``sram_clk`` period by nextpnr's own estimate, and a path just
+       under a third of the die gets no register and estimates about 8.4 ns.
+     - Serious
+     - A register about every 45 tiles of Manhattan distance in ``sram_clk``
+       and the port clocks and about every 70 in ``core_clk``, derived from
+       routed delays in the floorplan document, also for the lookup's hops
+       and the transit label table's two rows.
+     - Full-chip runs of both images (not yet run).

@@ -187,9 +187,10 @@ that passes is reported as an unexpected pass and counted as failed, and so
 is a listed case that is not in the case list, so the list follows the
 faults it names.
 
-The latest run of the set, with both variants built on two jobs each and
-three cases at a time, gave 53 passed, 0 failed and no known miss. The
-cases are listed below.
+The latest run of the set, on commit ea01133 with the model's rule for a
+``desc_err`` record and the cases of the dequeue path added, both variants
+built on six jobs, gave 67 passed, 0 failed and 2 known misses (the two
+``engine_sram_stages_max`` lines, which wait for the SRAM stage option). The cases are listed below.
 
 =====================  =========================================================
 Case                   Stimulus and pass condition
@@ -358,6 +359,139 @@ coverage count of that case was checked on a copy of the testbench whose
 records are all multiples of 9 bytes, where it failed with 8 of 9 offsets
 uncovered and no dropped word.
 
+The cases below cover the dequeue path and the closure review findings of the
+Payload Router Plan Review Results that concern it (findings 21 to 26 there).
+They check what the specification states at the links, the observation
+signals and the dequeue ports of the queue manager, so they apply to the four
+per-port readers of today and to one dequeue engine alike. A record counts as
+part sent on a port between the transfer of its first and its last word on
+``dq_valid``/``dq_ready``, and as held back while such a word is offered and
+not taken. Both variants run every case.
+
+================================  ====================================================  ==========
+Case                              Stimulus and pass condition                           Source
+================================  ====================================================  ==========
+``engine_one_page``               Six records of 1,152 bytes with their descriptors     Review 22
+                                  take class 3 of beams 0, 5, 10 and 15 to their
+                                  credit limit, then eleven 48-byte records wait in
+                                  each of the four classes of each beam. Every record
+                                  of a queue is found in one SRAM page, the four
+                                  modulators are let go together, and the four
+                                  downlinks send over one common interval. Every
+                                  packet leaves in order per queue, DESC_ECC reads 0
+                                  and no unwritten word is read
+``engine_desc_err_streams``       A double error in the descriptor of a record held     Review 2
+                                  on beam 10 behind a full beam buffer while 160
+                                  packets stream to the other three downlinks. The
+                                  record is not forwarded, queue 80 alone is flushed,
+                                  the other three deliver every packet with no error,
+                                  DESC_ECC reads 1 uncorrectable and downlink 2 counts
+                                  one abort. Later packets to beam 10 are delivered
+``engine_port_down_mid_record``   1,500-byte records from four uplinks back up on       Review 25
+                                  downlink 2 while the others stream. Once a record
+                                  of downlink 2 has been held back part sent for 20
+                                  cycles its modulator loses its clock. The port goes
+                                  down with the record still part sent, every one of
+                                  its queues is flushed, the other three are
+                                  undisturbed and lose nothing, and the port rejoins
+                                  and delivers packets of 48 to 1,500 bytes
+``engine_sram_stages_max``        Option ``sram_stages=max``. Short, long and mixed     Review 23
+                                  records on every port at the longest pad-slice
+                                  latency. The case fails when the testbench was not
+                                  built with ``SRAM_STAGES_MAX``. Every packet leaves
+                                  in order, DESC_ECC reads 0 and no unwritten word is
+                                  read
+``engine_enq_deq_offsets``        Uplinks 0 and 2 each send 53 % of the 48-byte rate    Review 21
+                                  that downlink 0 carries, all to queue 0, so it stays
+                                  backlogged. The first word of an arrival must reach
+                                  the queue manager at every offset 0 to 15 core
+                                  cycles after a dequeue request of queue 0, in rounds
+                                  of 320 packets, at most four. Every packet leaves in
+                                  order, then queue 0's depth (QSTATE) reads 0 and
+                                  every page is on one chain
+``engine_long_slow_port``         Uplinks 1 to 3 send 48-byte packets at 800 Mb/s to    Review 25
+                                  their own downlinks for 300 µs, and uplink 0 sends
+                                  1,500-byte packets at 800 Mb/s to beam 0. For
+                                  120 µs beam 0 drains at 100 Mb/s, so credit holds a
+                                  backlog, then at twice the link rate, so downlink 0
+                                  sends it at the link rate with its frame FIFO full.
+                                  In each phase downlinks 1 to 3 carry at least
+                                  2.042 Mpps (98 % of 2.083 Mpps offered), credit
+                                  holds at least two records, a record of downlink 0
+                                  is held back and its queue never empties
+``engine_long_port_lost``         The same, with downlink 0's modulator clock lost      Review 25
+                                  20 µs into the second phase while a record is held
+                                  back part sent. Downlinks 1 to 3 keep 2.042 Mpps,
+                                  every queue of downlink 0 is flushed, and it rejoins
+                                  and delivers 1,500-byte packets
+``engine_desc_err_repeat``        Three rounds, each holding beam 0 at its credit       Queue
+                                  limit with six records in each of its four classes    Manager
+                                  and a double error planted in the descriptor of a     chapter,
+                                  record of two classes. Every schedule choice matches  section 8
+                                  the model, which must charge a ``desc_err`` record
+                                  nothing. Each bad queue is flushed, DESC_ECC reads 6
+                                  uncorrectable, downlink 0 counts six aborts and no
+                                  sent-count repair follows
+================================  ====================================================  ==========
+
+The backdoor finds a record only when its first 24 bytes after the headers lie
+in one page, so a case that plants a descriptor error takes the first of three
+records of the queue whose last descriptor byte shares a page with its packet.
+A transit label pop stores the inner packet behind a four-byte descriptor
+where the label was, and the cases place the upset by that rule.
+
+On commit aeb39b8 with these cases added, ``engine_sram_stages_max`` fails in
+both variants because the option does not exist there, and
+``engine_desc_err_repeat`` fails in both variants with the first schedule
+decision that meets beam 0's credit limit in the second round ("downlink 0
+served queue 2, model -1"), because the model charges a ``desc_err`` record.
+Both are listed as known misses. With the model, model hookup and downlink
+sources of the work tree of that time, in which the model charges such a
+record nothing, the case passes in both variants with seeds 1 to 4 and
+DESC_ECC reads 6. The other cases of the table pass in both variants with
+seeds 1 to 4.
+
+Each of these cases was run once, with seed 1 and the access variant, against
+a copy of ``rtl/`` of commit aeb39b8 with the one-line fault of the following
+table, built with ``make tb-build TB_RTL_DIR=<copy>``.
+
+=================================  ==================================================  ==================================================
+Case                               Fault in the copy                                   First error
+=================================  ==================================================  ==================================================
+``engine_one_page``                ``qm.sv``: the read-data tag takes the round-robin  Dequeue of queue 3 gives 681 bytes, the model
+                                   pointer instead of the granted reader               1,152
+``engine_one_page``                ``qm.sv``: the read-command arbiter starts from     None, the case passes
+                                   reader 0 after every grant
+``engine_desc_err_streams``        ``qm.sv``: a reader's flush request takes the       Queue 0 flushed, only queue 80 had a bad
+                                   queue of reader 0                                   descriptor
+``engine_port_down_mid_record``    ``qm.sv``: a port going down flushes beams 0 to 2   Queues 88 to 91 of downlink 2 not flushed
+                                   of the port only
+``engine_long_port_lost``          The same                                            Queues 24 to 27 of downlink 0 not flushed
+``engine_enq_deq_offsets``         ``qm_state.sv``: no forward from the oldest write   Arrivals for queue 0 refused as DOWN, which the
+                                   stage to S1a                                        model admits
+``engine_enq_deq_offsets``         ``qm_shared_ram.sv``: a read of the word written    None, the case passes
+                                   in the cycle before does not wait
+``engine_long_slow_port``          ``qm.sv``: no other reader issues a read while      Downlink 1 carries 1.636 Mpps beside the long
+                                   reader 0 offers a word                              records at the link rate
+``engine_long_port_lost``          The same                                            Downlink 1 carries 1.977 Mpps
+``engine_long_slow_port``          ``qm.sv``: no read is issued while reader 0 offers  None, the case passes (downlinks 1 to 3 carry
+                                   a word that its downlink does not take              2.079 Mpps in the second phase)
+``engine_desc_err_repeat``         ``qm.sv``: DESC_ECC counts an uncorrectable error   DESC_ECC reads 0x00010000 after 6 errors (run with
+                                   only while it reads 0                               the work tree's model, as above)
+``engine_sram_stages_max``         ``sram_ctrl.sv``: read data taken one cycle early   Besides the missing option, arrivals refused as
+                                                                                       DOWN, which the model admits
+``engine_rate_chain``              ``qm_reader.sv``: no request is chained to the      Port 0 delivers 1,751 of 2,083 packets at 1.673
+                                   record before it                                    Mpps
+=================================  ==================================================  ==================================================
+
+The faults that the cases did not catch are kept in the table. The 29 other
+access cases of the CI list, the engine cases aside, were also run on five of
+the copies with seed 1. They all pass on the flush of reader 0's queue, on the
+port-down flush of three beams and on the read path held by reader 0, so only
+the cases above catch those faults. The wrong read-data tag fails 25 of them
+and the missing forward stage 10. The transit cases were not run on the
+copies.
+
 The link models are also checked against each other (``link_selftest``), once
 clean and once with one planted CRC error, which must fail.
 
@@ -383,7 +517,53 @@ packets of one size at 800 Mb/s for 1 ms to its own downlink, and each run
 reports throughput, drops and mean and largest latency per port. The sizes are
 48 bytes (8.33 Mpps in all) in both variants and 49 bytes in the access
 variant, which is one byte past a 64-bit word and so takes the most core bus
-and uplink FIFO words per byte. None of these runs has been made yet.
+and uplink FIFO words per byte.
+
+The list also holds two other kinds of run. ``engine_rate_chain`` sends
+48-byte packets from uplink 0 into one queue of downlink 0 and 1,500-byte
+packets from uplinks 1 to 3 to their own downlinks, each at 800 Mb/s, so the
+chained reads of one queue wait behind long write bursts. ``engine_rate_26``
+sends 26-byte transit packets at 800 Mb/s from every uplink. A 26-byte
+transit packet holds a label and a 22-byte IPv4 packet, so the eight-byte tag
+of the other runs would fall on the inner header, which ``full_rate`` then
+writes over it. These packets carry the six-byte short tag over the end of
+the inner destination address and the payload instead, with the inner
+checksum made again and the identification field stepped until the tag also
+reads back from a popped packet. Each run allows the tail three frame times
+of its largest packet after its last uplink frame.
+
+Every line of the list was run once on commit aeb39b8 with the cases of the
+dequeue path added, with ``tb/run_cases.py --jobs 3`` on one build of each
+variant. The results are given in the following table, with the range over
+the four ports. A packet not delivered within the tail counts as dropped. Each
+run took 40 to 85 s of wall time.
+
+=====================  =======  ====  ========================  ============  ==============  ========
+Run                    Variant  Size  Delivered of sent         Mpps          Latency mean /  Verdict
+                                                                              max (µs)
+=====================  =======  ====  ========================  ============  ==============  ========
+``full_rate``          Access   48    2,083 of 2,083            2.082         3.42–3.64 /     Pass
+                                                                              3.99
+``full_rate``          Transit  48    2,083 of 2,083            2.128–2.129   4.60–5.64 /     Pass
+                                                                              24.56
+``full_rate``          Access   49    2,041 of 2,041            2.039–2.040   3.51–3.75 /     Pass
+                                                                              3.98
+``full_rate``          Access   26    3,796–3,797 of 3,846      3.337–3.338   26.07–26.19 /   Fail
+                                                                              29.04
+``engine_rate_chain``  Access   48    Port 0: 2,083 of 2,083    2.068         10.12 / 10.67   Pass
+                                1500  Ports 1–3: 67 of 67       0.067         34.30–36.60 /
+                                                                              36.93
+``engine_rate_chain``  Transit  48    Port 0: 2,083 of 2,083    2.116         12.73 / 32.87   Pass
+                                1500  Ports 1–3: 67 of 67       0.067–0.068   34.68–36.47 /
+                                                                              53.10
+``engine_rate_26``     Transit  26    3,759–3,800 of 3,846      3.422–3.460   26.94–32.65 /   Fail
+                                                                              38.71
+=====================  =======  ====  ========================  ============  ==============  ========
+
+Both 26-byte runs fail on the rate of the four per-port readers, which carry
+3.34 Mpps (access) and 3.42 to 3.46 Mpps (transit) of the 3.85 Mpps offered,
+so packets back up and admitted packets are still queued when the tail ends.
+These runs stay in the list as failing runs.
 
 5 Four-State and Netlist Runs
 =============================

@@ -859,61 +859,9 @@
   localparam int FULL_RATE_TAIL_US = 10;
 
   static task automatic case_full_rate();
-    int     size, run_us;
-    longint first_ps[4], last_ps[4];
-    int     count[4], sent_count[4];
-    real    latency_sum[4], latency_max[4];
+    int size;
     if (!$value$plusargs("size=%d", size)) size = 48;
-    if (!$value$plusargs("run_us=%d", run_us)) run_us = 1000;
-    bring_up();
-    write_routes(0);
-    for (int port = 0; port < 4; port++) begin
-      tx_rate_pps[port] = 800.0e6 / (8.0 * real'(size));
-      // The access push makes 800 Mb/s of input more than 800 Mb/s of
-      // output, so the modulator drains at the link's byte rate and only the
-      // router limits the run.
-      mod_drain_mbps[port] = 2.0 * 560.0 / 9.0 * 8.0;
-      count[port] = 0; sent_count[port] = 0; first_ps[port] = 0; last_ps[port] = 0;
-      latency_sum[port] = 0.0; latency_max[port] = 0.0;
-    end
-    // uplink p feeds downlink p, so each downlink carries one uplink
-    for (int n = 0; n < int'(real'(run_us) * 800.0 / (8.0 * real'(size))); n++)
-      for (int port = 0; port < 4; port++) begin
-        tb_packet p;
-        p = (VARIANT == 0) ? ipv4_to(port, port, size, 0) : mpls_label(port, 100 + port, size);
-        p.allow_drop = 1;
-        send(p);
-      end
-    drain(real'(run_us) + 200.0);
-    // packets still in the router when the last one has left its uplink
-    drain_admitted(real'(FULL_RATE_TAIL_US));
-    foreach (sent_by_tag[key]) begin
-      tb_packet p;
-      real      latency;
-      p = sent_by_tag[key];
-      sent_count[p.port]++;
-      if (p.delivered == 0) continue;
-      count[p.port]++;
-      if (first_ps[p.port] == 0 || p.out_ps < first_ps[p.port]) first_ps[p.port] = p.out_ps;
-      if (p.out_ps > last_ps[p.port]) last_ps[p.port] = p.out_ps;
-      latency = real'(p.out_ps - p.sent_ps) / 1.0e6;
-      latency_sum[p.port] += latency;
-      if (latency > latency_max[p.port]) latency_max[p.port] = latency;
-    end
-    for (int port = 0; port < 4; port++) begin
-      real mpps;
-      mpps = (count[port] > 1)
-             ? real'(count[port] - 1) / (real'(last_ps[port] - first_ps[port]) * 1.0e-6) : 0.0;
-      $display("REPORT port %0d size %0d: sent %0d, out %0d, dropped %0d, %0.3f Mpps, latency mean %0.2f us max %0.2f us",
-               port, size, sent_count[port], count[port], sent_count[port] - count[port], mpps,
-               count[port] > 0 ? latency_sum[port] / real'(count[port]) : 0.0, latency_max[port]);
-      if (count[port] < sent_count[port])
-        tb_error($sformatf("port %0d dropped %0d of %0d packets at full rate", port,
-                           sent_count[port] - count[port], sent_count[port]));
-      if (mpps < 0.98 * 800.0 / (8.0 * real'(size)))
-        tb_error($sformatf("port %0d carried %0.3f Mpps, offered %0.3f", port, mpps,
-                           800.0 / (8.0 * real'(size))));
-    end
+    rate_run('{size, size, size, size});
     pass_note = $sformatf("%0d-byte packets at 800 Mb/s per uplink forwarded without loss", size);
   endtask
 
@@ -955,6 +903,6 @@
       "head_after_read_ahead":    case_head_after_read_ahead();
       "transit_d1_reserved":      case_transit_d1_reserved();
       "transit_d1_reserved_count": case_transit_d1_reserved_count();
-      default: tb_error($sformatf("no case named %s", name));
+      default:                    run_engine_case(name);
     endcase
   endtask

@@ -148,6 +148,7 @@ module tb_top;
     `include "tb_cases.svh"
     `include "tb_cases_faults.svh"
     `include "tb_cases_records.svh"
+    `include "tb_cases_engine.svh"
   endclass
 
   // --------------------------------------------------------------------------
