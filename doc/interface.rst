@@ -140,6 +140,15 @@ after the write address, and read data is captured by ``sram_clk`` two edges
 after the read address. ``sram_a_oe_n`` and ``sram_b_oe_n`` are low outside
 reset, and the feedback inputs are not used.
 
+Every SRAM pin is driven and sampled by a register in its own I/O cell, and
+all of these registers are the same number of ``sram_clk`` stages from the
+controller's core part. Each address, control and data word therefore
+reaches the pins of both SRAMs on the same ``sram_clk`` edge, and the data
+pins of both halves of SRAM A turn on and off together. The reset of the
+pins follows the same stages, so after ``sram_rst`` is asserted the data
+pins are released from the second ``sram_clk`` edge and CE#, WE# and OE#
+are high from the third.
+
 The controller presents an address on every cycle in which it has a word to
 move. It leaves one idle cycle before a read that follows a write, and none
 before a write that follows a read. Each word is written once and read once
@@ -485,8 +494,7 @@ correct and the reference model must accept both. A cycle *t* is that of
    * - Host read of a clear-on-read counter and its increment in the same
        cycle
      - The increment appears in the counter after the clear, and never in
-       neither. The queue manager's SECDED counters do not meet this yet (see
-       the Payload Router Known Issues).
+       neither.
    * - Scrub and a read-modify-write of the same word
      - The scrub is an operation of the owner's pipeline with the same
        forwarding as a packet. Its write-back is dropped when another write

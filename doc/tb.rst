@@ -57,14 +57,36 @@ Model               Behaviour
 The SRAM feedback inputs return the SRAM clock over a 1.2 ns trace. The
 reference clocks run at 25 MHz (+20 ppm) and 40 MHz (−30 ppm).
 
+1.1 SRAM Model
+--------------
+
 The primitive models switch with no delay, so the SRAM models add the board
 delays of the SRAM controller's I/O timing budget. Clock, address, control and
 write data reach the SRAM 4.0 ns after the FPGA edge (I/O-cell clock to pad of
 3.5 ns and a 0.5 ns trace), and read data returns over another 0.5 ns trace.
 Because the outbound paths are matched, the models sample them at the FPGA
 pins and move only the returning data by the whole 4.5 ns. A read issued in
-``sram_clk`` cycle *a* is then valid at the FPGA pins from 2.61 to 3.30 cycles
-after the address leaves at *a* + 1, around the capture edge at *a* + 4.
+``sram_clk`` cycle *a* leaves the I/O cells at *a* + 2 + *S*, with *S* the
+route stages of the controller's pad slices, and its data is then valid at
+the FPGA pins from 2.61 to 3.30 cycles later, around the capture edge at
+*a* + 5 + *S*.
+
+Each model samples every pin of its own SRAM at that SRAM's clock edge,
+and the clock of SRAM A comes from the left half of its pads. A slice that
+is one stage short or long therefore moves its pins by a cycle against the
+address, so its half of every written word is taken from the wrong cycle
+and the packets read back differ from the reference model.
+
+The controller is built with two route stages. A case line with the option
+``sram_stages=max`` runs on a second build in which the define
+``SRAM_STAGES_MAX`` gives it the longest pad slices it allows, four stages
+each way. ``tb/run_cases.py`` makes that build once per run, for the
+variants whose cases ask for it, by calling the ``tb-build`` target with
+``TB_DIR`` set to ``sram_stages_max`` under the build folder and
+``TB_EXTRA_VFLAGS=+define+SRAM_STAGES_MAX``. It passes the option on as the
+plusarg ``+sram_stages=max``, and the controller stops the run if that
+plusarg meets a binary built with another stage count. The option takes no value
+but ``max``, and any other stops the runner.
 
 2 Checks
 ========

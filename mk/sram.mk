@@ -7,6 +7,9 @@ SRAM_BUILD := $(BUILD)/sram
 SRAM_UNIT_RTL    := rtl/sram/sram_oreg.sv \
                     rtl/sram/sram_dq_pad.sv \
                     rtl/sram/sram_clkout.sv \
+                    rtl/sram/sram_stage.sv \
+                    rtl/sram/sram_pad_slice.sv \
+                    rtl/sram/sram_core.sv \
                     rtl/sram/sram_ctrl.sv
 SRAM_UNIT_COMMON := rtl/common/router_pkg.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv
 
@@ -64,25 +67,35 @@ $(SRAM_BUILD)/synth/sram_ctrl.json: $(SRAM_UNIT_COMMON) $(SRAM_UNIT_RTL) flow/io
 	  synth_ecp5 -nowidelut -top sram_ctrl -json $@; tee -o $(SRAM_BUILD)/synth/sram_ctrl_stat.txt stat"
 
 # ----------------------------------------------------------------------------
-# I/O registers of the data pins in the packed top level
+# I/O registers of every SRAM pin in the packed top level
 # ----------------------------------------------------------------------------
 # Packs the flow's netlist of one variant and fails unless every data pin has
-# its output, tristate and input registers in its I/O logic and no data-pin
-# register is left in the fabric.
+# its output, tristate and input registers in its I/O logic, no data-pin
+# register is left in the fabric, and every address, control and clock pin
+# has its DDR output cell in its I/O logic. sram-pack-verify checks a packed
+# netlist alone, so a netlist with a fault can be given to it.
 SRAM_PACK_JSON ?= $(BUILD)/flow/$(VARIANT)/$(SYNTH_PROFILE)/router_top_synth.json
+SRAM_PACKED    ?= $(SRAM_BUILD)/pack/packed.json
 
-.PHONY: sram-pack-check
+.PHONY: sram-pack-check sram-pack-verify
 sram-pack-check:
 	@test -f $(SRAM_PACK_JSON) || { echo "sram-pack-check: $(SRAM_PACK_JSON) missing, run make flow-synth"; exit 1; }
 	@mkdir -p $(SRAM_BUILD)/pack
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SRAM_PACK_JSON) --lpf $(LPF) --pack-only \
 	  --write $(SRAM_BUILD)/pack/packed.json --log $(SRAM_BUILD)/pack/pack.log -q
+	@$(MAKE) --no-print-directory sram-pack-verify SRAM_PACKED=$(SRAM_BUILD)/pack/packed.json
+
+sram-pack-verify:
 	@python3 -c 'import json, re, sys; \
 	  cells = next(iter(json.load(open(sys.argv[1]))["modules"].values()))["cells"]; \
-	  pin = re.compile(r"u_core\.u_sram\.u_[ab]_dq\.g_bit\[\d+\]\."); \
+	  pin = re.compile(r"u_core\.u_sram\.u_slice_(a_left|a_right|b)\.u_dq\.g_bit\[\d+\]\."); \
 	  want = {"TSREG.OUTREGMODE": "FF", "OUTREG.OUTREGMODE": "FF", "FF.INREGMODE": "FF"}; \
 	  iol = [n for n, c in cells.items() if pin.match(n) and c["type"] in ("IOLOGIC", "SIOLOGIC") \
 	         and all(c["parameters"].get(k) == v for k, v in want.items())]; \
 	  loose = [n for n, c in cells.items() if pin.match(n) and c["type"] == "TRELLIS_FF"]; \
+	  ctrl = re.compile(r"sram_[ab]_(addr\[\d+\]|ce_n|we_n|oe_n|clk)\$$tr_io\$$IOL$$"); \
+	  oddr = [n for n, c in cells.items() if ctrl.match(n) and c["type"] in ("IOLOGIC", "SIOLOGIC") \
+	          and c["parameters"].get("MODE") == "IDDRX1_ODDRX1"]; \
 	  print("sram-pack-check: %d of 72 data pins with all three I/O registers, %d data-pin flops in the fabric" % (len(iol), len(loose))); \
-	  sys.exit(0 if len(iol) == 72 and not loose else 1)' $(SRAM_BUILD)/pack/packed.json
+	  print("sram-pack-check: %d of 48 address, control and clock pins with their DDR output cell in the I/O logic" % len(oddr)); \
+	  sys.exit(0 if len(iol) == 72 and not loose and len(oddr) == 48 else 1)' $(SRAM_PACKED)

@@ -12,6 +12,14 @@ import sys
 import time
 
 VERDICT = re.compile(r"^(PASS|FAIL) (\S+): (.*)$")
+REPO = pathlib.Path(__file__).resolve().parent.parent
+
+# A case with sram_stages=max runs on its own testbench build, in which the
+# SRAM controller has the longest pad slices that it allows. The option is
+# also passed on as a plusarg, and the controller stops the run if the
+# binary was built without them.
+SRAM_STAGES_DIR = "sram_stages_max"
+SRAM_STAGES_FLAGS = "+define+SRAM_STAGES_MAX"
 
 
 def read_list(path):
@@ -43,13 +51,34 @@ def read_misses(path):
     return misses
 
 
+def build_sram_stages(build, cases):
+    variants = set()
+    for variant, name, options in cases:
+        if "sram_stages" not in options:
+            continue
+        if options["sram_stages"] != "max" or variant == "selftest":
+            sys.exit(f"{variant}/{name}: sram_stages takes only 'max', on access or transit")
+        variants.add(variant)
+    if not variants:
+        return
+    print(f"building the {' and '.join(sorted(variants))} testbench with sram_stages=max", flush=True)
+    subprocess.run(["make", "--no-print-directory", "tb-build", f"TB_DIR={build / SRAM_STAGES_DIR}",
+                    f"TB_VARIANTS={' '.join(sorted(variants))}", f"TB_EXTRA_VFLAGS={SRAM_STAGES_FLAGS}"],
+                   cwd=REPO, check=False)
+
+
 def run_one(build, variant, name, options, log_dir):
+    tag = ""
+    if "sram_stages" in options:
+        build = build / SRAM_STAGES_DIR
+        tag = "_sram_stages_max"
     binary = build / variant / "obj" / f"tb_{variant}"
     if variant == "selftest":
         binary = build / "selftest" / "obj" / name
     # a planted fault passes only when the testbench reports it
     wanted = options.pop("expect", "PASS")
-    label = f"{variant}/{name}" + ("" if wanted == "PASS" else f" ({wanted} wanted)")
+    label = f"{variant}/{name}" + (" (sram_stages=max)" if tag else "") \
+        + ("" if wanted == "PASS" else f" ({wanted} wanted)")
     if not (build / variant / "built").exists() or not binary.exists():
         return label, False, f"testbench for {variant} did not build", 0.0, ""
     limit_us = options.get("limit_us", "2000")
@@ -58,7 +87,7 @@ def run_one(build, variant, name, options, log_dir):
                f"+limit_us={limit_us}"]
     command += [f"+{key}={value}" for key, value in options.items()
                 if key not in ("seed", "limit_us", "wall_s")]
-    log = log_dir / f"{variant}_{name}{'' if wanted == 'PASS' else '_' + wanted}.log"
+    log = log_dir / f"{variant}_{name}{tag}{'' if wanted == 'PASS' else '_' + wanted}.log"
     start = time.monotonic()
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=wall,
@@ -97,6 +126,7 @@ def main():
     if not cases:
         sys.exit(f"{args.list}: no cases")
     misses = read_misses(args.misses)
+    build_sram_stages(build, cases)
 
     # A listed case that fails is a known miss. A listed case that passes
     # fails the run, so the list never outlives the fault it names.

@@ -29,6 +29,88 @@ read data is sampled on the third clock and write data is also sampled on
 the third clock. The controller therefore presents write data two cycles
 after the write address.
 
+The pads of the two SRAMs lie on two edges of the die, so the unit is split
+into a core part and three pad slices. The core part holds the
+``sram_clk`` sides of the three FIFOs, the command issue and the turnaround
+rules. Each slice sits beside its pads and holds the route stages toward
+the core part and the I/O-cell registers of its pins. The write-data store
+and the register slave run in ``core_clk`` at the level of ``sram_ctrl``
+itself. The parts and their instance paths in the router are listed in the
+following table.
+
+=============  =================================  ==========================================
+Part           Instance path                      Contents
+=============  =================================  ==========================================
+Core part      ``u_core.u_sram.u_sram_core``      The three crossing FIFOs, command queue,
+                                                  issue and turnaround rules, boundary
+                                                  registers
+SRAM A left    ``u_core.u_sram.u_slice_a_left``   SRAM A address, CE#, WE#, OE#, CLK and
+                                                  DQ[5:0] (bank 0)
+SRAM A right   ``u_core.u_sram.u_slice_a_right``  SRAM A DQ[35:6] (bank 1)
+SRAM B         ``u_core.u_sram.u_slice_b``        Every SRAM B pin (banks 3 and 4)
+Core clock     ``u_core.u_sram``                  Write-data store, ready flags, counters
+                                                  and registers
+=============  =================================  ==========================================
+
+SRAM A is split at the boundary of banks 0 and 1 (between tile columns 65
+and 69), which gives each half 30 pins. Inside a slice, route stage *k*
+(``g_stage[k]``, counted from the core part) holds the outbound write data
+(``u_data``) and release flag (``u_release``) and the returning read data
+(``u_read``) at one point of the route, and ``g_stage[k].g_control`` holds
+the address and controls. The I/O registers are ``u_dq`` (data pins) and
+``g_control`` (address, controls and clock). The core part sends its reset
+to the slices as a registered level that runs down the route stages with the
+data (``u_reset``). Its last stage resets the last route stage and the I/O
+registers of the slice, so no reset net crosses the die, and the pad resets
+of the shell (``sram_pad_rst``) are not used.
+
+1.1 Stage Count
+---------------
+
+Every pin of both SRAMs is ``PAD_STAGES`` route stages from the core part,
+outbound and on the return, so both halves of SRAM A and both SRAMs see
+each address, control and data word in the same cycle. The route rule of
+the design lets a hop between two ``sram_clk`` registers span at most about
+45 tiles of Manhattan distance. That spacing is an assumed figure here,
+because no routed run with the slices has measured it (section 9.1). A route
+from the core part's boundary register to a pad's I/O register of *d* tiles
+therefore needs ceil(*d* / 45) hops, which is ceil(*d* / 45) − 1 route
+stages. The farthest slice sets the count, and
+the nearer slices are padded to it.
+
+The pins of each slice span the tiles given in the following table, taken
+from the Trellis I/O database for the pins of ``constraints/router.lpf``
+(the die is 126 by 95 tiles). The distances are those from the core part to
+the farthest pin of each slice for two core locations.
+
+=============  =================================  ================  ===============
+Slice          Pin tiles (column, row)            From (59, 53)     From (90, 35)
+=============  =================================  ================  ===============
+SRAM A left    (6, 0) to (65, 0)                  106 tiles         119 tiles
+SRAM A right   (69, 0) to (112, 0)                106 tiles         57 tiles
+SRAM B         (126, 47) to (126, 92),            106 tiles         93 tiles
+               (107, 95) to (121, 95)
+=============  =================================  ================  ===============
+
+Tile (59, 53) is the location with the smallest farthest distance, and even
+there every slice needs three hops. A core part between the SRAM A and SRAM B
+slices, such as tile (90, 35), also needs three hops, set by the left half
+of SRAM A. Two route stages are therefore the least that any placement of
+the core part allows, and they hold for every location within 135 tiles of
+all pins (columns 30 to 126, rows 0 to 82 contain all of them).
+``PAD_STAGES`` is 2.
+
+The controller accepts 1 to 4 stages. Four stages cover the longest route on
+the die, 126 + 95 = 221 tiles from corner to corner, which takes five hops.
+The testbench build option ``SRAM_STAGES_MAX`` builds the controller with
+four stages (testbench document, SRAM model).
+
+A floorplan region that holds a whole slice beside its pads would pull its
+first stage to the pads and leave the first hop as long as the whole route.
+The pre-place script should hold only the last route stage
+(``g_stage[PAD_STAGES]``) beside the pads and either leave the earlier
+stages to the placer or hold each in a box along its route.
+
 2 Ports
 =======
 
@@ -41,7 +123,8 @@ Port                 Dir    Width   Description
 clear                in     1       Power-on reset of the FIFO pointers
 core_clk, core_rst   in     1       Core clock and its reset
 sram_clk, sram_rst   in     1       SRAM clock, 133.33 MHz, and its reset
-sram_pad_rst         in     2       Reset of the pad registers of SRAM A and B
+sram_pad_rst         in     2       Not used, the slices take their reset from the
+                                    core part (section 1)
 sram_cmd_*           \-     \-      Command FIFO write side
 sram_wr_*            \-     \-      Write-data store write side
 sram_rd_valid/data   out    1/72    Read-data FIFO output, one word per cycle
@@ -56,6 +139,17 @@ sram_a_fb            in     1       Clock feedback, not used (section 6)
 sram_b_*             \-     \-      The same for SRAM B, word bits [35:0]
 reg_*                \-     \-      Register bus slave, unit 0x0070
 ===================  =====  ======  =================================================
+
+The parameters are given in the following table.
+
+==============  =======  =======================================================
+Parameter       Default  Meaning
+==============  =======  =======================================================
+``CAPTURE``     3        Cycles from the address in the I/O cells to the
+                         capture of its read data (section 5.3)
+``PAD_STAGES``  2        Route stages between the core part and every pad, each
+                         way, 1 to 4 (section 1.1)
+==============  =======  =======================================================
 
 3 Clock Crossing
 ================
@@ -116,7 +210,7 @@ because they belong to the queue manager's previous run.
 
 Every command word leaves the FIFO into a four-entry queue, and the oldest
 one waiting moves on into a next-command register and then into the
-current-command register, which alone feeds the pads. When the next register
+current-command register, which alone feeds the pad slices. When the next register
 is empty, the oldest command goes straight to the current register, from the
 queue or from the FIFO output in the cycle it appears. Each cycle the SRAM
 side issues one word of the current command or nothing. When the last word
@@ -138,23 +232,39 @@ write) are registered a cycle ahead, so the issue decision is one gate deep.
 A read that follows a write waits one cycle, so that the pads release DQ
 before the SRAMs drive it (section 5.4). A write after a read needs no gap.
 
-The pipeline of one access is given in the following table, for an access
-issued in cycle *a* of ``sram_clk``. A read that reaches an idle controller
-is issued in the cycle its command appears at the FIFO output, and a write
-one cycle later.
+Every signal toward a slice leaves a boundary register of the core part,
+and the read data enters one, so no ``sram_clk`` path runs from the issue
+logic to a pad. The pipeline of one access is given in the following table,
+for an access issued in cycle *a* of ``sram_clk``, with *S* =
+``PAD_STAGES`` and *k* = 1 to *S*. A read that reaches an idle controller is
+issued in the cycle its command appears at the FIFO output, and a write one
+cycle later.
 
-=========  ========================================================================
-Cycle      Action
-=========  ========================================================================
-a          Issue: current command word, write data taken from the buffer
-a + 1      Address, CE# and WE# in the output registers of the I/O cells,
-           write data in a fabric stage
-a + 1.5    SRAM clock edge K (the forwarded clock is inverted)
-a + 2      Write data and output enable in fabric stages
-a + 3      Write data in the output registers and the drivers on, both in
-           the I/O cells (SRAM edge K + 2)
-a + 4      Read data captured in the input registers of the I/O cells
-=========  ========================================================================
+==============  =================================================================
+Cycle           Action
+==============  =================================================================
+a               Issue: current command word, write data taken from the buffer
+a + 1           Address, CE#, WE# and OE# in the core part's boundary
+                registers, write data in a fabric stage
+a + 1 + k       Address and controls in route stage *k*
+a + 2 + S       Address and controls in the output registers of the I/O cells
+a + 2.5 + S     SRAM clock edge K (the forwarded clock is inverted)
+a + 3           Write data and release flag in the boundary registers
+a + 3 + k       Write data and release flag in route stage *k*
+a + 4 + S       Write data in the output registers and the drivers on, both in
+                the I/O cells (SRAM edge K + 2)
+a + 5 + S       Read data captured in the input registers of the I/O cells
+a + 5 + 2S − k  Read data in route stage *k*
+a + 6 + 2S      Read data in the core part's input register, written into the
+                read-data FIFO
+==============  =================================================================
+
+With two stages a read word reaches the read-data FIFO in cycle *a* + 10,
+six ``sram_clk`` cycles (45 ns) later than with the I/O registers driven
+straight from the issue logic. With four stages it arrives in cycle *a* +
+14. The stages delay every pin by the same count, so the issue and
+turnaround rules, which count in SRAM cycles, are unchanged, and the pin
+timing of section 5 does not depend on the stage count.
 
 5 I/O Timing Budget
 ===================
@@ -230,6 +340,9 @@ varies with the board and the corner. It is the first figure to confirm.
 5.4 Bus Turnaround
 ------------------
 
+Both turns are worked out at the SRAM pins. The route stages of the pad
+slices delay every pin by the same count, so they change neither turn.
+
 For a write at SRAM edge K followed by a read at K + 1, the write data must
 stay on DQ until K + 2 + tH and the SRAMs turn their drivers on from K + 2 +
 tCLZ. The pads must therefore release DQ inside a window from 0.5 ns to
@@ -292,14 +405,48 @@ of the SRAM cycles to spare, although it does not meet the rule that each
 load be carried without a turnaround cycle. The 1,600-byte figures leave out
 the write-data rate of section 5.5.
 
-A read followed by a write needs the SRAMs to release DQ, at the latest
-K + 2 + tCHZ, before the pads drive the write data, which happens T/2 −
-tSKEW = 3.25 ns after that edge. The margin is 0.25 ns, and it becomes an
-overlap of 0.25 ns if the clock pin and the data pins sit at opposite ends of
-the whole tCO range (1.0 ns) rather than within tSKEW. This stays an open item
-of the budget. A second idle cycle on this turn would remove it. Those
-cycles are bounded by the write bursts as well, so the worst access load
-would rise to 85.9 % at 48 bytes and to 101.2 % at 26 bytes.
+A read at K followed by a write at K + 1 needs the SRAMs to release DQ, at
+the latest K + 2 + tCHZ = 3.0 ns, before the pads turn their drivers on for
+the write data that the SRAMs sample at K + 3. As for the release above, the
+drivers can only turn on at an edge of the I/O cell's one output clock. The
+choices are given in the following table, at the SRAM pins and after edge
+K + 2, for tSKEW and, in brackets, for the whole tCO range of 1.0 ns between
+the clock pin and the data pins.
+
+==================================  ===================  ======================  ================
+Drivers turned on by                On at                Margin to tCHZ          First word setup
+==================================  ===================  ======================  ================
+Rising edge (built)                 T/2 ± tSKEW          0.25 ns (−0.25 ns)      1.75 ns
+                                                                                 (1.25 ns)
+Falling edge, half a cycle later    T ± tSKEW            4.0 ns (3.5 ns)         −2.0 ns
+                                                                                 (−2.5 ns)
+Rising edge with the SRAM clock     T − Φ ± tSKEW        0.72 ns (0.22 ns)       1.28 ns
+advanced to Φ = 3.28 ns                                                          (0.78 ns)
+==================================  ===================  ======================  ================
+
+The drivers of the built design come on 3.25 ns after K + 2, a margin of
+0.25 ns that becomes an overlap of 0.25 ns if the clock pin and the data
+pins sit at opposite ends of the tCO range. An enable half a cycle later
+clears the SRAM by 4.0 ns but brings the first write word to the pins
+0.5 ns after edge K + 3, where it must have been valid tS = 1.5 ns before,
+so the write fails setup by 2.0 ns. A second idle cycle on this turn would
+remove the overlap, but those cycles are bounded by the write bursts as
+well, so the worst access load would rise to 85.9 % at 48 bytes and to
+101.2 % at 26 bytes.
+
+The turn can be fixed only by moving the SRAM clock against the pads. If
+the SRAM edge follows the launch edge by Φ instead of T/2, the turn margin
+is T − Φ − tCHZ and the write setup Φ − tS, each less the spread, and the
+read hold of section 5.3 becomes Φ + tCO,min + 2 tPCB + tDOH − T − tHD.
+With the whole tCO range all three hold for Φ from 3.0 to 3.5 ns. PLL UR runs its VCO at
+800 MHz, so its outputs step in phase by 0.156 ns, and three steps ahead of
+the falling edge give Φ = 3.28 ns (third row). The read hold margin then
+falls from 0.75 ns to 0.28 ns, and the read setup margin rises to 3.42 ns.
+This needs a third output of PLL UR for the two clock pins' DDR cells and a
+clock input of the unit, which the shell does not have, so the overlap of
+0.25 ns stays a listed item of this budget. No clock phase helps the write
+followed by a read, whose window is narrower than the spread wherever it
+lies.
 
 5.5 Write-Data Rate
 -------------------
@@ -330,8 +477,10 @@ moved by the ``CAPTURE`` parameter.
 Each data pin has three SDR registers in its I/O logic, an OFS1P3DX for the
 write data, an OFS1P3BX for the tristate control and an IFS1P3DX for the
 read data, around a BB buffer. The tristate register holds the buffer's T
-input directly, so it is preset by ``sram_rst`` and releases the pin during
-reset. Every pin has its own copy, because an I/O cell's register serves
+input directly, so it is preset by the slice's reset and releases the pin
+during reset. The route stages carry a release flag rather
+than an enable, so the flag enters the tristate register with no inverter
+between. Every pin has its own copy, because an I/O cell's register serves
 only its own pin. The flow declares these cells beside its I/O buffers, and
 synth_ecp5 maps them to flip-flops marked for the I/O logic, which nextpnr
 packs into the I/O cell of the pin that their output or input reaches
@@ -342,32 +491,40 @@ together, which act as SDR output registers in the I/O logic. The cell
 output drives its pin with no gate between, because nextpnr accepts no other
 load on an ODDRX1F output. The cell only clears, so the three active-low
 controls use cells without a reset. They follow their inputs, which the
-fabric holds high (deselected) while ``sram_rst`` is asserted, and they are
-high from the first ``sram_clk`` edge of the reset on. The forwarded clocks
+last route stage holds high (deselected) while the slice's reset is
+asserted. Because the reset runs down the route stages, the data pins are
+released from the second ``sram_clk`` edge after ``sram_rst`` is asserted
+and the controls are high from the third (``PAD_STAGES`` and
+``PAD_STAGES`` + 1 edges). The forwarded clocks
 use an ODDRX1F each.
 
-The packing of the pinned top level was checked for both variants, and the
-results are given in the following table. ``make flow-pack VARIANT=<variant>
-BUILD=build/sram`` packs the design and logs each I/O logic cell that it
-creates, and ``make sram-pack-check VARIANT=<variant> BUILD=build/sram``
-writes the packed netlist and checks the I/O logic cell of every data pin.
+``make sram-pack-check VARIANT=<variant> BUILD=build/sram`` packs the
+flow's netlist with the pin file, writes the packed netlist and checks the
+I/O logic cell of every SRAM pin. It fails unless each data pin has its
+output, tristate and input registers in its I/O logic, no data-pin register
+is left in the fabric, and each address, control and clock pin has its DDR
+output cell in its I/O logic. ``make sram-pack-verify`` runs the same check
+on a packed netlist named in ``SRAM_PACKED``. The results are given in the
+following table for netlists of commit aeb39b8 with this controller, the
+access one from ``make flow-synth`` (fast profile) and the transit one from
+the full profile of the run in section 9.1. The last column is a copy of a
+packed access netlist in which one data pin's tristate register and one
+control pin's DDR cell were removed.
 
-=====================================  ====================  ====================
-Check                                  Access                Transit
-=====================================  ====================  ====================
-Pack of the pinned design              Passed                Passed
-I/O used                               162 of 365            162 of 365
-LUT4 used                              81.6 %                66.8 %
-I/O logic cells started by a data      72                    72
-pin's tristate register
-Data pins with output, tristate and    72 of 72              72 of 72
+=====================================  =============  =============  ==============
+Check                                  Access         Transit        Faulted copy
+=====================================  =============  =============  ==============
+Data pins with output, tristate and    72 of 72       72 of 72       71 of 72
 input registers in their I/O logic
-Data-pin registers left in the fabric  0                     0
-=====================================  ====================  ====================
+Data-pin registers left in the fabric  0              0              0
+Address, control and clock pins with   48 of 48       48 of 48       47 of 48
+their DDR cell in the I/O logic
+Result                                 Passed         Passed         Failed
+=====================================  =============  =============  ==============
 
-Every tristate register is packed with its preset (TSREG set). No full place
-and route was run with these cells, so the placed pads and their timing are
-not reported here.
+Every tristate register is packed with its preset (TSREG set). The checks
+read the packed netlist, not a placed one. The I/O timing of the placed
+pads was not reported by any run.
 
 8 Registers
 ===========
@@ -394,12 +551,13 @@ Writes are ignored, and every other address reads 0xDEADBEEF.
 The unit's resources after ``yosys synth_ecp5 -nowidelut`` with the flow's
 I/O cell declarations (``make sram-synth BUILD=build/sram``) are given in
 the following table. The flip-flops include the 216 registers of the data
-pins' I/O cells.
+pins' I/O cells, the 392 registers of the two route stages and the core
+part's 169 boundary registers.
 
 =========  ======  =========  ======  ========  ========  ==========
 LUT4       FF      DP16KD     MULT18  DPR16X4   ODDRX1F   TRELLIS_IO
 =========  ======  =========  ======  ========  ========  ==========
-859        1,235   4          0       84        48        72
+900        1,802   4          0       84        48        72
 =========  ======  =========  ======  ========  ========  ==========
 
 The out-of-context run cannot place I/O cells, so it uses a netlist with
@@ -423,67 +581,117 @@ Issue conditions registered, no read-room check              188.86 MHz  179.47 
 Head straight to current command, store bypass               173.79 MHz  190.62 MHz  154.23 MHz  154.18 MHz
 FIFO read room registered                                    194.89 MHz  199.48 MHz  152.32 MHz  148.65 MHz
 Idle read issued from the FIFO output, no write-data stage   186.08 MHz  179.66 MHz  144.53 MHz  151.15 MHz
+Pad slices, two route stages, reset along the route          199.72 MHz  190.69 MHz  156.03 MHz  152.88 MHz
 ===========================================================  ==========  ==========  ==========  ==========
 
-Both clocks now meet their four-thirds targets on both seeds. The write
-data no longer leaves a block RAM in ``sram_clk``, whose clock-to-out of
-5.05 ns with 1.04 ns of routing had bounded the clock near 164 MHz. The
-issue decision is one gate deep, because the conditions of a write (a word
-in the buffer) and of a read (no write in the previous cycle) are registered
-a cycle ahead, and the current-command registers load only from registers.
-The read enables of the command and write-data FIFOs come from registered
-room counts. The read-room check on the read-data FIFO was removed, because
-the level it used is computed inside the shared FIFO cell and took 6.07 ns
-on its own (section 3 gives the bound that replaces it). The next-to-last
-row had made a read that reaches an idle controller wait one cycle longer
-than in the fourth row, which cost the downlink rate at 48 bytes (section
-10), and the last row removes that cycle again.
+The route stages are kept through synthesis, because Yosys would otherwise
+merge the equal address and release stages of different slices into one
+register chain. The out-of-context run places the slices freely, so it
+times the core part and the crossings but not the route across the die.
 
-The top ``sram_clk`` paths of the last row are 5.37 ns inside the shared
-FIFO cell, from the read-data FIFO's write pointer through its full compare
-to the pointer's clock enable (seed 1), and 5.57 ns from the command queue's
-head pointer to the current-command registers (seed 2). Its top
-``core_clk`` paths are 6.92 ns from the command FIFO's far-side flag to its
-distributed RAM's write enable (seed 1) and 6.62 ns from the store's block
-RAM output, 5.05 ns of it clock-to-out, to its transfer register (seed 2).
+The last row adds the pad slices with two route stages, the core part's
+boundary registers and the reset that runs along the route, and it meets
+both targets on both seeds. Its top ``sram_clk`` paths are 5.01 ns and
+5.24 ns from the registered usable flag into the command queue's head
+pointer and the command FIFO's read side. Its top ``core_clk`` paths are
+6.41 ns from the store's block RAM output to its transfer register (seed 1)
+and 6.54 ns from the command FIFO's far-side flag to its distributed RAM's
+write (seed 2). No path of a route stage is among them. Two earlier runs of
+the split, which still reset the slices from the shell's pad resets, gave
+173.55 and 186.53 MHz (every route stage reset) and 192.27 and 187.86 MHz
+(last stage reset) in ``sram_clk``. The previous row met both targets on both
+seeds. Its write data left a block RAM in ``core_clk`` only, the issue
+decision was one gate deep, and the read-room check on the read-data FIFO
+had been removed, because the level it used is computed inside the shared
+FIFO cell and took 6.07 ns on its own (section 3 gives the bound that
+replaces it).
+
+9.1 Full Chip
+-------------
+
+The transit image was placed and routed on a copy of commit aeb39b8 with the
+controller as it stood there and with this controller, both with ``make pnr
+VARIANT=transit SEED=1 PLACER=static PNR_ROUTER=router2 FLOORPLAN=0
+PNR_LIMIT=7200 PNR_SETTINGS='router2/bbMargin/x=6 router2/bbMargin/y=6'``.
+A third run used the split with the slices still reset from the shell's pad
+resets. All three routed with every clock below its target and reported no
+hold violation. The ``sram_clk`` results are given in the following table.
+
+================================  ==========  ==============================================
+Controller                        sram_clk    Top ``sram_clk`` path
+================================  ==========  ==============================================
+Unsplit (aeb39b8)                 84.98 MHz   11.77 ns, issue logic to the SRAM A address
+                                              pad at tile (11, 0), 6.79 ns of it one route
+Split, shell pad resets           84.19 MHz   11.88 ns, pad reset synchronizer at (83, 33)
+                                              to a core-part register at (106, 8), 11.06 ns
+                                              of routing
+Split, reset along the route      125.02 MHz  8.00 ns inside the core part, write-data FIFO
+                                              read pointer through its empty compare, cells
+                                              spread over 26 tile columns
+================================  ==========  ==============================================
+
+In the second run Yosys had merged the pad reset synchronizers of the shell
+with the one of ``sram_rst``, because they have the same input, so one reset
+net reached the core part and both SRAM edges. Sending the reset down the
+route stages removed that net. The remaining limit lies inside the core
+part, which was placed without a floorplan region, so no route stage or pad
+path sets the figure. It is still 8.3 MHz short of 133.33 MHz. These runs
+were not repeated on other seeds or on the access image.
 
 10 Verification
 ===============
 
 The controller is checked in the top-level testbench, whose CI case list
 runs both variants with stalls, errors, resets of each domain alone and a
-read that waits for its own packet's write. The results of ``make test
-BUILD=build/sram TB_BUILD_JOBS=1 TB_JOBS=2`` are given in the following
+read that waits for its own packet's write. The list was run on a copy of
+commit aeb39b8 with this controller, ``tb/run_cases.py`` and the makefiles
+of this change, once with ``make test TB_JOBS=4 TB_BUILD_JOBS=4`` and once
+through ``tb/run_cases.py`` with ``sram_stages=max`` added to every access
+and transit line (section 1.1). The results are given in the following
 table.
 
-=========  ======  ======  ============  ===================================
-Set        Passed  Failed  Known misses  Failed case
-=========  ======  ======  ============  ===================================
-Access     26      1       1             ``reset_tx``
-Transit    18      0       1
-Link test  1       1       0             ``link_selftest``
-=========  ======  ======  ============  ===================================
-
-The link model test does not contain the controller. It failed with
-``uplink 0 credit beyond the words sent: sent 228, freed 229`` in the tree
-of that run.
-
-The case ``access/reset_tx`` also fails on some seeds with the revision of
-the fourth row of section 9, so its fault lies outside the controller, in a
-unit that was not identified. The access testbench was rebuilt from one copy
-of the tree with each revision of the controller and run with
-``tb/run_cases.py`` on seeds 2 to 7, with the results given in the
-following table.
-
-================================  ===========================  ===========
-Controller revision               Seeds that fail              Passed
-================================  ===========================  ===========
-Fourth row of section 9           2, 4, 6                      3 of 6
-Last row of section 9             2, 3, 4                      3 of 6
-================================  ===========================  ===========
+=========  =====================  =====================
+Set        Two stages (default)   Four stages (max)
+=========  =====================  =====================
+Access     29 of 29 passed        29 of 29 passed
+Transit    22 of 22 passed        22 of 22 passed
+Link test  2 of 2 passed          not run (no SRAM)
+=========  =====================  =====================
 
 The case ``access/label_budget`` measures the downlink rate at 48 bytes
-against 2.0 Mpps. In the same copy of the tree it gave 2.04 to 2.06 Mpps
-per port with the revision of the fourth row, 1.96 Mpps with that of the
-next-to-last row and 2.02 to 2.04 Mpps with that of the last row. In the
-run of the table above it gave 2.12 to 2.13 Mpps.
+against 2.0 Mpps. It gave 2.12 Mpps per port with two stages and 2.12 to
+2.13 Mpps with four, so the longer round trip costs no rate with this queue
+manager. The round trip of section 4 enters the queue manager's read loop,
+so a revision of the queue manager must run this case at both stage counts.
+
+The four-state run (``make tb-fourstate``, both variants) on the same copy
+passed with 1,200 samples of 80 control outputs and none unknown from 10 µs
+after reset, so the route stages without a reset fill before the pins are
+used.
+
+The checks were also run on bad inputs, with the results given in the
+following table.
+
+==========================================  ==================================================
+Bad input                                   Result
+==========================================  ==================================================
+Right half of SRAM A built with one stage   ``access/ipv4_mix`` failed with 40 errors, the
+fewer than the other slices                 first "port 2 packet 0 refused with result 1 on
+                                            queue 40", and ``access/read_before_write``
+                                            failed with "1 expected packets never left a
+                                            downlink"
+Right half of SRAM A built with one stage   ``access/ipv4_mix`` failed with 50 errors and the
+more, so its half arrives a cycle late      same first error, ``access/read_before_write``
+                                            failed in the same way
+``+sram_stages=max`` given to the           Stopped at time 0 with "sram_stages=max asked
+two-stage testbench                         for, but built with 2 pad stages"
+Case line with ``sram_stages=4``            Runner stopped with "sram_stages takes only
+                                            'max'"
+==========================================  ==================================================
+
+The two builds with a faulted slice were made from copies of the same
+sources with that one parameter changed.
+
+The full-chip runs of section 9.1 report only the top path of each clock,
+so the routed delays of the route stages and the hop lengths that section
+1.1 assumes were not measured.

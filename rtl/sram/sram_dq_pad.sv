@@ -8,7 +8,7 @@ module sram_dq_pad #(
   input  logic             clk,
   input  logic             rst,
   input  logic [WIDTH-1:0] out_data,
-  input  logic             drive_next,
+  input  logic             release_next,
   output logic [WIDTH-1:0] in_data,
   inout  wire  [WIDTH-1:0] pad
 );
@@ -16,28 +16,29 @@ module sram_dq_pad #(
 `ifdef SYNTHESIS
   // Each pin has its own release flop, so that nextpnr can pack it as the
   // tristate register of that pin's I/O logic. The flop holds the buffer's T
-  // input directly (1 releases the pin), so it is preset by the reset.
+  // input directly (1 releases the pin), so it is preset by the reset and
+  // takes the release flag from the fabric without an inverter.
   logic [WIDTH-1:0] out_q, release_q, pad_in;
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-    OFS1P3BX u_release (.PD(rst), .D(!drive_next), .SP(1'b1), .SCLK(clk), .Q(release_q[i]));
+    OFS1P3BX u_release (.PD(rst), .D(release_next), .SP(1'b1), .SCLK(clk), .Q(release_q[i]));
     OFS1P3DX u_out     (.CD(rst), .D(out_data[i]), .SP(1'b1), .SCLK(clk), .Q(out_q[i]));
     BB       u_bb      (.I(out_q[i]), .T(release_q[i]), .O(pad_in[i]), .B(pad[i]));
     IFS1P3DX u_in      (.CD(rst), .D(pad_in[i]), .SP(1'b1), .SCLK(clk), .Q(in_data[i]));
   end
 `else
-  logic             drive;
+  logic             release_q;
   logic [WIDTH-1:0] out_q;
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      drive   <= 1'b0;
-      out_q   <= '0;
-      in_data <= '0;
+      release_q <= 1'b1;
+      out_q     <= '0;
+      in_data   <= '0;
     end else begin
-      drive   <= drive_next;
-      out_q   <= out_data;
-      in_data <= pad;
+      release_q <= release_next;
+      out_q     <= out_data;
+      in_data   <= pad;
     end
-  assign pad = drive ? out_q : 'z;
+  assign pad = release_q ? 'z : out_q;
 `endif
 
 endmodule
