@@ -953,11 +953,21 @@ an open target (section 16). Counting only the 64 queues of the access router
 (128 pages) raises its 48-byte figure to 21.61 ms, still short.
 
 The controller as built does not meet this requirement. It keeps one idle
-cycle on each write-to-read turn. Every such turn ends a run of writes, and
-a record is written in 1 + (*L* + *d*) / 576 bursts on average, so the access
-load rises to 79.0 % at 48 bytes and 89.1 % at 26 bytes, and the transit
-MPLS load to 76.2 % and 83.9 %. The Payload Router Known Issues list this
-with its arithmetic.
+cycle on each write-to-read turn, because the pads would have to release DQ
+within 0.5 ns, between the hold time of the last write word and the SRAMs
+turning their drivers on. The release itself can fall anywhere within
+±0.5 ns of assumed spread between the I/O-cell delays, a range wider than
+the window, so no clock edge or phase places it inside (SRAM controller
+chapter, section 5.4). Every such turn ends a run of writes, and a record
+is written in 1 + (*L* + *d*) / 576 bursts on average, so the access load
+rises to 79.0 % at 48 bytes and 89.1 % at 26 bytes, and the transit MPLS
+load to 76.2 % and 83.9 %. The Payload Router Known Issues list this with
+its arithmetic.
+
+The controller's pad slices add two ``sram_clk`` register stages each way
+between its core part and every SRAM pin. They lengthen the round trip of a
+read by six ``sram_clk`` cycles (45 ns) and leave the SRAM cycles that each
+load takes unchanged.
 
 8.6 Flush and SRAM-Domain Reset
 -------------------------------
@@ -1008,6 +1018,204 @@ A flush sets t_empty[q] to the time of the flush. The queue keeps one page,
 so a flush returns every other page of its chain at once. ``obs_flush``
 reports it, and ``obs_page_free`` reports only the single pages that readers
 free, with a count of 1.
+
+8.7 Queue RAM Slots
+-------------------
+
+The per-queue RAMs (state, head, tail, counters and the link table) are
+shared by enqueue, dequeue, flush, host and scrub in a fixed frame of four
+``core_clk`` cycles instead of by request and grant, so no grant depends on
+another client's request in the same cycle. The read and the write port of a
+block RAM are scheduled apart. The frame is given in the following table.
+
+===================  ============  ============  ============  ===============
+RAM and port         Slot 0        Slot 1        Slot 2        Slot 3
+===================  ============  ============  ============  ===============
+State pipeline       Enqueue       Dequeue       Dequeue       Maintenance
+Tail, read           Enqueue       Dequeue       Enqueue       Maintenance
+Tail, write          Enqueue       Enqueue       Enqueue       Maintenance
+Head, read / write   Dequeue       Dequeue       Dequeue       Maintenance
+===================  ============  ============  ============  ===============
+
+The maintenance slot goes in turn to the flush (every second time), the
+host or the init, and the scrub. The init and the flush never run together,
+because the flush runs only once the queues are ready. The counter RAM
+follows the state pipeline's results and takes host and scrub accesses in the
+maintenance slot.
+
+A word that two clients read and later write is either forwarded to every
+client while its write is in flight, or split by owner. The state word is
+forwarded, because admission needs the exact depth that the reference model
+sees. An operation reads the RAM at entry and takes, at its decode stage,
+the newest of the write in the stage ahead, the two writes just made and the
+RAM word. The block RAM returns the written word to a read in the cycle of
+its late write. The tail word belongs to enqueue and the head word to
+dequeue. Dequeue reads the tail without a forward, which is safe because the
+tail only moves forward and a record becomes eligible only after its tail
+write. A read in the cycle of another client's write to the same word returns
+the word as it was one cycle earlier. A scrub write-back never writes a
+stale copy. It is either handed to the owner's slot, where it is forwarded
+like any other operation, or made in the maintenance slot only if no client
+wrote the word since the scrub read it. Host writes are operations of the
+owner's pipeline.
+
+At 100 MHz each slot gives 25 M accesses per second. Four cycles is the
+shortest frame that holds a slot each for enqueue and maintenance and two
+for dequeue, whose records can need two state operations, and six is the
+longest that keeps one admission slot above 15.4 M/s. The rates that the
+frame gives against the 15.4 M records per second of four ports of 26-byte
+transit packets (6.5 cycles per record) are given in the following table.
+
+========================================  ===============  ==============  ========
+Work per record                           Slots            Rate            Margin
+========================================  ===============  ==============  ========
+Admission (one state operation)           1 in 4           25.0 M/s        62 %
+Tail read and write of enqueue            2 and 3 in 4     50.0 M/s        225 %
+Dequeue done and page free (at most 2)    2 in 4           25.0 M/s        62 %
+Tail read of dequeue (one per record)     1 in 4           25.0 M/s        62 %
+Head read and write of dequeue            3 in 4 each      75.0 M/s        387 %
+========================================  ===============  ==============  ========
+
+A record of fewer than 576 bytes frees at most one page, so the dequeue row
+assumes a page free with every record. Longer records free more pages but
+come at a lower rate. One dequeue engine serves the
+four downlink ports in turn and keeps each port's progress in registers or
+small RAMs indexed by port. A record passes through the engine's slots about
+three times (tail read, dequeue done, head write), spread over one SRAM round
+trip, so the engine overlaps the records of different ports to reach 6.5
+cycles per record.
+
+8.8 Read Credit and Chain Bound
+-------------------------------
+
+The engine issues an SRAM read only when it holds room for all of its words
+both in the read-data FIFO and in the destination port's output buffer, and
+counts both as credit. The read-data FIFO therefore cannot overflow, and a
+port that is full or stalled never holds words at the head of the shared
+read path. Words that return for a port that has gone down are discarded.
+The record's last bytes come from the on-chip tail word when the head
+reaches it.
+
+A record's length is known only from its descriptor, so the reads of one
+queue form a chain, and one link of it (the round trip of a read plus the
+longest wait behind queued writes) must fit the time that a port takes to
+send its shortest record. The shortest is a 26-byte transit packet, a frame
+of 32 symbols, or 257 ns at the symbol rate of section 2.1. The parts of the
+round trip are given in the following table, with *P* the ``sram_clk``
+cycles that the pad slices add to the round trip (six, section 8.5).
+
+==============================================  ===========  =========
+Step                                            Cycles       Time
+==============================================  ===========  =========
+Command register in the queue manager           1 core       10.0 ns
+Command FIFO write, synchronizer, read          3 SRAM       22.5 ns
+Issue to input register (SRAM controller)       4 SRAM       30.0 ns
+Pad slices, both ways                           *P* SRAM     45.0 ns
+Read-data FIFO write                            1 SRAM       7.5 ns
+Read-data FIFO synchronizer and read            3 core       30.0 ns
+Read-data register and descriptor decode        2 core       20.0 ns
+Fetch plan and next command register            3 core       30.0 ns
+Total                                                        195.0 ns
+==============================================  ===========  =========
+
+A read that finds a write burst of *B* words queued ahead waits *B* + 1
+``sram_clk`` cycles, the last for the turnaround. With at most one write
+burst ahead of any read, the link is 150 + 7.5 (*P* + *B* + 1) ns, which
+must not exceed 257 ns. For *P* = 6 this gives *B* ≤ 7, and the write
+burst length is capped at 6 words, which leaves 9.5 ns. With *P* = 4 the
+same cap leaves 24.5 ns. Records of up to 54 bytes are written in one burst
+already. A 1,500-byte record now takes up to 28 write bursts instead of 3 or
+4, but every turnaround cycle also starts a read burst, and such a record is
+read in at most 12 bursts, so its worst access load is at most 69.3 %
+(Queue Manager chapter, section 5), below the 26-byte figure of section 8.5.
+The cycle counts of the table are taken from the design, not measured, and
+the bound holds only if the command path never holds more than one write
+burst ahead of a read.
+
+8.9 Model Results and Decisions
+-------------------------------
+
+Two Murphi models cover the engine, beside the page-chain model of section
+14.2. ``model/murphi/engine_slots.m`` runs the slot frame cycle by cycle
+with 2 queues, slots for enqueue, dequeue and maintenance, a pipeline of
+four stages from RAM read to write, the state, head and tail words and a
+buffer of 2 positions per queue. Records are 1 or 2 positions long on queue
+0 and 1 position on queue 1. A scrub may find a correctable error in any
+word of queue 0. It checks that every word written equals the word in
+commit order, that no position is written while live or read before it is
+written, that records leave in admission order, that queues drain, that
+every write-back is made, and that nothing deadlocks.
+``model/murphi/read_credit.m`` runs 2 ports that share a read-data FIFO of
+2 words, with output buffers of 2 words, 2 words on the round trip and
+bursts of 1 or 2 words. Port 0 can stop for good or go down. It checks that
+the FIFO never overflows, that each port's words stay in order, that port 1
+is always served again, and that nothing deadlocks. Neither model covers
+the payload bytes, descriptors, WRED, page chains, the command FIFOs or the
+real four-slot frame.
+
+Each broken variant of the following table fails its model, and each of its
+failing cases is a test that the testbench must hold.
+
+===================  ===========================================================  ============
+Switch               Failing case found                                           Result
+===================  ===========================================================  ============
+``NO_LAST_FORWARD``  Two admissions to one queue one frame (three cycles) apart.  Queue word
+                     The second reads the depth before the first writes it, and   lost between
+                     without the forward of the write made two cycles before      clients
+                     its decode it writes 1 instead of 2.
+``SCRUB_OWN_SLOT``   An admission, then a scrub read of the same state word two   Queue word
+                     cycles later, before the admission writes. The scrub         lost between
+                     writes its corrected copy back in its own slot after the     clients
+                     admission's write, and the admission is lost.
+``NO_PORT_CREDIT``   Port 0's buffer is full, and a read for it issued on FIFO    Deadlock
+                     space alone returns into the FIFO. Port 0's modulator then
+                     stops, its words stay at the FIFO head, and port 1 can
+                     issue no read because the FIFO has no room.
+``NO_DISCARD``       Port 0 goes down with two of its words in the FIFO. Its      Deadlock
+                     buffer is in reset, so the words stay at the FIFO head
+                     and port 1 can issue no read.
+===================  ===========================================================  ============
+
+The following choices were made while writing the models and are part of
+this specification.
+
+* A forward must cover every write from the stage ahead of the decode to
+  the write that the RAM read at entry could miss, three writes for a read
+  at entry and a write three stages later.
+* The state word is forwarded, not split, because the admission rules need
+  the depth that the reference model sees at the same event.
+* The head word belongs to dequeue and the tail word to enqueue, and each is
+  written only in its owner's slots or in the maintenance slot of a flush,
+  which runs only when neither side holds the queue.
+* A scrub never writes its copy back unconditionally in its own slot. The
+  write-back goes to the owner's slot, or it is made in the maintenance
+  slot only if no client wrote the word since the scrub read it. The head
+  and tail RAMs use the second rule, which the model does not cover.
+* Port credit counts the words in the port's buffer and the words owed to
+  it, in flight or in the FIFO. Words for a port that is down are discarded
+  at the FIFO head. A port's credit restarts only after every word owed to
+  it has been discarded, a rule that the model does not reach because its
+  port 0 never comes back up.
+
+8.10 Implementation Status
+--------------------------
+
+The queue manager as built keeps four per-port readers, so the engine of
+sections 8.7 and 8.8 is not yet met. The head and tail RAMs follow a fixed
+frame (Queue Manager chapter, section 10). Every block RAM output of the
+unit is registered before its decoder. The state pipeline keeps its
+arbitration, because it blocks an operation on a queue for three cycles
+after another one on the same queue instead of forwarding at those
+distances, and under a fixed frame a backlogged enqueue could then hold off
+a dequeue of the same queue for good. Its average update spans five stages,
+so an operation one to three cycles behind cannot take the earlier result
+as the model's does, and a frame for it must keep two operations on one
+queue four cycles apart and let enqueue and dequeue take turns when both
+wait for the same queue. The link table and the counter RAM keep their arbitration. Reads are
+issued against each reader's own 16-word buffer, which bounds the read-data
+FIFO at 64 words but is not the port credit of section 8.8. Words that return
+for a port that has gone down are dropped, and write bursts are capped at 6
+words. The Payload Router Known Issues list what is missing.
 
 9 WRED
 ======
@@ -1316,12 +1524,16 @@ Every RAM owner      SECDED corrected and uncorrectable, per RAM  16 bits each, 
 14 Model Checking
 =================
 
-Two Murphi models are checked by ``make model`` with Rumur. Each is run as
+Four Murphi models are checked by ``make model`` with Rumur. Each is run as
 written and must pass within 300 s, and each broken variant listed below must
 fail on an error of its own, so the target also shows that the checks can
 catch a fault. Broken variants run on one thread, so their first error is the
 same on every run. The figures of the last run are kept in the run record for
 Murphi.
+
+The credit link and page-chain models are described below. The slot frame
+and read credit models of the queue manager are described with their broken
+variants in section 8.9.
 
 14.1 Credit Link Model
 ----------------------

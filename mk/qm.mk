@@ -17,6 +17,9 @@ QM_RTL := rtl/qm/qm_ecc_ram.sv \
 SRAM_RTL := rtl/sram/sram_oreg.sv \
             rtl/sram/sram_dq_pad.sv \
             rtl/sram/sram_clkout.sv \
+            rtl/sram/sram_stage.sv \
+            rtl/sram/sram_pad_slice.sv \
+            rtl/sram/sram_core.sv \
             rtl/sram/sram_ctrl.sv
 
 QM_COMMON   := rtl/common/router_pkg.sv rtl/common/secded_enc.sv rtl/common/secded_correct.sv rtl/common/secded_dec.sv

@@ -36,7 +36,8 @@ admitted by ``qm_state`` while the words wait in a 32-word FIFO. Admitted
 packets go to the packer, dropped ones are read out and discarded. The packer
 appends the descriptor and the packet bytes to the queue's tail word, pushes
 each full 72-bit word into the write-data FIFO of ``sram_ctrl``, and queues a
-write command when a page fills or the packet ends. After the last command it
+write command when a page fills, when six words of one burst are pushed or
+when the packet ends. After the last command it
 stores the new tail and pulses ``elig_valid``. A reader reads the record's
 descriptor first, sends the dequeue-done operation, then reads the rest of the
 record and writes the new head.
@@ -97,7 +98,10 @@ sram_up              in     1       All three FIFOs usable from the core side
 
 A command and a word transfer on ``valid && ready``. The queue manager pushes
 every word of a write burst before its command, so the SRAM side always finds
-the data of a write it pops. Read data is never held back. A reader issues a
+the data of a write it pops. A write burst holds at most six words
+(parameter ``BURST_MAX`` of ``qm_packer``), which bounds the wait of a read
+queued behind it to seven ``sram_clk`` cycles (Payload Router Specification,
+section 8.8). Read data is never held back. A reader issues a
 read burst only when its own 16-word buffer has room for every word of it.
 
 4 Records and Pages
@@ -407,9 +411,14 @@ SRAM-domain reset the free account is loaded with 16,256 before the 128
 nothing.
 
 A reader of a port that goes down stops at once and drops the reads still
-coming back. A reader that receives a request for a blocked queue waits for
-the flush and answers with the ``desc_err`` word, because the queue is then
-empty.
+coming back. Every read command carries an epoch bit of its port, which
+turns over when the port goes down, and a returning word whose bit differs
+from its port's is dropped before it reaches the reader, so a port that is
+up again before its old reads return never takes their words. A port that
+goes down twice within one round trip would see its epoch match again.
+
+A reader that receives a request for a blocked queue waits for the flush
+and answers with the ``desc_err`` word, because the queue is then empty.
 
 A request that a downlink still holds when the SRAM side comes back was
 decided before the flush of its queue, so the reader answers it with the
@@ -433,6 +442,31 @@ taken.
 
 10 Meetings on One Queue or Word
 ================================
+
+The head and tail RAMs are shared in a fixed frame of 16 cycles, with the
+read and the write port of each scheduled apart, so a client is granted
+only in its own cycles and never waits on another client's request. Every
+block RAM output is registered before its decoder and the decoded word again
+before it reaches a client, so read data returns three cycles after the
+grant. The owners of the frame are given in the following table, where
+cycle *k* counts ``core_clk`` cycles modulo 16 and R\ *p* is the reader of
+port *p*.
+
+=============  ========================================  =====================================
+Port           Cycles *k* mod 4 = 0, 1, 2                Cycles *k* mod 4 = 3, *k* div 4 =
+                                                         0, 1, 2, 3
+=============  ========================================  =====================================
+Tail, read     Packer at even *k*, R0 to R3 at *k* = 1,  Flush, host, flush, scrub
+               5, 9, 13
+Tail, write    Packer                                    Flush, init, flush, scrub
+Head, read     R0, R1, R2, R3 in turn from *k* = 0       Flush, host, flush, scrub
+Head, write    R0, R1, R2, R3 in turn from *k* = 0       Flush, init, flush, scrub
+=============  ========================================  =====================================
+
+The packer's tail read of a new packet is on its loop and a reader's is
+not, so the packer takes every second read cycle of the tail RAM (section
+12.3). A scrub write-back goes in the scrub's own cycle and is dropped if a
+client wrote the word in or after the cycle of the scrub read.
 
 The outcome where operations meet on one queue, page or word is given in the
 following table.
@@ -471,17 +505,20 @@ Host state read and a scrub operation  The host result is matched by its own cli
                                        number, never by a scrub result
 Tail prefetch and a flush of the next  The flush waits for the prefetched packet, which
 packet's queue                         was admitted before the queue was blocked
-Client write and a read of the same    Every per-queue RAM writes one cycle late. The
-RAM word in the next cycle             state and counter RAMs pass the written data to
-                                       such a read. The head and tail RAMs hold the
-                                       read, scrub reads included, for one cycle
+Client write and a read of the same    Every per-queue RAM writes one cycle late and
+RAM word in the next cycle             passes the written data to such a read
+Head or tail write and a read of the   The read returns the word as it was before the
+same word in the same cycle            write. Only a reader's tail read (with a packer
+                                       write) or a host read (with an init write) can
+                                       meet a write so
 =====================================  ===================================================
 
 11 Registers and Tables
 =======================
 
 The registers of unit 0x0060 are listed in the following table. Error counts
-saturate at 0xFFFF and are cleared when read.
+saturate at 0xFFFF and are cleared when read. An error found in the cycle of
+the clearing read is counted from zero, so it appears in the next read.
 
 ==========  ==================  ========  =========================================
 Offset      Name                Reset     Content
@@ -522,10 +559,10 @@ Id      Name        Index         Data
 ======  ==========  ============  ==================================================
 
 The 32-bit counters wrap. The byte counter of one queue wraps after 10.7 s at
-the full 400 MB/s. A counter update registers the decoded word before its
-adders and forwards from the three write stages that its read can miss, so
-an admission, a host access and a scrub of one word in consecutive cycles
-are all kept.
+the full 400 MB/s. A counter update registers the block RAM output before
+its decoder and the decoded word before its adders, and forwards from the
+four write stages that its read can miss, so an admission, a host access
+and a scrub of one word in consecutive cycles are all kept.
 
 12 Resources and Verification
 =============================
@@ -533,19 +570,22 @@ are all kept.
 12.1 Logic
 ----------
 
-The unit was synthesized with ``make synth-qm`` (``yosys synth_ecp5
--nowidelut``, flattened), with the results in the following table.
+The unit was synthesized with the netlist targets of ``make ooc-qm``
+(``yosys synth_ecp5 -nowidelut``, flattened) with the RTL of the last row
+of the change table below. The results and the estimates of the
+requirements are given in the following table.
 
-=========  ========  ======  =========  ======  ===========
-Variant    LUT4      FF      DP16KD     MULT18  DPR16X4
-=========  ========  ======  =========  ======  ===========
-Access     15,286    10,126  35         2       164
-Transit    15,380    10,018  35         2       161
-=========  ========  ======  =========  ======  ===========
+=========  ==============  ======  ===========  ===========  ===========
+Variant    LUT4            FF      DP16KD       MULT18       DPR16X4
+=========  ==============  ======  ===========  ===========  ===========
+Access     15,080 / 7,000  11,025  35 / 28      2 / 4        168
+Transit    15,168 / 9,000  10,917  35 / 32      2 / 4        165
+=========  ==============  ======  ===========  ===========  ===========
 
 The block RAMs are the link table (20), the state RAM (5), the head RAM (3),
-the tail RAM (3) and the counter RAM (4). The unit remains above the 7,000
-(access) and 9,000 (transit) LUTs of the requirements.
+the tail RAM (3) and the counter RAM (4). The unit remains more than twice
+the 7,000 (access) and two thirds above the 9,000 (transit) LUTs of the
+requirements, because the four readers are still in place.
 
 The share of each block was taken from hierarchy-preserving runs of the
 access variant (``read_slang --keep-hierarchy``, ``synth_ecp5
@@ -590,6 +630,8 @@ State decode stage, S2 split, registered admission request   14,802      15,104
 Block RAM output registers, registered reader grants         14,792      15,217
 Chained dequeue, read-ahead, head taken from the window      15,486      15,677
 One-hot selects, one transit decoder, registered request     15,286      15,380
+Slot-ordered head and tail RAMs, write bursts, port epoch    14,987      15,156
+Counter RAM output register, fourth counter forward          15,080      15,168
 ===========================================================  ==========  ==========
 
 The second row holds four changes: the WRED profiles in distributed RAM,
@@ -622,6 +664,17 @@ selects. The transit reader checks D1 and D2 in different cycles and now
 uses one decoder for both, and the fetch gap and the test for the end of
 the record come from one signed difference. Net of the two rows, the unit
 grew by 494 LUT4 (access) and 163 LUT4 (transit).
+
+The last row replaces the request-and-grant arbiters of the head and tail
+RAMs by the fixed frame of section 10, registers both block RAM outputs
+before their decoders, turns on the RAMs' own write bypass, caps write
+bursts at six words and adds the port epoch of section 9. It saves 299
+LUT4 (access) and 224 LUT4 (transit), mostly the priority chains and the
+compare that held a read behind a write, and adds 598 flip-flops in both
+variants for the output registers, the bypass data and the longer read
+return. The epoch's wider tag FIFO takes 4 more DPR16X4 cells. The counter
+RAM's output register and its fourth forward stage add 301 flip-flops and
+93 LUT4 (access) or 12 LUT4 (transit).
 
 The four readers are now the largest part. Each holds its own sequencer,
 fetch planning, unpacking window, output register and descriptor decoders.
@@ -657,6 +710,8 @@ State decode stage, S2 split, registered admission request                  58.3
 Block RAM output registers, registered reader grants                        60.22 MHz   61.04 MHz   62.62 MHz   62.77 MHz
 Chained dequeue, read-ahead, head taken from the window                     60.43 MHz   61.17 MHz   59.39 MHz   59.60 MHz
 One-hot selects, registered reader request, scrub decision a cycle later    62.32 MHz   60.74 MHz   61.57 MHz   63.22 MHz
+Head and tail RAM frame, registered RAM outputs, write bursts, port epoch   62.38 MHz   63.08 MHz   62.95 MHz   64.95 MHz
+Counter RAM output register, fourth counter forward                         62.95 MHz   61.25 MHz   53.11 MHz   61.70 MHz
 ==========================================================================  ==========  ==========  ==========  ==========
 
 The worst path of each run of the last five rows is given in the following
@@ -694,6 +749,13 @@ One-hot selects       Access s2    Same as access s1                           7
 One-hot selects       Transit s1   Reader fetch plan, space limit through      6.08 ns  10.16 ns
                                    three carry chains
 One-hot selects       Transit s2   Same as access s1                           7.54 ns  8.28 ns
+Counter RAM register  Access s1    Reader 2 output byte count through the      6.07 ns  9.83 ns
+                                   window retire and the word FIFO count to
+                                   the fetch plan's space limit
+Counter RAM register  Access s2    Same path, ending on the plan's space       6.01 ns  10.31 ns
+                                   test
+Counter RAM register  Transit s1   Same path from reader 2's output word       6.28 ns  12.52 ns
+Counter RAM register  Transit s2   Same as transit s1                          6.22 ns  9.96 ns
 ====================  ===========  ==========================================  =======  =======
 
 The fetch plan was split into a stage for the gap and the limits and one
@@ -726,8 +788,51 @@ change, a state RAM read that does not wait for the interlock and requests
 to the head and tail RAM arbiters taken from registers are not made, and
 the unit reaches about 61 % of its 100 MHz operating clock.
 
+The last two rows come from ``make build/engine/qm/qm_v0_s1.log`` and the
+same targets for the other seed and variant, with the RTL as it stood after
+each step. The first of them removes the head and tail RAM arbiters from
+every path, the second gives the counter RAM its output register and a
+fourth forward stage. Neither moves the unit much, because the worst path
+of every run now lies inside a reader, from its output byte count through
+the window retire, the word FIFO count and the buffer space into the
+registers of its fetch plan, five carry chains with 6.0 to 6.3 ns of logic
+and 9.8 to 12.5 ns of routing. The transit seed 1 run of the last row
+placed that path worst, at 53.11 MHz. These are the readers' unpacking and
+planning paths that the single dequeue engine replaces, and no step on them
+was made, so in the last runs the unit reaches 40 to 47 % of its 133.33 MHz
+target.
+
 12.3 Verification
 -----------------
+
+The fixed frame of the head and tail RAMs, the write-burst cap, the error
+counters cleared on read, the port epoch of section 9 and the counter RAM's
+output register were checked with the top-level testbench (``make test``,
+both variants) on a copy of the last commit with only the queue manager
+files replaced, because other units were being changed in the working tree
+at the time. All 53 cases of the CI list passed. A first frame that gave the
+packer one tail read cycle in four failed the access ``label_budget`` case
+at 1.54 Mpps per port against the 2.0 Mpps it requires. State counters in a
+copy of the packer and the readers, not part of the repository, showed the
+packer waiting 5.9 cycles per packet in its tail read state against 0.4
+before, while the readers waited for data. The frame of section 10 gives the
+packer every second read cycle and the case passes at 2.12 to 2.13 Mpps per
+port, as before the change. The cap on write bursts then lowers it to 2.10
+Mpps per port, because a record that fills six words waits one cycle for its
+command.
+
+The counter forward was checked in a copy of the unit, not part of the
+repository, that adds an update of one counter word at gaps of 1 to 6
+cycles whenever the state pipeline gives none, and compares every word's
+last written packet count with a count of its updates. Over the
+``b2b_queue`` case it used the forwards from the four write stages 183,
+183, 183 and 182 times with no mismatch, and a copy without the fourth
+forward gave one mismatch.
+
+No case of the list reads an error counter in the cycle of an error, meets
+a client write and a read of one head or tail word in one cycle, or returns
+read data for a port that has gone down and come up again, so these three
+changes are not covered by a case.
 
 Both steps of the chained dequeue were checked with the top-level
 testbench (``make test``, both variants) on a copy of the tree with the

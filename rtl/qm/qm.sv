@@ -537,6 +537,25 @@ module qm #(
   // ==========================================================================
   // tail clients: 0 packer, 1-4 readers, 5 flush, 6 init, 7 host
   // head clients: 0-3 readers, 4 flush, 5 init, 6 host
+  //
+  // Both RAMs are shared in a fixed frame of 16 cycles, with the read and
+  // the write port scheduled apart. Every fourth cycle is a maintenance
+  // slot, taken in turn by the flush (twice), the host or the init, and the
+  // scrub. The tail's read port gives every second cycle to the packer and
+  // each reader one cycle in sixteen, because the packer's tail read of a
+  // new packet is on its critical loop and a reader's is not. The tail's
+  // write port is the packer's outside the maintenance slots, and the
+  // head's ports go to the readers in turn, each every fifth cycle or so.
+  localparam int TAIL_READ  [16] = '{0, 1, 0, 5, 0, 2, 0, 7, 0, 3, 0, 5, 0, 4, 0, 8};
+  localparam int TAIL_WRITE [16] = '{0, 0, 0, 5, 0, 0, 0, 6, 0, 0, 0, 5, 0, 0, 0, 8};
+  localparam int HEAD_READ  [16] = '{0, 1, 2, 4, 3, 0, 1, 6, 2, 3, 0, 4, 1, 2, 3, 7};
+  localparam int HEAD_WRITE [16] = '{0, 1, 2, 4, 3, 0, 1, 5, 2, 3, 0, 4, 1, 2, 3, 7};
+
+  logic [3:0] frame;
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) frame <= '0;
+    else     frame <= frame + 4'd1;
+
   logic [7:0]  tail_req, tail_we, tail_gnt, tail_rvalid;
   logic [6:0]  tail_addr  [8];
   logic [87:0] tail_wdata [8];
@@ -547,15 +566,15 @@ module qm #(
   logic [97:0] head_rdata;
   logic        tail_corr, tail_uncorr, head_corr, head_uncorr;
 
-  qm_shared_ram #(.WIDTH(88), .CLIENTS(8)) u_tail (
-    .clk (core_clk), .rst (rst),
+  qm_shared_ram #(.WIDTH(88), .CLIENTS(8), .READ_OWNER(TAIL_READ), .WRITE_OWNER(TAIL_WRITE)) u_tail (
+    .clk (core_clk), .rst (rst), .frame (frame),
     .req (tail_req), .we (tail_we), .addr (tail_addr), .wdata (tail_wdata),
     .gnt (tail_gnt), .rvalid (tail_rvalid), .rdata (tail_rdata),
     .scrub_tick (scrub_tick), .ecc_corrected (tail_corr), .ecc_uncorrectable (tail_uncorr)
   );
 
-  qm_shared_ram #(.WIDTH(98), .CLIENTS(7)) u_head (
-    .clk (core_clk), .rst (rst),
+  qm_shared_ram #(.WIDTH(98), .CLIENTS(7), .READ_OWNER(HEAD_READ), .WRITE_OWNER(HEAD_WRITE)) u_head (
+    .clk (core_clk), .rst (rst), .frame (frame),
     .req (head_req), .we (head_we), .addr (head_addr), .wdata (head_wdata),
     .gnt (head_gnt), .rvalid (head_rvalid), .rdata (head_rdata),
     .scrub_tick (scrub_tick), .ecc_corrected (head_corr), .ecc_uncorrectable (head_uncorr)
@@ -706,7 +725,7 @@ module qm #(
   // SRAM command stream and read return
   // ==========================================================================
   logic        tag_full, tag_empty, tag_pop;
-  logic [7:0]  tag_head;
+  logic [8:0]  tag_head;
   logic [5:0]  tag_count;
   logic [1:0]  rr_reader;
   logic [1:0]  rd_pick;
@@ -745,9 +764,25 @@ module qm #(
     if (rst)                  rr_reader <= '0;
     else if (rd_cmd_gnt != '0) rr_reader <= rd_pick + 2'd1;
 
-  qm_fifo #(.WIDTH(8), .DEPTH(64)) u_tags (
+  // Each read carries its port's epoch, which turns over when the port goes
+  // down, so words that return after that are dropped even if the port is
+  // up again by then.
+  logic [3:0] port_epoch;
+  logic [3:0] epoch_down_q;
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) begin
+      port_epoch   <= '0;
+      epoch_down_q <= '0;
+    end else begin
+      epoch_down_q <= port_down;
+      port_epoch   <= port_epoch ^ (port_down & ~epoch_down_q);
+    end
+
+  qm_fifo #(.WIDTH(9), .DEPTH(64)) u_tags (
     .clk (core_clk), .rst (rst), .flush (cancel),
-    .push (rd_cmd_gnt != '0), .push_data ({rd_pick, sram_cmd_words_m1}), .full (tag_full),
+    .push (rd_cmd_gnt != '0), .push_data ({port_epoch[rd_pick], rd_pick, sram_cmd_words_m1}),
+    .full (tag_full),
     .pop (tag_pop), .pop_data (tag_head), .empty (tag_empty)
   );
 
@@ -762,7 +797,8 @@ module qm #(
 
   always_comb begin
     rd_word_valid = '0;
-    if (sram_rd_valid && !tag_empty && !cancel) rd_word_valid[tag_head[7:6]] = 1'b1;
+    if (sram_rd_valid && !tag_empty && !cancel && tag_head[8] == port_epoch[tag_head[7:6]])
+      rd_word_valid[tag_head[7:6]] = 1'b1;
   end
 
   // ==========================================================================
@@ -987,8 +1023,9 @@ module qm #(
   // Per-queue counters
   // ==========================================================================
   // Counter words are {bytes[31:0], packets[31:0]} indexed by {queue, result}.
-  // The decoded word is registered before the adders, so an update forwards
-  // from the three write stages that its read can miss.
+  // The block RAM output is registered before the decoder and the decoded
+  // word again before the adders, so an update forwards from the four write
+  // stages that its read can miss.
   logic        cnt_host_req, cnt_host_we, cnt_host_done;
   logic [9:0]  cnt_host_index;
   logic [63:0] cnt_host_wdata, cnt_host_rdata;
@@ -1000,13 +1037,17 @@ module qm #(
   logic [9:0]  c1_index;
   logic [10:0] c1_length;
   logic [63:0] c1_wdata;
+  logic        cd_valid, cd_host, cd_we, cd_scrub;
+  logic [9:0]  cd_index;
+  logic [10:0] cd_length;
+  logic [63:0] cd_wdata;
   logic        cr_valid, cr_host, cr_we, cr_scrub, cr_corr, cr_uncorr;
   logic [9:0]  cr_index;
   logic [10:0] cr_length;
   logic [63:0] cr_wdata, cr_data;
-  logic        c2_valid, c3_valid, c4_valid;
-  logic [9:0]  c2_index, c3_index, c4_index;
-  logic [63:0] c2_data, c3_data, c4_data;
+  logic        c2_valid, c3_valid, c4_valid, c5_valid;
+  logic [9:0]  c2_index, c3_index, c4_index, c5_index;
+  logic [63:0] c2_data, c3_data, c4_data, c5_data;
   logic [63:0] cnt_rdata, cr_current, cr_new;
   logic        cr_forward;
   logic        cnt_corr, cnt_uncorr;
@@ -1032,7 +1073,7 @@ module qm #(
     end
   end
 
-  qm_ecc_ram #(.WIDTH(64), .DEPTH(1024)) u_counts (
+  qm_ecc_ram #(.WIDTH(64), .DEPTH(1024), .READ_REG(1'b1)) u_counts (
     .clk              (core_clk),
     .wr_en            (c2_valid),
     .wr_addr          (c2_index),
@@ -1049,6 +1090,7 @@ module qm #(
     if (c2_valid && c2_index == cr_index)      cr_current = c2_data;
     else if (c3_valid && c3_index == cr_index) cr_current = c3_data;
     else if (c4_valid && c4_index == cr_index) cr_current = c4_data;
+    else if (c5_valid && c5_index == cr_index) cr_current = c5_data;
     else begin
       cr_current = cr_data;
       cr_forward = 1'b0;
@@ -1067,6 +1109,13 @@ module qm #(
       c1_index <= '0;
       c1_length <= '0;
       c1_wdata <= '0;
+      cd_valid  <= 1'b0;
+      cd_host   <= 1'b0;
+      cd_we     <= 1'b0;
+      cd_scrub  <= 1'b0;
+      cd_index  <= '0;
+      cd_length <= '0;
+      cd_wdata  <= '0;
       cr_valid  <= 1'b0;
       cr_host   <= 1'b0;
       cr_we     <= 1'b0;
@@ -1086,6 +1135,9 @@ module qm #(
       c4_valid <= 1'b0;
       c4_index <= '0;
       c4_data  <= '0;
+      c5_valid <= 1'b0;
+      c5_index <= '0;
+      c5_data  <= '0;
       cnt_host_done  <= 1'b0;
       cnt_host_rdata <= '0;
       cnt_host_err   <= 1'b0;
@@ -1101,15 +1153,22 @@ module qm #(
       c1_index  <= c0_index;
       c1_length <= cnt_length;
       c1_wdata  <= cnt_host_wdata;
-      cr_valid  <= c1_valid;
-      cr_host   <= c1_host;
-      cr_we     <= c1_we;
-      cr_scrub  <= c1_scrub;
+      cd_valid  <= c1_valid;
+      cd_host   <= c1_host;
+      cd_we     <= c1_we;
+      cd_scrub  <= c1_scrub;
+      cd_index  <= c1_index;
+      cd_length <= c1_length;
+      cd_wdata  <= c1_wdata;
+      cr_valid  <= cd_valid;
+      cr_host   <= cd_host;
+      cr_we     <= cd_we;
+      cr_scrub  <= cd_scrub;
       cr_corr   <= cnt_corr;
       cr_uncorr <= cnt_uncorr;
-      cr_index  <= c1_index;
-      cr_length <= c1_length;
-      cr_wdata  <= c1_wdata;
+      cr_index  <= cd_index;
+      cr_length <= cd_length;
+      cr_wdata  <= cd_wdata;
       cr_data   <= cnt_rdata;
 
       // a host read leaves the word as it is, so it is written back unchanged
@@ -1122,6 +1181,9 @@ module qm #(
       c4_valid  <= c3_valid;
       c4_index  <= c3_index;
       c4_data   <= c3_data;
+      c5_valid  <= c4_valid;
+      c5_index  <= c4_index;
+      c5_data   <= c4_data;
 
       cnt_host_done <= cr_valid && cr_host;
       if (cr_valid && cr_host) begin
@@ -1155,6 +1217,16 @@ module qm #(
 
   function automatic logic [15:0] sat_inc(input logic [15:0] v, input logic inc);
     return (inc && v != 16'hFFFF) ? v + 16'd1 : v;
+  endfunction
+
+  // An error found in the cycle of the clearing read is counted from zero,
+  // so it is never lost between two reads.
+  logic clear_on_read;
+  function automatic logic [31:0] ecc_count(input logic [31:0] counts, input logic [15:0] address,
+                                            input logic uncorr, input logic corr);
+    logic [31:0] base;
+    base = (clear_on_read && reg_addr == address) ? '0 : counts;
+    return {sat_inc(base[31:16], uncorr), sat_inc(base[15:0], corr)};
   endfunction
 
   // host maintenance operations share the state pipeline with init and scrub
@@ -1258,7 +1330,6 @@ module qm #(
     endcase
   end
 
-  logic clear_on_read;
   assign clear_on_read = reg_req && !reg_we && reg_addr >= 16'h0218 && reg_addr <= 16'h022C;
 
   always_ff @(posedge core_clk or posedge rst)
@@ -1390,36 +1461,12 @@ module qm #(
       end
 
       // error counters, cleared when read
-      if (clear_on_read && reg_addr == 16'h0218) {link_ecc_uncorr, link_ecc_corr} <= '0;
-      else begin
-        link_ecc_corr   <= sat_inc(link_ecc_corr, link_corr);
-        link_ecc_uncorr <= sat_inc(link_ecc_uncorr, link_uncorr);
-      end
-      if (clear_on_read && reg_addr == 16'h021C) {state_ecc_uncorr, state_ecc_corr} <= '0;
-      else begin
-        state_ecc_corr   <= sat_inc(state_ecc_corr, state_corr);
-        state_ecc_uncorr <= sat_inc(state_ecc_uncorr, state_uncorr);
-      end
-      if (clear_on_read && reg_addr == 16'h0220) {head_ecc_uncorr, head_ecc_corr} <= '0;
-      else begin
-        head_ecc_corr   <= sat_inc(head_ecc_corr, head_corr);
-        head_ecc_uncorr <= sat_inc(head_ecc_uncorr, head_uncorr);
-      end
-      if (clear_on_read && reg_addr == 16'h0224) {tail_ecc_uncorr, tail_ecc_corr} <= '0;
-      else begin
-        tail_ecc_corr   <= sat_inc(tail_ecc_corr, tail_corr);
-        tail_ecc_uncorr <= sat_inc(tail_ecc_uncorr, tail_uncorr);
-      end
-      if (clear_on_read && reg_addr == 16'h0228) {cnt_ecc_uncorr, cnt_ecc_corr} <= '0;
-      else begin
-        cnt_ecc_corr   <= sat_inc(cnt_ecc_corr, count_corr);
-        cnt_ecc_uncorr <= sat_inc(cnt_ecc_uncorr, count_uncorr);
-      end
-      if (clear_on_read && reg_addr == 16'h022C) {desc_ecc_uncorr, desc_ecc_corr} <= '0;
-      else begin
-        desc_ecc_corr   <= sat_inc(desc_ecc_corr, desc_corr != '0);
-        desc_ecc_uncorr <= sat_inc(desc_ecc_uncorr, desc_uncorr != '0);
-      end
+      {link_ecc_uncorr, link_ecc_corr}   <= ecc_count({link_ecc_uncorr, link_ecc_corr}, 16'h0218, link_uncorr, link_corr);
+      {state_ecc_uncorr, state_ecc_corr} <= ecc_count({state_ecc_uncorr, state_ecc_corr}, 16'h021C, state_uncorr, state_corr);
+      {head_ecc_uncorr, head_ecc_corr}   <= ecc_count({head_ecc_uncorr, head_ecc_corr}, 16'h0220, head_uncorr, head_corr);
+      {tail_ecc_uncorr, tail_ecc_corr}   <= ecc_count({tail_ecc_uncorr, tail_ecc_corr}, 16'h0224, tail_uncorr, tail_corr);
+      {cnt_ecc_uncorr, cnt_ecc_corr}     <= ecc_count({cnt_ecc_uncorr, cnt_ecc_corr}, 16'h0228, count_uncorr, count_corr);
+      {desc_ecc_uncorr, desc_ecc_corr}   <= ecc_count({desc_ecc_uncorr, desc_ecc_corr}, 16'h022C, desc_uncorr != '0, desc_corr != '0);
     end
 
   // clear only resets clock-crossing pointers, and the unit has none

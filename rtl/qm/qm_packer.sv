@@ -3,7 +3,9 @@
 // ============================================================================
 
 module qm_packer #(
-  parameter int VARIANT = 0
+  parameter int VARIANT   = 0,
+  // longest write burst, which bounds the wait of a read queued behind it
+  parameter int BURST_MAX = 6
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -56,7 +58,7 @@ module qm_packer #(
   localparam int ACC = 17;
 
   typedef enum logic [3:0] {
-    P_IDLE, P_TAIL, P_RUN, P_CMD, P_ALLOC, P_LINK, P_END
+    P_IDLE, P_TAIL, P_RUN, P_CMD, P_ALLOC, P_LINK, P_END, P_BURST
   } state_t;
 
   state_t state;
@@ -173,7 +175,8 @@ module qm_packer #(
   logic [87:0] tail_word;
 
   assign prefetch_req = (meta_fresh || in_meta_new) && prefetch == PF_NONE && in_meta.queue != queue
-                        && (state == P_RUN || state == P_CMD || state == P_ALLOC || state == P_LINK);
+                        && (state == P_RUN || state == P_CMD || state == P_ALLOC || state == P_LINK
+                            || state == P_BURST);
 
   assign tail_addr  = (state == P_IDLE || prefetch_req) ? in_meta.queue : queue;
   assign tail_wdata = {page, word, 4'(count), view[0], view[1], view[2], view[3],
@@ -200,7 +203,8 @@ module qm_packer #(
   assign set_req      = state == P_LINK;
   assign set_page     = page;
   assign set_next     = new_page;
-  assign cmd_req      = state == P_CMD || (state == P_END && burst_len != '0 && !end_cmd_done);
+  assign cmd_req      = state == P_CMD || state == P_BURST
+                     || (state == P_END && burst_len != '0 && !end_cmd_done);
   assign cmd_addr     = {burst_page, burst_word};
   assign cmd_words_m1 = 6'(burst_len - 7'd1);
 
@@ -288,7 +292,8 @@ module qm_packer #(
           if (emit) begin
             word      <= word + 6'd1;
             burst_len <= burst_len + 7'd1;
-            if (word_last) state <= P_CMD;
+            if (word_last)                               state <= P_CMD;
+            else if (burst_len == 7'(BURST_MAX - 1))     state <= P_BURST;
           end else if (in_done && count < 5'd9) begin
             end_cmd_done  <= 1'b0;
             end_tail_done <= 1'b0;
@@ -298,6 +303,15 @@ module qm_packer #(
 
         P_CMD:
           if (cmd_gnt) state <= P_ALLOC;
+
+        // a full burst inside the page goes out before packing resumes
+        P_BURST:
+          if (cmd_gnt) begin
+            burst_page <= page;
+            burst_word <= word;
+            burst_len  <= '0;
+            state      <= P_RUN;
+          end
 
         P_ALLOC:
           if (alloc_gnt) begin

@@ -2,7 +2,7 @@
 
 `make model` with Rumur 2025.02.02 (Debian package `rumur`), verifiers compiled
 with `cc -std=c11 -O2 -mcx16` and run with a 300 s limit. The
-target passes only if both models pass and every broken variant fails on an
+target passes only if every model passes and every broken variant fails on an
 error of its own.
 
 ## Final run
@@ -10,6 +10,9 @@ error of its own.
 The page-chain figures are from the run after the flush rule changed so that a
 record admitted before its port went down is written to its end before the
 flush; the earlier run of the first rule gave 3,916,032 states in 53.8 s.
+The other rows are from one `make model` run after the two engine models
+were added, on a machine with a load average near 40, so their times are
+longer than an idle machine gives (page_chain took 80.7 s in that run).
 
 | Model and switch | Expected | Verdict | States | Rules fired | Time |
 |---|---|---|---|---|---|
@@ -20,6 +23,12 @@ flush; the earlier run of the first rule gave 3,916,032 states in 53.8 s.
 | page_chain | pass | no error, liveness proved | 2,340,096 | 7,014,720 | 41.9 s |
 | page_chain -DNO_LINK_BYPASS | fail | read of undefined link entry | 33,697 | 88,558 | 0.5 s |
 | page_chain -DFLUSH_NO_WAIT | fail | write to a page its queue does not own | 765 | 1,875 | 0.0 s |
+| engine_slots | pass | no error, liveness proved | 279,440 | 886,496 | 16.7 s |
+| engine_slots -DNO_LAST_FORWARD | fail | queue word lost between clients | 1,140 | 1,188 | 0.0 s |
+| engine_slots -DSCRUB_OWN_SLOT | fail | queue word lost between clients | 640 | 640 | 0.1 s |
+| read_credit | pass | no error, liveness proved | 748 | 2,348 | 0.0 s |
+| read_credit -DNO_PORT_CREDIT | fail | deadlock | 596 | 1,562 | 0.0 s |
+| read_credit -DNO_DISCARD | fail | deadlock | 89 | 155 | 0.0 s |
 
 Broken variants run on one thread so that the first error, and the trace
 described in the specification, is the same on every run. With three threads
@@ -69,8 +78,39 @@ page left on the free chain, read a stale link entry. The link-table bypass
 is now part of the specification. A flush that does not wait for the writer
 lets the writer fill a page that is already free.
 
+## Engine models
+
+`engine_slots.m` was first written with 4 buffer positions, record tags
+modulo 3, an upset flag on every queue word and scrubs of both queues. It
+did not finish in 300 s. Its first run stopped on "record out of order"
+because two admissions in flight took the same tag at issue, a fault of the
+model, and tags are now given at commit. Cutting the buffer to 3 positions
+and the tags to 2 left more than 19 million states unexplored after 120 s.
+The upset flags were then replaced by a choice of the scrub read that finds
+an error, with one write-back pending at a time, and the buffer cut to 2
+positions. That version passed with 3,397,376 states in 143 s on a shared
+machine, but ran past 300 s when `make model` ran beside a testbench build.
+Scrubs were then limited to queue 0 (1,002,304 states, 94 s under load) and
+the records of queue 1 to one position, which gives the figures above. Both
+cuts keep every collision of the frame: the two queues still meet in the
+forward compare, and queue 0 still takes records of both lengths, scrubs
+and write-backs.
+
+`read_credit.m` passed as first written, and both broken variants stopped on
+a deadlock. In its first form a stopped port could still go down, which
+drains its words, so `NO_PORT_CREDIT` passed. A stopped port now stays up,
+which is the case of a modulator that is slow or stopped without losing its
+credit line.
+
+The broken variants of both models were written with the models and not
+taken from a run of the RTL.
+
 ## Not run
 
 The models do not cover descriptors, WRED, the SRAM command FIFOs, bursts
 longer than one word, more than two queues or pipelines deeper than two
 stages. The specification lists these limits in its model checking section.
+The engine models leave out the payload bytes, page chains, the command
+FIFOs and the frame of four slots (they use three), and no engine of the
+RTL exists yet to compare them with. The specification lists their limits in
+the packet buffer section on model results.
