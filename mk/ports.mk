@@ -23,12 +23,16 @@ DOWNLINK_RTL := $(PORTS_LINK) \
 
 PORTS_PRIMITIVES := sim/primitives/IDDRX2F.v \
                     sim/primitives/ODDRX2F.v \
+                    sim/primitives/DP16KD.v \
                     sim/primitives/ECLKSYNCB.v \
                     sim/primitives/CLKDIVF.v \
                     sim/primitives/DELAYG.v
 
-PORTS_SLANG := read_slang --allow-use-before-declare \
-               -v /usr/local/share/yosys/ecp5/cells_bb.v
+# The block RAM cell is declared empty by the lookup's cell file under
+# SYNTHESIS, as in the full-chip flow, because the Yosys black-box library
+# has no DP16KD. Without --empty-blackboxes the empty cell is flattened away.
+PORTS_SLANG := read_slang --allow-use-before-declare --empty-blackboxes -D SYNTHESIS \
+               -v /usr/local/share/yosys/ecp5/cells_bb.v rtl/lookup/lookup_dp16kd.sv
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -46,13 +50,13 @@ lint: ports-lint
 # ----------------------------------------------------------------------------
 # Synthesis, one netlist per unit and variant
 # ----------------------------------------------------------------------------
-$(PORTS_BUILD)/uplink.json: $(RTL_COMMON) $(UPLINK_RTL)
+$(PORTS_BUILD)/uplink.json: $(RTL_COMMON) $(UPLINK_RTL) rtl/lookup/lookup_dp16kd.sv
 	mkdir -p $(PORTS_BUILD)
 	yosys -q -l $(PORTS_BUILD)/uplink_synth.log -p \
 	  "$(PORTS_SLANG) $(RTL_COMMON) $(UPLINK_RTL) --top uplink; \
 	   synth_ecp5 -top uplink -nowidelut -json $@; tee -o $(PORTS_BUILD)/uplink_stat.txt stat"
 
-$(PORTS_BUILD)/downlink_%.json: $(RTL_COMMON) $(DOWNLINK_RTL)
+$(PORTS_BUILD)/downlink_%.json: $(RTL_COMMON) $(DOWNLINK_RTL) rtl/lookup/lookup_dp16kd.sv
 	mkdir -p $(PORTS_BUILD)
 	yosys -q -l $(PORTS_BUILD)/downlink_$*_synth.log -p \
 	  "$(PORTS_SLANG) -G VARIANT=$(if $(filter transit,$*),1,0) $(RTL_COMMON) $(DOWNLINK_RTL) --top downlink; \
@@ -90,13 +94,13 @@ $(PORTS_BUILD)/ooc_io.v:
 PORTS_OOC_SWAP := chtype -map IDDRX2F ooc_iddr -map ODDRX2F ooc_oddr -map ECLKSYNCB ooc_eclk \
                   -map CLKDIVF ooc_div -map DELAYG ooc_delay
 
-$(PORTS_BUILD)/uplink_ooc.json: $(RTL_COMMON) $(UPLINK_RTL) $(PORTS_BUILD)/ooc_io.v
+$(PORTS_BUILD)/uplink_ooc.json: $(RTL_COMMON) $(UPLINK_RTL) rtl/lookup/lookup_dp16kd.sv $(PORTS_BUILD)/ooc_io.v
 	yosys -q -l $(PORTS_BUILD)/uplink_ooc_synth.log -p \
 	  "$(PORTS_SLANG) $(RTL_COMMON) $(UPLINK_RTL) --top uplink; \
 	   read_verilog $(PORTS_BUILD)/ooc_io.v; $(PORTS_OOC_SWAP); hierarchy -top uplink; \
 	   synth_ecp5 -top uplink -nowidelut -json $@"
 
-$(PORTS_BUILD)/downlink_%_ooc.json: $(RTL_COMMON) $(DOWNLINK_RTL) $(PORTS_BUILD)/ooc_io.v
+$(PORTS_BUILD)/downlink_%_ooc.json: $(RTL_COMMON) $(DOWNLINK_RTL) rtl/lookup/lookup_dp16kd.sv $(PORTS_BUILD)/ooc_io.v
 	yosys -q -l $(PORTS_BUILD)/downlink_$*_ooc_synth.log -p \
 	  "$(PORTS_SLANG) -G VARIANT=$(if $(filter transit,$*),1,0) $(RTL_COMMON) $(DOWNLINK_RTL) --top downlink; \
 	   read_verilog $(PORTS_BUILD)/ooc_io.v; $(PORTS_OOC_SWAP); hierarchy -top downlink; \

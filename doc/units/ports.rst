@@ -24,6 +24,36 @@ downlink still carries 2.15 Mpps against the 2.08 Mpps that 800 Mb/s of
 Each unit holds four identical ports. A port's receive or transmit logic runs
 on its SCLK and its scheduling and buffering logic on ``core_clk``.
 
+The interfaces toward the core are listed below with the register stage that
+each can take without a change in behaviour.
+
+=====================================  ==========  =================================  ==============================
+Signals                                Direction   Protocol                           Register stage
+=====================================  ==========  =================================  ==============================
+``frm_valid``, ``frm_ready``,          out, in     valid and ready, valid from a      with a skid buffer
+``frm_word``                                       register, ready moves pointers
+``frm_avail``                          out         level, shown headers not yet       not possible, see below
+                                                   taken
+``port_up``                            out         level                              yes
+``elig_*``, ``flush_*``                in          events, registered at the          yes, one is in place
+                                                   boundary
+``deq_valid``, ``deq_ready``,          out, in     valid held until taken             with a skid buffer
+``deq_queue``
+``dq_valid``, ``dq_ready``,            in, out     valid and ready, ready uses        with a skid buffer that holds
+``dq_word``, ``dq_meta``                           ``dq_word.sop`` and room flags     a presented word until taken
+``nh_rd_*`` request and response       out, in     one request in flight per port     yes, latency only
+``port_down``                          out         level                              yes
+=====================================  ==========  =================================  ==============================
+
+The merge infers a header on its way from ``frm_avail`` falling with no header
+taken, so a register stage on the uplink's frame interface would leave a
+header in the stage while ``frm_avail`` is already low. That interface can
+take a register stage only once the merge decides eligibility on a header at
+the head of ``frm_word`` (``frm_valid`` and header flag) and ``frm_avail`` is
+removed. The rewrite stage acts on a presented start word before it is taken,
+so a stage on the ``dq`` interface must keep a presented word until it is
+taken, as a skid buffer does.
+
 2 Uplink Receive Path
 =====================
 
@@ -45,7 +75,10 @@ errors over fixed windows of 256 symbols. Eight code errors in a window unlock
 the lane. The symbol at the trial phase is registered before it is judged, so
 a phase slip takes effect one clock late. No symbol is missed by this, because
 two symbols of one lane are always at least two clocks apart and a slip moves
-the next one a further bit away.
+the next one a further bit away. The trial phase is held as a one-hot word
+relative to the bit count, which moves four places per clock and one more on
+a slip, so finding the symbol end among the four new bits is a single bit per
+bit position.
 
 Each lane feeds an eight-symbol skew FIFO. When both lanes are locked, the
 pairing logic drops symbols from each FIFO until both heads hold
@@ -55,6 +88,12 @@ a ``K_TRAIN`` on either lane after pairing unlocks both lanes, because it means
 the far end has restarted training. A skew of up to eight symbols (72 bits)
 between the lanes is absorbed.
 
+The pairing decision is registered and carried out in the next clock, and no
+decision is taken in that clock. A FIFO therefore pops at most once every two
+clocks, against the 4/9 symbol per clock that a lane delivers, and a pair
+never left more often than that. The empty and full flags of the skew FIFOs
+are registered from the next pointers.
+
 2.2 Deframer
 ------------
 
@@ -62,6 +101,15 @@ Each symbol is classed (data, ``K_SOF``, ``K_EOF``, ``K_ABORT``, ``K_SYNC``,
 ``K_ALIGN``, ``K_TRAIN``) as it enters the skew FIFO, and the class bits travel
 with it, so neither the pairing nor the deframer compares symbol values.
 Pairs are split into one symbol per clock, lane 0 first, and decoded in order.
+
+The deframer has two stages. The decode stage keeps the frame mode, the CRC
+delay line and the message bytes, and registers one operation per symbol
+(start, data byte, byte to store, end, discard with its reason, message
+complete). The frame writer holds the CRC, the length, the error state and
+the buffer pointers, and acts on those operations a clock later. No writer
+register feeds back into the decode, so the symbol decode and the buffer
+space test each have a clock of their own.
+
 ``K_SOF`` opens a frame and starts the CRC over its low byte. Data symbols
 pass through a four-byte delay line, so the four CRC bytes never reach the
 buffer, and the remaining bytes are packed into 8-byte words. ``K_EOF``
@@ -88,7 +136,9 @@ CODE_ERRORS    Length 0, ``K_SOF``, ``K_SYNC``, ``K_IDLE``, ``K_ALIGN``,
 
 A ``K_SYNC`` outside a frame starts a sent-count message. A ``K_SYNC`` inside
 a frame first discards the frame. A control symbol in place of a message byte
-abandons the message and is decoded normally.
+abandons the message and is decoded normally. The CRC-8 of the message bytes
+is registered before the check byte arrives, which is always at least a clock
+after the last count byte.
 
 2.3 Frame Buffer
 ----------------
@@ -100,6 +150,14 @@ word. A clock later the frame count is incremented in Gray code. The core side
 sees only this count, so a frame is visible only when every word of it has
 been written. A discarded frame returns its words by moving the write pointer
 back to the commit point.
+
+The writer tests for space with equality compares. The fill never exceeds
+512 words, so a pointer is full when it equals the reader position plus 512,
+and one word on from it is full also when it equals the reader position minus
+one. Both compares use the reader position of the clock before
+(``reader_used``). The lag can only refuse a word that the far end had no
+credit to send yet, because a freed word reaches the far end only with the
+next CREDIT message.
 
 The core-side reader shows each new frame on ``obs_visible`` and
 ``obs_visible_len``, raises ``frm_avail`` in the same cycle and streams the
@@ -134,8 +192,11 @@ alone while the lanes are not both locked, so no CREDIT from a restarted count
 reaches a sender that has not yet retrained. STATUS value bit 0 (locked) is
 set when both lanes are bit-locked, and bit 1 (ready) when the lanes are
 paired and the buffer writer is running. Note that locked cannot wait for
-pairing, because the far end sends ``K_ALIGN`` only after it has seen locked. One message takes 320 SCLK cycles (2.29 µs), so ``freed`` reaches
-the far end every 4.57 µs. In that time the link delivers at most 570 bytes,
+pairing, because the far end sends ``K_ALIGN`` only after it has seen locked.
+The message fields are registered, so a message carries the fields of the
+clock before it is taken. One message takes 320 SCLK cycles (2.29 µs), so
+``freed`` reaches the far end every 4.57 µs. In that time the link delivers
+at most 570 bytes,
 well inside the 4,096-byte buffer.
 
 3 Uplink Port State
@@ -215,8 +276,9 @@ available), and registers the next beam and, for every beam, its class. The
 second stage issues that choice only if no first-stage input changed in the
 clock between, which makes it the choice that the flags of the second clock
 give. An eligibility event changes an input only when its queue was empty.
-Credit updates, charges and port state changes reach the flags a clock late
-and hold the second stage for two clocks. The decrement of E and the deficit
+Credit updates and charges reach the flags two clocks late, through a
+register of the bytes in flight per beam, and they and port state changes
+hold the second stage for three clocks. The decrement of E and the deficit
 refill are applied one clock after the decision, always before the next one.
 
 The eligibility and flush events of the queue manager are registered once at
@@ -227,7 +289,11 @@ clock after the event, and ``obs_elig`` reports that clock. The E counts
 above zero. An update takes two clocks. The
 word is read and registered in the first, and stepped and written back in the
 second. An update of the same queue in the next clock takes the stepped value
-from the write stage instead of the RAM. An eligibility event sets its flag in
+from the write stage instead of the RAM. The read stage registers the RAM
+word, the flushed flag and whether the write stage holds the same queue, and
+the write stage chooses among them, so the choice follows a register and not
+the RAM read. The E = 1 test of a decrement uses the same three sources. An
+eligibility event sets its flag in
 the first clock and has priority for the RAM. The decrement after a decision
 waits for a clock without an eligibility event, or is merged into an
 eligibility event of the same queue, and sets its flag from the write stage.
@@ -240,6 +306,11 @@ The deficits are kept in distributed RAM, one word per queue, because only the
 port's own refill and charge touch them, one access per clock. A deficit set
 to zero is marked in a flag register and the RAM word is ignored until it is
 next written. The charge waits for a clock in which no refill is written.
+The deficit access is split as the count update is, with the RAM word, the
+zeroed flag and the write-stage match registered before the choice. The
+flushed flag of the decided queue is taken with the decision, as it will
+read in the clock after, because no decrement is under way in a decision
+clock and the only RAM access then is an eligibility event.
 
 Because at most 6,144 bytes are in flight when a beam is chosen and a packet
 is at most 1,604 bytes long, a beam never holds more than 7,748 bytes of the
@@ -250,7 +321,9 @@ modulator's 8,192.
 
 The rewrite stage takes the sop word with its metadata in the clock in which
 it is presented, and streams the packet into the port's packet FIFO one word
-per clock, summing the IPv4 header (IHL words) on the way. For an access push
+per clock, summing the IPv4 header (IHL words) on the way. Which 16-bit lanes
+of a word belong to the header is decided when the word before it is taken.
+For an access push
 the next hop's label is read through the shared ``nh_rd`` port at the same
 time, and the four ports are granted round robin, one read per cycle. A
 record follows the last word in a small record FIFO, so the framer finds
@@ -270,9 +343,23 @@ framer drains the words behind a ``K_ABORT``.
 The packet FIFO holds 512 words of 68 bits in two EBR, which covers the
 largest packet of 201 words twice. The record FIFO holds 16 records of
 41 bits in distributed RAM. Both are instances of the shared restartable
-``async_fifo``. The rewrite stage sees each FIFO level through two
-registers and writes only while the level two clocks earlier was below 509
-words or 13 records, so the two writes that the lag allows still fit.
+``async_fifo``. The rewrite's writes reach each FIFO through a register. The
+level is taken inside the FIFO against the far pointer of the clock before
+and registered once as a room flag, which is set while the level is below 509
+words or 13 records. The level behind a room flag misses at most the two
+writes issued before a write and the write itself, so the three places of
+margin cover them.
+
+The packet FIFO's block RAM cells are placed by hand with their output
+register on, because the array's own clock-to-out (5.05 ns in the nextpnr
+model) does not fit a ``tx_sclk`` period at four thirds of its frequency.
+Synthesis does not use that register when it infers the RAM. A read
+therefore delivers its word two clocks after the read enable. Both FIFOs
+register their empty test for both outcomes of the read, against the far
+pointer of the clock before, so a word written shows one clock later. Their
+test of a running writer is registered too, so a writer restart stops the
+reads a clock later. The word read in that clock was written before the
+restart, and the restarting writer copies the read pointer until it settles.
 
 4.3 Framer and Gearbox
 ----------------------
@@ -287,13 +374,17 @@ read after each frame would take two to three clocks and can put one idle
 pair on the wire per frame, which at 48 bytes costs 3.4 % of the access
 downlink's rate against a margin of 2.5 %.
 Each symbol is staged in a register before it is written to the queue, and
-the queue level counts the staged symbol. The packet word, the label and the
-last three CRC bytes are shift registers that move one byte out per symbol, so
-the symbol choice selects among a few registered bytes. The take of the next
-packet word enables the load of all 64 bits of the word register, so it is
-kept apart from the symbol choice and formed from flags that are decided a
-clock ahead: queue room (registered from the next level), a record with data
-waiting, and the last byte of a word that does not end the packet.
+the queue level counts the staged symbol. The packet words are cut into bytes
+ahead of the framer, one byte per clock from a two-word prefetch ring into a
+four-byte queue that carries an end-of-packet flag with each byte. Taking a
+byte moves a pointer, so no enable from the symbol choice reaches a word
+register. A frame starts when its record is ready and its first byte is in
+the queue. The label and the last three CRC bytes are shift registers that
+move one byte out per symbol. The symbol is chosen whether or not the pair
+queue has room, and room gates only the emit and its side effects. While the
+framer is idle, the frame fields (first part, label, abort and no-data flags,
+charge) follow the waiting record every clock, so only the state change waits
+for the start decision.
 After reset it sends ``K_TRAIN`` until the modulator reports locked, then
 16 ``K_ALIGN`` pairs. Between frames it sends a ``K_ALIGN`` pair every
 4,096 pairs, a ``K_SYNC`` for the next beam in rotation after 16 frames or
@@ -306,16 +397,18 @@ modulator has ready = 0. The CRC register takes each byte one clock after it is 
 so one clock without a symbol precedes the CRC bytes. A push frame carries
 protocol MPLS. A frame that ends on lane 0
 is followed by ``K_IDLE`` on lane 1. An aborted frame is sent as ``K_SOF``
-and ``K_ABORT``, and its words are drained from the FIFO. The framer keeps
-its own ``sent`` per beam for ``K_SYNC``, charged at ``K_SOF`` with the same
-length as the core side.
+and ``K_ABORT``, and its bytes are drained from the byte queue at one per
+clock. The framer keeps its own ``sent`` per beam for ``K_SYNC``, charged a
+clock after ``K_SOF`` with the same length as the core side. No ``K_SYNC`` can
+start that soon after a ``K_SOF``.
 
 The gearbox loads a symbol pair whenever fewer than 4 bits remain and hands
 4 bits per lane per clock to an ``ODDRX2F``. It notes whether the pairs it has
-sent leave a frame open. A port reset clears the pair queue, so when the queue
-is empty while a frame is open the gearbox sends one (``K_ABORT``,
-``K_IDLE``) pair before the first ``K_TRAIN`` pair, and no frame is cut by
-training. The clock lane's ``ODDRX2F``
+sent leave a frame open, from a flag that each symbol carries into the queue
+(frame open after this symbol). A port reset clears the pair queue and that
+flag, so when the queue is empty while a frame is open the gearbox sends one
+(``K_ABORT``, ``K_IDLE``) pair before the first ``K_TRAIN`` pair, and no frame
+is cut by training. The clock lane's ``ODDRX2F``
 sends 1010, so the forwarded clock is edge aligned with the data.
 
 4.4 Credit Receiver and Port State
@@ -332,9 +425,9 @@ The port states are listed below.
 ==========  ================  ==================================================
 State       ``tx_port_rst``   Leaves when
 ==========  ================  ==================================================
-DOWN        asserted          the line has toggled for 64 clocks,
-                              ``core_rst`` is released and the core side
-                              reports the port down (to TRAINING)
+DOWN        asserted          a clock after the line has toggled for 64
+                              clocks, ``core_rst`` is released and the core
+                              side reports the port down (to TRAINING)
 TRAINING    released          after the hold-off, a STATUS with locked = 1 and
                               ready = 0 (to RUNNING), or silence (to DOWN)
 RUNNING     released          a CREDIT has been received for every beam (to UP)
@@ -496,87 +589,114 @@ Signal                                                              Meaning
 Each unit is synthesized with ``synth_ecp5 -nowidelut`` and placed and routed
 out of context with ``nextpnr-ecp5 --85k --package CABGA554 --speed 7
 --out-of-context --placer static``, with every clock at four thirds of its
-frequency: ``core_clk`` at 133.3 MHz and every port SCLK at 186.7 MHz
-(``make ports-ooc SEED=n``). An out-of-context run has no package pins, and
-nextpnr places ``IDDRX2F`` and ``ODDRX2F`` only next to a pin. For these runs
-the I/O cells are replaced by stand-ins that keep their SCLK registers, and
-the forwarded clock pin is timed as the port SCLK. The I/O cells themselves
-are timed only in the full-chip run.
+frequency: ``core_clk`` at 133.3 MHz and every port SCLK at 186.7 MHz. An
+out-of-context run has no package pins, and nextpnr places ``IDDRX2F`` and
+``ODDRX2F`` only next to a pin. For these runs the I/O cells are replaced by
+stand-ins that keep their SCLK registers, and the forwarded clock pin is
+timed as the port SCLK. The I/O cells themselves are timed only in the
+full-chip run. The packet FIFO's ``DP16KD`` cells are read as empty black
+boxes (``--empty-blackboxes``), as in the full-chip flow, so nextpnr places
+them with their output register.
 
-The resources of each unit with the real I/O cells (``make ports-synth``) are
-listed below. The distributed RAM cells (DPR16X4) occupy slice LUTs that the
-LUT4 column does not include.
+nextpnr stops with an error when a clock misses, so one unit's run does not
+start the next. Each netlist is made first and its two seeds then run side
+by side::
+
+  make BUILD=build/ports build/ports/ports/<unit>_ooc.json
+  make BUILD=build/ports build/ports/ports/<unit>_ooc_s1.log SEED=1 &
+  make BUILD=build/ports build/ports/ports/<unit>_ooc_s2.log SEED=2
+
+The resources of each unit with the real I/O cells (the netlists of
+``make ports-synth``) are listed below. The distributed RAM cells (DPR16X4)
+occupy slice LUTs that the LUT4 column does not include.
 
 ================  ======  ======  =====  =======  ===  ======
 Unit              Budget  LUT4    CCU2C  DPR16X4  EBR  FF
 ================  ======  ======  =====  =======  ===  ======
-uplink            6,000   5,415   976    104      8    5,590
-downlink access   10,000  9,563   1,218  144      8    6,568
-downlink transit  12,000  11,351  1,194  184      8    6,795
+uplink            6,000   5,295   936    104      8    5,878
+downlink access   10,000  9,585   1,202  156      8    7,368
+downlink transit  12,000  11,430  1,158  196      8    7,587
 ================  ======  ======  =====  =======  ===  ======
 
 The LUT counts come from the one-phase-at-a-time lane search, the skew FIFOs
 in distributed RAM, 16-bit error counters, and the eligible counts, deficits
 and quantum registers of the downlink in distributed RAM.
 
-The maximum frequencies on seeds 1 and 2 are listed below (``make -j3
-ports-ooc SEED=1``, then ``SEED=2``). The uplink meets its ``core_clk``
-target on both seeds. No port SCLK target is met, and the downlink misses
-its ``core_clk`` target.
+The maximum frequencies of commit aeb39b8 with the changes that this
+document describes are listed below, seed 1 / seed 2. The uplink SCLK figure is the lowest of the four ports. Only
+the uplink's ``core_clk`` meets its target. No port SCLK target is met.
 
 ================  ======================  ======================
 Unit              ``core_clk`` (133.3)    Port SCLK (186.7)
 ================  ======================  ======================
-uplink            142.5 / 147.7 MHz       134.1 / 145.1 MHz
-downlink access   123.4 / 114.7 MHz       128.6 / 116.9 MHz
-downlink transit  107.5 / 113.0 MHz       129.5 / 99.7 MHz
+uplink            139.1 / 141.2 MHz       159.3 / 146.3 MHz
+downlink access   130.6 / 120.6 MHz       151.3 / 157.0 MHz
+downlink transit  128.7 / 121.8 MHz       129.3 / 145.1 MHz
 ================  ======================  ======================
 
-The downlink figures before the word take and the event decode of sections
-4.1 and 4.3 were reworked are compared below. Both columns use the same
-sources otherwise. The transit unit had only its first seed run before the
-change.
+The figures of aeb39b8 itself, on the same commands, are compared below.
 
 ================  ==========  ==================  ==================
 Unit              Clock       Before (s1 / s2)    After (s1 / s2)
 ================  ==========  ==================  ==================
-downlink access   tx_sclk     104.7 / 104.6 MHz   128.6 / 116.9 MHz
-downlink access   core_clk    120.6 / 122.0 MHz   123.4 / 114.7 MHz
-downlink transit  tx_sclk     131.5 / not run     129.5 / 99.7 MHz
-downlink transit  core_clk    114.7 / not run     107.5 / 113.0 MHz
+uplink            rx_sclk     134.1 / 145.1 MHz   159.3 / 146.3 MHz
+uplink            core_clk    142.5 / 147.7 MHz   139.1 / 141.2 MHz
+downlink access   tx_sclk     128.6 / 116.9 MHz   151.3 / 157.0 MHz
+downlink access   core_clk    123.4 / 114.7 MHz   130.6 / 120.6 MHz
+downlink transit  tx_sclk     129.5 / 99.7 MHz    129.3 / 145.1 MHz
+downlink transit  core_clk    107.5 / 113.0 MHz   128.7 / 121.8 MHz
 ================  ==========  ==================  ==================
 
-Seed to seed the figures move by up to 30 %, so only the access
-``tx_sclk`` gain is larger than the spread. The rework keeps the link format
-and the frame and symbol counts. The access full-rate case at 48 bytes
-(``access full_rate size=48 run_us=1000`` through ``make test-full``)
-carries 2,083 of 2,083 packets on every port at 2.082 Mpps with it.
+Small netlist changes move these figures by up to 10 % on the same seed. A
+netlist that differed only by the registered reader Gray pointers of
+section 9.2 gave 163.9 / 161.3 MHz for the uplink SCLK, so one figure says little about
+a change smaller than that.
 
-9.2 Open Timing Paths
+9.2 Clock of Each Part
+----------------------
+
+No logic moved between clocks in this rework. The port clocks hold the I/O
+cells and gearing, lane alignment, the symbol decode, framing and CRC, and
+their side of the port FIFOs. They also hold three parts that the port
+clock needs or that cannot cross more cheaply:
+
+- the uplink's frame and error counters, which count events that can come
+  in consecutive SCLK clocks (one ``K_SOF`` after another), so a toggle per
+  event would lose counts in ``core_clk``. They cross as a snapshot.
+- the credit line coder of each direction, which is sampled and driven at
+  the port's SCLK.
+- the downlink's port state, whose ``tx_port_rst`` resets logic of
+  ``tx_sclk``.
+
+The uplink reader's two Gray pointers, the downlink's ``port_down`` toward
+``tx_sclk`` and the downlink's status toward ``core_clk`` now leave registers.
+Before, they left through logic, which could put a glitch into a
+synchronizer.
+
+9.3 Open Timing Paths
 ---------------------
 
-Every worst path has six to nine logic levels and more than half of its delay
-in routing. The uplink SCLK figure is the lowest of the four ports.
+Every worst path has five to nine logic levels and two thirds of its delay
+in routing, with single hops of up to 3 ns.
 
-The worst uplink SCLK paths run from the pairing state and the symbol class
-registers through the deframer decode into the clock enables of the frame
-registers (CRC, byte count, word) and the buffer write enable. Registering the
-class bits already qualified by a valid symbol and a running writer was tried
-and left the decode on the worst path (141.4 / 131.7 MHz), so it was not
-kept. Closing SCLK needs the decode split from the frame registers by one
-more stage.
+On the uplink SCLK the worst paths of both seeds end in the frame writer: the
+next buffer pointer and its full flag, chosen by the operation bits, the
+clean and space flags and the two equality compares against the reader
+position, and the pairing decision from the skew FIFO heads. The decode
+stage, the lane search and the credit message no longer appear. Closing
+SCLK needs the pointer choice split over two clocks, with the full flag of
+both candidates registered.
 
-The word take of the framer now has six logic levels instead of nine, but
-its load enable drives the 64-bit word register and the prefetch ring, and
-the routing of that enable takes 4 to 5.7 ns of the path. Closing
-``tx_sclk`` needs the take itself registered a word ahead, so that the load
-enable leaves a flop. In transit the next level of the pair queue is on the
-worst path of seed 1.
+On ``tx_sclk`` the worst paths run from the packet FIFO's read state (ready,
+read pointer) through the framer's read enable into the prefetch ring
+counters, from the credit receiver's 40-bit window through the sync-byte and
+CRC-8 compare into its match flag, and from the byte queue through the
+symbol choice into the staged symbol. The block RAM's own clock-to-out no
+longer appears. In transit the next-state logic of the port state into the clock
+enable of ``tx_port_rst`` is the worst path of both seeds, with 5.2 to 6.0 ns
+of routing.
 
-On ``core_clk`` the worst downlink paths are the read of the eligible count
-RAM at the event's queue, through the flush flag and the write-stage bypass
-into the write stage (access, seed 2), the level of the packet FIFO through
-its Gray decode into the registered level (access, seed 1) and the rewrite's
-take into the packet FIFO write pointer (transit, seed 1). The first needs the
-RAM read moved into the event register stage. The other two end inside the
-shared restartable FIFO.
+On ``core_clk`` the worst downlink paths are the count RAM's read index
+through the flushed flags into the flag registers, and the rewrite's take
+through the write of the packet FIFO into the write register. The first
+needs the flag update split from the index choice by a register.

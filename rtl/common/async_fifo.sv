@@ -4,7 +4,10 @@
 
 module async_fifo #(
   parameter int WIDTH  = 72,
-  parameter int ADDR_W = 9
+  parameter int ADDR_W = 9,
+  parameter bit LEVEL_STAGE = 1'b0,
+  parameter bit BLOCK_OUTREG = 1'b0,
+  parameter bit EMPTY_STAGE = 1'b0
 ) (
   input  logic             clear,
 
@@ -31,14 +34,12 @@ module async_fifo #(
     return b ^ (b >> 1);
   endfunction
 
+  // each bit is its own reduction, so synthesis builds trees and no chain
   function automatic logic [ADDR_W:0] to_binary(input logic [ADDR_W:0] g);
     logic [ADDR_W:0] b;
-    b[ADDR_W] = g[ADDR_W];
-    for (int i = ADDR_W - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i <= ADDR_W; i++) b[i] = ^(g >> i);
     return b;
   endfunction
-
-  logic [WIDTH-1:0] storage [0:(1 << ADDR_W) - 1];
 
   logic [ADDR_W:0] rd_bin, rd_gray;
   logic            rd_ready;
@@ -64,6 +65,18 @@ module async_fifo #(
   );
 
   assign rd_bin_at_wr = to_binary(rd_gray_at_wr);
+
+  // With LEVEL_STAGE the decoded far pointer gets a register of its own
+  // before the level subtract. The level then lags the reader one clock
+  // more, which only makes it larger.
+  logic [ADDR_W:0] rd_bin_at_level;
+  if (LEVEL_STAGE) begin : g_level_stage
+    always_ff @(posedge wr_clk or posedge clear)
+      if (clear) rd_bin_at_level <= '0;
+      else       rd_bin_at_level <= rd_bin_at_wr;
+  end else begin : g_level_direct
+    assign rd_bin_at_level = rd_bin_at_wr;
+  end
 
   // restart: load from the reader while it holds still, unless it is down too
   logic wr_side_rst;
@@ -100,10 +113,10 @@ module async_fifo #(
       wr_gray <= to_gray(wr_bin + 1'b1);
     end
 
-  always_ff @(posedge wr_clk)
-    if (wr_usable && wr_en && !wr_full) storage[wr_bin[ADDR_W-1:0]] <= wr_data;
+  logic wr_write;
+  assign wr_write = wr_usable && wr_en && !wr_full;
 
-  assign wr_level = wr_usable ? wr_bin - rd_bin_at_wr : '0;
+  assign wr_level = wr_usable ? wr_bin - rd_bin_at_level : '0;
   assign wr_full  = !wr_usable ? !wr_ready
                   : (wr_gray == {~rd_gray_at_wr[ADDR_W:ADDR_W-1], rd_gray_at_wr[ADDR_W-2:0]});
 
@@ -114,7 +127,7 @@ module async_fifo #(
   logic            wr_ready_at_rd;
   logic [3:0]      rd_settle;
   logic [3:0]      rd_far_settle;
-  logic            rd_usable;
+  logic            rd_usable, rd_same, rd_blocked;
 
   sync_bit #(.WIDTH(ADDR_W + 1)) u_wr_gray_sync (
     .clk (rd_clk), .rst (clear), .d (wr_gray), .q (wr_gray_at_rd)
@@ -145,7 +158,7 @@ module async_fifo #(
 
   assign rd_far_down = !wr_ready_at_rd || rd_far_settle != 4'(SETTLE);
   assign rd_usable   = rd_ready && !rd_far_down;
-  assign rd_empty    = !rd_usable || (rd_gray == wr_gray_at_rd);
+  assign rd_empty    = rd_blocked || rd_same;
 
   always_ff @(posedge rd_clk or posedge clear)
     if (clear) begin
@@ -159,10 +172,116 @@ module async_fifo #(
       rd_gray <= to_gray(rd_bin + 1'b1);
     end
 
-  always_ff @(posedge rd_clk) rd_data <= storage[rd_bin[ADDR_W-1:0]];
+  logic rd_fetch;
+  assign rd_fetch = rd_en && !rd_empty;
 
-  always_ff @(posedge rd_clk or posedge rd_side_rst)
-    if (rd_side_rst) rd_valid <= 1'b0;
-    else                 rd_valid <= rd_en && !rd_empty;
+  // With EMPTY_STAGE the pointer compare is registered for both outcomes of
+  // the read, against the far pointer of the clock before, and the usable
+  // test is registered too. A word written then shows a clock later, and a
+  // read enable meets flops, not compares. A far side that goes down is
+  // seen a clock later, so one more word can be read from a writer that is
+  // already restarting. It was written before, and the writer keeps copying
+  // the read pointer until it settles.
+  if (EMPTY_STAGE) begin : g_empty_stage
+    logic [ADDR_W:0] rd_gray_step;
+    assign rd_gray_step = to_gray(rd_bin + 1'b1);
+
+    always_ff @(posedge rd_clk or posedge rd_side_rst)
+      if (rd_side_rst) rd_blocked <= 1'b1;
+      else             rd_blocked <= !rd_usable;
+
+    always_ff @(posedge rd_clk or posedge clear)
+      if (clear)                                        rd_same <= 1'b1;
+      else if (!rd_ready && !rd_rst && wr_ready_at_rd) rd_same <= 1'b1;
+      else                                              rd_same <= rd_fetch ? rd_gray_step == wr_gray_at_rd
+                                                                            : rd_gray == wr_gray_at_rd;
+  end else begin : g_empty_direct
+    assign rd_same    = rd_gray == wr_gray_at_rd;
+    assign rd_blocked = !rd_usable;
+  end
+
+  // --------------------------------------------------------------------------
+  // Storage
+  // --------------------------------------------------------------------------
+  if (BLOCK_OUTREG) begin : g_block
+    // Block RAM cells of 512 x 36 with the output register on, for a read
+    // clock too fast for the array's own clock-to-out. Synthesis does not
+    // infer that register, so the cells are placed here by hand, and read
+    // data and rd_valid arrive a clock later. ADDR_W must be 9.
+    localparam int BLOCKS = (WIDTH + 35) / 36;
+
+    logic [36*BLOCKS-1:0] write_word, read_word;
+    logic [8:0]           write_addr, read_addr;
+    assign write_word = (36 * BLOCKS)'(wr_data);
+    assign write_addr = wr_bin[8:0];
+    assign read_addr  = rd_bin[8:0];
+    assign rd_data    = read_word[WIDTH-1:0];
+
+    for (genvar b = 0; b < BLOCKS; b++) begin : g_cell
+      logic [17:0] low_in, high_in, low_out, high_out;
+      assign low_in  = write_word[36 * b +: 18];
+      assign high_in = write_word[36 * b + 18 +: 18];
+      assign read_word[36 * b +: 36] = {high_out, low_out};
+
+      DP16KD #(
+        .DATA_WIDTH_A (36),
+        .DATA_WIDTH_B (36),
+        .REGMODE_A    ("NOREG"),
+        .REGMODE_B    ("OUTREG")
+      ) u_ram (
+        .DIA17 (low_in[17]),  .DIA16 (low_in[16]),  .DIA15 (low_in[15]),  .DIA14 (low_in[14]),
+        .DIA13 (low_in[13]),  .DIA12 (low_in[12]),  .DIA11 (low_in[11]),  .DIA10 (low_in[10]),
+        .DIA9  (low_in[9]),   .DIA8  (low_in[8]),   .DIA7  (low_in[7]),   .DIA6  (low_in[6]),
+        .DIA5  (low_in[5]),   .DIA4  (low_in[4]),   .DIA3  (low_in[3]),   .DIA2  (low_in[2]),
+        .DIA1  (low_in[1]),   .DIA0  (low_in[0]),
+        .DIB17 (high_in[17]), .DIB16 (high_in[16]), .DIB15 (high_in[15]), .DIB14 (high_in[14]),
+        .DIB13 (high_in[13]), .DIB12 (high_in[12]), .DIB11 (high_in[11]), .DIB10 (high_in[10]),
+        .DIB9  (high_in[9]),  .DIB8  (high_in[8]),  .DIB7  (high_in[7]),  .DIB6  (high_in[6]),
+        .DIB5  (high_in[5]),  .DIB4  (high_in[4]),  .DIB3  (high_in[3]),  .DIB2  (high_in[2]),
+        .DIB1  (high_in[1]),  .DIB0  (high_in[0]),
+        .ADA13 (write_addr[8]), .ADA12 (write_addr[7]), .ADA11 (write_addr[6]), .ADA10 (write_addr[5]),
+        .ADA9  (write_addr[4]), .ADA8  (write_addr[3]), .ADA7  (write_addr[2]), .ADA6  (write_addr[1]),
+        .ADA5  (write_addr[0]), .ADA4  (1'b0),
+        .ADA3  (wr_write),      .ADA2  (wr_write),      .ADA1  (wr_write),      .ADA0  (wr_write),
+        .CEA   (1'b1), .OCEA (1'b1), .CLKA (wr_clk), .WEA (1'b1), .RSTA (1'b0),
+        .CSA2  (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+        .ADB13 (read_addr[8]),  .ADB12 (read_addr[7]),  .ADB11 (read_addr[6]),  .ADB10 (read_addr[5]),
+        .ADB9  (read_addr[4]),  .ADB8  (read_addr[3]),  .ADB7  (read_addr[2]),  .ADB6  (read_addr[1]),
+        .ADB5  (read_addr[0]),  .ADB4  (1'b0),
+        .ADB3  (1'b0),          .ADB2  (1'b0),          .ADB1  (1'b0),          .ADB0  (1'b0),
+        .CEB   (1'b1), .OCEB (1'b1), .CLKB (rd_clk), .WEB (1'b0), .RSTB (1'b0),
+        .CSB2  (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+        .DOA17 (low_out[17]),  .DOA16 (low_out[16]),  .DOA15 (low_out[15]),  .DOA14 (low_out[14]),
+        .DOA13 (low_out[13]),  .DOA12 (low_out[12]),  .DOA11 (low_out[11]),  .DOA10 (low_out[10]),
+        .DOA9  (low_out[9]),   .DOA8  (low_out[8]),   .DOA7  (low_out[7]),   .DOA6  (low_out[6]),
+        .DOA5  (low_out[5]),   .DOA4  (low_out[4]),   .DOA3  (low_out[3]),   .DOA2  (low_out[2]),
+        .DOA1  (low_out[1]),   .DOA0  (low_out[0]),
+        .DOB17 (high_out[17]), .DOB16 (high_out[16]), .DOB15 (high_out[15]), .DOB14 (high_out[14]),
+        .DOB13 (high_out[13]), .DOB12 (high_out[12]), .DOB11 (high_out[11]), .DOB10 (high_out[10]),
+        .DOB9  (high_out[9]),  .DOB8  (high_out[8]),  .DOB7  (high_out[7]),  .DOB6  (high_out[6]),
+        .DOB5  (high_out[5]),  .DOB4  (high_out[4]),  .DOB3  (high_out[3]),  .DOB2  (high_out[2]),
+        .DOB1  (high_out[1]),  .DOB0  (high_out[0])
+      );
+    end
+
+    logic rd_fetched;
+    always_ff @(posedge rd_clk or posedge rd_side_rst)
+      if (rd_side_rst) begin
+        rd_fetched <= 1'b0;
+        rd_valid   <= 1'b0;
+      end else begin
+        rd_fetched <= rd_fetch;
+        rd_valid   <= rd_fetched;
+      end
+  end else begin : g_inferred
+    logic [WIDTH-1:0] storage [0:(1 << ADDR_W) - 1];
+
+    always_ff @(posedge wr_clk) if (wr_write) storage[wr_bin[ADDR_W-1:0]] <= wr_data;
+    always_ff @(posedge rd_clk) rd_data <= storage[rd_bin[ADDR_W-1:0]];
+
+    always_ff @(posedge rd_clk or posedge rd_side_rst)
+      if (rd_side_rst) rd_valid <= 1'b0;
+      else             rd_valid <= rd_fetch;
+  end
 
 endmodule

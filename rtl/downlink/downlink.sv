@@ -151,38 +151,47 @@ module downlink #(
     logic [9:0]  data_level;
     logic [4:0]  meta_level;
 
-    // Space and far-side state reach the rewrite through registers. The level
-    // is registered once more before its test, because it comes from the
-    // pointer decode inside the FIFO. The two clocks of lag are covered by
-    // three places of margin (509 of 512 words, 13 of 16 records), and a
-    // write that meets a far-side restart is dropped inside the FIFO.
-    logic       data_room, meta_room, data_far_held, meta_far_held;
-    logic [9:0] data_level_held;
-    logic [4:0] meta_level_held;
+    // Space and far-side state reach the rewrite through registers, and the
+    // rewrite's writes reach the FIFOs through one more. The level behind a
+    // room flag misses at most the two writes issued before a write and the
+    // write itself, so three places of margin (509 of 512 words, 13 of 16
+    // records) cover them. A write that meets a far-side restart is dropped
+    // inside the FIFO.
+    logic        data_room, meta_room, data_far_held, meta_far_held;
+    logic        data_write, meta_write;
+    logic [67:0] data_write_word;
+    logic [40:0] meta_write_word;
     always_ff @(posedge core_clk or posedge core_rst)
       if (core_rst) begin
-        data_level_held <= '1;
-        meta_level_held <= '1;
-        data_room       <= 1'b0;
-        meta_room       <= 1'b0;
-        data_far_held   <= 1'b1;
-        meta_far_held   <= 1'b1;
+        data_room     <= 1'b0;
+        meta_room     <= 1'b0;
+        data_far_held <= 1'b1;
+        meta_far_held <= 1'b1;
+        data_write    <= 1'b0;
+        meta_write    <= 1'b0;
       end else begin
-        data_level_held <= data_level;
-        meta_level_held <= meta_level;
-        data_room       <= data_level_held < 10'd509;
-        meta_room       <= meta_level_held < 5'd13;
-        data_far_held   <= data_far_down;
-        meta_far_held   <= meta_far_down;
+        data_room     <= data_level < 10'd509;
+        meta_room     <= meta_level < 5'd13;
+        data_far_held <= data_far_down;
+        meta_far_held <= meta_far_down;
+        data_write    <= data_we;
+        meta_write    <= meta_we;
       end
 
-    // store and forward, 512 words covers the largest frame with room to spare
-    async_fifo #(.WIDTH (68), .ADDR_W (9)) u_data_fifo (
+    always_ff @(posedge core_clk) begin
+      data_write_word <= data_word;
+      meta_write_word <= meta_word;
+    end
+
+    // Store and forward, 512 words covers the largest frame with room to
+    // spare. The block RAM output register is on, because the array's own
+    // clock-to-out does not fit a tx_sclk period.
+    async_fifo #(.WIDTH (68), .ADDR_W (9), .LEVEL_STAGE (1'b1), .BLOCK_OUTREG (1'b1), .EMPTY_STAGE (1'b1)) u_data_fifo (
       .clear       (clear),
       .wr_clk      (core_clk),
       .wr_rst      (core_rst),
-      .wr_en       (data_we),
-      .wr_data     (data_word),
+      .wr_en       (data_write),
+      .wr_data     (data_write_word),
       .wr_full     (data_full),
       .wr_far_down (data_far_down),
       .wr_level    (data_level),
@@ -195,12 +204,12 @@ module downlink #(
       .rd_far_down (data_writer_down)
     );
 
-    async_fifo #(.WIDTH (41), .ADDR_W (4)) u_meta_fifo (
+    async_fifo #(.WIDTH (41), .ADDR_W (4), .LEVEL_STAGE (1'b1), .EMPTY_STAGE (1'b1)) u_meta_fifo (
       .clear       (clear),
       .wr_clk      (core_clk),
       .wr_rst      (core_rst),
-      .wr_en       (meta_we),
-      .wr_data     (meta_word),
+      .wr_en       (meta_write),
+      .wr_data     (meta_write_word),
       .wr_full     (meta_full),
       .wr_far_down (meta_far_down),
       .wr_level    (meta_level),
@@ -216,7 +225,7 @@ module downlink #(
     logic [4:0] status_core;
     logic       credit_seen_toggle, credit_prev;
     logic       credit_valid;
-    logic       port_up, port_up_early, port_up_prev;
+    logic       port_up, port_up_early, port_up_prev, port_down_held;
 
     sync_bit #(.WIDTH (5)) u_status_sync (.clk (core_clk), .rst (core_rst), .d (status_tx), .q (status_core));
     sync_bit u_credit_sync (.clk (core_clk), .rst (core_rst), .d (credit_toggle), .q (credit_seen_toggle));
@@ -231,6 +240,7 @@ module downlink #(
         credit_prev         <= 1'b0;
         port_up_early       <= 1'b0;
         port_up_prev        <= 1'b0;
+        port_down_held      <= 1'b1;
         obs_credit[p]       <= 1'b0;
         obs_credit_beam[p]  <= '0;
         obs_credit_freed[p] <= '0;
@@ -240,6 +250,7 @@ module downlink #(
         credit_prev         <= credit_seen_toggle;
         port_up_early       <= port_up;
         port_up_prev        <= port_up && port_up_early;
+        port_down_held      <= !(port_up && port_up_early);
         obs_credit[p]       <= credit_valid;
         obs_credit_beam[p]  <= credit_beam_tx;
         obs_credit_freed[p] <= credit_value_tx;
@@ -247,7 +258,8 @@ module downlink #(
         obs_port_down[p]    <= !port_up && port_up_prev;
       end
 
-    assign port_down[p] = !port_up_prev;
+    // a register of its own, because it crosses into tx_sclk
+    assign port_down[p] = port_down_held;
     assign status[p]    = status_core;
 
     // ========================================================================

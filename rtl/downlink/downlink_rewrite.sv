@@ -51,7 +51,6 @@ module downlink_rewrite #(
   logic        drop;
   logic        abort;
   logic [19:0] label;
-  logic [3:0]  word_index;
   logic [5:0]  header_bytes;
   logic [18:0] lane_sum [4];
   logic [20:0] total;
@@ -77,15 +76,21 @@ module downlink_rewrite #(
   // ==========================================================================
   // Each 16-bit lane of the word keeps its own sum, and the lanes are added
   // and folded in three steps after the last word to keep carry chains short.
+  // The lanes of a word that lie in the header are decided when the word
+  // before it is taken, from the header bytes left at its start, so the sum
+  // adds a lane behind one gate. The start word decides from its own IHL,
+  // whose lanes 0 and 1 count from IHL 1 and lanes 2 and 3 from IHL 2.
   logic [15:0] half [4];
-  logic [5:0]  ihl_bytes;
-  logic [3:0]  word_at;
+  logic [5:0]  ihl_bytes, header_rest, header_left;
+  logic [3:0]  lane_mask, lane_mask_next;
   always_comb begin
-    ihl_bytes = dq_word.sop ? {dq_word.data[59:56], 2'b00} : header_bytes;
-    word_at   = dq_word.sop ? 4'd0 : word_index;
-    for (int h = 0; h < 4; h++)
-      half[h] = (word_at < 4'd8 && {word_at[2:0], 3'(2 * h)} < ihl_bytes)
-              ? dq_word.data[63 - 16 * h -: 16] : 16'd0;
+    ihl_bytes   = dq_word.sop ? {dq_word.data[59:56], 2'b00} : header_bytes;
+    header_rest = dq_word.sop ? ihl_bytes : header_left;
+    for (int h = 0; h < 4; h++) begin
+      half[h] = (dq_word.sop ? (h < 2 ? dq_word.data[59:56] != 4'd0 : dq_word.data[59:56] > 4'd1)
+                             : lane_mask[h]) ? dq_word.data[63 - 16 * h -: 16] : 16'd0;
+      lane_mask_next[h] = header_rest > 6'(2 * h + 8);
+    end
   end
 
   // the length tests are registered with the lane sum, which keeps their
@@ -108,7 +113,8 @@ module downlink_rewrite #(
       label_req    <= 1'b0;
       label_wait   <= 1'b0;
       begun        <= 1'b0;
-      word_index   <= '0;
+      header_left  <= '0;
+      lane_mask    <= '0;
       header_bytes <= '0;
       total        <= '0;
       folded       <= '0;
@@ -142,7 +148,8 @@ module downlink_rewrite #(
         drop       <= drop_now;
         for (int h = 0; h < 4; h++)
           lane_sum[h] <= (dq_word.sop ? 19'd0 : lane_sum[h]) + 19'(half[h]);
-        word_index <= (word_at == 4'hF) ? word_at : word_at + 4'd1;
+        header_left <= (header_rest > 6'd8) ? header_rest - 6'd8 : 6'd0;
+        lane_mask   <= lane_mask_next;
         if (dq_word.sop) header_bytes <= ihl_bytes;
       end
 

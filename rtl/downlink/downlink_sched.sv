@@ -81,9 +81,9 @@ module downlink_sched #(
   assign dec_index = apply_index;
 
   // decrement of the decided queue, waiting for a free clock
-  logic        dec_pending, dec_want, apply_live;
+  logic        dec_pending, dec_want, apply_live, apply_flushed;
   logic        elig_write, elig_merge, dec_flush, dec_take;
-  assign apply_live = apply && !flushed[apply_index];
+  assign apply_live = apply && !apply_flushed;
   assign dec_want   = apply_live || dec_pending;
 
   // a flush wins over an eligibility event or a decrement in the same clock
@@ -92,45 +92,51 @@ module downlink_sched #(
   assign elig_merge = elig_write && dec_want && elig_index == dec_index;
   assign dec_take   = dec_want && !dec_flush && !elig_write;
 
-  // write stage
-  logic          step_valid, step_down;
-  logic [QW-1:0] step_index;
-  logic [21:0]   step_base, step_value;
-  assign step_value = step_down ? step_base - 22'd1 : step_base + 22'd1;
-
-  // both candidate words are formed before the slot is decided
+  // The read stage registers the RAM word, the flushed flag and a match with
+  // the word being written, and the write stage picks among them. The bypass
+  // thus sits after the read register instead of in front of it.
   logic          read_valid;
   logic [QW-1:0] read_index;
-  logic [21:0]   base_elig, base_dec, read_base;
-  assign base_elig  = (step_valid && step_index == elig_index) ? step_value
-                    : flushed[elig_index] ? 22'd0 : count_ram[elig_index];
-  assign base_dec   = (step_valid && step_index == dec_index) ? step_value
-                    : flushed[dec_index] ? 22'd0 : count_ram[dec_index];
   assign read_valid = (elig_write && !elig_merge) || dec_take;
   assign read_index = elig_write ? elig_index : dec_index;
-  assign read_base  = elig_write ? base_elig : base_dec;
+
+  logic          step_valid, step_down, step_hit, step_flushed;
+  logic [QW-1:0] step_index;
+  logic [21:0]   step_ram, step_base, step_value, written;
+  logic          step_one, written_one;
+  assign written_one = written == 22'd1;
+  assign step_base   = step_hit ? written : step_flushed ? 22'd0 : step_ram;
+  assign step_one    = step_hit ? written_one : !step_flushed && step_ram == 22'd1;
+  assign step_value = step_down ? step_base - 22'd1 : step_base + 22'd1;
 
   always_ff @(posedge core_clk) if (step_valid) count_ram[step_index] <= step_value;
 
+  always_ff @(posedge core_clk) begin
+    step_ram     <= count_ram[read_index];
+    written      <= step_value;
+  end
+
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      waiting     <= '0;
-      flushed     <= '1;
-      dec_pending <= 1'b0;
-      step_valid  <= 1'b0;
-      step_down   <= 1'b0;
-      step_index  <= '0;
-      step_base   <= '0;
+      waiting      <= '0;
+      flushed      <= '1;
+      dec_pending  <= 1'b0;
+      step_valid   <= 1'b0;
+      step_down    <= 1'b0;
+      step_index   <= '0;
+      step_hit     <= 1'b0;
+      step_flushed <= 1'b1;
     end else begin
-      step_valid <= read_valid;
-      step_down  <= !elig_write;
-      step_index <= read_index;
-      step_base  <= read_base;
+      step_valid   <= read_valid;
+      step_down    <= !elig_write;
+      step_index   <= read_index;
+      step_hit     <= step_valid && step_index == read_index;
+      step_flushed <= flushed[read_index];
 
       dec_pending <= dec_want && !dec_take && !elig_merge && !dec_flush;
 
       // the decremented flag lands from the write stage, later events win
-      if (step_valid && step_down) waiting[step_index] <= step_base != 22'd1;
+      if (step_valid && step_down) waiting[step_index] <= !step_one;
       if (read_valid) flushed[read_index] <= 1'b0;
       if (elig_write) waiting[elig_index] <= 1'b1;
       if (flush_mine) begin
@@ -151,17 +157,24 @@ module downlink_sched #(
 
   // An access is read and registered in one clock and stepped and written
   // in the next. An access of the same queue in the next clock takes the
-  // stepped value from the write stage.
+  // stepped value from the write stage. As for the counts, the RAM word, the
+  // zeroed flag and the address match are registered and chosen after.
   logic          deficit_we;
   logic [QW-1:0] deficit_addr;
   deficit_t      deficit_amount;
 
-  logic          step_we;
+  logic          step_we, step_same, step_zeroed;
   logic [QW-1:0] step_addr;
-  deficit_t      step_old, step_amount, step_new;
+  deficit_t      step_old, step_read, step_last, step_amount, step_new;
+  assign step_old = step_same ? step_last : step_zeroed ? '0 : step_read;
   assign step_new = step_old + step_amount;
 
   always_ff @(posedge core_clk) if (step_we) deficit_ram[step_addr] <= step_new;
+
+  always_ff @(posedge core_clk) begin
+    step_read <= deficit_ram[deficit_addr];
+    step_last <= step_new;
+  end
 
   // ==========================================================================
   // Decision, two stages
@@ -171,7 +184,8 @@ module downlink_sched #(
   // of the first stage changed in the clock between, so the result equals a
   // choice made from the flags of the second clock. Credit and charge
   // updates reach the flags a clock late and hold the second stage for two.
-  logic [3:0] credit_ok;
+  logic [3:0]  credit_ok;
+  logic [15:0] credit_used [4];
   logic [1:0] last_beam;
   logic       busy, waiting_sop, charge_pending;
   logic [1:0] pending_beam;
@@ -279,6 +293,16 @@ module downlink_sched #(
   logic [QW-1:0] zero_index;
   assign zero_index = index_of(apply_beam, apply_current);
 
+  // The flushed flag of the decided queue is taken with the decision, as it
+  // will read in the next clock, so the decrement test reads one register.
+  // No decrement is under way in a decision clock, so the only RAM access
+  // then is an eligibility event, which clears the flag of its queue.
+  logic [QW-1:0] stage_index;
+  logic          stage_flushed;
+  assign stage_index   = index_of(stage_beam, stage_class[stage_beam]);
+  assign stage_flushed = (flush_mine && flush_index == stage_index)
+                      || (!(elig_write && elig_index == stage_index) && flushed[stage_index]);
+
   // The quantum is read at the decision and held for the refill. It comes
   // already raised to the 2,048-byte floor.
   logic [15:0] quantum_now, quantum_held;
@@ -295,14 +319,8 @@ module downlink_sched #(
   logic charge_now;
   assign charge_now = charge_pending && !apply;
 
-  // both candidate words are formed before the access is chosen
   logic [QW-1:0] charge_index;
-  deficit_t      old_refill, old_charge;
   assign charge_index = index_of(pending_beam, pending_class);
-  assign old_refill   = (step_we && step_addr == apply_index) ? step_new
-                      : zeroed[apply_index] ? '0 : deficit_ram[apply_index];
-  assign old_charge   = (step_we && step_addr == charge_index) ? step_new
-                      : zeroed[charge_index] ? '0 : deficit_ram[charge_index];
 
   always_comb begin
     deficit_we     = 1'b0;
@@ -332,9 +350,11 @@ module downlink_sched #(
       positive_value  <= '0;
       step_we         <= 1'b0;
       step_addr       <= '0;
-      step_old        <= '0;
+      step_same       <= 1'b0;
+      step_zeroed     <= 1'b1;
       step_amount     <= '0;
       credit_ok       <= '0;
+      for (int b = 0; b < 4; b++) credit_used[b] <= '0;
       last_beam       <= 2'd3;
       busy            <= 1'b0;
       waiting_sop     <= 1'b0;
@@ -347,6 +367,7 @@ module downlink_sched #(
       apply_beam      <= '0;
       apply_class     <= '0;
       apply_current   <= '0;
+      apply_flushed   <= 1'b0;
       deq_valid       <= 1'b0;
       deq_queue       <= '0;
       pending_beam    <= '0;
@@ -364,14 +385,20 @@ module downlink_sched #(
 
       step_we        <= deficit_we;
       step_addr      <= deficit_addr;
-      step_old       <= apply ? old_refill : old_charge;
+      step_same      <= step_we && step_addr == deficit_addr;
+      step_zeroed    <= zeroed[deficit_addr];
       step_amount    <= deficit_amount;
       positive_we    <= step_we;
       positive_index <= step_addr;
       positive_value <= step_new;
 
-      for (int b = 0; b < 4; b++)
-        credit_ok[b] <= 16'(sent[b] - freed[b]) <= 16'(BEAM_BUFFER - BEAM_MIN_AVAIL);
+      // The bytes in flight are registered before the compare, so a credit
+      // flag lags sent and freed by two clocks. The three clocks of hold
+      // after a credit update or charge still cover that.
+      for (int b = 0; b < 4; b++) begin
+        credit_used[b] <= sent[b] - freed[b];
+        credit_ok[b]   <= credit_used[b] <= 16'(BEAM_BUFFER - BEAM_MIN_AVAIL);
+      end
 
       if (decide) begin
         busy            <= 1'b1;
@@ -386,6 +413,7 @@ module downlink_sched #(
         apply_refill    <= stage_refill[stage_beam];
         apply_zero      <= stage_zero[stage_beam];
         apply_current   <= stage_current[stage_beam];
+        apply_flushed   <= stage_flushed;
         obs_sched       <= 1'b1;
         obs_sched_queue <= {2'(PORT), stage_beam, stage_class[stage_beam]};
         quantum_held    <= quantum_now;

@@ -77,6 +77,7 @@ module downlink_tx (
   logic        far_locked, far_ready;
   logic [3:0]  credit_seen;
   logic        status_msg, credit_msg, listening;
+  logic        return_ready;
 
   assign status_msg = msg_valid && msg_type == MSG_STATUS && msg_index == 4'd0;
   assign credit_msg = msg_valid && msg_type == MSG_CREDIT && msg_index < 4'd4;
@@ -98,7 +99,10 @@ module downlink_tx (
       credit_toggle <= 1'b0;
       credit_beam   <= '0;
       credit_value  <= '0;
+      return_ready  <= 1'b0;
     end else begin
+      return_ready <= active_time == 7'(RETURN_TIME) && !core_hold && core_down_seen;
+
       if (!line_active)                        active_time <= '0;
       else if (active_time != 7'(RETURN_TIME)) active_time <= active_time + 7'd1;
 
@@ -123,7 +127,7 @@ module downlink_tx (
           far_locked  <= 1'b0;
           far_ready   <= 1'b0;
           credit_seen <= '0;
-          if (active_time == 7'(RETURN_TIME) && !core_hold && core_down_seen) begin
+          if (return_ready && !core_hold) begin
             state       <= TRAINING;
             tx_port_rst <= 1'b0;
           end
@@ -156,53 +160,83 @@ module downlink_tx (
   // ==========================================================================
   logic [40:0] record;
   logic        record_ready, record_pending, record_take;
-  logic        record_data;
-  logic [67:0] words [2];
-  logic [67:0] head_word;
+  logic [63:0] words [2];
+  logic [2:0]  word_last_index [2];
+  logic [1:0]  word_eop;
   logic [1:0]  word_count;
   logic        word_head, word_tail;
-  logic        word_pending, word_take;
-
-  // two-word ring, so taking a word moves a pointer and no data
-  assign head_word = words[word_head];
+  logic [1:0]  word_pending;
 
   // A record is released at its K_SOF and the frame keeps the two flags it
   // needs later, so the next record is read during the frame and can start
   // right after the K_EOF.
   assign meta_rd_en = !record_ready && !record_pending && !meta_rd_empty;
-  assign data_rd_en = 2'(word_count) + 2'(word_pending) < 2'd2 && !data_rd_empty;
+  // a word arrives two clocks after its read, both reads in flight count
+  assign data_rd_en = 3'(word_count) + 3'(word_pending[0]) + 3'(word_pending[1]) < 3'd2 && !data_rd_empty;
+
+  // The packet words are cut into bytes ahead of the framer, into a
+  // four-byte queue. Taking a byte then moves a pointer, and no load enable
+  // reaches a whole word register from the symbol choice.
+  logic [8:0] byte_queue [4];
+  logic [1:0] byte_wr, byte_rd;
+  logic [2:0] byte_count;
+  logic [2:0] byte_index;
+  logic       byte_push, byte_pop, word_end;
+  logic [7:0] word_byte;
+
+  assign word_byte = words[word_head][63 - 8 * byte_index -: 8];
+  assign word_end  = byte_index == word_last_index[word_head];
+  assign byte_push = word_count != 2'd0 && byte_count != 3'd4;
 
   always_ff @(posedge tx_sclk or posedge tx_port_rst)
     if (tx_port_rst) begin
-      record         <= '0;
-      record_ready   <= 1'b0;
-      record_data    <= 1'b0;
-      record_pending <= 1'b0;
-      word_count     <= '0;
-      word_pending   <= 1'b0;
-      word_head      <= 1'b0;
-      word_tail      <= 1'b0;
-      words[0]       <= '0;
-      words[1]       <= '0;
+      record          <= '0;
+      record_ready    <= 1'b0;
+      record_pending  <= 1'b0;
+      word_count      <= '0;
+      word_pending    <= '0;
+      word_head       <= 1'b0;
+      word_tail       <= 1'b0;
+      word_eop        <= '0;
+      byte_wr         <= '0;
+      byte_rd         <= '0;
+      byte_count      <= '0;
+      byte_index      <= '0;
+      for (int w = 0; w < 2; w++) begin
+        words[w]           <= '0;
+        word_last_index[w] <= '0;
+      end
     end else begin
       record_pending <= meta_rd_en;
       if (meta_rd_valid) begin
         record       <= meta_rd_data;
         record_ready <= 1'b1;
-        record_data  <= !meta_rd_data[40] && !meta_rd_data[39];
       end else if (record_take) begin
         record_ready <= 1'b0;
-        record_data  <= 1'b0;
       end
 
-      word_pending <= data_rd_en;
+      word_pending <= {word_pending[0], data_rd_en};
       if (data_rd_valid) begin
-        words[word_tail] <= data_rd_data;
-        word_tail        <= ~word_tail;
+        words[word_tail]           <= data_rd_data[63:0];
+        word_eop[word_tail]        <= data_rd_data[67];
+        word_last_index[word_tail] <= (data_rd_data[67] && data_rd_data[66:64] != 3'd0)
+                                    ? data_rd_data[66:64] - 3'd1 : 3'd7;
+        word_tail                  <= ~word_tail;
       end
-      if (word_take) word_head <= ~word_head;
-      word_count <= word_count + 2'(data_rd_valid) - 2'(word_take);
+
+      if (byte_push) begin
+        byte_wr    <= byte_wr + 2'd1;
+        byte_index <= word_end ? 3'd0 : byte_index + 3'd1;
+        if (word_end) word_head <= ~word_head;
+      end
+      if (byte_pop) byte_rd <= byte_rd + 2'd1;
+
+      word_count <= word_count + 2'(data_rd_valid) - 2'(byte_push && word_end);
+      byte_count <= byte_count + 3'(byte_push) - 3'(byte_pop);
     end
+
+  always_ff @(posedge tx_sclk)
+    if (byte_push) byte_queue[byte_wr] <= {word_eop[word_head] && word_end, word_byte};
 
   // record fields
   logic        rec_abort, rec_nodata, rec_push;
@@ -238,16 +272,16 @@ module downlink_tx (
   logic [15:0] sync_count;
   logic [7:0]  sync_crc, sync_crc_held;
   logic [15:0] sent [4];
+  logic        charge;
+  logic [1:0]  charge_beam;
+  logic [15:0] charge_bytes;
 
-  // Byte sources are shift registers, so the symbol choice never indexes a
-  // word. The packet word, the label and the CRC tail each shift a byte out.
-  logic [63:0] current;
-  logic [3:0]  current_left;
-  logic        current_eop;
+  // The label and the CRC tail are shift registers and the packet bytes come
+  // from the byte queue, so the symbol choice never indexes a word.
   logic [31:0] label_shift;
   logic [23:0] crc_tail;
 
-  logic [8:0]  queue [8];
+  logic [9:0]  queue [8];
   logic [3:0]  queue_count, level;
   logic [2:0]  queue_wr, queue_rd;
   logic        pair_take, pair_pop;
@@ -257,12 +291,10 @@ module downlink_tx (
   logic       room;
   logic [3:0] level_next;
 
-  logic       word_ready, current_ready, current_last, data_last;
-  logic [3:0] word_bytes;
-  assign word_ready    = word_count != 0;
-  assign word_bytes    = (head_word[67] && head_word[66:64] != 3'd0) ? {1'b0, head_word[66:64]} : 4'd8;
-  assign current_ready = current_left != 4'd0;
-  assign current_last  = current_left == 4'd1;
+  logic       byte_ready, byte_eop;
+  logic [7:0] byte_next;
+  assign byte_ready          = byte_count != 3'd0;
+  assign {byte_eop, byte_next} = byte_queue[byte_rd];
 
   logic [7:0]  sof_byte, crc_byte;
   logic        align_due, sync_due, frame_ready, data_frame;
@@ -273,7 +305,7 @@ module downlink_tx (
   assign sync_due    = frames_since_sync >= 5'(SYNC_FRAMES) || idle_since_sync >= 9'(SYNC_IDLE);
   assign data_frame  = !rec_nodata && !rec_abort;
   assign frame_data  = !frame_nodata && !frame_abort;
-  assign frame_ready = far_ready && record_ready && (!data_frame || word_ready);
+  assign frame_ready = far_ready && record_ready && (!data_frame || byte_ready);
 
   link_crc8 u_sync_crc (.data ({K_SYNC[7:2], sync_beam, sync_count}), .crc (sync_crc));
 
@@ -288,81 +320,59 @@ module downlink_tx (
     .crc_out (crc_next)
   );
 
-  // The word take drives the load enable of the whole packet word, so it is
-  // formed flat from flags that were decided a clock ahead (room, a record
-  // with data, the last byte of a word that is not the end) and kept apart
-  // from the symbol choice.
-  logic take_start, take_next, take_drain, load_word;
-  assign take_start = framer == IDLE && !pad && !align_due && !sync_due && far_ready && record_data && word_ready;
-  assign take_next  = framer == FRAME && part == PART_DATA && data_last && word_ready;
-  assign take_drain = framer == DRAIN && word_ready;
-  assign load_word  = room && (take_start || take_next);
-  assign word_take  = load_word || (room && take_drain);
+  // an aborted frame drains its bytes at one per clock, with or without room
+  assign byte_pop = byte_ready && (framer == DRAIN || (room && framer == FRAME && part == PART_DATA));
+
+  // The symbol is chosen whether or not the pair queue has room. Room gates
+  // only the emit and the side effects, which keeps it off the symbol mux.
+  assign crc_data = (framer == IDLE) ? sof_byte : (part == PART_LABEL) ? label_shift[31:24] : byte_next;
 
   always_comb begin
-    emit        = 1'b0;
+    emit        = room && !(framer == FRAME && part == PART_GAP);
     emit_sym    = K_IDLE;
-    crc_data    = current[63:56];
     crc_feed    = 1'b0;
     crc_first   = 1'b0;
     record_take = 1'b0;
-    if (room)
-      case (framer)
-        TRAIN: begin
-          emit     = 1'b1;
-          emit_sym = K_TRAIN;
+    case (framer)
+      TRAIN:
+        emit_sym = K_TRAIN;
+      ALIGN:
+        emit_sym = K_ALIGN;
+      IDLE:
+        if (pad)                        emit_sym = K_IDLE;
+        else if (align_due && !odd)     emit_sym = K_ALIGN;
+        else if (align_due)             emit_sym = K_IDLE;
+        else if (sync_due)              emit_sym = {K_SYNC[8:2], sync_beam};
+        else if (frame_ready) begin
+          emit_sym    = {1'b1, sof_byte};
+          crc_feed    = room;
+          crc_first   = room;
+          record_take = room;
         end
-        ALIGN: begin
-          emit     = 1'b1;
-          emit_sym = K_ALIGN;
-        end
-        IDLE: begin
-          emit = 1'b1;
-          if (pad)                        emit_sym = K_IDLE;
-          else if (align_due && !odd)     emit_sym = K_ALIGN;
-          else if (align_due)             emit_sym = K_IDLE;
-          else if (sync_due)              emit_sym = {K_SYNC[8:2], sync_beam};
-          else if (frame_ready) begin
-            emit_sym    = {1'b1, sof_byte};
-            crc_data    = sof_byte;
-            crc_feed    = 1'b1;
-            crc_first   = 1'b1;
-            record_take = 1'b1;
+      FRAME:
+        case (part)
+          PART_LABEL: begin
+            emit_sym = {1'b0, label_shift[31:24]};
+            crc_feed = room;
           end
-        end
-        FRAME: begin
-          emit = 1'b1;
-          case (part)
-            PART_LABEL: begin
-              emit_sym = {1'b0, label_shift[31:24]};
-              crc_data = label_shift[31:24];
-              crc_feed = 1'b1;
+          PART_DATA:
+            if (byte_ready) begin
+              emit_sym = {1'b0, byte_next};
+              crc_feed = room;
+            end else begin
+              emit_sym = K_ABORT;
             end
-            PART_DATA:
-              if (current_ready) begin
-                emit_sym  = {1'b0, current[63:56]};
-                crc_feed  = 1'b1;
-              end else begin
-                emit_sym = K_ABORT;
-              end
-            PART_GAP:
-              emit = 1'b0;
-            PART_CRC:
-              emit_sym = {1'b0, crc_byte};
-            default:
-              emit_sym = frame_data ? K_EOF : K_ABORT;
-          endcase
-        end
-        SYNC: begin
-          emit     = 1'b1;
-          emit_sym = {1'b0, (part_index == 2'd1) ? sync_count[15:8]
-                          : (part_index == 2'd2) ? sync_count[7:0] : sync_crc_held};
-        end
-        default: begin
-          emit     = 1'b1;
-          emit_sym = K_IDLE;
-        end
-      endcase
+          PART_CRC:
+            emit_sym = {1'b0, crc_byte};
+          PART_END:
+            emit_sym = frame_data ? K_EOF : K_ABORT;
+          default: ;
+        endcase
+      SYNC:
+        emit_sym = {1'b0, (part_index == 2'd1) ? sync_count[15:8]
+                        : (part_index == 2'd2) ? sync_count[7:0] : sync_crc_held};
+      default: ;
+    endcase
   end
 
   always_ff @(posedge tx_sclk or posedge tx_port_rst)
@@ -384,13 +394,12 @@ module downlink_tx (
       sync_beam         <= '0;
       sync_count        <= '0;
       sync_crc_held     <= '0;
-      current           <= '0;
-      current_left      <= '0;
-      current_eop       <= 1'b0;
-      data_last         <= 1'b0;
       label_shift       <= '0;
       frame_abort       <= 1'b0;
       frame_nodata      <= 1'b0;
+      charge            <= 1'b0;
+      charge_beam       <= '0;
+      charge_bytes      <= '0;
       for (int b = 0; b < 4; b++) sent[b] <= '0;
     end else begin
       if (emit) odd <= ~odd;
@@ -403,17 +412,21 @@ module downlink_tx (
       if (framer == FRAME && part == PART_GAP) part <= PART_CRC;
       if (pair_take && pairs_since_align != 13'h1FFF) pairs_since_align <= pairs_since_align + 13'd1;
 
-      // packet word, loaded whole and shifted a byte per symbol
-      if (load_word) begin
-        current      <= head_word[63:0];
-        current_left <= word_bytes;
-        current_eop  <= head_word[67];
-        data_last    <= word_bytes == 4'd1 && !head_word[67];
-      end else if (room && framer == FRAME && part == PART_DATA && current_ready) begin
-        current      <= {current[55:0], 8'd0};
-        current_left <= current_left - 4'd1;
-        data_last    <= current_left == 4'd2 && !current_eop;
+      // The frame fields follow the record while the framer is idle, so only
+      // the state change waits for the start decision. The sent count is
+      // charged a clock after K_SOF, and no K_SYNC can follow that closely.
+      if (framer == IDLE) begin
+        part         <= !data_frame ? PART_END : rec_push ? PART_LABEL : PART_DATA;
+        part_index   <= '0;
+        label_shift  <= {rec_label, rec_class, 1'b1, 8'hFF};
+        frame_abort  <= rec_abort;
+        frame_nodata <= rec_nodata;
+        sync_count   <= sent[sync_beam];
+        charge_beam  <= rec_beam;
+        charge_bytes <= 16'(rec_length) + (rec_push ? 16'd4 : 16'd0);
       end
+      charge <= 1'b0;
+      if (charge) sent[charge_beam] <= sent[charge_beam] + charge_bytes;
 
       if (emit)
         case (framer)
@@ -440,15 +453,9 @@ module downlink_tx (
             end else if (sync_due) begin
               framer     <= SYNC;
               part_index <= 2'd1;
-              sync_count <= sent[sync_beam];
             end else if (frame_ready) begin
-              framer      <= FRAME;
-              part        <= !data_frame ? PART_END : rec_push ? PART_LABEL : PART_DATA;
-              part_index  <= '0;
-              label_shift <= {rec_label, rec_class, 1'b1, 8'hFF};
-              frame_abort  <= rec_abort;
-              frame_nodata <= rec_nodata;
-              if (!rec_nodata) sent[rec_beam] <= sent[rec_beam] + 16'(rec_length) + (rec_push ? 16'd4 : 16'd0);
+              framer <= FRAME;
+              charge <= !rec_nodata;
               if (frames_since_sync != 5'(SYNC_FRAMES)) frames_since_sync <= frames_since_sync + 5'd1;
             end else if (idle_since_sync != 9'h1FF) begin
               idle_since_sync <= idle_since_sync + 9'd1;
@@ -461,9 +468,9 @@ module downlink_tx (
                 if (part_index == 2'd3) part <= PART_DATA;
               end
               PART_DATA:
-                if (!current_ready) begin
+                if (!byte_ready) begin
                   framer <= IDLE;
-                end else if (current_last && current_eop) begin
+                end else if (byte_eop) begin
                   part       <= PART_GAP;
                   part_index <= '0;
                 end
@@ -487,9 +494,10 @@ module downlink_tx (
               idle_since_sync   <= '0;
             end
           end
-          default:
-            if (word_take && head_word[67]) framer <= IDLE;
+          default: ;
         endcase
+
+      if (framer == DRAIN && byte_pop && byte_eop) framer <= IDLE;
     end
 
   // ==========================================================================
@@ -500,6 +508,17 @@ module downlink_tx (
   // six places cover the two clocks from choice to read.
   logic       staged;
   logic [8:0] staged_sym;
+
+  function automatic logic open_after(input logic open, input logic [8:0] symbol);
+    if (symbol[8:4] == K_SOF[8:4])                 return 1'b1;
+    else if (symbol == K_EOF || symbol == K_ABORT) return 1'b0;
+    else                                           return open;
+  endfunction
+
+  // Each queued symbol carries whether a frame is open after it, so the
+  // gearbox reads that bit instead of decoding the pair it sends.
+  logic queue_open, staged_open;
+  assign staged_open = open_after(queue_open, staged_sym);
 
   assign pair_pop   = pair_take && queue_count >= 4'd2;
   assign level_next = level + 4'(emit) - (pair_pop ? 4'd2 : 4'd0);
@@ -514,9 +533,11 @@ module downlink_tx (
       room        <= 1'b1;
       queue_wr    <= '0;
       queue_rd    <= '0;
+      queue_open  <= 1'b0;
     end else begin
       staged     <= emit;
       staged_sym <= emit_sym;
+      if (staged)   queue_open <= staged_open;
       if (staged)   queue_wr <= queue_wr + 3'd1;
       if (pair_pop) queue_rd <= queue_rd + 3'd2;
       queue_count <= queue_count + 4'(staged) - (pair_pop ? 4'd2 : 4'd0);
@@ -524,7 +545,7 @@ module downlink_tx (
       room        <= level_next < 4'd6;
     end
 
-  always_ff @(posedge tx_sclk) if (staged) queue[queue_wr] <= staged_sym;
+  always_ff @(posedge tx_sclk) if (staged) queue[queue_wr] <= {staged_open, staged_sym};
 
   logic [8:0]  pair [2];
   logic [11:0] lane_bits [2];
@@ -534,20 +555,18 @@ module downlink_tx (
 
   // An empty queue means the port is held, so training goes out. A frame
   // still open on the wire when its port is reset is first closed with a
-  // K_ABORT pair, because the queue that held its end is cleared.
-  logic frame_open, frame_open_next;
-
-  function automatic logic open_after(input logic open, input logic [8:0] symbol);
-    if (symbol[8:4] == K_SOF[8:4])                 return 1'b1;
-    else if (symbol == K_EOF || symbol == K_ABORT) return 1'b0;
-    else                                           return open;
-  endfunction
+  // K_ABORT pair, because the queue that held its end is cleared. The queue
+  // only runs short after a port reset, which also clears queue_open.
+  logic       frame_open, frame_open_next;
+  logic [9:0] queued [2];
 
   always_comb begin
     pair_take = fill < 4'd4;
+    queued[0] = queue[queue_rd];
+    queued[1] = queue[queue_rd + 3'd1];
     if (queue_count >= 4'd2) begin
-      pair[0] = queue[queue_rd];
-      pair[1] = queue[queue_rd + 3'd1];
+      pair[0] = queued[0][8:0];
+      pair[1] = queued[1][8:0];
     end else if (frame_open) begin
       pair[0] = K_ABORT;
       pair[1] = K_IDLE;
@@ -555,7 +574,7 @@ module downlink_tx (
       pair[0] = (framer == TRAIN) ? K_TRAIN : K_IDLE;
       pair[1] = (framer == TRAIN) ? K_TRAIN : K_IDLE;
     end
-    frame_open_next = open_after(open_after(frame_open, pair[0]), pair[1]);
+    frame_open_next = queue_count >= 4'd2 && queued[1][9];
     for (int l = 0; l < 2; l++)
       lane_loaded[l] = pair_take ? lane_bits[l] | (12'(pair[l]) << (4'd3 - fill)) : lane_bits[l];
   end
@@ -595,6 +614,9 @@ module downlink_tx (
     .Q (pad_data1)
   );
 
-  assign status = {framer == TRAIN, &credit_seen, far_locked, line_active, state == UP};
+  // registered, because it crosses into core_clk
+  always_ff @(posedge tx_sclk or posedge tx_rst)
+    if (tx_rst) status <= '0;
+    else        status <= {framer == TRAIN, &credit_seen, far_locked, line_active, state == UP};
 
 endmodule

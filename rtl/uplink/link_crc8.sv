@@ -8,10 +8,29 @@ module link_crc8 (
 );
 
   // polynomial 0x07, MSB first, no reflection
-  always_comb begin
-    crc = 8'h00;
+  function automatic logic [7:0] serial(input logic [23:0] value);
+    logic [7:0] result;
+    result = 8'h00;
     for (int i = 23; i >= 0; i--)
-      crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ data[i]) ? 8'h07 : 8'h00);
-  end
+      result = {result[6:0], 1'b0} ^ ((result[7] ^ value[i]) ? 8'h07 : 8'h00);
+    return result;
+  endfunction
+
+  // linear in the data, so each bit is the parity of a fixed input subset
+  function automatic logic [8*24-1:0] masks();
+    logic [8*24-1:0] result;
+    logic [7:0]      response;
+    result = '0;
+    for (int k = 0; k < 24; k++) begin
+      response = serial(24'd1 << k);
+      for (int i = 0; i < 8; i++) result[24 * i + k] = response[i];
+    end
+    return result;
+  endfunction
+
+  localparam logic [8*24-1:0] MASK = masks();
+
+  always_comb
+    for (int i = 0; i < 8; i++) crc[i] = ^(data & MASK[24 * i +: 24]);
 
 endmodule

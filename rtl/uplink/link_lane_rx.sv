@@ -18,17 +18,9 @@ module link_lane_rx (
   localparam int ERR_WINDOW = 256;
   localparam int ERR_LIMIT  = 8;
 
-  // Bit phases are one-hot over the nine positions of a symbol, so every
-  // phase test is a single bit and no modulo arithmetic is built.
-  function automatic int phase_of(input int p, input int j);
-    return (p + 9 - j) % 9;
-  endfunction
-
   logic [7:0]  history;
   logic [11:0] history_next;
   logic [8:0]  window [4];
-  logic [8:0]  position;
-  logic [8:0]  lock_phase;
   logic [4:0]  run;
   logic [7:0]  seen;
   logic [3:0]  errors;
@@ -39,23 +31,21 @@ module link_lane_rx (
   always_comb
     for (int j = 0; j < 4; j++) window[j] = history_next[11-j -: 9];
 
-  // new bit j sits at phase p when position holds bit p - j
-  logic [8:0] at_phase [4];
-  always_comb
-    for (int j = 0; j < 4; j++)
-      for (int p = 0; p < 9; p++) at_phase[j][p] = position[phase_of(p, j)];
+  // The trial phase is kept relative to the bit count, one-hot over the nine
+  // positions of a symbol. A symbol ends at new bit j when bit j is set, the
+  // count moves four bits per clock and a slip moves the phase one bit on,
+  // so the phase test is a single bit and no modulo arithmetic is built.
+  logic [8:0] relative;
+  logic       slip;
 
-  // symbol at the locked phase, at most one per clock
+  // symbol at the trial phase, at most one per clock
   logic       hit_now;
   logic [8:0] hit_sym_now;
   always_comb begin
-    hit_now     = 1'b0;
+    hit_now     = |relative[3:0];
     hit_sym_now = '0;
     for (int j = 0; j < 4; j++)
-      if (|(at_phase[j] & lock_phase)) begin
-        hit_now     = 1'b1;
-        hit_sym_now = window[j];
-      end
+      if (relative[j]) hit_sym_now = window[j];
   end
 
   // The symbol is registered before it is judged, so a phase slip lands a
@@ -77,11 +67,12 @@ module link_lane_rx (
         || s[8:2] == K_SYNC[8:2] || s == K_ALIGN || s == K_TRAIN;
   endfunction
 
+  assign slip = !locked && hit && hit_sym != K_TRAIN;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       history    <= '0;
-      position   <= 9'b0_0000_0001;
-      lock_phase <= 9'b0_0000_0001;
+      relative   <= 9'b0_0000_0001;
       locked     <= 1'b0;
       seen       <= '0;
       errors     <= '0;
@@ -90,7 +81,7 @@ module link_lane_rx (
       run        <= '0;
     end else begin
       history   <= history_next[7:0];
-      position  <= {position[4:0], position[8:5]};
+      relative  <= slip ? {relative[2:0], relative[8:3]} : {relative[3:0], relative[8:4]};
       sym_valid <= 1'b0;
 
       // Training search, one bit phase at a time. A symbol other than
@@ -99,8 +90,7 @@ module link_lane_rx (
       if (!locked) begin
         if (hit) begin
           if (hit_sym != K_TRAIN) begin
-            run        <= '0;
-            lock_phase <= {lock_phase[7:0], lock_phase[8]};
+            run <= '0;
           end else if (run == 5'(LOCK_RUN - 1)) begin
             locked <= 1'b1;
           end else begin

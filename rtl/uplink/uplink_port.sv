@@ -38,8 +38,7 @@ module uplink_port (
 
   function automatic logic [9:0] binary10(input logic [9:0] g);
     logic [9:0] b;
-    b[9] = g[9];
-    for (int i = 8; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i < 10; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 
@@ -280,8 +279,15 @@ module uplink_port (
       if (freed_ptr != freed_target) freed_ptr <= freed_ptr + 10'd1;
     end
 
-  assign reader_gray        = gray10(freed_ptr);
-  assign reader_frames_gray = gray10(frames_shown);
+  // registered, so no logic glitch reaches the rx_sclk synchronizers
+  always_ff @(posedge core_clk or posedge clear)
+    if (clear) begin
+      reader_gray        <= '0;
+      reader_frames_gray <= '0;
+    end else begin
+      reader_gray        <= gray10(freed_ptr);
+      reader_frames_gray <= gray10(frames_shown);
+    end
   assign parked = !run && drained && !skip_left
                && freed_target == read_ptr && freed_ptr == freed_target;
 

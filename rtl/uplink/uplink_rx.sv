@@ -45,10 +45,10 @@ module uplink_rx (
     return b ^ (b >> 1);
   endfunction
 
+  // each bit is its own reduction, so synthesis builds trees and no chain
   function automatic logic [9:0] to_binary_rx(input logic [9:0] g);
     logic [9:0] b;
-    b[9] = g[9];
-    for (int i = 8; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i < 10; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 
@@ -116,36 +116,57 @@ module uplink_rx (
   logic [1:0] skew_empty, skew_full, skew_pop;
   logic [8:0] head [2];
   logic [6:0] head_kind [2];
-  logic       paired, pair_gap, pair_valid;
+  logic       paired, pair_valid;
   logic [8:0] pair_sym [2];
 
   always_comb
-    for (int l = 0; l < 2; l++) begin
-      skew_empty[l] = skew_wr[l] == skew_rd[l];
-      skew_full[l]  = skew_wr[l] == {~skew_rd[l][3], skew_rd[l][2:0]};
+    for (int l = 0; l < 2; l++)
       {head_kind[l], head[l]} = (l == 0) ? skew_lane0[skew_rd[0][2:0]] : skew_lane1[skew_rd[1][2:0]];
-    end
 
-  // pairing on K_ALIGN, at most one pair every other clock
-  logic both_locked, heads_ready, align0, align1;
+  // Pairing decisions are registered and carried out a clock later, and no
+  // decision is taken in that clock. A lane delivers 4/9 symbol per clock,
+  // so one pop every other clock still keeps up while the lanes hunt for
+  // K_ALIGN, and a pair never left more often than that.
+  logic both_locked, heads_ready, align0, align1, flush, busy;
+  logic [1:0] pop_decided;
+  logic       pair_decided, retrain_decided, found_decided, lost_decided;
   assign both_locked = &lane_locked;
   assign heads_ready = !skew_empty[0] && !skew_empty[1];
   assign align0      = head_kind[0][0];
   assign align1      = head_kind[1][0];
+  assign flush       = !both_locked || retrain || |skew_full;
+  assign busy        = |skew_pop;
+
+  // empty and full are registered from the next pointers
+  logic [3:0] skew_wr_next [2], skew_rd_next [2];
+  always_comb
+    for (int l = 0; l < 2; l++) begin
+      skew_wr_next[l] = skew_wr[l] + 4'(lane_valid[l]);
+      skew_rd_next[l] = flush ? skew_wr[l] : skew_rd[l] + 4'(skew_pop[l]);
+    end
 
   always_comb begin
-    skew_pop   = 2'b00;
-    pair_valid = 1'b0;
-    retrain    = 1'b0;
-    if (both_locked && !paired) begin
-      skew_pop[0] = !skew_empty[0] && !align0;
-      skew_pop[1] = !skew_empty[1] && !align1;
-      if (heads_ready && align0 && align1) skew_pop = 2'b11;
-    end else if (both_locked && heads_ready && !pair_gap) begin
-      if (head_kind[0][1] || head_kind[1][1]) retrain = 1'b1;
+    pop_decided     = 2'b00;
+    pair_decided    = 1'b0;
+    retrain_decided = 1'b0;
+    found_decided   = 1'b0;
+    lost_decided    = 1'b0;
+    if (flush || busy) begin
+      pop_decided = 2'b00;
+    end else if (!paired) begin
+      pop_decided[0] = !skew_empty[0] && !align0;
+      pop_decided[1] = !skew_empty[1] && !align1;
+      if (heads_ready && align0 && align1) begin
+        pop_decided   = 2'b11;
+        found_decided = 1'b1;
+      end
+    end else if (heads_ready) begin
+      if (head_kind[0][1] || head_kind[1][1]) retrain_decided = 1'b1;
       else if (align0 == align1) begin
-        skew_pop   = 2'b11;
-        pair_valid = !align0;
+        pop_decided  = 2'b11;
+        pair_decided = !align0;
+      end else begin
+        lost_decided = 1'b1;
       end
     end
   end
@@ -153,34 +174,43 @@ module uplink_rx (
   assign pair_sym[0] = head[0];
   assign pair_sym[1] = head[1];
 
+  logic found, lost;
   always_ff @(posedge rx_sclk or posedge rx_rst)
     if (rx_rst) begin
       paired       <= 1'b0;
-      pair_gap     <= 1'b0;
+      skew_pop     <= '0;
+      pair_valid   <= 1'b0;
+      retrain      <= 1'b0;
+      found        <= 1'b0;
+      lost         <= 1'b0;
       retrain_held <= 1'b0;
+      skew_empty   <= 2'b11;
+      skew_full    <= 2'b00;
       for (int l = 0; l < 2; l++) begin
         skew_wr[l] <= '0;
         skew_rd[l] <= '0;
       end
     end else begin
-      pair_gap     <= skew_pop == 2'b11;
+      skew_pop     <= pop_decided;
+      pair_valid   <= pair_decided;
+      retrain      <= retrain_decided;
+      found        <= found_decided;
+      lost         <= lost_decided;
       retrain_held <= retrain;
 
       // The write side never waits for the pairing decode. A symbol written
       // in the clock of a restart stays behind and is dropped or paired as
       // if it had arrived a clock later.
-      for (int l = 0; l < 2; l++)
-        if (lane_valid[l]) skew_wr[l] <= skew_wr[l] + 4'd1;
-
-      if (!both_locked || retrain || |skew_full) begin
-        paired <= 1'b0;
-        for (int l = 0; l < 2; l++) skew_rd[l] <= skew_wr[l];
-      end else begin
-        if (!paired && heads_ready && align0 && align1) paired <= 1'b1;
-        else if (paired && heads_ready && !pair_gap && align0 != align1) paired <= 1'b0;
-        for (int l = 0; l < 2; l++)
-          if (skew_pop[l]) skew_rd[l] <= skew_rd[l] + 4'd1;
+      for (int l = 0; l < 2; l++) begin
+        skew_wr[l]    <= skew_wr_next[l];
+        skew_rd[l]    <= skew_rd_next[l];
+        skew_empty[l] <= skew_wr_next[l] == skew_rd_next[l];
+        skew_full[l]  <= skew_wr_next[l] == {~skew_rd_next[l][3], skew_rd_next[l][2:0]};
       end
+
+      if (flush)      paired <= 1'b0;
+      else if (found) paired <= 1'b1;
+      else if (lost)  paired <= 1'b0;
     end
 
   // Symbols are classed on the way in, so neither the pairing nor the
@@ -223,8 +253,6 @@ module uplink_rx (
   // ==========================================================================
   // Deframer
   // ==========================================================================
-  typedef enum logic [1:0] {OUTSIDE, IN_FRAME, IN_SYNC} mode_t;
-
   localparam logic [2:0] BAD_NONE     = 3'd0;
   localparam logic [2:0] BAD_CRC      = 3'd1;
   localparam logic [2:0] BAD_CODE     = 3'd2;
@@ -234,17 +262,109 @@ module uplink_rx (
 
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
 
-  mode_t       mode;
+  // symbol classes
+  logic is_data, is_sof, is_eof, is_abort, is_sync;
+  assign {is_sync, is_abort, is_eof, is_sof, is_data} = sym_kind;
+
+  // --------------------------------------------------------------------------
+  // Symbol decode
+  // --------------------------------------------------------------------------
+  // The decode keeps the frame mode, the CRC delay line and the message
+  // bytes, and hands the writer one registered operation per symbol. Space,
+  // length and error state stay with the writer, so none of its registers
+  // feeds back into the decode.
+  logic        in_frame, in_sync;
   logic [1:0]  sync_step;
   logic [7:0]  sync_byte;
   logic [15:0] sync_count;
-  logic [10:0] packet_bytes;
-  logic [31:0] crc;
+  logic [7:0]  sync_crc, sync_crc_held;
   logic [31:0] delay_line;
   logic [2:0]  delay_count;
+
+  link_crc8 u_crc8 (.data ({sync_byte, sync_count}), .crc (sync_crc));
+
+  // The mode is one-hot (in_frame, in_sync, or neither). A control symbol
+  // ends a frame or a message, and a K_SOF or K_SYNC then opens the next.
+  logic cut, take_sym, frame_byte, frame_end, frame_bad, frame_open;
+  logic sync_open, sync_byte_in, sync_done;
+  assign cut          = in_frame && !paired;
+  assign take_sym     = sym_valid && writer_ready;
+  assign frame_byte   = in_frame && paired && take_sym && is_data;
+  assign frame_end    = in_frame && paired && take_sym && is_eof;
+  assign frame_bad    = in_frame && paired && take_sym && !is_data && !is_eof;
+  assign frame_open   = !cut && take_sym && is_sof;
+  assign sync_open    = take_sym && is_sync;
+  assign sync_byte_in = in_sync && take_sym && is_data;
+  assign sync_done    = sync_byte_in && sync_step == 2'd3;
+
+  // operations for the writer
+  logic       op_start, op_bad, op_abort, op_byte, op_store, op_end, op_sync;
+  logic [7:0] op_value, op_stored;
+
+  always_ff @(posedge rx_sclk or posedge rx_rst)
+    if (rx_rst) begin
+      in_frame      <= 1'b0;
+      in_sync       <= 1'b0;
+      sync_step     <= '0;
+      sync_byte     <= '0;
+      sync_count    <= '0;
+      sync_crc_held <= '0;
+      delay_line    <= '0;
+      delay_count   <= '0;
+      op_start      <= 1'b0;
+      op_bad        <= 1'b0;
+      op_abort      <= 1'b0;
+      op_byte       <= 1'b0;
+      op_store      <= 1'b0;
+      op_end        <= 1'b0;
+      op_sync       <= 1'b0;
+      op_value      <= '0;
+      op_stored     <= '0;
+    end else begin
+      op_start  <= frame_open;
+      op_bad    <= cut || frame_bad;
+      op_abort  <= frame_bad && is_abort;
+      op_byte   <= frame_byte;
+      op_store  <= frame_byte && delay_count == 3'd4;
+      op_end    <= frame_end;
+      op_sync   <= sync_done;
+      op_value  <= sym;
+      op_stored <= delay_line[31:24];
+
+      // the message bytes settle a clock before its check byte arrives
+      sync_crc_held <= sync_crc;
+
+      in_frame <= frame_open || (in_frame && paired && !(take_sym && !is_data));
+      in_sync  <= sync_open || (in_sync && !(take_sym && (!is_data || sync_step == 2'd3)));
+
+      // packet bytes leave the delay line once the CRC can no longer claim them
+      if (frame_open) begin
+        delay_count <= '0;
+      end else if (frame_byte) begin
+        delay_line <= {delay_line[23:0], sym};
+        if (delay_count != 3'd4) delay_count <= delay_count + 3'd1;
+      end
+
+      // sent-count message
+      if (sync_open) begin
+        sync_step <= 2'd1;
+        sync_byte <= sym;
+      end else if (sync_byte_in) begin
+        sync_step <= sync_step + 2'd1;
+        if (sync_step == 2'd1) sync_count[15:8] <= sym;
+        if (sync_step == 2'd2) sync_count[7:0]  <= sym;
+      end
+    end
+
+  // --------------------------------------------------------------------------
+  // Frame writer
+  // --------------------------------------------------------------------------
+  logic [10:0] packet_bytes;
+  logic [31:0] crc;
   logic [63:0] word;
   logic [3:0]  word_count;
   logic [2:0]  bad;
+  logic        clean, word_full;
   logic [3:0]  sof_byte;
   logic        header_pending;
   logic [10:0] header_length;
@@ -270,74 +390,38 @@ module uplink_rx (
     .clk (rx_sclk), .rst (clear), .d (reader_frames_gray), .q (reader_frames)
   );
 
-  // symbol classes
-  logic is_data, is_sof, is_eof, is_abort, is_sync;
-  assign {is_sync, is_abort, is_eof, is_sof, is_data} = sym_kind;
-
-  // byte step and message check
-  logic [31:0] crc_step;
-  logic [7:0]  sync_crc;
-  link_crc32 u_crc32 (.crc_in (crc), .data (sym[7:0]), .crc_out (crc_step));
-  link_crc8  u_crc8  (.data ({sync_byte, sync_count}), .crc (sync_crc));
-
-  logic [31:0] crc_from_init;
-  link_crc32 u_crc_init (.crc_in (32'hFFFF_FFFF), .data (sym[7:0]), .crc_out (crc_from_init));
+  logic [31:0] crc_step, crc_from_init;
+  link_crc32 u_crc32    (.crc_in (crc),           .data (op_value), .crc_out (crc_step));
+  link_crc32 u_crc_init (.crc_in (32'hFFFF_FFFF), .data (op_value), .crc_out (crc_from_init));
 
   // fill levels are kept in registers, so a space check is one bit
   logic space, space_at_commit;
   assign space           = !full;
   assign space_at_commit = !commit_full;
 
-  mode_t mode_now;
-  assign mode_now = (mode == IN_SYNC && !is_data) ? OUTSIDE : mode;
-
   // The verdict on a frame is taken a clock after its K_EOF, when the CRC
   // compare has had a register stage of its own. The next frame can start in
   // that clock, so the end pointer and header fields are held for it.
-  logic        discard, start;
-  logic [2:0]  discard_reason;
-  logic        store_byte;
-  logic [7:0]  store_value;
-  logic        eof_now, eof_fit, last_word, good_eof;
-  logic        sync_done;
+  logic       discard, start, store_byte, eof_now;
+  logic [2:0] discard_reason;
+  logic [7:0] store_value;
+  logic       eof_fit, last_word, good_eof;
 
-  assign eof_fit   = bad == BAD_NONE && !no_bytes && space;
-  assign last_word = eof_now && eof_fit;
-  assign good_eof  = eof_pending && eof_ok && crc_match;
+  assign start          = op_start;
+  assign store_byte     = op_store;
+  assign store_value    = op_stored;
+  assign eof_now        = op_end;
+  assign eof_fit        = clean && !no_bytes && space;
+  assign last_word      = eof_now && eof_fit;
+  assign good_eof       = eof_pending && eof_ok && crc_match;
+  assign discard        = op_bad || (eof_pending && !(eof_ok && crc_match));
+  assign discard_reason = op_bad ? (op_abort ? BAD_ABORT : BAD_CODE) : eof_ok ? BAD_CRC : eof_reason;
 
-  always_comb begin
-    discard        = eof_pending && !(eof_ok && crc_match);
-    discard_reason = eof_ok ? BAD_CRC : eof_reason;
-    start          = 1'b0;
-    store_byte     = 1'b0;
-    store_value    = delay_line[31:24];
-    eof_now        = 1'b0;
-    sync_done      = 1'b0;
-    if (mode == IN_FRAME && !paired) begin
-      discard        = 1'b1;
-      discard_reason = BAD_CODE;
-    end else if (sym_valid && writer_ready) begin
-      case (mode_now)
-        IN_FRAME:
-          if (is_data) begin
-            store_byte = delay_count == 3'd4;
-          end else if (is_eof) begin
-            eof_now = 1'b1;
-          end else begin
-            discard        = 1'b1;
-            discard_reason = is_abort ? BAD_ABORT : BAD_CODE;
-            start          = is_sof;
-          end
-        IN_SYNC:
-          sync_done = sync_step == 2'd3;
-        default:
-          start = is_sof;
-      endcase
-    end
-  end
-
+  // clean (no discard reason yet) and word_full (eight bytes held) follow
+  // bad and word_count in registers of their own, so the word store decode
+  // reads single bits
   logic store_word;
-  assign store_word = store_byte && bad == BAD_NONE && below_mtu && word_count == 4'd8 && space;
+  assign store_word = store_byte && clean && below_mtu && word_full && space;
 
   // Only words that the reader releases return credit. A discarded frame
   // frees nothing, and the next good sent-count message repairs its charge.
@@ -355,7 +439,7 @@ module uplink_rx (
   logic [9:0]  step_held;
   logic [15:0] sync_base, restart_base, freed_base;
   logic        sync_apply, restart_apply;
-  assign sync_good   = sync_done && sync_crc == sym[7:0];
+  assign sync_good   = op_sync && sync_crc_held == op_value;
   assign occupancy   = commit_ptr - reader_used;
   assign reader_step = reader_bin - reader_used;
   assign freed_base  = restart_apply ? restart_base : sync_apply ? sync_base : freed;
@@ -363,17 +447,13 @@ module uplink_rx (
 
   always_ff @(posedge rx_sclk or posedge rx_rst)
     if (rx_rst) begin
-      mode             <= OUTSIDE;
-      sync_step        <= '0;
-      sync_byte        <= '0;
-      sync_count       <= '0;
       packet_bytes     <= '0;
       crc              <= '1;
-      delay_line       <= '0;
-      delay_count      <= '0;
       word             <= '0;
       word_count       <= '0;
       bad              <= BAD_NONE;
+      clean            <= 1'b1;
+      word_full        <= 1'b0;
       sof_byte         <= '0;
       header_pending   <= 1'b0;
       header_length    <= '0;
@@ -430,44 +510,39 @@ module uplink_rx (
 
       // Header slot written last, then the frame is committed. The write data
       // and address are chosen from registers alone, and only the enable
-      // waits for the symbol decode.
+      // waits for the operation.
       buf_we   <= header_pending || last_word || store_word;
       buf_addr <= header_pending ? header_slot : write_ptr[8:0];
       buf_data <= header_pending ? {RX_FLAG_HEADER, 44'd0, header_sof, 5'd0, header_length}
-                                 : {1'b0, is_eof, 3'b000, is_eof ? word_count[2:0] : 3'b000, word};
+                                 : {1'b0, eof_now, 3'b000, eof_now ? word_count[2:0] : 3'b000, word};
       if (header_pending) begin
         len_we         <= 1'b1;
         len_index      <= frames[1:0];
         len_data       <= header_length;
       end
 
-      if (discard) mode <= OUTSIDE;
-
       crc_match      <= crc == CRC_RESIDUE;
       eof_pending    <= eof_now;
       header_pending <= good_eof;
 
       if (start) begin
-        mode         <= IN_FRAME;
-        sof_byte     <= sym[3:0];
+        sof_byte     <= op_value[3:0];
         crc          <= crc_from_init;
         packet_bytes <= '0;
-        delay_count  <= '0;
         word_count   <= '0;
         bad          <= (discard ? space_at_commit : space) ? BAD_NONE : BAD_OVERFLOW;
+        clean        <= discard ? space_at_commit : space;
+        word_full    <= 1'b0;
         below_mtu    <= 1'b1;
         no_bytes     <= 1'b1;
-      end else if (sym_valid && mode_now == IN_FRAME && is_data && !discard) begin
-        crc        <= crc_step;
-        delay_line <= {delay_line[23:0], sym[7:0]};
-        if (delay_count != 3'd4) delay_count <= delay_count + 3'd1;
+      end else if (op_byte) begin
+        crc <= crc_step;
         if (store_byte && packet_bytes != 11'h7FF) begin
           packet_bytes <= packet_bytes + 11'd1;
           below_mtu    <= packet_bytes != 11'(MTU_IN - 1);
           no_bytes     <= 1'b0;
         end
       end else if (eof_now) begin
-        mode          <= OUTSIDE;
         eof_ok        <= eof_fit;
         eof_reason    <= bad != BAD_NONE ? bad : no_bytes ? BAD_CODE : BAD_OVERFLOW;
         end_ptr       <= write_ptr + 10'd1;
@@ -476,33 +551,24 @@ module uplink_rx (
         header_slot   <= header_ptr;
       end
 
-      // packet bytes leave the delay line once the CRC can no longer claim them
-      if (store_byte && bad == BAD_NONE) begin
+      if (store_byte && clean) begin
         if (!below_mtu) begin
-          bad <= BAD_OVERSIZE;
-        end else if (word_count == 4'd8) begin
+          bad   <= BAD_OVERSIZE;
+          clean <= 1'b0;
+        end else if (word_full) begin
           if (!space) begin
-            bad <= BAD_OVERFLOW;
+            bad   <= BAD_OVERFLOW;
+            clean <= 1'b0;
           end else begin
             word       <= {store_value, 56'd0};
             word_count <= 4'd1;
+            word_full  <= 1'b0;
           end
         end else begin
           word[63 - 8 * word_count[2:0] -: 8] <= store_value;
           word_count <= word_count + 4'd1;
+          word_full  <= word_count == 4'd7;
         end
-      end
-
-      // sent-count message
-      if (sym_valid && writer_ready && mode_now != IN_SYNC && is_sync) begin
-        mode      <= IN_SYNC;
-        sync_step <= 2'd1;
-        sync_byte <= sym[7:0];
-      end else if (sym_valid && writer_ready && mode_now == IN_SYNC) begin
-        sync_step <= sync_step + 2'd1;
-        if (sync_step == 2'd1) sync_count[15:8] <= sym[7:0];
-        if (sync_step == 2'd2) sync_count[7:0]  <= sym[7:0];
-        if (sync_done) mode <= OUTSIDE;
       end
     end
 
@@ -515,37 +581,35 @@ module uplink_rx (
   logic [9:0] write_next;
 
   // The fill test of every candidate pointer runs beside the symbol decode.
-  // The fill never exceeds 512 words, so a pointer one word on is full
-  // exactly when the fill is already 511 or more, and one subtractor serves
-  // both tests.
+  // The fill never exceeds 512 words, so a pointer is full exactly when it
+  // equals the reader plus 512, and one word on from it is full also when it
+  // equals the reader minus one. Both are equality tests against registers,
+  // and both must use the same reader position, so they take reader_used,
+  // which trails reader_bin by a clock. The lag can only refuse a word that
+  // the far end had no credit to send yet.
   logic       full_write, full_write_step, full_commit, full_commit_step, full_next;
   logic       full_end;
-  logic [9:0] write_fill, commit_fill;
-  assign write_fill       = write_ptr - reader_bin;
-  assign commit_fill      = commit_ptr - reader_bin;
-  assign full_write       = write_fill[9];
-  assign full_write_step  = write_fill[9] || &write_fill[8:0];
-  assign full_commit      = commit_fill[9];
-  assign full_commit_step = commit_fill[9] || &commit_fill[8:0];
-  assign full_end         = 10'(end_ptr - reader_bin) >= 10'd512;
+  logic [9:0] reader_wrap, reader_back;
+  assign reader_wrap      = {~reader_used[9], reader_used[8:0]};
+  assign full_write       = write_ptr == reader_wrap;
+  assign full_write_step  = full_write || write_ptr == reader_back;
+  assign full_commit      = commit_ptr == reader_wrap;
+  assign full_commit_step = full_commit || commit_ptr == reader_back;
+  assign full_end         = end_ptr == reader_wrap;
 
-  always_comb begin
-    write_next = write_ptr;
-    full_next  = full_write;
-    if (start && discard) begin
-      write_next = space_at_commit ? commit_ptr + 10'd1 : commit_ptr;
-      full_next  = space_at_commit ? full_commit_step : full_commit;
-    end else if (start) begin
-      write_next = space ? write_ptr + 10'd1 : write_ptr;
-      full_next  = space ? full_write_step : full_write;
-    end else if (discard) begin
-      write_next = commit_ptr;
-      full_next  = full_commit;
-    end else if (store_word || last_word) begin
-      write_next = write_ptr + 10'd1;
-      full_next  = full_write_step;
-    end
-  end
+  // The next pointer is the commit or the write pointer, one word on or not,
+  // so two flat terms of the operation bits pick it.
+  logic from_commit, step_up;
+  assign from_commit = discard;
+  assign step_up     = start ? (discard ? space_at_commit : space) : !discard && (store_word || last_word);
+
+  always_comb
+    case ({from_commit, step_up})
+      2'b11:   {write_next, full_next} = {commit_ptr + 10'd1, full_commit_step};
+      2'b10:   {write_next, full_next} = {commit_ptr, full_commit};
+      2'b01:   {write_next, full_next} = {write_ptr + 10'd1, full_write_step};
+      default: {write_next, full_next} = {write_ptr, full_write};
+    endcase
 
   always_ff @(posedge rx_sclk or posedge clear)
     if (clear) begin
@@ -555,6 +619,7 @@ module uplink_rx (
       frames         <= '0;
       frames_gray    <= '0;
       reader_bin     <= '0;
+      reader_back    <= '1;
       reader_used    <= '0;
       full           <= 1'b0;
       commit_full    <= 1'b0;
@@ -562,6 +627,7 @@ module uplink_rx (
     end else if (!writer_ready) begin
       commit_pending <= 1'b0;
       reader_bin     <= to_binary_rx(reader_ptr);
+      reader_back    <= reader_bin - 10'd1;
       write_ptr      <= reader_bin;
       commit_ptr     <= reader_bin;
       frames         <= to_binary_rx(reader_frames);
@@ -571,6 +637,7 @@ module uplink_rx (
       commit_full    <= 1'b0;
     end else begin
       reader_bin   <= to_binary_rx(reader_ptr);
+      reader_back  <= reader_bin - 10'd1;
       reader_used  <= reader_bin;
       write_ptr    <= write_next;
       full         <= full_next;
@@ -648,12 +715,25 @@ module uplink_rx (
     if (rx_rst)        send_credit <= 1'b0;
     else if (msg_take) send_credit <= ~send_credit;
 
+  // The message fields are registered, so the CRC-8 of the sender starts
+  // from flops. A message taken then carries the fields of the clock before.
+  logic [3:0]  msg_type;
+  logic [15:0] msg_value;
+  always_ff @(posedge rx_sclk or posedge rx_rst)
+    if (rx_rst) begin
+      msg_type  <= MSG_STATUS;
+      msg_value <= '0;
+    end else begin
+      msg_type  <= send_credit && lanes_locked ? MSG_CREDIT : MSG_STATUS;
+      msg_value <= send_credit && lanes_locked ? freed : {14'd0, port_ready, lanes_locked};
+    end
+
   link_manchester_tx u_credit (
     .clk       (rx_sclk),
     .rst       (rx_rst),
-    .msg_type  (send_credit && lanes_locked ? MSG_CREDIT : MSG_STATUS),
+    .msg_type  (msg_type),
     .msg_index (4'd0),
-    .msg_value (send_credit && lanes_locked ? freed : {14'd0, port_ready, lanes_locked}),
+    .msg_value (msg_value),
     .msg_take  (msg_take),
     .line      (pad_credit)
   );
