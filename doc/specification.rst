@@ -98,8 +98,8 @@ Uplink to ingress           ``frm_valid``, ``frm_ready``, ``frm_word`` per port,
                             frames only, and ``frm_avail`` while a committed frame waits.
 Ingress to lookup           One request per packet, at most one every 4 cycles,
                             {kind[1:0], key[127:0]}, kind 0 IPv4, 1 IPv6, 2 label. Answers
-                            in order after the fixed latency LK_LATENCY (at most 48, built
-                            as 48 access and 10 transit): {hit, ecc_err, action[1:0],
+                            in order after the fixed latency LK_LATENCY (at most 57, built
+                            as 57 access and 10 transit): {hit, ecc_err, action[1:0],
                             nh[11:0], beam[3:0], label[19:0], policer[11:0]}.
 Ingress to policer          At most one request every 4 cycles, {index[11:0],
                             length[10:0] as received, time[31:0]}. Answers in order after
@@ -794,7 +794,7 @@ V4_DEFAULT and V6_DEFAULT are plain registers without check bits
 
 A host write changes one table word at once. Writes to the lookup tables are
 spaced at least 64 core cycles apart (TBL_STATUS.busy stays set), and every
-lookup reads each word at most once in its walk of at most 48 cycles, so a
+lookup reads each word at most once in its walk of at most 57 cycles, so a
 lookup sees the tables either before or after any one write. The table
 compiler orders its writes so that every intermediate image answers every
 address with its old or its new route. An insert shifts entries toward the

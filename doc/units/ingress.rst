@@ -143,7 +143,7 @@ an 8-entry queue for their slot.
 Only packets that would be forwarded are policed. The request carries the
 lookup's ``policer`` field, the length as received and the grant time. Results
 of both units are matched to packets by order, so the unit needs neither
-latency, and lookups up to 48 cycles and policers up to 16 cycles run at the
+latency, and lookups up to 57 cycles and policers up to 16 cycles run at the
 full rate.
 
 6 Decision
@@ -288,10 +288,10 @@ the next grant overlaps the last word. A 48-byte packet therefore takes 7
 cycles, which is 14.3 Mpps against the 8.33 Mpps that four ports at 800 Mb/s
 make. The header pipeline takes one packet every 4 cycles (25 Mpps).
 
-With LK = 48 and PL = 16 a packet stays at most 17 + 48 + 16 + 5 + 1 = 87
-cycles between grant and output. At one packet every 4 cycles that is 22
+With LK = 57 and PL = 16 a packet stays at most 17 + 57 + 16 + 5 + 1 = 96
+cycles between grant and output. At one packet every 4 cycles that is 24
 packets, below the limit of 32, so the limit does not slow the merge. The
-data FIFO holds 512 words (4 KB). At most 87 of them belong to packets not yet
+data FIFO holds 512 words (4 KB). At most 96 of them belong to packets not yet
 decided when the QM takes every word, and the rest absorbs QM backpressure.
 
 The rates measured in simulation, with the QM always ready and all four ports

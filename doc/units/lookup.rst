@@ -66,95 +66,131 @@ given in the following table.
 ==============  ======  =======  ==============================================
 Constant        Access  Transit  Meaning
 ==============  ======  =======  ==============================================
-LK_LATENCY      48      10       lk_req_valid to lk_res_valid, cycles
+LK_LATENCY      57      10       lk_req_valid to lk_res_valid, cycles
 NH_RD_LATENCY   3       3        nh_rd_valid to nh_rd_done, cycles
 ==============  ======  =======  ==============================================
 
-The access response is computed 43 cycles after the walk starts. The start is
+The access response is computed 52 cycles after the walk starts. The start is
 1 to 4 cycles after the request, and the output stage adds 3 to 0 cycles, so
-the total is 48 in every case, the largest latency that the unit boundary
-allows.
-The transit response is computed 5 cycles after the start, which gives 10.
+the total is 57 in every case. The unit boundary of the specification allows
+at most 48 cycles, so the access latency does not meet it until that bound is
+raised. The ingress matches results to packets by order and holds at most 32
+packets between grant and decision, and with LK_LATENCY = 57 and PL_LATENCY =
+16 a packet stays at most 17 + 57 + 16 + 5 + 1 = 96 cycles, which is 24
+packets at one packet every four cycles. The transit response is computed 5
+cycles after the start, which gives 10.
+
+The request entry, the wait for phase zero and the output stage are one
+cell, ``lookup_launch``, which the policer uses as well.
 
 The access walk schedule is given in the following table. Start cycles count
 from the phase-zero cycle in which the walk starts, and the slot is the start
 cycle modulo four.
 
-=======================  ==============================  ========================  =============
-Step                     Store                           Start cycle               Slot
-=======================  ==============================  ========================  =============
-IPv4 levels 0 and 1      IPv4 top, LUT RAM port A        0, 2                      0, 2
-IPv4 levels 2 and 3      IPv4 top, LUT RAM port B        4, 6                      0, 2
-IPv4 levels 4 to 7       IPv4 nodes, port B, 5 EBR       8, 11, 14, 17             0, 3, 2, 1
-IPv4 levels 8 to 10      IPv4 nodes, port A              20, 23, 26                0, 3, 2
-IPv4 leaf rows 0 and 1   IPv4 leaf, 49 EBR               29, 30                    1, 2
-IPv6 level 0             Root register                   0                         \-
-IPv6 root reload         IPv6 top, LUT RAM               every frame               2
-IPv6 levels 1 and 2      IPv6 top, LUT RAM               1, 4                      1, 0
-IPv6 levels 3 to 5       IPv6 middle, LUT RAM            7, 10, 13                 3, 2, 1
-IPv6 levels 6 to 8       IPv6 nodes, 4 EBR               16, 21, 26                0, 1, 2
-IPv6 leaf rows 0 and 1   IPv6 leaf, 34 EBR               31, 32                    3, 0
-Label entry (MPLS)       LABEL_A, 10 EBR                 34                        2
-Next hop                 NEXTHOP port A, 8 EBR           40                        0
-Response                 \-                              43                        \-
-=======================  ==============================  ========================  =============
+=========================  ==============================  ========================  =============
+Step                       Store                           Start cycle               Slot
+=========================  ==============================  ========================  =============
+IPv4 levels 0 and 1        IPv4 top, LUT RAM port A        0, 2                      0, 2
+IPv4 levels 2 and 3        IPv4 top, LUT RAM port B        4, 6                      0, 2
+IPv4 levels 4, 6, 8, 10    IPv4 nodes, port B, 5 EBR       8, 17, 26, 35             0, 1, 2, 3
+IPv4 levels 5, 7, 9        IPv4 nodes, port A              12, 21, 30                0, 1, 2
+IPv4 leaf rows 0 and 1     IPv4 leaf, 49 EBR               39, 40                    3, 0
+IPv6 level 0               Root register                   0                         \-
+IPv6 root reload           IPv6 top, LUT RAM               every frame               0
+IPv6 levels 1 and 2        IPv6 top, LUT RAM               1, 6                      1, 2
+IPv6 levels 3 to 5         IPv6 middle, LUT RAM            10, 15, 20                2, 3, 0
+IPv6 levels 6 to 8         IPv6 nodes, 4 EBR               24, 29, 34                0, 1, 2
+IPv6 leaf rows 0 and 1     IPv6 leaf, 34 EBR               39, 40                    3, 0
+Label entry (MPLS)         LABEL_A, 10 EBR                 42                        2
+Next hop                   NEXTHOP port A, 8 EBR           49                        1
+Response                   \-                              52                        \-
+=========================  ==============================  ========================  =============
 
 An IPv4 top level takes two cycles. The LUT RAM is read without a register
 and the syndrome of the word is registered, and the next cycle corrects the
 word and compares it. The read address is selected by the phase alone from
-registered node numbers, so it is one LUT deep. An IPv4 node level takes three
-cycles: the block word is registered, then decoded and compared. An IPv6 LUT RAM level takes three, because the 137-bit word is
-decoded into a register before the 128-bit compare. An IPv6 node level takes
-five: the block word is registered, the syndrome is registered, the corrected
-word is registered and then compared. A five-cycle step moves the slot by
-one, so the three node levels share one port, and each copies its request
-aside for the last cycle because the next request reaches the same level
-four cycles later. The route results of all three kinds meet in one track
-line, so every request reads the next hop in slot 0 of its cycle 40. The
-label entry is read late, in cycle 34, so that its result joins the track
-line near the IPv6 route and is not carried through 34 stages.
+registered node numbers, so it is one LUT deep. The syndrome bits of this
+store are built as trees of four-input XORs whose nets are kept, because
+synthesis otherwise shares terms between the trees and puts six LUT levels
+behind the read where three suffice. The overall parity is formed from the
+registered word in the compare cycle. The walk takes the word corrected from
+the syndrome alone, which differs from the exact word only when the parity
+shows a double error, and the word is then flagged uncorrectable and the
+lookup's route discarded. Host access and the scrub take the exact word and
+its flags from one more register, a cycle later.
+
+An IPv4 node level takes four cycles: the block word is registered, its
+syndrome is registered, and the fourth cycle corrects the word and compares
+it. With four cycles per level, consecutive levels on one port would meet in
+one slot, so the levels alternate between the two ports, odd levels on port
+A and even levels on port B, and every second step is five cycles long. Each
+port then sees its levels in distinct slots, and port A keeps slot 3 for host
+access and the scrub. The node number and error flag of the level in flight
+travel beside the read in three registers per port, because a level that
+starts five cycles after the one before finds its node register already
+loaded by the next request.
+
+An IPv6 LUT RAM level takes four cycles: the read register, the syndrome
+register, the corrected word register and the 128-bit compare. The levels of
+one store start five cycles apart so that each keeps its own slot. These two
+stores take their read address a cycle ahead, with lookup_next, and register
+it beside the RAM together with the maintenance address, so that the address
+fans out to the LUT RAM cells from one flip-flop per bit. The address is
+selected by the phase alone, and a level that reads right after the compare
+of the level before (level 3) takes its node straight from that compare. An
+IPv6 node level takes five cycles: the block word is registered, the
+syndrome is registered, the corrected word is registered and then compared.
+The node of the level in flight travels beside the read of each IPv6 store
+in the same way as for the IPv4 node store. The route results of all three
+kinds meet in one track line, so every request reads the next hop in slot 1
+of its cycle 49. The label entry is read late, in cycle 42, so that its
+result joins the track line near the routes and is not carried through 42
+stages.
 
 The IPv6 root (node 1) is compared with the key in the start cycle, before
 any read of the walk could return. Its decoded word is therefore held in a
-register, which is reloaded from slot 2 of the IPv6 top store in every
-frame. A write or scrub of node 1 reaches the register within six cycles.
+register, which is reloaded from slot 0 of the IPv6 top store in every
+frame. A write or scrub of node 1 reaches the register within seven cycles.
 
 The search keys wait in a ring of 16 words of LUT RAM, written when a walk
 starts, one word per four-cycle frame. A request started in frame *f* is in
 frame *f* + *c*/4 at its cycle *c*, so each reader knows how many frames back
-its key lies. Every IPv6 compare after level 0, the label read and the IPv4
-leaf load the key into one of three port registers in the cycle before they
-use it, which replaces a 128-bit register per walk level. IPv4 levels 4 to
-10 read a second ring of 16 words of 32 bits through two more ports, one for
-levels 4 to 7 and one for levels 8 to 10. The levels of each group compare
-in different slots, so each group has one 32-bit compare. The readers and
-their ports are given in the following table.
+its key lies. Every IPv6 compare after level 0, the label read and the leaf
+keys load the key into one of three port registers in the cycle before they
+use it, which replaces a 128-bit register per walk level. The IPv4 node
+levels read a second ring of 16 words of 32 bits through two more ports, one
+for each port of the node store. The levels behind one port compare in
+different slots, so each port has one 32-bit compare. The readers and their
+ports are given in the following table.
 
 ======  =============================================  ==============================
 Port    Reads (cycle of the read)                      Frames back by phase 0, 1, 2, 3
 ======  =============================================  ==============================
-0       IPv6 levels 1 to 4 (2, 5, 8, 11)               2, 1, 0, 2
-1       IPv6 levels 5 to 8 (14, 19, 24, 29)            6, 7, 3, 4
-2       Label address (33), IPv4 leaf key (32), IPv6   8, 8, 8, 8
-        leaf key (35)
-IPv4 0  IPv4 levels 4 to 7 (9, 12, 15, 18)             3, 2, 4, 3
-IPv4 1  IPv4 levels 8 to 10 (21, 24, 27)               6, 5, \-, 6
+0       IPv6 levels 1, 2, 4, 5 (3, 8, 17, 22)          2, 4, 5, 0
+1       IPv6 levels 6 to 8 (27, 32, 37)                8, 9, \-, 6
+2       IPv6 level 3 (12), label address (41), leaf    3, 10, \-, 10
+        keys (43)
+IPv4 A  IPv4 levels 5, 7, 9 (14, 23, 32)               8, \-, 3, 5
+IPv4 B  IPv4 levels 4, 6, 8, 10 (10, 19, 28, 37)       7, 9, 2, 4
 ======  =============================================  ==============================
 
 IPv4 levels 0 to 3 still pass the key through two registers. Each leaf
 store holds the key it compares from the cycle before its first row is
-decoded.
+decoded. The two leaves read in the same cycles, which is possible because a
+request walks either the IPv4 or the IPv6 table, never both.
 
-The leaf stores are read through the block output register. Each leaf word is
-kept as two rows that are read in consecutive cycles. A row reaches its
-check groups three cycles after its address, the syndrome is registered with
-the raw row, and the corrected row is registered two cycles later. The IPv4
-entry compares of each row are registered in the next cycle. The IPv6 keys
-are compared in two 64-bit halves that are registered for each row and
-combined in the route select. The route of row 0 is selected into a register
-while row 1 is compared, and the last cycle chooses between it and the four
-entries of row 1. IPv4 routes join the track line in cycle 37 and IPv6 routes
-in cycle 39.
+The leaf stores are read through the block output register, and every row is
+registered once more in the fabric beside its block column, so that a check
+group gathers its bits from flip-flops rather than from block outputs spread
+over several columns. Each leaf word is kept as two rows that are read in
+consecutive cycles. A row reaches its check groups four cycles after its
+address, the syndrome is registered with the raw row, and the corrected row
+is registered in the next cycle. The entry compares of each row are
+registered in the next cycle. The IPv6 keys are compared in two 64-bit
+halves that are registered for each row and combined in the route select.
+The route of row 0 is selected into a register while row 1 is compared, and
+the last cycle chooses between it and the four entries of row 1. IPv4 and
+IPv6 routes join the track line in cycle 48.
 
 The transit router reads LABEL_B in cycle 0 and answers in cycle 5. LABEL_B
 is built as 16 banks of 2,048 words, each bank's output is registered before
@@ -190,7 +226,10 @@ buy about 650 LUT4 of decoders, encoders and compares. The IPv6 leaf takes
 34 blocks in either form. Both leaves read through port A with the output
 register enabled (``REGMODE = OUTREG``) and are written through port B. The
 blocks are instantiated directly, because Yosys maps no output register.
-Simulation uses a behavioural model of the same latency.
+Simulation uses a behavioural model of the same latency. Every row is
+registered once more in the fabric after the block output register
+(section 3), which takes 196 flip-flops in the IPv4 leaf and 600 in the
+IPv6 leaf.
 
 The stores and their block counts are given in the following table. The
 synthesis target fails when the access unit takes more than 110 blocks or
@@ -220,16 +259,19 @@ The access image takes 185 + 5 = 190 of the 208 blocks of the device with
 this lookup.
 
 The IPv4 node store holds levels 4 to 10 at their heap indices 16 to 2,047.
-Levels 4 to 7 read port B in all four slots and levels 8 to 10 read port A,
-whose fourth slot is left to host access and the scrub. The IPv6 top store
+Levels 4, 6, 8 and 10 read port B in all four slots and levels 5, 7 and 9
+read port A, whose fourth slot is left to host access and the scrub. The IPv6 top store
 holds nodes 1 to 7 and the IPv6 middle store nodes 8 to 63, each at its heap
 index. Each store has one decoder per read port, shared by the levels that
 read it in different slots. Tables of 64 words or less are held in LUT RAM,
 because a block read would feed the decoder from its clock-to-out.
 
-A host access or scrub step decides one cycle ahead that the port is free,
-from the registered state of the walk, and then drives the port from
-registers. A host read leaves its decoded word in the store's write register,
+Host access and the scrub of every store are run by one sequencer cell,
+``lookup_maint``, which the table stores and the leaves share. A leaf uses
+its two-row form, in which a host read takes both rows and a host write
+waits for the window's stream and encodes both rows before it writes. A host
+access or scrub step decides one cycle ahead that the port is free, from the
+registered state of the walk, and then drives the port from registers. A host read leaves its decoded word in the store's write register,
 which holds it until the next maintenance operation, and the window copies it
 from there into TBL_DATA. The decoders also return the corrected check bits,
 so a scrub write-back writes the corrected codeword without encoding it again.
@@ -244,10 +286,12 @@ IPv4 and 36 for IPv6, which is the only data register of its host and scrub
 paths. The window fills it for a host write and empties it after a host read,
 one word per cycle (section 6). A host read loads row 0 into the low half and
 row 1, with the bits above the table width cleared, into the high half. A
-host write encodes row 1 from the high half and then row 0 from the low half
-into two sets of check-bit registers, and writes both rows in one cycle, row
-0 through port B and row 1 through port A, with the data bits taken straight
-from the buffer. A lookup therefore never sees one row of the old word with
+host write encodes row 1 and then row 0 into two sets of check-bit
+registers. The encoders read a source register, which takes row 1 as the
+last stream word enters the buffer and row 0 a cycle later, so no select
+lies between the buffer and the encoders. Both rows are written in one
+cycle, row 0 through port B and row 1 through port A, with the data bits
+taken straight from the buffer. A lookup therefore never sees one row of the old word with
 one of the new. A scrub step that finds a corrected row loads the row and
 the decoder's corrected check bits into the low half and writes them back
 through port B. The buffer belongs to the host from the start of a host
@@ -312,7 +356,9 @@ registers ignore writes in the cycle between the request and the start.
 TBL_DATA[0] to TBL_DATA[3] are registers beside the near stores, which are
 every store other than the two leaves, none wider than 128 bits. They reach
 the near stores in parallel, and a near store's read word is copied back into
-them. TBL_DATA[4] to TBL_DATA[35] serve only the leaves and are held in LUT
+them through one register, which takes the word and status of the active
+store in every cycle. A near read therefore ends one cycle after the store's
+done flag, and the status follows that register while any read runs. TBL_DATA[4] to TBL_DATA[35] serve only the leaves and are held in LUT
 RAM at address *k* mod 32. Each of these words has a flag that a reset or a
 read of a narrower table clears, and a word whose flag is clear reads as
 zero. One read port serves both the register read and the leaf stream, so a
@@ -324,7 +370,8 @@ window sends index *j* with word *j* from registers in 36 consecutive
 cycles, and the leaf registers both beside its blocks and takes the words
 below its width, 12 for IPv4 and 36 for IPv6. For a read, the leaf returns
 word *j* three cycles after the window's count passes *j*, zero above its
-width, and the window writes it back into TBL_DATA[*j*]. The leaf's done
+width, and the window registers it once more and writes it back into
+TBL_DATA[*j*] a cycle later. The leaf's done
 flag carries the handshake. For a write it is raised once when the buffer is
 free for the stream and again when both rows have reached the blocks, and
 for a read when both rows are in the buffer. The table window therefore
@@ -356,19 +403,25 @@ word needed correction or was uncorrectable. The DEFAULT results are plain
 registers without check bits. The transit window holds TBL_DATA[0] and
 TBL_DATA[1], and the other data words read as zero.
 
-The time that busy stays set was measured in the unit simulation under
-back-to-back IPv4 or IPv6 requests and is given in the following table. A
-leaf write ends while the stream of an IPv4 word is still running, because
-the leaf takes only 12 of the 36 words.
+The time from the TBL_CMD request to the end of busy was measured in the
+unit simulation of section 10 under back-to-back requests of the table's
+kind, on this version and on commit aeb39b8, and is given in the following
+table. A leaf write ends while the stream of an IPv4 word is still running,
+because the leaf takes only 12 of the 36 words.
 
-=================================  ==============
-Command                            Busy, cycles
-=================================  ==============
-Near store read                    8 to 12
-Leaf read                          57 to 59
-IPv4 leaf write                    87
-IPv6 leaf write                    111
-=================================  ==============
+=================================  ===============  ===============
+Command                            This version     Commit aeb39b8
+=================================  ===============  ===============
+IPv4 node read (index 100)         13               13
+IPv6 node read (index 100)         14               13
+Leaf read, IPv4 or IPv6            63               60
+IPv4 leaf write                    90               90
+IPv6 leaf write                    114              114
+=================================  ===============  ===============
+
+A near read waits one cycle longer for the window's read-back register, and
+a leaf read for the extra row register at the blocks, one cycle per row,
+and the register of the returned words.
 
 7 Host Writes Meeting Lookups
 =============================
@@ -376,7 +429,7 @@ IPv6 leaf write                    111
 A table write changes one word in one cycle, in a slot that no lookup uses at
 that cycle. A lookup that reads the word before that cycle sees the old word,
 and one that reads it later sees the new word. A walk reads each word at most
-once and reads its last word 40 cycles after it starts, so with writes at
+once and reads its last word 49 cycles after it starts, so with writes at
 least 64 cycles apart a lookup sees at most one write. The table compiler's
 write order then gives it either the old or the new route. The two rows of
 an IPv6 leaf word are written in the same cycle (section 4).
@@ -384,7 +437,7 @@ an IPv6 leaf word are written in the same cycle (section 4).
 The IPv4 top store is read without a register, so a lookup read in the
 cycle of a write to the same word returns the old word and a read in the
 next cycle the new one. A write to the IPv6 root reaches the
-root register at the next reload in slot 2, up to six cycles later, and a
+root register at the next reload in slot 0, up to seven cycles later, and a
 walk that starts before then compares against the old value. A downlink read
 of a next hop in the cycle that the host writes the same word returns the
 new word.
@@ -459,8 +512,8 @@ the following table.
 =========  ======  ======  ======  ===========  =====
 Variant    EBR     LUT4    FF      DPR16X4      CCU2C
 =========  ======  ======  ======  ===========  =====
-Access     110     10,734  9,027   323          982
-Transit    80      1,367   1,544   0            49
+Access     110     10,996  11,382  323          982
+Transit    80      1,369   1,585   0            49
 =========  ======  ======  ======  ===========  =====
 
 The access unit meets the 12,000 LUT of the requirements. The steps that
@@ -490,6 +543,7 @@ Word buffer as the leaf's only data register, far        10,769  9,237   110
 window words in LUT RAM
 DEFAULT select registered                                10,718  9,251   110
 IPv4 levels 4 to 10 keyed from a 32-bit ring             10,734  9,027   110
+Four-cycle levels, leaf rows registered (this version)   10,996  11,382  110
 =======================================================  ======  ======  ===
 
 Synthesized alone before these steps, the IPv6 leaf took 5,418 LUT4 (eight
@@ -527,7 +581,11 @@ IPv4 levels 4 to 10 keyed from a 32-bit ring             10,734  9,027   107.75 
 The transit unit of the word-buffer version routed at 144.40 MHz on seed 1
 and 150.08 MHz on seed 2. Seed 1 is limited by the clock-to-out of a LABEL_B
 block into its bank register (6.93 ns, of which 5.05 ns is the block) and
-seed 2 by the bank select into the raw word register (6.66 ns).
+seed 2 by the bank select into the raw word register (6.66 ns). The current
+version, with the shared cells and the registered window read-back, routes
+at 149.88 MHz on seed 1 and 148.88 MHz on seed 2, both limited by a LABEL_B
+block's clock-to-out into its bank register (6.67 ns and 6.72 ns, of which
+5.05 ns is the block).
 
 Seed 2 of the second version was ended from outside the run during
 placement, and its restart was stopped to free a core for the testbench set.
@@ -658,22 +716,157 @@ without the leaf's key register, only moved the demand. The key register
 left the groups at iteration 10, and the ring port group rose from 196 to
 723 overused wires, so it was not kept either.
 
-The access unit does not meet 133.33 MHz out of context. The remaining
-limits are structural. An IPv4 node level has three cycles, in which the
-block word is registered and then decoded and compared in one cycle, five
-LUT levels and a 16-cell carry chain. An IPv6 LUT RAM level has three
-cycles, with a 137-bit decode and a 128-bit compare in consecutive cycles,
-and an IPv6 leaf group gathers its 150 bits from nine blocks. A register
-after every syndrome would need one more cycle per level, seven for IPv4 and
-five for IPv6, and the IPv6 walk has no spare cycle within the latency of
-48. The next steps are to compare the key with the 31 separators of IPv4
-levels 0 to 4 in parallel from register copies, which frees six cycles for
-four-cycle node levels, to keep the IPv6 leaf groups within fewer block
-columns, and to register the decoder outputs that host access and the scrub
-take from the node stores.
+The version with the IPv4 keys from the ring was limited on both seeds by
+the IPv4 node store, from its raw word register through the decoder and the
+32-bit compare into the node register (9.28 ns and 9.42 ns, about two thirds
+of it routing). An IPv6 LUT RAM level and an IPv6 leaf group had the same
+form, a whole decode or a 150-bit syndrome in one cycle, and no walk had a
+spare cycle within the latency of 48. The current version therefore gives
+each of these steps one more register and lets the latency grow to 57:
 
-Unit simulations in Verilator with hand-built tables, outside the
-repository, covered about 3,000 random lookups per variant against a plain
+* an IPv4 node level registers the syndrome and takes four cycles, on
+  alternating ports (section 3),
+* an IPv6 LUT RAM level registers the syndrome and takes four cycles, and
+  the two LUT RAM stores register their read address a cycle ahead,
+* every leaf row is registered in the fabric beside its block column before
+  its check groups, and
+* the IPv4 leaf and the IPv6 leaf join the track line in cycle 48, the label
+  entry is read in cycle 42 and the next hop in cycle 49.
+
+The steps are given in the following table. Each row was synthesized with
+``make synth-lookup`` and placed with the rule of ``make ooc-lookup`` for
+each seed, seeds 1 and 2 side by side, on commit aeb39b8 with the change of
+that row and of the rows above it. The first row is commit aeb39b8 itself,
+seed 1 run again here and seed 2 from the rerun at commit 60495d7, whose
+netlist is the same.
+
+=======================================================  ======  ======  ===========  ===========
+Version                                                  LUT4    FF      Seed 1       Seed 2
+=======================================================  ======  ======  ===========  ===========
+Commit aeb39b8                                           10,734  9,027   107.75 MHz   106.13 MHz
+Four-cycle IPv4 node and IPv6 LUT RAM levels, leaf rows  10,921  10,430  104.36 MHz   81.88 MHz
+registered, latency 57
+IPv6 LUT RAM addresses registered a cycle ahead          10,919  10,439  114.80 MHz   115.38 MHz
+Kept syndrome trees in the IPv4 top store, leaf encoder  10,871  11,181  118.68 MHz   123.29 MHz
+source registered
+Late parity in the IPv4 top store, node addresses        10,966  11,186  128.49 MHz   122.06 MHz
+selected by phase
+IPv6 leaf compare halves combined before the register    10,973  11,170  117.99 MHz   121.76 MHz
+Window read-back and returned words registered           10,920  11,340  115.92 MHz   104.08 MHz
+Maintenance word of the IPv4 top store registered        10,996  11,382  117.77 MHz   117.34 MHz
+(this version)
+=======================================================  ======  ======  ===========  ===========
+
+The first of these versions was limited on both seeds by the read address of
+the IPv6 middle store, from the track line through the level decode and the
+address select to the 140 LUT RAM cells and their read select (9.58 ns and
+12.21 ns, of which 7.67 ns and 10.30 ns is routing). Registering the address
+beside the store removed it. The next version was limited on seed 1 by the
+IPv4 top store, from the maintenance address through the unregistered read
+into its syndrome register with six LUT levels behind the read (8.71 ns),
+and on seed 2 by the IPv6 leaf's host-write encoders behind the row select
+of the word buffer (8.67 ns). With the encoders reading a register and the
+syndrome trees kept, the IPv4 top store still had five levels on seed 1,
+because synthesis built the overall parity from the kept syndrome trees
+(8.43 ns), and seed 2 was limited by the IPv6 node store's read address
+behind the level decode (8.11 ns).
+
+The IPv4 top store now takes its overall parity from the registered word in
+the compare cycle. Its walk data is corrected from the syndrome alone, which
+differs from the exact word only when the parity shows a double error, and
+the word is then flagged uncorrectable and the lookup discards its route.
+Maintenance still takes the exact word. The version with that change was
+limited on seed 1 by the IPv6 leaf's route select, from a registered compare
+half through the half combination and the four-way select into the track
+line (7.78 ns), and on seed 2 by the IPv4 top store's syndrome trees, which
+synthesis still chains through one another (8.19 ns).
+
+The next version combined the IPv6 compare halves before their register.
+Both of its seeds were limited by the table window, not by the walk: seed 1
+from the returned stream word through the data word select into TBL_DATA[1]
+(8.48 ns, of which 6.77 ns is routing) and seed 2 from the active store
+number through the read-back select of the near stores into TBL_DATA[0]
+(8.21 ns, of which 6.30 ns is routing). The window now registers the
+returned words and the read-back of the active store (section 6). That
+version was limited on both seeds by the IPv4 top store again, on seed 1 by
+its syndrome trees (8.63 ns) and on seed 2 by its late parity through the
+corrected flag into the scrub counter of its sequencer (9.61 ns, of which
+7.69 ns is routing), so the store now registers the exact word and its
+flags once more for maintenance, which waits a cycle longer.
+
+This version is limited on both seeds by the syndrome trees of the IPv4 top
+store's second port, from the phase through the read address and the LUT RAM
+into a syndrome register, with five LUT levels behind the read (8.49 ns and
+8.52 ns, of which 6.37 ns and 6.40 ns is routing). The end of the seed 1
+report reads::
+
+   Info: 2.12 ns logic, 6.37 ns routing
+   ERROR: Max frequency for clock 'core_clk': 117.77 MHz (FAIL at 133.33 MHz)
+
+Every bin of the slack histograms below zero holds fewer than 60 endpoints,
+three such bins on each seed, where commit aeb39b8 had several hundred
+endpoints below zero.
+
+The access unit therefore still misses 133.33 MHz out of context. This
+version reaches 117.77 and 117.34 MHz, and the best of these runs reached
+128.49 MHz. The limit left is the IPv4 top store, whose two-cycle levels
+read the LUT RAM without a register and form the syndrome in the same cycle.
+Synthesis builds each syndrome bit partly from the terms of other bits, even
+with the trees' nets kept, so five LUT levels remain where three would do.
+Mapping the trees to LUT cells by hand, or comparing the key with the 15
+separators of levels 0 to 3 from register copies in one cycle, are the next
+steps. The figures move by several MHz between placements of one netlist, as
+the table shows.
+
+A Verilator unit simulation of the access unit, outside the repository,
+checks this version. It writes every table through the window with random
+separators (all 2,047 IPv4 and 511 IPv6 nodes), random leaf words, next hops,
+label entries and DEFAULT results, so that every walk level goes both ways,
+and compares 20,000 random IPv4, IPv6 and MPLS lookups, a quarter of them on
+a stored leaf key, with a plain model of the walk of the specification. It
+then rewrites one IPv4 and one IPv6 leaf word eight times between two
+versions while 60 lookups of its key run back to back each time, and accepts
+only the old or the new route. It reads 236 table words back through
+TBL_DATA (every IPv4 top node, 21 nodes of the IPv6 top and middle stores
+and 40 each of IPv4 and IPv6 nodes, next hops and leaf words of both kinds)
+and measures the busy times of section 6. It injects no ECC error, so single
+and double errors in this version rest on the top-level cases. It passes on
+this version with 21,556 responses checked and a latency of 57, and on
+commit aeb39b8 with the same count and a latency of 48. Planted faults in
+copies of this version were caught: a wrong frame count for one IPv4 node
+level gave 3,155 errors, one for an IPv6 node level 2,155, and a leaf key
+taken one cycle early 7,742.
+
+The top-level testbench set (``make test``) passes on this version for both
+variants, 69 cases with no known misses. Its route tables leave every
+separator at zero, so every walk ends in the last leaf word, and it does not
+by itself check the walk levels.
+
+The shared cells were compared with the logic that they replace, cut out of
+commit aeb39b8 into modules without changing its statements. Yosys ``sat
+-tempinduct`` proves ``lookup_launch`` equal to both previous forms of the
+request entry and response stage, those of the lookup and of the policer,
+for 8-bit requests and 6-bit responses, and a planted fault in the output
+slot made the proof fail. For ``lookup_maint`` a ``sat`` miter from reset
+shows the outputs equal for 26 cycles, for the table form with read delays
+of 1 to 5 and scrub depths of 5 and 8 words, and for the two-row form with
+3, 6 and 8 rows, which covers host reads and writes, the stream handshake,
+scrub write-backs and the wrap of the scrub address. An induction proof of
+the sequencer did not finish within ten minutes and is not claimed. A
+planted fault in the scrub wrap made the bounded check fail in both forms.
+A bounded ``sat`` miter of a whole store, old against new, passed for 12
+cycles in the form of the IPv4 node store at 2 words of 4 bits and ran out
+of time at 24 cycles in the form of the IPv4 top store, so the stores
+themselves rest on the simulations. The decoder with kept trees is proved equal to the plain one
+at 14 and 32 data bits. At 128 bits the proof ran out of time, and the kept
+trees are used only at 32. With late parity, ``sat`` proves that the exact
+outputs equal those of the plain decoder and that the fast data equals the
+exact data whenever the word is not flagged uncorrectable, at 32 data bits,
+and a planted fault in the fast correction made the proof fail.
+
+Earlier unit simulations in Verilator with hand-built tables, outside the
+repository and not run on this version, covered about 3,000 random lookups
+per variant against a plain
 search of the same entries, single and double errors in leaf groups, node,
 root, LUT RAM and label words (a parity bit and a check bit among them),
 scrub write-back and counters, host reads of every store kind, and the
@@ -681,10 +874,10 @@ next-hop port at one read per cycle while the host wrote the same word. A
 directed case rewrote an IPv6 leaf word 16 times between two versions while
 600 lookups of one address ran back to back, and checked every answer
 against the two versions. It failed with 8 errors on the version that wrote
-the two rows at different cycles, and passes on this one. A planted fault
+the two rows at different cycles, and passed on the next. A planted fault
 that loaded row 1 compares with the row 0 timing gave 764 errors, and one
-that reread the IPv6 root from address 0 gave 1,617. The simulations pass on
-this version with 4,634 access and 3,002 transit responses checked. A
+that reread the IPv6 root from address 0 gave 1,617. The simulations passed
+on that version with 4,634 access and 3,002 transit responses checked. A
 planted fault that read the key of IPv4 levels 4 to 7 one frame off gave 29
 errors.
 
@@ -710,9 +903,10 @@ placed again. With the shared correction cell of the current sources,
 ``make synth-lookup`` gives 2,348 and 2,091 LUT4 for the policer, with 20
 and 11 EBR.
 
-The top-level testbench set (``make test``) passes on this version for both
-variants, 49 cases with no known misses at the time (53 now). The four-state run and the netlist
-simulation have not been run on this unit alone. The policer was placed again
+The top-level testbench set (``make test``) passed on that earlier version
+for both variants, 49 cases with no known misses at the time. The four-state
+run and the netlist simulation have not been run on this unit alone, for
+that version or this one. The policer was placed again
 at commit 60495d7 (``runs/ooc-units.md``), and the whole access image with this
 version of the unit routed on seeds 14 and 18 at commit 48fd5a5
 (``runs/2026-12-22-0511-access-s14.md``).

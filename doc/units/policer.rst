@@ -24,6 +24,11 @@ next, and the scrub the rest. The read-modify-write loop closes in exactly
 four cycles, so back-to-back packets on one policer run at the full request
 rate.
 
+The request entry, the wait for phase zero and the response realignment are
+one cell, ``lookup_launch``, shared with the lookup unit. The policer takes
+the cell's phase-zero flag as its launch slot, whether or not a packet
+waits, so host commands and scrub steps start in the same slots.
+
 2 Ports
 =======
 
@@ -213,8 +218,8 @@ products mapped onto MULT18X18D.
 =========  ====  =====  =====  ==========  =====
 Variant    EBR   LUT4   FF     MULT18X18D  CCU2C
 =========  ====  =====  =====  ==========  =====
-Access     20    2,194  2,664  2           267
-Transit    11    2,121  2,646  2           267
+Access     20    2,373  2,664  2           267
+Transit    11    2,202  2,646  2           267
 =========  ====  =====  =====  ==========  =====
 
 The unit was placed and routed out of context with ``make ooc-lookup``, which
@@ -227,12 +232,24 @@ flow.
 =========  ==============  ==============
 Variant    Seed 1          Seed 2
 =========  ==============  ==============
-Access     142.96 MHz      135.14 MHz
-Transit    140.83 MHz      142.65 MHz
+Access     141.78 MHz      141.58 MHz
+Transit    149.32 MHz      144.26 MHz
 =========  ==============  ==============
 
-Both variants meet 133.33 MHz on both seeds, and PL_LATENCY stays at 16.
-The previous version reached 123.29 and 137.40 MHz on the access unit. Its
+These figures come from commit aeb39b8 with the shared request launch cell
+and the current lookup cells, built with ``make synth-lookup`` and placed
+with the rule of ``make ooc-lookup`` for each seed, two runs side by side.
+Both variants meet 133.33 MHz on both seeds, and PL_LATENCY stays at 16. Seed
+1 of the access unit is limited by the committed refill product into the
+synchronous reset of the clamped bucket register (7.05 ns, of which 4.99 ns
+is routing) and seed 2 by a forwarded profile into the state result register
+(7.06 ns). The transit unit is limited on seed 1 by the decoded profile
+register into the peak refill product (6.70 ns) and on seed 2 by the profile
+RAM's raw register through its decoder (6.93 ns). The figures before the launch
+cell, at commit 60495d7, were 136.3 and 137.5 MHz (access) and 140.2 and
+144.4 MHz (transit).
+
+An earlier version reached 123.29 and 137.40 MHz on the access unit. Its
 seed 1 path ran from the registered new state through the 72-bit encoder to
 the data input of a state block (8.1 ns, of which 6.2 ns was routing). The
 encoder formed the overall parity as the XOR of the data and the finished
@@ -240,6 +257,15 @@ check bits, so that bit came two LUT levels after the others. The shared
 encoder now folds the parity onto the data bits whose position holds an even
 number of ones, which gives the same code from one flat XOR tree. The
 pipeline itself is unchanged.
+
+The launch cell was checked against the request entry and response stage
+that the policer and the lookup held before. Both old forms, cut out of
+commit aeb39b8 into modules without changing their statements, were proved
+equal to the cell with Yosys ``sat -tempinduct`` on a miter, for 8-bit
+requests and 6-bit responses. A planted fault in the cell's output slot made
+the proof fail. The top-level testbench set (``make test``) passes with the
+cell in place, 69 cases in both variants with no known misses. The unit
+simulation below was not run again.
 
 A Verilator unit simulation, not part of the repository, compared 6,000
 packets per variant with a bit-exact model of the update rule replayed in the

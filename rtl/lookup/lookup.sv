@@ -37,7 +37,7 @@ module lookup #(
   localparam bit IS_ACCESS = (VARIANT == ACCESS);
 
   // response computed this many cycles after the aligned start
-  localparam int RESULT_AT     = IS_ACCESS ? 43 : 5;
+  localparam int RESULT_AT     = IS_ACCESS ? 52 : 5;
   localparam int LK_LATENCY    = RESULT_AT + 5;
   localparam int NH_RD_LATENCY = 3;
 
@@ -82,34 +82,33 @@ module lookup #(
   // walk level in its own fixed slot of four. The output stage adds back the
   // cycles spent waiting here, which keeps the latency fixed.
   logic [1:0] phase;
+  logic       frame_start;
   logic       entry_valid;
   lk_req_t    entry;
   logic [1:0] entry_wait;
   logic       launch;
+  lk_res_t    result;
+  logic       result_valid;
+  logic [1:0] result_wait;
 
-  assign launch = entry_valid && phase == 2'd0;
+  lookup_launch #(.REQUEST_W($bits(lk_req_t)), .RESPONSE_W($bits(lk_res_t))) u_launch (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .request_valid  (lk_req_valid),
+    .request        (lk_req),
+    .phase          (phase),
+    .frame_start    (frame_start),
+    .entry_valid    (entry_valid),
+    .entry          (entry),
+    .entry_wait     (entry_wait),
+    .result_valid   (result_valid),
+    .result_wait    (result_wait),
+    .result         (result),
+    .response_valid (lk_res_valid),
+    .response       (lk_res)
+  );
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      phase       <= '0;
-      entry_valid <= 1'b0;
-      entry_wait  <= '0;
-    end else begin
-      phase <= phase + 1'b1;
-      if (lk_req_valid) begin
-        entry_valid <= 1'b1;
-        entry_wait  <= '0;
-      end else if (launch) begin
-        entry_valid <= 1'b0;
-      end else if (entry_valid) begin
-        entry_wait <= entry_wait + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (lk_req_valid) entry <= lk_req;
-  end
+  assign launch = entry_valid && frame_start;
 
   // ===========================================================================
   // Table window
@@ -279,23 +278,25 @@ module lookup #(
   logic [5:0]  stream_index;
   logic [31:0] stream_word;
   logic        stream_sent;
-  logic [1:0]  return_valid;
-  logic [5:0]  return_index [2];
+  logic [2:0]  return_valid;
+  logic [5:0]  return_index [3];
   logic [31:0] stream_return [2];
   logic [31:0] returned;
 
-  assign returned = stream_return[0] | stream_return[1];
+  // The returned words are registered once in the window, so the word
+  // select into TBL_DATA starts from flip-flops beside it.
+  always_ff @(posedge core_clk) returned <= stream_return[0] | stream_return[1];
   assign accept   = window_write && !busy && !command_pending;
 
   if (DATA_WORDS > NEAR_WORDS) begin : g_far
     (* ram_style = "distributed" *) logic [31:0] far_memory [32];
     logic [31:0] far_valid;
 
-    assign far_write = return_valid[1] ? return_index[1] >= 6'(NEAR_WORDS)
+    assign far_write = return_valid[2] ? return_index[2] >= 6'(NEAR_WORDS)
                                        : accept && reg_addr[15:8] == 8'h01 && reg_addr[1:0] == 2'd0
                                          && reg_addr[7:2] >= 6'(NEAR_WORDS) && reg_addr[7:2] < 6'(DATA_WORDS);
-    assign far_write_address = return_valid[1] ? return_index[1][4:0] : reg_addr[6:2];
-    assign far_write_data    = return_valid[1] ? returned : reg_wdata;
+    assign far_write_address = return_valid[2] ? return_index[2][4:0] : reg_addr[6:2];
+    assign far_write_data    = return_valid[2] ? returned : reg_wdata;
     assign far_read_address  = busy ? stream_count[4:0] : reg_addr[6:2];
 
     always_ff @(posedge core_clk) begin
@@ -319,12 +320,27 @@ module lookup #(
     assign unused = ^{far_write, far_write_address, far_write_data, far_read_address, far_clear};
   end
 
+  // The read data and status of the active store are registered before
+  // they reach TBL_DATA, because the twelve stores lie across the die. A
+  // near read therefore ends a cycle after the store's done flag.
+  logic [NEAR_BITS-1:0] read_back;
+  logic                 read_back_corrected;
+  logic                 read_back_uncorrectable;
+  logic                 finishing;
+
+  always_ff @(posedge core_clk) begin
+    read_back               <= host_read_data[active_store];
+    read_back_corrected     <= host_corrected[active_store];
+    read_back_uncorrectable <= host_uncorrectable[active_store];
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       table_select         <= '0;
       table_index          <= '0;
       busy                 <= 1'b0;
       tracking             <= 1'b0;
+      finishing            <= 1'b0;
       status_uncorrectable <= 1'b0;
       status_corrected     <= 1'b0;
       gap_count            <= '0;
@@ -380,14 +396,21 @@ module lookup #(
         if (gap_count == 7'd1) busy <= 1'b0;
       end
 
-      // While a read of a near store runs, the near data words and the
-      // status follow the store's read data in every cycle and stop with the
-      // cycle of host_done. The load enable is then one register rather than
-      // the done flag of a distant store.
-      if (tracking) begin
-        status_uncorrectable <= host_uncorrectable[active_store];
-        status_corrected     <= host_corrected[active_store];
-        for (int k = 0; k < NEAR_WORDS; k++) data_word[k] <= host_read_data[active_store][32*k +: 32];
+      // While a read runs, the status follows the registered status of the
+      // store, and during a near read the near data words follow its
+      // registered read data. Both stop when busy clears, so the load enable
+      // is a register rather than the done flag of a distant store.
+      if (busy && !active_write) begin
+        status_uncorrectable <= read_back_uncorrectable;
+        status_corrected     <= read_back_corrected;
+      end
+      if (tracking)
+        for (int k = 0; k < NEAR_WORDS; k++) data_word[k] <= read_back[32*k +: 32];
+
+      if (finishing) begin
+        finishing <= 1'b0;
+        busy      <= 1'b0;
+        tracking  <= 1'b0;
       end
 
       if (busy && host_done[active_store]) begin
@@ -397,15 +420,10 @@ module lookup #(
           stream_count  <= '0;
           stream_read   <= !active_write;
           stream_target <= active_leaf;
-          if (!active_write) begin
-            status_uncorrectable <= host_uncorrectable[active_store];
-            status_corrected     <= host_corrected[active_store];
-          end
         end else if (active_write) begin
           gap_count <= 7'(WRITE_GAP);
         end else begin
-          busy     <= 1'b0;
-          tracking <= 1'b0;
+          finishing <= 1'b1;
         end
       end
 
@@ -415,11 +433,11 @@ module lookup #(
       end
 
       // returned words
-      if (return_valid[1])
+      if (return_valid[2])
         for (int k = 0; k < NEAR_WORDS; k++)
-          if (return_index[1] == 6'(k)) data_word[k] <= returned;
+          if (return_index[2] == 6'(k)) data_word[k] <= returned;
 
-      if (return_valid[1] && !return_valid[0]) busy <= 1'b0;
+      if (return_valid[2] && !return_valid[1]) busy <= 1'b0;
     end
   end
 
@@ -433,7 +451,7 @@ module lookup #(
   end
 
   // The stream leaves the window from registers, and the return index
-  // follows the leaf's two register stages.
+  // follows the leaf's two register stages and the window's own.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       stream_leaf  <= '0;
@@ -442,12 +460,13 @@ module lookup #(
     end else begin
       stream_leaf  <= stream_run ? stream_target : '0;
       stream_sent  <= stream_run && stream_read;
-      return_valid <= {return_valid[0], stream_sent};
+      return_valid <= {return_valid[1:0], stream_sent};
     end
     stream_index    <= stream_count;
     stream_word     <= stream_count < 6'(NEAR_WORDS) ? data_word[stream_count[$clog2(NEAR_WORDS)-1:0]] : far_data;
     return_index[0] <= stream_index;
     return_index[1] <= return_index[0];
+    return_index[2] <= return_index[1];
   end
 
   // register reads, selected by index rather than by a chain of compares
@@ -511,8 +530,8 @@ module lookup #(
   // Track of every request, one entry per cycle of the walk
   // ===========================================================================
   track_t track [0:RESULT_AT];
-  lk_res_t result;
-  logic    result_valid;
+
+  assign result_wait = track[RESULT_AT].wait_cycles;
 
   always_comb begin
     track[0]             = '0;
@@ -529,17 +548,14 @@ module lookup #(
   if (IS_ACCESS) begin : g_access
 
     // walk timing: first cycle of each level, counted from the aligned start
-    localparam int V4_FIRST = 8;
-    localparam int V4_STEP  = 3;
-    localparam int V4_LEAF  = V4_FIRST + 7 * V4_STEP;
-    localparam int V6_L3    = 7;
-    localparam int V6_L4    = 10;
-    localparam int V6_L5    = 13;
-    localparam int V6_FIRST = 16;
-    localparam int V6_STEP  = 5;
-    localparam int V6_LEAF  = V6_FIRST + 3 * V6_STEP;
-    localparam int LABEL_AT = 38;
-    localparam int NH_AT    = 40;
+    typedef int level_at_t [11];
+
+    localparam level_at_t V4_AT    = '{0, 2, 4, 6, 8, 12, 17, 21, 26, 30, 35};
+    localparam level_at_t V6_AT    = '{0, 1, 6, 10, 15, 20, 24, 29, 34, 0, 0};
+    localparam int        V4_LEAF  = 39;
+    localparam int        V6_LEAF  = 39;
+    localparam int        LABEL_AT = 46;
+    localparam int        NH_AT    = 49;
 
     logic [RESULT_AT:0] v4;
     logic [RESULT_AT:0] v6;
@@ -562,10 +578,11 @@ module lookup #(
     logic          v6_l12_error;
 
 
-    logic [7:0]    v4_upper_address;
-    logic [10:0]   v4_lower_address, v4_leaf_address;
-    logic [31:0]   v4_upper_data,  v4_lower_data;
-    logic          v4_upper_error, v4_lower_error, v4_leaf_error;
+    logic [10:0]   v4_node_address [2];
+    logic [10:0]   v4_leaf_address;
+    logic [31:0]   v4_node_data [2];
+    logic          v4_node_error [2];
+    logic          v4_leaf_error;
     logic [7:0]    v4_leaf_ge;
     logic [12:0]   v4_leaf_result [8];
 
@@ -610,9 +627,11 @@ module lookup #(
 
     // Levels 0 and 1 read port A in the even cycles and levels 2 and 3 read
     // port B, so maintenance on port A waits for an odd cycle only. The LUT
-    // RAM is read without a register and its syndrome is registered, so the
-    // compare cycle holds only the correction.
-    lookup_table #(.DEPTH(16), .WIDTH(32), .DECODE(3), .SECOND_PORT(1), .RAW_REG(0), .ASYNC_READ(1)) u_v4_top (
+    // RAM is read without a register and only its syndrome is registered.
+    // The overall parity waits for the compare cycle, because its tree
+    // behind the read was the deepest, and the walk does without it.
+    lookup_table #(.DEPTH(16), .WIDTH(32), .DECODE(3), .SECOND_PORT(1), .RAW_REG(0), .ASYNC_READ(1),
+                   .KEPT_TREE(1), .LATE_PARITY(1)) u_v4_top (
       .clk (core_clk), .rst (core_rst),
       .lookup_next (phase[0]), .lookup_address (v4_top_address_a),
       .lookup_data (v4_top_data_a), .lookup_error (v4_top_error_a),
@@ -624,13 +643,14 @@ module lookup #(
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_FF]), .counters (counters[S_V4_FF])
     );
 
-    // Levels 8 to 10 and maintenance share port A, and levels 4 to 7 take
-    // every slot of port B, so maintenance never waits for an idle level.
-    lookup_table #(.DEPTH(2048), .WIDTH(32), .DECODE(0), .SECOND_PORT(1)) u_v4_nodes (
+    // Levels 5, 7 and 9 and maintenance share port A, and levels 4, 6, 8
+    // and 10 take every slot of port B, so maintenance never waits for an
+    // idle level. The syndrome is registered, so a level takes four cycles.
+    lookup_table #(.DEPTH(2048), .WIDTH(32), .DECODE(3), .SECOND_PORT(1)) u_v4_nodes (
       .clk (core_clk), .rst (core_rst),
-      .lookup_next (v4[V4_FIRST + 11] | v4[V4_FIRST + 14] | v4[V4_FIRST + 17]), .lookup_address (v4_lower_address),
-      .lookup_data (v4_lower_data), .lookup_error (v4_lower_error),
-      .second_address ({3'd0, v4_upper_address}), .second_data (v4_upper_data), .second_error (v4_upper_error),
+      .lookup_next (v4[V4_AT[5] - 1] | v4[V4_AT[7] - 1] | v4[V4_AT[9] - 1]), .lookup_address (v4_node_address[0]),
+      .lookup_data (v4_node_data[0]), .lookup_error (v4_node_error[0]),
+      .second_address (v4_node_address[1]), .second_data (v4_node_data[1]), .second_error (v4_node_error[1]),
       .host_start (host_start[S_V4_NODES]), .host_write (active_write),
       .host_index (target_index[10:0]), .host_data (data_flat[31:0]), .host_checks (v4_node_checks),
       .host_done (host_done[S_V4_NODES]), .host_read_data (host_read_data[S_V4_NODES][31:0]),
@@ -651,10 +671,10 @@ module lookup #(
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V4_LEAF]), .counters (counters[S_V4_LEAF])
     );
 
-    // Levels 1 and 2 read in slots 1 and 0. Slot 2 rereads the root, node
+    // Levels 1 and 2 read in slots 1 and 2. Slot 0 rereads the root, node
     // 1 at address 1, for the level-0 compare of later requests, and slot 3
     // is left to maintenance.
-    lookup_table #(.DEPTH(8), .WIDTH(128), .DECODE(1), .RAW_REG(0)) u_v6_l12 (
+    lookup_table #(.DEPTH(8), .WIDTH(128), .DECODE(2), .RAW_REG(0), .EARLY(1)) u_v6_l12 (
       .clk (core_clk), .rst (core_rst),
       .lookup_next (phase != 2'd2), .lookup_address (v6_l12_address),
       .lookup_data (v6_l12_data), .lookup_error (v6_l12_error),
@@ -666,10 +686,10 @@ module lookup #(
       .scrub_tick (scrub_tick), .counter_clear (counter_clear[S_V6_L12]), .counters (counters[S_V6_L12])
     );
 
-    // levels 3 to 5 at their heap index, in slots 3, 2 and 1
-    lookup_table #(.DEPTH(64), .WIDTH(128), .DECODE(1), .RAW_REG(0)) u_v6_mid (
+    // levels 3 to 5 at their heap index, in slots 2, 3 and 0
+    lookup_table #(.DEPTH(64), .WIDTH(128), .DECODE(2), .RAW_REG(0), .EARLY(1)) u_v6_mid (
       .clk (core_clk), .rst (core_rst),
-      .lookup_next (v6[V6_L3 - 1] | v6[V6_L4 - 1] | v6[V6_L5 - 1]), .lookup_address (v6_mid_address),
+      .lookup_next (v6[V6_AT[3] - 1] | v6[V6_AT[4] - 1] | v6[V6_AT[5] - 1]), .lookup_address (v6_mid_address),
       .lookup_data (v6_mid_data), .lookup_error (v6_mid_error),
       .second_address ('0), .second_data (), .second_error (),
       .host_start (host_start[S_V6_MID]), .host_write (active_write),
@@ -682,7 +702,7 @@ module lookup #(
     // three levels leave one slot in four to maintenance
     lookup_table #(.DEPTH(512), .WIDTH(128), .DECODE(2)) u_v6_lower (
       .clk (core_clk), .rst (core_rst),
-      .lookup_next (v6[V6_FIRST - 1] | v6[V6_FIRST + 4] | v6[V6_FIRST + 9]), .lookup_address (v6_lower_address),
+      .lookup_next (v6[V6_AT[6] - 1] | v6[V6_AT[7] - 1] | v6[V6_AT[8] - 1]), .lookup_address (v6_lower_address),
       .lookup_data (v6_lower_data), .lookup_error (v6_lower_error),
       .second_address ('0), .second_data (), .second_error (),
       .host_start (host_start[S_V6_LOWER]), .host_write (active_write),
@@ -768,34 +788,64 @@ module lookup #(
         v4_top_n[3]   <= {v4_top_n[2][2:0], v4_top_key[1] >= v4_top_data_b};
         v4_top_err[3] <= v4_top_err[2] | v4_top_error_b;
       end
-    end
-
-    always_comb begin
-      v4_upper_address = '0;
-      for (int d = 4; d <= 7; d++)
-        if (v4[V4_FIRST + V4_STEP * (d - 4)]) v4_upper_address = v4_n[d][7:0];
-      v4_lower_address = '0;
-      for (int d = 8; d <= 10; d++)
-        if (v4[V4_FIRST + V4_STEP * (d - 4)]) v4_lower_address = v4_n[d][10:0];
-    end
-
-    // Levels 4 to 7 compare in distinct phases, and so do levels 8 to 10,
-    // so one key port and one compare serve each group.
-    logic v4_upper_ge;
-    logic v4_lower_ge;
-
-    assign v4_upper_ge = v4_ring_key[0] >= v4_upper_data;
-    assign v4_lower_ge = v4_ring_key[1] >= v4_lower_data;
-
-    always_ff @(posedge core_clk) begin
       if (v4[7]) begin
         v4_n[4]   <= {8'd1, v4_top_n[3][2:0], v4_top_key[1] >= v4_top_data_b};
         v4_err[4] <= v4_top_err[3] | v4_top_error_b;
       end
+    end
+
+    // Node levels alternate between the two ports, odd levels on port A and
+    // even levels on port B. A level compares three cycles after its read,
+    // and the next level reads four or five cycles after it, so each port
+    // sees its levels in distinct slots. The node of the level in flight
+    // travels beside the read, because a level that starts five cycles
+    // after the previous one would find its node register already reused.
+    logic [11:0] v4_flight_n   [2][3];
+    logic        v4_flight_err [2][3];
+    logic        v4_node_ge    [2];
+
+    // Each port sees its levels in distinct slots, so the phase alone
+    // selects the address, as given in the schedule of the unit chapter.
+    always_comb begin
+      case (phase)
+        2'd0:    v4_node_address[1] = v4_n[4][10:0];
+        2'd1:    v4_node_address[1] = v4_n[6][10:0];
+        2'd2:    v4_node_address[1] = v4_n[8][10:0];
+        default: v4_node_address[1] = v4_n[10][10:0];
+      endcase
+      case (phase)
+        2'd0:    v4_node_address[0] = v4_n[5][10:0];
+        2'd1:    v4_node_address[0] = v4_n[7][10:0];
+        default: v4_node_address[0] = v4_n[9][10:0];
+      endcase
+    end
+
+    always_ff @(posedge core_clk) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int d = 4; d <= 10; d++) begin
+          if ((d + 1) % 2 == p && v4[V4_AT[d]]) begin
+            v4_flight_n[p][0]   <= v4_n[d];
+            v4_flight_err[p][0] <= v4_err[d];
+          end
+        end
+        for (int k = 1; k < 3; k++) begin
+          v4_flight_n[p][k]   <= v4_flight_n[p][k - 1];
+          v4_flight_err[p][k] <= v4_flight_err[p][k - 1];
+        end
+      end
+    end
+
+    // The levels of one port compare in distinct phases, so one key port
+    // and one compare serve each port.
+    for (genvar p = 0; p < 2; p++) begin : g_v4_compare
+      assign v4_node_ge[p] = v4_ring_key[p] >= v4_node_data[p];
+    end
+
+    always_ff @(posedge core_clk) begin
       for (int d = 4; d <= 10; d++) begin
-        if (v4[V4_FIRST + V4_STEP * (d - 4) + 2]) begin
-          v4_n[d + 1]   <= {v4_n[d][10:0], d <= 7 ? v4_upper_ge : v4_lower_ge};
-          v4_err[d + 1] <= v4_err[d] | (d <= 7 ? v4_upper_error : v4_lower_error);
+        if (v4[V4_AT[d] + 3]) begin
+          v4_n[d + 1]   <= {v4_flight_n[(d + 1) % 2][2][10:0], v4_node_ge[(d + 1) % 2]};
+          v4_err[d + 1] <= v4_flight_err[(d + 1) % 2][2] | v4_node_error[(d + 1) % 2];
         end
       end
     end
@@ -814,7 +864,7 @@ module lookup #(
         v4_hold_err   <= v4_err[11];
         v4_hold_first <= v4_n[11][10:0] == '0;
       end
-      if (v4[V4_LEAF + 6]) begin
+      if (v4[V4_LEAF + 7]) begin
         v4_path_err_q <= v4_hold_err;
       end
     end
@@ -826,7 +876,7 @@ module lookup #(
     logic [12:0] v4_row_route;
 
     always_ff @(posedge core_clk) begin
-      if (v4[V4_LEAF + 6]) begin
+      if (v4[V4_LEAF + 7]) begin
         v4_row_route <= v4_hold_first ? v4_default : v4_leaf_result[0];
         for (int i = 0; i < 4; i++)
           if (v4_leaf_ge[i]) v4_row_route <= v4_leaf_result[i];
@@ -844,16 +894,16 @@ module lookup #(
     // -------------------------------------------------------------------------
     // Keys wait in LUT RAM, one word per four-cycle frame, rather than in a
     // register per walk level. A request started in frame f is in frame
-    // f + c/4 at its cycle c, and each IPv6 compare and the label read take
-    // the key from a port register loaded one cycle ahead. Three ports cover
-    // the phases, as given in the table of the unit chapter.
+    // f + c/4 at its cycle c, and each IPv6 compare, the label read and the
+    // leaves take the key from a port register loaded one cycle ahead. Three
+    // ports cover the phases, as given in the table of the unit chapter.
     typedef logic [2:0][3:0][3:0] ring_back_t;
 
     // frames back, by port and phase of the read cycle
     localparam ring_back_t RING_BACK = '{
-      '{4'd8, 4'd8, 4'd8, 4'd8},
-      '{4'd4, 4'd3, 4'd7, 4'd6},
-      '{4'd2, 4'd0, 4'd1, 4'd2}
+      '{4'd10, 4'd0, 4'd10, 4'd3},
+      '{4'd6,  4'd0, 4'd9,  4'd8},
+      '{4'd0,  4'd5, 4'd4,  4'd2}
     };
 
     logic [3:0]   frame;
@@ -866,14 +916,15 @@ module lookup #(
       for (int p = 0; p < 3; p++) ring_key[p] <= key_ring[frame - RING_BACK[p][phase]];
     end
 
-    // IPv4 keys for levels 4 to 7 and 8 to 10, from a 32-bit copy of the
-    // ring. The IPv4 leaf takes its key from port 2 of the full ring.
+    // IPv4 keys for the node levels of port A and port B, from a 32-bit
+    // copy of the ring. The IPv4 leaf takes its key from port 2 of the full
+    // ring.
     typedef logic [1:0][3:0][3:0] v4_back_t;
 
-    // frames back, by port and phase of the read cycle
+    // frames back, by node store port and phase of the read cycle
     localparam v4_back_t V4_BACK = '{
-      '{4'd6, 4'd6, 4'd5, 4'd6},
-      '{4'd3, 4'd4, 4'd2, 4'd3}
+      '{4'd4, 4'd2, 4'd9, 4'd7},
+      '{4'd5, 4'd3, 4'd0, 4'd8}
     };
 
     logic [31:0] v4_key_ring [16];
@@ -888,81 +939,124 @@ module lookup #(
     // -------------------------------------------------------------------------
     logic [127:0] v6_root;
     logic         v6_root_err;
+    logic         v6_root_ge;
     logic         v6_top_ge;
     logic         v6_top_err;
     logic [11:0]  v6_n   [2:9];
     logic         v6_err [2:9];
-    logic [11:0]  v6_hold_n   [6:9];
-    logic         v6_hold_err [6:9];
 
-    // The root copy is refreshed every frame from the slot-2 read, so a
+    // The root copy is refreshed every frame from the slot-0 read, so a
     // host write or scrub of node 1 reaches the level-0 compare within
-    // six cycles, and each request still sees one version of the root.
+    // seven cycles, and each request still sees one version of the root.
+    assign v6_root_ge = entry.key >= v6_root;
+
     always_ff @(posedge core_clk) begin
-      if (phase == 2'd0) begin
+      if (phase == 2'd3) begin
         v6_root     <= v6_l12_data;
         v6_root_err <= v6_l12_error;
       end
       if (v6[0]) begin
-        v6_top_ge  <= entry.key >= v6_root;
+        v6_top_ge  <= v6_root_ge;
         v6_top_err <= v6_root_err;
       end
     end
 
-    assign v6_l12_address = (phase == 2'd2) ? 3'd1 : v6[1] ? {2'b01, v6_top_ge} : v6_n[2][2:0];
-
     always_comb begin
-      v6_mid_address = v6_n[5][5:0];
-      if (v6[V6_L3])      v6_mid_address = v6_n[3][5:0];
-      else if (v6[V6_L4]) v6_mid_address = v6_n[4][5:0];
+      case (phase)
+        2'd0:    v6_lower_address = v6_n[6][8:0];
+        2'd1:    v6_lower_address = v6_n[7][8:0];
+        default: v6_lower_address = v6_n[8][8:0];
+      endcase
     end
 
-    always_comb begin
-      v6_lower_address = '0;
-      for (int d = 6; d <= 8; d++)
-        if (v6[V6_FIRST + V6_STEP * (d - 6)]) v6_lower_address = v6_n[d][8:0];
-    end
+    // Each store carries the node of the level in flight beside its read,
+    // four cycles for the node store and three for the LUT RAM stores. A
+    // level compares when its word is decoded, and the next level reads four
+    // or five cycles after its start, so the node registers are reused
+    // before the compare of a five-cycle level.
+    logic [11:0] v6_flight_n   [3][4];
+    logic        v6_flight_err [3][4];
 
-    // Each LUT RAM level takes three cycles: read, decode, compare.
+    function automatic int v6_store(input int d);
+      return (d <= 2) ? 0 : (d <= 5) ? 1 : 2;
+    endfunction
+
     always_ff @(posedge core_clk) begin
-      if (v6[3]) begin
-        v6_n[2]   <= {10'd1, v6_top_ge, ring_key[0] >= v6_l12_data};
-        v6_err[2] <= v6_top_err | v6_l12_error;
+      if (v6[V6_AT[1]]) begin
+        v6_flight_n[0][0]   <= {11'd1, v6_top_ge};
+        v6_flight_err[0][0] <= v6_top_err;
       end
-      if (v6[6]) begin
-        v6_n[3]   <= {v6_n[2][10:0], ring_key[0] >= v6_l12_data};
-        v6_err[3] <= v6_err[2] | v6_l12_error;
+      for (int d = 2; d <= 8; d++) begin
+        if (v6[V6_AT[d]]) begin
+          v6_flight_n[v6_store(d)][0]   <= v6_n[d];
+          v6_flight_err[v6_store(d)][0] <= v6_err[d];
+        end
       end
-      if (v6[V6_L3 + 2]) begin
-        v6_n[4]   <= {v6_n[3][10:0], ring_key[0] >= v6_mid_data};
-        v6_err[4] <= v6_err[3] | v6_mid_error;
+      for (int store = 0; store < 3; store++) begin
+        for (int k = 1; k < 4; k++) begin
+          v6_flight_n[store][k]   <= v6_flight_n[store][k - 1];
+          v6_flight_err[store][k] <= v6_flight_err[store][k - 1];
+        end
       end
-      if (v6[V6_L4 + 2]) begin
-        v6_n[5]   <= {v6_n[4][10:0], ring_key[0] >= v6_mid_data};
-        v6_err[5] <= v6_err[4] | v6_mid_error;
-      end
-      if (v6[V6_L5 + 2]) begin
-        v6_n[6]   <= {v6_n[5][10:0], ring_key[1] >= v6_mid_data};
-        v6_err[6] <= v6_err[5] | v6_mid_error;
-      end
+    end
 
-      // A level spans five cycles and requests come four apart, so each
-      // level copies its request aside before the next one arrives.
-      for (int d = 6; d <= 9; d++) begin
-        if (v6[V6_FIRST + V6_STEP * (d - 6) + 3]) begin
-          v6_hold_n[d]   <= v6_n[d];
-          v6_hold_err[d] <= v6_err[d];
+    // compares, by level: store data and key port
+    logic v6_l12_ge;
+    logic v6_mid_ge_near;
+    logic v6_mid_ge_far;
+    logic v6_lower_ge;
+
+    assign v6_l12_ge      = ring_key[0] >= v6_l12_data;
+    assign v6_mid_ge_near = ring_key[2] >= v6_mid_data;
+    assign v6_mid_ge_far  = ring_key[0] >= v6_mid_data;
+    assign v6_lower_ge    = ring_key[1] >= v6_lower_data;
+
+    always_ff @(posedge core_clk) begin
+      if (v6[V6_AT[1] + 3]) begin
+        v6_n[2]   <= {v6_flight_n[0][2][10:0], v6_l12_ge};
+        v6_err[2] <= v6_flight_err[0][2] | v6_l12_error;
+      end
+      if (v6[V6_AT[2] + 3]) begin
+        v6_n[3]   <= {v6_flight_n[0][2][10:0], v6_l12_ge};
+        v6_err[3] <= v6_flight_err[0][2] | v6_l12_error;
+      end
+      if (v6[V6_AT[3] + 3]) begin
+        v6_n[4]   <= {v6_flight_n[1][2][10:0], v6_mid_ge_near};
+        v6_err[4] <= v6_flight_err[1][2] | v6_mid_error;
+      end
+      for (int d = 4; d <= 5; d++) begin
+        if (v6[V6_AT[d] + 3]) begin
+          v6_n[d + 1]   <= {v6_flight_n[1][2][10:0], v6_mid_ge_far};
+          v6_err[d + 1] <= v6_flight_err[1][2] | v6_mid_error;
         end
       end
       for (int d = 6; d <= 8; d++) begin
-        if (v6[V6_FIRST + V6_STEP * (d - 6) + 4]) begin
-          v6_n[d + 1]   <= {v6_hold_n[d][10:0], ring_key[1] >= v6_lower_data};
-          v6_err[d + 1] <= v6_hold_err[d] | v6_lower_error;
+        if (v6[V6_AT[d] + 4]) begin
+          v6_n[d + 1]   <= {v6_flight_n[2][3][10:0], v6_lower_ge};
+          v6_err[d + 1] <= v6_flight_err[2][3] | v6_lower_error;
         end
       end
     end
 
+    // The LUT RAM stores take their address a cycle ahead and register it,
+    // selected by the phase alone. A level that reads right after the
+    // compare of the level before takes its node straight from that compare.
+    always_comb begin
+      case (phase)
+        2'd3:    v6_l12_address = 3'd1;
+        2'd0:    v6_l12_address = {2'b01, v6_root_ge};
+        default: v6_l12_address = v6_n[2][2:0];
+      endcase
+      case (phase)
+        2'd1:    v6_mid_address = {v6_flight_n[0][2][4:0], v6_l12_ge};
+        2'd2:    v6_mid_address = v6_n[4][5:0];
+        default: v6_mid_address = v6_n[5][5:0];
+      endcase
+    end
+
     // IPv6 leaf: the compare halves are combined in the route select
+    logic        v6_hold_err;
+    logic        v6_hold_first;
     logic        v6_path_err_q;
     logic        v6_leaf_err_q;
     logic [12:0] v6_route;
@@ -970,8 +1064,12 @@ module lookup #(
     assign v6_leaf_address = v6_n[9][8:0];
 
     always_ff @(posedge core_clk) begin
-      if (v6[V6_LEAF + 6]) begin
-        v6_path_err_q <= v6_hold_err[9];
+      if (v6[V6_LEAF + 3]) begin
+        v6_hold_err   <= v6_err[9];
+        v6_hold_first <= v6_n[9][8:0] == '0;
+      end
+      if (v6[V6_LEAF + 7]) begin
+        v6_path_err_q <= v6_hold_err;
       end
     end
 
@@ -980,8 +1078,8 @@ module lookup #(
     logic [12:0] v6_row_route;
 
     always_ff @(posedge core_clk) begin
-      if (v6[V6_LEAF + 6]) begin
-        v6_row_route <= v6_hold_n[9][8:0] == '0 ? v6_default : v6_leaf_result[0];
+      if (v6[V6_LEAF + 7]) begin
+        v6_row_route <= v6_hold_first ? v6_default : v6_leaf_result[0];
         for (int i = 0; i < 4; i++)
           if (v6_leaf_ge[i]) v6_row_route <= v6_leaf_result[i];
       end
@@ -1005,15 +1103,15 @@ module lookup #(
         track[LABEL_AT].pop         <= label_data[13];
         track[LABEL_AT].nh          <= label_data[11:0];
       end
-      if (v4[V4_LEAF + 7]) begin
-        track[V4_LEAF + 8].route_valid <= v4_route[12] && !v4_leaf_err_q;
-        track[V4_LEAF + 8].route_error <= v4_leaf_err_q;
-        track[V4_LEAF + 8].nh          <= v4_route[11:0];
+      if (v4[V4_LEAF + 8]) begin
+        track[V4_LEAF + 9].route_valid <= v4_route[12] && !v4_leaf_err_q;
+        track[V4_LEAF + 9].route_error <= v4_leaf_err_q;
+        track[V4_LEAF + 9].nh          <= v4_route[11:0];
       end
-      if (v6[V6_LEAF + 7]) begin
-        track[V6_LEAF + 8].route_valid <= v6_route[12] && !v6_leaf_err_q;
-        track[V6_LEAF + 8].route_error <= v6_leaf_err_q;
-        track[V6_LEAF + 8].nh          <= v6_route[11:0];
+      if (v6[V6_LEAF + 8]) begin
+        track[V6_LEAF + 9].route_valid <= v6_route[12] && !v6_leaf_err_q;
+        track[V6_LEAF + 9].route_error <= v6_leaf_err_q;
+        track[V6_LEAF + 9].nh          <= v6_route[11:0];
       end
 
       if (core_rst)
@@ -1132,30 +1230,5 @@ module lookup #(
     assign nh_rd_label    = '0;
     assign nh_rd_err      = 1'b0;
   end
-
-  // ===========================================================================
-  // Output realignment
-  // ===========================================================================
-  logic    out_valid [4];
-  lk_res_t out_result [4];
-  logic [1:0] out_slot;
-
-  assign out_slot = 2'd3 - track[RESULT_AT].wait_cycles;
-
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < 4; i++) begin
-      out_valid[i]  <= (i < 3) ? out_valid[i + 1]  : 1'b0;
-      out_result[i] <= (i < 3) ? out_result[i + 1] : '0;
-      if (result_valid && out_slot == 2'(i)) begin
-        out_valid[i]  <= 1'b1;
-        out_result[i] <= result;
-      end
-    end
-    if (core_rst)
-      for (int i = 0; i < 4; i++) out_valid[i] <= 1'b0;
-  end
-
-  assign lk_res_valid = out_valid[0];
-  assign lk_res       = out_result[0];
 
 endmodule

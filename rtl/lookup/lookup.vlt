@@ -9,6 +9,12 @@ lint_off -rule UNUSEDPARAM -file "*/router_pkg.sv"
 // Single-port tables leave the second read port of lookup_table open.
 lint_off -rule PINCONNECTEMPTY -file "*/lookup.sv"
 
+// The shared sequencer's stream states serve only the leaves, and the
+// policer keeps no phase of its own.
+lint_off -rule PINCONNECTEMPTY -file "*/lookup_table.sv"
+lint_off -rule PINCONNECTEMPTY -file "*/lookup_leaf.sv"
+lint_off -rule PINCONNECTEMPTY -file "*/policer.sv"
+
 // reg_index selects a port in multi-port units and is zero here.
 lint_off -rule UNUSEDSIGNAL -file "*/lookup.sv" -match "*'reg_index'*"
 lint_off -rule UNUSEDSIGNAL -file "*/policer.sv" -match "*'reg_index'*"
@@ -31,6 +37,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/lookup.sv" -match "*'nh_second_data'*"
 lint_off -rule UNUSEDSIGNAL -file "*/lookup_table.sv" -match "*'second_address'*"
 lint_off -rule UNUSEDSIGNAL -file "*/lookup_table.sv" -match "*'second_corrected'*"
 lint_off -rule UNUSEDSIGNAL -file "*/lookup_table.sv" -match "*'second_checks'*"
+lint_off -rule UNUSEDSIGNAL -file "*/lookup_table.sv" -match "*'second_exact'*"
 
 // The decoder without register stages has no use for its clock.
 lint_off -rule UNUSEDSIGNAL -file "*/lookup_check.sv" -match "*'clk'*"
@@ -50,5 +57,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/policer.sv" -match "*'data_word'*"
 // Only the check bits of the shared host-write encoders are used.
 lint_off -rule UNUSEDSIGNAL -file "*/lookup.sv" -match "*_code'*"
 
-// The policer does not write back from its decoders.
+// The policer does not write back from its decoders, and its decoders
+// have no fast data of their own.
 lint_off -rule PINMISSING -file "*/policer.sv" -match "*'checks'*"
+lint_off -rule PINMISSING -file "*/policer.sv" -match "*'fast_data'*"

@@ -6,11 +6,14 @@ module lookup_check #(
   parameter int K            = 32,
   parameter bit SYNDROME_REG = 0,
   parameter bit DATA_REG     = 1,
+  parameter bit KEPT_TREE    = 0,
+  parameter bit LATE_PARITY  = 0,
   parameter int C            = router_pkg::secded_checks(K)
 ) (
   input  logic           clk,
   input  logic [K+C-1:0] code,
   output logic [K-1:0]   data,
+  output logic [K-1:0]   fast_data,
   output logic [C-1:0]   checks,
   output logic           corrected,
   output logic           uncorrectable
@@ -33,7 +36,72 @@ module lookup_check #(
     .code (recoded)
   );
 
-  if (SYNDROME_REG) begin : g_split
+  // members of each kept tree, syndrome bits first and the overall parity last
+  localparam int W      = K + C;
+  localparam int LEVELS = (W <= 16) ? 2 : (W <= 64) ? 3 : (W <= 256) ? 4 : 5;
+  localparam int SPAN   = 4 ** LEVELS;
+
+  typedef logic [R:0][SPAN-1:0] member_t;
+
+  function automatic member_t tree_members();
+    member_t members;
+    int      position;
+    members  = '0;
+    position = 0;
+    for (int i = 0; i < K; i++) begin
+      position++;
+      while ((position & (position - 1)) == 0) position++;
+      for (int j = 0; j < R; j++) members[j][i] = ((position >> j) & 1) != 0;
+    end
+    for (int j = 0; j < R; j++) members[j][K + j] = 1'b1;
+    for (int b = 0; b < W; b++) members[R][b] = 1'b1;
+    return members;
+  endfunction
+
+  if (SYNDROME_REG && KEPT_TREE) begin : g_kept
+    // Every syndrome bit and the overall parity are built as trees of
+    // four-input XORs whose nets are kept. Synthesis otherwise shares terms
+    // between the trees and leaves six LUT levels behind an unregistered
+    // LUT RAM read, where three suffice.
+    localparam member_t MEMBERS = tree_members();
+
+    logic [R:0] tree_out;
+
+    for (genvar r = 0; r <= R; r++) begin : g_tree
+      for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+        (* keep *) logic [SPAN / (4 ** level) - 1:0] node;
+        if (level == 0) begin : g_leaves
+          assign node = SPAN'(code) & MEMBERS[r];
+        end else begin : g_xor
+          for (genvar g = 0; g < SPAN / (4 ** level); g++) begin : g_group
+            assign node[g] = ^g_level[level - 1].node[4 * g +: 4];
+          end
+        end
+      end
+      assign tree_out[r] = g_level[LEVELS].node[0];
+    end
+
+    always_ff @(posedge clk) begin
+      stored_data   <= code[K-1:0];
+      stored_checks <= code[K+C-1:K];
+      syndrome      <= tree_out[R-1:0];
+    end
+
+    // With LATE_PARITY the overall parity is taken from the stored word in
+    // the next cycle, because its tree behind an unregistered read is the
+    // deepest of all. The fast data below does not need it.
+    if (LATE_PARITY) begin : g_late
+      assign overall = ^{stored_checks, stored_data};
+
+      logic unused_tree;
+      assign unused_tree = tree_out[R];
+    end else begin : g_early
+      always_ff @(posedge clk) overall <= tree_out[R];
+    end
+
+    logic unused_recoded;
+    assign unused_recoded = ^recoded[K+R-1:K];
+  end else if (SYNDROME_REG) begin : g_split
     // The syndrome and overall parity are registered with the stored word.
     always_ff @(posedge clk) begin
       stored_data   <= code[K-1:0];
@@ -57,6 +125,35 @@ module lookup_check #(
     .corrected     (corrected_out),
     .uncorrectable (uncorrectable_out)
   );
+
+  // The fast data flips the bit that the syndrome names without asking the
+  // overall parity. It differs from the exact data only when the parity
+  // shows a double error, and then the word is flagged uncorrectable and a
+  // lookup discards what it compared.
+  if (LATE_PARITY) begin : g_fast
+    logic [K-1:0] fast_pattern;
+    logic         fast_corrected;
+    logic         fast_uncorrectable;
+
+    secded_correct #(.K(K), .C(C)) u_fast (
+      .syndrome      (syndrome),
+      .overall       (1'b1),
+      .error_pattern (fast_pattern),
+      .corrected     (fast_corrected),
+      .uncorrectable (fast_uncorrectable)
+    );
+
+    logic unused_fast;
+    assign unused_fast = fast_corrected ^ fast_uncorrectable;
+
+    if (DATA_REG) begin : g_reg
+      always_ff @(posedge clk) fast_data <= stored_data ^ fast_pattern;
+    end else begin : g_comb
+      assign fast_data = stored_data ^ fast_pattern;
+    end
+  end else begin : g_exact
+    assign fast_data = data;
+  end
 
   // A single error in a check bit has a power of two as its syndrome, and
   // one in the parity bit a zero syndrome. The corrected check bits let a

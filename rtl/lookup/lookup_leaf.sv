@@ -46,48 +46,36 @@ module lookup_leaf #(
   localparam int RA_W         = ADDR_W + 1;
   localparam bit SPLIT        = KEY_W > 64;
   localparam int HALF         = KEY_W / 2;
-  localparam int READ_DELAY   = 5;
+  localparam int READ_DELAY   = 6;
   localparam int WORDS        = (WIDTH + 31) / 32;
   localparam int PAD          = 32 * WORDS - WIDTH;
 
-  typedef enum logic [2:0] {IDLE, READ, WAIT, FILL, ENCODE_HIGH, ENCODE_LOW, WRITE, DRAIN} maint_state_t;
-
-  maint_state_t          state;
   logic                  op_host;
-  logic                  host_pending;
-  logic                  host_is_write;
-  logic                  scrub_pending;
-  logic [ADDR_W-1:0]     maint_word;
-  logic                  maint_row;
   logic [RA_W-1:0]       maint_address;
-  logic [RA_W-1:0]       scrub_address;
-  logic [READ_DELAY-1:0] issued;
   logic                  port_free;
-  logic                  read_go;
-  logic                  write_go;
   logic                  maint_read;
   logic                  maint_write;
   logic                  pair_write;
   logic                  captured;
+  logic                  filled;
+  logic                  encode_row_high;
+  logic                  encode_row_low;
   logic                  row_corrected;
   logic                  row_uncorrectable;
 
   logic [RA_W-1:0]       port_address;
   logic [RA_W-1:0]       lookup_row;
   logic [CODE_W-1:0]     read_code;
+  logic [CODE_W-1:0]     row_code;
   logic                  write_enable;
   logic [RA_W-1:0]       write_address;
   logic [CODE_W-1:0]     write_code;
   logic [CODE_W-1:0]     pair_code;
 
-  logic                  start_local;
-  logic                  write_local;
-  logic [ADDR_W-1:0]     index_local;
   logic                  stream_take;
   logic                  stream_last;
   logic [31:0]           stream_word;
   logic [32*WORDS-1:0]   buffer;
-  logic                  encode_high;
   logic [ROW_W-1:0]      encode_source;
   logic [GROUPS-1:0][CHECK_W-1:0] encoded_checks;
   logic [GROUPS-1:0][CHECK_W-1:0] low_checks;
@@ -99,16 +87,11 @@ module lookup_leaf #(
   logic [GROUPS-1:0][CHECK_W-1:0] group_checks;
 
   // ---------------------------------------------------------------------------
-  // Window inputs
+  // Window stream
   // ---------------------------------------------------------------------------
-  // The command and the stream are registered here, beside the blocks, so
-  // that no window flip-flop drives the leaf's logic directly.
+  // The stream is registered here, beside the blocks, so that no window
+  // flip-flop drives the leaf's logic directly.
   always_ff @(posedge clk) begin
-    start_local <= host_start && !rst;
-    if (host_start) begin
-      write_local <= host_write;
-      index_local <= host_index;
-    end
     stream_take <= stream_valid && stream_index < 6'(WORDS) && !rst;
     stream_last <= stream_valid && stream_index == 6'(WORDS - 1) && !rst;
     stream_word <= stream_data;
@@ -121,30 +104,23 @@ module lookup_leaf #(
   // lookup holds the port for the cycle after lookup_next as well. A host
   // write changes both rows in one cycle, row 1 through the read port, so
   // that no lookup sees half a word.
-  logic [6:0] reading;
+  logic [7:0] reading;
 
   always_ff @(posedge clk) begin
     if (rst) reading <= '0;
-    else     reading <= {reading[5:0], lookup_next};
+    else     reading <= {reading[6:0], lookup_next};
   end
 
-  assign maint_address = {maint_word, maint_row};
   assign lookup_row    = {lookup_address, reading[1]};
   assign port_free     = !lookup_next && !reading[0];
 
   // ---------------------------------------------------------------------------
   // Storage
   // ---------------------------------------------------------------------------
-  // Maintenance claims the port in a cycle that lookup_next has shown free.
   // The address is registered once more at the RAM so that its fan-out to
   // every block column starts from a flip-flop, and a write reaches the
   // block a cycle later still, when the read port holds no lookup address.
-  assign read_go  = (state == READ)  && port_free;
-  assign write_go = (state == WRITE) && port_free;
-
   always_ff @(posedge clk) begin
-    maint_read    <= read_go && !rst;
-    maint_write   <= write_go && !rst;
     write_enable  <= maint_write && !rst;
     pair_write    <= maint_write && op_host && !rst;
     write_address <= maint_address;
@@ -172,6 +148,11 @@ module lookup_leaf #(
     .read_port_data  (pair_code)
   );
 
+  // The row is registered again beside the blocks, so that each block's
+  // outputs reach flip-flops of their own column before a check group
+  // gathers bits from several columns.
+  always_ff @(posedge clk) row_code <= read_code;
+
   // ---------------------------------------------------------------------------
   // Check groups
   // ---------------------------------------------------------------------------
@@ -179,7 +160,6 @@ module lookup_leaf #(
   // of the far end of a row leaves no time for the whole decode in one cycle.
   // The decoders also return the corrected check bits for a scrub write-back,
   // so the encoders serve host writes only.
-  assign encode_source = encode_high ? buffer[ROW_W +: ROW_W] : buffer[ROW_W-1:0];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [GROUP_CODE_W-1:0] encoded;
@@ -197,8 +177,9 @@ module lookup_leaf #(
 
     lookup_check #(.K(GROUP_W), .SYNDROME_REG(1), .DATA_REG(1)) u_dec (
       .clk           (clk),
-      .code          (read_code[GROUP_CODE_W*g +: GROUP_CODE_W]),
+      .code          (row_code[GROUP_CODE_W*g +: GROUP_CODE_W]),
       .data          (decoded[GROUP_W*g +: GROUP_W]),
+      .fast_data     (),
       .checks        (group_checks[g]),
       .corrected     (group_corrected[g]),
       .uncorrectable (group_uncorrectable[g])
@@ -209,28 +190,26 @@ module lookup_leaf #(
   // Entry compares
   // ---------------------------------------------------------------------------
   // The key is held from the cycle before the first row is decoded, and
-  // row r is decoded in cycle 6 + r after lookup_next.
+  // row r is decoded in cycle 7 + r after lookup_next.
   logic [KEY_W-1:0] key_hold;
 
   always_ff @(posedge clk) begin
-    if (reading[4]) key_hold <= lookup_key;
+    if (reading[5]) key_hold <= lookup_key;
   end
 
   if (SPLIT) begin : g_split
-    // 128-bit keys are compared in two halves, and the halves are combined
-    // at the output, after the last row.
-    logic [7:0]  upper_greater;
-    logic [7:0]  upper_equal;
-    logic [7:0]  lower_ge;
+    // 128-bit keys are compared in two 64-bit halves, which are combined by
+    // one LUT behind the compares, so the route select after the last row
+    // starts from registered compare bits.
     logic [1:0]  row_error;
 
     always_ff @(posedge clk) begin
       for (int r = 0; r < 2; r++) begin
-        if (reading[5 + r]) begin
+        if (reading[6 + r]) begin
           for (int i = 0; i < 4; i++) begin
-            upper_greater[4*r + i] <= key_hold[KEY_W-1:HALF] > decoded[ENTRY_W*i + HALF +: HALF];
-            upper_equal[4*r + i]   <= key_hold[KEY_W-1:HALF] == decoded[ENTRY_W*i + HALF +: HALF];
-            lower_ge[4*r + i]      <= key_hold[HALF-1:0] >= decoded[ENTRY_W*i +: HALF];
+            lookup_ge[4*r + i] <= key_hold[KEY_W-1:HALF] > decoded[ENTRY_W*i + HALF +: HALF]
+                                  || (key_hold[KEY_W-1:HALF] == decoded[ENTRY_W*i + HALF +: HALF]
+                                      && key_hold[HALF-1:0] >= decoded[ENTRY_W*i +: HALF]);
             lookup_result[4*r + i] <= decoded[ENTRY_W*i + KEY_W +: 13];
           end
           row_error[r] <= |group_uncorrectable;
@@ -238,7 +217,6 @@ module lookup_leaf #(
       end
     end
 
-    assign lookup_ge    = upper_greater | (upper_equal & lower_ge);
     assign lookup_error = |row_error;
 
   end else begin : g_single
@@ -246,7 +224,7 @@ module lookup_leaf #(
 
     always_ff @(posedge clk) begin
       for (int r = 0; r < 2; r++) begin
-        if (reading[5 + r]) begin
+        if (reading[6 + r]) begin
           for (int i = 0; i < 4; i++) begin
             lookup_ge[4*r + i]     <= key_hold >= decoded[ENTRY_W*i +: KEY_W];
             lookup_result[4*r + i] <= decoded[ENTRY_W*i + KEY_W +: 13];
@@ -263,101 +241,65 @@ module lookup_leaf #(
   // Host access and scrub
   // ---------------------------------------------------------------------------
   // The word buffer belongs to the host from the start of a host operation
-  // to the end of its stream, and to the scrub otherwise. A host write waits
-  // in FILL for the window's stream, and a host read stays in DRAIN until
-  // its last word has left, so a scrub never meets a stream.
-  assign captured          = (state == WAIT) && issued[READ_DELAY-1];
+  // to the end of its stream, and to the scrub otherwise, so a scrub never
+  // meets a stream.
   assign row_uncorrectable = |group_uncorrectable;
   assign row_corrected     = |group_corrected && !row_uncorrectable;
 
+  lookup_maint #(
+    .DEPTH      (2 * DEPTH),
+    .INDEX_W    (ADDR_W),
+    .ROWS       (2),
+    .READ_DELAY (READ_DELAY),
+    .WRITE_REG  (1)
+  ) u_maint (
+    .clk                (clk),
+    .rst                (rst),
+    .host_start         (host_start),
+    .host_write         (host_write),
+    .host_index         (host_index),
+    .scrub_tick         (scrub_tick),
+    .port_free          (port_free),
+    .stream_last        (stream_last),
+    .corrected          (row_corrected),
+    .uncorrectable      (row_uncorrectable),
+    .counter_clear      (counter_clear),
+    .read_go            (),
+    .maint_read         (maint_read),
+    .maint_write        (maint_write),
+    .maint_address      (maint_address),
+    .op_host            (op_host),
+    .captured           (captured),
+    .writing            (),
+    .filled             (filled),
+    .encode_high        (encode_row_high),
+    .encode_low         (encode_row_low),
+    .host_done          (host_done),
+    .host_corrected     (host_corrected),
+    .host_uncorrectable (host_uncorrectable),
+    .counters           (counters)
+  );
+
+  // Check bits of a host write, row 1 first, or of a corrected scrub row.
+  // The encoders read a register, loaded with row 1 as the last stream word
+  // enters the buffer and with row 0 a cycle later, so no select lies
+  // between the buffer and the encoders.
+  logic [32*WORDS-1:0] buffer_filled;
+
+  assign buffer_filled = {stream_word, buffer[32*WORDS-1:32]};
+
+  logic unused_filled;
+  assign unused_filled = ^{buffer_filled[32*WORDS-1:2*ROW_W], buffer_filled[ROW_W-1:0]};
+
   always_ff @(posedge clk) begin
-    if (rst) issued <= '0;
-    else     issued <= {issued[READ_DELAY-2:0], maint_read};
+    if (filled)               encode_source <= buffer_filled[ROW_W +: ROW_W];
+    else if (encode_row_high) encode_source <= buffer[ROW_W-1:0];
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      state         <= IDLE;
-      op_host       <= 1'b0;
-      host_pending  <= 1'b0;
-      host_is_write <= 1'b0;
-      scrub_pending <= 1'b0;
-      scrub_address <= '0;
-      maint_row     <= 1'b0;
-    end else begin
-      if (start_local) begin
-        host_pending  <= 1'b1;
-        host_is_write <= write_local;
-      end
-      if (scrub_tick) scrub_pending <= 1'b1;
-
-      case (state)
-        IDLE: begin
-          if (host_pending) begin
-            host_pending <= 1'b0;
-            op_host      <= 1'b1;
-            maint_word   <= index_local;
-            maint_row    <= 1'b0;
-            state        <= host_is_write ? FILL : READ;
-          end else if (scrub_pending) begin
-            scrub_pending <= 1'b0;
-            op_host       <= 1'b0;
-            maint_word    <= scrub_address[RA_W-1:1];
-            maint_row     <= scrub_address[0];
-            state         <= READ;
-          end
-        end
-
-        READ: if (read_go) state <= WAIT;
-
-        WAIT: if (captured) begin
-          if (op_host) begin
-            maint_row <= 1'b1;
-            state     <= maint_row ? DRAIN : READ;
-          end else if (row_corrected) begin
-            state <= WRITE;
-          end else begin
-            scrub_address <= (scrub_address == RA_W'(2 * DEPTH - 1)) ? '0 : scrub_address + 1'b1;
-            state         <= IDLE;
-          end
-        end
-
-        FILL: if (stream_last) state <= ENCODE_HIGH;
-
-        ENCODE_HIGH: state <= ENCODE_LOW;
-
-        ENCODE_LOW: state <= WRITE;
-
-        WRITE: if (write_go) begin
-          if (!op_host) scrub_address <= (scrub_address == RA_W'(2 * DEPTH - 1)) ? '0 : scrub_address + 1'b1;
-          state <= IDLE;
-        end
-
-        DRAIN: if (stream_last) state <= IDLE;
-
-        default: state <= IDLE;
-      endcase
-    end
-  end
-
-  // check bits of a host write, row 1 first, or of a corrected scrub row
-  always_ff @(posedge clk) begin
-    encode_high <= state == FILL && stream_last;
-    if (state == ENCODE_HIGH)           high_checks <= encoded_checks;
-    if (state == ENCODE_LOW)            low_checks  <= encoded_checks;
-    else if (captured && !op_host)      low_checks  <= group_checks;
-  end
-
-  // The done flag marks the buffer ready for a write stream, the last row of
-  // a read in the buffer, or the write of both rows.
-  always_ff @(posedge clk) begin
-    host_done <= ((state == IDLE && host_pending && host_is_write)
-                  || (captured && op_host && maint_row)
-                  || (maint_write && op_host)) && !rst;
-    if (captured && op_host) begin
-      host_corrected     <= (maint_row && host_corrected) || row_corrected;
-      host_uncorrectable <= (maint_row && host_uncorrectable) || row_uncorrectable;
-    end
+    if (encode_row_high)           high_checks <= encoded_checks;
+    if (encode_row_low)            low_checks  <= encoded_checks;
+    else if (captured && !op_host) low_checks  <= group_checks;
   end
 
   // ---------------------------------------------------------------------------
@@ -372,36 +314,10 @@ module lookup_leaf #(
     if (stream_take) begin
       buffer <= {stream_word, buffer[32*WORDS-1:32]};
     end else if (captured) begin
-      if (op_host && maint_row) buffer[32*WORDS-1:ROW_W] <= {PAD'(0), decoded};
-      else                      buffer[ROW_W-1:0]        <= decoded;
+      if (op_host && maint_address[0]) buffer[32*WORDS-1:ROW_W] <= {PAD'(0), decoded};
+      else                              buffer[ROW_W-1:0]        <= decoded;
     end
     stream_return <= stream_take ? buffer[31:0] : '0;
   end
-
-  // ---------------------------------------------------------------------------
-  // Error counters
-  // ---------------------------------------------------------------------------
-  logic        count_corrected;
-  logic        count_uncorrectable;
-  logic [15:0] corrected_count;
-  logic [15:0] uncorrectable_count;
-
-  assign count_corrected     = captured && !op_host && row_corrected;
-  assign count_uncorrectable = captured && !op_host && row_uncorrectable;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      corrected_count     <= '0;
-      uncorrectable_count <= '0;
-    end else if (counter_clear) begin
-      corrected_count     <= 16'(count_corrected);
-      uncorrectable_count <= 16'(count_uncorrectable);
-    end else begin
-      if (count_corrected && corrected_count != '1)         corrected_count     <= corrected_count + 1'b1;
-      if (count_uncorrectable && uncorrectable_count != '1) uncorrectable_count <= uncorrectable_count + 1'b1;
-    end
-  end
-
-  assign counters = {uncorrectable_count, corrected_count};
 
 endmodule

@@ -10,6 +10,9 @@ module lookup_table #(
   parameter int BANKS       = 1,
   parameter bit RAW_REG     = 1,
   parameter bit ASYNC_READ  = 0,
+  parameter bit EARLY       = 0,
+  parameter bit KEPT_TREE   = 0,
+  parameter bit LATE_PARITY = 0,
   parameter int ADDR_W      = $clog2(DEPTH),
   parameter int CODE_W      = WIDTH + router_pkg::secded_checks(WIDTH)
 ) (
@@ -46,52 +49,41 @@ module lookup_table #(
   localparam int READ_DELAY   = (ASYNC_READ ? 0 : 1) + (RAW_REG ? 1 : 0) + SYNDROME_REG + DATA_REG
                                 + (BANKS > 1 ? 1 : 0);
   localparam int PORTS      = (SECOND_PORT != 0) ? 2 : 1;
+  localparam int MAINT_DELAY = READ_DELAY + (LATE_PARITY ? 1 : 0);
 
-  typedef enum logic [1:0] {IDLE, READ, WAIT, WRITE} maint_state_t;
-
-  maint_state_t       state;
   logic               op_host;
-  logic               host_pending;
-  logic               host_is_write;
-  logic               scrub_pending;
   logic [ADDR_W-1:0]  maint_address;
-  logic [ADDR_W-1:0]  scrub_address;
-  logic [READ_DELAY-1:0] issued;
   logic               read_go;
-  logic               write_go;
   logic               maint_read;
   logic               maint_write;
   logic [ADDR_W-1:0]  write_address;
   logic               captured;
+  logic               writing;
   logic               decoded_corrected;
+  logic               decoded_uncorrectable;
+  logic [WIDTH-1:0]   decoded_data;
   logic [CODE_W-WIDTH-1:0] decoded_checks;
-  logic [15:0]        corrected_count;
-  logic [15:0]        uncorrectable_count;
-  logic               count_corrected;
-  logic               count_uncorrectable;
+  logic               maint_corrected;
+  logic               maint_uncorrectable;
+  logic [WIDTH-1:0]   maint_data;
+  logic [CODE_W-WIDTH-1:0] maint_checks;
 
   logic [CODE_W-1:0]  write_code;
   logic [ADDR_W-1:0]  read_address [PORTS];
   logic [CODE_W-1:0]  read_code    [PORTS];
   logic [CODE_W-1:0]  raw;
 
-  logic               start_local;
-  logic               write_local;
-  logic [ADDR_W-1:0]  index_local;
   logic [WIDTH-1:0]   data_local;
   logic [CODE_W-WIDTH-1:0] checks_local;
 
   // ---------------------------------------------------------------------------
-  // Window inputs
+  // Window data
   // ---------------------------------------------------------------------------
-  // The window's command, index and data are registered here, at each
-  // store, so that no window flip-flop drives every store. The load enable
-  // keeps stores of the same width from being merged into one register.
+  // The window's data and check bits are registered here, at each store,
+  // with the command as load enable, which keeps stores of the same width
+  // from being merged into one register.
   always_ff @(posedge clk) begin
-    start_local <= host_start && !rst;
     if (host_start) begin
-      write_local  <= host_write;
-      index_local  <= host_index;
       data_local   <= host_data;
       checks_local <= host_checks;
     end
@@ -100,24 +92,33 @@ module lookup_table #(
   // ---------------------------------------------------------------------------
   // Storage
   // ---------------------------------------------------------------------------
-  // Maintenance takes the port one cycle after deciding, in a cycle that
-  // lookup_next has shown free, so the block's address select, write enable
-  // and write data all come straight from registers.
-  assign read_go  = (state == READ)  && !lookup_next;
-  assign write_go = (state == WRITE) && !lookup_next;
-
   // A host write takes the window data with check bits encoded once for
   // every store of its width. A read takes the corrected word, check bits
   // included, so a scrub writes it back without encoding it again.
   always_ff @(posedge clk) begin
-    maint_read    <= read_go && !rst;
-    maint_write   <= write_go && !rst;
     write_address <= maint_address;
-    if (state == WRITE && op_host) write_code <= {checks_local, data_local};
-    else if (captured)             write_code <= {decoded_checks, lookup_data};
+    if (writing && op_host) write_code <= {checks_local, data_local};
+    else if (captured)      write_code <= {maint_checks, maint_data};
   end
 
-  assign read_address[0] = maint_read ? maint_address : lookup_address;
+  // With EARLY the caller gives the address with lookup_next, a cycle
+  // ahead, and the port address is registered here, so a LUT RAM read
+  // fans out from one flip-flop per bit.
+  if (EARLY) begin : g_early
+    logic [ADDR_W-1:0] address_early;
+
+    always_ff @(posedge clk) address_early <= read_go ? maint_address : lookup_address;
+
+    assign read_address[0] = address_early;
+
+    logic unused;
+    assign unused = maint_read;
+  end else begin : g_late
+    assign read_address[0] = maint_read ? maint_address : lookup_address;
+
+    logic unused;
+    assign unused = read_go;
+  end
 
   lookup_ram #(
     .DEPTH      (DEPTH),
@@ -141,14 +142,42 @@ module lookup_table #(
     assign raw = read_code[0];
   end
 
-  lookup_check #(.K(WIDTH), .SYNDROME_REG(SYNDROME_REG), .DATA_REG(DATA_REG)) u_dec (
+  // The walk takes the fast data of the decoder, and maintenance the exact
+  // word, which differ only in a word that is flagged uncorrectable.
+  lookup_check #(
+    .K            (WIDTH),
+    .SYNDROME_REG (SYNDROME_REG),
+    .DATA_REG     (DATA_REG),
+    .KEPT_TREE    (KEPT_TREE),
+    .LATE_PARITY  (LATE_PARITY)
+  ) u_dec (
     .clk           (clk),
     .code          (raw),
-    .data          (lookup_data),
+    .data          (decoded_data),
+    .fast_data     (lookup_data),
     .checks        (decoded_checks),
     .corrected     (decoded_corrected),
-    .uncorrectable (lookup_error)
+    .uncorrectable (decoded_uncorrectable)
   );
+
+  assign lookup_error = decoded_uncorrectable;
+
+  // With LATE_PARITY the exact word and its flags are registered once more
+  // for maintenance, which waits a cycle longer, because the parity behind
+  // them is formed in the compare cycle of the walk.
+  if (LATE_PARITY) begin : g_maint_reg
+    always_ff @(posedge clk) begin
+      maint_data          <= decoded_data;
+      maint_checks        <= decoded_checks;
+      maint_corrected     <= decoded_corrected;
+      maint_uncorrectable <= decoded_uncorrectable;
+    end
+  end else begin : g_maint_direct
+    assign maint_data          = decoded_data;
+    assign maint_checks        = decoded_checks;
+    assign maint_corrected     = decoded_corrected;
+    assign maint_uncorrectable = decoded_uncorrectable;
+  end
 
   // ---------------------------------------------------------------------------
   // Second read port
@@ -178,10 +207,19 @@ module lookup_table #(
       end
     end
 
-    lookup_check #(.K(WIDTH), .SYNDROME_REG(SYNDROME_REG), .DATA_REG(DATA_REG)) u_dec_second (
+    logic [WIDTH-1:0] second_exact;
+
+    lookup_check #(
+      .K            (WIDTH),
+      .SYNDROME_REG (SYNDROME_REG),
+      .DATA_REG     (DATA_REG),
+      .KEPT_TREE    (KEPT_TREE),
+      .LATE_PARITY  (LATE_PARITY)
+    ) u_dec_second (
       .clk           (clk),
       .code          (second_raw),
-      .data          (second_data),
+      .data          (second_exact),
+      .fast_data     (second_data),
       .checks        (second_checks),
       .corrected     (second_corrected),
       .uncorrectable (second_error)
@@ -194,98 +232,36 @@ module lookup_table #(
   // ---------------------------------------------------------------------------
   // Host access and scrub
   // ---------------------------------------------------------------------------
-  assign captured = (state == WAIT) && issued[READ_DELAY-1];
-
-  always_ff @(posedge clk) begin
-    if (rst) issued <= '0;
-    else     issued <= READ_DELAY'({issued, maint_read});
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      state         <= IDLE;
-      op_host       <= 1'b0;
-      host_pending  <= 1'b0;
-      host_is_write <= 1'b0;
-      scrub_pending <= 1'b0;
-      scrub_address <= '0;
-    end else begin
-
-      if (start_local) begin
-        host_pending  <= 1'b1;
-        host_is_write <= write_local;
-      end
-      if (scrub_tick) scrub_pending <= 1'b1;
-
-      case (state)
-        IDLE: begin
-          if (host_pending) begin
-            host_pending  <= 1'b0;
-            op_host       <= 1'b1;
-            maint_address <= index_local;
-            state         <= host_is_write ? WRITE : READ;
-          end else if (scrub_pending) begin
-            scrub_pending <= 1'b0;
-            op_host       <= 1'b0;
-            maint_address <= scrub_address;
-            state         <= READ;
-          end
-        end
-
-        READ: if (read_go) state <= WAIT;
-
-        WAIT: if (captured) begin
-          if (op_host) begin
-            state <= IDLE;
-          end else if (decoded_corrected) begin
-            state <= WRITE;
-          end else begin
-            scrub_address <= (scrub_address == ADDR_W'(DEPTH - 1)) ? '0 : scrub_address + 1'b1;
-            state         <= IDLE;
-          end
-        end
-
-        WRITE: if (write_go) begin
-          if (!op_host) scrub_address <= (scrub_address == ADDR_W'(DEPTH - 1)) ? '0 : scrub_address + 1'b1;
-          state <= IDLE;
-        end
-
-        default: state <= IDLE;
-      endcase
-    end
-  end
-
   // A host read leaves its word in write_code, which holds it until the
   // next maintenance operation, so the window can take it a cycle later.
-  always_ff @(posedge clk) begin
-    host_done <= ((captured && op_host) || (write_go && op_host)) && !rst;
-    if (captured && op_host) begin
-      host_corrected     <= decoded_corrected;
-      host_uncorrectable <= lookup_error;
-    end
-  end
+  lookup_maint #(.DEPTH(DEPTH), .INDEX_W(ADDR_W), .READ_DELAY(MAINT_DELAY)) u_maint (
+    .clk                (clk),
+    .rst                (rst),
+    .host_start         (host_start),
+    .host_write         (host_write),
+    .host_index         (host_index),
+    .scrub_tick         (scrub_tick),
+    .port_free          (!lookup_next),
+    .stream_last        (1'b0),
+    .corrected          (maint_corrected),
+    .uncorrectable      (maint_uncorrectable),
+    .counter_clear      (counter_clear),
+    .read_go            (read_go),
+    .maint_read         (maint_read),
+    .maint_write        (maint_write),
+    .maint_address      (maint_address),
+    .op_host            (op_host),
+    .captured           (captured),
+    .writing            (writing),
+    .filled             (),
+    .encode_high        (),
+    .encode_low         (),
+    .host_done          (host_done),
+    .host_corrected     (host_corrected),
+    .host_uncorrectable (host_uncorrectable),
+    .counters           (counters)
+  );
 
   assign host_read_data = write_code[WIDTH-1:0];
-
-  // ---------------------------------------------------------------------------
-  // Error counters
-  // ---------------------------------------------------------------------------
-  assign count_corrected     = captured && !op_host && decoded_corrected;
-  assign count_uncorrectable = captured && !op_host && lookup_error;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      corrected_count     <= '0;
-      uncorrectable_count <= '0;
-    end else if (counter_clear) begin
-      corrected_count     <= 16'(count_corrected);
-      uncorrectable_count <= 16'(count_uncorrectable);
-    end else begin
-      if (count_corrected && corrected_count != '1)         corrected_count     <= corrected_count + 1'b1;
-      if (count_uncorrectable && uncorrectable_count != '1) uncorrectable_count <= uncorrectable_count + 1'b1;
-    end
-  end
-
-  assign counters = {uncorrectable_count, corrected_count};
 
 endmodule

@@ -77,12 +77,12 @@ module policer #(
   // Packets, host accesses and scrub steps each start on a phase-0 cycle, so
   // any two operations are at least four cycles apart and the update loop
   // below closes in exactly four.
-  logic [1:0]  phase;
   logic        entry_valid;
   pol_req_t    entry;
   logic [1:0]  entry_wait;
   logic        launch;
   op_t         op [0:LAST];
+  pol_res_t    response;
 
   logic        host_pending;
   logic        host_write;
@@ -93,29 +93,24 @@ module policer #(
   logic [INDEX_W-1:0] scrub_state_index;
   logic [7:0]  scrub_config_index;
 
-  assign launch = phase == 2'd0;
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      phase       <= '0;
-      entry_valid <= 1'b0;
-      entry_wait  <= '0;
-    end else begin
-      phase <= phase + 1'b1;
-      if (pol_req_valid) begin
-        entry_valid <= 1'b1;
-        entry_wait  <= '0;
-      end else if (launch) begin
-        entry_valid <= 1'b0;
-      end else if (entry_valid) begin
-        entry_wait <= entry_wait + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (pol_req_valid) entry <= pol_req;
-  end
+  // The response leaves PL_LATENCY cycles after its request, once the
+  // launch cell has given back the cycles the request waited.
+  lookup_launch #(.REQUEST_W($bits(pol_req_t)), .RESPONSE_W($bits(pol_res_t))) u_launch (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .request_valid  (pol_req_valid),
+    .request        (pol_req),
+    .phase          (),
+    .frame_start    (launch),
+    .entry_valid    (entry_valid),
+    .entry          (entry),
+    .entry_wait     (entry_wait),
+    .result_valid   (op[RESULT_AT].valid && op[RESULT_AT].kind == OP_PACKET),
+    .result_wait    (op[RESULT_AT].wait_cycles),
+    .result         (response),
+    .response_valid (pol_res_valid),
+    .response       (pol_res)
+  );
 
   always_comb begin
     op[0] = '0;
@@ -701,32 +696,10 @@ module policer #(
   end
 
   // ===========================================================================
-  // Response realignment
+  // Response
   // ===========================================================================
-  logic       out_valid [4];
-  pol_res_t   out_result [4];
-  logic [1:0] out_slot;
-  pol_res_t   response;
-
-  assign out_slot         = 2'd3 - op[RESULT_AT].wait_cycles;
   assign response.color   = color_11;
   assign response.ecc_err = error_11;
-
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < 4; i++) begin
-      out_valid[i]  <= (i < 3) ? out_valid[i + 1]  : 1'b0;
-      out_result[i] <= (i < 3) ? out_result[i + 1] : '0;
-      if (op[RESULT_AT].valid && op[RESULT_AT].kind == OP_PACKET && out_slot == 2'(i)) begin
-        out_valid[i]  <= 1'b1;
-        out_result[i] <= response;
-      end
-    end
-    if (core_rst)
-      for (int i = 0; i < 4; i++) out_valid[i] <= 1'b0;
-  end
-
-  assign pol_res_valid = out_valid[0];
-  assign pol_res       = out_result[0];
 
   // ===========================================================================
   // Registers
