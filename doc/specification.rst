@@ -1078,23 +1078,37 @@ Head read and write of dequeue            3 in 4 each      75.0 M/s        387 %
 
 A record of fewer than 576 bytes frees at most one page, so the dequeue row
 assumes a page free with every record. Longer records free more pages but
-come at a lower rate. One dequeue engine serves the
-four downlink ports in turn and keeps each port's progress in registers or
-small RAMs indexed by port. A record passes through the engine's slots about
-three times (tail read, dequeue done, head write), spread over one SRAM round
-trip, so the engine overlaps the records of different ports to reach 6.5
-cycles per record.
+come at a lower rate.
+
+One dequeue engine serves the four downlink ports and keeps each port's
+progress in registers indexed by port. It works on one port per cycle in a
+fixed turn of four, so port *p* takes one step in each cycle 4\ *k* + *p* + 3,
+and the records of the four ports overlap. Each port has 25 M steps per
+second, and a chained record needs three to five (chain, dequeue done with
+the body read, result, and a further read or the tail word), so the steps
+alone allow at least 5 M records per second per port against the 3.85 M of
+26-byte packets. A record's time is set by its
+SRAM round trip (section 8.8) and by the wait of each step for its turn. The
+engine's operations on one queue come from one port, at most one per turn
+and two per record, and the state pipeline's interlock, which keeps two
+operations on one queue four cycles apart, holds them in the engine's
+request queue. The engine is served ahead of admission, and neither can hold
+the other off for longer than a few cycles.
 
 8.8 Read Credit and Chain Bound
 -------------------------------
 
 The engine issues an SRAM read only when it holds room for all of its words
 both in the read-data FIFO and in the destination port's output buffer, and
-counts both as credit. The read-data FIFO therefore cannot overflow, and a
-port that is full or stalled never holds words at the head of the shared
-read path. Words that return for a port that has gone down are discarded.
-The record's last bytes come from the on-chip tail word when the head
-reaches it.
+counts both as credit. Each port's output buffer holds 16 SRAM words, and a
+read is charged to the port from the cycle it enters the engine's command
+register until its words are in the buffer. At most 64 words are then owed,
+against the 128 words of the read-data FIFO, which the queue manager empties
+at one word per cycle and never holds back. The read-data FIFO therefore
+cannot overflow, and a port that is full or stalled never holds words at the
+head of the shared read path. Words that return for a port that has gone down
+are discarded. The record's last bytes come from the on-chip tail word when
+the head reaches it.
 
 A record's length is known only from its descriptor, so the reads of one
 queue form a chain, and one link of it (the round trip of a read plus the
@@ -1113,17 +1127,22 @@ Issue to input register (SRAM controller)       4 SRAM       30.0 ns
 Pad slices, both ways                           *P* SRAM     45.0 ns
 Read-data FIFO write                            1 SRAM       7.5 ns
 Read-data FIFO synchronizer and read            3 core       30.0 ns
-Read-data register and descriptor decode        2 core       20.0 ns
-Fetch plan and next command register            3 core       30.0 ns
-Total                                                        195.0 ns
+Output buffer write and window load             2 core       20.0 ns
+Wait for the port's turn                        0 to 3 core  0 to 30 ns
+Descriptor check and fetch plan (D0 to E3)      5 core       50.0 ns
+Total                                                        215.0 to
+                                                             245.0 ns
 ==============================================  ===========  =========
 
 A read that finds a write burst of *B* words queued ahead waits *B* + 1
 ``sram_clk`` cycles, the last for the turnaround. With at most one write
-burst ahead of any read, the link is 150 + 7.5 (*P* + *B* + 1) ns, which
-must not exceed 257 ns. For *P* = 6 this gives *B* ≤ 7, and the write
-burst length is capped at 6 words, which leaves 9.5 ns. With *P* = 4 the
-same cap leaves 24.5 ns. Records of up to 54 bytes are written in one burst
+burst ahead of any read, the link is 170 + 7.5 (*P* + *B* + 1) ns, or
+200 + 7.5 (*P* + *B* + 1) ns when the descriptor just misses the port's
+turn, and it must not exceed 257 ns. For *P* = 6 the first gives *B* ≤ 4,
+and the second allows no write burst ahead of the read. The write burst
+length is capped at 6 words, so the engine as built does not meet the
+bound. The four per-port readers that the engine replaced had a core part
+of 150 ns, and the cap met the bound for *P* = 6 with 9.5 ns to spare. Records of up to 54 bytes are written in one burst
 already. A 1,500-byte record now takes up to 28 write bursts instead of 3 or
 4, but every turnaround cycle also starts a read burst, and such a record is
 read in at most 12 bursts, so its worst access load is at most 69.3 %
@@ -1200,22 +1219,22 @@ this specification.
 8.10 Implementation Status
 --------------------------
 
-The queue manager as built keeps four per-port readers, so the engine of
-sections 8.7 and 8.8 is not yet met. The head and tail RAMs follow a fixed
-frame (Queue Manager chapter, section 10). Every block RAM output of the
-unit is registered before its decoder. The state pipeline keeps its
-arbitration, because it blocks an operation on a queue for three cycles
-after another one on the same queue instead of forwarding at those
-distances, and under a fixed frame a backlogged enqueue could then hold off
-a dequeue of the same queue for good. Its average update spans five stages,
-so an operation one to three cycles behind cannot take the earlier result
-as the model's does, and a frame for it must keep two operations on one
-queue four cycles apart and let enqueue and dequeue take turns when both
-wait for the same queue. The link table and the counter RAM keep their arbitration. Reads are
-issued against each reader's own 16-word buffer, which bounds the read-data
-FIFO at 64 words but is not the port credit of section 8.8. Words that return
-for a port that has gone down are dropped, and write bursts are capped at 6
-words. The Payload Router Known Issues list what is missing.
+The queue manager as built has the single dequeue engine of sections 8.7
+and 8.8, with the read credit of section 8.8 and the discard of words for a
+port that has gone down. Every block RAM output of the unit is registered
+before its decoder, and the head and tail RAMs follow a fixed frame (Queue
+Manager chapter, section 10). The state pipeline keeps its arbitration and
+its interlock of four cycles between two operations on one queue, and the
+engine's operations wait for it as section 8.7 describes. The link table and
+the counter RAM keep their arbitration. Write bursts are capped at 6 words.
+
+The following are not met. The chain bound of section 8.8 is exceeded by 10.5
+to 40.5 ns with *P* = 6 and a write burst of 6 words ahead of the read. The
+full-rate case of four ports of 26-byte transit packets (``engine_rate_26``,
+200 µs) carries 2.69 to 2.90 M packets per second per port against the 3.85 M
+offered, and the four readers before the engine carried 2.99 M in the same
+run. The unit does not reach 133.33 MHz (Queue Manager chapter, section 12).
+The Payload Router Known Issues list these.
 
 9 WRED
 ======

@@ -11,7 +11,8 @@ QM_RTL := rtl/qm/qm_ecc_ram.sv \
           rtl/qm/qm_profile_ram.sv \
           rtl/qm/qm_state.sv \
           rtl/qm/qm_packer.sv \
-          rtl/qm/qm_reader.sv \
+          rtl/qm/qm_unpack.sv \
+          rtl/qm/qm_engine.sv \
           rtl/qm/qm.sv
 
 SRAM_RTL := rtl/sram/sram_oreg.sv \

@@ -49,12 +49,12 @@
       @(posedge `TB_CORE_CLK);
 
       // last word of the latest read burst
-      if (dut.u_core.u_qm.rd_cmd_req[WATCHED_READER] && dut.u_core.u_qm.rd_cmd_gnt[WATCHED_READER])
-        last_read_end = dut.u_core.u_qm.rd_cmd_addr[WATCHED_READER]
-                      + 20'(dut.u_core.u_qm.rd_cmd_words_m1[WATCHED_READER]);
+      if (dut.u_core.u_qm.eng_cmd_gnt && dut.u_core.u_qm.eng_cmd_port == 2'(WATCHED_READER))
+        last_read_end = dut.u_core.u_qm.eng_cmd_addr
+                      + 20'(dut.u_core.u_qm.eng_cmd_words_m1);
 
       // head read returned
-      if (reading >= 0 && dut.u_core.u_qm.head_rvalid[WATCHED_READER]) begin
+      if (reading >= 0 && dut.u_core.u_qm.u_engine.head_back[WATCHED_READER]) begin
         if (written.exists(reading) && ahead[reading] && dut.u_core.u_qm.head_rdata == written[reading]) begin
           head_covered[int'(written[reading][76:73])]++;
           if (dropped[reading]) head_covered_dropped++;
@@ -63,15 +63,16 @@
         reading = -1;
       end
 
-      if (!(dut.u_core.u_qm.head_req[WATCHED_READER] && dut.u_core.u_qm.head_gnt[WATCHED_READER])) continue;
-      entry_queue = int'(dut.u_core.u_qm.head_addr[WATCHED_READER]);
-      if (!dut.u_core.u_qm.head_we[WATCHED_READER]) begin
+      if (!(dut.u_core.u_qm.head_req[0] && dut.u_core.u_qm.head_gnt[0]
+            && dut.u_core.u_qm.u_engine.head_owner == 2'(WATCHED_READER))) continue;
+      entry_queue = int'(dut.u_core.u_qm.head_addr[0]);
+      if (!dut.u_core.u_qm.head_we[0]) begin
         reading = entry_queue;
         continue;
       end
 
       // head write
-      entry = dut.u_core.u_qm.head_wdata[WATCHED_READER];
+      entry = dut.u_core.u_qm.head_wdata[0];
       page   = entry[97:84];
       word   = entry[83:77];
       offset = int'(entry[76:73]);

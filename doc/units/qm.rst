@@ -15,7 +15,7 @@ is indexed by {beam[3:0], class[2:0]}, so the access router uses 64 of the 128
 indexes and the transit router all of them. Every index owns a page from
 power-on, which keeps the chain registers valid for an empty queue.
 
-The unit is built from five blocks, listed in the following table.
+The unit is built from the blocks listed in the following table.
 
 ================  ================================================================
 Block             Function
@@ -24,8 +24,11 @@ Block             Function
                   done, page free, flush, limit writes, host reads and scrub
 ``qm_packer``     Packs admitted packets and their descriptors into the queue's
                   tail word, issues write bursts, allocates and links pages
-``qm_reader``     One per downlink port: reads the head record, checks its
-                  descriptor, unpacks it into 8-byte words, frees spent pages
+``qm_engine``     Dequeue engine shared by the four downlink ports: reads the
+                  head record, issues SRAM reads against port credit, frees
+                  spent pages, writes the new head
+``qm_unpack``     One per port inside the engine: 16-word transmit buffer,
+                  descriptor check, unpacking into 8-byte words
 ``qm_link``       Link table of 16,384 entries and the free chain
 ``qm``            Admission front end, command arbitration, read-data routing,
                   flush control, counters, registers and table window
@@ -38,9 +41,9 @@ appends the descriptor and the packet bytes to the queue's tail word, pushes
 each full 72-bit word into the write-data FIFO of ``sram_ctrl``, and queues a
 write command when a page fills, when six words of one burst are pushed or
 when the packet ends. After the last command it
-stores the new tail and pulses ``elig_valid``. A reader reads the record's
-descriptor first, sends the dequeue-done operation, then reads the rest of the
-record and writes the new head.
+stores the new tail and pulses ``elig_valid``. The dequeue engine reads the
+record's descriptor first, sends the dequeue-done operation, then reads the
+rest of the record into the port's transmit buffer and writes the new head.
 
 2 Ports
 =======
@@ -101,8 +104,9 @@ every word of a write burst before its command, so the SRAM side always finds
 the data of a write it pops. A write burst holds at most six words
 (parameter ``BURST_MAX`` of ``qm_packer``), which bounds the wait of a read
 queued behind it to seven ``sram_clk`` cycles (Payload Router Specification,
-section 8.8). Read data is never held back. A reader issues a
-read burst only when its own 16-word buffer has room for every word of it.
+section 8.8). Read data is never held back. The engine issues a read burst
+only when the destination port's 16-word transmit buffer has room for every
+word of it, counting the words already owed to the port (section 8.2).
 
 4 Records and Pages
 ===================
@@ -123,13 +127,13 @@ Pages are allocated eagerly. When the packer writes word 63 of a page it
 queues the burst, takes a page from the free chain and links it, even if the
 record ends there. The number of pages that a record of R bytes allocates is
 therefore (tail_pos + R) div 576, with tail_pos = 9 · word + fill, and the
-admission stage uses exactly this figure. A reader frees a page when it needs
-the first word of the next page, after the read of word 63 is queued.
+admission stage uses exactly this figure. The engine frees a page when a port
+needs the first word of the next page, after the read of word 63 is queued.
 
 Every SRAM word is written once, and read once unless the port moves to
 another queue after a read-ahead (section 8). A word is written when its
-ninth byte arrives. A reader takes the last bytes of a record from a copy of
-the tail word when the record ends in it, and keeps only the offset, so the
+ninth byte arrives. The engine takes the last bytes of a record from a copy
+of the tail word when the record ends in it, and keeps only the offset, so the
 word is read from the SRAM once it has been written by a later record. A word
 that holds the end of one record and the start of the next is kept as the
 head word after the first read.
@@ -216,18 +220,15 @@ cycles that 2.15 Mpps per port needs. The body of a record is fetched while
 the state pipeline checks the dequeue-done length, and the words go out
 once the result is back.
 
-The reader's fetch plan (the burst length and the choice between a burst, a
-page change, the tail word and the next state) takes two register stages.
-The first holds the byte gap to the end of what is needed and the least of
-the page, tail and buffer limits, and the second holds the burst length. A
-plan is used only after two cycles in which no input of it was written, and
-every state that writes one is counted as writing in every cycle it is
-held. Buffer space can only grow while a plan waits, so a plan may be short
-but never too long. A read burst therefore waits two cycles for its plan
-instead of one, while a return to the fetch state after the descriptor
-check, the dequeue result or a page change no longer waits. A record read
-in two bursts keeps its cycle count, and a transit record with a
-four-byte descriptor takes one cycle more.
+The engine's fetch plan (the burst length and the choice between a burst, a
+page change, the tail word and nothing) takes stages E1 and E2 of the
+port's turn (section 8.1). E1 holds the byte gap to the end of what is
+needed and the least of the page, tail and credit limits, and E2 holds the
+burst length and the choice. Only the port's own step in E3 changes the
+fields that the plan reads, so a plan is never stale when the port acts on
+it, except that credit can only have grown since E1, which makes a burst
+short but never too long. The earlier rule of two quiet cycles before a
+plan is used is therefore gone.
 
 6 Queue-State Pipeline
 ======================
@@ -277,7 +278,7 @@ RAM word are combined by an OR of one-hot selects. From ten cycles on, the
 state RAM returns the written word. One queue therefore takes an operation every fourth cycle, so an
 admission, a dequeue done and a page free of one queue need 8.4 cycles per
 48-byte packet against 12. The sources are served in this
-order: flush, readers, admission, host and init, scrub.
+order: flush, dequeue engine, admission, host and init, scrub.
 
 The distance above min_th is carried through S2a and S2b as the decayed
 average less min_th in the same 24.8 fixed point. S2b adds the weighted
@@ -287,12 +288,10 @@ exactly avg[31:8] - min_th of the specification.
 The admission request at the head of the metadata FIFO is copied into a
 register before it meets the issue interlock. The register is loaded only
 when it is empty, so one admission can issue every second cycle, against at
-most one packet every four cycles from the header pipeline. A reader sees
-its grant one cycle after its request is taken, from a register, and its
-request is masked in that cycle. The request itself comes from a register
-that is set on entry to the two request states, so the reader's state
-decode is not on the interlock path. The result of a reader's operation
-therefore returns nine cycles after the request is taken instead of six,
+most one packet every four cycles from the header pipeline. The engine's
+operation also comes from a request register, loaded in the port's turn,
+so the engine's sequence is not on the interlock path. The register is
+cleared in the cycle after the operation is taken, and the result returns
 while the body of the record is still being read.
 
 The block RAM output of the state RAM and of the link table is registered
@@ -333,19 +332,75 @@ steps happens exactly when the decision reaches the probability test, so a
 drop by an earlier rule, a host packet or an average outside the thresholds
 leaves the LFSR unchanged.
 
-8 Dequeue
-=========
+8 Dequeue Engine
+================
 
-A reader accepts a request when it is idle, reads the queue's head and tail,
-and fetches the words that hold the descriptor. Words before the tail word are
-read from the SRAM. The tail word itself is taken from the tail copy, after
-every read already issued has returned, so the word order is kept. A decoded
-descriptor gives the record length R, and the reader sends dequeue done with
-R. While the pipeline checks R against the queue's depth, the reader fetches
-the rest of the record into its 16-word buffer. A length of 0, above 1,600,
-an uncorrectable descriptor or a record longer than the depth is a
-descriptor error. Otherwise the reader streams the record to the port with
-``deq_meta`` on the first word, and writes the new head.
+8.1 Turns
+---------
+
+One engine serves the four downlink ports. Each port's progress (its phase,
+queue, fetch page and word, byte counts, tail copy and head entry) is held in
+registers indexed by port, and the engine works on one port per cycle in a
+fixed turn of four. Port *p* enters the engine's four-stage pipeline in
+cycles 4\ *k* + *p* and acts three cycles later, so its state is written
+back before its next turn reads it and no port can have two steps in flight.
+The stages are given in the following table.
+
+=====  =====================================================================
+Stage  Work
+=====  =====================================================================
+E0     Port of the turn
+E1     Byte gap to the end of what is needed, page, tail and credit limits
+E2     Burst length from a thermometer of 16 comparisons, the fetch plan
+E3     One step of the port's sequence, request registers loaded, state
+       written back
+=====  =====================================================================
+
+The RAMs, the link table, the state pipeline and the SRAM command path each
+take requests from one register of the engine. A port whose turn finds that
+register busy tries again in its next turn. Returns (head and tail entries,
+link results, operation results, SRAM words) are routed by a port tag and
+latched per port until the port's turn takes them, so the engine never
+stalls on a port that is waiting.
+
+8.2 Read Credit
+---------------
+
+Each port has a transmit buffer of 16 SRAM words in ``qm_unpack``. The
+engine issues a read burst only when the port's credit, 16 less the words in
+its buffer and the words owed to it, covers every word of the burst. Words
+owed are counted from the cycle the burst enters the command register, so a
+burst that waits behind write bursts is already charged. The four buffers
+bound the words in flight to 64, half the 128 words of the read-data FIFO of
+``sram_ctrl``, which the core side empties at one word per cycle and never
+holds back. A port that is full or stalled therefore never holds words at
+the head of the shared read path, and the FIFO cannot overflow, whatever the
+ports do. The SRAM controller keeps its assertion that the FIFO is never
+written when full.
+
+Every read command carries its port's epoch bit (section 9), and a returning
+word whose bit differs from its port's is dropped before it reaches the
+buffer.
+
+8.3 Record Sequence
+-------------------
+
+A port accepts a request when it is idle, reads the queue's head and tail
+entries, and fetches the words that hold the descriptor. Words before the
+tail word are read from the SRAM. The tail word itself is taken from the
+tail copy once every read already issued for the port has returned, so the
+word order is kept. The port's ``qm_unpack`` checks the descriptor and
+reports the record length R, and the engine sends dequeue done with R,
+normally in the same turn. While the pipeline checks R against the queue's depth, the
+engine fetches the rest of the record. A length of 0, above 1,600, an
+uncorrectable descriptor or a record longer than the depth is a descriptor
+error. Otherwise the record is streamed to the port with ``deq_meta`` on the
+first word, and the new head is written.
+
+A descriptor that ``qm_unpack`` has checked but the engine has not yet taken
+is already counted by the fetch plan of E1, because the engine applies
+exactly that change in the turn that acts on the plan. The body read then
+leaves in the same turn as the dequeue-done operation.
 
 Once the length is known, the fetch runs four bytes past the end of the
 record, so that the next record's descriptor is usually on hand. These bytes
@@ -354,45 +409,75 @@ are always in the SRAM, and the read-ahead never takes a page change or the
 tail word.
 
 A request for the queue just read is chained to the record before it. It is
-taken once the last word of that record has been loaded into the output
-register, or later while the reader is idle, provided no flush of the queue
+taken once the last bytes of that record have moved into the output
+register, or later while the port is idle, provided no flush of the queue
 has started since the head was written. The chained record starts where the
 previous one ends in the unpacking window, so the head and tail reads are
-left out. Only the tail is read again, in the background, because the new
-record may end past the reader's copy. Until that copy is back the reader
-fetches only words ahead of the old tail word, which is safe because the
-tail only moves forward. No request is chained after a record that ended in
-the tail word, for a blocked queue, or for a request held across an SRAM
-loss.
+left out. Only the tail is read again, because the new record may end past
+the copy. Until that copy is back the engine fetches only words ahead of the
+old tail word, which is safe because the tail only moves forward. No request
+is chained after a record that ended in the tail word, for a blocked queue,
+or for a request held across an SRAM loss.
 
-The head is written when a record is not followed at once by a chained
-one. It is the oldest word in the window with its offset, and a word read
-ahead past it is dropped and read again by the next record of the queue.
-The time of one backlogged record falls from about 53 to about 38 cycles,
-mostly because the descriptor no longer waits for its own SRAM read.
+The head is written when a record is not followed by a chained one. After
+the last word of a record, the engine waits up to three turns for the port's
+next request before it writes the head, because the downlink makes that
+request a few cycles after the record ends, and a request for the same
+queue then chains. A request for another queue or a flush of the queue ends
+the wait at once. The head is the oldest word in the window with its offset,
+and a word read ahead past it is dropped and read again by the next record of
+the queue.
+
+A page change reads the link table, frees the spent page on the free chain,
+sends the page-free operation and writes the head with the new page, one
+step per turn, so that a flush after a later descriptor error splices the
+chain from the right page. The spent page is freed only once the command
+register no longer holds a read of the port.
+
+8.4 Unpacking
+-------------
 
 Bytes are unpacked through a window of two SRAM words and a byte offset into
 the older one. An output word takes eight bytes at the offset, a descriptor
 takes two or four, and the older word is dropped once its ninth byte is
-used. The offset of a new record starts at the head's stored offset.
+used. The offset of a new record starts at the head's stored offset. The
+window, its shifter, the descriptor decoders and the output register are
+built once per port, because each port streams on its own ``dq`` interface.
 
-On a descriptor error the reader waits for its outstanding reads, asks for a
-flush of the queue, and after the flush sends one word with sop = eop = 1 and
-``desc_err`` = 1. The uncorrectable count of register 0x022C rises by one.
+On a descriptor error the engine waits until no word is owed to the port,
+discards the port's buffer and window, asks for a flush of the queue, and
+after the flush sends one word with sop = eop = 1 and ``desc_err`` = 1.
+Register 0x022C counts every descriptor error of every port, also when two
+ports find one in the same cycle.
+
+8.5 Operations on One Queue
+---------------------------
+
+The state pipeline keeps its issue interlock, which holds an operation on a
+queue while another one on that queue is in S1, S1d or S1a (section 6). The
+engine's operations wait in a queue of two until the interlock lets them
+in, and the fixed order of section 6 serves the engine ahead of admission,
+so a backlogged enqueue never holds off a dequeue. A queue belongs to one
+port, and the engine queues at most one operation for that port per turn of
+four cycles and at most two per record (dequeue done and page free), so an
+admission waiting for the same queue is taken within a few cycles. This
+bound follows from the design and was not measured.
 
 9 Flush and Resets
 ==================
 
 A flush empties one queue. It is requested when a port goes down (every queue
-of the port) or by a reader after a descriptor error. One reader request is
-taken into the pending set per cycle, the lowest port first, and a reader is
-released when a flush of its own queue finishes after its request was taken.
+of the port) or by the engine for a port after a descriptor error. One port's
+request is taken into the pending set per cycle, the lowest port first, and
+the port is released when a flush of its own queue finishes after its
+request was taken. The engine latches that release, because the port's turn
+may come up to three cycles later.
 The flush control takes one queue at a time:
 
 1. The queue is blocked, so new arrivals drop as DOWN.
 2. After 10 cycles, when admissions already in the pipeline have landed, the
    count of admitted packets is taken, and the flush waits until the packer
-   has finished every one of them and no reader holds the queue.
+   has finished every one of them and no port of the engine holds the queue.
 3. A flush operation in the state pipeline sets depth and tail_pos to 0 and
    owned to 1, adds owned − 1 pages to the free account and pulses
    ``obs_flush`` and ``flush_valid``.
@@ -410,24 +495,25 @@ SRAM-domain reset the free account is loaded with 16,256 before the 128
 ``obs_flush`` pulses of the re-initialization, and those flushes add
 nothing.
 
-A reader of a port that goes down stops at once and drops the reads still
+The engine stops a port that goes down at once, clears its progress and its
+requests still waiting in the request registers, and drops the reads still
 coming back. Every read command carries an epoch bit of its port, which
 turns over when the port goes down, and a returning word whose bit differs
-from its port's is dropped before it reaches the reader, so a port that is
+from its port's is dropped before it reaches the buffer, so a port that is
 up again before its old reads return never takes their words. A port that
 goes down twice within one round trip would see its epoch match again.
 
-A reader that receives a request for a blocked queue waits for the flush
+A port that receives a request for a blocked queue waits for the flush
 and answers with the ``desc_err`` word, because the queue is then empty.
 
 A request that a downlink still holds when the SRAM side comes back was
-decided before the flush of its queue, so the reader answers it with the
+decided before the flush of its queue, so the engine answers it with the
 ``desc_err`` word at once and reads nothing. Reading the emptied queue would
 find no valid descriptor and start a second flush, and the arrivals that meet
 that flush would be dropped as DOWN on a port that is up.
 
 When the SRAM side goes down (``sram_up`` = 0), or after ``core_rst``, the
-packer and the readers stop, the admission FIFOs are emptied, and
+packer and the engine stop, the admission FIFOs are emptied, and
 ``enq_ready`` stays low. When the SRAM side is back, the link table is
 rewritten (16,384 cycles), every queue is given its own page again, a flush
 operation per queue pulses ``flush_valid``, and the free account is loaded
@@ -437,7 +523,7 @@ accepted or some of its words were sent, ends with one word with sop = eop =
 1, ``desc_err`` = 1 and no data, offered after the word already held on the
 port. The downlink then aborts the frame with K_ABORT. ``dq_valid`` never
 falls without a transfer, except on a port that is itself down, whose
-downlink is in reset. The reader takes no new request before that word is
+downlink is in reset. The port takes no new request before that word is
 taken.
 
 10 Meetings on One Queue or Word
@@ -449,23 +535,23 @@ only in its own cycles and never waits on another client's request. Every
 block RAM output is registered before its decoder and the decoded word again
 before it reaches a client, so read data returns three cycles after the
 grant. The owners of the frame are given in the following table, where
-cycle *k* counts ``core_clk`` cycles modulo 16 and R\ *p* is the reader of
-port *p*.
+cycle *k* counts ``core_clk`` cycles modulo 16.
 
 =============  ========================================  =====================================
 Port           Cycles *k* mod 4 = 0, 1, 2                Cycles *k* mod 4 = 3, *k* div 4 =
                                                          0, 1, 2, 3
 =============  ========================================  =====================================
-Tail, read     Packer at even *k*, R0 to R3 at *k* = 1,  Flush, host, flush, scrub
+Tail, read     Packer at even *k*, engine at *k* = 1,    Flush, host, flush, scrub
                5, 9, 13
 Tail, write    Packer                                    Flush, init, flush, scrub
-Head, read     R0, R1, R2, R3 in turn from *k* = 0       Flush, host, flush, scrub
-Head, write    R0, R1, R2, R3 in turn from *k* = 0       Flush, init, flush, scrub
+Head, read     Engine                                    Flush, host, flush, scrub
+Head, write    Engine                                    Flush, init, flush, scrub
 =============  ========================================  =====================================
 
-The packer's tail read of a new packet is on its loop and a reader's is
+The packer's tail read of a new packet is on its loop and the engine's is
 not, so the packer takes every second read cycle of the tail RAM (section
-12.3). A scrub write-back goes in the scrub's own cycle and is dropped if a
+12.3). The engine needs one tail read per record, at most one in twelve
+cycles at the 48-byte rate of four ports, against one in four. A scrub write-back goes in the scrub's own cycle and is dropped if a
 client wrote the word in or after the cycle of the scrub read.
 
 The outcome where operations meet on one queue, page or word is given in the
@@ -476,13 +562,15 @@ Case                                   Outcome
 =====================================  ===================================================
 Two admissions to one queue            Serialized, the second sees the first's depth
                                        and average (forwarded from S5)
-Dequeue reaches the tail word while    The reader uses the stored tail copy, which holds
+Engine operation and an admission of   Serialized by the interlock, the engine first
+the same queue                         when both wait (section 8.5)
+Dequeue reaches the tail word while    The engine uses the stored tail copy, which holds
 the packer appends to the queue        every eligible byte. The packer writes the word
-                                       later, and the reader's next record reads it
+                                       later, and the queue's next record reads it
 Dequeue of a queue being flushed       Waits for the flush, then returns ``desc_err``
 Request for the queue just read        Chained. The head entry keeps the earlier head
                                        until the chain ends, and a flush of the queue
-                                       waits, because the reader still holds it
+                                       waits, because the port still holds it
 Flush between a head write and a       The flush blocks the queue, which ends the
 request for the same queue             chain. The request is then served from the head
                                        entry, or waits for the flush
@@ -490,8 +578,8 @@ Dequeue request held across an SRAM-   Answered with ``desc_err`` when the SRAM 
 domain reset                           back, with no read and no further flush
 Flush while the packer writes the      The flush waits for the end of the packet, whose
 queue                                  ``elig_valid`` comes first, then empties the queue
-Flush while a reader holds the queue   Port down: the reader aborts first. Descriptor
-                                       error: the reader asked for the flush itself
+Flush while a port holds the queue     Port down: the engine aborts the port first.
+                                       Descriptor error: the engine asked for the flush
 Arrival for a port whose flushes are   Waits until the port's last flush has taken
 still pending                          effect, then is decided by the rules of section 7
 Page free and allocation of one page   A freed page is appended to the free chain after
@@ -508,7 +596,7 @@ packet's queue                         was admitted before the queue was blocked
 Client write and a read of the same    Every per-queue RAM writes one cycle late and
 RAM word in the next cycle             passes the written data to such a read
 Head or tail write and a read of the   The read returns the word as it was before the
-same word in the same cycle            write. Only a reader's tail read (with a packer
+same word in the same cycle            write. Only the engine's tail read (with a packer
                                        write) or a host read (with an init write) can
                                        meet a write so
 =====================================  ===================================================
@@ -536,7 +624,7 @@ Offset      Name                Reset     Content
 0x0220      HEAD_ECC            0         Same for the head RAM
 0x0224      TAIL_ECC            0         Same for the tail RAM
 0x0228      COUNT_ECC           0         Same for the counter RAM
-0x022C      DESC_ECC            0         Same for descriptors read by the readers
+0x022C      DESC_ECC            0         Same for descriptors read by the engine
 0x0230      LINK_FREE           0         Pages on the free chain
 0x0300+16p  WRED_MIN[p]         FFFFFF    min_th[23:0] of profile p = {class, colour}
 0x0304+16p  WRED_MAX[p]         FFFFFF    max_th[23:0]
@@ -578,14 +666,22 @@ requirements are given in the following table.
 =========  ==============  ======  ===========  ===========  ===========
 Variant    LUT4            FF      DP16KD       MULT18       DPR16X4
 =========  ==============  ======  ===========  ===========  ===========
-Access     15,080 / 7,000  11,025  35 / 28      2 / 4        168
-Transit    15,168 / 9,000  10,917  35 / 32      2 / 4        165
+Access     14,342 / 7,000  10,335  35 / 28      2 / 4        176
+Transit    14,499 / 9,000  10,234  35 / 32      2 / 4        173
 =========  ==============  ======  ===========  ===========  ===========
 
 The block RAMs are the link table (20), the state RAM (5), the head RAM (3),
-the tail RAM (3) and the counter RAM (4). The unit remains more than twice
-the 7,000 (access) and two thirds above the 9,000 (transit) LUTs of the
-requirements, because the four readers are still in place.
+the tail RAM (3) and the counter RAM (4). The unit remains about twice the
+7,000 (access) and three fifths above the 9,000 (transit) LUTs of the
+requirements. The single dequeue engine in place of the four readers saves
+738 LUT4 and 690 flip-flops (access) and 669 LUT4 and 683 flip-flops
+(transit), far less than
+the four readers' share suggested, because the streaming half of a reader
+(transmit buffer, unpacking window and its shifter, output register) is
+still built once per port, and the engine's per-port registers are read
+through multiplexers at two stages. Keeping the per-port fields in
+distributed RAM and sharing one unpacking window among the ports are the
+next steps, and neither is made.
 
 The share of each block was taken from hierarchy-preserving runs of the
 access variant (``read_slang --keep-hierarchy``, ``synth_ecp5
@@ -632,6 +728,7 @@ Chained dequeue, read-ahead, head taken from the window      15,486      15,677
 One-hot selects, one transit decoder, registered request     15,286      15,380
 Slot-ordered head and tail RAMs, write bursts, port epoch    14,987      15,156
 Counter RAM output register, fourth counter forward          15,080      15,168
+Single dequeue engine in place of the four readers           14,342      14,499
 ===========================================================  ==========  ==========
 
 The second row holds four changes: the WRED profiles in distributed RAM,
@@ -676,15 +773,28 @@ return. The epoch's wider tag FIFO takes 4 more DPR16X4 cells. The counter
 RAM's output register and its fourth forward stage add 301 flip-flops and
 93 LUT4 (access) or 12 LUT4 (transit).
 
-The four readers are now the largest part. Each holds its own sequencer,
-fetch planning, unpacking window, output register and descriptor decoders.
-A single reader engine that serves the ports in turn, with its per-port
-state in distributed RAM, is still the change that the requirements need,
-and it is not made. At 2.15 Mpps per port the four ports make 8.6 M records
-per second, or 11.6 cycles of a 100 MHz engine per record, while the present
-sequencer passes through about 13 states per record, or 7 when the record
-is chained. Such an engine must
-therefore fold states as well as share registers.
+A hierarchy-preserving run of the access variant with the RTL of the last
+row (same commands as above, total 15,761 LUT4) gives the engine's parts in
+the following table, each without the blocks below it.
+
+==========================================  =======
+Block                                       LUT4
+==========================================  =======
+``qm_engine`` itself                        2,573
+``qm_unpack``, each of four                 646
+Descriptor decoder of the engine            113
+Tag and operation queues of the engine      46
+Engine with all its parts                   5,316
+==========================================  =======
+
+Before the last row the four readers were the largest part, each with its
+own sequencer, fetch planning, unpacking window, output register and
+descriptor decoders. The last row replaces them by the engine of section 8.
+The sequencer, the fetch plan, the descriptor decoders, the request
+registers and the page changes are built once, and each port keeps its
+transmit buffer, window, shifter and output register. The engine takes a
+step for a port once every four cycles, and a chained record needs three
+to five steps, so it does not have to fold states to keep up.
 
 12.2 Timing
 -----------
@@ -712,10 +822,26 @@ Chained dequeue, read-ahead, head taken from the window                     60.4
 One-hot selects, registered reader request, scrub decision a cycle later    62.32 MHz   60.74 MHz   61.57 MHz   63.22 MHz
 Head and tail RAM frame, registered RAM outputs, write bursts, port epoch   62.38 MHz   63.08 MHz   62.95 MHz   64.95 MHz
 Counter RAM output register, fourth counter forward                         62.95 MHz   61.25 MHz   53.11 MHz   61.70 MHz
+Single dequeue engine in place of the four readers                          58.32 MHz   62.52 MHz   63.47 MHz   62.88 MHz
 ==========================================================================  ==========  ==========  ==========  ==========
 
-The worst path of each run of the last five rows is given in the following
-table. Logic includes the clock-to-output of the source.
+The last row comes from ``make build/engine2/qm/qm_v0_s1.log`` and the
+same targets for the other seeds and variant (``BUILD=build/engine2``). The
+engine leaves the unit where it was, between 58 and 64 MHz, and no run
+comes near 133.33 MHz. Two runs end inside a port's unpacking (a transmit
+buffer or window register, through the window shifter and the byte count,
+to the window registers), with 4.90 and 5.30 ns of logic and 11.10 and
+10.46 ns of routing. The other two end on an E1 register of the engine,
+starting at ``ready`` (access s1, 4.01 ns of logic and 13.13 ns of routing)
+or at E3's port register (transit s2, 3.71 ns and 12.20 ns), through the
+step decision, a buffer write and the credit subtraction. The names inside
+these paths are merged by synthesis, so the exact cells between the two
+ends are not given here. The histograms of all four runs still hold
+hundreds of endpoints below −5 ns across the unit, so no single step on the
+engine would move the unit's figure much.
+
+The worst path of each run of the five rows before the last is given in the
+following table. Logic includes the clock-to-output of the source.
 
 ====================  ===========  ==========================================  =======  =======
 Revision              Run          Worst path                                  Logic    Routing
@@ -804,6 +930,50 @@ target.
 
 12.3 Verification
 -----------------
+
+The dequeue engine was checked with the top-level testbench (``make test``,
+both variants) on the work tree, with the sources of the other units as
+they stood at the time. All 69 cases of the CI list passed, the ten
+``engine_*`` cases written for the engine among them. The four readers gave
+67 passes on the same list at the start of the work, and the two failures
+were the ``engine_sram_stages_max`` cases, which passed while they were
+still listed as known misses. Two faults of the engine's first version were
+found by the list and fixed. A port planned the tail word from the previous
+copy while its tail was being read again, and found a descriptor error that
+flushed a good queue (``ipv4_mix`` and 33 other cases). A page was freed
+before the dequeue done of its record, which the reference model rejected in
+three transit cases.
+
+The probes of ``head_after_read_ahead`` now watch the engine. The read grant
+of port 0 is the engine's command grant with port 0 as its owner, a head
+access of port 0 is a grant of the engine's head request register while it
+holds port 0, and a head read of port 0 returns when the engine routes a
+head entry to port 0. The case keeps its checks and passes with 47 (access)
+and 51 (transit) valid head writes, every offset 0 to 8 read back.
+
+The full-rate cases that concern the engine were run with a list of
+200 µs runs (``run_us=200``), not the 1 ms runs of the committed full list,
+on the engine and on a copy of the tree with the four readers. The
+per-port rates are given in the following table.
+
+=====================================  ====  ================  ================  ===========
+Case                                   Port  Engine (Mpps)     Readers (Mpps)    Needed
+=====================================  ====  ================  ================  ===========
+``engine_rate_chain``, access          0     2.010             2.013             2.042
+``engine_rate_chain``, transit         0     2.192, passes     passes            2.042
+``engine_rate_26``, transit            0     2.828             2.991             3.769
+``engine_rate_26``, transit            1     2.692             2.993             3.769
+``engine_rate_26``, transit            2     2.688             2.990             3.769
+``engine_rate_26``, transit            3     2.896             2.992             3.769
+=====================================  ====  ================  ================  ===========
+
+The access chain case and the 26-byte case fail with both. In the first,
+port 0 takes about 50 cycles per chained 48-byte record, most of it the SRAM
+round trip behind the write bursts of the other three ports, which the
+chain bound of the specification's section 8.8 limits. In the second, the
+engine's ports lose 3 to 10 % against the readers, because each step of a
+port waits for its turn. The 1 ms runs, the other full-rate cases, the netlist smoke test
+and the coverage run were not made with the engine.
 
 The fixed frame of the head and tail RAMs, the write-burst cap, the error
 counters cleared on read, the port epoch of section 9 and the counter RAM's

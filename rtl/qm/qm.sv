@@ -270,12 +270,10 @@ module qm #(
   logic [14:0] res_owned;
   logic [136:0] res_state;
 
-  logic [3:0]  rd_op_req;
-  logic [2:0]  rd_op_kind  [4];
-  logic [6:0]  rd_op_queue [4];
-  logic [11:0] rd_op_bytes [4];
-  logic [3:0]  rd_op_gnt;
-  logic [3:0]  rd_op_taken, rd_op_open;
+  logic        eng_op_req, eng_op_gnt;
+  logic [2:0]  eng_op_kind, eng_op_client;
+  logic [6:0]  eng_op_queue;
+  logic [11:0] eng_op_bytes;
 
   logic        flush_op_req, flush_op_gnt;
   logic [6:0]  flush_op_queue;
@@ -291,16 +289,7 @@ module qm #(
   logic        admit_hold;
   assign admit_req = ready && admit_valid && !dec_full && !admit_hold;
 
-  // A reader sees its grant one cycle late, from a register, to keep the
-  // issue interlock off the readers' state logic. Its request is still
-  // raised in that cycle and is masked, so it is never taken twice.
-  assign rd_op_open = rd_op_req & ~rd_op_gnt;
-
-  always_ff @(posedge core_clk or posedge rst)
-    if (rst) rd_op_gnt <= '0;
-    else     rd_op_gnt <= rd_op_taken;
-
-  // fixed order: flush, readers, admission, maintenance
+  // fixed order: flush, dequeue engine, admission, maintenance
   always_comb begin
     op_valid     = 1'b0;
     op_kind      = OP_ADMIT;
@@ -312,7 +301,7 @@ module qm #(
     op_host      = admit_host;
     op_seq       = admit_seq;
     op_value     = '0;
-    rd_op_taken  = '0;
+    eng_op_gnt   = 1'b0;
     flush_op_gnt = 1'b0;
     maint_op_gnt = 1'b0;
     admit_taken  = 1'b0;
@@ -322,17 +311,13 @@ module qm #(
       op_client = CL_FLUSH;
       op_queue  = flush_op_queue;
       flush_op_gnt = op_ready;
-    end else if (rd_op_open != '0) begin
-      for (int p = 3; p >= 0; p--)
-        if (rd_op_open[p]) begin
-          op_kind   = rd_op_kind[p];
-          op_client = 3'(p + 1);
-          op_queue  = rd_op_queue[p];
-          op_bytes  = rd_op_bytes[p];
-        end
-      op_valid = 1'b1;
-      for (int p = 3; p >= 0; p--)
-        if (rd_op_open[p] && op_client == 3'(p + 1)) rd_op_taken[p] = op_ready;
+    end else if (eng_op_req) begin
+      op_valid   = 1'b1;
+      op_kind    = eng_op_kind;
+      op_client  = eng_op_client;
+      op_queue   = eng_op_queue;
+      op_bytes   = eng_op_bytes;
+      eng_op_gnt = op_ready;
     end else if (admit_req) begin
       op_valid   = 1'b1;
       admit_taken = op_ready;
@@ -481,13 +466,13 @@ module qm #(
   logic [13:0] alloc_page;
   logic        set_req, set_gnt;
   logic [13:0] set_page, set_next;
-  logic [3:0]  free_req, free_gnt;
-  logic [13:0] free_page [4];
+  logic        free_req, free_gnt;
+  logic [13:0] free_page;
   logic        splice_req, splice_gnt;
   logic [13:0] splice_head, splice_tail;
   logic [14:0] splice_pages;
-  logic [3:0]  next_req, next_gnt, next_done;
-  logic [13:0] next_page [4];
+  logic        next_req, next_gnt, next_done;
+  logic [13:0] next_page;
   logic [13:0] next_value;
   logic        next_error;
   logic        link_host_req, link_host_done, link_host_error;
@@ -535,8 +520,8 @@ module qm #(
   // ==========================================================================
   // Head and tail RAMs
   // ==========================================================================
-  // tail clients: 0 packer, 1-4 readers, 5 flush, 6 init, 7 host
-  // head clients: 0-3 readers, 4 flush, 5 init, 6 host
+  // tail clients: 0 packer, 1 engine, 2 flush, 3 init, 4 host
+  // head clients: 0 engine, 1 flush, 2 init, 3 host
   //
   // Both RAMs are shared in a fixed frame of 16 cycles, with the read and
   // the write port scheduled apart. Every fourth cycle is a maintenance
@@ -546,51 +531,51 @@ module qm #(
   // new packet is on its critical loop and a reader's is not. The tail's
   // write port is the packer's outside the maintenance slots, and the
   // head's ports go to the readers in turn, each every fifth cycle or so.
-  localparam int TAIL_READ  [16] = '{0, 1, 0, 5, 0, 2, 0, 7, 0, 3, 0, 5, 0, 4, 0, 8};
-  localparam int TAIL_WRITE [16] = '{0, 0, 0, 5, 0, 0, 0, 6, 0, 0, 0, 5, 0, 0, 0, 8};
-  localparam int HEAD_READ  [16] = '{0, 1, 2, 4, 3, 0, 1, 6, 2, 3, 0, 4, 1, 2, 3, 7};
-  localparam int HEAD_WRITE [16] = '{0, 1, 2, 4, 3, 0, 1, 5, 2, 3, 0, 4, 1, 2, 3, 7};
+  localparam int TAIL_READ  [16] = '{0, 1, 0, 2, 0, 1, 0, 4, 0, 1, 0, 2, 0, 1, 0, 5};
+  localparam int TAIL_WRITE [16] = '{0, 0, 0, 2, 0, 0, 0, 3, 0, 0, 0, 2, 0, 0, 0, 5};
+  localparam int HEAD_READ  [16] = '{0, 0, 0, 1, 0, 0, 0, 3, 0, 0, 0, 1, 0, 0, 0, 4};
+  localparam int HEAD_WRITE [16] = '{0, 0, 0, 1, 0, 0, 0, 2, 0, 0, 0, 1, 0, 0, 0, 4};
 
   logic [3:0] frame;
   always_ff @(posedge core_clk or posedge rst)
     if (rst) frame <= '0;
     else     frame <= frame + 4'd1;
 
-  logic [7:0]  tail_req, tail_we, tail_gnt, tail_rvalid;
-  logic [6:0]  tail_addr  [8];
-  logic [87:0] tail_wdata [8];
+  logic [4:0]  tail_req, tail_we, tail_gnt, tail_rvalid;
+  logic [6:0]  tail_addr  [5];
+  logic [87:0] tail_wdata [5];
   logic [87:0] tail_rdata;
-  logic [6:0]  head_req, head_we, head_gnt, head_rvalid;
-  logic [6:0]  head_addr  [7];
-  logic [97:0] head_wdata [7];
+  logic [3:0]  head_req, head_we, head_gnt, head_rvalid;
+  logic [6:0]  head_addr  [4];
+  logic [97:0] head_wdata [4];
   logic [97:0] head_rdata;
   logic        tail_corr, tail_uncorr, head_corr, head_uncorr;
 
-  qm_shared_ram #(.WIDTH(88), .CLIENTS(8), .READ_OWNER(TAIL_READ), .WRITE_OWNER(TAIL_WRITE)) u_tail (
+  qm_shared_ram #(.WIDTH(88), .CLIENTS(5), .READ_OWNER(TAIL_READ), .WRITE_OWNER(TAIL_WRITE)) u_tail (
     .clk (core_clk), .rst (rst), .frame (frame),
     .req (tail_req), .we (tail_we), .addr (tail_addr), .wdata (tail_wdata),
     .gnt (tail_gnt), .rvalid (tail_rvalid), .rdata (tail_rdata),
     .scrub_tick (scrub_tick), .ecc_corrected (tail_corr), .ecc_uncorrectable (tail_uncorr)
   );
 
-  qm_shared_ram #(.WIDTH(98), .CLIENTS(7), .READ_OWNER(HEAD_READ), .WRITE_OWNER(HEAD_WRITE)) u_head (
+  qm_shared_ram #(.WIDTH(98), .CLIENTS(4), .READ_OWNER(HEAD_READ), .WRITE_OWNER(HEAD_WRITE)) u_head (
     .clk (core_clk), .rst (rst), .frame (frame),
     .req (head_req), .we (head_we), .addr (head_addr), .wdata (head_wdata),
     .gnt (head_gnt), .rvalid (head_rvalid), .rdata (head_rdata),
     .scrub_tick (scrub_tick), .ecc_corrected (head_corr), .ecc_uncorrectable (head_uncorr)
   );
 
-  assign tail_req[6]   = init_tail_req;
-  assign tail_we[6]    = 1'b1;
-  assign tail_addr[6]  = init_queue[6:0];
-  assign tail_wdata[6] = {init_queue[6:0] == '0 ? 14'd0 : 14'(init_queue[6:0]), 74'd0};
-  assign init_tail_gnt = tail_gnt[6];
+  assign tail_req[3]   = init_tail_req;
+  assign tail_we[3]    = 1'b1;
+  assign tail_addr[3]  = init_queue[6:0];
+  assign tail_wdata[3] = {init_queue[6:0] == '0 ? 14'd0 : 14'(init_queue[6:0]), 74'd0};
+  assign init_tail_gnt = tail_gnt[3];
 
-  assign head_req[5]   = init_head_req;
-  assign head_we[5]    = 1'b1;
-  assign head_addr[5]  = init_queue[6:0];
-  assign head_wdata[5] = {14'(init_queue[6:0]), 84'd0};
-  assign init_head_gnt = head_gnt[5];
+  assign head_req[2]   = init_head_req;
+  assign head_we[2]    = 1'b1;
+  assign head_addr[2]  = init_queue[6:0];
+  assign head_wdata[2] = {14'(init_queue[6:0]), 84'd0};
+  assign init_head_gnt = head_gnt[2];
 
   // ==========================================================================
   // Packer
@@ -647,79 +632,84 @@ module qm #(
     else if (pk_done) packed_count <= packed_count + 16'd1;
 
   // ==========================================================================
-  // Readers
+  // Dequeue engine
   // ==========================================================================
-  logic [3:0]  rd_cmd_req, rd_cmd_gnt;
-  logic [19:0] rd_cmd_addr [4];
-  logic [5:0]  rd_cmd_words_m1 [4];
-  logic [3:0]  rd_word_valid;
+  logic        eng_cmd_req, eng_cmd_gnt;
+  logic [19:0] eng_cmd_addr;
+  logic [5:0]  eng_cmd_words_m1;
+  logic [1:0]  eng_cmd_port;
+  logic        eng_word_valid;
+  logic [1:0]  eng_word_port;
   logic [3:0]  rd_holding;
   logic [6:0]  rd_holding_queue [4];
   logic [3:0]  rd_flush_req, rd_flush_ack;
   logic [6:0]  rd_flush_queue [4];
-  logic [3:0]  desc_corr, desc_uncorr;
+  logic        desc_corr, desc_uncorr;
 
-  for (genvar p = 0; p < 4; p++) begin : g_reader
-    qm_reader #(.VARIANT(VARIANT)) u_reader (
-      .clk           (core_clk),
-      .rst           (rst),
-      .lost          (cancel),
-      .port_reset    (port_down[p]),
-      .enable        (ready),
-      .deq_valid     (deq_valid[p]),
-      .deq_ready     (deq_ready[p]),
-      .deq_queue     (deq_queue[p]),
-      .dq_valid      (dq_valid[p]),
-      .dq_ready      (dq_ready[p]),
-      .dq_word       (dq_word[p]),
-      .dq_meta       (dq_meta[p]),
-      .blocked_valid (blocked_valid),
-      .blocked_queue (blocked_queue),
-      .holding       (rd_holding[p]),
-      .holding_queue (rd_holding_queue[p]),
-      .head_req      (head_req[p]),
-      .head_we       (head_we[p]),
-      .head_addr     (head_addr[p]),
-      .head_wdata    (head_wdata[p]),
-      .head_gnt      (head_gnt[p]),
-      .head_rvalid   (head_rvalid[p]),
-      .head_rdata    (head_rdata),
-      .tail_req      (tail_req[p + 1]),
-      .tail_addr     (tail_addr[p + 1]),
-      .tail_gnt      (tail_gnt[p + 1]),
-      .tail_rvalid   (tail_rvalid[p + 1]),
-      .tail_rdata    (tail_rdata),
-      .next_req      (next_req[p]),
-      .next_page     (next_page[p]),
-      .next_gnt      (next_gnt[p]),
-      .next_done     (next_done[p]),
-      .next_value    (next_value),
-      .next_error    (next_error),
-      .free_req      (free_req[p]),
-      .free_page     (free_page[p]),
-      .free_gnt      (free_gnt[p]),
-      .op_req        (rd_op_req[p]),
-      .op_kind       (rd_op_kind[p]),
-      .op_queue      (rd_op_queue[p]),
-      .op_bytes      (rd_op_bytes[p]),
-      .op_gnt        (rd_op_gnt[p]),
-      .res_valid     (res_valid && res_client == 3'(p + 1)),
-      .res_ok        (res_ok),
-      .cmd_req       (rd_cmd_req[p]),
-      .cmd_addr      (rd_cmd_addr[p]),
-      .cmd_words_m1  (rd_cmd_words_m1[p]),
-      .cmd_gnt       (rd_cmd_gnt[p]),
-      .word_valid    (rd_word_valid[p]),
-      .word_data     (sram_rd_data),
-      .flush_req     (rd_flush_req[p]),
-      .flush_queue   (rd_flush_queue[p]),
-      .flush_ack     (rd_flush_ack[p]),
-      .desc_corrected     (desc_corr[p]),
-      .desc_uncorrectable (desc_uncorr[p])
-    );
-    assign tail_we[p + 1]    = 1'b0;
-    assign tail_wdata[p + 1] = '0;
-  end
+  qm_engine #(.VARIANT(VARIANT)) u_engine (
+    .clk           (core_clk),
+    .rst           (rst),
+    .lost          (cancel),
+    .enable        (ready),
+    .port_down     (port_down),
+    .deq_valid     (deq_valid),
+    .deq_ready     (deq_ready),
+    .deq_queue     (deq_queue),
+    .dq_valid      (dq_valid),
+    .dq_ready      (dq_ready),
+    .dq_word       (dq_word),
+    .dq_meta       (dq_meta),
+    .blocked_valid (blocked_valid),
+    .blocked_queue (blocked_queue),
+    .holding       (rd_holding),
+    .holding_queue (rd_holding_queue),
+    .head_req      (head_req[0]),
+    .head_we       (head_we[0]),
+    .head_addr     (head_addr[0]),
+    .head_wdata    (head_wdata[0]),
+    .head_gnt      (head_gnt[0]),
+    .head_rvalid   (head_rvalid[0]),
+    .head_rdata    (head_rdata),
+    .tail_req      (tail_req[1]),
+    .tail_addr     (tail_addr[1]),
+    .tail_gnt      (tail_gnt[1]),
+    .tail_rvalid   (tail_rvalid[1]),
+    .tail_rdata    (tail_rdata),
+    .next_req      (next_req),
+    .next_page     (next_page),
+    .next_gnt      (next_gnt),
+    .next_done     (next_done),
+    .next_value    (next_value),
+    .next_error    (next_error),
+    .free_req      (free_req),
+    .free_page     (free_page),
+    .free_gnt      (free_gnt),
+    .op_req        (eng_op_req),
+    .op_kind       (eng_op_kind),
+    .op_client     (eng_op_client),
+    .op_queue      (eng_op_queue),
+    .op_bytes      (eng_op_bytes),
+    .op_gnt        (eng_op_gnt),
+    .res_valid     (res_valid),
+    .res_client    (res_client),
+    .res_ok        (res_ok),
+    .cmd_req       (eng_cmd_req),
+    .cmd_addr      (eng_cmd_addr),
+    .cmd_words_m1  (eng_cmd_words_m1),
+    .cmd_port      (eng_cmd_port),
+    .cmd_gnt       (eng_cmd_gnt),
+    .word_valid    (eng_word_valid),
+    .word_port     (eng_word_port),
+    .word_data     (sram_rd_data),
+    .flush_req     (rd_flush_req),
+    .flush_queue   (rd_flush_queue),
+    .flush_ack     (rd_flush_ack),
+    .desc_corrected     (desc_corr),
+    .desc_uncorrectable (desc_uncorr)
+  );
+
+  assign tail_we[1]    = 1'b0;
+  assign tail_wdata[1] = '0;
 
   // ==========================================================================
   // SRAM command stream and read return
@@ -727,23 +717,10 @@ module qm #(
   logic        tag_full, tag_empty, tag_pop;
   logic [8:0]  tag_head;
   logic [5:0]  tag_count;
-  logic [1:0]  rr_reader;
-  logic [1:0]  rd_pick;
-  logic        rd_any;
-
-  always_comb begin
-    rd_any  = 1'b0;
-    rd_pick = rr_reader;
-    for (int k = 3; k >= 0; k--)
-      if (rd_cmd_req[2'(rr_reader + 2'(k))]) begin
-        rd_any  = 1'b1;
-        rd_pick = 2'(rr_reader + 2'(k));
-      end
-  end
 
   always_comb begin
     pk_cmd_gnt        = 1'b0;
-    rd_cmd_gnt        = '0;
+    eng_cmd_gnt       = 1'b0;
     sram_cmd_valid    = 1'b0;
     sram_cmd_write    = 1'b1;
     sram_cmd_addr     = pk_cmd_addr;
@@ -751,18 +728,14 @@ module qm #(
     if (!cancel && pk_cmd_req) begin
       sram_cmd_valid = 1'b1;
       pk_cmd_gnt     = sram_cmd_ready;
-    end else if (!cancel && rd_any && !tag_full) begin
-      sram_cmd_valid     = 1'b1;
-      sram_cmd_write     = 1'b0;
-      sram_cmd_addr      = rd_cmd_addr[rd_pick];
-      sram_cmd_words_m1  = rd_cmd_words_m1[rd_pick];
-      rd_cmd_gnt[rd_pick] = sram_cmd_ready;
+    end else if (!cancel && eng_cmd_req && !tag_full) begin
+      sram_cmd_valid    = 1'b1;
+      sram_cmd_write    = 1'b0;
+      sram_cmd_addr     = eng_cmd_addr;
+      sram_cmd_words_m1 = eng_cmd_words_m1;
+      eng_cmd_gnt       = sram_cmd_ready;
     end
   end
-
-  always_ff @(posedge core_clk or posedge rst)
-    if (rst)                  rr_reader <= '0;
-    else if (rd_cmd_gnt != '0) rr_reader <= rd_pick + 2'd1;
 
   // Each read carries its port's epoch, which turns over when the port goes
   // down, so words that return after that are dropped even if the port is
@@ -781,7 +754,7 @@ module qm #(
 
   qm_fifo #(.WIDTH(9), .DEPTH(64)) u_tags (
     .clk (core_clk), .rst (rst), .flush (cancel),
-    .push (rd_cmd_gnt != '0), .push_data ({port_epoch[rd_pick], rd_pick, sram_cmd_words_m1}),
+    .push (eng_cmd_gnt), .push_data ({port_epoch[eng_cmd_port], eng_cmd_port, sram_cmd_words_m1}),
     .full (tag_full),
     .pop (tag_pop), .pop_data (tag_head), .empty (tag_empty)
   );
@@ -795,11 +768,8 @@ module qm #(
     else if (tag_pop) tag_count <= '0;
     else if (sram_rd_valid && !tag_empty) tag_count <= tag_count + 6'd1;
 
-  always_comb begin
-    rd_word_valid = '0;
-    if (sram_rd_valid && !tag_empty && !cancel && tag_head[8] == port_epoch[tag_head[7:6]])
-      rd_word_valid[tag_head[7:6]] = 1'b1;
-  end
+  assign eng_word_valid = sram_rd_valid && !tag_empty && !cancel && tag_head[8] == port_epoch[tag_head[7:6]];
+  assign eng_word_port  = tag_head[7:6];
 
   // ==========================================================================
   // Flush control
@@ -857,14 +827,14 @@ module qm #(
   assign flush_op_req   = flush_state == F_OP;
   assign flush_op_queue = flush_q;
 
-  assign head_req[4]   = (flush_state == F_HEAD && !flush_rd_pending) || flush_state == F_WRITE_HEAD;
-  assign head_we[4]    = flush_state == F_WRITE_HEAD;
-  assign head_addr[4]  = flush_q;
-  assign head_wdata[4] = {flush_new_page, 84'd0};
-  assign tail_req[5]   = (flush_state == F_TAIL && !flush_rd_pending) || flush_state == F_WRITE_TAIL;
-  assign tail_we[5]    = flush_state == F_WRITE_TAIL;
-  assign tail_addr[5]  = flush_q;
-  assign tail_wdata[5] = {flush_new_page, 74'd0};
+  assign head_req[1]   = (flush_state == F_HEAD && !flush_rd_pending) || flush_state == F_WRITE_HEAD;
+  assign head_we[1]    = flush_state == F_WRITE_HEAD;
+  assign head_addr[1]  = flush_q;
+  assign head_wdata[1] = {flush_new_page, 84'd0};
+  assign tail_req[2]   = (flush_state == F_TAIL && !flush_rd_pending) || flush_state == F_WRITE_TAIL;
+  assign tail_we[2]    = flush_state == F_WRITE_TAIL;
+  assign tail_addr[2]  = flush_q;
+  assign tail_wdata[2] = {flush_new_page, 74'd0};
 
   assign splice_req   = flush_state == F_SPLICE;
   assign splice_head  = flush_head_page;
@@ -895,7 +865,7 @@ module qm #(
       rd_flush_ack[p] = rd_flush_req[p] && rd_flush_seen[p] && rd_flush_done[p];
   end
 
-  assign flush_finish = flush_state == F_WRITE_TAIL && tail_gnt[5];
+  assign flush_finish = flush_state == F_WRITE_TAIL && tail_gnt[2];
 
   always_ff @(posedge core_clk or posedge rst)
     if (rst) begin
@@ -980,8 +950,8 @@ module qm #(
           end
 
         F_HEAD: begin
-          if (head_gnt[4]) flush_rd_pending <= 1'b1;
-          if (head_rvalid[4]) begin
+          if (head_gnt[1]) flush_rd_pending <= 1'b1;
+          if (head_rvalid[1]) begin
             flush_rd_pending <= 1'b0;
             flush_head_page  <= head_rdata[97:84];
             flush_state      <= F_TAIL;
@@ -989,8 +959,8 @@ module qm #(
         end
 
         F_TAIL: begin
-          if (tail_gnt[5]) flush_rd_pending <= 1'b1;
-          if (tail_rvalid[5]) begin
+          if (tail_gnt[2]) flush_rd_pending <= 1'b1;
+          if (tail_rvalid[2]) begin
             flush_rd_pending <= 1'b0;
             flush_tail_page  <= tail_rdata[87:74];
             flush_state      <= F_SPLICE;
@@ -1007,10 +977,10 @@ module qm #(
           end
 
         F_WRITE_HEAD:
-          if (head_gnt[4]) flush_state <= F_WRITE_TAIL;
+          if (head_gnt[1]) flush_state <= F_WRITE_TAIL;
 
         F_WRITE_TAIL:
-          if (tail_gnt[5]) begin
+          if (tail_gnt[2]) begin
             flush_pending[flush_q] <= 1'b0;
             flush_state            <= F_IDLE;
           end
@@ -1256,14 +1226,14 @@ module qm #(
   logic host_hit_state;
   assign host_hit_state = maint_host_req && maint_op_gnt && !(init_state == I_QUEUES && init_step == 2'd0);
 
-  assign tail_req[7]   = tail_host_pending;
-  assign tail_we[7]    = 1'b0;
-  assign tail_addr[7]  = tbl_index[6:0];
-  assign tail_wdata[7] = '0;
-  assign head_req[6]   = head_host_pending;
-  assign head_we[6]    = 1'b0;
-  assign head_addr[6]  = tbl_index[6:0];
-  assign head_wdata[6] = '0;
+  assign tail_req[4]   = tail_host_pending;
+  assign tail_we[4]    = 1'b0;
+  assign tail_addr[4]  = tbl_index[6:0];
+  assign tail_wdata[4] = '0;
+  assign head_req[3]   = head_host_pending;
+  assign head_we[3]    = 1'b0;
+  assign head_addr[3]  = tbl_index[6:0];
+  assign head_wdata[3] = '0;
 
   assign link_host_page = tbl_index;
 
@@ -1436,16 +1406,16 @@ module qm #(
         tbl_error   <= link_host_error;
         tbl_data[0] <= {18'd0, link_host_value};
       end
-      if (head_gnt[6]) head_host_pending <= 1'b0;
-      if (tail_gnt[7]) tail_host_pending <= 1'b0;
-      if (head_rvalid[6]) begin
+      if (head_gnt[3]) head_host_pending <= 1'b0;
+      if (tail_gnt[4]) tail_host_pending <= 1'b0;
+      if (head_rvalid[3]) begin
         tbl_busy    <= 1'b0;
         tbl_data[0] <= head_rdata[31:0];
         tbl_data[1] <= head_rdata[63:32];
         tbl_data[2] <= {24'd0, head_rdata[71:64]};
         tbl_data[3] <= {6'd0, head_rdata[97:72]};
       end
-      if (tail_rvalid[7]) begin
+      if (tail_rvalid[4]) begin
         tbl_busy    <= 1'b0;
         tbl_data[0] <= tail_rdata[31:0];
         tbl_data[1] <= tail_rdata[63:32];
@@ -1466,11 +1436,11 @@ module qm #(
       {head_ecc_uncorr, head_ecc_corr}   <= ecc_count({head_ecc_uncorr, head_ecc_corr}, 16'h0220, head_uncorr, head_corr);
       {tail_ecc_uncorr, tail_ecc_corr}   <= ecc_count({tail_ecc_uncorr, tail_ecc_corr}, 16'h0224, tail_uncorr, tail_corr);
       {cnt_ecc_uncorr, cnt_ecc_corr}     <= ecc_count({cnt_ecc_uncorr, cnt_ecc_corr}, 16'h0228, count_uncorr, count_corr);
-      {desc_ecc_uncorr, desc_ecc_corr}   <= ecc_count({desc_ecc_uncorr, desc_ecc_corr}, 16'h022C, desc_uncorr != '0, desc_corr != '0);
+      {desc_ecc_uncorr, desc_ecc_corr}   <= ecc_count({desc_ecc_uncorr, desc_ecc_corr}, 16'h022C, desc_uncorr, desc_corr);
     end
 
   // clear only resets clock-crossing pointers, and the unit has none
   logic unused_inputs;
-  assign unused_inputs = ^{clear, reg_index, meta_a.nh, meta_a.push, tail_rvalid[6], head_rvalid[5]};
+  assign unused_inputs = ^{clear, reg_index, meta_a.nh, meta_a.push, tail_rvalid[3], head_rvalid[2]};
 
 endmodule

@@ -23,10 +23,10 @@ module qm_link #(
   input  logic [13:0] set_next,
   output logic        set_gnt,
 
-  // single page return from the readers
-  input  logic [3:0]  free_req,
-  input  logic [13:0] free_page [4],
-  output logic [3:0]  free_gnt,
+  // single page return from the dequeue engine
+  input  logic        free_req,
+  input  logic [13:0] free_page,
+  output logic        free_gnt,
 
   // whole chain return from a flush
   input  logic        splice_req,
@@ -35,11 +35,11 @@ module qm_link #(
   input  logic [14:0] splice_pages,
   output logic        splice_gnt,
 
-  // next page lookup for the readers
-  input  logic [3:0]  next_req,
-  input  logic [13:0] next_page [4],
-  output logic [3:0]  next_gnt,
-  output logic [3:0]  next_done,
+  // next page lookup for the dequeue engine
+  input  logic        next_req,
+  input  logic [13:0] next_page,
+  output logic        next_gnt,
+  output logic        next_done,
   output logic [13:0] next_value,
   output logic        next_error,
 
@@ -101,27 +101,15 @@ module qm_link #(
   logic [13:0] scrub_addr;
   logic [13:0] scrub_data;
   logic        alloc_ok;
-  logic [1:0]  free_sel;
-  logic        free_any;
 
   assign alloc_ok = (count == 15'd1) || (count > 15'd1 && next_valid);
-
-  always_comb begin
-    free_sel = 2'd0;
-    free_any = 1'b0;
-    for (int i = 3; i >= 0; i--)
-      if (free_req[i]) begin
-        free_sel = 2'(i);
-        free_any = 1'b1;
-      end
-  end
 
   logic refill_pending;
 
   always_comb begin
     alloc_gnt  = '0;
     set_gnt    = 1'b0;
-    free_gnt   = '0;
+    free_gnt   = 1'b0;
     splice_gnt = 1'b0;
     scrub_wb_gnt = 1'b0;
     ram_we     = 1'b0;
@@ -135,10 +123,10 @@ module qm_link #(
       splice_gnt = 1'b1;
       ram_we     = count != '0;
       ram_wdata  = splice_head;
-    end else if (free_any) begin
-      free_gnt[free_sel] = 1'b1;
+    end else if (free_req) begin
+      free_gnt   = 1'b1;
       ram_we     = count != '0;
-      ram_wdata  = free_page[free_sel];
+      ram_wdata  = free_page;
     end else if (alloc_req[1] && alloc_ok && !refill_pending) begin
       alloc_gnt[1] = 1'b1;
     end else if (alloc_req[0] && alloc_ok && !refill_pending) begin
@@ -198,15 +186,15 @@ module qm_link #(
         end
         tail  <= splice_tail;
         count <= count + splice_pages;
-      end else if (free_any) begin
+      end else if (free_req) begin
         if (count == '0) begin
-          head       <= free_page[free_sel];
+          head       <= free_page;
           next_valid <= 1'b0;
         end else if (count == 15'd1) begin
-          next       <= free_page[free_sel];
+          next       <= free_page;
           next_valid <= 1'b1;
         end
-        tail  <= free_page[free_sel];
+        tail  <= free_page;
         count <= count + 15'd1;
       end else if (alloc_gnt != '0) begin
         head       <= next;
@@ -221,7 +209,6 @@ module qm_link #(
   typedef enum logic [2:0] {RD_NONE, RD_REFILL, RD_NEXT, RD_SCRUB, RD_HOST} rd_kind_t;
 
   rd_kind_t    rd_kind, rd_kind_q, rd_kind_q2;
-  logic [1:0]  rd_client, rd_client_q, rd_client_q2;
   logic        scrub_pending, scrub_read_q;
   logic [13:0] scrub_next;
   logic        host_pending;
@@ -229,23 +216,20 @@ module qm_link #(
 
   always_comb begin
     rd_kind   = RD_NONE;
-    rd_client = 2'd0;
     ram_re    = 1'b0;
     ram_raddr = head;
-    next_gnt  = '0;
+    next_gnt  = 1'b0;
     if (init_run || init_start) begin
       rd_kind = RD_NONE;
     end else if (count > 15'd1 && !next_valid && !refill_pending) begin
       rd_kind   = RD_REFILL;
       ram_re    = 1'b1;
       ram_raddr = head;
-    end else if (next_req != '0) begin
-      rd_kind = RD_NEXT;
-      ram_re  = 1'b1;
-      for (int i = 3; i >= 0; i--)
-        if (next_req[i]) rd_client = 2'(i);
-      next_gnt[rd_client] = 1'b1;
-      ram_raddr = next_page[rd_client];
+    end else if (next_req) begin
+      rd_kind   = RD_NEXT;
+      ram_re    = 1'b1;
+      next_gnt  = 1'b1;
+      ram_raddr = next_page;
     end else if (scrub_pending && !scrub_wb_req && !scrub_read_q) begin
       rd_kind   = RD_SCRUB;
       ram_re    = 1'b1;
@@ -269,8 +253,6 @@ module qm_link #(
     if (rst) begin
       rd_kind_q     <= RD_NONE;
       rd_kind_q2    <= RD_NONE;
-      rd_client_q   <= '0;
-      rd_client_q2  <= '0;
       scrub_pending <= 1'b0;
       scrub_read_q  <= 1'b0;
       scrub_next    <= '0;
@@ -280,7 +262,7 @@ module qm_link #(
       scrub_dirty   <= 1'b0;
       host_pending  <= 1'b0;
       host_page_q   <= '0;
-      next_done     <= '0;
+      next_done     <= 1'b0;
       next_value    <= '0;
       next_error    <= 1'b0;
       host_done     <= 1'b0;
@@ -291,8 +273,6 @@ module qm_link #(
     end else begin
       rd_kind_q    <= rd_kind;
       rd_kind_q2   <= rd_kind_q;
-      rd_client_q  <= rd_client;
-      rd_client_q2 <= rd_client_q;
 
       if (scrub_tick) scrub_pending <= 1'b1;
       if (host_req) begin
@@ -300,7 +280,7 @@ module qm_link #(
         host_page_q  <= host_page;
       end
 
-      next_done         <= '0;
+      next_done         <= 1'b0;
       host_done         <= 1'b0;
       ecc_corrected     <= 1'b0;
       ecc_uncorrectable <= 1'b0;
@@ -317,7 +297,7 @@ module qm_link #(
 
       case (rd_kind_q2)
         RD_NEXT: begin
-          next_done[rd_client_q2] <= 1'b1;
+          next_done  <= 1'b1;
           next_value <= ram_rdata;
           next_error <= ram_uncorr;
         end

@@ -20,3 +20,7 @@ lint_off -rule SYNCASYNCNET -file "*/sram_ctrl.sv"
 
 // Observation signals are read by the testbench through the hierarchy.
 lint_off -rule UNUSEDSIGNAL -file "*/qm.sv" -match "*obs_*"
+
+// A head or tail read returns three cycles after its grant, so at most
+// three are in flight and the engine's tag queues of four never fill.
+lint_off -rule PINCONNECTEMPTY -file "*/qm_engine.sv" -match "*full*"

@@ -1,0 +1,1083 @@
+// ============================================================================
+// qm_engine.sv — dequeue engine shared by the four downlink ports
+// ============================================================================
+
+module qm_engine #(
+  parameter int VARIANT = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        lost,
+  input  logic        enable,
+  input  logic [3:0]  port_down,
+
+  input  logic [3:0]  deq_valid,
+  output logic [3:0]  deq_ready,
+  input  logic [6:0]  deq_queue [4],
+  output logic [3:0]  dq_valid,
+  input  logic [3:0]  dq_ready,
+  output router_pkg::pkt_word_t dq_word [4],
+  output router_pkg::deq_meta_t dq_meta [4],
+
+  input  logic        blocked_valid,
+  input  logic [6:0]  blocked_queue,
+  output logic [3:0]  holding,
+  output logic [6:0]  holding_queue [4],
+
+  // head RAM client
+  output logic        head_req,
+  output logic        head_we,
+  output logic [6:0]  head_addr,
+  output logic [97:0] head_wdata,
+  input  logic        head_gnt,
+  input  logic        head_rvalid,
+  input  logic [97:0] head_rdata,
+
+  // tail RAM client
+  output logic        tail_req,
+  output logic [6:0]  tail_addr,
+  input  logic        tail_gnt,
+  input  logic        tail_rvalid,
+  input  logic [87:0] tail_rdata,
+
+  // link table
+  output logic        next_req,
+  output logic [13:0] next_page,
+  input  logic        next_gnt,
+  input  logic        next_done,
+  input  logic [13:0] next_value,
+  input  logic        next_error,
+  output logic        free_req,
+  output logic [13:0] free_page,
+  input  logic        free_gnt,
+
+  // queue-state operations, client number port + 1
+  output logic        op_req,
+  output logic [2:0]  op_kind,
+  output logic [2:0]  op_client,
+  output logic [6:0]  op_queue,
+  output logic [11:0] op_bytes,
+  input  logic        op_gnt,
+  input  logic        res_valid,
+  input  logic [2:0]  res_client,
+  input  logic        res_ok,
+
+  // SRAM reads
+  output logic        cmd_req,
+  output logic [19:0] cmd_addr,
+  output logic [5:0]  cmd_words_m1,
+  output logic [1:0]  cmd_port,
+  input  logic        cmd_gnt,
+  input  logic        word_valid,
+  input  logic [1:0]  word_port,
+  input  logic [71:0] word_data,
+
+  // flush after an uncorrectable descriptor
+  output logic [3:0]  flush_req,
+  output logic [6:0]  flush_queue [4],
+  input  logic [3:0]  flush_ack,
+
+  output logic        desc_corrected,
+  output logic        desc_uncorrectable
+);
+
+  import router_pkg::*;
+
+  localparam logic [2:0] OP_DEQ  = 3'd1;
+  localparam logic [2:0] OP_FREE = 3'd2;
+  localparam logic [11:0] DESC_BYTES = (VARIANT == ACCESS) ? 12'd4 : 12'd2;
+
+  typedef enum logic [3:0] {
+    P_IDLE, P_START, P_START_TAIL, P_WAIT_HT, P_FETCH, P_NEXT_WAIT, P_FREE, P_FREE_OP,
+    P_HEAD_PAGE, P_HEAD_PAGE_WAIT, P_HEAD_WRITE, P_HEAD_WRITE_WAIT, P_ERROR, P_FLUSH,
+    P_MARK, P_BLOCKED
+  } phase_t;
+
+  typedef enum logic [1:0] {S_DESC, S_DEQ, S_RES, S_DRAIN} step_t;
+
+  typedef enum logic [2:0] {K_WAIT, K_DONE, K_ISSUE, K_NEXT, K_TAIL} plan_t;
+
+  // ==========================================================================
+  // Port progress
+  // ==========================================================================
+  phase_t      phase      [4];
+  step_t       step       [4];
+  logic [6:0]  queue      [4];
+  logic [13:0] fpage      [4];
+  logic [6:0]  fword      [4];
+  logic [11:0] covered    [4];
+  logic [11:0] need_end   [4];
+  logic [3:0]  skip       [4];
+  logic [13:0] old_page   [4];
+  logic [1:0]  linger     [4];
+  logic [3:0]  look_ahead, last_local, resume_valid, stale_request;
+
+  // tail copy, head entry and link result, written by their returns
+  logic [13:0] tpage [4];
+  logic [5:0]  tword [4];
+  logic [3:0]  tfill [4];
+  logic [63:0] tdata [4];
+  logic [3:0]  tail_loaded, tail_wait;
+  logic [13:0] hpage [4];
+  logic [6:0]  hword [4];
+  logic [3:0]  hskip [4];
+  logic [3:0]  hvalid, head_ret, head_wait;
+  logic [13:0] link_value;
+  logic        link_error;
+  logic [3:0]  next_ret, next_wait;
+  logic [3:0]  flush_acked;
+
+  // words owed to each port and queue-state results due
+  logic [4:0]  outstanding [4];
+  logic [2:0]  results_due [4];
+  logic [3:0]  result_ok;
+
+  logic [3:0]  reset_port;
+  assign reset_port = {4{lost}} | port_down;
+
+  // ==========================================================================
+  // Transmit buffers and unpacking, one per port
+  // ==========================================================================
+  logic [3:0]  u_push, u_accept, u_clear, u_set_offset, u_start_desc, u_start_body, u_stop;
+  logic [3:0]  u_mark, u_extend_ack;
+  logic [71:0] u_push_word [4];
+  logic [4:0]  u_level [4];
+  logic [3:0]  u_extend, u_done, u_bad, u_finished, u_drained, u_idle;
+  logic [1:0]  u_window_words [4];
+  logic [3:0]  u_offset [4];
+  logic [71:0] u_oldest [4];
+  logic [10:0] u_length [4];
+  logic [31:0] u_view [4];
+  logic [3:0]  u_desc_ready, u_desc_first_ready, u_desc_second, u_desc_apply;
+
+  // descriptor check results, one port per cycle
+  logic        d_take, d_load_length, d_load_proto, d_load_nh, d_push, d_extend, d_done, d_bad;
+  logic [2:0]  d_size;
+  logic [10:0] d_length;
+  logic [1:0]  d_proto;
+  logic [11:0] d_nh;
+
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    qm_unpack #(.VARIANT(VARIANT)) u_unpack (
+      .clk          (clk),
+      .rst          (rst),
+      .lost         (lost),
+      .port_reset   (port_down[p]),
+      .enable       (enable),
+      .queue_index  (queue[p]),
+      .push         (u_push[p]),
+      .push_word    (u_push_word[p]),
+      .level        (u_level[p]),
+      .accept       (u_accept[p]),
+      .clear        (u_clear[p]),
+      .set_offset   (u_set_offset[p]),
+      .offset_value (head_rdata[76:73]),
+      .start_desc   (u_start_desc[p]),
+      .start_body   (u_start_body[p]),
+      .stop         (u_stop[p]),
+      .mark         (u_mark[p]),
+      .extend_ack   (u_extend_ack[p]),
+      .desc_view    (u_view[p]),
+      .desc_ready   (u_desc_ready[p]),
+      .desc_first_ready (u_desc_first_ready[p]),
+      .desc_second  (u_desc_second[p]),
+      .desc_apply   (u_desc_apply[p]),
+      .desc_take_in (d_take),
+      .desc_size_in (d_size),
+      .desc_load_length (d_load_length),
+      .desc_length_in   (d_length),
+      .desc_load_proto  (d_load_proto),
+      .desc_proto_in    (d_proto),
+      .desc_load_nh     (d_load_nh),
+      .desc_nh_in       (d_nh),
+      .desc_push_in     (d_push),
+      .desc_extend_in   (d_extend),
+      .desc_done_in     (d_done),
+      .desc_bad_in      (d_bad),
+      .desc_extend  (u_extend[p]),
+      .desc_done    (u_done[p]),
+      .desc_bad     (u_bad[p]),
+      .length       (u_length[p]),
+      .finished     (u_finished[p]),
+      .drained      (u_drained[p]),
+      .idle         (u_idle[p]),
+      .window_words (u_window_words[p]),
+      .offset       (u_offset[p]),
+      .oldest_word  (u_oldest[p]),
+      .dq_valid     (dq_valid[p]),
+      .dq_ready     (dq_ready[p]),
+      .dq_word      (dq_word[p]),
+      .dq_meta      (dq_meta[p])
+    );
+
+    assign holding[p]       = !(phase[p] inside {P_IDLE, P_BLOCKED, P_MARK, P_FLUSH});
+    assign holding_queue[p] = queue[p];
+    assign flush_req[p]     = phase[p] == P_FLUSH && !flush_acked[p];
+    assign flush_queue[p]   = queue[p];
+  end
+
+  // ==========================================================================
+  // Request registers
+  // ==========================================================================
+  // Each shared resource takes one request at a time from a register, so a
+  // port that finds it busy tries again in its next turn.
+  logic        cmd_valid;
+  logic [1:0]  cmd_owner;
+  logic        head_valid;
+  logic [1:0]  head_owner;
+  logic        tail_valid;
+  logic [1:0]  tail_owner;
+  logic        link_valid;
+  logic [1:0]  link_owner;
+  logic        free_valid;
+  logic        link_busy;
+  logic        op_valid, op_full;
+  logic [1:0]  op_owner;
+  logic [2:0]  op_kind_head;
+  logic [1:0]  op_waiting [4];
+
+  // Operations wait in a queue of two, because their grant comes through the
+  // state pipeline's interlock and must not reach the engine's decision in
+  // the same cycle.
+  logic cmd_free, head_free, tail_free, link_free, free_free, op_free;
+  assign cmd_free  = !cmd_valid || cmd_gnt;
+  assign head_free = !head_valid || head_gnt;
+  assign tail_free = !tail_valid || tail_gnt;
+  assign link_free = !link_valid && !link_busy;
+  assign free_free = !free_valid;
+  assign op_free   = !op_full;
+
+  assign cmd_req   = cmd_valid;
+  assign cmd_port  = cmd_owner;
+  assign head_req  = head_valid;
+  assign tail_req  = tail_valid;
+  assign next_req  = link_valid;
+  assign free_req  = free_valid;
+  assign op_req    = op_valid;
+  assign op_client = 3'(op_owner) + 3'd1;
+  assign op_kind   = op_kind_head;
+
+  // ==========================================================================
+  // Turn pipeline
+  // ==========================================================================
+  // Port p enters at cycles 4k + p and acts three cycles later, so every
+  // port's state is written back before its next turn reads it.
+  logic [1:0]  turn;
+  logic        e1_valid, e2_valid, e3_valid;
+  logic [1:0]  e1_port, e2_port, e3_port;
+  logic [1:0]  p3;
+  logic        act;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      turn     <= '0;
+      e1_valid <= 1'b0;
+      e2_valid <= 1'b0;
+      e3_valid <= 1'b0;
+      e1_port  <= '0;
+      e2_port  <= '0;
+      e3_port  <= '0;
+    end else begin
+      turn     <= turn + 2'd1;
+      e1_valid <= !reset_port[turn];
+      e2_valid <= e1_valid && !reset_port[e1_port];
+      e3_valid <= e2_valid && !reset_port[e2_port];
+      e1_port  <= turn;
+      e2_port  <= e1_port;
+      e3_port  <= e2_port;
+    end
+
+  // --------------------------------------------------------------------------
+  // Descriptor check
+  // --------------------------------------------------------------------------
+  // One set of decoders serves the ports in turn. D0 samples the port's
+  // window in the cycle of its E3, counting a descriptor that E3 starts in
+  // that cycle, so a chained record's descriptor reaches the fetch plan of
+  // the next turn. The view is stable from D0 to D1, because a port that
+  // is checking its descriptor takes no bytes from its window.
+  logic        d1_valid, d1_second;
+  logic [1:0]  d0_port, d1_port;
+  logic [31:0] d1_view;
+  logic        d0_first, d0_ready;
+
+  assign d0_port  = p3;
+  assign d0_first = u_start_desc[d0_port];
+  assign d0_ready = d0_first ? u_desc_first_ready[d0_port]
+                             : u_desc_ready[d0_port] && !u_stop[d0_port] && !u_clear[d0_port];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      d1_valid  <= 1'b0;
+      d1_second <= 1'b0;
+      d1_port   <= '0;
+      d1_view   <= '0;
+    end else begin
+      d1_valid  <= d0_ready && e3_valid && !reset_port[d0_port];
+      d1_second <= u_desc_second[d0_port] && !d0_first;
+      d1_port   <= d0_port;
+      d1_view   <= u_view[d0_port];
+    end
+
+  logic [25:0] access_data;
+  logic        access_corr, access_uncorr;
+  logic [10:0] transit_data;
+  logic        transit_corr, transit_uncorr;
+
+  secded_dec #(.K(26)) u_dec_access (
+    .code (d1_view),
+    .data (access_data), .corrected (access_corr), .uncorrectable (access_uncorr)
+  );
+
+  // D1 and D2 are never checked in one cycle
+  secded_dec #(.K(11)) u_dec_transit (
+    .code (d1_second ? d1_view[15:0] : d1_view[31:16]),
+    .data (transit_data), .corrected (transit_corr), .uncorrectable (transit_uncorr)
+  );
+
+  // DESC_ECC counts every descriptor that the record cannot follow
+  logic access_bad, transit_bad, transit_length_bad, transit_reserved;
+
+  assign access_bad         = access_uncorr || access_data[10:0] == '0 || access_data[10:0] > 11'(MTU_IN);
+  assign transit_length_bad = transit_uncorr || transit_data == '0 || transit_data > 11'(MTU_IN);
+  assign transit_reserved   = transit_data[10:4] == 7'h7F && !d1_second;
+  assign transit_bad        = transit_reserved ? transit_uncorr || transit_data[3:2] != 2'b00
+                                               : transit_length_bad;
+
+  always_comb begin
+    d_take        = 1'b0;
+    d_size        = 3'd4;
+    d_load_length = 1'b0;
+    d_load_proto  = 1'b0;
+    d_load_nh     = 1'b0;
+    d_length      = transit_data;
+    d_proto       = transit_data[1:0];
+    d_nh          = '0;
+    d_push        = 1'b0;
+    d_extend      = 1'b0;
+    d_done        = 1'b1;
+    d_bad         = transit_bad;
+    if (VARIANT == ACCESS) begin
+      d_take        = 1'b1;
+      d_load_length = 1'b1;
+      d_load_proto  = 1'b1;
+      d_load_nh     = 1'b1;
+      d_length      = access_data[10:0];
+      d_nh          = access_data[22:11];
+      d_push        = access_data[23];
+      d_proto       = access_data[25:24];
+      d_bad         = access_bad;
+    end else if (d1_second) begin
+      d_take        = 1'b1;
+      d_load_length = 1'b1;
+    end else begin
+      d_load_nh = 1'b1;
+      if (transit_uncorr) begin
+        d_bad = 1'b1;
+      end else if (transit_reserved) begin
+        d_load_proto = 1'b1;
+        d_extend     = 1'b1;
+        d_done       = transit_bad;
+      end else begin
+        d_take        = 1'b1;
+        d_size        = 3'd2;
+        d_load_length = 1'b1;
+        d_load_proto  = 1'b1;
+        d_proto       = PROTO_MPLS;
+      end
+    end
+  end
+
+  logic d1_apply;
+  assign d1_apply = d1_valid && !reset_port[d1_port];
+
+  always_comb
+    for (int p = 0; p < 4; p++) u_desc_apply[p] = d1_apply && d1_port == 2'(p);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      desc_corrected     <= 1'b0;
+      desc_uncorrectable <= 1'b0;
+    end else begin
+      desc_corrected     <= d1_apply && ((VARIANT == ACCESS) ? access_corr : transit_corr);
+      desc_uncorrectable <= d1_apply && ((VARIANT == ACCESS) ? access_bad : transit_bad);
+    end
+
+  // --------------------------------------------------------------------------
+  // E1: byte gap and limits
+  // --------------------------------------------------------------------------
+  // spare counts the bytes fetched past need_end and is negative while some
+  // are missing. Once the length is known the fetch runs four bytes past
+  // the record, but only from words ahead of the tail word on this page.
+  logic [12:0] spare, ahead_gap;
+  logic        ahead;
+  logic [6:0]  reach_end;
+  logic [4:0]  credit;
+  logic [6:0]  room;
+
+  // A descriptor that the unpacker has checked but the engine has not yet
+  // taken is planned as if taken, because the engine applies exactly this
+  // change in the turn that acts on the plan. It saves a turn per record.
+  logic        desc_pending, extend_pending;
+  logic [11:0] need_plan;
+
+  always_comb begin
+    desc_pending   = phase[e1_port] == P_FETCH && step[e1_port] == S_DESC && u_done[e1_port] && !u_bad[e1_port];
+    extend_pending = phase[e1_port] == P_FETCH && step[e1_port] == S_DESC && u_extend[e1_port];
+    need_plan = need_end[e1_port] + (extend_pending ? 12'd2 : 12'd0)
+              + (desc_pending ? 12'(u_length[e1_port]) : 12'd0);
+    spare     = {1'b0, covered[e1_port]} - {1'b0, need_plan};
+    ahead     = (look_ahead[e1_port] || desc_pending) && !last_local[e1_port];
+    ahead_gap = {10'd0, ahead, 2'b00} - spare;
+    reach_end = (fpage[e1_port] == tpage[e1_port] && {1'b0, tword[e1_port]} > fword[e1_port])
+              ? {1'b0, tword[e1_port]} : 7'd64;
+    credit    = 5'd16 - u_level[e1_port] - outstanding[e1_port];
+    room      = reach_end - fword[e1_port];
+  end
+
+  logic [11:0] gap_a;
+  logic        hard_zero_a, ahead_a, at_tail_a, page_end_a, tail_ready_a;
+  logic        done_a, extend_a;
+  logic [4:0]  limit_a;
+  logic [3:0]  tfill_a;
+
+  always_ff @(posedge clk) begin
+    gap_a       <= ahead_gap[12] ? '0 : ahead_gap[11:0];
+    hard_zero_a <= !spare[12];
+    ahead_a     <= ahead;
+    at_tail_a   <= fpage[e1_port] == tpage[e1_port] && fword[e1_port] == {1'b0, tword[e1_port]};
+    page_end_a  <= fword[e1_port] == 7'd64;
+    tail_ready_a <= tail_loaded[e1_port];
+    done_a       <= desc_pending;
+    extend_a     <= extend_pending;
+    limit_a     <= (7'(credit) < room) ? credit : 5'(room);
+    tfill_a     <= tfill[e1_port];
+  end
+
+  // --------------------------------------------------------------------------
+  // E2: burst length
+  // --------------------------------------------------------------------------
+  // A burst of k words or more is possible exactly when the gap exceeds
+  // 9 (k - 1) bytes and the limit is at least k.
+  logic [15:0] gap_above, burst_reach;
+  logic [4:0]  burst_b;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      gap_above[k]   = gap_a > 12'(9 * k);
+      burst_reach[k] = gap_above[k] && limit_a > 5'(k);
+    end
+    burst_b = '0;
+    for (int b = 0; b < 4; b++)
+      for (int j = 0; j < (16 >> (b + 1)); j++)
+        if (burst_reach[j * (2 << b) + (1 << b) - 1] && !burst_reach[(j + 1) * (2 << b) - 1])
+          burst_b[b] = 1'b1;
+    burst_b[4] = burst_reach[15];
+  end
+
+  plan_t       plan;
+  logic [4:0]  plan_burst;
+  logic        plan_tail_fits;
+  logic        plan_done, plan_extend;
+
+  always_ff @(posedge clk) begin
+    plan_done      <= done_a;
+    plan_extend    <= extend_a;
+    plan_burst     <= burst_b;
+    plan_tail_fits <= ahead_a ? gap_a > 12'd4 && gap_a <= 12'(tfill_a) + 12'd4
+                              : gap_above[0] && !gap_above[1] && gap_a <= 12'(tfill_a);
+    if (gap_a == '0)           plan <= K_DONE;
+    else if (page_end_a)       plan <= hard_zero_a ? K_DONE : K_NEXT;
+    else if (at_tail_a)        plan <= hard_zero_a ? K_DONE : (tail_ready_a ? K_TAIL : K_WAIT);
+    else if (burst_b != '0)    plan <= K_ISSUE;
+    else if (hard_zero_a)      plan <= K_DONE;
+    else                       plan <= K_WAIT;
+  end
+
+  // --------------------------------------------------------------------------
+  // E3: act for the port
+  // --------------------------------------------------------------------------
+  phase_t      n_phase;
+  step_t       n_step;
+  logic [6:0]  n_queue;
+  logic [13:0] n_fpage;
+  logic [6:0]  n_fword;
+  logic [11:0] n_covered, n_need_end;
+  logic [3:0]  n_skip;
+  logic [13:0] n_old_page;
+  logic [1:0]  n_linger;
+  logic        n_look_ahead, n_last_local, n_resume_valid;
+  logic        accept, chain, clear_stale, tail_post, head_post, head_post_we, link_post;
+  logic        free_post, op_post, cmd_post, tail_push, go_error;
+  logic        take_head, take_next, take_flush_ack, clear_tail_loaded;
+  logic [2:0]  op_post_kind;
+  logic [11:0] op_post_bytes;
+  logic [97:0] head_post_data;
+  logic        need_changed;
+  logic        resume_ok, queue_blocked, request_blocked;
+
+  assign p3  = e3_port;
+  assign act = e3_valid && !reset_port[p3];
+
+  assign queue_blocked   = blocked_valid && blocked_queue == queue[p3];
+  assign request_blocked = blocked_valid && blocked_queue == deq_queue[p3];
+  assign resume_ok       = tail_loaded[p3] && !last_local[p3] && !stale_request[p3]
+                        && deq_queue[p3] == queue[p3] && !queue_blocked && tail_free;
+
+  always_comb begin
+    n_phase        = phase[p3];
+    n_step         = step[p3];
+    n_queue        = queue[p3];
+    n_fpage        = fpage[p3];
+    n_fword        = fword[p3];
+    n_covered      = covered[p3];
+    n_need_end     = need_end[p3];
+    n_skip         = skip[p3];
+    n_old_page     = old_page[p3];
+    n_linger       = (phase[p3] == P_FETCH && step[p3] == S_DRAIN) ? linger[p3] : 2'd0;
+    n_look_ahead   = look_ahead[p3];
+    n_last_local   = last_local[p3];
+    n_resume_valid = resume_valid[p3];
+    accept         = 1'b0;
+    chain          = 1'b0;
+    clear_stale    = 1'b0;
+    tail_post      = 1'b0;
+    head_post      = 1'b0;
+    head_post_we   = 1'b0;
+    head_post_data = '0;
+    link_post      = 1'b0;
+    free_post      = 1'b0;
+    op_post        = 1'b0;
+    op_post_kind   = OP_DEQ;
+    op_post_bytes  = '0;
+    cmd_post       = 1'b0;
+    tail_push      = 1'b0;
+    go_error       = 1'b0;
+    take_head      = 1'b0;
+    take_next      = 1'b0;
+    take_flush_ack = 1'b0;
+    clear_tail_loaded = 1'b0;
+    need_changed   = 1'b0;
+
+    u_accept     = '0;
+    u_clear      = '0;
+    u_start_desc = '0;
+    u_start_body = '0;
+    u_stop       = '0;
+    u_mark       = '0;
+    u_extend_ack = '0;
+
+    if (act) begin
+      case (phase[p3])
+        P_IDLE: begin
+          if (queue_blocked) n_resume_valid = 1'b0;
+          if (deq_valid[p3] && u_idle[p3]) begin
+            accept         = 1'b1;
+            clear_stale    = 1'b1;
+            n_queue        = deq_queue[p3];
+            n_resume_valid = 1'b0;
+            if (stale_request[p3]) begin
+              n_phase = P_MARK;
+            end else if (request_blocked) begin
+              n_phase = P_BLOCKED;
+            end else if (resume_valid[p3] && resume_ok) begin
+              chain = 1'b1;
+            end else if (head_free && tail_free) begin
+              head_post   = 1'b1;
+              tail_post   = 1'b1;
+              clear_tail_loaded = 1'b1;
+              n_phase     = P_WAIT_HT;
+              u_clear[p3] = 1'b1;
+            end else begin
+              n_phase     = P_START;
+              u_clear[p3] = 1'b1;
+            end
+          end
+        end
+
+        P_START:
+          if (head_free) begin
+            head_post = 1'b1;
+            n_phase   = P_START_TAIL;
+          end
+
+        P_START_TAIL:
+          if (tail_free) begin
+            tail_post = 1'b1;
+            clear_tail_loaded = 1'b1;
+            n_phase   = P_WAIT_HT;
+          end
+
+        P_WAIT_HT:
+          if (head_ret[p3] && tail_loaded[p3]) begin
+            take_head    = 1'b1;
+            n_fpage      = hpage[p3];
+            n_skip       = hskip[p3];
+            n_last_local = 1'b0;
+            n_look_ahead = 1'b0;
+            n_need_end   = 12'(hskip[p3]) + DESC_BYTES;
+            n_fword      = hvalid[p3] ? hword[p3] + 7'd1 : hword[p3];
+            n_covered    = hvalid[p3] ? 12'd9 : 12'd0;
+            n_phase      = P_FETCH;
+            n_step       = S_DESC;
+            u_start_desc[p3] = 1'b1;
+          end
+
+        P_FETCH: begin
+          case (step[p3])
+            S_DESC: begin
+              if (u_extend[p3]) u_extend_ack[p3] = 1'b1;
+              if (u_done[p3] && u_bad[p3]) begin
+                go_error = 1'b1;
+              end else if (u_done[p3]) begin
+                n_need_end   = need_end[p3] + (u_extend[p3] ? 12'd2 : 12'd0) + 12'(u_length[p3]);
+                n_look_ahead = 1'b1;
+                n_step       = S_DEQ;
+                need_changed = !plan_done || plan_extend != u_extend[p3];
+                if (op_free) begin
+                  op_post       = 1'b1;
+                  op_post_kind  = OP_DEQ;
+                  op_post_bytes = n_need_end - 12'(skip[p3]);
+                  n_step        = S_RES;
+                end
+              end else if (u_extend[p3]) begin
+                n_need_end   = need_end[p3] + 12'd2;
+                need_changed = !plan_extend || plan_done;
+              end
+            end
+            S_DEQ:
+              if (op_free) begin
+                op_post       = 1'b1;
+                op_post_kind  = OP_DEQ;
+                op_post_bytes = need_end[p3] - 12'(skip[p3]);
+                n_step        = S_RES;
+              end
+            S_RES:
+              if (op_waiting[p3] == '0 && results_due[p3] == '0) begin
+                if (!result_ok[p3]) begin
+                  go_error = 1'b1;
+                end else begin
+                  u_start_body[p3] = 1'b1;
+                  n_step = S_DRAIN;
+                end
+              end
+            default:
+              if (u_finished[p3] && deq_valid[p3] && u_idle[p3] && resume_ok) begin
+                accept = 1'b1;
+                chain  = 1'b1;
+              end else if (plan == K_DONE && u_drained[p3] && u_level[p3] == '0
+                           && outstanding[p3] == '0 && tail_loaded[p3]) begin
+                // The next request of the port usually arrives a few
+                // cycles after the record ends, so the head write waits
+                // for up to three turns to let it chain.
+                if (linger[p3] == 2'd3 || deq_valid[p3] || queue_blocked) n_phase = P_HEAD_WRITE;
+                else n_linger = linger[p3] + 2'd1;
+              end
+          endcase
+
+          if (!go_error && !chain)
+            case (plan)
+              K_ISSUE:
+                if (cmd_free) begin
+                  cmd_post  = 1'b1;
+                  n_fword   = fword[p3] + 7'(plan_burst);
+                  n_covered = covered[p3] + {3'b000, plan_burst, 3'b000} + 12'(plan_burst);
+                end
+              // a page is freed only after the dequeue done of its record
+              K_NEXT:
+                if (link_free && n_step != S_DEQ) begin
+                  link_post = 1'b1;
+                  n_phase   = P_NEXT_WAIT;
+                end
+              K_TAIL:
+                // local words go in order behind every read already issued
+                if (!need_changed && outstanding[p3] == '0 && u_level[p3] != 5'd16) begin
+                  if (!plan_tail_fits) begin
+                    go_error = 1'b1;
+                  end else begin
+                    tail_push    = 1'b1;
+                    n_last_local = 1'b1;
+                    n_fword      = fword[p3] + 7'd1;
+                    n_covered    = covered[p3] + 12'd9;
+                  end
+                end
+              default: ;
+            endcase
+        end
+
+        P_NEXT_WAIT:
+          if (next_ret[p3]) begin
+            take_next = 1'b1;
+            if (link_error) begin
+              go_error = 1'b1;
+            end else begin
+              n_old_page = fpage[p3];
+              n_fpage    = link_value;
+              n_fword    = '0;
+              n_phase    = P_FREE;
+            end
+          end
+
+        // the page is freed only once its last read command has left
+        P_FREE:
+          if (free_free && !(cmd_valid && cmd_owner == p3)) begin
+            free_post = 1'b1;
+            n_phase   = P_FREE_OP;
+          end
+
+        P_FREE_OP:
+          if (op_free) begin
+            op_post      = 1'b1;
+            op_post_kind = OP_FREE;
+            n_phase      = P_HEAD_PAGE;
+          end
+
+        P_HEAD_PAGE:
+          if (head_free) begin
+            head_post      = 1'b1;
+            head_post_we   = 1'b1;
+            head_post_data = {fpage[p3], 84'd0};
+            n_phase        = P_HEAD_PAGE_WAIT;
+          end
+
+        P_HEAD_PAGE_WAIT:
+          if (!(head_valid && head_owner == p3)) n_phase = P_FETCH;
+
+        // The head is the oldest window word at the current offset. Words
+        // past it were read ahead and are read again by the next record.
+        P_HEAD_WRITE:
+          if (head_free) begin
+            head_post    = 1'b1;
+            head_post_we = 1'b1;
+            if (u_window_words[p3] == '0)
+              head_post_data = {fpage[p3], fword[p3], 4'd0, 1'b0, 72'd0};
+            else
+              head_post_data = {fpage[p3], fword[p3] - 7'(u_window_words[p3]), u_offset[p3],
+                                !(last_local[p3] && u_window_words[p3] == 2'd1), u_oldest[p3]};
+            n_phase = P_HEAD_WRITE_WAIT;
+          end
+
+        P_HEAD_WRITE_WAIT:
+          if (!(head_valid && head_owner == p3)) begin
+            n_phase        = P_IDLE;
+            n_resume_valid = 1'b1;
+          end
+
+        // reads still in flight are discarded before the queue goes to the flush
+        P_ERROR:
+          if (outstanding[p3] == '0 && tail_loaded[p3]) begin
+            u_clear[p3] = 1'b1;
+            n_phase     = P_FLUSH;
+          end
+
+        P_FLUSH:
+          if (flush_acked[p3]) begin
+            take_flush_ack = 1'b1;
+            n_phase        = P_MARK;
+          end
+
+        P_MARK: begin
+          u_mark[p3] = 1'b1;
+          n_phase    = P_IDLE;
+        end
+
+        default:
+          if (!queue_blocked) n_phase = P_MARK;
+      endcase
+
+      if (chain) begin
+        n_covered    = covered[p3] - need_end[p3];
+        n_need_end   = DESC_BYTES;
+        n_skip       = '0;
+        n_look_ahead = 1'b0;
+        n_phase      = P_FETCH;
+        n_step       = S_DESC;
+        tail_post    = 1'b1;
+        clear_tail_loaded = 1'b1;
+        u_start_desc[p3] = 1'b1;
+      end
+
+      if (go_error) begin
+        n_phase    = P_ERROR;
+        u_stop[p3] = 1'b1;
+      end
+
+      u_accept[p3] = accept;
+    end
+  end
+
+  always_comb
+    for (int p = 0; p < 4; p++) deq_ready[p] = accept && p3 == 2'(p);
+
+  // ==========================================================================
+  // Port state write-back
+  // ==========================================================================
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int p = 0; p < 4; p++) begin
+        phase[p]    <= P_IDLE;
+        step[p]     <= S_DESC;
+        queue[p]    <= '0;
+        fpage[p]    <= '0;
+        fword[p]    <= '0;
+        covered[p]  <= '0;
+        need_end[p] <= '0;
+        skip[p]     <= '0;
+        old_page[p] <= '0;
+        linger[p]   <= '0;
+      end
+      look_ahead    <= '0;
+      last_local    <= '0;
+      resume_valid  <= '0;
+      stale_request <= '0;
+    end else begin
+      if (act) begin
+        phase[p3]        <= n_phase;
+        step[p3]         <= n_step;
+        queue[p3]        <= n_queue;
+        fpage[p3]        <= n_fpage;
+        fword[p3]        <= n_fword;
+        covered[p3]      <= n_covered;
+        need_end[p3]     <= n_need_end;
+        skip[p3]         <= n_skip;
+        old_page[p3]     <= n_old_page;
+        linger[p3]       <= n_linger;
+        look_ahead[p3]   <= n_look_ahead;
+        last_local[p3]   <= n_last_local;
+        resume_valid[p3] <= n_resume_valid;
+      end
+
+      // A request still held when the SRAM side returns was decided before
+      // the flush of its queue, so it is answered with a desc_err word and
+      // never reads the emptied queue.
+      for (int p = 0; p < 4; p++)
+        if (port_down[p])                 stale_request[p] <= 1'b0;
+        else if (lost)                    stale_request[p] <= deq_valid[p];
+        else if (clear_stale && p3 == 2'(p)) stale_request[p] <= 1'b0;
+
+      for (int p = 0; p < 4; p++)
+        if (reset_port[p]) begin
+          phase[p]        <= P_IDLE;
+          resume_valid[p] <= 1'b0;
+        end
+    end
+
+  // ==========================================================================
+  // Returns, counters and flags
+  // ==========================================================================
+  logic [1:0] head_tag, tail_tag;
+  logic       head_tag_empty, tail_tag_empty;
+  logic       head_read_gnt;
+
+  assign head_read_gnt = head_valid && head_gnt && !head_we;
+
+  qm_fifo #(.WIDTH(2), .DEPTH(4)) u_head_tags (
+    .clk (clk), .rst (rst), .flush (1'b0),
+    .push (head_read_gnt), .push_data (head_owner), .full (),
+    .pop (head_rvalid), .pop_data (head_tag), .empty (head_tag_empty)
+  );
+
+  qm_fifo #(.WIDTH(2), .DEPTH(4)) u_tail_tags (
+    .clk (clk), .rst (rst), .flush (1'b0),
+    .push (tail_valid && tail_gnt), .push_data (tail_owner), .full (),
+    .pop (tail_rvalid), .pop_data (tail_tag), .empty (tail_tag_empty)
+  );
+
+  logic [3:0] head_back, tail_back, word_back;
+  always_comb
+    for (int p = 0; p < 4; p++) begin
+      head_back[p] = head_rvalid && !head_tag_empty && head_tag == 2'(p) && head_wait[p];
+      tail_back[p] = tail_rvalid && !tail_tag_empty && tail_tag == 2'(p) && tail_wait[p];
+      word_back[p] = word_valid && word_port == 2'(p);
+    end
+
+  // buffer input: SRAM words, the tail word and the head word never meet
+  always_comb
+    for (int p = 0; p < 4; p++) begin
+      u_set_offset[p] = head_back[p];
+      u_push[p]       = word_back[p] || (tail_push && act && p3 == 2'(p)) || (head_back[p] && head_rdata[72]);
+      if (word_back[p])                  u_push_word[p] = word_data;
+      else if (head_back[p])             u_push_word[p] = head_rdata[71:0];
+      else                               u_push_word[p] = {tdata[p], 8'h00};
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int p = 0; p < 4; p++) begin
+        tpage[p]       <= '0;
+        tword[p]       <= '0;
+        tfill[p]       <= '0;
+        tdata[p]       <= '0;
+        hpage[p]       <= '0;
+        hword[p]       <= '0;
+        hskip[p]       <= '0;
+        outstanding[p] <= '0;
+        results_due[p] <= '0;
+        op_waiting[p]  <= '0;
+      end
+      tail_loaded <= '0;
+      tail_wait   <= '0;
+      hvalid      <= '0;
+      head_ret    <= '0;
+      head_wait   <= '0;
+      next_ret    <= '0;
+      next_wait   <= '0;
+      link_value  <= '0;
+      link_error  <= 1'b0;
+      flush_acked <= '0;
+      result_ok   <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        logic mine;
+        mine = act && p3 == 2'(p);
+
+        if (tail_back[p]) begin
+          tpage[p] <= tail_rdata[87:74];
+          tword[p] <= tail_rdata[73:68];
+          tfill[p] <= tail_rdata[67:64];
+          tdata[p] <= tail_rdata[63:0];
+        end
+        if (head_back[p]) begin
+          hpage[p]  <= head_rdata[97:84];
+          hword[p]  <= head_rdata[83:77];
+          hskip[p]  <= head_rdata[76:73];
+          hvalid[p] <= head_rdata[72];
+        end
+
+        if (reset_port[p])                   tail_wait[p] <= 1'b0;
+        else if (mine && tail_post)          tail_wait[p] <= 1'b1;
+        else if (tail_back[p])               tail_wait[p] <= 1'b0;
+        if (mine && clear_tail_loaded)       tail_loaded[p] <= 1'b0;
+        else if (tail_back[p])               tail_loaded[p] <= 1'b1;
+
+        if (reset_port[p])                   head_wait[p] <= 1'b0;
+        else if (mine && head_post && !head_post_we) head_wait[p] <= 1'b1;
+        else if (head_back[p])               head_wait[p] <= 1'b0;
+        if (reset_port[p] || (mine && take_head)) head_ret[p] <= 1'b0;
+        else if (head_back[p])               head_ret[p] <= 1'b1;
+
+        if (reset_port[p])                   next_wait[p] <= 1'b0;
+        else if (mine && link_post)          next_wait[p] <= 1'b1;
+        else if (next_done && link_owner == 2'(p)) next_wait[p] <= 1'b0;
+        if (reset_port[p] || (mine && take_next)) next_ret[p] <= 1'b0;
+        else if (next_done && link_owner == 2'(p) && next_wait[p]) next_ret[p] <= 1'b1;
+
+        if (reset_port[p] || (mine && take_flush_ack)) flush_acked[p] <= 1'b0;
+        else if (flush_ack[p])               flush_acked[p] <= 1'b1;
+
+        if (reset_port[p])
+          outstanding[p] <= '0;
+        else
+          outstanding[p] <= outstanding[p] + ((mine && cmd_post) ? plan_burst : 5'd0) - 5'(word_back[p]);
+
+        if (reset_port[p])
+          op_waiting[p] <= op_waiting[p] - 2'(op_gnt && op_valid && op_owner == 2'(p));
+        else
+          op_waiting[p] <= op_waiting[p] + 2'(mine && op_post) - 2'(op_gnt && op_valid && op_owner == 2'(p));
+        results_due[p] <= results_due[p] + 3'(op_gnt && op_valid && op_owner == 2'(p))
+                        - 3'(res_valid && res_client == 3'(p + 1));
+        if (op_gnt && op_valid && op_owner == 2'(p) && op_kind == OP_DEQ) result_ok[p] <= 1'b1;
+        else if (res_valid && res_client == 3'(p + 1) && !res_ok)          result_ok[p] <= 1'b0;
+      end
+
+      if (next_done) begin
+        link_value <= next_value;
+        link_error <= next_error;
+      end
+    end
+
+  // ==========================================================================
+  // Request register loading
+  // ==========================================================================
+  logic [19:0] cmd_addr_q;
+  logic [5:0]  cmd_words_q;
+  logic [6:0]  head_addr_q, tail_addr_q;
+  logic [97:0] head_wdata_q;
+  logic        head_we_q;
+  logic [13:0] link_page_q, free_page_q;
+
+  assign cmd_addr     = cmd_addr_q;
+  assign cmd_words_m1 = cmd_words_q;
+  assign head_addr    = head_addr_q;
+  assign head_we      = head_we_q;
+  assign head_wdata   = head_wdata_q;
+  assign tail_addr    = tail_addr_q;
+  assign next_page    = link_page_q;
+  assign free_page    = free_page_q;
+  logic op_empty;
+  assign op_valid = !op_empty;
+
+  qm_fifo #(.WIDTH(24), .DEPTH(2)) u_ops (
+    .clk (clk), .rst (rst), .flush (1'b0),
+    .push (act && op_post), .push_data ({p3, op_post_kind, queue[p3], op_post_bytes}),
+    .full (op_full),
+    .pop (op_gnt), .pop_data ({op_owner, op_kind_head, op_queue, op_bytes}), .empty (op_empty)
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cmd_valid  <= 1'b0;
+      cmd_owner  <= '0;
+      head_valid <= 1'b0;
+      head_owner <= '0;
+      tail_valid <= 1'b0;
+      tail_owner <= '0;
+      link_valid <= 1'b0;
+      link_owner <= '0;
+      free_valid <= 1'b0;
+      link_busy  <= 1'b0;
+      cmd_addr_q   <= '0;
+      cmd_words_q  <= '0;
+      head_addr_q  <= '0;
+      head_wdata_q <= '0;
+      head_we_q    <= 1'b0;
+      tail_addr_q  <= '0;
+      link_page_q  <= '0;
+      free_page_q  <= '0;
+    end else begin
+      if (cmd_gnt)  cmd_valid  <= 1'b0;
+      if (head_gnt) head_valid <= 1'b0;
+      if (tail_gnt) tail_valid <= 1'b0;
+      if (next_gnt) link_valid <= 1'b0;
+      if (free_gnt) free_valid <= 1'b0;
+      if (next_done) link_busy <= 1'b0;
+
+      if (act && cmd_post) begin
+        cmd_valid   <= 1'b1;
+        cmd_owner   <= p3;
+        cmd_addr_q  <= {fpage[p3], fword[p3][5:0]};
+        cmd_words_q <= 6'(plan_burst - 5'd1);
+      end
+      if (act && head_post) begin
+        head_valid   <= 1'b1;
+        head_owner   <= p3;
+        head_addr_q  <= n_queue;
+        head_we_q    <= head_post_we;
+        head_wdata_q <= head_post_data;
+      end
+      if (act && tail_post) begin
+        tail_valid  <= 1'b1;
+        tail_owner  <= p3;
+        tail_addr_q <= n_queue;
+      end
+      if (act && link_post) begin
+        link_valid  <= 1'b1;
+        link_busy   <= 1'b1;
+        link_owner  <= p3;
+        link_page_q <= fpage[p3];
+      end
+      if (act && free_post) begin
+        free_valid  <= 1'b1;
+        free_page_q <= old_page[p3];
+      end
+
+      // requests of a port that goes down are dropped
+      if (cmd_valid && reset_port[cmd_owner] && !cmd_gnt)   cmd_valid  <= 1'b0;
+      if (head_valid && reset_port[head_owner] && !head_gnt) head_valid <= 1'b0;
+      if (tail_valid && reset_port[tail_owner] && !tail_gnt) tail_valid <= 1'b0;
+      if (link_valid && reset_port[link_owner] && !next_gnt) begin
+        link_valid <= 1'b0;
+        link_busy  <= 1'b0;
+      end
+    end
+
+endmodule

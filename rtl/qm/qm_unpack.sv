@@ -1,0 +1,313 @@
+// ============================================================================
+// qm_unpack.sv — port transmit buffer, descriptor check and unpacking
+// ============================================================================
+
+module qm_unpack #(
+  parameter int VARIANT = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        lost,
+  input  logic        port_reset,
+  input  logic        enable,
+  input  logic [6:0]  queue_index,
+
+  // buffer input
+  input  logic        push,
+  input  logic [71:0] push_word,
+  output logic [4:0]  level,
+
+  // engine commands
+  input  logic        accept,
+  input  logic        clear,
+  input  logic        set_offset,
+  input  logic [3:0]  offset_value,
+  input  logic        start_desc,
+  input  logic        start_body,
+  input  logic        stop,
+  input  logic        mark,
+  input  logic        extend_ack,
+
+  // descriptor check, shared by the ports in the engine
+  output logic [31:0] desc_view,
+  output logic        desc_ready,
+  output logic        desc_first_ready,
+  output logic        desc_second,
+  input  logic        desc_apply,
+  input  logic        desc_take_in,
+  input  logic [2:0]  desc_size_in,
+  input  logic        desc_load_length,
+  input  logic [10:0] desc_length_in,
+  input  logic        desc_load_proto,
+  input  logic [1:0]  desc_proto_in,
+  input  logic        desc_load_nh,
+  input  logic [11:0] desc_nh_in,
+  input  logic        desc_push_in,
+  input  logic        desc_extend_in,
+  input  logic        desc_done_in,
+  input  logic        desc_bad_in,
+
+  // descriptor and window state
+  output logic        desc_extend,
+  output logic        desc_done,
+  output logic        desc_bad,
+  output logic [10:0] length,
+  output logic        finished,
+  output logic        drained,
+  output logic        idle,
+  output logic [1:0]  window_words,
+  output logic [3:0]  offset,
+  output logic [71:0] oldest_word,
+
+  output logic        dq_valid,
+  input  logic        dq_ready,
+  output router_pkg::pkt_word_t dq_word,
+  output router_pkg::deq_meta_t dq_meta
+);
+
+  import router_pkg::*;
+
+  logic cancel;
+  assign cancel = lost || port_reset;
+
+  // --------------------------------------------------------------------------
+  // Transmit buffer
+  // --------------------------------------------------------------------------
+  logic [71:0] buffer [16];
+  logic [3:0]  write_ptr, read_ptr;
+  logic        pop;
+
+  always_ff @(posedge clk)
+    if (push) buffer[write_ptr] <= push_word;
+
+  // --------------------------------------------------------------------------
+  // Unpacking window
+  // --------------------------------------------------------------------------
+  logic [71:0]  window [2];
+  logic [4:0]   avail, offset_sum;
+  logic         retire;
+  logic [1:0]   words_kept;
+  logic [3:0]   remove;
+  logic         body, decoding, desc_step;
+  logic [10:0]  remaining;
+  logic         sop_pending;
+  logic         out_take;
+  logic [3:0]   out_bytes;
+  logic         desc_take;
+  logic [2:0]   desc_size;
+  logic [7:0]   ubuf [8];
+  logic [143:0] window_bits;
+  logic [63:0]  window_view;
+  logic [119:0] shift_eight;
+  logic [87:0]  shift_four;
+  logic [71:0]  shift_two;
+
+  assign window_bits = {window[0], window[1]};
+  assign oldest_word = window[0];
+
+  // four binary steps, because the offset never exceeds 8
+  assign shift_eight = offset[3] ? {window_bits[79:0], 40'd0} : window_bits[143:24];
+  assign shift_four  = offset[2] ? shift_eight[87:0]  : shift_eight[119:32];
+  assign shift_two   = offset[1] ? shift_four[71:0]   : shift_four[87:16];
+  assign window_view = offset[0] ? shift_two[63:0]    : shift_two[71:8];
+  assign avail       = (window_words == 2'd0) ? 5'd0
+                     : ((window_words == 2'd2) ? 5'd18 : 5'd9) - 5'(offset);
+
+  always_comb
+    for (int n = 0; n < 8; n++) ubuf[n] = window_view[63 - 8*n -: 8];
+
+  always_comb begin
+    out_bytes  = (remaining >= 11'd8) ? 4'd8 : remaining[3:0];
+    out_take   = body && !lost && remaining != '0 && 5'(out_bytes) <= avail && (!dq_valid || dq_ready);
+    remove     = out_take ? out_bytes : (desc_take ? 4'(desc_size) : 4'd0);
+    offset_sum = 5'(offset) + 5'(remove);
+    retire     = offset_sum >= 5'd9;
+    words_kept = window_words - 2'(retire);
+    pop        = level != '0 && words_kept != 2'd2 && !clear;
+  end
+
+  logic [1:0]  proto;
+  logic        push_label;
+  logic [11:0] nh;
+
+  assign desc_view   = {ubuf[0], ubuf[1], ubuf[2], ubuf[3]};
+  assign desc_second = desc_step;
+  assign desc_ready  = decoding && avail >= (((VARIANT == ACCESS) || desc_step) ? 5'd4 : 5'd2);
+  assign desc_first_ready = avail >= ((VARIANT == ACCESS) ? 5'd4 : 5'd2);
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+  pkt_word_t out_word;
+  logic      abort_pending, mark_pending, owed;
+  logic      abort_send, mark_send;
+
+  always_comb begin
+    out_word        = '0;
+    out_word.sop    = sop_pending;
+    out_word.eop    = remaining <= 11'd8;
+    out_word.nbytes = (remaining >= 11'd8) ? 3'd0 : remaining[2:0];
+    for (int i = 0; i < 8; i++)
+      if (4'(i) < out_bytes) out_word.data[63 - 8*i -: 8] = ubuf[i];
+  end
+
+  assign abort_send = abort_pending && (!dq_valid || dq_ready);
+  assign mark_send  = mark_pending && !abort_pending && !lost && (!dq_valid || dq_ready);
+  assign finished   = remaining == '0;
+  assign drained    = finished && !(dq_valid && !dq_ready);
+  assign idle       = !abort_pending && !mark_pending && !mark && enable && !cancel;
+
+  // A dequeue cut by an SRAM loss still ends on the port with a desc_err
+  // word, so the downlink aborts the frame instead of waiting for its end.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      dq_valid      <= 1'b0;
+      dq_word       <= '0;
+      dq_meta       <= '0;
+      owed          <= 1'b0;
+      abort_pending <= 1'b0;
+      mark_pending  <= 1'b0;
+    end else if (port_reset) begin
+      dq_valid      <= 1'b0;
+      owed          <= 1'b0;
+      abort_pending <= 1'b0;
+      mark_pending  <= 1'b0;
+    end else begin
+      if (dq_valid && dq_ready) dq_valid <= 1'b0;
+      if (lost && owed && !abort_pending) abort_pending <= 1'b1;
+      if (mark) mark_pending <= 1'b1;
+      if (lost) mark_pending <= 1'b0;
+
+      if (abort_send || mark_send) begin
+        abort_pending    <= 1'b0;
+        mark_pending     <= 1'b0;
+        owed             <= 1'b0;
+        dq_valid         <= 1'b1;
+        dq_word          <= '0;
+        dq_word.sop      <= 1'b1;
+        dq_word.eop      <= 1'b1;
+        dq_meta          <= '0;
+        dq_meta.queue    <= queue_index;
+        dq_meta.desc_err <= 1'b1;
+      end else if (out_take) begin
+        dq_valid <= 1'b1;
+        dq_word  <= out_word;
+        if (out_word.eop) owed <= 1'b0;
+        if (sop_pending) begin
+          dq_meta        <= '0;
+          dq_meta.queue  <= queue_index;
+          dq_meta.length <= length;
+          dq_meta.nh     <= nh;
+          dq_meta.proto  <= proto;
+          dq_meta.push   <= push_label;
+        end
+      end
+      if (accept) owed <= 1'b1;
+    end
+
+  // --------------------------------------------------------------------------
+  // Buffer, window and descriptor sequencing
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      write_ptr    <= '0;
+      read_ptr     <= '0;
+      level        <= '0;
+      window[0]    <= '0;
+      window[1]    <= '0;
+      window_words <= '0;
+      offset       <= '0;
+      body         <= 1'b0;
+      decoding     <= 1'b0;
+      desc_step    <= 1'b0;
+      desc_take    <= 1'b0;
+      desc_size    <= '0;
+      desc_extend  <= 1'b0;
+      desc_done    <= 1'b0;
+      desc_bad     <= 1'b0;
+      remaining    <= '0;
+      sop_pending  <= 1'b0;
+      length       <= '0;
+      proto        <= '0;
+      push_label   <= 1'b0;
+      nh           <= '0;
+    end else if (cancel) begin
+      write_ptr    <= '0;
+      read_ptr     <= '0;
+      level        <= '0;
+      window_words <= '0;
+      offset       <= '0;
+      body         <= 1'b0;
+      decoding     <= 1'b0;
+      desc_take    <= 1'b0;
+      desc_extend  <= 1'b0;
+      desc_done    <= 1'b0;
+      remaining    <= '0;
+    end else begin
+      desc_take <= 1'b0;
+
+      if (push) write_ptr <= write_ptr + 4'd1;
+      if (pop)  read_ptr  <= read_ptr + 4'd1;
+      level <= level + 5'(push) - 5'(pop);
+      if (retire) window[0] <= window[1];
+      if (pop) window[words_kept[0]] <= buffer[read_ptr];
+      window_words <= words_kept + 2'(pop);
+      offset       <= retire ? 4'(offset_sum - 5'd9) : offset_sum[3:0];
+      if (out_take) begin
+        remaining   <= remaining - 11'(out_bytes);
+        sop_pending <= 1'b0;
+      end
+
+      // descriptor
+      if (extend_ack) desc_extend <= 1'b0;
+      if (desc_apply) begin
+        desc_take <= desc_take_in;
+        desc_size <= desc_size_in;
+        if (desc_load_length) length <= desc_length_in;
+        if (desc_load_proto)  proto  <= desc_proto_in;
+        if (desc_load_nh) begin
+          nh         <= desc_nh_in;
+          push_label <= desc_push_in;
+        end
+        if (desc_extend_in) begin
+          desc_step   <= 1'b1;
+          desc_extend <= 1'b1;
+        end
+        if (desc_done_in) begin
+          desc_done <= 1'b1;
+          desc_bad  <= desc_bad_in;
+          decoding  <= 1'b0;
+        end
+      end
+
+      // engine commands
+      if (set_offset) offset <= offset_value;
+      if (start_desc) begin
+        decoding    <= 1'b1;
+        desc_step   <= 1'b0;
+        desc_done   <= 1'b0;
+        desc_bad    <= 1'b0;
+        desc_extend <= 1'b0;
+        body        <= 1'b0;
+      end
+      if (start_body) begin
+        body        <= 1'b1;
+        remaining   <= length;
+        sop_pending <= 1'b1;
+      end
+      if (stop) begin
+        body     <= 1'b0;
+        decoding <= 1'b0;
+      end
+      if (clear) begin
+        window_words <= '0;
+        offset       <= '0;
+        body         <= 1'b0;
+        decoding     <= 1'b0;
+        remaining    <= '0;
+        read_ptr     <= write_ptr + 4'(push);
+        level        <= '0;
+      end
+    end
+
+endmodule
