@@ -1,59 +1,58 @@
 # ============================================================================
 # floorplan.py — nextpnr pre-place script holding the shell regions
 # ============================================================================
-# Used both before placement and after routing. `ctx` comes from nextpnr.
+# Used before placement, before routing and after routing. `ctx` comes from
+# nextpnr, which runs the script from the top of the repository.
 
-import json
 import os
-import re
+import sys
 
-# ----------------------------------------------------------------------------
-# Regions, in tile coordinates (X 0..126, Y 0..95)
-# ----------------------------------------------------------------------------
-REGIONS = {
-    "shell_left":        [(1, 1, 28, 94)],
-    "shell_upper_right": [(96, 1, 125, 45)],
-    "shell_sram":        [(29, 1, 95, 10), (96, 70, 125, 94)],
-}
+sys.path.insert(0, "flow")
+import ebr_rows  # noqa: E402
+import regions  # noqa: E402
 
-# first match wins; uplink ports are split by their number
-OWNERS = [
-    (r"^u_core\.u_uplink\.[^.]*\[[01]\]\.", "shell_left"),
-    (r"^u_core\.u_uplink\.[^.]*\[[23]\]\.", "shell_upper_right"),
-    (r"^u_core\.u_downlink\.",              "shell_left"),
-    (r"^u_core\.u_host\.",                  "shell_upper_right"),
-    (r"^u_core\.u_sram\.",                  "shell_sram"),
-]
+TABLE = os.environ.get("FLOORPLAN_TABLE", "constraints/regions.tsv")
+EBR_TABLE = os.environ.get("FLOORPLAN_EBR", "constraints/ebr_table.txt")
 
 LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE"}
+SEQUENTIAL = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "IOLOGIC", "SIOLOGIC"}
+COMBINATIONAL = {"TRELLIS_COMB", "TRELLIS_SLICE"}
+CLOCK_PINS = {"CLK", "CLKA", "CLKB"}
 
-# flow/region_test.py swaps in its own regions and owners
+# flow/region_test.py and the out-of-context unit runs bring their own
+# regions and owners, and no block RAM table
 if os.environ.get("FLOORPLAN_FILE"):
-    with open(os.environ["FLOORPLAN_FILE"]) as handle:
-        override = json.load(handle)
-    REGIONS = {name: [tuple(box) for box in boxes] for name, boxes in override["regions"].items()}
-    OWNERS = [tuple(owner) for owner in override["owners"]]
+    table = regions.Table.from_json(os.environ["FLOORPLAN_FILE"])
+    EBR_TABLE = None
+else:
+    table = regions.Table(TABLE)
+
 
 # ----------------------------------------------------------------------------
 # Cell ownership
 # ----------------------------------------------------------------------------
-patterns = [(re.compile(pattern), region) for pattern, region in OWNERS]
-
-
-def owner(name, cell):
-    if cell.type not in LOGIC_TYPES:
-        return None
-    for pattern, region in patterns:
-        if pattern.search(name):
-            return region
-    return None
-
-
-def inside(region, loc):
-    return any(x0 <= loc.x <= x1 and y0 <= loc.y <= y1 for x0, y0, x1, y1 in REGIONS[region])
+# the binding's cell map cannot be indexed by name, so keep a copy
+cells = {}
+for name, cell in ctx.cells:
+    cells[name] = cell
 
 
 def assignment():
+    kinds, clocks, fanout = {}, {}, {}
+    for name, cell in cells.items():
+        kinds[name] = ("seq" if cell.type in SEQUENTIAL else
+                       "comb" if cell.type in COMBINATIONAL else "other")
+    for net_name, net in ctx.nets:
+        driver = net.driver.cell
+        for user in net.users:
+            if user.cell is None:
+                continue
+            if str(user.port) in CLOCK_PINS and kinds[user.cell.name] == "seq":
+                clocks.setdefault(user.cell.name, set()).add(str(net_name))
+            elif driver is not None and kinds[driver.name] == "comb":
+                fanout.setdefault(driver.name, set()).add(user.cell.name)
+    owners = regions.assign(table, kinds, clocks, fanout)
+
     # Cells that the packer keeps together (a LUT with its flip-flop, a carry
     # chain, a LUT RAM) must share one region, or the legaliser finds no
     # site. Each such group takes the region of most of its named members.
@@ -77,22 +76,21 @@ def assignment():
         for user in net.users:
             if user.cell is None or user.cell.type not in LOGIC_TYPES:
                 continue
-            carried = net.driver.port in ("FCO", "OFX") or user.port in ("FCI", "FXA", "FXB")
+            carried = str(net.driver.port) in ("FCO", "OFX") or str(user.port) in ("FCI", "FXA", "FXB")
             # M is the fabric bypass into a flip-flop, which ties it to no LUT
-            paired = user.cell.type == "TRELLIS_FF" and user.port == "DI"
+            paired = user.cell.type == "TRELLIS_FF" and str(user.port) == "DI"
             lutram = "TRELLIS_RAMW" in (driver.type, user.cell.type)
             if carried or paired or lutram:
                 join(driver.name, user.cell.name)
 
     votes = {}
-    for name, cell in ctx.cells:
-        region = owner(name, cell)
-        if region is not None:
+    for name, region in owners.items():
+        if cells[name].type in LOGIC_TYPES:
             group = votes.setdefault(find(name), {})
             group[region] = group.get(region, 0) + 1
 
     result = {}
-    for name, cell in ctx.cells:
+    for name, cell in cells.items():
         if cell.type not in LOGIC_TYPES:
             continue
         group = votes.get(find(name))
@@ -101,52 +99,130 @@ def assignment():
     return result
 
 
-# the cell map's iterator cannot feed a generator expression
+def sites():
+    # logic sites of each region, as TRELLIS_COMB and TRELLIS_FF bels
+    counts = {region: {"TRELLIS_COMB": 0, "TRELLIS_FF": 0} for region in table.boxes}
+    for bel in ctx.getBels():
+        bel_type = ctx.getBelType(bel)
+        if bel_type in ("TRELLIS_COMB", "TRELLIS_FF"):
+            loc = ctx.getBelLocation(bel)
+            for region in table.boxes:
+                if table.inside(region, loc.x, loc.y):
+                    counts[region][bel_type] += 1
+    return counts
+
+
+def strays(owners):
+    found = []
+    for name, region in owners.items():
+        loc = ctx.getBelLocation(cells[name].bel)
+        if not table.inside(region, loc.x, loc.y):
+            found.append((name, region, loc))
+    return found
+
+
+def repair(owners):
+    # The placer's refinement can swap a held cell out of its region. Each
+    # one is moved back to the nearest free site of its region at which both
+    # tiles stay legal, before any net is routed.
+    sites = {}
+    for bel in ctx.getBels():
+        loc = ctx.getBelLocation(bel)
+        for region in table.boxes:
+            if table.inside(region, loc.x, loc.y):
+                sites.setdefault((region, ctx.getBelType(bel)), []).append((loc.x, loc.y, bel))
+    moved, stuck = 0, []
+    for name, region, loc in strays(owners):
+        cell = cells[name]
+        old = cell.bel
+        strength = cell.belStrength
+        nearest = sorted(sites.get((region, cell.type), []),
+                         key=lambda site: abs(site[0] - loc.x) + abs(site[1] - loc.y))
+        for _, _, bel in nearest:
+            if not ctx.checkBelAvail(bel):
+                continue
+            ctx.unbindBel(old)
+            ctx.bindBel(bel, cell, strength)
+            if ctx.isBelLocationValid(bel, False) and ctx.isBelLocationValid(old, False):
+                moved += 1
+                break
+            ctx.unbindBel(bel)
+            ctx.bindBel(old, cell, strength)
+        else:
+            stuck.append(name)
+    print(f"floorplan repair: {moved} held cells moved back into their regions, {len(stuck)} could not be")
+    for name in stuck[:10]:
+        print(f"floorplan repair: stuck: {name}")
+
+
+def routed():
+    for _, net in ctx.nets:
+        if len(net.wires) > 0:
+            return True
+    return False
+
+
 placed = False
-for name, cell in ctx.cells:
+for name, cell in cells.items():
     if cell.type in LOGIC_TYPES and cell.bel is not None and str(cell.bel) != "":
         placed = True
         break
 
+# ----------------------------------------------------------------------------
+# Before placement: regions and block RAM sites
+# ----------------------------------------------------------------------------
 if not placed:
-    # regions
-    for name, rectangles in REGIONS.items():
-        x0, y0, x1, y1 = rectangles[0]
+    for name, boxes in table.boxes.items():
+        x0, y0, x1, y1 = boxes[0]
         ctx.createRectangularRegion(name, x0, y0, x1, y1)
-        for x0, y0, x1, y1 in rectangles[1:]:
+        for x0, y0, x1, y1 in boxes[1:]:
             for bel in ctx.getBels():
                 loc = ctx.getBelLocation(bel)
                 if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
                     ctx.addBelToRegion(name, bel)
 
-    counts = {region: 0 for region in REGIONS}
+    held = {region: {"TRELLIS_COMB": 0, "TRELLIS_FF": 0} for region in table.boxes}
     for name, region in assignment().items():
         ctx.constrainCellToRegion(name, region)
-        counts[region] += 1
-    for region, count in counts.items():
-        print(f"floorplan: {region}: {count} cells")
+        cell_type = cells[name].type
+        if cell_type in held[region]:
+            held[region][cell_type] += 1
+    capacity = sites()
+    for region in table.boxes:
+        comb, ff = held[region]["TRELLIS_COMB"], held[region]["TRELLIS_FF"]
+        comb_sites, ff_sites = capacity[region]["TRELLIS_COMB"], capacity[region]["TRELLIS_FF"]
+        print(f"floorplan: {region}: {comb} of {comb_sites} LUT sites ({100 * comb / comb_sites:.1f} %), "
+              f"{ff} of {ff_sites} FF sites ({100 * ff / ff_sites:.1f} %)")
 
     # Units still missing from the netlist leave a region empty. That is a
     # floorplan that cannot be checked, so the run stops.
-    empty = [region for region, count in counts.items() if count == 0]
+    empty = [region for region in table.boxes if held[region]["TRELLIS_COMB"] + held[region]["TRELLIS_FF"] == 0]
     if empty:
         raise RuntimeError("floorplan: no cells matched region(s) " + ", ".join(empty))
+
+    if EBR_TABLE:
+        ebr_rows.lock(ctx, EBR_TABLE, require_all=True)
+
+    if os.environ.get("FLOORPLAN_DRY") == "1":
+        raise SystemExit("floorplan: dry run, stopped before placement")
+
+# ----------------------------------------------------------------------------
+# Before routing: held cells moved back into their regions
+# ----------------------------------------------------------------------------
+elif not routed():
+    repair(assignment())
+
+# ----------------------------------------------------------------------------
+# After routing: every held cell inside its region
+# ----------------------------------------------------------------------------
 else:
-    bels = {}
-    for name, cell in ctx.cells:
-        if cell.type in LOGIC_TYPES:
-            bels[name] = cell.bel
-    outside = {region: 0 for region in REGIONS}
-    checked = 0
-    strays = []
-    for name, region in assignment().items():
-        checked += 1
-        loc = ctx.getBelLocation(bels[name])
-        if not inside(region, loc):
-            outside[region] += 1
-            strays.append(f"{name} at X{loc.x}/Y{loc.y}")
-    print(f"floorplan check: {checked} shell cells, outside their region: {outside}")
-    for stray in strays[:10]:
-        print(f"floorplan check: outside: {stray}")
-    if checked == 0 or any(outside.values()):
+    owners = assignment()
+    outside = {region: 0 for region in table.boxes}
+    found = strays(owners)
+    for _, region, _ in found:
+        outside[region] += 1
+    print(f"floorplan check: {len(owners)} shell cells, outside their region: {outside}")
+    for name, _, loc in found[:10]:
+        print(f"floorplan check: outside: {name} at X{loc.x}/Y{loc.y}")
+    if not owners or found:
         raise RuntimeError("floorplan check failed")

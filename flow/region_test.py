@@ -46,7 +46,8 @@ def run_place(folder, json_file, placer, regions, limit):
                "--placer", placer, "--seed", "1", "--threads", "1", "--log", str(log)]
     environment = None
     if regions:
-        command += ["--pre-place", "flow/floorplan.py", "--post-route", "flow/floorplan.py"]
+        command += ["--pre-place", "flow/floorplan.py", "--pre-route", "flow/floorplan.py",
+                    "--post-route", "flow/floorplan.py"]
         environment = dict(os.environ, FLOORPLAN_FILE=str(folder / "regions.json"))
     start = time.time()
     process = subprocess.Popen(["timeout", str(limit), *command], env=environment, text=True,
@@ -66,6 +67,8 @@ def watch(process, start, marks):
             marks.setdefault("legalised", time.time() - start)
         elif line.startswith("floorplan:"):
             marks.setdefault("held", line.split(":", 2)[-1].strip())
+        elif line.startswith("floorplan repair:") and "moved" in line:
+            marks.setdefault("repair", line.split(":", 1)[-1].strip())
         elif line.startswith(("floorplan check", "RuntimeError", "KeyError", "TypeError", "AttributeError")):
             marks.setdefault("script", line.strip())
 
@@ -127,6 +130,7 @@ def main():
                 steps = "no legalisation"
             held = f"  held {marks['held']}" if "held" in marks else ""
             held += f"  {marks['script']}" if "script" in marks else ""
+            held += f"  repair: {marks['repair']}" if "repair" in marks else ""
             text = log.read_text(errors="replace") if log.is_file() else ""
             check = re.search(r"floorplan check: .*", text)
             errors = [line for line in text.splitlines() if line.startswith("ERROR")]

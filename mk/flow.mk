@@ -25,7 +25,7 @@ STAMP        := python3 flow/stamp.py
 YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 
 .PHONY: lint flow-lint pins pins-check synth flow-synth pack flow-pack pnr flow-pnr ooc flow-ooc \
-        bit flow-selftest flow-record-synth flow-region-test
+        bit flow-selftest flow-record-synth flow-region-test flow-region-check
 
 # Other makefiles add their unit targets to lint, synth and ooc, so every
 # stage here has its own flow-* target that runs it alone.
@@ -53,7 +53,6 @@ pins:
 
 pins-check:
 	python3 scripts/gen_pins.py --check --self-test
-	$(MAKE) --no-print-directory flow-signoff-selftest
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -63,8 +62,11 @@ pins-check:
 SYNTH_PROFILE ?= fast
 SYNTH_DIR      = $(FLOW_DIR)/$(SYNTH_PROFILE)
 SYNTH_INPUTS   = $(FLOW_SOURCES) flow/synth.tcl flow/io_cells.v
-# units kept as their own hierarchy, so floorplan regions can select them
-SYNTH_KEEP    ?=
+# Units kept as their own hierarchy, so that every cell carries its
+# instance path. The floorplan regions need it and name the modules.
+FLOORPLAN_TABLE := constraints/regions.tsv
+FLOORPLAN_KEEP  := $(shell awk '$$1 == "keep" { $$1 = ""; print }' $(FLOORPLAN_TABLE))
+SYNTH_KEEP      ?= $(if $(filter 1,$(FLOORPLAN)),$(strip $(FLOORPLAN_KEEP)))
 
 flow-synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -107,8 +109,10 @@ flow-pack: flow-synth
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
-# Regions stay off by default. The static placer ignores them until its final
-# legalisation, which can leave held cells outside, so FLOORPLAN=1 needs heap.
+# Regions stay off by default. Both placers can move a held cell out of its
+# region (the static placer in its final legalisation, the HeAP placer in
+# its refinement), so the floorplan script moves such cells back before
+# routing and checks every held cell after it.
 FLOORPLAN   ?= 0
 PLACER      ?= static
 PNR_ROUTER  ?= router2
@@ -131,8 +135,12 @@ PNR_NETLIST  = $(if $(strip $(PNR_SETTINGS)),$(PNR_OUT)/netlist.json,$(PNR_JSON)
 EBR_SPEC    ?= $(wildcard constraints/ebr_$(VARIANT).txt)
 # every setting that changes the result, so that a change reruns the stage
 PNR_STAMP_TEXT = $(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(EBR_SPEC) $(PNR_FLAGS) $(PNR_SETTINGS) $(PNR_THREADS)
-PNR_INPUTS   = $(PNR_JSON) $(LPF) flow/floorplan.py flow/ebr_rows.py flow/pnr_settings.py $(EBR_SPEC)
-PNR_REGIONS  = $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py --post-route flow/floorplan.py,\
+FLOORPLAN_INPUTS = $(if $(filter 1,$(FLOORPLAN)),$(FLOORPLAN_TABLE) constraints/ebr_table.txt flow/regions.py)
+PNR_INPUTS   = $(PNR_JSON) $(LPF) flow/floorplan.py flow/ebr_rows.py flow/pnr_settings.py $(EBR_SPEC) $(FLOORPLAN_INPUTS)
+# With the regions on, the pre-place script also locks every block RAM to
+# its site in constraints/ebr_table.txt.
+PNR_REGIONS  = $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py --pre-route flow/floorplan.py \
+                 --post-route flow/floorplan.py,\
                  $(if $(EBR_SPEC),--pre-place flow/ebr_rows.py))
 RUN_RECORDS ?= runs
 # Hold and crossing checks on the routed SDF. Each writes its report and exit
@@ -146,8 +154,6 @@ RECORD       = python3 flow/run_record.py --variant $(VARIANT) --synth $(FLOW_DI
                --patch "$(RTL_PATCH)" --note "$(RUN_NOTE)"
 
 flow-pnr:
-	@[ "$(FLOORPLAN)" != 1 ] || [ "$(PLACER)" = heap ] || \
-	  { echo "pnr: FLOORPLAN=1 needs PLACER=heap, the static placer does not keep cells in their regions"; exit 1; }
 	@$(MAKE) --no-print-directory flow-pack SYNTH_PROFILE=full || \
 	  { $(RECORD) --seed none; exit 1; }
 	@if $(STAMP) check $(PNR_OUT)/pnr.stamp --text "$(PNR_STAMP_TEXT)" -- $(PNR_INPUTS); then \
@@ -179,6 +185,17 @@ flow-pnr:
 	fi
 	@set -o pipefail; python3 flow/report.py $(PNR_OUT)/report.json $(PNR_OUT)/pnr.log \
 	  --variant $(VARIANT) | tee $(PNR_OUT)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Region boundaries, register to register
+# ----------------------------------------------------------------------------
+# The check reads the full netlist with the floorplan's units kept, the one
+# that FLOORPLAN=1 places. It fails while any boundary net has logic.
+flow-region-check:
+	python3 flow/region_check.py --self-test
+	$(MAKE) --no-print-directory flow-synth SYNTH_PROFILE=full FLOORPLAN=1
+	set -o pipefail; python3 flow/region_check.py $(FLOW_DIR)/full/router_top_synth.json --table $(FLOORPLAN_TABLE) \
+	  | tee $(FLOW_DIR)/full/region_check.txt
 
 # A record of the last full synthesis and pack, for a run that stopped there
 flow-record-synth:
@@ -275,3 +292,4 @@ flow-selftest:
 	python3 flow/report.py --self-test
 	python3 flow/release_check.py --self-test
 	python3 scripts/gen_pins.py --check --self-test
+	$(MAKE) --no-print-directory flow-signoff-selftest

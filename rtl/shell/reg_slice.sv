@@ -54,8 +54,11 @@ module reg_slice #(
         ack[s+1] <= ack[s];
       end
 
-    // payloads need no reset: they are qualified by req and ack
-    always_ff @(posedge clk) begin
+    // Payloads need no reset, because req and ack qualify them. They are
+    // kept, because synthesis would otherwise merge the equal address and
+    // write-data stages of every unit's slice into one copy that fans out
+    // across the die.
+    (* keep *) always_ff @(posedge clk) begin
       we[s+1]    <= we[s];
       index[s+1] <= index[s];
       addr[s+1]  <= addr[s];

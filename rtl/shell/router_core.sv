@@ -83,8 +83,18 @@ module router_core #(
   // The host sits in one corner and the units span the die, so each unit
   // gets its own two register stages each way. Units answer within 16
   // cycles and the host waits 32, which leaves room for the four added.
+  // The first stage is placed with the host and the second is free, so the
+  // bus leaves the host region register to register.
+  logic [7:1]  mid_req;
+  logic        mid_we    [1:7];
+  logic [3:0]  mid_index [1:7];
+  logic [15:0] mid_addr  [1:7];
+  logic [31:0] mid_wdata [1:7];
+  logic [7:1]  mid_ack;
+  logic [31:0] mid_rdata [1:7];
+
   for (genvar u = 1; u <= 7; u++) begin : g_bus
-    reg_slice u_slice (
+    reg_slice #(.STAGES (1)) u_host_stage (
       .clk        (core_clk),
       .rst        (core_rst),
       .host_req   (reg_req[u]),
@@ -94,6 +104,25 @@ module router_core #(
       .host_wdata (reg_wdata),
       .host_ack   (reg_ack[u]),
       .host_rdata (reg_rdata[u]),
+      .unit_req   (mid_req[u]),
+      .unit_we    (mid_we[u]),
+      .unit_index (mid_index[u]),
+      .unit_addr  (mid_addr[u]),
+      .unit_wdata (mid_wdata[u]),
+      .unit_ack   (mid_ack[u]),
+      .unit_rdata (mid_rdata[u])
+    );
+
+    reg_slice #(.STAGES (1)) u_unit_stage (
+      .clk        (core_clk),
+      .rst        (core_rst),
+      .host_req   (mid_req[u]),
+      .host_we    (mid_we[u]),
+      .host_index (mid_index[u]),
+      .host_addr  (mid_addr[u]),
+      .host_wdata (mid_wdata[u]),
+      .host_ack   (mid_ack[u]),
+      .host_rdata (mid_rdata[u]),
       .unit_req   (bus_req[u]),
       .unit_we    (bus_we[u]),
       .unit_index (bus_index[u]),
@@ -109,6 +138,49 @@ module router_core #(
   logic        punt_pending;
   logic [3:0]  port_up;
   logic [3:0]  port_down;
+
+  // Host broadcasts and status cross the host region's boundary register
+  // to register. Every unit sees the same delayed time base and scrub tick.
+  // Status takes two registers, the first beside its unit and the second
+  // in the host region (g_host_status), because it leaves its unit through
+  // logic.
+  logic [31:0] host_time;
+  logic        host_scrub_tick;
+  logic        status_punt_pending;
+  logic [3:0]  status_port_up;
+  logic [3:0]  status_port_down;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      core_time           <= '0;
+      scrub_tick          <= 1'b0;
+      status_punt_pending <= 1'b0;
+      status_port_up      <= '0;
+      status_port_down    <= '0;
+    end else begin
+      core_time           <= host_time;
+      scrub_tick          <= host_scrub_tick;
+      status_punt_pending <= punt_pending;
+      status_port_up      <= port_up;
+      status_port_down    <= port_down;
+    end
+
+  if (1) begin : g_host_status
+    logic       punt;
+    logic [3:0] up;
+    logic [3:0] down;
+
+    always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst) begin
+        punt <= 1'b0;
+        up   <= '0;
+        down <= '0;
+      end else begin
+        punt <= status_punt_pending;
+        up   <= status_port_up;
+        down <= status_port_down;
+      end
+  end
 
   // --------------------------------------------------------------------------
   // Uplinks to ingress
@@ -413,8 +485,8 @@ module router_core #(
     .spi_mosi           (spi_mosi),
     .spi_miso           (spi_miso),
     .irq_n              (irq_n),
-    .core_time          (core_time),
-    .scrub_tick         (scrub_tick),
+    .core_time          (host_time),
+    .scrub_tick         (host_scrub_tick),
     .reg_req            (reg_req),
     .reg_we             (reg_we),
     .reg_index          (reg_index),
@@ -422,9 +494,9 @@ module router_core #(
     .reg_wdata          (reg_wdata),
     .reg_ack            (reg_ack),
     .reg_rdata          (reg_rdata),
-    .uplink_up          (port_up),
-    .downlink_down      (port_down),
-    .punt_pending       (punt_pending),
+    .uplink_up          (g_host_status.up),
+    .downlink_down      (g_host_status.down),
+    .punt_pending       (g_host_status.punt),
     .tx_locked          (tx_locked),
     .domain_reset_start (domain_reset_start),
     .domain_reset_busy  (domain_reset_busy)

@@ -206,9 +206,18 @@ module router_top #(
     .rst_out (core_rst)
   );
 
+  // The SRAM synchronizers sit in other regions, so they take their request
+  // from a register here. clear sets it at once, and it releases one core
+  // cycle after the host's reset ends.
+  logic sram_request;
+
+  always_ff @(posedge core_clk or posedge clear)
+    if (clear) sram_request <= 1'b1;
+    else       sram_request <= domain_reset_busy[1];
+
   sync_reset u_sram_rst (
     .clk     (sram_clk),
-    .rst_in  (clear || domain_reset_busy[1]),
+    .rst_in  (sram_request),
     .rst_out (sram_rst)
   );
 
@@ -220,7 +229,7 @@ module router_top #(
   for (genvar side = 0; side < 2; side++) begin : g_sram_pad_rst
     sync_reset u_sync (
       .clk     (sram_clk),
-      .rst_in  (clear || domain_reset_busy[1]),
+      .rst_in  (sram_request),
       .rst_out (sram_pad_rst[side])
     );
   end

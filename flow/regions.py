@@ -1,0 +1,134 @@
+# ============================================================================
+# regions.py — floorplan table reader and cell-to-region assignment
+# ============================================================================
+
+import json
+import re
+
+# ----------------------------------------------------------------------------
+# Region table
+# ----------------------------------------------------------------------------
+class Table:
+    def __init__(self, path):
+        self.path = path
+        self.boxes = {}
+        self.rules = []
+        self.keep = []
+        self.matchers = None
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split("#", 1)[0].split()
+                if not fields:
+                    continue
+                kind = fields[0]
+                if kind == "box" and len(fields) == 6 and all(field.isdigit() for field in fields[2:]):
+                    self.boxes.setdefault(fields[1], []).append(tuple(int(field) for field in fields[2:]))
+                elif kind == "cells" and len(fields) == 4:
+                    clock = None if fields[3] == "-" else fields[3]
+                    self.rules.append((fields[1], fields[2], clock))
+                elif kind == "keep" and len(fields) > 1:
+                    self.keep += fields[1:]
+                else:
+                    raise ValueError(f"{path} line {number} not understood: {line.strip()}")
+        unknown = sorted({region for region, _, _ in self.rules} - set(self.boxes))
+        if unknown:
+            raise ValueError(f"{path}: cells given to region(s) without a box: {', '.join(unknown)}")
+        if not self.rules:
+            raise ValueError(f"{path}: no cells rows")
+
+    @classmethod
+    def from_json(cls, path):
+        # the out-of-context form of flow/region_test.py and the unit runs:
+        # boxes by region and owners as name patterns
+        with open(path) as handle:
+            override = json.load(handle)
+        table = cls.__new__(cls)
+        table.path = path
+        table.boxes = {name: [tuple(box) for box in boxes] for name, boxes in override["regions"].items()}
+        table.rules = [(region, pattern, None) for pattern, region in override["owners"]]
+        table.keep = []
+        table.matchers = [re.compile(".*" + pattern if not pattern.startswith("^") else pattern)
+                          for pattern, _ in override["owners"]]
+        return table
+
+    def inside(self, region, x, y):
+        return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in self.boxes[region])
+
+    def rule_of(self, name):
+        # first row whose instance path holds the cell; "*" stands for any
+        # part of one path name, as in g_bus[*], and "top" for the cells of
+        # router_top itself, outside u_core. Names that the packer makes up
+        # begin with "$" and belong to no instance.
+        if self.matchers is None:
+            self.matchers = [re.compile(r"(?!u_core\.|\$)") if path == "top" else
+                             re.compile(re.escape(path).replace(r"\*", "[^.]*") + r"\.")
+                             for _, path, _ in self.rules]
+        for index, matcher in enumerate(self.matchers):
+            if matcher.match(name):
+                return index
+        return None
+
+
+# ----------------------------------------------------------------------------
+# Cell assignment
+# ----------------------------------------------------------------------------
+def last_name(net):
+    # "$glbnet$u_core.u_sram.sram_clk" and "u_core.sram_clk" both give sram_clk
+    return re.split(r"[.$]", net)[-1]
+
+
+def assign(table, cells, clocks, fanout):
+    """Map cell names to regions.
+
+    cells   name -> "seq", "comb" or "other"
+    clocks  name -> clock net names of a sequential cell
+    fanout  name -> names of the cells that a combinational cell drives
+    A row with a clock takes the sequential cells of that clock, and the
+    combinational cells of the row's instance whose register loads, reached
+    through logic of the same instance, all have that clock.
+    """
+    rows = {}
+    for name in cells:
+        index = table.rule_of(name)
+        if index is not None:
+            rows[name] = index
+
+    sink_clocks = {}
+
+    def reach(start):
+        # clocks of the registers that a combinational cell feeds
+        stack = [(start, iter(fanout.get(start, ())))]
+        found = {start: set()}
+        while stack:
+            name, users = stack[-1]
+            user = next(users, None)
+            if user is None:
+                stack.pop()
+                sink_clocks[name] = found[name]
+                if stack:
+                    found[stack[-1][0]] |= found[name]
+                continue
+            if cells.get(user) == "seq":
+                found[name] |= {last_name(clock) for clock in clocks.get(user, ())}
+            elif cells.get(user) == "comb" and rows.get(user) == rows[start]:
+                if user in sink_clocks:
+                    found[name] |= sink_clocks[user]
+                elif user not in found:
+                    found[user] = set()
+                    stack.append((user, iter(fanout.get(user, ()))))
+        return sink_clocks[start]
+
+    result = {}
+    for name, index in rows.items():
+        region, _, clock = table.rules[index]
+        kind = cells[name]
+        if clock is None:
+            result[name] = region
+        elif kind == "seq":
+            if {last_name(net) for net in clocks.get(name, ())} == {clock}:
+                result[name] = region
+        elif kind == "comb":
+            seen = sink_clocks[name] if name in sink_clocks else reach(name)
+            if seen == {clock}:
+                result[name] = region
+    return result

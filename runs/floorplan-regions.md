@@ -53,7 +53,39 @@ netlist, because no netlist with the real shell fitted the device until this
 round. The next step is to assign cells by their source hierarchy rather than
 by name, and to run `make pnr FLOORPLAN=1 PLACER=heap` on a netlist that fits.
 
+## Second Round
+
+Written by hand. The regions now hold cells by instance path from a netlist
+with the shell modules kept (`SYNTH_KEEP`), sized to about 70 % of their LUT
+sites (floorplan document), on aeb39b8 with the floorplan change.
+
+The HeAP placer did not finish on the full netlists. With the default
+attempt limit it stopped in its first legalisation with no legal site for a
+held flip-flop (transit: `u_core.u_uplink.g_port[0].u_port.u_rx.u_reader_sync.stable_TRELLIS_FF_Q`,
+access: a `downlink_tx` flip-flop). `--placer-heap-cell-placement-timeout`
+sets the limit to max(10,000, cells² / N), and the printed limit stayed at
+10,000 for every N tried, so on these netlists only N = 0 (no limit) raised
+it. With no limit, transit seed 2 reached iteration 7 in 15 minutes, the
+seventh iteration alone taking 293 s, and the access image had not finished
+its first iteration after 14 minutes. These runs were stopped by hand.
+
+A first full run also put 15,170 logic cells into the upper right region
+(289 %), because its row for the cells of `router_top` matched the names
+that the packer makes up (`$nextpnr_CCU2C_…`). That row now skips them.
+
+The region test was repeated with 8 blocks. The HeAP placer also moved one
+held LUT one tile outside the strip (X13 against X 1 to 12) in its
+refinement, which the check after routing caught. The script now moves such
+cells back before routing, and both placers then passed the check:
+
+| Case | Result | Time | Held | Moved back | Outside after routing |
+|---|---|---:|---:|---:|---:|
+| static, regions | finished | 21 s | 765 | 0 | 0 |
+| HeAP, regions | finished | 15 s | 765 | 1 | 0 |
+
+The full-chip runs therefore use the static placer with the regions
+(`runs/2026-12-22-1615-floorplan.md`).
+
 ## Not Checked
 
-Regions were off in every full-chip run of this round. The floorplan has not
-been shown to hold either variant.
+The 64-block region test was not repeated with the repair step.
