@@ -419,8 +419,6 @@ No.  From                      To                        Signal and synchronizer
 ===  ========================  ========================  ================================  =========
 1    ``rx_sclk[i]``            ``core_clk``              Frame count, 10-bit Gray,         10.0 ns
                                                          two registers
-2    ``rx_sclk[i]``            ``core_clk``              Frame lengths, 4 × 11 bits,       10.0 ns
-                                                         held, read after the count
 3    ``rx_sclk[i]``            ``core_clk``              Frame words in EBR, read only     10.0 ns
                                                          after the count
 4    ``core_clk``              ``rx_sclk[i]``            Reader freed pointer and frame    7.14 ns
@@ -434,8 +432,9 @@ No.  From                      To                        Signal and synchronizer
 8    ``core_clk``,             the other                 Counter snapshot request and      7.14 ns,
      ``rx_sclk[i]``                                      acknowledge toggles, snapshot     10.0 ns
                                                          held
-9    ``core_clk``              ``rx_sclk[i]``            Port hold (``rx_rst[i]``),        7.14 ns
-                                                         ``sync_reset``
+9    ``core_clk``              ``rx_sclk[i]``            Port hold (``rx_rst[i]``) and     7.14 ns
+                                                         power-on clear, a
+                                                         ``sync_reset`` each
 10   ``core_clk``              I/O cells                 ECLKSYNCB stop, CLKDIVF reset,    none
                                                          static while the port is held
 11   ``core_clk``              ``sram_clk``              Command and write-data FIFO       7.50 ns
@@ -459,16 +458,18 @@ No.  From                      To                        Signal and synchronizer
                                                          two registers
 20a  ``core_clk``              ``tx_sclk``               Port down acknowledge per port,   7.14 ns
                                                          level, ``sync_bit``
-21   Credit pad                ``rx_sclk[i]``,           Manchester line, two registers    7.14 ns
-                               ``tx_sclk``
+21   Credit pad                ``tx_sclk``               Manchester line, two registers    7.14 ns
 22   Host pads                 ``core_clk``              SCK, CS_N, MOSI, two registers    10.0 ns
 23   ``reset_n``, CONTROL      every domain              Reset release, ``sync_reset``     period of
+                                                         or ``sync_bit`` set to one
                                                                                            the domain
 ===  ========================  ========================  ================================  =========
 
 Crossing 10 drives the clock cells only while the port is held in reset and
-is not timed. The uplink and downlink chapters describe crossings 1 to 10 and
-16 to 21 in detail.
+is not timed. Number 2 is not used. It was the uplink frame lengths, which
+feed only an observation output and are removed by synthesis. An uplink
+port only sends credit, so crossing 21 has no ``rx_sclk[i]`` end. The uplink
+and downlink chapters describe crossings 1 to 10 and 16 to 21 in detail.
 
 4.3 Pointers Across a One-Sided Reset
 -------------------------------------
@@ -481,6 +482,28 @@ released, while a synchronized ready flag holds the far side still, and waits
 15 cycles for the far pointer to settle. The shared ``async_fifo`` cell
 implements this rule, and the uplink commit FIFO follows the same rule.
 
+Every register takes ``clear`` released on its own clock. The ``core_clk``
+side of a crossing takes ``clear`` itself. The far side takes it through a
+synchronizer in its own domain (``u_clear_sync`` in each uplink port, each
+downlink port and the SRAM controller), fed by a ``core_clk`` copy of
+``clear`` that is kept apart for each unit. Assertion is asynchronous on
+both sides, so both sides enter the clear together, but they leave it up to
+one ``core_clk`` cycle and three far-side cycles apart, in either order.
+
+This is safe because a pointer can move only after both ready flags have
+been seen. While one side is still in the clear, its pointer, its ready flag
+and its own synchronizers are held at zero. The side that has left the clear
+therefore samples a constant zero pointer and a low ready flag. A writer leaving first sets its ready flag after its own
+settle time but admits no word until the reader's flag has been seen for 15
+cycles. A reader leaving first waits for the writer's flag before it copies,
+and then copies a write pointer of zero. Either way both pointers are still
+zero when the first word is admitted, and a late release only delays that
+word. The uplink writer is also held by ``rx_rst[i]`` until the port has
+trained, so it copies the reader's pointer of zero in the same way. The
+``async_fifo`` unit testbench holds either side in the clear for up to 1 µs
+after the other has left it and fails if the writer admits or the reader
+offers a word in that time.
+
 4.4 Domain Resets
 -----------------
 
@@ -488,7 +511,10 @@ Each domain has its own reset, asserted asynchronously and released
 synchronously. ``clear`` follows ``reset_n`` and the lock of the core PLL, and
 ``tx_rst`` also follows the lock of the transmit PLL. The host can reset
 ``core_clk``, ``sram_clk`` or ``tx_sclk`` alone for 64 ``core_clk`` cycles
-through the shell's CONTROL register. What a reset of one domain alone does is
+through the shell's CONTROL register. The port hold of each uplink port and
+``core_rst`` of each downlink port reach their ``sync_reset`` through a
+``core_clk`` copy of their own, which is placed by the port and delays the
+release by one ``core_clk`` cycle. What a reset of one domain alone does is
 given in the following table.
 
 =====================  ==============================================================

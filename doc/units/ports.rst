@@ -478,7 +478,9 @@ Uplink lane and pairing status          rx → core    two-flop, level
 Uplink SCLK activity toggle             rx → core    two-flop, toggle
 Uplink counter snapshot request, ack    both         two-flop toggle handshake
 Uplink counter snapshot, 7 × 32 bits    rx → core    held until the next request
-Uplink ``hold``                         core → rx    ``sync_reset``, 3 flops
+Uplink ``hold``                         core → rx    ``core_clk`` copy, ``sync_reset``
+Uplink ``clear``                        core → rx    ``core_clk`` copy, ``sync_reset``
+Downlink ``clear`` and ``core_rst``     core → tx    ``core_clk`` copy, ``sync_reset``
 Uplink ECLKSYNCB STOP, CLKDIVF RST      core → I/O   none, used only while held
 Downlink packet FIFO pointers, Gray     both         two-flop, restartable FIFO
 Downlink record FIFO pointers, Gray     both         two-flop, restartable FIFO
@@ -515,6 +517,15 @@ Reset               Effect
 ``clear``           Power-on reset of everything, and the only reset that
                     clears a FIFO pointer or the uplink counters.
 ==================  =============================================================
+
+Every register leaves ``clear`` on an edge of its own clock. The ``rx_sclk``
+side of each uplink port and the ``tx_sclk`` side of each downlink port take
+it from a ``sync_reset`` of their own (``u_clear_sync``), fed by a
+``core_clk`` copy of ``clear`` for that port, which is placed by the
+synchronizer. The uplink hold and the downlink's ``core_rst`` reach their
+``sync_reset`` through such a copy too. Each copy delays the release by one
+``core_clk`` cycle. The two sides of a FIFO may leave the clear a few cycles
+apart, which the restart rule covers (Payload Router Specification, section 4.3).
 
 7 Registers
 ===========

@@ -198,6 +198,11 @@ store and falls when 509 of its 512 words are taken, which covers the pushes
 that land while it is updated. Both are low while either side of their FIFO
 restarts.
 
+The ``sram_clk`` side of the three FIFOs leaves ``clear`` on its own clock,
+through a ``sync_bit`` set to one (``u_clear_sync``) that is fed by a
+``core_clk`` copy of ``clear`` placed next to it. The ``core_clk`` side takes
+``clear`` directly.
+
 A reset of either domain follows the FIFO's restart rule. While the SRAM side
 is down, ``sram_cmd_ready`` and ``sram_wr_ready`` are low and ``sram_up`` is
 low, and the queue manager treats this as the SRAM-domain reset. The store

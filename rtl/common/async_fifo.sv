@@ -9,9 +9,8 @@ module async_fifo #(
   parameter bit BLOCK_OUTREG = 1'b0,
   parameter bit EMPTY_STAGE = 1'b0
 ) (
-  input  logic             clear,
-
   input  logic             wr_clk,
+  input  logic             wr_clear,
   input  logic             wr_rst,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
@@ -20,6 +19,7 @@ module async_fifo #(
   output logic [ADDR_W:0]  wr_level,
 
   input  logic             rd_clk,
+  input  logic             rd_clear,
   input  logic             rd_rst,
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
@@ -47,9 +47,10 @@ module async_fifo #(
   // --------------------------------------------------------------------------
   // Write side
   // --------------------------------------------------------------------------
-  // Pointers are cleared only by `clear`, which covers both sides. A side
-  // restarting alone copies the far pointer while the far side holds still,
-  // so the far synchronizer never sees a multi-bit jump that it acts on.
+  // Pointers are cleared only by the power-on clear, which each side takes
+  // released on its own clock (wr_clear, rd_clear). A side restarting alone
+  // copies the far pointer while the far side holds still, so the far
+  // synchronizer never sees a multi-bit jump that it acts on.
   logic [ADDR_W:0] wr_bin, wr_gray;
   logic [ADDR_W:0] rd_gray_at_wr, rd_bin_at_wr;
   logic            wr_ready;
@@ -58,10 +59,10 @@ module async_fifo #(
   logic            wr_usable;
 
   sync_bit #(.WIDTH(ADDR_W + 1)) u_rd_gray_sync (
-    .clk (wr_clk), .rst (clear), .d (rd_gray), .q (rd_gray_at_wr)
+    .clk (wr_clk), .rst (wr_clear), .d (rd_gray), .q (rd_gray_at_wr)
   );
   sync_bit u_rd_ready_sync (
-    .clk (wr_clk), .rst (clear), .d (rd_ready), .q (rd_ready_at_wr)
+    .clk (wr_clk), .rst (wr_clear), .d (rd_ready), .q (rd_ready_at_wr)
   );
 
   assign rd_bin_at_wr = to_binary(rd_gray_at_wr);
@@ -71,8 +72,8 @@ module async_fifo #(
   // more, which only makes it larger.
   logic [ADDR_W:0] rd_bin_at_level;
   if (LEVEL_STAGE) begin : g_level_stage
-    always_ff @(posedge wr_clk or posedge clear)
-      if (clear) rd_bin_at_level <= '0;
+    always_ff @(posedge wr_clk or posedge wr_clear)
+      if (wr_clear) rd_bin_at_level <= '0;
       else       rd_bin_at_level <= rd_bin_at_wr;
   end else begin : g_level_direct
     assign rd_bin_at_level = rd_bin_at_wr;
@@ -80,7 +81,7 @@ module async_fifo #(
 
   // restart: load from the reader while it holds still, unless it is down too
   logic wr_side_rst;
-  assign wr_side_rst = clear | wr_rst;
+  assign wr_side_rst = wr_clear | wr_rst;
 
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) begin
@@ -93,16 +94,16 @@ module async_fifo #(
 
   // far side returning: wait for its pointer to settle
   logic [3:0] wr_far_settle;
-  always_ff @(posedge wr_clk or posedge clear)
-    if (clear)                wr_far_settle <= '0;
+  always_ff @(posedge wr_clk or posedge wr_clear)
+    if (wr_clear)             wr_far_settle <= '0;
     else if (!rd_ready_at_wr) wr_far_settle <= '0;
     else if (wr_far_settle != 4'(SETTLE)) wr_far_settle <= wr_far_settle + 4'd1;
 
   assign wr_far_down = !rd_ready_at_wr || wr_far_settle != 4'(SETTLE);
   assign wr_usable   = wr_ready && !wr_far_down;
 
-  always_ff @(posedge wr_clk or posedge clear)
-    if (clear) begin
+  always_ff @(posedge wr_clk or posedge wr_clear)
+    if (wr_clear) begin
       wr_bin  <= '0;
       wr_gray <= '0;
     end else if (!wr_ready && !wr_rst && rd_ready_at_wr) begin
@@ -130,16 +131,16 @@ module async_fifo #(
   logic            rd_usable, rd_same, rd_blocked;
 
   sync_bit #(.WIDTH(ADDR_W + 1)) u_wr_gray_sync (
-    .clk (rd_clk), .rst (clear), .d (wr_gray), .q (wr_gray_at_rd)
+    .clk (rd_clk), .rst (rd_clear), .d (wr_gray), .q (wr_gray_at_rd)
   );
   sync_bit u_wr_ready_sync (
-    .clk (rd_clk), .rst (clear), .d (wr_ready), .q (wr_ready_at_rd)
+    .clk (rd_clk), .rst (rd_clear), .d (wr_ready), .q (wr_ready_at_rd)
   );
 
   assign wr_bin_at_rd = to_binary(wr_gray_at_rd);
 
   logic rd_side_rst;
-  assign rd_side_rst = clear | rd_rst;
+  assign rd_side_rst = rd_clear | rd_rst;
 
   always_ff @(posedge rd_clk or posedge rd_side_rst)
     if (rd_side_rst) begin
@@ -151,8 +152,8 @@ module async_fifo #(
       if (rd_settle == 4'(SETTLE)) rd_ready <= 1'b1;
     end
 
-  always_ff @(posedge rd_clk or posedge clear)
-    if (clear)                rd_far_settle <= '0;
+  always_ff @(posedge rd_clk or posedge rd_clear)
+    if (rd_clear)             rd_far_settle <= '0;
     else if (!wr_ready_at_rd) rd_far_settle <= '0;
     else if (rd_far_settle != 4'(SETTLE)) rd_far_settle <= rd_far_settle + 4'd1;
 
@@ -160,8 +161,8 @@ module async_fifo #(
   assign rd_usable   = rd_ready && !rd_far_down;
   assign rd_empty    = rd_blocked || rd_same;
 
-  always_ff @(posedge rd_clk or posedge clear)
-    if (clear) begin
+  always_ff @(posedge rd_clk or posedge rd_clear)
+    if (rd_clear) begin
       rd_bin  <= '0;
       rd_gray <= '0;
     end else if (!rd_ready && !rd_rst && wr_ready_at_rd) begin
@@ -190,8 +191,8 @@ module async_fifo #(
       if (rd_side_rst) rd_blocked <= 1'b1;
       else             rd_blocked <= !rd_usable;
 
-    always_ff @(posedge rd_clk or posedge clear)
-      if (clear)                                        rd_same <= 1'b1;
+    always_ff @(posedge rd_clk or posedge rd_clear)
+      if (rd_clear)                                     rd_same <= 1'b1;
       else if (!rd_ready && !rd_rst && wr_ready_at_rd) rd_same <= 1'b1;
       else                                              rd_same <= rd_fetch ? rd_gray_step == wr_gray_at_rd
                                                                             : rd_gray == wr_gray_at_rd;

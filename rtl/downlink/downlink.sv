@@ -100,6 +100,7 @@ module downlink #(
     // tx_sclk side
     // ========================================================================
     logic        tx_port_rst;
+    logic        clear_copy, core_rst_copy, tx_clear;
     logic        data_rd_en, data_rd_valid, data_rd_empty;
     logic [67:0] data_rd_data;
     logic        meta_rd_en, meta_rd_valid, meta_rd_empty;
@@ -109,11 +110,25 @@ module downlink #(
     logic [15:0] credit_value_tx;
     logic [4:0]  status_tx;
 
+    // Each port takes its own core_clk copies of clear and core_rst, so that
+    // the copies are placed by the port's synchronizers and the release meets
+    // the tx_sclk period. keep stops synthesis from merging the four ports'
+    // copies into one. A copy adds one core_clk cycle to the release only.
+    (* keep *) always_ff @(posedge core_clk or posedge clear)
+      if (clear) clear_copy <= 1'b1;
+      else       clear_copy <= 1'b0;
+
+    (* keep *) always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst) core_rst_copy <= 1'b1;
+      else          core_rst_copy <= 1'b0;
+
+    sync_reset u_clear_sync (.clk (tx_sclk), .rst_in (clear_copy), .rst_out (tx_clear));
+
     downlink_tx u_tx (
       .tx_sclk       (tx_sclk),
       .tx_eclk       (tx_eclk[p]),
       .tx_rst        (tx_rst),
-      .core_rst      (core_rst),
+      .core_rst      (core_rst_copy),
       .core_down     (port_down[p]),
       .pad_clk       (pad_clk[p]),
       .pad_data0     (pad_data0[p]),
@@ -187,8 +202,8 @@ module downlink #(
     // spare. The block RAM output register is on, because the array's own
     // clock-to-out does not fit a tx_sclk period.
     async_fifo #(.WIDTH (68), .ADDR_W (9), .LEVEL_STAGE (1'b1), .BLOCK_OUTREG (1'b1), .EMPTY_STAGE (1'b1)) u_data_fifo (
-      .clear       (clear),
       .wr_clk      (core_clk),
+      .wr_clear    (clear),
       .wr_rst      (core_rst),
       .wr_en       (data_write),
       .wr_data     (data_write_word),
@@ -196,6 +211,7 @@ module downlink #(
       .wr_far_down (data_far_down),
       .wr_level    (data_level),
       .rd_clk      (tx_sclk),
+      .rd_clear    (tx_clear),
       .rd_rst      (tx_port_rst),
       .rd_en       (data_rd_en),
       .rd_data     (data_rd_data),
@@ -205,8 +221,8 @@ module downlink #(
     );
 
     async_fifo #(.WIDTH (41), .ADDR_W (4), .LEVEL_STAGE (1'b1), .EMPTY_STAGE (1'b1)) u_meta_fifo (
-      .clear       (clear),
       .wr_clk      (core_clk),
+      .wr_clear    (clear),
       .wr_rst      (core_rst),
       .wr_en       (meta_write),
       .wr_data     (meta_write_word),
@@ -214,6 +230,7 @@ module downlink #(
       .wr_far_down (meta_far_down),
       .wr_level    (meta_level),
       .rd_clk      (tx_sclk),
+      .rd_clear    (tx_clear),
       .rd_rst      (tx_port_rst),
       .rd_en       (meta_rd_en),
       .rd_data     (meta_rd_data),

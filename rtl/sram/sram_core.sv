@@ -78,9 +78,20 @@ module sram_core #(
   logic [71:0] rdf_wr_data;
   logic        rdf_empty;
 
+  // The sram_clk side leaves the power-on clear on its own clock, through a
+  // sync_bit set to one. The core_clk copy of clear is placed by that
+  // synchronizer, so the release crosses a short route.
+  logic clear_copy, sram_clear;
+
+  (* keep *) always_ff @(posedge core_clk or posedge clear)
+    if (clear) clear_copy <= 1'b1;
+    else       clear_copy <= 1'b0;
+
+  sync_bit #(.INIT (1'b1)) u_clear_sync (.clk (sram_clk), .rst (clear_copy), .d (1'b0), .q (sram_clear));
+
   async_fifo #(.WIDTH($bits(cmd_word_t)), .ADDR_W(5)) u_cmd (
-    .clear       (clear),
     .wr_clk      (core_clk),
+    .wr_clear    (clear),
     .wr_rst      (core_rst),
     .wr_en       (cmd_push),
     .wr_data     (core_word),
@@ -88,6 +99,7 @@ module sram_core #(
     .wr_far_down (cmd_far_down),
     .wr_level    (cmd_level),
     .rd_clk      (sram_clk),
+    .rd_clear    (sram_clear),
     .rd_rst      (sram_rst),
     .rd_en       (cmd_rd_en),
     .rd_data     (cmd_rd_data),
@@ -100,8 +112,8 @@ module sram_core #(
   // sram_clk would need its output register, which the inferred RAM does
   // not use.
   async_fifo #(.WIDTH(72), .ADDR_W(5)) u_write_data (
-    .clear       (clear),
     .wr_clk      (core_clk),
+    .wr_clear    (clear),
     .wr_rst      (core_rst),
     .wr_en       (wd_push),
     .wr_data     (wd_data),
@@ -109,6 +121,7 @@ module sram_core #(
     .wr_far_down (wd_far_down),
     .wr_level    (wd_level),
     .rd_clk      (sram_clk),
+    .rd_clear    (sram_clear),
     .rd_rst      (sram_rst),
     .rd_en       (wd_rd_en),
     .rd_data     (wd_rd_data),
@@ -121,8 +134,8 @@ module sram_core #(
   // 128-word read-data FIFO leaves room, and its short pointers keep the
   // FIFO's own level and full logic within the sram_clk cycle.
   async_fifo #(.WIDTH(72), .ADDR_W(7)) u_read_data (
-    .clear       (clear),
     .wr_clk      (sram_clk),
+    .wr_clear    (sram_clear),
     .wr_rst      (sram_rst),
     .wr_en       (rdf_wr_en),
     .wr_data     (rdf_wr_data),
@@ -130,6 +143,7 @@ module sram_core #(
     .wr_far_down (rdf_far_down),
     .wr_level    (rdf_level),
     .rd_clk      (core_clk),
+    .rd_clear    (clear),
     .rd_rst      (core_rst),
     .rd_en       (!rdf_empty),
     .rd_data     (rd_data),

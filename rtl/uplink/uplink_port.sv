@@ -60,13 +60,27 @@ module uplink_port (
   logic        snap_req, snap_ack;
   logic [31:0] snap [7];
 
+  // Core_clk copies of clear and of the port hold drive the receive side's
+  // reset synchronizers. They are placed by the port, so the release meets
+  // the rx_sclk period, and keep stops synthesis from merging the four
+  // ports' clear copies. A copy adds one core_clk cycle to the release only.
+  logic clear_copy, hold_copy;
+
+  (* keep *) always_ff @(posedge core_clk or posedge clear)
+    if (clear) clear_copy <= 1'b1;
+    else       clear_copy <= 1'b0;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) hold_copy <= 1'b1;
+    else          hold_copy <= hold;
+
   uplink_rx u_rx (
-    .clear              (clear),
+    .clear              (clear_copy),
     .pad_clk            (pad_clk),
     .pad_data0          (pad_data0),
     .pad_data1          (pad_data1),
     .pad_credit         (pad_credit),
-    .hold               (hold),
+    .hold               (hold_copy),
     .eclk_stop          (eclk_stop),
     .div_rst            (div_rst),
     .rx_sclk            (rx_sclk),

@@ -82,11 +82,15 @@ module uplink_rx (
   // ==========================================================================
   // Clocking and reset
   // ==========================================================================
+  // Pointers and counters take rx_clear, the power-on clear released on
+  // rx_sclk. rx_rst adds the port hold.
+  logic rx_clear;
+  sync_reset u_clear_sync (.clk (rx_sclk), .rst_in (clear), .rst_out (rx_clear));
   sync_reset u_rst (.clk (rx_sclk), .rst_in (hold || clear), .rst_out (rx_rst));
 
   // kept out of rx_rst so the monitor sees the clock while the port is held
-  always_ff @(posedge rx_sclk or posedge clear)
-    if (clear) clock_toggle <= 1'b0;
+  always_ff @(posedge rx_sclk or posedge rx_clear)
+    if (rx_clear) clock_toggle <= 1'b0;
     else       clock_toggle <= ~clock_toggle;
 
   // ==========================================================================
@@ -384,10 +388,10 @@ module uplink_rx (
   logic [15:0] freed;
 
   sync_bit #(.WIDTH (10)) u_reader_sync (
-    .clk (rx_sclk), .rst (clear), .d (reader_gray), .q (reader_ptr)
+    .clk (rx_sclk), .rst (rx_clear), .d (reader_gray), .q (reader_ptr)
   );
   sync_bit #(.WIDTH (10)) u_reader_frames_sync (
-    .clk (rx_sclk), .rst (clear), .d (reader_frames_gray), .q (reader_frames)
+    .clk (rx_sclk), .rst (rx_clear), .d (reader_frames_gray), .q (reader_frames)
   );
 
   logic [31:0] crc_step, crc_from_init;
@@ -611,8 +615,8 @@ module uplink_rx (
       default: {write_next, full_next} = {write_ptr, full_write};
     endcase
 
-  always_ff @(posedge rx_sclk or posedge clear)
-    if (clear) begin
+  always_ff @(posedge rx_sclk or posedge rx_clear)
+    if (rx_clear) begin
       write_ptr      <= '0;
       commit_ptr     <= '0;
       header_ptr     <= '0;
@@ -665,8 +669,8 @@ module uplink_rx (
   assign repair = sync_applied && freed != freed_expected;
 
   // one registered enable per counter keeps the decode off the clock enables
-  always_ff @(posedge rx_sclk or posedge clear)
-    if (clear) count_up <= '0;
+  always_ff @(posedge rx_sclk or posedge rx_clear)
+    if (rx_clear) count_up <= '0;
     else begin
       count_up[0] <= writer_ready && committed;
       count_up[1] <= writer_ready && discarded && discarded_reason == BAD_CRC;
@@ -679,8 +683,8 @@ module uplink_rx (
 
   // Cleared only at power-on, so they survive a lost clock. Good frames
   // count in 32 bits, the error counters saturate at 16 bits.
-  always_ff @(posedge rx_sclk or posedge clear)
-    if (clear) begin
+  always_ff @(posedge rx_sclk or posedge rx_clear)
+    if (rx_clear) begin
       for (int c = 0; c < 7; c++) counts[c] <= '0;
     end else begin
       if (count_up[0]) counts[0] <= counts[0] + 32'd1;
@@ -690,10 +694,10 @@ module uplink_rx (
 
   // snapshot on request from core_clk, held until the next request
   logic snap_req_seen;
-  sync_bit u_snap_sync (.clk (rx_sclk), .rst (clear), .d (snap_req), .q (snap_req_seen));
+  sync_bit u_snap_sync (.clk (rx_sclk), .rst (rx_clear), .d (snap_req), .q (snap_req_seen));
 
-  always_ff @(posedge rx_sclk or posedge clear)
-    if (clear) begin
+  always_ff @(posedge rx_sclk or posedge rx_clear)
+    if (rx_clear) begin
       snap_ack <= 1'b0;
       for (int c = 0; c < 7; c++) snap[c] <= '0;
     end else if (snap_req_seen != snap_ack) begin

@@ -38,6 +38,9 @@ module tb_async_fifo;
   // Device under test
   // --------------------------------------------------------------------------
   logic             clear = 1'b0;
+  logic             wr_clear_late = 1'b0;
+  logic             rd_clear_late = 1'b0;
+  logic             wr_clear, rd_clear;
   logic             wr_rst_async = 1'b0;
   logic             wr_rst_hold  = 1'b1;
   logic             rd_rst_async = 1'b0;
@@ -55,9 +58,14 @@ module tb_async_fifo;
   assign wr_rst = wr_rst_async | wr_rst_hold;
   assign rd_rst = rd_rst_async | rd_rst_hold;
 
+  // each side leaves the power-on clear on an edge of its own clock, and a
+  // late flag holds one side in clear for longer
+  sync_bit #(.INIT (1'b1)) u_wr_clear (.clk (wr_clk), .rst (clear | wr_clear_late), .d (1'b0), .q (wr_clear));
+  sync_bit #(.INIT (1'b1)) u_rd_clear (.clk (rd_clk), .rst (clear | rd_clear_late), .d (1'b0), .q (rd_clear));
+
   async_fifo #(.WIDTH(WIDTH), .ADDR_W(ADDR_W)) dut (
-    .clear       (clear),
     .wr_clk      (wr_clk),
+    .wr_clear    (wr_clear),
     .wr_rst      (wr_rst),
     .wr_en       (wr_en),
     .wr_data     (wr_data),
@@ -65,6 +73,7 @@ module tb_async_fifo;
     .wr_far_down (wr_far_down),
     .wr_level    (wr_level),
     .rd_clk      (rd_clk),
+    .rd_clear    (rd_clear),
     .rd_rst      (rd_rst),
     .rd_en       (rd_en),
     .rd_data     (rd_data),
@@ -96,6 +105,7 @@ module tb_async_fifo;
     wr_rst_hold <= wr_rst_async;
 
     if (wr_rst && !wr_full) fail("writer not full while its side is in reset");
+    if (rd_clear && !wr_full && !wr_far_down) fail("writer open while the reader is in clear");
     if (dut.wr_usable && int'(wr_level) > DEPTH) fail($sformatf("wr_level %0d above depth", wr_level));
 
     if (wr_en && !wr_full && !wr_far_down) accepted++;
@@ -132,6 +142,7 @@ module tb_async_fifo;
     rd_rst_hold <= rd_rst_async;
 
     if (rd_rst && (rd_valid || !rd_empty)) fail("reader offers data while its side is in reset");
+    if (wr_clear && (rd_valid || !rd_empty)) fail("reader offers data while the writer is in clear");
 
     if (rd_valid) begin
       seq = int'(rd_data[31:0]);
@@ -243,7 +254,8 @@ module tb_async_fifo;
     expect_resume("a read reset");
   endtask
 
-  task automatic both_reset(input bit with_clear);
+  // late_side 1 holds the writer in clear for up to 1000 ns longer, 2 the reader
+  task automatic both_reset(input bit with_clear, input int late_side = 0);
     wait_pointers_mid();
     watch        = !with_clear;
     wr_held      = dut.wr_bin;
@@ -253,6 +265,8 @@ module tb_async_fifo;
     rd_held      = dut.rd_bin;
     rd_rst_async = 1'b1;
     if (with_clear) clear = 1'b1;
+    wr_clear_late = late_side == 1;
+    rd_clear_late = late_side == 2;
     repeat (8) @(posedge rd_clk);
     threshold = accepted;
     new_seen  = 1'b0;
@@ -264,6 +278,11 @@ module tb_async_fifo;
     @(negedge wr_clk) wr_rst_async = 1'b0;
     #($urandom_range(0, 5000) * 1ps);
     @(negedge rd_clk) rd_rst_async = 1'b0;
+    if (late_side != 0) begin
+      #($urandom_range(1, 1000));
+      wr_clear_late = 1'b0;
+      rd_clear_late = 1'b0;
+    end
     while (wr_rst || rd_rst || rd_far_down || wr_far_down) @(posedge rd_clk);
     watch = 1'b0;
     expect_resume(with_clear ? "clear" : "a reset of both sides");
@@ -344,6 +363,12 @@ module tb_async_fifo;
     end
     both_reset(1'b1);
     traffic(500);
+
+    // the two sides leave the clear far apart, in either order
+    for (int trial = 0; trial < 6; trial++) begin
+      both_reset(1'b1, trial % 2 + 1);
+      traffic($urandom_range(100, 400));
+    end
 
     // drain
     write_stop = 1'b1;
