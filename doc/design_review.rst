@@ -18,7 +18,7 @@ numbers in the fix column refer to the specification.
 
 Testbench case names are those of ``tests/cases/ci.list`` and
 ``tests/cases/full.list``. A case marked *passing* passed in the latest run of
-the CI set, in which 65 cases passed and 4 were known misses. A case marked
+the CI set, in which 69 cases passed and none was a known miss. A case marked
 *known miss* is listed in ``tests/cases/known_misses.txt`` with its reason. A
 run marked *not yet run* and a test marked *not yet written* are listed in the
 Payload Router Known Issues.
@@ -48,8 +48,9 @@ severity, the fix and the test or run that covers the fix.
        in the record, and records are packed byte by byte. The load is 69.4 %
        (transit) and 72.2 % (access) at 48 bytes. The access holding time of
        21.4 ms stays an open target (section 8.5).
-     - ``label_budget`` (passing). ``full_rate size=48`` per variant (not yet
-       run) and at 26 bytes (not yet written). Buffer arithmetic in
+     - ``label_budget`` (passing). ``full_rate size=48`` per variant (passing
+       at 48fd5a5, ``runs/full-rate.md``). ``full_rate size=26`` (access) and
+       ``engine_rate_26`` (transit) at 26 bytes (failing, see finding 22). Buffer arithmetic in
        specification section 8.5.
    * - 2
      - The buffer record descriptor had no check bits. One upset turned a
@@ -61,8 +62,7 @@ severity, the fix and the test or run that covers the fix.
        alone (section 8.2).
      - ``desc_upset_single`` and ``desc_upset_double`` (passing).
        ``engine_desc_err_streams`` (passing): one error while three ports
-       stream. ``engine_desc_err_repeat`` (known miss, the model charges a
-       ``desc_err`` record): six errors on one beam.
+       stream. ``engine_desc_err_repeat`` (passing): six errors on one beam.
    * - 3
      - A one-sided reset cleared a Gray FIFO pointer. An uplink clock died
        mid-frame, seven Gray bits changed at once, ``core_clk`` sampled 511
@@ -72,8 +72,8 @@ severity, the fix and the test or run that covers the fix.
      - No one-sided reset clears a pointer. The running side discards, and
        the restarted side copies the far pointer before its release while a
        synchronized flag holds the far side (section 4.3).
-     - ``uplink_clock_stop`` and ``reset_sram`` (passing). The access in the
-       first cycle after release is not yet written.
+     - ``uplink_clock_stop`` and ``reset_sram`` (passing). ``reset_first_access``
+       (passing) places an access in the first cycle after each reset ends.
    * - 4
      - A flush spliced a down port's queue onto the free chain while a packet
        still being written crossed a page and rewrote the tail link, cutting
@@ -83,7 +83,7 @@ severity, the fix and the test or run that covers the fix.
        until the packets admitted to the queue are written and no read is
        under way on it (section 8.6).
      - ``page_chain.m`` with ``FLUSH_NO_WAIT`` fails as it must (run).
-       ``modulator_loss_long_write`` (not yet written).
+       ``modulator_loss_long_write`` (passing).
    * - 5
      - The four downlinks share ``tx_sclk`` and one ECLKSYNC, so holding the
        port's whole domain in reset on one modulator clock loss cut frames on
@@ -213,7 +213,7 @@ the units, listed in the following table. None changes a port.
      - Serious
      - Credit restarts at minus the occupancy (section 3.4).
      - ``credit_link.m`` with ``BROKEN_RESTART`` fails as it must (run).
-       ``uplink_restart_backlog`` (not yet written).
+       ``uplink_restart_backlog`` (passing).
    * - 17
      - A sender reset while a frame was on the wire, then took a STATUS sent
        before the reset as permission to run. The old frame was accepted and
@@ -222,7 +222,7 @@ the units, listed in the following table. None changes a port.
      - After every retrain the sender ignores the credit line for four message
        times and leaves training only on locked and not ready (section 3.5).
      - ``credit_link.m`` with ``NO_HOLDOFF`` fails as it must (run).
-       ``downlink_retrain_holdoff`` (not yet written).
+       ``downlink_retrain_holdoff`` (passing).
    * - 18
      - A corrupted end symbol followed by K_IDLE made the receiver count one
        word more for a discarded frame than the sender charged, creating a
@@ -240,7 +240,7 @@ the units, listed in the following table. None changes a port.
        entries match. The queue manager keeps the entry after the free
        chain's head in a register that a free loads directly (section 8.6).
      - ``page_chain.m`` with ``NO_LINK_BYPASS`` fails as it must (run).
-       ``qm_free_alloc_last_page`` (not yet written).
+       ``qm_free_alloc_last_page`` (passing).
 
 4 Closure Changes
 =================
@@ -273,7 +273,8 @@ replaces, in both variants.
        The core region's fill is derived from them, and each image is brought
        to at most about 75 % with the fifth class's growth reserved.
      - Region fill table of the floorplan document. Utilization of the
-       full-chip runs of both images (not yet run).
+       full-chip runs of both images (run at 3e7745d: access 79.3 %, still
+       above 75 %, transit 65.8 %).
    * - 21
      - Enqueue reads count[q] = 104 at edge 0 and dequeue reads 104 at edge 1.
        Enqueue writes 156 at edge 3 and dequeue 52 at edge 4, against a true
@@ -288,7 +289,8 @@ replaces, in both variants.
      - ``engine_enq_deq_offsets`` (passing): arrivals at every offset 0 to 15
        from a dequeue request of the same queue, then the queue's depth
        reads 0 and every page is on one chain. The Murphi model of the
-       engine's slots (not yet run).
+       engine's slots (run, passes, and ``NO_LAST_FORWARD`` and
+       ``SCRUB_OWN_SLOT`` fail as they must).
    * - 22
      - 26-byte transit packets at 800 Mb/s on four ports make 15.4 M
        records/s, 6.5 ``core_clk`` cycles per record, not the 11.6 cycles
@@ -300,7 +302,8 @@ replaces, in both variants.
      - Full-rate runs at each variant's shortest packet: ``full_rate
        size=26`` (access) and ``engine_rate_26`` (transit). Both fail with
        the four readers (3.34 and 3.42 to 3.46 Mpps per port against
-       3.85 Mpps offered).
+       3.85 Mpps offered) and with the dequeue engine (2.71 to 3.02 and
+       2.67 to 2.89 Mpps).
    * - 23
      - With the SRAM core right of centre, the right slice of SRAM A needs no
        extra stage and the left slice one, so DQ[17:0] and their tristate
@@ -312,9 +315,10 @@ replaces, in both variants.
        part, outbound and on return, set by the farthest slice and padded on
        the nearer ones.
      - Every testbench case, because the SRAM models sample each pin of both
-       chips at their own clock edge (not yet run on the split controller).
-       ``engine_sram_stages_max`` at the longest pad slices (known miss,
-       waiting for the SRAM model option).
+       chips at their own clock edge (69 passed on the split controller, and
+       a slice built one stage short or long failed ``ipv4_mix`` and
+       ``read_before_write``). ``engine_sram_stages_max`` at the longest pad
+       slices (passing).
    * - 24
      - A lookup level in EBR row 22 feeding one in row 70 or 82, or the left
        end of row 46 feeding the right end of row 70, got one 10 ns cycle,
@@ -324,8 +328,9 @@ replaces, in both variants.
      - Consecutive levels sit in adjacent rows within one column band where
        they can, and each hop gets one route cycle per third of the die
        crossed, listed in the EBR table.
-     - Out-of-context lookup run with the floorplan's row assignment and the
-       full-chip runs of both images (not yet run).
+     - Out-of-context lookup run with the floorplan's row assignment (not
+       yet run). Hop table of the floorplan document. Full-chip runs of both
+       images (run at 3e7745d, every clock below its target).
    * - 25
      - Downlink 0 is backlogged with 1,500-byte records of 12.1 µs each on
        its link. With its frame FIFO full, each of its records at the head of
@@ -354,7 +359,9 @@ replaces, in both variants.
        time and caps the write burst length to fit.
      - ``engine_rate_chain`` in both variants (full-rate list, passes with
        the four readers: 2.068 and 2.116 Mpps on the 48-byte port, every
-       packet delivered).
+       packet delivered, and with the dequeue engine: 2.068 and 2.115 Mpps).
+       The chain bound of section 8.8 is not met with the engine (Known
+       Issues).
    * - 27
      - A route of about 112 tiles from the SRAM core to the left half of
        SRAM A, split once, gives two hops of about 7.75 ns against the
@@ -365,4 +372,7 @@ replaces, in both variants.
        and the port clocks and about every 70 in ``core_clk``, derived from
        routed delays in the floorplan document, also for the lookup's hops
        and the transit label table's two rows.
-     - Full-chip runs of both images (not yet run).
+     - Spacing measured from routed delays in the floorplan document (56
+       tiles in ``core_clk``, 40 in ``sram_clk``, 38 in the port clocks).
+       Full-chip runs of both images (run at 3e7745d, every clock below its
+       target, ``runs/2026-12-22-1950-closure-runs.md``).

@@ -206,9 +206,10 @@ SCK, ``spi_cs_n`` and ``spi_mosi`` pass through a two-stage synchronizer in
 sampled on the same cycle, so MOSI must be stable from 20 ns before to 20 ns
 after each rising SCK edge. The next MISO bit bypasses the output register on
 the cycle that sees the falling edge, so MISO changes 10 to 20 ns after the
-falling edge, plus the pad and routing delays (8 ns assumed). At 12.5 MHz the
-host samples 40 ns after the falling edge, which leaves at least 12 ns of setup
-time.
+falling edge, plus the pad and routing delays. At 12.5 MHz the host samples
+40 ns after the falling edge. With the routed register-to-pad delay of up to
+8.99 ns and the assumed buffer, board and host setup figures, 1.5 ns of margin
+remains (pin and bank plan, section 5).
 
 The eight dummy bits cover the slowest read. After the last address bit has
 been sampled, the access takes at most 2 cycles to be seen, 1 to be decoded,
@@ -279,37 +280,11 @@ follows the ingress punt FIFO and cannot be cleared by a write.
 6 Floorplan
 ===========
 
-The pre-place script ``flow/floorplan.py`` holds the shell logic in the regions
-below, in tile coordinates (X 0 to 126, Y 0 to 95). It assigns logic cells by
-their hierarchical names and leaves block RAM and multipliers free. Cells that
-the packer keeps together (a LUT and its flip-flop, a carry chain, a LUT RAM)
-are given one region, that of most of their named members, because a group
-split across regions has no legal site. The core logic is not constrained and
-fills the rest of the die.
-
-===================  ==============================  =========================================
-Region               Tiles (X, Y)                    Logic
-===================  ==============================  =========================================
-shell_left           1-28, 1-94                      Uplinks 0 and 1, all downlinks
-shell_upper_right    96-125, 1-45                    Uplinks 2 and 3, host
-shell_sram           29-95, 1-10 and 96-125, 70-94   SRAM controller
-===================  ==============================  =========================================
-
-The script stops the run when a region matches no cell, because an empty
-region means that the netlist no longer matches the floorplan. After routing
-the same script checks that every shell cell lies inside its region.
-
-The regions are off by default (``FLOORPLAN=0``) and need the HeAP placer
-(``PLACER=heap``). On the generated test of ``flow/region_test.py`` the static
-placer left one held cell outside its region, which the check after routing
-reports, while the HeAP placer kept every held cell inside. The test also
-shows that assignment by name over-fills a region. A quarter of the test
-blocks put 51 % of the logic cells into the strip, because a LUT is named
-after one of its nets, which for logic shared between blocks is often that of
-the lowest-numbered block. The same over-fill is the likely reason why the
-static placer did not finish legalising a 49,219-cell netlist in 25 minutes,
-with 15,491 cells held in the upper right region. Assignment by source
-hierarchy is needed before the regions can be used.
+The shell regions, the block RAM sites of both variants and the register
+spacing are given in the floorplan document. The pre-place script
+``flow/floorplan.py`` applies them with ``make pnr FLOORPLAN=1``. No run
+with the regions has yet got through placement (Payload Router Known
+Issues).
 
 7 Implementation Flow
 =====================
@@ -332,6 +307,8 @@ Target                                    Action
 ``make flow-record-synth VARIANT=v``      Run record of the last full synthesis and pack
 ``make ooc UNIT=u VARIANT=v``             One unit out of context, clocks at four thirds
 ``make pins`` / ``pins-check``            Regenerate or check the LPF and pin tables
+``make signoff VARIANT=v SEED=n``          Hold and clock-crossing checks of a routed run
+``make flow-region-check VARIANT=v``       Nets that cross a region boundary through logic
 ``make flow-selftest``                    Show that the checkers reject bad input
 ``python3 flow/region_test.py``           Placer legalisation with and without regions
 ========================================  ==========================================================
@@ -351,7 +328,7 @@ Variable            Default   Meaning
 ``SYNTH_PROFILE``   fast      ABC9 script of ``flow-synth``, ``fast`` or ``full``
 ``SEED``            1         nextpnr seed, the committed seed of the release is 1
 ``PLACER``          static    ``static`` or ``heap``
-``FLOORPLAN``       0         1 applies the shell regions and needs ``PLACER=heap``
+``FLOORPLAN``       0         1 applies the regions and block RAM sites of the floorplan
 ``PNR_LIMIT``       5400      Wall-clock limit of nextpnr in seconds
 ``PNR_THREADS``     3         nextpnr threads, 1 for each of the four release runs
 ``RTL_PATCH``       (none)    Replacement design files for a trial run, named in its record
@@ -428,10 +405,10 @@ named, and the unchanged file fails as stated.
    * - Wall-clock limit
      - A run with ``PNR_LIMIT=40`` was stopped by the limit, kept its log, wrote a record saying so and failed the target.
    * - Floorplan regions
-     - Not used on the full chip. On the generated test the static placer left one held cell outside its region and the HeAP placer none. Assignment by name over-fills the regions (section 6).
+     - No full-chip run with the regions got through placement (``runs/2026-12-22-1615-floorplan.md``).
    * - Pin rule check against seven bad assignments
      - All rejected.
    * - Report parser, input hash and release rule self-tests
      - All bad inputs rejected (``make flow-selftest``).
    * - Hold timing
-     - The routed transit log holds no hold violation. nextpnr takes the skew of ECP5 global clock nets as zero, so hold is not proven.
+     - ``flow/hold_check.py`` on the routed SDF: 228 ps worst margin at zero skew, failing by 72 ps at an assumed 300 ps skew on block RAM data inputs (``runs/2026-12-22-1520-signoff-base.md``).

@@ -26,3 +26,13 @@ Other records in this folder are written by hand and say so.
 | `2026-12-21-1845-access-s1.md` | Router2 congestion maps of the access image, with `flow/heatmap_png.py` |
 | `2026-12-21-2330-access-routing.md` | Lookup congestion proxy, regions and EBR rows for the access image |
 | `2026-12-22-0018-access-s1.md` | Access image of 1df7f78 with the leaves in three EBR rows (stopped, diverging) |
+| `2026-12-22-1449-transit-s1.md` | Transit at aeb39b8 on a new build machine, the input of the first hold and crossing checks |
+| `2026-12-22-1457-access-s14.md` | Access seed 14 at aeb39b8 on a new build machine: the same clocks as the record of 0511, to the digit |
+| `2026-12-22-1520-signoff-base.md` | First hold and clock-crossing checks of both images (written by hand) |
+| `2026-12-22-1615-floorplan.md` | Floorplan regions and block RAM table on both images (written by hand) |
+| `2026-12-22-1729-transit-s1.md` | Transit with the SRAM pad slices (83172c8): `sram_clk` 85.0 to 132.9 MHz |
+| `2026-12-22-1741-transit-s1.md`, `…-1758-transit-s2.md` | Transit with the block RAM table alone, at aeb39b8 |
+| `2026-12-22-1753-transit-s1.md` | Transit with the port clock rework (8cdcba2) |
+| `2026-12-22-1841-transit-s*.md`, `…-1857-access-s1.md`, `…-1910-access-s14.md`, `…-1916-access-s2.md`, `…-1916-access-s3.md` | Both images at 930998c on four seeds (access seeds 2 and 3 stopped, diverging) |
+| `2026-12-22-1902-transit-s1.md`, `…-193[4-6]-transit-s*.md`, `…-1943-access-s14.md`, `…-1951-access-s1.md` | Both images at 3e7745d, with the crossing check passing (access seed 1 stopped, diverging) |
+| `2026-12-22-1950-closure-runs.md` | Summary of the runs after the closure changes, with causes (written by hand) |

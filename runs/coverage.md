@@ -92,6 +92,19 @@ for synthesis, and `sync_pulse.sv` is instantiated nowhere. On 60495d7
 `secded_dec.sv` joins them, because it now holds only instances and
 continuous assignments.
 
+### 1.1 Rerun at 930998c
+
+`make coverage` was run again on commit 930998c, with the dequeue engine,
+the SRAM pad slices and the 69 cases of the CI set: 93.95 % of 5,434 RTL
+lines (5,105 covered) against 90 %. The worst files were
+`rtl/common/secded_correct.sv` and `secded_enc.sv` (0 %, functions run at
+elaboration), `rtl/uplink/link_crc32.sv` and `link_crc8.sv` (12.5 %, the
+mask functions of the new parity trees run at elaboration too) and
+`rtl/lookup/lookup_check.sv` (53.8 %). The second testbench build of the
+`sram_stages=max` cases is not instrumented, and `sram_pad_slice.sv`
+reports no coverage points. The crossing fixes of 3e7745d came after this
+run.
+
 ## 2 Parser Check
 
 `make coverage-parser-check` runs first in `make coverage`. It feeds the

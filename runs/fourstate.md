@@ -51,6 +51,13 @@ No unknown control output was seen in either variant, so no cause had to be
 traced. The figure of 60495d7 and 48fd5a5 is that of the work tree before
 them, 0 unknown samples of 1,200 per variant.
 
+### 1.1 Reruns at 930998c and 3e7745d
+
+`make tb-fourstate` passed on commit 930998c and again on the tree of
+3e7745d, where every far side of a crossing leaves `clear` on its own
+clock: in both variants 1,200 samples of 80 control outputs, none unknown
+from 10 µs after reset.
+
 ## 2 Failure and Fix
 
 The first access run on the work tree did not compile in Icarus:

@@ -252,7 +252,41 @@ before. Access at 26 bytes rises from 2.22 to 3.34 Mpps per port, near the
 | Transit 48 B | 3 | 2,083 | 2,083 | 2.129 | 5.64 / 24.49 |
 | Access 48 B | 0 to 3 | 2,083 | 2,083 | 2.082 | 3.42 to 3.64 / 3.69 to 3.99 |
 
-## 8 Not Run
+## 8 Run with the Dequeue Engine
 
-No full-rate run of the transit variant at 26 bytes was made. The runs
-above take about a minute each, so the rates hold over 1 ms only.
+Every line of `tests/cases/full.list` was run once with `make test-full` on
+the tree of commit 930998c, where one dequeue engine has replaced the four
+readers and the SRAM controller has its pad slices. Five of seven lines
+pass. Both 26-byte lines fail, and the engine is slower there than the
+readers were, because each step of a port waits for that port's turn of
+four cycles. The access line at 26 bytes fell from 3.34 to 2.71 to
+3.02 Mpps per port, and the transit line from 3.42 to 3.46 (readers, run of
+the case's first version) to 2.67 to 2.89 Mpps. "Left" counts the packets
+still queued when the run ended, which the case reports as dropped.
+
+| Line | Port | Size | Sent | Left | Mpps | Latency mean / max (µs) | Result |
+|---|---|---:|---:|---:|---:|---|---|
+| access `full_rate size=48` | 0 to 3 | 48 | 2,083 | 0 | | | pass |
+| transit `full_rate size=48` | 0 to 3 | 48 | 2,083 | 0 | 2.128 | 6.31 to 6.50 / 24.42 to 24.72 | pass |
+| access `full_rate size=49` | 0 to 3 | 49 | | 0 | | | pass |
+| access `full_rate size=26` | 0 | 26 | 3,776 | 259 | 2.904 | 56.45 / 85.52 | fail |
+| | 1 | 26 | 3,777 | 493 | 2.711 | 94.25 / 162.74 | |
+| | 2 | 26 | 3,776 | 116 | 3.022 | 33.52 / 38.78 | |
+| | 3 | 26 | 3,776 | 185 | 2.964 | 44.63 / 61.72 | |
+| access `engine_rate_chain` | 0 | 48 | 2,083 | 0 | 2.068 | 10.76 / 11.35 | pass |
+| | 1 to 3 | 1,500 | 67 | 0 | 0.067 | 33.32 to 37.36 / 33.72 to 37.73 | |
+| transit `engine_rate_chain` | 0 | 48 | 2,083 | 0 | 2.115 | 12.40 / 29.56 | pass |
+| | 1 to 3 | 1,500 | 67 | 0 | 0.067 to 0.068 | 33.95 to 36.91 / 45.78 to 52.55 | |
+| transit `engine_rate_26` | 0 | 26 | 3,660 | 306 | 2.818 | 66.89 / 102.73 | fail |
+| | 1 | 26 | 3,659 | 484 | 2.668 | 96.24 / 162.51 | |
+| | 2 | 26 | 3,660 | 456 | 2.692 | 92.43 / 152.87 | |
+| | 3 | 26 | 3,659 | 226 | 2.885 | 53.29 / 76.14 | |
+
+The runner keeps one log per variant and case name, so the per-port
+figures of the access lines at 48 and 49 bytes were overwritten by the
+26-byte line and are not given. Both passed, which means that every packet
+was delivered at no less than 98 % of the offered rate.
+
+## 9 Not Run
+
+The runs above take about a minute each, so the rates hold over 1 ms only.

@@ -22,10 +22,12 @@ I/O cells are timed only in the full-chip runs.
 The latest figure of each unit is given below, post-route, in MHz, seed 1 /
 seed 2 (three seeds for the ingress). A unit passes when one seed meets
 every clock. The lookup and policer rows come from commit aeb39b8 with the
-lookup rework of section 6. The SRAM controller rows come from commit
-60495d7 and from the commit after it that made its target build again
-(section 3). The uplink and downlink rows come from aeb39b8 with the port
-rework of section 5.
+lookup rework of section 6. The SRAM controller rows come from aeb39b8 with
+the controller split into its core part and pad slices (commit 3b104a0).
+The queue manager rows come from aeb39b8 with the dequeue engine (commit
+be7a7a0). The uplink and downlink rows come from aeb39b8 with the port
+rework of section 5. The commands are those of section 1 of this record
+(`make ooc-qm`, `make sram-ooc`).
 
 | Unit | Variant | Clock | Target | Fmax | Result |
 |---|---|---|---:|---|---|
@@ -41,10 +43,10 @@ rework of section 5.
 | lookup | transit | core_clk | 133.3 | 149.9 / 148.9 | pass |
 | policer | access | core_clk | 133.3 | 141.8 / 141.6 | pass |
 | policer | transit | core_clk | 133.3 | 149.3 / 144.3 | pass |
-| qm | access | core_clk | 133.3 | 62.3 / 60.7 | fail |
-| qm | transit | core_clk | 133.3 | 61.6 / 63.2 | fail |
-| sram_ctrl | both | sram_clk | 177.8 | 183.5 / 185.6 | pass |
-| sram_ctrl | both | core_clk | 133.3 | 154.2 / 151.3 | pass |
+| qm | access | core_clk | 133.3 | 58.3 / 62.5 | fail |
+| qm | transit | core_clk | 133.3 | 63.5 / 62.9 | fail |
+| sram_ctrl | both | sram_clk | 177.8 | 199.7 / 190.7 | pass |
+| sram_ctrl | both | core_clk | 133.3 | 156.0 / 152.9 | pass |
 | host | both | core_clk | 133.3 | 152.7 | pass |
 
 The resources of the same netlists (`synth_ecp5 -nowidelut`) are given below.
@@ -59,9 +61,9 @@ The resources of the same netlists (`synth_ecp5 -nowidelut`) are given below.
 | lookup | transit | 1,369 | 1,585 | 80 | 0 | 8,000 |
 | policer | access | 2,373 | 2,664 | 20 | 2 | 3,500 |
 | policer | transit | 2,202 | 2,646 | 11 | 2 | 2,500 |
-| qm | access | 15,286 | 10,126 | 35 | 2 | 7,000 |
-| qm | transit | 15,380 | 10,018 | 35 | 2 | 9,000 |
-| sram_ctrl | both | 901 | 1,235 | 4 | 0 | 2,500 |
+| qm | access | 14,342 | 10,335 | 35 | 2 | 7,000 |
+| qm | transit | 14,499 | 10,234 | 35 | 2 | 9,000 |
+| sram_ctrl | both | 901 | 1,235 | 4 | 0 | 2,500 (before the split, not measured since) |
 | host | both | 753 | 447 | 0 | 0 | 4,000 |
 
 ## 2 History
