@@ -130,9 +130,10 @@ module sram_core #(
     .rd_far_down (wd_rd_far_down)
   );
 
-  // The queue manager's readers keep at most 64 words outstanding, so a
-  // 128-word read-data FIFO leaves room, and its short pointers keep the
-  // FIFO's own level and full logic within the sram_clk cycle.
+  // The dequeue engine charges every read to its port's 16-word transmit
+  // buffer, so at most 64 words are outstanding and a 128-word read-data
+  // FIFO leaves room. Its short pointers keep the FIFO's own level and full
+  // logic within the sram_clk cycle.
   async_fifo #(.WIDTH(72), .ADDR_W(7)) u_read_data (
     .wr_clk      (sram_clk),
     .wr_clear    (sram_clear),
