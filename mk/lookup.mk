@@ -8,10 +8,13 @@ LOOKUP_CODEC   := rtl/common/router_pkg.sv \
                   rtl/common/secded_enc.sv \
                   rtl/common/secded_correct.sv \
                   rtl/common/secded_dec.sv \
+                  rtl/lookup/lookup_xor.sv \
+                  rtl/lookup/lookup_parity.sv \
                   rtl/lookup/lookup_ram.sv \
                   rtl/lookup/lookup_check.sv \
                   rtl/lookup/lookup_launch.sv
 LOOKUP_RTL     := $(LOOKUP_CODEC) \
+                  rtl/lookup/lookup_encode.sv \
                   rtl/lookup/lookup_dp16kd.sv \
                   rtl/lookup/lookup_bram.sv \
                   rtl/lookup/lookup_maint.sv \

@@ -72,11 +72,10 @@ NH_RD_LATENCY   3       3        nh_rd_valid to nh_rd_done, cycles
 
 The access response is computed 52 cycles after the walk starts. The start is
 1 to 4 cycles after the request, and the output stage adds 3 to 0 cycles, so
-the total is 57 in every case. The unit boundary of the specification allows
-at most 48 cycles, so the access latency does not meet it until that bound is
-raised. The ingress matches results to packets by order and holds at most 32
-packets between grant and decision, and with LK_LATENCY = 57 and PL_LATENCY =
-16 a packet stays at most 17 + 57 + 16 + 5 + 1 = 96 cycles, which is 24
+the total is 57 in every case, the most that the unit boundary of the
+specification allows. The ingress matches results to packets by order and
+holds at most 32 packets between grant and decision, and with LK_LATENCY =
+57 and PL_LATENCY = 16 a packet stays at most 17 + 57 + 16 + 5 + 1 = 96 cycles, which is 24
 packets at one packet every four cycles. The transit response is computed 5
 cycles after the start, which gives 10.
 
@@ -90,8 +89,9 @@ cycle modulo four.
 =========================  ==============================  ========================  =============
 Step                       Store                           Start cycle               Slot
 =========================  ==============================  ========================  =============
-IPv4 levels 0 and 1        IPv4 top, LUT RAM port A        0, 2                      0, 2
-IPv4 levels 2 and 3        IPv4 top, LUT RAM port B        4, 6                      0, 2
+IPv4 levels 0 and 1        Copies of nodes 1 to 3          0                         \-
+IPv4 copy reload           IPv4 top, LUT RAM port A        every frame               0, 1, 2
+IPv4 levels 2 and 3        IPv4 top, LUT RAM port B        2, 5                      2, 1
 IPv4 levels 4, 6, 8, 10    IPv4 nodes, port B, 5 EBR       8, 17, 26, 35             0, 1, 2, 3
 IPv4 levels 5, 7, 9        IPv4 nodes, port A              12, 21, 30                0, 1, 2
 IPv4 leaf rows 0 and 1     IPv4 leaf, 49 EBR               39, 40                    3, 0
@@ -106,18 +106,20 @@ Next hop                   NEXTHOP port A, 8 EBR           49                   
 Response                   \-                              52                        \-
 =========================  ==============================  ========================  =============
 
-An IPv4 top level takes two cycles. The LUT RAM is read without a register
-and the syndrome of the word is registered, and the next cycle corrects the
-word and compares it. The read address is selected by the phase alone from
-registered node numbers, so it is one LUT deep. The syndrome bits of this
-store are built as trees of four-input XORs whose nets are kept, because
-synthesis otherwise shares terms between the trees and puts six LUT levels
-behind the read where three suffice. The overall parity is formed from the
-registered word in the compare cycle. The walk takes the word corrected from
-the syndrome alone, which differs from the exact word only when the parity
-shows a double error, and the word is then flagged uncorrectable and the
-lookup's route discarded. Host access and the scrub take the exact word and
-its flags from one more register, a cycle later.
+The IPv4 walk compares the key with nodes 1 to 3 in its start cycle, from
+register copies, and so settles levels 0 and 1 at once. Port A of the IPv4
+top store reads node 1, 2 and 3 in slots 0, 1 and 2 of every frame and
+reloads the copies from the corrected word, so a write or scrub of one of
+these nodes reaches its copy within seven cycles, and slot 3 is left to
+host access and the scrub. Levels 2 and 3 read port B and take three cycles
+each: the LUT RAM read is registered, then the syndrome, and the third
+cycle corrects the word and compares it. The read address is selected by
+the phase alone from registered node numbers. The walk takes the word
+corrected from the syndrome alone, which differs from the exact word only
+when the overall parity, formed in the compare cycle, shows a double error.
+The word is then flagged uncorrectable and the lookup's route discarded.
+Host access and the scrub take the exact word and its flags from one more
+register, a cycle later.
 
 An IPv4 node level takes four cycles: the block word is registered, its
 syndrome is registered, and the fourth cycle corrects the word and compares
@@ -143,7 +145,8 @@ syndrome is registered, the corrected word is registered and then compared.
 The node of the level in flight travels beside the read of each IPv6 store
 in the same way as for the IPv4 node store. The route results of all three
 kinds meet in one track line, so every request reads the next hop in slot 1
-of its cycle 49. The label entry is read late, in cycle 42, so that its
+of its cycle 49, and the next-hop port is claimed in the cycle before for
+every request, whatever its route. The label entry is read late, in cycle 42, so that its
 result joins the track line near the routes and is not carried through 42
 stages.
 
@@ -174,7 +177,7 @@ IPv4 A  IPv4 levels 5, 7, 9 (14, 23, 32)               8, \-, 3, 5
 IPv4 B  IPv4 levels 4, 6, 8, 10 (10, 19, 28, 37)       7, 9, 2, 4
 ======  =============================================  ==============================
 
-IPv4 levels 0 to 3 still pass the key through two registers. Each leaf
+IPv4 levels 2 and 3 take the key from two registers. Each leaf
 store holds the key it compares from the cycle before its first row is
 decoded. The two leaves read in the same cycles, which is possible because a
 request walks either the IPv4 or the IPv6 table, never both.
@@ -187,10 +190,12 @@ consecutive cycles. A row reaches its check groups four cycles after its
 address, the syndrome is registered with the raw row, and the corrected row
 is registered in the next cycle. The entry compares of each row are
 registered in the next cycle. The IPv6 keys are compared in two 64-bit
-halves that are registered for each row and combined in the route select.
-The route of row 0 is selected into a register while row 1 is compared, and
-the last cycle chooses between it and the four entries of row 1. IPv4 and
-IPv6 routes join the track line in cycle 48.
+halves, whose greater, equal and lower-half results are registered for each
+row and combined into the entry's compare bit in the next cycle. The route
+of row 0 is selected into a register while row 1 is compared, and the last
+cycle chooses between it and the four entries of row 1. IPv4 routes join
+the track line in cycle 48 and IPv6 routes, one cycle later for the halves,
+in cycle 49, which is the cycle in which the next-hop read takes them.
 
 The transit router reads LABEL_B in cycle 0 and answers in cycle 5. LABEL_B
 is built as 16 banks of 2,048 words, each bank's output is registered before
@@ -313,7 +318,18 @@ decoder has the function of the shared decoder and takes its correction from
 the same shared cell, ``secded_correct``, so that the syndrome and the overall
 parity can be registered between the two. It also corrects the check bits,
 finding a power-of-two syndrome by compares rather than by a subtraction,
-which would put a carry chain behind them. The policer uses the same decoder.
+which would put a carry chain behind them. Behind a registered syndrome the
+decoder forms the corrected and uncorrectable flags with its own range
+compare and not with the table of the shared cell, because synthesis turns
+that table into a ROM, which absorbs the syndrome register and adds two LUT
+levels in front of it. The policer uses the same decoder. In the IPv4 top
+store and the three IPv6 separator stores, every syndrome bit and the
+overall parity are built as separate trees of four-input LUT cells
+(``lookup_xor``), which synthesis can neither share nor deepen, four levels
+at 137 bits. The four host-write encoders of the window are built the same
+way (``lookup_encode``), because encoders of several widths over the same
+data words otherwise share terms and synthesis chains the narrow codes into
+the wide ones. Simulation uses a plain XOR in place of each cell.
 A single error is corrected in the read path and the response is exact. A double error in any word or group that a
 request reads (separators on its path, any group of its leaf word, label
 entry, next hop) sets ``ecc_err``, and the response then has ``hit`` cleared
@@ -332,7 +348,8 @@ Every store leaves at least one slot in four to maintenance, so a host
 access or scrub step waits at most three cycles for its port. The busiest
 stores are the IPv4 node store, the IPv6 node store, the IPv6 top store and
 the IPv6 middle store, with three of four slots used by the walk, and the
-IPv4 top store and both leaves with two. Section 6 gives the time that busy
+IPv4 top store, whose port A reloads the node copies in three slots. Both
+leaves use two. Section 6 gives the time that busy
 stays set for each kind of command.
 
 6 Table Window
@@ -512,11 +529,15 @@ the following table.
 =========  ======  ======  ======  ===========  =====
 Variant    EBR     LUT4    FF      DPR16X4      CCU2C
 =========  ======  ======  ======  ===========  =====
-Access     110     10,996  11,382  323          982
-Transit    80      1,369   1,585   0            49
+Access     110     11,263  11,609  323          1,226
+Transit    80      1,372   1,586   0            49
 =========  ======  ======  ======  ===========  =====
 
-The access unit meets the 12,000 LUT of the requirements. The steps that
+The access unit meets the 12,000 LUT of the requirements. Against commit
+aad0c54 it takes 267 LUT4 (2.4 %) and 244 CCU2C more, the carry cells being
+those of the split 128-bit compares and of the two copy compares of the
+IPv4 walk. A CCU2C fills two LUT sites, so the unit's logic sites grow by
+755 (5.8 %). The steps that
 brought it there from 17,319 LUT4 are given in the following table, each
 measured with the same command. The third step also registers the syndrome
 in both leaves and lets a scrub write back the corrected check bits. The
@@ -754,7 +775,7 @@ selected by phase
 IPv6 leaf compare halves combined before the register    10,973  11,170  117.99 MHz   121.76 MHz
 Window read-back and returned words registered           10,920  11,340  115.92 MHz   104.08 MHz
 Maintenance word of the IPv4 top store registered        10,996  11,382  117.77 MHz   117.34 MHz
-(this version)
+(commit aad0c54)
 =======================================================  ======  ======  ===========  ===========
 
 The first of these versions was limited on both seeds by the read address of
@@ -794,7 +815,7 @@ corrected flag into the scrub counter of its sequencer (9.61 ns, of which
 7.69 ns is routing), so the store now registers the exact word and its
 flags once more for maintenance, which waits a cycle longer.
 
-This version is limited on both seeds by the syndrome trees of the IPv4 top
+Commit aad0c54 is limited on both seeds by the syndrome trees of the IPv4 top
 store's second port, from the phase through the read address and the LUT RAM
 into a syndrome register, with five LUT levels behind the read (8.49 ns and
 8.52 ns, of which 6.37 ns and 6.40 ns is routing). The end of the seed 1
@@ -807,19 +828,122 @@ Every bin of the slack histograms below zero holds fewer than 60 endpoints,
 three such bins on each seed, where commit aeb39b8 had several hundred
 endpoints below zero.
 
-The access unit therefore still misses 133.33 MHz out of context. This
-version reaches 117.77 and 117.34 MHz, and the best of these runs reached
-128.49 MHz. The limit left is the IPv4 top store, whose two-cycle levels
-read the LUT RAM without a register and form the syndrome in the same cycle.
-Synthesis builds each syndrome bit partly from the terms of other bits, even
-with the trees' nets kept, so five LUT levels remain where three would do.
-Mapping the trees to LUT cells by hand, or comparing the key with the 15
-separators of levels 0 to 3 from register copies in one cycle, are the next
-steps. The figures move by several MHz between placements of one netlist, as
-the table shows.
+At commit aad0c54 the access unit missed 133.33 MHz out of context with
+117.77 and 117.34 MHz. The rework that followed took the IPv4 top levels
+out of the two-cycle form and then removed, one run at a time, the path
+that limited each placement. The steps are given in the following table.
+Each row was synthesized with the rule of ``make synth-lookup`` and placed
+with the rule of ``make ooc-lookup``, seeds 1 and 2 side by side, on
+commit aad0c54 with the change of that row and of the rows above it. The
+first row is commit aad0c54 itself, placed again with the same figures.
+
+=======================================================  ======  ======  ===========  ===========
+Version                                                  LUT4    FF      Seed 1       Seed 2
+=======================================================  ======  ======  ===========  ===========
+Commit aad0c54                                           10,996  11,382  117.77 MHz   117.34 MHz
+IPv4 nodes 1 to 3 compared from register copies, levels  10,945  11,558  115.47 MHz   120.88 MHz
+2 and 3 of three cycles
+Syndrome trees of LUT cells in the IPv6 separator        11,209  11,558  118.32 MHz   114.52 MHz
+stores
+Flag range check by compare behind a syndrome register   11,047  11,545  116.56 MHz   121.46 MHz
+IPv6 leaf compare halves registered, IPv6 route in       11,073  11,559  112.87 MHz   119.62 MHz
+cycle 49
+Scrub counts registered, window encoders of LUT cells    11,209  11,577  127.76 MHz   120.19 MHz
+Stream flags rotated, two 128-bit compares split         11,328  11,609  124.55 MHz   128.16 MHz
+High-half compares on separate chains                    11,290  11,609  126.33 MHz   134.16 MHz
+Parity trees in one shared cell (this version)           11,263  11,609  133.78 MHz   121.52 MHz
+=======================================================  ======  ======  ===========  ===========
+
+The first version was limited on seed 1 by the IPv6 middle store, from its
+read register through six LUT levels into a syndrome register (8.66 ns), and
+on seed 2 by the IPv6 leaf's compare of 128-bit keys (8.27 ns). The IPv4 top
+store was gone from both reports. The syndrome trees of the IPv6 separator
+stores are now LUT cells (section 5). That version was limited by the table
+window, on seed 1 by the far-word flag select behind the stream address
+select into the register read (8.45 ns) and on seed 2 by a command through
+the data word select (8.73 ns). Mapping a 128-bit decoder alone showed that
+the trees were four levels deep but that synthesis had turned the range
+table of the shared correction cell into a ROM and moved it in front of the
+syndrome register, six levels in all. With the flags' range check by compare
+the trees stay at four levels. That version was limited on seed 1 by the
+IPv6 leaf's compare (8.58 ns) and on seed 2 by the leaf's corrected flags,
+gathered from four check groups across the die, into the enable of a scrub
+counter (8.23 ns, 3.16 ns of it one wire).
+
+The IPv6 leaf then registered its compare halves and the IPv6 route joined
+the track line a cycle later, in cycle 49, which was free before the
+next-hop read. That version was limited on seed 1 by the window's host-write
+encoders (8.86 ns), whose 14-, 25-, 32- and 128-bit codes synthesis had
+chained into one another through shared terms, and on seed 2 by the
+NEXTHOP block output of the downlink port, 5.05 ns of clock-to-out and a
+2.98 ns wire into the collision select. The scrub counts are now taken a
+cycle after their capture, and the encoders are built of LUT cells. That
+version reached 127.76 MHz on seed 1, limited by the IPv6 level-2 compare
+into the early address of the middle store (7.83 ns, a 128-bit carry chain
+of 64 cells), and seed 2 by the far-word flags again (8.32 ns). A stream now
+takes its far-word flags from a rotating copy loaded at its start, and the
+128-bit compares of the walk are split at bit 64. The first form of the
+split was merged by synthesis into one chain and an equality tree (seed 1
+8.03 ns through it, seed 2 7.80 ns through an unsplit compare of the node
+store), so the two high-half compares now differ in a constant low bit and
+keep separate chains of 33 cells beside the low-half chain.
+
+With separate high-half chains the unit met 133.33 MHz on seed 2 with
+134.16 MHz (7.45 ns, 3.55 ns of it logic). Seed 1 gave 126.33 MHz, limited
+by the track line, from the next-hop claim through the IPv6 route merge
+into a track register of cycle 49 (7.92 ns, of which 6.62 ns is routing in
+three wires between the track line and the IPv6 leaf's route select). The
+last version only moves the member selection of the decoder and encoder
+trees into one cell, ``lookup_parity``. Synthesis gives it 27 LUT4 fewer,
+and its netlist was placed again: seed 1 meets 133.33 MHz with
+133.78 MHz and no endpoint below zero slack, limited by the split IPv6
+level-2 compare into the early address of the middle store (7.47 ns, of
+which 4.11 ns is routing). Seed 2 gives 121.52 MHz, limited by the table
+window, from the decoded target through the command into the select of
+TBL_DATA[1] (8.23 ns, of which 6.73 ns is routing), the path that limited
+seed 2 of the second version. The end of the seed 1 report
+reads::
+
+   Info: 3.36 ns logic, 4.11 ns routing
+   Info: Max frequency for clock 'core_clk': 133.78 MHz (PASS at 133.33 MHz)
+
+The access unit therefore meets 133.33 MHz out of context on one of the two
+seeds, with LK_LATENCY unchanged at 57. The margin is small, and the
+figures move by several MHz between placements of one netlist, as the
+table shows. The full access image has not been placed with this version.
 
 A Verilator unit simulation of the access unit, outside the repository,
-checks this version. It writes every table through the window with random
+checks this version with the testbench that checked commit aad0c54 and the
+following additions: keys one below and at every separator (1,022 IPv6 and
+4,094 IPv4 requests, whose high key halves equal the separator's), a
+rewrite of each of nodes 1 to 3 eight times between two values while 60
+lookups of a key that the two values send different ways run back to back,
+after each of which 20 lookups must give the new route, and single and
+double errors planted in the LUT RAM words of nodes 1 to 3, under which 200
+lookups must give the exact route and 200 walks through the node must give
+``ecc_err``. It passes with 29,792 responses checked and a latency of 57,
+and commit aad0c54 passes the same checks. Planted faults in copies of the
+versions that added each part were caught: a copy of node 3 loaded in the wrong slot, the copies
+of nodes 2 and 3 swapped in the level-1 select, the copy's error flag
+dropped, the port B read address selected by the wrong phase bit, the
+stream flags rotated the wrong way and the high-half compare for a lower
+low half taken as at least. The last one is caught only by the keys at the
+separators.
+
+Yosys ``sat`` proves ``lookup_xor`` under synthesis, with the LUT cell model
+of the Yosys library, equal to a plain XOR for every tree width that the
+decoders and encoders use (3 to 137 inputs), and a planted wrong LUT
+function made the proof fail. ``lookup_encode`` is proved equal to the
+shared encoder at 14, 25 and 32 data bits with the LUT cells. At 128 bits
+it is proved equal with the plain XOR, bit by bit, and so with the LUT
+cells through the tree proofs. The direct proof with the LUT cells passed
+for five of the nine check bits and ran out of time for the other four.
+The range compare of the flags is proved equal to the shared cell's table
+for 14, 25, 32, 38, 68, 72, 80, 90, 128 and 141 data bits, and a planted
+off-by-one made the proof fail.
+
+A Verilator unit simulation of the access unit, outside the repository,
+checked commit aad0c54. It writes every table through the window with random
 separators (all 2,047 IPv4 and 511 IPv6 nodes), random leaf words, next hops,
 label entries and DEFAULT results, so that every walk level goes both ways,
 and compares 20,000 random IPv4, IPv6 and MPLS lookups, a quarter of them on
@@ -830,15 +954,15 @@ only the old or the new route. It reads 236 table words back through
 TBL_DATA (every IPv4 top node, 21 nodes of the IPv6 top and middle stores
 and 40 each of IPv4 and IPv6 nodes, next hops and leaf words of both kinds)
 and measures the busy times of section 6. It injects no ECC error, so single
-and double errors in this version rest on the top-level cases. It passes on
-this version with 21,556 responses checked and a latency of 57, and on
+and double errors in that version rest on the top-level cases. It passed on
+that version with 21,556 responses checked and a latency of 57, and on
 commit aeb39b8 with the same count and a latency of 48. Planted faults in
-copies of this version were caught: a wrong frame count for one IPv4 node
+copies of that version were caught: a wrong frame count for one IPv4 node
 level gave 3,155 errors, one for an IPv6 node level 2,155, and a leaf key
 taken one cycle early 7,742.
 
-The top-level testbench set (``make test``) passes on this version for both
-variants, 69 cases with no known misses. Its route tables leave every
+The top-level testbench set (``make test``) passed on commit aad0c54 for
+both variants, 69 cases with no known misses. Its route tables leave every
 separator at zero, so every walk ends in the last leaf word, and it does not
 by itself check the walk levels.
 

@@ -218,8 +218,8 @@ products mapped onto MULT18X18D.
 =========  ====  =====  =====  ==========  =====
 Variant    EBR   LUT4   FF     MULT18X18D  CCU2C
 =========  ====  =====  =====  ==========  =====
-Access     20    2,373  2,664  2           267
-Transit    11    2,202  2,646  2           267
+Access     20    2,280  2,663  2           267
+Transit    11    2,126  2,645  2           267
 =========  ====  =====  =====  ==========  =====
 
 The unit was placed and routed out of context with ``make ooc-lookup``, which
@@ -232,21 +232,26 @@ flow.
 =========  ==============  ==============
 Variant    Seed 1          Seed 2
 =========  ==============  ==============
-Access     141.78 MHz      141.58 MHz
-Transit    149.32 MHz      144.26 MHz
+Access     137.23 MHz      137.10 MHz
+Transit    136.20 MHz      147.80 MHz
 =========  ==============  ==============
 
-These figures come from commit aeb39b8 with the shared request launch cell
-and the current lookup cells, built with ``make synth-lookup`` and placed
-with the rule of ``make ooc-lookup`` for each seed, two runs side by side.
-Both variants meet 133.33 MHz on both seeds, and PL_LATENCY stays at 16. Seed
-1 of the access unit is limited by the committed refill product into the
-synchronous reset of the clamped bucket register (7.05 ns, of which 4.99 ns
-is routing) and seed 2 by a forwarded profile into the state result register
-(7.06 ns). The transit unit is limited on seed 1 by the decoded profile
-register into the peak refill product (6.70 ns) and on seed 2 by the profile
-RAM's raw register through its decoder (6.93 ns). The figures before the launch
-cell, at commit 60495d7, were 136.3 and 137.5 MHz (access) and 140.2 and
+These figures come from commit aad0c54 with the lookup cells of the
+lookup rework described in the Lookup unit document, section 10, built with
+``make synth-lookup`` and placed with the rule of ``make ooc-lookup`` for
+each seed, two runs side by side. The policer's own file is unchanged. Its
+state decoder now forms the corrected and uncorrectable flags with a range
+compare behind its syndrome register, and the table stores' scrub counts,
+which the policer does not use, are taken a cycle later. Both variants meet
+133.33 MHz on both seeds, and PL_LATENCY stays at 16. Seed 1 of the access
+unit is limited by the state RAM's block output into its raw register
+(7.29 ns, 5.05 ns of it the block's clock-to-out) and seed 2 by the time
+difference into the refill product (7.29 ns). The transit unit is limited on
+seed 1 by the room compare into the synchronous reset of a token register
+(7.34 ns) and on seed 2 by the configuration word's raw register through its
+decoder (6.77 ns). The figures before, at commit aeb39b8, were 141.78 and
+141.58 MHz (access) and 149.32 and 144.26 MHz (transit), and at commit
+60495d7, before the launch cell, 136.3 and 137.5 MHz (access) and 140.2 and
 144.4 MHz (transit).
 
 An earlier version reached 123.29 and 137.40 MHz on the access unit. Its

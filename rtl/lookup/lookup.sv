@@ -258,6 +258,7 @@ module lookup #(
   // port serves the register read and the leaf stream, so a TBL_DATA read
   // while busy is set returns no defined value.
   logic [31:0] far_data;
+  logic [31:0] far_stream_data;
   logic        far_write;
   logic [4:0]  far_write_address;
   logic [31:0] far_write_data;
@@ -308,13 +309,25 @@ module lookup #(
       else if (far_write)         far_valid[far_write_address] <= 1'b1;
     end
 
-    assign far_data = far_valid[far_read_address] ? far_memory[far_read_address] : '0;
+    // The flags of a stream are read from a rotating copy taken at its start,
+    // because a 32-way flag select behind the address select was too deep.
+    // A register read takes its flag straight from its own address.
+    logic [31:0] stream_valid;
+
+    always_ff @(posedge core_clk) begin
+      if (!stream_run) stream_valid <= far_valid;
+      else             stream_valid <= {stream_valid[0], stream_valid[31:1]};
+    end
+
+    assign far_data        = far_valid[reg_addr[6:2]] ? far_memory[far_read_address] : '0;
+    assign far_stream_data = stream_valid[0] ? far_memory[far_read_address] : '0;
   end else begin : g_no_far
     assign far_write         = 1'b0;
     assign far_write_address = '0;
     assign far_write_data    = '0;
     assign far_read_address  = '0;
     assign far_data          = '0;
+    assign far_stream_data   = '0;
 
     logic unused;
     assign unused = ^{far_write, far_write_address, far_write_data, far_read_address, far_clear};
@@ -463,7 +476,7 @@ module lookup #(
       return_valid <= {return_valid[1:0], stream_sent};
     end
     stream_index    <= stream_count;
-    stream_word     <= stream_count < 6'(NEAR_WORDS) ? data_word[stream_count[$clog2(NEAR_WORDS)-1:0]] : far_data;
+    stream_word     <= stream_count < 6'(NEAR_WORDS) ? data_word[stream_count[$clog2(NEAR_WORDS)-1:0]] : far_stream_data;
     return_index[0] <= stream_index;
     return_index[1] <= return_index[0];
     return_index[2] <= return_index[1];
@@ -550,7 +563,7 @@ module lookup #(
     // walk timing: first cycle of each level, counted from the aligned start
     typedef int level_at_t [11];
 
-    localparam level_at_t V4_AT    = '{0, 2, 4, 6, 8, 12, 17, 21, 26, 30, 35};
+    localparam level_at_t V4_AT    = '{0, 0, 2, 5, 8, 12, 17, 21, 26, 30, 35};
     localparam level_at_t V6_AT    = '{0, 1, 6, 10, 15, 20, 24, 29, 34, 0, 0};
     localparam int        V4_LEAF  = 39;
     localparam int        V6_LEAF  = 39;
@@ -613,10 +626,10 @@ module lookup #(
     logic [5:0]   label_checks;
     logic [5:0]   nh_checks;
 
-    secded_enc #(.K(32))  u_v4_node_enc (.data (data_flat[31:0]),  .code (v4_node_code));
-    secded_enc #(.K(128)) u_v6_node_enc (.data (data_flat[127:0]), .code (v6_node_code));
-    secded_enc #(.K(14))  u_label_enc   (.data (data_flat[13:0]),  .code (label_code));
-    secded_enc #(.K(25))  u_nh_enc      (.data (data_flat[24:0]),  .code (nh_code));
+    lookup_encode #(.K(32))  u_v4_node_enc (.data (data_flat[31:0]),  .code (v4_node_code));
+    lookup_encode #(.K(128)) u_v6_node_enc (.data (data_flat[127:0]), .code (v6_node_code));
+    lookup_encode #(.K(14))  u_label_enc   (.data (data_flat[13:0]),  .code (label_code));
+    lookup_encode #(.K(25))  u_nh_enc      (.data (data_flat[24:0]),  .code (nh_code));
 
     always_ff @(posedge core_clk) begin
       v4_node_checks <= v4_node_code[38:32];
@@ -625,15 +638,15 @@ module lookup #(
       nh_checks      <= nh_code[30:25];
     end
 
-    // Levels 0 and 1 read port A in the even cycles and levels 2 and 3 read
-    // port B, so maintenance on port A waits for an odd cycle only. The LUT
-    // RAM is read without a register and only its syndrome is registered.
-    // The overall parity waits for the compare cycle, because its tree
-    // behind the read was the deepest, and the walk does without it.
-    lookup_table #(.DEPTH(16), .WIDTH(32), .DECODE(3), .SECOND_PORT(1), .RAW_REG(0), .ASYNC_READ(1),
+    // Port A reloads the register copies of nodes 1 to 3 in slots 0 to 2
+    // and leaves slot 3 to maintenance. Port B serves levels 2 and 3. Both
+    // ports register the LUT RAM read, because the syndrome trees behind an
+    // unregistered read could not be kept three LUTs deep. The overall
+    // parity waits for the compare cycle, and the walk does without it.
+    lookup_table #(.DEPTH(16), .WIDTH(32), .DECODE(3), .SECOND_PORT(1), .RAW_REG(1), .ASYNC_READ(1),
                    .KEPT_TREE(1), .LATE_PARITY(1)) u_v4_top (
       .clk (core_clk), .rst (core_rst),
-      .lookup_next (phase[0]), .lookup_address (v4_top_address_a),
+      .lookup_next (phase != 2'd2), .lookup_address (v4_top_address_a),
       .lookup_data (v4_top_data_a), .lookup_error (v4_top_error_a),
       .second_address (v4_top_address_b), .second_data (v4_top_data_b), .second_error (v4_top_error_b),
       .host_start (host_start[S_V4_FF]), .host_write (active_write),
@@ -674,7 +687,7 @@ module lookup #(
     // Levels 1 and 2 read in slots 1 and 2. Slot 0 rereads the root, node
     // 1 at address 1, for the level-0 compare of later requests, and slot 3
     // is left to maintenance.
-    lookup_table #(.DEPTH(8), .WIDTH(128), .DECODE(2), .RAW_REG(0), .EARLY(1)) u_v6_l12 (
+    lookup_table #(.DEPTH(8), .WIDTH(128), .DECODE(2), .RAW_REG(0), .EARLY(1), .KEPT_TREE(1)) u_v6_l12 (
       .clk (core_clk), .rst (core_rst),
       .lookup_next (phase != 2'd2), .lookup_address (v6_l12_address),
       .lookup_data (v6_l12_data), .lookup_error (v6_l12_error),
@@ -687,7 +700,7 @@ module lookup #(
     );
 
     // levels 3 to 5 at their heap index, in slots 2, 3 and 0
-    lookup_table #(.DEPTH(64), .WIDTH(128), .DECODE(2), .RAW_REG(0), .EARLY(1)) u_v6_mid (
+    lookup_table #(.DEPTH(64), .WIDTH(128), .DECODE(2), .RAW_REG(0), .EARLY(1), .KEPT_TREE(1)) u_v6_mid (
       .clk (core_clk), .rst (core_rst),
       .lookup_next (v6[V6_AT[3] - 1] | v6[V6_AT[4] - 1] | v6[V6_AT[5] - 1]), .lookup_address (v6_mid_address),
       .lookup_data (v6_mid_data), .lookup_error (v6_mid_error),
@@ -700,7 +713,7 @@ module lookup #(
     );
 
     // three levels leave one slot in four to maintenance
-    lookup_table #(.DEPTH(512), .WIDTH(128), .DECODE(2)) u_v6_lower (
+    lookup_table #(.DEPTH(512), .WIDTH(128), .DECODE(2), .KEPT_TREE(1)) u_v6_lower (
       .clk (core_clk), .rst (core_rst),
       .lookup_next (v6[V6_AT[6] - 1] | v6[V6_AT[7] - 1] | v6[V6_AT[8] - 1]), .lookup_address (v6_lower_address),
       .lookup_data (v6_lower_data), .lookup_error (v6_lower_error),
@@ -739,7 +752,7 @@ module lookup #(
 
     lookup_table #(.DEPTH(4096), .WIDTH(25), .DECODE(1), .SECOND_PORT(1)) u_nexthop (
       .clk (core_clk), .rst (core_rst),
-      .lookup_next (track[NH_AT - 1].valid && track[NH_AT - 1].route_valid), .lookup_address (track[NH_AT].nh),
+      .lookup_next (track[NH_AT - 1].valid), .lookup_address (track[NH_AT].nh),
       .lookup_data (nh_data), .lookup_error (nh_error),
       .second_address (nh_rd_index), .second_data (nh_second_data), .second_error (nh_second_error),
       .host_start (host_start[S_NEXTHOP]), .host_write (active_write),
@@ -757,35 +770,61 @@ module lookup #(
     assign host_read_data[S_V6_LEAF]                   = '0;
 
     // -------------------------------------------------------------------------
-    // IPv4 walk: levels 0 to 3 in LUT RAM, 4 to 10 in the node store
+    // IPv4 walk: levels 0 and 1 from registers, 2 and 3 in LUT RAM, 4 to 10
+    // in the node store
     // -------------------------------------------------------------------------
     logic [31:0] v4_top_key [2];
-    logic [3:0]  v4_top_n   [1:3];
-    logic        v4_top_err [1:3];
+    logic [3:0]  v4_top_n   [2:3];
+    logic        v4_top_err [2:3];
     logic [11:0] v4_n   [4:11];
     logic        v4_err [4:11];
     logic [31:0] v4_ring_key [2];
 
-    // Each port serves two levels in the even cycles, and the phase alone
-    // tells them apart, which keeps the unregistered read address one LUT
-    // deep. The odd cycles belong to maintenance.
-    assign v4_top_address_a = phase[1] ? v4_top_n[1] : 4'd1;
-    assign v4_top_address_b = phase[1] ? v4_top_n[3] : v4_top_n[2];
+    // Nodes 1 to 3 are copied into registers, one per slot, so a host write
+    // or scrub of one of them reaches its copy within seven cycles, and
+    // every request compares one version of each.
+    logic [31:0] v4_copy     [1:3];
+    logic        v4_copy_err [1:3];
+    logic [3:1]  v4_copy_ge;
+
+    assign v4_top_address_a = {2'b00, phase + 2'd1};
+
+    always_ff @(posedge core_clk) begin
+      case (phase)
+        2'd2: begin
+          v4_copy[1]     <= v4_top_data_a;
+          v4_copy_err[1] <= v4_top_error_a;
+        end
+        2'd3: begin
+          v4_copy[2]     <= v4_top_data_a;
+          v4_copy_err[2] <= v4_top_error_a;
+        end
+        2'd0: begin
+          v4_copy[3]     <= v4_top_data_a;
+          v4_copy_err[3] <= v4_top_error_a;
+        end
+        default: ;
+      endcase
+    end
+
+    for (genvar n = 1; n <= 3; n++) begin : g_v4_copy_compare
+      assign v4_copy_ge[n] = entry.key[31:0] >= v4_copy[n];
+    end
+
+    // Level 2 reads port B in slot 2 and level 3 in slot 1, and each
+    // compares three cycles after its read.
+    assign v4_top_address_b = phase[1] ? v4_top_n[2] : v4_top_n[3];
 
     always_ff @(posedge core_clk) begin
       if (v4[0]) v4_top_key[0] <= entry.key[31:0];
       if (v4[3]) v4_top_key[1] <= v4_top_key[0];
 
-      if (v4[1]) begin
-        v4_top_n[1]   <= {3'b001, v4_top_key[0] >= v4_top_data_a};
-        v4_top_err[1] <= v4_top_error_a;
+      if (v4[0]) begin
+        v4_top_n[2]   <= {2'b01, v4_copy_ge[1], v4_copy_ge[1] ? v4_copy_ge[3] : v4_copy_ge[2]};
+        v4_top_err[2] <= v4_copy_err[1] | (v4_copy_ge[1] ? v4_copy_err[3] : v4_copy_err[2]);
       end
-      if (v4[3]) begin
-        v4_top_n[2]   <= {v4_top_n[1][2:0], v4_top_key[0] >= v4_top_data_a};
-        v4_top_err[2] <= v4_top_err[1] | v4_top_error_a;
-      end
-      if (v4[5]) begin
-        v4_top_n[3]   <= {v4_top_n[2][2:0], v4_top_key[1] >= v4_top_data_b};
+      if (v4[4]) begin
+        v4_top_n[3]   <= {v4_top_n[2][2:0], v4_top_key[0] >= v4_top_data_b};
         v4_top_err[3] <= v4_top_err[2] | v4_top_error_b;
       end
       if (v4[7]) begin
@@ -945,10 +984,20 @@ module lookup #(
     logic [11:0]  v6_n   [2:9];
     logic         v6_err [2:9];
 
+    // The 128-bit compares of the walk are split at bit 64. Both results of
+    // the high half are formed beside the low-half chain, which selects one,
+    // so no carry chain runs through all 128 bits. The constant low bits give
+    // the two high compares different operands, which keeps synthesis from
+    // merging them into one chain and an equality tree.
+    function automatic logic at_least(input logic [127:0] key, input logic [127:0] separator);
+      return (key[63:0] >= separator[63:0]) ? {key[127:64], 1'b1} >= {separator[127:64], 1'b0}
+                                            : {key[127:64], 1'b0} >= {separator[127:64], 1'b1};
+    endfunction
+
     // The root copy is refreshed every frame from the slot-0 read, so a
     // host write or scrub of node 1 reaches the level-0 compare within
     // seven cycles, and each request still sees one version of the root.
-    assign v6_root_ge = entry.key >= v6_root;
+    assign v6_root_ge = at_least(entry.key, v6_root);
 
     always_ff @(posedge core_clk) begin
       if (phase == 2'd3) begin
@@ -1006,10 +1055,10 @@ module lookup #(
     logic v6_mid_ge_far;
     logic v6_lower_ge;
 
-    assign v6_l12_ge      = ring_key[0] >= v6_l12_data;
-    assign v6_mid_ge_near = ring_key[2] >= v6_mid_data;
-    assign v6_mid_ge_far  = ring_key[0] >= v6_mid_data;
-    assign v6_lower_ge    = ring_key[1] >= v6_lower_data;
+    assign v6_l12_ge      = at_least(ring_key[0], v6_l12_data);
+    assign v6_mid_ge_near = at_least(ring_key[2], v6_mid_data);
+    assign v6_mid_ge_far  = at_least(ring_key[0], v6_mid_data);
+    assign v6_lower_ge    = at_least(ring_key[1], v6_lower_data);
 
     always_ff @(posedge core_clk) begin
       if (v6[V6_AT[1] + 3]) begin
@@ -1063,6 +1112,11 @@ module lookup #(
 
     assign v6_leaf_address = v6_n[9][8:0];
 
+    // The leaf's compares end a cycle later than those of the IPv4 leaf, so
+    // the route joins the track line in cycle 49, just before the next-hop
+    // read takes it.
+    logic v6_first_q;
+
     always_ff @(posedge core_clk) begin
       if (v6[V6_LEAF + 3]) begin
         v6_hold_err   <= v6_err[9];
@@ -1070,6 +1124,7 @@ module lookup #(
       end
       if (v6[V6_LEAF + 7]) begin
         v6_path_err_q <= v6_hold_err;
+        v6_first_q    <= v6_hold_first;
       end
     end
 
@@ -1078,8 +1133,8 @@ module lookup #(
     logic [12:0] v6_row_route;
 
     always_ff @(posedge core_clk) begin
-      if (v6[V6_LEAF + 7]) begin
-        v6_row_route <= v6_hold_first ? v6_default : v6_leaf_result[0];
+      if (v6[V6_LEAF + 8]) begin
+        v6_row_route <= v6_first_q ? v6_default : v6_leaf_result[0];
         for (int i = 0; i < 4; i++)
           if (v6_leaf_ge[i]) v6_row_route <= v6_leaf_result[i];
       end
@@ -1108,10 +1163,10 @@ module lookup #(
         track[V4_LEAF + 9].route_error <= v4_leaf_err_q;
         track[V4_LEAF + 9].nh          <= v4_route[11:0];
       end
-      if (v6[V6_LEAF + 8]) begin
-        track[V6_LEAF + 9].route_valid <= v6_route[12] && !v6_leaf_err_q;
-        track[V6_LEAF + 9].route_error <= v6_leaf_err_q;
-        track[V6_LEAF + 9].nh          <= v6_route[11:0];
+      if (v6[V6_LEAF + 9]) begin
+        track[V6_LEAF + 10].route_valid <= v6_route[12] && !v6_leaf_err_q;
+        track[V6_LEAF + 10].route_error <= v6_leaf_err_q;
+        track[V6_LEAF + 10].nh          <= v6_route[11:0];
       end
 
       if (core_rst)

@@ -36,12 +36,10 @@ module lookup_check #(
     .code (recoded)
   );
 
-  // members of each kept tree, syndrome bits first and the overall parity last
-  localparam int W      = K + C;
-  localparam int LEVELS = (W <= 16) ? 2 : (W <= 64) ? 3 : (W <= 256) ? 4 : 5;
-  localparam int SPAN   = 4 ** LEVELS;
+  // members of each tree, syndrome bits first and the overall parity last
+  localparam int W = K + C;
 
-  typedef logic [R:0][SPAN-1:0] member_t;
+  typedef logic [R:0][W-1:0] member_t;
 
   function automatic member_t tree_members();
     member_t members;
@@ -58,27 +56,19 @@ module lookup_check #(
     return members;
   endfunction
 
-  if (SYNDROME_REG && KEPT_TREE) begin : g_kept
-    // Every syndrome bit and the overall parity are built as trees of
-    // four-input XORs whose nets are kept. Synthesis otherwise shares terms
-    // between the trees and leaves six LUT levels behind an unregistered
-    // LUT RAM read, where three suffice.
-    localparam member_t MEMBERS = tree_members();
+  localparam member_t MEMBERS = tree_members();
 
+  if (SYNDROME_REG && KEPT_TREE) begin : g_kept
+    // Every syndrome bit and the overall parity are built as separate
+    // trees of LUT cells. Synthesis otherwise shares terms between the
+    // trees and chains them, six LUT levels where four suffice at 128 bits.
     logic [R:0] tree_out;
 
     for (genvar r = 0; r <= R; r++) begin : g_tree
-      for (genvar level = 0; level <= LEVELS; level++) begin : g_level
-        (* keep *) logic [SPAN / (4 ** level) - 1:0] node;
-        if (level == 0) begin : g_leaves
-          assign node = SPAN'(code) & MEMBERS[r];
-        end else begin : g_xor
-          for (genvar g = 0; g < SPAN / (4 ** level); g++) begin : g_group
-            assign node[g] = ^g_level[level - 1].node[4 * g +: 4];
-          end
-        end
-      end
-      assign tree_out[r] = g_level[LEVELS].node[0];
+      lookup_parity #(.W(W), .MASK(MEMBERS[r])) u_tree (
+        .bits   (code),
+        .parity (tree_out[r])
+      );
     end
 
     always_ff @(posedge clk) begin
@@ -88,8 +78,8 @@ module lookup_check #(
     end
 
     // With LATE_PARITY the overall parity is taken from the stored word in
-    // the next cycle, because its tree behind an unregistered read is the
-    // deepest of all. The fast data below does not need it.
+    // the next cycle, where only the flags wait for it. The fast data below
+    // does not need it.
     if (LATE_PARITY) begin : g_late
       assign overall = ^{stored_checks, stored_data};
 
@@ -118,13 +108,33 @@ module lookup_check #(
 
   // Correction comes from the syndrome and parity, which may be registered
   // above, so the shared correction cell is used rather than secded_dec.
+  logic cell_corrected;
+  logic cell_uncorrectable;
+
   secded_correct #(.K(K), .C(C)) u_correct (
     .syndrome      (syndrome),
     .overall       (overall),
     .error_pattern (error_pattern),
-    .corrected     (corrected_out),
-    .uncorrectable (uncorrectable_out)
+    .corrected     (cell_corrected),
+    .uncorrectable (cell_uncorrectable)
   );
+
+  // Behind a syndrome register the range check of the flags is a compare.
+  // Synthesis turns the cell's table into a ROM, which absorbs the register
+  // and puts two more LUT levels behind the syndrome trees.
+  if (SYNDROME_REG) begin : g_range
+    logic in_word;
+
+    assign in_word           = syndrome <= R'(K + R);
+    assign corrected_out     = overall && in_word;
+    assign uncorrectable_out = (!overall && syndrome != '0) || (overall && !in_word);
+
+    logic unused_cell;
+    assign unused_cell = cell_corrected ^ cell_uncorrectable;
+  end else begin : g_cell_range
+    assign corrected_out     = cell_corrected;
+    assign uncorrectable_out = cell_uncorrectable;
+  end
 
   // The fast data flips the bit that the syndrome names without asking the
   // overall parity. It differs from the exact data only when the parity

@@ -104,11 +104,11 @@ module lookup_leaf #(
   // lookup holds the port for the cycle after lookup_next as well. A host
   // write changes both rows in one cycle, row 1 through the read port, so
   // that no lookup sees half a word.
-  logic [7:0] reading;
+  logic [8:0] reading;
 
   always_ff @(posedge clk) begin
     if (rst) reading <= '0;
-    else     reading <= {reading[6:0], lookup_next};
+    else     reading <= {reading[7:0], lookup_next};
   end
 
   assign lookup_row    = {lookup_address, reading[1]};
@@ -198,22 +198,27 @@ module lookup_leaf #(
   end
 
   if (SPLIT) begin : g_split
-    // 128-bit keys are compared in two 64-bit halves, which are combined by
-    // one LUT behind the compares, so the route select after the last row
-    // starts from registered compare bits.
-    logic [1:0]  row_error;
+    // 128-bit keys are compared in two 64-bit halves, which are registered
+    // and combined in the next cycle, so the compares of this leaf end one
+    // cycle later than those of a 32-bit key.
+    logic [3:0] high_greater;
+    logic [3:0] high_equal;
+    logic [3:0] low_at_least;
+    logic [1:0] row_error;
 
     always_ff @(posedge clk) begin
       for (int r = 0; r < 2; r++) begin
         if (reading[6 + r]) begin
           for (int i = 0; i < 4; i++) begin
-            lookup_ge[4*r + i] <= key_hold[KEY_W-1:HALF] > decoded[ENTRY_W*i + HALF +: HALF]
-                                  || (key_hold[KEY_W-1:HALF] == decoded[ENTRY_W*i + HALF +: HALF]
-                                      && key_hold[HALF-1:0] >= decoded[ENTRY_W*i +: HALF]);
+            high_greater[i] <= key_hold[KEY_W-1:HALF] > decoded[ENTRY_W*i + HALF +: HALF];
+            high_equal[i]   <= key_hold[KEY_W-1:HALF] == decoded[ENTRY_W*i + HALF +: HALF];
+            low_at_least[i] <= key_hold[HALF-1:0] >= decoded[ENTRY_W*i +: HALF];
             lookup_result[4*r + i] <= decoded[ENTRY_W*i + KEY_W +: 13];
           end
           row_error[r] <= |group_uncorrectable;
         end
+        if (reading[7 + r])
+          for (int i = 0; i < 4; i++) lookup_ge[4*r + i] <= high_greater[i] || (high_equal[i] && low_at_least[i]);
       end
     end
 

@@ -192,8 +192,13 @@ module lookup_maint #(
   logic [15:0] corrected_count;
   logic [15:0] uncorrectable_count;
 
-  assign count_corrected     = captured && !op_host && corrected;
-  assign count_uncorrectable = captured && !op_host && uncorrectable;
+  // The scrub results are counted a cycle after their capture, so that the
+  // decoder flags of a leaf, which come from check groups across the die,
+  // reach a register before the counters' enables.
+  always_ff @(posedge clk) begin
+    count_corrected     <= captured && !op_host && corrected && !rst;
+    count_uncorrectable <= captured && !op_host && uncorrectable && !rst;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

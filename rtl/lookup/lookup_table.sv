@@ -190,8 +190,12 @@ module lookup_table #(
     assign read_address[1] = second_address;
 
     if (ASYNC_READ) begin : g_second_async
-      // an unregistered LUT RAM read returns the old word in a write cycle
-      assign second_raw = read_code[1];
+      // a LUT RAM read returns the old word in a write cycle
+      if (RAW_REG) begin : g_raw
+        always_ff @(posedge clk) second_raw <= read_code[1];
+      end else begin : g_direct
+        assign second_raw = read_code[1];
+      end
     end else begin : g_second_sync
       // The block returns undefined data when its other port writes the
       // same word, so the written codeword is substituted. It stays in
