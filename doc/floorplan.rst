@@ -10,21 +10,32 @@ Router Floorplan
 ========
 
 Both router images use one floorplan. The shell logic is held in six regions
-beside its pins, and every block RAM of both variants is locked to one EBR
-site. The core logic (ingress, lookup, policer, queue manager and the
-``core_clk`` side of the ports) is not held, and the placer puts it in the
-rest of the die and in the free sites of the shell regions.
+beside its pins, the core logic (ingress, lookup, policer, queue manager and
+the ``core_clk`` side of the ports and of the SRAM controller) is held in
+the core region, and every block RAM of both variants is locked to one EBR
+site. The core region is every logic site outside the left, upper right and
+SRAM core regions. The three SRAM pad regions hold only a few registers, so
+they are open to the core logic as well.
+
+The core region is needed because nextpnr may place a cell without a region
+on any site, including the sites of a shell region, which at about 70 % fill
+has few slices to spare. Without the core region, HeAP found no legal site
+for a held cell of the left region within its first iteration, and with it
+the placement completed (section 6).
 
 The nextpnr script ``flow/floorplan.py`` applies the floorplan, and both
 variants run it unchanged. Before placement it reads the regions and the
 instances that they hold from ``constraints/regions.tsv`` and the block RAM
-sites from ``constraints/ebr_table.txt``. Both placers can leave a held cell
-outside its region, the static placer in its final legalisation and the
-HeAP placer in its refinement, so before routing the script moves every
-such cell to the nearest free site of its region at which the slice stays
-legal. After routing it checks that every held cell lies inside its region
-and stops the run otherwise. The floorplan is applied with ``make pnr
-FLOORPLAN=1``.
+sites from ``constraints/ebr_table.txt``, holds the cells of each row in
+its region and every other logic cell in the core region. The HeAP placer
+can swap a held cell out of its region in its refinement, so before routing
+the script moves every such cell to the nearest free site of its region at
+which the slice stays legal. After routing it checks that every held cell
+lies inside its region and stops the run otherwise, and it counts the free
+cells that lie in a reserved region. The floorplan is applied with ``make
+pnr FLOORPLAN=1``, which selects the HeAP placer and lifts its limit of
+10,000 attempts per cell. The static placer is not used with the regions,
+because its global placement does not see them.
 
 The device figures used here come from the nextpnr database of the
 LFE5U-85F-7BG554 and are given in the following table. Y 0 is the top edge.
@@ -71,28 +82,31 @@ Transit  39,241 / 39,966              32,554 / 33,069              1.8 %
 2 Regions
 =========
 
-The regions are listed in the following table. The held cells are the
-logic cells (``TRELLIS_COMB``) of the access and the transit image that the
-pre-place script counted in the full-chip runs of section 6. Each shell
-region is sized to about 70 % of its LUT sites.
+The regions are listed in the following table. The held cells are those
+that the pre-place script counted in the access and transit runs of
+section 6, as logic cells (``TRELLIS_COMB``) and flip-flops. They include
+the cells of no row that the packer joined to a held cell (section 2.2).
+Each shell region with logic is sized to about 70 % of its LUT sites.
 
-============  ===============  =====================================  =========  ===============  ===========
-Region        Tiles (X, Y)     Holds                                  LUT sites  Held             Fill
-============  ===============  =====================================  =========  ===============  ===========
-left          2-17, 2-93       ``rx_sclk`` side of uplinks 0 and 1,   10,880     7,655 / 7,624    70 % / 70 %
+============  ===============  =====================================  =========  ===============  ===============  =============
+Region        Tiles (X, Y)     Holds                                  LUT sites  LUT4 held        FF held          Fill
+============  ===============  =====================================  =========  ===============  ===============  =============
+left          2-17, 2-93       ``rx_sclk`` side of uplinks 0 and 1,   10,880     7,696 / 7,689    5,389 / 5,385    70.7 / 70.7 %
                                ``tx_sclk`` side of downlinks 0 to 3
                                and of their FIFOs, ``tx_rst``
-upper_right   109-124, 2-45    ``rx_sclk`` side of uplinks 2 and 3,   5,248      3,714 / 3,722    71 % / 71 %
+upper_right   109-124, 2-45    ``rx_sclk`` side of uplinks 2 and 3,   5,248      3,546 / 3,569    3,171 / 3,171    67.6 / 68.0 %
                                host, first register bus stages,
                                clock and reset control
-sram_a_left   6-58, 2-4        SRAM A address and control pads,       1,272      0 / 0            0 %
-                               pad reset synchronizer
-sram_a_right  60-108, 2-4      SRAM A data pads                       1,176      1 / 1            0 %
-sram_b        117-124, 46-93,  SRAM B pads, pad reset synchronizer    3,232      1 / 1            0 %
-              104-116, 90-93
-sram_core     96-108, 8-23     ``sram_clk`` side of the controller    1,456      951 / 951        65 %
+sram_a_left   6-58, 2-4        Last route stage of SRAM A's left      1,272      0 / 0            40 / 40          open
+                               slice, pad reset synchronizer
+sram_a_right  60-108, 2-4      Last route stage of SRAM A's right     1,176      0 / 0            62 / 62          open
+                               slice
+sram_b        117-124, 46-93,  Last route stage of SRAM B's slice,    3,232      0 / 0            100 / 100        open
+              104-116, 90-93   pad reset synchronizer
+sram_core     96-108, 5-23     ``sram_clk`` side of the controller    1,768      1,169 / 1,169    649 / 649        66.1 / 66.1 %
                                and its FIFOs, ``sram_rst``
-============  ===============  =====================================  =========  ===============  ===========
+core          rest of the die  Core logic, earlier pad slice stages   65,744     54,540 / 42,817  \-               83.0 / 65.1 %
+============  ===============  =====================================  =========  ===============  ===============  =============
 
 A region row with a clock holds only the registers of that clock and the
 logic whose register loads all have it. The port regions thereby take the
@@ -100,32 +114,64 @@ logic whose register loads all have it. The port regions thereby take the
 ``sram_clk`` side of the controller. The ``core_clk`` sides stay with the
 core logic.
 
-The SRAM pad registers are I/O cells, so the three SRAM pad regions hold no
-logic today beyond the pad reset synchronizers. When the controller is split
-into pad slices, each slice's instance path replaces the pad instances in
-``constraints/regions.tsv``, one line per slice. Only the last route stage
-of a slice should be held beside its pads (SRAM Controller,
-section 1.1), so that its earlier stages can sit along the route.
+The SRAM pad registers are I/O cells. Each pad region holds the last route
+stage of its slice (``g_stage[2]`` with two pad stages), so that the earlier
+stage can sit along the route (SRAM Controller, section 1.1). A row with
+the region ``core`` holds those earlier stages in the core region, because
+the ``sram_clk`` row of the SRAM core would take them otherwise. The pad
+regions are named on the ``open`` line of ``constraints/regions.tsv``, so
+their 5,680 LUT sites belong to the core region too. Reserving them
+left the region around SRAM B nearly empty and packed the core cells beside
+it, and the first routed attempt diverged (section 6).
+
+The SRAM core region was extended from Y 8 to Y 5 in this round, because
+the 192 unconnected cells that fill the write slices of its LUT RAMs now
+count, which brought it from 951 to 1,169 logic cells.
 
 2.1 Core Region Fill
 --------------------
 
-The core region is the die less the shell regions, 83,640 − 23,264 = 60,376
-LUT sites. If the core logic were held out of the shell regions, its fill
-would follow from the measured counts as given in the following table.
+The core region is the die less the left, upper right and SRAM core
+regions, 83,640 − 17,896 = 65,744 LUT sites. Its fill follows from the
+measured counts as given in the following table.
 
-=======  ===========  ==========  ==========  ===================  =========
-Variant  Logic cells  Shell held  Core cells  Core fill, held out  Whole die
-=======  ===========  ==========  ==========  ===================  =========
-Access   68,396       12,322      56,074      92.9 %               81.8 %
-Transit  57,278       12,299      44,979      74.5 %               68.5 %
-=======  ===========  ==========  ==========  ===================  =========
+=======  ===========  ==========  ==========  =========  =========
+Variant  Logic cells  Shell held  Core cells  Core fill  Whole die
+=======  ===========  ==========  ==========  =========  =========
+Access   66,951       12,411      54,540      83.0 %     80.0 %
+Transit  55,244       12,427      42,817      65.1 %     66.0 %
+=======  ===========  ==========  ==========  =========  =========
 
-The access image would fill a held-out core region far above the limit of
-about 75 % per image (Payload Router Plan Review Results, finding 20), so
-the core logic is not held and may use the free 30 % of the shell regions. The whole-die figure then applies. The access
-image is 5,666 logic cells above 75 % of the die (62,730) before the fifth
+The transit core region is below the limit of about 75 % per image
+(Payload Router Plan Review Results, finding 20). The access core region
+is 5,232 logic cells above 75 % of its sites (49,308), and the access image
+is 4,221 logic cells above 75 % of the die (62,730) before the fifth
 class's growth is reserved, which the floorplan cannot provide.
+
+2.2 Packed Groups
+-----------------
+
+Cells that the packer keeps in one slice or chain (a LUT with the
+flip-flop on its ``DI`` input, a carry chain, a LUT RAM with its write
+slice) must share one region, or the legaliser finds no site. The script
+joins such cells through their nets, and each group takes the region of
+most of its held members. The packer fills the two LUT sites of a LUT
+RAM's write slice with cells that have no nets (``$RAMW_BLOCK0`` and
+``$RAMW_BLOCK1``), so these are joined to their write slice by name. When
+they were missed, the core region took them and the first run stopped at
+once with no legal site for a LUT RAM of a meta FIFO.
+
+The groups take cells of no row into the shell regions as given in the
+following table, for access and transit. The joined cells were counted but
+not sorted by kind.
+
+============  ===================
+Region        Cells joined
+============  ===================
+left          720 / 712
+upper_right   232 / 234
+sram_core     514 / 514
+============  ===================
 
 3 Block RAM Sites
 =================
@@ -303,71 +349,145 @@ register as follows:
 
 The transmit reset synchronizer still takes ``clear``, the host's request and
 the transmit PLL lock through logic, because a lost lock must assert it
-without a running clock. The check gives the results of the following table.
+without a running clock. The check was run with ``python3
+flow/region_check.py`` on the kept netlists of the runs of section 6
+(commit aad0c54 with the table of section 2) and gives the results of the
+following table.
 
 =======  ================  ===============  ==============
 Variant  Boundary loads    Offending nets   Boundaries
 =======  ================  ===============  ==============
-Access   18,875            89               46
-Transit  18,622            90               48
+Access   18,730            75               37
+Transit  18,462            74               32
 =======  ================  ===============  ==============
 
-The offending nets apart from the transmit reset lie inside units and are
-given in the following table, the same in both variants.
+The pad slices cross every boundary register to register. The offending
+nets apart from the transmit reset lie inside units and are given in the
+following table. In the access image ``credit_value_tx`` and ``core_rst``
+also enter logic of the register bus stages.
 
 ============================  ===========================================================
 Boundary                      Nets
 ============================  ===========================================================
-Uplink core side to           ``reader_gray`` and ``reader_frames_gray`` leave
-``rx_sclk`` side              ``uplink_port`` through an adder and logic into the
-                              synchronizers. ``hold`` enters the reset logic of
-                              ``uplink_rx``.
-Downlink core side to         ``meta_word`` and the meta FIFO write enable come from
-``tx_sclk`` side              logic. ``port_down`` enters ``downlink_tx`` from logic.
-Downlink ``tx_sclk`` side to  ``credit_beam_tx`` and ``credit_value_tx`` enter core logic
-core side                     and the register bus read. ``status_tx`` leaves through
+Uplink core side to           ``hold_copy`` and ``clear_copy`` enter ``uplink_rx``
+``rx_sclk`` side              through logic.
+Downlink core side to         ``tx_clear`` and the meta FIFO write enable
+``tx_sclk`` side              (``wr_write``) come from logic. The data FIFO's block
+                              RAM output (``data_rd_data``, ``data_rd_empty``) feeds
+                              ``downlink_tx`` logic.
+Downlink ``tx_sclk`` side to  ``credit_beam_tx`` and ``credit_value_tx`` enter core
+core side                     logic. The data FIFO's ``rd_ready`` register feeds core
+                              logic through a LUT.
+Queue manager to SRAM core    ``sram_cmd_addr``, ``sram_cmd_words_m1`` and
+                              ``sram_cmd_write`` come from logic into the command FIFO.
+SRAM controller, both sides   ``core_word``, ``wd_wr_data``, the FIFO write enables and
+                              the read data FIFO's write side (``wr_bin``,
+                              ``wr_gray``, ``wr_far_down``, ``rdf_wr_en``) cross
+                              between the ``core_clk`` and ``sram_clk`` parts through
                               logic.
-Queue manager to SRAM core    ``sram_cmd_addr`` and ``sram_cmd_write`` come from logic
-                              into the command FIFO.
-SRAM controller core to       ``addr_next``, ``addr_ce_n``, ``addr_we_n`` and
-pads                          ``oe_n_next`` leave through logic. ``write_stage_valid``
-                              enters the data pad's enable logic.
-SRAM controller, both sides   ``core_word``, ``wd_wr_data`` and the read data FIFO's
-                              write side (16 nets) cross between the ``core_clk`` and
-                              ``sram_clk`` parts through logic.
 ``clear`` and ``core_rst``    Used as logic inputs in the downlink, the SRAM
-                              controller, the lookup, the policer, the port FIFOs
-                              (``async_fifo``) and ``uplink_rx``.
+                              controller, the lookup and the policer.
 ============================  ===========================================================
 
 6 Full-Chip Runs
 ================
 
-The full-chip runs are recorded in ``runs/2026-12-22-1615-floorplan.md``. No
-run with the regions reached routing. The HeAP placer found no legal site
-within its attempt limit for held flip-flops of the port regions, and
-without a limit it ran for minutes per iteration. The static placer did not
-finish its final strict legalisation of either image in over an hour,
-because its global placement does not see the regions and its legaliser
-widens the search around each held cell one tile at a time. The block RAM
-table alone, on the same kept netlists, was run with the static placer on
-both images, as given in the following table with the runs without it at
-aeb39b8.
+The runs of this round are summarized in
+``runs/2026-12-22-2330-floorplan-regions-3.md``, with a record of each run
+beside it. Every run used the kept netlists of commit aad0c54 with the
+floorplan change of this section, the HeAP placer, one thread, router2 and
+its search box widened by six tiles.
 
-==================  ===================  ==================  ===================  =================
-Figure              Access s14, aeb39b8  Access s14, table   Transit s1, aeb39b8  Transit s1, table
-==================  ===================  ==================  ===================  =================
-Routed              yes                  no, diverging       yes                  yes
-``core_clk`` MHz    52.87                \-                  50.04                47.29
-``sram_clk`` MHz    92.17                \-                  84.98                100.29
-``tx_sclk`` MHz     80.42                \-                  83.58                116.60
-Worst ``rx_sclk``   90.77                \-                  89.70                109.69
-==================  ===================  ==================  ===================  =================
+In the two earlier rounds (``runs/2026-12-22-1615-floorplan.md``) no run
+with the regions reached routing. The HeAP placer found no legal site for a
+held flip-flop within its 10,000 attempts, and the static placer did not
+finish its final legalisation in over an hour, because its global
+placement does not see the regions. On the transit netlist of this round,
+with the free cells still unconstrained, HeAP stopped again after 48 s with
+no legal site for a held LUT of ``downlink_tx``. With every free cell held
+in the core region, HeAP spent 7 to 13 s per iteration where it had spent
+up to 293 s. Three further changes were needed before the transit image
+routed:
 
-The port and SRAM clocks gain from their blocks beside their logic.
-``core_clk`` is limited in the transit run by one register bus address
-register that drives all seven units, because synthesis merged the units'
-identical stages.
+* The unconnected cells of a LUT RAM's write slice were joined to it
+  (section 2.2).
+* The attempt limit per cell was lifted. At the limit, HeAP stopped in its
+  21st iteration on a flip-flop of a register bus stage in the upper right
+  region.
+* The SRAM pad regions were opened to the core logic (section 2). While
+  they were reserved, routing reached 2,784 overused wires at iteration 19
+  and 4,161 at iteration 26, and the run was stopped.
+
+The transit run with the regions is compared in the following table with
+the same netlist and placer with the block RAM table alone on seeds 1 and
+2, and with the static placer's run of the flattened netlist at 3e7745d
+(``runs/2026-12-22-1902-transit-s1.md``). Fmax is in MHz against
+``core_clk`` 100, ``sram_clk`` 133.33 and the port SCLKs 140.02.
+
+==========================  ================  ================  ================  ================
+Figure                      Static, flat, s1  Table only, s1    Table only, s2    Regions, s1
+==========================  ================  ================  ================  ================
+Record                      1902-transit-s1   2124-transit-s1   2311-transit-s2   2157-transit-s1
+``core_clk``                51.40             50.00             46.80             45.38
+``sram_clk``                125.79            128.65            145.16            149.79
+``tx_sclk``                 99.54             125.05            106.26            123.03
+``rx_sclk`` port 0          117.47            145.92            157.04            144.82
+``rx_sclk`` port 1          129.17            151.75            132.22            136.84
+``rx_sclk`` port 2          109.04            107.62            108.44            142.65
+``rx_sclk`` port 3          128.12            130.98            114.82            132.94
+Worst port SCLK             99.54             107.62            106.26            123.03
+Routed wires                \-                1,071,150         1,070,945         1,087,358
+Router iterations           \-                46                46                99
+Run time                    943 s             640 s             781 s             1,107 s
+Hold check                  fail              pass              fail              pass
+Crossing check              pass              fail              fail              fail
+Held cells outside          \-                \-                \-                0 of 22,042
+==========================  ================  ================  ================  ================
+
+With the regions the worst port SCLK is 123.03 MHz against 107.62 and
+106.26 MHz without them, and ``sram_clk`` meets its target, as it also did
+without the regions on seed 2, so its gain is within the spread of two
+seeds. The worst ``rx_sclk`` path of the seed-1 run without regions was a
+reset from port 2's clear synchronizer at X122 Y72 to X42 Y25, and with the
+regions the worst path of every ``rx_sclk`` and of ``sram_clk`` stays
+inside its region. The worst ``tx_sclk`` path on seed 1 without regions
+was a reset from downlink 0's ``tx_port_rst`` at X50 Y23 to X6 Y5. With the
+regions it lies inside downlink 3's framer, six LUT levels within two tiles
+of X8 Y43 with 6.63 ns of routing, so the left region is locally
+congested. ``core_clk`` falls from 50.00 and 46.80 to
+45.38 MHz. Its path runs from downlink 3's ``port_down_held`` (X43 Y44)
+through the dequeue engine, which spreads over X70 to X80 and Y3 to Y44,
+into ``page_end_a``, 22.0 ns with 18.3 ns of routing. Without the regions
+on seed 1 the worst path ran from the engine's ``e3_port`` register through
+the same logic, 20.0 ns with 16.8 ns of routing. The engine is 58 to 64 MHz
+out of context, so neither placement brings ``core_clk`` near its target.
+
+The same settings on seed 2 placed (one held cell was moved back before
+routing) but did not route, with 157 overused wires at iteration 48 and 854
+at iteration 87. On both seeds the left and upper right regions have about
+15 % of their tiles with 15 or more logic sites in use, twice the share of
+the same areas without the regions, so the routing margin inside the port
+regions is small. A trial with the left region at X 2 to 19 (62.8 %) and
+the upper right region at 60.3 % did not route on either seed (fewest
+overused wires 14 and 95), so this fill did not give the router more room.
+
+Of the HeAP runs, the hold check failed only on seed 2 without regions, at
+−72 ps against the assumed skew on two ``rx_sclk`` endpoints. The crossing check
+fails on every HeAP run of the kept netlist on 256 register inputs that
+match no listed crossing, which it did not report on the flattened netlist,
+and on seed 1 on crossing 23 (``reset_n`` and CONTROL to every domain,
+9.10 ns with the regions, 7.21 ns without, against 7.14 ns). With the
+regions the latest crossing-23 path runs from downlink 3's ``core_rst_copy`` at X100
+Y26 to its ``downlink_tx`` hold synchronizer at X10 Y52, because the copy
+is a free register and was placed near its source.
+
+The access image holds 54,540 logic cells in its core region (83.0 %).
+HeAP placed it with the regions on seeds 1 and 2, but the refinement after
+it stalled on both seeds, with the annealer and with nextpnr's parallel
+refinement, for 11 to 27 minutes without a further iteration, and the runs
+were stopped. The same netlist without the regions refined in 522 s and
+diverged in routing (3,236 overused wires at iteration 24). The cause of
+the stall was not found, so no access run with the regions reached routing.
 
 The floorplan is drawn below for the access image, with the regions in
 colour and the block RAM stores as dark bars over their column ranges. It is
@@ -380,10 +500,11 @@ generated by ``python3 flow/floorplan_svg.py --variant access <svg>`` and
 7 Not Checked
 =============
 
-No image has been placed and routed with the regions, so their effect on
-timing and routing is not known, and the check after routing has only run
-on the region test. The floorplan has not been run with the pad slices of
-the SRAM controller, which did not exist in these netlists. The spacings
-were derived from runs without regions. The hop table is built from the
-block sites, and whether the placer put the lookup's registers along each
-route, as the cycle count assumes, was not checked in a routed netlist.
+The access image has not been routed with the regions (section 6). The
+static placer was not run with the core region. The register spacings of section 4 were derived from runs without regions and
+were not read again from the routed run with them. The kept register copies
+near the ports (``core_rst_copy``, ``hold_copy``, ``clear_copy``) are free
+cells, and a region row cannot hold a single register today. The hop
+table is built from the block sites, and whether the placer put the
+lookup's registers along each route, as the cycle count assumes, was not
+checked in a routed netlist.

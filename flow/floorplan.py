@@ -18,6 +18,7 @@ LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE"}
 SEQUENTIAL = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "IOLOGIC", "SIOLOGIC"}
 COMBINATIONAL = {"TRELLIS_COMB", "TRELLIS_SLICE"}
 CLOCK_PINS = {"CLK", "CLKA", "CLKB"}
+CORE = regions.CORE
 
 # flow/region_test.py and the out-of-context unit runs bring their own
 # regions and owners, and no block RAM table
@@ -36,6 +37,9 @@ cells = {}
 for name, cell in ctx.cells:
     cells[name] = cell
 
+# cells of no row that a held packed group takes into its region
+joined = {}
+
 
 def assignment():
     kinds, clocks, fanout = {}, {}, {}
@@ -51,7 +55,8 @@ def assignment():
                 clocks.setdefault(user.cell.name, set()).add(str(net_name))
             elif driver is not None and kinds[driver.name] == "comb":
                 fanout.setdefault(driver.name, set()).add(user.cell.name)
-    owners = regions.assign(table, kinds, clocks, fanout)
+    owners = {name: region for name, region in regions.assign(table, kinds, clocks, fanout).items()
+              if region != CORE}
 
     # Cells that the packer keeps together (a LUT with its flip-flop, a carry
     # chain, a LUT RAM) must share one region, or the legaliser finds no
@@ -83,6 +88,13 @@ def assignment():
             if carried or paired or lutram:
                 join(driver.name, user.cell.name)
 
+    # The packer fills the LUT sites of a LUT RAM's write slice with
+    # unconnected cells, which the nets above cannot reach.
+    for name in cells:
+        base, _, part = name.rpartition("$")
+        if part.startswith("RAMW_BLOCK") and base + "$RAMW_SLICE" in cells:
+            join(name, base + "$RAMW_SLICE")
+
     votes = {}
     for name, region in owners.items():
         if cells[name].type in LOGIC_TYPES:
@@ -90,13 +102,36 @@ def assignment():
             group[region] = group.get(region, 0) + 1
 
     result = {}
+    joined.update({region: 0 for region in table.boxes})
     for name, cell in cells.items():
         if cell.type not in LOGIC_TYPES:
             continue
         group = votes.get(find(name))
         if group:
             result[name] = max(sorted(group), key=lambda key: group[key])
+            if name not in owners:
+                joined[result[name]] += 1
     return result
+
+
+def reserved(x, y):
+    return any(table.inside(region, x, y) for region in table.boxes if region not in table.open)
+
+
+def core_region():
+    # Every logic site outside the reserved shell boxes. The free cells are
+    # held here, because a free cell may otherwise take a shell site, and a
+    # held cell then finds no legal slice left in its region.
+    ctx.createRectangularRegion(CORE, 0, 0, 0, 0)
+    count = 0
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+            continue
+        loc = ctx.getBelLocation(bel)
+        if not reserved(loc.x, loc.y):
+            ctx.addBelToRegion(CORE, bel)
+            count += ctx.getBelType(bel) == "TRELLIS_COMB"
+    return count
 
 
 def sites():
@@ -156,8 +191,11 @@ def repair(owners):
 
 
 def routed():
+    # The packer routes some clock and I/O nets before placement, so only a
+    # net driven from the fabric shows that the router has run.
     for _, net in ctx.nets:
-        if len(net.wires) > 0:
+        driver = net.driver.cell
+        if driver is not None and driver.type in LOGIC_TYPES and len(net.wires) > 0:
             return True
     return False
 
@@ -182,7 +220,8 @@ if not placed:
                     ctx.addBelToRegion(name, bel)
 
     held = {region: {"TRELLIS_COMB": 0, "TRELLIS_FF": 0} for region in table.boxes}
-    for name, region in assignment().items():
+    owners = assignment()
+    for name, region in owners.items():
         ctx.constrainCellToRegion(name, region)
         cell_type = cells[name].type
         if cell_type in held[region]:
@@ -192,7 +231,18 @@ if not placed:
         comb, ff = held[region]["TRELLIS_COMB"], held[region]["TRELLIS_FF"]
         comb_sites, ff_sites = capacity[region]["TRELLIS_COMB"], capacity[region]["TRELLIS_FF"]
         print(f"floorplan: {region}: {comb} of {comb_sites} LUT sites ({100 * comb / comb_sites:.1f} %), "
-              f"{ff} of {ff_sites} FF sites ({100 * ff / ff_sites:.1f} %)")
+              f"{ff} of {ff_sites} FF sites ({100 * ff / ff_sites:.1f} %), "
+              f"{joined[region]} cells of no row joined through their packed group")
+
+    # FLOORPLAN_CORE=0 leaves the free cells unconstrained, for comparison
+    if os.environ.get("FLOORPLAN_CORE", "1") == "1":
+        core_sites = core_region()
+        free = 0
+        for name, cell in cells.items():
+            if cell.type in LOGIC_TYPES and name not in owners:
+                ctx.constrainCellToRegion(name, CORE)
+                free += cell.type == "TRELLIS_COMB"
+        print(f"floorplan: {CORE}: {free} of {core_sites} LUT sites ({100 * free / core_sites:.1f} %)")
 
     # Units still missing from the netlist leave a region empty. That is a
     # floorplan that cannot be checked, so the run stops.
@@ -224,5 +274,15 @@ else:
     print(f"floorplan check: {len(owners)} shell cells, outside their region: {outside}")
     for name, _, loc in found[:10]:
         print(f"floorplan check: outside: {name} at X{loc.x}/Y{loc.y}")
+
+    # free cells that took a reserved shell site, none while the core
+    # region is on
+    intruders = {region: 0 for region in table.boxes if region not in table.open}
+    for name, cell in cells.items():
+        if cell.type in LOGIC_TYPES and name not in owners:
+            loc = ctx.getBelLocation(cell.bel)
+            for region in intruders:
+                intruders[region] += table.inside(region, loc.x, loc.y)
+    print(f"floorplan check: free cells inside a reserved shell region: {intruders}")
     if not owners or found:
         raise RuntimeError("floorplan check failed")

@@ -5,6 +5,10 @@
 import json
 import re
 
+# the rest of the die and the open regions, which holds every cell of no
+# row and of "core" rows
+CORE = "core"
+
 # ----------------------------------------------------------------------------
 # Region table
 # ----------------------------------------------------------------------------
@@ -14,6 +18,7 @@ class Table:
         self.boxes = {}
         self.rules = []
         self.keep = []
+        self.open = []
         self.matchers = None
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
@@ -28,9 +33,11 @@ class Table:
                     self.rules.append((fields[1], fields[2], clock))
                 elif kind == "keep" and len(fields) > 1:
                     self.keep += fields[1:]
+                elif kind == "open" and len(fields) > 1:
+                    self.open += fields[1:]
                 else:
                     raise ValueError(f"{path} line {number} not understood: {line.strip()}")
-        unknown = sorted({region for region, _, _ in self.rules} - set(self.boxes))
+        unknown = sorted(({region for region, _, _ in self.rules} | set(self.open)) - set(self.boxes) - {CORE})
         if unknown:
             raise ValueError(f"{path}: cells given to region(s) without a box: {', '.join(unknown)}")
         if not self.rules:
@@ -47,6 +54,7 @@ class Table:
         table.boxes = {name: [tuple(box) for box in boxes] for name, boxes in override["regions"].items()}
         table.rules = [(region, pattern, None) for pattern, region in override["owners"]]
         table.keep = []
+        table.open = []
         table.matchers = [re.compile(".*" + pattern if not pattern.startswith("^") else pattern)
                           for pattern, _ in override["owners"]]
         return table

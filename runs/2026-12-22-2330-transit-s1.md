@@ -1,0 +1,82 @@
+# Place and Route, Transit Variant, Seed 1
+
+Written by flow/run_record.py on 2026-12-22 23:30 UTC from commit aad0c54e0063 with these files modified: constraints/regions.tsv, flow/floorplan.py, flow/regions.py.
+Command: `make pnr VARIANT=transit SEED=1 PLACER=heap PNR_ROUTER=router2 FLOORPLAN=1 PNR_LIMIT=5400 PNR_THREADS=1 PNR_SETTINGS='router2/bbMargin/x=6 router2/bbMargin/y=6'`.
+
+nextpnr-ecp5 ran with the heap placer, router2 and floorplan regions on. Settings added to the netlist: router2/bbMargin/x=6, router2/bbMargin/y=6. Result: stopped by a signal, exit status 143, after 1022 s.
+
+Trial of lower port region fills: left region X 2 to 19 (62.8 %), upper right region with X 105 to 108, Y 24 to 45 added (60.3 %), from a table outside the repository
+
+## Synthesis
+
+The netlist came from Yosys `synth_ecp5 -nowidelut` with the full ABC9 script in 267 s (input hash 6f4fb058375a).
+
+| Cell | Count |
+|---|---:|
+| LUT4 | 134 |
+| CCU2C | 15 |
+| TRELLIS_FF | 114 |
+| DP16KD | 2 |
+| MULT18X18D | 4 |
+
+## Utilization
+
+The placer's utilization is given below.
+
+| Resource | Bel | Used | Available | Share |
+|---|---|---:|---:|---:|
+| LUT4 | TRELLIS_COMB | 55,244 | 83,640 | 66.0 % |
+| FF | TRELLIS_FF | 35,316 | 83,640 | 42.2 % |
+| EBR | DP16KD | 151 | 208 | 72.6 % |
+| MULT18 | MULT18X18D | 4 | 156 | 2.6 % |
+| IO | TRELLIS_IO | 162 | 365 | 44.4 % |
+
+## Hold and Clock Crossings
+
+Hold check (`hold.txt` in the run's folder): could not run, exit status 2.
+
+```
+hold_check: [Errno 2] No such file or directory: 'build/floorplan3/flow/transit/pnr-s1-heap-fp1/routed.sdf'
+```
+
+Clock-crossing check (`cdc.txt` in the run's folder): could not run, exit status 2.
+
+```
+cdc_check: [Errno 2] No such file or directory: 'build/floorplan3/flow/transit/pnr-s1-heap-fp1/routed.sdf'
+```
+
+## Change
+
+The figures below compare this run with 2026-12-22-2330-transit-s2.md.
+
+| Figure | Before | After |
+|---|---:|---:|
+| LUT4 | 134 | 134 |
+| FF | 114 | 114 |
+| EBR | 2 | 2 |
+| COMB | 55244 | 55244 |
+| Status | stopped by a signal, exit status 143 | stopped by a signal, exit status 143 |
+
+## Report Lines
+
+```
+Info: 	              DP16KD:     151/    208    72%
+Info: 	        TRELLIS_COMB:   55244/  83640    66%
+Info: SA placement time 263.66s
+Info: Max frequency for clock '$glbnet$u_core.u_uplink.g_port[3].u_port.rx_sclk': 182.62 MHz (PASS at 140.02 MHz)
+Info: Max frequency for clock '$glbnet$u_core.u_uplink.g_port[2].u_port.rx_sclk': 165.18 MHz (PASS at 140.02 MHz)
+Info: Max frequency for clock '$glbnet$u_core.u_uplink.g_port[1].u_port.rx_sclk': 175.78 MHz (PASS at 140.02 MHz)
+Info: Max frequency for clock '$glbnet$u_core.u_uplink.g_port[0].u_port.rx_sclk': 190.19 MHz (PASS at 140.02 MHz)
+Info: Max frequency for clock                                  '$glbnet$tx_sclk': 127.81 MHz (FAIL at 140.02 MHz)
+Info: Max frequency for clock                                 '$glbnet$sram_clk': 152.46 MHz (PASS at 133.33 MHz)
+Info: Max frequency for clock                                 '$glbnet$core_clk': 42.54 MHz (FAIL at 100.00 MHz)
+Info:     iter=184 wires=1095162 overused=131 overuse=132 archfail=NA
+Info:     iter=185 wires=1095468 overused=159 overuse=159 archfail=NA
+Info:     iter=186 wires=1095699 overused=193 overuse=193 archfail=NA
+```
+
+## Placement
+
+![Placed cells](2026-12-22-2330-transit-s1.png)
+
+<!-- figures {"COMB": 55244, "EBR": 2, "FF": 114, "LUT4": 134, "status": "stopped by a signal, exit status 143"} -->
