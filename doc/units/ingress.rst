@@ -22,8 +22,10 @@ granted one frame at a time.
 2 Ports
 -------
 
-The ports are listed below. All of them are in ``core_clk``, and every
-valid/ready pair transfers on ``valid && ready``.
+The ports are listed below. All of them are in ``core_clk``. The frame
+ports of the uplinks are events and levels that can each take register
+stages (section 3), and every other valid/ready pair transfers on
+``valid && ready``.
 
 =================  ====  ===========================  ==========================================
 Port               Dir   Type                         Use
@@ -31,9 +33,10 @@ Port               Dir   Type                         Use
 core_clk           in    logic                        Core clock, 100 MHz
 core_rst           in    logic                        Asynchronous assert, synchronous release
 core_time          in    logic [31:0]                 Core cycle count, stamped at the grant
-frm_avail          in    logic [3:0]                  Port holds a committed frame not started
-frm_valid          in    logic [3:0]                  Frame word valid
-frm_ready          out   logic [3:0]                  Frame word taken
+frm_shown          in    logic [3:0]                  One pulse per committed frame shown
+frm_next           out   logic [3:0]                  One pulse per frame granted
+frm_valid          in    logic [3:0]                  Frame word offered, always taken
+frm_ready          out   logic [3:0]                  Port granted and room in the data FIFO
 frm_word           in    rx_word_t [4]                Header word, then data words
 lk_req_valid       out   logic                        Lookup request, at most one per 4 cycles
 lk_req             out   lk_req_t                     Kind and key
@@ -68,9 +71,10 @@ obs_dec         decision_t      The decision, in merge order
 3 Merge
 -------
 
-A port is eligible in cycle *t* when ``frm_avail`` was high in cycle *t*-1 and
-is still high. The merge grants the first eligible port after the last granted
-one, in cyclic order, when all of these hold:
+The merge counts per port the frames shown by ``frm_shown`` and not yet
+granted. A port is eligible in cycle *t* when its count, registered in cycle
+*t*-1, is not zero. The merge grants the first eligible port after the last
+granted one, in cyclic order, when all of these hold:
 
 * the previous frame has ended, or its last word is taken in this cycle,
 * at least four cycles have passed since the previous grant,
@@ -83,8 +87,29 @@ data words go into the data FIFO, and the first eight (64 bytes) are also
 kept for the parser. The IPv4 header sums, outer and behind one label, are
 accumulated in four 16-bit lanes while the words arrive.
 
-``frm_ready`` is held low while the data FIFO holds more than 508 words, which
-leaves room for the words already in flight.
+A grant sends one ``frm_next`` pulse to its port, which then offers the
+words of one frame, header first, while ``frm_ready`` is high, and stops
+after the word that carries the end flag. The merge takes every word offered
+by the granted port (``frm_valid``), so no handshake has to complete within
+one cycle. The frame signals between the uplink and the merge are listed
+below with the effect of a register stage on each.
+
+==============  =============================================  ==================================
+Signal          Meaning                                        Register stage
+==============  =============================================  ==================================
+frm_shown       pulse per frame shown, counted by the merge    delays the eligibility only
+frm_next        pulse per grant, the port starts one frame     delays the frame start only
+frm_ready       level, the granted port may offer words        one more word in flight
+frm_valid,      word offered and taken, end flag in the        delays the words only
+frm_word        last word
+==============  =============================================  ==================================
+
+``frm_ready`` is low for every port but the granted one, and low while the
+data FIFO holds more than 504 words. After it falls, three words can still
+arrive with no register stage and one more for each stage on ``frm_ready`` or
+``frm_valid``, so the margin of 8 words allows five stages in all. The
+stages must take ``core_rst``, because a pulse that survives a reset would
+count a frame that the port no longer shows.
 
 4 Header Checks
 ---------------
@@ -287,6 +312,10 @@ The merge spends one cycle on the header word and one on each data word, and
 the next grant overlaps the last word. A 48-byte packet therefore takes 7
 cycles, which is 14.3 Mpps against the 8.33 Mpps that four ports at 800 Mb/s
 make. The header pipeline takes one packet every 4 cycles (25 Mpps).
+Every register stage on ``frm_next``, ``frm_ready`` or ``frm_valid`` adds one
+cycle per packet, because the next frame starts only once the grant has
+reached the port. With one stage on each of the three, a 48-byte packet takes
+10 cycles (10 Mpps).
 
 With LK = 57 and PL = 16 a packet stays at most 17 + 57 + 16 + 5 + 1 = 96
 cycles between grant and output. At one packet every 4 cycles that is 24

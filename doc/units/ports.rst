@@ -30,10 +30,11 @@ each can take without a change in behaviour.
 =====================================  ==========  =================================  ==============================
 Signals                                Direction   Protocol                           Register stage
 =====================================  ==========  =================================  ==============================
-``frm_valid``, ``frm_ready``,          out, in     valid and ready, valid from a      with a skid buffer
-``frm_word``                                       register, ready moves pointers
-``frm_avail``                          out         level, shown headers not yet       not possible, see below
-                                                   taken
+``frm_shown``                          out         one pulse per frame shown          yes, latency only
+``frm_next``                           in          one pulse per frame granted        yes, latency only
+``frm_valid``, ``frm_word``            out         words of the requested frame,      yes, latency only
+                                                   always taken
+``frm_ready``                          in          level, room at the merge           yes, within the merge's margin
 ``port_up``                            out         level                              yes
 ``elig_*``, ``flush_*``                in          events, registered at the          yes, one is in place
                                                    boundary
@@ -45,12 +46,11 @@ Signals                                Direction   Protocol                     
 ``port_down``                          out         level                              yes
 =====================================  ==========  =================================  ==============================
 
-The merge infers a header on its way from ``frm_avail`` falling with no header
-taken, so a register stage on the uplink's frame interface would leave a
-header in the stage while ``frm_avail`` is already low. That interface can
-take a register stage only once the merge decides eligibility on a header at
-the head of ``frm_word`` (``frm_valid`` and header flag) and ``frm_avail`` is
-removed. The rewrite stage acts on a presented start word before it is taken,
+The uplink's frame interface holds no handshake that has to complete in one
+cycle. The merge counts the frames shown, requests one frame at a time and
+takes every word offered, and the ingress unit document (section 3) gives the
+margin that bounds the stages on ``frm_ready``. The rewrite stage acts on a
+presented start word before it is taken,
 so a stage on the ``dq`` interface must keep a presented word until it is
 taken, as a skid buffer does.
 
@@ -72,13 +72,15 @@ A lane searches the nine bit phases one at a time. A symbol other than
 nine symbols. The lane locks when 32 consecutive symbols at that phase equal
 ``K_TRAIN``. After lock it delivers one symbol at that phase and counts code
 errors over fixed windows of 256 symbols. Eight code errors in a window unlock
-the lane. The symbol at the trial phase is registered before it is judged, so
-a phase slip takes effect one clock late. No symbol is missed by this, because
-two symbols of one lane are always at least two clocks apart and a slip moves
-the next one a further bit away. The trial phase is held as a one-hot word
-relative to the bit count, which moves four places per clock and one more on
-a slip, so finding the symbol end among the four new bits is a single bit per
-bit position.
+the lane. The code check of a symbol is registered and counted one clock after
+the symbol is delivered, so the limit unlocks the lane a clock later than a
+count in the same clock would. The symbol at the trial phase is registered
+before it is judged, so a phase slip takes effect one clock late. No symbol is
+missed by this, because two symbols of one lane are always at least two clocks
+apart and a slip moves the next one a further bit away. The trial phase is
+held as a one-hot word relative to the bit count, which moves four places per
+clock and one more on a slip, so finding the symbol end among the four new
+bits is a single bit per bit position.
 
 Each lane feeds an eight-symbol skew FIFO. When both lanes are locked, the
 pairing logic drops symbols from each FIFO until both heads hold
@@ -92,7 +94,9 @@ The pairing decision is registered and carried out in the next clock, and no
 decision is taken in that clock. A FIFO therefore pops at most once every two
 clocks, against the 4/9 symbol per clock that a lane delivers, and a pair
 never left more often than that. The empty and full flags of the skew FIFOs
-are registered from the next pointers.
+are registered from the next pointers. The pairing takes the lock of both
+lanes from a register, so a lost lock flushes the FIFOs one clock later, after
+at most one more pair of symbols that were received in lock.
 
 2.2 Deframer
 ------------
@@ -151,22 +155,27 @@ sees only this count, so a frame is visible only when every word of it has
 been written. A discarded frame returns its words by moving the write pointer
 back to the commit point.
 
-The writer tests for space with equality compares. The fill never exceeds
-512 words, so a pointer is full when it equals the reader position plus 512,
-and one word on from it is full also when it equals the reader position minus
-one. Both compares use the reader position of the clock before
-(``reader_used``). The lag can only refuse a word that the far end had no
-credit to send yet, because a freed word reaches the far end only with the
-next CREDIT message.
+The writer tests for space with subtractions on the carry chain. The fill
+never exceeds 512 words and the reader never passes the commit pointer, so a
+pointer is full when bit 9 of its distance from the reader position is set,
+and one word on from it is full when bit 9 of its distance from the position
+minus one is set. Both use the reader position of the clock before
+(``reader_used``), which is never older than the position behind ``freed``,
+so a word that the far end had credit for is never refused. The step
+decisions and the stepped pointers are kept as separate nets
+(``keep`` attribute), because synthesis otherwise merges the operation decode
+into the pointer multiplexer, seven LUT levels deep. The Gray decode of the
+reader position takes two registers, the upper five bits first, which ages
+the fill test and ``freed`` alike by one clock.
 
 The core-side reader shows each new frame on ``obs_visible`` and
-``obs_visible_len``, raises ``frm_avail`` in the same cycle and streams the
-frame on ``frm_valid``, ``frm_ready`` and ``frm_word``, header word first. The
-header gives the number of data words, so the reader needs no empty check.
-The reader fetches the next header while the merge still reads the previous
-frame, and ``frm_avail`` stays high until every shown header has been taken
-(``frm_valid`` and ``frm_ready`` on a header word). It is low in the cycle
-after the last shown header is taken.
+``obs_visible_len`` and sends one ``frm_shown`` pulse a clock later. It
+fetches headers ahead into a four-word output FIFO. On each ``frm_next`` it
+offers the words of one frame, header first, on ``frm_valid`` and
+``frm_word`` while ``frm_ready`` is high, and stops after the word with the
+end flag. Every committed frame has at least one data word, so every frame
+ends. The header gives the number of data words, so the reader needs no empty
+check.
 
 2.4 Credit and Sent-Count Repair
 --------------------------------
@@ -300,7 +309,10 @@ eligibility event of the same queue, and sets its flag from the write stage.
 No decision is taken while a decrement waits or is in the write stage, nor in
 the clock after its flag is set. A flush clears the flag and marks the RAM
 word as zero, and it wins over an update of the same queue in the same
-clock.
+clock. The mark is removed by the next eligibility event of the queue. A
+decrement never meets a marked queue, because the decision takes the mark
+and a later flush withdraws the decrement, so a decrement does not touch
+the marks.
 
 The deficits are kept in distributed RAM, one word per queue, because only the
 port's own refill and charge touch them, one access per clock. A deficit set
@@ -308,9 +320,19 @@ to zero is marked in a flag register and the RAM word is ignored until it is
 next written. The charge waits for a clock in which no refill is written.
 The deficit access is split as the count update is, with the RAM word, the
 zeroed flag and the write-stage match registered before the choice. The
-flushed flag of the decided queue is taken with the decision, as it will
-read in the clock after, because no decrement is under way in a decision
-clock and the only RAM access then is an eligibility event.
+decided queue still has E above zero when the second stage issues it,
+because every change of an E flag holds the second stage, and a queue with
+E above zero is never marked flushed. Only a flush in the decision clock
+itself can mark it, and that flush is taken with the decision.
+
+The next weighted class of a beam is the lowest class above ``cur`` with E
+above zero, or else the lowest class with E above zero, which wraps round to
+``cur`` itself. Both searches run side by side on the flags, so no rotation
+by ``cur`` lies on the first stage's path.
+
+Two simulation checks stop the testbench when a queue with E above zero is
+marked flushed and when a decrement waits on a marked queue. Both fired on a
+copy of the scheduler in which an eligibility event leaves the mark set.
 
 Because at most 6,144 bytes are in flight when a beam is chosen and a packet
 is at most 1,604 bytes long, a beam never holds more than 7,748 bytes of the
@@ -334,6 +356,14 @@ add the read latency to every packet. The frame is aborted when the header
 sum is not 0xFFFF, the IHL is below 5, the next-hop read returned an
 uncorrectable error or the record carries ``desc_err``.
 
+The header sum runs one clock behind the take, on a registered copy of the
+word, so the take enables only the drop flag, the state and that copy. The
+record therefore follows the last word by four clocks (last word in the sum
+stage, lane add, fold, record) when the label is in. The rewrite accepts no
+word in these clocks, which costs nothing at the port's rate, because even a
+26-byte packet of four words takes eight clocks of the 26 that one packet
+time allows at 3.85 Mpps.
+
 A port that goes down stops its reader in mid-packet, so the rewrite gives
 up the rest of that packet and writes no record. A start word inside a
 packet is the reader's abort after an SRAM loss. It is written as the
@@ -346,9 +376,10 @@ largest packet of 201 words twice. The record FIFO holds 16 records of
 ``async_fifo``. The rewrite's writes reach each FIFO through a register. The
 level is taken inside the FIFO against the far pointer of the clock before
 and registered once as a room flag, which is set while the level is below 509
-words or 13 records. The level behind a room flag misses at most the two
-writes issued before a write and the write itself, so the three places of
-margin cover them.
+words or 13 records. The far-side state of both FIFOs reaches the rewrite as
+one register. The level behind a room flag misses at most the two writes
+issued before a write and the write itself, so the three places of margin
+cover them.
 
 The packet FIFO's block RAM cells are placed by hand with their output
 register on, because the array's own clock-to-out (5.05 ns in the nextpnr
@@ -375,16 +406,24 @@ pair on the wire per frame, which at 48 bytes costs 3.4 % of the access
 downlink's rate against a margin of 2.5 %.
 Each symbol is staged in a register before it is written to the queue, and
 the queue level counts the staged symbol. The packet words are cut into bytes
-ahead of the framer, one byte per clock from a two-word prefetch ring into a
-four-byte queue that carries an end-of-packet flag with each byte. Taking a
-byte moves a pointer, so no enable from the symbol choice reaches a word
-register. A frame starts when its record is ready and its first byte is in
-the queue. The label and the last three CRC bytes are shift registers that
-move one byte out per symbol. The symbol is chosen whether or not the pair
-queue has room, and room gates only the emit and its side effects. While the
-framer is idle, the frame fields (first part, label, abort and no-data flags,
-charge) follow the waiting record every clock, so only the state change waits
-for the start decision.
+ahead of the framer, one byte per clock from a two-word prefetch ring through
+a stage register into a four-byte queue that carries an end-of-packet flag
+with each byte. The staged byte counts against the queue's space, so three
+bytes wait in the queue and one in the stage at most. The head of the queue
+is a register of its own, loaded with the entry behind it on a pop, so the
+framer reads flops and never the queue RAM. Taking a byte moves a pointer,
+so no enable from the symbol choice reaches a word register. The prefetch
+ring is read when fewer than two words are held or in flight, a test made
+on the next counts and registered, so the read enable is one gate behind
+the FIFO's empty flag. A frame starts when its record is ready and its first
+byte is in the queue, and both tests are registered flags. The label and the
+last three CRC bytes are shift registers that move one byte out per symbol.
+The symbol is chosen whether or not the pair queue has room, and room gates
+only the emit and its side effects. Each candidate symbol has its own select,
+decoded from registers, and the gated candidates are ORed, so no byte passes
+a priority chain. While the framer is idle, the frame fields (first part,
+label, abort and no-data flags, charge) follow the waiting record every
+clock, so only the state change waits for the start decision.
 After reset it sends ``K_TRAIN`` until the modulator reports locked, then
 16 ``K_ALIGN`` pairs. Between frames it sends a ``K_ALIGN`` pair every
 4,096 pairs, a ``K_SYNC`` for the next beam in rotation after 16 frames or
@@ -418,7 +457,10 @@ The credit line is sampled in ``tx_sclk`` through a two-flop synchronizer. A
 mid-bit edge is taken when at least six samples have passed since the last
 one, so the decoder falls into bit phase within a few bits and tolerates the
 ±1 % clock difference. A message is accepted when a 40-bit window holds the
-sync byte and a correct CRC-8.
+sync byte and a correct CRC-8. The port state takes the message type and
+the line activity through a register, a clock after the receiver. The
+receiver holds the message fields until the next message, so they are read
+directly in that clock. The hold-off count keeps its end as a flag.
 
 The port states are listed below.
 
@@ -531,8 +573,9 @@ apart, which the restart rule covers (Payload Router Specification, section 4.3)
 ===========
 
 The uplink port i answers at unit 0x0010 + i and the downlink port p at unit
-0x0020 + p. ``reg_index[1:0]`` selects the port. Every read is acknowledged
-in the next cycle, and an unknown offset reads 0xDEADBEEF.
+0x0020 + p. ``reg_index[1:0]`` selects the port. An uplink access is
+acknowledged in the next cycle and a downlink access two cycles after
+``reg_req``, and an unknown offset reads 0xDEADBEEF.
 
 The uplink registers are read only and are listed below.
 
@@ -624,25 +667,27 @@ occupy slice LUTs that the LUT4 column does not include.
 ================  ======  ======  =====  =======  ===  ======
 Unit              Budget  LUT4    CCU2C  DPR16X4  EBR  FF
 ================  ======  ======  =====  =======  ===  ======
-uplink            6,000   5,295   936    104      8    5,878
-downlink access   10,000  9,585   1,202  156      8    7,368
-downlink transit  12,000  11,430  1,158  196      8    7,587
+uplink            6,000   5,051   1,016  104      8    5,962
+downlink access   10,000  9,446   1,202  156      8    7,562
+downlink transit  12,000  11,018  1,158  196      8    7,776
 ================  ======  ======  =====  =======  ===  ======
 
 The LUT counts come from the one-phase-at-a-time lane search, the skew FIFOs
 in distributed RAM, 16-bit error counters, and the eligible counts, deficits
 and quantum registers of the downlink in distributed RAM.
 
-The maximum frequencies of commit aeb39b8 with the changes that this
-document describes are listed below, seed 1 / seed 2. The uplink SCLK figure is the lowest of the four ports. Only
-the uplink's ``core_clk`` meets its target. No port SCLK target is met.
+The maximum frequencies with the changes that this document describes are
+listed below, seed 1 / seed 2, from commit aad0c54 for both units. The
+uplink SCLK figure is the lowest of the four ports. The uplink meets both
+clocks on seed 2. The downlink meets ``core_clk`` on seed 2 of access and on
+both seeds of transit, and no downlink SCLK target is met.
 
 ================  ======================  ======================
 Unit              ``core_clk`` (133.3)    Port SCLK (186.7)
 ================  ======================  ======================
-uplink            139.1 / 141.2 MHz       159.3 / 146.3 MHz
-downlink access   130.6 / 120.6 MHz       151.3 / 157.0 MHz
-downlink transit  128.7 / 121.8 MHz       129.3 / 145.1 MHz
+uplink            152.0 / 150.9 MHz       184.0 / 187.1 MHz
+downlink access   130.6 / 142.9 MHz       156.1 / 146.9 MHz
+downlink transit  133.4 / 138.1 MHz       153.5 / 157.4 MHz
 ================  ======================  ======================
 
 The figures of aeb39b8 itself, on the same commands, are compared below.
@@ -660,8 +705,23 @@ downlink transit  core_clk    107.5 / 113.0 MHz   128.7 / 121.8 MHz
 
 Small netlist changes move these figures by up to 10 % on the same seed. A
 netlist that differed only by the registered reader Gray pointers of
-section 9.2 gave 163.9 / 161.3 MHz for the uplink SCLK, so one figure says little about
-a change smaller than that.
+section 9.2 gave 163.9 / 161.3 MHz for the uplink SCLK, so one figure says
+little about a change smaller than that.
+
+The uplink was reworked again on commit aad0c54, where it reached
+162.1 / 158.5 MHz on its SCLK and 151.3 / 152.8 MHz on ``core_clk``. The
+carry-chain fill tests, the store and end flags, the kept pointer nets, the
+delayed code check and the registered lock of the pairing (section 2) give
+the figures of the first table. Each step is listed with its figures in
+section 7 of the out-of-context record.
+
+The downlink was reworked again on commit aad0c54, where it reached
+135.5 / 155.6 MHz (access) and 154.0 / 147.9 MHz (transit) on ``tx_sclk``
+and 132.8 / 119.2 MHz and 107.8 / 112.6 MHz on ``core_clk``. The registered
+message decode, read enable, byte flags and queue head, the gated symbol and
+register read choices, the header sum behind the take and the scheduler's
+flag changes (section 4) give the figures of the first table. Section 8 of
+the out-of-context record lists each step with its figures.
 
 9.2 Clock of Each Part
 ----------------------
@@ -690,24 +750,29 @@ synchronizer.
 Every worst path has five to nine logic levels and two thirds of its delay
 in routing, with single hops of up to 3 ns.
 
-On the uplink SCLK the worst paths of both seeds end in the frame writer: the
-next buffer pointer and its full flag, chosen by the operation bits, the
-clean and space flags and the two equality compares against the reader
-position, and the pairing decision from the skew FIFO heads. The decode
-stage, the lane search and the credit message no longer appear. Closing
-SCLK needs the pointer choice split over two clocks, with the full flag of
-both candidates registered.
+On the uplink SCLK seed 2 is limited by the credit count ``freed``, whose
+adder and choice of base take 5.34 ns, 3.85 ns of it routing. Seed 1 misses
+on port 0 in the lane search, from the registered trial symbol into the
+clock enable of a lane counter (5.43 ns, 3.93 ns of it routing). No worst
+uplink SCLK path of either seed has more than five LUT levels. Registering
+the full flag of each candidate pointer and picking it a clock
+later was tried and was slower (148.7 / 141.9 MHz), because the pick then
+lies in front of the step decision.
 
-On ``tx_sclk`` the worst paths run from the packet FIFO's read state (ready,
-read pointer) through the framer's read enable into the prefetch ring
-counters, from the credit receiver's 40-bit window through the sync-byte and
-CRC-8 compare into its match flag, and from the byte queue through the
-symbol choice into the staged symbol. The block RAM's own clock-to-out no
-longer appears. In transit the next-state logic of the port state into the clock
-enable of ``tx_port_rst`` is the worst path of both seeds, with 5.2 to 6.0 ns
-of routing.
+On ``tx_sclk`` three of the four worst downlink paths run inside the packet
+FIFO's read side, from the read pointer through its increment, the Gray
+code and the registered empty compare (6.4 to 6.8 ns, about two thirds of
+it routing). The fourth runs from a register of the port state through the
+start decision and the symbol choice into the staged symbol, over a hop of
+2.4 ns. Earlier netlists of the same
+work were also limited by the credit receiver's match of its 40-bit window.
+The read pointer and the receiver belong to the shared ``async_fifo`` and
+``link_manchester_rx`` cells. Holding the next Gray pointers in registers
+and registering the receiver's compares a clock ahead of the match were
+tried on copies of the two cells and did not close ``tx_sclk`` (150.3 /
+144.6 MHz in transit), because the FIFO's choice of the next pointer behind
+the read enable then limited.
 
-On ``core_clk`` the worst downlink paths are the count RAM's read index
-through the flushed flags into the flag registers, and the rewrite's take
-through the write of the packet FIFO into the write register. The first
-needs the flag update split from the index choice by a register.
+On ``core_clk`` the worst downlink paths run from the count update's write
+stage through the E = 1 test into the waiting flags, and through the
+quantum RAMs into the register read data, with 5 to 5.7 ns of routing.

@@ -166,31 +166,29 @@ module downlink #(
     logic [9:0]  data_level;
     logic [4:0]  meta_level;
 
-    // Space and far-side state reach the rewrite through registers, and the
-    // rewrite's writes reach the FIFOs through one more. The level behind a
-    // room flag misses at most the two writes issued before a write and the
-    // write itself, so three places of margin (509 of 512 words, 13 of 16
-    // records) cover them. A write that meets a far-side restart is dropped
-    // inside the FIFO.
-    logic        data_room, meta_room, data_far_held, meta_far_held;
+    // Space reaches the rewrite as a register per FIFO and the far-side state
+    // of both FIFOs as one, and the rewrite's writes reach the FIFOs through
+    // one more. The level behind a room flag misses at most the two writes
+    // issued before a write and the write itself, so three places of margin
+    // (509 of 512 words, 13 of 16 records) cover them. A write that meets a
+    // far-side restart is dropped inside the FIFO.
+    logic        data_room, meta_room, far_held;
     logic        data_write, meta_write;
     logic [67:0] data_write_word;
     logic [40:0] meta_write_word;
     always_ff @(posedge core_clk or posedge core_rst)
       if (core_rst) begin
-        data_room     <= 1'b0;
-        meta_room     <= 1'b0;
-        data_far_held <= 1'b1;
-        meta_far_held <= 1'b1;
-        data_write    <= 1'b0;
-        meta_write    <= 1'b0;
+        data_room  <= 1'b0;
+        meta_room  <= 1'b0;
+        far_held   <= 1'b1;
+        data_write <= 1'b0;
+        meta_write <= 1'b0;
       end else begin
-        data_room     <= data_level < 10'd509;
-        meta_room     <= meta_level < 5'd13;
-        data_far_held <= data_far_down;
-        meta_far_held <= meta_far_down;
-        data_write    <= data_we;
-        meta_write    <= meta_we;
+        data_room  <= data_level < 10'd509;
+        meta_room  <= meta_level < 5'd13;
+        far_held   <= data_far_down || meta_far_down;
+        data_write <= data_we;
+        meta_write <= meta_we;
       end
 
     always_ff @(posedge core_clk) begin
@@ -357,12 +355,10 @@ module downlink #(
       .sop_length    (sop_length),
       .data_we       (data_we),
       .data_word     (data_word),
-      .data_full     (!data_room),
-      .data_far_down (data_far_held),
       .meta_we       (meta_we),
       .meta_word     (meta_word),
-      .meta_full     (!meta_room),
-      .meta_far_down (meta_far_held),
+      .fifo_room     (data_room && meta_room),
+      .far_down      (far_held),
       .count_packet  (count_packet),
       .count_abort   (count_abort)
     );
@@ -429,27 +425,48 @@ module downlink #(
     quantum_we[port] = reg_req && reg_we && port_ok && quantum_hit;
   end
 
+  // A read takes two clocks. The first registers the addressed quantum and
+  // the other sources, each gated by its own select decoded from the request
+  // and then ORed, and the second merges the two. No source passes a
+  // priority chain, and the port choice is part of the select.
+  logic        credit_hit, read_ack;
+  logic [3:0]  credit_select;
+  logic [31:0] read_value, read_held;
+  logic [15:0] quantum_held;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) credit_select[b] = reg_addr == REG_CREDIT + 16'(4 * b);
+    credit_hit = |credit_select;
+
+    read_value = (reg_req && port_ok
+                  && (reg_addr inside {REG_STATUS, REG_PACKETS, REG_ABORTS, REG_PORT_DOWNS, REG_CREDIT_MSGS}
+                      || quantum_hit || credit_hit)) ? 32'd0 : REG_UNKNOWN;
+    for (int q = 0; q < PORTS; q++) begin
+      logic here;
+      here = reg_req && port_ok && port == 2'(q);
+      read_value |= {32{here && reg_addr == REG_STATUS}}      & {27'd0, status[q]};
+      read_value |= {32{here && reg_addr == REG_PACKETS}}     & packets[q];
+      read_value |= {32{here && reg_addr == REG_ABORTS}}      & aborts[q];
+      read_value |= {32{here && reg_addr == REG_PORT_DOWNS}}  & port_downs[q];
+      read_value |= {32{here && reg_addr == REG_CREDIT_MSGS}} & credit_msgs[q];
+      for (int b = 0; b < 4; b++)
+        read_value |= {32{here && credit_select[b]}} & {sent[q][b], freed[q][b]};
+    end
+  end
+
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
+      read_ack     <= 1'b0;
+      read_held    <= '0;
+      quantum_held <= '0;
+      reg_ack      <= 1'b0;
+      reg_rdata    <= '0;
     end else begin
-      reg_ack   <= reg_req;
-      reg_rdata <= REG_UNKNOWN;
-      if (reg_req && port_ok) begin
-        case (reg_addr)
-          REG_STATUS:      reg_rdata <= {27'd0, status[port]};
-          REG_PACKETS:     reg_rdata <= packets[port];
-          REG_ABORTS:      reg_rdata <= aborts[port];
-          REG_PORT_DOWNS:  reg_rdata <= port_downs[port];
-          REG_CREDIT_MSGS: reg_rdata <= credit_msgs[port];
-          default: ;
-        endcase
-        if (quantum_hit) reg_rdata <= {16'd0, quantum_read[port]};
-        for (int b = 0; b < 4; b++)
-          if (reg_addr == REG_CREDIT + 16'(4 * b))
-            reg_rdata <= {sent[port][b], freed[port][b]};
-      end
+      read_ack     <= reg_req;
+      read_held    <= read_value;
+      quantum_held <= (reg_req && port_ok && quantum_hit) ? quantum_read[port] : 16'd0;
+      reg_ack      <= read_ack;
+      reg_rdata    <= read_held | {16'd0, quantum_held};
     end
 
   logic unused;

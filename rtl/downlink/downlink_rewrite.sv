@@ -30,12 +30,10 @@ module downlink_rewrite #(
   // packet and record FIFOs, core side
   output logic                  data_we,
   output logic [67:0]           data_word,
-  input  logic                  data_full,
-  input  logic                  data_far_down,
   output logic                  meta_we,
   output logic [40:0]           meta_word,
-  input  logic                  meta_full,
-  input  logic                  meta_far_down,
+  input  logic                  fifo_room,
+  input  logic                  far_down,
 
   output logic                  count_packet,
   output logic                  count_abort
@@ -43,7 +41,7 @@ module downlink_rewrite #(
 
   import router_pkg::*;
 
-  typedef enum logic [2:0] {IDLE, STREAM, SUM, FOLD, RECORD} state_t;
+  typedef enum logic [2:0] {IDLE, STREAM, TAIL, SUM, FOLD, RECORD} state_t;
 
   state_t      state;
   logic        label_req, label_wait, begun;
@@ -56,9 +54,8 @@ module downlink_rewrite #(
   logic [20:0] total;
   logic [16:0] folded;
 
-  logic take, far_down, push_now, drop_now;
+  logic take, push_now, drop_now;
   assign take     = dq_valid && dq_ready;
-  assign far_down = data_far_down || meta_far_down;
   assign push_now = VARIANT == ACCESS && dq_meta.push && !dq_meta.desc_err;
 
   logic push;
@@ -67,7 +64,7 @@ module downlink_rewrite #(
 
   // A start word is taken in the clock it is seen, so the reader can load
   // the next word at once.
-  assign dq_ready = (state == STREAM || (state == IDLE && dq_word.sop)) && !data_full && !meta_full;
+  assign dq_ready = (state == STREAM || (state == IDLE && dq_word.sop)) && fifo_room;
   assign nh_req   = label_req;
   assign nh_index = meta.nh;
 
@@ -76,19 +73,33 @@ module downlink_rewrite #(
   // ==========================================================================
   // Each 16-bit lane of the word keeps its own sum, and the lanes are added
   // and folded in three steps after the last word to keep carry chains short.
-  // The lanes of a word that lie in the header are decided when the word
-  // before it is taken, from the header bytes left at its start, so the sum
-  // adds a lane behind one gate. The start word decides from its own IHL,
-  // whose lanes 0 and 1 count from IHL 1 and lanes 2 and 3 from IHL 2.
+  // The sum runs a clock behind the take on a registered copy of the word,
+  // so the take enables a few registers only. The lanes of a word that lie
+  // in the header are decided a word ahead, from the header bytes left at
+  // its start, so the sum adds a lane behind one gate. The start word
+  // decides from its own IHL, whose lanes 0 and 1 count from IHL 1 and lanes
+  // 2 and 3 from IHL 2.
+  logic        sum_take, sum_sop;
+  logic [63:0] sum_data;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) sum_take <= 1'b0;
+    else          sum_take <= take;
+
+  always_ff @(posedge core_clk) begin
+    sum_sop  <= dq_word.sop;
+    sum_data <= dq_word.data;
+  end
+
   logic [15:0] half [4];
   logic [5:0]  ihl_bytes, header_rest, header_left;
   logic [3:0]  lane_mask, lane_mask_next;
   always_comb begin
-    ihl_bytes   = dq_word.sop ? {dq_word.data[59:56], 2'b00} : header_bytes;
-    header_rest = dq_word.sop ? ihl_bytes : header_left;
+    ihl_bytes   = sum_sop ? {sum_data[59:56], 2'b00} : header_bytes;
+    header_rest = sum_sop ? ihl_bytes : header_left;
     for (int h = 0; h < 4; h++) begin
-      half[h] = (dq_word.sop ? (h < 2 ? dq_word.data[59:56] != 4'd0 : dq_word.data[59:56] > 4'd1)
-                             : lane_mask[h]) ? dq_word.data[63 - 16 * h -: 16] : 16'd0;
+      half[h] = (sum_sop ? (h < 2 ? sum_data[59:56] != 4'd0 : sum_data[59:56] > 4'd1)
+                         : lane_mask[h]) ? sum_data[63 - 16 * h -: 16] : 16'd0;
       lane_mask_next[h] = header_rest > 6'(2 * h + 8);
     end
   end
@@ -144,13 +155,14 @@ module downlink_rewrite #(
       end
 
       // packet words
-      if (take) begin
-        drop       <= drop_now;
+      if (take) drop <= drop_now;
+
+      if (sum_take) begin
         for (int h = 0; h < 4; h++)
-          lane_sum[h] <= (dq_word.sop ? 19'd0 : lane_sum[h]) + 19'(half[h]);
+          lane_sum[h] <= (sum_sop ? 19'd0 : lane_sum[h]) + 19'(half[h]);
         header_left <= (header_rest > 6'd8) ? header_rest - 6'd8 : 6'd0;
         lane_mask   <= lane_mask_next;
-        if (dq_word.sop) header_bytes <= ihl_bytes;
+        if (sum_sop) header_bytes <= ihl_bytes;
       end
 
       case (state)
@@ -164,7 +176,7 @@ module downlink_rewrite #(
             sop_seen   <= 1'b1;
             sop_charge <= !dq_meta.desc_err;
             sop_length <= 12'(dq_meta.length) + (push_now ? 12'd4 : 12'd0);
-            state      <= (take && dq_word.eop) ? SUM : STREAM;
+            state      <= (take && dq_word.eop) ? TAIL : STREAM;
           end
         // A port that goes down stops its reader in mid-packet, so the rest
         // of the packet is given up without a record. A start word inside a
@@ -177,8 +189,11 @@ module downlink_rewrite #(
           end else if (take) begin
             begun <= 1'b1;
             if (dq_word.sop && begun) abort <= 1'b1;
-            if (dq_word.eop) state <= SUM;
+            if (dq_word.eop) state <= TAIL;
           end
+        // the last word is still in the sum stage
+        TAIL:
+          state <= SUM;
         SUM: begin
           total      <= 21'(lane_sum[0] + lane_sum[1]) + 21'(lane_sum[2] + lane_sum[3]);
           length_bad <= header_bytes < 6'd20 || meta.length < 11'(header_bytes);

@@ -135,15 +135,28 @@ module downlink_sched #(
 
       dec_pending <= dec_want && !dec_take && !elig_merge && !dec_flush;
 
-      // the decremented flag lands from the write stage, later events win
+      // The decremented flag lands from the write stage, later events win.
+      // Only an eligibility event clears a flushed flag. A pending decrement
+      // never meets a flushed queue, because the decision takes the flag and
+      // a later flush withdraws the decrement, so its clear would be idle.
       if (step_valid && step_down) waiting[step_index] <= !step_one;
-      if (read_valid) flushed[read_index] <= 1'b0;
+      if (elig_write) flushed[elig_index] <= 1'b0;
       if (elig_write) waiting[elig_index] <= 1'b1;
       if (flush_mine) begin
         waiting[flush_index] <= 1'b0;
         flushed[flush_index] <= 1'b1;
       end
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk)
+    if (!core_rst && dec_want && flushed[dec_index])
+      $error("downlink_sched: decrement pending on a flushed queue");
+
+  always_ff @(posedge core_clk)
+    if (!core_rst && (waiting & flushed) != '0)
+      $error("downlink_sched: flushed queue marked waiting");
+`endif
 
   // ==========================================================================
   // Deficits
@@ -198,10 +211,6 @@ module downlink_sched #(
     for (int b = 0; b < 4; b++)
       beam_ok[b] = port_up && |waiting[b * K +: K] && credit_ok[b];
 
-  function automatic logic [2:0] next_class(input int from, input int step);
-    return 3'(((from - 1 + step) % (K - 1)) + 1);
-  endfunction
-
   logic [1:0] pick_beam;
   logic       pick_any;
   logic [2:0] pick_class  [4];
@@ -213,11 +222,17 @@ module downlink_sched #(
     for (int step = 4; step >= 1; step--)
       if (beam_ok[2'(last_beam + 2'(step))]) pick_beam = 2'(last_beam + 2'(step));
 
+    // The next weighted class after c is the lowest waiting class above c,
+    // or else the lowest waiting class, which wraps round to c itself. Both
+    // searches run side by side on the flags, without a rotation by c.
     for (int b = 0; b < 4; b++) begin
       logic [K-1:0] flags;
-      logic [2:0]   c;
-      flags          = waiting[b * K +: K];
-      c              = current[b];
+      logic [2:0]   c, next;
+      flags = waiting[b * K +: K];
+      c     = current[b];
+      next  = c;
+      for (int k = K - 1; k >= 1; k--) if (flags[k]) next = 3'(k);
+      for (int k = K - 1; k >= 1; k--) if (flags[k] && 3'(k) > c) next = 3'(k);
       pick_class[b]  = 3'd0;
       pick_refill[b] = 1'b0;
       pick_zero[b]   = 1'b0;
@@ -226,10 +241,7 @@ module downlink_sched #(
         if (!(flags[c[CW-1:0]] && positive[b * K + int'(c[CW-1:0])])) begin
           pick_refill[b] = 1'b1;
           pick_zero[b]   = !flags[c[CW-1:0]];
-          for (int from = 1; from < K; from++)
-            if (c == 3'(from))
-              for (int step = K - 1; step >= 1; step--)
-                if (flags[CW'(next_class(from, step))]) pick_class[b] = next_class(from, step);
+          pick_class[b]  = next;
         end
       end
     end
@@ -295,13 +307,13 @@ module downlink_sched #(
 
   // The flushed flag of the decided queue is taken with the decision, as it
   // will read in the next clock, so the decrement test reads one register.
-  // No decrement is under way in a decision clock, so the only RAM access
-  // then is an eligibility event, which clears the flag of its queue.
+  // A decision is taken only when the flags of the first stage held still,
+  // so the decided queue still has E above zero and cannot be flushed. Only
+  // a flush in the decision clock itself marks it.
   logic [QW-1:0] stage_index;
   logic          stage_flushed;
   assign stage_index   = index_of(stage_beam, stage_class[stage_beam]);
-  assign stage_flushed = (flush_mine && flush_index == stage_index)
-                      || (!(elig_write && elig_index == stage_index) && flushed[stage_index]);
+  assign stage_flushed = flush_mine && flush_index == stage_index;
 
   // The quantum is read at the decision and held for the refill. It comes
   // already raised to the 2,048-byte floor.

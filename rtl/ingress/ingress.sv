@@ -12,7 +12,8 @@ module ingress
   input  logic        core_rst,
   input  logic [31:0] core_time,
 
-  input  logic [3:0]  frm_avail,
+  input  logic [3:0]  frm_shown,
+  output logic [3:0]  frm_next,
   input  logic [3:0]  frm_valid,
   output logic [3:0]  frm_ready,
   input  rx_word_t    frm_word [4],
@@ -54,7 +55,10 @@ module ingress
   localparam int PUNT_ADDR_W  = 10;
   localparam int INFLIGHT     = 32;
   localparam int PRE_LOOKUP   = 6;
-  localparam int DATA_MARGIN  = 4;
+  // Words still arrive for a few cycles after data_room falls: three with
+  // the signals to the ports as they are, one more for every register stage
+  // on frm_ready or frm_valid. The margin leaves room for five such stages.
+  localparam int DATA_MARGIN  = 8;
 
   // --------------------------------------------------------------------------
   // Observation points
@@ -71,8 +75,8 @@ module ingress
   // --------------------------------------------------------------------------
   // Merge arbiter
   // --------------------------------------------------------------------------
-  logic [3:0]  held_seen, avail_last, eligible, holding, fetching, fetch_start, header_ahead, reading;
-  logic [3:0]  taking_header, header_taken;
+  logic [9:0]  shown_count [4];
+  logic [3:0]  eligible, granted, granted_held;
   logic        busy, expect_header;
   logic [1:0]  current_port, last_port, next_port;
   logic [1:0]  grant_gap;
@@ -84,28 +88,12 @@ module ingress
   logic        take, take_eop, grant, released;
   logic        issue, outcome_pop;
 
+  // The merge takes every word that the granted port offers, and a port
+  // offers words only for a frame it was asked for, so no word is taken
+  // from the wrong port whatever the delay on either side.
   assign port_word = frm_word[current_port];
-  assign take      = busy && frm_valid[current_port] && frm_ready[current_port];
+  assign take      = busy && frm_valid[current_port];
   assign take_eop  = take && !expect_header && port_word.flags[6];
-
-  // A frame is held while frm_avail is high, while its header waits untaken
-  // at the head, and while a prefetched header is on its way there, which
-  // shows as frm_avail falling with no header taken. frm_avail is not
-  // counted in the cycle that takes a header, as it may still stand for that
-  // frame. A port under read shows its own words, which only delays its next
-  // grant, because it is then last in round-robin order.
-  always_comb
-    for (int p = 0; p < 4; p++) begin
-      reading[p]       = busy && current_port == 2'(p);
-      taking_header[p] = take && expect_header && reading[p];
-      header_ahead[p]  = frm_valid[p] && frm_word[p].flags[7] && !reading[p];
-      fetch_start[p]   = avail_last[p] && !frm_avail[p] && !(reading[p] && expect_header)
-                         && !header_taken[p];
-      holding[p]       = (frm_avail[p] && !taking_header[p]) || header_ahead[p] || fetching[p]
-                         || fetch_start[p];
-    end
-
-  assign eligible = held_seen;
 
   always_comb begin
     next_port = last_port;
@@ -117,8 +105,35 @@ module ingress
                  inflight < 6'(INFLIGHT) && pre_lookup < 3'(PRE_LOOKUP);
 
   always_comb
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
+      granted[p]   = grant && next_port == 2'(p);
+      frm_next[p]  = granted[p];
       frm_ready[p] = busy && current_port == 2'(p) && (expect_header || data_room);
+    end
+
+  // Frames shown and not yet granted, counted per port. A grant leaves the
+  // count a clock later (granted_held), which keeps the grant off the adder.
+  // Grants are at least four cycles apart, so the eligible flag needs the
+  // count compared with 0, 1 and 2 only, and the grant picks among them.
+  logic [3:0] above_zero, above_one;
+  always_comb
+    for (int p = 0; p < 4; p++) begin
+      above_zero[p] = granted_held[p] ? shown_count[p] > 10'd1 : shown_count[p] != 10'd0;
+      above_one[p]  = granted_held[p] ? shown_count[p] > 10'd2 : shown_count[p] > 10'd1;
+    end
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      for (int p = 0; p < 4; p++) shown_count[p] <= '0;
+      granted_held <= '0;
+      eligible     <= '0;
+    end else begin
+      granted_held <= granted;
+      for (int p = 0; p < 4; p++) begin
+        shown_count[p] <= shown_count[p] + 10'(frm_shown[p]) - 10'(granted_held[p]);
+        eligible[p]    <= frm_shown[p] || (granted[p] ? above_one[p] : above_zero[p]);
+      end
+    end
 
   // Counted out one cycle late, which keeps the output stage off the grant path
   always_ff @(posedge core_clk or posedge core_rst)
@@ -127,10 +142,6 @@ module ingress
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      held_seen     <= '0;
-      avail_last    <= '0;
-      header_taken  <= '0;
-      fetching      <= '0;
       busy          <= 1'b0;
       expect_header <= 1'b0;
       current_port  <= 2'd0;
@@ -140,18 +151,6 @@ module ingress
       inflight      <= '0;
       pre_lookup    <= '0;
     end else begin
-      held_seen    <= holding;
-      avail_last   <= frm_avail;
-      header_taken <= taking_header;
-
-      // prefetch seen: set on a falling frm_avail, cleared once the header
-      // shows or the port's granted frame is still waiting for its header
-      for (int p = 0; p < 4; p++)
-        if ((reading[p] && expect_header) || header_ahead[p])
-          fetching[p] <= 1'b0;
-        else if (fetch_start[p])
-          fetching[p] <= 1'b1;
-
       if (grant) begin
         busy          <= 1'b1;
         expect_header <= 1'b1;

@@ -69,6 +69,11 @@ module link_lane_rx (
 
   assign slip = !locked && hit && hit_sym != K_TRAIN;
 
+  // The code check of a symbol is registered and counted a clock later, so
+  // the error limit takes the lane out of lock one clock after the symbol
+  // that reached it.
+  logic judge, judge_bad, judge_wrap;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       history    <= '0;
@@ -76,6 +81,9 @@ module link_lane_rx (
       locked     <= 1'b0;
       seen       <= '0;
       errors     <= '0;
+      judge      <= 1'b0;
+      judge_bad  <= 1'b0;
+      judge_wrap <= 1'b0;
       sym_valid  <= 1'b0;
       sym        <= '0;
       run        <= '0;
@@ -83,6 +91,11 @@ module link_lane_rx (
       history   <= history_next[7:0];
       relative  <= slip ? {relative[2:0], relative[8:3]} : {relative[3:0], relative[8:4]};
       sym_valid <= 1'b0;
+
+      // code check of the symbol now at hand, counted in the next clock
+      judge      <= 1'b0;
+      judge_bad  <= !code_ok(hit_sym);
+      judge_wrap <= seen == 8'(ERR_WINDOW - 1);
 
       // Training search, one bit phase at a time. A symbol other than
       // K_TRAIN slips the phase by one bit, and no rotation of K_TRAIN
@@ -102,14 +115,19 @@ module link_lane_rx (
       end else if (retrain || errors == 4'(ERR_LIMIT)) begin
         locked <= 1'b0;
         run    <= '0;
-      end else if (hit) begin
-        sym_valid <= 1'b1;
-        sym       <= hit_sym;
+      end else begin
+        if (hit) begin
+          sym_valid <= 1'b1;
+          sym       <= hit_sym;
+          seen      <= seen + 8'd1;
+          judge     <= 1'b1;
+        end
 
         // code error rate over a fixed window
-        seen <= seen + 8'd1;
-        if (seen == 8'(ERR_WINDOW - 1)) errors <= code_ok(hit_sym) ? 4'd0 : 4'd1;
-        else if (!code_ok(hit_sym))     errors <= errors + 4'd1;
+        if (judge) begin
+          if (judge_wrap)     errors <= judge_bad ? 4'd1 : 4'd0;
+          else if (judge_bad) errors <= errors + 4'd1;
+        end
       end
     end
 

@@ -12,7 +12,8 @@ module uplink_port (
   input  logic                 pad_data1,
   output logic                 pad_credit,
 
-  output logic                 frm_avail,
+  output logic                 frm_shown,
+  input  logic                 frm_next,
   output logic                 frm_valid,
   input  logic                 frm_ready,
   output router_pkg::rx_word_t frm_word,
@@ -228,7 +229,8 @@ module uplink_port (
   logic        forget, rewind;
   logic [9:0]  frames_done;
   logic [8:0]  words_left;
-  logic [2:0]  out_count, headers_out;
+  logic [2:0]  out_count;
+  logic        sending;
   logic        inflight, inflight_stage;
   rx_word_t    out_fifo [4];
   logic [1:0]  out_wr, out_rd;
@@ -250,7 +252,7 @@ module uplink_port (
   assign issue_header = !forget && !in_frame && !header_wait && unstarted && room;
   assign issue_skip   = !run && !rewind && drained && skip_left;
   assign issue        = issue_header || issue_skip || (in_frame && room);
-  assign pop          = frm_valid && frm_ready;
+  assign pop          = frm_valid;
   assign show         = run && unshown;
   assign data_words   = 10'((11'(read_held[10:0]) + 11'd7) >> 3);
 
@@ -364,7 +366,8 @@ module uplink_port (
       inflight        <= 1'b0;
       inflight_stage  <= 1'b0;
       out_count       <= '0;
-      headers_out     <= '0;
+      sending         <= 1'b0;
+      frm_shown       <= 1'b0;
       out_wr          <= '0;
       out_rd          <= '0;
       obs_visible     <= 1'b0;
@@ -394,16 +397,19 @@ module uplink_port (
       if (inflight) out_wr <= out_wr + 2'd1;
       if (pop) out_rd <= out_rd + 2'd1;
       out_count   <= out_count + 3'(inflight) - 3'(pop);
-      headers_out <= headers_out + 3'(issue_header) - 3'(pop && frm_word.flags[7]);
+
+      // one frame per request, ended by the word that carries its end flag
+      if (frm_next)                      sending <= 1'b1;
+      else if (pop && frm_word.flags[6]) sending <= 1'b0;
+      frm_shown <= show;
 
       obs_visible     <= show;
       obs_visible_len <= show ? lengths[frames_shown[1:0]] : '0;
     end
 
-  // A prefetched header still counts as waiting until the merge takes it,
-  // because the merge decides eligibility on frm_avail alone.
-  assign frm_avail = !forget && (unstarted || headers_out != 3'd0);
-  assign frm_valid = out_count != 0;
+  // A word leaves only for a requested frame and while the merge has room,
+  // and the merge takes every word it is offered
+  assign frm_valid = sending && frm_ready && out_count != 0;
   assign frm_word  = out_fifo[out_rd];
 
   always_ff @(posedge core_clk) if (inflight) out_fifo[out_wr] <= read_held;

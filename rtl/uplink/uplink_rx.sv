@@ -130,15 +130,20 @@ module uplink_rx (
   // Pairing decisions are registered and carried out a clock later, and no
   // decision is taken in that clock. A lane delivers 4/9 symbol per clock,
   // so one pop every other clock still keeps up while the lanes hunt for
-  // K_ALIGN, and a pair never left more often than that.
-  logic both_locked, heads_ready, align0, align1, flush, busy;
+  // K_ALIGN, and a pair never left more often than that. The pairing sees
+  // the lane lock a clock late (pair_locked), which only delays a flush by
+  // one pair of symbols that were received in lock.
+  // The kept nets stay LUT outputs of their own. Without them synthesis
+  // folds the flush terms behind the LUT RAM read, several levels deep.
+  (* keep *) logic flush, busy, heads_ready;
+  logic both_locked, pair_locked, align0, align1;
   logic [1:0] pop_decided;
   logic       pair_decided, retrain_decided, found_decided, lost_decided;
   assign both_locked = &lane_locked;
   assign heads_ready = !skew_empty[0] && !skew_empty[1];
   assign align0      = head_kind[0][0];
   assign align1      = head_kind[1][0];
-  assign flush       = !both_locked || retrain || |skew_full;
+  assign flush       = !pair_locked || retrain || |skew_full;
   assign busy        = |skew_pop;
 
   // empty and full are registered from the next pointers
@@ -182,6 +187,7 @@ module uplink_rx (
   always_ff @(posedge rx_sclk or posedge rx_rst)
     if (rx_rst) begin
       paired       <= 1'b0;
+      pair_locked  <= 1'b0;
       skew_pop     <= '0;
       pair_valid   <= 1'b0;
       retrain      <= 1'b0;
@@ -195,6 +201,7 @@ module uplink_rx (
         skew_rd[l] <= '0;
       end
     end else begin
+      pair_locked  <= both_locked;
       skew_pop     <= pop_decided;
       pair_valid   <= pair_decided;
       retrain      <= retrain_decided;
@@ -375,6 +382,7 @@ module uplink_rx (
   logic [3:0]  header_sof;
   logic [8:0]  header_slot;
   logic        below_mtu, no_bytes, crc_match;
+  logic        store_ready, end_ready;
   logic        eof_pending, eof_ok;
   logic [2:0]  eof_reason;
   logic [9:0]  end_ptr;
@@ -415,17 +423,42 @@ module uplink_rx (
   assign store_byte     = op_store;
   assign store_value    = op_stored;
   assign eof_now        = op_end;
-  assign eof_fit        = clean && !no_bytes && space;
+  assign eof_fit        = end_ready && space;
   assign last_word      = eof_now && eof_fit;
   assign good_eof       = eof_pending && eof_ok && crc_match;
   assign discard        = op_bad || (eof_pending && !(eof_ok && crc_match));
   assign discard_reason = op_bad ? (op_abort ? BAD_ABORT : BAD_CODE) : eof_ok ? BAD_CRC : eof_reason;
 
   // clean (no discard reason yet) and word_full (eight bytes held) follow
-  // bad and word_count in registers of their own, so the word store decode
-  // reads single bits
+  // bad and word_count in registers of their own. store_ready and end_ready
+  // hold their products for the next operation, so a word store or a last
+  // word is one gate from the operation bits.
   logic store_word;
-  assign store_word = store_byte && clean && below_mtu && word_full && space;
+  logic clean_next, below_mtu_next, no_bytes_next, word_full_next;
+  assign store_word = store_byte && store_ready && space;
+
+  always_comb begin
+    clean_next     = clean;
+    below_mtu_next = below_mtu;
+    no_bytes_next  = no_bytes;
+    word_full_next = word_full;
+    if (start) begin
+      clean_next     = discard ? space_at_commit : space;
+      below_mtu_next = 1'b1;
+      no_bytes_next  = 1'b1;
+      word_full_next = 1'b0;
+    end else if (store_byte) begin
+      // at the saturated count of 2047 below_mtu is already set again
+      below_mtu_next = packet_bytes != 11'(MTU_IN - 1);
+      no_bytes_next  = 1'b0;
+    end
+    if (store_byte && clean) begin
+      if (!below_mtu)     clean_next     = 1'b0;
+      else if (!word_full) word_full_next = word_count == 4'd7;
+      else if (!space)    clean_next     = 1'b0;
+      else                word_full_next = 1'b0;
+    end
+  end
 
   // Only words that the reader releases return credit. A discarded frame
   // frees nothing, and the next good sent-count message repairs its charge.
@@ -465,6 +498,8 @@ module uplink_rx (
       header_slot      <= '0;
       below_mtu        <= 1'b1;
       no_bytes         <= 1'b1;
+      store_ready      <= 1'b0;
+      end_ready        <= 1'b0;
       crc_match        <= 1'b0;
       eof_pending      <= 1'b0;
       eof_ok           <= 1'b0;
@@ -535,17 +570,9 @@ module uplink_rx (
         packet_bytes <= '0;
         word_count   <= '0;
         bad          <= (discard ? space_at_commit : space) ? BAD_NONE : BAD_OVERFLOW;
-        clean        <= discard ? space_at_commit : space;
-        word_full    <= 1'b0;
-        below_mtu    <= 1'b1;
-        no_bytes     <= 1'b1;
       end else if (op_byte) begin
         crc <= crc_step;
-        if (store_byte && packet_bytes != 11'h7FF) begin
-          packet_bytes <= packet_bytes + 11'd1;
-          below_mtu    <= packet_bytes != 11'(MTU_IN - 1);
-          no_bytes     <= 1'b0;
-        end
+        if (store_byte && packet_bytes != 11'h7FF) packet_bytes <= packet_bytes + 11'd1;
       end else if (eof_now) begin
         eof_ok        <= eof_fit;
         eof_reason    <= bad != BAD_NONE ? bad : no_bytes ? BAD_CODE : BAD_OVERFLOW;
@@ -555,23 +582,26 @@ module uplink_rx (
         header_slot   <= header_ptr;
       end
 
+      clean       <= clean_next;
+      below_mtu   <= below_mtu_next;
+      no_bytes    <= no_bytes_next;
+      word_full   <= word_full_next;
+      store_ready <= clean_next && below_mtu_next && word_full_next;
+      end_ready   <= clean_next && !no_bytes_next;
+
       if (store_byte && clean) begin
         if (!below_mtu) begin
-          bad   <= BAD_OVERSIZE;
-          clean <= 1'b0;
+          bad <= BAD_OVERSIZE;
         end else if (word_full) begin
           if (!space) begin
-            bad   <= BAD_OVERFLOW;
-            clean <= 1'b0;
+            bad <= BAD_OVERFLOW;
           end else begin
             word       <= {store_value, 56'd0};
             word_count <= 4'd1;
-            word_full  <= 1'b0;
           end
         end else begin
           word[63 - 8 * word_count[2:0] -: 8] <= store_value;
           word_count <= word_count + 4'd1;
-          word_full  <= word_count == 4'd7;
         end
       end
     end
@@ -584,36 +614,68 @@ module uplink_rx (
   logic       commit_pending;
   logic [9:0] write_next;
 
-  // The fill test of every candidate pointer runs beside the symbol decode.
-  // The fill never exceeds 512 words, so a pointer is full exactly when it
-  // equals the reader plus 512, and one word on from it is full also when it
-  // equals the reader minus one. Both are equality tests against registers,
-  // and both must use the same reader position, so they take reader_used,
-  // which trails reader_bin by a clock. The lag can only refuse a word that
-  // the far end had no credit to send yet.
-  logic       full_write, full_write_step, full_commit, full_commit_step, full_next;
-  logic       full_end;
-  logic [9:0] reader_wrap, reader_back;
-  assign reader_wrap      = {~reader_used[9], reader_used[8:0]};
-  assign full_write       = write_ptr == reader_wrap;
-  assign full_write_step  = full_write || write_ptr == reader_back;
-  assign full_commit      = commit_ptr == reader_wrap;
-  assign full_commit_step = full_commit || commit_ptr == reader_back;
-  assign full_end         = end_ptr == reader_wrap;
+  // The fill never exceeds 512 words and the reader never passes the commit
+  // pointer, so a pointer is full exactly when bit 9 of its distance from the
+  // reader is set, and one word on from it is full when bit 9 of its
+  // distance from reader_back (one word behind the reader) is set. The
+  // distances are subtractions on the carry chain against reader_used and
+  // reader_back, which hold the same reader position. The credit count never
+  // runs ahead of that position, so a word the far end had credit for is
+  // never refused.
+  logic [9:0] reader_back;
+  // only bit 9 of each distance is read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0] write_distance, write_step_distance, commit_step_distance, end_distance;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       full_write, full_write_step, full_commit, full_commit_step, full_end;
+  assign write_distance       = write_ptr - reader_used;
+  assign write_step_distance  = write_ptr - reader_back;
+  assign commit_step_distance = commit_ptr - reader_back;
+  assign end_distance         = end_ptr - reader_used;
+  assign full_write           = write_distance[9];
+  assign full_write_step      = write_step_distance[9];
+  assign full_commit          = occupancy[9];
+  assign full_commit_step     = commit_step_distance[9];
+  assign full_end             = end_distance[9];
 
-  // The next pointer is the commit or the write pointer, one word on or not,
-  // so two flat terms of the operation bits pick it.
-  logic from_commit, step_up;
-  assign from_commit = discard;
-  assign step_up     = start ? (discard ? space_at_commit : space) : !discard && (store_word || last_word);
+  // A discard takes the commit pointer, one word on when a frame starts in
+  // the same clock. Otherwise a start, a word store or a last word steps the
+  // write pointer when there is space. The decode issues one operation per
+  // symbol, so a start never meets a store or an end.
+  // The step decisions and both stepped pointers are kept nets, so that the
+  // decode is not merged into the pointer multiplexer, which took seven LUT
+  // levels without them.
+  (* keep *) logic commit_step, write_step;
+  assign commit_step = start && space_at_commit;
+  assign write_step  = space && (start || (store_byte && store_ready) || (eof_now && end_ready));
 
+  logic [1:0] pointer_pick;
+  assign pointer_pick = {discard, discard ? commit_step : write_step};
+
+  (* keep *) logic [9:0] commit_next, write_held_next;
+  assign commit_next     = commit_step ? commit_ptr + 10'd1 : commit_ptr;
+  assign write_held_next = write_step ? write_ptr + 10'd1 : write_ptr;
+  assign write_next      = discard ? commit_next : write_held_next;
+
+  logic full_next;
   always_comb
-    case ({from_commit, step_up})
-      2'b11:   {write_next, full_next} = {commit_ptr + 10'd1, full_commit_step};
-      2'b10:   {write_next, full_next} = {commit_ptr, full_commit};
-      2'b01:   {write_next, full_next} = {write_ptr + 10'd1, full_write_step};
-      default: {write_next, full_next} = {write_ptr, full_write};
+    case (pointer_pick)
+      2'b11:   full_next = full_commit_step;
+      2'b10:   full_next = full_commit;
+      2'b01:   full_next = full_write_step;
+      default: full_next = full_write;
     endcase
+
+  // The Gray decode of the reader position is split over two registers, the
+  // upper five bits first. The lower bits then decode from binary bit 5 and
+  // their own Gray bits. The extra clock ages the fill tests and the credit
+  // count alike.
+  logic [9:0] reader_split;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0] reader_upper, reader_lower;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign reader_upper = to_binary_rx(reader_ptr);
+  assign reader_lower = to_binary_rx({4'd0, reader_split[5:0]});
 
   always_ff @(posedge rx_sclk or posedge rx_clear)
     if (rx_clear) begin
@@ -622,6 +684,7 @@ module uplink_rx (
       header_ptr     <= '0;
       frames         <= '0;
       frames_gray    <= '0;
+      reader_split   <= '0;
       reader_bin     <= '0;
       reader_back    <= '1;
       reader_used    <= '0;
@@ -630,7 +693,8 @@ module uplink_rx (
       commit_pending <= 1'b0;
     end else if (!writer_ready) begin
       commit_pending <= 1'b0;
-      reader_bin     <= to_binary_rx(reader_ptr);
+      reader_split   <= {reader_upper[9:5], reader_ptr[4:0]};
+      reader_bin     <= {reader_split[9:5], reader_lower[4:0]};
       reader_back    <= reader_bin - 10'd1;
       write_ptr      <= reader_bin;
       commit_ptr     <= reader_bin;
@@ -640,7 +704,8 @@ module uplink_rx (
       full           <= 1'b0;
       commit_full    <= 1'b0;
     end else begin
-      reader_bin   <= to_binary_rx(reader_ptr);
+      reader_split <= {reader_upper[9:5], reader_ptr[4:0]};
+      reader_bin   <= {reader_split[9:5], reader_lower[4:0]};
       reader_back  <= reader_bin - 10'd1;
       reader_used  <= reader_bin;
       write_ptr    <= write_next;
