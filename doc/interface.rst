@@ -547,9 +547,13 @@ correct and the reference model must accept both. A cycle *t* is that of
        admitted into a chain that is then freed.
    * - Two or more uplinks ready at the merge in the same cycle
      - The grant goes to the first ready port after the last granted port, in
-       cyclic order. A port is ready when ``frm_avail`` was high in the cycle
-       before, so a frame that becomes visible in the cycle of a grant
-       decision waits for the next decision.
+       cyclic order. A port is ready when it holds a frame that was shown on
+       ``obs_visible`` in an earlier cycle and is not yet granted, so a frame
+       that becomes visible in the cycle of a grant decision waits for the
+       next decision. Its ``frm_shown`` pulse follows ``obs_visible`` by one
+       cycle and the merge registers its frame count, so a register stage
+       between the uplink and the merge delays the grant of a newly visible
+       frame by a cycle per stage.
    * - Host injection and forwarded packets at the queue manager
      - A started injection is sent at the next packet boundary, ahead of the
        decided packets, which wait in the data FIFO. It is not part of the

@@ -94,8 +94,11 @@ Interface                   Content
 Uplink FIFO word, 72 bits   Header word first, written last at commit: length[10:0],
                             proto[17:16], beam field[19:18], flags[71:64] = 0x80. Data
                             words: 8 bytes and flags {0, eop, 000, nbytes[2:0]}.
-Uplink to ingress           ``frm_valid``, ``frm_ready``, ``frm_word`` per port, committed
-                            frames only, and ``frm_avail`` while a committed frame waits.
+Uplink to ingress           Per port, committed frames only: a ``frm_shown`` pulse per frame
+                            made visible, a ``frm_next`` pulse per grant, and the words of
+                            that one frame on ``frm_valid`` and ``frm_word`` while
+                            ``frm_ready`` is high, every word taken. Each signal can take
+                            register stages (ingress unit document, section 3).
 Ingress to lookup           One request per packet, at most one every 4 cycles,
                             {kind[1:0], key[127:0]}, kind 0 IPv4, 1 IPv6, 2 label. Answers
                             in order after the fixed latency LK_LATENCY (at most 57, built
@@ -227,6 +230,11 @@ MALFORMED.
 --------------------------
 
 After a reset or a clock return the sender transmits (K_TRAIN, K_TRAIN) pairs.
+A sender whose lanes may restart at a new bit phase, as the router's after a
+``tx_sclk`` reset, first transmits 32 pairs of 0x1FF. Every bit phase of 0x1FF
+reads as a code error, so a receiver still locked to the old phase drops back
+to training, where it would otherwise read K_TRAIN at four of the nine phases
+as data symbols and stay locked.
 Each receiver lane searches the nine bit offsets and locks when 32 consecutive
 symbols equal K_TRAIN. The receiver then reports ``locked`` on its credit line.
 The sender answers with at least 16 (K_ALIGN, K_ALIGN) pairs, and the receiver
@@ -393,6 +401,8 @@ Clock                       Frequency     Source
 ==========================  ============  ==========================================
 ``core_clk``                100 MHz       PLL UR, 25 MHz reference, VCO 800 MHz / 8
 ``sram_clk``                133.33 MHz    PLL UR, VCO 800 MHz / 6
+``sram_pin_clk``            133.33 MHz    PLL UR, VCO 800 MHz / 6, 3.28 ns after
+                                          ``sram_clk``
 ``rx_eclk[i]``              280 MHz       Forwarded clock pin, ECLKSYNCB
 ``rx_sclk[i]``              140 MHz       CLKDIVF ÷ 2 of ``rx_eclk[i]``
 ``tx_eclk``                 280 MHz       PLL UL, 40 MHz reference, ECLKSYNCB per bank
@@ -401,7 +411,10 @@ Host SCK                    ≤ 12.5 MHz    Host, sampled in ``core_clk``, not a
 ==========================  ============  ==========================================
 
 ``core_clk`` and ``sram_clk`` come from one PLL but every path between them
-crosses through a FIFO and is treated as asynchronous. The ECLK to SCLK phase
+crosses through a FIFO and is treated as asynchronous. ``sram_pin_clk`` clocks
+only the DDR cells of the two SRAM clock pins and their reset synchronizers,
+so that the SRAM edge falls 3.28 ns after the pad registers launch (SRAM
+controller chapter, section 5.4). The ECLK to SCLK phase
 of the downlink ODDRX2F cells is an assumed figure of the transmit timing
 budget.
 
@@ -463,6 +476,8 @@ No.  From                      To                        Signal and synchronizer
 23   ``reset_n``, CONTROL      every domain              Reset release, ``sync_reset``     period of
                                                          or ``sync_bit`` set to one
                                                                                            the domain
+24   ``sram_clk``              ``sram_pin_clk``          SRAM clock pin reset release,     7.50 ns
+                                                         ``sync_reset``
 ===  ========================  ========================  ================================  =========
 
 Crossing 10 drives the clock cells only while the port is held in reset and
@@ -821,7 +836,9 @@ V4_DEFAULT and V6_DEFAULT are plain registers without check bits
 A host write changes one table word at once. Writes to the lookup tables are
 spaced at least 64 core cycles apart (TBL_STATUS.busy stays set), and every
 lookup reads each word at most once in its walk of at most 57 cycles, so a
-lookup sees the tables either before or after any one write. The table
+lookup sees the tables either before or after any one write. Register
+copies of separators, which the walk reads in place of the table word,
+follow a write within seven cycles, and 7 + 57 stays within the spacing. The table
 compiler orders its writes so that every intermediate image answers every
 address with its old or its new route. An insert shifts entries toward the
 tail one at a time, the moved entry first duplicating its neighbour so that

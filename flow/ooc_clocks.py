@@ -10,6 +10,7 @@ import sys
 CLOCKS = {
     "core_clk": 100.0,
     "sram_clk": 400.0 / 3.0,
+    "sram_pin_clk": 400.0 / 3.0,
     "tx_sclk":  140.0,
     "tx_eclk":  280.0,
     "pad_clk":  280.0,

@@ -659,6 +659,48 @@
     pass_note = "tx_sclk reset alone: downlinks rejoined, traffic after it forwarded";
   endtask
 
+  // A tx_sclk cycle carries four bits of a lane and a symbol nine, so a reset
+  // held one cycle longer restarts the lanes four bits further along. Nine
+  // resets held 0 to 8 cycles past 2 us restart at every bit phase against
+  // the symbol boundary that the modulators are locked to.
+  static task automatic case_reset_tx_phases();
+    bring_up();
+    write_routes(0);
+    expect_no_downlink_errors = 0;
+    for (int extra = 0; extra < 9; extra++) begin
+      background_traffic(4);
+      drain(300.0);
+`ifdef TB_HAVE_DOWNLINK
+      `TB_HOLD_RESET(dut.u_core.u_downlink.tx_rst, dut.u_core.u_downlink.tx_sclk,
+                     2000.0 + extra * 1000.0 / 140.0)
+`else
+      tb_error("downlink unit missing, tx_sclk reset not applied");
+`endif
+      wait_links(200.0);
+    end
+    after_reset_traffic();
+    drain(300.0);
+    pass_note = "nine tx_sclk resets, one per bit phase: downlinks rejoined each time";
+  endtask
+
+  // the reset lands 5 us after a short burst, while records are in flight
+  static task automatic case_reset_tx_mid_record();
+    bring_up();
+    write_routes(0);
+    expect_no_downlink_errors = 0;
+    background_traffic(4);
+    #5us;
+`ifdef TB_HAVE_DOWNLINK
+    `TB_HOLD_RESET(dut.u_core.u_downlink.tx_rst, dut.u_core.u_downlink.tx_sclk, 2000.0)
+`else
+    tb_error("downlink unit missing, tx_sclk reset not applied");
+`endif
+    wait_links(200.0);
+    after_reset_traffic();
+    drain(300.0);
+    pass_note = "tx_sclk reset with records in flight: downlinks rejoined, traffic after it forwarded";
+  endtask
+
   // --------------------------------------------------------------------------
   // Uplink clock stopped mid-frame and restarted
   // --------------------------------------------------------------------------
@@ -887,6 +929,8 @@
       "reset_core":         case_reset_core();
       "reset_sram":         case_reset_sram();
       "reset_tx":           case_reset_tx();
+      "reset_tx_phases":    case_reset_tx_phases();
+      "reset_tx_mid_record": case_reset_tx_mid_record();
       "uplink_clock_stop":  case_uplink_clock_stop();
       "wred_congestion":    case_wred_congestion();
       "wred_after_drain":   case_wred_after_drain();

@@ -472,6 +472,13 @@ request is taken into the pending set per cycle, the lowest port first, and
 the port is released when a flush of its own queue finishes after its
 request was taken. The engine latches that release, because the port's turn
 may come up to three cycles later.
+
+A port can come up again while the flushes of its last down are still
+running, and the head of a queue that the engine left in the middle of a
+chain still points at records already sent. The engine therefore holds
+every dequeue request of a port until that port's down flushes have all run
+(``port_flushing``), and then answers it with a ``desc_err`` word, as for a
+blocked queue.
 The flush control takes one queue at a time:
 
 1. The queue is blocked, so new arrivals drop as DOWN.

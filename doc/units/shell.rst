@@ -46,6 +46,7 @@ Clock             Frequency   Source                        Users
 ================  ==========  ============================  =================================
 ``core_clk``      100 MHz     PLL UR CLKOP                  Core pipeline, register bus, host
 ``sram_clk``      133.33 MHz  PLL UR CLKOS                  SRAM controller and both SRAMs
+``sram_pin_clk``  133.33 MHz  PLL UR CLKOS2, 3.28 ns later  The two SRAM clock pins
 ``tx_eclk[0]``    280 MHz     PLL UL CLKOP, bridge, bank 7  Downlink 0 ODDRX2F cells
 ``tx_eclk[3:1]``  280 MHz     PLL UL CLKOP, bank 6          Downlinks 1 to 3 ODDRX2F cells
 ``tx_sclk``       140 MHz     PLL UL CLKOS                  Downlink framers, ODDRX2F SCLK
@@ -61,7 +62,8 @@ in ``core_clk``.
 
 Both PLLs use internal feedback from CLKOP (``FEEDBK_PATH = INT_OP``), so the
 output divider of CLKOP sits in the loop. CPHASE is set to DIV - 1 on every
-output, which gives zero phase, so the outputs of one PLL rise together.
+output except CLKOS2 of the core PLL, which gives zero phase, so those
+outputs of one PLL rise together.
 
 =====================  =================  =================
 Setting                PLL UR (core)      PLL UL (transmit)
@@ -71,18 +73,23 @@ CLKI_DIV               1                  1
 CLKFB_DIV              4                  7
 CLKOP_DIV, CPHASE      8, 7               2, 1
 CLKOS_DIV, CPHASE      6, 5               4, 3
+CLKOS2_DIV, CPHASE     6, 7, FPHASE 5     not used
 Phase detector         25 MHz             40 MHz
 VCO                    800 MHz            560 MHz
 CLKOP                  100 MHz            280 MHz
 CLKOS                  133.33 MHz         140 MHz
+CLKOS2                 133.33 MHz, 3.28   not used
+                       ns after CLKOS
 =====================  =================  =================
 
 The core PLL locks CLKOP to 25 MHz x 4 = 100 MHz, so its VCO runs at
 100 MHz x 8 = 800 MHz and CLKOS at 800 / 6 = 133.33 MHz. The transmit PLL
 locks CLKOP to 40 MHz x 7 = 280 MHz, so its VCO runs at 280 x 2 = 560 MHz and
 CLKOS at 560 / 4 = 140 MHz. Both VCOs lie inside the 400 to 800 MHz range, the
-core PLL at its upper end. CLKOS2 and CLKOS3 of the core PLL are free for an
-SRAM capture phase.
+core PLL at its upper end. CLKOS2 of the core PLL runs two VCO cycles and
+five eighths behind CLKOS (3.28 ns) and clocks only the DDR cells of the SRAM
+clock pins, which sets the SRAM bus turn (SRAM controller datasheet, section
+5.4). CLKOS3 is free.
 
 2.3 Edge Clocks
 ---------------
@@ -145,6 +152,13 @@ A host-requested reset holds its domain for 64 ``core_clk`` cycles (640 ns)
 and is then released by the domain's own synchronizer. The stretch counters
 are cleared only by ``clear``, so a core reset requested over SPI runs its full
 length although it resets the host unit itself.
+
+The SRAM and transmit synchronizers sit beside their pads and ports, far from
+the stretch counters. Each therefore takes its request from one ``core_clk``
+register of its own, which ``clear`` sets at once and which follows the stretch
+counter one cycle later. The placer keeps that register beside its
+synchronizer, so the reset crossing stays within its bound (specification,
+section 4.2).
 
 3.2 Reset of One Domain Alone
 -----------------------------

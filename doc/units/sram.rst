@@ -123,6 +123,8 @@ Port                 Dir    Width   Description
 clear                in     1       Power-on reset of the FIFO pointers
 core_clk, core_rst   in     1       Core clock and its reset
 sram_clk, sram_rst   in     1       SRAM clock, 133.33 MHz, and its reset
+sram_pin_clk         in     1       SRAM clock pins' clock, ``sram_clk`` delayed by
+                                    3.28 ns (section 5.1)
 sram_pad_rst         in     2       Not used, the slices take their reset from the
                                     core part (section 1)
 sram_cmd_*           \-     \-      Command FIFO write side
@@ -131,7 +133,7 @@ sram_rd_valid/data   out    1/72    Read-data FIFO output, one word per cycle
 sram_up              out    1       All three FIFOs usable from the core side
 sram_a_addr          out    20      SRAM A address
 sram_a_dq            inout  36      SRAM A data, word bits [71:36]
-sram_a_clk           out    1       SRAM A clock, inverted ``sram_clk``
+sram_a_clk           out    1       SRAM A clock, ``sram_pin_clk``
 sram_a_ce_n          out    1       SRAM A chip enable
 sram_a_we_n          out    1       SRAM A write enable
 sram_a_oe_n          out    1       SRAM A output enable, low while the FIFOs are usable
@@ -296,16 +298,18 @@ tCHZ        SRAM clock to output off, max                           3.0 ns    as
 tSU, tHD    FPGA input register setup and hold                      0, 0.5    assumed
 ==========  ======================================================  ========  ========
 
-The SRAM clock leaves through a DDR output cell that drives 0 in the first
-half of the cycle and 1 in the second, so the SRAMs see their rising edge T/2
-after the edge that launched the address, with the same cell delay on both.
+The SRAM clock leaves through a DDR output cell clocked by ``sram_pin_clk``,
+which PLL UR places Φ = 3.28 ns after ``sram_clk`` (2.625 VCO cycles of
+1.25 ns). The cell drives 1 in the first half of its cycle, so the SRAMs see
+their rising edge Φ after the edge that launched the address, with the same
+cell delay on both. Section 5.4 derives Φ.
 
 5.2 Address, Control and Write Data
 -----------------------------------
 
-Address and control change tCO after an edge and are sampled T/2 later. Write
+Address and control change tCO after an edge and are sampled Φ later. Write
 data is launched two cycles after its address from the same kind of cell and
-is sampled at edge K + 2, T/2 after its launch. The data pins' drivers are
+is sampled at edge K + 2, Φ after its launch. The data pins' drivers are
 switched by the tristate register of each pin's I/O cell, which is clocked
 with the data register, so the first word after a read or an idle cycle has
 the same timing as any other. The checks are given in the following table.
@@ -313,9 +317,9 @@ the same timing as any other. The checks are given in the following table.
 =====================================  =========================  =========
 Check                                  Arithmetic                 Margin
 =====================================  =========================  =========
-Setup of address and data              T/2 − tSKEW − tS           1.75 ns
-Hold of address and data               T/2 − tSKEW − tH           2.75 ns
-First word after a read or idle        T/2 − tSKEW − tS           1.75 ns
+Setup of address and data              Φ − tSKEW − tS             1.28 ns
+Hold of address and data               T − Φ − tSKEW − tH         3.22 ns
+First word after a read or idle        Φ − tSKEW − tS             1.28 ns
 =====================================  =========================  =========
 
 With the enable in a fabric flop (tOE up to 5.0 ns) the first word failed
@@ -333,9 +337,9 @@ following table.
 ================================  ==================================  ========
 Check                             Arithmetic                          Margin
 ================================  ==================================  ========
-Setup at the capture edge         T − (T/2 + tCO + 2 tPCB + tCD −     2.95 ns
+Setup at the capture edge         T − (Φ + tCO + 2 tPCB + tCD −       3.42 ns
                                   T) − tSU
-Hold at the capture edge          T/2 + tCO,min + 2 tPCB + tDOH −     0.75 ns
+Hold at the capture edge          Φ + tCO,min + 2 tPCB + tDOH −       0.28 ns
                                   T − tHD
 ================================  ==================================  ========
 
@@ -358,23 +362,21 @@ and after edge K + 2.
 =====================================  ============================  ===============
 Release launched by                    Release time                  Result
 =====================================  ============================  ===============
-I/O-cell register, next rising edge    T/2 ± tSKEW                   3.25 to 4.25 ns,
+I/O-cell register, next rising edge    T − Φ ± tSKEW                 3.72 to 4.72 ns,
                                                                      late
-I/O-cell register, falling edge        0 ± tSKEW                     −0.5 to 0.5 ns,
+I/O-cell register, falling edge        T/2 − Φ ± tSKEW               −0.03 to 0.97 ns,
                                                                      hold fails
-``core_clk``, nearest edge after K+2   1.25 ± tSKEW, one cycle in    0.75 to 1.75 ns,
+``core_clk``, nearest edge after K+2   1.72 ± tSKEW, one cycle in    1.22 to 2.22 ns,
                                        four                          late
 =====================================  ============================  ===============
 
 ``core_clk`` and ``sram_clk`` come from one PLL, so their edges repeat every
-30 ns, and a ``core_clk`` edge follows the falling edge of ``sram_clk`` by
-1.25, 3.75, 6.25 or 8.75 ns in turn. The I/O cell clocks its data and
-tristate registers from one clock, so a release on ``core_clk`` would also
-have to come from a fabric flop, whose tOE is longer still. No clock of the
-shell places the release inside the window with the assumed spread of
-0.5 ns, because the window is narrower than the spread. A clock delayed by
-about 0.75 ns from the falling edge would fit only if the spread were below
-0.25 ns, and it would add a phase to the clock plan.
+30 ns, and a ``core_clk`` edge follows an SRAM edge by 1.72, 4.22, 6.72 or
+9.22 ns in turn. The I/O cell clocks its data and tristate registers from
+one clock, so a release on ``core_clk`` would also have to come from a
+fabric flop, whose tOE is longer still. No clock of the shell places the
+release inside the window with the assumed spread of 0.5 ns, because the
+window is narrower than the spread.
 
 Reordering does not remove the cost either. A write moved ahead of a waiting
 read to another page merges two turns only when a later write is already
@@ -383,7 +385,7 @@ worst-case figure stays. It would also put a second source and a 14-bit page
 compare in front of the current-command registers, which set the
 ``sram_clk`` limit (section 9). The controller therefore keeps one idle
 cycle before a read that follows a write. The SRAM then turns its drivers on
-T + tCLZ − (T/2 + tSKEW) = 4.25 ns after the pads release.
+T + tCLZ − (T − Φ + tSKEW) = 3.78 ns after the pads release.
 
 Each turnaround cycle follows the last word of a run of writes, so there are
 never more of them than write bursts. The queue manager queues one write burst
@@ -413,45 +415,38 @@ the write-data rate of section 5.5.
 A read at K followed by a write at K + 1 needs the SRAMs to release DQ, at
 the latest K + 2 + tCHZ = 3.0 ns, before the pads turn their drivers on for
 the write data that the SRAMs sample at K + 3. As for the release above, the
-drivers can only turn on at an edge of the I/O cell's one output clock. The
-choices are given in the following table, at the SRAM pins and after edge
-K + 2, for tSKEW and, in brackets, for the whole tCO range of 1.0 ns between
-the clock pin and the data pins.
+drivers can only turn on at an edge of the I/O cell's one output clock, so
+the turn is set by the SRAM clock's phase Φ against that clock. The turn
+margin is T − Φ − tCHZ and the first write word's setup Φ − tS, each less the
+spread, and the read hold of section 5.3 is Φ + tCO,min + 2 tPCB + tDOH − T −
+tHD. With the whole tCO range of 1.0 ns between the clock pin and the data
+pins, all three hold for Φ from 3.0 to 3.5 ns. PLL UR runs its VCO at
+800 MHz, so its outputs step in phase by 0.156 ns, and three steps ahead of
+the falling edge of ``sram_clk`` give Φ = 3.28 ns. The choices are given in
+the following table, at the SRAM pins and after edge K + 2, for tSKEW and, in
+brackets, for the whole tCO range.
 
 ==================================  ===================  ======================  ================
 Drivers turned on by                On at                Margin to tCHZ          First word setup
 ==================================  ===================  ======================  ================
-Rising edge (built)                 T/2 ± tSKEW          0.25 ns (−0.25 ns)      1.75 ns
+Rising edge, SRAM clock at T/2      T/2 ± tSKEW          0.25 ns (−0.25 ns)      1.75 ns
                                                                                  (1.25 ns)
 Falling edge, half a cycle later    T ± tSKEW            4.0 ns (3.5 ns)         −2.0 ns
                                                                                  (−2.5 ns)
-Rising edge with the SRAM clock     T − Φ ± tSKEW        0.72 ns (0.22 ns)       1.28 ns
-advanced to Φ = 3.28 ns                                                          (0.78 ns)
+Rising edge, SRAM clock at          T − Φ ± tSKEW        0.72 ns (0.22 ns)       1.28 ns
+Φ = 3.28 ns (built)                                                              (0.78 ns)
 ==================================  ===================  ======================  ================
 
-The drivers of the built design come on 3.25 ns after K + 2, a margin of
-0.25 ns that becomes an overlap of 0.25 ns if the clock pin and the data
-pins sit at opposite ends of the tCO range. An enable half a cycle later
-clears the SRAM by 4.0 ns but brings the first write word to the pins
-0.5 ns after edge K + 3, where it must have been valid tS = 1.5 ns before,
-so the write fails setup by 2.0 ns. A second idle cycle on this turn would
-remove the overlap, but those cycles are bounded by the write bursts as
-well, so the worst access load would rise to 85.9 % at 48 bytes and to
-101.2 % at 26 bytes.
-
-The turn can be fixed only by moving the SRAM clock against the pads. If
-the SRAM edge follows the launch edge by Φ instead of T/2, the turn margin
-is T − Φ − tCHZ and the write setup Φ − tS, each less the spread, and the
-read hold of section 5.3 becomes Φ + tCO,min + 2 tPCB + tDOH − T − tHD.
-With the whole tCO range all three hold for Φ from 3.0 to 3.5 ns. PLL UR runs its VCO at
-800 MHz, so its outputs step in phase by 0.156 ns, and three steps ahead of
-the falling edge give Φ = 3.28 ns (third row). The read hold margin then
-falls from 0.75 ns to 0.28 ns, and the read setup margin rises to 3.42 ns.
-This needs a third output of PLL UR for the two clock pins' DDR cells and a
-clock input of the unit, which the shell does not have, so the overlap of
-0.25 ns stays a listed item of this budget. No clock phase helps the write
-followed by a read, whose window is narrower than the spread wherever it
-lies.
+With the clock pin at T/2 the drivers came on 3.25 ns after K + 2, a margin
+of 0.25 ns that became an overlap of 0.25 ns at opposite ends of the tCO
+range. An enable half a cycle later clears the SRAM by 4.0 ns but fails the
+first write word's setup by 2.0 ns, and a second idle cycle on this turn
+would raise the worst access load to 101.2 % at 26 bytes. The clock pins are
+therefore driven from ``sram_pin_clk`` at Φ = 3.28 ns, a third output of PLL
+UR. The turn then keeps 0.22 ns over the whole tCO range, the read hold
+margin falls from 0.75 ns to 0.28 ns, and the read setup margin rises to
+3.42 ns. No clock phase helps the write followed by a read, whose window is
+narrower than the spread wherever it lies.
 
 5.5 Write-Data Rate
 -------------------

@@ -97,8 +97,10 @@ void RouterModel::reset()
   pages_pending_ = 0;
 
   for (int p = 0; p < 4; ++p) {
-    port_up_[p]   = true;
-    last_beam_[p] = 3;
+    port_up_[p]           = true;
+    port_up_before_[p]    = true;
+    port_change_cycle_[p] = 0;
+    last_beam_[p]         = 3;
     for (uint32_t& value : quantum_[p]) value = 0;
     output_[p].clear();
     charge_[p] = Charge();
@@ -620,7 +622,7 @@ bool RouterModel::enqueue(uint64_t cycle, int queue, int result, uint32_t seq, i
   wred_update_average(state.wred, state.depth, time, (weights_ >> (4 * klass)) & 15, idle_shift_);
 
   int outcome = ENQ_ADMIT;
-  if (!port_up_[beam_port(q)]) outcome = ENQ_DOWN;
+  if (!admission_port_up(beam_port(q), cycle)) outcome = ENQ_DOWN;
   else if (free_pages_ < free_reserve_ + 5) outcome = ENQ_FREE;
   else if (state.depth + (uint32_t)packet.record_bytes > limit_[q]) outcome = ENQ_LIMIT;
   else if (!packet.host && wred_drop(state.wred, profile_[klass][packet.color & 1], lfsr_)) outcome = ENQ_WRED;
@@ -712,15 +714,33 @@ void RouterModel::credit(uint64_t cycle, int port, int beam, int freed)
   freed_[((port & 3) << 2) | (beam & 3)] = (uint16_t)freed;
 }
 
+// The queue-state pipeline tests port_down two cycles before it reports the
+// admission, so a port event of the cycle before obs_enq is not yet seen.
+constexpr uint64_t ADMISSION_PORT_LAG = 2;
+
+bool RouterModel::admission_port_up(int port, uint64_t cycle) const
+{
+  if (cycle < port_change_cycle_[port] + ADMISSION_PORT_LAG) return port_up_before_[port];
+  return port_up_[port];
+}
+
 void RouterModel::port_up(uint64_t cycle, int port)
 {
-  (void)cycle;
-  port_up_[port & 3] = true;
+  port &= 3;
+  if (!port_up_[port]) {
+    port_up_before_[port]    = false;
+    port_change_cycle_[port] = cycle;
+  }
+  port_up_[port] = true;
 }
 
 void RouterModel::port_down(uint64_t cycle, int port)
 {
-  (void)cycle;
+  if (port_up_[port & 3]) {
+    port_up_before_[port & 3]    = true;
+    port_change_cycle_[port & 3] = cycle;
+  }
+
   // A decision whose start word was not taken before the port went down is
   // never charged, because the scheduler drops its wait for the length.
   if (charge_[port & 3].open) uncharge(port & 3);

@@ -164,6 +164,7 @@ private:
   void    window_write(uint32_t unit, uint32_t offset, uint32_t data, uint64_t cycle);
   int     record_bytes(int proto, int length) const;
   int     beam_port(int queue) const { return (queue >> 3) >> 2; }
+  bool    admission_port_up(int port, uint64_t cycle) const;
   void    uncharge(int port);
   bool    fail(const std::string& text);
 
@@ -207,6 +208,8 @@ private:
 
   // downlink schedulers
   bool     port_up_[4];
+  bool     port_up_before_[4];      // state before the last change
+  uint64_t port_change_cycle_[4];
   int      eligible_[128];
   int      last_beam_[4];
   int      current_class_[16];

@@ -358,15 +358,29 @@ MODEL_TEST(qm_admission_and_pages)
   EXPECT(model.flush(50, queue) && model.free_pages() == PAGES - QUEUES, "flush left %u pages", model.free_pages());
   EXPECT(!model.page_free(51, 1), "flushed pages returned twice");
 
-  // port 1 down drops beams 4..7, reserve drops everything
+  // port 1 down drops beams 4..7 from two cycles after its event
+  inject(model, 60, queue, 100);
   inject(model, 60, queue, 100);
   model.port_down(61, 1);
   model.enqueue(62, queue, 0, HOST_SEQ, &expected_queue, &result);
+  EXPECT(result == ENQ_ADMIT, "admission one cycle after port down: result %d", result);
+  model.enqueue(63, queue, 0, HOST_SEQ, &expected_queue, &result);
   EXPECT(result == ENQ_DOWN, "down port result %d", result);
-  model.port_up(63, 1);
-  model.reg_write(64, address(UNIT_QM, QM_FREE_RESERVE), PAGES - QUEUES - 4);
+  EXPECT(model.flush(64, queue), "flush");
+
+  // and admits again from two cycles after it comes up
   inject(model, 65, queue, 100);
-  model.enqueue(66, queue, 0, HOST_SEQ, &expected_queue, &result);
+  inject(model, 65, queue, 100);
+  model.port_up(66, 1);
+  model.enqueue(67, queue, 0, HOST_SEQ, &expected_queue, &result);
+  EXPECT(result == ENQ_DOWN, "admission one cycle after port up: result %d", result);
+  model.enqueue(68, queue, 0, HOST_SEQ, &expected_queue, &result);
+  EXPECT(result == ENQ_ADMIT, "up port result %d", result);
+
+  // reserve drops everything
+  model.reg_write(69, address(UNIT_QM, QM_FREE_RESERVE), PAGES - QUEUES - 4);
+  inject(model, 70, queue, 100);
+  model.enqueue(71, queue, 0, HOST_SEQ, &expected_queue, &result);
   EXPECT(result == ENQ_FREE, "reserve result %d", result);
   return true;
 }

@@ -76,13 +76,29 @@ module downlink_tx (
   logic        held_off;
   logic        far_locked, far_ready;
   logic [3:0]  credit_seen;
-  logic        status_msg, credit_msg, listening;
+  logic        status_msg, credit_msg, listening, far_listening;
   logic        return_ready;
+  logic        line_live;
 
-  assign status_msg = msg_valid && msg_type == MSG_STATUS && msg_index == 4'd0;
-  assign credit_msg = msg_valid && msg_type == MSG_CREDIT && msg_index < 4'd4;
-  assign held_off   = hold_time != 11'(HOLD_OFF);
-  assign listening  = state == RUNNING || state == UP;
+  // The message decode and the line activity are registered before the
+  // port state uses them. The receiver holds the message fields until the
+  // next message, so they are still current a clock later. The framer
+  // leaves training on a registered copy of the port state, which keeps the
+  // port state out of the framer's logic.
+  always_ff @(posedge tx_sclk or posedge tx_rst)
+    if (tx_rst) begin
+      status_msg    <= 1'b0;
+      credit_msg    <= 1'b0;
+      line_live     <= 1'b0;
+      far_listening <= 1'b0;
+    end else begin
+      status_msg    <= msg_valid && msg_type == MSG_STATUS && msg_index == 4'd0;
+      credit_msg    <= msg_valid && msg_type == MSG_CREDIT && msg_index < 4'd4;
+      line_live     <= line_active;
+      far_listening <= listening;
+    end
+
+  assign listening = state == RUNNING || state == UP;
 
   // Messages are ignored for four message times after every retrain, so a
   // STATUS or CREDIT sent before the far end saw the new training is never
@@ -100,13 +116,17 @@ module downlink_tx (
       credit_beam   <= '0;
       credit_value  <= '0;
       return_ready  <= 1'b0;
+      held_off      <= 1'b1;
     end else begin
       return_ready <= active_time == 7'(RETURN_TIME) && !core_hold && core_down_seen;
 
-      if (!line_active)                        active_time <= '0;
+      if (!line_live)                          active_time <= '0;
       else if (active_time != 7'(RETURN_TIME)) active_time <= active_time + 7'd1;
 
-      if (state == TRAINING && held_off) hold_time <= hold_time + 11'd1;
+      if (state == TRAINING && held_off) begin
+        hold_time <= hold_time + 11'd1;
+        held_off  <= hold_time != 11'(HOLD_OFF - 1);
+      end
 
       if (listening && status_msg) begin
         far_locked <= msg_value[0];
@@ -124,6 +144,7 @@ module downlink_tx (
         DOWN: begin
           tx_port_rst <= 1'b1;
           hold_time   <= '0;
+          held_off    <= 1'b1;
           far_locked  <= 1'b0;
           far_ready   <= 1'b0;
           credit_seen <= '0;
@@ -133,7 +154,7 @@ module downlink_tx (
           end
         end
         TRAINING:
-          if (!line_active) begin
+          if (!line_live) begin
             state       <= DOWN;
             tx_port_rst <= 1'b1;
           end else if (!held_off && status_msg && msg_value[1:0] == 2'b01) begin
@@ -141,7 +162,7 @@ module downlink_tx (
             far_locked <= 1'b1;
           end
         default:
-          if (!line_active || (status_msg && !msg_value[0])) begin
+          if (!line_live || (status_msg && !msg_value[0])) begin
             state       <= DOWN;
             tx_port_rst <= 1'b1;
           end else if (state == RUNNING && &credit_seen) begin
@@ -165,42 +186,62 @@ module downlink_tx (
   logic [1:0]  word_eop;
   logic [1:0]  word_count;
   logic        word_head, word_tail;
-  logic [1:0]  word_pending;
+  logic        word_read;
 
   // A record is released at its K_SOF and the frame keeps the two flags it
   // needs later, so the next record is read during the frame and can start
   // right after the K_EOF.
   assign meta_rd_en = !record_ready && !record_pending && !meta_rd_empty;
-  // a word arrives two clocks after its read, both reads in flight count
-  assign data_rd_en = 3'(word_count) + 3'(word_pending[0]) + 3'(word_pending[1]) < 3'd2 && !data_rd_empty;
+  // A word arrives two clocks after its read, and both reads in flight
+  // count. The room test is made on the next counts and registered, so the
+  // read enable is one gate behind the FIFO's empty flag.
+  logic       word_room;
+  logic [1:0] word_count_next;
+  assign data_rd_en      = word_room && !data_rd_empty;
 
-  // The packet words are cut into bytes ahead of the framer, into a
-  // four-byte queue. Taking a byte then moves a pointer, and no load enable
-  // reaches a whole word register from the symbol choice.
+  // The packet words are cut into bytes ahead of the framer, through a
+  // stage register into a four-byte queue. Taking a byte then moves a
+  // pointer, and no load enable reaches a whole word register from the
+  // symbol choice. The staged byte counts against the queue's space.
   logic [8:0] byte_queue [4];
   logic [1:0] byte_wr, byte_rd;
-  logic [2:0] byte_count;
+  logic [2:0] byte_count, byte_count_next;
   logic [2:0] byte_index;
-  logic       byte_push, byte_pop, word_end;
+  logic       unpack, byte_space, byte_push, byte_pop, word_end;
+  logic       byte_ready, record_data;
   logic [7:0] word_byte;
+  logic [8:0] byte_in, byte_stage;
 
   assign word_byte = words[word_head][63 - 8 * byte_index -: 8];
   assign word_end  = byte_index == word_last_index[word_head];
-  assign byte_push = word_count != 2'd0 && byte_count != 3'd4;
+  assign byte_in   = {word_eop[word_head] && word_end, word_byte};
+  assign unpack    = word_count != 2'd0 && byte_space;
+
+  assign word_count_next = word_count + 2'(data_rd_valid) - 2'(unpack && word_end);
+
+  // The byte queue's fill flag and the record's data flag are registered,
+  // so the start decision reads flops only.
+  assign byte_count_next = byte_count + 3'(byte_push) - 3'(byte_pop);
 
   always_ff @(posedge tx_sclk or posedge tx_port_rst)
     if (tx_port_rst) begin
       record          <= '0;
       record_ready    <= 1'b0;
       record_pending  <= 1'b0;
+      record_data     <= 1'b1;
       word_count      <= '0;
-      word_pending    <= '0;
+      word_read       <= 1'b0;
+      word_room       <= 1'b1;
       word_head       <= 1'b0;
       word_tail       <= 1'b0;
       word_eop        <= '0;
       byte_wr         <= '0;
       byte_rd         <= '0;
       byte_count      <= '0;
+      byte_ready      <= 1'b0;
+      byte_space      <= 1'b1;
+      byte_push       <= 1'b0;
+      byte_stage      <= '0;
       byte_index      <= '0;
       for (int w = 0; w < 2; w++) begin
         words[w]           <= '0;
@@ -210,12 +251,14 @@ module downlink_tx (
       record_pending <= meta_rd_en;
       if (meta_rd_valid) begin
         record       <= meta_rd_data;
+        record_data  <= !meta_rd_data[40] && !meta_rd_data[39];
         record_ready <= 1'b1;
       end else if (record_take) begin
         record_ready <= 1'b0;
       end
 
-      word_pending <= {word_pending[0], data_rd_en};
+      word_read <= data_rd_en;
+      word_room <= 3'(word_count_next) + 3'(data_rd_en) + 3'(word_read) < 3'd2;
       if (data_rd_valid) begin
         words[word_tail]           <= data_rd_data[63:0];
         word_eop[word_tail]        <= data_rd_data[67];
@@ -224,19 +267,33 @@ module downlink_tx (
         word_tail                  <= ~word_tail;
       end
 
-      if (byte_push) begin
-        byte_wr    <= byte_wr + 2'd1;
+      byte_push <= unpack;
+      if (unpack) begin
+        byte_stage <= byte_in;
         byte_index <= word_end ? 3'd0 : byte_index + 3'd1;
         if (word_end) word_head <= ~word_head;
       end
-      if (byte_pop) byte_rd <= byte_rd + 2'd1;
+      if (byte_push) byte_wr <= byte_wr + 2'd1;
+      if (byte_pop)  byte_rd <= byte_rd + 2'd1;
 
-      word_count <= word_count + 2'(data_rd_valid) - 2'(byte_push && word_end);
-      byte_count <= byte_count + 3'(byte_push) - 3'(byte_pop);
+      word_count <= word_count_next;
+      byte_count <= byte_count_next;
+      byte_ready <= byte_count_next != 3'd0;
+      byte_space <= 3'(byte_count_next) + 3'(unpack) < 3'd4;
     end
 
-  always_ff @(posedge tx_sclk)
-    if (byte_push) byte_queue[byte_wr] <= {word_eop[word_head] && word_end, word_byte};
+  // The head byte is a register of its own, loaded with the entry behind
+  // it on a pop and with the incoming byte when it arrives in an empty queue
+  // or right behind the head. The framer then never reads the queue RAM.
+  logic [8:0] byte_head, byte_behind;
+  assign byte_behind = (byte_push && byte_wr == byte_rd + 2'd1) ? byte_stage : byte_queue[byte_rd + 2'd1];
+
+  always_ff @(posedge tx_sclk) if (byte_push) byte_queue[byte_wr] <= byte_stage;
+
+  always_ff @(posedge tx_sclk or posedge tx_port_rst)
+    if (tx_port_rst)                   byte_head <= '0;
+    else if (byte_pop)                 byte_head <= byte_behind;
+    else if (!byte_ready && byte_push) byte_head <= byte_stage;
 
   // record fields
   logic        rec_abort, rec_nodata, rec_push;
@@ -291,10 +348,9 @@ module downlink_tx (
   logic       room;
   logic [3:0] level_next;
 
-  logic       byte_ready, byte_eop;
+  logic       byte_eop;
   logic [7:0] byte_next;
-  assign byte_ready          = byte_count != 3'd0;
-  assign {byte_eop, byte_next} = byte_queue[byte_rd];
+  assign {byte_eop, byte_next} = byte_head;
 
   logic [7:0]  sof_byte, crc_byte;
   logic        align_due, sync_due, frame_ready, data_frame;
@@ -303,7 +359,7 @@ module downlink_tx (
   assign crc_byte    = (part_index == 2'd0) ? ~crc[7:0] : crc_tail[7:0];
   assign align_due   = pairs_since_align >= 13'(ALIGN_PERIOD);
   assign sync_due    = frames_since_sync >= 5'(SYNC_FRAMES) || idle_since_sync >= 9'(SYNC_IDLE);
-  assign data_frame  = !rec_nodata && !rec_abort;
+  assign data_frame  = record_data;
   assign frame_data  = !frame_nodata && !frame_abort;
   assign frame_ready = far_ready && record_ready && (!data_frame || byte_ready);
 
@@ -327,52 +383,43 @@ module downlink_tx (
   // only the emit and the side effects, which keeps it off the symbol mux.
   assign crc_data = (framer == IDLE) ? sof_byte : (part == PART_LABEL) ? label_shift[31:24] : byte_next;
 
+  // Each candidate symbol has a select of its own, decoded from registers,
+  // and the gated candidates are ORed, so no byte passes a priority chain.
+  logic       idle_open, pick_train, pick_align, pick_sync, pick_sof, pick_label;
+  logic       pick_byte, pick_abort, pick_crc, pick_eof, pick_count, pick_idle;
+  logic [7:0] sync_byte;
+  assign idle_open  = framer == IDLE && !pad && !align_due;
+  assign pick_train = framer == TRAIN;
+  assign pick_align = framer == ALIGN || (framer == IDLE && !pad && align_due && !odd);
+  assign pick_sync  = idle_open && sync_due;
+  assign pick_sof   = idle_open && !sync_due && frame_ready;
+  assign pick_label = framer == FRAME && part == PART_LABEL;
+  assign pick_byte  = framer == FRAME && part == PART_DATA && byte_ready;
+  assign pick_abort = framer == FRAME && ((part == PART_DATA && !byte_ready) || (part == PART_END && !frame_data));
+  assign pick_crc   = framer == FRAME && part == PART_CRC;
+  assign pick_eof   = framer == FRAME && part == PART_END && frame_data;
+  assign pick_count = framer == SYNC;
+  assign pick_idle  = !(pick_train || pick_align || pick_sync || pick_sof || pick_label || pick_byte
+                        || pick_abort || pick_crc || pick_eof || pick_count);
+  assign sync_byte  = (part_index == 2'd1) ? sync_count[15:8] : (part_index == 2'd2) ? sync_count[7:0]
+                                                                                      : sync_crc_held;
+
   always_comb begin
     emit        = room && !(framer == FRAME && part == PART_GAP);
-    emit_sym    = K_IDLE;
-    crc_feed    = 1'b0;
-    crc_first   = 1'b0;
-    record_take = 1'b0;
-    case (framer)
-      TRAIN:
-        emit_sym = K_TRAIN;
-      ALIGN:
-        emit_sym = K_ALIGN;
-      IDLE:
-        if (pad)                        emit_sym = K_IDLE;
-        else if (align_due && !odd)     emit_sym = K_ALIGN;
-        else if (align_due)             emit_sym = K_IDLE;
-        else if (sync_due)              emit_sym = {K_SYNC[8:2], sync_beam};
-        else if (frame_ready) begin
-          emit_sym    = {1'b1, sof_byte};
-          crc_feed    = room;
-          crc_first   = room;
-          record_take = room;
-        end
-      FRAME:
-        case (part)
-          PART_LABEL: begin
-            emit_sym = {1'b0, label_shift[31:24]};
-            crc_feed = room;
-          end
-          PART_DATA:
-            if (byte_ready) begin
-              emit_sym = {1'b0, byte_next};
-              crc_feed = room;
-            end else begin
-              emit_sym = K_ABORT;
-            end
-          PART_CRC:
-            emit_sym = {1'b0, crc_byte};
-          PART_END:
-            emit_sym = frame_data ? K_EOF : K_ABORT;
-          default: ;
-        endcase
-      SYNC:
-        emit_sym = {1'b0, (part_index == 2'd1) ? sync_count[15:8]
-                        : (part_index == 2'd2) ? sync_count[7:0] : sync_crc_held};
-      default: ;
-    endcase
+    crc_feed    = room && (pick_sof || pick_label || pick_byte);
+    crc_first   = room && pick_sof;
+    record_take = room && pick_sof;
+    emit_sym    = ({9{pick_train}} & K_TRAIN)
+                | ({9{pick_align}} & K_ALIGN)
+                | ({9{pick_sync}}  & {K_SYNC[8:2], sync_beam})
+                | ({9{pick_sof}}   & {1'b1, sof_byte})
+                | ({9{pick_label}} & {1'b0, label_shift[31:24]})
+                | ({9{pick_byte}}  & {1'b0, byte_next})
+                | ({9{pick_abort}} & K_ABORT)
+                | ({9{pick_crc}}   & {1'b0, crc_byte})
+                | ({9{pick_eof}}   & K_EOF)
+                | ({9{pick_count}} & {1'b0, sync_byte})
+                | ({9{pick_idle}}  & K_IDLE);
   end
 
   always_ff @(posedge tx_sclk or posedge tx_port_rst)
@@ -431,7 +478,7 @@ module downlink_tx (
       if (emit)
         case (framer)
           TRAIN:
-            if (listening && odd) begin
+            if (far_listening && odd) begin
               framer     <= ALIGN;
               align_left <= 6'(2 * ALIGN_PAIRS - 1);
             end
@@ -560,11 +607,25 @@ module downlink_tx (
   logic       frame_open, frame_open_next;
   logic [9:0] queued [2];
 
+  // A reset of the transmit side can move the bit phase of the lanes, and a
+  // modulator still locked to the old phase may read training as data. Every
+  // bit phase of 0x1FF is a code error, so 32 pairs of it come first and make
+  // the modulator drop back to training.
+  localparam logic [8:0] K_BREAK = 9'h1FF;
+  logic [5:0] break_left;
+
+  always_ff @(posedge tx_sclk or posedge tx_rst)
+    if (tx_rst)                            break_left <= 6'd32;
+    else if (pair_take && break_left != 0) break_left <= break_left - 6'd1;
+
   always_comb begin
     pair_take = fill < 4'd4;
     queued[0] = queue[queue_rd];
     queued[1] = queue[queue_rd + 3'd1];
-    if (queue_count >= 4'd2) begin
+    if (break_left != '0) begin
+      pair[0] = K_BREAK;
+      pair[1] = K_BREAK;
+    end else if (queue_count >= 4'd2) begin
       pair[0] = queued[0][8:0];
       pair[1] = queued[1][8:0];
     end else if (frame_open) begin
@@ -617,6 +678,6 @@ module downlink_tx (
   // registered, because it crosses into core_clk
   always_ff @(posedge tx_sclk or posedge tx_rst)
     if (tx_rst) status <= '0;
-    else        status <= {framer == TRAIN, &credit_seen, far_locked, line_active, state == UP};
+    else        status <= {framer == TRAIN, &credit_seen, far_locked, line_live, state == UP};
 
 endmodule

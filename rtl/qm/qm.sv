@@ -646,6 +646,8 @@ module qm #(
   logic [6:0]  rd_flush_queue [4];
   logic        desc_corr, desc_uncorr;
 
+  logic [3:0] port_flushing;
+
   qm_engine #(.VARIANT(VARIANT)) u_engine (
     .clk           (core_clk),
     .rst           (rst),
@@ -661,6 +663,7 @@ module qm #(
     .dq_meta       (dq_meta),
     .blocked_valid (blocked_valid),
     .blocked_queue (blocked_queue),
+    .port_hold     (port_flushing),
     .holding       (rd_holding),
     .holding_queue (rd_holding_queue),
     .head_req      (head_req[0]),
@@ -810,7 +813,6 @@ module qm #(
   assign blocked_queue = flush_q;
 
   // ports whose down flushes have not all run
-  logic [3:0] port_flushing;
   logic [3:0] port_pending;
   always_comb
     for (int p = 0; p < 4; p++)

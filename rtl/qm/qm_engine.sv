@@ -21,6 +21,7 @@ module qm_engine #(
 
   input  logic        blocked_valid,
   input  logic [6:0]  blocked_queue,
+  input  logic [3:0]  port_hold,
   output logic [3:0]  holding,
   output logic [6:0]  holding_queue [4],
 
@@ -519,7 +520,7 @@ module qm_engine #(
   assign act = e3_valid && !reset_port[p3];
 
   assign queue_blocked   = blocked_valid && blocked_queue == queue[p3];
-  assign request_blocked = blocked_valid && blocked_queue == deq_queue[p3];
+  assign request_blocked = (blocked_valid && blocked_queue == deq_queue[p3]) || port_hold[p3];
   assign resume_ok       = tail_loaded[p3] && !last_local[p3] && !stale_request[p3]
                         && deq_queue[p3] == queue[p3] && !queue_blocked && tail_free;
 
@@ -781,7 +782,7 @@ module qm_engine #(
         end
 
         default:
-          if (!queue_blocked) n_phase = P_MARK;
+          if (!queue_blocked && !port_hold[p3]) n_phase = P_MARK;
       endcase
 
       if (chain) begin

@@ -9,6 +9,7 @@ module router_core #(
   input  logic        core_clk,
   input  logic        core_rst,
   input  logic        sram_clk,
+  input  logic        sram_pin_clk,
   input  logic        sram_rst,
   input  logic [1:0]  sram_pad_rst,
   input  logic [3:0]  tx_eclk,
@@ -185,7 +186,8 @@ module router_core #(
   // --------------------------------------------------------------------------
   // Uplinks to ingress
   // --------------------------------------------------------------------------
-  logic [3:0]           frm_avail;
+  logic [3:0]           frm_shown;
+  logic [3:0]           frm_next;
   logic [3:0]           frm_valid;
   logic [3:0]           frm_ready;
   rx_word_t             frm_word [4];
@@ -198,7 +200,8 @@ module router_core #(
     .pad_data0  (up_data0),
     .pad_data1  (up_data1),
     .pad_credit (up_credit),
-    .frm_avail  (frm_avail),
+    .frm_shown  (frm_shown),
+    .frm_next   (frm_next),
     .frm_valid  (frm_valid),
     .frm_ready  (frm_ready),
     .frm_word   (frm_word),
@@ -242,7 +245,8 @@ module router_core #(
     .core_clk      (core_clk),
     .core_rst      (core_rst),
     .core_time     (core_time),
-    .frm_avail     (frm_avail),
+    .frm_shown     (frm_shown),
+    .frm_next      (frm_next),
     .frm_valid     (frm_valid),
     .frm_ready     (frm_ready),
     .frm_word      (frm_word),
@@ -391,6 +395,7 @@ module router_core #(
     .core_clk          (core_clk),
     .core_rst          (core_rst),
     .sram_clk          (sram_clk),
+    .sram_pin_clk      (sram_pin_clk),
     .sram_rst          (sram_rst),
     .sram_pad_rst      (sram_pad_rst),
     .sram_cmd_valid    (sram_cmd_valid),

@@ -45,8 +45,12 @@ module router_top #(
   // --------------------------------------------------------------------------
   // Core PLL (UR): 25 MHz, VCO 800 MHz, 100 and 133.33 MHz
   // --------------------------------------------------------------------------
+  // sram_pin_clk drives only the SRAM clock pins. It leads the falling edge
+  // of sram_clk by three fine steps (2.625 VCO cycles after its rising
+  // edge), which clears the bus turn of a read followed by a write.
   logic core_clk;
   logic sram_clk;
+  logic sram_pin_clk;
   logic core_locked;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -62,7 +66,11 @@ module router_top #(
     .CLKOS_ENABLE  ("ENABLED"),
     .CLKOS_DIV     (6),
     .CLKOS_CPHASE  (5),
-    .CLKOS_FPHASE  (0)
+    .CLKOS_FPHASE  (0),
+    .CLKOS2_ENABLE ("ENABLED"),
+    .CLKOS2_DIV    (6),
+    .CLKOS2_CPHASE (7),
+    .CLKOS2_FPHASE (5)
   ) u_pll_core (
     .CLKI         (refclk_core),
     .CLKFB        (1'b0),
@@ -81,7 +89,7 @@ module router_top #(
     .CLKOP        (core_clk),
     .CLKOS        (sram_clk),
     .LOCK         (core_locked),
-    .CLKOS2       (),
+    .CLKOS2       (sram_pin_clk),
     .CLKOS3       (),
     .INTLOCK      (),
     .REFCLK       (),
@@ -234,9 +242,17 @@ module router_top #(
     );
   end
 
+  // The transmit synchronizer sits by its ports, so it takes its request
+  // from a register of its own that the placer can keep beside it.
+  logic tx_request;
+
+  always_ff @(posedge core_clk or posedge clear)
+    if (clear) tx_request <= 1'b1;
+    else       tx_request <= domain_reset_busy[2];
+
   sync_reset u_tx_rst (
     .clk     (tx_sclk),
-    .rst_in  (clear || domain_reset_busy[2] || !tx_pll_locked),
+    .rst_in  (tx_request || !tx_pll_locked),
     .rst_out (tx_rst)
   );
 
@@ -257,6 +273,7 @@ module router_top #(
     .core_clk           (core_clk),
     .core_rst           (core_rst),
     .sram_clk           (sram_clk),
+    .sram_pin_clk       (sram_pin_clk),
     .sram_rst           (sram_rst),
     .sram_pad_rst       (sram_pad_rst),
     .tx_eclk            ({tx_eclk_bank6, tx_eclk_bank6, tx_eclk_bank6, tx_eclk_bank7}),

@@ -8,14 +8,18 @@ module sram_clkout (
   output logic q
 );
 
+  // The reset comes from sram_clk, so it is released on this clock first.
+  logic pin_rst;
+
+  sync_reset u_rst (.clk (clk), .rst_in (rst), .rst_out (pin_rst));
+
 `ifdef SYNTHESIS
-  // low in the first half, high in the second: the SRAM sees its rising
-  // edge in the middle of the address and data eye
-  ODDRX1F u_oddr (.D0(1'b0), .D1(1'b1), .SCLK(clk), .RST(rst), .Q(q));
+  // high in the first half, so the SRAM edge follows this clock's edge
+  ODDRX1F u_oddr (.D0(1'b1), .D1(1'b0), .SCLK(clk), .RST(pin_rst), .Q(q));
 `else
   logic unused;
-  assign unused = rst;
-  assign q = ~clk;
+  assign unused = pin_rst;
+  assign q = clk;
 `endif
 
 endmodule

@@ -10,6 +10,7 @@ module sram_ctrl #(
   input  logic        core_clk,
   input  logic        core_rst,
   input  logic        sram_clk,
+  input  logic        sram_pin_clk,
   input  logic        sram_rst,
   input  logic [1:0]  sram_pad_rst,
 
@@ -133,6 +134,7 @@ module sram_ctrl #(
 
   sram_pad_slice #(.STAGES(STAGES), .CONTROL(1'b1), .DQ_WIDTH(6)) u_slice_a_left (
     .clk           (sram_clk),
+    .pin_clk       (sram_pin_clk),
     .reset_pins    (pad_reset),
     .addr          (pad_addr),
     .control_n     (pad_control_n),
@@ -147,6 +149,7 @@ module sram_ctrl #(
 
   sram_pad_slice #(.STAGES(STAGES), .CONTROL(1'b0), .DQ_WIDTH(30)) u_slice_a_right (
     .clk           (sram_clk),
+    .pin_clk       (1'b0),
     .reset_pins    (pad_reset),
     .addr          ('0),
     .control_n     ('1),
@@ -161,6 +164,7 @@ module sram_ctrl #(
 
   sram_pad_slice #(.STAGES(STAGES), .CONTROL(1'b1), .DQ_WIDTH(36)) u_slice_b (
     .clk           (sram_clk),
+    .pin_clk       (sram_pin_clk),
     .reset_pins    (pad_reset),
     .addr          (pad_addr),
     .control_n     (pad_control_n),

@@ -8,6 +8,7 @@ module sram_pad_slice #(
   parameter int DQ_WIDTH = 36
 ) (
   input  logic                clk,
+  input  logic                pin_clk,
   input  logic                reset_pins,
 
   input  logic [19:0]         addr,
@@ -104,14 +105,14 @@ module sram_pad_slice #(
       .clk (clk), .rst (rst), .d (control_chain[STAGES]), .q (pad_control_n)
     );
 
-    sram_clkout u_clk (.clk (clk), .rst (rst), .q (pad_clk));
+    sram_clkout u_clk (.clk (pin_clk), .rst (rst), .q (pad_clk));
   end else begin : g_data_only
     assign pad_addr      = '0;
     assign pad_control_n = '1;
     assign pad_clk       = 1'b0;
 
     logic unused;
-    assign unused = ^{addr_chain[STAGES], control_chain[STAGES]};
+    assign unused = ^{addr_chain[STAGES], control_chain[STAGES], pin_clk};
   end
 
 endmodule

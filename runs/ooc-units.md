@@ -21,28 +21,29 @@ I/O cells are timed only in the full-chip runs.
 
 The latest figure of each unit is given below, post-route, in MHz, seed 1 /
 seed 2 (three seeds for the ingress). A unit passes when one seed meets
-every clock. The lookup and policer rows come from commit aeb39b8 with the
-lookup rework of section 6. The SRAM controller rows come from aeb39b8 with
+every clock. The lookup and policer rows come from commit aad0c54 with the
+lookup rework of section 9. The SRAM controller rows come from aeb39b8 with
 the controller split into its core part and pad slices (commit 3b104a0).
-The queue manager rows come from aeb39b8 with the dequeue engine (commit
-be7a7a0). The uplink and downlink rows come from aeb39b8 with the port
-rework of section 5. The commands are those of section 1 of this record
+The queue manager rows come from commit aad0c54; the four-stage engine of
+section 10 was placed but not committed. The downlink rows come from aad0c54 with the downlink rework of
+section 8, and the uplink rows from aad0c54 with the uplink rework of
+section 7. The commands are those of section 1 of this record
 (`make ooc-qm`, `make sram-ooc`).
 
 | Unit | Variant | Clock | Target | Fmax | Result |
 |---|---|---|---:|---|---|
-| uplink (4 ports) | both | core_clk | 133.3 | 139.1 / 141.2 | pass |
-| uplink (4 ports) | both | rx_sclk, worst port | 186.7 | 159.3 / 146.3 | fail |
-| downlink (4 ports) | access | core_clk | 133.3 | 130.6 / 120.6 | fail |
-| downlink (4 ports) | access | tx_sclk | 186.7 | 151.3 / 157.0 | fail |
-| downlink (4 ports) | transit | core_clk | 133.3 | 128.7 / 121.8 | fail |
-| downlink (4 ports) | transit | tx_sclk | 186.7 | 129.3 / 145.1 | fail |
-| ingress | access | core_clk | 133.3 | 135.3 / 130.8 / 134.4 | pass |
-| ingress | transit | core_clk | 133.3 | 132.5 / 135.2 / 137.8 | pass |
-| lookup | access | core_clk | 133.3 | 117.8 / 117.3 | fail |
-| lookup | transit | core_clk | 133.3 | 149.9 / 148.9 | pass |
-| policer | access | core_clk | 133.3 | 141.8 / 141.6 | pass |
-| policer | transit | core_clk | 133.3 | 149.3 / 144.3 | pass |
+| uplink (4 ports) | both | core_clk | 133.3 | 152.0 / 150.9 | pass |
+| uplink (4 ports) | both | rx_sclk, worst port | 186.7 | 184.0 / 187.1 | pass |
+| downlink (4 ports) | access | core_clk | 133.3 | 130.6 / 142.9 | pass on seed 2 |
+| downlink (4 ports) | access | tx_sclk | 186.7 | 156.1 / 146.9 | fail |
+| downlink (4 ports) | transit | core_clk | 133.3 | 133.4 / 138.1 | pass |
+| downlink (4 ports) | transit | tx_sclk | 186.7 | 153.5 / 157.4 | fail |
+| ingress | access | core_clk | 133.3 | 123.2 (seed 1; 127.7 at aad0c54) | fail |
+| ingress | transit | core_clk | 133.3 | 131.4 (seed 2; 124.9 at aad0c54) | fail |
+| lookup | access | core_clk | 133.3 | 133.8 / 121.5 | pass |
+| lookup | transit | core_clk | 133.3 | 150.5 / 153.0 | pass |
+| policer | access | core_clk | 133.3 | 137.2 / 137.1 | pass |
+| policer | transit | core_clk | 133.3 | 136.2 / 147.8 | pass |
 | qm | access | core_clk | 133.3 | 58.3 / 62.5 | fail |
 | qm | transit | core_clk | 133.3 | 63.5 / 62.9 | fail |
 | sram_ctrl | both | sram_clk | 177.8 | 199.7 / 190.7 | pass |
@@ -53,14 +54,14 @@ The resources of the same netlists (`synth_ecp5 -nowidelut`) are given below.
 
 | Unit | Variant | LUT4 | FF | EBR | MULT18 | Estimate (LUT4) |
 |---|---|---:|---:|---:|---:|---:|
-| uplink (4 ports) | both | 5,295 | 5,878 | 8 | 0 | 6,000 |
-| downlink (4 ports) | access | 9,585 | 7,368 | 8 | 0 | 10,000 |
-| downlink (4 ports) | transit | 11,430 | 7,587 | 8 | 0 | 12,000 |
+| uplink (4 ports) | both | 5,051 | 5,962 | 8 | 0 | 6,000 |
+| downlink (4 ports) | access | 9,446 | 7,562 | 8 | 0 | 10,000 |
+| downlink (4 ports) | transit | 11,018 | 7,776 | 8 | 0 | 12,000 |
 | ingress | access | 3,178 | 4,589 | 5 | 0 | 5,000 |
-| lookup | access | 10,996 | 11,382 | 110 | 0 | 12,000 |
-| lookup | transit | 1,369 | 1,585 | 80 | 0 | 8,000 |
-| policer | access | 2,373 | 2,664 | 20 | 2 | 3,500 |
-| policer | transit | 2,202 | 2,646 | 11 | 2 | 2,500 |
+| lookup | access | 11,263 | 11,609 | 110 | 0 | 12,000 |
+| lookup | transit | 1,372 | 1,586 | 80 | 0 | 8,000 |
+| policer | access | 2,280 | 2,663 | 20 | 2 | 3,500 |
+| policer | transit | 2,126 | 2,645 | 11 | 2 | 2,500 |
 | qm | access | 14,342 | 10,335 | 35 | 2 | 7,000 |
 | qm | transit | 14,499 | 10,234 | 35 | 2 | 9,000 |
 | sram_ctrl | both | 901 | 1,235 | 4 | 0 | 2,500 (before the split, not measured since) |
@@ -74,13 +75,13 @@ the change removed.
 
 | Unit | First | Latest | Cause removed |
 |---|---:|---:|---|
-| lookup access | did not route | 117.8 | one SECDED decoder over a whole 1,140-bit leaf word; 45-stage key register chain; leaf words read as two rows; IPv4 top syndrome registered; leaf route select split; TBL_DATA streamed to the leaves and window controls registered at each store; node and LUT RAM levels decoded in one cycle (section 6) |
-| lookup transit | 96.0 | 149.9 | bank select after unregistered block outputs |
-| policer access | 89.0 | 136.3 | state decode and forward choice in one cycle |
+| lookup access | did not route | 133.8 | one SECDED decoder over a whole 1,140-bit leaf word; 45-stage key register chain; leaf words read as two rows; IPv4 top syndrome registered; leaf route select split; TBL_DATA streamed to the leaves and window controls registered at each store; node and LUT RAM levels decoded in one cycle (section 6); IPv4 top levels behind an unregistered LUT RAM read; range table of the correction cell pulled in front of the syndrome register; shared and chained parity trees; 128-bit carry chains (section 9) |
+| lookup transit | 96.0 | 150.5 | bank select after unregistered block outputs |
+| policer access | 89.0 | 137.2 | state decode and forward choice in one cycle |
 | qm access | 33.3 | 62.3 | byte rings per reader; six-cycle same-queue interlock; fetch plan in two register stages; state and link RAM outputs registered before their decoders; S2 split |
-| uplink | 118.6 | 141.2 | frame start/discard decode; space test into the pointers |
+| uplink | 118.6 | 152.0 | frame start/discard decode; space test into the pointers |
 | sram_ctrl sram_clk | 145.4 | 183.5 | command issue decided a cycle ahead; write data out of block RAM in sram_clk |
-| downlink access | 90.5 | 130.6 | eligible-count and deficit update in one cycle; scheduler events decoded per port a cycle ahead; count and deficit bypass after the read register; packet FIFO level and writes registered |
+| downlink access | 90.5 | 130.6 | eligible-count and deficit update in one cycle; scheduler events decoded per port a cycle ahead; count and deficit bypass after the read register; packet FIFO level and writes registered; rewrite take, register read and decided queue's flushed flag (section 8, 142.9 on seed 2) |
 
 ## 3 Reruns at 60495d7
 
@@ -168,11 +169,11 @@ and builds.
 
 The limiting paths still open are the queue manager's counter RAM output
 through its SECDED decoder (7.5 to 7.75 ns of logic) and its control paths
-into the RAM arbiters, the access lookup's IPv4 top store syndrome behind
-its unregistered LUT RAM read on both seeds (section 6), the
-downlink's count-RAM read index through the flushed flags, its port state
-into ``tx_port_rst`` and its FIFO read state into the framer's read enable,
-and the uplink frame writer's next pointer and full flag. Hold was not
+into the RAM arbiters, the access lookup's table window from the
+decoded target into the TBL_DATA select on seed 2 (section 9), the
+packet FIFO's read pointer into its registered empty compare on the
+downlink's ``tx_sclk`` (section 8),
+and the uplink's lane search and credit count (section 7). Hold was not
 analysed out of context. The
 units' own datasheets give the commands and every seed.
 
@@ -301,3 +302,303 @@ ERROR: Max frequency for clock 'core_clk': 117.34 MHz (FAIL at 133.33 MHz)
 Intermediate versions reached between 104.1 and 128.5 MHz, and the Lookup
 unit document lists each with its limiting path. Hold was not analysed, and
 the access image was not placed with the reworked lookup.
+
+## 7 Uplink rx_sclk rework at aad0c54
+
+The uplink was placed again with the `make ports-ooc` rules, the netlist
+first and seeds 1 and 2 side by side:
+
+```
+make BUILD=build/uplink3 build/uplink3/ports/uplink_ooc.json
+make BUILD=build/uplink3 build/uplink3/ports/uplink_ooc_s1.log SEED=1 &
+make BUILD=build/uplink3 build/uplink3/ports/uplink_ooc_s2.log SEED=2
+```
+
+The intermediate steps ran the same Yosys and nextpnr commands on copies of
+the changed files. At aad0c54 itself the unit reached 162.1 / 158.5 MHz on
+`rx_sclk` and 151.3 / 152.8 MHz on `core_clk`, above the 159.3 / 146.3 MHz of
+section 5, because the clear and hold copies of 3e7745d changed the netlist
+since. Every worst `rx_sclk` path of both seeds ran through seven or eight
+LUT levels inside the frame writer's pointer block, from a fill-test input to
+the full flag or the write pointer, for example on seed 1:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_port[1].u_port.u_rx.sync_crc_LUT4_Z_D_..._TRELLIS_FF_Q.Q
+Info: 1.92 ns logic, 4.26 ns routing
+ERROR: Max frequency for clock 'pad_clk[1]': 162.05 MHz (FAIL at 186.71 MHz)
+```
+
+The fill tests were equality compares against the reader position. They are
+now subtractions on the carry chain, whose bit 9 gives the fill because the
+fill never exceeds 512 words. The writer keeps its word-store and last-word
+conditions in registers of their own (`store_ready`, `end_ready`), and the
+Gray decode of the reader position takes two registers. That alone gave
+166.1 / 153.4 MHz, still with seven LUT levels, because synthesis folded the
+operation decode into the pointer multiplexer behind the late carry
+outputs. Keeping the step decisions and the two stepped pointers as nets of
+their own (`keep`) brought the pointer paths to four or five levels. The
+lanes' code check and the pairing decision then limited. The code check is
+now registered and counted a clock after the symbol, and the pairing takes
+the lanes' lock from a register of its own. The steps are listed below (MHz,
+seed 1 / seed 2, worst port).
+
+| Step | rx_sclk | core_clk | Kept |
+|---|---|---|---|
+| aad0c54 | 162.1 / 158.5 | 151.3 / 152.8 | |
+| carry-chain fill tests, store and end flags, split Gray decode | 166.1 / 153.4 | 153.5 / 144.8 | yes |
+| frame interface with `frm_shown` and `frm_next` (below), fill flags registered and picked a clock later | 148.7 / 141.9 | 133.3 / 140.7 | no |
+| full flag from the current pointers, pointer stepped by an adder | 124.9 / 126.5 | 143.1 / 141.3 | no |
+| frame interface, step decisions kept | 153.8 / 156.3 | 140.2 / 141.0 | yes |
+| stepped pointers kept | 176.7 / 167.1 | 148.9 / 151.3 | yes |
+| lane code check a clock later, pairing terms kept | 174.6 / 183.0 | 145.9 / 143.9 | yes |
+| pairing takes the lock from a register | 170.4 / 187.4 | 142.9 / 148.2 | yes |
+| reader Gray decode written with the shared function | 184.0 / 187.1 | 152.0 / 150.9 | yes |
+
+The last step changed no logic function. It replaced two Gray decode functions by
+the existing one on part of the word, and the placement moved with the
+netlist, which shows how far these figures scatter. Seed 2 of the final
+netlist meets every clock. Seed 1 misses by 0.08 ns on port 0, in the lane
+search from the registered trial symbol into the clock enable of a lane
+counter, where routing takes three quarters of the path. The worst port of
+seed 2 is limited by the credit count `freed`:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_port[0].u_port.u_rx.g_lane[1].u_lane.hit_sym_TRELLIS_FF_Q_3.Q
+Info: 1.50 ns logic, 3.93 ns routing
+ERROR: Max frequency for clock 'pad_clk[0]': 183.99 MHz (FAIL at 186.71 MHz)
+Info:   clk-to-q  0.46  0.46 Source g_port[1].u_port.u_rx.freed_step_CCU2C_S1_B1_..._TRELLIS_FF_Q.Q
+Info: 1.50 ns logic, 3.85 ns routing
+Info: Max frequency for clock 'pad_clk[1]': 187.09 MHz (PASS at 186.71 MHz)
+```
+
+The netlist has 5,051 LUT4 and 5,962 FF (`make ports-synth`), against 5,326
+and 5,898 at aad0c54. The counter snapshots and the credit count still run
+in `rx_sclk`. Hold was not
+analysed, the I/O cells were replaced by their stand-ins as before, and the
+full chip has not been placed with this netlist.
+
+The frame interface toward the ingress merge changed in the same work. The
+uplink sends a `frm_shown` pulse per frame shown, the merge counts them and
+answers each grant with a `frm_next` pulse, and the port then offers the
+words of that one frame, every one of which the merge takes. The top-level
+testbench set passed with the new interface (69 passed, 0 failed, run on
+aad0c54 with only the uplink, ingress and core connection files changed).
+No register stage was inserted in a simulated build.
+
+## 8 Downlink rework at aad0c54
+
+The downlink was placed again with the `make ports-ooc` rules, each step's
+netlist first and then seeds 1 and 2 of both variants, two processes at a
+time:
+
+```
+make -j2 BUILD=build/downlink3/<step> build/downlink3/<step>/ports/downlink_{access,transit}_ooc.json
+make BUILD=build/downlink3/<step> build/downlink3/<step>/ports/downlink_<variant>_ooc_s<seed>.log SEED=<seed>
+```
+
+At aad0c54 itself the unit reached the figures of the first row below, not
+those of section 5, because the clear and reset copies of 3e7745d changed
+the netlist since. The worst paths ran through five to seven LUT levels
+with 5 to 7.6 ns of routing: in access `tx_sclk` from the framer's state
+into the byte queue's read pointer over one hop of 4.3 ns, in transit
+`tx_sclk` from the credit line's activity through the port state into
+`tx_port_rst`, in access `core_clk` through the quantum RAMs into the
+register read data, and in transit `core_clk` from the record FIFO's room
+flag through the rewrite's take into the drop flag:
+
+```
+Info: 1.29 ns logic, 6.09 ns routing
+ERROR: Max frequency for clock  'tx_sclk': 135.52 MHz (FAIL at 186.71 MHz)
+Info: 1.71 ns logic, 7.57 ns routing
+ERROR: Max frequency for clock 'core_clk': 107.79 MHz (FAIL at 133.32 MHz)
+```
+
+Each step below moved a decision ahead of its use or cut a wide choice
+into registered parts, with no change of rate, queue count or frame on the
+wire. The figures are MHz, seed 1 / seed 2, and every step is kept.
+
+| Step | Access tx_sclk | Access core_clk | Transit tx_sclk | Transit core_clk |
+|---|---|---|---|---|
+| aad0c54 | 135.5 / 155.6 | 132.8 / 119.2 | 154.0 / 147.9 | 107.8 / 112.6 |
+| message decode and line activity registered before the port state; prefetch read enable from a registered room test; one room and one far-side register for the rewrite; flushed marks cleared by eligibility events only; register read as an AND-OR of gated sources | 151.5 / 151.7 | 130.5 / 130.7 | 147.2 / 146.9 | 128.0 / 109.5 |
+| byte fill and record data flags registered; symbol choice as an AND-OR of gated candidates; header sum a clock behind the take; decided queue's flushed flag from the decision clock's flush alone | 136.9 / 149.3 | 135.3 / 131.0 | 142.4 / 145.8 | 130.4 / 125.8 |
+| byte queue head as a register; register read over two clocks | 146.6 / 149.0 | 140.4 / 136.9 | 149.2 / 155.9 | 116.7 / 127.1 |
+| byte stage between the word ring and the byte queue; next weighted class without a rotation by `cur` | 142.3 / 145.7 | 130.9 / 121.8 | 148.7 / 142.2 | 123.1 / 127.3 |
+| room flags one per FIFO again | 152.6 / 126.4 | 141.5 / 136.1 | 143.0 / 146.5 | 137.0 / 134.2 |
+| framer leaves training on a registered copy of the port state | 156.1 / 146.9 | 130.6 / 142.9 | 153.5 / 157.4 | 133.4 / 138.1 |
+
+With the last netlist `core_clk` meets its target on seed 2 of access and on
+both seeds of transit. No seed meets `tx_sclk`. The room flags were merged
+in the first step and split again in the fifth, because the merged flag put
+an AND behind both level compares on a path that already runs through the
+FIFO's far-side test. The rewrite's take had been the worst transit
+`core_clk` path, and it did not return once the header sum ran a clock
+behind it.
+
+Three of the four `tx_sclk` paths of the last netlist end inside the packet
+FIFO's read side, from the read pointer through its increment, the Gray
+code and the registered empty compare, and the fourth ends in the symbol
+choice, from a register of the port state over a hop of 2.4 ns (transit
+seed 1). Access seed 1 ends in the FIFO:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_port[1].u_data_fifo.rd_bin_TRELLIS_FF_Q.Q
+Info: 2.44 ns logic, 3.97 ns routing
+ERROR: Max frequency for clock  'tx_sclk': 156.13 MHz (FAIL at 186.71 MHz)
+```
+
+In earlier steps the credit receiver's message match limited `tx_sclk`
+(transit seed 2 of the fourth step), and the FIFOs' write side limited
+`core_clk`, from the far-side settle test through the write level into the
+room flags and through the write pointer's increment and Gray code. These
+paths lie in `async_fifo.sv` and `link_manchester_rx.sv`, which the downlink
+shares with the uplink and the SRAM controller and which were left
+unchanged. A trial on copies of both files, with the next Gray pointers of both sides held in
+registers, the far side's settle test registered and the receiver's CRC and
+sync compares registered a clock ahead of the match, gave 145.4 / 141.1 and
+150.3 / 144.6 MHz on `tx_sclk` (access, transit) with the netlist of the
+fifth step. Its worst paths then ran from the read enable through the FIFO's
+next-pointer choice, so those two changes alone do not close `tx_sclk`. The
+trial is not part of the source.
+
+The worst `core_clk` paths of the last netlist run from the count update's
+write stage (`written`) through the E = 1 test into the waiting flags, and
+through the quantum RAMs into the register read data, with 5 to 5.7 ns of
+routing. The netlist has 9,446 LUT4 and 7,562 FF in access and 11,018 LUT4
+and 7,776 FF in transit (`make ports-synth`), against 9,585 and 7,368 and
+11,430 and 7,587 in section 5.
+
+On the last netlist's source `make lint`, `make unit-test` (5 passed) and
+`make model-test` (30 passed) pass, and `make test` gave 69 passed and 8
+failed with 2 known misses. All 8 failures and both misses are cases
+that the case list of the work tree names but the testbench does not have
+yet ("no case named"), and every case of the committed list passed. An
+earlier run of the set, with other units' work in progress, failed
+`transit/engine_port_down_mid_record` once on seed 1 (queue 95 not flushed
+after the port went down). With the same downlink source it passed on seeds
+2 to 6, and on seed 1 once the other units' files had moved on, as it does
+in the final run, so the cause was not found. `make tb-fourstate` passes
+on both variants (1,200 samples of 80 control outputs, none unknown), run on
+the committed sources of aad0c54 with the downlink files of this work,
+because an unfinished lookup file in the work tree stopped it there. The two
+scheduler checks of the Link Ports unit document, section 4.1, fired 989 and
+11 times in `access/ipv4_mix` on a copy of the scheduler whose eligibility
+events leave the flushed mark set, run with Verilator's error limit raised.
+Hold was not analysed, the I/O cells were replaced by their stand-ins as
+before, and the full chip has not been placed with this netlist.
+
+## 9 Lookup rework at aad0c54
+
+The lookup and policer rows of section 1 come from commit aad0c54 with the
+lookup rework described in the Lookup unit document, section 10. The IPv4
+walk compares its key with register copies of nodes 1 to 3, which port A of
+the top store reloads every frame, and levels 2 and 3 read through a
+registered LUT RAM output in three cycles each, so the unregistered read
+and its syndrome trees are gone from the walk. The syndrome trees of the
+IPv6 separator stores and the window's host-write encoders are built of
+LUT cells, the decoder's flag range check is a compare behind a syndrome
+register, the IPv6 leaf registers its compare halves and its route joins
+the track line in cycle 49, the scrub counts are taken a cycle after their
+capture, the stream takes the far-word flags from a rotating copy, and the
+128-bit compares of the IPv6 walk are split at bit 64. LK_LATENCY stays 57.
+The netlists were made and placed with the targets that `make ooc-lookup`
+runs, one netlist at a time and two seeds side by side, the access unit in
+a build folder of its own for each step:
+
+```
+make BUILD=<dir> <dir>/lookup/lookup_v0.ebr
+make -j2 BUILD=<dir> <dir>/lookup/ooc/lookup_v0_s1.fmax <dir>/lookup/ooc/lookup_v0_s2.fmax
+make BUILD=<dir> <dir>/lookup/{lookup_v1,policer_v0,policer_v1}.ebr
+make -j2 -k BUILD=<dir> <dir>/lookup/ooc/{lookup_v1,policer_v0,policer_v1}_s{1,2}.fmax
+```
+
+| Unit | Clock | Target | aad0c54 | Rework | Result |
+|---|---|---:|---|---|---|
+| lookup access | core_clk | 133.3 | 117.8 / 117.3 | 133.8 / 121.5 | pass |
+| lookup transit | core_clk | 133.3 | 149.9 / 148.9 | 150.5 / 153.0 | pass |
+| policer access | core_clk | 133.3 | 141.8 / 141.6 | 137.2 / 137.1 | pass |
+| policer transit | core_clk | 133.3 | 149.3 / 144.3 | 136.2 / 147.8 | pass |
+
+Commit aad0c54 was placed again first and gave its recorded figures to the
+digit, both seeds limited by the top store's syndrome trees (8.49 and
+8.52 ns). The steps between, with their limiting paths, are listed in the
+unit document. Seed 1 of the last
+netlist meets the target with no endpoint below zero slack, limited by the
+split IPv6 level-2 compare into the middle store's early address. Seed 2 is
+limited by the table window, from the decoded target through the command
+into the TBL_DATA[1] select, with 6.73 ns of its 8.23 ns in routing:
+
+```
+Info: 3.36 ns logic, 4.11 ns routing
+Info: Max frequency for clock 'core_clk': 133.78 MHz (PASS at 133.33 MHz)
+Info: 1.50 ns logic, 6.73 ns routing
+ERROR: Max frequency for clock 'core_clk': 121.52 MHz (FAIL at 133.33 MHz)
+```
+
+The netlist before the last step, whose parity trees differed only in the
+cell that selects their members, met the target on seed 2 instead
+(134.16 MHz) and gave 126.33 MHz on seed 1. The margin is therefore small,
+and which seed passes changes between netlists of the same logic.
+
+The transit lookup and the policers changed only through the shared cells
+(the decoder's range compare, the registered scrub counts), and still meet
+their target. The transit lookup is limited by a LABEL_B block's
+clock-to-out into its bank register on seed 1 (6.65 ns, 5.05 ns of it the
+block) and by the bank select on seed 2. The access policer is limited by
+its state RAM output on seed 1 (7.29 ns) and a bucket time difference on
+seed 2, the transit policer by a room compare (seed 1) and the
+configuration word (seed 2). Hold was not analysed, and neither image was
+placed with this lookup.
+
+## 10 Four-stage dequeue engine at aad0c54, not committed
+
+The queue manager was placed with `make ooc-qm` in its own build folder,
+seeds 1 and 2 of both variants, two processes at a time, the SRAM
+controller left out:
+
+```
+make -j2 BUILD=build/engine3 build/engine3/qm/qm_v0_s1.log build/engine3/qm/qm_v1_s1.log
+make -j2 BUILD=build/engine3 build/engine3/qm/qm_v0_s2.log build/engine3/qm/qm_v1_s2.log
+```
+
+The same four runs on aad0c54 itself reproduced 58.32 / 62.52 MHz (access)
+and 63.47 / 62.88 MHz (transit) to the digit. The engine then received a
+fourth stage, so its step is decided from registers, the unpackers a take
+register, and the fetch plan, the descriptor check and the head entry
+further registers (Queue Manager chapter, sections 8 and 12.2). The figures
+are compared below (MHz, seed 1 / seed 2).
+
+| Step | Access | Transit |
+|---|---|---|
+| aad0c54 | 58.32 / 62.52 | 63.47 / 62.88 |
+| Four-stage engine, decision from registers | 62.78 / not run | 61.27 / not run |
+| Take register in each unpacker | 66.19 / not run | 71.55 / not run |
+| Plan stages rebalanced, D2 and head registers | 69.70 / 69.21 | 70.50 / 67.62 |
+
+Before the change the worst paths ran through the engine's step decision
+(4.01 ns of logic and 13.13 ns of routing on access seed 1) and through a
+port's unpacking window (5.30 ns and 10.46 ns on transit seed 1). After it
+three of the four worst paths lie outside the engine, and the fourth is
+the SRAM word return into a port's buffer level:
+
+```
+access s1:  4.12 ns logic, 10.23 ns routing   register read-back -> S4 result -> S2a forward
+access s2:  3.18 ns logic, 11.27 ns routing   read-tag queue -> epoch test -> port 0 buffer level
+transit s1: 3.58 ns logic, 10.60 ns routing   link table write -> link RAM error flag enable
+transit s2: 4.12 ns logic, 10.67 ns routing   profile RAM, read-back -> S4 result -> S2a forward
+```
+
+The unit is now limited by the queue-state pipeline, the link table and
+the word return, with about three quarters of each path in routing, and
+the target of 133.33 MHz is not met. The two middle rows of the table come
+from netlists of the work tree at those steps, which were not kept. The
+engine alone (`qm_engine` as the top, same options, seed 1) reaches
+108.05 MHz (access) and 100.65 MHz (transit), limited by the burst
+thermometer of E3 and by the transit descriptor decoder. The unit grew by 107 LUT4 (access) and 165
+LUT4 (transit) and by about 630 flip-flops. Hold was not analysed.
+
+The four-stage engine passed the 69 cases of that commit, but in the
+integrated tree it failed transit `engine_long_port_lost` (downlink 2 at
+2.040 Mpps against 2.042) and carried 2 to 8 % fewer 26-byte records per
+port than the engine of aad0c54, so it was not committed. The engine of
+aad0c54 stays, with the port hold of the known issues.
