@@ -18,7 +18,8 @@ numbers in the fix column refer to the specification.
 
 Testbench case names are those of ``tests/cases/ci.list`` and
 ``tests/cases/full.list``. A case marked *passing* passed in the latest run of
-the CI set, in which 69 cases passed and none was a known miss. A case marked
+the CI set, in which 76 cases passed, one failed and two were known misses
+(Testbench chapter, section 3). A case marked
 *known miss* is listed in ``tests/cases/known_misses.txt`` with its reason. A
 run marked *not yet run* and a test marked *not yet written* are listed in the
 Payload Router Known Issues.
@@ -63,6 +64,8 @@ severity, the fix and the test or run that covers the fix.
      - ``desc_upset_single`` and ``desc_upset_double`` (passing).
        ``engine_desc_err_streams`` (passing): one error while three ports
        stream. ``engine_desc_err_repeat`` (passing): six errors on one beam.
+       ``engine_desc_err_chained`` (passing): an error on a record dequeued
+       right behind records of its own queue.
    * - 3
      - A one-sided reset cleared a Gray FIFO pointer. An uplink clock died
        mid-frame, seven Gray bits changed at once, ``core_clk`` sampled 511
@@ -165,7 +168,9 @@ severity, the fix and the test or run that covers the fix.
      - The IPv4 and IPv6 tables are sorted interval tables of 16,384 and
        4,096 entries, sized by the prefix count alone (section 6.2).
      - Model unit tests ``compiler_v4_nested_chain`` and
-       ``compiler_v4_host_routes_top13_bits`` (pass).
+       ``compiler_v4_host_routes_top13_bits`` (pass). ``lookup_walk_ipv4``
+       and ``lookup_walk_ipv6`` (passing): walks through every separator
+       level of both tables in the RTL, against the model.
    * - 14
      - A reset of the SRAM domain alone dropped the queued commands, but the
        queue manager still counted the packets. Their records were later read
@@ -176,7 +181,8 @@ severity, the fix and the test or run that covers the fix.
        aborts frames in progress, flushes every queue and admits nothing until
        the SRAM domain is back (section 8.6).
      - ``reset_sram`` (passing). ``page_chain.m`` covers the flush rule (run,
-       passes).
+       passes). ``engine_sram_loss_held`` (transit, not yet run in the CI
+       set): dequeue requests held across the reset.
    * - 15
      - The buffer record held only the length, so the downlink framer could
        not set the protocol field of the outgoing start symbol or tell whether
@@ -347,6 +353,8 @@ replaces, in both variants.
        first held by credit, then sent at the link rate with a full frame
        FIFO, and with that port's modulator clock lost mid-record.
        ``engine_port_down_mid_record`` (passing).
+       ``engine_credit_stalled_port`` (passing): the same port held back
+       at the dq interface, then stopped by its modulator.
    * - 26
      - The next read of a queue waits for the last one's descriptor. The
        round trip with the pad slices is at least about 15 ``core_clk``

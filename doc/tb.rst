@@ -137,7 +137,10 @@ decisions first, then visible, eligible, credit, dequeue, page-free, flush and
 port events, then the start words taken by each downlink's rewrite stage, then
 host register accesses. A host access is stamped with the
 cycle of its last SCK rising edge, which is the earliest cycle at which it can
-take effect. Each output frame is compared byte for byte with the next frame
+take effect. The queue-state pipeline tests ``port_down`` two cycles before it
+raises ``obs_enq``, so the model applies a port event to admissions reported
+from the second cycle after it, and an admission reported in the cycle right
+after a port goes down is still decided as for a port that is up. Each output frame is compared byte for byte with the next frame
 that the model scheduled on that port. After a flush or a port going down,
 frames that the model scheduled but the router cut are passed over. A start
 word that carries ``desc_err``, or a port that goes down before its start
@@ -189,6 +192,12 @@ Head entries of reader 0   The head RAM writes and reads of the downlink 0 reade
                            compared with the SRAM word it names, and the entries
                            written after a read-ahead and read back are counted
                            by offset.
+Port state of downlink 1   The synchronized status bit (``port_up``) of downlink 1
+                           is forced low in ``core_clk`` for a chosen number of
+                           cycles, so the port goes down and comes up at a chosen
+                           cycle while its link stays up. The port state, the
+                           scheduler, the queue manager and the model all follow
+                           it.
 =========================  ==========================================================
 
 3 Cases
@@ -209,64 +218,93 @@ that passes is reported as an unexpected pass and counted as failed, and so
 is a listed case that is not in the case list, so the list follows the
 faults it names.
 
-The latest run of the set, on commit ea01133 with the model's rule for a
-``desc_err`` record and the cases of the dequeue path added, both variants
-built on six jobs, gave 67 passed, 0 failed and 2 known misses (the two
-``engine_sram_stages_max`` lines, which wait for the SRAM stage option). The cases are listed below.
+The latest run of the whole set was made on the work tree on top of commit
+aad0c54, with the cases of the dequeue corners and lookup walks added and the
+changes to the dequeue engine not yet committed, both variants built on six
+jobs. It gave 76 passed, 1 failed and 2 known misses (the two
+``engine_down_twice`` lines). The failure is ``engine_down_queued_op`` in
+the access variant, which passes on commit aad0c54 itself (see below).
+``engine_sram_loss_held`` was added after that run and has been run alone.
+The cases are listed below.
 
-=====================  =========================================================
-Case                   Stimulus and pass condition
-=====================  =========================================================
-``ipv4_mix``           96 IPv4 packets of 48 to 600 bytes over four routes,
-                       and one miss per port
-``ipv6_mix``           80 IPv6 packets (access only)
-``mpls_mix``           96 packets of IPv4 and labelled traffic, swap and pop
-``label_like_ipv4``    48 labelled packets; transit swaps them to out label
-                       0x45000, so each record starts like an IPv4 header, and
-                       access pops them for delivery; none is aborted, the
-                       swap keeps its label and the pop is not pushed
-``stall_credit``       48 packets of 200 to 400 bytes into beam 0, drained at
-                       400 Mb/s, behind full-rate traffic to other beams; no
-                       beam buffer holds more than 8,192 bytes
-``crc_cut``            One in five frames good; CRC errors, cut frames, aborts
-                       and code errors, and two sent-count messages lost per
-                       port; no damaged frame forwarded, every good one is
-``exceptions``         Reasons 1 to 7 on every port, the reserved protocol
-                       code, a 16-byte packet, a red policer and the punt rate
-                       limit; the punt FIFO holds a record with a reason
-``b2b_policer``        40 back-to-back 48-byte packets on one policer; every
-                       colour matches the two-rate marker at the packet's
-                       merge time
-``b2b_queue``          64 back-to-back 48-byte packets on one queue, sent out
-                       in merge order
-``label_budget``       120 48-byte packets per port, one downlink each; every
-                       downlink carries at least 2.0 Mpps (access frames are
-                       52 bytes)
-``desc_upset_single``  A packet held in the buffer behind a full beam; one bit
-                       of its descriptor flipped; the packet leaves intact
-``desc_upset_double``  Two bits flipped; the packet is not forwarded and its
-                       queue is flushed
-``read_before_write``  One 1,500-byte packet into an empty queue of an idle
-                       port with credit; no read of an unwritten word
-``wred_congestion``    60 packets of 300 bytes into a stalled beam with a WRED
-                       profile of 2,000 to 6,000 bytes; WRED drops seen
-``wred_after_drain``   The same, then the queue drains and 12 more packets
-                       arrive; none of them is dropped
-``strict_weighted``    Four ports into one held beam with classes 0 to 3;
-                       every strict packet leaves before any weighted one
-``spi_slowest``        Unknown addresses in and outside every unit, a table
-                       window round trip, a frame one bit short
-``reset_core``         ``core_rst`` alone for 3 us in mid-traffic, a register
-                       read right after it, then traffic that must all pass
-``reset_sram``         ``sram_rst`` alone for 2 us in mid-traffic, then traffic
-``reset_tx``           ``tx_rst`` alone for 2 us, downlinks rejoin, traffic
-``uplink_clock_stop``  Uplink 1 clock stopped for 30 us in the middle of a
-                       600-byte frame; the port rejoins within 1 ms of the
-                       clock's return and the cut frame is never forwarded
-``modulator_silent``   Downlink 2 credit line silent; the other three
-                       downlinks carry on with no error, and downlink 2
-                       forwards again after it returns
-=====================  =========================================================
+========================  =========================================================
+Case                      Stimulus and pass condition
+========================  =========================================================
+``ipv4_mix``              96 IPv4 packets of 48 to 600 bytes over four routes,
+                          and one miss per port
+``ipv6_mix``              80 IPv6 packets (access only)
+``mpls_mix``              96 packets of IPv4 and labelled traffic, swap and pop
+``label_like_ipv4``       48 labelled packets; transit swaps them to out label
+                          0x45000, so each record starts like an IPv4 header, and
+                          access pops them for delivery; none is aborted, the
+                          swap keeps its label and the pop is not pushed
+``stall_credit``          48 packets of 200 to 400 bytes into beam 0, drained at
+                          400 Mb/s, behind full-rate traffic to other beams; no
+                          beam buffer holds more than 8,192 bytes
+``crc_cut``               One in five frames good; CRC errors, cut frames, aborts
+                          and code errors, and two sent-count messages lost per
+                          port; no damaged frame forwarded, every good one is
+``exceptions``            Reasons 1 to 7 on every port, the reserved protocol
+                          code, a 16-byte packet, a red policer and the punt rate
+                          limit; the punt FIFO holds a record with a reason
+``b2b_policer``           40 back-to-back 48-byte packets on one policer; every
+                          colour matches the two-rate marker at the packet's
+                          merge time
+``b2b_queue``             64 back-to-back 48-byte packets on one queue, sent out
+                          in merge order
+``label_budget``          120 48-byte packets per port, one downlink each; every
+                          downlink carries at least 2.0 Mpps (access frames are
+                          52 bytes)
+``desc_upset_single``     A packet held in the buffer behind a full beam; one bit
+                          of its descriptor flipped; the packet leaves intact
+``desc_upset_double``     Two bits flipped; the packet is not forwarded and its
+                          queue is flushed
+``read_before_write``     One 1,500-byte packet into an empty queue of an idle
+                          port with credit; no read of an unwritten word
+``wred_congestion``       60 packets of 300 bytes into a stalled beam with a WRED
+                          profile of 2,000 to 6,000 bytes; WRED drops seen
+``wred_after_drain``      The same, then the queue drains and 12 more packets
+                          arrive; none of them is dropped
+``strict_weighted``       Four ports into one held beam with classes 0 to 3;
+                          every strict packet leaves before any weighted one
+``spi_slowest``           Unknown addresses in and outside every unit, a table
+                          window round trip, a frame one bit short
+``reset_core``            ``core_rst`` alone for 3 us in mid-traffic, a register
+                          read right after it, then traffic that must all pass
+``reset_sram``            ``sram_rst`` alone for 2 us in mid-traffic, then traffic
+``reset_tx``              ``tx_rst`` alone for 2 us, downlinks rejoin, traffic
+``reset_tx_phases``       Nine ``tx_rst`` resets held 0 to 8 ``tx_sclk`` cycles
+                          past 2 us, so the lanes restart at every bit phase; the
+                          downlinks rejoin after each
+``reset_tx_mid_record``   ``tx_rst`` alone for 2 us, 5 us after a burst of 16
+                          packets while records are still queued and being read,
+                          then traffic that must all pass
+``uplink_clock_stop``     Uplink 1 clock stopped for 30 us in the middle of a
+                          600-byte frame; the port rejoins within 1 ms of the
+                          clock's return and the cut frame is never forwarded
+``modulator_silent``      Downlink 2 credit line silent; the other three
+                          downlinks carry on with no error, and downlink 2
+                          forwards again after it returns
+========================  =========================================================
+
+``reset_tx_phases`` and ``reset_tx_mid_record`` are known misses of the queue
+manager. In ``reset_tx_mid_record`` (access, seed 1, on commit aad0c54 with the
+transmit break pairs and the model's admission rule added) the ports go down at
+253.40 µs and come up at 274.34 µs, while the 64 port-down flushes run from
+253.63 to 285.13 µs. Downlink 1 decides queue 40 at 274.39 µs, before its
+flush at 275.22 µs, and the dequeue engine serves the request from the
+queue's head entry. That entry still holds the start of the chain of records
+that the engine was reading when the port went down, because a port going
+down ends the chain without writing the head back. The engine therefore
+dequeues a record for the second time (79 bytes, where the model expects the
+262-byte record at the head). The Payload Router Specification, section 8.6,
+requires such a request to wait for the flush and to be answered with a ``desc_err``
+word. ``reset_tx_phases`` meets the same fault after its eighth reset
+(queue 0, 116 bytes against 106, at 526.36 µs). A copy of the design in which
+the engine holds every request of a port until that port's flushes have all
+run, and then answers it with ``desc_err``, passes both cases with seeds 1
+to 4 in the access variant and seed 1 in the transit variant, and the whole CI
+set on that copy gives 71 passed and 0 failed.
 
 The cases below come from the counterexamples of the Murphi models, from the
 reset rules of the specification, from the TABLE_ERROR path and from two
@@ -513,6 +551,180 @@ port-down flush of three beams and on the read path held by reader 0, so only
 the cases above catch those faults. The wrong read-data tag fails 25 of them
 and the missing forward stage 10. The transit cases were not run on the
 copies.
+
+The cases below cover the corners of the dequeue engine that the Payload
+Router Known Issues list as weaknesses, and the walk of the lookup tables
+through every separator level. They are written from the specification and
+check the outcome that it gives at the observation signals, the links and the
+registers, so they hold for any engine that meets it. The two port-down cases
+force the port state of downlink 1 (section 2.5), because the link protocol
+cannot place a port going down to a cycle, and a port that goes down needs at
+least 30 µs to come up again through its link (specification section 3.6).
+Two downs within one SRAM round trip therefore cannot come from the pins.
+
+================================  ====================================================  ==========
+Case                              Stimulus and pass condition                           Source
+================================  ====================================================  ==========
+``engine_down_queued_op``         Every uplink keeps packets of 48 to 400 bytes         Known
+                                  queued, half of them for downlink 1. In each of 12    Issues
+                                  trials downlink 1 goes down 4, 8, ..., 48 cycles
+                                  after a dequeue request of the port is accepted and
+                                  stays down until every queue of the port has been
+                                  flushed. No dequeue of a port queue may complete
+                                  after its flush without a new admission, at least
+                                  one trial must see a dequeue done of the port after
+                                  the port went down, every admission, dequeue, flush
+                                  and frame matches the model, and after the trials
+                                  packets of 48 to 1,500 bytes to the port are
+                                  delivered, every page is on one chain and
+                                  FREE_PAGES and LINK_FREE agree with the chains
+``engine_down_twice``             The same traffic. In each trial downlink 1 goes down  Known
+                                  for two cycles, up for three and down for two again,  Issues
+                                  within one SRAM round trip of a dequeue request, and
+                                  the same checks follow
+``engine_credit_stalled_port``    Ten 1,500-byte records from four uplinks wait for     Specifi-
+                                  beam 0 behind a stopped modulator. Uplinks 1 to 3     cation 8.8
+                                  then send 48-byte packets at 800 Mb/s to their own
+                                  downlinks and uplink 0 more 1,500-byte packets. For
+                                  80 µs modulator 0 drains at twice the link rate, so
+                                  downlink 0 holds a part-sent record back on the dq
+                                  interface, then for 30 µs it stops, so credit stops
+                                  the port. In each phase downlinks 1 to 3 send at
+                                  least 98 % of the offered 2.083 Mpps less one frame,
+                                  a record of downlink 0 is held back in the first,
+                                  and every packet leaves intact and in order
+``engine_desc_err_chained``       Six records of 100 to 200 bytes wait in queue 80      Review 2
+                                  behind a full beam buffer. A double error is planted
+                                  in the descriptor of the third or a later one, and
+                                  the beam is let go at the link rate, so the records
+                                  of the queue are dequeued in a row. The records
+                                  ahead of the bad one are delivered, it is not,
+                                  queue 80 alone is flushed once, DESC_ECC reads 1
+                                  uncorrectable, downlink 2 counts one abort and later
+                                  packets to beam 10 are delivered
+``engine_sram_loss_held``         Transit only. Three 1,500-byte records per port       Specifi-
+                                  keep each port's next request waiting. The SRAM       cation 8.6
+                                  domain is reset for 2 µs while at least two
+                                  downlinks hold a dequeue request. No queue is
+                                  flushed more than once after the reset, DESC_ECC
+                                  reads 0, and packets of 48 to 600 bytes sent after
+                                  it to every port are delivered in order. No access
+                                  run held two requests at once within 150 µs, so the
+                                  case runs in transit only
+``lookup_walk_ipv4``              Access only. Leaf word 1,024 holds eight routes       Review 13
+                                  (next hops 1 to 4 and one invalid entry) and the
+                                  last word eight copies of its last key e7. The root
+                                  separator is the first key, and every separator on
+                                  the path from the root's right child to word 1,024
+                                  and on the rightmost path is e7, 20 in all. The
+                                  other words stay zero, the unrouted interval. Of 26
+                                  addresses, on each side of every key and at both
+                                  ends of the address space, some turn left and one
+                                  lies exactly on a written separator at every level.
+                                  Each is forwarded to its route's beam or punted as
+                                  ROUTE_MISS as the walk of specification section 6.1
+                                  gives, and every decision matches the model. A wrong
+                                  turn at any level ends in a zero word, a miss
+``lookup_walk_ipv6``              The same for IPv6 with leaf words 256 and 511 and 16  Review 13
+                                  separators of nine levels
+================================  ====================================================  ==========
+
+On commit aad0c54 with these cases added, ``engine_down_queued_op`` passes in
+both variants with seed 1, and a dequeue done of downlink 1 came after the
+port went down at offsets 40 and 44 (access) and 36 to 48 (transit).
+``engine_credit_stalled_port`` and ``engine_desc_err_chained`` pass in both
+variants with seeds 1 to 3. In the running phase downlinks 1 to 3 sent at
+least 2.038 Mpps against the 2.029 Mpps that 98 % less one frame allows in
+80 µs. Both lookup cases pass with seed 1, and ``engine_sram_loss_held``
+passes in transit with seeds 1 and 2.
+
+The ``engine_down_twice`` case fails in both variants and is listed as a
+known miss. With seed 1 the access run admits an arrival to queue 40 in core
+cycle 25,781 of the second trial, one cycle after ``obs_port_down`` of
+downlink 1, where the model gives DROP_DOWN. The transit run sends frames on
+downlink 1 that the model did not schedule in its third trial, and in its
+fourth the flushes of the port's queues do not run within 60 µs and the port
+takes no request again. The transmit side of the downlink is not forced with
+the core side, so a frame in flight at a forced down of two cycles can leave
+the port, and these two failures are not yet traced to the queue manager.
+A single forced down of two cycles in every second trial of
+``engine_down_queued_op`` failed on the committed design in the same way
+(frames that the model did not schedule), so no case covers a port that is
+up again before its reads return.
+
+On the work tree of the latest run, ``engine_down_queued_op`` fails in the
+access variant with seed 1 in the same way. Downlink 1 goes down in core
+cycle 30,950 of the seventh trial (28 cycles after a request), and an
+arrival to queue 40 is admitted in cycle 30,951, where the model gives
+DROP_DOWN. The specification holds such an arrival at the head of the
+admission FIFO from the cycle after the port goes down (section 8.6).
+
+The engine faults of the following table were each planted in a copy of the
+design of commit aad0c54, which holds the committed dequeue engine, built
+with ``make tb-build`` and run on the whole CI set of this section in both
+variants with seed 1, before ``engine_sram_loss_held`` was written. The same
+copy without a fault passed every case but the two known misses, with the
+link self-test and ``engine_sram_stages_max`` not run on it.
+
+=================  ===================================================  ========  ==========================================
+Fault              Change                                               Failed    Corner and lookup cases that fail
+                                                                        of 79
+=================  ===================================================  ========  ==========================================
+``BURST_LONG``     ``qm_engine.sv``: the SRAM read command takes the    71        All of them in both variants
+                   planned burst instead of the burst less one, so
+                   every read is one word longer than its charge
+``WRONG_PORT``     ``qm_engine.sv``: the fetch word of the port in      70        All of them in both variants
+                   turn is written back to the next port
+``NO_EPOCH``       ``qm.sv``: the epoch compare is removed from the     0         None
+                   read-data valid
+``CREDIT_HIGH``    ``qm_engine.sv``: the credit of a port starts from   26        ``engine_down_queued_op``,
+                   17 words instead of 16                                         ``engine_credit_stalled_port`` and
+                                                                                  ``engine_desc_err_chained`` in both
+                                                                                  variants (IP or MPLS packet damaged)
+``HEAD_OFFSET``    ``qm_engine.sv``: the head offset is written one     70        All of them in both variants
+                   byte high whenever a window word remains
+=================  ===================================================  ========  ==========================================
+
+``NO_EPOCH`` is caught by no case. The epoch only matters for a port that is
+up again before the reads issued in its last life have returned, which the
+link protocol cannot produce, and a forced down that short fails on the
+committed design already, as described above. The lookup cases were also run
+on a copy of the same commit whose IPv4 node compare (levels 4 to 10) and
+IPv6 lower-level compare take ``>`` for ``>=``. Both lookup cases fail there
+(a packet to the address of a separator punted as ROUTE_MISS), while
+``ipv4_mix`` and ``ipv6_mix`` pass.
+
+Rows M004 to M007 of ``tests/mutations.tsv`` were drawn by ``scripts/mutants.py
+draw --seed 20261222 --count 4`` over ``qm_engine.sv`` of that commit. Their
+check runs ``tests/cases/engine_faults.list``, the engine and queue-manager
+cases of both variants, and it passed on the copy without a fault. The results
+of ``scripts/mutants.py run`` on that commit are given in the following table.
+
+=====  ===========  =================================================  ==================================================
+Row    Operator     Line                                               Result
+=====  ===========  =================================================  ==================================================
+M004   one-to-zero  ``d_take = 1'b1`` of a transit D1 read second      Caught: 8 transit cases fail (``transit_d1_reserved``:
+                                                                       queue 0 not flushed)
+M005   eq-to-ne     The count of results due to a port                 Caught: 8 transit cases fail (``b2b_queue``: 51
+                                                                       packets never left)
+M006   eq-to-ne     The stale-request clear of the port in turn        Not caught by the list as drawn: every case
+                                                                       passes, the access ones on a second build of the
+                                                                       same copy, and so do ``reset_sram`` and
+                                                                       ``reset_first_access``. Caught by
+                                                                       ``engine_sram_loss_held``, written for it and
+                                                                       added to the list (queue 40, then 80 with seed 2,
+                                                                       flushed twice after the SRAM reset)
+M007   lt-to-le     The burst-reach loop of stage E2                   Caught: all 26 cases fail
+=====  ===========  =================================================  ==================================================
+
+In the copies of M004 to M006 the access testbench with the model did not
+build (a Verilator internal error in ``tb/tb_cases_faults.svh`` line 340),
+so their access cases failed for that reason alone, and M006 was reported
+as caught. The same sources built when the build was repeated, so the error
+is intermittent, and ``make mutants`` can count a fault as caught on it.
+With ``engine_sram_loss_held`` in the list, ``scripts/mutants.py run --only
+M006`` on that commit reports M006 caught, by that case alone (26 of 27
+cases pass), with both testbenches built with the model.
 
 The link models are also checked against each other (``link_selftest``), once
 clean and once with one planted CRC error, which must fail.

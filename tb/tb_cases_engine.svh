@@ -856,6 +856,6 @@
       "engine_rate_chain":           case_engine_rate_chain();
       "engine_rate_26":              case_engine_rate_26();
       "engine_desc_err_repeat":      case_engine_desc_err_repeat();
-      default:                       tb_error($sformatf("no case named %s", name));
+      default:                       run_corner_case(name);
     endcase
   endtask

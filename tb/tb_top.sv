@@ -149,6 +149,7 @@ module tb_top;
     `include "tb_cases_faults.svh"
     `include "tb_cases_records.svh"
     `include "tb_cases_engine.svh"
+    `include "tb_cases_corners.svh"
   endclass
 
   // --------------------------------------------------------------------------
