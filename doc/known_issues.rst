@@ -34,7 +34,7 @@ Full-chip runs                   ``make pnr VARIANT=v SEED=n``, static placer, r
                                  off, full ABC9 script, with the hold and crossing checks
                                  (``runs/2026-12-22-1950-closure-runs.md`` and the records it
                                  names)
-CI case run                      ``make test``, the 69 cases of ``tests/cases/ci.list``
+CI case run                      ``make test``, the 82 cases of ``tests/cases/ci.list``
 Full-rate runs                   ``make test-full``, ``tests/cases/full.list``
                                  (``runs/full-rate.md``)
 Coverage run                     ``make coverage`` (``runs/coverage.md``)
@@ -45,9 +45,9 @@ The checks that passed in their last runs are listed in the following table.
 ===========================  ==================================================================
 Check                        Result
 ===========================  ==================================================================
-``make test``                69 passed, 0 failed, 0 known misses (the known-miss list is empty)
+``make test``                80 passed, 0 failed, 2 known misses (``engine_down_twice``)
 ``make model-test``          30 passed
-``make unit-test``           5 passed
+``make unit-test``           5 passed, and the FIFO options test
 ``make model``               Four Murphi models pass and every broken variant fails
 ``make flow-selftest``       Every checker rejects its bad inputs
 ``make tb-fourstate``        Both variants, 1,200 samples of 80 control outputs, none unknown
@@ -144,7 +144,14 @@ target, a failing test, a part not yet built or a listed weakness.
    53.11 / 61.70). Its worst paths run from the ports' ready inputs and
    the engine's step decision into its stage registers and the credit
    arithmetic, and through each port's unpacking window, with 10 to 13 ns
-   of routing. Out-of-context run.
+   of routing. A fourth attempt gave the engine a fourth turn stage, so
+   that it decides a port's step from registers, and each unpacker a take
+   register. It reached 69.70 / 69.21 MHz (access) and 70.50 / 67.62 MHz
+   (transit), with the worst paths then in the queue-state pipeline, the
+   link table and the SRAM word return, but it carried 2 to 8 % fewer
+   26-byte records per port and failed transit ``engine_long_port_lost``
+   (2.040 Mpps against 2.042), so it was not committed
+   (out-of-context record, section 10). Out-of-context run.
 
 #. **Target: queue manager size.** 14,342 LUT4 (access) and 14,499 LUT4
    (transit) against the requirements' 7,000 and 9,000. The engine with its
@@ -162,43 +169,78 @@ target, a failing test, a part not yet built or a listed weakness.
    40.5 ns. The bound also assumes at most one write burst ahead of any
    read, which nothing enforces. Arithmetic of specification section 8.8.
 
-#. **Target: lookup** ``core_clk``, **access**. 117.77 / 117.34 MHz on
-   seeds 1 / 2 against 133.33 MHz (128.49 MHz on seed 1 with an earlier
-   version of the same change). The walk's node and leaf paths and the table
-   window no longer limit. Both seeds end in the IPv4 top store's syndrome
-   trees behind its unregistered LUT RAM read (8.49 and 8.52 ns), which
-   synthesis chains through one another. The lookup latency grew from 48 to
-   57 cycles for this (specification section 3). The transit lookup
-   (149.9 / 148.9 MHz) and both policers meet their targets. Out-of-context
-   run.
+#. **Weakness: lookup timing margin** ``core_clk``, **access**. The unit
+   meets 133.33 MHz out of context on seed 1 only, 133.78 / 121.52 MHz on
+   seeds 1 / 2, with LK_LATENCY unchanged at 57. Seed 2 is limited by the
+   table window, from the decoded target through the command into the
+   TBL_DATA select (8.23 ns, 6.73 ns of it routing). The netlist before
+   the last step, the same logic with 27 more LUT4, met the target on seed
+   2 (134.16 MHz) and not on seed 1 (126.33 MHz), so the margin rests on
+   placement. The IPv4
+   walk reads nodes 1 to 3 from register copies, and the decoder and
+   encoder trees are LUT cells that simulation replaces by plain XORs
+   (Lookup unit document, sections 3, 5 and 10). The unit grew by 267 LUT4
+   and 244 CCU2C against commit aad0c54. The transit lookup
+   (150.5 / 153.0 MHz) and both policers meet their target. Out-of-context
+   run. Neither image was placed with this version.
 
-#. **Target: downlink** ``core_clk``. 130.6 / 120.6 MHz (access) and
-   128.7 / 121.8 MHz (transit) on seeds 1 / 2 against 133.33 MHz. The worst
-   paths have 5 to 9 logic levels with two thirds of their delay in
-   routing: the port state into ``tx_port_rst``, the credit receiver's
-   message match and the scheduler's count-RAM read index into the flushed
-   flags. Out-of-context run.
+#. **Target: downlink** ``tx_sclk``. 156.1 / 146.9 MHz (access) and
+   153.5 / 157.4 MHz (transit) on seeds 1 / 2 against 186.67 MHz. Three of
+   the four worst paths run inside the shared ``async_fifo``, from the
+   packet FIFO's read pointer through its increment and Gray code into the
+   registered empty compare, with two thirds of the delay in routing. The
+   credit receiver's window match in ``link_manchester_rx`` limited earlier
+   netlists. Registered next pointers in the FIFO and registered receiver
+   compares, tried on copies of both cells, gave 145.4 / 141.1 and
+   150.3 / 144.6 MHz, so they alone do not close the clock. The downlink's
+   ``core_clk`` now meets 133.33 MHz on seed 2 of access (130.6 /
+   142.9 MHz) and on both seeds of transit (133.4 / 138.1 MHz).
+   Out-of-context run (``runs/ooc-units.md``, section 8).
 
-#. **Target: downlink** ``tx_sclk``. 151.3 / 157.0 MHz (access) and
-   129.3 / 145.1 MHz (transit) against 186.67 MHz. The FIFO read state into
-   the framer's read enable limits. Out-of-context run.
+#. **Weakness: uplink** ``rx_sclk`` **margin.** Seed 2 meets every clock
+   (worst port 187.09 MHz against 186.67 MHz, ``core_clk`` 150.85 MHz), so the
+   unit passes out of context, with 0.2 % of margin. Seed 1 reaches
+   183.99 MHz, limited by the lane search with three quarters of the path in
+   routing, and a netlist that differed only in how one Gray decode was
+   written reached 170.42 / 187.44 MHz. The counter snapshots and the credit count still run
+   in ``rx_sclk``. The full chip has not been placed with this netlist.
+   Out-of-context run, section 7 of the out-of-context record.
 
-#. **Target: uplink** ``rx_sclk``. 159.3 / 146.3 MHz on seeds 1 / 2 for the
-   worst port against 186.67 MHz, limited by the frame writer's next pointer
-   and full flag and by the pairing decision. The uplink ``core_clk`` side
-   meets its target (139.1 / 141.2 MHz). Out-of-context run.
+#. **Target: ingress** ``core_clk``. Placed again at aad0c54, the ingress
+   reached 127.71 MHz (access, seed 1) and 124.89 MHz (transit, seed 2)
+   against 133.33 MHz, limited by the punt path, so the passing figures of
+   the out-of-context record (135.3 MHz and above) no longer reproduce.
+   With the new uplink frame interface the merge no longer limits, and the
+   same seeds give 123.17 and 131.39 MHz. Out-of-context run.
 
-#. **Not built: floorplan regions in a routed run.** The pre-place script
-   holds the six shell regions by instance path (floorplan document), but no
-   run with the regions on got through placement. The static placer was
-   still in its final legalisation after 88 to 89 minutes on both images,
-   because its global placement ignores regions and the legaliser widens
-   its search around each held cell one tile at a time. The HeAP placer
-   could not place some held flip-flops in the port regions, and without its
-   attempt limit it took 293 s per iteration. The block RAM table alone
-   routed transit on seeds 1 and 2 (``sram_clk`` 100.3 and 100.8 MHz,
-   ``tx_sclk`` 116.6 and 117.7 MHz, ``core_clk`` 47.3 and 46.5 MHz) and did
-   not route access seed 14 (``runs/2026-12-22-1615-floorplan.md``).
+#. **Weakness: kept nets in the uplink writer and pairing.** The pointer
+   and pairing paths meet only because their step decisions, stepped pointers
+   and flush terms are ``keep`` nets that synthesis must not merge. A flow
+   that drops the attribute brings back the seven-level paths.
+
+#. **Target: floorplan regions routed on one seed.** With the free cells
+   held in a core region outside the port and SRAM core regions, the
+   transit image places and routes with the regions on seed 1 (HeAP, every
+   held cell inside its region). Seed 2 places but does not route, with its
+   port regions packed tightly. Against the same netlist without the
+   regions on seeds 1 and 2, the worst port SCLK rises from 107.62 and
+   106.26 to 123.03 MHz, ``sram_clk`` reaches 149.79 MHz against 128.65 and
+   145.16, and ``core_clk`` falls from 50.00 and 46.80 to 45.38 MHz. The
+   access image holds 83 % of its core region's LUT sites. HeAP placed it
+   with the regions on seeds 1 and 2, and the refinement after it then
+   stalled with both of nextpnr's refinement engines for 11 to 27 minutes
+   and was stopped, so no access run with the regions has reached routing.
+   Floorplan document, section 6.
+
+#. **Weakness: crossing check on a netlist with kept hierarchy.** On every
+   run with the regions on, whose netlist keeps the shell modules, the
+   crossing check reports 256 register inputs of ``credit_beam`` and
+   ``credit_value`` in ``downlink_tx`` outside any listed crossing, which
+   it does not report on the flattened netlists. The cause, most likely the
+   net names that the kept hierarchy gives, was not found. On seed 1 with
+   the regions crossing 23 also misses, because a downlink's
+   ``core_rst_copy`` register was placed far from its port (9.10 ns
+   against 7.14 ns), and a region row can only hold whole instances.
 
 #. **Target: register spacing and region boundaries.** Routed delays give
    a register spacing of 56 tiles in ``core_clk``, 40 in ``sram_clk`` and 38
@@ -206,9 +248,10 @@ target, a failing test, a part not yet built or a listed weakness.
    table's two rows are 57 tiles from their midpoint, one tile over the
    spacing, and three IPv6 hops have no spare cycle (floorplan document,
    section 3.1). The lookup has not been run out of context with the
-   floorplan's row assignment. The boundary check (``make flow-region-check``) finds 89
-   (access) and 90 (transit) nets that cross a region boundary through
-   logic, in the uplink reset logic, the downlink meta FIFO, credit and
+   floorplan's row assignment. The boundary check (``make flow-region-check``)
+   finds 75 (access) and 74 (transit) nets that cross a region boundary
+   through logic (89 and 90 before the pad slices' last stage got its own
+   rows), in the uplink reset logic, the downlink meta FIFO, credit and
    status nets, the queue manager's command to the SRAM FIFO, the SRAM
    controller's address and enable logic into the pad registers, and
    ``clear`` and ``core_rst`` used as logic inputs. The transmit reset goes
@@ -244,16 +287,14 @@ target, a failing test, a part not yet built or a listed weakness.
    rises to 79.0 % at 48 bytes and 89.1 % at 26 bytes, and the transit MPLS
    load to 76.2 % and 83.9 %. SRAM controller chapter, section 5.4.
 
-#. **Target: SRAM I/O budget, read followed by write.** The SRAMs and the
-   pads can overlap by 0.25 ns on a read followed by a write when the clock
-   pin and the data pins sit at opposite ends of the tCO range. An output
-   enable half a cycle later fails the first write word's setup by 2.0 ns,
-   because a pad's data and tristate registers share one output clock.
-   Moving the SRAM clock pins to a 3.28 ns phase would clear the overlap
-   with 0.22 ns to spare, but lower the read hold margin from 0.75 to
-   0.28 ns and needs a third output of PLL UR. A second idle cycle on this
-   turn would raise the 26-byte access load to 101.2 %. SRAM controller
-   chapter, section 5.4.
+#. **Weakness: SRAM read hold margin.** The SRAM clock pins now run from
+   ``sram_pin_clk``, 3.28 ns after ``sram_clk``, which turns the overlap of
+   0.25 ns on a read followed by a write into a margin of 0.22 ns over the
+   whole tCO range. The read hold margin falls from 0.75 ns to 0.28 ns as a
+   result, and every figure of the budget rests on assumed SRAM, board and
+   I/O-cell delays. Phase and margins are worked out by hand, because
+   nextpnr does not time the SRAM pins. SRAM controller chapter, sections 5.3
+   and 5.4.
 
 #. **Target: access buffer holding time.** The access buffer holds
    21.44 ms of 48-byte traffic against the 22 ms of the requirements,
@@ -269,21 +310,51 @@ target, a failing test, a part not yet built or a listed weakness.
    FIFO. A simulation assertion stops the run if read data meets a full
    FIFO, but no proof covers the bound.
 
-#. **Weakness: dequeue engine corners.** A queued state operation of a port
-   that goes down is still sent. A port that goes down between a page free
-   and its head-page write leaves the head pointing at a freed page, as the
-   readers did. The port epoch cannot tell apart two downs of one port
-   within one SRAM round trip. The probes of ``head_after_read_ahead``
-   were moved to the engine's signals and not shown to fail on a planted
-   fault. No case covers the SECDED counter read in the cycle of an error.
+#. **Weakness: transmitter reset at a new bit phase.** After a ``tx_sclk``
+   reset alone the router's lanes can restart at any of nine bit phases
+   against the symbol boundary that a modulator is locked to, and at four of
+   them K_TRAIN reads as data. The ``reset_tx`` case passed only at the
+   phase that the power-up sequence happened to give, and failed once a
+   ``core_clk`` register moved the power-up release by one cycle. The
+   downlink now sends 32 pairs of 0x1FF first (specification, section
+   3.2), and ``reset_tx_phases`` passes at all nine phases. The same rule
+   binds the demodulators, but the testbench's demodulator model never
+   resets its transmitter without stopping its clock, so the uplink side of
+   the rule is not exercised.
 
-#. **Weakness: planted faults that the dequeue cases missed.** Three of
-   the faults planted in the readers to check the new cases were not
-   caught: an arbiter restarting from reader 0 after every grant, the shared
-   RAM's read-after-write wait removed, and reads blocked only while reader
-   0's word is refused (Testbench chapter). The readers have since been
-   replaced, and the cases were not rerun against planted faults in the
-   engine.
+#. **Failing test: two downs of one port within a round trip.**
+   ``engine_down_twice`` fails in both variants and is a listed known miss.
+   It forces downlink 1's ``port_up`` low twice within one SRAM round trip.
+   Access finds no dequeue request of the port within 60 µs in its fourth
+   trial, and transit sends frames that the model did not schedule. The
+   force reaches only the core side of the downlink, and a single forced
+   down of two cycles already fails at aad0c54, so the case does not show
+   that the engine is at fault. A port cannot come back this fast through
+   its link (specification, section 3.6), and the port epoch cannot tell
+   such downs apart. Testbench chapter.
+
+#. **Weakness: dequeue engine corners.** A port that goes down between a
+   page free and its head-page write leaves the head pointing at a freed
+   page, as the readers did. The probes of ``head_after_read_ahead`` were
+   moved to the engine's signals and not shown to fail on a planted fault.
+   No case covers the SECDED counter read in the cycle of an error.
+   ``engine_credit_stalled_port`` passes by a small margin (2.038 Mpps
+   against 2.029). A request of a port whose down flushes had not all run
+   was served from a stale head and dequeued a record twice; the engine now
+   holds such a request until the flushes end (``reset_tx_mid_record``).
+
+#. **Weakness: planted faults in the engine.** Five faults planted once in
+   copies of the engine were run against the CI set. A read burst one word
+   too long, a fetch word written back to the wrong port, a credit of 17
+   words and a head offset one byte high were each caught by 26 to 71
+   cases. A removed epoch check was caught by none, because no stimulus
+   brings a port back before its reads return. Rows M004 to M007 of the
+   fault table plant faults in the engine and are all caught, M006 only by
+   ``engine_sram_loss_held``, which was written for it. The three faults of
+   the old readers that the dequeue cases missed were not planted again.
+   ``scripts/mutants.py`` counts any failure of the check as a catch, so an
+   intermittent Verilator internal error seen while building the access
+   testbench of a planted copy (``V3Param``) counted once as a catch.
 
 #. **Weakness: start-word view of the reference model.** The model charges
    a decision at once and takes the charge back when the start word carries
@@ -297,12 +368,20 @@ target, a failing test, a part not yet built or a listed weakness.
    CI case serves a ``desc_err`` record whose deficit lies between 0 and its
    length and then finds its class eligible again.
 
-#. **Weakness: lookup walk at the top level.** The top-level testbench's
-   route tables leave every separator at zero, so every walk ends in the
-   last leaf word and the node levels are exercised only by a unit
-   testbench that is not part of the repository. The folded maintenance
-   sequencer was checked against the two old forms by a bounded proof of 26
-   cycles from reset only, and the launch cell by induction.
+#. **Weakness: lookup walk at the top level.** ``lookup_walk_ipv4`` and
+   ``lookup_walk_ipv6`` write sparse tables whose separators send 26
+   addresses a side through every node level, at and beside each
+   separator, and pass. The tables are not compiled by the table compiler,
+   and only the two leaf words on the walked paths hold routes. The folded
+   maintenance sequencer was checked against the two old forms by a
+   bounded proof of 26 cycles from reset only, and the launch cell by
+   induction.
+
+#. **Weakness: four-state run and the lookup's LUT cells.** Under
+   ``SYNTHESIS`` the lookup builds its parity trees of LUT4 cells
+   (``lookup_xor``), and read_slang defines ``SYNTHESIS`` by itself, so the
+   four-state run elaborates these cells and takes the LUT4 model of the
+   Yosys cell library with its flip-flop models.
 
 #. **Weakness: record search of the backdoor.** ``find_record`` finds a
    record only when its 24-byte pattern lies in consecutive words, in
@@ -310,11 +389,13 @@ target, a failing test, a part not yet built or a listed weakness.
    would be changed in the wrong word. The descriptor cases check the word
    they read before they write it.
 
-#. **Weakness: port interfaces.** The uplink's ``frm_avail`` cannot take a
-   register stage, because the ingress merge infers a header on its way from
-   its fall. The new options of the shared FIFO cell (``LEVEL_STAGE``,
-   ``BLOCK_OUTREG``, ``EMPTY_STAGE``) are exercised only by the top-level
-   testbench, not by the FIFO unit test.
+#. **Weakness: port interfaces.** The uplink frame interface can take
+   register stages (``frm_shown``, ``frm_next``, ``frm_valid``,
+   ``frm_ready``), but no build with a stage has been simulated. A stage
+   would also delay the grant behind ``obs_visible``, which the model's
+   merge check reads at the uplink. The FIFO unit test runs
+   ``LEVEL_STAGE`` and ``EMPTY_STAGE``, but ``BLOCK_OUTREG`` is exercised
+   only by the top-level testbench.
 
 #. **Not built: transit netlist smoke test.** The smoke case has run on the
    synthesized access netlist only. Coverage run and ``runs/netlist-smoke.md``.

@@ -109,12 +109,12 @@ flow-pack: flow-synth
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
-# Regions stay off by default. Both placers can move a held cell out of its
-# region (the static placer in its final legalisation, the HeAP placer in
-# its refinement), so the floorplan script moves such cells back before
-# routing and checks every held cell after it.
+# Regions stay off by default. With them on, the HeAP placer is used,
+# because the static placer's global placement does not see the regions.
+# The floorplan script moves a held cell that the refinement swapped out
+# of its region back before routing and checks every held cell after it.
 FLOORPLAN   ?= 0
-PLACER      ?= static
+PLACER      ?= $(if $(filter 1,$(FLOORPLAN)),heap,static)
 PNR_ROUTER  ?= router2
 PNR_LIMIT   ?= 5400
 # One thread keeps a run reproducible: with more, the static placer's result
@@ -138,9 +138,12 @@ PNR_STAMP_TEXT = $(SEED) $(PLACER) $(PNR_ROUTER) $(FLOORPLAN) $(EBR_SPEC) $(PNR_
 FLOORPLAN_INPUTS = $(if $(filter 1,$(FLOORPLAN)),$(FLOORPLAN_TABLE) constraints/ebr_table.txt flow/regions.py)
 PNR_INPUTS   = $(PNR_JSON) $(LPF) flow/floorplan.py flow/ebr_rows.py flow/pnr_settings.py $(EBR_SPEC) $(FLOORPLAN_INPUTS)
 # With the regions on, the pre-place script also locks every block RAM to
-# its site in constraints/ebr_table.txt.
+# its site in constraints/ebr_table.txt. HeAP's attempt limit per cell is
+# lifted, because a held flip-flop can need more than its 10,000 tries to
+# find a slice of its control set, and every other value of the option
+# left the limit at 10,000 on these netlists.
 PNR_REGIONS  = $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py --pre-route flow/floorplan.py \
-                 --post-route flow/floorplan.py,\
+                 --post-route flow/floorplan.py --placer-heap-cell-placement-timeout 0,\
                  $(if $(EBR_SPEC),--pre-place flow/ebr_rows.py))
 RUN_RECORDS ?= runs
 # Hold and crossing checks on the routed SDF. Each writes its report and exit
@@ -246,21 +249,30 @@ bit: flow-pnr
 # ----------------------------------------------------------------------------
 # Release: both variants, the committed seed and three others
 # ----------------------------------------------------------------------------
-# Four nextpnr processes run side by side, one thread each. The release
+# The eight nextpnr processes run side by side, one thread each. The release
 # passes when the committed seed and at least one other seed meet timing.
+# nextpnr writes its configuration even when timing fails, so the committed
+# seeds are packed before the timing check, which shows that both images
+# pack whether or not the release passes.
 COMMITTED_SEED := 1
 RELEASE_SEEDS  := $(COMMITTED_SEED) 2 3 4
 RELEASE_RUNS   := $(foreach variant,access transit,$(foreach seed,$(RELEASE_SEEDS),release-pnr-$(variant)-$(seed)))
+RELEASE_JOBS   ?= 8
 
-.PHONY: release $(RELEASE_RUNS)
+.PHONY: release release-pack-access release-pack-transit $(RELEASE_RUNS)
 release:
-	$(MAKE) flow-pack VARIANT=access SYNTH_PROFILE=full
-	$(MAKE) flow-pack VARIANT=transit SYNTH_PROFILE=full
-	-$(MAKE) -j4 -k $(RELEASE_RUNS)
-	python3 flow/release_check.py --committed $(COMMITTED_SEED) \
-	  $(foreach variant,access transit,$(foreach seed,$(RELEASE_SEEDS),$(BUILD)/flow/$(variant)/pnr-s$(seed)-static-fp0))
-	$(MAKE) bit VARIANT=access SEED=$(COMMITTED_SEED)
-	$(MAKE) bit VARIANT=transit SEED=$(COMMITTED_SEED)
+	$(MAKE) -j2 release-pack-access release-pack-transit
+	-$(MAKE) -j$(RELEASE_JOBS) -k $(RELEASE_RUNS)
+	-for variant in access transit; do \
+	  out=$(BUILD)/flow/$$variant/pnr-s$(COMMITTED_SEED)-static-fp0; \
+	  ecppack --input $$out/router_top.config --bit $$out/router_top.bit; \
+	done
+	set -o pipefail; python3 flow/release_check.py --committed $(COMMITTED_SEED) \
+	  $(foreach variant,access transit,$(foreach seed,$(RELEASE_SEEDS),$(BUILD)/flow/$(variant)/pnr-s$(seed)-static-fp0)) \
+	  | tee $(BUILD)/release_check.txt
+
+release-pack-access release-pack-transit: release-pack-%:
+	$(MAKE) flow-pack VARIANT=$* SYNTH_PROFILE=full
 
 $(RELEASE_RUNS): release-pnr-%:
 	$(MAKE) flow-pnr VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) PNR_THREADS=1

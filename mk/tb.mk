@@ -94,10 +94,10 @@ tb-fourstate:
 	    --unroll-limit 100000 --empty-blackboxes -G VARIANT=$$number --top router_top \
 	    $(YOSYS_SHARE)/ecp5/cells_bb.v flow/io_cells.v $(TB_RTL_ONLY); proc; bwmuxmap; opt_clean; \
 	    write_verilog -noattr $(TB_DIR)/fourstate/router_top_$$variant.v" || exit 1; \
-	  sed -n '/^module TRELLIS_FF/,/^endmodule/p' $(YOSYS_SHARE)/ecp5/common_sim.vh > $(TB_DIR)/fourstate/cells_sim.v; \
+	  sed -n '/^module \(TRELLIS_FF\|LUT4\)\b/,/^endmodule/p' $(YOSYS_SHARE)/ecp5/common_sim.vh > $(TB_DIR)/fourstate/cells_sim.v; \
 	  grep -E '^module [IO]FS1P3[BDIJ]X' $(YOSYS_SHARE)/ecp5/cells_ff.vh >> $(TB_DIR)/fourstate/cells_sim.v; \
-	  [ $$(grep -cE '^module (TRELLIS_FF|[IO]FS1P3[BDIJ]X)\b' $(TB_DIR)/fourstate/cells_sim.v) -eq 9 ] \
-	    || { echo "FAIL fourstate: TRELLIS_FF or an I/O flop model missing from the Yosys cell library"; exit 1; }; \
+	  [ $$(grep -cE '^module (TRELLIS_FF|LUT4|[IO]FS1P3[BDIJ]X)\b' $(TB_DIR)/fourstate/cells_sim.v) -eq 10 ] \
+	    || { echo "FAIL fourstate: LUT4, TRELLIS_FF or an I/O flop model missing from the Yosys cell library"; exit 1; }; \
 	  iverilog -g2012 -o $(TB_DIR)/fourstate/sim_$$variant -s tb_fourstate -P tb_fourstate.VARIANT=$$number \
 	    $(TB_DIR)/fourstate/router_top_$$variant.v $(sort $(wildcard sim/primitives/*.v)) \
 	    $(TB_DIR)/fourstate/cells_sim.v tb/tb_fourstate.sv || exit 1; \

@@ -84,9 +84,9 @@ reason and the run that shows it, is in `doc/known_issues.rst`.
 | Lint, both variants (`make flow-lint`) | clean |
 | Pin file against its generator and bank rules (`make pins-check`) | passes, 7 bad plans rejected |
 | Reference model and table compiler (`make model-test`) | 30 passed, 0 failed, full-size adversarial tables checked against a plain longest-prefix search |
-| Shared cells (`make unit-test`) | 5 passed, 0 failed |
-| Top-level testbench, CI set (`make test`) | 69 passed, 0 failed, 0 known misses, both variants |
-| Planted faults (`make mutants`) | 3 of 3 caught |
+| Shared cells (`make unit-test`) | 5 passed, 0 failed, and the FIFO options test passes |
+| Top-level testbench, CI set (`make test`) | 80 passed, 0 failed, 2 known misses (`engine_down_twice`, both variants), both variants |
+| Planted faults (`make mutants`) | 7 of 7 caught, four of them in the dequeue engine |
 | Murphi models (`make model`) | four models pass, every broken variant fails (`runs/murphi.md`) |
 | Flow checkers (`make flow-selftest`) | every checker, the hold and crossing checks among them, rejects its bad inputs |
 | Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs (`runs/fourstate.md`) |
@@ -97,7 +97,7 @@ reason and the run that shows it, is in `doc/known_issues.rst`.
 | Transit image places and routes on the device | four of four seeds routed at 3e7745d (`runs/2026-12-22-1902-transit-s1.md`, `…-1934-transit-s2.md`, `…-1935-transit-s3.md`, `…-1936-transit-s4.md`) |
 | Access image places and routes on the device | seed 14 routed at 3e7745d and seeds 1 and 14 at 930998c (`runs/2026-12-22-1950-closure-runs.md`) |
 | Clock-crossing check on the routed images | passes on four of five routed seeds of 3e7745d: every crossing found and within its bound, no register outside a listed crossing |
-| Out-of-context timing at four thirds of the clock | ingress, policers, transit lookup, host, uplink core side, SRAM controller both clocks (`runs/ooc-units.md`) |
+| Out-of-context timing at four thirds of the clock | access lookup (seed 1), transit lookup, policers, host, uplink both clocks (seed 2), downlink core_clk, SRAM controller both clocks (`runs/ooc-units.md`) |
 
 ### 3.2 Open
 
@@ -107,14 +107,13 @@ reason and the run that shows it, is in `doc/known_issues.rst`.
 | Access routing margin | one of two placements routed at 3e7745d and two of four at 930998c; the others diverge, so a change to the netlist must be placed on several seeds |
 | Hold | fails by 72 ps on block RAM data inputs at an assumed 300 ps global clock skew on three of five routed seeds of 3e7745d; 228 ps margin at zero skew |
 | Clock crossings | crossing 23 over its bound by one endpoint on transit seed 4 |
-| Queue manager | one dequeue engine replaces the four readers; 58.3 / 62.5 MHz out of context against 133.3, 14.3k LUT4 against 7,000 (access); the chain bound of specification 8.8 not met |
-| Access lookup | 117.8 / 117.3 MHz out of context against 133.3, 11.0k LUT4 within 12,000 |
-| Downlink and uplink clocks | port SCLKs 159 MHz (uplink) and 157 MHz (downlink) against 186.7; downlink core_clk 130.6 MHz against 133.3 |
+| Queue manager | one dequeue engine; 58.3 / 62.5 MHz out of context against 133.3, 14.3k LUT4 against 7,000 (access); a four-stage engine reached 69.7 MHz but carried fewer short records and was not committed; the chain bound of specification 8.8 not met |
+| Ingress | 123.2 (access) and 131.4 MHz (transit) out of context against 133.3; the passing figures of the record no longer reproduce |
+| Downlink tx_sclk | 157.4 MHz out of context against 186.7, limited inside the shared FIFO's read side |
 | Full rate at 26 bytes | access 2.71 to 3.02 Mpps and transit 2.67 to 2.89 Mpps per port against 3.85 offered; the access downlink can carry 3.433 Mpps of 30-byte frames by the specification's own arithmetic |
-| Floorplan regions | held by instance path, but no run with them got through placement; the block RAM table alone routes transit |
+| Floorplan regions | transit routes with the regions on seed 1 (every port clock's paths inside its region, worst port SCLK 123.0 MHz), not on seed 2; access does not get through placement refinement |
 | Image fill | access at 79.3 %, above the 75 % that leaves room for the fifth class |
 | SRAM load without a turnaround cycle | the controller keeps one idle cycle per write-to-read turn (89.1 % load at 26 bytes) |
-| SRAM read followed by write | 0.25 ns pad overlap not removed |
 | Access buffer holding time | 21.44 ms of 48-byte traffic against 22 ms |
 | Fifth access class | not started |
 

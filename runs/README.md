@@ -36,3 +36,7 @@ Other records in this folder are written by hand and say so.
 | `2026-12-22-1841-transit-s*.md`, `…-1857-access-s1.md`, `…-1910-access-s14.md`, `…-1916-access-s2.md`, `…-1916-access-s3.md` | Both images at 930998c on four seeds (access seeds 2 and 3 stopped, diverging) |
 | `2026-12-22-1902-transit-s1.md`, `…-193[4-6]-transit-s*.md`, `…-1943-access-s14.md`, `…-1951-access-s1.md` | Both images at 3e7745d, with the crossing check passing (access seed 1 stopped, diverging) |
 | `2026-12-22-1950-closure-runs.md` | Summary of the runs after the closure changes, with causes (written by hand) |
+| `2026-12-22-2057-transit-s1.md` to `…-2136-transit-s1.md`, `…-2157-transit-s1.md`, `…-2306-transit-s2.md`, `…-2311-transit-s2.md`, `…-2330-transit-s*.md`, `…-22[2-5]*-access-s*.md` | Floorplan regions with a core region for the free cells, and the same netlist without regions (transit seed 1 routes with the regions) |
+| `2026-12-22-2330-floorplan-regions-3.md` | Summary of the floorplan region runs (written by hand) |
+| `2026-12-22-2151-transit-s1.md` | Transit with the SRAM clock pins on `sram_pin_clk` and the transmit reset request register: crossings 23 and 24 found and within bound |
+| `2026-12-22-2341-transit-s1.md` | Transit with the uplink and downlink reworks: three of four `rx_sclk` meet 140.02 MHz, hold and crossings pass |
