@@ -181,8 +181,8 @@ severity, the fix and the test or run that covers the fix.
        aborts frames in progress, flushes every queue and admits nothing until
        the SRAM domain is back (section 8.6).
      - ``reset_sram`` (passing). ``page_chain.m`` covers the flush rule (run,
-       passes). ``engine_sram_loss_held`` (transit, not yet run in the CI
-       set): dequeue requests held across the reset.
+       passes). ``engine_sram_loss_held`` (transit, passing in the CI set):
+       dequeue requests held across the reset.
    * - 15
      - The buffer record held only the length, so the downlink framer could
        not set the protocol field of the outgoing start symbol or tell whether

@@ -205,7 +205,7 @@ Unit             addr[31:16]   Acknowledge after         Register chapter
 ===============  ============  ========================  ================================
 Shell            0x0000        0 cycles                  Shell, section 5
 Uplink *i*       0x0010 + i    1 cycle                   Link ports, section 7
-Downlink *p*     0x0020 + p    1 cycle                   Link ports, section 7
+Downlink *p*     0x0020 + p    2 cycles                  Link ports, section 7
 Ingress          0x0030        4 cycles                  Ingress, section 11
 Lookup           0x0040        2 cycles                  Lookup, section 8
 Policer          0x0050        1 cycle                   Policer, section 8
@@ -540,7 +540,9 @@ correct and the reference model must accept both. A cycle *t* is that of
        waits at the head of the admission FIFO, with later arrivals behind it.
        It is then decided normally, so it gives DROP_DOWN only if the port is
        still down. Its ``obs_enq`` then comes later, never with another
-       result.
+       result. The admission tests ``port_down`` two cycles before it raises
+       ``obs_enq``, so an ``obs_enq`` in the cycle after ``obs_port_down``
+       can still be an admit, whose record is flushed with its queue.
    * - Port up again before the flushes of its queues have run
      - Arrivals for the port wait as above and are admitted after the last
        flush, into the fresh chain. None is dropped as DOWN and none is

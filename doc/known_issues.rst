@@ -10,8 +10,9 @@ Payload Router Known Issues
 =====================
 
 Both variants are complete as RTL and pass the top-level CI set. Both
-images place and route on the device and miss every clock. The access image
-fits at 79.3 % of its logic cells and routes on some placements only. Several
+images place and route on the device and miss every clock except some
+uplink clocks. The access image fits at 80.4 % of its logic cells and
+routes on some placements only. Several
 units still miss their out-of-context clock targets, and the queue manager
 does not reach the 100 MHz operating clock even alone. Each item below names
 the run that shows it, and an item is removed or its figure replaced when a
@@ -32,8 +33,8 @@ Out-of-context run               ``synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 
 Full-chip runs                   ``make pnr VARIANT=v SEED=n``, static placer, router2 with
                                  its search box widened by six tiles, one thread, regions
                                  off, full ABC9 script, with the hold and crossing checks
-                                 (``runs/2026-12-22-1950-closure-runs.md`` and the records it
-                                 names)
+                                 (``runs/2026-12-23-0050-release.md``, the release run, and the
+                                 records it names)
 CI case run                      ``make test``, the 82 cases of ``tests/cases/ci.list``
 Full-rate runs                   ``make test-full``, ``tests/cases/full.list``
                                  (``runs/full-rate.md``)
@@ -48,15 +49,14 @@ Check                        Result
 ``make test``                80 passed, 0 failed, 2 known misses (``engine_down_twice``)
 ``make model-test``          30 passed
 ``make unit-test``           5 passed, and the FIFO options test
-``make model``               Four Murphi models pass and every broken variant fails
+``make model``               Four Murphi models pass and every broken variant fails, at 442f53d
 ``make flow-selftest``       Every checker rejects its bad inputs
-``make tb-fourstate``        Both variants, 1,200 samples of 80 control outputs, none unknown
-``make coverage``            93.95 % of RTL lines at 930998c
-``make tb-netlist``          Smoke case passes on the synthesized access netlist of 48fd5a5,
-                             not rerun since
-``make test-full``           Both variants at 48 bytes, access at 49 bytes and
-                             ``engine_rate_chain`` in both variants, every packet delivered
-                             at 800 Mb/s
+``make tb-fourstate``        Both variants, 1,200 samples of 80 control outputs, none unknown,
+                             at 442f53d
+``make coverage``            93.97 % of RTL lines at 442f53d
+``make tb-netlist``          Smoke case passes on both synthesized netlists of 442f53d
+``make test-full``           Both variants at 48 bytes and ``engine_rate_chain`` in both
+                             variants, every packet delivered at 800 Mb/s, at 442f53d
 ===========================  ==================================================================
 
 2 Issues
@@ -68,57 +68,61 @@ target, a failing test, a part not yet built or a listed weakness.
 2.1 Timing and Fit
 ------------------
 
-#. **Target: full-chip timing.** Both images route with every clock below
-   its target. At 3e7745d transit routed on four of four seeds and access on
-   one of two (seed 14). The best figure of each clock over those runs is
-   given in the following table, with its seed, from
-   ``runs/2026-12-22-1950-closure-runs.md``.
+#. **Target: full-chip timing.** Both images route with every clock but
+   some uplink clocks below its target. The release run at 442f53d routed
+   transit on four of four seeds and access on one of four (seed 2). The
+   best figure of each clock over those runs is given in the following
+   table, with its seed, from ``runs/2026-12-23-0050-release.md``.
 
    =============================  ==========  ===================  ===================
-   Clock                          Target MHz  Transit, best        Access, seed 14
+   Clock                          Target MHz  Transit, best        Access, seed 2
    =============================  ==========  ===================  ===================
-   ``core_clk``                   100.00      53.10 (seed 3)       43.45
-   ``sram_clk``                   133.33      131.06 (seed 4)      130.80
-   ``tx_sclk``                    140.02      99.54 (seed 1)       93.48
-   ``rx_sclk``, worst uplink      140.02      109.04 (seed 1)      86.13
+   ``core_clk``                   100.00      51.60 (seed 2)       49.10
+   ``sram_clk``                   133.33      132.26 (seed 4)      130.14
+   ``tx_sclk``                    140.02      97.69 (seed 3)       95.95
+   ``rx_sclk``, worst uplink      140.02      134.12 (seed 3)      114.30
    =============================  ==========  ===================  ===================
 
-   ``core_clk`` is limited by the dequeue engine on every seed (from its E3
-   port register through the fetch plan, 19 to 21 ns of which 16 to 17 ns
-   is routing), as the unit alone reaches only 58 to 64 MHz. ``sram_clk``
-   rose from 85.0 MHz to 116 to 131 MHz with the pad slices and is now
-   limited inside the SRAM core part, which is not held in a region.
-   ``tx_sclk`` is limited by a framer's ``word_pending`` loop (11.0 to
-   11.3 ns, 8.0 to 8.4 ns of routing) and the port SCLKs by the logic of the
-   out-of-context record, spread across the die without the port regions.
-   Three attempts on ``core_clk`` are recorded: a registered fetch plan and
-   RAM outputs in the readers (60 to 63 MHz alone), the fixed slot frame of
-   the head and tail RAMs, and the single dequeue engine (58 to 64 MHz
-   alone). Its cause is the engine's step logic, 6 ns of logic and 10 to
-   13 ns of routing out of context, and the next step is per-port state in
-   distributed RAM with the engine held in a region beside the SRAM core.
+   Eight of the twenty uplink clocks routed meet 140.02 MHz. ``core_clk``
+   is limited by the dequeue engine on every seed (from its E3 port
+   register, with most of the delay in routing), as the unit alone reaches
+   only 58 to 64 MHz. ``sram_clk`` is limited inside the SRAM core part
+   (``rdf_far_down`` into the read-data FIFO), which is not held in a
+   region, and reaches 149.79 MHz with the regions on transit seed 1.
+   ``tx_sclk`` is limited by a packet FIFO's read side into the framer's
+   read enable, as out of context. Four attempts on ``core_clk`` are
+   recorded: a registered fetch plan and RAM outputs in the readers (60 to
+   63 MHz alone), the fixed slot frame of the head and tail RAMs, the
+   single dequeue engine (58 to 64 MHz alone) and the engine's fourth turn
+   stage (68 to 70 MHz alone, not committed, see the queue manager item).
+   The next steps are per-port state in distributed RAM, the SRAM word
+   return registered before the buffer counts, and the engine held in a
+   region beside the SRAM core.
 
 #. **Weakness: access routing margin.** Two of eighteen placements of the
    access netlist of 48fd5a5 routed, with router2's search box widened by
    six tiles, and sixteen diverged. At 930998c seeds 1 and 14 routed and
    seeds 2 and 3 diverged. At 3e7745d seed 14 routed and seed 1 diverged
-   (fewest overused wires 1,876). Seed 14 diverged on the netlist of
+   (fewest overused wires 1,876). In the release run at 442f53d seed 2
+   routed and seeds 1, 3 and 4 diverged (fewest overused wires 551, 193 and
+   47). Seed 14 diverged on the netlist of
    8cdcba2, and with the block RAM table of the floorplan document it
    diverged on aeb39b8. The
    lookup's IPv6 leaf in row 46 is where the last overused wires gathered on
    every earlier seed (``runs/2026-12-21-2330-access-routing.md``). Every
    change to the access netlist needs several seeds. Access full-chip runs.
 
-#. **Target: image fill.** The access image uses 79.3 % of the logic cells
-   at 3e7745d (66,308 TRELLIS_COMB), above the 75 % that the plan sets
-   before the fifth class's growth is reserved (floorplan document, section
-   2.1). The transit image uses 65.8 % at 3e7745d. The dequeue engine took only 738 LUT4 off the queue manager
-   (see below). Full-chip runs.
+#. **Target: image fill.** The access image uses 80.4 % of the logic cells
+   at 442f53d (67,222 TRELLIS_COMB, 79.3 % at 3e7745d), above the 75 % that
+   the plan sets before the fifth class's growth is reserved (floorplan
+   document, section 2.1). The lookup rework added 267 LUT4 and 244 CCU2C.
+   The transit image uses 64.8 %. The dequeue engine took only 738 LUT4 off
+   the queue manager (see below). Full-chip runs.
 
 #. **Target: hold timing.** The hold check (``flow/hold_check.py``) fails
-   on three of the five routed seeds of 3e7745d at an assumed global clock
-   skew of 300 ps, with a worst slack of −72 ps, and passes on transit seeds
-   3 and 4. Every failing endpoint is a block RAM data
+   on four of the five routed seeds of the release run at 442f53d at an
+   assumed global clock skew of 300 ps, with a worst slack of −72 ps, and
+   passes on transit seed 2 (three of five at 3e7745d). Every failing endpoint is a block RAM data
    input fed from a flip-flop in the neighbouring slice over 77 ps of
    routing, against a hold requirement of 228 ps. At zero skew the worst
    margin is 228 ps, and flip-flop and distributed RAM inputs keep at least
@@ -126,17 +130,13 @@ target, a failing test, a part not yet built or a listed weakness.
    nets to zero and the device data sheet's figure was not available here
    (``runs/2026-12-22-1520-signoff-base.md``). Full-chip runs.
 
-#. **Target: clock crossings on every seed.** The crossing check
-   (``flow/cdc_check.py``) passes on transit seed 1 at 3e7745d, after every
-   far side of a crossing was made to leave ``clear`` on its own clock and
-   the port hold and downlink core hold were given kept copies near their
-   ports (``runs/2026-12-22-1902-transit-s1.md``).
-   Every register that takes data from another domain now does so through
-   a listed crossing on every routed seed of that commit. Crossing 23 still
-   misses by one endpoint on transit seed 4 (``clear`` into the ``tx_sclk``
-   reset synchronizer of ``router_top``, 7.70 ns against 7.14 ns), which has
-   no kept copy near the left strip.
-   Full-chip runs.
+#. **Weakness: clock crossings with the regions on.** The crossing check
+   (``flow/cdc_check.py``) passes on all five routed seeds of the release
+   run at 442f53d, after the ``tx_sclk`` reset synchronizer of
+   ``router_top`` took its request from a register of its own (crossing 23
+   missed by one endpoint on transit seed 4 of 3e7745d, 7.70 ns against
+   7.14 ns). With the regions on it still fails, as the item on the kept
+   hierarchy below says. Full-chip runs.
 
 #. **Target: queue manager** ``core_clk``. The dequeue engine reaches
    58.32 / 62.52 MHz (access) and 63.47 / 62.88 MHz (transit) on seeds 1 /
@@ -278,7 +278,16 @@ target, a failing test, a part not yet built or a listed weakness.
    3.02 Mpps per port (access) and 2.67 to 2.89 Mpps (transit), below the
    3.34 and 3.42 to 3.46 Mpps of the four readers, because each step of a
    port waits for that port's turn of four cycles (``runs/full-rate.md``,
-   section 8). Full-rate runs.
+   section 8). At 442f53d the figures are 2.70 to 3.02 and 2.65 to
+   2.90 Mpps (section 9). Full-rate runs.
+
+#. **Failing test: access full rate at 49 bytes.** Each port carries 2.018
+   to 2.019 Mpps against the 2.041 Mpps offered, so the queues grow, and one
+   packet on one or two ports is still queued 11 µs after the drain begins
+   (largest latency 14.6 µs). The line passed with the engine when it was
+   first run and fails at aad0c54 and at 442f53d alike; the commit between
+   them that lost it was not searched for (``runs/full-rate.md``, section
+   9). Full-rate runs.
 
 #. **Target: SRAM load without a turnaround cycle.** The controller keeps
    one idle cycle on each write-to-read turn. The pads would have to release
@@ -324,9 +333,8 @@ target, a failing test, a part not yet built or a listed weakness.
 
 #. **Failing test: two downs of one port within a round trip.**
    ``engine_down_twice`` fails in both variants and is a listed known miss.
-   It forces downlink 1's ``port_up`` low twice within one SRAM round trip.
-   Access finds no dequeue request of the port within 60 µs in its fourth
-   trial, and transit sends frames that the model did not schedule. The
+   It forces downlink 1's ``port_up`` low twice within one SRAM round trip,
+   and in both variants 12 expected packets never leave a downlink. The
    force reaches only the core side of the downlink, and a single forced
    down of two cycles already fails at aad0c54, so the case does not show
    that the engine is at fault. A port cannot come back this fast through
@@ -396,9 +404,6 @@ target, a failing test, a part not yet built or a listed weakness.
    merge check reads at the uplink. The FIFO unit test runs
    ``LEVEL_STAGE`` and ``EMPTY_STAGE``, but ``BLOCK_OUTREG`` is exercised
    only by the top-level testbench.
-
-#. **Not built: transit netlist smoke test.** The smoke case has run on the
-   synthesized access netlist only. Coverage run and ``runs/netlist-smoke.md``.
 
 #. **Weakness: line coverage.** The SECDED mask functions are counted as
    uncovered lines because they run only at elaboration, so the figure is a

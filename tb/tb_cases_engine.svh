@@ -14,6 +14,7 @@
   static task automatic case_engine_rate_chain();            netlist_only(); endtask
   static task automatic case_engine_rate_26();               netlist_only(); endtask
   static task automatic case_engine_desc_err_repeat();       netlist_only(); endtask
+  static task automatic rate_run(input int sizes[4]);         netlist_only(); endtask
 
 `else
 

@@ -253,7 +253,10 @@ decision         The oldest granted packet is checked, looked up, policed and
                  cycle may or may not have been seen, so the table states
                  before each such write are also accepted.
 enqueue          The oldest forwarded packet, or the oldest host packet when
-                 seq is 0xFFFF_FFFF, is admitted or dropped at this cycle.
+                 seq is 0xFFFF_FFFF, is admitted or dropped at this cycle. The
+                 port state it tests is that of two cycles earlier, because
+                 the queue-state pipeline tests ``port_down`` two cycles
+                 before it raises ``obs_enq``.
 eligible         E[q] rises by one. The queue must hold an admitted record not
                  yet made eligible.
 schedule         The port's decision by strict priority and deficit round robin.

@@ -72,10 +72,14 @@ The other targets are listed below.
 
 ## 3 Status
 
-The figures below come from commit `3e7745d` and the runs recorded under
-`runs/`, where a figure names another commit. The commit after it changes
-only documents and run records. Every open item, with its
-reason and the run that shows it, is in `doc/known_issues.rst`.
+The figures below come from commit `442f53d`, on which `make release` was
+run once from a fresh clone with an empty build folder
+(`runs/2026-12-23-0050-release.md`), and from the runs recorded under
+`runs/`, where a figure names another commit. The commits after it change
+only documents, run records and a testbench stub that the netlist build
+needs. The release rule is not met on either image, so this commit is not
+signed off as a release. Every open item, with its reason and the run that
+shows it, is in `doc/known_issues.rst`.
 
 ### 3.1 Met
 
@@ -85,38 +89,38 @@ reason and the run that shows it, is in `doc/known_issues.rst`.
 | Pin file against its generator and bank rules (`make pins-check`) | passes, 7 bad plans rejected |
 | Reference model and table compiler (`make model-test`) | 30 passed, 0 failed, full-size adversarial tables checked against a plain longest-prefix search |
 | Shared cells (`make unit-test`) | 5 passed, 0 failed, and the FIFO options test passes |
-| Top-level testbench, CI set (`make test`) | 80 passed, 0 failed, 2 known misses (`engine_down_twice`, both variants), both variants |
+| Top-level testbench, CI set (`make test`) | 80 passed, 0 failed, 2 known misses (`engine_down_twice`, both variants) |
 | Planted faults (`make mutants`) | 7 of 7 caught, four of them in the dequeue engine |
-| Murphi models (`make model`) | four models pass, every broken variant fails (`runs/murphi.md`) |
+| Murphi models (`make model`) | four models pass, every broken variant fails, at 442f53d (`runs/murphi.md`) |
 | Flow checkers (`make flow-selftest`) | every checker, the hold and crossing checks among them, rejects its bad inputs |
-| Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs (`runs/fourstate.md`) |
-| Line coverage of the CI set (`make coverage`) | 93.95 % of RTL lines against 90 % at 930998c (`runs/coverage.md`) |
-| Smoke case on the synthesized netlist (`make tb-netlist`) | access passes at 48fd5a5 (`runs/netlist-smoke.md`), not rerun with the dequeue engine |
-| Full-rate runs (`make test-full`) | both variants at 48 bytes, access at 49 bytes, and one port of 48-byte records of one queue beside three ports of 1,500-byte packets in both variants: every packet delivered at 800 Mb/s per port (`runs/full-rate.md`, section 8) |
-| Both images synthesize and pack with every port on its pin | access 79.3 % of the logic cells (66,308 TRELLIS_COMB), 190 EBR; transit 65.8 % (55,022), 151 EBR, at 3e7745d |
-| Transit image places and routes on the device | four of four seeds routed at 3e7745d (`runs/2026-12-22-1902-transit-s1.md`, `…-1934-transit-s2.md`, `…-1935-transit-s3.md`, `…-1936-transit-s4.md`) |
-| Access image places and routes on the device | seed 14 routed at 3e7745d and seeds 1 and 14 at 930998c (`runs/2026-12-22-1950-closure-runs.md`) |
-| Clock-crossing check on the routed images | passes on four of five routed seeds of 3e7745d: every crossing found and within its bound, no register outside a listed crossing |
+| Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs, at 442f53d (`runs/fourstate.md`) |
+| Line coverage of the CI set (`make coverage`) | 93.97 % of 5,569 RTL lines against 90 % at 442f53d (`runs/coverage.md`) |
+| Smoke case on the synthesized netlists (`make tb-netlist`) | passes on both netlists of 442f53d (`runs/netlist-smoke.md`, section 3a) |
+| Full-rate runs (`make test-full`) | both variants at 48 bytes, and one port of 48-byte records of one queue beside three ports of 1,500-byte packets in both variants: every packet delivered at 800 Mb/s per port, at 442f53d (`runs/full-rate.md`, section 9) |
+| Both images synthesize, place, route and pack with every port on its pin | access 80.4 % of the logic cells (67,222 TRELLIS_COMB), 190 EBR; transit 64.8 % (54,159), 151 EBR; bitstreams packed from transit seed 1 and access seed 2 |
+| Transit image places and routes on the device | four of four release seeds at 442f53d |
+| Clock-crossing check on the routed images | passes on all five routed release seeds: every crossing found and within its bound, no register outside a listed crossing |
+| Uplink clocks on the full chip | eight of the twenty routed at 442f53d meet 140.02 MHz |
+| SRAM bus turn, read followed by write | the SRAM clock pins run 3.28 ns after `sram_clk` from a third PLL output: 0.22 ns margin over the whole tCO range (SRAM controller datasheet, section 5.4) |
 | Out-of-context timing at four thirds of the clock | access lookup (seed 1), transit lookup, policers, host, uplink both clocks (seed 2), downlink core_clk, SRAM controller both clocks (`runs/ooc-units.md`) |
 
 ### 3.2 Open
 
 | Target | State |
 |---|---|
-| Every clock of the full chip | not met on any seed. Best at 3e7745d: transit core_clk 53.1 MHz against 100, sram_clk 131.1 against 133.3, tx_sclk 99.5 and worst rx_sclk 109.0 against 140.0; access seed 14 43.5, 130.8, 93.5 and 86.1 MHz (`runs/2026-12-22-1950-closure-runs.md`). core_clk is limited by the dequeue engine |
-| Access routing margin | one of two placements routed at 3e7745d and two of four at 930998c; the others diverge, so a change to the netlist must be placed on several seeds |
-| Hold | fails by 72 ps on block RAM data inputs at an assumed 300 ps global clock skew on three of five routed seeds of 3e7745d; 228 ps margin at zero skew |
-| Clock crossings | crossing 23 over its bound by one endpoint on transit seed 4 |
+| Every clock of the full chip (release rule) | not met on any seed. Best in the release run at 442f53d: transit core_clk 51.6 MHz against 100, sram_clk 132.3 against 133.3, tx_sclk 97.7 and worst rx_sclk 134.1 against 140.0; access seed 2 49.1, 130.1, 96.0 and 114.3 MHz. core_clk is limited by the dequeue engine |
+| Access routing margin | one of four release seeds routed at 442f53d; the others diverge |
+| Hold | fails by 72 ps on block RAM data inputs at an assumed 300 ps global clock skew on four of five routed release seeds; 228 ps margin at zero skew |
 | Queue manager | one dequeue engine; 58.3 / 62.5 MHz out of context against 133.3, 14.3k LUT4 against 7,000 (access); a four-stage engine reached 69.7 MHz but carried fewer short records and was not committed; the chain bound of specification 8.8 not met |
 | Ingress | 123.2 (access) and 131.4 MHz (transit) out of context against 133.3; the passing figures of the record no longer reproduce |
 | Downlink tx_sclk | 157.4 MHz out of context against 186.7, limited inside the shared FIFO's read side |
-| Full rate at 26 bytes | access 2.71 to 3.02 Mpps and transit 2.67 to 2.89 Mpps per port against 3.85 offered; the access downlink can carry 3.433 Mpps of 30-byte frames by the specification's own arithmetic |
-| Floorplan regions | transit routes with the regions on seed 1 (every port clock's paths inside its region, worst port SCLK 123.0 MHz), not on seed 2; access does not get through placement refinement |
-| Image fill | access at 79.3 %, above the 75 % that leaves room for the fifth class |
+| Full rate at 26 and 49 bytes | access 2.70 to 3.02 Mpps and transit 2.65 to 2.90 Mpps per port at 26 bytes against 3.85 offered; access at 49 bytes carries 2.018 Mpps against 2.041, and one packet is still queued when the run ends |
+| Floorplan regions | transit routes with the regions on seed 1 (worst port SCLK 123.0 MHz, sram_clk 149.8 MHz), not on seed 2; access does not get through placement refinement |
+| Image fill | access at 80.4 %, above the 75 % that leaves room for the fifth class |
 | SRAM load without a turnaround cycle | the controller keeps one idle cycle per write-to-read turn (89.1 % load at 26 bytes) |
 | Access buffer holding time | 21.44 ms of 48-byte traffic against 22 ms |
 | Fifth access class | not started |
 
 CI (`.ci/run`) runs the lint, unit tests, testbench and planted-fault checks
-beside the synthesis and pack of both images. It passed at commit 3e7745d in
-5 min 14 s in a fresh clone with an empty HOME on the build machine.
+beside the synthesis and pack of both images. It passed at commit 442f53d in
+12 min 29 s in a fresh clone with an empty HOME on the build machine.

@@ -136,6 +136,17 @@ the report script writes the annotated sources (`build/coverage/annotated/`)
 from that copy. The figure of that run was taken from its merged data with
 `tb/coverage_report.py`, and the second run went through the whole target.
 
+## 3a Run at 442f53d
+
+`make coverage` was run on commit 442f53d. Both variants ran the CI set
+with line coverage (78 passed, 0 failed, the 2 known misses of
+`engine_down_twice`) and the merged figure is 93.97 % of 5,569 RTL lines
+(5,233 covered), against 90 %. The files with the lowest figures are the
+SECDED encoder and corrector and the lookup's LUT-cell parity trees
+(`lookup_encode`, `lookup_parity`, `lookup_xor`), whose lines are
+functions or generate loops with no coverage points that run, and the
+link CRC cells (12.5 %).
+
 ## 4 Not Run
 
 The full-rate list (`tests/cases/full.list`) was not run with coverage.

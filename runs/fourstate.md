@@ -58,6 +58,14 @@ them, 0 unknown samples of 1,200 per variant.
 clock: in both variants 1,200 samples of 80 control outputs, none unknown
 from 10 µs after reset.
 
+## 1a Run at 442f53d
+
+`make tb-fourstate` passed on both variants of commit 442f53d: 1,200
+samples of 80 control outputs, none unknown from 10 µs after reset. The
+run now takes the LUT4 model of the Yosys cell library with its flip-flop
+models, because the lookup's parity trees are LUT4 cells under
+`SYNTHESIS`; the run on the tree before that change failed to build.
+
 ## 2 Failure and Fix
 
 The first access run on the work tree did not compile in Icarus:

@@ -287,6 +287,42 @@ figures of the access lines at 48 and 49 bytes were overwritten by the
 26-byte line and are not given. Both passed, which means that every packet
 was delivered at no less than 98 % of the offered rate.
 
-## 9 Not Run
+## 9 Run at 442f53d
+
+`make test-full` was run on commit 442f53d, the tree of the release run,
+with the access line at 49 bytes run again alone (its log is overwritten by
+the 26-byte line otherwise). The same 49-byte line was also run on aad0c54
+with no file changed. Four lines pass and three fail.
+
+| Line | Port | Size | Sent | Left | Mpps | Latency mean / max (µs) | Result |
+|---|---|---:|---:|---:|---:|---|---|
+| access `full_rate size=48` | 0 to 3 | 48 | 2,083 | 0 | 2.081 to 2.082 | 4.02 to 4.24 / 4.49 to 5.01 | pass |
+| transit `full_rate size=48` | 0 to 3 | 48 | 2,083 | 0 | 2.128 | 6.31 to 6.52 / 24.42 to 24.72 | pass |
+| access `full_rate size=49` | 0 | 49 | 2,041 | 1 | 2.018 | 9.27 / 14.57 | fail |
+| | 1 to 3 | 49 | 2,041 | 0 | 2.019 | 8.95 to 9.18 / 14.11 to 14.40 | |
+| access `full_rate size=49`, aad0c54 | 0 and 3 | 49 | 2,041 | 1 each | 2.018 to 2.019 | 9.14 to 9.28 / 14.45 to 14.56 | fail |
+| access `full_rate size=26` | 0 | 26 | 3,777 | 267 | 2.898 | 58.25 / 88.34 | fail |
+| | 1 | 26 | 3,777 | 509 | 2.697 | 96.73 / 167.66 | |
+| | 2 | 26 | 3,776 | 120 | 3.018 | 33.67 / 40.01 | |
+| | 3 | 26 | 3,776 | 181 | 2.968 | 44.22 / 60.28 | |
+| access `engine_rate_chain` | 0 | 48 | 2,083 | 0 | 2.068 | 10.77 / 11.44 | pass |
+| | 1 to 3 | 1,500 | 67 | 0 | 0.067 | 33.33 to 37.37 / 33.73 to 37.63 | |
+| transit `engine_rate_chain` | 0 | 48 | 2,083 | 0 | 2.115 | 12.33 / 29.57 | pass |
+| | 1 to 3 | 1,500 | 67 | 0 | 0.068 | 34.00 to 36.88 / 45.79 to 52.58 | |
+| transit `engine_rate_26` | 0 | 26 | 3,660 | 307 | 2.818 | 65.60 / 102.99 | fail |
+| | 1 | 26 | 3,659 | 500 | 2.654 | 99.88 / 167.82 | |
+| | 2 | 26 | 3,660 | 456 | 2.692 | 92.10 / 152.59 | |
+| | 3 | 26 | 3,659 | 211 | 2.897 | 49.24 / 71.60 | |
+
+The access line at 49 bytes passed with the engine when it was first run
+(section 8) and fails on aad0c54 and on 442f53d alike, so it was lost
+before this round's changes, between those runs, and the commit that lost
+it was not searched for. Each port carries 2.018 to 2.019 Mpps against the
+2.041 Mpps offered, the queues grow, and one packet on one or two ports is
+still queued 11 µs after the drain begins, against a largest latency of
+14.6 µs. The 26-byte lines carry what they carried in section 8 to within
+1 %.
+
+## 10 Not Run
 
 The runs above take about a minute each, so the rates hold over 1 ms only.

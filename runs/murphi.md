@@ -38,6 +38,11 @@ the first error of `FLUSH_NO_WAIT` was sometimes a stale word read instead.
 and exit status 2, and a broken variant run with the expectation `pass` fails,
 so the target does fail on a model that errs or does not finish.
 
+## Run at 442f53d
+
+`make model` passed on commit 442f53d: the four models pass and every
+broken variant fails as before. The models were not changed in this round.
+
 ## Credit link model
 
 The model was written with the restart at minus the occupancy, the hold-off

@@ -130,6 +130,19 @@ on three cores (Verilator walltime 1,041 s, 4.4 GB), and the case passed in
 41 s with the same line. The result is unchanged, 16 of 16 frames out before
 and after.
 
+## 3a Both Netlists of 442f53d
+
+The `smoke` case was run on both netlists that the release run synthesized
+from commit 442f53d with the full script, with
+`make tb-netlist TB_NETLIST_VARIANT=<v> TB_NETLIST=<release build>/flow/<v>/full/router_top_synth.v TB_BUILD_JOBS=3`.
+The first build failed on both: the full-rate case of `tb/tb_cases.svh`
+calls `rate_run`, which the engine case file defines only outside the
+netlist build, so the netlist branch of that file now has a stub for it
+(the commit after 442f53d). With the stub, the access testbench built in
+621 s (4.5 GB) and the transit one in 469 s (3.6 GB), and both passed:
+16 frames out intact on access and 10 on transit. This is the first run on
+the transit netlist and the first with the dequeue engine.
+
 ## 4 Not Covered
 
 Only the access variant and only the `smoke` case were run on the netlist.

@@ -1,0 +1,134 @@
+# Place and Route, Transit Variant, Seed 2
+
+Written by flow/run_record.py on 2026-12-23 00:33 UTC from commit 442f53d2bd3a, work tree clean.
+Command: `make pnr VARIANT=transit SEED=2 PLACER=static PNR_ROUTER=router2 FLOORPLAN=0 PNR_LIMIT=5400 PNR_THREADS=1 PNR_SETTINGS='router2/bbMargin/x=6 router2/bbMargin/y=6'`.
+
+nextpnr-ecp5 ran with the static placer, router2 and floorplan regions off. Settings added to the netlist: router2/bbMargin/x=6, router2/bbMargin/y=6. Result: routed, timing FAILED, after 704 s.
+
+## Synthesis
+
+The netlist came from Yosys `synth_ecp5 -nowidelut` with the full ABC9 script in 201 s (input hash 7426d8bcc861).
+
+| Cell | Count |
+|---|---:|
+| LUT4 | 38,053 |
+| CCU2C | 4,371 |
+| TRELLIS_FF | 35,287 |
+| DP16KD | 151 |
+| MULT18X18D | 4 |
+
+## Utilization
+
+The placer's utilization is given below.
+
+| Resource | Bel | Used | Available | Share |
+|---|---|---:|---:|---:|
+| LUT4 | TRELLIS_COMB | 54,159 | 83,640 | 64.8 % |
+| FF | TRELLIS_FF | 35,071 | 83,640 | 41.9 % |
+| EBR | DP16KD | 151 | 208 | 72.6 % |
+| MULT18 | MULT18X18D | 4 | 156 | 2.6 % |
+| IO | TRELLIS_IO | 162 | 365 | 44.4 % |
+
+## Timing
+
+Every constrained clock is listed below against its target.
+
+| Clock | Target MHz | Fmax MHz | Result |
+|---|---:|---:|---|
+| `$glbnet$core_clk` | 100.00 | 51.60 | FAIL |
+| `$glbnet$sram_clk` | 133.33 | 111.12 | FAIL |
+| `$glbnet$sram_pin_clk` | 133.33 | 625.00 | pass |
+| `$glbnet$tx_sclk` | 140.02 | 97.19 | FAIL |
+| `$glbnet$u_core.u_uplink.g_port[0].u_port.rx_sclk` | 140.02 | 113.64 | FAIL |
+| `$glbnet$u_core.u_uplink.g_port[1].u_port.rx_sclk` | 140.02 | 125.64 | FAIL |
+| `$glbnet$u_core.u_uplink.g_port[2].u_port.rx_sclk` | 140.02 | 127.24 | FAIL |
+| `$glbnet$u_core.u_uplink.g_port[3].u_port.rx_sclk` | 140.02 | 157.63 | pass |
+
+nextpnr reported no hold violation. It takes the skew of global clock nets as zero.
+
+## Hold and Clock Crossings
+
+Hold check (`hold.txt` in the run's folder): passed.
+
+```
+domain                                             endpoints failing  slack ps at 0 skew  result
+core_clk                                               71219       0        94       394  pass
+sram_clk                                                2222       0        94       394  pass
+sram_pin_clk                                               6       0        94       394  pass
+tx_sclk                                                 9142       0        94       394  pass
+u_core.u_uplink.g_port[0].u_port.rx_sclk                3002       0        94       394  pass
+u_core.u_uplink.g_port[1].u_port.rx_sclk                3002       0        94       394  pass
+u_core.u_uplink.g_port[2].u_port.rx_sclk                3002       0        94       394  pass
+u_core.u_uplink.g_port[3].u_port.rx_sclk                3002       0        94       394  pass
+```
+
+Clock-crossing check (`cdc.txt` in the run's folder): passed.
+
+```
+No.  from               to                 kind     ends logic  late ns early ns  bound ns  result
+1    rx_sclk[i]         core_clk           path       40     0    1.769    0.706     10.00  pass
+3    rx_sclk[i]         core_clk           memory      8     0        -        -     10.00  pass, through the RAM array
+4    core_clk           rx_sclk[i]         path       80     0    1.758    0.712      7.14  pass
+5    rx_sclk[i]         core_clk           path        4     0    1.855    1.220     10.00  pass
+6    rx_sclk[i]         core_clk           path       35     0    2.167    0.712     10.00  pass
+7    rx_sclk[i]         core_clk           path        4     0    1.166    0.870     10.00  pass
+8    core_clk           rx_sclk[i]         path        4     0    1.300    0.858      7.14  pass
+8    rx_sclk[i]         core_clk           path      493     0    2.531    0.706     10.00  pass
+9    core_clk           rx_sclk[i]         path       24     0    2.282    0.824      7.14  pass
+10   core_clk           I/O cells          static      8     0    3.171    1.813      none  pass
+11   core_clk           sram_clk           path       12     0    1.618    0.855      7.50  pass
+12   sram_clk           core_clk           path       12     0    1.332    0.706     10.00  pass
+13   sram_clk           core_clk           path        8     0    1.299    0.713     10.00  pass
+14   core_clk           sram_clk           path        8     0    1.327    0.848      7.50  pass
+15   core_clk           sram_clk           path        3     0    2.507    1.137      7.50  pass
+15   sram_clk           core_clk           path        3     0    1.285    0.851     10.00  pass
+16   core_clk           tx_sclk            path       60     0    1.813    0.712      7.14  pass
+17   tx_sclk            core_clk           path       60     0    1.809    0.706     10.00  pass
+18   core_clk           tx_sclk            path        8     0    1.974    0.713      7.14  pass
+18   tx_sclk            core_clk           path        8     0    1.504    0.856     10.00  pass
+19   tx_sclk            core_clk           path      260   256    3.736    0.852     10.00  pass
+20   tx_sclk            core_clk           path       20     0    1.754    0.715     10.00  pass
+20a  core_clk           tx_sclk            path        4     0    2.369    1.471      7.14  pass
+21   Credit pad         tx_sclk            path        4     0    2.349    0.769      7.14  pass
+22   Host pads          core_clk           path        3     0    2.514    1.677     10.00  pass
+23   reset_n, CONTROL   every domain       path       35     0    3.800    0.824    period  pass
+24   sram_clk           sram_pin_clk       path        6     0    3.298    2.175      7.50  pass
+```
+
+## Change
+
+The figures below compare this run with 2026-12-23-0032-transit-s1.md.
+
+| Figure | Before | After |
+|---|---:|---:|
+| LUT4 | 38053 | 38053 |
+| FF | 35287 | 35287 |
+| EBR | 151 | 151 |
+| COMB | 54159 | 54159 |
+| Status | routed, timing FAILED | routed, timing FAILED |
+
+## Report Lines
+
+```
+Info: Max frequency for clock                                  '$glbnet$tx_sclk': 124.35 MHz (FAIL at 140.02 MHz)
+Info: Max frequency for clock                                 '$glbnet$sram_clk': 103.36 MHz (FAIL at 133.33 MHz)
+Info: Max frequency for clock                                 '$glbnet$core_clk': 47.31 MHz (FAIL at 100.00 MHz)
+Info: Routing complete.
+Info: Max frequency for clock '$glbnet$u_core.u_uplink.g_port[3].u_port.rx_sclk': 157.63 MHz (PASS at 140.02 MHz)
+ERROR: Max frequency for clock '$glbnet$u_core.u_uplink.g_port[2].u_port.rx_sclk': 127.24 MHz (FAIL at 140.02 MHz)
+ERROR: Max frequency for clock '$glbnet$u_core.u_uplink.g_port[1].u_port.rx_sclk': 125.64 MHz (FAIL at 140.02 MHz)
+ERROR: Max frequency for clock '$glbnet$u_core.u_uplink.g_port[0].u_port.rx_sclk': 113.64 MHz (FAIL at 140.02 MHz)
+Info: Max frequency for clock                             '$glbnet$sram_pin_clk': 625.00 MHz (PASS at 133.33 MHz)
+ERROR: Max frequency for clock                                  '$glbnet$tx_sclk': 97.19 MHz (FAIL at 140.02 MHz)
+ERROR: Max frequency for clock                                 '$glbnet$sram_clk': 111.12 MHz (FAIL at 133.33 MHz)
+ERROR: Max frequency for clock                                 '$glbnet$core_clk': 51.60 MHz (FAIL at 100.00 MHz)
+0 warnings, 6 errors
+
+Info: Program finished normally.
+```
+
+## Placement
+
+![Placed cells](2026-12-23-0033-transit-s2.png)
+
+<!-- figures {"COMB": 54159, "EBR": 151, "FF": 35287, "LUT4": 38053, "fmax": {"$glbnet$core_clk": 51.60491180419922, "$glbnet$sram_clk": 111.12346649169922, "$glbnet$sram_pin_clk": 625, "$glbnet$tx_sclk": 97.19117736816406, "$glbnet$u_core.u_uplink.g_port[0].u_port.rx_sclk": 113.63636016845703, "$glbnet$u_core.u_uplink.g_port[1].u_port.rx_sclk": 125.6439208984375, "$glbnet$u_core.u_uplink.g_port[2].u_port.rx_sclk": 127.24264526367188, "$glbnet$u_core.u_uplink.g_port[3].u_port.rx_sclk": 157.62925720214844}, "status": "routed, timing FAILED"} -->
