@@ -481,6 +481,17 @@ regions the latest crossing-23 path runs from downlink 3's ``core_rst_copy`` at 
 Y26 to its ``downlink_tx`` hold synchronizer at X10 Y52, because the copy
 is a free register and was placed near its source.
 
+The same settings on seed 1 were run again on commit 442f53d, with the
+uplink and downlink reworks and the SRAM pin clock
+(``runs/2026-12-23-0108-transit-s1.md``). That run meets ``sram_clk``
+(133.67 MHz) and three of the four ``rx_sclk`` (145.24, 166.06 and
+169.12 MHz, port 1 at 134.61 MHz), with ``core_clk`` at 50.83 MHz and
+``tx_sclk`` at 95.04 MHz, and the hold check passes. The crossing check of
+the run reported the same 256 register inputs, which are the held credit
+beam and value of crossing 19 under the kept module's names; with the rule
+of crossing 19 naming them, the check passes on this run, crossing 23
+included.
+
 The access image holds 54,540 logic cells in its core region (83.0 %).
 HeAP placed it with the regions on seeds 1 and 2, but the refinement after
 it stalled on both seeds, with the annealer and with nextpnr's parallel

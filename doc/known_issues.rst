@@ -221,26 +221,30 @@ target, a failing test, a part not yet built or a listed weakness.
 #. **Target: floorplan regions routed on one seed.** With the free cells
    held in a core region outside the port and SRAM core regions, the
    transit image places and routes with the regions on seed 1 (HeAP, every
-   held cell inside its region). Seed 2 places but does not route, with its
-   port regions packed tightly. Against the same netlist without the
-   regions on seeds 1 and 2, the worst port SCLK rises from 107.62 and
-   106.26 to 123.03 MHz, ``sram_clk`` reaches 149.79 MHz against 128.65 and
-   145.16, and ``core_clk`` falls from 50.00 and 46.80 to 45.38 MHz. The
-   access image holds 83 % of its core region's LUT sites. HeAP placed it
-   with the regions on seeds 1 and 2, and the refinement after it then
-   stalled with both of nextpnr's refinement engines for 11 to 27 minutes
-   and was stopped, so no access run with the regions has reached routing.
+   held cell inside its region). On 442f53d that run meets ``sram_clk``
+   (133.67 MHz) and three of four ``rx_sclk`` (145.24, 166.06 and
+   169.12 MHz, port 1 at 134.61 MHz), with ``core_clk`` at 50.83 and
+   ``tx_sclk`` at 95.04 MHz, and hold and crossings pass
+   (``runs/2026-12-23-0108-transit-s1.md``). Seed 2 placed on aad0c54 but
+   did not route, with its port regions packed tightly. The access image
+   holds 83 % of its core region's LUT sites. HeAP placed it with the
+   regions on seeds 1 and 2, and the refinement after it then stalled with
+   both of nextpnr's refinement engines for 11 to 27 minutes and was
+   stopped, so no access run with the regions has reached routing.
    Floorplan document, section 6.
 
-#. **Weakness: crossing check on a netlist with kept hierarchy.** On every
-   run with the regions on, whose netlist keeps the shell modules, the
-   crossing check reports 256 register inputs of ``credit_beam`` and
-   ``credit_value`` in ``downlink_tx`` outside any listed crossing, which
-   it does not report on the flattened netlists. The cause, most likely the
-   net names that the kept hierarchy gives, was not found. On seed 1 with
-   the regions crossing 23 also misses, because a downlink's
-   ``core_rst_copy`` register was placed far from its port (9.10 ns
-   against 7.14 ns), and a region row can only hold whole instances.
+#. **Weakness: crossing 19 on a netlist with kept hierarchy.** On the runs
+   with the regions on, whose netlist keeps the shell modules, the held
+   credit beam and value of ``downlink_tx`` carry their own names
+   (``credit_beam``, ``credit_value``) rather than those of the credit
+   receiver, and the crossing check reported 256 register inputs outside
+   every listed crossing. The rule of crossing 19 now names them, and the
+   check passes on the regions run of 442f53d. The rule accepts any
+   ``core_clk`` endpoint of the held bus, and one of them is the request
+   register of a register-bus stage; that path was not traced. On an
+   earlier regions run crossing 23 missed because a downlink's
+   ``core_rst_copy`` was placed far from its port, and a region row can only
+   hold whole instances.
 
 #. **Target: register spacing and region boundaries.** Routed delays give
    a register spacing of 56 tiles in ``core_clk``, 40 in ``sram_clk`` and 38
