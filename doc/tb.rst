@@ -218,13 +218,9 @@ that passes is reported as an unexpected pass and counted as failed, and so
 is a listed case that is not in the case list, so the list follows the
 faults it names.
 
-The latest run of the whole set was made on the work tree on top of commit
-aad0c54, with the cases of the dequeue corners and lookup walks added and the
-changes to the dequeue engine not yet committed, both variants built on six
-jobs. It gave 76 passed, 1 failed and 2 known misses (the two
-``engine_down_twice`` lines). The failure is ``engine_down_queued_op`` in
-the access variant, which passes on commit aad0c54 itself (see below).
-``engine_sram_loss_held`` was added after that run and has been run alone.
+The latest run of the whole set was made on commit 442f53d, both variants
+built on eight jobs. It gave 80 passed, 0 failed and 2 known misses (the two
+``engine_down_twice`` lines); the same set passed in CI on a fresh clone.
 The cases are listed below.
 
 ========================  =========================================================
@@ -287,8 +283,8 @@ Case                      Stimulus and pass condition
                           forwards again after it returns
 ========================  =========================================================
 
-``reset_tx_phases`` and ``reset_tx_mid_record`` are known misses of the queue
-manager. In ``reset_tx_mid_record`` (access, seed 1, on commit aad0c54 with the
+``reset_tx_phases`` and ``reset_tx_mid_record`` found a fault of the queue
+manager that is now fixed. In ``reset_tx_mid_record`` (access, seed 1, on commit aad0c54 with the
 transmit break pairs and the model's admission rule added) the ports go down at
 253.40 µs and come up at 274.34 µs, while the 64 port-down flushes run from
 253.63 to 285.13 µs. Downlink 1 decides queue 40 at 274.39 µs, before its
@@ -304,7 +300,8 @@ word. ``reset_tx_phases`` meets the same fault after its eighth reset
 the engine holds every request of a port until that port's flushes have all
 run, and then answers it with ``desc_err``, passes both cases with seeds 1
 to 4 in the access variant and seed 1 in the transit variant, and the whole CI
-set on that copy gives 71 passed and 0 failed.
+set on that copy gives 71 passed and 0 failed. The engine holds such
+requests since cb14a0a, and both cases pass in CI.
 
 The cases below come from the counterexamples of the Murphi models, from the
 reset rules of the specification, from the TABLE_ERROR path and from two
@@ -639,25 +636,18 @@ least 2.038 Mpps against the 2.029 Mpps that 98 % less one frame allows in
 passes in transit with seeds 1 and 2.
 
 The ``engine_down_twice`` case fails in both variants and is listed as a
-known miss. With seed 1 the access run admits an arrival to queue 40 in core
-cycle 25,781 of the second trial, one cycle after ``obs_port_down`` of
-downlink 1, where the model gives DROP_DOWN. The transit run sends frames on
-downlink 1 that the model did not schedule in its third trial, and in its
-fourth the flushes of the port's queues do not run within 60 µs and the port
-takes no request again. The transmit side of the downlink is not forced with
-the core side, so a frame in flight at a forced down of two cycles can leave
-the port, and these two failures are not yet traced to the queue manager.
-A single forced down of two cycles in every second trial of
-``engine_down_queued_op`` failed on the committed design in the same way
-(frames that the model did not schedule), so no case covers a port that is
-up again before its reads return.
-
-On the work tree of the latest run, ``engine_down_queued_op`` fails in the
-access variant with seed 1 in the same way. Downlink 1 goes down in core
-cycle 30,950 of the seventh trial (28 cycles after a request), and an
-arrival to queue 40 is admitted in cycle 30,951, where the model gives
-DROP_DOWN. The specification holds such an arrival at the head of the
-admission FIFO from the cycle after the port goes down (section 8.6).
+known miss. At 442f53d 12 expected packets never leave a downlink in both
+variants. Before the reference model's admission lag was fixed, the access
+run also admitted an arrival one cycle after ``obs_port_down``, where the
+model gave DROP_DOWN; the RTL decides an admission two cycles before its
+``obs_enq``, so that admission was correct (section 2.3). The transmit side
+of the downlink is not forced with the core side, so a frame in flight at a
+forced down of two cycles can leave the port, and the failure is not yet
+traced to the queue manager. A single forced down of two cycles in every
+second trial of ``engine_down_queued_op`` failed on the committed design in
+the same way (frames that the model did not schedule), so no case covers a
+port that is up again before its reads return. ``engine_down_queued_op``
+passes at 442f53d in both variants.
 
 The engine faults of the following table were each planted in a copy of the
 design of commit aad0c54, which holds the committed dequeue engine, built
