@@ -490,7 +490,10 @@ uplink and downlink reworks and the SRAM pin clock
 the run reported the same 256 register inputs, which are the held credit
 beam and value of crossing 19 under the kept module's names; with the rule
 of crossing 19 naming them, the check passes on this run, crossing 23
-included.
+included. Seed 2, which did not route on aad0c54, routes on 442f53d
+(``runs/2026-12-23-0142-transit-s2.md``): ``rx_sclk`` 163.19, 139.68,
+172.09 and 170.77 MHz, ``sram_clk`` 130.31, ``tx_sclk`` 110.84 and
+``core_clk`` 42.66 MHz, with hold and crossings passing.
 
 The access image holds 54,540 logic cells in its core region (83.0 %).
 HeAP placed it with the regions on seeds 1 and 2, but the refinement after

@@ -225,8 +225,11 @@ target, a failing test, a part not yet built or a listed weakness.
    (133.67 MHz) and three of four ``rx_sclk`` (145.24, 166.06 and
    169.12 MHz, port 1 at 134.61 MHz), with ``core_clk`` at 50.83 and
    ``tx_sclk`` at 95.04 MHz, and hold and crossings pass
-   (``runs/2026-12-23-0108-transit-s1.md``). Seed 2 placed on aad0c54 but
-   did not route, with its port regions packed tightly. The access image
+   (``runs/2026-12-23-0108-transit-s1.md``). Seed 2 also routes on
+   442f53d (it did not on aad0c54): three of four ``rx_sclk`` meet (port 1
+   at 139.68 MHz), ``sram_clk`` 130.31, ``tx_sclk`` 110.84 and
+   ``core_clk`` 42.66 MHz, and hold and crossings pass
+   (``runs/2026-12-23-0142-transit-s2.md``). The access image
    holds 83 % of its core region's LUT sites. HeAP placed it with the
    regions on seeds 1 and 2, and the refinement after it then stalled with
    both of nextpnr's refinement engines for 11 to 27 minutes and was

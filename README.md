@@ -115,7 +115,7 @@ shows it, is in `doc/known_issues.rst`.
 | Ingress | 123.2 (access) and 131.4 MHz (transit) out of context against 133.3; the passing figures of the record no longer reproduce |
 | Downlink tx_sclk | 157.4 MHz out of context against 186.7, limited inside the shared FIFO's read side |
 | Full rate at 26 and 49 bytes | access 2.70 to 3.02 Mpps and transit 2.65 to 2.90 Mpps per port at 26 bytes against 3.85 offered; access at 49 bytes carries 2.018 Mpps against 2.041, and one packet is still queued when the run ends |
-| Floorplan regions | transit seed 1 with the regions on at 442f53d meets sram_clk (133.7 MHz) and three of four rx_sclk, with hold and crossings passing (`runs/2026-12-23-0108-transit-s1.md`); transit seed 2 did not route on aad0c54, and access does not get through placement refinement |
+| Floorplan regions | transit with the regions on routes on seeds 1 and 2 at 442f53d: seed 1 meets sram_clk (133.7 MHz), each seed three of four rx_sclk, hold and crossings pass (`runs/2026-12-23-0108-transit-s1.md`, `…-0142-transit-s2.md`); the regions are not yet the default, and access does not get through placement refinement |
 | Image fill | access at 80.4 %, above the 75 % that leaves room for the fifth class |
 | SRAM load without a turnaround cycle | the controller keeps one idle cycle per write-to-read turn (89.1 % load at 26 bytes) |
 | Access buffer holding time | 21.44 ms of 48-byte traffic against 22 ms |

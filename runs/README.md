@@ -43,3 +43,4 @@ Other records in this folder are written by hand and say so.
 | `2026-12-23-0032-transit-s1.md` to `…-0033-transit-s4.md`, `…-0039-access-s2.md`, `…-0045-access-s*.md` | Release run at 442f53d, both images on seeds 1 to 4 (access seeds 1, 3 and 4 stopped, diverging) |
 | `2026-12-23-0050-release.md` | Summary of the release run at 442f53d (written by hand) |
 | `2026-12-23-0108-transit-s1.md` | Transit at 442f53d with the floorplan regions on: `sram_clk` and three of four `rx_sclk` meet, hold passes (crossing check passes with the crossing 19 rule of the next commit) |
+| `2026-12-23-0142-transit-s2.md` | Transit at 442f53d with the floorplan regions on, seed 2: routes, three of four `rx_sclk` meet, hold passes (crossings pass with the crossing 19 rule of 3578c44) |
