@@ -642,17 +642,22 @@
     pass_note = "SRAM reset alone: queues flushed, no stale data sent, traffic after it forwarded";
   endtask
 
+  // tx_sclk reset of the downlinks alone
+  static task automatic hold_tx_reset(input real ns);
+`ifdef TB_HAVE_DOWNLINK
+    `TB_HOLD_RESET(dut.u_core.u_downlink.tx_rst, dut.u_core.u_downlink.tx_sclk, ns)
+`else
+    tb_error("downlink unit missing, tx_sclk reset not applied");
+`endif
+  endtask
+
   static task automatic case_reset_tx();
     bring_up();
     write_routes(0);
     background_traffic(20);
     #20us;
     expect_no_downlink_errors = 0;
-`ifdef TB_HAVE_DOWNLINK
-    `TB_HOLD_RESET(dut.u_core.u_downlink.tx_rst, dut.u_core.u_downlink.tx_sclk, 2000.0)
-`else
-    tb_error("downlink unit missing, tx_sclk reset not applied");
-`endif
+    hold_tx_reset(2000.0);
     wait_links(200.0);
     after_reset_traffic();
     drain(300.0);
@@ -670,12 +675,7 @@
     for (int extra = 0; extra < 9; extra++) begin
       background_traffic(4);
       drain(300.0);
-`ifdef TB_HAVE_DOWNLINK
-      `TB_HOLD_RESET(dut.u_core.u_downlink.tx_rst, dut.u_core.u_downlink.tx_sclk,
-                     2000.0 + extra * 1000.0 / 140.0)
-`else
-      tb_error("downlink unit missing, tx_sclk reset not applied");
-`endif
+      hold_tx_reset(2000.0 + extra * 1000.0 / 140.0);
       wait_links(200.0);
     end
     after_reset_traffic();
@@ -690,11 +690,7 @@
     expect_no_downlink_errors = 0;
     background_traffic(4);
     #5us;
-`ifdef TB_HAVE_DOWNLINK
-    `TB_HOLD_RESET(dut.u_core.u_downlink.tx_rst, dut.u_core.u_downlink.tx_sclk, 2000.0)
-`else
-    tb_error("downlink unit missing, tx_sclk reset not applied");
-`endif
+    hold_tx_reset(2000.0);
     wait_links(200.0);
     after_reset_traffic();
     drain(300.0);
