@@ -123,6 +123,6 @@ shows it, is in `doc/known_issues.rst`.
 
 CI (`.ci/run`) runs the lint, unit tests, testbench and planted-fault checks
 beside the synthesis and pack of both images. It passed at commit 442f53d in
-12 min 29 s and at d16d4bb in 10 min 18 s, in a fresh clone with an empty
-HOME on the build machine. The commit after d16d4bb changes only this
+12 min 29 s and at 7802d1b in 10 min 48 s, in a fresh clone with an empty
+HOME on the build machine. The commit after 7802d1b changes only this
 paragraph.
