@@ -42,13 +42,14 @@ tb-build:
 	  mkdir -p $(TB_DIR)/$$variant; \
 	  python3 tb/obs_probe.py $(TB_RTL_DIR) $(TB_DIR)/$$variant/tb_obs.svh; \
 	  number=$$( [ $$variant = transit ] && echo 1 || echo 0 ); \
-	  verilator $(TB_VFLAGS) -GVARIANT=$$number +define+TB_MODEL \
+	  select=$$( [ $$variant = transit ] && echo +define+TB_TRANSIT ); \
+	  verilator $(TB_VFLAGS) -GVARIANT=$$number $$select +define+TB_MODEL \
 	    -I$(TB_DIR)/$$variant -Mdir $(TB_DIR)/$$variant/obj -o tb_$$variant \
 	    $(TB_RTL) $(TB_SOURCES) tb/tb_main.cpp $(abspath $(TB_MODEL_SRC)) \
 	    > $(TB_DIR)/$$variant/build.log 2>&1 \
 	  || { echo "tb-build: $$variant with the model failed, building without it"; \
 	       grep -m 5 -i 'error' $(TB_DIR)/$$variant/build.log; \
-	       verilator $(TB_VFLAGS) -GVARIANT=$$number \
+	       verilator $(TB_VFLAGS) -GVARIANT=$$number $$select \
 	         -I$(TB_DIR)/$$variant -Mdir $(TB_DIR)/$$variant/obj_plain -o tb_$$variant \
 	         $(TB_RTL) $(TB_SOURCES) tb/tb_main.cpp \
 	         > $(TB_DIR)/$$variant/build_plain.log 2>&1 \

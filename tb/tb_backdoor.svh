@@ -9,31 +9,39 @@
   // --------------------------------------------------------------------------
   // Label table words as stored, check bits included
   // --------------------------------------------------------------------------
-  // LABEL_A in the access image, the first bank of LABEL_B in transit
-  if (VARIANT == 0) begin : g_label_ram
-    localparam int CODE_BITS = 20;
-    localparam int ENTRIES   = 8192;
+  // LABEL_A in the access image, the first bank of LABEL_B in transit. The
+  // build picks the path with TB_TRANSIT rather than a generate block,
+  // because Verilator 5.046 now and then stops with an internal error
+  // (V3Param) on a function call into a generate block.
+`ifdef TB_TRANSIT
+  localparam int LABEL_CODE_BITS = 45;
 
-    function automatic logic [63:0] peek(input int index);
-      return 64'(dut.u_core.u_lookup.g_access.u_label.u_ram.g_block.memory[index]);
-    endfunction
+  function automatic logic [63:0] label_word_peek(input int index);
+    return 64'(dut.u_core.u_lookup.g_transit.u_label.u_ram.g_banked.g_bank[0].bank_memory[index]);
+  endfunction
 
-    function automatic void poke(input int index, input logic [63:0] value);
-      dut.u_core.u_lookup.g_access.u_label.u_ram.g_block.memory[index] = value[CODE_BITS-1:0];
-    endfunction
-  end else begin : g_label_ram
-    localparam int CODE_BITS = 45;
-    localparam int ENTRIES   = 2048;
+  function automatic void label_word_poke(input int index, input logic [63:0] value);
+    dut.u_core.u_lookup.g_transit.u_label.u_ram.g_banked.g_bank[0].bank_memory[index] =
+      value[LABEL_CODE_BITS-1:0];
+  endfunction
+`else
+  localparam int LABEL_CODE_BITS = 20;
 
-    function automatic logic [63:0] peek(input int index);
-      return 64'(dut.u_core.u_lookup.g_transit.u_label.u_ram.g_banked.g_bank[0].bank_memory[index]);
-    endfunction
+  function automatic logic [63:0] label_word_peek(input int index);
+    return 64'(dut.u_core.u_lookup.g_access.u_label.u_ram.g_block.memory[index]);
+  endfunction
 
-    function automatic void poke(input int index, input logic [63:0] value);
-      dut.u_core.u_lookup.g_transit.u_label.u_ram.g_banked.g_bank[0].bank_memory[index] =
-        value[CODE_BITS-1:0];
-    endfunction
-  end
+  function automatic void label_word_poke(input int index, input logic [63:0] value);
+    dut.u_core.u_lookup.g_access.u_label.u_ram.g_block.memory[index] = value[LABEL_CODE_BITS-1:0];
+  endfunction
+`endif
+
+  initial
+`ifdef TB_TRANSIT
+    if (VARIANT != 1) $fatal(1, "testbench built with TB_TRANSIT for VARIANT %0d", VARIANT);
+`else
+    if (VARIANT != 0) $fatal(1, "testbench built without TB_TRANSIT for VARIANT %0d", VARIANT);
+`endif
 
   function automatic bit backdoor_ready();
     return 1;
@@ -221,15 +229,12 @@
 
 `else
 
-  if (1) begin : g_label_ram
-    localparam int CODE_BITS = 0;
-    localparam int ENTRIES   = 0;
-    function automatic logic [63:0] peek(input int index);
-      return '0;
-    endfunction
-    function automatic void poke(input int index, input logic [63:0] value);
-    endfunction
-  end
+  function automatic logic [63:0] label_word_peek(input int index);
+    return '0;
+  endfunction
+
+  function automatic void label_word_poke(input int index, input logic [63:0] value);
+  endfunction
 
   bit race_armed;
   int race_hits;

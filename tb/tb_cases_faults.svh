@@ -335,10 +335,10 @@
     reg_r({U_LOOKUP, counter_offset}, value);
     reg_r({U_INGRESS, REG_REASON_COUNT + 16'd32}, count_before);
 
-    clean_bad   = g_label_ram.peek(BAD);
-    clean_fixed = g_label_ram.peek(FIXED);
-    g_label_ram.poke(BAD, clean_bad ^ 64'h3);
-    g_label_ram.poke(FIXED, clean_fixed ^ 64'h4);
+    clean_bad   = label_word_peek(BAD);
+    clean_fixed = label_word_peek(FIXED);
+    label_word_poke(BAD, clean_bad ^ 64'h3);
+    label_word_poke(FIXED, clean_fixed ^ 64'h4);
 `ifdef TB_MODEL
     rm_mark_bad(table_id, BAD);
 `endif
@@ -377,11 +377,11 @@
     reg_r({U_LOOKUP, counter_offset}, value);
     if (value != 0) tb_error($sformatf("ECC counter 0x%08h before the scrub reached the words", value));
     reg_w({U_SHELL, REG_SCRUB_PERIOD}, 32'd8);
-    for (int waited = 0; waited < 200 && g_label_ram.peek(FIXED) != clean_fixed; waited++) #1us;
+    for (int waited = 0; waited < 200 && label_word_peek(FIXED) != clean_fixed; waited++) #1us;
     #2us;
     reg_w({U_SHELL, REG_SCRUB_PERIOD}, 32'd0);
-    if (g_label_ram.peek(FIXED) != clean_fixed) tb_error("the scrub did not write back the corrected word");
-    if (g_label_ram.peek(BAD) != (clean_bad ^ 64'h3)) tb_error("the scrub rewrote a word with a double error");
+    if (label_word_peek(FIXED) != clean_fixed) tb_error("the scrub did not write back the corrected word");
+    if (label_word_peek(BAD) != (clean_bad ^ 64'h3)) tb_error("the scrub rewrote a word with a double error");
     reg_r({U_LOOKUP, counter_offset}, value);
     if (value != 32'h0001_0001)
       tb_error($sformatf("ECC counter 0x%08h after one sweep, expected 1 corrected and 1 uncorrectable", value));
