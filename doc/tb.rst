@@ -212,11 +212,19 @@ exit on any failure. A case with no verdict, a crash, a run past its time
 limit or a testbench that did not build counts as failed.
 
 A case that fails on a known fault of a unit is listed in
-``tests/cases/known_misses.txt`` with the unit and a one-line reason. The
-runner reports it as ``MISS`` and does not count it as failed. A listed case
-that passes is reported as an unexpected pass and counted as failed, and so
-is a listed case that is not in the case list, so the list follows the
-faults it names.
+``tests/cases/known_misses.txt`` with the unit, the failure that it excuses
+and a one-line reason. The failure is a regular expression in quotes that
+must match the case's first error line, which is the first ``ERROR`` line of
+the testbench or ``%Error`` line of the simulator, or else the runner's own
+reason when there is neither. The runner reports such a case as ``MISS`` and
+does not count it as failed. A listed case that fails in any other way is
+counted as failed, with its first error line. A listed case that passes is
+reported as an unexpected pass and counted as failed, and so is a listed case
+that is not in the case list, so the list follows the faults it names.
+``make test`` first runs the runner's self-test, in which a stand-in
+testbench binary gives a pass, the recorded failure as a testbench error and
+as an assertion, another failure, and an unlisted failure, and the runner
+must judge each as listed.
 
 The latest run of the whole set was made on commit 0c3769b, the tree of the
 release run, both variants built on four jobs. It gave 80 passed, 0 failed

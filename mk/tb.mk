@@ -61,6 +61,7 @@ tb-build:
 	done; wait
 
 test:
+	python3 tb/run_cases.py --self-test
 	-@$(MAKE) --no-print-directory tb-build tb-selftest-build
 	python3 tb/run_cases.py --build $(TB_DIR) --jobs $(TB_JOBS) --misses $(TB_MISSES) $(TB_CASES)
 
