@@ -41,7 +41,7 @@ Port                       Dir    Width  Standard    Function
 ``dn_credit[3:0]``         in     4      LVDS        Credit line per downlink
 ``sram_a_addr[19:0]``      out    20     LVCMOS18    SRAM A address
 ``sram_a_dq[35:0]``        inout  36     LVCMOS18    SRAM A data, word bits [71:36]
-``sram_a_clk``             out    1      LVCMOS18    SRAM A clock, ``sram_clk`` inverted
+``sram_a_clk``             out    1      LVCMOS18    SRAM A clock, 3.28 ns after ``sram_clk``
 ``sram_a_ce_n``            out    1      LVCMOS18    SRAM A chip enable
 ``sram_a_we_n``            out    1      LVCMOS18    SRAM A write enable
 ``sram_a_oe_n``            out    1      LVCMOS18    SRAM A output enable
@@ -71,6 +71,8 @@ Output                                             Reset             Level or pa
 ``sram_*_ce_n``, ``sram_*_we_n``, ``sram_*_oe_n``  ``sram_rst``      High, so both SRAMs are deselected and
                                                                      undriven
 ``sram_*_dq``                                      ``sram_rst``      Not driven
+``sram_*_ce_n``, ``sram_*_we_n``, ``sram_*_oe_n``  ``core_rst``      High until the SRAM side's FIFOs are ready
+                                                                     again, about 1 µs
 ``spi_miso``                                       ``core_rst``      Low
 ``irq_n``                                          ``core_rst``      High
 =================================================  ================  ==============================================
@@ -134,11 +136,11 @@ sends as listed below.
 The two SRAMs are pipelined ZBT parts driven in lockstep with the same
 address and controls on their own pins. SRAM A holds bits [71:36] of the word
 and SRAM B bits [35:0], and byte 0 of a word is in bits [71:64]. Each SRAM
-clock is ``sram_clk`` inverted, so the parts sample half a cycle after the
+clock runs 3.28 ns after ``sram_clk``, so the parts sample 3.28 ns after the
 FPGA launches address and controls. Write data is driven two SRAM clock edges
 after the write address, and read data is captured by ``sram_clk`` two edges
 after the read address. ``sram_a_oe_n`` and ``sram_b_oe_n`` are low outside
-reset, and the feedback inputs are not used.
+``sram_rst`` and ``core_rst``, and the feedback inputs are not used.
 
 Every SRAM pin is driven and sampled by a register in its own I/O cell, and
 all of these registers are the same number of ``sram_clk`` stages from the
@@ -147,7 +149,9 @@ reaches the pins of both SRAMs on the same ``sram_clk`` edge, and the data
 pins of both halves of SRAM A turn on and off together. The reset of the
 pins follows the same stages, so after ``sram_rst`` is asserted the data
 pins are released from the second ``sram_clk`` edge and CE#, WE# and OE#
-are high from the third.
+are high from the third. On the edge before, the address pins may already
+read 0, so the SRAMs can take one access to word 0, which the reset
+discards.
 
 The controller presents an address on every cycle in which it has a word to
 move. It leaves one idle cycle before a read that follows a write, and none
@@ -175,9 +179,9 @@ registers are ignored. Table access through the window of specification 12.3
 works as listed below.
 
 * A write of 1 to TBL_CMD writes TBL_DATA into entry TBL_INDEX of table
-  TBL_SEL with fresh check bits. A write of 2 reads the entry, corrected, into
-  TBL_DATA and sets TBL_STATUS[1] or [2] for an uncorrectable or corrected
-  word.
+  TBL_SEL with fresh check bits. A write command leaves TBL_DATA unchanged.
+  A write of 2 reads the entry, corrected, into TBL_DATA and sets
+  TBL_STATUS[1] or [2] for an uncorrectable or corrected word.
 * TBL_STATUS.busy is set from the command until the operation is done, and
   until 64 cycles after the word is written for a lookup table. Under full
   lookup load a read kept busy set for at most 12 cycles for a separator,

@@ -251,7 +251,8 @@ but not yet paired is expected and keeps the receiver locked.
 
 A frame is K_SOF(beam, proto), the packet bytes as data symbols, the CRC-32 in
 four data symbols and K_EOF. A frame with an odd symbol count is followed by
-K_IDLE in the same pair, and a frame can start in either lane position.
+K_IDLE in the same pair. A frame or a sent-count message can start in either
+lane position.
 
 The CRC is the IEEE 802.3 CRC-32 (reflected polynomial 0xEDB88320, initial
 value 0xFFFFFFFF, final XOR 0xFFFFFFFF) over the byte 0x40 | beam << 2 | proto
@@ -329,7 +330,8 @@ sends STATUS and CREDIT alternately. The modulator sends STATUS and then
 CREDIT for beams 0 to 3, five messages in rotation. ``locked`` means both lanes
 have found their symbol boundaries, and ``ready`` means the lanes are paired
 and the logic behind the port is out of reset. The sender starts no frame
-while the last STATUS it accepted has ``ready`` = 0. A line with no transition
+while the last STATUS it accepted has ``ready`` = 0. After a retrain the
+sender starts no frame before its first CREDIT. A line with no transition
 for 64 samples (8 bit times) means the far end has lost its clock.
 
 Every time the sender retrains it ignores the credit line for a hold-off of
@@ -538,7 +540,8 @@ Reset                  Effect when asserted alone
 ``clear``              Power-on reset of every domain, including CDC pointers.
 ``core_rst``           Merge, ingress, lookup and policer pipelines, queue manager
                        state, schedulers, host and ``core_time`` restart. Table RAM
-                       contents are kept. Every uplink and downlink port goes down
+                       contents are kept, except the queue limits, which return
+                       to 0x10_0000. Every uplink and downlink port goes down
                        and rejoins as in section 3.6, so credit restarts at both
                        ends of every link and the framers' sent counts restart
                        with the schedulers' counts. Committed uplink frames are
@@ -620,8 +623,9 @@ IPv4    *L* < 20, version ≠ 4, IHL < 5, total length ≠ *L*, IHL · 4 > *L*,
 IPv6    *L* < 40, version ≠ 6, payload length + 40 ≠ *L*: MALFORMED. Next
         header 0: OPTIONS. Hop limit ≤ 1: EXPIRED. Lookup as IPv4.
 MPLS    *L* < 4: MALFORMED. Label < 16: LABEL_RESERVED. Label ≥ table size:
-        LABEL_RANGE. TTL ≤ 1: EXPIRED. Invalid entry, or a transit entry with
-        action 2 or 3: LABEL_MISS. Pop with S = 0 and *L* < 8: MALFORMED.
+        LABEL_RANGE. TTL ≤ 1: EXPIRED. Invalid entry, an access entry whose
+        next hop is invalid, or a transit entry with action 2 or 3:
+        LABEL_MISS. Pop with S = 0 and *L* < 8: MALFORMED.
 Code 3  MALFORMED.
 ======  ========================================================================
 
@@ -695,6 +699,8 @@ The host can send a packet into any queue. It writes INJ_META0 {queue, proto,
 push, length} and INJ_META1 {nh}, pushes the packet four bytes at a time into
 INJ_DATA and writes INJ_GO. INJ_GO is refused when the length is 0 or above
 1,600, or when fewer than ceil(length / 4) words were written since INJ_META0.
+In the access router the queue index has bit 2 clear, and another index is
+forbidden.
 An injected packet carries ``host`` = 1, colour 0 and sequence number
 0xFFFF_FFFF, goes to the queue manager at the next packet boundary, skips
 WRED but still updates the average, and is subject to tail drop.
@@ -1529,7 +1535,8 @@ TBL_SEL   Table         Unit             Entries          Data bits
 0x31      LABEL_B       Lookup           32,768           38
 0x41      POL_CFG       Policer          256              64
 0x42      POL_STATE     Policer          4,096 / 2,048    72
-0x61      QCOUNT        Queue manager    1,024            64, packets and bytes per queue
+0x61      QCOUNT        Queue manager    1,024            64, packets and bytes as stored,
+                                                          without the descriptor, per queue
                                                           and admission result
 0x62      QLIMIT        Queue manager    128              24, reset 0x10_0000
 0x63      QSTATE        Queue manager    128              depth, avg, t_empty, tail
@@ -1848,6 +1855,6 @@ current design are listed in the Payload Router Known Issues.
   every unit register. An upset in one of them lasts until the host writes
   it again.
 * The SRAM clock feedback inputs are placed but not used. Read data is
-  captured by ``sram_clk`` at a fixed cycle, with 2.95 ns of setup and
-  0.75 ns of hold margin on assumed board and SRAM figures (SRAM controller
+  captured by ``sram_clk`` at a fixed cycle, with 3.42 ns of setup and
+  0.28 ns of hold margin on assumed board and SRAM figures (SRAM controller
   chapter, section 5).

@@ -268,7 +268,8 @@ per write in order, and starts it with INJ_GO. A write to INJ_META0 restarts
 the data count. INJ_GO is refused, and INJ_STATUS bit 1 set, when the length is
 0 or above 1,600 or fewer than ceil(length / 4) data words were written. While
 a packet is pending (INJ_STATUS bit 0), writes to INJ_META0, INJ_META1, INJ_DATA
-and INJ_GO are ignored. The buffer is one EBR of 512 words.
+and INJ_GO are ignored. The buffer is one EBR of 512 words. In the access
+router the queue index has bit 2 clear, and another index is forbidden.
 
 11 Registers
 ------------

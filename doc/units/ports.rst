@@ -87,7 +87,7 @@ pairing logic drops symbols from each FIFO until both heads hold
 ``K_ALIGN`` and then pops them together. From then on it pops one symbol from
 each lane as a pair. A ``K_ALIGN`` on only one lane restarts the pairing, and
 a ``K_TRAIN`` on either lane after pairing unlocks both lanes, because it means
-the far end has restarted training. A skew of up to eight symbols (72 bits)
+the far end has restarted training. A skew of up to six symbols (54 bits)
 between the lanes is absorbed.
 
 The pairing decision is registered and carried out in the next clock, and no

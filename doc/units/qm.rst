@@ -745,8 +745,9 @@ The tables of the window are listed in the following table.
 ======  ==========  ============  ==================================================
 Id      Name        Index         Data
 ======  ==========  ============  ==================================================
-0x61    QCOUNT      {queue,       DATA0 packets, DATA1 bytes (packet bytes), where
-                    result[2:0]}  result is the admission result 0 to 4. Write sets
+0x61    QCOUNT      {queue,       DATA0 packets, DATA1 bytes of the packets as stored,
+                    result[2:0]}  without the descriptor, where result is the
+                                  admission result 0 to 4. Write sets both counts
 0x62    QLIMIT      queue         DATA0 limit[23:0], reset 0x100000
 0x63    QSTATE      queue         DATA0 depth, DATA1 avg, DATA2 t_empty, DATA3
                                   {owned[30:16], tail_pos[9:0]}. Read only

@@ -465,11 +465,12 @@ bursts, the added time is at most about 31 cycles against a packet period of
 
 The feedback inputs ``sram_a_fb`` and ``sram_b_fb`` are not used. Read data
 is captured by ``sram_clk`` at a fixed cycle, and the budget above leaves
-2.95 ns of setup and 0.75 ns of hold. A capture clock from the feedback pin
+3.42 ns of setup and 0.28 ns of hold. A capture clock from the feedback pin
 would follow the board delay, but it would add a third clock domain and
-another crossing inside the read path. If the board delays shrink the hold
-margin, the feedback clock is the planned fallback, with the capture cycle
-moved by the ``CAPTURE`` parameter.
+another crossing inside the read path. The 0.28 ns of hold rests on the
+minimum output delay of the clock pin, so if the board measures less, the
+feedback clock is the planned fallback, with the capture cycle moved by the
+``CAPTURE`` parameter.
 
 7 I/O Cells
 ===========
