@@ -105,6 +105,8 @@ with a valid IPv4 checksum, the access push of one label with S set and TTL
 
 The modulator model reports every CRC error, code error, cut frame, abort and
 buffer overrun of a beam. A case that expects none fails on any of them.
+Every case also fails when a downlink sends more than 256 idle symbol pairs
+between two sent-count messages (section 3).
 
 2.2 Merge and decisions
 -----------------------
@@ -744,6 +746,81 @@ register also resets one domain alone, for a fixed 64 cycles, but no case
 uses it. An uplink domain reset comes from stopping its clock, and a downlink
 port reset from a silent credit line or a STATUS with ``locked`` = 0.
 
+The cases below check the page change of the dequeue engine under port
+resets, the table window of the queue manager and the spacing of sent-count
+messages. They are written from the specification and the interface and check
+the outcome at the links, the registers and, where the pins cannot show it,
+the page chains. Both variants run every case.
+
+=============================  ====================================================  ==================
+Case                           Stimulus and pass condition                           Source
+=============================  ====================================================  ==================
+``engine_page_change_down``    Every uplink keeps packets queued, half of them of    Specification
+                               600 to 1,500 bytes for beams 4 and 5, the rest of 48  8.1, 8.6 and 14.2
+                               to 600 bytes for the other downlinks. In trial *k*
+                               (*k* = 0 to 23) the transmit domain is reset for 64
+                               ``tx_sclk`` cycles, as CONTROL[2] does, *k* core
+                               cycles after the reader of downlink 1 posts the link
+                               read of a page change. The downlinks retrain, and
+                               the next trial waits until every queue of downlink
+                               1 has been flushed. Once all is idle, every page is
+                               on exactly one chain, LINK_FREE equals FREE_PAGES,
+                               both are at most 16,256, and FREE_PAGES equals
+                               16,384 less the pages on queue chains
+``qm_window_tables``           Records wait in queue 40 behind a stopped             Interface 5,
+                               modulator. For QCOUNT, QLIMIT, LINK and TAIL the      specification
+                               words that the read must return are loaded, a         12.3
+                               QSTATE read of queue 40 fills all four data words,
+                               and the read of the table must then return exactly
+                               the loaded words, 0 above the table's width.
+                               Commands with an index out of range (QLIMIT 128 and
+                               230, QCOUNT 1,024, QSTATE, HEAD and TAIL 128) and a
+                               read of table 0x67 leave TBL_DATA as loaded, and
+                               QLIMIT 0 and 102 and QCOUNT 0 keep their values. A
+                               QLIMIT or QCOUNT write leaves TBL_DATA as loaded, so
+                               a second write that changes only TBL_INDEX writes
+                               the same value
+``qm_window_counter_ecc``      SCRUB_PERIOD is 0. Two bits are flipped in stored     Interface 5 and
+                               QCOUNT word 809 and one bit in word 810. Both reads   8, specification
+                               of word 809 give TBL_STATUS 0x2 and the same data,    11.2
+                               the read of word 810 gives 0x4 and the written data,
+                               and COUNT_ECC then reads 0
+``downlink_abort_sync``        The host injects an 800-byte IPv4 packet with a bad   Specification
+                               header checksum into queue 0 of an idle router.       3.4, interface
+                               Downlink 0 sends K_SOF and K_ABORT and no frame, and  3.2
+                               three sent-count messages follow within the spacing
+                               that the modulator model checks
+=============================  ====================================================  ==================
+
+The modulator model counts the symbol pairs of two K_IDLE outside a frame and
+a sent-count message. A K_SYNC and a loss of lock start the count again, and
+frames between idle pairs neither add to it nor restart it. A run of more than
+256 pairs fails the case when its K_SYNC arrives, and so does a run that
+reaches 4,096 pairs.
+
+``engine_page_change_down`` resets the transmit domain instead of forcing the
+port state of downlink 1 (section 2.5). A forced port state leaves the
+transmit side running, so a record cut in the rewrite stage is never ended and
+the port stalls, which cannot happen at the pins. The reset takes every
+downlink down, so every packet of the case may be dropped. The port state
+reaches the engine a fixed number of core cycles after the reset, and the case
+names the engine step that each down met. It finds the link read by the
+reader's wait flag (``next_wait``) and reads the page chains through the
+simulator.
+
+The window cases load the words that a correct read returns before each read,
+because the reference model follows only the QLIMIT entries and expects
+TBL_DATA to hold what the host last wrote. The QSTATE read in between puts
+other words into the window, so a read that leaves a word alone fails. HEAD
+fills all four data words and is not checked for its width. The expected tail
+entry and the link of the queue's head page are read through the simulator,
+and ``qm_window_counter_ecc`` flips the bits in the counter RAM of the queue
+manager (``u_counts``). An uncorrectable word is expected back as stored.
+
+``downlink_abort_sync`` enters the injected packet under the host sequence
+number (0xFFFF_FFFF), which has no merge grant, so that its admission is
+taken as expected.
+
 4 Full-Rate Runs
 ================
 
@@ -766,6 +843,19 @@ the inner destination address and the payload instead, with the inner
 checksum made again and the identification field stepped until the tag also
 reads back from a popped packet. Each run allows the tail three frame times
 of its largest packet after its last uplink frame.
+
+``engine_rate_spread`` sends 48-byte packets at 800 Mb/s from every uplink to
+the sixteen beams in turn (0, 4, 8, 12, 1, 5, ...), each uplink one place
+after the one before, for 500 µs. Each downlink is then offered 2.083 Mpps
+spread evenly over its four beams, in class 1 with the quanta at reset, and
+an access downlink sends them as 52-byte frames. The modulators free every
+frame as it arrives. Each downlink must deliver every packet, carry at least
+98 % of the offered rate from 20 µs after the first packet to the last uplink
+frame, and send its last packet within 20 µs of the last one sent to it. The
+run reports per downlink the rate, the backlog (packets sent less packets
+delivered) at both ends of that interval, the drain time and the largest
+latency. The option ``beams=1`` gives each downlink one queue, and
+``classes=random`` draws the class of each packet from 0 to 3.
 
 Every line of the list was run once on commit aeb39b8 with the cases of the
 dequeue path added, with ``tb/run_cases.py --jobs 3`` on one build of each

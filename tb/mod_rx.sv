@@ -15,7 +15,8 @@ module mod_rx #(
 
   import tb_pkg::*;
 
-  localparam int BUFFER_BYTES = 8192;
+  localparam int BUFFER_BYTES    = 8192;
+  localparam int SYNC_IDLE_PAIRS = 256;
 
   // --------------------------------------------------------------------------
   // Lane bit alignment
@@ -36,6 +37,7 @@ module mod_rx #(
       lane_q[l].delete();
     end
     code_window.delete();
+    idle_pairs = 0;
     drop_frame();
     // credit restarts at minus what the buffers still hold, and the
     // sender's count restarts at zero when it retrains
@@ -208,6 +210,28 @@ module mod_rx #(
   endfunction
 
   // --------------------------------------------------------------------------
+  // Sent-count spacing
+  // --------------------------------------------------------------------------
+  // Every run of 256 idle pairs must hold a K_SYNC. Frames between idle
+  // pairs neither count nor restart the run, and a loss of lock restarts it.
+  // A run is reported when its K_SYNC arrives, or at 4,096 pairs if none
+  // does.
+  int idle_pairs;
+
+  function automatic void idle_pair(input logic [8:0] first, input logic [8:0] second);
+    if ((first & 9'h1FC) == K_SYNC || (second & 9'h1FC) == K_SYNC) begin
+      if (idle_pairs > SYNC_IDLE_PAIRS)
+        tb_error($sformatf("downlink %0d sent %0d idle symbol pairs between sent-count messages, more than %0d",
+                           PORT, idle_pairs, SYNC_IDLE_PAIRS));
+      idle_pairs = 0;
+    end else if (first == K_IDLE && second == K_IDLE && !in_frame && sync_left == 0) begin
+      idle_pairs++;
+      if (idle_pairs == 16 * SYNC_IDLE_PAIRS)
+        tb_error($sformatf("downlink %0d sent %0d idle symbol pairs and no sent-count message", PORT, idle_pairs));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Sampling at mid-bit after every edge of the forwarded clock
   // --------------------------------------------------------------------------
   real last_clock_edge;
@@ -220,6 +244,7 @@ module mod_rx #(
     in_frame     = 0;
     sync_left    = 0;
     symbol_count = 0;
+    idle_pairs   = 0;
     for (int b = 0; b < 4; b++) begin
       freed[b] = 0; received[b] = 0; occupancy[b] = 0;
     end
@@ -237,8 +262,12 @@ module mod_rx #(
       mod_locked[PORT] = lane_lock[0] && lane_lock[1];
       mod_paired[PORT] = lane_paired[0] && lane_paired[1];
       while (lane_q[0].size() > 0 && lane_q[1].size() > 0) begin
-        take_symbol(lane_q[0].pop_front());
-        take_symbol(lane_q[1].pop_front());
+        logic [8:0] first, second;
+        first  = lane_q[0].pop_front();
+        second = lane_q[1].pop_front();
+        take_symbol(first);
+        take_symbol(second);
+        idle_pair(first, second);
       end
     end
   end

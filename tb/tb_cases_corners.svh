@@ -618,6 +618,6 @@
       "lookup_walk_ipv4":           case_lookup_walk_ipv4();
       "lookup_walk_ipv6":           case_lookup_walk_ipv6();
       "engine_sram_loss_held":      case_engine_sram_loss_held();
-      default:                      tb_error($sformatf("no case named %s", name));
+      default:                      run_queue_case(name);
     endcase
   endtask

@@ -150,6 +150,8 @@ module tb_top;
     `include "tb_cases_records.svh"
     `include "tb_cases_engine.svh"
     `include "tb_cases_corners.svh"
+    `include "tb_cases_queues.svh"
+    `include "tb_cases_link.svh"
   endclass
 
   // --------------------------------------------------------------------------
