@@ -460,7 +460,12 @@ clock, so only the state change waits for the start decision.
 After reset it sends ``K_TRAIN`` until the modulator reports locked, then
 16 ``K_ALIGN`` pairs. Between frames it sends a ``K_ALIGN`` pair every
 4,096 pairs, a ``K_SYNC`` for the next beam in rotation after 16 frames or
-256 idle symbols, and ``K_IDLE`` otherwise.
+256 ``K_IDLE`` symbols, and ``K_IDLE`` otherwise. The idle count leaves out
+the pad after each frame (16 at most), the ``K_IDLE`` that may wait for
+lane 0 before a ``K_ALIGN`` pair and the ``K_ALIGN`` pairs themselves, 16
+after training and one every 4,096 pairs. Fewer than 160 pairs therefore
+pass outside frames between two sent-count messages, against the limit of
+256 (Payload Router Specification, section 3.4).
 
 A frame is ``K_SOF``, the four label bytes for a push (label, class as TC,
 S = 1, TTL = 255), the packet bytes, the CRC-32 least significant byte first
@@ -469,8 +474,15 @@ modulator has ready = 0. The CRC register takes each byte one clock after it is 
 so one clock without a symbol precedes the CRC bytes. A push frame carries
 protocol MPLS. A frame that ends on lane 0
 is followed by ``K_IDLE`` on lane 1. An aborted frame is sent as ``K_SOF``
-and ``K_ABORT``, and its bytes are drained from the byte queue at one per
-clock. The framer keeps its own ``sent`` per beam for ``K_SYNC``, charged a
+and ``K_ABORT``, and its bytes are then drained from the byte queue at one
+per clock. The drain runs beside the framer's states, so ``K_IDLE``,
+``K_ALIGN`` and ``K_SYNC`` keep their spacing while up to 1,600 bytes
+(11.4 µs) are drained, and the message that restores the aborted frame's
+credit comes in the normal rotation. The framer's copy of the ready flag is
+held low from the clock after ``K_ABORT`` until the last byte has gone, so
+no frame starts during a drain and the start decision gains no term. A
+simulation check stops the testbench if a record is released while a drain
+runs. The framer keeps its own ``sent`` per beam for ``K_SYNC``, charged a
 clock after ``K_SOF`` with the same length as the core side. No ``K_SYNC`` can
 start that soon after a ``K_SOF``. The charge reads the beam and the length
 (with the label's four bytes added when the record is loaded) from the

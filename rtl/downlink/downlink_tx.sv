@@ -329,7 +329,7 @@ module downlink_tx (
   // ==========================================================================
   // Framer, one symbol per clock into the pair queue
   // ==========================================================================
-  typedef enum logic [2:0] {TRAIN, ALIGN, IDLE, FRAME, SYNC, DRAIN} framer_t;
+  typedef enum logic [2:0] {TRAIN, ALIGN, IDLE, FRAME, SYNC} framer_t;
   typedef enum logic [2:0] {PART_LABEL, PART_DATA, PART_GAP, PART_CRC, PART_END} part_t;
 
   localparam int ALIGN_PAIRS   = 16;
@@ -361,6 +361,12 @@ module downlink_tx (
   // The far end's ready flag is copied into the framer, a clock late, so
   // the start decision does not reach back to the port state.
   logic ready_copy;
+
+  // An aborted record's bytes are drained beside the framer's own states,
+  // so K_IDLE, K_ALIGN and K_SYNC keep their spacing during a long drain.
+  // The ready copy is held low from the clock after K_ABORT until the last
+  // byte has gone, which keeps the drain out of the start decision.
+  logic draining, draining_next;
 
   logic [9:0]  queue [8];
   logic [3:0]  queue_count, level;
@@ -394,6 +400,8 @@ module downlink_tx (
   always @(posedge tx_sclk) begin
     if (record_ready && meta_rd_valid)
       $error("downlink_tx: a record arrived while the last one was still held");
+    if (draining && record_take)
+      $error("downlink_tx: a frame started while an aborted record drained");
     if (framer == SYNC && sync_out != ((part_index == 2'd1) ? sync_count[15:8]
                                        : (part_index == 2'd2) ? sync_count[7:0] : sync_crc))
       $error("downlink_tx: K_SYNC byte %0d is %h", part_index, sync_out);
@@ -416,7 +424,10 @@ module downlink_tx (
   );
 
   // an aborted frame drains its bytes at one per clock, with or without room
-  assign byte_pop = byte_ready && (framer == DRAIN || (room && framer == FRAME && part == PART_DATA));
+  assign byte_pop = byte_ready && (draining || (room && framer == FRAME && part == PART_DATA));
+
+  assign draining_next = draining ? !(byte_ready && byte_eop)
+                                  : room && framer == FRAME && part == PART_END && frame_abort && !frame_nodata;
 
   // The symbol is chosen whether or not the pair queue has room. Room gates
   // only the emit and the side effects, which keeps it off the symbol mux.
@@ -467,6 +478,7 @@ module downlink_tx (
     if (tx_port_rst) begin
       framer            <= TRAIN;
       ready_copy        <= 1'b0;
+      draining          <= 1'b0;
       part              <= PART_LABEL;
       align_left        <= '0;
       part_index        <= '0;
@@ -490,7 +502,8 @@ module downlink_tx (
     end else begin
       if (emit) odd <= ~odd;
 
-      ready_copy     <= far_ready;
+      ready_copy     <= far_ready && !draining_next;
+      draining       <= draining_next;
       crc_feed_sent  <= emit && crc_feed;
       crc_first_sent <= emit && crc_first;
       if (crc_feed_sent) crc <= crc_next;
@@ -570,7 +583,7 @@ module downlink_tx (
                 if (part_index == 2'd3) part <= PART_END;
               end
               PART_END: begin
-                framer <= (frame_abort && !frame_nodata) ? DRAIN : IDLE;
+                framer <= IDLE;
                 pad    <= !odd;
               end
               default: ;
@@ -587,8 +600,6 @@ module downlink_tx (
           end
           default: ;
         endcase
-
-      if (framer == DRAIN && byte_pop && byte_eop) framer <= IDLE;
     end
 
   // ==========================================================================
