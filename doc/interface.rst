@@ -362,8 +362,8 @@ Offset             Name            Access  Reset        Content
 0x0210             WEIGHTS         RW      0x9999_9999  [4c + 3 : 4c] weight of class *c*
 0x0214             LFSR            RW      0xACE1_2345  Write loads the seed (0 loads
                                                         0xACE1_2345), read returns the state
-0x0218             LINK_ECC        RC      0            Link table, [15:0] corrected, [31:16]
-                                                        uncorrectable
+0x0218             LINK_ECC        RC      0            Link table words found by the scrub,
+                                                        [15:0] corrected, [31:16] uncorrectable
 0x021C             STATE_ECC       RC      0            Queue-state RAM, the same
 0x0220             HEAD_ECC        RC      0            Head RAM, the same
 0x0224             TAIL_ECC        RC      0            Tail RAM, the same

@@ -716,6 +716,9 @@ same word in the same cycle            write. Only the engine's tail read (with 
 The registers of unit 0x0060 are listed in the following table. Error counts
 saturate at 0xFFFF and are cleared when read. An error found in the cycle of
 the clearing read is counted from zero, so it appears in the next read.
+LINK_ECC to COUNT_ECC count the words that the scrub finds, and DESC_ECC the
+descriptors that the readers decode. Reads by the clients and through the
+table window are not counted.
 
 ==========  ==================  ========  =========================================
 Offset      Name                Reset     Content
@@ -756,11 +759,43 @@ Id      Name        Index         Data
 0x66    TAIL        queue         Raw tail entry, 88 bits. Read only
 ======  ==========  ============  ==================================================
 
+A command is taken when busy is clear, the table is one of these six and the
+index is below the table's entry count (1,024 for QCOUNT, 16,384 for LINK
+and 128 for the others). Only QCOUNT and QLIMIT take a write. Any other
+command, including a TBL_CMD value other than 1 or 2, is ignored and leaves
+TBL_STATUS and TBL_DATA as they were. TBL_SEL, TBL_INDEX and TBL_DATA ignore
+writes while busy is set, so the entry and the data of a running command
+cannot change under it.
+
+A read loads DATA *k* with bits [32k+31:32k] of the entry, and the words and
+bits above the table's width read 0. It sets TBL_STATUS[1] for an
+uncorrectable word and TBL_STATUS[2] for a corrected one, as its own read
+found them. A word that the state or counter pipeline takes from a write
+stage was not decoded, so it reports neither. A write leaves TBL_DATA as the
+host wrote it. The path of each table is given in the following table.
+
+======  ==========================================  ==========================
+Table   Path                                        Words loaded by a read
+======  ==========================================  ==========================
+QCOUNT  Counter pipeline, after the admissions      DATA0 and DATA1
+QLIMIT  Queue-state pipeline, host operation        DATA0
+QSTATE  Queue-state pipeline, host operation        DATA0 to DATA3
+LINK    Link table read port, after the refill,     DATA0
+        the readers and the scrub
+HEAD    Head RAM, host cycle of the frame           DATA0 to DATA3
+TAIL    Tail RAM, host cycle of the frame           DATA0 to DATA2
+======  ==========================================  ==========================
+
 The 32-bit counters wrap. The byte counter of one queue wraps after 10.7 s at
 the full 400 MB/s. A counter update registers the block RAM output before
 its decoder and the decoded word before its adders, and forwards from the
 four write stages that its read can miss, so an admission, a host access
-and a scrub of one word in consecutive cycles are all kept.
+and a scrub of one word in consecutive cycles are all kept. An admission
+and a host write write their word back. A host read writes nothing, and the
+scrub writes back only a word that it corrected, so an uncorrectable word
+keeps its check bits and is found again by every later read. The scrubs of
+the other RAMs follow the same rule. In the queue-state pipeline a scrub
+operation writes its word only when it found a single error.
 
 12 Resources and Verification
 =============================

@@ -55,8 +55,16 @@ constexpr uint32_t QM_IDLE_SHIFT   = 0x020C;
 constexpr uint32_t QM_WEIGHTS      = 0x0210;   // class c in bits [4c+3:4c]
 constexpr uint32_t QM_LFSR_SEED    = 0x0214;
 constexpr uint32_t QM_WRED         = 0x0300;   // + 16 * (2 * class + colour): +0 min_th, +4 max_th, +8 slope
+constexpr int      TID_QCOUNT      = 0x61;     // table window, index = {queue, result}, DATA[0] and [1]
 constexpr int      TID_QLIMIT      = 0x62;     // table window, index = queue, DATA[0] bits 23:0
+constexpr int      TID_QSTATE      = 0x63;
+constexpr int      TID_LINK        = 0x64;     // DATA[0] bits 13:0
+constexpr int      TID_HEAD        = 0x65;
+constexpr int      TID_TAIL        = 0x66;     // DATA[0] to [2], 88 bits
 constexpr int      QM_TBL_WORDS    = 4;
+constexpr uint32_t QM_QUEUES       = 128;
+constexpr uint32_t QM_COUNTERS     = 1024;
+constexpr uint32_t QM_PAGES        = 16384;
 
 constexpr uint32_t QM_LIMIT_RESET        = 0x100000;
 constexpr uint32_t QM_THRESHOLD_RESET    = 0xFFFFFF;

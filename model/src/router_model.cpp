@@ -151,11 +151,13 @@ void RouterModel::window_write(uint32_t unit, uint32_t offset, uint32_t data, ui
   int words = unit == UNIT_QM ? QM_TBL_WORDS : TBL_WORDS;
   if (offset == TBL_SEL) window.select = data & 0xFF;
   else if (offset == TBL_INDEX) window.index = data;
-  else if (offset >= TBL_DATA && offset < TBL_DATA + 4 * (uint32_t)words) window.data[(offset - TBL_DATA) / 4] = data;
-  else if (offset == TBL_CMD) {
+  else if (offset >= TBL_DATA && offset < TBL_DATA + 4 * (uint32_t)words) {
+    int word = (int)(offset - TBL_DATA) / 4;
+    window.data[word] = data;
+    if (unit == UNIT_QM) window.unknown &= ~(1u << word);
+  } else if (offset == TBL_CMD) {
     if (unit == UNIT_QM) {
-      if ((data & 3) == 1 && window.select == TID_QLIMIT) limit_[window.index & 127] = window.data[0] & 0xFFFFFF;
-      if ((data & 3) == 2 && window.select == TID_QLIMIT) window.data[0] = limit_[window.index & 127];
+      qm_window_command(window, data);
       return;
     }
     bool owned = unit == UNIT_LOOKUP ? lookup_table((int)window.select)
@@ -168,6 +170,54 @@ void RouterModel::window_write(uint32_t unit, uint32_t offset, uint32_t data, ui
       for (int k = 0; k < TBL_WORDS; ++k) window.data[k] = k < (int)row.size() ? row[k] : 0;
     }
   }
+}
+
+// A command for an unknown table, an index out of range or a write to a
+// read-only table is ignored. A read clears the words above the table's
+// width. Only the limits are kept here, so the words of the other tables
+// are marked unknown until the host writes them.
+void RouterModel::qm_window_command(Window& window, uint32_t command)
+{
+  bool write = command == 1;
+  bool read  = command == 2;
+  uint32_t index = window.index;
+  uint32_t loaded = 0, cleared = 0;
+
+  switch (window.select) {
+  case TID_QLIMIT:
+    if (index >= QM_QUEUES) return;
+    if (write) limit_[index] = window.data[0] & 0xFFFFFF;
+    if (!read) return;
+    window.data[0] = limit_[index];
+    cleared = 0xE;
+    break;
+  case TID_QCOUNT:
+    if (index >= QM_COUNTERS || !read) return;
+    loaded  = 0x3;
+    cleared = 0xC;
+    break;
+  case TID_QSTATE:
+  case TID_HEAD:
+    if (index >= QM_QUEUES || !read) return;
+    loaded = 0xF;
+    break;
+  case TID_TAIL:
+    if (index >= QM_QUEUES || !read) return;
+    loaded  = 0x7;
+    cleared = 0x8;
+    break;
+  case TID_LINK:
+    if (index >= QM_PAGES || !read) return;
+    loaded  = 0x1;
+    cleared = 0xE;
+    break;
+  default:
+    return;
+  }
+
+  for (int k = 0; k < QM_TBL_WORDS; ++k)
+    if (cleared & (1u << k)) window.data[k] = 0;
+  window.unknown = loaded;
 }
 
 void RouterModel::reg_write(uint64_t cycle, uint32_t address, uint32_t data)
@@ -242,7 +292,12 @@ bool RouterModel::reg_read(uint64_t cycle, uint32_t address, uint32_t* expected)
     const Window& window = windows_[window_of(unit)];
     int words = unit == UNIT_QM ? QM_TBL_WORDS : TBL_WORDS;
     if (offset == TBL_SEL) { *expected = window.select; return true; }
-    if (offset >= TBL_DATA && offset < TBL_DATA + 4 * (uint32_t)words) { *expected = window.data[(offset - TBL_DATA) / 4]; return true; }
+    if (offset >= TBL_DATA && offset < TBL_DATA + 4 * (uint32_t)words) {
+      int word = (int)(offset - TBL_DATA) / 4;
+      if (unit == UNIT_QM && (window.unknown & (1u << word))) return false;
+      *expected = window.data[word];
+      return true;
+    }
   }
   if (unit == UNIT_INGRESS) {
     if (offset >= ING_DSCP_MAP && offset < ING_DSCP_MAP + 32) {

@@ -189,11 +189,14 @@ private:
   std::vector<uint8_t> inj_data_;
   uint32_t inj_count_ = 0;
 
-  // table windows of the lookup and policer units
+  // table windows of the lookup, policer and queue manager units; a set bit
+  // of unknown marks a queue-manager data word that the model does not keep
   struct Window {
     uint32_t select = 0, index = 0;
     uint32_t data[TBL_WORDS] = {};
+    uint32_t unknown = 0;
   } windows_[3];
+  void qm_window_command(Window& window, uint32_t command);
   std::deque<TableLog> table_log_;
 
   // queue manager

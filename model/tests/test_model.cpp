@@ -385,6 +385,54 @@ MODEL_TEST(qm_admission_and_pages)
   return true;
 }
 
+MODEL_TEST(qm_table_window)
+{
+  RouterModel model(ACCESS);
+  uint32_t value = 0;
+  auto data = [&](int word, uint32_t* seen) {
+    return model.reg_read(1, address(UNIT_QM, TBL_DATA + 4 * (uint32_t)word), seen);
+  };
+
+  // a read loads the limit and clears the words above it, a write leaves the words
+  host_table_write(model, 1, UNIT_QM, TID_QLIMIT, 7, Words{0x2000, 0x11, 0x22, 0x33});
+  EXPECT(data(1, &value) && value == 0x11, "DATA1 0x%08x after a QLIMIT write", value);
+  model.reg_write(1, address(UNIT_QM, TBL_CMD), 2);
+  EXPECT(data(0, &value) && value == 0x2000, "limit 0x%08x", value);
+  for (int k = 1; k < QM_TBL_WORDS; ++k)
+    EXPECT(data(k, &value) && value == 0, "DATA%d 0x%08x above the limit", k, value);
+
+  // an index out of range, a read-only table and an unknown command are ignored
+  host_table_write(model, 1, UNIT_QM, TID_QLIMIT, 128 + 7, Words{0x5A5A5A});
+  model.reg_write(1, address(UNIT_QM, TBL_CMD), 2);
+  EXPECT(data(0, &value) && value == 0x5A5A5A, "DATA0 0x%08x after commands out of range", value);
+  model.reg_write(1, address(UNIT_QM, TBL_INDEX), 7);
+  model.reg_write(1, address(UNIT_QM, TBL_CMD), 2);
+  EXPECT(data(0, &value) && value == 0x2000, "limit of queue 7 0x%08x after a write out of range", value);
+  model.reg_write(1, address(UNIT_QM, TBL_DATA), 0x3000);
+  model.reg_write(1, address(UNIT_QM, TBL_CMD), 5);
+  model.reg_write(1, address(UNIT_QM, TBL_CMD), 2);
+  EXPECT(data(0, &value) && value == 0x2000, "limit 0x%08x after command 5", value);
+  host_table_write(model, 1, UNIT_QM, TID_QSTATE, 7, Words{0x44});
+  EXPECT(data(0, &value) && value == 0x44, "DATA0 0x%08x after a write to QSTATE", value);
+
+  // words of tables that the model does not keep are unknown until written
+  model.reg_write(1, address(UNIT_QM, TBL_SEL), TID_QCOUNT);
+  model.reg_write(1, address(UNIT_QM, TBL_INDEX), 1023);
+  model.reg_write(1, address(UNIT_QM, TBL_CMD), 2);
+  EXPECT(!data(0, &value) && !data(1, &value), "QCOUNT words predicted");
+  EXPECT(data(2, &value) && value == 0 && data(3, &value) && value == 0, "QCOUNT DATA2 or 3 not cleared");
+  model.reg_write(1, address(UNIT_QM, TBL_DATA + 4), 9);
+  EXPECT(data(1, &value) && value == 9, "DATA1 0x%08x after a host write", value);
+  model.reg_write(1, address(UNIT_QM, TBL_SEL), TID_LINK);
+  model.reg_write(1, address(UNIT_QM, TBL_INDEX), QM_PAGES);
+  model.reg_write(1, address(UNIT_QM, TBL_CMD), 2);
+  EXPECT(data(1, &value) && value == 9, "LINK read out of range taken");
+  model.reg_write(1, address(UNIT_QM, TBL_INDEX), QM_PAGES - 1);
+  model.reg_write(1, address(UNIT_QM, TBL_CMD), 2);
+  EXPECT(!data(0, &value) && data(1, &value) && value == 0, "LINK read: DATA1 0x%08x", value);
+  return true;
+}
+
 // ---------------------------------------------------------------------------
 // Scheduler
 // ---------------------------------------------------------------------------

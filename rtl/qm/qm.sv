@@ -294,6 +294,7 @@ module qm #(
   logic        res_ok;
   logic [14:0] res_owned;
   logic [136:0] res_state;
+  logic        res_corrected, res_uncorrectable;
 
   logic        eng_op_req, eng_op_gnt;
   logic [2:0]  eng_op_kind, eng_op_client;
@@ -426,6 +427,8 @@ module qm #(
     .res_ok          (res_ok),
     .res_owned       (res_owned),
     .res_state       (res_state),
+    .res_corrected   (res_corrected),
+    .res_uncorrectable (res_uncorrectable),
     .cnt_valid       (cnt_valid),
     .cnt_index       (cnt_index),
     .cnt_length      (cnt_length),
@@ -522,7 +525,7 @@ module qm #(
   logic [13:0] next_page;
   logic [13:0] next_value;
   logic        next_error;
-  logic        link_host_req, link_host_done, link_host_error;
+  logic        link_host_req, link_host_done, link_host_error, link_host_corrected;
   logic [13:0] link_host_page, link_host_value;
   logic        link_corr, link_uncorr;
   logic [14:0] link_free_count;
@@ -558,6 +561,7 @@ module qm #(
     .host_done    (link_host_done),
     .host_value   (link_host_value),
     .host_error   (link_host_error),
+    .host_corrected (link_host_corrected),
     .scrub_tick   (scrub_tick),
     .ecc_corrected     (link_corr),
     .ecc_uncorrectable (link_uncorr),
@@ -597,11 +601,13 @@ module qm #(
   logic [97:0] head_wdata [4];
   logic [97:0] head_rdata;
   logic        tail_corr, tail_uncorr, head_corr, head_uncorr;
+  logic        tail_rdata_corr, tail_rdata_uncorr, head_rdata_corr, head_rdata_uncorr;
 
   qm_shared_ram #(.WIDTH(88), .CLIENTS(5), .READ_OWNER(TAIL_READ), .WRITE_OWNER(TAIL_WRITE)) u_tail (
     .clk (core_clk), .rst (rst), .frame (frame),
     .req (tail_req), .we (tail_we), .addr (tail_addr), .wdata (tail_wdata),
     .gnt (tail_gnt), .rvalid (tail_rvalid), .rdata (tail_rdata),
+    .rdata_corrected (tail_rdata_corr), .rdata_uncorrectable (tail_rdata_uncorr),
     .scrub_tick (scrub_tick), .ecc_corrected (tail_corr), .ecc_uncorrectable (tail_uncorr)
   );
 
@@ -609,6 +615,7 @@ module qm #(
     .clk (core_clk), .rst (rst), .frame (frame),
     .req (head_req), .we (head_we), .addr (head_addr), .wdata (head_wdata),
     .gnt (head_gnt), .rvalid (head_rvalid), .rdata (head_rdata),
+    .rdata_corrected (head_rdata_corr), .rdata_uncorrectable (head_rdata_uncorr),
     .scrub_tick (scrub_tick), .ecc_corrected (head_corr), .ecc_uncorrectable (head_uncorr)
   );
 
@@ -1047,7 +1054,7 @@ module qm #(
   logic        cnt_host_req, cnt_host_we, cnt_host_done;
   logic [9:0]  cnt_host_index;
   logic [63:0] cnt_host_wdata, cnt_host_rdata;
-  logic        cnt_host_err;
+  logic        cnt_host_err, cnt_host_corr;
   logic        cnt_scrub_pending;
   logic [9:0]  cnt_scrub_index;
 
@@ -1067,7 +1074,7 @@ module qm #(
   logic [9:0]  c2_index, c3_index, c4_index, c5_index;
   logic [63:0] c2_data, c3_data, c4_data, c5_data;
   logic [63:0] cnt_rdata, cr_current, cr_new;
-  logic        cr_forward;
+  logic        cr_forward, cr_write;
   logic        cnt_corr, cnt_uncorr;
   logic        c0_valid, c0_host, c0_scrub;
   logic [9:0]  c0_index;
@@ -1109,7 +1116,7 @@ module qm #(
   always_ff @(posedge core_clk or posedge rst)
     if (rst) {c2_hit, c3_hit, c4_hit, c5_hit} <= '0;
     else begin
-      c2_hit <= cr_valid && cr_index == cd_index;
+      c2_hit <= cr_write && cr_index == cd_index;
       c3_hit <= c2_valid && c2_index == cd_index;
       c4_hit <= c3_valid && c3_index == cd_index;
       c5_hit <= c4_valid && c4_index == cd_index;
@@ -1135,6 +1142,10 @@ module qm #(
     if (cr_host && cr_we)         cr_new = cr_wdata;
     else if (cr_host || cr_scrub) cr_new = cr_current;
     else cr_new = {cr_current[63:32] + 32'(cr_length), cr_current[31:0] + 32'd1};
+
+    // A host read writes nothing back, and the scrub only a word that it
+    // corrected, so an uncorrectable word never gets fresh check bits.
+    cr_write = cr_valid && ((!cr_host && !cr_scrub) || cr_we || (cr_scrub && cr_corr && !cr_forward));
   end
 
   always_ff @(posedge core_clk or posedge rst)
@@ -1178,6 +1189,7 @@ module qm #(
       cnt_host_done  <= 1'b0;
       cnt_host_rdata <= '0;
       cnt_host_err   <= 1'b0;
+      cnt_host_corr  <= 1'b0;
       cnt_scrub_pending <= 1'b0;
       cnt_scrub_index   <= '0;
       count_corr   <= 1'b0;
@@ -1208,8 +1220,7 @@ module qm #(
       cr_wdata  <= cd_wdata;
       cr_data   <= cnt_rdata;
 
-      // a host read leaves the word as it is, so it is written back unchanged
-      c2_valid  <= cr_valid;
+      c2_valid  <= cr_write;
       c2_index  <= cr_index;
       c2_data   <= cr_new;
       c3_valid  <= c2_valid;
@@ -1225,7 +1236,8 @@ module qm #(
       cnt_host_done <= cr_valid && cr_host;
       if (cr_valid && cr_host) begin
         cnt_host_rdata <= cr_current;
-        cnt_host_err   <= cr_uncorr;
+        cnt_host_err   <= cr_uncorr && !cr_forward;
+        cnt_host_corr  <= cr_corr && !cr_forward;
       end
 
       if (scrub_tick) cnt_scrub_pending <= 1'b1;
@@ -1234,21 +1246,22 @@ module qm #(
         cnt_scrub_index   <= cnt_scrub_index + 10'd1;
       end
 
-      count_corr   <= cr_valid && cr_corr && !cr_forward;
-      count_uncorr <= cr_valid && cr_uncorr && !cr_forward;
+      // the error counters hold the scrub's findings only
+      count_corr   <= cr_valid && cr_scrub && cr_corr && !cr_forward;
+      count_uncorr <= cr_valid && cr_scrub && cr_uncorr && !cr_forward;
     end
 
   // ==========================================================================
   // Register bus and table window
   // ==========================================================================
   logic [7:0]  tbl_sel;
-  logic [13:0] tbl_index;
-  logic        tbl_busy, tbl_error, tbl_corrected;
+  logic [31:0] tbl_index;
+  logic        tbl_busy, tbl_error, tbl_corrected, tbl_reading, tbl_limit;
   logic [31:0] tbl_data [4];
   logic [15:0] link_ecc_corr, link_ecc_uncorr, state_ecc_corr, state_ecc_uncorr;
   logic [15:0] head_ecc_corr, head_ecc_uncorr, tail_ecc_corr, tail_ecc_uncorr;
   logic [15:0] cnt_ecc_corr, cnt_ecc_uncorr, desc_ecc_corr, desc_ecc_uncorr;
-  logic        maint_host_req;
+  logic        maint_host_req, maint_wait_result;
   logic [2:0]  maint_host_kind;
   logic        head_host_pending, tail_host_pending;
 
@@ -1306,7 +1319,91 @@ module qm #(
   assign head_addr[3]  = tbl_index[6:0];
   assign head_wdata[3] = '0;
 
-  assign link_host_page = tbl_index;
+  assign link_host_page = tbl_index[13:0];
+
+  // A command is taken only for a known table and an index inside it, and a
+  // write only for QCOUNT and QLIMIT. Any other command leaves the window
+  // as it was. The decoded command is registered and starts a cycle after
+  // its register write, with the window held in that cycle too.
+  logic tbl_write_cmd, tbl_read_cmd, tbl_take;
+  logic tbl_command, tbl_command_write, tbl_hold;
+  logic queue_index_ok, count_index_ok, link_index_ok;
+
+  assign queue_index_ok = tbl_index[31:7] == '0;
+  assign count_index_ok = tbl_index[31:10] == '0;
+  assign link_index_ok  = tbl_index[31:14] == '0;
+  assign tbl_write_cmd  = reg_wdata == 32'd1;
+  assign tbl_read_cmd   = reg_wdata == 32'd2;
+
+  always_comb
+    case (tbl_sel)
+      TID_QCOUNT:                     tbl_take = count_index_ok && (tbl_write_cmd || tbl_read_cmd);
+      TID_QLIMIT:                     tbl_take = queue_index_ok && (tbl_write_cmd || tbl_read_cmd);
+      TID_QSTATE, TID_HEAD, TID_TAIL: tbl_take = queue_index_ok && tbl_read_cmd;
+      TID_LINK:                       tbl_take = link_index_ok && tbl_read_cmd;
+      default:                        tbl_take = 1'b0;
+    endcase
+
+  assign tbl_hold = tbl_busy || tbl_command;
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) begin
+      tbl_command       <= 1'b0;
+      tbl_command_write <= 1'b0;
+    end else begin
+      tbl_command       <= reg_req && reg_we && reg_addr == TBL_CMD && !tbl_hold && tbl_take;
+      tbl_command_write <= tbl_write_cmd;
+    end
+
+  // A finished read is registered once before TBL_DATA, so the return mux
+  // stays off the register write path. The sources are one-hot, because
+  // one command runs at a time.
+  logic        state_return, tbl_returned;
+  logic        tbl_done, tbl_load, tbl_found_uncorr, tbl_found_corr;
+  logic [31:0] tbl_return [4];
+
+  assign state_return = maint_wait_result && res_valid && res_client == CL_HOST;
+  assign tbl_returned = state_return || cnt_host_done || link_host_done || head_rvalid[3] || tail_rvalid[4];
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) begin
+      tbl_done         <= 1'b0;
+      tbl_load         <= 1'b0;
+      tbl_found_uncorr <= 1'b0;
+      tbl_found_corr   <= 1'b0;
+    end else begin
+      tbl_done         <= tbl_returned;
+      tbl_load         <= tbl_returned && tbl_reading;
+      tbl_found_uncorr <= (state_return && res_uncorrectable) || (cnt_host_done && cnt_host_err)
+                          || (link_host_done && link_host_error) || (head_rvalid[3] && head_rdata_uncorr)
+                          || (tail_rvalid[4] && tail_rdata_uncorr);
+      tbl_found_corr   <= (state_return && res_corrected) || (cnt_host_done && cnt_host_corr)
+                          || (link_host_done && link_host_corrected) || (head_rvalid[3] && head_rdata_corr)
+                          || (tail_rvalid[4] && tail_rdata_corr);
+    end
+
+  // words above each table's width stay 0
+  logic state_limit, state_word;
+  assign state_limit = state_return && tbl_limit;
+  assign state_word  = state_return && !tbl_limit;
+
+  always_ff @(posedge core_clk) begin
+    tbl_return[0] <= ({32{state_limit}} & {8'd0, res_state[136:113]})
+                   | ({32{state_word}} & {8'd0, res_state[23:0]})
+                   | ({32{cnt_host_done}} & cnt_host_rdata[31:0])
+                   | ({32{link_host_done}} & {18'd0, link_host_value})
+                   | ({32{head_rvalid[3]}} & head_rdata[31:0])
+                   | ({32{tail_rvalid[4]}} & tail_rdata[31:0]);
+    tbl_return[1] <= ({32{state_word}} & res_state[55:24])
+                   | ({32{cnt_host_done}} & cnt_host_rdata[63:32])
+                   | ({32{head_rvalid[3]}} & head_rdata[63:32])
+                   | ({32{tail_rvalid[4]}} & tail_rdata[63:32]);
+    tbl_return[2] <= ({32{state_word}} & res_state[87:56])
+                   | ({32{head_rvalid[3]}} & head_rdata[95:64])
+                   | ({32{tail_rvalid[4]}} & {8'd0, tail_rdata[87:64]});
+    tbl_return[3] <= ({32{state_word}} & {1'b0, res_state[112:98], 6'd0, res_state[97:88]})
+                   | ({32{head_rvalid[3]}} & {30'd0, head_rdata[97:96]});
+  end
 
   // WRED profile writes and the read-back copy
   always_comb begin
@@ -1334,16 +1431,15 @@ module qm #(
     .slope        (slope_read)
   );
 
-  logic        maint_wait_result;
   logic [31:0] reg_read_value;
 
   always_comb begin
     reg_read_value = REG_UNKNOWN;
     case (reg_addr)
       TBL_SEL:    reg_read_value = {24'd0, tbl_sel};
-      TBL_INDEX:  reg_read_value = {18'd0, tbl_index};
+      TBL_INDEX:  reg_read_value = tbl_index;
       TBL_CMD:    reg_read_value = 32'd0;
-      TBL_STATUS: reg_read_value = {29'd0, tbl_corrected, tbl_error, tbl_busy};
+      TBL_STATUS: reg_read_value = {29'd0, tbl_corrected, tbl_error, tbl_hold};
       16'h0200:   reg_read_value = {28'd0, link_init_busy, flush_state != F_IDLE, sram_up, ready};
       16'h0204:   reg_read_value = {17'd0, free_acct};
       16'h0208:   reg_read_value = {17'd0, free_reserve};
@@ -1388,6 +1484,8 @@ module qm #(
       tbl_busy       <= 1'b0;
       tbl_error      <= 1'b0;
       tbl_corrected  <= 1'b0;
+      tbl_reading    <= 1'b0;
+      tbl_limit      <= 1'b0;
       for (int k = 0; k < 4; k++) tbl_data[k] <= '0;
       maint_host_req <= 1'b0;
       maint_host_kind <= OP_READ;
@@ -1414,33 +1512,8 @@ module qm #(
       // register writes
       if (reg_req && reg_we) begin
         case (reg_addr)
-          TBL_SEL:   tbl_sel   <= reg_wdata[7:0];
-          TBL_INDEX: tbl_index <= reg_wdata[13:0];
-          TBL_CMD:
-            if (!tbl_busy && (reg_wdata[1:0] == 2'd1 || reg_wdata[1:0] == 2'd2)) begin
-              tbl_busy      <= 1'b1;
-              tbl_error     <= 1'b0;
-              tbl_corrected <= 1'b0;
-              case (tbl_sel)
-                TID_QCOUNT: begin
-                  cnt_host_req   <= 1'b1;
-                  cnt_host_we    <= reg_wdata[1:0] == 2'd1;
-                  cnt_host_index <= tbl_index[9:0];
-                  cnt_host_wdata <= {tbl_data[1], tbl_data[0]};
-                end
-                TID_QLIMIT, TID_QSTATE: begin
-                  maint_host_req  <= 1'b1;
-                  maint_host_kind <= (reg_wdata[1:0] == 2'd1 && tbl_sel == TID_QLIMIT) ? OP_LIMIT : OP_READ;
-                end
-                TID_LINK: link_host_req     <= reg_wdata[1:0] == 2'd2;
-                TID_HEAD: head_host_pending <= reg_wdata[1:0] == 2'd2;
-                TID_TAIL: tail_host_pending <= reg_wdata[1:0] == 2'd2;
-                default:  tbl_busy <= 1'b0;
-              endcase
-              if (reg_wdata[1:0] == 2'd1 && (tbl_sel == TID_LINK || tbl_sel == TID_HEAD
-                                             || tbl_sel == TID_TAIL))
-                tbl_busy <= 1'b0;
-            end
+          TBL_SEL:   if (!tbl_hold) tbl_sel   <= reg_wdata[7:0];
+          TBL_INDEX: if (!tbl_hold) tbl_index <= reg_wdata;
           16'h0208: begin
             free_reserve <= reg_wdata[14:0];
             free_floor   <= 16'(reg_wdata[14:0]) + 16'd5;
@@ -1452,50 +1525,50 @@ module qm #(
             lfsr_load <= 1'b1;
           end
           default:
-            if (reg_addr[15:8] == 8'h01 && reg_addr[7:4] == 4'd0)
+            if (reg_addr[15:8] == 8'h01 && reg_addr[7:4] == 4'd0 && !tbl_hold)
               tbl_data[reg_addr[3:2]] <= reg_wdata;
         endcase
       end
 
-      // table completions
+      // table commands
+      if (tbl_command) begin
+        tbl_busy      <= 1'b1;
+        tbl_error     <= 1'b0;
+        tbl_corrected <= 1'b0;
+        tbl_reading   <= !tbl_command_write;
+        tbl_limit     <= tbl_sel == TID_QLIMIT;
+        case (tbl_sel)
+          TID_QCOUNT: begin
+            cnt_host_req   <= 1'b1;
+            cnt_host_we    <= tbl_command_write;
+            cnt_host_index <= tbl_index[9:0];
+            cnt_host_wdata <= {tbl_data[1], tbl_data[0]};
+          end
+          TID_QLIMIT, TID_QSTATE: begin
+            maint_host_req  <= 1'b1;
+            maint_host_kind <= tbl_command_write ? OP_LIMIT : OP_READ;
+          end
+          TID_LINK: link_host_req     <= 1'b1;
+          TID_HEAD: head_host_pending <= 1'b1;
+          TID_TAIL: tail_host_pending <= 1'b1;
+          default: ;
+        endcase
+      end
+
+      // A read loads every TBL_DATA word and its status, and a write leaves
+      // TBL_DATA as the host wrote it.
       if (host_hit_state) begin
         maint_host_req    <= 1'b0;
         maint_wait_result <= 1'b1;
       end
-      if (maint_wait_result && res_valid && res_client == CL_HOST) begin
-        maint_wait_result <= 1'b0;
-        tbl_busy    <= 1'b0;
-        tbl_data[0] <= (tbl_sel == TID_QLIMIT) ? {8'd0, res_state[136:113]} : {8'd0, res_state[23:0]};
-        tbl_data[1] <= res_state[55:24];
-        tbl_data[2] <= res_state[87:56];
-        tbl_data[3] <= {1'b0, res_state[112:98], 6'd0, res_state[97:88]};
-      end
-      if (cnt_host_done) begin
-        tbl_busy    <= 1'b0;
-        tbl_error   <= cnt_host_err;
-        tbl_data[0] <= cnt_host_rdata[31:0];
-        tbl_data[1] <= cnt_host_rdata[63:32];
-      end
-      if (link_host_done) begin
-        tbl_busy    <= 1'b0;
-        tbl_error   <= link_host_error;
-        tbl_data[0] <= {18'd0, link_host_value};
-      end
+      if (state_return) maint_wait_result <= 1'b0;
       if (head_gnt[3]) head_host_pending <= 1'b0;
       if (tail_gnt[4]) tail_host_pending <= 1'b0;
-      if (head_rvalid[3]) begin
-        tbl_busy    <= 1'b0;
-        tbl_data[0] <= head_rdata[31:0];
-        tbl_data[1] <= head_rdata[63:32];
-        tbl_data[2] <= {24'd0, head_rdata[71:64]};
-        tbl_data[3] <= {6'd0, head_rdata[97:72]};
-      end
-      if (tail_rvalid[4]) begin
-        tbl_busy    <= 1'b0;
-        tbl_data[0] <= tail_rdata[31:0];
-        tbl_data[1] <= tail_rdata[63:32];
-        tbl_data[2] <= {8'd0, tail_rdata[87:64]};
-        tbl_data[3] <= '0;
+      if (tbl_done) tbl_busy <= 1'b0;
+      if (tbl_load) begin
+        tbl_error     <= tbl_found_uncorr;
+        tbl_corrected <= tbl_found_corr;
+        for (int k = 0; k < 4; k++) tbl_data[k] <= tbl_return[k];
       end
 
       // state RAM scrub runs as a pipeline operation

@@ -49,6 +49,7 @@ module qm_link #(
   output logic        host_done,
   output logic [13:0] host_value,
   output logic        host_error,
+  output logic        host_corrected,
 
   input  logic        scrub_tick,
   output logic        ecc_corrected,
@@ -287,6 +288,7 @@ module qm_link #(
       host_done     <= 1'b0;
       host_value    <= '0;
       host_error    <= 1'b0;
+      host_corrected <= 1'b0;
       ecc_corrected     <= 1'b0;
       ecc_uncorrectable <= 1'b0;
     end else begin
@@ -330,11 +332,13 @@ module qm_link #(
           host_done  <= 1'b1;
           host_value <= ram_rdata;
           host_error <= ram_uncorr;
+          host_corrected <= ram_corr;
         end
         default: ;
       endcase
 
-      if (rd_kind_q2 != RD_NONE) begin
+      // the error counters hold the scrub's findings only
+      if (rd_kind_q2 == RD_SCRUB) begin
         ecc_corrected     <= ram_corr;
         ecc_uncorrectable <= ram_uncorr;
       end

@@ -21,6 +21,8 @@ module qm_shared_ram #(
   output logic [CLIENTS-1:0] gnt,
   output logic [CLIENTS-1:0] rvalid,
   output logic [WIDTH-1:0]   rdata,
+  output logic               rdata_corrected,
+  output logic               rdata_uncorrectable,
 
   input  logic               scrub_tick,
   output logic               ecc_corrected,
@@ -116,6 +118,8 @@ module qm_shared_ram #(
       scrub_corr    <= 1'b0;
       rvalid        <= '0;
       rdata         <= '0;
+      rdata_corrected     <= 1'b0;
+      rdata_uncorrectable <= 1'b0;
       scrub_pending <= 1'b0;
       scrub_wait    <= 1'b0;
       scrub_wb      <= 1'b0;
@@ -131,9 +135,12 @@ module qm_shared_ram #(
       scrub_read_q2 <= scrub_read_q1;
       rvalid        <= read_q2;
       rdata         <= ram_rdata;
+      rdata_corrected     <= ram_corr;
+      rdata_uncorrectable <= ram_uncorr;
 
-      ecc_corrected     <= (read_q2 != '0 || scrub_read_q2) && ram_corr;
-      ecc_uncorrectable <= (read_q2 != '0 || scrub_read_q2) && ram_uncorr;
+      // the error counters hold the scrub's findings only
+      ecc_corrected     <= scrub_read_q2 && ram_corr;
+      ecc_uncorrectable <= scrub_read_q2 && ram_uncorr;
 
       if (scrub_tick) scrub_pending <= 1'b1;
 

@@ -44,6 +44,8 @@ module qm_state #(
   output logic        res_ok,
   output logic [14:0] res_owned,
   output logic [136:0] res_state,
+  output logic        res_corrected,
+  output logic        res_uncorrectable,
 
   output logic        cnt_valid,
   output logic [9:0]  cnt_index,
@@ -316,6 +318,7 @@ module qm_state #(
   logic [31:0] time2a;
   logic        fwd_hit2a, fwd_write2a;
   logic        ecc_corr2a, ecc_uncorr2a;
+  logic        found_corr2a, found_uncorr2a;
   logic        decay_held2a, decay2a;
   logic        ram_decay;
   logic [4:0]  decay_amount2a;
@@ -343,6 +346,10 @@ module qm_state #(
   assign st2a    = fwd_write2a ? ram_wdata : st2a_held;
   assign decay2a = fwd_write2a ? ram_decay : decay_held2a;
 
+  // A word taken from a write stage was not decoded, so it has no error.
+  assign found_corr2a   = ecc_corr2a && !fwd_hit2a && !fwd_write2a;
+  assign found_uncorr2a = ecc_uncorr2a && !fwd_hit2a && !fwd_write2a;
+
   // The decay shift is split over S2a and S2c, by multiples of four and
   // then by the rest.
   always_comb begin
@@ -355,6 +362,7 @@ module qm_state #(
   // --------------------------------------------------------------------------
   qstate_t     st2c;
   logic [31:0] time2c;
+  logic        found_corr2c, found_uncorr2c;
   logic        decay2c;
   logic [1:0]  decay_fine2c;
   logic [31:0] avg_coarse2c;
@@ -385,6 +393,7 @@ module qm_state #(
   // --------------------------------------------------------------------------
   qstate_t     st2b;
   logic [31:0] time2b;
+  logic        found_corr2b, found_uncorr2b;
   logic        decay2b;
   logic [31:0] avg_decayed2b, avg_new2b;
   logic signed [32:0] avg_delta2b, avg_step2b;
@@ -406,6 +415,7 @@ module qm_state #(
   // --------------------------------------------------------------------------
   qstate_t     st3;
   logic [31:0] time3;
+  logic        found_corr3, found_uncorr3;
   logic [31:0] avg3;
   logic [23:0] level3;
   logic [3:0]  profile3;
@@ -477,6 +487,7 @@ module qm_state #(
   // --------------------------------------------------------------------------
   qstate_t     st4;
   logic [31:0] time4;
+  logic        found_corr4, found_uncorr4;
   logic [31:0] avg4;
   logic        down4, limit4, below4, above4;
   logic        decay4;
@@ -640,12 +651,16 @@ module qm_state #(
 
     st2c          <= st2a;
     time2c        <= time2a;
+    found_corr2c   <= found_corr2a;
+    found_uncorr2c <= found_uncorr2a;
     decay2c       <= decay2a;
     decay_fine2c  <= decay_amount2a[1:0];
     avg_coarse2c  <= avg_coarse2a;
 
     st2b          <= st2c;
     time2b        <= time2c;
+    found_corr2b   <= found_corr2c;
+    found_uncorr2b <= found_uncorr2c;
     decay2b       <= decay2c;
     avg_decayed2b <= avg_decayed2c;
     avg_delta2b   <= avg_delta2c;
@@ -655,6 +670,8 @@ module qm_state #(
 
     st3    <= st2b;
     time3  <= time2b;
+    found_corr3   <= found_corr2b;
+    found_uncorr3 <= found_uncorr2b;
     avg3   <= avg_new2b;
     decay3 <= decay2b;
     over3  <= over2b;
@@ -662,6 +679,8 @@ module qm_state #(
 
     st4       <= st3;
     time4     <= time3;
+    found_corr4   <= found_corr3;
+    found_uncorr4 <= found_uncorr3;
     avg4      <= avg3;
     decay4    <= decay3;
     product4  <= product3;
@@ -687,7 +706,10 @@ module qm_state #(
   logic unused_bits;
   assign unused_bits = ^{product4[7:0], free_gain4[15], s4.color};
 
-  assign write4 = s4.valid && s4.kind != OP_READ && !(s4.kind == OP_DEQ && !deq_ok4);
+  // The scrub writes back only a word it corrected, so an uncorrectable
+  // word keeps its bad check bits.
+  assign write4 = s4.valid && s4.kind != OP_READ && !(s4.kind == OP_SCRUB && !found_corr4)
+               && !(s4.kind == OP_DEQ && !deq_ok4);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -715,6 +737,8 @@ module qm_state #(
       res_ok     <= 1'b0;
       res_owned  <= '0;
       res_state  <= '0;
+      res_corrected     <= 1'b0;
+      res_uncorrectable <= 1'b0;
       cnt_valid  <= 1'b0;
       cnt_index  <= '0;
       cnt_length <= '0;
@@ -769,13 +793,15 @@ module qm_state #(
       res_ok     <= ok4;
       res_owned  <= st4.owned;
       res_state  <= st4;
+      res_corrected     <= found_corr4;
+      res_uncorrectable <= found_uncorr4;
 
       cnt_valid  <= s4.valid && s4.kind == OP_ADMIT;
       cnt_index  <= {s4.queue_id, code4};
       cnt_length <= s4.length;
 
-      ecc_corrected     <= s2a.valid && ecc_corr2a && !fwd_hit2a && !fwd_write2a;
-      ecc_uncorrectable <= s2a.valid && ecc_uncorr2a && !fwd_hit2a && !fwd_write2a;
+      ecc_corrected     <= s2a.valid && s2a.kind == OP_SCRUB && found_corr2a;
+      ecc_uncorrectable <= s2a.valid && s2a.kind == OP_SCRUB && found_uncorr2a;
 
       obs_enq        <= s4.valid && s4.kind == OP_ADMIT;
       obs_enq_queue  <= s4.queue_id;
