@@ -25,9 +25,12 @@ yosys read_slang -D SYNTHESIS --compat vcs --unroll-limit 100000 --empty-blackbo
 foreach unit $keep { yosys setattr -mod -set keep_hierarchy 1 "$unit\$*" }
 
 # The fast profile drops the choice computation (&dch) from the ABC9
-# script. Mapping, packing and every check downstream stay the same.
+# script. Mapping, packing and every check downstream stay the same. The
+# full profile drops &mfs, because on both images it stops yosys-abc with an
+# assertion (Abc_LitIsCompl) after the mapping has been written, which
+# yosys reports only as a warning.
 switch $profile {
-    full    {}
+    full    { scratchpad -set abc9.script {+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-v} }
     fast    { scratchpad -set abc9.script {+&scorr;&sweep;&dc2;&ps;&if,-W,300,-v;&mfs} }
     default { error "synth.tcl: unknown profile $profile" }
 }

@@ -80,6 +80,10 @@ flow-synth:
 	  FLOW_TOP=router_top FLOW_VARIANT=$(VARIANT_VALUE) FLOW_PROFILE=$(SYNTH_PROFILE) FLOW_KEEP="$(SYNTH_KEEP)" \
 	  FLOW_OUT=$(SYNTH_DIR)/router_top_synth FLOW_SOURCES="$(FLOW_SOURCES)" YOSYS_DATDIR=$(YOSYS_DATDIR) \
 	    yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl || exit 1; \
+	  if grep -q "ABC: execution of command .* failed" $(SYNTH_DIR)/synth.log; then \
+	    grep -m 3 -B 2 "ABC: execution of command .* failed" $(SYNTH_DIR)/synth.log; \
+	    echo "synth $(VARIANT) $(SYNTH_PROFILE): ABC failed"; exit 1; \
+	  fi; \
 	  echo "$$(( $$(date +%s) - start ))" > $(SYNTH_DIR)/synth.seconds; \
 	  mv $(SYNTH_DIR)/synth.stamp.new $(SYNTH_DIR)/synth.stamp; \
 	  grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C" $(SYNTH_DIR)/router_top_synth.stat.txt; \
