@@ -37,9 +37,13 @@ ci-checks:
 ci-implement:
 	$(MAKE) -j2 ci-implement-access ci-implement-transit
 
+# The receive clock check reads the same netlist. It runs even when the pack
+# fails, so that the log holds both results.
 ci-implement-access ci-implement-transit: ci-implement-%:
 	$(MAKE) flow-synth VARIANT=$*
-	$(MAKE) flow-pack VARIANT=$*
+	@$(MAKE) flow-pack VARIANT=$*; packed=$$?; \
+	$(MAKE) flow-io-check VARIANT=$*; checked=$$?; \
+	[ $$packed -eq 0 ] && [ $$checked -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Planted faults: every live row of tests/mutations.tsv must be caught

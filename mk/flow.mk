@@ -25,7 +25,7 @@ STAMP        := python3 flow/stamp.py
 YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 
 .PHONY: lint flow-lint pins pins-check synth flow-synth pack flow-pack pnr flow-pnr ooc flow-ooc \
-        bit flow-selftest flow-record-synth flow-region-test flow-region-check
+        bit flow-selftest flow-record-synth flow-region-test flow-region-check flow-io-check flow-io-selftest
 
 # Other makefiles add their unit targets to lint, synth and ooc, so every
 # stage here has its own flow-* target that runs it alone.
@@ -51,8 +51,11 @@ flow-lint:
 pins:
 	python3 scripts/gen_pins.py
 
+# Both checks run even when the first fails, so that one run shows both.
 pins-check:
-	python3 scripts/gen_pins.py --check --self-test
+	@python3 scripts/gen_pins.py --check --self-test; generated=$$?; \
+	python3 flow/io_check.py --lpf $(LPF) --top-source rtl/shell/router_top.sv --top router_top; terminated=$$?; \
+	[ $$generated -eq 0 ] && [ $$terminated -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -89,6 +92,13 @@ flow-synth:
 	  grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C" $(SYNTH_DIR)/router_top_synth.stat.txt; \
 	  echo "synth $(VARIANT) $(SYNTH_PROFILE): $$(cat $(SYNTH_DIR)/synth.seconds) s"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Receive clock shift of every forwarded-clock input
+# ----------------------------------------------------------------------------
+flow-io-check: flow-synth
+	@set -o pipefail; python3 flow/io_check.py --netlist $(SYNTH_DIR)/router_top_synth.json \
+	  | tee $(SYNTH_DIR)/io_check.txt
 
 # ----------------------------------------------------------------------------
 # Pack with the pin file
@@ -313,3 +323,16 @@ flow-selftest:
 	python3 flow/release_check.py --self-test
 	python3 scripts/gen_pins.py --check --self-test
 	$(MAKE) --no-print-directory flow-signoff-selftest
+	$(MAKE) --no-print-directory flow-io-selftest
+
+# The I/O check on small synthesized designs, each good or bad in one way
+IO_CASES := $(sort $(wildcard tests/cases/flow/io_rx_*.v))
+IO_TEST   = $(BUILD)/flow/io-selftest
+
+flow-io-selftest:
+	@mkdir -p $(IO_TEST) && rm -f $(IO_TEST)/*.json
+	@for source in $(IO_CASES); do \
+	  name=$$(basename $$source .v); \
+	  yosys -q -p "read_verilog $$source; synth_ecp5 -top $$name -json $(IO_TEST)/$$name.json" || exit 1; \
+	done
+	python3 flow/io_check.py --self-test tests/cases/flow $(IO_TEST)

@@ -337,14 +337,16 @@ Target                                    Action
 ``make release``                          Both variants, four seeds each, report, bitstreams
 ``make flow-record-synth VARIANT=v``      Run record of the last full synthesis and pack
 ``make ooc UNIT=u VARIANT=v``             One unit out of context, clocks at four thirds
-``make pins`` / ``pins-check``            Regenerate or check the LPF and pin tables
+``make pins`` / ``pins-check``            Regenerate or check the LPF and pin tables, and check the
+                                          termination of every differential input
+``make flow-io-check VARIANT=v``          Clock shift and data delay of every forwarded-clock receiver
 ``make signoff VARIANT=v SEED=n``          Hold and clock-crossing checks of a routed run
 ``make flow-region-check VARIANT=v``       Nets that cross a region boundary through logic
 ``make flow-selftest``                    Show that the checkers reject bad input
 ``python3 flow/region_test.py``           Placer legalisation with and without regions
 ========================================  ==========================================================
 
-The CI targets are ``flow-synth`` and ``flow-pack``. The plain ``synth`` and
+The CI targets are ``flow-synth``, ``flow-pack`` and ``flow-io-check``. The plain ``synth`` and
 ``pack`` targets also run the unit syntheses of the other makefiles.
 
 7.2 Settings
@@ -401,6 +403,35 @@ generic passes (``opt_expr`` and ``opt_clean`` 205 s, ``memory_libmap`` 62 s,
 ``-noabc9`` no longer exists in this Yosys: ``synth_ecp5`` accepts it and still
 runs ABC9, which was shown on a small design. A synthesis of either variant
 and its pack take well under 20 minutes.
+
+7.4 I/O Cell Check
+------------------
+
+``flow/io_check.py`` reads the synthesized netlist and judges every receive path
+whose ECLKSYNCB takes its clock from an input pad. It accepts only the two
+pairings below, which are the aligned and centred X2 receive interfaces of the
+vendor (ECP5 and ECP5-5G High-Speed I/O Interface, GDDRX2_RX.ECLK.Aligned and
+GDDRX2_RX.ECLK.Centered). Every other pairing fails, and so does a netlist
+without any such path, a capture cell on an edge clock that comes from no pad
+and a receive clock through an ECLKBRIDGECS.
+
+=========================================  ===============================
+Forwarded clock on its way to ECLKSYNCB    Data delay (DELAYG or DELAYF)
+=========================================  ===============================
+DLLDELD with DDRDEL from a DDRDLLA         ``DEL_MODE = ECLK_ALIGNED``
+No clock shift (centre-aligned link)       ``DEL_MODE = ECLK_CENTERED``
+=========================================  ===============================
+
+CI runs this part on the netlist of each variant after synthesis
+(``make flow-io-check``). With ``--lpf`` the same script reads the pin file and
+the port list of ``router_top``, and ``make pins-check`` runs it that way. Every
+input of a differential standard must carry ``DIFFRESISTOR=100``, and no output
+may carry it. A missing file, or a statement, port or port declaration that the
+script cannot read, fails the check. ``make flow-io-selftest`` (part of
+``make flow-selftest``) synthesizes the small designs ``tests/cases/flow/io_rx_*.v``
+and reads the pin files ``tests/cases/flow/io_pins_*.lpf``, each good or bad in
+one way, and fails unless every good case passes and every bad case fails with
+its own message.
 
 8 Verification Status
 =====================
