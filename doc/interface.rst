@@ -22,8 +22,8 @@ specification.
 ======
 
 The top-level module ``router_top`` has one port per pin, and one port per
-LVDS pair (the P side). Its ports are listed in the following table. Sites
-and banks are given in the pin plan.
+LVDS pair (the P side). Its ports are listed in the following table. Sites,
+banks and the on-die termination of the LVDS inputs are given in the pin plan.
 
 =========================  =====  =====  ==========  ==========================================
 Port                       Dir    Width  Standard    Function
@@ -31,11 +31,11 @@ Port                       Dir    Width  Standard    Function
 ``refclk_core``            in     1      LVCMOS25    25 MHz reference of ``core_clk``, ``sram_clk``
 ``refclk_tx``              in     1      LVCMOS25    40 MHz reference of the downlink clocks
 ``reset_n``                in     1      LVCMOS25    Board reset, active low, asynchronous
-``up_clk[3:0]``            in     4      LVDS        Forwarded 280 MHz clock per uplink
+``up_clk[3:0]``            in     4      LVDS        Forwarded 280 MHz clock, centred on the data
 ``up_data0[3:0]``          in     4      LVDS        Lane 0 per uplink, 560 Mb/s DDR
 ``up_data1[3:0]``          in     4      LVDS        Lane 1 per uplink
 ``up_credit[3:0]``         out    4      LVDS        Credit line per uplink, 17.5 Mb/s Manchester
-``dn_clk[3:0]``            out    4      LVDS        Forwarded 280 MHz clock per downlink
+``dn_clk[3:0]``            out    4      LVDS        Forwarded 280 MHz clock, edge aligned
 ``dn_data0[3:0]``          out    4      LVDS        Lane 0 per downlink
 ``dn_data1[3:0]``          out    4      LVDS        Lane 1 per downlink
 ``dn_credit[3:0]``         in     4      LVDS        Credit line per downlink

@@ -15,11 +15,14 @@ two SRAMs sit at 1.8 V on the top edge (SRAM A) and in the lower right corner
 (SRAM B). The host SPI, ``irq_n``, ``reset_n`` and the core PLL reference share
 bank 2 with uplinks 2 and 3. Bank 8 holds the configuration flash only.
 
+Every LVDS input is terminated on die with 100 Ω across the pair, and the
+LVDS outputs are terminated at the far end (section 3.2).
+
 The pins are derived from the Trellis I/O database by ``scripts/gen_pins.py``,
 which writes ``constraints/router.lpf`` and the tables of section 4. The script
 checks every rule of section 3 on its own result and stops with an error on any
 violation. ``make pins-check`` reruns it against the committed files and also
-shows that the check rejects seven known bad assignments.
+shows that the check rejects ten known bad assignments.
 
 2 Bank Plan
 ===========
@@ -67,6 +70,8 @@ breaks one of them:
   at 2.5 V).
 * LVDS outputs sit on A/B pairs (true LVDS drivers). LVDS inputs sit on A/B or
   C/D pairs.
+* Every LVDS input carries ``DIFFRESISTOR=100`` on a site whose I/O tile offers
+  it. No output and no single-ended pin is terminated on die.
 * Each uplink forwarded clock sits on the PCLK pin given in section 3.1.
 * ``refclk_core`` sits on URC_GPLL0T_IN (PLL UR) and ``refclk_tx`` on
   ULC_GPLL0T_IN (PLL UL).
@@ -96,6 +101,25 @@ transmit edge clock of bank 7 is therefore passed through the left
 ECLKBRIDGECS, which makes nextpnr place it on ECLK1. See the clocking section
 of the shell datasheet for the consequence.
 
+3.2 LVDS Termination
+--------------------
+
+An LVDS receiver needs 100 Ω across the pair at the end of the line
+(TIA/EIA-644). The 16 LVDS inputs (four forwarded clocks, eight uplink data
+lanes and four ``dn_credit`` lines) use the on-die differential resistor of
+their I/O cell, set by ``DIFFRESISTOR=100`` in the pin file. In the Trellis
+database this setting exists only in the I/O tiles of the left and right
+sides, for the A and C sites, and the generator checks it per site. Every
+LVDS input sits in bank 2, 6 or 7, whose VCCIO is 2.5 V. The data sheet is
+taken to require a 2.5 V VCCIO for the differential termination, which is
+an assumed reading that the data sheet must confirm.
+
+The board must not add a second 100 Ω resistor across any of these pairs,
+because the pair would then be loaded with 50 Ω. The 16 LVDS outputs
+(``up_credit``, ``dn_clk``, ``dn_data0``, ``dn_data1``) are not terminated
+here. The demodulator and modulator must terminate each of them with
+100 Ω at their receivers, on die or on their boards.
+
 4 Pin Tables
 ============
 
@@ -119,51 +143,52 @@ Bank  VCCIO  Pins used  Pins in bank
 ====  =====  =========  ============
 
 The pin table lists every top-level port with its site, the complementary pin of an LVDS
-pair, and the site's bank, special function and DQS group from the I/O database.
+pair, its on-die differential termination, and the site's bank, special function and DQS
+group from the I/O database.
 
-===================  ====  =====  ====  ========  =====  =============  =======
-Port                 Site  N pin  Bank  Standard  Dir    Function       DQS
-===================  ====  =====  ====  ========  =====  =============  =======
-``refclk_core``      C25          2     LVCMOS25  in     URC_GPLL0T_IN  RDQ17
-``refclk_tx``        C2           7     LVCMOS25  in     ULC_GPLL0T_IN  LDQ17
-``reset_n``          C26          2     LVCMOS25  in     URC_GPLL0C_IN  RDQ17
-``spi_sck``          C23          2     LVCMOS25  in                    RDQ17
-``spi_cs_n``         C24          2     LVCMOS25  in                    RDQ17
-``spi_mosi``         D23          2     LVCMOS25  in                    RDQ17
-``spi_miso``         D24          2     LVCMOS25  out                   RDQ17
-``irq_n``            B26          2     LVCMOS25  out                   RDQ17
-``up_clk[0]``        N6    N5     7     LVDS      in     PCLKT7_0       LDQ41
-``up_data0[0]``      M6    M4     7     LVDS      in     GR_PCLK7_0     LDQ41
-``up_data1[0]``      H4    L5     7     LVDS      in                    LDQ41
-``up_credit[0]``     K4    L4     7     LVDS      out    PCLKT7_1       LDQ41
-``up_clk[1]``        H2    H1     6     LVDS      in     PCLKT6_0       LDQ53
-``up_data0[1]``      K3    L3     6     LVDS      in     GR_PCLK6_1     LDQ53
-``up_data1[1]``      K1    L1     6     LVDS      in                    LDQ53
-``up_credit[1]``     H3    J3     6     LVDS      out    PCLKT6_1       LDQ53
-``up_clk[2]``        N21   N22    2     LVDS      in     PCLKT2_0       RDQ41
-``up_data0[2]``      M21   M23    2     LVDS      in     GR_PCLK2_0     RDQ41
-``up_data1[2]``      H23   L22    2     LVDS      in                    RDQ41
-``up_credit[2]``     J21   K21    2     LVDS      out                   RDQ41
-``up_clk[3]``        K23   L23    2     LVDS      in     PCLKT2_1       RDQ41
-``up_data0[3]``      E23   F24    2     LVDS      in                    RDQ17
-``up_data1[3]``      E24   D26    2     LVDS      in                    RDQ17
-``up_credit[3]``     F22   F23    2     LVDS      out                   RDQ41
-``dn_clk[0]``        D4    D3     7     LVDS      out                   LDQ17
-``dn_data0[0]``      F2    F1     7     LVDS      out                   LDQ17
-``dn_data1[0]``      D2    E1     7     LVDS      out                   LDQS17
-``dn_credit[0]``     B1    B3     7     LVDS      in                    LDQ17
-``dn_clk[1]``        P4    P5     6     LVDS      out                   LDQ77
-``dn_data0[1]``      R4    T5     6     LVDS      out                   LDQ77
-``dn_data1[1]``      W4    V6     6     LVDS      out                   LDQ77
-``dn_credit[1]``     P6    N4     6     LVDS      in                    LDQ77
-``dn_clk[2]``        T3    U3     6     LVDS      out                   LDQ89
-``dn_data0[2]``      P2    P1     6     LVDS      out                   LDQ89
-``dn_data1[2]``      V3    W1     6     LVDS      out                   LDQ89
-``dn_credit[2]``     R3    P3     6     LVDS      in                    LDQ89
-``dn_clk[3]``        K2    J1     6     LVDS      out    GR_PCLK6_0     LDQ53
-``dn_data0[3]``      N1    N2     6     LVDS      out                   LDQ53
-``dn_data1[3]``      L2    M1     6     LVDS      out                   LDQS53
-``dn_credit[3]``     N3    M3     6     LVDS      in                    LDQ53
+===================  ====  =====  ====  ========  =====  =====  =============  =======
+Port                 Site  N pin  Bank  Standard  Dir    Term   Function       DQS
+===================  ====  =====  ====  ========  =====  =====  =============  =======
+``refclk_core``      C25          2     LVCMOS25  in            URC_GPLL0T_IN  RDQ17
+``refclk_tx``        C2           7     LVCMOS25  in            ULC_GPLL0T_IN  LDQ17
+``reset_n``          C26          2     LVCMOS25  in            URC_GPLL0C_IN  RDQ17
+``spi_sck``          C23          2     LVCMOS25  in                           RDQ17
+``spi_cs_n``         C24          2     LVCMOS25  in                           RDQ17
+``spi_mosi``         D23          2     LVCMOS25  in                           RDQ17
+``spi_miso``         D24          2     LVCMOS25  out                          RDQ17
+``irq_n``            B26          2     LVCMOS25  out                          RDQ17
+``up_clk[0]``        N6    N5     7     LVDS      in     100 Ω  PCLKT7_0       LDQ41
+``up_data0[0]``      M6    M4     7     LVDS      in     100 Ω  GR_PCLK7_0     LDQ41
+``up_data1[0]``      H4    L5     7     LVDS      in     100 Ω                 LDQ41
+``up_credit[0]``     K4    L4     7     LVDS      out           PCLKT7_1       LDQ41
+``up_clk[1]``        H2    H1     6     LVDS      in     100 Ω  PCLKT6_0       LDQ53
+``up_data0[1]``      K3    L3     6     LVDS      in     100 Ω  GR_PCLK6_1     LDQ53
+``up_data1[1]``      K1    L1     6     LVDS      in     100 Ω                 LDQ53
+``up_credit[1]``     H3    J3     6     LVDS      out           PCLKT6_1       LDQ53
+``up_clk[2]``        N21   N22    2     LVDS      in     100 Ω  PCLKT2_0       RDQ41
+``up_data0[2]``      M21   M23    2     LVDS      in     100 Ω  GR_PCLK2_0     RDQ41
+``up_data1[2]``      H23   L22    2     LVDS      in     100 Ω                 RDQ41
+``up_credit[2]``     J21   K21    2     LVDS      out                          RDQ41
+``up_clk[3]``        K23   L23    2     LVDS      in     100 Ω  PCLKT2_1       RDQ41
+``up_data0[3]``      E23   F24    2     LVDS      in     100 Ω                 RDQ17
+``up_data1[3]``      E24   D26    2     LVDS      in     100 Ω                 RDQ17
+``up_credit[3]``     F22   F23    2     LVDS      out                          RDQ41
+``dn_clk[0]``        D4    D3     7     LVDS      out                          LDQ17
+``dn_data0[0]``      F2    F1     7     LVDS      out                          LDQ17
+``dn_data1[0]``      D2    E1     7     LVDS      out                          LDQS17
+``dn_credit[0]``     B1    B3     7     LVDS      in     100 Ω                 LDQ17
+``dn_clk[1]``        P4    P5     6     LVDS      out                          LDQ77
+``dn_data0[1]``      R4    T5     6     LVDS      out                          LDQ77
+``dn_data1[1]``      W4    V6     6     LVDS      out                          LDQ77
+``dn_credit[1]``     P6    N4     6     LVDS      in     100 Ω                 LDQ77
+``dn_clk[2]``        T3    U3     6     LVDS      out                          LDQ89
+``dn_data0[2]``      P2    P1     6     LVDS      out                          LDQ89
+``dn_data1[2]``      V3    W1     6     LVDS      out                          LDQ89
+``dn_credit[2]``     R3    P3     6     LVDS      in     100 Ω                 LDQ89
+``dn_clk[3]``        K2    J1     6     LVDS      out           GR_PCLK6_0     LDQ53
+``dn_data0[3]``      N1    N2     6     LVDS      out                          LDQ53
+``dn_data1[3]``      L2    M1     6     LVDS      out                          LDQS53
+``dn_credit[3]``     N3    M3     6     LVDS      in     100 Ω                 LDQ53
 ``sram_a_addr[0]``   B4           0     LVCMOS18  out
 ``sram_a_addr[1]``   A4           0     LVCMOS18  out
 ``sram_a_addr[2]``   D5           0     LVCMOS18  out
@@ -188,17 +213,17 @@ Port                 Site  N pin  Bank  Standard  Dir    Function       DQS
 ``sram_a_we_n``      B10          0     LVCMOS18  out
 ``sram_a_oe_n``      A10          0     LVCMOS18  out
 ``sram_a_clk``       A11          0     LVCMOS18  out
-``sram_a_dq[0]``     C11          0     LVCMOS18  inout  GR_PCLK0_1
-``sram_a_dq[1]``     B11          0     LVCMOS18  inout  GR_PCLK0_0
-``sram_a_dq[2]``     E11          0     LVCMOS18  inout  PCLKT0_1
-``sram_a_dq[3]``     D11          0     LVCMOS18  inout  PCLKC0_1
-``sram_a_dq[4]``     A12          0     LVCMOS18  inout  PCLKT0_0
-``sram_a_dq[5]``     A13          0     LVCMOS18  inout  PCLKC0_0
-``sram_a_dq[6]``     E13          1     LVCMOS18  inout  PCLKT1_1
-``sram_a_dq[7]``     E14          1     LVCMOS18  inout  PCLKC1_1
-``sram_a_dq[8]``     D14          1     LVCMOS18  inout  PCLKC1_0
-``sram_a_dq[9]``     C13          1     LVCMOS18  inout  GR_PCLK1_0
-``sram_a_dq[10]``    C14          1     LVCMOS18  inout  GR_PCLK1_1
+``sram_a_dq[0]``     C11          0     LVCMOS18  inout         GR_PCLK0_1
+``sram_a_dq[1]``     B11          0     LVCMOS18  inout         GR_PCLK0_0
+``sram_a_dq[2]``     E11          0     LVCMOS18  inout         PCLKT0_1
+``sram_a_dq[3]``     D11          0     LVCMOS18  inout         PCLKC0_1
+``sram_a_dq[4]``     A12          0     LVCMOS18  inout         PCLKT0_0
+``sram_a_dq[5]``     A13          0     LVCMOS18  inout         PCLKC0_0
+``sram_a_dq[6]``     E13          1     LVCMOS18  inout         PCLKT1_1
+``sram_a_dq[7]``     E14          1     LVCMOS18  inout         PCLKC1_1
+``sram_a_dq[8]``     D14          1     LVCMOS18  inout         PCLKC1_0
+``sram_a_dq[9]``     C13          1     LVCMOS18  inout         GR_PCLK1_0
+``sram_a_dq[10]``    C14          1     LVCMOS18  inout         GR_PCLK1_1
 ``sram_a_dq[11]``    B13          1     LVCMOS18  inout
 ``sram_a_dq[12]``    B14          1     LVCMOS18  inout
 ``sram_a_dq[13]``    A14          1     LVCMOS18  inout
@@ -224,53 +249,53 @@ Port                 Site  N pin  Bank  Standard  Dir    Function       DQS
 ``sram_a_dq[33]``    A21          1     LVCMOS18  inout
 ``sram_a_dq[34]``    A22          1     LVCMOS18  inout
 ``sram_a_dq[35]``    B21          1     LVCMOS18  inout
-``sram_a_fb``        D13          1     LVCMOS18  in     PCLKT1_0
-``sram_b_addr[0]``   J24          3     LVCMOS18  out    PCLKC3_1       RDQ53
-``sram_b_addr[1]``   H25          3     LVCMOS18  out    PCLKT3_0       RDQ53
-``sram_b_addr[2]``   H26          3     LVCMOS18  out    PCLKC3_0       RDQ53
-``sram_b_addr[3]``   K25          3     LVCMOS18  out    GR_PCLK3_0     RDQ53
-``sram_b_addr[4]``   J26          3     LVCMOS18  out                   RDQ53
-``sram_b_addr[5]``   K24          3     LVCMOS18  out    GR_PCLK3_1     RDQ53
-``sram_b_addr[6]``   L24          3     LVCMOS18  out                   RDQ53
-``sram_b_addr[7]``   L25          3     LVCMOS18  out                   RDQS53
-``sram_b_addr[8]``   M26          3     LVCMOS18  out                   RDQSN53
-``sram_b_addr[9]``   K26          3     LVCMOS18  out                   RDQ53
-``sram_b_addr[10]``  L26          3     LVCMOS18  out                   RDQ53
-``sram_b_addr[11]``  N26          3     LVCMOS18  out                   RDQ53
-``sram_b_addr[12]``  N25          3     LVCMOS18  out    VREF1_3        RDQ53
-``sram_b_addr[13]``  N24          3     LVCMOS18  out                   RDQ53
-``sram_b_addr[14]``  M24          3     LVCMOS18  out                   RDQ53
-``sram_b_addr[15]``  P23          3     LVCMOS18  out                   RDQ77
-``sram_b_addr[16]``  P22          3     LVCMOS18  out                   RDQ77
-``sram_b_addr[17]``  P21          3     LVCMOS18  out                   RDQ77
-``sram_b_addr[18]``  N23          3     LVCMOS18  out                   RDQ77
-``sram_b_addr[19]``  R23          3     LVCMOS18  out                   RDQ77
-``sram_b_ce_n``      T22          3     LVCMOS18  out                   RDQ77
-``sram_b_we_n``      R21          3     LVCMOS18  out                   RDQ77
-``sram_b_oe_n``      T23          3     LVCMOS18  out                   RDQ77
-``sram_b_clk``       V23          3     LVCMOS18  out                   RDQS77
-``sram_b_dq[0]``     U22          3     LVCMOS18  inout                 RDQSN77
-``sram_b_dq[1]``     U21          3     LVCMOS18  inout                 RDQ77
-``sram_b_dq[2]``     U23          3     LVCMOS18  inout                 RDQ77
-``sram_b_dq[3]``     W23          3     LVCMOS18  inout                 RDQ77
-``sram_b_dq[4]``     V21          3     LVCMOS18  inout                 RDQ77
-``sram_b_dq[5]``     W22          3     LVCMOS18  inout                 RDQ77
-``sram_b_dq[6]``     W21          3     LVCMOS18  inout                 RDQ77
-``sram_b_dq[7]``     T24          3     LVCMOS18  inout                 RDQ89
-``sram_b_dq[8]``     U24          3     LVCMOS18  inout                 RDQ89
-``sram_b_dq[9]``     R24          3     LVCMOS18  inout                 RDQ89
-``sram_b_dq[10]``    P24          3     LVCMOS18  inout                 RDQ89
-``sram_b_dq[11]``    P25          3     LVCMOS18  inout                 RDQ89
-``sram_b_dq[12]``    P26          3     LVCMOS18  inout                 RDQ89
-``sram_b_dq[13]``    T25          3     LVCMOS18  inout                 RDQ89
-``sram_b_dq[14]``    R26          3     LVCMOS18  inout                 RDQ89
-``sram_b_dq[15]``    V26          3     LVCMOS18  inout                 RDQS89
-``sram_b_dq[16]``    U25          3     LVCMOS18  inout                 RDQSN89
-``sram_b_dq[17]``    U26          3     LVCMOS18  inout                 RDQ89
-``sram_b_dq[18]``    T26          3     LVCMOS18  inout                 RDQ89
-``sram_b_dq[19]``    V24          3     LVCMOS18  inout                 RDQ89
-``sram_b_dq[20]``    W26          3     LVCMOS18  inout                 RDQ89
-``sram_b_dq[21]``    W24          3     LVCMOS18  inout  LRC_GPLL0C_IN  RDQ89
+``sram_a_fb``        D13          1     LVCMOS18  in            PCLKT1_0
+``sram_b_addr[0]``   J24          3     LVCMOS18  out           PCLKC3_1       RDQ53
+``sram_b_addr[1]``   H25          3     LVCMOS18  out           PCLKT3_0       RDQ53
+``sram_b_addr[2]``   H26          3     LVCMOS18  out           PCLKC3_0       RDQ53
+``sram_b_addr[3]``   K25          3     LVCMOS18  out           GR_PCLK3_0     RDQ53
+``sram_b_addr[4]``   J26          3     LVCMOS18  out                          RDQ53
+``sram_b_addr[5]``   K24          3     LVCMOS18  out           GR_PCLK3_1     RDQ53
+``sram_b_addr[6]``   L24          3     LVCMOS18  out                          RDQ53
+``sram_b_addr[7]``   L25          3     LVCMOS18  out                          RDQS53
+``sram_b_addr[8]``   M26          3     LVCMOS18  out                          RDQSN53
+``sram_b_addr[9]``   K26          3     LVCMOS18  out                          RDQ53
+``sram_b_addr[10]``  L26          3     LVCMOS18  out                          RDQ53
+``sram_b_addr[11]``  N26          3     LVCMOS18  out                          RDQ53
+``sram_b_addr[12]``  N25          3     LVCMOS18  out           VREF1_3        RDQ53
+``sram_b_addr[13]``  N24          3     LVCMOS18  out                          RDQ53
+``sram_b_addr[14]``  M24          3     LVCMOS18  out                          RDQ53
+``sram_b_addr[15]``  P23          3     LVCMOS18  out                          RDQ77
+``sram_b_addr[16]``  P22          3     LVCMOS18  out                          RDQ77
+``sram_b_addr[17]``  P21          3     LVCMOS18  out                          RDQ77
+``sram_b_addr[18]``  N23          3     LVCMOS18  out                          RDQ77
+``sram_b_addr[19]``  R23          3     LVCMOS18  out                          RDQ77
+``sram_b_ce_n``      T22          3     LVCMOS18  out                          RDQ77
+``sram_b_we_n``      R21          3     LVCMOS18  out                          RDQ77
+``sram_b_oe_n``      T23          3     LVCMOS18  out                          RDQ77
+``sram_b_clk``       V23          3     LVCMOS18  out                          RDQS77
+``sram_b_dq[0]``     U22          3     LVCMOS18  inout                        RDQSN77
+``sram_b_dq[1]``     U21          3     LVCMOS18  inout                        RDQ77
+``sram_b_dq[2]``     U23          3     LVCMOS18  inout                        RDQ77
+``sram_b_dq[3]``     W23          3     LVCMOS18  inout                        RDQ77
+``sram_b_dq[4]``     V21          3     LVCMOS18  inout                        RDQ77
+``sram_b_dq[5]``     W22          3     LVCMOS18  inout                        RDQ77
+``sram_b_dq[6]``     W21          3     LVCMOS18  inout                        RDQ77
+``sram_b_dq[7]``     T24          3     LVCMOS18  inout                        RDQ89
+``sram_b_dq[8]``     U24          3     LVCMOS18  inout                        RDQ89
+``sram_b_dq[9]``     R24          3     LVCMOS18  inout                        RDQ89
+``sram_b_dq[10]``    P24          3     LVCMOS18  inout                        RDQ89
+``sram_b_dq[11]``    P25          3     LVCMOS18  inout                        RDQ89
+``sram_b_dq[12]``    P26          3     LVCMOS18  inout                        RDQ89
+``sram_b_dq[13]``    T25          3     LVCMOS18  inout                        RDQ89
+``sram_b_dq[14]``    R26          3     LVCMOS18  inout                        RDQ89
+``sram_b_dq[15]``    V26          3     LVCMOS18  inout                        RDQS89
+``sram_b_dq[16]``    U25          3     LVCMOS18  inout                        RDQSN89
+``sram_b_dq[17]``    U26          3     LVCMOS18  inout                        RDQ89
+``sram_b_dq[18]``    T26          3     LVCMOS18  inout                        RDQ89
+``sram_b_dq[19]``    V24          3     LVCMOS18  inout                        RDQ89
+``sram_b_dq[20]``    W26          3     LVCMOS18  inout                        RDQ89
+``sram_b_dq[21]``    W24          3     LVCMOS18  inout         LRC_GPLL0C_IN  RDQ89
 ``sram_b_dq[22]``    AB26         4     LVCMOS18  inout
 ``sram_b_dq[23]``    AA26         4     LVCMOS18  inout
 ``sram_b_dq[24]``    AD26         4     LVCMOS18  inout
@@ -285,8 +310,8 @@ Port                 Site  N pin  Bank  Standard  Dir    Function       DQS
 ``sram_b_dq[33]``    AA24         4     LVCMOS18  inout
 ``sram_b_dq[34]``    AA22         4     LVCMOS18  inout
 ``sram_b_dq[35]``    AA23         4     LVCMOS18  inout
-``sram_b_fb``        H24          3     LVCMOS18  in     PCLKT3_1       RDQ53
-===================  ====  =====  ====  ========  =====  =============  =======
+``sram_b_fb``        H24          3     LVCMOS18  in            PCLKT3_1       RDQ53
+===================  ====  =====  ====  ========  =====  =====  =============  =======
 
 .. end generated pin tables
 
@@ -305,12 +330,23 @@ figures and no pad buffer delay, so no routed figure covers a pad itself.
 ------------------
 
 Each lane runs at 560 Mb/s, so one unit interval (UI) is 1,786 ps. The
-demodulator sends data edge aligned with its 280 MHz forwarded clock. The
-receiver centres the data on the clock with a fixed ``DELAYG`` delay in
-``ECLK_ALIGNED`` mode and captures it in an ``IDDRX2F``. Lane training then
-chooses, for each lane, the bit phase at which symbols start (section 2.1 of
-the link ports datasheet). It does not move the sampling point, so the eye
-budget below holds unchanged after training.
+uplink is a centre-aligned interface. The demodulator drives its clock lane
+a quarter period (893 ps, 90°) after its data lanes, so each edge of the
+280 MHz forwarded clock reaches the router in the middle of a bit. The router
+passes each data lane through a ``DELAYG`` in ``ECLK_CENTERED`` mode and
+captures it in an ``IDDRX2F`` on the edge clock of the forwarded clock. The
+centred-mode delay matches the data path to the insertion delay of the
+``ECLKSYNCB`` edge clock, so the centring at the pins holds at the capture
+registers. Lane training then chooses, for each lane, the bit phase at which
+symbols start (section 2.1 of the link ports datasheet). It does not move
+the sampling point, so the eye budget below holds unchanged after training.
+
+The vendor's aligned interface, which shifts an edge-aligned clock by 90°
+with a ``DLLDELD`` under the code of a ``DDRDLLA``, is not used, because
+nextpnr-ecp5 rejects the ``DLLDELD`` cell. The demodulator can make the shift
+with a second output of its transmit PLL, which drives the clock lane on an
+edge clock of its own. With a 560 MHz VCO, 893 ps is exactly four fine phase
+steps of an eighth of the VCO period.
 
 The losses of the data eye at the ``IDDRX2F`` are charged to one UI in the
 following table.
@@ -319,30 +355,33 @@ following table.
 Item                                             Loss, ps  Status
 ===============================================  ========  ========
 Transmitter clock to data skew, ODDRX2F, ±150    300       assumed
+Transmitter quarter-period shift, PLL, ±50       100       assumed
 Transmitter clock duty-cycle distortion          100       assumed
 Board and connector skew, lane to clock, ±75     150       assumed
 Jitter not common to clock and data              150       assumed
-Receive window, IDDRX2F, DELAYG aligned, ±344    688       assumed
-Total                                            1,388
-Margin of one UI (1,786 ps)                      398
+Receive window, IDDRX2F, DELAYG centred, ±320    640       assumed
+Total                                            1,440
+Margin of one UI (1,786 ps)                      346
 ===============================================  ========  ========
 
-The receive window is the aligned-mode ``GDDRX2`` figure that the vendor's
-technical note *ECP5 and ECP5-5G High-Speed I/O Interface* gives in its
-section on receive aligned interfaces, at its maximum rate of 400 MHz. It is taken to include the drift
-of the fixed delay over temperature and voltage, because it is given for that
-delay mode, and it is not confirmed for grade 7 at 280 MHz. The margin is
-22 % of a UI.
+The receive window is the setup and hold time (0.32 ns each) that the
+vendor's technical note *ECP5 and ECP5-5G High-Speed I/O Interface* gives
+for the centred ``GDDRX2`` receive interface at its maximum rate of 400 MHz,
+in its section on timing constraints for receive interfaces. It is taken to include the
+drift of the fixed delay over temperature and voltage, because it is given
+for that delay mode, and it is not confirmed for grade 7 at 280 MHz. In the
+packed design the centred mode sets 11 delay taps on each data lane, about
+275 ps at an assumed 25 ps per tap. The margin is 19 % of a UI.
 
 If a board measurement leaves less than 100 ps, the receiver must move to a
 trained ``DELAYF`` delay, which the lane alignment can drive from its
 code-error count. The two delay modes are compared in the following table.
 
 =======================  ===================  ==========================  ========
-Figure                   DELAYG, fixed        DELAYF, trained             Status
+Figure                   DELAYG, centred      DELAYF, trained             Status
 =======================  ===================  ==========================  ========
 Step                     none                 25 ps                       assumed
-Range                    one setting          128 steps, 3.2 ns           assumed
+Range                    11 taps, fixed       128 steps, 3.2 ns           assumed
 Centring error           inside the window    ±12.5 ps, half a step       assumed
 Follows temperature      no                   yes, by retraining          design
 =======================  ===================  ==========================  ========
@@ -374,7 +413,9 @@ Each downlink port drives its clock pair and two data pairs from three
 ``ODDRX2F`` cells. ECLK is the 280 MHz CLKOP of the transmit PLL through an
 ``ECLKSYNCB`` (through the ECLK bridge as well for bank 7), and SCLK is its
 140 MHz CLKOS on a primary clock net. The clock lane sends 1010, so the
-forwarded clock is edge aligned with the data, as on the uplinks.
+forwarded clock is edge aligned with the data. It is not shifted as on the
+uplinks, because banks 6 and 7 have no free edge clock for a shifted clock
+lane.
 
 Inside each cell the four bits that SCLK presents are loaded into the ECLK
 shift register on the ECLK edge that coincides with the SCLK edge. nextpnr
@@ -397,8 +438,17 @@ phase (section 2.2 of the shell datasheet).
 At the modulator the three pairs of one port must arrive within the
 receiver's window. The three cells of a port sit in one bank on one edge
 clock, so the bridge delay of bank 7 is common to the clock and data lanes
-and cancels. The pair skew budget is given in the following table. The
-modulator's receiver is the design of section 5.1.
+and cancels.
+
+The modulator receives edge-aligned data and must centre it with a clock
+shift that follows voltage and temperature. The vendor's aligned receive
+interface does this: a ``DLLDELD`` delays the forwarded clock by the 90° code
+of a ``DDRDLLA`` that runs at 280 MHz, and the data lanes take ``DELAYG``
+in ``ECLK_ALIGNED`` mode. A fixed delay preset alone does not centre the
+data, because its few taps are far from the 893 ps of a quarter period. The
+DLL must take a clock that runs while the link is down, such as a PLL output
+of the modulator's own reference, and its code may be updated only while the
+port is held. The pair skew budget is given in the following table.
 
 ===============================================  ========  ========
 Item                                             Loss, ps  Status
@@ -407,10 +457,14 @@ Output skew, clock pair to data pair, ±150       300       assumed
 Clock duty-cycle distortion at the output        100       assumed
 Board and connector skew, lane to clock, ±75     150       assumed
 Jitter not common to clock and data              150       assumed
-Receive window of the modulator, ±344            688       assumed
-Total                                            1,388
-Margin of one UI (1,786 ps)                      398
+DLL quarter-period shift, modulator, ±50         100       assumed
+Receive window of the modulator, aligned, ±344   688       assumed
+Total                                            1,488
+Margin of one UI (1,786 ps)                      298
 ===============================================  ========  ========
+
+The aligned receive window is the ``GDDRX2`` figure of the same technical
+note, in its section on receive aligned interfaces, at 400 MHz.
 
 5.3 Credit Lines
 ----------------

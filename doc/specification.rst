@@ -201,8 +201,11 @@ sender on an uplink and the router is the sender on a downlink.
 ---------------------
 
 Each port has two data lanes at 560 Mb/s DDR and a forwarded 280 MHz clock.
-The transmitter sends data edge aligned and the receiver centres it with an
-input delay (DELAYG). The I/O cells (IDDRX2F, ODDRX2F) pass four bits per lane
+On an uplink the demodulator sends the clock a quarter period after the data,
+centred in each bit, and the router receives it with a centred-mode input
+delay (DELAYG, ECLK_CENTERED). On a downlink the router sends data edge
+aligned, and the modulator shifts the clock by a quarter period itself
+(Router Pin and Bank Plan, section 5.2). The I/O cells (IDDRX2F, ODDRX2F) pass four bits per lane
 per 140 MHz SCLK cycle, Q0 or D0 first on the wire. A symbol is nine bits
 {k, byte[7:0]}, k first, sent on one lane. Symbols go in pairs, even symbols on
 lane 0 and odd symbols on lane 1, sent at the same time.
@@ -405,7 +408,8 @@ Clock                       Frequency     Source
 ``sram_clk``                133.33 MHz    PLL UR, VCO 800 MHz / 6
 ``sram_pin_clk``            133.33 MHz    PLL UR, VCO 800 MHz / 6, 3.28 ns after
                                           ``sram_clk``
-``rx_eclk[i]``              280 MHz       Forwarded clock pin, ECLKSYNCB
+``rx_eclk[i]``              280 MHz       Forwarded clock pin, centred on the data,
+                                          ECLKSYNCB
 ``rx_sclk[i]``              140 MHz       CLKDIVF ÷ 2 of ``rx_eclk[i]``
 ``tx_eclk``                 280 MHz       PLL UL, 40 MHz reference, ECLKSYNCB per bank
 ``tx_sclk``                 140 MHz       PLL UL, phase aligned with ``tx_eclk``

@@ -21,7 +21,8 @@ The board models are listed below.
 Model               Behaviour
 ==================  ===========================================================
 ``demod_tx``        One per uplink. Serializes symbols on two lanes at
-                    560 Mb/s with a forwarded 280 MHz clock, edge aligned.
+                    560 Mb/s with a forwarded 280 MHz clock a quarter
+                    period behind the data, centred in each bit.
                     Its bit clock drifts by a random walk within ±100 ppm.
                     Sends training until the credit line reports lock, then
                     16 alignment pairs, frames with CRC-32, a sent-count

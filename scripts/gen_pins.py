@@ -10,7 +10,9 @@ import pathlib
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-IODB = pathlib.Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
+DATABASE = pathlib.Path("/usr/local/share/trellis/database/ECP5")
+IODB = DATABASE / "LFE5U-85F" / "iodb.json"
+TILEGRID = DATABASE / "LFE5U-85F" / "tilegrid.json"
 PACKAGE = "CABGA554"
 LPF_PATH = ROOT / "constraints" / "router.lpf"
 DOC_PATH = ROOT / "doc" / "pins.rst"
@@ -23,6 +25,10 @@ DOC_END = ".. end generated pin tables"
 LVDS_BANKS = {2, 3, 6, 7}
 BANK_VCCIO = {0: "1.8", 1: "1.8", 2: "2.5", 3: "1.8", 4: "1.8", 6: "2.5", 7: "2.5"}
 STANDARDS_BY_VCCIO = {"1.8": {"LVCMOS18"}, "2.5": {"LVCMOS25", "LVDS"}}
+
+# Every LVDS input takes the on-die 100-ohm differential termination.
+# Outputs are terminated at the far end.
+LVDS_TERMINATION = "100"
 
 UPLINK_BANK = {0: 7, 1: 6, 2: 2, 3: 2}
 DOWNLINK_BANK = {0: 7, 1: 6, 2: 6, 3: 6}
@@ -53,7 +59,7 @@ class PinError(Exception):
 # Device data
 # ----------------------------------------------------------------------------
 class Site:
-    def __init__(self, pin, bank, row, col, pio, function, dqs):
+    def __init__(self, pin, bank, row, col, pio, function, dqs, terminations=()):
         self.pin = pin
         self.bank = bank
         self.row = row
@@ -61,24 +67,60 @@ class Site:
         self.pio = pio
         self.function = function
         self.dqs = dqs
+        self.terminations = set(terminations)
 
     @property
     def is_true_side(self):
         return self.pio in ("A", "C")
 
 
-def load_device(path=IODB):
-    if not path.exists():
-        raise PinError(f"I/O database not found: {path}")
+def termination_options(tilegrid):
+    # DIFFRESISTOR values of each PIO, keyed by (row, col, pio). The setting
+    # sits in the PIC tile one row below the PIO's own row.
+    options = {}
+    enums = {}
+    for name, tile in tilegrid.items():
+        kind = tile["type"]
+        if not kind.startswith(("PICL", "PICR", "PICT", "PICB")):
+            continue
+        if kind not in enums:
+            bits = DATABASE / "tiledata" / kind / "bits.db"
+            if not bits.exists():
+                raise PinError(f"tile database not found: {bits}")
+            found = {}
+            current = None
+            for line in bits.read_text().splitlines():
+                if line.startswith(".config_enum"):
+                    field = line.split()[1]
+                    current = field[:4] if field.endswith(".DIFFRESISTOR") else None
+                    if current:
+                        found[current] = set()
+                elif current and line.strip():
+                    found[current].add(line.split()[0])
+                else:
+                    current = None
+            enums[kind] = found
+        row, col = (int(part) for part in name.split(":")[0][len("MIB_R"):].split("C"))
+        for pio, values in enums[kind].items():
+            options.setdefault((row - 1, col, pio[-1]), set()).update(values - {"OFF"})
+    return options
+
+
+def load_device(path=IODB, grid=TILEGRID):
+    for item in (path, grid):
+        if not item.exists():
+            raise PinError(f"I/O database not found: {item}")
     data = json.loads(path.read_text())
+    terminations = termination_options(json.loads(grid.read_text()))
     metadata = {(m["row"], m["col"], m["pio"]): m for m in data["pio_metadata"]}
     sites = {}
     for pin, loc in data["packages"][PACKAGE].items():
-        meta = metadata.get((loc["row"], loc["col"], loc["pio"]))
+        key = (loc["row"], loc["col"], loc["pio"])
+        meta = metadata.get(key)
         if meta is None:
             raise PinError(f"pin {pin} has no PIO metadata")
         sites[pin] = Site(pin, meta["bank"], loc["row"], loc["col"], loc["pio"],
-                          meta.get("function", ""), meta.get("dqs", ""))
+                          meta.get("function", ""), meta.get("dqs", ""), terminations.get(key, ()))
     return sites
 
 
@@ -138,7 +180,9 @@ class Assignment:
     def add(self, port, site, standard, direction):
         if port in self.entries:
             raise PinError(f"{port} assigned twice")
-        self.entries[port] = {"pin": site.pin, "standard": standard, "direction": direction}
+        termination = LVDS_TERMINATION if standard == "LVDS" and direction == "in" else None
+        self.entries[port] = {"pin": site.pin, "standard": standard, "direction": direction,
+                              "termination": termination}
 
 
 def allocate(sites):
@@ -282,6 +326,14 @@ def check(assignment, sites):
                 errors.append(f"{port}: LVDS in bank {site.bank}")
             if entry["direction"] == "out" and site.pio != "A":
                 errors.append(f"{port}: LVDS output on {site.pin} ({site.pio}) is not a true LVDS A/B pair")
+        termination = entry.get("termination")
+        if standard == "LVDS" and entry["direction"] == "in":
+            if termination != LVDS_TERMINATION:
+                errors.append(f"{port}: LVDS input without the {LVDS_TERMINATION}-ohm termination")
+            elif LVDS_TERMINATION not in site.terminations:
+                errors.append(f"{port}: site {site.pin} offers no {LVDS_TERMINATION}-ohm termination")
+        elif termination is not None:
+            errors.append(f"{port}: termination on a {standard} {entry['direction']}")
         for item in occupied:
             if item.pin in used:
                 errors.append(f"{port}: pin {item.pin} also used by {used[item.pin]}")
@@ -357,10 +409,18 @@ def self_test(assignment, sites):
         del bad.entries[port]
         return bad
 
+    def terminated(port, value):
+        bad = copy.deepcopy(assignment)
+        bad.entries[port]["termination"] = value
+        return bad
+
     in_use = {entry["pin"] for entry in assignment.entries.values()}
     free_c = next(s.pin for s in sorted(sites.values(), key=lambda s: s.pin)
                   if s.bank == 6 and s.pio == "C" and s.pin not in in_use
                   and complement(sites, s).pin not in in_use)
+    free_top = next(s.pin for s in sorted(sites.values(), key=lambda s: s.pin)
+                    if s.bank == 0 and s.pio == "A" and s.pin not in in_use
+                    and complement(sites, s).pin not in in_use)
     cases = [
         ("LVDS output on a C site", moved("dn_clk[1]", free_c), "not a true LVDS A/B pair"),
         ("SRAM B feedback off PCLK", swapped("sram_b_fb", "sram_b_addr[4]"), "is not a bank 3 PCLK pin"),
@@ -369,6 +429,9 @@ def self_test(assignment, sites):
         ("1.8 V standard in a 2.5 V bank", restandard("spi_mosi", "LVCMOS18"), "not allowed in bank 2"),
         ("port left unassigned", dropped("irq_n"), "unassigned ports"),
         ("forwarded clock off its PCLK pin", swapped("up_clk[2]", "up_clk[3]"), "needs PCLKT2_0"),
+        ("LVDS input unterminated", terminated("dn_credit[2]", None), "without the 100-ohm termination"),
+        ("LVDS input on a top bank site", moved("dn_credit[0]", free_top), "offers no 100-ohm termination"),
+        ("termination on an output", terminated("dn_clk[0]", LVDS_TERMINATION), "termination on a LVDS out"),
     ]
     failures = 0
     for label, bad, expected in cases:
@@ -406,7 +469,8 @@ def lpf_text(assignment, sites):
         entry = assignment.entries[port]
         quoted = f'"{port}"'
         lines.append(f"LOCATE COMP {quoted:<22} SITE \"{entry['pin']}\";")
-        lines.append(f"IOBUF  PORT {quoted:<22} IO_TYPE={entry['standard']};")
+        termination = f" DIFFRESISTOR={entry['termination']}" if entry.get("termination") else ""
+        lines.append(f"IOBUF  PORT {quoted:<22} IO_TYPE={entry['standard']}{termination};")
 
     section("Reference clocks")
     for port, frequency in CLOCK_FREQUENCIES[:2]:
@@ -444,15 +508,17 @@ def doc_tables(assignment, sites, used):
            "The bank use below counts both pins of every LVDS pair.", ""]
     out += rst_table(("Bank", "VCCIO", "Pins used", "Pins in bank"), rows)
     out += ["", "The pin table lists every top-level port with its site, the complementary pin of an LVDS",
-            "pair, and the site's bank, special function and DQS group from the I/O database.", ""]
+            "pair, its on-die differential termination, and the site's bank, special function and DQS",
+            "group from the I/O database.", ""]
     rows = []
     for port in all_ports():
         entry = assignment.entries[port]
         site = sites[entry["pin"]]
         partner = complement(sites, site) if entry["standard"] == "LVDS" else None
+        termination = f"{entry['termination']} Ω" if entry.get("termination") else ""
         rows.append((f"``{port}``", entry["pin"], partner.pin if partner else "", str(site.bank),
-                     entry["standard"], entry["direction"], site.function, site.dqs))
-    out += rst_table(("Port", "Site", "N pin", "Bank", "Standard", "Dir", "Function", "DQS"), rows)
+                     entry["standard"], entry["direction"], termination, site.function, site.dqs))
+    out += rst_table(("Port", "Site", "N pin", "Bank", "Standard", "Dir", "Term", "Function", "DQS"), rows)
     out += ["", DOC_END]
     return "\n".join(out)
 

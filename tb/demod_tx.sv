@@ -246,9 +246,10 @@ module demod_tx #(
           tx_clock_return_ps[PORT] = longint'($realtime * 1000.0);
         end
         next_edge();
-        clk_p = ~clk_p;
         data0 = s0[b];
         data1 = s1[b];
+        // the clock lane runs a quarter period behind, centred in the bit
+        clk_p <= #(LINK_BIT_NS / 2.0) ~clk_p;
       end
       if (stop) begin
         #(tx_stop_ns[PORT]);

@@ -8,11 +8,15 @@ module link_selftest;
 
   import tb_pkg::*;
 
-  logic clk, data0, data1, credit;
+  logic clk, clk_late, data0, data1, credit;
   int   bad_crc;
 
+  // The demodulator centres its clock in the bit, and the modulator model
+  // takes an edge-aligned clock, so the loop delays the clock by half a bit
+  assign #(LINK_BIT_NS / 2.0) clk_late = clk;
+
   demod_tx #(.PORT(0), .CREDIT_CHECK(0)) u_tx (.clk_p(clk), .data0(data0), .data1(data1), .credit(credit));
-  mod_rx   #(.PORT(0)) u_rx (.clk_p(clk), .data0(data0), .data1(data1), .credit(credit));
+  mod_rx   #(.PORT(0)) u_rx (.clk_p(clk_late), .data0(data0), .data1(data1), .credit(credit));
 
   initial begin
     tb_packet p;

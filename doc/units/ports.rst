@@ -60,11 +60,13 @@ taken, as a skid buffer does.
 2.1 I/O Cells and Lane Alignment
 --------------------------------
 
-The forwarded clock passes through ``ECLKSYNCB`` and a divide-by-two
-``CLKDIVF`` to give the port's ``rx_eclk`` and ``rx_sclk``. Each data pin
-passes through a ``DELAYG`` in ``ECLK_ALIGNED`` mode, which centres the
-edge-aligned data on ECLK, and an ``IDDRX2F`` that delivers bits Q0 (first on
-the wire) to Q3 every SCLK cycle.
+The forwarded clock arrives centred on the data and passes through
+``ECLKSYNCB`` and a divide-by-two ``CLKDIVF`` to give the port's ``rx_eclk``
+and ``rx_sclk``. Each data pin passes through a ``DELAYG`` in
+``ECLK_CENTERED`` mode, which matches the lane to the edge clock's insertion
+delay, and an ``IDDRX2F`` that delivers bits Q0 (first on the wire) to Q3
+every SCLK cycle. The eye budget is given in the Router Pin and Bank Plan,
+section 5.1.
 
 A lane searches the nine bit phases one at a time. A symbol other than
 ``K_TRAIN`` at the trial phase slips the phase by one bit, and no rotation of

@@ -66,9 +66,10 @@ module uplink_rx (
     .CLKI (rx_eclk), .RST (div_rst), .ALIGNWD (1'b0), .CDIVX (rx_sclk)
   );
 
-  // the aligned-mode delay centres edge-aligned data on ECLK
-  DELAYG #(.DEL_MODE ("ECLK_ALIGNED")) u_delay0 (.A (pad_data0), .Z (data0_delayed));
-  DELAYG #(.DEL_MODE ("ECLK_ALIGNED")) u_delay1 (.A (pad_data1), .Z (data1_delayed));
+  // The demodulator centres its clock on the data. The centred-mode delay
+  // matches each lane to the edge clock insertion, so the centring holds.
+  DELAYG #(.DEL_MODE ("ECLK_CENTERED")) u_delay0 (.A (pad_data0), .Z (data0_delayed));
+  DELAYG #(.DEL_MODE ("ECLK_CENTERED")) u_delay1 (.A (pad_data1), .Z (data1_delayed));
 
   IDDRX2F u_iddr0 (
     .D (data0_delayed), .SCLK (rx_sclk), .ECLK (rx_eclk), .RST (rx_rst), .ALIGNWD (1'b0),
