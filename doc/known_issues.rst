@@ -482,10 +482,9 @@ target, a failing test, a part not yet built or a listed weakness.
    alone and failed on seeds 2 to 5, so the outcome rests on the seed.
    Testbench chapter.
 
-#. **Weakness: dequeue engine corners.** A port that goes down between a
-   page free and its head-page write leaves the head pointing at a freed
-   page, as the readers did. The probes of ``head_after_read_ahead`` were
-   moved to the engine's signals and not shown to fail on a planted fault.
+#. **Weakness: dequeue engine corners.** The probes of
+   ``head_after_read_ahead`` were moved to the engine's signals and not
+   shown to fail on a planted fault.
    No case covers the SECDED counter read in the cycle of an error.
    ``engine_credit_stalled_port`` passes by a small margin (2.038 Mpps
    against 2.029). A request of a port whose down flushes had not all run
@@ -507,7 +506,8 @@ target, a failing test, a part not yet built or a listed weakness.
 
 #. **Weakness: start-word view of the reference model.** The model charges
    a decision at once and takes the charge back when the start word carries
-   ``desc_err``, or when the port goes down before the start word. It reads
+   ``desc_err``, or when the port goes down before the start word. It keeps
+   up to two open decisions per port and closes them in order. It reads
    the start word from ``sop_seen`` and ``sop_charge`` inside the downlink,
    which are not observation signals of the interface specification. A
    start word left over from before a port went down and came up again,

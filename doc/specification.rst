@@ -1045,7 +1045,8 @@ into a chain that is about to be freed. Its ``obs_enq`` comes later than it
 would otherwise, never with a different result. A dequeue request that a
 downlink still holds when the SRAM side comes back was decided before the
 flush of its queue, and it is answered at once with a ``desc_err`` word and
-no read.
+no read. A request that a downlink offers while the flushes of its own down
+still run is answered in the same way when it is taken.
 
 On a reset of the SRAM domain alone the queue manager cancels outstanding
 reads, aborts the packets it is sending to the downlinks, flushes every queue
@@ -1141,7 +1142,11 @@ second, and a chained record needs three to five (chain, dequeue done with
 the body read, result, and a further read or the tail word), so the steps
 alone allow at least 5 M records per second per port against the 3.85 M of
 26-byte packets. A record's time is set by its
-SRAM round trip (section 8.8) and by the wait of each step for its turn. The
+SRAM round trip (section 8.8) and by the wait of each step for its turn.
+When the next record of a port comes from another queue, its head and tail
+entries and its first SRAM word are read while the record before it drains,
+so its descriptor is usually checked in the turn after the head write of the
+record before it (Queue Manager chapter, section 8.3). The
 engine's operations on one queue come from one port, at most one per turn
 and two per record, and the state pipeline's interlock, which keeps two
 operations on one queue five cycles apart, holds them in the engine's
@@ -1341,8 +1346,15 @@ to 0xACE1_2345, and a write of 0 loads 0xACE1_2345.
 Each downlink port keeps an eligible count E[q] per queue, which rises by one
 on each eligibility event, falls by one on each of its own decisions and goes
 to zero on a flush. A beam is eligible when its port is up, one of its queues
-has E > 0 and avail[b] ≥ 2,048. The port makes its next decision only after the
-length of the previous packet has arrived:
+has E > 0 and avail[b] ≥ 2,048. Each decision is charged when the length of its
+packet arrives with the start word. The port takes its next decision once the
+queue manager has taken the previous request, so at most two decisions are
+open, the older one waiting for its length. The newer one must be for another
+beam, and a decision for the beam whose charge is due waits for that charge.
+The round robin reaches the last decided beam last, so an early decision picks
+another beam only when one is eligible, and it reads nothing that the due
+charge changes. Every decision is therefore the one that the following code
+gives with every earlier packet already charged:
 
 .. code-block:: text
 

@@ -28,6 +28,7 @@
 
   static task automatic watch_heads();
     logic [19:0] last_read_end;
+    logic [19:0] last_end_by_page[int];
     logic [97:0] written[int];
     bit          ahead[int];
     bit          dropped[int];
@@ -48,10 +49,13 @@
     while (head_watch) begin
       @(posedge `TB_CORE_CLK);
 
-      // last word of the latest read burst
-      if (dut.u_core.u_qm.eng_cmd_gnt && dut.u_core.u_qm.eng_cmd_port == 2'(WATCHED_READER))
+      // last word of the latest read burst in each page, because the
+      // engine may read the next queue's first word before the head write
+      if (dut.u_core.u_qm.eng_cmd_gnt && dut.u_core.u_qm.eng_cmd_port == 2'(WATCHED_READER)) begin
         last_read_end = dut.u_core.u_qm.eng_cmd_addr
                       + 20'(dut.u_core.u_qm.eng_cmd_words_m1);
+        last_end_by_page[int'(last_read_end[19:6])] = last_read_end;
+      end
 
       // head read returned
       if (reading >= 0 && dut.u_core.u_qm.u_engine.head_back[WATCHED_READER]) begin
@@ -76,6 +80,7 @@
       page   = entry[97:84];
       word   = entry[83:77];
       offset = int'(entry[76:73]);
+      last_read_end = last_end_by_page.exists(int'(page)) ? last_end_by_page[int'(page)] : '0;
       written.delete(entry_queue);
       if (!entry[72]) continue;
       head_writes++;

@@ -275,11 +275,23 @@ queues has E above zero and its available credit
 is at least 2,048 bytes. The next beam after ``last_beam`` that is eligible is
 served. Class 0 goes first. Otherwise deficit round robin runs over classes 1
 to K-1 with post-charging, 18-bit signed deficits and the quantum registers,
-where a quantum below 2,048 acts as 2,048. The next decision waits until the
-sop word of the previous packet has arrived, and then ``sent`` and the deficit
-are charged with the output length (stored length plus 4 with a push). A
-packet with ``desc_err`` is charged nothing, because its length cannot be
-trusted.
+where a quantum below 2,048 acts as 2,048. ``sent`` and the deficit are
+charged with the output length (stored length plus 4 with a push) when the sop
+word of the packet arrives. A packet with ``desc_err`` is charged nothing,
+because its length cannot be trusted.
+
+The next decision is taken as soon as the queue manager has taken the previous
+request, provided it is for another beam, so the queue manager holds the next
+request while the previous packet is still being read. The decision for the
+beam whose charge is due, and any decision while two are open, waits for the
+charge. The round robin reaches the last decided beam last, so it is chosen
+early only when no other beam is eligible, and a decision for another beam
+reads no flag, deficit or credit that the due charge changes. The two open
+decisions are kept as the charge of the older (``pending_beam``,
+``pending_class``) and the newer (``next_beam``, ``next_class``), which takes
+the older's place when the charge is made. Start words arrive in the order of
+the requests, because the queue manager answers each request with one start
+word.
 
 The decision takes two clocks. The first stage reads one registered flag
 per queue (E above zero, deficit above zero) and one per beam (credit
@@ -334,7 +346,9 @@ by ``cur`` lies on the first stage's path.
 
 Two simulation checks stop the testbench when a queue with E above zero is
 marked flushed and when a decrement waits on a marked queue. Both fired on a
-copy of the scheduler in which an eligibility event leaves the mark set.
+copy of the scheduler in which an eligibility event leaves the mark set. A
+third stops it when a start word arrives while a decision is open and none is
+waiting for its length.
 
 Because at most 6,144 bytes are in flight when a beam is chosen and a packet
 is at most 1,604 bytes long, a beam never holds more than 7,748 bytes of the

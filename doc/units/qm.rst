@@ -433,7 +433,9 @@ read-data FIFO of ``sram_ctrl``, which the core side empties at one word per
 cycle and never holds back. A port that is full or stalled therefore never
 holds words at the head of the shared read path, and the FIFO cannot
 overflow, whatever the ports do. The SRAM controller keeps its assertion
-that the FIFO is never written when full.
+that the FIFO is never written when full. A staged word (section 8.3) that
+has returned waits outside the buffer and is counted in neither, but the
+port issues no read from its return until it is pushed, so the bound holds.
 
 Every read command carries its port's epoch bit (section 9), and a returning
 word whose bit differs from its port's is dropped before it reaches the
@@ -478,18 +480,39 @@ or for a request held across an SRAM loss.
 
 The head is written when a record is not followed by a chained one. After
 the last word of a record, the engine waits up to three turns for the port's
-next request before it writes the head, because the downlink makes that
-request a few cycles after the record ends, and a request for the same
-queue then chains. A request for another queue or a flush of the queue ends
-the wait at once. The head is the oldest word in the window with its offset,
-and a word read ahead past it is dropped and read again by the next record of
-the queue.
+next request before it writes the head, because a request for the same queue
+then chains. A request for another queue or a flush of the queue ends the
+wait at once, and a request for another queue is accepted in the turn of the
+head write. The head is the oldest word in the window with its offset, and a
+word read ahead past it is dropped and read again by the next record of the
+queue.
 
-A page change reads the link table, frees the spent page on the free chain,
-sends the page-free operation and writes the head with the new page, one
-step per turn, so that a flush after a later descriptor error splices the
-chain from the right page. The spent page is freed only once neither the
-command register nor its spare holds a read of the port.
+The downlink offers its next request while the record before it is still
+being read (Link Ports chapter, section 4.1). Once every byte of the record
+is fetched and its dequeue done is sent, the engine reads the head and tail
+entries of a request for another queue while the record drains, and then the
+first SRAM word of the new record after its head word, if that word lies
+before the tail word on the head page and the port's credit covers it. The
+draining record stops its look-ahead, because the tail copy now belongs to
+the next queue, and it ends only once the staged read is posted, though not
+necessarily returned. The head word and the staged word are held beside the
+transmit buffer. The request is accepted in the turn of the head write. The
+head word is pushed two cycles later, after the registered clear of the
+window, and the staged word in the next cycle or as it returns, so the
+descriptor is usually checked in the port's next turn. The staged read is
+the last read of the port before the accept, so a count of the words owed
+ahead of it marks its word when it returns. Prefetched entries are
+dropped, and read again, if a flush of the next queue began after they were
+read, because the flush blocks the queue for its whole run.
+
+A page change reads the link table and then, in one step, writes the head
+with the new page, frees the spent page on the free chain and sends the
+page-free operation. The spent page is freed only once neither the command
+register nor its spare holds a read of the port. A port reset drops the
+port's requests still held in the request registers except a head write,
+and the flush of a queue waits while an engine head write of that queue is
+held, so a flush never splices the chain from a freed page, in this or any
+other sequence of the engine.
 
 8.4 Unpacking
 -------------
@@ -557,6 +580,12 @@ Assertion message                                           Relation
 ``push while the spare is taken``                           No push meets a taken spare (``qm_request``).
 ``descriptor check applied outside its port's E1``          D2 applies a descriptor check in the cycle of the same
                                                             port's E1, which takes it as applied.
+``page freed by port p with no head write held``            From the page free of a page change until its head write
+                                                            is granted, that write is held in the head register.
+``prefetched word of port p pushed into its clear or a``    A held head word or staged word is never pushed in the
+``head return``                                             cycle of the port's registered clear or of a head return.
+``staged word of port p is not the last owed before its``   The word that the count of words ahead marks as staged is
+``record``                                                  the last one owed, or returns after its record's head word.
 ==========================================================  ============================================================
 
 The assertion on a word not owed stops ``engine_down_twice``, a listed
@@ -580,7 +609,11 @@ running, and the head of a queue that the engine left in the middle of a
 chain still points at records already sent. The engine therefore holds
 every dequeue request of a port until that port's down flushes have all run
 (``port_flushing``), and then answers it with a ``desc_err`` word, as for a
-blocked queue.
+blocked queue. A request that the downlink offers while those flushes run,
+which it can do while the engine holds its previous one, is marked and
+answered with a ``desc_err`` word as well when it is taken, even after the
+flushes have ended, because its queue may have been flushed after the
+decision.
 The flush control takes one queue at a time:
 
 1. The queue is blocked, so new arrivals drop as DOWN.
@@ -605,8 +638,8 @@ SRAM-domain reset the free account is loaded with 16,256 before the 128
 nothing.
 
 The engine stops a port that goes down at once, clears its progress and its
-requests still waiting in the request registers, and drops the reads still
-coming back. Every read command carries an epoch bit of its port, which
+requests still waiting in the request registers except a head write, and
+drops the reads still coming back. Every read command carries an epoch bit of its port, which
 turns over when the port goes down, and a returning word whose bit differs
 from its port's is dropped before it reaches the buffer, so a port that is
 up again before its old reads return never takes their words. A port that
@@ -689,6 +722,10 @@ Flush while the packer writes the      The flush waits for the end of the packet
 queue                                  ``elig_valid`` comes first, then empties the queue
 Flush while a port holds the queue     Port down: the engine aborts the port first.
                                        Descriptor error: the engine asked for the flush
+Flush while an engine head write of    The flush waits until the write is granted, also
+the queue is held                      when its port has gone down
+Flush of a queue whose entries a port  The prefetched entries and staged word are
+has prefetched                         dropped, and the request reads them again
 Arrival for a port whose flushes are   Waits until the port's last flush has taken
 still pending                          effect, then is decided by the rules of section 7
 Page free and allocation of one page   A freed page is appended to the free chain after
@@ -1422,3 +1459,22 @@ third forward stage, because one queue's admissions are at least four cycles
 apart, so that stage is not exercised. The
 host tables other than QSTATE and QLIMIT, scrub correction of an injected
 error and a reset of the core domain alone were not simulated.
+
+The overlap of section 8.3 and the scheduler's second decision were run with
+the full-rate case ``engine_rate_spread`` (``run_us=500``, seed 1), in which
+every uplink sends 48-byte packets at 800 Mb/s to the sixteen beams in turn,
+so every record of a port comes from another queue than the one before. The
+results per variant are given in the following table.
+
+=======  ================  ===================  =======================  ================
+Variant  Mpps per port     Backlog, start, end  Last out after last in   Latency max
+=======  ================  ===================  =======================  ================
+Access   2.078 to 2.083    10 to 11, 12 to 14   5.55 to 6.21 µs          7.49 to 9.82 µs
+Transit  2.080 to 2.085    7 to 9, 8 to 9       3.85 to 4.19 µs          5.79 to 6.69 µs
+=======  ================  ===================  =======================  ================
+
+Each port carries the 2.083 Mpps offered with a backlog that does not grow.
+The same case run on a4a57f5, whose engine read the head and tail entries and
+the descriptor only after the record before had ended, carried 1.526 to
+1.547 Mpps (access) and 1.697 to 1.711 Mpps (transit), and its backlog grew
+to 273 to 284 and 193 to 201 packets.

@@ -4,6 +4,7 @@
 #include "router_model.h"
 
 #include <algorithm>
+#include <iterator>
 #include <cstdio>
 
 #include "checksum.h"
@@ -103,7 +104,7 @@ void RouterModel::reset()
     last_beam_[p]         = 3;
     for (uint32_t& value : quantum_[p]) value = 0;
     output_[p].clear();
-    charge_[p] = Charge();
+    charge_[p].clear();
   }
   for (int& value : eligible_) value = 0;
   for (int b = 0; b < 16; ++b) {
@@ -798,7 +799,10 @@ void RouterModel::port_down(uint64_t cycle, int port)
 
   // A decision whose start word was not taken before the port went down is
   // never charged, because the scheduler drops its wait for the length.
-  if (charge_[port & 3].open) uncharge(port & 3);
+  while (!charge_[port & 3].empty()) {
+    uncharge(port & 3, charge_[port & 3].back());
+    charge_[port & 3].pop_back();
+  }
 
   // credit restarts from zero, and credit seen while down still counts
   port_up_[port & 3] = false;
@@ -867,7 +871,7 @@ bool RouterModel::schedule(uint64_t cycle, int port, int queue, int* expected_qu
   }
 
   int length = (int)packet.bytes.size() + (packet.push ? 4 : 0);
-  charge_[port] = {true, beam, klass, length, deficit_[beam][klass], packet.seq};
+  charge_[port].push_back({beam, klass, length, deficit_[beam][klass], packet.seq});
   sent_[beam] = (uint16_t)(sent_[beam] + length);
   if (klass != 0) {
     int32_t value = deficit_[beam][klass] - length;
@@ -905,21 +909,25 @@ void RouterModel::frame_start(uint64_t cycle, int port, bool charged)
 {
   (void)cycle;
   port &= 3;
-  if (!charge_[port].open) return;
-  if (charged) charge_[port].open = false;
-  else uncharge(port);
+  if (charge_[port].empty()) return;
+  if (!charged) uncharge(port, charge_[port].front());
+  charge_[port].pop_front();
 }
 
-void RouterModel::uncharge(int port)
+// The two open charges of a port are for different beams, so each is taken
+// back on its own.
+void RouterModel::uncharge(int port, const Charge& charge)
 {
-  Charge& charge = charge_[port];
-  charge.open = false;
   deficit_[charge.beam][charge.klass] = charge.deficit;
   sent_[charge.beam] = (uint16_t)(sent_[charge.beam] - charge.length);
 
   // the frame of an uncharged record is never sent
   std::deque<OutputFrame>& frames = output_[port];
-  if (!frames.empty() && frames.back().seq == charge.seq && frames.back().beam == (charge.beam & 3)) frames.pop_back();
+  for (auto frame = frames.rbegin(); frame != frames.rend(); ++frame)
+    if (frame->seq == charge.seq && frame->beam == (charge.beam & 3)) {
+      frames.erase(std::next(frame).base());
+      break;
+    }
 }
 
 bool RouterModel::next_output(int port, OutputFrame* frame)

@@ -138,9 +138,9 @@ private:
     WredQueue wred;
   };
 
-  // a port's last decision until the rewrite takes its start word
+  // a port's decisions until the rewrite takes their start words, at most
+  // two, the second for another beam than the first
   struct Charge {
-    bool     open    = false;
     int      beam    = 0;
     int      klass   = 0;
     int      length  = 0;
@@ -165,7 +165,7 @@ private:
   int     record_bytes(int proto, int length) const;
   int     beam_port(int queue) const { return (queue >> 3) >> 2; }
   bool    admission_port_up(int port, uint64_t cycle) const;
-  void    uncharge(int port);
+  void    uncharge(int port, const Charge& charge);
   bool    fail(const std::string& text);
 
   int         variant_;
@@ -219,7 +219,7 @@ private:
   int32_t  deficit_[16][8];
   uint32_t quantum_[4][8];
   uint16_t sent_[16], freed_[16];
-  Charge   charge_[4];
+  std::deque<Charge> charge_[4];
   std::deque<OutputFrame> output_[4];
 };
 

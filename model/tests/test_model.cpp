@@ -491,6 +491,46 @@ MODEL_TEST(scheduler_beams_and_credit)
   return true;
 }
 
+// A second decision, for another beam, is taken before the first start
+// word. The start words close the two charges in order.
+MODEL_TEST(scheduler_two_open_decisions)
+{
+  RouterModel model(TRANSIT);
+  int expected_queue, result;
+  auto load = [&](int queue, int count) {
+    for (int n = 0; n < count; ++n) {
+      inject(model, 1, queue, 1000);
+      model.enqueue(2, queue, 0, HOST_SEQ, &expected_queue, &result);
+      model.eligible(3, queue);
+    }
+  };
+  load(2, 2);
+  load(9, 2);
+
+  EXPECT(model.schedule(10, 0, 2, &expected_queue) && expected_queue == 2, "first decision %d", expected_queue);
+  EXPECT(model.schedule(12, 0, 9, &expected_queue) && expected_queue == 9, "second decision %d", expected_queue);
+  EXPECT(model.sent(0) == 1000 && model.sent(1) == 1000, "sent %u %u", model.sent(0), model.sent(1));
+
+  // the first start word carries desc_err and takes back only its own charge
+  model.frame_start(14, 0, false);
+  EXPECT(model.deficit(0, 2) == 2048 && model.sent(0) == 0, "beam 0: deficit %d sent %u",
+         model.deficit(0, 2), model.sent(0));
+  EXPECT(model.deficit(1, 1) == 1048 && model.sent(1) == 1000, "beam 1: deficit %d sent %u",
+         model.deficit(1, 1), model.sent(1));
+  model.frame_start(16, 0, true);
+  EXPECT(model.deficit(1, 1) == 1048 && model.sent(1) == 1000, "beam 1 after its start word: deficit %d",
+         model.deficit(1, 1));
+
+  OutputFrame frame;
+  int frames = 0;
+  while (model.next_output(0, &frame)) {
+    frames++;
+    EXPECT(frame.beam == 1, "frame of beam %d still expected", frame.beam);
+  }
+  EXPECT(frames == 1, "%d frames expected", frames);
+  return true;
+}
+
 MODEL_TEST(scheduler_descriptor_error_uncharged)
 {
   RouterModel model(TRANSIT);

@@ -203,6 +203,9 @@ module downlink_sched #(
   logic       busy, waiting_sop, charge_pending;
   logic [1:0] pending_beam;
   logic [2:0] pending_class;
+  logic       next_open, next_taken;
+  logic [1:0] next_beam;
+  logic [2:0] next_class;
   logic [11:0] sop_length_held;
   logic        sop_charge_held;
 
@@ -260,8 +263,14 @@ module downlink_sched #(
                      || (step_valid && step_down);
   assign disturb_late = credit_valid || (port_up != was_up) || (charge_pending && !apply);
 
-  logic decide;
-  assign decide = stage_any && !busy && !dec_pending && !(step_valid && step_down)
+  // A second decision may be taken while the length of the first is still
+  // to come, once the first request is taken and only for another beam. The
+  // round robin reaches the first beam last, so it picks another beam only
+  // when one is eligible, and it reads nothing of the first beam's state,
+  // which is therefore charged later without changing any decision.
+  logic decide, early;
+  assign early  = busy && waiting_sop && !deq_valid && !next_open && stage_beam != pending_beam;
+  assign decide = stage_any && (!busy || early) && !dec_pending && !(step_valid && step_down)
                && !late_held && !late_held2 && !late_held3 && !disturb_held;
 
   always_ff @(posedge core_clk or posedge core_rst)
@@ -280,7 +289,7 @@ module downlink_sched #(
       late_held3   <= 1'b1;
       was_up       <= 1'b0;
     end else begin
-      stage_any    <= pick_any && !busy && !decide;
+      stage_any    <= pick_any && !(busy && (deq_valid || next_open)) && !decide;
       stage_beam   <= pick_beam;
       stage_refill <= pick_refill;
       stage_zero   <= pick_zero;
@@ -384,6 +393,10 @@ module downlink_sched #(
       deq_queue       <= '0;
       pending_beam    <= '0;
       pending_class   <= '0;
+      next_open       <= 1'b0;
+      next_taken      <= 1'b0;
+      next_beam       <= '0;
+      next_class      <= '0;
       obs_elig        <= 1'b0;
       obs_elig_queue  <= '0;
       obs_sched       <= 1'b0;
@@ -416,8 +429,14 @@ module downlink_sched #(
         busy            <= 1'b1;
         deq_valid       <= 1'b1;
         deq_queue       <= {2'(PORT), stage_beam, stage_class[stage_beam]};
-        pending_beam    <= stage_beam;
-        pending_class   <= stage_class[stage_beam];
+        if (busy) begin
+          next_open  <= 1'b1;
+          next_beam  <= stage_beam;
+          next_class <= stage_class[stage_beam];
+        end else begin
+          pending_beam  <= stage_beam;
+          pending_class <= stage_class[stage_beam];
+        end
         last_beam       <= stage_beam;
         apply           <= 1'b1;
         apply_beam      <= stage_beam;
@@ -442,8 +461,9 @@ module downlink_sched #(
       end
 
       if (deq_valid && deq_ready) begin
-        deq_valid   <= 1'b0;
-        waiting_sop <= 1'b1;
+        deq_valid <= 1'b0;
+        if (next_open) next_taken  <= 1'b1;
+        else           waiting_sop <= 1'b1;
       end
 
       // the length arrives with the sop word and is charged when the RAM is free
@@ -453,9 +473,15 @@ module downlink_sched #(
         sop_length_held <= sop_length;
         sop_charge_held <= sop_charge;
       end
+      // the second decision, if any, takes the place of the first
       if (charge_now) begin
         charge_pending <= 1'b0;
-        busy           <= 1'b0;
+        busy           <= next_open;
+        next_open      <= 1'b0;
+        next_taken     <= 1'b0;
+        pending_beam   <= next_beam;
+        pending_class  <= next_class;
+        if (next_taken || (next_open && deq_valid && deq_ready)) waiting_sop <= 1'b1;
         if (sop_charge_held) begin
           sent[pending_beam] <= sent[pending_beam] + 16'(sop_length_held);
           if (pending_class != 3'd0) begin
@@ -474,8 +500,17 @@ module downlink_sched #(
         waiting_sop    <= 1'b0;
         charge_pending <= 1'b0;
         busy           <= 1'b0;
+        next_open      <= 1'b0;
+        next_taken     <= 1'b0;
         for (int b = 0; b < 4; b++) sent[b] <= '0;
       end
     end
+
+`ifndef SYNTHESIS
+  // every start word answers the oldest request taken
+  always_ff @(posedge core_clk)
+    if (!core_rst && port_up && sop_seen && !waiting_sop && busy)
+      $error("downlink_sched: start word with no request waiting for it");
+`endif
 
 endmodule

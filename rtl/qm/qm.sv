@@ -876,8 +876,11 @@ module qm #(
   // vector out of the admission request.
   assign admit_hold = port_flushing[admit_queue[6:5]];
 
+  // An engine head write still held for the queue, which a port reset does
+  // not drop, lands before the flush reads the head.
   logic flush_port_busy;
-  assign flush_port_busy = rd_holding[flush_q[6:5]] && rd_holding_queue[flush_q[6:5]] == flush_q;
+  assign flush_port_busy = (rd_holding[flush_q[6:5]] && rd_holding_queue[flush_q[6:5]] == flush_q)
+                        || (head_req[0] && head_we[0] && head_addr[0] == flush_q);
 
   assign flush_op_req   = flush_state == F_OP;
   assign flush_op_queue = flush_q;

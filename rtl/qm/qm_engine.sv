@@ -88,9 +88,8 @@ module qm_engine #(
   localparam logic [11:0] DESC_BYTES = (VARIANT == ACCESS) ? 12'd4 : 12'd2;
 
   typedef enum logic [3:0] {
-    P_IDLE, P_START, P_START_TAIL, P_WAIT_HT, P_FETCH, P_NEXT_WAIT, P_FREE, P_FREE_OP,
-    P_HEAD_PAGE, P_HEAD_PAGE_WAIT, P_HEAD_WRITE, P_HEAD_WRITE_WAIT, P_ERROR, P_FLUSH,
-    P_MARK, P_BLOCKED
+    P_IDLE, P_START, P_START_HEAD, P_START_TAIL, P_WAIT_HT, P_FETCH, P_NEXT_WAIT, P_FREE,
+    P_HEAD_PAGE_WAIT, P_HEAD_WRITE, P_HEAD_WRITE_WAIT, P_ERROR, P_FLUSH, P_MARK, P_BLOCKED
   } phase_t;
 
   typedef enum logic [1:0] {S_DESC, S_DEQ, S_RES, S_DRAIN} step_t;
@@ -119,9 +118,21 @@ module qm_engine #(
   logic [63:0] tdata [4];
   logic [3:0]  tail_loaded, tail_wait;
   logic [13:0] hpage [4];
-  logic [6:0]  hword [4];
   logic [3:0]  hskip [4];
   logic [3:0]  hvalid, head_ret, head_wait;
+
+  // entries of the next request, read while the record drains
+  logic [3:0]  pre_valid, pre_blocked;
+  logic [6:0]  pre_queue [4];
+  logic [71:0] hdata [4];
+  logic [3:0]  head_push_1, head_push_2;
+  logic [3:0]  offset_now [4];
+
+  // first SRAM word of the next request, read ahead with its entries
+  logic [3:0]  stage_in, stage_pending, staged, after_head, stage_ready, stage_next;
+  logic [4:0]  stage_ahead [4];
+  logic [71:0] sdata [4];
+  logic [6:0]  stage_word [4];
   logic [13:0] link_value;
   logic        link_error;
   logic [3:0]  next_ret, next_wait;
@@ -180,7 +191,7 @@ module qm_engine #(
       .accept       (c_accept[p]),
       .clear        (c_clear[p]),
       .set_offset   (u_set_offset[p]),
-      .offset_value (head_rdata[76:73]),
+      .offset_value (offset_now[p]),
       .start_desc   (c_start_desc[p]),
       .start_body   (c_start_body[p]),
       .stop         (c_stop[p]),
@@ -568,7 +579,8 @@ module qm_engine #(
   logic [1:0]  n_linger;
   logic        n_look_ahead, n_last_local, n_resume_valid;
   logic        accept, chain, clear_stale, tail_post, head_post, head_post_we, link_post;
-  logic        free_post, op_post, cmd_post, tail_push, go_error;
+  logic        free_post, op_post, cmd_post, tail_push, go_error, end_write;
+  logic        prefetch, pre_end, pre_take, head_push, stage_post;
   logic        take_head, take_next, take_flush_ack, clear_tail_loaded;
   logic [2:0]  op_post_kind;
   logic [11:0] op_post_bytes;
@@ -578,6 +590,8 @@ module qm_engine #(
 
   // E2 copies the state of the port that E3 acts for. Only E3 writes it,
   // and a port's E3 is four cycles from its last one, so the copy is exact.
+  // The end of a record is found in E2 too. It cannot turn back before E3,
+  // because no word reaches a port whose reads have all returned.
   phase_t      e3_phase;
   step_t       e3_step;
   logic [6:0]  e3_queue;
@@ -586,7 +600,7 @@ module qm_engine #(
   logic [11:0] e3_covered, e3_need_end, e3_rebased;
   logic [3:0]  e3_skip;
   logic [1:0]  e3_linger;
-  logic        e3_look_ahead, e3_last_local, e3_resume_valid;
+  logic        e3_look_ahead, e3_last_local, e3_resume_valid, e3_drained;
 
   always_ff @(posedge clk) begin
     e3_phase        <= phase[e2_port];
@@ -603,10 +617,20 @@ module qm_engine #(
     e3_look_ahead   <= look_ahead[e2_port];
     e3_last_local   <= last_local[e2_port];
     e3_resume_valid <= resume_valid[e2_port];
+    e3_drained      <= u_drained[e2_port] && u_level[e2_port] == '0
+                    && outstanding[e2_port] == 5'(stage_pending[e2_port]) && tail_loaded[e2_port]
+                    && (!pre_valid[e2_port] || head_ret[e2_port]);
   end
 
   assign p3  = e3_port;
   assign act = e3_valid && !reset_port[p3];
+
+  // The head is the oldest window word at the current offset. Words past it
+  // were read ahead and are read again by the next record.
+  logic [97:0] record_head;
+  assign record_head = (u_window_words[p3] == '0) ? {e3_fpage, e3_fword, 4'd0, 1'b0, 72'd0}
+                     : {e3_fpage, e3_fword - 7'(u_window_words[p3]), u_offset[p3],
+                        !(e3_last_local && u_window_words[p3] == 2'd1), u_oldest[p3]};
 
   assign queue_blocked   = blocked_valid && blocked_queue == e3_queue;
   assign request_blocked = (blocked_valid && blocked_queue == deq_queue[p3]) || port_hold[p3];
@@ -633,7 +657,7 @@ module qm_engine #(
     tail_post      = 1'b0;
     head_post      = 1'b0;
     head_post_we   = 1'b0;
-    head_post_data = '0;
+    head_post_data = (e3_phase == P_FREE) ? {e3_fpage, 84'd0} : record_head;
     link_post      = 1'b0;
     free_post      = 1'b0;
     op_post        = 1'b0;
@@ -642,6 +666,12 @@ module qm_engine #(
     cmd_post       = 1'b0;
     tail_push      = 1'b0;
     go_error       = 1'b0;
+    end_write      = 1'b0;
+    prefetch       = 1'b0;
+    pre_end        = 1'b0;
+    head_push      = 1'b0;
+    stage_post     = 1'b0;
+    pre_take       = 1'b0;
     take_head      = 1'b0;
     take_next      = 1'b0;
     take_flush_ack = 1'b0;
@@ -690,6 +720,12 @@ module qm_engine #(
             n_phase   = P_START_TAIL;
           end
 
+        P_START_HEAD:
+          if (head_free) begin
+            head_post = 1'b1;
+            n_phase   = P_WAIT_HT;
+          end
+
         P_START_TAIL:
           if (tail_free) begin
             tail_post = 1'b1;
@@ -705,8 +741,8 @@ module qm_engine #(
             n_last_local = 1'b0;
             n_look_ahead = 1'b0;
             n_need_end   = 12'(hskip[p3]) + DESC_BYTES;
-            n_fword      = hvalid[p3] ? hword[p3] + 7'd1 : hword[p3];
-            n_covered    = hvalid[p3] ? 12'd9 : 12'd0;
+            n_fword      = stage_word[p3] + 7'(stage_in[p3]);
+            n_covered    = (hvalid[p3] ? 12'd9 : 12'd0) + (stage_in[p3] ? 12'd9 : 12'd0);
             n_phase      = P_FETCH;
             n_step       = S_DESC;
             u_start_desc[p3] = 1'b1;
@@ -754,15 +790,34 @@ module qm_engine #(
               if (u_finished[p3] && deq_valid[p3] && u_idle[p3] && resume_ok) begin
                 accept = 1'b1;
                 chain  = 1'b1;
-              end else if (plan == K_DONE && u_drained[p3] && u_level[p3] == '0
-                           && outstanding[p3] == '0 && tail_loaded[p3]) begin
+              end else if (plan == K_DONE && e3_drained && !stage_ready[p3]) begin
                 // The next request of the port usually arrives a few
                 // cycles after the record ends, so the head write waits
                 // for up to three turns to let it chain.
-                if (e3_linger == 2'd3 || deq_valid[p3] || queue_blocked) n_phase = P_HEAD_WRITE;
+                if (e3_linger == 2'd3 || deq_valid[p3] || queue_blocked) end_write = 1'b1;
                 else n_linger = e3_linger + 2'd1;
               end
           endcase
+
+          // Once every byte of the record is fetched, the head and tail
+          // entries of a request for another queue are read while the record
+          // drains. The look-ahead stops, because from now on the tail copy
+          // is the next queue's.
+          if (e3_step inside {S_RES, S_DRAIN} && plan == K_DONE && !go_error && !accept && !end_write
+              && !pre_valid[p3] && deq_valid[p3] && deq_queue[p3] != e3_queue && !stale_request[p3]
+              && !request_blocked && head_free && tail_free && !head_wait[p3] && !tail_wait[p3]) begin
+            prefetch          = 1'b1;
+            head_post         = 1'b1;
+            tail_post         = 1'b1;
+            clear_tail_loaded = 1'b1;
+            n_look_ahead      = 1'b0;
+          end
+
+          // With the entries back, the next record's first word after the
+          // head word is read too, and the record ends only after that. The
+          // word is owed to the port like any read and held beside the buffer.
+          if (e3_step inside {S_RES, S_DRAIN} && plan == K_DONE && stage_ready[p3] && cmd_free)
+            stage_post = 1'b1;
 
           if (!go_error && !chain)
             case (plan)
@@ -807,44 +862,26 @@ module qm_engine #(
             end
           end
 
-        // the page is freed only once its last read command has left
+        // The head write of the new page, the page free and its operation
+        // leave in one step, and none of them is dropped by a port reset, so
+        // a flush never finds the head on a freed page. The page is freed
+        // only once its last read command has left.
         P_FREE:
-          if (free_free && !(cmd_valid && cmd_owner == p3) && !(spare_valid && spare_owner == p3)) begin
-            free_post = 1'b1;
-            n_phase   = P_FREE_OP;
-          end
-
-        P_FREE_OP:
-          if (op_free) begin
-            op_post      = 1'b1;
-            op_post_kind = OP_FREE;
-            n_phase      = P_HEAD_PAGE;
-          end
-
-        P_HEAD_PAGE:
-          if (head_free) begin
+          if (head_free && free_free && op_free
+              && !(cmd_valid && cmd_owner == p3) && !(spare_valid && spare_owner == p3)) begin
             head_post      = 1'b1;
             head_post_we   = 1'b1;
-            head_post_data = {e3_fpage, 84'd0};
+            free_post      = 1'b1;
+            op_post        = 1'b1;
+            op_post_kind   = OP_FREE;
             n_phase        = P_HEAD_PAGE_WAIT;
           end
 
         P_HEAD_PAGE_WAIT:
           if (!(head_valid && head_owner == p3)) n_phase = P_FETCH;
 
-        // The head is the oldest window word at the current offset. Words
-        // past it were read ahead and are read again by the next record.
         P_HEAD_WRITE:
-          if (head_free) begin
-            head_post    = 1'b1;
-            head_post_we = 1'b1;
-            if (u_window_words[p3] == '0)
-              head_post_data = {e3_fpage, e3_fword, 4'd0, 1'b0, 72'd0};
-            else
-              head_post_data = {e3_fpage, e3_fword - 7'(u_window_words[p3]), u_offset[p3],
-                                !(e3_last_local && u_window_words[p3] == 2'd1), u_oldest[p3]};
-            n_phase = P_HEAD_WRITE_WAIT;
-          end
+          end_write = 1'b1;
 
         P_HEAD_WRITE_WAIT:
           if (!(head_valid && head_owner == p3)) begin
@@ -854,9 +891,11 @@ module qm_engine #(
 
         // reads still in flight are discarded before the queue goes to the flush
         P_ERROR:
-          if (outstanding[p3] == '0 && tail_loaded[p3]) begin
+          if (outstanding[p3] == '0 && tail_loaded[p3] && !head_wait[p3]) begin
             u_clear[p3] = 1'b1;
             n_phase     = P_FLUSH;
+            pre_end     = 1'b1;
+            take_head   = 1'b1;
           end
 
         P_FLUSH:
@@ -884,6 +923,51 @@ module qm_engine #(
         tail_post    = 1'b1;
         clear_tail_loaded = 1'b1;
         u_start_desc[p3] = 1'b1;
+      end
+
+      // A request for another queue is taken with the head write, and its
+      // tail read leaves with it, because the head register is busy for one
+      // turn. Prefetched entries that cannot serve the request are dropped,
+      // but only once their staged word is back, so that no word returns for
+      // an entry that is gone.
+      if (end_write) begin
+        pre_take = pre_valid[p3] && deq_valid[p3] && deq_queue[p3] == pre_queue[p3] && !pre_blocked[p3]
+                && u_idle[p3] && !stale_request[p3] && !request_blocked;
+        n_phase = P_HEAD_WRITE;
+        if (head_free && !(pre_valid[p3] && !pre_take && stage_pending[p3])) begin
+          head_post    = 1'b1;
+          head_post_we = 1'b1;
+          n_phase      = P_HEAD_WRITE_WAIT;
+
+          // The prefetched entries serve the request only if no flush of its
+          // queue began since they were read. Otherwise they are dropped,
+          // and the tail copy no longer lets the old queue chain.
+          if (pre_valid[p3]) begin
+            pre_end = 1'b1;
+            if (pre_take) begin
+              accept         = 1'b1;
+              clear_stale    = 1'b1;
+              n_queue        = deq_queue[p3];
+              n_resume_valid = 1'b0;
+              u_clear[p3]    = 1'b1;
+              head_push      = 1'b1;
+              n_phase        = P_WAIT_HT;
+            end else begin
+              take_head         = 1'b1;
+              clear_tail_loaded = 1'b1;
+            end
+          end else if (deq_valid[p3] && u_idle[p3] && deq_queue[p3] != e3_queue && !stale_request[p3]
+                       && !request_blocked && tail_free) begin
+            accept            = 1'b1;
+            clear_stale       = 1'b1;
+            n_queue           = deq_queue[p3];
+            n_resume_valid    = 1'b0;
+            tail_post         = 1'b1;
+            clear_tail_loaded = 1'b1;
+            u_clear[p3]       = 1'b1;
+            n_phase           = P_START_HEAD;
+          end
+        end
       end
 
       if (go_error) begin
@@ -936,12 +1020,15 @@ module qm_engine #(
         resume_valid[p3] <= n_resume_valid;
       end
 
-      // A request still held when the SRAM side returns was decided before
-      // the flush of its queue, so it is answered with a desc_err word and
-      // never reads the emptied queue.
+      // A request still held when the SRAM side returns, or offered while
+      // the port's down flushes run, may have been decided before the flush
+      // of its queue, so it is answered with a desc_err word and never reads
+      // the emptied queue. The downlink offers its next request while the
+      // previous one waits, so such a request can be taken after the hold.
       for (int p = 0; p < 4; p++)
         if (port_down[p])                 stale_request[p] <= 1'b0;
         else if (lost)                    stale_request[p] <= deq_valid[p];
+        else if (port_hold[p] && deq_valid[p] && !(clear_stale && p3 == 2'(p))) stale_request[p] <= 1'b1;
         else if (clear_stale && p3 == 2'(p)) stale_request[p] <= 1'b0;
 
       for (int p = 0; p < 4; p++)
@@ -1010,13 +1097,35 @@ module qm_engine #(
       for (int p = 0; p < 4; p++) c_tail_push[p] <= tail_push && act && p3 == 2'(p);
     end
 
-  logic [3:0] head_back, tail_back, word_back;
+  // The staged read is the port's last one before its record is taken, so
+  // its word follows the words owed when it was posted, which stage_ahead
+  // counts down. It is held until the head word of its record has been
+  // pushed, and then goes to the buffer like any other word. after_head marks
+  // a staged word still to come or to push once the head word is in.
+  logic [3:0] head_back, tail_back, word_back, stage_back, stage_hold, stage_push;
   always_comb
     for (int p = 0; p < 4; p++) begin
-      head_back[p] = head_rvalid && !head_tag_empty && head_tag == 2'(p) && head_wait[p];
-      tail_back[p] = tail_rvalid && !tail_tag_empty && tail_tag == 2'(p) && tail_wait[p];
-      word_back[p] = word_valid_q && word_port_q == 2'(p);
+      head_back[p]  = head_rvalid && !head_tag_empty && head_tag == 2'(p) && head_wait[p];
+      tail_back[p]  = tail_rvalid && !tail_tag_empty && tail_tag == 2'(p) && tail_wait[p];
+      stage_back[p] = word_valid_q && word_port_q == 2'(p) && stage_next[p];
+      stage_hold[p] = stage_back[p] && !after_head[p];
+      word_back[p]  = word_valid_q && word_port_q == 2'(p) && !stage_hold[p];
+      stage_push[p] = staged[p] && after_head[p];
     end
+
+  // A read is staged only when the word lies before the tail word on the
+  // head page and the port's credit covers it. The test is registered, and
+  // one cycle late it can only be too strict, because only the port's own
+  // turn adds to its words owed.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) stage_ready <= '0;
+    else
+      for (int p = 0; p < 4; p++)
+        stage_ready[p] <= pre_valid[p] && head_ret[p] && tail_loaded[p] && !stage_in[p] && !stage_pending[p]
+                       && !staged[p] && !after_head[p] && !pre_blocked[p] && !reset_port[p]
+                       && stage_word[p] != 7'd64
+                       && (hpage[p] != tpage[p] || stage_word[p] < {1'b0, tword[p]})
+                       && 6'(u_level[p]) + 6'(outstanding[p]) < 6'd16;
 
 `ifndef SYNTHESIS
   // relations of the one-cycle-late word return and commands
@@ -1025,6 +1134,17 @@ module qm_engine #(
     if (rst) reset_port_q <= '1;
     else     reset_port_q <= reset_port;
 
+  // page freed and head write not yet landed
+  logic [3:0] switch_open;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) switch_open <= '0;
+    else
+      for (int p = 0; p < 4; p++)
+        if (act && free_post && p3 == 2'(p))
+          switch_open[p] <= 1'b1;
+        else if (lost || (head_valid && head_gnt && head_we_q && head_owner == 2'(p)))
+          switch_open[p] <= 1'b0;
+
   always_ff @(posedge clk or posedge rst)
     if (!rst) begin
       for (int p = 0; p < 4; p++)
@@ -1032,9 +1152,18 @@ module qm_engine #(
           $error("qm_engine: %0d operations counted for port %0d, other than those held", op_waiting[p], p);
       if (d2_apply && !(e1_valid && e1_port == d2_port))
         $error("qm_engine: descriptor check applied outside its port's E1");
+      if (act && e3_phase == P_FETCH && e3_step == S_DRAIN && e3_drained
+          && !(u_drained[p3] && u_level[p3] == '0 && outstanding[p3] == 5'(stage_pending[p3])
+               && tail_loaded[p3] && (!pre_valid[p3] || head_ret[p3])))
+        $error("qm_engine: end of the record of port %0d found in E2 does not hold in E3", p3);
       for (int p = 0; p < 4; p++) begin
-        if (!$onehot0({word_back[p], c_tail_push[p], head_back[p] && head_rdata[72]}))
+        if (!$onehot0({word_back[p], c_tail_push[p], head_now[p] && head_rdata[72], head_push_2[p] && hvalid[p],
+                       stage_push[p]}))
           $error("qm_engine: two words pushed to port %0d in one cycle", p);
+        if ((c_clear[p] || head_back[p]) && (head_push_2[p] || stage_push[p]))
+          $error("qm_engine: prefetched word of port %0d pushed into its clear or a head return", p);
+        if (stage_back[p] && !(outstanding[p] == 5'd1 || after_head[p]))
+          $error("qm_engine: staged word of port %0d is not the last owed before its record", p);
         if ({c_accept[p], c_clear[p], c_start_desc[p], c_start_body[p], c_stop[p], c_mark[p],
              c_extend_ack[p], c_tail_push[p]} != '0 && e1_valid && e1_port == 2'(p))
           $error("qm_engine: command to port %0d lands in the cycle of its E1", p);
@@ -1045,21 +1174,32 @@ module qm_engine #(
             && (e1_phase != phase[p] || e1_fword != fword[p]
                 || e1_deficit[0] != {1'b0, need_end[p]} - {1'b0, covered[p]}))
           $error("qm_engine: E1 copy of port %0d is stale", p);
-        if (c_clear[p] && head_back[p])
+        if (c_clear[p] && head_now[p])
           $error("qm_engine: head word of port %0d returned into its clear", p);
+        if (switch_open[p] && !(head_valid && head_we_q && head_owner == 2'(p)))
+          $error("qm_engine: page freed by port %0d with no head write held", p);
         if (word_back[p] && !reset_port[p] && (reset_port_q[p] || outstanding[p] == '0))
           $error("qm_engine: word pushed to port %0d that was not owed to it", p);
       end
     end
 `endif
 
-  // buffer input: SRAM words, the tail word and the head word never meet
+  // Buffer input: SRAM words, the tail word and the head word never meet.
+  // A prefetched head word is held until the record before it has left the
+  // window, and it is pushed two cycles after the turn that takes it, one
+  // cycle after the registered clear.
+  logic [3:0] head_now;
   always_comb
     for (int p = 0; p < 4; p++) begin
-      u_set_offset[p] = head_back[p];
-      u_push[p]       = word_back[p] || c_tail_push[p] || (head_back[p] && head_rdata[72]);
+      head_now[p]     = head_back[p] && !pre_valid[p];
+      u_set_offset[p] = head_now[p] || head_push_2[p];
+      offset_now[p]   = head_push_2[p] ? hskip[p] : head_rdata[76:73];
+      u_push[p]       = word_back[p] || c_tail_push[p] || (head_now[p] && head_rdata[72])
+                     || (head_push_2[p] && hvalid[p]) || stage_push[p];
       if (word_back[p])                  u_push_word[p] = word_data_q;
-      else if (head_back[p])             u_push_word[p] = head_rdata[71:0];
+      else if (head_now[p])              u_push_word[p] = head_rdata[71:0];
+      else if (head_push_2[p])           u_push_word[p] = hdata[p];
+      else if (stage_push[p])            u_push_word[p] = sdata[p];
       else                               u_push_word[p] = {tdata[p], 8'h00};
     end
 
@@ -1071,8 +1211,12 @@ module qm_engine #(
         tfill[p]       <= '0;
         tdata[p]       <= '0;
         hpage[p]       <= '0;
-        hword[p]       <= '0;
         hskip[p]       <= '0;
+        hdata[p]       <= '0;
+        sdata[p]       <= '0;
+        stage_word[p]  <= '0;
+        stage_ahead[p] <= '0;
+        pre_queue[p]   <= '0;
         outstanding[p] <= '0;
         results_due[p] <= '0;
         op_waiting[p]  <= '0;
@@ -1080,6 +1224,15 @@ module qm_engine #(
       tail_loaded <= '0;
       tail_wait   <= '0;
       hvalid      <= '0;
+      pre_valid   <= '0;
+      pre_blocked <= '0;
+      head_push_1 <= '0;
+      head_push_2 <= '0;
+      stage_in      <= '0;
+      stage_pending <= '0;
+      stage_next    <= '0;
+      staged        <= '0;
+      after_head    <= '0;
       head_ret    <= '0;
       head_wait   <= '0;
       next_ret    <= '0;
@@ -1101,10 +1254,39 @@ module qm_engine #(
         end
         if (head_back[p]) begin
           hpage[p]  <= head_rdata[97:84];
-          hword[p]  <= head_rdata[83:77];
           hskip[p]  <= head_rdata[76:73];
           hvalid[p] <= head_rdata[72];
+          hdata[p]  <= head_rdata[71:0];
+          stage_word[p] <= head_rdata[72] ? head_rdata[83:77] + 7'd1 : head_rdata[83:77];
         end
+
+        if (reset_port[p] || (mine && pre_end)) pre_valid[p] <= 1'b0;
+        else if (mine && prefetch)              pre_valid[p] <= 1'b1;
+        if (mine && prefetch)                   pre_queue[p] <= deq_queue[p];
+        if (mine && prefetch)                   pre_blocked[p] <= 1'b0;
+        else if (blocked_valid && blocked_queue == pre_queue[p]) pre_blocked[p] <= 1'b1;
+        head_push_1[p]  <= mine && head_push && !reset_port[p];
+        head_push_2[p]  <= head_push_1[p] && !reset_port[p];
+        if (reset_port[p] || stage_push[p] || (stage_back[p] && after_head[p])) after_head[p] <= 1'b0;
+        else if (head_push_2[p] && (stage_pending[p] || staged[p]))          after_head[p] <= 1'b1;
+
+        if (reset_port[p] || (mine && take_head)) stage_in[p] <= 1'b0;
+        else if (mine && stage_post)            stage_in[p] <= 1'b1;
+        if (reset_port[p] || stage_back[p])     stage_pending[p] <= 1'b0;
+        else if (mine && stage_post)            stage_pending[p] <= 1'b1;
+        if (reset_port[p]) begin
+          stage_ahead[p] <= '0;
+          stage_next[p]  <= 1'b0;
+        end else if (mine && stage_post) begin
+          stage_ahead[p] <= outstanding[p] - 5'(word_valid_q && word_port_q == 2'(p));
+          stage_next[p]  <= outstanding[p] == 5'(word_valid_q && word_port_q == 2'(p));
+        end else if (word_valid_q && word_port_q == 2'(p) && stage_pending[p]) begin
+          stage_ahead[p] <= stage_ahead[p] - 5'(stage_ahead[p] != '0);
+          stage_next[p]  <= stage_ahead[p] == 5'd1;
+        end
+        if (reset_port[p] || (mine && take_head) || stage_push[p]) staged[p] <= 1'b0;
+        else if (stage_hold[p])                 staged[p] <= 1'b1;
+        if (stage_hold[p])                      sdata[p] <= word_data_q;
 
         if (reset_port[p])                   tail_wait[p] <= 1'b0;
         else if (mine && tail_post)          tail_wait[p] <= 1'b1;
@@ -1130,7 +1312,8 @@ module qm_engine #(
         if (reset_port[p])
           outstanding[p] <= '0;
         else
-          outstanding[p] <= outstanding[p] + ((mine && cmd_post) ? plan_burst : 5'd0) - 5'(word_back[p]);
+          outstanding[p] <= outstanding[p] + ((mine && cmd_post) ? plan_burst : 5'd0) + 5'(mine && stage_post)
+                          - 5'(word_valid_q && word_port_q == 2'(p));
 
         if (reset_port[p])
           op_waiting[p] <= op_waiting[p] - 2'(op_gnt && op_valid && op_owner == 2'(p));
@@ -1172,8 +1355,9 @@ module qm_engine #(
   // --------------------------------------------------------------------------
   qm_request #(.WIDTH(26)) u_cmd (
     .clk (clk), .rst (rst),
-    .push (act && cmd_post), .push_owner (p3),
-    .push_data ({e3_fpage, e3_fword[5:0], 6'(plan_burst - 5'd1)}),
+    .push (act && (cmd_post || stage_post)), .push_owner (p3),
+    .push_data (pre_valid[p3] ? {hpage[p3], stage_word[p3][5:0], 6'd0}
+                              : {e3_fpage, e3_fword[5:0], 6'(plan_burst - 5'd1)}),
     .drop_head (reset_port[cmd_owner]), .drop_spare (reset_port[spare_owner]),
     .valid (cmd_valid), .owner (cmd_owner), .data ({cmd_addr_q, cmd_words_q}), .gnt (cmd_gnt),
     .spare_valid (spare_valid), .spare_owner (spare_owner)
@@ -1214,14 +1398,14 @@ module qm_engine #(
       if (act && head_post) begin
         head_valid   <= 1'b1;
         head_owner   <= p3;
-        head_addr_q  <= n_queue;
+        head_addr_q  <= head_post_we ? e3_queue : prefetch ? deq_queue[p3] : n_queue;
         head_we_q    <= head_post_we;
         head_wdata_q <= head_post_data;
       end
       if (act && tail_post) begin
         tail_valid  <= 1'b1;
         tail_owner  <= p3;
-        tail_addr_q <= n_queue;
+        tail_addr_q <= prefetch ? deq_queue[p3] : n_queue;
       end
       if (act && link_post) begin
         link_valid  <= 1'b1;
@@ -1234,8 +1418,10 @@ module qm_engine #(
         free_page_q <= e3_old_page;
       end
 
-      // requests of a port that goes down are dropped
-      if (head_valid && reset_port[head_owner] && !head_gnt) head_valid <= 1'b0;
+      // Requests of a port that goes down are dropped, except a head write,
+      // which must land before the flush of its queue reads the head. An
+      // SRAM loss writes every head again, so it drops the write as well.
+      if (head_valid && !head_gnt && (lost || (port_down[head_owner] && !head_we_q))) head_valid <= 1'b0;
       if (tail_valid && reset_port[tail_owner] && !tail_gnt) tail_valid <= 1'b0;
       if (link_valid && reset_port[link_owner] && !next_gnt) begin
         link_valid <= 1'b0;
