@@ -1180,6 +1180,8 @@ module qm_engine #(
           $error("qm_engine: page freed by port %0d with no head write held", p);
         if (word_back[p] && !reset_port[p] && (reset_port_q[p] || outstanding[p] == '0))
           $error("qm_engine: word pushed to port %0d that was not owed to it", p);
+        if (stale_request[p] && !deq_valid[p] && !reset_port[p] && !reset_port_q[p])
+          $error("qm_engine: stale mark of port %0d with no request waiting", p);
       end
     end
 `endif
