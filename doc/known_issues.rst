@@ -414,6 +414,20 @@ target, a failing test, a part not yet built or a listed weakness.
    still waits for one SRAM round trip after its descriptor is checked.
    Full-rate runs.
 
+#. **Failing test: spread-queue rate with random classes.** With every
+   uplink at 800 Mb/s of 48-byte packets to the sixteen beams in turn and
+   the class of each packet drawn at random, the access downlinks carry
+   2.018 to 2.035 Mpps against 2.083 offered, and their backlog grows from
+   13 to 37 to 45 packets in 480 µs. With the traffic of a downlink in one
+   beam, access carries 1.935 to 2.005 Mpps and transit 2.030 to 2.039
+   Mpps. Transit over four beams passes the 98 % check at 2.053 to
+   2.062 Mpps, with a backlog that still grows. The runs load each uplink
+   for 500 µs with seed 1 (``engine_rate_spread``). The scheduler takes its
+   next decision before the previous length arrives only for another beam,
+   so two records of one beam in different classes still run one after the
+   other. The time per record in this case was not measured. The same load
+   with one class is carried in both variants. Full-rate runs.
+
 #. **Weakness: access full rate at 49 bytes.** The line passes at 0c3769b
    with a largest latency of 13.54 to 13.80 µs, where the case stops the
    drain after 11 µs with packets still queued. It failed at 3e7745d,
@@ -570,6 +584,36 @@ target, a failing test, a part not yet built or a listed weakness.
    REGMODE_A. The device behaviour is taken from nextpnr's timing model
    only, and the model change was not shown to fail on a planted
    mismatch. Simulation model, ``sim/primitives/DP16KD.v``.
+
+#. **Weakness: window reads and admissions of a bad word.** An admission
+   to a counter or queue-state word with an uncorrectable error, and a
+   QLIMIT write, rewrite the word with fresh check bits and do not count the
+   error. Host reads and the scrub leave such a word as stored. Queue
+   Manager chapter, section 11.
+
+#. **Weakness: probes of the page-change case.** ``engine_page_change_down``
+   times its port resets from the engine's ``next_wait`` and ``phase``
+   signals, so a rename in the engine breaks the case rather than the
+   design.
+
+#. **Weakness: framer underrun.** If the byte queue ran dry inside a frame,
+   the framer would send ``K_ABORT`` and return to idle without draining the
+   rest of that record, whose bytes would then start the next frame. The
+   packet FIFO releases whole packets only, so this is not expected, but it
+   is not proven.
+
+#. **Weakness: uplink centring rests on the demodulator.** The vendor's
+   aligned receive interface (a ``DLLDELD`` shifting the forwarded clock by
+   the code of a ``DDRDLLA``) cannot be placed, because nextpnr-ecp5 rejects
+   the ``DLLDELD`` cell. The uplink is therefore centre aligned, and the
+   quarter-period shift is made by the demodulator's transmit PLL. Every
+   figure of the eye budget is assumed, and the 2.5 V VCCIO taken for the
+   on-die termination is a reading of the data sheet still to be confirmed.
+   Router Pin and Bank Plan, sections 3.2 and 5.1.
+
+#. **Weakness: planted-fault baseline.** ``scripts/mutants.py`` does not
+   run the checks on the unmutated tree first, so a check that already
+   fails there counts as a catch for every row that it runs.
 
 #. **Weakness: flow scripts.** ``flow/setup_paths.py --ooc-clock`` puts
    every undriven clock pin of an out-of-context run on one clock, so it
