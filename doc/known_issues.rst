@@ -398,21 +398,13 @@ target, a failing test, a part not yet built or a listed weakness.
    10.7 % short. The specification's downlink section gives 46 bytes as the
    shortest access packet carried at full rate, while its SRAM load section
    takes 26 bytes as the worst size carried, which contradict each other.
-   The external figure, 800 Mb/s per port, is kept. The transit run at 26
-   bytes (``engine_rate_26``) fails too, because the dequeue path is too
-   slow at this size. With the dequeue engine the runs deliver 2.71 to
-   3.02 Mpps per port (access) and 2.67 to 2.89 Mpps (transit), below the
-   3.34 and 3.42 to 3.46 Mpps of the four readers, because each step of a
-   port waits for that port's turn of four cycles (``runs/full-rate.md``,
-   section 8). At 442f53d the figures are 2.70 to 3.02 and 2.65 to
-   2.90 Mpps (section 9). The registered engine carries 2.688 to 3.023
-   Mpps (access) and 2.659 to 2.890 Mpps (transit) in runs of 1 ms, where
-   37bc8da carries 2.697 to 3.018 and 2.654 to 2.897, and four of the
-   eight port figures are 0.03 to 0.5 % lower (out-of-context record,
-   section 11). At 0c3769b the figures are 2.700 to 3.019 and 2.664 to
-   2.863 Mpps (``runs/full-rate.md``, section 10). Each record of a port
-   still waits for one SRAM round trip after its descriptor is checked.
-   Full-rate runs.
+   The external figure, 800 Mb/s per port, is kept. With every uplink
+   offering 3.846 Mpps of 26-byte packets for 1 ms (seed 1), the access
+   downlinks carry 2.836 to 3.037 Mpps and the transit downlinks 2.718 to
+   2.918 Mpps (``engine_rate_26``), so the lowest figure is 2.718 Mpps.
+   Shorter windows of backlog inside such a run were not measured, and the
+   time per record at this size was not measured after the engine's
+   prefetch was added. Full-rate runs.
 
 #. **Failing test: spread-queue rate with random classes.** With every
    uplink at 800 Mb/s of 48-byte packets to the sixteen beams in turn and
@@ -512,7 +504,8 @@ target, a failing test, a part not yet built or a listed weakness.
    cases. A removed epoch check was caught by none, because no stimulus
    brings a port back before its reads return. Rows M004 to M007 of the
    fault table plant faults in the engine and are all caught, M006 only by
-   ``engine_sram_loss_held``, which was written for it. The three faults of
+   the engine's check that a stale mark belongs to a waiting request, in
+   ``engine_sram_loss_held``. The three faults of
    the old readers that the dequeue cases missed were not planted again.
    ``scripts/mutants.py`` counts any failure of the check as a catch, so an
    intermittent Verilator internal error seen while building the access
