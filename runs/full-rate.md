@@ -358,6 +358,54 @@ the engine carries each port at barely more than the offered 2.041 Mpps
 again. Both 26-byte lines carry what they carried at 442f53d to within
 1 %.
 
-## 11 Not Run
+## 11 Run at d069c2c
+
+`make test-full` (the same list run by `tb/run_cases.py` with four jobs)
+was run on the tree of commit d069c2c, seed 1. The dequeue engine now
+overlaps a record of another queue with the one before it, and the list
+has six new lines of the spread-queue load (`engine_rate_spread`: every
+uplink at 800 Mb/s of 48-byte packets to the sixteen beams in turn). Eight
+lines pass and five fail.
+
+| Line | Port | Size | Sent | Left | Mpps | Latency mean / max (µs) | Result |
+|---|---|---:|---:|---:|---:|---|---|
+| access `full_rate size=48` | 0 to 3 | 48 | 2,083 | 0 | 2.081 to 2.082 | 3.97 to 4.16 / 4.38 to 4.70 | pass |
+| transit `full_rate size=48` | 0 to 3 | 48 | 2,083 | 0 | 2.128 | 6.24 to 6.47 / 24.73 to 25.12 | pass |
+| access `full_rate size=49` | 0 to 3 | 49 | 2,041 | 0 | 2.019 to 2.020 | 8.74 to 9.06 / 13.75 to 14.17 | pass |
+| access `full_rate size=26` | 0 | 26 | 3,776 | 186 | 2.964 | 43.36 / 61.67 | fail |
+| | 1 | 26 | 3,777 | 341 | 2.836 | 67.93 / 112.35 | |
+| | 2 | 26 | 3,776 | 97 | 3.037 | 30.40 / 33.05 | |
+| | 3 | 26 | 3,776 | 144 | 2.999 | 38.41 / 48.23 | |
+| access `engine_rate_chain` | 0 | 48 | 2,083 | 0 | 2.068 | 10.72 / 11.34 | pass |
+| | 1 to 3 | 1,500 | 67 | 0 | 0.067 | 33.54 to 37.08 / 36.30 to 37.52 | |
+| transit `engine_rate_chain` | 0 | 48 | 2,083 | 0 | 2.115 | 12.24 / 29.04 | pass |
+| | 1 to 3 | 1,500 | 67 | 0 | 0.067 to 0.068 | 33.83 to 36.96 / 45.61 to 52.55 | |
+| transit `engine_rate_26` | 0 | 26 | 3,660 | 270 | 2.848 | 60.01 / 91.07 | fail |
+| | 1 | 26 | 3,659 | 361 | 2.771 | 75.25 / 121.46 | |
+| | 2 | 26 | 3,660 | 425 | 2.718 | 86.82 / 142.58 | |
+| | 3 | 26 | 3,659 | 187 | 2.918 | 47.72 / 63.24 | |
+
+The spread-queue lines load each uplink for 500 µs (1,042 packets a
+downlink). Backlog is the packets queued for a downlink at 20 µs after the
+first packet sent and at the last one sent, and a line passes when every
+downlink keeps 98 % of 2.083 Mpps and its last packet leaves within 20 µs
+of the last one sent.
+
+| Line | Mpps | Backlog | Last out after last sent (µs) | Result |
+|---|---|---|---|---|
+| access, one class | 2.080 to 2.083 | 10 to 11 → 12 | 5.58 to 5.68 | pass |
+| transit, one class | 2.083 to 2.085 | 8 → 8 to 9 | 3.66 to 4.32 | pass |
+| access, random classes | 2.018 to 2.035 | 13 to 15 → 37 to 45 | 17.61 to 20.94 | fail |
+| transit, random classes | 2.053 to 2.062 | 11 to 12 → 22 to 27 | 10.45 to 11.90 | pass |
+| access, one beam, random classes | 1.935 to 2.005 | 13 to 14 → 52 to 85 | 24.06 to 39.73 | fail |
+| transit, one beam, random classes | 2.030 to 2.039 | 8 to 12 → 32 to 37 | 13.63 to 16.16 | fail |
+
+At a4a57f5 the one-class lines carried 1.526 to 1.547 Mpps (access) and
+1.697 to 1.711 Mpps (transit), with the backlog growing to 273 to 284 and
+193 to 201 packets. The 26-byte lines carry 0.6 to 5 % more per port than at 0c3769b.
+The random-class lines still fail, because the scheduler decides early only
+for another beam (Payload Router Known Issues, section 2.2).
+
+## 12 Not Run
 
 The runs above take about a minute each, so the rates hold over 1 ms only.

@@ -1051,3 +1051,46 @@ transit s1  -4.892 ns 11 levels  u_engine -> u_engine (528 endpoints)
 The unit has 15,535 LUT4 and 10,716 FF (access) and 15,733 LUT4 and 10,636
 FF (transit). Hold was not analysed.
 
+
+## 16 Window, engine and framer mends on a4a57f5
+
+Three changes were placed out of context, each on its own tree based on
+a4a57f5, and the integrated tree (d069c2c) was not placed out of context.
+The queue manager figures come from `make ooc-qm`, seeds 1 and 2, and the
+downlink figures from the downlink netlist of `make ports-ooc`.
+
+| Run | a4a57f5 | Window mend | Engine mend |
+|---|---:|---:|---:|
+| Queue manager, access s1 | 71.15 MHz | 78.02 MHz | 75.19 MHz |
+| Queue manager, access s2 | 70.83 MHz | 70.62 MHz | 74.79 MHz |
+| Queue manager, transit s1 | 73.42 MHz | 80.85 MHz | 74.69 MHz |
+| Queue manager, transit s2 | 81.94 MHz | 79.77 MHz | 73.05 MHz |
+| LUT4, access / transit | 15,535 / 15,733 | 15,543 / 15,701 | 16,582 / 16,774 |
+
+The window mend registers the command decode and the read return, which
+took the window endpoints off the failing list in transit (from −1.47 ns at
+8 levels to −0.28 ns at 5). The engine mend adds the prefetch of the next
+record and the early head write, 1,045 LUT4 and 665 FF, and its worst
+paths include the head-write data and the buffer input. The engine figures
+are from the tree before its last line (the stale-request hold of a port
+whose down flushes still run), which was not placed again.
+
+The framer's drain beside its states was placed on six seeds of the
+downlink, `tx_sclk` in MHz against 186.71.
+
+| Seed | Access a4a57f5 | Access mend | Transit a4a57f5 | Transit mend |
+|---|---:|---:|---:|---:|
+| 1 | 172.80 | 171.59 | 184.98 | 177.75 |
+| 2 | 183.99 | 180.83 | 173.40 | 171.85 |
+| 3 | 169.98 | 176.99 | 175.53 | 185.22 |
+| 4 | 175.90 | 175.99 | 181.72 | 179.92 |
+| 5 | 170.47 | 163.08 | 174.09 | 180.31 |
+| 6 | 171.26 | 183.49 | 182.58 | 174.73 |
+| Mean | 174.07 | 175.33 | 178.72 | 178.30 |
+
+Seeds 1 and 2 are lower after the mend in both variants, while the means
+over six seeds move by +1.3 and −0.4 MHz, and `core_clk` of the same runs,
+which the mend does not touch, moved as much. The downlink scheduler's
+early decision was not placed out of context. The uplink netlist with the
+centred data delays is cell for cell the netlist of a4a57f5, whose uplink
+out-of-context runs gave `rx_sclk` 176.99 to 197.78 MHz on seeds 1 and 2.
