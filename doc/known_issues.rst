@@ -13,9 +13,12 @@ Both variants are complete as RTL and pass the top-level CI set. Release
 1.0 is commit 0c3769b. Its release run placed and routed both images on
 all four seeds, and every clock crossing is within its bound on every seed,
 but no seed meets ``core_clk``, and ``sram_clk``, ``tx_sclk``, the uplink
-clocks and hold each fail on most seeds. The access image fits at 82.4 %
-of its logic cells. The queue manager does not reach the 100 MHz operating
-clock even alone. Each item below names the run that shows it, and an item
+clocks and hold each fail on most seeds. The full-chip run of d069c2c,
+which holds the later design mends, routed the transit image on all four
+seeds, with every crossing in bound and hold passing on two seeds, and
+did not route the access image on any seed, which fills 84.4 % of its
+logic cells. The queue manager does not reach the 100 MHz operating clock
+even alone. Each item below names the run that shows it, and an item
 is removed or its figure replaced when a later run of the same kind
 supersedes it.
 
@@ -35,8 +38,9 @@ Full-chip runs                   ``make pnr VARIANT=v SEED=n``, static placer, r
                                  its search box widened by six tiles, one thread, regions
                                  off, full ABC9 script, with the hold and crossing checks
                                  (``runs/2026-12-23-0645-release.md``, the release run of
-                                 0c3769b, and the records it names)
-CI case run                      ``make test``, the 82 cases of ``tests/cases/ci.list``
+                                 0c3769b, ``runs/2026-12-24-0745-release-d069c2c.md``, the
+                                 run of d069c2c, and the records they name)
+CI case run                      ``make test``, the 90 cases of ``tests/cases/ci.list``
 Full-rate runs                   ``make test-full``, ``tests/cases/full.list``
                                  (``runs/full-rate.md``)
 Coverage run                     ``make coverage`` (``runs/coverage.md``)
@@ -47,19 +51,22 @@ The checks that passed in their last runs are listed in the following table.
 ===========================  ==================================================================
 Check                        Result
 ===========================  ==================================================================
-``make test``                80 passed, 0 failed, 2 known misses (``engine_down_twice``)
-``make model-test``          30 passed
+``make test``                88 passed, 0 failed, 2 known misses (``engine_down_twice``),
+                             at d069c2c
+``make model-test``          32 passed
 ``make unit-test``           5 passed, and the FIFO options test
-``make model``               Four Murphi models pass and every broken variant fails, at 0c3769b
+``make model``               Four Murphi models pass and every broken variant fails, at d069c2c
 ``make flow-selftest``       Every checker rejects its bad inputs
+``make pins-check``          Pin file matches its generator, 10 bad plans rejected, every
+                             LVDS input terminated
 ``make tb-fourstate``        Both variants, 1,200 samples of 80 control outputs, none unknown,
-                             at 0c3769b
-``make coverage``            94.19 % of 5,916 RTL lines at 0c3769b
+                             at d069c2c
+``make coverage``            95.71 % of 6,084 RTL lines at d069c2c
 ``make tb-netlist``          Smoke case passes on both synthesized netlists of 0c3769b
-``make test-full``           Both variants at 48 bytes, access at 49 bytes and
-                             ``engine_rate_chain`` in both variants, every packet delivered
-                             at 800 Mb/s, at 0c3769b
-``make mutants``             7 of 7 planted faults caught
+``make test-full``           Both variants at 48 bytes, access at 49 bytes,
+                             ``engine_rate_chain`` and ``engine_rate_spread`` with one class
+                             in both variants, every packet delivered at 800 Mb/s, at d069c2c
+``make mutants``             7 of 7 planted faults caught, at d069c2c
 ===========================  ==================================================================
 
 1.1 Targets Under the Three-Attempts Rule
@@ -131,6 +138,16 @@ target, a failing test, a part not yet built or a listed weakness.
 2.1 Timing and Fit
 ------------------
 
+#. **Target: access image routed at d069c2c.** router2 diverged on all
+   four seeds of the access image at d069c2c: the overused wires fell to
+   492 to 4,544 by iteration 16 to 34 and then rose to 19,158 to 27,150,
+   when the runs were stopped after 62 minutes. The image holds 1,689 more
+   logic cells than at 0c3769b, which routed on all four seeds. The
+   transit image of the same run routed on all four seeds at 55.08 to
+   61.50 MHz ``core_clk``, with every crossing in bound and hold passing on
+   seeds 2 and 4 (``runs/2026-12-24-0745-release-d069c2c.md``). No run
+   separated the fill from the pin file's termination. Full-chip runs.
+
 #. **Target: full-chip timing.** Both images route on all four seeds of the
    release run at 0c3769b, and no seed meets every clock. The best figure of
    each clock over those runs is given in the following table, with its
@@ -170,12 +187,10 @@ target, a failing test, a part not yet built or a listed weakness.
    routing, are the likely cause, which no run has separated. Every change
    to the access netlist needs several seeds. Access full-chip runs.
 
-#. **Target: image fill.** The access image uses 82.4 % of the logic cells
-   at 0c3769b (68,939 TRELLIS_COMB, 80.4 % at 442f53d), above the 75 % that
-   the plan sets before the fifth class's growth is reserved (floorplan
-   document, section 2.1). The queue manager's rework added about 1,200
-   LUT4 and the downlink's about 430. The transit image uses 67.5 %
-   (56,472). Full-chip runs.
+#. **Target: image fill.** The access image uses 84.4 % of the logic cells
+   at d069c2c (70,628 TRELLIS_COMB), above the 75 % that the plan sets
+   before the fifth class's growth is reserved (floorplan document, section
+   2.1). The transit image uses 68.7 % (57,461). Full-chip runs.
 
 #. **Target: hold timing.** The hold check (``flow/hold_check.py``) fails
    on every seed of the release run at 0c3769b at an assumed global clock

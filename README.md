@@ -72,65 +72,63 @@ The other targets are listed below.
 
 ## 3 Status
 
-Release 1.0 is commit `0c3769b`. `make release` was run on it once from a
-fresh clone with an empty build folder (`runs/2026-12-23-0645-release.md`):
-both images placed and routed on all four seeds, every clock crossing is
-within its bound on every seed, and both bitstreams pack. The release rule
-is not met: no seed meets `core_clk`, and `sram_clk`, `tx_sclk`, the
-uplink clocks and hold each fail on most seeds. Each of these clocks has
-had at least three different attempts, and under the requirements' rule
-for such targets the release goes on with them listed, with their best
-figures, causes and attempts, in `doc/known_issues.rst` (section 1.1).
-Hold had no attempt at the release and stands there with its cause; one
-attempt made after it is recorded as a trial. The other figures below come
-from the same commit or name their own run. The commits after `0c3769b`
-change documents, run records and that trial's script, which the default
-flow does not run, and f2d5f61 removes the queue manager's unused clear
-copy, which synthesis had already dropped.
+Release 1.0 is commit `0c3769b`, named under the requirements' rule for
+targets missed by three attempts (`runs/2026-12-23-0645-release.md`, and
+`doc/known_issues.rst`, section 1.1). Later commits mend design faults
+found after it: the downlink rate when a port's records come from
+different queues, a page freed twice when a port went down inside a page
+change, the queue manager's table window, sent-count messages while the
+framer drains an aborted frame, the uplink receive centring and the LVDS
+input termination. `make release` was run on `d069c2c`, which holds all of
+them, from a fresh clone with an empty build folder
+(`runs/2026-12-24-0745-release-d069c2c.md`). The transit image routed on
+all four seeds with every crossing in bound and hold passing on seeds 2 and
+4. The access image did not route on any seed, so `d069c2c` is not a
+release. The figures below come from `d069c2c` or name their own run. The
+hold trial `flow/hold_spread.py` is outside the build and CI, and runs at
+`723d70e`.
 
 ### 3.1 Met
 
 | Check | Result |
 |---|---|
 | Lint, both variants (`make flow-lint`) | clean |
-| Pin file against its generator and bank rules (`make pins-check`) | passes, 7 bad plans rejected |
-| Reference model and table compiler (`make model-test`) | 30 passed, 0 failed, full-size adversarial tables checked against a plain longest-prefix search |
+| Pin file against its generator, bank rules and termination (`make pins-check`) | passes, 10 bad plans rejected, every LVDS input carries `DIFFRESISTOR=100` |
+| Receive clock centring (`make flow-io-check`, in CI on both netlists) | every uplink data delay `ECLK_CENTERED` on an unshifted forwarded clock |
+| Reference model and table compiler (`make model-test`) | 32 passed, 0 failed |
 | Shared cells (`make unit-test`) | 5 passed, 0 failed, and the FIFO options test passes with the read gap off and on |
-| Top-level testbench, CI set (`make test`) | 80 passed, 0 failed, 2 known misses (`engine_down_twice`, both variants) |
+| Top-level testbench, CI set (`make test`) | 88 passed, 0 failed, 2 known misses (`engine_down_twice`, both variants, each held to its recorded failure); the runner's self-test passes |
 | Planted faults (`make mutants`) | 7 of 7 caught, four of them in the dequeue engine |
 | Murphi models (`make model`) | four models pass, every broken variant fails (`runs/murphi.md`) |
-| Flow checkers (`make flow-selftest`) | every checker, the hold, crossing, setup endpoint and region checks among them, rejects its bad inputs |
-| Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs (`runs/fourstate.md`) |
-| Line coverage of the CI set (`make coverage`) | 94.19 % of 5,916 RTL lines against 90 % (`runs/coverage.md`) |
-| Smoke case on the synthesized netlists (`make tb-netlist`) | passes on both netlists of the release run (`runs/netlist-smoke.md`, section 3b) |
-| Full-rate runs (`make test-full`) | both variants at 48 bytes, access at 49 bytes, and one port of 48-byte records of one queue beside three ports of 1,500-byte packets in both variants: every packet delivered at 800 Mb/s per port (`runs/full-rate.md`, section 10) |
-| Both images synthesize, place, route and pack with every port on its pin | all four release seeds of each image routed; access 82.4 % of the logic cells (68,939 TRELLIS_COMB), 190 EBR; transit 67.5 % (56,472), 151 EBR; bitstreams packed from seed 1 of both |
-| Clock-crossing check on the routed images | passes on all eight release seeds: every crossing found and within its bound, no register outside a listed crossing |
-| Clocks met on some seeds | access seed 4 meets `sram_clk` (135.70 MHz) and all four uplink clocks; transit seed 2 meets `tx_sclk` (143.33 MHz); 14 of the 32 uplink clocks meet 140.02 MHz |
-| SRAM bus turn, read followed by write | the SRAM clock pins run 3.28 ns after `sram_clk` from a third PLL output: 0.22 ns margin over the whole tCO range (SRAM controller datasheet, section 5.4) |
-| Out-of-context timing at four thirds of the clock | access lookup (seed 1), transit lookup, policers, host, ingress (seeds 1 to 3 of both variants, 147.0 to 155.7 MHz), uplink both clocks (seed 2), downlink both clocks on access seed 1, SRAM controller both clocks (`runs/ooc-units.md`) |
+| Flow checkers (`make flow-selftest`) | every checker rejects its bad inputs |
+| Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs |
+| Line coverage of the CI set (`make coverage`) | 95.71 % of 6,084 RTL lines against 90 % |
+| Full-rate runs (`make test-full`) | both variants at 48 bytes, access at 49 bytes, `engine_rate_chain`, and `engine_rate_spread` with one class (every downlink 2.080 to 2.085 Mpps of 2.083 with its traffic over four beams), every packet delivered (`runs/full-rate.md`, section 11) |
+| Transit image placed and routed | all four seeds routed; 68.7 % of the logic cells (57,461), 151 EBR; bitstream packed from seed 1 |
+| Clock-crossing check on the routed transit image | passes on all four seeds |
+| Clocks met on some seeds | transit `tx_sclk` on seeds 1, 3 and 4 (best 152.07 MHz); 6 of the 16 uplink clocks; hold on seeds 2 and 4 |
+| SRAM bus turn, read followed by write | the SRAM clock pins run 3.28 ns after `sram_clk`: 0.22 ns margin over the whole tCO range (SRAM controller datasheet, section 5.4) |
 
 ### 3.2 Open
 
 | Target | State |
 |---|---|
-| `core_clk`, 100 MHz | not met on any seed; best 63.44 MHz (transit seed 2) and 52.02 MHz (access seed 3), limited by the queue manager, which reaches 70.8 to 81.9 MHz out of context against 133.3; five attempts listed |
-| `sram_clk`, 133.33 MHz | met on access seed 4 only (transit best 129.68 MHz), limited by the read-data FIFO's write side; three attempts listed |
-| `tx_sclk`, 140.02 MHz | met on transit seed 2 only (access best 126.02 MHz), limited by each framer's path into its packet FIFO's block RAM; three attempts listed |
-| Uplink `rx_sclk`, 140.02 MHz | all four met on access seed 4 only, 14 of 32 over the eight seeds; three attempts listed |
+| Access image routed | router2 diverges on all four seeds at 84.4 % fill (70,628 logic cells); it routed on all four at 82.4 % on `0c3769b` |
+| `core_clk`, 100 MHz | not met; transit 55.08 to 61.50 MHz at `d069c2c`, best 63.44 MHz at `0c3769b`, limited by the queue manager |
+| `sram_clk`, 133.33 MHz | not met at `d069c2c` (transit best 122.25 MHz); met on access seed 4 of `0c3769b` |
+| `tx_sclk`, 140.02 MHz | met on three transit seeds; access not routed |
+| Uplink `rx_sclk`, 140.02 MHz | 6 of 16 transit clocks met |
 | Release rule (every clock on seed 1 and one other) | not met on either image |
-| Hold | fails by 72 ps on one to nine block RAM data inputs per seed at an assumed 300 ps global clock skew; 228 ps margin at zero skew; one attempt after the release, a pre-route move of the drivers (`flow/hold_spread.py`, trial, −5 ps on two transit seeds) |
-| Queue manager | 15.5k / 15.7k LUT4 against 7,000 / 9,000; the chain bound of specification 8.8 not met |
-| Downlink `tx_sclk` out of context | transit misses 186.7 MHz by one endpoint on seed 2 |
-| Full rate at 26 bytes | access 2.70 to 3.02 Mpps and transit 2.66 to 2.86 Mpps per port against 3.85 offered; the 49-byte line passes by a small margin |
-| Floorplan regions | transit routes with the regions and meets `sram_clk` and all four uplink clocks on seed 1 of 37bc8da; access does not route with them (11,339 overused wires at best), so the release runs without regions |
-| Image fill | access at 82.4 %, above the 75 % that leaves room for the fifth class |
+| Hold | transit seeds 1 and 3 fail by 72 ps on one uplink buffer data input each, at an assumed 300 ps global clock skew |
+| Downlink rate with random classes | access 2.018 to 2.035 Mpps over four beams and 1.935 to 2.005 over one, transit 2.030 to 2.039 over one beam, against 2.083 |
+| Full rate at 26 bytes | access 2.836 to 3.037 Mpps and transit 2.718 to 2.918 Mpps per port in 1 ms runs against 3.846 offered |
+| Queue manager | about 16.6k LUT4 against 7,000 / 9,000; the chain bound of specification 8.8 not met |
+| Floorplan regions | access does not route with them, so the runs go without regions |
+| Image fill | access at 84.4 %, above the 75 % that leaves room for the fifth class |
 | SRAM load without a turnaround cycle | the controller keeps one idle cycle per write-to-read turn (89.1 % load at 26 bytes) |
 | Access buffer holding time | 21.44 ms of 48-byte traffic against 22 ms |
 | Fifth access class | not started |
 
-CI (`.ci/run`) runs the lint, unit tests, testbench and planted-fault checks
-beside the synthesis and pack of both images. It passed at commit fb31f7c in
-13 min 53 s, at 723d70e in 10 min 28 s and at f2d5f61 in 9 min 56 s, in a
-fresh clone with an empty HOME on the build machine. The commit after
-f2d5f61 changes only documents.
+CI (`.ci/run`) runs the lint, unit tests, pin and I/O checks, testbench and
+planted-fault checks beside the synthesis, pack and receive-clock check of
+both images, in a fresh clone with an empty HOME on the build machine.
