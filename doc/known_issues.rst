@@ -432,8 +432,12 @@ target, a failing test, a part not yet built or a listed weakness.
    for 500 µs with seed 1 (``engine_rate_spread``). The scheduler takes its
    next decision before the previous length arrives only for another beam,
    so two records of one beam in different classes still run one after the
-   other. The time per record in this case was not measured. The same load
-   with one class is carried in both variants. Full-rate runs.
+   other, and a record that ends in its queue's tail word waits for every
+   owed read, which stops the next record's prefetch. A trial that removes
+   both carries all four lines at 2.080 to 2.087 Mpps but takes the queue
+   manager from 76 to 80 MHz down to 66 to 70 MHz out of context, so it was
+   not integrated (``runs/2026-12-24-0920-class-rate-trial.md``). The same
+   load with one class is carried in both variants. Full-rate runs.
 
 #. **Weakness: access full rate at 49 bytes.** The line passes at 0c3769b
    with a largest latency of 13.54 to 13.80 µs, where the case stops the

@@ -86,7 +86,10 @@ all four seeds with every crossing in bound and hold passing on seeds 2 and
 4. The access image did not route on any seed, so `d069c2c` is not a
 release. The figures below come from `d069c2c` or name their own run. The
 hold trial `flow/hold_spread.py` is outside the build and CI, and runs at
-`723d70e`.
+`723d70e`. The trial patch
+`runs/trials/2026-12-24-class-rate.patch`, which carries the random-class
+rates but slows the queue manager, is outside the build and CI, and
+applies at `0f6069a`.
 
 ### 3.1 Met
 
@@ -131,4 +134,6 @@ hold trial `flow/hold_spread.py` is outside the build and CI, and runs at
 
 CI (`.ci/run`) runs the lint, unit tests, pin and I/O checks, testbench and
 planted-fault checks beside the synthesis, pack and receive-clock check of
-both images, in a fresh clone with an empty HOME on the build machine.
+both images, in a fresh clone with an empty HOME on the build machine. It
+passed at dea91f8 in 15 min 28 s. The commits after it change only
+documents and run records.
