@@ -131,6 +131,17 @@ void inject(RouterModel& model, uint64_t cycle, int queue, int length)
   model.reg_write(cycle, address(UNIT_INGRESS, ING_INJ_GO), 1);
 }
 
+// count 1,000-byte records of one queue, injected, admitted and eligible
+void load_queue(RouterModel& model, int queue, int count)
+{
+  int expected_queue, result;
+  for (int n = 0; n < count; ++n) {
+    inject(model, 1, queue, 1000);
+    model.enqueue(2, queue, 0, HOST_SEQ, &expected_queue, &result);
+    model.eligible(3, queue);
+  }
+}
+
 std::vector<uint8_t> ipv4_packet(uint32_t destination, int ttl, int length, int tos = 0, int ihl = 5)
 {
   std::vector<uint8_t> bytes(length, 0);
@@ -496,16 +507,9 @@ MODEL_TEST(scheduler_beams_and_credit)
 MODEL_TEST(scheduler_two_open_decisions)
 {
   RouterModel model(TRANSIT);
-  int expected_queue, result;
-  auto load = [&](int queue, int count) {
-    for (int n = 0; n < count; ++n) {
-      inject(model, 1, queue, 1000);
-      model.enqueue(2, queue, 0, HOST_SEQ, &expected_queue, &result);
-      model.eligible(3, queue);
-    }
-  };
-  load(2, 2);
-  load(9, 2);
+  int expected_queue;
+  load_queue(model, 2, 2);
+  load_queue(model, 9, 2);
 
   EXPECT(model.schedule(10, 0, 2, &expected_queue) && expected_queue == 2, "first decision %d", expected_queue);
   EXPECT(model.schedule(12, 0, 9, &expected_queue) && expected_queue == 9, "second decision %d", expected_queue);
@@ -534,16 +538,9 @@ MODEL_TEST(scheduler_two_open_decisions)
 MODEL_TEST(scheduler_descriptor_error_uncharged)
 {
   RouterModel model(TRANSIT);
-  int expected_queue, result;
-  auto load = [&](int queue, int count) {
-    for (int n = 0; n < count; ++n) {
-      inject(model, 1, queue, 1000);
-      model.enqueue(2, queue, 0, HOST_SEQ, &expected_queue, &result);
-      model.eligible(3, queue);
-    }
-  };
-  load(2, 6);
-  load(1, 2);
+  int expected_queue;
+  load_queue(model, 2, 6);
+  load_queue(model, 1, 2);
 
   // class 2 takes the first refill, and its first record ends with desc_err
   EXPECT(model.schedule(10, 0, 2, &expected_queue), "%s", model.message().c_str());
@@ -577,7 +574,7 @@ MODEL_TEST(scheduler_descriptor_error_uncharged)
   EXPECT(model.deficit(0, 1) == 1048 && model.sent(0) == 4000, "a closed charge was taken back");
 
   // strict class: only the sent count is charged and restored
-  load(0, 1);
+  load_queue(model, 0, 1);
   EXPECT(model.schedule(60, 0, 0, &expected_queue), "%s", model.message().c_str());
   model.frame_start(62, 0, false);
   EXPECT(model.sent(0) == 4000 && model.deficit(0, 0) == 0, "class 0 after desc_err: sent %u", model.sent(0));
