@@ -53,8 +53,8 @@ Check                        Result
 ===========================  ==================================================================
 ``make test``                88 passed, 0 failed, 2 known misses (``engine_down_twice``),
                              at d069c2c
-``make model-test``          32 passed
-``make unit-test``           5 passed, and the FIFO options test
+``make model-test``          34 passed
+``make unit-test``           6 passed, and the FIFO options test
 ``make model``               Four Murphi models pass and every broken variant fails, at d069c2c
 ``make flow-selftest``       Every checker rejects its bad inputs
 ``make pins-check``          Pin file matches its generator, 10 bad plans rejected, every
@@ -421,23 +421,24 @@ target, a failing test, a part not yet built or a listed weakness.
    time per record at this size was not measured after the engine's
    prefetch was added. Full-rate runs.
 
-#. **Failing test: spread-queue rate with random classes.** With every
-   uplink at 800 Mb/s of 48-byte packets to the sixteen beams in turn and
-   the class of each packet drawn at random, the access downlinks carry
-   2.018 to 2.035 Mpps against 2.083 offered, and their backlog grows from
-   13 to 37 to 45 packets in 480 µs. With the traffic of a downlink in one
-   beam, access carries 1.935 to 2.005 Mpps and transit 2.030 to 2.039
-   Mpps. Transit over four beams passes the 98 % check at 2.053 to
-   2.062 Mpps, with a backlog that still grows. The runs load each uplink
-   for 500 µs with seed 1 (``engine_rate_spread``). The scheduler takes its
-   next decision before the previous length arrives only for another beam,
-   so two records of one beam in different classes still run one after the
-   other, and a record that ends in its queue's tail word waits for every
-   owed read, which stops the next record's prefetch. A trial that removes
-   both carries all four lines at 2.080 to 2.087 Mpps but takes the queue
-   manager from 76 to 80 MHz down to 66 to 70 MHz out of context, so it was
-   not integrated (``runs/2026-12-24-0920-class-rate-trial.md``). The same
-   load with one class is carried in both variants. Full-rate runs.
+#. **Weakness: out-of-context timing after the within-beam decisions.**
+   The spread-queue load with random classes (``engine_rate_spread``, seed 1,
+   500 µs) is carried at 2.078 to 2.085 Mpps in every line of both variants,
+   with a backlog that grows by at most 3 packets in 480 µs. The change that
+   carries it (early decisions on the pending beam, the tail word pushed
+   behind the owed reads and the second descriptor word read with the accept)
+   costs clock rate out of context, although the worst paths of the new runs
+   lie mostly in logic that it leaves alone (the window of ``qm_unpack``, the state
+   pipeline's flush, the eligible counts of ``downlink_sched``, the framer's
+   data RAM). The queue manager runs at 72.53 / 74.52 MHz (access, seeds 1
+   and 2) and 78.02 / 73.07 MHz (transit) against 80.10 / 77.99 and
+   79.78 / 76.14 MHz at 7f7f2cb, and the downlink's ``core_clk`` at
+   139.61 / 136.00 MHz (access) and 134.07 / 130.06 MHz (transit) against
+   144.95 / 144.05 and 137.12 / 135.65 MHz, so transit seed 2 misses
+   133.33 MHz. On seed 3 the queue manager is faster with the change (70.90
+   against 66.97 MHz access, 74.04 against 72.10 MHz transit), but the access
+   downlink is 5 to 8 MHz slower on all three seeds
+   (``runs/2026-12-24-1230-class-rate.md``). Out-of-context runs.
 
 #. **Weakness: access full rate at 49 bytes.** The line passes at 0c3769b
    with a largest latency of 13.54 to 13.80 µs, where the case stops the
@@ -539,9 +540,10 @@ target, a failing test, a part not yet built or a listed weakness.
    start word left over from before a port went down and came up again,
    arriving after a new decision, would close that decision's charge. No
    case reaches this. The deficit part of the take-back is checked by the
-   model unit test ``scheduler_descriptor_error_uncharged`` only, because no
-   CI case serves a ``desc_err`` record whose deficit lies between 0 and its
-   length and then finds its class eligible again.
+   model unit tests ``scheduler_descriptor_error_uncharged`` and
+   ``scheduler_same_beam_open_decisions`` only, because no CI case serves a
+   ``desc_err`` record whose deficit lies between 0 and its length and then
+   finds its class eligible again.
 
 #. **Weakness: lookup walk at the top level.** ``lookup_walk_ipv4`` and
    ``lookup_walk_ipv6`` write sparse tables whose separators send 26

@@ -1349,12 +1349,21 @@ to zero on a flush. A beam is eligible when its port is up, one of its queues
 has E > 0 and avail[b] ≥ 2,048. Each decision is charged when the length of its
 packet arrives with the start word. The port takes its next decision once the
 queue manager has taken the previous request, so at most two decisions are
-open, the older one waiting for its length. The newer one must be for another
-beam, and a decision for the beam whose charge is due waits for that charge.
-The round robin reaches the last decided beam last, so an early decision picks
-another beam only when one is eligible, and it reads nothing that the due
-charge changes. Every decision is therefore the one that the following code
-gives with every earlier packet already charged:
+open, the older one waiting for its length. The round robin reaches the last
+decided beam last, so an early decision picks another beam whenever one is
+eligible, and then it reads nothing that the due charge changes. It picks the
+beam whose charge is due only when its outcome is the same for every length
+from 0 to 1,604 bytes (1,600 plus a pushed label), which holds when
+
+- class 0 of that beam has E > 0, or the due charge is for class 0,
+- the due class c has E = 0, so the decision zeroes D[b][c] and the due charge
+  leaves it at zero,
+- or D[b][c] is above 1,604 or at most 0,
+
+and (sent − freed) mod 2^16 of the beam is at most 4,540, so that the beam
+keeps avail[b] ≥ 2,048 after the charge. Otherwise the decision waits for the
+charge. Every decision is therefore the one that the following code gives with
+every earlier packet already charged:
 
 .. code-block:: text
 

@@ -9,12 +9,14 @@ Cell Unit Tests
 1 Design
 ========
 
-Five self-checking testbenches in ``tests/unit/`` exercise the shared cells
-and the link coding cells on their own, so that a fault in one of them shows
-up in seconds rather than in a top-level run. Each testbench is written from
-the Payload Router Specification and knows nothing of the cell's internals,
-except that the FIFO test reads the two binary pointers of ``async_fifo`` to
-show that a domain reset never clears them.
+Six self-checking testbenches in ``tests/unit/`` exercise the shared cells,
+the link coding cells and the downlink scheduler on their own, so that a
+fault in one of them shows up in seconds rather than in a top-level run. Each
+testbench is written from the Payload Router Specification and knows nothing
+of the cell's internals, except that the FIFO test reads the two binary
+pointers of ``async_fifo`` to show that a domain reset never clears them, and
+the scheduler test counts the decisions that it takes early from the
+scheduler's own decision signals.
 
 ``make unit-test`` runs ``tests/unit/run_unit_tests.py``, which builds each
 testbench into ``build/unit/<test>/``, runs it and prints one line per test
@@ -27,7 +29,8 @@ target then exits non-zero. ``make lint-unit``, which ``make lint`` includes,
 lints every testbench with Verilator.
 
 The tests and their times on the shared machine are listed below. The times
-are from one ``make unit-test`` run with three jobs, 46.5 s in all.
+are from one ``make unit-test`` run with three jobs, 46.5 s in all, and those
+of ``downlink_sched`` from a later run of all six.
 
 ===============  ==================================  =========  =========  =======
 Test             Cells                               Simulator  Build, s   Run, s
@@ -38,6 +41,7 @@ async_fifo       ``async_fifo``, ``sync_bit``        Verilator  19.2       0.1
 sync_cells       ``sync_pulse``, ``sync_reset``      Icarus     0.0        0.2
 link_crc         ``link_crc32``, ``link_crc8``       Icarus     0.1        3.7
 link_manchester  ``link_manchester_tx``, ``_rx``     Icarus     0.1        3.8
+downlink_sched   ``downlink_sched`` (access)         Verilator  11.0       1.2
 ===============  ==================================  =========  =========  =======
 
 The SECDED build raises Verilator's loop unrolling limit. With the default
@@ -216,11 +220,32 @@ Sender line cut and restored                         ``active`` falls 64 to 76
                                                      resume
 ===================================================  ============================
 
-7 Fault Detection
+7 Downlink Scheduler
+====================
+
+The scheduler of one access port is driven with eligibility events, request
+acceptance after a random wait, start words 3 to 40 cycles after acceptance
+(at least 6 cycles apart) and credit updates from a modulator that frees part
+of what it has been sent. Each decision draws its packet length (40 to 1,604
+bytes) when it is observed, and one in 20 carries ``desc_err``. The reference
+is the code of specification section 10 with every earlier packet already
+charged, which is the order that the scheduler must reproduce while it takes
+decisions before the previous length arrives. Every decision is compared
+with the reference, and every queue must be empty once the load stops.
+
+The run has eight phases of 60,000 cycles over one, two or four beams, with
+a heavy load that keeps every class backed up, so that deficits run down
+between 0 and a packet length, and a light one that empties classes, so
+that deficits are zeroed. Quanta are drawn from 0 to 6,000 bytes. The test
+fails if no weighted decision on the pending beam was taken early or no beam
+was ever held by its credit. A run with seed 1 compared 28,791 decisions,
+of which 8,334 were weighted decisions on the pending beam taken early.
+
+8 Fault Detection
 =================
 
-Each test was run once against broken copies of its cells, made in
-``build/unit/mutants/`` and not kept in the repository. The link cells were
+Each test was run once against broken copies of its cells, made in the
+build folder and not kept in the repository. The link cells were
 broken by wrapping the original module, so their internals were not read.
 Every copy failed its test, with the first error shown below.
 
@@ -244,9 +269,14 @@ link_crc                  First CRC-8 byte complemented                      CRC
 link_manchester           Sender line inverted                               0 frames decoded from the sender line
 link_manchester           One value bit flipped in STATUS messages           message 2 0 0002, expected number 1
 link_manchester           ``active`` held 40 cycles longer                   silence flagged after 104 samples
+downlink_sched            Early decision on the pending beam whatever the    early decision on beam 0 could depend on
+                          deficit                                            its due charge (assertion, cycle 79)
+downlink_sched            The same, with that assertion removed              cycle 690: decision for queue 2, reference 3
+downlink_sched            Pending class taken from the class current         early decision on beam 0 whose current
+                          before the decision                                class is not the pending one (assertion)
 ========================  =================================================  ==========================================
 
-8 Limits
+9 Limits
 ========
 
 The following are not covered by these tests:
@@ -258,5 +288,8 @@ The following are not covered by these tests:
 * Metastability is not modelled, so the tests show ordering and protocol, not
   synchronizer resolution.
 * ``sync_pulse`` after a reset of one side alone is not checked.
+* The scheduler test runs the access scheduler (four classes) only, with the
+  port up throughout and no flush, so the transit classes, port down and
+  flushes are covered only by the top-level testbench.
 * The random seed is fixed, so every run repeats the same cases. The FIFO test
   also passed with 60 other Verilator seeds and random initial values.

@@ -281,15 +281,22 @@ word of the packet arrives. A packet with ``desc_err`` is charged nothing,
 because its length cannot be trusted.
 
 The next decision is taken as soon as the queue manager has taken the previous
-request, provided it is for another beam, so the queue manager holds the next
-request while the previous packet is still being read. The decision for the
-beam whose charge is due, and any decision while two are open, waits for the
-charge. The round robin reaches the last decided beam last, so it is chosen
-early only when no other beam is eligible, and a decision for another beam
-reads no flag, deficit or credit that the due charge changes. The two open
-decisions are kept as the charge of the older (``pending_beam``,
-``pending_class``) and the newer (``next_beam``, ``next_class``), which takes
-the older's place when the charge is made. Start words arrive in the order of
+request, so the queue manager holds the next request while the previous packet
+is still being read. Any decision while two are open waits for the charge.
+The round robin reaches the last decided beam last, so it is chosen early only
+when no other beam is eligible, and a decision for another beam reads no flag,
+deficit or credit that the due charge changes. A decision for the beam whose
+charge is due is taken early only when ``same_safe`` holds, which tells that
+the outcome is the same for any charge up to 1,604 bytes (specification
+section 10). It reads the flags of the pending beam, a third flag per queue
+(``covers``, deficit above 1,604) and a second credit flag per beam
+(``credit_room``, at most 4,540 bytes in flight), and it waits three clocks
+after every decision so that a refill's flags have landed. An early decision
+that zeroes the pending class sets ``charge_void``, and the due charge then
+updates ``sent`` but leaves that deficit at zero. The two open decisions are
+kept as the charge of the older (``pending_beam``, ``pending_class``) and the
+newer (``next_beam``, ``next_class``), which takes the older's place when the
+charge is made. Start words arrive in the order of
 the requests, because the queue manager answers each request with one start
 word.
 

@@ -436,6 +436,8 @@ overflow, whatever the ports do. The SRAM controller keeps its assertion
 that the FIFO is never written when full. A staged word (section 8.3) that
 has returned waits outside the buffer and is counted in neither, but the
 port issues no read from its return until it is pushed, so the bound holds.
+A tail word that waits for earlier reads is counted against the credit of the
+staged read.
 
 Every read command carries its port's epoch bit (section 9), and a returning
 word whose bit differs from its port's is dropped before it reaches the
@@ -446,9 +448,14 @@ buffer.
 
 A port accepts a request when it is idle, reads the queue's head and tail
 entries, and fetches the words that hold the descriptor. Words before the
-tail word are read from the SRAM. The tail word itself is taken from the
-tail copy once every read already issued for the port has returned, so the
-word order is kept. The port's ``qm_unpack`` checks the descriptor and
+tail word are read from the SRAM. The tail word itself is taken from the tail
+copy when the fetch plan reaches it, so the record counts as fetched without
+waiting for the reads issued before it. The word is copied into the port's
+staged-word register in the next cycle and pushed once every one of those
+reads has returned, so the word order is kept. That register holds no staged
+word at this point, because the record's own staged word has been pushed
+before its head is taken and the next record's staged read is posted only
+after the plan. The port's ``qm_unpack`` checks the descriptor and
 reports the record length R, and the engine sends dequeue done with R,
 normally in the same turn. While the pipeline checks R against the queue's depth, the
 engine fetches the rest of the record. A length of 0, above 1,600, an
@@ -501,7 +508,15 @@ head word is pushed two cycles later, after the registered clear of the
 window, and the staged word in the next cycle or as it returns, so the
 descriptor is usually checked in the port's next turn. The staged read is
 the last read of the port before the accept, so a count of the words owed
-ahead of it marks its word when it returns. Prefetched entries are
+ahead of it marks its word when it returns.
+
+When the head entry holds no word and the descriptor runs past the staged
+word (head offset above 5 in the access router, 7 in the transit router),
+the word after it is read in the turn of the accept, if it lies before the
+tail word on the same page. That read returns after the clear and after the
+held words, so it needs no register of its own and goes straight to the
+buffer, and the descriptor check waits for one SRAM round trip from the
+accept instead of from the port's first fetch turn. Prefetched entries are
 dropped, and read again, if a flush of the next queue began after they were
 read, because the flush blocks the queue for its whole run.
 
@@ -571,6 +586,12 @@ Assertion message                                           Relation
                                                             clear.
 ``two words pushed to port p in one cycle``                 At most one of SRAM word, tail word and head word is pushed
                                                             to a port per cycle.
+``tail word of port p copied over a staged word``           The staged-word register is free when a tail word is
+                                                            copied into it.
+``staged word of port p returned over an owed tail word``   No staged word returns into the register while it holds a
+                                                            tail word that is not being pushed.
+``word of port p returned ahead of its record's head or``   The second descriptor word read with the accept returns
+``staged word``                                             after the clear, the head word and the held staged word.
 ``word pushed to port p that was not owed to it``           A word leaving the word-return register is owed to a port
                                                             that was up in the cycle before.
 ``n operations counted for port p, other than those held``  Every operation counted in a port's op_waiting is held in
@@ -585,7 +606,8 @@ Assertion message                                           Relation
 ``prefetched word of port p pushed into its clear or a``    A held head word or staged word is never pushed in the
 ``head return``                                             cycle of the port's registered clear or of a head return.
 ``staged word of port p is not the last owed before its``   The word that the count of words ahead marks as staged is
-``record``                                                  the last one owed, or returns after its record's head word.
+``record``                                                  the last one owed, or the last but the second descriptor
+                                                            word, or returns after its record's head word.
 ==========================================================  ============================================================
 
 The assertion on a word not owed stops ``engine_down_twice``, a listed

@@ -719,11 +719,28 @@ bool RouterModel::dequeue_done(uint64_t cycle, int queue, int bytes, int* expect
   pages_pending_ += (uint32_t)(pages - state.early_due);
   state.early_due = 0;
   state.depth -= (uint32_t)packet.record_bytes;
+
+  // the next record of the queue may already be scheduled
+  if (state.scheduled_count > 0) spend_head_page(state);
   if (state.depth == 0) state.wred.empty_since = (uint32_t)cycle;
 
   if (bytes != packet.record_bytes)
     return fail(format("dequeue done queue %lld: expected %lld bytes, seen %lld", queue, packet.record_bytes, bytes));
   return true;
+}
+
+// A descriptor that reaches the end of the head page spends that page
+// before its length is known, so the reader may free it ahead of the
+// dequeue done. The test is made when a scheduled record is at the head.
+void RouterModel::spend_head_page(Queue& state)
+{
+  const Stored& packet = state.records.front();
+  int descriptor = packet.record_bytes - (int)packet.bytes.size();
+  if (state.head_pos + descriptor >= PAGE_BYTES) {
+    state.early_due = 1;
+    state.owned--;
+    pages_pending_++;
+  }
 }
 
 bool RouterModel::page_free(uint64_t cycle, int count)
@@ -840,7 +857,11 @@ bool RouterModel::schedule(uint64_t cycle, int port, int queue, int* expected_qu
     if (has(beam, c) && deficit_[beam][c] > 0) {
       klass = c;
     } else {
-      if (!has(beam, c)) deficit_[beam][c] = 0;
+      if (!has(beam, c)) {
+        deficit_[beam][c] = 0;
+        for (Charge& open : charge_[port])
+          if (open.beam == beam && open.klass == c) open.zeroed = true;
+      }
       int next = c;
       for (int step = 1; step <= classes - 1; ++step) {
         next = 1 + (c - 1 + step) % (classes - 1);
@@ -857,21 +878,11 @@ bool RouterModel::schedule(uint64_t cycle, int port, int queue, int* expected_qu
   *expected_queue = q;
   eligible_[q]--;
   Queue& state = queues_[q];
-  bool at_head = state.scheduled_count == 0;
   const Stored& packet = state.records[state.scheduled_count++];
-
-  // A descriptor that reaches the end of the head page spends that page
-  // before its length is known, so the reader may free it ahead of the
-  // dequeue done.
-  int descriptor = packet.record_bytes - (int)packet.bytes.size();
-  if (at_head && state.head_pos + descriptor >= PAGE_BYTES) {
-    state.early_due = 1;
-    state.owned--;
-    pages_pending_++;
-  }
+  if (state.scheduled_count == 1) spend_head_page(state);
 
   int length = (int)packet.bytes.size() + (packet.push ? 4 : 0);
-  charge_[port].push_back({beam, klass, length, deficit_[beam][klass], packet.seq});
+  charge_[port].push_back({beam, klass, length, false, packet.seq});
   sent_[beam] = (uint16_t)(sent_[beam] + length);
   if (klass != 0) {
     int32_t value = deficit_[beam][klass] - length;
@@ -914,11 +925,16 @@ void RouterModel::frame_start(uint64_t cycle, int port, bool charged)
   charge_[port].pop_front();
 }
 
-// The two open charges of a port are for different beams, so each is taken
-// back on its own.
+// A charge is taken back by adding its length again, because the other open
+// decision may have changed the same deficit since. A deficit that a later
+// decision zeroed stays zero, as the scheduler then drops the charge.
 void RouterModel::uncharge(int port, const Charge& charge)
 {
-  deficit_[charge.beam][charge.klass] = charge.deficit;
+  if (charge.klass != 0 && !charge.zeroed) {
+    int32_t value = (deficit_[charge.beam][charge.klass] + charge.length) & 0x3FFFF;
+    if (value & 0x20000) value -= 0x40000;
+    deficit_[charge.beam][charge.klass] = value;
+  }
   sent_[charge.beam] = (uint16_t)(sent_[charge.beam] - charge.length);
 
   // the frame of an uncharged record is never sent

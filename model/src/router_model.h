@@ -139,12 +139,13 @@ private:
   };
 
   // a port's decisions until the rewrite takes their start words, at most
-  // two, the second for another beam than the first
+  // two, the second on the first one's beam only when the first one's charge
+  // cannot change it
   struct Charge {
     int      beam    = 0;
     int      klass   = 0;
     int      length  = 0;
-    int32_t  deficit = 0;           // before the charge
+    bool     zeroed  = false;       // deficit zeroed by a later decision
     uint32_t seq     = 0;
   };
 
@@ -166,6 +167,7 @@ private:
   int     beam_port(int queue) const { return (queue >> 3) >> 2; }
   bool    admission_port_up(int port, uint64_t cycle) const;
   void    uncharge(int port, const Charge& charge);
+  void    spend_head_page(Queue& state);
   bool    fail(const std::string& text);
 
   int         variant_;

@@ -535,6 +535,61 @@ MODEL_TEST(scheduler_two_open_decisions)
   return true;
 }
 
+// A second decision on the beam of the first is taken before the first
+// start word when the due charge cannot change it. Here it finds the first
+// one's class empty and zeroes its deficit, so a take-back of the first
+// charge leaves that deficit at zero.
+MODEL_TEST(scheduler_same_beam_open_decisions)
+{
+  RouterModel model(TRANSIT);
+  int expected_queue;
+  load_queue(model, 1, 2);
+  load_queue(model, 2, 1);
+
+  // class 1 has no deficit at reset, so class 2 takes the first refill
+  EXPECT(model.schedule(10, 0, 2, &expected_queue) && expected_queue == 2, "first decision %d", expected_queue);
+  EXPECT(model.schedule(12, 0, 1, &expected_queue) && expected_queue == 1, "second decision %d", expected_queue);
+  EXPECT(model.deficit(0, 2) == 0 && model.deficit(0, 1) == 1048 && model.sent(0) == 2000,
+         "two open: deficits %d %d sent %u", model.deficit(0, 2), model.deficit(0, 1), model.sent(0));
+
+  // the first start word carries desc_err
+  model.frame_start(14, 0, false);
+  EXPECT(model.deficit(0, 2) == 0 && model.deficit(0, 1) == 1048 && model.sent(0) == 1000,
+         "after desc_err: deficits %d %d sent %u", model.deficit(0, 2), model.deficit(0, 1), model.sent(0));
+  model.frame_start(16, 0, true);
+
+  // class 0 goes ahead of the open class 1 charge, which is then taken back
+  EXPECT(model.schedule(18, 0, 1, &expected_queue) && expected_queue == 1, "third decision %d", expected_queue);
+  load_queue(model, 0, 1);
+  EXPECT(model.schedule(20, 0, 0, &expected_queue) && expected_queue == 0, "fourth decision %d", expected_queue);
+  model.frame_start(22, 0, false);
+  EXPECT(model.deficit(0, 1) == 1048 && model.sent(0) == 2000, "class 1 after its take-back: deficit %d sent %u",
+         model.deficit(0, 1), model.sent(0));
+  return true;
+}
+
+// Two open decisions of class 0 serve one queue. The second record's
+// descriptor reaches the end of the head page, so its page may be freed as
+// soon as the first record's dequeue done is in, before the second one's.
+MODEL_TEST(scheduler_same_queue_early_page)
+{
+  RouterModel model(TRANSIT);
+  int expected_queue, result, bytes;
+  inject(model, 1, 0, 573);   // a record of 575 bytes, so the next one starts at byte 575
+  model.enqueue(2, 0, 0, HOST_SEQ, &expected_queue, &result);
+  inject(model, 3, 0, 100);
+  model.enqueue(4, 0, 0, HOST_SEQ, &expected_queue, &result);
+  EXPECT(model.eligible(5, 0) && model.eligible(6, 0), "eligible");
+
+  EXPECT(model.schedule(10, 0, 0, &expected_queue) && expected_queue == 0, "first decision %d", expected_queue);
+  EXPECT(model.schedule(12, 0, 0, &expected_queue) && expected_queue == 0, "second decision %d", expected_queue);
+  EXPECT(model.dequeue_done(14, 0, 575, &bytes), "%s", model.message().c_str());
+  EXPECT(model.page_free(16, 1), "%s", model.message().c_str());
+  EXPECT(model.dequeue_done(18, 0, 102, &bytes), "%s", model.message().c_str());
+  EXPECT(!model.page_free(20, 1), "page freed twice");
+  return true;
+}
+
 MODEL_TEST(scheduler_descriptor_error_uncharged)
 {
   RouterModel model(TRANSIT);

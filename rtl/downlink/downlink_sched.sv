@@ -50,6 +50,9 @@ module downlink_sched #(
 
   typedef logic signed [17:0] deficit_t;
 
+  // longest charge: the largest stored length plus a pushed label
+  localparam int LENGTH_MAX = MTU_IN + 4;
+
   function automatic logic [QW-1:0] index_of(input logic [1:0] b, input logic [2:0] c);
     return QW'(int'(b) * K + int'(c));
   endfunction
@@ -163,9 +166,10 @@ module downlink_sched #(
   // ==========================================================================
   // Deficits sit in distributed RAM, touched only by this port's own refill
   // and charge, one access per clock. A zeroed entry is marked in a flag and
-  // the RAM word is ignored until the next write.
+  // the RAM word is ignored until the next write. A second flag per queue
+  // (covers) tells that the deficit stays positive after any charge.
   deficit_t     deficit_ram [Q];
-  logic [Q-1:0] zeroed, positive;
+  logic [Q-1:0] zeroed, positive, covers;
   logic [2:0]   current [4];
 
   // An access is read and registered in one clock and stepped and written
@@ -197,7 +201,7 @@ module downlink_sched #(
   // of the first stage changed in the clock between, so the result equals a
   // choice made from the flags of the second clock. Credit and charge
   // updates reach the flags a clock late and hold the second stage for two.
-  logic [3:0]  credit_ok;
+  logic [3:0]  credit_ok, credit_room;
   logic [15:0] credit_used [4];
   logic [1:0] last_beam;
   logic       busy, waiting_sop, charge_pending;
@@ -264,12 +268,34 @@ module downlink_sched #(
   assign disturb_late = credit_valid || (port_up != was_up) || (charge_pending && !apply);
 
   // A second decision may be taken while the length of the first is still
-  // to come, once the first request is taken and only for another beam. The
-  // round robin reaches the first beam last, so it picks another beam only
-  // when one is eligible, and it reads nothing of the first beam's state,
-  // which is therefore charged later without changing any decision.
+  // to come, once the first request is taken. The round robin reaches the
+  // first beam last, so it picks another beam only when one is eligible, and
+  // then it reads nothing of the first beam's state. It picks the first beam
+  // again only when that decision cannot depend on the due charge, which
+  // same_safe tells for the pending beam:
+  //  - class 0 is waiting, or the pending decision was class 0,
+  //  - the pending class has no record left, so its deficit is zeroed and
+  //    the charge is dropped,
+  //  - the pending class keeps a deficit that no length can use up, or has
+  //    none left already,
+  //  - and the beam keeps its credit after the longest charge.
+  // The flags of a refill land three clocks after it, so same_safe waits
+  // that long after every decision.
+  logic same_safe, stage_same_safe, apply_held, apply_held2;
+  always_comb begin
+    logic [K-1:0]  flags;
+    logic [2:0]    c;
+    logic [QW-1:0] index;
+    flags = waiting[pending_beam * K +: K];
+    c     = current[pending_beam];
+    index = index_of(pending_beam, c);
+    same_safe = credit_room[pending_beam] && !apply && !apply_held && !apply_held2
+             && (flags[0] || pending_class == 3'd0 || !flags[c[CW-1:0]] || covers[index] || !positive[index]);
+  end
+
   logic decide, early;
-  assign early  = busy && waiting_sop && !deq_valid && !next_open && stage_beam != pending_beam;
+  assign early  = busy && waiting_sop && !deq_valid && !next_open
+               && (stage_beam != pending_beam || stage_same_safe);
   assign decide = stage_any && (!busy || early) && !dec_pending && !(step_valid && step_down)
                && !late_held && !late_held2 && !late_held3 && !disturb_held;
 
@@ -283,6 +309,9 @@ module downlink_sched #(
         stage_class[b]   <= '0;
         stage_current[b] <= 3'd1;
       end
+      stage_same_safe <= 1'b0;
+      apply_held   <= 1'b0;
+      apply_held2  <= 1'b0;
       disturb_held <= 1'b1;
       late_held    <= 1'b1;
       late_held2   <= 1'b1;
@@ -297,6 +326,9 @@ module downlink_sched #(
         stage_class[b]   <= pick_class[b];
         stage_current[b] <= current[b];
       end
+      stage_same_safe <= same_safe;
+      apply_held   <= apply;
+      apply_held2  <= apply_held;
       disturb_held <= disturb;
       late_held    <= disturb_late;
       late_held2   <= late_held;
@@ -337,7 +369,9 @@ module downlink_sched #(
   logic [QW-1:0] positive_index;
   deficit_t      positive_value;
 
-  logic charge_now;
+  // An early decision that zeroes the pending class drops the deficit part
+  // of the due charge, as if the charge had come first.
+  logic charge_now, charge_void;
   assign charge_now = charge_pending && !apply;
 
   logic [QW-1:0] charge_index;
@@ -352,7 +386,7 @@ module downlink_sched #(
       deficit_amount = deficit_t'(quantum_held);
       deficit_we     = apply_refill;
     end else if (charge_now) begin
-      deficit_we = sop_charge_held && pending_class != 3'd0;
+      deficit_we = sop_charge_held && pending_class != 3'd0 && !charge_void;
     end
   end
 
@@ -365,6 +399,8 @@ module downlink_sched #(
       end
       zeroed          <= '1;
       positive        <= '0;
+      covers          <= '0;
+      charge_void     <= 1'b0;
       quantum_held    <= '0;
       positive_we     <= 1'b0;
       positive_index  <= '0;
@@ -376,6 +412,7 @@ module downlink_sched #(
       step_amount     <= '0;
       credit_ok       <= '0;
       for (int b = 0; b < 4; b++) credit_used[b] <= '0;
+      credit_room     <= '0;
       last_beam       <= 2'd3;
       busy            <= 1'b0;
       waiting_sop     <= 1'b0;
@@ -406,7 +443,10 @@ module downlink_sched #(
       obs_elig_queue <= elig_queue;
       obs_sched      <= 1'b0;
       apply          <= 1'b0;
-      if (positive_we) positive[positive_index] <= positive_value > 0;
+      if (positive_we) begin
+        positive[positive_index] <= positive_value > 0;
+        covers[positive_index]   <= positive_value > deficit_t'(LENGTH_MAX);
+      end
 
       step_we        <= deficit_we;
       step_addr      <= deficit_addr;
@@ -423,6 +463,7 @@ module downlink_sched #(
       for (int b = 0; b < 4; b++) begin
         credit_used[b] <= sent[b] - freed[b];
         credit_ok[b]   <= credit_used[b] <= 16'(BEAM_BUFFER - BEAM_MIN_AVAIL);
+        credit_room[b] <= credit_used[b] <= 16'(BEAM_BUFFER - BEAM_MIN_AVAIL - LENGTH_MAX);
       end
 
       if (decide) begin
@@ -433,6 +474,7 @@ module downlink_sched #(
           next_open  <= 1'b1;
           next_beam  <= stage_beam;
           next_class <= stage_class[stage_beam];
+          if (stage_beam == pending_beam && stage_zero[stage_beam]) charge_void <= 1'b1;
         end else begin
           pending_beam  <= stage_beam;
           pending_class <= stage_class[stage_beam];
@@ -458,6 +500,7 @@ module downlink_sched #(
       if (apply && apply_zero) begin
         zeroed[zero_index]   <= 1'b1;
         positive[zero_index] <= 1'b0;
+        covers[zero_index]   <= 1'b0;
       end
 
       if (deq_valid && deq_ready) begin
@@ -476,6 +519,7 @@ module downlink_sched #(
       // the second decision, if any, takes the place of the first
       if (charge_now) begin
         charge_pending <= 1'b0;
+        charge_void    <= 1'b0;
         busy           <= next_open;
         next_open      <= 1'b0;
         next_taken     <= 1'b0;
@@ -484,7 +528,7 @@ module downlink_sched #(
         if (next_taken || (next_open && deq_valid && deq_ready)) waiting_sop <= 1'b1;
         if (sop_charge_held) begin
           sent[pending_beam] <= sent[pending_beam] + 16'(sop_length_held);
-          if (pending_class != 3'd0) begin
+          if (pending_class != 3'd0 && !charge_void) begin
             zeroed[charge_index] <= 1'b0;
           end
         end
@@ -502,11 +546,37 @@ module downlink_sched #(
         busy           <= 1'b0;
         next_open      <= 1'b0;
         next_taken     <= 1'b0;
+        charge_void    <= 1'b0;
         for (int b = 0; b < 4; b++) sent[b] <= '0;
       end
     end
 
 `ifndef SYNTHESIS
+  // The safety of an early decision on the pending beam is worked out again
+  // from the deficit RAM and the credit counts, one clock ahead as same_safe.
+  logic safe_check;
+  always_ff @(posedge core_clk) begin
+    logic [K-1:0]  flags;
+    logic [QW-1:0] index;
+    deficit_t      value;
+    flags = waiting[pending_beam * K +: K];
+    index = index_of(pending_beam, current[pending_beam]);
+    value = zeroed[index] ? '0 : deficit_ram[index];
+    safe_check <= 16'(sent[pending_beam] - freed[pending_beam]) <= 16'(BEAM_BUFFER - BEAM_MIN_AVAIL - LENGTH_MAX)
+               && (flags[0] || pending_class == 3'd0 || !flags[current[pending_beam][CW-1:0]]
+                   || value > deficit_t'(LENGTH_MAX) || value <= 0);
+  end
+
+  always_ff @(posedge core_clk)
+    if (!core_rst && decide && early && stage_beam == pending_beam && !safe_check)
+      $error("downlink_sched: early decision on beam %0d could depend on its due charge", pending_beam);
+
+  // a weighted pending decision leaves its class current on its beam
+  always_ff @(posedge core_clk)
+    if (!core_rst && decide && early && stage_beam == pending_beam && pending_class != 3'd0
+        && current[pending_beam] != pending_class)
+      $error("downlink_sched: early decision on beam %0d whose current class is not the pending one", pending_beam);
+
   // every start word answers the oldest request taken
   always_ff @(posedge core_clk)
     if (!core_rst && port_up && sop_seen && !waiting_sop && busy)

@@ -121,6 +121,10 @@ module qm_engine #(
   logic [3:0]  hskip [4];
   logic [3:0]  hvalid, head_ret, head_wait;
 
+  // tail word planned and waiting behind the reads issued before it
+  logic [3:0]  tail_owed, tail_go;
+  logic [4:0]  tail_ahead [4];
+
   // entries of the next request, read while the record drains
   logic [3:0]  pre_valid, pre_blocked;
   logic [6:0]  pre_queue [4];
@@ -130,6 +134,7 @@ module qm_engine #(
 
   // first SRAM word of the next request, read ahead with its entries
   logic [3:0]  stage_in, stage_pending, staged, after_head, stage_ready, stage_next;
+  logic [3:0]  stage_pair, stage_extra;
   logic [4:0]  stage_ahead [4];
   logic [71:0] sdata [4];
   logic [6:0]  stage_word [4];
@@ -580,7 +585,7 @@ module qm_engine #(
   logic        n_look_ahead, n_last_local, n_resume_valid;
   logic        accept, chain, clear_stale, tail_post, head_post, head_post_we, link_post;
   logic        free_post, op_post, cmd_post, tail_push, go_error, end_write;
-  logic        prefetch, pre_end, pre_take, head_push, stage_post;
+  logic        prefetch, pre_end, pre_take, head_push, stage_post, stage_more;
   logic        take_head, take_next, take_flush_ack, clear_tail_loaded;
   logic [2:0]  op_post_kind;
   logic [11:0] op_post_bytes;
@@ -600,7 +605,7 @@ module qm_engine #(
   logic [11:0] e3_covered, e3_need_end, e3_rebased;
   logic [3:0]  e3_skip;
   logic [1:0]  e3_linger;
-  logic        e3_look_ahead, e3_last_local, e3_resume_valid, e3_drained;
+  logic        e3_look_ahead, e3_last_local, e3_resume_valid, e3_drained, e3_tail_room;
 
   always_ff @(posedge clk) begin
     e3_phase        <= phase[e2_port];
@@ -617,9 +622,10 @@ module qm_engine #(
     e3_look_ahead   <= look_ahead[e2_port];
     e3_last_local   <= last_local[e2_port];
     e3_resume_valid <= resume_valid[e2_port];
-    e3_drained      <= u_drained[e2_port] && u_level[e2_port] == '0
+    e3_drained      <= u_drained[e2_port] && u_level[e2_port] == '0 && !tail_owed[e2_port]
                     && outstanding[e2_port] == 5'(stage_pending[e2_port]) && tail_loaded[e2_port]
                     && (!pre_valid[e2_port] || head_ret[e2_port]);
+    e3_tail_room    <= 6'(u_level[e2_port]) + 6'(outstanding[e2_port]) < 6'd16;
   end
 
   assign p3  = e3_port;
@@ -671,6 +677,7 @@ module qm_engine #(
     pre_end        = 1'b0;
     head_push      = 1'b0;
     stage_post     = 1'b0;
+    stage_more     = 1'b0;
     pre_take       = 1'b0;
     take_head      = 1'b0;
     take_next      = 1'b0;
@@ -741,8 +748,9 @@ module qm_engine #(
             n_last_local = 1'b0;
             n_look_ahead = 1'b0;
             n_need_end   = 12'(hskip[p3]) + DESC_BYTES;
-            n_fword      = stage_word[p3] + 7'(stage_in[p3]);
-            n_covered    = (hvalid[p3] ? 12'd9 : 12'd0) + (stage_in[p3] ? 12'd9 : 12'd0);
+            n_fword      = stage_word[p3] + 7'(stage_in[p3]) + 7'(stage_extra[p3]);
+            n_covered    = (hvalid[p3] ? 12'd9 : 12'd0) + (stage_in[p3] ? 12'd9 : 12'd0)
+                         + (stage_extra[p3] ? 12'd9 : 12'd0);
             n_phase      = P_FETCH;
             n_step       = S_DESC;
             u_start_desc[p3] = 1'b1;
@@ -833,9 +841,11 @@ module qm_engine #(
                   link_post = 1'b1;
                   n_phase   = P_NEXT_WAIT;
                 end
+              // The tail word is copied when it is planned and pushed once
+              // every read issued before it is back, so the record counts as
+              // fetched and the next request's entries can be read meanwhile.
               K_TAIL:
-                // local words go in order behind every read already issued
-                if (!need_changed && outstanding[p3] == '0 && u_level[p3] != 5'd16) begin
+                if (!need_changed && e3_tail_room) begin
                   if (!plan_tail_fits) begin
                     go_error = 1'b1;
                   end else begin
@@ -891,7 +901,7 @@ module qm_engine #(
 
         // reads still in flight are discarded before the queue goes to the flush
         P_ERROR:
-          if (outstanding[p3] == '0 && tail_loaded[p3] && !head_wait[p3]) begin
+          if (outstanding[p3] == '0 && !tail_owed[p3] && tail_loaded[p3] && !head_wait[p3]) begin
             u_clear[p3] = 1'b1;
             n_phase     = P_FLUSH;
             pre_end     = 1'b1;
@@ -952,6 +962,11 @@ module qm_engine #(
               u_clear[p3]    = 1'b1;
               head_push      = 1'b1;
               n_phase        = P_WAIT_HT;
+
+              // A descriptor that runs past the staged word has its second
+              // word read now. Posted with the accept, it returns after the
+              // clear and the held words, so it goes straight to the buffer.
+              stage_more = stage_in[p3] && stage_pair[p3] && cmd_free;
             end else begin
               take_head         = 1'b1;
               clear_tail_loaded = 1'b1;
@@ -1116,16 +1131,23 @@ module qm_engine #(
   // A read is staged only when the word lies before the tail word on the
   // head page and the port's credit covers it. The test is registered, and
   // one cycle late it can only be too strict, because only the port's own
-  // turn adds to its words owed.
+  // turn adds to its words owed. The second word of a split descriptor is
+  // read only when the head entry holds no word and the word after the
+  // staged one also lies before the tail word on the head page.
   always_ff @(posedge clk or posedge rst)
-    if (rst) stage_ready <= '0;
-    else
-      for (int p = 0; p < 4; p++)
+    if (rst) begin
+      stage_ready <= '0;
+      stage_pair  <= '0;
+    end else
+      for (int p = 0; p < 4; p++) begin
+        stage_pair[p]  <= !hvalid[p] && 12'(hskip[p]) + DESC_BYTES > 12'd9 && stage_word[p] < 7'd63
+                       && (hpage[p] != tpage[p] || stage_word[p] + 7'd1 < {1'b0, tword[p]});
         stage_ready[p] <= pre_valid[p] && head_ret[p] && tail_loaded[p] && !stage_in[p] && !stage_pending[p]
                        && !staged[p] && !after_head[p] && !pre_blocked[p] && !reset_port[p]
                        && stage_word[p] != 7'd64
                        && (hpage[p] != tpage[p] || stage_word[p] < {1'b0, tword[p]})
-                       && 6'(u_level[p]) + 6'(outstanding[p]) < 6'd16;
+                       && 6'(u_level[p]) + 6'(outstanding[p]) + 6'(tail_owed[p]) < 6'd16;
+      end
 
 `ifndef SYNTHESIS
   // relations of the one-cycle-late word return and commands
@@ -1153,19 +1175,19 @@ module qm_engine #(
       if (d2_apply && !(e1_valid && e1_port == d2_port))
         $error("qm_engine: descriptor check applied outside its port's E1");
       if (act && e3_phase == P_FETCH && e3_step == S_DRAIN && e3_drained
-          && !(u_drained[p3] && u_level[p3] == '0 && outstanding[p3] == 5'(stage_pending[p3])
+          && !(u_drained[p3] && u_level[p3] == '0 && !tail_owed[p3] && outstanding[p3] == 5'(stage_pending[p3])
                && tail_loaded[p3] && (!pre_valid[p3] || head_ret[p3])))
         $error("qm_engine: end of the record of port %0d found in E2 does not hold in E3", p3);
       for (int p = 0; p < 4; p++) begin
-        if (!$onehot0({word_back[p], c_tail_push[p], head_now[p] && head_rdata[72], head_push_2[p] && hvalid[p],
+        if (!$onehot0({word_back[p], tail_go[p], head_now[p] && head_rdata[72], head_push_2[p] && hvalid[p],
                        stage_push[p]}))
           $error("qm_engine: two words pushed to port %0d in one cycle", p);
         if ((c_clear[p] || head_back[p]) && (head_push_2[p] || stage_push[p]))
           $error("qm_engine: prefetched word of port %0d pushed into its clear or a head return", p);
-        if (stage_back[p] && !(outstanding[p] == 5'd1 || after_head[p]))
+        if (stage_back[p] && !(outstanding[p] == 5'd1 + 5'(stage_extra[p]) || after_head[p]))
           $error("qm_engine: staged word of port %0d is not the last owed before its record", p);
         if ({c_accept[p], c_clear[p], c_start_desc[p], c_start_body[p], c_stop[p], c_mark[p],
-             c_extend_ack[p], c_tail_push[p]} != '0 && e1_valid && e1_port == 2'(p))
+             c_extend_ack[p]} != '0 && e1_valid && e1_port == 2'(p))
           $error("qm_engine: command to port %0d lands in the cycle of its E1", p);
         if (act && p3 == 2'(p) && (e3_phase != phase[p] || e3_fword != fword[p] || e3_covered != covered[p]
                                    || e3_need_end != need_end[p] || e3_fpage != fpage[p]))
@@ -1174,6 +1196,12 @@ module qm_engine #(
             && (e1_phase != phase[p] || e1_fword != fword[p]
                 || e1_deficit[0] != {1'b0, need_end[p]} - {1'b0, covered[p]}))
           $error("qm_engine: E1 copy of port %0d is stale", p);
+        if (c_tail_push[p] && (staged[p] || stage_hold[p]))
+          $error("qm_engine: tail word of port %0d copied over a staged word", p);
+        if (stage_hold[p] && tail_owed[p] && !tail_go[p])
+          $error("qm_engine: staged word of port %0d returned over an owed tail word", p);
+        if (word_back[p] && (c_clear[p] || head_push_1[p] || head_push_2[p] || staged[p]))
+          $error("qm_engine: word of port %0d returned ahead of its record's head or staged word", p);
         if (c_clear[p] && head_now[p])
           $error("qm_engine: head word of port %0d returned into its clear", p);
         if (switch_open[p] && !(head_valid && head_we_q && head_owner == 2'(p)))
@@ -1196,13 +1224,12 @@ module qm_engine #(
       head_now[p]     = head_back[p] && !pre_valid[p];
       u_set_offset[p] = head_now[p] || head_push_2[p];
       offset_now[p]   = head_push_2[p] ? hskip[p] : head_rdata[76:73];
-      u_push[p]       = word_back[p] || c_tail_push[p] || (head_now[p] && head_rdata[72])
+      u_push[p]       = word_back[p] || tail_go[p] || (head_now[p] && head_rdata[72])
                      || (head_push_2[p] && hvalid[p]) || stage_push[p];
       if (word_back[p])                  u_push_word[p] = word_data_q;
       else if (head_now[p])              u_push_word[p] = head_rdata[71:0];
       else if (head_push_2[p])           u_push_word[p] = hdata[p];
-      else if (stage_push[p])            u_push_word[p] = sdata[p];
-      else                               u_push_word[p] = {tdata[p], 8'h00};
+      else                               u_push_word[p] = sdata[p];
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -1225,6 +1252,9 @@ module qm_engine #(
       end
       tail_loaded <= '0;
       tail_wait   <= '0;
+      tail_owed   <= '0;
+      tail_go     <= '0;
+      for (int p = 0; p < 4; p++) tail_ahead[p] <= '0;
       hvalid      <= '0;
       pre_valid   <= '0;
       pre_blocked <= '0;
@@ -1232,6 +1262,7 @@ module qm_engine #(
       head_push_2 <= '0;
       stage_in      <= '0;
       stage_pending <= '0;
+      stage_extra   <= '0;
       stage_next    <= '0;
       staged        <= '0;
       after_head    <= '0;
@@ -1274,6 +1305,8 @@ module qm_engine #(
 
         if (reset_port[p] || (mine && take_head)) stage_in[p] <= 1'b0;
         else if (mine && stage_post)            stage_in[p] <= 1'b1;
+        if (reset_port[p] || (mine && take_head)) stage_extra[p] <= 1'b0;
+        else if (mine && stage_more)            stage_extra[p] <= 1'b1;
         if (reset_port[p] || stage_back[p])     stage_pending[p] <= 1'b0;
         else if (mine && stage_post)            stage_pending[p] <= 1'b1;
         if (reset_port[p]) begin
@@ -1289,12 +1322,30 @@ module qm_engine #(
         if (reset_port[p] || (mine && take_head) || stage_push[p]) staged[p] <= 1'b0;
         else if (stage_hold[p])                 staged[p] <= 1'b1;
         if (stage_hold[p])                      sdata[p] <= word_data_q;
+        else if (c_tail_push[p])                sdata[p] <= {tdata[p], 8'h00};
 
         if (reset_port[p])                   tail_wait[p] <= 1'b0;
         else if (mine && tail_post)          tail_wait[p] <= 1'b1;
         else if (tail_back[p])               tail_wait[p] <= 1'b0;
         if (mine && clear_tail_loaded)       tail_loaded[p] <= 1'b0;
         else if (tail_back[p])               tail_loaded[p] <= 1'b1;
+
+        // The planned tail word waits in sdata, which is free from the turn
+        // that takes this record's head until the next record's staged read
+        // returns, and that read is posted after the plan. The copy and the
+        // owed count are taken from the registered plan, a cycle late, to
+        // keep them off the turn's long paths. No read is posted for the
+        // port in that cycle, so the words still owed then are those ahead.
+        if (reset_port[p] || tail_go[p])     tail_owed[p] <= 1'b0;
+        else if (c_tail_push[p])             tail_owed[p] <= 1'b1;
+        tail_go[p] <= !reset_port[p] && !tail_go[p] && !after_head[p]
+                   && (c_tail_push[p] ? outstanding[p] == 5'(word_valid_q && word_port_q == 2'(p))
+                                      : tail_owed[p] && (tail_ahead[p] == '0
+                                        || (tail_ahead[p] == 5'd1 && word_valid_q && word_port_q == 2'(p))));
+        if (c_tail_push[p])
+          tail_ahead[p] <= outstanding[p] - 5'(word_valid_q && word_port_q == 2'(p));
+        else if (word_valid_q && word_port_q == 2'(p) && tail_ahead[p] != '0)
+          tail_ahead[p] <= tail_ahead[p] - 5'd1;
 
         if (reset_port[p])                   head_wait[p] <= 1'b0;
         else if (mine && head_post && !head_post_we) head_wait[p] <= 1'b1;
@@ -1314,7 +1365,8 @@ module qm_engine #(
         if (reset_port[p])
           outstanding[p] <= '0;
         else
-          outstanding[p] <= outstanding[p] + ((mine && cmd_post) ? plan_burst : 5'd0) + 5'(mine && stage_post)
+          outstanding[p] <= outstanding[p] + ((mine && cmd_post) ? plan_burst : 5'd0)
+                          + 5'(mine && (stage_post || stage_more))
                           - 5'(word_valid_q && word_port_q == 2'(p));
 
         if (reset_port[p])
@@ -1357,8 +1409,8 @@ module qm_engine #(
   // --------------------------------------------------------------------------
   qm_request #(.WIDTH(26)) u_cmd (
     .clk (clk), .rst (rst),
-    .push (act && (cmd_post || stage_post)), .push_owner (p3),
-    .push_data (pre_valid[p3] ? {hpage[p3], stage_word[p3][5:0], 6'd0}
+    .push (act && (cmd_post || stage_post || stage_more)), .push_owner (p3),
+    .push_data (pre_valid[p3] ? {hpage[p3], stage_word[p3][5:0] + 6'(stage_in[p3]), 6'd0}
                               : {e3_fpage, e3_fword[5:0], 6'(plan_burst - 5'd1)}),
     .drop_head (reset_port[cmd_owner]), .drop_spare (reset_port[spare_owner]),
     .valid (cmd_valid), .owner (cmd_owner), .data ({cmd_addr_q, cmd_words_q}), .gnt (cmd_gnt),

@@ -13,6 +13,7 @@ import time
 
 COMMON = "rtl/common"
 UPLINK = "rtl/uplink"
+DOWNLINK = "rtl/downlink"
 
 # name, simulator, top module, design sources
 TESTS = [
@@ -28,6 +29,8 @@ TESTS = [
     ("link_manchester", "iverilog", "tb_link_manchester",
      [f"{COMMON}/router_pkg.sv", f"{COMMON}/sync_bit.sv", f"{UPLINK}/link_crc8.sv",
       f"{UPLINK}/link_manchester_tx.sv", f"{UPLINK}/link_manchester_rx.sv"]),
+    ("downlink_sched", "verilator", "tb_downlink_sched",
+     [f"{COMMON}/router_pkg.sv", f"{DOWNLINK}/downlink_sched.sv"]),
 ]
 
 BUILD_TIMEOUT = 120
