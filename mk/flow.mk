@@ -139,7 +139,11 @@ PNR_FLAGS   ?=
 # netlist by flow/pnr_settings.py. router2 searches each net only within its
 # bounding box and this margin, 3 tiles by default; with the access image's
 # congestion around the leaf stores the nets there need room to go round it.
-PNR_SETTINGS ?= router2/bbMargin/x=6 router2/bbMargin/y=6
+# router2 raises the cost of a shared wire by this step on every pass, 2 by
+# default. At that rate the access image's nets around the IPv6 leaf are
+# driven into ever longer detours and the overuse grows again after its
+# minimum, so the step is halved.
+PNR_SETTINGS ?= router2/bbMargin/x=6 router2/bbMargin/y=6 router2/currCongWeightMult=1.0
 PNR_OUT      = $(FLOW_DIR)/pnr-s$(SEED)-$(PLACER)-fp$(FLOORPLAN)
 PNR_JSON     = $(FLOW_DIR)/full/router_top_synth.json
 PNR_NETLIST  = $(if $(strip $(PNR_SETTINGS)),$(PNR_OUT)/netlist.json,$(PNR_JSON))
