@@ -13,11 +13,11 @@ Both variants are complete as RTL and pass the top-level CI set. Release
 1.0 is commit 0c3769b. Its release run placed and routed both images on
 all four seeds, and every clock crossing is within its bound on every seed,
 but no seed meets ``core_clk``, and ``sram_clk``, ``tx_sclk``, the uplink
-clocks and hold each fail on most seeds. The full-chip run of d069c2c,
+clocks and hold each fail on most seeds. The full-chip run of 3d8b58f,
 which holds the later design mends, routed the transit image on all four
-seeds, with every crossing in bound and hold passing on two seeds, and
-did not route the access image on any seed, which fills 84.4 % of its
-logic cells. The queue manager does not reach the 100 MHz operating clock
+seeds and the access image, which fills 85.7 % of its logic cells, on
+seed 1 only, with every crossing in bound and hold failing by 72 ps on
+each routed result. The queue manager does not reach the 100 MHz operating clock
 even alone. Each item below names the run that shows it, and an item
 is removed or its figure replaced when a later run of the same kind
 supersedes it.
@@ -35,11 +35,13 @@ Out-of-context run               ``synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 
                                  186.67 MHz), link I/O cells replaced by registers
                                  (``runs/ooc-units.md``)
 Full-chip runs                   ``make pnr VARIANT=v SEED=n``, static placer, router2 with
-                                 its search box widened by six tiles, one thread, regions
-                                 off, full ABC9 script, with the hold and crossing checks
+                                 its search box widened by six tiles (and from 3d8b58f its
+                                 step on shared-wire cost at 1), one thread, regions off,
+                                 full ABC9 script, with the hold and crossing checks
                                  (``runs/2026-12-23-0645-release.md``, the release run of
                                  0c3769b, ``runs/2026-12-24-0745-release-d069c2c.md``, the
-                                 run of d069c2c, and the records they name)
+                                 run of d069c2c, ``runs/2026-12-24-1441-release-3d8b58f.md``,
+                                 the run of 3d8b58f, and the records they name)
 CI case run                      ``make test``, the 90 cases of ``tests/cases/ci.list``
 Full-rate runs                   ``make test-full``, ``tests/cases/full.list``
                                  (``runs/full-rate.md``)
@@ -52,7 +54,7 @@ The checks that passed in their last runs are listed in the following table.
 Check                        Result
 ===========================  ==================================================================
 ``make test``                88 passed, 0 failed, 2 known misses (``engine_down_twice``),
-                             at d069c2c
+                             at 3d8b58f
 ``make model-test``          34 passed
 ``make unit-test``           6 passed, and the FIFO options test
 ``make model``               Four Murphi models pass and every broken variant fails, at d069c2c
@@ -60,13 +62,13 @@ Check                        Result
 ``make pins-check``          Pin file matches its generator, 10 bad plans rejected, every
                              LVDS input terminated
 ``make tb-fourstate``        Both variants, 1,200 samples of 80 control outputs, none unknown,
-                             at d069c2c
+                             at 3d8b58f
 ``make coverage``            95.71 % of 6,084 RTL lines at d069c2c
 ``make tb-netlist``          Smoke case passes on both synthesized netlists of 0c3769b
 ``make test-full``           Both variants at 48 bytes, access at 49 bytes,
-                             ``engine_rate_chain`` and ``engine_rate_spread`` with one class
-                             in both variants, every packet delivered at 800 Mb/s, at d069c2c
-``make mutants``             7 of 7 planted faults caught, at d069c2c
+                             ``engine_rate_chain`` and all six ``engine_rate_spread`` lines,
+                             every packet delivered at 800 Mb/s, at 3d8b58f
+``make mutants``             7 of 7 planted faults caught, at 3d8b58f
 ===========================  ==================================================================
 
 1.1 Targets Under the Three-Attempts Rule
@@ -138,15 +140,24 @@ target, a failing test, a part not yet built or a listed weakness.
 2.1 Timing and Fit
 ------------------
 
-#. **Target: access image routed at d069c2c.** router2 diverged on all
-   four seeds of the access image at d069c2c: the overused wires fell to
-   492 to 4,544 by iteration 16 to 34 and then rose to 19,158 to 27,150,
-   when the runs were stopped after 62 minutes. The image holds 1,689 more
-   logic cells than at 0c3769b, which routed on all four seeds. The
-   transit image of the same run routed on all four seeds at 55.08 to
-   61.50 MHz ``core_clk``, with every crossing in bound and hold passing on
-   seeds 2 and 4 (``runs/2026-12-24-0745-release-d069c2c.md``). No run
-   separated the fill from the pin file's termination. Full-chip runs.
+#. **Weakness: access routing at 3d8b58f.** The access image routed on
+   seed 1 of the run at 3d8b58f (router2 iteration 136) at 85.7 % of the
+   logic cells, and router2 diverged on seeds 2 to 4: the overused wires
+   fell to 4,791, 2,700 and 4,232 by iteration 22 to 28 and then rose for
+   9 to 17 iterations, when the runs were stopped
+   (``runs/2026-12-24-1441-release-3d8b58f.md``). At d069c2c, with 1,076
+   fewer logic cells and router2's default step on shared-wire cost, all
+   four seeds diverged. On that netlist the overuse lies around EBR row 22
+   (x 36 to 64, y 16 to 35) on general routing, where the IPv6 leaf holds
+   2,594 of the 6,181 cells, and the pin file's termination changes
+   neither placement nor routing. Halving the step lowered the fewest
+   overused wires on every seed and routed one of four, and HeAP
+   placements diverged on three seeds
+   (``runs/2026-12-24-1100-access-routing-d069c2c.md``). A placement this
+   close to the limit routes or not with the router's random order as
+   well. Area in and around the IPv6 leaf, whose word buffer and check
+   groups reach block RAMs in two rows, has not been reduced. Full-chip
+   runs.
 
 #. **Target: full-chip timing.** Both images route on all four seeds of the
    release run at 0c3769b, and no seed meets every clock. The best figure of
@@ -174,6 +185,15 @@ target, a failing test, a part not yet built or a listed weakness.
    seed missed both at 0c3769b, so the figures of these clocks rest on
    placement. The attempts on each clock are listed in section 1.1.
 
+   In the run at 3d8b58f ``core_clk`` reaches 56.41 MHz (access seed 1) and
+   52.19 to 59.18 MHz (transit), ``sram_clk`` meets on access seed 1
+   (134.66 MHz) and reaches 110.44 to 124.66 MHz on transit, ``tx_sclk``
+   meets on no seed (access 111.98 MHz, transit 122.04 to 135.30 MHz,
+   where three transit seeds of d069c2c met it), and 7 of the 20 uplink
+   clocks routed meet 140.02 MHz. No run separated the ``tx_sclk`` loss
+   between router2's smaller step and the downlink scheduler's within-beam
+   decisions (``runs/2026-12-24-1441-release-3d8b58f.md``).
+
 #. **Weakness: access routing margin.** All four seeds routed in the release
    runs at b494762 and 0c3769b. Before them, two of eighteen placements of
    the access netlist of 48fd5a5 routed, with router2's search box widened
@@ -187,10 +207,10 @@ target, a failing test, a part not yet built or a listed weakness.
    routing, are the likely cause, which no run has separated. Every change
    to the access netlist needs several seeds. Access full-chip runs.
 
-#. **Target: image fill.** The access image uses 84.4 % of the logic cells
-   at d069c2c (70,628 TRELLIS_COMB), above the 75 % that the plan sets
+#. **Target: image fill.** The access image uses 85.7 % of the logic cells
+   at 3d8b58f (71,704 TRELLIS_COMB), above the 75 % that the plan sets
    before the fifth class's growth is reserved (floorplan document, section
-   2.1). The transit image uses 68.7 % (57,461). Full-chip runs.
+   2.1). The transit image uses 70.2 % (58,749). Full-chip runs.
 
 #. **Target: hold timing.** The hold check (``flow/hold_check.py``) fails
    on every seed of the release run at 0c3769b at an assumed global clock
@@ -209,7 +229,11 @@ target, a failing test, a part not yet built or a listed weakness.
    schedulers then limit. It leaves a flip-flop fed on DI from a LUT of its
    own slice in place, so the uplink receive buffers still fail by 72 ps,
    and it is not part of the default flow
-   (``runs/2026-12-23-0750-hold-spread-trial.md``). Full-chip runs.
+   (``runs/2026-12-23-0750-hold-spread-trial.md``). In the run at 3d8b58f
+   hold fails the same way on all five routed results, by 72 ps on one or
+   two block RAM data inputs each, in ``core_clk`` on access seed 1 and
+   transit seeds 1 and 2 and in uplink receive buffers on transit seeds 3
+   and 4. Full-chip runs.
 
 #. **Weakness: clock crossings with the regions on.** The crossing check
    (``flow/cdc_check.py``) passes on all eight seeds of the release run at
@@ -415,8 +439,9 @@ target, a failing test, a part not yet built or a listed weakness.
    takes 26 bytes as the worst size carried, which contradict each other.
    The external figure, 800 Mb/s per port, is kept. With every uplink
    offering 3.846 Mpps of 26-byte packets for 1 ms (seed 1), the access
-   downlinks carry 2.836 to 3.037 Mpps and the transit downlinks 2.718 to
-   2.918 Mpps (``engine_rate_26``), so the lowest figure is 2.718 Mpps.
+   downlinks carry 3.037 to 3.038 Mpps and the transit downlinks 2.994 to
+   2.995 Mpps (``engine_rate_26``) at 3d8b58f, so the lowest figure is
+   2.994 Mpps.
    Shorter windows of backlog inside such a run were not measured, and the
    time per record at this size was not measured after the engine's
    prefetch was added. Full-rate runs.

@@ -76,20 +76,19 @@ Release 1.0 is commit `0c3769b`, named under the requirements' rule for
 targets missed by three attempts (`runs/2026-12-23-0645-release.md`, and
 `doc/known_issues.rst`, section 1.1). Later commits mend design faults
 found after it: the downlink rate when a port's records come from
-different queues, a page freed twice when a port went down inside a page
-change, the queue manager's table window, sent-count messages while the
-framer drains an aborted frame, the uplink receive centring and the LVDS
-input termination. `make release` was run on `d069c2c`, which holds all of
-them, from a fresh clone with an empty build folder
-(`runs/2026-12-24-0745-release-d069c2c.md`). The transit image routed on
-all four seeds with every crossing in bound and hold passing on seeds 2 and
-4. The access image did not route on any seed, so `d069c2c` is not a
-release. The figures below come from `d069c2c` or name their own run. The
-hold trial `flow/hold_spread.py` is outside the build and CI, and runs at
-`723d70e`. The trial patch
-`runs/trials/2026-12-24-class-rate.patch`, which carries the random-class
-rates but slows the queue manager, is outside the build and CI, and
-applies at `0f6069a`.
+different queues or classes, a page freed twice when a port went down
+inside a page change, the queue manager's table window, sent-count
+messages while the framer drains an aborted frame, the uplink receive
+centring and the LVDS input termination. `make release` was run on
+`3d8b58f`, which holds all of them, from a fresh clone with an empty build
+folder (`runs/2026-12-24-1441-release-3d8b58f.md`). The access image routed
+on seed 1 and diverged on seeds 2 to 4, the transit image routed on all
+four seeds, every crossing is in bound on the five routed results, and
+hold fails by 72 ps on each. The release rule is not met, so `3d8b58f` is
+not a release. The figures below come from `3d8b58f` or name their own run.
+The hold trial `flow/hold_spread.py` is outside the build and CI, and runs
+at `723d70e`. The trial patch `runs/trials/2026-12-24-class-rate.patch` is
+outside the build and CI, and applies at `0f6069a`.
 
 ### 3.1 Met
 
@@ -98,36 +97,35 @@ applies at `0f6069a`.
 | Lint, both variants (`make flow-lint`) | clean |
 | Pin file against its generator, bank rules and termination (`make pins-check`) | passes, 10 bad plans rejected, every LVDS input carries `DIFFRESISTOR=100` |
 | Receive clock centring (`make flow-io-check`, in CI on both netlists) | every uplink data delay `ECLK_CENTERED` on an unshifted forwarded clock |
-| Reference model and table compiler (`make model-test`) | 32 passed, 0 failed |
-| Shared cells (`make unit-test`) | 5 passed, 0 failed, and the FIFO options test passes with the read gap off and on |
+| Reference model and table compiler (`make model-test`) | 34 passed, 0 failed |
+| Unit tests (`make unit-test`) | 6 passed, 0 failed (the shared cells and the downlink scheduler against the specification's rule), and the FIFO options test passes with the read gap off and on |
 | Top-level testbench, CI set (`make test`) | 88 passed, 0 failed, 2 known misses (`engine_down_twice`, both variants, each held to its recorded failure); the runner's self-test passes |
 | Planted faults (`make mutants`) | 7 of 7 caught, four of them in the dequeue engine |
-| Murphi models (`make model`) | four models pass, every broken variant fails (`runs/murphi.md`) |
+| Murphi models (`make model`) | four models pass, every broken variant fails (`runs/murphi.md`), at `d069c2c` |
 | Flow checkers (`make flow-selftest`) | every checker rejects its bad inputs |
-| Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs |
-| Line coverage of the CI set (`make coverage`) | 95.71 % of 6,084 RTL lines against 90 % |
-| Full-rate runs (`make test-full`) | both variants at 48 bytes, access at 49 bytes, `engine_rate_chain`, and `engine_rate_spread` with one class (every downlink 2.080 to 2.085 Mpps of 2.083 with its traffic over four beams), every packet delivered (`runs/full-rate.md`, section 11) |
-| Transit image placed and routed | all four seeds routed; 68.7 % of the logic cells (57,461), 151 EBR; bitstream packed from seed 1 |
-| Clock-crossing check on the routed transit image | passes on all four seeds |
-| Clocks met on some seeds | transit `tx_sclk` on seeds 1, 3 and 4 (best 152.07 MHz); 6 of the 16 uplink clocks; hold on seeds 2 and 4 |
+| Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs, at `3d8b58f` |
+| Line coverage of the CI set (`make coverage`) | 95.71 % of 6,084 RTL lines against 90 %, at `d069c2c` |
+| Full-rate runs (`make test-full`) | 11 of 13 lines: both variants at 48 bytes, access at 49 bytes, `engine_rate_chain`, and all six `engine_rate_spread` lines (every downlink 2.078 to 2.085 Mpps of 2.083 with its traffic over four beams or one, one class or random classes, backlog flat), every packet delivered (`runs/full-rate.md`, section 12) |
+| Images placed and routed | access on seed 1 (85.7 % of the logic cells, 71,704, 190 EBR), transit on all four seeds (70.2 %, 58,749, 151 EBR); both bitstreams packed from seed 1 |
+| Clock-crossing check | passes on all five routed results |
+| Clocks met on some seeds | access `sram_clk` on seed 1 (134.66 MHz); 7 of the 20 uplink clocks routed (2 access, 5 transit) |
 | SRAM bus turn, read followed by write | the SRAM clock pins run 3.28 ns after `sram_clk`: 0.22 ns margin over the whole tCO range (SRAM controller datasheet, section 5.4) |
 
 ### 3.2 Open
 
 | Target | State |
 |---|---|
-| Access image routed | router2 diverges on all four seeds at 84.4 % fill (70,628 logic cells); it routed on all four at 82.4 % on `0c3769b` |
-| `core_clk`, 100 MHz | not met; transit 55.08 to 61.50 MHz at `d069c2c`, best 63.44 MHz at `0c3769b`, limited by the queue manager |
-| `sram_clk`, 133.33 MHz | not met at `d069c2c` (transit best 122.25 MHz); met on access seed 4 of `0c3769b` |
-| `tx_sclk`, 140.02 MHz | met on three transit seeds; access not routed |
-| Uplink `rx_sclk`, 140.02 MHz | 6 of 16 transit clocks met |
+| Access image routing margin | routed on seed 1 only; seeds 2 to 4 diverge around the IPv6 leaf at 85.7 % fill (71,704 logic cells) |
+| `core_clk`, 100 MHz | not met; access 56.41 MHz, transit 52.19 to 59.18 MHz, best 63.44 MHz at `0c3769b`, limited by the queue manager |
+| `sram_clk`, 133.33 MHz | met on access seed 1; transit 110.44 to 124.66 MHz |
+| `tx_sclk`, 140.02 MHz | not met; access 111.98 MHz, transit 122.04 to 135.30 MHz (met on three transit seeds at `d069c2c`) |
+| Uplink `rx_sclk`, 140.02 MHz | 7 of the 20 routed clocks met |
 | Release rule (every clock on seed 1 and one other) | not met on either image |
-| Hold | transit seeds 1 and 3 fail by 72 ps on one uplink buffer data input each, at an assumed 300 ps global clock skew |
-| Downlink rate with random classes | access 2.018 to 2.035 Mpps over four beams and 1.935 to 2.005 over one, transit 2.030 to 2.039 over one beam, against 2.083 |
-| Full rate at 26 bytes | access 2.836 to 3.037 Mpps and transit 2.718 to 2.918 Mpps per port in 1 ms runs against 3.846 offered |
+| Hold | fails by 72 ps on every routed result, on one or two block RAM data inputs fed from the neighbouring slice, at an assumed 300 ps global clock skew |
+| Full rate at 26 bytes | access 3.037 to 3.038 Mpps and transit 2.994 to 2.995 Mpps per port in 1 ms runs against 3.846 offered |
 | Queue manager | about 16.6k LUT4 against 7,000 / 9,000; the chain bound of specification 8.8 not met |
 | Floorplan regions | access does not route with them, so the runs go without regions |
-| Image fill | access at 84.4 %, above the 75 % that leaves room for the fifth class |
+| Image fill | access at 85.7 %, above the 75 % that leaves room for the fifth class |
 | SRAM load without a turnaround cycle | the controller keeps one idle cycle per write-to-read turn (89.1 % load at 26 bytes) |
 | Access buffer holding time | 21.44 ms of 48-byte traffic against 22 ms |
 | Fifth access class | not started |
@@ -135,5 +133,5 @@ applies at `0f6069a`.
 CI (`.ci/run`) runs the lint, unit tests, pin and I/O checks, testbench and
 planted-fault checks beside the synthesis, pack and receive-clock check of
 both images, in a fresh clone with an empty HOME on the build machine. It
-passed at dea91f8 in 15 min 28 s. The commits after it change only
-documents and run records.
+passed at 3d8b58f in 23 min beside the release run. The commits after it
+change only documents and run records.

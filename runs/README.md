@@ -60,3 +60,10 @@ Other records in this folder are written by hand and say so.
 | `2026-12-23-0728-transit-s2-hold-spread.md`, `…-0729-transit-s1-hold-spread.md` | Transit at 0c3769b with the first version of `flow/hold_spread.py` (router failed on a moved flip-flop fed on DI) |
 | `2026-12-23-0747-transit-s1-hold-spread.md`, `…-s2-hold-spread.md` | Transit at 0c3769b with `flow/hold_spread.py`: `core_clk` hold at −5 ps |
 | `2026-12-23-0750-hold-spread-trial.md` | Summary of the hold trial (written by hand) |
+| `2026-12-24-0808-transit-s*.md`, `…-0811-transit-s*.md` | Transit at d069c2c on seeds 1 to 4 |
+| `2026-12-24-0745-release-d069c2c.md` | Summary of the run at d069c2c, access diverging on all four seeds (written by hand) |
+| `2026-12-24-0920-class-rate-trial.md` | Trial of early decisions within a beam, with `trials/2026-12-24-class-rate.patch` (written by hand) |
+| `2026-12-24-1100-access-routing-d069c2c.md` | Pin file termination, hot spot and router2 step on the access netlist of d069c2c (written by hand) |
+| `2026-12-24-1230-class-rate.md` | Within-beam early decisions: rates, area and out-of-context timing (written by hand) |
+| `2026-12-24-1506-transit-s*.md`, `…-1508-transit-s*.md`, `…-1517-access-s1.md` | Both images at 3d8b58f (access seeds 2 to 4 stopped, diverging) |
+| `2026-12-24-1441-release-3d8b58f.md` | Summary of the run at 3d8b58f (written by hand) |

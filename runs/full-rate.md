@@ -406,6 +406,42 @@ At a4a57f5 the one-class lines carried 1.526 to 1.547 Mpps (access) and
 The random-class lines still fail, because the scheduler decides early only
 for another beam (Payload Router Known Issues, section 2.2).
 
-## 12 Not Run
+## 12 Run at 3d8b58f
+
+The seven lines other than the spread-queue load were run by
+`tb/run_cases.py` with four jobs on the tree of commit 3d8b58f, seed 1. The
+six spread-queue lines were run on the same RTL before it was committed
+(`runs/2026-12-24-1230-class-rate.md`). The scheduler now also decides early
+on the pending beam, and the engine pushes a record's tail word behind its
+owed reads. Eleven lines pass and the two 26-byte lines fail.
+
+| Line | Port | Size | Sent | Left | Mpps | Latency mean / max (µs) | Result |
+|---|---|---:|---:|---:|---:|---|---|
+| access `full_rate size=48` | 0 to 3 | 48 | 2,083 | 0 | 2.081 to 2.082 | 3.95 to 4.16 / 4.31 to 4.74 | pass |
+| transit `full_rate size=48` | 0 to 3 | 48 | 2,083 | 0 | 2.128 | 6.25 to 6.48 / 24.56 to 25.16 | pass |
+| access `full_rate size=49` | 0 to 3 | 49 | 2,041 | 0 | 2.019 to 2.020 | 8.74 to 9.05 / 13.86 to 14.23 | pass |
+| access `full_rate size=26` | 0 to 3 | 26 | 3,776 | 96 to 97 | 3.037 to 3.038 | 30.21 to 30.43 / 32.81 to 33.30 | fail |
+| access `engine_rate_chain` | 0 | 48 | 2,083 | 0 | 2.068 | 10.63 / 11.21 | pass |
+| | 1 to 3 | 1,500 | 67 | 0 | 0.067 | 33.29 to 37.00 / 36.09 to 37.40 | |
+| transit `engine_rate_chain` | 0 | 48 | 2,083 | 0 | 2.115 | 11.98 / 28.45 | pass |
+| | 1 to 3 | 1,500 | 67 | 0 | 0.067 to 0.068 | 33.64 to 36.90 / 45.64 to 52.68 | |
+| transit `engine_rate_26` | 0 to 3 | 26 | 3,659 to 3,660 | 95 to 96 | 2.994 to 2.995 | 32.31 to 32.53 / 33.30 to 34.18 | fail |
+
+| Line | Mpps | Backlog | Result |
+|---|---|---|---|
+| access, one class | 2.080 to 2.083 | 8 → 9 to 10 | pass |
+| transit, one class | 2.083 to 2.085 | 7 → 7 to 8 | pass |
+| access, random classes | 2.080 to 2.083 | 8 → 9 to 10 | pass |
+| transit, random classes | 2.078 to 2.085 | 6 to 7 → 7 to 9 | pass |
+| access, one beam, random classes | 2.080 to 2.085 | 8 to 9 → 8 to 10 | pass |
+| transit, one beam, random classes | 2.083 to 2.085 | 7 → 7 to 8 | pass |
+
+The 26-byte lines now carry the same rate on every port, 3.037 Mpps
+(access) and 2.995 Mpps (transit) of 3.846 offered, against 2.836 to 3.037
+and 2.718 to 2.918 Mpps at d069c2c, and the packets left at the end fell
+from 97 to 425 to 95 to 97 a port. The access line at 49 bytes passes with
+a largest latency of 14.23 µs.
+
+## 13 Not Run
 
 The runs above take about a minute each, so the rates hold over 1 ms only.
