@@ -64,7 +64,7 @@ Check                        Result
 ``make tb-fourstate``        Both variants, 1,200 samples of 80 control outputs, none unknown,
                              at 3d8b58f
 ``make coverage``            95.71 % of 6,084 RTL lines at d069c2c
-``make tb-netlist``          Smoke case passes on both synthesized netlists of 0c3769b
+``make tb-netlist``          Smoke case passes on both synthesized netlists of 3d8b58f
 ``make test-full``           Both variants at 48 bytes, access at 49 bytes,
                              ``engine_rate_chain`` and all six ``engine_rate_spread`` lines,
                              every packet delivered at 800 Mb/s, at 3d8b58f

@@ -104,6 +104,7 @@ outside the build and CI, and applies at `0f6069a`.
 | Murphi models (`make model`) | four models pass, every broken variant fails (`runs/murphi.md`), at `d069c2c` |
 | Flow checkers (`make flow-selftest`) | every checker rejects its bad inputs |
 | Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs, at `3d8b58f` |
+| Netlist smoke case (`make tb-netlist`) | passes on both synthesized netlists of the run at `3d8b58f` |
 | Line coverage of the CI set (`make coverage`) | 95.71 % of 6,084 RTL lines against 90 %, at `d069c2c` |
 | Full-rate runs (`make test-full`) | 11 of 13 lines: both variants at 48 bytes, access at 49 bytes, `engine_rate_chain`, and all six `engine_rate_spread` lines (every downlink 2.078 to 2.085 Mpps of 2.083 with its traffic over four beams or one, one class or random classes, backlog flat), every packet delivered (`runs/full-rate.md`, section 12) |
 | Images placed and routed | access on seed 1 (85.7 % of the logic cells, 71,704, 190 EBR), transit on all four seeds (70.2 %, 58,749, 151 EBR); both bitstreams packed from seed 1 |
@@ -133,5 +134,5 @@ outside the build and CI, and applies at `0f6069a`.
 CI (`.ci/run`) runs the lint, unit tests, pin and I/O checks, testbench and
 planted-fault checks beside the synthesis, pack and receive-clock check of
 both images, in a fresh clone with an empty HOME on the build machine. It
-passed at 3d8b58f in 23 min beside the release run. The commits after it
-change only documents and run records.
+passed at 3d8b58f in 23 min beside the release run and at 0a6ccde in
+18 min 31 s. The commits after it change only documents and run records.

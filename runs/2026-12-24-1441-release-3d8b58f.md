@@ -71,7 +71,8 @@ also slowed the downlink out of context
 ## 4 Bitstreams and Not Checked
 
 `ecppack` packed access seed 1 (2,368,145 bytes) and transit seed 1
-(2,277,743 bytes). Neither is committed. The netlist smoke case was not
-run on these netlists. The hold figures rest on the assumed skew, and the
+(2,277,743 bytes). Neither is committed. The netlist smoke case passed on
+both synthesized netlists after the run (`runs/netlist-smoke.md`, section
+3c). The hold figures rest on the assumed skew, and the
 I/O cells carry nextpnr's fixed timing figures. The three access runs that
 were stopped have no record of their own.

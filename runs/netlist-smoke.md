@@ -151,10 +151,18 @@ testbench built in 600 s (3.8 GB) and the access one in 858 s (4.6 GB),
 with other runs beside them, and both passed: 16 frames out intact on
 access and 10 on transit.
 
+## 3c Both Netlists of 3d8b58f
+
+The `smoke` case was run with `make tb-netlist TB_NETLIST_PROFILE=full
+TB_NETLIST_VARIANT=v TB_DIR=build/tbn_v`, each variant in a build folder of
+its own, on both netlists that the release run synthesized from commit
+3d8b58f, with a CI run beside them. The access testbench built in 725 s
+(4.9 GB) and the transit one in 548 s (4.2 GB), and both passed: 16 frames
+out intact on access and 10 on transit.
+
 ## 4 Not Covered
 
-Only the access variant and only the `smoke` case were run on the netlist.
-The transit netlist was not built or run. The netlist has no timing, so the
+Only the `smoke` case was run on the netlists. The netlist has no timing, so the
 run shows that synthesis kept the logic, not that the design meets timing.
-The last netlist was made from commit 48fd5a5 with no file modified, so
+The last netlists were made from commit 3d8b58f with no file modified, so
 design changes made after it are not covered.
