@@ -22,6 +22,13 @@ std::string format(const char* pattern, long long a = 0, long long b = 0, long l
   return buffer;
 }
 
+// a scheduler deficit as its 18-bit register holds it
+int32_t deficit_wrap(int32_t value)
+{
+  value &= 0x3FFFF;
+  return (value & 0x20000) ? value - 0x40000 : value;
+}
+
 PolicerState unpack_state(const Words& data)
 {
   PolicerState state;
@@ -884,12 +891,7 @@ bool RouterModel::schedule(uint64_t cycle, int port, int queue, int* expected_qu
   int length = (int)packet.bytes.size() + (packet.push ? 4 : 0);
   charge_[port].push_back({beam, klass, length, false, packet.seq});
   sent_[beam] = (uint16_t)(sent_[beam] + length);
-  if (klass != 0) {
-    int32_t value = deficit_[beam][klass] - length;
-    value &= 0x3FFFF;
-    if (value & 0x20000) value -= 0x40000;
-    deficit_[beam][klass] = value;
-  }
+  if (klass != 0) deficit_[beam][klass] = deficit_wrap(deficit_[beam][klass] - length);
 
   // frame as the downlink sends it, mesh label pushed from the next hop
   OutputFrame frame;
@@ -930,11 +932,8 @@ void RouterModel::frame_start(uint64_t cycle, int port, bool charged)
 // decision zeroed stays zero, as the scheduler then drops the charge.
 void RouterModel::uncharge(int port, const Charge& charge)
 {
-  if (charge.klass != 0 && !charge.zeroed) {
-    int32_t value = (deficit_[charge.beam][charge.klass] + charge.length) & 0x3FFFF;
-    if (value & 0x20000) value -= 0x40000;
-    deficit_[charge.beam][charge.klass] = value;
-  }
+  if (charge.klass != 0 && !charge.zeroed)
+    deficit_[charge.beam][charge.klass] = deficit_wrap(deficit_[charge.beam][charge.klass] + charge.length);
   sent_[charge.beam] = (uint16_t)(sent_[charge.beam] - charge.length);
 
   // the frame of an uncharged record is never sent
