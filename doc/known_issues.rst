@@ -438,10 +438,16 @@ target, a failing test, a part not yet built or a listed weakness.
    shortest access packet carried at full rate, while its SRAM load section
    takes 26 bytes as the worst size carried, which contradict each other.
    The external figure, 800 Mb/s per port, is kept. With every uplink
-   offering 3.846 Mpps of 26-byte packets for 1 ms (seed 1), the access
-   downlinks carry 3.037 to 3.038 Mpps and the transit downlinks 2.994 to
-   2.995 Mpps (``engine_rate_26``) at 3d8b58f, so the lowest figure is
-   2.994 Mpps.
+   offering 3.846 Mpps of 26-byte packets, each downlink carries at least
+   2.77 Mpps (access) and 2.85 Mpps (transit) at 3d8b58f. The lowest
+   figures come from runs of 0.3 to 1.1 ms in which every uplink spreads
+   its packets evenly over four beams of the four downlinks, one queue
+   each (class 1), with the modulators freeing every frame at once, so
+   every queue stays backlogged. Downlink 1 is the slowest port under that
+   load (2.77 to 2.85 Mpps access, 2.85 to 2.89 Mpps transit, over seven
+   seeds of 335 µs). When each uplink feeds only its own downlink
+   (``engine_rate_26``, 1 ms), the ports carry 3.037 Mpps (access) and
+   2.994 Mpps (transit).
    Shorter windows of backlog inside such a run were not measured, and the
    time per record at this size was not measured after the engine's
    prefetch was added. Full-rate runs.

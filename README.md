@@ -123,7 +123,7 @@ outside the build and CI, and applies at `0f6069a`.
 | Uplink `rx_sclk`, 140.02 MHz | 7 of the 20 routed clocks met |
 | Release rule (every clock on seed 1 and one other) | not met on either image |
 | Hold | fails by 72 ps on every routed result, on one or two block RAM data inputs fed from the neighbouring slice, at an assumed 300 ps global clock skew |
-| Full rate at 26 bytes | access 3.037 to 3.038 Mpps and transit 2.994 to 2.995 Mpps per port in 1 ms runs against 3.846 offered |
+| Full rate at 26 bytes | from 2.77 Mpps (access) and 2.85 Mpps (transit) per port with the load spread over the four downlinks, in runs of 0.3 to 1.1 ms against 3.846 offered |
 | Queue manager | about 16.6k LUT4 against 7,000 / 9,000; the chain bound of specification 8.8 not met |
 | Floorplan regions | access does not route with them, so the runs go without regions |
 | Image fill | access at 85.7 %, above the 75 % that leaves room for the fifth class |
