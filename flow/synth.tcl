@@ -26,11 +26,11 @@ foreach unit $keep { yosys setattr -mod -set keep_hierarchy 1 "$unit\$*" }
 
 # The fast profile drops the choice computation (&dch) from the ABC9
 # script. Mapping, packing and every check downstream stay the same. The
-# full profile drops &mfs, because on both images it stops yosys-abc with an
-# assertion (Abc_LitIsCompl) after the mapping has been written, which
-# yosys reports only as a warning.
+# full profile is Yosys's own ABC9 script, whose last step (&mfs) recovers
+# area after the mapping. A failure of yosys-abc appears in the log only as
+# a warning, so flow-synth fails on it.
 switch $profile {
-    full    { scratchpad -set abc9.script {+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-v} }
+    full    {}
     fast    { scratchpad -set abc9.script {+&scorr;&sweep;&dc2;&ps;&if,-W,300,-v;&mfs} }
     default { error "synth.tcl: unknown profile $profile" }
 }
