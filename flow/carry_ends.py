@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+# ============================================================================
+# carry_ends.py — unused carry outputs cut from a synthesized netlist
+# ============================================================================
+# nextpnr-ecp5 ends every carry chain whose last COUT has a net with a feed-out
+# CCU2C, two logic cells, even when nothing reads that net. Yosys leaves such
+# a net on the top carry of each adder whose carry is not used, so the script
+# marks those COUT ports unconnected before the netlist is packed.
+#
+# usage: carry_ends.py NETLIST.json      (rewritten in place)
+#        carry_ends.py --self-test
+
+import json
+import sys
+
+
+def top_module(netlist):
+    tops = [module for module in netlist.get("modules", {}).values()
+            if module.get("attributes", {}).get("top") not in (None, "", "0", "00000000000000000000000000000000")]
+    if len(tops) != 1:
+        raise SystemExit(f"carry_ends.py: expected one top module, found {len(tops)}")
+    return tops[0]
+
+
+def cut_unused(module):
+    read = set()
+    for cell in module.get("cells", {}).values():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) != "output":
+                read.update(bit for bit in bits if isinstance(bit, int))
+    for port in module.get("ports", {}).values():
+        read.update(bit for bit in port["bits"] if isinstance(bit, int))
+
+    cut = 0
+    carries = 0
+    for cell in module.get("cells", {}).values():
+        if cell["type"] != "CCU2C":
+            continue
+        carries += 1
+        bits = cell["connections"].get("COUT", [])
+        if len(bits) != 1:
+            raise SystemExit(f"carry_ends.py: CCU2C with {len(bits)} COUT bits")
+        if isinstance(bits[0], int) and bits[0] not in read:
+            cell["connections"]["COUT"] = ["x"]
+            cut += 1
+    return cut, carries
+
+
+def self_test():
+    def cell(kind, **ports):
+        directions = {name: ("output" if name in ("COUT", "S0", "S1", "Z") else "input") for name in ports}
+        return {"type": kind, "port_directions": directions, "connections": ports}
+
+    netlist = {"modules": {"top": {
+        "attributes": {"top": "00000000000000000000000000000001"},
+        "ports": {"carry": {"direction": "output", "bits": [12]}},
+        "cells": {
+            "low": cell("CCU2C", CIN=["0"], COUT=[10], S0=[20], S1=[21]),
+            "high": cell("CCU2C", CIN=[10], COUT=[11], S0=[22], S1=[23]),
+            "compare": cell("CCU2C", CIN=["1"], COUT=[13], S0=[24], S1=[25]),
+            "use": cell("LUT4", A=[13], B=["0"], C=["0"], D=["0"], Z=[30]),
+            "port": cell("CCU2C", CIN=["0"], COUT=[12], S0=[26], S1=[27]),
+        }}}}
+    cells = netlist["modules"]["top"]["cells"]
+    cut, _ = cut_unused(top_module(netlist))
+    checks = [
+        ("unread chain end cut", cells["high"]["connections"]["COUT"] == ["x"]),
+        ("carry into the next CCU2C kept", cells["low"]["connections"]["COUT"] == [10]),
+        ("carry read by logic kept", cells["compare"]["connections"]["COUT"] == [13]),
+        ("carry on a module port kept", cells["port"]["connections"]["COUT"] == [12]),
+        ("one cut counted", cut == 1),
+    ]
+    try:
+        cut_unused({"cells": {"bad": cell("CCU2C", CIN=["0"], COUT=[])}})
+    except SystemExit:
+        checks.append(("CCU2C without COUT rejected", True))
+    else:
+        checks.append(("CCU2C without COUT rejected", False))
+    for label, ok in checks:
+        print(f"carry_ends.py self-test {'ok' if ok else 'FAILED'}: {label}")
+    return 0 if all(ok for _, ok in checks) else 1
+
+
+def main():
+    if sys.argv[1:] == ["--self-test"]:
+        return self_test()
+    if len(sys.argv) != 2:
+        raise SystemExit("usage: carry_ends.py NETLIST.json")
+    with open(sys.argv[1]) as handle:
+        netlist = json.load(handle)
+    cut, carries = cut_unused(top_module(netlist))
+    with open(sys.argv[1], "w") as handle:
+        json.dump(netlist, handle)
+    print(f"carry_ends.py: COUT cut on {cut} of {carries} CCU2C")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
