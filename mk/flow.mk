@@ -272,14 +272,24 @@ bit: flow-pnr
 # Release: both variants, the committed seed and three others
 # ----------------------------------------------------------------------------
 # The eight nextpnr processes run side by side, one thread each. The release
-# passes when the committed seed and at least one other seed meet timing.
+# passes when the committed seed and at least one other seed meet timing, and
+# when no figure is worse than at release 1.0. Each verdict is reported alone.
 # nextpnr writes its configuration even when timing fails, so the committed
 # seeds are packed before the timing check, which shows that both images
 # pack whether or not the release passes.
 COMMITTED_SEED := 1
 RELEASE_SEEDS  := $(COMMITTED_SEED) 2 3 4
 RELEASE_RUNS   := $(foreach variant,access transit,$(foreach seed,$(RELEASE_SEEDS),release-pnr-$(variant)-$(seed)))
+RELEASE_DIRS    = $(foreach variant,access transit,$(foreach seed,$(RELEASE_SEEDS),$(BUILD)/flow/$(variant)/pnr-s$(seed)-static-fp0))
 RELEASE_JOBS   ?= 8
+
+# run records of release 1.0 (0c3769b), one per image and seed
+RELEASE_BASELINE := runs/2026-12-23-0633-transit-s1.md runs/2026-12-23-0632-transit-s2.md \
+                    runs/2026-12-23-0632-transit-s3.md runs/2026-12-23-0633-transit-s4.md \
+                    runs/2026-12-23-0639-access-s1.md  runs/2026-12-23-0641-access-s2.md \
+                    runs/2026-12-23-0639-access-s3.md  runs/2026-12-23-0641-access-s4.md
+RELEASE_COMPARE   = python3 flow/release_compare.py --name "release 1.0" --seeds "$(RELEASE_SEEDS)" \
+                    $(addprefix --baseline ,$(RELEASE_BASELINE))
 
 .PHONY: release release-pack-access release-pack-transit $(RELEASE_RUNS)
 release:
@@ -289,9 +299,12 @@ release:
 	  out=$(BUILD)/flow/$$variant/pnr-s$(COMMITTED_SEED)-static-fp0; \
 	  ecppack --input $$out/router_top.config --bit $$out/router_top.bit; \
 	done
-	set -o pipefail; python3 flow/release_check.py --committed $(COMMITTED_SEED) \
-	  $(foreach variant,access transit,$(foreach seed,$(RELEASE_SEEDS),$(BUILD)/flow/$(variant)/pnr-s$(seed)-static-fp0)) \
-	  | tee $(BUILD)/release_check.txt
+	set -o pipefail; python3 flow/release_check.py --committed $(COMMITTED_SEED) $(RELEASE_DIRS) \
+	  | tee $(BUILD)/release_check.txt; rule=$$?; \
+	$(RELEASE_COMPARE) $(RELEASE_DIRS) | tee $(BUILD)/release_compare.txt; compare=$$?; \
+	echo "release rule: $$([ $$rule -eq 0 ] && echo met || echo NOT met)"; \
+	echo "against release 1.0: $$(case $$compare in 0) echo no figure worse;; 1) echo figures worse;; *) echo comparison could not run;; esac)"; \
+	[ $$rule -eq 0 ] && [ $$compare -eq 0 ]
 
 release-pack-access release-pack-transit: release-pack-%:
 	$(MAKE) flow-pack VARIANT=$* SYNTH_PROFILE=full
@@ -327,6 +340,7 @@ flow-selftest:
 	python3 flow/carry_ends.py --self-test
 	python3 flow/report.py --self-test
 	python3 flow/release_check.py --self-test
+	$(RELEASE_COMPARE) --self-test tests/cases/flow/release_compare.tsv
 	python3 scripts/gen_pins.py --check --self-test
 	$(MAKE) --no-print-directory flow-signoff-selftest
 	$(MAKE) --no-print-directory flow-io-selftest

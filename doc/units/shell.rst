@@ -334,7 +334,8 @@ Target                                    Action
 ``make flow-pack VARIANT=v``              nextpnr ``--pack-only`` with the LPF, fails over the device
 ``make pnr VARIANT=v SEED=n``             Full synthesis, pack, place and route, report, run record
 ``make bit VARIANT=v SEED=n``             ecppack of the routed design
-``make release``                          Both variants, four seeds each, report, bitstreams
+``make release``                          Both variants, four seeds each, report, bitstreams,
+                                          figures against release 1.0
 ``make flow-record-synth VARIANT=v``      Run record of the last full synthesis and pack
 ``make ooc UNIT=u VARIANT=v``             One unit out of context, clocks at four thirds
 ``make pins`` / ``pins-check``            Regenerate or check the LPF and pin tables, and check the
@@ -377,7 +378,14 @@ on a missed clock, an unrouted design, a hold violation or any missing section.
 nextpnr reports hold violations when it finds them, but it takes the skew of
 ECP5 global clock nets as zero, so a run without them does not prove hold.
 The release passes when the committed seed and at least one of the other three
-seeds meet every clock in both variants.
+seeds meet every clock in both variants. It also fails when any figure is worse
+than in the run records of release 1.0 on the same seeds. The best Fmax of each
+clock in each variant must reach the lower of the target and the best Fmax at
+release 1.0, and the seeds routed, the uplink clocks met on one seed and over
+all seeds, and the TRELLIS_COMB count must be no worse. A seed without a
+completed route counts as not routed. A named record that is missing or does
+not parse, or a routed result without one of its clocks, stops the comparison
+with an error. The rule and the comparison are reported as two verdicts.
 
 7.3 Synthesis for CI
 --------------------

@@ -65,7 +65,7 @@ The other targets are listed below.
 | `make pnr VARIANT=… SEED=n` | Place and route one image and seed, on one thread so that the seed reproduces |
 | `make signoff VARIANT=… SEED=n` | Hold and clock-crossing checks of a routed run (also run by `make pnr`) |
 | `make flow-region-check VARIANT=…` | Nets that cross a floorplan region boundary through logic |
-| `make release` | Both images on four seeds, reports, bitstreams, run records |
+| `make release` | Both images on four seeds, reports, bitstreams, run records, figures against release 1.0 |
 | `make mutants` | Planted-fault check |
 
 `build/` holds every output and is never committed.
