@@ -35,6 +35,10 @@ switch $profile {
     default { error "synth.tcl: unknown profile $profile" }
 }
 
-synth_ecp5 -nowidelut -top $top -json $out.json
+# Adders and comparators with a constant carry-in take the carry map
+# before the standard one, so that their chains need no feed-in cell.
+synth_ecp5 -nowidelut -top $top -run :map_gates
+techmap -map flow/carry_map.v
+synth_ecp5 -nowidelut -top $top -json $out.json -run map_gates:
 tee -q -o $out.stat.txt stat
 write_verilog -noattr $out.v

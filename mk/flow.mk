@@ -64,7 +64,7 @@ pins-check:
 # every run record use the full script. Each profile has its own folder.
 SYNTH_PROFILE ?= fast
 SYNTH_DIR      = $(FLOW_DIR)/$(SYNTH_PROFILE)
-SYNTH_INPUTS   = $(FLOW_SOURCES) flow/synth.tcl flow/io_cells.v flow/carry_ends.py
+SYNTH_INPUTS   = $(FLOW_SOURCES) flow/synth.tcl flow/io_cells.v flow/carry_ends.py flow/carry_map.v
 # Units kept as their own hierarchy, so that every cell carries its
 # instance path. The floorplan regions need it and name the modules.
 FLOORPLAN_TABLE := constraints/regions.tsv
@@ -338,6 +338,7 @@ flow-selftest:
 	python3 flow/regions.py --self-test
 	python3 flow/pnr_settings.py --self-test
 	python3 flow/carry_ends.py --self-test
+	python3 flow/carry_map_check.py flow/carry_map.v
 	python3 flow/report.py --self-test
 	python3 flow/release_check.py --self-test
 	$(RELEASE_COMPARE) --self-test tests/cases/flow/release_compare.tsv
