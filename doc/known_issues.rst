@@ -470,6 +470,14 @@ target, a failing test, a part not yet built or a listed weakness.
    against 66.97 MHz access, 74.04 against 72.10 MHz transit), but the access
    downlink is 5 to 8 MHz slower on all three seeds
    (``runs/2026-12-24-1230-class-rate.md``). Out-of-context runs.
+   The scheduler has since been reworked for area and timing with the same
+   decisions (Out-of-Context Unit Timing, section 17). The downlink then
+   meets ``core_clk`` on access seeds 1 to 4 (133.51 to 149.63 MHz) and
+   transit seeds 1, 3 and 4 (136.43 to 138.48 MHz). Transit seed 2 misses at
+   121.82 MHz in the packet FIFO's write side, from its far-down flag into
+   its write pointer, which is also the worst path of every access seed.
+   ``make ports-synth`` gives 9,787 LUT4 and 1,238 CCU2C (access) against
+   9,712 and 1,342 at 0c3769b.
 
 #. **Weakness: access full rate at 49 bytes.** The line passes at 0c3769b
    with a largest latency of 13.54 to 13.80 µs, where the case stops the

@@ -288,10 +288,14 @@ when no other beam is eligible, and a decision for another beam reads no flag,
 deficit or credit that the due charge changes. A decision for the beam whose
 charge is due is taken early only when ``same_safe`` holds, which tells that
 the outcome is the same for any charge up to 1,604 bytes (specification
-section 10). It reads the flags of the pending beam, a third flag per queue
-(``covers``, deficit above 1,604) and a second credit flag per beam
-(``credit_room``, at most 4,540 bytes in flight), and it waits three clocks
-after every decision so that a refill's flags have landed. An early decision
+section 10). It reads the flags of the pending queue, a deficit test of that
+queue (``pending_settled``, deficit at most 0 or above 1,604) and a second
+credit flag per beam (``credit_room``, at most 4,540 bytes in flight), and it
+waits three clocks after every decision so that a refill's flags have landed.
+A weighted pending class is then the current class of its beam, so the flags
+are read at the pending queue itself. The deficit RAM reads the pending queue
+in every clock without a refill, and ``pending_settled`` is registered from
+its read stage, three clocks after an access like the flags. An early decision
 that zeroes the pending class sets ``charge_void``, and the due charge then
 updates ``sent`` but leaves that deficit at zero. The two open decisions are
 kept as the charge of the older (``pending_beam``, ``pending_class``) and the
@@ -308,8 +312,10 @@ clock between, which makes it the choice that the flags of the second clock
 give. An eligibility event changes an input only when its queue was empty.
 Credit updates and charges reach the flags two clocks late, through a
 register of the bytes in flight per beam, and they and port state changes
-hold the second stage for three clocks. The decrement of E and the deficit
-refill are applied one clock after the decision, always before the next one.
+hold the second stage for three clocks. Every hold is known a clock ahead,
+so the holds are gathered into one register that the second stage reads.
+The decrement of E and the deficit refill are applied one clock after the
+decision, always before the next one.
 
 The eligibility and flush events of the queue manager are registered once at
 the unit boundary with their port already decoded and with a flag for an
@@ -322,7 +328,9 @@ second. An update of the same queue in the next clock takes the stepped value
 from the write stage instead of the RAM. The read stage registers the RAM
 word, the flushed flag and whether the write stage holds the same queue, and
 the write stage chooses among them, so the choice follows a register and not
-the RAM read. The E = 1 test of a decrement uses the same three sources. An
+the RAM read. Each RAM word carries a spare bit for E = 1 beside its count,
+which the write stage sets, so the E = 1 test of a decrement picks among the
+three sources without a compare. An
 eligibility event sets its flag in
 the first clock and has priority for the RAM. The decrement after a decision
 waits for a clock without an eligibility event, or is merged into an

@@ -78,17 +78,19 @@ module downlink_rewrite #(
   // in the header are decided a word ahead, from the header bytes left at
   // its start, so the sum adds a lane behind one gate. The start word
   // decides from its own IHL, whose lanes 0 and 1 count from IHL 1 and lanes
-  // 2 and 3 from IHL 2.
+  // 2 and 3 from IHL 2. Those two tests are registered with the word.
   logic        sum_take, sum_sop;
   logic [63:0] sum_data;
+  logic [1:0]  sum_first;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) sum_take <= 1'b0;
     else          sum_take <= take;
 
   always_ff @(posedge core_clk) begin
-    sum_sop  <= dq_word.sop;
-    sum_data <= dq_word.data;
+    sum_sop   <= dq_word.sop;
+    sum_data  <= dq_word.data;
+    sum_first <= {dq_word.data[59:56] > 4'd1, dq_word.data[59:56] != 4'd0};
   end
 
   logic [15:0] half [4];
@@ -98,8 +100,7 @@ module downlink_rewrite #(
     ihl_bytes   = sum_sop ? {sum_data[59:56], 2'b00} : header_bytes;
     header_rest = sum_sop ? ihl_bytes : header_left;
     for (int h = 0; h < 4; h++) begin
-      half[h] = (sum_sop ? (h < 2 ? sum_data[59:56] != 4'd0 : sum_data[59:56] > 4'd1)
-                         : lane_mask[h]) ? sum_data[63 - 16 * h -: 16] : 16'd0;
+      half[h] = (sum_sop ? sum_first[h / 2] : lane_mask[h]) ? sum_data[63 - 16 * h -: 16] : 16'd0;
       lane_mask_next[h] = header_rest > 6'(2 * h + 8);
     end
   end

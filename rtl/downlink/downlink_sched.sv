@@ -53,8 +53,25 @@ module downlink_sched #(
   // longest charge: the largest stored length plus a pushed label
   localparam int LENGTH_MAX = MTU_IN + 4;
 
+  // The queue index is {beam, class}, so the class count must be a power of
+  // two, and an access class has bit 2 clear.
+  if (K != 1 << CW) begin : g_class_check
+    $error("downlink_sched: %0d classes is not a power of two", K);
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [QW-1:0] index_of(input logic [1:0] b, input logic [2:0] c);
-    return QW'(int'(b) * K + int'(c));
+    return {b, c[CW-1:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // A compare with a constant is written as plain logic, which takes a few
+  // LUTs where the tools would build a carry chain.
+  function automatic logic above(input logic [16:0] value, input logic [16:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 17; i++) result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
   endfunction
 
   // ==========================================================================
@@ -64,8 +81,11 @@ module downlink_sched #(
   // is read and registered, then stepped and written back. A second event on
   // the same queue takes the stepped value from the write stage. The flags
   // E > 0 are kept exact in registers. A flushed entry is marked in a flag
-  // register and its RAM word is ignored until rewritten.
-  logic [21:0]  count_ram [Q];
+  // register and its RAM word is ignored until rewritten. Each word carries
+  // a spare bit (E = 1) beside its count, so the decrement sets its flag
+  // without a compare after the read. The bit is worked out from the word
+  // before the step, which keeps the compare off the end of the carry chain.
+  logic [22:0]  count_ram [Q];
   logic [Q-1:0] waiting, flushed;
   logic         apply;
   logic [1:0]   apply_beam;
@@ -85,7 +105,7 @@ module downlink_sched #(
 
   // decrement of the decided queue, waiting for a free clock
   logic        dec_pending, dec_want, apply_live, apply_flushed;
-  logic        elig_write, elig_merge, dec_flush, dec_take;
+  logic        elig_write, elig_merge, dec_flush, dec_take, dec_hold;
   assign apply_live = apply && !apply_flushed;
   assign dec_want   = apply_live || dec_pending;
 
@@ -94,6 +114,7 @@ module downlink_sched #(
   assign dec_flush  = flush_mine && flush_index == dec_index;
   assign elig_merge = elig_write && dec_want && elig_index == dec_index;
   assign dec_take   = dec_want && !dec_flush && !elig_write;
+  assign dec_hold   = dec_want && !dec_take && !elig_merge && !dec_flush;
 
   // The read stage registers the RAM word, the flushed flag and a match with
   // the word being written, and the write stage picks among them. The bypass
@@ -106,17 +127,18 @@ module downlink_sched #(
   logic          step_valid, step_down, step_hit, step_flushed;
   logic [QW-1:0] step_index;
   logic [21:0]   step_ram, step_base, step_value, written;
-  logic          step_one, written_one;
-  assign written_one = written == 22'd1;
-  assign step_base   = step_hit ? written : step_flushed ? 22'd0 : step_ram;
-  assign step_one    = step_hit ? written_one : !step_flushed && step_ram == 22'd1;
-  assign step_value = step_down ? step_base - 22'd1 : step_base + 22'd1;
+  logic          step_ram_one, step_one, value_one, written_one;
+  assign step_base  = step_hit ? written : step_flushed ? 22'd0 : step_ram;
+  assign step_one   = step_hit ? written_one : !step_flushed && step_ram_one;
+  assign step_value = step_base + (step_down ? '1 : 22'd1);
+  assign value_one  = step_base[21:2] == '0 && step_base[1:0] == (step_down ? 2'd2 : 2'd0);
 
-  always_ff @(posedge core_clk) if (step_valid) count_ram[step_index] <= step_value;
+  always_ff @(posedge core_clk) if (step_valid) count_ram[step_index] <= {value_one, step_value};
 
   always_ff @(posedge core_clk) begin
-    step_ram     <= count_ram[read_index];
-    written      <= step_value;
+    {step_ram_one, step_ram} <= count_ram[read_index];
+    written     <= step_value;
+    written_one <= value_one;
   end
 
   always_ff @(posedge core_clk or posedge core_rst)
@@ -133,10 +155,12 @@ module downlink_sched #(
       step_valid   <= read_valid;
       step_down    <= !elig_write;
       step_index   <= read_index;
-      step_hit     <= step_valid && step_index == read_index;
-      step_flushed <= flushed[read_index];
+      // the flag and the match are looked up for both candidates, which
+      // keeps the event select off the front of the flag mux
+      step_hit     <= step_valid && (elig_write ? step_index == elig_index : step_index == dec_index);
+      step_flushed <= elig_write ? flushed[elig_index] : flushed[dec_index];
 
-      dec_pending <= dec_want && !dec_take && !elig_merge && !dec_flush;
+      dec_pending <= dec_hold;
 
       // The decremented flag lands from the write stage, later events win.
       // Only an eligibility event clears a flushed flag. A pending decrement
@@ -166,25 +190,26 @@ module downlink_sched #(
   // ==========================================================================
   // Deficits sit in distributed RAM, touched only by this port's own refill
   // and charge, one access per clock. A zeroed entry is marked in a flag and
-  // the RAM word is ignored until the next write. A second flag per queue
-  // (covers) tells that the deficit stays positive after any charge.
+  // the RAM word is ignored until the next write.
   deficit_t     deficit_ram [Q];
-  logic [Q-1:0] zeroed, positive, covers;
+  logic [Q-1:0] zeroed, positive;
   logic [2:0]   current [4];
 
   // An access is read and registered in one clock and stepped and written
   // in the next. An access of the same queue in the next clock takes the
   // stepped value from the write stage. As for the counts, the RAM word, the
-  // zeroed flag and the address match are registered and chosen after.
+  // zeroed flag and the address match are registered and chosen after. A
+  // charge adds the complement of the length and a carry in (step_charge),
+  // which saves a carry chain for the negation.
   logic          deficit_we;
   logic [QW-1:0] deficit_addr;
   deficit_t      deficit_amount;
 
-  logic          step_we, step_same, step_zeroed;
+  logic          step_we, step_same, step_zeroed, step_charge;
   logic [QW-1:0] step_addr;
   deficit_t      step_old, step_read, step_last, step_amount, step_new;
   assign step_old = step_same ? step_last : step_zeroed ? '0 : step_read;
-  assign step_new = step_old + step_amount;
+  assign step_new = step_old + step_amount + deficit_t'(step_charge);
 
   always_ff @(posedge core_clk) if (step_we) deficit_ram[step_addr] <= step_new;
 
@@ -261,8 +286,11 @@ module downlink_sched #(
   logic [3:0] stage_refill, stage_zero;
   logic [2:0] stage_current [4];
 
-  // events that change a first-stage input, and the two-clock hold
-  logic disturb, disturb_late, disturb_held, late_held, late_held2, late_held3, was_up;
+  // Events that change a first-stage input, and the two-clock hold. Every
+  // hold of the decision is gathered a clock ahead into one register
+  // (quiet), among them the pending decrement and the decrement in the
+  // write stage, which are both known from the clock before.
+  logic disturb, disturb_late, late_held, late_held2, was_up, quiet;
   assign disturb      = (elig_mine && !waiting[elig_index]) || flush_mine || apply
                      || (step_valid && step_down);
   assign disturb_late = credit_valid || (port_up != was_up) || (charge_pending && !apply);
@@ -280,24 +308,22 @@ module downlink_sched #(
   //    none left already,
   //  - and the beam keeps its credit after the longest charge.
   // The flags of a refill land three clocks after it, so same_safe waits
-  // that long after every decision.
-  logic same_safe, stage_same_safe, apply_held, apply_held2;
-  always_comb begin
-    logic [K-1:0]  flags;
-    logic [2:0]    c;
-    logic [QW-1:0] index;
-    flags = waiting[pending_beam * K +: K];
-    c     = current[pending_beam];
-    index = index_of(pending_beam, c);
-    same_safe = credit_room[pending_beam] && !apply && !apply_held && !apply_held2
-             && (flags[0] || pending_class == 3'd0 || !flags[c[CW-1:0]] || covers[index] || !positive[index]);
-  end
+  // that long after every decision. A weighted pending class is the current
+  // class of its beam by then, so its flags are read at charge_index. The
+  // deficit RAM reads charge_index in every clock without a refill, and the
+  // deficit test (pending_settled) is registered from its read stage, so it
+  // lands three clocks after an access, as a flag of the written word would.
+  logic same_safe, stage_same_safe, pending_settled, apply_held, apply_held2;
+  logic [QW-1:0] charge_index;
+  assign charge_index = index_of(pending_beam, pending_class);
+  assign same_safe    = credit_room[pending_beam] && !apply && !apply_held && !apply_held2
+                     && (waiting[index_of(pending_beam, 3'd0)] || pending_class == 3'd0
+                         || !waiting[charge_index] || pending_settled);
 
   logic decide, early;
   assign early  = busy && waiting_sop && !deq_valid && !next_open
                && (stage_beam != pending_beam || stage_same_safe);
-  assign decide = stage_any && (!busy || early) && !dec_pending && !(step_valid && step_down)
-               && !late_held && !late_held2 && !late_held3 && !disturb_held;
+  assign decide = stage_any && quiet && (!busy || early);
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -312,10 +338,9 @@ module downlink_sched #(
       stage_same_safe <= 1'b0;
       apply_held   <= 1'b0;
       apply_held2  <= 1'b0;
-      disturb_held <= 1'b1;
       late_held    <= 1'b1;
       late_held2   <= 1'b1;
-      late_held3   <= 1'b1;
+      quiet        <= 1'b0;
       was_up       <= 1'b0;
     end else begin
       stage_any    <= pick_any && !(busy && (deq_valid || next_open)) && !decide;
@@ -329,10 +354,9 @@ module downlink_sched #(
       stage_same_safe <= same_safe;
       apply_held   <= apply;
       apply_held2  <= apply_held;
-      disturb_held <= disturb;
       late_held    <= disturb_late;
       late_held2   <= late_held;
-      late_held3   <= late_held2;
+      quiet        <= !(disturb || disturb_late || late_held || late_held2 || dec_hold || dec_take);
       was_up       <= port_up;
     end
 
@@ -374,13 +398,10 @@ module downlink_sched #(
   logic charge_now, charge_void;
   assign charge_now = charge_pending && !apply;
 
-  logic [QW-1:0] charge_index;
-  assign charge_index = index_of(pending_beam, pending_class);
-
   always_comb begin
     deficit_we     = 1'b0;
     deficit_addr   = charge_index;
-    deficit_amount = -deficit_t'(sop_length_held);
+    deficit_amount = ~deficit_t'(sop_length_held);
     if (apply) begin
       deficit_addr   = apply_index;
       deficit_amount = deficit_t'(quantum_held);
@@ -399,7 +420,7 @@ module downlink_sched #(
       end
       zeroed          <= '1;
       positive        <= '0;
-      covers          <= '0;
+      pending_settled <= 1'b1;
       charge_void     <= 1'b0;
       quantum_held    <= '0;
       positive_we     <= 1'b0;
@@ -410,6 +431,7 @@ module downlink_sched #(
       step_same       <= 1'b0;
       step_zeroed     <= 1'b1;
       step_amount     <= '0;
+      step_charge     <= 1'b0;
       credit_ok       <= '0;
       for (int b = 0; b < 4; b++) credit_used[b] <= '0;
       credit_room     <= '0;
@@ -444,15 +466,16 @@ module downlink_sched #(
       obs_sched      <= 1'b0;
       apply          <= 1'b0;
       if (positive_we) begin
-        positive[positive_index] <= positive_value > 0;
-        covers[positive_index]   <= positive_value > deficit_t'(LENGTH_MAX);
+        positive[positive_index] <= !positive_value[17] && |positive_value[16:0];
       end
+      pending_settled <= step_old[17] || !(|step_old[16:0]) || above(step_old[16:0], 17'(LENGTH_MAX));
 
       step_we        <= deficit_we;
       step_addr      <= deficit_addr;
       step_same      <= step_we && step_addr == deficit_addr;
       step_zeroed    <= zeroed[deficit_addr];
       step_amount    <= deficit_amount;
+      step_charge    <= !apply;
       positive_we    <= step_we;
       positive_index <= step_addr;
       positive_value <= step_new;
@@ -462,8 +485,8 @@ module downlink_sched #(
       // after a credit update or charge still cover that.
       for (int b = 0; b < 4; b++) begin
         credit_used[b] <= sent[b] - freed[b];
-        credit_ok[b]   <= credit_used[b] <= 16'(BEAM_BUFFER - BEAM_MIN_AVAIL);
-        credit_room[b] <= credit_used[b] <= 16'(BEAM_BUFFER - BEAM_MIN_AVAIL - LENGTH_MAX);
+        credit_ok[b]   <= !above(17'(credit_used[b]), 17'(BEAM_BUFFER - BEAM_MIN_AVAIL));
+        credit_room[b] <= !above(17'(credit_used[b]), 17'(BEAM_BUFFER - BEAM_MIN_AVAIL - LENGTH_MAX));
       end
 
       if (decide) begin
@@ -500,7 +523,6 @@ module downlink_sched #(
       if (apply && apply_zero) begin
         zeroed[zero_index]   <= 1'b1;
         positive[zero_index] <= 1'b0;
-        covers[zero_index]   <= 1'b0;
       end
 
       if (deq_valid && deq_ready) begin

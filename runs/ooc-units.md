@@ -1094,3 +1094,97 @@ which the mend does not touch, moved as much. The downlink scheduler's
 early decision was not placed out of context. The uplink netlist with the
 centred data delays is cell for cell the netlist of a4a57f5, whose uplink
 out-of-context runs gave `rx_sclk` 176.99 to 197.78 MHz on seeds 1 and 2.
+
+
+## 17 Downlink scheduler area and core_clk on a05138b
+
+Written by hand. The within-beam early decisions of the scheduler (section
+10 of the specification) had grown the downlink by 271 LUT4 and 140 CCU2C
+against 0c3769b (`make ports-synth`, access) and cost its `core_clk` 5 to 8
+MHz out of context. Most of the new CCU2C were compares with constants
+(credit room, deficit above 1,604), and the worst paths ran through the
+eligible counts and the decision's hold terms. The scheduler was changed as
+follows, with every decision kept.
+
+- Compares with a constant (credit available, credit room, deficit signs)
+  are written as plain logic, the E count steps through one adder, and the
+  deficit charge adds the complement of the length with a carry in.
+- The queue index is {beam, class} without an adder.
+- The deficit test of the pending queue is one register (`pending_settled`)
+  fed from the deficit RAM's read stage, which reads that queue whenever no
+  refill is written. It replaces one flag per queue and its mux.
+- Each E count word holds an E = 1 bit, set from the word before the step,
+  and the flushed flag and bypass match are looked up for both candidates
+  before the event select.
+- The hold terms of the decision are gathered a clock ahead into one
+  register (`quiet`), and the rewrite stage registers the start word's IHL
+  lane tests with the word.
+
+The netlists of `make ports-synth` give the following sizes.
+
+| Netlist | LUT4 | CCU2C | FF |
+|---|---:|---:|---:|
+| Access, 0c3769b | 9,712 | 1,342 | 7,778 |
+| Access, a05138b | 9,983 | 1,482 | 7,906 |
+| Access, change | 9,787 | 1,238 | 7,848 |
+| Transit, 0c3769b | 11,128 | 1,298 | 7,991 |
+| Transit, a05138b | 11,784 | 1,438 | 8,183 |
+| Transit, change | 11,551 | 1,198 | 8,079 |
+
+The scheduler alone (`synth_ecp5` of `downlink_sched`) has 718 LUT4 and 60
+CCU2C per port in access and 1,113 LUT4 and 60 CCU2C in transit, against
+785 / 121 and 1,178 / 121 before and 687 / 86 and 1,062 / 86 at 0c3769b.
+With every early decision taken out (a trial copy, not kept) it has 670 and
+1,035 LUT4, so the early decisions still cost about 48 and 78 LUT4 per port,
+most of it the credit room flags and the reads of the pending queue's flags.
+The rest of the difference to 0c3769b lies outside the scheduler and was not
+broken down.
+
+The downlink netlists of `make ports-ooc` were placed with its nextpnr
+command, seeds 1 to 4, two at a time, which gave the following clocks in MHz
+against 133.32 (`core_clk`) and 186.71 (`tx_sclk`).
+
+| Seed | Access core a05138b | Access core change | Transit core a05138b | Transit core change | Access tx a05138b | Access tx change | Transit tx a05138b | Transit tx change |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|
+| 1 | 139.61 | 141.06 | 134.07 | 138.48 | 174.49 | 182.58 | 177.78 | 179.02 |
+| 2 | 136.00 | 149.63 | 130.06 | 121.82 | 175.44 | 181.62 | 178.73 | 179.21 |
+| 3 | 137.48 | 139.72 | 130.33 | 136.43 | 164.83 | 177.62 | 179.73 | 183.49 |
+| 4 | 133.62 | 133.51 | 125.96 | 137.57 | 176.90 | 176.27 | 161.58 | 174.98 |
+
+Seven of the eight runs meet `core_clk`. Transit seed 2 misses it in the
+packet FIFO's write side, outside the scheduler and rewrite stage:
+
+```
+routing   1.355  3.519 g_port[1].data_far_down
+routing   2.256  5.983 g_port[1].data_we_TRELLIS_FF_DI_Q[2]
+setup     0.000  8.209 g_port[1].u_data_fifo.wr_bin_TRELLIS_FF_Q_4
+```
+
+The same path from the FIFO's far-down flag through its write enable into
+its write pointer is the worst one of every access run after the change, and
+of access seed 3 and transit seed 2 before it. The worst paths of the other
+transit runs are the class pick into the quantum read (7 LUT levels, 136.43
+to 138.48 MHz). A first version that set the E = 1 bit from the stepped word
+put a 22-bit compare behind the count's carry chain and gave 123.90 to 135.57
+MHz on the six runs that finished, five of them below 133.32 MHz. `tx_sclk`
+misses in every run, before and after, in the framer (`u_tx`) and the packet
+FIFO's read side, which the change does not touch, so its figures move with
+placement only.
+
+The scheduler's unit test (`make unit-test`) passes, and a copy of it built
+for the transit variant passed on seeds 1 to 3 (not part of the make target).
+With seed 1 the decision trace (cycle and queue of every `obs_sched`) of the
+change is the same as that of a05138b in both variants, 28,791 and 28,922
+decisions. Planted on copies and taken out again, a `pending_settled` held
+at 1, a limit of 1,603 bytes in its test, `credit_ok` one byte too loose and
+an E = 1 bit set at E = 2 each fail the unit test, and `credit_room` one byte
+too loose fails it in access only. Dropping the write-stage decrement from
+`quiet` was not caught. The test then still passed with other decision
+times, so that hold is not covered by the unit test. `make lint` is clean,
+and `make test` gave 88 passed and the 2 known misses. Of `make test-full`,
+the two 48-byte `full_rate` lines, both `engine_rate_chain` lines and all six
+`engine_rate_spread` lines passed (2.078 to 2.085 Mpps per downlink on the
+spread lines, as before). The two 26-byte lines fail as listed, at 3.037 to
+3.038 Mpps (access `full_rate`) and 2.994 to 2.995 Mpps (`engine_rate_26`).
+The hierarchical full-chip synthesis, the queue manager and the full-chip
+runs were not run for this change.
