@@ -194,6 +194,18 @@ target, a failing test, a part not yet built or a listed weakness.
    between router2's smaller step and the downlink scheduler's within-beam
    decisions (``runs/2026-12-24-1441-release-3d8b58f.md``).
 
+   Since that run the framer's prefetch words load from a landing register
+   behind the block RAM, the record read wish is registered, the FIFOs'
+   restart copies come from registers, every ``sram_clk`` side of the SRAM
+   controller's FIFOs registers its tests, and the uplink's MTU test and
+   lane search read flags. Out of context the SRAM controller now meets
+   both clocks on four seeds of four (two before), while the downlink's
+   ``tx_sclk`` (no seed met, mean of four seeds 172.9 and 175.3 MHz) and
+   the uplink's ports (9 of 16 met, 10 before) show no change beyond the
+   spread between seeds (Out-of-Context Unit Timing, section 18). The full
+   chip has not been placed with this source, so its figures above still
+   stand.
+
 #. **Weakness: access routing margin.** All four seeds routed in the release
    runs at b494762 and 0c3769b. Before them, two of eighteen placements of
    the access netlist of 48fd5a5 routed, with router2's search box widened
@@ -610,8 +622,9 @@ target, a failing test, a part not yet built or a listed weakness.
    ``frm_ready``), but no build with a stage has been simulated. A stage
    would also delay the grant behind ``obs_visible``, which the model's
    merge check reads at the uplink. The FIFO unit test runs
-   ``LEVEL_STAGE`` and ``EMPTY_STAGE``, but ``BLOCK_OUTREG`` is exercised
-   only by the top-level testbench.
+   ``LEVEL_STAGE``, ``EMPTY_STAGE``, ``STEP_STAGE``, ``READ_GAP`` and
+   ``WRITE_STAGE``, but ``BLOCK_OUTREG`` is exercised only by the top-level
+   testbench.
 
 #. **Weakness: line coverage.** The SECDED mask functions are counted as
    uncovered lines because they run only at elaboration, so the figure is a

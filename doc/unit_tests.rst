@@ -260,6 +260,10 @@ async_fifo                Read reset clears the read pointer                 poi
 async_fifo                Reader ignores the writer's ready flag             wr_level 63 above depth, words lost
 async_fifo                Full compare of a binary pointer on Gray code      wr_level 33 above depth
 async_fifo                Writer not full while in reset                     writer not full while its side is in reset
+async_fifo_options        WRITE_STAGE full compare on the current pointer    write at pointer 37 with the FIFO full
+                          only
+async_fifo_options        WRITE_STAGE step not refreshed while blocked       write step 38 is not one past the write
+                                                                             pointer 10
 sync_cells                Reset asserted on the clock only                   reset not asserted at once
 sync_cells                Reset released one stage early                     3-stage release after 2 edges
 sync_cells                Pulse only on a rising toggle                      pulse later than four cycles

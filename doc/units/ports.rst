@@ -437,14 +437,18 @@ a word in eight clocks at most and one record per frame:
   registers. They follow the pointer while the read side is blocked and step
   with it on every read, so a read moves flops only. The registered block of
   the empty test keeps the first read after a restart copy a clock behind
-  the copy, which lets them catch up.
+  the copy, which lets them catch up. The restart copy takes the writer's
+  pointer a clock late from registers, so the Gray decode of the
+  synchronized pointer does not reach the read pointer's input. The writer
+  holds still for the whole copy, so only the last copy counts.
 - READ_GAP leaves the clock after every read without one, so the empty
   compare is made on the current pointer alone, never on the outcome of the
   read in the same clock. In the clock after a read it still holds the
   compare of the pointer before the read, which the gap covers.
 
-The other users of the cell (the SRAM controller's three FIFOs and the
-uplink) do not set these options and keep their netlists.
+The SRAM controller sets EMPTY_STAGE and STEP_STAGE on its two ``sram_clk``
+read sides and a write-side option of its own on the read-data FIFO (SRAM
+Controller unit document, section 3). The uplink does not use the cell.
 
 4.3 Framer and Gearbox
 ----------------------
@@ -462,16 +466,23 @@ Each symbol is staged in a register before it is written to the queue, and
 the queue level counts the staged symbol. The packet words are cut into bytes
 ahead of the framer, one byte per clock from a two-word prefetch ring through
 a stage register into a four-byte queue that carries an end-of-packet flag
-with each byte. The head word of the ring moves up a byte on every unpack, so
+with each byte. A word leaves the block RAM's output register two clocks
+after its read and lands a clock later in a register that has no enable and
+no reset, from which the ring loads it. The route from the block RAM, which
+can sit far from the framer in the full chip, then ends at a flop, and no
+enable or reset of the ring reaches the RAM side. The ring's words take no
+reset, because the word count marks which of them hold data. The head word of the ring moves up a byte on every unpack, so
 the next byte is always its top byte and only the head index chooses it.
 The staged byte counts against the queue's space, so three
 bytes wait in the queue and one in the stage at most. The head of the queue
 is a register of its own, loaded with the entry behind it on a pop, so the
 framer reads flops and never the queue RAM. Taking a byte moves a pointer,
 so no enable from the symbol choice reaches a word register. The prefetch
-ring is read when fewer than two words are held or in flight, a test made
-on the next counts and registered, so the read enable is one gate behind
-the FIFO's empty flag. That test and the byte queue's counts are each made
+ring is read when fewer than two words are held or in flight (three reads
+can be in flight), a test made on the next counts and registered, so the
+read enable is one gate behind the FIFO's empty flag. A word taken at the
+ring frees a slot whose next word lands four clocks later, against the
+eight clocks in which the other word is unpacked. That test and the byte queue's counts are each made
 for both outcomes of their latest input (the word taken, the read enable,
 the byte popped) and chosen by it last. A frame starts when its record is
 ready, its first byte is in the queue and the modulator's last STATUS gave
@@ -518,9 +529,10 @@ clock after ``K_SOF`` with the same length as the core side. No ``K_SYNC`` can
 start that soon after a ``K_SOF``. The charge reads the beam and the length
 (with the label's four bytes added when the record is loaded) from the
 record register itself, through one adder per beam. The next record is
-requested only after ``K_SOF`` and is loaded three clocks after it at the
-earliest, and a simulation check stops the testbench if a record arrives
-while the last one is still held.
+requested from a registered flag a clock after ``K_SOF`` and is loaded four
+clocks after it at the earliest. Simulation checks stop the testbench if a
+record arrives while the last one is still held or if the flag is set while
+a record is held or on its way.
 
 The gearbox loads a symbol pair whenever fewer than 4 bits remain and hands
 4 bits per lane per clock to an ``ODDRX2F``. A load never comes in two

@@ -200,6 +200,22 @@ store and falls when 509 of its 512 words are taken, which covers the pushes
 that land while it is updated. Both are low while either side of their FIFO
 restarts.
 
+Every ``sram_clk`` side of the three FIFOs registers its tests, because the
+FIFOs' RAM can sit far from the core part in the full chip. The command and
+write-data FIFOs register their empty compare and their test of a running
+writer and hold the read pointer plus one (EMPTY_STAGE, STEP_STAGE), so a
+word written shows a clock later. The read-data FIFO registers its own ready
+flag, its test of a running reader and its full compare, the compare for
+both outcomes of the write, and holds the write pointer plus one
+(WRITE_STAGE). A write enable then meets flops only. The full flag compares
+against the reader's pointer of the clock before, so it can only stay set a
+clock longer, and a restart of the reader is seen a clock later, so
+one more word can be written while the reader restarts. The reader copies
+the write pointer for 15 cycles after its own reset, long after that word.
+The restart copies of both options take the far pointer a clock late from
+registers. A simulation check in the FIFO stops the testbench on a write
+into a full FIFO and on a write step that is not one past the pointer.
+
 The ``sram_clk`` side of the three FIFOs leaves ``clear`` on its own clock,
 through a ``sync_bit`` set to one (``u_clear_sync``) that is fed by a
 ``core_clk`` copy of ``clear`` placed next to it. The ``core_clk`` side takes
@@ -583,7 +599,18 @@ Head straight to current command, store bypass               173.79 MHz  190.62 
 FIFO read room registered                                    194.89 MHz  199.48 MHz  152.32 MHz  148.65 MHz
 Idle read issued from the FIFO output, no write-data stage   186.08 MHz  179.66 MHz  144.53 MHz  151.15 MHz
 Pad slices, two route stages, reset along the route          199.72 MHz  190.69 MHz  156.03 MHz  152.88 MHz
+Source of the full-chip run at 3d8b58f                       190.01 MHz  176.06 MHz  153.89 MHz  151.24 MHz
+Registered FIFO tests on every ``sram_clk`` side             187.55 MHz  193.31 MHz  142.39 MHz  150.74 MHz
 ===========================================================  ==========  ==========  ==========  ==========
+
+The last two rows were made by the queue manager's out-of-context target on
+the same tree, before and after the registered FIFO tests of section 3, and
+seeds 3 and 4 were placed as well (180.25 and 174.16 MHz before, 180.54 and
+188.68 MHz after, in ``sram_clk``). Every seed now meets both targets. The
+worst ``sram_clk`` paths after the change lie in the core part's command
+sequencing, from the registered usable flag and the command queue's head
+pointer, and none runs through a FIFO (Out-of-Context Unit Timing,
+section 18).
 
 The route stages are kept through synthesis, because Yosys would otherwise
 merge the equal address and release stages of different slices into one

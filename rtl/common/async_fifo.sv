@@ -9,7 +9,8 @@ module async_fifo #(
   parameter bit BLOCK_OUTREG = 1'b0,
   parameter bit EMPTY_STAGE = 1'b0,
   parameter bit STEP_STAGE = 1'b0,
-  parameter bit READ_GAP = 1'b0
+  parameter bit READ_GAP = 1'b0,
+  parameter bit WRITE_STAGE = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_clear,
@@ -101,27 +102,110 @@ module async_fifo #(
     else if (!rd_ready_at_wr) wr_far_settle <= '0;
     else if (wr_far_settle != 4'(SETTLE)) wr_far_settle <= wr_far_settle + 4'd1;
 
-  assign wr_far_down = !rd_ready_at_wr || wr_far_settle != 4'(SETTLE);
-  assign wr_usable   = wr_ready && !wr_far_down;
+  logic wr_far_now;
+  assign wr_far_now = !rd_ready_at_wr || wr_far_settle != 4'(SETTLE);
+  assign wr_usable  = wr_ready && !wr_far_now;
+
+  logic            wr_write, wr_open, wr_at_full, wr_copy;
+  logic [ADDR_W:0] wr_bin_step, wr_gray_step, rd_bin_copy, rd_gray_copy;
+  assign wr_copy  = !wr_ready && !wr_rst && rd_ready_at_wr;
+  assign wr_write = wr_open && wr_en && !wr_at_full;
 
   always_ff @(posedge wr_clk or posedge wr_clear)
     if (wr_clear) begin
       wr_bin  <= '0;
       wr_gray <= '0;
-    end else if (!wr_ready && !wr_rst && rd_ready_at_wr) begin
-      wr_bin  <= rd_bin_at_wr;
-      wr_gray <= rd_gray_at_wr;
-    end else if (wr_usable && wr_en && !wr_full) begin
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
+    end else if (wr_copy) begin
+      wr_bin  <= rd_bin_copy;
+      wr_gray <= rd_gray_copy;
+    end else if (wr_write) begin
+      wr_bin  <= wr_bin_step;
+      wr_gray <= wr_gray_step;
     end
 
-  logic wr_write;
-  assign wr_write = wr_usable && wr_en && !wr_full;
+  // With WRITE_STAGE the ready and far-side flags, and with them wr_full
+  // and wr_far_down, are registered. The full compare is registered for
+  // both outcomes of the write, against the far pointer of the clock
+  // before, and the stepped pointer is held as in STEP_STAGE, so a write
+  // enable meets flops only. The stale far pointer can only hold full a
+  // clock longer. A reader that goes down is seen a clock later, so one
+  // more word can be written while it restarts. The reader copies the write
+  // pointer for 15 clocks after its own reset, long after that word. The
+  // registered ready flag keeps the first write a clock behind the last
+  // restart copy, which gives the step registers that clock to catch up.
+  // The restart copy takes the far pointer a clock late from registers, so
+  // its Gray decode stays out of the pointer's input. The reader holds
+  // still for all of the copy, so only the last copy counts.
+  if (WRITE_STAGE) begin : g_write_stage
+    logic wr_ready_held, wr_far_held, wr_blocked, wr_same;
+
+    always_ff @(posedge wr_clk or posedge wr_clear)
+      if (wr_clear) begin
+        rd_bin_copy  <= '0;
+        rd_gray_copy <= '0;
+      end else begin
+        rd_bin_copy  <= rd_bin_at_wr;
+        rd_gray_copy <= rd_gray_at_wr;
+      end
+
+    always_ff @(posedge wr_clk or posedge wr_side_rst)
+      if (wr_side_rst) begin
+        wr_ready_held <= 1'b0;
+        wr_far_held   <= 1'b1;
+      end else begin
+        wr_ready_held <= wr_ready;
+        wr_far_held   <= wr_far_now;
+      end
+
+    assign wr_blocked = !wr_ready_held || wr_far_held;
+
+    always_ff @(posedge wr_clk or posedge wr_clear)
+      if (wr_clear) begin
+        wr_bin_step  <= (ADDR_W + 1)'(1);
+        wr_gray_step <= to_gray((ADDR_W + 1)'(1));
+      end else if (wr_blocked) begin
+        wr_bin_step  <= wr_bin + 1'b1;
+        wr_gray_step <= to_gray(wr_bin + 1'b1);
+      end else if (wr_write) begin
+        wr_bin_step  <= wr_bin_step + 1'b1;
+        wr_gray_step <= to_gray(wr_bin_step + 1'b1);
+      end
+
+    always_ff @(posedge wr_clk or posedge wr_clear)
+      if (wr_clear)     wr_same <= 1'b0;
+      else if (wr_copy) wr_same <= 1'b0;
+      else              wr_same <= (wr_write ? wr_gray_step : wr_gray)
+                                   == {~rd_gray_at_wr[ADDR_W:ADDR_W-1], rd_gray_at_wr[ADDR_W-2:0]};
+
+    assign wr_open     = !wr_blocked;
+    assign wr_at_full  = wr_same;
+    assign wr_full     = !wr_ready_held || (!wr_far_held && wr_same);
+    assign wr_far_down = wr_far_held;
+
+`ifndef SYNTHESIS
+`ifndef NO_SIM_CHECKS
+    logic [ADDR_W:0] wr_held;
+    assign wr_held = wr_bin - rd_bin;
+    always @(posedge wr_clk) begin
+      if (wr_write && wr_usable && rd_ready && wr_held[ADDR_W])
+        $error("async_fifo: write at pointer %0d with the FIFO full", wr_bin);
+      if (!wr_blocked && (wr_bin_step != wr_bin + 1'b1 || wr_gray_step != to_gray(wr_bin + 1'b1)))
+        $error("async_fifo: write step %0d is not one past the write pointer %0d", wr_bin_step, wr_bin);
+    end
+`endif
+`endif
+  end else begin : g_write_direct
+    assign rd_bin_copy  = rd_bin_at_wr;
+    assign rd_gray_copy = rd_gray_at_wr;
+    assign wr_bin_step  = wr_bin + 1'b1;
+    assign wr_gray_step = to_gray(wr_bin + 1'b1);
+    assign wr_open      = wr_usable;
+    assign wr_at_full   = wr_gray == {~rd_gray_at_wr[ADDR_W:ADDR_W-1], rd_gray_at_wr[ADDR_W-2:0]};
+    assign wr_full      = !wr_usable ? !wr_ready : wr_at_full;
+    assign wr_far_down  = wr_far_now;
+  end
 
   assign wr_level = wr_usable ? wr_bin - rd_bin_at_level : '0;
-  assign wr_full  = !wr_usable ? !wr_ready
-                  : (wr_gray == {~rd_gray_at_wr[ADDR_W:ADDR_W-1], rd_gray_at_wr[ADDR_W-2:0]});
 
   // --------------------------------------------------------------------------
   // Read side
@@ -162,7 +246,7 @@ module async_fifo #(
   assign rd_far_down = !wr_ready_at_rd || rd_far_settle != 4'(SETTLE);
   assign rd_usable   = rd_ready && !rd_far_down;
   logic            rd_gap, rd_fetch;
-  logic [ADDR_W:0] rd_bin_step, rd_gray_step;
+  logic [ADDR_W:0] rd_bin_step, rd_gray_step, wr_bin_copy, wr_gray_copy;
   assign rd_empty    = rd_blocked || rd_same || rd_gap;
   assign rd_fetch    = rd_en && !rd_empty;
 
@@ -194,8 +278,8 @@ module async_fifo #(
       rd_bin  <= '0;
       rd_gray <= '0;
     end else if (!rd_ready && !rd_rst && wr_ready_at_rd) begin
-      rd_bin  <= wr_bin_at_rd;
-      rd_gray <= wr_gray_at_rd;
+      rd_bin  <= wr_bin_copy;
+      rd_gray <= wr_gray_copy;
     end else if (rd_fetch) begin
       rd_bin  <= rd_bin_step;
       rd_gray <= rd_gray_step;
@@ -206,7 +290,19 @@ module async_fifo #(
   // the read side is blocked and step with it on every read. STEP_STAGE
   // needs EMPTY_STAGE, whose registered block keeps the first read a clock
   // behind the last restart copy, which gives them that clock to catch up.
+  // The restart copy takes the far pointer a clock late from registers, so
+  // its Gray decode stays out of the pointer's input. The writer holds
+  // still for all of the copy, so only the last copy counts.
   if (STEP_STAGE) begin : g_step_stage
+    always_ff @(posedge rd_clk or posedge rd_clear)
+      if (rd_clear) begin
+        wr_bin_copy  <= '0;
+        wr_gray_copy <= '0;
+      end else begin
+        wr_bin_copy  <= wr_bin_at_rd;
+        wr_gray_copy <= wr_gray_at_rd;
+      end
+
     always_ff @(posedge rd_clk or posedge rd_clear)
       if (rd_clear) begin
         rd_bin_step  <= (ADDR_W + 1)'(1);
@@ -227,6 +323,8 @@ module async_fifo #(
 `endif
 `endif
   end else begin : g_step_direct
+    assign wr_bin_copy  = wr_bin_at_rd;
+    assign wr_gray_copy = wr_gray_at_rd;
     assign rd_bin_step  = rd_bin + 1'b1;
     assign rd_gray_step = to_gray(rd_bin + 1'b1);
   end

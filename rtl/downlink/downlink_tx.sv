@@ -197,13 +197,24 @@ module downlink_tx (
   // A record is released at its K_SOF and the frame keeps the two flags it
   // needs later, so the next record is read during the frame and can start
   // right after the K_EOF.
-  assign meta_rd_en = !record_ready && !record_pending && !meta_rd_empty;
-  // A word arrives two clocks after its read, and both reads in flight
-  // count. The room test is made on the next counts and registered, so the
-  // read enable is one gate behind the FIFO's empty flag.
-  logic       word_room;
-  logic [1:0] word_count_next;
-  assign data_rd_en      = word_room && !data_rd_empty;
+  // The wish to read a record is registered, so the read enable is one
+  // gate behind the FIFO's empty flag. It rises a clock after the record
+  // is released, which keeps the start decision out of it.
+  logic record_want;
+  assign meta_rd_en = record_want && !meta_rd_empty;
+
+  // A word leaves the block RAM two clocks after its read and lands in a
+  // register without enable or reset a clock later, so the long route from
+  // the RAM ends at a flop and no framer control reaches the RAM side. The
+  // three reads in flight count. The room test is made on the next counts
+  // and registered, so the read enable is one gate behind the empty flag.
+  logic        word_room;
+  logic [1:0]  word_count_next;
+  logic [67:0] landed;
+  logic        landed_valid;
+  assign data_rd_en = word_room && !data_rd_empty;
+
+  always_ff @(posedge tx_sclk) landed <= data_rd_data;
 
   // The packet words are cut into bytes ahead of the framer, through a
   // stage register into a four-byte queue. Taking a byte then moves a
@@ -224,13 +235,13 @@ module downlink_tx (
   assign unpack    = word_count != 2'd0 && byte_space;
 
   assign word_take       = unpack && word_end;
-  assign word_count_next = word_count + 2'(data_rd_valid) - 2'(word_take);
+  assign word_count_next = word_count + 2'(landed_valid) - 2'(word_take);
 
   // The room test is split four ways on the word taken by the unpack and on
   // the read enable, which both come late, and each way compares the words
   // held, arriving and in flight before them.
   logic [2:0] word_base;
-  assign word_base = 3'(word_count) + 3'(data_rd_valid) + 3'(word_read);
+  assign word_base = 3'(word_count) + 3'(landed_valid) + 3'(data_rd_valid) + 3'(word_read);
 
   // The byte queue's fill flag and the record's data flag are registered,
   // so the start decision reads flops only. The byte counts are chosen by
@@ -244,7 +255,9 @@ module downlink_tx (
       record_bytes    <= '0;
       record_ready    <= 1'b0;
       record_pending  <= 1'b0;
+      record_want     <= 1'b1;
       record_data     <= 1'b1;
+      landed_valid    <= 1'b0;
       word_count      <= '0;
       word_read       <= 1'b0;
       word_room       <= 1'b1;
@@ -259,12 +272,10 @@ module downlink_tx (
       byte_push       <= 1'b0;
       byte_stage      <= '0;
       byte_index      <= '0;
-      for (int w = 0; w < 2; w++) begin
-        words[w]           <= '0;
-        word_last_index[w] <= '0;
-      end
+      for (int w = 0; w < 2; w++) word_last_index[w] <= '0;
     end else begin
       record_pending <= meta_rd_en;
+      record_want    <= !meta_rd_en && !meta_rd_valid && !record_ready;
       if (meta_rd_valid) begin
         record       <= {meta_rd_data[40:37], meta_rd_data[34] ? PROTO_MPLS : meta_rd_data[36:35],
                          meta_rd_data[34:11]};
@@ -275,19 +286,13 @@ module downlink_tx (
         record_ready <= 1'b0;
       end
 
-      word_read <= data_rd_en;
-      word_room <= word_take ? (data_rd_en ? word_base < 3'd2 : word_base < 3'd3)
-                             : (data_rd_en ? word_base < 3'd1 : word_base < 3'd2);
-      // The head word moves up a byte on every unpack, so its next byte is
-      // always the top one. A word never arrives in the head slot while it
-      // is unpacked, because unpacking needs a word held.
-      for (int w = 0; w < 2; w++)
-        if (data_rd_valid && word_tail == 1'(w)) words[w] <= data_rd_data[63:0];
-        else if (unpack && word_head == 1'(w))   words[w] <= {words[w][55:0], 8'd0};
-      if (data_rd_valid) begin
-        word_eop[word_tail]        <= data_rd_data[67];
-        word_last_index[word_tail] <= (data_rd_data[67] && data_rd_data[66:64] != 3'd0)
-                                    ? data_rd_data[66:64] - 3'd1 : 3'd7;
+      word_read    <= data_rd_en;
+      landed_valid <= data_rd_valid;
+      word_room    <= word_take ? (data_rd_en ? word_base < 3'd2 : word_base < 3'd3)
+                                : (data_rd_en ? word_base < 3'd1 : word_base < 3'd2);
+      if (landed_valid) begin
+        word_eop[word_tail]        <= landed[67];
+        word_last_index[word_tail] <= (landed[67] && landed[66:64] != 3'd0) ? landed[66:64] - 3'd1 : 3'd7;
         word_tail                  <= ~word_tail;
       end
 
@@ -313,6 +318,15 @@ module downlink_tx (
   assign byte_behind = (byte_push && byte_wr == byte_rd + 2'd1) ? byte_stage : byte_queue[byte_rd + 2'd1];
 
   always_ff @(posedge tx_sclk) if (byte_push) byte_queue[byte_wr] <= byte_stage;
+
+  // The head word moves up a byte on every unpack, so its next byte is
+  // always the top one. A word never arrives in the head slot while it is
+  // unpacked, because unpacking needs a word held. The words take no reset,
+  // because word_count marks which of them hold data.
+  always_ff @(posedge tx_sclk)
+    for (int w = 0; w < 2; w++)
+      if (landed_valid && word_tail == 1'(w)) words[w] <= landed[63:0];
+      else if (unpack && word_head == 1'(w))  words[w] <= {words[w][55:0], 8'd0};
 
   always_ff @(posedge tx_sclk or posedge tx_port_rst)
     if (tx_port_rst)                   byte_head <= '0;
@@ -400,6 +414,9 @@ module downlink_tx (
   always @(posedge tx_sclk) begin
     if (record_ready && meta_rd_valid)
       $error("downlink_tx: a record arrived while the last one was still held");
+    if (record_want && (record_ready || record_pending))
+      $error("downlink_tx: record read wished with one held %0b or pending %0b",
+             record_ready, record_pending);
     if (draining && record_take)
       $error("downlink_tx: a frame started while an aborted record drained");
     if (framer == SYNC && sync_out != ((part_index == 2'd1) ? sync_count[15:8]

@@ -89,7 +89,10 @@ module sram_core #(
 
   sync_bit #(.INIT (1'b1)) u_clear_sync (.clk (sram_clk), .rst (clear_copy), .d (1'b0), .q (sram_clear));
 
-  async_fifo #(.WIDTH($bits(cmd_word_t)), .ADDR_W(5)) u_cmd (
+  // The sram_clk read sides register their empty compare and usable test
+  // and hold the stepped pointer (EMPTY_STAGE, STEP_STAGE), so the far-side
+  // test stays out of the read enable. A word written shows a clock later.
+  async_fifo #(.WIDTH($bits(cmd_word_t)), .ADDR_W(5), .EMPTY_STAGE(1'b1), .STEP_STAGE(1'b1)) u_cmd (
     .wr_clk      (core_clk),
     .wr_clear    (clear),
     .wr_rst      (core_rst),
@@ -111,7 +114,7 @@ module sram_core #(
   // Write data crosses through distributed RAM. A block RAM read in
   // sram_clk would need its output register, which the inferred RAM does
   // not use.
-  async_fifo #(.WIDTH(72), .ADDR_W(5)) u_write_data (
+  async_fifo #(.WIDTH(72), .ADDR_W(5), .EMPTY_STAGE(1'b1), .STEP_STAGE(1'b1)) u_write_data (
     .wr_clk      (core_clk),
     .wr_clear    (clear),
     .wr_rst      (core_rst),
@@ -132,9 +135,9 @@ module sram_core #(
 
   // The dequeue engine charges every read to its port's 16-word transmit
   // buffer, so at most 64 words are outstanding and a 128-word read-data
-  // FIFO leaves room. Its short pointers keep the FIFO's own level and full
-  // logic within the sram_clk cycle.
-  async_fifo #(.WIDTH(72), .ADDR_W(7)) u_read_data (
+  // FIFO leaves room. Its usable test and full compare are registered
+  // (WRITE_STAGE), because its block RAM can sit far from this logic.
+  async_fifo #(.WIDTH(72), .ADDR_W(7), .WRITE_STAGE(1'b1)) u_read_data (
     .wr_clk      (sram_clk),
     .wr_clear    (sram_clear),
     .wr_rst      (sram_rst),

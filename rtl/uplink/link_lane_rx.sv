@@ -39,35 +39,55 @@ module link_lane_rx (
   logic       slip;
 
   // symbol at the trial phase, at most one per clock
-  logic       hit_now;
+  logic       hit_now, hit_train_now;
   logic [8:0] hit_sym_now;
   always_comb begin
-    hit_now     = |relative[3:0];
-    hit_sym_now = '0;
+    hit_now       = |relative[3:0];
+    hit_sym_now   = '0;
+    hit_train_now = 1'b0;
     for (int j = 0; j < 4; j++)
-      if (relative[j]) hit_sym_now = window[j];
+      if (relative[j]) begin
+        hit_sym_now   = window[j];
+        hit_train_now = window[j] == K_TRAIN;
+      end
   end
 
   // The symbol is registered before it is judged, so a phase slip lands a
   // clock late. That is safe because two symbols are always at least two
   // clocks apart, and a slip moves the next one a further bit away.
-  logic       hit;
+  // The K_TRAIN match is registered beside the symbol, and the end of the
+  // lock run is kept in a flag, so the search decisions read flops only.
+  logic       hit, hit_train;
   logic [8:0] hit_sym;
+  logic       run_done;
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      hit     <= 1'b0;
-      hit_sym <= '0;
+      hit       <= 1'b0;
+      hit_sym   <= '0;
+      hit_train <= 1'b0;
     end else begin
-      hit     <= hit_now;
-      hit_sym <= hit_sym_now;
+      hit       <= hit_now;
+      hit_sym   <= hit_sym_now;
+      hit_train <= hit_train_now;
     end
+
+`ifndef SYNTHESIS
+`ifndef NO_SIM_CHECKS
+  always @(posedge clk) begin
+    if (hit_train != (hit_sym == K_TRAIN))
+      $error("link_lane_rx: K_TRAIN flag %0b against symbol %h", hit_train, hit_sym);
+    if (run_done != (run == 5'(LOCK_RUN - 1)))
+      $error("link_lane_rx: run flag %0b against a run of %0d", run_done, run);
+  end
+`endif
+`endif
 
   function automatic logic code_ok(input logic [8:0] s);
     return !s[8] || s == K_IDLE || s[8:4] == K_SOF[8:4] || s == K_EOF || s == K_ABORT
         || s[8:2] == K_SYNC[8:2] || s == K_ALIGN || s == K_TRAIN;
   endfunction
 
-  assign slip = !locked && hit && hit_sym != K_TRAIN;
+  assign slip = !locked && hit && !hit_train;
 
   // The code check of a symbol is registered and counted a clock later, so
   // the error limit takes the lane out of lock one clock after the symbol
@@ -87,6 +107,7 @@ module link_lane_rx (
       sym_valid  <= 1'b0;
       sym        <= '0;
       run        <= '0;
+      run_done   <= 1'b0;
     end else begin
       history   <= history_next[7:0];
       relative  <= slip ? {relative[2:0], relative[8:3]} : {relative[3:0], relative[8:4]};
@@ -102,19 +123,22 @@ module link_lane_rx (
       // equals K_TRAIN, so the search settles within nine symbols.
       if (!locked) begin
         if (hit) begin
-          if (hit_sym != K_TRAIN) begin
-            run <= '0;
-          end else if (run == 5'(LOCK_RUN - 1)) begin
+          if (!hit_train) begin
+            run      <= '0;
+            run_done <= 1'b0;
+          end else if (run_done) begin
             locked <= 1'b1;
           end else begin
-            run <= run + 5'd1;
+            run      <= run + 5'd1;
+            run_done <= run == 5'(LOCK_RUN - 2);
           end
         end
         seen   <= '0;
         errors <= '0;
       end else if (retrain || errors == 4'(ERR_LIMIT)) begin
-        locked <= 1'b0;
-        run    <= '0;
+        locked   <= 1'b0;
+        run      <= '0;
+        run_done <= 1'b0;
       end else begin
         if (hit) begin
           sym_valid <= 1'b1;

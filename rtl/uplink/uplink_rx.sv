@@ -383,6 +383,7 @@ module uplink_rx (
   logic [3:0]  header_sof;
   logic [8:0]  header_slot;
   logic        below_mtu, no_bytes, crc_match;
+  logic        at_mtu;
   logic        store_ready, end_ready;
   logic        eof_pending, eof_ok;
   logic [2:0]  eof_reason;
@@ -450,7 +451,7 @@ module uplink_rx (
       word_full_next = 1'b0;
     end else if (store_byte) begin
       // at the saturated count of 2047 below_mtu is already set again
-      below_mtu_next = packet_bytes != 11'(MTU_IN - 1);
+      below_mtu_next = !at_mtu;
       no_bytes_next  = 1'b0;
     end
     if (store_byte && clean) begin
@@ -498,6 +499,7 @@ module uplink_rx (
       header_sof       <= '0;
       header_slot      <= '0;
       below_mtu        <= 1'b1;
+      at_mtu           <= 1'b0;
       no_bytes         <= 1'b1;
       store_ready      <= 1'b0;
       end_ready        <= 1'b0;
@@ -565,15 +567,21 @@ module uplink_rx (
       eof_pending    <= eof_now;
       header_pending <= good_eof;
 
+      // at_mtu follows packet_bytes == MTU_IN - 1 in a register of its own,
+      // so the store decision does not wait for an 11-bit compare
       if (start) begin
         sof_byte     <= op_value[3:0];
         crc          <= crc_from_init;
         packet_bytes <= '0;
+        at_mtu       <= 1'b0;
         word_count   <= '0;
         bad          <= (discard ? space_at_commit : space) ? BAD_NONE : BAD_OVERFLOW;
       end else if (op_byte) begin
         crc <= crc_step;
-        if (store_byte && packet_bytes != 11'h7FF) packet_bytes <= packet_bytes + 11'd1;
+        if (store_byte && packet_bytes != 11'h7FF) begin
+          packet_bytes <= packet_bytes + 11'd1;
+          at_mtu       <= packet_bytes == 11'(MTU_IN - 2);
+        end
       end else if (eof_now) begin
         eof_ok        <= eof_fit;
         eof_reason    <= bad != BAD_NONE ? bad : no_bytes ? BAD_CODE : BAD_OVERFLOW;
@@ -606,6 +614,14 @@ module uplink_rx (
         end
       end
     end
+
+`ifndef SYNTHESIS
+`ifndef NO_SIM_CHECKS
+  always @(posedge rx_sclk)
+    if (at_mtu != (packet_bytes == 11'(MTU_IN - 1)))
+      $error("uplink_rx: at_mtu %0b against a count of %0d bytes", at_mtu, packet_bytes);
+`endif
+`endif
 
   // ==========================================================================
   // Pointers

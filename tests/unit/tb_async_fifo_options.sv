@@ -16,12 +16,13 @@ module tb_async_fifo_options #(
   defparam tb.dut.EMPTY_STAGE = 1'b1;
   defparam tb.dut.STEP_STAGE  = 1'b1;
   defparam tb.dut.READ_GAP    = READ_GAP;
+  defparam tb.dut.WRITE_STAGE = 1'b1;
 
   initial begin
     #1;
     if (tb.dut.LEVEL_STAGE !== 1'b1 || tb.dut.EMPTY_STAGE !== 1'b1 || tb.dut.STEP_STAGE !== 1'b1
-        || tb.dut.READ_GAP !== READ_GAP || tb.ADDR_W != ADDR_W) begin
-      $display("TEST FAILED: the FIFO was not built with LEVEL_STAGE, EMPTY_STAGE, STEP_STAGE, READ_GAP = %0d and %0d address bits",
+        || tb.dut.WRITE_STAGE !== 1'b1 || tb.dut.READ_GAP !== READ_GAP || tb.ADDR_W != ADDR_W) begin
+      $display("TEST FAILED: the FIFO was not built with LEVEL_STAGE, EMPTY_STAGE, STEP_STAGE, WRITE_STAGE, READ_GAP = %0d and %0d address bits",
                READ_GAP, ADDR_W);
       $finish;
     end
@@ -43,6 +44,20 @@ module tb_async_fifo_options #(
     if (!tb.dut.rd_blocked && (tb.dut.rd_bin_step !== step || tb.dut.rd_gray_step !== (step ^ (step >> 1))))
       tb.fail($sformatf("read step %0d and Gray %0h held against the read pointer %0d",
                         tb.dut.rd_bin_step, tb.dut.rd_gray_step, tb.dut.rd_bin));
+  end
+
+  // The same holds for the write step whenever a write can be taken, and
+  // no write may land on a full FIFO.
+  logic [ADDR_W:0] write_step, written;
+  always @(posedge tb.wr_clk) begin
+    write_step = tb.dut.wr_bin + 1'b1;
+    written    = tb.dut.wr_bin - tb.dut.rd_bin;
+    if (!tb.dut.g_write_stage.wr_blocked
+        && (tb.dut.wr_bin_step !== write_step || tb.dut.wr_gray_step !== (write_step ^ (write_step >> 1))))
+      tb.fail($sformatf("write step %0d and Gray %0h held against the write pointer %0d",
+                        tb.dut.wr_bin_step, tb.dut.wr_gray_step, tb.dut.wr_bin));
+    if (tb.dut.wr_write && tb.dut.wr_usable && tb.dut.rd_usable && written[ADDR_W])
+      tb.fail($sformatf("write at pointer %0d with %0d words held", tb.dut.wr_bin, written));
   end
 
   // The staged level lags the reader, so it may only be larger than the

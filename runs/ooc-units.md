@@ -1188,3 +1188,176 @@ spread lines, as before). The two 26-byte lines fail as listed, at 3.037 to
 3.038 Mpps (access `full_rate`) and 2.994 to 2.995 Mpps (`engine_rate_26`).
 The hierarchical full-chip synthesis, the queue manager and the full-chip
 runs were not run for this change.
+
+
+## 18 Port-side clocks on a05138b
+
+The downlink, uplink and SRAM controller were placed out of context on
+a05138b, whose source is that of the full-chip run at 3d8b58f, and again
+after the changes below, each in its own build folder, seeds side by side,
+two processes at a time:
+
+```
+make BUILD=<dir> <dir>/ports/downlink_{access,transit}_ooc.json <dir>/ports/uplink_ooc.json
+make BUILD=<dir> SEED=<n> <dir>/ports/<unit>_ooc_s<n>.log
+make BUILD=<dir> <dir>/qm/sram_ctrl_s<n>.log
+```
+
+The last line is the SRAM controller rule of `make ooc-qm`. Access seed 3
+of the downlink was also placed by hand with the same nextpnr command and
+`--sdf`, before and after, and its endpoints were grouped with
+`flow/setup_paths.py` through a wrapper, kept outside the repository, that
+gives each register the clock of its clock pin in the synthesized netlist.
+
+### 17.1 Causes and changes
+
+On the full chip the failing `tx_sclk` endpoints between a framer and its
+packet FIFO were not in the block RAM itself. They are the framer's two
+prefetch words, which synthesis names after the RAM outputs they load
+from. Their 64 data inputs come from the block RAM, while their clock
+enable (the word taken, the arriving word), their load select and their
+reset come from the framer, so in the full chip one of the two sides is
+far from them. A word now lands from the block RAM's
+output register in a register without enable or reset, and the ring loads
+from it a clock later. The room test counts the third read in flight, so a
+freed slot refills four clocks after the word is taken, against the eight
+clocks in which the other word is unpacked. The ring's words take no reset.
+The record FIFO's read enable had the held and pending flags and the FIFO's
+three empty terms behind it, two LUTs in front of the FIFO's read side. The
+read wish is now a register of its own, one clock later after a release.
+On the seed 3 runs the paths from the framer into the FIFO cells went from
+−0.369 ns worst slack (6 levels, 3 endpoints within 0.5 ns) to +0.564 ns
+(2 levels, none within 0.5 ns), and those from the FIFO cells into the
+framer from +0.363 to +0.936 ns.
+
+The packet FIFO's read pointer took its restart copy through the Gray
+decode of the synchronized write pointer (six levels into `rd_bin` on the
+transit seed 2 run of the first step). With STEP_STAGE the copy now comes
+from registers a clock late, and the same holds for the write side under
+the new WRITE_STAGE option.
+
+The read-data FIFO of the SRAM controller wrote its block RAM through five
+levels, from the ready synchronizer and the far-side settle test through
+the usable test and the full compare (sram seed 2 of the first row below,
+4.53 ns into ADA0). WRITE_STAGE registers the ready and far-side flags and
+the full compare for both outcomes of the write, and holds the write
+pointer plus one. Without the held step the registered compare put the
+increment and its Gray code in front of the full register, and every seed
+lost 14 to 30 MHz (second row). The command and write-data FIFOs had the
+same shape on their `sram_clk` read sides (seed 4 of the third row, far-side
+test into `rd_bin`), and now use EMPTY_STAGE and STEP_STAGE.
+
+In the uplink the MTU test was an 11-bit compare of the byte count in front
+of the word-store decision (six levels, port 0 on seeds 1 and 3). A flag
+that follows `packet_bytes == MTU_IN - 1` replaces it. The lane search
+compared the registered symbol with K_TRAIN and the lock run with 31 in
+front of the lock, phase and run registers (port 3, seed 3). Both are now
+flags registered beside their values. Simulation checks compare each flag
+with its value every clock.
+
+### 17.2 Results
+
+The `tx_sclk` and `core_clk` figures of the downlink are given below in
+MHz, target 186.71 and 133.32. The landing step is the first build, without
+the registered restart copies. Its seeds 2 and 3 ran on a netlist made again
+after a change of the FIFO's write side that leaves the downlink's
+instances with the same logic.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| Access, 3d8b58f source | 174.49 / 139.61 | 175.44 / 136.00 | 164.83 / 137.48 | 176.90 / 133.62 |
+| Access, landing step | 179.57 / 143.00 | 182.45 / 128.30 | 183.55 / 134.66 | not run |
+| Access, final | 176.40 / 141.48 | 169.81 / 149.63 | 162.71 / 142.71 | 182.85 / 130.34 |
+| Transit, 3d8b58f source | 177.78 / 134.07 | 178.73 / 130.06 | 179.73 / 130.33 | 161.58 / 125.96 |
+| Transit, landing step | 172.21 / 121.17 | 167.14 / 132.82 | 185.63 / 117.44 | not run |
+| Transit, final | 173.64 / 123.32 | 180.73 / 132.17 | 183.25 / 134.14 | 163.69 / 129.45 |
+
+No seed meets `tx_sclk` before or after. The means over four seeds are
+172.92 and 172.94 MHz (access) and 174.46 and 175.33 MHz (transit), so the
+spread between seeds hides any change of the limit. The worst paths after
+the change lie inside the packet FIFO's read side, from the read pointer
+through the increment and Gray code of the held step into `rd_gray_step`
+(access seeds 1 and 3, transit seeds 1 and 3), in the framer, from its
+state and the byte pop through four or five levels into the framer state,
+the staged symbol and the idle and frame counters behind the start
+decision (access seeds 2 and 4, transit seed 2), and in the port state
+behind the core-down synchronizer (transit seed 4). The endpoint groups of
+access seed 3 are:
+
+```
+before   -0.711 ns  6 levels  g_port[3].u_tx.listening -> g_port[3].u_tx.emit_sym
+before   -0.369 ns  6 levels  g_port[3].u_tx.word_take -> g_port[3].u_data_fifo.rd_bin
+after    -0.790 ns  4 levels  g_port[2].u_data_fifo.rd_gray -> g_port[2].u_data_fifo.rd_gray
+after    -0.566 ns  5 levels  g_port[3].u_tx.emit -> g_port[3].u_tx.draining_next (14 endpoints)
+```
+
+The signal names after the arrow are those that synthesis gave the cells,
+and the 14 endpoints of the last line are the clock enables of the idle and
+frame counters. The downlink's `core_clk` lies in the scheduler, which this
+work did not change.
+
+The uplink's `rx_sclk` figures are given below in MHz per port, target
+186.71, with the number of ports met.
+
+| Run | Port 0 | Port 1 | Port 2 | Port 3 | Met | core_clk |
+|---|---:|---:|---:|---:|---:|---:|
+| Seed 1, 3d8b58f source | 186.74 | 197.78 | 182.02 | 176.99 | 2 | 139.66 |
+| Seed 2, 3d8b58f source | 193.20 | 193.69 | 178.60 | 188.08 | 3 | 137.89 |
+| Seed 3, 3d8b58f source | 179.82 | 196.16 | 188.82 | 174.67 | 2 | 138.50 |
+| Seed 4, 3d8b58f source | 195.66 | 190.55 | 186.22 | 188.86 | 3 | 146.01 |
+| Seed 1, final | 177.02 | 192.49 | 187.30 | 193.27 | 3 | 135.32 |
+| Seed 2, final | 182.72 | 192.23 | 194.17 | 200.36 | 3 | 142.84 |
+| Seed 3, final | 179.37 | 185.94 | 196.39 | 183.52 | 1 | 135.96 |
+| Seed 4, final | 186.01 | 181.03 | 187.30 | 190.84 | 2 | 141.34 |
+
+The ports meet the target 10 times in 16 before and 9 times after, and the
+worst port of each seed moves from 174.67 to 186.22 MHz to 177.02 to
+182.72 MHz (mean 179.12 to 180.04 MHz), so this is no clear gain either.
+The worst port after the change is port 0 on seeds 1 to 3, limited by the
+credit count (`freed` and its sent-count repair) through five or six LUT
+levels, which was not changed.
+
+The SRAM controller's figures are given below in MHz, `sram_clk` /
+`core_clk`, targets 177.81 and 133.32.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 3d8b58f source | 190.01 / 153.89 | 176.06 / 151.24 | 180.25 / 153.23 | 174.16 / 150.72 |
+| Registered full compare, no held step | 160.31 / 146.56 | 166.44 / 138.35 | 169.32 / 136.59 | 165.32 / 151.47 |
+| WRITE_STAGE on the read-data FIFO | 185.98 / 146.20 | 184.74 / 152.93 | 189.39 / 145.75 | 167.62 / 144.72 |
+| Final, with the read-side options | 187.55 / 142.39 | 193.31 / 150.74 | 180.54 / 149.12 | 188.68 / 152.28 |
+
+Every seed of the final netlist meets both clocks, against two of four
+before, and the lowest `sram_clk` seed rises from 174.16 to 180.54 MHz. No
+worst path runs through a FIFO any more. The second row was not kept.
+
+The out-of-context netlists change as given below (cells of the top level
+after `synth_ecp5 -nowidelut`).
+
+| Unit | LUT4 | CCU2C | FF |
+|---|---|---|---|
+| Downlink, access | 10,227 → 9,952 | 1,482 → 1,482 | 7,914 → 8,302 |
+| Downlink, transit | 11,582 → 11,691 | 1,438 → 1,438 | 8,189 → 8,580 |
+| Uplink | 5,028 → 5,013 | 960 → 960 | 5,942 → 5,962 |
+| SRAM controller | 887 → 946 | 133 → 143 | 1,770 → 1,852 |
+
+### 17.3 Checks
+
+`make lint`, `make unit-test` and `make flow-selftest` pass. `make test`
+passed 88 cases with the 2 known misses. The 48-byte lines of
+`tests/cases/full.list` (`full_rate` at 48 bytes, every `engine_rate_chain`
+and `engine_rate_spread` line, both variants) and the 49-byte line pass.
+The two 26-byte lines fail as listed in the known issues, at 3.031 to
+3.038 Mpps per port (access `full_rate`) and 2.994 to 2.995 Mpps
+(transit `engine_rate_26`, 2.994 Mpps in the known issues). The access
+26-byte line was not run on the 3d8b58f source here, so its figure has no
+comparison of its own. The FIFO options unit test runs WRITE_STAGE,
+and its write-step and full-write checks fired on copies of the FIFO
+without the step refresh and with the full compare of the current pointer
+only. On copies of the source with one fault each, `access/ipv4_mix`
+stopped on the new checks of the lane's run flag (a flag set one step
+early) and K_TRAIN flag (no match at the fourth bit position), the
+uplink's MTU flag (set at 2 bytes) and the framer's record read wish
+(without the held term). The full chip was not placed with this source,
+so neither the routed crossing check nor hold was run, and the I/O cells
+were replaced by their stand-ins as before.
