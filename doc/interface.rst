@@ -184,9 +184,11 @@ works as listed below.
   TBL_STATUS[1] or [2] for an uncorrectable or corrected word.
 * TBL_STATUS.busy is set from the command until the operation is done, and
   until 64 cycles after the word is written for a lookup table. Under full
-  lookup load a read kept busy set for at most 12 cycles for a separator,
-  label or next-hop word and at most 59 cycles for a leaf word, whose 36
-  data words pass between the window and the leaf one per cycle. A TBL_DATA
+  lookup load a read keeps busy set for at most 13 cycles for a separator,
+  label or next-hop word, at most 66 cycles for an IPv4 leaf word and at
+  most 78 for an IPv6 one, whose 36 data words pass between the window and
+  the leaf one per cycle. These bounds add the registered done flag and the
+  leaf buffer's turn to the 12 and 59 cycles measured before them. A TBL_DATA
   read of the lookup while busy is set returns no defined value.
 * While busy is set, writes to TBL_SEL, TBL_INDEX, TBL_DATA and TBL_CMD are
   ignored. A command for an unknown table or an index out of range is

@@ -155,9 +155,12 @@ target, a failing test, a part not yet built or a listed weakness.
    placements diverged on three seeds
    (``runs/2026-12-24-1100-access-routing-d069c2c.md``). A placement this
    close to the limit routes or not with the router's random order as
-   well. Area in and around the IPv6 leaf, whose word buffer and check
-   groups reach block RAMs in two rows, has not been reduced. Full-chip
-   runs.
+   well. The leaf word buffer now has a load select on its high half only
+   and the encoders read a plain copy of it, which with two window
+   registers takes 1,239 LUT4 out of the access lookup
+   (Out-of-Context Unit Timing, section 19). A similar buffer layout placed in
+   a dense region earlier raised the buffer's overused wires, and the
+   access image has not been placed with this one. Full-chip runs.
 
 #. **Target: full-chip timing.** Both images route on all four seeds of the
    release run at 0c3769b, and no seed meets every clock. The best figure of

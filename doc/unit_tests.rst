@@ -9,14 +9,16 @@ Cell Unit Tests
 1 Design
 ========
 
-Six self-checking testbenches in ``tests/unit/`` exercise the shared cells,
-the link coding cells and the downlink scheduler on their own, so that a
+Seven self-checking testbenches in ``tests/unit/`` exercise the shared cells,
+the link coding cells, the downlink scheduler and the lookup leaf store on
+their own, so that a
 fault in one of them shows up in seconds rather than in a top-level run. Each
 testbench is written from the Payload Router Specification and knows nothing
 of the cell's internals, except that the FIFO test reads the two binary
 pointers of ``async_fifo`` to show that a domain reset never clears them, and
 the scheduler test counts the decisions that it takes early from the
-scheduler's own decision signals.
+scheduler's own decision signals, and the leaf test upsets and inspects the
+rows of the leaf's behavioural block RAM model.
 
 ``make unit-test`` runs ``tests/unit/run_unit_tests.py``, which builds each
 testbench into ``build/unit/<test>/``, runs it and prints one line per test
@@ -30,7 +32,8 @@ lints every testbench with Verilator.
 
 The tests and their times on the shared machine are listed below. The times
 are from one ``make unit-test`` run with three jobs, 46.5 s in all, and those
-of ``downlink_sched`` from a later run of all six.
+of ``downlink_sched`` from a later run of all six. The ``lookup_leaf`` times
+are from ``run_unit_tests.py --only lookup_leaf`` on the loaded machine.
 
 ===============  ==================================  =========  =========  =======
 Test             Cells                               Simulator  Build, s   Run, s
@@ -42,6 +45,8 @@ sync_cells       ``sync_pulse``, ``sync_reset``      Icarus     0.0        0.2
 link_crc         ``link_crc32``, ``link_crc8``       Icarus     0.1        3.7
 link_manchester  ``link_manchester_tx``, ``_rx``     Icarus     0.1        3.8
 downlink_sched   ``downlink_sched`` (access)         Verilator  11.0       1.2
+lookup_leaf      ``lookup_leaf``, ``lookup_maint``,  Verilator  66.1       0.4
+                 ``lookup_check``, ``lookup_bram``
 ===============  ==================================  =========  =========  =======
 
 The SECDED build raises Verilator's loop unrolling limit. With the default
@@ -241,7 +246,34 @@ fails if no weighted decision on the pending beam was taken early or no beam
 was ever held by its credit. A run with seed 1 compared 28,791 decisions,
 of which 8,334 were weighted decisions on the pending beam taken early.
 
-8 Fault Detection
+8 Lookup Leaf
+=============
+
+Both leaf stores are built, the IPv4 one (2,048 words, 32-bit keys, pairs
+of entries per check group) and the IPv6 one (512 words, 128-bit keys, one
+entry per group), with the behavioural block RAM model and every row
+cleared to the all-zero code word. The testbench drives the store's ports
+as the table window does and checks it against its own copy of six words,
+at indices 0, 1, the last one and three in between. Each word is written
+twice with random data, its bits above the table width included, and read
+back after each write. A read must return every written bit, zero above the
+width, and neither flag.
+
+One lookup every 12 to 15 cycles runs throughout, to a random one of the six
+words, with a key that is random or equal to, one below or one above one of
+its entry keys. Every compare bit and result is checked 11 cycles after
+``lookup_next`` against the word before or after a write in progress. The
+test then flips one data bit in row 0 of one word, one check bit in row 1
+of another and two bits of one group in row 0 of a third. The reads must
+flag the first two as corrected and return the written data, and flag the
+third as uncorrectable, and every lookup of the third must show its error.
+One scrub tick per row then makes one full pass, after which the counters
+must read one uncorrectable and two corrected rows, the two corrected rows
+must hold their written codes again, the double error must stay in place
+and no other row may change. A rewrite must clear the double error. A run
+with seed 1 checked 7,396 IPv4 and 2,043 IPv6 lookups.
+
+9 Fault Detection
 =================
 
 Each test was run once against broken copies of its cells, made in the
@@ -278,10 +310,14 @@ downlink_sched            Early decision on the pending beam whatever the    ear
 downlink_sched            The same, with that assertion removed              cycle 690: decision for queue 2, reference 3
 downlink_sched            Pending class taken from the class current         early decision on beam 0 whose current
                           before the decision                                class is not the pending one (assertion)
+lookup_leaf               Read repack at the row seam takes the high bits    read of index 0 word 5 is 776000ef,
+                          of the word                                        written 776efb08
+lookup_leaf               Buffer turn one cycle short                        read of index 0 flagged corrected 0
+                                                                             uncorrectable 1
 ========================  =================================================  ==========================================
 
-9 Limits
-========
+10 Limits
+=========
 
 The following are not covered by these tests:
 
@@ -295,5 +331,9 @@ The following are not covered by these tests:
 * The scheduler test runs the access scheduler (four classes) only, with the
   port up throughout and no flush, so the transit classes, port down and
   flushes are covered only by the top-level testbench.
+* The leaf test runs the leaf store alone, so the table window's stream and
+  its timing are covered only by the top-level testbench. Lookups are
+  spaced 12 cycles or more and the leaf's collision of a write with a
+  lookup read of the same row is not modelled by the block RAM model.
 * The random seed is fixed, so every run repeats the same cases. The FIFO test
   also passed with 60 other Verilator seeds and random initial values.

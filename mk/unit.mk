@@ -40,3 +40,7 @@ lint-unit:
 	  rtl/uplink/link_manchester_rx.sv tests/unit/tb_link_manchester.sv
 	verilator $(UNITTEST_LINT) --top-module tb_downlink_sched rtl/common/router_pkg.sv \
 	  rtl/downlink/downlink_sched.sv tests/unit/tb_downlink_sched.sv
+	verilator $(UNITTEST_LINT) --top-module tb_lookup_leaf rtl/common/router_pkg.sv \
+	  rtl/common/secded_enc.sv rtl/common/secded_correct.sv rtl/lookup/lookup_parity.sv \
+	  rtl/lookup/lookup_check.sv rtl/lookup/lookup_bram.sv rtl/lookup/lookup_maint.sv \
+	  rtl/lookup/lookup_leaf.sv tests/unit/tb_lookup_leaf.sv

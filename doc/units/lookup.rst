@@ -289,17 +289,24 @@ these input registers and never the logic of a store.
 Each leaf store holds one leaf word in a word buffer of 32-bit words, 12 for
 IPv4 and 36 for IPv6, which is the only data register of its host and scrub
 paths. The window fills it for a host write and empties it after a host read,
-one word per cycle (section 6). A host read loads row 0 into the low half and
-row 1, with the bits above the table width cleared, into the high half. A
-host write encodes row 1 and then row 0 into two sets of check-bit
-registers. The encoders read a source register, which takes row 1 as the
-last stream word enters the buffer and row 0 a cycle later, so no select
-lies between the buffer and the encoders. Both rows are written in one
-cycle, row 0 through port B and row 1 through port A, with the data bits
-taken straight from the buffer. A lookup therefore never sees one row of the old word with
-one of the new. A scrub step that finds a corrected row loads the row and
-the decoder's corrected check bits into the low half and writes them back
-through port B. The buffer belongs to the host from the start of a host
+one word per cycle (section 6). Each row has a half of the buffer to itself,
+starting on a word (6 words for IPv4, 18 for IPv6), and the stream is
+repacked at the word that holds the end of row 0 and the start of row 1
+(TBL_DATA[5] for IPv4, TBL_DATA[17] for IPv6). A decoded row always enters
+the high half. The buffer can also turn, moving every word one place down
+with the lowest word entering at the top, and a turn by half the buffer
+swaps its halves. A host read loads row 0, turns it into the low half and
+then loads row 1. A host write ends its stream with row 0 in the low half
+and row 1 in the high half, encodes row 1, turns, and encodes row 0. Only the
+high half has a load select. The encoders read a plain copy of the high
+half, taken every cycle, so no select lies between the buffer and the
+encoders and the encoder trees do not load the buffer's own nets, and the
+check bits are taken a cycle after each encode step. Both rows
+are written in one cycle, row 0 from the high half through port B and row 1
+from the low half through port A. A lookup therefore never sees one row of
+the old word with one of the new. A scrub step that finds a corrected row
+loads the row into the high half and the decoder's corrected check bits
+into the low check-bit register, and writes them back through port B. The buffer belongs to the host from the start of a host
 operation until its last word has passed, and to the scrub otherwise. The
 leaf stores register the address once more at the blocks, and write a cycle
 after the read port last held a lookup address, so a write never meets a
@@ -374,12 +381,22 @@ TBL_DATA[0] to TBL_DATA[3] are registers beside the near stores, which are
 every store other than the two leaves, none wider than 128 bits. They reach
 the near stores in parallel, and a near store's read word is copied back into
 them through one register, which takes the word and status of the active
-store in every cycle. A near read therefore ends one cycle after the store's
-done flag, and the status follows that register while any read runs. TBL_DATA[4] to TBL_DATA[35] serve only the leaves and are held in LUT
+store in every cycle. The done flag of the active store is registered once
+in the window before it starts a stream, the write gap or the end of a read,
+so a near read ends two cycles after the store's done flag, and the status
+follows that register while any read runs. The write gap is one cycle
+shorter, so busy still ends 64 cycles after the write. TBL_DATA[4] to TBL_DATA[35] serve only the leaves and are held in LUT
 RAM at address *k* mod 32. Each of these words has a flag that a reset or a
 read of a narrower table clears, and a word whose flag is clear reads as
 zero. One read port serves both the register read and the leaf stream, so a
 TBL_DATA read while busy is set returns no defined value.
+
+A write of one of these words, from the register bus or from a returned
+leaf word, is registered and reaches the LUT RAM and its flag one cycle
+later, because the write decode and the enables of the 16 cells did not fit
+one cycle. No read can meet it, since every register request waits for its
+acknowledge two cycles later and a command starts no stream within a cycle
+of a write. The simulation checks this at the late write.
 
 A leaf word passes between the window and the leaf store as a stream of
 32-bit words, which replaces the 1,128-bit paths in both directions. The
@@ -439,6 +456,12 @@ IPv6 leaf write                    114              114
 A near read waits one cycle longer for the window's read-back register, and
 a leaf read for the extra row register at the blocks, one cycle per row,
 and the register of the returned words.
+
+The turn of the word buffer (section 4) adds 6 cycles to every IPv4 leaf
+read and write and 18 to every IPv6 one, which the sequencer fixes, and the
+registered done flag adds one cycle to every read and to the start of a
+leaf write's stream. The figures of the table were measured before both
+changes and have not been measured again.
 
 7 Host Writes Meeting Lookups
 =============================
@@ -529,12 +552,21 @@ the following table.
 =========  ======  ======  ======  ===========  =====
 Variant    EBR     LUT4    FF      DPR16X4      CCU2C
 =========  ======  ======  ======  ===========  =====
-Access     110     11,263  11,609  323          1,226
-Transit    80      1,372   1,586   0            49
+Access     110     10,024  11,692  323          1,235
+Transit    80      1,361   1,587   0            49
 =========  ======  ======  ======  ===========  =====
 
+The counts come from ``make synth-lookup`` on the tree with the word
+buffer turn of section 4 and the registered far-word write and done flag of
+section 6, where the tree before them gave 11,263 LUT4, 11,609 FF and 1,226
+CCU2C for access and 1,379 LUT4 for transit with the same tools. The turn
+takes out the low half's load select and the encoders' row select, 1,197
+LUT4 (the IPv6 leaf alone went from 4,011 to 2,985 LUT4 when synthesized by
+itself), and the registered done flag 42 more. The encoders' copy of the
+high half and the window registers add 83 FF.
+
 The access unit meets the 12,000 LUT of the requirements. Against commit
-aad0c54 it takes 267 LUT4 (2.4 %) and 244 CCU2C more, the carry cells being
+aad0c54 the tree before the turn took 267 LUT4 (2.4 %) and 244 CCU2C more, the carry cells being
 those of the split 128-bit compares and of the two copy compares of the
 IPv4 walk. A CCU2C fills two LUT sites, so the unit's logic sites grow by
 755 (5.8 %). The steps that
@@ -851,7 +883,11 @@ cycle 49
 Scrub counts registered, window encoders of LUT cells    11,209  11,577  127.76 MHz   120.19 MHz
 Stream flags rotated, two 128-bit compares split         11,328  11,609  124.55 MHz   128.16 MHz
 High-half compares on separate chains                    11,290  11,609  126.33 MHz   134.16 MHz
-Parity trees in one shared cell (this version)           11,263  11,609  133.78 MHz   121.52 MHz
+Parity trees in one shared cell                          11,263  11,609  133.78 MHz   121.52 MHz
+Leaf buffer turn, encoders on the high half (not kept)   10,004  10,905  118.23 MHz   118.44 MHz
+Encoders on a copy of the high half, far write           10,066  11,691  131.77 MHz   115.45 MHz
+registered
+Done flag of the active store registered (this version)  10,024  11,692  132.43 MHz   124.29 MHz
 =======================================================  ======  ======  ===========  ===========
 
 The first version was limited on seed 1 by the IPv6 middle store, from its
@@ -907,10 +943,25 @@ reads::
    Info: 3.36 ns logic, 4.11 ns routing
    Info: Max frequency for clock 'core_clk': 133.78 MHz (PASS at 133.33 MHz)
 
-The access unit therefore meets 133.33 MHz out of context on one of the two
-seeds, with LK_LATENCY unchanged at 57. The margin is small, and the
-figures move by several MHz between placements of one netlist, as the
-table shows. The full access image has not been placed with this version.
+The last three rows are the word buffer turn of section 4 and the window
+registers of section 6, on the tree of the row above them. Seed 2 of that
+tree, placed again beside them, did not route within the 30-minute limit
+on the shared machine, so its figure is the earlier one. With the turn alone
+both seeds were limited by the far-word write decode into the write
+enables of the LUT RAM (8.46 ns and 8.44 ns, of which 6.84 ns and 6.82 ns
+is routing), and with that write registered both by the select of the
+active store's done flag into the stream registers (7.59 ns on seed 1,
+8.66 ns on seed 2). With the done flag registered, seed 1 is limited by the
+IPv4 node store, from the syndrome register of its second decoder through
+the correction and the 32-bit compare (7.55 ns), and seed 2 by the walk's
+phase into the read address of the IPv6 lower store (8.05 ns, of which
+6.77 ns is routing). Neither path passes through the leaf or the window.
+
+The access unit therefore misses 133.33 MHz out of context on both seeds,
+by 0.90 MHz on seed 1, where the tree before the turn met it with 133.78 MHz,
+with LK_LATENCY unchanged at 57. The margin is small, and the figures move
+by several MHz between placements of one netlist, as the table shows. The
+full access image has not been placed with this version.
 
 A Verilator unit simulation of the access unit, outside the repository,
 checks this version with the testbench that checked commit aad0c54 and the

@@ -300,14 +300,43 @@ module lookup #(
     assign far_write_data    = return_valid[2] ? returned : reg_wdata;
     assign far_read_address  = busy ? stream_count[4:0] : reg_addr[6:2];
 
+    // The write is registered and reaches the LUT RAM and its flag a cycle
+    // late, because the write decode and the enables of the 16 cells did not
+    // fit one cycle across the window. Every register request waits for its
+    // acknowledge two cycles later, and a command or stream follows a write
+    // by more than a cycle, so nothing reads the word in that cycle.
+    logic        write_pending;
+    logic [4:0]  pending_address;
+    logic [31:0] pending_data;
+
     always_ff @(posedge core_clk) begin
-      if (far_write) far_memory[far_write_address] <= far_write_data;
+      write_pending   <= far_write && !core_rst;
+      pending_address <= far_write_address;
+      pending_data    <= far_write_data;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (write_pending) far_memory[pending_address] <= pending_data;
     end
 
     always_ff @(posedge core_clk) begin
       if (core_rst || far_clear)  far_valid <= '0;
-      else if (far_write)         far_valid[far_write_address] <= 1'b1;
+      else if (write_pending)     far_valid[pending_address] <= 1'b1;
     end
+
+`ifndef SYNTHESIS
+`ifndef NO_SIM_CHECKS
+    always_ff @(posedge core_clk)
+      if (!core_rst && write_pending) begin
+        if (far_clear)
+          $error("lookup: far data cleared in the cycle of a late far write");
+        if (reg_req && !reg_we && read_data && reg_addr[6:2] == pending_address)
+          $error("lookup: TBL_DATA read of far word %0d in the cycle of its late write", pending_address);
+        if (store_done && active_leaf != '0 && !leaf_streamed)
+          $error("lookup: leaf stream started in the cycle of a late far write");
+      end
+`endif
+`endif
 
     // The flags of a stream are read from a rotating copy taken at its start,
     // because a 32-way flag select behind the address select was too deep.
@@ -340,6 +369,13 @@ module lookup #(
   logic                 read_back_corrected;
   logic                 read_back_uncorrectable;
   logic                 finishing;
+  logic                 store_done;
+
+  // The done flag of the active store is registered before it reaches the
+  // command state, because the select over twelve stores across the die did
+  // not fit one cycle ahead of the stream and busy registers. The write gap
+  // is one cycle shorter, so busy still ends 64 cycles after the write.
+  always_ff @(posedge core_clk) store_done <= busy && host_done[active_store] && !core_rst;
 
   always_ff @(posedge core_clk) begin
     read_back               <= host_read_data[active_store];
@@ -426,7 +462,7 @@ module lookup #(
         tracking  <= 1'b0;
       end
 
-      if (busy && host_done[active_store]) begin
+      if (store_done) begin
         if (active_leaf != '0 && !leaf_streamed) begin
           leaf_streamed <= 1'b1;
           stream_run    <= 1'b1;
@@ -434,7 +470,7 @@ module lookup #(
           stream_read   <= !active_write;
           stream_target <= active_leaf;
         end else if (active_write) begin
-          gap_count <= 7'(WRITE_GAP);
+          gap_count <= 7'(WRITE_GAP - 1);
         end else begin
           finishing <= 1'b1;
         end

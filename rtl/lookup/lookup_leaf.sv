@@ -48,7 +48,16 @@ module lookup_leaf #(
   localparam int HALF         = KEY_W / 2;
   localparam int READ_DELAY   = 6;
   localparam int WORDS        = (WIDTH + 31) / 32;
-  localparam int PAD          = 32 * WORDS - WIDTH;
+  localparam int SEAM         = ROW_W / 32;
+  localparam int TAIL         = ROW_W % 32;
+  localparam int HALF_WORDS   = SEAM + 1;
+  localparam int HALF_W       = 32 * HALF_WORDS;
+  localparam int LAST_BITS    = WIDTH - 32 * (WORDS - 1);
+
+  // both rows must fit the buffer's halves, with row 1 starting in word SEAM
+  if (TAIL <= 16 || 2 * HALF_WORDS != WORDS) begin : g_layout_check
+    $error("lookup_leaf: a row of %0d bits leaves no whole-word half for each row", ROW_W);
+  end
 
   logic                  op_host;
   logic [RA_W-1:0]       maint_address;
@@ -57,7 +66,7 @@ module lookup_leaf #(
   logic                  maint_write;
   logic                  pair_write;
   logic                  captured;
-  logic                  filled;
+  logic                  turning;
   logic                  encode_row_high;
   logic                  encode_row_low;
   logic                  row_corrected;
@@ -74,9 +83,17 @@ module lookup_leaf #(
 
   logic                  stream_take;
   logic                  stream_last;
+  logic                  stream_early;
+  logic                  stream_seam;
+  logic                  stream_final;
   logic [31:0]           stream_word;
-  logic [32*WORDS-1:0]   buffer;
+  logic [31-TAIL:0]      stream_carry;
+  logic [31:0]           word_in;
+  logic [31:0]           word_out;
+  logic [2*HALF_W-1:0]   buffer;
   logic [ROW_W-1:0]      encode_source;
+  logic                  encode_high_late;
+  logic                  encode_low_late;
   logic [GROUPS-1:0][CHECK_W-1:0] encoded_checks;
   logic [GROUPS-1:0][CHECK_W-1:0] low_checks;
   logic [GROUPS-1:0][CHECK_W-1:0] high_checks;
@@ -92,9 +109,12 @@ module lookup_leaf #(
   // The stream is registered here, beside the blocks, so that no window
   // flip-flop drives the leaf's logic directly.
   always_ff @(posedge clk) begin
-    stream_take <= stream_valid && stream_index < 6'(WORDS) && !rst;
-    stream_last <= stream_valid && stream_index == 6'(WORDS - 1) && !rst;
-    stream_word <= stream_data;
+    stream_take  <= stream_valid && stream_index < 6'(WORDS) && !rst;
+    stream_last  <= stream_valid && stream_index == 6'(WORDS - 1) && !rst;
+    stream_early <= stream_index < 6'(SEAM);
+    stream_seam  <= stream_index == 6'(SEAM);
+    stream_final <= stream_index == 6'(WORDS - 1);
+    stream_word  <= stream_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -129,12 +149,13 @@ module lookup_leaf #(
     else                  port_address <= lookup_row;
   end
 
-  // Both rows are written from the word buffer, row 0 through port B with
-  // its check bits in low_checks and row 1 through port A with high_checks.
-  // A scrub writes its corrected row through port B from the same place.
+  // A host write leaves row 0 in the upper half of the word buffer and row
+  // 1 in the lower half. Row 0 is written through port B with its check bits
+  // in low_checks and row 1 through port A with high_checks. A scrub writes
+  // its corrected row through port B from the same place.
   for (genvar g = 0; g < GROUPS; g++) begin : g_code
-    assign write_code[GROUP_CODE_W*g +: GROUP_CODE_W] = {low_checks[g], buffer[GROUP_W*g +: GROUP_W]};
-    assign pair_code[GROUP_CODE_W*g +: GROUP_CODE_W]  = {high_checks[g], buffer[ROW_W + GROUP_W*g +: GROUP_W]};
+    assign write_code[GROUP_CODE_W*g +: GROUP_CODE_W] = {low_checks[g], buffer[HALF_W + GROUP_W*g +: GROUP_W]};
+    assign pair_code[GROUP_CODE_W*g +: GROUP_CODE_W]  = {high_checks[g], buffer[GROUP_W*g +: GROUP_W]};
   end
 
   lookup_bram #(.DEPTH(DEPTH * 2), .WIDTH(CODE_W)) u_ram (
@@ -256,7 +277,8 @@ module lookup_leaf #(
     .INDEX_W    (ADDR_W),
     .ROWS       (2),
     .READ_DELAY (READ_DELAY),
-    .WRITE_REG  (1)
+    .WRITE_REG  (1),
+    .TURN       (HALF_WORDS)
   ) u_maint (
     .clk                (clk),
     .rst                (rst),
@@ -276,7 +298,8 @@ module lookup_leaf #(
     .op_host            (op_host),
     .captured           (captured),
     .writing            (),
-    .filled             (filled),
+    .filled             (),
+    .turning            (turning),
     .encode_high        (encode_row_high),
     .encode_low         (encode_row_low),
     .host_done          (host_done),
@@ -286,43 +309,58 @@ module lookup_leaf #(
   );
 
   // Check bits of a host write, row 1 first, or of a corrected scrub row.
-  // The encoders read a register, loaded with row 1 as the last stream word
-  // enters the buffer and with row 0 a cycle later, so no select lies
-  // between the buffer and the encoders.
-  logic [32*WORDS-1:0] buffer_filled;
-
-  assign buffer_filled = {stream_word, buffer[32*WORDS-1:32]};
-
-  logic unused_filled;
-  assign unused_filled = ^{buffer_filled[32*WORDS-1:2*ROW_W], buffer_filled[ROW_W-1:0]};
-
+  // The encoders read a plain copy of the upper half of the buffer, which
+  // holds row 1 when the stream ends and row 0 once the buffer has turned,
+  // so the check bits are taken a cycle after each encode step. The copy
+  // keeps the encoder trees off the buffer's own nets.
   always_ff @(posedge clk) begin
-    if (filled)               encode_source <= buffer_filled[ROW_W +: ROW_W];
-    else if (encode_row_high) encode_source <= buffer[ROW_W-1:0];
+    encode_source    <= buffer[HALF_W +: ROW_W];
+    encode_high_late <= encode_row_high;
+    encode_low_late  <= encode_row_low;
   end
 
   always_ff @(posedge clk) begin
-    if (encode_row_high)           high_checks <= encoded_checks;
-    if (encode_row_low)            low_checks  <= encoded_checks;
+    if (encode_high_late)          high_checks <= encoded_checks;
+    if (encode_low_late)           low_checks  <= encoded_checks;
     else if (captured && !op_host) low_checks  <= group_checks;
   end
 
   // ---------------------------------------------------------------------------
   // Word buffer
   // ---------------------------------------------------------------------------
-  // The window passes a leaf word in 32-bit words, word 0 first, and the
-  // buffer shifts one word down for each word below its width, so a write
-  // leaves word j in word j of the buffer. A read loads the decoded rows
-  // and returns word j one cycle after the window sends index j. The bits
-  // above the width are cleared with row 1, so they read as zero.
+  // The buffer keeps row 0 in words 0 to SEAM and row 1 from word HALF_WORDS
+  // up, each half starting on a word, and the stream is repacked at word
+  // SEAM, where the window's words hold the end of row 0 and the start of
+  // row 1. The window passes a leaf word in 32-bit words, word 0 first, and
+  // the buffer shifts one word down for each word, so a write leaves the
+  // rows in place. A decoded row always enters the upper half, and a turn
+  // by HALF_WORDS words moves it to the lower half before row 1 of a host
+  // read, or swaps the halves of a host write between its two encodes. A
+  // read returns word j one cycle after the window sends index j, and the
+  // bits above the width read as zero.
+  always_comb begin
+    if (stream_early)      word_in = stream_word;
+    else if (stream_seam)  word_in = {(32-TAIL)'(0), stream_word[TAIL-1:0]};
+    else                   word_in = {stream_word[TAIL-1:0], stream_carry};
+  end
+
+  always_comb begin
+    if (stream_early)      word_out = buffer[31:0];
+    else if (stream_seam)  word_out = {buffer[32 +: 32-TAIL], buffer[TAIL-1:0]};
+    else if (stream_final) word_out = 32'(buffer[32-TAIL +: LAST_BITS]);
+    else                   word_out = {buffer[32 +: 32-TAIL], buffer[31:32-TAIL]};
+  end
+
   always_ff @(posedge clk) begin
     if (stream_take) begin
-      buffer <= {stream_word, buffer[32*WORDS-1:32]};
+      buffer       <= {word_in, buffer[2*HALF_W-1:32]};
+      stream_carry <= stream_word[31:TAIL];
+    end else if (turning) begin
+      buffer <= {buffer[31:0], buffer[2*HALF_W-1:32]};
     end else if (captured) begin
-      if (op_host && maint_address[0]) buffer[32*WORDS-1:ROW_W] <= {PAD'(0), decoded};
-      else                              buffer[ROW_W-1:0]        <= decoded;
+      buffer[HALF_W +: ROW_W] <= decoded;
     end
-    stream_return <= stream_take ? buffer[31:0] : '0;
+    stream_return <= stream_take ? word_out : '0;
   end
 
 endmodule

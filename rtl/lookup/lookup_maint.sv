@@ -8,6 +8,7 @@ module lookup_maint #(
   parameter int ROWS       = 1,
   parameter int READ_DELAY = 2,
   parameter bit WRITE_REG  = 0,
+  parameter int TURN       = 0,
   parameter int ADDR_W     = INDEX_W + ((ROWS > 1) ? 1 : 0)
 ) (
   input  logic               clk,
@@ -31,6 +32,7 @@ module lookup_maint #(
   output logic               captured,
   output logic               writing,
   output logic               filled,
+  output logic               turning,
   output logic               encode_high,
   output logic               encode_low,
   output logic               host_done,
@@ -41,7 +43,10 @@ module lookup_maint #(
 
   localparam bit TWO_ROWS = ROWS > 1;
 
-  typedef enum logic [2:0] {IDLE, READ, WAIT, FILL, ENCODE_HIGH, ENCODE_LOW, WRITE, DRAIN} maint_state_t;
+  localparam bit TURNS    = TWO_ROWS && TURN > 0;
+  localparam int TURN_W   = (TURN > 1) ? $clog2(TURN) : 1;
+
+  typedef enum logic [3:0] {IDLE, READ, WAIT, FILL, ENCODE_HIGH, TURN_ROWS, ENCODE_LOW, WRITE, DRAIN} maint_state_t;
 
   maint_state_t          state;
   logic                  host_pending;
@@ -55,6 +60,8 @@ module lookup_maint #(
   logic                  write_local;
   logic [INDEX_W-1:0]    index_local;
   logic                  last_row;
+  logic [TURN_W-1:0]     turn_count;
+  logic                  turned;
 
   // ---------------------------------------------------------------------------
   // Window inputs
@@ -92,6 +99,8 @@ module lookup_maint #(
   assign filled      = (state == FILL) && stream_last;
   assign encode_high = state == ENCODE_HIGH;
   assign encode_low  = state == ENCODE_LOW;
+  assign turning     = TURNS && state == TURN_ROWS;
+  assign turned      = turn_count == TURN_W'(TURN - 1);
   assign last_row    = !TWO_ROWS || maint_address[0];
   assign scrub_next  = (scrub_address == ADDR_W'(DEPTH - 1)) ? '0 : scrub_address + 1'b1;
 
@@ -100,7 +109,15 @@ module lookup_maint #(
   // ---------------------------------------------------------------------------
   // A word of two rows is read row 0 first. A host write of such a word
   // waits in FILL for the window's stream and encodes both rows before it
-  // writes, and a host read stays in DRAIN until its stream has left.
+  // writes, and a host read stays in DRAIN until its stream has left. With
+  // TURN the store's buffer holds one row in each half and is turned by a
+  // half for TURN cycles between the rows, after row 0 of a host read and
+  // between the two encodes of a host write.
+  always_ff @(posedge clk) begin
+    if (state == TURN_ROWS) turn_count <= turn_count + 1'b1;
+    else                    turn_count <= '0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state         <= IDLE;
@@ -137,7 +154,7 @@ module lookup_maint #(
         WAIT: if (captured) begin
           if (op_host) begin
             if (TWO_ROWS) maint_address[0] <= 1'b1;
-            state <= !last_row ? READ : TWO_ROWS ? DRAIN : IDLE;
+            state <= last_row ? (TWO_ROWS ? DRAIN : IDLE) : TURNS ? TURN_ROWS : READ;
           end else if (corrected) begin
             state <= WRITE;
           end else begin
@@ -148,7 +165,10 @@ module lookup_maint #(
 
         FILL: if (stream_last) state <= ENCODE_HIGH;
 
-        ENCODE_HIGH: state <= ENCODE_LOW;
+        ENCODE_HIGH: state <= TURNS ? TURN_ROWS : ENCODE_LOW;
+
+        // a read turns before row 1, a write before its row 0 encode
+        TURN_ROWS: if (turned) state <= maint_address[0] ? READ : ENCODE_LOW;
 
         ENCODE_LOW: state <= WRITE;
 

@@ -258,6 +258,7 @@ module lookup_table #(
     .captured           (captured),
     .writing            (writing),
     .filled             (),
+    .turning            (),
     .encode_high        (),
     .encode_low         (),
     .host_done          (host_done),

@@ -14,6 +14,7 @@ import time
 COMMON = "rtl/common"
 UPLINK = "rtl/uplink"
 DOWNLINK = "rtl/downlink"
+LOOKUP = "rtl/lookup"
 
 # name, simulator, top module, design sources
 TESTS = [
@@ -31,6 +32,10 @@ TESTS = [
       f"{UPLINK}/link_manchester_tx.sv", f"{UPLINK}/link_manchester_rx.sv"]),
     ("downlink_sched", "verilator", "tb_downlink_sched",
      [f"{COMMON}/router_pkg.sv", f"{DOWNLINK}/downlink_sched.sv"]),
+    ("lookup_leaf", "verilator", "tb_lookup_leaf",
+     [f"{COMMON}/router_pkg.sv", f"{COMMON}/secded_enc.sv", f"{COMMON}/secded_correct.sv",
+      f"{LOOKUP}/lookup_parity.sv", f"{LOOKUP}/lookup_check.sv", f"{LOOKUP}/lookup_bram.sv",
+      f"{LOOKUP}/lookup_maint.sv", f"{LOOKUP}/lookup_leaf.sv"]),
 ]
 
 BUILD_TIMEOUT = 120

@@ -22,7 +22,9 @@ I/O cells are timed only in the full-chip runs.
 The latest figure of each unit is given below, post-route, in MHz, seed 1 /
 seed 2 (three seeds for the ingress). A unit passes when one seed meets
 every clock. The lookup and policer rows come from commit aad0c54 with the
-lookup rework of section 9. The SRAM controller rows come from aeb39b8 with
+lookup rework of section 9, except the access lookup's timing and both
+lookup resource rows, which come from the leaf buffer rework of section 17
+(the transit lookup was not placed again after it). The SRAM controller rows come from aeb39b8 with
 the controller split into its core part and pad slices (commit 3b104a0).
 The queue manager rows come from the merged queue manager of section 15,
 with the registered engine of section 11 and the rework of section 12; the
@@ -42,7 +44,7 @@ rework of section 14. The commands are those of section 1 of this record
 | downlink (4 ports) | transit | tx_sclk | 186.7 | 162.2 / 186.4 | fail (seed 2 by 10 ps) |
 | ingress | access | core_clk | 133.3 | 153.5 / 152.6 / 155.7 | pass |
 | ingress | transit | core_clk | 133.3 | 147.0 / 150.9 / 150.0 | pass |
-| lookup | access | core_clk | 133.3 | 133.8 / 121.5 | pass |
+| lookup | access | core_clk | 133.3 | 132.4 / 124.3 | fail |
 | lookup | transit | core_clk | 133.3 | 150.5 / 153.0 | pass |
 | policer | access | core_clk | 133.3 | 137.2 / 137.1 | pass |
 | policer | transit | core_clk | 133.3 | 136.2 / 147.8 | pass |
@@ -61,8 +63,8 @@ The resources of the same netlists (`synth_ecp5 -nowidelut`) are given below.
 | downlink (4 ports) | transit | 11,204 | 7,985 | 8 | 0 | 12,000 |
 | ingress | access | 3,140 | 4,522 | 5 | 0 | 5,000 |
 | ingress | transit | 3,200 | 4,475 | 5 | 0 | 5,000 |
-| lookup | access | 11,263 | 11,609 | 110 | 0 | 12,000 |
-| lookup | transit | 1,372 | 1,586 | 80 | 0 | 8,000 |
+| lookup | access | 10,024 | 11,692 | 110 | 0 | 12,000 |
+| lookup | transit | 1,361 | 1,587 | 80 | 0 | 8,000 |
 | policer | access | 2,280 | 2,663 | 20 | 2 | 3,500 |
 | policer | transit | 2,126 | 2,645 | 11 | 2 | 2,500 |
 | qm | access | 15,535 | 10,716 | 35 | 2 | 7,000 |
@@ -1361,3 +1363,74 @@ uplink's MTU flag (set at 2 bytes) and the framer's record read wish
 (without the held term). The full chip was not placed with this source,
 so neither the routed crossing check nor hold was run, and the I/O cells
 were replaced by their stand-ins as before.
+
+
+## 19 Leaf word buffer and window registers on a05138b
+
+The access image's divergence lies around EBR row 22, where the IPv6 leaf
+holds 2,594 of 6,181 cells (`runs/2026-12-24-1100-access-routing-d069c2c.md`).
+Synthesized alone, the IPv6 leaf took 4,011 LUT4 and 4,071 FF. Tying off
+its encoders took 1,272 LUT4 out of it, and dropping the decoded-row load
+of its word buffer 1,129 LUT4, so these two selects were the target. The
+word buffer cannot move to LUT RAM, because both rows are written to the
+blocks from it in one cycle and a decoded row enters it in one cycle.
+
+The rework gives each row a half of the buffer that starts on a word,
+repacks the stream at the word that holds the end of row 0, loads decoded
+rows into the high half only and turns the buffer by half its length
+between the rows (18 cycles for IPv6, 6 for IPv4). The encoders read a
+plain copy of the high half. The window then limited both seeds, so its
+far-word write and the select of the active store's done flag are now
+registered as well. Each netlist was made with `make synth-lookup` and
+placed with the rule of `make ooc-lookup`, seeds 1 and 2 side by side, on
+a shared machine with a load of 14 to 17.
+
+| Run | LUT4 | FF | CCU2C | Seed 1 | Seed 2 |
+|---|---:|---:|---:|---:|---:|
+| a05138b | 11,263 | 11,609 | 1,226 | 133.78 MHz | not routed in 30 min |
+| Turn, encoders on the high half | 10,004 | 10,905 | 1,235 | 118.23 MHz | 118.44 MHz |
+| Encoders on a copy, far write registered | 10,066 | 11,691 | 1,235 | 131.77 MHz | 115.45 MHz |
+| Done flag registered (kept) | 10,024 | 11,692 | 1,235 | 132.43 MHz | 124.29 MHz |
+
+Seed 2 of a05138b was still in router1 with about 5,100 unrouted arcs when
+the limit ended it. The same netlist routed at 121.52 MHz in section 9,
+whose seed 1 figure it repeats to the digit. The limiting paths of the
+kept netlist lie in the walk, not in the leaf or the window:
+
+```
+seed 1: Info: 2.69 ns logic, 4.86 ns routing   (u_v4_nodes second decoder into the node compare)
+        ERROR: Max frequency for clock 'core_clk': 132.43 MHz (FAIL at 133.33 MHz)
+seed 2: Info: 1.27 ns logic, 6.77 ns routing   (u_launch.phase into the u_v6_lower read address)
+        ERROR: Max frequency for clock 'core_clk': 124.29 MHz (FAIL at 133.33 MHz)
+```
+
+The first two reworks were limited by the window (far-word write decode
+into the LUT RAM write enables at 8.46 and 8.44 ns, then the done select
+into the stream registers at 7.59 and 8.66 ns). The copy register was added
+because an earlier layout of the same kind, with the encoders on the buffer
+itself, had raised the buffer's overused wires in the dense-region test of
+the Lookup unit document, section 10. The kept netlist saves 1,239 LUT4
+against a05138b, and nextpnr packs it into 14,774 TRELLIS_COMB cells
+against 15,983, 1,209 fewer.
+
+Both netlists were also placed in the dense region of the Lookup unit
+document, section 10 (columns 56 to 125, rows 60 to 94, HeAP placer,
+router2, seed 1, two threads). The region is fuller than in the runs
+recorded there, because the unit has grown since.
+
+| Netlist | LUT sites of the region | Placed wire length | Fewest overused wires (iteration) |
+|---|---:|---:|---:|
+| a05138b | 15,983 of 17,664 (90.5 %) | 241,555 | 18,804 (6) |
+| Kept netlist | 14,774 of 17,664 (83.6 %) | 189,861 | 12,143 (7) |
+
+Both runs rose again after their lowest count and were stopped, a05138b at
+iteration 7 (19,216) and the kept netlist at iteration 12 (14,769). Neither
+routes at this density, so the table shows only that the kept netlist
+needs fewer wires in the same box, largely because it has fewer cells in
+it. Which signal groups carry the overuse was not taken from these runs.
+
+Not checked: the access image was not placed with this lookup, so its fill
+and routing are not known; the transit lookup and both policers were
+synthesized but not placed; hold was not analysed. Seed 1 is 1.35 MHz
+below the figure of a05138b.
+
