@@ -100,16 +100,32 @@ module qm_engine #(
   // Port progress
   // ==========================================================================
   phase_t      phase      [4];
-  step_t       step       [4];
   logic [6:0]  queue      [4];
-  logic [13:0] fpage      [4];
-  logic [6:0]  fword      [4];
-  logic [11:0] covered    [4];
-  logic [11:0] need_end   [4];
-  logic [3:0]  skip       [4];
-  logic [13:0] old_page   [4];
-  logic [1:0]  linger     [4];
-  logic [3:0]  look_ahead, last_local, resume_valid, stale_request;
+  logic [3:0]  resume_valid, stale_request;
+
+  // Fields that only the turn reads and writes are kept in distributed RAM.
+  // E1 and E2 read progress, E2 alone reads closing. Each field is written
+  // before it is read again after a reset, so the RAM has no reset.
+  typedef struct packed {
+    logic        last_local;
+    logic        look_ahead;
+    logic [11:0] need_end;
+    logic [11:0] covered;
+    logic [6:0]  fword;
+    logic [13:0] fpage;
+    step_t       step;
+  } progress_t;
+
+  typedef struct packed {
+    logic [1:0]  linger;
+    logic [13:0] old_page;
+    logic [3:0]  skip;
+  } closing_t;
+
+  progress_t   progress [4];
+  closing_t    closing  [4];
+  progress_t   e1_read, e2_read;
+  closing_t    e2_closing;
 
   // tail copy, head entry and link result, written by their returns
   logic [13:0] tpage [4];
@@ -133,8 +149,9 @@ module qm_engine #(
   logic [3:0]  offset_now [4];
 
   // first SRAM word of the next request, read ahead with its entries
-  logic [3:0]  stage_in, stage_pending, staged, after_head, stage_ready, stage_next;
-  logic [3:0]  stage_pair, stage_extra;
+  logic [3:0]  stage_in, stage_pending, staged, after_head, stage_next;
+  logic [3:0]  stage_extra;
+  logic        e3_stage_ready, e3_stage_pair;
   logic [4:0]  stage_ahead [4];
   logic [71:0] sdata [4];
   logic [6:0]  stage_word [4];
@@ -292,6 +309,10 @@ module qm_engine #(
   logic [1:0]  e1_port, e2_port, e3_port;
   logic [1:0]  p3;
   logic        act;
+
+  assign e1_read    = progress[turn];
+  assign e2_read    = progress[e2_port];
+  assign e2_closing = closing[e2_port];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -476,13 +497,13 @@ module qm_engine #(
 
   always_ff @(posedge clk) begin
     e1_phase      <= phase[turn];
-    e1_step       <= step[turn];
+    e1_step       <= e1_read.step;
     for (int k = 0; k < 4; k++)
-      e1_deficit[k] <= {1'b0, need_end[turn]} - {1'b0, covered[turn]} + 13'(2 * k);
-    e1_look_ahead <= look_ahead[turn];
-    e1_last_local <= last_local[turn];
-    e1_fpage      <= fpage[turn];
-    e1_fword      <= fword[turn];
+      e1_deficit[k] <= {1'b0, e1_read.need_end} - {1'b0, e1_read.covered} + 13'(2 * k);
+    e1_look_ahead <= e1_read.look_ahead;
+    e1_last_local <= e1_read.last_local;
+    e1_fpage      <= e1_read.fpage;
+    e1_fword      <= e1_read.fword;
   end
 
   // A descriptor that the unpacker has checked but the engine has not yet
@@ -609,18 +630,18 @@ module qm_engine #(
 
   always_ff @(posedge clk) begin
     e3_phase        <= phase[e2_port];
-    e3_step         <= step[e2_port];
+    e3_step         <= e2_read.step;
     e3_queue        <= queue[e2_port];
-    e3_fpage        <= fpage[e2_port];
-    e3_fword        <= fword[e2_port];
-    e3_covered      <= covered[e2_port];
-    e3_need_end     <= need_end[e2_port];
-    e3_rebased      <= covered[e2_port] - need_end[e2_port];
-    e3_skip         <= skip[e2_port];
-    e3_old_page     <= old_page[e2_port];
-    e3_linger       <= linger[e2_port];
-    e3_look_ahead   <= look_ahead[e2_port];
-    e3_last_local   <= last_local[e2_port];
+    e3_fpage        <= e2_read.fpage;
+    e3_fword        <= e2_read.fword;
+    e3_covered      <= e2_read.covered;
+    e3_need_end     <= e2_read.need_end;
+    e3_rebased      <= e2_read.covered - e2_read.need_end;
+    e3_skip         <= e2_closing.skip;
+    e3_old_page     <= e2_closing.old_page;
+    e3_linger       <= e2_closing.linger;
+    e3_look_ahead   <= e2_read.look_ahead;
+    e3_last_local   <= e2_read.last_local;
     e3_resume_valid <= resume_valid[e2_port];
     e3_drained      <= u_drained[e2_port] && u_level[e2_port] == '0 && !tail_owed[e2_port]
                     && outstanding[e2_port] == 5'(stage_pending[e2_port]) && tail_loaded[e2_port]
@@ -798,7 +819,7 @@ module qm_engine #(
               if (u_finished[p3] && deq_valid[p3] && u_idle[p3] && resume_ok) begin
                 accept = 1'b1;
                 chain  = 1'b1;
-              end else if (plan == K_DONE && e3_drained && !stage_ready[p3]) begin
+              end else if (plan == K_DONE && e3_drained && !e3_stage_ready) begin
                 // The next request of the port usually arrives a few
                 // cycles after the record ends, so the head write waits
                 // for up to three turns to let it chain.
@@ -824,7 +845,7 @@ module qm_engine #(
           // With the entries back, the next record's first word after the
           // head word is read too, and the record ends only after that. The
           // word is owed to the port like any read and held beside the buffer.
-          if (e3_step inside {S_RES, S_DRAIN} && plan == K_DONE && stage_ready[p3] && cmd_free)
+          if (e3_step inside {S_RES, S_DRAIN} && plan == K_DONE && e3_stage_ready && cmd_free)
             stage_post = 1'b1;
 
           if (!go_error && !chain)
@@ -966,7 +987,7 @@ module qm_engine #(
               // A descriptor that runs past the staged word has its second
               // word read now. Posted with the accept, it returns after the
               // clear and the held words, so it goes straight to the buffer.
-              stage_more = stage_in[p3] && stage_pair[p3] && cmd_free;
+              stage_more = stage_in[p3] && e3_stage_pair && cmd_free;
             end else begin
               take_head         = 1'b1;
               clear_tail_loaded = 1'b1;
@@ -1000,38 +1021,25 @@ module qm_engine #(
   // ==========================================================================
   // Port state write-back
   // ==========================================================================
+  always_ff @(posedge clk)
+    if (act) begin
+      progress[p3] <= '{last_local: n_last_local, look_ahead: n_look_ahead, need_end: n_need_end,
+                        covered: n_covered, fword: n_fword, fpage: n_fpage, step: n_step};
+      closing[p3]  <= '{linger: n_linger, old_page: n_old_page, skip: n_skip};
+    end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int p = 0; p < 4; p++) begin
         phase[p]    <= P_IDLE;
-        step[p]     <= S_DESC;
         queue[p]    <= '0;
-        fpage[p]    <= '0;
-        fword[p]    <= '0;
-        covered[p]  <= '0;
-        need_end[p] <= '0;
-        skip[p]     <= '0;
-        old_page[p] <= '0;
-        linger[p]   <= '0;
       end
-      look_ahead    <= '0;
-      last_local    <= '0;
       resume_valid  <= '0;
       stale_request <= '0;
     end else begin
       if (act) begin
         phase[p3]        <= n_phase;
-        step[p3]         <= n_step;
         queue[p3]        <= n_queue;
-        fpage[p3]        <= n_fpage;
-        fword[p3]        <= n_fword;
-        covered[p3]      <= n_covered;
-        need_end[p3]     <= n_need_end;
-        skip[p3]         <= n_skip;
-        old_page[p3]     <= n_old_page;
-        linger[p3]       <= n_linger;
-        look_ahead[p3]   <= n_look_ahead;
-        last_local[p3]   <= n_last_local;
         resume_valid[p3] <= n_resume_valid;
       end
 
@@ -1133,21 +1141,23 @@ module qm_engine #(
   // one cycle late it can only be too strict, because only the port's own
   // turn adds to its words owed. The second word of a split descriptor is
   // read only when the head entry holds no word and the word after the
-  // staged one also lies before the tail word on the head page.
+  // staged one also lies before the tail word on the head page. Only E3
+  // reads either test, so both are taken in E2 for the port that E3 acts
+  // for next, with one set of comparators.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      stage_ready <= '0;
-      stage_pair  <= '0;
-    end else
-      for (int p = 0; p < 4; p++) begin
-        stage_pair[p]  <= !hvalid[p] && 12'(hskip[p]) + DESC_BYTES > 12'd9 && stage_word[p] < 7'd63
-                       && (hpage[p] != tpage[p] || stage_word[p] + 7'd1 < {1'b0, tword[p]});
-        stage_ready[p] <= pre_valid[p] && head_ret[p] && tail_loaded[p] && !stage_in[p] && !stage_pending[p]
-                       && !staged[p] && !after_head[p] && !pre_blocked[p] && !reset_port[p]
-                       && stage_word[p] != 7'd64
-                       && (hpage[p] != tpage[p] || stage_word[p] < {1'b0, tword[p]})
-                       && 6'(u_level[p]) + 6'(outstanding[p]) + 6'(tail_owed[p]) < 6'd16;
-      end
+      e3_stage_ready <= 1'b0;
+      e3_stage_pair  <= 1'b0;
+    end else begin
+      e3_stage_pair  <= !hvalid[e2_port] && 12'(hskip[e2_port]) + DESC_BYTES > 12'd9
+                     && stage_word[e2_port] < 7'd63
+                     && (hpage[e2_port] != tpage[e2_port] || stage_word[e2_port] + 7'd1 < {1'b0, tword[e2_port]});
+      e3_stage_ready <= pre_valid[e2_port] && head_ret[e2_port] && tail_loaded[e2_port]
+                     && !stage_in[e2_port] && !stage_pending[e2_port] && !staged[e2_port] && !after_head[e2_port]
+                     && !pre_blocked[e2_port] && !reset_port[e2_port] && stage_word[e2_port] != 7'd64
+                     && (hpage[e2_port] != tpage[e2_port] || stage_word[e2_port] < {1'b0, tword[e2_port]})
+                     && 6'(u_level[e2_port]) + 6'(outstanding[e2_port]) + 6'(tail_owed[e2_port]) < 6'd16;
+    end
 
 `ifndef SYNTHESIS
   // relations of the one-cycle-late word return and commands
@@ -1189,12 +1199,13 @@ module qm_engine #(
         if ({c_accept[p], c_clear[p], c_start_desc[p], c_start_body[p], c_stop[p], c_mark[p],
              c_extend_ack[p]} != '0 && e1_valid && e1_port == 2'(p))
           $error("qm_engine: command to port %0d lands in the cycle of its E1", p);
-        if (act && p3 == 2'(p) && (e3_phase != phase[p] || e3_fword != fword[p] || e3_covered != covered[p]
-                                   || e3_need_end != need_end[p] || e3_fpage != fpage[p]))
+        if (act && p3 == 2'(p) && (e3_phase != phase[p] || e3_fword != progress[p].fword
+                                   || e3_covered != progress[p].covered || e3_need_end != progress[p].need_end
+                                   || e3_fpage != progress[p].fpage))
           $error("qm_engine: E3 copy of port %0d is stale", p);
         if (e1_valid && e1_port == 2'(p) && !reset_port[p]
-            && (e1_phase != phase[p] || e1_fword != fword[p]
-                || e1_deficit[0] != {1'b0, need_end[p]} - {1'b0, covered[p]}))
+            && (e1_phase != phase[p] || e1_fword != progress[p].fword
+                || e1_deficit[0] != {1'b0, progress[p].need_end} - {1'b0, progress[p].covered}))
           $error("qm_engine: E1 copy of port %0d is stale", p);
         if (c_tail_push[p] && (staged[p] || stage_hold[p]))
           $error("qm_engine: tail word of port %0d copied over a staged word", p);
@@ -1454,8 +1465,13 @@ module qm_engine #(
         head_owner   <= p3;
         head_addr_q  <= head_post_we ? e3_queue : prefetch ? deq_queue[p3] : n_queue;
         head_we_q    <= head_post_we;
-        head_wdata_q <= head_post_data;
       end
+
+      // The write data is loaded in every turn that finds the register free,
+      // to keep the turn's decision off its 98 enables. The RAM takes the
+      // data only with a write, which is always posted from such a turn.
+      if (act && head_free) head_wdata_q <= head_post_data;
+
       if (act && tail_post) begin
         tail_valid  <= 1'b1;
         tail_owner  <= p3;
