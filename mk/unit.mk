@@ -10,17 +10,19 @@ lint: lint-unit
 unit-test:
 	python3 tests/unit/run_unit_tests.py --build $(UNITTEST_BUILD) --jobs 3
 	@mkdir -p $(UNITTEST_BUILD)/async_fifo_options
-	for gap in 0 1; do \
+	for option in 0_0 0_1 1_0 1_1; do \
+	  gap=$${option%_*}; ahead=$${option#*_}; \
 	  iverilog -g2012 -s tb_async_fifo_options -Ptb_async_fifo_options.READ_GAP=$$gap \
-	    -o $(UNITTEST_BUILD)/async_fifo_options/tb_gap$$gap.vvp rtl/common/sync_bit.sv rtl/common/async_fifo.sv \
+	    -Ptb_async_fifo_options.STEP_AHEAD=$$ahead \
+	    -o $(UNITTEST_BUILD)/async_fifo_options/tb_$$option.vvp rtl/common/sync_bit.sv rtl/common/async_fifo.sv \
 	    tests/unit/tb_async_fifo.sv tests/unit/tb_async_fifo_options.sv || exit 1; \
-	  timeout 120 vvp -n $(UNITTEST_BUILD)/async_fifo_options/tb_gap$$gap.vvp \
-	    > $(UNITTEST_BUILD)/async_fifo_options/run_gap$$gap.log; \
-	  grep -q '^TEST PASSED' $(UNITTEST_BUILD)/async_fifo_options/run_gap$$gap.log \
-	    && ! grep -q '^ERROR' $(UNITTEST_BUILD)/async_fifo_options/run_gap$$gap.log \
-	    || { tail -n 5 $(UNITTEST_BUILD)/async_fifo_options/run_gap$$gap.log; \
-	         echo "FAIL async_fifo_options READ_GAP=$$gap"; exit 1; }; \
-	  echo "PASS async_fifo_options READ_GAP=$$gap"; \
+	  timeout 120 vvp -n $(UNITTEST_BUILD)/async_fifo_options/tb_$$option.vvp \
+	    > $(UNITTEST_BUILD)/async_fifo_options/run_$$option.log; \
+	  grep -q '^TEST PASSED' $(UNITTEST_BUILD)/async_fifo_options/run_$$option.log \
+	    && ! grep -q '^ERROR' $(UNITTEST_BUILD)/async_fifo_options/run_$$option.log \
+	    || { tail -n 5 $(UNITTEST_BUILD)/async_fifo_options/run_$$option.log; \
+	         echo "FAIL async_fifo_options READ_GAP=$$gap STEP_AHEAD=$$ahead"; exit 1; }; \
+	  echo "PASS async_fifo_options READ_GAP=$$gap STEP_AHEAD=$$ahead"; \
 	done
 
 # Testbench delays are variables, and the shared cells have their own lint.

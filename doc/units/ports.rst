@@ -441,10 +441,27 @@ a word in eight clocks at most and one record per frame:
   pointer a clock late from registers, so the Gray decode of the
   synchronized pointer does not reach the read pointer's input. The writer
   holds still for the whole copy, so only the last copy counts.
+- STEP_AHEAD holds the read pointer plus two as well. A read loads the
+  held step and its Gray code from it and steps it by one, so no increment
+  feeds a Gray encode in the same clock. After a restart copy the held
+  registers need two clocks to catch up, so the registered block of the
+  empty test is held a clock longer.
 - READ_GAP leaves the clock after every read without one, so the empty
   compare is made on the current pointer alone, never on the outcome of the
   read in the same clock. In the clock after a read it still holds the
   compare of the pointer before the read, which the gap covers.
+
+Both FIFOs also set WRITE_STAGE on their ``core_clk`` write side. It
+registers the reader's ready and settled flags and the full compare, for
+both outcomes of the write, and holds the write pointer plus one, so the
+registered write from the rewrite meets flops only. The level is gated by
+the same registered flags. The level subtract itself is unchanged, so the
+room margin above still holds. A reader restart is seen a clock later, so
+one more word can be written while the reader restarts. The reader copies
+the write pointer for 15 clocks or more after its own reset, so that word is
+skipped together with the words that the rewrite writes while ``far_held``
+is still low. The full flag can stay set a clock longer, and
+the downlink does not use it.
 
 The SRAM controller sets EMPTY_STAGE and STEP_STAGE on its two ``sram_clk``
 read sides and a write-side option of its own on the read-data FIFO (SRAM

@@ -9,6 +9,7 @@ module async_fifo #(
   parameter bit BLOCK_OUTREG = 1'b0,
   parameter bit EMPTY_STAGE = 1'b0,
   parameter bit STEP_STAGE = 1'b0,
+  parameter bit STEP_AHEAD = 1'b0,
   parameter bit READ_GAP = 1'b0,
   parameter bit WRITE_STAGE = 1'b0
 ) (
@@ -106,7 +107,7 @@ module async_fifo #(
   assign wr_far_now = !rd_ready_at_wr || wr_far_settle != 4'(SETTLE);
   assign wr_usable  = wr_ready && !wr_far_now;
 
-  logic            wr_write, wr_open, wr_at_full, wr_copy;
+  logic            wr_write, wr_open, wr_at_full, wr_copy, wr_counted;
   logic [ADDR_W:0] wr_bin_step, wr_gray_step, rd_bin_copy, rd_gray_copy;
   assign wr_copy  = !wr_ready && !wr_rst && rd_ready_at_wr;
   assign wr_write = wr_open && wr_en && !wr_at_full;
@@ -135,7 +136,9 @@ module async_fifo #(
   // restart copy, which gives the step registers that clock to catch up.
   // The restart copy takes the far pointer a clock late from registers, so
   // its Gray decode stays out of the pointer's input. The reader holds
-  // still for all of the copy, so only the last copy counts.
+  // still for all of the copy, so only the last copy counts. The level is
+  // gated by the same registered flags, so it reads zero while writes are
+  // refused and the settle test stays out of the subtract.
   if (WRITE_STAGE) begin : g_write_stage
     logic wr_ready_held, wr_far_held, wr_blocked, wr_same;
 
@@ -178,6 +181,7 @@ module async_fifo #(
                                    == {~rd_gray_at_wr[ADDR_W:ADDR_W-1], rd_gray_at_wr[ADDR_W-2:0]};
 
     assign wr_open     = !wr_blocked;
+    assign wr_counted  = !wr_blocked;
     assign wr_at_full  = wr_same;
     assign wr_full     = !wr_ready_held || (!wr_far_held && wr_same);
     assign wr_far_down = wr_far_held;
@@ -200,12 +204,13 @@ module async_fifo #(
     assign wr_bin_step  = wr_bin + 1'b1;
     assign wr_gray_step = to_gray(wr_bin + 1'b1);
     assign wr_open      = wr_usable;
+    assign wr_counted   = wr_usable;
     assign wr_at_full   = wr_gray == {~rd_gray_at_wr[ADDR_W:ADDR_W-1], rd_gray_at_wr[ADDR_W-2:0]};
     assign wr_full      = !wr_usable ? !wr_ready : wr_at_full;
     assign wr_far_down  = wr_far_now;
   end
 
-  assign wr_level = wr_usable ? wr_bin - rd_bin_at_level : '0;
+  assign wr_level = wr_counted ? wr_bin - rd_bin_at_level : '0;
 
   // --------------------------------------------------------------------------
   // Read side
@@ -303,17 +308,48 @@ module async_fifo #(
         wr_gray_copy <= wr_gray_at_rd;
       end
 
-    always_ff @(posedge rd_clk or posedge rd_clear)
-      if (rd_clear) begin
-        rd_bin_step  <= (ADDR_W + 1)'(1);
-        rd_gray_step <= to_gray((ADDR_W + 1)'(1));
-      end else if (rd_blocked) begin
-        rd_bin_step  <= rd_bin + 1'b1;
-        rd_gray_step <= to_gray(rd_bin + 1'b1);
-      end else if (rd_fetch) begin
-        rd_bin_step  <= rd_bin_step + 1'b1;
-        rd_gray_step <= to_gray(rd_bin_step + 1'b1);
-      end
+    // With STEP_AHEAD the pointer plus two is held as well, so no increment
+    // feeds a Gray encode in the same clock. The step then takes two clocks
+    // to catch up after a restart copy, and EMPTY_STAGE keeps the read side
+    // blocked for one clock more.
+    if (STEP_AHEAD) begin : g_step_ahead
+      logic [ADDR_W:0] rd_bin_ahead;
+
+      always_ff @(posedge rd_clk or posedge rd_clear)
+        if (rd_clear) begin
+          rd_bin_step  <= (ADDR_W + 1)'(1);
+          rd_gray_step <= to_gray((ADDR_W + 1)'(1));
+          rd_bin_ahead <= (ADDR_W + 1)'(2);
+        end else if (rd_blocked) begin
+          rd_bin_step  <= rd_bin + 1'b1;
+          rd_gray_step <= to_gray(rd_bin_step);
+          rd_bin_ahead <= rd_bin_step + 1'b1;
+        end else if (rd_fetch) begin
+          rd_bin_step  <= rd_bin_ahead;
+          rd_gray_step <= to_gray(rd_bin_ahead);
+          rd_bin_ahead <= rd_bin_ahead + 1'b1;
+        end
+
+`ifndef SYNTHESIS
+`ifndef NO_SIM_CHECKS
+      always @(posedge rd_clk)
+        if (!rd_blocked && rd_bin_ahead != rd_bin + (ADDR_W + 1)'(2))
+          $error("async_fifo: read step ahead %0d is not two past the read pointer %0d", rd_bin_ahead, rd_bin);
+`endif
+`endif
+    end else begin : g_step_next
+      always_ff @(posedge rd_clk or posedge rd_clear)
+        if (rd_clear) begin
+          rd_bin_step  <= (ADDR_W + 1)'(1);
+          rd_gray_step <= to_gray((ADDR_W + 1)'(1));
+        end else if (rd_blocked) begin
+          rd_bin_step  <= rd_bin + 1'b1;
+          rd_gray_step <= to_gray(rd_bin + 1'b1);
+        end else if (rd_fetch) begin
+          rd_bin_step  <= rd_bin_step + 1'b1;
+          rd_gray_step <= to_gray(rd_bin_step + 1'b1);
+        end
+    end
 
 `ifndef SYNTHESIS
 `ifndef NO_SIM_CHECKS
@@ -337,9 +373,16 @@ module async_fifo #(
   // already restarting. It was written before, and the writer keeps copying
   // the read pointer until it settles.
   if (EMPTY_STAGE) begin : g_empty_stage
+    logic rd_unusable_held;
+
     always_ff @(posedge rd_clk or posedge rd_side_rst)
-      if (rd_side_rst) rd_blocked <= 1'b1;
-      else             rd_blocked <= !rd_usable;
+      if (rd_side_rst) begin
+        rd_unusable_held <= 1'b1;
+        rd_blocked       <= 1'b1;
+      end else begin
+        rd_unusable_held <= !rd_usable;
+        rd_blocked       <= !rd_usable || (STEP_AHEAD && rd_unusable_held);
+      end
 
     always_ff @(posedge rd_clk or posedge rd_clear)
       if (rd_clear)                                     rd_same <= 1'b1;

@@ -214,7 +214,7 @@ module downlink #(
     // every other clock at most (READ_GAP).
     async_fifo #(
       .WIDTH (68), .ADDR_W (9), .LEVEL_STAGE (1'b1), .BLOCK_OUTREG (1'b1), .EMPTY_STAGE (1'b1),
-      .STEP_STAGE (1'b1), .READ_GAP (1'b1)
+      .STEP_STAGE (1'b1), .STEP_AHEAD (1'b1), .READ_GAP (1'b1), .WRITE_STAGE (1'b1)
     ) u_data_fifo (
       .wr_clk      (core_clk),
       .wr_clear    (core_clear),
@@ -235,7 +235,8 @@ module downlink #(
     );
 
     async_fifo #(
-      .WIDTH (41), .ADDR_W (4), .LEVEL_STAGE (1'b1), .EMPTY_STAGE (1'b1), .STEP_STAGE (1'b1), .READ_GAP (1'b1)
+      .WIDTH (41), .ADDR_W (4), .LEVEL_STAGE (1'b1), .EMPTY_STAGE (1'b1), .STEP_STAGE (1'b1),
+      .STEP_AHEAD (1'b1), .READ_GAP (1'b1), .WRITE_STAGE (1'b1)
     ) u_meta_fifo (
       .wr_clk      (core_clk),
       .wr_clear    (core_clear),

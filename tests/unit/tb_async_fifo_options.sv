@@ -6,7 +6,8 @@
 
 // Icarus only, because Verilator takes no defparam below the top level
 module tb_async_fifo_options #(
-  parameter bit READ_GAP = 1'b1
+  parameter bit READ_GAP   = 1'b1,
+  parameter bit STEP_AHEAD = 1'b1
 );
 
   localparam int ADDR_W = 5;
@@ -15,18 +16,20 @@ module tb_async_fifo_options #(
   defparam tb.dut.LEVEL_STAGE = 1'b1;
   defparam tb.dut.EMPTY_STAGE = 1'b1;
   defparam tb.dut.STEP_STAGE  = 1'b1;
+  defparam tb.dut.STEP_AHEAD  = STEP_AHEAD;
   defparam tb.dut.READ_GAP    = READ_GAP;
   defparam tb.dut.WRITE_STAGE = 1'b1;
 
   initial begin
     #1;
     if (tb.dut.LEVEL_STAGE !== 1'b1 || tb.dut.EMPTY_STAGE !== 1'b1 || tb.dut.STEP_STAGE !== 1'b1
-        || tb.dut.WRITE_STAGE !== 1'b1 || tb.dut.READ_GAP !== READ_GAP || tb.ADDR_W != ADDR_W) begin
-      $display("TEST FAILED: the FIFO was not built with LEVEL_STAGE, EMPTY_STAGE, STEP_STAGE, WRITE_STAGE, READ_GAP = %0d and %0d address bits",
-               READ_GAP, ADDR_W);
+        || tb.dut.WRITE_STAGE !== 1'b1 || tb.dut.READ_GAP !== READ_GAP || tb.dut.STEP_AHEAD !== STEP_AHEAD
+        || tb.ADDR_W != ADDR_W) begin
+      $display("TEST FAILED: the FIFO was not built with LEVEL_STAGE, EMPTY_STAGE, STEP_STAGE, WRITE_STAGE, READ_GAP = %0d, STEP_AHEAD = %0d and %0d address bits",
+               READ_GAP, STEP_AHEAD, ADDR_W);
       $finish;
     end
-    $display("READ_GAP = %0d", tb.dut.READ_GAP);
+    $display("READ_GAP = %0d, STEP_AHEAD = %0d", tb.dut.READ_GAP, tb.dut.STEP_AHEAD);
   end
 
   // with READ_GAP no read follows a read
@@ -44,6 +47,17 @@ module tb_async_fifo_options #(
     if (!tb.dut.rd_blocked && (tb.dut.rd_bin_step !== step || tb.dut.rd_gray_step !== (step ^ (step >> 1))))
       tb.fail($sformatf("read step %0d and Gray %0h held against the read pointer %0d",
                         tb.dut.rd_bin_step, tb.dut.rd_gray_step, tb.dut.rd_bin));
+  end
+
+  // with STEP_AHEAD the second step is two past the read pointer
+  if (STEP_AHEAD) begin : g_ahead_check
+    logic [ADDR_W:0] ahead;
+    always @(posedge tb.rd_clk) begin
+      ahead = tb.dut.rd_bin + 2'd2;
+      if (!tb.dut.rd_blocked && tb.dut.g_step_stage.g_step_ahead.rd_bin_ahead !== ahead)
+        tb.fail($sformatf("read step ahead %0d held against the read pointer %0d",
+                          tb.dut.g_step_stage.g_step_ahead.rd_bin_ahead, tb.dut.rd_bin));
+    end
   end
 
   // The same holds for the write step whenever a write can be taken, and

@@ -1211,7 +1211,7 @@ of the downlink was also placed by hand with the same nextpnr command and
 `flow/setup_paths.py` through a wrapper, kept outside the repository, that
 gives each register the clock of its clock pin in the synthesized netlist.
 
-### 17.1 Causes and changes
+### 18.1 Causes and changes
 
 On the full chip the failing `tx_sclk` endpoints between a framer and its
 packet FIFO were not in the block RAM itself. They are the framer's two
@@ -1257,7 +1257,7 @@ front of the lock, phase and run registers (port 3, seed 3). Both are now
 flags registered beside their values. Simulation checks compare each flag
 with its value every clock.
 
-### 17.2 Results
+### 18.2 Results
 
 The `tx_sclk` and `core_clk` figures of the downlink are given below in
 MHz, target 186.71 and 133.32. The landing step is the first build, without
@@ -1343,7 +1343,7 @@ after `synth_ecp5 -nowidelut`).
 | Uplink | 5,028 → 5,013 | 960 → 960 | 5,942 → 5,962 |
 | SRAM controller | 887 → 946 | 133 → 143 | 1,770 → 1,852 |
 
-### 17.3 Checks
+### 18.3 Checks
 
 `make lint`, `make unit-test` and `make flow-selftest` pass. `make test`
 passed 88 cases with the 2 known misses. The 48-byte lines of
@@ -1433,4 +1433,107 @@ Not checked: the access image was not placed with this lookup, so its fill
 and routing are not known; the transit lookup and both policers were
 synthesized but not placed; hold was not analysed. Seed 1 is 1.35 MHz
 below the figure of a05138b.
+
+
+## 20 Downlink FIFO step and write side on d397627
+
+Written by hand. After section 18 the packet FIFO's read side still
+limited `tx_sclk` on four of the eight downlink runs, through the refresh
+of the held step (read pointer, increment, Gray code and select into
+`rd_gray_step`), and the `core_clk` write side limited access seeds 1 to 4
+and transit seed 2, from the reader's settle test through the write enable
+into `wr_bin`.
+
+### 20.1 Changes
+
+- A new `async_fifo` option, STEP_AHEAD, holds the read pointer plus two
+  beside the held step. A read loads the step from it and increments it, so
+  every increment ends in a register and every Gray encode starts from one.
+  The step registers take two clocks to follow a restart copy, so the
+  registered block of the empty test lasts a clock longer.
+- Both downlink FIFOs now set STEP_AHEAD and WRITE_STAGE. Under
+  WRITE_STAGE the level is gated by the registered flags that also refuse
+  writes, not by the settle test itself.
+
+The first build had WRITE_STAGE with the level still gated by the
+unregistered settle test. Its `core_clk` worst path moved into that gate
+and the level subtract behind it (access seed 1, 134.37 MHz, and transit
+seed 1, 131.34 MHz):
+
+```
+logic  0.21  1.40 Source g_port[3].u_data_fifo.u_rd_ready_sync.meta_TRELLIS_FF_DI_Q_LUT4_Z.F
+logic  0.21  2.35 Source g_port[3].u_data_fifo.wr_far_now_LUT4_Z.F
+logic  0.21  7.32 Source g_port[3].u_data_fifo.wr_far_now_LUT4_D_Z_CCU2C_S1_S0_LUT4_C_Z_CCU2C_A1_COUT_LUT4_D.F
+```
+
+The second build gates the level with the registered flags, and its
+figures are the ones given below.
+
+### 20.2 Results
+
+The downlink netlists (`make ports-ooc` rules, one build folder, seeds 1
+to 4, two processes at a time) gave the following clocks in MHz, `tx_sclk`
+/ `core_clk`, against 186.71 and 133.32. The rows for d397627 are the final
+rows of section 18.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| Access, d397627 | 176.40 / 141.48 | 169.81 / 149.63 | 162.71 / 142.71 | 182.85 / 130.34 |
+| Access, first build | 175.65 / 134.37 | 179.40 / 137.14 | not run | not run |
+| Access, change | 173.46 / 143.68 | 164.39 / 150.49 | 183.28 / 150.92 | 175.32 / 151.61 |
+| Transit, d397627 | 173.64 / 123.32 | 180.73 / 132.17 | 183.25 / 134.14 | 163.69 / 129.45 |
+| Transit, first build | 181.95 / 131.34 | 179.12 / 126.60 | not run | not run |
+| Transit, change | 183.55 / 136.33 | 181.06 / 132.94 | 181.95 / 128.47 | 176.09 / 137.87 |
+
+No seed meets `tx_sclk`, before or after. The mean over the four seeds
+moves from 172.94 to 174.11 MHz (access) and from 175.33 to 180.66 MHz
+(transit), and the lowest transit seed from 163.69 to 176.09 MHz. No worst
+`tx_sclk` path of the eight runs passes through a FIFO any more. All of
+them lie in the framer (`u_tx`), from the pair queue level, the drain flag,
+the emit or the port state through five or six LUT levels into the framer
+state, the staged symbol, `pair_take` or the word count:
+
+```
+access s1   g_port[0].u_tx.draining_next (flop) -> g_port[0].u_tx.framer   6 levels  173.46 MHz
+transit s4  g_port[2].u_tx.level_next (flop)    -> g_port[2].u_tx.word_count_next   5 levels  176.09 MHz
+```
+
+The framer change proposed for these paths (the idle and frame counters
+stepped a clock late) was not made, so `tx_sclk` stays a listed miss out of
+context. Note that the counters' clock enables are not the worst endpoints
+of these runs, so that change alone would not clear them.
+
+Every access seed now meets `core_clk` (lowest 143.68 MHz, against 130.34
+MHz on seed 4 before). Transit meets it on seeds 1 and 4 and misses on
+seed 2 (132.94 MHz) and seed 3 (128.47 MHz). The `core_clk` worst path of
+all eight runs lies in the scheduler (`u_sched`: decision hold, deficit
+amount, beam pick), in the rewrite's packet count (access seed 2) or in the
+register read mux (access seed 4), and none lies in a FIFO. The scheduler
+was not changed here.
+
+The netlists change as given below (cells of the top level after
+`synth_ecp5 -nowidelut`).
+
+| Unit | LUT4 | CCU2C | FF |
+|---|---|---|---|
+| Downlink, access | 9,952 → 10,103 | 1,482 → 1,302 | 8,302 → 8,524 |
+| Downlink, transit | 11,691 → 11,537 | 1,438 → 1,262 | 8,580 → 8,763 |
+
+### 20.3 Checks
+
+`make lint`, `make unit-test` and `make flow-selftest` pass. The FIFO
+options testbench now runs READ_GAP 0 and 1, each with STEP_AHEAD 0 and 1.
+A copy of the FIFO whose held second step is loaded without its increment
+failed the testbench's new step check and the cell's own simulation check.
+A copy without the longer block after a restart copy passed. The restart
+copy takes the same pointer for 15 clocks or more, so the held registers
+have long caught up when the block drops, and that clock is not covered by
+any test. `make test` gave 88 passed with the 2 known misses. Of
+`tests/cases/full.list`, both 48-byte `full_rate` lines, both
+`engine_rate_chain` lines and all six `engine_rate_spread` lines passed
+(2.070 to 2.085 Mpps per downlink on the spread lines). The 49-byte and
+26-byte lines were not run. The full chip was not placed with this source,
+so neither the routed crossing check nor hold was run. The SRAM
+controller was not placed again. Its read-data FIFO uses WRITE_STAGE, whose
+level gate changed, but it leaves that level unconnected.
 
