@@ -369,6 +369,18 @@ Variable            Default   Meaning
 ``RUN_NOTE``        (none)    Paragraph added to the run record
 ==================  ========  =================================================================
 
+Carry chains. nextpnr starts every carry chain whose CIN has a net, a
+constant among them, with a feed-in CCU2C, and ends every chain whose last
+COUT has a net with a feed-out CCU2C, even where nothing reads that net.
+Each costs two logic cells. The synthesis script therefore maps every adder
+and comparator of more than four bits with a constant carry-in through
+``flow/carry_map.v`` before the standard map: the first half of its chain
+generates the carry-in, and a chain of even width ends with a half that puts
+the carry-out on a LUT output. ``flow/carry_ends.py`` then marks unconnected
+the COUT ports that nothing reads and the constant CIN that ABC9 ties to the
+first cell of such a chain. ``flow/carry_map_check.py`` proves the map equal
+to Yosys's ``$alu`` on 192 cases with SAT, in ``make flow-selftest``.
+
 Place and route, the release and every run record use the full ABC9 script.
 A run that reaches the limit is stopped, its log is kept and its run record
 says so. No run uses ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``.
