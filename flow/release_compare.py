@@ -100,9 +100,11 @@ def read_folder(path):
     if not folder.is_dir():
         return seed
     try:
-        state, _, (clocks, usage), _ = run_record.pnr_outcome(folder, None)
+        state, _, outcome, _ = run_record.pnr_outcome(folder, None)
     except (ValueError, IndexError):
         raise InputError(f"{path}: pnr.status does not parse")
+    # a run stopped before make wrote its status has no outcome
+    clocks, usage = outcome if outcome is not None else (None, None)
     if usage:
         seed["comb"] = usage[0][2]
     seed["routed"] = state.startswith("routed")
@@ -370,6 +372,9 @@ def self_test(case_table, baseline_inputs):
         results.append(("folder without completed routing", outcome(baseline_inputs, folders, seeds), lost))
         log.write_text(log.read_text().replace("Info: Program finished normally.\n", ""))
         results.append(("folder without a normal finish", outcome(baseline_inputs, folders, seeds), lost))
+        (pathlib.Path(first) / "pnr.status").unlink()
+        (pathlib.Path(first) / "report.json").unlink(missing_ok=True)
+        results.append(("folder stopped before its status", outcome(baseline_inputs, folders, seeds), lost))
         (pathlib.Path(first) / "pnr.status").write_text("routed\n")
         results.append(("pnr.status unparsed", outcome(baseline_inputs, folders, seeds), "error"))
 
@@ -402,6 +407,10 @@ def main():
         lines, worse = run(args.baseline, args.inputs, seeds, args.name)
     except InputError as error:
         print(f"release_compare: {error}", file=sys.stderr)
+        print(f"comparison with {args.name}: could not run")
+        return 2
+    except Exception as error:  # a crash must not read as a list of worse figures
+        print(f"release_compare: {type(error).__name__}: {error}", file=sys.stderr)
         print(f"comparison with {args.name}: could not run")
         return 2
     print("\n".join(lines))
