@@ -13,11 +13,12 @@ Both variants are complete as RTL and pass the top-level CI set. Release
 1.0 is commit 0c3769b. Its release run placed and routed both images on
 all four seeds, and every clock crossing is within its bound on every seed,
 but no seed meets ``core_clk``, and ``sram_clk``, ``tx_sclk``, the uplink
-clocks and hold each fail on most seeds. The full-chip run of 3d8b58f,
+clocks and hold each fail on most seeds. The full-chip run of 4933aa2,
 which holds the later design mends, routed the transit image on all four
-seeds and the access image, which fills 85.7 % of its logic cells, on
+seeds and the access image, which fills 80.7 % of its logic cells, on
 seed 1 only, with every crossing in bound and hold failing by 72 ps on
-each routed result. The queue manager does not reach the 100 MHz operating clock
+four of the five routed results. Nine of the 21 figures that
+``flow/release_compare.py`` compares are worse than at release 1.0. The queue manager does not reach the 100 MHz operating clock
 even alone. Each item below names the run that shows it, and an item
 is removed or its figure replaced when a later run of the same kind
 supersedes it.
@@ -41,7 +42,9 @@ Full-chip runs                   ``make pnr VARIANT=v SEED=n``, static placer, r
                                  (``runs/2026-12-23-0645-release.md``, the release run of
                                  0c3769b, ``runs/2026-12-24-0745-release-d069c2c.md``, the
                                  run of d069c2c, ``runs/2026-12-24-1441-release-3d8b58f.md``,
-                                 the run of 3d8b58f, and the records they name)
+                                 the run of 3d8b58f,
+                                 ``runs/2026-12-24-2247-release-4933aa2.md``, the run of
+                                 4933aa2, and the records they name)
 CI case run                      ``make test``, the 90 cases of ``tests/cases/ci.list``
 Full-rate runs                   ``make test-full``, ``tests/cases/full.list``
                                  (``runs/full-rate.md``)
@@ -54,9 +57,9 @@ The checks that passed in their last runs are listed in the following table.
 Check                        Result
 ===========================  ==================================================================
 ``make test``                88 passed, 0 failed, 2 known misses (``engine_down_twice``),
-                             at 3d8b58f
+                             at 4933aa2
 ``make model-test``          34 passed
-``make unit-test``           6 passed, and the FIFO options test
+``make unit-test``           7 passed, and the FIFO options test in four settings
 ``make model``               Four Murphi models pass and every broken variant fails, at d069c2c
 ``make flow-selftest``       Every checker rejects its bad inputs
 ``make pins-check``          Pin file matches its generator, 10 bad plans rejected, every
@@ -67,7 +70,7 @@ Check                        Result
 ``make tb-netlist``          Smoke case passes on both synthesized netlists of 3d8b58f
 ``make test-full``           Both variants at 48 bytes, access at 49 bytes,
                              ``engine_rate_chain`` and all six ``engine_rate_spread`` lines,
-                             every packet delivered at 800 Mb/s, at 3d8b58f
+                             every packet delivered at 800 Mb/s, at 4933aa2
 ``make mutants``             7 of 7 planted faults caught, at 3d8b58f
 ===========================  ==================================================================
 
@@ -140,27 +143,23 @@ target, a failing test, a part not yet built or a listed weakness.
 2.1 Timing and Fit
 ------------------
 
-#. **Weakness: access routing at 3d8b58f.** The access image routed on
-   seed 1 of the run at 3d8b58f (router2 iteration 136) at 85.7 % of the
-   logic cells, and router2 diverged on seeds 2 to 4: the overused wires
-   fell to 4,791, 2,700 and 4,232 by iteration 22 to 28 and then rose for
-   9 to 17 iterations, when the runs were stopped
-   (``runs/2026-12-24-1441-release-3d8b58f.md``). At d069c2c, with 1,076
-   fewer logic cells and router2's default step on shared-wire cost, all
-   four seeds diverged. On that netlist the overuse lies around EBR row 22
-   (x 36 to 64, y 16 to 35) on general routing, where the IPv6 leaf holds
-   2,594 of the 6,181 cells, and the pin file's termination changes
-   neither placement nor routing. Halving the step lowered the fewest
-   overused wires on every seed and routed one of four, and HeAP
-   placements diverged on three seeds
-   (``runs/2026-12-24-1100-access-routing-d069c2c.md``). A placement this
-   close to the limit routes or not with the router's random order as
-   well. The leaf word buffer now has a load select on its high half only
-   and the encoders read a plain copy of it, which with two window
-   registers takes 1,239 LUT4 out of the access lookup
-   (Out-of-Context Unit Timing, section 19). A similar buffer layout placed in
-   a dense region earlier raised the buffer's overused wires, and the
-   access image has not been placed with this one. Full-chip runs.
+#. **Target: access routing on four seeds.** The access image routed on
+   seed 1 of the run at 4933aa2 (router2 iteration 129) at 80.7 % of the
+   logic cells (67,516), and router2 diverged on seeds 2 to 4: the overused
+   wires fell to 2,830, 131 and 3,475 and then rose for 5 to 36 iterations,
+   when the runs were stopped (``runs/2026-12-24-2247-release-4933aa2.md``).
+   Release 1.0 routed all four seeds at 82.4 % (68,939 cells), so the
+   divergence is not a matter of total fill. At 3d8b58f (85.7 %) seed 1
+   routed too, and at c2a8666 (83.6 %) seeds 2 to 4 diverged. On the
+   netlist of d069c2c the overuse lay around EBR row 22 (x 36 to 64, y 16
+   to 35) on general routing, where the IPv6 leaf holds 2,594 of the 6,181
+   cells, halving router2's step on shared-wire cost routed one seed of
+   four, and HeAP placements diverged on three seeds
+   (``runs/2026-12-24-1100-access-routing-d069c2c.md``). The leaf word
+   buffer now loads its high half only and its encoders read a copy, which
+   took 1,239 LUT4 out of the access lookup (Out-of-Context Unit Timing,
+   section 19), without routing a second seed. Where the congestion of the
+   new netlists lies was not measured. Full-chip runs.
 
 #. **Target: full-chip timing.** Both images route on all four seeds of the
    release run at 0c3769b, and no seed meets every clock. The best figure of
@@ -188,26 +187,19 @@ target, a failing test, a part not yet built or a listed weakness.
    seed missed both at 0c3769b, so the figures of these clocks rest on
    placement. The attempts on each clock are listed in section 1.1.
 
-   In the run at 3d8b58f ``core_clk`` reaches 56.41 MHz (access seed 1) and
-   52.19 to 59.18 MHz (transit), ``sram_clk`` meets on access seed 1
-   (134.66 MHz) and reaches 110.44 to 124.66 MHz on transit, ``tx_sclk``
-   meets on no seed (access 111.98 MHz, transit 122.04 to 135.30 MHz,
-   where three transit seeds of d069c2c met it), and 7 of the 20 uplink
-   clocks routed meet 140.02 MHz. No run separated the ``tx_sclk`` loss
-   between router2's smaller step and the downlink scheduler's within-beam
-   decisions (``runs/2026-12-24-1441-release-3d8b58f.md``).
-
-   Since that run the framer's prefetch words load from a landing register
-   behind the block RAM, the record read wish is registered, the FIFOs'
-   restart copies come from registers, every ``sram_clk`` side of the SRAM
-   controller's FIFOs registers its tests, and the uplink's MTU test and
-   lane search read flags. Out of context the SRAM controller now meets
-   both clocks on four seeds of four (two before), while the downlink's
-   ``tx_sclk`` (no seed met, mean of four seeds 172.9 and 175.3 MHz) and
-   the uplink's ports (9 of 16 met, 10 before) show no change beyond the
-   spread between seeds (Out-of-Context Unit Timing, section 18). The full
-   chip has not been placed with this source, so its figures above still
-   stand.
+   In the run at 4933aa2 ``core_clk`` reaches 55.86 MHz (access seed 1)
+   and 50.64 to 61.43 MHz (transit), limited by the downlink's rewrite and
+   scheduler paths into the engine, packer and tail store (9 to 13 LUT
+   levels) and in access by a core bus stage into the downlink.
+   ``sram_clk`` meets on no seed (access 123.67 MHz, transit 94.34 to
+   119.40 MHz), limited in the SRAM core part's command sequencing (6 to 7
+   levels). Transit seeds 1 and 3 of 8703d5b, before the SRAM controller's
+   FIFO write stage and registered command queue, gave 123.17 and
+   133.89 MHz, and no run separated that loss from placement.
+   ``tx_sclk`` meets on transit seed 3 (154.82 MHz) and reaches 108.24 MHz
+   on access, from the framer into its data and record FIFOs (2 LUT levels,
+   −2.10 ns). Ten of the 20 uplink clocks routed meet 140.02 MHz, and no
+   access seed meets all four (``runs/2026-12-24-2247-release-4933aa2.md``).
 
 #. **Weakness: access routing margin.** All four seeds routed in the release
    runs at b494762 and 0c3769b. Before them, two of eighteen placements of
@@ -222,10 +214,10 @@ target, a failing test, a part not yet built or a listed weakness.
    routing, are the likely cause, which no run has separated. Every change
    to the access netlist needs several seeds. Access full-chip runs.
 
-#. **Target: image fill.** The access image uses 85.7 % of the logic cells
-   at 3d8b58f (71,704 TRELLIS_COMB), above the 75 % that the plan sets
+#. **Target: image fill.** The access image uses 80.7 % of the logic cells
+   at 4933aa2 (67,516 TRELLIS_COMB), above the 75 % that the plan sets
    before the fifth class's growth is reserved (floorplan document, section
-   2.1). The transit image uses 70.2 % (58,749). Full-chip runs.
+   2.1). The transit image uses 66.9 % (55,915). Full-chip runs.
 
 #. **Target: hold timing.** The hold check (``flow/hold_check.py``) fails
    on every seed of the release run at 0c3769b at an assumed global clock
@@ -248,7 +240,8 @@ target, a failing test, a part not yet built or a listed weakness.
    hold fails the same way on all five routed results, by 72 ps on one or
    two block RAM data inputs each, in ``core_clk`` on access seed 1 and
    transit seeds 1 and 2 and in uplink receive buffers on transit seeds 3
-   and 4. Full-chip runs.
+   and 4. At 4933aa2 it fails by 72 ps on four of the five routed
+   results (transit seed 4 passes). Full-chip runs.
 
 #. **Weakness: clock crossings with the regions on.** The crossing check
    (``flow/cdc_check.py``) passes on all eight seeds of the release run at
@@ -283,11 +276,23 @@ target, a failing test, a part not yet built or a listed weakness.
    records and was not committed) and the registered engine with the
    reworked state pipeline. The packer's loop with the tail RAM and link
    table, the 137-bit state decoder (a syndrome register is needed) and the
-   grants that reach the engine from ``qm.sv`` are the next steps.
-   Out-of-context run.
+   grants that reach the engine from ``qm.sv`` are the next steps. At
+   4933aa2, with the engine's prefetch and within-beam decisions and its
+   turn fields in distributed RAM, the unit reaches 74.11 / 72.17 / 75.96
+   MHz (access) and 68.51 / 70.84 / 74.67 MHz (transit) on seeds 1 / 2 / 3,
+   the transit worst paths lying in the SRAM write data of ``qm.sv`` and
+   the unpacker's window update. Out-of-context run.
 
-#. **Target: queue manager size.** 15,535 LUT4 (access) and 15,733 LUT4
-   (transit) against the requirements' 7,000 and 9,000. The registered
+#. **Target: queue manager size.** 16,395 LUT4 (access) and 16,519 LUT4
+   (transit) at 4933aa2 against the requirements' 7,000 and 9,000 and the
+   15,535 and 15,733 of release 1.0. The engine's prefetch of the next
+   record and the within-beam decisions added about 1,200 LUT4; the turn
+   fields now in distributed RAM and the staging tests made once took back
+   326 and 439. Removal trials put the rest in the 72-bit word paths of each
+   port: the head word's direct source in the push multiplexer (263 LUT4),
+   the tail word's copy into the staged word (275 LUT4, 256 FF) and the
+   oldest window word in the head write (196 LUT4), none of which was cut
+   without changing the record timing. At release 1.0: The registered
    engine added about 980 LUT4, most of them in each port's third window
    word and its direct load, and the state pipeline rework about 180. In a
    hierarchy-preserving run of the access variant before the merge the
@@ -307,8 +312,12 @@ target, a failing test, a part not yet built or a listed weakness.
    40.5 ns. The bound also assumes at most one write burst ahead of any
    read, which nothing enforces. Arithmetic of specification section 8.8.
 
-#. **Weakness: lookup timing margin** ``core_clk``, **access**. The unit
-   meets 133.33 MHz out of context on seed 1 only, 133.78 / 121.52 MHz on
+#. **Weakness: lookup timing margin** ``core_clk``, **access**. With the
+   leaf word buffer in row halves (4933aa2) the unit reaches 132.43 /
+   124.29 MHz on seeds 1 / 2 against 133.33 MHz, limited by the IPv4 node
+   store's decode and compare and by the walk into the IPv6 lower store
+   address (Out-of-Context Unit Timing, section 19). Before it the unit
+   met 133.33 MHz out of context on seed 1 only, 133.78 / 121.52 MHz on
    seeds 1 / 2, with LK_LATENCY unchanged at 57. Seed 2 is limited by the
    table window, from the decoded target through the command into the
    TBL_DATA select (8.23 ns, 6.73 ns of it routing). The netlist before
@@ -344,7 +353,14 @@ target, a failing test, a part not yet built or a listed weakness.
    (143.33 MHz) and reaches 89.83 to 137.23 MHz on the other seven, with 1
    to 433 failing endpoints from a framer into its packet FIFO's block RAM
    output register and read side, with 0 to 2 LUT levels and up to 6 ns of
-   routing where that block RAM is placed far from the framer.
+   routing where that block RAM is placed far from the framer. At 4933aa2,
+   with the framer's landing register and the FIFOs' registered write side
+   and two-ahead read step, no seed meets ``tx_sclk`` out of context
+   (access 164.39 to 183.28 MHz, transit 176.09 to 183.55 MHz over seeds
+   1 to 4), every worst path now inside the framer, and the downlink meets
+   ``core_clk`` on every access seed and transit seeds 1 and 4
+   (Out-of-Context Unit Timing, section 20). In the full chip ``tx_sclk``
+   meets on transit seed 3 and reaches 108.24 MHz on access seed 1.
 
 #. **Weakness: uplink** ``rx_sclk`` **margin.** Seed 2 meets every clock
    (worst port 187.09 MHz against 186.67 MHz, ``core_clk`` 150.85 MHz), so the
@@ -460,9 +476,11 @@ target, a failing test, a part not yet built or a listed weakness.
    each (class 1), with the modulators freeing every frame at once, so
    every queue stays backlogged. Downlink 1 is the slowest port under that
    load (2.77 to 2.85 Mpps access, 2.85 to 2.89 Mpps transit, over seven
-   seeds of 335 µs). When each uplink feeds only its own downlink
-   (``engine_rate_26``, 1 ms), the ports carry 3.037 Mpps (access) and
-   2.994 Mpps (transit).
+   seeds of 335 µs). The spread load was not run at 4933aa2. When each
+   uplink feeds only its own downlink (``full_rate`` at 26 bytes and
+   ``engine_rate_26``, 1 ms), the ports carry 3.031 to 3.038 Mpps (access)
+   and 2.994 to 2.995 Mpps (transit) at 4933aa2, against 3.037 to 3.038
+   and 2.994 to 2.995 Mpps at 3d8b58f.
    Shorter windows of backlog inside such a run were not measured, and the
    time per record at this size was not measured after the engine's
    prefetch was added. Full-rate runs.

@@ -80,15 +80,24 @@ different queues or classes, a page freed twice when a port went down
 inside a page change, the queue manager's table window, sent-count
 messages while the framer drains an aborted frame, the uplink receive
 centring and the LVDS input termination. `make release` was run on
-`3d8b58f`, which holds all of them, from a fresh clone with an empty build
-folder (`runs/2026-12-24-1441-release-3d8b58f.md`). The access image routed
-on seed 1 and diverged on seeds 2 to 4, the transit image routed on all
-four seeds, every crossing is in bound on the five routed results, and
-hold fails by 72 ps on each. The release rule is not met, so `3d8b58f` is
-not a release. The figures below come from `3d8b58f` or name their own run.
-The hold trial `flow/hold_spread.py` is outside the build and CI, and runs
-at `723d70e`. The trial patch `runs/trials/2026-12-24-class-rate.patch` is
-outside the build and CI, and applies at `0f6069a`.
+`4933aa2`, which holds all of them, from a fresh clone with an empty build
+folder (`runs/2026-12-24-2247-release-4933aa2.md`). The transit image
+routed on all four seeds and the access image on seed 1, every crossing is
+in bound on the five routed results, and hold fails by 72 ps on four of
+them. The release rule is not met, so `4933aa2` is not a release, and the
+comparison with release 1.0 finds 9 of its 21 figures worse (13 at
+`3d8b58f`). The figures below come from `4933aa2` or name their own run.
+
+Scripts and patches of earlier trials stay in the tree, outside the build
+and CI. Each runs at the commit given in the following table.
+
+| File | Trial | Runs at |
+|---|---|---|
+| `flow/hold_spread.py` | flip-flops moved away from block RAM inputs before routing | `723d70e` |
+| `runs/trials/2026-12-24-class-rate.patch` | within-beam early decisions with a second staged word | `0f6069a` |
+| `flow/heatmap_png.py` | router2 congestion maps of the access image | `205628c` |
+| `flow/route_delay.py` | routed delay by distance for the register spacing | `930998c` |
+| `flow/floorplan_svg.py` | drawing of the floorplan regions | `d029348` |
 
 ### 3.1 Met
 
@@ -98,35 +107,36 @@ outside the build and CI, and applies at `0f6069a`.
 | Pin file against its generator, bank rules and termination (`make pins-check`) | passes, 10 bad plans rejected, every LVDS input carries `DIFFRESISTOR=100` |
 | Receive clock centring (`make flow-io-check`, in CI on both netlists) | every uplink data delay `ECLK_CENTERED` on an unshifted forwarded clock |
 | Reference model and table compiler (`make model-test`) | 34 passed, 0 failed |
-| Unit tests (`make unit-test`) | 6 passed, 0 failed (the shared cells and the downlink scheduler against the specification's rule), and the FIFO options test passes with the read gap off and on |
+| Unit tests (`make unit-test`) | 7 passed, 0 failed (the shared cells, the downlink scheduler against the specification's rule and the lookup leaf), and the FIFO options test passes with the read gap and the two-ahead step each off and on |
 | Top-level testbench, CI set (`make test`) | 88 passed, 0 failed, 2 known misses (`engine_down_twice`, both variants, each held to its recorded failure); the runner's self-test passes |
-| Planted faults (`make mutants`) | 7 of 7 caught, four of them in the dequeue engine |
+| Planted faults (`make mutants`) | 7 of 7 caught, four of them in the dequeue engine, at `4933aa2` in CI |
 | Murphi models (`make model`) | four models pass, every broken variant fails (`runs/murphi.md`), at `d069c2c` |
 | Flow checkers (`make flow-selftest`) | every checker rejects its bad inputs |
 | Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs, at `3d8b58f` |
 | Netlist smoke case (`make tb-netlist`) | passes on both synthesized netlists of the run at `3d8b58f` |
 | Line coverage of the CI set (`make coverage`) | 95.71 % of 6,084 RTL lines against 90 %, at `d069c2c` |
-| Full-rate runs (`make test-full`) | 11 of 13 lines: both variants at 48 bytes, access at 49 bytes, `engine_rate_chain`, and all six `engine_rate_spread` lines (every downlink 2.078 to 2.085 Mpps of 2.083 with its traffic over four beams or one, one class or random classes, backlog flat), every packet delivered (`runs/full-rate.md`, section 12) |
-| Images placed and routed | access on seed 1 (85.7 % of the logic cells, 71,704, 190 EBR), transit on all four seeds (70.2 %, 58,749, 151 EBR); both bitstreams packed from seed 1 |
+| Full-rate runs (`make test-full`) | 11 of 13 lines at `4933aa2`: both variants at 48 bytes, access at 49 bytes, `engine_rate_chain`, and all six `engine_rate_spread` lines (every downlink 2.070 to 2.085 Mpps of 2.083 with its traffic over four beams or one, one class or random classes), every packet delivered |
+| Images placed and routed | access on seed 1 (80.7 % of the logic cells, 67,516, 190 EBR), transit on all four seeds (66.9 %, 55,915, 151 EBR); both bitstreams packed from seed 1; both images at or below the logic cells of release 1.0 |
 | Clock-crossing check | passes on all five routed results |
-| Clocks met on some seeds | access `sram_clk` on seed 1 (134.66 MHz); 7 of the 20 uplink clocks routed (2 access, 5 transit) |
+| Clocks met on some seeds | transit `tx_sclk` on seed 3 (154.82 MHz); 10 of the 20 uplink clocks routed (2 access, 8 transit) |
 | SRAM bus turn, read followed by write | the SRAM clock pins run 3.28 ns after `sram_clk`: 0.22 ns margin over the whole tCO range (SRAM controller datasheet, section 5.4) |
 
 ### 3.2 Open
 
 | Target | State |
 |---|---|
-| Access image routing margin | routed on seed 1 only; seeds 2 to 4 diverge around the IPv6 leaf at 85.7 % fill (71,704 logic cells) |
-| `core_clk`, 100 MHz | not met; access 56.41 MHz, transit 52.19 to 59.18 MHz, best 63.44 MHz at `0c3769b`, limited by the queue manager |
-| `sram_clk`, 133.33 MHz | met on access seed 1; transit 110.44 to 124.66 MHz |
-| `tx_sclk`, 140.02 MHz | not met; access 111.98 MHz, transit 122.04 to 135.30 MHz (met on three transit seeds at `d069c2c`) |
-| Uplink `rx_sclk`, 140.02 MHz | 7 of the 20 routed clocks met |
+| Access image routing margin | routed on seed 1 only; seeds 2 to 4 diverge at 80.7 % fill (67,516 logic cells), where release 1.0 routed all four at 82.4 % |
+| `core_clk`, 100 MHz | not met; access 55.86 MHz, transit 50.64 to 61.43 MHz against 63.44 MHz at `0c3769b`, limited by the queue manager and the downlink's paths into it |
+| `sram_clk`, 133.33 MHz | not met; access 123.67 MHz, transit 94.34 to 119.40 MHz, limited in the SRAM core part's command sequencing |
+| `tx_sclk`, 140.02 MHz | met on transit seed 3; access 108.24 MHz against 126.02 MHz at `0c3769b`, from the framer into its FIFOs |
+| Uplink `rx_sclk`, 140.02 MHz | 10 of the 20 routed clocks met; no access seed meets all four |
 | Release rule (every clock on seed 1 and one other) | not met on either image |
-| Hold | fails by 72 ps on every routed result, on one or two block RAM data inputs fed from the neighbouring slice, at an assumed 300 ps global clock skew |
+| Figures of release 1.0 (`flow/release_compare.py`) | 9 of 21 worse: access `sram_clk`, `tx_sclk`, uplink ports 2 and 3, seeds routed and uplink clocks met on one seed, transit `core_clk` and `sram_clk`, and uplink clocks met over all seeds |
+| Hold | fails by 72 ps on four of the five routed results, on one or two block RAM data inputs fed from the neighbouring slice, at an assumed 300 ps global clock skew |
 | Full rate at 26 bytes | from 2.77 Mpps (access) and 2.85 Mpps (transit) per port with the load spread over the four downlinks, in runs of 0.3 to 1.1 ms against 3.846 offered |
-| Queue manager | about 16.6k LUT4 against 7,000 / 9,000; the chain bound of specification 8.8 not met |
+| Queue manager | 16,395 / 16,519 LUT4 (`make synth-qm`) against 15,535 / 15,733 at release 1.0 and the requirements' 7,000 / 9,000; the chain bound of specification 8.8 not met |
 | Floorplan regions | access does not route with them, so the runs go without regions |
-| Image fill | access at 85.7 %, above the 75 % that leaves room for the fifth class |
+| Image fill | access at 80.7 %, above the 75 % that leaves room for the fifth class |
 | SRAM load without a turnaround cycle | the controller keeps one idle cycle per write-to-read turn (89.1 % load at 26 bytes) |
 | Access buffer holding time | 21.44 ms of 48-byte traffic against 22 ms |
 | Fifth access class | not started |

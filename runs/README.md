@@ -67,3 +67,8 @@ Other records in this folder are written by hand and say so.
 | `2026-12-24-1230-class-rate.md` | Within-beam early decisions: rates, area and out-of-context timing (written by hand) |
 | `2026-12-24-1506-transit-s*.md`, `…-1508-transit-s*.md`, `…-1517-access-s1.md` | Both images at 3d8b58f (access seeds 2 to 4 stopped, diverging) |
 | `2026-12-24-1441-release-3d8b58f.md` | Summary of the run at 3d8b58f (written by hand) |
+| `2026-12-24-2012-flow-area.md` | Carry-chain feed cells and the ABC9 script: logic cells per step, access seeds 2 to 4 at c2a8666 still diverging (written by hand) |
+| `2026-12-24-2052-transit-s2.md` | Transit at c2a8666, seed 2 |
+| `2026-12-24-2237-transit-s3.md`, `…-2238-transit-s1.md` | Transit at 8703d5b, seeds 1 and 3 |
+| `2026-12-24-2327-transit-s2.md`, `…-2328-transit-s*.md`, `…-2330-transit-s4.md`, `…-2341-access-s1.md` | Both images at 4933aa2 (access seeds 2 to 4 stopped, diverging) |
+| `2026-12-24-2247-release-4933aa2.md` | Summary of the run at 4933aa2 and its comparison with release 1.0 (written by hand) |
