@@ -65,9 +65,9 @@ Check                        Result
 ``make pins-check``          Pin file matches its generator, 10 bad plans rejected, every
                              LVDS input terminated
 ``make tb-fourstate``        Both variants, 1,200 samples of 80 control outputs, none unknown,
-                             at 3d8b58f
+                             at 4933aa2
 ``make coverage``            95.71 % of 6,084 RTL lines at d069c2c
-``make tb-netlist``          Smoke case passes on both synthesized netlists of 3d8b58f
+``make tb-netlist``          Smoke case passes on both synthesized netlists of 4933aa2
 ``make test-full``           Both variants at 48 bytes, access at 49 bytes,
                              ``engine_rate_chain`` and all six ``engine_rate_spread`` lines,
                              every packet delivered at 800 Mb/s, at 4933aa2
@@ -195,7 +195,10 @@ target, a failing test, a part not yet built or a listed weakness.
    119.40 MHz), limited in the SRAM core part's command sequencing (6 to 7
    levels). Transit seeds 1 and 3 of 8703d5b, before the SRAM controller's
    FIFO write stage and registered command queue, gave 123.17 and
-   133.89 MHz, and no run separated that loss from placement.
+   133.89 MHz. A transit trial with the SRAM core part as at 8703d5b
+   reached 113.87 to 134.99 MHz, meeting on seed 1, which points to those
+   FIFO stages; the access image and the tests were not run with it
+   (``runs/2026-12-25-0000-sram-core-trial.md``).
    ``tx_sclk`` meets on transit seed 3 (154.82 MHz) and reaches 108.24 MHz
    on access, from the framer into its data and record FIFOs (2 LUT levels,
    −2.10 ns). Ten of the 20 uplink clocks routed meet 140.02 MHz, and no

@@ -98,6 +98,7 @@ and CI. Each runs at the commit given in the following table.
 | `flow/heatmap_png.py` | router2 congestion maps of the access image | `205628c` |
 | `flow/route_delay.py` | routed delay by distance for the register spacing | `930998c` |
 | `flow/floorplan_svg.py` | drawing of the floorplan regions | `d029348` |
+| `runs/trials/2026-12-25-sram-core-fifo-options.patch` | SRAM core FIFOs without their read and write stages (`runs/2026-12-25-0000-sram-core-trial.md`) | `d572dcf` |
 
 ### 3.1 Met
 
@@ -112,8 +113,8 @@ and CI. Each runs at the commit given in the following table.
 | Planted faults (`make mutants`) | 7 of 7 caught, four of them in the dequeue engine, at `4933aa2` in CI |
 | Murphi models (`make model`) | four models pass, every broken variant fails (`runs/murphi.md`), at `d069c2c` |
 | Flow checkers (`make flow-selftest`) | every checker rejects its bad inputs |
-| Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs, at `3d8b58f` |
-| Netlist smoke case (`make tb-netlist`) | passes on both synthesized netlists of the run at `3d8b58f` |
+| Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs, at `4933aa2` |
+| Netlist smoke case (`make tb-netlist`) | passes on both synthesized netlists of the run at `4933aa2` |
 | Line coverage of the CI set (`make coverage`) | 95.71 % of 6,084 RTL lines against 90 %, at `d069c2c` |
 | Full-rate runs (`make test-full`) | 11 of 13 lines at `4933aa2`: both variants at 48 bytes, access at 49 bytes, `engine_rate_chain`, and all six `engine_rate_spread` lines (every downlink 2.070 to 2.085 Mpps of 2.083 with its traffic over four beams or one, one class or random classes), every packet delivered |
 | Images placed and routed | access on seed 1 (80.7 % of the logic cells, 67,516, 190 EBR), transit on all four seeds (66.9 %, 55,915, 151 EBR); both bitstreams packed from seed 1; both images at or below the logic cells of release 1.0 |
@@ -127,7 +128,7 @@ and CI. Each runs at the commit given in the following table.
 |---|---|
 | Access image routing margin | routed on seed 1 only; seeds 2 to 4 diverge at 80.7 % fill (67,516 logic cells), where release 1.0 routed all four at 82.4 % |
 | `core_clk`, 100 MHz | not met; access 55.86 MHz, transit 50.64 to 61.43 MHz against 63.44 MHz at `0c3769b`, limited by the queue manager and the downlink's paths into it |
-| `sram_clk`, 133.33 MHz | not met; access 123.67 MHz, transit 94.34 to 119.40 MHz, limited in the SRAM core part's command sequencing |
+| `sram_clk`, 133.33 MHz | not met; access 123.67 MHz, transit 94.34 to 119.40 MHz, limited in the SRAM core part's command sequencing; a trial without the SRAM core FIFOs' stages meets it on transit seed 1 (134.99 MHz) |
 | `tx_sclk`, 140.02 MHz | met on transit seed 3; access 108.24 MHz against 126.02 MHz at `0c3769b`, from the framer into its FIFOs |
 | Uplink `rx_sclk`, 140.02 MHz | 10 of the 20 routed clocks met; no access seed meets all four |
 | Release rule (every clock on seed 1 and one other) | not met on either image |
@@ -144,5 +145,6 @@ and CI. Each runs at the commit given in the following table.
 CI (`.ci/run`) runs the lint, unit tests, pin and I/O checks, testbench and
 planted-fault checks beside the synthesis, pack and receive-clock check of
 both images, in a fresh clone with an empty HOME on the build machine. It
-passed at 3d8b58f in 23 min beside the release run and at 0a6ccde in
-18 min 31 s. The commits after it change only documents and run records.
+passed at d572dcf in 36 min 25 s beside four place-and-route runs and two
+netlist smoke builds. The commits after it change only documents, run
+records and a trial patch.

@@ -93,7 +93,8 @@ seeds 1 and 3 gave `core_clk` 54.33 / 54.24, `sram_clk` 123.17 / 133.89,
 (`2026-12-24-2238-transit-s1.md`, `2026-12-24-2237-transit-s3.md`). The
 later port changes lowered transit `sram_clk` from those figures to 94.34
 to 119.40 MHz, where the command sequencing of the SRAM core part now
-limits. No run separated that loss from placement.
+limits. A transit trial with the SRAM core part as at 8703d5b met
+`sram_clk` on seed 1 (`2026-12-25-0000-sram-core-trial.md`).
 
 ## 6 Not Checked
 

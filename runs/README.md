@@ -72,3 +72,5 @@ Other records in this folder are written by hand and say so.
 | `2026-12-24-2237-transit-s3.md`, `…-2238-transit-s1.md` | Transit at 8703d5b, seeds 1 and 3 |
 | `2026-12-24-2327-transit-s2.md`, `…-2328-transit-s*.md`, `…-2330-transit-s4.md`, `…-2341-access-s1.md` | Both images at 4933aa2 (access seeds 2 to 4 stopped, diverging) |
 | `2026-12-24-2247-release-4933aa2.md` | Summary of the run at 4933aa2 and its comparison with release 1.0 (written by hand) |
+| `2026-12-25-0024-transit-s*.md`, `…-0025-transit-s2.md`, `…-0026-transit-s1.md` | Transit at d572dcf with the SRAM core part as at 8703d5b (trial) |
+| `2026-12-25-0000-sram-core-trial.md` | Summary of that trial (written by hand) |

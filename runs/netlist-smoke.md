@@ -160,9 +160,18 @@ its own, on both netlists that the release run synthesized from commit
 (4.9 GB) and the transit one in 548 s (4.2 GB), and both passed: 16 frames
 out intact on access and 10 on transit.
 
+## 3d Both Netlists of 4933aa2
+
+The `smoke` case was run the same way on both netlists that the release
+run synthesized from commit 4933aa2, with the carry map and the cut carry
+ends in the flow, beside other runs. Both passed: 16 frames out intact on
+access and 10 on transit. The netlists are written by Yosys before
+`flow/carry_ends.py` edits the JSON copy, which only disconnects carry
+ports that nothing reads or that the first half ignores.
+
 ## 4 Not Covered
 
 Only the `smoke` case was run on the netlists. The netlist has no timing, so the
 run shows that synthesis kept the logic, not that the design meets timing.
-The last netlists were made from commit 3d8b58f with no file modified, so
+The last netlists were made from commit 4933aa2 with no file modified, so
 design changes made after it are not covered.
