@@ -107,10 +107,13 @@ module async_fifo #(
   assign wr_far_now = !rd_ready_at_wr || wr_far_settle != 4'(SETTLE);
   assign wr_usable  = wr_ready && !wr_far_now;
 
-  logic            wr_write, wr_open, wr_at_full, wr_copy, wr_counted;
-  logic [ADDR_W:0] wr_bin_step, wr_gray_step, rd_bin_copy, rd_gray_copy;
+  logic            wr_write, wr_open, wr_at_full, wr_copy;
+  logic [ADDR_W:0] wr_bin_step, wr_gray_step, rd_bin_copy, rd_gray_copy, rd_gray_full;
   assign wr_copy  = !wr_ready && !wr_rst && rd_ready_at_wr;
   assign wr_write = wr_open && wr_en && !wr_at_full;
+
+  // write pointer that is one lap ahead of the read pointer
+  assign rd_gray_full = {~rd_gray_at_wr[ADDR_W:ADDR_W-1], rd_gray_at_wr[ADDR_W-2:0]};
 
   always_ff @(posedge wr_clk or posedge wr_clear)
     if (wr_clear) begin
@@ -177,11 +180,9 @@ module async_fifo #(
     always_ff @(posedge wr_clk or posedge wr_clear)
       if (wr_clear)     wr_same <= 1'b0;
       else if (wr_copy) wr_same <= 1'b0;
-      else              wr_same <= (wr_write ? wr_gray_step : wr_gray)
-                                   == {~rd_gray_at_wr[ADDR_W:ADDR_W-1], rd_gray_at_wr[ADDR_W-2:0]};
+      else              wr_same <= (wr_write ? wr_gray_step : wr_gray) == rd_gray_full;
 
     assign wr_open     = !wr_blocked;
-    assign wr_counted  = !wr_blocked;
     assign wr_at_full  = wr_same;
     assign wr_full     = !wr_ready_held || (!wr_far_held && wr_same);
     assign wr_far_down = wr_far_held;
@@ -204,13 +205,12 @@ module async_fifo #(
     assign wr_bin_step  = wr_bin + 1'b1;
     assign wr_gray_step = to_gray(wr_bin + 1'b1);
     assign wr_open      = wr_usable;
-    assign wr_counted   = wr_usable;
-    assign wr_at_full   = wr_gray == {~rd_gray_at_wr[ADDR_W:ADDR_W-1], rd_gray_at_wr[ADDR_W-2:0]};
+    assign wr_at_full   = wr_gray == rd_gray_full;
     assign wr_full      = !wr_usable ? !wr_ready : wr_at_full;
     assign wr_far_down  = wr_far_now;
   end
 
-  assign wr_level = wr_counted ? wr_bin - rd_bin_at_level : '0;
+  assign wr_level = wr_open ? wr_bin - rd_bin_at_level : '0;
 
   // --------------------------------------------------------------------------
   // Read side
