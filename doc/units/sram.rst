@@ -200,21 +200,30 @@ store and falls when 509 of its 512 words are taken, which covers the pushes
 that land while it is updated. Both are low while either side of their FIFO
 restarts.
 
-Every ``sram_clk`` side of the three FIFOs registers its tests, because the
-FIFOs' RAM can sit far from the core part in the full chip. The command and
-write-data FIFOs register their empty compare and their test of a running
-writer and hold the read pointer plus one (EMPTY_STAGE, STEP_STAGE), so a
-word written shows a clock later. The read-data FIFO registers its own ready
-flag, its test of a running reader and its full compare, the compare for
-both outcomes of the write, and holds the write pointer plus one
-(WRITE_STAGE). A write enable then meets flops only. The full flag compares
-against the reader's pointer of the clock before, so it can only stay set a
-clock longer, and a restart of the reader is seen a clock later, so
-one more word can be written while the reader restarts. The reader copies
-the write pointer for 15 cycles after its own reset, long after that word.
-The restart copies of both options take the far pointer a clock late from
-registers. A simulation check in the FIFO stops the testbench on a write
-into a full FIFO and on a write step that is not one past the pointer.
+The command and write-data FIFOs register their empty compare and their
+test of a running writer on the ``sram_clk`` side and hold the read pointer
+plus one (EMPTY_STAGE, STEP_STAGE), so a word written shows a clock later.
+Their restart copies take the far pointer a clock late from registers. The
+read-data FIFO uses the plain write side of the FIFO. Its WRITE_STAGE
+option is not set, because on the full chip the registered ready and
+far-side flags were placed beside the command sequencing and not beside
+the block RAM, and the registered full compare puts the write decision and
+the restart copy in front of the full register.
+
+The read-data FIFO's test of a running reader gates its writes beside its
+block RAM and also enters the usable test of the command sequencing. To
+keep that test beside the RAM, the command sequencing takes it through a
+register of its own (``rdf_far_held``). The reader restarts with the
+``core_clk`` sides of the other two FIFOs, whose tests take the SRAM side
+down in the same clock, so the register only delays its return after a
+``core_clk`` restart by one clock. The write side of the same FIFO takes
+``sram_rst`` through a register (``rdf_rst``), so the reset net reaches
+that register only and not the restart copy of the write pointer. The
+write side therefore comes up one clock after the rest of the SRAM side.
+No read word can reach it earlier, because the command FIFO's read side
+needs 16 clocks to come back from the same reset, and a simulation check
+stops the testbench on a read word that finds the FIFO full or not yet
+ready.
 
 The ``sram_clk`` side of the three FIFOs leaves ``clear`` on its own clock,
 through a ``sync_bit`` set to one (``u_clear_sync``) that is fed by a
@@ -240,7 +249,9 @@ side issues one word of the current command or nothing. When the last word
 of a command is issued, the next command moves into the current register at
 the same clock edge, so back-to-back bursts leave no gap. The FIFO's read
 enable depends only on registered room in the queue, not on the issue
-decision. A read that finds the queue and both registers empty is issued
+decision, and the room is worked out for both outcomes of the move out of
+the queue, so that the issue decision only selects one of them. A read
+that finds the queue and both registers empty is issued
 straight from the FIFO output, and the current register takes its second
 word. The command word therefore carries, besides the command, its
 last-word and second-to-last-word flags and the offset, count and flag of

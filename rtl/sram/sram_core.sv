@@ -133,14 +133,26 @@ module sram_core #(
     .rd_far_down (wd_rd_far_down)
   );
 
+  // The read-data FIFO's write side takes sram_rst through a register of
+  // its own, released a clock later, so that the reset net does not reach
+  // the restart copy of its write pointer as data from far away. No read
+  // word can arrive that early, because the command FIFO's read side takes
+  // 16 clocks to come back. The register loads sram_rst rather than zero,
+  // which keeps synthesis from merging it with pad_reset.
+  logic rdf_rst;
+
+  always_ff @(posedge sram_clk or posedge sram_rst)
+    if (sram_rst) rdf_rst <= 1'b1;
+    else          rdf_rst <= sram_rst;
+
   // The dequeue engine charges every read to its port's 16-word transmit
   // buffer, so at most 64 words are outstanding and a 128-word read-data
-  // FIFO leaves room. Its usable test and full compare are registered
-  // (WRITE_STAGE), because its block RAM can sit far from this logic.
-  async_fifo #(.WIDTH(72), .ADDR_W(7), .WRITE_STAGE(1'b1)) u_read_data (
+  // FIFO leaves room. Its short pointers keep the FIFO's own level and full
+  // logic within the sram_clk cycle.
+  async_fifo #(.WIDTH(72), .ADDR_W(7)) u_read_data (
     .wr_clk      (sram_clk),
     .wr_clear    (sram_clear),
-    .wr_rst      (sram_rst),
+    .wr_rst      (rdf_rst),
     .wr_en       (rdf_wr_en),
     .wr_data     (rdf_wr_data),
     .wr_full     (rdf_full),
@@ -184,7 +196,17 @@ module sram_core #(
   logic        wbuf_out_valid;
   logic        wbuf_pop;
 
-  assign usable_next = !cmd_rd_far_down && !wd_rd_far_down && !rdf_far_down;
+  // The read-data FIFO's far-side test is registered here, because the same
+  // test gates that FIFO's writes beside its block RAM. Its reader restarts
+  // with the core_clk sides of the other two FIFOs, so the register only
+  // makes the SRAM side come back a clock later.
+  logic rdf_far_held;
+
+  always_ff @(posedge sram_clk or posedge sram_rst)
+    if (sram_rst) rdf_far_held <= 1'b1;
+    else          rdf_far_held <= rdf_far_down;
+
+  assign usable_next = !cmd_rd_far_down && !wd_rd_far_down && !rdf_far_held;
 
   always_ff @(posedge sram_clk or posedge sram_rst)
     if (sram_rst) sram_usable <= 1'b0;
@@ -204,8 +226,8 @@ module sram_core #(
   // side does not depend on the issue decision.
   cmd_t        cmdq [4];
   logic [1:0]  cmdq_head, cmdq_tail;
-  logic [2:0]  cmdq_count, cmdq_count_next;
-  logic        cmd_room, wd_room;
+  logic [2:0]  cmdq_count, cmdq_count_next, cmdq_count_in;
+  logic        cmd_room, wd_room, cmd_room_kept, cmd_room_taken;
   cmd_t        nxt, cur, head_cmd;
   logic        nxt_valid, cur_valid;
   logic        head_valid, head_take, cur_accept;
@@ -235,6 +257,12 @@ module sram_core #(
     // the room registered below.
     cmd_rd_en = sram_usable && cmd_room;
     wd_rd_en  = sram_usable && wd_room;
+
+    // queue room for both outcomes of head_take, so the issue decision
+    // only selects one
+    cmdq_count_in  = cmdq_count + 3'(cmd_rd_valid) + 3'(cmd_rd_en);
+    cmd_room_kept  = cmdq_count_in < 3'd3;
+    cmd_room_taken = cmdq_count_in - 3'd1 < 3'd3;
   end
 
   // Room for the words a read started now will bring, counting a read in
@@ -244,7 +272,7 @@ module sram_core #(
       cmd_room <= 1'b0;
       wd_room  <= 1'b0;
     end else begin
-      cmd_room <= cmdq_count_next + 3'(cmd_rd_en) < 3'd3;
+      cmd_room <= head_take ? cmd_room_taken : cmd_room_kept;
       wd_room  <= wbuf_count_next + 3'(wd_rd_en) < 3'd4;
     end
 
