@@ -464,7 +464,7 @@ is still low. The full flag can stay set a clock longer, and
 the downlink does not use it.
 
 The SRAM controller sets EMPTY_STAGE and STEP_STAGE on its two ``sram_clk``
-read sides and a write-side option of its own on the read-data FIFO (SRAM
+read sides and no option on the read-data FIFO's write side (SRAM
 Controller unit document, section 3). The uplink does not use the cell.
 
 4.3 Framer and Gearbox
@@ -488,8 +488,10 @@ after its read and lands a clock later in a register that has no enable and
 no reset, from which the ring loads it. The route from the block RAM, which
 can sit far from the framer in the full chip, then ends at a flop, and no
 enable or reset of the ring reaches the RAM side. The ring's words take no
-reset, because the word count marks which of them hold data. The head word of the ring moves up a byte on every unpack, so
-the next byte is always its top byte and only the head index chooses it.
+reset, because the word count marks which of them hold data. A ring word is
+only ever loaded, by a flag registered a clock early from the FIFO's read data
+flag, and the byte to unpack is marked by a one-hot pick over the sixteen bytes
+of both words, so the byte select is an AND-OR of flops.
 The staged byte counts against the queue's space, so three
 bytes wait in the queue and one in the stage at most. The head of the queue
 is a register of its own, loaded with the entry behind it on a pop, so the
@@ -616,9 +618,17 @@ counts restart together with the schedulers'. The core side raises
 landed in ``freed`` when the first decision is taken.
 
 ``tx_port_rst[p]`` resets only port p's framer, record and word prefetch and
-the read side of its two FIFOs. The gearbox and output cells stay on
-``tx_rst``, so the port keeps sending ``K_TRAIN`` and the other three ports
-are not disturbed. ``port_down[p]`` follows the UP state in ``core_clk``.
+the read side of its two FIFOs. The framer and the prefetch each take a
+register copy loaded with the same next value, so the three are equal in
+every clock and no single reset net spans the port. Each FIFO read side takes
+a copy of ``tx_port_rst`` of its own one clock late, because the packet FIFO
+is placed by its block RAM, far from the framer in the full chip. Both read
+requests of the prefetch reset low, so no read is made in that clock. The
+FIFOs stay empty for their 16-clock restart after the release, so only the
+first read after a port reset comes a clock later. A ``tx_rst`` reaches every
+copy at once. The gearbox and output cells stay on ``tx_rst``, so the port
+keeps sending ``K_TRAIN`` and the other three ports are not disturbed.
+``port_down[p]`` follows the UP state in ``core_clk``.
 While a port is down, its scheduler drops any dequeue request it holds and
 keeps ``sent`` at zero, ``freed`` is cleared once, and the rewrite stage
 consumes packets without writing them.

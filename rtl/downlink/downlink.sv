@@ -212,6 +212,21 @@ module downlink #(
     // clock-to-out does not fit a tx_sclk period. The framer takes a word
     // in eight clocks at most and a record per frame, so both FIFOs read
     // every other clock at most (READ_GAP).
+    // Each FIFO read side takes the port reset through a copy of its own,
+    // a clock late, because the packet FIFO sits by its block RAM far from
+    // the framer and the reset fans out to its pointers. keep stops
+    // synthesis from merging the two copies. The framer makes no read while
+    // it is held, so the late clock only delays the release. A tx_rst still
+    // reaches the read sides at once.
+    logic data_read_rst, meta_read_rst;
+    (* keep *) always_ff @(posedge tx_sclk or posedge tx_rst_copy)
+      if (tx_rst_copy) data_read_rst <= 1'b1;
+      else             data_read_rst <= tx_port_rst;
+
+    (* keep *) always_ff @(posedge tx_sclk or posedge tx_rst_copy)
+      if (tx_rst_copy) meta_read_rst <= 1'b1;
+      else             meta_read_rst <= tx_port_rst;
+
     async_fifo #(
       .WIDTH (68), .ADDR_W (9), .LEVEL_STAGE (1'b1), .BLOCK_OUTREG (1'b1), .EMPTY_STAGE (1'b1),
       .STEP_STAGE (1'b1), .STEP_AHEAD (1'b1), .READ_GAP (1'b1), .WRITE_STAGE (1'b1)
@@ -226,7 +241,7 @@ module downlink #(
       .wr_level    (data_level),
       .rd_clk      (tx_sclk),
       .rd_clear    (tx_clear),
-      .rd_rst      (tx_port_rst),
+      .rd_rst      (data_read_rst),
       .rd_en       (data_rd_en),
       .rd_data     (data_rd_data),
       .rd_valid    (data_rd_valid),
@@ -248,7 +263,7 @@ module downlink #(
       .wr_level    (meta_level),
       .rd_clk      (tx_sclk),
       .rd_clear    (tx_clear),
-      .rd_rst      (tx_port_rst),
+      .rd_rst      (meta_read_rst),
       .rd_en       (meta_rd_en),
       .rd_data     (meta_rd_data),
       .rd_valid    (meta_rd_valid),

@@ -181,6 +181,29 @@ module downlink_tx (
       end
     end
 
+  // The prefetch and the framer each take a copy of the port reset, loaded
+  // with the same next value, so that no one reset net spans the port. The
+  // port reset is high exactly in DOWN, which gives that value from the
+  // state's inputs. keep stops synthesis from merging the copies.
+  logic port_rst_next, prefetch_rst, framer_rst;
+  assign port_rst_next = core_hold || (state == DOWN ? !return_ready
+                                                     : !line_live || (state != TRAINING && status_unlocked));
+
+  (* keep *) always_ff @(posedge tx_sclk or posedge tx_rst)
+    if (tx_rst) prefetch_rst <= 1'b1;
+    else        prefetch_rst <= port_rst_next;
+
+  (* keep *) always_ff @(posedge tx_sclk or posedge tx_rst)
+    if (tx_rst) framer_rst <= 1'b1;
+    else        framer_rst <= port_rst_next;
+
+`ifndef SYNTHESIS
+  always @(posedge tx_sclk)
+    if (tx_port_rst != (state == DOWN) || prefetch_rst != tx_port_rst || framer_rst != tx_port_rst)
+      $error("downlink_tx: port reset %0b, copies %0b %0b, in state %s",
+             tx_port_rst, prefetch_rst, framer_rst, state.name());
+`endif
+
   // ==========================================================================
   // FIFO prefetch
   // ==========================================================================
@@ -208,10 +231,14 @@ module downlink_tx (
   // the RAM ends at a flop and no framer control reaches the RAM side. The
   // three reads in flight count. The room test is made on the next counts
   // and registered, so the read enable is one gate behind the empty flag.
+  // Both read wishes reset low, because the FIFO read sides take the port
+  // reset a clock late and must see no read in that clock. The FIFOs stay
+  // empty for many clocks after the release, so no later read moves.
   logic        word_room;
   logic [1:0]  word_count_next;
   logic [67:0] landed;
   logic        landed_valid;
+  logic [1:0]  word_load;
   assign data_rd_en = word_room && !data_rd_empty;
 
   always_ff @(posedge tx_sclk) landed <= data_rd_data;
@@ -229,7 +256,16 @@ module downlink_tx (
   logic [7:0] word_byte;
   logic [8:0] byte_in, byte_stage;
 
-  assign word_byte = words[word_head][63:56];
+  // The byte taken is marked by a one-hot pick over both words, which
+  // follows word_head and byte_index, so the byte select is an AND-OR of
+  // flops instead of a 16-way mux.
+  logic [15:0] byte_pick;
+  always_comb begin
+    word_byte = '0;
+    for (int k = 0; k < 16; k++)
+      word_byte |= {8{byte_pick[k]}} & words[k / 8][63 - 8 * (k % 8) -: 8];
+  end
+
   assign word_end  = byte_index == word_last_index[word_head];
   assign byte_in   = {word_eop[word_head] && word_end, word_byte};
   assign unpack    = word_count != 2'd0 && byte_space;
@@ -249,18 +285,19 @@ module downlink_tx (
   logic [2:0] byte_base;
   assign byte_base = byte_count + 3'(byte_push);
 
-  always_ff @(posedge tx_sclk or posedge tx_port_rst)
-    if (tx_port_rst) begin
+  always_ff @(posedge tx_sclk or posedge prefetch_rst)
+    if (prefetch_rst) begin
       record          <= '0;
       record_bytes    <= '0;
       record_ready    <= 1'b0;
       record_pending  <= 1'b0;
-      record_want     <= 1'b1;
+      record_want     <= 1'b0;
       record_data     <= 1'b1;
       landed_valid    <= 1'b0;
       word_count      <= '0;
       word_read       <= 1'b0;
-      word_room       <= 1'b1;
+      word_room       <= 1'b0;
+      word_load       <= '0;
       word_head       <= 1'b0;
       word_tail       <= 1'b0;
       word_eop        <= '0;
@@ -272,6 +309,7 @@ module downlink_tx (
       byte_push       <= 1'b0;
       byte_stage      <= '0;
       byte_index      <= '0;
+      byte_pick       <= 16'd1;
       for (int w = 0; w < 2; w++) word_last_index[w] <= '0;
     end else begin
       record_pending <= meta_rd_en;
@@ -288,6 +326,7 @@ module downlink_tx (
 
       word_read    <= data_rd_en;
       landed_valid <= data_rd_valid;
+      for (int w = 0; w < 2; w++) word_load[w] <= data_rd_valid && (word_tail ^ landed_valid) == 1'(w);
       word_room    <= word_take ? (data_rd_en ? word_base < 3'd2 : word_base < 3'd3)
                                 : (data_rd_en ? word_base < 3'd1 : word_base < 3'd2);
       if (landed_valid) begin
@@ -300,6 +339,7 @@ module downlink_tx (
       if (unpack) begin
         byte_stage <= byte_in;
         byte_index <= word_end ? 3'd0 : byte_index + 3'd1;
+        byte_pick  <= !word_end ? {byte_pick[14:0], 1'b0} : word_head ? 16'h0001 : 16'h0100;
         if (word_end) word_head <= ~word_head;
       end
       if (byte_push) byte_wr <= byte_wr + 2'd1;
@@ -319,17 +359,18 @@ module downlink_tx (
 
   always_ff @(posedge tx_sclk) if (byte_push) byte_queue[byte_wr] <= byte_stage;
 
-  // The head word moves up a byte on every unpack, so its next byte is
-  // always the top one. A word never arrives in the head slot while it is
-  // unpacked, because unpacking needs a word held. The words take no reset,
-  // because word_count marks which of them hold data.
+  // A word is only ever loaded, with an enable that leaves a flop, and the
+  // unpack picks its byte by index. The load wish is taken a clock early
+  // from the read data flag and the tail that the landed word will see. A
+  // word never arrives in the head slot while it is unpacked, because
+  // unpacking needs a word held. The words take no reset, because
+  // word_count marks which of them hold data.
   always_ff @(posedge tx_sclk)
     for (int w = 0; w < 2; w++)
-      if (landed_valid && word_tail == 1'(w)) words[w] <= landed[63:0];
-      else if (unpack && word_head == 1'(w))  words[w] <= {words[w][55:0], 8'd0};
+      if (word_load[w]) words[w] <= landed[63:0];
 
-  always_ff @(posedge tx_sclk or posedge tx_port_rst)
-    if (tx_port_rst)                   byte_head <= '0;
+  always_ff @(posedge tx_sclk or posedge prefetch_rst)
+    if (prefetch_rst)                  byte_head <= '0;
     else if (byte_pop)                 byte_head <= byte_behind;
     else if (!byte_ready && byte_push) byte_head <= byte_stage;
 
@@ -412,6 +453,8 @@ module downlink_tx (
   // The K_SYNC bytes leave a register that moves one byte on per symbol.
 `ifndef SYNTHESIS
   always @(posedge tx_sclk) begin
+    if (byte_pick != 16'd1 << {word_head, byte_index})
+      $error("downlink_tx: byte pick %h for word %0d byte %0d", byte_pick, word_head, byte_index);
     if (record_ready && meta_rd_valid)
       $error("downlink_tx: a record arrived while the last one was still held");
     if (record_want && (record_ready || record_pending))
@@ -491,8 +534,8 @@ module downlink_tx (
     emit_sym[8] = !(pick_label || pick_byte || pick_crc || pick_count);
   end
 
-  always_ff @(posedge tx_sclk or posedge tx_port_rst)
-    if (tx_port_rst) begin
+  always_ff @(posedge tx_sclk or posedge framer_rst)
+    if (framer_rst) begin
       framer            <= TRAIN;
       ready_copy        <= 1'b0;
       draining          <= 1'b0;
@@ -648,8 +691,8 @@ module downlink_tx (
   assign room_after_emit = level_kept < 4'd5;
 
   // room is registered from the next level, so it leaves a flop
-  always_ff @(posedge tx_sclk or posedge tx_port_rst)
-    if (tx_port_rst) begin
+  always_ff @(posedge tx_sclk or posedge framer_rst)
+    if (framer_rst) begin
       staged      <= 1'b0;
       staged_sym  <= K_IDLE;
       queue_count <= '0;
