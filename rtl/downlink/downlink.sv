@@ -459,48 +459,63 @@ module downlink #(
     quantum_we[port] = reg_req && reg_we && port_ok && quantum_hit;
   end
 
-  // A read takes two clocks. The first registers the addressed quantum and
-  // the other sources, each gated by its own select decoded from the request
-  // and then ORed, and the second merges the two. No source passes a
-  // priority chain, and the port choice is part of the select.
-  logic        credit_hit, read_ack;
-  logic [3:0]  credit_select;
-  logic [31:0] read_value, read_held;
-  logic [15:0] quantum_held;
+  // A read takes two clocks. The first registers one select per source,
+  // decoded from the request, with the addressed quantum, and the second
+  // ORs the gated sources into the read data. The sources are thus sampled
+  // in the clock after the request, and the address decode has a clock to
+  // itself.
+  localparam int SOURCES = 9;
+
+  logic               credit_hit, read_ack, read_unknown;
+  logic [3:0]         credit_select;
+  logic [SOURCES-1:0] read_select [PORTS];
+  logic [SOURCES-1:0] select_now  [PORTS];
+  logic [31:0]        read_value;
+  logic [15:0]        quantum_held;
 
   always_comb begin
     for (int b = 0; b < 4; b++) credit_select[b] = reg_addr == REG_CREDIT + 16'(4 * b);
     credit_hit = |credit_select;
 
-    read_value = (reg_req && port_ok
-                  && (reg_addr inside {REG_STATUS, REG_PACKETS, REG_ABORTS, REG_PORT_DOWNS, REG_CREDIT_MSGS}
-                      || quantum_hit || credit_hit)) ? 32'd0 : REG_UNKNOWN;
     for (int q = 0; q < PORTS; q++) begin
       logic here;
       here = reg_req && port_ok && port == 2'(q);
-      read_value |= {32{here && reg_addr == REG_STATUS}}      & {27'd0, status[q]};
-      read_value |= {32{here && reg_addr == REG_PACKETS}}     & packets[q];
-      read_value |= {32{here && reg_addr == REG_ABORTS}}      & aborts[q];
-      read_value |= {32{here && reg_addr == REG_PORT_DOWNS}}  & port_downs[q];
-      read_value |= {32{here && reg_addr == REG_CREDIT_MSGS}} & credit_msgs[q];
+      select_now[q] = {here && credit_select[3], here && credit_select[2],
+                       here && credit_select[1], here && credit_select[0],
+                       here && reg_addr == REG_CREDIT_MSGS, here && reg_addr == REG_PORT_DOWNS,
+                       here && reg_addr == REG_ABORTS, here && reg_addr == REG_PACKETS,
+                       here && reg_addr == REG_STATUS};
+    end
+
+    read_value = read_unknown ? REG_UNKNOWN : 32'd0;
+    for (int q = 0; q < PORTS; q++) begin
+      read_value |= {32{read_select[q][0]}} & {27'd0, status[q]};
+      read_value |= {32{read_select[q][1]}} & packets[q];
+      read_value |= {32{read_select[q][2]}} & aborts[q];
+      read_value |= {32{read_select[q][3]}} & port_downs[q];
+      read_value |= {32{read_select[q][4]}} & credit_msgs[q];
       for (int b = 0; b < 4; b++)
-        read_value |= {32{here && credit_select[b]}} & {sent[q][b], freed[q][b]};
+        read_value |= {32{read_select[q][5 + b]}} & {sent[q][b], freed[q][b]};
     end
   end
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       read_ack     <= 1'b0;
-      read_held    <= '0;
+      read_unknown <= 1'b0;
+      for (int q = 0; q < PORTS; q++) read_select[q] <= '0;
       quantum_held <= '0;
       reg_ack      <= 1'b0;
       reg_rdata    <= '0;
     end else begin
       read_ack     <= reg_req;
-      read_held    <= read_value;
+      read_unknown <= !(reg_req && port_ok
+                        && (reg_addr inside {REG_STATUS, REG_PACKETS, REG_ABORTS, REG_PORT_DOWNS, REG_CREDIT_MSGS}
+                            || quantum_hit || credit_hit));
+      read_select  <= select_now;
       quantum_held <= (reg_req && port_ok && quantum_hit) ? quantum_read[port] : 16'd0;
       reg_ack      <= read_ack;
-      reg_rdata    <= read_held | {16'd0, quantum_held};
+      reg_rdata    <= read_value | {16'd0, quantum_held};
     end
 
   logic unused;

@@ -112,7 +112,6 @@ module qm_packer #(
   // to 8, and new bytes land right behind the ones that stay.
   logic [7:0]  acc [ACC];
   logic [4:0]  count;
-  logic [4:0]  kept;
   logic        in_done;
   logic [7:0]  view [9];
 
@@ -125,8 +124,6 @@ module qm_packer #(
   logic        emit, take;
   logic [3:0]  take_bytes;
   logic        bypass;
-  logic [3:0]  append_bytes;
-  logic [63:0] append_data;
 
   assign take_bytes = (in_word.nbytes == 3'd0) ? 4'd8 : {1'b0, in_word.nbytes};
   // In P_IDLE the word offered is always a first word, so the tail read
@@ -146,18 +143,67 @@ module qm_packer #(
       $error("qm_packer: accumulator count out of range");
 `endif
 
+  assign emit = (state == P_RUN) && count_nine && wr_ready;
+  assign take = (state == P_RUN) && !in_done && in_valid && (emit || count_room);
+
+  // --------------------------------------------------------------------------
+  // Byte placement
+  // --------------------------------------------------------------------------
+  // The slots that new bytes fill, and the byte each slot takes, are worked
+  // out from the count register for both outcomes of emit. The late terms
+  // (emit, take, bypass) only pick among the results, so no carry chain
+  // sits behind them. Each table is a decode of the count, which the tools
+  // map to plain logic.
+  function automatic logic [ACC-1:0] place_table(input logic [4:0] base_count, input int shift);
+    logic [ACC-1:0] slots;
+    slots = '0;
+    for (int value = 0; value < 32; value++)
+      if (base_count == 5'(value))
+        for (int j = 0; j < ACC; j++) slots[j] = j >= value - shift && j < value - shift + 8;
+    return slots;
+  endfunction
+
+  function automatic logic [2:0] byte_select(input logic [2:0] low_count, input int j, input int shift);
+    logic [2:0] index;
+    index = '0;
+    for (int value = 0; value < 8; value++)
+      if (low_count == 3'(value)) index = 3'((j - value + shift) & 7);
+    return index;
+  endfunction
+
+  logic [7:0]     take_mask, desc_mask;
+  logic [ACC-1:0] place_hold, place_emit;
+  logic [ACC-1:0] fill_take, fill_desc, fill_emit;
+  logic [7:0]     byte_take [ACC];
+  logic [7:0]     byte_desc [ACC];
+  logic [7:0]     byte_emit [ACC];
+
   always_comb begin
-    emit = (state == P_RUN) && count_nine && wr_ready;
-    kept = emit ? count - 5'd9 : count;
-    take = (state == P_RUN) && !in_done && in_valid && (emit || count_room);
-    if (bypass) begin
-      append_bytes = 4'(desc_len);
-      append_data  = {desc_bytes, 32'd0};
-    end else begin
-      append_bytes = take ? take_bytes : 4'd0;
-      append_data  = in_word.data;
+    for (int k = 0; k < 8; k++) begin
+      take_mask[k] = in_word.nbytes == 3'd0 || 3'(k) < in_word.nbytes;
+      desc_mask[k] = k < 4 && 3'(k) < desc_len;
+    end
+    place_hold = place_table(count, 0);
+    place_emit = place_table(count, 9);
+    for (int j = 0; j < ACC; j++) begin
+      logic [2:0] hold_index, emit_index;
+      hold_index   = byte_select(count[2:0], j, 0);
+      emit_index   = byte_select(count[2:0], j, 9);
+      fill_take[j] = place_hold[j] && take_mask[hold_index];
+      fill_desc[j] = place_hold[j] && desc_mask[hold_index];
+      fill_emit[j] = place_emit[j] && take_mask[emit_index];
+      byte_take[j] = in_word.data[63 - 8*int'(hold_index) -: 8];
+      byte_desc[j] = desc_bytes[31 - 8*int'(hold_index[1:0]) -: 8];
+      byte_emit[j] = in_word.data[63 - 8*int'(emit_index) -: 8];
     end
   end
+
+  // count after the step, one sum per case
+  logic [4:0] count_take, count_desc, count_emit, count_emit_take;
+  assign count_take      = count + 5'(take_bytes);
+  assign count_desc      = count + 5'(desc_len);
+  assign count_emit      = count - 5'd9;
+  assign count_emit_take = count - 5'd9 + 5'(take_bytes);
 
   assign wr_valid = emit;
   always_comb
@@ -267,15 +313,13 @@ module qm_packer #(
       done       <= 1'b0;
       if (tail_flushed && tail_flushed_queue == last_queue) last_valid <= 1'b0;
 
-      for (int j = 0; j < ACC; j++) begin
-        logic [4:0] slot;
-        slot = 5'(j) - kept;
-        if (5'(j) >= kept && slot < 5'(append_bytes))
-          acc[j] <= append_data[63 - 8*int'(slot[2:0]) -: 8];
+      for (int j = 0; j < ACC; j++)
+        if (emit ? take && fill_emit[j] : bypass ? fill_desc[j] : take && fill_take[j])
+          acc[j] <= emit ? byte_emit[j] : bypass ? byte_desc[j] : byte_take[j];
         else if (emit)
           acc[j] <= (j + 9 < ACC) ? acc[(j + 9) % ACC] : 8'h00;
-      end
-      count <= kept + 5'(append_bytes);
+      count <= emit ? (take ? count_emit_take : count_emit)
+                    : bypass ? count_desc : take ? count_take : count;
 
       case (state)
         P_IDLE:

@@ -119,16 +119,35 @@ module qm_unpack #(
   always_comb
     for (int n = 0; n < 8; n++) ubuf[n] = window_view[63 - 8*n -: 8];
 
+  // The two tests of remaining are kept in registers beside it, and the
+  // fit and retire tests of a take of fewer than eight bytes are read from
+  // tables, so the take waits for no carry chain.
+  logic remaining_some, remaining_eight;
+
+  function automatic logic [127:0] short_table(input logic retire_test);
+    logic [127:0] table_bits;
+    for (int index = 0; index < 128; index++) begin
+      int sum;
+      sum = (index >> 3) + (index & 7);
+      table_bits[index] = retire_test ? sum >= 9 : sum <= 9;
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [127:0] SHORT_FITS   = short_table(1'b0);
+  localparam logic [127:0] SHORT_RETIRE = short_table(1'b1);
+
   // Both byte counts are summed ahead, so the take selects only the result.
   // Two window words always hold the eight bytes of a take, and one word
   // holds them when they end within it.
   always_comb begin
-    out_bytes   = (remaining[10:3] != '0) ? 4'd8 : {1'b0, remaining[2:0]};
+    out_bytes   = remaining_eight ? 4'd8 : {1'b0, remaining[2:0]};
     sum_out     = 5'(offset) + 5'(out_bytes);
-    fits_out    = window_words[1] || (window_words == 2'd1 && sum_out <= 5'd9);
-    out_take    = body && !lost && remaining != '0 && fits_out && (!dq_valid || dq_ready);
+    fits_out    = window_words[1] || (window_words == 2'd1
+                  && (remaining_eight ? offset[3:1] == 3'd0 : SHORT_FITS[{offset, remaining[2:0]}]));
+    out_take    = body && !lost && remaining_some && fits_out && (!dq_valid || dq_ready);
     sum_desc    = 5'(offset) + 5'(desc_size);
-    retire_out  = sum_out >= 5'd9;
+    retire_out  = remaining_eight ? offset != 4'd0 : SHORT_RETIRE[{offset, remaining[2:0]}];
     retire_desc = sum_desc >= 5'd9;
     retire      = out_take ? retire_out : desc_take && retire_desc;
     if (out_take)       offset_next = retire_out  ? 4'(sum_out - 5'd9)  : sum_out[3:0];
@@ -169,7 +188,7 @@ module qm_unpack #(
 
   assign abort_send = abort_pending && (!dq_valid || dq_ready);
   assign mark_send  = mark_pending && !abort_pending && !lost && (!dq_valid || dq_ready);
-  assign finished   = remaining == '0;
+  assign finished   = !remaining_some;
   assign drained    = finished && !(dq_valid && !dq_ready);
   // The engine acts only for a port that is up while the SRAM side is
   // ready, so the reset inputs are left out of idle.
@@ -245,6 +264,8 @@ module qm_unpack #(
       desc_done    <= 1'b0;
       desc_bad     <= 1'b0;
       remaining    <= '0;
+      remaining_some  <= 1'b0;
+      remaining_eight <= 1'b0;
       sop_pending  <= 1'b0;
       length       <= '0;
       proto        <= '0;
@@ -262,6 +283,8 @@ module qm_unpack #(
       desc_extend  <= 1'b0;
       desc_done    <= 1'b0;
       remaining    <= '0;
+      remaining_some  <= 1'b0;
+      remaining_eight <= 1'b0;
     end else begin
       desc_take <= 1'b0;
 
@@ -281,6 +304,8 @@ module qm_unpack #(
       if (out_take) begin
         remaining   <= remaining - 11'(out_bytes);
         sop_pending <= 1'b0;
+        remaining_eight <= remaining[10:4] != '0;
+        remaining_some  <= remaining[10:4] != '0 || (remaining[3] && remaining[2:0] != '0);
       end
 
       // a check applied in the cycle of a start wins over it
@@ -321,6 +346,8 @@ module qm_unpack #(
         body        <= 1'b1;
         remaining   <= length;
         sop_pending <= 1'b1;
+        remaining_eight <= length[10:3] != '0;
+        remaining_some  <= length != '0;
       end
       if (stop) begin
         body     <= 1'b0;
@@ -332,9 +359,17 @@ module qm_unpack #(
         body         <= 1'b0;
         decoding     <= 1'b0;
         remaining    <= '0;
+        remaining_some  <= 1'b0;
+        remaining_eight <= 1'b0;
         read_ptr     <= write_ptr + 4'(push);
         level        <= '0;
       end
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (remaining_some != (remaining != '0) || remaining_eight != (remaining >= 11'd8))
+      $error("qm_unpack: remaining flags out of step with the count");
+`endif
 
 endmodule
