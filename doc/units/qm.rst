@@ -427,7 +427,7 @@ engine issues a read burst only when the port's credit, 16 less the words in
 its buffer and the words owed to it, covers every word of the burst. Words
 owed are counted from the cycle the burst enters the command register or its
 spare, so a burst that waits behind write bursts is already charged, until
-the cycle the word leaves the engine's word-return register for the buffer.
+the cycle the word leaves the port's SRAM word register for the buffer.
 The four buffers bound the words in flight to 64, half the 128 words of the
 read-data FIFO of ``sram_ctrl``, which the core side empties at one word per
 cycle and never holds back. A port that is full or stalled therefore never
@@ -450,12 +450,10 @@ A port accepts a request when it is idle, reads the queue's head and tail
 entries, and fetches the words that hold the descriptor. Words before the
 tail word are read from the SRAM. The tail word itself is taken from the tail
 copy when the fetch plan reaches it, so the record counts as fetched without
-waiting for the reads issued before it. The word is copied into the port's
-staged-word register in the next cycle and pushed once every one of those
-reads has returned, so the word order is kept. That register holds no staged
-word at this point, because the record's own staged word has been pushed
-before its head is taken and the next record's staged read is posted only
-after the plan. The port's ``qm_unpack`` checks the descriptor and
+waiting for the reads issued before it. The word is copied into a register
+of its own in the next cycle, because the next queue's tail entry can return
+before the word leaves, and it is pushed once every one of those reads has
+returned, so the word order is kept. The port's ``qm_unpack`` checks the descriptor and
 reports the record length R, and the engine sends dequeue done with R,
 normally in the same turn. While the pipeline checks R against the queue's depth, the
 engine fetches the rest of the record. A length of 0, above 1,600, an
@@ -503,7 +501,13 @@ before the tail word on the head page and the port's credit covers it. The
 draining record stops its look-ahead, because the tail copy now belongs to
 the next queue, and it ends only once the staged read is posted, though not
 necessarily returned. The head word and the staged word are held beside the
-transmit buffer. The request is accepted in the turn of the head write. The
+transmit buffer. Each port has a head word register, loaded with every head
+entry returned to the port in the cycle that the head RAM's output register
+takes it, so the same register also serves a head word pushed on its
+return. Each port also has an SRAM word register, loaded with every word of
+the port in the cycle that the engine's return register takes it. The
+staged word stays there, because no other word returns to the port while it
+is held. The request is accepted in the turn of the head write. The
 head word is pushed two cycles later, after the registered clear of the
 window, and the staged word in the next cycle or as it returns, so the
 descriptor is usually checked in the port's next turn. The staged read is
@@ -540,7 +544,7 @@ buffer refill the window whenever it holds fewer than three words, so the
 refill does not wait for the bytes taken in the same cycle. Both byte sums
 (offset plus take, offset plus descriptor size) are formed ahead, and the
 take only selects one. A word pushed into an empty buffer goes straight to
-the window, which wins back the cycle of the engine's word-return register.
+the window, which wins back the cycle of the port's SRAM word register.
 The offset of a new record starts at the head's stored offset. The window,
 its shifter and the output register are built once per port, because each
 port streams on its own ``dq`` interface.
@@ -586,14 +590,16 @@ Assertion message                                           Relation
                                                             clear.
 ``two words pushed to port p in one cycle``                 At most one of SRAM word, tail word and head word is pushed
                                                             to a port per cycle.
-``tail word of port p copied over a staged word``           The staged-word register is free when a tail word is
-                                                            copied into it.
-``staged word of port p returned over an owed tail word``   No staged word returns into the register while it holds a
-                                                            tail word that is not being pushed.
+``tail word of port p copied over a staged word``           No staged word is held when a tail word is copied.
+``staged word of port p returned over an owed tail word``   No staged word returns while the port owes a tail word
+                                                            that is not being pushed.
 ``word of port p returned ahead of its record's head or``   The second descriptor word read with the accept returns
 ``staged word``                                             after the clear, the head word and the held staged word.
-``word pushed to port p that was not owed to it``           A word leaving the word-return register is owed to a port
+``word pushed to port p that was not owed to it``           A word leaving the SRAM word register is owed to a port
                                                             that was up in the cycle before.
+``word pushed to port p differs from its source``           Every pushed word equals its source as returned (SRAM
+                                                            word, head word, held staged or tail word), so the head
+                                                            and SRAM word registers loaded a cycle ahead hold it.
 ``n operations counted for port p, other than those held``  Every operation counted in a port's op_waiting is held in
                                                             the operation register or its spare.
 ``spare held behind an empty register``                     A request waits in the spare only behind a taken register
@@ -870,8 +876,8 @@ requirements are given in the following table.
 =========  ==============  ======  ===========  ===========  ===========
 Variant    LUT4            FF      DP16KD       MULT18       DPR16X4
 =========  ==============  ======  ===========  ===========  ===========
-Access     15,535 / 7,000  10,716  35 / 28      2 / 4        170
-Transit    15,733 / 9,000  10,636  35 / 32      2 / 4        168
+Access     15,744 / 7,000  11,488  35 / 28      2 / 4        201
+Transit    15,892 / 9,000  11,408  35 / 32      2 / 4        199
 =========  ==============  ======  ===========  ===========  ===========
 
 The block RAMs are the link table (20), the state RAM (5), the head RAM (3),
@@ -937,7 +943,29 @@ Registered forwards, FIFO heads and flags, stage S2c         14,738      14,814
 Narrow metadata FIFOs, error counters without a front mux    14,510      14,577
 Registered engine inputs, outputs and stage copies           15,315      15,512
 Both of the rows above, merged at 17a8da4                    15,535      15,733
+Prefetch, staged read and later mends, at aea5efd            16,395      16,519
+Head and SRAM word registers loaded a cycle ahead            15,744      15,892
 ===========================================================  ==========  ==========
+
+The last row removes two of the selects that the prefetch of section 8.3
+put on each port's 72-bit word paths. The head word register takes the
+head RAM's word from its decoder in the cycle that the RAM's output
+register does, so a head word pushed on its return comes from that
+register too. The SRAM word register of each port takes every word of the
+port in the cycle that the engine's return register takes it, and it also
+holds the staged word. The push select thus has three sources again, and
+the tail word's copy goes into a register of its own with no select in
+front. The row saves 651 LUT4 (access) and 627 LUT4 (transit) and adds 188
+flip-flops in both variants, and the record timing is unchanged (section
+8.6).
+
+Exact rewrites of the engine move this flattened count by more than they
+save. A trial that adds a port's planned burst and staged read through one
+adder, proved equal to the last row by an equivalence check, takes 12 LUT4
+fewer in the engine alone but 109 fewer on the access unit, and the same
+trial with one more exact rewrite takes 35 more. It was not taken, because
+two of four transit seeds out of context lost 3.45 to 5.04 MHz (record
+"Queue Manager Word Paths, Size Trials at aea5efd").
 
 The second row holds four changes: the WRED profiles in distributed RAM,
 one reader flush request per cycle, the reader's head write taken from

@@ -602,12 +602,15 @@ module qm #(
   logic [97:0] head_rdata;
   logic        tail_corr, tail_uncorr, head_corr, head_uncorr;
   logic        tail_rdata_corr, tail_rdata_uncorr, head_rdata_corr, head_rdata_uncorr;
+  logic [3:0]  head_rvalid_next;
+  logic [97:0] head_rdata_next;
 
   qm_shared_ram #(.WIDTH(88), .CLIENTS(5), .READ_OWNER(TAIL_READ), .WRITE_OWNER(TAIL_WRITE)) u_tail (
     .clk (core_clk), .rst (rst), .frame (frame),
     .req (tail_req), .we (tail_we), .addr (tail_addr), .wdata (tail_wdata),
     .gnt (tail_gnt), .rvalid (tail_rvalid), .rdata (tail_rdata),
     .rdata_corrected (tail_rdata_corr), .rdata_uncorrectable (tail_rdata_uncorr),
+    .rvalid_next (), .rdata_next (),
     .scrub_tick (scrub_tick), .ecc_corrected (tail_corr), .ecc_uncorrectable (tail_uncorr)
   );
 
@@ -616,6 +619,7 @@ module qm #(
     .req (head_req), .we (head_we), .addr (head_addr), .wdata (head_wdata),
     .gnt (head_gnt), .rvalid (head_rvalid), .rdata (head_rdata),
     .rdata_corrected (head_rdata_corr), .rdata_uncorrectable (head_rdata_uncorr),
+    .rvalid_next (head_rvalid_next), .rdata_next (head_rdata_next),
     .scrub_tick (scrub_tick), .ecc_corrected (head_corr), .ecc_uncorrectable (head_uncorr)
   );
 
@@ -726,6 +730,8 @@ module qm #(
     .head_gnt      (head_gnt[0]),
     .head_rvalid   (head_rvalid[0]),
     .head_rdata    (head_rdata),
+    .head_rvalid_next (head_rvalid_next[0]),
+    .head_rdata_next  (head_rdata_next[71:0]),
     .tail_req      (tail_req[1]),
     .tail_addr     (tail_addr[1]),
     .tail_gnt      (tail_gnt[1]),
@@ -1592,6 +1598,7 @@ module qm #(
 
   // clear only resets clock-crossing pointers, and the unit has none
   logic unused_inputs;
-  assign unused_inputs = ^{clear, reg_index, tail_rvalid[3], head_rvalid[2]};
+  assign unused_inputs = ^{clear, reg_index, tail_rvalid[3], head_rvalid[2], head_rvalid_next[3:1],
+                          head_rdata_next[97:72]};
 
 endmodule

@@ -32,6 +32,8 @@ module qm_engine #(
   input  logic        head_gnt,
   input  logic        head_rvalid,
   input  logic [97:0] head_rdata,
+  input  logic        head_rvalid_next,
+  input  logic [71:0] head_rdata_next,
 
   // tail RAM client
   output logic        tail_req,
@@ -140,6 +142,7 @@ module qm_engine #(
   // tail word planned and waiting behind the reads issued before it
   logic [3:0]  tail_owed, tail_go;
   logic [4:0]  tail_ahead [4];
+  logic [63:0] tail_copy [4];
 
   // entries of the next request, read while the record drains
   logic [3:0]  pre_valid, pre_blocked;
@@ -153,7 +156,6 @@ module qm_engine #(
   logic [3:0]  stage_extra;
   logic        e3_stage_ready, e3_stage_pair;
   logic [4:0]  stage_ahead [4];
-  logic [71:0] sdata [4];
   logic [6:0]  stage_word [4];
   logic [13:0] link_value;
   logic        link_error;
@@ -1076,6 +1078,14 @@ module qm_engine #(
     .pop (head_rvalid), .pop_data (head_tag), .empty (head_tag_empty)
   );
 
+  // Every engine head read returns three cycles after its grant, so the
+  // owner of the next return is known a cycle ahead of the tag queue.
+  logic [1:0] head_owner_q1, head_owner_q2;
+  always_ff @(posedge clk) begin
+    head_owner_q1 <= head_owner;
+    head_owner_q2 <= head_owner_q1;
+  end
+
   qm_fifo #(.WIDTH(2), .DEPTH(4)) u_tail_tags (
     .clk (clk), .rst (rst), .flush (1'b0),
     .push (tail_valid && tail_gnt), .push_data (tail_owner), .full (),
@@ -1091,13 +1101,13 @@ module qm_engine #(
   // cycle that it is pushed.
   logic        word_valid_q;
   logic [1:0]  word_port_q;
-  logic [71:0] word_data_q;
+  logic [71:0] port_word [4];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       word_valid_q <= 1'b0;
       word_port_q  <= '0;
-      word_data_q  <= '0;
+      for (int p = 0; p < 4; p++) port_word[p] <= '0;
       c_accept     <= '0;
       c_clear      <= '0;
       c_start_desc <= '0;
@@ -1109,7 +1119,7 @@ module qm_engine #(
     end else begin
       word_valid_q <= word_valid;
       word_port_q  <= word_port;
-      word_data_q  <= word_data;
+      for (int p = 0; p < 4; p++) if (word_valid && word_port == 2'(p)) port_word[p] <= word_data;
       c_accept     <= u_accept;
       c_clear      <= u_clear;
       c_start_desc <= u_start_desc;
@@ -1122,9 +1132,10 @@ module qm_engine #(
 
   // The staged read is the port's last one before its record is taken, so
   // its word follows the words owed when it was posted, which stage_ahead
-  // counts down. It is held until the head word of its record has been
-  // pushed, and then goes to the buffer like any other word. after_head marks
-  // a staged word still to come or to push once the head word is in.
+  // counts down. It is held in port_word until the head word of its record
+  // has been pushed, and then goes to the buffer like any other word. No
+  // other word returns to the port meanwhile. after_head marks a staged
+  // word still to come or to push once the head word is in.
   logic [3:0] head_back, tail_back, word_back, stage_back, stage_hold, stage_push;
   always_comb
     for (int p = 0; p < 4; p++) begin
@@ -1165,6 +1176,25 @@ module qm_engine #(
   always_ff @(posedge clk or posedge rst)
     if (rst) reset_port_q <= '1;
     else     reset_port_q <= reset_port;
+
+  // Each pushed word is checked against its source as returned: the SRAM
+  // word of the cycle before, the head word and the held staged or tail word.
+  logic [71:0] word_returned, head_returned [4], held_returned [4];
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      word_returned <= '0;
+      for (int p = 0; p < 4; p++) begin
+        head_returned[p] <= '0;
+        held_returned[p] <= '0;
+      end
+    end else begin
+      word_returned <= word_data;
+      for (int p = 0; p < 4; p++) begin
+        if (head_back[p])        head_returned[p] <= head_rdata[71:0];
+        if (stage_hold[p])       held_returned[p] <= word_returned;
+        else if (c_tail_push[p]) held_returned[p] <= {tdata[p], 8'h00};
+      end
+    end
 
   // page freed and head write not yet landed
   logic [3:0] switch_open;
@@ -1215,6 +1245,9 @@ module qm_engine #(
           $error("qm_engine: word of port %0d returned ahead of its record's head or staged word", p);
         if (c_clear[p] && head_now[p])
           $error("qm_engine: head word of port %0d returned into its clear", p);
+        if (u_push[p] && u_push_word[p] != (word_back[p] ? word_returned : head_now[p] ? head_rdata[71:0]
+                                            : head_push_2[p] ? head_returned[p] : held_returned[p]))
+          $error("qm_engine: word pushed to port %0d differs from its source", p);
         if (switch_open[p] && !(head_valid && head_we_q && head_owner == 2'(p)))
           $error("qm_engine: page freed by port %0d with no head write held", p);
         if (word_back[p] && !reset_port[p] && (reset_port_q[p] || outstanding[p] == '0))
@@ -1228,7 +1261,9 @@ module qm_engine #(
   // Buffer input: SRAM words, the tail word and the head word never meet.
   // A prefetched head word is held until the record before it has left the
   // window, and it is pushed two cycles after the turn that takes it, one
-  // cycle after the registered clear.
+  // cycle after the registered clear. hdata takes every head word in the
+  // cycle that head_rdata does, so it also serves a head word pushed on
+  // its return.
   logic [3:0] head_now;
   always_comb
     for (int p = 0; p < 4; p++) begin
@@ -1237,10 +1272,9 @@ module qm_engine #(
       offset_now[p]   = head_push_2[p] ? hskip[p] : head_rdata[76:73];
       u_push[p]       = word_back[p] || tail_go[p] || (head_now[p] && head_rdata[72])
                      || (head_push_2[p] && hvalid[p]) || stage_push[p];
-      if (word_back[p])                  u_push_word[p] = word_data_q;
-      else if (head_now[p])              u_push_word[p] = head_rdata[71:0];
-      else if (head_push_2[p])           u_push_word[p] = hdata[p];
-      else                               u_push_word[p] = sdata[p];
+      if (word_back[p] || stage_push[p])      u_push_word[p] = port_word[p];
+      else if (head_now[p] || head_push_2[p]) u_push_word[p] = hdata[p];
+      else                                    u_push_word[p] = {tail_copy[p], 8'h00};
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -1253,7 +1287,7 @@ module qm_engine #(
         hpage[p]       <= '0;
         hskip[p]       <= '0;
         hdata[p]       <= '0;
-        sdata[p]       <= '0;
+        tail_copy[p]   <= '0;
         stage_word[p]  <= '0;
         stage_ahead[p] <= '0;
         pre_queue[p]   <= '0;
@@ -1296,11 +1330,13 @@ module qm_engine #(
           tfill[p] <= tail_rdata[67:64];
           tdata[p] <= tail_rdata[63:0];
         end
+        // A stale return of a port that went down loads hdata too, which
+        // holds no word then.
+        if (head_rvalid_next && head_owner_q2 == 2'(p)) hdata[p] <= head_rdata_next;
         if (head_back[p]) begin
           hpage[p]  <= head_rdata[97:84];
           hskip[p]  <= head_rdata[76:73];
           hvalid[p] <= head_rdata[72];
-          hdata[p]  <= head_rdata[71:0];
           stage_word[p] <= head_rdata[72] ? head_rdata[83:77] + 7'd1 : head_rdata[83:77];
         end
 
@@ -1332,8 +1368,7 @@ module qm_engine #(
         end
         if (reset_port[p] || (mine && take_head) || stage_push[p]) staged[p] <= 1'b0;
         else if (stage_hold[p])                 staged[p] <= 1'b1;
-        if (stage_hold[p])                      sdata[p] <= word_data_q;
-        else if (c_tail_push[p])                sdata[p] <= {tdata[p], 8'h00};
+        if (c_tail_push[p])                     tail_copy[p] <= tdata[p];
 
         if (reset_port[p])                   tail_wait[p] <= 1'b0;
         else if (mine && tail_post)          tail_wait[p] <= 1'b1;
@@ -1341,9 +1376,8 @@ module qm_engine #(
         if (mine && clear_tail_loaded)       tail_loaded[p] <= 1'b0;
         else if (tail_back[p])               tail_loaded[p] <= 1'b1;
 
-        // The planned tail word waits in sdata, which is free from the turn
-        // that takes this record's head until the next record's staged read
-        // returns, and that read is posted after the plan. The copy and the
+        // The planned tail word waits in tail_copy, because the tail entry
+        // of the next queue can return before it is pushed. The copy and the
         // owed count are taken from the registered plan, a cycle late, to
         // keep them off the turn's long paths. No read is posted for the
         // port in that cycle, so the words still owed then are those ahead.

@@ -24,3 +24,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/qm.sv" -match "*obs_*"
 // A head or tail read returns three cycles after its grant, so at most
 // three are in flight and the engine's tag queues of four never fill.
 lint_off -rule PINCONNECTEMPTY -file "*/qm_engine.sv" -match "*full*"
+
+// Only the engine takes the head RAM's early return, so the tail RAM leaves
+// it open.
+lint_off -rule PINCONNECTEMPTY -file "*/qm.sv" -match "*_next'*"

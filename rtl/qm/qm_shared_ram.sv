@@ -23,6 +23,8 @@ module qm_shared_ram #(
   output logic [WIDTH-1:0]   rdata,
   output logic               rdata_corrected,
   output logic               rdata_uncorrectable,
+  output logic [CLIENTS-1:0] rvalid_next,
+  output logic [WIDTH-1:0]   rdata_next,
 
   input  logic               scrub_tick,
   output logic               ecc_corrected,
@@ -106,6 +108,11 @@ module qm_shared_ram #(
   // --------------------------------------------------------------------------
   // Read return and scrub sequencing
   // --------------------------------------------------------------------------
+  // The return is also given a cycle early, so a client can load its own
+  // copy of a word in the cycle that rdata takes it.
+  assign rvalid_next = read_q2;
+  assign rdata_next  = ram_rdata;
+
   // The block RAM output is registered before the decoder, and the decoded
   // word again here, so read data returns three cycles after the grant.
   always_ff @(posedge clk or posedge rst)
