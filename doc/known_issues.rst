@@ -153,13 +153,21 @@ target, a failing test, a part not yet built or a listed weakness.
    routed too, and at c2a8666 (83.6 %) seeds 2 to 4 diverged. On the
    netlist of d069c2c the overuse lay around EBR row 22 (x 36 to 64, y 16
    to 35) on general routing, where the IPv6 leaf holds 2,594 of the 6,181
-   cells, halving router2's step on shared-wire cost routed one seed of
-   four, and HeAP placements diverged on three seeds
+   cells, holding router2's weight of present sharing at its starting
+   value routed one seed of four, and HeAP placements diverged on three seeds
    (``runs/2026-12-24-1100-access-routing-d069c2c.md``). The leaf word
    buffer now loads its high half only and its encoders read a copy, which
    took 1,239 LUT4 out of the access lookup (Out-of-Context Unit Timing,
-   section 19), without routing a second seed. Where the congestion of the
-   new netlists lies was not measured. Full-chip runs.
+   section 19), without routing a second seed. On the netlist of 4933aa2
+   the overuse lay in two areas, the IPv6 path between EBR rows 22 and 46
+   (the leaf, whose two halves took the same columns, the node stores and
+   the table window) and the queue manager in the lower right corner,
+   which held 69 % of it at seed 3's minimum. A trial layout with each
+   IPv6 check group in its own half row routed seed 3 of aea5efd (iteration
+   146) and came within 3 overused wires on seed 4, while seeds 1 and 2
+   diverged, so it was not adopted
+   (``runs/2026-12-25-0530-access-ebr-groups.md``). The queue manager's
+   corner is not yet mended. Full-chip runs.
 
 #. **Target: full-chip timing.** Both images route on all four seeds of the
    release run at 0c3769b, and no seed meets every clock. The best figure of
@@ -284,21 +292,34 @@ target, a failing test, a part not yet built or a listed weakness.
    turn fields in distributed RAM, the unit reaches 74.11 / 72.17 / 75.96
    MHz (access) and 68.51 / 70.84 / 74.67 MHz (transit) on seeds 1 / 2 / 3,
    the transit worst paths lying in the SRAM write data of ``qm.sv`` and
-   the unpacker's window update. Out-of-context run.
+   the unpacker's window update. With each port's head and SRAM word
+   registers loaded a cycle ahead it reaches 75.01 / 73.94 / 73.15 MHz
+   (access) and 72.96 / 75.53 / 77.41 MHz (transit) on the same seeds
+   (Out-of-Context Unit Timing, section 25). Out-of-context run.
 
-#. **Target: queue manager size.** 16,395 LUT4 (access) and 16,519 LUT4
-   (transit) at 4933aa2 against the requirements' 7,000 and 9,000 and the
-   15,535 and 15,733 of release 1.0. The engine's prefetch of the next
+#. **Target: queue manager size.** 15,744 LUT4 (access) and 15,892 LUT4
+   (transit) against the requirements' 7,000 and 9,000 and the 15,535 and
+   15,733 of release 1.0, so 209 and 159 LUT4 above release 1.0. At 4933aa2
+   the unit took 16,395 and 16,519. The engine's prefetch of the next
    record and the within-beam decisions added about 1,200 LUT4; the turn
    fields now in distributed RAM and the staging tests made once took back
-   326 and 439. Removal trials put the rest in the 72-bit word paths of each
-   port: the head word's direct source in the push multiplexer (263 LUT4),
-   the tail word's copy into the staged word (275 LUT4, 256 FF) and the
-   oldest window word in the head write (196 LUT4), none of which was cut
-   without changing the record timing. At release 1.0: The registered
-   engine added about 980 LUT4, most of them in each port's third window
-   word and its direct load, and the state pipeline rework about 180. In a
-   hierarchy-preserving run of the access variant before the merge the
+   326 and 439. The 72-bit word paths of each port now cost what they cost
+   at release 1.0. Each port's head word register is loaded in the cycle
+   that the head RAM's output register is, and its SRAM word register with
+   every word of the port, which also holds the staged word, so the push
+   multiplexer has three sources again and the tail word's copy has a
+   register of its own without a select (651 and 627 LUT4 taken back, 188
+   flip-flops added, record timing unchanged). Synthesized alone, the
+   engine with its unpackers is now 166 LUT4 above release 1.0 (6,313
+   against 6,147, access), and a trial without the staged read puts 148 of
+   them in the staging control. The other 43 lie outside the engine, where
+   a hierarchy-preserving run of aea5efd finds the top level with its table
+   window 28 LUT4 larger than at release 1.0. The oldest window word in the
+   head write (198 LUT4 by a removal trial) was there at release 1.0
+   already. At release 1.0: The registered engine added about 980 LUT4,
+   most of them in each port's third window word and its direct load, and
+   the state pipeline rework about 180. In a hierarchy-preserving run of
+   the access variant before the merge the
    engine with its parts took 5,366 LUT4 and the rest of the unit 10,538,
    of which the queue-state pipeline with its RAM took 3,010, the unit's top
    level 2,790, the head and tail RAMs 1,092 and 983, the packer 1,095 and

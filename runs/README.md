@@ -74,3 +74,16 @@ Other records in this folder are written by hand and say so.
 | `2026-12-24-2247-release-4933aa2.md` | Summary of the run at 4933aa2 and its comparison with release 1.0 (written by hand) |
 | `2026-12-25-0024-transit-s*.md`, `…-0025-transit-s2.md`, `…-0026-transit-s1.md` | Transit at d572dcf with the SRAM core part as at 8703d5b (trial) |
 | `2026-12-25-0000-sram-core-trial.md` | Summary of that trial (written by hand) |
+| `2026-12-25-0443-transit-s1.md`, `…-0514-transit-s2.md`, `…-0508-access-s1.md` | Both images with the framer reset copies and load-only prefetch words (access seed 1 stopped, diverging) |
+| `2026-12-25-0520-framer-resets.md` | Summary of those runs (written by hand) |
+| `2026-12-25-0515-access-s3.md`, `…-0517-access-s2.md`, `…-0522-access-s4.md` | Access at aea5efd with each IPv6 leaf check group in its own half row (trial, not adopted): seed 3 routes, seeds 2 and 4 stopped (seed 1 stopped without a record) |
+| `2026-12-25-0530-access-ebr-groups.md` | Router2 overuse of the access image by unit and area, and the half-row layout of the IPv6 leaf (written by hand) |
+| `2026-12-25-0444-transit-s1.md`, `…-0444-transit-s2.md`, `…-0510-transit-s3.md`, `…-0509-transit-s4.md` | Transit with the unpacker's count flags, the packer's placement from the count register and the downlink's registered read selects |
+| `2026-12-25-0520-core-clk-trial.md` | Summary of those runs (written by hand) |
+| `2026-12-25-0400-transit-s1.md` | Transit at aea5efd with the SRAM core's new registers and WRITE_STAGE kept on the read-data FIFO (first build) |
+| `2026-12-25-0438-transit-s1.md`, `…-0446-transit-s2.md`, `…-0513-transit-s3.md`, `…-0523-transit-s4.md`, `…-0459-access-s1.md`, `…-0516-access-s2.md` | Both images at aea5efd with the SRAM core's new registers and no WRITE_STAGE on the read-data FIFO |
+| `2026-12-25-0515-sram-write-side.md` | Summary of those runs, with causes (written by hand) |
+| `2026-12-25-0352-transit-s1.md`, `…-0428-transit-s2.md`, `…-0546-transit-s3.md`, `…-0547-transit-s4.md`, `…-0411-access-s1.md`, `…-0520-access-s2.md`, `…-0523-access-s4.md` | Both images at aea5efd with every uplink frame buffer held at its pins (access seeds stopped, diverging) |
+| `2026-12-25-0441-access-s1.md` | Access at aea5efd with the buffers of uplink ports 2 and 3 held alone (trial, stopped) |
+| `2026-12-25-0525-uplink-buffer-sites.md` | Cause of the uplink `rx_sclk` misses and the held buffers (written by hand) |
+| `2026-12-25-0330-qm-word-paths.md` | Queue manager size trials at aea5efd, head and SRAM word registers loaded a cycle ahead (written by hand) |

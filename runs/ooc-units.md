@@ -1537,3 +1537,405 @@ so neither the routed crossing check nor hold was run. The SRAM
 controller was not placed again. Its read-data FIFO uses WRITE_STAGE, whose
 level gate changed, but it leaves that level unconnected.
 
+
+## 21 Queue manager take, packer placement and downlink read on aea5efd
+
+Written by hand. The release run at 4933aa2 left transit `core_clk` at
+58.84, 61.43, 50.64 and 59.05 MHz on seeds 1 to 4. The worst endpoints of
+those routed runs were traced back through the synthesized netlist to the
+source line of every cell on the path, because the cell names that Yosys
+gives after flattening often name a signal of another unit (the path that
+the setup report lists as `u_rewrite.take -> u_engine.head_post_data`
+starts and ends inside `qm_unpack`). The groups below held the worst
+endpoints of at least one seed.
+
+| Start → end (source) | Transit s1 | s2 | s3 | s4 | Access s1 |
+|---|---:|---:|---:|---:|---:|
+| `qm_unpack` count → take → window enable | −6.74 | −6.28 | −7.31 | −5.86 | −4.68 |
+| `qm_packer` state → byte placement → accumulator | −5.20 | −5.98 | −9.75 | −4.51 | −5.53 |
+| Downlink register stage → read mux | −4.83 | −4.24 | −5.82 | −6.91 | −7.90 |
+| `qm_engine` port stage → scheduler request | −7.00 | −5.38 | — | −6.94 | — |
+| `qm_engine` word return → `qm_unpack` buffer | −4.86 | — | −8.05 | −4.54 | −5.88 |
+
+Slack is in ns against 10 ns. A dash marks a group that was not among the
+forty worst groups of that run with endpoints below −3 ns (transit) or
+−4 ns (access).
+
+### 21.1 Causes and changes
+
+- In `qm_unpack` the take of an output word compared the 11-bit remaining
+  count with 8 on a carry chain, added the byte count to the window offset
+  on a second chain and compared the sum with 9 on a third, and the take
+  then enabled the window and output registers. The tests remaining ≠ 0
+  and remaining ≥ 8 are now registers stepped beside the count, and the
+  fit and retire tests of a take of fewer than eight bytes are read from
+  two 128-entry tables of offset and count. `finished` now reads the
+  register as well. This file belongs to the queue manager and the change
+  is kept to these lines.
+- In `qm_packer` every accumulator slot subtracted the kept count from its
+  index and compared the result with the appended byte count, after emit
+  and take had chosen both. The slots and the byte that each one takes are
+  now decoded from the count register for both outcomes of emit, so emit,
+  take and bypass only select among finished terms, and the new count is
+  chosen among sums formed from registers.
+- The downlink register read decoded the 16-bit address and gated 36
+  sources in the clock of the request. The first clock now registers one
+  select per source, and the second ORs the gated sources into the read
+  data. The acknowledge still comes two clocks after the request, but the
+  counters are sampled one clock later than before.
+
+The path from the engine's port stage into the scheduler's request
+registers (`deq_ready`) was not changed. It runs ten levels inside the
+engine before it leaves it, and the scheduler adds one.
+
+### 21.2 Checks
+
+The new `qm_packer` was proved equal to the one of aea5efd in both variants
+with Yosys (`equiv_make`, `equiv_simple -seq 2`, `equiv_induct -seq 2`,
+`equiv_status -assert`, 531 and 581 equivalence cells). A first version
+whose slot tables covered count values up to 17 only failed that proof on
+64 accumulator bits, because the count register can hold values that the
+design never reaches, so the tables now cover every value of the 5-bit
+count. No proof was run for `qm_unpack`, which has two registers more. A
+simulation check there compares both flags with the count in every clock,
+and a copy that cleared the nonzero flag after a take from 9 to 15 bytes
+stopped transit `mpls_mix` on it after 167 µs.
+
+`make lint` passed. `make unit-test` passed once its three tests that
+had timed out on a loaded machine (the `secded` and `lookup_leaf` builds
+and the `link_crc` run) were run again alone. The CI list, run per variant
+with `tb/run_cases.py` rather than `make test`, gave 88 passed and the two
+known misses. Of `tests/cases/full.list` both 48-byte `full_rate` lines,
+both `engine_rate_chain` lines and all six `engine_rate_spread` lines
+passed (2.070 to 2.085 Mpps per downlink on the spread lines). The 26-byte
+lines failed as before at 3.031 to 3.038 Mpps (access) and 2.994 to 2.995
+Mpps (transit), and the 49-byte line passed.
+
+No unit was placed out of context. The queue manager netlist
+(`build/qm/qm_v1.json`, `synth_ecp5 -nowidelut`) grew as given below,
+where the unit rows come from each module synthesized alone.
+
+| Netlist | LUT4 | CCU2C | FF |
+|---|---|---|---|
+| `qm_packer`, transit | 1,262 → 1,497 | 75 → 19 | 317 → 317 |
+| `qm_unpack`, transit (one port) | 856 → 889 | 19 → 18 | 390 → 392 |
+| Queue manager, transit | 16,519 → 16,931 | not compared | not compared |
+
+The queue manager row before the change is the figure of 4933aa2.
+
+### 21.3 Full chip
+
+The transit image with these changes reached `core_clk` 62.66, 61.71,
+59.23 and 62.30 MHz on seeds 1 to 4, against 58.84, 61.43, 50.64 and
+59.05 MHz at 4933aa2, so 63.44 MHz is still not met
+(`2026-12-25-0520-core-clk-trial.md`). The worst group of seeds 2 to 4
+now runs from the engine's head path through the push of an unpacker
+into its window registers.
+
+## 22 Framer resets and prefetch words on aea5efd
+
+Written by hand. On the access full chip at 4933aa2 (seed 1, 108.24 MHz on
+`tx_sclk`) the worst 441 failing `tx_sclk` endpoints came from two causes.
+The first was the port reset `tx_port_rst`, one register that reset the
+framer, the prefetch and the read sides of both FIFOs, and whose net also
+fed the FIFOs' pointer copy test. The packet FIFO's read side sat by its
+block RAM, far from the framer:
+
+```
+-2.097 ns  1 level  8.215 ns routing  g_port[0].u_tx.tx_port_rst -> g_port[0].u_data_fifo.rd_gap/LSR
+           tx_port_rst (23,65) -> rd_side_rst LUT (44,19) 5.66 ns -> rd_gap (89,19) 2.56 ns
+-1.948 ns  2 levels 8.214 ns routing  g_port[0].u_tx.tx_port_rst -> g_port[0].u_data_fifo.rd_bin/CE
+-1.024 ns  0 levels                   g_port[0].u_tx.tx_port_rst -> g_port[0].u_tx (LSR)
+```
+
+The second was the load of the two prefetch words, whose 64 data inputs
+each chose between the landed word and the word shifted by a byte, with a
+clock enable and select decoded from the word count, the byte queue's space
+and the head and tail flags (3 levels, up to 7.46 ns of routing from
+`word_count` into `words[0]`, and from `landed_valid` into `words[1]`).
+
+### 21.1 Changes
+
+- The framer and the prefetch each reset from a register copy of the port
+  reset, loaded with the same next value (`tx_port_rst` is high exactly in
+  DOWN). A simulation check compares the three every clock. `keep` stops
+  synthesis from merging the copies.
+- Each FIFO read side takes its reset from a register of its own in
+  `downlink.sv`, loaded from `tx_port_rst` a clock late and set at once by
+  `tx_rst`. The prefetch's two read requests now reset low, so no read is
+  made in the clock in which the framer is held and the FIFOs are not. The
+  FIFOs are blocked for their 16-clock restart after the release, so the
+  first read after a port reset comes one clock later and no other cycle
+  moves.
+- The prefetch words are only loaded, with a load flag per word registered
+  a clock early from the FIFO's read data flag. The byte to unpack is marked
+  by a one-hot pick over the sixteen bytes of both words, which follows the
+  head flag and byte index (a simulation check compares them every clock),
+  and the byte is an AND-OR of the words under the pick. The first build
+  picked it with a 16-way mux of the head flag and byte index, which put
+  five LUT levels between `byte_index` and `byte_stage` (transit seed 1,
+  176.90 MHz).
+
+### 21.2 Results
+
+The downlink netlists were made and placed with the `make ports-ooc` rules,
+each build in its own folder on a source copy, two processes at a time, on
+a machine with a load of 25 to 35. The `tx_sclk` and `core_clk` figures are
+given below in MHz, against 186.71 and 133.32. aea5efd was placed on seed 1
+only, and the rows of section 20 (d397627 with STEP_AHEAD and WRITE_STAGE,
+whose read sides match aea5efd) stand beside it for the other seeds.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| Access, section 20 | 173.46 / 143.68 | 164.39 / 150.49 | 183.28 / 150.92 | 175.32 / 151.61 |
+| Access, aea5efd | 178.03 / 141.42 | not run | not run | not run |
+| Access, byte mux | 178.95 / 153.54 | not run | not run | not run |
+| Access, kept | 185.32 / 150.76 | 194.51 / 143.06 | 187.58 / 134.54 | 186.39 / 135.08 |
+| Transit, section 20 | 183.55 / 136.33 | 181.06 / 132.94 | 181.95 / 128.47 | 176.09 / 137.87 |
+| Transit, aea5efd | 178.44 / 137.57 | not run | not run | not run |
+| Transit, byte mux | 176.90 / 133.56 | not run | not run | not run |
+| Transit, kept | 179.89 / 132.61 | 185.08 / 141.32 | 187.93 / 135.89 | 170.91 / 142.31 |
+
+Access meets `tx_sclk` on seeds 2 and 3 and transit on seed 3, where none
+of the eight runs of section 20 met. Over four seeds the access mean rises
+from 174.11 to 188.45 MHz and its lowest seed from 164.39 to 185.32 MHz.
+The transit mean stays at 180.66 and 180.95 MHz, and its lowest seed falls
+from 176.09 to 170.91 MHz (seed 4), so the target is still missed on five of
+the eight runs and remains a listed miss out of context. The worst
+`tx_sclk` path of every kept run that misses lies in the framer, through
+five or six LUT levels of the emit and symbol choice into the pair queue
+level, the staged symbol or the framer state:
+
+```
+access s1   g_port[2].u_tx.draining_next… -> g_port[2].u_tx.level_next…  5 levels  1.50 ns logic  3.90 ns routing
+transit s1  g_port[0].u_tx.emit_sym…      -> g_port[0].u_tx.staged_sym   5 levels  1.50 ns logic  4.06 ns routing
+transit s2  g_port[0].u_tx.emit_sym…      -> g_port[0].u_tx.framer       6 levels  1.71 ns logic  3.69 ns routing
+transit s4  g_port[2].u_tx.emit…          -> g_port[2].u_tx (counter)    5 levels  1.50 ns logic  4.35 ns routing
+```
+
+The names are the cell names that nextpnr reports, which synthesis derives
+from nets near the register. The source registers of these paths were not
+traced further. The pair queue level could be chosen by the emit last
+between two sums made without it, as the room flag already is, and the
+framer state and symbol choice would need the same treatment or a
+registered decode of the state. Neither was tried here. No worst `tx_sclk`
+path of the kept runs passes through a FIFO. Every kept access run meets
+`core_clk`. Transit misses it on seed 1 (132.61 MHz), whose `core_clk` logic
+this change leaves alone.
+
+The netlists change as given below (cells of the top level after
+`synth_ecp5 -nowidelut`).
+
+| Unit | LUT4 | CCU2C | FF |
+|---|---|---|---|
+| Downlink, access | 10,310 → 9,884 | 1,302 → 1,302 | 8,524 → 8,612 |
+| Downlink, transit | 11,565 → 11,676 | 1,262 → 1,262 | 8,761 → 8,851 |
+
+The full chip of the kept netlist is summarized in
+`2026-12-25-0520-framer-resets.md`.
+
+### 21.3 Checks
+
+`make lint`, `make unit-test` and `make flow-selftest` pass. The downlink,
+reset and port-down cases of `tests/cases/ci.list` (`downlink_abort_sync`,
+`downlink_retrain_holdoff`, `reset_tx`, `reset_tx_mid_record`,
+`reset_tx_phases`, `reset_first_access`, `reset_core`,
+`modulator_loss_long_write`, `modulator_silent`,
+`engine_port_down_mid_record`, `engine_page_change_down`,
+`engine_long_port_lost`, `engine_credit_stalled_port`, `stall_credit`,
+`ipv4_mix` and `b2b_queue`, 28 runs over both variants) passed. Every line of
+`tests/cases/full.list` was run: both 48-byte `full_rate` lines, the 49-byte
+line, both `engine_rate_chain` lines and all six `engine_rate_spread` lines
+passed (2.070 to 2.085 Mpps per downlink on the spread lines), and the two
+26-byte lines failed as listed in the known issues, at 3.031 to 3.038 Mpps
+(access) and 2.994 to 2.995 Mpps (transit), the figures of section 18. The reset copy check stopped `access/reset_core` on a copy of
+the framer whose copies missed the core hold term, and the byte pick check
+stopped `access/ipv4_mix` and `access/reset_core` on a copy that moved the
+pick to the wrong word after a word's last byte. The CI case list of
+`make test` passed 88 cases with the 2 known misses on a testbench build of
+this source. No check covers the clock in which the framer is held and the
+FIFO read sides are not, beyond the reset cases above.
+
+## 23 SRAM core FIFO options on aea5efd
+
+Written by hand. The release run at 4933aa2 lost `sram_clk` on the full
+chip (transit 94.34 to 119.40 MHz, access seed 1 123.67 MHz), and the
+failing endpoints of every seed lay in the read-data FIFO's write side.
+They start at the registered ready and far-side flags of WRITE_STAGE
+(`wr_ready_held`, `wr_far_held`) and end in the registered full compare
+(6 to 7 levels) or the block RAM's write enable (2 levels), each with one
+route of about 3.8 ns across the die. `wr_far_held` also entered the usable
+test of the command sequencing, so the placer put both flags beside the
+sequencing. On transit seed 2 `sram_rst` reached the same full compare
+through the restart copy (4 levels, −1.45 ns), and the sequencing's queue
+room took 8 to 9 levels from `write_ok` and `read_ok` through the issue
+decision into `cmd_room`.
+
+### 21.1 Changes
+
+- The usable test takes the read-data FIFO's far-side test through a
+  register of its own (`rdf_far_held`), so the FIFO's flag has no load in
+  the sequencing.
+- The read-data FIFO's write side takes `sram_rst` through a register of
+  its own (`rdf_rst`), released a clock later. It loads `sram_rst` rather
+  than zero, because with a constant input synthesis merged it with
+  `pad_reset`, which feeds the pad slices.
+- `cmd_room` is worked out for both outcomes of `head_take`, which then
+  only selects one. A Yosys equivalence run (`equiv_make`, `equiv_simple`,
+  `equiv_induct`) proved the new `sram_core` equal to one with the old
+  expression, and failed on a copy with the taken-side bound changed from
+  3 to 2.
+- The read-data FIFO no longer sets WRITE_STAGE. The command and
+  write-data FIFOs keep EMPTY_STAGE and STEP_STAGE.
+
+The first build kept WRITE_STAGE with the other three changes. Its transit
+seed 1 run gave 106.34 MHz (record `2026-12-25-0400-transit-s1.md`), with
+the same path from `wr_ready_held` beside the sequencing (tile 112,16)
+into the full compare beside the block RAM (121,68), 7 levels and 3.94 ns
+on one route. WRITE_STAGE was then dropped, which is the netlist below.
+
+### 21.2 Results
+
+`make sram-ooc SRAM_SEEDS="1 2 3 4"` gave the clocks below in MHz,
+`sram_clk` / `core_clk`, targets 177.81 and 133.32. The aea5efd row ran on
+a plain export of that commit in a build folder of its own.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| aea5efd | 189.11 / 147.73 | 188.01 / 153.19 | 196.31 / 140.04 | 189.72 / 154.51 |
+| First build, WRITE_STAGE kept | 186.88 / 150.65 | 192.83 / 147.47 | 182.32 / 147.86 | 186.32 / 152.00 |
+| Change | 184.50 / 148.48 | 178.86 / 153.26 | 186.25 / 152.63 | 194.21 / 154.39 |
+
+Every seed meets both clocks in each row. Out of context the core part and
+the FIFOs are placed together, so these runs cannot show the loss of the
+full chip, and the spread between seeds is larger than any difference
+between the rows. The worst `sram_clk` path of the first build ran from the
+current-command register (seed 1) or from `write_ok` and `read_ok` (seed 3)
+through six levels into the current-command register, which the queue
+room change does not touch. After the change the worst path runs through
+five levels, from the queue registers or `write_ok` and `read_ok` into the
+current-command register (seeds 1, 2 and 4) and, on seed 3, from the
+far-side settle test of the command or write-data FIFO through the usable
+test into `write_ok` and `read_ok`. The full-chip figures are in
+`2026-12-25-0515-sram-write-side.md`.
+
+The netlists change as given below (cells of the top level after
+`synth_ecp5 -nowidelut`).
+
+| Run | LUT4 | CCU2C | FF |
+|---|---|---|---|
+| aea5efd | 942 | 143 | 1,852 |
+| First build | 960 | 143 | 1,854 |
+| Change | 950 | 139 | 1,820 |
+
+### 21.3 Checks
+
+`make lint` and `make unit-test` (7 passed, and the FIFO options testbench
+in all four settings) pass on the final source. `make test TB_JOBS=4` gave
+88 passed with the 2 known misses, `engine_sram_stages_max` on both images
+included. The SRAM cases of the CI list (`reset_sram`, `reset_core`,
+`reset_first_access`, `engine_sram_loss_held`, `read_before_write`,
+`engine_one_page`, `b2b_queue`) also passed alone on both builds. All of
+`tests/cases/full.list` ran on both builds with the same report to the
+digit. Every 48-byte line and the 49-byte line pass (2.070 to 2.085 Mpps
+per downlink on the spread lines), and the 26-byte lines fail as listed, at
+3.031 to 3.038 Mpps (access) and 2.994 to 2.995 Mpps (transit). These runs
+cover the clock that the SRAM side now takes to come back after a restart.
+No new check was written, so none was planted. The final comment wording
+of `rdf_rst` was changed after these runs, with no change of logic.
+
+## 24 Uplink buffer sites on aea5efd, not placed out of context
+
+Written by hand. The uplink's `rx_sclk` misses of the full-chip run at
+4933aa2 come from placement (`2026-12-25-0525-uplink-buffer-sites.md`),
+and the change holds each uplink frame buffer at its port's pins through
+`constraints/ebr_access.txt` and `constraints/ebr_transit.txt`. The
+out-of-context runs read neither the pin file nor these tables, and the
+uplink RTL is that of section 18. The uplink netlist of aea5efd was
+synthesized again with the `make ports-ooc` rule and has the same 12,071
+cells under the same names as the netlist of the final rows of section 18,
+so those rows (177.02 to 182.72 MHz for the worst port, 9 of 16 port
+clocks met) stand for this tree. No out-of-context seed was placed again.
+
+## 25 Queue manager word paths on aea5efd
+
+Written by hand. The engine's prefetch of the next record left three
+sources of 72 bits in each port's push select (SRAM word register, head
+RAM output and held head word) and a fourth in front of them, the staged
+word register, which also took the tail word's copy through a select of
+its own. Two changes of `qm_engine.sv` remove the two extra selects
+without moving a cycle.
+
+- Each port's head word register is loaded from the head RAM's decoded
+  word (`rdata_next`, new outputs of `qm_shared_ram`) in the cycle that the
+  RAM's output register takes it, for every engine read returning to the
+  port. The owner of that return is the head register's owner two cycles
+  earlier. A head word pushed on its return then comes from the same
+  register as a held one.
+- Each port keeps its own SRAM word register, loaded with every word of
+  the port in the cycle that the return register takes it. The staged word
+  stays in it, because no other word returns to the port while it is
+  held, and the tail word's copy goes into a register of its own.
+
+A new simulation assertion compares every pushed word with its source as
+the earlier RTL took it. A copy that loads the head word register one
+cycle late stops `engine_one_page` (access) with
+`qm_engine: word pushed to port 1 differs from its source`.
+
+### 21.1 Results
+
+`make synth-qm` gives the following counts.
+
+| Variant | LUT4 before | LUT4 after | FF before | FF after | CCU2C before | CCU2C after |
+|---|---:|---:|---:|---:|---:|---:|
+| Access | 16,395 | 15,744 | 11,300 | 11,488 | 931 | 916 |
+| Transit | 16,519 | 15,892 | 11,220 | 11,408 | 950 | 951 |
+
+Release 1.0 gave 15,535 and 15,733 LUT4, so the unit is still 209 LUT4
+(access) and 159 LUT4 (transit) above it. The head word change alone gave
+16,006 and 16,212. Synthesized alone (`qm_engine` as the top with its
+unpackers, access) the engine takes 6,313 LUT4 against 6,919 before and
+6,147 at release 1.0. A copy without the staged read (its two tests held
+at 0) takes 6,165. On the tree with the head word change alone, a copy
+without the oldest window word in the head write took 198 fewer, a part
+that release 1.0 held as well.
+
+The queue manager targets of `make ooc-qm` (`make
+build/qm/qm_v0_sN.log build/qm/qm_v1_sN.log`, seeds 1 to 3, two processes
+at a time on a shared machine) give the following `core_clk` figures in
+MHz, against 133.33. The SRAM controller's targets were not run.
+
+| Variant | Seed 1 before | Seed 1 after | Seed 2 before | Seed 2 after | Seed 3 before | Seed 3 after |
+|---|---:|---:|---:|---:|---:|---:|
+| Access | 74.11 | 75.01 | 72.17 | 73.94 | 75.96 | 73.15 |
+| Transit | 68.51 | 72.96 | 70.84 | 75.53 | 74.67 | 77.41 |
+
+The figures before are those of 4933aa2. Access seed 3 lost 2.81 MHz and
+the other five runs gained 0.90 to 4.69 MHz. The access mean moves from
+74.08 to 74.03 MHz and the transit mean from 71.34 to 75.30 MHz. To
+judge the access seed 3 loss, access seed 4 was run on this tree and on
+aea5efd (the same commands, the earlier netlist synthesized again with
+16,395 LUT4), giving 74.98 MHz against 75.20 MHz. The
+worst path of access seed 3 runs from the output register's byte count of
+a port through the byte-count carry chains into a window enable of port 0
+(3.24 ns of logic, 9.99 ns of routing). As far as the merged cell names
+show, none of the worst paths ends at the new register loads:
+
+```
+access s1   elig_queue (flop) -> sram_wr_data               13.33 ns
+access s3   dq_word count (flop) -> window register enable  13.67 ns
+transit s1  u_engine.e3_port (flop) -> engine carry chain   13.71 ns
+transit s3  sram_cmd_ready (flop) -> sram_wr_data           12.92 ns
+```
+
+### 21.2 Checks
+
+`make lint` and `make unit-test` pass. The CI case list without the two
+link self-test lines, run with `tb/run_cases.py --jobs 4` on a testbench
+built from this tree, gave 86 passed and the 2 known misses of
+`engine_down_twice`. Both 48-byte `full_rate` lines, both
+`engine_rate_chain` lines and all six `engine_rate_spread` lines passed,
+and their 40 report lines (rate, drops, latency mean and maximum,
+backlog) are identical to a run of the same lines on a testbench built
+from aea5efd. `make test` itself and `make model-test` were not run, the
+model being untouched. The full chip was not placed with this source.
