@@ -87,3 +87,7 @@ Other records in this folder are written by hand and say so.
 | `2026-12-25-0441-access-s1.md` | Access at aea5efd with the buffers of uplink ports 2 and 3 held alone (trial, stopped) |
 | `2026-12-25-0525-uplink-buffer-sites.md` | Cause of the uplink `rx_sclk` misses and the held buffers (written by hand) |
 | `2026-12-25-0330-qm-word-paths.md` | Queue manager size trials at aea5efd, head and SRAM word registers loaded a cycle ahead (written by hand) |
+| `2026-12-25-0642-transit-s2.md`, `…-0643-transit-s1.md`, `…-0643-transit-s4.md`, `…-0644-transit-s3.md`, `…-0655-access-s4.md` | Both images at 1945199 (access seeds 1 to 3 stopped, diverging) |
+| `2026-12-25-0656-release-1945199.md` | Summary of the run at 1945199 and its comparison with release 1.0 (written by hand) |
+| `2026-12-25-0734-transit-s2.md`, `…-0735-transit-s1.md`, `…-0736-transit-s*.md`, `…-0745-access-s*.md`, `…-0746-access-s2.md` | Both images at 0a45e44 (access seed 4 stopped, diverging) |
+| `2026-12-25-0749-release-0a45e44.md` | Summary of the run at 0a45e44 and its comparison with release 1.0 (written by hand) |
