@@ -13,11 +13,11 @@ Both variants are complete as RTL and pass the top-level CI set. Release
 1.0 is commit 0c3769b. Its release run placed and routed both images on
 all four seeds, and every clock crossing is within its bound on every seed,
 but no seed meets ``core_clk``, and ``sram_clk``, ``tx_sclk``, the uplink
-clocks and hold each fail on most seeds. The full-chip run of 4933aa2,
+clocks and hold each fail on most seeds. The full-chip run of 0a45e44,
 which holds the later design mends, routed the transit image on all four
-seeds and the access image, which fills 80.7 % of its logic cells, on
-seed 1 only, with every crossing in bound and hold failing by 72 ps on
-four of the five routed results. Nine of the 21 figures that
+seeds and the access image, which fills 80.0 % of its logic cells, on
+seeds 1 to 3, with every crossing in bound and hold failing by 72 ps on
+every routed result. Seven of the 21 figures that
 ``flow/release_compare.py`` compares are worse than at release 1.0. The queue manager does not reach the 100 MHz operating clock
 even alone. Each item below names the run that shows it, and an item
 is removed or its figure replaced when a later run of the same kind
@@ -44,7 +44,10 @@ Full-chip runs                   ``make pnr VARIANT=v SEED=n``, static placer, r
                                  run of d069c2c, ``runs/2026-12-24-1441-release-3d8b58f.md``,
                                  the run of 3d8b58f,
                                  ``runs/2026-12-24-2247-release-4933aa2.md``, the run of
-                                 4933aa2, and the records they name)
+                                 4933aa2, ``runs/2026-12-25-0656-release-1945199.md``, the
+                                 run of 1945199,
+                                 ``runs/2026-12-25-0749-release-0a45e44.md``, the run of
+                                 0a45e44, and the records they name)
 CI case run                      ``make test``, the 90 cases of ``tests/cases/ci.list``
 Full-rate runs                   ``make test-full``, ``tests/cases/full.list``
                                  (``runs/full-rate.md``)
@@ -57,7 +60,7 @@ The checks that passed in their last runs are listed in the following table.
 Check                        Result
 ===========================  ==================================================================
 ``make test``                88 passed, 0 failed, 2 known misses (``engine_down_twice``),
-                             at 4933aa2
+                             at 1945199
 ``make model-test``          34 passed
 ``make unit-test``           7 passed, and the FIFO options test in four settings
 ``make model``               Four Murphi models pass and every broken variant fails, at d069c2c
@@ -65,13 +68,13 @@ Check                        Result
 ``make pins-check``          Pin file matches its generator, 10 bad plans rejected, every
                              LVDS input terminated
 ``make tb-fourstate``        Both variants, 1,200 samples of 80 control outputs, none unknown,
-                             at 4933aa2
+                             at 1945199
 ``make coverage``            95.71 % of 6,084 RTL lines at d069c2c
-``make tb-netlist``          Smoke case passes on both synthesized netlists of 4933aa2
+``make tb-netlist``          Smoke case passes on both synthesized netlists of 1945199
 ``make test-full``           Both variants at 48 bytes, access at 49 bytes,
                              ``engine_rate_chain`` and all six ``engine_rate_spread`` lines,
-                             every packet delivered at 800 Mb/s, at 4933aa2
-``make mutants``             7 of 7 planted faults caught, at 3d8b58f
+                             every packet delivered at 800 Mb/s, at 1945199
+``make mutants``             7 of 7 planted faults caught, at 0a45e44
 ===========================  ==================================================================
 
 1.1 Targets Under the Three-Attempts Rule
@@ -144,30 +147,22 @@ target, a failing test, a part not yet built or a listed weakness.
 ------------------
 
 #. **Target: access routing on four seeds.** The access image routed on
-   seed 1 of the run at 4933aa2 (router2 iteration 129) at 80.7 % of the
-   logic cells (67,516), and router2 diverged on seeds 2 to 4: the overused
-   wires fell to 2,830, 131 and 3,475 and then rose for 5 to 36 iterations,
-   when the runs were stopped (``runs/2026-12-24-2247-release-4933aa2.md``).
+   seeds 1 to 3 of the run at 0a45e44 (router2 iterations 104 to 123) at
+   80.0 % of the logic cells (66,928), and router2 diverged on seed 4: the
+   overused wires fell to 73 at iteration 83 and rose to 3,564 by iteration
+   139, when the run was stopped (``runs/2026-12-25-0749-release-0a45e44.md``).
    Release 1.0 routed all four seeds at 82.4 % (68,939 cells), so the
-   divergence is not a matter of total fill. At 3d8b58f (85.7 %) seed 1
-   routed too, and at c2a8666 (83.6 %) seeds 2 to 4 diverged. On the
-   netlist of d069c2c the overuse lay around EBR row 22 (x 36 to 64, y 16
-   to 35) on general routing, where the IPv6 leaf holds 2,594 of the 6,181
-   cells, holding router2's weight of present sharing at its starting
-   value routed one seed of four, and HeAP placements diverged on three seeds
-   (``runs/2026-12-24-1100-access-routing-d069c2c.md``). The leaf word
-   buffer now loads its high half only and its encoders read a copy, which
-   took 1,239 LUT4 out of the access lookup (Out-of-Context Unit Timing,
-   section 19), without routing a second seed. On the netlist of 4933aa2
-   the overuse lay in two areas, the IPv6 path between EBR rows 22 and 46
-   (the leaf, whose two halves took the same columns, the node stores and
-   the table window) and the queue manager in the lower right corner,
-   which held 69 % of it at seed 3's minimum. A trial layout with each
-   IPv6 check group in its own half row routed seed 3 of aea5efd (iteration
-   146) and came within 3 overused wires on seed 4, while seeds 1 and 2
-   diverged, so it was not adopted
-   (``runs/2026-12-25-0530-access-ebr-groups.md``). The queue manager's
-   corner is not yet mended. Full-chip runs.
+   divergence is not a matter of total fill. The overuse lies in two areas
+   on general routing, the IPv6 path between EBR rows 22 and 46 (the leaf,
+   whose two halves take the same columns, the node stores and the table
+   window) and the queue manager in the lower right corner
+   (``runs/2026-12-25-0530-access-ebr-groups.md``). With the uplink frame
+   buffers held in rows 22 and 46 beside their pins, the run at 1945199
+   routed seed 4 only (``runs/2026-12-25-0656-release-1945199.md``), so
+   the access table holds the leaf blocks alone. A trial layout with each
+   IPv6 check group in its own half row routed seed 3 of aea5efd and lost
+   seed 1, so it was not adopted. The queue manager's corner is not yet
+   mended. Full-chip runs.
 
 #. **Target: full-chip timing.** Both images route on all four seeds of the
    release run at 0c3769b, and no seed meets every clock. The best figure of
@@ -195,22 +190,24 @@ target, a failing test, a part not yet built or a listed weakness.
    seed missed both at 0c3769b, so the figures of these clocks rest on
    placement. The attempts on each clock are listed in section 1.1.
 
-   In the run at 4933aa2 ``core_clk`` reaches 55.86 MHz (access seed 1)
-   and 50.64 to 61.43 MHz (transit), limited by the downlink's rewrite and
-   scheduler paths into the engine, packer and tail store (9 to 13 LUT
-   levels) and in access by a core bus stage into the downlink.
-   ``sram_clk`` meets on no seed (access 123.67 MHz, transit 94.34 to
-   119.40 MHz), limited in the SRAM core part's command sequencing (6 to 7
-   levels). Transit seeds 1 and 3 of 8703d5b, before the SRAM controller's
-   FIFO write stage and registered command queue, gave 123.17 and
-   133.89 MHz. A transit trial with the SRAM core part as at 8703d5b
-   reached 113.87 to 134.99 MHz, meeting on seed 1, which points to those
-   FIFO stages; the access image and the tests were not run with it
-   (``runs/2026-12-25-0000-sram-core-trial.md``).
-   ``tx_sclk`` meets on transit seed 3 (154.82 MHz) and reaches 108.24 MHz
-   on access, from the framer into its data and record FIFOs (2 LUT levels,
-   −2.10 ns). Ten of the 20 uplink clocks routed meet 140.02 MHz, and no
-   access seed meets all four (``runs/2026-12-24-2247-release-4933aa2.md``).
+   In the run at 0a45e44 ``core_clk`` reaches 55.40 to 56.50 MHz (access)
+   and 58.18 to 62.67 MHz (transit), limited inside the queue manager's
+   engine and link store (transit, 11 LUT levels) and by the packer, the
+   engine and the state store into the SRAM controller (access, 10 to 11
+   levels). ``sram_clk`` meets on transit seeds 1 and 4 (137.25 and
+   133.89 MHz) and reaches 104.33 to 127.18 MHz on access, limited by the
+   SRAM B pad slice's last reset and release stage into its DQ output
+   registers (no logic, up to 2.09 ns of negative slack) and by the core
+   part into the read-data FIFO (4 levels). ``tx_sclk`` meets on transit
+   seeds 1, 2 and 4 (best 157.83 MHz) and reaches 93.19 to 120.35 MHz on
+   access, where a few paths inside one framer (3 levels) fail over long
+   routes. Nineteen of the 28 uplink clocks routed meet 140.02 MHz, all
+   four on transit seeds 1 and 4, and no access seed meets ports 2 and 3
+   (117.40 to 139.04 MHz), whose frame buffers are placed freely in the
+   access image. With the buffers held, access seed 4 of 1945199 met ports
+   2 and 3 and reached 128.68 MHz on ``tx_sclk``
+   (``runs/2026-12-25-0749-release-0a45e44.md``,
+   ``runs/2026-12-25-0656-release-1945199.md``).
 
 #. **Weakness: access routing margin.** All four seeds routed in the release
    runs at b494762 and 0c3769b. Before them, two of eighteen placements of
@@ -225,10 +222,10 @@ target, a failing test, a part not yet built or a listed weakness.
    routing, are the likely cause, which no run has separated. Every change
    to the access netlist needs several seeds. Access full-chip runs.
 
-#. **Target: image fill.** The access image uses 80.7 % of the logic cells
-   at 4933aa2 (67,516 TRELLIS_COMB), above the 75 % that the plan sets
+#. **Target: image fill.** The access image uses 80.0 % of the logic cells
+   at 0a45e44 (66,928 TRELLIS_COMB), above the 75 % that the plan sets
    before the fifth class's growth is reserved (floorplan document, section
-   2.1). The transit image uses 66.9 % (55,915). Full-chip runs.
+   2.1). The transit image uses 66.2 % (55,376). Full-chip runs.
 
 #. **Target: hold timing.** The hold check (``flow/hold_check.py``) fails
    on every seed of the release run at 0c3769b at an assumed global clock
@@ -251,8 +248,8 @@ target, a failing test, a part not yet built or a listed weakness.
    hold fails the same way on all five routed results, by 72 ps on one or
    two block RAM data inputs each, in ``core_clk`` on access seed 1 and
    transit seeds 1 and 2 and in uplink receive buffers on transit seeds 3
-   and 4. At 4933aa2 it fails by 72 ps on four of the five routed
-   results (transit seed 4 passes). Full-chip runs.
+   and 4. At 0a45e44 it fails by 72 ps on every routed result, on one to
+   five endpoints each. Full-chip runs.
 
 #. **Weakness: clock crossings with the regions on.** The crossing check
    (``flow/cdc_check.py``) passes on all eight seeds of the release run at
@@ -297,10 +294,13 @@ target, a failing test, a part not yet built or a listed weakness.
    (access) and 72.96 / 75.53 / 77.41 MHz (transit) on the same seeds
    (Out-of-Context Unit Timing, section 25). Out-of-context run.
 
-#. **Target: queue manager size.** 15,744 LUT4 (access) and 15,892 LUT4
-   (transit) against the requirements' 7,000 and 9,000 and the 15,535 and
-   15,733 of release 1.0, so 209 and 159 LUT4 above release 1.0. At 4933aa2
-   the unit took 16,395 and 16,519. The engine's prefetch of the next
+#. **Target: queue manager size.** 16,035 LUT4 (access) and 16,239 LUT4
+   (transit) at 1945199 (``make synth-qm``) against the requirements' 7,000
+   and 9,000 and the 15,535 and 15,733 of release 1.0, so 500 and 506 LUT4
+   above release 1.0. Without the unpacker's count flags and the packer's
+   placement from its count register, which shortened the transit
+   ``core_clk`` paths and cost about 290 and 350 LUT4, the unit takes
+   15,744 and 15,892. At 4933aa2 it took 16,395 and 16,519. The engine's prefetch of the next
    record and the within-beam decisions added about 1,200 LUT4; the turn
    fields now in distributed RAM and the staging tests made once took back
    326 and 439. The 72-bit word paths of each port now cost what they cost
@@ -383,8 +383,12 @@ target, a failing test, a part not yet built or a listed weakness.
    (access 164.39 to 183.28 MHz, transit 176.09 to 183.55 MHz over seeds
    1 to 4), every worst path now inside the framer, and the downlink meets
    ``core_clk`` on every access seed and transit seeds 1 and 4
-   (Out-of-Context Unit Timing, section 20). In the full chip ``tx_sclk``
-   meets on transit seed 3 and reaches 108.24 MHz on access seed 1.
+   (Out-of-Context Unit Timing, section 20). With each block of a port on
+   its own reset copy and load-only prefetch words, access reaches 185.32
+   to 194.51 MHz and transit 170.91 to 187.93 MHz out of context, 3 of the
+   8 runs meeting the target (section 22). In the full chip at 0a45e44
+   ``tx_sclk`` meets on transit seeds 1, 2 and 4 and reaches 93.19 to
+   120.35 MHz on access.
 
 #. **Weakness: uplink** ``rx_sclk`` **margin.** Seed 2 meets every clock
    (worst port 187.09 MHz against 186.67 MHz, ``core_clk`` 150.85 MHz), so the
@@ -395,8 +399,16 @@ target, a failing test, a part not yet built or a listed weakness.
    in ``rx_sclk``. In the release run at 0c3769b all four uplink clocks
    meet on access seed 4 and 14 of the 32 meet over the eight seeds, with
    up to 187 failing endpoints of one port inside its receive side.
+   In the full chip a port's frame buffer, placed freely, pulls its receive
+   logic away from its pins. The transit table holds each buffer at its
+   floorplan site, and every transit uplink clock meets on seeds 1 and 4 of
+   0a45e44. The access table does not, because its sites lie in the IPv6
+   leaf's EBR rows and cost routing seeds, and access ports 2 and 3 miss on
+   every seed (117.40 to 139.04 MHz). Each port's counters and snapshot
+   registers still sit by the uplink register read, far from the pins of
+   ports 0 and 1 (``runs/2026-12-25-0525-uplink-buffer-sites.md``).
    Out-of-context run, section 7 of the out-of-context record, and the
-   release run.
+   release runs.
 
 #. **Weakness: ingress** ``core_clk`` **in the full chip.** Out of context
    the ingress now meets 133.33 MHz on seeds 1 to 3 of both variants
@@ -500,10 +512,10 @@ target, a failing test, a part not yet built or a listed weakness.
    each (class 1), with the modulators freeing every frame at once, so
    every queue stays backlogged. Downlink 1 is the slowest port under that
    load (2.77 to 2.85 Mpps access, 2.85 to 2.89 Mpps transit, over seven
-   seeds of 335 µs). The spread load was not run at 4933aa2. When each
+   seeds of 335 µs). The spread load was not run after 3d8b58f. When each
    uplink feeds only its own downlink (``full_rate`` at 26 bytes and
    ``engine_rate_26``, 1 ms), the ports carry 3.031 to 3.038 Mpps (access)
-   and 2.994 to 2.995 Mpps (transit) at 4933aa2, against 3.037 to 3.038
+   and 2.994 to 2.995 Mpps (transit) at 1945199, against 3.037 to 3.038
    and 2.994 to 2.995 Mpps at 3d8b58f.
    Shorter windows of backlog inside such a run were not measured, and the
    time per record at this size was not measured after the engine's
@@ -706,6 +718,15 @@ target, a failing test, a part not yet built or a listed weakness.
    times its port resets from the engine's ``next_wait`` and ``phase``
    signals, so a rename in the engine breaks the case rather than the
    design.
+
+#. **Weakness: checks of the port and queue manager timing changes.** The
+   packer's placement from its count register was shown equal to the
+   earlier packer by a Yosys equivalence run that is not kept in the
+   repository, and the unpacker's count flags rest on a simulation check
+   only. No test covers the clock in which a framer is held while its FIFO
+   read sides are not. The SRAM B pad slice's last reset and release stage
+   drives pins at the far end of its edge from one register, which is the
+   remaining ``sram_clk`` limit on several seeds.
 
 #. **Weakness: framer underrun.** If the byte queue ran dry inside a frame,
    the framer would send ``K_ABORT`` and return to idle without draining the

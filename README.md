@@ -80,13 +80,14 @@ different queues or classes, a page freed twice when a port went down
 inside a page change, the queue manager's table window, sent-count
 messages while the framer drains an aborted frame, the uplink receive
 centring and the LVDS input termination. `make release` was run on
-`4933aa2`, which holds all of them, from a fresh clone with an empty build
-folder (`runs/2026-12-24-2247-release-4933aa2.md`). The transit image
-routed on all four seeds and the access image on seed 1, every crossing is
-in bound on the five routed results, and hold fails by 72 ps on four of
-them. The release rule is not met, so `4933aa2` is not a release, and the
-comparison with release 1.0 finds 9 of its 21 figures worse (13 at
-`3d8b58f`). The figures below come from `4933aa2` or name their own run.
+`0a45e44`, which holds all of them, from a fresh clone with an empty build
+folder (`runs/2026-12-25-0749-release-0a45e44.md`). The transit image
+routed on all four seeds and the access image on seeds 1 to 3, every
+crossing is in bound on the seven routed results, and hold fails by 72 ps
+on each of them. The release rule is not met, so `0a45e44` is not a
+release, and the comparison with release 1.0 finds 7 of its 21 figures
+worse. The figures below come from `0a45e44` (RTL of `1945199`) or name
+their own run.
 
 Scripts and patches of earlier trials stay in the tree, outside the build
 and CI. Each runs at the commit given in the following table.
@@ -99,6 +100,8 @@ and CI. Each runs at the commit given in the following table.
 | `flow/route_delay.py` | routed delay by distance for the register spacing | `930998c` |
 | `flow/floorplan_svg.py` | drawing of the floorplan regions | `d029348` |
 | `runs/trials/2026-12-25-sram-core-fifo-options.patch` | SRAM core FIFOs without their read and write stages (`runs/2026-12-25-0000-sram-core-trial.md`) | `d572dcf` |
+| `runs/trials/2026-12-25-ebr-access-groups.patch` | each IPv6 leaf check group of the access image in its own half row (`runs/2026-12-25-0530-access-ebr-groups.md`) | `aea5efd` |
+| `flow/place_dump.py` | every placed cell written by a pre-route script | `73f61cc` |
 
 ### 3.1 Met
 
@@ -110,34 +113,34 @@ and CI. Each runs at the commit given in the following table.
 | Reference model and table compiler (`make model-test`) | 34 passed, 0 failed |
 | Unit tests (`make unit-test`) | 7 passed, 0 failed (the shared cells, the downlink scheduler against the specification's rule and the lookup leaf), and the FIFO options test passes with the read gap and the two-ahead step each off and on |
 | Top-level testbench, CI set (`make test`) | 88 passed, 0 failed, 2 known misses (`engine_down_twice`, both variants, each held to its recorded failure); the runner's self-test passes |
-| Planted faults (`make mutants`) | 7 of 7 caught, four of them in the dequeue engine, at `4933aa2` in CI |
+| Planted faults (`make mutants`) | 7 of 7 caught, four of them in the dequeue engine, at `0a45e44` in CI |
 | Murphi models (`make model`) | four models pass, every broken variant fails (`runs/murphi.md`), at `d069c2c` |
 | Flow checkers (`make flow-selftest`) | every checker rejects its bad inputs |
-| Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs, at `4933aa2` |
-| Netlist smoke case (`make tb-netlist`) | passes on both synthesized netlists of the run at `4933aa2` |
+| Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs, at `1945199` |
+| Netlist smoke case (`make tb-netlist`) | passes on both synthesized netlists of the run at `1945199` (16 frames access, 10 transit), which the run at `0a45e44` shares |
 | Line coverage of the CI set (`make coverage`) | 95.71 % of 6,084 RTL lines against 90 %, at `d069c2c` |
-| Full-rate runs (`make test-full`) | 11 of 13 lines at `4933aa2`: both variants at 48 bytes, access at 49 bytes, `engine_rate_chain`, and all six `engine_rate_spread` lines (every downlink 2.070 to 2.085 Mpps of 2.083 with its traffic over four beams or one, one class or random classes), every packet delivered |
-| Images placed and routed | access on seed 1 (80.7 % of the logic cells, 67,516, 190 EBR), transit on all four seeds (66.9 %, 55,915, 151 EBR); both bitstreams packed from seed 1; both images at or below the logic cells of release 1.0 |
-| Clock-crossing check | passes on all five routed results |
-| Clocks met on some seeds | transit `tx_sclk` on seed 3 (154.82 MHz); 10 of the 20 uplink clocks routed (2 access, 8 transit) |
+| Full-rate runs (`make test-full`) | 11 of 13 lines at `1945199`: both variants at 48 bytes, access at 49 bytes, `engine_rate_chain`, and all six `engine_rate_spread` lines (every downlink 2.070 to 2.085 Mpps of 2.083 with its traffic over four beams or one, one class or random classes), every packet delivered |
+| Images placed and routed | access on seeds 1 to 3 (80.0 % of the logic cells, 66,928, 190 EBR), transit on all four seeds (66.2 %, 55,376, 151 EBR); both bitstreams packed from seed 1; both images below the logic cells of release 1.0 |
+| Clock-crossing check | passes on all seven routed results |
+| Clocks met on some seeds | transit `sram_clk` on seeds 1 and 4 (best 137.25 MHz), transit `tx_sclk` on seeds 1, 2 and 4 (best 157.83 MHz), transit seeds 1 and 4 every clock but `core_clk`; 19 of the 28 uplink clocks routed (5 access, 14 transit) |
 | SRAM bus turn, read followed by write | the SRAM clock pins run 3.28 ns after `sram_clk`: 0.22 ns margin over the whole tCO range (SRAM controller datasheet, section 5.4) |
 
 ### 3.2 Open
 
 | Target | State |
 |---|---|
-| Access image routing margin | routed on seed 1 only; seeds 2 to 4 diverge at 80.7 % fill (67,516 logic cells), where release 1.0 routed all four at 82.4 % |
-| `core_clk`, 100 MHz | not met; access 55.86 MHz, transit 50.64 to 61.43 MHz against 63.44 MHz at `0c3769b`, limited by the queue manager and the downlink's paths into it |
-| `sram_clk`, 133.33 MHz | not met; access 123.67 MHz, transit 94.34 to 119.40 MHz, limited in the SRAM core part's command sequencing; a trial without the SRAM core FIFOs' stages meets it on transit seed 1 (134.99 MHz) |
-| `tx_sclk`, 140.02 MHz | met on transit seed 3; access 108.24 MHz against 126.02 MHz at `0c3769b`, from the framer into its FIFOs |
-| Uplink `rx_sclk`, 140.02 MHz | 10 of the 20 routed clocks met; no access seed meets all four |
+| Access image routing margin | routed on seeds 1 to 3; seed 4 diverges at 80.0 % fill (66,928 logic cells), where release 1.0 routed all four at 82.4 %; the hot spots are the IPv6 band between EBR rows 22 and 46 and the queue manager's corner |
+| `core_clk`, 100 MHz | not met; access 55.40 to 56.50 MHz (52.02 at `0c3769b`), transit 58.18 to 62.67 MHz against 63.44 MHz at `0c3769b`, limited inside the queue manager's engine, packer and state store |
+| `sram_clk`, 133.33 MHz | met on transit seeds 1 and 4; access 104.33 to 127.18 MHz against 135.70 (met) at `0c3769b`, limited by the SRAM B pad slice's last reset and release stage and the core part into the read-data FIFO |
+| `tx_sclk`, 140.02 MHz | met on transit seeds 1, 2 and 4; access 93.19 to 120.35 MHz against 126.02 MHz at `0c3769b`, on a few framer paths of 3 LUT levels with long routes |
+| Uplink `rx_sclk`, 140.02 MHz | 19 of the 28 routed clocks met, all four on transit seeds 1 and 4; no access seed meets ports 2 and 3, whose buffers are placed freely in the access image |
 | Release rule (every clock on seed 1 and one other) | not met on either image |
-| Figures of release 1.0 (`flow/release_compare.py`) | 9 of 21 worse: access `sram_clk`, `tx_sclk`, uplink ports 2 and 3, seeds routed and uplink clocks met on one seed, transit `core_clk` and `sram_clk`, and uplink clocks met over all seeds |
-| Hold | fails by 72 ps on four of the five routed results, on one or two block RAM data inputs fed from the neighbouring slice, at an assumed 300 ps global clock skew |
+| Figures of release 1.0 (`flow/release_compare.py`) | 7 of 21 worse: access `sram_clk`, `tx_sclk`, uplink ports 2 and 3, seeds routed and uplink clocks met on one seed, and transit `core_clk` |
+| Hold | fails by 72 ps on all seven routed results, on one to five block RAM data inputs fed from the neighbouring slice, at an assumed 300 ps global clock skew |
 | Full rate at 26 bytes | from 2.77 Mpps (access) and 2.85 Mpps (transit) per port with the load spread over the four downlinks, in runs of 0.3 to 1.1 ms against 3.846 offered |
-| Queue manager | 16,395 / 16,519 LUT4 (`make synth-qm`) against 15,535 / 15,733 at release 1.0 and the requirements' 7,000 / 9,000; the chain bound of specification 8.8 not met |
+| Queue manager | 16,035 / 16,239 LUT4 (`make synth-qm`) against 15,535 / 15,733 at release 1.0 and the requirements' 7,000 / 9,000; the chain bound of specification 8.8 not met |
 | Floorplan regions | access does not route with them, so the runs go without regions |
-| Image fill | access at 80.7 %, above the 75 % that leaves room for the fifth class |
+| Image fill | access at 80.0 %, above the 75 % that leaves room for the fifth class |
 | SRAM load without a turnaround cycle | the controller keeps one idle cycle per write-to-read turn (89.1 % load at 26 bytes) |
 | Access buffer holding time | 21.44 ms of 48-byte traffic against 22 ms |
 | Fifth access class | not started |
@@ -145,6 +148,5 @@ and CI. Each runs at the commit given in the following table.
 CI (`.ci/run`) runs the lint, unit tests, pin and I/O checks, testbench and
 planted-fault checks beside the synthesis, pack and receive-clock check of
 both images, in a fresh clone with an empty HOME on the build machine. It
-passed at d572dcf in 36 min 25 s beside four place-and-route runs and two
-netlist smoke builds. The commits after it change only documents, run
-records and a trial patch.
+passed at 0a45e44 in 33 min beside the full-chip run of that commit. The
+commits after it change only documents and run records.
