@@ -506,13 +506,14 @@ target, a failing test, a part not yet built or a listed weakness.
    takes 26 bytes as the worst size carried, which contradict each other.
    The external figure, 800 Mb/s per port, is kept. With every uplink
    offering 3.846 Mpps of 26-byte packets, each downlink carries at least
-   2.77 Mpps (access) and 2.85 Mpps (transit) at 3d8b58f. The lowest
-   figures come from runs of 0.3 to 1.1 ms in which every uplink spreads
-   its packets evenly over four beams of the four downlinks, one queue
-   each (class 1), with the modulators freeing every frame at once, so
-   every queue stays backlogged. Downlink 1 is the slowest port under that
-   load (2.77 to 2.85 Mpps access, 2.85 to 2.89 Mpps transit, over seven
-   seeds of 335 µs). The spread load was not run after 3d8b58f. When each
+   2.75 Mpps in both variants. The figure comes from runs in which every
+   uplink spreads its packets evenly over four beams of the four downlinks,
+   one queue each (class 1), with the modulators freeing every frame at
+   once, so every queue stays backlogged. Downlink 1 is the slowest port
+   under that load. On the RTL of 0a45e44, over 24 runs of 335 µs, it
+   carries 2.792 to 2.877 Mpps (access) and 2.806 to 2.905 Mpps (transit),
+   downlink 0 carries 2.907 to 2.969 and 2.965 to 3.036 Mpps, and
+   downlinks 2 and 3 carry 2.993 to 3.050 and 3.027 to 3.062 Mpps. When each
    uplink feeds only its own downlink (``full_rate`` at 26 bytes and
    ``engine_rate_26``, 1 ms), the ports carry 3.031 to 3.038 Mpps (access)
    and 2.994 to 2.995 Mpps (transit) at 1945199, against 3.037 to 3.038

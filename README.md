@@ -137,7 +137,7 @@ and CI. Each runs at the commit given in the following table.
 | Release rule (every clock on seed 1 and one other) | not met on either image |
 | Figures of release 1.0 (`flow/release_compare.py`) | 7 of 21 worse: access `sram_clk`, `tx_sclk`, uplink ports 2 and 3, seeds routed and uplink clocks met on one seed, and transit `core_clk` |
 | Hold | fails by 72 ps on all seven routed results, on one to five block RAM data inputs fed from the neighbouring slice, at an assumed 300 ps global clock skew |
-| Full rate at 26 bytes | from 2.77 Mpps (access) and 2.85 Mpps (transit) per port with the load spread over the four downlinks, in runs of 0.3 to 1.1 ms against 3.846 offered |
+| Full rate at 26 bytes | from 2.75 Mpps per port in both variants with the load spread over the four downlinks, in runs of 0.3 to 1.1 ms against 3.846 offered |
 | Queue manager | 16,035 / 16,239 LUT4 (`make synth-qm`) against 15,535 / 15,733 at release 1.0 and the requirements' 7,000 / 9,000; the chain bound of specification 8.8 not met |
 | Floorplan regions | access does not route with them, so the runs go without regions |
 | Image fill | access at 80.0 %, above the 75 % that leaves room for the fifth class |
