@@ -256,8 +256,11 @@ Offset  Name          Access  Reset        Content
 -----------------------
 
 The registers of uplink *i* are read only and listed in the following table.
-Their counters are cleared only by ``clear``, and a read returns a copy at
-most about 100 ns old, or the last copy while the port's clock is stopped.
+Their counters are cleared only by ``clear`` and keep their values while the
+port's clock is stopped. A counter takes a frame at most two ``rx_sclk`` and
+five ``core_clk`` cycles after the port's verdict on it (Link Ports: Uplink,
+Downlink, section 2.2), and a read returns the value of the cycle in which
+``reg_req`` is taken.
 
 =================  ============  ======  ======  =============================================
 Offset             Name          Access  Reset   Content

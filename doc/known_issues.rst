@@ -395,8 +395,8 @@ target, a failing test, a part not yet built or a listed weakness.
    unit passes out of context, with 0.2 % of margin. Seed 1 reaches
    183.99 MHz, limited by the lane search with three quarters of the path in
    routing, and a netlist that differed only in how one Gray decode was
-   written reached 170.42 / 187.44 MHz. The counter snapshots and the credit count still run
-   in ``rx_sclk``. In the release run at 0c3769b all four uplink clocks
+   written reached 170.42 / 187.44 MHz. The credit count still runs in
+   ``rx_sclk``. In the release run at 0c3769b all four uplink clocks
    meet on access seed 4 and 14 of the 32 meet over the eight seeds, with
    up to 187 failing endpoints of one port inside its receive side.
    In the full chip a port's frame buffer, placed freely, pulls its receive
@@ -405,10 +405,14 @@ target, a failing test, a part not yet built or a listed weakness.
    0a45e44. The access table does not, because its sites lie in the IPv6
    leaf's EBR rows and cost routing seeds, and access ports 2 and 3 miss on
    every seed (117.40 to 139.04 MHz). Each port's counters and snapshot
-   registers still sit by the uplink register read, far from the pins of
-   ports 0 and 1 (``runs/2026-12-25-0525-uplink-buffer-sites.md``).
-   Out-of-context run, section 7 of the out-of-context record, and the
-   release runs.
+   registers sat by the uplink register read, far from the pins (Uplink
+   Buffer Sites, Full-Chip Runs at aea5efd, section 5). The counters now run in
+   ``core_clk`` and only a 3-bit Gray count per counter leaves ``rx_sclk``.
+   Out of context the worst port then reaches 185.67 to 192.86 MHz on seeds
+   1 to 4 against 177.02 to 182.72 MHz, and 13 of the 16 port clocks meet
+   against 9 (Out-of-Context Unit Timing, section 26), but the full chip has
+   not been placed with this change. Out-of-context runs, sections 7 and 26
+   of the out-of-context record, and the release runs.
 
 #. **Weakness: ingress** ``core_clk`` **in the full chip.** Out of context
    the ingress now meets 133.33 MHz on seeds 1 to 3 of both variants

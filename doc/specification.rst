@@ -431,7 +431,9 @@ Every crossing is listed in the following table. The bound is the largest
 routed delay allowed from the source register to the first destination
 register, and for a Gray pointer or a held bus also the largest skew between
 its bits. It is one period of the destination clock for every crossing, which
-is stricter than a held bus needs.
+is stricter than a held bus needs, except crossing 8. Its Gray counts can
+step on consecutive ``rx_sclk`` edges, so it is held to one period of the
+source clock.
 
 ===  ========================  ========================  ================================  =========
 No.  From                      To                        Signal and synchronizer           Bound
@@ -448,9 +450,8 @@ No.  From                      To                        Signal and synchronizer
                                                          level, two registers
 7    ``rx_sclk[i]``            ``core_clk``              Clock activity toggle, two        10.0 ns
                                                          registers
-8    ``core_clk``,             the other                 Counter snapshot request and      7.14 ns,
-     ``rx_sclk[i]``                                      acknowledge toggles, snapshot     10.0 ns
-                                                         held
+8    ``rx_sclk[i]``            ``core_clk``              Receive counter events, 3-bit     7.14 ns
+                                                         Gray per counter, two registers
 9    ``core_clk``              ``rx_sclk[i]``            Port hold (``rx_rst[i]``) and     7.14 ns
                                                          power-on clear, a
                                                          ``sync_reset`` each

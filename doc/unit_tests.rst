@@ -9,9 +9,9 @@ Cell Unit Tests
 1 Design
 ========
 
-Seven self-checking testbenches in ``tests/unit/`` exercise the shared cells,
-the link coding cells, the downlink scheduler and the lookup leaf store on
-their own, so that a
+Eight self-checking testbenches in ``tests/unit/`` exercise the shared cells,
+the link coding cells, the uplink counters, the downlink scheduler and the
+lookup leaf store on their own, so that a
 fault in one of them shows up in seconds rather than in a top-level run. Each
 testbench is written from the Payload Router Specification and knows nothing
 of the cell's internals, except that the FIFO test reads the two binary
@@ -33,7 +33,9 @@ lints every testbench with Verilator.
 The tests and their times on the shared machine are listed below. The times
 are from one ``make unit-test`` run with three jobs, 46.5 s in all, and those
 of ``downlink_sched`` from a later run of all six. The ``lookup_leaf`` times
-are from ``run_unit_tests.py --only lookup_leaf`` on the loaded machine.
+are from ``run_unit_tests.py --only lookup_leaf`` on the loaded machine. The
+``uplink_counters`` times are from a later ``make unit-test`` run of all
+eight on the loaded machine.
 
 ===============  ==================================  =========  =========  =======
 Test             Cells                               Simulator  Build, s   Run, s
@@ -44,6 +46,7 @@ async_fifo       ``async_fifo``, ``sync_bit``        Verilator  19.2       0.1
 sync_cells       ``sync_pulse``, ``sync_reset``      Icarus     0.0        0.2
 link_crc         ``link_crc32``, ``link_crc8``       Icarus     0.1        3.7
 link_manchester  ``link_manchester_tx``, ``_rx``     Icarus     0.1        3.8
+uplink_counters  ``uplink_counters``, ``sync_bit``   Icarus     0.1        28.5
 downlink_sched   ``downlink_sched`` (access)         Verilator  11.0       1.2
 lookup_leaf      ``lookup_leaf``, ``lookup_maint``,  Verilator  66.1       0.4
                  ``lookup_check``, ``lookup_bram``
@@ -273,13 +276,43 @@ must hold their written codes again, the double error must stay in place
 and no other row may change. A rewrite must clear the double error. A run
 with seed 1 checked 7,396 IPv4 and 2,043 IPv6 lookups.
 
-9 Fault Detection
+9 Uplink Counters
 =================
+
+``uplink_counters`` takes one event flag per counter in ``rx_sclk`` and keeps
+the counts in ``core_clk`` (Link Ports: Uplink, Downlink, section 7). The
+testbench drives the flags just after each ``rx_sclk`` edge, as a register
+would, and counts every flag that an edge takes. At every ``core_clk`` cycle
+no counter may exceed the events counted so far, and each counter must hold
+at least the events taken more than five ``core_clk`` periods earlier. After
+each phase the flags stop and every counter must equal its count exactly.
+Counter 0 wraps at 32 bits and the others stop at 0xFFFF. The phases are
+listed below.
+
+=====================================================  ============================
+Phase                                                  Events
+=====================================================  ============================
+Nominal clocks (140 and 100 MHz), random flags         4,000 cycles, 30 % per flag
+Every flag in every ``rx_sclk`` cycle                  2,000 cycles
+``core_clk`` at 0.98 of a sixth of ``rx_sclk``         3,000 cycles, every flag
+``rx_sclk`` 1 % fast, then 1 % slow                    3,000 cycles each, 50 %
+``rx_sclk`` stopped for 2 µs, then restarted           counts held, then 2,000
+                                                       cycles at 40 %
+Counters 0 and 1 in every cycle                        66,000 cycles, counter 1
+                                                       must read 0xFFFF and
+                                                       counter 0 above it
+Both sides cleared, then random flags                  counts 0 in the clear,
+                                                       then 2,000 cycles at 30 %
+=====================================================  ============================
+
+10 Fault Detection
+==================
 
 Each test was run once against broken copies of its cells, made in the
 build folder and not kept in the repository. The link cells were
-broken by wrapping the original module, so their internals were not read.
-Every copy failed its test, with the first error shown below.
+broken by wrapping the original module, so their internals were not read,
+and the uplink counter copies were edited inside the cell. Every copy failed
+its test, with the first error shown below.
 
 ========================  =================================================  ==========================================
 Test                      Planted fault                                      First error
@@ -314,9 +347,16 @@ lookup_leaf               Read repack at the row seam takes the high bits    rea
                           of the word                                        written 776efb08
 lookup_leaf               Buffer turn one cycle short                        read of index 0 flagged corrected 0
                                                                              uncorrectable 1
+uplink_counters           Gray decode takes bit 1 unchanged                  counter 0 reads 13 ahead of 6 events
+uplink_counters           Error counters wrap instead of stopping            counter 1 reads 0, 65534 events more
+                                                                             than 50.0 ns ago
+uplink_counters           One event added per sample whatever the step       counter 0 reads 26, 27 events more than
+                                                                             50.0 ns ago
+uplink_counters           Two more synchronizer stages                       counter 0 reads 0, 1 events more than
+                                                                             50.0 ns ago
 ========================  =================================================  ==========================================
 
-10 Limits
+11 Limits
 =========
 
 The following are not covered by these tests:
@@ -328,6 +368,9 @@ The following are not covered by these tests:
 * Metastability is not modelled, so the tests show ordering and protocol, not
   synchronizer resolution.
 * ``sync_pulse`` after a reset of one side alone is not checked.
+* The uplink counters' 32-bit wrap is not reached, and the skew between the
+  bits of a Gray count, which the routed crossing bound covers, is not
+  modelled.
 * The scheduler test runs the access scheduler (four classes) only, with the
   port up throughout and no flush, so the transit classes, port down and
   flushes are covered only by the top-level testbench.

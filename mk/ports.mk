@@ -12,6 +12,7 @@ PORTS_LINK := rtl/uplink/link_crc32.sv \
 
 UPLINK_RTL   := $(PORTS_LINK) \
                 rtl/uplink/uplink_rx.sv \
+                rtl/uplink/uplink_counters.sv \
                 rtl/uplink/uplink_port.sv \
                 rtl/uplink/uplink.sv
 

@@ -40,6 +40,8 @@ lint-unit:
 	verilator $(UNITTEST_LINT) --top-module tb_link_manchester rtl/common/router_pkg.sv \
 	  rtl/common/sync_bit.sv rtl/uplink/link_crc8.sv rtl/uplink/link_manchester_tx.sv \
 	  rtl/uplink/link_manchester_rx.sv tests/unit/tb_link_manchester.sv
+	verilator $(UNITTEST_LINT) --top-module tb_uplink_counters rtl/common/sync_bit.sv \
+	  rtl/uplink/uplink_counters.sv tests/unit/tb_uplink_counters.sv
 	verilator $(UNITTEST_LINT) --top-module tb_downlink_sched rtl/common/router_pkg.sv \
 	  rtl/downlink/downlink_sched.sv tests/unit/tb_downlink_sched.sv
 	verilator $(UNITTEST_LINT) --top-module tb_lookup_leaf rtl/common/router_pkg.sv \

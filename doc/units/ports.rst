@@ -82,7 +82,9 @@ missed by this, because two symbols of one lane are always at least two clocks
 apart and a slip moves the next one a further bit away. The trial phase is
 held as a one-hot word relative to the bit count, which moves four places per
 clock and one more on a slip, so finding the symbol end among the four new
-bits is a single bit per bit position.
+bits is a single bit per bit position. The part of each trial window that is
+already in the lane's history is compared with ``K_TRAIN`` a clock ahead, so
+only the new bits are compared behind the input registers.
 
 Each lane feeds an eight-symbol skew FIFO. When both lanes are locked, the
 pairing logic drops symbols from each FIFO until both heads hold
@@ -650,8 +652,7 @@ Uplink reader frame count, Gray         core → rx    two-flop, one step per cl
 Uplink writer ready                     rx → core    two-flop, then 16-cycle settle
 Uplink lane and pairing status          rx → core    two-flop, level
 Uplink SCLK activity toggle             rx → core    two-flop, toggle
-Uplink counter snapshot request, ack    both         two-flop toggle handshake
-Uplink counter snapshot, 7 × 32 bits    rx → core    held until the next request
+Uplink counter events, 7 × 3-bit Gray   rx → core    two-flop, one step per clock
 Uplink ``hold``                         core → rx    ``core_clk`` copy, ``sync_reset``
 Uplink ``clear``                        core → rx    ``core_clk`` copy, ``sync_reset``
 Downlink ``clear`` and ``core_rst``     core → tx    ``core_clk`` copy, ``sync_reset``
@@ -729,9 +730,14 @@ Offset  Name            Content
 FRAMES_GOOD counts in 32 bits and wraps. The other counters are 16 bits wide
 and stop at 0xFFFF, and their upper 16 bits read zero.
 
-The receive counters are copied into ``core_clk`` by a continuous handshake,
-so a read returns a value at most about 100 ns old. While the port's clock is
-stopped the last copy is returned.
+The receive counters are kept in ``core_clk``. Each counter's events leave
+``rx_sclk`` as a 3-bit Gray count (``uplink_counters``), which steps at most
+once per clock. The core side adds the difference of two samples, so a count
+is exact while ``core_clk`` runs above a seventh of ``rx_sclk``. A counter
+takes an event at most two ``rx_sclk`` and five ``core_clk`` cycles after the
+writer's verdict register, and a read returns the value of the cycle in which
+``reg_req`` is taken. A counter keeps its value while the port's clock is
+stopped.
 
 The downlink registers are listed below. QUANTUM is read and write, the others
 are read only.
@@ -799,7 +805,7 @@ occupy slice LUTs that the LUT4 column does not include.
 ================  ======  ======  =====  =======  ===  ======
 Unit              Budget  LUT4    CCU2C  DPR16X4  EBR  FF
 ================  ======  ======  =====  =======  ===  ======
-uplink            6,000   5,051   1,016  104      8    5,962
+uplink            6,000   5,332   960    104      8    5,358
 downlink access   10,000  9,872   1,342  156      8    7,770
 downlink transit  12,000  11,204  1,298  196      8    7,985
 ================  ======  ======  =====  =======  ===  ======
@@ -809,17 +815,18 @@ in distributed RAM, 16-bit error counters, and the eligible counts, deficits
 and quantum registers of the downlink in distributed RAM.
 
 The maximum frequencies with the changes that this document describes are
-listed below, seed 1 / seed 2, from commit aad0c54 for the uplink and from
-the downlink rework on 1e0eadd (section 13 of the out-of-context record)
-for the downlink. The uplink SCLK figure is the lowest of the four ports.
-The uplink meets both clocks on seed 2. The access downlink meets both
+listed below, seed 1 / seed 2, from the counter change on 620bcd4 for the
+uplink (section 26 of the out-of-context record) and from the downlink
+rework on 1e0eadd (section 13 of the same record) for the downlink. The
+uplink SCLK figure is the lowest of the four ports. The uplink meets both
+clocks on seed 1. The access downlink meets both
 clocks on seed 1. The transit downlink meets ``core_clk`` on seed 2 and
 misses ``tx_sclk`` there by one endpoint and 10 ps.
 
 ================  ======================  ======================
 Unit              ``core_clk`` (133.3)    Port SCLK (186.7)
 ================  ======================  ======================
-uplink            152.0 / 150.9 MHz       184.0 / 187.1 MHz
+uplink            140.0 / 146.9 MHz       192.9 / 185.7 MHz
 downlink access   135.3 / 121.4 MHz       187.1 / 167.5 MHz
 downlink transit  129.0 / 137.9 MHz       162.2 / 186.4 MHz
 ================  ======================  ======================
@@ -867,14 +874,17 @@ Section 13 of the out-of-context record lists each step with its figures.
 9.2 Clock of Each Part
 ----------------------
 
-No logic moved between clocks in this rework. The port clocks hold the I/O
-cells and gearing, lane alignment, the symbol decode, framing and CRC, and
-their side of the port FIFOs. They also hold three parts that the port
-clock needs or that cannot cross more cheaply:
+The downlink rework moved no logic between clocks, and the uplink counters
+later moved into ``core_clk`` (Out-of-Context Unit Timing, section 26). The
+port clocks hold the I/O cells and gearing, lane alignment, the symbol
+decode, framing and CRC, and their side of the port FIFOs. They also hold
+three parts that the port clock needs or that cannot cross more cheaply:
 
-- the uplink's frame and error counters, which count events that can come
-  in consecutive SCLK clocks (one ``K_SOF`` after another), so a toggle per
-  event would lose counts in ``core_clk``. They cross as a snapshot.
+- the uplink's counter events, which can come in consecutive SCLK clocks
+  (one ``K_SOF`` after another), so a toggle per event would lose counts in
+  ``core_clk``. Each counter's events leave as a 3-bit Gray count. The
+  counters are kept in ``core_clk``, so no ``rx_sclk`` register loads the
+  uplink register read, which the placer puts far from the pins.
 - the credit line coder of each direction, which is sampled and driven at
   the port's SCLK.
 - the downlink's port state, whose ``tx_port_rst`` resets logic of

@@ -38,18 +38,36 @@ module link_lane_rx (
   logic [8:0] relative;
   logic       slip;
 
+  // The part of each window that lies in the history is compared with
+  // K_TRAIN a clock ahead, from the history's next value, so only the new
+  // bits are compared behind the input registers.
+  function automatic logic [3:0] train_heads(input logic [7:0] h);
+    logic [3:0] match;
+    for (int j = 0; j < 4; j++) begin
+      match[j] = 1'b1;
+      for (int i = 0; i < 8 - j; i++)
+        if (h[i] != K_TRAIN[i + j + 1]) match[j] = 1'b0;
+    end
+    return match;
+  endfunction
+
+  logic [3:0] train_head, train_tail;
+  always_comb
+    for (int j = 0; j < 4; j++) begin
+      train_tail[j] = 1'b1;
+      for (int m = 0; m <= j; m++)
+        if (window[j][m] != K_TRAIN[m]) train_tail[j] = 1'b0;
+    end
+
   // symbol at the trial phase, at most one per clock
   logic       hit_now, hit_train_now;
   logic [8:0] hit_sym_now;
   always_comb begin
     hit_now       = |relative[3:0];
     hit_sym_now   = '0;
-    hit_train_now = 1'b0;
+    hit_train_now = |(relative[3:0] & train_head & train_tail);
     for (int j = 0; j < 4; j++)
-      if (relative[j]) begin
-        hit_sym_now   = window[j];
-        hit_train_now = window[j] == K_TRAIN;
-      end
+      if (relative[j]) hit_sym_now = window[j];
   end
 
   // The symbol is registered before it is judged, so a phase slip lands a
@@ -97,6 +115,7 @@ module link_lane_rx (
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       history    <= '0;
+      train_head <= train_heads(8'd0);
       relative   <= 9'b0_0000_0001;
       locked     <= 1'b0;
       seen       <= '0;
@@ -109,9 +128,10 @@ module link_lane_rx (
       run        <= '0;
       run_done   <= 1'b0;
     end else begin
-      history   <= history_next[7:0];
-      relative  <= slip ? {relative[2:0], relative[8:3]} : {relative[3:0], relative[8:4]};
-      sym_valid <= 1'b0;
+      history    <= history_next[7:0];
+      train_head <= train_heads(history_next[7:0]);
+      relative   <= slip ? {relative[2:0], relative[8:3]} : {relative[3:0], relative[8:4]};
+      sym_valid  <= 1'b0;
 
       // code check of the symbol now at hand, counted in the next clock
       judge      <= 1'b0;

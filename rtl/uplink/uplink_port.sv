@@ -47,7 +47,7 @@ module uplink_port (
   // Receive domain
   // ==========================================================================
   logic        hold, eclk_stop, div_rst;
-  logic        rx_sclk, clock_toggle;
+  logic        rx_sclk, rx_clear, clock_toggle;
   logic        buf_we;
   logic [8:0]  buf_addr;
   logic [71:0] buf_data;
@@ -58,8 +58,7 @@ module uplink_port (
   logic        writer_ready;
   logic [9:0]  reader_gray, reader_frames_gray;
   logic [3:0]  rx_status;
-  logic        snap_req, snap_ack;
-  logic [31:0] snap [7];
+  logic [6:0]  count_up;
 
   // Core_clk copies of clear and of the port hold drive the receive side's
   // reset synchronizers. They are placed by the port, so the release meets
@@ -92,6 +91,7 @@ module uplink_port (
     .eclk_stop          (eclk_stop),
     .div_rst            (div_rst),
     .rx_sclk            (rx_sclk),
+    .rx_clear           (rx_clear),
     .clock_toggle       (clock_toggle),
     .buf_we             (buf_we),
     .buf_addr           (buf_addr),
@@ -104,9 +104,7 @@ module uplink_port (
     .reader_gray        (reader_gray),
     .reader_frames_gray (reader_frames_gray),
     .status             (rx_status),
-    .snap_req           (snap_req),
-    .snap_ack           (snap_ack),
-    .snap               (snap)
+    .count_up           (count_up)
   );
 
   // frame buffer, 512 x 72, written in rx_sclk and read in core_clk
@@ -128,14 +126,13 @@ module uplink_port (
   // Crossings into core_clk
   // ==========================================================================
   logic [9:0] frames_seen;
-  logic       toggle_seen, writer_seen, snap_ack_seen;
+  logic       toggle_seen, writer_seen;
   logic [3:0] rx_status_seen;
 
   sync_bit #(.WIDTH (10)) u_frames_sync  (.clk (core_clk), .rst (core_clear), .d (frames_gray),  .q (frames_seen));
   sync_bit #(.WIDTH (4))  u_status_sync  (.clk (core_clk), .rst (core_rst), .d (rx_status), .q (rx_status_seen));
   sync_bit u_toggle_sync (.clk (core_clk), .rst (core_rst), .d (clock_toggle), .q (toggle_seen));
   sync_bit u_writer_sync (.clk (core_clk), .rst (core_rst), .d (writer_ready), .q (writer_seen));
-  sync_bit u_ack_sync    (.clk (core_clk), .rst (core_clear), .d (snap_ack),     .q (snap_ack_seen));
 
   // the count is converted to binary in its own register stage
   logic [9:0] frames_ptr;
@@ -422,21 +419,21 @@ module uplink_port (
   always_ff @(posedge core_clk) if (inflight) out_fifo[out_wr] <= read_held;
 
   // ==========================================================================
-  // Counter snapshots
+  // Counters
   // ==========================================================================
-  logic [31:0] shadow [7];
+  logic [31:0] rx_counts [7];
 
-  always_ff @(posedge core_clk or posedge core_clear)
-    if (core_clear) begin
-      snap_req <= 1'b0;
-      for (int c = 0; c < 7; c++) shadow[c] <= '0;
-    end else if (snap_ack_seen == snap_req) begin
-      shadow   <= snap;
-      snap_req <= ~snap_req;
-    end
+  uplink_counters u_counters (
+    .rx_sclk    (rx_sclk),
+    .rx_clear   (rx_clear),
+    .count_up   (count_up),
+    .core_clk   (core_clk),
+    .core_clear (core_clear),
+    .counts     (rx_counts)
+  );
 
   always_comb begin
-    for (int c = 0; c < 7; c++) counts[c] = shadow[c];
+    for (int c = 0; c < 7; c++) counts[c] = rx_counts[c];
     counts[7] = clock_losses;
   end
 

@@ -14,8 +14,9 @@ module uplink_rx (
   input  logic        eclk_stop,
   input  logic        div_rst,
 
-  // port clock and reset
+  // port clock and clear
   output logic        rx_sclk,
+  output logic        rx_clear,
   output logic        clock_toggle,
 
   // frame buffer write side
@@ -30,11 +31,9 @@ module uplink_rx (
   input  logic [9:0]  reader_gray,
   input  logic [9:0]  reader_frames_gray,
 
-  // status and counters
+  // status and counter events
   output logic [3:0]  status,
-  input  logic        snap_req,
-  output logic        snap_ack,
-  output logic [31:0] snap [7]
+  output logic [6:0]  count_up
 );
 
   import router_pkg::*;
@@ -85,7 +84,6 @@ module uplink_rx (
   // ==========================================================================
   // Pointers and counters take rx_clear, the power-on clear released on
   // rx_sclk. rx_rst adds the port hold.
-  logic rx_clear;
   sync_reset u_clear_sync (.clk (rx_sclk), .rst_in (clear), .rst_out (rx_clear));
   sync_reset u_rst (.clk (rx_sclk), .rst_in (hold || clear), .rst_out (rx_rst));
 
@@ -321,7 +319,6 @@ module uplink_rx (
       sync_byte     <= '0;
       sync_count    <= '0;
       sync_crc_held <= '0;
-      delay_line    <= '0;
       delay_count   <= '0;
       op_start      <= 1'b0;
       op_bad        <= 1'b0;
@@ -330,8 +327,6 @@ module uplink_rx (
       op_store      <= 1'b0;
       op_end        <= 1'b0;
       op_sync       <= 1'b0;
-      op_value      <= '0;
-      op_stored     <= '0;
     end else begin
       op_start  <= frame_open;
       op_bad    <= cut || frame_bad;
@@ -340,8 +335,6 @@ module uplink_rx (
       op_store  <= frame_byte && delay_count == 3'd4;
       op_end    <= frame_end;
       op_sync   <= sync_done;
-      op_value  <= sym;
-      op_stored <= delay_line[31:24];
 
       // the message bytes settle a clock before its check byte arrives
       sync_crc_held <= sync_crc;
@@ -350,12 +343,10 @@ module uplink_rx (
       in_sync  <= sync_open || (in_sync && !(take_sym && (!is_data || sync_step == 2'd3)));
 
       // packet bytes leave the delay line once the CRC can no longer claim them
-      if (frame_open) begin
+      if (frame_open)
         delay_count <= '0;
-      end else if (frame_byte) begin
-        delay_line <= {delay_line[23:0], sym};
-        if (delay_count != 3'd4) delay_count <= delay_count + 3'd1;
-      end
+      else if (frame_byte && delay_count != 3'd4)
+        delay_count <= delay_count + 3'd1;
 
       // sent-count message
       if (sync_open) begin
@@ -367,6 +358,15 @@ module uplink_rx (
         if (sync_step == 2'd2) sync_count[7:0]  <= sym;
       end
     end
+
+  // Operation values and the delay line take no reset, because they are
+  // only read under an operation flag and a frame refills the line before
+  // its first store.
+  always_ff @(posedge rx_sclk) begin
+    op_value  <= sym;
+    op_stored <= delay_line[31:24];
+    if (!frame_open && frame_byte) delay_line <= {delay_line[23:0], sym};
+  end
 
   // --------------------------------------------------------------------------
   // Frame writer
@@ -439,6 +439,20 @@ module uplink_rx (
   logic clean_next, below_mtu_next, no_bytes_next, word_full_next;
   assign store_word = store_byte && store_ready && space;
 
+  // byte_open holds clean && below_mtu && !word_full as a one-hot of the
+  // next byte position in the word, and store_ready holds the same terms
+  // with word_full set. Both move with the operation alone.
+  logic [7:0] byte_open, byte_open_next;
+  always_comb begin
+    byte_open_next = byte_open;
+    if (start)
+      byte_open_next = (discard ? space_at_commit : space) ? 8'd1 : 8'd0;
+    else if (store_byte && store_ready)
+      byte_open_next = space && !at_mtu ? 8'd2 : 8'd0;
+    else if (store_byte)
+      byte_open_next = at_mtu ? 8'd0 : {byte_open[6:0], 1'b0};
+  end
+
   always_comb begin
     clean_next     = clean;
     below_mtu_next = below_mtu;
@@ -464,12 +478,12 @@ module uplink_rx (
 
   // Only words that the reader releases return credit. A discarded frame
   // frees nothing, and the next good sent-count message repairs its charge.
-  logic        sync_good, sync_applied, discarded;
+  logic        sync_good, repair, discarded;
   logic [2:0]  discarded_reason;
   logic        committed;
   logic        credit_restart;
   logic [9:0]  occupancy, reader_step;
-  logic [15:0] freed_step, freed_expected;
+  logic [15:0] freed_step;
 
   // Reader steps are registered before they are added, so freed trails the
   // reader by two clocks. The message and restart values are registered
@@ -488,7 +502,6 @@ module uplink_rx (
     if (rx_rst) begin
       packet_bytes     <= '0;
       crc              <= '1;
-      word             <= '0;
       word_count       <= '0;
       bad              <= BAD_NONE;
       clean            <= 1'b1;
@@ -502,6 +515,7 @@ module uplink_rx (
       at_mtu           <= 1'b0;
       no_bytes         <= 1'b1;
       store_ready      <= 1'b0;
+      byte_open        <= 8'd1;
       end_ready        <= 1'b0;
       crc_match        <= 1'b0;
       eof_pending      <= 1'b0;
@@ -511,8 +525,7 @@ module uplink_rx (
       settle           <= '0;
       writer_ready     <= 1'b0;
       freed            <= '0;
-      freed_expected   <= '0;
-      sync_applied     <= 1'b0;
+      repair           <= 1'b0;
       step_held        <= '0;
       sync_base        <= '0;
       restart_base     <= '0;
@@ -522,8 +535,6 @@ module uplink_rx (
       discarded_reason <= BAD_NONE;
       committed        <= 1'b0;
       buf_we           <= 1'b0;
-      buf_addr         <= '0;
-      buf_data         <= '0;
       len_we           <= 1'b0;
       len_index        <= '0;
       len_data         <= '0;
@@ -546,17 +557,16 @@ module uplink_rx (
       restart_base   <= -16'(occupancy);
       sync_apply     <= sync_good && writer_ready;
       restart_apply  <= credit_restart;
-      sync_applied   <= sync_apply && !restart_apply;
-      freed_expected <= freed + 16'(step_held);
       freed          <= freed_step;
 
-      // Header slot written last, then the frame is committed. The write data
-      // and address are chosen from registers alone, and only the enable
-      // waits for the operation.
-      buf_we   <= header_pending || last_word || store_word;
-      buf_addr <= header_pending ? header_slot : write_ptr[8:0];
-      buf_data <= header_pending ? {RX_FLAG_HEADER, 44'd0, header_sof, 5'd0, header_length}
-                                 : {1'b0, eof_now, 3'b000, eof_now ? word_count[2:0] : 3'b000, word};
+      // An applied message changes freed exactly when its base differs from
+      // freed, because both take the same reader step. The compare is made
+      // on the registers before the step, so the repair count does not wait
+      // for the adder.
+      repair <= sync_apply && !restart_apply && sync_base != freed;
+
+      // header slot written last, then the frame is committed
+      buf_we <= header_pending || last_word || store_word;
       if (header_pending) begin
         len_we         <= 1'b1;
         len_index      <= frames[1:0];
@@ -596,30 +606,66 @@ module uplink_rx (
       no_bytes    <= no_bytes_next;
       word_full   <= word_full_next;
       store_ready <= clean_next && below_mtu_next && word_full_next;
+      byte_open   <= byte_open_next;
       end_ready   <= clean_next && !no_bytes_next;
 
       if (store_byte && clean) begin
         if (!below_mtu) begin
           bad <= BAD_OVERSIZE;
         end else if (word_full) begin
-          if (!space) begin
-            bad <= BAD_OVERFLOW;
-          end else begin
-            word       <= {store_value, 56'd0};
-            word_count <= 4'd1;
-          end
+          if (!space) bad <= BAD_OVERFLOW;
+          else        word_count <= 4'd1;
         end else begin
-          word[63 - 8 * word_count[2:0] -: 8] <= store_value;
           word_count <= word_count + 4'd1;
         end
       end
     end
 
+  // A word byte is enabled by its bit of byte_open or by a store into a
+  // full word, one gate from the operation. A store into a full word
+  // starts the next word with zeros behind its first byte.
+  always_ff @(posedge rx_sclk or posedge rx_rst)
+    if (rx_rst) word <= '0;
+    else if (store_byte)
+      for (int k = 0; k < 8; k++)
+        if (byte_open[k] || (store_ready && space))
+          word[63 - 8 * k -: 8] <= (k == 0 || !store_ready) ? store_value : 8'd0;
+
+  // The write data and address are chosen from registers alone, and only
+  // the enable waits for the operation. Neither takes a reset, because
+  // buf_we is low until both have been loaded.
+  always_ff @(posedge rx_sclk) begin
+    buf_addr <= header_pending ? header_slot : write_ptr[8:0];
+    buf_data <= header_pending ? {RX_FLAG_HEADER, 44'd0, header_sof, 5'd0, header_length}
+                               : {1'b0, eof_now, 3'b000, eof_now ? word_count[2:0] : 3'b000, word};
+  end
+
 `ifndef SYNTHESIS
 `ifndef NO_SIM_CHECKS
-  always @(posedge rx_sclk)
+  always @(posedge rx_sclk) begin
     if (at_mtu != (packet_bytes == 11'(MTU_IN - 1)))
       $error("uplink_rx: at_mtu %0b against a count of %0d bytes", at_mtu, packet_bytes);
+    if (store_ready != (clean && below_mtu && word_full))
+      $error("uplink_rx: store_ready %0b against clean %0b, below_mtu %0b, word_full %0b",
+             store_ready, clean, below_mtu, word_full);
+    if (byte_open != ((clean && below_mtu && !word_full) ? 8'd1 << word_count[2:0] : 8'd0))
+      $error("uplink_rx: byte_open %b against clean %0b, below_mtu %0b, word_full %0b, count %0d",
+             byte_open, clean, below_mtu, word_full, word_count);
+  end
+
+  // repair against freed compared after the step
+  logic        applied_check;
+  logic [15:0] expected_check;
+  always @(posedge rx_sclk or posedge rx_rst)
+    if (rx_rst) begin
+      applied_check  <= 1'b0;
+      expected_check <= '0;
+    end else begin
+      applied_check  <= sync_apply && !restart_apply;
+      expected_check <= freed + 16'(step_held);
+      if (repair != (applied_check && freed != expected_check))
+        $error("uplink_rx: repair %0b against freed %h, expected %h", repair, freed, expected_check);
+    end
 `endif
 `endif
 
@@ -743,13 +789,8 @@ module uplink_rx (
     end
 
   // ==========================================================================
-  // Counters
+  // Counter events
   // ==========================================================================
-  logic [31:0] counts [7];
-  logic [6:0]  count_up;
-  logic        repair;
-  assign repair = sync_applied && freed != freed_expected;
-
   // one registered enable per counter keeps the decode off the clock enables
   always_ff @(posedge rx_sclk or posedge rx_clear)
     if (rx_clear) count_up <= '0;
@@ -761,30 +802,6 @@ module uplink_rx (
       count_up[4] <= writer_ready && discarded && discarded_reason == BAD_OVERSIZE;
       count_up[5] <= writer_ready && discarded && discarded_reason == BAD_OVERFLOW;
       count_up[6] <= writer_ready && repair;
-    end
-
-  // Cleared only at power-on, so they survive a lost clock. Good frames
-  // count in 32 bits, the error counters saturate at 16 bits.
-  always_ff @(posedge rx_sclk or posedge rx_clear)
-    if (rx_clear) begin
-      for (int c = 0; c < 7; c++) counts[c] <= '0;
-    end else begin
-      if (count_up[0]) counts[0] <= counts[0] + 32'd1;
-      for (int c = 1; c < 7; c++)
-        if (count_up[c] && counts[c][15:0] != 16'hFFFF) counts[c] <= {16'd0, counts[c][15:0] + 16'd1};
-    end
-
-  // snapshot on request from core_clk, held until the next request
-  logic snap_req_seen;
-  sync_bit u_snap_sync (.clk (rx_sclk), .rst (rx_clear), .d (snap_req), .q (snap_req_seen));
-
-  always_ff @(posedge rx_sclk or posedge rx_clear)
-    if (rx_clear) begin
-      snap_ack <= 1'b0;
-      for (int c = 0; c < 7; c++) snap[c] <= '0;
-    end else if (snap_req_seen != snap_ack) begin
-      snap_ack <= snap_req_seen;
-      snap     <= counts;
     end
 
   // ==========================================================================

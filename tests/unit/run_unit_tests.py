@@ -30,6 +30,8 @@ TESTS = [
     ("link_manchester", "iverilog", "tb_link_manchester",
      [f"{COMMON}/router_pkg.sv", f"{COMMON}/sync_bit.sv", f"{UPLINK}/link_crc8.sv",
       f"{UPLINK}/link_manchester_tx.sv", f"{UPLINK}/link_manchester_rx.sv"]),
+    ("uplink_counters", "iverilog", "tb_uplink_counters",
+     [f"{COMMON}/sync_bit.sv", f"{UPLINK}/uplink_counters.sv"]),
     ("downlink_sched", "verilator", "tb_downlink_sched",
      [f"{COMMON}/router_pkg.sv", f"{DOWNLINK}/downlink_sched.sv"]),
     ("lookup_leaf", "verilator", "tb_lookup_leaf",

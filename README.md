@@ -111,7 +111,7 @@ and CI. Each runs at the commit given in the following table.
 | Pin file against its generator, bank rules and termination (`make pins-check`) | passes, 10 bad plans rejected, every LVDS input carries `DIFFRESISTOR=100` |
 | Receive clock centring (`make flow-io-check`, in CI on both netlists) | every uplink data delay `ECLK_CENTERED` on an unshifted forwarded clock |
 | Reference model and table compiler (`make model-test`) | 34 passed, 0 failed |
-| Unit tests (`make unit-test`) | 7 passed, 0 failed (the shared cells, the downlink scheduler against the specification's rule and the lookup leaf), and the FIFO options test passes with the read gap and the two-ahead step each off and on |
+| Unit tests (`make unit-test`) | 8 passed, 0 failed (the shared cells, the uplink counters, the downlink scheduler against the specification's rule and the lookup leaf), and the FIFO options test passes with the read gap and the two-ahead step each off and on |
 | Top-level testbench, CI set (`make test`) | 88 passed, 0 failed, 2 known misses (`engine_down_twice`, both variants, each held to its recorded failure); the runner's self-test passes |
 | Planted faults (`make mutants`) | 7 of 7 caught, four of them in the dequeue engine, at `0a45e44` in CI |
 | Murphi models (`make model`) | four models pass, every broken variant fails (`runs/murphi.md`), at `d069c2c` |
@@ -133,7 +133,7 @@ and CI. Each runs at the commit given in the following table.
 | `core_clk`, 100 MHz | not met; access 55.40 to 56.50 MHz (52.02 at `0c3769b`), transit 58.18 to 62.67 MHz against 63.44 MHz at `0c3769b`, limited inside the queue manager's engine, packer and state store |
 | `sram_clk`, 133.33 MHz | met on transit seeds 1 and 4; access 104.33 to 127.18 MHz against 135.70 (met) at `0c3769b`, limited by the SRAM B pad slice's last reset and release stage and the core part into the read-data FIFO |
 | `tx_sclk`, 140.02 MHz | met on transit seeds 1, 2 and 4; access 93.19 to 120.35 MHz against 126.02 MHz at `0c3769b`, on a few framer paths of 3 LUT levels with long routes |
-| Uplink `rx_sclk`, 140.02 MHz | 19 of the 28 routed clocks met, all four on transit seeds 1 and 4; no access seed meets ports 2 and 3, whose buffers are placed freely in the access image |
+| Uplink `rx_sclk`, 140.02 MHz | 19 of the 28 routed clocks met, all four on transit seeds 1 and 4; no access seed meets ports 2 and 3, whose buffers are placed freely in the access image; the counters have since moved into `core_clk` (Out-of-Context Unit Timing, section 26), which the full chip has not been placed with |
 | Release rule (every clock on seed 1 and one other) | not met on either image |
 | Figures of release 1.0 (`flow/release_compare.py`) | 7 of 21 worse: access `sram_clk`, `tx_sclk`, uplink ports 2 and 3, seeds routed and uplink clocks met on one seed, and transit `core_clk` |
 | Hold | fails by 72 ps on all seven routed results, on one to five block RAM data inputs fed from the neighbouring slice, at an assumed 300 ps global clock skew |

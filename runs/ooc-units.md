@@ -29,15 +29,15 @@ the controller split into its core part and pad slices (commit 3b104a0).
 The queue manager rows come from the merged queue manager of section 15,
 with the registered engine of section 11 and the rework of section 12; the
 four-stage engine of section 10 was placed but not committed. The downlink rows come from 1e0eadd with the downlink rework of
-section 13, and the uplink rows from aad0c54 with the uplink rework of
-section 7. The ingress rows come from commit 37bc8da with the ingress
+section 13, and the uplink rows from 620bcd4 with the counter change of
+section 26. The ingress rows come from commit 37bc8da with the ingress
 rework of section 14. The commands are those of section 1 of this record
 (`make ooc-qm`, `make sram-ooc`).
 
 | Unit | Variant | Clock | Target | Fmax | Result |
 |---|---|---|---:|---|---|
-| uplink (4 ports) | both | core_clk | 133.3 | 152.0 / 150.9 | pass |
-| uplink (4 ports) | both | rx_sclk, worst port | 186.7 | 184.0 / 187.1 | pass |
+| uplink (4 ports) | both | core_clk | 133.3 | 140.0 / 146.9 | pass |
+| uplink (4 ports) | both | rx_sclk, worst port | 186.7 | 192.9 / 185.7 | pass on seed 1 |
 | downlink (4 ports) | access | core_clk | 133.3 | 135.3 / 121.4 | pass on seed 1 |
 | downlink (4 ports) | access | tx_sclk | 186.7 | 187.1 / 167.5 | pass on seed 1 |
 | downlink (4 ports) | transit | core_clk | 133.3 | 129.0 / 137.9 | pass on seed 2 |
@@ -58,7 +58,7 @@ The resources of the same netlists (`synth_ecp5 -nowidelut`) are given below.
 
 | Unit | Variant | LUT4 | FF | EBR | MULT18 | Estimate (LUT4) |
 |---|---|---:|---:|---:|---:|---:|
-| uplink (4 ports) | both | 5,051 | 5,962 | 8 | 0 | 6,000 |
+| uplink (4 ports) | both | 5,332 | 5,358 | 8 | 0 | 6,000 |
 | downlink (4 ports) | access | 9,872 | 7,770 | 8 | 0 | 10,000 |
 | downlink (4 ports) | transit | 11,204 | 7,985 | 8 | 0 | 12,000 |
 | ingress | access | 3,140 | 4,522 | 5 | 0 | 5,000 |
@@ -1939,3 +1939,168 @@ and their 40 report lines (rate, drops, latency mean and maximum,
 backlog) are identical to a run of the same lines on a testbench built
 from aea5efd. `make test` itself and `make model-test` were not run, the
 model being untouched. The full chip was not placed with this source.
+
+## 26 Uplink counters in core_clk on 620bcd4
+
+Written by hand. On the access image of the full-chip run at 0a45e44 the
+`rx_sclk` of ports 2 and 3 fails on seeds 1 to 3, by 1.070, 1.376 and
+1.036 ns on port 2 and by 0.050, 0.151 and 0.084 ns on port 3 (`setup.txt`
+of each run). The failing paths have up to six LUT levels and 6 to 7.3 ns
+of routing. On seed 1 the worst path of port 2 runs from X108 Y8 through
+X80 Y8 and X42 Y16 to X40 Y17, while the port's pins are at X126, Y17 to
+Y44. The counters and snapshot registers of every port ran in `rx_sclk`
+and loaded the uplink register read, which lies near X83 to X88, Y14, so
+the placer drew the receive side and its resets towards it (Uplink Buffer
+Sites, section 5). The failing groups of port 2, and of port 3 on seed 3,
+are given below with the registers that the synthesis names stand for,
+found through the source lines of the cells.
+
+```
+seed 1  port 2  -1.070 ns  3 levels  7.128 ns route  op_store -> word byte CE (25 endpoints)
+seed 2  port 2  -1.376 ns  4 levels  7.226 ns route  full -> write pointer CE (10)
+seed 2  port 2  -0.662 ns  6 levels  6.056 ns route  up_data1[2] pin -> lane K_TRAIN flag (1)
+seed 3  port 2  -0.831 ns  0 levels  7.157 ns route  rx_rst copy -> word and buf_data LSR (37)
+seed 3  port 3  -0.084 ns  2 levels  6.350 ns route  op_store -> word byte CE (1)
+```
+
+### 26.1 Changes
+
+Each port's counters now run in `core_clk` (`uplink_counters.sv`). The
+receive side keeps its registered count enables and one 3-bit Gray count
+per counter, whose only loads are its own step logic and a two-register
+synchronizer. The core side adds the difference of two samples, so a step
+of up to seven events is exact while `core_clk` runs above a seventh of
+`rx_sclk`, and the error counters still stop at 0xFFFF. A counter takes an
+event at most two `rx_sclk` and five `core_clk` cycles after the writer's
+verdict. The snapshot registers in `rx_sclk`, their copies in `core_clk`
+(7 × 32 bits each in the RTL) and the request and acknowledge toggles are
+gone. Crossing 8 of the specification's crossing table is now the Gray
+counts alone, bounded by one `rx_sclk` period because a count can step on
+consecutive edges. The register read and its one-cycle acknowledge are
+unchanged.
+
+The deep receive paths were shortened without moving a cycle.
+
+- Each byte of the word register is enabled by a one-hot `byte_open`, which
+  holds clean, below the MTU, not full and the byte position a clock ahead,
+  or by a store into a full word (`store_ready` and the space flag). In
+  the out-of-context netlist the clock enable of every word byte of port 2
+  went from four LUT levels to one.
+- The sent-count repair flag compares the message base with `freed` before
+  the reader step is added, which is equivalent because both take the same
+  step, instead of comparing `freed` with a second sum after it. The second
+  sum and its register are gone.
+- The lane compares the part of each trial window that lies in its history
+  with `K_TRAIN` a clock ahead, so behind the input registers only the up to
+  four new bits are compared.
+- The word register keeps its reset, but the buffer write data and address,
+  the operation value and the CRC delay line take none. Each is read only
+  under a flag that is reset, so 129 register bits per port no longer load
+  the `rx_rst` copies.
+
+Simulation checks compare `byte_open` and `store_ready` with the registers
+that they stand for, and the repair flag with the comparison after the step,
+on every clock. The lane's existing check compares the K_TRAIN flag with
+the registered symbol.
+
+### 26.2 Results
+
+Each netlist was placed with the rule of `make ports-ooc` on seeds 1 to 4,
+two processes at a time, in build folders of their own:
+
+```
+make BUILD=<dir> <dir>/ports/uplink_ooc.json <dir>/ports/uplink.json
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+  --threads 1 --seed <n> --json <dir>/ports/uplink_ooc.json --pre-pack <dir>/ports/ooc_clocks.py \
+  --report <dir>/ports/uplink_ooc_s<n>_report.json [--sdf <dir>/ports/uplink_ooc_s<n>.sdf] \
+  --log <dir>/ports/uplink_ooc_s<n>.log
+```
+
+The `--sdf` option was given on the runs after the change and on one more
+run of seed 1 before it, whose figures equal those of the run without it.
+The runs before the change give the figures of section 18 again, digit for
+digit. The figures are given below in MHz, targets 186.71 for every port and
+133.32 for `core_clk`.
+
+| Seed | Run | Port 0 | Port 1 | Port 2 | Port 3 | Ports met | core_clk |
+|---|---|---:|---:|---:|---:|---:|---:|
+| 1 | 620bcd4 | 177.02 | 192.49 | 187.30 | 193.27 | 3 | 135.32 |
+| 1 | change | 203.71 | 199.88 | 196.93 | 192.86 | 4 | 140.02 |
+| 2 | 620bcd4 | 182.72 | 192.23 | 194.17 | 200.36 | 3 | 142.84 |
+| 2 | change | 185.67 | 195.16 | 193.31 | 197.67 | 3 | 146.93 |
+| 3 | 620bcd4 | 179.37 | 185.94 | 196.39 | 183.52 | 1 | 135.96 |
+| 3 | change | 186.22 | 186.53 | 194.86 | 193.54 | 2 | 134.93 |
+| 4 | 620bcd4 | 186.01 | 181.03 | 187.30 | 190.84 | 2 | 141.34 |
+| 4 | change | 195.31 | 189.25 | 199.80 | 190.55 | 4 | 146.46 |
+
+The ports meet the target 13 times in 16 against 9, the worst port of each
+seed rises from 177.02 to 182.72 MHz to 185.67 to 192.86 MHz (mean 180.04
+to 188.50 MHz), and seeds 1 and 4 meet every clock against none before.
+Section 7 found that a netlist change without a change of logic can move
+one seed by 14 MHz, so the gain in the mean is the firmer figure. The worst
+`rx_sclk` paths after the change run from the commit pointer through the
+carry chain into the write pointer (seeds 2 to 4, 5.28 to 5.39 ns with 3.35
+to 3.49 ns of routing) and from the commit pointer into the credit count
+(seed 1), none of which was changed. The placements out of context are
+compact, so they do not show the pull toward the register read that the
+full chip shows.
+
+The netlists of `make ports-synth` change as given below.
+
+| Netlist | LUT4 | CCU2C | FF | DPR16X4 | EBR |
+|---|---:|---:|---:|---:|---:|
+| 620bcd4 | 5,141 | 1,016 | 5,986 | 104 | 8 |
+| change | 5,332 | 960 | 5,358 | 104 | 8 |
+
+Synthesized alone, the counter cell takes 144 LUT4, 58 CCU2C and 233 FF
+per port, most of the LUT4 for the Gray decode, the step subtraction and
+the saturating adders, and `uplink_rx` with all the changes above falls
+from 872 to 783 LUT4, 170 to 98 CCU2C and 1,087 to 829 FF. The unit grows
+by 191 LUT4 and loses 628 flip-flops.
+
+### 26.3 Checks
+
+`make lint` and `make unit-test` pass, the latter with the new
+`uplink_counters` test (eight passed). That test failed on four broken
+copies of the cell (Cell Unit Tests, section 10). The crossing check
+(`flow/cdc_check.py`) was run on the seed 1 SDF before and after the change,
+through a wrapper kept in the build folder that cuts the crossing table to
+the uplink's rows 1 and 3 to 9, removes the full-chip prefix from the match
+rules and takes each register's clock from its clock net, because the
+out-of-context SDF has no global buffers. Crossing 10 has no cells in these
+runs. Both pass with no register input outside a listed crossing:
+
+```
+before  8  core_clk   -> rx_sclk[i]  path    4 ends  1.299 ns  bound  7.14  pass
+before  8  rx_sclk[i] -> core_clk    path  476 ends  1.611 ns  bound 10.00  pass
+after   8  rx_sclk[i] -> core_clk    path   84 ends  1.588 ns  bound  7.14  pass
+```
+
+On the netlist after the change, the check fails with the old crossing list
+(crossing 8 not found in either direction, 84 inputs outside every
+crossing) and with the new list less its crossing 8 line (84 inputs outside
+every crossing, no match rule for crossing 8).
+
+`make test` (TB_JOBS=4) passed 88 cases with the 2 known misses of
+`engine_down_twice`, and `make tb-fourstate` passed on both variants (1,200
+samples of 80 control outputs, none unknown). The receive side was also run
+in lockstep with the one before the change, in a testbench built from a
+copy of the tree kept in the build folder. Each port held both versions of
+`uplink_rx`, fed from the same pins and core-side inputs, and every
+`rx_sclk` edge compared the buffer writes (enable, and address and data
+when writing), the length writes, the frame count, writer ready, the
+status, the activity toggle, the credit line and the seven count enables.
+The CI cases ran on it, and the 82 that ran to their end compared 276,295
+buffer writes and 15,337 cycles with a count enable without a difference.
+Both `reset_first_access` cases stopped on the comparison, because they
+force `rx_rst` of the new instance only, and both pass in `make test`. The
+two `sram_stages` cases were built without the second instance.
+
+The full chip was not placed with this change, so the pull toward the
+register read, the routed crossing bound of crossing 8 and hold on the full
+chip were not checked. The full-rate runs (`make test-full`), the coverage
+run, the netlist smoke case and the planted-fault check were not run. The
+remaining deep paths of the full-chip reports, the fill flag into the write
+pointer's clock enable (four levels, port 2 of seed 2) and the operation
+start into a writer flag (three levels, port 3 of seed 1), were not
+changed.
