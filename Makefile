@@ -15,6 +15,7 @@ RTL_COMMON := rtl/common/router_pkg.sv \
               rtl/common/sync_bit.sv \
               rtl/common/sync_reset.sv \
               rtl/common/sync_pulse.sv \
+              rtl/common/reset_copy.sv \
               rtl/common/async_fifo.sv
 
 .PHONY: all help

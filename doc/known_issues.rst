@@ -109,7 +109,10 @@ table, with the attempts made on each. Section 2 gives the detail.
        queue manager and reached from the SRAM core part over long routes
      - Controller split into a core part and pad slices (3b104a0);
        floorplan regions (met on transit, access does not route with them);
-       a registered far-down test (trial, one seed better and one worse)
+       a registered far-down test (trial, one seed better and one worse);
+       reset and release copies per pin group, a registered settle flag
+       and tail pointer copies per write buffer lane (not yet placed on
+       the full chip)
    * - ``tx_sclk``, 140.02 MHz
      - Met on transit seed 2 (143.33 MHz) only; 126.02 MHz on access
      - A framer into its packet FIFO's block RAM output register and read
@@ -198,7 +201,11 @@ target, a failing test, a part not yet built or a listed weakness.
    133.89 MHz) and reaches 104.33 to 127.18 MHz on access, limited by the
    SRAM B pad slice's last reset and release stage into its DQ output
    registers (no logic, up to 2.09 ns of negative slack) and by the core
-   part into the read-data FIFO (4 levels). ``tx_sclk`` meets on transit
+   part into the read-data FIFO (4 levels). The source now gives each pin
+   group its own last reset and release registers, registers the read-data
+   FIFO's settle test and keeps a tail pointer copy per write buffer lane,
+   all cycle exact (Out-of-Context Unit Timing, section 27), which no
+   full-chip run has placed yet. ``tx_sclk`` meets on transit
    seeds 1, 2 and 4 (best 157.83 MHz) and reaches 93.19 to 120.35 MHz on
    access, where a few paths inside one framer (3 levels) fail over long
    routes. Nineteen of the 28 uplink clocks routed meet 140.02 MHz, all
@@ -684,9 +691,11 @@ target, a failing test, a part not yet built or a listed weakness.
    ``frm_ready``), but no build with a stage has been simulated. A stage
    would also delay the grant behind ``obs_visible``, which the model's
    merge check reads at the uplink. The FIFO unit test runs
-   ``LEVEL_STAGE``, ``EMPTY_STAGE``, ``STEP_STAGE``, ``READ_GAP`` and
-   ``WRITE_STAGE``, but ``BLOCK_OUTREG`` is exercised only by the top-level
-   testbench.
+   ``LEVEL_STAGE``, ``EMPTY_STAGE``, ``STEP_STAGE``, ``READ_GAP``,
+   ``WRITE_STAGE`` and ``SETTLE_STAGE``, but ``BLOCK_OUTREG`` is exercised
+   only by the top-level testbench, and ``SETTLE_STAGE`` on a write side
+   without ``WRITE_STAGE`` (the read-data FIFO of the SRAM controller) only
+   by the top-level testbench and an equivalence proof.
 
 #. **Weakness: line coverage.** The SECDED mask functions are counted as
    uncovered lines because they run only at elaboration, so the figure is a

@@ -145,6 +145,14 @@ Note that the simulation has no metastability, so a pointer that jumps by
 several Gray steps does no visible harm here. The pointer rule is therefore
 checked on the pointers themselves.
 
+``make unit-test`` also runs the same testbench in Icarus with the timing
+options LEVEL_STAGE, EMPTY_STAGE, STEP_STAGE, WRITE_STAGE and SETTLE_STAGE
+set (``tb_async_fifo_options``), once for each setting of READ_GAP and
+STEP_AHEAD. In every clock it checks that the held step registers are one
+(and two) past their pointers, that no write lands on a full FIFO, that the
+level is never below the words held and that the writer's registered settle
+flag equals the end of its settle count.
+
 4 Synchronizers
 ===============
 
@@ -329,6 +337,8 @@ async_fifo_options        WRITE_STAGE full compare on the current pointer    wri
                           only
 async_fifo_options        WRITE_STAGE step not refreshed while blocked       write step 38 is not one past the write
                                                                              pointer 10
+async_fifo_options        SETTLE_STAGE flag set a clock early                settle flag 1 held against the settle
+                                                                             count 14
 sync_cells                Reset asserted on the clock only                   reset not asserted at once
 sync_cells                Reset released one stage early                     3-stage release after 2 edges
 sync_cells                Pulse only on a rising toggle                      pulse later than four cycles

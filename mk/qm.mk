@@ -25,7 +25,8 @@ SRAM_RTL := rtl/sram/sram_oreg.sv \
             rtl/sram/sram_ctrl.sv
 
 QM_COMMON   := rtl/common/router_pkg.sv rtl/common/secded_enc.sv rtl/common/secded_correct.sv rtl/common/secded_dec.sv
-SRAM_COMMON := rtl/common/router_pkg.sv rtl/common/sync_bit.sv rtl/common/sync_reset.sv rtl/common/async_fifo.sv
+SRAM_COMMON := rtl/common/router_pkg.sv rtl/common/sync_bit.sv rtl/common/sync_reset.sv rtl/common/reset_copy.sv \
+               rtl/common/async_fifo.sv
 
 # the SECDED position functions unroll past the default limit on wide words
 QM_SLANG := read_slang --unroll-limit=1000000

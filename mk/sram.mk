@@ -11,7 +11,8 @@ SRAM_UNIT_RTL    := rtl/sram/sram_oreg.sv \
                     rtl/sram/sram_pad_slice.sv \
                     rtl/sram/sram_core.sv \
                     rtl/sram/sram_ctrl.sv
-SRAM_UNIT_COMMON := rtl/common/router_pkg.sv rtl/common/sync_bit.sv rtl/common/sync_reset.sv rtl/common/async_fifo.sv
+SRAM_UNIT_COMMON := rtl/common/router_pkg.sv rtl/common/sync_bit.sv rtl/common/sync_reset.sv rtl/common/reset_copy.sv \
+                    rtl/common/async_fifo.sv
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing at four thirds of each clock

@@ -466,8 +466,10 @@ is still low. The full flag can stay set a clock longer, and
 the downlink does not use it.
 
 The SRAM controller sets EMPTY_STAGE and STEP_STAGE on its two ``sram_clk``
-read sides and no option on the read-data FIFO's write side (SRAM
-Controller unit document, section 3). The uplink does not use the cell.
+read sides and SETTLE_STAGE alone on the read-data FIFO's write side, which
+holds the end of the writer's settle count as a register equal to its
+compare (SRAM Controller unit document, section 3). The uplink does not use
+the cell.
 
 4.3 Framer and Gearbox
 ----------------------
@@ -628,7 +630,8 @@ is placed by its block RAM, far from the framer in the full chip. Both read
 requests of the prefetch reset low, so no read is made in that clock. The
 FIFOs stay empty for their 16-clock restart after the release, so only the
 first read after a port reset comes a clock later. A ``tx_rst`` reaches every
-copy at once. The gearbox and output cells stay on ``tx_rst``, so the port
+copy at once. The four copies are instances of the kept ``reset_copy`` cell,
+so synthesis does not merge them. The gearbox and output cells stay on ``tx_rst``, so the port
 keeps sending ``K_TRAIN`` and the other three ports are not disturbed.
 ``port_down[p]`` follows the UP state in ``core_clk``.
 While a port is down, its scheduler drops any dequeue request it holds and

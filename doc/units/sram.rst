@@ -55,14 +55,37 @@ Core clock     ``u_core.u_sram``                  Write-data store, ready flags,
 SRAM A is split at the boundary of banks 0 and 1 (between tile columns 65
 and 69), which gives each half 30 pins. Inside a slice, route stage *k*
 (``g_stage[k]``, counted from the core part) holds the outbound write data
-(``u_data``) and release flag (``u_release``) and the returning read data
-(``u_read``) at one point of the route, and ``g_stage[k].g_control`` holds
-the address and controls. The I/O registers are ``u_dq`` (data pins) and
-``g_control`` (address, controls and clock). The core part sends its reset
-to the slices as a registered level that runs down the route stages with the
-data (``u_reset``). Its last stage resets the last route stage and the I/O
-registers of the slice, so no reset net crosses the die, and the pad resets
-of the shell (``sram_pad_rst``) are not used.
+(``u_data``) and the returning read data (``u_read``) at one point of the
+route, and ``g_stage[k].g_control`` holds the address and controls. The I/O
+registers are ``u_dq`` (data pins) and ``g_control`` (address, controls and
+clock). The core part sends its reset and release flag to the slices as
+registered levels that run down the route stages with the data
+(``g_route.u_reset``, ``g_route.u_release``). The last stage
+(``g_pins``) holds one reset register and one release register for each
+group of data pins that sit together on the die (``g_group[n]``) and one
+more reset register for the address, control and clock pins of a slice that
+has them. All of them load the same stage, so every pin sees the same
+clock edges. Each copy resets only the I/O registers of its own pins and
+the last route stage, so no reset or release net crosses the die or spans
+both edges of SRAM B, and the pad resets of the shell (``sram_pad_rst``)
+are not used.
+
+The data pin groups are set by ``sram_ctrl`` from the I/O tiles of the pin
+file and are given in the following table. SRAM B's groups follow its DQS
+groups on the right edge (rows 77 to 80 and 83 to 92) and its pins on the
+bottom edge. The two groups of SRAM A right lie on either side of the
+columns 86 to 95, which hold no SRAM pin.
+
+=============  ==========  ============================
+Slice          Group pins  Pin tiles (column, row)
+=============  ==========  ============================
+SRAM A left    DQ[5:0]     (60, 0) to (65, 0)
+SRAM A right   DQ[20:6]    (69, 0) to (85, 0)
+SRAM A right   DQ[35:21]   (96, 0) to (112, 0)
+SRAM B         DQ[6:0]     (126, 77) to (126, 80)
+SRAM B         DQ[21:7]    (126, 83) to (126, 92)
+SRAM B         DQ[35:22]   (107, 95) to (121, 95)
+=============  ==========  ============================
 
 1.1 Stage Count
 ---------------
@@ -208,7 +231,12 @@ read-data FIFO uses the plain write side of the FIFO. Its WRITE_STAGE
 option is not set, because on the full chip the registered ready and
 far-side flags were placed beside the command sequencing and not beside
 the block RAM, and the registered full compare puts the write decision and
-the restart copy in front of the full register.
+the restart copy in front of the full register. It sets SETTLE_STAGE
+instead, which holds the end of the writer's 15-clock settle count in a
+register set a clock ahead from the count. The flag equals the count's
+compare in every clock, so the write side behaves exactly as without it,
+but the test of a running reader reaches the write pointer's enable
+through one gate from flops rather than through the count's compare.
 
 The read-data FIFO's test of a running reader gates its writes beside its
 block RAM and also enters the usable test of the command sequencing. To
@@ -217,8 +245,11 @@ register of its own (``rdf_far_held``). The reader restarts with the
 ``core_clk`` sides of the other two FIFOs, whose tests take the SRAM side
 down in the same clock, so the register only delays its return after a
 ``core_clk`` restart by one clock. The write side of the same FIFO takes
-``sram_rst`` through a register (``rdf_rst``), so the reset net reaches
-that register only and not the restart copy of the write pointer. The
+``sram_rst`` through a kept register (``rdf_rst``, a ``reset_copy`` cell),
+so the reset net reaches that register only and not the restart copy of
+the write pointer. The copy loads ``sram_rst`` rather than zero, because
+synthesis merges ``pad_reset``, which has the same inputs otherwise, into
+the kept copy. The
 write side therefore comes up one clock after the rest of the SRAM side.
 No read word can reach it earlier, because the command FIFO's read side
 needs 16 clocks to come back from the same reset, and a simulation check
@@ -260,7 +291,11 @@ never crosses its 64-word page, so only the 6-bit word offset of the address
 is incremented.
 
 Write data is moved from the write-data FIFO's registered output into a
-four-word buffer ahead of need. Whether a write can be issued (the buffer
+four-word buffer ahead of need. The buffer is six lanes of 12 bits, each in
+three LUT RAM cells, and each lane keeps its own copy of the tail pointer
+(``g_lane[n].tail``), so that no one register drives the write addresses
+of all 18 cells. The copies step together and always hold the same value.
+Whether a write can be issued (the buffer
 holds a word) and whether a read can be issued (the previous cycle issued no
 write) are registered a cycle ahead, so the issue decision is one gate deep.
 A read that follows a write waits one cycle, so that the pads release DQ
@@ -577,15 +612,15 @@ Writes are ignored, and every other address reads 0xDEADBEEF.
 ======================
 
 The unit's resources after ``yosys synth_ecp5 -nowidelut`` with the flow's
-I/O cell declarations (``make sram-synth BUILD=build/sram``) are given in
-the following table. The flip-flops include the 216 registers of the data
-pins' I/O cells, the 392 registers of the two route stages and the core
-part's 169 boundary registers.
+I/O cell declarations (``make sram-synth``, Out-of-Context Unit Timing,
+section 27) are given in the following table. The flip-flops include the
+216 registers of the data pins' I/O cells, the 400 registers of the two
+route stages and the core part's 169 boundary registers.
 
 =========  ======  =========  ======  ========  ========  ==========
 LUT4       FF      DP16KD     MULT18  DPR16X4   ODDRX1F   TRELLIS_IO
 =========  ======  =========  ======  ========  ========  ==========
-900        1,802   4          0       84        48        72
+966        1,880   4          0       84        48        72
 =========  ======  =========  ======  ========  ========  ==========
 
 The out-of-context run cannot place I/O cells, so it uses a netlist with
@@ -612,10 +647,19 @@ Idle read issued from the FIFO output, no write-data stage   186.08 MHz  179.66 
 Pad slices, two route stages, reset along the route          199.72 MHz  190.69 MHz  156.03 MHz  152.88 MHz
 Source of the full-chip run at 3d8b58f                       190.01 MHz  176.06 MHz  153.89 MHz  151.24 MHz
 Registered FIFO tests on every ``sram_clk`` side             187.55 MHz  193.31 MHz  142.39 MHz  150.74 MHz
+Read-data FIFO write side without WRITE_STAGE (620bcd4)      184.50 MHz  178.86 MHz  148.48 MHz  153.26 MHz
+Pin-group reset copies, buffer lane pointers, settle flag    193.16 MHz  182.62 MHz  139.96 MHz  153.89 MHz
 ===========================================================  ==========  ==========  ==========  ==========
 
-The last two rows were made by the queue manager's out-of-context target on
-the same tree, before and after the registered FIFO tests of section 3, and
+The last two rows were made by ``make -j2 sram-ooc SRAM_SEEDS="1 2 3 4"``
+on the tree before and after the changes of sections 1 and 3 and of the
+write buffer in section 4, and seeds 5 to 8 were placed as well
+(Out-of-Context Unit Timing, section 27). The ``core_clk`` loss on seed 1
+lies in the write-data FIFO's ``core_clk`` write side, which did not change.
+
+The rows of the full-chip source at 3d8b58f and of the registered FIFO
+tests were made by the queue manager's out-of-context target on the same
+tree, before and after the registered FIFO tests of section 3, and
 seeds 3 and 4 were placed as well (180.25 and 174.16 MHz before, 180.54 and
 188.68 MHz after, in ``sram_clk``). Every seed now meets both targets. The
 worst ``sram_clk`` paths after the change lie in the core part's command
@@ -628,7 +672,7 @@ merge the equal address and release stages of different slices into one
 register chain. The out-of-context run places the slices freely, so it
 times the core part and the crossings but not the route across the die.
 
-The last row adds the pad slices with two route stages, the core part's
+The pad slice row adds the pad slices with two route stages, the core part's
 boundary registers and the reset that runs along the route, and it meets
 both targets on both seeds. Its top ``sram_clk`` paths are 5.01 ns and
 5.24 ns from the registered usable flag into the command queue's head
@@ -734,3 +778,18 @@ sources with that one parameter changed.
 The full-chip runs of section 9.1 report only the top path of each clock,
 so the routed delays of the route stages and the hop lengths that section
 1.1 assumes were not measured.
+
+The pin-group copies of section 1, the settle flag of section 3 and the
+write buffer's lane pointers of section 4 were proved equal to the
+controller without them with Yosys (``equiv_make``, ``equiv_simple``,
+``equiv_induct``, ``equiv_status -assert``) on the simulation netlists.
+The core part was compared with every memory word and lane pointer paired
+to the earlier word slice and pointer, and each slice, with the pin groups
+of ``sram_ctrl``, at two and at four route stages. The proof treats both
+clocks as one, which covers these changes because none of them crosses a
+clock. Copies with a settle flag set a clock early, or with one lane
+pointer stepping while the SRAM side is down, failed the proof
+(Out-of-Context Unit Timing, section 27). The I/O cell netlist of the data
+pins is not covered by the proof. ``make sram-pack-check`` shows its
+registers packed, and the packed netlist shows each pin's reset and
+tristate input on the copies of its own group.

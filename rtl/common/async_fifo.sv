@@ -11,7 +11,8 @@ module async_fifo #(
   parameter bit STEP_STAGE = 1'b0,
   parameter bit STEP_AHEAD = 1'b0,
   parameter bit READ_GAP = 1'b0,
-  parameter bit WRITE_STAGE = 1'b0
+  parameter bit WRITE_STAGE = 1'b0,
+  parameter bit SETTLE_STAGE = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_clear,
@@ -103,8 +104,28 @@ module async_fifo #(
     else if (!rd_ready_at_wr) wr_far_settle <= '0;
     else if (wr_far_settle != 4'(SETTLE)) wr_far_settle <= wr_far_settle + 4'd1;
 
+  // With SETTLE_STAGE the end of the count is a register of its own, set
+  // from the count a clock ahead, so the far-side test of a write is one
+  // gate from flops. It equals the compare in every clock.
+  logic wr_far_settled;
+  if (SETTLE_STAGE) begin : g_settle_stage
+    always_ff @(posedge wr_clk or posedge wr_clear)
+      if (wr_clear) wr_far_settled <= 1'b0;
+      else          wr_far_settled <= rd_ready_at_wr && wr_far_settle >= 4'(SETTLE - 1);
+
+`ifndef SYNTHESIS
+`ifndef NO_SIM_CHECKS
+    always @(posedge wr_clk)
+      if (wr_far_settled != (wr_far_settle == 4'(SETTLE)))
+        $error("async_fifo: settled flag %0b against the settle count %0d", wr_far_settled, wr_far_settle);
+`endif
+`endif
+  end else begin : g_settle_direct
+    assign wr_far_settled = wr_far_settle == 4'(SETTLE);
+  end
+
   logic wr_far_now;
-  assign wr_far_now = !rd_ready_at_wr || wr_far_settle != 4'(SETTLE);
+  assign wr_far_now = !rd_ready_at_wr || !wr_far_settled;
   assign wr_usable  = wr_ready && !wr_far_now;
 
   logic            wr_write, wr_open, wr_at_full, wr_copy;

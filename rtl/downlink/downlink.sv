@@ -214,18 +214,12 @@ module downlink #(
     // every other clock at most (READ_GAP).
     // Each FIFO read side takes the port reset through a copy of its own,
     // a clock late, because the packet FIFO sits by its block RAM far from
-    // the framer and the reset fans out to its pointers. keep stops
-    // synthesis from merging the two copies. The framer makes no read while
-    // it is held, so the late clock only delays the release. A tx_rst still
-    // reaches the read sides at once.
+    // the framer and the reset fans out to its pointers. The framer makes
+    // no read while it is held, so the late clock only delays the release.
+    // A tx_rst still reaches the read sides at once.
     logic data_read_rst, meta_read_rst;
-    (* keep *) always_ff @(posedge tx_sclk or posedge tx_rst_copy)
-      if (tx_rst_copy) data_read_rst <= 1'b1;
-      else             data_read_rst <= tx_port_rst;
-
-    (* keep *) always_ff @(posedge tx_sclk or posedge tx_rst_copy)
-      if (tx_rst_copy) meta_read_rst <= 1'b1;
-      else             meta_read_rst <= tx_port_rst;
+    reset_copy u_data_read_rst (.clk (tx_sclk), .rst (tx_rst_copy), .d (tx_port_rst), .q (data_read_rst));
+    reset_copy u_meta_read_rst (.clk (tx_sclk), .rst (tx_rst_copy), .d (tx_port_rst), .q (meta_read_rst));
 
     async_fifo #(
       .WIDTH (68), .ADDR_W (9), .LEVEL_STAGE (1'b1), .BLOCK_OUTREG (1'b1), .EMPTY_STAGE (1'b1),

@@ -184,18 +184,13 @@ module downlink_tx (
   // The prefetch and the framer each take a copy of the port reset, loaded
   // with the same next value, so that no one reset net spans the port. The
   // port reset is high exactly in DOWN, which gives that value from the
-  // state's inputs. keep stops synthesis from merging the copies.
+  // state's inputs.
   logic port_rst_next, prefetch_rst, framer_rst;
   assign port_rst_next = core_hold || (state == DOWN ? !return_ready
                                                      : !line_live || (state != TRAINING && status_unlocked));
 
-  (* keep *) always_ff @(posedge tx_sclk or posedge tx_rst)
-    if (tx_rst) prefetch_rst <= 1'b1;
-    else        prefetch_rst <= port_rst_next;
-
-  (* keep *) always_ff @(posedge tx_sclk or posedge tx_rst)
-    if (tx_rst) framer_rst <= 1'b1;
-    else        framer_rst <= port_rst_next;
+  reset_copy u_prefetch_rst (.clk (tx_sclk), .rst (tx_rst), .d (port_rst_next), .q (prefetch_rst));
+  reset_copy u_framer_rst   (.clk (tx_sclk), .rst (tx_rst), .d (port_rst_next), .q (framer_rst));
 
 `ifndef SYNTHESIS
   always @(posedge tx_sclk)

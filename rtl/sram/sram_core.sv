@@ -137,19 +137,20 @@ module sram_core #(
   // its own, released a clock later, so that the reset net does not reach
   // the restart copy of its write pointer as data from far away. No read
   // word can arrive that early, because the command FIFO's read side takes
-  // 16 clocks to come back. The register loads sram_rst rather than zero,
-  // which keeps synthesis from merging it with pad_reset.
+  // 16 clocks to come back. The copy loads sram_rst rather than zero,
+  // because synthesis would merge pad_reset, which has the same inputs
+  // then, into the kept copy.
   logic rdf_rst;
 
-  always_ff @(posedge sram_clk or posedge sram_rst)
-    if (sram_rst) rdf_rst <= 1'b1;
-    else          rdf_rst <= sram_rst;
+  reset_copy u_rdf_rst (.clk (sram_clk), .rst (sram_rst), .d (sram_rst), .q (rdf_rst));
 
   // The dequeue engine charges every read to its port's 16-word transmit
   // buffer, so at most 64 words are outstanding and a 128-word read-data
   // FIFO leaves room. Its short pointers keep the FIFO's own level and full
-  // logic within the sram_clk cycle.
-  async_fifo #(.WIDTH(72), .ADDR_W(7)) u_read_data (
+  // logic within the sram_clk cycle. The write side sits by the block RAM,
+  // away from the command sequencing, so its settle test is registered
+  // (SETTLE_STAGE) to keep the far-side test of a write one gate deep.
+  async_fifo #(.WIDTH(72), .ADDR_W(7), .SETTLE_STAGE(1'b1)) u_read_data (
     .wr_clk      (sram_clk),
     .wr_clear    (sram_clear),
     .wr_rst      (rdf_rst),
@@ -189,8 +190,10 @@ module sram_core #(
 
   // Write data waits in a four-word buffer, so the issue decision looks at
   // a local count rather than the FIFO's pointer compare.
-  logic [71:0] wbuf [4];
-  logic [1:0]  wbuf_head, wbuf_tail;
+  localparam int LANE_WIDTH = 12;
+  localparam int LANES      = 72 / LANE_WIDTH;
+
+  logic [1:0]  wbuf_head;
   logic [2:0]  wbuf_count, wbuf_count_next;
   logic [71:0] wbuf_out;
   logic        wbuf_out_valid;
@@ -287,9 +290,23 @@ module sram_core #(
       read_ok  <= usable_next && !wbuf_pop;
     end
 
-  always_ff @(posedge sram_clk) begin
-    if (wd_rd_valid) wbuf[wbuf_tail] <= wd_rd_data;
-    wbuf_out <= wbuf[wbuf_head];
+  // Buffer lanes
+  // Each lane of three LUT RAM cells has its own kept copy of the tail
+  // pointer, so that it can be placed beside its cells. One pointer for the
+  // write addresses of all 18 cells missed the clock on the full chip. The
+  // copies step together and never differ.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [LANE_WIDTH-1:0] words [4];
+    logic [1:0]            tail;
+
+    (* keep *) always_ff @(posedge sram_clk or posedge sram_rst)
+      if (sram_rst)                        tail <= '0;
+      else if (sram_usable && wd_rd_valid) tail <= tail + 2'd1;
+
+    always_ff @(posedge sram_clk) begin
+      if (wd_rd_valid) words[tail] <= wd_rd_data[lane * LANE_WIDTH +: LANE_WIDTH];
+      wbuf_out[lane * LANE_WIDTH +: LANE_WIDTH] <= words[wbuf_head];
+    end
   end
 
   // A restart of the far side drops the command and data in hand, which
@@ -298,17 +315,15 @@ module sram_core #(
   always_ff @(posedge sram_clk or posedge sram_rst)
     if (sram_rst) begin
       wbuf_head      <= '0;
-      wbuf_tail      <= '0;
       wbuf_count     <= '0;
       wbuf_out_valid <= 1'b0;
     end else begin
       wbuf_out_valid <= wbuf_pop;
       if (!sram_usable) begin
-        wbuf_head  <= wbuf_tail;
+        wbuf_head  <= g_lane[0].tail;
         wbuf_count <= '0;
       end else begin
-        if (wd_rd_valid) wbuf_tail <= wbuf_tail + 2'd1;
-        if (wbuf_pop)    wbuf_head <= wbuf_head + 2'd1;
+        if (wbuf_pop) wbuf_head <= wbuf_head + 2'd1;
         wbuf_count <= wbuf_count_next;
       end
     end

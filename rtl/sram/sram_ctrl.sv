@@ -128,11 +128,20 @@ module sram_ctrl #(
   // SRAM A is split at its bank boundary: bank 0 holds the address, the
   // controls, the clock and DQ[5:0], bank 1 holds DQ[35:6]. SRAM A carries
   // word bits [71:36] and SRAM B bits [35:0].
+  //
+  // Data pin groups, by their I/O tiles in the pin file
+  //   SRAM A left   DQ[5:0]                            top, columns 60 to 65
+  //   SRAM A right  DQ[20:6], DQ[35:21]                top, columns 69 to 85 and 96 to 112
+  //   SRAM B        DQ[6:0], DQ[21:7], DQ[35:22]       right, rows 77 to 80 and 83 to 92,
+  //                                                    bottom, columns 107 to 121
+  localparam logic [5:0]  GROUPS_A_LEFT  = 6'b00_0001;
+  localparam logic [29:0] GROUPS_A_RIGHT = 30'h0000_8001;
+  localparam logic [35:0] GROUPS_B       = 36'h0_0040_0081;
   logic [19:0] right_addr_unused;
   logic [2:0]  right_control_unused;
   logic        right_clk_unused;
 
-  sram_pad_slice #(.STAGES(STAGES), .CONTROL(1'b1), .DQ_WIDTH(6)) u_slice_a_left (
+  sram_pad_slice #(.STAGES(STAGES), .CONTROL(1'b1), .DQ_WIDTH(6), .GROUP_START(GROUPS_A_LEFT)) u_slice_a_left (
     .clk           (sram_clk),
     .pin_clk       (sram_pin_clk),
     .reset_pins    (pad_reset),
@@ -147,7 +156,7 @@ module sram_ctrl #(
     .pad_dq        (sram_a_dq[5:0])
   );
 
-  sram_pad_slice #(.STAGES(STAGES), .CONTROL(1'b0), .DQ_WIDTH(30)) u_slice_a_right (
+  sram_pad_slice #(.STAGES(STAGES), .CONTROL(1'b0), .DQ_WIDTH(30), .GROUP_START(GROUPS_A_RIGHT)) u_slice_a_right (
     .clk           (sram_clk),
     .pin_clk       (1'b0),
     .reset_pins    (pad_reset),
@@ -162,7 +171,7 @@ module sram_ctrl #(
     .pad_dq        (sram_a_dq[35:6])
   );
 
-  sram_pad_slice #(.STAGES(STAGES), .CONTROL(1'b1), .DQ_WIDTH(36)) u_slice_b (
+  sram_pad_slice #(.STAGES(STAGES), .CONTROL(1'b1), .DQ_WIDTH(36), .GROUP_START(GROUPS_B)) u_slice_b (
     .clk           (sram_clk),
     .pin_clk       (sram_pin_clk),
     .reset_pins    (pad_reset),

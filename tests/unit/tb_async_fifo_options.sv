@@ -19,13 +19,14 @@ module tb_async_fifo_options #(
   defparam tb.dut.STEP_AHEAD  = STEP_AHEAD;
   defparam tb.dut.READ_GAP    = READ_GAP;
   defparam tb.dut.WRITE_STAGE = 1'b1;
+  defparam tb.dut.SETTLE_STAGE = 1'b1;
 
   initial begin
     #1;
     if (tb.dut.LEVEL_STAGE !== 1'b1 || tb.dut.EMPTY_STAGE !== 1'b1 || tb.dut.STEP_STAGE !== 1'b1
-        || tb.dut.WRITE_STAGE !== 1'b1 || tb.dut.READ_GAP !== READ_GAP || tb.dut.STEP_AHEAD !== STEP_AHEAD
-        || tb.ADDR_W != ADDR_W) begin
-      $display("TEST FAILED: the FIFO was not built with LEVEL_STAGE, EMPTY_STAGE, STEP_STAGE, WRITE_STAGE, READ_GAP = %0d, STEP_AHEAD = %0d and %0d address bits",
+        || tb.dut.WRITE_STAGE !== 1'b1 || tb.dut.SETTLE_STAGE !== 1'b1 || tb.dut.READ_GAP !== READ_GAP
+        || tb.dut.STEP_AHEAD !== STEP_AHEAD || tb.ADDR_W != ADDR_W) begin
+      $display("TEST FAILED: the FIFO was not built with LEVEL_STAGE, EMPTY_STAGE, STEP_STAGE, WRITE_STAGE, SETTLE_STAGE, READ_GAP = %0d, STEP_AHEAD = %0d and %0d address bits",
                READ_GAP, STEP_AHEAD, ADDR_W);
       $finish;
     end
@@ -73,6 +74,12 @@ module tb_async_fifo_options #(
     if (tb.dut.wr_write && tb.dut.wr_usable && tb.dut.rd_usable && written[ADDR_W])
       tb.fail($sformatf("write at pointer %0d with %0d words held", tb.dut.wr_bin, written));
   end
+
+  // The writer's registered settle flag must equal the end of its count.
+  always @(posedge tb.wr_clk)
+    if (tb.dut.wr_far_settled !== (tb.dut.wr_far_settle == 4'd15))
+      tb.fail($sformatf("settle flag %0b held against the settle count %0d",
+                        tb.dut.wr_far_settled, tb.dut.wr_far_settle));
 
   // The staged level lags the reader, so it may only be larger than the
   // words held. Checked while both sides are up, because a restarting side

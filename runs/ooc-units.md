@@ -2104,3 +2104,161 @@ remaining deep paths of the full-chip reports, the fill flag into the write
 pointer's clock enable (four levels, port 2 of seed 2) and the operation
 start into a writer flag (three levels, port 3 of seed 1), were not
 changed.
+
+## 27 SRAM pin-group resets, write buffer lanes and settle flag on 620bcd4
+
+Written by hand. The access image of the full-chip run at 0a45e44
+(`2026-12-25-0749-release-0a45e44.md`) missed `sram_clk` on all three
+routed seeds, and its failing `sram_clk` endpoints fell into three groups.
+The lines below come from the setup reports of access seeds 2 and 1, with
+the leading `u_core.u_sram.` removed.
+
+```
+-2.085  9.635  0  9.025  u_slice_b.g_stage[2].u_release.q -> u_slice_b.u_dq.g_bit[30].u_bb$IOL/TSDATA0
+-1.101  8.751  4  7.309  u_sram_core.rdf_far_down_TRELLIS_FF_CE_Q_TRELLIS_FF_Q -> u_sram_core.u_read_data.wr_bin_TRELLIS_FF_Q_6/CE
+-0.363  7.913  0  7.303  u_slice_b.g_stage[2].u_reset.q -> u_slice_b.u_dq.g_bit[22].u_bb$IOL/LSR
+-0.178  7.828  0  7.218  u_sram_core.wbuf_tail_TRELLIS_FF_Q_1 -> u_sram_core.wbuf.0.6$DPRAM_COMB0/WAD1
+```
+
+One reset register and one release register in the last route stage of
+SRAM B drove the I/O cells of all 36 data pins, which lie on the right edge
+(rows 77 to 92) and on the bottom edge (columns 107 to 121), and the reset
+also went to the address and control pins (rows 47 to 77). The release flow
+places without regions, and the three seeds put the reset register at tiles
+(109, 25), (107, 15) and (107, 32), so the bottom-edge pins failed. The
+read-data FIFO's test of a running reader went through the 4-bit settle
+count's compare. On seed 3 the count at (123, 44) fed the test at
+(124, 41), which also feeds `rdf_far_held`, and from there one route of
+3.63 ns reached the write decision at (122, 81) beside the block RAM. The
+write buffer's one tail pointer drove the write addresses of all 18 LUT RAM
+cells.
+
+### 27.1 Changes
+
+- The last route stage of every pad slice holds one reset register and one
+  release register per group of data pins (`g_stage[2].g_pins.g_group[n]`)
+  and one reset register for the address, control and clock pins. All load
+  the same stage, so every pin sees the same edges. The groups follow the
+  I/O tiles of the pin file. SRAM B has DQ[6:0] and DQ[21:7] (its DQS
+  groups on the right edge) and DQ[35:22] (bottom edge), SRAM A right has
+  DQ[20:6] and DQ[35:21] on either side of the unused columns 86 to 95, and
+  SRAM A left has DQ[5:0]. `sram_dq_pad` takes a reset and a release flag
+  per pin.
+- `async_fifo` has a SETTLE_STAGE option, set on the read-data FIFO alone.
+  It holds the end of the writer's settle count in a register set a clock
+  ahead from the count, which equals the compare in every clock. A
+  simulation check in the cell compares the two.
+- The write buffer is six lanes of 12 bits (three LUT RAM cells each), and
+  each lane has a kept copy of the tail pointer. The head pointer takes lane
+  0's copy when the SRAM side restarts.
+- A new cell `reset_copy` (kept register, set by the reset, loading a next
+  value) replaces the read-side copies `data_read_rst` and `meta_read_rst`
+  in `downlink.sv`, `prefetch_rst` and `framer_rst` in `downlink_tx.sv`, and
+  `rdf_rst` in `sram_core.sv`. A first build loaded `rdf_rst` with zero.
+  `make synth-qm` then gave one flip-flop less than expected, because
+  Yosys merged `pad_reset`, which then had the same inputs, into the kept
+  copy, and the copy drove the slices. keep protects a copy from being
+  removed but not from taking in an unkept twin, so `rdf_rst` loads
+  `sram_rst` again.
+
+### 27.2 Results
+
+`make -j2 sram-ooc SRAM_SEEDS="1 2 3 4"` was run on an export of 620bcd4
+and on the changed tree, each in a build folder of its own. Seeds 1 to 8 of
+both netlists were then placed again with the same nextpnr command and
+`--sdf` added, which repeated seeds 1 to 4 to the digit. The clocks are
+given below in MHz, `sram_clk` / `core_clk`, against 177.81 and 133.32.
+
+| Seed | 620bcd4 | Changed | Seed | 620bcd4 | Changed |
+|---|---|---|---|---|---|
+| 1 | 184.50 / 148.48 | 193.16 / 139.96 | 5 | 188.68 / 152.35 | 185.29 / 152.51 |
+| 2 | 178.86 / 153.26 | 182.62 / 153.89 | 6 | 192.12 / 148.32 | 191.06 / 153.23 |
+| 3 | 186.25 / 152.63 | 192.09 / 150.88 | 7 | 193.31 / 153.94 | 190.15 / 152.58 |
+| 4 | 194.21 / 154.39 | 198.69 / 148.85 | 8 | 189.00 / 150.06 | 194.86 / 148.32 |
+
+Every seed meets both clocks in both columns. The `sram_clk` mean moves
+from 188.37 to 190.99 MHz and the worst seed from 178.86 to 182.62 MHz,
+while seeds 5 to 7 lost 1.06 to 3.39 MHz. The `core_clk` loss of seed 1
+runs from the write-data FIFO's settle count into its LUT RAM (5 levels,
+5.32 ns of routing), logic that did not change. Seeds 1 to 4 of the
+620bcd4 column repeat the last row of the results of section 23.
+
+The worst endpoint of each changed group was taken from the SDF with
+`flow/sdf_timing.py` and the endpoint analysis of `flow/setup_paths.py`,
+with every register on `sram_clk`. Data delay in ns over the eight seeds:
+
+| Group | 620bcd4 | Changed | Better on |
+|---|---|---|---|
+| Read-data FIFO write pointer enable | 4.62 to 5.18, 5 levels | 4.21 to 5.05, 4 levels | 6 of 8 |
+| Write buffer LUT RAM write address | 2.34 to 2.56 | 1.78 to 2.09 | 8 of 8 |
+| SRAM B I/O registers from the last stage | 1.85 to 2.35 | 1.34 to 1.81 | 8 of 8 |
+| SRAM A I/O registers from the last stage | 1.80 to 2.26 | 1.50 to 2.04 | 6 of 8 |
+
+Out of context the I/O cells are plain registers placed freely, so these
+runs cannot show the route to the pins that failed on the full chip. After
+the change the worst write pointer enable starts at the write pointer or
+the synchronized reader flags and runs through the full compare, 4 levels.
+The full chip was not placed with this source.
+
+`yosys stat` after `synth_ecp5` gives the counts below. The downlink keeps
+its flip-flops exactly. Its LUT4 counts moved by 28 and 27 with the
+changed cell order. The SRAM controller gains 19 flip-flops: 8 in the last
+route stages, 10 tail pointer copies and the settle flag.
+
+| Netlist | Target | LUT4 before | LUT4 after | FF before | FF after |
+|---|---|---:|---:|---:|---:|
+| downlink, access | `make ports-synth` | 9,850 | 9,878 | 8,609 | 8,609 |
+| downlink, transit | `make ports-synth` | 11,393 | 11,366 | 8,835 | 8,835 |
+| sram_ctrl | `make synth-qm` | 919 | 966 | 1,861 | 1,880 |
+| sram_ctrl, I/O cells | `make sram-synth` | 951 | 966 | 1,861 | 1,880 |
+
+### 27.3 Checks
+
+Each changed unit was proved equal to its 620bcd4 source with Yosys. Both
+trees were read with `read_slang`, then `proc`, `flatten`, `tribuf
+-formal`, `memory -nomap`, `memory_map`, `async2sync` and `dffunmap`, and
+compared with `equiv_make`, `equiv_simple`, `equiv_induct` and
+`equiv_status -assert`. The proof steps every clock together, which covers
+these changes because none of them crosses a clock. The results are given
+below.
+
+| Unit | Netlist | Pairing added | Sequence depth | Equivalence cells |
+|---|---|---|---:|---|
+| `sram_core` | `-U SYNTHESIS` | 24 lane word slices, 6 tail copies | 2 | 15,237 proven |
+| `sram_pad_slice`, SRAM A left, A right, B | `-U SYNTHESIS` | none | 4 | 373, 698 and 973 proven |
+| `sram_pad_slice`, SRAM B, 4 stages | `-U SYNTHESIS` | none | 6 | 1,555 proven |
+| `downlink_tx` | `-D SYNTHESIS`, output cell stand-in | none | 2 | 1,361 proven |
+| `downlink`, access and transit | `-D SYNTHESIS`, block RAM and output cell stand-ins | none | 2 | 26,456 and 29,384 proven |
+
+The slice proofs leave out the unused reset inputs of the stages without a
+reset, which the new source ties low. The stand-ins for the block RAM and
+the DDR output cell are the same combinational function in both trees. The
+proofs were seen to fail on faulted copies of the new source. A settle
+flag set a clock early left 3 cells unproven (`rdf_far_down` and the
+write side's far-side test), lane 3's tail pointer stepping while the SRAM
+side is down left its pairing unproven, and `framer_rst` loading zero left
+280 cells unproven in `downlink_tx`.
+
+The FIFO options testbench now sets SETTLE_STAGE and checks the settle flag
+against the count in every clock. A copy that sets the flag a clock early
+failed it with "settle flag 1 held against the settle count 14", and the
+cell's own check printed its error as well.
+
+`make lint` and `make unit-test` (7 passed, and the FIFO options testbench
+in all four settings) pass. `make test TB_JOBS=4 TB_BUILD_JOBS=2` gave 88
+passed with the 2 known misses of `engine_down_twice`, the
+`engine_sram_stages_max` cases and `reset_sram` included. `make flow-synth
+VARIANT=access` and `make sram-pack-check` gave 72 of 72 data pins with all
+three I/O registers and 48 of 48 DDR output cells, and in the packed
+netlist the LSR and TSDATA0 inputs of every data pin's I/O logic come from
+its own group's copies, for example DQ[35:22] of SRAM B from
+`u_slice_b.group_reset[2]` and `group_release[2]`.
+
+One comment in `sram_core.sv` was reworded after these runs, with no
+change of logic.
+
+Not run: the full chip, so whether the placer puts each group copy beside
+its pins and how long the first-stage hop into the copies becomes are not
+known, `make test-full`, `make tb-fourstate`, `make tb-netlist` and the
+transit flow synthesis. No run shows the SETTLE_STAGE option on a write
+side without WRITE_STAGE apart from the top-level testbench and the proof.
