@@ -551,7 +551,10 @@ runs. The framer keeps its own ``sent`` per beam for ``K_SYNC``, charged a
 clock after ``K_SOF`` with the same length as the core side. No ``K_SYNC`` can
 start that soon after a ``K_SOF``. The charge reads the beam and the length
 (with the label's four bytes added when the record is loaded) from the
-record register itself, through one adder per beam. The next record is
+record register itself, through one adder per beam. The count and beam of a
+``K_SYNC`` hold still from the clock the framer enters it, so its CRC-8
+byte, sent two symbols later, comes from a register loaded every clock.
+The next record is
 requested from a registered flag a clock after ``K_SOF`` and is loaded four
 clocks after it at the earliest. Simulation checks stop the testbench if a
 record arrives while the last one is still held or if the flag is set while
@@ -561,7 +564,8 @@ The gearbox loads a symbol pair whenever fewer than 4 bits remain and hands
 4 bits per lane per clock to an ``ODDRX2F``. A load never comes in two
 clocks in a row, and the clock before a load holds 4 to 7 bits, so the pair
 is chosen and popped from the queue in that clock into a pair register, and
-the lane shift starts at flops. The first load after ``tx_rst`` takes the
+the lane shift starts at flops. The load and pop flags are registered from
+the next bit count. The first load after ``tx_rst`` takes the
 register's reset value, the first ``K_BREAK`` pair. The gearbox notes whether
 the pairs it has sent leave a frame open, from a flag that each symbol
 carries into the queue (frame open after this symbol). A port reset clears the pair queue and that
@@ -631,8 +635,11 @@ requests of the prefetch reset low, so no read is made in that clock. The
 FIFOs stay empty for their 16-clock restart after the release, so only the
 first read after a port reset comes a clock later. A ``tx_rst`` reaches every
 copy at once. The four copies are instances of the kept ``reset_copy`` cell,
-so synthesis does not merge them. The gearbox and output cells stay on ``tx_rst``, so the port
-keeps sending ``K_TRAIN`` and the other three ports are not disturbed.
+so synthesis does not merge them. The gearbox and output cells stay on
+``tx_rst``, so the port keeps sending ``K_TRAIN`` and the other three ports
+are not disturbed. They take a ``tx_rst`` copy of their own, released in
+the same clock as the copy of the port state and framer, because they are
+placed by the pins.
 ``port_down[p]`` follows the UP state in ``core_clk``.
 While a port is down, its scheduler drops any dequeue request it holds and
 keeps ``sent`` at zero, ``freed`` is cleared once, and the rewrite stage

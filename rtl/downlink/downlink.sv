@@ -100,7 +100,7 @@ module downlink #(
     // tx_sclk side
     // ========================================================================
     logic        tx_port_rst;
-    logic        clear_copy, core_clear, core_rst_copy, tx_clear, tx_rst_copy;
+    logic        clear_copy, core_clear, core_rst_copy, tx_clear, tx_rst_copy, gear_rst_copy;
     logic        data_rd_en, data_rd_valid, data_rd_empty;
     logic [67:0] data_rd_data;
     logic        meta_rd_en, meta_rd_valid, meta_rd_empty;
@@ -111,12 +111,13 @@ module downlink #(
     logic [4:0]  status_tx;
 
     // Each port takes its own core_clk copies of clear and core_rst, and its
-    // own tx_sclk copy of tx_rst, so that the copies are placed by the port
+    // own tx_sclk copies of tx_rst, so that the copies are placed by the port
     // and no reset net reaches from the shell to every port within one
-    // clock. A second clear copy, core_clear, clears the core side of both
-    // FIFOs, so that clear_copy stays by its synchronizer. keep stops
-    // synthesis from merging the four ports' copies into one. A copy adds
-    // one clock to the release only.
+    // clock. The gearbox and output cells, which sit by the pins, take a
+    // tx_rst copy apart from the port state and framer. A second clear copy,
+    // core_clear, clears the core side of both FIFOs, so that clear_copy
+    // stays by its synchronizer. keep stops synthesis from merging the four
+    // ports' copies into one. A copy adds one clock to the release only.
     (* keep *) always_ff @(posedge core_clk or posedge clear)
       if (clear) clear_copy <= 1'b1;
       else       clear_copy <= 1'b0;
@@ -133,12 +134,17 @@ module downlink #(
       if (tx_rst) tx_rst_copy <= 1'b1;
       else        tx_rst_copy <= 1'b0;
 
+    (* keep *) always_ff @(posedge tx_sclk or posedge tx_rst)
+      if (tx_rst) gear_rst_copy <= 1'b1;
+      else        gear_rst_copy <= 1'b0;
+
     sync_reset u_clear_sync (.clk (tx_sclk), .rst_in (clear_copy), .rst_out (tx_clear));
 
     downlink_tx u_tx (
       .tx_sclk       (tx_sclk),
       .tx_eclk       (tx_eclk[p]),
       .tx_rst        (tx_rst_copy),
+      .gear_rst      (gear_rst_copy),
       .core_rst      (core_rst_copy),
       .core_down     (port_down[p]),
       .pad_clk       (pad_clk[p]),

@@ -6,6 +6,7 @@ module downlink_tx (
   input  logic        tx_sclk,
   input  logic        tx_eclk,
   input  logic        tx_rst,
+  input  logic        gear_rst,
   input  logic        core_rst,
   input  logic        core_down,
 
@@ -243,7 +244,7 @@ module downlink_tx (
   // pointer, and no load enable reaches a whole word register from the
   // symbol choice. The staged byte counts against the queue's space.
   logic [8:0] byte_queue [4];
-  logic [1:0] byte_wr, byte_rd;
+  logic [1:0] byte_wr, byte_rd, byte_rd_ahead;
   logic [2:0] byte_count;
   logic [2:0] byte_index;
   logic       unpack, byte_space, byte_push, byte_pop, word_end, word_take;
@@ -298,6 +299,7 @@ module downlink_tx (
       word_eop        <= '0;
       byte_wr         <= '0;
       byte_rd         <= '0;
+      byte_rd_ahead   <= 2'd1;
       byte_count      <= '0;
       byte_ready      <= 1'b0;
       byte_space      <= 1'b1;
@@ -338,7 +340,10 @@ module downlink_tx (
         if (word_end) word_head <= ~word_head;
       end
       if (byte_push) byte_wr <= byte_wr + 2'd1;
-      if (byte_pop)  byte_rd <= byte_rd + 2'd1;
+      if (byte_pop) begin
+        byte_rd       <= byte_rd + 2'd1;
+        byte_rd_ahead <= byte_rd_ahead + 2'd1;
+      end
 
       word_count <= word_count_next;
       byte_count <= byte_pop ? byte_base - 3'd1 : byte_base;
@@ -349,8 +354,10 @@ module downlink_tx (
   // The head byte is a register of its own, loaded with the entry behind
   // it on a pop and with the incoming byte when it arrives in an empty queue
   // or right behind the head. The framer then never reads the queue RAM.
+  // The entry behind is read at a pointer of its own, and the count stands
+  // for the pointer difference (both checked in simulation).
   logic [8:0] byte_head, byte_behind;
-  assign byte_behind = (byte_push && byte_wr == byte_rd + 2'd1) ? byte_stage : byte_queue[byte_rd + 2'd1];
+  assign byte_behind = (byte_push && byte_count == 3'd1) ? byte_stage : byte_queue[byte_rd_ahead];
 
   always_ff @(posedge tx_sclk) if (byte_push) byte_queue[byte_wr] <= byte_stage;
 
@@ -389,7 +396,7 @@ module downlink_tx (
 
   framer_t     framer;
   part_t       part;
-  logic [5:0]  align_left;
+  logic [6:0]  align_left;
   logic [1:0]  part_index;
   logic [31:0] crc;
   logic        odd;
@@ -427,7 +434,6 @@ module downlink_tx (
   logic       emit;
   logic [8:0] emit_sym;
   logic       room;
-  logic [3:0] level_next;
 
   logic       byte_eop;
   logic [7:0] byte_next;
@@ -460,10 +466,21 @@ module downlink_tx (
     if (framer == SYNC && sync_out != ((part_index == 2'd1) ? sync_count[15:8]
                                        : (part_index == 2'd2) ? sync_count[7:0] : sync_crc))
       $error("downlink_tx: K_SYNC byte %0d is %h", part_index, sync_out);
+    if (frames_since_sync > 5'(SYNC_FRAMES) || idle_since_sync > 9'(SYNC_IDLE))
+      $error("downlink_tx: sync counts %0d frames, %0d idle", frames_since_sync, idle_since_sync);
+    if (byte_count > 3'd4 || byte_count[1:0] != byte_wr - byte_rd || byte_rd_ahead != byte_rd + 2'd1)
+      $error("downlink_tx: byte queue count %0d, pointers %0d %0d %0d",
+             byte_count, byte_wr, byte_rd, byte_rd_ahead);
   end
 `endif
 
   link_crc8 u_sync_crc (.data ({K_SYNC[7:2], sync_beam, sync_count}), .crc (sync_crc));
+
+  // The K_SYNC check byte is sent from a register. The count and beam it
+  // covers hold still from the clock the framer enters SYNC, and the byte
+  // leaves two symbols later (the check above compares it with the CRC).
+  logic [7:0] sync_crc_held;
+  always_ff @(posedge tx_sclk) sync_crc_held <= sync_crc;
 
   // The CRC takes each byte a clock after it is sent, from the staged
   // symbol, which keeps the byte select out of the CRC path. One idle clock
@@ -535,7 +552,7 @@ module downlink_tx (
       ready_copy        <= 1'b0;
       draining          <= 1'b0;
       part              <= PART_LABEL;
-      align_left        <= '0;
+      align_left        <= '1;
       part_index        <= '0;
       crc               <= '1;
       crc_feed_sent     <= 1'b0;
@@ -563,7 +580,11 @@ module downlink_tx (
       crc_first_sent <= emit && crc_first;
       if (crc_feed_sent) crc <= crc_next;
       if (framer == FRAME && part == PART_GAP) part <= PART_CRC;
-      if (pair_take && pairs_since_align != 13'h1FFF) pairs_since_align <= pairs_since_align + 13'd1;
+
+      // Only the limits of the three counts are tested. The pair count stops
+      // at its limit, and the sync counts cannot pass theirs, because K_SYNC
+      // is chosen ahead of their steps (checked in simulation).
+      if (pair_take && !align_due) pairs_since_align <= pairs_since_align + 13'd1;
 
       // The frame fields follow the record while the framer is idle, so only
       // the state change waits for the start decision. The sent count is
@@ -588,13 +609,15 @@ module downlink_tx (
       if (room)
         case (framer)
           TRAIN:
+            // align_left runs one below the symbols left after the current
+            // one, so the last symbol shows in its sign bit
             if (far_listening && odd) begin
               framer     <= ALIGN;
-              align_left <= 6'(2 * ALIGN_PAIRS - 1);
+              align_left <= 7'(2 * ALIGN_PAIRS - 2);
             end
           ALIGN: begin
-            align_left <= align_left - 6'd1;
-            if (align_left == 6'd0) begin
+            align_left <= align_left - 7'd1;
+            if (align_left[6]) begin
               framer            <= IDLE;
               pairs_since_align <= '0;
             end
@@ -604,7 +627,7 @@ module downlink_tx (
               pad <= 1'b0;
             end else if (align_due && !odd) begin
               framer     <= ALIGN;
-              align_left <= 6'd0;
+              align_left <= '1;
             end else if (align_due) begin
               framer <= IDLE;
             end else if (sync_due) begin
@@ -613,8 +636,8 @@ module downlink_tx (
             end else if (frame_ready) begin
               framer <= FRAME;
               charge <= !rec_nodata;
-              if (frames_since_sync != 5'(SYNC_FRAMES)) frames_since_sync <= frames_since_sync + 5'd1;
-            end else if (idle_since_sync != 9'h1FF) begin
+              frames_since_sync <= frames_since_sync + 5'd1;
+            end else begin
               idle_since_sync <= idle_since_sync + 9'd1;
             end
           FRAME:
@@ -645,7 +668,7 @@ module downlink_tx (
             endcase
           SYNC: begin
             part_index <= part_index + 2'd1;
-            sync_out   <= (part_index == 2'd1) ? sync_count[7:0] : sync_crc;
+            sync_out   <= (part_index == 2'd1) ? sync_count[7:0] : sync_crc_held;
             if (part_index == 2'd3) begin
               framer            <= IDLE;
               sync_beam         <= sync_beam + 2'd1;
@@ -675,10 +698,10 @@ module downlink_tx (
   logic queue_open, staged_open;
   assign staged_open = open_after(queue_open, staged_sym);
 
-  assign pair_pop   = pair_load && queue_count >= 4'd2;
-  assign level_next = level + 4'(emit) - (pair_pop ? 4'd2 : 4'd0);
+  assign pair_pop = pair_load && queue_count >= 4'd2;
 
-  // room is chosen by emit between two tests made without it
+  // the level and room are each chosen by emit between two values made
+  // without it
   logic [3:0] level_kept;
   logic       room_kept, room_after_emit;
   assign level_kept      = level - (pair_pop ? 4'd2 : 4'd0);
@@ -703,7 +726,7 @@ module downlink_tx (
       if (staged)   queue_wr <= queue_wr + 3'd1;
       if (pair_pop) pair_rd  <= pair_rd + 2'd1;
       queue_count <= queue_count + 4'(staged) - (pair_pop ? 4'd2 : 4'd0);
-      level       <= level_next;
+      level       <= emit ? level_kept + 4'd1 : level_kept;
       room        <= emit ? room_after_emit : room_kept;
     end
 
@@ -728,21 +751,29 @@ module downlink_tx (
   // the modulator drop back to training.
   localparam logic [8:0] K_BREAK = 9'h1FF;
   logic [5:0] break_left;
+  logic       breaking;
 
-  always_ff @(posedge tx_sclk or posedge tx_rst)
-    if (tx_rst)                            break_left <= 6'd32;
-    else if (pair_take && break_left != 0) break_left <= break_left - 6'd1;
+  always_ff @(posedge tx_sclk or posedge gear_rst)
+    if (gear_rst) begin
+      break_left <= 6'd32;
+      breaking   <= 1'b1;
+    end else if (pair_take && breaking) begin
+      break_left <= break_left - 6'd1;
+      breaking   <= break_left != 6'd1;
+    end
 
   // A pair is taken when fewer than 4 bits remain, never in two clocks in a
   // row, and the clock before a take has 4 to 7 bits. The pair is chosen and
   // popped in that clock into pair_held, so the lane shift starts at flops.
   // The first take after tx_rst sends the reset value, the first K_BREAK.
+  // The take and load flags are registered from the next fill.
+  logic [3:0] fill_next;
+  assign fill_next = (pair_take ? fill + 4'd9 : fill) - 4'd4;
+
   always_comb begin
-    pair_take = fill < 4'd4;
-    pair_load = fill[3:2] == 2'b01;
     queued[0] = queue[{pair_rd, 1'b0}];
     queued[1] = queue[{pair_rd, 1'b1}];
-    if (break_left != '0) begin
+    if (breaking) begin
       pair[0] = K_BREAK;
       pair[1] = K_BREAK;
     end else if (queue_count >= 4'd2) begin
@@ -757,12 +788,14 @@ module downlink_tx (
     end
     frame_open_next = queue_count >= 4'd2 && queued[1][9];
     for (int l = 0; l < 2; l++)
-      lane_loaded[l] = pair_take ? lane_bits[l] | (12'(pair_held[l]) << (4'd3 - fill)) : lane_bits[l];
+      lane_loaded[l] = pair_take ? lane_bits[l] | (12'(pair_held[l]) << (2'd3 - fill[1:0])) : lane_bits[l];
   end
 
-  always_ff @(posedge tx_sclk or posedge tx_rst)
-    if (tx_rst) begin
+  always_ff @(posedge tx_sclk or posedge gear_rst)
+    if (gear_rst) begin
       fill       <= '0;
+      pair_take  <= 1'b1;
+      pair_load  <= 1'b0;
       frame_open <= 1'b0;
       for (int l = 0; l < 2; l++) begin
         pair_held[l] <= K_BREAK;
@@ -770,7 +803,9 @@ module downlink_tx (
         lane_out[l]  <= '0;
       end
     end else begin
-      fill <= (pair_take ? fill + 4'd9 : fill) - 4'd4;
+      fill      <= fill_next;
+      pair_take <= fill_next < 4'd4;
+      pair_load <= fill_next[3:2] == 2'b01;
       if (pair_load) frame_open <= frame_open_next;
       for (int l = 0; l < 2; l++) begin
         if (pair_load) pair_held[l] <= pair[l];
@@ -779,20 +814,27 @@ module downlink_tx (
       end
     end
 
+`ifndef SYNTHESIS
+  always @(posedge tx_sclk)
+    if (pair_take != (fill < 4'd4) || pair_load != (fill[3:2] == 2'b01) || breaking != (break_left != 6'd0))
+      $error("downlink_tx: gearbox flags %0b %0b %0b at fill %0d, break %0d",
+             pair_take, pair_load, breaking, fill, break_left);
+`endif
+
   // ==========================================================================
   // Output cells
   // ==========================================================================
   ODDRX2F u_oddr_clk (
-    .SCLK (tx_sclk), .ECLK (tx_eclk), .RST (tx_rst),
+    .SCLK (tx_sclk), .ECLK (tx_eclk), .RST (gear_rst),
     .D3 (1'b0), .D2 (1'b1), .D1 (1'b0), .D0 (1'b1), .Q (pad_clk)
   );
   ODDRX2F u_oddr_data0 (
-    .SCLK (tx_sclk), .ECLK (tx_eclk), .RST (tx_rst),
+    .SCLK (tx_sclk), .ECLK (tx_eclk), .RST (gear_rst),
     .D3 (lane_out[0][0]), .D2 (lane_out[0][1]), .D1 (lane_out[0][2]), .D0 (lane_out[0][3]),
     .Q (pad_data0)
   );
   ODDRX2F u_oddr_data1 (
-    .SCLK (tx_sclk), .ECLK (tx_eclk), .RST (tx_rst),
+    .SCLK (tx_sclk), .ECLK (tx_eclk), .RST (gear_rst),
     .D3 (lane_out[1][0]), .D2 (lane_out[1][1]), .D1 (lane_out[1][2]), .D0 (lane_out[1][3]),
     .Q (pad_data1)
   );

@@ -2262,3 +2262,164 @@ its pins and how long the first-stage hop into the copies becomes are not
 known, `make test-full`, `make tb-fourstate`, `make tb-netlist` and the
 transit flow synthesis. No run shows the SETTLE_STAGE option on a write
 side without WRITE_STAGE apart from the top-level testbench and the proof.
+
+## 28 Framer tx_sclk paths on 620bcd4
+
+Written by hand. The access image of the full-chip run at 0a45e44 (the RTL
+of 620bcd4) missed `tx_sclk` on seeds 1 to 3 with 49, 32 and 64 failing
+endpoints (`setup.txt` of `pnr-s1-static-fp0` to `pnr-s3-static-fp0`).
+The worst of them run inside one framer through three LUT levels, or from
+a port's reset copies into its framer and record FIFO through none:
+
+```
+s3  -3.589 ns  3 levels  9.647 ns routing  g_port[2].u_tx byte pick -> byte_stage/DI
+s1  -2.803 ns  3 levels  8.861 ns routing  g_port[2].u_tx byte pick -> byte_stage/DI
+s3  -1.697 ns  0 levels  8.023 ns routing  g_port[0].tx_rst_copy -> g_port[0].u_tx.tx_port_rst/LSR
+s2  -1.167 ns  3 levels  7.225 ns routing  g_port[3].u_tx prefetch flop -> same flop/DI
+s1  -1.158 ns  0 levels  7.484 ns routing  g_port[0].tx_clear -> u_meta_fifo.u_wr_ready_sync.meta/LSR
+s3  -1.007 ns  0 levels  7.333 ns routing  g_port[0].tx_rst_copy -> g_port[0].u_tx gearbox lane (30 endpoints)
+```
+
+The first hop of the seed 3 byte pick path takes 6.45 ns between tiles
+(88,85) and (92,83), so congestion rather than distance made it long. Out
+of context, 620bcd4 meets `tx_sclk` on one of eight runs (table of 26.2).
+The make rule's netlist names most flops after their neighbours, so the
+downlink was also synthesized with every flop renamed after its register
+before LUT mapping (`rename -wire t:TRELLIS_FF` between `synth_ecp5 -run
+:map_luts` and the rest of the script) and placed on seed 1. That netlist
+places differently (access 191.79 MHz, transit 183.99 MHz), but its worst
+transit paths name the cones that the make rule's runs report only by
+neighbour:
+
+```
+-0.507 ns  6 levels  g_port[1].u_tx.align_left -> framer/DI
+-0.316 ns  5 levels  g_port[3].u_tx.part -> room/DI
+-0.241 ns  5 levels  g_port[1].u_tx.pairs_since_align -> idle_since_sync/CE
+-0.238 ns  5 levels  g_port[2].u_tx.byte_ready -> byte_head/DI
+-0.094 ns  5 levels  g_port[0].u_tx.sync_count -> sync_out/DI
+-0.092 ns  5 levels  g_port[3].u_tx.framer -> staged_sym/DI
+```
+
+(slack against 92 % of the period). The last alignment pair was found by a
+6-bit compare, the saturation tests of the three framer counts took 13, 9
+and 5 bits, the `K_SYNC` CRC-8 of the count lay in front of `sync_out`, the
+entry behind the queue head was read at `byte_rd + 1` and chosen by a
+pointer compare, and the gearbox take and load flags, decoded from the bit
+count, entered the pair choice, the pair queue level and the lane shift.
+The framer's `IDLE` bit also drives the load enables of some 60 frame and
+`K_SYNC` flops.
+
+### 28.1 Changes
+
+- `align_left` runs one below the symbols left after the current one, so
+  the last one shows in its sign bit.
+- The pair count stops at 4,096, where `align_due` is set. The frame and
+  idle counts lose their saturation tests, because `K_SYNC` is chosen
+  ahead of their steps and neither can pass its limit.
+- The `K_SYNC` CRC byte is registered every clock. Its count and beam hold
+  still from the clock the framer enters `SYNC`, two symbols before the
+  byte leaves.
+- The entry behind the byte queue head is read at a pointer of its own
+  (`byte_rd_ahead`), and the entry counts as right behind the head when
+  `byte_count` is 1.
+- `pair_take` and `pair_load` are registered from the next bit count, and
+  `breaking` is registered beside `break_left`. The lane shift takes its
+  amount from the two low bits of the count, which are the whole count in
+  a take.
+- The pair queue level is chosen by `emit` between two values made without
+  it, as `room` already was.
+- The gearbox and the output cells take a `tx_rst` copy of their own
+  (`gear_rst_copy` in `downlink.sv`), released in the same clock as
+  `tx_rst_copy`, which keeps the port state, credit receiver and FIFO read
+  copies.
+
+New simulation checks compare the registered flags, the pointer and the
+count with what they stand for and bound the two sync counts, and the
+existing `K_SYNC` byte check now covers the registered CRC byte. The
+first five changes were placed alone, and three further steps on top of
+them, with the `tx_rst` copy, were placed and not kept. Their `tx_sclk`
+figures on seed 1 (and seed 2 where given) are listed below in MHz.
+
+| Step | Access | Transit |
+|---|---|---|
+| Changes 1 to 5 | 185.70 | 186.22 |
+| Frame flags precomputed, part register reading a sixth value outside `FRAME` | 176.03 | 170.82 |
+| Frame flags precomputed, gap and CRC parts decoded without the state | 181.23 (s2 181.23) | 176.62 (s2 187.20) |
+| The same with a registered copy of `IDLE` for the wide loads | 175.62 | 169.69 |
+
+The sixth part value moved the start decision into the part register, and
+the `IDLE` copy's own next state became the worst path of both images
+(six levels into the copy).
+
+### 28.2 Results
+
+The netlists were made with the `make ports-ooc` rule on source copies
+and placed on seeds 1 to 4, two processes at a time on a machine with a
+load of 17 to 25. The `tx_sclk` and `core_clk` figures are given below in
+MHz, against 186.71 and 133.32.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| Access, 620bcd4 | 168.89 / 145.77 | 178.51 / 142.01 | 171.64 / 151.47 | 187.44 / 146.16 |
+| Access, change | 177.53 / 152.56 | 190.80 / 149.23 | 202.84 / 155.33 | 194.02 / 151.33 |
+| Transit, 620bcd4 | 183.15 / 143.43 | 175.84 / 135.72 | 184.88 / 150.24 | 184.95 / 143.33 |
+| Transit, change | 190.91 / 143.45 | 176.71 / 150.74 | 175.75 / 132.87 | 175.50 / 135.74 |
+
+Access meets `tx_sclk` on seeds 2 to 4, where 620bcd4 met it on seed 4
+only, and its mean rises from 176.62 to 191.30 MHz. Transit meets it on
+seed 1, where 620bcd4 met it on none, but its mean falls from 182.20 to
+179.72 MHz and its lowest seed from 175.84 to 175.50 MHz, so the transit
+figure is not raised. Transit seed 3 misses `core_clk` (132.87 MHz), whose
+logic this change leaves alone. The figures of 620bcd4 lie below the kept
+rows of section 22, which were placed before ce11711 changed the downlink
+register read on `core_clk`. The worst `tx_sclk` path of every run that
+misses still lies in a framer, four to six LUT levels from the framer
+state or the byte flags through the symbol choice into `staged_sym`, with
+4.0 to 4.4 ns of routing:
+
+```
+access s1   g_port[3].u_tx  -> g_port[3].u_tx (staged symbol)  5 levels  1.50 ns logic  4.13 ns routing
+transit s3  g_port[2].u_tx  -> g_port[2].u_tx.emit_sym[1]      5 levels  1.50 ns logic  4.19 ns routing
+```
+
+The netlists change as given below (cells of the out-of-context netlists,
+which hold the stand-ins of the I/O cells).
+
+| Unit | LUT4 | CCU2C | FF |
+|---|---|---|---|
+| Downlink, access | 9,889 → 9,843 | 1,302 → 1,306 | 8,617 → 8,669 |
+| Downlink, transit | 11,399 → 11,330 | 1,262 → 1,266 | 8,843 → 8,895 |
+
+### 28.3 Checks
+
+`make lint` and `make unit-test` (7 passed, and the FIFO options testbench
+in all four settings) pass. `make test TB_JOBS=4` gave 88 passed with the
+2 known misses. `make test-full` passed 11 of its 13
+lines, the two 26-byte lines failing as listed in the known issues, and its
+report (65 lines of rates, drops, latency and backlog) is identical to that
+of 620bcd4.
+
+The change must leave every port cycle exact, so the top-level testbench
+was built from 620bcd4 and from this tree with a bind module, kept outside
+the tree, that writes for every port and every `tx_sclk` clock the lane
+nibbles handed to the output cells, both FIFO read enables, `tx_port_rst`,
+the credit outputs and the status. Every line of `tests/cases/ci.list`
+but the two link self-test and the two `sram_stages=max` lines, and every
+line of `tests/cases/full.list`, 99 runs in all, ran on both builds. The
+396 traces are identical clock for clock, and so are the verdicts and
+report lines of the 99 runs. A copy whose break ran one pair long passed
+`access/ipv4_mix`, and its traces differed from those of 620bcd4 from clock
+302 on.
+
+Each new check stopped `access/ipv4_mix` on a copy with a fault: the
+pointer behind the head left in place (byte queue check), the `K_SYNC`
+byte taken from the count (the existing `K_SYNC` byte check), the break
+flag cleared a pair late and the take flag taken from the present count
+(gearbox check), and the idle count stepped past 256 (sync count check).
+
+The full chip was not placed with this source. The record FIFO still takes
+`tx_clear` from the port's single `u_clear_sync`. A copy of its last stage
+for that FIFO would be a new `clear` endpoint outside crossing rule 23,
+which only a routed run can check, so it was not made. The byte pick of
+the unpacker is unchanged. Its three levels were long on the full chip only
+through congestion, and out of context no worst path passes through it.
