@@ -604,13 +604,15 @@ module qm #(
   logic        tail_rdata_corr, tail_rdata_uncorr, head_rdata_corr, head_rdata_uncorr;
   logic [3:0]  head_rvalid_next;
   logic [97:0] head_rdata_next;
+  logic [4:0]  tail_rvalid_next;
+  logic [87:0] tail_rdata_next;
 
   qm_shared_ram #(.WIDTH(88), .CLIENTS(5), .READ_OWNER(TAIL_READ), .WRITE_OWNER(TAIL_WRITE)) u_tail (
     .clk (core_clk), .rst (rst), .frame (frame),
     .req (tail_req), .we (tail_we), .addr (tail_addr), .wdata (tail_wdata),
     .gnt (tail_gnt), .rvalid (tail_rvalid), .rdata (tail_rdata),
     .rdata_corrected (tail_rdata_corr), .rdata_uncorrectable (tail_rdata_uncorr),
-    .rvalid_next (), .rdata_next (),
+    .rvalid_next (tail_rvalid_next), .rdata_next (tail_rdata_next),
     .scrub_tick (scrub_tick), .ecc_corrected (tail_corr), .ecc_uncorrectable (tail_uncorr)
   );
 
@@ -661,6 +663,8 @@ module qm #(
     .tail_gnt     (tail_gnt[0]),
     .tail_rvalid  (tail_rvalid[0]),
     .tail_rdata   (tail_rdata),
+    .tail_rvalid_next (tail_rvalid_next[0]),
+    .tail_rdata_next  (tail_rdata_next),
     .tail_flushed (obs_flush_int),
     .tail_flushed_queue (obs_flush_queue_int),
     .alloc_req    (alloc_req[0]),
@@ -1119,38 +1123,55 @@ module qm #(
   );
 
   // The forward selects are compared a stage early, against the stages
-  // that will hold the writes when the update reaches its adders.
+  // that will hold the writes when the update reaches its adders. Only the
+  // newest matching stage is selected, so the sources can be ORed, and the
+  // RAM word is cleared instead when any stage matches.
+  logic c2_match, c3_match, c4_match, c5_match;
   logic c2_hit, c3_hit, c4_hit, c5_hit;
+
+  assign c2_match = cr_write && cr_index == cd_index;
+  assign c3_match = c2_valid && c2_index == cd_index;
+  assign c4_match = c3_valid && c3_index == cd_index;
+  assign c5_match = c4_valid && c4_index == cd_index;
 
   always_ff @(posedge core_clk or posedge rst)
     if (rst) {c2_hit, c3_hit, c4_hit, c5_hit} <= '0;
     else begin
-      c2_hit <= cr_write && cr_index == cd_index;
-      c3_hit <= c2_valid && c2_index == cd_index;
-      c4_hit <= c3_valid && c3_index == cd_index;
-      c5_hit <= c4_valid && c4_index == cd_index;
+      c2_hit <= c2_match;
+      c3_hit <= c3_match && !c2_match;
+      c4_hit <= c4_match && !c3_match && !c2_match;
+      c5_hit <= c5_match && !c4_match && !c3_match && !c2_match;
     end
 
-`ifndef SYNTHESIS
   always_ff @(posedge core_clk)
-    if (c2_hit != (c2_valid && c2_index == cr_index) || c3_hit != (c3_valid && c3_index == cr_index)
-        || c4_hit != (c4_valid && c4_index == cr_index) || c5_hit != (c5_valid && c5_index == cr_index))
+    if (c2_match || c3_match || c4_match || c5_match) cr_data <= '0;
+    else                                              cr_data <= cnt_rdata;
+
+`ifndef SYNTHESIS
+  logic c2_newest, c3_newest, c4_newest, c5_newest;
+  assign c2_newest = c2_valid && c2_index == cr_index;
+  assign c3_newest = c3_valid && c3_index == cr_index && !c2_newest;
+  assign c4_newest = c4_valid && c4_index == cr_index && !c2_newest && !c3_newest;
+  assign c5_newest = c5_valid && c5_index == cr_index && !c2_newest && !c3_newest && !c4_newest;
+
+  always_ff @(posedge core_clk)
+    if ({c2_hit, c3_hit, c4_hit, c5_hit} != {c2_newest, c3_newest, c4_newest, c5_newest}
+        || (cr_forward && cr_data != '0))
       $error("qm: registered counter forward select differs from the write stages");
 `endif
 
+  // A host access or the scrub adds nothing, so the adders take a gated
+  // step and no select follows them.
+  logic cr_step;
+  assign cr_step = !cr_host && !cr_scrub;
+
   always_comb begin
-    cr_forward = 1'b1;
-    if (c2_hit)      cr_current = c2_data;
-    else if (c3_hit) cr_current = c3_data;
-    else if (c4_hit) cr_current = c4_data;
-    else if (c5_hit) cr_current = c5_data;
-    else begin
-      cr_current = cr_data;
-      cr_forward = 1'b0;
-    end
-    if (cr_host && cr_we)         cr_new = cr_wdata;
-    else if (cr_host || cr_scrub) cr_new = cr_current;
-    else cr_new = {cr_current[63:32] + 32'(cr_length), cr_current[31:0] + 32'd1};
+    cr_forward = c2_hit || c3_hit || c4_hit || c5_hit;
+    cr_current = ({64{c2_hit}} & c2_data) | ({64{c3_hit}} & c3_data) | ({64{c4_hit}} & c4_data)
+               | ({64{c5_hit}} & c5_data) | cr_data;
+    if (cr_host && cr_we) cr_new = cr_wdata;
+    else                  cr_new = {cr_current[63:32] + 32'(cr_step ? cr_length : 11'd0),
+                                    cr_current[31:0] + 32'(cr_step)};
 
     // A host read writes nothing back, and the scrub only a word that it
     // corrected, so an uncorrectable word never gets fresh check bits.
@@ -1182,7 +1203,6 @@ module qm #(
       cr_index  <= '0;
       cr_length <= '0;
       cr_wdata  <= '0;
-      cr_data   <= '0;
       c2_valid <= 1'b0;
       c2_index <= '0;
       c2_data  <= '0;
@@ -1196,7 +1216,6 @@ module qm #(
       c5_index <= '0;
       c5_data  <= '0;
       cnt_host_done  <= 1'b0;
-      cnt_host_rdata <= '0;
       cnt_host_err   <= 1'b0;
       cnt_host_corr  <= 1'b0;
       cnt_scrub_pending <= 1'b0;
@@ -1227,7 +1246,6 @@ module qm #(
       cr_index  <= cd_index;
       cr_length <= cd_length;
       cr_wdata  <= cd_wdata;
-      cr_data   <= cnt_rdata;
 
       c2_valid  <= cr_write;
       c2_index  <= cr_index;
@@ -1244,7 +1262,6 @@ module qm #(
 
       cnt_host_done <= cr_valid && cr_host;
       if (cr_valid && cr_host) begin
-        cnt_host_rdata <= cr_current;
         cnt_host_err   <= cr_uncorr && !cr_forward;
         cnt_host_corr  <= cr_corr && !cr_forward;
       end
@@ -1259,6 +1276,11 @@ module qm #(
       count_corr   <= cr_valid && cr_scrub && cr_corr && !cr_forward;
       count_uncorr <= cr_valid && cr_scrub && cr_uncorr && !cr_forward;
     end
+
+  // host copy, zero between returns
+  always_ff @(posedge core_clk)
+    if (cr_valid && cr_host) cnt_host_rdata <= cr_current;
+    else                     cnt_host_rdata <= '0;
 
   // ==========================================================================
   // Register bus and table window
@@ -1275,22 +1297,39 @@ module qm #(
   logic        head_host_pending, tail_host_pending;
 
   // An error found in the cycle of the clearing read is counted from zero,
-  // so it is never lost between two reads. The increment is taken from the
-  // register itself and the clear chosen after it, so no mux sits in front
-  // of the adder.
-  function automatic logic [15:0] count_step(input logic [15:0] v, input logic wipe, input logic inc);
-    if (wipe)                          return 16'(inc);
-    else if (inc && v != 16'hFFFF)     return v + 16'd1;
-    else                               return v;
-  endfunction
+  // so it is never lost between two reads. The counters take core_rst and
+  // the clear through the flip-flops' synchronous reset, which saves a data
+  // select per bit. core_rst is held for three clocks by its synchronizer,
+  // so they are cleared before it is released. Saturation is read from the
+  // carry out of the increment.
+  logic        clear_on_read;
+  logic [15:0] ecc_counts [12];
+  logic [11:0] ecc_found;
+  logic [5:0]  ecc_wipe;
 
-  logic clear_on_read;
-  function automatic logic [31:0] ecc_count(input logic [31:0] counts, input logic [15:0] address,
-                                            input logic uncorr, input logic corr);
-    logic wipe;
-    wipe = clear_on_read && reg_addr == address;
-    return {count_step(counts[31:16], wipe, uncorr), count_step(counts[15:0], wipe, corr)};
-  endfunction
+  assign ecc_found = {desc_uncorr, desc_corr, count_uncorr, count_corr, tail_uncorr, tail_corr,
+                      head_uncorr, head_corr, state_uncorr, state_corr, link_uncorr, link_corr};
+
+  always_comb
+    for (int k = 0; k < 6; k++) ecc_wipe[k] = clear_on_read && reg_addr == 16'h0218 + 16'(4 * k);
+
+  always_ff @(posedge core_clk)
+    for (int k = 0; k < 12; k++) begin
+      logic [16:0] sum;
+      sum = 17'(ecc_counts[k]) + 17'd1;
+      if (rst || ecc_wipe[k / 2])        ecc_counts[k][15:1] <= '0;
+      else if (ecc_found[k] && !sum[16]) ecc_counts[k][15:1] <= sum[15:1];
+      if (rst)                           ecc_counts[k][0] <= 1'b0;
+      else if (ecc_wipe[k / 2])          ecc_counts[k][0] <= ecc_found[k];
+      else if (ecc_found[k] && !sum[16]) ecc_counts[k][0] <= sum[0];
+    end
+
+  assign {link_ecc_uncorr, link_ecc_corr}   = {ecc_counts[1], ecc_counts[0]};
+  assign {state_ecc_uncorr, state_ecc_corr} = {ecc_counts[3], ecc_counts[2]};
+  assign {head_ecc_uncorr, head_ecc_corr}   = {ecc_counts[5], ecc_counts[4]};
+  assign {tail_ecc_uncorr, tail_ecc_corr}   = {ecc_counts[7], ecc_counts[6]};
+  assign {cnt_ecc_uncorr, cnt_ecc_corr}     = {ecc_counts[9], ecc_counts[8]};
+  assign {desc_ecc_uncorr, desc_ecc_corr}   = {ecc_counts[11], ecc_counts[10]};
 
   // host maintenance operations share the state pipeline with init and scrub
   logic        state_scrub_pending;
@@ -1366,7 +1405,8 @@ module qm #(
 
   // A finished read is registered once before TBL_DATA, so the return mux
   // stays off the register write path. The sources are one-hot, because
-  // one command runs at a time.
+  // one command runs at a time, and the counter and link values are zero
+  // outside their return.
   logic        state_return, tbl_returned;
   logic        tbl_done, tbl_load, tbl_found_uncorr, tbl_found_corr;
   logic [31:0] tbl_return [4];
@@ -1399,12 +1439,12 @@ module qm #(
   always_ff @(posedge core_clk) begin
     tbl_return[0] <= ({32{state_limit}} & {8'd0, res_state[136:113]})
                    | ({32{state_word}} & {8'd0, res_state[23:0]})
-                   | ({32{cnt_host_done}} & cnt_host_rdata[31:0])
-                   | ({32{link_host_done}} & {18'd0, link_host_value})
+                   | cnt_host_rdata[31:0]
+                   | {18'd0, link_host_value}
                    | ({32{head_rvalid[3]}} & head_rdata[31:0])
                    | ({32{tail_rvalid[4]}} & tail_rdata[31:0]);
     tbl_return[1] <= ({32{state_word}} & res_state[55:24])
-                   | ({32{cnt_host_done}} & cnt_host_rdata[63:32])
+                   | cnt_host_rdata[63:32]
                    | ({32{head_rvalid[3]}} & head_rdata[63:32])
                    | ({32{tail_rvalid[4]}} & tail_rdata[63:32]);
     tbl_return[2] <= ({32{state_word}} & res_state[87:56])
@@ -1508,9 +1548,6 @@ module qm #(
       tail_host_pending <= 1'b0;
       state_scrub_pending <= 1'b0;
       state_scrub_queue   <= '0;
-      {link_ecc_corr, link_ecc_uncorr, state_ecc_corr, state_ecc_uncorr} <= '0;
-      {head_ecc_corr, head_ecc_uncorr, tail_ecc_corr, tail_ecc_uncorr} <= '0;
-      {cnt_ecc_corr, cnt_ecc_uncorr, desc_ecc_corr, desc_ecc_uncorr} <= '0;
     end else begin
       reg_ack       <= reg_req;
       reg_rdata     <= reg_read_value;
@@ -1586,19 +1623,11 @@ module qm #(
         state_scrub_pending <= 1'b0;
         state_scrub_queue   <= state_scrub_queue + 7'd1;
       end
-
-      // error counters, cleared when read
-      {link_ecc_uncorr, link_ecc_corr}   <= ecc_count({link_ecc_uncorr, link_ecc_corr}, 16'h0218, link_uncorr, link_corr);
-      {state_ecc_uncorr, state_ecc_corr} <= ecc_count({state_ecc_uncorr, state_ecc_corr}, 16'h021C, state_uncorr, state_corr);
-      {head_ecc_uncorr, head_ecc_corr}   <= ecc_count({head_ecc_uncorr, head_ecc_corr}, 16'h0220, head_uncorr, head_corr);
-      {tail_ecc_uncorr, tail_ecc_corr}   <= ecc_count({tail_ecc_uncorr, tail_ecc_corr}, 16'h0224, tail_uncorr, tail_corr);
-      {cnt_ecc_uncorr, cnt_ecc_corr}     <= ecc_count({cnt_ecc_uncorr, cnt_ecc_corr}, 16'h0228, count_uncorr, count_corr);
-      {desc_ecc_uncorr, desc_ecc_corr}   <= ecc_count({desc_ecc_uncorr, desc_ecc_corr}, 16'h022C, desc_uncorr, desc_corr);
     end
 
   // clear only resets clock-crossing pointers, and the unit has none
   logic unused_inputs;
   assign unused_inputs = ^{clear, reg_index, tail_rvalid[3], head_rvalid[2], head_rvalid_next[3:1],
-                          head_rdata_next[97:72]};
+                          head_rdata_next[97:72], tail_rvalid_next[4:1]};
 
 endmodule

@@ -261,6 +261,11 @@ module qm_link #(
     end
   end
 
+  // host value, zero between returns
+  always_ff @(posedge clk)
+    if (rd_kind_q2 == RD_HOST) host_value <= ram_rdata;
+    else                       host_value <= '0;
+
   // A refill that meets an allocation would return a stale link, so
   // allocation waits for the two cycles of the refill read.
   assign refill_pending = rd_kind_q == RD_REFILL || rd_kind_q2 == RD_REFILL;
@@ -286,7 +291,6 @@ module qm_link #(
       next_value    <= '0;
       next_error    <= 1'b0;
       host_done     <= 1'b0;
-      host_value    <= '0;
       host_error    <= 1'b0;
       host_corrected <= 1'b0;
       ecc_corrected     <= 1'b0;
@@ -330,7 +334,6 @@ module qm_link #(
         end
         RD_HOST: begin
           host_done  <= 1'b1;
-          host_value <= ram_rdata;
           host_error <= ram_uncorr;
           host_corrected <= ram_corr;
         end

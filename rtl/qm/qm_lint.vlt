@@ -18,13 +18,12 @@ lint_off -rule CMPCONST -file "*/secded_dec.sv"
 // pointer, so each domain reset is used both ways.
 lint_off -rule SYNCASYNCNET -file "*/sram_ctrl.sv"
 
+// The queue manager's error counters take core_rst as a synchronous reset.
+lint_off -rule SYNCASYNCNET -file "*/qm.sv" -match "*core_rst*"
+
 // Observation signals are read by the testbench through the hierarchy.
 lint_off -rule UNUSEDSIGNAL -file "*/qm.sv" -match "*obs_*"
 
 // A head or tail read returns three cycles after its grant, so at most
 // three are in flight and the engine's tag queues of four never fill.
 lint_off -rule PINCONNECTEMPTY -file "*/qm_engine.sv" -match "*full*"
-
-// Only the engine takes the head RAM's early return, so the tail RAM leaves
-// it open.
-lint_off -rule PINCONNECTEMPTY -file "*/qm.sv" -match "*_next'*"

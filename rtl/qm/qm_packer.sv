@@ -25,6 +25,8 @@ module qm_packer #(
   input  logic        tail_gnt,
   input  logic        tail_rvalid,
   input  logic [87:0] tail_rdata,
+  input  logic        tail_rvalid_next,
+  input  logic [87:0] tail_rdata_next,
   input  logic        tail_flushed,
   input  logic [6:0]  tail_flushed_queue,
 
@@ -163,20 +165,31 @@ module qm_packer #(
     return slots;
   endfunction
 
-  function automatic logic [2:0] byte_select(input logic [2:0] low_count, input int j, input int shift);
-    logic [2:0] index;
-    index = '0;
-    for (int value = 0; value < 8; value++)
-      if (low_count == 3'(value)) index = 3'((j - value + shift) & 7);
-    return index;
-  endfunction
-
   logic [7:0]     take_mask, desc_mask;
   logic [ACC-1:0] place_hold, place_emit;
   logic [ACC-1:0] fill_take, fill_desc, fill_emit;
   logic [7:0]     byte_take [ACC];
   logic [7:0]     byte_desc [ACC];
   logic [7:0]     byte_emit [ACC];
+
+  // Slot j takes input byte (j - count) mod 8, so one rotation of the word
+  // by the count serves every slot, and another the descriptor.
+  logic [7:0] word_rot [3][8];
+  logic [7:0] desc_rot [2][4];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++)
+      word_rot[0][k] = count[0] ? in_word.data[63 - 8*((k + 7) % 8) -: 8] : in_word.data[63 - 8*k -: 8];
+    for (int k = 0; k < 8; k++)
+      word_rot[1][k] = count[1] ? word_rot[0][(k + 6) % 8] : word_rot[0][k];
+    for (int k = 0; k < 8; k++)
+      word_rot[2][k] = count[2] ? word_rot[1][(k + 4) % 8] : word_rot[1][k];
+
+    for (int k = 0; k < 4; k++)
+      desc_rot[0][k] = count[0] ? desc_bytes[31 - 8*((k + 3) % 4) -: 8] : desc_bytes[31 - 8*k -: 8];
+    for (int k = 0; k < 4; k++)
+      desc_rot[1][k] = count[1] ? desc_rot[0][(k + 2) % 4] : desc_rot[0][k];
+  end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -187,14 +200,14 @@ module qm_packer #(
     place_emit = place_table(count, 9);
     for (int j = 0; j < ACC; j++) begin
       logic [2:0] hold_index, emit_index;
-      hold_index   = byte_select(count[2:0], j, 0);
-      emit_index   = byte_select(count[2:0], j, 9);
+      hold_index   = 3'((j - int'(count[2:0])) & 7);
+      emit_index   = 3'((j + 1 - int'(count[2:0])) & 7);
       fill_take[j] = place_hold[j] && take_mask[hold_index];
       fill_desc[j] = place_hold[j] && desc_mask[hold_index];
       fill_emit[j] = place_emit[j] && take_mask[emit_index];
-      byte_take[j] = in_word.data[63 - 8*int'(hold_index) -: 8];
-      byte_desc[j] = desc_bytes[31 - 8*int'(hold_index[1:0]) -: 8];
-      byte_emit[j] = in_word.data[63 - 8*int'(emit_index) -: 8];
+      byte_take[j] = word_rot[2][j % 8];
+      byte_desc[j] = desc_rot[1][j % 4];
+      byte_emit[j] = word_rot[2][(j + 1) % 8];
     end
   end
 
@@ -228,7 +241,6 @@ module qm_packer #(
   prefetch_t   prefetch;
   logic        meta_fresh;
   logic        prefetch_req;
-  logic [87:0] prefetch_data;
   logic        tail_load;
   logic [87:0] tail_word;
 
@@ -246,7 +258,23 @@ module qm_packer #(
   assign tail_load  = (state == P_TAIL && tail_rvalid)
                    || (state == P_IDLE && in_valid && !bypass
                        && (prefetch == PF_HAVE || (prefetch == PF_WAIT && tail_rvalid)));
-  assign tail_word  = (state == P_IDLE && prefetch == PF_HAVE) ? prefetch_data : tail_rdata;
+
+  // Every tail word that the packer reads is taken a cycle early, from the
+  // RAM's decoded word, so a fresh return and a prefetched word come from
+  // one register. No packer read is in flight while a prefetched word waits.
+  always_ff @(posedge clk)
+    if (tail_rvalid_next) tail_word <= tail_rdata_next;
+
+`ifndef SYNTHESIS
+  logic [87:0] prefetch_check;
+
+  always_ff @(posedge clk) begin
+    if (prefetch == PF_WAIT && tail_rvalid) prefetch_check <= tail_rdata;
+    if (tail_load && tail_word != ((state == P_IDLE && prefetch == PF_HAVE) ? prefetch_check : tail_rdata))
+      $error("qm_packer: loaded tail word differs from the word read");
+  end
+`endif
+
   // the last burst and the tail write go out together
   logic end_cmd_done, end_tail_done;
   logic end_cmd_ok, end_tail_ok;
@@ -290,7 +318,6 @@ module qm_packer #(
       end_cmd_done    <= 1'b0;
       end_tail_done   <= 1'b0;
       prefetch        <= PF_NONE;
-      prefetch_data   <= '0;
       meta_fresh      <= 1'b0;
       for (int j = 0; j < ACC; j++) acc[j] <= '0;
     end else if (cancel) begin
@@ -304,17 +331,21 @@ module qm_packer #(
     end else begin
       if (in_meta_new) meta_fresh <= 1'b1;
       if (prefetch_req && tail_gnt) prefetch <= PF_WAIT;
-      if (prefetch == PF_WAIT && tail_rvalid) begin
-        prefetch      <= PF_HAVE;
-        prefetch_data <= tail_rdata;
-      end
+      if (prefetch == PF_WAIT && tail_rvalid) prefetch <= PF_HAVE;
 
       elig_valid <= 1'b0;
       done       <= 1'b0;
       if (tail_flushed && tail_flushed_queue == last_queue) last_valid <= 1'b0;
 
+      // A loaded tail never meets emit, take or bypass, so its bytes are
+      // chosen ahead of theirs rather than over them.
       for (int j = 0; j < ACC; j++)
-        if (emit ? take && fill_emit[j] : bypass ? fill_desc[j] : take && fill_take[j])
+        if (tail_load && j < 12) begin
+          logic [3:0] slot;
+          slot = 4'(j) - tail_word[67:64];
+          if (4'(j) < tail_word[67:64])  acc[j] <= (j < 8) ? tail_word[63 - 8*(j % 8) -: 8] : 8'h00;
+          else if (slot < 4'(desc_len))  acc[j] <= desc_bytes[31 - 8*int'(slot[1:0]) -: 8];
+        end else if (emit ? take && fill_emit[j] : bypass ? fill_desc[j] : take && fill_take[j])
           acc[j] <= emit ? byte_emit[j] : bypass ? byte_desc[j] : byte_take[j];
         else if (emit)
           acc[j] <= (j + 9 < ACC) ? acc[(j + 9) % ACC] : 8'h00;
@@ -407,12 +438,6 @@ module qm_packer #(
         word       <= tail_word[73:68];
         burst_page <= tail_word[87:74];
         burst_word <= tail_word[73:68];
-        for (int j = 0; j < 12; j++) begin
-          logic [3:0] slot;
-          slot = 4'(j) - tail_word[67:64];
-          if (4'(j) < tail_word[67:64])  acc[j] <= (j < 8) ? tail_word[63 - 8*(j % 8) -: 8] : 8'h00;
-          else if (slot < 4'(desc_len))  acc[j] <= desc_bytes[31 - 8*int'(slot[1:0]) -: 8];
-        end
         count <= 5'(tail_word[67:64]) + 5'(desc_len);
       end
     end

@@ -581,6 +581,10 @@ module qm_state #(
     endcase
   end
 
+  // A seed load and a draw share one look-ahead network
+  logic [31:0] lfsr_from;
+  assign lfsr_from = !lfsr_load ? lfsr_ahead : (lfsr_seed == '0) ? 32'hACE1_2345 : lfsr_seed;
+
   // Decay flag of the written word, from flags registered at S3 rather than
   // from the new word itself
   assign admit4 = code4 == ENQ_ADMIT;
@@ -772,12 +776,9 @@ module qm_state #(
       prev2_queue <= prev_queue;
       prev2_state <= prev_state;
 
-      if (lfsr_load) begin
-        lfsr_state <= (lfsr_seed == '0) ? 32'hACE1_2345 : lfsr_seed;
-        lfsr_ahead <= lfsr_steps((lfsr_seed == '0) ? 32'hACE1_2345 : lfsr_seed);
-      end else if (s4.valid && s4.kind == OP_ADMIT && draw4) begin
-        lfsr_state <= lfsr_ahead;
-        lfsr_ahead <= lfsr_steps(lfsr_ahead);
+      if (lfsr_load || (s4.valid && s4.kind == OP_ADMIT && draw4)) begin
+        lfsr_state <= lfsr_from;
+        lfsr_ahead <= lfsr_steps(lfsr_from);
       end
 
       if (free_load)

@@ -2423,3 +2423,118 @@ for that FIFO would be a new `clear` endpoint outside crossing rule 23,
 which only a routed run can check, so it was not made. The byte pick of
 the unpacker is unchanged. Its three levels were long on the full chip only
 through congestion, and out of context no worst path passes through it.
+
+## 29 Queue manager size on 620bcd4
+
+Written by hand. At 620bcd4 `make synth-qm` gave 16,035 LUT4 (access) and
+16,239 LUT4 (transit), 500 and 506 above release 1.0. Each LUT4 of the flat
+netlist was charged to the registers that it feeds, found through the
+source attribute of each flip-flop. Outside `qm_engine.sv` and
+`qm_unpack.sv` the largest shares were the packer's accumulator (about
+1,000 LUT4 for its 136 bits, access), the register bus block of `qm.sv`
+with the error counters (about 1,000), the flush control (770) and the
+counter RAM update (630). The changes below take back 666 and 599 LUT4.
+No decision or cycle moves.
+
+### 29.1 Changes
+
+- A tail load of the packer never meets emit, take or bypass, because
+  those need P_RUN or exclude the load in P_IDLE. The loaded tail bytes
+  and the descriptor are now chosen ahead of the placement terms instead
+  of over them, so each accumulator bit no longer keeps the placement
+  result as a fallback.
+- Every tail word that the packer reads is taken into one register a
+  cycle early, from the tail RAM's decoded word (`rdata_next`). The
+  88-bit select between the prefetched word and the RAM output goes. No
+  packer read is in flight while a prefetched word waits, so the register
+  still holds it when the next packet starts.
+- The packer rotates the input word and the descriptor once by the count,
+  and every slot takes its byte from the rotation, in place of one
+  select per slot.
+- The counter RAM update selects only the newest matching write stage,
+  and the word read from the RAM is cleared through the flip-flops'
+  synchronous reset when any stage matches, so the five sources are ORed.
+  A host access or a scrub adds a gated step of zero, so no select follows
+  the adders.
+- The twelve error counters take `core_rst` and the clear on read through
+  the flip-flops' synchronous reset, and saturation is read from the
+  carry of the increment. `core_rst` is held for three clocks by its
+  synchronizer, so the counters are cleared before it is released. A
+  Verilator waiver covers this one synchronous use of the reset.
+- The host copies of a counter word and a link are zero outside the cycle
+  of their return, so the table window ORs them in without a select.
+- A seed load and a draw of the WRED LFSR share one look-ahead network.
+
+Two new simulation checks compare the loaded tail word with the word as
+the earlier RTL took it, and the counter forward selects and the cleared
+RAM word with the write stages. In the lock-step run of section 26.3, a
+copy that loads the tail word a cycle late stops on `qm_packer: loaded tail word differs from the word read`,
+and copies that leave out the c5 term of the clear, or the c2 term of the
+c4 select, stop on `qm: registered counter forward select differs from
+the write stages`.
+
+### 29.2 Results
+
+`make synth-qm` gives the following counts. The EBR, MULT18 and
+distributed RAM counts are unchanged.
+
+| Variant | LUT4 before | LUT4 after | FF before | FF after | CCU2C before | CCU2C after |
+|---|---:|---:|---:|---:|---:|---:|
+| Access | 16,035 | 15,369 | 11,496 | 11,496 | 879 | 880 |
+| Transit | 16,239 | 15,640 | 11,416 | 11,416 | 903 | 903 |
+
+Release 1.0 gave 15,535 and 15,733 LUT4, so the unit is now 166 LUT4
+(access) and 93 LUT4 (transit) below it. Synthesized alone, the packer
+goes from 1,497 to 1,241 LUT4 (access) and from 1,497 to 1,219 (transit),
+and the top level of the access unit with its submodules as black boxes
+from 2,864 to 2,465. Single changes of this size move the whole unit by
+up to about 100 LUT4 either way through the mapping, so only the sum was
+taken as a result.
+
+The netlists of `make synth-qm` were placed with the commands of the
+`make ooc-qm` targets, two processes at a time, on the same four seeds
+before and after. The `core_clk` figures in MHz against 133.33 are given
+below.
+
+| Variant | Seed 1 before | Seed 1 after | Seed 2 before | Seed 2 after | Seed 3 before | Seed 3 after | Seed 4 before | Seed 4 after |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|
+| Access | 76.02 | 80.18 | 80.03 | 79.63 | 79.61 | 77.21 | 80.48 | 84.10 |
+| Transit | 78.43 | 78.60 | 79.01 | 84.89 | 76.91 | 78.78 | 80.01 | 79.64 |
+
+The access mean moves from 79.04 to 80.28 MHz and its lowest seed from
+76.02 to 77.21 MHz. The transit mean moves from 78.59 to 80.48 MHz and its
+lowest seed from 76.91 to 78.60 MHz. Access seeds 2 and 3 lost 0.40 and
+2.40 MHz and transit seed 4 lost 0.37 MHz. As before, every worst path
+carries 9.3 to 10.0 ns of routing (8.8 to 10.6 ns before), and five of the
+eight start at the engine's E3 port register, for example:
+
+```
+access s1   u_engine.e3_port (flop) -> engine logic near n_queue   3.18 ns logic, 9.29 ns routing
+access s3   u_engine.e3_port (flop) -> engine carry chain           3.12 ns logic, 9.83 ns routing
+transit s1  u_engine.e3_port (flop) -> u_unpack push (port 3)       3.18 ns logic, 9.54 ns routing
+```
+
+### 29.3 Checks
+
+`make lint` passes. `make test TB_JOBS=4` gave 88 passed and the 2 known
+misses of `engine_down_twice`. `make test-full` gave 11 passed and the two
+26-byte lines failing as listed, and its report matches the one of
+620bcd4 line for line. `make tb-fourstate` passes for both variants (1,200
+samples, none unknown), which covers the counters that now reset
+synchronously. No unit test reads the queue manager's sources, so
+`make unit-test` was not run.
+
+The queue manager was also run in lock step with the one of 620bcd4 in a
+testbench written for this comparison and not kept. Both were fed the
+same random traffic, host commands, SRAM returns with rare bit errors,
+port downs and SRAM losses, for 2,000,000 cycles on each of four seeds per
+variant. No output differed in any cycle. The simulation checks of both
+trees stayed quiet except those of `qm_engine`, which were left out
+because its push check also fires on the tree of 620bcd4 under that
+traffic. The comparison found each planted fault above, and copies with
+the LFSR look-ahead taken from the state, the clear on read aimed at the
+wrong counter word, and the link value held between returns.
+
+No formal equivalence proof was run, and no full chip was placed. The
+SRAM controller's out-of-context targets were not run, its source being
+unchanged.
