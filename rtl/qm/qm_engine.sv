@@ -185,6 +185,8 @@ module qm_engine #(
   logic [10:0] u_length [4];
   logic [31:0] u_view [4];
   logic [3:0]  u_desc_ready, u_desc_first_ready, u_desc_second, u_desc_apply;
+  logic [3:0]  u_extend_next, u_done_next, u_bad_next, u_finished_next, u_idle_next;
+  logic [10:0] u_length_next [4];
 
   // descriptor check results, one port per cycle
   logic        d_take, d_load_length, d_load_proto, d_load_nh, d_push, d_extend, d_done, d_bad;
@@ -245,6 +247,12 @@ module qm_engine #(
       .finished     (u_finished[p]),
       .drained      (u_drained[p]),
       .idle         (u_idle[p]),
+      .desc_extend_next (u_extend_next[p]),
+      .desc_done_next   (u_done_next[p]),
+      .desc_bad_next    (u_bad_next[p]),
+      .length_next      (u_length_next[p]),
+      .finished_next    (u_finished_next[p]),
+      .idle_next        (u_idle_next[p]),
       .window_words (u_window_words[p]),
       .offset       (u_offset[p]),
       .oldest_word  (u_oldest[p]),
@@ -307,10 +315,13 @@ module qm_engine #(
   // Port p enters at cycles 4k + p and acts three cycles later, so every
   // port's state is written back before its next turn reads it.
   logic [1:0]  turn;
-  logic        e1_valid, e2_valid, e3_valid;
+  logic        e1_valid, e2_valid;
   logic [1:0]  e1_port, e2_port, e3_port;
   logic [1:0]  p3;
   logic        act;
+
+  // E3 port as one-hot, without and with the valid
+  logic [3:0]  e3_pick, e3_live, act_port;
 
   assign e1_read    = progress[turn];
   assign e2_read    = progress[e2_port];
@@ -321,7 +332,6 @@ module qm_engine #(
       turn     <= '0;
       e1_valid <= 1'b0;
       e2_valid <= 1'b0;
-      e3_valid <= 1'b0;
       e1_port  <= '0;
       e2_port  <= '0;
       e3_port  <= '0;
@@ -329,11 +339,21 @@ module qm_engine #(
       turn     <= turn + 2'd1;
       e1_valid <= !reset_port[turn];
       e2_valid <= e1_valid && !reset_port[e1_port];
-      e3_valid <= e2_valid && !reset_port[e2_port];
       e1_port  <= turn;
       e2_port  <= e1_port;
       e3_port  <= e2_port;
     end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      e3_pick <= 4'b0001;
+      e3_live <= '0;
+    end else begin
+      e3_pick <= 4'b0001 << e2_port;
+      e3_live <= (e2_valid && !reset_port[e2_port]) ? 4'b0001 << e2_port : 4'b0000;
+    end
+
+  assign act_port = e3_live & ~reset_port;
 
   // --------------------------------------------------------------------------
   // Descriptor check
@@ -347,11 +367,17 @@ module qm_engine #(
   logic [1:0]  d0_port, d1_port;
   logic [31:0] d1_view;
   logic        d0_first, d0_ready;
+  logic        start_desc_now, clear_now, stop_now;
 
-  assign d0_port  = p3;
-  assign d0_first = u_start_desc[d0_port];
+  // D0 selects the window of its port through a copy of the E3 port
+  // register of its own, which keeps the wide view select off the turn.
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) d0_port <= '0;
+    else     d0_port <= e2_port;
+
+  assign d0_first = start_desc_now;
   assign d0_ready = d0_first ? u_desc_first_ready[d0_port]
-                             : u_desc_ready[d0_port] && !u_stop[d0_port] && !u_clear[d0_port];
+                             : u_desc_ready[d0_port] && !stop_now && !clear_now;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -360,7 +386,7 @@ module qm_engine #(
       d1_port   <= '0;
       d1_view   <= '0;
     end else begin
-      d1_valid  <= d0_ready && e3_valid && !reset_port[d0_port];
+      d1_valid  <= act && d0_ready;
       d1_second <= u_desc_second[d0_port] && !d0_first;
       d1_port   <= d0_port;
       d1_view   <= u_view[d0_port];
@@ -607,6 +633,7 @@ module qm_engine #(
   logic [1:0]  n_linger;
   logic        n_look_ahead, n_last_local, n_resume_valid;
   logic        accept, chain, clear_stale, tail_post, head_post, head_post_we, link_post;
+  logic        start_body_now, mark_now, extend_ack_now;
   logic        free_post, op_post, cmd_post, tail_push, go_error, end_write;
   logic        prefetch, pre_end, pre_take, head_push, stage_post, stage_more;
   logic        take_head, take_next, take_flush_ack, clear_tail_loaded;
@@ -614,7 +641,7 @@ module qm_engine #(
   logic [11:0] op_post_bytes;
   logic [97:0] head_post_data;
   logic        need_changed;
-  logic        resume_ok, queue_blocked, request_blocked;
+  logic        queue_blocked, request_blocked;
 
   // E2 copies the state of the port that E3 acts for. Only E3 writes it,
   // and a port's E3 is four cycles from its last one, so the copy is exact.
@@ -651,374 +678,280 @@ module qm_engine #(
     e3_tail_room    <= 6'(u_level[e2_port]) + 6'(outstanding[e2_port]) < 6'd16;
   end
 
+  // E2 also takes the returns, counts and unpacker flags of that port as
+  // they will be in E3, so the turn selects none of them by port. A port's
+  // own E3 never falls in its E2, so the values leave out the turn's writes.
+  logic        e3_stale, e3_tail_loaded, e3_tail_wait, e3_tail_owed;
+  logic        e3_head_ret, e3_head_wait, e3_hvalid, e3_next_ret, e3_flush_acked;
+  logic [13:0] e3_hpage;
+  logic [3:0]  e3_hskip;
+  logic [6:0]  e3_stage_word;
+  logic        e3_stage_in, e3_stage_extra, e3_stage_pending;
+  logic        e3_pre_valid, e3_pre_blocked;
+  logic [6:0]  e3_pre_queue;
+  logic        e3_owed_none, e3_ops_clear, e3_result_ok;
+  logic        e3_done, e3_bad, e3_extend, e3_finished, e3_idle;
+  logic [10:0] e3_length;
+
+  // the same values as they are formed in E2
+  logic        e2_stale, e2_tail_loaded, e2_tail_wait, e2_tail_owed, e2_head_ret, e2_head_wait;
+  logic        e2_pre_valid, e2_pre_blocked, e2_owed_none, e2_ops_clear, e2_result_ok;
+  logic        e2_done, e2_bad, e2_extend, e2_finished, e2_idle;
+
   assign p3  = e3_port;
-  assign act = e3_valid && !reset_port[p3];
+  assign act = |act_port;
 
   // The head is the oldest window word at the current offset. Words past it
-  // were read ahead and are read again by the next record.
+  // were read ahead and are read again by the next record. The wide select
+  // takes a copy of the port register of its own.
+  logic [1:0]  head_port;
   logic [97:0] record_head;
-  assign record_head = (u_window_words[p3] == '0) ? {e3_fpage, e3_fword, 4'd0, 1'b0, 72'd0}
-                     : {e3_fpage, e3_fword - 7'(u_window_words[p3]), u_offset[p3],
-                        !(e3_last_local && u_window_words[p3] == 2'd1), u_oldest[p3]};
 
-  assign queue_blocked   = blocked_valid && blocked_queue == e3_queue;
-  assign request_blocked = (blocked_valid && blocked_queue == deq_queue[p3]) || port_hold[p3];
-  assign resume_ok       = tail_loaded[p3] && !e3_last_local && !stale_request[p3]
-                        && deq_queue[p3] == e3_queue && !queue_blocked && tail_free;
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) head_port <= '0;
+    else     head_port <= e2_port;
+
+  assign record_head = (u_window_words[head_port] == '0) ? {e3_fpage, e3_fword, 4'd0, 1'b0, 72'd0}
+                     : {e3_fpage, e3_fword - 7'(u_window_words[head_port]), u_offset[head_port],
+                        !(e3_last_local && u_window_words[head_port] == 2'd1), u_oldest[head_port]};
+
+  // The request of every port is compared with the current queue before the
+  // one-hot port picks the result, which keeps the select out of the compare
+  // on the chain path. The request terms below are valid ones.
+  logic [6:0]  request_queue;
+  logic [3:0]  same_queue;
+  logic        request_valid, request_same, request_other, request_prefetched, request_held;
 
   always_comb begin
-    n_phase        = e3_phase;
-    n_step         = e3_step;
-    n_queue        = e3_queue;
-    n_fpage        = e3_fpage;
-    n_fword        = e3_fword;
-    n_covered      = e3_covered;
-    n_need_end     = e3_need_end;
-    n_skip         = e3_skip;
-    n_old_page     = e3_old_page;
-    n_linger       = (e3_phase == P_FETCH && e3_step == S_DRAIN) ? e3_linger : 2'd0;
-    n_look_ahead   = e3_look_ahead;
-    n_last_local   = e3_last_local;
-    n_resume_valid = e3_resume_valid;
-    accept         = 1'b0;
-    chain          = 1'b0;
-    clear_stale    = 1'b0;
-    tail_post      = 1'b0;
-    head_post      = 1'b0;
-    head_post_we   = 1'b0;
-    head_post_data = (e3_phase == P_FREE) ? {e3_fpage, 84'd0} : record_head;
-    link_post      = 1'b0;
-    free_post      = 1'b0;
-    op_post        = 1'b0;
-    op_post_kind   = OP_DEQ;
-    op_post_bytes  = '0;
-    cmd_post       = 1'b0;
-    tail_push      = 1'b0;
-    go_error       = 1'b0;
-    end_write      = 1'b0;
-    prefetch       = 1'b0;
-    pre_end        = 1'b0;
-    head_push      = 1'b0;
-    stage_post     = 1'b0;
-    stage_more     = 1'b0;
-    pre_take       = 1'b0;
-    take_head      = 1'b0;
-    take_next      = 1'b0;
-    take_flush_ack = 1'b0;
-    clear_tail_loaded = 1'b0;
-    need_changed   = 1'b0;
-
-    u_accept     = '0;
-    u_clear      = '0;
-    u_start_desc = '0;
-    u_start_body = '0;
-    u_stop       = '0;
-    u_mark       = '0;
-    u_extend_ack = '0;
-
-    if (act) begin
-      case (e3_phase)
-        P_IDLE: begin
-          if (queue_blocked) n_resume_valid = 1'b0;
-          if (deq_valid[p3] && u_idle[p3]) begin
-            accept         = 1'b1;
-            clear_stale    = 1'b1;
-            n_queue        = deq_queue[p3];
-            n_resume_valid = 1'b0;
-            if (stale_request[p3]) begin
-              n_phase = P_MARK;
-            end else if (request_blocked) begin
-              n_phase = P_BLOCKED;
-            end else if (e3_resume_valid && resume_ok) begin
-              chain = 1'b1;
-            end else if (head_free && tail_free) begin
-              head_post   = 1'b1;
-              tail_post   = 1'b1;
-              clear_tail_loaded = 1'b1;
-              n_phase     = P_WAIT_HT;
-              u_clear[p3] = 1'b1;
-            end else begin
-              n_phase     = P_START;
-              u_clear[p3] = 1'b1;
-            end
-          end
-        end
-
-        P_START:
-          if (head_free) begin
-            head_post = 1'b1;
-            n_phase   = P_START_TAIL;
-          end
-
-        P_START_HEAD:
-          if (head_free) begin
-            head_post = 1'b1;
-            n_phase   = P_WAIT_HT;
-          end
-
-        P_START_TAIL:
-          if (tail_free) begin
-            tail_post = 1'b1;
-            clear_tail_loaded = 1'b1;
-            n_phase   = P_WAIT_HT;
-          end
-
-        P_WAIT_HT:
-          if (head_ret[p3] && tail_loaded[p3]) begin
-            take_head    = 1'b1;
-            n_fpage      = hpage[p3];
-            n_skip       = hskip[p3];
-            n_last_local = 1'b0;
-            n_look_ahead = 1'b0;
-            n_need_end   = 12'(hskip[p3]) + DESC_BYTES;
-            n_fword      = stage_word[p3] + 7'(stage_in[p3]) + 7'(stage_extra[p3]);
-            n_covered    = (hvalid[p3] ? 12'd9 : 12'd0) + (stage_in[p3] ? 12'd9 : 12'd0)
-                         + (stage_extra[p3] ? 12'd9 : 12'd0);
-            n_phase      = P_FETCH;
-            n_step       = S_DESC;
-            u_start_desc[p3] = 1'b1;
-          end
-
-        P_FETCH: begin
-          case (e3_step)
-            S_DESC: begin
-              if (u_extend[p3]) u_extend_ack[p3] = 1'b1;
-              if (u_done[p3] && u_bad[p3]) begin
-                go_error = 1'b1;
-              end else if (u_done[p3]) begin
-                n_need_end   = e3_need_end + (u_extend[p3] ? 12'd2 : 12'd0) + 12'(u_length[p3]);
-                n_look_ahead = 1'b1;
-                n_step       = S_DEQ;
-                need_changed = !plan_done || plan_extend != u_extend[p3];
-                if (op_free) begin
-                  op_post       = 1'b1;
-                  op_post_kind  = OP_DEQ;
-                  op_post_bytes = n_need_end - 12'(e3_skip);
-                  n_step        = S_RES;
-                end
-              end else if (u_extend[p3]) begin
-                n_need_end   = e3_need_end + 12'd2;
-                need_changed = !plan_extend || plan_done;
-              end
-            end
-            S_DEQ:
-              if (op_free) begin
-                op_post       = 1'b1;
-                op_post_kind  = OP_DEQ;
-                op_post_bytes = e3_need_end - 12'(e3_skip);
-                n_step        = S_RES;
-              end
-            S_RES:
-              if (op_waiting[p3] == '0 && results_due[p3] == '0) begin
-                if (!result_ok[p3]) begin
-                  go_error = 1'b1;
-                end else begin
-                  u_start_body[p3] = 1'b1;
-                  n_step = S_DRAIN;
-                end
-              end
-            default:
-              if (u_finished[p3] && deq_valid[p3] && u_idle[p3] && resume_ok) begin
-                accept = 1'b1;
-                chain  = 1'b1;
-              end else if (plan == K_DONE && e3_drained && !e3_stage_ready) begin
-                // The next request of the port usually arrives a few
-                // cycles after the record ends, so the head write waits
-                // for up to three turns to let it chain.
-                if (e3_linger == 2'd3 || deq_valid[p3] || queue_blocked) end_write = 1'b1;
-                else n_linger = e3_linger + 2'd1;
-              end
-          endcase
-
-          // Once every byte of the record is fetched, the head and tail
-          // entries of a request for another queue are read while the record
-          // drains. The look-ahead stops, because from now on the tail copy
-          // is the next queue's.
-          if (e3_step inside {S_RES, S_DRAIN} && plan == K_DONE && !go_error && !accept && !end_write
-              && !pre_valid[p3] && deq_valid[p3] && deq_queue[p3] != e3_queue && !stale_request[p3]
-              && !request_blocked && head_free && tail_free && !head_wait[p3] && !tail_wait[p3]) begin
-            prefetch          = 1'b1;
-            head_post         = 1'b1;
-            tail_post         = 1'b1;
-            clear_tail_loaded = 1'b1;
-            n_look_ahead      = 1'b0;
-          end
-
-          // With the entries back, the next record's first word after the
-          // head word is read too, and the record ends only after that. The
-          // word is owed to the port like any read and held beside the buffer.
-          if (e3_step inside {S_RES, S_DRAIN} && plan == K_DONE && e3_stage_ready && cmd_free)
-            stage_post = 1'b1;
-
-          if (!go_error && !chain)
-            case (plan)
-              K_ISSUE:
-                if (cmd_free) begin
-                  cmd_post  = 1'b1;
-                  n_fword   = e3_fword + 7'(plan_burst);
-                  n_covered = e3_covered + {3'b000, plan_burst, 3'b000} + 12'(plan_burst);
-                end
-              // a page is freed only after the dequeue done of its record
-              K_NEXT:
-                if (link_free && n_step != S_DEQ) begin
-                  link_post = 1'b1;
-                  n_phase   = P_NEXT_WAIT;
-                end
-              // The tail word is copied when it is planned and pushed once
-              // every read issued before it is back, so the record counts as
-              // fetched and the next request's entries can be read meanwhile.
-              K_TAIL:
-                if (!need_changed && e3_tail_room) begin
-                  if (!plan_tail_fits) begin
-                    go_error = 1'b1;
-                  end else begin
-                    tail_push    = 1'b1;
-                    n_last_local = 1'b1;
-                    n_fword      = e3_fword + 7'd1;
-                    n_covered    = e3_covered + 12'd9;
-                  end
-                end
-              default: ;
-            endcase
-        end
-
-        P_NEXT_WAIT:
-          if (next_ret[p3]) begin
-            take_next = 1'b1;
-            if (link_error) begin
-              go_error = 1'b1;
-            end else begin
-              n_old_page = e3_fpage;
-              n_fpage    = link_value;
-              n_fword    = '0;
-              n_phase    = P_FREE;
-            end
-          end
-
-        // The head write of the new page, the page free and its operation
-        // leave in one step, and none of them is dropped by a port reset, so
-        // a flush never finds the head on a freed page. The page is freed
-        // only once its last read command has left.
-        P_FREE:
-          if (head_free && free_free && op_free
-              && !(cmd_valid && cmd_owner == p3) && !(spare_valid && spare_owner == p3)) begin
-            head_post      = 1'b1;
-            head_post_we   = 1'b1;
-            free_post      = 1'b1;
-            op_post        = 1'b1;
-            op_post_kind   = OP_FREE;
-            n_phase        = P_HEAD_PAGE_WAIT;
-          end
-
-        P_HEAD_PAGE_WAIT:
-          if (!(head_valid && head_owner == p3)) n_phase = P_FETCH;
-
-        P_HEAD_WRITE:
-          end_write = 1'b1;
-
-        P_HEAD_WRITE_WAIT:
-          if (!(head_valid && head_owner == p3)) begin
-            n_phase        = P_IDLE;
-            n_resume_valid = 1'b1;
-          end
-
-        // reads still in flight are discarded before the queue goes to the flush
-        P_ERROR:
-          if (outstanding[p3] == '0 && !tail_owed[p3] && tail_loaded[p3] && !head_wait[p3]) begin
-            u_clear[p3] = 1'b1;
-            n_phase     = P_FLUSH;
-            pre_end     = 1'b1;
-            take_head   = 1'b1;
-          end
-
-        P_FLUSH:
-          if (flush_acked[p3]) begin
-            take_flush_ack = 1'b1;
-            n_phase        = P_MARK;
-          end
-
-        P_MARK: begin
-          u_mark[p3] = 1'b1;
-          n_phase    = P_IDLE;
-        end
-
-        default:
-          if (!queue_blocked && !port_hold[p3]) n_phase = P_MARK;
-      endcase
-
-      if (chain) begin
-        n_covered    = e3_rebased;
-        n_need_end   = DESC_BYTES;
-        n_skip       = '0;
-        n_look_ahead = 1'b0;
-        n_phase      = P_FETCH;
-        n_step       = S_DESC;
-        tail_post    = 1'b1;
-        clear_tail_loaded = 1'b1;
-        u_start_desc[p3] = 1'b1;
-      end
-
-      // A request for another queue is taken with the head write, and its
-      // tail read leaves with it, because the head register is busy for one
-      // turn. Prefetched entries that cannot serve the request are dropped,
-      // but only once their staged word is back, so that no word returns for
-      // an entry that is gone.
-      if (end_write) begin
-        pre_take = pre_valid[p3] && deq_valid[p3] && deq_queue[p3] == pre_queue[p3] && !pre_blocked[p3]
-                && u_idle[p3] && !stale_request[p3] && !request_blocked;
-        n_phase = P_HEAD_WRITE;
-        if (head_free && !(pre_valid[p3] && !pre_take && stage_pending[p3])) begin
-          head_post    = 1'b1;
-          head_post_we = 1'b1;
-          n_phase      = P_HEAD_WRITE_WAIT;
-
-          // The prefetched entries serve the request only if no flush of its
-          // queue began since they were read. Otherwise they are dropped,
-          // and the tail copy no longer lets the old queue chain.
-          if (pre_valid[p3]) begin
-            pre_end = 1'b1;
-            if (pre_take) begin
-              accept         = 1'b1;
-              clear_stale    = 1'b1;
-              n_queue        = deq_queue[p3];
-              n_resume_valid = 1'b0;
-              u_clear[p3]    = 1'b1;
-              head_push      = 1'b1;
-              n_phase        = P_WAIT_HT;
-
-              // A descriptor that runs past the staged word has its second
-              // word read now. Posted with the accept, it returns after the
-              // clear and the held words, so it goes straight to the buffer.
-              stage_more = stage_in[p3] && e3_stage_pair && cmd_free;
-            end else begin
-              take_head         = 1'b1;
-              clear_tail_loaded = 1'b1;
-            end
-          end else if (deq_valid[p3] && u_idle[p3] && deq_queue[p3] != e3_queue && !stale_request[p3]
-                       && !request_blocked && tail_free) begin
-            accept            = 1'b1;
-            clear_stale       = 1'b1;
-            n_queue           = deq_queue[p3];
-            n_resume_valid    = 1'b0;
-            tail_post         = 1'b1;
-            clear_tail_loaded = 1'b1;
-            u_clear[p3]       = 1'b1;
-            n_phase           = P_START_HEAD;
-          end
-        end
-      end
-
-      if (go_error) begin
-        n_phase    = P_ERROR;
-        u_stop[p3] = 1'b1;
-      end
-
-      u_accept[p3] = accept;
+    request_queue = '0;
+    for (int p = 0; p < 4; p++) begin
+      request_queue |= deq_queue[p] & {7{e3_pick[p]}};
+      same_queue[p]  = deq_queue[p] == e3_queue;
     end
   end
 
-  always_comb
-    for (int p = 0; p < 4; p++) deq_ready[p] = accept && p3 == 2'(p);
+  assign request_valid      = |(deq_valid & e3_pick);
+  assign request_held       = |(port_hold & e3_pick);
+  assign request_same       = |(deq_valid & same_queue & e3_pick);
+  assign request_other      = |(deq_valid & ~same_queue & e3_pick);
+  assign request_prefetched = request_valid && request_queue == e3_pre_queue;
+
+  assign queue_blocked   = blocked_valid && blocked_queue == e3_queue;
+  assign request_blocked = (blocked_valid && blocked_queue == request_queue) || request_held;
+
+  // --------------------------------------------------------------------------
+  // E3 conditions
+  // --------------------------------------------------------------------------
+  // The turn is written as flat terms. Conditions on the port's own state
+  // are formed in E2 and registered, apart from the request, the blocked
+  // queue and the request registers, which arrive late, and each action
+  // ANDs the two.
+  logic in_idle, in_start, in_start_head, in_start_tail, in_fetch, in_next_wait, in_free;
+  logic in_page_wait, in_head_write, in_write_wait, in_flush, in_mark, in_blocked;
+  logic at_desc, at_deq, at_drain;
+  logic desc_ok, desc_more, step_error, body_go, drain_chain_ready, idle_take, idle_fresh, resume_base;
+  logic res_prefetch, drain_prefetch, fetch_late, deq_base, wait_go, error_go, other_base, prefetch_take;
+
+  logic plan_idle, head_mine, drain_end_base, drain_end_ready, prefetch_ready, next_deq, tail_ready, free_ready;
+  logic write_ready, other_ready;
+
+  // The drained and staging tests are registered in E2 as they were, so
+  // the terms that use them are completed here.
+  always_comb begin
+    plan_idle       = plan == K_DONE;
+    head_mine       = head_valid && head_owner == p3;
+    drain_end_base  = at_drain && e3_drained && !e3_stage_ready;
+    drain_end_ready = drain_end_base && plan_idle;
+    prefetch_ready  = (res_prefetch || drain_prefetch && !(e3_drained && !e3_stage_ready)) && plan_idle;
+    next_deq        = deq_base && !op_free;
+    need_changed    = desc_ok ? !plan_done || plan_extend != e3_extend : desc_more && (!plan_extend || plan_done);
+    tail_ready      = plan == K_TAIL && !need_changed && e3_tail_room;
+    free_ready      = in_free && free_free && op_free
+                   && !(cmd_valid && cmd_owner == p3) && !(spare_valid && spare_owner == p3);
+    write_ready     = in_head_write || drain_end_ready;
+    other_ready     = write_ready && other_base;
+  end
+
+  // The request terms repeat the conditions that they imply, so that none
+  // waits on another. A taken request is valid, which already ends a
+  // lingering record, and one for another queue cannot chain.
+  logic resume_live, chain_drain, chain_idle, idle_new, write_go, take_prefetch, take_other;
+  logic plan_go;
+
+  always_comb begin
+    resume_live = request_same && !queue_blocked && tail_free;
+    chain_drain = act && drain_chain_ready && resume_live;
+    chain_idle  = act && idle_fresh && resume_base && resume_live && !request_blocked;
+    chain       = chain_drain || chain_idle;
+    idle_new    = act && idle_fresh && request_valid && !request_blocked && !(resume_base && resume_live);
+    plan_go     = act && in_fetch && !step_error && !chain_drain;
+
+    // The next request of the port usually arrives a few cycles after the
+    // record ends, so the head write waits for up to three turns to let it
+    // chain.
+    end_write = act && (in_head_write || drain_end_ready && (e3_linger == 2'd3 || request_valid || queue_blocked)
+                                         && !(drain_chain_ready && resume_live));
+
+    // A request for another queue is taken with the head write, and its
+    // tail read leaves with it, because the head register is busy for one
+    // turn. Prefetched entries that cannot serve the request are dropped,
+    // but only once their staged word is back, so that no word returns for
+    // an entry that is gone. They serve the request only if no flush of its
+    // queue began since they were read.
+    pre_take      = prefetch_take && request_prefetched && !request_blocked;
+    write_go      = end_write && head_free && !(e3_pre_valid && !pre_take && e3_stage_pending);
+    take_prefetch = act && head_free && pre_take
+                 && (in_head_write || drain_end_ready && !(drain_chain_ready && resume_live));
+    take_other    = act && head_free && other_ready && request_other && !request_blocked && tail_free;
+
+    // Once every byte of the record is fetched, the head and tail entries
+    // of a request for another queue are read while the record drains. The
+    // look-ahead stops, because from now on the tail copy is the next queue's.
+    prefetch = act && prefetch_ready && request_other && !request_blocked && head_free && tail_free;
+
+    // With the entries back, the next record's first word after the head
+    // word is read too, and the record ends only after that. The word is
+    // owed to the port like any read and held beside the buffer. A
+    // descriptor that runs past it has its second word read with the
+    // accept, which returns after the clear and the held words, so it goes
+    // straight to the buffer.
+    stage_post = act && fetch_late && e3_stage_ready && plan_idle && cmd_free;
+    stage_more = take_prefetch && e3_stage_in && e3_stage_pair && cmd_free;
+
+    // A page is freed only after the dequeue done of its record. The tail
+    // word is copied when it is planned and pushed once every read issued
+    // before it is back, so the record counts as fetched and the next
+    // request's entries can be read meanwhile.
+    cmd_post  = plan_go && plan == K_ISSUE && cmd_free;
+    link_post = plan_go && plan == K_NEXT && link_free && !next_deq;
+    tail_push = plan_go && tail_ready && plan_tail_fits;
+    go_error  = act && (step_error || (in_next_wait && e3_next_ret && link_error)) || (plan_go && tail_ready && !plan_tail_fits);
+
+    // The head write of the new page, the page free and its operation leave
+    // in one step, and none of them is dropped by a port reset, so a flush
+    // never finds the head on a freed page. The page is freed only once its
+    // last read command has left.
+    free_post = act && free_ready && head_free;
+
+    accept            = (act && idle_take && request_valid) || chain_drain || take_prefetch || take_other;
+    clear_stale       = (act && idle_take && request_valid) || take_prefetch || take_other;
+    head_push         = take_prefetch;
+    head_post         = idle_new && head_free && tail_free || act && (in_start || in_start_head) && head_free
+                     || free_post || prefetch || write_go;
+    head_post_we      = free_post || write_go;
+    tail_post         = idle_new && head_free && tail_free || act && in_start_tail && tail_free || prefetch || chain
+                     || take_other;
+    clear_tail_loaded = tail_post || (write_go && e3_pre_valid && !pre_take);
+    take_head         = act && (wait_go || error_go) || (write_go && e3_pre_valid && !pre_take);
+    pre_end           = act && error_go || (write_go && e3_pre_valid);
+    take_next         = act && in_next_wait && e3_next_ret;
+    take_flush_ack    = act && in_flush && e3_flush_acked;
+    op_post           = act && deq_base && op_free || free_post;
+    op_post_kind      = free_post ? OP_FREE : OP_DEQ;
+
+    // unpacker commands
+    clear_now      = idle_new || act && error_go || take_prefetch || take_other;
+    start_desc_now = act && wait_go || chain;
+    start_body_now = act && body_go;
+    extend_ack_now = act && at_desc && e3_extend;
+    stop_now       = go_error;
+    mark_now       = act && in_mark;
+  end
+
+  // --------------------------------------------------------------------------
+  // E3 next state
+  // --------------------------------------------------------------------------
+  logic [11:0] desc_end;
+
+  assign desc_end      = e3_need_end + (e3_extend ? 12'd2 : 12'd0) + 12'(e3_length);
+  assign op_post_bytes = at_desc ? desc_end - 12'(e3_skip) : at_deq ? e3_need_end - 12'(e3_skip) : '0;
+  assign head_post_data = in_free ? {e3_fpage, 84'd0} : record_head;
+
+  always_comb begin
+    n_phase = e3_phase;
+    if (idle_take && request_valid) begin
+      if (e3_stale)                  n_phase = P_MARK;
+      else if (request_blocked)      n_phase = P_BLOCKED;
+      else if (head_free && tail_free) n_phase = P_WAIT_HT;
+      else                           n_phase = P_START;
+    end
+    else if (in_start && head_free)      n_phase = P_START_TAIL;
+    else if (in_start_head && head_free) n_phase = P_WAIT_HT;
+    else if (in_start_tail && tail_free) n_phase = P_WAIT_HT;
+    else if (wait_go)                    n_phase = P_FETCH;
+    else if (link_post)                  n_phase = P_NEXT_WAIT;
+    else if (in_next_wait && e3_next_ret) n_phase = P_FREE;
+    else if (free_post)                  n_phase = P_HEAD_PAGE_WAIT;
+    else if (in_page_wait && !head_mine) n_phase = P_FETCH;
+    else if (in_write_wait && !head_mine) n_phase = P_IDLE;
+    else if (error_go)                   n_phase = P_FLUSH;
+    else if (in_flush && e3_flush_acked) n_phase = P_MARK;
+    else if (in_mark)                    n_phase = P_IDLE;
+    else if (in_blocked && !queue_blocked && !request_held) n_phase = P_MARK;
+
+    if (chain) n_phase = P_FETCH;
+    if (end_write)
+      n_phase = !write_go ? P_HEAD_WRITE : take_prefetch ? P_WAIT_HT : take_other ? P_START_HEAD : P_HEAD_WRITE_WAIT;
+    if (go_error) n_phase = P_ERROR;
+  end
+
+  always_comb begin
+    n_step = e3_step;
+    if (desc_ok)                     n_step = op_free ? S_RES : S_DEQ;
+    if (at_deq && op_free)           n_step = S_RES;
+    if (body_go)                     n_step = S_DRAIN;
+    if (wait_go || chain)            n_step = S_DESC;
+  end
+
+  always_comb begin
+    n_queue        = clear_stale ? request_queue : e3_queue;
+    n_resume_valid = e3_resume_valid;
+    if (in_idle && (queue_blocked || (request_valid && e3_idle))) n_resume_valid = 1'b0;
+    if (in_write_wait && !head_mine)                             n_resume_valid = 1'b1;
+    if (take_prefetch || take_other)                             n_resume_valid = 1'b0;
+
+    n_look_ahead = e3_look_ahead;
+    if (desc_ok)                           n_look_ahead = 1'b1;
+    if (wait_go || prefetch || chain)      n_look_ahead = 1'b0;
+    n_last_local = tail_push || (e3_last_local && !wait_go);
+
+    n_linger = (at_drain && drain_end_ready && e3_linger != 2'd3 && !request_valid && !queue_blocked)
+             ? e3_linger + 2'd1 : at_drain ? e3_linger : 2'd0;
+
+    n_fpage    = wait_go ? e3_hpage : (in_next_wait && e3_next_ret && !link_error) ? link_value : e3_fpage;
+    n_old_page = (in_next_wait && e3_next_ret && !link_error) ? e3_fpage : e3_old_page;
+    n_skip     = wait_go ? e3_hskip : chain ? '0 : e3_skip;
+
+    n_need_end = e3_need_end;
+    if (desc_ok)                             n_need_end = desc_end;
+    if (desc_more)                           n_need_end = e3_need_end + 12'd2;
+    if (wait_go)                             n_need_end = 12'(e3_hskip) + DESC_BYTES;
+    if (chain)                               n_need_end = DESC_BYTES;
+
+    n_fword = e3_fword;
+    if (cmd_post)                                   n_fword = e3_fword + 7'(plan_burst);
+    if (tail_push)                                  n_fword = e3_fword + 7'd1;
+    if (in_next_wait && e3_next_ret && !link_error) n_fword = '0;
+    if (wait_go)                                    n_fword = e3_stage_word + 7'(e3_stage_in) + 7'(e3_stage_extra);
+
+    n_covered = e3_covered;
+    if (cmd_post)  n_covered = e3_covered + {3'b000, plan_burst, 3'b000} + 12'(plan_burst);
+    if (tail_push) n_covered = e3_covered + 12'd9;
+    if (wait_go)   n_covered = (e3_hvalid ? 12'd9 : 12'd0) + (e3_stage_in ? 12'd9 : 12'd0)
+                             + (e3_stage_extra ? 12'd9 : 12'd0);
+    if (chain)     n_covered = e3_rebased;
+  end
+
+  // Every command of the turn is raised under act, so the port pick alone
+  // steers it.
+  assign u_accept     = {4{accept}} & e3_pick;
+  assign u_clear      = {4{clear_now}} & e3_pick;
+  assign u_start_desc = {4{start_desc_now}} & e3_pick;
+  assign u_start_body = {4{start_body_now}} & e3_pick;
+  assign u_stop       = {4{stop_now}} & e3_pick;
+  assign u_mark       = {4{mark_now}} & e3_pick;
+  assign u_extend_ack = {4{extend_ack_now}} & e3_pick;
+  assign deq_ready    = u_accept;
 
   // ==========================================================================
   // Port state write-back
@@ -1039,11 +972,12 @@ module qm_engine #(
       resume_valid  <= '0;
       stale_request <= '0;
     end else begin
-      if (act) begin
-        phase[p3]        <= n_phase;
-        queue[p3]        <= n_queue;
-        resume_valid[p3] <= n_resume_valid;
-      end
+      for (int p = 0; p < 4; p++)
+        if (act_port[p]) begin
+          phase[p]        <= n_phase;
+          queue[p]        <= n_queue;
+          resume_valid[p] <= n_resume_valid;
+        end
 
       // A request still held when the SRAM side returns, or offered while
       // the port's down flushes run, may have been decided before the flush
@@ -1053,8 +987,8 @@ module qm_engine #(
       for (int p = 0; p < 4; p++)
         if (port_down[p])                 stale_request[p] <= 1'b0;
         else if (lost)                    stale_request[p] <= deq_valid[p];
-        else if (port_hold[p] && deq_valid[p] && !(clear_stale && p3 == 2'(p))) stale_request[p] <= 1'b1;
-        else if (clear_stale && p3 == 2'(p)) stale_request[p] <= 1'b0;
+        else if (port_hold[p] && deq_valid[p] && !(clear_stale && e3_pick[p])) stale_request[p] <= 1'b1;
+        else if (clear_stale && e3_pick[p]) stale_request[p] <= 1'b0;
 
       for (int p = 0; p < 4; p++)
         if (reset_port[p]) begin
@@ -1127,7 +1061,7 @@ module qm_engine #(
       c_stop       <= u_stop;
       c_mark       <= u_mark;
       c_extend_ack <= u_extend_ack;
-      for (int p = 0; p < 4; p++) c_tail_push[p] <= tail_push && act && p3 == 2'(p);
+      for (int p = 0; p < 4; p++) c_tail_push[p] <= tail_push && e3_pick[p];
     end
 
   // The staged read is the port's last one before its record is taken, so
@@ -1214,7 +1148,21 @@ module qm_engine #(
           $error("qm_engine: %0d operations counted for port %0d, other than those held", op_waiting[p], p);
       if (d2_apply && !(e1_valid && e1_port == d2_port))
         $error("qm_engine: descriptor check applied outside its port's E1");
-      if (act && e3_phase == P_FETCH && e3_step == S_DRAIN && e3_drained
+      if (view_port != e2_port || (act && (e3_pick != 4'b0001 << p3 || head_port != p3 || d0_port != p3)))
+        $error("qm_engine: port copies of E3 differ from its port");
+      if (act && ({e3_stale, e3_tail_loaded, e3_tail_wait, e3_tail_owed, e3_head_ret, e3_head_wait, e3_next_ret,
+                   e3_flush_acked, e3_hpage, e3_hskip, e3_hvalid, e3_stage_word, e3_stage_in, e3_stage_extra,
+                   e3_stage_pending, e3_pre_valid, e3_pre_blocked, e3_pre_queue, e3_owed_none, e3_ops_clear,
+                   e3_result_ok}
+                  != {stale_request[p3], tail_loaded[p3], tail_wait[p3], tail_owed[p3], head_ret[p3], head_wait[p3],
+                      next_ret[p3], flush_acked[p3], hpage[p3], hskip[p3], hvalid[p3], stage_word[p3], stage_in[p3],
+                      stage_extra[p3], stage_pending[p3], pre_valid[p3], pre_blocked[p3], pre_queue[p3],
+                      outstanding[p3] == '0, op_waiting[p3] == '0 && results_due[p3] == '0, result_ok[p3]}))
+        $error("qm_engine: E2 view of port %0d differs from its state in E3", p3);
+      if (act && ({e3_done, e3_bad, e3_extend, e3_length, e3_finished, e3_idle}
+                  != {u_done[p3], u_bad[p3], u_extend[p3], u_length[p3], u_finished[p3], u_idle[p3]}))
+        $error("qm_engine: E2 view of unpacker %0d differs from its flags in E3", p3);
+      if (act && drain_end_base
           && !(u_drained[p3] && u_level[p3] == '0 && !tail_owed[p3] && outstanding[p3] == 5'(stage_pending[p3])
                && tail_loaded[p3] && (!pre_valid[p3] || head_ret[p3])))
         $error("qm_engine: end of the record of port %0d found in E2 does not hold in E3", p3);
@@ -1277,6 +1225,139 @@ module qm_engine #(
       else                                    u_push_word[p] = {tail_copy[p], 8'h00};
     end
 
+  // Words owed after this cycle for each outcome of the turn, summed from
+  // registers so that the turn only picks one. A burst and a staged read
+  // are never posted in one turn.
+  logic [4:0] owed_kept [4], owed_one [4], owed_burst [4];
+  always_comb
+    for (int p = 0; p < 4; p++) begin
+      owed_kept[p]  = outstanding[p] - 5'(word_valid_q && word_port_q == 2'(p));
+      owed_one[p]   = owed_kept[p] + 5'd1;
+      owed_burst[p] = owed_kept[p] + plan_burst;
+    end
+
+  // --------------------------------------------------------------------------
+  // E2 view of the port that E3 acts for next
+  // --------------------------------------------------------------------------
+  // Each value is the register's next value without the turn's own writes.
+  // The selects take a copy of the E2 port register of their own.
+  logic [1:0] view_port;
+  logic       op_granted, op_result;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) view_port <= '0;
+    else     view_port <= e1_port;
+
+  logic [6:0] head_stage_word;
+
+  assign op_granted      = op_gnt && op_valid && op_owner == view_port;
+  assign op_result       = res_valid && res_client == 3'(view_port) + 3'd1;
+  assign head_stage_word = head_rdata[72] ? head_rdata[83:77] + 7'd1 : head_rdata[83:77];
+
+  always_comb begin
+    e2_stale         = !port_down[view_port] && (lost ? deq_valid[view_port]
+                       : stale_request[view_port] || (port_hold[view_port] && deq_valid[view_port]));
+    e2_tail_loaded   = tail_loaded[view_port] || tail_back[view_port];
+    e2_tail_wait     = !reset_port[view_port] && tail_wait[view_port] && !tail_back[view_port];
+    e2_tail_owed     = !reset_port[view_port] && !tail_go[view_port] && (tail_owed[view_port] || c_tail_push[view_port]);
+    e2_head_ret      = !reset_port[view_port] && (head_ret[view_port] || head_back[view_port]);
+    e2_head_wait     = !reset_port[view_port] && head_wait[view_port] && !head_back[view_port];
+    e2_pre_valid     = !reset_port[view_port] && pre_valid[view_port];
+    e2_pre_blocked   = pre_blocked[view_port] || (blocked_valid && blocked_queue == pre_queue[view_port]);
+    e2_owed_none     = reset_port[view_port] || owed_kept[view_port] == '0;
+    e2_ops_clear     = op_waiting[view_port] == 2'(op_granted)
+                    && results_due[view_port] + 3'(op_granted) == 3'(op_result);
+    e2_result_ok     = (op_granted && op_kind == OP_DEQ) || (result_ok[view_port] && !(op_result && !res_ok));
+    e2_done          = u_done_next[view_port];
+    e2_bad           = u_bad_next[view_port];
+    e2_extend        = u_extend_next[view_port];
+    e2_finished      = u_finished_next[view_port];
+    e2_idle          = u_idle_next[view_port];
+  end
+
+  always_ff @(posedge clk) begin
+    e3_stale         <= e2_stale;
+    e3_tail_loaded   <= e2_tail_loaded;
+    e3_tail_wait     <= e2_tail_wait;
+    e3_tail_owed     <= e2_tail_owed;
+    e3_head_ret      <= e2_head_ret;
+    e3_head_wait     <= e2_head_wait;
+    e3_next_ret      <= !reset_port[view_port]
+                     && (next_ret[view_port] || (next_done && link_owner == view_port && next_wait[view_port]));
+    e3_flush_acked   <= !reset_port[view_port] && (flush_acked[view_port] || flush_ack[view_port]);
+
+    e3_hpage         <= head_back[view_port] ? head_rdata[97:84] : hpage[view_port];
+    e3_hskip         <= head_back[view_port] ? head_rdata[76:73] : hskip[view_port];
+    e3_hvalid        <= head_back[view_port] ? head_rdata[72]    : hvalid[view_port];
+    e3_stage_word    <= head_back[view_port] ? head_stage_word   : stage_word[view_port];
+    e3_stage_in      <= !reset_port[view_port] && stage_in[view_port];
+    e3_stage_extra   <= !reset_port[view_port] && stage_extra[view_port];
+    e3_stage_pending <= !reset_port[view_port] && stage_pending[view_port] && !stage_back[view_port];
+    e3_pre_valid     <= e2_pre_valid;
+    e3_pre_blocked   <= e2_pre_blocked;
+    e3_pre_queue     <= pre_queue[view_port];
+
+    e3_owed_none     <= e2_owed_none;
+    e3_ops_clear     <= e2_ops_clear;
+    e3_result_ok     <= e2_result_ok;
+
+    e3_done          <= e2_done;
+    e3_bad           <= e2_bad;
+    e3_extend        <= e2_extend;
+    e3_length        <= u_length_next[view_port];
+    e3_finished      <= e2_finished;
+    e3_idle          <= e2_idle;
+  end
+
+  // E3 conditions on the port's own state
+  logic e2_fetch, e2_desc, e2_deq, e2_res, e2_drain;
+
+  always_comb begin
+    e2_fetch = phase[view_port] == P_FETCH;
+    e2_desc  = e2_fetch && e2_read.step == S_DESC;
+    e2_deq   = e2_fetch && e2_read.step == S_DEQ;
+    e2_res   = e2_fetch && e2_read.step == S_RES;
+    e2_drain = e2_fetch && e2_read.step == S_DRAIN;
+  end
+
+  always_ff @(posedge clk) begin
+    in_idle           <= phase[view_port] == P_IDLE;
+    in_start          <= phase[view_port] == P_START;
+    in_start_head     <= phase[view_port] == P_START_HEAD;
+    in_start_tail     <= phase[view_port] == P_START_TAIL;
+    in_fetch          <= e2_fetch;
+    in_next_wait      <= phase[view_port] == P_NEXT_WAIT;
+    in_free           <= phase[view_port] == P_FREE;
+    in_page_wait      <= phase[view_port] == P_HEAD_PAGE_WAIT;
+    in_head_write     <= phase[view_port] == P_HEAD_WRITE;
+    in_write_wait     <= phase[view_port] == P_HEAD_WRITE_WAIT;
+    in_flush          <= phase[view_port] == P_FLUSH;
+    in_mark           <= phase[view_port] == P_MARK;
+    in_blocked        <= phase[view_port] == P_BLOCKED || phase[view_port] > P_BLOCKED;
+    at_desc           <= e2_desc;
+    at_deq            <= e2_deq;
+    at_drain          <= e2_drain;
+
+    desc_ok           <= e2_desc && e2_done && !e2_bad;
+    desc_more         <= e2_desc && !e2_done && e2_extend;
+    step_error        <= (e2_desc && e2_done && e2_bad) || (e2_res && e2_ops_clear && !e2_result_ok);
+    body_go           <= e2_res && e2_ops_clear && e2_result_ok;
+    deq_base          <= (e2_desc && e2_done && !e2_bad) || e2_deq;
+    drain_chain_ready <= e2_drain && e2_finished && e2_idle && e2_tail_loaded && !e2_read.last_local && !e2_stale;
+    idle_take         <= phase[view_port] == P_IDLE && e2_idle;
+    idle_fresh        <= phase[view_port] == P_IDLE && e2_idle && !e2_stale;
+    resume_base       <= resume_valid[view_port] && e2_tail_loaded && !e2_read.last_local;
+    res_prefetch      <= e2_res && !(e2_ops_clear && !e2_result_ok)
+                      && !e2_pre_valid && !e2_stale && !e2_head_wait && !e2_tail_wait;
+    drain_prefetch    <= e2_drain && !e2_pre_valid && !e2_stale && !e2_head_wait && !e2_tail_wait;
+    fetch_late        <= e2_res || e2_drain;
+    wait_go           <= phase[view_port] == P_WAIT_HT && e2_head_ret && e2_tail_loaded;
+    // reads still in flight are discarded before the queue goes to the flush
+    error_go          <= phase[view_port] == P_ERROR && e2_owed_none && !e2_tail_owed && e2_tail_loaded && !e2_head_wait;
+    other_base        <= !e2_pre_valid && e2_idle && !e2_stale;
+    prefetch_take     <= e2_pre_valid && !e2_pre_blocked && e2_idle && !e2_stale;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int p = 0; p < 4; p++) begin
@@ -1322,7 +1403,7 @@ module qm_engine #(
     end else begin
       for (int p = 0; p < 4; p++) begin
         logic mine;
-        mine = act && p3 == 2'(p);
+        mine = act_port[p];
 
         if (tail_back[p]) begin
           tpage[p] <= tail_rdata[87:74];
@@ -1407,12 +1488,10 @@ module qm_engine #(
         if (reset_port[p] || (mine && take_flush_ack)) flush_acked[p] <= 1'b0;
         else if (flush_ack[p])               flush_acked[p] <= 1'b1;
 
-        if (reset_port[p])
-          outstanding[p] <= '0;
-        else
-          outstanding[p] <= outstanding[p] + ((mine && cmd_post) ? plan_burst : 5'd0)
-                          + 5'(mine && (stage_post || stage_more))
-                          - 5'(word_valid_q && word_port_q == 2'(p));
+        if (reset_port[p])               outstanding[p] <= '0;
+        else if (mine && cmd_post)       outstanding[p] <= owed_burst[p];
+        else if (mine && (stage_post || stage_more)) outstanding[p] <= owed_one[p];
+        else                             outstanding[p] <= owed_kept[p];
 
         if (reset_port[p])
           op_waiting[p] <= op_waiting[p] - 2'(op_gnt && op_valid && op_owner == 2'(p));
@@ -1455,7 +1534,7 @@ module qm_engine #(
   qm_request #(.WIDTH(26)) u_cmd (
     .clk (clk), .rst (rst),
     .push (act && (cmd_post || stage_post || stage_more)), .push_owner (p3),
-    .push_data (pre_valid[p3] ? {hpage[p3], stage_word[p3][5:0] + 6'(stage_in[p3]), 6'd0}
+    .push_data (e3_pre_valid ? {e3_hpage, e3_stage_word[5:0] + 6'(e3_stage_in), 6'd0}
                               : {e3_fpage, e3_fword[5:0], 6'(plan_burst - 5'd1)}),
     .drop_head (reset_port[cmd_owner]), .drop_spare (reset_port[spare_owner]),
     .valid (cmd_valid), .owner (cmd_owner), .data ({cmd_addr_q, cmd_words_q}), .gnt (cmd_gnt),
@@ -1497,7 +1576,7 @@ module qm_engine #(
       if (act && head_post) begin
         head_valid   <= 1'b1;
         head_owner   <= p3;
-        head_addr_q  <= head_post_we ? e3_queue : prefetch ? deq_queue[p3] : n_queue;
+        head_addr_q  <= head_post_we ? e3_queue : prefetch ? request_queue : n_queue;
         head_we_q    <= head_post_we;
       end
 
@@ -1509,7 +1588,7 @@ module qm_engine #(
       if (act && tail_post) begin
         tail_valid  <= 1'b1;
         tail_owner  <= p3;
-        tail_addr_q <= prefetch ? deq_queue[p3] : n_queue;
+        tail_addr_q <= prefetch ? request_queue : n_queue;
       end
       if (act && link_post) begin
         link_valid  <= 1'b1;

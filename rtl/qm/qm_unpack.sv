@@ -54,6 +54,14 @@ module qm_unpack #(
   output logic        finished,
   output logic        drained,
   output logic        idle,
+
+  // the same flags as they will be in the next cycle
+  output logic        desc_extend_next,
+  output logic        desc_done_next,
+  output logic        desc_bad_next,
+  output logic [10:0] length_next,
+  output logic        finished_next,
+  output logic        idle_next,
   output logic [1:0]  window_words,
   output logic [3:0]  offset,
   output logic [71:0] oldest_word,
@@ -186,6 +194,8 @@ module qm_unpack #(
       if (4'(i) < out_bytes) out_word.data[63 - 8*i -: 8] = ubuf[i];
   end
 
+  logic abort_next, mark_next;
+
   assign abort_send = abort_pending && (!dq_valid || dq_ready);
   assign mark_send  = mark_pending && !abort_pending && !lost && (!dq_valid || dq_ready);
   assign finished   = !remaining_some;
@@ -193,6 +203,19 @@ module qm_unpack #(
   // The engine acts only for a port that is up while the SRAM side is
   // ready, so the reset inputs are left out of idle.
   assign idle       = !abort_pending && !mark_pending && !mark;
+
+  // The engine reads idle_next for the port that it acts for a cycle later,
+  // which is never a port that it marks in this cycle, so mark is left out.
+  always_comb begin
+    abort_next = abort_pending || (lost && owed);
+    mark_next  = (mark_pending || mark) && !lost;
+    if (port_reset || abort_send || mark_send) begin
+      abort_next = 1'b0;
+      mark_next  = 1'b0;
+    end
+  end
+
+  assign idle_next = !abort_next && !mark_next;
 
   // A dequeue cut by an SRAM loss still ends on the port with a desc_err
   // word, so the downlink aborts the frame instead of waiting for its end.
@@ -211,13 +234,10 @@ module qm_unpack #(
       mark_pending  <= 1'b0;
     end else begin
       if (dq_valid && dq_ready) dq_valid <= 1'b0;
-      if (lost && owed && !abort_pending) abort_pending <= 1'b1;
-      if (mark) mark_pending <= 1'b1;
-      if (lost) mark_pending <= 1'b0;
+      abort_pending <= abort_next;
+      mark_pending  <= mark_next;
 
       if (abort_send || mark_send) begin
-        abort_pending    <= 1'b0;
-        mark_pending     <= 1'b0;
         owed             <= 1'b0;
         dq_valid         <= 1'b1;
         dq_word          <= '0;
@@ -260,14 +280,9 @@ module qm_unpack #(
       desc_step    <= 1'b0;
       desc_take    <= 1'b0;
       desc_size    <= '0;
-      desc_extend  <= 1'b0;
-      desc_done    <= 1'b0;
-      desc_bad     <= 1'b0;
       remaining    <= '0;
-      remaining_some  <= 1'b0;
       remaining_eight <= 1'b0;
       sop_pending  <= 1'b0;
-      length       <= '0;
       proto        <= '0;
       push_label   <= 1'b0;
       nh           <= '0;
@@ -280,10 +295,7 @@ module qm_unpack #(
       body         <= 1'b0;
       decoding     <= 1'b0;
       desc_take    <= 1'b0;
-      desc_extend  <= 1'b0;
-      desc_done    <= 1'b0;
       remaining    <= '0;
-      remaining_some  <= 1'b0;
       remaining_eight <= 1'b0;
     end else begin
       desc_take <= 1'b0;
@@ -305,39 +317,26 @@ module qm_unpack #(
         remaining   <= remaining - 11'(out_bytes);
         sop_pending <= 1'b0;
         remaining_eight <= remaining[10:4] != '0;
-        remaining_some  <= remaining[10:4] != '0 || (remaining[3] && remaining[2:0] != '0);
       end
 
       // a check applied in the cycle of a start wins over it
       if (start_desc) begin
         decoding    <= 1'b1;
         desc_step   <= 1'b0;
-        desc_done   <= 1'b0;
-        desc_bad    <= 1'b0;
-        desc_extend <= 1'b0;
         body        <= 1'b0;
       end
 
       // descriptor
-      if (extend_ack) desc_extend <= 1'b0;
       if (desc_apply) begin
         desc_take <= desc_take_in;
         desc_size <= desc_size_in;
-        if (desc_load_length) length <= desc_length_in;
         if (desc_load_proto)  proto  <= desc_proto_in;
         if (desc_load_nh) begin
           nh         <= desc_nh_in;
           push_label <= desc_push_in;
         end
-        if (desc_extend_in) begin
-          desc_step   <= 1'b1;
-          desc_extend <= 1'b1;
-        end
-        if (desc_done_in) begin
-          desc_done <= 1'b1;
-          desc_bad  <= desc_bad_in;
-          decoding  <= 1'b0;
-        end
+        if (desc_extend_in) desc_step <= 1'b1;
+        if (desc_done_in)   decoding  <= 1'b0;
       end
 
       // engine commands
@@ -347,7 +346,6 @@ module qm_unpack #(
         remaining   <= length;
         sop_pending <= 1'b1;
         remaining_eight <= length[10:3] != '0;
-        remaining_some  <= length != '0;
       end
       if (stop) begin
         body     <= 1'b0;
@@ -359,11 +357,71 @@ module qm_unpack #(
         body         <= 1'b0;
         decoding     <= 1'b0;
         remaining    <= '0;
-        remaining_some  <= 1'b0;
         remaining_eight <= 1'b0;
         read_ptr     <= write_ptr + 4'(push);
         level        <= '0;
       end
+    end
+
+  // --------------------------------------------------------------------------
+  // Descriptor flags and nonzero count
+  // --------------------------------------------------------------------------
+  // Formed ahead of their registers, because the engine samples the next
+  // values for the port that it acts for in the following cycle.
+  logic remaining_some_next;
+
+  always_comb begin
+    desc_done_next      = desc_done;
+    desc_bad_next       = desc_bad;
+    desc_extend_next    = desc_extend;
+    length_next         = length;
+    remaining_some_next = remaining_some;
+
+    if (out_take) remaining_some_next = remaining[10:4] != '0 || (remaining[3] && remaining[2:0] != '0);
+
+    // a check applied in the cycle of a start wins over it
+    if (start_desc) begin
+      desc_done_next   = 1'b0;
+      desc_bad_next    = 1'b0;
+      desc_extend_next = 1'b0;
+    end
+    if (extend_ack) desc_extend_next = 1'b0;
+    if (desc_apply) begin
+      if (desc_load_length) length_next = desc_length_in;
+      if (desc_extend_in)   desc_extend_next = 1'b1;
+      if (desc_done_in) begin
+        desc_done_next = 1'b1;
+        desc_bad_next  = desc_bad_in;
+      end
+    end
+
+    if (start_body) remaining_some_next = length != '0;
+    if (clear)      remaining_some_next = 1'b0;
+
+    if (cancel) begin
+      desc_done_next      = 1'b0;
+      desc_bad_next       = desc_bad;
+      desc_extend_next    = 1'b0;
+      length_next         = length;
+      remaining_some_next = 1'b0;
+    end
+  end
+
+  assign finished_next = !remaining_some_next;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      desc_done      <= 1'b0;
+      desc_bad       <= 1'b0;
+      desc_extend    <= 1'b0;
+      length         <= '0;
+      remaining_some <= 1'b0;
+    end else begin
+      desc_done      <= desc_done_next;
+      desc_bad       <= desc_bad_next;
+      desc_extend    <= desc_extend_next;
+      length         <= length_next;
+      remaining_some <= remaining_some_next;
     end
 
 `ifndef SYNTHESIS
