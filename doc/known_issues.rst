@@ -13,12 +13,13 @@ Both variants are complete as RTL and pass the top-level CI set. Release
 1.0 is commit 0c3769b. Its release run placed and routed both images on
 all four seeds, and every clock crossing is within its bound on every seed,
 but no seed meets ``core_clk``, and ``sram_clk``, ``tx_sclk``, the uplink
-clocks and hold each fail on most seeds. The full-chip run of 0a45e44,
+clocks and hold each fail on most seeds. The full-chip run of 56e9ef4,
 which holds the later design mends, routed the transit image on all four
-seeds and the access image, which fills 80.0 % of its logic cells, on
-seeds 1 to 3, with every crossing in bound and hold failing by 72 ps on
-every routed result. Seven of the 21 figures that
-``flow/release_compare.py`` compares are worse than at release 1.0. The queue manager does not reach the 100 MHz operating clock
+seeds, with every crossing in bound and hold failing by 72 ps on seed 4
+only. The access image, which fills 79.4 % of its logic cells, diverged
+in routing on all four seeds. Ten of the 21 figures that
+``flow/release_compare.py`` compares are worse than at release 1.0, all
+of them access figures. The queue manager does not reach the 100 MHz operating clock
 even alone. Each item below names the run that shows it, and an item
 is removed or its figure replaced when a later run of the same kind
 supersedes it.
@@ -47,7 +48,8 @@ Full-chip runs                   ``make pnr VARIANT=v SEED=n``, static placer, r
                                  4933aa2, ``runs/2026-12-25-0656-release-1945199.md``, the
                                  run of 1945199,
                                  ``runs/2026-12-25-0749-release-0a45e44.md``, the run of
-                                 0a45e44, and the records they name)
+                                 0a45e44, ``runs/2026-12-25-1505-release-56e9ef4.md``, the
+                                 run of 56e9ef4, and the records they name)
 CI case run                      ``make test``, the 90 cases of ``tests/cases/ci.list``
 Full-rate runs                   ``make test-full``, ``tests/cases/full.list``
                                  (``runs/full-rate.md``)
@@ -60,21 +62,21 @@ The checks that passed in their last runs are listed in the following table.
 Check                        Result
 ===========================  ==================================================================
 ``make test``                88 passed, 0 failed, 2 known misses (``engine_down_twice``),
-                             at 1945199
+                             at 56e9ef4
 ``make model-test``          34 passed
-``make unit-test``           7 passed, and the FIFO options test in four settings
+``make unit-test``           8 passed, and the FIFO options test in four settings
 ``make model``               Four Murphi models pass and every broken variant fails, at d069c2c
 ``make flow-selftest``       Every checker rejects its bad inputs
 ``make pins-check``          Pin file matches its generator, 10 bad plans rejected, every
                              LVDS input terminated
 ``make tb-fourstate``        Both variants, 1,200 samples of 80 control outputs, none unknown,
-                             at 1945199
+                             at 56e9ef4
 ``make coverage``            95.71 % of 6,084 RTL lines at d069c2c
-``make tb-netlist``          Smoke case passes on both synthesized netlists of 1945199
+``make tb-netlist``          Smoke case passes on both synthesized netlists of 56e9ef4
 ``make test-full``           Both variants at 48 bytes, access at 49 bytes,
                              ``engine_rate_chain`` and all six ``engine_rate_spread`` lines,
-                             every packet delivered at 800 Mb/s, at 1945199
-``make mutants``             7 of 7 planted faults caught, at 0a45e44
+                             every packet delivered at 800 Mb/s, at 56e9ef4
+``make mutants``             7 of 7 live planted faults caught (M006 retired with its line)
 ===========================  ==================================================================
 
 1.1 Targets Under the Three-Attempts Rule
@@ -149,11 +151,13 @@ target, a failing test, a part not yet built or a listed weakness.
 2.1 Timing and Fit
 ------------------
 
-#. **Target: access routing on four seeds.** The access image routed on
-   seeds 1 to 3 of the run at 0a45e44 (router2 iterations 104 to 123) at
-   80.0 % of the logic cells (66,928), and router2 diverged on seed 4: the
-   overused wires fell to 73 at iteration 83 and rose to 3,564 by iteration
-   139, when the run was stopped (``runs/2026-12-25-0749-release-0a45e44.md``).
+#. **Target: access routing on four seeds.** At 56e9ef4 router2 diverged
+   on all four access seeds at 79.4 % of the logic cells (66,448). The
+   fewest overused wires were 844, 4,687, 5,130 and 5 on seeds 1 to 4, and
+   seed 4 rose to 1,270 by iteration 378, when it was stopped
+   (``runs/2026-12-25-1505-release-56e9ef4.md``). The placements of seeds 2
+   and 3 carry 9 to 13 % more wirelength than the others. At 0a45e44 the
+   image routed on seeds 1 to 3 at 80.0 % (66,928), and seed 4 diverged.
    Release 1.0 routed all four seeds at 82.4 % (68,939 cells), so the
    divergence is not a matter of total fill. The overuse lies in two areas
    on general routing, the IPv6 path between EBR rows 22 and 46 (the leaf,
@@ -164,8 +168,10 @@ target, a failing test, a part not yet built or a listed weakness.
    routed seed 4 only (``runs/2026-12-25-0656-release-1945199.md``), so
    the access table holds the leaf blocks alone. A trial layout with each
    IPv6 check group in its own half row routed seed 3 of aea5efd and lost
-   seed 1, so it was not adopted. The queue manager's corner is not yet
-   mended. Full-chip runs.
+   seed 1, so it was not adopted. Holding the downlink FIFOs and the
+   uplink buffers at their pins made every seed of the 0a45e44 netlist
+   diverge (``runs/2026-12-25-1225-access-port-buffer-sites.md``). The
+   queue manager's corner is not yet mended. Full-chip runs.
 
 #. **Target: full-chip timing.** Both images route on all four seeds of the
    release run at 0c3769b, and no seed meets every clock. The best figure of
@@ -193,28 +199,20 @@ target, a failing test, a part not yet built or a listed weakness.
    seed missed both at 0c3769b, so the figures of these clocks rest on
    placement. The attempts on each clock are listed in section 1.1.
 
-   In the run at 0a45e44 ``core_clk`` reaches 55.40 to 56.50 MHz (access)
-   and 58.18 to 62.67 MHz (transit), limited inside the queue manager's
-   engine and link store (transit, 11 LUT levels) and by the packer, the
-   engine and the state store into the SRAM controller (access, 10 to 11
-   levels). ``sram_clk`` meets on transit seeds 1 and 4 (137.25 and
-   133.89 MHz) and reaches 104.33 to 127.18 MHz on access, limited by the
-   SRAM B pad slice's last reset and release stage into its DQ output
-   registers (no logic, up to 2.09 ns of negative slack) and by the core
-   part into the read-data FIFO (4 levels). The source now gives each pin
-   group its own last reset and release registers, registers the read-data
-   FIFO's settle test and keeps a tail pointer copy per write buffer lane,
-   all cycle exact (Out-of-Context Unit Timing, section 27), which no
-   full-chip run has placed yet. ``tx_sclk`` meets on transit
-   seeds 1, 2 and 4 (best 157.83 MHz) and reaches 93.19 to 120.35 MHz on
-   access, where a few paths inside one framer (3 levels) fail over long
-   routes. Nineteen of the 28 uplink clocks routed meet 140.02 MHz, all
-   four on transit seeds 1 and 4, and no access seed meets ports 2 and 3
-   (117.40 to 139.04 MHz), whose frame buffers are placed freely in the
-   access image. With the buffers held, access seed 4 of 1945199 met ports
-   2 and 3 and reached 128.68 MHz on ``tx_sclk``
-   (``runs/2026-12-25-0749-release-0a45e44.md``,
-   ``runs/2026-12-25-0656-release-1945199.md``).
+   In the run at 56e9ef4 the transit image reaches ``core_clk`` 58.24 to
+   64.48 MHz, limited by a downlink scheduler's class register into the
+   engine's SRAM command and the SRAM core part (10 LUT levels), the
+   register bus stage into the queue manager and the packer into the link
+   store. It meets ``sram_clk`` on seeds 1, 3 and 4 (best 152.63 MHz),
+   ``tx_sclk`` on all four seeds (best 165.89 MHz) and 14 of its 16 uplink
+   clocks, and seeds 1 and 4 meet every clock but ``core_clk``
+   (``runs/2026-12-25-1505-release-56e9ef4.md``). The access image did not
+   route, so the SRAM pin-group resets, the framer's shorter paths and the
+   uplink counters in ``core_clk`` have no access figure. The last routed
+   access figures, at 0a45e44, are ``core_clk`` 55.40 to 56.50 MHz,
+   ``sram_clk`` 104.33 to 127.18 MHz, ``tx_sclk`` 93.19 to 120.35 MHz and
+   ports 2 and 3 at 117.40 to 139.04 MHz
+   (``runs/2026-12-25-0749-release-0a45e44.md``).
 
 #. **Weakness: access routing margin.** All four seeds routed in the release
    runs at b494762 and 0c3769b. Before them, two of eighteen placements of
@@ -229,10 +227,10 @@ target, a failing test, a part not yet built or a listed weakness.
    routing, are the likely cause, which no run has separated. Every change
    to the access netlist needs several seeds. Access full-chip runs.
 
-#. **Target: image fill.** The access image uses 80.0 % of the logic cells
-   at 0a45e44 (66,928 TRELLIS_COMB), above the 75 % that the plan sets
+#. **Target: image fill.** The access image packs into 79.4 % of the logic
+   cells at 56e9ef4 (66,448 TRELLIS_COMB), above the 75 % that the plan sets
    before the fifth class's growth is reserved (floorplan document, section
-   2.1). The transit image uses 66.2 % (55,376). Full-chip runs.
+   2.1). The transit image uses 65.4 % (54,683). Full-chip runs.
 
 #. **Target: hold timing.** The hold check (``flow/hold_check.py``) fails
    on every seed of the release run at 0c3769b at an assumed global clock
@@ -255,8 +253,9 @@ target, a failing test, a part not yet built or a listed weakness.
    hold fails the same way on all five routed results, by 72 ps on one or
    two block RAM data inputs each, in ``core_clk`` on access seed 1 and
    transit seeds 1 and 2 and in uplink receive buffers on transit seeds 3
-   and 4. At 0a45e44 it fails by 72 ps on every routed result, on one to
-   five endpoints each. Full-chip runs.
+   and 4. At 56e9ef4 it fails by 72 ps on transit seed 4, on two
+   ``core_clk`` block RAM data inputs, and passes on transit seeds 1 to 3.
+   Full-chip runs.
 
 #. **Weakness: clock crossings with the regions on.** The crossing check
    (``flow/cdc_check.py``) passes on all eight seeds of the release run at
@@ -299,41 +298,31 @@ target, a failing test, a part not yet built or a listed weakness.
    the unpacker's window update. With each port's head and SRAM word
    registers loaded a cycle ahead it reaches 75.01 / 73.94 / 73.15 MHz
    (access) and 72.96 / 75.53 / 77.41 MHz (transit) on the same seeds
-   (Out-of-Context Unit Timing, section 25). Out-of-context run.
+   (Out-of-Context Unit Timing, section 25). With the size cuts outside the
+   engine the unit reaches 77.21 to 84.10 MHz (access) and 78.60 to
+   84.89 MHz (transit) on seeds 1 to 4 (section 29), and with the engine's
+   one-hot E3 port alone 77.86 / 82.73 MHz (access, seeds 1 / 2) and 76.14
+   to 81.80 MHz (transit, seeds 1 to 4), the worst paths no longer led by
+   the E3 port register (section 30). The two changes together were not
+   placed out of context. The engine change was not proved equal to the
+   earlier engine: Yosys left 78 of 14,923 transit equivalence cells
+   undecided, so its cycle behaviour rests on simulation checks and the
+   identical full-rate report. Out-of-context run.
 
-#. **Target: queue manager size.** 16,035 LUT4 (access) and 16,239 LUT4
-   (transit) at 1945199 (``make synth-qm``) against the requirements' 7,000
-   and 9,000 and the 15,535 and 15,733 of release 1.0, so 500 and 506 LUT4
-   above release 1.0. Without the unpacker's count flags and the packer's
-   placement from its count register, which shortened the transit
-   ``core_clk`` paths and cost about 290 and 350 LUT4, the unit takes
-   15,744 and 15,892. At 4933aa2 it took 16,395 and 16,519. The engine's prefetch of the next
-   record and the within-beam decisions added about 1,200 LUT4; the turn
-   fields now in distributed RAM and the staging tests made once took back
-   326 and 439. The 72-bit word paths of each port now cost what they cost
-   at release 1.0. Each port's head word register is loaded in the cycle
-   that the head RAM's output register is, and its SRAM word register with
-   every word of the port, which also holds the staged word, so the push
-   multiplexer has three sources again and the tail word's copy has a
-   register of its own without a select (651 and 627 LUT4 taken back, 188
-   flip-flops added, record timing unchanged). Synthesized alone, the
-   engine with its unpackers is now 166 LUT4 above release 1.0 (6,313
-   against 6,147, access), and a trial without the staged read puts 148 of
-   them in the staging control. The other 43 lie outside the engine, where
-   a hierarchy-preserving run of aea5efd finds the top level with its table
-   window 28 LUT4 larger than at release 1.0. The oldest window word in the
-   head write (198 LUT4 by a removal trial) was there at release 1.0
-   already. At release 1.0: The registered engine added about 980 LUT4,
-   most of them in each port's third window word and its direct load, and
-   the state pipeline rework about 180. In a hierarchy-preserving run of
-   the access variant before the merge the
-   engine with its parts took 5,366 LUT4 and the rest of the unit 10,538,
-   of which the queue-state pipeline with its RAM took 3,010, the unit's top
-   level 2,790, the head and tail RAMs 1,092 and 983, the packer 1,095 and
-   the SECDED encoders and decoders outside the engine 2,047 (Queue Manager
-   chapter, section 12.1). Per-port state in distributed RAM, one shared
-   unpacking window, and forward multiplexers and decoders over fewer state
-   bits are the next steps, and none is made. Out-of-context run.
+#. **Target: queue manager size.** 15,512 LUT4 (access) and 15,583 LUT4
+   (transit) at 56e9ef4 (``make synth-qm``) against the requirements' 7,000
+   and 9,000. Release 1.0 took 15,535 and 15,733. The engine's prefetch of
+   the next record and the within-beam decisions added about 1,200 LUT4
+   after release 1.0, and the later cuts are cycle exact: the turn fields
+   in distributed RAM, the head and SRAM word registers loaded a cycle
+   ahead, and outside the engine the packer's tail word loaded a cycle early
+   with one shared rotation, the counter RAM update without a select after
+   its adders, and the error counters' reset and saturation in the
+   flip-flops (Out-of-Context Unit Timing, sections 25 and 29). Single edits
+   move the total by about 100 LUT4 through mapping alone. Per-port state
+   in distributed RAM, one shared unpacking window, and forward
+   multiplexers and decoders over fewer state bits are the next steps, and
+   none is made. Out-of-context run.
 
 #. **Target: chain bound of the dequeue engine.** With the engine the
    queue manager's part of one chain link is 170 to 200 ns instead of the
@@ -393,9 +382,11 @@ target, a failing test, a part not yet built or a listed weakness.
    (Out-of-Context Unit Timing, section 20). With each block of a port on
    its own reset copy and load-only prefetch words, access reaches 185.32
    to 194.51 MHz and transit 170.91 to 187.93 MHz out of context, 3 of the
-   8 runs meeting the target (section 22). In the full chip at 0a45e44
-   ``tx_sclk`` meets on transit seeds 1, 2 and 4 and reaches 93.19 to
-   120.35 MHz on access.
+   8 runs meeting the target (section 22). With the framer's shorter paths
+   access reaches 177.53 to 202.84 MHz out of context, meeting on 3 of 4
+   seeds, and transit 175.50 to 190.91 MHz (section 28). In the full chip
+   at 56e9ef4 ``tx_sclk`` meets on all four transit seeds, and the access
+   image did not route.
 
 #. **Weakness: uplink** ``rx_sclk`` **margin.** Seed 2 meets every clock
    (worst port 187.09 MHz against 186.67 MHz, ``core_clk`` 150.85 MHz), so the
@@ -417,8 +408,9 @@ target, a failing test, a part not yet built or a listed weakness.
    ``core_clk`` and only a 3-bit Gray count per counter leaves ``rx_sclk``.
    Out of context the worst port then reaches 185.67 to 192.86 MHz on seeds
    1 to 4 against 177.02 to 182.72 MHz, and 13 of the 16 port clocks meet
-   against 9 (Out-of-Context Unit Timing, section 26), but the full chip has
-   not been placed with this change. Out-of-context runs, sections 7 and 26
+   against 9 (Out-of-Context Unit Timing, section 26). In the full chip at
+   56e9ef4 transit meets 14 of its 16 uplink clocks, and the access image,
+   where the change is aimed, did not route. Out-of-context runs, sections 7 and 26
    of the out-of-context record, and the release runs.
 
 #. **Weakness: ingress** ``core_clk`` **in the full chip.** Out of context
@@ -738,9 +730,20 @@ target, a failing test, a part not yet built or a listed weakness.
    earlier packer by a Yosys equivalence run that is not kept in the
    repository, and the unpacker's count flags rest on a simulation check
    only. No test covers the clock in which a framer is held while its FIFO
-   read sides are not. The SRAM B pad slice's last reset and release stage
-   drives pins at the far end of its edge from one register, which is the
-   remaining ``sram_clk`` limit on several seeds.
+   read sides are not. The later cuts in the SRAM controller, the framer
+   and the queue manager were shown cycle exact by Yosys equivalence runs
+   (SRAM core, pad slices, downlink), a trace of every port pin over 99
+   testbench runs (framer) and a lock-step testbench of the old and new
+   queue manager on random traffic, none of which is kept in the
+   repository. The lock-step testbench's SRAM bit errors were mostly
+   multi-bit, because Verilator evaluated its randomly indexed flip more
+   than once.
+
+#. **Weakness: uplink counter width.** The specification's counter table
+   gives every uplink counter as 32 bits that wrap. The RTL and the port
+   documents keep the good-frame count at 32 bits and stop the six error
+   counts at 0xFFFF. The difference predates the counters' move into
+   ``core_clk``, which kept it.
 
 #. **Weakness: framer underrun.** If the byte queue ran dry inside a frame,
    the framer would send ``K_ABORT`` and return to idle without draining the

@@ -80,13 +80,14 @@ different queues or classes, a page freed twice when a port went down
 inside a page change, the queue manager's table window, sent-count
 messages while the framer drains an aborted frame, the uplink receive
 centring and the LVDS input termination. `make release` was run on
-`0a45e44`, which holds all of them, from a fresh clone with an empty build
-folder (`runs/2026-12-25-0749-release-0a45e44.md`). The transit image
-routed on all four seeds and the access image on seeds 1 to 3, every
-crossing is in bound on the seven routed results, and hold fails by 72 ps
-on each of them. The release rule is not met, so `0a45e44` is not a
-release, and the comparison with release 1.0 finds 7 of its 21 figures
-worse. The figures below come from `0a45e44` (RTL of `1945199`) or name
+`56e9ef4`, which holds all of them, from a fresh clone with an empty build
+folder (`runs/2026-12-25-1505-release-56e9ef4.md`). The transit image
+routed on all four seeds, at or above every figure of release 1.0, with
+every crossing in bound, and hold fails by 72 ps on seed 4 only. The access
+image diverged in routing on all four seeds, so it has no clock figure at
+this commit. The release rule is not met, so `56e9ef4` is not a release,
+and the comparison with release 1.0 finds 10 of its 21 figures worse, all
+of them access figures. The figures below come from `56e9ef4` or name
 their own run.
 
 Scripts and patches of earlier trials stay in the tree, outside the build
@@ -113,40 +114,41 @@ and CI. Each runs at the commit given in the following table.
 | Reference model and table compiler (`make model-test`) | 34 passed, 0 failed |
 | Unit tests (`make unit-test`) | 8 passed, 0 failed (the shared cells, the uplink counters, the downlink scheduler against the specification's rule and the lookup leaf), and the FIFO options test passes with the read gap and the two-ahead step each off and on |
 | Top-level testbench, CI set (`make test`) | 88 passed, 0 failed, 2 known misses (`engine_down_twice`, both variants, each held to its recorded failure); the runner's self-test passes |
-| Planted faults (`make mutants`) | 7 of 7 caught, four of them in the dequeue engine, at `0a45e44` in CI |
+| Planted faults (`make mutants`) | 7 of 7 live rows caught, four of them in the dequeue engine (M006 retired with its line), in CI |
 | Murphi models (`make model`) | four models pass, every broken variant fails (`runs/murphi.md`), at `d069c2c` |
 | Flow checkers (`make flow-selftest`) | every checker rejects its bad inputs |
-| Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs, at `1945199` |
-| Netlist smoke case (`make tb-netlist`) | passes on both synthesized netlists of the run at `1945199` (16 frames access, 10 transit), which the run at `0a45e44` shares |
+| Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs, at `56e9ef4` |
+| Netlist smoke case (`make tb-netlist`) | passes on both synthesized netlists of the run at `56e9ef4` (16 frames access, 10 transit) |
 | Line coverage of the CI set (`make coverage`) | 95.71 % of 6,084 RTL lines against 90 %, at `d069c2c` |
-| Full-rate runs (`make test-full`) | 11 of 13 lines at `1945199`: both variants at 48 bytes, access at 49 bytes, `engine_rate_chain`, and all six `engine_rate_spread` lines (every downlink 2.070 to 2.085 Mpps of 2.083 with its traffic over four beams or one, one class or random classes), every packet delivered |
-| Images placed and routed | access on seeds 1 to 3 (80.0 % of the logic cells, 66,928, 190 EBR), transit on all four seeds (66.2 %, 55,376, 151 EBR); both bitstreams packed from seed 1; both images below the logic cells of release 1.0 |
-| Clock-crossing check | passes on all seven routed results |
-| Clocks met on some seeds | transit `sram_clk` on seeds 1 and 4 (best 137.25 MHz), transit `tx_sclk` on seeds 1, 2 and 4 (best 157.83 MHz), transit seeds 1 and 4 every clock but `core_clk`; 19 of the 28 uplink clocks routed (5 access, 14 transit) |
+| Full-rate runs (`make test-full`) | 11 of 13 lines at `56e9ef4`, every report line identical to that of `620bcd4`: both variants at 48 bytes, access at 49 bytes, `engine_rate_chain`, and all six `engine_rate_spread` lines (every downlink 2.070 to 2.085 Mpps of 2.083 with its traffic over four beams or one, one class or random classes), every packet delivered |
+| Images placed and routed | transit on all four seeds (65.4 % of the logic cells, 54,683, 151 EBR), its seed-1 bitstream packed; the access image packs into 79.4 % (66,448, 190 EBR); both images below the logic cells of release 1.0 |
+| Clock-crossing check | passes on all four routed results |
+| Clocks met on some seeds | transit `sram_clk` on seeds 1, 3 and 4 (best 152.63 MHz), transit `tx_sclk` on all four seeds (best 165.89 MHz), transit seeds 1 and 4 every clock but `core_clk`; 14 of the 16 transit uplink clocks |
 | SRAM bus turn, read followed by write | the SRAM clock pins run 3.28 ns after `sram_clk`: 0.22 ns margin over the whole tCO range (SRAM controller datasheet, section 5.4) |
 
 ### 3.2 Open
 
 | Target | State |
 |---|---|
-| Access image routing margin | routed on seeds 1 to 3; seed 4 diverges at 80.0 % fill (66,928 logic cells), where release 1.0 routed all four at 82.4 %; the hot spots are the IPv6 band between EBR rows 22 and 46 and the queue manager's corner |
-| `core_clk`, 100 MHz | not met; access 55.40 to 56.50 MHz (52.02 at `0c3769b`), transit 58.18 to 62.67 MHz against 63.44 MHz at `0c3769b`, limited inside the queue manager's engine, packer and state store |
-| `sram_clk`, 133.33 MHz | met on transit seeds 1 and 4; access 104.33 to 127.18 MHz against 135.70 (met) at `0c3769b`, limited by the SRAM B pad slice's last reset and release stage and the core part into the read-data FIFO |
-| `tx_sclk`, 140.02 MHz | met on transit seeds 1, 2 and 4; access 93.19 to 120.35 MHz against 126.02 MHz at `0c3769b`, on a few framer paths of 3 LUT levels with long routes |
-| Uplink `rx_sclk`, 140.02 MHz | 19 of the 28 routed clocks met, all four on transit seeds 1 and 4; no access seed meets ports 2 and 3, whose buffers are placed freely in the access image; the counters have since moved into `core_clk` (Out-of-Context Unit Timing, section 26), which the full chip has not been placed with |
+| Access image routing margin | diverges on all four seeds at 79.4 % fill (66,448 logic cells), where release 1.0 routed all four at 82.4 % and `0a45e44` seeds 1 to 3 at 80.0 %; the hot spots at `0a45e44` were the IPv6 band between EBR rows 22 and 46 and the queue manager's corner |
+| `core_clk`, 100 MHz | not met; transit 58.24 to 64.48 MHz (63.44 at `0c3769b`), limited by a downlink scheduler's class register into the engine's SRAM command, the register bus into the queue manager and the packer into the link store; access has no figure at `56e9ef4` (55.40 to 56.50 MHz at `0a45e44`, 52.02 at `0c3769b`) |
+| `sram_clk`, 133.33 MHz | met on transit seeds 1, 3 and 4; access has no figure at `56e9ef4` (104.33 to 127.18 MHz at `0a45e44`, 135.70 met at `0c3769b`), and the pad slices' reset and release stage per pin group has not been routed on it |
+| `tx_sclk`, 140.02 MHz | met on all four transit seeds; access has no figure at `56e9ef4` (93.19 to 120.35 MHz at `0a45e44`, 126.02 at `0c3769b`) |
+| Uplink `rx_sclk`, 140.02 MHz | 14 of the 16 transit clocks met, all four on transit seeds 1, 2 and 4; the access image, with its counters now in `core_clk`, has no figure at `56e9ef4`, and no access seed of `0a45e44` met ports 2 and 3 |
 | Release rule (every clock on seed 1 and one other) | not met on either image |
-| Figures of release 1.0 (`flow/release_compare.py`) | 7 of 21 worse: access `sram_clk`, `tx_sclk`, uplink ports 2 and 3, seeds routed and uplink clocks met on one seed, and transit `core_clk` |
-| Hold | fails by 72 ps on all seven routed results, on one to five block RAM data inputs fed from the neighbouring slice, at an assumed 300 ps global clock skew |
+| Figures of release 1.0 (`flow/release_compare.py`) | 10 of 21 worse, every one an access figure, because no access seed routed; every transit figure is at or above release 1.0 |
+| Hold | fails by 72 ps on transit seed 4, on two `core_clk` block RAM data inputs fed from the neighbouring slice, at an assumed 300 ps global clock skew; passes on transit seeds 1 to 3 |
 | Full rate at 26 bytes | from 2.75 Mpps per port in both variants with the load spread over the four downlinks, in runs of 0.3 to 1.1 ms against 3.846 offered |
-| Queue manager | 16,035 / 16,239 LUT4 (`make synth-qm`) against 15,535 / 15,733 at release 1.0 and the requirements' 7,000 / 9,000; the chain bound of specification 8.8 not met |
+| Queue manager | 15,512 / 15,583 LUT4 (`make synth-qm`), below the 15,535 / 15,733 of release 1.0, against the requirements' 7,000 / 9,000; the chain bound of specification 8.8 not met |
 | Floorplan regions | access does not route with them, so the runs go without regions |
-| Image fill | access at 80.0 %, above the 75 % that leaves room for the fifth class |
+| Image fill | access at 79.4 %, above the 75 % that leaves room for the fifth class |
 | SRAM load without a turnaround cycle | the controller keeps one idle cycle per write-to-read turn (89.1 % load at 26 bytes) |
 | Access buffer holding time | 21.44 ms of 48-byte traffic against 22 ms |
 | Fifth access class | not started |
 
 CI (`.ci/run`) runs the lint, unit tests, pin and I/O checks, testbench and
 planted-fault checks beside the synthesis, pack and receive-clock check of
-both images, in a fresh clone with an empty HOME on the build machine. It
-passed at 0a45e44 in 33 min beside the full-chip run of that commit. The
-commits after it change only documents and run records.
+both images, in a fresh clone with an empty HOME on the build machine. At
+56e9ef4 it failed only on the planted fault M006, whose line the engine
+change rewrote. M006 is retired and M008 drawn in its place (6ffee25), and
+the commits after 56e9ef4 change no RTL.

@@ -2282,7 +2282,7 @@ s3  -1.007 ns  0 levels  7.333 ns routing  g_port[0].tx_rst_copy -> g_port[0].u_
 
 The first hop of the seed 3 byte pick path takes 6.45 ns between tiles
 (88,85) and (92,83), so congestion rather than distance made it long. Out
-of context, 620bcd4 meets `tx_sclk` on one of eight runs (table of 26.2).
+of context, 620bcd4 meets `tx_sclk` on one of eight runs (table of 28.2).
 The make rule's netlist names most flops after their neighbours, so the
 downlink was also synthesized with every flop renamed after its register
 before LUT mapping (`rename -wire t:TRELLIS_FF` between `synth_ecp5 -run
@@ -2467,7 +2467,7 @@ No decision or cycle moves.
 
 Two new simulation checks compare the loaded tail word with the word as
 the earlier RTL took it, and the counter forward selects and the cleared
-RAM word with the write stages. In the lock-step run of section 26.3, a
+RAM word with the write stages. In the lock-step run of section 29.3, a
 copy that loads the tail word a cycle late stops on `qm_packer: loaded tail word differs from the word read`,
 and copies that leave out the c5 term of the clear, or the c2 term of the
 c4 select, stop on `qm: registered counter forward select differs from
@@ -2538,3 +2538,144 @@ wrong counter word, and the link value held between returns.
 No formal equivalence proof was run, and no full chip was placed. The
 SRAM controller's out-of-context targets were not run, its source being
 unchanged.
+
+## 30 Dequeue engine turn on 620bcd4
+
+Written by hand. In the full-chip run at 0a45e44 the worst `core_clk` paths
+of both images started at `e3_port`, the engine's stage-3 port register,
+and ran 10 to 11 LUT levels into the words owed, the head and tail request
+registers, the SRAM read command, the progress RAM and the schedulers'
+`same_safe` (transit seed 3, −5.956 ns, 11 levels with 12.63 ns of
+routing, record `2026-12-25-0749-release-0a45e44.md`). Each bit of
+`e3_port` drove about 360 LUT inputs in the queue manager netlist of
+620bcd4, because the turn selected every per-port value that it read by
+the port number, and the first route of that path took 2.85 ns:
+
+```
+clk-to-q  0.460  u_engine.e3_port_TRELLIS_FF_Q_1
+routing   2.852  -> u_engine.u_ops.push_data_LUT4_Z.C
+...       (10 more LUTs and a CCU2C chain)
+setup     0.000  -> per-port engine register (the words owed, as far as the merged names show)
+```
+
+### 30.1 Changes
+
+Only `qm_engine.sv` and `qm_unpack.sv` changed. No cycle moves.
+
+- E2 forms, for the port that E3 acts for next, the value that each of its
+  registers will hold in E3: the stale mark, the head and tail returns and
+  waits, the head entry, the staged reads, the prefetched entries, the
+  words owed and the operation counts and result. The unpacker gives its
+  descriptor, finished and idle flags as they will be in the next cycle
+  (new `*_next` outputs, from which its own registers now load). A port's
+  E3 never falls in its own E2, so these values leave out the turn's own
+  writes. The turn's decision reads no per-port value through the port
+  number.
+- The conditions on the port's own state (phase and step, the descriptor
+  outcome, chain, drain, prefetch, head entry and error readiness) are
+  registered in E2 too, and the turn is written as flat terms that AND
+  them with the inputs that arrive late: the request and its compares, the
+  blocked queue and the head and tail grants. A term repeats what it
+  implies (a taken request is valid, one for another queue cannot chain),
+  so none waits on another. The drained and staging tests stay registered
+  as before. A build that folded them into the E2 conditions took E2's
+  worst path to −4.20 ns (transit seed 2) and was dropped.
+- The E3 port is also held one-hot (`e3_pick`, and `e3_live` with the
+  valid), which steers the unpacker commands, `deq_ready`, the stale marks
+  and the per-port enables. The D0 window view, the head word and the E2
+  view each select through a copy of the port register of their own
+  (`keep`).
+- The request of every port is compared with the current queue before the
+  one-hot port picks the result, and the words owed after the turn are
+  summed from registers for each outcome, so the turn only selects them.
+
+Simulation checks compare in every E3 each value formed in E2 with the
+register or flag that it stands for, and the port copies with the port.
+
+### 30.2 Results
+
+`make synth-qm` gives the counts below. The engine row is `qm_engine` with
+its four unpackers synthesized alone with the same `synth_ecp5 -nowidelut`.
+
+| Netlist | LUT4 before | LUT4 after | FF before | FF after | CCU2C before | CCU2C after |
+|---|---:|---:|---:|---:|---:|---:|
+| Queue manager, access | 16,035 | 16,078 | 11,496 | 11,624 | 879 | 904 |
+| Queue manager, transit | 16,239 | 16,155 | 11,416 | 11,510 | 903 | 903 |
+| Engine, access | 6,425 | 6,442 | 3,685 | 3,813 | 310 | 340 |
+| Engine, transit | 6,478 | 6,475 | 3,617 | 3,711 | 335 | 341 |
+
+The access unit grows by 43 LUT4, of which 17 lie in the engine. The
+spread between builds of the whole unit is larger than that: an earlier
+build of this change that compared only the picked request was smaller
+alone (6,441 and 6,412 LUT4) but gave 16,208 and 16,302 for the unit.
+
+The `make ooc-qm` targets give the `core_clk` figures below in MHz against
+133.33, with the worst slack in ns of the paths that start at the E3 port
+register (`e3_port` before, `e3_pick` and `e3_live` after, where
+`e3_port` starts no failing path). The figures before come from the
+netlists of 620bcd4 in a build folder of their own, placed with the same
+commands. The SRAM controller targets were not run.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|
+| Transit before | 78.43 (−5.054) | 79.01 (−5.156) | 76.91 (−4.461) | 80.01 (−4.497) |
+| Transit after | 80.31 (−4.283) | 81.80 (−3.140) | 76.14 (−3.804) | 81.41 (−4.783) |
+| Access before | 76.02 (−3.717) | 80.03 (−4.777) | not run | not run |
+| Access after | 77.86 (−5.160) | 82.73 (−4.295) | not run | not run |
+
+The transit mean rises from 78.59 to 79.92 MHz and the access mean from
+78.03 to 80.30 MHz. The paths from the E3 port register are shorter on
+four of the six runs and longer on transit seed 4 (0.29 ns, into the
+enables of the per-port return registers) and access seed 1 (1.44 ns, into
+the SRAM read command register). The worst path of each run after the
+change is given below, by the source of its start and end registers.
+
+```
+transit s1  qm_unpack sequencing         -> qm_unpack register (2)    -4.950 ns   9 levels
+transit s2  qm_state                    -> sram_wr_data              -4.724 ns  10 levels
+transit s3  qm_link                     -> u_link.head enable        -5.633 ns  10 levels
+transit s4  e3_pick                     -> per-port return enables   -4.783 ns  10 levels
+access s1   ready (qm.sv)               -> u_engine.hard_zero_a      -5.343 ns  10 levels
+access s2   e1_port                     -> u_engine.limit_a          -4.587 ns  10 levels
+```
+
+The E1 path from `e1_port` through the credit and room compare into
+`limit_a` (−3.16 to −4.60 ns after the change) and the unpacker paths were
+not changed. The full chip was not placed with this source, so whether
+transit `core_clk` reaches 63.44 MHz is not known.
+
+### 30.3 Checks
+
+`make lint` and `make unit-test` passed. The steps of `make test` were run
+one by one (`tb/run_cases.py --self-test`, `make tb-build`,
+`make tb-selftest-build` and the CI list through `tb/run_cases.py --jobs 4`)
+and gave 88 passed with the 2 known misses of `engine_down_twice`. All of `tests/cases/full.list`
+ran through `tb/run_cases.py --jobs 3 --report` on the same testbench, and
+its report is identical, line for line, to the report of 620bcd4: every
+48-byte and 49-byte line passes and the two 26-byte lines fail as listed.
+
+Three planted copies, each built for transit and run on `engine_one_page`
+and `b2b_queue`, stopped on the new checks: an E2 tail wait that misses a
+return in the same cycle (`E2 view of port 2 differs from its state in
+E3`), an unpacker finished flag taken from the register rather than its
+next value (`E2 view of unpacker 1 differs from its flags in E3`), and the
+D0 port copy loaded from E1 (`port copies of E3 differ from its port`).
+
+The new `qm_unpack` with its `*_next` outputs removed was proved equal to the
+one of 620bcd4 in both variants with Yosys (`equiv_make`, `equiv_simple -seq
+2`, `equiv_induct -seq 2`, `equiv_status -assert`, 2,375 and 2,376
+equivalence cells). A copy that cleared the bad flag on a cancel failed it on
+one cell.
+
+The engine with its unpackers was not proved equal to the one of 620bcd4.
+The same Yosys steps with `equiv_induct -seq 4` and the wires that are only
+read under a grant or the turn left out (the next-state terms, the
+operation bytes, the descriptor change test and the prefetch take) proved
+14,845 of the 14,923 transit equivalence cells in 74 minutes and left 78
+unproven: 26 bits of the SRAM read command's push data, which is a
+don't-care wire that should have been left out too, and 8 bits of `phase`
+and 44 bits of the progress RAM, which induction over four cycles did not
+close. The proof is undecided, so it counts as not passed, and the cycle
+behaviour rests on the simulation checks and the identical full-rate
+report. The access variant's proof had not finished when this section was
+taken into the tree, so it has no result.
