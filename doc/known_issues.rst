@@ -170,8 +170,10 @@ target, a failing test, a part not yet built or a listed weakness.
    IPv6 check group in its own half row routed seed 3 of aea5efd and lost
    seed 1, so it was not adopted. Holding the downlink FIFOs and the
    uplink buffers at their pins made every seed of the 0a45e44 netlist
-   diverge (``runs/2026-12-25-1225-access-port-buffer-sites.md``). The
-   queue manager's corner is not yet mended. Full-chip runs.
+   diverge (``runs/2026-12-25-1225-access-port-buffer-sites.md``), and the
+   half-row layout did not route the netlist of 56e9ef4 on any seed either
+   (``runs/2026-12-25-1535-access-half-rows-56e9ef4.md``). The queue
+   manager's corner is not yet mended. Full-chip runs.
 
 #. **Target: full-chip timing.** Both images route on all four seeds of the
    release run at 0c3769b, and no seed meets every clock. The best figure of

@@ -94,3 +94,4 @@ Other records in this folder are written by hand and say so.
 | `2026-12-25-1225-access-port-buffer-sites.md` | Access netlist of 0a45e44 with the downlink FIFOs, and then the uplink buffers too, held at their pins (trial, not taken; every seed stopped) (written by hand) |
 | `2026-12-25-1426-transit-s1.md`, `…-1428-transit-s3.md`, `…-1429-transit-s4.md`, `…-1431-transit-s2.md` | Both images at 56e9ef4 (access seeds 1 to 4 stopped, diverging, without records) |
 | `2026-12-25-1505-release-56e9ef4.md` | Summary of the run at 56e9ef4 and its comparison with release 1.0 (written by hand) |
+| `2026-12-25-1535-access-half-rows-56e9ef4.md` | Access netlist of 56e9ef4 with the IPv6 leaf groups in half rows (trial, not taken; every seed stopped) (written by hand) |

@@ -2677,5 +2677,4 @@ don't-care wire that should have been left out too, and 8 bits of `phase`
 and 44 bits of the progress RAM, which induction over four cycles did not
 close. The proof is undecided, so it counts as not passed, and the cycle
 behaviour rests on the simulation checks and the identical full-rate
-report. The access variant's proof had not finished when this section was
-taken into the tree, so it has no result.
+report. The access proof was stopped after 87 minutes, undecided.
