@@ -868,37 +868,37 @@ operation writes its word only when it found a single error.
 12.1 Logic
 ----------
 
-The unit was synthesized with the netlist targets of ``make ooc-qm``
-(``yosys synth_ecp5 -nowidelut``, flattened) with the RTL of the last row
-of the change table below. The results and the estimates of the
-requirements are given in the following table.
+The unit was synthesized with ``make synth-qm`` (``yosys synth_ecp5
+-nowidelut``, flattened) at 56e9ef4, the RTL of the last row of the change
+table below. The results and the estimates of the requirements are given in
+the following table.
 
 =========  ==============  ======  ===========  ===========  ===========
 Variant    LUT4            FF      DP16KD       MULT18       DPR16X4
 =========  ==============  ======  ===========  ===========  ===========
-Access     15,744 / 7,000  11,488  35 / 28      2 / 4        201
-Transit    15,892 / 9,000  11,408  35 / 32      2 / 4        199
+Access     15,512 / 7,000  11,624  35 / 28      2 / 4        201
+Transit    15,583 / 9,000  11,510  35 / 32      2 / 4        199
 =========  ==============  ======  ===========  ===========  ===========
 
 The block RAMs are the link table (20), the state RAM (5), the head RAM (3),
 the tail RAM (3) and the counter RAM (4). The unit remains more than twice
-the 7,000 (access) and about 70 % above the 9,000 (transit) LUTs of the
+the 7,000 (access) and about 73 % above the 9,000 (transit) LUTs of the
 requirements. The single dequeue engine in place of the four readers saves
 738 LUT4 and 690 flip-flops (access) and 669 LUT4 and 683 flip-flops
 (transit), far less than
 the four readers' share suggested, because the streaming half of a reader
 (transmit buffer, unpacking window and its shifter, output register) is
 still built once per port, and the engine's per-port registers are read
-through multiplexers at two stages. Keeping the per-port fields in
-distributed RAM and sharing one unpacking window among the ports are the
-next steps, and neither is made.
+through multiplexers at two stages. The turn fields that only E3 writes
+are now held in distributed RAM (part of the aea5efd row below). Sharing
+one unpacking window among the ports is not made.
 
 The share of each block was taken from hierarchy-preserving runs of the
 access variant (``read_slang --keep-hierarchy``, ``synth_ecp5
--noflatten``), before and after the last two changes below, given in the
-following table. Constants do not cross the block boundaries in such a
-run, so its totals of 16,784 and 17,190 LUT4 are above the flattened
-figures. One ABC9 call of each run stopped on an internal assertion, and
+-noflatten``), before and after the chained dequeue and one-hot select rows
+of the change table below, given in the following table. Constants do not
+cross the block boundaries in such a run, so its totals of 16,784 and
+17,190 LUT4 are above the flattened figures. One ABC9 call of each run stopped on an internal assertion, and
 the netlists hold no unmapped gates afterwards.
 
 ==================================  ===============  ===============
@@ -945,23 +945,55 @@ Registered engine inputs, outputs and stage copies           15,315      15,512
 Both of the rows above, merged at 17a8da4                    15,535      15,733
 Prefetch, staged read and later mends, at aea5efd            16,395      16,519
 Head and SRAM word registers loaded a cycle ahead            15,744      15,892
+Unpack take flags and packer slot tables, at 620bcd4         16,035      16,239
+Packer tail load and rotation, counter and error clears      15,369      15,640
+One-hot E3 port, turn inputs formed in E2, at 56e9ef4        15,512      15,583
 ===========================================================  ==========  ==========
 
-The last row removes two of the selects that the prefetch of section 8.3
-put on each port's 72-bit word paths. The head word register takes the
-head RAM's word from its decoder in the cycle that the RAM's output
-register does, so a head word pushed on its return comes from that
+The head and SRAM word row was measured on a tree without the unpacker take
+flags and packer slot tables of the Out-of-Context Unit Timing record,
+section 21, which had moved the transit unit from 16,519 to 16,931 LUT4 on
+their own. The source of 620bcd4 holds both changes, and ``make synth-qm``
+gives it 16,035 and 16,239 LUT4 and 11,496 and 11,416 flip-flops (section 29
+of that record). The same make rules on an export of 620bcd4 give these
+counts again.
+
+The packer row takes back 666 LUT4 (access) and 599 LUT4 (transit) outside
+the engine, with no flip-flop added and no cycle moved (section 29 of that
+record). The packer chooses a tail load ahead of its placement terms, loads
+every tail word that it reads a cycle early from the tail RAM's decoded word
+and feeds every slot from one rotation of the input word and descriptor.
+The counter update selects only the newest matching write stage, the
+counter RAM word and the twelve error counters are cleared through the
+flip-flops' synchronous reset, and the table window ORs in the host copies
+of a counter word and a link.
+
+The one-hot row forms in E2 the values that the acting port's registers will
+hold in E3, holds the E3 port one-hot as well, and compares the request of
+every port before the port picks the result, so the turn selects no per-port
+value through the port number. Measured alone against 620bcd4 it adds 43
+LUT4 and 128 flip-flops (access) and saves 84 LUT4 and adds 94 flip-flops
+(transit), and the engine alone moves by 17 and −3 LUT4 (section 30 of that
+record). The row itself is ``make synth-qm`` at 56e9ef4, which holds both
+changes, and lies 143 LUT4 above the packer row (access) and 57 below it
+(transit). Changes of this size move the flattened count by up to about 100
+LUT4 either way through the mapping.
+
+The head and SRAM word row removes two of the selects that the prefetch of
+section 8.3 put on each port's 72-bit word paths. The head word register
+takes the head RAM's word from its decoder in the cycle that the RAM's
+output register does, so a head word pushed on its return comes from that
 register too. The SRAM word register of each port takes every word of the
 port in the cycle that the engine's return register takes it, and it also
-holds the staged word. The push select thus has three sources again, and
-the tail word's copy goes into a register of its own with no select in
-front. The row saves 651 LUT4 (access) and 627 LUT4 (transit) and adds 188
+holds the staged word. The push select thus has three sources again, and the
+tail word's copy goes into a register of its own with no select in front.
+The row saves 651 LUT4 (access) and 627 LUT4 (transit) and adds 188
 flip-flops in both variants, and the record timing is unchanged (section
 8.6).
 
 Exact rewrites of the engine move this flattened count by more than they
 save. A trial that adds a port's planned burst and staged read through one
-adder, proved equal to the last row by an equivalence check, takes 12 LUT4
+adder, proved equal to that row by an equivalence check, takes 12 LUT4
 fewer in the engine alone but 109 fewer on the access unit, and the same
 trial with one more exact rewrite takes 35 more. It was not taken, because
 two of four transit seeds out of context lost 3.45 to 5.04 MHz (record
@@ -982,46 +1014,47 @@ that finishes. The reader's window view was an indexed part-select with a
 exceeds 8, and the four-step shifter cut a reader alone from 1,486 to 1,323
 LUT4.
 
-The three rows before the last two add the register stages of section
-12.2. They cost 526 LUT4 and 1,330 flip-flops in the access variant and 615
-LUT4 and 1,331 flip-flops in the transit variant, mostly in the forward
-multiplexers and the extra state words of the queue-state pipeline.
+The three rows from the two-stage fetch plan to the block RAM output
+registers add the register stages of section 12.2. They cost 526 LUT4 and
+1,330 flip-flops in the access variant and 615 LUT4 and 1,331 flip-flops in
+the transit variant, mostly in the forward multiplexers and the extra state
+words of the queue-state pipeline.
 
 The chained dequeue of section 8 costs 130 to 160 LUT4 per reader, spread
 over the chain and resume tests, the rebase of the byte counts, the
-read-ahead in the fetch plan and the tail refresh. The last row wins part of
-it back. The state pipeline's forward at S1a and the client fields of the
-head and tail RAMs were priority chains of 2-to-1 multiplexers, although at
-most one of their selects can be true, and they are now an OR of one-hot
-selects. The transit reader checks D1 and D2 in different cycles and now
-uses one decoder for both, and the fetch gap and the test for the end of
-the record come from one signed difference. Net of the two rows, the unit
-grew by 494 LUT4 (access) and 163 LUT4 (transit).
+read-ahead in the fetch plan and the tail refresh. The one-hot select row
+wins part of it back. The state pipeline's forward at S1a and the client
+fields of the head and tail RAMs were priority chains of 2-to-1
+multiplexers, although at most one of their selects can be true, and they
+are now an OR of one-hot selects. The transit reader checks D1 and D2 in
+different cycles and now uses one decoder for both, and the fetch gap and
+the test for the end of the record come from one signed difference. Net of
+the two rows, the unit grew by 494 LUT4 (access) and 163 LUT4 (transit).
 
-The last row replaces the request-and-grant arbiters of the head and tail
-RAMs by the fixed frame of section 10, registers both block RAM outputs
+The slot-ordered row replaces the request-and-grant arbiters of the head and
+tail RAMs by the fixed frame of section 10, registers both block RAM outputs
 before their decoders, turns on the RAMs' own write bypass, caps write
-bursts at six words and adds the port epoch of section 9. It saves 299
-LUT4 (access) and 224 LUT4 (transit), mostly the priority chains and the
-compare that held a read behind a write, and adds 598 flip-flops in both
-variants for the output registers, the bypass data and the longer read
-return. The epoch's wider tag FIFO takes 4 more DPR16X4 cells. The counter
-RAM's output register and its fourth forward stage add 301 flip-flops and
-93 LUT4 (access) or 12 LUT4 (transit).
+bursts at six words and adds the port epoch of section 9. It saves 299 LUT4
+(access) and 224 LUT4 (transit), mostly the priority chains and the compare
+that held a read behind a write, and adds 598 flip-flops in both variants
+for the output registers, the bypass data and the longer read return. The
+epoch's wider tag FIFO takes 4 more DPR16X4 cells. The counter RAM's output
+register and its fourth forward stage add 301 flip-flops and 93 LUT4
+(access) or 12 LUT4 (transit).
 
-The last row registers the engine's SRAM word return, its commands to the
-unpackers, its read commands and state operations, and the descriptor
-check, and adds the stage copies of section 8.1 and a third window word per
-port. It was measured at 37bc8da, where the row before gives 14,334 and
-14,460 LUT4, and adds 981 LUT4 (access) and 1,052 LUT4 (transit) and 647
-and 668 flip-flops. The third window word and the direct load of each
-port's window take 72 two-way selects per port each, about 290 LUT4 each
-over the four ports by that count, which was not measured separately.
+The registered engine row registers the engine's SRAM word return, its
+commands to the unpackers, its read commands and state operations, and the
+descriptor check, and adds the stage copies of section 8.1 and a third
+window word per port. It was measured at 37bc8da, where the row before gives
+14,334 and 14,460 LUT4, and adds 981 LUT4 (access) and 1,052 LUT4 (transit)
+and 647 and 668 flip-flops. The third window word and the direct load of
+each port's window take 72 two-way selects per port each, about 290 LUT4
+each over the four ports by that count, which was not measured separately.
 
 A hierarchy-preserving run of the access variant with the RTL of the
 single-engine row (same commands as above, total 15,761 LUT4) gives the
 engine's parts in the following table, each without the blocks below it.
-It was not repeated for the last row.
+It was not repeated for the later rows.
 
 ==========================================  =======
 Block                                       LUT4
@@ -1033,24 +1066,24 @@ Tag and operation queues of the engine      46
 Engine with all its parts                   5,316
 ==========================================  =======
 
-Before the last row the four readers were the largest part, each with its
-own sequencer, fetch planning, unpacking window, output register and
-descriptor decoders. The last row replaces them by the engine of section 8.
+Before the single-engine row the four readers were the largest part, each
+with its own sequencer, fetch planning, unpacking window, output register
+and descriptor decoders. That row replaces them by the engine of section 8.
 The sequencer, the fetch plan, the descriptor decoders, the request
 registers and the page changes are built once, and each port keeps its
 transmit buffer, window, shifter and output register. The engine takes a
 step for a port once every four cycles, and a chained record needs three
 to five steps, so it does not have to fold states to keep up.
 
-The last two rows of the change table rework the parts outside the engine
-for timing (section 6 and section 12.2). The forward selects, the FIFO head
-registers and flags, the four parallel issue compares and stage S2c cost
-404 LUT4 (access), and narrowing the metadata FIFOs to the fields that
-each reader takes and computing the error counters without a mux in front
-of their adders won back 228. A hierarchy-preserving run of the access
-variant with the RTL of the last row (same commands as above, total 15,904
-LUT4) gives the parts outside the engine in the following table, each
-with its RAMs and SECDED.
+The rows of the registered forwards and the narrow metadata FIFOs rework the
+parts outside the engine for timing (section 6 and section 12.2). The
+forward selects, the FIFO head registers and flags, the four parallel issue
+compares and stage S2c cost 404 LUT4 (access), and narrowing the metadata
+FIFOs to the fields that each reader takes and computing the error counters
+without a mux in front of their adders won back 228. A hierarchy-preserving
+run of the access variant with the RTL of the narrow FIFO row (same commands
+as above, total 15,904 LUT4) gives the parts outside the engine in the
+following table, each with its RAMs and SECDED.
 
 ==========================================  =======
 Block                                       LUT4
@@ -1104,37 +1137,56 @@ Same engine at 37bc8da                                                      62.3
 Registered forwards and FIFO heads, stage S2c, narrow metadata FIFOs        66.42 MHz   66.12 MHz   66.55 MHz   63.86 MHz
 Registered engine inputs, outputs and stage copies                          69.77 MHz   67.69 MHz   67.72 MHz   69.37 MHz
 Both of the rows above, merged at 17a8da4                                   71.15 MHz   70.83 MHz   73.42 MHz   81.94 MHz
+Prefetch, staged read and later mends, at 4933aa2                           74.11 MHz   72.17 MHz   68.51 MHz   70.84 MHz
+Head and SRAM word registers loaded a cycle ahead                           75.01 MHz   73.94 MHz   72.96 MHz   75.53 MHz
+Unpack take flags and packer slot tables, at 620bcd4                        76.02 MHz   80.03 MHz   78.43 MHz   79.01 MHz
+Packer tail load and rotation, counter and error clears                     80.18 MHz   79.63 MHz   78.60 MHz   84.89 MHz
+One-hot E3 port, turn inputs formed in E2, alone on 620bcd4                 77.86 MHz   82.73 MHz   80.31 MHz   81.80 MHz
 ==========================================================================  ==========  ==========  ==========  ==========
+
+The five rows after the merge at 17a8da4 were placed with the commands of
+the ``make ooc-qm`` targets on the netlists of ``make synth-qm``
+(Out-of-Context Unit Timing record, sections 25, 29 and 30, which also give
+further seeds). The packer and one-hot rows were each placed alone on
+620bcd4, and the source of 56e9ef4, which holds both, was not placed out of
+context. In the runs of the packer row every worst path has 9.3 to 10.0 ns
+of routing, and five of the eight start at the engine's E3 port register.
+The one-hot row shortens the paths from that register on four of six runs.
+Its worst paths, of 9 or 10 LUT levels, then lie in an unpacker, from the
+state pipeline into the SRAM write data, in the link table, from the
+one-hot port into the per-port return enables, from the admission side into
+the engine and through the E1 credit compare.
 
 The single-engine row comes from ``make build/engine2/qm/qm_v0_s1.log`` and
 the same targets for the other seeds and variant (``BUILD=build/engine2``),
-and the last row from ``make ooc-qm`` on the merged tree. The single engine
-leaves the unit where it was, between 58 and 64 MHz, and no run
-comes near 133.33 MHz. Two runs end inside a port's unpacking (a transmit
-buffer or window register, through the window shifter and the byte count,
-to the window registers), with 4.90 and 5.30 ns of logic and 11.10 and
-10.46 ns of routing. The other two end on an E1 register of the engine,
+and the row merged at 17a8da4 from ``make ooc-qm`` on the merged tree. The
+single engine leaves the unit where it was, between 58 and 64 MHz, and no
+run comes near 133.33 MHz. Two runs end inside a port's unpacking (a
+transmit buffer or window register, through the window shifter and the byte
+count, to the window registers), with 4.90 and 5.30 ns of logic and 11.10
+and 10.46 ns of routing. The other two end on an E1 register of the engine,
 starting at ``ready`` (access s1, 4.01 ns of logic and 13.13 ns of routing)
 or at E3's port register (transit s2, 3.71 ns and 12.20 ns), through the
 step decision, a buffer write and the credit subtraction. The names inside
-these paths are merged by synthesis, so the exact cells between the two
-ends are not given here. The histograms of all four runs still hold
-hundreds of endpoints below −5 ns across the unit, so no single step on the
-engine would move the unit's figure much.
+these paths are merged by synthesis, so the exact cells between the two ends
+are not given here. The histograms of all four runs still hold hundreds of
+endpoints below −5 ns across the unit, so no single step on the engine would
+move the unit's figure much.
 
-The last row was placed at 37bc8da, where seed 1 gives 62.31 MHz (access)
-and 60.56 MHz (transit), with the same targets in ``BUILD=build/engine4``
-and ``--sdf`` added. The worst path of each run now lies in the state
-pipeline (three runs) or runs from the admission side through the operation
-select of ``qm.sv`` into the engine's operation register over the grant of
-the same cycle (access s2, 3.37 ns of logic and 11.40 ns of routing). The
-engine alone (``qm_engine`` as the top, seed 1) reaches 78.00 MHz (access,
-65.98 MHz at 37bc8da) and 82.62 MHz (transit), so the engine still holds
-failing paths that the unit's figure hides. The steps and their paths are
-recorded in the out-of-context record, section 11.
+The registered engine row was placed at 37bc8da, where seed 1 gives 62.31
+MHz (access) and 60.56 MHz (transit), with the same targets in
+``BUILD=build/engine4`` and ``--sdf`` added. The worst path of each of its
+runs lies in the state pipeline (three runs) or runs from the admission side
+through the operation select of ``qm.sv`` into the engine's operation
+register over the grant of the same cycle (access s2, 3.37 ns of logic and
+11.40 ns of routing). The engine alone (``qm_engine`` as the top, seed 1)
+reaches 78.00 MHz (access, 65.98 MHz at 37bc8da) and 82.62 MHz (transit), so
+the engine still holds failing paths that the unit's figure hides. The steps
+and their paths are recorded in the out-of-context record, section 11.
 
-The worst path of each run of the five rows before the last is given in the
-following table. Logic includes the clock-to-output of the source.
+The worst path of each run of the rows from the two-stage fetch plan to the
+counter RAM register is given in the following table. Logic includes the
+clock-to-output of the source.
 
 ====================  ===========  ==========================================  =======  =======
 Revision              Run          Worst path                                  Logic    Routing
@@ -1207,43 +1259,44 @@ change, a state RAM read that does not wait for the interlock and requests
 to the head and tail RAM arbiters taken from registers are not made, and
 the unit reaches about 61 % of its 100 MHz operating clock.
 
-The last two rows come from ``make build/engine/qm/qm_v0_s1.log`` and the
-same targets for the other seed and variant, with the RTL as it stood after
-each step. The first of them removes the head and tail RAM arbiters from
-every path, the second gives the counter RAM its output register and a
-fourth forward stage. Neither moves the unit much, because the worst path
-of every run now lies inside a reader, from its output byte count through
-the window retire, the word FIFO count and the buffer space into the
-registers of its fetch plan, five carry chains with 6.0 to 6.3 ns of logic
-and 9.8 to 12.5 ns of routing. The transit seed 1 run of the last row
-placed that path worst, at 53.11 MHz. These are the readers' unpacking and
-planning paths that the single dequeue engine replaces, and no step on them
-was made, so in the last runs the unit reaches 40 to 47 % of its 133.33 MHz
-target.
+The head and tail RAM frame and counter RAM rows come from ``make
+build/engine/qm/qm_v0_s1.log`` and the same targets for the other seed and
+variant, with the RTL as it stood after each step. The first of them removes
+the head and tail RAM arbiters from every path, the second gives the counter
+RAM its output register and a fourth forward stage. Neither moves the unit
+much, because the worst path of every run of both lies inside a reader, from
+its output byte count through the window retire, the word FIFO count and the
+buffer space into the registers of its fetch plan, five carry chains with
+6.0 to 6.3 ns of logic and 9.8 to 12.5 ns of routing. The transit seed 1 run
+of the counter RAM row placed that path worst, at 53.11 MHz. These are the
+readers' unpacking and planning paths that the single dequeue engine
+replaces, and no step on them was made, so in those runs the unit reaches 40
+to 47 % of its 133.33 MHz target.
 
-The last two rows come from the ``make ooc-qm`` netlists and nextpnr
-command, with an SDF written for the endpoint listing of the Out-of-Context
-Unit Timing record, section 12. The engine still sets every figure. Outside the engine
-the failing endpoints fell from 2,697 to 2,931 per run to 1,815 to 2,112,
-and those below -4 ns from 845 to 1,025 to 96 to 188. The worst of them
-(-5.2 to -6.8 ns) run through the packer's take and tail request into the
-data FIFO, the tail RAM and the link table, and the state RAM decoder takes
--2.8 to -4.8 ns. No path outside the engine meets the 7.5 ns period yet.
+The rows of the same engine at 37bc8da and of the registered forwards come
+from the ``make ooc-qm`` netlists and nextpnr command, with an SDF written
+for the endpoint listing of the Out-of-Context Unit Timing record, section
+12. The engine sets every figure of those runs. Outside the engine the
+failing endpoints fell from 2,697 to 2,931 per run to 1,815 to 2,112, and
+those below -4 ns from 845 to 1,025 to 96 to 188. The worst of them (-5.2 to
+-6.8 ns) run through the packer's take and tail request into the data FIFO,
+the tail RAM and the link table, and the state RAM decoder takes -2.8 to
+-4.8 ns. No path outside the engine meets the 7.5 ns period yet.
 
 12.3 Verification
 -----------------
 
-The rework of the parts outside the engine (section 6 and the last two
-rows of sections 12.1 and 12.2) was checked with the top-level testbench
-(``make test``, both variants) in a work tree at 37bc8da holding only the
-queue manager's own files changed. 80 cases passed, access
-``engine_down_twice`` missed as listed, in its third trial instead of with
-12 packets left, and transit ``engine_down_twice`` passed, which the list
-reports as an unexpected pass. Before stage S2c both cases missed as
-listed. The full-rate lines at 48 and 49 bytes (access) and 48 bytes
-(transit) delivered every packet, 2.081 to 2.082 Mpps per port at 48 bytes
-access, 2.018 to 2.019 at 49 bytes and 2.127 to 2.128 Mpps at 48 bytes
-transit, with mean latencies of 4.02 to 4.26, 8.98 to 9.27 and 6.35 to
+The rework of the parts outside the engine (section 6 and the rows of the
+registered forwards and the narrow metadata FIFOs in sections 12.1 and 12.2)
+was checked with the top-level testbench (``make test``, both variants) in a
+work tree at 37bc8da holding only the queue manager's own files changed. 80
+cases passed, access ``engine_down_twice`` missed as listed, in its third
+trial instead of with 12 packets left, and transit ``engine_down_twice``
+passed, which the list reports as an unexpected pass. Before stage S2c both
+cases missed as listed. The full-rate lines at 48 and 49 bytes (access) and
+48 bytes (transit) delivered every packet, 2.081 to 2.082 Mpps per port at
+48 bytes access, 2.018 to 2.019 at 49 bytes and 2.127 to 2.128 Mpps at 48
+bytes transit, with mean latencies of 4.02 to 4.26, 8.98 to 9.27 and 6.35 to
 6.55 µs.
 
 Each assertion of section 6 was seen to fail in the access testbench on a

@@ -24,52 +24,59 @@ seed 2 (three seeds for the ingress). A unit passes when one seed meets
 every clock. The lookup and policer rows come from commit aad0c54 with the
 lookup rework of section 9, except the access lookup's timing and both
 lookup resource rows, which come from the leaf buffer rework of section 17
-(the transit lookup was not placed again after it). The SRAM controller rows come from aeb39b8 with
-the controller split into its core part and pad slices (commit 3b104a0).
-The queue manager rows come from the merged queue manager of section 15,
-with the registered engine of section 11 and the rework of section 12; the
-four-stage engine of section 10 was placed but not committed. The downlink rows come from 1e0eadd with the downlink rework of
-section 13, and the uplink rows from 620bcd4 with the counter change of
-section 26. The ingress rows come from commit 37bc8da with the ingress
-rework of section 14. The commands are those of section 1 of this record
-(`make ooc-qm`, `make sram-ooc`).
+(the transit lookup was not placed again after it). The SRAM controller
+rows come from 620bcd4 with the pin-group resets, write buffer lanes and
+settle flag of section 27. The queue manager rows come from 620bcd4 with
+the one-hot E3 port of section 30, which was placed without the size
+changes of section 29. The downlink rows come from 620bcd4 with the framer
+change of section 28, and the uplink rows from 620bcd4 with the counter
+change of section 26. Sections 26 to 30 each placed one change alone on
+620bcd4, so no row holds the merged source of 56e9ef4. The ingress rows
+come from commit 37bc8da with the ingress rework of section 14. The
+commands are those of section 1 of this record (`make ooc-qm`, `make
+sram-ooc`).
 
 | Unit | Variant | Clock | Target | Fmax | Result |
 |---|---|---|---:|---|---|
 | uplink (4 ports) | both | core_clk | 133.3 | 140.0 / 146.9 | pass |
 | uplink (4 ports) | both | rx_sclk, worst port | 186.7 | 192.9 / 185.7 | pass on seed 1 |
-| downlink (4 ports) | access | core_clk | 133.3 | 135.3 / 121.4 | pass on seed 1 |
-| downlink (4 ports) | access | tx_sclk | 186.7 | 187.1 / 167.5 | pass on seed 1 |
-| downlink (4 ports) | transit | core_clk | 133.3 | 129.0 / 137.9 | pass on seed 2 |
-| downlink (4 ports) | transit | tx_sclk | 186.7 | 162.2 / 186.4 | fail (seed 2 by 10 ps) |
+| downlink (4 ports) | access | core_clk | 133.3 | 152.6 / 149.2 | pass |
+| downlink (4 ports) | access | tx_sclk | 186.7 | 177.5 / 190.8 | pass on seed 2 |
+| downlink (4 ports) | transit | core_clk | 133.3 | 143.5 / 150.7 | pass |
+| downlink (4 ports) | transit | tx_sclk | 186.7 | 190.9 / 176.7 | pass on seed 1 |
 | ingress | access | core_clk | 133.3 | 153.5 / 152.6 / 155.7 | pass |
 | ingress | transit | core_clk | 133.3 | 147.0 / 150.9 / 150.0 | pass |
 | lookup | access | core_clk | 133.3 | 132.4 / 124.3 | fail |
 | lookup | transit | core_clk | 133.3 | 150.5 / 153.0 | pass |
 | policer | access | core_clk | 133.3 | 137.2 / 137.1 | pass |
 | policer | transit | core_clk | 133.3 | 136.2 / 147.8 | pass |
-| qm | access | core_clk | 133.3 | 71.2 / 70.8 | fail |
-| qm | transit | core_clk | 133.3 | 73.4 / 81.9 | fail |
-| sram_ctrl | both | sram_clk | 177.8 | 199.7 / 190.7 | pass |
-| sram_ctrl | both | core_clk | 133.3 | 156.0 / 152.9 | pass |
+| qm | access | core_clk | 133.3 | 77.9 / 82.7 | fail |
+| qm | transit | core_clk | 133.3 | 80.3 / 81.8 | fail |
+| sram_ctrl | both | sram_clk | 177.8 | 193.2 / 182.6 | pass |
+| sram_ctrl | both | core_clk | 133.3 | 140.0 / 153.9 | pass |
 | host | both | core_clk | 133.3 | 152.7 | pass |
 
-The resources of the same netlists (`synth_ecp5 -nowidelut`) are given below.
+The resources of the same netlists (`synth_ecp5 -nowidelut`) are given
+below. Sections 27, 28 and 30 count no EBR or MULT18, so the downlink, queue
+manager and SRAM controller rows keep those of their earlier sources.
+Section 27 counts the SRAM controller only in the netlists of `make
+synth-qm` and `make sram-synth` (966 LUT4 and 1,880 FF in both), not in the
+out-of-context netlist that it placed, and its row gives that count.
 
 | Unit | Variant | LUT4 | FF | EBR | MULT18 | Estimate (LUT4) |
 |---|---|---:|---:|---:|---:|---:|
 | uplink (4 ports) | both | 5,332 | 5,358 | 8 | 0 | 6,000 |
-| downlink (4 ports) | access | 9,872 | 7,770 | 8 | 0 | 10,000 |
-| downlink (4 ports) | transit | 11,204 | 7,985 | 8 | 0 | 12,000 |
+| downlink (4 ports) | access | 9,843 | 8,669 | 8 | 0 | 10,000 |
+| downlink (4 ports) | transit | 11,330 | 8,895 | 8 | 0 | 12,000 |
 | ingress | access | 3,140 | 4,522 | 5 | 0 | 5,000 |
 | ingress | transit | 3,200 | 4,475 | 5 | 0 | 5,000 |
 | lookup | access | 10,024 | 11,692 | 110 | 0 | 12,000 |
 | lookup | transit | 1,361 | 1,587 | 80 | 0 | 8,000 |
 | policer | access | 2,280 | 2,663 | 20 | 2 | 3,500 |
 | policer | transit | 2,126 | 2,645 | 11 | 2 | 2,500 |
-| qm | access | 15,535 | 10,716 | 35 | 2 | 7,000 |
-| qm | transit | 15,733 | 10,636 | 35 | 2 | 9,000 |
-| sram_ctrl | both | 901 | 1,235 | 4 | 0 | 2,500 (before the split, not measured since) |
+| qm | access | 16,078 | 11,624 | 35 | 2 | 7,000 |
+| qm | transit | 16,155 | 11,510 | 35 | 2 | 9,000 |
+| sram_ctrl | both | 966 | 1,880 | 4 | 0 | 2,500 (before the split, not measured since) |
 | host | both | 753 | 447 | 0 | 0 | 4,000 |
 
 ## 2 History
