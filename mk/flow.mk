@@ -140,12 +140,11 @@ PNR_FLAGS   ?=
 # netlist by flow/pnr_settings.py. router2 searches each net only within its
 # bounding box and this margin, 3 tiles by default; with the access image's
 # congestion around the leaf stores the nets there need room to go round it.
-# router2 multiplies the weight of a wire's present sharing by this factor
-# after every pass, 2 by default, so the weight doubles each pass. At that
-# rate the access image's nets around the IPv6 leaf are driven into ever
-# longer detours and the overuse grows again after its minimum. A factor of
-# 1 holds the weight at its starting value and leaves the history cost to
-# part the nets.
+# router2 raises the weight of a wire's present sharing by a fixed step
+# after every pass, 2 by default. At that rate the access image's nets
+# around its hot spots are driven into ever longer detours and the overuse
+# grows again after its minimum. A step of 1 raises the weight half as fast
+# and leaves more of the work to the history cost.
 PNR_SETTINGS ?= router2/bbMargin/x=6 router2/bbMargin/y=6 router2/currCongWeightMult=1.0
 PNR_OUT      = $(FLOW_DIR)/pnr-s$(SEED)-$(PLACER)-fp$(FLOORPLAN)
 PNR_JSON     = $(FLOW_DIR)/full/router_top_synth.json
