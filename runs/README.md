@@ -95,3 +95,4 @@ Other records in this folder are written by hand and say so.
 | `2026-12-25-1426-transit-s1.md`, `…-1428-transit-s3.md`, `…-1429-transit-s4.md`, `…-1431-transit-s2.md` | Both images at 56e9ef4 (access seeds 1 to 4 stopped, diverging, without records) |
 | `2026-12-25-1505-release-56e9ef4.md` | Summary of the run at 56e9ef4 and its comparison with release 1.0 (written by hand) |
 | `2026-12-25-1535-access-half-rows-56e9ef4.md` | Access netlist of 56e9ef4 with the IPv6 leaf groups in half rows (trial, not taken; every seed stopped) (written by hand) |
+| `2026-12-25-1900-access-routing-56e9ef4.md` | Access netlist of 56e9ef4: router2 overuse in the queue manager, routing alone and without timing weight, and block RAM sites locked (trials E and F, F taken) (written by hand) |
