@@ -742,8 +742,9 @@ and stop at 0xFFFF, and their upper 16 bits read zero.
 
 The receive counters are kept in ``core_clk``. Each counter's events leave
 ``rx_sclk`` as a 3-bit Gray count (``uplink_counters``), which steps at most
-once per clock. The core side adds the difference of two samples, so a count
-is exact while ``core_clk`` runs above a seventh of ``rx_sclk``. A counter
+once per clock. The core side adds the difference of two samples, each of
+which can catch the count one event early or late, so a count is exact while
+``core_clk`` runs above a sixth of ``rx_sclk``. A counter
 takes an event at most two ``rx_sclk`` and five ``core_clk`` cycles after the
 writer's verdict register, and a read returns the value of the cycle in which
 ``reg_req`` is taken. A counter keeps its value while the port's clock is

@@ -55,9 +55,9 @@ module uplink_counters (
 
   sync_bit #(.WIDTH (21)) u_event_sync (.clk (core_clk), .rst (core_clear), .d (event_gray), .q (events_seen));
 
-  // A Gray count steps at most once per rx_sclk clock, and a step of up to
-  // seven events is taken whole, so core_clk must run above a seventh of
-  // rx_sclk. Cleared only at power-on, so the counts survive a lost clock.
+  // Up to seven Gray steps are taken whole, and a sample can be one step early
+  // or late, so core_clk must run above a sixth of rx_sclk. Cleared only at
+  // power-on, so the counts survive a lost clock.
   always_ff @(posedge core_clk or posedge core_clear)
     if (core_clear) begin
       events_last <= '0;

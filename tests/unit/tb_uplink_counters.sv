@@ -90,6 +90,9 @@ module tb_uplink_counters;
         end
       for (int c = 0; c < 7; c++) begin
         due = due_at < 0 ? 0 : ring_total[due_at][c];
+        // a compare with an unknown count is never true
+        if ($isunknown(counts[c]))
+          fail($sformatf("counter %0d reads %b", c, counts[c]));
         if (counts[c] > expected(c, events[c]))
           fail($sformatf("counter %0d reads %0d ahead of %0d events", c, counts[c], events[c]));
         if (counts[c] < expected(c, due))
@@ -102,7 +105,7 @@ module tb_uplink_counters;
     count_up = '0;
     #(4.0 * rx_ns + 8.0 * core_ns);
     for (int c = 0; c < 7; c++)
-      if (counts[c] != expected(c, events[c]))
+      if (counts[c] !== expected(c, events[c]))
         fail($sformatf("%s: counter %0d reads %0d after %0d events", phase, c, counts[c], events[c]));
   endtask
 
@@ -154,7 +157,7 @@ module tb_uplink_counters;
     rx_run = 1'b0;
     #(2000.0);
     for (int c = 0; c < 7; c++)
-      if (counts[c] != expected(c, settled[c]))
+      if (counts[c] !== expected(c, settled[c]))
         fail($sformatf("stopped clock: counter %0d reads %0d, %0d events", c, counts[c], settled[c]));
     rx_run = 1'b1;
     drive(2000, 40);
@@ -163,8 +166,8 @@ module tb_uplink_counters;
     // the error counters stop at 0xFFFF, good frames run on
     drive(66000, 0, 7'b000_0011);
     settle_and_check("saturation");
-    if (counts[1] != 32'hFFFF) fail($sformatf("counter 1 reads %h after %0d events", counts[1], events[1]));
-    if (counts[0] <= 32'hFFFF) fail($sformatf("counter 0 reads %h after %0d events", counts[0], events[0]));
+    if (counts[1] !== 32'hFFFF) fail($sformatf("counter 1 reads %h after %0d events", counts[1], events[1]));
+    if ($isunknown(counts[0]) || counts[0] <= 32'hFFFF) fail($sformatf("counter 0 reads %h after %0d events", counts[0], events[0]));
 
     // clear zeroes both sides
     rx_clear   = 1'b1;
@@ -173,7 +176,7 @@ module tb_uplink_counters;
     for (int c = 0; c < 7; c++) events[c] = 0;
     #(5.0 * core_ns);
     for (int c = 0; c < 7; c++)
-      if (counts[c] != 0) fail($sformatf("counter %0d reads %0d in clear", c, counts[c]));
+      if (counts[c] !== 0) fail($sformatf("counter %0d reads %0d in clear", c, counts[c]));
     core_clear = 1'b0;
     #(3.0 * rx_ns);
     rx_clear = 1'b0;
