@@ -13,14 +13,15 @@ Both variants are complete as RTL and pass the top-level CI set. Release
 1.0 is commit 0c3769b. Its release run placed and routed both images on
 all four seeds, and every clock crossing is within its bound on every seed,
 but no seed meets ``core_clk``, and ``sram_clk``, ``tx_sclk``, the uplink
-clocks and hold each fail on most seeds. The full-chip run of 56e9ef4,
-which holds the later design mends, routed the transit image on all four
-seeds, with every crossing in bound and hold failing by 72 ps on seed 4
-only. The access image, which fills 79.4 % of its logic cells, diverged
-in routing on all four seeds. Ten of the 21 figures that
-``flow/release_compare.py`` compares are worse than at release 1.0, all
-of them access figures. The queue manager does not reach the 100 MHz operating clock
-even alone. Each item below names the run that shows it, and an item
+clocks and hold each fail on most seeds. The full-chip run of 8f271a0,
+which holds the later design mends and locks the access image's block RAMs
+outside the lookup to fixed sites, routed the transit image on all four
+seeds and the access image, which fills 79.4 % of its logic cells, on three
+of four. Every crossing is in bound, and hold fails by 72 ps on the three
+access seeds and on transit seed 4. Four of the 21 figures that
+``flow/release_compare.py`` compares are worse than at release 1.0, all of
+them access figures. The queue manager does not reach the 100 MHz
+operating clock even alone. Each item below names the run that shows it, and an item
 is removed or its figure replaced when a later run of the same kind
 supersedes it.
 
@@ -49,7 +50,9 @@ Full-chip runs                   ``make pnr VARIANT=v SEED=n``, static placer, r
                                  run of 1945199,
                                  ``runs/2026-12-25-0749-release-0a45e44.md``, the run of
                                  0a45e44, ``runs/2026-12-25-1505-release-56e9ef4.md``, the
-                                 run of 56e9ef4, and the records they name)
+                                 run of 56e9ef4,
+                                 ``runs/2026-12-25-1955-release-8f271a0.md``, the run of
+                                 8f271a0, and the records they name)
 CI case run                      ``make test``, the 90 cases of ``tests/cases/ci.list``
 Full-rate runs                   ``make test-full``, ``tests/cases/full.list``
                                  (``runs/full-rate.md``)
@@ -64,7 +67,8 @@ Check                        Result
 ``make test``                88 passed, 0 failed, 2 known misses (``engine_down_twice``),
                              at 56e9ef4
 ``make model-test``          34 passed
-``make unit-test``           8 passed, and the FIFO options test in four settings
+``make unit-test``           8 passed, and the FIFO options test in four settings; the
+                             uplink counter test fails on an unknown count
 ``make model``               Four Murphi models pass and every broken variant fails, at d069c2c
 ``make flow-selftest``       Every checker rejects its bad inputs
 ``make pins-check``          Pin file matches its generator, 10 bad plans rejected, every
@@ -72,7 +76,7 @@ Check                        Result
 ``make tb-fourstate``        Both variants, 1,200 samples of 80 control outputs, none unknown,
                              at 56e9ef4
 ``make coverage``            95.71 % of 6,084 RTL lines at d069c2c
-``make tb-netlist``          Smoke case passes on both synthesized netlists of 56e9ef4
+``make tb-netlist``          Smoke case passes on both synthesized netlists of 8f271a0
 ``make test-full``           Both variants at 48 bytes, access at 49 bytes,
                              ``engine_rate_chain`` and all six ``engine_rate_spread`` lines,
                              every packet delivered at 800 Mb/s, at 56e9ef4
@@ -151,13 +155,21 @@ target, a failing test, a part not yet built or a listed weakness.
 2.1 Timing and Fit
 ------------------
 
-#. **Target: access routing on four seeds.** At 56e9ef4 router2 diverged
-   on all four access seeds at 79.4 % of the logic cells (66,448). The
-   fewest overused wires were 844, 4,687, 5,130 and 5 on seeds 1 to 4, and
-   seed 4 rose to 1,270 by iteration 378, when it was stopped
-   (``runs/2026-12-25-1505-release-56e9ef4.md``). The placements of seeds 2
-   and 3 carry 9 to 13 % more wirelength than the others. At 0a45e44 the
-   image routed on seeds 1 to 3 at 80.0 % (66,928), and seed 4 diverged.
+#. **Target: access routing on four seeds.** At 8f271a0 the access image
+   routes on seeds 1, 2 and 4 at 79.4 % of the logic cells (66,448), and
+   seed 3 diverges (fewest 29 overused wires at iteration 96, 1,987 at 155,
+   ``runs/2026-12-25-1955-release-8f271a0.md``). Its EBR table locks the 80
+   block RAMs outside the lookup to the sites of the seed-4 placement of
+   56e9ef4. Left to the placer, those blocks gave two groups of placements,
+   458k to 471k and 497k to 529k units of wirelength, and at 56e9ef4 router2
+   diverged on all four seeds. At the minimum of seed 1 of 56e9ef4, 79 % of
+   the overuse lay in the queue manager's corner (X 96 to 127, Y 56 to 95),
+   and seed 4 stalled between 5 and 40 overused wires in the queue manager's
+   state and link logic for 200 iterations. Routing without timing weight
+   did not clear it, and locking the queue manager's blocks alone gave
+   longer placements (``runs/2026-12-25-1900-access-routing-56e9ef4.md``).
+   At 0a45e44 the image routed on seeds 1 to 3 at 80.0 % (66,928), and seed
+   4 diverged.
    Release 1.0 routed all four seeds at 82.4 % (68,939 cells), so the
    divergence is not a matter of total fill. The overuse lies in two areas
    on general routing, the IPv6 path between EBR rows 22 and 46 (the leaf,
@@ -173,7 +185,7 @@ target, a failing test, a part not yet built or a listed weakness.
    diverge (``runs/2026-12-25-1225-access-port-buffer-sites.md``), and the
    half-row layout did not route the netlist of 56e9ef4 on any seed either
    (``runs/2026-12-25-1535-access-half-rows-56e9ef4.md``). The queue
-   manager's corner is not yet mended. Full-chip runs.
+   manager's routing demand itself is not reduced. Full-chip runs.
 
 #. **Target: full-chip timing.** Both images route on all four seeds of the
    release run at 0c3769b, and no seed meets every clock. The best figure of
@@ -208,13 +220,18 @@ target, a failing test, a part not yet built or a listed weakness.
    store. It meets ``sram_clk`` on seeds 1, 3 and 4 (best 152.63 MHz),
    ``tx_sclk`` on all four seeds (best 165.89 MHz) and 14 of its 16 uplink
    clocks, and seeds 1 and 4 meet every clock but ``core_clk``
-   (``runs/2026-12-25-1505-release-56e9ef4.md``). The access image did not
-   route, so the SRAM pin-group resets, the framer's shorter paths and the
-   uplink counters in ``core_clk`` have no access figure. The last routed
-   access figures, at 0a45e44, are ``core_clk`` 55.40 to 56.50 MHz,
-   ``sram_clk`` 104.33 to 127.18 MHz, ``tx_sclk`` 93.19 to 120.35 MHz and
-   ports 2 and 3 at 117.40 to 139.04 MHz
-   (``runs/2026-12-25-0749-release-0a45e44.md``).
+   (``runs/2026-12-25-1505-release-56e9ef4.md``). The run at 8f271a0
+   repeats these transit figures exactly. Its access seeds 1, 2 and 4 reach
+   ``core_clk`` 59.52 to 64.78 MHz, ``sram_clk`` 110.73 to 117.10 MHz and
+   ``tx_sclk`` 121.42 to 140.10 MHz (met on seed 4), and meet uplink ports 0
+   and 1 on every seed and port 2 on seeds 1 and 4. Port 3 misses on every
+   seed (best 138.93 MHz), from its data input cells into the lanes'
+   training and symbol registers. Every failing access ``sram_clk`` endpoint
+   lies on the SRAM command FIFO's read pointer into its distributed RAM (2
+   levels, 7.1 to 8.2 ns of route), because the RAM is placed near the
+   queue manager that writes it, and the ``tx_sclk`` misses of seeds 1 and 2
+   are reset fan-out into a framer's gearbox reset copy and a record FIFO's
+   read pointer (``runs/2026-12-25-1955-release-8f271a0.md``).
 
 #. **Weakness: access routing margin.** All four seeds routed in the release
    runs at b494762 and 0c3769b. Before them, two of eighteen placements of
@@ -230,7 +247,7 @@ target, a failing test, a part not yet built or a listed weakness.
    to the access netlist needs several seeds. Access full-chip runs.
 
 #. **Target: image fill.** The access image packs into 79.4 % of the logic
-   cells at 56e9ef4 (66,448 TRELLIS_COMB), above the 75 % that the plan sets
+   cells at 8f271a0 (66,448 TRELLIS_COMB), above the 75 % that the plan sets
    before the fifth class's growth is reserved (floorplan document, section
    2.1). The transit image uses 65.4 % (54,683). Full-chip runs.
 
@@ -257,7 +274,9 @@ target, a failing test, a part not yet built or a listed weakness.
    transit seeds 1 and 2 and in uplink receive buffers on transit seeds 3
    and 4. At 56e9ef4 it fails by 72 ps on transit seed 4, on two
    ``core_clk`` block RAM data inputs, and passes on transit seeds 1 to 3.
-   Full-chip runs.
+   At 8f271a0 it fails the same way on access seeds 1, 2 and 4, on one to
+   three ``core_clk`` block RAM data inputs each and on one or two uplink
+   receive buffers of seeds 1 and 4. Full-chip runs.
 
 #. **Weakness: clock crossings with the regions on.** The crossing check
    (``flow/cdc_check.py``) passes on all eight seeds of the release run at
@@ -740,6 +759,26 @@ target, a failing test, a part not yet built or a listed weakness.
    repository. The lock-step testbench's SRAM bit errors were mostly
    multi-bit, because Verilator evaluated its randomly indexed flip more
    than once.
+
+#. **Weakness: kept port copies merged.** Synthesized alone, the dequeue
+   engine's kept copies ``head_port`` and ``view_port`` take the place of
+   the unkept ``e3_port`` and ``e2_port`` that load the same values, so one
+   flip-flop pair drives both names and the head-word and E2 view selects
+   still load the turn's port registers. Only ``d0_port`` stays a copy of
+   its own. Behaviour is unchanged. The placed netlists were not checked.
+
+#. **Weakness: receive counters at the top level.** The top-level
+   testbench reads only the OVERFLOW counter of an uplink, as a
+   before-and-after difference, and never the good-frame or error counts,
+   so the counter values and their register map rest on the uplink counter
+   unit test. That test never reaches the step of seven events per sample,
+   clears the counters only with the event flags idle, and drives only
+   counter 1 to its stop.
+
+#. **Weakness: SRAM pad reset synchronizers.** ``sram_pad_rst`` enters the
+   SRAM controller unused, so its two synchronizers in the shell feed
+   nothing, and crossing 23 of ``constraints/crossings.tsv`` still names
+   them.
 
 #. **Weakness: uplink counter width.** The specification's counter table
    gives every uplink counter as 32 bits that wrap. The RTL and the port

@@ -80,15 +80,19 @@ different queues or classes, a page freed twice when a port went down
 inside a page change, the queue manager's table window, sent-count
 messages while the framer drains an aborted frame, the uplink receive
 centring and the LVDS input termination. `make release` was run on
-`56e9ef4`, which holds all of them, from a fresh clone with an empty build
-folder (`runs/2026-12-25-1505-release-56e9ef4.md`). The transit image
-routed on all four seeds, at or above every figure of release 1.0, with
-every crossing in bound, and hold fails by 72 ps on seed 4 only. The access
-image diverged in routing on all four seeds, so it has no clock figure at
-this commit. The release rule is not met, so `56e9ef4` is not a release,
-and the comparison with release 1.0 finds 10 of its 21 figures worse, all
-of them access figures. The figures below come from `56e9ef4` or name
-their own run.
+`8f271a0`, which holds all of them and locks the access image's block RAMs
+outside the lookup to the sites of one placement, from a fresh clone with
+an empty build folder (`runs/2026-12-25-1955-release-8f271a0.md`). The
+transit image routed on all four seeds, at or above every figure of release
+1.0. The access image routed on seeds 1, 2 and 4, and seed 3 diverged.
+Every crossing is in bound on the seven routed results, and hold fails by
+72 ps on the three access seeds and transit seed 4. The release rule is not
+met, so `8f271a0` is not a release, and the comparison with release 1.0
+finds 4 of its 21 figures worse, all of them access figures: `sram_clk`,
+`rx_sclk` of port 3, the seeds routed and all four uplink clocks on one
+seed. The figures below come from `8f271a0` or name their own run. Later
+commits change only records, documents, comments and a unit test, and the
+synthesized netlists are unchanged.
 
 Scripts and patches of earlier trials stay in the tree, outside the build
 and CI. Each runs at the commit given in the following table.
@@ -103,6 +107,8 @@ and CI. Each runs at the commit given in the following table.
 | `runs/trials/2026-12-25-sram-core-fifo-options.patch` | SRAM core FIFOs without their read and write stages (`runs/2026-12-25-0000-sram-core-trial.md`) | `d572dcf` |
 | `runs/trials/2026-12-25-ebr-access-groups.patch` | each IPv6 leaf check group of the access image in its own half row (`runs/2026-12-25-0530-access-ebr-groups.md`) | `aea5efd` |
 | `flow/place_dump.py` | every placed cell written by a pre-route script | `73f61cc` |
+| `flow/route_alone_clocks.py` | clock constraints for a written placement routed alone (`runs/2026-12-25-1900-access-routing-56e9ef4.md`) | `af481ab` |
+| `runs/trials/2026-12-25-ebr-access-qm-sites.patch` | only the queue manager's and SRAM controller's block RAMs of the access image at the sites of one placement (same record) | `8f271a0` |
 
 ### 3.1 Met
 
@@ -112,32 +118,32 @@ and CI. Each runs at the commit given in the following table.
 | Pin file against its generator, bank rules and termination (`make pins-check`) | passes, 10 bad plans rejected, every LVDS input carries `DIFFRESISTOR=100` |
 | Receive clock centring (`make flow-io-check`, in CI on both netlists) | every uplink data delay `ECLK_CENTERED` on an unshifted forwarded clock |
 | Reference model and table compiler (`make model-test`) | 34 passed, 0 failed |
-| Unit tests (`make unit-test`) | 8 passed, 0 failed (the shared cells, the uplink counters, the downlink scheduler against the specification's rule and the lookup leaf), and the FIFO options test passes with the read gap and the two-ahead step each off and on |
+| Unit tests (`make unit-test`) | 8 passed, 0 failed (the shared cells, the uplink counters, the downlink scheduler against the specification's rule and the lookup leaf), and the FIFO options test passes with the read gap and the two-ahead step each off and on; the uplink counter test fails on an unknown count |
 | Top-level testbench, CI set (`make test`) | 88 passed, 0 failed, 2 known misses (`engine_down_twice`, both variants, each held to its recorded failure); the runner's self-test passes |
 | Planted faults (`make mutants`) | 7 of 7 live rows caught, four of them in the dequeue engine (M006 retired with its line), in CI |
 | Murphi models (`make model`) | four models pass, every broken variant fails (`runs/murphi.md`), at `d069c2c` |
 | Flow checkers (`make flow-selftest`) | every checker rejects its bad inputs |
 | Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs, at `56e9ef4` |
-| Netlist smoke case (`make tb-netlist`) | passes on both synthesized netlists of the run at `56e9ef4` (16 frames access, 10 transit) |
+| Netlist smoke case (`make tb-netlist`) | passes on both synthesized netlists of the run at `8f271a0` (16 frames access, 10 transit) |
 | Line coverage of the CI set (`make coverage`) | 95.71 % of 6,084 RTL lines against 90 %, at `d069c2c` |
 | Full-rate runs (`make test-full`) | 11 of 13 lines at `56e9ef4`, every report line identical to that of `620bcd4`: both variants at 48 bytes, access at 49 bytes, `engine_rate_chain`, and all six `engine_rate_spread` lines (every downlink 2.070 to 2.085 Mpps of 2.083 with its traffic over four beams or one, one class or random classes), every packet delivered |
-| Images placed and routed | transit on all four seeds (65.4 % of the logic cells, 54,683, 151 EBR), its seed-1 bitstream packed; the access image packs into 79.4 % (66,448, 190 EBR); both images below the logic cells of release 1.0 |
-| Clock-crossing check | passes on all four routed results |
-| Clocks met on some seeds | transit `sram_clk` on seeds 1, 3 and 4 (best 152.63 MHz), transit `tx_sclk` on all four seeds (best 165.89 MHz), transit seeds 1 and 4 every clock but `core_clk`; 14 of the 16 transit uplink clocks |
+| Images placed and routed | transit on all four seeds (65.4 % of the logic cells, 54,683, 151 EBR), access on seeds 1, 2 and 4 (79.4 %, 66,448, 190 EBR); both seed-1 bitstreams packed; both images below the logic cells of release 1.0 |
+| Clock-crossing check | passes on all seven routed results |
+| Clocks met on some seeds | transit `sram_clk` on seeds 1, 3 and 4 (best 152.63 MHz), transit `tx_sclk` on all four seeds (best 165.89 MHz), transit seeds 1 and 4 every clock but `core_clk`; access `tx_sclk` on seed 4 (140.10 MHz); 14 of the 16 transit and 8 of the 12 access uplink clocks |
 | SRAM bus turn, read followed by write | the SRAM clock pins run 3.28 ns after `sram_clk`: 0.22 ns margin over the whole tCO range (SRAM controller datasheet, section 5.4) |
 
 ### 3.2 Open
 
 | Target | State |
 |---|---|
-| Access image routing margin | diverges on all four seeds at 79.4 % fill (66,448 logic cells), where release 1.0 routed all four at 82.4 % and `0a45e44` seeds 1 to 3 at 80.0 %; the hot spots at `0a45e44` were the IPv6 band between EBR rows 22 and 46 and the queue manager's corner |
-| `core_clk`, 100 MHz | not met; transit 58.24 to 64.48 MHz (63.44 at `0c3769b`), limited by a downlink scheduler's class register into the engine's SRAM command, the register bus into the queue manager and the packer into the link store; access has no figure at `56e9ef4` (55.40 to 56.50 MHz at `0a45e44`, 52.02 at `0c3769b`) |
-| `sram_clk`, 133.33 MHz | met on transit seeds 1, 3 and 4; access has no figure at `56e9ef4` (104.33 to 127.18 MHz at `0a45e44`, 135.70 met at `0c3769b`), and the pad slices' reset and release stage per pin group has not been routed on it |
-| `tx_sclk`, 140.02 MHz | met on all four transit seeds; access has no figure at `56e9ef4` (93.19 to 120.35 MHz at `0a45e44`, 126.02 at `0c3769b`) |
-| Uplink `rx_sclk`, 140.02 MHz | 14 of the 16 transit clocks met, all four on transit seeds 1, 2 and 4; the access image, with its counters now in `core_clk`, has no figure at `56e9ef4`, and no access seed of `0a45e44` met ports 2 and 3 |
+| Access image routing margin | routes on seeds 1, 2 and 4 at 79.4 % fill (66,448 logic cells), where release 1.0 routed all four at 82.4 %; seed 3 diverges (fewest 29 overused wires). The overuse lies in the queue manager's corner and state logic |
+| `core_clk`, 100 MHz | not met; transit 58.24 to 64.48 MHz and access 59.52 to 64.78 MHz (63.44 and 52.02 at `0c3769b`), limited by the downlink ports and schedulers and the head store into the engine, the packer and the SRAM command |
+| `sram_clk`, 133.33 MHz | met on transit seeds 1, 3 and 4; access 110.73 to 117.10 MHz (135.70 met at `0c3769b`), every failing endpoint on the SRAM command FIFO's read pointer into its distributed RAM |
+| `tx_sclk`, 140.02 MHz | met on all four transit seeds and on access seed 4; access seeds 1 and 2 at 129.42 and 121.42 MHz, on reset fan-out into the framers and record FIFOs |
+| Uplink `rx_sclk`, 140.02 MHz | 14 of the 16 transit clocks met, all four on transit seeds 1, 2 and 4; 8 of the 12 access clocks met, and port 3 misses on every access seed (best 138.93 MHz), from its data input cells into the lane registers |
 | Release rule (every clock on seed 1 and one other) | not met on either image |
-| Figures of release 1.0 (`flow/release_compare.py`) | 10 of 21 worse, every one an access figure, because no access seed routed; every transit figure is at or above release 1.0 |
-| Hold | fails by 72 ps on transit seed 4, on two `core_clk` block RAM data inputs fed from the neighbouring slice, at an assumed 300 ps global clock skew; passes on transit seeds 1 to 3 |
+| Figures of release 1.0 (`flow/release_compare.py`) | 4 of 21 worse, all access figures: `sram_clk`, `rx_sclk` of port 3, seeds routed (3 of 4) and all four uplink clocks on one seed (3 of 4); every transit figure is at or above release 1.0 |
+| Hold | fails by 72 ps on access seeds 1, 2 and 4 and transit seed 4, on one to three `core_clk` block RAM data inputs and, on access seeds 1 and 4, one or two uplink receive buffers, each fed from the neighbouring slice, at an assumed 300 ps global clock skew; passes on transit seeds 1 to 3 |
 | Full rate at 26 bytes | from 2.75 Mpps per port in both variants with the load spread over the four downlinks, in runs of 0.3 to 1.1 ms against 3.846 offered |
 | Queue manager | 15,512 / 15,583 LUT4 (`make synth-qm`), below the 15,535 / 15,733 of release 1.0, against the requirements' 7,000 / 9,000; the chain bound of specification 8.8 not met |
 | Floorplan regions | access does not route with them, so the runs go without regions |
@@ -148,8 +154,6 @@ and CI. Each runs at the commit given in the following table.
 
 CI (`.ci/run`) runs the lint, unit tests, pin and I/O checks, testbench and
 planted-fault checks beside the synthesis, pack and receive-clock check of
-both images, in a fresh clone with an empty HOME on the build machine. At
-56e9ef4 it failed only on the planted fault M006, whose line the engine
-change rewrote. M006 is retired and M008 drawn in its place (6ffee25). CI
-passed at 078248f in 38 min (88 passed, 2 known misses, 7 of 7 planted
-faults caught), and the commits after 56e9ef4 change no RTL.
+both images, in a fresh clone with an empty HOME on the build machine. It
+passed at 8f271a0 in 37 min (88 passed, 2 known misses, 7 of 7 planted
+faults caught).
