@@ -12,7 +12,8 @@ module async_fifo #(
   parameter bit STEP_AHEAD = 1'b0,
   parameter bit READ_GAP = 1'b0,
   parameter bit WRITE_STAGE = 1'b0,
-  parameter bit SETTLE_STAGE = 1'b0
+  parameter bit SETTLE_STAGE = 1'b0,
+  parameter bit READ_COPY = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_clear,
@@ -46,8 +47,9 @@ module async_fifo #(
     return b;
   endfunction
 
-  logic [ADDR_W:0] rd_bin, rd_gray;
-  logic            rd_ready;
+  logic [ADDR_W:0]   rd_bin, rd_gray;
+  logic [ADDR_W-1:0] rd_addr;
+  logic              rd_ready;
 
   // --------------------------------------------------------------------------
   // Write side
@@ -299,17 +301,48 @@ module async_fifo #(
     assign rd_gap = 1'b0;
   end
 
-  always_ff @(posedge rd_clk or posedge rd_clear)
-    if (rd_clear) begin
-      rd_bin  <= '0;
-      rd_gray <= '0;
-    end else if (!rd_ready && !rd_rst && wr_ready_at_rd) begin
-      rd_bin  <= wr_bin_copy;
-      rd_gray <= wr_gray_copy;
-    end else if (rd_fetch) begin
-      rd_bin  <= rd_bin_step;
-      rd_gray <= rd_gray_step;
-    end
+  // With READ_COPY the RAM read address is a register of its own that
+  // loads exactly what the low bits of rd_bin load, so the placer can put
+  // it by the RAM while rd_bin stays with the Gray encode and compares.
+  // The block is kept because synthesis otherwise merges the twins.
+  if (READ_COPY && !BLOCK_OUTREG) begin : g_read_copy
+    (* keep *) always_ff @(posedge rd_clk or posedge rd_clear)
+      if (rd_clear) begin
+        rd_bin  <= '0;
+        rd_gray <= '0;
+        rd_addr <= '0;
+      end else if (!rd_ready && !rd_rst && wr_ready_at_rd) begin
+        rd_bin  <= wr_bin_copy;
+        rd_gray <= wr_gray_copy;
+        rd_addr <= wr_bin_copy[ADDR_W-1:0];
+      end else if (rd_fetch) begin
+        rd_bin  <= rd_bin_step;
+        rd_gray <= rd_gray_step;
+        rd_addr <= rd_bin_step[ADDR_W-1:0];
+      end
+
+`ifndef SYNTHESIS
+`ifndef NO_SIM_CHECKS
+    always @(posedge rd_clk)
+      if (rd_addr != rd_bin[ADDR_W-1:0])
+        $error("async_fifo: read address copy %0d against the read pointer %0d", rd_addr, rd_bin);
+`endif
+`endif
+  end else begin : g_read_pointer
+    always_ff @(posedge rd_clk or posedge rd_clear)
+      if (rd_clear) begin
+        rd_bin  <= '0;
+        rd_gray <= '0;
+      end else if (!rd_ready && !rd_rst && wr_ready_at_rd) begin
+        rd_bin  <= wr_bin_copy;
+        rd_gray <= wr_gray_copy;
+      end else if (rd_fetch) begin
+        rd_bin  <= rd_bin_step;
+        rd_gray <= rd_gray_step;
+      end
+
+    assign rd_addr = rd_bin[ADDR_W-1:0];
+  end
 
   // With STEP_STAGE the stepped read pointer and its Gray code are held in
   // registers, so a read only moves flops. They follow the pointer while
@@ -433,7 +466,7 @@ module async_fifo #(
     logic [8:0]           write_addr, read_addr;
     assign write_word = (36 * BLOCKS)'(wr_data);
     assign write_addr = wr_bin[8:0];
-    assign read_addr  = rd_bin[8:0];
+    assign read_addr  = rd_addr;
     assign rd_data    = read_word[WIDTH-1:0];
 
     for (genvar b = 0; b < BLOCKS; b++) begin : g_cell
@@ -496,7 +529,7 @@ module async_fifo #(
     logic [WIDTH-1:0] storage [0:(1 << ADDR_W) - 1];
 
     always_ff @(posedge wr_clk) if (wr_write) storage[wr_bin[ADDR_W-1:0]] <= wr_data;
-    always_ff @(posedge rd_clk) rd_data <= storage[rd_bin[ADDR_W-1:0]];
+    always_ff @(posedge rd_clk) rd_data <= storage[rd_addr];
 
     always_ff @(posedge rd_clk or posedge rd_side_rst)
       if (rd_side_rst) rd_valid <= 1'b0;

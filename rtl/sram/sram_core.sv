@@ -92,7 +92,7 @@ module sram_core #(
   // The sram_clk read sides register their empty compare and usable test
   // and hold the stepped pointer (EMPTY_STAGE, STEP_STAGE), so the far-side
   // test stays out of the read enable. A word written shows a clock later.
-  async_fifo #(.WIDTH($bits(cmd_word_t)), .ADDR_W(5), .EMPTY_STAGE(1'b1), .STEP_STAGE(1'b1)) u_cmd (
+  async_fifo #(.WIDTH($bits(cmd_word_t)), .ADDR_W(5), .EMPTY_STAGE(1'b1), .STEP_STAGE(1'b1), .READ_COPY(1'b1)) u_cmd (
     .wr_clk      (core_clk),
     .wr_clear    (clear),
     .wr_rst      (core_rst),
@@ -114,7 +114,7 @@ module sram_core #(
   // Write data crosses through distributed RAM. A block RAM read in
   // sram_clk would need its output register, which the inferred RAM does
   // not use.
-  async_fifo #(.WIDTH(72), .ADDR_W(5), .EMPTY_STAGE(1'b1), .STEP_STAGE(1'b1)) u_write_data (
+  async_fifo #(.WIDTH(72), .ADDR_W(5), .EMPTY_STAGE(1'b1), .STEP_STAGE(1'b1), .READ_COPY(1'b1)) u_write_data (
     .wr_clk      (core_clk),
     .wr_clear    (clear),
     .wr_rst      (core_rst),

@@ -20,13 +20,15 @@ module tb_async_fifo_options #(
   defparam tb.dut.READ_GAP    = READ_GAP;
   defparam tb.dut.WRITE_STAGE = 1'b1;
   defparam tb.dut.SETTLE_STAGE = 1'b1;
+  defparam tb.dut.READ_COPY   = 1'b1;
 
   initial begin
     #1;
     if (tb.dut.LEVEL_STAGE !== 1'b1 || tb.dut.EMPTY_STAGE !== 1'b1 || tb.dut.STEP_STAGE !== 1'b1
-        || tb.dut.WRITE_STAGE !== 1'b1 || tb.dut.SETTLE_STAGE !== 1'b1 || tb.dut.READ_GAP !== READ_GAP
+        || tb.dut.WRITE_STAGE !== 1'b1 || tb.dut.SETTLE_STAGE !== 1'b1 || tb.dut.READ_COPY !== 1'b1
+        || tb.dut.READ_GAP !== READ_GAP
         || tb.dut.STEP_AHEAD !== STEP_AHEAD || tb.ADDR_W != ADDR_W) begin
-      $display("TEST FAILED: the FIFO was not built with LEVEL_STAGE, EMPTY_STAGE, STEP_STAGE, WRITE_STAGE, SETTLE_STAGE, READ_GAP = %0d, STEP_AHEAD = %0d and %0d address bits",
+      $display("TEST FAILED: the FIFO was not built with LEVEL_STAGE, EMPTY_STAGE, STEP_STAGE, WRITE_STAGE, SETTLE_STAGE, READ_COPY, READ_GAP = %0d, STEP_AHEAD = %0d and %0d address bits",
                READ_GAP, STEP_AHEAD, ADDR_W);
       $finish;
     end
@@ -60,6 +62,12 @@ module tb_async_fifo_options #(
                           tb.dut.g_step_stage.g_step_ahead.rd_bin_ahead, tb.dut.rd_bin));
     end
   end
+
+  // the RAM read address copy follows the read pointer
+  always @(posedge tb.rd_clk)
+    if (tb.dut.rd_addr !== tb.dut.rd_bin[ADDR_W-1:0])
+      tb.fail($sformatf("read address copy %0d held against the read pointer %0d",
+                        tb.dut.rd_addr, tb.dut.rd_bin));
 
   // The same holds for the write step whenever a write can be taken, and
   // no write may land on a full FIFO.
