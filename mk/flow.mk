@@ -64,7 +64,7 @@ pins-check:
 # every run record use the full script. Each profile has its own folder.
 SYNTH_PROFILE ?= fast
 SYNTH_DIR      = $(FLOW_DIR)/$(SYNTH_PROFILE)
-SYNTH_INPUTS   = $(FLOW_SOURCES) flow/synth.tcl flow/io_cells.v flow/carry_ends.py flow/carry_map.v
+SYNTH_INPUTS   = $(FLOW_SOURCES) flow/synth.tcl flow/io_cells.v flow/carry_ends.py flow/carry_map.v flow/abc_check.py
 # Units kept as their own hierarchy, so that every cell carries its
 # instance path. The floorplan regions need it and name the modules.
 FLOORPLAN_TABLE := constraints/regions.tsv
@@ -87,6 +87,7 @@ flow-synth:
 	    grep -m 3 -B 2 "ABC: execution of command .* failed" $(SYNTH_DIR)/synth.log; \
 	    echo "synth $(VARIANT) $(SYNTH_PROFILE): ABC failed"; exit 1; \
 	  fi; \
+	  python3 flow/abc_check.py $(SYNTH_DIR)/synth.log || exit 1; \
 	  python3 flow/carry_ends.py $(SYNTH_DIR)/router_top_synth.json || exit 1; \
 	  echo "$$(( $$(date +%s) - start ))" > $(SYNTH_DIR)/synth.seconds; \
 	  mv $(SYNTH_DIR)/synth.stamp.new $(SYNTH_DIR)/synth.stamp; \
@@ -339,6 +340,7 @@ flow-selftest:
 	python3 flow/regions.py --self-test
 	python3 flow/pnr_settings.py --self-test
 	python3 flow/congestion.py --self-test
+	python3 flow/abc_check.py --self-test
 	python3 flow/carry_ends.py --self-test
 	python3 flow/carry_map_check.py flow/carry_map.v
 	python3 flow/report.py --self-test
