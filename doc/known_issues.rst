@@ -705,7 +705,7 @@ target, a failing test, a part not yet built or a listed weakness.
    would also delay the grant behind ``obs_visible``, which the model's
    merge check reads at the uplink. The FIFO unit test runs
    ``LEVEL_STAGE``, ``EMPTY_STAGE``, ``STEP_STAGE``, ``READ_GAP``,
-   ``WRITE_STAGE`` and ``SETTLE_STAGE``, but ``BLOCK_OUTREG`` is exercised
+   ``WRITE_STAGE``, ``SETTLE_STAGE`` and ``READ_COPY``, but ``BLOCK_OUTREG`` is exercised
    only by the top-level testbench, and ``SETTLE_STAGE`` on a write side
    without ``WRITE_STAGE`` (the read-data FIFO of the SRAM controller) only
    by the top-level testbench and an equivalence proof.

@@ -146,10 +146,11 @@ several Gray steps does no visible harm here. The pointer rule is therefore
 checked on the pointers themselves.
 
 ``make unit-test`` also runs the same testbench in Icarus with the timing
-options LEVEL_STAGE, EMPTY_STAGE, STEP_STAGE, WRITE_STAGE and SETTLE_STAGE
-set (``tb_async_fifo_options``), once for each setting of READ_GAP and
-STEP_AHEAD. In every clock it checks that the held step registers are one
-(and two) past their pointers, that no write lands on a full FIFO, that the
+options LEVEL_STAGE, EMPTY_STAGE, STEP_STAGE, WRITE_STAGE, SETTLE_STAGE and
+READ_COPY set (``tb_async_fifo_options``), once for each setting of READ_GAP
+and STEP_AHEAD. In every clock it checks that the held step registers are
+one (and two) past their pointers, that the RAM read address copy equals
+the read pointer's low bits, that no write lands on a full FIFO, that the
 level is never below the words held and that the writer's registered settle
 flag equals the end of its settle count.
 
@@ -339,6 +340,8 @@ async_fifo_options        WRITE_STAGE step not refreshed while blocked       wri
                                                                              pointer 10
 async_fifo_options        SETTLE_STAGE flag set a clock early                settle flag 1 held against the settle
                                                                              count 14
+async_fifo_options        READ_COPY address copy not stepped on a read       read address copy 0 held against the
+                                                                             read pointer 1
 sync_cells                Reset asserted on the clock only                   reset not asserted at once
 sync_cells                Reset released one stage early                     3-stage release after 2 edges
 sync_cells                Pulse only on a rising toggle                      pulse later than four cycles
@@ -364,6 +367,8 @@ uplink_counters           One event added per sample whatever the step       cou
                                                                              50.0 ns ago
 uplink_counters           Two more synchronizer stages                       counter 0 reads 0, 1 events more than
                                                                              50.0 ns ago
+uplink_counters           Good-frame count held in the core-side clear       counter 0 reads xxxxxxxx (unknown)
+uplink_counters           Gray count held in the port-side clear             counter 0 reads xxxxxxxx (unknown)
 ========================  =================================================  ==========================================
 
 11 Limits

@@ -468,8 +468,11 @@ the downlink does not use it.
 The SRAM controller sets EMPTY_STAGE and STEP_STAGE on its two ``sram_clk``
 read sides and SETTLE_STAGE alone on the read-data FIFO's write side, which
 holds the end of the writer's settle count as a register equal to its
-compare (SRAM Controller unit document, section 3). The uplink does not use
-the cell.
+compare (SRAM Controller unit document, section 3). Its two read sides also
+set READ_COPY, which reads the distributed RAM through a kept register of
+its own that loads exactly what the low bits of the read pointer load, so
+that the placer can put the address beside the RAM while the pointer stays
+with the Gray encode and the compares. The uplink does not use the cell.
 
 4.3 Framer and Gearbox
 ----------------------

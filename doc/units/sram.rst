@@ -226,7 +226,10 @@ restarts.
 The command and write-data FIFOs register their empty compare and their
 test of a running writer on the ``sram_clk`` side and hold the read pointer
 plus one (EMPTY_STAGE, STEP_STAGE), so a word written shows a clock later.
-Their restart copies take the far pointer a clock late from registers. The
+Their restart copies take the far pointer a clock late from registers. They
+read their distributed RAM through a copy of the read pointer's low bits
+(READ_COPY), because the RAM is placed beside the queue manager that writes
+it and the pointer's other loads sit with the reader. The
 read-data FIFO uses the plain write side of the FIFO. Its WRITE_STAGE
 option is not set, because on the full chip the registered ready and
 far-side flags were placed beside the command sequencing and not beside
