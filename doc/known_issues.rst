@@ -13,14 +13,13 @@ Both variants are complete as RTL and pass the top-level CI set. Release
 1.0 is commit 0c3769b. Its release run placed and routed both images on
 all four seeds, and every clock crossing is within its bound on every seed,
 but no seed meets ``core_clk``, and ``sram_clk``, ``tx_sclk``, the uplink
-clocks and hold each fail on most seeds. The full-chip run of 8f271a0,
-which holds the later design mends and locks the access image's block RAMs
-outside the lookup to fixed sites, routed the transit image on all four
-seeds and the access image, which fills 79.4 % of its logic cells, on three
-of four. Every crossing is in bound, and hold fails by 72 ps on the three
-access seeds and on transit seed 4. Four of the 21 figures that
-``flow/release_compare.py`` compares are worse than at release 1.0, all of
-them access figures. The queue manager does not reach the 100 MHz
+clocks and hold each fail on most seeds. The full-chip run of 6e4b671,
+which holds the later design mends, locks the access image's block RAMs
+outside the lookup to fixed sites and reads the SRAM core FIFOs through a
+copy of the read pointer, routed both images on all four seeds. Every
+crossing is in bound, and hold fails by 72 ps on every seed. Two of the 21
+figures that ``flow/release_compare.py`` compares are worse than at release
+1.0, both of them uplink port 3 of the access image. The queue manager does not reach the 100 MHz
 operating clock even alone. Each item below names the run that shows it, and an item
 is removed or its figure replaced when a later run of the same kind
 supersedes it.
@@ -52,7 +51,8 @@ Full-chip runs                   ``make pnr VARIANT=v SEED=n``, static placer, r
                                  0a45e44, ``runs/2026-12-25-1505-release-56e9ef4.md``, the
                                  run of 56e9ef4,
                                  ``runs/2026-12-25-1955-release-8f271a0.md``, the run of
-                                 8f271a0, and the records they name)
+                                 8f271a0, ``runs/2026-12-25-2200-release-6e4b671.md``,
+                                 the run of 6e4b671, and the records they name)
 CI case run                      ``make test``, the 90 cases of ``tests/cases/ci.list``
 Full-rate runs                   ``make test-full``, ``tests/cases/full.list``
                                  (``runs/full-rate.md``)
@@ -155,10 +155,12 @@ target, a failing test, a part not yet built or a listed weakness.
 2.1 Timing and Fit
 ------------------
 
-#. **Target: access routing on four seeds.** At 8f271a0 the access image
-   routes on seeds 1, 2 and 4 at 79.4 % of the logic cells (66,448), and
-   seed 3 diverges (fewest 29 overused wires at iteration 96, 1,987 at 155,
-   ``runs/2026-12-25-1955-release-8f271a0.md``). Its EBR table locks the 80
+#. **Weakness: access routing on four seeds.** At 6e4b671 the access image
+   routes on all four seeds at 79.5 % of the logic cells (66,513,
+   ``runs/2026-12-25-2200-release-6e4b671.md``). At 8f271a0, one change
+   earlier, seed 3 diverged (fewest 29 overused wires at iteration 96, 1,987
+   at 155, ``runs/2026-12-25-1955-release-8f271a0.md``), so the margin
+   rests on the seed. Its EBR table locks the 80
    block RAMs outside the lookup to the sites of the seed-4 placement of
    56e9ef4. Left to the placer, those blocks gave two groups of placements,
    458k to 471k and 497k to 529k units of wirelength, and at 56e9ef4 router2
@@ -220,18 +222,21 @@ target, a failing test, a part not yet built or a listed weakness.
    store. It meets ``sram_clk`` on seeds 1, 3 and 4 (best 152.63 MHz),
    ``tx_sclk`` on all four seeds (best 165.89 MHz) and 14 of its 16 uplink
    clocks, and seeds 1 and 4 meet every clock but ``core_clk``
-   (``runs/2026-12-25-1505-release-56e9ef4.md``). The run at 8f271a0
-   repeats these transit figures exactly. Its access seeds 1, 2 and 4 reach
-   ``core_clk`` 59.52 to 64.78 MHz, ``sram_clk`` 110.73 to 117.10 MHz and
-   ``tx_sclk`` 121.42 to 140.10 MHz (met on seed 4), and meet uplink ports 0
-   and 1 on every seed and port 2 on seeds 1 and 4. Port 3 misses on every
-   seed (best 138.93 MHz), from its data input cells into the lanes'
-   training and symbol registers. Every failing access ``sram_clk`` endpoint
-   lies on the SRAM command FIFO's read pointer into its distributed RAM (2
-   levels, 7.1 to 8.2 ns of route), because the RAM is placed near the
-   queue manager that writes it, and the ``tx_sclk`` misses of seeds 1 and 2
-   are reset fan-out into a framer's gearbox reset copy and a record FIFO's
-   read pointer (``runs/2026-12-25-1955-release-8f271a0.md``).
+   (``runs/2026-12-25-1505-release-56e9ef4.md``). In the run at 8f271a0
+   every failing access ``sram_clk`` endpoint lay on the SRAM command FIFO's
+   read pointer into its distributed RAM (2 levels, 7.1 to 8.2 ns of route),
+   because the RAM is placed near the queue manager that writes it
+   (``runs/2026-12-25-1955-release-8f271a0.md``), and 6e4b671 reads the RAM
+   through a copy of the pointer. In the run at 6e4b671 the transit image
+   reaches ``core_clk`` 58.33 to 65.73 MHz and meets ``tx_sclk`` and all four
+   uplink clocks on every seed and ``sram_clk`` on seeds 1, 3 and 4. The
+   access image reaches ``core_clk`` 59.28 to 65.13 MHz, meets ``sram_clk`` on
+   seeds 2 and 4 (best 145.39 MHz), ``tx_sclk`` on seed 2 (144.59 MHz) and
+   uplink ports 0 to 2 on seed 2, and misses port 3 on every seed (best
+   137.08 MHz). At 8f271a0 the port-3 paths ran from the port's data input
+   cells into the lanes' training and symbol registers
+   (``runs/2026-12-25-2200-release-6e4b671.md``). The limiting paths of the
+   run at 6e4b671 were not read.
 
 #. **Weakness: access routing margin.** All four seeds routed in the release
    runs at b494762 and 0c3769b. Before them, two of eighteen placements of
@@ -246,10 +251,10 @@ target, a failing test, a part not yet built or a listed weakness.
    routing, are the likely cause, which no run has separated. Every change
    to the access netlist needs several seeds. Access full-chip runs.
 
-#. **Target: image fill.** The access image packs into 79.4 % of the logic
-   cells at 8f271a0 (66,448 TRELLIS_COMB), above the 75 % that the plan sets
+#. **Target: image fill.** The access image packs into 79.5 % of the logic
+   cells at 6e4b671 (66,513 TRELLIS_COMB), above the 75 % that the plan sets
    before the fifth class's growth is reserved (floorplan document, section
-   2.1). The transit image uses 65.4 % (54,683). Full-chip runs.
+   2.1). The transit image uses 65.3 % (54,636). Full-chip runs.
 
 #. **Target: hold timing.** The hold check (``flow/hold_check.py``) fails
    on every seed of the release run at 0c3769b at an assumed global clock
@@ -276,7 +281,9 @@ target, a failing test, a part not yet built or a listed weakness.
    ``core_clk`` block RAM data inputs, and passes on transit seeds 1 to 3.
    At 8f271a0 it fails the same way on access seeds 1, 2 and 4, on one to
    three ``core_clk`` block RAM data inputs each and on one or two uplink
-   receive buffers of seeds 1 and 4. Full-chip runs.
+   receive buffers of seeds 1 and 4. At 6e4b671 it fails by 72 ps on all
+   eight seeds, on one to four ``core_clk`` block RAM data inputs or one
+   uplink receive buffer each. Full-chip runs.
 
 #. **Weakness: clock crossings with the regions on.** The crossing check
    (``flow/cdc_check.py``) passes on all eight seeds of the release run at

@@ -80,19 +80,16 @@ different queues or classes, a page freed twice when a port went down
 inside a page change, the queue manager's table window, sent-count
 messages while the framer drains an aborted frame, the uplink receive
 centring and the LVDS input termination. `make release` was run on
-`8f271a0`, which holds all of them and locks the access image's block RAMs
-outside the lookup to the sites of one placement, from a fresh clone with
-an empty build folder (`runs/2026-12-25-1955-release-8f271a0.md`). The
-transit image routed on all four seeds, at or above every figure of release
-1.0. The access image routed on seeds 1, 2 and 4, and seed 3 diverged.
-Every crossing is in bound on the seven routed results, and hold fails by
-72 ps on the three access seeds and transit seed 4. The release rule is not
-met, so `8f271a0` is not a release, and the comparison with release 1.0
-finds 4 of its 21 figures worse, all of them access figures: `sram_clk`,
-`rx_sclk` of port 3, the seeds routed and all four uplink clocks on one
-seed. The figures below come from `8f271a0` or name their own run. Later
-commits change only records, documents, comments and a unit test, and the
-synthesized netlists are unchanged.
+`6e4b671`, which holds all of them, locks the access image's block RAMs
+outside the lookup to the sites of one placement and reads the SRAM core
+FIFOs' distributed RAM through a copy of the read pointer, from a fresh
+clone with an empty build folder (`runs/2026-12-25-2200-release-6e4b671.md`).
+Both images routed on all four seeds, every crossing is in bound, and hold
+fails by 72 ps on every seed. The release rule is not met, so `6e4b671` is
+not a release, and the comparison with release 1.0 finds 2 of its 21
+figures worse, both of them uplink port 3 of the access image. The figures
+below come from `6e4b671` or name their own run. Later commits change only
+records, documents and the synthesis log check.
 
 Scripts and patches of earlier trials stay in the tree, outside the build
 and CI. Each runs at the commit given in the following table.
@@ -124,30 +121,30 @@ and CI. Each runs at the commit given in the following table.
 | Murphi models (`make model`) | four models pass, every broken variant fails (`runs/murphi.md`), at `d069c2c` |
 | Flow checkers (`make flow-selftest`) | every checker rejects its bad inputs |
 | Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs, at `56e9ef4` |
-| Netlist smoke case (`make tb-netlist`) | passes on both synthesized netlists of the run at `8f271a0` (16 frames access, 10 transit) |
+| Netlist smoke case (`make tb-netlist`) | passes on both synthesized netlists of the run at `8f271a0` (16 frames access, 10 transit); not yet run on those of `6e4b671` |
 | Line coverage of the CI set (`make coverage`) | 95.71 % of 6,084 RTL lines against 90 %, at `d069c2c` |
 | Full-rate runs (`make test-full`) | 11 of 13 lines at `56e9ef4`, every report line identical to that of `620bcd4`: both variants at 48 bytes, access at 49 bytes, `engine_rate_chain`, and all six `engine_rate_spread` lines (every downlink 2.070 to 2.085 Mpps of 2.083 with its traffic over four beams or one, one class or random classes), every packet delivered |
-| Images placed and routed | transit on all four seeds (65.4 % of the logic cells, 54,683, 151 EBR), access on seeds 1, 2 and 4 (79.4 %, 66,448, 190 EBR); both seed-1 bitstreams packed; both images below the logic cells of release 1.0 |
-| Clock-crossing check | passes on all seven routed results |
-| Clocks met on some seeds | transit `sram_clk` on seeds 1, 3 and 4 (best 152.63 MHz), transit `tx_sclk` on all four seeds (best 165.89 MHz), transit seeds 1 and 4 every clock but `core_clk`; access `tx_sclk` on seed 4 (140.10 MHz); 14 of the 16 transit and 8 of the 12 access uplink clocks |
+| Images placed and routed | both on all four seeds: transit at 65.3 % of the logic cells (54,636, 151 EBR), access at 79.5 % (66,513, 190 EBR); both seed-1 bitstreams packed; both images below the logic cells of release 1.0 |
+| Clock-crossing check | passes on all eight routed results |
+| Clocks met on some seeds | transit `sram_clk` on seeds 1, 3 and 4 (best 146.65 MHz), transit `tx_sclk` and all four uplink clocks on every seed, transit seeds 1, 3 and 4 every clock but `core_clk`; access `sram_clk` on seeds 2 and 4 (best 145.39 MHz), access `tx_sclk` on seed 2 (144.59 MHz), access seed 2 every clock but `core_clk` and uplink port 3; 28 of the 32 uplink clocks |
 | SRAM bus turn, read followed by write | the SRAM clock pins run 3.28 ns after `sram_clk`: 0.22 ns margin over the whole tCO range (SRAM controller datasheet, section 5.4) |
 
 ### 3.2 Open
 
 | Target | State |
 |---|---|
-| Access image routing margin | routes on seeds 1, 2 and 4 at 79.4 % fill (66,448 logic cells), where release 1.0 routed all four at 82.4 %; seed 3 diverges (fewest 29 overused wires). The overuse lies in the queue manager's corner and state logic |
-| `core_clk`, 100 MHz | not met; transit 58.24 to 64.48 MHz and access 59.52 to 64.78 MHz (63.44 and 52.02 at `0c3769b`), limited by the downlink ports and schedulers and the head store into the engine, the packer and the SRAM command |
-| `sram_clk`, 133.33 MHz | met on transit seeds 1, 3 and 4; access 110.73 to 117.10 MHz (135.70 met at `0c3769b`), every failing endpoint on the SRAM command FIFO's read pointer into its distributed RAM |
-| `tx_sclk`, 140.02 MHz | met on all four transit seeds and on access seed 4; access seeds 1 and 2 at 129.42 and 121.42 MHz, on reset fan-out into the framers and record FIFOs |
-| Uplink `rx_sclk`, 140.02 MHz | 14 of the 16 transit clocks met, all four on transit seeds 1, 2 and 4; 8 of the 12 access clocks met, and port 3 misses on every access seed (best 138.93 MHz), from its data input cells into the lane registers |
+| Access image routing margin | routes on all four seeds at 79.5 % fill (66,513 logic cells), with its block RAMs outside the lookup at fixed sites; without them no seed of `56e9ef4` routed, and the overuse lay in the queue manager's corner and state logic |
+| `core_clk`, 100 MHz | not met; transit 58.33 to 65.73 MHz and access 59.28 to 65.13 MHz (63.44 and 52.02 at `0c3769b`) |
+| `sram_clk`, 133.33 MHz | met on transit seeds 1, 3 and 4 and access seeds 2 and 4; access seeds 1 and 3 at 117.81 and 127.62 MHz |
+| `tx_sclk`, 140.02 MHz | met on all four transit seeds and on access seed 2; access seeds 1, 3 and 4 at 135.10 to 137.27 MHz |
+| Uplink `rx_sclk`, 140.02 MHz | all 16 transit clocks met; 12 of the 16 access clocks met, and port 3 misses on every access seed (best 137.08 MHz against 168.80 met at `0c3769b`); at `8f271a0` its paths ran from the port's data input cells into the lane registers |
 | Release rule (every clock on seed 1 and one other) | not met on either image |
-| Figures of release 1.0 (`flow/release_compare.py`) | 4 of 21 worse, all access figures: `sram_clk`, `rx_sclk` of port 3, seeds routed (3 of 4) and all four uplink clocks on one seed (3 of 4); every transit figure is at or above release 1.0 |
-| Hold | fails by 72 ps on access seeds 1, 2 and 4 and transit seed 4, on one to three `core_clk` block RAM data inputs and, on access seeds 1 and 4, one or two uplink receive buffers, each fed from the neighbouring slice, at an assumed 300 ps global clock skew; passes on transit seeds 1 to 3 |
+| Figures of release 1.0 (`flow/release_compare.py`) | 2 of 21 worse, both access uplink port 3: its `rx_sclk` and all four uplink clocks on one seed (3 of 4); every transit figure is at or above release 1.0 |
+| Hold | fails by 72 ps on every seed, on one to four `core_clk` block RAM data inputs or one uplink receive buffer fed from the neighbouring slice, at an assumed 300 ps global clock skew |
 | Full rate at 26 bytes | from 2.75 Mpps per port in both variants with the load spread over the four downlinks, in runs of 0.3 to 1.1 ms against 3.846 offered |
 | Queue manager | 15,512 / 15,583 LUT4 (`make synth-qm`), below the 15,535 / 15,733 of release 1.0, against the requirements' 7,000 / 9,000; the chain bound of specification 8.8 not met |
 | Floorplan regions | access does not route with them, so the runs go without regions |
-| Image fill | access at 79.4 %, above the 75 % that leaves room for the fifth class |
+| Image fill | access at 79.5 %, above the 75 % that leaves room for the fifth class |
 | SRAM load without a turnaround cycle | the controller keeps one idle cycle per write-to-read turn (89.1 % load at 26 bytes) |
 | Access buffer holding time | 21.44 ms of 48-byte traffic against 22 ms |
 | Fifth access class | not started |
@@ -155,5 +152,5 @@ and CI. Each runs at the commit given in the following table.
 CI (`.ci/run`) runs the lint, unit tests, pin and I/O checks, testbench and
 planted-fault checks beside the synthesis, pack and receive-clock check of
 both images, in a fresh clone with an empty HOME on the build machine. It
-passed at 8f271a0 in 37 min (88 passed, 2 known misses, 7 of 7 planted
-faults caught).
+passed at 8f271a0 and at 6e4b671 in 37 min each, beside the
+release run (88 passed, 2 known misses, 7 of 7 planted faults caught).

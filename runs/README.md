@@ -98,3 +98,5 @@ Other records in this folder are written by hand and say so.
 | `2026-12-25-1900-access-routing-56e9ef4.md` | Access netlist of 56e9ef4: router2 overuse in the queue manager, routing alone and without timing weight, and block RAM sites locked (trials E and F, F taken) (written by hand) |
 | `2026-12-25-1933-transit-s1.md`, `…-1936-transit-s4.md`, `…-1937-transit-s3.md`, `…-1939-transit-s2.md`, `…-1947-access-s2.md`, `…-1950-access-s3.md`, `…-1952-access-s4.md`, `…-1954-access-s1.md` | Both images at 8f271a0 (access seed 3 stopped, diverging) |
 | `2026-12-25-1955-release-8f271a0.md` | Summary of the run at 8f271a0 and its comparison with release 1.0 (written by hand) |
+| `2026-12-25-2143-transit-s4.md`, `…-2144-transit-s*.md`, `…-2145-transit-s3.md`, `…-2153-access-s3.md`, `…-2154-access-s4.md`, `…-2156-access-s1.md`, `…-2157-access-s2.md` | Both images at 6e4b671 |
+| `2026-12-25-2200-release-6e4b671.md` | Summary of the run at 6e4b671 and its comparison with release 1.0 (written by hand) |
