@@ -76,7 +76,7 @@ Check                        Result
 ``make tb-fourstate``        Both variants, 1,200 samples of 80 control outputs, none unknown,
                              at 56e9ef4
 ``make coverage``            95.71 % of 6,084 RTL lines at d069c2c
-``make tb-netlist``          Smoke case passes on both synthesized netlists of 8f271a0
+``make tb-netlist``          Smoke case passes on both synthesized netlists of 6e4b671
 ``make test-full``           Both variants at 48 bytes, access at 49 bytes,
                              ``engine_rate_chain`` and all six ``engine_rate_spread`` lines,
                              every packet delivered at 800 Mb/s, at 56e9ef4

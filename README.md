@@ -121,7 +121,7 @@ and CI. Each runs at the commit given in the following table.
 | Murphi models (`make model`) | four models pass, every broken variant fails (`runs/murphi.md`), at `d069c2c` |
 | Flow checkers (`make flow-selftest`) | every checker rejects its bad inputs |
 | Four-state run after reset (`make tb-fourstate`) | both variants, no unknown value on 80 control outputs, at `56e9ef4` |
-| Netlist smoke case (`make tb-netlist`) | passes on both synthesized netlists of the run at `8f271a0` (16 frames access, 10 transit); not yet run on those of `6e4b671` |
+| Netlist smoke case (`make tb-netlist`) | passes on both synthesized netlists of the run at `6e4b671` (16 frames access, 10 transit) |
 | Line coverage of the CI set (`make coverage`) | 95.71 % of 6,084 RTL lines against 90 %, at `d069c2c` |
 | Full-rate runs (`make test-full`) | 11 of 13 lines at `56e9ef4`, every report line identical to that of `620bcd4`: both variants at 48 bytes, access at 49 bytes, `engine_rate_chain`, and all six `engine_rate_spread` lines (every downlink 2.070 to 2.085 Mpps of 2.083 with its traffic over four beams or one, one class or random classes), every packet delivered |
 | Images placed and routed | both on all four seeds: transit at 65.3 % of the logic cells (54,636, 151 EBR), access at 79.5 % (66,513, 190 EBR); both seed-1 bitstreams packed; both images below the logic cells of release 1.0 |

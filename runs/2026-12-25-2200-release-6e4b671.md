@@ -70,6 +70,7 @@ The two worse figures are both uplink port 3 of the access image.
 ## 3 Not Checked
 
 The limiting paths of this run were not read, beyond the figures above.
-The netlist smoke case was run on the netlists of 8f271a0, not on these.
+The netlist smoke case passes on both synthesized netlists of this run (16
+frames access, 10 transit).
 Hold rests on the assumed skew, and the I/O cells carry nextpnr's fixed
 timing figures.
