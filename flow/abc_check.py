@@ -2,13 +2,17 @@
 # ============================================================================
 # abc_check.py — every ABC run of a synthesis log ran its whole script
 # ============================================================================
-"""A yosys-abc that ends inside its script leaves Yosys to read the last
-network it wrote, with no error in the log. Every ABC run must therefore
+"""A failed ABC command appears in the log only as a warning, and a
+yosys-abc that ends inside its script leaves Yosys to read the last network
+it wrote, with no error at all. No command may fail, and every ABC run must
 reach its equivalence check and its closing time report."""
 
 import argparse
+import re
 import sys
 import tempfile
+
+FAILED = re.compile(r"ABC: execution of command .* failed")
 
 MARKS = (
     ("started", "Running ABC command:"),
@@ -19,16 +23,23 @@ MARKS = (
 
 def count(path):
     counts = {name: 0 for name, _ in MARKS}
+    failures = []
+    before = []
     with open(path, errors="replace") as handle:
         for line in handle:
             for name, mark in MARKS:
                 if line.startswith(mark):
                     counts[name] += 1
-    return counts
+            if FAILED.search(line) and len(failures) < 3:
+                failures.append("".join(before + [line]))
+            before = (before + [line])[-2:]
+    return counts, failures
 
 
 def check(path):
-    counts = count(path)
+    counts, failures = count(path)
+    if failures:
+        return f"{path}: ABC failed\n" + "".join(failures)
     if counts["started"] == 0:
         return f"{path}: no ABC run found"
     if counts["verified"] != counts["started"] or counts["finished"] != counts["started"]:
@@ -46,6 +57,10 @@ def self_test():
         handle.flush()
         assert check(handle.name) is not None, "a run cut inside &mfs passed"
     with tempfile.NamedTemporaryFile("w", suffix=".log") as handle:
+        handle.write(good + "Warning: ABC: execution of command \"yosys-abc\" failed: return code 1.\n" + good)
+        handle.flush()
+        assert check(handle.name) is not None, "a failed ABC command passed"
+    with tempfile.NamedTemporaryFile("w", suffix=".log") as handle:
         handle.write("nothing here\n")
         handle.flush()
         assert check(handle.name) is not None, "a log without ABC passed"
@@ -53,7 +68,7 @@ def self_test():
         handle.write(good + good)
         handle.flush()
         assert check(handle.name) is None, "two whole runs failed"
-    print("abc_check self-test: 3 checks passed")
+    print("abc_check self-test: 4 checks passed")
 
 
 def main():

@@ -28,9 +28,8 @@ foreach unit $keep { yosys setattr -mod -set keep_hierarchy 1 "$unit\$*" }
 # script. Mapping, packing and every check downstream stay the same. The
 # full profile is Yosys's own ABC9 script, whose last step (&mfs) recovers
 # area after the mapping. A failure of yosys-abc appears in the log only as
-# a warning, so flow-synth fails on it. A yosys-abc that ends inside its
-# script leaves no warning, and Yosys reads the last network written, so
-# flow-synth also checks that every run finished (flow/abc_check.py).
+# a warning, and a yosys-abc that ends inside its script leaves none, so
+# flow-synth checks the log for both (flow/abc_check.py).
 switch $profile {
     full    {}
     fast    { scratchpad -set abc9.script {+&scorr;&sweep;&dc2;&ps;&if,-W,300,-v;&mfs} }

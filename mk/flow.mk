@@ -83,11 +83,8 @@ flow-synth:
 	  FLOW_TOP=router_top FLOW_VARIANT=$(VARIANT_VALUE) FLOW_PROFILE=$(SYNTH_PROFILE) FLOW_KEEP="$(SYNTH_KEEP)" \
 	  FLOW_OUT=$(SYNTH_DIR)/router_top_synth FLOW_SOURCES="$(FLOW_SOURCES)" YOSYS_DATDIR=$(YOSYS_DATDIR) \
 	    yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl || exit 1; \
-	  if grep -q "ABC: execution of command .* failed" $(SYNTH_DIR)/synth.log; then \
-	    grep -m 3 -B 2 "ABC: execution of command .* failed" $(SYNTH_DIR)/synth.log; \
-	    echo "synth $(VARIANT) $(SYNTH_PROFILE): ABC failed"; exit 1; \
-	  fi; \
-	  python3 flow/abc_check.py $(SYNTH_DIR)/synth.log || exit 1; \
+	  python3 flow/abc_check.py $(SYNTH_DIR)/synth.log || \
+	    { echo "synth $(VARIANT) $(SYNTH_PROFILE): ABC failed"; exit 1; }; \
 	  python3 flow/carry_ends.py $(SYNTH_DIR)/router_top_synth.json || exit 1; \
 	  echo "$$(( $$(date +%s) - start ))" > $(SYNTH_DIR)/synth.seconds; \
 	  mv $(SYNTH_DIR)/synth.stamp.new $(SYNTH_DIR)/synth.stamp; \
